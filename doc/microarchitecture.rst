@@ -1,0 +1,206 @@
+Kurume-RBM microarchitecture
+============================
+
+This page fixes the contracts between the units of ``rbm``, so that each unit
+can be written and tested on its own. Sizes, row formats and the table
+operation codes are in ``rbm_pkg``. Cycle numbers count core clock edges.
+
+Entries and memories
+--------------------
+
+An entry is a 12-bit pointer, bank in bits 11:8 and row in bits 7:0. Banks
+``0 .. NUM_BANKS-1`` exist, each with a descriptor macro (``fakeram_256x64``)
+and a link macro (``fakeram7_256x32``) that share the row.
+
+=================  ==============================================================
+word               layout
+=================  ==============================================================
+descriptor         bits 23:0 PSN, bits 39:24 payload handle, 63:40 not read
+link (in a list)   bits 11:0 successor pointer, bits 27:12 successor PSN 15:0
+link (free)        bits 11:0 next free entry of the same bank, bit 31 set on the
+                   last free entry of the bank
+head field         bits 11:0 head pointer, bits 15:12 head PSN 3:0
+tail field         bits 11:0 tail pointer, bit 12 valid (clear: list empty)
+PSN half row       bits 23:0 recorded PSN (freed up to), bits 31:24 failover
+=================  ==============================================================
+
+A head or tail row holds plane *p* in bits ``16p+15 .. 16p``. Flow *f* lives
+in row ``f[7:1]`` of head macro ``f[0]`` and tail macro ``f[0]``, and in half
+``f[0]`` of PSN table row ``f[7:1]``. Failover bits 3:0 mark the planes whose
+list of the flow was merged away by the last relink, bit 4 is set while the
+flow's merge runs. Both are for status reads only.
+
+Every macro model writes the whole word (or the masked bits) and returns the
+old word on a same-row read and write.
+
+Crossbar (``rbm_xbar``)
+-----------------------
+
+Each requester drives a request register. In the cycle after the request is
+registered (cycle A) the crossbar grants it or not, and a granted request
+reaches the SRAM pins in cycle A. Read data comes out of the macro in cycle
+A+1, and the crossbar returns it in A+1 for the requester to register, so the
+requester holds it in cycle A+2.
+
+=====================  ======  ====================================================
+signal (per requester)  dir    meaning
+=====================  ======  ====================================================
+``req_valid``           in     a request is held in the register
+``req_desc_en``         in     the descriptor half is used
+``req_desc_we``         in     the descriptor half writes (else reads)
+``req_desc_ptr``        in     bank and row of the descriptor half
+``req_desc_wdata``      in     64-bit write data
+``req_link_en``         in     the link half is used
+``req_link_we``         in     the link half writes (else reads)
+``req_link_ptr``        in     bank and row of the link half
+``req_link_wdata``      in     32-bit write data
+``req_gnt``             out    cycle A: both used halves are taken; otherwise the
+                               requester keeps the same request for the next cycle
+``rsp_valid``           out    cycle A+1: read data of a read granted in A
+``rsp_desc_rdata``      out    cycle A+1
+``rsp_link_rdata``      out    cycle A+1
+=====================  ======  ====================================================
+
+Writes are posted. Every write, from any requester, is taken into a write
+buffer of four words at its macro in the order that the crossbar accepts it,
+and the buffer writes one word to the SRAM in each cycle that no granted read
+uses that macro (or in any case when it is full). A read of a row that is in
+the buffer takes the youngest buffered word. A second write to a buffered row
+is queued behind the first, so the SRAM always ends with the youngest word.
+A write request is granted when its buffer has room after this cycle's drain.
+For writes, enqueue comes first, then relink, then maintenance. For reads,
+free comes first, then retransmit, relink and maintenance. A read of a macro
+whose buffer is full waits. An aging count of 8 cycles raises any waiting
+request above the others, so no requester waits longer than that plus a
+buffer drain.
+
+The enqueue requester writes only. Its descriptor half writes the new entry,
+and its link half writes the old tail's link word, usually in another bank.
+
+Free offers, in the cycle before A, the bank that its next request uses
+(``free_next_bank``, one-hot), so that retransmit can choose a walk whose
+bank differs.
+
+Table pipeline (``rbm_table``)
+------------------------------
+
+One table operation enters a cycle. The requesters are enqueue, free,
+retransmit and relink, with a round-robin pick among those that wait, and
+an enqueue may not wait more than one cycle. The operation reads the head,
+tail and PSN rows of its flow (stage 1), forwards into them every write that
+lands from the read cycle on (stage 2), and writes the new rows in stage 3.
+Stage 2 compares the flow with the operations in stages 2 and 3 and with the
+write that lands in the read cycle itself, picks the youngest and muxes its
+row. The answer goes back to the requester in stage 3 (``tbl_rsp_*``).
+
+The table also keeps, in flip-flops, three bits a flow: ``walk_busy`` (a free
+or retransmit walk runs), ``merge_busy`` (a relink merge runs) and
+``merge_wait`` (a merge waits for a walk to end). They are read and set in
+stage 2.
+
+After a core reset the table writes zeros to all 128 rows of its five macros
+and then raises ``table_ready``. No operation is taken before that.
+
+=====================  =============================================================
+operation              what stage 2 does with the forwarded rows H, T, P of flow f
+=====================  =============================================================
+``TOP_ENQ``            plane q, entry n, PSN s. If T[q] is valid, the answer gives
+                       the old tail and ``linked``, and enqueue writes the old
+                       tail's link word. If not, H[q] := (n, s[3:0]). T[q] := (n,
+                       valid). If all four tails were empty and ``merge_busy`` is
+                       clear, the recorded PSN := s - 1. Never refused.
+``TOP_FREE_START``     Refused if any busy bit of f is set. Else sets
+                       ``walk_busy`` and answers H, T and the recorded PSN.
+``TOP_FREE_END``       For each plane in ``head_mask``, H[q] := the given field.
+                       For each plane in ``last_mask``, whose list the walk
+                       emptied: if T[q] still names the given entry, T[q] is
+                       cleared; otherwise the answer sets that plane in
+                       ``moved_mask``. The recorded PSN := the given PSN when
+                       ``psn_we``. ``walk_busy`` clears when ``moved_mask`` is
+                       empty.
+``TOP_FREE_FIX``       H[q] := the given field (the successor read from the
+                       emptied entry's link word). ``walk_busy`` clears when
+                       ``done`` is set.
+``TOP_RETX_START``     Refused if any busy bit of f is set. Else sets
+                       ``walk_busy`` and answers H[q] and T[q].
+``TOP_RL_PROBE``       Answers H, T and the busy bits. Writes nothing.
+``TOP_RL_START``       Source plane p, target t. Refused, with ``merge_wait``
+                       set, while ``walk_busy``. Else sets ``merge_busy``,
+                       clears ``merge_wait``, answers H and T, and clears T[p]
+                       and T[t]. New enqueues on t then build the side chain.
+``TOP_RL_END``         Merged head field h, tail entry m. If T[t] is empty,
+                       H[t] := h, T[t] := (m, valid) and ``merge_busy`` clears.
+                       Otherwise the answer gives the side chain's head H[t] and
+                       ``splice``; nothing is written.
+``TOP_RL_SPLICE``      H[t] := h. ``merge_busy`` clears. Relink has written the
+                       merged tail's link word to the side chain's head first.
+``TOP_REG_READ``       Answers H, T and P of f for a register read.
+=====================  =============================================================
+
+Each requester has a port ``<unit>_tbl_valid``, ``<unit>_tbl_ready`` and
+``<unit>_tbl_req`` (``table_req_t``); ready in a cycle means the operation is
+taken in that cycle. The answer comes back two cycles later on
+``<unit>_tbl_rsp_valid`` and ``<unit>_tbl_rsp`` (``table_rsp_t``). Operations
+of one requester are answered in order.
+
+Retransmit clears ``walk_busy`` itself (``retx_done_valid``, ``retx_done_flow``)
+when the ``retx_last`` beat of a walk is accepted at the port, so a free can
+never release an entry that a beat still carries.
+
+Units
+-----
+
+``rbm_enqueue``
+  Registers the port, takes an entry from the allocator, remaps a down plane
+  to ``target_plane(flow, relink_down, plane)``, sends ``TOP_ENQ`` and posts
+  the descriptor write and, if ``linked``, the old tail's link write. Ready is
+  low while the core is in reset or threading, while the allocator has no
+  entry in the registered count (a free in the same cycle does not count),
+  or while its own queue toward the table or crossbar is full.
+
+``rbm_alloc``
+  Keeps one free FIFO of four entries for each bank and a threaded free list
+  in that bank's link macro (head pointer and count in flip-flops). After
+  reset it threads every row of every bank through the maintenance port (256
+  cycles, all banks at once), then raises ``alloc_ready``. It hands one entry
+  a cycle to enqueue, from the bank after the last one used that has an
+  entry, takes back one freed entry a cycle from free, and refills or spills
+  through the maintenance port. The free count that gates ``enq_ready`` is
+  registered.
+
+``rbm_ack``
+  Registers the ACK port and keeps a queue of (flow, PSN) items for free.
+
+``rbm_free``
+  Runs up to four walks. A walk starts with ``TOP_FREE_START``; if refused,
+  the item parks in a slot held for that flow, where a later item for the
+  same flow raises its PSN. The walk frees, one entry at a time, the head
+  whose low PSN bits equal the recorded PSN plus one, reading the head's
+  descriptor and link word in one request. A descriptor whose full PSN differs
+  is not freed, and the walk tries the next plane whose head bits match. The
+  walk ends when no head holds the next PSN or the next PSN is after the
+  item's PSN, with ``TOP_FREE_END`` and, for a moved tail, a link read and
+  ``TOP_FREE_FIX``. Each freed handle leaves on ``free_handle``, and the entry
+  goes back to the allocator only after the operation that ends its list.
+
+``rbm_retx``
+  Queues up to eight requests, starts each with ``TOP_RETX_START`` (waiting
+  while refused), and walks each list from the head to the tail read at the
+  start, one hop per three cycles, interleaving walks for one read a cycle.
+  Descriptors return through an in-order completion queue of ``NUM_BANKS``
+  slots whose pointers carry a wrap bit, and leave through an elastic buffer.
+  An empty list gives one beat with ``retx_empty`` and ``retx_last``.
+
+``rbm_relink``
+  On a synchronized plane going down while idle, latches ``relink_down``,
+  probes every flow, and merges each flow's list on the down plane into the
+  target list in PSN order by rewriting link words, keeping at least two
+  merges in flight. Before the first comparison it reads both head
+  descriptors for their full PSNs; after that the link words' 16 PSN bits
+  order the entries. It counts ``RELINK_CYCLES`` from the synchronized
+  plane-down to the last list written. A plane that returns is taken back out
+  of ``relink_down`` when the engine is idle.
+
+``rbm_regs``
+  AHB-Lite slave on ``fabric_clk`` and the request and acknowledge crossing
+  to the core. The register map is in the interface specification.
