@@ -38,13 +38,63 @@ module rbm_regs (
   input  logic [63:0] mem_rsp_rdata
 );
 
-  assign ahb_hrdata = '0;
-  assign ahb_hreadyout = 1'b1;
-  assign ahb_hresp = 1'b0;
-  assign mem_req_valid = 1'b0;
-  assign mem_req_write = 1'b0;
-  assign mem_req_link = 1'b0;
-  assign mem_req_ptr = '0;
-  assign mem_req_wdata = '0;
+  logic cross_req;
+  logic [3:0] cross_index;
+  logic cross_write;
+  logic [31:0] cross_wdata;
+  logic cross_ack;
+  logic cross_ready;
+  logic [31:0] cross_rdata;
+
+  rbm_regs_ahb u_ahb (
+    .fabric_clk(fabric_clk),
+    .fabric_rst(fabric_rst),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .cross_req(cross_req),
+    .cross_index(cross_index),
+    .cross_write(cross_write),
+    .cross_wdata(cross_wdata),
+    .cross_ack(cross_ack),
+    .cross_ready(cross_ready),
+    .cross_rdata(cross_rdata)
+  );
+
+  rbm_regs_core u_core (
+    .core_clk(core_clk),
+    .core_rst(core_rst),
+    .core_ready(core_ready),
+    .relink_active(relink_active),
+    .plane_down_sync(plane_down_sync),
+    .relink_down(relink_down),
+    .relink_cycles(relink_cycles),
+    .free_entries(free_entries),
+    .enq_accepted(enq_accepted),
+    .free_sent(free_sent),
+    .retx_accepted(retx_accepted),
+    .mem_req_valid(mem_req_valid),
+    .mem_req_ready(mem_req_ready),
+    .mem_req_write(mem_req_write),
+    .mem_req_link(mem_req_link),
+    .mem_req_ptr(mem_req_ptr),
+    .mem_req_wdata(mem_req_wdata),
+    .mem_rsp_valid(mem_rsp_valid),
+    .mem_rsp_rdata(mem_rsp_rdata),
+    .cross_req(cross_req),
+    .cross_index(cross_index),
+    .cross_write(cross_write),
+    .cross_wdata(cross_wdata),
+    .cross_ack(cross_ack),
+    .cross_ready(cross_ready),
+    .cross_rdata(cross_rdata)
+  );
 
 endmodule
