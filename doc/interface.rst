@@ -1,0 +1,368 @@
+Kurume-RBM interface specification
+==================================
+
+``rbm`` keeps a copy of every descriptor that the transmit path has sent and
+that the far end has not yet acknowledged. Each descriptor is linked onto one
+list for its flow and network plane, in PSN order. There are 256 flows and four
+planes, so 1,024 lists share one buffer of ``NUM_BANKS`` x 256 entries (2,048
+at the planned eight banks). An enqueue appends to a list, a cumulative ACK
+frees from the heads of a flow's four lists and sends the payload handles back
+to the payload buffer, and a retransmit request replays one list from its head.
+When a plane goes down, its lists are merged into the surviving lists of each
+flow.
+
+This page gives everything that can be seen at the ports and registers. A
+testbench written from it should need nothing else. Timing is in cycles of the
+port's own clock, and a cycle is counted at the rising edge that samples it.
+
+Ports
+-----
+
+Every synchronous port is registered inside the block, so no output depends
+combinationally on an input, with one exception on the AHB side (see the
+register section).
+
+=======================  =====  ===  ==========  ==================================================
+port                     width  dir  clock       meaning
+=======================  =====  ===  ==========  ==================================================
+``core_clk``             1      in               core clock, 1,111 ps
+``core_rst_n``           1      in   async       core reset, active low
+``fabric_clk``           1      in               register clock, 2,222 ps, asynchronous to core
+``fabric_rst_n``         1      in   async       register reset, active low
+``enq_valid``            1      in   core        an enqueue is offered
+``enq_ready``            1      out  core        the enqueue is taken
+``enq_desc``             64     in   core        descriptor
+``enq_flow``             8      in   core        flow
+``enq_plane``            2      in   core        plane the packet was sent on
+``retx_req_valid``       1      in   core        a retransmit request is offered
+``retx_req_ready``       1      out  core        the request is taken
+``retx_req_flow``        8      in   core        flow to replay
+``retx_req_plane``       2      in   core        plane to replay
+``retx_valid``           1      out  core        a replayed beat is offered
+``retx_ready``           1      in   core        the beat is taken
+``retx_desc``            64     out  core        replayed descriptor
+``retx_flow``            8      out  core        flow of the replay
+``retx_plane``           2      out  core        plane of the replay
+``retx_last``            1      out  core        last beat of the replay
+``retx_empty``           1      out  core        the list was empty, no descriptor
+``ack_valid``            1      in   core        an ACK is offered
+``ack_ready``            1      out  core        the ACK is taken
+``ack_flow``             8      in   core        flow
+``ack_psn``              24     in   core        cumulative PSN
+``free_valid``           1      out  core        a freed handle is offered
+``free_ready``           1      in   core        the handle is taken
+``free_handle``          16     out  core        payload handle of a freed entry
+``ahb_hsel``             1      in   fabric      AHB-Lite slave select
+``ahb_haddr``            12     in   fabric      byte address
+``ahb_htrans``           2      in   fabric      transfer type
+``ahb_hwrite``           1      in   fabric      write
+``ahb_hsize``            3      in   fabric      transfer size
+``ahb_hwdata``           32     in   fabric      write data, in the data phase
+``ahb_hready``           1      in   fabric      previous transfer on the bus is done
+``ahb_hrdata``           32     out  fabric      read data
+``ahb_hreadyout``        1      out  fabric      this slave's data phase ends
+``ahb_hresp``            1      out  fabric      ERROR response
+``plane_down``           4      in   async       bit *p* set while plane *p* is down
+``test_mode``            1      in               held at 0 in functional use
+``scan_en``              1      in               held at 0 in functional use
+``scan_in``              8      in               scan chain inputs
+``scan_out``             8      out              scan chain outputs
+=======================  =====  ===  ==========  ==================================================
+
+The enqueue and retransmit ports face the transmit scheduler on the west edge,
+the ACK and free ports face the receive path on the east edge, and the AHB and
+plane-down inputs come in on the north edge.
+
+Descriptor
+----------
+
+=========  ===============================================================
+bits       field
+=========  ===============================================================
+23:0       PSN
+39:24      payload handle, sent back on ``free_handle``
+63:40      carried unchanged, never read by the block
+=========  ===============================================================
+
+A replayed descriptor is the exact 64-bit word that was enqueued.
+
+Handshakes
+----------
+
+Every core port is a valid/ready pair. A transfer happens at a rising edge of
+``core_clk`` at which both are high. Once valid is raised it stays high, with
+the data unchanged, until the transfer. Ready may be high or low without
+valid. The block keeps these rules on its outputs (``retx_valid``,
+``free_valid``) and expects them on its inputs. Each port moves at most one
+transfer a cycle.
+
+While the core is in reset, and while it threads its free lists after reset,
+``enq_ready``, ``ack_ready`` and ``retx_req_ready`` are low and ``retx_valid``
+and ``free_valid`` are low.
+
+Normal operation
+----------------
+
+Enqueue
+~~~~~~~
+
+An accepted enqueue appends the descriptor to the list of its flow and plane.
+The user must give each flow consecutive PSNs (modulo 2\ :sup:`24`) across all
+four planes, starting anywhere after a core reset. Payload handles of live
+entries should be distinct, because the free port returns only the handle.
+
+The recorded PSN of a flow is the PSN up to which its entries are freed. When
+an enqueue finds all four lists of its flow empty, the recorded PSN becomes the
+new PSN minus one. So a flow can start at any PSN, also after a core reset.
+
+An enqueue is refused (``enq_ready`` low) while the buffer has no free entry.
+The count that decides this is registered, so an entry freed in the same cycle
+does not make room for an enqueue in that cycle.
+
+ACK and free
+~~~~~~~~~~~~
+
+An accepted ACK (flow *f*, PSN *a*) frees every entry of *f* whose PSN is
+after the recorded PSN and not after *a*, and then sets the recorded PSN to the
+last PSN freed. PSNs are compared modulo 2\ :sup:`24` within half the space:
+*x* is after *y* when ``(x - y) mod 2^24`` is between 1 and 2\ :sup:`23` - 1.
+An ACK that covers nothing new does nothing. For example, with the recorded
+PSN at 0xFFFFFD and entries 0xFFFFFE, 0xFFFFFF and 0x000000 on the lists, an
+ACK for 0xFFFFFF frees two entries and an ACK for 0x000000 then frees the
+third.
+
+The user must not acknowledge a PSN whose enqueue was accepted fewer than 16
+cycles before the ACK. A real ACK follows its packet by a round trip, so this
+costs nothing.
+
+Each freed entry sends its payload handle once on the free port. The handles
+of one flow leave in PSN order. Handles of different flows interleave in any
+order. A handle never leaves before the ACK that covers it is accepted, and
+every covered entry is freed without a further ACK, also while
+``free_ready`` is held low for a while.
+
+Retransmit
+~~~~~~~~~~
+
+An accepted request (flow *f*, plane *q*) replays the list of *f* and *q* as it
+stands when its walk starts, from the head to the tail. Every beat carries
+``retx_flow`` = *f* and ``retx_plane`` = *q*, and the beats of one replay come
+in list order, which is PSN order. ``retx_last`` marks the last beat. A request
+for an empty list gives one beat with ``retx_empty`` and ``retx_last`` set,
+whose ``retx_desc`` is of no meaning.
+
+The walk starts after the request is accepted and before its first beat. A
+request waits, without blocking requests of other flows, while a free walk
+or a merge of its flow runs. Up to eight requests are queued and replayed
+interleaved, so beats of different flows mix at the port. Beats of one flow
+never mix: the free and retransmit walks of one flow never overlap, and the
+walk ends when its ``retx_last`` beat is taken. As a result a replayed entry
+is never freed before the replay's last beat has been taken, and no beat
+carries a handle that has already left on the free port.
+
+With no other traffic, the first beat of a replay is offered at most 7 cycles
+after the request is accepted, counting the accepting edge as 0 and the edge
+that takes the beat as the last.
+
+Throughput
+~~~~~~~~~~
+
+The block sustains one enqueue, one freed handle and one retransmit beat a
+cycle at the same time, with the retransmit beats coming from several queued
+requests (one list replays at about one beat every three cycles). The
+performance run moves 4,096 transfers on each of the three ports from a
+standing start in at most 4,128 cycles.
+
+Plane down and relink
+---------------------
+
+``plane_down`` passes a two-stage synchronizer into the core. When the
+relink engine is idle and sees a plane *p* newly down, it adds *p* to
+``relink_down`` and starts a relink. From then on an enqueue for plane *p* of
+flow *f* goes to the list of ``target_plane(f, relink_down, p)``: the
+surviving planes are counted upward from *p* (modulo 4), and the flow picks
+one of them (flow modulo the number of survivors, where two survivors use
+flow bit 0). With one plane down, flows spread evenly over the three others.
+
+The engine then merges, for every flow with entries on *p*, that list into
+the target list in PSN order. The merged list holds the entries of both,
+sorted by PSN, and the list on *p* is empty afterwards. Entries are not copied,
+so handles and descriptors are unchanged. Enqueues that reach either list
+during the merge are kept on a side chain and appended when the merge ends.
+Because PSNs are consecutive per flow, they always sort after the merged
+entries. Other flows run as normal.
+
+While a flow waits for its merge or merges, its retransmit requests wait and
+its ACKs park. A merge does not start while a walk of the flow runs, and once
+a merge waits, no new walk of the flow starts. A request for the down plane's
+list is answered from the list as it stands: before the merge with its
+entries, after it with one empty beat. No entry is lost, duplicated or freed
+early by a relink.
+
+The relink counter (``RELINK_CYCLES``) counts core cycles from the cycle in
+which the synchronized ``plane_down`` first shows the plane down to the last
+list written. The synchronizer adds at most three core cycles, so the time
+from the pin is at most ``RELINK_CYCLES`` + 3. A relink of a plane holding
+1,024 entries over 64 flows (16 each, with 4 on each surviving plane) takes
+at most 8,192 cycles while enqueue and ACK each run at 0.35 a cycle.
+
+A second plane that goes down during a relink waits until the relink ends,
+and is then relinked with ``relink_down`` holding both planes. With all four
+planes down nothing is relinked until one returns. A plane whose bit falls is
+taken out of ``relink_down`` when the engine is idle, and its enqueues go to
+its own list again. Entries already merged stay on the target list.
+
+Capacity. With even spraying a plane holds a quarter of a flow's entries, so
+1,024 entries on one plane mean about 4,096 in the buffer, more than the 2,560
+entries that the largest allowed bank count (10) gives. The relink figure is
+therefore stated for the skewed state above, 1,792 entries for the 64 flows
+plus about 90 entries of line-rate traffic, which fits the 2,048 entries of
+eight banks.
+
+Registers
+---------
+
+The registers are an AHB-Lite slave on ``fabric_clk`` with 32-bit word access.
+The decode of the address phase drives the registered ``ahb_hreadyout`` and
+``ahb_hresp`` directly. IDLE and BUSY transfers, and cycles with
+``ahb_hsel`` or ``ahb_hready`` low, get a zero-wait OKAY. An error is the usual
+two-cycle response: ``ahb_hresp`` high with ``ahb_hreadyout`` low, then both
+high. Read data is valid in the last cycle of an OKAY read. A transfer gets
+ERROR when its address is not in the table, when ``ahb_haddr[1:0]`` is not
+zero, or when ``ahb_hsize`` is not 2.
+
+=======  ================  ======  ===============================================================
+addr     name              access  content
+=======  ================  ======  ===============================================================
+0x000    ID                RO      0x5242_4D01, answered in the fabric domain, also during core reset
+0x004    STATUS            RO      bit 0 core ready (out of reset, threading done), bit 1 relink
+                                   active, bits 7:4 ``plane_down`` as synchronized in the core,
+                                   bits 11:8 ``relink_down``
+0x008    RELINK_CYCLES     RO      core cycles of the last relink (see above), saturates at
+                                   0xFFFF_FFFF
+0x00C    FREE_ENTRIES      RO      free entries in the allocator (the registered count)
+0x010    ENQ_TOTAL         RO      enqueues accepted, wraps
+0x014    FREE_TOTAL        RO      handles taken on the free port, wraps
+0x018    RETX_TOTAL        RO      retransmit beats taken on the port, empty beats included, wraps
+0x020    MEM_ADDR          RW      bits 11:0 entry pointer (bank 11:8, row 7:0), bit 16 selects
+                                   the link word (0: descriptor word)
+0x024    MEM_WDATA_LO      RW      write data 31:0
+0x028    MEM_WDATA_HI      RW      write data 63:32, not used for a link word
+0x02C    MEM_CTRL          W, R    write: bit 0 starts a read, bit 1 starts a write of the word at
+                                   MEM_ADDR; read: bit 31 busy
+0x030    MEM_RDATA_LO      RO      bits 31:0 of the word of the last read
+0x034    MEM_RDATA_HI      RO      bits 63:32 of that word (0 for a link word)
+=======  ================  ======  ===============================================================
+
+Unused bits read 0. All registers from 0x004 up live in, or are fetched from,
+the core. An access to them crosses to the core by a request and acknowledge
+handshake with the data held stable, and its data phase is stretched with
+``ahb_hreadyout`` low until the answer is back, normally within 16 fabric
+cycles. While the core is in reset or threading its free lists, such an
+access ends with ERROR. A write to a read-only register is ignored with OKAY.
+
+MEM_CTRL reaches the banks through the maintenance port, which has the lowest
+priority at the banks, so busy stays set for a few tens of core cycles under
+load. A MEM_CTRL write while busy is ignored. Writing both start bits at once
+is not allowed. The pointer must name an existing bank. Writing the word of
+an entry that is on a list or on a free list changes what that list holds, so
+maintenance writes are meant for a quiet buffer. Counters and RELINK_CYCLES
+are cleared by a core reset.
+
+Resets
+------
+
+``core_rst_n`` and ``fabric_rst_n`` are asynchronous, active low, and pass a
+two-stage synchronizer into their own domain, where they act as synchronous
+resets. Each must stay low for at least 8 cycles of its own clock (8,888 ps
+for the core, 17,776 ps for the fabric domain), which clears every pipeline
+and both sides of the crossing handshake. A domain still runs for two rising
+edges of its clock after its pin falls, and transfers on those edges count.
+It leaves reset at the third rising edge after its pin rises.
+
+Core reset. Every list, table row, counter and queued request is cleared.
+Pending retransmits and frees are dropped, and descriptors still held are
+lost without a handle on the free port. After the reset the core threads its
+free lists and clears its tables, which takes about 260 cycles, at most 300
+after the pin rises. Core ready (STATUS bit 0) then rises and the ports
+accept transfers. A reset of the core alone leaves the fabric domain running:
+ID still reads normally, and a core register access that is pending when the
+core reset takes effect, or that starts during the reset or the threading,
+ends with ERROR. An access whose answer came back before the reset took
+effect ends with OKAY.
+
+Fabric reset. While the fabric domain is in reset ``ahb_hreadyout`` is high
+and ``ahb_hresp`` low. A reset of the fabric domain alone leaves the core
+running with all its traffic. A pending core register access is abandoned. It
+has no effect in the core beyond that of a completed access: a bank write
+through MEM_CTRL happens exactly as requested or not at all, and the next
+access after the reset gets its own answer, never that of the abandoned one.
+
+Both resets together act as each one alone. The first access after a reset
+may start at the edge at which its domain leaves reset. An access to ID in the
+first fabric cycle after a fabric reset returns 0x5242_4D01. A core register
+access in the first fabric cycle after a core reset gets ERROR, since
+threading has only begun.
+
+Boundary rules
+--------------
+
+* A full buffer refuses an enqueue, also in a cycle in which an entry is
+  freed. FREE_ENTRIES then reads 0.
+* A recycled entry never shows stale data. Its replay gives the new
+  descriptor in all 64 bits, also when each bit differs from the old one.
+* Queue pointers carry a wrap bit, so they tell full from empty at any depth,
+  including the non-power-of-two bank counts 6 and 10. Long interleaved
+  replays at the planned count go through every wrap.
+* A read and a write of the same row of any memory in the same cycle return
+  the old word. The forwarding inside the block hides this from the ports.
+
+Requests that meet
+------------------
+
+The table gives the outcome wherever two requests can meet on one flow, list,
+entry, bank or table row. "Order is free" means that either order can be
+seen and both are correct.
+
+=====================================  =========================================================
+requests                               outcome
+=====================================  =========================================================
+enqueue and ACK of one flow            The ACK frees only PSNs it covers, so the new entry
+                                       stays, whichever comes first. A one-entry list that the
+                                       ACK empties while the enqueue lands keeps the new entry.
+two enqueues of one list               Appended in acceptance order, at any distance.
+enqueues of one flow on two lists      Each list keeps its order, with a full table update
+                                       between them at any distance.
+ACK and ACK of one flow                The second waits for the first walk and frees only what
+                                       the first left. Every entry is freed exactly once, in
+                                       PSN order.
+ACKs of two flows sharing a table row  Independent. Flows 2k and 2k+1 share a PSN table row
+                                       and neither update is lost.
+enqueue and retransmit of one list     An entry enqueued 16 or more cycles before the request
+                                       is replayed. Closer than that, order is free: the entry
+                                       is the last beat or absent.
+ACK and retransmit of one flow         The walks do not overlap, so order is free: the replay
+                                       shows the list before or after the free. No beat carries
+                                       a freed handle, and no replayed entry is freed before
+                                       the last beat is taken, however long ``retx_ready``
+                                       stays low.
+two retransmits of one flow            The replays follow each other, each whole. Order is free.
+retransmits of different flows         Replayed interleaved, each beat tagged.
+merge and enqueue of the flow          The entry lands on the side chain and is appended to the
+                                       target list in PSN order.
+merge and ACK or retransmit            The ACK parks, the request waits. A walk already running
+of the flow                            finishes first, then the merge runs, then the waiting
+                                       walks. The replay shows the list before or after the
+                                       merge.
+free and enqueue at a full buffer      The enqueue waits a cycle longer than the free.
+freed entry and its next use           The new descriptor replaces the old word. The entry
+                                       never shows the old descriptor or the old link.
+read and write of one row, any         The read returns the old word. The block's own
+memory                                 pipelines forward the new one, so this is never seen.
+requesters on one bank                 Only timing changes.
+MEM_CTRL and traffic on one entry      Order is free. Maintenance accesses belong to a quiet
+                                       buffer.
+plane down during a relink             Waits for the running relink to end.
+core reset and a register access       ERROR, or OKAY if the answer came back first.
+fabric reset and a register access     Abandoned, with no effect beyond a completed access.
+=====================================  =========================================================
