@@ -1,0 +1,20 @@
+// Link bank memory
+module rbm_link_ram (
+  input  logic clk,
+  input  logic enable,
+  input  logic write,
+  input  logic [7:0] row,
+  input  logic [31:0] wdata,
+  output logic [31:0] rdata
+);
+
+  fakeram7_256x32 u_macro (
+    .clk(clk),
+    .ce_in(enable),
+    .we_in(write),
+    .addr_in(row),
+    .wd_in(wdata),
+    .rd_out(rdata)
+  );
+
+endmodule
