@@ -1,4 +1,11 @@
 // Bank crossbar
+//
+// Five requesters reach NUM_BANKS descriptor and link macros. Each macro
+// grants one read and one write a cycle. Writes are posted into a four-word
+// buffer at the macro, which drains into the SRAM in cycles without a read,
+// and a read of a buffered row takes the youngest buffered word. Requests
+// come from the requesters' registers, reach the SRAM pins in the same cycle,
+// and the read data goes back in the next cycle.
 module rbm_xbar
   import rbm_pkg::*;
 #(
@@ -28,32 +35,303 @@ module rbm_xbar
   input  logic [ROW_W-1:0] thread_row
 );
 
-  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
-    logic [DESC_W-1:0] desc_rdata;
-    logic [LINK_W-1:0] link_rdata;
+  localparam int KIND_DESC = 0;
+  localparam int KIND_LINK = 1;
+  localparam int DEPTH = 4;
+  localparam int AGE_LIMIT = 8;
 
-    rbm_desc_ram u_desc (
-      .clk(clk),
-      .enable(1'b0),
-      .write(1'b0),
-      .row('0),
-      .wdata('0),
-      .rdata(desc_rdata)
-    );
+  // Read and write priority orders
+  localparam int READ_ORDER [NUM_REQ] = '{REQ_FREE, REQ_RETX, REQ_RELINK, REQ_MAINT, REQ_ENQ};
+  localparam int WRITE_ORDER [NUM_REQ] = '{REQ_ENQ, REQ_RELINK, REQ_MAINT, REQ_FREE, REQ_RETX};
 
-    rbm_link_ram u_link (
-      .clk(clk),
-      .enable(thread_valid),
-      .write(1'b1),
-      .row(thread_row),
-      .wdata(LINK_W'(bank)),
-      .rdata(link_rdata)
-    );
+  // Request halves by macro kind
+  logic [1:0][NUM_REQ-1:0] half_read;
+  logic [1:0][NUM_REQ-1:0] half_write;
+  logic [1:0][NUM_REQ-1:0][BANK_W-1:0] half_bank;
+  logic [1:0][NUM_REQ-1:0][ROW_W-1:0] half_row;
+  logic [1:0][NUM_REQ-1:0][DESC_W-1:0] half_wdata;
+
+  for (genvar r = 0; r < NUM_REQ; r++) begin : g_half
+    assign half_read[KIND_DESC][r] = req_valid[r] && req_desc_en[r] && !req_desc_we[r];
+    assign half_write[KIND_DESC][r] = req_valid[r] && req_desc_en[r] && req_desc_we[r];
+    assign half_bank[KIND_DESC][r] = ptr_bank(req_desc_ptr[r]);
+    assign half_row[KIND_DESC][r] = ptr_row(req_desc_ptr[r]);
+    assign half_wdata[KIND_DESC][r] = req_desc_wdata[r];
+    assign half_read[KIND_LINK][r] = req_valid[r] && req_link_en[r] && !req_link_we[r];
+    assign half_write[KIND_LINK][r] = req_valid[r] && req_link_en[r] && req_link_we[r];
+    assign half_bank[KIND_LINK][r] = ptr_bank(req_link_ptr[r]);
+    assign half_row[KIND_LINK][r] = ptr_row(req_link_ptr[r]);
+    assign half_wdata[KIND_LINK][r] = DESC_W'(req_link_wdata[r]);
   end
 
-  assign req_gnt = '0;
-  assign rsp_valid = '0;
-  assign rsp_desc_rdata = '0;
-  assign rsp_link_rdata = '0;
+  // Aging
+  logic [NUM_REQ-1:0][3:0] age;
+  logic [NUM_REQ-1:0] urgent;
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < NUM_REQ; r++) begin
+      if (rst || !req_valid[r] || req_gnt[r]) begin
+        age[r] <= '0;
+      end else if (!urgent[r]) begin
+        age[r] <= age[r] + 4'd1;
+      end
+    end
+  end
+
+  for (genvar r = 0; r < NUM_REQ; r++) begin : g_urgent
+    assign urgent[r] = age[r] >= 4'(AGE_LIMIT);
+  end
+
+  // Per-macro arbitration, write buffer and SRAM
+  logic [1:0][NUM_BANKS-1:0][NUM_REQ-1:0] read_win;
+  logic [1:0][NUM_BANKS-1:0][NUM_REQ-1:0] write_win;
+  logic [1:0][NUM_BANKS-1:0][DESC_W-1:0] macro_rdata;
+  logic [1:0][NUM_REQ-1:0] half_win;
+
+  for (genvar kind = 0; kind < 2; kind++) begin : g_kind
+    localparam int WIDTH = (kind == KIND_DESC) ? DESC_W : LINK_W;
+
+    for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
+      logic [NUM_REQ-1:0] read_want;
+      logic [NUM_REQ-1:0] write_want;
+      logic [2:0] count;
+      logic [1:0] head;
+      logic [1:0] tail;
+      logic full;
+      logic [DEPTH-1:0][ROW_W-1:0] slot_row;
+      logic [DEPTH-1:0][WIDTH-1:0] slot_data;
+      logic [NUM_REQ-1:0] read_take;
+      logic [NUM_REQ-1:0] write_take;
+      logic read_any;
+      logic push;
+      logic drain;
+      logic [ROW_W-1:0] read_row;
+      logic [ROW_W-1:0] push_row;
+      logic [WIDTH-1:0] push_data;
+      logic forward_hit;
+      logic [1:0] forward_slot;
+      logic forward_hit_q;
+      logic [1:0] forward_slot_q;
+      logic ram_enable;
+      logic ram_write;
+      logic [ROW_W-1:0] ram_row;
+      logic [WIDTH-1:0] ram_wdata;
+      logic [WIDTH-1:0] ram_rdata;
+
+      for (genvar r = 0; r < NUM_REQ; r++) begin : g_want
+        assign read_want[r] = half_read[kind][r] && half_bank[kind][r] == BANK_W'(bank);
+        assign write_want[r] = half_write[kind][r] && half_bank[kind][r] == BANK_W'(bank);
+      end
+
+      assign full = count == 3'(DEPTH);
+      assign tail = head + count[1:0];
+
+      // Read pick: waiting requests first, then the fixed order; none while full
+      always_comb begin
+        logic found;
+        read_win[kind][bank] = '0;
+        found = full;
+        for (int i = 0; i < NUM_REQ; i++) begin
+          if (!found && read_want[READ_ORDER[i]] && urgent[READ_ORDER[i]]) begin
+            read_win[kind][bank][READ_ORDER[i]] = 1'b1;
+            found = 1'b1;
+          end
+        end
+        for (int i = 0; i < NUM_REQ; i++) begin
+          if (!found && read_want[READ_ORDER[i]]) begin
+            read_win[kind][bank][READ_ORDER[i]] = 1'b1;
+            found = 1'b1;
+          end
+        end
+      end
+
+      // Write pick: enqueue always first, so that its posted writes are never
+      // held back behind a later read of the same word
+      always_comb begin
+        logic found;
+        write_win[kind][bank] = '0;
+        found = write_want[REQ_ENQ];
+        write_win[kind][bank][REQ_ENQ] = write_want[REQ_ENQ];
+        for (int i = 1; i < NUM_REQ; i++) begin
+          if (!found && write_want[WRITE_ORDER[i]] && urgent[WRITE_ORDER[i]]) begin
+            write_win[kind][bank][WRITE_ORDER[i]] = 1'b1;
+            found = 1'b1;
+          end
+        end
+        for (int i = 1; i < NUM_REQ; i++) begin
+          if (!found && write_want[WRITE_ORDER[i]]) begin
+            write_win[kind][bank][WRITE_ORDER[i]] = 1'b1;
+            found = 1'b1;
+          end
+        end
+      end
+
+      assign read_take = read_win[kind][bank] & req_gnt;
+      assign write_take = write_win[kind][bank] & req_gnt;
+      assign read_any = |read_take;
+      assign push = |write_take;
+      assign drain = (count != '0) && !read_any;
+
+      always_comb begin
+        read_row = '0;
+        push_row = '0;
+        push_data = '0;
+        for (int r = 0; r < NUM_REQ; r++) begin
+          read_row = read_row | (half_row[kind][r] & {ROW_W{read_take[r]}});
+          push_row = push_row | (half_row[kind][r] & {ROW_W{write_take[r]}});
+          push_data = push_data | (half_wdata[kind][r][WIDTH-1:0] & {WIDTH{write_take[r]}});
+        end
+      end
+
+      // Youngest buffered word of the read row, counting a write taken in
+      // this same cycle as the youngest
+      always_comb begin
+        logic [1:0] slot;
+        forward_hit = 1'b0;
+        forward_slot = '0;
+        for (int i = 0; i < DEPTH; i++) begin
+          slot = head + 2'(i);
+          if (3'(i) < count && slot_row[slot] == read_row) begin
+            forward_hit = 1'b1;
+            forward_slot = slot;
+          end
+        end
+        if (push && push_row == read_row) begin
+          forward_hit = 1'b1;
+          forward_slot = tail;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          count <= '0;
+          head <= '0;
+          forward_hit_q <= 1'b0;
+          forward_slot_q <= '0;
+        end else begin
+          count <= count + 3'(push) - 3'(drain);
+          head <= head + 2'(drain);
+          if (read_any) begin
+            forward_hit_q <= forward_hit;
+            forward_slot_q <= forward_slot;
+          end
+        end
+      end
+
+      // Buffer slots, each behind its own clock gate
+      for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
+        logic load;
+        logic slot_clk;
+        logic [ROW_W-1:0] row_q;
+        logic [WIDTH-1:0] data_q;
+
+        assign load = push && tail == 2'(slot);
+
+        rbm_icg u_icg (
+          .clk(clk),
+          .enable(load || rst),
+          .test_enable(test_enable),
+          .gated_clk(slot_clk)
+        );
+
+        always_ff @(posedge slot_clk) begin
+          if (rst) begin
+            row_q <= '0;
+            data_q <= '0;
+          end else begin
+            row_q <= push_row;
+            data_q <= push_data;
+          end
+        end
+
+        assign slot_row[slot] = row_q;
+        assign slot_data[slot] = data_q;
+      end
+
+      // SRAM pins
+      always_comb begin
+        ram_enable = read_any || drain;
+        ram_write = !read_any;
+        ram_row = read_any ? read_row : slot_row[head];
+        ram_wdata = slot_data[head];
+        if (kind == KIND_LINK && thread_valid) begin
+          ram_enable = 1'b1;
+          ram_write = 1'b1;
+          ram_row = thread_row;
+          ram_wdata = WIDTH'({thread_row == '1, 19'd0, BANK_W'(bank), thread_row + 8'd1});
+        end
+      end
+
+      if (kind == KIND_DESC) begin : g_desc
+        rbm_desc_ram u_ram (
+          .clk(clk),
+          .enable(ram_enable),
+          .write(ram_write),
+          .row(ram_row),
+          .wdata(ram_wdata),
+          .rdata(ram_rdata)
+        );
+      end else begin : g_link
+        rbm_link_ram u_ram (
+          .clk(clk),
+          .enable(ram_enable),
+          .write(ram_write),
+          .row(ram_row),
+          .wdata(ram_wdata),
+          .rdata(ram_rdata)
+        );
+      end
+
+      assign macro_rdata[kind][bank] = DESC_W'(forward_hit_q ? slot_data[forward_slot_q] : ram_rdata);
+    end
+
+    // A half wins when its macro picked it
+    always_comb begin
+      half_win[kind] = '0;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        half_win[kind] = half_win[kind] | read_win[kind][b] | write_win[kind][b];
+      end
+    end
+  end
+
+  // Grants: every used half must win
+  for (genvar r = 0; r < NUM_REQ; r++) begin : g_gnt
+    assign req_gnt[r] = req_valid[r]
+                        && (!req_desc_en[r] || half_win[KIND_DESC][r])
+                        && (!req_link_en[r] || half_win[KIND_LINK][r]);
+  end
+
+  // Read data back to the requesters
+  logic [NUM_REQ-1:0][BANK_W-1:0] rsp_desc_bank;
+  logic [NUM_REQ-1:0][BANK_W-1:0] rsp_link_bank;
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < NUM_REQ; r++) begin
+      if (rst) begin
+        rsp_valid[r] <= 1'b0;
+        rsp_desc_bank[r] <= '0;
+        rsp_link_bank[r] <= '0;
+      end else begin
+        rsp_valid[r] <= req_gnt[r] && (half_read[KIND_DESC][r] || half_read[KIND_LINK][r]);
+        rsp_desc_bank[r] <= half_bank[KIND_DESC][r];
+        rsp_link_bank[r] <= half_bank[KIND_LINK][r];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < NUM_REQ; r++) begin
+      rsp_desc_rdata[r] = '0;
+      rsp_link_rdata[r] = '0;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (rsp_desc_bank[r] == BANK_W'(b)) begin
+          rsp_desc_rdata[r] = macro_rdata[KIND_DESC][b];
+        end
+        if (rsp_link_bank[r] == BANK_W'(b)) begin
+          rsp_link_rdata[r] = macro_rdata[KIND_LINK][b][LINK_W-1:0];
+        end
+      end
+    end
+  end
 
 endmodule

@@ -1,0 +1,10 @@
+#!/bin/sh
+# Lint one core module (or the top) with every warning on
+set -e
+cd "$(dirname "$0")/../../.."
+top=${1:-rbm}
+verilator --lint-only -Wall -Wno-DECLFILENAME --top-module "$top" \
+  rtl/rbm_pkg.sv rtl/rbm_icg.sv rtl/rbm_sync.sv rtl/rbm_rst_sync.sv \
+  rtl/mem/*.sv tests/units/core/icg_model.sv \
+  $(ls rtl/rbm_*.sv | grep -v "rbm_pkg\|rbm_icg\|rbm_sync\|rbm_rst_sync") rtl/rbm.sv 2>&1 \
+  | grep -A3 "^%" | grep -v "^--" | grep -v "rbm_pkg.sv\|note: In instance\|localparam int\|^ *| *^~*$" || true
