@@ -1,0 +1,240 @@
+Kurume-RBM design review
+========================
+
+The plan was reviewed against the requirements alone, by working concrete
+cases through it: normal traffic, limits, errors and mode changes, and the
+area, timing and power budgets. Each finding below has the case that fails,
+its severity, the fix that is now in the plan (or why there is none) and the
+test or run that must show it gone. No requirement was relaxed for any of
+them. "Protocol model" is the model check of the list protocol, "bench run
+workload" and "bench run peak" are the two goal runs of the testbench, and
+other bench runs are named by what they do.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - List (7, 2) holds only entry A. A free walk reads head and tail A, an
+       enqueue then appends N behind A, and the walk empties the list because
+       A was its tail. The tail names N but the head is empty, so N and every
+       later entry are lost, and A can be reused while N hangs from it.
+     - serious
+     - One table operation moves head and tail together, with forwarding over
+       both. A walk that frees the last entry ends with an operation that
+       clears the list only if the forwarded tail still names that entry.
+       Otherwise it reads the entry's link word again and moves the head to
+       the successor. The entry returns to the allocator only after that.
+     - Protocol model. Bench run sweeping the ACK against the enqueue from
+       -6 to +6 cycles, with every handle leaving exactly once.
+   * - R2
+     - Two enqueues on flow 12 enter the table two cycles apart. The second
+       reads in the cycle in which the first writes, gets the old tail from
+       the read-first macro, and finds nothing to forward from because the
+       first has left the pipeline. It rewrites the old tail's link word and
+       the first entry drops out of the list.
+     - serious
+     - Stage 2 compares the flow with every write that lands from the read
+       cycle on, including the write in the read cycle itself.
+     - Bench run with same-flow operations 1, 2 and 3 cycles apart, with and
+       without bubbles. Protocol model with bubbles.
+   * - R3
+     - A replay of (5, 0) is held up by ``retx_ready``. An ACK frees part of
+       the list and flow 9 reuses one of the entries. The replay then sends
+       flow 9's descriptor as flow 5 and follows its link into flow 9's list.
+     - serious
+     - A busy bit for each flow is set and checked in the table operation that
+       starts a walk, so a free walk and a replay of one flow never overlap.
+     - Bench run with ``retx_ready`` stalls during a replay and an ACK covering
+       part of the list, while other flows enqueue every cycle.
+   * - R4
+     - ACKs 300 and 304 for flow 12 arrive one cycle apart. Both walks read
+       head A before either writes the head, so A's handle leaves twice and A
+       goes back to the allocator twice.
+     - serious
+     - The busy bit refuses the second walk. Its item parks in a slot kept for
+       the flow, where later items raise its PSN, and the flow is walked again
+       when it is free.
+     - Bench run with two ACKs of one flow 1 to 8 cycles apart, checking
+       unique handles and entries.
+   * - R5
+     - The merge of flow 5 starts while a replay of (5, 2) has read its head
+       and tail. The replay skips an entry that moved and follows a link that
+       was never written for its list. A free that has not yet written the
+       head lets the merge relink an entry already reused.
+     - serious
+     - A merge starts only when no walk of the flow is active, and no walk
+       starts on a flow that merges.
+     - Bench run starting a replay (with stalls) or a free walk 0 to 3 cycles
+       before the flow's merge. Protocol model.
+   * - R6
+     - The enqueue's link write goes to the old tail's bank, which was chosen
+       long before. With enqueue first at the banks, free loses about one
+       cycle in eight and retransmit about one in four, and the peak run comes
+       to about 5,000 to 5,900 cycles against 4,128.
+     - serious
+     - Writes are posted into a write buffer at each macro and drain in idle
+       cycles, with buffered rows forwarded to reads. Free and retransmit each
+       keep several walks and issue one whose macros are free. Descriptors
+       return through an in-order completion queue, and small elastic buffers
+       sit before the ports.
+     - Crossbar model at 6, 8 and 10 banks. Bench run peak, with grant and
+       lost-grant counts.
+   * - R7
+     - Head rows held no PSN, so an ACK had to read up to four head
+       descriptors to find the covered entry. At 0.35 ACKs a cycle that is
+       about 1.4 reads a cycle for one request slot.
+     - serious
+     - Each head field carries the low four PSN bits of its entry, and the PSN
+       table records the PSN up to which the flow is freed. The walker goes
+       straight to the right list and reads one descriptor per freed entry.
+     - Bench run workload, which fails if the ACK stream falls 16 transfers
+       behind.
+   * - R8
+     - With the AHB address phase registered, ``ahb_hreadyout`` for the data
+       phase is set before the transfer is seen. It either ends reads with
+       unread data and cannot give ERROR, or puts a wait state on IDLE.
+     - serious
+     - The address phase is decoded straight into the registered
+       ``ahb_hreadyout`` and ``ahb_hresp``, which leaves 1,155 ps after the
+       input budget. ``ahb_hwdata`` stays registered.
+     - Bench run with AHB protocol assertions on IDLE, back-to-back reads and
+       accesses during core reset and threading.
+   * - R9
+     - After a core reset the first enqueue reads a stale tail that is now on a
+       free list. A recorded PSN reset to zero frees a flow that starts at
+       0x9A3F10 too early or never, depending on the half of the PSN space.
+     - serious
+     - Threading also clears every head, tail and failover row. An enqueue
+       that finds all four lists of its flow empty sets the recorded PSN to its
+       own PSN minus one.
+     - Bench run after each reset, alone and in mid-traffic, with flows
+       starting at 0x000000, 0x7FFFFF, 0x800000, 0xC00000 and 0xFFFFFE and
+       ACKed one PSN at a time.
+   * - R10
+     - Sixteen entries a flow on the failed plane and sixteen on its target
+       fill all 2,048 entries of 8 banks and leave none for line-rate traffic.
+       Even spraying needs about 4,096, more than 10 banks hold.
+     - serious
+     - The relink state is 16 a flow on the failed plane and 4 on each
+       survivor (1,792) plus about 90 in flight, which requires at least 8
+       banks. The capacity limit under even spraying is stated.
+     - Bench run workload checks the state at plane-down and that
+       ``enq_ready`` never drops for a full buffer.
+   * - R11
+     - The kit's macro models OR a write into the old word. Linking B (0x100)
+       behind A, whose free-list link word was 0x001, stores 0x101, and a
+       recycled descriptor reads back old OR new.
+     - serious
+     - Our own models of all three macros overwrite the word and return the
+       old word on a same-row read and write.
+     - Bench run linking across banks and recycling an entry with the
+       complement of its old descriptor.
+   * - R12
+     - Removing only M8, M9, V7 and V8 from the kit leaves V9 and via
+       definitions such as VIA9Pad that name a removed layer.
+     - serious
+     - Remove M8, M9, V7, V8 and V9 and every via and via rule that names
+       them, and nothing else.
+     - Flow reads the derived LEF without layer errors, and the GDS has zero
+       shapes on M8, M9 and V7 to V9.
+   * - R13
+     - The relink estimate of about 1,600 cycles ignored that one requester
+       makes one link access a cycle.
+     - minor
+     - The budget is restated from request slots, about 3,300 accesses and
+       3,850 cycles with merges overlapped.
+     - Bench run workload, relink figure and relink grant counts.
+   * - R14
+     - A 10% derate understates the typical-only SRAM views at SS, where a
+       218 ps read is near 310 ps.
+     - minor
+     - A 40% derate on the SRAMs, early and late, held as a limit. Figures
+       that depend on the SRAMs are marked as estimates.
+     - Sign-off timing of the SRAM read and write paths at the slow corner.
+   * - R15
+     - A request for (200, 1) some 200 cycles after plane 1 went down, long
+       before flow 200 merges, got an empty beat while the list held 16
+       entries.
+     - minor
+     - A request is answered from the list as it stands. Requests for lists
+       under merge wait.
+     - Bench run requesting such a list before and after its merge.
+   * - R16
+     - The write bus was counted as 100 wires, without the two 12-bit
+       addresses.
+     - minor
+     - Each requester drives 124 wires toward the banks, and the band's track
+       budget counts them.
+     - Global routing with zero overflow in the band.
+
+Second review
+-------------
+
+The revised plan was reviewed again in the same way. The five cases below
+are fixed in the plan and stay open until their tests pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 33 21 8
+
+   * - No.
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - 2-1
+     - The flow is freed up to 0x000214. Plane 0's head holds 0x000215 and
+       plane 3's head holds 0x000225, and both head fields show 5. The walker
+       can take plane 3 and free 0x000225 before it is acknowledged. A merge
+       that orders two heads by their low bits can err the same way.
+     - The walker checks the full PSN in the head's descriptor before it
+       frees, and on a mismatch tries the next plane whose head bits match.
+       Relink reads both head descriptors before its first comparison.
+     - Bench run with one flow's heads 16 PSNs apart. Protocol model.
+     - open
+   * - 2-2
+     - A flow gets an ACK every few cycles during a relink and always has a
+       free walk running, so its merge is refused each time and the relink
+       never ends.
+     - Once a merge waits for a flow, no new walk of that flow starts. Its ACK
+       items park until the merge is done.
+     - Bench run workload variant with one flow ACKed without pause through
+       the relink. Protocol model.
+     - open
+   * - 2-3
+     - An enqueue's link write to entry A is still buffered when A is freed
+       and spilled to its bank's free list. If the spill's write takes another
+       path, the older link word lands last and the free list points into a
+       live list.
+     - All writes of one macro go through one in-order write buffer, and reads
+       take the youngest buffered word.
+     - Bench run freeing and spilling an entry within a few cycles of its link
+       write. Protocol model.
+     - open
+   * - 2-4
+     - The replay's last read has returned but its beats wait behind
+       ``retx_ready``. The flow no longer shows busy, so a free walk releases
+       the entries, and their handles leave before the beats that carry them.
+     - A retransmit walk stays busy until its ``retx_last`` beat is accepted
+       at the port.
+     - Bench run holding ``retx_ready`` low after the last read while an ACK
+       covers the list.
+     - open
+   * - 2-5
+     - A fabric reset arrives while a bank write request crosses to the core.
+       The reset clears the held address and data, the core samples them
+       changed and writes the wrong row.
+     - The crossing's hold registers are not reset, and no new request starts
+       until the old handshake has finished.
+     - Bench run asserting the fabric reset in each cycle of a register write
+       crossing and checking the banks.
+     - open

@@ -1,0 +1,458 @@
+Kurume-RBM plan
+===============
+
+Kurume-RBM (``rbm``) is the retransmit buffer manager on the transmit path of
+our multi-plane RDMA NIC. The NIC has two of them, one for each 800 Gb/s port,
+and each port sprays its packets over four 200 Gb/s network planes. The block
+keeps every descriptor that has been sent and not yet acknowledged, so that it
+can be sent again, and it tells the payload buffer when a payload may be
+released. It is one flat level in ASAP7 on a seven-layer metal stack (M1 to
+M7), with about 48,000 cells and 21 SRAM macros, and it runs at 900 MHz.
+
+This page is the plan that the RTL, the testbench and the layout are built
+from. The contracts between units are in the Kurume-RBM microarchitecture, and
+what is seen at the ports and registers is in the Kurume-RBM interface
+specification.
+
+Function
+--------
+
+Every packet belongs to one of 256 flows and is sent on one of four planes. We
+keep one linked list for each flow and plane, in PSN order, so 1,024 lists in
+all. The block has three traffic ports, the plane-down inputs and a register
+port:
+
+* The enqueue port takes a 64-bit descriptor with its flow and plane and
+  appends it to that list. The descriptor carries the PSN in bits 23:0 and the
+  payload handle in bits 39:24. The upper bits are stored and never read.
+* The ACK port takes a flow and a 24-bit PSN. The ACK is cumulative, so every
+  entry of the flow up to and including that PSN is freed, whichever plane it
+  is on, and its payload handle leaves on the free port.
+* The retransmit port takes a flow and plane and replays that list from its
+  head, one descriptor a beat, with the last beat marked.
+* The plane-down inputs report a failed plane. The relink engine then moves
+  that plane's entries of each flow into one surviving list of the flow, in
+  PSN order, while traffic goes on.
+* The AHB-Lite slave on the fabric clock gives status, counters and debug
+  access to the banks.
+
+A short example shows the normal path. Flow 12 sends PSN 0x000105 on plane 2.
+Enqueue takes a free entry from the allocator, say 0x3A7 (bank 3, row 0xA7),
+and reads the tail of list (12, 2) in the table pipeline. The tail is 0x1F0,
+so the table sets the tail to 0x3A7 and enqueue writes the descriptor into
+row 0xA7 of descriptor bank 3 and the link word {0x3A7, 0x0105} into row 0xF0
+of link bank 1. Later an ACK for flow 12 with PSN 0x000108 arrives. The PSN
+table says that the flow is freed up to 0x000104, so the free walker looks for
+PSN 0x000105. The head fields carry the low four PSN bits, and the head of
+plane 2 shows 5, so the walker reads that head's descriptor and link word,
+checks the full PSN, sends handle bits 39:24 out, moves the head to the
+successor and goes on with 0x000106 until 0x000108 is freed.
+
+Storage
+-------
+
+Descriptors live in ``NUM_BANKS`` banks, planned at 8. A bank is one
+descriptor macro and one link macro that share a row address. An entry is a
+12-bit pointer (bank in bits 11:8, row in bits 7:0), so 8 banks give 2,048
+entries. The link word of an entry describes its successor in the list, with
+the successor's pointer and the low 16 bits of its PSN. Linking a new tail is
+then a single write to the old tail's link word, and a walk knows the next
+PSN before it reads the next entry. A free entry's link word holds the next
+free entry of its bank, which threads the free list through the link macro.
+
+=================  ======================  =====  ==========================================
+memory             macro                   count  content
+=================  ======================  =====  ==========================================
+descriptor bank    ``fakeram_256x64``      8      the descriptor of each entry
+link bank          ``fakeram7_256x32``     8      successor pointer and its PSN bits 15:0,
+                                                  or the next free entry
+head table         ``fakeregfile_128x64``  2      per flow and plane: head pointer and
+                                                  the head's PSN bits 3:0
+tail table         ``fakeregfile_128x64``  2      per flow and plane: tail pointer and valid
+PSN table          ``fakeregfile_128x64``  1      per flow: PSN freed up to, failover state
+=================  ======================  =====  ==========================================
+
+A head or tail row holds the four planes of one flow, 16 bits each, and flow
+bit 0 picks one of the two macros. The PSN table holds two flows a row and is
+written with its bit mask. The exact row formats and the rules for a
+same-row read and write are in the Kurume-RBM microarchitecture, section
+"Entries and memories". We use our own models of the three macros, because
+the kit's single-port models OR a new word into the old one.
+
+Link comparisons use 16 PSN bits. They are exact while the unacknowledged
+PSNs of one flow span less than 2^15, which always holds here because the
+buffer has at most 2,560 entries (10 banks) and a flow's PSNs are sent in
+sequence.
+
+Units and pipeline
+------------------
+
+==================  ===========================================================
+unit                job
+==================  ===========================================================
+``rbm_enqueue``     takes an entry, updates the list's tail, posts the
+                    descriptor write and the old tail's link write
+``rbm_alloc``       a four-entry free FIFO for each bank, refilled from and
+                    spilled to the threaded free lists
+``rbm_ack``         queues ACKs as (flow, PSN) items
+``rbm_free``        walks a flow from its freed-up-to PSN to the ACK's PSN,
+                    up to four walks at once
+``rbm_retx``        replays up to eight lists at once and puts the beats back
+                    in list order
+``rbm_relink``      merges a down plane's lists into the surviving ones
+``rbm_table``       head, tail and PSN tables with a three-stage
+                    read-modify-write pipeline and same-flow forwarding
+``rbm_xbar``        five requesters to 16 bank macros, with a write buffer at
+                    each macro
+``rbm_regs``        AHB-Lite slave and the handshake crossing to the core
+==================  ===========================================================
+
+Two structures set the pace of the design. The crossbar takes a request that
+was registered at its requester, arbitrates it at the macro in the next cycle
+and registers the read data back at the requester one cycle later. A pointer
+hop therefore costs three cycles, so free, retransmit and relink each keep
+several walks in flight and issue whichever one has a free macro. All writes
+go through a four-word write buffer at their macro, in the order in which the
+crossbar accepts them, and drain in cycles that no read uses. The table
+pipeline reads a flow's rows in stage 1, forwards into them every write that
+lands from the read cycle on in stage 2, and writes them in stage 3. Walks
+that span several hops are ordered by three busy bits for each flow, which
+are read and set in stage 2. The Kurume-RBM microarchitecture gives each
+table operation and crossbar signal.
+
+Relink
+------
+
+When plane *p* goes down, enqueues for *p* go at once to the flow's target
+plane (``target_plane()`` in the package, which spreads the flows over the
+survivors). The engine probes every flow's head and tail rows and merges
+each list on *p* into the target list of its flow. Entries are not copied.
+Their link words are rewritten in PSN order, and enqueues that arrive for
+either list during the merge are kept on a side chain that is spliced on at
+the end.
+
+Capacity. The goal is a failed plane holding 1,024 entries over 64 flows,
+with enqueue and ACK each at 0.35 a cycle. With even spraying those 64 flows
+would hold about 4,096 entries, more than even 10 banks give (2,560). The
+workload we plan for therefore has 16 entries a flow on the failed plane and
+4 on each of the three survivors:
+
+===========================================  =======
+entries                                      count
+===========================================  =======
+64 flows x 16 on the failed plane            1,024
+64 flows x 3 x 4 on the surviving planes     768
+192 other flows, 0.35 a cycle x 256 cycles   about 90
+total                                        about 1,880
+===========================================  =======
+
+Seven banks hold 1,792 entries and eight hold 2,048, so ``NUM_BANKS`` must be
+at least 8, and 8 leaves about 170 entries (8%) for the allocator's FIFOs and
+for bursts. Under even spraying, 8 banks can hold at most about
+(2,048 - 90) / 4, or about 490 entries, on one plane, which is why the
+interface specification states the relink figure for the skewed state.
+
+Budget. The relink requester makes one bank access a cycle. A merge of a
+16-entry list into a 4-entry list reads the 20 link words and the two head
+descriptors (for their full PSNs) and writes at most one link word for each
+merged entry plus the splice. That is about 42 accesses, and we budget 52 a
+flow to cover accesses that must be repeated after a refused table operation.
+Sixty-four flows then need about 3,300 accesses. Line-rate traffic takes
+priority at the banks and costs about one relink slot in ten, and a single
+merge waits three cycles for each hop, so at least three merges must be in
+flight to issue every cycle. The head probe of 256 flows overlaps the
+merges except for its first few hundred cycles.
+
+=============================================  ============
+step                                           cycles
+=============================================  ============
+merge accesses, 64 x 52                        3,330
+slots lost to line-rate traffic (10%)          370
+probe time not overlapped                      about 150
+total                                          about 3,850
+limit                                          8,192
+=============================================  ============
+
+This leaves a factor of about 2.1. The ``RELINK_CYCLES`` register counts from
+the synchronized plane-down to the last list written, and the workload bench
+run prints the figure.
+
+Throughput
+----------
+
+Every traffic port can move one transfer a cycle. At the crossbar, the peak
+load is one enqueue (a descriptor write and a link write), one freed entry
+(a descriptor and link read) and one retransmit hop (a descriptor and link
+read) a cycle, with the allocator's refills and spills on the link macros.
+Spread over 8 banks, a descriptor macro sees about 3/8 of a cycle's use and a
+link macro about 5/8, so the walkers usually find a free macro among their
+candidates. A single list replays at one beat every three cycles, so the
+retransmit engine runs up to eight walks to reach one beat a cycle. Its
+in-order completion queue has ``NUM_BANKS`` slots, with pointers that carry a
+wrap bit so that a non-power-of-two bank count also works.
+
+The peak bench run starts three streams at once and runs until each port has
+moved 4,096 transfers (12,288 in all). At one transfer a port a cycle that is
+4,096 cycles. We allow 32 more for the pipeline, whose longest port latency
+is the ACK to its first freed handle (about 10 cycles), so the bound is
+4,128 cycles. A retransmit request gives its first descriptor 6 cycles after
+it is accepted, against a limit of 7.
+
+Open point. The table pipeline takes one operation a cycle. The peak run
+needs one ``TOP_ENQ`` a cycle, two operations (start and end) for each ACK
+walk, which is 0.5 a cycle at one ACK every fourth cycle, and one
+``TOP_RETX_START`` for each replayed list. That is about 1.6 operations a
+cycle, so with one a cycle the run needs at least 4,096 + 2 x 1,024, or
+6,144 cycles. The workload run needs 0.35 + 2 x 0.35 = 1.05 a cycle before relink
+adds its own. The table must therefore accept about two operations a cycle.
+Since flow bit 0 already splits the head and tail tables over two macros, one
+pipeline lane for each flow parity is the natural fix, with the single PSN
+macro shared between the lanes (one read and one masked write a cycle). This
+changes the table contract and must be settled before the table RTL.
+
+Clocks and resets
+-----------------
+
+``core_clk`` (1,111 ps) runs the whole data path. ``fabric_clk`` (2,222 ps)
+runs the AHB slave and its registers. The two are asynchronous. Control goes
+to the core and status comes back through a request and acknowledge
+handshake whose data is held stable while the request is up, and only the
+request and acknowledge bits pass two-stage synchronizers. The hold registers
+on each side are not reset, and a side starts no new request until the
+previous handshake has completed both phases. A fabric reset in the middle of
+a core register write then cannot hand the core a changed row.
+
+Both reset pins are asynchronous and active low. Each passes a two-stage
+synchronizer in its own domain, and every flop resets synchronously, because
+no ASAP7 scan flop has an asynchronous reset. A reset must stay low for at
+least 8 cycles of its own domain's clock: two cycles to pass the
+synchronizer, one edge for every flop to see it, and the rest as margin for a
+reset net that timing may need to pipeline.
+
+=================  ===============  =============================================
+reset              minimum length   effect
+=================  ===============  =============================================
+``core_rst_n``     8 core cycles    clears every list, table, queue and counter,
+                   (8,888 ps)       then threads the free lists (256 cycles, all
+                                    banks at once) and clears the 128 rows of
+                                    each table macro in the same time
+``fabric_rst_n``   8 fabric cycles  clears the AHB slave and the fabric side of
+                   (17,776 ps)      the crossing, the core runs on
+=================  ===============  =============================================
+
+After a core reset the ports accept nothing for about 260 cycles (threading
+plus a few pipeline cycles). In that time ``enq_ready``, ``ack_ready`` and
+``retx_req_ready`` stay low, and an AHB access to core state ends with an
+error response. A reset of one domain alone leaves the other running.
+
+Test
+----
+
+Scan is full, with eight chains. Seven are in the core domain and one
+(``scan_in[7]`` to ``scan_out[7]``) in the fabric domain, so no chain
+crosses clocks and no lockup latch is needed. The chains are stitched after
+placement. At about 10,000 core flops a core chain is about 1,400 flops long,
+or 14 us of shift at 100 MHz. Every clock gate is an ``ICGx1_ASAP7_75t_R``
+with ``scan_en`` on its test enable, so all gated clocks run while shifting.
+
+=========  ==========================  ====================================
+mode       clocks                      held values
+=========  ==========================  ====================================
+``func``   1,111 ps and 2,222 ps       ``test_mode`` = 0, ``scan_en`` = 0
+``shift``  both at 10,000 ps           ``test_mode`` = 1, ``scan_en`` = 1
+=========  ==========================  ====================================
+
+Floorplan
+---------
+
+Outline. The macros are taken from their abstracts:
+
+==========================  ===============  =====  ===========
+macro                       size (um)        count  area (um2)
+==========================  ===============  =====  ===========
+``fakeram_256x64``          16.72 x 42.0     8      5,618
+``fakeram7_256x32``         8.36 x 42.0      8      2,809
+``fakeregfile_128x64``      8.36 x 33.6      5      1,404
+total                                               9,831
+==========================  ===============  =====  ===========
+
+For the logic we count about 10,000 scan flops at 0.36 um2 and about 38,000
+other cells at an average of 0.065 um2, or about 6,100 um2. At 55%
+utilization the core needs (9,831 + 6,100) / 0.55, about 29,000 um2. A 3:2
+outline of that area is 208 x 139 um, which we round to 210 x 140 um
+(29,400 um2, 54%). The floorplan script snaps it to the row and site grid,
+and the first synthesis replaces the logic estimate with its own figure.
+
+Banks. The eight banks stand in two rows of four, one row against the south
+edge and one against the north edge. The macro pins are all on the west edge
+on M4, with read data at the bottom and address and control at the top. In
+each bank the descriptor macro is mirrored so that its pins face the link
+macro's pins across a 10 um channel, and neighbouring banks abut back to
+back. A bank is 16.72 + 10 + 8.36 = 35.08 um wide and a row is 140.3 um, so
+the rows are centred with 34.8 um to spare at each side. The north row is
+also flipped top to bottom, so that in both rows the address and control pins
+sit at the end of the channel nearest the band.
+
+=====================  ================  ========================================
+region                 size (um)         content
+=====================  ================  ========================================
+west column            34.8 x 140        enqueue, retransmit, their port
+                                         registers, registers and synchronizers
+                                         in the north-west corner
+east column            34.8 x 140        ACK, free, their port registers
+south bank row         140.3 x 42        banks 0 to 3
+north bank row         140.3 x 42        banks 4 to 7
+central band           140.3 x 56        crossbar, table pipeline, relink,
+                                         allocator, table macros
+bank channels          10 x 42, eight    routing only, soft placement blockage
+=====================  ================  ========================================
+
+Tables. The two head macros and the two tail macros stand in one row at the
+west end of the band, near enqueue and retransmit, vertically centred. The
+head pair faces a shared channel, and so does the tail pair, so the cluster
+is 4 x 8.36 + 2 x 10 = 53.4 um wide. The forwarding compare, pick and mux of
+each table is placed in its pair's channel and just east of the cluster,
+because it is the longest path in the design. The PSN macro stands at the
+east end of the band, mirrored so that its pins face the east column. Since
+the PSN table is written with its bit mask, its own compare and mux sit
+beside it, and only registered signals cross the band between the two
+clusters.
+
+Every macro gets a 2 um halo. The crossbar's ports at each bank (arbiter and
+the two write buffers) are placed in the band at the mouth of the bank's
+channel, so that the request and read paths enter the channel directly.
+
+Band routing. Each requester drives 124 wires toward the banks (64 + 32 data
+bits, four strobes and two 12-bit addresses), and the four reading
+requesters get 96 bits back. In the middle of the band all five pass, which
+is 5 x 124 + 4 x 96 = 1,004 wires along the band. The band's 56 um gives
+about 1,160 M4 tracks and 870 M6 tracks, and M6 also runs over both bank rows
+because the macros block only M1 to M4. That is about 3,100 horizontal tracks
+less the M6 straps, so the buses take about a third of them. They drop into
+the channels on M5 and M7, where a 10 um channel has about 640 vertical
+tracks on M3, M5 and M7 against the 214 signal pins of its two macros.
+
+Pins. The port registers sit by their pins.
+
+=======  ==========================================  ======  ========================
+edge     ports                                       count   layers and position
+=======  ==========================================  ======  ========================
+west     ``enq_*``, ``retx_*``                       166     M4 and M6, enqueue in the
+                                                             north half, retransmit in
+                                                             the south half
+east     ``ack_*``, ``free_*``                       52      M4 and M6, centred on the
+                                                             band
+north    ``ahb_*``, ``plane_down``                   90      M5, over the west column
+south    clocks, resets, ``test_mode``,              22      M5, ``core_clk`` in a
+         ``scan_en``, ``scan_in``, ``scan_out``              middle bank channel, the
+                                                             rest under the columns
+=======  ==========================================  ======  ========================
+
+``core_clk`` enters through the channel of bank 1 so that the root of its
+tree starts in the middle of the band. ``fabric_clk`` enters under the west
+column and runs north to the registers.
+
+Power grid
+----------
+
+The grid is a mesh on the seven-layer stack:
+
+=======  ==========  =========  ==========  ========================================
+layer    direction   width      pair pitch  use
+=======  ==========  =========  ==========  ========================================
+M1, M2   along rows  0.018 um   0.54 um     standard cell rails
+M5       vertical    0.12 um    5.4 um      reaches the rails and the macros' M4
+                                            supply pins
+M6       horizontal  0.288 um   10.8 um     joins M5 to M7
+M7       vertical    0.544 um   21.6 um     block supply pins, joined by the top
+                                            level
+=======  ==========  =========  ==========  ========================================
+
+The pitches come from the 3% IR budget, which at 0.63 V is about 19 mV for
+each rail. The SRAMs are loaded as if each were accessed every cycle: 3.0 mW
+for each 256x64 macro and 1.8 mW for each 256x32 and each 128x64 macro, 47.4
+mW in all. We estimate the logic at about 20 mW, so the block draws about
+107 mA. The densest load is a descriptor macro, 4.8 mA over 702 um2, or
+6.8 uA/um2. With sources on the M7 straps, a rough sum of the drops in that
+area gives:
+
+==============================================  ==========
+path                                            drop (mV)
+==============================================  ==========
+V6 stack, M7 to M6                              0.8
+M6 between M7 straps (21.6 um)                  5.6
+V5, M6 to M5                                    1.6
+M5 between M6 straps (10.8 um)                  2.1
+V4 into the macro pins                          0.5
+total                                           10.6 of 19
+==============================================  ==========
+
+In the logic the density is lower and the rails and via stacks add less than
+1 mV, so the SRAM rows set the grid. The straps take about 7% of the tracks
+on M5, M6 and M7 and leave the rest to the buses. These figures are estimates
+until the IR check runs on the routed block. Because the design is flat, the
+whole 3% belongs to this level.
+
+Seven-layer technology. The set-up script derives it from the kit at build
+time. It removes the layers M8, M9, V7, V8 and V9, and every via and via rule
+that names any of them (VIA78, VIA89, VIA9Pad, M8_M7, M9_M8 and Pad_M9), and
+changes nothing else, so the kit's DRC and LVS decks still apply. The router
+uses M1 to M7 only, and the GDS must have no shape on M8, M9, V7, V8 or V9.
+Parasitic settings for V7 and V8 are left out with them.
+
+Timing
+------
+
+The slow corner is SS, 0.63 V, 100 C, with 5% OCV. Hold is also checked at
+the fast corner with 8 ps uncertainty. A core path has (1,111 - 33) / 1.05,
+about 1,027 ps, before the capture flop's setup, so about 1,020 ps. The SRAM
+views are typical only, and the kit's cells are about 1.43 times slower at SS
+than at TT, so the macros get a 40% derate, early and late. Every figure that
+depends on an SRAM is an estimate.
+
+====================================  ==========  ==========================
+path                                  estimate    against
+====================================  ==========  ==========================
+SRAM read (218 ps derated to 305)     about 500   1,020, with the read mux
+plus read mux and 150 um back                     and wire
+request over 150 um, arbitration      about 400   1,020
+and SRAM setup (50 derated to 70)
+grant back to the requester           about 500   1,020
+table read, forwarding and update     about 700   1,020, the longest path
+====================================  ==========  ==========================
+
+The table path is the SRAM read, the forwarded row mux (the flow compare and
+youngest pick are ready earlier from flops) and the operation's update
+logic. It is placed beside the table macros for that reason.
+
+Port budgets leave the following for the logic between pin and register:
+
+=========  ==============  ==============  ====================================
+ports      delay outside   uncertainty     left inside, before derate
+=========  ==============  ==============  ====================================
+west       390 ps          33 ps           688 ps
+east       555 ps          33 ps           523 ps
+AHB        1,000 ps        67 ps           1,155 ps
+=========  ==============  ==============  ====================================
+
+The AHB address phase is decoded straight into the registered
+``ahb_hreadyout`` and ``ahb_hresp``, and those 1,155 ps are enough for it.
+``plane_down`` is asynchronous and synchronized inside. Outputs see 4 fF, the
+east ones 8 fF because they cross the die, and every input is driven by a
+``BUFx2_ASAP7_75t_R``. The crossing data is bounded to one core period and
+has no hold check, since it is held for the two synchronizer cycles.
+
+Flops are LVT. SLVT is used only where a path needs it and stays under 25% of
+the instances. The design is one flat level, so the check of timing across
+a hierarchy does not apply to it.
+
+Verification
+------------
+
+The list protocol is model-checked before the table and walker RTL, and the
+testbench is written from the interface specification. Two bench runs give
+the goals: the workload run, which reaches the relink state above, takes a
+plane down and prints the relink figure (limit 8,192 cycles), and the peak
+run, which prints the peak figure (limit 4,128 cycles). Both also print
+grant and lost-grant counts for each requester. The design review lists the
+case that each other run must cover.
