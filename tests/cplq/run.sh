@@ -1,0 +1,27 @@
+#!/bin/sh
+# Completion queue test at every allowed bank count. CPLQ_RTL names another
+# copy of the RTL to test.
+set -e
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+rtl=${CPLQ_RTL:-$root/rtl/rbm_cplq.sv}
+work=${CPLQ_WORK:-$root/build/rtl_walkers/cplq}
+status=0
+for depth in 6 7 8 9 10; do
+  dir=$work/depth$depth
+  mkdir -p "$dir"
+  verilator --binary --timing -Wno-fatal -O1 --Mdir "$dir" -GDEPTH=$depth \
+    --top-module tb_cplq "$rtl" "$here/tb_cplq.sv" -o tb > "$dir/build.log" 2>&1 || {
+    echo "FAIL cplq DEPTH=$depth: build, see $dir/build.log"
+    status=1
+    continue
+  }
+  "$dir/tb" +verilator+seed+$depth > "$dir/run.log" 2>&1 || true
+  if grep -q "^PASS" "$dir/run.log"; then
+    grep "^PASS" "$dir/run.log"
+  else
+    grep -m 5 "ERROR\|FAIL" "$dir/run.log" || echo "FAIL cplq DEPTH=$depth: no result"
+    status=1
+  fi
+done
+exit $status
