@@ -150,6 +150,20 @@ module rbm_relink
   assign finish = running && (scan_flow[FLOW_W] == 1'b1) && (probes_out == '0)
                   && (queue_count == '0) && all_idle;
 
+  // A plane that goes down during a relink is counted from its own first
+  // cycle down, so each waiting plane keeps an age until its relink starts.
+  logic [31:0] down_age [NUM_PLANES];
+
+  always_ff @(posedge clk) begin
+    for (int plane = 0; plane < NUM_PLANES; plane++) begin
+      if (rst || !new_down[plane]) begin
+        down_age[plane] <= '0;
+      end else if (down_age[plane] != '1) begin
+        down_age[plane] <= down_age[plane] + 32'd1;
+      end
+    end
+  end
+
   // Plane state and cycle count
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -161,7 +175,7 @@ module rbm_relink
       wrote <= 1'b0;
       relink_cycles <= '0;
     end else begin
-      if (running) begin
+      if (running && elapsed != '1) begin
         elapsed <= elapsed + 32'd1;
       end
       if (!running) begin
@@ -171,7 +185,11 @@ module rbm_relink
         running <= 1'b1;
         relink_down <= keep_down | (NUM_PLANES'(1) << new_plane);
         source <= new_plane;
-        elapsed <= 32'd1;
+        if (down_age[new_plane] != '1) begin
+          elapsed <= down_age[new_plane] + 32'd1;
+        end else begin
+          elapsed <= '1;
+        end
         wrote <= 1'b0;
       end
       if (any_written) begin

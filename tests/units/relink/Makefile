@@ -1,0 +1,26 @@
+# Relink engine unit test: lint, build and run in Verilator
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
+BUILD := $(ROOT)/build/rtl_relink
+RTL := $(ROOT)/rtl
+HERE := $(ROOT)/tests/units/relink
+SOURCES := $(RTL)/rbm_pkg.sv $(RTL)/rbm_relink_slot.sv $(RTL)/rbm_relink.sv
+BENCH := $(HERE)/tb_relink.sv
+SEEDS := 1 2 3 4
+
+.PHONY: all lint sim
+
+all: lint sim
+
+lint:
+	verilator --lint-only -Wall --top-module rbm_relink $(HERE)/lint.vlt $(SOURCES)
+
+$(BUILD)/sim/Vtb_relink: $(SOURCES) $(BENCH)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tb_relink \
+	  -Mdir $(BUILD)/sim -o Vtb_relink $(SOURCES) $(BENCH)
+
+sim: $(BUILD)/sim/Vtb_relink
+	for seed in $(SEEDS); do \
+	  $(BUILD)/sim/Vtb_relink +verilator+seed+$$seed > $(BUILD)/sim_$$seed.log || { tail -20 $(BUILD)/sim_$$seed.log; exit 1; }; \
+	  grep -q "^PASS" $(BUILD)/sim_$$seed.log || { tail -20 $(BUILD)/sim_$$seed.log; exit 1; }; \
+	  grep -H "workload: relink_cycles\|^PASS" $(BUILD)/sim_$$seed.log; \
+	done
