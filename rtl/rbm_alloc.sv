@@ -1,4 +1,13 @@
 // Entry allocator and maintenance port
+//
+// Every bank keeps a free FIFO of four entries in flops and a free list
+// threaded through its link macro, whose head and length are in flops. After
+// reset the crossbar threads all rows of every bank at once, and the FIFOs
+// start with rows 0 to 3. Entries leave one a cycle toward enqueue, rotating
+// over the banks, and come back one a cycle from free. A FIFO running low is
+// refilled by a link read of its list head, and an entry that finds its FIFO
+// full is pushed onto the list by a link write. The same requester carries
+// the register accesses to the banks.
 module rbm_alloc
   import rbm_pkg::*;
 #(
@@ -49,6 +58,12 @@ module rbm_alloc
   input  logic [LINK_W-1:0] rsp_link_rdata
 );
 
+  localparam int DEPTH = 4;
+  localparam int REFILL_LEVEL = 2;
+  localparam int LIST_W = ROW_W + 1;
+  localparam int TOTAL = NUM_BANKS * BANK_ROWS;
+
+  // Threading
   always_ff @(posedge clk) begin
     if (rst) begin
       thread_valid <= 1'b1;
@@ -56,26 +71,222 @@ module rbm_alloc
       alloc_ready <= 1'b0;
     end else if (thread_valid) begin
       thread_row <= thread_row + 8'd1;
-      thread_valid <= thread_row != 8'd255;
-      alloc_ready <= thread_row == 8'd255;
+      thread_valid <= thread_row != '1;
+      alloc_ready <= thread_row == '1;
     end
   end
 
-  assign alloc_valid = 1'b0;
-  assign alloc_entry = '0;
-  assign alloc_count = '0;
-  assign ret_ready = 1'b0;
-  assign mem_req_ready = 1'b0;
-  assign mem_rsp_valid = 1'b0;
-  assign mem_rsp_rdata = '0;
-  assign req_valid = 1'b0;
-  assign req_desc_en = 1'b0;
-  assign req_desc_we = 1'b0;
-  assign req_desc_ptr = '0;
-  assign req_desc_wdata = '0;
-  assign req_link_en = 1'b0;
-  assign req_link_we = 1'b0;
-  assign req_link_ptr = '0;
-  assign req_link_wdata = '0;
+  // Bank state
+  logic [NUM_BANKS-1:0][DEPTH-1:0][ROW_W-1:0] fifo_row;
+  logic [NUM_BANKS-1:0][2:0] fifo_count;
+  logic [NUM_BANKS-1:0][1:0] fifo_head;
+  logic [NUM_BANKS-1:0][ROW_W-1:0] list_head;
+  logic [NUM_BANKS-1:0][LIST_W-1:0] list_count;
+  logic [NUM_BANKS-1:0] refill_pending;
+
+  // Hand-out: first bank after the last one used that has an entry
+  logic [BANK_W-1:0] last_bank;
+  logic [BANK_W-1:0] out_bank;
+  logic out_found;
+
+  always_comb begin
+    logic [BANK_W-1:0] bank;
+    out_found = 1'b0;
+    out_bank = '0;
+    bank = last_bank;
+    for (int i = 0; i < NUM_BANKS; i++) begin
+      bank = (bank == BANK_W'(NUM_BANKS - 1)) ? '0 : bank + 1'b1;
+      if (!out_found && fifo_count[bank] != '0) begin
+        out_found = 1'b1;
+        out_bank = bank;
+      end
+    end
+  end
+
+  assign alloc_valid = alloc_ready && out_found;
+  assign alloc_entry = {out_bank, fifo_row[out_bank][fifo_head[out_bank]]};
+
+  // Returns: into the FIFO when it has room, else onto the list
+  logic refill_done;
+  logic answer_mem;
+  logic answer_refill;
+  logic answer_link;
+  logic [BANK_W-1:0] answer_bank;
+  logic [BANK_W-1:0] ret_bank;
+  logic [NUM_BANKS-1:0] pop;
+  logic [NUM_BANKS-1:0] room;
+  logic ret_to_fifo;
+  logic ret_spill;
+  logic request_free;
+
+  assign ret_bank = ptr_bank(ret_entry);
+  assign request_free = !req_valid || req_gnt;
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      pop[b] = alloc_take && alloc_valid && out_bank == BANK_W'(b);
+      room[b] = 3'(fifo_count[b]) + 3'(refill_pending[b]) - 3'(pop[b]) < 3'(DEPTH);
+    end
+  end
+
+  // A refill answer takes the FIFO's write slot in its cycle
+  logic ret_room;
+  logic ret_refill_pending;
+
+  always_comb begin
+    ret_room = 1'b0;
+    ret_refill_pending = 1'b0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (ret_bank == BANK_W'(b)) begin
+        ret_room = room[b];
+        ret_refill_pending = refill_pending[b];
+      end
+    end
+  end
+
+  assign ret_to_fifo = ret_valid && alloc_ready && ret_room
+                       && !(refill_done && answer_bank == ret_bank);
+  assign ret_spill = ret_valid && alloc_ready && !ret_room && !refill_done && request_free
+                     && !mem_req_valid && !ret_refill_pending;
+  assign ret_ready = ret_to_fifo || ret_spill;
+
+  // Refill pick: lowest bank that runs low
+  logic refill_found;
+  logic [BANK_W-1:0] refill_bank;
+  logic refill_start;
+
+  always_comb begin
+    refill_found = 1'b0;
+    refill_bank = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (!refill_found && !refill_pending[b] && list_count[b] != '0
+          && fifo_count[b] <= 3'(REFILL_LEVEL)) begin
+        refill_found = 1'b1;
+        refill_bank = BANK_W'(b);
+      end
+    end
+  end
+
+  assign mem_req_ready = alloc_ready && request_free && mem_req_valid;
+  assign refill_start = alloc_ready && request_free && !mem_req_valid && !ret_spill && refill_found;
+
+  // Request register
+  logic req_refill;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      req_valid <= 1'b0;
+      req_desc_en <= 1'b0;
+      req_desc_we <= 1'b0;
+      req_desc_ptr <= '0;
+      req_desc_wdata <= '0;
+      req_link_en <= 1'b0;
+      req_link_we <= 1'b0;
+      req_link_ptr <= '0;
+      req_link_wdata <= '0;
+      req_refill <= 1'b0;
+    end else if (request_free) begin
+      req_refill <= refill_start;
+      req_valid <= mem_req_ready || ret_spill || refill_start;
+      req_desc_en <= mem_req_ready && !mem_req_link;
+      req_desc_we <= mem_req_write;
+      req_desc_ptr <= mem_req_ptr;
+      req_desc_wdata <= mem_req_wdata;
+      req_link_en <= (mem_req_ready && mem_req_link) || ret_spill || refill_start;
+      if (mem_req_ready) begin
+        req_link_we <= mem_req_write;
+        req_link_ptr <= mem_req_ptr;
+        req_link_wdata <= mem_req_wdata[LINK_W-1:0];
+      end else if (ret_spill) begin
+        req_link_we <= 1'b1;
+        req_link_ptr <= ret_entry;
+        req_link_wdata <= (list_count[ret_bank] == '0) ? {1'b1, 31'd0} : LINK_W'({ret_bank, list_head[ret_bank]});
+      end else begin
+        req_link_we <= 1'b0;
+        req_link_ptr <= {refill_bank, list_head[refill_bank]};
+        req_link_wdata <= '0;
+      end
+    end
+  end
+
+  // Answers: a register read or a refill, one cycle after the grant
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      answer_mem <= 1'b0;
+      answer_refill <= 1'b0;
+      answer_link <= 1'b0;
+      answer_bank <= '0;
+    end else begin
+      answer_mem <= req_valid && req_gnt && !req_refill
+                    && ((req_desc_en && !req_desc_we) || (req_link_en && !req_link_we));
+      answer_refill <= req_valid && req_gnt && req_refill;
+      answer_link <= req_link_en;
+      answer_bank <= ptr_bank(req_link_ptr);
+    end
+  end
+
+  assign mem_rsp_valid = answer_mem && rsp_valid;
+  assign mem_rsp_rdata = answer_link ? DESC_W'(rsp_link_rdata) : rsp_desc_rdata;
+  assign refill_done = answer_refill && rsp_valid;
+
+  // Bank state updates
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_bank <= BANK_W'(NUM_BANKS - 1);
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        for (int s = 0; s < DEPTH; s++) begin
+          fifo_row[b][s] <= ROW_W'(s);
+        end
+        fifo_count[b] <= 3'(DEPTH);
+        fifo_head[b] <= '0;
+        list_head[b] <= ROW_W'(DEPTH);
+        list_count[b] <= LIST_W'(BANK_ROWS - DEPTH);
+        refill_pending[b] <= 1'b0;
+      end
+    end else begin
+      if (alloc_take && alloc_valid) begin
+        last_bank <= out_bank;
+      end
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        logic push;
+        logic [ROW_W-1:0] push_row;
+        push = 1'b0;
+        push_row = '0;
+        if (refill_done && answer_bank == BANK_W'(b)) begin
+          push = 1'b1;
+          push_row = list_head[b];
+          list_head[b] <= rsp_link_rdata[ROW_W-1:0];
+          list_count[b] <= list_count[b] - 1'b1;
+          refill_pending[b] <= 1'b0;
+        end else if (ret_to_fifo && ret_bank == BANK_W'(b)) begin
+          push = 1'b1;
+          push_row = ptr_row(ret_entry);
+        end
+        if (ret_spill && ret_bank == BANK_W'(b)) begin
+          list_head[b] <= ptr_row(ret_entry);
+          list_count[b] <= list_count[b] + 1'b1;
+        end
+        if (refill_start && refill_bank == BANK_W'(b)) begin
+          refill_pending[b] <= 1'b1;
+        end
+        if (push) begin
+          fifo_row[b][fifo_head[b] + fifo_count[b][1:0]] <= push_row;
+        end
+        if (pop[b]) begin
+          fifo_head[b] <= fifo_head[b] + 2'd1;
+        end
+        fifo_count[b] <= fifo_count[b] + 3'(push) - 3'(pop[b]);
+      end
+    end
+  end
+
+  // Free count, registered
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      alloc_count <= PTR_W'(TOTAL);
+    end else begin
+      alloc_count <= alloc_count + PTR_W'(ret_valid && ret_ready) - PTR_W'(alloc_take && alloc_valid);
+    end
+  end
 
 endmodule

@@ -1,4 +1,10 @@
 // Enqueue unit
+//
+// An accepted descriptor waits in a four-entry queue until it gets an entry
+// from the allocator and its TOP_ENQ goes to the table, with a down plane
+// remapped to its target. It then waits in an eight-entry post queue for the
+// table's answer, and leaves as one crossbar write: the descriptor into the
+// new entry and, when the list had a tail, the old tail's link word.
 module rbm_enqueue
   import rbm_pkg::*;
 (
@@ -42,27 +48,235 @@ module rbm_enqueue
   input  logic req_gnt
 );
 
-  always_ff @(posedge clk) begin
+  localparam int ITEM_W = DESC_W + FLOW_W + PLANE_W;
+  localparam int IN_DEPTH = 4;
+  localparam int POST_DEPTH = 8;
+
+  // Port register
+  logic port_take;
+  logic port_clk;
+  logic [ITEM_W-1:0] port_item;
+
+  assign port_take = enq_valid && enq_ready;
+
+  rbm_icg u_port_icg (
+    .clk(clk),
+    .enable(port_take || rst),
+    .test_enable(test_enable),
+    .gated_clk(port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
     if (rst) begin
-      enq_ready <= 1'b0;
-      enq_accepted <= 1'b0;
+      port_item <= '0;
     end else begin
-      enq_ready <= 1'b0;
-      enq_accepted <= enq_valid && enq_ready;
+      port_item <= {enq_desc, enq_flow, enq_plane};
     end
   end
 
-  assign alloc_take = 1'b0;
-  assign enq_tbl_valid = 1'b0;
-  assign enq_tbl_req = '0;
-  assign req_valid = 1'b0;
-  assign req_desc_en = 1'b0;
-  assign req_desc_we = 1'b0;
-  assign req_desc_ptr = '0;
-  assign req_desc_wdata = '0;
-  assign req_link_en = 1'b0;
-  assign req_link_we = 1'b0;
-  assign req_link_ptr = '0;
-  assign req_link_wdata = '0;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      enq_accepted <= 1'b0;
+    end else begin
+      enq_accepted <= port_take;
+    end
+  end
+
+  // Input queue
+  logic [IN_DEPTH-1:0][ITEM_W-1:0] in_item;
+  logic [1:0] in_head;
+  logic [2:0] in_count;
+  logic in_pop;
+  logic [2:0] in_count_next;
+
+  assign in_count_next = in_count + 3'(enq_accepted) - 3'(in_pop);
+
+  for (genvar slot = 0; slot < IN_DEPTH; slot++) begin : g_in
+    logic load;
+    logic slot_clk;
+    logic [ITEM_W-1:0] item_q;
+
+    assign load = enq_accepted && (in_head + in_count[1:0] == 2'(slot));
+
+    rbm_icg u_icg (
+      .clk(clk),
+      .enable(load || rst),
+      .test_enable(test_enable),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (rst) begin
+        item_q <= '0;
+      end else begin
+        item_q <= port_item;
+      end
+    end
+
+    assign in_item[slot] = item_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_head <= '0;
+      in_count <= '0;
+    end else begin
+      in_head <= in_head + 2'(in_pop);
+      in_count <= in_count_next;
+    end
+  end
+
+  // Ready: room for what is in flight, and an entry for each descriptor
+  // that holds none yet; this cycle's returns are left out
+  logic [PTR_W:0] entries_left;
+  logic [PTR_W:0] entries_needed;
+
+  assign entries_left = {1'b0, alloc_count} - (PTR_W+1)'(alloc_take);
+  assign entries_needed = (PTR_W+1)'(in_count_next) + (PTR_W+1)'(port_take);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      enq_ready <= 1'b0;
+    end else begin
+      enq_ready <= core_ready
+                   && (in_count_next + 3'(port_take) <= 3'(IN_DEPTH - 1))
+                   && (entries_left > entries_needed);
+    end
+  end
+
+  // Table request
+  logic [DESC_W-1:0] head_desc;
+  logic [FLOW_W-1:0] head_flow;
+  logic [PLANE_W-1:0] head_plane;
+  logic [PLANE_W-1:0] list_plane;
+  logic tbl_free;
+  logic [3:0] post_count;
+  logic issue;
+
+  assign {head_desc, head_flow, head_plane} = in_item[in_head];
+  assign list_plane = relink_down[head_plane] ? target_plane(head_flow, relink_down, head_plane) : head_plane;
+  assign tbl_free = !enq_tbl_valid || enq_tbl_ready;
+  assign issue = tbl_free && in_count != '0 && alloc_valid && post_count < 4'(POST_DEPTH);
+  assign in_pop = issue;
+  assign alloc_take = issue;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      enq_tbl_valid <= 1'b0;
+      enq_tbl_req <= '0;
+    end else if (tbl_free) begin
+      enq_tbl_valid <= issue;
+      if (issue) begin
+        enq_tbl_req <= '0;
+        enq_tbl_req.op <= TOP_ENQ;
+        enq_tbl_req.flow <= head_flow;
+        enq_tbl_req.plane <= list_plane;
+        enq_tbl_req.target <= list_plane;
+        enq_tbl_req.entry <= alloc_entry;
+        enq_tbl_req.psn <= head_desc[PSN_W-1:0];
+      end
+    end
+  end
+
+  // Post queue: descriptors waiting for their answer and their write
+  logic [POST_DEPTH-1:0][DESC_W-1:0] post_desc;
+  logic [POST_DEPTH-1:0][PTR_W-1:0] post_entry;
+  logic [POST_DEPTH-1:0] post_answered;
+  logic [POST_DEPTH-1:0] post_linked;
+  logic [POST_DEPTH-1:0][PTR_W-1:0] post_old_tail;
+  logic [2:0] post_head;
+  logic [2:0] post_answer;
+  logic [2:0] post_tail;
+  logic post_pop;
+  logic post_direct;
+  logic req_free;
+  logic send_linked;
+  ptr_t send_old_tail;
+
+  assign post_tail = post_head + post_count[2:0];
+  assign req_free = !req_valid || req_gnt;
+
+  // The head's answer can go straight to the crossbar in its own cycle
+  assign post_direct = enq_tbl_rsp_valid && post_answer == post_head;
+  assign post_pop = req_free && post_count != '0 && (post_answered[post_head] || post_direct);
+  assign send_linked = post_answered[post_head] ? post_linked[post_head] : enq_tbl_rsp.linked;
+  assign send_old_tail = post_answered[post_head] ? post_old_tail[post_head] : enq_tbl_rsp.old_tail;
+
+  for (genvar slot = 0; slot < POST_DEPTH; slot++) begin : g_post
+    logic load;
+    logic slot_clk;
+    logic [DESC_W-1:0] desc_q;
+    logic [PTR_W-1:0] entry_q;
+
+    assign load = issue && post_tail == 3'(slot);
+
+    rbm_icg u_icg (
+      .clk(clk),
+      .enable(load || rst),
+      .test_enable(test_enable),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (rst) begin
+        desc_q <= '0;
+        entry_q <= '0;
+      end else begin
+        desc_q <= head_desc;
+        entry_q <= alloc_entry;
+      end
+    end
+
+    assign post_desc[slot] = desc_q;
+    assign post_entry[slot] = entry_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      post_head <= '0;
+      post_answer <= '0;
+      post_count <= '0;
+      post_answered <= '0;
+      post_linked <= '0;
+      post_old_tail <= '0;
+    end else begin
+      post_head <= post_head + 3'(post_pop);
+      post_count <= post_count + 4'(issue) - 4'(post_pop);
+      if (enq_tbl_rsp_valid) begin
+        post_answer <= post_answer + 3'd1;
+        post_answered[post_answer] <= !(post_direct && post_pop);
+        post_linked[post_answer] <= enq_tbl_rsp.linked;
+        post_old_tail[post_answer] <= enq_tbl_rsp.old_tail;
+      end
+      if (post_pop && !post_direct) begin
+        post_answered[post_head] <= 1'b0;
+      end
+    end
+  end
+
+  // Crossbar write
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      req_valid <= 1'b0;
+      req_desc_en <= 1'b0;
+      req_desc_we <= 1'b0;
+      req_desc_ptr <= '0;
+      req_desc_wdata <= '0;
+      req_link_en <= 1'b0;
+      req_link_we <= 1'b0;
+      req_link_ptr <= '0;
+      req_link_wdata <= '0;
+    end else if (req_free) begin
+      req_valid <= post_pop;
+      req_desc_en <= post_pop;
+      req_desc_we <= 1'b1;
+      req_desc_ptr <= post_entry[post_head];
+      req_desc_wdata <= post_desc[post_head];
+      req_link_en <= post_pop && send_linked;
+      req_link_we <= 1'b1;
+      req_link_ptr <= send_old_tail;
+      req_link_wdata <= LINK_W'({post_desc[post_head][LINK_PSN_W-1:0], post_entry[post_head]});
+    end
+  end
 
 endmodule
