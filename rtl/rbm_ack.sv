@@ -1,7 +1,9 @@
 // ACK intake and item queue toward rbm_free
 module rbm_ack
   import rbm_pkg::*;
-(
+#(
+  parameter int DEPTH = 4
+) (
   input  logic              clk,
   input  logic              rst,
   input  logic              core_ready,
@@ -19,9 +21,43 @@ module rbm_ack
   output psn_t              item_psn
 );
 
-  assign ack_ready = 1'b0;
-  assign item_valid = 1'b0;
-  assign item_flow = '0;
-  assign item_psn = '0;
+  localparam int INDEX_W = $clog2(DEPTH);
+
+  logic [FLOW_W-1:0] queue_flow [DEPTH];
+  psn_t queue_psn [DEPTH];
+  logic [INDEX_W:0] count;
+  logic [INDEX_W-1:0] wr;
+  logic [INDEX_W-1:0] rd;
+  logic push;
+  logic pop;
+
+  assign ack_ready = core_ready && (count != (INDEX_W + 1)'(DEPTH));
+  assign push = ack_valid && ack_ready;
+  assign item_valid = count != '0;
+  assign item_flow = queue_flow[rd];
+  assign item_psn = queue_psn[rd];
+  assign pop = item_valid && item_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count <= '0;
+      wr <= '0;
+      rd <= '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        queue_flow[i] <= '0;
+        queue_psn[i] <= '0;
+      end
+    end else begin
+      if (push) begin
+        queue_flow[wr] <= ack_flow;
+        queue_psn[wr] <= ack_psn;
+        wr <= wr + 1'b1;
+      end
+      if (pop) begin
+        rd <= rd + 1'b1;
+      end
+      count <= count + (INDEX_W + 1)'(push) - (INDEX_W + 1)'(pop);
+    end
+  end
 
 endmodule

@@ -1,4 +1,11 @@
 // Retransmit engine
+//
+// Each request takes one of eight walk slots, which starts its walk with
+// TOP_RETX_START and tries again after a short wait while the table refuses
+// it. A walk reads one entry per hop, from the head to the tail that the start
+// returned, and the walks take turns so that one read can issue every cycle.
+// Descriptors come back through the completion queue in issue order, and a
+// walk gives up walk_busy only when its last beat has left at the port.
 module rbm_retx
   import rbm_pkg::*;
 #(
@@ -56,26 +63,433 @@ module rbm_retx
   output logic                  retx_count
 );
 
-  assign retx_req_ready = 1'b0;
-  assign retx_valid = 1'b0;
-  assign retx_desc = '0;
-  assign retx_flow = '0;
-  assign retx_plane = '0;
-  assign retx_last = 1'b0;
-  assign retx_empty = 1'b0;
-  assign retx_tbl_valid = 1'b0;
-  assign retx_tbl_req = '0;
-  assign retx_done_valid = 1'b0;
-  assign retx_done_flow = '0;
-  assign req_valid = 1'b0;
-  assign req_desc_en = 1'b0;
+  localparam int SLOTS = 8;
+  localparam int SLOT_W = 3;
+  localparam int TAG_W = $clog2(NUM_BANKS);
+  localparam int META_W = SLOT_W + FLOW_W + PLANE_W + 2;
+  localparam int BEAT_W = META_W + DESC_W;
+  localparam int BACKOFF_CYCLES = 7;
+
+  typedef enum logic [2:0] {
+    S_IDLE,
+    S_PEND,
+    S_WAIT,
+    S_HOLD,
+    S_READY,
+    S_HOP,
+    S_EMPTY,
+    S_DRAIN
+  } slot_state_t;
+
+  typedef struct packed {
+    logic [SLOT_W-1:0] slot;
+    logic [FLOW_W-1:0] flow;
+    logic [PLANE_W-1:0] plane;
+    logic last;
+    logic empty;
+  } beat_meta_t;
+
+  // Walk slots
+  slot_state_t state [SLOTS];
+  logic [FLOW_W-1:0] slot_flow [SLOTS];
+  logic [PLANE_W-1:0] slot_plane [SLOTS];
+  ptr_t slot_cur [SLOTS];
+  ptr_t slot_stop [SLOTS];
+  logic [2:0] slot_wait [SLOTS];
+
+  logic [SLOTS-1:0] idle_mask;
+  logic [SLOTS-1:0] pend_mask;
+  logic [SLOTS-1:0] ready_mask;
+  logic [SLOTS-1:0] empty_mask;
+  logic [SLOTS-1:0] clash_mask;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      idle_mask[s] = state[s] == S_IDLE;
+      pend_mask[s] = state[s] == S_PEND;
+      ready_mask[s] = state[s] == S_READY;
+      empty_mask[s] = state[s] == S_EMPTY;
+      clash_mask[s] = 1'b0;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (ptr_bank(slot_cur[s]) == BANK_W'(b) && free_next_bank[b]) begin
+          clash_mask[s] = 1'b1;
+        end
+      end
+    end
+  end
+
+  function automatic logic [SLOT_W-1:0] first_set(input logic [SLOTS-1:0] mask);
+    logic [SLOT_W-1:0] result;
+    result = '0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (mask[s]) begin
+        result = SLOT_W'(s);
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [SLOT_W-1:0] next_set(input logic [SLOTS-1:0] mask,
+                                                 input logic [SLOT_W-1:0] start);
+    logic [SLOT_W-1:0] result;
+    logic found;
+    logic [SLOT_W-1:0] index;
+    result = '0;
+    found = 1'b0;
+    for (int k = 0; k < SLOTS; k++) begin
+      index = start + SLOT_W'(k);
+      if (!found && mask[index]) begin
+        result = index;
+        found = 1'b1;
+      end
+    end
+    return result;
+  endfunction
+
+  // Request intake
+  logic in_fire;
+  logic [SLOT_W-1:0] in_slot;
+
+  assign retx_req_ready = core_ready && (idle_mask != '0);
+  assign in_fire = retx_req_valid && retx_req_ready;
+  assign in_slot = first_set(idle_mask);
+
+  // Start operations. A new request goes straight to the table when nothing
+  // waits in the operation register, which saves a cycle on the first beat.
+  logic op_valid;
+  logic [SLOT_W-1:0] op_slot;
+  logic [FLOW_W-1:0] op_flow;
+  logic [PLANE_W-1:0] op_plane;
+  logic op_direct;
+  logic [SLOT_W-1:0] op_pick;
+  logic [SLOT_W-1:0] tbl_slot;
+  logic tbl_fire;
+
+  assign op_direct = !op_valid && in_fire;
+  assign op_pick = first_set(pend_mask);
+  assign retx_tbl_valid = op_valid || op_direct;
+  assign tbl_fire = retx_tbl_valid && retx_tbl_ready;
+  assign tbl_slot = op_valid ? op_slot : in_slot;
+
+  always_comb begin
+    retx_tbl_req = '0;
+    retx_tbl_req.op = TOP_RETX_START;
+    retx_tbl_req.flow = op_valid ? op_flow : retx_req_flow;
+    retx_tbl_req.plane = op_valid ? op_plane : retx_req_plane;
+  end
+
+  // Slots of the operations in the table, answered in order
+  logic [SLOT_W-1:0] id_fifo [4];
+  logic [1:0] id_wr;
+  logic [1:0] id_rd;
+  logic [SLOT_W-1:0] rsp_slot;
+
+  assign rsp_slot = id_fifo[id_rd];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      id_wr <= '0;
+      id_rd <= '0;
+      for (int i = 0; i < 4; i++) begin
+        id_fifo[i] <= '0;
+      end
+    end else begin
+      if (tbl_fire) begin
+        id_fifo[id_wr] <= tbl_slot;
+        id_wr <= id_wr + 2'd1;
+      end
+      if (retx_tbl_rsp_valid) begin
+        id_rd <= id_rd + 2'd1;
+      end
+    end
+  end
+
+  // Start answer
+  logic [FIELD_W-1:0] rsp_head;
+  logic [FIELD_W-1:0] rsp_tail;
+  logic rsp_list;
+  logic rsp_walk;
+  logic [PLANE_W-1:0] rsp_plane;
+
+  assign rsp_plane = slot_plane[rsp_slot];
+  assign rsp_head = retx_tbl_rsp.head_row[rsp_plane * FIELD_W +: FIELD_W];
+  assign rsp_tail = retx_tbl_rsp.tail_row[rsp_plane * FIELD_W +: FIELD_W];
+  assign rsp_list = retx_tbl_rsp_valid && !retx_tbl_rsp.refused;
+  assign rsp_walk = rsp_list && rsp_tail[TAIL_VALID_BIT];
+
+  // Read issue. The walk that the start answer opens goes first, for the
+  // latency of the first beat. Other walks take turns and avoid the bank that
+  // free uses in the same cycle.
+  logic load_ok;
+  logic cq_alloc_ready;
+  logic [TAG_W-1:0] cq_alloc_tag;
+  logic [SLOTS-1:0] choice_mask;
+  logic [SLOT_W-1:0] turn;
+  logic [SLOT_W-1:0] pick;
+  logic issue;
+  logic issue_from_rsp;
+  logic [SLOT_W-1:0] issue_slot;
+  ptr_t issue_ptr;
+  logic issue_last;
+  logic empty_issue;
+  logic [SLOT_W-1:0] empty_slot;
+
+  assign load_ok = !req_valid || req_gnt;
+  assign choice_mask = ((ready_mask & ~clash_mask) != '0) ? (ready_mask & ~clash_mask) : ready_mask;
+  assign pick = next_set(choice_mask, turn);
+  assign issue_from_rsp = rsp_walk;
+  assign issue = load_ok && cq_alloc_ready && (issue_from_rsp || ready_mask != '0);
+  assign issue_slot = issue_from_rsp ? rsp_slot : pick;
+  assign issue_ptr = issue_from_rsp ? rsp_head[PTR_W-1:0] : slot_cur[pick];
+  assign issue_last = issue_from_rsp ? (rsp_head[PTR_W-1:0] == rsp_tail[PTR_W-1:0]) : (slot_cur[pick] == slot_stop[pick]);
+
+  // An empty list takes a completion slot with no read behind it, in a cycle
+  // with no read issue.
+  assign empty_slot = first_set(empty_mask);
+  assign empty_issue = !issue && cq_alloc_ready && (empty_mask != '0);
+
+  // Request register
+  logic [TAG_W-1:0] req_tag;
+  logic [SLOT_W-1:0] req_slot;
+  logic req_last;
+  logic read_valid;
+  logic [TAG_W-1:0] read_tag;
+  logic [SLOT_W-1:0] read_slot;
+  logic read_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      req_valid <= 1'b0;
+      req_desc_ptr <= '0;
+      req_tag <= '0;
+      req_slot <= '0;
+      req_last <= 1'b0;
+      read_valid <= 1'b0;
+      read_tag <= '0;
+      read_slot <= '0;
+      read_last <= 1'b0;
+      turn <= '0;
+    end else begin
+      if (load_ok) begin
+        req_valid <= issue;
+        if (issue) begin
+          req_desc_ptr <= issue_ptr;
+          req_tag <= cq_alloc_tag;
+          req_slot <= issue_slot;
+          req_last <= issue_last;
+        end
+      end
+      if (issue && !issue_from_rsp) begin
+        turn <= pick + SLOT_W'(1);
+      end
+      read_valid <= req_valid && req_gnt;
+      read_tag <= req_tag;
+      read_slot <= req_slot;
+      read_last <= req_last;
+    end
+  end
+
+  assign req_desc_en = 1'b1;
   assign req_desc_we = 1'b0;
-  assign req_desc_ptr = '0;
   assign req_desc_wdata = '0;
-  assign req_link_en = 1'b0;
+  assign req_link_en = !req_last;
   assign req_link_we = 1'b0;
-  assign req_link_ptr = '0;
+  assign req_link_ptr = req_desc_ptr;
   assign req_link_wdata = '0;
-  assign retx_count = 1'b0;
+
+  // Completion queue
+  beat_meta_t cq_alloc_meta;
+  logic cq_retire_valid;
+  logic cq_retire_ready;
+  beat_meta_t cq_retire_meta;
+  logic [DESC_W-1:0] cq_retire_data;
+  logic cq_complete_ready;
+
+  always_comb begin
+    cq_alloc_meta.slot = issue ? issue_slot : empty_slot;
+    cq_alloc_meta.flow = slot_flow[cq_alloc_meta.slot];
+    cq_alloc_meta.plane = slot_plane[cq_alloc_meta.slot];
+    cq_alloc_meta.last = issue ? issue_last : 1'b1;
+    cq_alloc_meta.empty = !issue;
+  end
+
+  rbm_cplq #(
+    .DEPTH(NUM_BANKS),
+    .META_W(META_W),
+    .DATA_W(DESC_W)
+  ) u_cplq (
+    .clk(clk),
+    .rst(rst),
+    .alloc_valid(issue || empty_issue),
+    .alloc_ready(cq_alloc_ready),
+    .alloc_tag(cq_alloc_tag),
+    .alloc_meta(cq_alloc_meta),
+    .alloc_done(!issue),
+    .complete_valid(read_valid && rsp_valid),
+    .complete_ready(cq_complete_ready),
+    .complete_tag(read_tag),
+    .complete_data(rsp_desc_rdata),
+    .retire_valid(cq_retire_valid),
+    .retire_ready(cq_retire_ready),
+    .retire_meta(cq_retire_meta),
+    .retire_data(cq_retire_data)
+  );
+
+  // Elastic buffer to the port. It passes the queue head straight through
+  // while it is empty, so it adds no cycle to the first beat.
+  logic [BEAT_W-1:0] eb_beat [2];
+  logic [1:0] eb_count;
+  logic eb_rd;
+  logic eb_wr;
+  logic eb_push;
+  logic eb_pop;
+  logic out_fire;
+  beat_meta_t out_meta;
+  logic [DESC_W-1:0] out_desc;
+
+  assign retx_valid = (eb_count != 2'd0) || cq_retire_valid;
+  assign {out_meta, out_desc} = (eb_count != 2'd0) ? eb_beat[eb_rd] : {cq_retire_meta, cq_retire_data};
+  assign out_fire = retx_valid && retx_ready;
+  assign cq_retire_ready = eb_count != 2'd2;
+  assign eb_push = cq_retire_valid && cq_retire_ready && !(eb_count == 2'd0 && retx_ready);
+  assign eb_pop = out_fire && (eb_count != 2'd0);
+
+  assign retx_desc = out_desc;
+  assign retx_flow = out_meta.flow;
+  assign retx_plane = out_meta.plane;
+  assign retx_last = out_meta.last;
+  assign retx_empty = out_meta.empty;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      eb_count <= '0;
+      eb_rd <= 1'b0;
+      eb_wr <= 1'b0;
+      eb_beat[0] <= '0;
+      eb_beat[1] <= '0;
+    end else begin
+      if (eb_push) begin
+        eb_beat[eb_wr] <= {cq_retire_meta, cq_retire_data};
+        eb_wr <= !eb_wr;
+      end
+      if (eb_pop) begin
+        eb_rd <= !eb_rd;
+      end
+      eb_count <= eb_count + 2'(eb_push) - 2'(eb_pop);
+    end
+  end
+
+  // Walk end and beat count
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      retx_done_valid <= 1'b0;
+      retx_done_flow <= '0;
+      retx_count <= 1'b0;
+    end else begin
+      retx_done_valid <= out_fire && out_meta.last;
+      retx_done_flow <= out_meta.flow;
+      retx_count <= out_fire;
+    end
+  end
+
+  // Operation register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      op_valid <= 1'b0;
+      op_slot <= '0;
+      op_flow <= '0;
+      op_plane <= '0;
+    end else begin
+      if (op_direct && !retx_tbl_ready) begin
+        op_valid <= 1'b1;
+        op_slot <= in_slot;
+        op_flow <= retx_req_flow;
+        op_plane <= retx_req_plane;
+      end else if ((!op_valid || retx_tbl_ready) && pend_mask != '0) begin
+        op_valid <= 1'b1;
+        op_slot <= op_pick;
+        op_flow <= slot_flow[op_pick];
+        op_plane <= slot_plane[op_pick];
+      end else if (retx_tbl_ready) begin
+        op_valid <= 1'b0;
+      end
+    end
+  end
+
+  logic op_load_pend;
+
+  assign op_load_pend = !(op_direct && !retx_tbl_ready) && (!op_valid || retx_tbl_ready) && (pend_mask != '0);
+
+  // Slot updates. At most one event reaches a slot in a cycle, except that
+  // a start answer and the read it issues land together.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        state[s] <= S_IDLE;
+        slot_flow[s] <= '0;
+        slot_plane[s] <= '0;
+        slot_cur[s] <= '0;
+        slot_stop[s] <= '0;
+        slot_wait[s] <= '0;
+      end
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        // backoff after a refusal
+        if (state[s] == S_HOLD) begin
+          slot_wait[s] <= slot_wait[s] - 3'd1;
+          if (slot_wait[s] == 3'd0) begin
+            state[s] <= S_PEND;
+          end
+        end
+
+        // new request
+        if (in_fire && in_slot == SLOT_W'(s)) begin
+          state[s] <= S_WAIT;
+          slot_flow[s] <= retx_req_flow;
+          slot_plane[s] <= retx_req_plane;
+        end
+
+        // start sent again
+        if (op_load_pend && op_pick == SLOT_W'(s)) begin
+          state[s] <= S_WAIT;
+        end
+
+        // start answer
+        if (retx_tbl_rsp_valid && rsp_slot == SLOT_W'(s)) begin
+          slot_cur[s] <= rsp_head[PTR_W-1:0];
+          slot_stop[s] <= rsp_tail[PTR_W-1:0];
+          if (retx_tbl_rsp.refused) begin
+            state[s] <= S_HOLD;
+            slot_wait[s] <= 3'(BACKOFF_CYCLES);
+          end else if (!rsp_tail[TAIL_VALID_BIT]) begin
+            state[s] <= S_EMPTY;
+          end else begin
+            state[s] <= S_READY;
+          end
+        end
+
+        // read issued
+        if (issue && issue_slot == SLOT_W'(s)) begin
+          state[s] <= issue_last ? S_DRAIN : S_HOP;
+        end
+
+        // link word back
+        if (read_valid && !read_last && read_slot == SLOT_W'(s)) begin
+          slot_cur[s] <= rsp_link_rdata[PTR_W-1:0];
+          state[s] <= S_READY;
+        end
+
+        // empty beat queued
+        if (empty_issue && empty_slot == SLOT_W'(s)) begin
+          state[s] <= S_DRAIN;
+        end
+
+        // last beat left
+        if (out_fire && out_meta.last && out_meta.slot == SLOT_W'(s)) begin
+          state[s] <= S_IDLE;
+        end
+      end
+    end
+  end
 
 endmodule
