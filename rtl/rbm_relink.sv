@@ -133,6 +133,17 @@ module rbm_relink
   logic slot_xb_held [NUM_SLOTS];
   logic slot_xb_rsp_valid [NUM_SLOTS];
 
+  // Crossbar port state
+  logic xb_free;
+  logic xb_pick_valid;
+  logic [SLOT_W-1:0] xb_pick;
+  logic [SLOT_W-1:0] xb_priority;
+  logic [SLOT_W-1:0] req_owner;
+  logic [1:0] req_tag;
+  logic [SLOT_W-1:0] rsp_owner;
+  logic [1:0] rsp_tag;
+  logic rsp_expected;
+
   logic all_idle;
   logic any_written;
   logic assign_any;
@@ -226,7 +237,7 @@ module rbm_relink
   logic tbl_pick_valid;
   logic [OWNER_W-1:0] tbl_pick;
   logic [OWNER_W-1:0] tbl_priority;
-  logic tbl_want [NUM_SLOTS+1];
+  logic tbl_want [2**OWNER_W];
 
   assign probe_want = running && settled && !scan_flow[FLOW_W]
                       && (32'(queue_count) + 32'(probes_out) < QUEUE_DEPTH);
@@ -236,6 +247,9 @@ module rbm_relink
       tbl_want[slot] = slot_tbl_valid[slot];
     end
     tbl_want[NUM_SLOTS] = probe_want;
+    for (int unused = NUM_SLOTS + 1; unused < 2**OWNER_W; unused++) begin
+      tbl_want[unused] = 1'b0;
+    end
   end
 
   always_comb begin
@@ -418,15 +432,6 @@ module rbm_relink
   end
 
   // Crossbar request register, round robin over the slots
-  logic xb_free;
-  logic xb_pick_valid;
-  logic [SLOT_W-1:0] xb_pick;
-  logic [SLOT_W-1:0] xb_priority;
-  logic [SLOT_W-1:0] req_owner;
-  logic [1:0] req_tag;
-  logic [SLOT_W-1:0] rsp_owner;
-  logic [1:0] rsp_tag;
-  logic rsp_expected;
 
   always_comb begin
     logic [SLOT_W:0] index;
