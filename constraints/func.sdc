@@ -1,0 +1,56 @@
+# Functional mode, in ps and fF
+
+# Clocks
+create_clock -name core_clk -period 1111 [get_ports core_clk]
+set_clock_uncertainty -setup 33 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+create_clock -name fabric_clk -period 2222 [get_ports fabric_clk]
+set_clock_uncertainty -setup 67 [get_clocks fabric_clk]
+set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
+
+# Scan is off in this mode: the chains and the clock gates' test enables are
+# held inactive.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/boundary.sdc
+source /opt/signoff/sdc.tcl
+
+# West edge: enqueue and retransmit on core_clk
+set west_inputs [get_ports {enq_valid enq_desc[*] enq_flow[*] enq_plane[*] retx_req_valid retx_req_flow[*] retx_req_plane[*] retx_ready}]
+set west_outputs [get_ports {enq_ready retx_req_ready retx_valid retx_desc[*] retx_flow[*] retx_plane[*] retx_last retx_empty}]
+set core_outside [at_mean_arrival core_clk]
+set_input_delay {*}$core_outside -max 390 $west_inputs
+set_input_delay {*}$core_outside -min 0 $west_inputs
+set_output_delay {*}$core_outside -max 390 $west_outputs
+set_output_delay {*}$core_outside -min 0 $west_outputs
+
+# East edge: ACK and payload free on core_clk
+set east_inputs [get_ports {ack_valid ack_flow[*] ack_psn[*] free_ready}]
+set east_outputs [get_ports {ack_ready free_valid free_handle[*]}]
+set_input_delay {*}$core_outside -max 555 $east_inputs
+set_input_delay {*}$core_outside -min 0 $east_inputs
+set_output_delay {*}$core_outside -max 555 $east_outputs
+set_output_delay {*}$core_outside -min 0 $east_outputs
+
+# North edge: AHB-Lite on fabric_clk
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set fabric_outside [at_mean_arrival fabric_clk]
+set_input_delay {*}$fabric_outside -max 1000 $ahb_inputs
+set_input_delay {*}$fabric_outside -min 0 $ahb_inputs
+set_output_delay {*}$fabric_outside -max 1000 $ahb_outputs
+set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
+
+# South edge: scan ports, idle in this mode but timed to their chain's clock
+set_input_delay {*}$core_outside -max 555 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay {*}$core_outside -max 555 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$fabric_outside -max 1111 [get_ports {scan_in[7]}]
+set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$fabric_outside -max 1111 [get_ports {scan_out[7]}]
+set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[7]}]
+
+source constraints/crossings.sdc

@@ -1,0 +1,48 @@
+# Scan shift mode, in ps and fF
+
+# Clocks
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 67 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+create_clock -name fabric_clk -period 10000 [get_ports fabric_clk]
+set_clock_uncertainty -setup 67 [get_clocks fabric_clk]
+set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
+
+# The chains shift and every clock gate is held open by its test enable.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/boundary.sdc
+source /opt/signoff/sdc.tcl
+
+# Scan ports: chains 0 to 6 shift on core_clk, chain 7 on fabric_clk
+set core_outside [at_mean_arrival core_clk]
+set fabric_outside [at_mean_arrival fabric_clk]
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_outside -max 3000 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max 3000 $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_input_delay {*}$fabric_outside -max 3000 [get_ports {scan_in[7]}]
+set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$fabric_outside -max 3000 [get_ports {scan_out[7]}]
+set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[7]}]
+
+# Functional ports keep the same 3000 ps budget, so that the port registers
+# are timed while they shift.
+set core_inputs [get_ports {enq_valid enq_desc[*] enq_flow[*] enq_plane[*] retx_req_valid retx_req_flow[*] retx_req_plane[*] retx_ready ack_valid ack_flow[*] ack_psn[*] free_ready}]
+set core_outputs [get_ports {enq_ready retx_req_ready retx_valid retx_desc[*] retx_flow[*] retx_plane[*] retx_last retx_empty ack_ready free_valid free_handle[*]}]
+set_input_delay {*}$core_outside -max 3000 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 3000 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set_input_delay {*}$fabric_outside -max 3000 $ahb_inputs
+set_input_delay {*}$fabric_outside -min 0 $ahb_inputs
+set_output_delay {*}$fabric_outside -max 3000 $ahb_outputs
+set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
+
+source constraints/crossings.sdc
