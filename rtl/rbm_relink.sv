@@ -11,7 +11,8 @@ module rbm_relink
   import rbm_pkg::*;
 #(
   parameter int NUM_SLOTS = 4,
-  parameter int SETTLE_CYCLES = 8
+  parameter int SETTLE_CYCLES = 8,
+  parameter int LINK_GUARD = 12
 ) (
   input  logic clk,
   input  logic rst,
@@ -395,7 +396,9 @@ module rbm_relink
 
   // Merge slots
   for (genvar slot = 0; slot < NUM_SLOTS; slot++) begin : g_slot
-    rbm_relink_slot u_slot (
+    rbm_relink_slot #(
+      .LINK_GUARD(LINK_GUARD)
+    ) u_slot (
       .clk(clk),
       .rst(rst),
       .assign_valid(slot_assign[slot]),

@@ -9,7 +9,9 @@
 // enqueues built meanwhile.
 module rbm_relink_slot
   import rbm_pkg::*;
-(
+#(
+  parameter int LINK_GUARD = 12
+) (
   input  logic clk,
   input  logic rst,
 
@@ -75,7 +77,11 @@ module rbm_relink_slot
   typedef logic [LINK_PSN_W-1:0] short_psn_t;
 
   phase_t phase;
-  logic [2:0] backoff;
+
+  // Hold before a retry, and before the first reads of a merge or a side
+  // chain. An enqueue posts its descriptor and old-tail link writes a few
+  // cycles after its table operation, and the reads must not overtake them.
+  logic [3:0] hold;
 
   // Merge state, index 0 is the source list and 1 the target list
   ptr_t current [2];
@@ -144,7 +150,7 @@ module rbm_relink_slot
     tbl_valid = 1'b0;
     tbl_op = TOP_RL_START;
     case (phase)
-      PH_START: tbl_valid = backoff == '0;
+      PH_START: tbl_valid = hold == '0;
       PH_END: begin
         tbl_valid = quiet;
         tbl_op = TOP_RL_END;
@@ -164,8 +170,8 @@ module rbm_relink_slot
   logic read_source;
   logic read_target;
 
-  assign read_source = (phase == PH_MERGE) && (want_desc[0] || want_link[0]);
-  assign read_target = (phase == PH_MERGE) && (want_desc[1] || want_link[1]);
+  assign read_source = (phase == PH_MERGE) && (hold == '0) && (want_desc[0] || want_link[0]);
+  assign read_target = (phase == PH_MERGE) && (hold == '0) && (want_desc[1] || want_link[1]);
 
   always_comb begin
     xb_valid = 1'b1;
@@ -189,7 +195,7 @@ module rbm_relink_slot
       xb_link_en = want_link[1];
       xb_link_ptr = current[1];
       xb_tag = TAG_TARGET;
-    end else if (phase == PH_SIDE_READ) begin
+    end else if (phase == PH_SIDE_READ && hold == '0) begin
       xb_desc_en = 1'b1;
       xb_desc_ptr = side_head;
       xb_tag = TAG_SIDE;
@@ -202,7 +208,7 @@ module rbm_relink_slot
   always_ff @(posedge clk) begin
     if (rst) begin
       phase <= PH_IDLE;
-      backoff <= '0;
+      hold <= '0;
       flow <= '0;
       target <= '0;
       last <= '0;
@@ -229,8 +235,8 @@ module rbm_relink_slot
         next_psn[side] <= '0;
       end
     end else begin
-      if (backoff != '0) begin
-        backoff <= backoff - 3'd1;
+      if (hold != '0) begin
+        hold <= hold - 4'd1;
       end
 
       // Assignment
@@ -256,9 +262,10 @@ module rbm_relink_slot
         have_last <= 1'b0;
         if (tbl_rsp.refused) begin
           phase <= PH_START;
-          backoff <= 3'd7;
+          hold <= 4'd7;
         end else if (source_valid && target_valid) begin
           phase <= PH_MERGE;
+          hold <= 4'(LINK_GUARD);
           current[0] <= source_head[PTR_W-1:0];
           current[1] <= target_head[PTR_W-1:0];
           tail[0] <= source_tail[PTR_W-1:0];
@@ -300,7 +307,7 @@ module rbm_relink_slot
           pend_link[1] <= want_link[1];
           want_desc[1] <= 1'b0;
           want_link[1] <= 1'b0;
-        end else if (phase == PH_SIDE_READ) begin
+        end else if (phase == PH_SIDE_READ && hold == '0) begin
           phase <= PH_SIDE_WAIT;
         end
       end
@@ -361,6 +368,7 @@ module rbm_relink_slot
         if (tbl_rsp.splice) begin
           side_head <= target_head[PTR_W-1:0];
           phase <= PH_SIDE_READ;
+          hold <= 4'(LINK_GUARD);
         end else begin
           phase <= PH_IDLE;
         end

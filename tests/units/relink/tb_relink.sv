@@ -48,6 +48,18 @@ module tb_relink;
   // Memories and flow tables
   logic [PSN_W-1:0] desc_psn [NUM_ENTRIES];
   logic [LINK_W-1:0] link_word [NUM_ENTRIES];
+  logic [LINK_W-1:0] link_true [NUM_ENTRIES];
+  int post_delay = 0;
+
+  // Enqueue writes posted late, as the enqueue unit's post queue may hold them
+  typedef struct {
+    int due;
+    logic is_link;
+    ptr_t entry;
+    logic [LINK_W-1:0] link;
+    logic [PSN_W-1:0] psn;
+  } post_t;
+  post_t posts [$];
   int entry_flow [NUM_ENTRIES];
   logic [FIELD_W-1:0] head_field [NUM_FLOWS][NUM_PLANES];
   logic [FIELD_W-1:0] tail_field [NUM_FLOWS][NUM_PLANES];
@@ -83,8 +95,9 @@ module tb_relink;
   task automatic clear_state();
     free_pool.delete();
     for (int entry = 0; entry < NUM_ENTRIES; entry++) begin
-      desc_psn[entry] = '0;
-      link_word[entry] = '0;
+      desc_psn[entry] = PSN_W'($urandom);
+      link_word[entry] = LINK_W'($urandom);
+      link_true[entry] = link_word[entry];
       entry_flow[entry] = -1;
       free_pool.push_back(entry);
     end
@@ -104,12 +117,14 @@ module tb_relink;
   // Table enqueue, with the link write made at once
   task automatic enqueue(input int flow, input int plane, input logic [PSN_W-1:0] psn);
     ptr_t entry;
+    int due;
     entry = take_entry();
-    desc_psn[entry] = psn;
     entry_flow[entry] = flow;
-    link_word[entry] = LINK_W'($urandom);
+    due = cycle + ((post_delay > 0) ? $urandom_range(1, post_delay) : 0);
+    posts.push_back('{due, 1'b0, entry, '0, psn});
     if (tail_field[flow][plane][TAIL_VALID_BIT]) begin
-      link_word[tail_field[flow][plane][PTR_W-1:0]] = LINK_W'({psn[15:0], entry});
+      link_true[tail_field[flow][plane][PTR_W-1:0]] = LINK_W'({psn[15:0], entry});
+      posts.push_back('{due, 1'b1, tail_field[flow][plane][PTR_W-1:0], LINK_W'({psn[15:0], entry}), '0});
     end else begin
       head_field[flow][plane] = {psn[3:0], entry};
     end
@@ -128,10 +143,15 @@ module tb_relink;
     forever begin
       entry_flow[entry] = -1;
       free_pool.push_back(entry_index(entry));
+      for (int index = posts.size() - 1; index >= 0; index--) begin
+        if (posts[index].entry == entry) begin
+          posts.delete(index);
+        end
+      end
       if (entry == tail_field[flow][plane][PTR_W-1:0] || steps > NUM_ENTRIES) begin
         break;
       end
-      entry = link_word[entry][PTR_W-1:0];
+      entry = link_true[entry][PTR_W-1:0];
       steps++;
     end
     tail_field[flow][plane] = '0;
@@ -287,6 +307,7 @@ module tb_relink;
             errors++;
           end
           link_word[req_link_ptr] <= req_link_wdata;
+          link_true[req_link_ptr] <= req_link_wdata;
         end else begin
           rsp_valid <= 1'b1;
           if (req_desc_en) begin
@@ -303,10 +324,28 @@ module tb_relink;
   end
 
   // Traffic: enqueues at the given rate and walks that hold flows busy
+  task automatic land_posts(input int now);
+    int index;
+    index = 0;
+    while (index < posts.size()) begin
+      if (posts[index].due <= now) begin
+        if (posts[index].is_link) begin
+          link_word[posts[index].entry] = posts[index].link;
+        end else begin
+          desc_psn[posts[index].entry] = posts[index].psn;
+        end
+        posts.delete(index);
+      end else begin
+        index++;
+      end
+    end
+  endtask
+
   always @(posedge clk) begin
     int flow;
     int plane;
     cycle <= cycle + 1;
+    land_posts(cycle);
     if (!rst) begin
       if ($urandom_range(999) < enqueue_percent * 10 && relink_down != '1 && free_pool.size() > 64) begin
         flow = $urandom_range(NUM_FLOWS - 1);
@@ -490,7 +529,7 @@ module tb_relink;
   task automatic reset_dut();
     rst = 1'b1;
     plane_down_sync = '0;
-    wait_cycles(4);
+    wait_cycles(12);
     clear_state();
     rst = 1'b0;
     wait_cycles(2);
@@ -553,6 +592,7 @@ module tb_relink;
     ready_percent = 70;
     grant_percent = 80;
     enqueue_percent = 35;
+    post_delay = 10;
     walk_percent = 30;
     empty_percent = 10;
     for (int flow = 0; flow < NUM_FLOWS; flow++) begin
@@ -567,7 +607,7 @@ module tb_relink;
     set_planes(4'b0100);
     wait_relink("traffic", 4'b0100, measured);
     enqueue_percent = 0;
-    wait_cycles(4);
+    wait_cycles(12);
     check_lists("traffic", 4'b0100);
     $display("traffic: relink_cycles %0d, %0d refusals, %0d splices, %0d side enqueues, %0d emptied, %0d empty merges",
              measured, refusals, splices, side_enqueues, emptied, empty_merges);
@@ -586,7 +626,7 @@ module tb_relink;
     set_planes(4'b1101);
     wait_relink("two planes", 4'b1101, measured);
     enqueue_percent = 0;
-    wait_cycles(4);
+    wait_cycles(12);
     if (relink_down != 4'b1101) begin
       $error("two planes: relink_down %b", relink_down);
       errors++;
@@ -635,7 +675,7 @@ module tb_relink;
     set_planes(4'b0010);
     wait_relink("workload", 4'b0010, measured);
     enqueue_percent = 0;
-    wait_cycles(4);
+    wait_cycles(12);
     check_lists("workload", 4'b0010);
     $display("workload: relink_cycles %0d, %0d grants, %0d lost, %0d refusals, %0d splices",
              measured, relink_grants, lost_grants, refusals, splices);
