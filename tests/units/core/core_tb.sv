@@ -1,0 +1,322 @@
+// Top-level check of the core path: reset and threading, enqueue into the
+// banks, words read back through MEM_CTRL, and list replay
+module core_tb;
+  import rbm_pkg::*;
+
+  logic core_clk = 1'b0;
+  logic fabric_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic fabric_rst_n = 1'b0;
+
+  always #555 core_clk = !core_clk;
+  always #1111 fabric_clk = !fabric_clk;
+
+  logic enq_valid = 1'b0;
+  logic enq_ready;
+  logic [63:0] enq_desc = '0;
+  logic [7:0] enq_flow = '0;
+  logic [1:0] enq_plane = '0;
+  logic retx_req_valid = 1'b0;
+  logic retx_req_ready;
+  logic [7:0] retx_req_flow = '0;
+  logic [1:0] retx_req_plane = '0;
+  logic retx_valid;
+  logic retx_ready = 1'b1;
+  logic [63:0] retx_desc;
+  logic [7:0] retx_flow;
+  logic [1:0] retx_plane;
+  logic retx_last;
+  logic retx_empty;
+  logic ack_valid = 1'b0;
+  logic ack_ready;
+  logic [7:0] ack_flow = '0;
+  logic [23:0] ack_psn = '0;
+  logic free_valid;
+  logic free_ready = 1'b1;
+  logic [15:0] free_handle;
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = '0;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = '0;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic [3:0] plane_down = '0;
+  logic [7:0] scan_out;
+
+  rbm dut (
+    .enq_valid(enq_valid),
+    .enq_ready(enq_ready),
+    .enq_desc(enq_desc),
+    .enq_flow(enq_flow),
+    .enq_plane(enq_plane),
+    .retx_req_valid(retx_req_valid),
+    .retx_req_ready(retx_req_ready),
+    .retx_req_flow(retx_req_flow),
+    .retx_req_plane(retx_req_plane),
+    .retx_valid(retx_valid),
+    .retx_ready(retx_ready),
+    .retx_desc(retx_desc),
+    .retx_flow(retx_flow),
+    .retx_plane(retx_plane),
+    .retx_last(retx_last),
+    .retx_empty(retx_empty),
+    .ack_valid(ack_valid),
+    .ack_ready(ack_ready),
+    .ack_flow(ack_flow),
+    .ack_psn(ack_psn),
+    .free_valid(free_valid),
+    .free_ready(free_ready),
+    .free_handle(free_handle),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hreadyout),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .plane_down(plane_down),
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .fabric_clk(fabric_clk),
+    .fabric_rst_n(fabric_rst_n),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(8'd0),
+    .scan_out(scan_out)
+  );
+
+  int errors = 0;
+
+  task automatic ahb(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
+                     output logic [31:0] rdata, output logic error);
+    @(negedge fabric_clk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'd2;
+    ahb_haddr = addr;
+    ahb_hwrite = write;
+    @(posedge fabric_clk);
+    @(negedge fabric_clk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'd0;
+    ahb_hwdata = wdata;
+    @(posedge fabric_clk);
+    while (!ahb_hreadyout) begin
+      @(posedge fabric_clk);
+    end
+    rdata = ahb_hrdata;
+    error = ahb_hresp;
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] value);
+    logic error;
+    ahb(1'b0, addr, 32'd0, value, error);
+    if (error) begin
+      $display("ERROR read of %h gave ERROR", addr);
+      errors++;
+    end
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] value);
+    logic [31:0] unused;
+    logic error;
+    ahb(1'b1, addr, value, unused, error);
+    if (error) begin
+      $display("ERROR write of %h gave ERROR", addr);
+      errors++;
+    end
+  endtask
+
+  task automatic mem_read(input logic [11:0] entry, input logic link, output logic [63:0] value);
+    logic [31:0] busy;
+    reg_write(12'h020, {15'd0, link, 4'd0, entry});
+    reg_write(12'h02C, 32'd1);
+    busy = 32'h8000_0000;
+    while (busy[31]) begin
+      reg_read(12'h02C, busy);
+    end
+    reg_read(12'h030, value[31:0]);
+    reg_read(12'h034, value[63:32]);
+  endtask
+
+  // Descriptors sent, in order
+  localparam int COUNT = 200;
+  logic [63:0] sent_desc [COUNT];
+  logic [7:0] sent_flow [COUNT];
+  logic [1:0] sent_plane [COUNT];
+  logic [23:0] next_psn [256];
+  int flows [4] = '{3, 4, 200, 201};
+
+  // Beats expected for each list, in order
+  logic [63:0] list_desc [256][4][$];
+  int beats = 0;
+
+  always @(posedge core_clk) begin
+    if (retx_valid && retx_ready) begin
+      beats++;
+      if (retx_empty) begin
+        if (list_desc[retx_flow][retx_plane].size() != 0) begin
+          $display("ERROR empty beat for list %0d/%0d", retx_flow, retx_plane);
+          errors++;
+        end
+      end else if (list_desc[retx_flow][retx_plane].size() == 0) begin
+        $display("ERROR unexpected beat for list %0d/%0d", retx_flow, retx_plane);
+        errors++;
+      end else begin
+        if (retx_desc !== list_desc[retx_flow][retx_plane][0]) begin
+          $display("ERROR beat %h for list %0d/%0d, expected %h", retx_desc, retx_flow, retx_plane,
+                   list_desc[retx_flow][retx_plane][0]);
+          errors++;
+        end
+        void'(list_desc[retx_flow][retx_plane].pop_front());
+        if (retx_last != (list_desc[retx_flow][retx_plane].size() == 0)) begin
+          $display("ERROR retx_last %0d wrong for list %0d/%0d", retx_last, retx_flow, retx_plane);
+          errors++;
+        end
+      end
+    end
+  end
+
+  initial begin
+    int ready_cycles;
+    logic [31:0] value;
+    logic [63:0] word;
+    logic [63:0] replay [256][4][$];
+    int previous [256][4];
+
+    for (int f = 0; f < 256; f++) begin
+      next_psn[f] = 24'(f * 24'h010203 + 24'hFFFFF0);
+      for (int p = 0; p < 4; p++) begin
+        previous[f][p] = -1;
+      end
+    end
+
+    repeat (10) @(posedge fabric_clk);
+    core_rst_n = 1'b1;
+    fabric_rst_n = 1'b1;
+
+    // Threading time
+    ready_cycles = 0;
+    while (!enq_ready) begin
+      @(posedge core_clk);
+      ready_cycles++;
+      if (ready_cycles > 1000) begin
+        $display("ERROR enq_ready never rose");
+        $finish;
+      end
+    end
+    $display("enq_ready after %0d core cycles", ready_cycles);
+
+    reg_read(12'h000, value);
+    if (value != 32'h5242_4D01) begin
+      $display("ERROR ID %h", value);
+      errors++;
+    end
+    reg_read(12'h00C, value);
+    if (value != 32'd2048) begin
+      $display("ERROR FREE_ENTRIES %0d after reset", value);
+      errors++;
+    end
+
+    // Enqueue back to back
+    for (int i = 0; i < COUNT; i++) begin
+      int f;
+      f = flows[$urandom_range(0, 3)];
+      sent_flow[i] = 8'(f);
+      sent_plane[i] = 2'($urandom);
+      sent_desc[i] = {24'($urandom), 16'(i + 16'h100), next_psn[f]};
+      next_psn[f] = next_psn[f] + 1;
+      list_desc[f][sent_plane[i]].push_back(sent_desc[i]);
+      replay[f][sent_plane[i]].push_back(sent_desc[i]);
+      @(negedge core_clk);
+      enq_valid = 1'b1;
+      enq_desc = sent_desc[i];
+      enq_flow = sent_flow[i];
+      enq_plane = sent_plane[i];
+      @(posedge core_clk);
+      while (!enq_ready) begin
+        @(posedge core_clk);
+      end
+    end
+    @(negedge core_clk);
+    enq_valid = 1'b0;
+    repeat (20) @(posedge core_clk);
+
+    reg_read(12'h010, value);
+    if (value != COUNT) begin
+      $display("ERROR ENQ_TOTAL %0d", value);
+      errors++;
+    end
+    reg_read(12'h00C, value);
+    if (value != 2048 - COUNT) begin
+      $display("ERROR FREE_ENTRIES %0d", value);
+      errors++;
+    end
+
+    // Entries go out in bank rotation: the i-th enqueue holds bank i mod 8, row i / 8
+    for (int i = 0; i < COUNT; i += 7) begin
+      logic [11:0] entry;
+      entry = {4'(i % 8), 8'(i / 8)};
+      mem_read(entry, 1'b0, word);
+      if (word != sent_desc[i]) begin
+        $display("ERROR descriptor of entry %h: %h, expected %h", entry, word, sent_desc[i]);
+        errors++;
+      end
+    end
+
+    // Link words: each entry names its successor on the list
+    for (int i = 0; i < COUNT; i++) begin
+      int prior;
+      prior = previous[sent_flow[i]][sent_plane[i]];
+      if (prior >= 0 && (i % 5) == 0) begin
+        mem_read({4'(prior % 8), 8'(prior / 8)}, 1'b1, word);
+        if (word[27:0] != {sent_desc[i][15:0], 4'(i % 8), 8'(i / 8)}) begin
+          $display("ERROR link of entry %0d: %h", prior, word);
+          errors++;
+        end
+      end
+      previous[sent_flow[i]][sent_plane[i]] = i;
+    end
+
+    // Replay every list
+    for (int k = 0; k < 4; k++) begin
+      for (int p = 0; p < 4; p++) begin
+        @(negedge core_clk);
+        retx_req_valid = 1'b1;
+        retx_req_flow = 8'(flows[k]);
+        retx_req_plane = 2'(p);
+        @(posedge core_clk);
+        while (!retx_req_ready) begin
+          @(posedge core_clk);
+        end
+        @(negedge core_clk);
+        retx_req_valid = 1'b0;
+        repeat (40) @(posedge core_clk);
+      end
+    end
+    repeat (2000) @(posedge core_clk);
+    if (beats < COUNT) begin
+      $display("ERROR %0d beats, expected %0d and the empty ones", beats, COUNT);
+      errors++;
+      for (int k = 0; k < 4; k++) begin
+        for (int p = 0; p < 4; p++) begin
+          $display("list %0d/%0d: %0d of %0d beats missing", flows[k], p,
+                   list_desc[flows[k]][p].size(), replay[flows[k]][p].size());
+        end
+      end
+    end
+
+    if (errors == 0) begin
+      $display("CORE PASS");
+    end else begin
+      $display("CORE FAIL %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
