@@ -42,6 +42,7 @@ module tb_relink;
   int enqueue_percent = 0;
   int walk_percent = 0;
   int empty_percent = 0;
+  int side_percent = 0;
   int errors = 0;
   int cycle = 0;
 
@@ -356,6 +357,19 @@ module tb_relink;
         enqueue(flow, plane, next_psn[flow]);
         next_psn[flow] = next_psn[flow] + 1'b1;
       end
+      if ($urandom_range(99) < side_percent && free_pool.size() > 64) begin
+        flow = $urandom_range(NUM_FLOWS - 1);
+        for (int index = 0; index < NUM_FLOWS; index++) begin
+          if (merge_busy[(flow + index) % NUM_FLOWS]) begin
+            flow = (flow + index) % NUM_FLOWS;
+            plane = int'(target_plane(FLOW_W'(flow), relink_down, dut.source));
+            side_enqueues++;
+            enqueue(flow, plane, next_psn[flow]);
+            next_psn[flow] = next_psn[flow] + 1'b1;
+            break;
+          end
+        end
+      end
       for (int index = 0; index < NUM_FLOWS; index++) begin
         if (walk_left[index] > 0) begin
           walk_left[index] = walk_left[index] - 1;
@@ -658,6 +672,31 @@ module tb_relink;
       errors++;
     end
     check_lists("all down", 4'b0111);
+
+    // Side chains: enqueues aimed at the flows under merge
+    reset_dut();
+    ready_percent = 80;
+    grant_percent = 80;
+    side_percent = 30;
+    walk_percent = 10;
+    splices = 0;
+    side_enqueues = 0;
+    for (int flow = 0; flow < 48; flow++) begin
+      counts = '{0, 2, 10, 2};
+      build_counts(flow * 5, counts, PSN_W'($urandom));
+    end
+    wait_cycles(20);
+    set_planes(4'b0100);
+    wait_relink("side chains", 4'b0100, measured);
+    side_percent = 0;
+    wait_cycles(12);
+    check_lists("side chains", 4'b0100);
+    $display("side chains: relink_cycles %0d, %0d splices, %0d side enqueues", measured, splices,
+             side_enqueues);
+    if (splices < 10) begin
+      $error("side chains: only %0d splices", splices);
+      errors++;
+    end
 
     // Workload: 64 flows with 16 entries on the failed plane and 4 on each
     // other, enqueues at 0.35 a cycle and a tenth of grants lost
