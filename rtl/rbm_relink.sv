@@ -54,6 +54,7 @@ module rbm_relink
   localparam logic [OWNER_W-1:0] PROBE_OWNER = OWNER_W'(NUM_SLOTS);
   localparam int QUEUE_DEPTH = 4;
   localparam int ANSWER_DEPTH = 4;
+  localparam int LINK_USED_W = LINK_PSN_LSB + LINK_PSN_W;
 
   // Plane control
   logic running;
@@ -280,37 +281,38 @@ module rbm_relink
     end
   end
 
-  // Operation fields of the picked requester
-  table_req_t tbl_next;
+  // Operation fields of the picked requester. Only the target plane's head
+  // and tail fields are registered, and the request rows are built from them.
+  table_op_t tbl_op;
+  logic [FLOW_W-1:0] tbl_flow;
+  logic [PLANE_W-1:0] tbl_target;
+  logic tbl_head_we;
+  logic [FIELD_W-1:0] tbl_head;
+  logic tbl_last_we;
+  ptr_t tbl_last;
 
   always_comb begin
-    logic [PLANE_W-1:0] plane_target;
-    plane_target = source;
-    tbl_next = '0;
-    tbl_next.op = TOP_RL_PROBE;
-    tbl_next.flow = scan_flow[FLOW_W-1:0];
-    tbl_next.plane = source;
-    tbl_next.target = source;
-    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
-      if (tbl_pick == OWNER_W'(slot)) begin
-        plane_target = slot_target[slot];
-        tbl_next.op = slot_tbl_op[slot];
-        tbl_next.flow = slot_flow[slot];
-        tbl_next.target = plane_target;
-        tbl_next.entry = slot_tbl_last[slot];
-        tbl_next.head_mask[plane_target] = slot_tbl_head_we[slot];
-        tbl_next.heads[FIELD_W*plane_target +: FIELD_W] = slot_tbl_head[slot];
-        tbl_next.last_mask[plane_target] = slot_tbl_op[slot] == TOP_RL_END;
-        tbl_next.last_entries[PTR_W*plane_target +: PTR_W] = slot_tbl_last[slot];
-        tbl_next.done = 1'b1;
-      end
-    end
+    relink_tbl_req = '0;
+    relink_tbl_req.op = tbl_op;
+    relink_tbl_req.flow = tbl_flow;
+    relink_tbl_req.plane = source;
+    relink_tbl_req.target = tbl_target;
+    relink_tbl_req.head_mask[tbl_target] = tbl_head_we;
+    relink_tbl_req.heads[FIELD_W*tbl_target +: FIELD_W] = tbl_head;
+    relink_tbl_req.last_mask[tbl_target] = tbl_last_we;
+    relink_tbl_req.last_entries[PTR_W*tbl_target +: PTR_W] = tbl_last;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       relink_tbl_valid <= 1'b0;
-      relink_tbl_req <= '0;
+      tbl_op <= TOP_RL_PROBE;
+      tbl_flow <= '0;
+      tbl_target <= '0;
+      tbl_head_we <= 1'b0;
+      tbl_head <= '0;
+      tbl_last_we <= 1'b0;
+      tbl_last <= '0;
       tbl_owner <= '0;
       tbl_priority <= '0;
     end else begin
@@ -318,11 +320,22 @@ module rbm_relink
         relink_tbl_valid <= tbl_load;
       end
       if (tbl_load) begin
-        relink_tbl_req <= tbl_next;
         tbl_owner <= tbl_pick;
         if (tbl_pick == PROBE_OWNER) begin
+          tbl_op <= TOP_RL_PROBE;
+          tbl_flow <= scan_flow[FLOW_W-1:0];
+          tbl_target <= source;
+          tbl_head_we <= 1'b0;
+          tbl_last_we <= 1'b0;
           tbl_priority <= '0;
         end else begin
+          tbl_op <= slot_tbl_op[tbl_pick[SLOT_W-1:0]];
+          tbl_flow <= slot_flow[tbl_pick[SLOT_W-1:0]];
+          tbl_target <= slot_target[tbl_pick[SLOT_W-1:0]];
+          tbl_head_we <= slot_tbl_head_we[tbl_pick[SLOT_W-1:0]];
+          tbl_head <= slot_tbl_head[tbl_pick[SLOT_W-1:0]];
+          tbl_last_we <= slot_tbl_op[tbl_pick[SLOT_W-1:0]] == TOP_RL_END;
+          tbl_last <= slot_tbl_last[tbl_pick[SLOT_W-1:0]];
           tbl_priority <= tbl_pick + OWNER_W'(1);
         end
       end
@@ -354,7 +367,7 @@ module rbm_relink
     end else begin
       if (answer_push) begin
         answer_owner[answer_tail] <= tbl_owner;
-        answer_flow[answer_tail] <= relink_tbl_req.flow;
+        answer_flow[answer_tail] <= tbl_flow;
         answer_tail <= answer_tail + 2'd1;
       end
       if (answer_pop) begin
@@ -462,8 +475,12 @@ module rbm_relink
     end
   end
 
+  // Link bits 31:28 are never set
+  logic [LINK_USED_W-1:0] req_link_word;
+
   assign req_desc_we = 1'b0;
   assign req_desc_wdata = '0;
+  assign req_link_wdata = LINK_W'(req_link_word);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -473,7 +490,7 @@ module rbm_relink
       req_link_en <= 1'b0;
       req_link_we <= 1'b0;
       req_link_ptr <= '0;
-      req_link_wdata <= '0;
+      req_link_word <= '0;
       req_owner <= '0;
       req_tag <= '0;
       xb_priority <= '0;
@@ -490,7 +507,7 @@ module rbm_relink
         req_link_en <= slot_xb_link_en[xb_pick];
         req_link_we <= slot_xb_link_we[xb_pick];
         req_link_ptr <= slot_xb_link_ptr[xb_pick];
-        req_link_wdata <= slot_xb_link_wdata[xb_pick];
+        req_link_word <= slot_xb_link_wdata[xb_pick][LINK_USED_W-1:0];
         req_owner <= xb_pick;
         req_tag <= slot_xb_tag[xb_pick];
         if (xb_pick == SLOT_W'(NUM_SLOTS - 1)) begin

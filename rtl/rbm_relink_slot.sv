@@ -59,6 +59,7 @@ module rbm_relink_slot
   localparam logic [1:0] TAG_SOURCE = 2'd0;
   localparam logic [1:0] TAG_TARGET = 2'd1;
   localparam logic [1:0] TAG_SIDE = 2'd2;
+  localparam int LINK_USED_W = LINK_PSN_LSB + LINK_PSN_W;
 
   typedef enum logic [3:0] {
     PH_IDLE,
@@ -106,7 +107,7 @@ module rbm_relink_slot
 
   logic write_need;
   ptr_t write_ptr;
-  logic [LINK_W-1:0] write_data;
+  logic [LINK_USED_W-1:0] write_data;
 
   // Start answer fields
   logic [FIELD_W-1:0] source_head;
@@ -180,7 +181,7 @@ module rbm_relink_slot
     xb_link_en = 1'b0;
     xb_link_we = 1'b0;
     xb_link_ptr = current[0];
-    xb_link_wdata = write_data;
+    xb_link_wdata = LINK_W'(write_data);
     xb_tag = TAG_SOURCE;
     if (write_need) begin
       xb_link_en = 1'b1;
@@ -327,7 +328,7 @@ module rbm_relink_slot
       if (xb_rsp_valid && phase == PH_SIDE_WAIT && xb_rsp_tag == TAG_SIDE) begin
         write_need <= 1'b1;
         write_ptr <= merged_tail;
-        write_data <= LINK_W'({xb_rsp_psn, side_head});
+        write_data <= {xb_rsp_psn, side_head};
         phase <= PH_SPLICE;
       end
 
@@ -339,7 +340,7 @@ module rbm_relink_slot
         if (switch_side) begin
           write_need <= 1'b1;
           write_ptr <= last;
-          write_data <= LINK_W'({current_psn[pick], current[pick]});
+          write_data <= {current_psn[pick], current[pick]};
         end
         last <= current[pick];
         last_side <= pick;
@@ -359,7 +360,7 @@ module rbm_relink_slot
       if (phase == PH_FINISH && !write_need) begin
         write_need <= 1'b1;
         write_ptr <= last;
-        write_data <= LINK_W'({current_psn[!last_side], current[!last_side]});
+        write_data <= {current_psn[!last_side], current[!last_side]};
         phase <= PH_END;
       end
 
