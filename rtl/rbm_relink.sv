@@ -82,6 +82,9 @@ module rbm_relink
   end
 
   assign start = !running && (new_down != '0) && (plane_down_sync != '1);
+
+  // The first probe waits a few cycles, so that an enqueue remapped with the
+  // old relink_down reaches the table before its flow's merge can start.
   assign settled = elapsed >= 32'(SETTLE_CYCLES);
   assign relink_active = running;
 
