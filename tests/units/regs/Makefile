@@ -1,0 +1,32 @@
+# rbm_regs unit test: lint, build and run in Verilator
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
+BUILD := $(ROOT)/build/rtl_regs
+RTL := $(ROOT)/rtl
+SOURCES := $(RTL)/rbm_sync.sv $(RTL)/rbm_rst_sync.sv $(RTL)/rbm_regs_ahb.sv $(RTL)/rbm_regs_core.sv $(RTL)/rbm_regs.sv
+BENCH := $(ROOT)/tests/units/regs/tb_rbm_regs.sv
+SEEDS := 1 2 3 4
+# Threading cycles and reset length of each run: the specified case, then
+# one without the margins that they give
+RUNS := 260,8 0,2
+
+.PHONY: all lint sim
+
+all: lint sim
+
+lint:
+	verilator --lint-only -Wall --top-module rbm_regs $(RTL)/rbm_sync.sv $(RTL)/rbm_regs_ahb.sv $(RTL)/rbm_regs_core.sv $(RTL)/rbm_regs.sv
+
+$(BUILD)/Vtb_rbm_regs: $(SOURCES) $(BENCH)
+	verilator --binary --timing -j 4 --timescale 1ps/1ps --x-initial unique --x-assign unique --no-sched-zero-delay \
+	  --top-module tb_rbm_regs -Mdir $(BUILD) -o Vtb_rbm_regs $(SOURCES) $(BENCH)
+
+sim: $(BUILD)/Vtb_rbm_regs
+	for run in $(RUNS); do \
+	  thread=$${run%,*}; \
+	  reset=$${run#*,}; \
+	  for seed in $(SEEDS); do \
+	    log=$(BUILD)/sim_$${seed}_$${thread}_$${reset}.log; \
+	    $(BUILD)/Vtb_rbm_regs +verilator+rand+reset+2 +verilator+seed+$$seed +seed=$$seed +thread=$$thread +reset=$$reset > $$log || { tail -20 $$log; exit 1; }; \
+	    grep -H PASS $$log; \
+	  done; \
+	done
