@@ -123,7 +123,6 @@ module rbm_table
   logic [1:0] s2_port;
   logic s2_hit_s3;
   logic s2_hit_s4;
-  psn_t s2_psn_before;
 
   logic s3_valid;
   logic [1:0] s3_port;
@@ -148,14 +147,12 @@ module rbm_table
       s2_port <= '0;
       s2_hit_s3 <= 1'b0;
       s2_hit_s4 <= 1'b0;
-      s2_psn_before <= '0;
     end else begin
       s2_valid <= take;
       s2_req <= take_req;
       s2_port <= take_port;
       s2_hit_s3 <= s2_valid && s2_req.flow == take_req.flow;
       s2_hit_s4 <= s3_valid && s3_flow == take_req.flow;
-      s2_psn_before <= take_req.psn - 24'd1;
     end
   end
 
@@ -370,7 +367,7 @@ module rbm_table
         new_tail[FIELD_W*plane +: FIELD_W] = FIELD_W'({1'b1, s2_req.entry});
         new_tail_we = 1'b1;
         if (tail_valid == '0 && !busy_merge) begin
-          new_half[PSN_W-1:0] = s2_psn_before;
+          new_half[PSN_W-1:0] = s2_req.psn - 24'd1;
           new_half_we = 1'b1;
         end
       end

@@ -82,6 +82,15 @@ module rbm_xbar
     assign urgent[r] = age[r] >= 4'(AGE_LIMIT);
   end
 
+  // Rows equal to the enqueue write's row, by requester
+  logic [1:0][NUM_REQ-1:0] enq_row_match;
+
+  for (genvar kind = 0; kind < 2; kind++) begin : g_match
+    for (genvar r = 0; r < NUM_REQ; r++) begin : g_req
+      assign enq_row_match[kind][r] = half_row[kind][r] == half_row[kind][REQ_ENQ];
+    end
+  end
+
   // Per-macro arbitration, write buffer and SRAM
   logic [1:0][NUM_BANKS-1:0][NUM_REQ-1:0] read_win;
   logic [1:0][NUM_BANKS-1:0][NUM_REQ-1:0] write_win;
@@ -106,6 +115,7 @@ module rbm_xbar
       logic push;
       logic drain;
       logic [ROW_W-1:0] read_row;
+      logic [2:0] read_owner;
       logic [ROW_W-1:0] push_row;
       logic [WIDTH-1:0] push_data;
       logic forward_hit;
@@ -166,11 +176,23 @@ module rbm_xbar
         end
       end
 
-      assign read_take = read_win[kind][bank] & req_gnt;
+      // The SRAM reads for the picked request even when its other half
+      // lost, and the data is then dropped. This keeps the grant, which
+      // depends on every macro, off the SRAM pins and the forwarding compare.
+      assign read_take = read_win[kind][bank];
       assign write_take = write_win[kind][bank] & req_gnt;
       assign read_any = |read_take;
       assign push = |write_take;
       assign drain = (count != '0) && !read_any;
+
+      always_comb begin
+        read_owner = '0;
+        for (int r = 0; r < NUM_REQ; r++) begin
+          if (read_take[r]) begin
+            read_owner = 3'(r);
+          end
+        end
+      end
 
       always_comb begin
         read_row = '0;
@@ -183,8 +205,10 @@ module rbm_xbar
         end
       end
 
-      // Youngest buffered word of the read row, counting a write taken in
-      // this same cycle as the youngest
+      // Youngest buffered word of the read row. An enqueue write taken in
+      // this same cycle counts as the youngest, so that a link read issued
+      // after the table's answer to a later operation always sees the
+      // enqueue's link write.
       always_comb begin
         logic [1:0] slot;
         forward_hit = 1'b0;
@@ -196,7 +220,7 @@ module rbm_xbar
             forward_slot = slot;
           end
         end
-        if (push && push_row == read_row) begin
+        if (write_want[REQ_ENQ] && enq_row_match[kind][read_owner]) begin
           forward_hit = 1'b1;
           forward_slot = tail;
         end

@@ -104,23 +104,28 @@ module xbar_tb;
         end
       end
 
-      // This cycle's grants: writes first, then reads see them
-      for (int r = 0; r < NUM_REQ; r++) begin
-        if (req_gnt[r]) begin
-          if (req_desc_en[r] && req_desc_we[r]) begin
-            desc_model[req_desc_ptr[r]] = req_desc_wdata[r];
-          end
-          if (req_link_en[r] && req_link_we[r]) begin
-            link_model[req_link_ptr[r]] = req_link_wdata[r];
+      // This cycle's grants: reads see the enqueue writes of their own
+      // cycle, and the writes of the other requesters from the next one
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int r = 0; r < NUM_REQ; r++) begin
+          if (req_gnt[r] && ((r == REQ_ENQ) == (pass == 0))) begin
+            if (req_desc_en[r] && req_desc_we[r]) begin
+              desc_model[req_desc_ptr[r]] = req_desc_wdata[r];
+            end
+            if (req_link_en[r] && req_link_we[r]) begin
+              link_model[req_link_ptr[r]] = req_link_wdata[r];
+            end
           end
         end
-      end
-      for (int r = 0; r < NUM_REQ; r++) begin
-        expect_valid[r] <= req_gnt[r] && ((req_desc_en[r] && !req_desc_we[r]) || (req_link_en[r] && !req_link_we[r]));
-        expect_desc_read[r] <= req_desc_en[r] && !req_desc_we[r];
-        expect_link_read[r] <= req_link_en[r] && !req_link_we[r];
-        expect_desc[r] <= desc_model[req_desc_ptr[r]];
-        expect_link[r] <= link_model[req_link_ptr[r]];
+        if (pass == 0) begin
+          for (int r = 0; r < NUM_REQ; r++) begin
+            expect_valid[r] <= req_gnt[r] && ((req_desc_en[r] && !req_desc_we[r]) || (req_link_en[r] && !req_link_we[r]));
+            expect_desc_read[r] <= req_desc_en[r] && !req_desc_we[r];
+            expect_link_read[r] <= req_link_en[r] && !req_link_we[r];
+            expect_desc[r] <= desc_model[req_desc_ptr[r]];
+            expect_link[r] <= link_model[req_link_ptr[r]];
+          end
+        end
       end
 
       // Waiting times
