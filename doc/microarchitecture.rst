@@ -77,6 +77,21 @@ buffer drain.
 The enqueue requester writes only. Its descriptor half writes the new entry,
 and its link half writes the old tail's link word, usually in another bank.
 
+Two refinements keep this contract safe and fast. Enqueue writes always win
+their macro, aging or not, so an enqueue write is granted in the cycle it is
+presented. A read sees every write granted before its own cycle, and also an
+enqueue write granted in the same cycle. Writes of the other requesters in
+that cycle are seen from the next one. A link read that free issues after the
+table has answered a later operation on the list therefore always finds the
+enqueue's link word. The macro also reads for a request that it picked even
+when the request's other half lost elsewhere, and that data is dropped. This
+keeps the grant, which depends on every macro, off the SRAM pins.
+
+After reset the crossbar itself writes the free-list link word of row *r* in
+every link macro at once (row *r* + 1, or bit 31 on row 255), while
+``rbm_alloc`` counts the rows. The allocator's FIFOs start with rows 0 to 3
+and the threaded lists with row 4.
+
 Free offers, in the cycle before A, the bank that its next request uses
 (``free_next_bank``, one-hot), so that retransmit can choose a walk whose
 bank differs.
@@ -136,6 +151,14 @@ operation              what stage 2 does with the forwarded rows H, T, P of flow
                        merged tail's link word to the side chain's head first.
 ``TOP_REG_READ``       Answers H, T and P of f for a register read.
 =====================  =============================================================
+
+Fields of ``heads``, ``head_mask``, ``last_entries`` and ``last_mask`` are
+indexed by plane. ``TOP_FREE_FIX`` writes the heads under ``head_mask``.
+``TOP_RL_END`` writes H[t] only under ``head_mask[t]`` and T[t] only under
+``last_mask[t]``, and ``TOP_RL_SPLICE`` writes H[t] only under
+``head_mask[t]``, so a merge that found both lists empty ends without a list
+write. ``TOP_RL_START`` sets failover bit 4 and the source plane's bit, and
+the operation that clears ``merge_busy`` clears bit 4.
 
 Each requester has a port ``<unit>_tbl_valid``, ``<unit>_tbl_ready`` and
 ``<unit>_tbl_req`` (``table_req_t``); ready in a cycle means the operation is
