@@ -457,6 +457,16 @@ package rbm_model;
       end
       if (open_replays() != 0) begin
         fail($sformatf("%0d retransmit requests were never fully answered", open_replays()));
+        foreach (requests[i]) begin
+          $display("  request (%0d,%0d) accepted at cycle %0d, no beat", requests[i].flow,
+                   requests[i].plane, requests[i].cycle);
+        end
+        for (int f = 0; f < NUM_FLOWS; f++) begin
+          if (walks[f] != null) begin
+            $display("  replay (%0d,%0d) accepted at cycle %0d, %0d beats, no last beat", f,
+                     walks[f].plane, walks[f].request_cycle, walks[f].beats.size());
+          end
+        end
       end
     endfunction
 

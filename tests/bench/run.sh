@@ -1,0 +1,44 @@
+#!/bin/sh
+# Build the top-level testbench in Verilator and run every run: run.sh [RUN...]
+set -u
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=$root/build/tb
+mkdir -p "$out"
+cd "$root"
+
+period=1.111
+runs=${*:-"workload peak boundary races retx relink reset_core reset_fabric reset_both ahb mixed"}
+
+rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+macros="rtl/mem/fakeram_256x64.sv rtl/mem/fakeram7_256x32.sv rtl/mem/fakeregfile_128x64.sv"
+
+echo "building into build/tb"
+start=$(date +%s)
+if ! verilator --binary --timing -j 4 --threads 1 -O2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+    --top-module rbm_tb -Mdir "$out/obj" -Itb \
+    $macros tests/bench/icg_model.sv $rtl model/rbm_model.sv tb/rbm_tb.sv \
+    > "$out/build.log" 2>&1; then
+  grep -E "%Error" "$out/build.log" | head -30
+  echo "build failed, see build/tb/build.log"
+  exit 1
+fi
+echo "built in $(( $(date +%s) - start )) s"
+
+failed=0
+total_start=$(date +%s.%N)
+for run in $runs; do
+  run_start=$(date +%s.%N)
+  "$out/obj/Vrbm_tb" +test="$run" +period_ns=$period > "$out/$run.log" 2>&1
+  code=$?
+  seconds=$(echo "$(date +%s.%N) - $run_start" | bc)
+  if [ $code -eq 0 ] && [ "$(tail -n 1 "$out/$run.log")" = "BENCH PASS" ] \
+      && ! grep -q "BENCH FAIL" "$out/$run.log"; then
+    printf "%-14s PASS %6.2f s\n" "$run" "$seconds"
+  else
+    printf "%-14s FAIL %6.2f s  (build/tb/%s.log)\n" "$run" "$seconds" "$run"
+    failed=1
+  fi
+  grep -E "^FIGURE" "$out/$run.log" | sed 's/^/               /'
+done
+printf "total %.2f s\n" "$(echo "$(date +%s.%N) - $total_start" | bc)"
+exit $failed
