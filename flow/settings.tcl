@@ -1,0 +1,104 @@
+# Layout settings, by stage
+
+# Paths
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef build/tech/asap7_tech_7m.lef
+set netlist build/synth/rbm.v
+set flow_dir build/flow
+set top rbm
+set thread_count 8
+
+# Libraries at the slow corner, LVT first
+set lib_dir $platform_dir/lib/NLDM
+set cell_lefs {}
+set liberty_files {}
+foreach vt {L R SL} lib_vt {LVT RVT SLVT} {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  lappend liberty_files \
+    $lib_dir/asap7sc7p5t_SEQ_${lib_vt}_SS_nldm_220123.lib \
+    $lib_dir/asap7sc7p5t_INVBUF_${lib_vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${lib_vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_AO_${lib_vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${lib_vt}_SS_nldm_211120.lib.gz
+}
+set macro_masters {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64}
+foreach macro $macro_masters {
+  lappend cell_lefs $platform_dir/lef/$macro.lef
+  lappend liberty_files $lib_dir/$macro.lib
+}
+set sdc_file constraints/func.sdc
+
+# Cells that repair may not use
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG*}
+
+# Floorplan
+# The outline is 3:2, and the core holds the synthesized cells and macros at
+# 55%. The margin between die and core is four rows.
+set site asap7sc7p5t
+set utilization 0.55
+set aspect_ratio 1.5
+set core_margin 1.08
+set row_height 0.27
+set site_width 0.054
+
+# Macro rows and the central band
+# Each bank is a descriptor macro mirrored to face its link macro across a
+# pin channel. Banks abut back to back along the north and south edges. The
+# head and tail tables stand in facing pairs at the west end of the band and
+# the PSN table at its east end, pins toward the band.
+set bank_channel 10.0
+set table_channel 8.0
+set desc_pattern *desc*
+set link_pattern *link*
+set head_pattern *head*
+set tail_pattern *tail*
+set psn_pattern *psn*
+# Macro rows sit on the M4 track pitch so that their pins are on track, and
+# inside the core.
+set macro_pitch_y 0.048
+set macro_halo_x 2.16
+set macro_halo_y 1.08
+
+# Pins
+set west_pins {enq_* retx_*}
+set east_pins {ack_* free_*}
+set north_pins {ahb_* plane_*}
+set south_pins {core_clk core_rst_n fabric_clk fabric_rst_n test_mode scan_en scan_in* scan_out*}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Power grid
+# Rails on M1 and M2, a mesh of M5 and M6 that also reaches the macros' M4
+# supply pins, and M7 straps that are the block's supply pins.
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.3
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 10.8
+set m6_offset 0.513
+set m7_width 0.544
+set m7_spacing 0.64
+set m7_pitch 21.6
+set m7_offset 2.0
+
+# Scan
+set scan_enable_port scan_en
+set core_clock_port core_clk
+set fabric_clock_port fabric_clk
+set core_chains 7
+set scan_band 10.0
+set asynchronous_ports {plane_down* core_rst_n fabric_rst_n}
+
+# Placement
+set placement_density 0.70
