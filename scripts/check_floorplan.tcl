@@ -1,0 +1,517 @@
+# Placed design against the floorplan and scan targets
+
+source flow/settings.tcl
+if {[info exists ::env(FLOORPLAN_DEF)]} {
+  set def_file $::env(FLOORPLAN_DEF)
+} else {
+  set def_file $flow_dir/rbm_placed.def
+}
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_def $def_file
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set failures {}
+set notes {}
+
+proc fail {text} {
+  lappend ::failures $text
+}
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc near {a b tolerance} {
+  return [expr {abs($a - $b) <= $tolerance}]
+}
+
+# Settings that the specification fixes
+if {$utilization != 0.55} {
+  fail "settings: utilization is $utilization, not 0.55"
+}
+if {$aspect_ratio != 1.5} {
+  fail "settings: aspect ratio is $aspect_ratio, not 3:2"
+}
+if {$max_routing_layer ne "M7"} {
+  fail "settings: top routing layer is $max_routing_layer, not M7"
+}
+
+# Outline and utilization
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+if {![near [expr {$die_width / $die_height}] 1.5 0.015]} {
+  fail [format "outline: %.2f x %.2f um is not 3:2" $die_width $die_height]
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set cell_area 0.0
+set tap_area 0.0
+set macro_area 0.0
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } elseif {[$master getType] eq "CORE_WELLTAP"} {
+    set tap_area [expr {$tap_area + $area}]
+  } elseif {[$master getType] eq "CORE"} {
+    set cell_area [expr {$cell_area + $area}]
+    lappend cells $inst
+  }
+}
+set placed_utilization [expr {($cell_area + $tap_area + $macro_area) / $core_area}]
+lappend notes [format "utilization %.1f%% (cells %.0f, taps %.0f, macros %.0f um2 over a core of %.0f um2)" \
+  [expr {100 * $placed_utilization}] $cell_area $tap_area $macro_area $core_area]
+# The core is sized at 55% from the synthesized netlist. Scan flops, port
+# buffers, taps and repair add to that, but by no more than ten points.
+if {$placed_utilization < 0.55 || $placed_utilization > 0.65} {
+  fail [format "utilization: %.1f%% lies outside 55%% to 65%%" [expr {100 * $placed_utilization}]]
+}
+
+# Macros: rows, facing pairs and tables
+set core_left [um [$core xMin]]
+set core_right [um [$core xMax]]
+set core_bottom [um [$core yMin]]
+set core_top [um [$core yMax]]
+set core_middle [expr {($core_left + $core_right) / 2}]
+set south {}
+set north {}
+set tables {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  set entry [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] $macro]
+  set master_name [[$macro getMaster] getName]
+  if {$master_name eq "fakeregfile_128x64"} {
+    lappend tables $entry
+  } elseif {[near [lindex $entry 1] $core_bottom 0.1]} {
+    lappend south $entry
+  } elseif {[near [lindex $entry 3] $core_top 0.1]} {
+    lappend north $entry
+  } else {
+    fail "macros: [$macro getName] is in neither bank row"
+  }
+}
+
+foreach row_name {south north} {
+  set row [lsort -real -index 0 [set $row_name]]
+  if {[llength $row] % 2} {
+    fail "macros: the $row_name row has an odd count of macros"
+    continue
+  }
+  set row_left [lindex $row 0 0]
+  set row_right [lindex $row end 2]
+  if {![near [expr {$row_left - $core_left}] [expr {$core_right - $row_right}] 0.2]} {
+    fail [format "macros: the %s row is not centred (%.2f and %.2f um to the core edges)" \
+      $row_name [expr {$row_left - $core_left}] [expr {$core_right - $row_right}]]
+  }
+  if {$row_name eq "south"} {
+    set desc_orient MY
+    set link_orient R0
+  } else {
+    set desc_orient R180
+    set link_orient MX
+  }
+  for {set index 0} {$index < [llength $row]} {incr index 2} {
+    lassign [lindex $row $index] desc_left desc_bottom desc_right desc_top desc
+    lassign [lindex $row [expr {$index + 1}]] link_left link_bottom link_right link_top link
+    if {[[$desc getMaster] getName] ne "fakeram_256x64" || [[$link getMaster] getName] ne "fakeram7_256x32"} {
+      fail "macros: [$desc getName] and [$link getName] are not a descriptor and link pair"
+      continue
+    }
+    if {[$desc getOrient] ne $desc_orient || [$link getOrient] ne $link_orient} {
+      fail "macros: [$desc getName] is [$desc getOrient] and [$link getName] is [$link getOrient],\
+        not $desc_orient and $link_orient"
+    }
+    set channel [expr {$link_left - $desc_right}]
+    if {![near $channel $bank_channel 0.5]} {
+      fail [format "macros: the pin channel of %s is %.2f um, not %.1f" [$desc getName] $channel $bank_channel]
+    }
+    if {$index + 2 < [llength $row] && ![near [lindex $row [expr {$index + 2}] 0] $link_right 0.01]} {
+      fail "macros: [$link getName] does not abut the next bank"
+    }
+  }
+}
+
+foreach entry $tables {
+  lassign $entry left bottom right top macro
+  set name [$macro getName]
+  if {$bottom < $core_bottom + 42.0 || $top > $core_top - 42.0} {
+    fail "macros: table $name is not in the central band"
+  }
+  if {[string match $psn_pattern $name]} {
+    if {$left < $core_middle || [$macro getOrient] ne "R0"} {
+      fail "macros: the PSN table $name is not at the east end of the band, pins west"
+    }
+  } elseif {$right > $core_middle} {
+    fail "macros: table $name is not at the west end of the band"
+  }
+}
+
+# Keep-outs
+# No cell in a macro's halo, and only repair buffers in the soft blockages of
+# the pin channels.
+set halos {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  lappend halos [list [expr {[um [$box xMin]] - $macro_halo_x + 0.01}] [expr {[um [$box yMin]] - $macro_halo_y + 0.01}] \
+    [expr {[um [$box xMax]] + $macro_halo_x - 0.01}] [expr {[um [$box yMax]] + $macro_halo_y - 0.01}]]
+}
+set soft {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend soft [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+}
+if {[llength $soft] < [llength $macros] / 2} {
+  fail "keep-outs: [llength $soft] soft blockages for [llength $macros] macros"
+}
+
+proc overlaps {box area} {
+  lassign $box x1 y1 x2 y2
+  lassign $area a1 b1 a2 b2
+  return [expr {$x1 < $a2 && $a1 < $x2 && $y1 < $b2 && $b1 < $y2}]
+}
+
+set in_halo 0
+set channel_area 0.0
+set channel_logic 0.0
+foreach area $soft {
+  lassign $area x1 y1 x2 y2
+  set channel_area [expr {$channel_area + ($x2 - $x1) * ($y2 - $y1)}]
+}
+foreach inst $cells {
+  set box [$inst getBBox]
+  set cell_box [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  foreach halo $halos {
+    if {[overlaps $cell_box $halo]} {
+      incr in_halo
+    }
+  }
+  if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    foreach area $soft {
+      if {[overlaps $cell_box $area]} {
+        set channel_logic [expr {$channel_logic + [um [expr {[$box xMax] - [$box xMin]}]] * [um [expr {[$box yMax] - [$box yMin]}]]}]
+      }
+    }
+  }
+}
+if {$in_halo} {
+  fail "keep-outs: $in_halo cells lie in macro halos"
+}
+# Legalization may push a few cells into a channel. More than a tenth of its
+# area would crowd the wires to the macro pins.
+set channel_fill [expr {$channel_area > 0 ? $channel_logic / $channel_area : 0}]
+lappend notes [format "pin channels %.0f um2, %.1f%% filled with logic" $channel_area [expr {100 * $channel_fill}]]
+if {$channel_fill > 0.10} {
+  fail [format "keep-outs: logic fills %.1f%% of the pin channels" [expr {100 * $channel_fill}]]
+}
+
+# Pin sides
+set die_left [um [$die xMin]]
+set die_right [um [$die xMax]]
+set die_bottom [um [$die yMin]]
+set die_top [um [$die yMax]]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set side ""
+  foreach {edge patterns} [list west $west_pins east $east_pins north $north_pins south $south_pins] {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set side $edge
+      }
+    }
+  }
+  if {$side eq ""} {
+    fail "pins: $name belongs to no edge"
+    continue
+  }
+  set pins [$bterm getBPins]
+  if {![llength $pins]} {
+    fail "pins: $name is not placed"
+    continue
+  }
+  set box [[lindex $pins 0] getBBox]
+  set found ""
+  if {[near [um [$box xMin]] $die_left 0.01]} {
+    set found west
+  } elseif {[near [um [$box xMax]] $die_right 0.01]} {
+    set found east
+  } elseif {[near [um [$box yMax]] $die_top 0.01]} {
+    set found north
+  } elseif {[near [um [$box yMin]] $die_bottom 0.01]} {
+    set found south
+  }
+  if {$found ne $side} {
+    fail "pins: $name is on the [expr {$found eq {} ? {inside} : $found}] edge, not the $side"
+  }
+}
+
+# Routing layers
+# Signal pins and supply wires stay on M1 to M7, and the supply pins are the
+# M7 straps.
+set tech [ord::get_db_tech]
+set top_level [[$tech findLayer M7] getRoutingLevel]
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      if {[$layer getRoutingLevel] > $top_level} {
+        fail "layers: pin [$bterm getName] is on [$layer getName]"
+      }
+      if {[$bterm getSigType] in {POWER GROUND} && [$layer getName] ne "M7"} {
+        fail "layers: supply pin [$bterm getName] is on [$layer getName], not M7"
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+        fail "layers: [$net getName] has a wire on [$layer getName]"
+      }
+    }
+  }
+}
+
+# Scan chains
+proc driver_of {net} {
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return $bterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc is_scan_flop {inst} {
+  return [string match SDFH* [[$inst getMaster] getName]]
+}
+
+proc is_repeater {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+# The port or flop behind buffers and inverters
+proc source_of {net} {
+  while 1 {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [string match *dbBTerm $driver]} {
+      return $driver
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[is_repeater $inst]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return $driver
+    }
+  }
+}
+
+# Ports, flops and macros within a few gates of a pin, buffers and inverters
+# not counted
+proc cone_of {iterm direction depth} {
+  set found {}
+  set frontier [list [list [$iterm getNet] 0]]
+  while {[llength $frontier]} {
+    set frontier [lassign $frontier item]
+    lassign $item net level
+    if {$net eq "NULL" || $level >= $depth} {
+      continue
+    }
+    if {$direction eq "back"} {
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      if {[string match *dbBTerm $driver]} {
+        lappend found $driver
+        continue
+      }
+      set ends [list $driver]
+    } else {
+      set ends {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend ends $load
+        }
+      }
+    }
+    foreach end $ends {
+      set inst [$end getInst]
+      if {[is_scan_flop $inst] || [[$inst getMaster] isBlock]} {
+        lappend found $inst
+        continue
+      }
+      foreach next [$inst getITerms] {
+        if {($direction eq "back" && [$next isInputSignal]) || ($direction ne "back" && [$next isOutputSignal])} {
+          lappend frontier [list [$next getNet] [expr {$level + ([is_repeater $inst] ? 0 : 1)}]]
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+proc domain_of {flop} {
+  set source [source_of [[$flop findITerm CLK] getNet]]
+  if {$source eq "NULL" || ![string match *dbBTerm $source]} {
+    return ""
+  }
+  return [$source getName]
+}
+
+set scan_flops {}
+foreach inst $cells {
+  if {[is_scan_flop $inst]} {
+    dict set scan_flops [$inst getName] 0
+  } elseif {[string match DFF* [[$inst getMaster] getName]]} {
+    fail "scan: [$inst getName] is not a scan flop"
+  }
+}
+
+set chain_count [expr {$core_chains + 1}]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set expected [expr {$chain < $core_chains ? $core_clock_port : $fabric_clock_port}]
+  set output [$block findBTerm "scan_out\[$chain\]"]
+  set source [source_of [$output getNet]]
+  if {$source eq "NULL" || [string match *dbBTerm $source] || ![is_scan_flop [$source getInst]]} {
+    fail "scan: scan_out\[$chain\] is not driven by a scan flop"
+    continue
+  }
+  set flop [$source getInst]
+  set last $flop
+  set length 0
+  while 1 {
+    set name [$flop getName]
+    if {[dict get $scan_flops $name]} {
+      fail "scan: $name is in two chains"
+      break
+    }
+    dict set scan_flops $name 1
+    incr length
+    set domain [domain_of $flop]
+    if {$domain ne $expected} {
+      fail "scan: chain $chain on $expected holds $name on [expr {$domain eq {} ? {no clock port} : $domain}]"
+    }
+    if {[source_of [[$flop findITerm SE] getNet]] ne [$block findBTerm $scan_enable_port]} {
+      fail "scan: the scan enable of $name does not come from $scan_enable_port"
+    }
+    set scan_net [[$flop findITerm SI] getNet]
+    if {$scan_net ne "NULL" && $scan_net eq [[$flop findITerm D] getNet]} {
+      # A synchronizer's second stage shifts from its own D: the flop before
+      # it is the first stage, whose QN reaches this flop alone.
+      set previous NULL
+      foreach candidate [cone_of [$flop findITerm D] back 3] {
+        if {![string match *dbBTerm $candidate] && [is_scan_flop $candidate]
+            && [cone_of [$candidate findITerm QN] forward 3] eq [list $flop]} {
+          set previous [$candidate findITerm QN]
+        }
+      }
+    } else {
+      set previous [source_of $scan_net]
+    }
+    if {$previous eq "NULL"} {
+      fail "scan: the scan input of $name is open"
+      break
+    }
+    if {[string match *dbBTerm $previous]} {
+      if {[$previous getName] ne "scan_in\[$chain\]"} {
+        fail "scan: chain $chain starts at [$previous getName]"
+      }
+      break
+    }
+    set flop [$previous getInst]
+    if {![is_scan_flop $flop]} {
+      fail "scan: the scan input of $name comes from [$flop getName]"
+      break
+    }
+  }
+  # The last flop must not be a synchronizer's first stage, whose D comes
+  # from an asynchronous port or from a flop of the other clock.
+  set data_source [source_of [[$last findITerm D] getNet]]
+  if {$data_source ne "NULL"} {
+    if {[string match *dbBTerm $data_source]} {
+      foreach pattern $asynchronous_ports {
+        if {[string match $pattern [$data_source getName]]} {
+          fail "scan: chain $chain ends on the synchronizer stage [$last getName]"
+        }
+      }
+    } elseif {[is_scan_flop [$data_source getInst]] && [domain_of [$data_source getInst]] ne $expected} {
+      fail "scan: chain $chain ends on the synchronizer stage [$last getName]"
+    }
+  }
+  lappend notes "chain $chain: $length flops on $expected"
+}
+set unchained [llength [lsearch -all [dict values $scan_flops] 0]]
+if {$unchained} {
+  fail "scan: $unchained scan flops are in no chain"
+}
+
+# The scan enable reaches its loads through a buffer tree.
+set largest 0
+set frontier [list [[$block findBTerm $scan_enable_port] getNet]]
+set enable_loads 0
+while {[llength $frontier]} {
+  set frontier [lassign $frontier net]
+  set fanout 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr fanout
+    set inst [$iterm getInst]
+    if {[is_repeater $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend frontier [$output getNet]
+        }
+      }
+    } else {
+      incr enable_loads
+    }
+  }
+  set largest [expr {max($largest, $fanout)}]
+}
+lappend notes "scan enable: $enable_loads loads, largest fanout $largest"
+if {$largest > 64} {
+  fail "scan: a net of the scan enable tree drives $largest pins"
+}
+
+foreach note $notes {
+  puts "check_floorplan: $note"
+}
+foreach failure $failures {
+  puts "check_floorplan: FAIL $failure"
+}
+if {[llength $failures]} {
+  puts "check_floorplan: FAIL, [llength $failures] faults in $def_file"
+  exit 1
+}
+puts "check_floorplan: PASS $def_file"
