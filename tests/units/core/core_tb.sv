@@ -152,6 +152,22 @@ module core_tb;
   logic [23:0] next_psn [256];
   int flows [4] = '{3, 4, 200, 201};
 
+  // Handles expected on the free port
+  bit handle_due [int];
+  int handles = 0;
+
+  always @(posedge core_clk) begin
+    if (free_valid && free_ready) begin
+      handles++;
+      if (!handle_due.exists(int'(free_handle))) begin
+        $display("ERROR handle %h freed, not due", free_handle);
+        errors++;
+      end else begin
+        handle_due.delete(int'(free_handle));
+      end
+    end
+  end
+
   // Beats expected for each list, in order
   logic [63:0] list_desc [256][4][$];
   int beats = 0;
@@ -309,6 +325,50 @@ module core_tb;
                    list_desc[flows[k]][p].size(), replay[flows[k]][p].size());
         end
       end
+    end
+
+    // Acknowledge each flow up to its last PSN, in two steps
+    for (int k = 0; k < 4; k++) begin
+      for (int step = 0; step < 2; step++) begin
+        logic [23:0] upto;
+        upto = (step == 0) ? next_psn[flows[k]] - 24'd6 : next_psn[flows[k]] - 24'd1;
+        for (int i = 0; i < COUNT; i++) begin
+          if (sent_flow[i] == 8'(flows[k]) && !psn_after(sent_desc[i][23:0], upto)) begin
+            handle_due[int'(sent_desc[i][39:24])] = 1'b1;
+          end
+        end
+        @(negedge core_clk);
+        ack_valid = 1'b1;
+        ack_flow = 8'(flows[k]);
+        ack_psn = upto;
+        @(posedge core_clk);
+        while (!ack_ready) begin
+          @(posedge core_clk);
+        end
+        @(negedge core_clk);
+        ack_valid = 1'b0;
+        repeat (5) @(posedge core_clk);
+      end
+    end
+    repeat (2000) @(posedge core_clk);
+    if (handles != COUNT || handle_due.size() != 0) begin
+      $display("ERROR %0d handles freed, %0d still due", handles, handle_due.size());
+      errors++;
+    end
+    reg_read(12'h00C, value);
+    if (value != 2048) begin
+      $display("ERROR FREE_ENTRIES %0d after freeing all", value);
+      errors++;
+    end
+    reg_read(12'h014, value);
+    if (value != COUNT) begin
+      $display("ERROR FREE_TOTAL %0d", value);
+      errors++;
+    end
+    reg_read(12'h018, value);
+    if (value != beats) begin
+      $display("ERROR RETX_TOTAL %0d, beats %0d", value, beats);
+      errors++;
     end
 
     if (errors == 0) begin
