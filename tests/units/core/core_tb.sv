@@ -144,6 +144,47 @@ module core_tb;
     reg_read(12'h034, value[63:32]);
   endtask
 
+  task automatic send_enq(input logic [7:0] flow, input logic [1:0] plane, input logic [63:0] desc);
+    @(negedge core_clk);
+    enq_valid = 1'b1;
+    enq_desc = desc;
+    enq_flow = flow;
+    enq_plane = plane;
+    @(posedge core_clk);
+    while (!enq_ready) begin
+      @(posedge core_clk);
+    end
+    @(negedge core_clk);
+    enq_valid = 1'b0;
+  endtask
+
+  task automatic send_ack(input logic [7:0] flow, input logic [23:0] psn);
+    @(negedge core_clk);
+    ack_valid = 1'b1;
+    ack_flow = flow;
+    ack_psn = psn;
+    @(posedge core_clk);
+    while (!ack_ready) begin
+      @(posedge core_clk);
+    end
+    @(negedge core_clk);
+    ack_valid = 1'b0;
+  endtask
+
+  task automatic replay_list(input logic [7:0] flow, input logic [1:0] plane);
+    @(negedge core_clk);
+    retx_req_valid = 1'b1;
+    retx_req_flow = flow;
+    retx_req_plane = plane;
+    @(posedge core_clk);
+    while (!retx_req_ready) begin
+      @(posedge core_clk);
+    end
+    @(negedge core_clk);
+    retx_req_valid = 1'b0;
+    repeat (40) @(posedge core_clk);
+  endtask
+
   // Descriptors sent, in order
   localparam int COUNT = 200;
   logic [63:0] sent_desc [COUNT];
@@ -368,6 +409,60 @@ module core_tb;
     reg_read(12'h018, value);
     if (value != beats) begin
       $display("ERROR RETX_TOTAL %0d, beats %0d", value, beats);
+      errors++;
+    end
+
+    // Freeing a list's only entry while an enqueue appends to it, with the
+    // enqueue from 6 cycles before to 6 cycles after the ACK
+    for (int offset = -6; offset <= 6; offset++) begin
+      logic [7:0] flow;
+      logic [23:0] psn;
+      logic [63:0] first;
+      logic [63:0] second;
+      int freed_before;
+      flow = 8'(60 + offset);
+      psn = 24'hFFFFFF - 24'(offset);
+      first = {24'h0A0A0A, 16'(16'h4000 + 2 * (offset + 6)), psn};
+      second = {24'h0B0B0B, 16'(16'h4001 + 2 * (offset + 6)), psn + 24'd1};
+      send_enq(flow, 2'd1, first);
+      repeat (20) @(posedge core_clk);
+      handle_due[int'(first[39:24])] = 1'b1;
+      list_desc[flow][1].push_back(second);
+      freed_before = handles;
+      fork
+        begin
+          repeat (6 + offset) @(posedge core_clk);
+          send_enq(flow, 2'd1, second);
+        end
+        begin
+          repeat (6) @(posedge core_clk);
+          send_ack(flow, psn);
+        end
+      join
+      repeat (100) @(posedge core_clk);
+      if (handles != freed_before + 1) begin
+        $display("ERROR offset %0d: %0d handles freed", offset, handles - freed_before);
+        errors++;
+      end
+      replay_list(flow, 2'd1);
+      if (list_desc[flow][1].size() != 0) begin
+        $display("ERROR offset %0d: the appended entry was not replayed", offset);
+        errors++;
+        list_desc[flow][1].delete();
+      end
+      handle_due[int'(second[39:24])] = 1'b1;
+      send_ack(flow, psn + 24'd1);
+      repeat (60) @(posedge core_clk);
+      replay_list(flow, 2'd1);
+    end
+    repeat (100) @(posedge core_clk);
+    if (handle_due.size() != 0) begin
+      $display("ERROR %0d handles never freed", handle_due.size());
+      errors++;
+    end
+    reg_read(12'h00C, value);
+    if (value != 2048) begin
+      $display("ERROR FREE_ENTRIES %0d after the last-entry cases", value);
       errors++;
     end
 
