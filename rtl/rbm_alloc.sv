@@ -90,21 +90,26 @@ module rbm_alloc
   logic out_found;
 
   always_comb begin
-    logic [BANK_W-1:0] bank;
     out_found = 1'b0;
     out_bank = '0;
-    bank = last_bank;
-    for (int i = 0; i < NUM_BANKS; i++) begin
-      bank = (bank == BANK_W'(NUM_BANKS - 1)) ? '0 : bank + 1'b1;
-      if (!out_found && fifo_count[bank] != '0) begin
+    alloc_entry = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (!out_found && fifo_count[b] != '0 && BANK_W'(b) > last_bank) begin
         out_found = 1'b1;
-        out_bank = bank;
+        out_bank = BANK_W'(b);
+        alloc_entry = {BANK_W'(b), fifo_row[b][fifo_head[b]]};
+      end
+    end
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (!out_found && fifo_count[b] != '0) begin
+        out_found = 1'b1;
+        out_bank = BANK_W'(b);
+        alloc_entry = {BANK_W'(b), fifo_row[b][fifo_head[b]]};
       end
     end
   end
 
   assign alloc_valid = alloc_ready && out_found;
-  assign alloc_entry = {out_bank, fifo_row[out_bank][fifo_head[out_bank]]};
 
   // Returns: into the FIFO when it has room, else onto the list
   logic refill_done;
@@ -132,14 +137,17 @@ module rbm_alloc
   // A refill answer takes the FIFO's write slot in its cycle
   logic ret_room;
   logic ret_refill_pending;
+  logic [LINK_W-1:0] spill_link;
 
   always_comb begin
     ret_room = 1'b0;
     ret_refill_pending = 1'b0;
+    spill_link = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
       if (ret_bank == BANK_W'(b)) begin
         ret_room = room[b];
         ret_refill_pending = refill_pending[b];
+        spill_link = (list_count[b] == '0) ? {1'b1, 31'd0} : LINK_W'({BANK_W'(b), list_head[b]});
       end
     end
   end
@@ -153,16 +161,19 @@ module rbm_alloc
   // Refill pick: lowest bank that runs low
   logic refill_found;
   logic [BANK_W-1:0] refill_bank;
+  ptr_t refill_entry;
   logic refill_start;
 
   always_comb begin
     refill_found = 1'b0;
     refill_bank = '0;
+    refill_entry = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
       if (!refill_found && !refill_pending[b] && list_count[b] != '0
           && fifo_count[b] <= 3'(REFILL_LEVEL)) begin
         refill_found = 1'b1;
         refill_bank = BANK_W'(b);
+        refill_entry = {BANK_W'(b), list_head[b]};
       end
     end
   end
@@ -200,10 +211,10 @@ module rbm_alloc
       end else if (ret_spill) begin
         req_link_we <= 1'b1;
         req_link_ptr <= ret_entry;
-        req_link_wdata <= (list_count[ret_bank] == '0) ? {1'b1, 31'd0} : LINK_W'({ret_bank, list_head[ret_bank]});
+        req_link_wdata <= spill_link;
       end else begin
         req_link_we <= 1'b0;
-        req_link_ptr <= {refill_bank, list_head[refill_bank]};
+        req_link_ptr <= refill_entry;
         req_link_wdata <= '0;
       end
     end
