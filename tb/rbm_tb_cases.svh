@@ -1,10 +1,5 @@
 // Directed cases of rbm_tb
 
-  task automatic run_boundary();
-    start_bench();
-    fail("run not written");
-  endtask
-
   task automatic run_relink();
     start_bench();
     fail("run not written");
@@ -21,11 +16,6 @@
   endtask
 
   task automatic run_reset_both();
-    start_bench();
-    fail("run not written");
-  endtask
-
-  task automatic run_ahb();
     start_bench();
     fail("run not written");
   endtask
@@ -326,4 +316,282 @@
     traffic_run(4000);
     drain_all("races");
     print_counts("races");
+  endtask
+
+  // Boundary rules: full buffer, recycled entries, links across banks, same-entry maintenance
+  task automatic run_boundary();
+    logic [31:0] data;
+    logic [63:0] word;
+    logic [63:0] pattern;
+    logic [PSN_W-1:0] first_psn[128];
+    int waited;
+    watchdog_cycles = 60000;
+    start_bench();
+
+    // Fill every entry with ones in the unread bits
+    for (int f = 0; f < 128; f++) begin
+      first_psn[f] = PSN_W'(24'hF00000 + f * 16);
+      next_psn[f] = first_psn[f];
+    end
+    for (int k = 0; k < CAPACITY; k++) begin
+      int flow;
+      flow = k % 128;
+      push_enq_desc(flow, (k / 128) % 4, {24'hFFFFFF, HANDLE_W'(16'h8000 + k), next_psn[flow]},
+                    core_cycle + 1);
+      next_psn[flow] = next_psn[flow] + 1'b1;
+    end
+    wait_enqueued();
+    if (sb.live_count != CAPACITY) begin
+      fail($sformatf("%0d entries live after the fill, expected %0d", sb.live_count, CAPACITY));
+    end
+
+    // A full buffer refuses, and a free makes room only from the next cycle
+    void'(push_enq(200, 0, core_cycle + 1));
+    wait_cycles(60);
+    if (enq_items.size() != 1) begin
+      fail("enqueue taken by a full buffer");
+    end
+    ahb_read(REG_FREE_ENTRIES, data);
+    if (data !== 0) begin
+      fail($sformatf("FREE_ENTRIES reads %0d with the buffer full", data));
+    end
+    for (int round = 0; round < 3; round++) begin
+      clear_logs();
+      log_events = 1'b1;
+      push_ack(round, first_psn[round], core_cycle + 1);
+      waited = 0;
+      while (enq_log.size() == 0 && waited < 500) begin
+        @(core_tick);
+        waited++;
+      end
+      if (enq_log.size() == 0 || free_log.size() == 0) begin
+        fail("no enqueue taken after a free at a full buffer");
+      end else if (enq_log[0] <= free_log[0].at) begin
+        fail($sformatf("full buffer took an enqueue at cycle %0d, the handle left at cycle %0d",
+                       enq_log[0], free_log[0].at));
+      end
+      if (round < 2) begin
+        void'(push_enq(201 + round, 0, core_cycle + 1));
+        wait_cycles(40);
+      end
+    end
+    replay_check(5, 0, 4, 0, "full buffer list");
+    replay_check(127, 3, 4, 0, "full buffer list");
+
+    // Free everything, then recycle every entry with the complement pattern
+    wait_cycles(20);
+    for (int f = 0; f < NUM_FLOWS; f++) begin
+      if (sb.unacked_count(f) > 0) begin
+        push_ack(f, sb.last_psn(f), core_cycle + 1);
+      end
+    end
+    wait_quiet(6000, "freeing the full buffer");
+    wait_cycles(20);
+    for (int f = 0; f < 128; f++) begin
+      next_psn[f] = ~(first_psn[f] + PSN_W'(15));
+    end
+    for (int k = 0; k < CAPACITY - 16; k++) begin
+      int flow;
+      flow = k % 128;
+      push_enq_desc(flow, (k / 128) % 4, {24'h000000, HANDLE_W'(16'h7FFF - k), next_psn[flow]},
+                    core_cycle + 1);
+      next_psn[flow] = next_psn[flow] + 1'b1;
+    end
+    wait_enqueued();
+    wait_cycles(20);
+    for (int f = 0; f < 128; f += 2) begin
+      for (int q = 0; q < 4; q++) begin
+        push_req(f, q, core_cycle + 1);
+      end
+    end
+    wait_quiet(8000, "replay of recycled entries");
+    wait_cycles(20);
+    for (int f = 0; f < 128; f++) begin
+      if (sb.unacked_count(f) > 0) begin
+        push_ack(f, sb.last_psn(f), core_cycle + 1);
+      end
+    end
+    wait_quiet(6000, "freeing recycled entries");
+
+    // One long list over every bank
+    fill_list(250, 3, 40);
+    wait_cycles(20);
+    replay_check(250, 3, 40, 0, "list over every bank");
+
+    // Same entry written and read back through MEM_CTRL, then its complement
+    wait_quiet(2000, "before maintenance");
+    for (int e = 0; e < 3; e++) begin
+      logic [11:0] entry;
+      entry = e == 0 ? 12'h123 : (e == 1 ? 12'h7FF : 12'h000);
+      pattern = {$urandom, $urandom};
+      mem_write(entry, 1'b0, pattern);
+      mem_read(entry, 1'b0, word);
+      if (word !== pattern) begin
+        fail($sformatf("entry %03h descriptor reads %016h after writing %016h", entry, word, pattern));
+      end
+      mem_write(entry, 1'b0, ~pattern);
+      mem_read(entry, 1'b0, word);
+      if (word !== ~pattern) begin
+        fail($sformatf("entry %03h descriptor reads %016h after writing the complement %016h", entry,
+                       word, ~pattern));
+      end
+      mem_read(entry, 1'b1, word);
+      if (word[63:32] !== 32'd0) begin
+        fail($sformatf("link word of entry %03h reads %08h in its high half", entry, word[63:32]));
+      end
+    end
+    drain_all("boundary");
+    print_counts("boundary");
+  endtask
+
+  // One bus cycle driven by hand
+  task automatic ahb_cycle(input bit sel, input logic [1:0] trans, input logic [11:0] addr,
+                           input bit write, input bit ready_low);
+    ahb_hsel <= sel;
+    ahb_htrans <= trans;
+    ahb_haddr <= addr;
+    ahb_hwrite <= write;
+    ahb_hsize <= 3'd2;
+    ahb_hready_low <= ready_low;
+    @(fabric_tick);
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hready_low <= 1'b0;
+    ahb_hwdata <= 32'hBAD0_0BAD;
+  endtask
+
+  // Two reads back to back, the second address phase in the first data phase
+  task automatic ahb_read_pair(input logic [11:0] first, input logic [11:0] second,
+                               output logic [31:0] first_data, output logic [31:0] second_data);
+    int waits;
+    ahb_hsel <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr <= first;
+    ahb_hwrite <= 1'b0;
+    ahb_hsize <= 3'd2;
+    do begin
+      @(fabric_tick);
+    end while (!ahb_hready);
+    ahb_haddr <= second;
+    waits = 0;
+    do begin
+      @(fabric_tick);
+      waits++;
+    end while (!ahb_hreadyout && waits < 4000);
+    first_data = ahb_hrdata;
+    if (ahb_hresp) begin
+      fail($sformatf("back-to-back read of %03h got ERROR", first));
+    end
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    waits = 0;
+    do begin
+      @(fabric_tick);
+      waits++;
+    end while (!ahb_hreadyout && waits < 4000);
+    second_data = ahb_hrdata;
+    if (ahb_hresp) begin
+      fail($sformatf("back-to-back read of %03h got ERROR", second));
+    end
+  endtask
+
+  // Register map and AHB-Lite protocol
+  task automatic run_ahb();
+    logic [31:0] data;
+    logic [31:0] other;
+    logic [11:0] bad_addresses[7];
+    watchdog_cycles = 60000;
+    start_bench();
+
+    // Idle, busy, unselected and not-ready cycles get a zero-wait OKAY
+    fabric_cycles(2);
+    ahb_write(REG_MEM_WDATA_LO, 32'h1234_5678);
+    ahb_cycle(1'b1, 2'b00, REG_STATUS, 1'b0, 1'b0);
+    ahb_cycle(1'b1, 2'b01, REG_STATUS, 1'b0, 1'b0);
+    ahb_cycle(1'b0, 2'b10, REG_STATUS, 1'b0, 1'b0);
+    ahb_cycle(1'b0, 2'b10, REG_MEM_WDATA_LO, 1'b1, 1'b0);
+    ahb_cycle(1'b1, 2'b10, REG_MEM_WDATA_LO, 1'b1, 1'b1);
+    ahb_cycle(1'b1, 2'b11, REG_MEM_WDATA_LO, 1'b1, 1'b1);
+    ahb_cycle(1'b1, 2'b00, REG_ID, 1'b0, 1'b0);
+    ahb_cycle(1'b0, 2'b00, REG_ID, 1'b0, 1'b0);
+    fabric_cycles(3);
+    ahb_read(REG_MEM_WDATA_LO, data);
+    if (data !== 32'h1234_5678) begin
+      fail($sformatf("MEM_WDATA_LO reads %08h after unselected or not-ready writes", data));
+    end
+
+    // Errors: unknown, unaligned and narrow accesses
+    bad_addresses = '{12'h01C, 12'h038, 12'h03C, 12'h100, 12'hFFC, 12'h002, 12'h005};
+    foreach (bad_addresses[i]) begin
+      ahb_expect_error(1'b0, bad_addresses[i], 3'd2);
+      ahb_expect_error(1'b1, bad_addresses[i], 3'd2);
+    end
+    for (int size = 0; size < 4; size++) begin
+      if (size != 2) begin
+        ahb_expect_error(1'b0, REG_ID, 3'(size));
+        ahb_expect_error(1'b0, REG_STATUS, 3'(size));
+        ahb_expect_error(1'b1, REG_MEM_ADDR, 3'(size));
+      end
+    end
+    ahb_read(REG_MEM_WDATA_LO, data);
+    if (data !== 32'h1234_5678) begin
+      fail($sformatf("MEM_WDATA_LO reads %08h after refused writes", data));
+    end
+
+    // Read-only registers ignore writes, read-write ones keep their own bits
+    ahb_write(REG_ID, 32'h0);
+    ahb_write(REG_FREE_ENTRIES, 32'h0);
+    ahb_write(REG_ENQ_TOTAL, 32'h55);
+    ahb_read(REG_ID, data);
+    if (data !== ID_VALUE) fail($sformatf("ID reads %08h after a write", data));
+    ahb_read(REG_FREE_ENTRIES, data);
+    if (data !== CAPACITY) fail($sformatf("FREE_ENTRIES reads %0d after a write", data));
+    ahb_read(REG_ENQ_TOTAL, data);
+    if (data !== 0) fail($sformatf("ENQ_TOTAL reads %0d after a write", data));
+    ahb_write(REG_MEM_ADDR, 32'hFFFF_FFFF);
+    ahb_read(REG_MEM_ADDR, data);
+    if (data !== 32'h0001_0FFF) fail($sformatf("MEM_ADDR reads %08h after writing all ones", data));
+    ahb_write(REG_MEM_WDATA_HI, 32'hA5A5_5A5A);
+    ahb_read(REG_MEM_WDATA_HI, data);
+    if (data !== 32'hA5A5_5A5A) fail($sformatf("MEM_WDATA_HI reads %08h", data));
+    ahb_read(REG_STATUS, data);
+    if (data !== 32'h0000_0001) fail($sformatf("STATUS reads %08h on an idle block", data));
+    ahb_read(REG_RELINK_CYCLES, data);
+    if (data !== 0) fail($sformatf("RELINK_CYCLES reads %0d before any relink", data));
+
+    // Back-to-back reads across the crossing
+    ahb_read_pair(REG_ID, REG_STATUS, data, other);
+    if (data !== ID_VALUE || other !== 32'h1) fail($sformatf("ID, STATUS back to back: %08h %08h", data, other));
+    ahb_read_pair(REG_STATUS, REG_ID, data, other);
+    if (data !== 32'h1 || other !== ID_VALUE) fail($sformatf("STATUS, ID back to back: %08h %08h", data, other));
+    ahb_read_pair(REG_MEM_WDATA_HI, REG_MEM_ADDR, data, other);
+    if (data !== 32'hA5A5_5A5A || other !== 32'h0001_0FFF) begin
+      fail($sformatf("MEM_WDATA_HI, MEM_ADDR back to back: %08h %08h", data, other));
+    end
+    ahb_read_pair(REG_ID, REG_ID, data, other);
+    if (data !== ID_VALUE || other !== ID_VALUE) fail("ID, ID back to back");
+
+    // Counters and status under traffic, polled while it runs
+    traffic_setup(0, 31, 70, 30, 20, 24);
+    retx_ready_pct = 70;
+    free_ready_pct = 70;
+    fork
+      traffic_run(4000);
+      begin
+        while (traffic_on || core_cycle < 10) begin
+          ahb_read(REG_STATUS, data);
+          if (data[0] !== 1'b1 || data[31:12] !== 0 || data[3:2] !== 0) begin
+            fail($sformatf("STATUS reads %08h under traffic", data));
+          end
+          ahb_read(REG_FREE_ENTRIES, data);
+          if (data > CAPACITY || data < CAPACITY - sb.live_count - 64) begin
+            fail($sformatf("FREE_ENTRIES reads %0d with %0d entries live", data, sb.live_count));
+          end
+        end
+      end
+    join
+    drain_all("ahb");
+    note($sformatf("%0d ERROR cycles and %0d wait cycles seen on the bus", ahb_errors_seen,
+                   ahb_waits_seen));
+    print_counts("ahb");
   endtask
