@@ -1,4 +1,13 @@
 // Free walker
+//
+// ACK items wait in parking slots, one for each busy flow, where a later item
+// for the same flow raises the PSN. A parked item opens a walk with
+// TOP_FREE_START, and up to four walks take turns at the crossbar. Each hop
+// reads the descriptor and link word of the head whose low PSN bits give the
+// next PSN, frees it when the full PSN matches, and the walk ends with
+// TOP_FREE_END, plus a link read and TOP_FREE_FIX for a tail that an enqueue
+// moved. An entry that ended its list goes back to the allocator only after
+// that last operation.
 module rbm_free
   import rbm_pkg::*;
 #(
@@ -52,23 +61,722 @@ module rbm_free
   output logic                  free_count
 );
 
-  assign item_ready = 1'b0;
-  assign free_tbl_valid = 1'b0;
-  assign free_tbl_req = '0;
-  assign req_valid = 1'b0;
-  assign req_desc_en = 1'b0;
+  localparam int WALKS = 4;
+  localparam int WALK_W = 2;
+  localparam int PARKS = 16;
+  localparam int PARK_W = 4;
+  localparam int FIFO_DEPTH = 8;
+  localparam int FIFO_W = 3;
+  localparam int BACKOFF_CYCLES = 7;
+  localparam int FIX_DELAY = 4;
+
+  typedef enum logic [1:0] {
+    P_IDLE,
+    P_PEND,
+    P_WAIT,
+    P_HOLD
+  } park_state_t;
+
+  typedef enum logic [3:0] {
+    W_IDLE,
+    W_START,
+    W_RUN,
+    W_READ,
+    W_END,
+    W_END_WAIT,
+    W_FIX_DELAY,
+    W_FIX_READ,
+    W_FIX_LINK,
+    W_FIX,
+    W_FIX_WAIT,
+    W_RETURN
+  } walk_state_t;
+
+  typedef logic [FIELD_W-1:0] field_t;
+
+  // Parking slots
+  park_state_t park_state [PARKS];
+  logic [FLOW_W-1:0] park_flow [PARKS];
+  psn_t park_psn [PARKS];
+  logic [2:0] park_wait [PARKS];
+
+  // Walks
+  walk_state_t walk_state [WALKS];
+  logic [FLOW_W-1:0] walk_flow [WALKS];
+  psn_t walk_limit [WALKS];
+  psn_t walk_next [WALKS];
+  psn_t walk_rec [WALKS];
+  logic walk_at_limit [WALKS];
+  logic walk_freed [WALKS];
+  field_t walk_head [WALKS][NUM_PLANES];
+  ptr_t walk_tail [WALKS][NUM_PLANES];
+  logic [NUM_PLANES-1:0] walk_live [WALKS];
+  logic [NUM_PLANES-1:0] walk_tried [WALKS];
+  logic [NUM_PLANES-1:0] walk_changed [WALKS];
+  logic [NUM_PLANES-1:0] walk_emptied [WALKS];
+  logic [NUM_PLANES-1:0] walk_moved [WALKS];
+  logic [NUM_PLANES-1:0] walk_pending [WALKS];
+  logic [2:0] walk_delay [WALKS];
+
+  function automatic logic [1:0] first_plane(input logic [NUM_PLANES-1:0] mask);
+    logic [1:0] result;
+    result = '0;
+    for (int q = NUM_PLANES - 1; q >= 0; q--) begin
+      if (mask[q]) begin
+        result = 2'(q);
+      end
+    end
+    return result;
+  endfunction
+
+  // Planes whose head may hold the PSN with these low bits
+  function automatic logic [NUM_PLANES-1:0] head_match(input field_t heads [NUM_PLANES],
+                                                       input logic [NUM_PLANES-1:0] usable,
+                                                       input logic [3:0] psn_low);
+    logic [NUM_PLANES-1:0] result;
+    for (int q = 0; q < NUM_PLANES; q++) begin
+      result[q] = usable[q] && (heads[q][FIELD_W-1:HEAD_PSN_LSB] == psn_low);
+    end
+    return result;
+  endfunction
+
+  // Item intake
+  logic [PARKS-1:0] park_idle;
+  logic [PARKS-1:0] park_pend;
+  logic [PARKS-1:0] park_merge;
+  logic [PARK_W-1:0] park_free_slot;
+  logic [PARK_W-1:0] park_merge_slot;
+  logic [PARK_W-1:0] park_start_slot;
+  logic item_fire;
+  logic item_merge;
+  logic tbl_rsp_start;
+  logic [PARK_W-1:0] rsp_park;
+  logic [WALK_W-1:0] rsp_walk;
+
+  always_comb begin
+    park_free_slot = '0;
+    park_merge_slot = '0;
+    park_start_slot = '0;
+    for (int s = PARKS - 1; s >= 0; s--) begin
+      park_idle[s] = park_state[s] == P_IDLE;
+      park_pend[s] = park_state[s] == P_PEND;
+      park_merge[s] = (park_state[s] == P_PEND || park_state[s] == P_HOLD || park_state[s] == P_WAIT)
+                      && park_flow[s] == item_flow
+                      && !(tbl_rsp_start && rsp_park == PARK_W'(s));
+      if (park_idle[s]) begin
+        park_free_slot = PARK_W'(s);
+      end
+      if (park_merge[s]) begin
+        park_merge_slot = PARK_W'(s);
+      end
+      if (park_pend[s]) begin
+        park_start_slot = PARK_W'(s);
+      end
+    end
+  end
+
+  assign item_merge = park_merge != '0;
+  assign item_ready = item_merge || (park_idle != '0);
+  assign item_fire = item_valid && item_ready;
+
+  // Walk masks
+  logic [WALKS-1:0] walk_idle;
+  logic [WALKS-1:0] walk_end;
+  logic [WALKS-1:0] walk_fix;
+  logic [WALK_W-1:0] walk_free_slot;
+  logic [WALK_W-1:0] walk_end_slot;
+  logic [WALK_W-1:0] walk_fix_slot;
+
+  always_comb begin
+    walk_free_slot = '0;
+    walk_end_slot = '0;
+    walk_fix_slot = '0;
+    for (int w = WALKS - 1; w >= 0; w--) begin
+      walk_idle[w] = walk_state[w] == W_IDLE;
+      walk_end[w] = walk_state[w] == W_END;
+      walk_fix[w] = walk_state[w] == W_FIX;
+      if (walk_idle[w]) begin
+        walk_free_slot = WALK_W'(w);
+      end
+      if (walk_end[w]) begin
+        walk_end_slot = WALK_W'(w);
+      end
+      if (walk_fix[w]) begin
+        walk_fix_slot = WALK_W'(w);
+      end
+    end
+  end
+
+  // Table operations. Ends and fixes go ahead of starts, because they
+  // release walks and flows.
+  logic op_free;
+  logic op_load_end;
+  logic op_load_fix;
+  logic op_load_start;
+  logic [WALK_W-1:0] op_walk;
+  logic [PARK_W-1:0] op_park;
+  logic tbl_fire;
+
+  assign tbl_fire = free_tbl_valid && free_tbl_ready;
+  assign op_free = !free_tbl_valid || free_tbl_ready;
+  assign op_load_end = op_free && (walk_end != '0);
+  assign op_load_fix = op_free && (walk_end == '0) && (walk_fix != '0);
+  assign op_load_start = op_free && (walk_end == '0) && (walk_fix == '0)
+                         && (park_pend != '0) && (walk_idle != '0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_tbl_valid <= 1'b0;
+      free_tbl_req <= '0;
+      op_walk <= '0;
+      op_park <= '0;
+    end else if (op_free) begin
+      free_tbl_valid <= op_load_end || op_load_fix || op_load_start;
+      free_tbl_req <= '0;
+      if (op_load_end) begin
+        op_walk <= walk_end_slot;
+        free_tbl_req.op <= TOP_FREE_END;
+        free_tbl_req.flow <= walk_flow[walk_end_slot];
+        free_tbl_req.head_mask <= walk_changed[walk_end_slot] & ~walk_emptied[walk_end_slot];
+        free_tbl_req.last_mask <= walk_emptied[walk_end_slot];
+        free_tbl_req.psn <= walk_rec[walk_end_slot];
+        free_tbl_req.psn_we <= walk_freed[walk_end_slot];
+        for (int q = 0; q < NUM_PLANES; q++) begin
+          free_tbl_req.heads[q * FIELD_W +: FIELD_W] <= walk_head[walk_end_slot][q];
+          free_tbl_req.last_entries[q * PTR_W +: PTR_W] <= walk_tail[walk_end_slot][q];
+        end
+      end else if (op_load_fix) begin
+        op_walk <= walk_fix_slot;
+        free_tbl_req.op <= TOP_FREE_FIX;
+        free_tbl_req.flow <= walk_flow[walk_fix_slot];
+        free_tbl_req.plane <= first_plane(walk_moved[walk_fix_slot]);
+        free_tbl_req.head_mask <= walk_moved[walk_fix_slot];
+        free_tbl_req.done <= 1'b1;
+        for (int q = 0; q < NUM_PLANES; q++) begin
+          free_tbl_req.heads[q * FIELD_W +: FIELD_W] <= walk_head[walk_fix_slot][q];
+        end
+      end else if (op_load_start) begin
+        op_walk <= walk_free_slot;
+        op_park <= park_start_slot;
+        free_tbl_req.op <= TOP_FREE_START;
+        free_tbl_req.flow <= park_flow[park_start_slot];
+      end
+    end
+  end
+
+  // Walks and parking slots of the operations in the table, answered in order
+  logic [WALK_W+PARK_W-1:0] id_fifo [4];
+  logic [1:0] id_wr;
+  logic [1:0] id_rd;
+
+  assign {rsp_walk, rsp_park} = id_fifo[id_rd];
+  assign tbl_rsp_start = free_tbl_rsp_valid && free_tbl_rsp.op == TOP_FREE_START;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      id_wr <= '0;
+      id_rd <= '0;
+      for (int i = 0; i < 4; i++) begin
+        id_fifo[i] <= '0;
+      end
+    end else begin
+      if (tbl_fire) begin
+        id_fifo[id_wr] <= {op_walk, op_park};
+        id_wr <= id_wr + 2'd1;
+      end
+      if (free_tbl_rsp_valid) begin
+        id_rd <= id_rd + 2'd1;
+      end
+    end
+  end
+
+  // Start answer
+  psn_t start_next;
+  logic start_covers;
+  logic [NUM_PLANES-1:0] start_live;
+  psn_t start_limit;
+
+  assign start_next = free_tbl_rsp.rec_psn + 1'b1;
+  assign start_limit = park_psn[rsp_park];
+  assign start_covers = !psn_after(start_next, start_limit);
+
+  always_comb begin
+    for (int q = 0; q < NUM_PLANES; q++) begin
+      start_live[q] = free_tbl_rsp.tail_row[q * FIELD_W + TAIL_VALID_BIT];
+    end
+  end
+
+  // Read pipeline: request register, granted read, returned data
+  logic req_fix;
+  logic [WALK_W-1:0] req_walk;
+  logic [1:0] req_plane;
+  logic read_valid;
+  logic read_fix;
+  logic [WALK_W-1:0] read_walk;
+  logic [1:0] read_plane;
+  ptr_t read_entry;
+  logic back_valid;
+  logic back_fix;
+  logic [WALK_W-1:0] back_walk;
+  logic [1:0] back_plane;
+  ptr_t back_entry;
+  psn_t back_psn;
+  logic [HANDLE_W-1:0] back_handle;
+  field_t back_link;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_valid <= 1'b0;
+      read_fix <= 1'b0;
+      read_walk <= '0;
+      read_plane <= '0;
+      read_entry <= '0;
+      back_valid <= 1'b0;
+      back_fix <= 1'b0;
+      back_walk <= '0;
+      back_plane <= '0;
+      back_entry <= '0;
+      back_psn <= '0;
+      back_handle <= '0;
+      back_link <= '0;
+    end else begin
+      read_valid <= req_valid && req_gnt;
+      read_fix <= req_fix;
+      read_walk <= req_walk;
+      read_plane <= req_plane;
+      read_entry <= req_desc_ptr;
+      back_valid <= read_valid;
+      back_fix <= read_fix;
+      back_walk <= read_walk;
+      back_plane <= read_plane;
+      back_entry <= read_entry;
+      back_psn <= rsp_desc_rdata[DESC_PSN_LSB +: PSN_W];
+      back_handle <= rsp_desc_rdata[DESC_HANDLE_LSB +: HANDLE_W];
+      back_link <= rsp_link_rdata[FIELD_W-1:0];
+    end
+  end
+
+  // Hop result. The head field layout equals the low half of a link word,
+  // successor pointer and its low PSN bits, so the new head is taken as is.
+  logic hop_valid;
+  logic hop_match;
+  logic hop_emptied;
+  logic hop_stop;
+  field_t hop_head [NUM_PLANES];
+  logic [NUM_PLANES-1:0] hop_live;
+  logic [NUM_PLANES-1:0] hop_tried;
+  psn_t hop_next;
+  psn_t hop_next_after;
+  logic hop_at_limit;
+  logic [NUM_PLANES-1:0] hop_cand;
+  logic [1:0] hop_plane;
+  logic hop_continue;
+
+  always_comb begin
+    hop_valid = back_valid && !back_fix;
+    hop_match = back_psn == walk_next[back_walk];
+    hop_emptied = back_entry == walk_tail[back_walk][back_plane];
+    hop_head = walk_head[back_walk];
+    hop_live = walk_live[back_walk];
+    hop_tried = walk_tried[back_walk];
+    hop_next = walk_next[back_walk];
+    hop_next_after = walk_next[back_walk] + 1'b1;
+    hop_at_limit = walk_at_limit[back_walk];
+    hop_stop = 1'b0;
+    if (hop_match) begin
+      if (hop_emptied) begin
+        hop_live[back_plane] = 1'b0;
+      end else begin
+        hop_head[back_plane] = back_link;
+      end
+      hop_tried = '0;
+      hop_next = hop_next_after;
+      hop_at_limit = hop_next_after == walk_limit[back_walk];
+      hop_stop = walk_at_limit[back_walk];
+    end else begin
+      hop_tried[back_plane] = 1'b1;
+    end
+    hop_cand = head_match(hop_head, hop_live & ~hop_tried, hop_next[3:0]);
+    hop_plane = first_plane(hop_cand);
+    hop_continue = !hop_stop && (hop_cand != '0);
+  end
+
+  // Output buffers. A read is issued only while both buffers have room for
+  // every read in flight.
+  logic [HANDLE_W-1:0] handle_fifo [FIFO_DEPTH];
+  logic [FIFO_W:0] handle_count;
+  logic [FIFO_W-1:0] handle_wr;
+  logic [FIFO_W-1:0] handle_rd;
+  logic handle_push;
+  logic handle_pop;
+  ptr_t ret_fifo [FIFO_DEPTH];
+  logic [FIFO_W:0] ret_count;
+  logic [FIFO_W-1:0] ret_wr;
+  logic [FIFO_W-1:0] ret_rd;
+  logic ret_push;
+  ptr_t ret_entry;
+  logic ret_pop;
+  logic [1:0] in_flight;
+  logic room;
+  logic return_ok;
+
+  assign in_flight = 2'(req_valid) + 2'(read_valid) + 2'(back_valid);
+  assign room = (handle_count + (FIFO_W + 1)'(in_flight) < (FIFO_W + 1)'(FIFO_DEPTH))
+                && (ret_count + (FIFO_W + 1)'(in_flight) < (FIFO_W + 1)'(FIFO_DEPTH));
+  assign return_ok = !back_valid
+                     && (ret_count + (FIFO_W + 1)'(in_flight) + (FIFO_W + 1)'(issue) < (FIFO_W + 1)'(FIFO_DEPTH));
+
+  // Read issue. The walk whose data has just come back goes first, so that a
+  // hop takes three cycles. Other walks take turns.
+  logic load_ok;
+  logic [WALKS-1:0] run_ready;
+  logic [WALKS-1:0] fix_ready;
+  logic [NUM_PLANES-1:0] run_cand [WALKS];
+  logic [WALK_W-1:0] turn;
+  logic [WALK_W-1:0] pick;
+  logic pick_found;
+  logic issue;
+  logic issue_bypass;
+  logic issue_fix;
+  logic [WALK_W-1:0] issue_walk;
+  logic [1:0] issue_plane;
+  ptr_t issue_ptr;
+  logic [WALKS-1:0] run_done;
+
+  always_comb begin
+    for (int w = 0; w < WALKS; w++) begin
+      run_cand[w] = head_match(walk_head[w], walk_live[w] & ~walk_tried[w], walk_next[w][3:0]);
+      run_ready[w] = walk_state[w] == W_RUN && run_cand[w] != '0;
+      run_done[w] = walk_state[w] == W_RUN && run_cand[w] == '0;
+      fix_ready[w] = walk_state[w] == W_FIX_READ;
+    end
+  end
+
+  always_comb begin
+    logic [WALK_W-1:0] index;
+    pick = '0;
+    pick_found = 1'b0;
+    for (int k = 0; k < WALKS; k++) begin
+      index = turn + WALK_W'(k);
+      if (!pick_found && (run_ready[index] || fix_ready[index])) begin
+        pick = index;
+        pick_found = 1'b1;
+      end
+    end
+  end
+
+  assign load_ok = !req_valid || req_gnt;
+  assign issue_bypass = hop_valid && hop_continue;
+  assign issue = load_ok && room && (issue_bypass || pick_found);
+  assign issue_walk = issue_bypass ? back_walk : pick;
+  assign issue_fix = !issue_bypass && fix_ready[pick];
+
+  always_comb begin
+    if (issue_bypass) begin
+      issue_plane = hop_plane;
+      issue_ptr = hop_head[hop_plane][PTR_W-1:0];
+    end else if (fix_ready[pick]) begin
+      issue_plane = first_plane(walk_pending[pick]);
+      issue_ptr = walk_tail[pick][issue_plane];
+    end else begin
+      issue_plane = first_plane(run_cand[pick]);
+      issue_ptr = walk_head[pick][issue_plane][PTR_W-1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      req_valid <= 1'b0;
+      req_desc_ptr <= '0;
+      req_fix <= 1'b0;
+      req_walk <= '0;
+      req_plane <= '0;
+      turn <= '0;
+    end else begin
+      if (load_ok) begin
+        req_valid <= issue;
+        if (issue) begin
+          req_desc_ptr <= issue_ptr;
+          req_fix <= issue_fix;
+          req_walk <= issue_walk;
+          req_plane <= issue_plane;
+        end
+      end
+      if (issue && !issue_bypass) begin
+        turn <= pick + WALK_W'(1);
+      end
+    end
+  end
+
+  assign req_desc_en = !req_fix;
   assign req_desc_we = 1'b0;
-  assign req_desc_ptr = '0;
   assign req_desc_wdata = '0;
-  assign req_link_en = 1'b0;
+  assign req_link_en = 1'b1;
   assign req_link_we = 1'b0;
-  assign req_link_ptr = '0;
+  assign req_link_ptr = req_desc_ptr;
   assign req_link_wdata = '0;
-  assign free_next_bank = '0;
-  assign free_ret_valid = 1'b0;
-  assign free_ret_entry = '0;
-  assign free_valid = 1'b0;
-  assign free_handle = '0;
-  assign free_count = 1'b0;
+
+  // Bank of the request in the register next cycle
+  ptr_t next_ptr;
+  logic next_valid;
+
+  assign next_valid = (req_valid && !req_gnt) || issue;
+  assign next_ptr = (req_valid && !req_gnt) ? req_desc_ptr : issue_ptr;
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      free_next_bank[b] = next_valid && ptr_bank(next_ptr) == BANK_W'(b);
+    end
+  end
+
+  // Handle buffer
+  assign handle_push = hop_valid && hop_match;
+  assign free_valid = handle_count != '0;
+  assign free_handle = handle_fifo[handle_rd];
+  assign handle_pop = free_valid && free_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      handle_count <= '0;
+      handle_wr <= '0;
+      handle_rd <= '0;
+      free_count <= 1'b0;
+      for (int i = 0; i < FIFO_DEPTH; i++) begin
+        handle_fifo[i] <= '0;
+      end
+    end else begin
+      if (handle_push) begin
+        handle_fifo[handle_wr] <= back_handle;
+        handle_wr <= handle_wr + 1'b1;
+      end
+      if (handle_pop) begin
+        handle_rd <= handle_rd + 1'b1;
+      end
+      handle_count <= handle_count + (FIFO_W + 1)'(handle_push) - (FIFO_W + 1)'(handle_pop);
+      free_count <= handle_pop;
+    end
+  end
+
+  // Return buffer. An entry inside its list goes back as soon as it is
+  // freed. An entry that emptied its list waits for the walk's last
+  // operation, since an enqueue may still link behind it.
+  logic [WALKS-1:0] return_ready;
+  logic [WALK_W-1:0] return_walk;
+  logic [1:0] return_plane;
+  logic return_push;
+
+  always_comb begin
+    return_walk = '0;
+    for (int w = WALKS - 1; w >= 0; w--) begin
+      return_ready[w] = walk_state[w] == W_RETURN && walk_pending[w] != '0;
+      if (return_ready[w]) begin
+        return_walk = WALK_W'(w);
+      end
+    end
+  end
+
+  assign return_plane = first_plane(walk_pending[return_walk]);
+  assign return_push = return_ok && (return_ready != '0);
+  assign ret_push = (hop_valid && hop_match && !hop_emptied) || return_push;
+  assign ret_entry = return_push ? walk_tail[return_walk][return_plane] : back_entry;
+  assign free_ret_valid = ret_count != '0;
+  assign free_ret_entry = ret_fifo[ret_rd];
+  assign ret_pop = free_ret_valid && free_ret_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ret_count <= '0;
+      ret_wr <= '0;
+      ret_rd <= '0;
+      for (int i = 0; i < FIFO_DEPTH; i++) begin
+        ret_fifo[i] <= '0;
+      end
+    end else begin
+      if (ret_push) begin
+        ret_fifo[ret_wr] <= ret_entry;
+        ret_wr <= ret_wr + 1'b1;
+      end
+      if (ret_pop) begin
+        ret_rd <= ret_rd + 1'b1;
+      end
+      ret_count <= ret_count + (FIFO_W + 1)'(ret_push) - (FIFO_W + 1)'(ret_pop);
+    end
+  end
+
+  // Parking slot updates
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int s = 0; s < PARKS; s++) begin
+        park_state[s] <= P_IDLE;
+        park_flow[s] <= '0;
+        park_psn[s] <= '0;
+        park_wait[s] <= '0;
+      end
+    end else begin
+      for (int s = 0; s < PARKS; s++) begin
+        if (park_state[s] == P_HOLD) begin
+          park_wait[s] <= park_wait[s] - 3'd1;
+          if (park_wait[s] == 3'd0) begin
+            park_state[s] <= P_PEND;
+          end
+        end
+
+        if (item_fire && item_merge && park_merge_slot == PARK_W'(s)) begin
+          if (psn_after(item_psn, park_psn[s])) begin
+            park_psn[s] <= item_psn;
+          end
+        end
+
+        if (item_fire && !item_merge && park_free_slot == PARK_W'(s)) begin
+          park_state[s] <= P_PEND;
+          park_flow[s] <= item_flow;
+          park_psn[s] <= item_psn;
+        end
+
+        if (op_load_start && park_start_slot == PARK_W'(s)) begin
+          park_state[s] <= P_WAIT;
+        end
+
+        if (tbl_rsp_start && rsp_park == PARK_W'(s)) begin
+          if (free_tbl_rsp.refused) begin
+            park_state[s] <= P_HOLD;
+            park_wait[s] <= 3'(BACKOFF_CYCLES);
+          end else begin
+            park_state[s] <= P_IDLE;
+          end
+        end
+      end
+    end
+  end
+
+  // Walk updates
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int w = 0; w < WALKS; w++) begin
+        walk_state[w] <= W_IDLE;
+        walk_flow[w] <= '0;
+        walk_limit[w] <= '0;
+        walk_next[w] <= '0;
+        walk_rec[w] <= '0;
+        walk_at_limit[w] <= 1'b0;
+        walk_freed[w] <= 1'b0;
+        walk_live[w] <= '0;
+        walk_tried[w] <= '0;
+        walk_changed[w] <= '0;
+        walk_emptied[w] <= '0;
+        walk_moved[w] <= '0;
+        walk_pending[w] <= '0;
+        walk_delay[w] <= '0;
+        for (int q = 0; q < NUM_PLANES; q++) begin
+          walk_head[w][q] <= '0;
+          walk_tail[w][q] <= '0;
+        end
+      end
+    end else begin
+      for (int w = 0; w < WALKS; w++) begin
+        // table operation sent
+        if (op_load_start && walk_free_slot == WALK_W'(w)) begin
+          walk_state[w] <= W_START;
+          walk_flow[w] <= park_flow[park_start_slot];
+        end
+        if (op_load_end && walk_end_slot == WALK_W'(w)) begin
+          walk_state[w] <= W_END_WAIT;
+        end
+        if (op_load_fix && walk_fix_slot == WALK_W'(w)) begin
+          walk_state[w] <= W_FIX_WAIT;
+        end
+
+        // table answers
+        if (free_tbl_rsp_valid && rsp_walk == WALK_W'(w)) begin
+          if (free_tbl_rsp.op == TOP_FREE_START) begin
+            if (free_tbl_rsp.refused) begin
+              walk_state[w] <= W_IDLE;
+            end else begin
+              walk_state[w] <= start_covers ? W_RUN : W_END;
+              walk_limit[w] <= start_limit;
+              walk_next[w] <= start_next;
+              walk_rec[w] <= free_tbl_rsp.rec_psn;
+              walk_at_limit[w] <= start_next == start_limit;
+              walk_freed[w] <= 1'b0;
+              walk_live[w] <= start_live;
+              walk_tried[w] <= '0;
+              walk_changed[w] <= '0;
+              walk_emptied[w] <= '0;
+              walk_moved[w] <= '0;
+              for (int q = 0; q < NUM_PLANES; q++) begin
+                walk_head[w][q] <= free_tbl_rsp.head_row[q * FIELD_W +: FIELD_W];
+                walk_tail[w][q] <= free_tbl_rsp.tail_row[q * FIELD_W +: PTR_W];
+              end
+            end
+          end else if (free_tbl_rsp.op == TOP_FREE_END && free_tbl_rsp.moved_mask != '0) begin
+            walk_state[w] <= W_FIX_DELAY;
+            walk_delay[w] <= 3'(FIX_DELAY);
+            walk_moved[w] <= free_tbl_rsp.moved_mask;
+            walk_pending[w] <= free_tbl_rsp.moved_mask;
+          end else begin
+            walk_state[w] <= W_RETURN;
+            walk_pending[w] <= walk_emptied[w];
+          end
+        end
+
+        // a walk with nothing left to read ends
+        if (run_done[w]) begin
+          walk_state[w] <= W_END;
+        end
+
+        // The link re-read waits a few cycles, so that the link write of the
+        // enqueue that moved the tail is in the write buffer by then.
+        if (walk_state[w] == W_FIX_DELAY) begin
+          walk_delay[w] <= walk_delay[w] - 3'd1;
+          if (walk_delay[w] == 3'd0) begin
+            walk_state[w] <= W_FIX_READ;
+          end
+        end
+
+        // hop data back
+        if (hop_valid && back_walk == WALK_W'(w)) begin
+          walk_next[w] <= hop_next;
+          walk_at_limit[w] <= hop_at_limit;
+          walk_live[w] <= hop_live;
+          walk_tried[w] <= hop_tried;
+          walk_head[w] <= hop_head;
+          if (hop_match) begin
+            walk_rec[w] <= walk_next[w];
+            walk_freed[w] <= 1'b1;
+            if (hop_emptied) begin
+              walk_emptied[w][back_plane] <= 1'b1;
+            end else begin
+              walk_changed[w][back_plane] <= 1'b1;
+            end
+          end
+          walk_state[w] <= hop_continue ? W_RUN : W_END;
+        end
+
+        // fix data back
+        if (back_valid && back_fix && back_walk == WALK_W'(w)) begin
+          walk_head[w][back_plane] <= back_link;
+          walk_pending[w][back_plane] <= 1'b0;
+          walk_state[w] <= (walk_pending[w] == (NUM_PLANES'(1) << back_plane)) ? W_FIX : W_FIX_READ;
+        end
+
+        // read issued
+        if (issue && issue_walk == WALK_W'(w)) begin
+          if (issue_fix) begin
+            walk_state[w] <= W_FIX_LINK;
+          end else begin
+            walk_state[w] <= W_READ;
+          end
+        end
+
+        // last entries go back after the walk's last operation
+        if (return_push && return_walk == WALK_W'(w)) begin
+          walk_pending[w][return_plane] <= 1'b0;
+        end
+        if (walk_state[w] == W_RETURN && walk_pending[w] == '0) begin
+          walk_state[w] <= W_IDLE;
+        end
+      end
+    end
+  end
 
 endmodule

@@ -1,0 +1,31 @@
+#!/bin/sh
+# Walker unit tests: several seeds at the planned bank count and at 6 and 10
+set -e
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+work=${WALKERS_WORK:-$root/build/rtl_walkers/units}
+status=0
+for banks in 8 6 10; do
+  dir=$work/banks$banks
+  mkdir -p "$dir"
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O1 --Mdir "$dir" \
+    -GNUM_BANKS=$banks --top-module tb_walkers -o tb \
+    "$root/rtl/rbm_pkg.sv" "$root/rtl/rbm_cplq.sv" "$root/rtl/rbm_ack.sv" \
+    "$root/rtl/rbm_free.sv" "$root/rtl/rbm_retx.sv" "$here/tb_walkers.sv" \
+    > "$dir/build.log" 2>&1 || {
+    echo "FAIL walkers NUM_BANKS=$banks: build, see $dir/build.log"
+    status=1
+    continue
+  }
+  for seed in ${SEEDS:-1 2 3}; do
+    "$dir/tb" +verilator+seed+$seed +seed=$seed > "$dir/seed$seed.log" 2>&1 || true
+    if grep -q "^PASS" "$dir/seed$seed.log"; then
+      echo "NUM_BANKS=$banks $(grep '^PASS' "$dir/seed$seed.log")"
+    else
+      echo "FAIL walkers NUM_BANKS=$banks seed $seed"
+      grep -m 8 "ERROR\|FAIL\|Error" "$dir/seed$seed.log" || tail -5 "$dir/seed$seed.log"
+      status=1
+    fi
+  done
+done
+exit $status
