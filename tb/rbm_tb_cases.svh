@@ -1,10 +1,5 @@
 // Directed cases of rbm_tb
 
-  task automatic run_relink();
-    start_bench();
-    fail("run not written");
-  endtask
-
   task automatic run_reset_core();
     start_bench();
     fail("run not written");
@@ -594,4 +589,157 @@
     note($sformatf("%0d ERROR cycles and %0d wait cycles seen on the bus", ahb_errors_seen,
                    ahb_waits_seen));
     print_counts("ahb");
+  endtask
+
+  // Poll STATUS until relink_down matches and no relink runs
+  task automatic wait_relink_down(input logic [3:0] expect_down, input int limit);
+    longint over_cycle;
+    wait_relink_over(expect_down, limit, over_cycle);
+  endtask
+
+  // Two heads with equal low PSN bits: PSN 100 heads plane 1, PSN 116 alone on plane 0
+  task automatic shared_low_bits(input int flow, input string what);
+    int freed;
+    if (sb.list_length(flow) != 0) begin
+      fail($sformatf("%s: flow %0d not empty", what, flow));
+    end
+    next_psn[flow] = 24'd100;
+    fill_list(flow, 1, 16);
+    void'(push_enq(flow, 0, core_cycle + 1));
+    wait_enqueued();
+    wait_cycles(20);
+    for (int psn = 100; psn <= 116; psn++) begin
+      clear_logs();
+      log_events = 1'b1;
+      push_ack(flow, PSN_W'(psn), core_cycle + 1);
+      wait_quiet(1000, what);
+      wait_cycles(10);
+      if (free_log.size() != 1) begin
+        fail($sformatf("%s: ACK %0d of flow %0d freed %0d handles, expected 1", what, psn, flow,
+                       free_log.size()));
+      end
+    end
+  endtask
+
+  // Relink: merges against walks, requests for a failing list, several planes down
+  task automatic run_relink();
+    logic [31:0] data;
+    logic [31:0] base_cycles;
+    longint down_cycle;
+    longint over_cycle;
+    int target;
+    watchdog_cycles = 150000;
+    start_bench();
+    shared_low_bits(10, "shared low bits");
+
+    // Plane 0 relinked away and back, then the same heads
+    fill_list(11, 0, 3);
+    wait_cycles(5);
+    set_plane(0, 1'b1);
+    wait_relink_down(4'b0001, 3000);
+    sb.relink_end(4'b0001);
+    @(core_tick);
+    set_plane(0, 1'b0);
+    wait_relink_down(4'b0000, 3000);
+    sb.plane_up_end(0);
+    ahb_read(REG_STATUS, data);
+    if (data[7:4] !== 4'b0000) fail($sformatf("STATUS %08h after plane 0 returned", data));
+    drain_all("first relink");
+    shared_low_bits(11, "shared low bits after a relink");
+
+    // Replay and free of flow 12 started around its merge, one relink for each offset
+    target = int'(target_plane(8'd12, 4'b0010, 2'd1));
+    base_cycles = 0;
+    for (int offset = -1; offset <= 70; offset++) begin
+      longint start;
+      for (int k = 0; k < 8; k++) begin
+        void'(push_enq(12, k % 2 == 0 ? 1 : target, core_cycle + 1));
+        void'(push_enq(13 + k, 1, core_cycle + 1));
+      end
+      wait_enqueued();
+      wait_cycles(20);
+      retx_ready_pct = 50;
+      @(core_tick);
+      down_cycle = core_cycle;
+      set_plane(1, 1'b1);
+      start = base_cycles > 0 ? longint'(base_cycles) - 70 + offset : offset;
+      if (start < 0) start = 0;
+      if (offset % 2 == 0) begin
+        push_req(12, target, down_cycle + start);
+        push_ack(12, sb.psn_of(12, sb.ack_next(12) + 1), down_cycle + start + 1);
+      end else begin
+        push_ack(12, sb.psn_of(12, sb.ack_next(12) + 1), down_cycle + start);
+        push_req(12, target, down_cycle + start + 2);
+        push_req(12, 1, down_cycle + start + 3);
+      end
+      wait_relink_over(4'b0010, 6000, over_cycle);
+      sb.relink_end(4'b0010);
+      if (base_cycles == 0) begin
+        ahb_read(REG_RELINK_CYCLES, base_cycles);
+        note($sformatf("relink of flows 12 to 20 takes %0d cycles", base_cycles));
+      end
+      wait_quiet(3000, "merge against walks");
+      retx_ready_pct = 100;
+      replay_check(12, target, sb.list_length(12), 0, "merged list");
+      replay_check(12, 1, 0, 0, "failed plane after its merge");
+      @(core_tick);
+      set_plane(1, 1'b0);
+      wait_relink_down(4'b0000, 3000);
+      sb.plane_up_end(1);
+      drain_all("merge against walks");
+    end
+
+    // A second plane down during a relink, then all four down
+    for (int f = 0; f < 16; f++) begin
+      for (int k = 0; k < 8; k++) begin
+        void'(push_enq(64 + f, (f + k) % 4, core_cycle + 1));
+      end
+    end
+    wait_enqueued();
+    @(core_tick);
+    set_plane(1, 1'b1);
+    wait_cycles(30);
+    set_plane(2, 1'b1);
+    wait_relink_down(4'b0110, 8000);
+    sb.relink_end(4'b0110);
+    for (int f = 0; f < 16; f++) begin
+      for (int q = 0; q < 4; q++) begin
+        push_req(64 + f, q, core_cycle + 1);
+      end
+    end
+    wait_quiet(4000, "two planes relinked");
+    @(core_tick);
+    set_plane(3, 1'b1);
+    wait_relink_down(4'b1110, 8000);
+    sb.relink_end(4'b1110);
+    @(core_tick);
+    set_plane(0, 1'b1);
+    wait_cycles(600);
+    ahb_read(REG_STATUS, data);
+    if (data[11:8] !== 4'b1110 || data[1] !== 1'b0 || data[7:4] !== 4'b1111) begin
+      fail($sformatf("STATUS %08h with all planes down, expected relink_down 1110 and no relink", data));
+    end
+    @(core_tick);
+    set_plane(2, 1'b0);
+    wait_relink_down(4'b1011, 8000);
+    sb.plane_up_end(2);
+    sb.relink_end(4'b1011);
+    for (int f = 0; f < 16; f++) begin
+      for (int q = 0; q < 4; q++) begin
+        push_req(64 + f, q, core_cycle + 1);
+      end
+    end
+    wait_quiet(4000, "three planes relinked");
+    for (int p = 0; p < 4; p++) begin
+      if (p != 2) begin
+        @(core_tick);
+        set_plane(p, 1'b0);
+      end
+    end
+    wait_relink_down(4'b0000, 8000);
+    for (int p = 0; p < 4; p++) begin
+      sb.plane_up_end(p);
+    end
+    drain_all("relink");
+    print_counts("relink");
   endtask
