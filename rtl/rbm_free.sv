@@ -61,8 +61,8 @@ module rbm_free
   output logic                  free_count
 );
 
-  localparam int WALKS = 4;
-  localparam int WALK_W = 2;
+  localparam int WALKS = 6;
+  localparam int WALK_W = $clog2(WALKS);
   localparam int PARKS = 16;
   localparam int PARK_W = 4;
   localparam int FIFO_DEPTH = 8;
@@ -453,13 +453,17 @@ module rbm_free
   end
 
   always_comb begin
-    logic [WALK_W-1:0] index;
     pick = '0;
     pick_found = 1'b0;
-    for (int k = 0; k < WALKS; k++) begin
-      index = turn + WALK_W'(k);
-      if (!pick_found && (run_ready[index] || fix_ready[index])) begin
-        pick = index;
+    for (int w = 0; w < WALKS; w++) begin
+      if (!pick_found && WALK_W'(w) >= turn && (run_ready[w] || fix_ready[w])) begin
+        pick = WALK_W'(w);
+        pick_found = 1'b1;
+      end
+    end
+    for (int w = 0; w < WALKS; w++) begin
+      if (!pick_found && (run_ready[w] || fix_ready[w])) begin
+        pick = WALK_W'(w);
         pick_found = 1'b1;
       end
     end
@@ -503,7 +507,7 @@ module rbm_free
         end
       end
       if (issue && !issue_bypass) begin
-        turn <= pick + WALK_W'(1);
+        turn <= (pick == WALK_W'(WALKS - 1)) ? '0 : pick + WALK_W'(1);
       end
     end
   end

@@ -444,7 +444,7 @@ module rbm_retx
 
         // new request
         if (in_fire && in_slot == SLOT_W'(s)) begin
-          state[s] <= S_WAIT;
+          state[s] <= op_direct ? S_WAIT : S_PEND;
           slot_flow[s] <= retx_req_flow;
           slot_plane[s] <= retx_req_plane;
         end

@@ -210,8 +210,12 @@ module tb_walkers;
   localparam int OWN_FREE = 2;
   localparam int OWN_RETX = 3;
 
-  assign free_tbl_ready = owner == OWN_FREE;
-  assign retx_tbl_ready = owner == OWN_RETX;
+  // In the peak run the two walkers share the table in turn
+  bit peak_mode;
+  bit peak_turn;
+
+  assign free_tbl_ready = peak_mode ? (free_tbl_valid && (!retx_tbl_valid || peak_turn)) : owner == OWN_FREE;
+  assign retx_tbl_ready = peak_mode ? (retx_tbl_valid && (!free_tbl_valid || !peak_turn)) : owner == OWN_RETX;
 
   // Crossbar model: free first, retransmit loses a clash on either half
   function automatic bit clash(input ptr_t a, input ptr_t b);
@@ -628,6 +632,8 @@ module tb_walkers;
         if (probe_armed) begin
           probe_latency = cycle - probe_start;
           probe_armed = 1'b0;
+    peak_mode = 1'b0;
+    peak_turn = 1'b0;
         end
         if (f >= FLOWS || !replay_open[f] || replay_cnt[f] == 0) begin
           fail($sformatf("beat for flow %0d with no replay open", f));
@@ -659,7 +665,7 @@ module tb_walkers;
         int f;
         f = $urandom_range(0, FLOWS - 1);
         ack_valid <= 1'b0;
-        if (forced_acks.size() != 0) begin
+        if (forced_acks.size() != 0 && (!peak_mode || cycle % 4 == 0)) begin
           ack_valid <= 1'b1;
           {ack_flow, ack_psn} <= forced_acks.pop_front();
         end else if (traffic && any_enq[f] && $urandom_range(0, 99) < p_ack) begin
@@ -705,6 +711,7 @@ module tb_walkers;
           owner <= $urandom_range(OWN_ENQ, OWN_RETX);
         end
       end
+      peak_turn <= !peak_turn;
       free_grant_bit <= $urandom_range(0, 99) < p_grant;
       retx_grant_bit <= $urandom_range(0, 99) < p_grant;
       retx_ready <= $urandom_range(0, 99) < p_retx_ready;
@@ -727,6 +734,16 @@ module tb_walkers;
         $display("%0d   ret push %h return %0b walk %0d count %0d wr %0d rd %0d", cycle, u_free.ret_entry, u_free.return_push, u_free.return_walk, u_free.ret_count, u_free.ret_wr, u_free.ret_rd);
       if (free_ret_valid && free_ret_ready)
         $display("%0d   ret pop %h", cycle, free_ret_entry);
+    end
+  end
+
+  int rmon_from = -1;
+  initial void'($value$plusargs("rmon=%d", rmon_from));
+  always @(posedge clk) begin
+    if (rmon_from >= 0 && cycle >= rmon_from && cycle < rmon_from + 30) begin
+      $write("%0d retx states", cycle);
+      for (int i = 0; i < 8; i++) $write(" %0d", u_retx.state[i]);
+      $display(" issue %0b slot %0d req %0b gnt %0b cq_ready %0b tbl %0b/%0b out %0b/%0b", u_retx.issue, u_retx.issue_slot, r_req_valid, r_req_gnt, u_retx.cq_alloc_ready, retx_tbl_valid, retx_tbl_ready, retx_valid, retx_ready);
     end
   end
 
@@ -775,6 +792,9 @@ module tb_walkers;
         fail($sformatf("flow %0d replay left open", f));
       end
     end
+    if (retx_outstanding != 0) begin
+      fail($sformatf("%0d retransmit requests never answered", retx_outstanding));
+    end
     if (still_live + pool.size() != ENTRIES) begin
       fail($sformatf("entries lost: %0d live, %0d in pool", still_live, pool.size()));
     end
@@ -799,6 +819,60 @@ module tb_walkers;
         forced_acks.push_back({FLOW_W'(f), next_psn[f] - 1'b1});
       end
     end
+  endtask
+
+  // Peak run: half the flows are freed, four PSNs an ACK every fourth
+  // cycle, while the other half replay every list at once
+  task automatic peak_run();
+    int start;
+    int free_base;
+    int beat_base;
+    int free_done;
+    int beat_done;
+    int lists_to_replay;
+    psn_t base [FLOWS];
+    peak_mode = 1'b1;
+    for (int f = 0; f < FLOWS; f++) begin
+      base[f] = next_psn[f] - 1'b1;
+      for (int i = 0; i < 40; i++) begin
+        enqueue(f, (f < FLOWS / 2) ? $urandom_range(0, NUM_PLANES - 1) : f % NUM_PLANES);
+      end
+    end
+    repeat (8) @(posedge clk);
+    for (int k = 1; k <= 10; k++) begin
+      for (int f = 0; f < FLOWS / 2; f++) begin
+        forced_acks.push_back({FLOW_W'(f), base[f] + PSN_W'(4 * k)});
+      end
+    end
+    lists_to_replay = 0;
+    for (int f = FLOWS / 2; f < FLOWS; f++) begin
+      forced_reqs.push_back({FLOW_W'(f), PLANE_W'(f % NUM_PLANES)});
+      lists_to_replay += list_cnt[f][f % NUM_PLANES];
+    end
+    start = cycle;
+    $display("peak starts at %0d", start);
+    free_base = freed_count;
+    beat_base = beat_count;
+    free_done = 0;
+    beat_done = 0;
+    for (int i = 0; i < 2000 && (free_done == 0 || beat_done == 0); i++) begin
+      @(posedge clk);
+      if (free_done == 0 && freed_count - free_base == 40 * (FLOWS / 2)) begin
+        free_done = cycle - start;
+      end
+      if (beat_done == 0 && beat_count - beat_base == lists_to_replay) begin
+        beat_done = cycle - start;
+      end
+    end
+    $display("peak: %0d handles freed in %0d cycles, %0d beats replayed in %0d cycles",
+             40 * (FLOWS / 2), free_done, lists_to_replay, beat_done);
+    if (free_done == 0 || beat_done == 0) begin
+      fail("peak run did not finish");
+    end
+    peak_mode = 1'b0;
+    ack_all();
+    quiesce(1000);
+    final_check();
   endtask
 
   initial begin
@@ -845,6 +919,8 @@ module tb_walkers;
     r_rsp_desc_rdata = '0;
     r_rsp_link_rdata = '0;
     probe_armed = 1'b0;
+    peak_mode = 1'b0;
+    peak_turn = 1'b0;
     probe_latency = -1;
     retx_outstanding = 0;
     start_values[0] = 0;
@@ -925,6 +1001,7 @@ module tb_walkers;
       fail($sformatf("coverage: moved tails %0d, PSN mismatches %0d, merged items %0d, refusals %0d",
                      moved_count, mismatch_count, merged_count, refused_count));
     end
+    peak_run();
     $display("enqueued %0d freed %0d returned %0d beats %0d moved tails %0d mismatches %0d merged %0d refusals %0d",
              enq_count, freed_count, returned_count, beat_count, moved_count, mismatch_count, merged_count, refused_count);
     if (errors == 0) begin
