@@ -43,14 +43,20 @@ set_input_delay {*}$fabric_outside -min 0 $ahb_inputs
 set_output_delay {*}$fabric_outside -max 1000 $ahb_outputs
 set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 
-# South edge: scan ports, idle in this mode but timed to their chain's clock
-set_input_delay {*}$core_outside -max 555 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay {*}$core_outside -max 555 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$fabric_outside -max 1111 [get_ports {scan_in[7]}]
-set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$fabric_outside -max 1111 [get_ports {scan_out[7]}]
-set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[7]}]
+# South edge: scan ports
+# The chains only shift while scan_en is high, and it is held low here. The
+# specification gives these ports no budget in this mode, so they are bounded
+# like asynchronous pins instead: one core period from a zero delay on their
+# chain's clock, and no hold check.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay 0 -clock [get_clocks core_clk] $core_scan_in
+set_output_delay 0 -clock [get_clocks core_clk] $core_scan_out
+set_input_delay 0 -clock [get_clocks fabric_clk] [get_ports {scan_in[7]}]
+set_output_delay 0 -clock [get_clocks fabric_clk] [get_ports {scan_out[7]}]
+set_max_delay 1111 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay 1111 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
 
 source constraints/crossings.sdc

@@ -30,19 +30,22 @@ set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$fabric_outside -max 3000 [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[7]}]
 
-# Functional ports keep the same 3000 ps budget, so that the port registers
-# are timed while they shift.
+# Functional ports
+# While the chains shift, every flop loads from its scan input and the tester
+# holds the functional inputs. The specification gives these ports no budget
+# in this mode, so they are bounded like asynchronous pins: one core period
+# from a zero delay on their clock, and no hold check.
 set core_inputs [get_ports {enq_valid enq_desc[*] enq_flow[*] enq_plane[*] retx_req_valid retx_req_flow[*] retx_req_plane[*] retx_ready ack_valid ack_flow[*] ack_psn[*] free_ready}]
 set core_outputs [get_ports {enq_ready retx_req_ready retx_valid retx_desc[*] retx_flow[*] retx_plane[*] retx_last retx_empty ack_ready free_valid free_handle[*]}]
-set_input_delay {*}$core_outside -max 3000 $core_inputs
-set_input_delay {*}$core_outside -min 0 $core_inputs
-set_output_delay {*}$core_outside -max 3000 $core_outputs
-set_output_delay {*}$core_outside -min 0 $core_outputs
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
 set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
-set_input_delay {*}$fabric_outside -max 3000 $ahb_inputs
-set_input_delay {*}$fabric_outside -min 0 $ahb_inputs
-set_output_delay {*}$fabric_outside -max 3000 $ahb_outputs
-set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
+set_input_delay 0 -clock [get_clocks core_clk] $core_inputs
+set_output_delay 0 -clock [get_clocks core_clk] $core_outputs
+set_input_delay 0 -clock [get_clocks fabric_clk] $ahb_inputs
+set_output_delay 0 -clock [get_clocks fabric_clk] $ahb_outputs
+set_max_delay 1111 -ignore_clock_latency -from [concat $core_inputs $ahb_inputs]
+set_max_delay 1111 -ignore_clock_latency -to [concat $core_outputs $ahb_outputs]
+set_false_path -hold -from [concat $core_inputs $ahb_inputs]
+set_false_path -hold -to [concat $core_outputs $ahb_outputs]
 
 source constraints/crossings.sdc
