@@ -1,0 +1,67 @@
+# Sign-off configuration of rbm, following the implementation
+
+include = "signoff/rbm.limits.toml"
+design = "design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SRAMs: the kit's views, with our own models, which overwrite the word and
+# read the old word on a same-row read and write
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/mem/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/mem/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/mem/fakeregfile_128x64.sv"]
+
+# Seven-layer technology, made by scripts/make_tech7
+[platform]
+lef = [
+  "build/tech/asap7_tech_7m.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+]
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["plane_down"]
+reason = "the plane-status pins are asynchronous and enter through u_plane_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+reason = "each reset pin enters its own domain through a two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_ahb.cross_req*", "u_regs.u_core.cross_ack*", "u_regs.u_core.cross_ready*"]
+reason = "request and acknowledge levels of the register handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_ahb.cross_index*", "u_regs.u_ahb.cross_write*", "u_regs.u_ahb.cross_wdata*", "u_regs.u_core.cross_rdata*"]
+reason = "register access words, held stable from before the request rises until the acknowledge is seen, and taken only under the synchronized request or acknowledge"
+
+# Scan is added by the layout and compared in functional mode
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, their enable and the chains are put in after synthesis"
+
+[files]
+synth = "build/synth/rbm.v"
+def = "build/flow/rbm_placed.def"
