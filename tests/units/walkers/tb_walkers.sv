@@ -978,6 +978,24 @@ module tb_walkers;
       fail($sformatf("first beat latency %0d, want at most 5", probe_latency));
     end
 
+    // Two heads with equal low PSN bits: flow 1 holds PSN s on plane 0,
+    // s+1 .. s+16 on plane 3 and s+17 on plane 1, and an ACK for s+2 finds
+    // plane 1 first
+    begin
+      psn_t s;
+      s = next_psn[1];
+      enqueue(1, 0);
+      for (int i = 0; i < 16; i++) begin
+        enqueue(1, 3);
+      end
+      enqueue(1, 1);
+      forced_acks.push_back({8'd1, s + 24'd2});
+      repeat (60) @(posedge clk);
+      if (mismatch_count == 0) begin
+        fail("no PSN mismatch on equal low bits");
+      end
+    end
+
     // Mixed traffic in phases of different pressure
     for (int phase = 0; phase < CYCLES / 2000; phase++) begin
       traffic = 1'b1;
