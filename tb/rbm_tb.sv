@@ -188,7 +188,7 @@ module rbm_tb;
       $display("BENCH FAIL");
       $error("%s failed with %0d errors", test_name, total);
     end
-    $finish;
+    $finish(0);
   endtask
 
   // Run selection

@@ -1,20 +1,5 @@
 // Directed cases of rbm_tb
 
-  task automatic run_reset_core();
-    start_bench();
-    fail("run not written");
-  endtask
-
-  task automatic run_reset_fabric();
-    start_bench();
-    fail("run not written");
-  endtask
-
-  task automatic run_reset_both();
-    start_bench();
-    fail("run not written");
-  endtask
-
   // Shared helpers
   task automatic wait_enqueued();
     int waited;
@@ -742,4 +727,285 @@
     end
     drain_all("relink");
     print_counts("relink");
+  endtask
+
+  // Flows starting at the edges of the PSN space, ACKed one PSN at a time
+  task automatic psn_start_flows(input int base, input string what);
+    logic [PSN_W-1:0] starts[5];
+    longint t0;
+    starts = '{24'h000000, 24'h7FFFFF, 24'h800000, 24'hC00000, 24'hFFFFFE};
+    for (int i = 0; i < 5; i++) begin
+      if (sb.list_length(base + i) != 0) begin
+        fail($sformatf("%s: flow %0d not empty", what, base + i));
+      end
+      next_psn[base + i] = starts[i];
+    end
+    for (int k = 0; k < 6; k++) begin
+      for (int i = 0; i < 5; i++) begin
+        void'(push_enq(base + i, (k + i) % 4, core_cycle + 1));
+      end
+    end
+    wait_enqueued();
+    wait_cycles(20);
+    t0 = core_cycle + 1;
+    for (int k = 0; k < 6; k++) begin
+      for (int i = 0; i < 5; i++) begin
+        push_ack(base + i, starts[i] + PSN_W'(k), t0 + 3 * k);
+      end
+    end
+    wait_quiet(3000, what);
+    for (int i = 0; i < 5; i++) begin
+      if (sb.list_length(base + i) != 0) begin
+        fail($sformatf("%s: flow %0d starting at %06h kept %0d entries", what, base + i, starts[i],
+                       sb.list_length(base + i)));
+      end
+    end
+  endtask
+
+  // Core register access with a reset a given number of fabric cycles after its address phase
+  task automatic access_against_reset(input int kind, input int delay, input bit core, input bit fabric,
+                                      input string what);
+    logic [31:0] data;
+    int status;
+    realtime ended;
+    logic [11:0] addr;
+    bit write;
+    addr = kind == 0 ? REG_STATUS : (kind == 1 ? REG_ENQ_TOTAL : (kind == 2 ? REG_MEM_WDATA_LO : REG_MEM_CTRL));
+    write = kind >= 2;
+    core_reset_taken = 0;
+    fork
+      begin
+        ahb_transfer(write, addr, kind == 3 ? 32'd1 : 32'hC0DE_0000 + delay, 3'd2, data, status);
+        ended = $realtime;
+      end
+      begin
+        fabric_cycles(delay);
+        fork
+          if (core) core_reset_pulse(8);
+          if (fabric) fabric_reset_pulse(8);
+        join
+      end
+    join
+    if (status == AHB_HUNG) begin
+      fail($sformatf("%s: access %0d with a reset after %0d cycles hung", what, kind, delay));
+    end
+    if (fabric && status != AHB_ABANDONED && status != AHB_OKAY && status != AHB_ERROR) begin
+      fail($sformatf("%s: access %0d ended with status %0d", what, kind, status));
+    end
+    if (!fabric && core && core_reset_taken > 0 && ended < core_reset_taken && status != AHB_OKAY) begin
+      fail($sformatf("%s: access %0d ended with ERROR before the core reset took effect (delay %0d)",
+                     what, kind, delay));
+    end
+    wait_fabric_ready();
+    fabric_cycles(1);
+    ahb_read(REG_ID, data);
+    if (data !== ID_VALUE) begin
+      fail($sformatf("%s: ID reads %08h after the reset", what, data));
+    end
+    if (core) begin
+      wait_core_ready();
+      status_after_ready(what);
+    end
+    ahb_write(REG_MEM_WDATA_LO, 32'h5EED_0000 + delay);
+    ahb_read(REG_MEM_WDATA_LO, data);
+    if (data !== 32'h5EED_0000 + delay) begin
+      fail($sformatf("%s: MEM_WDATA_LO reads %08h after the reset, expected %08h", what, data,
+                     32'h5EED_0000 + delay));
+    end
+  endtask
+
+  // Core reset pulse with the register checks of its window
+  task automatic core_reset_checked(input int periods, input string what);
+    logic [31:0] data;
+    int status;
+    fork
+      core_reset_pulse(periods);
+      begin
+        while (core_state != CORE_IN_RESET) begin
+          @(core_tick);
+        end
+        ahb_read(REG_ID, data);
+        if (data !== ID_VALUE) fail($sformatf("%s: ID reads %08h during the core reset", what, data));
+        ahb_transfer(1'b0, REG_STATUS, '0, 3'd2, data, status);
+        if (status != AHB_ERROR) begin
+          fail($sformatf("%s: STATUS read during the core reset ended with status %0d", what, status));
+        end
+      end
+    join
+    while (!(core_state == CORE_THREADING && core_high_edges == 3)) begin
+      @(core_tick);
+    end
+    ahb_transfer(1'b0, REG_STATUS, '0, 3'd2, data, status);
+    if (status != AHB_ERROR) begin
+      fail($sformatf("%s: STATUS read in the first fabric cycle after the core reset ended with status %0d",
+                     what, status));
+    end
+    wait_core_ready();
+    status_after_ready(what);
+  endtask
+
+  // Once the ports are ready, core register accesses answer OKAY
+  task automatic status_after_ready(input string what);
+    logic [31:0] data;
+    int status;
+    int refused;
+    longint ready_cycle;
+    ready_cycle = core_cycle;
+    refused = 0;
+    do begin
+      ahb_transfer(1'b0, REG_STATUS, '0, 3'd2, data, status);
+      if (status != AHB_OKAY) refused++;
+    end while (status != AHB_OKAY && refused < 40);
+    if (refused > 0) begin
+      fail($sformatf("%s: %0d STATUS reads ended with ERROR after the core ports were ready, the first OKAY %0d cycles later",
+                     what, refused, core_cycle - ready_cycle));
+    end
+    if (data[0] !== 1'b1) fail($sformatf("%s: STATUS %08h after threading", what, data));
+    ahb_read(REG_ENQ_TOTAL, data);
+    if (data > sb.enq_count) begin
+      fail($sformatf("%s: ENQ_TOTAL %0d after the reset, only %0d enqueues since", what, data,
+                     sb.enq_count));
+    end
+  endtask
+
+  // Fabric reset pulse with an ID read in the first cycle after it
+  task automatic fabric_reset_checked(input int periods, input string what);
+    logic [31:0] data;
+    int status;
+    fork
+      fabric_reset_pulse(periods);
+    join_none
+    while (!(fabric_in_reset && fabric_high_edges == 2)) begin
+      @(fabric_tick);
+    end
+    ahb_transfer(1'b0, REG_ID, '0, 3'd2, data, status);
+    if (status != AHB_OKAY || data !== ID_VALUE) begin
+      fail($sformatf("%s: ID read in the first fabric cycle after reset: status %0d data %08h", what,
+                     status, data));
+    end
+  endtask
+
+  task automatic run_reset_core();
+    watchdog_cycles = 100000;
+    start_bench();
+    traffic_setup(0, 31, 60, 30, 15, 24);
+    retx_ready_pct = 80;
+    free_ready_pct = 80;
+
+    // Mid-traffic resets at the minimum length
+    for (int round = 0; round < 3; round++) begin
+      fork
+        traffic_run(900);
+      join_none
+      wait_cycles(300 + 37 * round);
+      core_reset_checked(8 + round * 3, "core reset mid-traffic");
+      psn_start_flows(200, "PSN starts after a core reset");
+      while (traffic_on) begin
+        @(core_tick);
+      end
+    end
+
+    // A reset in each cycle of a register crossing
+    for (int delay = 0; delay < 24; delay++) begin
+      access_against_reset(delay % 4, delay, 1'b1, 1'b0, "core reset against an access");
+    end
+    psn_start_flows(210, "PSN starts after the last core reset");
+    drain_all("reset_core");
+    print_counts("reset_core");
+  endtask
+
+  task automatic run_reset_fabric();
+    logic [63:0] word;
+    watchdog_cycles = 100000;
+    start_bench();
+    traffic_setup(0, 31, 60, 30, 15, 24);
+    retx_ready_pct = 80;
+    free_ready_pct = 80;
+
+    // Core traffic goes on through resets of the fabric domain alone
+    fork
+      traffic_run(6000);
+    join_none
+    for (int round = 0; round < 3; round++) begin
+      wait_cycles(200);
+      fabric_reset_checked(8 + 5 * round, "fabric reset");
+    end
+    for (int delay = 0; delay < 24; delay++) begin
+      access_against_reset(delay % 3, delay, 1'b0, 1'b1, "fabric reset against an access");
+    end
+    while (traffic_on) begin
+      @(core_tick);
+    end
+    wait_quiet(4000, "traffic through fabric resets");
+    check_counters("after fabric resets");
+
+    // An abandoned bank write happens whole or not at all
+    for (int delay = 0; delay < 20; delay++) begin
+      logic [31:0] data;
+      int status;
+      mem_write(12'h456, 1'b0, 64'h0123_4567_89AB_CDEF);
+      ahb_write(REG_MEM_WDATA_LO, 32'hFEDC_BA98);
+      ahb_write(REG_MEM_WDATA_HI, 32'h7654_3210);
+      fork
+        ahb_transfer(1'b1, REG_MEM_CTRL, 32'd2, 3'd2, data, status);
+        begin
+          fabric_cycles(delay / 2);
+          if (delay % 2 == 1) #(FABRIC_PERIOD_NS * 0.5);
+          fabric_reset_pulse(8);
+        end
+      join
+      wait_fabric_ready();
+      fabric_cycles(1);
+      mem_wait_idle();
+      mem_read(12'h456, 1'b0, word);
+      if (word !== 64'h0123_4567_89AB_CDEF && word !== 64'h7654_3210_FEDC_BA98) begin
+        fail($sformatf("bank write abandoned after %0d half cycles left %016h", delay, word));
+      end
+    end
+    psn_start_flows(220, "PSN starts after fabric resets");
+    drain_all("reset_fabric");
+    print_counts("reset_fabric");
+  endtask
+
+  task automatic run_reset_both();
+    watchdog_cycles = 100000;
+    start_bench();
+    traffic_setup(0, 31, 60, 30, 15, 24);
+    retx_ready_pct = 80;
+    free_ready_pct = 80;
+
+    // Both together mid-traffic, and the fabric reset starting inside the core reset
+    for (int round = 0; round < 3; round++) begin
+      logic [31:0] data;
+      int status;
+      fork
+        traffic_run(900);
+      join_none
+      wait_cycles(250);
+      fork
+        core_reset_pulse(8);
+        begin
+          if (round == 1) fabric_cycles(2);
+          fabric_reset_checked(round == 2 ? 12 : 8, "both resets");
+        end
+      join
+      if (core_state == CORE_THREADING) begin
+        ahb_transfer(1'b0, REG_STATUS, '0, 3'd2, data, status);
+        if (status != AHB_ERROR) begin
+          fail($sformatf("both resets: STATUS read while the core threads ended with status %0d", status));
+        end
+      end
+      wait_core_ready();
+      status_after_ready("both resets");
+      psn_start_flows(200, "PSN starts after both resets");
+      while (traffic_on) begin
+        @(core_tick);
+      end
+    end
+    for (int delay = 0; delay < 20; delay++) begin
+      access_against_reset(delay % 4, delay, 1'b1, 1'b1, "both resets against an access");
+    end
+    psn_start_flows(210, "PSN starts after the last resets");
+    drain_all("reset_both");
+    print_counts("reset_both");
   endtask

@@ -88,6 +88,7 @@
   int core_high_edges;
   int core_reset_edges;
   bit core_checks_on;
+  realtime core_reset_taken;
 
   // Previous cycle of the block's outputs, for the handshake rules
   bit retx_stalled;
@@ -262,6 +263,7 @@
       if (core_low_edges == 3) begin
         core_state = CORE_IN_RESET;
         core_reset_edges = 0;
+        core_reset_taken = $realtime;
         sb.clear();
         sb.reset_counts();
         flush_stimulus();

@@ -31,7 +31,8 @@ for run in $runs; do
   "$out/obj/Vrbm_tb" +test="$run" +period_ns=$period > "$out/$run.log" 2>&1
   code=$?
   seconds=$(echo "$(date +%s.%N) - $run_start" | bc)
-  if [ $code -eq 0 ] && [ "$(tail -n 1 "$out/$run.log")" = "BENCH PASS" ] \
+  # Verilator's own report lines start with "- " and follow the bench output
+  if [ $code -eq 0 ] && [ "$(grep -v '^- ' "$out/$run.log" | tail -n 1)" = "BENCH PASS" ] \
       && ! grep -q "BENCH FAIL" "$out/$run.log"; then
     printf "%-14s PASS %6.2f s\n" "$run" "$seconds"
   else
