@@ -251,6 +251,24 @@
     end
   endtask
 
+  // An ACK waits until every PSN it covers was enqueued at least 16 cycles before its edge
+  function automatic bit ack_allowed(ack_item_t item);
+    int size;
+    logic [PSN_W-1:0] offset;
+    size = sb.history_size(int'(item.flow));
+    if (size == 0) begin
+      return 1'b1;
+    end
+    offset = item.psn - sb.psn_of(int'(item.flow), 0);
+    if (offset[PSN_W-1]) begin
+      return 1'b1;
+    end
+    if (offset >= size) begin
+      return 1'b0;
+    end
+    return sb.enq_cycle_of(int'(item.flow), int'(offset)) + ENQ_ACK_SLACK <= core_cycle + 1;
+  endfunction
+
   // Port engine: monitor this edge, then drive the next cycle
   always @(posedge core_clk) begin
     bit counting;
@@ -418,7 +436,8 @@
         enq_plane <= enq_items[0].plane;
         enq_shown = 1'b1;
       end
-      if (!ack_shown && ack_items.size() > 0 && ack_items[0].at <= core_cycle + 1) begin
+      if (!ack_shown && ack_items.size() > 0 && ack_items[0].at <= core_cycle + 1
+          && ack_allowed(ack_items[0])) begin
         ack_flow <= ack_items[0].flow;
         ack_psn <= ack_items[0].psn;
         ack_shown = 1'b1;
