@@ -520,12 +520,15 @@ module rbm_free
   assign req_link_ptr = req_desc_ptr;
   assign req_link_wdata = '0;
 
-  // Bank of the request in the register next cycle
+  // Bank of the next request. Only a hint for retransmit, so it is taken
+  // from flops alone: the successor of the hop that has just come back, or
+  // the head that the waiting walk will read. The exact choice would put the
+  // whole hop evaluation in front of the retransmit pick.
   ptr_t next_ptr;
   logic next_valid;
 
-  assign next_valid = (req_valid && !req_gnt) || issue;
-  assign next_ptr = (req_valid && !req_gnt) ? req_desc_ptr : issue_ptr;
+  assign next_valid = back_valid || pick_found;
+  assign next_ptr = back_valid ? back_link[PTR_W-1:0] : walk_head[pick][first_plane(run_cand[pick])][PTR_W-1:0];
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
