@@ -166,8 +166,8 @@ module rbm_tb;
 
   `include "rbm_tb_drivers.svh"
   `include "rbm_tb_ahb.svh"
-  `include "rbm_tb_cases.svh"
   `include "rbm_tb_runs.svh"
+  `include "rbm_tb_cases.svh"
 
   // Watchdog
   always @(posedge core_clk) begin

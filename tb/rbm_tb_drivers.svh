@@ -254,19 +254,19 @@
   // An ACK waits until every PSN it covers was enqueued at least 16 cycles before its edge
   function automatic bit ack_allowed(ack_item_t item);
     int size;
-    logic [PSN_W-1:0] offset;
+    logic [PSN_W-1:0] back;
     size = sb.history_size(int'(item.flow));
     if (size == 0) begin
-      return 1'b1;
-    end
-    offset = item.psn - sb.psn_of(int'(item.flow), 0);
-    if (offset[PSN_W-1]) begin
-      return 1'b1;
-    end
-    if (offset >= size) begin
       return 1'b0;
     end
-    return sb.enq_cycle_of(int'(item.flow), int'(offset)) + ENQ_ACK_SLACK <= core_cycle + 1;
+    back = sb.last_psn(int'(item.flow)) - item.psn;
+    if (back[PSN_W-1]) begin
+      return 1'b0;
+    end
+    if (back >= size) begin
+      return 1'b1;
+    end
+    return sb.enq_cycle_of(int'(item.flow), size - 1 - int'(back)) + ENQ_ACK_SLACK <= core_cycle + 1;
   endfunction
 
   // Port engine: monitor this edge, then drive the next cycle
