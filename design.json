@@ -25,24 +25,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "fabric_clk", "period_ns": 2.222, "target_ns": 2.222}
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 2.222,
+      "target_ns": 2.222
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "fabric_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rbm_tb",
-    "files": ["model/rbm_model.sv", "tb/rbm_tb.sv"],
-    "inc": [],
+    "files": [
+      "model/rbm_model.sv",
+      "tb/rbm_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=peak",
+      "+test=boundary",
+      "+test=races",
+      "+test=retx",
+      "+test=relink",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_both",
+      "+test=ahb",
+      "+test=mixed"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/rbm_model.sv",
-  "macros": ["rtl/mem/fakeram_256x64.sv", "rtl/mem/fakeram7_256x32.sv", "rtl/mem/fakeregfile_128x64.sv"],
+  "macros": [
+    "rtl/mem/fakeram_256x64.sv",
+    "rtl/mem/fakeram7_256x32.sv",
+    "rtl/mem/fakeregfile_128x64.sv"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
