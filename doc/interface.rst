@@ -259,7 +259,10 @@ the core. An access to them crosses to the core by a request and acknowledge
 handshake with the data held stable, and its data phase is stretched with
 ``ahb_hreadyout`` low until the answer is back, normally within 16 fabric
 cycles. While the core is in reset or threading its free lists, such an
-access ends with ERROR. A write to a read-only register is ignored with OKAY.
+access ends with ERROR. The fabric side learns that the core is ready through
+a two-stage synchronizer, so an access that starts within 4 fabric cycles
+after the core ports become ready can still end with ERROR. A write to a
+read-only register is ignored with OKAY.
 
 MEM_CTRL reaches the banks through the maintenance port, which has the lowest
 priority at the banks, so busy stays set for a few tens of core cycles under

@@ -852,6 +852,9 @@
     longint ready_cycle;
     ready_cycle = core_cycle;
     refused = 0;
+
+    // The fabric side sees core ready through its synchronizer
+    repeat (4) @(posedge fabric_clk);
     do begin
       ahb_transfer(1'b0, REG_STATUS, '0, 3'd2, data, status);
       if (status != AHB_OKAY) refused++;
