@@ -95,12 +95,13 @@ picture: runs/placed.png
 
 runs/placed.png: $(PLACED_DEF) flow/picture.tcl
 	@mkdir -p runs
-	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(FLOW_DIR)/placed_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail $(FLOW_DIR)/picture.log; exit 1; }
+	scripts/png_palette $(FLOW_DIR)/placed_full.png $@ 4
 
 # Checks on the placed design
 early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(PLACED_DEF)
 
 check-floorplan: $(PLACED_DEF)
 	openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1 || { cat $(FLOW_DIR)/check_floorplan.log; exit 1; }
@@ -110,11 +111,11 @@ $(FLOW_DIR)/rbm_placed_equiv.v: $(FLOW_DIR)/5_placed.odb flow/write_netlist.tcl
 	$(call layout_stage,flow/write_netlist.tcl,write_netlist)
 
 equiv: $(FLOW_DIR)/rbm_placed_equiv.v $(SYNTH_DIR)/sources.f
-	$(EQUIVALENCE) $(SYNTH_DIR)/sources.f $(FLOW_DIR)/rbm_placed_equiv.v $(BUILD)/equiv
+	$(EQUIVALENCE) $(SYNTH_DIR)/sources.f $(FLOW_DIR)/rbm_placed_equiv.v $(BUILD)/equiv $(SYNTH_DIR)/hints
 
 # Testbench through the sign-off command
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench --out $(BUILD)/signoff/bench
 
 # Protocol models
 ifneq ($(wildcard murphi/model.mk),)

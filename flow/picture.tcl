@@ -1,4 +1,4 @@
-# Picture of a placed DEF, for the run records
+# Picture of a placed DEF: cells and macros, without wires and taps
 
 source flow/settings.tcl
 read_lef $tech_lef
@@ -7,9 +7,8 @@ foreach lef $cell_lefs {
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M1" visible true
-gui::set_display_controls "Layers/M7" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -resolution 0.25 $::env(PICTURE_PNG)
+save_image -resolution 0.25 \
+  -display_option {Layers/* false} \
+  -display_option {Nets/* false} \
+  -display_option {Instances/Physical/* false} \
+  $::env(PICTURE_PNG)
