@@ -1,0 +1,33 @@
+# Murphi models of the list protocol
+
+MODEL_BUILD ?= build/murphi
+MODEL_CHECK = MODEL_BUILD=$(MODEL_BUILD) sh murphi/check.sh
+TABLE_WALKS = WITH_RELINK=false WITH_RETX=false WBUF_DEPTH=1
+TABLE_MERGE = WITH_FREE=false ENTRIES=4 PSN_MOD=12 PSN_HALF=6
+
+.PHONY: model model-proofs model-counterexamples
+
+model: model-proofs model-counterexamples
+
+model-proofs:
+	mkdir -p $(MODEL_BUILD)
+	rm -f $(MODEL_BUILD)/summary.txt
+	@$(MODEL_CHECK) lists murphi/lists.m pass
+	@$(MODEL_CHECK) table_walks murphi/table.m pass $(TABLE_WALKS)
+	@$(MODEL_CHECK) table_merge murphi/table.m pass $(TABLE_MERGE)
+
+# Each of these drops one rule of the contract and must give a counterexample
+model-counterexamples:
+	mkdir -p $(MODEL_BUILD)
+	@$(MODEL_CHECK) lists_no_read_guard murphi/lists.m "stale descriptor read" \
+	  ENQ_READ_GUARD=false
+	@$(MODEL_CHECK) lists_early_probe murphi/lists.m "the down plane stays empty" \
+	  RELINK_AFTER_REMAP=false
+	@$(MODEL_CHECK) lists_walk_while_merge_waits murphi/lists.m "walk started after a merge" \
+	  MERGE_WAIT_BLOCKS=false
+	@$(MODEL_CHECK) lists_busy_to_last_read murphi/lists.m "a waiting beat carries" \
+	  RETX_BUSY_TO_PORT=false
+	@$(MODEL_CHECK) table_no_read_cycle_forward murphi/table.m "memory lists match" \
+	  $(TABLE_WALKS) FORWARD_READ_CYCLE=false
+	@$(MODEL_CHECK) table_no_tail_recheck murphi/table.m "memory lists match" \
+	  $(TABLE_WALKS) TAIL_RECHECK=false
