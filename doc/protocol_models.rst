@@ -1,0 +1,250 @@
+Protocol models
+===============
+
+The list protocol of ``rbm`` is checked with two Murphi models before and
+while its RTL is written. Both follow the unit contracts of the
+microarchitecture page. ``make model`` builds each model with rumur, compiles
+the verifier with ``gcc -O2 -mcx16`` on four threads and runs it, and then
+runs the variants that must fail. Each run is limited to five minutes. The
+models sit in ``murphi/``, and their output goes to ``build/murphi/``, where
+``summary.txt`` collects the results.
+
+Every model keeps a reference of each list next to the design's state: the
+entries in PSN order, who owns each entry, and the PSN each was enqueued
+with. The design's steps are checked against it as they happen.
+
+Message model
+-------------
+
+``murphi/lists.m`` models one flow as the units see it. Enqueue, the free
+walker, the retransmit walker, the relink engine, the table, the crossbar
+and the allocator exchange requests and answers. A table operation is
+atomic here, and an answer is handed to its requester through a handler
+that fails on any answer its state does not expect. Reads and posted
+writes are separate steps that the crossbar takes in any order the contract
+allows. Enqueue's posted writes wait in its own queue until the crossbar
+takes them, so a later table operation can overtake them.
+
+=====================  =============================================================
+size                   value
+=====================  =============================================================
+flows                  1
+planes                 2 (plane 0 goes down once, plane 1 is its target)
+entries                4, shared through the allocator
+PSN                    modulo 12, compared within 6, kept relative to the
+                       recorded PSN so rotations fold into one state
+head PSN bits          1, so two heads often share them
+enqueue write queue    2 requests
+retransmit port buffer 2 beats
+=====================  =============================================================
+
+It checks:
+
+* Ownership. Every entry is free, on exactly one list, or held by a walk,
+  and only the allocator hands out free entries.
+* Data. A replay sends exactly the descriptors of its list as the list stood
+  when ``TOP_RETX_START`` was answered, and no read of a listed entry returns
+  an old descriptor.
+* Order. Every list stays in PSN order, also after a merge with a side chain.
+  When no operation is open, each list in memory (head, link words, tail)
+  equals the reference list.
+* Frees. No entry is freed before its ACK, and only the list head holding
+  the next PSN is freed.
+* Busy bits. No walk starts while a merge waits, and no handle of a beat
+  that still waits at the retransmit port is freed.
+* Relink. After the merge the down plane's list is empty.
+* Progress. No state is stuck, and from every state all lists can be ACKed
+  empty with every unit idle (a rumur liveness property).
+
+Table pipeline model
+--------------------
+
+``murphi/table.m`` runs the same units on the table pipeline cycle by cycle.
+A clock step takes at most one waiting operation into stage 1, or a bubble.
+Stage 1 reads the macros before the stage 3 write of the same cycle lands.
+Stage 2 forwards the row of the operation in stage 3 and the row written in
+its own read cycle, youngest first, applies the operation, and sets and reads
+the busy bits. Stage 3 writes the row. A requester may present its next
+operation in the cycle after stage 2, which is as early as the contract
+allows. Link writes of enqueue, relink and maintenance go through one
+in-order buffer of the link macro, and reads take the youngest buffered word.
+The units themselves run in untimed steps between clock steps.
+
+The full model does not finish in five minutes, so it runs in two
+configurations.
+
+=================  ==========================================================
+configuration      what it holds
+=================  ==========================================================
+``table_walks``    enqueue and the free walker with the last-entry end
+                   (``TOP_FREE_END``, link re-read, ``TOP_FREE_FIX``), 3
+                   entries, a write buffer of 1 word
+``table_merge``    enqueue, the relink merge with ``TOP_RL_START``, ``END``
+                   and ``SPLICE`` and the side chain, retransmit walk start and
+                   end for the busy bits, 4 entries, a write buffer of 2 words
+=================  ==========================================================
+
+Both check the same properties as the message model, with the lists read
+from the table macros once the pipeline is empty.
+
+Results
+-------
+
+=================================  ========  ===========  ===================
+run                                time (s)  states       result
+=================================  ========  ===========  ===================
+``lists``                          27        600,853      no error
+``table_walks``                    170       7,103,378    no error
+``table_merge``                    5         128,942      no error
+=================================  ========  ===========  ===================
+
+The times are for verification alone, on four threads. In ``table_walks``
+about 60 s go to the search and the rest to the liveness proof. A whole
+``make model`` takes about five minutes with compilation. Each run also
+checks that covers were reached: a moved tail re-read, a head skipped for
+a wrong full PSN, a merge that waits, a merge of two lists, a splice, and a
+read that waits for an enqueue write.
+
+The variants below each drop one rule, and ``make model`` checks that each
+one breaks the named property.
+
+==================================  ================================  ==========================
+variant                             rule dropped                      property broken
+==================================  ================================  ==========================
+``table_no_read_cycle_forward``     forward of the write landing in   list in memory matches
+                                    the read cycle
+``table_no_tail_recheck``           ``TOP_FREE_END`` clears the tail  list in memory matches
+                                    without comparing it
+``lists_no_read_guard``             ordering of enqueue's writes      stale descriptor read
+                                    before later reads
+``lists_early_probe``               relink probe waits for remapped   down plane empty after
+                                    enqueues                          merge
+``lists_walk_while_merge_waits``    ``merge_wait`` refuses walk       no walk starts while a
+                                    starts                            merge waits
+``lists_busy_to_last_read``         ``walk_busy`` held to the last    waiting beat's entry is
+                                    accepted beat                     still listed
+==================================  ================================  ==========================
+
+Each runs in under a second.
+
+Decisions for the specification
+-------------------------------
+
+The models could not be written without fixing the points below. Each is
+consistent with the microarchitecture page and should be stated in the
+interface specification or the unit descriptions.
+
+Stage 2 forwards from two writes, not three. The operation in stage 2 read
+its row one cycle earlier, so it misses the row that the operation now in
+stage 3 is writing and the row that landed in its own read cycle. The
+phrase "the operations in stages 2 and 3 and the write that lands in the
+read cycle" in the table section should read "the operation in stage 3 and
+the write that landed in the read cycle". The header of the table RTL
+already says so.
+
+A read must see every enqueue write whose table answer came before the
+reader's own table answer. This covers free, retransmit and relink, and
+both halves, because the first counterexample is a retransmit read of a new
+entry whose descriptor write had not yet been taken. The crossbar section
+gets this from two rules: enqueue writes always win their macro, and a read
+sees an enqueue write granted in its own cycle. That is enough only if
+enqueue presents the crossbar request for a ``TOP_ENQ`` answer no later than
+the cycle after the answer, with no queue in between. If enqueue ever holds
+such a request longer, a read of that row must wait for it (the model's
+guard).
+
+A merge waits on a walk, and walks wait on a waiting merge. ``TOP_FREE_START``
+and ``TOP_RETX_START`` are refused while ``merge_wait`` is set, so with steady
+ACKs the merge starts once the walk in flight ends.
+
+Relink sends ``TOP_RL_END`` and ``TOP_RL_SPLICE`` only after the crossbar has
+taken all of the merge's link writes. Otherwise a walk that starts after
+``merge_busy`` clears could read an old link word. The splice link word
+needs the side chain head's 16 PSN bits, which the head field does not hold,
+so relink reads that head's descriptor before writing it.
+
+The first probe after a plane goes down waits until every enqueue remapped
+under the old ``relink_down`` has passed the table. Otherwise such an enqueue
+can land on the down plane after its flow was probed or merged and stay
+there. A fixed settling count is safe only if it exceeds enqueue's longest
+time from remap to table acceptance.
+
+``TOP_RL_START`` for a source list that a free has emptied since the probe
+changes nothing in the model, and relink skips the flow. The table section
+handles this case with masked writes in ``TOP_RL_END`` instead, which the
+models do not cover.
+
+Retransmit clears ``walk_busy`` when the last beat is accepted at the port,
+not when the last read returns, because a beat still waiting carries a
+handle that a free would release.
+
+``TOP_FREE_END`` writes the heads only for planes whose list was not
+emptied. A moved plane's head stays on the freed entry until
+``TOP_FREE_FIX``, and that entry returns to the allocator only after it.
+
+Bench cases
+-----------
+
+Each counterexample becomes a testbench case. Flow 12 is used in every case,
+and "list (12, p)" is flow 12 on plane *p*.
+
+``no read-cycle forward``
+  List (12, 0) is empty. Enqueue PSN 100 on (12, 0), leave one idle cycle at
+  the table, then enqueue PSN 101 on (12, 0), so the second ``TOP_ENQ`` reads
+  in the cycle the first one writes. Then replay (12, 0). It must give both
+  entries, 100 then 101. Repeat with 0 and 2 idle cycles, and with a free or
+  retransmit operation of another flow in the gap.
+
+``no tail re-check``
+  List (12, 0) holds PSN 100 and list (12, 1) holds 101. ACK 100, and enqueue
+  PSN 102 on (12, 0) so that its ``TOP_ENQ`` enters the table two cycles after
+  the walk's ``TOP_FREE_START``. Hold the free read so that ``TOP_FREE_END``
+  enters the cycle after the ``TOP_ENQ``. The answer must set ``moved_mask``
+  for plane 0, the head must move to 102, 100 must leave ``free_handle``
+  once and return to the allocator after ``TOP_FREE_FIX``, and a replay of
+  (12, 0) must give 102. Sweep the enqueue from 6 cycles before to 6 after
+  the ACK.
+
+``enqueue write ordering``
+  Enqueue PSN 100 on an empty (12, 1) and request a replay of (12, 1) so that
+  ``TOP_RETX_START`` enters the table the cycle after the ``TOP_ENQ``. Fill the
+  write buffer of the old tail's link macro first, so that the enqueue
+  request is at its slowest. The beat must carry PSN 100's descriptor. Run
+  the same with a free walk whose ``TOP_FREE_START`` follows the ``TOP_ENQ``.
+
+``probe after remap``
+  Enqueue PSN 100 on (12, 0) and raise ``plane_down[0]`` in the same cycle and
+  in each of the next 4 cycles. After relink ends, a replay of (12, 0) must
+  give ``retx_empty``, and PSN 100 must be on the target plane's list.
+
+``walk while a merge waits``
+  Start a replay of (12, 1) and hold ``retx_ready`` low, then take plane 0 down
+  with entries on (12, 0). While the merge waits, send a retransmit request
+  for (12, 1) and an ACK for flow 12 every 4 cycles. When the held replay's
+  last beat is accepted the merge must start before any new walk of flow 12,
+  and ``RELINK_CYCLES`` must stay within its limit.
+
+``busy to the last beat``
+  Replay (12, 0) of PSNs 100 to 102 with ``retx_ready`` low, so that all reads
+  are done and the beats wait. ACK 102. No handle may leave ``free_handle``
+  before the last beat is accepted, and the beats must carry 100 to 102.
+
+What the models leave out
+-------------------------
+
+* More than one flow. Forwarding only compares flows, and the busy bits are
+  per flow, so one flow shows every same-flow collision. Entries are reused
+  within the flow, which covers a recycled entry.
+* Four planes and the plane count of ``target_plane``, a second plane going
+  down, and a plane that returns.
+* The relink probe scan, the eight interleaved retransmit walks, the
+  completion queue and the crossbar's arbitration, aging and bank choice. In
+  the pipeline model the units run in untimed steps, which allows every
+  delay at least as long as the contract's.
+* In ``table_walks`` the relink merge and retransmit, and in ``table_merge``
+  the free walker. The message model has all of them together.
+* Descriptor writes in the pipeline model land when the crossbar takes them,
+  which the read-youngest rule makes exact for reads.
+* Core reset, threading and the register crossing. A fabric reset during a
+  crossing was not modelled, because it needs the handshake's cycle model
+  and none of the list state.
