@@ -25,18 +25,18 @@ writes are separate steps that the crossbar takes in any order the contract
 allows. Enqueue's posted writes wait in its own queue until the crossbar
 takes them, so a later table operation can overtake them.
 
-=====================  =============================================================
-size                   value
-=====================  =============================================================
-flows                  1
-planes                 2 (plane 0 goes down once, plane 1 is its target)
-entries                4, shared through the allocator
-PSN                    modulo 12, compared within 6, kept relative to the
-                       recorded PSN so rotations fold into one state
-head PSN bits          1, so two heads often share them
-enqueue write queue    2 requests
-retransmit port buffer 2 beats
-=====================  =============================================================
+=======================  =============================================================
+size                     value
+=======================  =============================================================
+flows                    1
+planes                   2 (plane 0 goes down once, plane 1 is its target)
+entries                  4, shared through the allocator
+PSN                      modulo 12, compared within 6, kept relative to the
+                         recorded PSN so rotations fold into one state
+head PSN bits            1, so two heads often share them
+enqueue write queue      2 requests
+retransmit port buffer   2 beats
+=======================  =============================================================
 
 It checks:
 
