@@ -99,19 +99,70 @@ bank differs.
 Table pipeline (``rbm_table``)
 ------------------------------
 
-One table operation enters a cycle. The requesters are enqueue, free,
-retransmit and relink, with a round-robin pick among those that wait, and
-an enqueue may not wait more than one cycle. The operation reads the head,
-tail and PSN rows of its flow (stage 1), forwards into them every write that
-lands from the read cycle on (stage 2), and writes the new rows in stage 3.
-Stage 2 compares the flow with the operations in stages 2 and 3 and with the
-write that lands in the read cycle itself, picks the youngest and muxes its
-row. The answer goes back to the requester in stage 3 (``tbl_rsp_*``).
+The table takes up to two operations a cycle, one in each of two lanes, and
+flow bit 0 picks the lane. A lane has the head and tail macros of its flows,
+a three-stage pipeline and the busy bits of its flows, and nothing in a lane's
+pipeline looks at the other lane. The requesters are enqueue, free,
+retransmit and relink. The operation reads the head, tail and PSN rows of its
+flow (stage 1), forwards into them every write of its lane that lands from the
+read cycle on (stage 2), and writes the new rows in stage 3. Stage 2 compares
+the flow with the lane's operations in stages 2 and 3 and with the write that
+lands in the read cycle itself, picks the youngest and muxes its row. The
+answer goes back to the requester in stage 3 (``tbl_rsp_*``).
+
+The PSN macro is shared. It has one read and one write port, and each row
+holds flow 2k in bits 31:0 and flow 2k+1 in bits 63:32, so lane *m* always
+uses half *m*. Writes are masked by field, the recorded PSN (bits 23:0 of the
+half) and the failover byte (bits 31:24), so an operation that writes one
+field never needs to read the row first. Stage 2 forwards the two fields
+separately, each from the youngest operation of the lane that wrote it. Only
+the readers below get the recorded PSN and failover byte in their answer. The
+other answers carry zeros there.
+
+======================  ==========================  ============================
+operation               PSN reader                  PSN writer
+======================  ==========================  ============================
+``TOP_ENQ``             no                          yes (recorded PSN, when the
+                                                    flow had no list)
+``TOP_FREE_START``      yes                         no
+``TOP_FREE_END``        no                          when ``psn_we``
+``TOP_RL_START``        no                          yes (failover byte)
+``TOP_RL_END``          yes                         yes (failover bit 4)
+``TOP_RL_SPLICE``       yes                         yes (failover bit 4)
+``TOP_REG_READ``        yes                         no
+others                  no                          no
+======================  ==========================  ============================
+
+In one cycle at most one PSN reader is taken across both lanes, and a reader
+and a writer may pair. An enqueue counts as a writer whether or not it ends up
+writing, because that is only known in stage 2. Two writers may go in one
+cycle, one in each lane, because a write hold register absorbs the second
+write. When both lanes write in stage 3, lane 0 writes the macro and lane 1's
+write waits in the hold register, which goes ahead of any new write in the
+next cycle. The pick takes a second writer only when the hold register will be
+empty by its stage 3, counting the writers already in stages 2 and 3, so a
+write is at most one cycle late. Stage 2 forwards the PSN fields from three
+places: the lane's operation in stage 3, the one in stage 4 (whose write lands
+in the read cycle or is held), and the held write that landed in the read
+cycle.
+
+With the line-rate workload the PSN port takes about 0.7 writes a cycle
+(enqueues onto empty flows and free ends), so without the hold register an
+enqueue and a free end in the same cycle would keep one of them waiting and
+the free walks would fall behind during a relink.
+
+The pick goes through the requesters in order and takes each one whose lane is
+still free, that adds no second PSN reader and that fits the writer budget.
+The enqueue goes first and the others follow in round-robin order from a
+pointer, which moves past the leading request only when it is taken. A leader
+that lost in the last cycle goes ahead of the enqueue, unless the enqueue lost
+in the last cycle too. The first request in the order is always taken, so an
+enqueue waits at most one cycle and any other request at most five.
 
 The table also keeps, in flip-flops, three bits a flow: ``walk_busy`` (a free
 or retransmit walk runs), ``merge_busy`` (a relink merge runs) and
 ``merge_wait`` (a merge waits for a walk to end). They are read and set in
-stage 2.
+stage 2 of the flow's lane.
 
 After a core reset the table writes zeros to all 128 rows of its five macros
 and then raises ``table_ready``. No operation is taken before that.
@@ -163,8 +214,9 @@ the operation that clears ``merge_busy`` clears bit 4.
 Each requester has a port ``<unit>_tbl_valid``, ``<unit>_tbl_ready`` and
 ``<unit>_tbl_req`` (``table_req_t``); ready in a cycle means the operation is
 taken in that cycle. The answer comes back two cycles later on
-``<unit>_tbl_rsp_valid`` and ``<unit>_tbl_rsp`` (``table_rsp_t``). Operations
-of one requester are answered in order.
+``<unit>_tbl_rsp_valid`` and ``<unit>_tbl_rsp`` (``table_rsp_t``), from
+whichever lane took the operation. Since a requester has at most one
+operation taken a cycle, its operations are answered in order.
 
 Retransmit clears ``walk_busy`` itself (``retx_done_valid``, ``retx_done_flow``)
 when the ``retx_last`` beat of a walk is accepted at the port, so a free can

@@ -1,12 +1,13 @@
 // Flow tables: head, tail and PSN rows with same-flow forwarding
 //
-// One operation enters a cycle and reads its flow's rows (stage 1). In stage
-// 2 the rows of the two operations ahead of it on the same flow are forwarded
-// in (the one still in stage 3, and the one whose write landed in the read
-// cycle, which the read-first macros did not return), the operation is
-// applied, and the per-flow busy bits are read and set. Stage 3 writes the
-// new rows and answers the requester. After reset all five macros are
-// cleared before the first operation is taken.
+// The table runs two lanes, and flow bit 0 picks the lane. Each lane has its
+// own head and tail macros, pipeline and busy bits, and takes one operation a
+// cycle: it reads its flow's rows (stage 1), forwards in the rows of the two
+// operations ahead of it on the same flow and applies the operation (stage 2),
+// then writes the new rows and answers the requester (stage 3). The lanes
+// share the PSN macro, which holds one flow of each lane in a row. The pick
+// lets at most one PSN reader in a cycle across both, and a second PSN writer
+// only when the one-entry write hold register will be free for it.
 module rbm_table
   import rbm_pkg::*;
 (
@@ -49,199 +50,136 @@ module rbm_table
 );
 
   localparam int PORT_ENQ = 0;
-  localparam int PORT_FREE = 1;
-  localparam int PORT_RETX = 2;
-  localparam int PORT_RELINK = 3;
   localparam int NUM_PORTS = 4;
+  localparam int NUM_LANES = 2;
   localparam int ROW_BITS = 64;
   localparam int TABLE_ROW_W = FLOW_W - 1;
+  localparam int TABLE_ROWS = NUM_FLOWS / 2;
+  localparam int FAILOVER_W = PSN_HALF_W - FAILOVER_LSB;
 
   typedef logic [ROW_BITS-1:0] row_t;
   typedef logic [PSN_HALF_W-1:0] half_t;
 
-  // Stage 1: pick
+  // Requests and their use of the PSN macro. The merge ends read it too,
+  // because they clear one failover bit and keep the others.
   logic [NUM_PORTS-1:0] port_valid;
   table_req_t [NUM_PORTS-1:0] port_req;
-  logic [NUM_PORTS-1:0] pick;
-  logic [1:0] rr_next;
-  logic enq_waited;
-  logic take;
-  table_req_t take_req;
-  logic [1:0] take_port;
+  logic [NUM_PORTS-1:0] port_lane;
+  logic [NUM_PORTS-1:0] port_reader;
+  logic [NUM_PORTS-1:0] port_writer;
 
   assign port_valid = {relink_tbl_valid, retx_tbl_valid, free_tbl_valid, enq_tbl_valid} & {NUM_PORTS{table_ready}};
   assign port_req = {relink_tbl_req, retx_tbl_req, free_tbl_req, enq_tbl_req};
 
-  // Round robin from rr_next, but an enqueue that waited goes first
   always_comb begin
-    logic found;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      port_lane[p] = port_req[p].flow[0];
+      port_reader[p] = port_req[p].op == TOP_FREE_START || port_req[p].op == TOP_REG_READ
+                       || port_req[p].op == TOP_RL_END || port_req[p].op == TOP_RL_SPLICE;
+      port_writer[p] = port_req[p].op == TOP_ENQ || (port_req[p].op == TOP_FREE_END && port_req[p].psn_we)
+                       || port_req[p].op == TOP_RL_START || port_req[p].op == TOP_RL_END
+                       || port_req[p].op == TOP_RL_SPLICE;
+    end
+  end
+
+  // Stage 1: pick
+  // The enqueue goes first, then the others in round-robin order from
+  // rr_next. Each request is taken if its lane is still free and it adds no
+  // second PSN reader or a writer beyond the budget. The order moves on only
+  // past a leading request that was taken. A leader that lost in the last
+  // cycle goes ahead of the enqueue, unless the enqueue lost too, so the
+  // enqueue waits at most one cycle and any other request at most five.
+  logic [NUM_PORTS-1:0] pick;
+  logic [1:0] rr_next;
+  logic [1:0] lead;
+  logic lead_valid;
+  logic lead_lost;
+  logic enq_waited;
+  logic enq_first;
+  logic writer_pair;
+
+  assign enq_first = enq_waited || !lead_lost;
+
+  always_comb begin
+    logic [NUM_LANES-1:0] lane_used;
+    logic reader_used;
+    logic [1:0] writers;
     logic [1:0] index;
+    logic allowed;
     pick = '0;
-    found = 1'b0;
-    if (enq_waited && port_valid[PORT_ENQ]) begin
-      pick[PORT_ENQ] = 1'b1;
-      found = 1'b1;
-    end
-    for (int i = 0; i < NUM_PORTS; i++) begin
-      index = rr_next + 2'(i);
-      if (!found && port_valid[index]) begin
+    lane_used = '0;
+    reader_used = 1'b0;
+    writers = '0;
+    lead = rr_next;
+    lead_valid = 1'b0;
+    for (int i = 0; i <= NUM_PORTS + 1; i++) begin
+      if (i == 0 || i == NUM_PORTS + 1) begin
+        index = 2'(PORT_ENQ);
+        allowed = (i == 0) == enq_first;
+      end else begin
+        index = rr_next + 2'(i - 1);
+        allowed = index != 2'(PORT_ENQ);
+        if (allowed && port_valid[index] && !lead_valid) begin
+          lead = index;
+          lead_valid = 1'b1;
+        end
+      end
+      if (allowed && port_valid[index] && !lane_used[port_lane[index]]
+          && !(reader_used && port_reader[index])
+          && !(port_writer[index] && writers == (writer_pair ? 2'd2 : 2'd1))) begin
         pick[index] = 1'b1;
-        found = 1'b1;
+        lane_used[port_lane[index]] = 1'b1;
+        reader_used = reader_used || port_reader[index];
+        writers = writers + 2'(port_writer[index]);
       end
     end
   end
 
-  always_comb begin
-    take_req = '0;
-    take_port = '0;
-    for (int i = 0; i < NUM_PORTS; i++) begin
-      if (pick[i]) begin
-        take_req = port_req[i];
-        take_port = 2'(i);
-      end
-    end
-  end
-
-  assign take = |pick;
   assign {relink_tbl_ready, retx_tbl_ready, free_tbl_ready, enq_tbl_ready} = pick;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       rr_next <= '0;
+      lead_lost <= 1'b0;
       enq_waited <= 1'b0;
     end else begin
-      if (take) begin
-        rr_next <= take_port + 2'd1;
+      if (lead_valid && pick[lead]) begin
+        rr_next <= lead + 2'd1;
       end
+      lead_lost <= lead_valid && !pick[lead];
       enq_waited <= port_valid[PORT_ENQ] && !pick[PORT_ENQ];
     end
   end
 
-  // Stage registers
-  logic s2_valid;
-  table_req_t s2_req;
-  logic [1:0] s2_port;
-  logic s2_hit_s3;
-  logic s2_hit_s4;
-
-  logic s3_valid;
-  logic [1:0] s3_port;
-  logic [FLOW_W-1:0] s3_flow;
-  row_t s3_head;
-  row_t s3_tail;
-  half_t s3_half;
-  logic s3_head_we;
-  logic s3_tail_we;
-  logic s3_half_we;
-  table_rsp_t s3_rsp;
-
-  row_t s4_head;
-  row_t s4_tail;
-  half_t s4_half;
-
-  // Flow compares for stage 2, made here so that its muxes start from flops
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      s2_valid <= 1'b0;
-      s2_req <= '0;
-      s2_port <= '0;
-      s2_hit_s3 <= 1'b0;
-      s2_hit_s4 <= 1'b0;
-    end else begin
-      s2_valid <= take;
-      s2_req <= take_req;
-      s2_port <= take_port;
-      s2_hit_s3 <= s2_valid && s2_req.flow == take_req.flow;
-      s2_hit_s4 <= s3_valid && s3_flow == take_req.flow;
-    end
-  end
-
-  // Macros
-  logic [TABLE_ROW_W-1:0] clear_row;
-  logic [1:0] head_read;
-  logic [1:0] tail_read;
-  logic psn_read;
-  row_t [1:0] head_rdata;
-  row_t [1:0] tail_rdata;
-  row_t psn_rdata;
-  logic [1:0] head_write;
-  logic [1:0] tail_write;
-  logic psn_write;
-  logic [TABLE_ROW_W-1:0] write_row;
-  row_t head_wdata;
-  row_t tail_wdata;
-  row_t psn_wdata;
-  row_t psn_wmask;
-
-  assign psn_read = take;
+  // Operation of each lane
+  logic [NUM_LANES-1:0] take;
+  table_req_t [NUM_LANES-1:0] take_req;
+  logic [NUM_LANES-1:0][1:0] take_port;
+  logic [NUM_LANES-1:0] take_reader;
+  logic [NUM_LANES-1:0] take_writer;
 
   always_comb begin
-    for (int m = 0; m < 2; m++) begin
-      head_read[m] = take && take_req.flow[0] == 1'(m);
-      tail_read[m] = head_read[m];
-    end
-  end
-
-  always_comb begin
-    if (!table_ready) begin
-      head_write = 2'b11;
-      tail_write = 2'b11;
-      psn_write = 1'b1;
-      write_row = clear_row;
-      head_wdata = '0;
-      tail_wdata = '0;
-      psn_wdata = '0;
-      psn_wmask = '1;
-    end else begin
-      for (int m = 0; m < 2; m++) begin
-        head_write[m] = s3_valid && s3_head_we && s3_flow[0] == 1'(m);
-        tail_write[m] = s3_valid && s3_tail_we && s3_flow[0] == 1'(m);
+    for (int m = 0; m < NUM_LANES; m++) begin
+      take[m] = 1'b0;
+      take_req[m] = '0;
+      take_port[m] = '0;
+      take_reader[m] = 1'b0;
+      take_writer[m] = 1'b0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (pick[p] && port_lane[p] == 1'(m)) begin
+          take[m] = 1'b1;
+          take_req[m] = port_req[p];
+          take_port[m] = 2'(p);
+          take_reader[m] = port_reader[p];
+          take_writer[m] = port_writer[p];
+        end
       end
-      psn_write = s3_valid && s3_half_we;
-      write_row = s3_flow[FLOW_W-1:1];
-      head_wdata = s3_head;
-      tail_wdata = s3_tail;
-      psn_wdata = {s3_half, s3_half};
-      psn_wmask = s3_flow[0] ? {{PSN_HALF_W{1'b1}}, {PSN_HALF_W{1'b0}}} : {{PSN_HALF_W{1'b0}}, {PSN_HALF_W{1'b1}}};
     end
   end
-
-  for (genvar m = 0; m < 2; m++) begin : g_list
-    rbm_table_ram u_head (
-      .clk(clk),
-      .read_enable(head_read[m]),
-      .read_row(take_req.flow[FLOW_W-1:1]),
-      .rdata(head_rdata[m]),
-      .write_enable(head_write[m]),
-      .write_row(write_row),
-      .wdata(head_wdata),
-      .wmask('1)
-    );
-
-    rbm_table_ram u_tail (
-      .clk(clk),
-      .read_enable(tail_read[m]),
-      .read_row(take_req.flow[FLOW_W-1:1]),
-      .rdata(tail_rdata[m]),
-      .write_enable(tail_write[m]),
-      .write_row(write_row),
-      .wdata(tail_wdata),
-      .wmask('1)
-    );
-  end
-
-  rbm_table_ram u_psn (
-    .clk(clk),
-    .read_enable(psn_read),
-    .read_row(take_req.flow[FLOW_W-1:1]),
-    .rdata(psn_rdata),
-    .write_enable(psn_write),
-    .write_row(write_row),
-    .wdata(psn_wdata),
-    .wmask(psn_wmask)
-  );
 
   // Clearing after reset
+  logic [TABLE_ROW_W-1:0] clear_row;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       clear_row <= '0;
@@ -252,273 +190,530 @@ module rbm_table
     end
   end
 
-  // Busy bits
-  logic [NUM_FLOWS-1:0] walk_busy;
-  logic [NUM_FLOWS-1:0] merge_busy;
-  logic [NUM_FLOWS-1:0] merge_wait;
-  logic busy_walk;
-  logic busy_merge;
-  logic busy_wait;
-  logic next_walk;
-  logic next_merge;
-  logic next_wait;
+  // PSN macro, shared by the lanes. Lane m always uses half m of a row, and
+  // the mask picks the fields written.
+  logic psn_read;
+  logic [TABLE_ROW_W-1:0] psn_read_row;
+  row_t psn_rdata;
+  logic psn_write;
+  logic [TABLE_ROW_W-1:0] psn_write_row;
+  row_t psn_wdata;
+  row_t psn_wmask;
+  logic [NUM_LANES-1:0] lane_psn_write;
+  logic [NUM_LANES-1:0][FLOW_W-1:0] lane_flow;
+  half_t [NUM_LANES-1:0] lane_half;
+  logic [NUM_LANES-1:0] lane_psn_we;
+  logic [NUM_LANES-1:0] lane_failover_we;
+  logic [NUM_LANES-1:0] lane_writer;
 
-  assign busy_walk = walk_busy[s2_req.flow];
-  assign busy_merge = merge_busy[s2_req.flow];
-  assign busy_wait = merge_wait[s2_req.flow];
+  assign psn_read = (take[0] && take_reader[0]) || (take[1] && take_reader[1]);
+  assign psn_read_row = (take[1] && take_reader[1]) ? take_req[1].flow[FLOW_W-1:1] : take_req[0].flow[FLOW_W-1:1];
+
+  // Write hold register. A stage-3 write that cannot have the port waits
+  // here for one cycle: lane 1's when both lanes write, or a new one behind a
+  // held write, which goes first. The pick takes a second writer only when
+  // the register will be empty by its stage 3, so no write is later than one
+  // cycle.
+  logic hold_valid;
+  logic [FLOW_W-1:0] hold_flow;
+  half_t hold_half;
+  logic hold_psn_we;
+  logic hold_failover_we;
+  logic park;
+  logic park_lane;
+  logic direct_lane;
+  logic [FLOW_W-1:0] write_flow;
+  half_t write_half;
+  logic [1:0] write_fields;
+
+  assign direct_lane = !lane_psn_write[0];
+  assign park = hold_valid ? |lane_psn_write : &lane_psn_write;
+  assign park_lane = hold_valid ? direct_lane : 1'b1;
+  assign writer_pair = !(park && |lane_writer) && !(&lane_writer);
+
+  always_comb begin
+    if (hold_valid) begin
+      write_flow = hold_flow;
+      write_half = hold_half;
+      write_fields = {hold_failover_we, hold_psn_we};
+    end else begin
+      write_flow = lane_flow[direct_lane];
+      write_half = lane_half[direct_lane];
+      write_fields = {lane_failover_we[direct_lane], lane_psn_we[direct_lane]};
+    end
+  end
+
+  always_comb begin
+    half_t mask;
+    mask = {{FAILOVER_W{write_fields[1]}}, {PSN_W{write_fields[0]}}};
+    if (!table_ready) begin
+      psn_write = 1'b1;
+      psn_write_row = clear_row;
+      psn_wdata = '0;
+      psn_wmask = '1;
+    end else begin
+      psn_write = hold_valid || |lane_psn_write;
+      psn_write_row = write_flow[FLOW_W-1:1];
+      psn_wdata = {write_half, write_half};
+      psn_wmask = write_flow[0] ? {mask, half_t'(0)} : {half_t'(0), mask};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !table_ready) begin
+      hold_valid <= 1'b0;
+      hold_flow <= '0;
+      hold_half <= '0;
+      hold_psn_we <= 1'b0;
+      hold_failover_we <= 1'b0;
+    end else begin
+      hold_valid <= park;
+      if (park) begin
+        hold_flow <= lane_flow[park_lane];
+        hold_half <= lane_half[park_lane];
+        hold_psn_we <= lane_psn_we[park_lane];
+        hold_failover_we <= lane_failover_we[park_lane];
+      end
+    end
+  end
+
+  // The held write lands in the read cycle of the operation behind it, which
+  // the read-first macro does not return, so stage 2 forwards it from here.
+  half_t held_half;
+  logic held_psn_we;
+  logic held_failover_we;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      walk_busy <= '0;
-      merge_busy <= '0;
-      merge_wait <= '0;
+      held_half <= '0;
+      held_psn_we <= 1'b0;
+      held_failover_we <= 1'b0;
     end else begin
-      if (s2_valid) begin
-        walk_busy[s2_req.flow] <= next_walk;
-        merge_busy[s2_req.flow] <= next_merge;
-        merge_wait[s2_req.flow] <= next_wait;
-      end
-      if (retx_done_valid) begin
-        walk_busy[retx_done_flow] <= 1'b0;
-      end
+      held_half <= hold_half;
+      held_psn_we <= hold_psn_we;
+      held_failover_we <= hold_failover_we;
     end
   end
 
-  // Stage 2: forward the youngest rows of the same flow
-  row_t head_row;
-  row_t tail_row;
-  half_t psn_half;
+  rbm_table_ram u_psn (
+    .clk(clk),
+    .read_enable(psn_read),
+    .read_row(psn_read_row),
+    .rdata(psn_rdata),
+    .write_enable(psn_write),
+    .write_row(psn_write_row),
+    .wdata(psn_wdata),
+    .wmask(psn_wmask)
+  );
 
-  always_comb begin
-    row_t read_head;
-    row_t read_tail;
-    half_t read_half;
-    read_head = head_rdata[s2_req.flow[0]];
-    read_tail = tail_rdata[s2_req.flow[0]];
-    read_half = s2_req.flow[0] ? psn_rdata[ROW_BITS-1:PSN_HALF_W] : psn_rdata[PSN_HALF_W-1:0];
-    if (s2_hit_s3) begin
-      head_row = s3_head;
-      tail_row = s3_tail;
-      psn_half = s3_half;
-    end else if (s2_hit_s4) begin
-      head_row = s4_head;
-      tail_row = s4_tail;
-      psn_half = s4_half;
-    end else begin
-      head_row = read_head;
-      tail_row = read_tail;
-      psn_half = read_half;
+  // Lanes
+  logic [NUM_LANES-1:0] answer_valid;
+  logic [NUM_LANES-1:0][1:0] answer_port;
+  table_rsp_t [NUM_LANES-1:0] answer;
+
+  for (genvar m = 0; m < NUM_LANES; m++) begin : g_lane
+    // Stage registers
+    logic s2_valid;
+    table_req_t s2_req;
+    logic [1:0] s2_port;
+    logic s2_reader;
+    logic s2_writer;
+    logic s2_hit_s3;
+    logic s2_hit_s4;
+    logic s2_hit_held;
+
+    logic s3_valid;
+    logic [1:0] s3_port;
+    logic [FLOW_W-1:0] s3_flow;
+    row_t s3_head;
+    row_t s3_tail;
+    half_t s3_half;
+    logic s3_head_we;
+    logic s3_tail_we;
+    logic s3_psn_we;
+    logic s3_failover_we;
+    table_rsp_t s3_rsp;
+
+    row_t s4_head;
+    row_t s4_tail;
+    half_t s4_half;
+    logic s4_psn_we;
+    logic s4_failover_we;
+
+    // Flow compares for stage 2, made here so that its muxes start from flops
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        s2_valid <= 1'b0;
+        s2_req <= '0;
+        s2_port <= '0;
+        s2_reader <= 1'b0;
+        s2_writer <= 1'b0;
+        s2_hit_s3 <= 1'b0;
+        s2_hit_s4 <= 1'b0;
+        s2_hit_held <= 1'b0;
+      end else begin
+        s2_valid <= take[m];
+        s2_req <= take_req[m];
+        s2_port <= take_port[m];
+        s2_reader <= take_reader[m];
+        s2_writer <= take_writer[m];
+        s2_hit_s3 <= s2_valid && s2_req.flow == take_req[m].flow;
+        s2_hit_s4 <= s3_valid && s3_flow == take_req[m].flow;
+        s2_hit_held <= hold_valid && hold_flow == take_req[m].flow;
+      end
     end
-  end
 
-  // Stage 2: apply the operation
-  row_t new_head;
-  row_t new_tail;
-  half_t new_half;
-  logic new_head_we;
-  logic new_tail_we;
-  logic new_half_we;
-  table_rsp_t new_rsp;
+    // Head and tail macros
+    logic list_write_head;
+    logic list_write_tail;
+    logic [TABLE_ROW_W-1:0] list_write_row;
+    row_t head_wdata;
+    row_t tail_wdata;
+    row_t head_rdata;
+    row_t tail_rdata;
 
-  always_comb begin
-    logic [NUM_PLANES-1:0] tail_valid;
-    logic [PLANE_W-1:0] plane;
-    logic [PLANE_W-1:0] target;
-    logic [FIELD_W-1:0] tail_field;
-    logic any_busy;
+    assign list_write_head = !table_ready || (s3_valid && s3_head_we);
+    assign list_write_tail = !table_ready || (s3_valid && s3_tail_we);
+    assign list_write_row = table_ready ? s3_flow[FLOW_W-1:1] : clear_row;
+    assign head_wdata = table_ready ? s3_head : '0;
+    assign tail_wdata = table_ready ? s3_tail : '0;
 
-    plane = s2_req.plane;
-    target = s2_req.target;
-    for (int q = 0; q < NUM_PLANES; q++) begin
-      tail_valid[q] = tail_row[FIELD_W*q + TAIL_VALID_BIT];
-    end
-    tail_field = tail_row[FIELD_W*plane +: FIELD_W];
-    any_busy = busy_walk || busy_merge || busy_wait;
+    rbm_table_ram u_head (
+      .clk(clk),
+      .read_enable(take[m]),
+      .read_row(take_req[m].flow[FLOW_W-1:1]),
+      .rdata(head_rdata),
+      .write_enable(list_write_head),
+      .write_row(list_write_row),
+      .wdata(head_wdata),
+      .wmask('1)
+    );
 
-    new_head = head_row;
-    new_tail = tail_row;
-    new_half = psn_half;
-    new_head_we = 1'b0;
-    new_tail_we = 1'b0;
-    new_half_we = 1'b0;
-    next_walk = busy_walk;
-    next_merge = busy_merge;
-    next_wait = busy_wait;
+    rbm_table_ram u_tail (
+      .clk(clk),
+      .read_enable(take[m]),
+      .read_row(take_req[m].flow[FLOW_W-1:1]),
+      .rdata(tail_rdata),
+      .write_enable(list_write_tail),
+      .write_row(list_write_row),
+      .wdata(tail_wdata),
+      .wmask('1)
+    );
 
-    new_rsp = '0;
-    new_rsp.op = s2_req.op;
-    new_rsp.flow = s2_req.flow;
-    new_rsp.head_row = head_row;
-    new_rsp.tail_row = tail_row;
-    new_rsp.rec_psn = psn_half[PSN_W-1:0];
-    new_rsp.failover = psn_half[PSN_HALF_W-1:FAILOVER_LSB];
-    new_rsp.walk_busy = busy_walk;
-    new_rsp.merge_busy = busy_merge;
-    new_rsp.merge_wait = busy_wait;
+    // PSN write of this lane
+    assign lane_psn_write[m] = s3_valid && (s3_psn_we || s3_failover_we);
+    assign lane_flow[m] = s3_flow;
+    assign lane_half[m] = s3_half;
+    assign lane_psn_we[m] = s3_psn_we;
+    assign lane_failover_we[m] = s3_failover_we;
+    assign lane_writer[m] = s2_valid && s2_writer;
 
-    case (s2_req.op)
-      TOP_ENQ: begin
-        new_rsp.linked = tail_field[TAIL_VALID_BIT];
-        new_rsp.old_tail = tail_field[PTR_W-1:0];
-        if (!tail_field[TAIL_VALID_BIT]) begin
-          new_head[FIELD_W*plane +: FIELD_W] = {s2_req.psn[FIELD_W-PTR_W-1:0], s2_req.entry};
-          new_head_we = 1'b1;
+    // Busy bits of the lane's flows, by table row
+    logic [TABLE_ROWS-1:0] walk_busy;
+    logic [TABLE_ROWS-1:0] merge_busy;
+    logic [TABLE_ROWS-1:0] merge_wait;
+    logic [TABLE_ROW_W-1:0] s2_row;
+    logic busy_walk;
+    logic busy_merge;
+    logic busy_wait;
+    logic next_walk;
+    logic next_merge;
+    logic next_wait;
+
+    assign s2_row = s2_req.flow[FLOW_W-1:1];
+    assign busy_walk = walk_busy[s2_row];
+    assign busy_merge = merge_busy[s2_row];
+    assign busy_wait = merge_wait[s2_row];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        walk_busy <= '0;
+        merge_busy <= '0;
+        merge_wait <= '0;
+      end else begin
+        if (s2_valid) begin
+          walk_busy[s2_row] <= next_walk;
+          merge_busy[s2_row] <= next_merge;
+          merge_wait[s2_row] <= next_wait;
         end
-        new_tail[FIELD_W*plane +: FIELD_W] = FIELD_W'({1'b1, s2_req.entry});
-        new_tail_we = 1'b1;
-        if (tail_valid == '0 && !busy_merge) begin
-          new_half[PSN_W-1:0] = s2_req.psn - 24'd1;
-          new_half_we = 1'b1;
+        if (retx_done_valid && retx_done_flow[0] == 1'(m)) begin
+          walk_busy[retx_done_flow[FLOW_W-1:1]] <= 1'b0;
         end
       end
+    end
 
-      TOP_FREE_START, TOP_RETX_START: begin
-        new_rsp.refused = any_busy;
-        if (!any_busy) begin
-          next_walk = 1'b1;
-        end
+    // Stage 2: forward the youngest rows of the same flow. The PSN half is
+    // forwarded by field, because an operation that writes one field without
+    // reading the macro holds no valid copy of the other.
+    row_t head_row;
+    row_t tail_row;
+    half_t psn_half;
+
+    always_comb begin
+      half_t read_half;
+      read_half = psn_rdata[PSN_HALF_W*m +: PSN_HALF_W];
+      if (s2_hit_s3) begin
+        head_row = s3_head;
+        tail_row = s3_tail;
+      end else if (s2_hit_s4) begin
+        head_row = s4_head;
+        tail_row = s4_tail;
+      end else begin
+        head_row = head_rdata;
+        tail_row = tail_rdata;
       end
+      if (s2_hit_s3 && s3_psn_we) begin
+        psn_half[PSN_W-1:0] = s3_half[PSN_W-1:0];
+      end else if (s2_hit_s4 && s4_psn_we) begin
+        psn_half[PSN_W-1:0] = s4_half[PSN_W-1:0];
+      end else if (s2_hit_held && held_psn_we) begin
+        psn_half[PSN_W-1:0] = held_half[PSN_W-1:0];
+      end else begin
+        psn_half[PSN_W-1:0] = read_half[PSN_W-1:0];
+      end
+      if (s2_hit_s3 && s3_failover_we) begin
+        psn_half[PSN_HALF_W-1:FAILOVER_LSB] = s3_half[PSN_HALF_W-1:FAILOVER_LSB];
+      end else if (s2_hit_s4 && s4_failover_we) begin
+        psn_half[PSN_HALF_W-1:FAILOVER_LSB] = s4_half[PSN_HALF_W-1:FAILOVER_LSB];
+      end else if (s2_hit_held && held_failover_we) begin
+        psn_half[PSN_HALF_W-1:FAILOVER_LSB] = held_half[PSN_HALF_W-1:FAILOVER_LSB];
+      end else begin
+        psn_half[PSN_HALF_W-1:FAILOVER_LSB] = read_half[PSN_HALF_W-1:FAILOVER_LSB];
+      end
+    end
 
-      TOP_FREE_END: begin
-        for (int q = 0; q < NUM_PLANES; q++) begin
-          if (s2_req.head_mask[q]) begin
-            new_head[FIELD_W*q +: FIELD_W] = s2_req.heads[FIELD_W*q +: FIELD_W];
+    // Stage 2: apply the operation
+    row_t new_head;
+    row_t new_tail;
+    half_t new_half;
+    logic new_head_we;
+    logic new_tail_we;
+    logic new_psn_we;
+    logic new_failover_we;
+    table_rsp_t new_rsp;
+
+    always_comb begin
+      logic [NUM_PLANES-1:0] tail_valid;
+      logic [PLANE_W-1:0] plane;
+      logic [PLANE_W-1:0] target;
+      logic [FIELD_W-1:0] tail_field;
+      logic any_busy;
+
+      plane = s2_req.plane;
+      target = s2_req.target;
+      for (int q = 0; q < NUM_PLANES; q++) begin
+        tail_valid[q] = tail_row[FIELD_W*q + TAIL_VALID_BIT];
+      end
+      tail_field = tail_row[FIELD_W*plane +: FIELD_W];
+      any_busy = busy_walk || busy_merge || busy_wait;
+
+      new_head = head_row;
+      new_tail = tail_row;
+      new_half = psn_half;
+      new_head_we = 1'b0;
+      new_tail_we = 1'b0;
+      new_psn_we = 1'b0;
+      new_failover_we = 1'b0;
+      next_walk = busy_walk;
+      next_merge = busy_merge;
+      next_wait = busy_wait;
+
+      new_rsp = '0;
+      new_rsp.op = s2_req.op;
+      new_rsp.flow = s2_req.flow;
+      new_rsp.head_row = head_row;
+      new_rsp.tail_row = tail_row;
+      if (s2_reader) begin
+        new_rsp.rec_psn = psn_half[PSN_W-1:0];
+        new_rsp.failover = psn_half[PSN_HALF_W-1:FAILOVER_LSB];
+      end
+      new_rsp.walk_busy = busy_walk;
+      new_rsp.merge_busy = busy_merge;
+      new_rsp.merge_wait = busy_wait;
+
+      case (s2_req.op)
+        TOP_ENQ: begin
+          new_rsp.linked = tail_field[TAIL_VALID_BIT];
+          new_rsp.old_tail = tail_field[PTR_W-1:0];
+          if (!tail_field[TAIL_VALID_BIT]) begin
+            new_head[FIELD_W*plane +: FIELD_W] = {s2_req.psn[FIELD_W-PTR_W-1:0], s2_req.entry};
             new_head_we = 1'b1;
           end
-          if (s2_req.last_mask[q]) begin
-            if (tail_valid[q] && tail_row[FIELD_W*q +: PTR_W] == s2_req.last_entries[PTR_W*q +: PTR_W]) begin
-              new_tail[FIELD_W*q +: FIELD_W] = '0;
-              new_tail_we = 1'b1;
-            end else begin
-              new_rsp.moved_mask[q] = 1'b1;
+          new_tail[FIELD_W*plane +: FIELD_W] = FIELD_W'({1'b1, s2_req.entry});
+          new_tail_we = 1'b1;
+          if (tail_valid == '0 && !busy_merge) begin
+            new_half[PSN_W-1:0] = s2_req.psn - 24'd1;
+            new_psn_we = 1'b1;
+          end
+        end
+
+        TOP_FREE_START, TOP_RETX_START: begin
+          new_rsp.refused = any_busy;
+          if (!any_busy) begin
+            next_walk = 1'b1;
+          end
+        end
+
+        TOP_FREE_END: begin
+          for (int q = 0; q < NUM_PLANES; q++) begin
+            if (s2_req.head_mask[q]) begin
+              new_head[FIELD_W*q +: FIELD_W] = s2_req.heads[FIELD_W*q +: FIELD_W];
+              new_head_we = 1'b1;
+            end
+            if (s2_req.last_mask[q]) begin
+              if (tail_valid[q] && tail_row[FIELD_W*q +: PTR_W] == s2_req.last_entries[PTR_W*q +: PTR_W]) begin
+                new_tail[FIELD_W*q +: FIELD_W] = '0;
+                new_tail_we = 1'b1;
+              end else begin
+                new_rsp.moved_mask[q] = 1'b1;
+              end
             end
           end
-        end
-        if (s2_req.psn_we) begin
-          new_half[PSN_W-1:0] = s2_req.psn;
-          new_half_we = 1'b1;
-        end
-        if (new_rsp.moved_mask == '0) begin
-          next_walk = 1'b0;
-        end
-      end
-
-      TOP_FREE_FIX: begin
-        for (int q = 0; q < NUM_PLANES; q++) begin
-          if (s2_req.head_mask[q]) begin
-            new_head[FIELD_W*q +: FIELD_W] = s2_req.heads[FIELD_W*q +: FIELD_W];
-            new_head_we = 1'b1;
+          if (s2_req.psn_we) begin
+            new_half[PSN_W-1:0] = s2_req.psn;
+            new_psn_we = 1'b1;
+          end
+          if (new_rsp.moved_mask == '0) begin
+            next_walk = 1'b0;
           end
         end
-        if (s2_req.done) begin
-          next_walk = 1'b0;
-        end
-      end
 
-      TOP_RL_START: begin
-        if (busy_walk) begin
-          new_rsp.refused = 1'b1;
-          next_wait = 1'b1;
-        end else begin
-          next_merge = 1'b1;
-          next_wait = 1'b0;
-          new_tail[FIELD_W*plane +: FIELD_W] = '0;
-          new_tail[FIELD_W*target +: FIELD_W] = '0;
-          new_tail_we = 1'b1;
-          new_half[PSN_HALF_W-1:FAILOVER_LSB] = 8'(5'b10000) | (8'd1 << plane);
-          new_half_we = 1'b1;
+        TOP_FREE_FIX: begin
+          for (int q = 0; q < NUM_PLANES; q++) begin
+            if (s2_req.head_mask[q]) begin
+              new_head[FIELD_W*q +: FIELD_W] = s2_req.heads[FIELD_W*q +: FIELD_W];
+              new_head_we = 1'b1;
+            end
+          end
+          if (s2_req.done) begin
+            next_walk = 1'b0;
+          end
         end
-      end
 
-      TOP_RL_END: begin
-        if (tail_row[FIELD_W*target + TAIL_VALID_BIT]) begin
-          new_rsp.splice = 1'b1;
-        end else begin
+        TOP_RL_START: begin
+          if (busy_walk) begin
+            new_rsp.refused = 1'b1;
+            next_wait = 1'b1;
+          end else begin
+            next_merge = 1'b1;
+            next_wait = 1'b0;
+            new_tail[FIELD_W*plane +: FIELD_W] = '0;
+            new_tail[FIELD_W*target +: FIELD_W] = '0;
+            new_tail_we = 1'b1;
+            new_half[PSN_HALF_W-1:FAILOVER_LSB] = 8'(5'b10000) | (8'd1 << plane);
+            new_failover_we = 1'b1;
+          end
+        end
+
+        TOP_RL_END: begin
+          if (tail_row[FIELD_W*target + TAIL_VALID_BIT]) begin
+            new_rsp.splice = 1'b1;
+          end else begin
+            if (s2_req.head_mask[target]) begin
+              new_head[FIELD_W*target +: FIELD_W] = s2_req.heads[FIELD_W*target +: FIELD_W];
+              new_head_we = 1'b1;
+            end
+            if (s2_req.last_mask[target]) begin
+              new_tail[FIELD_W*target +: FIELD_W] = FIELD_W'({1'b1, s2_req.last_entries[PTR_W*target +: PTR_W]});
+              new_tail_we = 1'b1;
+            end
+            next_merge = 1'b0;
+            new_half[FAILOVER_LSB+4] = 1'b0;
+            new_failover_we = 1'b1;
+          end
+        end
+
+        TOP_RL_SPLICE: begin
           if (s2_req.head_mask[target]) begin
             new_head[FIELD_W*target +: FIELD_W] = s2_req.heads[FIELD_W*target +: FIELD_W];
             new_head_we = 1'b1;
           end
-          if (s2_req.last_mask[target]) begin
-            new_tail[FIELD_W*target +: FIELD_W] = FIELD_W'({1'b1, s2_req.last_entries[PTR_W*target +: PTR_W]});
-            new_tail_we = 1'b1;
-          end
           next_merge = 1'b0;
           new_half[FAILOVER_LSB+4] = 1'b0;
-          new_half_we = 1'b1;
+          new_failover_we = 1'b1;
         end
-      end
 
-      TOP_RL_SPLICE: begin
-        if (s2_req.head_mask[target]) begin
-          new_head[FIELD_W*target +: FIELD_W] = s2_req.heads[FIELD_W*target +: FIELD_W];
-          new_head_we = 1'b1;
+        default: begin
         end
-        next_merge = 1'b0;
-        new_half[FAILOVER_LSB+4] = 1'b0;
-        new_half_we = 1'b1;
-      end
+      endcase
+    end
 
-      default: begin
+    // Stage 3 and the row copy for forwarding, behind one clock gate
+    logic row_clk;
+
+    rbm_icg u_row_icg (
+      .clk(clk),
+      .enable(s2_valid || s3_valid || rst),
+      .test_enable(test_enable),
+      .gated_clk(row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      if (rst) begin
+        s3_flow <= '0;
+        s3_head <= '0;
+        s3_tail <= '0;
+        s3_half <= '0;
+        s3_head_we <= 1'b0;
+        s3_tail_we <= 1'b0;
+        s3_psn_we <= 1'b0;
+        s3_failover_we <= 1'b0;
+        s3_rsp <= '0;
+        s4_head <= '0;
+        s4_tail <= '0;
+        s4_half <= '0;
+        s4_psn_we <= 1'b0;
+        s4_failover_we <= 1'b0;
+      end else begin
+        s3_flow <= s2_req.flow;
+        s3_head <= new_head;
+        s3_tail <= new_tail;
+        s3_half <= new_half;
+        s3_head_we <= new_head_we;
+        s3_tail_we <= new_tail_we;
+        s3_psn_we <= new_psn_we;
+        s3_failover_we <= new_failover_we;
+        s3_rsp <= new_rsp;
+        s4_head <= s3_head;
+        s4_tail <= s3_tail;
+        s4_half <= s3_half;
+        s4_psn_we <= s3_psn_we;
+        s4_failover_we <= s3_failover_we;
       end
-    endcase
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        s3_valid <= 1'b0;
+        s3_port <= '0;
+      end else begin
+        s3_valid <= s2_valid;
+        s3_port <= s2_port;
+      end
+    end
+
+    assign answer_valid[m] = s3_valid;
+    assign answer_port[m] = s3_port;
+    assign answer[m] = s3_rsp;
   end
 
-  // Stage 3 and the row copy for forwarding, behind one clock gate
-  logic row_clk;
+  // Answers. A requester has at most one operation in stage 3, in either lane.
+  logic [NUM_PORTS-1:0] rsp_valid;
+  table_rsp_t [NUM_PORTS-1:0] rsp;
 
-  rbm_icg u_row_icg (
-    .clk(clk),
-    .enable(s2_valid || s3_valid || rst),
-    .test_enable(test_enable),
-    .gated_clk(row_clk)
-  );
-
-  always_ff @(posedge row_clk) begin
-    if (rst) begin
-      s3_flow <= '0;
-      s3_head <= '0;
-      s3_tail <= '0;
-      s3_half <= '0;
-      s3_head_we <= 1'b0;
-      s3_tail_we <= 1'b0;
-      s3_half_we <= 1'b0;
-      s3_rsp <= '0;
-      s4_head <= '0;
-      s4_tail <= '0;
-      s4_half <= '0;
-    end else begin
-      s3_flow <= s2_req.flow;
-      s3_head <= new_head;
-      s3_tail <= new_tail;
-      s3_half <= new_half;
-      s3_head_we <= new_head_we;
-      s3_tail_we <= new_tail_we;
-      s3_half_we <= new_half_we;
-      s3_rsp <= new_rsp;
-      s4_head <= s3_head;
-      s4_tail <= s3_tail;
-      s4_half <= s3_half;
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      logic from_lane1;
+      from_lane1 = answer_valid[1] && answer_port[1] == 2'(p);
+      rsp_valid[p] = from_lane1 || (answer_valid[0] && answer_port[0] == 2'(p));
+      rsp[p] = from_lane1 ? answer[1] : answer[0];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      s3_valid <= 1'b0;
-      s3_port <= '0;
-    end else begin
-      s3_valid <= s2_valid;
-      s3_port <= s2_port;
-    end
-  end
-
-  // Answers
-  assign enq_tbl_rsp_valid = s3_valid && s3_port == 2'(PORT_ENQ);
-  assign free_tbl_rsp_valid = s3_valid && s3_port == 2'(PORT_FREE);
-  assign retx_tbl_rsp_valid = s3_valid && s3_port == 2'(PORT_RETX);
-  assign relink_tbl_rsp_valid = s3_valid && s3_port == 2'(PORT_RELINK);
-  assign enq_tbl_rsp = s3_rsp;
-  assign free_tbl_rsp = s3_rsp;
-  assign retx_tbl_rsp = s3_rsp;
-  assign relink_tbl_rsp = s3_rsp;
+  assign {relink_tbl_rsp_valid, retx_tbl_rsp_valid, free_tbl_rsp_valid, enq_tbl_rsp_valid} = rsp_valid;
+  assign enq_tbl_rsp = rsp[0];
+  assign free_tbl_rsp = rsp[1];
+  assign retx_tbl_rsp = rsp[2];
+  assign relink_tbl_rsp = rsp[3];
 
 endmodule

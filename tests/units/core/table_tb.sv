@@ -55,6 +55,15 @@ module table_tb;
   int enq_wait = 0;
   int forwards [4];
 
+  // Operations that read or may write the PSN macro
+  function automatic logic psn_reader(table_req_t r);
+    return r.op inside {TOP_FREE_START, TOP_REG_READ, TOP_RL_END, TOP_RL_SPLICE};
+  endfunction
+
+  function automatic logic psn_writer(table_req_t r);
+    return r.op inside {TOP_ENQ, TOP_RL_START, TOP_RL_END, TOP_RL_SPLICE} || (r.op == TOP_FREE_END && r.psn_we);
+  endfunction
+
   function automatic table_rsp_t model_apply(table_req_t r);
     table_rsp_t a;
     logic [63:0] h;
@@ -80,8 +89,10 @@ module table_tb;
     a.flow = r.flow;
     a.head_row = h;
     a.tail_row = t;
-    a.rec_psn = p[23:0];
-    a.failover = p[31:24];
+    if (psn_reader(r)) begin
+      a.rec_psn = p[23:0];
+      a.failover = p[31:24];
+    end
     a.walk_busy = walk;
     a.merge_busy = merge;
     a.merge_wait = waiting;
@@ -176,17 +187,18 @@ module table_tb;
     return a;
   endfunction
 
-  // Stimulus: a few flows, two of which share a PSN row, so that same-flow
-  // operations meet at every distance
-  int flows [5] = '{12, 13, 200, 77, 12};
+  // Stimulus: a few flows on each lane, with 12 and 13 sharing a PSN row, so
+  // that same-flow operations meet at every distance in both lanes
+  int flows [6] = '{12, 13, 200, 77, 12, 13};
   int gap_limit = 3;
   logic running = 1'b1;
+  logic write_heavy = 1'b0;
 
   function automatic table_req_t random_req(int port);
     table_req_t r;
     int pick;
     r = '0;
-    r.flow = 8'(flows[$urandom_range(0, 4)]);
+    r.flow = 8'(flows[$urandom_range(0, 5)]);
     r.plane = 2'($urandom);
     r.target = 2'($urandom);
     r.entry = 12'($urandom);
@@ -210,15 +222,51 @@ module table_tb;
       2: r.op = (pick < 7) ? TOP_RETX_START : TOP_REG_READ;
       default: r.op = (pick < 2) ? TOP_RL_PROBE : (pick < 5) ? TOP_RL_START : (pick < 8) ? TOP_RL_END : TOP_RL_SPLICE;
     endcase
+
+    // Writers that always write, and frees that empty lists, so that the
+    // hold register fills
+    if (write_heavy) begin
+      case (port)
+        1: begin
+          r.op = TOP_FREE_END;
+          r.psn_we = 1'b1;
+          r.last_mask = 4'hF;
+          for (int q = 0; q < 4; q++) begin
+            r.last_entries[12*q +: 12] = model_tail[r.flow][16*q +: 12];
+          end
+        end
+        3: r.op = (pick < 5) ? TOP_RL_SPLICE : TOP_RL_START;
+        default: begin
+        end
+      endcase
+    end
     return r;
   endfunction
 
   // Drive, take and check
   int issued = 0;
-  logic [FLOW_W-1:0] last_flow [$];
+  int cycles = 0;
+  int pairs = 0;
+  int psn_pairs = 0;
+  int row_pairs = 0;
+  int psn_blocked = 0;
+  int writer_pairs = 0;
+  int held = 0;
+  int held_forwards = 0;
+  int longest_wait = 0;
+  int wait_cycles [4];
+  longint last_take [256];
 
   always @(posedge clk) begin
     if (!rst && table_ready) begin
+      int taken;
+      int readers;
+      int writers;
+      logic [1:0] lanes;
+      logic [7:0] taken_flow [$];
+      cycles++;
+      taken_flow.delete();
+
       // Check answers
       for (int p = 0; p < 4; p++) begin
         if (rsp_valid[p]) begin
@@ -236,33 +284,77 @@ module table_tb;
         end
       end
 
-      // Model: retransmit ends of this cycle, then the operation taken
+      // Model: retransmit ends of this cycle, then the operations taken
       if (retx_done_valid) begin
         model_busy[retx_done_flow][2] = 1'b0;
       end
+      taken = 0;
+      readers = 0;
+      writers = 0;
+      lanes = '0;
       for (int p = 0; p < 4; p++) begin
         if (valid[p] && ready[p]) begin
-          last_flow.push_back(req[p].flow);
+          taken++;
+          readers += int'(psn_reader(req[p]));
+          writers += int'(psn_writer(req[p]));
+          if (lanes[req[p].flow[0]]) begin
+            $display("ERROR two operations taken in lane %0d", req[p].flow[0]);
+            errors++;
+          end
+          lanes[req[p].flow[0]] = 1'b1;
+          taken_flow.push_back(req[p].flow);
           for (int d = 1; d <= 3; d++) begin
-            if (last_flow.size() > d && last_flow[last_flow.size() - 1 - d] == req[p].flow) begin
+            if (cycles - last_take[req[p].flow] == d) begin
               forwards[d]++;
             end
           end
-          if (last_flow.size() > 4) begin
-            void'(last_flow.pop_front());
-          end
+          last_take[req[p].flow] = cycles;
           expected[p].push_back(model_apply(req[p]));
           issued++;
         end
       end
+      if (readers > 1) begin
+        $display("ERROR %0d PSN readers taken in one cycle", readers);
+        errors++;
+      end
+      if (writers > 1) begin
+        writer_pairs++;
+      end
+      if (taken == 2) begin
+        pairs++;
+        psn_pairs += int'(readers == 1 && writers == 1);
+        row_pairs += int'(taken_flow[0][7:1] == taken_flow[1][7:1]);
+      end
+      if (int'(dut.hold_valid) + $countones(dut.lane_psn_write) > 2) begin
+        $display("ERROR PSN write lost: hold register and both lanes write");
+        errors++;
+      end
+      held += int'(dut.hold_valid);
+      held_forwards += int'(dut.g_lane[0].s2_valid && dut.g_lane[0].s2_hit_held && (dut.held_psn_we || dut.held_failover_we));
+      held_forwards += int'(dut.g_lane[1].s2_valid && dut.g_lane[1].s2_hit_held && (dut.held_psn_we || dut.held_failover_we));
+
+      // A request left waiting although its lane was free lost to the PSN rule
       for (int p = 0; p < 4; p++) begin
-        if (valid[p] && !ready[p] && p == 0) begin
-          enq_wait++;
+        if (valid[p] && !ready[p] && !lanes[req[p].flow[0]]) begin
+          psn_blocked++;
         end
       end
+
+      // Enqueue waits at most one cycle, and no requester waits long
       if (valid[0] && !ready[0] && dut.enq_waited) begin
         $display("ERROR enqueue waited two cycles");
         errors++;
+      end
+      for (int p = 0; p < 4; p++) begin
+        if (valid[p] && !ready[p]) begin
+          wait_cycles[p]++;
+          enq_wait += int'(p == 0);
+          if (wait_cycles[p] > longest_wait) begin
+            longest_wait = wait_cycles[p];
+          end
+        end else begin
+          wait_cycles[p] = 0;
+        end
       end
 
       // New requests after a taken one, with random bubbles
@@ -273,7 +365,7 @@ module table_tb;
         end
       end
       retx_done_valid <= ($urandom_range(0, 5) == 0);
-      retx_done_flow <= 8'(flows[$urandom_range(0, 4)]);
+      retx_done_flow <= 8'(flows[$urandom_range(0, 5)]);
     end
   end
 
@@ -285,6 +377,7 @@ module table_tb;
       req[p] = '0;
     end
     for (int f = 0; f < 256; f++) begin
+      last_take[f] = -100;
       model_head[f] = '0;
       model_tail[f] = '0;
       model_half[f] = '0;
@@ -298,6 +391,9 @@ module table_tb;
     repeat (20000) @(posedge clk);
     gap_limit = 6;
     repeat (20000) @(posedge clk);
+    gap_limit = 0;
+    write_heavy = 1'b1;
+    repeat (20000) @(posedge clk);
     running = 1'b0;
     repeat (20) @(posedge clk);
     for (int p = 0; p < 4; p++) begin
@@ -306,8 +402,20 @@ module table_tb;
         errors++;
       end
     end
-    $display("issued %0d answered %0d same-flow at distance 1/2/3: %0d %0d %0d",
-             issued, answers, forwards[1], forwards[2], forwards[3]);
+    $display("issued %0d answered %0d in %0d cycles, %0d cycles with two, %0d of them a PSN reader and writer, %0d on one PSN row",
+             issued, answers, cycles, pairs, psn_pairs, row_pairs);
+    $display("same-flow at distance 1/2/3: %0d %0d %0d, PSN port refusals %0d, longest wait %0d",
+             forwards[1], forwards[2], forwards[3], psn_blocked, longest_wait);
+    $display("two PSN writers taken in %0d cycles, a write held in %0d, forwarded from the hold register %0d times",
+             writer_pairs, held, held_forwards);
+    if (longest_wait > 5) begin
+      $display("ERROR a requester waited %0d cycles", longest_wait);
+      errors++;
+    end
+    if (psn_pairs == 0 || row_pairs == 0 || psn_blocked == 0 || writer_pairs == 0 || held_forwards == 0 || forwards[1] == 0 || forwards[2] == 0 || forwards[3] == 0) begin
+      $display("ERROR a case was never reached");
+      errors++;
+    end
     if (errors == 0) begin
       $display("TABLE PASS");
     end else begin
