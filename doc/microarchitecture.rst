@@ -218,9 +218,12 @@ taken in that cycle. The answer comes back two cycles later on
 whichever lane took the operation. Since a requester has at most one
 operation taken a cycle, its operations are answered in order.
 
-Retransmit clears ``walk_busy`` itself (``retx_done_valid``, ``retx_done_flow``)
-when the ``retx_last`` beat of a walk is accepted at the port, so a free can
-never release an entry that a beat still carries.
+A retransmit walk's ``walk_busy`` is cleared by the top (``retx_done_valid``,
+``retx_done_flow``) in the cycle after the pin takes the walk's ``retx_last``
+beat (``retx_valid`` and ``retx_ready`` with ``retx_last``), with that beat's
+flow. The last beat can wait in the top's port register or spare entry while
+``retx_ready`` is low, so clearing it earlier would let a free release, and
+the allocator reuse, entries whose beats have not left yet.
 
 Units
 -----

@@ -400,8 +400,8 @@ module rbm
     .retx_tbl_req(retx_tbl_req),
     .retx_tbl_rsp_valid(retx_tbl_rsp_valid),
     .retx_tbl_rsp(retx_tbl_rsp),
-    .retx_done_valid(retx_done_valid),
-    .retx_done_flow(retx_done_flow),
+    .retx_done_valid(),
+    .retx_done_flow(),
     .req_valid(xb_req_valid[REQ_RETX]),
     .req_desc_en(xb_req_desc_en[REQ_RETX]),
     .req_desc_we(xb_req_desc_we[REQ_RETX]),
@@ -635,6 +635,20 @@ module rbm
         retx_spare_valid <= 1'b1;
         retx_spare_beat <= {retx_unit_desc, retx_unit_flow, retx_unit_plane, retx_unit_last, retx_unit_empty};
       end
+    end
+  end
+
+  // Walk end at the pin. The last beat of a walk can wait in the port
+  // register or the spare while retx_ready is low, so walk_busy clears only
+  // after the pin has taken it, and a free never releases an entry whose beat
+  // is still on its way out.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      retx_done_valid <= 1'b0;
+      retx_done_flow <= '0;
+    end else begin
+      retx_done_valid <= retx_valid && retx_ready && retx_last;
+      retx_done_flow <= retx_flow;
     end
   end
 

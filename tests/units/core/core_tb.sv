@@ -193,13 +193,19 @@ module core_tb;
   logic [23:0] next_psn [256];
   int flows [4] = '{3, 4, 200, 201};
 
-  // Handles expected on the free port
+  // Handles expected on the free port, and handles whose replay beat has not
+  // left the retransmit port yet
   bit handle_due [int];
+  bit handle_replaying [int];
   int handles = 0;
 
   always @(posedge core_clk) begin
     if (free_valid && free_ready) begin
       handles++;
+      if (handle_replaying.exists(int'(free_handle))) begin
+        $display("ERROR handle %h freed while its replay beat waits at the port", free_handle);
+        errors++;
+      end
       if (!handle_due.exists(int'(free_handle))) begin
         $display("ERROR handle %h freed, not due", free_handle);
         errors++;
@@ -216,6 +222,7 @@ module core_tb;
   always @(posedge core_clk) begin
     if (retx_valid && retx_ready) begin
       beats++;
+      handle_replaying.delete(int'(retx_desc[39:24]));
       if (retx_empty) begin
         if (list_desc[retx_flow][retx_plane].size() != 0) begin
           $display("ERROR empty beat for list %0d/%0d", retx_flow, retx_plane);
@@ -463,6 +470,48 @@ module core_tb;
     reg_read(12'h00C, value);
     if (value != 2048) begin
       $display("ERROR FREE_ENTRIES %0d after the last-entry cases", value);
+      errors++;
+    end
+
+    // Replays held at the pin against an ACK of the whole list. The last
+    // beats wait in the port register and the spare, and no entry may be
+    // freed until the pin has taken them.
+    for (int count = 1; count <= 3; count++) begin
+      logic [7:0] flow;
+      int freed_before;
+      flow = 8'(100 + count);
+      for (int i = 0; i < count; i++) begin
+        logic [63:0] desc;
+        desc = {24'h0D0D0D, 16'(16'h6000 + 16 * count + i), next_psn[flow]};
+        next_psn[flow] = next_psn[flow] + 1;
+        send_enq(flow, 2'd2, desc);
+        list_desc[flow][2].push_back(desc);
+        handle_replaying[int'(desc[39:24])] = 1'b1;
+        handle_due[int'(desc[39:24])] = 1'b1;
+      end
+      repeat (30) @(posedge core_clk);
+      @(negedge core_clk);
+      retx_ready = 1'b0;
+      freed_before = handles;
+      replay_list(flow, 2'd2);
+      send_ack(flow, next_psn[flow] - 24'd1);
+      repeat (100) @(posedge core_clk);
+      if (handles != freed_before) begin
+        $display("ERROR list of %0d: %0d handles freed while the replay waited at the pin", count,
+                 handles - freed_before);
+        errors++;
+      end
+      @(negedge core_clk);
+      retx_ready = 1'b1;
+      repeat (100) @(posedge core_clk);
+      if (list_desc[flow][2].size() != 0 || handles != freed_before + count) begin
+        $display("ERROR list of %0d: %0d beats missing, %0d handles freed after the replay", count,
+                 list_desc[flow][2].size(), handles - freed_before);
+        errors++;
+      end
+    end
+    if (handle_due.size() != 0) begin
+      $display("ERROR %0d handles never freed after the held replays", handle_due.size());
       errors++;
     end
 
