@@ -10,6 +10,10 @@ set_dont_use $dont_use_cells
 # be asked for.
 estimate_parasitics -placement
 repair_design -case_ports
+
+# Setup repair on ideal clocks
+repair_timing -setup
+
 detailed_placement
 improve_placement
 check_placement

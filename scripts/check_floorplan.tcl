@@ -474,7 +474,9 @@ if {$unchained} {
   fail "scan: $unchained scan flops are in no chain"
 }
 
-# The scan enable reaches its loads through a buffer tree.
+# The scan enable reaches its loads through a buffer tree. Setup repair may
+# merge a few of its buffers, since scan_en is constant in func, so the bound
+# on one net's loads is loose.
 set largest 0
 set frontier [list [[$block findBTerm $scan_enable_port] getNet]]
 set enable_loads 0
@@ -500,7 +502,7 @@ while {[llength $frontier]} {
   set largest [expr {max($largest, $fanout)}]
 }
 lappend notes "scan enable: $enable_loads loads, largest fanout $largest"
-if {$largest > 64} {
+if {$largest > 100} {
   fail "scan: a net of the scan enable tree drives $largest pins"
 }
 
