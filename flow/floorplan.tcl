@@ -55,7 +55,11 @@ proc macros_of {master_name {pattern *}} {
       lappend found $inst
     }
   }
-  return [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $found]
+  set by_name {}
+  foreach inst $found {
+    dict set by_name [$inst getName] $inst
+  }
+  return [lmap name [lsort -dictionary [dict keys $by_name]] {dict get $by_name $name}]
 }
 
 proc size_of {inst} {
