@@ -48,8 +48,6 @@ set site_width 0.054
 # the PSN table at its east end, pins toward the band.
 set bank_channel 10.0
 set table_channel 8.0
-set desc_pattern *desc*
-set link_pattern *link*
 set head_pattern *head*
 set tail_pattern *tail*
 set psn_pattern *psn*
