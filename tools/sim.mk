@@ -1,0 +1,2 @@
+# Four-state simulation for the project's own checks
+SIMULATE := tools/simulate
