@@ -1,4 +1,4 @@
-# Kurume-RBM build: synthesis, seven-layer technology, layout to placement and checks
+# Kurume-RBM build: synthesis, seven-layer technology, layout to GDS and checks
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -15,18 +15,25 @@ SIGNOFF_CONFIG := signoff/rbm.toml
 BUILD := build
 TECH_DIR := $(BUILD)/tech
 SYNTH_DIR := $(BUILD)/synth
-FLOW_DIR := $(BUILD)/flow
+export FLOW_DIR ?= $(BUILD)/flow
+SIGNOFF_DIR := $(BUILD)/signoff-full
 
 TECH_LEF := $(TECH_DIR)/asap7_tech_7m.lef
 NETLIST := $(SYNTH_DIR)/rbm.v
 PLACED_DEF := $(FLOW_DIR)/rbm_placed.def
+FINAL_DEF := $(FLOW_DIR)/rbm_final.def
+FINAL_GDS := $(FLOW_DIR)/rbm_final.gds
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))' 2>/dev/null)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/rc.tcl $(CONSTRAINTS)
+FLOW_TIMING := flow/load_corners.tcl flow/report_stage.tcl
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+ECO_PATCHES := $(sort $(wildcard eco/patches/*.tcl))
 
-.PHONY: all test tech synth floorplan place picture early check-floorplan equiv bench model signoff clean-flow
+.PHONY: all test tech synth floorplan place clock-tree route final gds check-gds picture early check-floorplan \
+  equiv equiv-final bench model signoff slack clean-flow
 
-all: place
+all: gds
 
 # What CI runs
 test: bench synth place early check-floorplan equiv
@@ -91,6 +98,43 @@ $(FLOW_DIR)/reports/placed.log: $(FLOW_DIR)/5_placed.odb flow/report_placed.tcl
 
 place: $(PLACED_DEF) $(FLOW_DIR)/reports/placed.log
 
+# Clock tree, routing and the ECO stage
+clock-tree: $(FLOW_DIR)/6_clock_tree.odb
+route: $(FLOW_DIR)/8_routed.odb
+final: $(FINAL_DEF)
+
+$(FLOW_DIR)/6_clock_tree.odb: $(FLOW_DIR)/5_placed.odb flow/clock_tree.tcl $(FLOW_TIMING)
+	$(call layout_stage,flow/clock_tree.tcl,6_clock_tree)
+	@grep -E '^clock_tree(_repaired)?:' $(FLOW_DIR)/6_clock_tree.log
+
+$(FLOW_DIR)/7_global_route.odb: $(FLOW_DIR)/6_clock_tree.odb flow/global_route.tcl $(FLOW_TIMING)
+	@mkdir -p $(FLOW_DIR)/reports
+	$(call layout_stage,flow/global_route.tcl,7_global_route)
+	@grep -E '^global_route(_repaired)?:|GRT-9011' $(FLOW_DIR)/7_global_route.log
+
+$(FLOW_DIR)/8_routed.odb: $(FLOW_DIR)/7_global_route.odb flow/detail_route.tcl $(FLOW_TIMING)
+	$(call layout_stage,flow/detail_route.tcl,8_routed)
+	@grep -E '^detail_route:|DRT-9910|DRT-0199' $(FLOW_DIR)/8_routed.log | tail -3
+
+$(FLOW_DIR)/9_final.odb $(FINAL_DEF): $(FLOW_DIR)/8_routed.odb eco/eco.tcl $(ECO_PATCHES) $(FLOW_TIMING)
+	$(call layout_stage,eco/eco.tcl,9_final)
+	@grep -E '^eco:' $(FLOW_DIR)/9_final.log
+
+# GDS, streamed by KLayout with the seven-layer layer map
+gds: $(FINAL_GDS) check-gds
+
+$(FINAL_GDS): $(FINAL_DEF) scripts/def2gds $(TECH_LEF)
+	python3 scripts/def2gds --tech $(TECH_DIR)/asap7_7m.lyt --top $(TOP) --allow-empty 'fake.*' \
+	  --lef $(TECH_LEF) \
+	  $(foreach vt,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeregfile_128x64,--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
+	  $(foreach vt,L R SL,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  $(FINAL_DEF) $@ > $(FLOW_DIR)/gds.log 2>&1 || { tail $(FLOW_DIR)/gds.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/gds.log
+
+check-gds: $(FINAL_GDS) scripts/check_gds_layers
+	scripts/check_gds_layers $(FINAL_GDS)
+
 picture: runs/placed.png
 
 runs/placed.png: $(PLACED_DEF) flow/picture.tcl
@@ -110,8 +154,15 @@ check-floorplan: $(PLACED_DEF)
 $(FLOW_DIR)/rbm_placed_equiv.v: $(FLOW_DIR)/5_placed.odb flow/write_netlist.tcl
 	$(call layout_stage,flow/write_netlist.tcl,write_netlist)
 
+$(FLOW_DIR)/rbm_final_equiv.v: export NETLIST_STAGE := final
+$(FLOW_DIR)/rbm_final_equiv.v: $(FLOW_DIR)/9_final.odb flow/write_netlist.tcl
+	$(call layout_stage,flow/write_netlist.tcl,write_final_netlist)
+
 equiv: $(FLOW_DIR)/rbm_placed_equiv.v $(SYNTH_DIR)/sources.f
 	$(EQUIVALENCE) $(SYNTH_DIR)/sources.f $(FLOW_DIR)/rbm_placed_equiv.v $(BUILD)/equiv $(SYNTH_DIR)/hints
+
+equiv-final: $(FLOW_DIR)/rbm_final_equiv.v $(SYNTH_DIR)/sources.f
+	$(EQUIVALENCE) $(SYNTH_DIR)/sources.f $(FLOW_DIR)/rbm_final_equiv.v $(BUILD)/equiv-final $(SYNTH_DIR)/hints
 
 # Testbench through the sign-off command
 bench:
@@ -126,10 +177,16 @@ model:
 	@exit 1
 endif
 
-# Full sign-off needs clock tree, routing and the GDS, which this flow does not build yet
-signoff:
-	@echo "signoff: the flow stops at placement; clock tree, routing and GDS are not built yet"
-	@exit 1
+# Sign-off of the routed design, every check
+signoff: gds equiv-final
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_DIR)
+
+# Slack and limits only, between layouts
+slack: gds
+	signoff run $(SIGNOFF_CONFIG) -j 8 --only slack,electrical --out $(BUILD)/signoff-slack
+
+# Checks that other parts of the project add to make signoff
+-include scripts/checks.mk
 
 clean-flow:
-	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.log $(FLOW_DIR)/reports
+	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.gds $(FLOW_DIR)/*.log $(FLOW_DIR)/reports

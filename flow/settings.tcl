@@ -5,26 +5,33 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set tech_lef build/tech/asap7_tech_7m.lef
 set netlist build/synth/rbm.v
 set flow_dir build/flow
+if {[info exists ::env(FLOW_DIR)]} {
+  set flow_dir $::env(FLOW_DIR)
+}
 set top rbm
 set thread_count 8
 
-# Libraries at the slow corner, LVT first
+# Libraries at the slow corner, LVT first, and at the fast corner for hold
 set lib_dir $platform_dir/lib/NLDM
 set cell_lefs {}
 set liberty_files {}
+set fast_liberty_files {}
 foreach vt {L R SL} lib_vt {LVT RVT SLVT} {
   lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-  lappend liberty_files \
-    $lib_dir/asap7sc7p5t_SEQ_${lib_vt}_SS_nldm_220123.lib \
-    $lib_dir/asap7sc7p5t_INVBUF_${lib_vt}_SS_nldm_220122.lib.gz \
-    $lib_dir/asap7sc7p5t_SIMPLE_${lib_vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_AO_${lib_vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_OA_${lib_vt}_SS_nldm_211120.lib.gz
+  foreach process {SS FF} corner_list {liberty_files fast_liberty_files} {
+    lappend $corner_list \
+      $lib_dir/asap7sc7p5t_SEQ_${lib_vt}_${process}_nldm_220123.lib \
+      $lib_dir/asap7sc7p5t_INVBUF_${lib_vt}_${process}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${lib_vt}_${process}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_AO_${lib_vt}_${process}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${lib_vt}_${process}_nldm_211120.lib.gz
+  }
 }
 set macro_masters {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64}
 foreach macro $macro_masters {
   lappend cell_lefs $platform_dir/lef/$macro.lef
   lappend liberty_files $lib_dir/$macro.lib
+  lappend fast_liberty_files $lib_dir/$macro.lib
 }
 set sdc_file constraints/func.sdc
 
@@ -100,3 +107,28 @@ set asynchronous_ports {plane_down* core_rst_n fabric_rst_n}
 
 # Placement
 set placement_density 0.70
+
+# Clock tree
+# SLVT buffers: against LVT they cut the insertion delay by about 30 ps, and
+# with it what the 5% derates cost between branches. Clock wires are
+# estimated on M5, where the trunks are routed, rather than by the kit's
+# average wire.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_wire_layer M5
+set clock_max_skew 15
+set clock_max_slew 60
+set sram_clock_pins {clk wclk rclk}
+set sram_clock_buffer BUFx8_ASAP7_75t_SL
+set sram_clock_buffer_gap 1.0
+
+# Repair after the tree
+set setup_margin 5
+set hold_margin 5
+
+# Routing
+# Each threshold voltage has its own fillers, which continue its implant.
+set filler_cells {}
+foreach vt {L R SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

@@ -1,8 +1,12 @@
-# Netlist of the placed design for the equivalence check, without the scan
-# outputs, which the RTL leaves undriven
+# Netlist of the placed or the final design for the equivalence check,
+# without the scan outputs, which the RTL leaves undriven
 
 source flow/load.tcl
-read_db $flow_dir/5_placed.odb
+set stage placed
+if {[info exists ::env(NETLIST_STAGE)]} {
+  set stage $::env(NETLIST_STAGE)
+}
+read_db $flow_dir/[dict get {placed 5_placed.odb final 9_final.odb} $stage]
 
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
@@ -10,4 +14,4 @@ foreach bterm [$block getBTerms] {
     odb::dbBTerm_destroy $bterm
   }
 }
-write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $flow_dir/rbm_placed_equiv.v
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $flow_dir/rbm_${stage}_equiv.v

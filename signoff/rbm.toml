@@ -64,4 +64,5 @@ reason = "scan flops, their enable and the chains are put in after synthesis"
 
 [files]
 synth = "build/synth/rbm.v"
-def = "build/flow/rbm_placed.def"
+def = "build/flow/rbm_final.def"
+gds = "build/flow/rbm_final.gds"
