@@ -225,6 +225,35 @@ flow. The last beat can wait in the top's port register or spare entry while
 ``retx_ready`` is low, so clearing it earlier would let a free release, and
 the allocator reuse, entries whose beats have not left yet.
 
+Top level (``rbm``)
+-------------------
+
+The ACK and retransmit request pins go into a boundary register and then a
+three-entry queue, so that ``ack_ready`` and ``retx_req_ready`` come from
+flip-flops and still allow one transfer a cycle. The retransmit request
+passes the queue while the queue is empty, so the request reaches
+``rbm_retx`` in the cycle after the pin took it. The free handle and
+retransmit beat pins leave from a port register with one spare entry behind
+it, and the units see a ready that comes from flip-flops. No path runs from
+a pin to a pin.
+
+Without other traffic, the first beat of a replay shows at the pins 7 cycles
+after the request was taken (6 for an empty list):
+
+=====  =============================================================
+cycle  step
+=====  =============================================================
+0      ``retx_req_valid`` and ``retx_req_ready`` at the pins
+1      the boundary register holds the request, ``rbm_retx`` takes it
+       and the table takes its ``TOP_RETX_START``
+2      table stage 2
+3      answer; ``rbm_retx`` loads the head read into its request register
+4      the crossbar grants the read and the SRAM reads
+5      the descriptor enters the completion queue
+6      the completion queue retires it and the unit offers it to the top
+7      ``retx_valid`` at the pins
+=====  =============================================================
+
 Units
 -----
 

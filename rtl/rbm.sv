@@ -532,21 +532,22 @@ module rbm
   assign ack_unit_valid = ack_count != 2'd0;
   assign {ack_unit_flow, ack_unit_psn} = ack_queue[0];
 
+  // The retransmit request queue is passed by while it is empty, so a
+  // request reaches the unit in the cycle after the pin took it. That keeps
+  // the first beat within 7 cycles of the request.
   logic retx_req_ready_next;
   logic [1:0] retx_req_count;
+  logic [1:0] retx_req_count_next;
   logic [2:0][FLOW_W+PLANE_W-1:0] retx_req_queue;
+  logic retx_req_bypass;
+  logic retx_req_pop;
+  logic retx_req_push;
 
-  always_comb begin
-    logic [1:0] count;
-    count = retx_req_count;
-    if (retx_req_unit_valid && retx_req_unit_ready) begin
-      count = count - 2'd1;
-    end
-    if (retx_req_port_valid) begin
-      count = count + 2'd1;
-    end
-    retx_req_ready_next = core_ready && (3'(count) + 3'(retx_req_valid && retx_req_ready) <= 3'd2);
-  end
+  assign retx_req_bypass = retx_req_count == 2'd0;
+  assign retx_req_pop = retx_req_unit_valid && retx_req_unit_ready && !retx_req_bypass;
+  assign retx_req_push = retx_req_port_valid && !(retx_req_bypass && retx_req_unit_ready);
+  assign retx_req_count_next = retx_req_count - 2'(retx_req_pop) + 2'(retx_req_push);
+  assign retx_req_ready_next = core_ready && (3'(retx_req_count_next) + 3'(retx_req_valid && retx_req_ready) <= 3'd2);
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -561,19 +562,20 @@ module rbm
       retx_req_port_valid <= retx_req_valid && retx_req_ready;
       retx_req_port_flow <= retx_req_flow;
       retx_req_port_plane <= retx_req_plane;
-      if (retx_req_unit_valid && retx_req_unit_ready) begin
+      if (retx_req_pop) begin
         retx_req_queue[0] <= retx_req_queue[1];
         retx_req_queue[1] <= retx_req_queue[2];
       end
-      if (retx_req_port_valid) begin
-        retx_req_queue[retx_req_count - 2'(retx_req_unit_valid && retx_req_unit_ready)] <= {retx_req_port_flow, retx_req_port_plane};
+      if (retx_req_push) begin
+        retx_req_queue[retx_req_count - 2'(retx_req_pop)] <= {retx_req_port_flow, retx_req_port_plane};
       end
-      retx_req_count <= retx_req_count - 2'(retx_req_unit_valid && retx_req_unit_ready) + 2'(retx_req_port_valid);
+      retx_req_count <= retx_req_count_next;
     end
   end
 
-  assign retx_req_unit_valid = retx_req_count != 2'd0;
-  assign {retx_req_unit_flow, retx_req_unit_plane} = retx_req_queue[0];
+  assign retx_req_unit_valid = !retx_req_bypass || retx_req_port_valid;
+  assign {retx_req_unit_flow, retx_req_unit_plane} = retx_req_bypass ? {retx_req_port_flow, retx_req_port_plane}
+                                                                      : retx_req_queue[0];
 
   // Free and retransmit beat ports: the port register and one spare entry.
   // The ready pin only steers these registers, and the unit sees a ready

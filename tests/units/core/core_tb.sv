@@ -473,6 +473,89 @@ module core_tb;
       errors++;
     end
 
+    // First beat latency, from the cycle the request is taken to the cycle
+    // retx_valid shows the first beat, with nothing else running
+    begin
+      int latency [2];
+      for (int k = 0; k < 2; k++) begin
+        logic [7:0] flow;
+        flow = 8'(90 + k);
+        if (k == 0) begin
+          logic [63:0] desc;
+          desc = {24'h0C0C0C, 16'h5000, next_psn[flow]};
+          next_psn[flow] = next_psn[flow] + 1;
+          send_enq(flow, 2'd3, desc);
+          list_desc[flow][3].push_back(desc);
+          repeat (30) @(posedge core_clk);
+        end
+        @(negedge core_clk);
+        retx_req_valid = 1'b1;
+        retx_req_flow = flow;
+        retx_req_plane = 2'd3;
+        @(posedge core_clk);
+        while (!retx_req_ready) begin
+          @(posedge core_clk);
+        end
+        @(negedge core_clk);
+        retx_req_valid = 1'b0;
+        latency[k] = 0;
+        while (!retx_valid && latency[k] < 40) begin
+          @(posedge core_clk);
+          latency[k]++;
+        end
+        repeat (20) @(posedge core_clk);
+      end
+      $display("first retransmit beat %0d cycles after the request (list of one), %0d (empty list)",
+               latency[0], latency[1]);
+      if (latency[0] > 7 || latency[1] > 7) begin
+        $display("ERROR first beat later than 7 cycles");
+        errors++;
+      end
+      handle_due[16'h5000] = 1'b1;
+      send_ack(8'd90, next_psn[90] - 24'd1);
+      repeat (60) @(posedge core_clk);
+    end
+
+    // Twenty-four requests back to back while the pin holds the beats for
+    // 60 cycles, so that the unit's walks, the request queue and ready all
+    // fill; each request must still give its one empty beat
+    begin
+      int beats_before;
+      int refused;
+      beats_before = beats;
+      refused = 0;
+      @(negedge core_clk);
+      retx_ready = 1'b0;
+      fork
+        begin
+          for (int k = 0; k < 24; k++) begin
+            @(negedge core_clk);
+            retx_req_valid = 1'b1;
+            retx_req_flow = 8'(120 + k);
+            retx_req_plane = 2'd0;
+            @(posedge core_clk);
+            while (!retx_req_ready && refused < 1000) begin
+              refused++;
+              @(posedge core_clk);
+            end
+          end
+          @(negedge core_clk);
+          retx_req_valid = 1'b0;
+        end
+        begin
+          repeat (60) @(posedge core_clk);
+          @(negedge core_clk);
+          retx_ready = 1'b1;
+        end
+      join
+      repeat (100) @(posedge core_clk);
+      $display("request burst: ready low for %0d cycles, %0d beats", refused, beats - beats_before);
+      if (beats - beats_before != 24 || refused == 0) begin
+        $display("ERROR request burst gave %0d beats for 24 requests", beats - beats_before);
+        errors++;
+      end
+    end
+
     // Replays held at the pin against an ACK of the whole list. The last
     // beats wait in the port register and the spare, and no entry may be
     // freed until the pin has taken them.
