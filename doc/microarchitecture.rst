@@ -87,6 +87,30 @@ enqueue's link word. The macro also reads for a request that it picked even
 when the request's other half lost elsewhere, and that data is dropped. This
 keeps the grant, which depends on every macro, off the SRAM pins.
 
+Enqueue's two writes, the new descriptor and the old tail's link word, are
+visible to every read granted from 3 cycles after the table took the
+``TOP_ENQ``, whichever requester reads and whether the word is still in the
+write buffer or already in the SRAM. With the table taking the operation in
+cycle T:
+
+=====  =============================================================
+cycle  step
+=====  =============================================================
+T      the table takes ``TOP_ENQ``
+T+2    the answer arrives, and enqueue loads both writes into its
+       request register in the same cycle
+T+3    the crossbar grants both writes, and a read of either word
+       granted in T+3 or later returns the new value
+=====  =============================================================
+
+The bound holds in every case, because enqueue writes are granted in the
+cycle they are presented, so enqueue's request register is free in every
+cycle and its post queue sends each answered write in the answer's own
+cycle. The post queue therefore never holds an answered write. The readers
+rely on this with room to spare: free re-reads a link word 4 cycles after
+its ``TOP_FREE_END`` answer (T+7 or later), retransmit may read the old
+tail's link word from T+4, and relink waits 12 cycles.
+
 After reset the crossbar itself writes the free-list link word of row *r* in
 every link macro at once (row *r* + 1, or bit 31 on row 255), while
 ``rbm_alloc`` counts the rows. The allocator's FIFOs start with rows 0 to 3

@@ -196,7 +196,11 @@ module rbm_enqueue
   assign post_tail = post_head + post_count[2:0];
   assign req_free = !req_valid || req_gnt;
 
-  // The head's answer can go straight to the crossbar in its own cycle
+  // The head's answer goes straight to the crossbar in its own cycle. The
+  // crossbar grants enqueue writes in the cycle they are presented, so
+  // req_free is always set and no answered write waits here. Free, retransmit
+  // and relink rely on both words being readable 3 cycles after the table
+  // took the TOP_ENQ.
   assign post_direct = enq_tbl_rsp_valid && post_answer == post_head;
   assign post_pop = req_free && post_count != '0 && (post_answered[post_head] || post_direct);
   assign send_linked = post_answered[post_head] ? post_linked[post_head] : enq_tbl_rsp.linked;

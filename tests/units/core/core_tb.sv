@@ -246,6 +246,38 @@ module core_tb;
     end
   end
 
+  // Enqueue's posted writes: the crossbar must grant the descriptor and link
+  // write of every TOP_ENQ exactly 3 cycles after the table took it
+  longint core_cycle = 0;
+  longint enq_taken [$];
+  ptr_t enq_entry [$];
+  int posted = 0;
+  int posted_late = 0;
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    if (dut.enq_tbl_valid && dut.enq_tbl_ready) begin
+      enq_taken.push_back(core_cycle);
+      enq_entry.push_back(dut.enq_tbl_req.entry);
+    end
+    if (dut.xb_req_valid[REQ_ENQ] && dut.xb_req_gnt[REQ_ENQ]) begin
+      posted++;
+      if (enq_taken.size() == 0 || dut.xb_req_desc_ptr[REQ_ENQ] != enq_entry[0]) begin
+        $display("ERROR enqueue write of entry %h without its table operation", dut.xb_req_desc_ptr[REQ_ENQ]);
+        errors++;
+      end else begin
+        if (core_cycle - enq_taken[0] != 3) begin
+          posted_late++;
+          $display("ERROR enqueue write of entry %h granted %0d cycles after the table took it",
+                   enq_entry[0], core_cycle - enq_taken[0]);
+          errors++;
+        end
+        void'(enq_taken.pop_front());
+        void'(enq_entry.pop_front());
+      end
+    end
+  end
+
   initial begin
     int ready_cycles;
     logic [31:0] value;
@@ -471,6 +503,150 @@ module core_tb;
     if (value != 2048) begin
       $display("ERROR FREE_ENTRIES %0d after the last-entry cases", value);
       errors++;
+    end
+
+    // Stress: an enqueue every cycle on eight flows, ACKs of those flows
+    // every fourth cycle for PSNs enqueued 16 or more cycles before, and
+    // replays of other lists, so that frees read link words just written
+    // and the crossbar's write buffers fill
+    begin
+      localparam int STRESS = 600;
+      logic [7:0] replay_flow [4];
+      longint sent_cycle [$];
+      logic [7:0] sent_to [$];
+      logic [23:0] sent_psn [$];
+      logic [15:0] sent_handle [$];
+      bit stress_done;
+      int acks;
+      int replays;
+      for (int k = 0; k < 4; k++) begin
+        replay_flow[k] = 8'(140 + k);
+        for (int i = 0; i < 12; i++) begin
+          logic [63:0] desc;
+          desc = {24'h0E0E0E, 16'(16'h7000 + 16 * k + i), next_psn[replay_flow[k]]};
+          next_psn[replay_flow[k]] = next_psn[replay_flow[k]] + 1;
+          send_enq(replay_flow[k], 2'(i), desc);
+          list_desc[replay_flow[k]][i % 4].push_back(desc);
+        end
+      end
+      repeat (30) @(posedge core_clk);
+      stress_done = 1'b0;
+      acks = 0;
+      replays = 0;
+      fork
+        begin
+          for (int i = 0; i < STRESS; i++) begin
+            logic [7:0] flow;
+            logic [63:0] desc;
+            flow = 8'(150 + $urandom_range(0, 7));
+            desc = {24'($urandom), 16'(16'h8000 + i), next_psn[flow]};
+            next_psn[flow] = next_psn[flow] + 1;
+            @(negedge core_clk);
+            enq_valid = 1'b1;
+            enq_desc = desc;
+            enq_flow = flow;
+            enq_plane = 2'($urandom);
+            @(posedge core_clk);
+            while (!enq_ready) begin
+              @(posedge core_clk);
+            end
+            sent_cycle.push_back(core_cycle);
+            sent_to.push_back(flow);
+            sent_psn.push_back(desc[23:0]);
+            sent_handle.push_back(desc[39:24]);
+          end
+          @(negedge core_clk);
+          enq_valid = 1'b0;
+          stress_done = 1'b1;
+        end
+        begin
+          while (!stress_done) begin
+            logic [7:0] flow;
+            logic [23:0] upto;
+            bit found;
+            repeat (4) @(posedge core_clk);
+            flow = 8'(150 + $urandom_range(0, 7));
+            found = 1'b0;
+            for (int j = 0; j < sent_cycle.size(); j++) begin
+              if (sent_to[j] == flow && core_cycle - sent_cycle[j] >= 16) begin
+                upto = sent_psn[j];
+                found = 1'b1;
+              end
+            end
+            if (found) begin
+              for (int j = sent_cycle.size() - 1; j >= 0; j--) begin
+                if (sent_to[j] == flow && !psn_after(sent_psn[j], upto)) begin
+                  handle_due[int'(sent_handle[j])] = 1'b1;
+                  sent_cycle.delete(j);
+                  sent_to.delete(j);
+                  sent_psn.delete(j);
+                  sent_handle.delete(j);
+                end
+              end
+              send_ack(flow, upto);
+              acks++;
+            end
+          end
+        end
+        begin
+          for (int k = 0; k < 4; k++) begin
+            for (int p = 0; p < 4; p++) begin
+              @(negedge core_clk);
+              retx_req_valid = 1'b1;
+              retx_req_flow = replay_flow[k];
+              retx_req_plane = 2'(p);
+              @(posedge core_clk);
+              while (!retx_req_ready) begin
+                @(posedge core_clk);
+              end
+              @(negedge core_clk);
+              retx_req_valid = 1'b0;
+              replays++;
+              repeat ($urandom_range(5, 30)) @(posedge core_clk);
+            end
+          end
+        end
+      join
+      repeat (200) @(posedge core_clk);
+
+      // Free what is left
+      for (int k = 0; k < 8; k++) begin
+        logic [7:0] flow;
+        flow = 8'(150 + k);
+        for (int j = sent_cycle.size() - 1; j >= 0; j--) begin
+          if (sent_to[j] == flow) begin
+            handle_due[int'(sent_handle[j])] = 1'b1;
+          end
+        end
+        send_ack(flow, next_psn[flow] - 24'd1);
+      end
+      for (int k = 0; k < 4; k++) begin
+        for (int i = 0; i < 12; i++) begin
+          handle_due[int'(16'h7000 + 16 * k + i)] = 1'b1;
+        end
+        send_ack(replay_flow[k], next_psn[replay_flow[k]] - 24'd1);
+      end
+      repeat (400) @(posedge core_clk);
+      for (int k = 0; k < 4; k++) begin
+        for (int p = 0; p < 4; p++) begin
+          if (list_desc[replay_flow[k]][p].size() != 0) begin
+            $display("ERROR stress: %0d beats of list %0d/%0d missing", list_desc[replay_flow[k]][p].size(),
+                     replay_flow[k], p);
+            errors++;
+          end
+        end
+      end
+      if (handle_due.size() != 0) begin
+        $display("ERROR stress: %0d handles never freed", handle_due.size());
+        errors++;
+      end
+      reg_read(12'h00C, value);
+      if (value != 2048) begin
+        $display("ERROR FREE_ENTRIES %0d after the stress phase", value);
+        errors++;
+      end
+      $display("stress: %0d enqueues, %0d ACKs, %0d replays; %0d posted writes, each granted 3 cycles after its table operation",
+               STRESS, acks, replays, posted);
     end
 
     // First beat latency, from the cycle the request is taken to the cycle
