@@ -152,6 +152,7 @@ module rbm_table
   end
 
   // Operation of each lane
+  logic [NUM_LANES-1:0][NUM_PORTS-1:0] take_from;
   logic [NUM_LANES-1:0] take;
   table_req_t [NUM_LANES-1:0] take_req;
   logic [NUM_LANES-1:0][1:0] take_port;
@@ -166,7 +167,8 @@ module rbm_table
       take_reader[m] = 1'b0;
       take_writer[m] = 1'b0;
       for (int p = 0; p < NUM_PORTS; p++) begin
-        if (pick[p] && port_lane[p] == 1'(m)) begin
+        take_from[m][p] = pick[p] && port_lane[p] == 1'(m);
+        if (take_from[m][p]) begin
           take[m] = 1'b1;
           take_req[m] = port_req[p];
           take_port[m] = 2'(p);
@@ -340,7 +342,21 @@ module rbm_table
     logic s4_psn_we;
     logic s4_failover_we;
 
-    // Flow compares for stage 2, made here so that its muxes start from flops
+    // Flow compares for stage 2, made here so that its muxes start from
+    // flops. Each port's flow is compared while the pick runs, and the pick
+    // only selects the result.
+    logic [NUM_PORTS-1:0] port_hit_s3;
+    logic [NUM_PORTS-1:0] port_hit_s4;
+    logic [NUM_PORTS-1:0] port_hit_held;
+
+    always_comb begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        port_hit_s3[p] = s2_valid && s2_req.flow == port_req[p].flow;
+        port_hit_s4[p] = s3_valid && s3_flow == port_req[p].flow;
+        port_hit_held[p] = hold_valid && hold_flow == port_req[p].flow;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (rst) begin
         s2_valid <= 1'b0;
@@ -357,9 +373,9 @@ module rbm_table
         s2_port <= take_port[m];
         s2_reader <= take_reader[m];
         s2_writer <= take_writer[m];
-        s2_hit_s3 <= s2_valid && s2_req.flow == take_req[m].flow;
-        s2_hit_s4 <= s3_valid && s3_flow == take_req[m].flow;
-        s2_hit_held <= hold_valid && hold_flow == take_req[m].flow;
+        s2_hit_s3 <= |(take_from[m] & port_hit_s3);
+        s2_hit_s4 <= |(take_from[m] & port_hit_s4);
+        s2_hit_held <= |(take_from[m] & port_hit_held);
       end
     end
 
