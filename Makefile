@@ -100,7 +100,7 @@ place: $(PLACED_DEF) $(FLOW_DIR)/reports/placed.log
 
 # Clock tree, routing and the ECO stage
 clock-tree: $(FLOW_DIR)/6_clock_tree.odb
-route: $(FLOW_DIR)/8_routed.odb
+route: $(FLOW_DIR)/9_routed.odb
 final: $(FINAL_DEF)
 
 $(FLOW_DIR)/6_clock_tree.odb: $(FLOW_DIR)/5_placed.odb flow/clock_tree.tcl $(FLOW_TIMING)
@@ -112,13 +112,17 @@ $(FLOW_DIR)/7_global_route.odb: $(FLOW_DIR)/6_clock_tree.odb flow/global_route.t
 	$(call layout_stage,flow/global_route.tcl,7_global_route)
 	@grep -E '^global_route(_repaired)?:|GRT-9011' $(FLOW_DIR)/7_global_route.log
 
-$(FLOW_DIR)/8_routed.odb: $(FLOW_DIR)/7_global_route.odb flow/detail_route.tcl $(FLOW_TIMING)
-	$(call layout_stage,flow/detail_route.tcl,8_routed)
-	@grep -E '^detail_route:|DRT-9910|DRT-0199' $(FLOW_DIR)/8_routed.log | tail -3
+$(FLOW_DIR)/8_shift_hold.odb: $(FLOW_DIR)/7_global_route.odb flow/shift_hold.tcl $(FLOW_TIMING)
+	$(call layout_stage,flow/shift_hold.tcl,8_shift_hold)
+	@grep -E '^shift_hold(_repaired)?:' $(FLOW_DIR)/8_shift_hold.log
 
-$(FLOW_DIR)/9_final.odb $(FINAL_DEF): $(FLOW_DIR)/8_routed.odb eco/eco.tcl $(ECO_PATCHES) $(FLOW_TIMING)
-	$(call layout_stage,eco/eco.tcl,9_final)
-	@grep -E '^eco:' $(FLOW_DIR)/9_final.log
+$(FLOW_DIR)/9_routed.odb: $(FLOW_DIR)/8_shift_hold.odb flow/detail_route.tcl $(FLOW_TIMING)
+	$(call layout_stage,flow/detail_route.tcl,9_routed)
+	@grep -E '^detail_route:|DRT-9910|DRT-0199' $(FLOW_DIR)/9_routed.log | tail -3
+
+$(FLOW_DIR)/10_final.odb $(FINAL_DEF): $(FLOW_DIR)/9_routed.odb eco/eco.tcl $(ECO_PATCHES) $(FLOW_TIMING)
+	$(call layout_stage,eco/eco.tcl,10_final)
+	@grep -E '^eco:' $(FLOW_DIR)/10_final.log
 
 # GDS, streamed by KLayout with the seven-layer layer map
 gds: $(FINAL_GDS) check-gds
@@ -155,7 +159,7 @@ $(FLOW_DIR)/rbm_placed_equiv.v: $(FLOW_DIR)/5_placed.odb flow/write_netlist.tcl
 	$(call layout_stage,flow/write_netlist.tcl,write_netlist)
 
 $(FLOW_DIR)/rbm_final_equiv.v: export NETLIST_STAGE := final
-$(FLOW_DIR)/rbm_final_equiv.v: $(FLOW_DIR)/9_final.odb flow/write_netlist.tcl
+$(FLOW_DIR)/rbm_final_equiv.v: $(FLOW_DIR)/10_final.odb flow/write_netlist.tcl
 	$(call layout_stage,flow/write_netlist.tcl,write_final_netlist)
 
 equiv: $(FLOW_DIR)/rbm_placed_equiv.v $(SYNTH_DIR)/sources.f

@@ -4,7 +4,7 @@
 
 source flow/load_corners.tcl
 source flow/report_stage.tcl
-read_db $flow_dir/8_routed.odb
+read_db $flow_dir/9_routed.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -29,7 +29,7 @@ if {[llength $patches]} {
   check_placement
 }
 
-write_db $flow_dir/9_final.odb
+write_db $flow_dir/10_final.odb
 write_def $flow_dir/rbm_final.def
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing

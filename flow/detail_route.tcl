@@ -2,7 +2,7 @@
 
 source flow/load_corners.tcl
 source flow/report_stage.tcl
-read_db $flow_dir/7_global_route.odb
+read_db $flow_dir/8_shift_hold.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -20,7 +20,7 @@ filler_placement $filler_cells
 global_connect
 check_placement
 
-write_db $flow_dir/8_routed.odb
+write_db $flow_dir/9_routed.odb
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_stage detail_route

@@ -34,6 +34,7 @@ foreach macro $macro_masters {
   lappend fast_liberty_files $lib_dir/$macro.lib
 }
 set sdc_file constraints/func.sdc
+set shift_sdc_file constraints/shift.sdc
 
 # Cells that repair may not use
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG*}
@@ -123,6 +124,7 @@ set sram_clock_buffer BUFx8_ASAP7_75t_SL
 set sram_clock_buffer_gap 1.0
 
 # Repair after the tree
+set port_buffer BUFx2_ASAP7_75t_L
 set setup_margin 5
 set hold_margin 5
 

@@ -6,7 +6,7 @@ set stage placed
 if {[info exists ::env(NETLIST_STAGE)]} {
   set stage $::env(NETLIST_STAGE)
 }
-read_db $flow_dir/[dict get {placed 5_placed.odb final 9_final.odb} $stage]
+read_db $flow_dir/[dict get {placed 5_placed.odb final 10_final.odb} $stage]
 
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {

@@ -1,0 +1,47 @@
+# Hold repair in scan shift, on the global routes
+
+source flow/load_corners.tcl
+source flow/report_stage.tcl
+read_db $flow_dir/7_global_route.odb
+source flow/rc.tcl
+set_dont_use $dont_use_cells
+
+# Shift constraints in a session of their own
+# The functional mode bounds the scan inputs like asynchronous pins with no
+# hold check, so their paths to the first flop of each chain are only held
+# to the shift budget here.
+set ::clock_tree_built 1
+read_sdc $shift_sdc_file
+set_propagated_clock [all_clocks]
+
+# The chains were stitched after the port buffers were put in, so each scan
+# input gets its own buffer here.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {!$buffered} {
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name ${name}_buffer -net_name ${name}_buffered
+  }
+}
+
+estimate_parasitics -global_routing
+report_stage shift_hold
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+check_placement
+
+estimate_parasitics -global_routing
+report_stage shift_hold_repaired
+write_db $flow_dir/8_shift_hold.odb
