@@ -121,7 +121,7 @@ foreach clock [all_clocks] {
     continue
   }
   set skew [expr {$maximum - $minimum}]
-  puts [format "check_targets: clock %s insertion %.1f to %.1f ps, skew %.1f ps (rise, %s, %d pins on the root net)" \
+  puts [format "check_targets: clock %s insertion %.1f to %.1f ps, skew %.1f ps (rise, %s, root fanout %d)" \
     $name $minimum $maximum $skew $parasitics $direct]
 }
 
