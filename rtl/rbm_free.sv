@@ -2,12 +2,13 @@
 //
 // ACK items wait in parking slots, one for each busy flow, where a later item
 // for the same flow raises the PSN. A parked item opens a walk with
-// TOP_FREE_START, and up to four walks take turns at the crossbar. Each hop
+// TOP_FREE_START, and up to six walks take turns at the crossbar. A walk
 // reads the descriptor and link word of the head whose low PSN bits give the
-// next PSN, frees it when the full PSN matches, and the walk ends with
-// TOP_FREE_END, plus a link read and TOP_FREE_FIX for a tail that an enqueue
-// moved. An entry that ended its list goes back to the allocator only after
-// that last operation.
+// next PSN, and it reads ahead on other planes for the PSNs after it, so the
+// heads of one flow go out back to back. A read frees its entry when the full
+// PSN matches. The walk ends with TOP_FREE_END, plus a link read and
+// TOP_FREE_FIX for a tail that an enqueue moved. An entry that ended its list
+// goes back to the allocator only after that last operation.
 module rbm_free
   import rbm_pkg::*;
 #(
@@ -81,7 +82,6 @@ module rbm_free
     W_IDLE,
     W_START,
     W_RUN,
-    W_READ,
     W_END,
     W_END_WAIT,
     W_FIX_DELAY,
@@ -105,18 +105,29 @@ module rbm_free
   logic [FLOW_W-1:0] walk_flow [WALKS];
   psn_t walk_limit [WALKS];
   psn_t walk_next [WALKS];
+  logic [2:0] walk_ahead [WALKS];
+  logic [2:0] walk_room [WALKS];
+  logic [3:0] walk_issue [WALKS];
   psn_t walk_rec [WALKS];
-  logic walk_at_limit [WALKS];
   logic walk_freed [WALKS];
   field_t walk_head [WALKS][NUM_PLANES];
   ptr_t walk_tail [WALKS][NUM_PLANES];
   logic [NUM_PLANES-1:0] walk_live [WALKS];
   logic [NUM_PLANES-1:0] walk_tried [WALKS];
+  logic [NUM_PLANES-1:0] walk_flight [WALKS];
   logic [NUM_PLANES-1:0] walk_changed [WALKS];
   logic [NUM_PLANES-1:0] walk_emptied [WALKS];
   logic [NUM_PLANES-1:0] walk_moved [WALKS];
   logic [NUM_PLANES-1:0] walk_pending [WALKS];
   logic [2:0] walk_delay [WALKS];
+
+  // Distance to the limit, saturated at 3. It only counts down from there,
+  // and -1 (bit 2 set) marks a walk past its limit.
+  function automatic logic [2:0] room_to(input psn_t limit, input psn_t psn);
+    psn_t distance;
+    distance = limit - psn;
+    return (distance > psn_t'(3)) ? 3'd3 : {1'b0, distance[1:0]};
+  endfunction
 
   function automatic logic [1:0] first_plane(input logic [NUM_PLANES-1:0] mask);
     logic [1:0] result;
@@ -310,16 +321,19 @@ module rbm_free
   logic req_fix;
   logic [WALK_W-1:0] req_walk;
   logic [1:0] req_plane;
+  logic [3:0] req_tag;
   logic read_valid;
   logic read_fix;
   logic [WALK_W-1:0] read_walk;
   logic [1:0] read_plane;
   ptr_t read_entry;
+  logic [3:0] read_tag;
   logic back_valid;
   logic back_fix;
   logic [WALK_W-1:0] back_walk;
   logic [1:0] back_plane;
   ptr_t back_entry;
+  logic [3:0] back_tag;
   psn_t back_psn;
   logic [HANDLE_W-1:0] back_handle;
   field_t back_link;
@@ -331,11 +345,13 @@ module rbm_free
       read_walk <= '0;
       read_plane <= '0;
       read_entry <= '0;
+      read_tag <= '0;
       back_valid <= 1'b0;
       back_fix <= 1'b0;
       back_walk <= '0;
       back_plane <= '0;
       back_entry <= '0;
+      back_tag <= '0;
       back_psn <= '0;
       back_handle <= '0;
       back_link <= '0;
@@ -345,11 +361,13 @@ module rbm_free
       read_walk <= req_walk;
       read_plane <= req_plane;
       read_entry <= req_desc_ptr;
+      read_tag <= req_tag;
       back_valid <= read_valid;
       back_fix <= read_fix;
       back_walk <= read_walk;
       back_plane <= read_plane;
       back_entry <= read_entry;
+      back_tag <= read_tag;
       back_psn <= rsp_desc_rdata[DESC_PSN_LSB +: PSN_W];
       back_handle <= rsp_desc_rdata[DESC_HANDLE_LSB +: HANDLE_W];
       back_link <= rsp_link_rdata[FIELD_W-1:0];
@@ -358,31 +376,40 @@ module rbm_free
 
   // Hop result. The head field layout equals the low half of a link word,
   // successor pointer and its low PSN bits, so the new head is taken as is.
+  // A read carries the low bits of the PSN it was issued for. Reads come back
+  // in issue order, so after a PSN mismatch every read of the walk still in
+  // flight has a later tag than the walk's next PSN and is dropped, and the
+  // walk reads ahead again from the next PSN.
   logic hop_valid;
+  logic hop_current;
   logic hop_match;
   logic hop_emptied;
-  logic hop_stop;
   field_t hop_head [NUM_PLANES];
   logic [NUM_PLANES-1:0] hop_live;
   logic [NUM_PLANES-1:0] hop_tried;
+  logic [NUM_PLANES-1:0] hop_flight;
   psn_t hop_next;
-  psn_t hop_next_after;
-  logic hop_at_limit;
+  logic [2:0] hop_ahead;
+  logic [2:0] hop_room;
+  logic [3:0] hop_issue;
   logic [NUM_PLANES-1:0] hop_cand;
   logic [1:0] hop_plane;
-  logic hop_continue;
+  logic hop_more;
+  logic hop_end;
 
   always_comb begin
     hop_valid = back_valid && !back_fix;
-    hop_match = back_psn == walk_next[back_walk];
+    hop_current = back_tag == walk_next[back_walk][3:0];
+    hop_match = hop_current && back_psn == walk_next[back_walk];
     hop_emptied = back_entry == walk_tail[back_walk][back_plane];
     hop_head = walk_head[back_walk];
     hop_live = walk_live[back_walk];
     hop_tried = walk_tried[back_walk];
+    hop_flight = walk_flight[back_walk];
+    hop_flight[back_plane] = 1'b0;
     hop_next = walk_next[back_walk];
-    hop_next_after = walk_next[back_walk] + 1'b1;
-    hop_at_limit = walk_at_limit[back_walk];
-    hop_stop = 1'b0;
+    hop_ahead = walk_ahead[back_walk];
+    hop_room = walk_room[back_walk];
     if (hop_match) begin
       if (hop_emptied) begin
         hop_live[back_plane] = 1'b0;
@@ -390,15 +417,19 @@ module rbm_free
         hop_head[back_plane] = back_link;
       end
       hop_tried = '0;
-      hop_next = hop_next_after;
-      hop_at_limit = hop_next_after == walk_limit[back_walk];
-      hop_stop = walk_at_limit[back_walk];
-    end else begin
+      hop_next = walk_next[back_walk] + 1'b1;
+      hop_ahead = walk_ahead[back_walk] - 3'd1;
+      hop_room = (walk_room[back_walk] == 3'd3) ? room_to(walk_limit[back_walk], hop_next)
+                                                : walk_room[back_walk] - 3'd1;
+    end else if (hop_current) begin
       hop_tried[back_plane] = 1'b1;
+      hop_ahead = '0;
     end
-    hop_cand = head_match(hop_head, hop_live & ~hop_tried, hop_next[3:0]);
+    hop_issue = hop_next[3:0] + 4'(hop_ahead);
+    hop_cand = head_match(hop_head, hop_live & ~hop_tried & ~hop_flight, hop_issue);
     hop_plane = first_plane(hop_cand);
-    hop_continue = !hop_stop && (hop_cand != '0);
+    hop_more = !hop_room[2] && hop_ahead <= hop_room && (hop_cand != '0);
+    hop_end = !hop_more && (hop_flight == '0);
   end
 
   // Output buffers. A read is issued only while both buffers have room for
@@ -427,7 +458,8 @@ module rbm_free
                      && (ret_count + (FIFO_W + 1)'(in_flight) + (FIFO_W + 1)'(issue) < (FIFO_W + 1)'(FIFO_DEPTH));
 
   // Read issue. The walk whose data has just come back goes first, so that a
-  // hop takes three cycles. Other walks take turns.
+  // hop to a successor takes three cycles. Other walks take turns, each with
+  // the next PSN that it has not read yet.
   logic load_ok;
   logic [WALKS-1:0] run_ready;
   logic [WALKS-1:0] fix_ready;
@@ -441,13 +473,23 @@ module rbm_free
   logic [WALK_W-1:0] issue_walk;
   logic [1:0] issue_plane;
   ptr_t issue_ptr;
+  logic [WALKS-1:0] walk_more;
+  logic [3:0] issue_tag;
+  logic [2:0] issue_ahead;
+  logic [NUM_PLANES-1:0] issue_flight;
   logic [WALKS-1:0] run_done;
 
+  // The walk in the hop stage is left out here, since its flops are about to
+  // change and only the bypass may issue for it.
   always_comb begin
     for (int w = 0; w < WALKS; w++) begin
-      run_cand[w] = head_match(walk_head[w], walk_live[w] & ~walk_tried[w], walk_next[w][3:0]);
-      run_ready[w] = walk_state[w] == W_RUN && run_cand[w] != '0;
-      run_done[w] = walk_state[w] == W_RUN && run_cand[w] == '0;
+      walk_more[w] = !walk_room[w][2] && walk_ahead[w] <= walk_room[w];
+      run_cand[w] = head_match(walk_head[w], walk_live[w] & ~walk_tried[w] & ~walk_flight[w],
+                               walk_issue[w]);
+      run_ready[w] = walk_state[w] == W_RUN && walk_more[w] && run_cand[w] != '0
+                     && !(hop_valid && back_walk == WALK_W'(w));
+      run_done[w] = walk_state[w] == W_RUN && (!walk_more[w] || run_cand[w] == '0)
+                    && walk_flight[w] == '0;
       fix_ready[w] = walk_state[w] == W_FIX_READ;
     end
   end
@@ -470,10 +512,13 @@ module rbm_free
   end
 
   assign load_ok = !req_valid || req_gnt;
-  assign issue_bypass = hop_valid && hop_continue;
+  assign issue_bypass = hop_valid && hop_more;
   assign issue = load_ok && room && (issue_bypass || pick_found);
   assign issue_walk = issue_bypass ? back_walk : pick;
   assign issue_fix = !issue_bypass && fix_ready[pick];
+  assign issue_tag = issue_bypass ? hop_issue : walk_issue[pick];
+  assign issue_ahead = issue_bypass ? hop_ahead : walk_ahead[pick];
+  assign issue_flight = issue_bypass ? hop_flight : walk_flight[pick];
 
   always_comb begin
     if (issue_bypass) begin
@@ -495,6 +540,7 @@ module rbm_free
       req_fix <= 1'b0;
       req_walk <= '0;
       req_plane <= '0;
+      req_tag <= '0;
       turn <= '0;
     end else begin
       if (load_ok) begin
@@ -504,6 +550,7 @@ module rbm_free
           req_fix <= issue_fix;
           req_walk <= issue_walk;
           req_plane <= issue_plane;
+          req_tag <= issue_tag;
         end
       end
       if (issue && !issue_bypass) begin
@@ -665,10 +712,13 @@ module rbm_free
         walk_limit[w] <= '0;
         walk_next[w] <= '0;
         walk_rec[w] <= '0;
-        walk_at_limit[w] <= 1'b0;
+        walk_ahead[w] <= '0;
+        walk_room[w] <= '0;
+        walk_issue[w] <= '0;
         walk_freed[w] <= 1'b0;
         walk_live[w] <= '0;
         walk_tried[w] <= '0;
+        walk_flight[w] <= '0;
         walk_changed[w] <= '0;
         walk_emptied[w] <= '0;
         walk_moved[w] <= '0;
@@ -702,11 +752,14 @@ module rbm_free
               walk_state[w] <= start_covers ? W_RUN : W_END;
               walk_limit[w] <= start_limit;
               walk_next[w] <= start_next;
+              walk_ahead[w] <= '0;
+              walk_room[w] <= room_to(start_limit, start_next);
+              walk_issue[w] <= start_next[3:0];
               walk_rec[w] <= free_tbl_rsp.rec_psn;
-              walk_at_limit[w] <= start_next == start_limit;
               walk_freed[w] <= 1'b0;
               walk_live[w] <= start_live;
               walk_tried[w] <= '0;
+              walk_flight[w] <= '0;
               walk_changed[w] <= '0;
               walk_emptied[w] <= '0;
               walk_moved[w] <= '0;
@@ -743,9 +796,12 @@ module rbm_free
         // hop data back
         if (hop_valid && back_walk == WALK_W'(w)) begin
           walk_next[w] <= hop_next;
-          walk_at_limit[w] <= hop_at_limit;
+          walk_ahead[w] <= hop_ahead;
+          walk_room[w] <= hop_room;
+          walk_issue[w] <= hop_issue;
           walk_live[w] <= hop_live;
           walk_tried[w] <= hop_tried;
+          walk_flight[w] <= hop_flight;
           walk_head[w] <= hop_head;
           if (hop_match) begin
             walk_rec[w] <= walk_next[w];
@@ -756,7 +812,7 @@ module rbm_free
               walk_changed[w][back_plane] <= 1'b1;
             end
           end
-          walk_state[w] <= hop_continue ? W_RUN : W_END;
+          walk_state[w] <= hop_end ? W_END : W_RUN;
         end
 
         // fix data back
@@ -771,7 +827,9 @@ module rbm_free
           if (issue_fix) begin
             walk_state[w] <= W_FIX_LINK;
           end else begin
-            walk_state[w] <= W_READ;
+            walk_ahead[w] <= issue_ahead + 3'd1;
+            walk_issue[w] <= issue_tag + 4'd1;
+            walk_flight[w] <= issue_flight | (NUM_PLANES'(1) << issue_plane);
           end
         end
 

@@ -287,6 +287,7 @@ module tb_walkers;
   int beat_count;
   int moved_count;
   int mismatch_count;
+  int dropped_count;
   int refused_count;
   int merged_count;
   int enq_count;
@@ -725,7 +726,7 @@ module tb_walkers;
   always @(posedge clk) begin
     if (mon_from >= 0 && cycle >= mon_from && cycle < mon_from + 40) begin
       if (u_free.back_valid)
-        $display("%0d eval w%0d fix%0b plane %0d entry %h psn %h next %h match %0b emptied %0b cont %0b cand %b link %h", cycle, u_free.back_walk, u_free.back_fix, u_free.back_plane, u_free.back_entry, u_free.back_psn, u_free.walk_next[u_free.back_walk], u_free.hop_match, u_free.hop_emptied, u_free.hop_continue, u_free.hop_cand, u_free.back_link);
+        $display("%0d eval w%0d fix%0b plane %0d entry %h psn %h next %h match %0b emptied %0b cont %0b cand %b link %h", cycle, u_free.back_walk, u_free.back_fix, u_free.back_plane, u_free.back_entry, u_free.back_psn, u_free.walk_next[u_free.back_walk], u_free.hop_match, u_free.hop_emptied, u_free.hop_more, u_free.hop_cand, u_free.back_link);
       if (u_free.issue)
         $display("%0d issue w%0d bypass %0b plane %0d ptr %h load_ok %0b", cycle, u_free.issue_walk, u_free.issue_bypass, u_free.issue_plane, u_free.issue_ptr, u_free.load_ok);
       if (f_req_valid)
@@ -750,8 +751,11 @@ module tb_walkers;
   // Coverage of the hazards and buffer limits
   always @(posedge clk) begin
     if (!rst) begin
-      if (u_free.hop_valid && !u_free.hop_match) begin
+      if (u_free.hop_valid && u_free.hop_current && !u_free.hop_match) begin
         mismatch_count++;
+      end
+      if (u_free.hop_valid && !u_free.hop_current) begin
+        dropped_count++;
       end
       if (item_valid && item_ready && u_free.item_merge) begin
         merged_count++;
@@ -886,6 +890,7 @@ module tb_walkers;
     errors = 0;
     cycle = 0;
     mismatch_count = 0;
+    dropped_count = 0;
     merged_count = 0;
     moved_count = 0;
     refused_count = 0;
@@ -996,6 +1001,27 @@ module tb_walkers;
       end
     end
 
+    // Reads ahead behind a mismatch: flow 2 holds s on plane 1, s+1 on plane
+    // 2, s+2 .. s+15 on plane 3 and s+16 on plane 0, so the walk reads plane 0
+    // first for s and drops the reads it issued behind it
+    begin
+      psn_t s;
+      int dropped_before;
+      s = next_psn[2];
+      dropped_before = dropped_count;
+      enqueue(2, 1);
+      enqueue(2, 2);
+      for (int i = 0; i < 14; i++) begin
+        enqueue(2, 3);
+      end
+      enqueue(2, 0);
+      forced_acks.push_back({8'd2, s + 24'd2});
+      repeat (60) @(posedge clk);
+      if (dropped_count == dropped_before) begin
+        fail("no read dropped behind a PSN mismatch");
+      end
+    end
+
     // Mixed traffic in phases of different pressure
     for (int phase = 0; phase < CYCLES / 2000; phase++) begin
       traffic = 1'b1;
@@ -1015,13 +1041,15 @@ module tb_walkers;
     ack_all();
     quiesce(3000);
     final_check();
-    if (moved_count == 0 || mismatch_count == 0 || merged_count == 0 || refused_count == 0) begin
-      fail($sformatf("coverage: moved tails %0d, PSN mismatches %0d, merged items %0d, refusals %0d",
-                     moved_count, mismatch_count, merged_count, refused_count));
+    if (moved_count == 0 || mismatch_count == 0 || dropped_count == 0 || merged_count == 0
+        || refused_count == 0) begin
+      fail($sformatf("coverage: moved tails %0d, PSN mismatches %0d, dropped reads %0d, merged items %0d, refusals %0d",
+                     moved_count, mismatch_count, dropped_count, merged_count, refused_count));
     end
     peak_run();
-    $display("enqueued %0d freed %0d returned %0d beats %0d moved tails %0d mismatches %0d merged %0d refusals %0d",
-             enq_count, freed_count, returned_count, beat_count, moved_count, mismatch_count, merged_count, refused_count);
+    $display("enqueued %0d freed %0d returned %0d beats %0d moved tails %0d mismatches %0d dropped %0d merged %0d refusals %0d",
+             enq_count, freed_count, returned_count, beat_count, moved_count, mismatch_count, dropped_count,
+             merged_count, refused_count);
     if (errors == 0) begin
       $display("PASS walkers seed %0d", seed);
     end else begin
