@@ -114,27 +114,42 @@ package rbm_pkg;
   function automatic logic [PLANE_W-1:0] target_plane(input logic [FLOW_W-1:0] flow,
                                                      input logic [NUM_PLANES-1:0] down,
                                                      input logic [PLANE_W-1:0] plane);
-    logic [PLANE_W-1:0] candidate [3];
     logic [1:0] survivors;
     logic [1:0] pick;
+    logic [1:0] seen;
+    logic found;
+    logic [PLANE_W-1:0] candidate;
     logic [PLANE_W-1:0] result;
+
+    // Count the survivors
     survivors = 2'd0;
-    candidate[0] = plane;
-    candidate[1] = plane;
-    candidate[2] = plane;
     for (int step = 1; step < NUM_PLANES; step++) begin
-      if (!down[PLANE_W'(plane + step)]) begin
-        candidate[survivors] = PLANE_W'(plane + step);
+      candidate = PLANE_W'(plane + step);
+      if (!down[candidate]) begin
         survivors = survivors + 2'd1;
       end
     end
+
     case (survivors)
-      2'd1: pick = 2'd0;
       2'd2: pick = {1'b0, flow[0]};
       2'd3: pick = 2'(flow % 3);
       default: pick = 2'd0;
     endcase
-    result = candidate[pick];
+
+    // Take the picked survivor
+    result = plane;
+    seen = 2'd0;
+    found = 1'b0;
+    for (int step = 1; step < NUM_PLANES; step++) begin
+      candidate = PLANE_W'(plane + step);
+      if (!down[candidate]) begin
+        if (!found && seen == pick) begin
+          result = candidate;
+          found = 1'b1;
+        end
+        seen = seen + 2'd1;
+      end
+    end
     return result;
   endfunction
 
