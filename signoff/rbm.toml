@@ -66,3 +66,9 @@ reason = "scan flops, their enable and the chains are put in after synthesis"
 synth = "build/synth/rbm.v"
 def = "build/flow/rbm_final.def"
 gds = "build/flow/rbm_final.gds"
+
+# Coverage
+[[coverage.exclude]]
+module = "rbm_relink_slot"
+text = ["default: phase <= phase;"]
+reason = "the relink block takes a slot's table request only while the slot asks, and a slot asks only in PH_START, PH_END and PH_SPLICE, so the default arm of the phase step is never reached"
