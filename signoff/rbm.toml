@@ -72,3 +72,8 @@ gds = "build/flow/rbm_final.gds"
 module = "rbm_relink_slot"
 text = ["default: phase <= phase;"]
 reason = "the relink block takes a slot's table request only while the slot asks, and a slot asks only in PH_START, PH_END and PH_SPLICE, so the default arm of the phase step is never reached"
+
+# Mutants
+[[mutants.keep]]
+module = "rbm_table"
+reason = "Yosys reads this module differently from the simulator and synthesis: run beside the source module on the same inputs, its table answers lose their head and tail rows from 861.8 ns of the ahb run on, while the synthesized netlist passes the ahb, reset_fabric and workload runs. It is simulated as written until that reading agrees"
