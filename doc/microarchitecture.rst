@@ -293,11 +293,16 @@ Units
   Keeps one free FIFO of four entries for each bank and a threaded free list
   in that bank's link macro (head pointer and count in flip-flops). After
   reset it threads every row of every bank through the maintenance port (256
-  cycles, all banks at once), then raises ``alloc_ready``. It hands one entry
-  a cycle to enqueue, from the bank after the last one used that has an
-  entry, takes back one freed entry a cycle from free, and refills or spills
-  through the maintenance port. The free count that gates ``enq_ready`` is
-  registered.
+  cycles, all banks at once), then raises ``alloc_ready``. It takes back one
+  freed entry a cycle from free and hands one entry a cycle to enqueue. The
+  entry comes from the bank that took a return in the last cycle if that
+  FIFO has one, and otherwise from the bank after the last one used that has
+  an entry. A returned entry therefore goes straight back out while enqueue
+  and free both run, and its FIFO stays level. This matters because the
+  entries that one ACK frees often sit in one bank, and four of them would
+  overflow its FIFO. FIFOs that run low are refilled and returns that find
+  a full FIFO are spilled through the maintenance port. The free count that
+  gates ``enq_ready`` is registered.
 
 ``rbm_ack``
   Registers the ACK port and keeps a queue of (flow, PSN) items for free.
@@ -305,10 +310,13 @@ Units
 ``rbm_free``
   Runs up to four walks. A walk starts with ``TOP_FREE_START``; if refused,
   the item parks in a slot held for that flow, where a later item for the
-  same flow raises its PSN. The walk frees, one entry at a time, the head
-  whose low PSN bits equal the recorded PSN plus one, reading the head's
-  descriptor and link word in one request. A descriptor whose full PSN differs
-  is not freed, and the walk tries the next plane whose head bits match. The
+  same flow raises its PSN. The walk frees the head whose low PSN bits equal
+  the recorded PSN plus one, reading the head's descriptor and link word in
+  one request, and reads ahead on the other planes of its flow for the PSNs
+  after it, so that several reads of one walk are in flight. A read ahead
+  carries the low bits of its PSN and is dropped when an earlier read of the
+  walk does not match. A descriptor whose full PSN differs is not freed, and
+  the walk tries the next plane whose head bits match. The
   walk ends when no head holds the next PSN or the next PSN is after the
   item's PSN, with ``TOP_FREE_END`` and, for a moved tail, a link read and
   ``TOP_FREE_FIX``. Each freed handle leaves on ``free_handle``, and the entry

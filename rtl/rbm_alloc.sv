@@ -3,11 +3,13 @@
 // Every bank keeps a free FIFO of four entries in flops and a free list
 // threaded through its link macro, whose head and length are in flops. After
 // reset the crossbar threads all rows of every bank at once, and the FIFOs
-// start with rows 0 to 3. Entries leave one a cycle toward enqueue, rotating
-// over the banks, and come back one a cycle from free. A FIFO running low is
-// refilled by a link read of its list head, and an entry that finds its FIFO
-// full is pushed onto the list by a link write. The same requester carries
-// the register accesses to the banks.
+// start with rows 0 to 3. Entries leave one a cycle toward enqueue, from the
+// bank that took the last return while it has an entry, and otherwise
+// rotating over the banks. Returned entries then go straight back out and
+// the FIFO that took them stays level. A FIFO running low is refilled by a
+// link read of its list head, and an entry that finds its FIFO full is pushed
+// onto the list by a link write. The same requester carries the register
+// accesses to the banks.
 module rbm_alloc
   import rbm_pkg::*;
 #(
@@ -84,8 +86,11 @@ module rbm_alloc
   logic [NUM_BANKS-1:0][LIST_W-1:0] list_count;
   logic [NUM_BANKS-1:0] refill_pending;
 
-  // Hand-out: first bank after the last one used that has an entry
+  // Hand-out: the bank of the last return, else the first bank after the
+  // last one used that has an entry
   logic [BANK_W-1:0] last_bank;
+  logic [BANK_W-1:0] recent_bank;
+  logic recent_valid;
   logic [BANK_W-1:0] out_bank;
   logic out_found;
 
@@ -93,6 +98,13 @@ module rbm_alloc
     out_found = 1'b0;
     out_bank = '0;
     alloc_entry = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (recent_valid && recent_bank == BANK_W'(b) && fifo_count[b] != '0) begin
+        out_found = 1'b1;
+        out_bank = BANK_W'(b);
+        alloc_entry = {BANK_W'(b), fifo_row[b][fifo_head[b]]};
+      end
+    end
     for (int b = 0; b < NUM_BANKS; b++) begin
       if (!out_found && fifo_count[b] != '0 && BANK_W'(b) > last_bank) begin
         out_found = 1'b1;
@@ -244,6 +256,8 @@ module rbm_alloc
   always_ff @(posedge clk) begin
     if (rst) begin
       last_bank <= BANK_W'(NUM_BANKS - 1);
+      recent_bank <= '0;
+      recent_valid <= 1'b0;
       for (int b = 0; b < NUM_BANKS; b++) begin
         for (int s = 0; s < DEPTH; s++) begin
           fifo_row[b][s] <= ROW_W'(s);
@@ -258,6 +272,8 @@ module rbm_alloc
       if (alloc_take && alloc_valid) begin
         last_bank <= out_bank;
       end
+      recent_valid <= ret_valid && ret_ready;
+      recent_bank <= ret_bank;
       for (int b = 0; b < NUM_BANKS; b++) begin
         logic push;
         logic [ROW_W-1:0] push_row;
