@@ -400,8 +400,6 @@ module rbm
     .retx_tbl_req(retx_tbl_req),
     .retx_tbl_rsp_valid(retx_tbl_rsp_valid),
     .retx_tbl_rsp(retx_tbl_rsp),
-    .retx_done_valid(),
-    .retx_done_flow(),
     .req_valid(xb_req_valid[REQ_RETX]),
     .req_desc_en(xb_req_desc_en[REQ_RETX]),
     .req_desc_we(xb_req_desc_we[REQ_RETX]),

@@ -37,10 +37,6 @@ module rbm_retx
   input  logic                  retx_tbl_rsp_valid,
   input  table_rsp_t            retx_tbl_rsp,
 
-  // walk end, clears walk_busy in the table
-  output logic                  retx_done_valid,
-  output logic [FLOW_W-1:0]     retx_done_flow,
-
   // crossbar requester
   output logic                  req_valid,
   output logic                  req_desc_en,
@@ -379,15 +375,11 @@ module rbm_retx
     end
   end
 
-  // Walk end and beat count
+  // Beat count
   always_ff @(posedge clk) begin
     if (rst) begin
-      retx_done_valid <= 1'b0;
-      retx_done_flow <= '0;
       retx_count <= 1'b0;
     end else begin
-      retx_done_valid <= out_fire && out_meta.last;
-      retx_done_flow <= out_meta.flow;
       retx_count <= out_fire;
     end
   end

@@ -163,8 +163,6 @@ module tb_walkers;
     .retx_tbl_req(retx_tbl_req),
     .retx_tbl_rsp_valid(retx_tbl_rsp_valid),
     .retx_tbl_rsp(retx_tbl_rsp),
-    .retx_done_valid(retx_done_valid),
-    .retx_done_flow(retx_done_flow),
     .req_valid(r_req_valid),
     .req_desc_en(r_req_desc_en),
     .req_desc_we(r_req_desc_we),
@@ -719,6 +717,12 @@ module tb_walkers;
       free_ready <= $urandom_range(0, 99) < p_free_ready;
       free_ret_ready <= $urandom_range(0, 99) < p_ret_ready;
     end
+  end
+
+  // Walk end as the top makes it, in the cycle after the last beat leaves
+  always @(posedge clk) begin
+    retx_done_valid <= !rst && retx_valid && retx_ready && retx_last;
+    retx_done_flow <= retx_flow;
   end
 
   int mon_from = -1;
