@@ -567,15 +567,29 @@ module rbm_free
   assign req_link_ptr = req_desc_ptr;
   assign req_link_wdata = '0;
 
-  // Bank of the next request. Only a hint for retransmit, so it is taken
-  // from flops alone: the successor of the hop that has just come back, or
-  // the head that the waiting walk will read. The exact choice would put the
-  // whole hop evaluation in front of the retransmit pick.
+  // Bank of the next request. Only a hint for retransmit, so it leaves out
+  // the hop evaluation that the exact choice needs: for the walk whose data
+  // has just come back it takes the head with the walk's next issue tag, as
+  // if the read matched, and otherwise the head that the waiting walk reads.
+  field_t guess_head [NUM_PLANES];
+  logic [NUM_PLANES-1:0] guess_usable;
+  logic [NUM_PLANES-1:0] guess_cand;
+  logic guess_valid;
   ptr_t next_ptr;
   logic next_valid;
 
-  assign next_valid = back_valid || pick_found;
-  assign next_ptr = back_valid ? back_link[PTR_W-1:0] : walk_head[pick][first_plane(run_cand[pick])][PTR_W-1:0];
+  always_comb begin
+    guess_head = walk_head[back_walk];
+    guess_head[back_plane] = back_link;
+    guess_usable = walk_live[back_walk] & ~walk_flight[back_walk];
+    guess_usable[back_plane] = 1'b1;
+    guess_cand = head_match(guess_head, guess_usable, walk_issue[back_walk]);
+  end
+
+  assign guess_valid = hop_valid && guess_cand != '0;
+  assign next_valid = guess_valid || pick_found;
+  assign next_ptr = guess_valid ? guess_head[first_plane(guess_cand)][PTR_W-1:0]
+                                : walk_head[pick][first_plane(run_cand[pick])][PTR_W-1:0];
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
