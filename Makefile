@@ -139,7 +139,13 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/def2gds $(TECH_LEF)
 check-gds: $(FINAL_GDS) scripts/check_gds_layers
 	scripts/check_gds_layers $(FINAL_GDS)
 
-picture: runs/placed.png
+picture: runs/placed.png runs/routed.png
+
+runs/routed.png: $(FINAL_DEF) flow/picture.tcl
+	@mkdir -p runs
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(FLOW_DIR)/routed_full.png PICTURE_LAYERS="M6 M7" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture_routed.log 2>&1 || { tail $(FLOW_DIR)/picture_routed.log; exit 1; }
+	scripts/png_palette $(FLOW_DIR)/routed_full.png $@ 4
 
 runs/placed.png: $(PLACED_DEF) flow/picture.tcl
 	@mkdir -p runs
@@ -181,9 +187,13 @@ model:
 	@exit 1
 endif
 
-# Sign-off of the routed design, every check
+# Sign-off of the routed design, every check, then the project's own checks
+# where scripts/checks.mk is in the checkout. Both run, and either fails it.
 signoff: gds equiv-final
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_DIR)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_DIR) || status=1; \
+	if [ -f scripts/checks.mk ]; then $(MAKE) --no-print-directory own-checks || status=1; fi; \
+	exit $$status
 
 # Slack and limits only, between layouts
 slack: gds

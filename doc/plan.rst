@@ -245,6 +245,61 @@ plus a few pipeline cycles). In that time ``enq_ready``, ``ack_ready`` and
 ``retx_req_ready`` stay low, and an AHB access to core state ends with an
 error response. A reset of one domain alone leaves the other running.
 
+Clock trees
+~~~~~~~~~~~
+
+Each clock gets one tree, built after placement. ``core_clk`` enters in the
+channel of bank 1, so its root starts in the middle of the band and the tree
+spreads from there to about 14,300 flops behind some 690 clock gates and to
+the 21 SRAMs. ``fabric_clk`` clocks 85 flops under the north-west corner and
+needs a small tree of its own. The two are never balanced against each
+other, because every path between them is a bounded crossing.
+
+The trees use SLVT buffers (``BUFx4`` to ``BUFx12``) and no inverters. The
+builder is asked for 15 ps of skew and 60 ps of slew at the register pins at
+SS. Clock wires are estimated on M5, where the trunks run, rather than with
+the kit's average wire, which overstates their resistance by more than two
+times. Against LVT buffers the SLVT tree is about 30 ps shorter, and the
+shorter the tree, the less the 5% derates cost between two branches.
+
+Branches behind a clock gate are balanced against the free ones, so a gate's
+clock pin is reached about 100 ps before the flops that it drives. The
+enable paths of the gates have that much less time, which they can afford.
+
+An SRAM clock pin loads its net like fifty flop pins (25 fF). Left to the
+builder, the macros would get a tree of their own, and on a leaf of the
+register tree they arrived up to 70 ps after their flops. So the SRAM clock
+pins are taken off the net before the tree is built. Afterwards every macro
+gets its own ``BUFx8`` beside its pins, fed from the net one level above the
+nearest register leaf, and so it stands in for one more leaf buffer. The
+macros then see the clock at about the time of their flops, and the 50 ps of
+hold that the macro inputs ask for is met with hold buffers.
+
+The plan for the insertion delay and the skew is:
+
+=======================  ==============  ==============  ==================================
+figure                   ``core_clk``    ``fabric_clk``  notes
+=======================  ==============  ==============  ==================================
+insertion delay at SS    at most 300 ps  at most 200 ps  271 to 297 ps and 178 to 181 ps
+                                                         in run r3
+skew asked of the tree   15 ps           15 ps           25 ps and 3 ps in run r3
+skew seen by the timer   about 70 ps     about 30 ps     derates on the branches below
+                                                         the last shared buffer
+slew at register pins    60 ps           60 ps           at SS
+=======================  ==============  ==============  ==================================
+
+The setup uncertainty (33 ps and 67 ps) is kept for jitter and is not spent
+on skew. The port budgets count from the mean clock arrival at the
+registers, so the insertion delay costs the ports nothing, but each
+register on a port path must lie within 30 ps of that mean.
+
+Timing is repaired once the tree stands, with the constraints read again so
+that the port budgets follow it, and again on the global routes. Hold is
+repaired at SS and FF in one session. While repairing, ``scan_en`` is left
+free, so that the scan paths get their hold repair with the functional
+ones, and the scan inputs, which have no hold check in the functional mode,
+get theirs in a separate pass under the shift constraints.
+
 Test
 ----
 

@@ -129,8 +129,10 @@ foreach pair [list $heads $tails] {
   lappend channels [list $channel_left $table_y $x [expr {$table_y + $table_height}]]
   set x [expr {$x + $table_width}]
 }
+# The PSN macro is mirrored so that its pins face the east column. Facing
+# the band, the router left 330 markers at its dense pins.
 set psn_x [expr {$row_left + $row_width - $table_width}]
-place_macro -macro_name [[lindex $psns 0] getName] -location [list $psn_x $table_y] -orientation R0
+place_macro -macro_name [[lindex $psns 0] getName] -location [list $psn_x $table_y] -orientation MY
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -171,7 +173,9 @@ add_pdn_connect -grid core_grid -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 define_pdn_grid -name macro_grid -voltage_domains CORE -macro -cells $macro_masters \
   -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+add_pdn_stripe -grid macro_grid -layer M5 -width $m5_width -spacing $m5_spacing -pitch $macro_m5_pitch -offset $macro_m5_offset
 add_pdn_connect -grid macro_grid -layers {M4 M5}
+add_pdn_connect -grid macro_grid -layers {M5 M6}
 pdngen
 
 # Pins, each interface on its edge

@@ -1,4 +1,5 @@
-# Picture of a placed DEF: cells and macros, without wires and taps
+# Picture of a placed or routed DEF: cells and macros without taps, and the
+# signal wires of the layers in PICTURE_LAYERS
 
 source flow/settings.tcl
 read_lef $tech_lef
@@ -7,8 +8,17 @@ foreach lef $cell_lefs {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -resolution 0.25 \
-  -display_option {Layers/* false} \
-  -display_option {Nets/* false} \
-  -display_option {Instances/Physical/* false} \
-  $::env(PICTURE_PNG)
+set options {}
+lappend options -display_option {Layers/* false}
+lappend options -display_option {Nets/* false}
+lappend options -display_option {Instances/Physical/* false}
+if {[info exists ::env(PICTURE_LAYERS)] && $::env(PICTURE_LAYERS) ne ""} {
+  foreach layer $::env(PICTURE_LAYERS) {
+    lappend options -display_option "Layers/$layer" true
+  }
+  foreach kind {Signal Clock} {
+    lappend options -display_option "Nets/$kind" true
+  }
+}
+
+save_image -resolution 0.25 {*}$options $::env(PICTURE_PNG)

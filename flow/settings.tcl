@@ -53,7 +53,7 @@ set site_width 0.054
 # Each bank is a descriptor macro mirrored to face its link macro across a
 # pin channel. Banks abut back to back along the north and south edges. The
 # head and tail tables stand in facing pairs at the west end of the band and
-# the PSN table at its east end, pins toward the band.
+# the PSN table at its east end, pins toward the east column.
 set bank_channel 10.0
 set table_channel 8.0
 set head_pattern *head*
@@ -89,6 +89,10 @@ set m5_width 0.12
 set m5_spacing 0.072
 set m5_pitch 5.4
 set m5_offset 0.3
+# Over the macros the M5 pairs stand at a third of the pitch. At 5.4 um a
+# table macro had one pair and dropped 4.2% on VSS at SS; at 1.8 um, 3.2%.
+set macro_m5_pitch 1.8
+set macro_m5_offset 0.9
 set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 10.8
@@ -127,6 +131,9 @@ set sram_clock_buffer_gap 1.0
 set port_buffer BUFx2_ASAP7_75t_L
 set setup_margin 5
 set hold_margin 5
+# Shift hold is the last repair before detailed routing, so it needs less
+# margin than the functional repairs. At 5 ps it padded 1,200 paths that met.
+set shift_hold_margin 2
 
 # Routing
 # Each threshold voltage has its own fillers, which continue its implant.

@@ -37,7 +37,7 @@ foreach bterm [$block getBTerms] {
 estimate_parasitics -global_routing
 report_stage shift_hold
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $shift_hold_margin
 detailed_placement
 global_route -end_incremental
 check_placement

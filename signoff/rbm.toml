@@ -55,6 +55,12 @@ scheme = "qualified"
 from = ["u_regs.u_ahb.cross_index*", "u_regs.u_ahb.cross_write*", "u_regs.u_ahb.cross_wdata*", "u_regs.u_core.cross_rdata*"]
 reason = "register access words, held stable from before the request rises until the acknowledge is seen, and taken only under the synchronized request or acknowledge"
 
+# Inputs that the design leaves unread
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "test_mode"]
+reason = "HTRANS[0] only tells SEQ from NONSEQ, which this slave treats alike; test_mode is a port of the specification that the block does not need, because its clock gates open on scan_en and every flop resets synchronously"
+
 # Scan is added by the layout and compared in functional mode
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,39 @@
+Router markers at the PSN macro pins
+====================================
+
+Run r1 routed without a marker, but r2 and r3, on later RTL, ended with 448
+and 383 markers after five rounds, and sign-off's LVS found 15 shorts in r3.
+In r3, 363 of the 383 markers lie within 0.1 um of one edge of one macro,
+the west edge of the PSN table (``u_table.u_psn.u_macro``), where its pins
+are:
+
+::
+
+  Violations left: 199 Metal Spacing on M4, 99 Short on M4, 61 Lef58EolKeepOut on M4, ...
+    18 at ( 176.42 70.66 ) - ( 176.56 71.95 ): pins or wires hemmed in by obstructions or supply wires
+  fail rules/Short/M4: 78 ... VDD and _015343_ at 176.462 60.480 um, ...
+
+The ``fakeregfile_128x64`` abstract has its 210 signal pins on one edge at a
+pitch of three M4 tracks, and M4 supply stripes start 48 nm inside that
+edge, so a wire that enters a pin on the track of a stripe ends 24 nm from
+it. The descriptor and link macros have their pins at six tracks, and none of
+them had a marker. The PSN macro is the only table whose write mask is used
+bit by bit, so nearly all its pins carry a net, and it stood R0 with its pins
+toward the band, against the plan, which has it face the east column.
+
+Three changes were routed on the placement of r3, each from the floorplan:
+
+=====================================================  ===============  ==============
+change                                                 markers          setup SS (own)
+=====================================================  ===============  ==============
+none (r3)                                              383              -71.5 ps
+soft blockage 6 um wide in front of the PSN pins       359              -58.9 ps
+the same, router with ``-spread_off_track``            359
+PSN mirrored, pins toward the east column              0                -102.8 ps
+=====================================================  ===============  ==============
+
+A hard blockage could not be tried, because the row end caps of the tap
+step lie under it. With the macro mirrored the router finished clean in five
+rounds, so the floorplan now mirrors it. The setup figures of the three
+trials differ by placement, not by the macro: the worst path is always
+``u_free`` to ``u_retx`` across the die.

@@ -1,0 +1,25 @@
+Layout runs
+===========
+
+Each row is one run of the flow to the stage given. Slack is in ps, worst
+and total, from the flow's own timing (estimated wires up to global route,
+extracted after detailed route) unless sign-off is named. Setup is at SS,
+hold at SS and FF. Overflow is the global route's, markers are the router's
+after detailed route. Area is the cell area without fillers and taps.
+
+=====  ===============  ===========  ======  ==============  ==========  ==========  ========  =======  ===========  ==============================
+run    RTL, cells       stage        setup   setup total     hold SS     hold FF     overflow  markers  area (um2)   record
+=====  ===============  ===========  ======  ==============  ==========  ==========  ========  =======  ===========  ==============================
+p0     6bb17f4, 60,100  placement    -8.4    -27 (ideal)     +18.4       not timed   0         -        20,510       earlier placement
+t1     6bb17f4, 60,100  clock tree   -45.3   -2,349          +11.7       +2.2        -         -        -            clock_tree.rst (five trees)
+r1     61,614           routed       -45.9   -594            +12.6       +5.3        0         0        -            shift_hold.rst
+r1     sign-off slack   routed       -33.6   17 ends         -58.9       -39.1       -         -        -            shift (scan_in) hold
+r2     61,614           routed       -48.8   -694            +19.9       +6.4        0         448      -            psn_pins.rst
+r3     61,011           routed       -71.5   -2,553          +20.7       +7.1        0         383      11,357       psn_pins.rst
+r3     sign-off, whole  routed       -55.9   67 ends         +21.5       +6.7        -         386      11,357       signoff_excerpt.txt
+t2     61,011           routed       -58.9   -744            +20.1       +6.3        0         359      -            psn_pins.rst (pin strip)
+t3     61,011           routed       -102.8  -7,509          +18.3       +7.2        0         0        -            psn_pins.rst (PSN mirrored)
+=====  ===============  ===========  ======  ==============  ==========  ==========  ========  =======  ===========  ==============================
+
+The RTL of r1 to r3 is the working tree at the time of each synthesis, with
+the walker work in progress, so their cell counts and worst paths differ.
