@@ -120,8 +120,8 @@ Free offers, in the cycle before A, the bank that its next request uses
 (``free_next_bank``, one-hot), so that retransmit can choose a walk whose
 bank differs. The offer is a guess from flops that skips the hop evaluation:
 for the walk whose read has just come back it names the head that holds the
-walk's next issue tag, as if the read matched, and otherwise the head that the
-waiting walk reads next.
+walk's next issue tag, as if the read matched, when the walk has room to read
+on, and otherwise the head that the waiting walk reads next.
 
 Table pipeline (``rbm_table``)
 ------------------------------

@@ -570,10 +570,12 @@ module rbm_free
   // Bank of the next request. Only a hint for retransmit, so it leaves out
   // the hop evaluation that the exact choice needs: for the walk whose data
   // has just come back it takes the head with the walk's next issue tag, as
-  // if the read matched, and otherwise the head that the waiting walk reads.
+  // if the read matched, when the walk has room to read on, and otherwise the
+  // head that the waiting walk reads.
   field_t guess_head [NUM_PLANES];
   logic [NUM_PLANES-1:0] guess_usable;
   logic [NUM_PLANES-1:0] guess_cand;
+  logic guess_more;
   logic guess_valid;
   ptr_t next_ptr;
   logic next_valid;
@@ -586,7 +588,9 @@ module rbm_free
     guess_cand = head_match(guess_head, guess_usable, walk_issue[back_walk]);
   end
 
-  assign guess_valid = hop_valid && guess_cand != '0;
+  assign guess_more = !walk_room[back_walk][2] && walk_room[back_walk] != 3'd0
+                      && (walk_room[back_walk] == 3'd3 || walk_ahead[back_walk] <= walk_room[back_walk]);
+  assign guess_valid = hop_valid && guess_more && guess_cand != '0;
   assign next_valid = guess_valid || pick_found;
   assign next_ptr = guess_valid ? guess_head[first_plane(guess_cand)][PTR_W-1:0]
                                 : walk_head[pick][first_plane(run_cand[pick])][PTR_W-1:0];
