@@ -161,9 +161,13 @@ others                  no                          no
 ======================  ==========================  ============================
 
 In one cycle at most one PSN reader is taken across both lanes, and a reader
-and a writer may pair. An enqueue counts as a writer whether or not it ends up
-writing, because that is only known in stage 2. Two writers may go in one
-cycle, one in each lane, because a write hold register absorbs the second
+and a writer may pair. The pick counts an enqueue as a writer whether or not it
+ends up writing, because that is only known in stage 2. In stage 2 the enqueue
+counts as a writer only if its flow has no tail in the lane's tail view, one
+flop a flow that follows the tail macro's writes, or if an operation of the
+same flow is in stage 2 or 3 and may still change the tails. An enqueue that
+cannot write thus leaves the next pick its full budget. Two writers may go in
+one cycle, one in each lane, because a write hold register absorbs the second
 write. When both lanes write in stage 3, lane 0 writes the macro and lane 1's
 write waits in the hold register, which goes ahead of any new write in the
 next cycle. The pick takes a second writer only when the hold register will be

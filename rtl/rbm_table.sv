@@ -357,6 +357,33 @@ module rbm_table
       end
     end
 
+    // Flows of the lane that have a tail, as the tail macro holds them. An
+    // enqueue writes the PSN only to a flow without one, so stage 2 counts it
+    // as a writer only when this view says so or an operation of the same
+    // flow in stage 2 or 3 may still change the tails. This keeps an enqueue
+    // that cannot write from shrinking the budget of the next pick.
+    logic [TABLE_ROWS-1:0] tail_view;
+    logic enq_may_write;
+    logic s3_tail_valid;
+
+    assign enq_may_write = !tail_view[port_req[PORT_ENQ].flow[FLOW_W-1:1]]
+                           || port_hit_s3[PORT_ENQ] || port_hit_s4[PORT_ENQ];
+
+    always_comb begin
+      s3_tail_valid = 1'b0;
+      for (int q = 0; q < NUM_PLANES; q++) begin
+        s3_tail_valid = s3_tail_valid || s3_tail[FIELD_W*q + TAIL_VALID_BIT];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst || !table_ready) begin
+        tail_view <= '0;
+      end else if (s3_valid && s3_tail_we) begin
+        tail_view[s3_flow[FLOW_W-1:1]] <= s3_tail_valid;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (rst) begin
         s2_valid <= 1'b0;
@@ -372,7 +399,7 @@ module rbm_table
         s2_req <= take_req[m];
         s2_port <= take_port[m];
         s2_reader <= take_reader[m];
-        s2_writer <= take_writer[m];
+        s2_writer <= take_from[m][PORT_ENQ] ? enq_may_write : take_writer[m];
         s2_hit_s3 <= |(take_from[m] & port_hit_s3);
         s2_hit_s4 <= |(take_from[m] & port_hit_s4);
         s2_hit_held <= |(take_from[m] & port_hit_held);
