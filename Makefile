@@ -17,6 +17,7 @@ TECH_DIR := $(BUILD)/tech
 SYNTH_DIR := $(BUILD)/synth
 export FLOW_DIR ?= $(BUILD)/flow
 SIGNOFF_DIR := $(BUILD)/signoff-full
+SIGNOFF_FLAGS ?=
 
 TECH_LEF := $(TECH_DIR)/asap7_tech_7m.lef
 NETLIST := $(SYNTH_DIR)/rbm.v
@@ -191,7 +192,7 @@ endif
 # where scripts/checks.mk is in the checkout. Both run, and either fails it.
 signoff: gds equiv-final
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_DIR) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
 	if [ -f scripts/checks.mk ]; then $(MAKE) --no-print-directory own-checks || status=1; fi; \
 	exit $$status
 
