@@ -14,10 +14,10 @@ lappend options -display_option {Nets/* false}
 lappend options -display_option {Instances/Physical/* false}
 if {[info exists ::env(PICTURE_LAYERS)] && $::env(PICTURE_LAYERS) ne ""} {
   foreach layer $::env(PICTURE_LAYERS) {
-    lappend options -display_option "Layers/$layer" true
+    lappend options -display_option [list Layers/$layer true]
   }
   foreach kind {Signal Clock} {
-    lappend options -display_option "Nets/$kind" true
+    lappend options -display_option [list Nets/$kind true]
   }
 }
 
