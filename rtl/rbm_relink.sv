@@ -300,10 +300,14 @@ module rbm_relink
     relink_tbl_req.flow = tbl_flow;
     relink_tbl_req.plane = source;
     relink_tbl_req.target = tbl_target;
-    relink_tbl_req.head_mask[tbl_target] = tbl_head_we;
-    relink_tbl_req.heads[FIELD_W*tbl_target +: FIELD_W] = tbl_head;
-    relink_tbl_req.last_mask[tbl_target] = tbl_last_we;
-    relink_tbl_req.last_entries[PTR_W*tbl_target +: PTR_W] = tbl_last;
+    for (int q = 0; q < NUM_PLANES; q++) begin
+      if (PLANE_W'(q) == tbl_target) begin
+        relink_tbl_req.head_mask[q] = tbl_head_we;
+        relink_tbl_req.heads[FIELD_W*q +: FIELD_W] = tbl_head;
+        relink_tbl_req.last_mask[q] = tbl_last_we;
+        relink_tbl_req.last_entries[PTR_W*q +: PTR_W] = tbl_last;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -579,10 +579,18 @@ module rbm_table
           new_rsp.linked = tail_field[TAIL_VALID_BIT];
           new_rsp.old_tail = tail_field[PTR_W-1:0];
           if (!tail_field[TAIL_VALID_BIT]) begin
-            new_head[FIELD_W*plane +: FIELD_W] = {s2_req.psn[FIELD_W-PTR_W-1:0], s2_req.entry};
+            for (int q = 0; q < NUM_PLANES; q++) begin
+              if (PLANE_W'(q) == plane) begin
+                new_head[FIELD_W*q +: FIELD_W] = {s2_req.psn[FIELD_W-PTR_W-1:0], s2_req.entry};
+              end
+            end
             new_head_we = 1'b1;
           end
-          new_tail[FIELD_W*plane +: FIELD_W] = FIELD_W'({1'b1, s2_req.entry});
+          for (int q = 0; q < NUM_PLANES; q++) begin
+            if (PLANE_W'(q) == plane) begin
+              new_tail[FIELD_W*q +: FIELD_W] = FIELD_W'({1'b1, s2_req.entry});
+            end
+          end
           new_tail_we = 1'b1;
           if (tail_valid == '0 && !busy_merge) begin
             new_half[PSN_W-1:0] = s2_req.psn - 24'd1;
@@ -640,8 +648,11 @@ module rbm_table
           end else begin
             next_merge = 1'b1;
             next_wait = 1'b0;
-            new_tail[FIELD_W*plane +: FIELD_W] = '0;
-            new_tail[FIELD_W*target +: FIELD_W] = '0;
+            for (int q = 0; q < NUM_PLANES; q++) begin
+              if (PLANE_W'(q) == plane || PLANE_W'(q) == target) begin
+                new_tail[FIELD_W*q +: FIELD_W] = '0;
+              end
+            end
             new_tail_we = 1'b1;
             new_half[PSN_HALF_W-1:FAILOVER_LSB] = 8'(5'b10000) | (8'd1 << plane);
             new_failover_we = 1'b1;
@@ -653,11 +664,19 @@ module rbm_table
             new_rsp.splice = 1'b1;
           end else begin
             if (s2_req.head_mask[target]) begin
-              new_head[FIELD_W*target +: FIELD_W] = s2_req.heads[FIELD_W*target +: FIELD_W];
+              for (int q = 0; q < NUM_PLANES; q++) begin
+                if (PLANE_W'(q) == target) begin
+                  new_head[FIELD_W*q +: FIELD_W] = s2_req.heads[FIELD_W*q +: FIELD_W];
+                end
+              end
               new_head_we = 1'b1;
             end
             if (s2_req.last_mask[target]) begin
-              new_tail[FIELD_W*target +: FIELD_W] = FIELD_W'({1'b1, s2_req.last_entries[PTR_W*target +: PTR_W]});
+              for (int q = 0; q < NUM_PLANES; q++) begin
+                if (PLANE_W'(q) == target) begin
+                  new_tail[FIELD_W*q +: FIELD_W] = FIELD_W'({1'b1, s2_req.last_entries[PTR_W*q +: PTR_W]});
+                end
+              end
               new_tail_we = 1'b1;
             end
             next_merge = 1'b0;
@@ -668,7 +687,11 @@ module rbm_table
 
         TOP_RL_SPLICE: begin
           if (s2_req.head_mask[target]) begin
-            new_head[FIELD_W*target +: FIELD_W] = s2_req.heads[FIELD_W*target +: FIELD_W];
+            for (int q = 0; q < NUM_PLANES; q++) begin
+              if (PLANE_W'(q) == target) begin
+                new_head[FIELD_W*q +: FIELD_W] = s2_req.heads[FIELD_W*q +: FIELD_W];
+              end
+            end
             new_head_we = 1'b1;
           end
           next_merge = 1'b0;
