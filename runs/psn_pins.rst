@@ -37,3 +37,19 @@ step lie under it. With the macro mirrored the router finished clean in five
 rounds, so the floorplan now mirrors it. The setup figures of the three
 trials differ by placement, not by the macro: the worst path is always
 ``u_free`` to ``u_retx`` across the die.
+
+The same pathology came back at the head table of lane 1 in run r5 (67
+markers, all at its west-facing pins), on a netlist where r4 had none. Two
+more arrangements of the west cluster were routed on the r5 and r4
+netlists:
+
+=====================================================  ==========  ==========
+arrangement of head and tail tables                    r5 netlist  r4 netlist
+=====================================================  ==========  ==========
+facing pairs, east member R0 (kept)                    67          0
+facing pairs, east member MX                           99          not run
+all four MY, pins east, a channel after each           0           5
+=====================================================  ==========  ==========
+
+Neither arrangement is clean on both netlists, so the facing pairs stay, and
+the markers are an open item whenever a synthesis leaves them.
