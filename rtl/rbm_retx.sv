@@ -125,17 +125,14 @@ module rbm_retx
     return result;
   endfunction
 
-  function automatic logic [SLOT_W-1:0] next_set(input logic [SLOTS-1:0] mask,
-                                                 input logic [SLOT_W-1:0] start);
-    logic [SLOT_W-1:0] result;
+  function automatic logic [SLOTS-1:0] lowest_set(input logic [SLOTS-1:0] mask);
+    logic [SLOTS-1:0] result;
     logic found;
-    logic [SLOT_W-1:0] index;
     result = '0;
     found = 1'b0;
-    for (int k = 0; k < SLOTS; k++) begin
-      index = start + SLOT_W'(k);
-      if (!found && mask[index]) begin
-        result = index;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (!found && mask[s]) begin
+        result[s] = 1'b1;
         found = 1'b1;
       end
     end
@@ -232,7 +229,22 @@ module rbm_retx
 
   assign load_ok = !req_valid || req_gnt;
   assign choice_mask = ((ready_mask & ~clash_mask) != '0) ? (ready_mask & ~clash_mask) : ready_mask;
-  assign pick = next_set(choice_mask, turn);
+  // Round-robin pick as a one-hot, so the slot update needs no decode
+  logic [SLOTS-1:0] turn_mask;
+  logic [SLOTS-1:0] choice_high;
+  logic [SLOTS-1:0] pick_onehot;
+  logic [SLOTS-1:0] issue_onehot;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      turn_mask[s] = SLOT_W'(s) >= turn;
+    end
+  end
+
+  assign choice_high = choice_mask & turn_mask;
+  assign pick_onehot = (choice_high != '0) ? lowest_set(choice_high) : lowest_set(choice_mask);
+  assign pick = first_set(pick_onehot);
+  assign issue_onehot = issue_from_rsp ? (SLOTS'(1) << rsp_slot) : pick_onehot;
   assign issue_from_rsp = rsp_walk;
   assign issue = load_ok && cq_alloc_ready && (issue_from_rsp || ready_mask != '0);
   assign issue_slot = issue_from_rsp ? rsp_slot : pick;
@@ -461,7 +473,7 @@ module rbm_retx
         end
 
         // read issued
-        if (issue && issue_slot == SLOT_W'(s)) begin
+        if (issue && issue_onehot[s]) begin
           state[s] <= issue_last ? S_DRAIN : S_HOP;
         end
 
