@@ -674,6 +674,41 @@
       drain_all("merge against walks");
     end
 
+    // Flow 40 gets a repeated ACK every cycle through its merge, so a walk
+    // of it is almost always running; the merge must still start.
+    begin
+      logic [PSN_W-1:0] acked;
+      int steady_target;
+      fill_list(40, 0, 4);
+      acked = next_psn[40] - 1'b1;
+      push_ack(40, acked, core_cycle + 40);
+      wait_quiet(2000, "steady ACKs set-up");
+      fill_list(40, 3, 16);
+      fill_list(40, 0, 4);
+      wait_enqueued();
+      wait_cycles(20);
+      @(core_tick);
+      down_cycle = core_cycle;
+      for (int k = 0; k < 2000; k++) begin
+        push_ack(40, acked, down_cycle + k);
+      end
+      set_plane(3, 1'b1);
+
+      // The ACKs run for 2,000 cycles, so the relink must end before them
+      wait_relink_over(4'b1000, 1800, over_cycle);
+      sb.relink_end(4'b1000);
+      note($sformatf("relink under steady ACKs over %0d cycles after plane 3 fell", over_cycle - down_cycle));
+      wait_quiet(4000, "steady ACKs");
+      steady_target = int'(target_plane(8'd40, 4'b1000, 2'd3));
+      replay_check(40, steady_target, steady_target == 0 ? 20 : 16, 0, "merged list under steady ACKs");
+      replay_check(40, 3, 0, 0, "failed plane under steady ACKs");
+      @(core_tick);
+      set_plane(3, 1'b0);
+      wait_relink_down(4'b0000, 3000);
+      sb.plane_up_end(3);
+      drain_all("steady ACKs");
+    end
+
     // A second plane down during a relink, then all four down
     for (int f = 0; f < 16; f++) begin
       for (int k = 0; k < 8; k++) begin
