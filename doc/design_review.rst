@@ -180,7 +180,7 @@ Second review
 -------------
 
 The revised plan was reviewed again in the same way. The five cases below
-are fixed in the plan and stay open until their tests pass.
+are fixed in the design, and each test named passes on the RTL as frozen.
 
 .. list-table::
    :header-rows: 1
@@ -199,17 +199,20 @@ are fixed in the plan and stay open until their tests pass.
      - The walker checks the full PSN in the head's descriptor before it
        frees, and on a mismatch tries the next plane whose head bits match.
        Relink reads both head descriptors before its first comparison.
-     - Bench run with one flow's heads 16 PSNs apart. Protocol model.
-     - open
+     - Bench run relink (heads 100 and 116 before and after a relink, ACKed
+       one PSN at a time), a directed case of the walker unit test, and the
+       list protocol model, which reaches a skipped head.
+     - fixed
    * - 2-2
      - A flow gets an ACK every few cycles during a relink and always has a
        free walk running, so its merge is refused each time and the relink
        never ends.
      - Once a merge waits for a flow, no new walk of that flow starts. Its ACK
        items park until the merge is done.
-     - Bench run workload variant with one flow ACKed without pause through
-       the relink. Protocol model.
-     - open
+     - Bench run relink (a flow ACKed every cycle through its merge: the
+       relink ends in 285 cycles, and fails without the rule), and the table
+       pipeline model's counterexample when waiting merges do not refuse walks.
+     - fixed
    * - 2-3
      - An enqueue's link write to entry A is still buffered when A is freed
        and spilled to its bank's free list. If the spill's write takes another
@@ -217,24 +220,27 @@ are fixed in the plan and stay open until their tests pass.
        live list.
      - All writes of one macro go through one in-order write buffer, and reads
        take the youngest buffered word.
-     - Bench run freeing and spilling an entry within a few cycles of its link
-       write. Protocol model.
-     - open
+     - Crossbar unit test (five random requesters on colliding rows against
+       a memory model, with full write buffers) and the table pipeline model
+       with one in-order link write buffer. No bench run aims at it directly.
+     - fixed
    * - 2-4
      - The replay's last read has returned but its beats wait behind
        ``retx_ready``. The flow no longer shows busy, so a free walk releases
        the entries, and their handles leave before the beats that carry them.
      - A retransmit walk stays busy until its ``retx_last`` beat is accepted
        at the port.
-     - Bench run holding ``retx_ready`` low after the last read while an ACK
-       covers the list.
-     - open
+     - Bench run retx (a covering ACK waits while ``retx_ready`` is low), the
+       core integration test, and the table pipeline model's counterexample
+       when the walk ends at its last read.
+     - fixed
    * - 2-5
      - A fabric reset arrives while a bank write request crosses to the core.
        The reset clears the held address and data, the core samples them
        changed and writes the wrong row.
      - The crossing's hold registers are not reset, and no new request starts
        until the old handshake has finished.
-     - Bench run asserting the fabric reset in each cycle of a register write
-       crossing and checking the banks.
-     - open
+     - Bench run reset_fabric (the reset at every cycle 0 to 23 of a register
+       crossing, and an abandoned bank write lands whole or not at all) and
+       the register block's unit test.
+     - fixed
