@@ -78,16 +78,3 @@ gds = "build/flow/rbm_final.gds"
 module = "rbm_relink_slot"
 text = ["default: phase <= phase;"]
 reason = "the relink block takes a slot's table request only while the slot asks, and a slot asks only in PH_START, PH_END and PH_SPLICE, so the default arm of the phase step is never reached"
-
-# Mutants
-# Yosys writes an assignment to a part-select with a variable base (such as
-# new_head[FIELD_W*target +: FIELD_W]) as a select with a negative base,
-# which Verilator reads as zero, so these two modules lose those fields in the
-# mutant run while the source and the synthesized netlist pass.
-[[mutants.keep]]
-module = "rbm_table"
-reason = "tool: its head and tail fields are written through part-selects with a variable base, which the mutant run's reading turns to zero"
-
-[[mutants.keep]]
-module = "rbm_relink"
-reason = "tool: the heads and last entries of its table request are written through part-selects with a variable base, which the mutant run's reading turns to zero"
