@@ -32,7 +32,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 ECO_PATCHES := $(sort $(wildcard eco/patches/*.tcl))
 
 .PHONY: all test tech synth floorplan place clock-tree route final gds check-gds picture early check-floorplan \
-  equiv equiv-final bench model signoff slack clean-flow
+  equiv equiv-final bench model signoff signoff-command slack clean-flow
 
 all: gds
 
@@ -189,12 +189,11 @@ model:
 endif
 
 # Sign-off of the routed design, every check, then the project's own checks
-# where scripts/checks.mk is in the checkout. Both run, and either fails it.
-signoff: gds equiv-final
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
-	if [ -f scripts/checks.mk ]; then $(MAKE) --no-print-directory own-checks || status=1; fi; \
-	exit $$status
+# where scripts/checks.mk is in the checkout
+signoff: signoff-command $(if $(wildcard scripts/checks.mk),own-checks)
+
+signoff-command: gds equiv-final
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
 
 # Slack and limits only, between layouts
 slack: gds
