@@ -4,3 +4,4 @@ SYNTHESIS := gatesyn tools/synth.tcl
 LAYOUT := laypnr -exit
 EQUIVALENCE := tools/equiv
 SIMULATOR := poppy
+include tools/sim.mk
