@@ -1,7 +1,10 @@
 # Scan chains, stitched by location
 # Chains never cross clock domains: seven on core_clk and one on fabric_clk.
 # A synchronizer's first stage is always followed by its second, so that it
-# feeds nothing else and no chain ends on it.
+# feeds nothing but that flop (its D through the reset gate, and its scan
+# input) and no chain ends on it. The second stage must not shift from its
+# own D: that path passes the reset gate, whose reset input is itself on a
+# chain and changes during the shift.
 
 source flow/load.tcl
 read_db $flow_dir/3_global.odb
@@ -209,20 +212,12 @@ foreach chain $chains {
     set previous_net [odb::dbNet_create $block "scan_in\[$chain_index\]"]
     [$block findBTerm "scan_in\[$chain_index\]"] connect $previous_net
   }
-  set previous_flop ""
   set length 0
   foreach unit $chain {
     foreach flop [lindex $unit 2] {
       set scan_input [$flop findITerm SI]
-      if {$previous_flop ne "" && [dict exists $second_of [$previous_flop getName]]} {
-        # A second stage shifts from its own D, so that the first stage's
-        # QN feeds nothing but the synchronizer.
-        $scan_input connect [[$flop findITerm D] getNet]
-      } else {
-        $scan_input connect $previous_net
-      }
+      $scan_input connect $previous_net
       set previous_net [[$flop findITerm QN] getNet]
-      set previous_flop $flop
       incr length
     }
   }
