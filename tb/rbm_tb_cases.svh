@@ -571,6 +571,7 @@
       end
     join
     drain_all("ahb");
+    `include "rbm_tb_mutants.svh"
     note($sformatf("%0d ERROR cycles and %0d wait cycles seen on the bus", ahb_errors_seen,
                    ahb_waits_seen));
     print_counts("ahb");
