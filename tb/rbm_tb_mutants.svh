@@ -5,6 +5,8 @@ begin : mutant_cases
   logic [31:0] readback;
   logic [PSN_W-1:0] first_psn[16];
   int flow;
+  int target;
+  longint over_cycle;
 
   // Maintenance writes keep every data bit, each set and clear
   // Entry 0x005's descriptor is free on a quiet block, and an enqueue
@@ -73,4 +75,64 @@ begin : mutant_cases
     fail($sformatf("older ACKs behind a newer one: FREE_ENTRIES reads %0d, expected %0d", readback,
                    CAPACITY));
   end
+
+  // Merge starts refused while free walks of the flows stall
+  // Each flow has entries on plane 2 and on its target list, and an ACK
+  // starts a free walk that the held free port stops. Plane 2 then falls, so
+  // each merge start meets a running walk and must retry after the walk has
+  // freed the heads. Further ACKs of the same flows park and merge meanwhile.
+  for (int f = 0; f < 6; f++) begin
+    flow = 140 + f;
+    target = int'(target_plane(FLOW_W'(flow), 4'b0100, 2'd2));
+    first_psn[f] = next_psn[flow];
+    for (int i = 0; i < 12; i++) begin
+      void'(push_enq(flow, i % 3 == 0 ? target : 2, core_cycle + 1));
+    end
+  end
+  // back-to-back enqueues against table traffic
+  for (int i = 0; i < 48; i++) begin
+    void'(push_enq(150 + i % 4, i % 4, core_cycle + 1));
+  end
+  wait_enqueued();
+  wait_cycles(20);
+  free_hold = 1'b1;
+  for (int f = 0; f < 6; f++) begin
+    push_ack(140 + f, first_psn[f] + 24'd3, core_cycle + 1);
+  end
+  wait_cycles(30);
+  @(core_tick);
+  set_plane(2, 1'b1);
+  for (int f = 0; f < 6; f++) begin
+    push_ack(140 + f, first_psn[f] + 24'd4, core_cycle + 2);
+    push_ack(140 + f, first_psn[f] + 24'd2, core_cycle + 3);
+    push_ack(140 + f, first_psn[f] + 24'd5, core_cycle + 4);
+  end
+  for (int i = 0; i < 4; i++) begin
+    push_req(150 + i, i, core_cycle + 2);
+  end
+  wait_cycles(80);
+  free_hold = 1'b0;
+  wait_relink_over(4'b0100, 6000, over_cycle);
+  sb.relink_end(4'b0100);
+  wait_quiet(4000, "merge after refused starts");
+  for (int f = 0; f < 6; f++) begin
+    flow = 140 + f;
+    // freed exactly up to the highest ACK
+    if (sb.unacked_count(flow) != 6) begin
+      fail($sformatf("merge after refused starts: %0d entries of flow %0d left, expected 6",
+                     sb.unacked_count(flow), flow));
+    end
+    target = int'(target_plane(FLOW_W'(flow), 4'b0100, 2'd2));
+    replay_check(flow, target, 6, 0, "merged list after refused starts");
+    replay_check(flow, 2, 0, 0, "failed plane after refused starts");
+  end
+  for (int i = 0; i < 4; i++) begin
+    replay_check(150 + i, i == 2 ? int'(target_plane(FLOW_W'(152), 4'b0100, 2'd2)) : i, 12, 0,
+                 "burst list after the merge");
+  end
+  @(core_tick);
+  set_plane(2, 1'b0);
+  wait_relink_down(4'b0000, 3000);
+  sb.plane_up_end(2);
+  drain_all("merge after refused starts");
 end
