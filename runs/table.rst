@@ -19,7 +19,8 @@ r3     61,011           routed       -71.5   -2,553          +20.7       +7.1   
 r3     sign-off, whole  routed       -55.9   67 ends         +21.5       +6.7        -         386      11,357       signoff_excerpt.txt
 t2     61,011           routed       -58.9   -744            +20.1       +6.3        0         359      -            psn_pins.rst (pin strip)
 t3     61,011           routed       -102.8  -7,509          +18.3       +7.2        0         0        -            psn_pins.rst (PSN mirrored)
-r4     58,546           routed       -118.1  -10,647         +18.9       +4.8        0         0        -            sign-off run on a3f476f
+r4     58,546           routed       -118.1  -10,647         +18.9       +4.8        0         0        11,281       signoff_excerpt.txt
+r4     sign-off, whole  routed       -108.0  246 ends        +19.0       +4.0        -         0        11,281       signoff_excerpt.txt
 r5     56,594           routed       -70.7   -6,334          +16.6       +6.4        0         67       -            psn_pins.rst
 t4     56,594           routed       -81.1   -5,462          +14.8       +6.8        0         99       -            psn_pins.rst (pairs, MX)
 t5     56,594           routed       -85.2   -5,047          +19.3       +7.2        0         0        -            psn_pins.rst (tables east)
