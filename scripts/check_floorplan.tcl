@@ -147,8 +147,8 @@ foreach entry $tables {
     fail "macros: table $name is not in the central band"
   }
   if {[string match $psn_pattern $name]} {
-    if {$left < $core_middle || [$macro getOrient] ne "R0"} {
-      fail "macros: the PSN table $name is not at the east end of the band, pins west"
+    if {$left < $core_middle || [$macro getOrient] ne "MY"} {
+      fail "macros: the PSN table $name is not at the east end of the band, pins east"
     }
   } elseif {$right > $core_middle} {
     fail "macros: table $name is not at the west end of the band"
