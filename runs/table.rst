@@ -25,6 +25,8 @@ r5     56,594           routed       -70.7   -6,334          +16.6       +6.4   
 t4     56,594           routed       -81.1   -5,462          +14.8       +6.8        0         99       -            psn_pins.rst (pairs, MX)
 t5     56,594           routed       -85.2   -5,047          +19.3       +7.2        0         0        -            psn_pins.rst (tables east)
 t6     58,546           routed       -116.9  -13,495         +16.7       +3.2        0         5        -            psn_pins.rst (tables east)
+r5     15937e5, 58,525  routed       -57.1   -2,562          +20.8       +7.9        0         680      11,286       final_run.rst
+r5     sign-off, whole  routed       -45.3   104 ends        +20.5       +7.6        -         693      11,286       final_run.rst
 =====  ===============  ===========  ======  ==============  ==========  ==========  ========  =======  ===========  ==============================
 
 The RTL of r1 to r3 is the working tree at the time of each synthesis, with
