@@ -338,6 +338,11 @@ outline of that area is 208 x 139 um, which we round to 210 x 140 um
 (29,400 um2, 54%). The floorplan script snaps it to the row and site grid,
 and the first synthesis replaces the logic estimate with its own figure.
 
+At RTL freeze the synthesized cells take 8,977 um2, about half again the
+estimate, because the design holds 14,576 registers rather than 10,000. With
+the 9,831 um2 of macros at 55% the core is 226.6 x 150.9 um and the die
+228.7 x 153.1 um, which the floorplan script derives at every build (run r5).
+
 Banks. The eight banks stand in two rows of four, one row against the south
 edge and one against the north edge. The macro pins are all on the west edge
 on M4, with read data at the bottom and address and control at the top. In
