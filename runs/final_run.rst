@@ -43,6 +43,16 @@ power                  129.9 mW           129.9 mW
 
 Run r5 ended with SIGNOFF FAIL, because the hold, router, DRC and LVS misses
 had no pending row when it started. Run r6 repeated the whole sign-off on
-the same build with those rows in place. The next steps are in the open
-items of the README. Not checked in this run: a release run, and the
-hand-off views.
+the same build with those rows in place, and again ended with SIGNOFF FAIL
+on one item that still had no row: the routing check's trace found 159
+shorts, on M2 in the band (x 113 um, y 92 to 98 um) and at the same table
+macro pins.
+
+::
+
+  fail shorts: 159 shorts: net7044 to net8402 on M2 at 113.139 92.025 um, _047280_ to net5348 on M2 at 113.328 97.929 um, ...
+
+That row is now in ``signoff/pending``, so the next whole run on this build
+is expected to end OPEN, but no such run was made. The next steps are in
+the open items of the README. Not checked: a release run, and the hand-off
+views.

@@ -27,6 +27,7 @@ t5     56,594           routed       -85.2   -5,047          +19.3       +7.2   
 t6     58,546           routed       -116.9  -13,495         +16.7       +3.2        0         5        -            psn_pins.rst (tables east)
 r5     15937e5, 58,525  routed       -57.1   -2,562          +20.8       +7.9        0         680      11,286       final_run.rst
 r5     sign-off, whole  routed       -45.3   104 ends        +20.5       +7.6        -         693      11,286       final_run.rst
+r6     sign-off, whole  routed       -45.3   104 ends        +20.5       +7.6        -         693      11,286       final_run.rst, signoff_excerpt.txt
 =====  ===============  ===========  ======  ==============  ==========  ==========  ========  =======  ===========  ==============================
 
 The RTL of r1 to r3 is the working tree at the time of each synthesis, with
