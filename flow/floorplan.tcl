@@ -78,11 +78,53 @@ if {[llength $descs] != [llength $links] || [llength $heads] != 2 || [llength $t
     [llength $descs], [llength $links], [llength $heads], [llength $tails], [llength $psns]"
 }
 
+# Pin columns between the M5 tracks
+# Every macro has its signal pins in one column of short M4 shapes along one
+# edge, 24 nm from its M4 supply stripes. The router reaches a pin through a
+# V4 cut on an M5 track. With a track through the pin's centre, the cut's M4
+# enclosure came 13 nm from the supply stripe beside the first pin, and each
+# table macro kept a marker there. Each macro is therefore moved east, by
+# less than one M5 pitch, until its pin column lies midway between two
+# tracks, and the macros after it follow. The router then reaches each pin
+# from the outer track.
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_step
+
+proc pin_column {master} {
+  # Centre of the signal pin column, from the master's west edge
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        return [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+  error "floorplan: [$master getName] has no signal pin"
+}
+
+proc between_tracks {inst x orient} {
+  # The least x at or east of x (in um) that puts the pin column between tracks
+  global m5_origin m5_step
+  set dbu [[ord::get_db_block] getDefUnits]
+  set master [$inst getMaster]
+  set column [pin_column $master]
+  if {$orient in {MY R180}} {
+    set column [expr {[$master getWidth] - $column}]
+  }
+  set left [expr {round($x * $dbu)}]
+  set centre [expr {$left + $column}]
+  set shift [expr {(($m5_origin + $m5_step / 2 - $centre) % $m5_step + $m5_step) % $m5_step}]
+  return [expr {double($left + $shift) / $dbu}]
+}
+
 # Bank rows
 # The descriptor macro's pins are on its west edge, so it is mirrored to put
 # them on the east, facing its link macro. The north row is also flipped
 # top to bottom, so that the address and control pins of every bank are at
-# the end next to the band.
+# the end next to the band. Both rows take the same columns.
 lassign [size_of [lindex $descs 0]] desc_width macro_height
 lassign [size_of [lindex $links 0]] link_width
 set bank_width [expr {$desc_width + $bank_channel + $link_width}]
@@ -94,6 +136,17 @@ set core_bottom $core_margin
 set core_top [expr {$core_margin + $core_height}]
 set row_left [expr {$core_left + round(($core_width - $row_width) / 2 / $site_width) * $site_width}]
 set channels {}
+
+set desc_columns {}
+set link_columns {}
+set cursor $row_left
+for {set column 0} {$column < $south_count} {incr column} {
+  set desc_x [between_tracks [lindex $descs $column] $cursor MY]
+  set link_x [between_tracks [lindex $links $column] [expr {$desc_x + $desc_width + $bank_channel}] R0]
+  lappend desc_columns $desc_x
+  lappend link_columns $link_x
+  set cursor [expr {$link_x + $link_width}]
+}
 
 for {set bank 0} {$bank < $bank_count} {incr bank} {
   set desc [lindex $descs $bank]
@@ -109,30 +162,38 @@ for {set bank 0} {$bank < $bank_count} {incr bank} {
     set desc_orient R180
     set link_orient MX
   }
-  set x [expr {$row_left + $column * $bank_width}]
-  place_macro -macro_name [$desc getName] -location [list $x $y] -orientation $desc_orient
-  place_macro -macro_name [$link getName] -location [list [expr {$x + $desc_width + $bank_channel}] $y] -orientation $link_orient
-  lappend channels [list [expr {$x + $desc_width}] $y [expr {$x + $desc_width + $bank_channel}] [expr {$y + $macro_height}]]
+  set desc_x [lindex $desc_columns $column]
+  set link_x [lindex $link_columns $column]
+  place_macro -macro_name [$desc getName] -location [list $desc_x $y] -orientation $desc_orient
+  place_macro -macro_name [$link getName] -location [list $link_x $y] -orientation $link_orient
+  lappend channels [list [expr {$desc_x + $desc_width}] $y $link_x [expr {$y + $macro_height}]]
 }
 
 # Tables in the band
+# Every table macro is mirrored, pins east, with a pin channel of its own on
+# that side. Facing pairs, one of them with its pins on the west edge, left
+# router markers at every pin of the west-facing macro, and only there (runs
+# r5 and two trials after it: 636 to 680 markers and 12 LVS shorts): the
+# router lays the M4 patch of a pin's via toward the east, which on a
+# west-edge pin lies inside the macro, 24 nm from its M4 supply stripe.
 lassign [size_of [lindex $psns 0]] table_width table_height
 set band_bottom [expr {$core_bottom + $macro_height}]
 set band_top [expr {$core_top - $macro_height}]
 set table_y [expr {round((($band_bottom + $band_top) / 2 - $table_height / 2) / $macro_pitch_y) * $macro_pitch_y}]
-set x $row_left
-foreach pair [list $heads $tails] {
-  place_macro -macro_name [[lindex $pair 0] getName] -location [list $x $table_y] -orientation MY
+set cursor $row_left
+foreach table [concat $heads $tails] {
+  set x [between_tracks $table $cursor MY]
+  place_macro -macro_name [$table getName] -location [list $x $table_y] -orientation MY
   set channel_left [expr {$x + $table_width}]
-  set x [expr {$channel_left + $table_channel}]
-  place_macro -macro_name [[lindex $pair 1] getName] -location [list $x $table_y] -orientation R0
-  lappend channels [list $channel_left $table_y $x [expr {$table_y + $table_height}]]
-  set x [expr {$x + $table_width}]
+  set cursor [expr {$channel_left + $table_channel}]
+  lappend channels [list $channel_left $table_y $cursor [expr {$table_y + $table_height}]]
 }
 # The PSN macro is mirrored so that its pins face the east column. Facing
-# the band, the router left 330 markers at its dense pins.
-set psn_x [expr {$row_left + $row_width - $table_width}]
-place_macro -macro_name [[lindex $psns 0] getName] -location [list $psn_x $table_y] -orientation MY
+# the band, the router left 330 markers at its dense pins. It stands at the
+# east end of the bank rows, moved west onto a track.
+set psn [lindex $psns 0]
+set psn_x [between_tracks $psn [expr {[lindex $link_columns end] + $link_width - $table_width - 0.048}] MY]
+place_macro -macro_name [$psn getName] -location [list $psn_x $table_y] -orientation MY
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

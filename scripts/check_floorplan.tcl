@@ -140,6 +140,23 @@ foreach row_name {south north} {
   }
 }
 
+# Every table macro has its pins east (MY), with a pin channel in front of
+# them that no other macro narrows.
+foreach entry $tables {
+  lassign $entry left bottom right top macro
+  if {[$macro getOrient] ne "MY"} {
+    fail "macros: table [$macro getName] is [$macro getOrient], not MY with its pins east"
+  }
+  foreach other $macros {
+    set box [$other getBBox]
+    if {$other ne $macro && [um [$box xMin]] >= $right - 0.001 && [um [$box xMin]] < $right + $table_channel - 0.001
+        && [um [$box yMin]] < $top && [um [$box yMax]] > $bottom} {
+      fail [format "macros: %s stands %.2f um in front of the pins of %s" [$other getName] \
+        [expr {[um [$box xMin]] - $right}] [$macro getName]]
+    }
+  }
+}
+
 foreach entry $tables {
   lassign $entry left bottom right top macro
   set name [$macro getName]
@@ -152,6 +169,35 @@ foreach entry $tables {
     }
   } elseif {$right > $core_middle} {
     fail "macros: table $name is not at the west end of the band"
+  }
+}
+
+# Pin columns between the M5 tracks
+# The centre of each macro's signal pin column lies midway between two M5
+# tracks.
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+if {$m5_grid eq "NULL"} {
+  fail "macros: the design has no M5 tracks"
+} else {
+  lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_step
+  foreach macro $macros {
+    set master [$macro getMaster]
+    set column {}
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] eq "SIGNAL" && $column eq {}} {
+        set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+        set column [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+    if {[$macro getOrient] in {MY R180}} {
+      set column [expr {[$master getWidth] - $column}]
+    }
+    set centre [expr {[[$macro getBBox] xMin] + $column}]
+    set offset [expr {(($centre - $m5_origin) % $m5_step + $m5_step) % $m5_step}]
+    if {$offset != $m5_step / 2} {
+      fail [format "macros: the pin column of %s is %d nm from an M5 track, not half a pitch" \
+        [$macro getName] [expr {round(1000.0 * min($offset, $m5_step - $offset) / $dbu)}]]
+    }
   }
 }
 
