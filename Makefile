@@ -30,6 +30,7 @@ FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/rc.tcl $(CONSTRAINTS)
 FLOW_TIMING := flow/load_corners.tcl flow/report_stage.tcl
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 ECO_PATCHES := $(sort $(wildcard eco/patches/*.tcl))
+LAYOUT_HOOKS := $(sort $(wildcard tools/hooks/*.tcl))
 
 .PHONY: all test tech synth floorplan place clock-tree route final gds check-gds picture early check-floorplan \
   equiv equiv-final bench model signoff signoff-command slack clean-flow
@@ -121,7 +122,7 @@ $(FLOW_DIR)/9_routed.odb: $(FLOW_DIR)/8_shift_hold.odb flow/detail_route.tcl $(F
 	$(call layout_stage,flow/detail_route.tcl,9_routed)
 	@grep -E '^detail_route:|DRT-9910|DRT-0199' $(FLOW_DIR)/9_routed.log | tail -3
 
-$(FLOW_DIR)/10_final.odb $(FINAL_DEF): $(FLOW_DIR)/9_routed.odb eco/eco.tcl $(ECO_PATCHES) $(FLOW_TIMING)
+$(FLOW_DIR)/10_final.odb $(FINAL_DEF): $(FLOW_DIR)/9_routed.odb eco/eco.tcl $(ECO_PATCHES) $(LAYOUT_HOOKS) $(FLOW_TIMING)
 	$(call layout_stage,eco/eco.tcl,10_final)
 	@grep -E '^eco:' $(FLOW_DIR)/10_final.log
 

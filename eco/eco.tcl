@@ -1,15 +1,27 @@
 # ECO on the routed design, and the final database and DEF
-# Each patch in eco/patches/*.tcl is sourced in name order. A patch edits
-# cells and nets, then leaves the changed nets' wires for the router.
+# Both modes are timed together, each at the slow and the fast corner, so
+# that a repair for one cannot break the other: func in the scenes slow and
+# fast, scan shift in slow_shift and fast_shift. Each patch in
+# eco/patches/*.tcl is sourced in name order; a patch edits cells and nets,
+# then leaves the changed nets' wires for the router. The timing repair on
+# the extracted wires follows, where the layout tool has that step.
 
 source flow/load_corners.tcl
 source flow/report_stage.tcl
 read_db $flow_dir/9_routed.odb
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_sdc -mode func $sdc_file
 set_propagated_clock [all_clocks]
+read_sdc -mode shift $shift_sdc_file
+set_mode shift
+set_propagated_clock [all_clocks]
+define_scene slow_shift -mode shift -liberty $liberty_files
+define_scene fast_shift -mode shift -liberty $fast_liberty_files
+set_mode func
 source flow/rc.tcl
 set_dont_use $dont_use_cells
+set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+set route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
 
 set patches [lsort [glob -nocomplain eco/patches/*.tcl]]
 puts "eco: [llength $patches] patches"
@@ -22,15 +34,22 @@ if {[llength $patches]} {
   }
   detailed_placement
   global_route -end_incremental
-  detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -output_drc $flow_dir/reports/eco_drc.rpt
+  detailed_route {*}$route_args -output_drc $flow_dir/reports/eco_drc.rpt
   filler_placement $filler_cells
   global_connect
   check_placement
 }
 
+extract_parasitics {*}$extract_args -for_timing
+report_stage eco_routed
+
+if {[layout_hook routed_repair]} {
+  check_placement
+  extract_parasitics {*}$extract_args -for_timing
+}
+
 write_db $flow_dir/10_final.odb
 write_def $flow_dir/rbm_final.def
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_stage eco
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end > $flow_dir/reports/final_setup.rpt
+report_checks -path_delay min -scenes {fast fast_shift} -group_path_count 5 -format end > $flow_dir/reports/final_hold.rpt

@@ -141,3 +141,24 @@ set filler_cells {}
 foreach vt {L R SL} {
   lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+
+# ECO on the routed design
+# Margins of the timing repair on the extracted wires. In run r5 the stage's
+# own extraction read setup 12 ps worse and hold at the fast corner 0.3 ps
+# better than sign-off did.
+set eco_setup_margin 0
+set eco_hold_margin 4
+
+# Steps that only the layout tool in use has stand in tools/hooks, one file
+# a step. A stage runs such a step where the file is there, and says so
+# either way.
+proc layout_hook {name} {
+  set file tools/hooks/$name.tcl
+  if {![file exists $file]} {
+    puts "hook: $name: no such step for this layout tool"
+    return 0
+  }
+  puts "hook: $name"
+  uplevel #0 [list source $file]
+  return 1
+}
