@@ -1,0 +1,11 @@
+# laypnr: timing repair on the routed design
+# repair_routed_timing repairs on the extracted wires of every scene, routes
+# the changed nets, extracts again and undoes a round that loses. Fillers
+# come out first, so that new cells find room, and go back at the end.
+
+remove_fillers
+repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+  -extract_args $extract_args -route_args $route_args
+filler_placement $filler_cells
+global_connect
+puts "routed_repair: [finish_route] router markers left"
