@@ -97,9 +97,12 @@ set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 10.8
 set m6_offset 0.513
+# The M7 pairs stand at 10.8 um. At 21.6 um the drop was 3.50% on VDD at the
+# west table cluster (run r5), where the macros' current ran along M6 to the
+# next pair; M7 carries only 15% of its tracks in signals.
 set m7_width 0.544
 set m7_spacing 0.64
-set m7_pitch 21.6
+set m7_pitch 10.8
 set m7_offset 2.0
 
 # Scan
