@@ -66,7 +66,11 @@ link_design $top
 read_sdc -read_dir /opt/signoff $sdc_file
 
 file mkdir $out_dir
-synthesize -stages $out_dir/stages
+# The longest search for the sized cells. At the default effort the free
+# walker's path into the retransmit pick missed the clock by 390 ps here and
+# by 45 ps at sign-off (run r5); at max effort a trial layout met it at every
+# corner, with 2,000 fewer cells, for 55 s of synthesis instead of 16 s.
+synthesize -effort max -stages $out_dir/stages
 write_hints $out_dir/hints
 
 write_netlist $out_dir/rbm.v
