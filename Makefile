@@ -32,10 +32,10 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 ECO_PATCHES := $(sort $(wildcard eco/patches/*.tcl))
 LAYOUT_HOOKS := $(sort $(wildcard tools/hooks/*.tcl))
 
-.PHONY: all test tech synth floorplan place clock-tree route final gds check-gds picture early check-floorplan \
+.PHONY: all test tech synth floorplan place clock-tree route final gds views check-gds picture early check-floorplan \
   equiv equiv-final bench model signoff signoff-command slack clean-flow
 
-all: gds
+all: gds views
 
 # What CI runs
 test: bench synth place early check-floorplan equiv
@@ -125,6 +125,20 @@ $(FLOW_DIR)/9_routed.odb: $(FLOW_DIR)/8_shift_hold.odb flow/detail_route.tcl $(F
 $(FLOW_DIR)/10_final.odb $(FINAL_DEF): $(FLOW_DIR)/9_routed.odb eco/eco.tcl $(ECO_PATCHES) $(LAYOUT_HOOKS) $(FLOW_TIMING)
 	$(call layout_stage,eco/eco.tcl,10_final)
 	@grep -E '^eco:' $(FLOW_DIR)/10_final.log
+
+# Hand-off views: Liberty at each corner in a session of its own, and the
+# LEF abstract, SPEF and netlist with the slow one
+VIEWS_DIR := $(FLOW_DIR)/views
+
+views: $(VIEWS_DIR)/rbm_slow.lib $(VIEWS_DIR)/rbm_fast.lib
+
+$(VIEWS_DIR)/rbm_slow.lib: export VIEW_CORNER := slow
+$(VIEWS_DIR)/rbm_slow.lib: $(FLOW_DIR)/10_final.odb flow/views.tcl $(FLOW_COMMON)
+	$(call layout_stage,flow/views.tcl,views_slow)
+
+$(VIEWS_DIR)/rbm_fast.lib: export VIEW_CORNER := fast
+$(VIEWS_DIR)/rbm_fast.lib: $(FLOW_DIR)/10_final.odb flow/views.tcl $(FLOW_COMMON)
+	$(call layout_stage,flow/views.tcl,views_fast)
 
 # GDS, streamed by KLayout with the seven-layer layer map
 gds: $(FINAL_GDS) check-gds
