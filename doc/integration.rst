@@ -2,7 +2,7 @@ Kurume-RBM integration notes
 ============================
 
 The NIC has two instances of ``rbm``, one for each 800 Gb/s port. They share
-nothing, and each is placed as one hard block of about 210 x 140 um, with the
+nothing, and each is placed as one hard block of 227.8 x 152.6 um, with the
 west edge toward its transmit scheduler and the east edge toward the receive
 path. The block uses every layer from M1 to M7, so the top level routes no
 signal over it.
@@ -49,33 +49,44 @@ Power
 -----
 
 VDD and VSS are the M7 straps, vertical, 0.544 um wide, one pair every
-21.6 um over the whole height. The top level connects to every strap. Below
+10.8 um over the whole height. The top level connects to every strap. Below
 them the block has M6 straps (0.288 um every 10.8 um), M5 straps (0.12 um
-every 5.4 um) and the M1 and M2 rails, and the macros take supply on their own
-M4 pins from M5. The block's static IR drop is within 3% per rail measured
-from the M7 straps, with every SRAM at its full load, so the drop above the
-straps is the top level's own budget. There are no shapes on M8, M9 or V7 to
-V9.
+every 5.4 um, every 1.8 um over the macros) and the M1 and M2 rails, and the
+macros take supply on their own M4 pins from M5. Measured from the M7
+straps, with every SRAM at its full load, the block's static drop is 1.58%
+on VDD and 1.41% on VSS (run r8), so the drop above the straps is the top
+level's own budget. There are no shapes on M8, M9 or V7 to V9.
 
 Hand-off views
 --------------
 
-The views are built by the Makefile from a clean checkout and will come at
-sign-off:
+``make views`` builds the views from a clean checkout into
+``build/flow/views``, and ``make gds`` writes the GDS to ``build/flow``:
 
-===================  ===========================================================
-view                 content
-===================  ===========================================================
-GDS                  routed block on the seven-layer stack, with macros merged
-LEF                  abstract with pins, M7 supply straps and obstructions on
-                     M1 to M7
-Liberty              timing model of the ports at the slow and fast corners
-netlist              Verilog of the routed block, macros as instances
-SPEF                 parasitics of the routed block
-SDC                  constraints for ``func`` and ``shift``
-technology           the seven-layer technology files and the script that
-                     derives them from the kit
-===================  ===========================================================
+===================  ==================  ============================================
+view                 file                content
+===================  ==================  ============================================
+GDS                  ``rbm_final.gds``   routed block on the seven-layer stack, with
+                                         the cells' layouts merged and each SRAM an
+                                         empty cell, since the kit's SRAMs have no
+                                         layout
+LEF                  ``rbm.lef``         abstract with the pins, the M7 supply straps
+                                         and every layer from M1 to M7 blocked
+Liberty              ``rbm_slow.lib``,   timing model of the ports at SS and at FF,
+                     ``rbm_fast.lib``    each written in a session that read only its
+                                         own corner
+netlist              ``rbm.v``           Verilog of the routed block, macros as
+                                         instances
+SPEF                 ``rbm.spef``        parasitics of the routed block
+SDC                  ``constraints/``    ``func.sdc`` and ``shift.sdc``
+technology           ``build/tech``      the seven-layer technology files, derived
+                                         from the kit by ``scripts/make_tech7``
+===================  ==================  ============================================
 
-Figures in these views that depend on the SRAM models are estimates, because
-the kit has typical views only for the macros.
+The timing models are written without the ports' driving cells, because the
+top level drives the pins with its own cells. They leave out the path
+exceptions with ``-through`` or ``-to`` (the register handshake's crossing
+paths), so they are tighter there than the block. The SDC files source the
+sign-off command's helper for the port budgets (``/opt/signoff/sdc.tcl``).
+Figures in these views that depend on the SRAM models are estimates,
+because the kit has typical views only for the macros.

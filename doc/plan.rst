@@ -338,10 +338,13 @@ outline of that area is 208 x 139 um, which we round to 210 x 140 um
 (29,400 um2, 54%). The floorplan script snaps it to the row and site grid,
 and the first synthesis replaces the logic estimate with its own figure.
 
-At RTL freeze the synthesized cells take 8,977 um2, about half again the
-estimate, because the design holds 14,576 registers rather than 10,000. With
-the 9,831 um2 of macros at 55% the core is 226.6 x 150.9 um and the die
-228.7 x 153.1 um, which the floorplan script derives at every build (run r5).
+At RTL freeze the synthesized cells took 8,977 um2, about half again the
+estimate, because the design holds 14,576 registers rather than 10,000.
+Synthesis now runs at its highest effort, which meets the core clock where
+the default effort missed it, and the same RTL comes to 8,831 um2 and
+56,493 cells. With the 9,831 um2 of macros at 55% the core is 225.6 x 150.4
+um and the die 227.8 x 152.6 um, which the floorplan script derives at every
+build (run r8).
 
 Banks. The eight banks stand in two rows of four, one row against the south
 edge and one against the north edge. The macro pins are all on the west edge
@@ -368,15 +371,23 @@ bank channels          10 x 42, eight    routing only, soft placement blockage
 =====================  ================  ========================================
 
 Tables. The two head macros and the two tail macros stand in one row at the
-west end of the band, near enqueue and retransmit, vertically centred. The
-head pair faces a shared channel, and so does the tail pair, so the cluster
-is 4 x 8.36 + 2 x 10 = 53.4 um wide. The forwarding compare, pick and mux of
-each table is placed in its pair's channel and just east of the cluster,
-because it is the longest path in the design. The PSN macro stands at the
-east end of the band, mirrored so that its pins face the east column. Since
-the PSN table is written with its bit mask, its own compare and mux sit
-beside it, and only registered signals cross the band between the two
-clusters.
+west end of the band, near enqueue and retransmit, vertically centred. Each
+is mirrored so that its pins face east, into a channel of its own, so the
+cluster is 4 x 8.36 + 4 x 8 = 65.4 um wide. Facing pairs, with one macro of
+each pair pinned on its west edge, left router markers at every pin of that
+macro (``runs/psn_pins.rst``). The forwarding compare, pick and mux of each
+table is placed in its channel and just east of the cluster, because it is
+the longest path in the design. The PSN macro stands at the east end of the
+band, mirrored so that its pins face the east column. Since the PSN table is
+written with its bit mask, its own compare and mux sit beside it, and only
+registered signals cross the band between the two clusters.
+
+Pin columns. Every macro's signal pins stand in one column of short M4
+shapes, 24 nm from the macro's M4 supply stripes. Each macro is moved east
+by less than one M5 pitch so that the column lies midway between two M5
+tracks. The router then reaches each pin from the outer track, and a via
+centred on a pin cannot come within the spacing of the supply stripe beside
+the first pin.
 
 Every macro gets a 2 um halo. The crossbar's ports at each bank (arbiter and
 the two write buffers) are placed in the band at the mouth of the bank's
@@ -424,7 +435,7 @@ M1, M2   along rows  0.018 um   0.54 um     standard cell rails
 M5       vertical    0.12 um    5.4 um      reaches the rails and the macros' M4
                                             supply pins
 M6       horizontal  0.288 um   10.8 um     joins M5 to M7
-M7       vertical    0.544 um   21.6 um     block supply pins, joined by the top
+M7       vertical    0.544 um   10.8 um     block supply pins, joined by the top
                                             level
 =======  ==========  =========  ==========  ========================================
 
@@ -440,17 +451,20 @@ area gives:
 path                                            drop (mV)
 ==============================================  ==========
 V6 stack, M7 to M6                              0.8
-M6 between M7 straps (21.6 um)                  5.6
+M6 between M7 straps (10.8 um)                  1.4
 V5, M6 to M5                                    1.6
 M5 between M6 straps (10.8 um)                  2.1
 V4 into the macro pins                          0.5
-total                                           10.6 of 19
+total                                           6.4 of 19
 ==============================================  ==========
 
 In the logic the density is lower and the rails and via stacks add less than
 1 mV, so the SRAM rows set the grid. The straps take about 7% of the tracks
-on M5, M6 and M7 and leave the rest to the buses. These figures are estimates
-until the IR check runs on the routed block. Because the design is flat, the
+on M5, M6 and M7 and leave the rest to the buses. The M7 pairs first stood
+at 21.6 um, and the routed block dropped 3.50% at the table macros (run
+r5), more than this sum, because the macros' current enters through their
+M4 stripes and only a few M5 pairs. At 10.8 um the routed block drops
+1.58% on VDD and 1.41% on VSS (run r8). Because the design is flat, the
 whole 3% belongs to this level.
 
 Seven-layer technology. The set-up script derives it from the kit at build

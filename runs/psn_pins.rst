@@ -53,3 +53,31 @@ all four MY, pins east, a channel after each           0           5
 
 Neither arrangement is clean on both netlists, so the facing pairs stay, and
 the markers are an open item whenever a synthesis leaves them.
+
+The markers at the west-facing tables came back in run r5 (680, all at the
+head macro of lane 1 and the tail macro of lane 1). Their wires show the
+cause: the router reaches a pin through a V4 cut on an M5 track and lays the
+cut's M4 patch toward the east, which on a pin of a macro's west edge lies
+inside the macro, next to its supply stripe. East-edge pins get the patch
+in the channel. Five more arrangements were routed on the r5 netlist, the
+last with synthesis at its default effort:
+
+=========================================================  ==========  ==========
+arrangement                                                run         markers
+=========================================================  ==========  ==========
+facing pairs, east member R0 (r5)                          r5          680
+the same, every pin column centred on an M5 track          t7          636
+the same, east member one M4 track higher                  t8          667
+all five tables MY, a channel after each, columns centred  t9          15
+all five tables MY, columns midway between two tracks      t10         0
+=========================================================  ==========  ==========
+
+The 15 markers of t9 stand at the first pin of each table, whose M4 shape
+lies beside the VSS stripe at the macro's bottom edge. A cut centred on that
+pin brings its enclosure 13 nm from the stripe. With the columns midway
+between two tracks the router reaches every pin from the outer track, and
+the arrangement of t10 also routed clean on the two netlists of synthesis
+at higher effort (t12, t13) and in run r8. The floorplan now places every
+macro so, and the floorplan check fails a table that faces west, a macro in
+front of a table's pins, and a pin column that is not midway between
+tracks.
