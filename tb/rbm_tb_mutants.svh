@@ -4,8 +4,11 @@ begin : mutant_cases
   logic [63:0] stored;
   logic [31:0] readback;
   logic [PSN_W-1:0] first_psn[16];
+  logic [DESC_W-1:0] handed[16];
+  logic [PSN_W-1:0] psn;
   int flow;
   int target;
+  int banks;
   longint over_cycle;
 
   // Maintenance writes keep every data bit, each set and clear
@@ -135,4 +138,28 @@ begin : mutant_cases
   wait_relink_down(4'b0000, 3000);
   sb.plane_up_end(2);
   drain_all("merge after refused starts");
+
+  // Entries handed out bank by bank after a core reset
+  // After the reset every allocator FIFO holds rows 0 to 3, and with no
+  // returns each entry comes from the bank after the last one used. The k-th
+  // enqueue therefore lands in bank k mod NUM_BANKS at row k / NUM_BANKS.
+  core_reset_pulse(8);
+  wait_core_ready();
+  banks = CAPACITY / 256;
+  for (int k = 0; k < 16; k++) begin
+    psn = next_psn[160];
+    next_psn[160] = psn + 1'b1;
+    handed[k] = make_desc(psn);
+    push_enq_desc(160, k % 4, handed[k], core_cycle + 1);
+  end
+  wait_enqueued();
+  wait_cycles(20);
+  foreach (handed[k]) begin
+    mem_read({4'(k % banks), 8'(k / banks)}, 1'b0, stored);
+    if (stored !== handed[k]) begin
+      fail($sformatf("enqueue %0d after a core reset: entry %03h holds %016h, expected %016h", k,
+                     {4'(k % banks), 8'(k / banks)}, stored, handed[k]));
+    end
+  end
+  drain_all("entries after a core reset");
 end
