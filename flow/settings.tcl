@@ -148,9 +148,11 @@ foreach vt {L R SL} {
 # ECO on the routed design
 # Margins of the timing repair on the extracted wires. In run r5 the stage's
 # own extraction read setup 12 ps worse and hold at the fast corner 0.3 ps
-# better than sign-off did.
+# better than sign-off did. Hold keeps 10 ps in hand for the top level, whose
+# flat timing can read hold inside a block some 5 ps worse than the block's
+# own; at 4 ps run r9 met hold by 4.6 ps.
 set eco_setup_margin 0
-set eco_hold_margin 4
+set eco_hold_margin 10
 
 # Steps that only the layout tool in use has stand in tools/hooks, one file
 # a step. A stage runs such a step where the file is there, and says so
