@@ -54,7 +54,7 @@ them the block has M6 straps (0.288 um every 10.8 um), M5 straps (0.12 um
 every 5.4 um, every 1.8 um over the macros) and the M1 and M2 rails, and the
 macros take supply on their own M4 pins from M5. Measured from the M7
 straps, with every SRAM at its full load, the block's static drop is 1.58%
-on VDD and 1.41% on VSS (run r8), so the drop above the straps is the top
+on VDD and 1.41% on VSS (run r10), so the drop above the straps is the top
 level's own budget. There are no shapes on M8, M9 or V7 to V9.
 
 Hand-off views

@@ -298,7 +298,12 @@ that the port budgets follow it, and again on the global routes. Hold is
 repaired at SS and FF in one session. While repairing, ``scan_en`` is left
 free, so that the scan paths get their hold repair with the functional
 ones, and the scan inputs, which have no hold check in the functional mode,
-get theirs in a separate pass under the shift constraints.
+get theirs in a separate pass under the shift constraints. On the routed
+design the ECO stage times both modes at both corners on extracted wires
+and repairs setup and hold once more, with a hold margin of 10 ps, which
+leaves room for the few ps that flat timing at the top level can take from
+hold inside a block. In run r10 sign-off measured 270 ps of insertion delay
+for ``core_clk`` at SS and 36 ps of skew, and hold was met by 11.4 ps at FF.
 
 Test
 ----
@@ -344,7 +349,7 @@ Synthesis now runs at its highest effort, which meets the core clock where
 the default effort missed it, and the same RTL comes to 8,831 um2 and
 56,493 cells. With the 9,831 um2 of macros at 55% the core is 225.6 x 150.4
 um and the die 227.8 x 152.6 um, which the floorplan script derives at every
-build (run r8).
+build (run r10).
 
 Banks. The eight banks stand in two rows of four, one row against the south
 edge and one against the north edge. The macro pins are all on the west edge
@@ -464,7 +469,7 @@ on M5, M6 and M7 and leave the rest to the buses. The M7 pairs first stood
 at 21.6 um, and the routed block dropped 3.50% at the table macros (run
 r5), more than this sum, because the macros' current enters through their
 M4 stripes and only a few M5 pairs. At 10.8 um the routed block drops
-1.58% on VDD and 1.41% on VSS (run r8). Because the design is flat, the
+1.58% on VDD and 1.41% on VSS (run r10). Because the design is flat, the
 whole 3% belongs to this level.
 
 Seven-layer technology. The set-up script derives it from the kit at build

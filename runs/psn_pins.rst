@@ -77,7 +77,7 @@ lies beside the VSS stripe at the macro's bottom edge. A cut centred on that
 pin brings its enclosure 13 nm from the stripe. With the columns midway
 between two tracks the router reaches every pin from the outer track, and
 the arrangement of t10 also routed clean on the two netlists of synthesis
-at higher effort (t12, t13) and in run r8. The floorplan now places every
+at higher effort (t12, t13) and in runs r8 to r10. The floorplan now places every
 macro so, and the floorplan check fails a table that faces west, a macro in
 front of a table's pins, and a pin column that is not midway between
 tracks.

@@ -56,3 +56,6 @@ That row is now in ``signoff/pending``, so the next whole run on this build
 is expected to end OPEN, but no such run was made. The next steps are in
 the open items of the README. Not checked: a release run, and the hand-off
 views.
+
+Runs r8 to r10 closed every miss of this run but the peak goal
+(``final_run.rst``).

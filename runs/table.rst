@@ -25,25 +25,37 @@ r5     56,594           routed       -70.7   -6,334          +16.6       +6.4   
 t4     56,594           routed       -81.1   -5,462          +14.8       +6.8        0         99       -            psn_pins.rst (pairs, MX)
 t5     56,594           routed       -85.2   -5,047          +19.3       +7.2        0         0        -            psn_pins.rst (tables east)
 t6     58,546           routed       -116.9  -13,495         +16.7       +3.2        0         5        -            psn_pins.rst (tables east)
-r5     15937e5, 58,525  routed       -57.1   -2,562          +20.8       +7.9        0         680      11,286       final_run.rst
-r5     sign-off, whole  routed       -45.3   104 ends        +20.5       +7.6        -         693      11,286       final_run.rst
-r6     sign-off, whole  routed       -45.3   104 ends        +20.5       +7.6        -         693      11,286       final_run.rst, signoff_excerpt.txt
-r7     sign-off, whole  routed       -45.3   104 ends        +20.5       +7.6        -         693      11,286       final_run.rst (r5 rebuilt)
+r5     15937e5, 58,525  routed       -57.1   -2,562          +20.8       +7.9        0         680      11,286       r5_run.rst
+r5     sign-off, whole  routed       -45.3   104 ends        +20.5       +7.6        -         693      11,286       r5_run.rst
+r6     sign-off, whole  routed       -45.3   104 ends        +20.5       +7.6        -         693      11,286       r5_run.rst
+r7     sign-off, whole  routed       -45.3   104 ends        +20.5       +7.6        -         693      11,286       r5_run.rst (r5 rebuilt)
 t7     58,525           routed       -89.0   -5,167          +8.2        +2.0        0         636      -            psn_pins.rst (columns centred)
 t8     58,525           routed       -89.5   -2,803          +16.5       +7.8        0         667      -            psn_pins.rst (east member raised)
 t9     58,525           routed       -107.1  -6,959          +17.9       +5.0        0         15       -            psn_pins.rst (tables east)
+t9a    58,525           routed       -92.2   -8,274          +22.7       +8.1        0         15       -            final_run.rst (t9, useful skew 60)
+t9b    58,525           routed       -96.6   -8,825          +20.7       +7.6        0         15       -            final_run.rst (t9, no skew bound)
 t10    58,525           routed       -56.7   -4,030          +19.4       +6.9        0         0        -            psn_pins.rst (columns midway)
 t11    56,851 (high)    routed       -58.4   -2,610          +15.5       +6.5        0         15       -            final_run.rst (effort high)
 t12    56,851 (high)    routed       -67.8   -2,498          +9.2        +4.5        0         0        -            final_run.rst (effort high)
 t13    56,493 (max)     routed       +12.6   0               +7.4        +5.4        0         0        -            final_run.rst (effort max)
 t13    sign-off, part   routed       +21.9   0 ends          +5.9        +4.6        -         0        -            final_run.rst (effort max)
+r8     41ee207, 56,493  routed       +12.6   0               +7.4        +5.4        0         0        11,064       final_run.rst
+r8     sign-off, whole  routed       +21.9   0 ends          +5.9        +4.6        -         0        11,064       final_run.rst (OPEN, mutants)
+r9     sign-off, whole  routed       +21.9   0 ends          +5.9        +4.6        -         0        11,064       final_run.rst (OPEN, goal)
+t14    56,493 (max)     ECO only     +12.5   0               +28.0       +11.8       -         0        -            final_run.rst (hold margin 10)
+t14    sign-off, part   routed       +21.8   0 ends          +27.6       +11.4       -         0        -            final_run.rst (hold margin 10)
+r10    dbf45b0, 56,493  routed       +12.5   0               +28.0       +11.8       0         0        11,192       final_run.rst
+r10    sign-off, whole  routed       +21.8   0 ends          +27.6       +11.4       -         0        11,192       final_run.rst, signoff_excerpt.txt
 =====  ===============  ===========  ======  ==============  ==========  ==========  ========  =======  ===========  ==============================
 
 Runs t7 to t10 change only the floorplan of the table macros, on the r5
-netlist. Runs t11 to t13 synthesize the frozen RTL at a higher effort (t11
+netlist. Runs t9a and t9b build the clock tree of t9's placement with
+useful skew (60 ps under a skew bound of 60 ps, and 80 ps with no bound),
+and give the slack after the ECO stage's repair. Runs t11 to t13 synthesize the frozen RTL at a higher effort (t11
 with the columns centred, t12 and t13 with them midway and the M7 pairs at
 10.8 um); the sign-off row of t13 ran the slack, routing, DRC, LVS and IR
-checks only.
+checks only. Run t14 repeats the ECO stage of r9 with a hold margin of
+10 ps, and its sign-off row ran the slack, routing, DRC and LVS checks.
 
 The RTL of r1 to r3 is the working tree at the time of each synthesis, with
 the walker work in progress, so their cell counts and worst paths differ.
