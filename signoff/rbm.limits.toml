@@ -105,3 +105,8 @@ max = 8192
 [[goal]]
 figure = "bench_peak_cycles"
 max = 4128
+
+# Outline fixed at RTL freeze: 55% of the synthesized cell and macro area, 3:2
+[[goal]]
+figure = "die_area_um2"
+max = 34750
