@@ -52,10 +52,15 @@ VDD and VSS are the M7 straps, vertical, 0.544 um wide, one pair every
 10.8 um over the whole height. The top level connects to every strap. Below
 them the block has M6 straps (0.288 um every 10.8 um), M5 straps (0.12 um
 every 5.4 um, every 1.8 um over the macros) and the M1 and M2 rails, and the
-macros take supply on their own M4 pins from M5. Measured from the M7
-straps, with every SRAM at its full load, the block's static drop is 1.58%
-on VDD and 1.41% on VSS (run r10), so the drop above the straps is the top
-level's own budget. There are no shapes on M8, M9 or V7 to V9.
+macros take supply on their own M4 pins from M5. There are no shapes on M8, M9 or V7 to V9.
+
+The static drop limit of 3% of 0.7 V (21 mV) runs from the bumps to the
+cells, so it is shared between the levels. The block's share is what it
+drops below its M7 straps when every strap is held at the ideal supply and
+every SRAM draws its full load: 1.58% on VDD (11.0 mV) and 1.41% on VSS
+(9.9 mV) in run r10. That leaves the top level 1.42% (10.0 mV) on VDD and
+1.59% on VSS from the bumps to the block's straps, including the M8 and M9
+mesh and the vias down to M7.
 
 Hand-off views
 --------------
