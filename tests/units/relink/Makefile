@@ -15,6 +15,7 @@ lint:
 	verilator --lint-only -Wall --top-module rbm_relink $(HERE)/lint.vlt $(SOURCES)
 
 $(BUILD)/sim/Vtb_relink: $(SOURCES) $(BENCH)
+	@mkdir -p $(BUILD)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tb_relink \
 	  -Mdir $(BUILD)/sim -o Vtb_relink $(SOURCES) $(BENCH)
 
