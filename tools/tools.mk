@@ -1,7 +1,7 @@
 # Tools behind each step of the Makefile
 
 SYNTHESIS := gatesyn tools/synth.tcl
-LAYOUT := laypnr -exit
+LAYOUT := tools/layout
 EQUIVALENCE := tools/equiv
 SIMULATOR := poppy
 include tools/sim.mk
