@@ -1,8 +1,9 @@
 #!/bin/sh
-# Build the top-level testbench in Verilator and run every run: run.sh [RUN...]
+# Build the top-level testbench and run every run: run.sh [RUN...]
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/tb
+verilate=${VERILATE:-$root/tools/verilate}
 mkdir -p "$out"
 cd "$root"
 
@@ -14,7 +15,7 @@ macros="rtl/mem/fakeram_256x64.sv rtl/mem/fakeram7_256x32.sv rtl/mem/fakeregfile
 
 echo "building into build/tb"
 start=$(date +%s)
-if ! verilator --binary --timing -j 4 --threads 1 -O2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+if ! $verilate --binary --timing -j 4 --threads 1 -O2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
     --top-module rbm_tb -Mdir "$out/obj" -Itb \
     $macros tests/bench/icg_model.sv $rtl model/rbm_model.sv tb/rbm_tb.sv \
     > "$out/build.log" 2>&1; then
@@ -31,7 +32,7 @@ for run in $runs; do
   "$out/obj/Vrbm_tb" +test="$run" +period_ns=$period > "$out/$run.log" 2>&1
   code=$?
   seconds=$(echo "$(date +%s.%N) - $run_start" | bc)
-  # Verilator's own report lines start with "- " and follow the bench output
+  # The simulator's own report lines start with "- " and follow the bench output
   if [ $code -eq 0 ] && [ "$(grep -v '^- ' "$out/$run.log" | tail -n 1)" = "BENCH PASS" ] \
       && ! grep -q "BENCH FAIL" "$out/$run.log"; then
     printf "%-14s PASS %6.2f s\n" "$run" "$seconds"

@@ -6,11 +6,12 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 rtl=${CPLQ_RTL:-$root/rtl/rbm_cplq.sv}
 work=${CPLQ_WORK:-$root/build/rtl_walkers/cplq}
+verilate=${VERILATE:-$root/tools/verilate}
 status=0
 for depth in 6 7 8 9 10; do
   dir=$work/depth$depth
   mkdir -p "$dir"
-  verilator --binary --timing -Wno-fatal -O1 --Mdir "$dir" -GDEPTH=$depth \
+  $verilate --binary --timing -Wno-fatal -O1 --Mdir "$dir" -GDEPTH=$depth \
     --top-module tb_cplq "$rtl" "$here/tb_cplq.sv" -o tb > "$dir/build.log" 2>&1 || {
     echo "FAIL cplq DEPTH=$depth: build, see $dir/build.log"
     status=1

@@ -1,5 +1,6 @@
-# rbm_regs unit test: lint, build and run in Verilator
+# rbm_regs unit test: lint, build and run
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
+include $(ROOT)/tools/sim.mk
 BUILD := $(ROOT)/build/rtl_regs
 RTL := $(ROOT)/rtl
 SOURCES := $(RTL)/rbm_sync.sv $(RTL)/rbm_rst_sync.sv $(RTL)/rbm_regs_ahb.sv $(RTL)/rbm_regs_core.sv $(RTL)/rbm_regs.sv
@@ -14,10 +15,10 @@ RUNS := 260,8 0,2
 all: lint sim
 
 lint:
-	verilator --lint-only -Wall --top-module rbm_regs $(RTL)/rbm_sync.sv $(RTL)/rbm_regs_ahb.sv $(RTL)/rbm_regs_core.sv $(RTL)/rbm_regs.sv
+	$(RTL_LINT) -Wall --top-module rbm_regs $(RTL)/rbm_sync.sv $(RTL)/rbm_regs_ahb.sv $(RTL)/rbm_regs_core.sv $(RTL)/rbm_regs.sv
 
 $(BUILD)/Vtb_rbm_regs: $(SOURCES) $(BENCH)
-	verilator --binary --timing -j 4 --timescale 1ps/1ps --x-initial unique --x-assign unique --no-sched-zero-delay \
+	$(VERILATE) --binary --timing -j 4 --timescale 1ps/1ps --x-initial unique --x-assign unique --no-sched-zero-delay \
 	  --top-module tb_rbm_regs -Mdir $(BUILD) -o Vtb_rbm_regs $(SOURCES) $(BENCH)
 
 sim: $(BUILD)/Vtb_rbm_regs

@@ -1,5 +1,6 @@
-# Relink engine unit test: lint, build and run in Verilator
+# Relink engine unit test: lint, build and run
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
+include $(ROOT)/tools/sim.mk
 BUILD := $(ROOT)/build/rtl_relink
 RTL := $(ROOT)/rtl
 HERE := $(ROOT)/tests/units/relink
@@ -12,11 +13,11 @@ SEEDS := 1 2 3 4
 all: lint sim
 
 lint:
-	verilator --lint-only -Wall --top-module rbm_relink $(HERE)/lint.vlt $(SOURCES)
+	$(RTL_LINT) -Wall --top-module rbm_relink $(HERE)/lint.vlt $(SOURCES)
 
 $(BUILD)/sim/Vtb_relink: $(SOURCES) $(BENCH)
 	@mkdir -p $(BUILD)
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tb_relink \
+	$(VERILATE) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tb_relink \
 	  -Mdir $(BUILD)/sim -o Vtb_relink $(SOURCES) $(BENCH)
 
 sim: $(BUILD)/sim/Vtb_relink

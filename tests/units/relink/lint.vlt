@@ -2,3 +2,7 @@
 // The shared package carries sizes and helpers that the relink engine does not use
 lint_off -rule UNUSEDPARAM -file "*/rbm_pkg.sv"
 lint_off -rule UNUSEDSIGNAL -file "*/rbm_pkg.sv"
+
+// Tail fields carry a pointer and a valid bit, and their top three bits are spare
+lint_off -rule UNUSEDSIGNAL -file "*/rbm_relink_slot.sv" -match "*source_tail*"
+lint_off -rule UNUSEDSIGNAL -file "*/rbm_relink_slot.sv" -match "*target_tail*"

@@ -3,12 +3,13 @@
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 rtl=$(cd "$here/../../../rtl" && pwd)
+lint=${RTL_LINT:-$here/../../../tools/lint}
 for top in rbm_ack rbm_free rbm_retx rbm_cplq; do
-  verilator --lint-only -Wall "$here/lint.vlt" "$rtl/rbm_pkg.sv" "$rtl/rbm_cplq.sv" \
+  $lint -Wall "$here/lint.vlt" "$rtl/rbm_pkg.sv" "$rtl/rbm_cplq.sv" \
     $( [ $top != rbm_cplq ] && echo "$rtl/$top.sv" ) --top-module $top > /dev/null
   for banks in 6 10; do
     [ $top = rbm_free ] || [ $top = rbm_retx ] || continue
-    verilator --lint-only -Wall "$here/lint.vlt" "$rtl/rbm_pkg.sv" "$rtl/rbm_cplq.sv" \
+    $lint -Wall "$here/lint.vlt" "$rtl/rbm_pkg.sv" "$rtl/rbm_cplq.sv" \
       "$rtl/$top.sv" --top-module $top -GNUM_BANKS=$banks > /dev/null
   done
   echo "lint clean: $top"

@@ -4,11 +4,12 @@ set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 work=${WALKERS_WORK:-$root/build/rtl_walkers/units}
+verilate=${VERILATE:-$root/tools/verilate}
 status=0
 for banks in 8 6 10; do
   dir=$work/banks$banks
   mkdir -p "$dir"
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O1 --Mdir "$dir" \
+  $verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style -O1 --Mdir "$dir" \
     -GNUM_BANKS=$banks --top-module tb_walkers -o tb \
     "$root/rtl/rbm_pkg.sv" "$root/rtl/rbm_cplq.sv" "$root/rtl/rbm_ack.sv" \
     "$root/rtl/rbm_free.sv" "$root/rtl/rbm_retx.sv" "$here/tb_walkers.sv" \
