@@ -47,7 +47,7 @@ $(TECH_LEF): scripts/make_tech7
 	scripts/make_tech7 $(TECH_DIR)
 
 $(TECH_DIR)/check.log: $(TECH_LEF) scripts/check_tech7.tcl
-	openroad -no_init -exit scripts/check_tech7.tcl > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
+	$(LAYOUT) scripts/check_tech7.tcl > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
 	@if grep -E 'WARNING|ERROR' $@.tmp; then echo "tech: the derived LEF reads with warnings"; exit 1; fi
 	@grep check_tech7 $@.tmp
 	mv $@.tmp $@
@@ -174,7 +174,7 @@ early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(PLACED_DEF)
 
 check-floorplan: $(PLACED_DEF)
-	openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1 || { cat $(FLOW_DIR)/check_floorplan.log; exit 1; }
+	$(LAYOUT) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1 || { cat $(FLOW_DIR)/check_floorplan.log; exit 1; }
 	@grep '^check_floorplan' $(FLOW_DIR)/check_floorplan.log
 
 $(FLOW_DIR)/rbm_placed_equiv.v: $(FLOW_DIR)/5_placed.odb flow/write_netlist.tcl
