@@ -90,7 +90,7 @@ $(FLOW_DIR)/4_stitched.odb: $(FLOW_DIR)/3_global.odb flow/scan_stitch.tcl
 	$(call layout_stage,flow/scan_stitch.tcl,4_stitched)
 	@grep '^scan:' $(FLOW_DIR)/4_stitched.log | tr '\n' ' '; echo
 
-$(FLOW_DIR)/5_placed.odb $(PLACED_DEF): $(FLOW_DIR)/4_stitched.odb flow/detail_place.tcl
+$(FLOW_DIR)/5_placed.odb $(PLACED_DEF) &: $(FLOW_DIR)/4_stitched.odb flow/detail_place.tcl
 	$(call layout_stage,flow/detail_place.tcl,5_placed)
 
 $(FLOW_DIR)/reports/placed.log: $(FLOW_DIR)/5_placed.odb flow/report_placed.tcl
@@ -122,7 +122,7 @@ $(FLOW_DIR)/9_routed.odb: $(FLOW_DIR)/8_shift_hold.odb flow/detail_route.tcl $(F
 	$(call layout_stage,flow/detail_route.tcl,9_routed)
 	@grep -E '^detail_route:|DRT-9910|DRT-0199' $(FLOW_DIR)/9_routed.log | tail -3
 
-$(FLOW_DIR)/10_final.odb $(FINAL_DEF): $(FLOW_DIR)/9_routed.odb eco/eco.tcl $(ECO_PATCHES) $(LAYOUT_HOOKS) $(FLOW_TIMING)
+$(FLOW_DIR)/10_final.odb $(FINAL_DEF) &: $(FLOW_DIR)/9_routed.odb eco/eco.tcl $(ECO_PATCHES) $(LAYOUT_HOOKS) $(FLOW_TIMING)
 	$(call layout_stage,eco/eco.tcl,10_final)
 	@grep -E '^eco:' $(FLOW_DIR)/10_final.log
 
