@@ -29,7 +29,6 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/rc.tcl $(CONSTRAINTS)
 FLOW_TIMING := flow/load_corners.tcl flow/report_stage.tcl
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-ECO_PATCHES := $(sort $(wildcard eco/patches/*.tcl))
 LAYOUT_HOOKS := $(sort $(wildcard tools/hooks/*.tcl))
 
 .PHONY: all test tech synth floorplan place clock-tree route final gds views check-gds picture early check-floorplan \
@@ -100,10 +99,11 @@ $(FLOW_DIR)/reports/placed.log: $(FLOW_DIR)/5_placed.odb flow/report_placed.tcl
 
 place: $(PLACED_DEF) $(FLOW_DIR)/reports/placed.log
 
-# Clock tree, routing and the ECO stage
+# Clock tree, routing and the timing repair on the routed wires
 clock-tree: $(FLOW_DIR)/6_clock_tree.odb
 route: $(FLOW_DIR)/9_routed.odb
-final: $(FINAL_DEF)
+.PHONY: repair-routed
+repair-routed final: $(FINAL_DEF)
 
 $(FLOW_DIR)/6_clock_tree.odb: $(FLOW_DIR)/5_placed.odb flow/clock_tree.tcl $(FLOW_TIMING)
 	$(call layout_stage,flow/clock_tree.tcl,6_clock_tree)
@@ -122,9 +122,9 @@ $(FLOW_DIR)/9_routed.odb: $(FLOW_DIR)/8_shift_hold.odb flow/detail_route.tcl $(F
 	$(call layout_stage,flow/detail_route.tcl,9_routed)
 	@grep -E '^detail_route:|DRT-9910|DRT-0199' $(FLOW_DIR)/9_routed.log | tail -3
 
-$(FLOW_DIR)/10_final.odb $(FINAL_DEF) &: $(FLOW_DIR)/9_routed.odb eco/eco.tcl $(ECO_PATCHES) $(LAYOUT_HOOKS) $(FLOW_TIMING)
-	$(call layout_stage,eco/eco.tcl,10_final)
-	@grep -E '^eco:' $(FLOW_DIR)/10_final.log
+$(FLOW_DIR)/10_final.odb $(FINAL_DEF) &: $(FLOW_DIR)/9_routed.odb flow/repair_routed.tcl $(LAYOUT_HOOKS) $(FLOW_TIMING)
+	$(call layout_stage,flow/repair_routed.tcl,10_repair_routed)
+	@grep -E '^repair_routed:' $(FLOW_DIR)/10_repair_routed.log
 
 # Hand-off views: Liberty at each corner in a session of its own, and the
 # LEF abstract, SPEF and netlist with the slow one

@@ -1,10 +1,7 @@
-# ECO on the routed design, and the final database and DEF
+# Timing repair on the routed design, and the final database and DEF
 # Both modes are timed together, each at the slow and the fast corner, so
 # that a repair for one cannot break the other: func in the scenes slow and
-# fast, scan shift in slow_shift and fast_shift. Each patch in
-# eco/patches/*.tcl is sourced in name order; a patch edits cells and nets,
-# then leaves the changed nets' wires for the router. The timing repair on
-# the extracted wires follows, where the layout tool has that step.
+# fast, scan shift in slow_shift and fast_shift.
 
 source flow/load_corners.tcl
 source flow/report_stage.tcl
@@ -23,25 +20,8 @@ set_dont_use $dont_use_cells
 set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 set route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
 
-set patches [lsort [glob -nocomplain eco/patches/*.tcl]]
-puts "eco: [llength $patches] patches"
-if {[llength $patches]} {
-  remove_fillers
-  global_route -start_incremental
-  foreach patch $patches {
-    puts "eco: $patch"
-    source $patch
-  }
-  detailed_placement
-  global_route -end_incremental
-  detailed_route {*}$route_args -output_drc $flow_dir/reports/eco_drc.rpt
-  filler_placement $filler_cells
-  global_connect
-  check_placement
-}
-
 extract_parasitics {*}$extract_args -for_timing
-report_stage eco_routed
+report_stage extracted
 
 if {[layout_hook routed_repair]} {
   check_placement
@@ -50,6 +30,6 @@ if {[layout_hook routed_repair]} {
 
 write_db $flow_dir/10_final.odb
 write_def $flow_dir/rbm_final.def
-report_stage eco
+report_stage repair_routed
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end > $flow_dir/reports/final_setup.rpt
 report_checks -path_delay min -scenes {fast fast_shift} -group_path_count 5 -format end > $flow_dir/reports/final_hold.rpt
