@@ -126,19 +126,41 @@ $(FLOW_DIR)/10_final.odb $(FINAL_DEF) &: $(FLOW_DIR)/9_routed.odb flow/repair_ro
 	$(call layout_stage,flow/repair_routed.tcl,10_repair_routed)
 	@grep -E '^repair_routed:' $(FLOW_DIR)/10_repair_routed.log
 
-# Hand-off views: Liberty at each corner in a session of its own, and the
-# LEF abstract, SPEF and netlist with the slow one
+# Hand-off views, each in a session of its own
+# The SDC of each mode is written from the routed design, with the budgets'
+# reference registers resolved. The Liberty models read the func one, and
+# each writes beside it the clock arrival of those registers at its corner.
 VIEWS_DIR := $(FLOW_DIR)/views
+VIEWS := $(addprefix $(VIEWS_DIR)/,rbm_func.sdc rbm_shift.sdc rbm_slow.lib rbm_slow_reference.txt rbm_fast.lib \
+  rbm_fast_reference.txt rbm.lef rbm.spef rbm.v)
+VIEW_INPUTS := $(FLOW_DIR)/10_final.odb flow/views.tcl $(FLOW_COMMON)
 
-views: $(VIEWS_DIR)/rbm_slow.lib $(VIEWS_DIR)/rbm_fast.lib
+views: $(VIEWS)
 
-$(VIEWS_DIR)/rbm_slow.lib: export VIEW_CORNER := slow
-$(VIEWS_DIR)/rbm_slow.lib: $(FLOW_DIR)/10_final.odb flow/views.tcl $(FLOW_COMMON)
-	$(call layout_stage,flow/views.tcl,views_slow)
+$(VIEWS_DIR)/rbm_func.sdc: export VIEW_MODE := func
+$(VIEWS_DIR)/rbm_shift.sdc: export VIEW_MODE := shift
+$(VIEWS_DIR)/rbm_func.sdc $(VIEWS_DIR)/rbm_shift.sdc: export VIEW := sdc
+$(VIEWS_DIR)/rbm_%.sdc: $(VIEW_INPUTS) scripts/check_sdc
+	$(call layout_stage,flow/views.tcl,views_$*_sdc)
+	@scripts/check_sdc $@
 
-$(VIEWS_DIR)/rbm_fast.lib: export VIEW_CORNER := fast
-$(VIEWS_DIR)/rbm_fast.lib: $(FLOW_DIR)/10_final.odb flow/views.tcl $(FLOW_COMMON)
-	$(call layout_stage,flow/views.tcl,views_fast)
+$(VIEWS_DIR)/rbm_slow.lib $(VIEWS_DIR)/rbm_slow_reference.txt: export VIEW_CORNER := slow
+$(VIEWS_DIR)/rbm_fast.lib $(VIEWS_DIR)/rbm_fast_reference.txt: export VIEW_CORNER := fast
+$(VIEWS_DIR)/rbm_%.lib $(VIEWS_DIR)/rbm_%_reference.txt: export VIEW := liberty
+$(VIEWS_DIR)/rbm_%.lib $(VIEWS_DIR)/rbm_%_reference.txt: $(VIEWS_DIR)/rbm_func.sdc $(VIEW_INPUTS)
+	$(call layout_stage,flow/views.tcl,views_$*)
+
+$(VIEWS_DIR)/rbm.lef: export VIEW := lef
+$(VIEWS_DIR)/rbm.lef: $(VIEW_INPUTS)
+	$(call layout_stage,flow/views.tcl,views_lef)
+
+$(VIEWS_DIR)/rbm.spef: export VIEW := spef
+$(VIEWS_DIR)/rbm.spef: $(VIEW_INPUTS)
+	$(call layout_stage,flow/views.tcl,views_spef)
+
+$(VIEWS_DIR)/rbm.v: export VIEW := netlist
+$(VIEWS_DIR)/rbm.v: $(VIEW_INPUTS)
+	$(call layout_stage,flow/views.tcl,views_netlist)
 
 # GDS, streamed by KLayout with the seven-layer layer map
 gds: $(FINAL_GDS) check-gds
