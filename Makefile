@@ -162,6 +162,15 @@ $(VIEWS_DIR)/rbm.v: export VIEW := netlist
 $(VIEWS_DIR)/rbm.v: $(VIEW_INPUTS)
 	$(call layout_stage,flow/views.tcl,views_netlist)
 
+# Read-back of the views at SS and FF against sign-off's port slacks. Under
+# make signoff it waits for the sign-off run, whose slacks it compares with.
+.PHONY: check-views
+check-views: $(VIEWS) scripts/check_views scripts/check_views.tcl
+	scripts/check_views $(VIEWS_DIR) $(SIGNOFF_DIR)
+
+check-views: | $(if $(filter signoff,$(MAKECMDGOALS)),signoff-command)
+signoff: check-views
+
 # GDS, streamed by KLayout with the seven-layer layer map
 gds: $(FINAL_GDS) check-gds
 

@@ -1,0 +1,295 @@
+# Read-back of the hand-off views at one corner: the LEF abstract and the
+# Liberty model as a macro in a wrapper, timed with the func budgets and
+# compared port by port with sign-off's slacks
+
+source flow/settings.tcl
+set corner $::env(VIEW_CORNER)
+set view_dir $::env(VIEWS_DIR)
+set signoff_dir $::env(SIGNOFF_TIMING)
+set wrapper_file $::env(WRAPPER_FILE)
+set failures 0
+
+proc fail {text} {
+  incr ::failures
+  puts "check_views: FAIL $::corner $text"
+}
+
+# The first ten of a list, and the count
+proc fail_each {texts} {
+  foreach text [lrange $texts 0 9] {
+    fail $text
+  }
+  if {[llength $texts] > 10} {
+    fail "[llength $texts] in all"
+  }
+}
+
+proc finish {} {
+  if {$::failures} {
+    puts "check_views: $::corner FAIL"
+    exit 1
+  }
+}
+
+# Tolerance, ps
+# The model follows the layout tool's extraction, which reads a few long
+# wires slower than sign-off does (enq_desc[9] by 32 ps at SS). It also puts
+# 5.3 fF of pin capacitance on enq_ready, whose output buffer drives a long
+# wire inside the block, and that port then reads 25 ps slower at SS.
+set tolerance [dict get {slow 40 fast 25} $corner]
+
+# Views
+read_lef $tech_lef
+read_lef $view_dir/rbm.lef
+read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_[dict get {slow SS fast FF} $corner]_nldm_220122.lib.gz
+read_liberty $view_dir/rbm_$corner.lib
+
+# Pins of the LEF against ports of the model
+set master [[ord::get_db] findMaster rbm]
+if {$master eq "NULL"} {
+  fail "$view_dir/rbm.lef has no macro rbm"
+  finish
+}
+set lef_pins {}
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set lef_pins [$mterm getName] [$mterm getIoType]
+}
+set liberty_pins {}
+foreach port [get_lib_pins rbm_$corner/rbm/*] {
+  if {![$port is_bus] && ![$port is_pwr_gnd]} {
+    dict set liberty_pins [get_name $port] [get_property $port direction]
+  }
+}
+set mismatches {}
+foreach pin [dict keys $lef_pins] {
+  if {![dict exists $liberty_pins $pin]} {
+    lappend mismatches "LEF pin $pin is no port of rbm_$corner.lib"
+  } elseif {[string tolower [dict get $lef_pins $pin]] ne [dict get $liberty_pins $pin]} {
+    lappend mismatches "LEF pin $pin is [dict get $lef_pins $pin], the model's port [dict get $liberty_pins $pin]"
+  }
+}
+foreach pin [dict keys $liberty_pins] {
+  if {![dict exists $lef_pins $pin]} {
+    lappend mismatches "port $pin of rbm_$corner.lib is no LEF pin"
+  }
+}
+puts "check_views: $corner [dict size $lef_pins] LEF pins, [dict size $liberty_pins] model ports"
+fail_each $mismatches
+finish
+
+# Wrapper with the block's ports, one bus a port
+set widths {}
+set directions {}
+dict for {pin direction} $lef_pins {
+  if {[regexp {^(\w+)\[(\d+)\]$} $pin -> base bit]} {
+    dict lappend widths $base $bit
+    dict set directions $base $direction
+  } else {
+    dict set directions $pin $direction
+  }
+}
+set handle [open $wrapper_file w]
+puts $handle "module rbm_wrapper ([join [dict keys $directions] {, }]);"
+dict for {name direction} $directions {
+  set range ""
+  if {[dict exists $widths $name]} {
+    set bits [dict get $widths $name]
+    set range "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] "
+  }
+  puts $handle "  [string tolower $direction] $range$name;"
+}
+puts $handle "  rbm u_rbm ([join [lmap name [dict keys $directions] {string cat .$name ($name)}] {, }]);"
+puts $handle "endmodule"
+close $handle
+read_verilog $wrapper_file
+link_design rbm_wrapper
+
+# Clock arrival at each reference register, behind the clock port
+set references {}
+set handle [open $view_dir/rbm_${corner}_reference.txt]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  lassign $line clock early late pin
+  dict set references $pin [dict create clock $clock early $early late $late]
+}
+close $handle
+
+# Budgets
+# The func SDC view is read command by command. The model's delays are
+# nominal, as a cell's are, so the derates apply to them as at the top level,
+# while its checks already hold the block's derates. The SRAM derates name
+# cells inside the model and are left out. A budget counts from a reference
+# register inside the block, so in the wrapper it counts from the model's
+# clock pin, moved by that register's arrival: inputs later, outputs earlier,
+# late for setup and early for hold, as sign-off takes it.
+set handle [open $view_dir/rbm_func.sdc]
+set sdc_text [string map [list "\\\n" " "] [read $handle]]
+close $handle
+set budgets {}
+set bounded {}
+foreach line [split $sdc_text "\n"] {
+  if {[regexp {^set_max_delay .*-ignore_clock_latency} $line]} {
+    foreach port [regexp -all -inline -- {get_ports \{[^\}]+\}} $line] {
+      dict set bounded [lindex $port 1] 1
+    }
+  }
+  if {[regexp {^\s*(#|$)} $line] || [regexp {^current_design\M} $line] || [regexp {^set_timing_derate .*get_lib_cells} $line]} {
+    continue
+  }
+  if {[regexp {^set_(input|output)_delay (\S+) (.*)-reference_pin \[get_pins \{([^\}]+)\}\](.*)$} $line -> kind value head pin tail]} {
+    if {![dict exists $references $pin]} {
+      fail "reference pin $pin has no arrival in rbm_${corner}_reference.txt"
+      continue
+    }
+    set clock [dict get $references $pin clock]
+    set side [expr {[regexp {(^| )-max( |$)} $head$tail] ? "max" : "min"}]
+    set edge [dict get {max late min early} $side]
+    set shift [dict get $references $pin $edge]
+    set moved [expr {$kind eq "input" ? $value + $shift : $value - $shift}]
+    set clock_port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+    foreach port [regexp -all -inline -- {get_ports \{[^\}]+\}} $tail] {
+      dict set budgets [lindex $port 1] $side [list $kind $clock $value]
+    }
+    set line "set_${kind}_delay $moved $head-reference_pin \[get_pins u_rbm/$clock_port\]$tail"
+  }
+  uplevel #0 $line
+}
+puts "check_views: $corner [dict size $budgets] ports with budgets in rbm_func.sdc"
+if {![dict size $budgets]} {
+  fail "rbm_func.sdc sets no budget against a reference register"
+}
+finish
+
+# Sign-off's budgets and port slacks
+# An output's slack is that of its own end. An input has one where it starts
+# the worst path to a register, so inputs that start no such path have none.
+set signoff_file $signoff_dir/sta.tsv
+if {![file readable $signoff_file]} {
+  fail "no sign-off timing at $signoff_file"
+  finish
+}
+set signoff_slacks {}
+set signoff_budgets {}
+set handle [open $signoff_file]
+while {[gets $handle line] >= 0} {
+  set fields [split $line "\t"]
+  switch [lindex $fields 0] {
+    slack {
+      lassign $fields - side role is_port slack end start
+      set port [expr {$is_port ? $end : ([string first / $start] < 0 ? $start : "")}]
+      if {$port eq ""} {
+        continue
+      }
+      set slack [sta::time_sta_ui [expr {$slack * 1e-9}]]
+      if {![dict exists $signoff_slacks $port $side] || $slack < [dict get $signoff_slacks $port $side]} {
+        dict set signoff_slacks $port $side $slack
+      }
+    }
+    sdc {
+      if {[lindex $fields 1] in {set_input_delay set_output_delay} && "-reference_pin" in $fields} {
+        set side [expr {"-max" in $fields ? "max" : "min"}]
+        set clock [string range [lindex $fields [lsearch $fields -clock]+1] 7 end]
+        set port [string range [lindex $fields end] 6 end]
+        dict set signoff_budgets $port $side [list $clock [sta::time_sta_ui [expr {[lindex $fields 2] * 1e-9}]]]
+      }
+    }
+  }
+}
+close $handle
+if {![dict size $signoff_slacks] || ![dict size $signoff_budgets]} {
+  fail "$signoff_file holds [dict size $signoff_slacks] port slacks and [dict size $signoff_budgets] budgets"
+  finish
+}
+
+# Same budgets in the SDC view as in sign-off
+set mismatches {}
+dict for {port sides} $signoff_budgets {
+  dict for {side budget} $sides {
+    lassign $budget clock value
+    if {![dict exists $budgets $port $side]} {
+      lappend mismatches [format "%s -%s: sign-off's budget of %.1f ps on %s is not in rbm_func.sdc" $port $side $value $clock]
+      continue
+    }
+    lassign [dict get $budgets $port $side] kind view_clock view_value
+    if {$view_clock ne $clock || abs($view_value - $value) > 0.01} {
+      lappend mismatches [format "%s -%s: rbm_func.sdc sets %.1f ps on %s, sign-off %.1f ps on %s" \
+        $port $side $view_value $view_clock $value $clock]
+    }
+  }
+}
+dict for {port sides} $budgets {
+  dict for {side budget} $sides {
+    if {![dict exists $signoff_budgets $port $side]} {
+      lappend mismatches "$port -$side: rbm_func.sdc sets a budget that sign-off did not"
+    }
+  }
+}
+fail_each $mismatches
+finish
+
+# Port slacks, wrapper against sign-off
+# A port without a budget must be one that is bounded without clock latency,
+# which the model's arcs include, so it cannot be compared.
+set unbudgeted {}
+foreach port [dict keys $signoff_slacks] {
+  if {[dict exists $budgets $port]} {
+    continue
+  }
+  if {[dict exists $bounded $port]} {
+    lappend unbudgeted $port
+  } else {
+    fail "$port has a sign-off slack but neither a budget nor a bound in rbm_func.sdc"
+  }
+}
+foreach side {max min} {
+  set check [dict get {max setup min hold} $side]
+  set compared 0
+  set missing 0
+  set worst_low {0 {}}
+  set worst_high {0 {}}
+  set outside {}
+  dict for {port sides} $budgets {
+    if {![dict exists $sides $side]} {
+      continue
+    }
+    if {![dict exists $signoff_slacks $port $side]} {
+      incr missing
+      puts "check_views: $corner $check $port has no sign-off slack"
+      continue
+    }
+    set signoff_slack [dict get $signoff_slacks $port $side]
+    set kind [lindex [dict get $sides $side] 0]
+    set end [expr {$kind eq "input" ? [get_pins u_rbm/$port] : [get_ports $port]}]
+    set paths [find_timing_paths -path_delay $side -to $end -group_path_count 1]
+    if {![llength $paths]} {
+      fail "$check $port: the model times no path at it, sign-off [format %.1f $signoff_slack] ps"
+      continue
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    set difference [expr {$slack - $signoff_slack}]
+    incr compared
+    if {$difference < [lindex $worst_low 0]} {
+      set worst_low [list $difference $port]
+    }
+    if {$difference > [lindex $worst_high 0]} {
+      set worst_high [list $difference $port]
+    }
+    if {abs($difference) > $tolerance} {
+      lappend outside [format "%s %.1f ps against sign-off's %.1f" $port $slack $signoff_slack]
+    }
+  }
+  puts [format "check_views: %s %s: %d ports compared, the wrapper from %+.1f ps (%s) to %+.1f ps (%s) of sign-off, tolerance %d ps; %d budgets without a sign-off slack" \
+    $corner $check $compared {*}$worst_low {*}$worst_high $tolerance $missing]
+  if {!$compared} {
+    fail "$check: no port compared"
+  }
+  fail_each [lmap text $outside {string cat "$check " $text}]
+}
+puts "check_views: $corner [llength $unbudgeted] ports bounded by set_max_delay without clock latency, not compared: [lsort $unbudgeted]"
+finish
+puts "check_views: $corner PASS"
