@@ -89,8 +89,11 @@ $(FLOW_DIR)/4_stitched.odb: $(FLOW_DIR)/3_global.odb flow/scan_stitch.tcl
 	$(call layout_stage,flow/scan_stitch.tcl,4_stitched)
 	@grep '^scan:' $(FLOW_DIR)/4_stitched.log | tr '\n' ' '; echo
 
-$(FLOW_DIR)/5_placed.odb $(PLACED_DEF) &: $(FLOW_DIR)/4_stitched.odb flow/detail_place.tcl
+$(FLOW_DIR)/5_placed.odb: $(FLOW_DIR)/4_stitched.odb flow/detail_place.tcl
 	$(call layout_stage,flow/detail_place.tcl,5_placed)
+
+# The stage writes its DEF just after the database
+$(PLACED_DEF): $(FLOW_DIR)/5_placed.odb
 
 $(FLOW_DIR)/reports/placed.log: $(FLOW_DIR)/5_placed.odb flow/report_placed.tcl
 	$(call layout_stage,flow/report_placed.tcl,report_placed)
@@ -122,9 +125,11 @@ $(FLOW_DIR)/9_routed.odb: $(FLOW_DIR)/8_shift_hold.odb flow/detail_route.tcl $(F
 	$(call layout_stage,flow/detail_route.tcl,9_routed)
 	@grep -E '^detail_route:|DRT-9910|DRT-0199' $(FLOW_DIR)/9_routed.log | tail -3
 
-$(FLOW_DIR)/10_final.odb $(FINAL_DEF) &: $(FLOW_DIR)/9_routed.odb flow/repair_routed.tcl $(LAYOUT_HOOKS) $(FLOW_TIMING)
+$(FLOW_DIR)/10_final.odb: $(FLOW_DIR)/9_routed.odb flow/repair_routed.tcl $(LAYOUT_HOOKS) $(FLOW_TIMING)
 	$(call layout_stage,flow/repair_routed.tcl,10_repair_routed)
 	@grep -E '^repair_routed:' $(FLOW_DIR)/10_repair_routed.log
+
+$(FINAL_DEF): $(FLOW_DIR)/10_final.odb
 
 # Hand-off views, each in a session of its own
 # The SDC of each mode is written from the routed design, with the budgets'
@@ -144,11 +149,14 @@ $(VIEWS_DIR)/rbm_%.sdc: $(VIEW_INPUTS) scripts/check_sdc
 	$(call layout_stage,flow/views.tcl,views_$*_sdc)
 	@scripts/check_sdc $@
 
-$(VIEWS_DIR)/rbm_slow.lib $(VIEWS_DIR)/rbm_slow_reference.txt: export VIEW_CORNER := slow
-$(VIEWS_DIR)/rbm_fast.lib $(VIEWS_DIR)/rbm_fast_reference.txt: export VIEW_CORNER := fast
-$(VIEWS_DIR)/rbm_%.lib $(VIEWS_DIR)/rbm_%_reference.txt: export VIEW := liberty
-$(VIEWS_DIR)/rbm_%.lib $(VIEWS_DIR)/rbm_%_reference.txt: $(VIEWS_DIR)/rbm_func.sdc $(VIEW_INPUTS)
+$(VIEWS_DIR)/rbm_slow.lib: export VIEW_CORNER := slow
+$(VIEWS_DIR)/rbm_fast.lib: export VIEW_CORNER := fast
+$(VIEWS_DIR)/rbm_%.lib: export VIEW := liberty
+$(VIEWS_DIR)/rbm_%.lib: $(VIEWS_DIR)/rbm_func.sdc $(VIEW_INPUTS)
 	$(call layout_stage,flow/views.tcl,views_$*)
+
+$(VIEWS_DIR)/rbm_slow_reference.txt: $(VIEWS_DIR)/rbm_slow.lib
+$(VIEWS_DIR)/rbm_fast_reference.txt: $(VIEWS_DIR)/rbm_fast.lib
 
 $(VIEWS_DIR)/rbm.lef: export VIEW := lef
 $(VIEWS_DIR)/rbm.lef: $(VIEW_INPUTS)
