@@ -60,33 +60,129 @@ level's own budget. There are no shapes on M8, M9 or V7 to V9.
 Hand-off views
 --------------
 
-``make views`` builds the views from a clean checkout into
-``build/flow/views``, and ``make gds`` writes the GDS to ``build/flow``:
+``make views`` writes the views of the routed block into ``build/flow/views``,
+each in a layout session of its own, and ``make gds`` writes the GDS to
+``build/flow``:
 
-===================  ==================  ============================================
-view                 file                content
-===================  ==================  ============================================
-GDS                  ``rbm_final.gds``   routed block on the seven-layer stack, with
-                                         the cells' layouts merged and each SRAM an
-                                         empty cell, since the kit's SRAMs have no
-                                         layout
-LEF                  ``rbm.lef``         abstract with the pins, the M7 supply straps
-                                         and every layer from M1 to M7 blocked
-Liberty              ``rbm_slow.lib``,   timing model of the ports at SS and at FF,
-                     ``rbm_fast.lib``    each written in a session that read only its
-                                         own corner
-netlist              ``rbm.v``           Verilog of the routed block, macros as
-                                         instances
-SPEF                 ``rbm.spef``        parasitics of the routed block
-SDC                  ``constraints/``    ``func.sdc`` and ``shift.sdc``
-technology           ``build/tech``      the seven-layer technology files, derived
-                                         from the kit by ``scripts/make_tech7``
-===================  ==================  ============================================
+==================  ===========================  ============================================
+view                file                         content
+==================  ===========================  ============================================
+GDS                 ``rbm_final.gds``            routed block on the seven-layer stack, with
+                                                 the cells' layouts merged and each SRAM an
+                                                 empty cell, since the kit's SRAMs have no
+                                                 layout
+LEF                 ``rbm.lef``                  abstract with the pins, the M7 supply straps
+                                                 and every layer from M1 to M7 blocked
+Liberty             ``rbm_slow.lib``,            timing model of the ports at SS and at FF,
+                    ``rbm_fast.lib``             each written in a session that read only its
+                                                 own corner
+reference arrivals  ``rbm_slow_reference.txt``,  clock arrival, early and late, at the
+                    ``rbm_fast_reference.txt``   registers that the port budgets count from
+SDC                 ``rbm_func.sdc``,            constraints of each mode as sign-off applies
+                    ``rbm_shift.sdc``            them to the routed block, in ps and fF
+netlist             ``rbm.v``                    Verilog of the routed block, macros as
+                                                 instances
+SPEF                ``rbm.spef``                 parasitics of the routed block
+technology          ``build/tech``               the seven-layer technology files, derived
+                                                 from the kit by ``scripts/make_tech7``
+==================  ===========================  ============================================
+
+The SDC in ``constraints/`` sets each port budget against the mean clock
+arrival at the block's registers through a helper of the sign-off command,
+which the top level does not have. The SDC views are therefore written from
+the routed design, with both corners loaded, and the helper's work is
+resolved into plain commands: each budget names the register nearest the
+mean arrival at both corners as its ``-reference_pin``, and the driving cells
+name no library, so that a file reads at either corner. ``scripts/check_sdc``
+fails a view that sources a file or names an absolute path, a helper proc or
+a library.
+
+The reference registers and their clock arrival behind the clock port, without
+the port's driver, are:
+
+==============  =====================================  ==================  ================
+clock           reference register                     SS, early to late   FF, early to late
+==============  =====================================  ==================  ================
+``core_clk``    ``u_table.g_lane[0].s4_head[45]``      237.2 to 274.4 ps   151.3 to 173.7 ps
+``fabric_clk``  ``u_regs.u_ahb.ahb_hrdata[15]``        121.5 to 140.8 ps   78.8 to 90.3 ps
+==============  =====================================  ==================  ================
+
+For example, a west input may arrive up to 390 ps after the clock edge
+reaches the reference register, which at SS is 664 ps after the edge
+reaches the ``core_clk`` pin (274.4 ps late arrival and the 390 ps
+budget).
 
 The timing models are written without the ports' driving cells, because the
 top level drives the pins with its own cells. They leave out the path
 exceptions with ``-through`` or ``-to`` (the register handshake's crossing
-paths), so they are tighter there than the block. The SDC files source the
-sign-off command's helper for the port budgets (``/opt/signoff/sdc.tcl``).
-Figures in these views that depend on the SRAM models are estimates,
-because the kit has typical views only for the macros.
+paths), so they are tighter there than the block. Their delays are nominal,
+as a cell's are, so the top level's delay derates apply to them, while their
+setup and hold checks already hold the block's 5% derates and take no check
+derate of the top level. The models are written in func mode, and shift mode
+has its SDC view only. In func mode the block bounds the asynchronous pins
+and the scan ports by a delay limit without clock latency, which a model
+cannot hold: the model times them like clocked pins, with the block's clock
+insertion in their arcs, so the top level bounds them itself (see Clocks and
+resets). Figures in these views that depend on the SRAM models are
+estimates, because the kit has typical views only for the macros.
+
+Read-back
+~~~~~~~~~
+
+``make check-views`` reads the LEF abstract and the Liberty model as a macro
+in a small wrapper, one session at SS and one at FF, applies the budgets of
+``rbm_func.sdc`` (304 ports) and compares each port's setup and hold slack
+with the slack that sign-off reports for it. ``make signoff`` runs it after the sign-off
+command. In the wrapper a budget counts from the model's clock pin, moved by
+the reference register's arrival, late for setup and early for hold as
+sign-off takes it. The check fails where a LEF pin and a model port differ
+in name or direction, where the SDC view's budgets differ from those that
+sign-off applied, or where a port's slack lies more than 40 ps from
+sign-off's at SS or 25 ps at FF. On run r10 it gave:
+
+======  =====  ==============  ============================
+corner  check  ports compared  wrapper minus sign-off
+======  =====  ==============  ============================
+SS      setup  265             -36.1 to +10.3 ps
+SS      hold   289             -11.4 to +34.5 ps
+FF      setup  285             -22.3 to +3.4 ps
+FF      hold   289             -4.1 to +22.0 ps
+======  =====  ==============  ============================
+
+Both ends of the widest range belong to ``enq_desc[9]``, whose long input
+wire the layout tool extracts 32 ps slower than sign-off at SS, and the
+model follows the layout tool. ``enq_ready`` reads 25 ps slow at SS, because
+the model gives that pin 5.3 fF for the long wire behind its output buffer.
+Sign-off reports an input's slack only where the input starts the worst path
+to some register, so 39 inputs at SS have no setup slack to compare and 15
+no hold slack. The 22 asynchronous and scan ports are not compared.
+
+Changes after release
+---------------------
+
+The repair stage (``make repair-routed``, in ``flow/repair_routed.tcl``) is
+part of every build and not an ECO. It times func and shift at SS and FF on
+the extracted wires of the routed design, repairs setup and hold there and
+writes the final database, ``build/flow/10_final.odb`` and its DEF.
+
+A change to a released block starts from a copy of the released database,
+never from a new build, so that everything the change does not touch stays
+as it was signed off. Each change lives in ``eco/`` with targets of its own,
+and writes into a build folder of its own:
+
+* An RTL or testbench change is a patch in ``eco/`` that make applies to a
+  copy of the sources. The changed RTL is synthesized, and the changed
+  registers' input logic is copied into the copy of the database, because
+  no tool works out a functional patch.
+* A script in ``eco/`` edits the copy of the released database: it takes
+  out the fillers, makes its edits, legalizes only the new and resized
+  cells, routes the changed nets, fills again and times both modes at both
+  corners.
+* The change has its own sign-off configuration, which includes the same
+  limits as the block's and names the patched DEF and GDS, and, after a
+  functional change, the new synthesized netlist. Its ``[frozen]`` table
+  names the released DEF as the start and lists under ``keep`` what must
+  stay as it was, such as ``ports``, ``pins``, ``pin_order`` and
+  ``outline``, with ``base_layers`` for a metal-only change. ``signoff help
+  settings`` lists its keys (``frozen.*``), and every exception under
+  ``except`` needs a reason.
