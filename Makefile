@@ -29,7 +29,6 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/rc.tcl $(CONSTRAINTS)
 FLOW_TIMING := flow/load_corners.tcl flow/report_stage.tcl
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-ECO_PATCHES := $(sort $(wildcard eco/patches/*.tcl))
 LAYOUT_HOOKS := $(sort $(wildcard tools/hooks/*.tcl))
 
 .PHONY: all test tech synth floorplan place clock-tree route final gds views check-gds picture early check-floorplan \
@@ -90,8 +89,11 @@ $(FLOW_DIR)/4_stitched.odb: $(FLOW_DIR)/3_global.odb flow/scan_stitch.tcl
 	$(call layout_stage,flow/scan_stitch.tcl,4_stitched)
 	@grep '^scan:' $(FLOW_DIR)/4_stitched.log | tr '\n' ' '; echo
 
-$(FLOW_DIR)/5_placed.odb $(PLACED_DEF): $(FLOW_DIR)/4_stitched.odb flow/detail_place.tcl
+$(FLOW_DIR)/5_placed.odb: $(FLOW_DIR)/4_stitched.odb flow/detail_place.tcl
 	$(call layout_stage,flow/detail_place.tcl,5_placed)
+
+# The stage writes its DEF just after the database
+$(PLACED_DEF): $(FLOW_DIR)/5_placed.odb
 
 $(FLOW_DIR)/reports/placed.log: $(FLOW_DIR)/5_placed.odb flow/report_placed.tcl
 	$(call layout_stage,flow/report_placed.tcl,report_placed)
@@ -100,10 +102,11 @@ $(FLOW_DIR)/reports/placed.log: $(FLOW_DIR)/5_placed.odb flow/report_placed.tcl
 
 place: $(PLACED_DEF) $(FLOW_DIR)/reports/placed.log
 
-# Clock tree, routing and the ECO stage
+# Clock tree, routing and the timing repair on the routed wires
 clock-tree: $(FLOW_DIR)/6_clock_tree.odb
 route: $(FLOW_DIR)/9_routed.odb
-final: $(FINAL_DEF)
+.PHONY: repair-routed
+repair-routed final: $(FINAL_DEF)
 
 $(FLOW_DIR)/6_clock_tree.odb: $(FLOW_DIR)/5_placed.odb flow/clock_tree.tcl $(FLOW_TIMING)
 	$(call layout_stage,flow/clock_tree.tcl,6_clock_tree)
@@ -122,23 +125,59 @@ $(FLOW_DIR)/9_routed.odb: $(FLOW_DIR)/8_shift_hold.odb flow/detail_route.tcl $(F
 	$(call layout_stage,flow/detail_route.tcl,9_routed)
 	@grep -E '^detail_route:|DRT-9910|DRT-0199' $(FLOW_DIR)/9_routed.log | tail -3
 
-$(FLOW_DIR)/10_final.odb $(FINAL_DEF): $(FLOW_DIR)/9_routed.odb eco/eco.tcl $(ECO_PATCHES) $(LAYOUT_HOOKS) $(FLOW_TIMING)
-	$(call layout_stage,eco/eco.tcl,10_final)
-	@grep -E '^eco:' $(FLOW_DIR)/10_final.log
+$(FLOW_DIR)/10_final.odb: $(FLOW_DIR)/9_routed.odb flow/repair_routed.tcl $(LAYOUT_HOOKS) $(FLOW_TIMING)
+	$(call layout_stage,flow/repair_routed.tcl,10_repair_routed)
+	@grep -E '^repair_routed:' $(FLOW_DIR)/10_repair_routed.log
 
-# Hand-off views: Liberty at each corner in a session of its own, and the
-# LEF abstract, SPEF and netlist with the slow one
+$(FINAL_DEF): $(FLOW_DIR)/10_final.odb
+
+# Hand-off views, each in a session of its own
+# The SDC of each mode is written from the routed design, with the budgets'
+# reference registers resolved. The Liberty models read the func one, and
+# each writes beside it the clock arrival of those registers at its corner.
 VIEWS_DIR := $(FLOW_DIR)/views
+VIEWS := $(addprefix $(VIEWS_DIR)/,rbm_func.sdc rbm_shift.sdc rbm_slow.lib rbm_slow_reference.txt rbm_fast.lib \
+  rbm_fast_reference.txt rbm.lef rbm.spef rbm.v)
+VIEW_INPUTS := $(FLOW_DIR)/10_final.odb flow/views.tcl $(FLOW_COMMON)
 
-views: $(VIEWS_DIR)/rbm_slow.lib $(VIEWS_DIR)/rbm_fast.lib
+views: $(VIEWS)
+
+$(VIEWS_DIR)/rbm_func.sdc: export VIEW_MODE := func
+$(VIEWS_DIR)/rbm_shift.sdc: export VIEW_MODE := shift
+$(VIEWS_DIR)/rbm_func.sdc $(VIEWS_DIR)/rbm_shift.sdc: export VIEW := sdc
+$(VIEWS_DIR)/rbm_%.sdc: $(VIEW_INPUTS) scripts/check_sdc
+	$(call layout_stage,flow/views.tcl,views_$*_sdc)
+	@scripts/check_sdc $@
 
 $(VIEWS_DIR)/rbm_slow.lib: export VIEW_CORNER := slow
-$(VIEWS_DIR)/rbm_slow.lib: $(FLOW_DIR)/10_final.odb flow/views.tcl $(FLOW_COMMON)
-	$(call layout_stage,flow/views.tcl,views_slow)
-
 $(VIEWS_DIR)/rbm_fast.lib: export VIEW_CORNER := fast
-$(VIEWS_DIR)/rbm_fast.lib: $(FLOW_DIR)/10_final.odb flow/views.tcl $(FLOW_COMMON)
-	$(call layout_stage,flow/views.tcl,views_fast)
+$(VIEWS_DIR)/rbm_%.lib: export VIEW := liberty
+$(VIEWS_DIR)/rbm_%.lib: $(VIEWS_DIR)/rbm_func.sdc $(VIEW_INPUTS)
+	$(call layout_stage,flow/views.tcl,views_$*)
+
+$(VIEWS_DIR)/rbm_slow_reference.txt: $(VIEWS_DIR)/rbm_slow.lib
+$(VIEWS_DIR)/rbm_fast_reference.txt: $(VIEWS_DIR)/rbm_fast.lib
+
+$(VIEWS_DIR)/rbm.lef: export VIEW := lef
+$(VIEWS_DIR)/rbm.lef: $(VIEW_INPUTS)
+	$(call layout_stage,flow/views.tcl,views_lef)
+
+$(VIEWS_DIR)/rbm.spef: export VIEW := spef
+$(VIEWS_DIR)/rbm.spef: $(VIEW_INPUTS)
+	$(call layout_stage,flow/views.tcl,views_spef)
+
+$(VIEWS_DIR)/rbm.v: export VIEW := netlist
+$(VIEWS_DIR)/rbm.v: $(VIEW_INPUTS)
+	$(call layout_stage,flow/views.tcl,views_netlist)
+
+# Read-back of the views at SS and FF against sign-off's port slacks. Under
+# make signoff it waits for the sign-off run, whose slacks it compares with.
+.PHONY: check-views
+check-views: $(VIEWS) scripts/check_views scripts/check_views.tcl
+	scripts/check_views $(VIEWS_DIR) $(SIGNOFF_DIR)
+
+check-views: | $(if $(filter signoff,$(MAKECMDGOALS)),signoff-command)
+signoff: check-views
 
 # GDS, streamed by KLayout with the seven-layer layer map
 gds: $(FINAL_GDS) check-gds
