@@ -139,6 +139,115 @@ begin : mutant_cases
   sb.plane_up_end(2);
   drain_all("merge after refused starts");
 
+  // Later ACKs of parked flows while every parking slot is taken
+  // Six walks stall on the held free port and sixteen flows park one ACK
+  // each, which takes every slot. A later ACK of a parked flow only raises
+  // that flow's PSN and needs no slot of its own, so all of them must be
+  // taken while the free port is still held.
+  begin : parked_acks
+    logic [PSN_W-1:0] parked_psn[16];
+    int steps[3];
+    int waited;
+    free_hold = 1'b1;
+    for (int f = 0; f < 6; f++) begin
+      for (int i = 0; i < 40; i++) begin
+        void'(push_enq(170 + f, f % 4, core_cycle + 1));
+      end
+    end
+    for (int f = 0; f < 16; f++) begin
+      parked_psn[f] = push_enq(180 + f, f % 4, core_cycle + 1);
+      for (int i = 1; i < 6; i++) begin
+        void'(push_enq(180 + f, (f + i) % 4, core_cycle + 1));
+      end
+    end
+    wait_enqueued();
+    wait_cycles(20);
+    for (int f = 0; f < 6; f++) begin
+      push_ack(170 + f, sb.last_psn(170 + f), core_cycle + 1);
+    end
+    wait_cycles(40);
+    for (int f = 0; f < 16; f++) begin
+      push_ack(180 + f, parked_psn[f] + 24'd1, core_cycle + 1);
+    end
+    steps = '{3, 0, 4};
+    foreach (steps[k]) begin
+      for (int f = 0; f < 16; f++) begin
+        push_ack(180 + f, parked_psn[f] + PSN_W'(steps[k]), core_cycle + 1);
+      end
+    end
+    waited = 0;
+    while (ack_items.size() > 0 && waited < 300) begin
+      @(core_tick);
+      waited++;
+    end
+    if (ack_items.size() > 0) begin
+      fail($sformatf("%0d ACKs of parked flows still offered after 300 cycles with every slot taken",
+                     ack_items.size()));
+    end
+    free_hold = 1'b0;
+    wait_quiet(6000, "later ACKs of parked flows");
+    for (int f = 0; f < 16; f++) begin
+      if (sb.unacked_count(180 + f) != 1) begin
+        fail($sformatf("later ACKs of parked flows: %0d entries of flow %0d left, expected 1",
+                       sb.unacked_count(180 + f), 180 + f));
+      end
+    end
+    drain_all("later ACKs of parked flows");
+  end
+
+  // Merges that find the down plane's list freed and meet a side chain
+  // A long walk of flow 196 fills the held free port, so the walks of flows
+  // 197 to 200 start and stall with their whole plane-2 lists covered. Plane
+  // 2 then falls, and each merge start is refused until its walk has freed
+  // the plane-2 list, so the merge finds only the target list. Enqueues of
+  // the four flows, flow 199 every second cycle, build side chains on the
+  // target lists meanwhile. Each target list must keep its old entries ahead
+  // of the side chain.
+  begin : side_chain_after_free
+    int targets[4];
+    int order[6];
+    free_hold = 1'b1;
+    for (int i = 0; i < 30; i++) begin
+      void'(push_enq(196, i % 2, core_cycle + 1));
+    end
+    for (int f = 0; f < 4; f++) begin
+      targets[f] = int'(target_plane(FLOW_W'(197 + f), 4'b0100, 2'd2));
+      first_psn[f] = next_psn[197 + f];
+      for (int i = 0; i < 10; i++) begin
+        void'(push_enq(197 + f, i < 4 ? 2 : targets[f], core_cycle + 1));
+      end
+    end
+    wait_enqueued();
+    wait_cycles(20);
+    push_ack(196, sb.last_psn(196), core_cycle + 1);
+    wait_cycles(20);
+    for (int f = 0; f < 4; f++) begin
+      push_ack(197 + f, first_psn[f] + 24'd3, core_cycle + 1);
+    end
+    wait_cycles(30);
+    @(core_tick);
+    set_plane(2, 1'b1);
+    wait_cycles(600);
+    order = '{2, 0, 2, 1, 2, 3};
+    for (int k = 0; k < 240; k++) begin
+      flow = 197 + order[k % 6];
+      void'(push_enq(flow, targets[order[k % 6]], core_cycle + 1 + k));
+    end
+    free_hold = 1'b0;
+    wait_relink_over(4'b0100, 6000, over_cycle);
+    sb.relink_end(4'b0100);
+    wait_quiet(4000, "side chains after freed lists");
+    for (int f = 0; f < 4; f++) begin
+      replay_check(197 + f, targets[f], sb.list_length(197 + f), 0, "target list with a side chain");
+      replay_check(197 + f, 2, 0, 0, "freed plane-2 list after its merge");
+    end
+    @(core_tick);
+    set_plane(2, 1'b0);
+    wait_relink_down(4'b0000, 3000);
+    sb.plane_up_end(2);
+    drain_all("side chains after freed lists");
+  end
+
   // Entries handed out bank by bank after a core reset
   // After the reset every allocator FIFO holds rows 0 to 3, and with no
   // returns each entry comes from the bank after the last one used. The k-th
