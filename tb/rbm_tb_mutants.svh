@@ -139,6 +139,115 @@ begin : mutant_cases
   sb.plane_up_end(2);
   drain_all("merge after refused starts");
 
+  // Later ACKs of parked flows while every parking slot is taken
+  // Six walks stall on the held free port and sixteen flows park one ACK
+  // each, which takes every slot. A later ACK of a parked flow only raises
+  // that flow's PSN and needs no slot of its own, so all of them must be
+  // taken while the free port is still held.
+  begin : parked_acks
+    logic [PSN_W-1:0] parked_psn[16];
+    int steps[3];
+    int waited;
+    free_hold = 1'b1;
+    for (int f = 0; f < 6; f++) begin
+      for (int i = 0; i < 40; i++) begin
+        void'(push_enq(170 + f, f % 4, core_cycle + 1));
+      end
+    end
+    for (int f = 0; f < 16; f++) begin
+      parked_psn[f] = push_enq(180 + f, f % 4, core_cycle + 1);
+      for (int i = 1; i < 6; i++) begin
+        void'(push_enq(180 + f, (f + i) % 4, core_cycle + 1));
+      end
+    end
+    wait_enqueued();
+    wait_cycles(20);
+    for (int f = 0; f < 6; f++) begin
+      push_ack(170 + f, sb.last_psn(170 + f), core_cycle + 1);
+    end
+    wait_cycles(40);
+    for (int f = 0; f < 16; f++) begin
+      push_ack(180 + f, parked_psn[f] + 24'd1, core_cycle + 1);
+    end
+    steps = '{3, 0, 4};
+    foreach (steps[k]) begin
+      for (int f = 0; f < 16; f++) begin
+        push_ack(180 + f, parked_psn[f] + PSN_W'(steps[k]), core_cycle + 1);
+      end
+    end
+    waited = 0;
+    while (ack_items.size() > 0 && waited < 300) begin
+      @(core_tick);
+      waited++;
+    end
+    if (ack_items.size() > 0) begin
+      fail($sformatf("%0d ACKs of parked flows still offered after 300 cycles with every slot taken",
+                     ack_items.size()));
+    end
+    free_hold = 1'b0;
+    wait_quiet(6000, "later ACKs of parked flows");
+    for (int f = 0; f < 16; f++) begin
+      if (sb.unacked_count(180 + f) != 1) begin
+        fail($sformatf("later ACKs of parked flows: %0d entries of flow %0d left, expected 1",
+                       sb.unacked_count(180 + f), 180 + f));
+      end
+    end
+    drain_all("later ACKs of parked flows");
+  end
+
+  // Merges that find the down plane's list freed and meet a side chain
+  // A long walk of flow 196 fills the held free port, so the walks of flows
+  // 197 to 200 start and stall with their whole plane-2 lists covered. Plane
+  // 2 then falls, and each merge start is refused until its walk has freed
+  // the plane-2 list, so the merge finds only the target list. Enqueues of
+  // the four flows, flow 199 every second cycle, build side chains on the
+  // target lists meanwhile. Each target list must keep its old entries ahead
+  // of the side chain.
+  begin : side_chain_after_free
+    int targets[4];
+    int order[6];
+    free_hold = 1'b1;
+    for (int i = 0; i < 30; i++) begin
+      void'(push_enq(196, i % 2, core_cycle + 1));
+    end
+    for (int f = 0; f < 4; f++) begin
+      targets[f] = int'(target_plane(FLOW_W'(197 + f), 4'b0100, 2'd2));
+      first_psn[f] = next_psn[197 + f];
+      for (int i = 0; i < 10; i++) begin
+        void'(push_enq(197 + f, i < 4 ? 2 : targets[f], core_cycle + 1));
+      end
+    end
+    wait_enqueued();
+    wait_cycles(20);
+    push_ack(196, sb.last_psn(196), core_cycle + 1);
+    wait_cycles(20);
+    for (int f = 0; f < 4; f++) begin
+      push_ack(197 + f, first_psn[f] + 24'd3, core_cycle + 1);
+    end
+    wait_cycles(30);
+    @(core_tick);
+    set_plane(2, 1'b1);
+    wait_cycles(600);
+    order = '{2, 0, 2, 1, 2, 3};
+    for (int k = 0; k < 240; k++) begin
+      flow = 197 + order[k % 6];
+      void'(push_enq(flow, targets[order[k % 6]], core_cycle + 1 + k));
+    end
+    free_hold = 1'b0;
+    wait_relink_over(4'b0100, 6000, over_cycle);
+    sb.relink_end(4'b0100);
+    wait_quiet(4000, "side chains after freed lists");
+    for (int f = 0; f < 4; f++) begin
+      replay_check(197 + f, targets[f], sb.list_length(197 + f), 0, "target list with a side chain");
+      replay_check(197 + f, 2, 0, 0, "freed plane-2 list after its merge");
+    end
+    @(core_tick);
+    set_plane(2, 1'b0);
+    wait_relink_down(4'b0000, 3000);
+    sb.plane_up_end(2);
+    drain_all("side chains after freed lists");
+  end
+
   // Entries handed out bank by bank after a core reset
   // After the reset every allocator FIFO holds rows 0 to 3, and with no
   // returns each entry comes from the bank after the last one used. The k-th
@@ -163,3 +272,66 @@ begin : mutant_cases
   end
   drain_all("entries after a core reset");
 end
+
+// Control mutants that no port shows
+//
+// Five control mutants of run r10's draw survive this bench. Each one either
+// never changes a port or only moves events in time where the interface
+// specification leaves the timing open, so a bench written from it cannot
+// fail on them. The traces come from simulations of the same runs with
+// probes inside the design, which the bench itself does not have.
+//
+// rbm_free.sv, walk 4's walk_delay counting down in every state (r10 number
+// 100). The walk then stays in W_FIX_DELAY for 1 to 8 cycles before its link
+// re-read, where the RTL always takes 5. Cycles in W_FIX_DELAY over the races,
+// retx, reset_fabric, ahb and mixed runs:
+//
+//   cycles       1   2   3   4   5   6   7   8
+//   RTL          -   -   -   -  75   -   -   -
+//   mutant       8   5   9  11  11  11   9   7
+//
+// The RTL's re-read is granted 7 or more cycles after the TOP_FREE_END answer,
+// so the shortest wait still has it granted 3 cycles after the answer. The
+// TOP_ENQ that moved the tail passed stage 2 before the TOP_FREE_END did, so
+// the re-read comes at least 6 cycles after the table took that TOP_ENQ, and
+// enqueue's link word is readable from 3 cycles on. The walk therefore always
+// finds the new successor, and at the ports it only ends a few cycles earlier
+// or later. In the races run the replay of list (0x8D, 1) then starts ahead of
+// the free walk for the ACK taken at cycle 4201, so handle 0x0266 leaves on
+// the free port at cycle 4268, after its replay beat, instead of at 4237. The
+// specification leaves the order of an ACK and a replay of one flow free.
+//
+// rbm_table.sv, the PSN reader budget used up by the leading request of the
+// pick (r10 number 106). A FREE_START, TOP_RL_END or TOP_RL_SPLICE in the
+// other lane then waits when the leader reads no PSN. The pick only takes
+// fewer requests, every refused request stays offered, and the round robin
+// still reaches it, so only timing changes. Planted by hand at that place of
+// the loop it gives the same peak figure as the drawn mutant, 4,163 cycles
+// against the RTL's 4,166. The relink and workload figures do not move.
+//
+// rbm_table.sv, lane 1's s3_valid without its reset (r10 number 105). It then
+// follows s2_valid, which resets, so it differs from the RTL only in the first
+// cycle of a core reset, and only when lane 1 had an operation in stage 2.
+// Every reader of it in that cycle is cleared at the next edge or gated off by
+// the reset already: the list macros write the clearing rows while
+// table_ready is low, the PSN write also needs s3_psn_we or s3_failover_we,
+// the tail view resets, and the answer goes to a requester that resets at the
+// same edge. The synchronized reset lasts at least 8 edges, because the pin
+// must stay low for 8 cycles, so that next edge always comes. Only a reset of
+// a single cycle could show the mutant, and the specification allows none.
+//
+// rbm_enqueue.sv, post queue slot 4 loading whenever post_tail points at it
+// (r10 number 107). The extra loads only write slot 4 while it is empty,
+// because the post queue never fills. An issue needs the table request
+// register free, the table answers two cycles after taking the TOP_ENQ, and
+// the answer sends the write in its own cycle since enqueue writes are
+// granted when presented. At most three descriptors wait, one in the request
+// register and two in table stages 2 and 3, and a probe on post_count over all
+// eleven runs saw 3 at most and no enqueue write kept waiting. The issue that
+// fills slot 4 loads it again before post_head reaches it.
+//
+// rbm_relink_slot.sv, slot 1's current[1] loaded by a refused TOP_RL_START
+// answer (r10 number 109). current[1] is read only in PH_MERGE and PH_FINISH.
+// The slot enters PH_MERGE only on a start answer that is not refused, which
+// loads current[1] at the same edge, and a refused answer sends it back to
+// PH_START. The extra value is therefore always replaced before it is read.
