@@ -156,14 +156,9 @@ module rbm_tb;
     end
   end
 
-  always @(posedge core_clk) begin
-    core_cycle <= core_cycle + 1;
-  end
-
-  always @(posedge fabric_clk) begin
-    fabric_cycle <= fabric_cycle + 1;
-  end
-
+  // Each cycle count is raised in one process only, the port engine for
+  // core_cycle and the bus monitor for fabric_cycle, because a second
+  // increment on the same edge leaves the count to the scheduler's order.
   `include "rbm_tb_drivers.svh"
   `include "rbm_tb_ahb.svh"
   `include "rbm_tb_runs.svh"
