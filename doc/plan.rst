@@ -7,7 +7,7 @@ and each port sprays its packets over four 200 Gb/s network planes. The block
 keeps every descriptor that has been sent and not yet acknowledged, so that it
 can be sent again, and it tells the payload buffer when a payload may be
 released. It is one flat level in ASAP7 on a seven-layer metal stack (M1 to
-M7), with about 48,000 cells and 21 SRAM macros, and it runs at 900 MHz.
+M7), with about 56,500 cells and 21 SRAM macros, and it runs at 900 MHz.
 
 This page is the plan that the RTL, the testbench and the layout are built
 from. The contracts between units are in the Kurume-RBM microarchitecture, and
@@ -96,7 +96,7 @@ unit                job
                     spilled to the threaded free lists
 ``rbm_ack``         queues ACKs as (flow, PSN) items
 ``rbm_free``        walks a flow from its freed-up-to PSN to the ACK's PSN,
-                    up to four walks at once
+                    up to six walks at once
 ``rbm_retx``        replays up to eight lists at once and puts the beats back
                     in list order
 ``rbm_relink``      merges a down plane's lists into the surviving ones
@@ -311,8 +311,8 @@ Test
 Scan is full, with eight chains. Seven are in the core domain and one
 (``scan_in[7]`` to ``scan_out[7]``) in the fabric domain, so no chain
 crosses clocks and no lockup latch is needed. The chains are stitched after
-placement. At about 10,000 core flops a core chain is about 1,400 flops long,
-or 14 us of shift at 100 MHz. Every clock gate is an ``ICGx1_ASAP7_75t_R``
+placement. The 14,491 core flops give seven chains of 2,070 or 2,071 flops,
+or 20.7 us of shift at 100 MHz, and the fabric chain has 85 flops (run r10). Every clock gate is an ``ICGx1_ASAP7_75t_R``
 with ``scan_en`` on its test enable, so all gated clocks run while shifting.
 
 =========  ==========================  ====================================
@@ -444,33 +444,42 @@ M7       vertical    0.544 um   10.8 um     block supply pins, joined by the top
                                             level
 =======  ==========  =========  ==========  ========================================
 
-The pitches come from the 3% IR budget, which at 0.63 V is about 19 mV for
-each rail. The SRAMs are loaded as if each were accessed every cycle: 3.0 mW
-for each 256x64 macro and 1.8 mW for each 256x32 and each 128x64 macro, 47.4
-mW in all. We estimate the logic at about 20 mW, so the block draws about
-107 mA. The densest load is a descriptor macro, 4.8 mA over 702 um2, or
-6.8 uA/um2. With sources on the M7 straps, a rough sum of the drops in that
-area gives:
+The pitches come from the 3% IR budget, which at the typical 0.7 V that
+sign-off analyzes is 21 mV for each rail. The SRAMs are loaded as if each
+were accessed every cycle: 3.0 mW for each 256x64 macro and 1.8 mW for each
+256x32 and each 128x64 macro, 47.4 mW in all. We estimated the logic at
+about 20 mW, so the block would draw about 96 mA. The densest load is a
+descriptor macro, 4.3 mA over 702 um2, or 6.1 uA/um2. With sources on the M7
+straps, a rough sum of the drops in that area gives:
 
 ==============================================  ==========
 path                                            drop (mV)
 ==============================================  ==========
-V6 stack, M7 to M6                              0.8
-M6 between M7 straps (10.8 um)                  1.4
-V5, M6 to M5                                    1.6
-M5 between M6 straps (10.8 um)                  2.1
+V6 stack, M7 to M6                              0.7
+M6 between M7 straps (10.8 um)                  1.3
+V5, M6 to M5                                    1.4
+M5 between M6 straps (10.8 um)                  1.9
 V4 into the macro pins                          0.5
-total                                           6.4 of 19
+total                                           5.8 of 21
 ==============================================  ==========
 
 In the logic the density is lower and the rails and via stacks add less than
-1 mV, so the SRAM rows set the grid. The straps take about 7% of the tracks
-on M5, M6 and M7 and leave the rest to the buses. The M7 pairs first stood
+1 mV, so the SRAM rows set the grid. A strap pair and its inner space cover
+about 6% of M5 over the logic (17% over the macros, at the 1.8 um pitch), 6%
+of M6 and 16% of M7, and leave the rest to the buses. The M7 pairs first stood
 at 21.6 um, and the routed block dropped 3.50% at the table macros (run
 r5), more than this sum, because the macros' current enters through their
 M4 stripes and only a few M5 pairs. At 10.8 um the routed block drops
-1.58% on VDD and 1.41% on VSS (run r10). Because the design is flat, the
-whole 3% belongs to this level.
+1.58% on VDD and 1.41% on VSS (run r10).
+
+The built design draws more than the estimate. Sign-off puts 129.9 mW on
+the workload run at TT (run r10): 16.8 mW in the logic and its clock tree,
+65.8 mW that the SRAM views give at the run's activity, and the stated
+47.4 mW, which sign-off adds to each macro on top of its view for the drop
+analysis. That is about 186 mA, nearly twice the 96 mA above, and the measured
+drop of 1.58% is taken with that load. The 3% is counted from the bumps, so the block's share is its drop
+below the M7 straps, and the top level has the rest (Kurume-RBM integration
+notes, section Power).
 
 Seven-layer technology. The set-up script derives it from the kit at build
 time. It removes the layers M8, M9, V7, V8 and V9, and every via and via rule
