@@ -59,9 +59,21 @@ module rbm_cplq #(
 
   assign complete_fire = complete_valid && complete_ready;
 
-  assign retire_valid = used[head[TAG_W-1:0]] && done[head[TAG_W-1:0]];
-  assign retire_meta = meta[head[TAG_W-1:0]];
-  assign retire_data = data[head[TAG_W-1:0]];
+  // Head slot, selected by compare so that a DEPTH below 2^TAG_W leaves no
+  // index past the end
+  always_comb begin
+    retire_valid = 1'b0;
+    retire_meta = '0;
+    retire_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (head[TAG_W-1:0] == TAG_W'(i)) begin
+        retire_valid = used[i] && done[i];
+        retire_meta = meta[i];
+        retire_data = data[i];
+      end
+    end
+  end
+
   assign retire_fire = retire_valid && retire_ready;
 
   function automatic logic [TAG_W:0] advance(input logic [TAG_W:0] pointer);

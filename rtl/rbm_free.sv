@@ -8,7 +8,9 @@
 // heads of one flow go out back to back. A read frees its entry when the full
 // PSN matches. The walk ends with TOP_FREE_END, plus a link read and
 // TOP_FREE_FIX for a tail that an enqueue moved. An entry that ended its list
-// goes back to the allocator only after that last operation.
+// goes back to the allocator only after that last operation. Walks are named
+// by one-hot masks, so every walk field is read through an AND-OR select and
+// no index can pass the end of the six-entry arrays.
 module rbm_free
   import rbm_pkg::*;
 #(
@@ -63,7 +65,6 @@ module rbm_free
 );
 
   localparam int WALKS = 6;
-  localparam int WALK_W = $clog2(WALKS);
   localparam int PARKS = 16;
   localparam int PARK_W = 4;
   localparam int FIFO_DEPTH = 8;
@@ -140,6 +141,20 @@ module rbm_free
     return result;
   endfunction
 
+  function automatic logic [WALKS-1:0] lowest_set(input logic [WALKS-1:0] mask);
+    logic [WALKS-1:0] result;
+    logic found;
+    result = '0;
+    found = 1'b0;
+    for (int w = 0; w < WALKS; w++) begin
+      if (!found && mask[w]) begin
+        result[w] = 1'b1;
+        found = 1'b1;
+      end
+    end
+    return result;
+  endfunction
+
   // Planes whose head may hold the PSN with these low bits
   function automatic logic [NUM_PLANES-1:0] head_match(input field_t heads [NUM_PLANES],
                                                        input logic [NUM_PLANES-1:0] usable,
@@ -162,7 +177,7 @@ module rbm_free
   logic item_merge;
   logic tbl_rsp_start;
   logic [PARK_W-1:0] rsp_park;
-  logic [WALK_W-1:0] rsp_walk;
+  logic [WALKS-1:0] rsp_walk;
 
   always_comb begin
     park_free_slot = '0;
@@ -190,30 +205,63 @@ module rbm_free
   assign item_ready = item_merge || (park_idle != '0);
   assign item_fire = item_valid && item_ready;
 
-  // Walk masks
+  // Walk masks, and the lowest walk of each as a one-hot
   logic [WALKS-1:0] walk_idle;
   logic [WALKS-1:0] walk_end;
   logic [WALKS-1:0] walk_fix;
-  logic [WALK_W-1:0] walk_free_slot;
-  logic [WALK_W-1:0] walk_end_slot;
-  logic [WALK_W-1:0] walk_fix_slot;
+  logic [WALKS-1:0] walk_free_slot;
+  logic [WALKS-1:0] walk_end_slot;
+  logic [WALKS-1:0] walk_fix_slot;
 
   always_comb begin
-    walk_free_slot = '0;
-    walk_end_slot = '0;
-    walk_fix_slot = '0;
-    for (int w = WALKS - 1; w >= 0; w--) begin
+    for (int w = 0; w < WALKS; w++) begin
       walk_idle[w] = walk_state[w] == W_IDLE;
       walk_end[w] = walk_state[w] == W_END;
       walk_fix[w] = walk_state[w] == W_FIX;
-      if (walk_idle[w]) begin
-        walk_free_slot = WALK_W'(w);
-      end
-      if (walk_end[w]) begin
-        walk_end_slot = WALK_W'(w);
-      end
-      if (walk_fix[w]) begin
-        walk_fix_slot = WALK_W'(w);
+    end
+  end
+
+  assign walk_free_slot = lowest_set(walk_idle);
+  assign walk_end_slot = lowest_set(walk_end);
+  assign walk_fix_slot = lowest_set(walk_fix);
+
+  // Fields of the ending and the fixing walk
+  logic [FLOW_W-1:0] end_flow;
+  logic [NUM_PLANES-1:0] end_changed;
+  logic [NUM_PLANES-1:0] end_emptied;
+  psn_t end_rec;
+  logic end_freed;
+  field_t end_head [NUM_PLANES];
+  ptr_t end_tail [NUM_PLANES];
+  logic [FLOW_W-1:0] fix_flow;
+  logic [NUM_PLANES-1:0] fix_moved;
+  field_t fix_head [NUM_PLANES];
+
+  always_comb begin
+    end_flow = '0;
+    end_changed = '0;
+    end_emptied = '0;
+    end_rec = '0;
+    end_freed = 1'b0;
+    fix_flow = '0;
+    fix_moved = '0;
+    for (int q = 0; q < NUM_PLANES; q++) begin
+      end_head[q] = '0;
+      end_tail[q] = '0;
+      fix_head[q] = '0;
+    end
+    for (int w = 0; w < WALKS; w++) begin
+      end_flow |= walk_flow[w] & {FLOW_W{walk_end_slot[w]}};
+      end_changed |= walk_changed[w] & {NUM_PLANES{walk_end_slot[w]}};
+      end_emptied |= walk_emptied[w] & {NUM_PLANES{walk_end_slot[w]}};
+      end_rec |= walk_rec[w] & {PSN_W{walk_end_slot[w]}};
+      end_freed |= walk_freed[w] && walk_end_slot[w];
+      fix_flow |= walk_flow[w] & {FLOW_W{walk_fix_slot[w]}};
+      fix_moved |= walk_moved[w] & {NUM_PLANES{walk_fix_slot[w]}};
+      for (int q = 0; q < NUM_PLANES; q++) begin
+        end_head[q] |= walk_head[w][q] & {FIELD_W{walk_end_slot[w]}};
+        end_tail[q] |= walk_tail[w][q] & {PTR_W{walk_end_slot[w]}};
+        fix_head[q] |= walk_head[w][q] & {FIELD_W{walk_fix_slot[w]}};
       end
     end
   end
@@ -224,7 +272,7 @@ module rbm_free
   logic op_load_end;
   logic op_load_fix;
   logic op_load_start;
-  logic [WALK_W-1:0] op_walk;
+  logic [WALKS-1:0] op_walk;
   logic [PARK_W-1:0] op_park;
   logic tbl_fire;
 
@@ -247,24 +295,24 @@ module rbm_free
       if (op_load_end) begin
         op_walk <= walk_end_slot;
         free_tbl_req.op <= TOP_FREE_END;
-        free_tbl_req.flow <= walk_flow[walk_end_slot];
-        free_tbl_req.head_mask <= walk_changed[walk_end_slot] & ~walk_emptied[walk_end_slot];
-        free_tbl_req.last_mask <= walk_emptied[walk_end_slot];
-        free_tbl_req.psn <= walk_rec[walk_end_slot];
-        free_tbl_req.psn_we <= walk_freed[walk_end_slot];
+        free_tbl_req.flow <= end_flow;
+        free_tbl_req.head_mask <= end_changed & ~end_emptied;
+        free_tbl_req.last_mask <= end_emptied;
+        free_tbl_req.psn <= end_rec;
+        free_tbl_req.psn_we <= end_freed;
         for (int q = 0; q < NUM_PLANES; q++) begin
-          free_tbl_req.heads[q * FIELD_W +: FIELD_W] <= walk_head[walk_end_slot][q];
-          free_tbl_req.last_entries[q * PTR_W +: PTR_W] <= walk_tail[walk_end_slot][q];
+          free_tbl_req.heads[q * FIELD_W +: FIELD_W] <= end_head[q];
+          free_tbl_req.last_entries[q * PTR_W +: PTR_W] <= end_tail[q];
         end
       end else if (op_load_fix) begin
         op_walk <= walk_fix_slot;
         free_tbl_req.op <= TOP_FREE_FIX;
-        free_tbl_req.flow <= walk_flow[walk_fix_slot];
-        free_tbl_req.plane <= first_plane(walk_moved[walk_fix_slot]);
-        free_tbl_req.head_mask <= walk_moved[walk_fix_slot];
+        free_tbl_req.flow <= fix_flow;
+        free_tbl_req.plane <= first_plane(fix_moved);
+        free_tbl_req.head_mask <= fix_moved;
         free_tbl_req.done <= 1'b1;
         for (int q = 0; q < NUM_PLANES; q++) begin
-          free_tbl_req.heads[q * FIELD_W +: FIELD_W] <= walk_head[walk_fix_slot][q];
+          free_tbl_req.heads[q * FIELD_W +: FIELD_W] <= fix_head[q];
         end
       end else if (op_load_start) begin
         op_walk <= walk_free_slot;
@@ -276,7 +324,7 @@ module rbm_free
   end
 
   // Walks and parking slots of the operations in the table, answered in order
-  logic [WALK_W+PARK_W-1:0] id_fifo [4];
+  logic [WALKS+PARK_W-1:0] id_fifo [4];
   logic [1:0] id_wr;
   logic [1:0] id_rd;
 
@@ -319,18 +367,18 @@ module rbm_free
 
   // Read pipeline: request register, granted read, returned data
   logic req_fix;
-  logic [WALK_W-1:0] req_walk;
+  logic [WALKS-1:0] req_walk;
   logic [1:0] req_plane;
   logic [3:0] req_tag;
   logic read_valid;
   logic read_fix;
-  logic [WALK_W-1:0] read_walk;
+  logic [WALKS-1:0] read_walk;
   logic [1:0] read_plane;
   ptr_t read_entry;
   logic [3:0] read_tag;
   logic back_valid;
   logic back_fix;
-  logic [WALK_W-1:0] back_walk;
+  logic [WALKS-1:0] back_walk;
   logic [1:0] back_plane;
   ptr_t back_entry;
   logic [3:0] back_tag;
@@ -374,6 +422,47 @@ module rbm_free
     end
   end
 
+  // Fields of the walk whose read is back
+  psn_t back_walk_next;
+  psn_t back_walk_limit;
+  logic [2:0] back_walk_ahead;
+  logic [2:0] back_walk_room;
+  logic [3:0] back_walk_issue;
+  logic [NUM_PLANES-1:0] back_walk_live;
+  logic [NUM_PLANES-1:0] back_walk_tried;
+  logic [NUM_PLANES-1:0] back_walk_flight;
+  field_t back_walk_head [NUM_PLANES];
+  ptr_t back_walk_tail [NUM_PLANES];
+
+  always_comb begin
+    back_walk_next = '0;
+    back_walk_limit = '0;
+    back_walk_ahead = '0;
+    back_walk_room = '0;
+    back_walk_issue = '0;
+    back_walk_live = '0;
+    back_walk_tried = '0;
+    back_walk_flight = '0;
+    for (int q = 0; q < NUM_PLANES; q++) begin
+      back_walk_head[q] = '0;
+      back_walk_tail[q] = '0;
+    end
+    for (int w = 0; w < WALKS; w++) begin
+      back_walk_next |= walk_next[w] & {PSN_W{back_walk[w]}};
+      back_walk_limit |= walk_limit[w] & {PSN_W{back_walk[w]}};
+      back_walk_ahead |= walk_ahead[w] & {3{back_walk[w]}};
+      back_walk_room |= walk_room[w] & {3{back_walk[w]}};
+      back_walk_issue |= walk_issue[w] & {4{back_walk[w]}};
+      back_walk_live |= walk_live[w] & {NUM_PLANES{back_walk[w]}};
+      back_walk_tried |= walk_tried[w] & {NUM_PLANES{back_walk[w]}};
+      back_walk_flight |= walk_flight[w] & {NUM_PLANES{back_walk[w]}};
+      for (int q = 0; q < NUM_PLANES; q++) begin
+        back_walk_head[q] |= walk_head[w][q] & {FIELD_W{back_walk[w]}};
+        back_walk_tail[q] |= walk_tail[w][q] & {PTR_W{back_walk[w]}};
+      end
+    end
+  end
+
   // Hop result. The head field layout equals the low half of a link word,
   // successor pointer and its low PSN bits, so the new head is taken as is.
   // A read carries the low bits of the PSN it was issued for. Reads come back
@@ -399,17 +488,17 @@ module rbm_free
 
   always_comb begin
     hop_valid = back_valid && !back_fix;
-    hop_current = back_tag == walk_next[back_walk][3:0];
-    hop_match = hop_current && back_psn == walk_next[back_walk];
-    hop_emptied = back_entry == walk_tail[back_walk][back_plane];
-    hop_head = walk_head[back_walk];
-    hop_live = walk_live[back_walk];
-    hop_tried = walk_tried[back_walk];
-    hop_flight = walk_flight[back_walk];
+    hop_current = back_tag == back_walk_next[3:0];
+    hop_match = hop_current && back_psn == back_walk_next;
+    hop_emptied = back_entry == back_walk_tail[back_plane];
+    hop_head = back_walk_head;
+    hop_live = back_walk_live;
+    hop_tried = back_walk_tried;
+    hop_flight = back_walk_flight;
     hop_flight[back_plane] = 1'b0;
-    hop_next = walk_next[back_walk];
-    hop_ahead = walk_ahead[back_walk];
-    hop_room = walk_room[back_walk];
+    hop_next = back_walk_next;
+    hop_ahead = back_walk_ahead;
+    hop_room = back_walk_room;
     if (hop_match) begin
       if (hop_emptied) begin
         hop_live[back_plane] = 1'b0;
@@ -417,10 +506,10 @@ module rbm_free
         hop_head[back_plane] = back_link;
       end
       hop_tried = '0;
-      hop_next = walk_next[back_walk] + 1'b1;
-      hop_ahead = walk_ahead[back_walk] - 3'd1;
-      hop_room = (walk_room[back_walk] == 3'd3) ? room_to(walk_limit[back_walk], hop_next)
-                                                : walk_room[back_walk] - 3'd1;
+      hop_next = back_walk_next + 1'b1;
+      hop_ahead = back_walk_ahead - 3'd1;
+      hop_room = (back_walk_room == 3'd3) ? room_to(back_walk_limit, hop_next)
+                                          : back_walk_room - 3'd1;
     end else if (hop_current) begin
       hop_tried[back_plane] = 1'b1;
       hop_ahead = '0;
@@ -450,6 +539,7 @@ module rbm_free
   logic [1:0] in_flight;
   logic room;
   logic return_ok;
+  logic issue;
 
   assign in_flight = 2'(req_valid) + 2'(read_valid) + 2'(back_valid);
   assign room = (handle_count + (FIFO_W + 1)'(in_flight) < (FIFO_W + 1)'(FIFO_DEPTH))
@@ -464,13 +554,14 @@ module rbm_free
   logic [WALKS-1:0] run_ready;
   logic [WALKS-1:0] fix_ready;
   logic [NUM_PLANES-1:0] run_cand [WALKS];
-  logic [WALK_W-1:0] turn;
-  logic [WALK_W-1:0] pick;
+  logic [WALKS-1:0] turn;
+  logic [WALKS-1:0] pick_any;
+  logic [WALKS-1:0] pick_high;
+  logic [WALKS-1:0] pick;
   logic pick_found;
-  logic issue;
   logic issue_bypass;
   logic issue_fix;
-  logic [WALK_W-1:0] issue_walk;
+  logic [WALKS-1:0] issue_walk;
   logic [1:0] issue_plane;
   ptr_t issue_ptr;
   logic [WALKS-1:0] walk_more;
@@ -487,26 +578,50 @@ module rbm_free
       run_cand[w] = head_match(walk_head[w], walk_live[w] & ~walk_tried[w] & ~walk_flight[w],
                                walk_issue[w]);
       run_ready[w] = walk_state[w] == W_RUN && walk_more[w] && run_cand[w] != '0
-                     && !(hop_valid && back_walk == WALK_W'(w));
+                     && !(hop_valid && back_walk[w]);
       run_done[w] = walk_state[w] == W_RUN && (!walk_more[w] || run_cand[w] == '0)
                     && walk_flight[w] == '0;
       fix_ready[w] = walk_state[w] == W_FIX_READ;
     end
   end
 
+  // Round-robin pick as a one-hot: the lowest ready walk in the turn mask,
+  // else the lowest ready walk
+  assign pick_any = run_ready | fix_ready;
+  assign pick_high = pick_any & turn;
+  assign pick = (pick_high != '0) ? lowest_set(pick_high) : lowest_set(pick_any);
+  assign pick_found = pick_any != '0;
+
+  // Fields of the picked walk
+  logic pick_fix;
+  logic [3:0] pick_issue;
+  logic [2:0] pick_ahead;
+  logic [NUM_PLANES-1:0] pick_flight;
+  logic [NUM_PLANES-1:0] pick_pending;
+  logic [NUM_PLANES-1:0] pick_cand;
+  field_t pick_head [NUM_PLANES];
+  ptr_t pick_tail [NUM_PLANES];
+
   always_comb begin
-    pick = '0;
-    pick_found = 1'b0;
-    for (int w = 0; w < WALKS; w++) begin
-      if (!pick_found && WALK_W'(w) >= turn && (run_ready[w] || fix_ready[w])) begin
-        pick = WALK_W'(w);
-        pick_found = 1'b1;
-      end
+    pick_fix = |(fix_ready & pick);
+    pick_issue = '0;
+    pick_ahead = '0;
+    pick_flight = '0;
+    pick_pending = '0;
+    pick_cand = '0;
+    for (int q = 0; q < NUM_PLANES; q++) begin
+      pick_head[q] = '0;
+      pick_tail[q] = '0;
     end
     for (int w = 0; w < WALKS; w++) begin
-      if (!pick_found && (run_ready[w] || fix_ready[w])) begin
-        pick = WALK_W'(w);
-        pick_found = 1'b1;
+      pick_issue |= walk_issue[w] & {4{pick[w]}};
+      pick_ahead |= walk_ahead[w] & {3{pick[w]}};
+      pick_flight |= walk_flight[w] & {NUM_PLANES{pick[w]}};
+      pick_pending |= walk_pending[w] & {NUM_PLANES{pick[w]}};
+      pick_cand |= run_cand[w] & {NUM_PLANES{pick[w]}};
+      for (int q = 0; q < NUM_PLANES; q++) begin
+        pick_head[q] |= walk_head[w][q] & {FIELD_W{pick[w]}};
+        pick_tail[q] |= walk_tail[w][q] & {PTR_W{pick[w]}};
       end
     end
   end
@@ -515,21 +630,34 @@ module rbm_free
   assign issue_bypass = hop_valid && hop_more;
   assign issue = load_ok && room && (issue_bypass || pick_found);
   assign issue_walk = issue_bypass ? back_walk : pick;
-  assign issue_fix = !issue_bypass && fix_ready[pick];
-  assign issue_tag = issue_bypass ? hop_issue : walk_issue[pick];
-  assign issue_ahead = issue_bypass ? hop_ahead : walk_ahead[pick];
-  assign issue_flight = issue_bypass ? hop_flight : walk_flight[pick];
+  assign issue_fix = !issue_bypass && pick_fix;
+  assign issue_tag = issue_bypass ? hop_issue : pick_issue;
+  assign issue_ahead = issue_bypass ? hop_ahead : pick_ahead;
+  assign issue_flight = issue_bypass ? hop_flight : pick_flight;
 
   always_comb begin
     if (issue_bypass) begin
       issue_plane = hop_plane;
       issue_ptr = hop_head[hop_plane][PTR_W-1:0];
-    end else if (fix_ready[pick]) begin
-      issue_plane = first_plane(walk_pending[pick]);
-      issue_ptr = walk_tail[pick][issue_plane];
+    end else if (pick_fix) begin
+      issue_plane = first_plane(pick_pending);
+      issue_ptr = pick_tail[issue_plane];
     end else begin
-      issue_plane = first_plane(run_cand[pick]);
-      issue_ptr = walk_head[pick][issue_plane][PTR_W-1:0];
+      issue_plane = first_plane(pick_cand);
+      issue_ptr = pick_head[issue_plane][PTR_W-1:0];
+    end
+  end
+
+  // Turn mask after a pick: the walks above it, or all walks after the last
+  logic [WALKS-1:0] turn_next;
+
+  always_comb begin
+    turn_next = '0;
+    for (int w = 1; w < WALKS; w++) begin
+      turn_next[w] = (pick & WALKS'((1 << w) - 1)) != '0;
+    end
+    if (pick[WALKS-1]) begin
+      turn_next = '1;
     end
   end
 
@@ -541,7 +669,7 @@ module rbm_free
       req_walk <= '0;
       req_plane <= '0;
       req_tag <= '0;
-      turn <= '0;
+      turn <= '1;
     end else begin
       if (load_ok) begin
         req_valid <= issue;
@@ -554,7 +682,7 @@ module rbm_free
         end
       end
       if (issue && !issue_bypass) begin
-        turn <= (pick == WALK_W'(WALKS - 1)) ? '0 : pick + WALK_W'(1);
+        turn <= turn_next;
       end
     end
   end
@@ -581,19 +709,19 @@ module rbm_free
   logic next_valid;
 
   always_comb begin
-    guess_head = walk_head[back_walk];
+    guess_head = back_walk_head;
     guess_head[back_plane] = back_link;
-    guess_usable = walk_live[back_walk] & ~walk_flight[back_walk];
+    guess_usable = back_walk_live & ~back_walk_flight;
     guess_usable[back_plane] = 1'b1;
-    guess_cand = head_match(guess_head, guess_usable, walk_issue[back_walk]);
+    guess_cand = head_match(guess_head, guess_usable, back_walk_issue);
   end
 
-  assign guess_more = !walk_room[back_walk][2] && walk_room[back_walk] != 3'd0
-                      && (walk_room[back_walk] == 3'd3 || walk_ahead[back_walk] <= walk_room[back_walk]);
+  assign guess_more = !back_walk_room[2] && back_walk_room != 3'd0
+                      && (back_walk_room == 3'd3 || back_walk_ahead <= back_walk_room);
   assign guess_valid = hop_valid && guess_more && guess_cand != '0;
   assign next_valid = guess_valid || pick_found;
   assign next_ptr = guess_valid ? guess_head[first_plane(guess_cand)][PTR_W-1:0]
-                                : walk_head[pick][first_plane(run_cand[pick])][PTR_W-1:0];
+                                : pick_head[first_plane(pick_cand)][PTR_W-1:0];
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
@@ -633,24 +761,37 @@ module rbm_free
   // freed. An entry that emptied its list waits for the walk's last
   // operation, since an enqueue may still link behind it.
   logic [WALKS-1:0] return_ready;
-  logic [WALK_W-1:0] return_walk;
+  logic [WALKS-1:0] return_walk;
+  logic [NUM_PLANES-1:0] return_pending;
+  ptr_t return_tail [NUM_PLANES];
   logic [1:0] return_plane;
   logic return_push;
 
   always_comb begin
-    return_walk = '0;
-    for (int w = WALKS - 1; w >= 0; w--) begin
+    for (int w = 0; w < WALKS; w++) begin
       return_ready[w] = walk_state[w] == W_RETURN && walk_pending[w] != '0;
-      if (return_ready[w]) begin
-        return_walk = WALK_W'(w);
+    end
+  end
+
+  assign return_walk = lowest_set(return_ready);
+
+  always_comb begin
+    return_pending = '0;
+    for (int q = 0; q < NUM_PLANES; q++) begin
+      return_tail[q] = '0;
+    end
+    for (int w = 0; w < WALKS; w++) begin
+      return_pending |= walk_pending[w] & {NUM_PLANES{return_walk[w]}};
+      for (int q = 0; q < NUM_PLANES; q++) begin
+        return_tail[q] |= walk_tail[w][q] & {PTR_W{return_walk[w]}};
       end
     end
   end
 
-  assign return_plane = first_plane(walk_pending[return_walk]);
+  assign return_plane = first_plane(return_pending);
   assign return_push = return_ok && (return_ready != '0);
   assign ret_push = (hop_valid && hop_match && !hop_emptied) || return_push;
-  assign ret_entry = return_push ? walk_tail[return_walk][return_plane] : back_entry;
+  assign ret_entry = return_push ? return_tail[return_plane] : back_entry;
   assign free_ret_valid = ret_count != '0;
   assign free_ret_entry = ret_fifo[ret_rd];
   assign ret_pop = free_ret_valid && free_ret_ready;
@@ -750,19 +891,19 @@ module rbm_free
     end else begin
       for (int w = 0; w < WALKS; w++) begin
         // table operation sent
-        if (op_load_start && walk_free_slot == WALK_W'(w)) begin
+        if (op_load_start && walk_free_slot[w]) begin
           walk_state[w] <= W_START;
           walk_flow[w] <= park_flow[park_start_slot];
         end
-        if (op_load_end && walk_end_slot == WALK_W'(w)) begin
+        if (op_load_end && walk_end_slot[w]) begin
           walk_state[w] <= W_END_WAIT;
         end
-        if (op_load_fix && walk_fix_slot == WALK_W'(w)) begin
+        if (op_load_fix && walk_fix_slot[w]) begin
           walk_state[w] <= W_FIX_WAIT;
         end
 
         // table answers
-        if (free_tbl_rsp_valid && rsp_walk == WALK_W'(w)) begin
+        if (free_tbl_rsp_valid && rsp_walk[w]) begin
           if (free_tbl_rsp.op == TOP_FREE_START) begin
             if (free_tbl_rsp.refused) begin
               walk_state[w] <= W_IDLE;
@@ -812,7 +953,7 @@ module rbm_free
         end
 
         // hop data back
-        if (hop_valid && back_walk == WALK_W'(w)) begin
+        if (hop_valid && back_walk[w]) begin
           walk_next[w] <= hop_next;
           walk_ahead[w] <= hop_ahead;
           walk_room[w] <= hop_room;
@@ -834,14 +975,14 @@ module rbm_free
         end
 
         // fix data back
-        if (back_valid && back_fix && back_walk == WALK_W'(w)) begin
+        if (back_valid && back_fix && back_walk[w]) begin
           walk_head[w][back_plane] <= back_link;
           walk_pending[w][back_plane] <= 1'b0;
           walk_state[w] <= (walk_pending[w] == (NUM_PLANES'(1) << back_plane)) ? W_FIX : W_FIX_READ;
         end
 
         // read issued
-        if (issue && issue_walk == WALK_W'(w)) begin
+        if (issue && issue_walk[w]) begin
           if (issue_fix) begin
             walk_state[w] <= W_FIX_LINK;
           end else begin
@@ -852,7 +993,7 @@ module rbm_free
         end
 
         // last entries go back after the walk's last operation
-        if (return_push && return_walk == WALK_W'(w)) begin
+        if (return_push && return_walk[w]) begin
           walk_pending[w][return_plane] <= 1'b0;
         end
         if (walk_state[w] == W_RETURN && walk_pending[w] == '0) begin

@@ -116,6 +116,7 @@ module rbm_xbar
       logic drain;
       logic [ROW_W-1:0] read_row;
       logic [2:0] read_owner;
+      logic owner_match;
       logic [ROW_W-1:0] push_row;
       logic [WIDTH-1:0] push_data;
       logic forward_hit;
@@ -194,6 +195,17 @@ module rbm_xbar
         end
       end
 
+      // Row match of the read owner, selected by compare, since the owner's
+      // three bits have codes past the last requester
+      always_comb begin
+        owner_match = 1'b0;
+        for (int r = 0; r < NUM_REQ; r++) begin
+          if (read_owner == 3'(r)) begin
+            owner_match = enq_row_match[kind][r];
+          end
+        end
+      end
+
       always_comb begin
         read_row = '0;
         push_row = '0;
@@ -220,7 +232,7 @@ module rbm_xbar
             forward_slot = slot;
           end
         end
-        if (write_want[REQ_ENQ] && enq_row_match[kind][read_owner]) begin
+        if (write_want[REQ_ENQ] && owner_match) begin
           forward_hit = 1'b1;
           forward_slot = tail;
         end

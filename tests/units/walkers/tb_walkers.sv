@@ -730,13 +730,13 @@ module tb_walkers;
   always @(posedge clk) begin
     if (mon_from >= 0 && cycle >= mon_from && cycle < mon_from + 40) begin
       if (u_free.back_valid)
-        $display("%0d eval w%0d fix%0b plane %0d entry %h psn %h next %h match %0b emptied %0b cont %0b cand %b link %h", cycle, u_free.back_walk, u_free.back_fix, u_free.back_plane, u_free.back_entry, u_free.back_psn, u_free.walk_next[u_free.back_walk], u_free.hop_match, u_free.hop_emptied, u_free.hop_more, u_free.hop_cand, u_free.back_link);
+        $display("%0d eval w%b fix%0b plane %0d entry %h psn %h next %h match %0b emptied %0b cont %0b cand %b link %h", cycle, u_free.back_walk, u_free.back_fix, u_free.back_plane, u_free.back_entry, u_free.back_psn, u_free.back_walk_next, u_free.hop_match, u_free.hop_emptied, u_free.hop_more, u_free.hop_cand, u_free.back_link);
       if (u_free.issue)
-        $display("%0d issue w%0d bypass %0b plane %0d ptr %h load_ok %0b", cycle, u_free.issue_walk, u_free.issue_bypass, u_free.issue_plane, u_free.issue_ptr, u_free.load_ok);
+        $display("%0d issue w%b bypass %0b plane %0d ptr %h load_ok %0b", cycle, u_free.issue_walk, u_free.issue_bypass, u_free.issue_plane, u_free.issue_ptr, u_free.load_ok);
       if (f_req_valid)
         $display("%0d   req ptr %h gnt %0b", cycle, f_req_desc_ptr, f_req_gnt);
       if (u_free.ret_push)
-        $display("%0d   ret push %h return %0b walk %0d count %0d wr %0d rd %0d", cycle, u_free.ret_entry, u_free.return_push, u_free.return_walk, u_free.ret_count, u_free.ret_wr, u_free.ret_rd);
+        $display("%0d   ret push %h return %0b walk %b count %0d wr %0d rd %0d", cycle, u_free.ret_entry, u_free.return_push, u_free.return_walk, u_free.ret_count, u_free.ret_wr, u_free.ret_rd);
       if (free_ret_valid && free_ret_ready)
         $display("%0d   ret pop %h", cycle, free_ret_entry);
     end
