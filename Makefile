@@ -33,7 +33,7 @@ ECO_PATCHES := $(sort $(wildcard eco/patches/*.tcl))
 LAYOUT_HOOKS := $(sort $(wildcard tools/hooks/*.tcl))
 
 .PHONY: all test tech synth floorplan place clock-tree route final gds views check-gds picture early check-floorplan \
-  equiv equiv-final bench model signoff signoff-command slack clean-flow
+  equiv equiv-final bench peak model signoff signoff-command slack clean-flow
 
 all: gds views
 
@@ -193,6 +193,19 @@ equiv-final: $(FLOW_DIR)/rbm_final_equiv.v $(SYNTH_DIR)/sources.f
 # Testbench, coverage and mutants through the sign-off command
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
+
+# Lost cycles of the peak run by cause, from a probe bound into rbm
+PEAK_DIR := $(BUILD)/peak
+PEAK_PROBE ?= tests/peak/rbm_peak_probe.sv
+MACRO_MODELS := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["macros"]))' 2>/dev/null)
+
+peak:
+	@mkdir -p $(PEAK_DIR)
+	@printf '%s\n' $(MACRO_MODELS) tests/bench/icg_model.sv $(RTL_FILES) model/rbm_model.sv -Itb tb/rbm_tb.sv \
+	  $(PEAK_PROBE) > $(PEAK_DIR)/files.f
+	$(SIMULATE) rbm_tb $(PEAK_DIR)/files.f +test=peak +period_ns=1.111 > $(PEAK_DIR)/run.log 2>&1 \
+	  || { tail -20 $(PEAK_DIR)/run.log; exit 1; }
+	tests/peak/check_log $(PEAK_DIR)/run.log
 
 # Protocol models
 ifneq ($(wildcard murphi/model.mk),)
