@@ -137,11 +137,14 @@ module rbm_xbar
       assign full = count == 3'(DEPTH);
       assign tail = head + count[1:0];
 
-      // Read pick: waiting requests first, then the fixed order; none while full
+      // Read pick: waiting requests first, then the fixed order. A full buffer
+      // holds the read back only in a cycle with a write for this macro, which
+      // then needs the drain to find room. Without one, the read goes and the
+      // buffer stays full until a cycle without a read.
       always_comb begin
         logic found;
         read_win[kind][bank] = '0;
-        found = full;
+        found = full && (write_want != '0);
         for (int i = 0; i < NUM_REQ; i++) begin
           if (!found && read_want[READ_ORDER[i]] && urgent[READ_ORDER[i]]) begin
             read_win[kind][bank][READ_ORDER[i]] = 1'b1;
