@@ -64,15 +64,24 @@ signal (per requester)  dir    meaning
 Writes are posted. Every write, from any requester, is taken into a write
 buffer of four words at its macro in the order that the crossbar accepts it,
 and the buffer writes one word to the SRAM in each cycle that no granted read
-uses that macro (or in any case when it is full). A read of a row that is in
-the buffer takes the youngest buffered word. A second write to a buffered row
-is queued behind the first, so the SRAM always ends with the youngest word.
-A write request is granted when its buffer has room after this cycle's drain.
-For writes, enqueue comes first, then relink, then maintenance. For reads,
-free comes first, then retransmit, relink and maintenance. A read of a macro
-whose buffer is full waits. An aging count of 8 cycles raises any waiting
-request above the others, so no requester waits longer than that plus a
-buffer drain.
+uses that macro. A read of a row that is in the buffer takes the youngest
+buffered word. A second write to a buffered row is queued behind the first,
+so the SRAM always ends with the youngest word. A write request is granted
+when its buffer has room after this cycle's drain. For writes, enqueue comes
+first, then relink, then maintenance. For reads, free comes first, then
+retransmit, relink and maintenance. An aging count of 8 cycles raises any
+waiting request above the others, so no requester waits longer than that
+plus a buffer drain.
+
+A full buffer holds a read of its macro back only in a cycle in which a
+write for that macro is presented. The write needs the drain to find room,
+so in that cycle the read waits and the buffer writes its oldest word to
+the SRAM. In a cycle without such a write the read is granted, and the
+buffer stays full until a cycle in which no read uses the macro. For
+example, when enqueue stops writing to a descriptor macro that free goes on
+reading, the full buffer costs free no cycle and drains once free reads
+elsewhere. The buffer therefore never holds more than four words, and an
+enqueue write is still granted in the cycle it is presented.
 
 The enqueue requester writes only. Its descriptor half writes the new entry,
 and its link half writes the old tail's link word, usually in another bank.
@@ -315,7 +324,7 @@ Units
   Registers the ACK port and keeps a queue of (flow, PSN) items for free.
 
 ``rbm_free``
-  Runs up to four walks. A walk starts with ``TOP_FREE_START``; if refused,
+  Runs up to six walks. A walk starts with ``TOP_FREE_START``; if refused,
   the item parks in a slot held for that flow, where a later item for the
   same flow raises its PSN. The walk frees the head whose low PSN bits equal
   the recorded PSN plus one, reading the head's descriptor and link word in
