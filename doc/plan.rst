@@ -195,8 +195,9 @@ The peak bench run starts three streams at once and runs until each port has
 moved 4,096 transfers (12,288 in all). At one transfer a port a cycle that is
 4,096 cycles. We allow 32 more for the pipeline, whose longest port latency
 is the ACK to its first freed handle (about 10 cycles), so the bound is
-4,128 cycles. A retransmit request gives its first descriptor 6 cycles after
-it is accepted, against a limit of 7.
+4,128 cycles. A retransmit request gives the first descriptor of its list 7
+cycles after it is accepted, which is the limit, and the empty answer of an
+empty list after 6. The bench's retx run fails on any request over 7.
 
 Open point. The table pipeline takes one operation a cycle. The peak run
 needs one ``TOP_ENQ`` a cycle, two operations (start and end) for each ACK
