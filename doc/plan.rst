@@ -346,10 +346,26 @@ and the first synthesis replaces the logic estimate with its own figure.
 At RTL freeze the synthesized cells took 8,977 um2, about half again the
 estimate, because the design holds 14,576 registers rather than 10,000.
 Synthesis now runs at its highest effort, which meets the core clock where
-the default effort missed it, and the same RTL comes to 8,831 um2 and
-56,493 cells. With the 9,831 um2 of macros at 55% the core is 225.6 x 150.4
-um and the die 227.8 x 152.6 um, which the floorplan script derives at every
-build (run r10).
+the default effort missed it, and the frozen RTL (f184d55) comes to 8,831 um2
+and 56,493 cells. The outline was derived once from that netlist and is now
+fixed:
+
+=================================  ======================================
+step                               result
+=================================  ======================================
+cells and macros                   8,831 + 9,831 = 18,662 um2
+core at 55%                        33,931 um2
+height at 3:2, in 0.27 um rows     150.40 um, 557 rows = 150.39 um
+width, in 0.054 um sites           225.63 um, 4,178 sites = 225.612 um
+core                               225.612 x 150.39 um (33,929.8 um2)
+die, four rows of margin (1.08)    227.772 x 152.55 um (34,746.6 um2)
+=================================  ======================================
+
+The die and core are numbers in the flow's settings and no longer follow
+synthesis. The floorplan reports the share of the core that the netlist
+fills (55.0% for the frozen netlist) and stops above 65%. The floorplan
+check holds the placed cells, taps and macros to the same 65%. Scan flops,
+port buffers, taps and repair take the frozen netlist to 60.1% there.
 
 Banks. The eight banks stand in two rows of four, one row against the south
 edge and one against the north edge. The macro pins are all on the west edge
@@ -357,9 +373,9 @@ on M4, with read data at the bottom and address and control at the top. In
 each bank the descriptor macro is mirrored so that its pins face the link
 macro's pins across a 10 um channel, and neighbouring banks abut back to
 back. A bank is 16.72 + 10 + 8.36 = 35.08 um wide and a row is 140.3 um, so
-the rows are centred with 34.8 um to spare at each side. The north row is
-also flipped top to bottom, so that in both rows the address and control pins
-sit at the end of the channel nearest the band.
+the rows are centred with about 42.6 um to spare at each side. The north row
+is also flipped top to bottom, so that in both rows the address and control
+pins sit at the end of the channel nearest the band.
 
 =====================  ================  ========================================
 region                 size (um)         content

@@ -13,7 +13,7 @@ source flow/rc.tcl
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# Outline from the synthesized area
+# Utilization of the fixed outline
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -25,13 +25,13 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_target / $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {round($core_target / $core_height / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+set netlist_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {100 * $netlist_utilization}]]
+if {$netlist_utilization > $max_utilization} {
+  error [format "floorplan: the netlist fills %.1f%% of the core, above %.0f%%" \
+    [expr {100 * $netlist_utilization}] [expr {100 * $max_utilization}]]
+}
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

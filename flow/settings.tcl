@@ -40,13 +40,18 @@ set shift_sdc_file constraints/shift.sdc
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG*}
 
 # Floorplan
-# The outline is 3:2, and the core holds the synthesized cells and macros at
-# 55%. The margin between die and core is four rows.
+# The outline was fixed at RTL freeze, at 3:2 with the synthesized cells and
+# macros at 55% of the core, and no longer follows synthesis. The margin
+# between die and core is four rows. The floorplan stops if the netlist
+# fills more than max_utilization of the core.
 set site asap7sc7p5t
-set utilization 0.55
-set aspect_ratio 1.5
+set die_width 227.772
+set die_height 152.55
 set core_margin 1.08
-set row_height 0.27
+set core_width 225.612
+set core_height 150.39
+set utilization 0.55
+set max_utilization 0.65
 set site_width 0.054
 
 # Macro rows and the central band

@@ -29,25 +29,29 @@ proc near {a b tolerance} {
   return [expr {abs($a - $b) <= $tolerance}]
 }
 
-# Settings that the specification fixes
-if {$utilization != 0.55} {
-  fail "settings: utilization is $utilization, not 0.55"
-}
-if {$aspect_ratio != 1.5} {
-  fail "settings: aspect ratio is $aspect_ratio, not 3:2"
-}
 if {$max_routing_layer ne "M7"} {
   fail "settings: top routing layer is $max_routing_layer, not M7"
 }
 
 # Outline and utilization
+# The die and core must be the outline frozen with the RTL.
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set die_width [um [$die dx]]
-set die_height [um [$die dy]]
-if {![near [expr {$die_width / $die_height}] 1.5 0.015]} {
-  fail [format "outline: %.2f x %.2f um is not 3:2" $die_width $die_height]
+set die_size [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+set core_size [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+foreach {name found expected} [list die $die_size [list 0 0 $die_width $die_height] \
+    core $core_size [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]] {
+  foreach value $found limit $expected {
+    if {![near $value $limit 0.0005]} {
+      fail [format "outline: the %s is (%.3f %.3f) (%.3f %.3f) um, not (%.3f %.3f) (%.3f %.3f)" $name {*}$found {*}$expected]
+      break
+    }
+  }
 }
+if {![near [expr {double([$die dx]) / [$die dy]}] 1.5 0.015]} {
+  fail [format "outline: %.2f x %.2f um is not 3:2" [um [$die dx]] [um [$die dy]]]
+}
+lappend notes [format "die %.3f x %.3f um, core %.3f x %.3f um" [um [$die dx]] [um [$die dy]] [um [$core dx]] [um [$core dy]]]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set cell_area 0.0
 set tap_area 0.0
@@ -70,10 +74,10 @@ foreach inst [$block getInsts] {
 set placed_utilization [expr {($cell_area + $tap_area + $macro_area) / $core_area}]
 lappend notes [format "utilization %.1f%% (cells %.0f, taps %.0f, macros %.0f um2 over a core of %.0f um2)" \
   [expr {100 * $placed_utilization}] $cell_area $tap_area $macro_area $core_area]
-# The core is sized at 55% from the synthesized netlist. Scan flops, port
-# buffers, taps and repair add to that, but by no more than ten points.
-if {$placed_utilization < 0.55 || $placed_utilization > 0.65} {
-  fail [format "utilization: %.1f%% lies outside 55%% to 65%%" [expr {100 * $placed_utilization}]]
+# Scan flops, port buffers, taps and repair add to the netlist's share of
+# the core, which was 55% at freeze.
+if {$placed_utilization > $max_utilization} {
+  fail [format "utilization: %.1f%% is above %.0f%%" [expr {100 * $placed_utilization}] [expr {100 * $max_utilization}]]
 }
 
 # Macros: rows, facing pairs and tables
