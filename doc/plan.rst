@@ -424,25 +424,32 @@ less the M6 straps, so the buses take about a third of them. They drop into
 the channels on M5 and M7, where a 10 um channel has about 640 vertical
 tracks on M3, M5 and M7 against the 214 signal pins of its two macros.
 
-Pins. The port registers sit by their pins.
+Pins. The port registers sit by their pins, so each group of ports takes
+a stretch of its edge, and every bus stands in bit order. With the fixed
+outline the west column spans x = 1.08 to 43.76 um, the east column x =
+184.1 to 226.7 um and the band y = 43.1 to 109.5 um.
 
-=======  ==========================================  ======  ========================
-edge     ports                                       count   layers and position
-=======  ==========================================  ======  ========================
-west     ``enq_*``, ``retx_*``                       166     M4 and M6, enqueue in the
-                                                             north half, retransmit in
-                                                             the south half
-east     ``ack_*``, ``free_*``                       52      M4 and M6, centred on the
-                                                             band
-north    ``ahb_*``, ``plane_down``                   90      M5, over the west column
-south    clocks, resets, ``test_mode``,              22      M5, ``core_clk`` in a
-         ``scan_en``, ``scan_in``, ``scan_out``              middle bank channel, the
-                                                             rest under the columns
-=======  ==========================================  ======  ========================
+=======  ============================  =====  ======  ======================================
+edge     ports                         count  layers  stretch along the edge (um)
+=======  ============================  =====  ======  ======================================
+west     ``enq_*``                     76     M4, M6  77.0 to 150.0, the north half
+west     ``retx_*``                    90     M4, M6  2.5 to 75.5, the south half
+east     ``ack_*``, ``free_*``         52     M4, M6  60.0 to 92.5, centred on the band
+north    ``ahb_*``, ``plane_down``     90     M5      2.5 to 42.5, over the west column
+south    resets, ``test_mode``,        12     M5      2.5 to 42.5, under the west column
+         ``scan_en``, ``scan_in``
+south    ``scan_out``                  8      M5      185.0 to 225.5, under the east column
+south    ``core_clk``                  1      M5      100.572, the middle of bank 1's channel
+south    ``fabric_clk``                1      M5      22.428, the middle of the west column
+=======  ============================  =====  ======  ======================================
 
 ``core_clk`` enters through the channel of bank 1 so that the root of its
 tree starts in the middle of the band. ``fabric_clk`` enters under the west
-column and runs north to the registers.
+column and runs north to the registers. Both clock pins are fixed on the M5
+track nearest those points, and the pin placer orders the other pins within
+their stretches. The floorplan check holds every pin to its stretch and
+layers, every bus to bit order with no other pin of its layer between its
+ends, and the two clock pins to within 0.1 um of their points.
 
 Power grid
 ----------

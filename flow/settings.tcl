@@ -71,12 +71,26 @@ set macro_halo_x 2.16
 set macro_halo_y 1.08
 
 # Pins
-set west_pins {enq_* retx_*}
-set east_pins {ack_* free_*}
-set north_pins {ahb_* plane_*}
-set south_pins {core_clk core_rst_n fabric_clk fabric_rst_n test_mode scan_en scan_in* scan_out*}
-set pin_layer_horizontal M4
+# Each group of ports takes one stretch of an edge, from begin to end in um
+# along it (y on the west and east edges, x on the north and south edges).
+# Buses stand in bit order. The south stretches lie under the west and east
+# columns, the east one is centred on the band and the north one lies over
+# the west column.
+set pin_groups {
+  enqueue    west  77.0  150.0 {enq_*}
+  retransmit west  2.5   75.5  {retx_*}
+  ack        east  60.0  92.5  {ack_*}
+  free       east  60.0  92.5  {free_*}
+  fabric     north 2.5   42.5  {ahb_* plane_down*}
+  test       south 2.5   42.5  {core_rst_n fabric_rst_n test_mode scan_en scan_in*}
+  scan_out   south 185.0 225.5 {scan_out*}
+}
+set pin_layers_horizontal {M4 M6}
 set pin_layer_vertical M5
+# core_clk enters in the middle of the channel of bank 1, so that its tree
+# starts in the middle of the band. fabric_clk enters under the middle of
+# the west column, below the fabric registers in the north-west corner.
+set core_clock_bank 1
 
 # Routing
 set min_routing_layer M2

@@ -265,34 +265,49 @@ if {$channel_fill > 0.10} {
   fail [format "keep-outs: logic fills %.1f%% of the pin channels" [expr {100 * $channel_fill}]]
 }
 
-# Pin sides
+# Pins
+# Every signal pin lies on the edge and in the stretch of its group, on the
+# layers of that edge, and every bus stands in bit order with no other pin of
+# its layer between its ends.
 set die_left [um [$die xMin]]
 set die_right [um [$die xMax]]
 set die_bottom [um [$die yMin]]
 set die_top [um [$die yMax]]
+set edge_layers [list west $pin_layers_horizontal east $pin_layers_horizontal \
+  north [list $pin_layer_vertical] south [list $pin_layer_vertical]]
+set clock_ports [list $core_clock_port $fabric_clock_port]
+set placed_pins {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
   set name [$bterm getName]
-  set side ""
-  foreach {edge patterns} [list west $west_pins east $east_pins north $north_pins south $south_pins] {
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        set side $edge
+  set group ""
+  if {$name in $clock_ports} {
+    set group clock
+    set side south
+  } else {
+    foreach {candidate edge begin end patterns} $pin_groups {
+      foreach pattern $patterns {
+        if {$group eq "" && [string match $pattern $name]} {
+          set group $candidate
+          set side $edge
+          set stretch [list $begin $end]
+        }
       }
     }
   }
-  if {$side eq ""} {
-    fail "pins: $name belongs to no edge"
+  if {$group eq ""} {
+    fail "pins: $name belongs to no group"
     continue
   }
   set pins [$bterm getBPins]
-  if {![llength $pins]} {
-    fail "pins: $name is not placed"
+  if {[llength $pins] != 1 || [llength [[lindex $pins 0] getBoxes]] != 1} {
+    fail "pins: $name has [llength $pins] pins, not one shape"
     continue
   }
   set box [[lindex $pins 0] getBBox]
+  set layer [[lindex [[lindex $pins 0] getBoxes] 0] getTechLayer]
   set found ""
   if {[near [um [$box xMin]] $die_left 0.01]} {
     set found west
@@ -305,7 +320,89 @@ foreach bterm [$block getBTerms] {
   }
   if {$found ne $side} {
     fail "pins: $name is on the [expr {$found eq {} ? {inside} : $found}] edge, not the $side"
+    continue
   }
+  if {[$layer getName] ni [dict get $edge_layers $side]} {
+    fail "pins: $name is on [$layer getName], not [join [dict get $edge_layers $side] { or }]"
+  }
+  if {$side in {west east}} {
+    set position [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  } else {
+    set position [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  }
+  dict set placed_pins $name [list $side [$layer getName] $position]
+  if {$group ne "clock"} {
+    lassign $stretch begin end
+    if {$position < $begin || $position > $end} {
+      fail [format "pins: %s (%s) is at %.3f um on the %s edge, outside %.1f to %.1f" $name $group $position $side $begin $end]
+    }
+  }
+}
+
+set buses {}
+dict for {name place} $placed_pins {
+  if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base index]} {
+    dict lappend buses $base [list $index $name]
+  }
+}
+dict for {base bits} $buses {
+  if {[llength $bits] < 2} {
+    continue
+  }
+  set bits [lsort -integer -index 0 $bits]
+  set places [lmap bit $bits {dict get $placed_pins [lindex $bit 1]}]
+  set sides [lsort -unique [lmap place $places {lrange $place 0 1}]]
+  if {[llength $sides] != 1} {
+    fail "pins: bus $base lies on [join $sides {, }]"
+    continue
+  }
+  lassign [lindex $sides 0] side layer
+  set positions [lmap place $places {lindex $place 2}]
+  set rising 1
+  set falling 1
+  for {set index 1} {$index < [llength $positions]} {incr index} {
+    set step [expr {[lindex $positions $index] - [lindex $positions [expr {$index - 1}]]}]
+    if {$step <= 0} {
+      set rising 0
+    }
+    if {$step >= 0} {
+      set falling 0
+    }
+  }
+  if {!$rising && !$falling} {
+    fail "pins: bus $base is not in bit order along the $side edge"
+  }
+  set low [tcl::mathfunc::min {*}$positions]
+  set high [tcl::mathfunc::max {*}$positions]
+  dict for {name place} $placed_pins {
+    lassign $place other_side other_layer position
+    if {![string match "$base\\\[*" $name] && $other_side eq $side && $other_layer eq $layer
+        && $position > $low && $position < $high} {
+      fail "pins: $name stands between the bits of bus $base"
+    }
+  }
+}
+
+# Clock points: core_clk in the middle of the channel of its bank, whose
+# descriptor macro is the bank's place from the west in the south row, and
+# fabric_clk under the west column.
+set south_row [lsort -real -index 0 $south]
+set desc_entry [lindex $south_row [expr {2 * $core_clock_bank}]]
+set link_entry [lindex $south_row [expr {2 * $core_clock_bank + 1}]]
+set channel_left [lindex $desc_entry 2]
+set channel_right [lindex $link_entry 0]
+set west_column_right [lindex $south_row 0 0]
+foreach {port left right what} [list $core_clock_port $channel_left $channel_right "the channel of bank $core_clock_bank" \
+    $fabric_clock_port $core_left $west_column_right "the west column"] {
+  if {![dict exists $placed_pins $port]} {
+    continue
+  }
+  set position [lindex [dict get $placed_pins $port] 2]
+  set middle [expr {($left + $right) / 2}]
+  if {![near $position $middle 0.1]} {
+    fail [format "pins: %s is at x %.3f um, not under the middle of %s (%.3f um)" $port $position $what $middle]
+  }
+  lappend notes [format "%s at x %.3f um, under %s (%.3f to %.3f um)" $port $position $what $left $right]
 }
 
 # Routing layers
