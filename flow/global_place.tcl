@@ -14,5 +14,151 @@ foreach name {test_mode scan_en} {
   insert_buffer -net [[[ord::get_db_block] findBTerm $name] getNet] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name ${name}_buffer
 }
 
+# Regions of the plan
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+proc plain_name {inst} {
+  regsub -all {\\} [$inst getName] {} name
+  return $name
+}
+
+proc insts_matching {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $pattern [plain_name $inst]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc is_cone_end {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [$master getType] ne "CORE" || [regexp {^(SDFH|DFF|ICG)} [$master getName]]}]
+}
+
+# Logic cells in the fanin of the data inputs of the given flops and macros,
+# back to the nearest flops, macros and ports
+proc fanin_cells {ends} {
+  set seen [dict create]
+  set frontier {}
+  foreach inst $ends {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK clk SE SI}} {
+        lappend frontier $iterm
+      }
+    }
+  }
+  while {[llength $frontier]} {
+    set frontier [lassign $frontier iterm]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {[is_cone_end $inst] || [dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] $inst
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend frontier $input
+        }
+      }
+    }
+  }
+  return [dict values $seen]
+}
+
+proc um_box {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDefUnits]
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+}
+
+proc macro_named {pattern} {
+  set found [insts_matching $pattern]
+  if {[llength $found] != 1} {
+    error "regions: [llength $found] macros match $pattern"
+  }
+  return [um_box [lindex $found 0]]
+}
+
+# Region of the given type with boxes in um. An instance already in a group
+# stays there.
+proc plan_region {name type boxes insts} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType $type
+  set box_area 0.0
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+      [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    set box_area [expr {$box_area + ($x2 - $x1) * ($y2 - $y1)}]
+  }
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  set area 0.0
+  foreach inst $insts {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed]} {
+      continue
+    }
+    $group addInst $inst
+    incr count
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  puts [format "regions: %s, %d cells, %.0f um2 in %.0f um2 (%.0f%%)" $name $count $area $box_area [expr {100 * $area / $box_area}]]
+}
+
+# Crossbar bank ports: arbiter and both write buffers of each bank, in the
+# band at the mouth of the bank's channel
+if {"banks" in $plan_regions} {
+  set cone_count [dict create]
+  for {set bank 0} {$bank < 8} {incr bank} {
+    lassign [macro_named "^u_xbar\\.g_kind\\\[0\\\]\\.g_bank\\\[$bank\\\]\\..*u_macro\$"] desc_left desc_bottom desc_right desc_top
+    lassign [macro_named "^u_xbar\\.g_kind\\\[1\\\]\\.g_bank\\\[$bank\\\]\\..*u_macro\$"] link_left
+    set centre [expr {($desc_right + $link_left) / 2}]
+    if {$desc_bottom < $core_margin + 1.0} {
+      set bottom [expr {$desc_top + $macro_halo_y}]
+      set top [expr {$desc_top + $bank_port_depth}]
+    } else {
+      set bottom [expr {$desc_bottom - $bank_port_depth}]
+      set top [expr {$desc_bottom - $macro_halo_y}]
+    }
+    set box($bank) [list [expr {$centre - $bank_port_width / 2}] $bottom [expr {$centre + $bank_port_width / 2}] $top]
+    set members($bank) [insts_matching "^u_xbar\\.g_kind\\\[.\\\]\\.g_bank\\\[$bank\\\]\\."]
+    set ends {}
+    foreach inst $members($bank) {
+      if {[is_cone_end $inst]} {
+        lappend ends $inst
+      }
+    }
+    set cone($bank) [fanin_cells $ends]
+    foreach inst $cone($bank) {
+      dict incr cone_count [$inst getName]
+    }
+  }
+  # Logic that feeds more than one bank, such as the requesters' muxes,
+  # stays free.
+  for {set bank 0} {$bank < 8} {incr bank} {
+    set own {}
+    foreach inst $cone($bank) {
+      if {[dict get $cone_count [$inst getName]] == 1} {
+        lappend own $inst
+      }
+    }
+    plan_region bank$bank $plan_region_type [list $box($bank)] [concat $members($bank) $own]
+  }
+}
+
 global_placement -timing_driven -density $placement_density
 write_db $flow_dir/3_global.odb

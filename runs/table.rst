@@ -7,46 +7,53 @@ extracted after detailed route) unless sign-off is named. Setup is at SS,
 hold at SS and FF. Overflow is the global route's, markers are the router's
 after detailed route. Area is the cell area without fillers and taps.
 
-=====  ===============  ===========  ======  ==============  ==========  ==========  ========  =======  ===========  ==============================
-run    RTL, cells       stage        setup   setup total     hold SS     hold FF     overflow  markers  area (um2)   record
-=====  ===============  ===========  ======  ==============  ==========  ==========  ========  =======  ===========  ==============================
-p0     6bb17f4, 60,100  placement    -8.4    -27 (ideal)     +18.4       not timed   0         -        20,510       earlier placement
-t1     6bb17f4, 60,100  clock tree   -45.3   -2,349          +11.7       +2.2        -         -        -            clock_tree.rst (five trees)
-r1     61,614           routed       -45.9   -594            +12.6       +5.3        0         0        -            shift_hold.rst
-r1     sign-off slack   routed       -33.6   17 ends         -58.9       -39.1       -         -        -            shift (scan_in) hold
-r2     61,614           routed       -48.8   -694            +19.9       +6.4        0         448      -            psn_pins.rst
-r3     61,011           routed       -71.5   -2,553          +20.7       +7.1        0         383      11,357       psn_pins.rst
-r3     sign-off, whole  routed       -55.9   67 ends         +21.5       +6.7        -         386      11,357       signoff_excerpt.txt
-t2     61,011           routed       -58.9   -744            +20.1       +6.3        0         359      -            psn_pins.rst (pin strip)
-t3     61,011           routed       -102.8  -7,509          +18.3       +7.2        0         0        -            psn_pins.rst (PSN mirrored)
-r4     58,546           routed       -118.1  -10,647         +18.9       +4.8        0         0        11,281       signoff_excerpt.txt
-r4     sign-off, whole  routed       -108.0  246 ends        +19.0       +4.0        -         0        11,281       signoff_excerpt.txt
-r5     56,594           routed       -70.7   -6,334          +16.6       +6.4        0         67       -            psn_pins.rst
-t4     56,594           routed       -81.1   -5,462          +14.8       +6.8        0         99       -            psn_pins.rst (pairs, MX)
-t5     56,594           routed       -85.2   -5,047          +19.3       +7.2        0         0        -            psn_pins.rst (tables east)
-t6     58,546           routed       -116.9  -13,495         +16.7       +3.2        0         5        -            psn_pins.rst (tables east)
-r5     15937e5, 58,525  routed       -57.1   -2,562          +20.8       +7.9        0         680      11,286       r5_run.rst
-r5     sign-off, whole  routed       -45.3   104 ends        +20.5       +7.6        -         693      11,286       r5_run.rst
-r6     sign-off, whole  routed       -45.3   104 ends        +20.5       +7.6        -         693      11,286       r5_run.rst
-r7     sign-off, whole  routed       -45.3   104 ends        +20.5       +7.6        -         693      11,286       r5_run.rst (r5 rebuilt)
-t7     58,525           routed       -89.0   -5,167          +8.2        +2.0        0         636      -            psn_pins.rst (columns centred)
-t8     58,525           routed       -89.5   -2,803          +16.5       +7.8        0         667      -            psn_pins.rst (east member raised)
-t9     58,525           routed       -107.1  -6,959          +17.9       +5.0        0         15       -            psn_pins.rst (tables east)
-t9a    58,525           routed       -92.2   -8,274          +22.7       +8.1        0         15       -            final_run.rst (t9, useful skew 60)
-t9b    58,525           routed       -96.6   -8,825          +20.7       +7.6        0         15       -            final_run.rst (t9, no skew bound)
-t10    58,525           routed       -56.7   -4,030          +19.4       +6.9        0         0        -            psn_pins.rst (columns midway)
-t11    56,851 (high)    routed       -58.4   -2,610          +15.5       +6.5        0         15       -            final_run.rst (effort high)
-t12    56,851 (high)    routed       -67.8   -2,498          +9.2        +4.5        0         0        -            final_run.rst (effort high)
-t13    56,493 (max)     routed       +12.6   0               +7.4        +5.4        0         0        -            final_run.rst (effort max)
-t13    sign-off, part   routed       +21.9   0 ends          +5.9        +4.6        -         0        -            final_run.rst (effort max)
-r8     41ee207, 56,493  routed       +12.6   0               +7.4        +5.4        0         0        11,064       final_run.rst
-r8     sign-off, whole  routed       +21.9   0 ends          +5.9        +4.6        -         0        11,064       final_run.rst (OPEN, mutants)
-r9     sign-off, whole  routed       +21.9   0 ends          +5.9        +4.6        -         0        11,064       final_run.rst (OPEN, goal)
-t14    56,493 (max)     ECO only     +12.5   0               +28.0       +11.8       -         0        -            final_run.rst (hold margin 10)
-t14    sign-off, part   routed       +21.8   0 ends          +27.6       +11.4       -         0        -            final_run.rst (hold margin 10)
-r10    dbf45b0, 56,493  routed       +12.5   0               +28.0       +11.8       0         0        11,192       final_run.rst
-r10    sign-off, whole  routed       +21.8   0 ends          +27.6       +11.4       -         0        11,192       final_run.rst, signoff_excerpt.txt
-=====  ===============  ===========  ======  ==============  ==========  ==========  ========  =======  ===========  ==============================
+=====  ===============  ============  ======  ==============  ==========  ==========  ========  =======  ===========  ==============================
+run    RTL, cells       stage         setup   setup total     hold SS     hold FF     overflow  markers  area (um2)   record
+=====  ===============  ============  ======  ==============  ==========  ==========  ========  =======  ===========  ==============================
+p0     6bb17f4, 60,100  placement     -8.4    -27 (ideal)     +18.4       not timed   0         -        20,510       earlier placement
+t1     6bb17f4, 60,100  clock tree    -45.3   -2,349          +11.7       +2.2        -         -        -            clock_tree.rst (five trees)
+r1     61,614           routed        -45.9   -594            +12.6       +5.3        0         0        -            shift_hold.rst
+r1     sign-off slack   routed        -33.6   17 ends         -58.9       -39.1       -         -        -            shift (scan_in) hold
+r2     61,614           routed        -48.8   -694            +19.9       +6.4        0         448      -            psn_pins.rst
+r3     61,011           routed        -71.5   -2,553          +20.7       +7.1        0         383      11,357       psn_pins.rst
+r3     sign-off, whole  routed        -55.9   67 ends         +21.5       +6.7        -         386      11,357       signoff_excerpt.txt
+t2     61,011           routed        -58.9   -744            +20.1       +6.3        0         359      -            psn_pins.rst (pin strip)
+t3     61,011           routed        -102.8  -7,509          +18.3       +7.2        0         0        -            psn_pins.rst (PSN mirrored)
+r4     58,546           routed        -118.1  -10,647         +18.9       +4.8        0         0        11,281       signoff_excerpt.txt
+r4     sign-off, whole  routed        -108.0  246 ends        +19.0       +4.0        -         0        11,281       signoff_excerpt.txt
+r5     56,594           routed        -70.7   -6,334          +16.6       +6.4        0         67       -            psn_pins.rst
+t4     56,594           routed        -81.1   -5,462          +14.8       +6.8        0         99       -            psn_pins.rst (pairs, MX)
+t5     56,594           routed        -85.2   -5,047          +19.3       +7.2        0         0        -            psn_pins.rst (tables east)
+t6     58,546           routed        -116.9  -13,495         +16.7       +3.2        0         5        -            psn_pins.rst (tables east)
+r5     15937e5, 58,525  routed        -57.1   -2,562          +20.8       +7.9        0         680      11,286       r5_run.rst
+r5     sign-off, whole  routed        -45.3   104 ends        +20.5       +7.6        -         693      11,286       r5_run.rst
+r6     sign-off, whole  routed        -45.3   104 ends        +20.5       +7.6        -         693      11,286       r5_run.rst
+r7     sign-off, whole  routed        -45.3   104 ends        +20.5       +7.6        -         693      11,286       r5_run.rst (r5 rebuilt)
+t7     58,525           routed        -89.0   -5,167          +8.2        +2.0        0         636      -            psn_pins.rst (columns centred)
+t8     58,525           routed        -89.5   -2,803          +16.5       +7.8        0         667      -            psn_pins.rst (east member raised)
+t9     58,525           routed        -107.1  -6,959          +17.9       +5.0        0         15       -            psn_pins.rst (tables east)
+t9a    58,525           routed        -92.2   -8,274          +22.7       +8.1        0         15       -            final_run.rst (t9, useful skew 60)
+t9b    58,525           routed        -96.6   -8,825          +20.7       +7.6        0         15       -            final_run.rst (t9, no skew bound)
+t10    58,525           routed        -56.7   -4,030          +19.4       +6.9        0         0        -            psn_pins.rst (columns midway)
+t11    56,851 (high)    routed        -58.4   -2,610          +15.5       +6.5        0         15       -            final_run.rst (effort high)
+t12    56,851 (high)    routed        -67.8   -2,498          +9.2        +4.5        0         0        -            final_run.rst (effort high)
+t13    56,493 (max)     routed        +12.6   0               +7.4        +5.4        0         0        -            final_run.rst (effort max)
+t13    sign-off, part   routed        +21.9   0 ends          +5.9        +4.6        -         0        -            final_run.rst (effort max)
+r8     41ee207, 56,493  routed        +12.6   0               +7.4        +5.4        0         0        11,064       final_run.rst
+r8     sign-off, whole  routed        +21.9   0 ends          +5.9        +4.6        -         0        11,064       final_run.rst (OPEN, mutants)
+r9     sign-off, whole  routed        +21.9   0 ends          +5.9        +4.6        -         0        11,064       final_run.rst (OPEN, goal)
+t14    56,493 (max)     ECO only      +12.5   0               +28.0       +11.8       -         0        -            final_run.rst (hold margin 10)
+t14    sign-off, part   routed        +21.8   0 ends          +27.6       +11.4       -         0        -            final_run.rst (hold margin 10)
+r10    dbf45b0, 56,493  routed        +12.5   0               +28.0       +11.8       0         0        11,192       final_run.rst
+r10    sign-off, whole  routed        +21.8   0 ends          +27.6       +11.4       -         0        11,192       final_run.rst, signoff_excerpt.txt
+t15    56,493 (max)     global route  -0.5    -1              +15.5       +7.5        0         -        -            regions.rst (r10 pins, seed 1)
+t15b   56,493 (max)     global route  -14.2   -123            +21.3       +7.3        0         -        -            regions.rst (r10 pins, seed 2)
+t15c   56,493 (max)     global route  -9.4    -41             +19.5       +7.0        0         -        -            regions.rst (r10 pins, seed 3)
+t16    56,493 (max)     global route  -33.5   -456            +18.2       +7.0        0         -        -            regions.rst (plan pins)
+t16b   56,493 (max)     global route  -16.1   -179            +15.7       +5.3        0         -        -            regions.rst (plan pins, seed 2)
+t16c   56,493 (max)     global route  +7.8    0               +19.8       +5.2        0         -        -            regions.rst (plan pins, seed 3)
+t17    56,493 (max)     placement     -89.7   -8,761 (ideal)  +19.3       not timed   0         -        -            regions.rst (bank ports)
+=====  ===============  ============  ======  ==============  ==========  ==========  ========  =======  ===========  ==============================
 
 Runs t7 to t10 change only the floorplan of the table macros, on the r5
 netlist. Runs t9a and t9b build the clock tree of t9's placement with
@@ -59,3 +66,7 @@ checks only. Run t14 repeats the ECO stage of r9 with a hold margin of
 
 The RTL of r1 to r3 is the working tree at the time of each synthesis, with
 the walker work in progress, so their cell counts and worst paths differ.
+
+Runs from t15 on compare the pins and the plan's logic regions on the frozen
+netlist, at placement and after global route (``regions.rst``). Rows marked
+b and c repeat a run at global placement seeds 2 and 3.

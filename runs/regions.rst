@@ -1,0 +1,65 @@
+Logic regions of the plan at placement
+======================================
+
+The plan puts three groups of logic in fixed places: the table forwarding
+(compare, pick and mux of each lane) in the table channels and just east of
+the table cluster, with the PSN table's own compare and mux beside the PSN
+macro, and the crossbar's bank ports (arbiter and both write buffers) in the
+band at the mouth of each bank's channel. Run r10 built none of them, and
+its worst setup path, from the free walker's bank hint to the retransmit
+pick (38 gates, +21.8 ps at sign-off), crosses the die. We built each group
+as a region in global placement, together with two ways of keeping that
+path's two ends together, on the frozen netlist (56,493 cells) with the
+outline and pins of the plan.
+
+Synthesis flattens the design and names only registers and clock gates, so
+a region holds the named registers of its unit and the logic cells in the
+fanin of their data pins, back to the nearest register, macro or port
+(``fanin_cells`` in the trials' global placement script). Each region is an
+odb region with one group, chosen by ``plan_regions`` in the placement
+settings, and its boxes are sized for its cells at 65%. The layout tool's
+global placement keeps a group inside its boxes whether the region is
+inclusive or suggested (both gave the same placement in t17), so every
+region here acts as a fence.
+
+Global placement's seed moves the worst slack by more than most of these
+trials do. Three seeds of the same layout spread 24 ps at placement and
+41 ps after global route (t16), and placement does not tell which seed ends
+best. Every trial that came near the base was therefore repeated at seeds 2
+and 3 (``-random_seed`` on ``global_placement`` in a scratch edit) and
+taken to global route with ``make build/flow/7_global_route.odb``.
+
+Figures are the worst setup slack at SS in ps, at placement with ideal
+clocks (``reports/placed.log``) and after the repair on the global routes
+with the tree built (``global_route_repaired``), for seeds 1, 2 and 3, with
+the mean. Route demand is the global router's usage of its resources.
+
+=====  ================================  =======================  ========  =======================  ========
+trial  regions                           placed (1, 2, 3: mean)   demand    global route             demand
+=====  ================================  =======================  ========  =======================  ========
+t15    none, r10's pins by edge          +14.8, +4.2, -7.4: +3.9  19.5%     -0.5, -14.2, -9.4: -8.0  20.3%
+t16    none, the plan's pins             +12.7, +12.9, -11.6:     19.9%     -33.5, -16.1, +7.8:      20.6%
+                                         +4.7                               -13.9
+t17    bank ports                        -89.7                    24.3%     not run
+=====  ================================  =======================  ========  =======================  ========
+
+No trial overflowed, and hold met after every repair on the global routes
+(at least +15.5 ps at SS and +5.2 ps at FF).
+
+Pins (t15, t16). The plan's pins (committed before these trials) and r10's
+pins by edge differ by 0.8 ps at placement and 5.9 ps after global route on
+the mean of three seeds, well inside the spread of the seeds. At seed 1,
+which the flow used, the plan's pins read -33.5 ps after global route,
+where r10's pins read -0.5 ps.
+
+Bank ports (t17). Each bank's 474 registers and clock gates and the logic
+that feeds only that bank (about 1,280 cells and 269 um2) went into a 32 x
+12.9 um box at its channel's mouth. The eight boxes fill the band along both
+macro rows, and the logic that the fence keeps out, the free walker's among
+it, moves away from the banks it reads. The hint path got 102 ps worse
+(``u_retx.state[2][1]`` at -89.7 ps, 8,761 ps in all) and demand rose by
+4.6 points.
+
+Not checked: no trial was routed in detail or signed off, and the global
+route figures are the flow's own estimate. The seeds were drawn only at
+three values.
