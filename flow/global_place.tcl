@@ -90,6 +90,26 @@ proc macro_named {pattern} {
   return [um_box [lindex $found 0]]
 }
 
+proc cell_area {insts} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  return $area
+}
+
+proc own_cells {insts} {
+  set own {}
+  foreach inst $insts {
+    if {[$inst getGroup] eq "NULL"} {
+      lappend own $inst
+    }
+  }
+  return $own
+}
+
 # Region of the given type with boxes in um. An instance already in a group
 # stays there.
 proc plan_region {name type boxes insts} {
@@ -117,6 +137,55 @@ proc plan_region {name type boxes insts} {
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
   puts [format "regions: %s, %d cells, %.0f um2 in %.0f um2 (%.0f%%)" $name $count $area $box_area [expr {100 * $area / $box_area}]]
+}
+
+# Table forwarding. The PSN writes, their compare and mux stand beside the
+# PSN macro, toward its pins. Each lane's compare, pick and forwarding mux
+# with its stage registers go in the channels of its head and tail macros,
+# which lose their blockages, and in a strip of its own just east of the
+# cluster. Each box is sized for its cells at region_density.
+if {"tables" in $plan_regions} {
+  lassign [macro_named {^u_table\.u_psn\.u_macro$}] psn_left psn_bottom psn_right psn_top
+  set flops [insts_matching {^u_table\.(g_lane\[.\]\.(s3_half|s4_half|s3_psn_we|s3_failover_we|s4_psn_we|s4_failover_we)|hold_|held_)}]
+  set members [own_cells [concat $flops [fanin_cells [concat $flops [insts_matching {^u_table\.u_psn\.u_macro$}]]]]]
+  set left [expr {$psn_right + $macro_halo_x}]
+  set right [expr {$left + [cell_area $members] / $region_density / ($psn_top - $psn_bottom)}]
+  plan_region table_psn $plan_region_type [list [list $left $psn_bottom $right $psn_top]] $members
+
+  set cluster_right 0
+  set channels {}
+  foreach lane {0 1} {
+    foreach kind {head tail} {
+      set table_box($lane,$kind) [macro_named "^u_table\\.g_lane\\\[$lane\\\]\\.u_$kind\\.u_macro\$"]
+      lassign $table_box($lane,$kind) x1 table_bottom x2 table_top
+      set cluster_right [expr {max($cluster_right, $x2 + $table_channel)}]
+      lappend channels [list $x2 $table_bottom [expr {$x2 + $table_channel}] $table_top]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    foreach channel $channels {
+      lassign $channel x1 y1
+      if {[$box xMin] == round($x1 * $dbu) && [$box yMin] == round($y1 * $dbu)} {
+        odb::dbBlockage_destroy $blockage
+        break
+      }
+    }
+  }
+  set strip_left [expr {$cluster_right + $macro_halo_x}]
+  foreach lane {0 1} {
+    set flops [insts_matching "^u_table\\.g_lane\\\[$lane\\\]\\.(s2_|s3_(head|tail|rsp|flow|valid|port|head_we|tail_we)|s4_(head|tail))"]
+    set ends [concat $flops [insts_matching "^u_table\\.g_lane\\\[$lane\\\]\\.u_(head|tail)\\.u_macro\$"]]
+    set members [own_cells [concat $flops [fanin_cells $ends]]]
+    set strip_right [expr {$strip_left + [cell_area $members] / $region_density / ($table_top - $table_bottom)}]
+    set boxes [list [list $strip_left $table_bottom $strip_right $table_top]]
+    foreach kind {head tail} {
+      lassign $table_box($lane,$kind) x1 y1 x2 y2
+      lappend boxes [list $x2 $y1 [expr {$x2 + $table_channel}] $y2]
+    }
+    plan_region table_lane$lane $plan_region_type $boxes $members
+    set strip_left $strip_right
+  }
 }
 
 # Crossbar bank ports: arbiter and both write buffers of each bank, in the

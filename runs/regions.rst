@@ -41,10 +41,14 @@ t15    none, r10's pins by edge          +14.8, +4.2, -7.4: +3.9  19.5%     -0.5
 t16    none, the plan's pins             +12.7, +12.9, -11.6:     19.9%     -33.5, -16.1, +7.8:      20.6%
                                          +4.7                               -13.9
 t17    bank ports                        -89.7                    24.3%     not run
+t18    table lanes, PSN logic in them    -33.5, -48.8, +33.8:     22.8%     -28.5, -83.2, +17.4:     23.4%
+                                         -16.2                              -31.4
+t22    table regions as planned          -22.0, -48.1, -2.4:      23.7%     -42.0, -4.3, +7.9:       24.3%
+                                         -24.2                              -12.8
 =====  ================================  =======================  ========  =======================  ========
 
 No trial overflowed, and hold met after every repair on the global routes
-(at least +15.5 ps at SS and +5.2 ps at FF).
+(at least +11.0 ps at SS and +4.4 ps at FF).
 
 Pins (t15, t16). The plan's pins (committed before these trials) and r10's
 pins by edge differ by 0.8 ps at placement and 5.9 ps after global route on
@@ -59,6 +63,17 @@ macro rows, and the logic that the fence keeps out, the free walker's among
 it, moves away from the banks it reads. The hint path got 102 ps worse
 (``u_retx.state[2][1]`` at -89.7 ps, 8,761 ps in all) and demand rose by
 4.6 points.
+
+Table regions (t18, t22). Each lane's stage registers and their fanin come
+to 390 to 530 um2, and they take the lane's two channels, whose blockages
+the trial removes, and a strip 18 to 24 um wide east of the cluster. In t18
+the PSN writes and their forwarding stay in the lanes (the channels were
+opened in the floorplan for that run). In t22 they go into a box of their
+own east of the PSN macro, as the plan has it (1,720 cells, 232 um2).
+Neither gains: t22 is 29 ps worse at placement and equal after global route
+on the mean of three seeds, and both need 3 to 4 points more of the router.
+The worst paths of t22 end at the lanes' pick
+(``u_table.g_lane[0].s2_writer``), whose requesters lie all over the die.
 
 Not checked: no trial was routed in detail or signed off, and the global
 route figures are the flow's own estimate. The seeds were drawn only at

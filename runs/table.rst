@@ -53,6 +53,12 @@ t16    56,493 (max)     global route  -33.5   -456            +18.2       +7.0  
 t16b   56,493 (max)     global route  -16.1   -179            +15.7       +5.3        0         -        -            regions.rst (plan pins, seed 2)
 t16c   56,493 (max)     global route  +7.8    0               +19.8       +5.2        0         -        -            regions.rst (plan pins, seed 3)
 t17    56,493 (max)     placement     -89.7   -8,761 (ideal)  +19.3       not timed   0         -        -            regions.rst (bank ports)
+t18    56,493 (max)     global route  -28.5   -319            +11.0       +5.1        0         -        -            regions.rst (table lanes)
+t18b   56,493 (max)     global route  -83.2   -4,970          +17.9       +4.4        0         -        -            regions.rst (t18, seed 2)
+t18c   56,493 (max)     global route  +17.4   0               +15.8       +6.1        0         -        -            regions.rst (t18, seed 3)
+t22    56,493 (max)     global route  -42.0   -581            +16.7       +5.1        0         -        -            regions.rst (tables as planned)
+t22b   56,493 (max)     global route  -4.3    -17             +18.6       +7.3        0         -        -            regions.rst (t22, seed 2)
+t22c   56,493 (max)     global route  +7.9    0               +18.0       +6.5        0         -        -            regions.rst (t22, seed 3)
 =====  ===============  ============  ======  ==============  ==========  ==========  ========  =======  ===========  ==============================
 
 Runs t7 to t10 change only the floorplan of the table macros, on the r5
