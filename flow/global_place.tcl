@@ -229,5 +229,36 @@ if {"banks" in $plan_regions} {
   }
 }
 
+# Retransmit walks: the slot state, the pick that reads the free walker's
+# bank hint, and the request registers, between the table cluster and the
+# PSN macro
+if {"retx" in $plan_regions} {
+  lassign [macro_named {^u_table\.u_psn\.u_macro$}] psn_left psn_bottom psn_right psn_top
+  set flops [insts_matching {^u_retx\.(state|slot_|req_|op_|id_|turn|read_)}]
+  set members [own_cells [concat $flops [fanin_cells $flops]]]
+  set right [expr {$psn_left - $macro_halo_x}]
+  set left [expr {$right - [cell_area $members] / $region_density / ($psn_top - $psn_bottom)}]
+  set box [list $left $psn_bottom $right $psn_top]
+  plan_region retx_walk $plan_region_type [list $box] $members
+}
+
+# Free walks: the walk registers and the bank hint that the retransmit pick
+# reads, in the south of the west column below the retransmit walks
+if {"free" in $plan_regions} {
+  set flops [insts_matching {^u_free\.(walk_|back_|turn|req_|read_)}]
+  set members [own_cells [concat $flops [fanin_cells $flops]]]
+  set west_column_right 1e9
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set west_column_right [expr {min($west_column_right, [lindex [um_box $inst] 0])}]
+    }
+  }
+  set left $core_margin
+  set right [expr {$west_column_right - $macro_halo_x}]
+  set bottom $core_margin
+  set top [expr {$bottom + [cell_area $members] / $region_density / ($right - $left)}]
+  plan_region free_walk $plan_region_type [list [list $left $bottom $right $top]] $members
+}
+
 global_placement -timing_driven -density $placement_density
 write_db $flow_dir/3_global.odb

@@ -135,7 +135,7 @@ set asynchronous_ports {plane_down* core_rst_n fabric_rst_n}
 # Placement
 set placement_density 0.70
 # Trial regions of the plan, which global placement builds when they are
-# named in plan_regions (banks and tables). The layout tool fences a
+# named in plan_regions (banks, tables, retx and free). The layout tool fences a
 # suggested region as well.
 set plan_regions {}
 set plan_region_type INCLUSIVE

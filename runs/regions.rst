@@ -43,12 +43,16 @@ t16    none, the plan's pins             +12.7, +12.9, -11.6:     19.9%     -33.
 t17    bank ports                        -89.7                    24.3%     not run
 t18    table lanes, PSN logic in them    -33.5, -48.8, +33.8:     22.8%     -28.5, -83.2, +17.4:     23.4%
                                          -16.2                              -31.4
+t19    retransmit walks                  -222.8                   22.0%     not run
+t20    t18 and t19, boxes at 72%         -22.8, -34.6, -3.2:      23.8%     -48.4, -10.7, +20.6:     24.4%
+                                         -20.2                              -12.8
+t21    free walks                        -220.9                   34.7%     not run
 t22    table regions as planned          -22.0, -48.1, -2.4:      23.7%     -42.0, -4.3, +7.9:       24.3%
                                          -24.2                              -12.8
 =====  ================================  =======================  ========  =======================  ========
 
-No trial overflowed, and hold met after every repair on the global routes
-(at least +11.0 ps at SS and +4.4 ps at FF).
+No trial overflowed but t21 (36,628 at placement), and hold met after every
+repair on the global routes (at least +11.0 ps at SS and +4.4 ps at FF).
 
 Pins (t15, t16). The plan's pins (committed before these trials) and r10's
 pins by edge differ by 0.8 ps at placement and 5.9 ps after global route on
@@ -74,6 +78,19 @@ Neither gains: t22 is 29 ps worse at placement and equal after global route
 on the mean of three seeds, and both need 3 to 4 points more of the router.
 The worst paths of t22 end at the lanes' pick
 (``u_table.g_lane[0].s2_writer``), whose requesters lie all over the die.
+
+The worst path (t19 to t21). In run r10 the free walker's heads happened
+to be placed in the south-west, near the retransmit walks, and in t16 they
+sit at the east end of the band, 150 um from them. t19 moved the retransmit
+slots, their pick and their request registers (3,686 cells) into a box
+beside the PSN macro, next to the free walker. The hint path then
+shortened, but the retransmit start to the table pick crossed the die
+instead (``u_table.g_lane[0].s2_writer`` at -222.8 ps). With the table
+regions of t18 beside it (t20) the result equals the base after global
+route, at 4 points more demand. t21 went the other way and put the free
+walks in the south-west corner, but their fanin takes in the crossbar's
+read muxes of every bank (9,284 cells, 1,392 um2), and the corner
+overflowed.
 
 Not checked: no trial was routed in detail or signed off, and the global
 route figures are the flow's own estimate. The seeds were drawn only at

@@ -56,6 +56,11 @@ t17    56,493 (max)     placement     -89.7   -8,761 (ideal)  +19.3       not ti
 t18    56,493 (max)     global route  -28.5   -319            +11.0       +5.1        0         -        -            regions.rst (table lanes)
 t18b   56,493 (max)     global route  -83.2   -4,970          +17.9       +4.4        0         -        -            regions.rst (t18, seed 2)
 t18c   56,493 (max)     global route  +17.4   0               +15.8       +6.1        0         -        -            regions.rst (t18, seed 3)
+t19    56,493 (max)     placement     -222.8  -480 (ideal)    +18.4       not timed   0         -        -            regions.rst (retransmit walks)
+t20    56,493 (max)     global route  -48.4   -3,450          +23.2       +8.1        0         -        -            regions.rst (t18 and t19)
+t20b   56,493 (max)     global route  -10.7   -48             +22.6       +8.8        0         -        -            regions.rst (t20, seed 2)
+t20c   56,493 (max)     global route  +20.6   0               +22.4       +5.5        0         -        -            regions.rst (t20, seed 3)
+t21    56,493 (max)     placement     -220.9  -8,200 (ideal)  +23.1       not timed   36,628    -        -            regions.rst (free walks)
 t22    56,493 (max)     global route  -42.0   -581            +16.7       +5.1        0         -        -            regions.rst (tables as planned)
 t22b   56,493 (max)     global route  -4.3    -17             +18.6       +7.3        0         -        -            regions.rst (t22, seed 2)
 t22c   56,493 (max)     global route  +7.9    0               +18.0       +6.5        0         -        -            regions.rst (t22, seed 3)
