@@ -380,28 +380,33 @@ pins sit at the end of the channel nearest the band.
 =====================  ================  ========================================
 region                 size (um)         content
 =====================  ================  ========================================
-west column            34.8 x 140        enqueue, retransmit, their port
-                                         registers, registers and synchronizers
-                                         in the north-west corner
-east column            34.8 x 140        ACK, free, their port registers
-south bank row         140.3 x 42        banks 0 to 3
-north bank row         140.3 x 42        banks 4 to 7
-central band           140.3 x 56        crossbar, table pipeline, relink,
-                                         allocator, table macros
+west column            42.7 x 150.4      port registers of enqueue (north half)
+                                         and retransmit (south half)
+east column            42.6 x 150.4      port registers of ACK and free
+south bank row         140.4 x 42        banks 0 to 3
+north bank row         140.4 x 42        banks 4 to 7
+central band           140.4 x 66.4      table macros
 bank channels          10 x 42, eight    routing only, soft placement blockage
+table channels         8 x 33.6, four    routing only, soft placement blockage
 =====================  ================  ========================================
+
+The logic between the port registers and the macros has no region. The
+table pipeline, the crossbar with its bank ports, both walkers, relink and
+the allocator are placed where the timing-driven placement pulls them.
+Regions for the table forwarding, for the bank ports at the mouths of their
+channels and for the two ends of the worst path were tried, and none
+gained (run record *Logic regions of the plan at placement*). Fenced bank
+ports cost about 100 ps of setup at placement, and the table regions
+matched free placement after global route on the mean of three placement
+seeds while taking 3 to 4 points more of the router.
 
 Tables. The two head macros and the two tail macros stand in one row at the
 west end of the band, near enqueue and retransmit, vertically centred. Each
 is mirrored so that its pins face east, into a channel of its own, so the
 cluster is 4 x 8.36 + 4 x 8 = 65.4 um wide. Facing pairs, with one macro of
 each pair pinned on its west edge, left router markers at every pin of that
-macro (``runs/psn_pins.rst``). The forwarding compare, pick and mux of each
-table is placed in its channel and just east of the cluster, because it is
-the longest path in the design. The PSN macro stands at the east end of the
-band, mirrored so that its pins face the east column. Since the PSN table is
-written with its bit mask, its own compare and mux sit beside it, and only
-registered signals cross the band between the two clusters.
+macro (``runs/psn_pins.rst``). The PSN macro stands at the east end of the
+band, mirrored so that its pins face the east column.
 
 Pin columns. Every macro's signal pins stand in one column of short M4
 shapes, 24 nm from the macro's M4 supply stripes. Each macro is moved east
@@ -410,9 +415,7 @@ tracks. The router then reaches each pin from the outer track, and a via
 centred on a pin cannot come within the spacing of the supply stripe beside
 the first pin.
 
-Every macro gets a 2 um halo. The crossbar's ports at each bank (arbiter and
-the two write buffers) are placed in the band at the mouth of the bank's
-channel, so that the request and read paths enter the channel directly.
+Every macro gets a 2 um halo.
 
 Band routing. Each requester drives 124 wires toward the banks (64 + 32 data
 bits, four strobes and two 12-bit addresses), and the four reading

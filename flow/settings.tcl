@@ -134,14 +134,6 @@ set asynchronous_ports {plane_down* core_rst_n fabric_rst_n}
 
 # Placement
 set placement_density 0.70
-# Trial regions of the plan, which global placement builds when they are
-# named in plan_regions (banks, tables, retx and free). The layout tool fences a
-# suggested region as well.
-set plan_regions {}
-set plan_region_type INCLUSIVE
-set region_density 0.65
-set bank_port_width 32.0
-set bank_port_depth 14.0
 
 # Clock tree
 # SLVT buffers: against LVT they cut the insertion delay by about 30 ps, and

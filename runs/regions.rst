@@ -92,6 +92,14 @@ walks in the south-west corner, but their fanin takes in the crossbar's
 read muxes of every bank (9,284 cells, 1,392 um2), and the corner
 overflowed.
 
+The flow places this design better without the regions, so the plan is
+corrected: the table channels stay routing-only, and the table pipeline,
+the bank ports and both walkers are left to the timing-driven placement.
+The region builder of these trials stands in commits eb0c425 (bank
+ports), 3af6dbb (tables) and 09d8cd9 (walkers), and left the
+flow with the correction. The hint path can be shortened for certain only
+in the RTL, by the registered hint that cost the peak run 486 cycles.
+
 Not checked: no trial was routed in detail or signed off, and the global
 route figures are the flow's own estimate. The seeds were drawn only at
 three values.
