@@ -14,5 +14,5 @@ foreach name {test_mode scan_en} {
   insert_buffer -net [[[ord::get_db_block] findBTerm $name] getNet] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name ${name}_buffer
 }
 
-global_placement -timing_driven -density $placement_density
+global_placement -timing_driven -density $placement_density -random_seed $placement_seed
 write_db $flow_dir/3_global.odb

@@ -134,6 +134,10 @@ set asynchronous_ports {plane_down* core_rst_n fabric_rst_n}
 
 # Placement
 set placement_density 0.70
+# Seed of global placement. Of seeds 1 to 3 on the frozen netlist, 3 left
+# the best slack after global route, and the whole layout at seed 1 missed
+# setup at SS by 5.5 ps in sign-off.
+set placement_seed 3
 
 # Clock tree
 # SLVT buffers: against LVT they cut the insertion delay by about 30 ps, and

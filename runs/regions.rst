@@ -95,11 +95,41 @@ overflowed.
 The flow places this design better without the regions, so the plan is
 corrected: the table channels stay routing-only, and the table pipeline,
 the bank ports and both walkers are left to the timing-driven placement.
-The region builder of these trials stands in commits eb0c425 (bank
-ports), 3af6dbb (tables) and 09d8cd9 (walkers), and left the
-flow with the correction. The hint path can be shortened for certain only
-in the RTL, by the registered hint that cost the peak run 486 cycles.
+The region builder of these trials stands in commits eb0c425 (bank ports),
+3af6dbb (tables) and 09d8cd9 (walkers), and left the flow with the
+correction. The hint path can be shortened for certain only in the RTL, by
+the registered hint that cost the peak run 486 cycles.
 
-Not checked: no trial was routed in detail or signed off, and the global
-route figures are the flow's own estimate. The seeds were drawn only at
-three values.
+Seed of global placement
+------------------------
+
+With the plan's pins and no regions, the whole layout at seed 1 (t23) ended
+the ECO stage at -13.5 ps, and the slack part of sign-off failed setup at SS
+by 5.5 ps on the hint path, where run r10 had passed by 21.8 ps:
+
+::
+
+  FAIL  slack        35 of 36 items passed, 318 s
+          fail setup/func/SS: -0.005474 ns (at least 0), u_free.walk_head[0][13]$_SDFFE_PP0P_/QN to u_retx.state[4][1]$_SDFFE_PP0P_/D; 7 of 31220 endpoints miss, by 0.02866 ns in all
+
+Seed 3, the best of the three after global route (t16c), was taken through
+the whole layout (t24). It ended the ECO stage at +26.5 ps with no router
+marker, and sign-off's slack and electrical parts passed, with setup at SS
++33.6 ps and hold at FF +11.6 ps. The flow now places with seed 3. This is
+a draw, not a fix, and a new netlist or floorplan must be judged over
+several seeds again.
+
+=========================  ===============  ===============
+figure                     seed 1 (t23)     seed 3 (t24)
+=========================  ===============  ===============
+global route, repaired     -33.5 ps         +7.8 ps
+ECO stage, setup SS        -13.5 ps         +26.5 ps
+sign-off setup SS          -5.5 ps          +33.6 ps
+sign-off hold SS, FF       +29.0, +12.2 ps  +25.6, +11.6 ps
+router markers             0                0
+=========================  ===============  ===============
+
+Not checked: no region trial was routed in detail or signed off, and the
+global route figures are the flow's own estimate. The seeds were drawn only
+at three values. The layouts of t23 and t24 ran only the slack and
+electrical parts of sign-off, not routing, DRC, LVS or IR.

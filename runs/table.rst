@@ -64,6 +64,10 @@ t21    56,493 (max)     placement     -220.9  -8,200 (ideal)  +23.1       not ti
 t22    56,493 (max)     global route  -42.0   -581            +16.7       +5.1        0         -        -            regions.rst (tables as planned)
 t22b   56,493 (max)     global route  -4.3    -17             +18.6       +7.3        0         -        -            regions.rst (t22, seed 2)
 t22c   56,493 (max)     global route  +7.9    0               +18.0       +6.5        0         -        -            regions.rst (t22, seed 3)
+t23    56,493 (max)     routed        -13.5   -96             +29.6       +12.4       0         0        -            regions.rst (plan pins, seed 1)
+t23    sign-off, part   routed        -5.5    7 ends          +29.0       +12.2       -         0        -            regions.rst (slack, electrical)
+t24    56,493 (max)     routed        +26.5   0               +26.1       +11.9       0         0        -            regions.rst (seed 3)
+t24    sign-off, part   routed        +33.6   0 ends          +25.6       +11.6       -         0        -            regions.rst (slack, electrical)
 =====  ===============  ============  ======  ==============  ==========  ==========  ========  =======  ===========  ==============================
 
 Runs t7 to t10 change only the floorplan of the table macros, on the r5
@@ -80,4 +84,6 @@ the walker work in progress, so their cell counts and worst paths differ.
 
 Runs from t15 on compare the pins and the plan's logic regions on the frozen
 netlist, at placement and after global route (``regions.rst``). Rows marked
-b and c repeat a run at global placement seeds 2 and 3.
+b and c repeat a run at global placement seeds 2 and 3. Runs t23 and t24
+take the plan's pins without regions through the whole layout at seeds 1
+and 3, and their sign-off rows ran the slack and electrical checks.
