@@ -365,7 +365,7 @@ The die and core are numbers in the flow's settings and no longer follow
 synthesis. The floorplan reports the share of the core that the netlist
 fills (55.0% for the frozen netlist) and stops above 65%. The floorplan
 check holds the placed cells, taps and macros to the same 65%. Scan flops,
-port buffers, taps and repair take the frozen netlist to 60.1% there.
+port buffers, taps and repair take the frozen netlist to about 60% there.
 
 Banks. The eight banks stand in two rows of four, one row against the south
 edge and one against the north edge. The macro pins are all on the west edge

@@ -1,5 +1,4 @@
-# Pins: a stretch of an edge for each group, buses in bit order, and the
-# clocks at fixed points
+# Pins by group, stretch of edge and layer, and the clock pins at fixed points
 
 proc ports_matching {patterns} {
   set names {}
