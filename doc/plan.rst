@@ -347,10 +347,26 @@ and the first synthesis replaces the logic estimate with its own figure.
 At RTL freeze the synthesized cells took 8,977 um2, about half again the
 estimate, because the design holds 14,576 registers rather than 10,000.
 Synthesis now runs at its highest effort, which meets the core clock where
-the default effort missed it, and the same RTL comes to 8,831 um2 and
-56,493 cells. With the 9,831 um2 of macros at 55% the core is 225.6 x 150.4
-um and the die 227.8 x 152.6 um, which the floorplan script derives at every
-build (run r10).
+the default effort missed it, and the frozen RTL (f184d55) comes to 8,831 um2
+and 56,493 cells. The outline was derived once from that netlist and is now
+fixed:
+
+=================================  ======================================
+step                               result
+=================================  ======================================
+cells and macros                   8,831 + 9,831 = 18,662 um2
+core at 55%                        33,931 um2
+height at 3:2, in 0.27 um rows     150.40 um, 557 rows = 150.39 um
+width, in 0.054 um sites           225.63 um, 4,178 sites = 225.612 um
+core                               225.612 x 150.39 um (33,929.8 um2)
+die, four rows of margin (1.08)    227.772 x 152.55 um (34,746.6 um2)
+=================================  ======================================
+
+The die and core are numbers in the flow's settings and no longer follow
+synthesis. The floorplan reports the share of the core that the netlist
+fills (55.0% for the frozen netlist) and stops above 65%. The floorplan
+check holds the placed cells, taps and macros to the same 65%. Scan flops,
+port buffers, taps and repair take the frozen netlist to about 60% there.
 
 Banks. The eight banks stand in two rows of four, one row against the south
 edge and one against the north edge. The macro pins are all on the west edge
@@ -358,35 +374,40 @@ on M4, with read data at the bottom and address and control at the top. In
 each bank the descriptor macro is mirrored so that its pins face the link
 macro's pins across a 10 um channel, and neighbouring banks abut back to
 back. A bank is 16.72 + 10 + 8.36 = 35.08 um wide and a row is 140.3 um, so
-the rows are centred with 34.8 um to spare at each side. The north row is
-also flipped top to bottom, so that in both rows the address and control pins
-sit at the end of the channel nearest the band.
+the rows are centred with about 42.6 um to spare at each side. The north row
+is also flipped top to bottom, so that in both rows the address and control
+pins sit at the end of the channel nearest the band.
 
 =====================  ================  ========================================
 region                 size (um)         content
 =====================  ================  ========================================
-west column            34.8 x 140        enqueue, retransmit, their port
-                                         registers, registers and synchronizers
-                                         in the north-west corner
-east column            34.8 x 140        ACK, free, their port registers
-south bank row         140.3 x 42        banks 0 to 3
-north bank row         140.3 x 42        banks 4 to 7
-central band           140.3 x 56        crossbar, table pipeline, relink,
-                                         allocator, table macros
+west column            42.7 x 150.4      port registers of enqueue (north half)
+                                         and retransmit (south half)
+east column            42.6 x 150.4      port registers of ACK and free
+south bank row         140.4 x 42        banks 0 to 3
+north bank row         140.4 x 42        banks 4 to 7
+central band           140.4 x 66.4      table macros
 bank channels          10 x 42, eight    routing only, soft placement blockage
+table channels         8 x 33.6, four    routing only, soft placement blockage
 =====================  ================  ========================================
+
+The logic between the port registers and the macros has no region. The
+table pipeline, the crossbar with its bank ports, both walkers, relink and
+the allocator are placed where the timing-driven placement pulls them.
+Regions for the table forwarding, for the bank ports at the mouths of their
+channels and for the two ends of the worst path were tried, and none
+gained (run record *Logic regions of the plan at placement*). Fenced bank
+ports cost about 100 ps of setup at placement, and the table regions
+matched free placement after global route on the mean of three placement
+seeds while taking 3 to 4 points more of the router.
 
 Tables. The two head macros and the two tail macros stand in one row at the
 west end of the band, near enqueue and retransmit, vertically centred. Each
 is mirrored so that its pins face east, into a channel of its own, so the
 cluster is 4 x 8.36 + 4 x 8 = 65.4 um wide. Facing pairs, with one macro of
 each pair pinned on its west edge, left router markers at every pin of that
-macro (``runs/psn_pins.rst``). The forwarding compare, pick and mux of each
-table is placed in its channel and just east of the cluster, because it is
-the longest path in the design. The PSN macro stands at the east end of the
-band, mirrored so that its pins face the east column. Since the PSN table is
-written with its bit mask, its own compare and mux sit beside it, and only
-registered signals cross the band between the two clusters.
+macro (``runs/psn_pins.rst``). The PSN macro stands at the east end of the
+band, mirrored so that its pins face the east column.
 
 Pin columns. Every macro's signal pins stand in one column of short M4
 shapes, 24 nm from the macro's M4 supply stripes. Each macro is moved east
@@ -395,9 +416,7 @@ tracks. The router then reaches each pin from the outer track, and a via
 centred on a pin cannot come within the spacing of the supply stripe beside
 the first pin.
 
-Every macro gets a 2 um halo. The crossbar's ports at each bank (arbiter and
-the two write buffers) are placed in the band at the mouth of the bank's
-channel, so that the request and read paths enter the channel directly.
+Every macro gets a 2 um halo.
 
 Band routing. Each requester drives 124 wires toward the banks (64 + 32 data
 bits, four strobes and two 12-bit addresses), and the four reading
@@ -409,25 +428,32 @@ less the M6 straps, so the buses take about a third of them. They drop into
 the channels on M5 and M7, where a 10 um channel has about 640 vertical
 tracks on M3, M5 and M7 against the 214 signal pins of its two macros.
 
-Pins. The port registers sit by their pins.
+Pins. The port registers sit by their pins, so each group of ports takes
+a stretch of its edge, and every bus stands in bit order. With the fixed
+outline the west column spans x = 1.08 to 43.76 um, the east column x =
+184.1 to 226.7 um and the band y = 43.1 to 109.5 um.
 
-=======  ==========================================  ======  ========================
-edge     ports                                       count   layers and position
-=======  ==========================================  ======  ========================
-west     ``enq_*``, ``retx_*``                       166     M4 and M6, enqueue in the
-                                                             north half, retransmit in
-                                                             the south half
-east     ``ack_*``, ``free_*``                       52      M4 and M6, centred on the
-                                                             band
-north    ``ahb_*``, ``plane_down``                   90      M5, over the west column
-south    clocks, resets, ``test_mode``,              22      M5, ``core_clk`` in a
-         ``scan_en``, ``scan_in``, ``scan_out``              middle bank channel, the
-                                                             rest under the columns
-=======  ==========================================  ======  ========================
+=======  ============================  =====  ======  ======================================
+edge     ports                         count  layers  stretch along the edge (um)
+=======  ============================  =====  ======  ======================================
+west     ``enq_*``                     76     M4, M6  77.0 to 150.0, the north half
+west     ``retx_*``                    90     M4, M6  2.5 to 75.5, the south half
+east     ``ack_*``, ``free_*``         52     M4, M6  60.0 to 92.5, centred on the band
+north    ``ahb_*``, ``plane_down``     90     M5      2.5 to 42.5, over the west column
+south    resets, ``test_mode``,        12     M5      2.5 to 42.5, under the west column
+         ``scan_en``, ``scan_in``
+south    ``scan_out``                  8      M5      185.0 to 225.5, under the east column
+south    ``core_clk``                  1      M5      100.572, the middle of bank 1's channel
+south    ``fabric_clk``                1      M5      22.428, the middle of the west column
+=======  ============================  =====  ======  ======================================
 
 ``core_clk`` enters through the channel of bank 1 so that the root of its
 tree starts in the middle of the band. ``fabric_clk`` enters under the west
-column and runs north to the registers.
+column and runs north to the registers. Both clock pins are fixed on the M5
+track nearest those points, and the pin placer orders the other pins within
+their stretches. The floorplan check holds every pin to its stretch and
+layers, every bus to bit order with no other pin of its layer between its
+ends, and the two clock pins to within 0.1 um of their points.
 
 Power grid
 ----------

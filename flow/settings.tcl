@@ -40,13 +40,18 @@ set shift_sdc_file constraints/shift.sdc
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG*}
 
 # Floorplan
-# The outline is 3:2, and the core holds the synthesized cells and macros at
-# 55%. The margin between die and core is four rows.
+# The outline was fixed at RTL freeze, at 3:2 with the synthesized cells and
+# macros at 55% of the core, and no longer follows synthesis. The margin
+# between die and core is four rows. The floorplan stops if the netlist
+# fills more than max_utilization of the core.
 set site asap7sc7p5t
-set utilization 0.55
-set aspect_ratio 1.5
+set die_width 227.772
+set die_height 152.55
 set core_margin 1.08
-set row_height 0.27
+set core_width 225.612
+set core_height 150.39
+set utilization 0.55
+set max_utilization 0.65
 set site_width 0.054
 
 # Macro rows and the central band
@@ -66,12 +71,26 @@ set macro_halo_x 2.16
 set macro_halo_y 1.08
 
 # Pins
-set west_pins {enq_* retx_*}
-set east_pins {ack_* free_*}
-set north_pins {ahb_* plane_*}
-set south_pins {core_clk core_rst_n fabric_clk fabric_rst_n test_mode scan_en scan_in* scan_out*}
-set pin_layer_horizontal M4
+# Each group of ports takes one stretch of an edge, from begin to end in um
+# along it (y on the west and east edges, x on the north and south edges).
+# Buses stand in bit order. The south stretches lie under the west and east
+# columns, the east one is centred on the band and the north one lies over
+# the west column.
+set pin_groups {
+  enqueue    west  77.0  150.0 {enq_*}
+  retransmit west  2.5   75.5  {retx_*}
+  ack        east  60.0  92.5  {ack_*}
+  free       east  60.0  92.5  {free_*}
+  fabric     north 2.5   42.5  {ahb_* plane_down*}
+  test       south 2.5   42.5  {core_rst_n fabric_rst_n test_mode scan_en scan_in*}
+  scan_out   south 185.0 225.5 {scan_out*}
+}
+set pin_layers_horizontal {M4 M6}
 set pin_layer_vertical M5
+# core_clk enters in the middle of the channel of bank 1, so that its tree
+# starts in the middle of the band. fabric_clk enters under the middle of
+# the west column, below the fabric registers in the north-west corner.
+set core_clock_bank 1
 
 # Routing
 set min_routing_layer M2
@@ -115,6 +134,10 @@ set asynchronous_ports {plane_down* core_rst_n fabric_rst_n}
 
 # Placement
 set placement_density 0.70
+# Seed of global placement. Of seeds 1 to 3 on the frozen netlist, 3 left
+# the best slack after global route, and the whole layout at seed 1 missed
+# setup at SS by 5.5 ps in sign-off.
+set placement_seed 3
 
 # Clock tree
 # SLVT buffers: against LVT they cut the insertion delay by about 30 ps, and

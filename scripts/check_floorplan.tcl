@@ -29,25 +29,29 @@ proc near {a b tolerance} {
   return [expr {abs($a - $b) <= $tolerance}]
 }
 
-# Settings that the specification fixes
-if {$utilization != 0.55} {
-  fail "settings: utilization is $utilization, not 0.55"
-}
-if {$aspect_ratio != 1.5} {
-  fail "settings: aspect ratio is $aspect_ratio, not 3:2"
-}
 if {$max_routing_layer ne "M7"} {
   fail "settings: top routing layer is $max_routing_layer, not M7"
 }
 
 # Outline and utilization
+# The die and core must be the outline frozen with the RTL.
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set die_width [um [$die dx]]
-set die_height [um [$die dy]]
-if {![near [expr {$die_width / $die_height}] 1.5 0.015]} {
-  fail [format "outline: %.2f x %.2f um is not 3:2" $die_width $die_height]
+set die_size [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+set core_size [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+foreach {name found expected} [list die $die_size [list 0 0 $die_width $die_height] \
+    core $core_size [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]] {
+  foreach value $found limit $expected {
+    if {![near $value $limit 0.0005]} {
+      fail [format "outline: the %s is (%.3f %.3f) (%.3f %.3f) um, not (%.3f %.3f) (%.3f %.3f)" $name {*}$found {*}$expected]
+      break
+    }
+  }
 }
+if {![near [expr {double([$die dx]) / [$die dy]}] 1.5 0.015]} {
+  fail [format "outline: %.2f x %.2f um is not 3:2" [um [$die dx]] [um [$die dy]]]
+}
+lappend notes [format "die %.3f x %.3f um, core %.3f x %.3f um" [um [$die dx]] [um [$die dy]] [um [$core dx]] [um [$core dy]]]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set cell_area 0.0
 set tap_area 0.0
@@ -70,10 +74,10 @@ foreach inst [$block getInsts] {
 set placed_utilization [expr {($cell_area + $tap_area + $macro_area) / $core_area}]
 lappend notes [format "utilization %.1f%% (cells %.0f, taps %.0f, macros %.0f um2 over a core of %.0f um2)" \
   [expr {100 * $placed_utilization}] $cell_area $tap_area $macro_area $core_area]
-# The core is sized at 55% from the synthesized netlist. Scan flops, port
-# buffers, taps and repair add to that, but by no more than ten points.
-if {$placed_utilization < 0.55 || $placed_utilization > 0.65} {
-  fail [format "utilization: %.1f%% lies outside 55%% to 65%%" [expr {100 * $placed_utilization}]]
+# Scan flops, port buffers, taps and repair add to the netlist's share of
+# the core, which was 55% at freeze.
+if {$placed_utilization > $max_utilization} {
+  fail [format "utilization: %.1f%% is above %.0f%%" [expr {100 * $placed_utilization}] [expr {100 * $max_utilization}]]
 }
 
 # Macros: rows, facing pairs and tables
@@ -261,34 +265,49 @@ if {$channel_fill > 0.10} {
   fail [format "keep-outs: logic fills %.1f%% of the pin channels" [expr {100 * $channel_fill}]]
 }
 
-# Pin sides
+# Pins
+# Every signal pin lies on the edge and in the stretch of its group, on the
+# layers of that edge, and every bus stands in bit order with no other pin of
+# its layer between its ends.
 set die_left [um [$die xMin]]
 set die_right [um [$die xMax]]
 set die_bottom [um [$die yMin]]
 set die_top [um [$die yMax]]
+set edge_layers [list west $pin_layers_horizontal east $pin_layers_horizontal \
+  north [list $pin_layer_vertical] south [list $pin_layer_vertical]]
+set clock_ports [list $core_clock_port $fabric_clock_port]
+set placed_pins {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
   set name [$bterm getName]
-  set side ""
-  foreach {edge patterns} [list west $west_pins east $east_pins north $north_pins south $south_pins] {
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        set side $edge
+  set group ""
+  if {$name in $clock_ports} {
+    set group clock
+    set side south
+  } else {
+    foreach {candidate edge begin end patterns} $pin_groups {
+      foreach pattern $patterns {
+        if {$group eq "" && [string match $pattern $name]} {
+          set group $candidate
+          set side $edge
+          set stretch [list $begin $end]
+        }
       }
     }
   }
-  if {$side eq ""} {
-    fail "pins: $name belongs to no edge"
+  if {$group eq ""} {
+    fail "pins: $name belongs to no group"
     continue
   }
   set pins [$bterm getBPins]
-  if {![llength $pins]} {
-    fail "pins: $name is not placed"
+  if {[llength $pins] != 1 || [llength [[lindex $pins 0] getBoxes]] != 1} {
+    fail "pins: $name has [llength $pins] pins, not one shape"
     continue
   }
   set box [[lindex $pins 0] getBBox]
+  set layer [[lindex [[lindex $pins 0] getBoxes] 0] getTechLayer]
   set found ""
   if {[near [um [$box xMin]] $die_left 0.01]} {
     set found west
@@ -301,7 +320,89 @@ foreach bterm [$block getBTerms] {
   }
   if {$found ne $side} {
     fail "pins: $name is on the [expr {$found eq {} ? {inside} : $found}] edge, not the $side"
+    continue
   }
+  if {[$layer getName] ni [dict get $edge_layers $side]} {
+    fail "pins: $name is on [$layer getName], not [join [dict get $edge_layers $side] { or }]"
+  }
+  if {$side in {west east}} {
+    set position [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  } else {
+    set position [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  }
+  dict set placed_pins $name [list $side [$layer getName] $position]
+  if {$group ne "clock"} {
+    lassign $stretch begin end
+    if {$position < $begin || $position > $end} {
+      fail [format "pins: %s (%s) is at %.3f um on the %s edge, outside %.1f to %.1f" $name $group $position $side $begin $end]
+    }
+  }
+}
+
+set buses {}
+dict for {name place} $placed_pins {
+  if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base index]} {
+    dict lappend buses $base [list $index $name]
+  }
+}
+dict for {base bits} $buses {
+  if {[llength $bits] < 2} {
+    continue
+  }
+  set bits [lsort -integer -index 0 $bits]
+  set places [lmap bit $bits {dict get $placed_pins [lindex $bit 1]}]
+  set sides [lsort -unique [lmap place $places {lrange $place 0 1}]]
+  if {[llength $sides] != 1} {
+    fail "pins: bus $base lies on [join $sides {, }]"
+    continue
+  }
+  lassign [lindex $sides 0] side layer
+  set positions [lmap place $places {lindex $place 2}]
+  set rising 1
+  set falling 1
+  for {set index 1} {$index < [llength $positions]} {incr index} {
+    set step [expr {[lindex $positions $index] - [lindex $positions [expr {$index - 1}]]}]
+    if {$step <= 0} {
+      set rising 0
+    }
+    if {$step >= 0} {
+      set falling 0
+    }
+  }
+  if {!$rising && !$falling} {
+    fail "pins: bus $base is not in bit order along the $side edge"
+  }
+  set low [tcl::mathfunc::min {*}$positions]
+  set high [tcl::mathfunc::max {*}$positions]
+  dict for {name place} $placed_pins {
+    lassign $place other_side other_layer position
+    if {![string match "$base\\\[*" $name] && $other_side eq $side && $other_layer eq $layer
+        && $position > $low && $position < $high} {
+      fail "pins: $name stands between the bits of bus $base"
+    }
+  }
+}
+
+# Clock points: core_clk in the middle of the channel of its bank, whose
+# descriptor macro is the bank's place from the west in the south row, and
+# fabric_clk under the west column.
+set south_row [lsort -real -index 0 $south]
+set desc_entry [lindex $south_row [expr {2 * $core_clock_bank}]]
+set link_entry [lindex $south_row [expr {2 * $core_clock_bank + 1}]]
+set channel_left [lindex $desc_entry 2]
+set channel_right [lindex $link_entry 0]
+set west_column_right [lindex $south_row 0 0]
+foreach {port left right what} [list $core_clock_port $channel_left $channel_right "the channel of bank $core_clock_bank" \
+    $fabric_clock_port $core_left $west_column_right "the west column"] {
+  if {![dict exists $placed_pins $port]} {
+    continue
+  }
+  set position [lindex [dict get $placed_pins $port] 2]
+  set middle [expr {($left + $right) / 2}]
+  if {![near $position $middle 0.1]} {
+    fail [format "pins: %s is at x %.3f um, not under the middle of %s (%.3f um)" $port $position $what $middle]
+  }
+  lappend notes [format "%s at x %.3f um, under %s (%.3f to %.3f um)" $port $position $what $left $right]
 }
 
 # Routing layers
