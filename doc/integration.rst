@@ -93,13 +93,13 @@ technology          ``build/tech``               the seven-layer technology file
 ==================  ===========================  ============================================
 
 The SDC in ``constraints/`` sets each port budget against the mean clock
-arrival at the block's registers through a helper of the sign-off command,
-which the top level does not have. The SDC views are therefore written from
-the routed design, with both corners loaded, and the helper's work is
+arrival at the block's registers through a procedure that the sign-off
+command supplies (``at_mean_arrival``), which the top level does not have. The SDC views are therefore written from
+the routed design, with both corners loaded, and that procedure is
 resolved into plain commands: each budget names the register nearest the
 mean arrival at both corners as its ``-reference_pin``, and the driving cells
 name no library, so that a file reads at either corner. ``scripts/check_sdc``
-fails a view that sources a file or names an absolute path, a helper proc or
+fails a view that sources a file or names an absolute path, that procedure or
 a library.
 
 The reference registers and their clock arrival behind the clock port, without

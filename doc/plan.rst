@@ -421,10 +421,11 @@ Every macro gets a 2 um halo.
 Band routing. Each requester drives 124 wires toward the banks (64 + 32 data
 bits, four strobes and two 12-bit addresses), and the four reading
 requesters get 96 bits back. In the middle of the band all five pass, which
-is 5 x 124 + 4 x 96 = 1,004 wires along the band. The band's 56 um gives
-about 1,160 M4 tracks and 870 M6 tracks, and M6 also runs over both bank rows
-because the macros block only M1 to M4. That is about 3,100 horizontal tracks
-less the M6 straps, so the buses take about a third of them. They drop into
+is 5 x 124 + 4 x 96 = 1,004 wires along the band. The band's 66.4 um gives
+about 1,380 M4 tracks, and M6 runs over the whole height of 150.4 um, both
+bank rows included, because the macros block only M1 to M4, which is about
+2,350 M6 tracks. That is about 3,500 horizontal tracks once the M6 straps
+are taken off, so the buses take between a quarter and a third of them. They drop into
 the channels on M5 and M7, where a 10 um channel has about 640 vertical
 tracks on M3, M5 and M7 against the 214 signal pins of its two macros.
 
