@@ -345,7 +345,13 @@ outline of that area is 208 x 139 um, which we round to 210 x 140 um
 and the first synthesis replaces the logic estimate with its own figure.
 
 At RTL freeze the synthesized cells took 8,977 um2, about half again the
-estimate, because the design holds 14,576 registers rather than 10,000.
+estimate, and 58,525 cells against the planned 48,000, because the design
+holds 14,576 registers rather than 10,000. The units that outgrew the plan
+are the crossbar, whose write buffers of four words at each of the 16
+macros hold about 3,800 registers, the free walker with six walks and
+sixteen parking slots (about 2,500) and the table pipeline (about 2,300),
+as the first synthesis at full size counted them (run record "Trial
+synthesis and the bank count").
 Synthesis now runs at its highest effort, which meets the core clock where
 the default effort missed it, and the frozen RTL (f184d55) comes to 8,831 um2
 and 56,493 cells. The outline was derived once from that netlist and is now
