@@ -63,21 +63,28 @@ signal (per requester)  dir    meaning
 
 Writes are posted. Every write, from any requester, is taken into a write
 buffer of four words at its macro in the order that the crossbar accepts it,
-and the buffer writes one word to the SRAM in each cycle that no granted read
-uses that macro. A read of a row that is in the buffer takes the youngest
+and the buffer writes one word to the SRAM in each cycle in which the macro
+picks no read. A read of a row that is in the buffer takes the youngest
 buffered word. A second write to a buffered row is queued behind the first,
 so the SRAM always ends with the youngest word. A write request is granted
 when its buffer has room after this cycle's drain. For writes, enqueue comes
 first, then relink, then maintenance. For reads, free comes first, then
 retransmit, relink and maintenance. An aging count of 8 cycles raises any
-waiting request above the others, so no requester waits longer than that
-plus a buffer drain.
+waiting request above the others. A read of a macro with a full buffer can
+wait longer, by every cycle in which a write for that macro is presented,
+and a relink or maintenance write by every cycle in which enqueue writes
+its other macro. How long such a run lasts is set outside the crossbar (the
+allocator moves to another bank once a bank's free FIFO is empty).
 
 A full buffer holds a read of its macro back only in a cycle in which a
 write for that macro is presented. The write needs the drain to find room,
 so in that cycle the read waits and the buffer writes its oldest word to
-the SRAM. In a cycle without such a write the read is granted, and the
-buffer stays full until a cycle in which no read uses the macro. For
+the SRAM. The hold counts a presented write, not a granted one, because the
+grant depends on the read pick and would close a combinational loop through
+it. In a cycle without such a write the read is not held back and takes part
+in the normal pick, and the buffer stays full until a cycle in which the
+macro picks no read. A picked read whose other half loses elsewhere still
+takes the macro's cycle, so the buffer neither serves it nor drains then. For
 example, when enqueue stops writing to a descriptor macro that free goes on
 reading, the full buffer costs free no cycle and drains once free reads
 elsewhere. The buffer therefore never holds more than four words, and an
