@@ -9,6 +9,9 @@ create_clock -name fabric_clk -period 2222 [get_ports fabric_clk]
 set_clock_uncertainty -setup 67 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 
+# Clock network slew
+set_max_transition 60 -clock_path [all_clocks]
+
 # Scan is off in this mode: the chains and the clock gates' test enables are
 # held inactive.
 set_case_analysis 0 [get_ports test_mode]

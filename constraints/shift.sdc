@@ -9,6 +9,9 @@ create_clock -name fabric_clk -period 10000 [get_ports fabric_clk]
 set_clock_uncertainty -setup 67 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 
+# Clock network slew
+set_max_transition 60 -clock_path [all_clocks]
+
 # The chains shift and every clock gate is held open by its test enable.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
