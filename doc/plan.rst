@@ -275,7 +275,7 @@ nearest register leaf, and so it stands in for one more leaf buffer. The
 macros then see the clock at about the time of their flops, and the 50 ps of
 hold that the macro inputs ask for is met with hold buffers.
 
-The plan for the insertion delay and the skew is:
+The plan for the insertion delay, the skew and the slew is:
 
 =======================  ==============  ==============  ==================================
 figure                   ``core_clk``    ``fabric_clk``  notes
@@ -283,10 +283,25 @@ figure                   ``core_clk``    ``fabric_clk``  notes
 insertion delay at SS    at most 300 ps  at most 200 ps  271 to 297 ps and 178 to 181 ps
                                                          in run r3
 skew asked of the tree   15 ps           15 ps           25 ps and 3 ps in run r3
-skew seen by the timer   about 70 ps     about 30 ps     derates on the branches below
-                                                         the last shared buffer
-slew at register pins    60 ps           60 ps           at SS
+skew seen by the timer   at most 75 ps   at most 35 ps   about 70 ps and 30 ps expected,
+                                                         and 5 ps for one more level
+slew                     60 ps           60 ps           every pin of the tree, every corner
 =======================  ==============  ==============  ==================================
+
+The insertion delay of a clock is taken at its register and SRAM clock pins,
+midway between the early and the late arrival, and the limit holds for the
+latest pin. The skew seen by the timer is taken between any two of these
+pins, as the late arrival at one less the early arrival at the other, less
+the spread at the last pin that their paths share. Most of it is the 5%
+derates on the branches below the last shared buffer. With the slower late
+edges counted they spread each level of the tree by about 15% at SS, or
+5 ps on a level of 30 ps, and the limits leave the estimates that much room,
+one level more on some branch. The clock gates' pins are left out of both
+figures, because the tree reaches them early on purpose. ``make signoff``
+checks the insertion delay, the timer's skew and the slew on the routed
+design, with the parasitics that sign-off extracts, at SS, TT and FF in both
+modes, and prints a line for each clock, mode and corner. The limits hold at
+every corner, and SS is where they bind.
 
 The setup uncertainty (33 ps and 67 ps) is kept for jitter and is not spent
 on skew. The port budgets count from the mean clock arrival at the

@@ -66,65 +66,6 @@ if {$logic_count == 0} {
   }
 }
 
-# Clock-path transition
-# Measured only where a mode's SDC limits it.
-set sdc_dir constraints
-if {[info exists ::env(TARGETS_SDC_DIR)]} {
-  set sdc_dir $::env(TARGETS_SDC_DIR)
-}
-set limited {}
-foreach sdc [glob -nocomplain $sdc_dir/*.sdc] {
-  set handle [open $sdc r]
-  foreach line [split [read $handle] "\n"] {
-    if {[regexp {^\s*set_max_transition\M.*-clock_path} $line]} {
-      lappend limited $sdc
-    }
-  }
-  close $handle
-}
-if {[llength $limited]} {
-  fail "clock-path transition is limited in [lsort -unique $limited], and this script does not measure it"
-} else {
-  puts "check_targets: clock slew not checked, because no SDC in $sdc_dir/ limits clock-path transition (set_max_transition -clock_path)"
-}
-
-# Skew and insertion delay of each clock, at the slow corner
-# The plan sets no limit on them, so they are reported only. Without
-# parasitics the wires are estimated from placement.
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-if {[info exists ::env(TARGETS_SPEF)] && $::env(TARGETS_SPEF) ne ""} {
-  read_spef $::env(TARGETS_SPEF)
-  set parasitics "extracted parasitics"
-} else {
-  source flow/rc.tcl
-  estimate_parasitics -placement
-  set parasitics "wires estimated from placement"
-}
-
-foreach clock [all_clocks] {
-  set name [get_name $clock]
-  set root [[$block findBTerm $name] getNet]
-  set direct [llength [$root getITerms]]
-  sta::redirect_string_begin
-  report_clock_latency -clock $clock -digits 1
-  set report [sta::redirect_string_end]
-  set found 0
-  foreach line [split $report "\n"] {
-    if {[regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+latency\s*$} $line -> minimum maximum]} {
-      set found 1
-      break
-    }
-  }
-  if {!$found} {
-    fail "no clock latency reported for $name"
-    continue
-  }
-  set skew [expr {$maximum - $minimum}]
-  puts [format "check_targets: clock %s insertion %.1f to %.1f ps, skew %.1f ps (rise, %s, root fanout %d)" \
-    $name $minimum $maximum $skew $parasitics $direct]
-}
-
 if {[llength $failures]} {
   puts "check_targets: FAIL, [llength $failures] targets missed in $def_file"
   exit 1

@@ -2,13 +2,18 @@
 
 # Design under check
 # The routed design once it exists, else the placed one. A run may name
-# another DEF or a routed netlist, and the parasitics for the clock report.
+# another DEF or a routed netlist.
 CHECK_DESIGN ?= $(or $(wildcard $(FINAL_DEF)),$(PLACED_DEF))
-CHECK_SPEF ?=
 
-.PHONY: own-checks check-scan check-xstate check-targets
+# Clock trees: the final database, with the parasitics that sign-off
+# extracted from it at each corner
+CLOCK_DATABASE ?= $(FLOW_DIR)/10_final.odb
+CLOCK_PARASITICS ?= $(SIGNOFF_DIR)/parasitics
+
+.PHONY: own-checks check-scan check-xstate check-targets check-clocks
 
 check-scan check-xstate: export SIMULATE := $(SIMULATE)
+check-clocks: export LAYOUT := $(LAYOUT)
 
 check-scan:
 	scripts/check_scan $(CHECK_DESIGN)
@@ -17,12 +22,15 @@ check-xstate:
 	scripts/check_xstate
 
 check-targets:
-	scripts/check_targets $(CHECK_DESIGN) $(CHECK_SPEF)
+	scripts/check_targets $(CHECK_DESIGN)
+
+check-clocks:
+	scripts/check_clocks $(CLOCK_DATABASE) $(CLOCK_PARASITICS)
 
 # Every check runs, and any that fails fails the whole
 own-checks:
 	@failed=""; \
-	for check in check-scan check-xstate check-targets; do \
+	for check in check-scan check-xstate check-targets check-clocks; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
