@@ -256,11 +256,13 @@ needs a small tree of its own. The two are never balanced against each
 other, because every path between them is a bounded crossing.
 
 The trees use SLVT buffers (``BUFx4`` to ``BUFx12``) and no inverters. The
-builder is asked for 15 ps of skew and 60 ps of slew at the register pins at
-SS. Clock wires are estimated on M5, where the trunks run, rather than with
-the kit's average wire, which overstates their resistance by more than two
-times. Against LVT buffers the SLVT tree is about 30 ps shorter, and the
-shorter the tree, the less the 5% derates cost between two branches.
+constraints of both modes limit the slew to 60 ps at every pin of the clock
+network, and the builder is asked for 15 ps of skew and for 60 ps at the
+register pins at SS, which it aims a little under. Clock wires are estimated
+on M5, where the trunks run, rather than with the kit's average wire, which
+overstates their resistance by more than two times. Against LVT buffers the
+SLVT tree is about 30 ps shorter, and the shorter the tree, the less the 5%
+derates cost between two branches.
 
 Branches behind a clock gate are balanced against the free ones, so a gate's
 clock pin is reached about 100 ps before the flops that it drives. The
@@ -268,12 +270,15 @@ enable paths of the gates have that much less time, which they can afford.
 
 An SRAM clock pin loads its net like fifty flop pins (25 fF). Left to the
 builder, the macros would get a tree of their own, and on a leaf of the
-register tree they arrived up to 70 ps after their flops. So the SRAM clock
-pins are taken off the net before the tree is built. Afterwards every macro
-gets its own ``BUFx8`` beside its pins, fed from the net one level above the
-nearest register leaf, and so it stands in for one more leaf buffer. The
-macros then see the clock at about the time of their flops, and the 50 ps of
-hold that the macro inputs ask for is met with hold buffers.
+register tree they arrived up to 70 ps after their flops. So every SRAM
+clock pin gets its own ``BUFx8`` beside the macro before the tree is built,
+and the builder balances the macro through that buffer like a flop. The two
+clock pins of a table macro have a buffer each, because one ``BUFx8`` on
+their 50 fF gave 79 ps of slew at SS. Up to run r10 the buffers were hung on
+the built tree, one level above the nearest register leaf, and their input
+wires of up to 40 um took the nets above them to 87 ps. The macros see the
+clock at about the time of their flops, and the 50 ps of hold that the macro
+inputs ask for is met with hold buffers.
 
 The plan for the insertion delay, the skew and the slew is:
 

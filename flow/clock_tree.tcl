@@ -10,129 +10,57 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 set block [ord::get_db_block]
 
-# SRAM clock pins off the tree
-# The tree builder would give the macros a tree of their own, clocked well
-# ahead of the flops. They are taken off before the tree is built and put on
-# the nearest leaf of the register tree afterwards.
-set sram_clocks {}
+# SRAM clock buffers
+# A macro clock pin loads its net like fifty flop pins, and left on the net
+# the macros would get a tree of their own, clocked well ahead of the flops.
+# Each macro clock pin gets its own buffer beside its pins before the tree is
+# built, and the builder balances the macro through it like a flop. Hung on
+# the built tree instead, as in run r10, the buffers' input wires gave the nets
+# above them up to 87 ps of slew at SS.
+set dbu [$block getDefUnits]
+set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set gap [expr {round($sram_clock_buffer_gap * $dbu)}]
+set sram_count 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] ni $sram_clock_pins || [$iterm getNet] eq "NULL"} {
+    set pin_name [[$iterm getMTerm] getName]
+    if {$pin_name ni $sram_clock_pins || [$iterm getNet] eq "NULL"} {
       continue
     }
-    lappend sram_clocks [list $iterm [[$iterm getNet] getName]]
+    set clock_net [$iterm getNet]
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+    # The buffer stands just outside the macro on the side of its pins
+    set macro_box [$inst getBBox]
+    if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+      set buffer_x [expr {[$macro_box xMin] - $gap - [$sram_buffer_master getWidth]}]
+    } else {
+      set buffer_x [expr {[$macro_box xMax] + $gap}]
+    }
+    set buffer [odb::dbInst_create $block $sram_buffer_master "[$inst getName]_${pin_name}_clock_buffer"]
+    $buffer setLocation $buffer_x $pin_y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "[$inst getName]_${pin_name}_clock"]
+    $net setSigType CLOCK
     $iterm disconnect
+    [$buffer findITerm A] connect $clock_net
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    incr sram_count
   }
-}
-puts "clock_tree: [llength $sram_clocks] SRAM clock pins taken off the tree"
-
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew -no_inverters
-
-# Leaves of the tree below a net: nets that reach flops through buffers alone
-proc register_leaves {root} {
-  set leaves {}
-  set frontier [list $root]
-  while {[llength $frontier]} {
-    set frontier [lassign $frontier net]
-    set reaches_flop 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master_name [[$inst getMaster] getName]
-      if {[string match SDF* $master_name]} {
-        set reaches_flop 1
-      } elseif {[string match BUF* $master_name]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend frontier [$output getNet]
-          }
-        }
-      }
-    }
-    if {$reaches_flop} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
-proc centre_of {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# SRAM clock buffers
-# A macro clock pin loads its net like fifty flop pins, which on a leaf net
-# made the macros up to 70 ps later than their flops. Each macro gets its own
-# buffer instead, fed from the net one level above its nearest leaf, so that
-# it takes the place of one more leaf buffer and is balanced with the flops.
-set dbu [$block getDefUnits]
-set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
-set leaves_of {}
-set buffer_of {}
-foreach entry $sram_clocks {
-  lassign $entry iterm net_name
-  set macro [$iterm getInst]
-  if {[dict exists $buffer_of [$macro getName]]} {
-    $iterm connect [[[dict get $buffer_of [$macro getName]] findITerm Y] getNet]
-    continue
-  }
-  if {![dict exists $leaves_of $net_name]} {
-    dict set leaves_of $net_name [register_leaves [$block findNet $net_name]]
-  }
-  lassign [centre_of [$iterm getBBox]] pin_x pin_y
-  set feed [$block findNet $net_name]
-  set best_distance inf
-  foreach leaf [dict get $leaves_of $net_name] {
-    set leaf_buffer [driver_of $leaf]
-    if {$leaf_buffer eq "NULL"} {
-      continue
-    }
-    lassign [$leaf_buffer getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set feed [[$leaf_buffer findITerm A] getNet]
-      set best_distance $distance
-    }
-  }
-
-  # The buffer stands just outside the macro on the side of its pins
-  set macro_box [$macro getBBox]
-  set gap [expr {round($sram_clock_buffer_gap * $dbu)}]
-  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
-    set buffer_x [expr {[$macro_box xMin] - $gap - [$sram_buffer_master getWidth]}]
-  } else {
-    set buffer_x [expr {[$macro_box xMax] + $gap}]
-  }
-  set name "[$macro getName]_clock_buffer"
-  set buffer [odb::dbInst_create $block $sram_buffer_master $name]
-  $buffer setLocation $buffer_x $pin_y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block "[$macro getName]_clock"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  dict set buffer_of [$macro getName] $buffer
-  puts [format "clock_tree: %s fed from %s, %.1f um from that leaf" [$macro getName] [$feed getName] \
-    [expr {$best_distance / double($dbu)}]]
 }
 global_connect
 detailed_placement
+puts "clock_tree: $sram_count SRAM clock pins behind buffers of their own"
+
+if {![layout_hook clock_tree_build]} {
+  clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
+}
 
 # Port budgets follow the built tree
 set_propagated_clock [all_clocks]

@@ -124,6 +124,7 @@ set placement_density 0.70
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_wire_layer M5
+# Bounds for a tree builder that takes them
 set clock_max_skew 15
 set clock_max_slew 60
 set sram_clock_pins {clk wclk rclk}
