@@ -12,8 +12,11 @@ set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 # Clock network slew
 set_max_transition 60 -clock_path [all_clocks]
 
-# Scan is off in this mode: the chains and the clock gates' test enables are
-# held inactive.
+# Scan is off
+# scan_en holds the chains and the clock gates' test enables inactive, and
+# its buffer tree is timed in the shift mode. test_mode reaches no cell,
+# because the clock gates open on scan_en and every flop resets
+# synchronously. It is held at 0, as the interface asks.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 

@@ -12,9 +12,9 @@ set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 # Clock network slew
 set_max_transition 60 -clock_path [all_clocks]
 
-# The chains shift and every clock gate is held open by its test enable.
+# test_mode reaches no cell: the clock gates open on scan_en, and every flop
+# resets synchronously. It is held at 1, as the tester drives it.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 source constraints/boundary.sdc
 source /opt/signoff/sdc.tcl
@@ -32,6 +32,17 @@ set_input_delay {*}$fabric_outside -max 3000 [get_ports {scan_in[7]}]
 set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$fabric_outside -max 3000 [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[7]}]
+
+# Scan enable
+# scan_en is free here rather than held at 1, so that its buffer tree is
+# timed into every scan flop and clock gate. The tester sets it some cycles
+# ahead of the clock pulses it governs, and the specification gives it no
+# budget, so it is bounded like the asynchronous pins: one core period from a
+# zero delay, and no hold check. The functional paths that it leaves open are
+# timed at the shift period.
+set_input_delay 0 -clock [get_clocks core_clk] [get_ports scan_en]
+set_max_delay 1111 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 
 # Functional ports
 # While the chains shift, every flop loads from its scan input and the tester

@@ -334,13 +334,27 @@ crosses clocks and no lockup latch is needed. The chains are stitched after
 placement. At about 10,000 core flops a core chain is about 1,400 flops long,
 or 14 us of shift at 100 MHz. Every clock gate is an ``ICGx1_ASAP7_75t_R``
 with ``scan_en`` on its test enable, so all gated clocks run while shifting.
+``test_mode`` reaches no cell, because the gates open on ``scan_en`` and
+every flop resets synchronously. The constraints hold it at the level that
+the tester drives.
 
 =========  ==========================  ====================================
 mode       clocks                      held values
 =========  ==========================  ====================================
 ``func``   1,111 ps and 2,222 ps       ``test_mode`` = 0, ``scan_en`` = 0
-``shift``  both at 10,000 ps           ``test_mode`` = 1, ``scan_en`` = 1
+``shift``  both at 10,000 ps           ``test_mode`` = 1
 =========  ==========================  ====================================
+
+In the shift mode ``scan_en`` is not held, so its buffer tree is timed from
+the port to every scan flop and clock gate. The tester sets it some cycles
+ahead of the clock pulses that it governs and the specification gives it no
+budget, so it is bounded like the asynchronous pins, to one core period
+from a zero delay and with no hold check. With ``scan_en`` free, the shift
+mode also times the functional paths, at the shift period. The repair after
+placement times both modes, so that the tree is built to that bound, and its
+cells are then kept as they are. The later repairs time the functional mode
+alone, where ``scan_en`` is held, and before they were kept they took the
+tree back to 1,370 ps at SS.
 
 Floorplan
 ---------
