@@ -9,8 +9,14 @@ create_clock -name fabric_clk -period 2222 [get_ports fabric_clk]
 set_clock_uncertainty -setup 67 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 
-# Scan is off in this mode: the chains and the clock gates' test enables are
-# held inactive.
+# Clock network slew
+set_max_transition 60 -clock_path [all_clocks]
+
+# Scan is off
+# scan_en holds the chains and the clock gates' test enables inactive, and
+# its buffer tree is timed in the shift mode. test_mode reaches no cell,
+# because the clock gates open on scan_en and every flop resets
+# synchronously. It is held at 0, as the interface asks.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 

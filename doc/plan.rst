@@ -257,11 +257,13 @@ needs a small tree of its own. The two are never balanced against each
 other, because every path between them is a bounded crossing.
 
 The trees use SLVT buffers (``BUFx4`` to ``BUFx12``) and no inverters. The
-builder is asked for 15 ps of skew and 60 ps of slew at the register pins at
-SS. Clock wires are estimated on M5, where the trunks run, rather than with
-the kit's average wire, which overstates their resistance by more than two
-times. Against LVT buffers the SLVT tree is about 30 ps shorter, and the
-shorter the tree, the less the 5% derates cost between two branches.
+constraints of both modes limit the slew to 60 ps at every pin of the clock
+network, and the builder is asked for 15 ps of skew and for 60 ps at the
+register pins at SS, which it aims a little under. Clock wires are estimated
+on M5, where the trunks run, rather than with the kit's average wire, which
+overstates their resistance by more than two times. Against LVT buffers the
+SLVT tree is about 30 ps shorter, and the shorter the tree, the less the 5%
+derates cost between two branches.
 
 Branches behind a clock gate are balanced against the free ones, so a gate's
 clock pin is reached about 100 ps before the flops that it drives. The
@@ -269,14 +271,17 @@ enable paths of the gates have that much less time, which they can afford.
 
 An SRAM clock pin loads its net like fifty flop pins (25 fF). Left to the
 builder, the macros would get a tree of their own, and on a leaf of the
-register tree they arrived up to 70 ps after their flops. So the SRAM clock
-pins are taken off the net before the tree is built. Afterwards every macro
-gets its own ``BUFx8`` beside its pins, fed from the net one level above the
-nearest register leaf, and so it stands in for one more leaf buffer. The
-macros then see the clock at about the time of their flops, and the 50 ps of
-hold that the macro inputs ask for is met with hold buffers.
+register tree they arrived up to 70 ps after their flops. So every SRAM
+clock pin gets its own ``BUFx8`` beside the macro before the tree is built,
+and the builder balances the macro through that buffer like a flop. The two
+clock pins of a table macro have a buffer each, because one ``BUFx8`` on
+their 50 fF gave 79 ps of slew at SS. Up to run r10 the buffers were hung on
+the built tree, one level above the nearest register leaf, and their input
+wires of up to 40 um took the nets above them to 87 ps. The macros see the
+clock at about the time of their flops, and the 50 ps of hold that the macro
+inputs ask for is met with hold buffers.
 
-The plan for the insertion delay and the skew is:
+The plan for the insertion delay, the skew and the slew is:
 
 =======================  ==============  ==============  ==================================
 figure                   ``core_clk``    ``fabric_clk``  notes
@@ -284,10 +289,25 @@ figure                   ``core_clk``    ``fabric_clk``  notes
 insertion delay at SS    at most 300 ps  at most 200 ps  271 to 297 ps and 178 to 181 ps
                                                          in run r3
 skew asked of the tree   15 ps           15 ps           25 ps and 3 ps in run r3
-skew seen by the timer   about 70 ps     about 30 ps     derates on the branches below
-                                                         the last shared buffer
-slew at register pins    60 ps           60 ps           at SS
+skew seen by the timer   at most 75 ps   at most 35 ps   about 70 ps and 30 ps expected,
+                                                         and 5 ps for one more level
+slew                     60 ps           60 ps           every pin of the tree, every corner
 =======================  ==============  ==============  ==================================
+
+The insertion delay of a clock is taken at its register and SRAM clock pins,
+midway between the early and the late arrival, and the limit holds for the
+latest pin. The skew seen by the timer is taken between any two of these
+pins, as the late arrival at one less the early arrival at the other, less
+the spread at the last pin that their paths share. Most of it is the 5%
+derates on the branches below the last shared buffer. With the slower late
+edges counted they spread each level of the tree by about 15% at SS, or
+5 ps on a level of 30 ps, and the limits leave the estimates that much room,
+one level more on some branch. The clock gates' pins are left out of both
+figures, because the tree reaches them early on purpose. ``make signoff``
+checks the insertion delay, the timer's skew and the slew on the routed
+design, with the parasitics that sign-off extracts, at SS, TT and FF in both
+modes, and prints a line for each clock, mode and corner. The limits hold at
+every corner, and SS is where they bind.
 
 The setup uncertainty (33 ps and 67 ps) is kept for jitter and is not spent
 on skew. The port budgets count from the mean clock arrival at the
@@ -315,13 +335,27 @@ crosses clocks and no lockup latch is needed. The chains are stitched after
 placement. The 14,491 core flops give seven chains of 2,070 or 2,071 flops,
 or 20.7 us of shift at 100 MHz, and the fabric chain has 85 flops (run r10). Every clock gate is an ``ICGx1_ASAP7_75t_R``
 with ``scan_en`` on its test enable, so all gated clocks run while shifting.
+``test_mode`` reaches no cell, because the gates open on ``scan_en`` and
+every flop resets synchronously. The constraints hold it at the level that
+the tester drives.
 
 =========  ==========================  ====================================
 mode       clocks                      held values
 =========  ==========================  ====================================
 ``func``   1,111 ps and 2,222 ps       ``test_mode`` = 0, ``scan_en`` = 0
-``shift``  both at 10,000 ps           ``test_mode`` = 1, ``scan_en`` = 1
+``shift``  both at 10,000 ps           ``test_mode`` = 1
 =========  ==========================  ====================================
+
+In the shift mode ``scan_en`` is not held, so its buffer tree is timed from
+the port to every scan flop and clock gate. The tester sets it some cycles
+ahead of the clock pulses that it governs and the specification gives it no
+budget, so it is bounded like the asynchronous pins, to one core period
+from a zero delay and with no hold check. With ``scan_en`` free, the shift
+mode also times the functional paths, at the shift period. The repair after
+placement times both modes, so that the tree is built to that bound, and its
+cells are then kept as they are. The later repairs time the functional mode
+alone, where ``scan_en`` is held, and before they were kept they took the
+tree back to 1,370 ps at SS.
 
 Floorplan
 ---------
