@@ -89,7 +89,7 @@ $(FLOW_DIR)/4_stitched.odb: $(FLOW_DIR)/3_global.odb flow/scan_stitch.tcl
 	$(call layout_stage,flow/scan_stitch.tcl,4_stitched)
 	@grep '^scan:' $(FLOW_DIR)/4_stitched.log | tr '\n' ' '; echo
 
-$(FLOW_DIR)/5_placed.odb: $(FLOW_DIR)/4_stitched.odb flow/detail_place.tcl
+$(FLOW_DIR)/5_placed.odb: $(FLOW_DIR)/4_stitched.odb flow/detail_place.tcl $(LAYOUT_HOOKS)
 	$(call layout_stage,flow/detail_place.tcl,5_placed)
 
 # The stage writes its DEF just after the database
@@ -108,7 +108,7 @@ route: $(FLOW_DIR)/9_routed.odb
 .PHONY: repair-routed
 repair-routed final: $(FINAL_DEF)
 
-$(FLOW_DIR)/6_clock_tree.odb: $(FLOW_DIR)/5_placed.odb flow/clock_tree.tcl $(FLOW_TIMING)
+$(FLOW_DIR)/6_clock_tree.odb: $(FLOW_DIR)/5_placed.odb flow/clock_tree.tcl $(LAYOUT_HOOKS) $(FLOW_TIMING)
 	$(call layout_stage,flow/clock_tree.tcl,6_clock_tree)
 	@grep -E '^clock_tree(_repaired)?:' $(FLOW_DIR)/6_clock_tree.log
 

@@ -27,11 +27,13 @@ check-targets:
 check-clocks:
 	scripts/check_clocks $(CLOCK_DATABASE) $(CLOCK_PARASITICS)
 
-# Every check runs, and any that fails fails the whole
+# Every check runs, and any that fails fails the whole. The log is what
+# the run's excerpt in runs/ quotes.
 own-checks:
-	@failed=""; \
+	@mkdir -p $(BUILD)/checks
+	@{ failed=""; \
 	for check in check-scan check-xstate check-targets check-clocks; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
-	echo "own-checks: PASS"
+	echo "own-checks: PASS"; } 2>&1 | tee $(BUILD)/checks/own_checks.log
