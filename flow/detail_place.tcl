@@ -1,9 +1,10 @@
 # Repair and detailed placement
-# Both modes are timed together, so that the scan enable's tree is repaired
-# against its bound in shift while the functional paths keep their own.
 
 source flow/load.tcl
 read_db $flow_dir/4_stitched.odb
+
+# Both modes together, so that the scan enable's tree is repaired against
+# its bound in shift while the functional paths keep their own
 read_sdc -mode func $sdc_file
 read_sdc -mode shift $shift_sdc_file
 define_scene slow -mode func -liberty $liberty_files

@@ -1,11 +1,11 @@
-# Timing repair on the routed design, and the final database and DEF
-# Both modes are timed together, each at the slow and the fast corner, so
-# that a repair for one cannot break the other: func in the scenes slow and
-# fast, scan shift in slow_shift and fast_shift.
+# Timing repair on the routed design
 
 source flow/load_corners.tcl
 source flow/report_stage.tcl
 read_db $flow_dir/9_routed.odb
+
+# Both modes at both corners, so that a repair for one cannot break the
+# other: func in the scenes slow and fast, shift in slow_shift and fast_shift
 set ::clock_tree_built 1
 read_sdc -mode func $sdc_file
 set_propagated_clock [all_clocks]

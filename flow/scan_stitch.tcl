@@ -1,10 +1,4 @@
 # Scan chains, stitched by location
-# Chains never cross clock domains: seven on core_clk and one on fabric_clk.
-# A synchronizer's first stage is always followed by its second, so that it
-# feeds nothing but that flop (its D through the reset gate, and its scan
-# input) and no chain ends on it. The second stage must not shift from its
-# own D: that path passes the reset gate, whose reset input is itself on a
-# chain and changes during the shift.
 
 source flow/load.tcl
 read_db $flow_dir/3_global.odb
@@ -165,6 +159,11 @@ foreach flop $flops {
 puts "scan: [dict size $second_of] flops kept ahead of their only follower: [lsort [dict keys $second_of]]"
 
 # Units to order: single flops, and first stages with their second
+# A synchronizer's first stage is always followed by its second, so that it
+# feeds nothing but that flop (its D through the reset gate, and its scan
+# input) and no chain ends on it. The second stage must not shift from its
+# own D: that path passes the reset gate, whose reset input is itself on a
+# chain and changes during the shift. Chains never cross clock domains.
 set units {}
 foreach flop $flops {
   set name [$flop getName]

@@ -1,6 +1,4 @@
 # Hand-off views of the routed block, one view a session
-# VIEW is liberty (with VIEW_CORNER slow or fast), sdc (with VIEW_MODE func
-# or shift), lef, spef or netlist.
 
 source flow/settings.tcl
 set_thread_count $thread_count

@@ -1,6 +1,4 @@
-# Read-back of the hand-off views at one corner: the LEF abstract and the
-# Liberty model as a macro in a wrapper, timed with the func budgets and
-# compared port by port with sign-off's slacks
+# Read-back of the hand-off views at one corner
 
 source flow/settings.tcl
 set corner $::env(VIEW_CORNER)
