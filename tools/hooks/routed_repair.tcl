@@ -1,8 +1,7 @@
 # laypnr: timing repair on the routed design
-# repair_routed_timing repairs on the extracted wires of every scene, routes
-# the changed nets, extracts again and undoes a round that loses. Fillers
-# come out first, so that new cells find room, and go back at the end.
 
+# Fillers out first, so that new cells find room. The repair routes the
+# changed nets, extracts again and undoes a round that loses.
 remove_fillers
 repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
   -extract_args $extract_args -route_args $route_args
