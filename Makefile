@@ -31,13 +31,13 @@ FLOW_TIMING := flow/load_corners.tcl flow/report_stage.tcl
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LAYOUT_HOOKS := $(sort $(wildcard tools/hooks/*.tcl))
 
-.PHONY: all test tech synth floorplan place clock-tree route final gds views check-gds picture early check-floorplan \
+.PHONY: all test units peak tech synth floorplan place clock-tree route final gds views check-gds picture early check-floorplan \
   equiv equiv-final bench peak model signoff signoff-command slack clean-flow
 
 all: gds views
 
 # What CI runs
-test: bench synth place early check-floorplan equiv
+test: bench units peak synth place early check-floorplan equiv
 
 # Seven-layer technology
 tech: $(TECH_DIR)/check.log
@@ -232,6 +232,17 @@ equiv-final: $(FLOW_DIR)/rbm_final_equiv.v $(SYNTH_DIR)/sources.f
 # Testbench, coverage and mutants through the sign-off command
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
+
+# Unit tests of the RTL and the completion queue test
+units:
+	@for name in table xbar core alloc; do \
+	  tests/units/core/run.sh $$name > $(BUILD)/units_$$name.log 2>&1 || { tail -20 $(BUILD)/units_$$name.log; exit 1; }; \
+	  tail -n 1 $(BUILD)/units_$$name.log; \
+	done
+	$(MAKE) -s -C tests/units/regs
+	$(MAKE) -s -C tests/units/relink
+	tests/units/walkers/run.sh
+	tests/cplq/run.sh
 
 # Lost cycles of the peak run by cause, from a probe bound into rbm
 PEAK_DIR := $(BUILD)/peak
