@@ -277,8 +277,10 @@ signoff-command: gds equiv-final
 slack: gds
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only slack,electrical --out $(BUILD)/signoff-slack
 
-# Checks that other parts of the project add to make signoff
+# Checks that other parts of the project add to make signoff. Under make
+# signoff they wait for the sign-off command, whose parasitics they read.
 -include scripts/checks.mk
+own-checks: | $(if $(filter signoff,$(MAKECMDGOALS)),signoff-command)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.gds $(FLOW_DIR)/*.log $(FLOW_DIR)/reports

@@ -1,9 +1,9 @@
 # The project's own checks, beside the sign-off command
 
 # Design under check
-# The routed design once it exists, else the placed one. A run may name
-# another DEF or a routed netlist.
-CHECK_DESIGN ?= $(or $(wildcard $(FINAL_DEF)),$(PLACED_DEF))
+# The routed design under make signoff or once it exists, else the placed
+# one. A run may name another DEF or a routed netlist.
+CHECK_DESIGN ?= $(if $(filter signoff,$(MAKECMDGOALS)),$(FINAL_DEF),$(or $(wildcard $(FINAL_DEF)),$(PLACED_DEF)))
 
 # Clock trees: the final database, with the parasitics that sign-off
 # extracted from it at each corner
