@@ -332,8 +332,9 @@ Units
 
 ``rbm_free``
   Runs up to six walks. A walk starts with ``TOP_FREE_START``; if refused,
-  the item parks in a slot held for that flow, where a later item for the
-  same flow raises its PSN. The walk frees the head whose low PSN bits equal
+  the item parks in one of 16 slots, held for that flow, where a later item
+  for the same flow raises its PSN. With every slot taken, an item of a flow
+  that already has a slot still merges into it. The walk frees the head whose low PSN bits equal
   the recorded PSN plus one, reading the head's descriptor and link word in
   one request, and reads ahead on the other planes of its flow for the PSNs
   after it, so that several reads of one walk are in flight. A read ahead
