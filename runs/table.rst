@@ -68,6 +68,8 @@ t23    56,493 (max)     routed        -13.5   -96             +29.6       +12.4 
 t23    sign-off, part   routed        -5.5    7 ends          +29.0       +12.2       -         0        -            regions.rst (slack, electrical)
 t24    56,493 (max)     routed        +26.5   0               +26.1       +11.9       0         0        -            regions.rst (seed 3)
 t24    sign-off, part   routed        +33.6   0 ends          +25.6       +11.6       -         0        -            regions.rst (slack, electrical)
+t25    b14882b, 55,435  routed        -16.7   -107            +28.4       +10.7       0         0        -            r11_run.rst (plan pins, seed 1)
+t25    sign-off, part   routed        -14.2   8 ends          +28.2       +10.5       -         0        -            r11_run.rst (slack, electrical)
 =====  ===============  ============  ======  ==============  ==========  ==========  ========  =======  ===========  ==============================
 
 Runs t7 to t10 change only the floorplan of the table macros, on the r5

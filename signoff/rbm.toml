@@ -55,6 +55,16 @@ scheme = "qualified"
 from = ["u_regs.u_ahb.cross_index*", "u_regs.u_ahb.cross_write*", "u_regs.u_ahb.cross_wdata*", "u_regs.u_core.cross_rdata*"]
 reason = "register access words, held stable from before the request rises until the acknowledge is seen, and taken only under the synchronized request or acknowledge"
 
+# In the shift mode scan_en is left free, so that its tree is timed, and the
+# functional inputs reach their port registers through the scan muxes. The
+# tester holds them still while the chains shift, and the mode bounds them
+# like asynchronous pins, so they are static there.
+[[crossing]]
+scheme = "static"
+modes = ["shift"]
+from = ["enq_valid", "enq_desc", "enq_flow", "enq_plane", "retx_req_valid", "retx_req_flow", "retx_req_plane", "retx_ready", "ack_valid", "ack_flow", "ack_psn", "free_ready", "ahb_hsel", "ahb_haddr", "ahb_htrans", "ahb_hwrite", "ahb_hsize", "ahb_hwdata", "ahb_hready"]
+reason = "functional inputs, held still by the tester while the chains shift"
+
 # Inputs that the design leaves unread
 [[allow]]
 what = "unread_input"
