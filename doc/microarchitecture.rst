@@ -42,9 +42,9 @@ reaches the SRAM pins in cycle A. Read data comes out of the macro in cycle
 A+1, and the crossbar returns it in A+1 for the requester to register, so the
 requester holds it in cycle A+2.
 
-=====================  ======  ====================================================
+======================  =====  ====================================================
 signal (per requester)  dir    meaning
-=====================  ======  ====================================================
+======================  =====  ====================================================
 ``req_valid``           in     a request is held in the register
 ``req_desc_en``         in     the descriptor half is used
 ``req_desc_we``         in     the descriptor half writes (else reads)
@@ -59,7 +59,7 @@ signal (per requester)  dir    meaning
 ``rsp_valid``           out    cycle A+1: read data of a read granted in A
 ``rsp_desc_rdata``      out    cycle A+1
 ``rsp_link_rdata``      out    cycle A+1
-=====================  ======  ====================================================
+======================  =====  ====================================================
 
 Writes are posted. Every write, from any requester, is taken into a write
 buffer of four words at its macro in the order that the crossbar accepts it,

@@ -29,7 +29,7 @@ tree                                      latency      skew, tree  setup after  
                                           (SS, ps)     / timer     repair (ps)     SS / FF (ps)
 ========================================  ===========  ==========  ==============  ==================  ============
 LVT, limit 30, SRAMs on leaves            302 to 330   28 / 78     -58.0 / -4,010  -115.6 / -61.0      4,834
-same with ``-useful_skew 40``             the same tree
+same with ``-useful_skew 40``             same tree    same        same            same                same
 SLVT, limit 30, SRAMs on leaves           255 to 286   31 / 75     -57.9 / -3,677  -95.6 / -59.0       4,250
 SLVT, limit 15, SRAMs on leaves           288 to 312   24 / 68     -49.3 / -2,416  -40.3 / -47.4       4,654
 SLVT, limit 15, SRAM buffers (kept)       288 to 312   24 / 68     -45.3 / -2,349  -12.6 / -17.9       2,186
