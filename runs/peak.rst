@@ -88,13 +88,13 @@ A registered bank hint, which would ease the worst setup path, made the run
 Checks of the change
 --------------------
 
-All eleven bench runs, coverage (98.0% lines, 96.3% branches) and the
-mutants (control 70%, the same six survivors as r10) pass, every unit test
-and the protocol models pass, and the first beat of a quiet replay in the
-retx run comes 7 cycles after the request (6 for an empty list), as before.
-The relink unit test's make file does not create its build folder, so it
-ran only once that folder was made by hand. Synthesis gives 55,435
-cells and a die of 227.664 x 152.550 um (34,730 um2). After the ECO stage
+All eleven bench runs, coverage (98.0% lines, 96.3% branches, with the
+bench of that commit) and the mutants (control 70%, the same six survivors
+as r10) pass, every unit test and the protocol models pass, and the first
+beat of a quiet replay in the retx run comes 7 cycles after the request (6
+for an empty list), as before. Synthesis gives 55,435 cells. On the outline
+of that commit, which still followed synthesis, the die came to 227.664 x
+152.550 um (34,730 um2); the outline is now fixed at 227.772 x 152.55 um. After the ECO stage
 and in the sign-off's slack check (func setup +40.6 ps at SS, where r10 had
 +21.8 ps, and hold +11.6 ps at FF)::
 
@@ -106,5 +106,7 @@ and in the sign-off's slack check (func setup +40.6 ps at SS, where r10 had
 
 The worst path at SS is still the free walker's state into a retransmit
 slot's state. The placed and routed netlists are proved equal to the RTL.
-Not run on this layout: the whole sign-off (routing, DRC, LVS, static drop,
-power, the GDS and the views), so ``runs/signoff.csv`` still holds r10.
+Not run on this layout: the whole sign-off. Run r12 (``r12_run.rst``) took
+the change through the whole sign-off with the bench's new mutant cases and
+the plan's pins: the peak run gave 4,153 cycles there, coverage 99.3% of
+lines and 97.6% of branches, and the mutants 100% of all and 75% of control.

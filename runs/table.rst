@@ -68,8 +68,12 @@ t23    56,493 (max)     routed        -13.5   -96             +29.6       +12.4 
 t23    sign-off, part   routed        -5.5    7 ends          +29.0       +12.2       -         0        -            regions.rst (slack, electrical)
 t24    56,493 (max)     routed        +26.5   0               +26.1       +11.9       0         0        -            regions.rst (seed 3)
 t24    sign-off, part   routed        +33.6   0 ends          +25.6       +11.6       -         0        -            regions.rst (slack, electrical)
-t25    b14882b, 55,435  routed        -16.7   -107            +28.4       +10.7       0         0        -            r11_run.rst (plan pins, seed 1)
-t25    sign-off, part   routed        -14.2   8 ends          +28.2       +10.5       -         0        -            r11_run.rst (slack, electrical)
+t25    b14882b, 55,435  routed        -16.7   -107            +28.4       +10.7       0         0        -            r12_run.rst (plan pins, seed 1)
+t25    sign-off, part   routed        -14.2   8 ends          +28.2       +10.5       -         0        -            r12_run.rst (slack, electrical)
+r11    fd70f74, 55,435  routed        +16.9   0               +23.6       +12.1       0         0        11,227       r12_run.rst
+r11    sign-off, whole  routed        +27.6   0 ends          +23.3       +11.9       -         0        11,227       r12_run.rst (FAIL, crossings)
+r12    4d071cd, 55,435  routed        +16.9   0               +23.6       +12.1       0         0        11,227       r12_run.rst
+r12    sign-off, whole  routed        +27.6   0 ends          +23.3       +11.9       -         0        11,227       r12_run.rst, signoff_excerpt.txt
 =====  ===============  ============  ======  ==============  ==========  ==========  ========  =======  ===========  ==============================
 
 Runs t7 to t10 change only the floorplan of the table macros, on the r5
@@ -88,4 +92,7 @@ Runs from t15 on compare the pins and the plan's logic regions on the frozen
 netlist, at placement and after global route (``regions.rst``). Rows marked
 b and c repeat a run at global placement seeds 2 and 3. Runs t23 and t24
 take the plan's pins without regions through the whole layout at seeds 1
-and 3, and their sign-off rows ran the slack and electrical checks.
+and 3, and their sign-off rows ran the slack and electrical checks. Run t25 takes the RTL after the crossbar change with the
+plan's pins through the whole layout at seed 1. Runs r11 and r12 are whole
+runs from an empty build folder at seed 3 with every change of this round;
+their layouts are identical (the same DEF).
