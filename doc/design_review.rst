@@ -244,3 +244,211 @@ are fixed in the design, and each test named passes on the RTL as frozen.
        crossing, and an abandoned bank write lands whole or not at all) and
        the register block's unit test.
      - fixed
+
+Hand-off reading of run r10
+---------------------------
+
+The routed design of run r10 was then read as a block that chip integration
+takes over, without running anything. Each finding below has what was seen,
+the fix or the reason for none, and the commit that made it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 40 17 8
+
+   * - No.
+     - Seen
+     - Fix
+     - Commits
+     - State
+   * - H1
+     - The outline followed synthesis, so the die had moved once since
+       freeze (58,525 to 56,493 cells).
+     - Die 227.772 x 152.55 um and core 225.612 x 150.39 um are fixed
+       numbers in the flow's settings, derived once in the plan from the
+       frozen RTL at the highest synthesis effort. The floorplan reports the
+       utilization and stops above 65%, and its check compares the die and
+       core with those numbers. The sign-off limits hold the die at
+       34,750 um2 at most.
+     - 81de701
+     - fixed
+   * - H2
+     - Pins placed by edge only.
+     - Each group has a stretch of its edge, buses stand in bit order, west
+       and east pins on M4 and M6, north and south on M5, ``core_clk`` in
+       the middle of bank 1's channel and ``fabric_clk`` under the west
+       column. The floorplan check holds every range, order, layer and clock
+       point, and failed on a moved, swapped and relayered pin.
+     - 344f0b5
+     - fixed
+   * - H3
+     - The plan's logic regions were not built.
+     - Built as fences and tried at placement and global route (trials t15
+       to t22): every region lost slack or added three to four points of
+       routing use. The plan now leaves the table pipeline, the bank ports
+       and the walkers to the timing-driven placement.
+     - eb0c425, 3af6dbb, 09d8cd9, f9665b2
+     - plan corrected
+   * - H4
+     - No hand-off SDC, and no view read back.
+     - Every view is a make target in a session of its own, an SDC for each
+       mode is written from the routed design with the sign-off procedures
+       resolved, ``scripts/check_sdc`` fails a view that sources a file, and
+       ``make check-views`` times the LEF and Liberty views in a wrapper at
+       SS and FF against sign-off's port slacks. Run r12 fails that
+       read-back on two inputs (47 ps at SS), which stands open.
+     - bc3ded7, 1f24435, 4c0ced9, 86be781
+     - views built; read-back open
+   * - H5
+     - The clock latency check could not fail.
+     - ``scripts/check_clocks`` reads the routed database with sign-off's
+       extracted parasitics, one session for each corner and mode, and fails
+       on insertion above 300 ps (``core_clk``) or 200 ps (``fabric_clk``),
+       on skew above 75 ps or 35 ps, on a tree net without parasitics and on
+       parasitics older than the database. It runs in ``make signoff``.
+     - 09ab445
+     - fixed
+   * - H6
+     - The clock slew target was a tool option only.
+     - Both modes set ``set_max_transition 60 -clock_path``, the tree is
+       built to it (each SRAM clock pin gets its own buffer before the tree),
+       and the clock check reads the slew at every pin of the tree at each
+       corner and mode. It failed on run r10's layout (86.8 ps at SS).
+     - 5e3896c, f68a1a6, 09ab445
+     - fixed
+   * - H7
+     - Unit tests and checks called open tools directly, and the tree
+       builder's options stood in ``flow/``.
+     - Unit tests, the bench script and the project's checks run through the
+       commands of ``tools/`` (simulator, its Verilator mode, lint, layout
+       tool, cell models); the tree builder's bounds and the case-port
+       buffering are hooks, with plain OpenROAD steps in ``flow/``. The bench
+       counted each cycle in two processes, which the other simulator
+       ordered differently, and now counts in one.
+     - d8de1f1, ca20c6d, 730b626, 1d5bfa4, 8876d9a, 27123cb, f68a1a6
+     - fixed
+   * - H8
+     - README figures without a committed report line.
+     - ``scripts/signoff_excerpt`` writes the excerpt from the report with
+       every slack, clock, coverage, mutant and goal item, and the project
+       checks' lines; the peak history stands in its run record. Every
+       README figure names its run.
+     - 17fa3b0, and the README at run r12
+     - fixed
+   * - H9
+     - Stale figures in the plan and README.
+     - Re-derived from the built design: band and its tracks at the fixed
+       outline, power against the measured 129.9 mW with the macro parts
+       named, chain lengths, six free walks, the first descriptor at 7
+       cycles, strap shares per layer, and the planned 48,000 cells against
+       the freeze's 58,525 with the units that outgrew the estimate.
+     - 70ae72f, abe9faa, f9665b2, 9359788, 02cf2c0
+     - fixed
+   * - H10
+     - The IR budget between the levels was unstated.
+     - The integration notes give the block's share of the 3% (1.58% VDD,
+       1.41% VSS below its M7 straps) and the top level's remainder.
+     - 17fa3b0
+     - fixed
+   * - H11
+     - Equivalence needed don't-care for reads past the end of the free
+       walker's six-entry arrays.
+     - Walks are named by one-hot masks and read through AND-OR selects, the
+       completion queue and crossbar owner selects compare, and the
+       equivalence job runs with ``golden_x: free`` and stops on any value
+       the RTL leaves open.
+     - 42ee537, a178afe
+     - fixed
+   * - H12
+     - The control mutants met the bar with no survivor to spare.
+     - Two directed cases catch the relink slot head write and the parked
+       ACK merge. The five remaining control survivors have their reason in
+       the bench notes: two change only timing that the specification leaves
+       open, and three cannot reach a port.
+     - ea0b864, d5f0714
+     - 15 of 20
+   * - H13
+     - Every port at or over the peak bound.
+     - ``make peak`` charges every lost cycle of each port to a cause. The
+       counts pointed at full write buffers holding reads back, and the
+       crossbar now holds a read only in a cycle with a write for its macro
+       (4,166 to 4,153 cycles). The goal stays open with the five attempts
+       in the run record "Peak run".
+     - c79b8fd, b14882b, 3444e77
+     - open
+   * - H14
+     - The ECO stage was post-route repair, with a patch branch that never
+       ran.
+     - The stage is ``flow/repair_routed.tcl``, the patch branch is gone,
+       and the integration notes describe an ECO on a copy of the released
+       database.
+     - 152a2ca, 48fabec
+     - fixed
+   * - H-s
+     - File headers that summarize their steps, Makefile rules with two
+       targets and one recipe, ``scan_en``'s tree untimed in every mode, SDC
+       comments on ``test_mode`` that disagreed with the sign-off
+       configuration, and the word "helper" in the integration notes.
+     - Headers cut to a line, each DEF a dependent of its stage's database,
+       ``scan_en`` timed in the shift mode with a one-period bound, SDC
+       comments aligned, and the integration notes name the procedure.
+     - ac088f4, 4c0ced9, 87a3733, 9b11aef, 9359788
+     - fixed
+
+Review of the crossbar change after freeze
+------------------------------------------
+
+The crossbar change of the peak work (b14882b) alters the unit's contract,
+so it was read by a reviewer who had no part in it, in the same way as the
+plan, with directed cases traced cycle by cycle, the crossbar unit test, the
+bench runs, the peak run and synthesis. Equivalence, the mutants and the
+layout were left to the sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 10 32 8
+
+   * - No.
+     - Finding
+     - Severity
+     - Covered by
+     - State
+   * - X1
+     - The buffer never holds more than four words, writes drain in
+       acceptance order, reads take the youngest word, and an enqueue write
+       is still granted in its own cycle.
+     - none
+     - Crossbar unit test (121,084 answers against a memory model), which
+       fails with the hold removed or limited to enqueue's write.
+     - kept
+   * - X2
+     - No new starvation: an urgent read waits only through cycles with a
+       write at a full buffer, which held it under the old rule as well.
+     - none
+     - Crossbar unit test; the relink and mixed runs never fill a buffer.
+     - kept
+   * - X3
+     - Area and grant timing move little (0.1% of the crossbar's area, about
+       20 ps on the grant output in a stand-alone synthesis).
+     - none
+     - Sign-off slack of the routed design.
+     - kept
+   * - X4
+     - The hold counts a presented write, not a granted one, and the text did
+       not say why (a granted one would close a loop through the read pick).
+     - minor
+     - Crossbar unit test for the behaviour.
+     - text fixed
+   * - X5
+     - The buffer drains when the macro picks no read, not when no read is
+       granted.
+     - minor
+     - Crossbar unit test.
+     - text fixed
+   * - X6
+     - The waiting bound "aging plus a buffer drain" was already untrue: a
+       read at a full buffer waits through every cycle with a presented
+       write.
+     - minor
+     - Crossbar unit test's 16-cycle limit on random traffic.
+     - text fixed

@@ -57,9 +57,9 @@ macros take supply on their own M4 pins from M5. There are no shapes on M8, M9 o
 The static drop limit of 3% of 0.7 V (21 mV) runs from the bumps to the
 cells, so it is shared between the levels. The block's share is what it
 drops below its M7 straps when every strap is held at the ideal supply and
-every SRAM draws its full load: 1.58% on VDD (11.0 mV) and 1.41% on VSS
-(9.9 mV) in run r10. That leaves the top level 1.42% (10.0 mV) on VDD and
-1.59% on VSS from the bumps to the block's straps, including the M8 and M9
+every SRAM draws its full load: 1.58% on VDD (11.0 mV) and 1.42% on VSS
+(9.9 mV) in run r12. That leaves the top level 1.42% (10.0 mV) on VDD and
+1.58% on VSS from the bumps to the block's straps, including the M8 and M9
 mesh and the vias down to M7.
 
 Hand-off views
@@ -143,20 +143,25 @@ the reference register's arrival, late for setup and early for hold as
 sign-off takes it. The check fails where a LEF pin and a model port differ
 in name or direction, where the SDC view's budgets differ from those that
 sign-off applied, or where a port's slack lies more than 40 ps from
-sign-off's at SS or 25 ps at FF. On run r10 it gave:
+sign-off's at SS or 25 ps at FF. Run r10 passed it, and run r12, with the
+plan's pins, fails it on two ports:
 
-======  =====  ==============  ============================
-corner  check  ports compared  wrapper minus sign-off
-======  =====  ==============  ============================
-SS      setup  265             -36.1 to +10.3 ps
-SS      hold   289             -11.4 to +34.5 ps
-FF      setup  285             -22.3 to +3.4 ps
-FF      hold   289             -4.1 to +22.0 ps
-======  =====  ==============  ============================
+======  =====  ==============  ============================  ============================
+corner  check  ports compared  r10, wrapper minus sign-off   r12, wrapper minus sign-off
+======  =====  ==============  ============================  ============================
+SS      setup  265 and 280     -36.1 to +10.3 ps             -47.0 to +5.8 ps (fails)
+SS      hold   289 and 290     -11.4 to +34.5 ps             -14.4 to +44.5 ps (fails)
+FF      setup  285 and 285     -22.3 to +3.4 ps              -28.2 to +2.5 ps (fails)
+FF      hold   289 and 290     -4.1 to +22.0 ps              -5.6 to +28.2 ps (fails)
+======  =====  ==============  ============================  ============================
 
-Both ends of the widest range belong to ``enq_desc[9]``, whose long input
-wire the layout tool extracts 32 ps slower than sign-off at SS, and the
-model follows the layout tool. ``enq_ready`` reads 25 ps slow at SS, because
+In r10 both ends of the widest range belonged to ``enq_desc[9]``, whose long
+input wire the layout tool extracts 32 ps slower than sign-off at SS, and
+the model follows the layout tool. In r12 they belong to ``enq_desc[6]``
+(and ``ack_valid`` at SS setup), and the model is 45 ps optimistic for its
+hold at SS. Until the cause is mended, the top level should take the
+block's input hold from the flat timing of both netlists rather than from
+the model. ``enq_ready`` reads 25 ps slow at SS, because
 the model gives that pin 5.3 fF for the long wire behind its output buffer.
 Sign-off reports an input's slack only where the input starts the worst path
 to some register, so 39 inputs at SS have no setup slack to compare and 15

@@ -320,7 +320,7 @@ repaired at SS and FF in one session. While repairing, ``scan_en`` is left
 free, so that the scan paths get their hold repair with the functional
 ones, and the scan inputs, which have no hold check in the functional mode,
 get theirs in a separate pass under the shift constraints. On the routed
-design the ECO stage times both modes at both corners on extracted wires
+design the routed repair stage times both modes at both corners on extracted wires
 and repairs setup and hold once more, with a hold margin of 10 ps, which
 leaves room for the few ps that flat timing at the top level can take from
 hold inside a block. In run r10 sign-off measured 270 ps of insertion delay
@@ -332,8 +332,9 @@ Test
 Scan is full, with eight chains. Seven are in the core domain and one
 (``scan_in[7]`` to ``scan_out[7]``) in the fabric domain, so no chain
 crosses clocks and no lockup latch is needed. The chains are stitched after
-placement. The 14,491 core flops give seven chains of 2,070 or 2,071 flops,
-or 20.7 us of shift at 100 MHz, and the fabric chain has 85 flops (run r10). Every clock gate is an ``ICGx1_ASAP7_75t_R``
+placement. The 14,518 core flops give seven chains of 2,073 to 2,075
+flops, or 20.8 us of shift at 100 MHz, and the fabric chain has 85 flops
+(run r12). Every clock gate is an ``ICGx1_ASAP7_75t_R``
 with ``scan_en`` on its test enable, so all gated clocks run while shifting.
 ``test_mode`` reaches no cell, because the gates open on ``scan_en`` and
 every flop resets synchronously. The constraints hold it at the level that
