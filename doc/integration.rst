@@ -158,8 +158,8 @@ FF      hold   289 and 290     -4.1 to +22.0 ps              -5.6 to +28.2 ps (f
 In r10 both ends of the widest range belonged to ``enq_desc[9]``, whose long
 input wire the layout tool extracts 32 ps slower than sign-off at SS, and
 the model follows the layout tool. In r12 they belong to ``enq_desc[6]``
-(and ``ack_valid`` at SS setup), and the model is 45 ps optimistic for its
-hold at SS. Until the cause is mended, the top level should take the
+(and ``ack_valid`` at SS setup), whose port register the placer put far
+from its pin, and the model is 45 ps optimistic for its hold at SS. Until the cause is mended, the top level should take the
 block's input hold from the flat timing of both netlists rather than from
 the model. ``enq_ready`` reads 25 ps slow at SS, because
 the model gives that pin 5.3 fF for the long wire behind its output buffer.

@@ -79,7 +79,12 @@ sign-off's by more than the tolerance of 40 ps at SS and 25 ps at FF::
   check_views: FAIL fast hold enq_desc[6] 143.8 ps against sign-off's 115.5
 
 The model is 45 ps optimistic for hold at ``enq_desc[6]``, which would hide
-a hold miss at the top level. Its cause (the wire of that input after the
-pins moved, as the view tool extracts it against sign-off) was not found in
-this round, and the miss stands in ``signoff/pending``. Not run: ``signoff
+a hold miss at the top level. The path shows the cause. The pin stands on
+the west edge at y = 101.1 um, but the placer put its port register
+(``u_enqueue.port_item[16]``) at x = 186.4 um, near the east column, and the
+first cell of the path 86.8 um from the pin. The pin thus drives 17.6 fF of
+wire with a slew of 146 ps, which the model's lumped pin and sign-off's
+distributed wire time differently. The plan wants the port registers by
+their pins, and nothing in the flow holds them there. The miss stands in
+``signoff/pending``. Not run: ``signoff
 run --release``.
