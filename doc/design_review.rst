@@ -388,7 +388,8 @@ the fix or the reason for none, and the commit that made it.
      - File headers that summarize their steps, Makefile rules with two
        targets and one recipe, ``scan_en``'s tree untimed in every mode, SDC
        comments on ``test_mode`` that disagreed with the sign-off
-       configuration, and the word "helper" in the integration notes.
+       configuration, and a loose name in the integration notes for the
+       sign-off command's port-budget procedure.
      - Headers cut to a line, each DEF a dependent of its stage's database,
        ``scan_en`` timed in the shift mode with a one-period bound, SDC
        comments aligned, and the integration notes name the procedure.

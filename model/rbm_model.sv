@@ -470,7 +470,7 @@ package rbm_model;
       end
     endfunction
 
-    // Stimulus helpers
+    // Stimulus functions
     function int unacked_count(int flow);
       return history[flow].size() - ack_index[flow];
     endfunction

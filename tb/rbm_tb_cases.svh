@@ -1,6 +1,6 @@
 // Directed cases of rbm_tb
 
-  // Shared helpers
+  // Shared tasks
   task automatic wait_enqueued();
     int waited;
     waited = 0;

@@ -1,4 +1,4 @@
-// Core port drivers, monitors and stimulus helpers of rbm_tb
+// Core port drivers, monitors and stimulus functions of rbm_tb
 
   typedef struct {
     logic [DESC_W-1:0] desc;
@@ -167,7 +167,7 @@
     $display("  free     %8d / %0d", free_grants, free_lost);
   endtask
 
-  // Stimulus helpers
+  // Stimulus functions
   function automatic logic [HANDLE_W-1:0] new_handle();
     do begin
       handle_counter = handle_counter + 1'b1;
