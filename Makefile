@@ -194,7 +194,6 @@ check-views: $(VIEWS) scripts/check_views scripts/check_views.tcl
 	scripts/check_views $(VIEWS_DIR) $(SIGNOFF_DIR)
 
 check-views: | $(if $(filter signoff,$(MAKECMDGOALS)),signoff-command)
-signoff: check-views
 
 # GDS, streamed by KLayout with the seven-layer layer map
 gds: $(FINAL_GDS) check-gds

@@ -28,11 +28,14 @@ check-clocks:
 	scripts/check_clocks $(CLOCK_DATABASE) $(CLOCK_PARASITICS)
 
 # Every check runs, and any that fails fails the whole. The log is what
-# the run's excerpt in runs/ quotes.
+# the run's excerpt in runs/ quotes, so the GDS layer check and the view
+# read-back, which make runs elsewhere too, run here again.
+OWN_CHECKS := check-scan check-xstate check-targets check-clocks check-gds check-views
+
 own-checks:
 	@mkdir -p $(BUILD)/checks
 	@{ failed=""; \
-	for check in check-scan check-xstate check-targets check-clocks; do \
+	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
