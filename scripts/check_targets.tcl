@@ -66,20 +66,25 @@ if {$logic_count == 0} {
   }
 }
 
-# Port cells by their pins
-# Every signal port outside the clocks and scan chains meets its buffer
-# within port_cell_distance of the pin, and a register within
-# port_register_distance through at most two gates, buffers not counted, so
-# that the views' arcs hold no long wire. The AHB address phase is decoded
-# before its registers and is left out of the second part.
+# Port cells and registers by their pins
+# Every signal port outside the clocks and scan chains meets a cell of its
+# own within port_cell_distance of the pin, and every first register of the
+# port lies within port_register_distance, so that the views' arcs hold no
+# long wire. The chains' ports are left out because the stitching orders
+# their flops by location, not by pin. A port with more first registers than
+# max_first_registers, or whose walk goes deeper than max_depth cells, fails
+# by name, because such a walk has climbed into a reset or enable tree.
 set port_cell_distance 20.0
 set port_register_distance 40.0
-set unregistered_ports {ahb_hsel ahb_htrans* ahb_hready ahb_hwrite ahb_haddr* ahb_hsize*}
+set max_first_registers 64
+set max_depth 32
+
 proc distance {box inst} {
   set cell [$inst getBBox]
   expr {(abs(([$box xMin] + [$box xMax] - [$cell xMin] - [$cell xMax]) / 2.0) +
          abs(([$box yMin] + [$box yMax] - [$cell yMin] - [$cell yMax]) / 2.0)) / $::dbu}
 }
+
 proc matches {name patterns} {
   foreach pattern $patterns {
     if {[string match $pattern $name]} {
@@ -88,10 +93,100 @@ proc matches {name patterns} {
   }
   return 0
 }
+
+# Walk to the first registers
+# Forward from an input through the pins that each net drives, back from an
+# output through each net's driver, and on through combinational cells only.
+# A flop's D is a first register, and so is a clock gate's enable, which the
+# gate latches. Scan enables and scan inputs end the walk uncounted. A clock
+# pin, a macro pin, another port or an undriven net is a fault: the
+# interface registers every synchronous port in flops, and the plan puts
+# those in the columns by the pins, never in a macro.
+proc first_registers {bterm} {
+  set forward [expr {[$bterm getIoType] eq "INPUT"}]
+  set registers {}
+  set scan_pins 0
+  set faults {}
+  set cells 0
+  set depth 0
+  set frontier [list [$bterm getNet]]
+  array set seen [list [lindex $frontier 0] 1]
+  while {[llength $frontier]} {
+    incr depth
+    if {$depth > $::max_depth} {
+      lappend faults "walk deeper than $::max_depth cells"
+      break
+    }
+    set next {}
+    foreach net $frontier {
+      set pins {}
+      foreach iterm [$net getITerms] {
+        if {$forward ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
+          lappend pins $iterm
+        }
+      }
+      set others {}
+      foreach other [$net getBTerms] {
+        if {$other ne $bterm} {
+          lappend others [$other getName]
+        }
+      }
+      if {[llength $others] && ($forward || ![llength $pins])} {
+        lappend faults "reaches port [lindex $others 0]"
+      } elseif {!$forward && ![llength $pins]} {
+        lappend faults "net [$net getName] has no driver"
+      }
+      foreach iterm $pins {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set pin [[$iterm getMTerm] getName]
+        if {[$master isBlock]} {
+          lappend faults "reaches macro pin [$inst getName]/$pin"
+        } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+          lappend faults "reaches clock pin [$inst getName]/$pin"
+        } elseif {![$master isSequential]} {
+          incr cells
+          foreach other [$inst getITerms] {
+            if {$forward ? ![$other isOutputSignal] : ![$other isInputSignal]} {
+              continue
+            }
+            set other_net [$other getNet]
+            if {$other_net ne "NULL" && ![info exists seen($other_net)]} {
+              set seen($other_net) 1
+              lappend next $other_net
+            }
+          }
+        } elseif {$forward && $pin in {SE SI}} {
+          incr scan_pins
+        } else {
+          dict set registers $inst 1
+        }
+      }
+    }
+    if {[dict size $registers] > $::max_first_registers} {
+      lappend faults "over $::max_first_registers first registers"
+      break
+    }
+    set frontier $next
+  }
+  return [list [dict keys $registers] $scan_pins $cells [expr {$depth - 1}] [lsort -unique $faults]]
+}
+
 set far_cells {}
 set far_registers {}
+set walk_faults {}
 set unread {}
+set unregistered {}
+set scan_only {}
 set ports 0
+set fewest_registers {}
+set most_registers {0 {}}
+set farthest {-1 {} {}}
+set deepest {0 {}}
+file mkdir build/checks/targets
+set table_file build/checks/targets/[file rootname [file tail $def_file]]_ports.tsv
+set table [open $table_file w]
+puts $table "port\tdirection\tfirst cell um\tcells\tdepth\tfirst registers\tfarthest um\tfarthest register"
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set net [$bterm getNet]
@@ -109,64 +204,79 @@ foreach bterm [$block getBTerms] {
   }
   incr ports
   set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-  set cell [[lindex $iterms 0] getInst]
-  if {[distance $pin $cell] > $port_cell_distance} {
-    lappend far_cells [format "%s %.1f um" $name [distance $pin $cell]]
-  }
-  if {[matches $name $unregistered_ports]} {
-    continue
+  set cell_distance [distance $pin [[lindex $iterms 0] getInst]]
+  if {$cell_distance > $port_cell_distance} {
+    lappend far_cells [format "%s %.1f um" $name $cell_distance]
   }
 
-  # Breadth first from the port's cell, gates counted, buffers and inverters not
-  set nearest inf
-  set reached 0
-  set cells [list [list $cell 0]]
-  array unset seen
-  set seen($cell) 1
-  while {[llength $cells]} {
-    set cells [lassign $cells entry]
-    lassign $entry inst gates
-    foreach iterm [$inst getITerms] {
-      set other_net [$iterm getNet]
-      if {$other_net eq "NULL" || [$other_net getSigType] ne "SIGNAL" || $other_net eq $net} {
-        continue
-      }
-      foreach other [$other_net getITerms] {
-        set neighbour [$other getInst]
-        if {[info exists seen($neighbour)]} {
-          continue
-        }
-        set seen($neighbour) 1
-        incr reached
-        set master [$neighbour getMaster]
-        if {[$master isSequential]} {
-          set nearest [expr {min($nearest, [distance $pin $neighbour])}]
-        } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
-          lappend cells [list $neighbour $gates]
-        } elseif {$gates < 2} {
-          lappend cells [list $neighbour [expr {$gates + 1}]]
-        }
-      }
+  lassign [first_registers $bterm] registers scan_pins cells depth faults
+  set far_distance -1
+  set far_register {}
+  foreach register $registers {
+    set register_distance [distance $pin $register]
+    if {$register_distance > $far_distance} {
+      set far_distance $register_distance
+      set far_register [$register getName]
     }
   }
-  if {!$reached} {
-    lappend unread $name
-  } elseif {$nearest > $port_register_distance} {
-    lappend far_registers [format "%s %s" $name [expr {$nearest == inf ? "none" : [format "%.1f um" $nearest]}]]
+  puts $table [format "%s\t%s\t%.1f\t%d\t%d\t%d\t%s\t%s" $name [string tolower [$bterm getIoType]] $cell_distance \
+    $cells $depth [llength $registers] [expr {$far_distance < 0 ? "-" : [format %.1f $far_distance]}] $far_register]
+  if {[llength $faults]} {
+    lappend walk_faults "$name: [join $faults {, }]"
+    continue
+  }
+  if {![llength $registers]} {
+    if {$scan_pins && $name eq $scan_enable_port} {
+      lappend scan_only $name
+    } elseif {$cells <= 1 && !$scan_pins} {
+      lappend unread $name
+    } else {
+      lappend unregistered $name
+    }
+    continue
+  }
+  if {$fewest_registers eq {} || [llength $registers] < $fewest_registers} {
+    set fewest_registers [llength $registers]
+  }
+  if {[llength $registers] > [lindex $most_registers 0]} {
+    set most_registers [list [llength $registers] $name]
+  }
+  if {$depth > [lindex $deepest 0]} {
+    set deepest [list $depth $name]
+  }
+  if {$far_distance > [lindex $farthest 0]} {
+    set farthest [list $far_distance $name $far_register]
+  }
+  if {$far_distance > $port_register_distance} {
+    lappend far_registers [format "%s %.1f um at %s (the farthest of %d)" $name $far_distance $far_register [llength $registers]]
   }
 }
-puts [format "check_targets: %d ports, %d with their first cell over %.0f um from the pin, %d with no register within %.0f um" \
+close $table
+
+puts [format "check_targets: %d ports, %d with their first cell over %.0f um from the pin, %d with a first register over %.0f um" \
   $ports [llength $far_cells] $port_cell_distance [llength $far_registers] $port_register_distance]
+if {[lindex $farthest 0] >= 0} {
+  puts [format "check_targets: %d to %d first registers a port (most at %s), up to %d cells deep (%s), the farthest %.1f um from its pin (%s at %s)" \
+    $fewest_registers {*}$most_registers {*}$deepest {*}$farthest]
+}
 puts "check_targets: ports read by no cell beyond their buffer: [lsort $unread]"
+puts "check_targets: ports that reach scan pins only: [lsort $scan_only]"
+puts "check_targets: port walks in $table_file"
 if {!$ports} {
   fail "no signal port with a cell of its own in $def_file"
 }
-foreach text [lrange $far_cells 0 9] {
-  fail "port cell far from its pin: $text"
+proc fail_each {label items} {
+  foreach text [lrange $items 0 9] {
+    fail "$label: $text"
+  }
+  if {[llength $items] > 10} {
+    fail "$label: [expr {[llength $items] - 10}] more ports"
+  }
 }
-foreach text [lrange $far_registers 0 9] {
-  fail "port register far from its pin: $text"
-}
+fail_each "port cell far from its pin" $far_cells
+fail_each "port register far from its pin" $far_registers
+fail_each "port walk" $walk_faults
+fail_each "port reaches no register" $unregistered
 
 if {[llength $failures]} {
   puts "check_targets: FAIL, [llength $failures] targets missed in $def_file"
