@@ -132,10 +132,11 @@ $(FLOW_DIR)/10_final.odb: $(FLOW_DIR)/9_routed.odb flow/repair_routed.tcl $(LAYO
 $(FINAL_DEF): $(FLOW_DIR)/10_final.odb
 
 # Hand-off views, each in a session of its own
-# The SDC of each mode is written from the routed design, with the budgets'
-# reference registers resolved. The Liberty models read the func one, and
-# each writes beside it the clock arrival of those registers at its corner
-# and the ports whose arcs pass an SRAM.
+# The SPEF view is extracted first, as sign-off extracts, and the SDC and
+# Liberty views read it. The SDC of each mode is written from the routed
+# design, with the budgets' reference registers resolved. The Liberty models
+# read the func one, and each writes beside it the clock arrival of those
+# registers at its corner and the ports whose arcs pass an SRAM.
 VIEWS_DIR := $(FLOW_DIR)/views
 VIEWS := $(addprefix $(VIEWS_DIR)/,rbm_func.sdc rbm_shift.sdc rbm_slow.lib rbm_slow_reference.txt rbm_slow_sram_arcs.txt \
   rbm_fast.lib rbm_fast_reference.txt rbm_fast_sram_arcs.txt rbm.lef rbm.spef rbm.v rbm_lvs.v)
@@ -145,17 +146,28 @@ export VIEW_THREADS ?= 2
 
 views: $(VIEWS) gds tech
 
+# OpenROAD extracts the SPEF view, because the layout tool's extraction
+# differs from sign-off's (flow/views.tcl gives the figures). It cannot read
+# the layout tool's database, so it reads the routed DEF.
+$(VIEWS_DIR)/rbm.spef: export VIEW := spef
+$(VIEWS_DIR)/rbm.spef: $(FINAL_DEF) $(TECH_LEF) flow/views.tcl flow/settings.tcl
+	@mkdir -p $(VIEWS_DIR)
+	@start=$$(date +%s); \
+	openroad -no_init -exit flow/views.tcl > $(FLOW_DIR)/views_spef.log 2>&1 || { tail -30 $(FLOW_DIR)/views_spef.log; exit 1; }; \
+	echo "views_spef: $$(( $$(date +%s) - start )) s"
+	@grep 'RCX-0045' $(FLOW_DIR)/views_spef.log
+
 $(VIEWS_DIR)/rbm_func.sdc: export VIEW_MODE := func
 $(VIEWS_DIR)/rbm_shift.sdc: export VIEW_MODE := shift
 $(VIEWS_DIR)/rbm_func.sdc $(VIEWS_DIR)/rbm_shift.sdc: export VIEW := sdc
-$(VIEWS_DIR)/rbm_%.sdc: $(VIEW_INPUTS) scripts/check_sdc
+$(VIEWS_DIR)/rbm_%.sdc: $(VIEWS_DIR)/rbm.spef $(VIEW_INPUTS) scripts/check_sdc
 	$(call layout_stage,flow/views.tcl,views_$*_sdc)
 	@scripts/check_sdc $@
 
 $(VIEWS_DIR)/rbm_slow.lib: export VIEW_CORNER := slow
 $(VIEWS_DIR)/rbm_fast.lib: export VIEW_CORNER := fast
 $(VIEWS_DIR)/rbm_%.lib: export VIEW := liberty
-$(VIEWS_DIR)/rbm_%.lib: $(VIEWS_DIR)/rbm_func.sdc $(VIEW_INPUTS)
+$(VIEWS_DIR)/rbm_%.lib: $(VIEWS_DIR)/rbm_func.sdc $(VIEWS_DIR)/rbm.spef $(VIEW_INPUTS)
 	$(call layout_stage,flow/views.tcl,views_$*)
 	@grep '^views: .* pass an SRAM pin' $(FLOW_DIR)/views_$*.log
 
@@ -164,10 +176,6 @@ $(VIEWS_DIR)/rbm_%_reference.txt $(VIEWS_DIR)/rbm_%_sram_arcs.txt: $(VIEWS_DIR)/
 $(VIEWS_DIR)/rbm.lef: export VIEW := lef
 $(VIEWS_DIR)/rbm.lef: $(VIEW_INPUTS)
 	$(call layout_stage,flow/views.tcl,views_lef)
-
-$(VIEWS_DIR)/rbm.spef: export VIEW := spef
-$(VIEWS_DIR)/rbm.spef: $(VIEW_INPUTS)
-	$(call layout_stage,flow/views.tcl,views_spef)
 
 $(VIEWS_DIR)/rbm.v: export VIEW := netlist
 $(VIEWS_DIR)/rbm.v: $(VIEW_INPUTS)

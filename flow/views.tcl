@@ -18,23 +18,6 @@ proc write_text {path text} {
   close $handle
 }
 
-# Extraction as in sign-off
-# The extraction takes a via's resistance from its cut layer, so the kit's
-# via values are set there too, from the same file as the wire values. The
-# timer only gets the result with -for_timing.
-proc extract_routed {args} {
-  global platform_dir
-  foreach line [split [read_text $platform_dir/setRC.tcl] "\n"] {
-    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut resistance]} {
-      set layer [[ord::get_db_tech] findLayer $cut]
-      if {$layer ne "NULL"} {
-        $layer setResistance [sta::resistance_ui_sta $resistance]
-      }
-    }
-  }
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$args
-}
-
 # Released views open with this line in place of the writer's own comment
 proc mark_generated {path open close} {
   set text [read_text $path]
@@ -168,30 +151,47 @@ switch $::env(VIEW) {
   }
 
   spef {
-    # Without the cells' Liberty the extraction cuts the wires into 1.37
-    # million pieces instead of 1.01 million, and the SPEF no longer matches
-    # the wires that the timing models were written with. The couplings are
-    # kept in the file, as in sign-off's.
-    foreach liberty $liberty_files {
-      read_liberty $liberty
+    # OpenROAD extracts this view as sign-off does, and the SDC and Liberty
+    # views read it. The layout tool's own extraction read 14% more wire
+    # capacitance than sign-off's (120.1 pF against 105.1 pF at run r13) and
+    # put the worst setup slack at SS at -6.5 ps against sign-off's +3.1 ps,
+    # so the slow model asked for a core_clk period of 1,117.5 ps. OpenROAD
+    # cannot read the layout tool's database and takes the routed DEF
+    # instead. The couplings are kept in the file, as in sign-off's.
+    read_lef $tech_lef
+    foreach lef $cell_lefs {
+      read_lef $lef
     }
-    read_db $flow_dir/10_final.odb
-    source flow/rc.tcl
-    extract_routed
+    read_def $flow_dir/rbm_final.def
+
+    # Via resistance, per cut
+    # The extraction takes a via's resistance from its cut layer, so the
+    # kit's via values are set there, from the same file as the wire values.
+    # That file is in the Liberty's kOhm, and no Liberty is read here.
+    set_cmd_units -resistance kohm
+    foreach line [split [read_text $platform_dir/setRC.tcl] "\n"] {
+      if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut resistance]} {
+        set layer [[ord::get_db_tech] findLayer $cut]
+        if {$layer ne "NULL"} {
+          $layer setResistance [sta::resistance_ui_sta $resistance]
+        }
+      }
+    }
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $view_dir/rbm.spef
   }
 
   sdc {
     # Both corners, so that each budget's reference register is the one
-    # nearest the mean clock arrival at both. The wires are extracted before
-    # the SDC is read, because the budgets take that register when they are
-    # set.
+    # nearest the mean clock arrival at both. The SPEF view is read before
+    # the SDC, because the budgets take that register when they are set. It
+    # is the models' SPEF, so that the register is chosen on their wires. The
+    # layout tool's own extraction chose another one for core_clk at run r13.
     source flow/load_corners.tcl
     set_thread_count $::env(VIEW_THREADS)
     read_db $flow_dir/10_final.odb
     set ::clock_tree_built 1
-    source flow/rc.tcl
-    extract_routed -for_timing
+    read_spef $view_dir/rbm.spef
     set mode $::env(VIEW_MODE)
     read_sdc [dict get [list func $sdc_file shift $shift_sdc_file] $mode]
     set sdc_view $view_dir/rbm_$mode.sdc
@@ -222,8 +222,7 @@ switch $::env(VIEW) {
     read_sdc $view_dir/rbm_func.sdc
     rename set_driving_cell {}
     rename kept_set_driving_cell set_driving_cell
-    source flow/rc.tcl
-    extract_routed -for_timing
+    read_spef $view_dir/rbm.spef
     set liberty_file $view_dir/rbm_$corner.lib
     write_timing_model -library_name rbm_$corner $liberty_file
     mark_generated $liberty_file "/*" " */"
