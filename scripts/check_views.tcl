@@ -30,10 +30,11 @@ proc finish {} {
 }
 
 # Tolerance, ps
-# The model follows the layout tool's extraction, which reads some 14% more
-# wire capacitance than sign-off's. With every port's buffer and register by
-# its pin the ports lay within 17 ps of sign-off at SS and 6 ps at FF; a pin
-# that drove a 90 um wire read 47 ps off.
+# The model is written on the same extraction as sign-off's, so what is left
+# is the model's abstraction of each path. With every port's buffer and
+# register by its pin the ports lay within 19 ps of sign-off at SS and 6 ps
+# at FF (run r13), and a pin that drove a 90 um wire had read 47 ps off
+# (run r12). The clocks' minimum_period keeps to the same tolerance.
 set tolerance [dict get {slow 25 fast 15} $corner]
 
 # Views, and the cells' LEF for the wrapper's rows
@@ -174,12 +175,32 @@ if {![file readable $signoff_file]} {
 }
 set signoff_slacks {}
 set signoff_budgets {}
+set signoff_periods {}
+set sink_clocks {}
+set setup_ends {}
+set signoff_worst ""
 set handle [open $signoff_file]
 while {[gets $handle line] >= 0} {
   set fields [split $line "\t"]
   switch [lindex $fields 0] {
+    clock {
+      dict set signoff_periods [lindex $fields 1] [sta::time_sta_ui [expr {[lindex $fields 2] * 1e-9}]]
+    }
+    sink {
+      lassign $fields - clock pin
+      dict lappend sink_clocks [string range $pin 0 [string last / $pin]-1] $clock
+    }
     slack {
       lassign $fields - side role is_port slack end start
+      if {$side eq "max"} {
+        set slack_ps [sta::time_sta_ui [expr {$slack * 1e-9}]]
+        if {$signoff_worst eq "" || $slack_ps < $signoff_worst} {
+          set signoff_worst $slack_ps
+        }
+        if {$role eq "setup" && !$is_port} {
+          lappend setup_ends [list $slack_ps $end $start]
+        }
+      }
       set port [expr {$is_port ? $end : ([string first / $start] < 0 ? $start : "")}]
       if {$port eq ""} {
         continue
@@ -302,6 +323,153 @@ foreach row $port_rows {
   puts $handle [join $row "\t"]
 }
 close $handle
+
+# Clock periods of the model
+# write_timing_model gives each clock pin a minimum_period, the clock's period
+# less the worst slack of the paths inside the block that start and end on
+# that clock. It must fit the clock and agree with sign-off's worst internal
+# path, which is taken from sign-off's endpoint slacks. A macro or clock gate
+# has no clock in that table and is taken to be on the clock of the register
+# at the other end. An endpoint whose worst path starts at a port or on
+# another clock hides the internal path behind it, so where one has less
+# slack than the worst internal path found, sign-off's figure bounds the
+# model from below only, and that endpoint's slack bounds it from above.
+set report_file $::env(SIGNOFF_REPORT)
+set process [dict get {slow SS fast FF} $corner]
+set report_worst ""
+if {[file readable $report_file]} {
+  set handle [open $report_file]
+  regexp "\"setup_slack_func_${process}_ns\": (\[-0-9.eE+\]+)" [read $handle] -> report_worst
+  close $handle
+}
+if {$report_worst eq "" || $signoff_worst eq ""} {
+  fail "no setup slack at $process in $report_file or in $signoff_file"
+} else {
+  set report_worst [sta::time_sta_ui [expr {$report_worst * 1e-9}]]
+  puts [format "check_views: %s sign-off's worst setup slack at %s: %+.1f ps in its report, %+.1f ps over its endpoints" \
+    $corner $process $report_worst $signoff_worst]
+  if {abs($report_worst - $signoff_worst) > 0.01} {
+    fail "sign-off's report and endpoint table are not of the same run"
+  }
+}
+
+set handle [open $view_dir/rbm_$corner.lib]
+set model_text [read $handle]
+close $handle
+set scale ""
+if {[regexp {time_unit : "1(ps|ns)"} $model_text -> unit]} {
+  set scale [dict get {ps 1.0 ns 1000.0} $unit]
+} else {
+  fail "rbm_$corner.lib gives its time in no unit that the read-back knows"
+}
+set clock_pins {}
+set model_periods {}
+set clock_arcs {}
+set pin ""
+set timing_type ""
+set related ""
+foreach line [split $model_text "\n"] {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin] || [regexp {^\s*timing\(\) \{} $line]} {
+    set timing_type ""
+    set related ""
+  } elseif {[regexp {^\s*clock : true;} $line]} {
+    lappend clock_pins $pin
+  } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
+  } elseif {[regexp {^\s*timing_type : (\w+);} $line -> timing_type]} {
+    if {$pin in $clock_pins && [regexp {^(setup|hold|recovery|removal|non_seq)} $timing_type]} {
+      lappend clock_arcs "$timing_type on $pin from $related"
+    }
+  } elseif {$timing_type eq "minimum_period" && $pin in $clock_pins && $scale ne ""} {
+    if {[regexp {^\s*values\("([^",]+)"\);} $line -> value]} {
+      dict lappend model_periods $pin [expr {$value * $scale}]
+    }
+  }
+}
+puts "check_views: $corner [llength $clock_pins] clock pins in the model ([join $clock_pins {, }]), [llength $clock_arcs] setup or hold arcs between them"
+# The read-back has nothing to compare such an arc with
+fail_each [lmap arc $clock_arcs {string cat "the model's $arc is not compared"}]
+
+proc clocks_of {pin} {
+  set instance [string range $pin 0 [string last / $pin]-1]
+  return [expr {[dict exists $::sink_clocks $instance] ? [dict get $::sink_clocks $instance] : {}}]
+}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set period [get_property $clock period]
+  set port [get_full_name [lindex [get_property $clock sources] 0]]
+  if {![dict exists $model_periods $port]} {
+    fail "$name: the model has no minimum_period on $port"
+    continue
+  }
+  set model_period [tcl::mathfunc::max {*}[dict get $model_periods $port]]
+  if {![dict exists $signoff_periods $name] || abs([dict get $signoff_periods $name] - $period) > 0.01} {
+    fail [format "%s: sign-off has no clock of that name with the SDC view's period of %.1f ps" $name $period]
+    continue
+  }
+  set worst ""
+  set behind {}
+  foreach row $setup_ends {
+    lassign $row slack end start
+    set start_clocks [clocks_of $start]
+    set end_clocks [clocks_of $end]
+    set from_register [expr {[string first / $start] >= 0}]
+    if {![llength $end_clocks]} {
+      set end_clocks $start_clocks
+    } elseif {![llength $start_clocks] && $from_register} {
+      set start_clocks $end_clocks
+    }
+    if {$from_register && $name in $start_clocks && $name in $end_clocks} {
+      if {$worst eq "" || $slack < [lindex $worst 0]} {
+        set worst $row
+      }
+    } elseif {$name in $end_clocks || ![llength $end_clocks]} {
+      lappend behind $slack
+    }
+  }
+  if {$worst eq ""} {
+    fail "$name: sign-off's endpoint table holds no path inside the block on this clock"
+    continue
+  }
+  lassign $worst worst_slack worst_end worst_start
+  set signoff_path [expr {$period - $worst_slack}]
+  set hidden [lmap slack $behind {if {$slack < $worst_slack} {set slack} else continue}]
+  set highest $signoff_path
+  set text [format "check_views: %s %s: minimum_period %.1f ps, period %.1f ps; sign-off's worst internal path %.1f ps (%s to %s)" \
+    $corner $name $model_period $period $signoff_path $worst_start $worst_end]
+  if {[llength $hidden]} {
+    set highest [expr {$period - [tcl::mathfunc::min {*}$hidden]}]
+    append text [format " or up to %.1f ps behind a worse path from a port or another clock at %d endpoints" $highest [llength $hidden]]
+  }
+  puts [format "%s, the model %+.1f ps from %s, tolerance %d ps" $text [expr {$model_period - $signoff_path}] \
+    [expr {[llength $hidden] ? "the first" : "it"}] $tolerance]
+  if {$model_period > $period} {
+    fail [format "%s: the model's minimum_period of %.1f ps is over the clock's period of %.1f ps" $name $model_period $period]
+  }
+  if {$model_period < $signoff_path - $tolerance || $model_period > $highest + $tolerance} {
+    set range [format [expr {$highest > $signoff_path ? "%.1f to %.1f ps" : "%.1f ps"}] $signoff_path $highest]
+    fail [format "%s: the model's minimum_period of %.1f ps lies more than %d ps outside sign-off's %s" \
+      $name $model_period $tolerance $range]
+  }
+}
+
+# The timer's own check of the model's clock pins, as a top level runs it
+with_output_to_variable report {report_check_types -min_period -verbose}
+set timer_checks [regexp -all -inline {Pin: (\S+)\s+(-?[0-9.]+)\s+period\s+(-?[0-9.]+)\s+min period\s+-+\s+(-?[0-9.]+)\s+slack} $report]
+if {![llength $timer_checks]} {
+  fail "the timer reports no minimum period check on the model"
+}
+foreach {match timer_pin timer_period timer_minimum timer_slack} $timer_checks {
+  set timer_minimum [expr {abs($timer_minimum)}]
+  set model_pin [lindex [split $timer_pin /] end]
+  puts [format "check_views: %s the timer's worst minimum period check: %s, %.1f ps against %.1f ps, slack %+.1f ps" \
+    $corner $timer_pin $timer_minimum $timer_period $timer_slack]
+  if {![dict exists $model_periods $model_pin] || abs([tcl::mathfunc::max {*}[dict get $model_periods $model_pin]] - $timer_minimum) > 0.01} {
+    fail "the timer reads a minimum period of $timer_minimum ps on $timer_pin, which is not the model's"
+  }
+  if {$timer_slack < 0} {
+    fail "the timer flags the minimum period of $timer_pin"
+  }
+}
 
 # Pin access, on the abstract's shapes
 # Each signal pin must reach the block's edge on a layer that runs across
