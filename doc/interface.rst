@@ -369,3 +369,102 @@ plane down during a relink             Waits for the running relink to end.
 core reset and a register access       ERROR, or OKAY if the answer came back first.
 fabric reset and a register access     Abandoned, with no effect beyond a completed access.
 =====================================  =========================================================
+
+Scan test
+---------
+
+In test the tester holds ``test_mode``, ``core_rst_n`` and ``fabric_rst_n``
+at 1 and ``plane_down`` at 0, and runs both clocks at 100 MHz (10,000 ps) with
+their rising edges together. While ``scan_en`` is high, every flop loads from
+its scan input and every clock gate is open, so each rising edge shifts the
+eight chains by one bit, chains 0 to 6 on ``core_clk`` and chain 7 on
+``fabric_clk``. A rising edge with ``scan_en`` low is a capture, at which
+every flop loads its functional input and no flop reads ``scan_in``. The
+chain lengths and the inversion on each ``scan_out`` are given in the
+Kurume-RBM integration notes, section Test.
+
+The tester changes each input and strobes each output only inside a window
+of the cycle. The distances are counted at the pins from the rising edge of
+the clock that the signal belongs to:
+
+======  ================================================  ==============  ==========  ===========
+action  signals                                           clock           after the   before the
+                                                                          edge        next edge
+======  ================================================  ==============  ==========  ===========
+change  ``scan_en``                                       both            1,000 ps    7,000 ps
+change  ``enq_*``, ``retx_req_*``, ``retx_ready``,        ``core_clk``    1,000 ps    7,000 ps
+        ``ack_*`` and ``free_ready``
+change  the AHB inputs (``ahb_hsel`` to ``ahb_hready``)   ``fabric_clk``  1,000 ps    7,000 ps
+change  ``scan_in[0]`` to ``scan_in[6]``, around an edge  ``core_clk``    1,000 ps    7,000 ps
+        at which ``scan_en`` is high
+change  ``scan_in[7]``, around an edge at which           ``fabric_clk``  1,000 ps    7,000 ps
+        ``scan_en`` is high
+strobe  every output                                      its own         7,500 ps    500 ps
+======  ================================================  ==============  ==========  ===========
+
+So with both clocks in phase, every input changes between 1,000 and 3,000 ps
+after an edge, and every output is strobed between 7,500 and 9,500 ps. A scan
+input may change at any time between two edges at which ``scan_en`` is low.
+The functional outputs carry chain data while the chains shift, so a pattern
+compares them in capture cycles only. Outside test nothing may read
+``scan_out``, which follows the last flop of each chain.
+
+Hold by construction
+~~~~~~~~~~~~~~~~~~~~
+
+An input that changes 1,000 ps after the edge at its pin reaches no register
+earlier than that, whatever its path. It therefore keeps the old value at
+every register for as long as hold needs, provided the latest clock arrival
+plus the largest hold time and the hold uncertainty stay below 1,000 ps. With
+the figures of run r13 they do, by 630 ps or more:
+
+==============  ======  ==============  ============  ===========  ========  ========
+clock           corner  latest arrival  largest hold  uncertainty  sum       margin
+==============  ======  ==============  ============  ===========  ========  ========
+``core_clk``    SS      298.2 ps        63.2 ps       8 ps         369.4 ps  630.6 ps
+``core_clk``    TT      227.1 ps        46.1 ps       8 ps         281.2 ps  718.8 ps
+``core_clk``    FF      188.2 ps        35.3 ps       8 ps         231.5 ps  768.5 ps
+``fabric_clk``  SS      170.8 ps        63.2 ps       8 ps         242.0 ps  758.0 ps
+``fabric_clk``  TT      128.4 ps        46.1 ps       8 ps         182.5 ps  817.5 ps
+``fabric_clk``  FF      105.6 ps        35.3 ps       8 ps         148.9 ps  851.1 ps
+==============  ======  ==============  ============  ===========  ========  ========
+
+The arrivals are those that the clock tree check measures over every flop on
+sign-off's parasitics and derates (``core_clk`` 260.7 to 298.2 ps at SS and
+163.9 to 188.2 ps at FF, ``fabric_clk`` 151.8 to 170.8 ps at SS). The clock
+gates sit ahead of their flops on the tree, so their clock arrives earlier
+still. The hold times are the largest entries of the ASAP7 tables for any pin
+of a scan flop or clock gate at any threshold voltage and slew (the scan
+enable of ``SDFHx3_ASAP7_75t_R`` at SS, the enable of ``ICGx1_ASAP7_75t_SL``
+at FF). The inputs in the table reach only scan flops and clock gates of
+their own clock, and ``scan_en`` reaches the scan enable of all 14,603 flops
+and the test enable of all 681 clock gates.
+
+Setup asks nothing more of the tester. Sign-off bounds every path from
+``scan_en`` and the functional inputs to a register to 1,111 ps with setup
+included, so a change 7,000 ps ahead of an edge has settled 5,889 ps before
+that edge even reaches the pin. The scan inputs have a shift budget of
+3,000 ps after the clock at the reference register (Kurume-RBM integration
+notes, section Timing), and a change at most 3,000 ps after the edge at the
+pin lies inside it.
+
+On the output side, ``scan_out`` is timed against 3,000 ps outside the block
+and so is valid 7,000 ps after the clock reaches the reference register, at
+most 7,298.2 ps after the edge at the pin. The functional outputs are bounded
+in the shift mode to 1,111 ps after their register's clock, so they are valid
+by 1,409.2 ps. Every output comes from a register, and no register sees the
+clock earlier than 163.9 ps after the edge, so no output moves before the next
+edge has passed the pin. A strobe from 7,500 ps after an edge to 500 ps before
+the next sees settled outputs with at least 201.8 ps to spare, and no output
+needs a hold check in the shift mode.
+
+In functional use ``scan_en`` is held low, so a scan input reaches only the
+deselected scan input of its chain's first flop and may change at any time.
+The functional mode takes no hold check from the scan inputs, nor towards
+``scan_out``, which nothing reads there.
+
+The scan shift check (``make check-scan``) asserts every rule of the table on
+its own tester's waveforms. It also runs 64 cycles with ``scan_en`` low in
+which the scan inputs are driven unknown 1 ps before each edge, inverted at
+the edge and random 1 ps after it, and shows that afterwards every flop holds
+the same value as in a twin of the design whose scan inputs stayed still.
