@@ -52,8 +52,14 @@ set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 # South edge: scan ports
 # The chains only shift while scan_en is high, and it is held low here. The
 # specification gives these ports no budget in this mode, so they are bounded
-# like asynchronous pins instead: one core period from a zero delay on their
-# chain's clock, and no hold check.
+# like asynchronous pins instead, to one core period from a zero delay on
+# their chain's clock. They have no hold check. A scan input reaches only the
+# deselected scan input of its chain's first flop, so it may change at any
+# time, and nothing reads scan_out in functional use (Kurume-RBM interface
+# specification, section Scan test). The scan shift check backs the input
+# side: after 64 cycles with scan_en low and the scan inputs toggled 1 ps
+# around every edge, each flop matches a twin whose scan inputs stayed still
+# (twin_outputs). The output side rests on the top level alone.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay 0 -clock [get_clocks core_clk] $core_scan_in

@@ -35,20 +35,28 @@ set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[7]}]
 
 # Scan enable
 # scan_en is free here rather than held at 1, so that its buffer tree is
-# timed into every scan flop and clock gate. The tester sets it some cycles
-# ahead of the clock pulses it governs, and the specification gives it no
-# budget, so it is bounded like the asynchronous pins: one core period from a
-# zero delay, and no hold check. The functional paths that it leaves open are
-# timed at the shift period.
+# timed into every scan flop and clock gate. The specification gives it no
+# budget, so it is bounded like the asynchronous pins, to one core period from
+# a zero delay. It has no hold check because the tester changes it only 1,000
+# to 3,000 ps after a rising edge of both clocks, later than any clock arrival
+# plus hold time (Kurume-RBM interface specification, section Scan test). The
+# scan shift check asserts that rule on its tester (scan_en_after,
+# scan_en_before). The functional paths that it leaves open are timed at the
+# shift period.
 set_input_delay 0 -clock [get_clocks core_clk] [get_ports scan_en]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 
 # Functional ports
-# While the chains shift, every flop loads from its scan input and the tester
-# holds the functional inputs. The specification gives these ports no budget
-# in this mode, so they are bounded like asynchronous pins: one core period
-# from a zero delay on their clock, and no hold check.
+# While the chains shift, every flop loads from its scan input. The
+# specification gives these ports no budget in this mode, so they are bounded
+# like asynchronous pins, to one core period from a zero delay on their clock.
+# They have no hold check because the tester changes the inputs only 1,000 to
+# 3,000 ps after a rising edge of their clock and strobes the outputs only
+# from 7,500 ps after an edge to 500 ps before the next, while no output moves
+# before that edge (Kurume-RBM interface specification, section Scan test).
+# The scan shift check asserts both rules on its tester (core_inputs_after,
+# ahb_inputs_after, strobe_before, and their pairs).
 set core_inputs [get_ports {enq_valid enq_desc[*] enq_flow[*] enq_plane[*] retx_req_valid retx_req_flow[*] retx_req_plane[*] retx_ready ack_valid ack_flow[*] ack_psn[*] free_ready}]
 set core_outputs [get_ports {enq_ready retx_req_ready retx_valid retx_desc[*] retx_flow[*] retx_plane[*] retx_last retx_empty ack_ready free_valid free_handle[*]}]
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
