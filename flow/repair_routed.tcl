@@ -23,10 +23,45 @@ set route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer
 extract_parasitics {*}$extract_args -for_timing
 report_stage extracted
 
-if {[layout_hook routed_repair]} {
-  check_placement
-  extract_parasitics {*}$extract_args -for_timing
+# Repair on the extracted wires
+# The layout tool's own step refines this where it has one. Otherwise setup
+# and hold are repaired on the extracted wires, the cells are legalized, the
+# nets of every new, moved or resized cell lose their wires, and the router
+# reconnects them. Without this step a tool with no hook of its own would
+# hand on the unrepaired layout as the final one.
+if {![layout_hook routed_repair]} {
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
+  detailed_placement
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$route_args
+  filler_placement $filler_cells
+  global_connect
+  puts "routed_repair: plain repair, $changed cells new, moved or resized"
 }
+check_placement
+extract_parasitics {*}$extract_args -for_timing
 
 write_db $flow_dir/10_final.odb
 write_def $flow_dir/rbm_final.def

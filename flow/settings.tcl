@@ -183,8 +183,14 @@ set eco_hold_margin 10
 # Steps that only the layout tool in use has stand in tools/hooks, one file
 # a step. A stage runs such a step where the file is there, and says so
 # either way.
+# LAYOUT_HOOKS=none runs every stage without them, as with a layout tool
+# that has none.
 proc layout_hook {name} {
   set file tools/hooks/$name.tcl
+  if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) eq "none"} {
+    puts "hook: $name: hooks are off"
+    return 0
+  }
   if {![file exists $file]} {
     puts "hook: $name: no such step for this layout tool"
     return 0
