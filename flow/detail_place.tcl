@@ -53,6 +53,20 @@ while {[llength $scan_nets]} {
 puts "detail_place: $scan_cells cells of the scan enable tree kept as they are"
 
 detailed_placement
+
+# Port buffers stay at their pins
+# Once legal, each buffer on a kept port net is fixed in place, so that the
+# placement improvement that follows does not pull a buffer with a wide cone
+# toward its gates (enq_valid's buffer moved 30 um in a trial).
+set fixed_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net isDoNotTouch] && [llength [$net getITerms]] == 1} {
+    [[lindex [$net getITerms] 0] getInst] setPlacementStatus FIRM
+    incr fixed_buffers
+  }
+}
+puts "detail_place: $fixed_buffers port buffers fixed at their pins"
 improve_placement
 check_placement
 

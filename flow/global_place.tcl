@@ -8,11 +8,10 @@ set_dont_use $dont_use_cells
 
 # Port buffers
 # Every switching port gets its own buffer. buffer_ports passes over the
-# ports under case analysis, so those get theirs by hand.
+# ports under case analysis, so scan_en gets its own by hand. test_mode,
+# which reaches no cell, gets none.
 buffer_ports
-foreach name {test_mode scan_en} {
-  insert_buffer -net [[[ord::get_db_block] findBTerm $name] getNet] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name ${name}_buffer
-}
+insert_buffer -net [[[ord::get_db_block] findBTerm scan_en] getNet] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name scan_en_buffer
 
 # Port nets kept
 # The net between each signal pin and its buffer is kept as it is, so that
@@ -73,17 +72,19 @@ foreach {inst bterm} $port_buffers {
 }
 
 # Port registers by their pins
-# A port whose buffer reaches a single register through at most two gates,
-# on its D side for an input or its Q side for an output, has that register
-# and those gates moved beside the buffer, a few microns into the core.
-# Timing-driven placement pulls some of them to their loads across the die
-# (the enqueue descriptor's registers some 185 um east), and the port's
-# path then crosses the block inside the port's own budget.
+# The first registers of a port, found through at most ten gates on the D
+# side of an input or the Q side of an output, are moved beside its buffer,
+# a few microns into the core, where the port has at most 32 of them. The
+# gates before them move along where they are eight at most. Timing-driven placement pulls some of them to
+# their loads across the die (the enqueue descriptor's registers some 185 um
+# east, and enq_valid's acceptance flop 184 um), and the port's path then
+# crosses the block inside the port's own budget. A clock gate whose enable
+# the port drives counts as one of its registers.
 proc port_cone {inst direction} {
   set gates {}
   set registers {}
   set frontier [list $inst]
-  for {set depth 0} {$depth < 3 && [llength $frontier]} {incr depth} {
+  for {set depth 0} {$depth < 11 && [llength $frontier]} {incr depth} {
     set next {}
     foreach cell $frontier {
       foreach iterm [$cell getITerms] {
@@ -99,13 +100,17 @@ proc port_cone {inst direction} {
           if {$neighbour eq $cell || ($direction eq "INPUT" ? ![$other isInputSignal] : ![$other isOutputSignal])} {
             continue
           }
-          if {[[$neighbour getMaster] isSequential]} {
-            if {$direction eq "OUTPUT" || [[$other getMTerm] getName] eq "D"} {
+          set master [$neighbour getMaster]
+          set pin [[$other getMTerm] getName]
+          if {[$master isBlock]} {
+            return {}
+          } elseif {[$master isSequential] || [string match ICG* [$master getName]]} {
+            if {$direction eq "OUTPUT" || $pin in {D ENA}} {
               lappend registers $neighbour
-            } else {
+            } elseif {$pin ni {SE SI}} {
               return {}
             }
-          } elseif {$depth < 2} {
+          } elseif {$depth < 10} {
             lappend gates $neighbour
             lappend next $neighbour
           } else {
@@ -114,13 +119,17 @@ proc port_cone {inst direction} {
         }
       }
     }
-    set frontier $next
+    set frontier [lsort -unique $next]
   }
   set registers [lsort -unique $registers]
-  if {[llength $registers] != 1} {
+  set gates [lsort -unique $gates]
+  if {![llength $registers] || [llength $registers] > 32} {
     return {}
   }
-  return [concat $registers [lsort -unique $gates]]
+  if {[llength $gates] > 8} {
+    set gates {}
+  }
+  return [list $registers $gates]
 }
 set moved 0
 set step [expr {3 * [$block getDbUnitsPerMicron]}]
@@ -130,22 +139,32 @@ dict for {inst spot} $buffer_spots {
   if {![llength $cone]} {
     continue
   }
-  set register [lindex $cone 0]
-  set box [$register getBBox]
-  if {abs([$box xMin] - $x) + abs([$box yMin] - $y) < 5 * $step} {
+  lassign $cone registers gates
+  set far {}
+  foreach register $registers {
+    set box [$register getBBox]
+    set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+    if {$distance >= 5 * $step} {
+      lappend far $register
+    }
+  }
+  if {![llength $far]} {
     continue
   }
-  set into_x [expr {$x == [$core xMin] ? $step : ($x + [[$inst getMaster] getWidth] == [$core xMax] ? -$step : 0)}]
-  set into_y [expr {$into_x != 0 ? 0 : ($y == [$core yMin] ? $step : -$step)}]
-  set place_x [expr {$x + $into_x}]
-  set place_y [expr {$y + $into_y}]
-  foreach cell $cone {
+  # Cells go in rows of four along the edge, one row every 3 um into the core
+  set into_x [expr {$x == [$core xMin] ? 1 : ($x + [[$inst getMaster] getWidth] == [$core xMax] ? -1 : 0)}]
+  set into_y [expr {$into_x != 0 ? 0 : ($y == [$core yMin] ? 1 : -1)}]
+  set index 0
+  foreach cell [concat $far $gates] {
+    set depth [expr {$step * (1 + $index / 4)}]
+    set side [expr {round((($index % 4) - 1.5) * $step / 3)}]
+    set place_x [expr {$x + $into_x * $depth + ($into_x == 0 ? $side : 0)}]
+    set place_y [expr {$y + $into_y * $depth + ($into_y == 0 ? $side : 0)}]
     $cell setLocation [expr {min(max($place_x, [$core xMin]), [$core xMax] - [[$cell getMaster] getWidth])}] \
       [expr {min(max($place_y, [$core yMin]), [$core yMax] - [[$cell getMaster] getHeight])}]
-    set place_x [expr {$place_x + $into_x}]
-    set place_y [expr {$place_y + $into_y}]
+    incr index
   }
-  incr moved
+  incr moved [llength $far]
 }
 puts "global_place: [dict size $buffer_spots] port buffers by their pins, $moved port registers moved to them"
 write_db $flow_dir/3_global.odb

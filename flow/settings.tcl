@@ -85,6 +85,9 @@ set pin_groups {
   test       south 2.5   42.5  {core_rst_n fabric_rst_n test_mode scan_en scan_in*}
   scan_out   south 185.0 225.5 {scan_out*}
 }
+# Groups whose pins are spread evenly over their stretch. The placer packs
+# a group at one end, which crowds the port cells of the wide buses.
+set spread_groups {enqueue ack free}
 set pin_layers_horizontal {M4 M6}
 set pin_layer_vertical M5
 # core_clk enters in the middle of the channel of bank 1, so that its tree
@@ -136,18 +139,22 @@ set scan_port_patterns {scan_in* scan_out*}
 
 # Placement
 set placement_density 0.70
-# Seed of global placement. Of seeds 1 to 3 on the frozen netlist, 3 left
-# the best slack after global route, and the whole layout at seed 1 missed
-# setup at SS by 5.5 ps in sign-off.
-set placement_seed 3
+# Seed of global placement. With the tree and the port cells of release
+# 1.1, seeds 1, 2 and 3 met setup at SS by 43.4, 42.9 and 24.1 ps on
+# sign-off's extraction (trials t29a to t29c). Seed 1's tree missed the
+# clock check's insertion and slew limits, so the flow takes seed 2.
+set placement_seed 2
 
 # Clock tree
 # SLVT buffers: against LVT they cut the insertion delay by about 30 ps, and
 # with it what the 5% derates cost between branches. Clock wires are
 # estimated on M5, where the trunks are routed, rather than by the kit's
 # average wire.
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
-set clock_root_buffer BUFx12_ASAP7_75t_SL
+# BUFx16f and BUFx24 drive the upper levels: with BUFx12 at most, the tree
+# of r13 was 8 to 10 levels deep, and its latest gated branches arrived
+# 40 ps after the earliest sinks.
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_wire_layer M5
 # Bounds for a tree builder that takes them
 set clock_max_skew 15
