@@ -57,7 +57,8 @@ module rbm_scan_tb;
                             "held_inputs", "strobe_after", "strobe_before", "twin_outputs"};
   string violations [$] = '{"scan_en_after", "scan_en_before", "core_inputs_after", "core_inputs_before",
                             "ahb_inputs_after", "ahb_inputs_before", "scan_in_after", "scan_in_before",
-                            "held_inputs", "strobe_after", "strobe_before", "stretch_scan_enable"};
+                            "held_inputs", "strobe_after", "strobe_before", "stretch_scan_enable",
+                            "sram_unknown"};
   int checks [string];
   int protocol_errors;
   int unloaded;
@@ -359,6 +360,12 @@ module rbm_scan_tb;
         $display("scan: fault %s: never checked", assertions[index]);
         $error("protocol %s: never checked", assertions[index]);
       end
+    end
+    // An unknown unloaded bit matches the twin's unknown, so it hides a difference
+    if (unknown) begin
+      protocol_errors++;
+      $display("scan: fault twin_outputs: %0d unloaded bits unknown", unknown);
+      $error("protocol twin_outputs: %0d unloaded bits unknown", unknown);
     end
     foreach (checks[name]) begin
       $display("scan: assertion %s, %0d checks", name, checks[name]);
