@@ -23,9 +23,42 @@ set route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer
 extract_parasitics {*}$extract_args -for_timing
 report_stage extracted
 
+# Scan enable tree freed
+# The tree was kept from the repairs before routing, which time the
+# functional mode alone, where scan_en is held. Both modes are timed here,
+# so its slew on the routed wires is repaired with the rest (seed 2 left
+# a clock gate's SE pin at 327 ps against its 320 ps limit otherwise).
+set block [ord::get_db_block]
+set scan_buffer [[lindex [[[$block findBTerm $scan_enable_port] getNet] getITerms] 0] getInst]
+set scan_nets {}
+foreach iterm [$scan_buffer getITerms] {
+  if {[$iterm isOutputSignal]} {
+    lappend scan_nets [$iterm getNet]
+  }
+}
+set freed 0
+while {[llength $scan_nets]} {
+  set scan_nets [lassign $scan_nets net]
+  $net setDoNotTouch 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![$inst isDoNotTouch]} {
+      continue
+    }
+    $inst setDoNotTouch 0
+    incr freed
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend scan_nets [$output getNet]
+      }
+    }
+  }
+}
+puts "repair_routed: $freed cells of the scan enable tree free for repair"
+
 # Repair on the extracted wires
-# The layout tool's own step refines this where it has one. Otherwise setup
-# and hold are repaired on the extracted wires, the cells are legalized, the
+# The layout tool's own step refines this where it has one. Otherwise slew,
+# setup and hold are repaired on the extracted wires, the cells are legalized, the
 # nets of every new, moved or resized cell lose their wires, and the router
 # reconnects them. Without this step a tool with no hook of its own would
 # hand on the unrepaired layout as the final one.
@@ -37,6 +70,7 @@ if {![layout_hook routed_repair]} {
   }
   remove_fillers
   global_route -start_incremental
+  repair_design
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement

@@ -34,6 +34,38 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Each scan output likewise gets a buffer of its own at its pin, where its
+# net is shared with the last flop's functional loads.
+set buffer_master [[ord::get_db] findMaster $port_buffer]
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne "" && [regexp {^(BUF|INV)} [[$driver getMaster] getName]] && [llength [$net getITerms]] == 1} {
+    continue
+  }
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
+  set buffered [odb::dbNet_create $block ${name}_buffered]
+  $bterm disconnect
+  $bterm connect $buffered
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+  $buffer setLocation $x [$core yMin]
+  $buffer setPlacementStatus PLACED
+}
+global_connect
+
 estimate_parasitics -global_routing
 report_stage shift_hold
 global_route -start_incremental
