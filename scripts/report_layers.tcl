@@ -385,7 +385,7 @@ lappend lines "layers above $max_routing_layer with a shape: [expr {[llength $ab
 lappend lines ""
 lappend lines "Supply pins"
 lappend lines ""
-lappend lines [format "%-4s  %6s  %-5s  %8s  %9s  %9s  %9s" net shapes layer width_um length_um first_um last_um]
+lappend lines [format "%-4s  %6s  %-5s  %8s  %9s  %9s  %9s" net straps layer width_um length_um first_um last_um]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} {
     continue
@@ -394,6 +394,10 @@ foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     lappend boxes {*}[$bpin getBoxes]
   }
+  # The straps alone, without the short shapes that the grid generator adds
+  # where a strap meets the die's edge
+  set longest [tcl::mathfunc::max {*}[lmap box $boxes {expr {max([$box getDX], [$box getDY])}}]]
+  set boxes [lmap box $boxes {expr {max([$box getDX], [$box getDY]) == $longest ? $box : [continue]}}]
   set box_layers [lsort -unique [lmap box $boxes {[$box getTechLayer] getName}]]
   set centres [lsort -real [lmap box $boxes {um [expr {([$box xMin] + [$box xMax]) / 2}]}]]
   set widths [lmap box $boxes {expr {min([$box getDX], [$box getDY])}}]
