@@ -252,7 +252,62 @@ dict for {port sides} $budgets {
 fail_each $mismatches
 finish
 
-# Port slacks, wrapper against sign-off
+# Each input's worst path in the block, on sign-off's parasitics
+# Sign-off's table gives an input's slack only where the input starts the
+# worst path into an end, so it can show a lesser path of the input and hide
+# its worst: in run r14 enq_valid read 238.8 ps there, at a clock gate, while
+# its path to enq_ready's register, behind a worse path from inside, had
+# 199.0 ps. The model times the worst, so an input is compared with its own
+# worst path in the block, timed on sign-off's parasitics and constraints.
+# Sign-off's table still binds it: no input's worst may lie above the slack
+# that sign-off shows for it. Outputs keep the table's slack of their end.
+set block_file $::env(PORT_SLACKS)
+if {![file readable $block_file]} {
+  fail "no port slacks of the block at $block_file"
+  finish
+}
+set block_slacks {}
+set block_ends {}
+set handle [open $block_file]
+while {[gets $handle line] >= 0} {
+  if {[string match "#*" $line]} {
+    continue
+  }
+  lassign [split $line "\t"] port side slack other
+  dict set block_slacks $port $side $slack
+  dict set block_ends $port $side $other
+}
+close $handle
+if {![dict size $block_slacks]} {
+  fail "$block_file holds no port slack"
+  finish
+}
+set disagreements {}
+set hidden {}
+dict for {port sides} $signoff_slacks {
+  if {[get_property [get_ports $port] direction] ne "input"} {
+    continue
+  }
+  dict for {side signoff_slack} $sides {
+    if {![dict exists $block_slacks $port $side]} {
+      lappend disagreements [format "%s %s: sign-off %.1f ps, the block times no path" $port $side $signoff_slack]
+      continue
+    }
+    set block_slack [dict get $block_slacks $port $side]
+    if {$block_slack > $signoff_slack + 0.5} {
+      lappend disagreements [format "%s %s: the block's worst path %.1f ps lies above sign-off's %.1f ps" \
+        $port $side $block_slack $signoff_slack]
+    } elseif {$block_slack < $signoff_slack - 0.5} {
+      lappend hidden [format "%s %s %.1f ps (sign-off's table %.1f ps)" $port $side $block_slack $signoff_slack]
+    }
+  }
+}
+fail_each $disagreements
+puts "check_views: $corner [dict size $block_slacks] inputs timed in the block, none above sign-off's table;\
+  [llength $hidden] with a worse path than the table shows, the first [lrange $hidden 0 2]"
+finish
+
+# Port slacks, wrapper against the block
 # A port without a budget must be one that is bounded without clock latency,
 # which the model's arcs include, so it cannot be compared.
 set unbudgeted {}
@@ -278,13 +333,16 @@ foreach side {max min} {
     if {![dict exists $sides $side]} {
       continue
     }
-    if {![dict exists $signoff_slacks $port $side]} {
+    set kind [lindex [dict get $sides $side] 0]
+    if {$kind eq "input" && [dict exists $block_slacks $port $side]} {
+      set signoff_slack [dict get $block_slacks $port $side]
+    } elseif {$kind ne "input" && [dict exists $signoff_slacks $port $side]} {
+      set signoff_slack [dict get $signoff_slacks $port $side]
+    } else {
       incr missing
-      puts "check_views: $corner $check $port has no sign-off slack"
+      puts "check_views: $corner $check $port has no slack to compare"
       continue
     }
-    set signoff_slack [dict get $signoff_slacks $port $side]
-    set kind [lindex [dict get $sides $side] 0]
     set end [expr {$kind eq "input" ? [get_pins u_rbm/$port] : [get_ports $port]}]
     set paths [find_timing_paths -path_delay $side -to $end -group_path_count 1]
     if {![llength $paths]} {
@@ -306,7 +364,7 @@ foreach side {max min} {
       lappend outside [format "%s %.1f ps against sign-off's %.1f" $port $slack $signoff_slack]
     }
   }
-  puts [format "check_views: %s %s: %d ports compared, the wrapper from %+.1f ps (%s) to %+.1f ps (%s) of sign-off, tolerance %d ps; %d budgets without a sign-off slack" \
+  puts [format "check_views: %s %s: %d ports compared, the wrapper from %+.1f ps (%s) to %+.1f ps (%s) of sign-off's (inputs at their worst path in the block), tolerance %d ps; %d budgets without a slack" \
     $corner $check $compared {*}$worst_low {*}$worst_high $tolerance $missing]
   if {!$compared} {
     fail "$check: no port compared"

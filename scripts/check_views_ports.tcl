@@ -1,0 +1,35 @@
+# Worst slack of every port in the routed block, on sign-off's parasitics
+
+source flow/settings.tcl
+set_thread_count 4
+set corner $::env(VIEW_CORNER)
+foreach liberty [dict get [list slow $liberty_files fast $fast_liberty_files] $corner] {
+  read_liberty $liberty
+}
+read_db $flow_dir/10_final.odb
+# Sign-off's constraints as it applied them, with its reference registers,
+# written in ns and fF
+set_cmd_units -time ns -capacitance fF
+read_sdc $::env(SIGNOFF_SDC)
+set_cmd_units -time ps -capacitance fF
+read_spef $::env(SIGNOFF_SPEF)
+
+# An input's worst path over all its ends, which sign-off's table of
+# endpoints can hide behind a worse path into the same end. An output's
+# worst path is its own end's, which the table always holds.
+set handle [open $::env(PORT_SLACKS) w]
+puts $handle "# input port, max or min, worst slack in ps, its end"
+set count 0
+foreach port [all_inputs] {
+  foreach side {max min} {
+    set paths [find_timing_paths -path_delay $side -from $port -group_path_count 1]
+    if {![llength $paths]} {
+      continue
+    }
+    set path [lindex $paths 0]
+    puts $handle [join [list [get_full_name $port] $side [format %.3f [get_property $path slack]] [get_full_name [get_property $path endpoint]]] "\t"]
+    incr count
+  }
+}
+close $handle
+puts "check_views_ports: $corner $count port slacks written to $::env(PORT_SLACKS)"
