@@ -453,3 +453,142 @@ layout were left to the sign-off run.
      - minor
      - Crossbar unit test's 16-cycle limit on random traffic.
      - text fixed
+
+Hand-off reading of release 1.0
+-------------------------------
+
+Release 1.0 (run r13) was read again as a block that chip integration takes
+over, looking at the views, the integration notes, the constraints, the
+flow and the project's own checks, and its release run was repeated once
+from a clean checkout, which reproduced the README. Each finding below has
+what was seen, the fix or the reason for none, and the commits that made
+it. Figures of release 1.1 come from its release run r14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 40 17 8
+
+   * - No.
+     - Seen
+     - Fix
+     - Commits
+     - State
+   * - H15
+     - The slow Liberty model gave ``core_clk`` a minimum_period of
+       1,117.5 ps against the 1,111 ps clock. It was written on the layout
+       tool's extraction, which reads 120.1 pF of wire capacitance where
+       sign-off reads 105.1 pF (r13), while the read-back compared port
+       slacks only.
+     - The SPEF view is extracted by OpenROAD from the routed DEF as
+       sign-off extracts, and the SDC and Liberty views read it. The
+       read-back compares each model's minimum_period with the period, with
+       sign-off's worst internal path and with the timer's own period
+       check, and fails on a model at 1,117.5 ps. Release 1.1's slow model
+       gives 1,068.3 ps.
+     - 48372f2, 3769f94, 7d840bf, a6b6670
+     - fixed
+   * - H16
+     - The notes assumed a top-level M8 mesh, and sign-off held every M7
+       strap at the ideal supply over its whole length.
+     - The straps run to the die's north and south edges, where a
+       seven-layer top joins them on M7, and sign-off feeds them there
+       alone. Release 1.0's layout then drops 14.9% on VDD and 14.7% on
+       VSS, and r14's 15.47% and 15.39%. The kit's M7 has 0.401 ohm a square, and copies of that layout
+       with 2.16 um and 4.8 um straps (4 and 9 times the width) still drop
+       6.70% and 4.19%, so no grid on M5 to M7 reaches 3%, let alone leaves
+       a share for the top. The grid keeps its straps, and the notes give
+       the figures and what the product needs (a supply feed over the
+       block).
+     - fe482da, 0aa02af
+     - open (pending)
+   * - H17
+     - The read-back and the GDS layer check had no line in the logged own
+       checks that the excerpt quotes.
+     - Both run in ``make own-checks``, and the excerpt quotes their lines.
+     - f78f9b0
+     - fixed
+   * - H18
+     - The routed repair existed only as a tool hook. Without it the stage
+       wrote the unrepaired database as final.
+     - The stage has OpenROAD's own repair (repair_design, repair_timing
+       for setup and hold, then an incremental route) wherever the tool has
+       no hook. Both paths were run once on trial t29b's routed database:
+       the hook inserted 1,668 hold buffers and the plain repair 1,676,
+       each ending with 0 router markers and hold at FF +11.8 and +11.2 ps
+       in the flow's own timing.
+     - 5f19b2a, 30f516d
+     - fixed
+   * - H19
+     - The port register check walked every pin through buffers without
+       limit and passed on the nearest register.
+     - The check walks forward from each input and back from each output
+       to the first registers and holds every one within 40 um. It failed
+       r13 on ``enq_valid`` (184.5 um), ``retx_req_valid`` and
+       ``retx_ready``, and a copy with one port register moved 100 um. The
+       flow now moves every first register of a port with up to 32 of them
+       beside its buffer, and fixes the port buffers once legal. Release
+       1.1 passes on all 310 ports.
+     - e8a9cf7, 8e3f45d, 2c13a2b
+     - fixed
+   * - H20
+     - The hold exceptions inside each clock had a comment and no proof.
+     - The interface specification states the tester's windows (inputs
+       change 1,000 to 3,000 ps after their clock's edge, outputs are
+       strobed from 7,500 ps), which hold the old value for at least
+       630 ps beyond what hold needs at r13's arrivals. The scan check
+       asserts them in twelve assertions, each seen to fail, and checks a
+       functional stretch with the scan inputs toggled around every edge
+       against a twin of the design. Its unload now fails on an unknown
+       bit, which the twin's own unknown had hidden on trial t29b.
+     - 8ce4091, 26a95cf, 1f45ca7, 7ca8396
+     - fixed, with hold toward ``scan_out`` in the functional mode resting
+       on the top level not reading it
+   * - H21
+     - Setup at SS was met by 3.1 ps on one seed, with the worst path's
+       launch clock 45.7 ps later than its capture clock after
+       reconvergence, and 70.5 ps of skew.
+     - With BUFx12 at most, the tree was 8 to 10 levels deep, and the
+       gated sinks and macros came a level later than the free flops. With
+       BUFx16f and BUFx24 on the upper levels 13,894 of 14,539 sinks are 8
+       levels deep, and gated and free flops arrive alike. Skew is 60.0 ps,
+       the worst path's adverse skew 32.9 ps after reconvergence. Seeds 1,
+       2 and 3 meet setup by 43.4, 42.9 and 24.1 ps on sign-off's
+       extraction (trials t29a to t29c), and r14, at seed 2, by 42.8 ps in
+       sign-off.
+     - 2c13a2b
+     - fixed
+   * - H17b
+     - Seen in r14 itself: the read-back failed on ``enq_valid`` by 33.3 ps
+       at SS, because sign-off's endpoint table showed a lesser path of the
+       input (238.8 ps, at a clock gate) and hid its worst (199.0 ps into
+       ``enq_ready``'s register), which the model times.
+     - Each input is compared with its worst path in the block, timed on
+       sign-off's parasitics and effective constraints and never above the
+       table. On r14's build it passes with 303 of 304 budgets compared, and
+       fails a model with that input's setup arc 50 ps late. Run after the
+       release run.
+     - 71bdfac
+     - fixed after r14
+   * - S1
+     - A buffer on ``test_mode``, which reaches no cell.
+     - Removed.
+     - 2c13a2b
+     - fixed
+   * - S2
+     - Machine paths in the report excerpt.
+     - The excerpt writes build paths relative to the checkout and stops on
+       any machine path left in.
+     - f78f9b0
+     - fixed
+   * - S3
+     - The ACK pins packed into 2.2 um and the enqueue pins into 7 um.
+     - Both stretches are spread evenly in bit order, with the valid and
+       ready pins between two buses in the middle.
+     - 2c13a2b
+     - fixed
+   * - S4
+     - The README counted the registered top of the read-back as met on a
+       run outside the release run.
+     - The README counts only what the release run ran.
+     - README at 1.1
+     - fixed

@@ -4,31 +4,36 @@ Kurume-RBM integration notes
 The NIC has two instances of ``rbm``, one for each 800 Gb/s port. They share
 nothing, and each is placed as one hard block of 227.8 x 152.6 um, with the
 west edge toward its transmit scheduler and the east edge toward the receive
-path. The block uses every layer from M1 to M7, so the top level routes no
-signal over it below M8.
+path. The block is an obstruction on every layer from M1 to M7, and the
+product has no layer above M7, so the top level routes nothing over it.
 
 Every figure on this page names the run that made it. The block is
-released as 1.0 at commit 6bcfedf, and its release run is r13, described in
-the run record "Run r13: release 1.0", with its sign-off report excerpted in
+released as 1.1 at commit 0aa02af, and its release run is r14, described in
+the run record "Run r14: release 1.1", with its sign-off report excerpted in
 ``runs/signoff_excerpt.txt``. The layer, grid and pin figures come from
-``make report-layers`` on r13's routed database (``runs/layers.txt``).
+``make report-layers`` on r14's routed database (``runs/layers.txt``).
+Release 1.0 (commit 6bcfedf, run r13) is rebuilt from its own commit.
 
 Pins
 ----
 
 West and east pins are on M4 and M6, and north and south pins on M5. Each
 group of ports keeps to its stretch of the edge, with every bus in bit
-order. The pin placer packs a group into part of its stretch, and the top
-level should route to the positions below, which are pin centres in um
-from the die's south-west corner, along the edge (run r13):
+order. The enqueue pins, and the ACK and free pins together, are spread
+evenly over their stretches, about 0.96 um and 0.63 um apart, with the
+valid and ready pins between two buses in the middle, so that the top level
+can bring each bus in at its own pitch. The pin placer packs the other
+groups into part of their stretches. The top level should route to the
+positions below, which are pin centres in um from the die's south-west
+corner, along the edge (run r14):
 
 =====  ==============================  =====  ======  =======================  ===============
 edge   ports                           count  layers  pins at (um)             stretch (um)
 =====  ==============================  =====  ======  =======================  ===============
-west   ``enq_*``                       76     M4, M6  y 100.524 to 107.532     77.0 to 150.0
+west   ``enq_*``                       76     M4, M6  y 77.484 to 149.520      77.0 to 150.0
 west   ``retx_*``                      90     M4, M6  y 48.684 to 75.468       2.5 to 75.5
-east   ``ack_*``                       34     M4, M6  y 60.012 to 62.220       60.0 to 92.5
-east   ``free_*``                      18     M4, M6  y 91.020 to 92.460       60.0 to 92.5
+east   ``ack_*``                       34     M4, M6  y 60.300 to 80.912       60.0 to 92.5
+east   ``free_*``                      18     M4, M6  y 81.552 to 92.172       60.0 to 92.5
 north  ``ahb_*``, ``plane_down``       90     M5      x 33.900 to 42.444       2.5 to 42.5
 south  ``core_rst_n``,                 12     M5      x 2.508 to 42.444        2.5 to 42.5
        ``fabric_rst_n``,
@@ -122,13 +127,13 @@ without clock latency and have no hold check, and the top level bounds its
 side of them itself. Every input is timed as driven by a
 ``BUFx2_ASAP7_75t_R`` at the pin, and the top level drives each one from a
 cell at least that strong, placed by the pin. Inside, each port meets a
-buffer of its own within 20 um of the pin and its register within 40 um
-(``check_targets``, 311 ports in run r13). Every output comes from a
+buffer of its own within 20 um of the pin and every first register within
+40 um (``check_targets``, 310 ports in run r14). Every output comes from a
 register and every input goes to one. Only the AHB address phase passes logic on its way, since
 it is decoded straight into the registered ``ahb_hreadyout`` and
 ``ahb_hresp``, and its budget leaves it 1,155 ps inside before derates.
-In run r13 the worst output met its budget by 304.0 ps at SS
-(``ack_ready``) and its hold by 44.7 ps at FF (``ahb_hrdata[13]``).
+In run r14 the worst output met its budget by 273.3 ps at SS
+(``free_valid``) and its hold by 43.3 ps at FF (``ahb_hrdata[29]``).
 
 The east outputs (``ack_ready``, ``free_valid``, ``free_handle``) are timed
 with 8 fF. That covers a repeater's input and a short wire, about 35 um at
@@ -140,12 +145,12 @@ each east output and spends its 555 ps from there.
 The routed repair keeps 10 ps of hold margin (``eco_hold_margin`` in the
 flow's settings), because flat timing at a top level can read hold inside a
 block about 5 ps worse than the block's own, and with 4 ps run r9 met hold
-by only 4.6 ps. In run r13 sign-off's worst hold is +9.6 ps at FF and
-+19.0 ps at SS, in both modes, and both paths are scan paths of the free
-walker (at FF from ``u_free.walk_head[4][62]`` to the scan input of
-``u_free.walk_head[3][61]``).
+by only 4.6 ps. In run r14 sign-off's worst hold is +10.6 ps at FF and
++19.5 ps at SS, in both modes, and both are scan paths (at FF from
+``u_xbar.g_kind[0].g_bank[4].g_slot[2].data_q[9]`` to the scan input of
+``u_enqueue.g_in[0].item_q[28]``).
 
-The clock check of run r13 read these trees on sign-off's parasitics, with
+The clock check of run r14 read these trees on sign-off's parasitics, with
 insertion and skew as the Kurume-RBM plan defines them (section Clock
 trees). The shift mode gives the same figures:
 
@@ -153,35 +158,36 @@ trees). The shift mode gives the same figures:
 clock           corner  insertion, first to    timer skew  slew
                         last pin
 ==============  ======  =====================  ==========  ========
-``core_clk``    SS      260.7 to 298.2 ps      70.5 ps     59.7 ps
-``core_clk``    FF      163.9 to 188.2 ps      43.0 ps     47.0 ps
-``fabric_clk``  SS      151.8 to 170.8 ps      28.2 ps     51.7 ps
-``fabric_clk``  FF      99.4 to 105.6 ps       11.5 ps     38.5 ps
+``core_clk``    SS      252.8 to 279.4 ps      60.0 ps     56.7 ps
+``core_clk``    FF      162.1 to 184.6 ps      41.4 ps     49.8 ps
+``fabric_clk``  SS      166.2 to 173.6 ps      20.4 ps     42.2 ps
+``fabric_clk``  FF      108.2 to 117.1 ps      16.8 ps     25.1 ps
 ==============  ======  =====================  ==========  ========
 
 The top level builds its clock to each clock pin of the block as to a sink
 whose insertion delay is that of the block's reference register, so that
 its registers on the block's ports see the clock when the reference register
-does. In run r13's views that arrival is, behind the clock pin and without
+does. In run r14's views that arrival is, behind the clock pin and without
 the pin's driver:
 
 ==============  ===========================================  =================  =================
 clock           reference register                           SS, early to late  FF, early to late
 ==============  ===========================================  =================  =================
-``core_clk``    ``u_relink.g_slot[1].u_slot.tail[0][0]``     247.1 to 285.2 ps  157.7 to 180.3 ps
-``fabric_clk``  ``u_regs.u_ahb.cross_wdata[13]``             139.4 to 163.7 ps  88.3 to 102.5 ps
+``core_clk``    ``u_xbar.g_kind[0].g_bank[7].g_slot[0]``     231.1 to 270.4 ps  153.5 to 177.7 ps
+                ``.data_q[12]``
+``fabric_clk``  ``u_regs.u_ahb.ahb_hrdata[24]``              146.1 to 172.5 ps  96.2 to 111.8 ps
 ==============  ===========================================  =================  =================
 
 For example, a west input may arrive up to 390 ps after the clock edge
-reaches the reference register, which at SS is 675.2 ps after the edge
-reaches the ``core_clk`` pin (285.2 ps late arrival and the 390 ps budget).
+reaches the reference register, which at SS is 660.4 ps after the edge
+reaches the ``core_clk`` pin (270.4 ps late arrival and the 390 ps budget).
 
 The budgets leave nothing for skew between the top level's registers and
 the reference register, because the setup uncertainty (33 ps on
 ``core_clk``, 67 ps on ``fabric_clk``) is kept for jitter. Any difference
 between the two comes out of the port's budget. Inside the block the port
-registers lie within 9.1 ps of their mean arrival on ``core_clk`` and
-3.8 ps on ``fabric_clk`` at SS (sign-off's port skew in run r13). The two
+registers lie within 4.5 ps of their mean arrival on ``core_clk`` and
+2.2 ps on ``fabric_clk`` at SS (sign-off's port skew in run r14). The two
 clocks, and the two instances, are never balanced against each other.
 
 Power
@@ -192,7 +198,7 @@ cell rows on M1 and M2, M5 straps reach them through via stacks and reach the
 macros' M4 supply pins, M6 straps join M5 to M7, and the M7 straps are the
 block's supply pins. The table gives each layer's share of its routing
 tracks taken by the grid (where a shape, widened by its spacing and half a
-track wire, covers a track) and by signal wire, by net class, in run r13.
+track wire, covers a track) and by signal wire, by net class, in run r14.
 Crossbar nets are those under ``u_xbar`` by name or driver and those that
 reach a macro pin.
 
@@ -201,58 +207,72 @@ layer  direction   supply shapes                 grid      clock  crossbar  othe
 =====  ==========  ============================  ========  =====  ========  =====
 M1     vertical    rails along the rows,         12.2%     0      0         0
                    0.018 um, every 0.54 um
-M2     horizontal  rails, 0.018 um, every        8.7%      0.4%   0.7%      7.4%
+M2     horizontal  rails, 0.018 um, every        8.7%      0.4%   0.7%      7.5%
                    0.54 um
-M3     vertical    via stacks, M2 to M5          0.4%      0.9%   1.8%      14.4%
-M4     horizontal  via stacks, M2 to M5          1.1%      0.8%   1.1%      16.9%
-M5     vertical    straps, 0.12 um, every        11.6%     0.5%   5.0%      10.8%
+M3     vertical    via stacks, M2 to M5          0.4%      0.9%   1.8%      14.2%
+M4     horizontal  via stacks, M2 to M5          1.1%      0.8%   1.2%      17.0%
+M5     vertical    straps, 0.12 um, every        11.6%     0.6%   4.8%      11.7%
                    5.4 um, 1.8 um over macros
-M6     horizontal  straps, 0.288 um, every       7.6%      1.6%   2.7%      17.3%
+M6     horizontal  straps, 0.288 um, every       7.6%      1.6%   3.0%      18.0%
                    10.8 um
-M7     vertical    straps, 0.544 um, every       12.8%     0.6%   1.2%      3.3%
+M7     vertical    straps, 0.544 um, every       13.0%     0.8%   0.7%      4.4%
                    10.8 um
 =====  ==========  ============================  ========  =====  ========  =====
 
 M1 carries cell pins only, since routing starts at M2. The crossbar's buses
-between the requesters in the band and the bank macros hold 88.5 mm of wire,
-most of it on M5 (36.0 mm), where they drop into the bank channels, and on
-M3 and M6 (17.4 mm and 14.4 mm). The clock trees' nets between their
+between the requesters in the band and the bank macros hold 87.7 mm of wire,
+most of it on M5 (34.8 mm), where they drop into the bank channels, and on
+M3 and M6 (17.3 mm and 16.4 mm). The clock trees' nets between their
 buffers route on M5 to M7 at twice the width and spacing, and the nets to
 the registers on any layer. The macros block M1 to M4 over their area, and
-their pins stand on M4. M7 is the least used layer, with 5.1% of its tracks
+their pins stand on M4. M7 is the least used layer, with 6.0% of its tracks
 in signals. Note that the grid share counts each strap alone, and the
 0.64 um between the two straps of an M7 pair counts as free.
 
-VDD and VSS are each 21 M7 straps, 0.544 x 150.408 um over the whole
-height, with centres at x = 4.264 + n x 10.8 um for VDD and 3.080 + n x
-10.8 um for VSS (n = 0 to 20). The top level joins every strap from its M8
-mesh through V7 vias, because the block's drop was found with every strap
-held at the supply. The block has no shape on M8, M9 or V7 to V9 (the GDS
-layer check of run r13 counts none), and those layers are the top level's
-over the block.
+VDD and VSS are each 21 M7 straps, 0.544 x 152.55 um from the die's south
+edge to its north edge, with centres at x = 4.264 + n x 10.8 um for VDD and
+3.080 + n x 10.8 um for VSS (n = 0 to 20). Each strap is one pin, and the
+LEF adds a 32 nm shape at each end where it meets the die's edge. The
+product has no layer above M7, and the block is an obstruction on M1 to M7,
+so a top level can join the straps only on its own M7, by running its
+straps on into the block's at the north and south edges, at the same x and
+width. The block has no shape on M8, M9 or V7 to V9 (the GDS layer check of
+run r14 counts none).
 
-The static drop limit of 3% of 0.7 V (21 mV) runs from the bumps to the
-cells, so it is shared between the levels. The block's share is what it
-drops below its M7 straps when every strap is held at the ideal supply and
-every SRAM draws its full load: 1.58% on VDD (11.0 mV) and 1.42% on VSS
-(9.9 mV) in run r13. That leaves the top level 1.42% (10.0 mV) on VDD and
-1.58% on VSS from the bumps to the block's straps, including the M8 and M9
-mesh and the vias down to M7.
+The static drop limit of 3% of 0.7 V (21 mV) runs from the top level's
+supply to the cells, so the levels share it. Sign-off finds the block's
+drop with the supply held at both ends of every strap and nowhere else, as
+a seven-layer top feeds it (``power.sources`` in the sign-off
+configuration), and every SRAM drawing its full load:
 
-====  =============================  ====================  =============
-rail  block, below its M7 straps     top level, bumps to   worst point
-      (run r13)                      straps                in the block
-====  =============================  ====================  =============
-VDD   1.58% (11.0 mV)                1.42% (10.0 mV)       head table of
-                                                           lane 1
-VSS   1.42% (9.9 mV)                 1.58% (11.1 mV)       PSN table
-====  =============================  ====================  =============
+====  ============================  =============================  =============
+rail  block, fed at the strap ends  release 1.0, every strap held  worst point
+      (run r14)                     at the supply (run r13)        in the block
+====  ============================  =============================  =============
+VDD   15.47% (108 mV)               1.58% (11.0 mV)                head table of
+                                                                   lane 1
+VSS   15.39% (108 mV)               1.42% (9.9 mV)                 tail table of
+                                                                   lane 0
+====  ============================  =============================  =============
+
+The block alone is five times over the whole limit, so there is no share
+left for the top level, and the drop stays open. The cause is the straps
+themselves: M7 has 0.401 ohm a square in sign-off's analysis, a strap is
+280 squares from edge to edge, and each carries about 9 mA. Copies of
+release 1.0's layout with wider straps still drop 6.70% (2.16 um straps,
+40% of M7) and 4.19% (4.8 um straps, nine-tenths of M7), as the run record
+"Static drop at the table macros" gives in its section on the feed at the
+strap ends. No grid within M5 to M7 meets 3% while the block is fed at its
+edges alone. It needs a supply over the block, which the seven-layer stack
+does not give, or less power. Until then a top level that uses the block
+must know that its cells in the middle of the band see up to 108 mV less
+than the supply at the straps' ends in the typical corner's analysis.
 
 Test
 ----
 
 Scan is full, with eight chains that never cross a clock domain. Both clocks
-shift at 100 MHz (10 ns), and the longest chain loads in 20.75 us (run r13):
+shift at 100 MHz (10 ns), and the longest chain loads in 20.75 us (run r14):
 
 ======  ==============  ======  ===========  ==================
 chain   clock           flops   shift time   scan_out inverted
@@ -265,25 +285,26 @@ chain   clock           flops   shift time   scan_out inverted
 
 Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths are
 those of the stitching stage's log and the scan check, which shifted every
-chain in simulation of r13's routed netlist. The domains were confirmed on
+chain in simulation of r14's routed netlist. The domains were confirmed on
 the database. The floorplan check (``scripts/check_floorplan.tcl``) follows
 each chain from its output back through the scan inputs and traces every
-flop's clock pin through buffers and clock gates to a port. On r13's placed
-DEF and on its routed DEF it finds chains 0 to 6 on ``core_clk`` and chain 7
+flop's clock pin through buffers and clock gates to a port. On r14's placed
+DEF it finds chains 0 to 6 on ``core_clk`` and chain 7
 on ``fabric_clk``, with no flop of another clock, and no chain ends on the
 first stage of a synchronizer.
 
 ``scan_en`` selects the scan input of every flop and opens the test enable
 of every clock gate, so all gated clocks run while shifting. Its buffer
-tree reaches 15,284 loads (r13's routed DEF). In func it is held at 0. The
-tester sets it some cycles ahead of the clock pulses that it governs, so the
-shift mode bounds it like the asynchronous pins. Sign-off takes the
-functional inputs as held still while the chains shift, an entry taken on
-its reason and not verified, and the top level holds them still or times
-them itself in that mode. ``test_mode`` is read by no
+tree reaches 15,284 loads (r14's routed DEF). In func it is held at 0. The
+tester changes it, the functional inputs and the scan inputs only from
+1,000 to 3,000 ps after a rising edge of their clock, and strobes the
+outputs from 7,500 ps after the edge (Kurume-RBM interface specification,
+section Scan test). The shift mode therefore bounds them like the
+asynchronous pins, without a hold check, and the scan check asserts those
+windows on its own tester. ``test_mode`` is read by no
 cell, because the clock gates open on ``scan_en`` and every flop resets
 synchronously, and sign-off lists it as an unread input with that reason.
-The constraints hold it at 0 in func and at 1 in shift.
+It has no buffer. The constraints hold it at 0 in func and at 1 in shift.
 
 Rebuild
 -------
@@ -292,23 +313,22 @@ A clean checkout needs the installed ASAP7 platform (``$FLOW_HOME``), the
 ``signoff`` command and the synthesis, layout, simulation and equivalence
 tools that ``tools/`` names. Each target builds what it needs, so
 ``make signoff`` alone goes from the RTL to the sign-off report. The steps,
-with their times in the make log of run r13:
+with their times in the make log of run r14:
 
 =========================================  ============================================  ==============
-command                                    does                                          r13
+command                                    does                                          r14
 =========================================  ============================================  ==============
-``make synth``                             synthesis, with the seven-layer technology    60 s
-``make place``                             floorplan, scan, placement and stitching      33 s
-``make final``                             clock trees, routing and the routed repair    156 s
+``make synth``                             synthesis, with the seven-layer technology    47 s
+``make place``                             floorplan, scan, placement and stitching      26 s
+``make final``                             clock trees, routing and the routed repair    67 s
 ``make gds``                               GDS and its layer check                       not timed
-``make views``                             hand-off views, each in its own session       0 to 12 s each
-``make signoff SIGNOFF_FLAGS=--record``    sign-off, view read-back and own checks       63 min
+``make views``                             hand-off views, each in its own session       0 to 33 s each
+``make signoff SIGNOFF_FLAGS=--record``    sign-off, view read-back and own checks       39 min
 ``make report-layers RUN=rNN``             layer, grid and pin report                    4 s
 =========================================  ============================================  ==============
 
-In run r13 the sign-off command's last item ended 2,610 s after its start,
-and the whole ``make signoff`` took 63 minutes (run record), 13 of them in
-the targets check's port walk, which takes 4 s since e7cd8e8. The layer
+In run r14 the sign-off command's last item ended 2,067 s after its start,
+and the whole ``make signoff`` took 39 minutes (run record). The layer
 report takes 4 s. The views depend on these inputs, where
 the flow's common inputs are ``flow/settings.tcl``, ``flow/load.tcl``,
 ``flow/rc.tcl`` and the SDC of ``constraints/``:
@@ -406,18 +426,21 @@ insertion in their arcs, so the top level bounds them itself (see Clocks and
 resets).
 
 No arc of the models depends on an SRAM, whose views the kit has at the
-typical corner only. Both SRAM arc lists are empty in run r13, because
+typical corner only. Both SRAM arc lists are empty in run r14, because
 every port is registered by its pin and the AHB address phase reaches only
 decode logic. Should a later layout list a port there, its arcs are
 estimates.
 
-The models, the SDC views and the SPEF are extracted with the kit's rules
-and with the kit's via resistances on the cut layers (17.2 ohm on V1 to V3,
-11.8 ohm on V4 and V5, 8.2 ohm on V6), as sign-off extracts. The layout
-tool's extraction still reads 14% more capacitance than sign-off's over all
-nets (8% on the 200 largest) and 2% less resistance (run r12), which the
-read-back's tolerances cover. The SPEF serves SS, TT and FF, because
-sign-off extracts once with one set of rules for all three corners.
+The SPEF view is extracted by OpenROAD from the routed DEF, with the kit's
+rules and the kit's via resistances on the cut layers (17.2 ohm on V1 to
+V3, 11.8 ohm on V4 and V5, 8.2 ohm on V6), as sign-off extracts, and the SDC
+and Liberty views read it. Up to release 1.0 the views were extracted by
+the layout tool, which reads 14% more wire capacitance than sign-off (run
+r13: 120.1 pF against 105.1 pF), and the slow model then gave ``core_clk`` a
+minimum period of 1,117.5 ps against the 1,111 ps clock. In release 1.1 it
+gives 1,068.3 ps, sign-off's worst internal path to within 0.1 ps, and the
+fast model 699.0 ps. The SPEF serves SS, TT and FF, because sign-off
+extracts once with one set of rules for all three corners.
 
 The abstract blocks M1 to M3 over the whole block. On M4 to M7 it leaves
 72 nm around each pin, out to the block's edge, and around each M7 strap.
@@ -445,7 +468,9 @@ ports         a LEF pin and a model port differ in name or direction
 budgets       the budgets of ``rbm_func.sdc`` (304 ports) differ from those
               that sign-off applied
 port slacks   a port's setup or hold slack in the wrapper lies more than
-              25 ps from sign-off's at SS, or 15 ps at FF
+              25 ps from sign-off's at SS, or 15 ps at FF, where an input's
+              is its worst path in the block on sign-off's parasitics and
+              constraints, which may lie no higher than sign-off's table
 pin shapes    a signal pin does not reach the block's edge, leaves on a layer
               whose direction does not cross that edge, is narrower than the
               layer's wire, lies off the kit's track grid, or has an
@@ -455,6 +480,10 @@ pin access    the router finds no way into a pin, with the abstract placed
               track pitch and the row height
 registered    a port's slack under a top that registers the ports lies
 top           outside the same tolerance of sign-off's (since c8dc018)
+clock         a model's minimum_period is over its clock's period, lies
+periods       outside the tolerance of sign-off's worst internal path, or is
+              flagged by the timer's own period check, or a clock pin has a
+              setup or hold arc that cannot be compared
 ============  ==============================================================
 
 The wrapper passes each port straight to the block and applies the SDC
@@ -470,21 +499,22 @@ cell, and each output ends on one behind the view's load, with the view's
 clocks propagated. The model's arcs are then timed with the slews and loads
 of real cells. Each port's slack there is brought back to its budget by
 taking the wrapper's arrival (inputs) or required time (outputs) and must
-lie within the same tolerance of sign-off's. On r13's build it gave:
+lie within the same tolerance of sign-off's. On r14's build, with the
+read-back as corrected after the release run (see below), it gave:
 
 ======  =====  ==========================  ====================================
 corner  check  registered top minus        lowest slack with the top's flops
                sign-off                    at the clock port, not balanced
 ======  =====  ==========================  ====================================
-SS      setup  -20.2 to +7.3 ps            +503.9 ps (``enq_ready``)
-SS      hold   -6.4 to +15.7 ps            -93.7 ps (``enq_desc[47]``)
-FF      setup  -10.3 to +4.0 ps            +771.5 ps (``enq_ready``)
-FF      hold   -2.9 to +7.2 ps             -98.4 ps (``enq_desc[47]``)
+SS      setup  -8.2 to +9.1 ps             +498.2 ps (``enq_ready``)
+SS      hold   -6.3 to +15.5 ps            -71.8 ps (``enq_desc[36]``)
+FF      setup  -3.9 to +5.9 ps             +760.4 ps (``enq_ready``)
+FF      hold   -3.1 to +6.0 ps             -86.2 ps (``ack_psn[16]``)
 ======  =====  ==========================  ====================================
 
 The last column shows why the top level must clock its registers on the
 ports as the reference register is clocked (see Timing): taken straight
-from the clock port, they miss hold into the block by about 95 ps. An
+from the clock port, they miss hold into the block by up to 86 ps. An
 ``ack_ready`` arc moved by 100 ps in a copy of the SS model fails this part
 (setup 195.6 ps against sign-off's 304.0 ps). The router alone does not see an obstruction drawn over a pin: it
 still reached every pin of an abstract that blocks each layer over the whole
@@ -492,14 +522,14 @@ block, which the pin shape part fails on all 330 pins. Each part was seen to
 fail on a damaged copy of r12's views (an obstruction over ``enq_desc[6]``,
 a missing pin, an arc 100 ps late, a budget changed, a pin 12 nm off track).
 
-======  =====  ============================  ============================  ============================
-corner  check  r10, wrapper minus sign-off   r12                           r13 (passes)
-======  =====  ============================  ============================  ============================
-SS      setup  -36.1 to +10.3 ps             -47.0 to +5.8 ps (fails)      -13.3 to +6.2 ps
-SS      hold   -11.4 to +34.5 ps             -14.4 to +44.5 ps (fails)     -17.0 to +7.8 ps
-FF      setup  -22.3 to +3.4 ps              -28.2 to +2.5 ps (fails)      -7.0 to +2.5 ps
-FF      hold   -4.1 to +22.0 ps              -5.6 to +28.2 ps (fails)      -5.2 to +3.3 ps
-======  =====  ============================  ============================  ============================
+======  =====  ============================  ============================  ============================  ============================
+corner  check  r10, wrapper minus sign-off   r12                           r13 (passes)                  r14, corrected (passes)
+======  =====  ============================  ============================  ============================  ============================
+SS      setup  -36.1 to +10.3 ps             -47.0 to +5.8 ps (fails)      -13.3 to +6.2 ps              -6.9 to +6.5 ps
+SS      hold   -11.4 to +34.5 ps             -14.4 to +44.5 ps (fails)     -17.0 to +7.8 ps              -4.9 to +4.8 ps
+FF      setup  -22.3 to +3.4 ps              -28.2 to +2.5 ps (fails)      -7.0 to +2.5 ps               -2.7 to +2.4 ps
+FF      hold   -4.1 to +22.0 ps              -5.6 to +28.2 ps (fails)      -5.2 to +3.3 ps               -2.0 to +2.0 ps
+======  =====  ============================  ============================  ============================  ============================
 
 Runs r10 and r12 were judged with tolerances of 40 ps at SS and 25 ps at FF.
 In r12 ``enq_desc[6]`` set both ends of the widest range. Timing-driven
@@ -513,11 +543,22 @@ pin. With no port driving a long wire the tolerances came down to 25 ps and
 15 ps.
 
 Sign-off reports an input's slack only where the input starts the worst path
-to a register. With the port registers by their pins, most of those
-registers' worst paths start inside the block, so in run r13 90
-of the 304 budgets at SS have no setup slack to compare (r12: 24), and the
-comparison covers the rest. The 22 asynchronous and scan ports are not
-compared.
+to a register, so its table can show a lesser path of an input and hide the
+worst, and can have none at all: in run r13 90 of the 304 budgets at SS had
+no setup slack to compare. In run r14 the read-back failed for that reason
+on ``enq_valid``: the table gave 238.8 ps at a clock gate's enable, while
+the port's worst path, to ``enq_ready``'s register, had 199.0 ps behind a
+worse path from inside, and the model's 205.5 ps was compared with the
+first. The read-back now times every input's worst path in the block
+itself, in a session with sign-off's parasitics and its effective
+constraints, which must lie no higher than the table at every input (the
+flow's own constraints, with another reference register, read up to 2.4 ps
+higher at 96 ports and fail), and compares the wrapper with that. Outputs
+keep the table's slack of their own end. With it 303 of the 304 budgets are
+compared at each corner and check, and it fails a model whose
+``enq_valid`` setup arc is 50 ps late. The correction came after the
+release run, and the figures above come from running it on r14's build.
+The 22 asynchronous and scan ports are not compared.
 
 Changes after release
 ---------------------

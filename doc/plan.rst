@@ -256,7 +256,7 @@ the 21 SRAMs. ``fabric_clk`` clocks 85 flops under the north-west corner and
 needs a small tree of its own. The two are never balanced against each
 other, because every path between them is a bounded crossing.
 
-The trees use SLVT buffers (``BUFx4`` to ``BUFx12``) and no inverters. The
+The trees use SLVT buffers (``BUFx8`` to ``BUFx24``) and no inverters. The
 constraints of both modes limit the slew to 60 ps at every pin of the clock
 network, and the builder is asked for 15 ps of skew and for 60 ps at the
 register pins at SS, which it aims a little under. Clock wires are estimated
@@ -265,7 +265,12 @@ overstates their resistance by more than two times. The router keeps the
 trunks, the nets between tree buffers, on M5 to M7 at twice the width and
 spacing, so that they stay near that estimate. Against LVT buffers the
 SLVT tree is about 30 ps shorter, and the shorter the tree, the less the 5%
-derates cost between two branches.
+derates cost between two branches. With ``BUFx12`` at most, the tree was 8
+to 10 levels deep, and a gated flop sat a level deeper than a free one
+behind its gate (run r13: gated flops 302 ps late on average at SS, free
+ones 293 ps, macros 309 ps, and 70.5 ps of skew). ``BUFx16f`` and
+``BUFx24`` on the upper levels take 13,894 of the 14,539 sinks to 8 levels,
+with gated and free flops at 286 ps, and the skew to 60.0 ps (run r14).
 
 Branches behind a clock gate are balanced against the free ones, so a gate's
 clock pin is reached about 100 ps before the flops that it drives. The
@@ -474,8 +479,12 @@ tracks on M3, M5 and M7 against the 214 signal pins of its two macros.
 
 Pins. The port registers sit by their pins, so each group of ports takes
 a stretch of its edge, and every bus stands in bit order. The flow puts
-each port's buffer at its pin and a port's single register beside it after
-global placement, which would otherwise pull some of them to their loads. With the fixed
+each port's buffer at its pin and the first registers of a port beside it after
+global placement, which would otherwise pull some of them to their loads.
+The enqueue pins, and the ACK and free pins together, are spread evenly
+over their stretches in bit order, with the valid and ready pins between
+two buses in the middle, so that the port cells in front of them are not
+crowded into a few microns. With the fixed
 outline the west column spans x = 1.08 to 43.76 um, the east column x =
 184.1 to 226.7 um and the band y = 43.1 to 109.5 um.
 
@@ -513,8 +522,9 @@ M1, M2   along rows  0.018 um   0.54 um     standard cell rails
 M5       vertical    0.12 um    5.4 um      reaches the rails and the macros' M4
                                             supply pins
 M6       horizontal  0.288 um   10.8 um     joins M5 to M7
-M7       vertical    0.544 um   10.8 um     block supply pins, joined by the top
-                                            level
+M7       vertical    0.544 um   10.8 um     block supply pins, run to the die's
+                                            north and south edges, where the top
+                                            level joins them
 =======  ==========  =========  ==========  ========================================
 
 The pitches come from the 3% IR budget, which at the typical 0.7 V that
@@ -550,9 +560,17 @@ the workload run at TT (run r10): 16.8 mW in the logic and its clock tree,
 65.8 mW that the SRAM views give at the run's activity, and the stated
 47.4 mW, which sign-off adds to each macro on top of its view for the drop
 analysis. That is about 186 mA, nearly twice the 96 mA above, and the measured
-drop of 1.58% is taken with that load. The 3% is counted from the bumps, so the block's share is its drop
-below the M7 straps, and the top level has the rest (Kurume-RBM integration
-notes, section Power).
+drop of 1.58% is taken with that load, with every M7 strap held at the
+supply over its whole length.
+
+The product has no layer above M7, so the top level cannot hold the straps
+at the supply over the block. It joins them on its own M7 where they meet
+the die's north and south edges, and the straps run to those edges for it.
+Fed there alone, each strap carries its share of the current along up to
+76 um of M7 at 0.401 ohm a square, and the block drops 15.5% (run r14).
+Wider straps cannot mend that: with M7 nine-tenths covered it still drops
+4.2%, so the 3% cannot be met by the block's grid, and the limit stays open
+(Kurume-RBM integration notes, section Power).
 
 Seven-layer technology. The set-up script derives it from the kit at build
 time. It removes the layers M8, M9, V7, V8 and V9, and every via and via rule

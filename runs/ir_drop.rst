@@ -33,3 +33,39 @@ the M7 straps (21.6 um apart) through three M6 crossings of each macro.
 Denser M6 straps over the band, or M7 straps at 10.8 um, are the next step,
 and both take tracks from the crossbar buses, so they have to be judged at
 global route. Not checked: current density, which sign-off does not judge.
+
+Feed at the strap ends
+----------------------
+
+Up to release 1.0, sign-off held every M7 strap at the supply over its whole
+length, as a mesh on M8 and M9 above the block would. The product has no
+layer above M7, so a seven-layer top level reaches the block's straps only
+on M7, where they meet the die's north and south edges. The straps now run
+to those edges, and sign-off's sources sit at both ends of every VDD and VSS
+strap and nowhere else. On release 1.0's layout (run r13), and on copies of
+its DEF in which only the M7 straps were widened for the analysis (they
+overlap their neighbours there, which a per-net drop analysis does not
+see), sign-off's ``ir`` check read:
+
+=====================================  =========  ==========  ===========
+grid                                   VDD        VSS         M7 share
+=====================================  =========  ==========  ===========
+0.544 um straps held whole (r13)       1.58%      1.42%       10%
+0.544 um straps fed at their ends      14.91%     14.69%      10%
+2.16 um straps fed at their ends       6.70%      6.67%       40%
+4.8 um straps fed at their ends        4.19%      4.05%       89%
+=====================================  =========  ==========  ===========
+
+The worst point stays at the head and tail tables in the middle of the
+band (64.3, 76.4 um), and the voltage falls along the straps in a parabola
+from both edges, so the drop is the straps' own resistance. Sign-off takes
+M7 at 0.401 ohm a square. A 0.544 um strap is 280 squares, or 112 ohm,
+from edge to edge, and each carries about 9 mA of the block's 130 mW at
+0.7 V. Widening the straps divides the profile but leaves the drop below
+M7 (about 1.6%), and even M7 nine-tenths covered, with no room left for
+signals, drops 4.2%. No grid on M5 to M7 holds the 3% limit, let alone
+leaves a share for the top level, as long as the block is fed at its edges
+alone. Release 1.1's layout (trial t29b) drops 15.47% on VDD and 15.39% on
+VSS so fed. The grid is kept as it is, and the item stays open: the
+product needs a supply feed over the block, such as a bump or
+redistribution layer above M7, or less power in the block.

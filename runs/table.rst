@@ -81,6 +81,31 @@ t26c   d8809c7, 55,435  routed        -6.5    -24             +20.1       +9.7  
 t26c   sign-off, part   routed        +3.1    0 ends          +19.0       +9.6        -         0        11,154       r13_run.rst (timing)
 r13    6bcfedf, 55,435  routed        -6.5    -24             +20.1       +9.7        0         0        11,154       r13_run.rst
 r13    sign-off, whole  routed        +3.1    0 ends          +19.0       +9.6        -         0        11,154       r13_run.rst, signoff_excerpt.txt
+t27    6bcfedf, 55,435  routed        +3.3    0               +19.0       +12.3       -         -        -            r14_run.rst (BUFx16f, BUFx24)
+t27    OpenROAD RC      routed        +11.4   0 ends          -           +11.8       -         -        -            r14_run.rst (own session)
+t27b   6bcfedf, 55,435  routed        +5.7    0               +27.9       +12.2       -         -        -            r14_run.rst (skew on purpose)
+t27b   OpenROAD RC      routed        +9.4    0 ends          -           +11.1       -         -        -            r14_run.rst (own session)
+t27c   6bcfedf, 55,435  routed        -8.2    -11             +20.1       +9.9        -         -        -            r14_run.rst (routed tree evened)
+t28    55,435           routed        +10.1   0               +28.9       +10.4       -         -        -            r14_run.rst (pins, port cells)
+t28    OpenROAD RC      routed        +17.7   0 ends          -           +9.7        -         -        -            r14_run.rst (own session)
+t28b   55,435           routed        +11.7   0               +26.8       +10.3       -         -        -            r14_run.rst (walk of 10 gates)
+t28b   OpenROAD RC      routed        +12.9   0 ends          -           +10.1       -         -        -            r14_run.rst (own session)
+t28c   55,435           routed        +10.9   0               +25.6       +10.7       -         -        -            r14_run.rst (buffer kept)
+t28c   OpenROAD RC      routed        +16.1   0 ends          -           +10.3       -         -        -            r14_run.rst (own session)
+t29a   2c13a2b, 55,435  routed        +31.1   0               +25.4       +11.7       -         -        -            r14_run.rst (seed 1)
+t29a   OpenROAD RC      routed        +43.4   0 ends          -           +10.4       -         -        -            r14_run.rst (own session)
+t29b   2c13a2b, 55,435  routed        +32.5   0               +19.5       +11.8       -         -        -            r14_run.rst (seed 2)
+t29b   OpenROAD RC      routed        +42.9   0 ends          -           +11.8       -         -        -            r14_run.rst (own session)
+t29b   sign-off, part   routed        +43.1   0 ends          -           +11.8       -         -        -            r14_run.rst (electrical failed)
+t29p   2c13a2b, 55,435  routed        +32.4   0               +19.5       +11.2       -         0        -            r14_run.rst (repair without hook)
+t29c   2c13a2b, 55,435  routed        +16.9   0               +25.1       +11.4       -         -        -            r14_run.rst (seed 3)
+t29c   OpenROAD RC      routed        +24.1   0 ends          -           +11.0       -         -        -            r14_run.rst (own session)
+r14    0aa02af, 55,435  routed        +32.4   0               +19.8       +11.7       0         0        11,597       r14_run.rst
+r14    sign-off, whole  routed        +42.8   0 ends          +19.5       +10.6       -         0        11,597       r14_run.rst, signoff_excerpt.txt
+t30a   study, 58,812    routed        -31.4   -2172           +21.6       +11.0       -         -        -            peak.rst (seed 1)
+t30b   study, 58,812    routed        +0.8    0               +23.2       +10.9       -         -        -            peak.rst (seed 2)
+t30b   OpenROAD RC      routed        +7.5    0 ends          -           +10.1       -         -        -            peak.rst (own session)
+t30c   study, 58,812    routed        +16.4   0               +23.6       +11.3       -         -        -            peak.rst (seed 3)
 =====  ===============  ============  ======  ==============  ==========  ==========  ========  =======  ===========  ==============================
 
 Runs t7 to t10 change only the floorplan of the table macros, on the r5
@@ -108,3 +133,15 @@ pins, then the clock trunks on M5 to M7, then the trunks at double width;
 their sign-off rows ran the timing checks, and t26b's sign-off was stopped
 once the clock check had failed on its parasitics. Run r13 is the release
 run, whose layout is t26c's.
+
+Runs t27 to t29 lead to release 1.1 on the frozen netlist. Rows marked
+"OpenROAD RC" time the routed DEF in our own session on OpenROAD's
+extraction, as sign-off extracts, which gave r13's sign-off slack to
+0.1 ps; they are not sign-off runs. Runs t27 to t27c change only the clock
+tree on r13's placement, t28 to t28c add the spread pins and the port
+cells by their pins, and t29a to t29c are the layout of release 1.1 at
+seeds 1, 2 and 3. Run t29p repeats t29b's routed repair without the layout
+tool's hook. Run r14 is the release run of 1.1, whose layout is t29b's with
+the scan enable tree freed in the routed repair and the scan outputs
+buffered. Runs t30a to t30c lay out the RTL of the peak study (``peak.rst``,
+sixth attempt), which is not in the design, with release 1.1's flow.
