@@ -592,3 +592,79 @@ it. Figures of release 1.1 come from its release run r14.
      - The README counts only what the release run ran.
      - README at 1.1
      - fixed
+
+Review of the peak changes after freeze
+---------------------------------------
+
+The six RTL changes of the sixth attempt at the peak goal (``runs/peak.rst``)
+are kept out of the design. They were read apart from the work that made
+them, with directed cases traced cycle by cycle, the unit tests, the bench
+runs over 40 seeds on that RTL and on release 1.0's, the peak run,
+synthesis and static timing of the synthesized netlist with ideal wires,
+and benches of their own for the cases below. The layout trial, but not
+equivalence, the mutants or the protocol models, followed. P1 holds for the
+released design too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 55 8 24 8
+
+   * - No.
+     - Finding
+     - Severity
+     - Covered by
+     - State
+   * - P1
+     - An ACK that keeps the 16-cycle rule of the interface specification
+       can miss its entry. With the buffer filled from 32 flows in turn, an
+       ACK of flow 3 leaves bank 3 with all its free entries, two replays
+       read bank 3, and flow 40 gets a burst of 24 enqueues. After the
+       allocator's first entries, each enqueue waits for a refill read of
+       bank 3's link macro, which has the lowest read priority, so PSN 12's
+       table write comes 24 cycles after its acceptance, and an ACK of PSN
+       12 given 16 cycles after it frees 12 of the 13 covered entries. The
+       released RTL fails with two replays and passes with one, and the
+       peak changes fail with one. A replay requested 16 cycles after the
+       enqueue misses the entry too, for which the specification gives no
+       bound. The wait for a refill has no bound, so no fixed gap holds.
+       Fix, not made: a start, free or retransmit, waits for the enqueues
+       of its flow that were accepted before it, for example by carrying the
+       enqueue's count of accepted descriptors with each ACK item and
+       request.
+     - major
+     - ``tests/margin/run.sh +walks=2`` fails on release 1.1 (12 of 13
+       freed), ``+walks=1`` passes. No run of the locked bench reaches the
+       case.
+     - open
+   * - P2
+     - The peak changes put the table's answer on the head of the worst
+       path: the free walker's bank hint now takes the start term, and with
+       it the hop evaluation and a 24-bit PSN compare. The layout trial met
+       setup at SS by 7.5 ps at seed 2, against release 1.1's 42.8 ps.
+     - major
+     - Layout trial t30b, own session on OpenROAD's extraction.
+     - open
+   * - P3
+     - The crossbar's turn between free and retransmit toggles in every
+       cycle in which both present a read, also when a full write buffer
+       holds every read back, so with enqueue writing every other cycle free
+       wins 160 reads of 200 and retransmit waits up to 9 cycles. Toggling
+       only when one of them wins the macro gives 100 reads each.
+     - minor
+     - Review bench of the turn (not kept, since the turn is not in the
+       design).
+     - open
+   * - P4
+     - The FIFO place that a pending refill holds is not exercised: with it
+       left out of the room count the allocator unit test and the bench
+       still pass, while a directed case hands out entries twice.
+     - minor
+     - Review bench of the refill (not kept).
+     - open
+   * - P5
+     - The notes on the crossbar, the table pick and the free walker's hint,
+       and the plan's free FIFO and replay rate, no longer said what the
+       changed RTL did.
+     - minor
+     - Reading
+     - open

@@ -110,3 +110,238 @@ Not run on this layout: the whole sign-off. Run r12 (``r12_run.rst``) took
 the change through the whole sign-off with the bench's new mutant cases and
 the plan's pins: the peak run gave 4,153 cycles there, coverage 99.3% of
 lines and 97.6% of branches, and the mutants 100% of all and 75% of control.
+
+Sixth attempt
+-------------
+
+The sixth attempt was a study in the bench on RTL changes after freeze,
+kept outside the design until they meet the layout's timing (see Layout
+trial below). It started from release 1.0's counts (the "after" column
+above) and traced the lost cycles cycle by cycle, with a probe option that
+prints each lost cycle's cause and dumps of the units' state. Four findings
+changed the list of candidates:
+
+* The full write buffers were not a matter of depth. The allocator handed
+  out the bank of the last return, so each generation of entries copied
+  free's read order, and the peak run frees the four entries of an ACK that
+  were enqueued 64 cycles apart. That copy turned the rotating banks of the
+  first entries into runs of 12 and more reads of one bank from cycle 1,100
+  on, while enqueue wrote the same descriptor macro.
+* Most of the free port's "walks wait for their reads" were walk starts
+  that waited in the single table-op register behind an end, which itself
+  waited for its lane. Half of all free ops waited a cycle, mostly for the
+  enqueue's lane, and 46 waited two or three cycles, for example when a
+  retransmit start arrived ahead of a free op that had lost and took the
+  table's lead from it.
+* The enqueue port lost its 28 cycles in the table to free and retransmit
+  ops that went ahead of it behind a leader that had lost. With the enqueue
+  right after such a leader it loses 1.
+* At the end of the run the last retransmit walk ran alone for about ten
+  hops at one beat every three cycles.
+
+Estimates
+~~~~~~~~~
+
+Counts are release 1.0's lost cycles per port (enqueue, free, beat). Area
+is at 0.29 um2 a register and the release's ratio of placed to synthesized
+cell area (11,340 to 8,819 um2), on the 33,930 um2 core: the 65% limit
+leaves about 880 um2 placed above release 1.0's 62.4%, or some 680 um2 of
+synthesized cells.
+
+==============================  ===========================  =================  ========================
+candidate                       expected                     cost               worst path
+==============================  ===========================  =================  ========================
+write buffers of five words     free -4 of 18, beat -1 of 4  +896 registers,    none
+                                (runs longer than the        about +1.2 points
+                                buffer still fill it)
+allocator rotation, 8-entry     free -18, beat -4 (write     +256 registers,    none
+FIFOs (new reason: the copy     buffers), some table lanes   about +0.4 points
+above, not free's bank)         back on enqueue
+free walk slots, 6 to 8         free -2 (slots full)         +476 registers,    every walk select 6 to
+                                                             about +0.8 points  8 wide, +1 level
+retransmit slots, 8 to 12       beat -4 of 19 (last walks    +160 registers,    retransmit pick 12
+                                fewer alone)                 about +0.3 points  wide, +1 level
+retransmit hop of two cycles    beat -10 of 19 (last walks)  about +10          none if the bypass
+(link data into the request)                                 registers          ignores free's bank
+free starts in a register of    free -10 of 16 and the       about +25          none
+their own                       table's 4                    registers
+table: lost leader keeps the    enqueue -25 of 28, free      none               none
+lead, enqueue right after it    -2 (long waits)
+ACK to handle: both ACK         free -5 of 14 (latency),     none               the first read's bank
+queues passed, direct start,    one for one at the end       (muxes only)       joins free's hint, one
+first read with the answer,                                                     more mux input
+handle buffer passed
+free and retransmit take        beat -5 of 11, free +5       +8 registers       none
+turns at a bank
+==============================  ===========================  =================  ========================
+
+The deeper write buffers cost more than the allocator change and remove
+less, and the wider walk selects lengthen the path that met SS by 3.1 ps,
+so those three were not tried. The others were tried alone on the release
+RTL and then added one by one.
+
+Each change alone
+~~~~~~~~~~~~~~~~~
+
+Last transfer of each port, on release 1.0 with the one change, and the
+counts that moved most (free and beat port where two are given):
+
+===================================  ==================  ====================================
+change alone                         enq / free / beat   main counts
+===================================  ==================  ====================================
+none (release 1.0)                   4,124 4,153 4,137   write buffers 18/4, hop 16/19
+allocator rotation, 8-entry FIFOs    4,133 4,126 4,125   write buffers 0/0, enqueue lanes 37
+rotation with 4-entry FIFOs          4,120 4,630 4,128   return buffer full 494 (spills)
+last-return bank, 8-entry FIFOs      4,130 4,138 4,149   write buffers 8/7
+table: lead and enqueue order        4,097 4,141 4,135   enqueue lanes 1
+table: the sticky lead only          4,137 4,137 4,173   enqueue lanes 41, free reads 36
+crossbar turns                       4,125 4,162 4,126   free reads on beat 14, retx on free 11
+ACK queues passed                    4,118 4,136 4,139   latency 12
+free: starts beside ends only        4,128 4,141 4,133   hop 6, write buffers 15/14
+free: the whole change               4,115 4,243 4,249   write buffers 108/80
+retransmit: final bypass             4,130 4,138 4,127   beat hop 0
+retransmit: bypass into any bank     4,122 4,195 4,701   free reads on beat 620
+===================================  ==================  ====================================
+
+Alone, every change moves the run by less than its own count, because the
+ports share the table lanes and the banks: a port that gets faster reads
+more densely, and the others lose more to it. The free walker's change only
+pays with the allocator's, since its faster starts otherwise meet the write
+buffers more often. Two further trials made the combination worse and were
+dropped: a retransmit turn that stays on the newest walk once no request
+waits (4,147 cycles, on the combination of that trial), and a free hint
+that also names the bank of a held free request (4,139).
+
+Step by step
+~~~~~~~~~~~~
+
+Last transfer of each port after each step, in order:
+
+=================================  ==================
+step                               enq / free / beat
+=================================  ==================
+release 1.0 (r13)                  4,124 4,153 4,137
+1. allocator rotation              4,133 4,126 4,125
+2. table pick                      4,097 4,135 4,150
+3. crossbar turns                  4,096 4,138 4,124
+4. ACK queues                      4,096 4,131 4,115
+5. free walker                     4,097 4,131 4,127
+6. retransmit hop                  4,096 4,118 4,117
+=================================  ==================
+
+Lost cycles by cause from ``make peak``, before (release 1.0) and after
+the sixth step:
+
+=================================  ==========  ==========  ==========
+cause                              enqueue     free        beat
+=================================  ==========  ==========  ==========
+latency to the first transfer      0           14 to 8     7
+bank read by free                  0           0           11 to 10
+bank read by retransmit            0           0 to 6      0
+bank write buffer full             0           18 to 0     4 to 0
+table lane taken by enqueue        0           3 to 1      0
+table lane taken by free           7 to 0      0           0
+table lane taken by retransmit     21 to 0     1 to 0      0
+walk slots full                    0           2 to 1      0
+walks wait for their reads         0           16 to 6     19 to 4
+handle or return buffer full       0           3 to 0      0
+other                              0           0           0
+lost in all                        28 to 0     57 to 22    41 to 21
+last transfer, cycle               4,124 to    4,153 to    4,137 to
+                                   4,096       4,118       4,117
+=================================  ==========  ==========  ==========
+
+The run now takes 4,118 cycles, 10 within the goal. The free port is
+last: 8 cycles of latency, 6 lost to retransmit reads of the same bank, 6
+in which its walks wait for their reads and 2 in the table and the walk
+slots.
+
+Phase of the streams
+~~~~~~~~~~~~~~~~~~~~
+
+Because every port runs at one transfer a cycle, a lost cycle is never made
+up, and a small change moves the run by a few cycles either way. To see
+how much of the gain is the design and how much the phase of this one run,
+the peak run was repeated on a copy of the bench outside the repository,
+with the ACK stream started 0 to 3 cycles late and the requests 0, 1 or 3
+cycles late, and each port's figure less its own delay. Release 1.0 took
+4,139 to 4,253 cycles over the twelve runs (median about 4,198), and the
+six steps 4,118 to 4,156, with 11 of the 12 within 4,128. The one miss is
+the free port at 4,156 cycles (ACK 2 cycles late).
+
+Checks of the change
+~~~~~~~~~~~~~~~~~~~~
+
+After the six steps all eleven bench runs pass (``tests/bench/run.sh``), and so
+does every unit test (``make units``). The core test still gives the first
+beat of a quiet replay 7 cycles after the request (6 for an empty list),
+and the table test's longest wait is 5 cycles. The protocol models pass
+and find all six counterexamples (``make model``). The list protocol (the
+table operations, their answers and the read-after-write bounds) is
+unchanged, so the models were run as a check only. ``make bench``::
+
+  PASS  bench        15 of 15 items passed, 56 s
+  PASS  coverage     4 of 4 items passed, 58 s
+  PASS  mutants      2 of 2 items passed, 416 s
+  figures: bench_relink_cycles=1859 bench_peak_cycles=4118
+
+Coverage is 99.18% of lines and 97.59% of branches, and the mutants 96.7%
+of all (29 of 30) and 75% of control (15 of 20), against 100% and 75% in
+release 1.0. Two survivors are new. Mutant 4 (all) moves the full compare
+of bank 5's descriptor write buffer from four words to six, and mutant 109
+(control) holds ``alloc_take && alloc_valid`` at 1 in the allocator's pop
+logic. Both act on a full buffer or FIFO, and with the allocator rotating
+no bench run seems to fill a write buffer (the peak run counts none) or an
+eight-entry FIFO. The bench is locked, so they stay as listed survivors.
+
+The new probe was seen to fail on the RTL of step 4, whose handle buffer is
+not passed by (41 traces that found no stall, ``PEAK PROBE FAIL``).
+
+Cost
+~~~~
+
+Synthesis gives 58,812 cells (55,435 in release 1.0, +6.1%) and 14,901
+registers (14,603, +298: 267 in the allocator's FIFOs, 15 in the free
+walker, 8 each in the crossbar and the retransmit engine). The synthesized
+standard cells grow from 8,819 to 9,198 um2, which at release 1.0's ratio
+puts the routed design at about 63.8% of the fixed core, within 65%.
+
+The worst path runs as before from the free walker into a retransmit
+slot's state. Synthesis estimates it at -268.4 ps (release 1.0 -266.4 ps,
+ideal clocks and wires by fan-out), and static timing of the synthesized
+netlist at SS with ideal wires gives +105 ps into the slot state and +77 ps
+into the completion queue (release 1.0 +65 and +66 ps). Two syntheses of
+an earlier form, which differed only in the order of three declarations and
+the shape of one expression, gave -260 and -375 ps, so these figures carry
+some 100 ps of noise, and only a layout can say whether the margin holds.
+
+Layout trial
+~~~~~~~~~~~~
+
+The six steps were then laid out with release 1.1's flow at seeds 1, 2 and
+3 (trials t30a to t30c), and seed 2 was timed in our own session on
+OpenROAD's extraction, as sign-off extracts:
+
+=====  ======================  ==================  ===========================
+seed   setup at SS, the flow   on sign-off's       other checks
+                               extraction
+=====  ======================  ==================  ===========================
+1      -31.4 ps                not run             not run
+2      +0.8 ps                 +7.5 ps, hold at    utilization 64.8% of 65%;
+                               FF +10.1 ps         ``free_ready``'s clock gate
+                                                   ``clockgate$_502`` 59.3 um
+                                                   from its pin
+3      +16.4 ps                not run             not run
+=====  ======================  ==================  ===========================
+
+Release 1.1 meets setup at SS by +42.8 ps at seed 2, so the change gives
+away most of the margin on the worst path, misses setup at one seed of
+three, leaves 0.2 points of utilization and breaks the port register
+check. It is not in the design. It needs the worst path (free walker to
+retransmit slot) and the clock gate of ``free_ready`` mended first. The
+review of the change (Kurume-RBM design review, section Review of the peak
+changes after freeze) found that the free walker's hint now carries the
+table's answer onto that path, that an ACK 16 cycles after an enqueue can
+miss it, which the released RTL does too with two replays at the bank, and
+three minor faults. Release 1.1 keeps release 1.0's RTL and its 4,153
+cycles.
