@@ -1,15 +1,15 @@
 // Entry allocator and maintenance port
 //
-// Every bank keeps a free FIFO of four entries in flops and a free list
+// Every bank keeps a free FIFO of eight entries in flops and a free list
 // threaded through its link macro, whose head and length are in flops. After
 // reset the crossbar threads all rows of every bank at once, and the FIFOs
-// start with rows 0 to 3. Entries leave one a cycle toward enqueue, from the
-// bank that took the last return while it has an entry, and otherwise
-// rotating over the banks. Returned entries then go straight back out and
-// the FIFO that took them stays level. A FIFO running low is refilled by a
-// link read of its list head, and an entry that finds its FIFO full is pushed
-// onto the list by a link write. The same requester carries the register
-// accesses to the banks.
+// start with rows 0 to 7. Entries leave one a cycle toward enqueue, rotating
+// over the banks whatever bank the returns come from, so that entries taken
+// in a row sit in different banks. The FIFOs absorb the runs of returns from
+// one bank that this leaves. A FIFO running low is refilled by a link read of
+// its list head, and an entry that finds its FIFO full is pushed onto the
+// list by a link write. The same requester carries the register accesses to
+// the banks.
 module rbm_alloc
   import rbm_pkg::*;
 #(
@@ -60,7 +60,9 @@ module rbm_alloc
   input  logic [LINK_W-1:0] rsp_link_rdata
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 8;
+  localparam int SLOT_W = $clog2(DEPTH);
+  localparam int COUNT_W = SLOT_W + 1;
   localparam int REFILL_LEVEL = 2;
   localparam int LIST_W = ROW_W + 1;
   localparam int TOTAL = NUM_BANKS * BANK_ROWS;
@@ -80,17 +82,17 @@ module rbm_alloc
 
   // Bank state
   logic [NUM_BANKS-1:0][DEPTH-1:0][ROW_W-1:0] fifo_row;
-  logic [NUM_BANKS-1:0][2:0] fifo_count;
-  logic [NUM_BANKS-1:0][1:0] fifo_head;
+  logic [NUM_BANKS-1:0][COUNT_W-1:0] fifo_count;
+  logic [NUM_BANKS-1:0][SLOT_W-1:0] fifo_head;
   logic [NUM_BANKS-1:0][ROW_W-1:0] list_head;
   logic [NUM_BANKS-1:0][LIST_W-1:0] list_count;
   logic [NUM_BANKS-1:0] refill_pending;
 
-  // Hand-out: the bank of the last return, else the first bank after the
-  // last one used that has an entry
+  // Hand-out: the first bank after the last one used that has an entry.
+  // Handing out the bank of the last return instead lets the workload's
+  // stride gather one bank's entries into long runs, which free then reads
+  // while enqueue writes the same macro.
   logic [BANK_W-1:0] last_bank;
-  logic [BANK_W-1:0] recent_bank;
-  logic recent_valid;
   logic [BANK_W-1:0] out_bank;
   logic out_found;
 
@@ -98,13 +100,6 @@ module rbm_alloc
     out_found = 1'b0;
     out_bank = '0;
     alloc_entry = '0;
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      if (recent_valid && recent_bank == BANK_W'(b) && fifo_count[b] != '0) begin
-        out_found = 1'b1;
-        out_bank = BANK_W'(b);
-        alloc_entry = {BANK_W'(b), fifo_row[b][fifo_head[b]]};
-      end
-    end
     for (int b = 0; b < NUM_BANKS; b++) begin
       if (!out_found && fifo_count[b] != '0 && BANK_W'(b) > last_bank) begin
         out_found = 1'b1;
@@ -142,11 +137,12 @@ module rbm_alloc
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       pop[b] = alloc_take && alloc_valid && out_bank == BANK_W'(b);
-      room[b] = 3'(fifo_count[b]) + 3'(refill_pending[b]) - 3'(pop[b]) < 3'(DEPTH);
+      room[b] = COUNT_W'(fifo_count[b]) + COUNT_W'(refill_pending[b]) - COUNT_W'(pop[b]) < COUNT_W'(DEPTH);
     end
   end
 
-  // A refill answer takes the FIFO's write slot in its cycle
+  // A pending refill holds a slot of its FIFO, so its answer and a return
+  // can both go in the same cycle
   logic ret_room;
   logic ret_refill_pending;
   logic [LINK_W-1:0] spill_link;
@@ -164,8 +160,7 @@ module rbm_alloc
     end
   end
 
-  assign ret_to_fifo = ret_valid && alloc_ready && ret_room
-                       && !(refill_done && answer_bank == ret_bank);
+  assign ret_to_fifo = ret_valid && alloc_ready && ret_room;
   assign ret_spill = ret_valid && alloc_ready && !ret_room && !refill_done && request_free
                      && !mem_req_valid && !ret_refill_pending;
   assign ret_ready = ret_to_fifo || ret_spill;
@@ -182,7 +177,7 @@ module rbm_alloc
     refill_entry = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
       if (!refill_found && !refill_pending[b] && list_count[b] != '0
-          && fifo_count[b] <= 3'(REFILL_LEVEL)) begin
+          && fifo_count[b] <= COUNT_W'(REFILL_LEVEL)) begin
         refill_found = 1'b1;
         refill_bank = BANK_W'(b);
         refill_entry = {BANK_W'(b), list_head[b]};
@@ -256,13 +251,11 @@ module rbm_alloc
   always_ff @(posedge clk) begin
     if (rst) begin
       last_bank <= BANK_W'(NUM_BANKS - 1);
-      recent_bank <= '0;
-      recent_valid <= 1'b0;
       for (int b = 0; b < NUM_BANKS; b++) begin
         for (int s = 0; s < DEPTH; s++) begin
           fifo_row[b][s] <= ROW_W'(s);
         end
-        fifo_count[b] <= 3'(DEPTH);
+        fifo_count[b] <= COUNT_W'(DEPTH);
         fifo_head[b] <= '0;
         list_head[b] <= ROW_W'(DEPTH);
         list_count[b] <= LIST_W'(BANK_ROWS - DEPTH);
@@ -272,22 +265,21 @@ module rbm_alloc
       if (alloc_take && alloc_valid) begin
         last_bank <= out_bank;
       end
-      recent_valid <= ret_valid && ret_ready;
-      recent_bank <= ret_bank;
       for (int b = 0; b < NUM_BANKS; b++) begin
-        logic push;
-        logic [ROW_W-1:0] push_row;
-        push = 1'b0;
-        push_row = '0;
-        if (refill_done && answer_bank == BANK_W'(b)) begin
-          push = 1'b1;
-          push_row = list_head[b];
+        logic refill_push;
+        logic ret_push;
+        logic [SLOT_W-1:0] tail;
+        refill_push = refill_done && answer_bank == BANK_W'(b);
+        ret_push = ret_to_fifo && ret_bank == BANK_W'(b);
+        tail = fifo_head[b] + fifo_count[b][SLOT_W-1:0];
+        if (refill_push) begin
+          fifo_row[b][tail] <= list_head[b];
           list_head[b] <= rsp_link_rdata[ROW_W-1:0];
           list_count[b] <= list_count[b] - 1'b1;
           refill_pending[b] <= 1'b0;
-        end else if (ret_to_fifo && ret_bank == BANK_W'(b)) begin
-          push = 1'b1;
-          push_row = ptr_row(ret_entry);
+        end
+        if (ret_push) begin
+          fifo_row[b][tail + SLOT_W'(refill_push)] <= ptr_row(ret_entry);
         end
         if (ret_spill && ret_bank == BANK_W'(b)) begin
           list_head[b] <= ptr_row(ret_entry);
@@ -296,13 +288,10 @@ module rbm_alloc
         if (refill_start && refill_bank == BANK_W'(b)) begin
           refill_pending[b] <= 1'b1;
         end
-        if (push) begin
-          fifo_row[b][fifo_head[b] + fifo_count[b][1:0]] <= push_row;
-        end
         if (pop[b]) begin
-          fifo_head[b] <= fifo_head[b] + 2'd1;
+          fifo_head[b] <= fifo_head[b] + 1'b1;
         end
-        fifo_count[b] <= fifo_count[b] + 3'(push) - 3'(pop[b]);
+        fifo_count[b] <= fifo_count[b] + COUNT_W'(refill_push) + COUNT_W'(ret_push) - COUNT_W'(pop[b]);
       end
     end
   end
