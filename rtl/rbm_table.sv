@@ -100,6 +100,22 @@ module rbm_table
 
   assign enq_first = enq_waited || !lead_lost;
 
+  // Leader: the first request in round-robin order other than the enqueue
+  always_comb begin
+    logic [1:0] index;
+    lead = rr_next;
+    lead_valid = 1'b0;
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      index = rr_next + 2'(i);
+      if (index != 2'(PORT_ENQ) && port_valid[index] && !lead_valid) begin
+        lead = index;
+        lead_valid = 1'b1;
+      end
+    end
+  end
+
+  // Order: the enqueue or the leader first, then the other of the two, then
+  // the rest in round-robin order
   always_comb begin
     logic [NUM_LANES-1:0] lane_used;
     logic reader_used;
@@ -110,19 +126,16 @@ module rbm_table
     lane_used = '0;
     reader_used = 1'b0;
     writers = '0;
-    lead = rr_next;
-    lead_valid = 1'b0;
-    for (int i = 0; i <= NUM_PORTS + 1; i++) begin
-      if (i == 0 || i == NUM_PORTS + 1) begin
+    for (int i = 0; i < NUM_PORTS + 3; i++) begin
+      if (i == 0 || i == 2) begin
         index = 2'(PORT_ENQ);
         allowed = (i == 0) == enq_first;
+      end else if (i == 1) begin
+        index = lead;
+        allowed = lead_valid;
       end else begin
-        index = rr_next + 2'(i - 1);
-        allowed = index != 2'(PORT_ENQ);
-        if (allowed && port_valid[index] && !lead_valid) begin
-          lead = index;
-          lead_valid = 1'b1;
-        end
+        index = rr_next + 2'(i - 3);
+        allowed = index != 2'(PORT_ENQ) && !(lead_valid && index == lead);
       end
       if (allowed && port_valid[index] && !lane_used[port_lane[index]]
           && !(reader_used && port_reader[index])
@@ -145,6 +158,8 @@ module rbm_table
     end else begin
       if (lead_valid && pick[lead]) begin
         rr_next <= lead + 2'd1;
+      end else if (lead_valid) begin
+        rr_next <= lead;
       end
       lead_lost <= lead_valid && !pick[lead];
       enq_waited <= port_valid[PORT_ENQ] && !pick[PORT_ENQ];
