@@ -91,6 +91,23 @@ module rbm_xbar
     end
   end
 
+  // Free and retransmit take turns at a bank when both read it. Both macros
+  // of a bank follow the same flag, because a request that won one half and
+  // lost the other would be refused at both again in the next cycle.
+  logic [NUM_BANKS-1:0] retx_first;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (rst) begin
+        retx_first[b] <= 1'b0;
+      end else if (half_read[KIND_DESC][REQ_FREE] && half_read[KIND_DESC][REQ_RETX]
+                   && half_bank[KIND_DESC][REQ_FREE] == BANK_W'(b)
+                   && half_bank[KIND_DESC][REQ_RETX] == BANK_W'(b)) begin
+        retx_first[b] <= !retx_first[b];
+      end
+    end
+  end
+
   // Per-macro arbitration, write buffer and SRAM
   logic [1:0][NUM_BANKS-1:0][NUM_REQ-1:0] read_win;
   logic [1:0][NUM_BANKS-1:0][NUM_REQ-1:0] write_win;
@@ -143,17 +160,23 @@ module rbm_xbar
       // buffer stays full until a cycle without a read.
       always_comb begin
         logic found;
+        int order [NUM_REQ];
+        order = READ_ORDER;
+        if (retx_first[bank]) begin
+          order[0] = REQ_RETX;
+          order[1] = REQ_FREE;
+        end
         read_win[kind][bank] = '0;
         found = full && (write_want != '0);
         for (int i = 0; i < NUM_REQ; i++) begin
-          if (!found && read_want[READ_ORDER[i]] && urgent[READ_ORDER[i]]) begin
-            read_win[kind][bank][READ_ORDER[i]] = 1'b1;
+          if (!found && read_want[order[i]] && urgent[order[i]]) begin
+            read_win[kind][bank][order[i]] = 1'b1;
             found = 1'b1;
           end
         end
         for (int i = 0; i < NUM_REQ; i++) begin
-          if (!found && read_want[READ_ORDER[i]]) begin
-            read_win[kind][bank][READ_ORDER[i]] = 1'b1;
+          if (!found && read_want[order[i]]) begin
+            read_win[kind][bank][order[i]] = 1'b1;
             found = 1'b1;
           end
         end
