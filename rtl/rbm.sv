@@ -486,22 +486,22 @@ module rbm
   );
 
   // ACK and retransmit request ports: a boundary register, then a
-  // three-entry queue, so that the registered ready keeps one transfer a cycle
+  // three-entry queue, so that the registered ready keeps one transfer a
+  // cycle. Each queue is passed by while it is empty, so an item reaches its
+  // unit in the cycle after the pin took it.
   logic ack_ready_next;
   logic [1:0] ack_count;
+  logic [1:0] ack_count_next;
   logic [2:0][FLOW_W+PSN_W-1:0] ack_queue;
+  logic ack_bypass;
+  logic ack_pop;
+  logic ack_push;
 
-  always_comb begin
-    logic [1:0] count;
-    count = ack_count;
-    if (ack_unit_valid && ack_unit_ready) begin
-      count = count - 2'd1;
-    end
-    if (ack_port_valid) begin
-      count = count + 2'd1;
-    end
-    ack_ready_next = core_ready && (3'(count) + 3'(ack_valid && ack_ready) <= 3'd2);
-  end
+  assign ack_bypass = ack_count == 2'd0;
+  assign ack_pop = ack_unit_valid && ack_unit_ready && !ack_bypass;
+  assign ack_push = ack_port_valid && !(ack_bypass && ack_unit_ready);
+  assign ack_count_next = ack_count - 2'(ack_pop) + 2'(ack_push);
+  assign ack_ready_next = core_ready && (3'(ack_count_next) + 3'(ack_valid && ack_ready) <= 3'd2);
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -516,23 +516,21 @@ module rbm
       ack_port_valid <= ack_valid && ack_ready;
       ack_port_flow <= ack_flow;
       ack_port_psn <= ack_psn;
-      if (ack_unit_valid && ack_unit_ready) begin
+      if (ack_pop) begin
         ack_queue[0] <= ack_queue[1];
         ack_queue[1] <= ack_queue[2];
       end
-      if (ack_port_valid) begin
-        ack_queue[ack_count - 2'(ack_unit_valid && ack_unit_ready)] <= {ack_port_flow, ack_port_psn};
+      if (ack_push) begin
+        ack_queue[ack_count - 2'(ack_pop)] <= {ack_port_flow, ack_port_psn};
       end
-      ack_count <= ack_count - 2'(ack_unit_valid && ack_unit_ready) + 2'(ack_port_valid);
+      ack_count <= ack_count_next;
     end
   end
 
-  assign ack_unit_valid = ack_count != 2'd0;
-  assign {ack_unit_flow, ack_unit_psn} = ack_queue[0];
+  assign ack_unit_valid = !ack_bypass || ack_port_valid;
+  assign {ack_unit_flow, ack_unit_psn} = ack_bypass ? {ack_port_flow, ack_port_psn} : ack_queue[0];
 
-  // The retransmit request queue is passed by while it is empty, so a
-  // request reaches the unit in the cycle after the pin took it. That keeps
-  // the first beat within 7 cycles of the request.
+  // For a retransmit request the pass keeps the first beat within 7 cycles
   logic retx_req_ready_next;
   logic [1:0] retx_req_count;
   logic [1:0] retx_req_count_next;

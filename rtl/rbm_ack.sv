@@ -31,12 +31,16 @@ module rbm_ack
   logic push;
   logic pop;
 
+  // An ACK passes the empty queue in its own cycle
+  logic bypass;
+
+  assign bypass = count == '0;
   assign ack_ready = core_ready && (count != (INDEX_W + 1)'(DEPTH));
-  assign push = ack_valid && ack_ready;
-  assign item_valid = count != '0;
-  assign item_flow = queue_flow[rd];
-  assign item_psn = queue_psn[rd];
-  assign pop = item_valid && item_ready;
+  assign item_valid = !bypass || ack_valid;
+  assign item_flow = bypass ? ack_flow : queue_flow[rd];
+  assign item_psn = bypass ? ack_psn : queue_psn[rd];
+  assign push = ack_valid && ack_ready && !(bypass && item_ready);
+  assign pop = !bypass && item_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
