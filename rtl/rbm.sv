@@ -368,6 +368,8 @@ module rbm
     .rsp_valid(xb_rsp_valid[REQ_FREE]),
     .rsp_desc_rdata(xb_rsp_desc_rdata[REQ_FREE]),
     .rsp_link_rdata(xb_rsp_link_rdata[REQ_FREE]),
+    .enq_lane_valid(enq_tbl_valid),
+    .enq_lane(enq_tbl_req.flow[0]),
     .free_next_bank(free_next_bank),
     .free_ret_valid(free_ret_valid),
     .free_ret_ready(free_ret_ready),

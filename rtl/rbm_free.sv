@@ -47,6 +47,10 @@ module rbm_free
   input  logic [DESC_W-1:0]     rsp_desc_rdata,
   input  logic [LINK_W-1:0]     rsp_link_rdata,
 
+  // lane of the enqueue's table request in this cycle
+  input  logic                  enq_lane_valid,
+  input  logic                  enq_lane,
+
   // bank of the next request, for rbm_retx
   output logic [NUM_BANKS-1:0]  free_next_bank,
 
@@ -266,59 +270,100 @@ module rbm_free
     end
   end
 
-  // Table operations. Ends and fixes go ahead of starts, because they
-  // release walks and flows.
-  logic op_free;
+  // Table operations. Ends and fixes wait in one register and starts in
+  // another, and the port offers the start when the end's lane is the one
+  // that the enqueue holds in this cycle.
+  logic end_valid;
+  table_req_t end_req;
+  logic [WALKS-1:0] end_walk;
+  logic start_valid;
+  logic [FLOW_W-1:0] start_flow;
+  logic [WALKS-1:0] start_walk;
+  logic [PARK_W-1:0] start_park;
+  logic offer_start;
+  logic end_free;
+  logic start_free;
   logic op_load_end;
   logic op_load_fix;
   logic op_load_start;
+  logic op_direct;
   logic [WALKS-1:0] op_walk;
   logic [PARK_W-1:0] op_park;
   logic tbl_fire;
 
+  assign offer_start = start_valid
+                       && (!end_valid
+                           || (enq_lane_valid && end_req.flow[0] == enq_lane && start_flow[0] != enq_lane));
+  assign free_tbl_valid = end_valid || start_valid;
+  assign op_walk = offer_start ? start_walk : end_walk;
+  assign op_park = start_park;
+
+  always_comb begin
+    free_tbl_req = end_req;
+    if (offer_start) begin
+      free_tbl_req = '0;
+      free_tbl_req.op = TOP_FREE_START;
+      free_tbl_req.flow = start_flow;
+    end
+  end
+
   assign tbl_fire = free_tbl_valid && free_tbl_ready;
-  assign op_free = !free_tbl_valid || free_tbl_ready;
-  assign op_load_end = op_free && (walk_end != '0);
-  assign op_load_fix = op_free && (walk_end == '0) && (walk_fix != '0);
-  assign op_load_start = op_free && (walk_end == '0) && (walk_fix == '0)
-                         && (park_pend != '0) && (walk_idle != '0);
+  assign end_free = !end_valid || (tbl_fire && !offer_start);
+  assign start_free = !start_valid || (tbl_fire && offer_start);
+  assign op_load_end = end_free && (walk_end != '0);
+  assign op_load_fix = end_free && (walk_end == '0) && (walk_fix != '0);
+  assign op_load_start = start_free && (park_pend != '0) && (walk_idle != '0);
+  assign op_direct = start_free && (park_pend == '0) && (walk_idle != '0) && item_fire && !item_merge;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      free_tbl_valid <= 1'b0;
-      free_tbl_req <= '0;
-      op_walk <= '0;
-      op_park <= '0;
-    end else if (op_free) begin
-      free_tbl_valid <= op_load_end || op_load_fix || op_load_start;
-      free_tbl_req <= '0;
+      end_valid <= 1'b0;
+      end_req <= '0;
+      end_walk <= '0;
+    end else if (end_free) begin
+      end_valid <= op_load_end || op_load_fix;
+      end_req <= '0;
       if (op_load_end) begin
-        op_walk <= walk_end_slot;
-        free_tbl_req.op <= TOP_FREE_END;
-        free_tbl_req.flow <= end_flow;
-        free_tbl_req.head_mask <= end_changed & ~end_emptied;
-        free_tbl_req.last_mask <= end_emptied;
-        free_tbl_req.psn <= end_rec;
-        free_tbl_req.psn_we <= end_freed;
+        end_walk <= walk_end_slot;
+        end_req.op <= TOP_FREE_END;
+        end_req.flow <= end_flow;
+        end_req.head_mask <= end_changed & ~end_emptied;
+        end_req.last_mask <= end_emptied;
+        end_req.psn <= end_rec;
+        end_req.psn_we <= end_freed;
         for (int q = 0; q < NUM_PLANES; q++) begin
-          free_tbl_req.heads[q * FIELD_W +: FIELD_W] <= end_head[q];
-          free_tbl_req.last_entries[q * PTR_W +: PTR_W] <= end_tail[q];
+          end_req.heads[q * FIELD_W +: FIELD_W] <= end_head[q];
+          end_req.last_entries[q * PTR_W +: PTR_W] <= end_tail[q];
         end
       end else if (op_load_fix) begin
-        op_walk <= walk_fix_slot;
-        free_tbl_req.op <= TOP_FREE_FIX;
-        free_tbl_req.flow <= fix_flow;
-        free_tbl_req.plane <= first_plane(fix_moved);
-        free_tbl_req.head_mask <= fix_moved;
-        free_tbl_req.done <= 1'b1;
+        end_walk <= walk_fix_slot;
+        end_req.op <= TOP_FREE_FIX;
+        end_req.flow <= fix_flow;
+        end_req.plane <= first_plane(fix_moved);
+        end_req.head_mask <= fix_moved;
+        end_req.done <= 1'b1;
         for (int q = 0; q < NUM_PLANES; q++) begin
-          free_tbl_req.heads[q * FIELD_W +: FIELD_W] <= fix_head[q];
+          end_req.heads[q * FIELD_W +: FIELD_W] <= fix_head[q];
         end
-      end else if (op_load_start) begin
-        op_walk <= walk_free_slot;
-        op_park <= park_start_slot;
-        free_tbl_req.op <= TOP_FREE_START;
-        free_tbl_req.flow <= park_flow[park_start_slot];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_valid <= 1'b0;
+      start_flow <= '0;
+      start_walk <= '0;
+      start_park <= '0;
+    end else if (start_free) begin
+      start_valid <= op_load_start || op_direct;
+      start_walk <= walk_free_slot;
+      if (op_load_start) begin
+        start_flow <= park_flow[park_start_slot];
+        start_park <= park_start_slot;
+      end else begin
+        start_flow <= item_flow;
+        start_park <= park_free_slot;
       end
     end
   end
@@ -626,19 +671,37 @@ module rbm_free
     end
   end
 
+  // A walk that the start answer opens reads its first head in the same
+  // cycle, unless a hop issues.
+  field_t start_head [NUM_PLANES];
+  logic [NUM_PLANES-1:0] start_cand;
+  logic issue_start;
+
+  always_comb begin
+    for (int q = 0; q < NUM_PLANES; q++) begin
+      start_head[q] = free_tbl_rsp.head_row[q * FIELD_W +: FIELD_W];
+    end
+    start_cand = head_match(start_head, start_live, start_next[3:0]);
+  end
+
   assign load_ok = !req_valid || req_gnt;
   assign issue_bypass = hop_valid && hop_more;
-  assign issue = load_ok && room && (issue_bypass || pick_found);
-  assign issue_walk = issue_bypass ? back_walk : pick;
-  assign issue_fix = !issue_bypass && pick_fix;
-  assign issue_tag = issue_bypass ? hop_issue : pick_issue;
-  assign issue_ahead = issue_bypass ? hop_ahead : pick_ahead;
-  assign issue_flight = issue_bypass ? hop_flight : pick_flight;
+  assign issue_start = !issue_bypass && tbl_rsp_start && !free_tbl_rsp.refused && start_covers
+                       && start_cand != '0;
+  assign issue = load_ok && room && (issue_bypass || issue_start || pick_found);
+  assign issue_walk = issue_bypass ? back_walk : issue_start ? rsp_walk : pick;
+  assign issue_fix = !issue_bypass && !issue_start && pick_fix;
+  assign issue_tag = issue_bypass ? hop_issue : issue_start ? start_next[3:0] : pick_issue;
+  assign issue_ahead = issue_bypass ? hop_ahead : issue_start ? 3'd0 : pick_ahead;
+  assign issue_flight = issue_bypass ? hop_flight : issue_start ? '0 : pick_flight;
 
   always_comb begin
     if (issue_bypass) begin
       issue_plane = hop_plane;
       issue_ptr = hop_head[hop_plane][PTR_W-1:0];
+    end else if (issue_start) begin
+      issue_plane = first_plane(start_cand);
+      issue_ptr = start_head[issue_plane][PTR_W-1:0];
     end else if (pick_fix) begin
       issue_plane = first_plane(pick_pending);
       issue_ptr = pick_tail[issue_plane];
@@ -681,7 +744,7 @@ module rbm_free
           req_tag <= issue_tag;
         end
       end
-      if (issue && !issue_bypass) begin
+      if (issue && !issue_bypass && !issue_start) begin
         turn <= turn_next;
       end
     end
@@ -719,9 +782,10 @@ module rbm_free
   assign guess_more = !back_walk_room[2] && back_walk_room != 3'd0
                       && (back_walk_room == 3'd3 || back_walk_ahead <= back_walk_room);
   assign guess_valid = hop_valid && guess_more && guess_cand != '0;
-  assign next_valid = guess_valid || pick_found;
+  assign next_valid = guess_valid || issue_start || pick_found;
   assign next_ptr = guess_valid ? guess_head[first_plane(guess_cand)][PTR_W-1:0]
-                                : pick_head[first_plane(pick_cand)][PTR_W-1:0];
+                  : issue_start ? start_head[first_plane(start_cand)][PTR_W-1:0]
+                  : pick_head[first_plane(pick_cand)][PTR_W-1:0];
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
@@ -729,11 +793,14 @@ module rbm_free
     end
   end
 
-  // Handle buffer
-  assign handle_push = hop_valid && hop_match;
-  assign free_valid = handle_count != '0;
-  assign free_handle = handle_fifo[handle_rd];
-  assign handle_pop = free_valid && free_ready;
+  // Handle buffer, passed by while it is empty
+  logic handle_bypass;
+
+  assign handle_push = hop_valid && hop_match && !(handle_bypass && free_ready);
+  assign handle_bypass = handle_count == '0;
+  assign free_valid = !handle_bypass || (hop_valid && hop_match);
+  assign free_handle = handle_bypass ? back_handle : handle_fifo[handle_rd];
+  assign handle_pop = !handle_bypass && free_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -753,7 +820,7 @@ module rbm_free
         handle_rd <= handle_rd + 1'b1;
       end
       handle_count <= handle_count + (FIFO_W + 1)'(handle_push) - (FIFO_W + 1)'(handle_pop);
-      free_count <= handle_pop;
+      free_count <= free_valid && free_ready;
     end
   end
 
@@ -841,7 +908,7 @@ module rbm_free
         end
 
         if (item_fire && !item_merge && park_free_slot == PARK_W'(s)) begin
-          park_state[s] <= P_PEND;
+          park_state[s] <= op_direct ? P_WAIT : P_PEND;
           park_flow[s] <= item_flow;
           park_psn[s] <= item_psn;
         end
@@ -891,9 +958,9 @@ module rbm_free
     end else begin
       for (int w = 0; w < WALKS; w++) begin
         // table operation sent
-        if (op_load_start && walk_free_slot[w]) begin
+        if ((op_load_start || op_direct) && walk_free_slot[w]) begin
           walk_state[w] <= W_START;
-          walk_flow[w] <= park_flow[park_start_slot];
+          walk_flow[w] <= op_load_start ? park_flow[park_start_slot] : item_flow;
         end
         if (op_load_end && walk_end_slot[w]) begin
           walk_state[w] <= W_END_WAIT;

@@ -4,10 +4,11 @@
 // retransmit request are all valid. Every cycle up to a port's 4,096th
 // transfer either transfers or is charged to one cause, found by tracing the
 // cycle back to the pipeline stage that did not move (the free port to the hop
-// two cycles before, the beat port to the read grant three cycles before, the
-// enqueue port to its input queue in the cycle before). A cycle that no cause
-// explains counts as other, and other or a trace that finds a moving stage
-// fails the probe.
+// in the cycle before, the beat port to the read grant three cycles before,
+// the enqueue port to its input queue in the cycle before). A cycle that no
+// cause explains counts as other, and other or a trace that finds a moving
+// stage fails the probe. With +peak_trace each lost cycle is printed with its
+// cause.
 module rbm_peak_probe
   import rbm_pkg::*;
 (
@@ -25,6 +26,9 @@ module rbm_peak_probe
 
   localparam int TRANSFERS = 4096;
   localparam int HISTORY = 16;
+
+  // Cycles from a handle at the hop to the free pin, through the port register
+  localparam int HOP_TO_PIN = 1;
 
   typedef enum int {
     C_NONE,
@@ -62,6 +66,7 @@ module rbm_peak_probe
   localparam int P_ENQ = 0;
   localparam int P_FREE = 1;
   localparam int P_BEAT = 2;
+  localparam string port_name [3] = '{"enqueue", "free", "beat"};
 
   function automatic string cause_name(input cause_t cause);
     case (cause)
@@ -245,7 +250,7 @@ module rbm_peak_probe
   end
 
   always_comb begin
-    if (u_free.handle_push) begin
+    if (u_free.hop_valid && u_free.hop_match) begin
       free_hop = C_NONE;
     end else if (u_free.back_valid && u_free.back_fix) begin
       free_hop = C_FIX;
@@ -333,6 +338,12 @@ module rbm_peak_probe
     enq_cause_q <= enq_cause;
   end
 
+  bit trace;
+
+  initial begin
+    trace = $test$plusargs("peak_trace");
+  end
+
   task automatic charge(input int port, input bit moved, input cause_t cause);
     if (transfers[port] >= TRANSFERS) begin
       return;
@@ -352,6 +363,9 @@ module rbm_peak_probe
       lost[port][C_OTHER]++;
     end else begin
       lost[port][cause]++;
+      if (trace) begin
+        $display("peak trace: cycle %0d, %s port, %s", cycle - start + 1, port_name[port], cause_name(cause));
+      end
     end
   endtask
 
@@ -386,7 +400,7 @@ module rbm_peak_probe
       if (free_valid && !free_ready) begin
         charge(P_FREE, 1'b0, C_PIN);
       end else begin
-        charge(P_FREE, free_valid && free_ready, free_hop_history[(cycle + HISTORY - 2) % HISTORY]);
+        charge(P_FREE, free_valid && free_ready, free_hop_history[(cycle + HISTORY - HOP_TO_PIN) % HISTORY]);
       end
 
       // Beats: the read grant three cycles before
