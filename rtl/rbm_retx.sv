@@ -91,6 +91,7 @@ module rbm_retx
   logic [PLANE_W-1:0] slot_plane [SLOTS];
   ptr_t slot_cur [SLOTS];
   ptr_t slot_stop [SLOTS];
+  logic [SLOTS-1:0] slot_last;
   logic [2:0] slot_wait [SLOTS];
 
   logic [SLOTS-1:0] idle_mask;
@@ -212,7 +213,10 @@ module rbm_retx
 
   // Read issue. The walk that the start answer opens goes first, for the
   // latency of the first beat. Other walks take turns and avoid the bank that
-  // free uses in the same cycle.
+  // free uses in the same cycle. When no walk waits for its turn, the walk
+  // whose link word is back reads on in the same cycle, so that the last
+  // walks of a burst hop in two cycles. The bypass does not look at free's
+  // bank, which would lengthen the path from free into the slot state.
   logic load_ok;
   logic cq_alloc_ready;
   logic [TAG_W-1:0] cq_alloc_tag;
@@ -221,6 +225,11 @@ module rbm_retx
   logic [SLOT_W-1:0] pick;
   logic issue;
   logic issue_from_rsp;
+  logic issue_from_link;
+  ptr_t link_ptr;
+  logic read_valid;
+  logic [SLOT_W-1:0] read_slot;
+  logic read_last;
   logic [SLOT_W-1:0] issue_slot;
   ptr_t issue_ptr;
   logic issue_last;
@@ -244,12 +253,16 @@ module rbm_retx
   assign choice_high = choice_mask & turn_mask;
   assign pick_onehot = (choice_high != '0) ? lowest_set(choice_high) : lowest_set(choice_mask);
   assign pick = first_set(pick_onehot);
-  assign issue_onehot = issue_from_rsp ? (SLOTS'(1) << rsp_slot) : pick_onehot;
+  assign link_ptr = rsp_link_rdata[PTR_W-1:0];
   assign issue_from_rsp = rsp_walk;
-  assign issue = load_ok && cq_alloc_ready && (issue_from_rsp || ready_mask != '0);
-  assign issue_slot = issue_from_rsp ? rsp_slot : pick;
-  assign issue_ptr = issue_from_rsp ? rsp_head[PTR_W-1:0] : slot_cur[pick];
-  assign issue_last = issue_from_rsp ? (rsp_head[PTR_W-1:0] == rsp_tail[PTR_W-1:0]) : (slot_cur[pick] == slot_stop[pick]);
+  assign issue_from_link = !rsp_walk && read_valid && !read_last && ready_mask == '0;
+  assign issue_onehot = issue_from_rsp ? (SLOTS'(1) << rsp_slot)
+                      : issue_from_link ? (SLOTS'(1) << read_slot) : pick_onehot;
+  assign issue = load_ok && cq_alloc_ready && (issue_from_rsp || issue_from_link || ready_mask != '0);
+  assign issue_slot = issue_from_rsp ? rsp_slot : issue_from_link ? read_slot : pick;
+  assign issue_ptr = issue_from_rsp ? rsp_head[PTR_W-1:0] : issue_from_link ? link_ptr : slot_cur[pick];
+  assign issue_last = issue_from_rsp ? (rsp_head[PTR_W-1:0] == rsp_tail[PTR_W-1:0])
+                    : issue_from_link ? (link_ptr == slot_stop[read_slot]) : |(pick_onehot & slot_last);
 
   // An empty list takes a completion slot with no read behind it, in a cycle
   // with no read issue.
@@ -260,10 +273,7 @@ module rbm_retx
   logic [TAG_W-1:0] req_tag;
   logic [SLOT_W-1:0] req_slot;
   logic req_last;
-  logic read_valid;
   logic [TAG_W-1:0] read_tag;
-  logic [SLOT_W-1:0] read_slot;
-  logic read_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -287,7 +297,7 @@ module rbm_retx
           req_last <= issue_last;
         end
       end
-      if (issue && !issue_from_rsp) begin
+      if (issue && !issue_from_rsp && !issue_from_link) begin
         turn <= pick + SLOT_W'(1);
       end
       read_valid <= req_valid && req_gnt;
@@ -434,6 +444,7 @@ module rbm_retx
         slot_plane[s] <= '0;
         slot_cur[s] <= '0;
         slot_stop[s] <= '0;
+        slot_last[s] <= 1'b0;
         slot_wait[s] <= '0;
       end
     end else begin
@@ -462,6 +473,7 @@ module rbm_retx
         if (retx_tbl_rsp_valid && rsp_slot == SLOT_W'(s)) begin
           slot_cur[s] <= rsp_head[PTR_W-1:0];
           slot_stop[s] <= rsp_tail[PTR_W-1:0];
+          slot_last[s] <= rsp_head[PTR_W-1:0] == rsp_tail[PTR_W-1:0];
           if (retx_tbl_rsp.refused) begin
             state[s] <= S_HOLD;
             slot_wait[s] <= 3'(BACKOFF_CYCLES);
@@ -472,15 +484,16 @@ module rbm_retx
           end
         end
 
+        // link word back
+        if (read_valid && !read_last && read_slot == SLOT_W'(s)) begin
+          slot_cur[s] <= link_ptr;
+          slot_last[s] <= link_ptr == slot_stop[s];
+          state[s] <= S_READY;
+        end
+
         // read issued
         if (issue && issue_onehot[s]) begin
           state[s] <= issue_last ? S_DRAIN : S_HOP;
-        end
-
-        // link word back
-        if (read_valid && !read_last && read_slot == SLOT_W'(s)) begin
-          slot_cur[s] <= rsp_link_rdata[PTR_W-1:0];
-          state[s] <= S_READY;
         end
 
         // empty beat queued
