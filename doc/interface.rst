@@ -169,7 +169,7 @@ Throughput
 
 The block sustains one enqueue, one freed handle and one retransmit beat a
 cycle at the same time, with the retransmit beats coming from several queued
-requests (one list replays at about one beat every three cycles). The
+requests (one list on its own replays at about one beat every two cycles). The
 performance run moves 4,096 transfers on each of the three ports from a
 standing start in at most 4,128 cycles.
 

@@ -68,13 +68,18 @@ picks no read. A read of a row that is in the buffer takes the youngest
 buffered word. A second write to a buffered row is queued behind the first,
 so the SRAM always ends with the youngest word. A write request is granted
 when its buffer has room after this cycle's drain. For writes, enqueue comes
-first, then relink, then maintenance. For reads, free comes first, then
-retransmit, relink and maintenance. An aging count of 8 cycles raises any
-waiting request above the others. A read of a macro with a full buffer can
-wait longer, by every cycle in which a write for that macro is presented,
-and a relink or maintenance write by every cycle in which enqueue writes
-its other macro. How long such a run lasts is set outside the crossbar (the
-allocator moves to another bank once a bank's free FIFO is empty).
+first, then relink, then maintenance. For reads, free and retransmit come
+first and take turns at a bank that both read in the same cycle, then relink
+and maintenance. The turn is one flag per bank, shared by its descriptor and
+link macro. With a flag per macro, a request could win one half and lose the
+other, and the two requests would then be refused at both macros in turn
+forever. An aging count of 8 cycles raises any waiting request above the
+others. A read of a macro with a full buffer can wait longer, by every cycle
+in which a write for that macro is presented, and a relink or maintenance
+write by every cycle in which enqueue writes its other macro. How long such
+a run lasts is set outside the crossbar (the allocator hands out the banks
+in turn, so two enqueues in a row write different descriptor macros while
+more than one bank has a free entry).
 
 A full buffer holds a read of its macro back only in a cycle in which a
 write for that macro is presented. The write needs the drain to find room,
@@ -129,15 +134,16 @@ tail's link word from T+4, and relink waits 12 cycles.
 
 After reset the crossbar itself writes the free-list link word of row *r* in
 every link macro at once (row *r* + 1, or bit 31 on row 255), while
-``rbm_alloc`` counts the rows. The allocator's FIFOs start with rows 0 to 3
-and the threaded lists with row 4.
+``rbm_alloc`` counts the rows. The allocator's FIFOs start with rows 0 to 7
+and the threaded lists with row 8.
 
 Free offers, in the cycle before A, the bank that its next request uses
 (``free_next_bank``, one-hot), so that retransmit can choose a walk whose
 bank differs. The offer is a guess from flops that skips the hop evaluation:
 for the walk whose read has just come back it names the head that holds the
 walk's next issue tag, as if the read matched, when the walk has room to read
-on, and otherwise the head that the waiting walk reads next.
+on. Otherwise it names the head that a walk opened by this cycle's start
+answer reads first, or else the head that the waiting walk reads next.
 
 Table pipeline (``rbm_table``)
 ------------------------------
@@ -200,11 +206,20 @@ the free walks would fall behind during a relink.
 
 The pick goes through the requesters in order and takes each one whose lane is
 still free, that adds no second PSN reader and that fits the writer budget.
-The enqueue goes first and the others follow in round-robin order from a
-pointer, which moves past the leading request only when it is taken. A leader
-that lost in the last cycle goes ahead of the enqueue, unless the enqueue lost
-in the last cycle too. The first request in the order is always taken, so an
-enqueue waits at most one cycle and any other request at most five.
+The leader is the first request other than the enqueue in round-robin order
+from a pointer. The pointer moves past the leader when it is taken and onto
+it when it is not, so a leader that lost keeps the lead even when a request
+ahead of it in the order arrives. The enqueue goes first and the leader
+second, but a leader that lost in the last cycle goes first and the enqueue
+second, unless the enqueue lost in the last cycle too. The other requests
+follow in round-robin order. The first request in the order is always taken,
+so an enqueue waits at most one cycle and any other request at most five.
+
+The enqueue comes right after a leader that lost, ahead of the other
+requests, because the enqueue port cannot make up a lost cycle in a run at
+one enqueue a cycle. In the peak run the enqueue port lost 28 cycles to free
+and retransmit requests while it went last behind a leader that lost, and
+none with this order.
 
 The table also keeps, in flip-flops, three bits a flow: ``walk_busy`` (a free
 or retransmit walk runs), ``merge_busy`` (a relink merge runs) and
@@ -277,12 +292,32 @@ Top level (``rbm``)
 
 The ACK and retransmit request pins go into a boundary register and then a
 three-entry queue, so that ``ack_ready`` and ``retx_req_ready`` come from
-flip-flops and still allow one transfer a cycle. The retransmit request
-passes the queue while the queue is empty, so the request reaches
-``rbm_retx`` in the cycle after the pin took it. The free handle and
+flip-flops and still allow one transfer a cycle. An ACK or a retransmit
+request passes its queue while the queue is empty, so it reaches ``rbm_ack``
+or ``rbm_retx`` in the cycle after the pin took it. The free handle and
 retransmit beat pins leave from a port register with one spare entry behind
 it, and the units see a ready that comes from flip-flops. No path runs from
 a pin to a pin.
+
+Without other traffic, the first handle of an ACK shows at the free pin 8
+cycles after the ACK was taken:
+
+=====  =============================================================
+cycle  step
+=====  =============================================================
+0      ``ack_valid`` and ``ack_ready`` at the pins
+1      the boundary register holds the ACK, which passes both queues,
+       and ``rbm_free`` parks it and loads its ``TOP_FREE_START``
+2      the table takes the start
+3      table stage 2
+4      answer; ``rbm_free`` loads the first head read into its request
+       register
+5      the crossbar grants the read and the SRAM reads
+6      the descriptor and link word come back and are registered
+7      the PSN matches and the handle passes the empty handle buffer
+       into the port register
+8      ``free_valid`` at the pins
+=====  =============================================================
 
 Without other traffic, the first beat of a replay shows at the pins 7 cycles
 after the request was taken (6 for an empty list):
@@ -313,29 +348,38 @@ Units
   or while its own queue toward the table or crossbar is full.
 
 ``rbm_alloc``
-  Keeps one free FIFO of four entries for each bank and a threaded free list
+  Keeps one free FIFO of eight entries for each bank and a threaded free list
   in that bank's link macro (head pointer and count in flip-flops). After
   reset it threads every row of every bank through the maintenance port (256
   cycles, all banks at once), then raises ``alloc_ready``. It takes back one
-  freed entry a cycle from free and hands one entry a cycle to enqueue. The
-  entry comes from the bank that took a return in the last cycle if that
-  FIFO has one, and otherwise from the bank after the last one used that has
-  an entry. A returned entry therefore goes straight back out while enqueue
-  and free both run, and its FIFO stays level. This matters because the
-  entries that one ACK frees often sit in one bank, and four of them would
-  overflow its FIFO. FIFOs that run low are refilled and returns that find
-  a full FIFO are spilled through the maintenance port. The free count that
-  gates ``enq_ready`` is registered.
+  freed entry a cycle from free and hands one entry a cycle to enqueue, from
+  the first bank after the last one used that has an entry, whatever bank the
+  returns come from. FIFOs that run low are refilled and returns that find a
+  full FIFO are spilled through the maintenance port. A refill answer and a
+  return can enter the same FIFO in one cycle, since the pending refill holds
+  a place. The free count that gates ``enq_ready`` is registered.
+
+  Entries taken one after another thus sit in different banks. Handing out
+  the bank of the last return instead (release 1.0) copies free's read order
+  into the next generation of entries, and a workload whose ACKs free entries
+  enqueued a fixed stride apart turns that copy into long runs of one bank.
+  In the peak run the four entries that one ACK frees were enqueued 64 cycles
+  apart, and from cycle 1,100 on free read runs of 12 or more entries of one
+  bank while enqueue wrote the same descriptor macro. Rotation leaves runs of
+  returns to one bank instead, which the eight-entry FIFOs absorb. With four
+  entries they spilled, and the spill writes and refill reads held back
+  free's returns.
 
 ``rbm_ack``
-  Registers the ACK port and keeps a queue of (flow, PSN) items for free.
+  Keeps a queue of (flow, PSN) items for free, which an item passes in its
+  own cycle while the queue is empty.
 
 ``rbm_free``
   Runs up to six walks. A walk starts with ``TOP_FREE_START``; if refused,
   the item parks in one of 16 slots, held for that flow, where a later item
   for the same flow raises its PSN. With every slot taken, an item of a flow
-  that already has a slot still merges into it. The walk frees the head whose low PSN bits equal
-  the recorded PSN plus one, reading the head's descriptor and link word in
+  that already has a slot still merges into it. The walk frees the head whose
+  low PSN bits equal the recorded PSN plus one, reading the head's descriptor and link word in
   one request, and reads ahead on the other planes of its flow for the PSNs
   after it, so that several reads of one walk are in flight. A read ahead
   carries the low bits of its PSN and is dropped when an earlier read of the
@@ -346,10 +390,22 @@ Units
   ``TOP_FREE_FIX``. Each freed handle leaves on ``free_handle``, and the entry
   goes back to the allocator only after the operation that ends its list.
 
+  Starts wait in one register and ends and fixes in another. The port offers
+  the end, or the start when the end's flow is in the lane of the enqueue's
+  request in the same cycle and the start's is not, so a start does not wait
+  behind an end that the enqueue holds back. An item that arrives while no
+  other item waits to start goes into the start register in its own cycle.
+  The walk's first read issues with the start answer, and a handle passes
+  the handle buffer while the buffer is empty.
+
 ``rbm_retx``
   Queues up to eight requests, starts each with ``TOP_RETX_START`` (waiting
   while refused), and walks each list from the head to the tail read at the
   start, one hop per three cycles, interleaving walks for one read a cycle.
+  When no walk waits for its turn, the walk whose link word is back issues
+  its next read in the same cycle, so the last walks of a burst hop in two
+  cycles. Whether a walk has reached its tail is kept in a flag for each
+  walk, so the pick does not compare pointers.
   Descriptors return through an in-order completion queue of ``NUM_BANKS``
   slots whose pointers carry a wrap bit, and leave through an elastic buffer.
   An empty list gives one beat with ``retx_empty`` and ``retx_last``.
