@@ -782,9 +782,14 @@ module rbm_free
   assign guess_more = !back_walk_room[2] && back_walk_room != 3'd0
                       && (back_walk_room == 3'd3 || back_walk_ahead <= back_walk_room);
   assign guess_valid = hop_valid && guess_more && guess_cand != '0;
-  assign next_valid = guess_valid || issue_start || pick_found;
+  // The start's part of the hint leaves out the PSN compare and the hop, so
+  // that the table's answer reaches the hint through the tag compare alone.
+  logic hint_start;
+
+  assign hint_start = tbl_rsp_start && !free_tbl_rsp.refused && start_cand != '0;
+  assign next_valid = guess_valid || hint_start || pick_found;
   assign next_ptr = guess_valid ? guess_head[first_plane(guess_cand)][PTR_W-1:0]
-                  : issue_start ? start_head[first_plane(start_cand)][PTR_W-1:0]
+                  : hint_start ? start_head[first_plane(start_cand)][PTR_W-1:0]
                   : pick_head[first_plane(pick_cand)][PTR_W-1:0];
 
   always_comb begin
