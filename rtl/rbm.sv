@@ -288,19 +288,46 @@ module rbm
     .req_gnt(xb_req_gnt[REQ_ENQ])
   );
 
+  // Enqueues on their way to the table. An enqueue may wait for an entry
+  // from the allocator without bound, so an ACK or a retransmit request
+  // carries the count of enqueues accepted before it that have not reached
+  // the table yet, counts it down as they do, and starts no walk before it
+  // is zero. Enqueues reach the table in the order they were accepted.
+  logic [WAIT_W-1:0] enq_flight;
+  logic [WAIT_W-1:0] enq_flight_next;
+  logic enq_sent;
+
+  assign enq_sent = enq_tbl_valid && enq_tbl_ready;
+  assign enq_flight_next = enq_flight + WAIT_W'(enq_accepted) - WAIT_W'(enq_sent);
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      enq_flight <= '0;
+    end else begin
+      enq_flight <= enq_flight_next;
+    end
+  end
+
+  function automatic logic [WAIT_W-1:0] wait_down(input logic [WAIT_W-1:0] count, input logic sent);
+    return (sent && count != '0) ? count - 1'b1 : count;
+  endfunction
+
   // ACK port registers
   logic ack_port_valid;
   logic [FLOW_W-1:0] ack_port_flow;
   psn_t ack_port_psn;
+  logic [WAIT_W-1:0] ack_port_wait;
   logic ack_unit_valid;
   logic ack_unit_ready;
   logic [FLOW_W-1:0] ack_unit_flow;
   psn_t ack_unit_psn;
+  logic [WAIT_W-1:0] ack_unit_wait;
 
   // Retransmit request port registers
   logic retx_req_port_valid;
   logic [FLOW_W-1:0] retx_req_port_flow;
   logic [PLANE_W-1:0] retx_req_port_plane;
+  logic [WAIT_W-1:0] retx_req_port_wait;
   logic retx_req_unit_valid;
   logic retx_req_unit_ready;
   logic [FLOW_W-1:0] retx_req_unit_flow;
@@ -335,6 +362,8 @@ module rbm
     .ack_ready(ack_unit_ready),
     .ack_flow(ack_unit_flow),
     .ack_psn(ack_unit_psn),
+    .ack_wait(ack_unit_wait),
+    .enq_sent(enq_sent),
     .item_valid(item_valid),
     .item_ready(item_ready),
     .item_flow(item_flow),
@@ -495,6 +524,7 @@ module rbm
   logic [1:0] ack_count;
   logic [1:0] ack_count_next;
   logic [2:0][FLOW_W+PSN_W-1:0] ack_queue;
+  logic [2:0][WAIT_W-1:0] ack_queue_wait;
   logic ack_bypass;
   logic ack_pop;
   logic ack_push;
@@ -511,19 +541,28 @@ module rbm
       ack_port_valid <= 1'b0;
       ack_port_flow <= '0;
       ack_port_psn <= '0;
+      ack_port_wait <= '0;
       ack_count <= '0;
       ack_queue <= '0;
+      ack_queue_wait <= '0;
     end else begin
       ack_ready <= ack_ready_next;
       ack_port_valid <= ack_valid && ack_ready;
       ack_port_flow <= ack_flow;
       ack_port_psn <= ack_psn;
+      ack_port_wait <= enq_flight_next;
+      for (int i = 0; i < 3; i++) begin
+        ack_queue_wait[i] <= wait_down(ack_queue_wait[i], enq_sent);
+      end
       if (ack_pop) begin
         ack_queue[0] <= ack_queue[1];
         ack_queue[1] <= ack_queue[2];
+        ack_queue_wait[0] <= wait_down(ack_queue_wait[1], enq_sent);
+        ack_queue_wait[1] <= wait_down(ack_queue_wait[2], enq_sent);
       end
       if (ack_push) begin
         ack_queue[ack_count - 2'(ack_pop)] <= {ack_port_flow, ack_port_psn};
+        ack_queue_wait[ack_count - 2'(ack_pop)] <= wait_down(ack_port_wait, enq_sent);
       end
       ack_count <= ack_count_next;
     end
@@ -531,19 +570,23 @@ module rbm
 
   assign ack_unit_valid = !ack_bypass || ack_port_valid;
   assign {ack_unit_flow, ack_unit_psn} = ack_bypass ? {ack_port_flow, ack_port_psn} : ack_queue[0];
+  assign ack_unit_wait = ack_bypass ? ack_port_wait : ack_queue_wait[0];
 
   // For a retransmit request the pass keeps the first beat within 7 cycles
   logic retx_req_ready_next;
   logic [1:0] retx_req_count;
   logic [1:0] retx_req_count_next;
   logic [2:0][FLOW_W+PLANE_W-1:0] retx_req_queue;
+  logic [2:0][WAIT_W-1:0] retx_req_queue_wait;
+  logic retx_req_head_wait;
   logic retx_req_bypass;
   logic retx_req_pop;
   logic retx_req_push;
 
   assign retx_req_bypass = retx_req_count == 2'd0;
+  assign retx_req_head_wait = retx_req_bypass ? retx_req_port_wait != '0 : retx_req_queue_wait[0] != '0;
   assign retx_req_pop = retx_req_unit_valid && retx_req_unit_ready && !retx_req_bypass;
-  assign retx_req_push = retx_req_port_valid && !(retx_req_bypass && retx_req_unit_ready);
+  assign retx_req_push = retx_req_port_valid && !(retx_req_bypass && retx_req_unit_ready && !retx_req_head_wait);
   assign retx_req_count_next = retx_req_count - 2'(retx_req_pop) + 2'(retx_req_push);
   assign retx_req_ready_next = core_ready && (3'(retx_req_count_next) + 3'(retx_req_valid && retx_req_ready) <= 3'd2);
 
@@ -553,25 +596,34 @@ module rbm
       retx_req_port_valid <= 1'b0;
       retx_req_port_flow <= '0;
       retx_req_port_plane <= '0;
+      retx_req_port_wait <= '0;
       retx_req_count <= '0;
       retx_req_queue <= '0;
+      retx_req_queue_wait <= '0;
     end else begin
       retx_req_ready <= retx_req_ready_next;
       retx_req_port_valid <= retx_req_valid && retx_req_ready;
       retx_req_port_flow <= retx_req_flow;
       retx_req_port_plane <= retx_req_plane;
+      retx_req_port_wait <= enq_flight_next;
+      for (int i = 0; i < 3; i++) begin
+        retx_req_queue_wait[i] <= wait_down(retx_req_queue_wait[i], enq_sent);
+      end
       if (retx_req_pop) begin
         retx_req_queue[0] <= retx_req_queue[1];
         retx_req_queue[1] <= retx_req_queue[2];
+        retx_req_queue_wait[0] <= wait_down(retx_req_queue_wait[1], enq_sent);
+        retx_req_queue_wait[1] <= wait_down(retx_req_queue_wait[2], enq_sent);
       end
       if (retx_req_push) begin
         retx_req_queue[retx_req_count - 2'(retx_req_pop)] <= {retx_req_port_flow, retx_req_port_plane};
+        retx_req_queue_wait[retx_req_count - 2'(retx_req_pop)] <= wait_down(retx_req_port_wait, enq_sent);
       end
       retx_req_count <= retx_req_count_next;
     end
   end
 
-  assign retx_req_unit_valid = !retx_req_bypass || retx_req_port_valid;
+  assign retx_req_unit_valid = (!retx_req_bypass || retx_req_port_valid) && !retx_req_head_wait;
   assign {retx_req_unit_flow, retx_req_unit_plane} = retx_req_bypass ? {retx_req_port_flow, retx_req_port_plane}
                                                                       : retx_req_queue[0];
 

@@ -15,6 +15,12 @@ package rbm_pkg;
   localparam int BANK_W = 4;
   localparam int PTR_W = BANK_W + ROW_W;
 
+  // Count of accepted enqueues that have not reached the table: the
+  // enqueue unit holds at most five (its four-entry queue and the table
+  // request register), and the count includes the one accepted in the
+  // cycle before
+  localparam int WAIT_W = 3;
+
   // Descriptor fields
   localparam int DESC_PSN_LSB = 0;
   localparam int DESC_HANDLE_LSB = 24;
