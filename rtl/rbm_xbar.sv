@@ -91,10 +91,13 @@ module rbm_xbar
     end
   end
 
-  // Free and retransmit take turns at a bank when both read it. Both macros
+  // Free and retransmit take turns at a bank when both read it, and the turn
+  // passes only when one of them wins the descriptor macro, so that a cycle
+  // in which a full write buffer holds both back does not count. Both macros
   // of a bank follow the same flag, because a request that won one half and
   // lost the other would be refused at both again in the next cycle.
   logic [NUM_BANKS-1:0] retx_first;
+  logic [1:0][NUM_BANKS-1:0][NUM_REQ-1:0] read_win;
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < NUM_BANKS; b++) begin
@@ -102,14 +105,14 @@ module rbm_xbar
         retx_first[b] <= 1'b0;
       end else if (half_read[KIND_DESC][REQ_FREE] && half_read[KIND_DESC][REQ_RETX]
                    && half_bank[KIND_DESC][REQ_FREE] == BANK_W'(b)
-                   && half_bank[KIND_DESC][REQ_RETX] == BANK_W'(b)) begin
+                   && half_bank[KIND_DESC][REQ_RETX] == BANK_W'(b)
+                   && (read_win[KIND_DESC][b][REQ_FREE] || read_win[KIND_DESC][b][REQ_RETX])) begin
         retx_first[b] <= !retx_first[b];
       end
     end
   end
 
   // Per-macro arbitration, write buffer and SRAM
-  logic [1:0][NUM_BANKS-1:0][NUM_REQ-1:0] read_win;
   logic [1:0][NUM_BANKS-1:0][NUM_REQ-1:0] write_win;
   logic [1:0][NUM_BANKS-1:0][DESC_W-1:0] macro_rdata;
   logic [1:0][NUM_REQ-1:0] half_win;
