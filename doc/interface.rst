@@ -131,9 +131,10 @@ PSN at 0xFFFFFD and entries 0xFFFFFE, 0xFFFFFF and 0x000000 on the lists, an
 ACK for 0xFFFFFF frees two entries and an ACK for 0x000000 then frees the
 third.
 
-The user must not acknowledge a PSN whose enqueue was accepted fewer than 16
-cycles before the ACK. A real ACK follows its packet by a round trip, so this
-costs nothing.
+An ACK covers the entries of every enqueue that was accepted in an earlier
+cycle, however long that enqueue waits for a free entry: the ACK's walk
+starts only once those enqueues are in their lists. An ACK accepted in the
+same cycle as an enqueue does not cover it.
 
 Each freed entry sends its payload handle once on the free port. The handles
 of one flow leave in PSN order. Handles of different flows interleave in any
@@ -145,7 +146,8 @@ Retransmit
 ~~~~~~~~~~
 
 An accepted request (flow *f*, plane *q*) replays the list of *f* and *q* as it
-stands when its walk starts, from the head to the tail. Every beat carries
+stands when its walk starts, from the head to the tail. The walk starts only
+once every enqueue accepted in an earlier cycle is in its list. Every beat carries
 ``retx_flow`` = *f* and ``retx_plane`` = *q*, and the beats of one replay come
 in list order, which is PSN order. ``retx_last`` marks the last beat. A request
 for an empty list gives one beat with ``retx_empty`` and ``retx_last`` set,

@@ -71,7 +71,10 @@ when its buffer has room after this cycle's drain. For writes, enqueue comes
 first, then relink, then maintenance. For reads, free and retransmit come
 first and take turns at a bank that both read in the same cycle, then relink
 and maintenance. The turn is one flag per bank, shared by its descriptor and
-link macro. With a flag per macro, a request could win one half and lose the
+link macro, and it passes only in a cycle in which one of the two wins the
+descriptor macro. A cycle in which a full write buffer holds both back does
+not count, or with enqueue writing the bank every other cycle free would win
+most reads and retransmit wait for many turns. With a flag per macro, a request could win one half and lose the
 other, and the two requests would then be refused at both macros in turn
 forever. An aging count of 8 cycles raises any waiting request above the
 others. A read of a macro with a full buffer can wait longer, by every cycle
@@ -372,7 +375,21 @@ Units
 
 ``rbm_ack``
   Keeps a queue of (flow, PSN) items for free, which an item passes in its
-  own cycle while the queue is empty.
+  own cycle while the queue is empty and it waits for no enqueue.
+
+  An enqueue can wait for an entry from the allocator for a long time (a
+  refill read of a busy link macro has the lowest priority), and an ACK that
+  starts its walk before that enqueue's ``TOP_ENQ`` reaches the table would
+  miss the entry. So the top counts the enqueues that were accepted but have
+  not yet reached the table (``enq_flight``, at most six: the acceptance
+  register, the four-entry input queue and the table request). Each ACK and
+  each retransmit request takes that count with it when the port accepts it,
+  and counts it down at every ``TOP_ENQ`` that the table takes. Enqueues reach
+  the table in acceptance order, so at zero every enqueue accepted before
+  the ACK is in its list. ``rbm_ack`` hands an item to free only at zero, and
+  the top's request queue hands a request to ``rbm_retx`` only at zero. Items
+  that arrive later never wait less, so an item at zero is never held behind
+  one that waits.
 
 ``rbm_free``
   Runs up to six walks. A walk starts with ``TOP_FREE_START``; if refused,
@@ -397,6 +414,12 @@ Units
   other item waits to start goes into the start register in its own cycle.
   The walk's first read issues with the start answer, and a handle passes
   the handle buffer while the buffer is empty.
+
+  The bank hint for ``rbm_retx`` names the bank of the read that free will
+  likely present next. For a start it takes the head whose tag matches in
+  the table's answer, without the PSN compare of the item and without the
+  hop evaluation, which would put the answer's 24-bit compare onto the
+  path into the retransmit pick. A wrong hint costs a cycle at most.
 
 ``rbm_retx``
   Queues up to eight requests, starts each with ``TOP_RETX_START`` (waiting
