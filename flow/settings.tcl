@@ -142,8 +142,13 @@ set placement_density 0.70
 # Seed of global placement. With the tree and the port cells of release
 # 1.1, seeds 1, 2 and 3 met setup at SS by 43.4, 42.9 and 24.1 ps on
 # sign-off's extraction (trials t29a to t29c). Seed 1's tree missed the
-# clock check's insertion and slew limits, so the flow takes seed 2.
+# clock check's insertion and slew limits, so the flow takes seed 2. On
+# release 1.2's netlist seed 1 missed the insertion limit again (t33b).
+# PLACEMENT_SEED overrides it for trials.
 set placement_seed 2
+if {[info exists ::env(PLACEMENT_SEED)]} {
+  set placement_seed $::env(PLACEMENT_SEED)
+}
 
 # Clock tree
 # SLVT buffers: against LVT they cut the insertion delay by about 30 ps, and
@@ -152,8 +157,12 @@ set placement_seed 2
 # average wire.
 # BUFx16f and BUFx24 drive the upper levels: with BUFx12 at most, the tree
 # of r13 was 8 to 10 levels deep, and its latest gated branches arrived
-# 40 ps after the earliest sinks.
-set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+# 40 ps after the earliest sinks. BUFx8 is left out: on release 1.2's
+# netlist the tree put most sinks 9 levels deep, with BUFx8 stages of up to
+# 36 ps, and its latest register came at 303.5 ps, over the clock check's
+# 300 ps (t32a). Without it the tree takes 1,407 buffers instead of 1,799
+# and arrives at 258.6 to 288.8 ps (t33a).
+set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_wire_layer M5
 # Bounds for a tree builder that takes them
@@ -165,6 +174,13 @@ set sram_clock_buffer_gap 1.0
 
 # Repair after the tree
 set port_buffer BUFx2_ASAP7_75t_L
+# Hold delay cells
+# The SRAM inputs ask for 50 ps of hold at every corner, and with BUFx2 and
+# BUFx4 alone hold repair placed 8,411 cells (684 um2, 2 points of the
+# core) in trial t31. The kit's HB delay cells give about twice the delay
+# for their area at FF (HB4xp67 34 ps against BUFx4's 18 ps, both 0.10
+# um2), so hold repair may take them; every other repair keeps them barred.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set setup_margin 5
 set hold_margin 5
 # Shift hold is the last repair before detailed routing, so it needs less
@@ -183,8 +199,13 @@ foreach vt {L R SL} {
 # own extraction read setup 12 ps worse and hold at the fast corner 0.3 ps
 # better than sign-off did. Hold keeps 10 ps in hand for the top level, whose
 # flat timing can read hold inside a block some 5 ps worse than the block's
-# own; at 4 ps run r9 met hold by 4.6 ps.
-set eco_setup_margin 0
+# own; at 4 ps run r9 met hold by 4.6 ps. Setup aims at 45 ps: the stages
+# before stop a few ps past their own margin, and what detailed routing then
+# takes or gives varies by 15 ps between placements, so at 0 the routed
+# design met setup at SS by 22.9 to 38.1 ps (t33a, t33c), and at 45 by 50.1
+# to 50.2 ps on sign-off's extraction (t34a, t34c), for no change in
+# utilization.
+set eco_setup_margin 45
 set eco_hold_margin 10
 
 # Steps that only the layout tool in use has stand in tools/hooks, one file

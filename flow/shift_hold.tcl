@@ -69,7 +69,9 @@ global_connect
 estimate_parasitics -global_routing
 report_stage shift_hold
 global_route -start_incremental
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $shift_hold_margin
+set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental
 check_placement
