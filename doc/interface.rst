@@ -155,7 +155,8 @@ whose ``retx_desc`` is of no meaning.
 
 The walk starts after the request is accepted and before its first beat. A
 request waits, without blocking requests of other flows, while a free walk
-or a merge of its flow runs. Up to eight requests are queued and replayed
+or a merge of its flow runs. Requests of every flow wait alike for the
+enqueues accepted before them, as said below. Up to eight requests are queued and replayed
 interleaved, so beats of different flows mix at the port. Beats of one flow
 never mix: the free and retransmit walks of one flow never overlap, and the
 walk ends when its ``retx_last`` beat is taken. As a result a replayed entry
@@ -164,7 +165,10 @@ carries a handle that has already left on the free port.
 
 With no other traffic, the first beat of a replay is offered at most 7 cycles
 after the request is accepted, counting the accepting edge as 0 and the edge
-that takes the beat as the last.
+that takes the beat as the last. An enqueue of any flow accepted in the two
+cycles before the request adds up to 2 cycles, and one that waits for a free
+entry adds its wait, because the walk starts only once such enqueues are in
+their lists.
 
 Throughput
 ~~~~~~~~~~
@@ -343,9 +347,9 @@ ACK and ACK of one flow                The second waits for the first walk and f
                                        PSN order.
 ACKs of two flows sharing a table row  Independent. Flows 2k and 2k+1 share a PSN table row
                                        and neither update is lost.
-enqueue and retransmit of one list     An entry enqueued 16 or more cycles before the request
-                                       is replayed. Closer than that, order is free: the entry
-                                       is the last beat or absent.
+enqueue and retransmit of one list     An entry whose enqueue was accepted in a cycle before
+                                       the request is replayed. One accepted in the request's
+                                       cycle or later is the last beat or absent.
 ACK and retransmit of one flow         The walks do not overlap, so order is free: the replay
                                        shows the list before or after the free. No beat carries
                                        a freed handle, and no replayed entry is freed before

@@ -71,11 +71,11 @@ when its buffer has room after this cycle's drain. For writes, enqueue comes
 first, then relink, then maintenance. For reads, free and retransmit come
 first and take turns at a bank that both read in the same cycle, then relink
 and maintenance. The turn is one flag per bank, shared by its descriptor and
-link macro, and it passes only in a cycle in which one of the two wins the
-descriptor macro. A cycle in which a full write buffer holds both back does
-not count, or with enqueue writing the bank every other cycle free would win
-most reads and retransmit wait for many turns. With a flag per macro, a request could win one half and lose the
-other, and the two requests would then be refused at both macros in turn
+link macro, and it passes only in a cycle in which one of the two is
+granted. A cycle in which a full write buffer of either macro holds both
+back does not count, or with enqueue writing the bank every other cycle free
+would win most reads and retransmit wait for many turns. With a flag per
+macro, a request could win one half and lose the other, and the two requests would then be refused at both macros in turn
 forever. An aging count of 8 cycles raises any waiting request above the
 others. A read of a macro with a full buffer can wait longer, by every cycle
 in which a write for that macro is presented, and a relink or maintenance
@@ -145,8 +145,9 @@ Free offers, in the cycle before A, the bank that its next request uses
 bank differs. The offer is a guess from flops that skips the hop evaluation:
 for the walk whose read has just come back it names the head that holds the
 walk's next issue tag, as if the read matched, when the walk has room to read
-on. Otherwise it names the head that a walk opened by this cycle's start
-answer reads first, or else the head that the waiting walk reads next.
+on. Otherwise it names the head whose tag matches in this cycle's start
+answer, also when the start covers nothing or a hop issues instead, or else
+the head that the waiting walk reads next.
 
 Table pipeline (``rbm_table``)
 ------------------------------
@@ -296,14 +297,18 @@ Top level (``rbm``)
 The ACK and retransmit request pins go into a boundary register and then a
 three-entry queue, so that ``ack_ready`` and ``retx_req_ready`` come from
 flip-flops and still allow one transfer a cycle. An ACK or a retransmit
-request passes its queue while the queue is empty, so it reaches ``rbm_ack``
-or ``rbm_retx`` in the cycle after the pin took it. The free handle and
+request passes its queue while the queue is empty and no enqueue accepted
+before it is still on its way to the table (see ``rbm_ack`` below), so
+without other traffic it reaches ``rbm_ack`` or ``rbm_retx`` in the cycle
+after the pin took it. The free handle and
 retransmit beat pins leave from a port register with one spare entry behind
 it, and the units see a ready that comes from flip-flops. No path runs from
 a pin to a pin.
 
 Without other traffic, the first handle of an ACK shows at the free pin 8
-cycles after the ACK was taken:
+cycles after the ACK was taken (an enqueue of any flow accepted in the cycle
+before adds up to 2 cycles, and one that waits for a free entry adds its
+wait):
 
 =====  =============================================================
 cycle  step
@@ -389,7 +394,11 @@ Units
   the ACK is in its list. ``rbm_ack`` hands an item to free only at zero, and
   the top's request queue hands a request to ``rbm_retx`` only at zero. Items
   that arrive later never wait less, so an item at zero is never held behind
-  one that waits.
+  one that waits. The count covers the enqueues of every flow, because a
+  count per flow would need a compare with each enqueue in flight. So an
+  ACK or request of one flow also waits for another flow's enqueue: behind
+  an enqueue that waits 30 cycles for a refill, an ACK's first handle came
+  47 cycles after it instead of 8 (review bench ``tests/review``).
 
 ``rbm_free``
   Runs up to six walks. A walk starts with ``TOP_FREE_START``; if refused,
