@@ -280,7 +280,7 @@ bench:
 units:
 	@for name in table xbar core alloc; do \
 	  tests/units/core/run.sh $$name > $(BUILD)/units_$$name.log 2>&1 || { tail -20 $(BUILD)/units_$$name.log; exit 1; }; \
-	  tail -n 1 $(BUILD)/units_$$name.log; \
+	  grep -v '^- ' $(BUILD)/units_$$name.log | tail -n 1; \
 	done
 	$(MAKE) -s -C tests/units/regs
 	$(MAKE) -s -C tests/units/relink
