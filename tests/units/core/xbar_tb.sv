@@ -1,4 +1,5 @@
-// rbm_xbar with random requesters on a few rows against a memory model
+// rbm_xbar with random requesters on a few rows against a memory model,
+// after a full write buffer at every macro
 module xbar_tb;
   import rbm_pkg::*;
 
@@ -150,6 +151,56 @@ module xbar_tb;
     end
   end
 
+  // One half of a request to a macro of either kind
+  task automatic half_request(int r, int kind, logic write, ptr_t ptr, logic [63:0] data);
+    req_valid[r] = 1'b1;
+    req_desc_en[r] = kind == 0;
+    req_link_en[r] = kind == 1;
+    req_desc_we[r] = write;
+    req_link_we[r] = write;
+    req_desc_ptr[r] = ptr;
+    req_link_ptr[r] = ptr;
+    req_desc_wdata[r] = data;
+    req_link_wdata[r] = data[31:0];
+  endtask
+
+  // Full write buffer at one macro. Free reads row 0 in every cycle, so the
+  // four posted writes of maintenance cannot drain. The fifth write finds
+  // the buffer full and holds the read back for a cycle, which drains the
+  // oldest word. The fifth write goes to row 1, which is still buffered, so
+  // that a lost word of row 0 shows when the rows are read back against the
+  // model.
+  int full_errors = 0;
+
+  task automatic full_buffer(int kind, int bank);
+    logic [NUM_REQ-1:0] gnt_expect;
+    for (int k = 0; k <= 4; k++) begin
+      @(negedge clk);
+      req_valid = '0;
+      half_request(REQ_FREE, kind, 1'b0, {4'(bank), 8'd0}, '0);
+      half_request(REQ_MAINT, kind, 1'b1, {4'(bank), 8'(k == 4 ? 1 : k)}, {$urandom, $urandom});
+      gnt_expect = '0;
+      gnt_expect[REQ_MAINT] = 1'b1;
+      gnt_expect[REQ_FREE] = k < 4;
+      #1;
+      if (req_gnt != gnt_expect) begin
+        $display("ERROR full buffer, %s macro of bank %0d, write %0d: grants %b, expected %b",
+                 kind == 0 ? "descriptor" : "link", bank, k, req_gnt, gnt_expect);
+        errors++;
+        full_errors++;
+      end
+    end
+    @(negedge clk);
+    req_valid = '0;
+    repeat (8) @(negedge clk);
+    for (int row = 0; row < 4; row++) begin
+      half_request(REQ_FREE, kind, 1'b0, {4'(bank), 8'(row)}, '0);
+      @(negedge clk);
+    end
+    req_valid = '0;
+    repeat (2) @(negedge clk);
+  endtask
+
   // Next requests, away from the clock edge
   logic [NUM_REQ-1:0] taken = '0;
   logic stimulus = 1'b0;
@@ -197,6 +248,13 @@ module xbar_tb;
     end
     req_valid = '0;
     repeat (10) @(posedge clk);
+
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        full_buffer(kind, b);
+      end
+    end
+    $display("full write buffer: %0d macros, %0d grants wrong", 2 * NUM_BANKS, full_errors);
 
     stimulus = 1'b1;
     repeat (20000) @(posedge clk);
