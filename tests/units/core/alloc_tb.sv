@@ -1,5 +1,6 @@
 // rbm_alloc on the crossbar: random takes and returns, refills and spills,
-// with register accesses mixed in
+// with register accesses mixed in, and directed cases for the entry on offer
+// and for the FIFO slot that a pending refill holds
 module alloc_tb;
   import rbm_pkg::*;
 
@@ -44,17 +45,33 @@ module alloc_tb;
   logic [NUM_REQ-1:0][DESC_W-1:0] rsp_desc_rdata;
   logic [NUM_REQ-1:0][LINK_W-1:0] rsp_link_rdata;
 
-  // Only the maintenance requester is active
+  // Besides the maintenance requester, only free is active, and only in the
+  // refill case, where its link reads hold a refill back at one bank
+  logic blocker_valid = 1'b0;
+  ptr_t blocker_ptr = '0;
+
+  assign req_valid[REQ_FREE] = blocker_valid;
+  assign req_desc_en[REQ_FREE] = 1'b0;
+  assign req_desc_we[REQ_FREE] = 1'b0;
+  assign req_desc_ptr[REQ_FREE] = '0;
+  assign req_desc_wdata[REQ_FREE] = '0;
+  assign req_link_en[REQ_FREE] = 1'b1;
+  assign req_link_we[REQ_FREE] = 1'b0;
+  assign req_link_ptr[REQ_FREE] = blocker_ptr;
+  assign req_link_wdata[REQ_FREE] = '0;
+
   for (genvar r = 0; r < NUM_REQ - 1; r++) begin : g_idle
-    assign req_valid[r] = 1'b0;
-    assign req_desc_en[r] = 1'b0;
-    assign req_desc_we[r] = 1'b0;
-    assign req_desc_ptr[r] = '0;
-    assign req_desc_wdata[r] = '0;
-    assign req_link_en[r] = 1'b0;
-    assign req_link_we[r] = 1'b0;
-    assign req_link_ptr[r] = '0;
-    assign req_link_wdata[r] = '0;
+    if (r != REQ_FREE) begin : g_off
+      assign req_valid[r] = 1'b0;
+      assign req_desc_en[r] = 1'b0;
+      assign req_desc_we[r] = 1'b0;
+      assign req_desc_ptr[r] = '0;
+      assign req_desc_wdata[r] = '0;
+      assign req_link_en[r] = 1'b0;
+      assign req_link_we[r] = 1'b0;
+      assign req_link_ptr[r] = '0;
+      assign req_link_wdata[r] = '0;
+    end
   end
 
   rbm_xbar #(
@@ -169,9 +186,11 @@ module alloc_tb;
     end
   end
 
-  // Stimulus at the falling edge
+  // Stimulus at the falling edge, random outside the directed cases
+  logic directed = 1'b1;
+
   always @(negedge clk) begin
-    if (!rst && alloc_ready) begin
+    if (!rst && alloc_ready && !directed) begin
       if (ret_done) begin
         ret_valid = 1'b0;
         ret_done = 1'b0;
@@ -206,6 +225,125 @@ module alloc_tb;
     end
   end
 
+  // Directed stimulus, driven at the falling edge and sampled just before
+  // the rising one
+  task automatic take_one();
+    @(negedge clk);
+    alloc_take = 1'b1;
+    #1;
+    if (!alloc_valid) begin
+      $display("ERROR no entry on offer for a directed take, count %0d", alloc_count);
+      errors++;
+    end
+    @(negedge clk);
+    alloc_take = 1'b0;
+  endtask
+
+  // Returns one entry and waits for it to be taken, counting the cycles it
+  // waited. It starts and ends at a falling edge, so that returns can follow
+  // back to back, and the caller lowers ret_valid after the last one.
+  int waited;
+
+  task automatic give_back(ptr_t entry);
+    logic taken;
+    foreach (held_list[i]) begin
+      if (held_list[i] == entry) begin
+        held_list.delete(i);
+        break;
+      end
+    end
+    held[entry] = 1'b0;
+    ret_valid = 1'b1;
+    ret_entry = entry;
+    waited = 0;
+    forever begin
+      #1;
+      taken = ret_ready;
+      @(negedge clk);
+      if (taken) begin
+        break;
+      end
+      waited++;
+      if (waited > 200) begin
+        $display("ERROR return of %h not taken in 200 cycles", entry);
+        errors++;
+        break;
+      end
+    end
+    ret_done = 1'b0;
+  endtask
+
+  // The entry on offer stays on offer while it is not taken, whichever bank
+  // it comes from: two rounds of the banks, 16 idle cycles each
+  task automatic offer_case();
+    ptr_t offer;
+    int moved;
+    moved = 0;
+    for (int i = 0; i < 2 * NUM_BANKS; i++) begin
+      take_one();
+      repeat (4) @(negedge clk);
+      offer = alloc_entry;
+      for (int c = 0; c < 16; c++) begin
+        @(negedge clk);
+        if (!alloc_valid || alloc_entry != offer) begin
+          moved++;
+        end
+      end
+    end
+    if (moved != 0) begin
+      $display("ERROR offer case: the offer moved in %0d idle cycles", moved);
+      errors++;
+    end else begin
+      $display("offer case: the offer held in %0d idle cycles", 2 * NUM_BANKS * 16);
+    end
+  endtask
+
+  // A pending refill holds a slot of its FIFO. Free's link reads hold the
+  // refill of one bank back at the crossbar, while six entries of that bank
+  // come back onto a FIFO of two: only five fit beside the refill, and the
+  // sixth waits. Every entry must then be handed out exactly once.
+  task automatic refill_room_case();
+    int bank;
+    int level;
+    int pending_seen;
+    ptr_t returning [$];
+    while (alloc_count > PTR_W'(TOTAL - 6 * NUM_BANKS)) begin
+      take_one();
+    end
+    repeat (20) @(negedge clk);
+    bank = int'(ptr_bank(alloc_entry));
+    level = int'(dut.fifo_count[bank]);
+    foreach (held_list[i]) begin
+      if (int'(ptr_bank(held_list[i])) == bank && returning.size() < 6) begin
+        returning.push_back(held_list[i]);
+      end
+    end
+    blocker_ptr = {BANK_W'(bank), 8'd0};
+    blocker_valid = 1'b1;
+    take_one();
+    pending_seen = 0;
+    foreach (returning[i]) begin
+      give_back(returning[i]);
+      pending_seen += int'(dut.refill_pending[bank]);
+    end
+    ret_valid = 1'b0;
+    blocker_valid = 1'b0;
+    $display("refill case: bank %0d, FIFO of %0d after the take, %0d of 6 returns with the refill pending, the sixth waited %0d cycles",
+             bank, level - 1, pending_seen, waited);
+    if (level != 3 || pending_seen < 5) begin
+      $display("ERROR refill case did not reach a FIFO of two with a pending refill");
+      errors++;
+    end
+    repeat (20) @(negedge clk);
+    alloc_take = 1'b1;
+    repeat (TOTAL + 500) @(negedge clk);
+    alloc_take = 1'b0;
+    if (held_list.size() != TOTAL || alloc_count != 0) begin
+      $display("ERROR after the refill case: %0d entries taken back, count %0d", held_list.size(), alloc_count);
+      errors++;
+    end
+  endtask
+
   initial begin
     int ready_cycles;
     for (int i = 0; i < TOTAL; i++) begin
@@ -219,6 +357,15 @@ module alloc_tb;
       ready_cycles++;
     end
     $display("allocator ready after %0d cycles", ready_cycles);
+
+    // Offer case from the reset state, then random traffic
+    offer_case();
+    while (held_list.size() != 0) begin
+      give_back(held_list[0]);
+    end
+    ret_valid = 1'b0;
+    @(negedge clk);
+    directed = 1'b0;
 
     // Descriptor words start unknown in the model: write them all first
     for (int i = 0; i < TOTAL; i++) begin
@@ -276,6 +423,26 @@ module alloc_tb;
       errors++;
     end
     $display("%0d takes, %0d returns, %0d register reads", takes, returns, mem_reads);
+
+    // Directed cases from a known state: every entry back in the allocator
+    @(negedge clk);
+    directed = 1'b1;
+    alloc_take = 1'b0;
+    while (mem_req_valid || mem_wait) begin
+      if (mem_done) begin
+        mem_req_valid = 1'b0;
+        mem_done = 1'b0;
+      end
+      @(negedge clk);
+    end
+    ret_valid = 1'b0;
+    ret_done = 1'b0;
+    while (held_list.size() != 0) begin
+      give_back(held_list[0]);
+    end
+    ret_valid = 1'b0;
+    repeat (20) @(negedge clk);
+    refill_room_case();
     if (errors == 0) begin
       $display("ALLOC PASS");
     end else begin
