@@ -278,7 +278,7 @@ bench:
 
 # Unit tests of the RTL and the completion queue test
 units:
-	@for name in table xbar core alloc; do \
+	@for name in table xbar core alloc ack; do \
 	  tests/units/core/run.sh $$name > $(BUILD)/units_$$name.log 2>&1 || { tail -20 $(BUILD)/units_$$name.log; exit 1; }; \
 	  grep -v '^- ' $(BUILD)/units_$$name.log | tail -n 1; \
 	done

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Build and run one core unit test: run.sh table|xbar|core|alloc
+# Build and run one core unit test: run.sh table|xbar|core|alloc|ack
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 name=$1
