@@ -276,12 +276,25 @@ equiv-final: $(FLOW_DIR)/rbm_final_equiv.v $(SYNTH_DIR)/sources.f
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
-# Unit tests of the RTL and the completion queue test
+# Unit tests of the RTL, the ACK margin cases and the completion queue test.
+# A margin case joins its plusargs with commas.
+MARGIN_CASES := +walks=1 +walks=2 +gap=1 +replay +walks=2,+gap=1 +replay,+walks=2
+
 units:
 	@for name in table xbar core alloc ack; do \
 	  tests/units/core/run.sh $$name > $(BUILD)/units_$$name.log 2>&1 || { tail -20 $(BUILD)/units_$$name.log; exit 1; }; \
 	  grep -v '^- ' $(BUILD)/units_$$name.log | tail -n 1; \
 	done
+	@status=0; \
+	for case in $(MARGIN_CASES); do \
+	  args=$$(echo $$case | tr , ' '); \
+	  if tests/margin/run.sh $$args > $(BUILD)/units_margin.log 2>&1; then \
+	    echo "margin $$args: $$(tail -n 1 $(BUILD)/units_margin.log)"; \
+	  else \
+	    echo "margin $$args: FAIL"; cat $(BUILD)/units_margin.log; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 	$(MAKE) -s -C tests/units/regs
 	$(MAKE) -s -C tests/units/relink
 	tests/units/walkers/run.sh

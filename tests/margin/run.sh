@@ -10,6 +10,10 @@ files="rtl/mem/fakeram_256x64.sv rtl/mem/fakeram7_256x32.sv rtl/mem/fakeregfile_
   $(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')"
 $verilate --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module ack_margin_tb \
   -Mdir "$out" $files tests/margin/ack_margin_tb.sv > "$out/build.log" 2>&1 || { grep -E "%Error" "$out/build.log" | head; exit 1; }
-"$out/Vack_margin_tb" "$@" > "$out/run.log" 2>&1 || true
-grep -v "^- " "$out/run.log"
-grep -v "^- " "$out/run.log" | tail -n 1 | grep -q "^ACK MARGIN PASS$"
+
+# One log for each case, named by its plusargs
+case=$(echo "$*" | tr -d '+' | tr ' =' '_-')
+log=$out/run_${case:-default}.log
+timeout 600 "$out/Vack_margin_tb" "$@" > "$log" 2>&1 || true
+grep -v "^- " "$log"
+grep -v "^- " "$log" | tail -n 1 | grep -q "^ACK MARGIN PASS$"
