@@ -92,8 +92,8 @@ module rbm_xbar
   end
 
   // Free and retransmit take turns at a bank when both read it, and the turn
-  // passes only when one of them is granted, so that a cycle in which a full
-  // write buffer of either macro holds both back does not count. Both macros
+  // passes only when one of them wins the descriptor macro, so that a cycle
+  // in which a full write buffer holds both back does not count. Both macros
   // of a bank follow the same flag, because a request that won one half and
   // lost the other would be refused at both again in the next cycle.
   logic [NUM_BANKS-1:0] retx_first;
@@ -106,7 +106,7 @@ module rbm_xbar
       end else if (half_read[KIND_DESC][REQ_FREE] && half_read[KIND_DESC][REQ_RETX]
                    && half_bank[KIND_DESC][REQ_FREE] == BANK_W'(b)
                    && half_bank[KIND_DESC][REQ_RETX] == BANK_W'(b)
-                   && (req_gnt[REQ_FREE] || req_gnt[REQ_RETX])) begin
+                   && (read_win[KIND_DESC][b][REQ_FREE] || read_win[KIND_DESC][b][REQ_RETX])) begin
         retx_first[b] <= !retx_first[b];
       end
     end
