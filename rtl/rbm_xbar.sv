@@ -42,6 +42,7 @@ module rbm_xbar
 
   // Read and write priority orders
   localparam int READ_ORDER [NUM_REQ] = '{REQ_FREE, REQ_RETX, REQ_RELINK, REQ_MAINT, REQ_ENQ};
+  localparam int RETX_ORDER [NUM_REQ] = '{REQ_RETX, REQ_FREE, REQ_RELINK, REQ_MAINT, REQ_ENQ};
   localparam int WRITE_ORDER [NUM_REQ] = '{REQ_ENQ, REQ_RELINK, REQ_MAINT, REQ_FREE, REQ_RETX};
 
   // Request halves by macro kind
@@ -161,26 +162,37 @@ module rbm_xbar
       // holds the read back only in a cycle with a write for this macro, which
       // then needs the drain to find room. Without one, the read goes and the
       // buffer stays full until a cycle without a read.
+      // The order is picked by the turn flag between two constant orders, so
+      // that every index stays within the requesters.
       always_comb begin
         logic found;
-        int order [NUM_REQ];
-        order = READ_ORDER;
-        if (retx_first[bank]) begin
-          order[0] = REQ_RETX;
-          order[1] = REQ_FREE;
-        end
         read_win[kind][bank] = '0;
         found = full && (write_want != '0);
-        for (int i = 0; i < NUM_REQ; i++) begin
-          if (!found && read_want[order[i]] && urgent[order[i]]) begin
-            read_win[kind][bank][order[i]] = 1'b1;
-            found = 1'b1;
+        if (retx_first[bank]) begin
+          for (int i = 0; i < NUM_REQ; i++) begin
+            if (!found && read_want[RETX_ORDER[i]] && urgent[RETX_ORDER[i]]) begin
+              read_win[kind][bank][RETX_ORDER[i]] = 1'b1;
+              found = 1'b1;
+            end
           end
-        end
-        for (int i = 0; i < NUM_REQ; i++) begin
-          if (!found && read_want[order[i]]) begin
-            read_win[kind][bank][order[i]] = 1'b1;
-            found = 1'b1;
+          for (int i = 0; i < NUM_REQ; i++) begin
+            if (!found && read_want[RETX_ORDER[i]]) begin
+              read_win[kind][bank][RETX_ORDER[i]] = 1'b1;
+              found = 1'b1;
+            end
+          end
+        end else begin
+          for (int i = 0; i < NUM_REQ; i++) begin
+            if (!found && read_want[READ_ORDER[i]] && urgent[READ_ORDER[i]]) begin
+              read_win[kind][bank][READ_ORDER[i]] = 1'b1;
+              found = 1'b1;
+            end
+          end
+          for (int i = 0; i < NUM_REQ; i++) begin
+            if (!found && read_want[READ_ORDER[i]]) begin
+              read_win[kind][bank][READ_ORDER[i]] = 1'b1;
+              found = 1'b1;
+            end
           end
         end
       end
