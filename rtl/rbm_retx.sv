@@ -63,6 +63,7 @@ module rbm_retx
   localparam int SLOT_W = 3;
   localparam int TAG_W = $clog2(NUM_BANKS);
   localparam int META_W = SLOT_W + FLOW_W + PLANE_W + 2;
+  localparam int QUEUE_META_W = SLOT_W + 2;
   localparam int BEAT_W = META_W + DESC_W;
   localparam int BACKOFF_CYCLES = 7;
 
@@ -84,6 +85,12 @@ module rbm_retx
     logic last;
     logic empty;
   } beat_meta_t;
+
+  typedef struct packed {
+    logic [SLOT_W-1:0] slot;
+    logic last;
+    logic empty;
+  } queue_meta_t;
 
   // Walk slots
   slot_state_t state [SLOTS];
@@ -316,24 +323,35 @@ module rbm_retx
   assign req_link_wdata = '0;
 
   // Completion queue
-  beat_meta_t cq_alloc_meta;
+  // It keeps only the slot of each beat, and the flow and plane are looked up
+  // as the beat leaves the queue, which keeps the slot's 8-to-1 mux off the
+  // path from the walk pick into the queue. A slot keeps its flow and plane
+  // until its last beat has left the port.
+  queue_meta_t cq_alloc_meta;
   logic cq_retire_valid;
   logic cq_retire_ready;
+  queue_meta_t cq_retire_slot;
   beat_meta_t cq_retire_meta;
   logic [DESC_W-1:0] cq_retire_data;
   logic cq_complete_ready;
 
   always_comb begin
     cq_alloc_meta.slot = issue ? issue_slot : empty_slot;
-    cq_alloc_meta.flow = slot_flow[cq_alloc_meta.slot];
-    cq_alloc_meta.plane = slot_plane[cq_alloc_meta.slot];
     cq_alloc_meta.last = issue ? issue_last : 1'b1;
     cq_alloc_meta.empty = !issue;
   end
 
+  always_comb begin
+    cq_retire_meta.slot = cq_retire_slot.slot;
+    cq_retire_meta.flow = slot_flow[cq_retire_slot.slot];
+    cq_retire_meta.plane = slot_plane[cq_retire_slot.slot];
+    cq_retire_meta.last = cq_retire_slot.last;
+    cq_retire_meta.empty = cq_retire_slot.empty;
+  end
+
   rbm_cplq #(
     .DEPTH(NUM_BANKS),
-    .META_W(META_W),
+    .META_W(QUEUE_META_W),
     .DATA_W(DESC_W)
   ) u_cplq (
     .clk(clk),
@@ -349,7 +367,7 @@ module rbm_retx
     .complete_data(rsp_desc_rdata),
     .retire_valid(cq_retire_valid),
     .retire_ready(cq_retire_ready),
-    .retire_meta(cq_retire_meta),
+    .retire_meta(cq_retire_slot),
     .retire_data(cq_retire_data)
   );
 
