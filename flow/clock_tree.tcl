@@ -62,6 +62,27 @@ if {![layout_hook clock_tree_build]} {
   clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
 }
 
+# Clock gates that drive a subtree
+set gate_master [[ord::get_db] findMaster $clock_gate_strong]
+set gates_sized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match clkbuf_* [[$iterm getInst] getName]]} {
+      $inst swapMaster $gate_master
+      incr gates_sized
+      break
+    }
+  }
+}
+puts "clock_tree: $gates_sized clock gates that drive a subtree sized to $clock_gate_strong"
+
 # Port budgets follow the built tree
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -165,6 +165,13 @@ if {[info exists ::env(PLACEMENT_SEED)]} {
 set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_wire_layer M5
+# Clock gates that drive a subtree
+# The tree roots each gated subtree in a BUFx24 (2.3 fF at its input), which
+# synthesis's ICGx1 drove at 59.6 ps of slew against the 60 ps limit, with
+# the latest sink at 299.7 ps against 300 (t36). Such gates become ICGx2,
+# which took the slew to 53.0 ps and the latest sink to 296.5 ps (t37).
+set clock_gate_cell ICGx1_ASAP7_75t_R
+set clock_gate_strong ICGx2_ASAP7_75t_R
 # Bounds for a tree builder that takes them
 set clock_max_skew 15
 set clock_max_slew 60
