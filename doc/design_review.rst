@@ -597,7 +597,8 @@ Review of the peak changes after freeze
 ---------------------------------------
 
 The six RTL changes of the sixth attempt at the peak goal (``runs/peak.rst``)
-are kept out of the design. They were read apart from the work that made
+were kept out of release 1.1 and went into release 1.2 with the fixes below.
+They were read apart from the work that made
 them, with directed cases traced cycle by cycle, the unit tests, the bench
 runs over 40 seeds on that RTL and on release 1.0's, the peak run,
 synthesis and static timing of the synthesized netlist with ideal wires,
@@ -634,16 +635,20 @@ released design too.
      - major
      - ``tests/margin/run.sh +walks=2`` fails on release 1.1 (12 of 13
        freed), ``+walks=1`` passes. No run of the locked bench reaches the
-       case.
-     - open
+       case. Fixed in release 1.2 (43f048b): each ACK and retransmit request
+       waits for the enqueues of every flow accepted before it, and the
+       margin bench passes in six cases under ``make units``.
+     - fixed
    * - P2
      - The peak changes put the table's answer on the head of the worst
        path: the free walker's bank hint now takes the start term, and with
        it the hop evaluation and a 24-bit PSN compare. The layout trial met
        setup at SS by 7.5 ps at seed 2, against release 1.1's 42.8 ps.
      - major
-     - Layout trial t30b, own session on OpenROAD's extraction.
-     - open
+     - Layout trial t30b, own session on OpenROAD's extraction. Fixed in
+       release 1.2 (6a38d50): the hint takes a start's head through the tag
+       compare only; setup at SS 50.2 ps in trial t34a.
+     - fixed
    * - P3
      - The crossbar's turn between free and retransmit toggles in every
        cycle in which both present a read, also when a full write buffer
@@ -652,19 +657,96 @@ released design too.
        only when one of them wins the macro gives 100 reads each.
      - minor
      - Review bench of the turn (not kept, since the turn is not in the
-       design).
-     - open
+       design). Fixed for the descriptor macro in release 1.2 (2d5a31d); a
+       full link buffer still tilts the turn (Q1).
+     - fixed
    * - P4
      - The FIFO place that a pending refill holds is not exercised: with it
        left out of the room count the allocator unit test and the bench
        still pass, while a directed case hands out entries twice.
      - minor
-     - Review bench of the refill (not kept).
-     - open
+     - Review bench of the refill (not kept). The allocator unit test's
+       refill-room case hands out an entry twice without the held place
+       (d1e68c2).
+     - fixed
    * - P5
      - The notes on the crossbar, the table pick and the free walker's hint,
        and the plan's free FIFO and replay rate, no longer said what the
        changed RTL did.
      - minor
-     - Reading
+     - Reading. Notes and plan updated for release 1.2.
+     - fixed
+
+Review of release 1.2's change
+------------------------------
+
+Release 1.2's change (the six steps and the fixes of P1 to P3) was read
+again apart from the work that made it, concentrating on the enqueue wait.
+A checker bound into ``rbm`` asserted in every cycle of 231 bench runs (the
+eleven runs at seeds 1 to 21) that the wait count equals the enqueue unit's
+queue and request register, and that every ACK item and retransmit request
+leaves only after the enqueues accepted before it reached the table. The
+count never exceeded 4 (bound 5, width 3 bits), and the checker fails with
+either wait removed or with the count taken a cycle early. No ACK or
+request can wait for ever: the wait ends with enqueue progress alone, which
+needs no free, ACK, relink or ``free_ready``. Lists, ordering and the first
+retransmit beat without other traffic (7 cycles) held in every run. The
+review benches are kept under ``tests/review``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 55 8 24 8
+
+   * - No.
+     - Finding
+     - Severity
+     - Covered by
+     - State
+   * - Q1
+     - The free/retransmit turn still passes in cycles without a grant when
+       the full buffer is the link macro's. With free and retransmit reading
+       bank 0 and enqueue writing bank 0's link macro every other cycle,
+       free gets 20 of 100 reads and waits up to 9 cycles (50 each with the
+       descriptor macro written). Passing the turn on a grant fixes the case
+       but deadlocks when a request's two halves lie in different banks and
+       each requester wins one half (crossbar unit test), so it was taken
+       back. No requester of the design splits a read over two banks, but
+       the crossbar's own contract allows it.
+     - minor
+     - ``tests/review/run.sh`` (turn case), which fails: a listed miss
      - open
+   * - Q2
+     - The wait count covers the enqueues of every flow, so an ACK or
+       request of one flow also waits for another flow's enqueue. Behind an
+       enqueue that waits for a refill, an ACK's first handle came 47 cycles
+       after it instead of 8; an enqueue of another flow one cycle before a
+       quiet request makes its first beat 9 cycles instead of 7. The
+       specification's 7 cycles hold without other traffic. A count per flow
+       would need the youngest same-flow position among the enqueues in
+       flight.
+     - minor
+     - ``tests/review/run.sh`` (latency cases); the interface specification
+       now states the added wait
+     - accepted
+   * - Q3
+     - Only the margin bench covered the wait: with either wait removed all
+       eleven bench runs pass.
+     - minor
+     - ``make units`` runs the margin bench in six cases and the ACK unit
+       test; ``tests/review/run.sh`` binds the checker into the bench runs
+     - fixed
+   * - Q4
+     - The notes did not yet describe the wait, the count, the turn on a
+       descriptor win and the hint's start part, and the interface
+       specification kept the 16-cycle ACK rule.
+     - minor
+     - Reading; notes updated
+     - fixed
+
+Mutants of the locked bench: survivors 4 (a descriptor write buffer's full
+compare), 109 (the allocator's pop), 12 and 21 (the ACK queue's wait) are
+new. The crossbar, allocator and ACK unit tests kill 4, 109 and 12.
+Survivor 21 changes only the reset word of ACK queue slot 1, which a push
+always writes before the slot is read, so no port sees it; the ACK unit
+test's reset-state check catches it.
+

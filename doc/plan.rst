@@ -92,8 +92,9 @@ unit                job
 ==================  ===========================================================
 ``rbm_enqueue``     takes an entry, updates the list's tail, posts the
                     descriptor write and the old tail's link write
-``rbm_alloc``       a four-entry free FIFO for each bank, refilled from and
-                    spilled to the threaded free lists
+``rbm_alloc``       an eight-entry free FIFO for each bank, refilled from and
+                    spilled to the threaded free lists, handing out the
+                    banks in turn
 ``rbm_ack``         queues ACKs as (flow, PSN) items
 ``rbm_free``        walks a flow from its freed-up-to PSN to the ACK's PSN,
                     up to six walks at once
@@ -186,8 +187,9 @@ load is one enqueue (a descriptor write and a link write), one freed entry
 read) a cycle, with the allocator's refills and spills on the link macros.
 Spread over 8 banks, a descriptor macro sees about 3/8 of a cycle's use and a
 link macro about 5/8, so the walkers usually find a free macro among their
-candidates. A single list replays at one beat every three cycles, so the
-retransmit engine runs up to eight walks to reach one beat a cycle. Its
+candidates. A single list replays at one beat every three cycles (two when
+no other walk waits for its turn), so the retransmit engine runs up to eight
+walks to reach one beat a cycle. Its
 in-order completion queue has ``NUM_BANKS`` slots, with pointers that carry a
 wrap bit so that a non-power-of-two bank count also works.
 
@@ -256,7 +258,8 @@ the 21 SRAMs. ``fabric_clk`` clocks 85 flops under the north-west corner and
 needs a small tree of its own. The two are never balanced against each
 other, because every path between them is a bounded crossing.
 
-The trees use SLVT buffers (``BUFx8`` to ``BUFx24``) and no inverters. The
+The trees use SLVT buffers (``BUFx12`` to ``BUFx24`` since release 1.2,
+``BUFx8`` before) and no inverters. The
 constraints of both modes limit the slew to 60 ps at every pin of the clock
 network, and the builder is asked for 15 ps of skew and for 60 ps at the
 register pins at SS, which it aims a little under. Clock wires are estimated
@@ -270,7 +273,11 @@ to 10 levels deep, and a gated flop sat a level deeper than a free one
 behind its gate (run r13: gated flops 302 ps late on average at SS, free
 ones 293 ps, macros 309 ps, and 70.5 ps of skew). ``BUFx16f`` and
 ``BUFx24`` on the upper levels take 13,894 of the 14,539 sinks to 8 levels,
-with gated and free flops at 286 ps, and the skew to 60.0 ps (run r14).
+with gated and free flops at 286 ps, and the skew to 60.0 ps (run r14). On
+release 1.2's netlist, with 337 more flops, ``BUFx8`` stages put most sinks
+nine levels deep and the latest at 303.5 ps. Without ``BUFx8`` the tree
+needs 1,407 buffers instead of 1,799 and arrives at 258.6 to 288.8 ps
+(trials t32a and t33a).
 
 Branches behind a clock gate are balanced against the free ones, so a gate's
 clock pin is reached about 100 ps before the flops that it drives. The

@@ -345,3 +345,70 @@ table's answer onto that path, that an ACK 16 cycles after an enqueue can
 miss it, which the released RTL does too with two replays at the bank, and
 three minor faults. Release 1.1 keeps release 1.0's RTL and its 4,153
 cycles.
+
+Release 1.2
+-----------
+
+Release 1.2 takes the six steps into the design, with three changes that
+mend what the review of the sixth attempt found (Kurume-RBM design review,
+section Review of the peak changes after freeze):
+
+* P2: the free walker's bank hint takes a start's head through the 4-bit
+  tag compare of the table's answer only, without the PSN compare of the
+  item and without the hop evaluation (6a38d50). Leaving the start out of
+  the hint altogether made the peak run 4,173 cycles, so the hint keeps it.
+* P1: an ACK or a retransmit request carries the count of accepted
+  enqueues that have not yet reached the table and starts no walk before
+  that count has run down (43f048b). This costs the free port 6 cycles
+  and the beat port 4 at peak, mostly as latency in the walks.
+* P3: the free/retransmit turn passes only in a cycle in which one of the
+  two wins the descriptor macro (2d5a31d). A turn that passes on a grant
+  instead deadlocked in the crossbar unit test and was taken back.
+
+Lost cycles by cause from ``make peak``, before (release 1.1, the RTL of
+release 1.0) and after (release 1.2):
+
+=================================  ==========  ==========  ==========
+cause                              enqueue     free        beat
+=================================  ==========  ==========  ==========
+latency to the first transfer      0           14 to 8     7
+bank read by free                  0           0           11
+bank read by retransmit            0           0 to 7      0
+bank write buffer full             0           18 to 0     4 to 0
+table lane taken by enqueue        0           3           0
+table lane taken by free           7 to 0      0           0
+table lane taken by retransmit     21 to 0     1 to 0      0
+walk start in the table            0           0 to 1      0
+walk slots full                    0           2 to 0      0
+walks wait for their reads         0           16 to 9     19 to 7
+handle or return buffer full       0           3 to 0      0
+other                              0           0           0
+lost in all                        28 to 0     57 to 28    41 to 25
+last transfer, cycle               4,124 to    4,153 to    4,137 to
+                                   4,096       4,124       4,121
+=================================  ==========  ==========  ==========
+
+The peak run takes 4,124 cycles, 4 within the goal. The free port is last:
+8 cycles of latency to the first handle, 7 lost to retransmit reads of the
+bank it reads, 9 in which its walks wait for their reads, and 4 in the
+table. The phase study above was made before the enqueue wait and was not
+repeated, so the 4 cycles to spare hold for this run's phase and may not
+for another.
+
+The synthesized netlist has 59,188 cells and 14,940 registers (release
+1.1: 55,435 and 14,603). In layout the extra cells first took the
+utilization to 65.2% and the tree a level deeper, so that its latest
+register came at 303.5 ps against the clock check's 300 ps (trials t31 and
+t32a). Hold repair may now take the kit's HB delay cells, and the tree
+leaves out BUFx8, which brought the utilization to 64.6% and the tree to
+258.6 to 288.8 ps (t33a). The worst path still runs from the free walker's
+walk state into the retransmit completion queue, and its slack after
+detailed routing moved between 22.9 and 38.1 ps with the placement, so the
+routed repair now aims setup at 45 ps, which gave 50.2 ps at SS on
+sign-off's extraction (t34a). The runs are listed in ``runs/table.rst``.
+
+The mutant check of the locked bench leaves four new survivors, 4 and 109
+from the sixth attempt and 12 and 21 in the ACK queue's wait. Unit tests
+of the crossbar, the allocator and the ACK queue kill all four
+(``make units``), and the ACK margin bench runs there in six cases.
+
