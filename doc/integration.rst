@@ -8,11 +8,23 @@ path. The block is an obstruction on every layer from M1 to M7, and the
 product has no layer above M7, so the top level routes nothing over it.
 
 Every figure on this page names the run that made it. The block is
-released as 1.1 at commit 0aa02af, and its release run is r14, described in
-the run record "Run r14: release 1.1", with its sign-off report excerpted in
+released as 1.2 at commit 6a40af5, and its release run is r15, described in
+the run record "Run r15: release 1.2", with its sign-off report excerpted in
 ``runs/signoff_excerpt.txt``. The layer, grid and pin figures come from
-``make report-layers`` on r14's routed database (``runs/layers.txt``).
-Release 1.0 (commit 6bcfedf, run r13) is rebuilt from its own commit.
+``make report-layers`` on r15's routed database (``runs/layers.txt``).
+Releases 1.0 (commit 6bcfedf, run r13) and 1.1 (commit 0aa02af, run r14)
+are rebuilt from their own commits.
+
+Release 1.2 changes the RTL for the peak throughput and the ACK rule. An
+ACK or a retransmit request now covers every enqueue accepted in an
+earlier cycle, so the top level no longer needs to hold an ACK 16 cycles
+behind its enqueue, and the first beat of a replay or the first freed
+handle can come up to 2 cycles later when an enqueue was accepted just
+before (Kurume-RBM interface specification, sections ACK and free and
+Retransmit). The ports, their budgets and the outline are unchanged, but
+the pin placer put the ``retx_*``, ``ahb_*`` and ``scan_out`` groups at
+other positions within their stretches, so the top level takes the pin
+positions below or the released LEF anew.
 
 Pins
 ----
@@ -25,21 +37,21 @@ valid and ready pins between two buses in the middle, so that the top level
 can bring each bus in at its own pitch. The pin placer packs the other
 groups into part of their stretches. The top level should route to the
 positions below, which are pin centres in um from the die's south-west
-corner, along the edge (run r14):
+corner, along the edge (run r15):
 
 =====  ==============================  =====  ======  =======================  ===============
 edge   ports                           count  layers  pins at (um)             stretch (um)
 =====  ==============================  =====  ======  =======================  ===============
 west   ``enq_*``                       76     M4, M6  y 77.484 to 149.520      77.0 to 150.0
-west   ``retx_*``                      90     M4, M6  y 48.684 to 75.468       2.5 to 75.5
+west   ``retx_*``                      90     M4, M6  y 56.556 to 75.468       2.5 to 75.5
 east   ``ack_*``                       34     M4, M6  y 60.300 to 80.912       60.0 to 92.5
 east   ``free_*``                      18     M4, M6  y 81.552 to 92.172       60.0 to 92.5
-north  ``ahb_*``, ``plane_down``       90     M5      x 33.900 to 42.444       2.5 to 42.5
+north  ``ahb_*``, ``plane_down``       90     M5      x 27.180 to 39.660       2.5 to 42.5
 south  ``core_rst_n``,                 12     M5      x 2.508 to 42.444        2.5 to 42.5
        ``fabric_rst_n``,
        ``test_mode``, ``scan_en``,
        ``scan_in``
-south  ``scan_out``                    8      M5      x 200.940 to 201.612     185.0 to 225.5
+south  ``scan_out``                    8      M5      x 200.748 to 201.420     185.0 to 225.5
 south  ``core_clk``                    1      M5      x 100.572                fixed
 south  ``fabric_clk``                  1      M5      x 22.428                 fixed
 =====  ==============================  =====  ======  =======================  ===============
@@ -128,12 +140,12 @@ side of them itself. Every input is timed as driven by a
 ``BUFx2_ASAP7_75t_R`` at the pin, and the top level drives each one from a
 cell at least that strong, placed by the pin. Inside, each port meets a
 buffer of its own within 20 um of the pin and every first register within
-40 um (``check_targets``, 310 ports in run r14). Every output comes from a
+40 um (``check_targets``, 310 ports in run r15). Every output comes from a
 register and every input goes to one. Only the AHB address phase passes logic on its way, since
 it is decoded straight into the registered ``ahb_hreadyout`` and
 ``ahb_hresp``, and its budget leaves it 1,155 ps inside before derates.
-In run r14 the worst output met its budget by 273.3 ps at SS
-(``free_valid``) and its hold by 43.3 ps at FF (``ahb_hrdata[29]``).
+In run r15 the worst output met its budget by 313.0 ps at SS
+(``free_valid``) and its hold by 42.1 ps at FF (``ahb_hrdata[18]``).
 
 The east outputs (``ack_ready``, ``free_valid``, ``free_handle``) are timed
 with 8 fF. That covers a repeater's input and a short wire, about 35 um at
@@ -145,12 +157,12 @@ each east output and spends its 555 ps from there.
 The routed repair keeps 10 ps of hold margin (``eco_hold_margin`` in the
 flow's settings), because flat timing at a top level can read hold inside a
 block about 5 ps worse than the block's own, and with 4 ps run r9 met hold
-by only 4.6 ps. In run r14 sign-off's worst hold is +10.6 ps at FF and
-+19.5 ps at SS, in both modes, and both are scan paths (at FF from
-``u_xbar.g_kind[0].g_bank[4].g_slot[2].data_q[9]`` to the scan input of
-``u_enqueue.g_in[0].item_q[28]``).
+by only 4.6 ps. In run r15 sign-off's worst hold is +11.9 ps at FF and
++29.6 ps at SS, in both modes, and both are one scan path (from
+``u_enqueue.req_desc_ptr[11]`` to the scan input of
+``u_enqueue.req_desc_ptr[10]``).
 
-The clock check of run r14 read these trees on sign-off's parasitics, with
+The clock check of run r15 read these trees on sign-off's parasitics, with
 insertion and skew as the Kurume-RBM plan defines them (section Clock
 trees). The shift mode gives the same figures:
 
@@ -158,36 +170,36 @@ trees). The shift mode gives the same figures:
 clock           corner  insertion, first to    timer skew  slew
                         last pin
 ==============  ======  =====================  ==========  ========
-``core_clk``    SS      252.8 to 279.4 ps      60.0 ps     56.7 ps
-``core_clk``    FF      162.1 to 184.6 ps      41.4 ps     49.8 ps
-``fabric_clk``  SS      166.2 to 173.6 ps      20.4 ps     42.2 ps
-``fabric_clk``  FF      108.2 to 117.1 ps      16.8 ps     25.1 ps
+``core_clk``    SS      259.9 to 296.5 ps      69.9 ps     53.0 ps
+``core_clk``    FF      171.0 to 200.3 ps      49.2 ps     36.6 ps
+``fabric_clk``  SS      159.8 to 170.2 ps      22.7 ps     27.6 ps
+``fabric_clk``  FF      103.0 to 114.8 ps      19.2 ps     21.7 ps
 ==============  ======  =====================  ==========  ========
 
 The top level builds its clock to each clock pin of the block as to a sink
 whose insertion delay is that of the block's reference register, so that
 its registers on the block's ports see the clock when the reference register
-does. In run r14's views that arrival is, behind the clock pin and without
+does. In run r15's views that arrival is, behind the clock pin and without
 the pin's driver:
 
 ==============  ===========================================  =================  =================
 clock           reference register                           SS, early to late  FF, early to late
 ==============  ===========================================  =================  =================
-``core_clk``    ``u_xbar.g_kind[0].g_bank[7].g_slot[0]``     231.1 to 270.4 ps  153.5 to 177.7 ps
-                ``.data_q[12]``
-``fabric_clk``  ``u_regs.u_ahb.ahb_hrdata[24]``              146.1 to 172.5 ps  96.2 to 111.8 ps
+``core_clk``    ``u_xbar.g_kind[0].g_bank[1].g_slot[3]``     240.0 to 281.2 ps  162.3 to 188.6 ps
+                ``.data_q[2]``
+``fabric_clk``  ``u_regs.u_ahb.ahb_hrdata[13]``              134.3 to 156.1 ps  90.4 to 104.3 ps
 ==============  ===========================================  =================  =================
 
 For example, a west input may arrive up to 390 ps after the clock edge
-reaches the reference register, which at SS is 660.4 ps after the edge
-reaches the ``core_clk`` pin (270.4 ps late arrival and the 390 ps budget).
+reaches the reference register, which at SS is 671.2 ps after the edge
+reaches the ``core_clk`` pin (281.2 ps late arrival and the 390 ps budget).
 
 The budgets leave nothing for skew between the top level's registers and
 the reference register, because the setup uncertainty (33 ps on
 ``core_clk``, 67 ps on ``fabric_clk``) is kept for jitter. Any difference
 between the two comes out of the port's budget. Inside the block the port
-registers lie within 4.5 ps of their mean arrival on ``core_clk`` and
-2.2 ps on ``fabric_clk`` at SS (sign-off's port skew in run r14). The two
+registers lie within 7.0 ps of their mean arrival on ``core_clk`` and
+8.0 ps on ``fabric_clk`` at SS (sign-off's port skew in run r15). The two
 clocks, and the two instances, are never balanced against each other.
 
 Power
@@ -198,7 +210,7 @@ cell rows on M1 and M2, M5 straps reach them through via stacks and reach the
 macros' M4 supply pins, M6 straps join M5 to M7, and the M7 straps are the
 block's supply pins. The table gives each layer's share of its routing
 tracks taken by the grid (where a shape, widened by its spacing and half a
-track wire, covers a track) and by signal wire, by net class, in run r14.
+track wire, covers a track) and by signal wire, by net class, in run r15.
 Crossbar nets are those under ``u_xbar`` by name or driver and those that
 reach a macro pin.
 
@@ -207,25 +219,25 @@ layer  direction   supply shapes                 grid      clock  crossbar  othe
 =====  ==========  ============================  ========  =====  ========  =====
 M1     vertical    rails along the rows,         12.2%     0      0         0
                    0.018 um, every 0.54 um
-M2     horizontal  rails, 0.018 um, every        8.7%      0.4%   0.7%      7.5%
+M2     horizontal  rails, 0.018 um, every        8.7%      0.4%   0.9%      8.4%
                    0.54 um
-M3     vertical    via stacks, M2 to M5          0.4%      0.9%   1.8%      14.2%
-M4     horizontal  via stacks, M2 to M5          1.1%      0.8%   1.2%      17.0%
-M5     vertical    straps, 0.12 um, every        11.6%     0.6%   4.8%      11.7%
+M3     vertical    via stacks, M2 to M5          0.4%      0.9%   1.4%      15.4%
+M4     horizontal  via stacks, M2 to M5          1.1%      0.9%   0.9%      17.5%
+M5     vertical    straps, 0.12 um, every        11.6%     0.6%   4.9%      11.8%
                    5.4 um, 1.8 um over macros
-M6     horizontal  straps, 0.288 um, every       7.6%      1.6%   3.0%      18.0%
+M6     horizontal  straps, 0.288 um, every       7.6%      1.6%   3.9%      20.7%
                    10.8 um
-M7     vertical    straps, 0.544 um, every       13.0%     0.8%   0.7%      4.4%
+M7     vertical    straps, 0.544 um, every       13.0%     0.7%   0.9%      3.9%
                    10.8 um
 =====  ==========  ============================  ========  =====  ========  =====
 
 M1 carries cell pins only, since routing starts at M2. The crossbar's buses
-between the requesters in the band and the bank macros hold 87.7 mm of wire,
-most of it on M5 (34.8 mm), where they drop into the bank channels, and on
-M3 and M6 (17.3 mm and 16.4 mm). The clock trees' nets between their
+between the requesters in the band and the bank macros hold 90.8 mm of wire,
+most of it on M5 (35.6 mm), where they drop into the bank channels, and on
+M6 and M3 (21.2 mm and 13.9 mm). The clock trees' nets between their
 buffers route on M5 to M7 at twice the width and spacing, and the nets to
 the registers on any layer. The macros block M1 to M4 over their area, and
-their pins stand on M4. M7 is the least used layer, with 6.0% of its tracks
+their pins stand on M4. M7 is the least used layer, with 5.5% of its tracks
 in signals. Note that the grid share counts each strap alone, and the
 0.64 um between the two straps of an M7 pair counts as free.
 
@@ -237,7 +249,7 @@ product has no layer above M7, and the block is an obstruction on M1 to M7,
 so a top level can join the straps only on its own M7, by running its
 straps on into the block's at the north and south edges, at the same x and
 width. The block has no shape on M8, M9 or V7 to V9 (the GDS layer check of
-run r14 counts none).
+run r15 counts none).
 
 The static drop limit of 3% of 0.7 V (21 mV) runs from the top level's
 supply to the cells, so the levels share it. Sign-off finds the block's
@@ -247,11 +259,11 @@ configuration), and every SRAM drawing its full load:
 
 ====  ============================  =============================  =============
 rail  block, fed at the strap ends  release 1.0, every strap held  worst point
-      (run r14)                     at the supply (run r13)        in the block
+      (run r15)                     at the supply (run r13)        in the block
 ====  ============================  =============================  =============
-VDD   15.47% (108 mV)               1.58% (11.0 mV)                head table of
+VDD   15.54% (109 mV)               1.58% (11.0 mV)                head table of
                                                                    lane 1
-VSS   15.39% (108 mV)               1.42% (9.9 mV)                 tail table of
+VSS   15.42% (108 mV)               1.42% (9.9 mV)                 tail table of
                                                                    lane 0
 ====  ============================  =============================  =============
 
@@ -265,37 +277,37 @@ release 1.0's layout with wider straps still drop 6.70% (2.16 um straps,
 strap ends. No grid within M5 to M7 meets 3% while the block is fed at its
 edges alone. It needs a supply over the block, which the seven-layer stack
 does not give, or less power. Until then a top level that uses the block
-must know that its cells in the middle of the band see up to 108 mV less
+must know that its cells in the middle of the band see up to 109 mV less
 than the supply at the straps' ends in the typical corner's analysis.
 
 Test
 ----
 
 Scan is full, with eight chains that never cross a clock domain. Both clocks
-shift at 100 MHz (10 ns), and the longest chain loads in 20.75 us (run r14):
+shift at 100 MHz (10 ns), and the longest chain loads in 21.14 us (run r15):
 
 ======  ==============  ======  ===========  ==================
 chain   clock           flops   shift time   scan_out inverted
 ======  ==============  ======  ===========  ==================
-0       ``core_clk``    2,075   20.75 us     yes
-1 to 5  ``core_clk``    2,074   20.74 us     no
-6       ``core_clk``    2,073   20.73 us     yes
+0       ``core_clk``    2,111   21.11 us     yes
+1 to 5  ``core_clk``    2,110   21.10 us     no
+6       ``core_clk``    2,114   21.14 us     no
 7       ``fabric_clk``  85      0.85 us      yes
 ======  ==============  ======  ===========  ==================
 
 Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths are
 those of the stitching stage's log and the scan check, which shifted every
-chain in simulation of r14's routed netlist. The domains were confirmed on
+chain in simulation of r15's routed netlist. The domains were confirmed on
 the database. The floorplan check (``scripts/check_floorplan.tcl``) follows
 each chain from its output back through the scan inputs and traces every
-flop's clock pin through buffers and clock gates to a port. On r14's placed
+flop's clock pin through buffers and clock gates to a port. On r15's placed
 DEF it finds chains 0 to 6 on ``core_clk`` and chain 7
 on ``fabric_clk``, with no flop of another clock, and no chain ends on the
 first stage of a synchronizer.
 
 ``scan_en`` selects the scan input of every flop and opens the test enable
 of every clock gate, so all gated clocks run while shifting. Its buffer
-tree reaches 15,284 loads (r14's routed DEF). In func it is held at 0. The
+tree reaches 15,537 loads (r15's routed DEF). In func it is held at 0. The
 tester changes it, the functional inputs and the scan inputs only from
 1,000 to 3,000 ps after a rising edge of their clock, and strobes the
 outputs from 7,500 ps after the edge (Kurume-RBM interface specification,
@@ -313,22 +325,22 @@ A clean checkout needs the installed ASAP7 platform (``$FLOW_HOME``), the
 ``signoff`` command and the synthesis, layout, simulation and equivalence
 tools that ``tools/`` names. Each target builds what it needs, so
 ``make signoff`` alone goes from the RTL to the sign-off report. The steps,
-with their times in the make log of run r14:
+with their times in the make log of run r15:
 
 =========================================  ============================================  ==============
-command                                    does                                          r14
+command                                    does                                          r15
 =========================================  ============================================  ==============
-``make synth``                             synthesis, with the seven-layer technology    47 s
-``make place``                             floorplan, scan, placement and stitching      26 s
-``make final``                             clock trees, routing and the routed repair    67 s
+``make synth``                             synthesis, with the seven-layer technology    44 s
+``make place``                             floorplan, scan, placement and stitching      28 s
+``make final``                             clock trees, routing and the routed repair    80 s
 ``make gds``                               GDS and its layer check                       not timed
-``make views``                             hand-off views, each in its own session       0 to 33 s each
-``make signoff SIGNOFF_FLAGS=--record``    sign-off, view read-back and own checks       39 min
+``make views``                             hand-off views, each in its own session       0 to 34 s each
+``make signoff SIGNOFF_FLAGS=--record``    sign-off, view read-back and own checks       42 min
 ``make report-layers RUN=rNN``             layer, grid and pin report                    4 s
 =========================================  ============================================  ==============
 
-In run r14 the sign-off command's last item ended 2,067 s after its start,
-and the whole ``make signoff`` took 39 minutes (run record). The layer
+In run r15 the sign-off command's last item ended 2,227 s after its start,
+and the whole ``make signoff`` took 42 minutes (run record). The layer
 report takes 4 s. The views depend on these inputs, where
 the flow's common inputs are ``flow/settings.tcl``, ``flow/load.tcl``,
 ``flow/rc.tcl`` and the SDC of ``constraints/``:
@@ -426,7 +438,7 @@ insertion in their arcs, so the top level bounds them itself (see Clocks and
 resets).
 
 No arc of the models depends on an SRAM, whose views the kit has at the
-typical corner only. Both SRAM arc lists are empty in run r14, because
+typical corner only. Both SRAM arc lists are empty in run r15, because
 every port is registered by its pin and the AHB address phase reaches only
 decode logic. Should a later layout list a port there, its arcs are
 estimates.
@@ -438,8 +450,10 @@ and Liberty views read it. Up to release 1.0 the views were extracted by
 the layout tool, which reads 14% more wire capacitance than sign-off (run
 r13: 120.1 pF against 105.1 pF), and the slow model then gave ``core_clk`` a
 minimum period of 1,117.5 ps against the 1,111 ps clock. In release 1.1 it
-gives 1,068.3 ps, sign-off's worst internal path to within 0.1 ps, and the
-fast model 699.0 ps. The SPEF serves SS, TT and FF, because sign-off
+gave 1,068.3 ps, sign-off's worst internal path to within 0.1 ps. In
+release 1.2 it gives 1,051.1 ps, 3.4 ps above sign-off's worst internal path
+(1,047.7 ps, from ``u_free.id_rd[1]`` to ``u_free.walk_room[3][1]``), and
+the fast model 738.1 ps. The SPEF serves SS, TT and FF, because sign-off
 extracts once with one set of rules for all three corners.
 
 The abstract blocks M1 to M3 over the whole block. On M4 to M7 it leaves
@@ -499,22 +513,21 @@ cell, and each output ends on one behind the view's load, with the view's
 clocks propagated. The model's arcs are then timed with the slews and loads
 of real cells. Each port's slack there is brought back to its budget by
 taking the wrapper's arrival (inputs) or required time (outputs) and must
-lie within the same tolerance of sign-off's. On r14's build, with the
-read-back as corrected after the release run (see below), it gave:
+lie within the same tolerance of sign-off's. In run r15 it gave:
 
 ======  =====  ==========================  ====================================
 corner  check  registered top minus        lowest slack with the top's flops
                sign-off                    at the clock port, not balanced
 ======  =====  ==========================  ====================================
-SS      setup  -8.2 to +9.1 ps             +498.2 ps (``enq_ready``)
-SS      hold   -6.3 to +15.5 ps            -71.8 ps (``enq_desc[36]``)
-FF      setup  -3.9 to +5.9 ps             +760.4 ps (``enq_ready``)
-FF      hold   -3.1 to +6.0 ps             -86.2 ps (``ack_psn[16]``)
+SS      setup  -9.1 to +10.5 ps            +550.6 ps (``free_valid``)
+SS      hold   -6.3 to +15.3 ps            -73.3 ps (``enq_desc[35]``)
+FF      setup  -4.3 to +5.6 ps             +776.9 ps (``free_valid``)
+FF      hold   -3.8 to +6.3 ps             -94.1 ps (``enq_desc[13]``)
 ======  =====  ==========================  ====================================
 
 The last column shows why the top level must clock its registers on the
 ports as the reference register is clocked (see Timing): taken straight
-from the clock port, they miss hold into the block by up to 86 ps. An
+from the clock port, they miss hold into the block by up to 94 ps. An
 ``ack_ready`` arc moved by 100 ps in a copy of the SS model fails this part
 (setup 195.6 ps against sign-off's 304.0 ps). The router alone does not see an obstruction drawn over a pin: it
 still reached every pin of an abstract that blocks each layer over the whole
@@ -522,14 +535,14 @@ block, which the pin shape part fails on all 330 pins. Each part was seen to
 fail on a damaged copy of r12's views (an obstruction over ``enq_desc[6]``,
 a missing pin, an arc 100 ps late, a budget changed, a pin 12 nm off track).
 
-======  =====  ============================  ============================  ============================  ============================
-corner  check  r10, wrapper minus sign-off   r12                           r13 (passes)                  r14, corrected (passes)
-======  =====  ============================  ============================  ============================  ============================
-SS      setup  -36.1 to +10.3 ps             -47.0 to +5.8 ps (fails)      -13.3 to +6.2 ps              -6.9 to +6.5 ps
-SS      hold   -11.4 to +34.5 ps             -14.4 to +44.5 ps (fails)     -17.0 to +7.8 ps              -4.9 to +4.8 ps
-FF      setup  -22.3 to +3.4 ps              -28.2 to +2.5 ps (fails)      -7.0 to +2.5 ps               -2.7 to +2.4 ps
-FF      hold   -4.1 to +22.0 ps              -5.6 to +28.2 ps (fails)      -5.2 to +3.3 ps               -2.0 to +2.0 ps
-======  =====  ============================  ============================  ============================  ============================
+======  =====  ============================  ============================  ============================  ============================  ============================
+corner  check  r10, wrapper minus sign-off   r12                           r13 (passes)                  r14, corrected (passes)       r15 (passes)
+======  =====  ============================  ============================  ============================  ============================  ============================
+SS      setup  -36.1 to +10.3 ps             -47.0 to +5.8 ps (fails)      -13.3 to +6.2 ps              -6.9 to +6.5 ps               -6.6 to +6.1 ps
+SS      hold   -11.4 to +34.5 ps             -14.4 to +44.5 ps (fails)     -17.0 to +7.8 ps              -4.9 to +4.8 ps               -6.8 to +6.7 ps
+FF      setup  -22.3 to +3.4 ps              -28.2 to +2.5 ps (fails)      -7.0 to +2.5 ps               -2.7 to +2.4 ps               -2.7 to +2.5 ps
+FF      hold   -4.1 to +22.0 ps              -5.6 to +28.2 ps (fails)      -5.2 to +3.3 ps               -2.0 to +2.0 ps               -2.0 to +2.0 ps
+======  =====  ============================  ============================  ============================  ============================  ============================
 
 Runs r10 and r12 were judged with tolerances of 40 ps at SS and 25 ps at FF.
 In r12 ``enq_desc[6]`` set both ends of the widest range. Timing-driven
@@ -556,8 +569,9 @@ flow's own constraints, with another reference register, read up to 2.4 ps
 higher at 96 ports and fail), and compares the wrapper with that. Outputs
 keep the table's slack of their own end. With it 303 of the 304 budgets are
 compared at each corner and check, and it fails a model whose
-``enq_valid`` setup arc is 50 ps late. The correction came after the
-release run, and the figures above come from running it on r14's build.
+``enq_valid`` setup arc is 50 ps late. The correction came after release
+1.1's run, and its r14 figures above come from running it on r14's build;
+run r15 ran it in the release run.
 The 22 asynchronous and scan ports are not compared.
 
 Changes after release

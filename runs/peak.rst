@@ -395,17 +395,27 @@ table. The phase study above was made before the enqueue wait and was not
 repeated, so the 4 cycles to spare hold for this run's phase and may not
 for another.
 
-The synthesized netlist has 59,188 cells and 14,940 registers (release
-1.1: 55,435 and 14,603). In layout the extra cells first took the
+The first netlist of the change had 59,188 cells and 14,940 registers
+(release 1.1: 55,435 and 14,603). In layout the extra cells first took the
 utilization to 65.2% and the tree a level deeper, so that its latest
 register came at 303.5 ps against the clock check's 300 ps (trials t31 and
 t32a). Hold repair may now take the kit's HB delay cells, and the tree
-leaves out BUFx8, which brought the utilization to 64.6% and the tree to
-258.6 to 288.8 ps (t33a). The worst path still runs from the free walker's
-walk state into the retransmit completion queue, and its slack after
-detailed routing moved between 22.9 and 38.1 ps with the placement, so the
-routed repair now aims setup at 45 ps, which gave 50.2 ps at SS on
-sign-off's extraction (t34a). The runs are listed in ``runs/table.rst``.
+leaves out BUFx8, which brought the utilization under 65% and the tree to
+258.6 to 288.8 ps (t33a). The worst path runs from the free walker's walk
+state into the retransmit completion queue's fields, about 45 cells deep,
+and its slack after detailed routing moved between 20 and 38 ps with the
+placement and with each new netlist, which synthesis draws anew at every
+change of the text. The routed repair now aims setup at 45 ps (t34a: 50.2
+ps), but could not size the path of later netlists past 20 to 27 ps (t35a,
+t35c). A late clock on the queue's fields added up to 13 ps but pushed
+their clock past 300 ps (t35d). What mended it was the RTL: the completion
+queue keeps only the slot of each beat and looks the flow and plane up as
+the beat leaves, which takes an 8-to-1 mux off the path (ba33a5e, t36:
+56.6 ps on sign-off's extraction, 14,860 registers). Its tree then drove
+one gated subtree's BUFx24 root from an ICGx1 at 59.6 ps of slew against
+60 ps, so the clock gates of gated subtrees are now ICGx2 (t37: 59.9 ps,
+53.0 ps of slew, latest sink 296.5 ps). The runs are listed in
+``runs/table.rst``.
 
 The mutant check of the locked bench leaves four new survivors, 4 and 109
 from the sixth attempt and 12 and 21 in the ACK queue's wait. Unit tests

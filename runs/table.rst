@@ -106,6 +106,34 @@ t30a   study, 58,812    routed        -31.4   -2172           +21.6       +11.0 
 t30b   study, 58,812    routed        +0.8    0               +23.2       +10.9       -         -        -            peak.rst (seed 2)
 t30b   OpenROAD RC      routed        +7.5    0 ends          -           +10.1       -         -        -            peak.rst (own session)
 t30c   study, 58,812    routed        +16.4   0               +23.6       +11.3       -         -        -            peak.rst (seed 3)
+t31    2d5a31d, 59,188  routed        +32.5   0               +23.3       +12.1       -         0        -            peak.rst (1.1's flow, seed 2)
+t31    sign-off, part   routed        +42.0   0 ends          +22.8       +11.7       -         -        -            peak.rst (utilization 65.01%)
+t32a   2d5a31d, 59,188  routed        +37.8   0               +23.3       +12.0       -         -        -            peak.rst (HB hold cells, seed 2)
+t32a   OpenROAD RC      routed        +44.3   0 ends          -           +11.8       -         -        -            peak.rst (insertion 303.5 ps)
+t32b   2d5a31d, 59,188  routed        +13.4   0               +16.1       +12.1       -         -        -            peak.rst (HB hold cells, seed 3)
+t33a   2d5a31d, 59,188  routed        +33.1   0               +25.1       +12.1       -         -        -            peak.rst (tree without BUFx8)
+t33a   OpenROAD RC      routed        +38.1   0 ends          -           +12.0       -         -        -            peak.rst (insertion 288.8 ps)
+t33b   2d5a31d, 59,188  routed        +23.1   0               +26.9       +12.1       -         -        -            peak.rst (seed 1)
+t33b   OpenROAD RC      routed        +25.7   0 ends          -           +11.8       -         -        -            peak.rst (insertion 303.0 ps)
+t33c   2d5a31d, 59,188  routed        +16.1   0               +24.8       +12.1       -         -        -            peak.rst (late clock on the queue)
+t33c   OpenROAD RC      routed        +22.9   0 ends          -           +11.8       -         -        -            peak.rst
+t34a   2d5a31d, 59,188  routed        +44.9   0               +25.1       +12.1       -         -        -            peak.rst (t33a, repair at 45 ps)
+t34a   OpenROAD RC      routed        +50.2   0 ends          -           +12.0       -         -        -            peak.rst
+t34c   2d5a31d, 59,188  routed        +45.8   0               +24.8       +12.1       -         -        -            peak.rst (t33c, repair at 45 ps)
+t34c   OpenROAD RC      routed        +50.1   0 ends          -           +11.8       -         -        -            peak.rst
+t35a   ffc845c, 59,066  routed        +21.9   0               +26.1       +12.1       -         0        -            peak.rst (turn on a grant)
+t35a   OpenROAD RC      routed        +26.9   0 ends          -           +11.7       -         -        -            peak.rst
+t35b   ffc845c, 59,066  routed        +26.5   0               +22.4       +12.0       -         0        -            peak.rst (late clock)
+t35c   a3a8f27, 58,860  routed        +20.0   0               +19.3       +12.2       -         0        -            peak.rst (read pick orders)
+t35c   OpenROAD RC      routed        +25.1   0 ends          -           +11.6       -         -        -            peak.rst
+t35d   a3a8f27, 58,860  routed        +31.3   0               +18.3       +11.3       -         0        -            peak.rst (late clock)
+t35d   OpenROAD RC      routed        +38.2   0 ends          -           -           -         -        -            peak.rst (insertion 303.2 ps)
+t36    ba33a5e, 58,546  routed        +48.3   0               +22.9       +12.1       -         0        -            peak.rst (queue keeps slots)
+t36    OpenROAD RC      routed        +56.6   0 ends          -           +11.9       -         -        -            peak.rst (slew 59.6 ps)
+t37    21fb20b, 58,546  routed        +46.2   0               +30.2       +12.4       -         0        -            peak.rst (ICGx2 gates)
+t37    OpenROAD RC      routed        +59.9   0 ends          -           +11.9       -         -        -            peak.rst
+r15    6a40af5, 58,546  routed        +46.2   0               +30.2       +12.4       2         0        11,766       r15_run.rst
+r15    sign-off, whole  routed        +63.3   0 ends          +29.6       +11.9       -         0        11,766       r15_run.rst, signoff_excerpt.txt
 =====  ===============  ============  ======  ==============  ==========  ==========  ========  =======  ===========  ==============================
 
 Runs t7 to t10 change only the floorplan of the table macros, on the r5
@@ -145,3 +173,14 @@ tool's hook. Run r14 is the release run of 1.1, whose layout is t29b's with
 the scan enable tree freed in the routed repair and the scan outputs
 buffered. Runs t30a to t30c lay out the RTL of the peak study (``peak.rst``,
 sixth attempt), which is not in the design, with release 1.1's flow.
+
+Runs t31 to t37 lead to release 1.2 at seed 2 unless another is named.
+Run t31 lays out release 1.2's first RTL with release 1.1's flow, and its
+sign-off row ran the placement, slack and electrical checks. Runs t32 to
+t34 change the flow on that netlist: hold repair with the HB delay cells,
+the tree without BUFx8, a late clock on the retransmit completion queue,
+and the routed repair aiming at 45 ps. Runs t35a to t35d lay out two later
+forms of the RTL, and t36 and t37 the completion queue that keeps only
+slots, then with the clock gates of gated subtrees sized up. Run r15 is
+the release run of 1.2, whose layout is t37's.
+
