@@ -63,7 +63,8 @@ foreach folder [lines_of $include_list] {
 }
 read_rtl -top $top -blackbox fakeram_256x64 -blackbox fakeram7_256x32 -blackbox fakeregfile_128x64 {*}$sources
 link_design $top
-read_sdc -read_dir /opt/signoff $sdc_file
+# The SDC sources sign-off's procedures, so their folder must be readable
+read_sdc -read_dir [file dirname $::env(SIGNOFF_SDC_PROCS)] $sdc_file
 
 file mkdir $out_dir
 # The longest search for the sized cells. At the default effort the free
