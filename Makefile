@@ -6,7 +6,16 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
-export FLOW_HOME ?= /opt/orfs/flow
+# Installed kit and sign-off procedures
+# FLOW_HOME names the installed flow, whose asap7 platform holds the kit's
+# views. The SDCs source sign-off's procedures from the file that
+# SIGNOFF_SDC_PROCS names, by default the one beside the installed command.
+ifeq ($(FLOW_HOME),)
+$(error FLOW_HOME must name the folder of the installed flow and its platforms)
+endif
+export FLOW_HOME
+SIGNOFF_HOME ?= $(abspath $(dir $(realpath $(shell command -v signoff)))..)
+export SIGNOFF_SDC_PROCS ?= $(SIGNOFF_HOME)/sdc.tcl
 
 DESIGN ?= design.json
 TOP := rbm

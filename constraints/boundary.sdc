@@ -1,6 +1,11 @@
 # Port drive and load, and derates, for every mode
 
 # Drivers
+# The clock ports keep the driver too. The specification's port limits give
+# every input, clocks included, the top level's BUFx2, and the tree's first
+# buffer must meet the clock slew limit behind it. The timing models are
+# written without any driver, because a clock port's driver would add its
+# delay to every arc of the model.
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
 # Loads

@@ -21,7 +21,7 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 source constraints/boundary.sdc
-source /opt/signoff/sdc.tcl
+source $::env(SIGNOFF_SDC_PROCS)
 
 # West edge: enqueue and retransmit on core_clk
 set west_inputs [get_ports {enq_valid enq_desc[*] enq_flow[*] enq_plane[*] retx_req_valid retx_req_flow[*] retx_req_plane[*] retx_ready}]

@@ -17,7 +17,7 @@ set_max_transition 60 -clock_path [all_clocks]
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/boundary.sdc
-source /opt/signoff/sdc.tcl
+source $::env(SIGNOFF_SDC_PROCS)
 
 # Scan ports: chains 0 to 6 shift on core_clk, chain 7 on fabric_clk
 set core_outside [at_mean_arrival core_clk]

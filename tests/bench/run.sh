@@ -4,6 +4,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/tb
 verilate=${VERILATE:-$root/tools/verilate}
+. "${SIM_OPTIONS:-$root/tools/sim_options.sh}"
 mkdir -p "$out"
 cd "$root"
 
@@ -15,7 +16,7 @@ macros="rtl/mem/fakeram_256x64.sv rtl/mem/fakeram7_256x32.sv rtl/mem/fakeregfile
 
 echo "building into build/tb"
 start=$(date +%s)
-if ! $verilate --binary --timing -j 4 --threads 1 -O2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+if ! $verilate $SIM_BUILD_OPTIONS $SIM_ONE_THREAD $SIM_OPTIMIZED $SIM_TIMESCALE \
     --top-module rbm_tb -Mdir "$out/obj" -Itb \
     $macros tests/bench/icg_model.sv $rtl model/rbm_model.sv tb/rbm_tb.sv \
     > "$out/build.log" 2>&1; then

@@ -7,17 +7,18 @@ root=$(cd "$here/../.." && pwd)
 rtl=${CPLQ_RTL:-$root/rtl/rbm_cplq.sv}
 work=${CPLQ_WORK:-$root/build/rtl_walkers/cplq}
 verilate=${VERILATE:-$root/tools/verilate}
+. "${SIM_OPTIONS:-$root/tools/sim_options.sh}"
 status=0
 for depth in 6 7 8 9 10; do
   dir=$work/depth$depth
   mkdir -p "$dir"
-  $verilate --binary --timing -Wno-fatal -O1 --Mdir "$dir" -GDEPTH=$depth \
+  $verilate $SIM_BUILD_OPTIONS $SIM_QUICK --Mdir "$dir" -GDEPTH=$depth \
     --top-module tb_cplq "$rtl" "$here/tb_cplq.sv" -o tb > "$dir/build.log" 2>&1 || {
     echo "FAIL cplq DEPTH=$depth: build, see $dir/build.log"
     status=1
     continue
   }
-  "$dir/tb" +verilator+seed+$depth > "$dir/run.log" 2>&1 || true
+  "$dir/tb" $SIM_SEED_ARG$depth > "$dir/run.log" 2>&1 || true
   if grep -q "^PASS" "$dir/run.log"; then
     grep "^PASS" "$dir/run.log"
   else

@@ -5,11 +5,12 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/review
 verilate=${VERILATE:-$root/tools/verilate}
+. "${SIM_OPTIONS:-$root/tools/sim_options.sh}"
 mkdir -p "$out"
 cd "$root"
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 macros="rtl/mem/fakeram_256x64.sv rtl/mem/fakeram7_256x32.sv rtl/mem/fakeregfile_128x64.sv"
-options="--binary --timing -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps"
+options="$SIM_BUILD_OPTIONS $SIM_ONE_THREAD $SIM_TIMESCALE"
 failed=0
 
 build() {

@@ -6,8 +6,9 @@ name=$1
 out=$root/build/rtl_core/$name
 mkdir -p "$out"
 verilate=${VERILATE:-$root/tools/verilate}
+. "${SIM_OPTIONS:-$root/tools/sim_options.sh}"
 cd "$root"
-$verilate --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module "${name}_tb" -Mdir "$out" \
+$verilate $SIM_BUILD_OPTIONS --top-module "${name}_tb" -Mdir "$out" \
   rtl/rbm_pkg.sv rtl/rbm_icg.sv rtl/rbm_sync.sv rtl/rbm_rst_sync.sv rtl/mem/*.sv \
   tests/units/core/icg_model.sv $(ls rtl/rbm_*.sv | grep -v "rbm_pkg\|rbm_icg\|rbm_sync\|rbm_rst_sync") \
   rtl/rbm.sv "tests/units/core/${name}_tb.sv" > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }

@@ -18,7 +18,7 @@ lint:
 	$(RTL_LINT) -Wall --top-module rbm_regs $(RTL)/rbm_sync.sv $(RTL)/rbm_regs_ahb.sv $(RTL)/rbm_regs_core.sv $(RTL)/rbm_regs.sv
 
 $(BUILD)/Vtb_rbm_regs: $(SOURCES) $(BENCH)
-	$(VERILATE) --binary --timing -j 4 --timescale 1ps/1ps --x-initial unique --x-assign unique --no-sched-zero-delay \
+	$(VERILATE) $(SIM_BUILD_OPTIONS) $(SIM_TIMESCALE_PS) $(SIM_RANDOM_X) \
 	  --top-module tb_rbm_regs -Mdir $(BUILD) -o Vtb_rbm_regs $(SOURCES) $(BENCH)
 
 sim: $(BUILD)/Vtb_rbm_regs
@@ -27,7 +27,7 @@ sim: $(BUILD)/Vtb_rbm_regs
 	  reset=$${run#*,}; \
 	  for seed in $(SEEDS); do \
 	    log=$(BUILD)/sim_$${seed}_$${thread}_$${reset}.log; \
-	    $(BUILD)/Vtb_rbm_regs +verilator+rand+reset+2 +verilator+seed+$$seed +seed=$$seed +thread=$$thread +reset=$$reset > $$log || { tail -20 $$log; exit 1; }; \
+	    $(BUILD)/Vtb_rbm_regs $(SIM_RANDOM_RESET_ARG)2 $(SIM_SEED_ARG)$$seed +seed=$$seed +thread=$$thread +reset=$$reset > $$log || { tail -20 $$log; exit 1; }; \
 	    grep -H PASS $$log; \
 	  done; \
 	done

@@ -17,12 +17,12 @@ lint:
 
 $(BUILD)/sim/Vtb_relink: $(SOURCES) $(BENCH)
 	@mkdir -p $(BUILD)
-	$(VERILATE) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tb_relink \
+	$(VERILATE) $(SIM_BUILD_OPTIONS) --top-module tb_relink \
 	  -Mdir $(BUILD)/sim -o Vtb_relink $(SOURCES) $(BENCH)
 
 sim: $(BUILD)/sim/Vtb_relink
 	for seed in $(SEEDS); do \
-	  $(BUILD)/sim/Vtb_relink +verilator+seed+$$seed > $(BUILD)/sim_$$seed.log || { tail -20 $(BUILD)/sim_$$seed.log; exit 1; }; \
+	  $(BUILD)/sim/Vtb_relink $(SIM_SEED_ARG)$$seed > $(BUILD)/sim_$$seed.log || { tail -20 $(BUILD)/sim_$$seed.log; exit 1; }; \
 	  grep -q "^PASS" $(BUILD)/sim_$$seed.log || { tail -20 $(BUILD)/sim_$$seed.log; exit 1; }; \
 	  grep -H "workload: relink_cycles\|^PASS" $(BUILD)/sim_$$seed.log; \
 	done

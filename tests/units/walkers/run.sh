@@ -5,11 +5,12 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 work=${WALKERS_WORK:-$root/build/rtl_walkers/units}
 verilate=${VERILATE:-$root/tools/verilate}
+. "${SIM_OPTIONS:-$root/tools/sim_options.sh}"
 status=0
 for banks in 8 6 10; do
   dir=$work/banks$banks
   mkdir -p "$dir"
-  $verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style -O1 --Mdir "$dir" \
+  $verilate $SIM_BUILD_OPTIONS $SIM_QUICK --Mdir "$dir" \
     -GNUM_BANKS=$banks --top-module tb_walkers -o tb \
     "$root/rtl/rbm_pkg.sv" "$root/rtl/rbm_cplq.sv" "$root/rtl/rbm_ack.sv" \
     "$root/rtl/rbm_free.sv" "$root/rtl/rbm_retx.sv" "$here/tb_walkers.sv" \
@@ -19,7 +20,7 @@ for banks in 8 6 10; do
     continue
   }
   for seed in ${SEEDS:-1 2 3}; do
-    "$dir/tb" +verilator+seed+$seed +seed=$seed > "$dir/seed$seed.log" 2>&1 || true
+    "$dir/tb" $SIM_SEED_ARG$seed +seed=$seed > "$dir/seed$seed.log" 2>&1 || true
     if grep -q "^PASS" "$dir/seed$seed.log"; then
       echo "NUM_BANKS=$banks $(grep '^PASS' "$dir/seed$seed.log")"
     else
