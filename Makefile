@@ -278,8 +278,10 @@ $(FLOW_DIR)/rbm_final_equiv.v: $(FLOW_DIR)/10_final.odb flow/write_netlist.tcl
 equiv: $(FLOW_DIR)/rbm_placed_equiv.v $(SYNTH_DIR)/sources.f
 	$(EQUIVALENCE) $(SYNTH_DIR)/sources.f $(FLOW_DIR)/rbm_placed_equiv.v $(BUILD)/equiv $(SYNTH_DIR)/hints
 
+# The routed netlist's verdict is kept for the report excerpt
 equiv-final: $(FLOW_DIR)/rbm_final_equiv.v $(SYNTH_DIR)/sources.f
-	$(EQUIVALENCE) $(SYNTH_DIR)/sources.f $(FLOW_DIR)/rbm_final_equiv.v $(BUILD)/equiv-final $(SYNTH_DIR)/hints
+	$(EQUIVALENCE) $(SYNTH_DIR)/sources.f $(FLOW_DIR)/rbm_final_equiv.v $(BUILD)/equiv-final $(SYNTH_DIR)/hints \
+	  | tee $(BUILD)/equiv-final.log
 
 # Testbench, coverage and mutants through the sign-off command
 bench:
@@ -332,8 +334,7 @@ model:
 endif
 
 # Sign-off of the routed design, every check, then the project's own checks
-# where scripts/checks.mk is in the checkout
-signoff: signoff-command $(if $(wildcard scripts/checks.mk),own-checks)
+signoff: signoff-command own-checks
 
 # The released views are compared with the rebuilt ones, so they come first
 signoff-command: gds equiv-final $(addprefix $(VIEWS_DIR)/,$(RELEASED_VIEWS))
@@ -343,9 +344,9 @@ signoff-command: gds equiv-final $(addprefix $(VIEWS_DIR)/,$(RELEASED_VIEWS))
 slack: gds
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only slack,electrical --out $(BUILD)/signoff-slack
 
-# Checks that other parts of the project add to make signoff. Under make
-# signoff they wait for the sign-off command, whose parasitics they read.
--include scripts/checks.mk
+# The project's own checks. Under make signoff they wait for the sign-off
+# command, whose parasitics they read.
+include scripts/checks.mk
 own-checks: | $(if $(filter signoff,$(MAKECMDGOALS)),signoff-command)
 
 clean-flow:

@@ -27,10 +27,24 @@ check-targets:
 check-clocks:
 	scripts/check_clocks $(CLOCK_DATABASE) $(CLOCK_PARASITICS)
 
+# Results of earlier steps that the excerpt quotes: the netlist's share of
+# the core at the floorplan, and the routed netlist's equivalence
+.PHONY: record-floorplan record-equiv-final
+
+record-floorplan:
+	@line=$$(grep -h '^floorplan:' $(FLOW_DIR)/1_floorplan.log) \
+	  || { echo "check-floorplan-record: FAIL, no floorplan line in $(FLOW_DIR)/1_floorplan.log"; exit 1; }; \
+	echo "check-floorplan-record: $$line"
+
+record-equiv-final:
+	@grep -q '^equiv: PASS$$' $(BUILD)/equiv-final.log \
+	  || { echo "check-equiv-final-record: FAIL, $(BUILD)/equiv-final.log has no pass line"; exit 1; }; \
+	echo "check-equiv-final-record: routed netlist $$(grep -h -o 'Verdict: [A-Z]* (exit [0-9]*)' $(BUILD)/equiv-final/run.log)"
+
 # Every check runs, and any that fails fails the whole. The log is what
 # the run's excerpt in runs/ quotes, so the GDS layer check and the view
 # read-back, which make runs elsewhere too, run here again.
-OWN_CHECKS := check-scan check-xstate check-targets check-clocks check-gds check-views
+OWN_CHECKS := check-scan check-xstate check-targets check-clocks check-gds check-views record-floorplan record-equiv-final
 
 own-checks:
 	@mkdir -p $(BUILD)/checks
