@@ -220,8 +220,13 @@ module rbm_tb;
       "reset_both": run_reset_both();
       "ahb": run_ahb();
       "mixed": run_mixed();
-      default: fail($sformatf("no run named %s", test_name));
+      "fill": run_fill();
+      default: begin
+        fail($sformatf("no run named %s", test_name));
+        finish_bench();
+      end
     endcase
+    capacity_check(test_name);
     finish_bench();
   end
 

@@ -424,6 +424,112 @@
     print_counts("boundary");
   endtask
 
+  // Fill: a fresh buffer takes exactly CAPACITY enqueues and refuses the
+  // next, every entry is handed out once, and a full buffer is refilled
+  // group by group while the group's entries are freed and replayed.
+  // Enqueue k of the fill goes to group k mod 8. The allocator of the planned
+  // eight banks hands fresh entries out bank by bank, so a group's entries
+  // then share a bank, and the entries that its frees return are the only
+  // ones the waiting enqueues can get: the freed bank takes every enqueue
+  // write while free and replay read it. That is a choice of stimulus only;
+  // every check is on the ports and registers.
+  localparam int FILL_GROUPS = 8;
+  localparam int FILL_FLOWS = 16;
+
+  // Wait until every queued ACK and request has gone and their frees and replays are over
+  task automatic wait_acks_and_replays(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (!(ack_items.size() == 0 && req_items.size() == 0 && sb.pending_frees() == 0
+             && sb.open_replays() == 0)) begin
+      @(core_tick);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: frees and replays not over after %0d cycles (%0d ACKs, %0d requests queued, %0d frees pending, %0d replays open)",
+                       what, limit, ack_items.size(), req_items.size(), sb.pending_frees(),
+                       sb.open_replays()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic run_fill();
+    longint taken;
+    int count;
+    bit handles[int];
+    watchdog_cycles = 60000;
+    start_bench();
+
+    // CAPACITY enqueues and one more from a fresh block
+    for (int k = 0; k < CAPACITY; k++) begin
+      void'(push_enq(FILL_FLOWS * (k % FILL_GROUPS) + (k / FILL_GROUPS) % FILL_FLOWS,
+                     (k / (FILL_GROUPS * FILL_FLOWS)) % 4, core_cycle + 1));
+    end
+    void'(push_enq(0, 1, core_cycle + 1));
+    enqueue_until_refused(4 * CAPACITY, taken);
+    check_full("fill", taken);
+    free_one_at_full(0, "fill");
+    wait_cycles(20);
+
+    // Every list replayed: each entry once, with its own descriptor
+    clear_logs();
+    log_events = 1'b1;
+    for (int f = 0; f < FILL_GROUPS * FILL_FLOWS; f++) begin
+      for (int q = 0; q < 4; q++) begin
+        push_req(f, q, core_cycle + 1);
+      end
+    end
+    wait_quiet(12000, "replay of the full buffer");
+    count = 0;
+    foreach (beat_log[i]) begin
+      if (!beat_log[i].empty) begin
+        count++;
+        handles[int'(beat_log[i].desc[DESC_HANDLE_LSB +: HANDLE_W])] = 1'b1;
+      end
+    end
+    if (count != CAPACITY || handles.size() != CAPACITY) begin
+      fail($sformatf("replay of the full buffer gave %0d descriptors with %0d handles, expected %0d",
+                     count, handles.size(), CAPACITY));
+    end
+
+    // Group by group: half the group freed while the other half is replayed
+    // twice, with the refill of the group waiting for the freed entries,
+    // then the other half freed while the refilled lists are replayed
+    for (int g = 0; g < FILL_GROUPS; g++) begin
+      int base;
+      int fresh;
+      base = FILL_FLOWS * g;
+      fresh = FILL_FLOWS * (FILL_GROUPS + g);
+      for (int k = 0; k < CAPACITY / FILL_GROUPS; k++) begin
+        void'(push_enq(fresh + k % FILL_FLOWS, (k / FILL_FLOWS) % 4, core_cycle + 1));
+      end
+      for (int i = 0; i < FILL_FLOWS / 2; i++) begin
+        push_ack(base + i, sb.last_psn(base + i), core_cycle + 1);
+      end
+      for (int round = 0; round < 2; round++) begin
+        for (int i = FILL_FLOWS / 2; i < FILL_FLOWS; i++) begin
+          for (int q = 0; q < 4; q++) begin
+            push_req(base + i, q, core_cycle + 1);
+          end
+        end
+      end
+      wait_acks_and_replays(6000, "fill, first half of a group");
+      for (int i = FILL_FLOWS / 2; i < FILL_FLOWS; i++) begin
+        push_ack(base + i, sb.last_psn(base + i), core_cycle + 1);
+      end
+      for (int i = 0; i < FILL_FLOWS; i++) begin
+        for (int q = 0; q < 4; q++) begin
+          push_req(fresh + i, q, core_cycle + 1);
+        end
+      end
+      wait_quiet(6000, "fill, second half of a group");
+    end
+    if (sb.live_count != CAPACITY) begin
+      fail($sformatf("%0d entries live after the refill, expected %0d", sb.live_count, CAPACITY));
+    end
+    print_counts("fill");
+  endtask
+
   // One bus cycle driven by hand
   task automatic ahb_cycle(input bit sel, input logic [1:0] trans, input logic [11:0] addr,
                            input bit write, input bit ready_low);

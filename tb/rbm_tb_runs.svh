@@ -120,6 +120,97 @@
     end
   endtask
 
+  // Offer the queued enqueues until the buffer stops taking them, that is
+  // until none is taken for 64 cycles, and return how many were taken
+  task automatic enqueue_until_refused(input int limit, output longint taken);
+    longint first;
+    longint seen;
+    longint start;
+    longint changed;
+    first = sb.enq_count;
+    seen = sb.enq_count;
+    start = core_cycle;
+    changed = core_cycle;
+    while (enq_items.size() > 0 && core_cycle - changed < 64 && core_cycle - start < limit) begin
+      @(core_tick);
+      if (sb.enq_count != seen) begin
+        seen = sb.enq_count;
+        changed = core_cycle;
+      end
+    end
+    taken = sb.enq_count - first;
+  endtask
+
+  // A buffer filled from empty takes exactly CAPACITY enqueues, then refuses
+  // the next one for as long as nothing is freed, and FREE_ENTRIES reads 0
+  task automatic check_full(input string what, input longint taken);
+    logic [31:0] data;
+    longint held;
+    if (taken != CAPACITY) begin
+      fail($sformatf("%s: the buffer took %0d enqueues from empty before it refused, expected %0d",
+                     what, taken, CAPACITY));
+    end
+    if (enq_items.size() == 0) begin
+      fail($sformatf("%s: enqueue taken by a full buffer", what));
+      return;
+    end
+    held = sb.enq_count;
+    wait_cycles(40);
+    if (sb.enq_count != held) begin
+      fail($sformatf("%s: enqueue taken by a full buffer after %0d", what, taken));
+    end
+    ahb_read(REG_FREE_ENTRIES, data);
+    if (data !== 0) begin
+      fail($sformatf("%s: FREE_ENTRIES reads %0d with the buffer full", what, data));
+    end
+  endtask
+
+  // At a full buffer, one free makes room for the waiting enqueue only from
+  // the cycle after the handle left
+  task automatic free_one_at_full(input int flow, input string what);
+    int waited;
+    clear_logs();
+    log_events = 1'b1;
+    push_ack(flow, sb.psn_of(flow, sb.ack_next(flow)), core_cycle + 1);
+    waited = 0;
+    while (enq_log.size() == 0 && waited < 500) begin
+      @(core_tick);
+      waited++;
+    end
+    if (enq_log.size() == 0 || free_log.size() == 0) begin
+      fail($sformatf("%s: no enqueue taken after a free at a full buffer", what));
+    end else if (enq_log[0] <= free_log[0].at) begin
+      fail($sformatf("%s: full buffer took an enqueue at cycle %0d, the handle left at cycle %0d",
+                     what, enq_log[0], free_log[0].at));
+    end
+  endtask
+
+  // End of every run: drain the block, so that FREE_ENTRIES must read
+  // CAPACITY, then take every entry out again. Single enqueues reach the
+  // quiet block with idle cycles between them, then a burst follows. The
+  // buffer must take exactly CAPACITY of them and refuse the next with
+  // FREE_ENTRIES at 0, which shows that every entry was free again; a
+  // counter that still counts a lost entry is not enough. A free then lets
+  // the waiting enqueue in from the next cycle on, and the last drain gives
+  // every handle back once on the free port.
+  task automatic capacity_check(input string what);
+    longint taken;
+    if (watchdog_cycles < core_cycle + 30000) begin
+      watchdog_cycles = core_cycle + 30000;
+    end
+    drain_all(what);
+    for (int k = 0; k < 16; k++) begin
+      void'(push_enq(17 * k % NUM_FLOWS, k % 4, core_cycle + 1 + 32 * k));
+    end
+    for (int k = 16; k <= CAPACITY; k++) begin
+      void'(push_enq(k % NUM_FLOWS, (k / NUM_FLOWS) % 4, core_cycle + 1));
+    end
+    enqueue_until_refused(4 * CAPACITY, taken);
+    check_full({what, ", refilled"}, taken);
+    free_one_at_full(0, {what, ", refilled"});
+    drain_all({what, ", refilled"});
+  endtask
+
   task automatic check_counters(input string what);
     logic [31:0] data;
     ahb_read(REG_ENQ_TOTAL, data);

@@ -8,7 +8,7 @@ mkdir -p "$out"
 cd "$root"
 
 period=1.111
-runs=${*:-"workload peak boundary races retx relink reset_core reset_fabric reset_both ahb mixed"}
+runs=${*:-"workload peak boundary races retx relink reset_core reset_fabric reset_both ahb mixed fill"}
 
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 macros="rtl/mem/fakeram_256x64.sv rtl/mem/fakeram7_256x32.sv rtl/mem/fakeregfile_128x64.sv"
