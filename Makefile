@@ -237,6 +237,18 @@ report-layers: $(LAYERS_DATABASE) scripts/report_layers.tcl
 	  || { grep '^report_layers:' $(FLOW_DIR)/report_layers.log || tail -5 $(FLOW_DIR)/report_layers.log; exit 1; }
 	@grep '^report_layers: wrote' $(FLOW_DIR)/report_layers.log
 
+# Supply-feed contract: sign-off's [power] sources, points on every supply
+# strap of the routed DEF at most FEED_PITCH um apart, both ends included
+# (FEED_PITCH=ends: the ends alone). make power-feed FEED_PITCH=22
+FEED_PITCH ?= 22
+FEED_TOML := signoff/rbm_feed.toml
+.PHONY: power-feed
+power-feed: $(FINAL_DEF) scripts/power_feed.tcl
+	@FEED_DEF=$(FINAL_DEF) FEED_PITCH=$(FEED_PITCH) FEED_TOML=$(FEED_TOML) FEED_COMMAND="make power-feed FEED_PITCH=$(FEED_PITCH)" \
+	  openroad -no_init -exit scripts/power_feed.tcl > $(FLOW_DIR)/power_feed.log 2>&1 \
+	  || { grep '^power_feed:' $(FLOW_DIR)/power_feed.log || tail -5 $(FLOW_DIR)/power_feed.log; exit 1; }
+	@grep '^power_feed:' $(FLOW_DIR)/power_feed.log
+
 picture: runs/placed.png runs/routed.png
 
 runs/routed.png: $(FINAL_DEF) flow/picture.tcl

@@ -244,41 +244,117 @@ in signals. Note that the grid share counts each strap alone, and the
 VDD and VSS are each 21 M7 straps, 0.544 x 152.55 um from the die's south
 edge to its north edge, with centres at x = 4.264 + n x 10.8 um for VDD and
 3.080 + n x 10.8 um for VSS (n = 0 to 20). Each strap is one pin, and the
-LEF adds a 32 nm shape at each end where it meets the die's edge. The
-product has no layer above M7, and the block is an obstruction on M1 to M7,
-so a top level can join the straps only on its own M7, by running its
-straps on into the block's at the north and south edges, at the same x and
-width. The block has no shape on M8, M9 or V7 to V9 (the GDS layer check of
-run r15 counts none).
+LEF adds a 32 nm shape at each end where it meets the die's edge. The block
+is an obstruction on M1 to M7 but for its pins, and has no shape on M8, M9
+or V7 to V9 (the GDS layer check of run r15 counts none). M6 straps cross
+every M7 strap every 10.8 um, at y = 1.977 + m x 10.8 um for VDD and
+1.593 + m x 10.8 um for VSS (m = 0 to 13), each joined to it by a via.
 
-The static drop limit of 3% of 0.7 V (21 mV) runs from the top level's
-supply to the cells, so the levels share it. Sign-off finds the block's
-drop with the supply held at both ends of every strap and nowhere else, as
-a seven-layer top feeds it (``power.sources`` in the sign-off
-configuration), and every SRAM drawing its full load:
+Supply feed
+-----------
 
-====  ============================  =============================  =============
-rail  block, fed at the strap ends  release 1.0, every strap held  worst point
-      (run r15)                     at the supply (run r13)        in the block
-====  ============================  =============================  =============
-VDD   15.54% (109 mV)               1.58% (11.0 mV)                head table of
-                                                                   lane 1
-VSS   15.42% (108 mV)               1.42% (9.9 mV)                 tail table of
-                                                                   lane 0
-====  ============================  =============================  =============
+The static drop limit of 3% of 0.7 V (21 mV) runs from the chip's bumps to
+the cells, so the top level and the block share it. The block takes 2%
+(14 mV) and leaves 1% (7 mV) to the top level for its own drop from the
+bumps to the block's straps. The block cannot do with much less: with every
+strap held at the supply over its whole length it still drops 1.58% (VDD)
+and 1.42% (VSS), in the grid below M7 (the vias to M6 around the table
+macros, the M5 straps, via stacks and rails), so a smaller share would need
+a denser grid in the block, and its tracks would come from the crossbar
+buses. Within 2% the top level keeps a third of the limit for its bumps,
+its redistribution layer and its vias onto the straps.
 
-The block alone is five times over the whole limit, so there is no share
-left for the top level, and the drop stays open. The cause is the straps
-themselves: M7 has 0.401 ohm a square in sign-off's analysis, a strap is
-280 squares from edge to edge, and each carries about 9 mA. Copies of
-release 1.0's layout with wider straps still drop 6.70% (2.16 um straps,
-40% of M7) and 4.19% (4.8 um straps, nine-tenths of M7), as the run record
-"Static drop at the table macros" gives in its section on the feed at the
-strap ends. No grid within M5 to M7 meets 3% while the block is fed at its
-edges alone. It needs a supply over the block, which the seven-layer stack
-does not give, or less power. Until then a top level that uses the block
-must know that its cells in the middle of the band see up to 109 mV less
-than the supply at the straps' ends in the typical corner's analysis.
+The block's supply-feed contract is the feed that gives it that share, and
+sign-off's drop (the ``ir`` check) is run at exactly that feed:
+
+* The top level joins every VDD and VSS M7 strap from above, at each of the
+  strap's two ends and, between them, over the block's own vias from the
+  strap to M6, no more than 22 um apart along the strap (centre to centre):
+  every second M6 crossing. On release 1.2's layout that is 9 points a
+  strap and 189 a rail: y = 0.272 and 152.278 um (the ends) on every strap,
+  and y = 12.777, 23.577, 45.177, 66.777, 88.377, 109.977 and 131.577 um on
+  the VDD straps, y = 12.393, 23.193, 44.793, 66.393, 87.993, 109.593 and
+  131.193 um on the VSS straps.
+* Each join is at least as wide as the strap (0.544 um square) and is
+  centred on its point. The top level may join the straps at more points,
+  but not at fewer or at others. The contract is the points, not a pitch
+  alone: where the points fall matters as much as how far apart they are.
+  Points spread evenly 19.0 um apart, between the vias, drop 2.28%, more
+  than these 21.6 um apart on the vias (the run record "Static drop at the
+  table macros", section on the supply-feed contract).
+* ``signoff/rbm_feed.toml`` lists the points as sign-off's
+  ``power.sources``, and the sign-off configuration includes it. It is
+  generated from the routed DEF by ``make power-feed FEED_PITCH=22``
+  (``scripts/power_feed.tcl``, which finds the straps and their vias by
+  query), so a new layout brings its own points; its header gives the
+  command.
+
+At that feed sign-off's ``ir`` check, in the typical corner with every SRAM
+drawing its full load (132.3 mW, 189 mA a rail), gives:
+
+====  ==========================  ===================  ==================  ==============
+rail  block at the contract's     fed at the strap     every strap held    worst point
+      points (run ir-22)          ends alone           whole               in the block
+====  ==========================  ===================  ==================  ==============
+VDD   1.81% (12.7 mV)             15.54% (109 mV)      1.58% (11.1 mV)     head table of
+                                                                           lane 1
+VSS   1.61% (11.3 mV)             15.42% (108 mV)      1.42% (9.9 mV)      head table of
+                                                                           lane 1
+====  ==========================  ===================  ==================  ==============
+
+All figures are on release 1.2's layout (run r15): the first two columns
+from sign-off's ``ir`` check at the contract's points and at the ends alone
+(``build/signoff/ir-22`` and ``ir-ends``), the third from the flow's own grid
+analysis of the same power. The head table of lane 1 is at (64.3, 76.4) um;
+fed at the ends the worst VSS point is the tail table of lane 0 at (80.7,
+76.0) um.
+
+Warning: a top level that joins the straps only where they meet the die's
+north and south edges, as a seven-layer top level on its own M7 can, leaves
+the block at 15.54% (VDD) and 15.42% (VSS), five times the whole limit,
+with the cells in the middle of the band up to 109 mV below the supply at
+the straps' ends. That is outside the contract, and the block is not
+signed off for it.
+
+Condition on the chip's power plan: the product has no layer above M7, and
+the derived seven-layer technology removes M8 and M9 and every via that
+names them, so it has no via from the Pad layer to M7. The chip's power plan
+must give one (a redistribution or bump layer over the block with a via
+onto M7 at each of the contract's points) and have it in the technology and
+the decks that the chip is checked with. Without it the contract cannot be
+met, and only the ends-only feed above remains.
+
+Current for the chip's electromigration check, from sign-off's current file
+at the contract's points (``build/signoff/ir-22/ir/NET.current.csv``, TT,
+the power above):
+
+==================================  ====================  ====================
+                                    VDD                   VSS
+==================================  ====================  ====================
+all points of a rail                189.0 mA              189.1 mA
+one point, most                     3.86 mA at            3.76 mA at
+                                    (79.864, 88.377)      (78.680, 66.393)
+one point, mean                     1.00 mA               1.00 mA
+one strap, most (its 9 points)      17.3 mA, x = 79.864   17.2 mA, x = 78.680
+one strap, mean                     9.0 mA                9.0 mA
+==================================  ====================  ====================
+
+The busiest points are over the table macros in the middle of the band.
+Inside the block the largest current in an M7 strap segment is then 1.0 mA
+(VDD) and 1.1 mA (VSS), and in a via from M7 to M6 3.1 mA and 3.0 mA, so
+each join must carry 3.9 mA and each strap's joins together 17.3 mA. Fed at
+the ends alone, one strap end would carry up to 7.6 mA.
+
+Timing at SS holds only with the contract met. Sign-off times the slow
+corner with every cell at the library's 0.63 V and takes no drop into the
+timing, so the 3% limit is what keeps the cells near that voltage. At the
+contract's points the block's cells are within 1.81% of the supply at the
+points. Fed at the ends
+alone they would be up to 15.5% (109 mV) below it, 7.1% (49.5 mV) on
+average, and the worst path's margin of 63.3 ps at SS (run r15), 6% of the
+1,020 ps that a core path has, would not survive: by an alpha-power
+estimate (threshold 0.25 V, exponent 1.3; not a sign-off figure), cells at
+0.54 V instead of 0.63 V are about 20% slower.
 
 Test
 ----

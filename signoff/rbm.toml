@@ -1,6 +1,6 @@
 # Sign-off configuration of rbm, following the implementation
 
-include = "signoff/rbm.limits.toml"
+include = ["signoff/rbm.limits.toml", "signoff/rbm_feed.toml"]
 design = "design.json"
 
 [[mode]]
@@ -71,58 +71,10 @@ what = "unread_input"
 names = ["ahb_htrans[0]", "test_mode"]
 reason = "HTRANS[0] only tells SEQ from NONSEQ, which this slave treats alike; test_mode is a port of the specification that the block does not need, because its clock gates open on scan_en and every flop resets synchronously"
 
-# Supply feed
-# A seven-layer top level reaches the block's M7 straps only on M7, where
-# they meet the north and south edges of the die, so the drop is found with
-# the supply held at both ends of every strap (VDD at x = 4.264 + n x 10.8 um,
-# VSS at 3.080 + n x 10.8 um, n = 0 to 20) and nowhere else.
-[power]
-sources.VDD = [
-  ["M7", 4.264, 0.272], ["M7", 4.264, 152.278],
-  ["M7", 15.064, 0.272], ["M7", 15.064, 152.278],
-  ["M7", 25.864, 0.272], ["M7", 25.864, 152.278],
-  ["M7", 36.664, 0.272], ["M7", 36.664, 152.278],
-  ["M7", 47.464, 0.272], ["M7", 47.464, 152.278],
-  ["M7", 58.264, 0.272], ["M7", 58.264, 152.278],
-  ["M7", 69.064, 0.272], ["M7", 69.064, 152.278],
-  ["M7", 79.864, 0.272], ["M7", 79.864, 152.278],
-  ["M7", 90.664, 0.272], ["M7", 90.664, 152.278],
-  ["M7", 101.464, 0.272], ["M7", 101.464, 152.278],
-  ["M7", 112.264, 0.272], ["M7", 112.264, 152.278],
-  ["M7", 123.064, 0.272], ["M7", 123.064, 152.278],
-  ["M7", 133.864, 0.272], ["M7", 133.864, 152.278],
-  ["M7", 144.664, 0.272], ["M7", 144.664, 152.278],
-  ["M7", 155.464, 0.272], ["M7", 155.464, 152.278],
-  ["M7", 166.264, 0.272], ["M7", 166.264, 152.278],
-  ["M7", 177.064, 0.272], ["M7", 177.064, 152.278],
-  ["M7", 187.864, 0.272], ["M7", 187.864, 152.278],
-  ["M7", 198.664, 0.272], ["M7", 198.664, 152.278],
-  ["M7", 209.464, 0.272], ["M7", 209.464, 152.278],
-  ["M7", 220.264, 0.272], ["M7", 220.264, 152.278],
-]
-sources.VSS = [
-  ["M7", 3.080, 0.272], ["M7", 3.080, 152.278],
-  ["M7", 13.880, 0.272], ["M7", 13.880, 152.278],
-  ["M7", 24.680, 0.272], ["M7", 24.680, 152.278],
-  ["M7", 35.480, 0.272], ["M7", 35.480, 152.278],
-  ["M7", 46.280, 0.272], ["M7", 46.280, 152.278],
-  ["M7", 57.080, 0.272], ["M7", 57.080, 152.278],
-  ["M7", 67.880, 0.272], ["M7", 67.880, 152.278],
-  ["M7", 78.680, 0.272], ["M7", 78.680, 152.278],
-  ["M7", 89.480, 0.272], ["M7", 89.480, 152.278],
-  ["M7", 100.280, 0.272], ["M7", 100.280, 152.278],
-  ["M7", 111.080, 0.272], ["M7", 111.080, 152.278],
-  ["M7", 121.880, 0.272], ["M7", 121.880, 152.278],
-  ["M7", 132.680, 0.272], ["M7", 132.680, 152.278],
-  ["M7", 143.480, 0.272], ["M7", 143.480, 152.278],
-  ["M7", 154.280, 0.272], ["M7", 154.280, 152.278],
-  ["M7", 165.080, 0.272], ["M7", 165.080, 152.278],
-  ["M7", 175.880, 0.272], ["M7", 175.880, 152.278],
-  ["M7", 186.680, 0.272], ["M7", 186.680, 152.278],
-  ["M7", 197.480, 0.272], ["M7", 197.480, 152.278],
-  ["M7", 208.280, 0.272], ["M7", 208.280, 152.278],
-  ["M7", 219.080, 0.272], ["M7", 219.080, 152.278],
-]
+# Supply feed: the [power] sources, the points at which the top level joins
+# the block's M7 straps, are the block's supply-feed contract. They are
+# generated from the routed DEF into signoff/rbm_feed.toml by make power-feed
+# (scripts/power_feed.tcl); see "Supply feed" in doc/integration.rst.
 
 # Scan is added by the layout and compared in functional mode
 [[inserted]]
