@@ -1,7 +1,12 @@
 # Sign-off configuration of rbm, following the implementation
 
-include = ["signoff/rbm.limits.toml", "signoff/rbm_feed.toml"]
+include = ["signoff/rbm.limits.toml", "$feed"]
 design = "design.json"
+
+# The supply-feed contract's points, a generated file. A study of another
+# feed passes its own file with -D feed=FILE.
+[vars]
+feed = "signoff/rbm_feed.toml"
 
 [[mode]]
 name = "func"
