@@ -258,6 +258,18 @@ power-feed: $(FINAL_DEF) scripts/power_feed.tcl
 	  || { grep '^power_feed:' $(FLOW_DIR)/power_feed.log || tail -5 $(FLOW_DIR)/power_feed.log; exit 1; }
 	@grep '^power_feed:' $(FLOW_DIR)/power_feed.log
 
+# The committed points must be those of the layout under sign-off, so they
+# are generated again beside it and compared, header aside
+.PHONY: check-power-feed
+check-power-feed: $(FINAL_DEF) scripts/power_feed.tcl
+	@$(MAKE) --no-print-directory power-feed FEED_TOML=$(FLOW_DIR)/rbm_feed.toml
+	@if diff <(grep -v '^#' $(FEED_TOML)) <(grep -v '^#' $(FLOW_DIR)/rbm_feed.toml) > $(FLOW_DIR)/power_feed.diff; then \
+	  echo "check-power-feed: $(FEED_TOML) holds the points of $(FINAL_DEF)"; \
+	else \
+	  echo "check-power-feed: FAIL, $(FEED_TOML) differs from the points of $(FINAL_DEF) (see $(FLOW_DIR)/power_feed.diff; make power-feed)"; \
+	  exit 1; \
+	fi
+
 picture: runs/placed.png runs/routed.png
 
 runs/routed.png: $(FINAL_DEF) flow/picture.tcl
@@ -349,7 +361,7 @@ endif
 signoff: signoff-command own-checks
 
 # The released views are compared with the rebuilt ones, so they come first
-signoff-command: gds equiv-final $(addprefix $(VIEWS_DIR)/,$(RELEASED_VIEWS))
+signoff-command: gds equiv-final check-power-feed $(addprefix $(VIEWS_DIR)/,$(RELEASED_VIEWS))
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
 
 # Slack and limits only, between layouts
