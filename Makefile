@@ -46,7 +46,7 @@ LAYOUT_HOOKS := $(sort $(wildcard tools/hooks/*.tcl))
 all: gds views
 
 # What CI runs
-test: bench units peak synth place early check-floorplan equiv
+test: bench units peak synth place early check-floorplan check-floorplan-cases equiv
 
 # Seven-layer technology
 tech: $(TECH_DIR)/check.log
@@ -288,9 +288,27 @@ runs/placed.png: $(PLACED_DEF) flow/picture.tcl
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(PLACED_DEF)
 
+# The placed design against the floorplan, its scan chains and the committed
+# pin table. PIN_TABLE names another table, FLOORPLAN_DEF another design.
+PIN_TABLE ?= flow/pin_table.tsv
+
 check-floorplan: $(PLACED_DEF)
-	$(LAYOUT) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1 || { cat $(FLOW_DIR)/check_floorplan.log; exit 1; }
+	PIN_TABLE=$(PIN_TABLE) $(LAYOUT) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1 \
+	  || { cat $(FLOW_DIR)/check_floorplan.log; exit 1; }
 	@grep '^check_floorplan' $(FLOW_DIR)/check_floorplan.log
+
+# The pin table, written from the floorplan database. Its pins move only
+# with a note in the integration notes (doc/integration.rst, Pins).
+.PHONY: pin-table check-floorplan-cases
+pin-table: $(FLOW_DIR)/1_floorplan.odb scripts/write_pin_table.tcl
+	PIN_TABLE_DATABASE=$(FLOW_DIR)/1_floorplan.odb PIN_TABLE=$(PIN_TABLE) $(LAYOUT) scripts/write_pin_table.tcl \
+	  > $(FLOW_DIR)/pin_table.log 2>&1 || { cat $(FLOW_DIR)/pin_table.log; exit 1; }
+	@grep '^write_pin_table' $(FLOW_DIR)/pin_table.log
+
+# The floorplan check on bad inputs kept in tests/cases, each of which it
+# must fail as the case says
+check-floorplan-cases: $(PLACED_DEF)
+	tests/cases/run.sh $(PLACED_DEF)
 
 $(FLOW_DIR)/rbm_placed_equiv.v: $(FLOW_DIR)/5_placed.odb flow/write_netlist.tcl
 	$(call layout_stage,flow/write_netlist.tcl,write_netlist)

@@ -31,33 +31,98 @@ Pins
 
 West and east pins are on M4 and M6, and north and south pins on M5. Each
 group of ports keeps to its stretch of the edge, with every bus in bit
-order. The enqueue pins, and the ACK and free pins together, are spread
-evenly over their stretches, about 0.96 um and 0.63 um apart, with the
-valid and ready pins between two buses in the middle, so that the top level
-can bring each bus in at its own pitch. The pin placer packs the other
-groups into part of their stretches. The top level should route to the
-positions below, which are pin centres in um from the die's south-west
-corner, along the edge (run r15):
+order, lowest bit nearest the start of the stretch (south on the west and
+east edges, west on the north and south edges). The floorplan places every
+pin itself, at a point computed from the group's stretch, the order of its
+ports and the track grid of its layer (``flow/settings.tcl``, section
+Pins); the pin placer chooses nothing, so the points follow neither the
+netlist nor placement nor its seed. The pins of each stretch are spread
+evenly over it, with the single pins (valid, ready and the like) between
+the buses in the middle of the stretch. The positions below are pin
+centres in um from the die's south-west corner, along the edge, from trial
+t38p (branch h-pins, not yet a release). ``flow/pin_table.tsv`` lists every
+pin with its edge, layer, centre and size; ``make pin-table`` writes it from
+the floorplan database, and ``make check-floorplan`` fails on any pin of the
+placed design that has moved from it, is missing or is not in it.
 
-=====  ==============================  =====  ======  =======================  ===============
-edge   ports                           count  layers  pins at (um)             stretch (um)
-=====  ==============================  =====  ======  =======================  ===============
-west   ``enq_*``                       76     M4, M6  y 77.484 to 149.520      77.0 to 150.0
-west   ``retx_*``                      90     M4, M6  y 56.556 to 75.468       2.5 to 75.5
-east   ``ack_*``                       34     M4, M6  y 60.300 to 80.912       60.0 to 92.5
-east   ``free_*``                      18     M4, M6  y 81.552 to 92.172       60.0 to 92.5
-north  ``ahb_*``, ``plane_down``       90     M5      x 27.180 to 39.660       2.5 to 42.5
-south  ``core_rst_n``,                 12     M5      x 2.508 to 42.444        2.5 to 42.5
+=====  ==============================  =====  ======  =======================  ==========  ===============
+edge   ports, in order along the edge  count  layers  pins at (um)             apart (um)  stretch (um)
+=====  ==============================  =====  ======  =======================  ==========  ===============
+west   ``retx_desc``, ``retx_plane``,  90     M4      y 2.892 to 75.084        0.81        2.5 to 75.5
+       ``retx_flow``, ``retx_valid``,
+       ``retx_ready``, ``retx_last``,
+       ``retx_empty``,
+       ``retx_req_valid``,
+       ``retx_req_ready``,
+       ``retx_req_plane``,
+       ``retx_req_flow``
+west   ``enq_flow``, ``enq_plane``,    76     M4, M6  y 77.484 to 149.520      0.96        77.0 to 150.0
+       ``enq_valid``, ``enq_ready``,
+       ``enq_desc``
+east   ``ack_psn``, ``ack_flow``,      34     M4, M6  y 60.300 to 80.912       0.63        60.0 to 92.5
+       ``ack_valid``, ``ack_ready``
+east   ``free_ready``,                 18     M4, M6  y 81.552 to 92.172       0.63        60.0 to 92.5
+       ``free_valid``,
+       ``free_handle``
+north  ``ahb_haddr``, ``ahb_htrans``,  86     M5      x 2.700 to 40.524        0.44        2.5 to 42.5
+       ``ahb_hsize``, ``ahb_hsel``,
+       ``ahb_hwrite``,
+       ``ahb_hready``,
+       ``ahb_hreadyout``,
+       ``ahb_hresp``, ``ahb_hwdata``,
+       ``ahb_hrdata``
+north  ``plane_down``                  4      M5      x 40.956 to 42.300       0.44        2.5 to 42.5
+south  ``scan_in``                     8      M5      x 3.612 to 19.356        2.25        2.5 to 20.5
+south  ``fabric_clk``                  1      M5      x 22.428                 -           fixed
+south  ``core_rst_n``,                 4      M5      x 26.748 to 40.236       4.5         24.5 to 42.5
        ``fabric_rst_n``,
-       ``test_mode``, ``scan_en``,
-       ``scan_in``
-south  ``scan_out``                    8      M5      x 200.748 to 201.420     185.0 to 225.5
-south  ``core_clk``                    1      M5      x 100.572                fixed
-south  ``fabric_clk``                  1      M5      x 22.428                 fixed
-=====  ==============================  =====  ======  =======================  ===============
+       ``test_mode``, ``scan_en``
+south  ``core_clk``                    1      M5      x 100.572                -           fixed
+south  ``scan_out``                    8      M5      x 187.548 to 222.972     5.06        185.0 to 225.5
+=====  ==============================  =====  ======  =======================  ==========  ===============
 
 ``core_clk`` enters in the middle of bank 1's pin channel, so that its tree
 starts in the middle of the band, and ``fabric_clk`` under the west column.
+The enqueue buses and ``enq_valid`` and ``enq_ready``, and ``ack_flow``,
+``ack_valid``, ``ack_ready``, ``free_ready`` and ``free_valid``, are on M6
+and M4 as listed in ``flow/pin_table.tsv``, each bus on one layer.
+
+Against release 1.2, the enqueue, ACK, free and clock pins stand where they
+stood. The retransmit pins spread from y 56.6 to 75.5 um over their whole
+stretch, all on M4, with the descriptor bus at the south end; the AHB and
+``plane_down`` pins spread from x 27.2 to 39.7 um over theirs, with
+``plane_down`` moved to the east end; the scan inputs now take 2.5 to
+20.5 um, west of ``fabric_clk``, and the resets, ``test_mode`` and
+``scan_en`` 24.5 to 42.5 um, east of it (release 1.2 had one stretch of
+2.5 to 42.5 um for both, which spread pins would have put on both sides of
+the clock pin); ``scan_out`` spreads from x 200.7 to 201.4 um over its
+stretch. The top level routes to the new positions once, or takes them from
+the released LEF.
+
+On the block, trial t38pd (release 1.2's netlist at seed 2, the flow of
+branch h-pins) meets setup at SS by +57.8 ps and hold at FF by +12.3 ps on
+sign-off's slack check, against +63.3 ps and +11.9 ps in run r15; its
+worst setup path runs inside the block (``u_free.walk_ahead[2][0]`` to
+``u_retx.req_desc_ptr[7]``), every input port meets setup at SS by at least
+166 ps (``enq_valid``) and every output by 291.1 ps (``free_valid``).
+Trial t38p, with the same pins and release 1.2's flow, met setup by
++64.5 ps, within the 15 ps that placements vary by. The port check passes
+on t38pd's routed design: 310 ports, no first cell over 20 um and no first
+register over 40 um from its pin, the farthest 34.7 um (``ahb_haddr[0]``
+at a clock gate of the AHB registers; 28.2 um in r15). Spread pins put a
+port's registers along its whole stretch, and the clock tree builder moved
+the clock gates that ``retx_ready`` enables to their registers, one of
+them 56.7 um from the pin (t38p). The flow now places each port clock gate
+whose registers lie over 30 um from its pin 30 um toward them and fixes it
+there (eight gates: six of the retransmit outputs and two of the AHB
+port), and the clock check passes (``core_clk`` at SS: 243.1 to 282.3 ps,
+skew 68.8 ps, slew 54.6 ps). The trials are in ``runs/table.rst``.
+
+From release 1.3 on, the outline, the pins and the pin order change only
+with a note in these integration notes that names the pins, their old and
+new positions and the reason. ``flow/pin_table.tsv`` is regenerated with
+``make pin-table`` in the same change, and ``make check-floorplan``, which
+CI runs on the placed design, fails until it is.
 
 Clocks and resets
 -----------------

@@ -488,10 +488,11 @@ Pins. The port registers sit by their pins, so each group of ports takes
 a stretch of its edge, and every bus stands in bit order. The flow puts
 each port's buffer at its pin and the first registers of a port beside it after
 global placement, which would otherwise pull some of them to their loads.
-The enqueue pins, and the ACK and free pins together, are spread evenly
-over their stretches in bit order, with the valid and ready pins between
-two buses in the middle, so that the port cells in front of them are not
-crowded into a few microns. With the fixed
+The clock gates among those registers stay fixed there through the clock
+tree, whose builder would otherwise move them to their sinks.
+The pins of every stretch are spread evenly over it in bit order, with
+the valid and ready pins between the buses in the middle, so that the port
+cells in front of them are not crowded into a few microns. With the fixed
 outline the west column spans x = 1.08 to 43.76 um, the east column x =
 184.1 to 226.7 um and the band y = 43.1 to 109.5 um.
 
@@ -502,8 +503,9 @@ west     ``enq_*``                     76     M4, M6  77.0 to 150.0, the north h
 west     ``retx_*``                    90     M4, M6  2.5 to 75.5, the south half
 east     ``ack_*``, ``free_*``         52     M4, M6  60.0 to 92.5, centred on the band
 north    ``ahb_*``, ``plane_down``     90     M5      2.5 to 42.5, over the west column
-south    resets, ``test_mode``,        12     M5      2.5 to 42.5, under the west column
-         ``scan_en``, ``scan_in``
+south    ``scan_in``                   8      M5      2.5 to 20.5, under the west column
+south    resets, ``test_mode``,        4      M5      24.5 to 42.5, under the west column
+         ``scan_en``
 south    ``scan_out``                  8      M5      185.0 to 225.5, under the east column
 south    ``core_clk``                  1      M5      100.572, the middle of bank 1's channel
 south    ``fabric_clk``                1      M5      22.428, the middle of the west column
@@ -512,10 +514,13 @@ south    ``fabric_clk``                1      M5      22.428, the middle of the 
 ``core_clk`` enters through the channel of bank 1 so that the root of its
 tree starts in the middle of the band. ``fabric_clk`` enters under the west
 column and runs north to the registers. Both clock pins are fixed on the M5
-track nearest those points, and the pin placer orders the other pins within
-their stretches. The floorplan check holds every pin to its stretch and
+track nearest those points, and every other pin on the track that the
+floorplan computes from its stretch, its place in the group's order and its
+layer's track grid (``flow/settings.tcl``, section Pins); the pin placer
+chooses none. The floorplan check holds every pin to its stretch and
 layers, every bus to bit order with no other pin of its layer between its
-ends, and the two clock pins to within 0.1 um of their points.
+ends, the two clock pins to within 0.1 um of their points, and every pin to
+the committed pin table, ``flow/pin_table.tsv``.
 
 Power grid
 ----------

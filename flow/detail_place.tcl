@@ -52,6 +52,129 @@ while {[llength $scan_nets]} {
 }
 puts "detail_place: $scan_cells cells of the scan enable tree kept as they are"
 
+# Port clock gates between their pins and their sinks
+# A clock gate whose enable an input port drives, through at most ten gates
+# and among at most 32 first registers of the port (those that global
+# placement moves to the pin), and whose registers lie more than
+# port_gate_reach from the port's pin (Manhattan, to their middle), is put
+# port_gate_reach from the pin on the way to them, and fixed once legal.
+# The clock tree builder otherwise moves each gate to its sinks: with the
+# retransmit pins spread over 73 um (trial t38p), it took the gate of
+# retx_desc[13:6] 56.7 um from retx_ready's pin, over the 40 um that the
+# port check allows a first register. Fixed at the pin instead (t38pb), such
+# a gate drove its subtree's root buffer over some 50 um of wire, at 61.2 ps
+# of slew against the clock check's 60 ps; fixing all 29 port gates, each at
+# the middle of its registers within 30 um of its pin (t38pc), took the
+# tree's skew at SS to 77.5 ps against 75. The other gates are left to the
+# tree builder, as before (t38pd: 8 gates fixed, the clock check passes).
+# A fixed gate drives a subtree, so it takes the strong gate now, which the
+# clock tree stage gives a gate that drives a subtree (a fixed gate could not
+# grow there).
+set port_gate_reach 30.0
+proc port_clock_gates {buffer} {
+  set gates {}
+  set registers 0
+  set frontier [list $buffer]
+  for {set depth 0} {$depth < 11 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach cell $frontier {
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set load [$other getInst]
+          if {$load eq $cell || ![$other isInputSignal]} {
+            continue
+          }
+          set master [$load getMaster]
+          set pin [[$other getMTerm] getName]
+          if {[$master isBlock]} {
+            return {}
+          } elseif {[string match ICG* [$master getName]]} {
+            if {$pin eq "ENA"} {
+              lappend gates $load
+              incr registers
+            }
+          } elseif {[$master isSequential]} {
+            if {$pin ni {SE SI}} {
+              incr registers
+            }
+          } elseif {$depth < 10} {
+            lappend next $load
+          }
+        }
+      }
+    }
+    set frontier [lsort -unique $next]
+  }
+  if {$registers > 32} {
+    return {}
+  }
+  return [lsort -unique $gates]
+}
+set fixed_gates {}
+set gate_pins {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || ![$net isDoNotTouch] || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set pin [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  foreach gate [port_clock_gates [[lindex [$net getITerms] 0] getInst]] {
+    dict set fixed_gates [$gate getName] $gate
+    dict lappend gate_pins [$gate getName] $pin
+  }
+}
+set gate_master [[ord::get_db] findMaster $clock_gate_strong]
+set reach [expr {$port_gate_reach * [$block getDbUnitsPerMicron]}]
+foreach {name gate} $fixed_gates {
+  # The middle of its registers, and of its ports' pins
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  set clock_net [[$gate findITerm GCLK] getNet]
+  if {$clock_net eq "NULL"} {
+    dict unset fixed_gates $name
+    continue
+  }
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr count
+    }
+  }
+  if {!$count} {
+    dict unset fixed_gates $name
+    continue
+  }
+  set sink_x [expr {$sum_x / $count}]
+  set sink_y [expr {$sum_y / $count}]
+  set pins [dict get $gate_pins $name]
+  set pin_x [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 0}]] / double([llength $pins])}]
+  set pin_y [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 1}]] / double([llength $pins])}]
+  set distance [expr {abs($sink_x - $pin_x) + abs($sink_y - $pin_y)}]
+  if {$distance <= $reach} {
+    dict unset fixed_gates $name
+    continue
+  }
+  set share [expr {$reach / $distance}]
+  if {[[$gate getMaster] getName] eq $clock_gate_cell} {
+    $gate swapMaster $gate_master
+  }
+  set master [$gate getMaster]
+  set core [$block getCoreArea]
+  set x [expr {round($pin_x + $share * ($sink_x - $pin_x) - [$master getWidth] / 2.0)}]
+  set y [expr {round($pin_y + $share * ($sink_y - $pin_y) - [$master getHeight] / 2.0)}]
+  $gate setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}] \
+    [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+}
+puts "detail_place: [dict size $fixed_gates] port clock gates whose registers lie over $port_gate_reach um from their pins placed toward them, $port_gate_reach um from the pins"
+
 detailed_placement
 
 # Port buffers stay at their pins
@@ -67,6 +190,11 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "detail_place: $fixed_buffers port buffers fixed at their pins"
+dict for {name gate} $fixed_gates {
+  $gate setPlacementStatus FIRM
+}
+puts "detail_place: [dict size $fixed_gates] port clock gates, as $clock_gate_strong, fixed"
+
 improve_placement
 check_placement
 

@@ -71,28 +71,74 @@ set macro_halo_x 2.16
 set macro_halo_y 1.08
 
 # Pins
+# Every pin stands at a point that the floorplan computes from these
+# settings and the layers' track grids; the pin placer chooses nothing, so
+# the pins do not move with the netlist, placement or seed. From release
+# 1.3 on, the outline, pins and pin order change only with a note in the
+# integration notes, and flow/pin_table.tsv (make pin-table) records them.
+#
 # Each group of ports takes one stretch of an edge, from begin to end in um
 # along it (y on the west and east edges, x on the north and south edges).
-# Buses stand in bit order. The south stretches lie under the west and east
-# columns, the east one is centred on the band and the north one lies over
-# the west column.
+# The south stretches lie under the west and east columns, the east one is
+# centred on the band and the north one lies over the west column. A group's
+# ports are listed in their order along the stretch, from its begin, each
+# with its layer: a bus by its name, its bits in bit order with the lowest
+# bit nearest begin, and a single pin by its name. Groups that share a
+# stretch follow one another in the order listed here. In a stretch, the
+# single pins (valid, ready and the like) stand between the buses at its
+# middle, after the first half of the buses (rounded up), where they are
+# nearest the registers that they enable; among themselves and among the
+# buses, the listed order holds.
+# Pins are spread evenly over their stretch: pin i of n is on the track of
+# its layer nearest begin + (i + 1/2) (end - begin) / n, moved one track
+# on, away from begin, while that track or a track beside it is taken by a
+# pin already placed on the edge and layer. The pin placer packs a group
+# into a few microns at one end (the retransmit pins into 19 of 73 um in
+# release 1.2), which crowds the port cells of the wide buses.
+# The south-west stretch of release 1.2, 2.5 to 42.5 um, is cut in two at
+# fabric_clk (x 22.428 um): the scan inputs take 2.5 to 20.5 um and the
+# resets, test_mode and scan_en 24.5 to 42.5 um, as the pin placer had them
+# on either side of the clock. Spread over the whole stretch, the eight
+# scan_in bits stood on both sides of fabric_clk, which no bus may enclose.
+# Layers: west and east pins on M4 or M6, north and south pins on M5. The
+# enqueue, ACK and free pins keep the layer that each bus had in releases
+# 1.1 and 1.2, so that they stand where they stood. The retransmit pins take
+# M4, which the port buffer in the core reaches without a via stack; at
+# 0.81 um apart one layer is room enough.
 set pin_groups {
   enqueue    west  77.0  150.0 {enq_*}
   retransmit west  2.5   75.5  {retx_*}
   ack        east  60.0  92.5  {ack_*}
   free       east  60.0  92.5  {free_*}
-  fabric     north 2.5   42.5  {ahb_* plane_down*}
-  test       south 2.5   42.5  {core_rst_n fabric_rst_n test_mode scan_en scan_in*}
+  ahb        north 2.5   42.5  {ahb_*}
+  plane      north 2.5   42.5  {plane_down*}
+  reset      south 24.5  42.5  {core_rst_n fabric_rst_n}
+  test       south 24.5  42.5  {test_mode scan_en}
+  scan_in    south 2.5   20.5  {scan_in*}
   scan_out   south 185.0 225.5 {scan_out*}
 }
-# Groups whose pins are spread evenly over their stretch. The placer packs
-# a group at one end, which crowds the port cells of the wide buses.
-set spread_groups {enqueue ack free}
+set pin_order {
+  enqueue    {enq_flow M4 enq_plane M6 enq_valid M4 enq_ready M4 enq_desc M6}
+  retransmit {retx_desc M4 retx_plane M4 retx_flow M4 retx_valid M4 retx_ready M4 retx_last M4 retx_empty M4
+              retx_req_valid M4 retx_req_ready M4 retx_req_plane M4 retx_req_flow M4}
+  ack        {ack_psn M4 ack_flow M6 ack_valid M6 ack_ready M6}
+  free       {free_ready M6 free_valid M6 free_handle M4}
+  ahb        {ahb_haddr M5 ahb_htrans M5 ahb_hsize M5 ahb_hsel M5 ahb_hwrite M5 ahb_hready M5 ahb_hreadyout M5
+              ahb_hresp M5 ahb_hwdata M5 ahb_hrdata M5}
+  plane      {plane_down M5}
+  reset      {core_rst_n M5 fabric_rst_n M5}
+  test       {test_mode M5 scan_en M5}
+  scan_in    {scan_in M5}
+  scan_out   {scan_out M5}
+}
 set pin_layers_horizontal {M4 M6}
 set pin_layer_vertical M5
+# Clock pins
 # core_clk enters in the middle of the channel of bank 1, so that its tree
 # starts in the middle of the band. fabric_clk enters under the middle of
 # the west column, below the fabric registers in the north-west corner.
+# Each is on the M5 track nearest that point, and is placed first, so that
+# the pins of the south stretches keep clear of its track.
 set core_clock_bank 1
 
 # Routing

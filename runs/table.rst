@@ -134,6 +134,14 @@ t37    21fb20b, 58,546  routed        +46.2   0               +30.2       +12.4 
 t37    OpenROAD RC      routed        +59.9   0 ends          -           +11.9       -         -        -            peak.rst
 r15    6a40af5, 58,546  routed        +46.2   0               +30.2       +12.4       2         0        11,766       r15_run.rst
 r15    sign-off, whole  routed        +63.3   0 ends          +29.6       +11.9       -         0        11,766       r15_run.rst, signoff_excerpt.txt
+t38p   8899710, 58,546  routed        +47.9   0               +31.6       +12.8       1         0        -            integration.rst (pins fixed)
+t38p   sign-off, part   routed        +64.5   0 ends          +31.1       +12.4       -         0        -            integration.rst (gate 56.7 um)
+t38pb  8899710, 58,546  routed        +48.0   0               +26.3       +12.3       2         0        -            integration.rst (gates at pins)
+t38pb  sign-off, part   routed        +52.6   0 ends          +26.0       +12.1       -         0        -            integration.rst (slew 61.2 ps)
+t38pc  8899710, 58,546  routed        +47.6   0               +28.5       +12.6       2         0        -            integration.rst (29 gates)
+t38pc  sign-off, part   routed        +56.6   0 ends          +27.1       +9.1        -         0        -            integration.rst (skew 77.5 ps)
+t38pd  8899710, 58,546  routed        +48.9   0               +29.4       +12.6       1         0        -            integration.rst (8 gates, 30 um)
+t38pd  sign-off, part   routed        +57.8   0 ends          +28.6       +12.3       -         0        -            integration.rst (clocks pass)
 =====  ===============  ============  ======  ==============  ==========  ==========  ========  =======  ===========  ==============================
 
 Runs t7 to t10 change only the floorplan of the table macros, on the r5
@@ -184,3 +192,18 @@ forms of the RTL, and t36 and t37 the completion queue that keeps only
 slots, then with the clock gates of gated subtrees sized up. Run r15 is
 the release run of 1.2, whose layout is t37's.
 
+Runs t38p to t38pd (branch h-pins) lay out release 1.2's netlist at seed 2
+with every pin at a fixed point that the floorplan computes, none left to
+the pin placer (``doc/integration.rst``, section Pins, and
+``flow/pin_table.tsv``). Their sign-off rows ran the slack and electrical
+checks. Run t38p is release 1.2's flow with these pins: the clock tree
+builder took the clock gate of ``retx_desc[13:6]`` to its sinks, 56.7 um
+from ``retx_ready``'s pin, over the port check's 40 um. Runs t38pb to
+t38pd fix the clock gates of the ports' first registers before the tree:
+t38pb every one by its pin (the clock check failed on 61.2 ps of slew at
+one gated subtree's root), t38pc every one at the middle of its registers
+but within 30 um of its pin (core_clk skew 77.5 ps at SS against 75 ps),
+and t38pd only the 8 whose registers lie over 30 um from the pin, 30 um
+toward them, which the flow keeps. The check of t38pd's clocks, on its
+sign-off parasitics, passed (core_clk at SS: 243.1 to 282.3 ps, skew
+68.8 ps, slew 54.6 ps).

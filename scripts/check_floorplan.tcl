@@ -405,6 +405,105 @@ foreach {port left right what} [list $core_clock_port $channel_left $channel_rig
   lappend notes [format "%s at x %.3f um, under %s (%.3f to %.3f um)" $port $position $what $left $right]
 }
 
+# Pin table
+# Every signal pin stands as the committed pin table has it (make pin-table
+# writes the table from the floorplan database): on the same edge and layer,
+# with the same centre and size to the database unit. A pin of the table that
+# the design lacks and a pin of the design that the table lacks both fail.
+# PIN_TABLE names another table.
+set pin_table flow/pin_table.tsv
+if {[info exists ::env(PIN_TABLE)] && $::env(PIN_TABLE) ne ""} {
+  set pin_table $::env(PIN_TABLE)
+}
+set table_pins {}
+if {![file readable $pin_table]} {
+  fail "pin table: $pin_table cannot be read"
+} else {
+  set handle [open $pin_table r]
+  set line_number 0
+  foreach line [split [read $handle] "\n"] {
+    incr line_number
+    if {$line eq "" || [string index $line 0] eq "#" || [string match "pin\t*" $line]} {
+      continue
+    }
+    set fields [split $line "\t"]
+    if {[llength $fields] != 7} {
+      fail "pin table: line $line_number of $pin_table has [llength $fields] fields, not 7"
+      continue
+    }
+    set name [lindex $fields 0]
+    if {[dict exists $table_pins $name]} {
+      fail "pin table: $name stands twice in $pin_table"
+    }
+    dict set table_pins $name [lrange $fields 1 end]
+  }
+  close $handle
+  if {![dict size $table_pins]} {
+    fail "pin table: $pin_table lists no pin"
+  }
+}
+proc pin_row {bterm} {
+  set die [[ord::get_db_block] getDieArea]
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set edge inside
+  if {[$box xMin] == [$die xMin]} {
+    set edge west
+  } elseif {[$box xMax] == [$die xMax]} {
+    set edge east
+  } elseif {[$box yMax] == [$die yMax]} {
+    set edge north
+  } elseif {[$box yMin] == [$die yMin]} {
+    set edge south
+  }
+  return [list $edge [[$box getTechLayer] getName] \
+    [format %.3f [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]] \
+    [format %.3f [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]] \
+    [format %.3f [um [expr {[$box xMax] - [$box xMin]}]]] [format %.3f [um [expr {[$box yMax] - [$box yMin]}]]]]
+}
+set pins_matched 0
+set design_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  dict set design_pins $name 1
+  if {![llength [$bterm getBPins]]} {
+    if {[dict exists $table_pins $name]} {
+      fail "pin table: missing pin $name has no shape in the design"
+    }
+    continue
+  }
+  if {![dict exists $table_pins $name]} {
+    if {[dict size $table_pins]} {
+      fail "pin table: extra pin $name ([join [pin_row $bterm] { }]) is not in $pin_table"
+    }
+    continue
+  }
+  set found [pin_row $bterm]
+  set expected [dict get $table_pins $name]
+  set same 1
+  foreach value $found limit $expected {
+    if {[string is double -strict $value] && [string is double -strict $limit] ? ![near $value $limit 0.0005] : $value ne $limit} {
+      set same 0
+    }
+  }
+  if {$same} {
+    incr pins_matched
+  } else {
+    lassign $expected edge layer x y width height
+    lassign $found found_edge found_layer found_x found_y found_width found_height
+    fail [format "pin table: %s moved: %s %s at (%s %s) size %s x %s in %s, %s %s at (%s %s) size %s x %s in the design" \
+      $name $edge $layer $x $y $width $height $pin_table $found_edge $found_layer $found_x $found_y $found_width $found_height]
+  }
+}
+dict for {name row} $table_pins {
+  if {![dict exists $design_pins $name]} {
+    fail "pin table: missing pin $name ([join $row { }] in $pin_table) is not in the design"
+  }
+}
+lappend notes "pin table: $pins_matched of [dict size $design_pins] signal pins as in $pin_table ([dict size $table_pins] rows)"
+
 # Routing layers
 # Signal pins and supply wires stay on M1 to M7, and the supply pins are the
 # M7 straps.
