@@ -10,78 +10,99 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 set block [ord::get_db_block]
 
-# SRAM clock buffers
-# A macro clock pin loads its net like fifty flop pins, and left on the net
-# the macros would get a tree of their own, clocked well ahead of the flops.
-# Each macro clock pin gets its own buffer beside its pins before the tree is
-# built, and the builder balances the macro through it like a flop. Hung on
-# the built tree instead, as in run r10, the buffers' input wires gave the nets
-# above them up to 87 ps of slew at SS.
-set dbu [$block getDefUnits]
-set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
-set gap [expr {round($sram_clock_buffer_gap * $dbu)}]
-set sram_count 0
+# Clock gates that will drive a subtree
+# Sized before the tree, so that the builder balances each gated branch
+# with the gate that will drive it. A gate is found by what its gated clock
+# net loads: the clock pins on the net, summed from the libraries, at or over
+# clock_gate_strong_load (flow/settings.tcl tells how it was derived).
+set gate_master [[ord::get_db] findMaster $clock_gate_strong]
+set gates_sized 0
+set gates_kept 0
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set pin_name [[$iterm getMTerm] getName]
-    if {$pin_name ni $sram_clock_pins || [$iterm getNet] eq "NULL"} {
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} {
+    continue
+  }
+  set load 0.0
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isInputSignal]} {
       continue
     }
-    set clock_net [$iterm getNet]
-    set pin_box [$iterm getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-
-    # The buffer stands just outside the macro on the side of its pins
-    set macro_box [$inst getBBox]
-    if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
-      set buffer_x [expr {[$macro_box xMin] - $gap - [$sram_buffer_master getWidth]}]
-    } else {
-      set buffer_x [expr {[$macro_box xMax] + $gap}]
+    set cell [[[$iterm getInst] getMaster] getName]
+    set port [lindex [get_lib_pins -quiet "*/$cell/[[$iterm getMTerm] getName]"] 0]
+    if {$port ne ""} {
+      set load [expr {$load + [get_property $port capacitance]}]
     }
-    set buffer [odb::dbInst_create $block $sram_buffer_master "[$inst getName]_${pin_name}_clock_buffer"]
-    $buffer setLocation $buffer_x $pin_y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "[$inst getName]_${pin_name}_clock"]
-    $net setSigType CLOCK
-    $iterm disconnect
-    [$buffer findITerm A] connect $clock_net
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    incr sram_count
+  }
+  if {$load >= $clock_gate_strong_load} {
+    $inst swapMaster $gate_master
+    incr gates_sized
+  } else {
+    incr gates_kept
   }
 }
-global_connect
+puts "clock_tree: $gates_sized clock gates with $clock_gate_strong_load fF or more of clock pins sized to $clock_gate_strong before the tree, $gates_kept kept"
+
+# SRAM clock pins
+# A macro clock pin loads its net like fifty flop pins (25 fF). A builder
+# that would give the macros a tree of their own, clocked well ahead of the
+# flops, or hang them on a register leaf (run r1), needs each macro clock pin
+# behind a buffer of its own beside its pins before the tree is built, which
+# it then balances like a flop. Hung on the built tree instead, as in run
+# r10, the buffers' input wires gave the nets above them up to 87 ps of slew
+# at SS. Where the layout tool's builder gives each macro clock pin a leaf
+# buffer of its own and balances it with the registers, the hook says so and
+# the pins stay on the clock nets.
+set dbu [$block getDefUnits]
+set sram_count 0
+if {![layout_hook clock_tree_macros]} {
+  set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+  set gap [expr {round($sram_clock_buffer_gap * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set pin_name [[$iterm getMTerm] getName]
+      if {$pin_name ni $sram_clock_pins || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set clock_net [$iterm getNet]
+      set pin_box [$iterm getBBox]
+      set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+      # The buffer stands just outside the macro on the side of its pins
+      set macro_box [$inst getBBox]
+      if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+        set buffer_x [expr {[$macro_box xMin] - $gap - [$sram_buffer_master getWidth]}]
+      } else {
+        set buffer_x [expr {[$macro_box xMax] + $gap}]
+      }
+      set buffer [odb::dbInst_create $block $sram_buffer_master "[$inst getName]_${pin_name}_clock_buffer"]
+      $buffer setLocation $buffer_x $pin_y
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block "[$inst getName]_${pin_name}_clock"]
+      $net setSigType CLOCK
+      $iterm disconnect
+      [$buffer findITerm A] connect $clock_net
+      [$buffer findITerm Y] connect $net
+      $iterm connect $net
+      incr sram_count
+    }
+  }
+  global_connect
+  puts "clock_tree: $sram_count SRAM clock pins behind buffers of their own"
+}
+# The sized gates and any SRAM buffers take their legal places
 detailed_placement
-puts "clock_tree: $sram_count SRAM clock pins behind buffers of their own"
 
 if {![layout_hook clock_tree_build]} {
   clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
 }
-
-# Clock gates that drive a subtree
-set gate_master [[ord::get_db] findMaster $clock_gate_strong]
-set gates_sized 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] ne $clock_gate_cell} {
-    continue
-  }
-  set net [[$inst findITerm GCLK] getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[string match clkbuf_* [[$iterm getInst] getName]]} {
-      $inst swapMaster $gate_master
-      incr gates_sized
-      break
-    }
-  }
-}
-puts "clock_tree: $gates_sized clock gates that drive a subtree sized to $clock_gate_strong"
 
 # Port budgets follow the built tree
 set_propagated_clock [all_clocks]

@@ -212,16 +212,28 @@ set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_wire_layer M5
 # Clock gates that drive a subtree
-# The tree roots each gated subtree in a BUFx24 (2.3 fF at its input), which
-# synthesis's ICGx1 drove at 59.6 ps of slew against the 60 ps limit, with
-# the latest sink at 299.7 ps against 300 (t36). Such gates become ICGx2,
-# which took the slew to 53.0 ps and the latest sink to 296.5 ps (t37).
+# ICGx1 drove the BUFx24 at the root of a gated subtree at 59.6 ps of slew
+# against 60 ps (t36), so such gates are ICGx2. Sized after the tree was
+# balanced (release 1.2, t37), they brought their branches 7.9 ps earlier
+# on average and the earliest sink to 259.9 ps for 268.1 ps as balanced.
+# They are now sized before the tree, found by the clock pin load of their
+# gated net (flow/clock_tree.tcl). On t37's placement every gate with 3.0 fF
+# or more of clock pins (seven flop pins and up) drove a subtree, 87 of 96
+# at 2.7 to 3.1 fF (six pins), 15 of 51 at 2.2 to 2.3 fF (five) and none of
+# 9 at 1.8 fF (four); the gates left without one drove their registers at up
+# to 53.0 ps, under the 54 ps that the builder aims at. The threshold,
+# 2.2 fF, takes every gate that drove a subtree. Knowing the stronger gate,
+# the builder gives fewer of them a subtree: at seed 2, 184 gates root one
+# and 484 drive their registers themselves (t38b).
 set clock_gate_cell ICGx1_ASAP7_75t_R
 set clock_gate_strong ICGx2_ASAP7_75t_R
+set clock_gate_strong_load 2.2
 # Bounds for a tree builder that takes them
 set clock_max_skew 15
 set clock_max_slew 60
 set sram_clock_pins {clk wclk rclk}
+# The flow's own buffer before each SRAM clock pin, for a layout tool whose
+# hooks do not leave the pins to its tree builder (flow/clock_tree.tcl)
 set sram_clock_buffer BUFx8_ASAP7_75t_SL
 set sram_clock_buffer_gap 1.0
 

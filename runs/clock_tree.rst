@@ -45,3 +45,145 @@ did not move the worst path in any of the trials. It runs from
 one, about 40 cells and 1,070 ps of logic, and launches from a gated branch
 60 ps after its ungated capture. Not checked here: the tree's slew at the
 typical corner, which sign-off judges.
+
+Release 1.2's tree: gates sized first, SRAM pins to the builder
+===============================================================
+
+Trials t38a to t38d, on release 1.2's netlist (6a40af5, 58,546 cells),
+change only the clock tree stage. Figures are the clock check's
+(``scripts/check_clocks``) at SS on the parasitics of each layout's own
+``make slack``, whose setup and hold they quote; an arrival is the mean of
+a sink's early and late arrival, as the check takes insertion.
+
+Where the skew came from
+------------------------
+
+Release 1.2 (r15, seed 2) met the check with 69.9 ps of skew for 75 and
+its latest sink at 296.5 ps for 300. Its 14,801 core_clk sinks, by arrival
+at SS:
+
+=================================  ======  =======================
+sinks                              count   earliest / median /
+                                           latest (ps)
+=================================  ======  =======================
+registers without a gate           4,951   270.2 / 277.8 / 282.4
+registers on a gate directly       270     271.9 / 280.4 / 284.6
+registers in gated subtrees        9,554   259.9 / 271.8 / 286.6
+SRAM clock pins                    26      288.9 / 293.2 / 296.5
+=================================  ======  =======================
+
+The check's pair ran from ``u_xbar.g_kind[0].g_bank[1].g_desc`` 's macro
+clock pin (late 319.6 ps) to ``u_free.id_fifo[1][7]`` in the east column,
+behind a gate (early 238.9 ps). Both ends had a cause in the stage:
+
+* Early, the gated subtrees. The tree was balanced with synthesis's ICGx1,
+  and the 623 gates whose gated net it had rooted in a BUFx24 became ICGx2
+  afterwards. Swapped back to ICGx1 in a timing session on r15's routed
+  layout and sign-off's SPEF, the gates are 0.6 to 7.8 ps slower (4.5 on
+  average) and the BUFx24 below them sees a slower edge, so the gated
+  sinks come 7.9 ps later on average, at 268.1 to 294.5 ps as balanced;
+  the other sinks do not move. Sizing after balancing had put the earliest
+  sink of the tree 8 ps ahead of where the builder had put it.
+* Late, the SRAM clock pins, the 26 latest sinks. Each stood behind the
+  flow's BUFx8 and, below it, a BUFx24 that the layout tool's builder roots in
+  every net behind a cell of the design (``-root_buf``): two stages where
+  a register has one leaf. From the tree leaf to the macro pin took about
+  56 to 60 ps late (BUFx8 25 ps, BUFx24 27 ps, the wires the rest).
+* The far columns and the fabric/AHB corner are not causes. By 25 um
+  column the medians of the ungated registers lie within 274.1 to
+  278.6 ps, the west column 3 ps after the east, and the 410 core_clk
+  registers of ``u_regs`` arrive at 266.3 to 279.7 ps. fabric_clk is a
+  tree of its own (skew 22.7 ps for 35).
+
+Fixes
+-----
+
+**Gates sized before the tree** (t38a). ``flow/clock_tree.tcl`` sizes a
+clock gate to ICGx2 before the tree when the clock pins on its gated net
+add up to ``clock_gate_strong_load``, 2.2 fF, or more, summed from the
+Liberty pin capacitances; the pass by instance name after the tree is
+gone. The threshold comes from r15's tree on the same placement: every gate
+with 3.0 fF or more (seven flop clock pins and up) drove a subtree, 87 of
+96 at 2.7 to 3.1 fF (six pins), 15 of 51 at 2.2 to 2.3 fF (five) and none
+of 9 at 1.8 fF (four). The gates left without a subtree drove their
+registers at up to 53.0 ps, under the 54 ps that the builder aims at, so
+it seems to give a gate a subtree where the gate could not drive its net
+within that. 2.2 fF takes every gate that drove a subtree; 668 of 677
+gates (core and fabric) are sized at seeds 2 and 3, 669 at seed 1. Knowing
+the stronger gate, the builder gives fewer of them a subtree: at seed 2,
+184 core_clk gates root one and 484 drive their registers themselves,
+and the tree takes 1,010 buffers for 1,392. Skew fell to 54.7 ps, but the
+latest sink, a gated subtree of ``u_xbar.g_kind[0].g_bank[6].g_slot[0]``,
+came at 294.3 ps, over the 290 ps aimed at. The SRAM pins, still behind two
+stages, sat at 273.2 to 283.6 ps in this tree, inside the registers' range.
+
+**SRAM clock pins left to the builder** (t38b). A new hook,
+``tools/hooks/clock_tree_macros.tcl``, tells the stage that the layout tool's
+builder buffers the macro clock pins itself; the stage then leaves them on
+the clock nets, and the builder gives each its own BUFx12 leaf beside the
+macro, balanced with the registers. Without the hook (another layout tool,
+or ``LAYOUT_HOOKS=none``) the flow's BUFx8 go in as before. The 26 SRAM
+paths lose a stage and 52 cells for 26. On the routed layout at seed 2 the
+tree came out a level shallower (8 levels for 9) and 22 ps earlier.
+That gain is more the builder's choice of levels than the SRAM pins
+alone: in trees built on r15's placement and timed on placement estimates,
+leaving the pins to the builder moved the latest sink by -23.4, -16.7,
+-2.7 and +4.5 ps with the gates sized at 2.2, 2.6, 3.0 and 0 fF, and by
++8.9 ps with no gate sized (5.9 ps earlier on average), while the
+builder's figure for the registers' spread with derates (``CTS-0928``)
+moved by -3.5 to +1.4 ps. The SRAM pins stay inside the registers' range
+at all three seeds, their median 5.5 to 6.6 ps after that of the ungated
+registers.
+
+Not kept, from trees built and timed the same way at seed 2 (the
+builder's ``CTS-0928`` spread, 63.9 ps for t38b's tree): a bound on sink
+clusters of 20 or 40 um (71.5 and 64.5 ps), clusters of 32 or 48 sinks
+(73.7, 71.3 ps), ``-max_skew`` 30 or 52 (75.9 ps, the latest sink 2 ps
+earlier), BUFx16f or BUFx24 as roots (70.1 ps), and ``-apply_ndr full`` or
+``-max_skew`` 20 or 25, which built the same tree. The slew aim, the
+buffer list and the clock wire layer are as in release 1.2.
+
+Figures
+-------
+
+At SS on sign-off's extraction (``make slack``, then ``make check-clocks
+CLOCK_PARASITICS=build/signoff-slack/parasitics``). The aim was skew of
+65 ps or less, the latest sink at 290 ps or less, setup at SS by 20 ps
+and hold met at every corner and mode.
+
+==========================  ==============  ==============  ==============  ==============  ==============
+figure                      r15 (seed 2)    t38a (seed 2)   t38b (seed 2)   t38c (seed 1)   t38d (seed 3)
+==========================  ==============  ==============  ==============  ==============  ==============
+core_clk insertion, SS      259.9 to 296.5  272.4 to 294.3  244.6 to 271.9  265.6 to 288.6  247.6 to 274.8
+core_clk skew, SS / FF      69.9 / 49.2     54.7 / 37.9     57.9 / 38.4     51.9 / 39.0     60.9 / 40.6
+core_clk slew, SS           53.0            54.5            55.1            50.2            51.5
+fabric_clk skew, SS         22.7            16.1            15.9            19.1            15.9
+setup, func SS              +63.3           +62.8           +68.0           +67.8           +55.7
+hold, worst (FF)            +11.9           +11.7           +11.9           +12.4           +12.1
+clock buffers (core)        1,392 + 26      1,010 + 26      1,002           932             897
+hold buffers, all stages    8,195           7,569           6,864           6,275           9,635
+against the aim             insertion       insertion       met             met             met
+==========================  ==============  ==============  ==============  ==============  ==============
+
+All three seeds of t38b's flow meet the aim; hold at SS and TT is at
+least 17.5 ps in both modes. Seed 1 has the least room on insertion
+(1.4 ps under 290): its latest sinks are ``u_regs.u_core.retx_total``,
+eight registers that ``clockgate$_472`` drives itself, 39.6 ps through the
+gate with a 44.5 ps edge. The remaining skew at seeds 2 and 3 runs from
+gated subtrees of the crossbar slots' data registers (a BUFx24 root and
+BUFx12 leaves whose registers spread over up to 50 um of the band, the
+latest sinks) to gates of the west column that drive their registers
+themselves (``u_retx`` slot and ``u_relink`` slot registers, the
+earliest). The builder's choice of levels moves the whole tree: the latest
+sink came at 271.9 to 288.6 ps over the three seeds, and at 283 to 313 ps
+on the estimates of eight variants at seed 2 with the gates sized (four
+thresholds, with and without the SRAM buffers), whose ``CTS-0928`` figures
+stayed within 62.5 to 64.7 ps. Insertion is the figure with the least
+room.
+
+At seed 2 the target check passed on the routed design: utilization 63.3%
+(r15: 64.2%), SLVT 9.4% of logic instances (r15: 12.0%), no port cell or
+first register over its distance. Not run: the whole sign-off, the own
+checks but the clock check (and the target check at seed 2), and the
+targets at seeds 1 and 3 (seed 3 took 9,635 hold buffers, 2,771 more than
+seed 2). The pin changes of the other worker are not in these layouts.

@@ -142,6 +142,14 @@ t38pc  8899710, 58,546  routed        +47.6   0               +28.5       +12.6 
 t38pc  sign-off, part   routed        +56.6   0 ends          +27.1       +9.1        -         0        -            integration.rst (skew 77.5 ps)
 t38pd  8899710, 58,546  routed        +48.9   0               +29.4       +12.6       1         0        -            integration.rst (8 gates, 30 um)
 t38pd  sign-off, part   routed        +57.8   0 ends          +28.6       +12.3       -         0        -            integration.rst (clocks pass)
+t38a   6a40af5, 58,546  routed        +48.2   0               +24.1       +12.1       -         0        -            clock_tree.rst (gates sized first)
+t38a   sign-off, part   routed        +62.8   0 ends          +23.8       +11.7       -         -        -            clock_tree.rst (skew 54.7 ps)
+t38b   6a40af5, 58,546  routed        +49.3   0               +20.1       +12.1       -         0        -            clock_tree.rst (SRAM pins to builder)
+t38b   sign-off, part   routed        +68.0   0 ends          +20.4       +11.9       -         -        -            clock_tree.rst (skew 57.9 ps)
+t38c   6a40af5, 58,546  routed        +55.9   0               +22.3       +12.7       -         0        -            clock_tree.rst (t38b, seed 1)
+t38c   sign-off, part   routed        +67.8   0 ends          +22.8       +12.4       -         -        -            clock_tree.rst (latest sink 288.6 ps)
+t38d   6a40af5, 58,546  routed        +46.8   0               +23.0       +12.4       -         0        -            clock_tree.rst (t38b, seed 3)
+t38d   sign-off, part   routed        +55.7   0 ends          +24.3       +12.1       -         -        -            clock_tree.rst (skew 60.9 ps)
 =====  ===============  ============  ======  ==============  ==========  ==========  ========  =======  ===========  ==============================
 
 Runs t7 to t10 change only the floorplan of the table macros, on the r5
@@ -192,7 +200,7 @@ forms of the RTL, and t36 and t37 the completion queue that keeps only
 slots, then with the clock gates of gated subtrees sized up. Run r15 is
 the release run of 1.2, whose layout is t37's.
 
-Runs t38p to t38pd (branch h-pins) lay out release 1.2's netlist at seed 2
+Runs t38p to t38pd lay out release 1.2's netlist at seed 2
 with every pin at a fixed point that the floorplan computes, none left to
 the pin placer (``doc/integration.rst``, section Pins, and
 ``flow/pin_table.tsv``). Their sign-off rows ran the slack and electrical
@@ -207,3 +215,11 @@ and t38pd only the 8 whose registers lie over 30 um from the pin, 30 um
 toward them, which the flow keeps. The check of t38pd's clocks, on its
 sign-off parasitics, passed (core_clk at SS: 243.1 to 282.3 ps, skew
 68.8 ps, slew 54.6 ps).
+
+Runs t38a to t38d change only the clock tree stage on release 1.2's
+netlist, at seed 2 unless another is named, and their sign-off rows ran the
+slack and electrical checks; the clock check then ran on those parasitics.
+Run t38a sizes the clock gates of gated subtrees before the tree, found by
+the clock pin load of their gated net, and t38b leaves the SRAM clock pins
+to the layout tool's tree builder as well. Runs t38c and t38d repeat t38b at seeds 1
+and 3.
