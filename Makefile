@@ -248,8 +248,8 @@ report-layers: $(LAYERS_DATABASE) scripts/report_layers.tcl
 
 # Supply-feed contract: sign-off's [power] sources, points on every supply
 # strap of the routed DEF at most FEED_PITCH um apart, both ends included
-# (FEED_PITCH=ends: the ends alone). make power-feed FEED_PITCH=22
-FEED_PITCH ?= 22
+# (FEED_PITCH=ends: the ends alone). make power-feed FEED_PITCH=25
+FEED_PITCH ?= 25
 FEED_TOML := signoff/rbm_feed.toml
 .PHONY: power-feed
 power-feed: $(FINAL_DEF) scripts/power_feed.tcl

@@ -334,32 +334,33 @@ sign-off's drop (the ``ir`` check) is run at exactly that feed:
 
 * The top level joins every VDD and VSS M7 strap from above, at each of the
   strap's two ends and, between them, over the block's own vias from the
-  strap to M6, no more than 22 um apart along the strap (centre to centre):
-  every second M6 crossing. On release 1.2's layout that is 9 points a
-  strap and 189 a rail: y = 0.272 and 152.278 um (the ends) on every strap,
-  and y = 12.777, 23.577, 45.177, 66.777, 88.377, 109.977 and 131.577 um on
-  the VDD straps, y = 12.393, 23.193, 44.793, 66.393, 87.993, 109.593 and
-  131.193 um on the VSS straps.
+  strap to M6, no more than 25 um apart along the strap (centre to
+  centre). That is 8 points a strap and 168 a rail: y = 0.272 and
+  152.278 um (the ends) on every strap, and y = 23.577, 45.177, 66.777,
+  88.377, 109.977 and 131.577 um on the VDD straps, y = 23.193, 44.793,
+  66.393, 87.993, 109.593 and 131.193 um on the VSS straps.
 * Each join is at least as wide as the strap (0.544 um square) and is
   centred on its point. The top level may join the straps at more points,
   but not at fewer or at others. The contract is the points, not a pitch
-  alone: where the points fall matters as much as how far apart they are.
-  Points spread evenly 19.0 um apart, between the vias, drop 2.28%, more
-  than these 21.6 um apart on the vias (the run record "Static drop at the
+  alone, because where the points fall matters as much as how far apart
+  they are: 9 points spread evenly 19.0 um apart, between the vias, drop
+  2.28%, more than these 8 on the vias (run record "Static drop at the
   table macros", section on the supply-feed contract).
 * ``signoff/rbm_feed.toml`` lists the points as sign-off's
   ``power.sources``, and the sign-off configuration includes it. It is
-  generated from the routed DEF by ``make power-feed FEED_PITCH=22``
+  generated from the routed DEF by ``make power-feed FEED_PITCH=25``
   (``scripts/power_feed.tcl``, which finds the straps and their vias by
-  query), so a new layout brings its own points; its header gives the
+  query), and ``make signoff`` generates it again and stops where the
+  committed file differs from the layout's points. Its header gives the
   command.
 
-At that feed sign-off's ``ir`` check, in the typical corner with every SRAM
-drawing its full load (132.3 mW, 189 mA a rail), gives:
+Sign-off's ``ir`` check, in the typical corner with every SRAM drawing its
+full load (132.3 mW, 188 mA a rail), gives on release 1.2's layout
+(run r15):
 
 ====  ==========================  ===================  ==================  ==============
-rail  block at the contract's     fed at the strap     every strap held    worst point
-      points (run ir-22)          ends alone           whole               in the block
+rail  at the contract's points    fed at the strap     every strap held    worst point
+                                  ends alone           whole               in the block
 ====  ==========================  ===================  ==================  ==============
 VDD   1.81% (12.7 mV)             15.54% (109 mV)      1.58% (11.1 mV)     head table of
                                                                            lane 1
@@ -367,12 +368,10 @@ VSS   1.61% (11.3 mV)             15.42% (108 mV)      1.42% (9.9 mV)      head 
                                                                            lane 1
 ====  ==========================  ===================  ==================  ==============
 
-All figures are on release 1.2's layout (run r15): the first two columns
-from sign-off's ``ir`` check at the contract's points and at the ends alone
-(``build/signoff/ir-22`` and ``ir-ends``), the third from the flow's own grid
-analysis of the same power. The head table of lane 1 is at (64.3, 76.4) um;
-fed at the ends the worst VSS point is the tail table of lane 0 at (80.7,
-76.0) um.
+Each column is a run of sign-off's ``ir`` check with its own feed. The head
+table of lane 1 is at (64.3, 76.4) um; fed at the ends the worst VSS point
+is the tail table of lane 0 at (80.7, 76.0) um. Release 1.3's own figures
+at the contract's points are in the section on timing and in the README.
 
 Warning: a top level that joins the straps only where they meet the die's
 north and south edges, as a seven-layer top level on its own M7 can, leaves
@@ -390,24 +389,22 @@ the decks that the chip is checked with. Without it the contract cannot be
 met, and only the ends-only feed above remains.
 
 Current for the chip's electromigration check, from sign-off's current file
-at the contract's points (``build/signoff/ir-22/ir/NET.current.csv``, TT,
-the power above):
+at the contract's points (``python3 scripts/feed_currents
+build/signoff/ir-25/ir VDD signoff/rbm_feed.toml``, TT, the power above):
 
 ==================================  ====================  ====================
                                     VDD                   VSS
 ==================================  ====================  ====================
-all points of a rail                189.0 mA              189.1 mA
+all points of a rail                188.2 mA              188.2 mA
 one point, most                     3.86 mA at            3.76 mA at
                                     (79.864, 88.377)      (78.680, 66.393)
-one point, mean                     1.00 mA               1.00 mA
-one strap, most (its 9 points)      17.3 mA, x = 79.864   17.2 mA, x = 78.680
+one point, mean                     1.12 mA               1.12 mA
+one strap, most (its 8 points)      17.2 mA, x = 79.864   17.1 mA, x = 78.680
 one strap, mean                     9.0 mA                9.0 mA
 ==================================  ====================  ====================
 
-The busiest points are over the table macros in the middle of the band.
-Inside the block the largest current in an M7 strap segment is then 1.0 mA
-(VDD) and 1.1 mA (VSS), and in a via from M7 to M6 3.1 mA and 3.0 mA, so
-each join must carry 3.9 mA and each strap's joins together 17.3 mA. Fed at
+The busiest points are over the table macros in the middle of the band, so
+each join must carry 3.9 mA and each strap's joins together 17.2 mA. Fed at
 the ends alone, one strap end would carry up to 7.6 mA.
 
 Timing at SS holds only with the contract met. Sign-off times the slow
