@@ -185,13 +185,14 @@ set scan_port_patterns {scan_in* scan_out*}
 
 # Placement
 set placement_density 0.70
-# Seed of global placement. With the tree and the port cells of release
-# 1.1, seeds 1, 2 and 3 met setup at SS by 43.4, 42.9 and 24.1 ps on
-# sign-off's extraction (trials t29a to t29c). Seed 1's tree missed the
-# clock check's insertion and slew limits, so the flow takes seed 2. On
-# release 1.2's netlist seed 1 missed the insertion limit again (t33b).
-# PLACEMENT_SEED overrides it for trials.
-set placement_seed 2
+# Seed of global placement. With the fixed pins and the clock gates sized
+# before the tree, seed 3 passes the clock check at SS with 35.8 ps to spare
+# on insertion and 20.2 ps on skew and meets setup at SS by 61.3 ps on
+# sign-off's extraction (trial t39c). Seed 2 put a gated subtree of the
+# crossbar at 321.7 ps, over the 300 ps insertion limit, and seed 1 left
+# 62.7 ps of slew at an upper tree net against 60 ps (t39b, t39a), so the
+# flow takes seed 3. PLACEMENT_SEED overrides it for trials.
+set placement_seed 3
 if {[info exists ::env(PLACEMENT_SEED)]} {
   set placement_seed $::env(PLACEMENT_SEED)
 }

@@ -186,4 +186,40 @@ At seed 2 the target check passed on the routed design: utilization 63.3%
 first register over its distance. Not run: the whole sign-off, the own
 checks but the clock check (and the target check at seed 2), and the
 targets at seeds 1 and 3 (seed 3 took 9,635 hold buffers, 2,771 more than
-seed 2). The pin changes of the other worker are not in these layouts.
+seed 2). The pins at fixed points of release 1.3 are not in these
+layouts; trials t39a to t39c below have them.
+
+With the fixed pins
+-------------------
+
+The pins at fixed points (``doc/integration.rst``, section Pins) move the
+retransmit, AHB and scan_out ports and with them the placement, so the
+three seeds were laid out again with both changes (t39a to t39c, commit
+949204a, release 1.2's netlist). On sign-off's parasitics:
+
+==========================  ==============  ==============  ==============
+figure                      t39a, seed 1    t39b, seed 2    t39c, seed 3
+==========================  ==============  ==============  ==============
+core_clk insertion, SS      247.7-276.5     288.2-321.7     238.3-264.2
+core_clk skew, SS           59.3            68.1            54.8
+core_clk slew, SS           62.7            57.7            53.4
+setup, func SS              +65.1           +58.0           +61.3
+hold, worst (FF)            +12.2           +12.1           +12.2
+clock check                 fails (slew)    fails           passes
+==========================  ==============  ==============  ==============
+
+Only seed 3 meets the aim, with 25.8 ps to spare on insertion against
+the 290 ps aimed at and 10.2 ps on skew against 65 ps. At seed 2 the
+builder made the tree 8 to 10 levels deep (its own estimate 308.6 to
+330.6 ps, against 260.5 to 282.5 ps at seed 3), and the latest sink is
+``u_xbar.g_kind[0].g_bank[6].g_slot[3].data_q[42]``: the clock reaches the
+slot's gate through three leaf-level buffers in a row (one of fanout 2),
+then the gate's BUFx24 root and a BUFx12 leaf. At seed 1 the input of the
+upper tree buffer ``clkbuf_leaf_1__015970_`` sees 62.7 ps of slew on the
+routed wires, over the 60 ps limit, while the builder aims at 54 ps only at
+the register pins. A trial at seed 2 without the builder's fixed root
+buffer for gated subtrees came out at 266.9 to 287.3 ps on the builder's
+estimate, but the same change at seed 3 went to 281.3 to 300.2 ps, so it
+was not kept. The flow takes seed 3. The tree's depth, and with it the
+insertion, still moves by some 40 ps with the placement, which remains a
+weakness of the clock closure.

@@ -150,6 +150,12 @@ t38c   6a40af5, 58,546  routed        +55.9   0               +22.3       +12.7 
 t38c   sign-off, part   routed        +67.8   0 ends          +22.8       +12.4       -         -        -            clock_tree.rst (latest sink 288.6 ps)
 t38d   6a40af5, 58,546  routed        +46.8   0               +23.0       +12.4       -         0        -            clock_tree.rst (t38b, seed 3)
 t38d   sign-off, part   routed        +55.7   0 ends          +24.3       +12.1       -         -        -            clock_tree.rst (skew 60.9 ps)
+t39a   949204a, 58,546  routed        +58.2   0               +29.4       +12.8       -         0        -            clock_tree.rst (pins and tree, seed 1)
+t39a   sign-off, part   routed        +65.1   0 ends          +29.8       +12.2       -         -        -            clock_tree.rst (slew 62.7 ps)
+t39b   949204a, 58,546  routed        +48.8   0               +31.6       +12.5       -         0        -            clock_tree.rst (seed 2)
+t39b   sign-off, part   routed        +58.0   0 ends          +30.7       +12.1       -         -        -            clock_tree.rst (latest sink 321.7 ps)
+t39c   949204a, 58,546  routed        +47.8   0               +27.2       +12.7       -         0        -            clock_tree.rst (seed 3)
+t39c   sign-off, part   routed        +61.3   0 ends          +27.6       +12.2       -         -        -            clock_tree.rst (clocks pass)
 =====  ===============  ============  ======  ==============  ==========  ==========  ========  =======  ===========  ==============================
 
 Runs t7 to t10 change only the floorplan of the table macros, on the r5
@@ -223,3 +229,13 @@ Run t38a sizes the clock gates of gated subtrees before the tree, found by
 the clock pin load of their gated net, and t38b leaves the SRAM clock pins
 to the layout tool's tree builder as well. Runs t38c and t38d repeat t38b at seeds 1
 and 3.
+
+Runs t39a to t39c lay out release 1.2's netlist with both changes, the
+pins at fixed points and the clock gates sized before the tree, at seeds
+1, 2 and 3; their sign-off rows ran the slack and electrical checks, and
+the clock check ran on those parasitics. Seed 3 passes every clock limit
+with room (insertion 238.3 to 264.2 ps, skew 54.8 ps, slew 53.4 ps at SS)
+and is the flow's seed from release 1.3 on. Seed 2 built a tree 8 to 10
+levels deep whose latest sink, a gated subtree of crossbar bank 6, came at
+321.7 ps, and seed 1 left 62.7 ps of slew at the input of an upper tree
+buffer (``clkbuf_leaf_1__015970_``), so both miss the clock check.
