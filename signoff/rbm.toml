@@ -7,6 +7,12 @@ design = "design.json"
 # feed passes its own file with -D feed=FILE.
 [vars]
 feed = "signoff/rbm_feed.toml"
+power_corner = "TT"
+
+# Workload power at the typical corner; -D power_corner=FF gives the fast
+# corner's for the README
+[power]
+corner = "$power_corner"
 
 [[mode]]
 name = "func"
