@@ -750,3 +750,140 @@ Survivor 21 changes only the reset word of ACK queue slot 1, which a push
 always writes before the slot is read, so no port sees it; the ACK unit
 test's reset-state check catches it.
 
+
+Hand-off reading of release 1.2
+-------------------------------
+
+Release 1.2 (run r15) was read again as a block that chip integration
+takes over, looking at the RTL changed after freeze, the constraints, the
+flow, the run records and the notes. H22 to H26, H29 and the smaller items
+are answered in release 1.3 with the same function. H27 and H28 change the
+function and are mended in release 1.4, as an ECO on release 1.3's routed
+layout. Figures of release 1.3 come from its release run r16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 40 17 8
+
+   * - No.
+     - Seen
+     - Fix
+     - Commits
+     - State
+   * - H22
+     - Fed only at the ends of its M7 straps the block drops 15.54% (VDD)
+       and 15.42% (VSS), and no grid on M5 to M7 meets 3% that way, so
+       the block stated no feed that a top level could meet.
+     - The block states a supply-feed contract: the top joins every M7
+       strap at its ends and over the block's M7-to-M6 vias, no more than
+       25 um apart (8 points a strap, 168 a rail), generated into
+       ``signoff/rbm_feed.toml`` from the routed DEF and checked against
+       the layout by ``make signoff``. Sign-off's drop at those points is
+       the block's share, 2% of the 3%, with 1% left to the top. A table
+       of sign-off's drop against feed pitch (ends, 76, 38, 25, 22 and 19
+       um, 19 um spread evenly, whole straps) sets the pitch. The
+       integration notes give the points, the current per point (3.86 mA
+       at most) and per strap (17.2 mA), the ends-only figure as a warning
+       and the missing via from Pad to M7 as a condition on the chip.
+     - 36c0f40, 8bbb6f9, af8e35b, 640e718
+     - fixed
+   * - H23
+     - Timing was signed off at the corner voltage while the same run
+       showed 15% of drop.
+     - The integration notes state that timing at SS holds only with the
+       contract met, which keeps the cells within the block's 2%.
+     - 36c0f40
+     - fixed
+   * - H24
+     - Clock closure rested on seed 2, and the gates that drive gated
+       subtrees were sized after the tree was balanced, found by the names
+       of their loads.
+     - Gates whose gated net loads 2.2 fF or more of clock pins are sized
+       before the tree, and the SRAM clock pins get a leaf of their own.
+       With the fixed pins three seeds were laid out: seed 3 passes the
+       clock check with 35.8 ps of insertion and 20.2 ps of skew to spare
+       and setup at SS of +61.3 ps, and becomes the flow's seed; seed 2
+       put a crossbar gated subtree at 321.7 ps and seed 1 left 62.7 ps of
+       slew at an upper tree buffer, both recorded with their causes.
+     - 949204a, e6a7a04, 838f8e7
+     - fixed at seed 3; seeds 1 and 2 miss (weakness)
+   * - H25
+     - The retransmit, AHB and scan_out pins were left to the pin placer
+       and moved between releases.
+     - Every pin is placed by script on a computed track in bit order,
+       retransmit and AHB spread over their stretches, and the floorplan
+       check holds every pin to the committed pin table, failing on a
+       moved, missing or extra pin (tests/cases). From release 1.3 on,
+       pins change only with a note in the integration notes.
+     - 3ac4240, c771565
+     - fixed
+   * - H26
+     - make signoff added the project's own checks only where
+       scripts/checks.mk existed.
+     - A plain include, and own-checks a plain prerequisite of make
+       signoff; a checkout without the file stops make.
+     - 8e522fb
+     - fixed
+   * - H27
+     - The crossbar's free/retransmit turn starves free (20 of 100 reads,
+       a wait of 9 cycles) with a full link buffer.
+     - One turn for the whole crossbar, passed when its holder is granted
+       both halves of its read, in release 1.4 as an ECO patch
+       (``eco/01-crossbar-turn.patch``).
+     - 523ca56
+     - release 1.4
+   * - H28
+     - An ACK or retransmit request waited for every enqueue accepted
+       before it, of any flow (47 cycles against 8 in the review bench).
+     - The wait covers the requester's own flow only, by a mask of
+       same-flow places among the enqueues in flight, in release 1.4 as an
+       ECO patch (``eco/02-flow-wait.patch``).
+     - 523ca56
+     - release 1.4
+   * - H29
+     - Mutants 109 (an allocator pop without a take) and 4 (bank 5's
+       write buffer depth) passed all eleven bench runs.
+     - Every bench run ends by draining the block and refilling it: exactly
+       2,048 enqueues before a refusal, FREE_ENTRIES at 0, every handle
+       back once. A twelfth run, fill, fills the block from reset and
+       replays every entry. Mutant 4 fails fill, 109 every run; the mutant
+       check catches 28 of 30 and 16 of 20 (was 27 and 15).
+     - 360e5ed
+     - fixed
+   * - S5
+     - The SDCs sourced sign-off's procedures by an installed path, and
+       the Makefile defaulted the kit's path.
+     - ``SIGNOFF_SDC_PROCS`` and ``FLOW_HOME`` are variables; an unset
+       FLOW_HOME stops the Makefile and the scripts.
+     - bfd6e6d, 4f15194
+     - fixed
+   * - S6
+     - The simulator's build options stood in tests/ outside tools/.
+     - They stand in ``tools/sim_options.sh``, which the tests' scripts
+       and makefiles read through variables.
+     - 4f15194, bfd6e6d
+     - fixed
+   * - S7
+     - The README's workload power included the macro load that only the
+       drop analysis adds, and its DRC row said 0 where sign-off counts
+       markers in stock classes.
+     - The README gives the workload power at TT and FF alone and the
+       drop analysis's load beside it, and the markers that sign-off
+       counted in stock classes.
+     - (release record)
+     - fixed
+   * - S8
+     - The 56% floorplan utilization and the routed netlist's equivalence
+       had no report line, and the 32,874 excepted endpoints no breakdown.
+     - own-checks records both lines, and the report excerpt breaks the
+       excepted endpoints down by exception and mode (r15: 490 in func,
+       32,384 in shift, 31,074 of them under scan_en's bound and hold cut).
+     - 8e522fb, e9d5853
+     - fixed
+   * - S9
+     - The boundary SDC put a driving cell on the clock ports.
+     - Kept, with its reason written: the specification's port limits
+       give every input the top's BUFx2, clocks included, and the timing
+       models are written without any driver.
+     - bfd6e6d
+     - answered

@@ -8,23 +8,27 @@ path. The block is an obstruction on every layer from M1 to M7, and the
 product has no layer above M7, so the top level routes nothing over it.
 
 Every figure on this page names the run that made it. The block is
-released as 1.2 at commit 6a40af5, and its release run is r15, described in
-the run record "Run r15: release 1.2", with its sign-off report excerpted in
-``runs/signoff_excerpt.txt``. The layer, grid and pin figures come from
-``make report-layers`` on r15's routed database (``runs/layers.txt``).
-Releases 1.0 (commit 6bcfedf, run r13) and 1.1 (commit 0aa02af, run r14)
-are rebuilt from their own commits.
+released as 1.3 at commit fc17fc8, and its release run is r16, described in
+the run record "Run r16: release 1.3", with its sign-off report excerpted
+in ``runs/signoff_excerpt.txt``. The layer, grid and pin figures come from
+``make report-layers`` on r16's routed database (``runs/layers.txt``).
+Releases 1.0 (commit 6bcfedf, run r13), 1.1 (commit 0aa02af, run r14) and
+1.2 (commit 6a40af5, run r15) are rebuilt from their own commits.
 
-Release 1.2 changes the RTL for the peak throughput and the ACK rule. An
-ACK or a retransmit request now covers every enqueue accepted in an
-earlier cycle, so the top level no longer needs to hold an ACK 16 cycles
-behind its enqueue, and the first beat of a replay or the first freed
-handle can come up to 2 cycles later when an enqueue was accepted just
-before (Kurume-RBM interface specification, sections ACK and free and
-Retransmit). The ports, their budgets and the outline are unchanged, but
-the pin placer put the ``retx_*``, ``ahb_*`` and ``scan_out`` groups at
-other positions within their stretches, so the top level takes the pin
-positions below or the released LEF anew.
+Release 1.3 has the function of release 1.2. It states the supply-feed
+contract that the top level must meet (section Supply feed), places every
+pin at a fixed point that no longer moves between releases (section Pins),
+and builds the clock tree with the clock gates sized first. The ports and
+their budgets, the outline and the enqueue, ACK, free and clock pins are
+unchanged; the retransmit, AHB, plane status and scan pins moved once, to
+the positions below.
+
+Release 1.2 changed the RTL for the peak throughput and the ACK rule. An
+ACK or a retransmit request covers every enqueue accepted in an earlier
+cycle, so the top level need not hold an ACK behind its enqueue, and the
+first beat of a replay or the first freed handle can come up to 2 cycles
+later when an enqueue was accepted just before (Kurume-RBM interface
+specification, sections ACK and free and Retransmit).
 
 Pins
 ----
@@ -39,8 +43,8 @@ Pins); the pin placer chooses nothing, so the points follow neither the
 netlist nor placement nor its seed. The pins of each stretch are spread
 evenly over it, with the single pins (valid, ready and the like) between
 the buses in the middle of the stretch. The positions below are pin
-centres in um from the die's south-west corner, along the edge, from trial
-t38p (branch h-pins, not yet a release). ``flow/pin_table.tsv`` lists every
+centres in um from the die's south-west corner, along the edge, as
+released in 1.3 (run r16). ``flow/pin_table.tsv`` lists every
 pin with its edge, layer, centre and size; ``make pin-table`` writes it from
 the floorplan database, and ``make check-floorplan`` fails on any pin of the
 placed design that has moved from it, is missing or is not in it.
@@ -99,24 +103,16 @@ the clock pin); ``scan_out`` spreads from x 200.7 to 201.4 um over its
 stretch. The top level routes to the new positions once, or takes them from
 the released LEF.
 
-On the block, trial t38pd (release 1.2's netlist at seed 2, the flow of
-branch h-pins) meets setup at SS by +57.8 ps and hold at FF by +12.3 ps on
-sign-off's slack check, against +63.3 ps and +11.9 ps in run r15; its
-worst setup path runs inside the block (``u_free.walk_ahead[2][0]`` to
-``u_retx.req_desc_ptr[7]``), every input port meets setup at SS by at least
-166 ps (``enq_valid``) and every output by 291.1 ps (``free_valid``).
-Trial t38p, with the same pins and release 1.2's flow, met setup by
-+64.5 ps, within the 15 ps that placements vary by. The port check passes
-on t38pd's routed design: 310 ports, no first cell over 20 um and no first
-register over 40 um from its pin, the farthest 34.7 um (``ahb_haddr[0]``
-at a clock gate of the AHB registers; 28.2 um in r15). Spread pins put a
-port's registers along its whole stretch, and the clock tree builder moved
-the clock gates that ``retx_ready`` enables to their registers, one of
-them 56.7 um from the pin (t38p). The flow now places each port clock gate
-whose registers lie over 30 um from its pin 30 um toward them and fixes it
-there (eight gates: six of the retransmit outputs and two of the AHB
-port), and the clock check passes (``core_clk`` at SS: 243.1 to 282.3 ps,
-skew 68.8 ps, slew 54.6 ps). The trials are in ``runs/table.rst``.
+Spread pins put a port's registers along its whole stretch, and the clock
+tree builder moved the clock gates that ``retx_ready`` enables to their
+registers, one of them 56.7 um from the pin (trial t38p), over the port
+check's 40 um. The flow now places each port clock gate whose registers lie
+over 30 um from its pin 30 um toward them and fixes it there (eight gates:
+six of the retransmit outputs and two of the AHB port). The port check
+passes on release 1.3's routed design (run r16): 310 ports, no first cell
+over 20 um and no first register over 40 um from its pin, the farthest
+34.5 um (``ahb_haddr[0]`` at a clock gate of the AHB registers; 28.2 um in
+r15). The trials are in ``runs/table.rst``.
 
 From release 1.3 on, the outline, the pins and the pin order change only
 with a note in these integration notes that names the pins, their old and
