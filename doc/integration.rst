@@ -18,7 +18,8 @@ Releases 1.0 (commit 6bcfedf, run r13), 1.1 (commit 0aa02af, run r14) and
 Release 1.3 has the function of release 1.2. It states the supply-feed
 contract that the top level must meet (section Supply feed), places every
 pin at a fixed point that no longer moves between releases (section Pins),
-and builds the clock tree with the clock gates sized first. The ports and
+and builds the clock trees with the clock gates sized first and the SRAM
+clock pins on leaves of their own (section Timing). The ports and
 their budgets, the outline and the enqueue, ACK, free and clock pins are
 unchanged; the retransmit, AHB, plane status and scan pins moved once, to
 the positions below.
@@ -201,12 +202,12 @@ side of them itself. Every input is timed as driven by a
 ``BUFx2_ASAP7_75t_R`` at the pin, and the top level drives each one from a
 cell at least that strong, placed by the pin. Inside, each port meets a
 buffer of its own within 20 um of the pin and every first register within
-40 um (``check_targets``, 310 ports in run r15). Every output comes from a
+40 um (``check_targets``, 310 ports in run r16). Every output comes from a
 register and every input goes to one. Only the AHB address phase passes logic on its way, since
 it is decoded straight into the registered ``ahb_hreadyout`` and
 ``ahb_hresp``, and its budget leaves it 1,155 ps inside before derates.
-In run r15 the worst output met its budget by 313.0 ps at SS
-(``free_valid``) and its hold by 42.1 ps at FF (``ahb_hrdata[18]``).
+In run r16 the worst output met its budget by 295.7 ps at SS
+(``free_valid``) and its hold by 37.2 ps at FF (``retx_desc[0]``).
 
 The east outputs (``ack_ready``, ``free_valid``, ``free_handle``) are timed
 with 8 fF. That covers a repeater's input and a short wire, about 35 um at
@@ -218,12 +219,25 @@ each east output and spends its 555 ps from there.
 The routed repair keeps 10 ps of hold margin (``eco_hold_margin`` in the
 flow's settings), because flat timing at a top level can read hold inside a
 block about 5 ps worse than the block's own, and with 4 ps run r9 met hold
-by only 4.6 ps. In run r15 sign-off's worst hold is +11.9 ps at FF and
-+29.6 ps at SS, in both modes, and both are one scan path (from
-``u_enqueue.req_desc_ptr[11]`` to the scan input of
-``u_enqueue.req_desc_ptr[10]``).
+by only 4.6 ps. In run r16 sign-off's worst hold is +12.2 ps at FF and
++27.6 ps at SS, the same in both modes, and both are scan paths. At FF the
+path runs from ``u_table.g_lane[0].s3_rsp[125]`` to the scan input of
+``u_table.g_lane[0].s3_rsp[142]``, and at SS from
+``u_free.walk_next[2][1]`` to the scan input of ``u_free.walk_rec[3][1]``.
 
-The clock check of run r15 read these trees on sign-off's parasitics, with
+Release 1.3 builds the clock trees from a placement at seed 3. Before the
+trees are built, every clock gate whose gated net loads 2.2 fF or more of
+clock pins is sized to ``ICGx2_ASAP7_75t_R`` (651 gates in run r16). The
+SRAM clock pins stay on the clock nets, and the layout tool's tree builder
+gives each of them a leaf buffer of its own beside the macro
+(``BUFx12_ASAP7_75t_SL``, 26 pins in run r16) and balances it with the
+registers. Only without the layout tool's hook for these pins
+(``tools/hooks/clock_tree_macros.tcl``) does the flow place a
+``BUFx8_ASAP7_75t_SL`` of its own beside each macro before the tree, as it
+did in release 1.2. Run r16 used the hook, and its routed design has no
+such buffer.
+
+The clock check of run r16 read these trees on sign-off's parasitics, with
 insertion and skew as the Kurume-RBM plan defines them (section Clock
 trees). The shift mode gives the same figures:
 
@@ -231,36 +245,36 @@ trees). The shift mode gives the same figures:
 clock           corner  insertion, first to    timer skew  slew
                         last pin
 ==============  ======  =====================  ==========  ========
-``core_clk``    SS      259.9 to 296.5 ps      69.9 ps     53.0 ps
-``core_clk``    FF      171.0 to 200.3 ps      49.2 ps     36.6 ps
-``fabric_clk``  SS      159.8 to 170.2 ps      22.7 ps     27.6 ps
-``fabric_clk``  FF      103.0 to 114.8 ps      19.2 ps     21.7 ps
+``core_clk``    SS      238.3 to 264.2 ps      54.8 ps     53.4 ps
+``core_clk``    FF      157.0 to 176.3 ps      37.8 ps     36.0 ps
+``fabric_clk``  SS      161.2 to 165.4 ps      15.6 ps     37.3 ps
+``fabric_clk``  FF      104.6 to 111.8 ps      13.6 ps     30.0 ps
 ==============  ======  =====================  ==========  ========
 
 The top level builds its clock to each clock pin of the block as to a sink
 whose insertion delay is that of the block's reference register, so that
 its registers on the block's ports see the clock when the reference register
-does. In run r15's views that arrival is, behind the clock pin and without
+does. In run r16's views that arrival is, behind the clock pin and without
 the pin's driver:
 
 ==============  ===========================================  =================  =================
 clock           reference register                           SS, early to late  FF, early to late
 ==============  ===========================================  =================  =================
-``core_clk``    ``u_xbar.g_kind[0].g_bank[1].g_slot[3]``     240.0 to 281.2 ps  162.3 to 188.6 ps
-                ``.data_q[2]``
-``fabric_clk``  ``u_regs.u_ahb.ahb_hrdata[13]``              134.3 to 156.1 ps  90.4 to 104.3 ps
+``core_clk``    ``u_xbar.g_kind[0].g_bank[7].g_slot[0]``     217.6 to 254.1 ps  146.7 to 170.1 ps
+                ``.data_q[44]``
+``fabric_clk``  ``u_regs.u_ahb.ahb_hrdata[29]``              132.4 to 156.4 ps  90.3 to 105.5 ps
 ==============  ===========================================  =================  =================
 
 For example, a west input may arrive up to 390 ps after the clock edge
-reaches the reference register, which at SS is 671.2 ps after the edge
-reaches the ``core_clk`` pin (281.2 ps late arrival and the 390 ps budget).
+reaches the reference register, which at SS is 644.1 ps after the edge
+reaches the ``core_clk`` pin (254.1 ps late arrival and the 390 ps budget).
 
 The budgets leave nothing for skew between the top level's registers and
 the reference register, because the setup uncertainty (33 ps on
 ``core_clk``, 67 ps on ``fabric_clk``) is kept for jitter. Any difference
 between the two comes out of the port's budget. Inside the block the port
-registers lie within 7.0 ps of their mean arrival on ``core_clk`` and
-8.0 ps on ``fabric_clk`` at SS (sign-off's port skew in run r15). The two
+registers lie within 6.8 ps of their mean arrival on ``core_clk`` and
+2.1 ps on ``fabric_clk`` at SS (sign-off's port skew in run r16). The two
 clocks, and the two instances, are never balanced against each other.
 
 Power
@@ -271,7 +285,7 @@ cell rows on M1 and M2, M5 straps reach them through via stacks and reach the
 macros' M4 supply pins, M6 straps join M5 to M7, and the M7 straps are the
 block's supply pins. The table gives each layer's share of its routing
 tracks taken by the grid (where a shape, widened by its spacing and half a
-track wire, covers a track) and by signal wire, by net class, in run r15.
+track wire, covers a track) and by signal wire, by net class, in run r16.
 Crossbar nets are those under ``u_xbar`` by name or driver and those that
 reach a macro pin.
 
@@ -280,25 +294,25 @@ layer  direction   supply shapes                 grid      clock  crossbar  othe
 =====  ==========  ============================  ========  =====  ========  =====
 M1     vertical    rails along the rows,         12.2%     0      0         0
                    0.018 um, every 0.54 um
-M2     horizontal  rails, 0.018 um, every        8.7%      0.4%   0.9%      8.4%
+M2     horizontal  rails, 0.018 um, every        8.7%      0.4%   0.9%      8.7%
                    0.54 um
-M3     vertical    via stacks, M2 to M5          0.4%      0.9%   1.4%      15.4%
-M4     horizontal  via stacks, M2 to M5          1.1%      0.9%   0.9%      17.5%
-M5     vertical    straps, 0.12 um, every        11.6%     0.6%   4.9%      11.8%
+M3     vertical    via stacks, M2 to M5          0.4%      0.9%   1.6%      15.1%
+M4     horizontal  via stacks, M2 to M5          1.1%      0.9%   1.0%      18.0%
+M5     vertical    straps, 0.12 um, every        11.6%     0.6%   5.1%      12.2%
                    5.4 um, 1.8 um over macros
-M6     horizontal  straps, 0.288 um, every       7.6%      1.6%   3.9%      20.7%
+M6     horizontal  straps, 0.288 um, every       7.6%      1.5%   3.2%      18.7%
                    10.8 um
-M7     vertical    straps, 0.544 um, every       13.0%     0.7%   0.9%      3.9%
+M7     vertical    straps, 0.544 um, every       13.0%     0.7%   1.1%      4.2%
                    10.8 um
 =====  ==========  ============================  ========  =====  ========  =====
 
 M1 carries cell pins only, since routing starts at M2. The crossbar's buses
-between the requesters in the band and the bank macros hold 90.8 mm of wire,
-most of it on M5 (35.6 mm), where they drop into the bank channels, and on
-M6 and M3 (21.2 mm and 13.9 mm). The clock trees' nets between their
+between the requesters in the band and the bank macros hold 91.2 mm of wire,
+most of it on M5 (36.6 mm), where they drop into the bank channels, and on
+M6 and M3 (17.5 mm and 15.5 mm). The clock trees' nets between their
 buffers route on M5 to M7 at twice the width and spacing, and the nets to
 the registers on any layer. The macros block M1 to M4 over their area, and
-their pins stand on M4. M7 is the least used layer, with 5.5% of its tracks
+their pins stand on M4. M7 is the least used layer, with 6.1% of its tracks
 in signals. Note that the grid share counts each strap alone, and the
 0.64 um between the two straps of an M7 pair counts as free.
 
@@ -307,7 +321,7 @@ edge to its north edge, with centres at x = 4.264 + n x 10.8 um for VDD and
 3.080 + n x 10.8 um for VSS (n = 0 to 20). Each strap is one pin, and the
 LEF adds a 32 nm shape at each end where it meets the die's edge. The block
 is an obstruction on M1 to M7 but for its pins, and has no shape on M8, M9
-or V7 to V9 (the GDS layer check of run r15 counts none). M6 straps cross
+or V7 to V9 (the GDS layer check of run r16 counts none). M6 straps cross
 every M7 strap every 10.8 um, at y = 1.977 + m x 10.8 um for VDD and
 1.593 + m x 10.8 um for VSS (m = 0 to 13), each joined to it by a via.
 
@@ -366,8 +380,10 @@ VSS   1.61% (11.3 mV)             15.42% (108 mV)      1.42% (9.9 mV)      head 
 
 Each column is a run of sign-off's ``ir`` check with its own feed. The head
 table of lane 1 is at (64.3, 76.4) um; fed at the ends the worst VSS point
-is the tail table of lane 0 at (80.7, 76.0) um. Release 1.3's own figures
-at the contract's points are in the section on timing and in the README.
+is the tail table of lane 0 at (80.7, 76.0) um. On release 1.3's layout
+(run r16) sign-off's ``ir`` check at the contract's points gives 1.81%
+(12.7 mV) on VDD and 1.61% (11.3 mV) on VSS, both at the head table of
+lane 1.
 
 Warning: a top level that joins the straps only where they meet the die's
 north and south edges, as a seven-layer top level on its own M7 can, leaves
@@ -409,7 +425,7 @@ timing, so the 3% limit is what keeps the cells near that voltage. At the
 contract's points the block's cells are within 1.81% of the supply at the
 points. Fed at the ends
 alone they would be up to 15.5% (109 mV) below it, 7.1% (49.5 mV) on
-average, and the worst path's margin of 63.3 ps at SS (run r15), 6% of the
+average, and the worst path's margin of 61.3 ps at SS (run r16), 6% of the
 1,020 ps that a core path has, would not survive: by an alpha-power
 estimate (threshold 0.25 V, exponent 1.3; not a sign-off figure), cells at
 0.54 V instead of 0.63 V are about 20% slower.
@@ -418,7 +434,7 @@ Test
 ----
 
 Scan is full, with eight chains that never cross a clock domain. Both clocks
-shift at 100 MHz (10 ns), and the longest chain loads in 21.14 us (run r15):
+shift at 100 MHz (10 ns), and the longest chain loads in 21.14 us (run r16):
 
 ======  ==============  ======  ===========  ==================
 chain   clock           flops   shift time   scan_out inverted
@@ -431,17 +447,18 @@ chain   clock           flops   shift time   scan_out inverted
 
 Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths are
 those of the stitching stage's log and the scan check, which shifted every
-chain in simulation of r15's routed netlist. The domains were confirmed on
+chain in simulation of r16's routed netlist. The domains were confirmed on
 the database. The floorplan check (``scripts/check_floorplan.tcl``) follows
 each chain from its output back through the scan inputs and traces every
-flop's clock pin through buffers and clock gates to a port. On r15's placed
-DEF it finds chains 0 to 6 on ``core_clk`` and chain 7
-on ``fabric_clk``, with no flop of another clock, and no chain ends on the
+flop's clock pin through buffers and clock gates to a port. Run r16 has no
+log of it. On r15's placed DEF, which comes from the same synthesized
+netlist, it found chains 0 to 6 on ``core_clk`` and chain 7 on
+``fabric_clk``, with no flop of another clock, and no chain ends on the
 first stage of a synchronizer.
 
 ``scan_en`` selects the scan input of every flop and opens the test enable
 of every clock gate, so all gated clocks run while shifting. Its buffer
-tree reaches 15,537 loads (r15's routed DEF). In func it is held at 0. The
+tree reaches 15,537 loads (r16's routed DEF). In func it is held at 0. The
 tester changes it, the functional inputs and the scan inputs only from
 1,000 to 3,000 ps after a rising edge of their clock, and strobes the
 outputs from 7,500 ps after the edge (Kurume-RBM interface specification,
@@ -459,23 +476,23 @@ A clean checkout needs the installed ASAP7 platform (``$FLOW_HOME``), the
 ``signoff`` command and the synthesis, layout, simulation and equivalence
 tools that ``tools/`` names. Each target builds what it needs, so
 ``make signoff`` alone goes from the RTL to the sign-off report. The steps,
-with their times in the make log of run r15:
+with their times in the make log of run r16:
 
 =========================================  ============================================  ==============
-command                                    does                                          r15
+command                                    does                                          r16
 =========================================  ============================================  ==============
-``make synth``                             synthesis, with the seven-layer technology    44 s
+``make synth``                             synthesis, with the seven-layer technology    50 s
 ``make place``                             floorplan, scan, placement and stitching      28 s
-``make final``                             clock trees, routing and the routed repair    80 s
+``make final``                             clock trees, routing and the routed repair    83 s
 ``make gds``                               GDS and its layer check                       not timed
-``make views``                             hand-off views, each in its own session       0 to 34 s each
+``make views``                             hand-off views, each in its own session       0 to 36 s each
 ``make signoff SIGNOFF_FLAGS=--record``    sign-off, view read-back and own checks       42 min
-``make report-layers RUN=rNN``             layer, grid and pin report                    4 s
+``make report-layers RUN=rNN``             layer, grid and pin report                    not timed
 =========================================  ============================================  ==============
 
-In run r15 the sign-off command's last item ended 2,227 s after its start,
-and the whole ``make signoff`` took 42 minutes (run record). The layer
-report takes 4 s. The views depend on these inputs, where
+In run r16 the sign-off command's last item ended 2,248 s after its start,
+and the whole ``make signoff`` took 42 minutes (make log). The layer report
+took 4 s in run r15. The views depend on these inputs, where
 the flow's common inputs are ``flow/settings.tcl``, ``flow/load.tcl``,
 ``flow/rc.tcl`` and the SDC of ``constraints/``:
 
@@ -572,7 +589,7 @@ insertion in their arcs, so the top level bounds them itself (see Clocks and
 resets).
 
 No arc of the models depends on an SRAM, whose views the kit has at the
-typical corner only. Both SRAM arc lists are empty in run r15, because
+typical corner only. Both SRAM arc lists are empty in run r16, because
 every port is registered by its pin and the AHB address phase reaches only
 decode logic. Should a later layout list a port there, its arcs are
 estimates.
@@ -585,10 +602,12 @@ the layout tool, which reads 14% more wire capacitance than sign-off (run
 r13: 120.1 pF against 105.1 pF), and the slow model then gave ``core_clk`` a
 minimum period of 1,117.5 ps against the 1,111 ps clock. In release 1.1 it
 gave 1,068.3 ps, sign-off's worst internal path to within 0.1 ps. In
-release 1.2 it gives 1,051.1 ps, 3.4 ps above sign-off's worst internal path
-(1,047.7 ps, from ``u_free.id_rd[1]`` to ``u_free.walk_room[3][1]``), and
-the fast model 738.1 ps. The SPEF serves SS, TT and FF, because sign-off
-extracts once with one set of rules for all three corners.
+release 1.2 it gave 1,051.1 ps, 3.4 ps above sign-off's worst internal
+path. In release 1.3 (run r16) it gives 1,053.3 ps, 3.6 ps above sign-off's
+worst internal path (1,049.7 ps, from ``u_free.walk_head[3][47]`` to
+``u_retx.u_cplq.meta[1][1]``), and the fast model 733.8 ps. The SPEF
+serves SS, TT and FF, because sign-off extracts once with one set of rules
+for all three corners.
 
 The abstract blocks M1 to M3 over the whole block. On M4 to M7 it leaves
 72 nm around each pin, out to the block's edge, and around each M7 strap.
@@ -647,21 +666,21 @@ cell, and each output ends on one behind the view's load, with the view's
 clocks propagated. The model's arcs are then timed with the slews and loads
 of real cells. Each port's slack there is brought back to its budget by
 taking the wrapper's arrival (inputs) or required time (outputs) and must
-lie within the same tolerance of sign-off's. In run r15 it gave:
+lie within the same tolerance of sign-off's. In run r16 it gave:
 
 ======  =====  ==========================  ====================================
 corner  check  registered top minus        lowest slack with the top's flops
                sign-off                    at the clock port, not balanced
 ======  =====  ==========================  ====================================
-SS      setup  -9.1 to +10.5 ps            +550.6 ps (``free_valid``)
-SS      hold   -6.3 to +15.3 ps            -73.3 ps (``enq_desc[35]``)
-FF      setup  -4.3 to +5.6 ps             +776.9 ps (``free_valid``)
-FF      hold   -3.8 to +6.3 ps             -94.1 ps (``enq_desc[13]``)
+SS      setup  -9.8 to +13.0 ps            +564.4 ps (``free_valid``)
+SS      hold   -10.5 to +19.4 ps           -68.3 ps (``enq_flow[0]``)
+FF      setup  -4.9 to +6.7 ps             +782.8 ps (``free_valid``)
+FF      hold   -4.8 to +7.0 ps             -86.0 ps (``enq_desc[22]``)
 ======  =====  ==========================  ====================================
 
 The last column shows why the top level must clock its registers on the
 ports as the reference register is clocked (see Timing): taken straight
-from the clock port, they miss hold into the block by up to 94 ps. An
+from the clock port, they miss hold into the block by up to 86 ps. An
 ``ack_ready`` arc moved by 100 ps in a copy of the SS model fails this part
 (setup 195.6 ps against sign-off's 304.0 ps). The router alone does not see an obstruction drawn over a pin: it
 still reached every pin of an abstract that blocks each layer over the whole
@@ -669,14 +688,14 @@ block, which the pin shape part fails on all 330 pins. Each part was seen to
 fail on a damaged copy of r12's views (an obstruction over ``enq_desc[6]``,
 a missing pin, an arc 100 ps late, a budget changed, a pin 12 nm off track).
 
-======  =====  ============================  ============================  ============================  ============================  ============================
-corner  check  r10, wrapper minus sign-off   r12                           r13 (passes)                  r14, corrected (passes)       r15 (passes)
-======  =====  ============================  ============================  ============================  ============================  ============================
-SS      setup  -36.1 to +10.3 ps             -47.0 to +5.8 ps (fails)      -13.3 to +6.2 ps              -6.9 to +6.5 ps               -6.6 to +6.1 ps
-SS      hold   -11.4 to +34.5 ps             -14.4 to +44.5 ps (fails)     -17.0 to +7.8 ps              -4.9 to +4.8 ps               -6.8 to +6.7 ps
-FF      setup  -22.3 to +3.4 ps              -28.2 to +2.5 ps (fails)      -7.0 to +2.5 ps               -2.7 to +2.4 ps               -2.7 to +2.5 ps
-FF      hold   -4.1 to +22.0 ps              -5.6 to +28.2 ps (fails)      -5.2 to +3.3 ps               -2.0 to +2.0 ps               -2.0 to +2.0 ps
-======  =====  ============================  ============================  ============================  ============================  ============================
+======  =====  ============================  ============================  ============================  ============================  ============================  ============================
+corner  check  r10, wrapper minus sign-off   r12                           r13 (passes)                  r14, corrected (passes)       r15 (passes)                  r16 (passes)
+======  =====  ============================  ============================  ============================  ============================  ============================  ============================
+SS      setup  -36.1 to +10.3 ps             -47.0 to +5.8 ps (fails)      -13.3 to +6.2 ps              -6.9 to +6.5 ps               -6.6 to +6.1 ps               -7.9 to +7.5 ps
+SS      hold   -11.4 to +34.5 ps             -14.4 to +44.5 ps (fails)     -17.0 to +7.8 ps              -4.9 to +4.8 ps               -6.8 to +6.7 ps               -6.2 to +6.1 ps
+FF      setup  -22.3 to +3.4 ps              -28.2 to +2.5 ps (fails)      -7.0 to +2.5 ps               -2.7 to +2.4 ps               -2.7 to +2.5 ps               -3.3 to +3.1 ps
+FF      hold   -4.1 to +22.0 ps              -5.6 to +28.2 ps (fails)      -5.2 to +3.3 ps               -2.0 to +2.0 ps               -2.0 to +2.0 ps               -2.7 to +2.6 ps
+======  =====  ============================  ============================  ============================  ============================  ============================  ============================
 
 Runs r10 and r12 were judged with tolerances of 40 ps at SS and 25 ps at FF.
 In r12 ``enq_desc[6]`` set both ends of the widest range. Timing-driven
@@ -705,7 +724,7 @@ keep the table's slack of their own end. With it 303 of the 304 budgets are
 compared at each corner and check, and it fails a model whose
 ``enq_valid`` setup arc is 50 ps late. The correction came after release
 1.1's run, and its r14 figures above come from running it on r14's build;
-run r15 ran it in the release run.
+runs r15 and r16 ran it in their release runs.
 The 22 asynchronous and scan ports are not compared.
 
 Changes after release
