@@ -156,6 +156,8 @@ t39b   949204a, 58,546  routed        +48.8   0               +31.6       +12.5 
 t39b   sign-off, part   routed        +58.0   0 ends          +30.7       +12.1       -         -        -            clock_tree.rst (latest sink 321.7 ps)
 t39c   949204a, 58,546  routed        +47.8   0               +27.2       +12.7       -         0        -            clock_tree.rst (seed 3)
 t39c   sign-off, part   routed        +61.3   0 ends          +27.6       +12.2       -         -        -            clock_tree.rst (clocks pass)
+r16    fc17fc8, 58,546  routed        +47.8   0               +27.2       +12.7       0         0        11,478       r16_run.rst
+r16    sign-off, whole  routed        +61.3   0 ends          +27.6       +12.2       -         0        11,478       r16_run.rst, signoff_excerpt.txt
 =====  ===============  ============  ======  ==============  ==========  ==========  ========  =======  ===========  ==============================
 
 Runs t7 to t10 change only the floorplan of the table macros, on the r5
@@ -239,3 +241,6 @@ and is the flow's seed from release 1.3 on. Seed 2 built a tree 8 to 10
 levels deep whose latest sink, a gated subtree of crossbar bank 6, came at
 321.7 ps, and seed 1 left 62.7 ps of slew at the input of an upper tree
 buffer (``clkbuf_leaf_1__015970_``), so both miss the clock check.
+
+Run r16 is the release run of 1.3, whose layout is t39c's (seed 3, the
+pins at fixed points and the clock gates sized before the tree).
