@@ -106,19 +106,19 @@ each row is a file from the same script, passed to the configuration's
 strap over its whole length (its block pins), and "19, even" spreads 9
 points evenly along each strap wherever they fall (``FEED_ALIGN=none``).
 
-====================  =======  ==========  ==========  ==========  ============================
-feed, P in um         points   widest gap  VDD         VSS         worst point (VDD)
+====================  =======  ===========  ==========  ==========  ============================
+feed, P in um         points   widest gap   VDD         VSS         worst point (VDD)
                       a strap
-====================  =======  ==========  ==========  ==========  ============================
-ends only             2        152.0 um    15.54%      15.42%      head table, lane 1
-76, on vias           4        54.0 um     5.45%       5.37%       head table, lane 1
-38, on vias           6        32.4 um     2.48%       2.30%       head table, lane 1
-22, on vias           9        21.6 um     1.81%       1.61%       head table, lane 1
-**25, on vias**       **8**    **23.3 um** **1.81%**   **1.61%**   head table, lane 1
-19, on vias           15       12.5 um     1.58%       1.42%       head table, lane 1
-19, even              9        19.0 um     2.28%       2.03%       head table, lane 1
-whole straps          --       --          1.58%       1.42%       head table, lane 1
-====================  =======  ==========  ==========  ==========  ============================
+====================  =======  ===========  ==========  ==========  ============================
+ends only             2        152.0 um     15.54%      15.42%      head table, lane 1
+76, on vias           4        54.0 um      5.45%       5.37%       head table, lane 1
+38, on vias           6        32.4 um      2.48%       2.30%       head table, lane 1
+22, on vias           9        21.6 um      1.81%       1.61%       head table, lane 1
+**25, on vias**       **8**    **23.3 um**  **1.81%**   **1.61%**   head table, lane 1
+19, on vias           15       12.5 um      1.58%       1.42%       head table, lane 1
+19, even              9        19.0 um      2.28%       2.03%       head table, lane 1
+whole straps          --       --           1.58%       1.42%       head table, lane 1
+====================  =======  ===========  ==========  ==========  ============================
 
 The head table of lane 1 is ``u_table.g_lane[1].u_head.u_macro`` at
 (64.3, 76.4) um, in the middle of the band. Some lines of the runs:

@@ -59,7 +59,8 @@ utilization, routed         64.2%                 63.4%
 SLVT share                  12.0%                 7.9%
 port cells and first        310 ports, none over  310 ports, none over
 registers by their pins     (28.2 um)             (34.5 um)
-pins at the released points not held              330 of 330
+pins at the released        not held              330 of 330
+points
 read-back, SS setup         -6.6 to +6.1 ps       -7.9 to +7.5 ps
 coverage, lines, branches   99.1%, 97.5%          99.3%, 97.9%
 mutants, all and control    90%, 75%              93.3%, 80%
