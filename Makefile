@@ -283,6 +283,83 @@ equiv-final: $(FLOW_DIR)/rbm_final_equiv.v $(SYNTH_DIR)/sources.f
 	$(EQUIVALENCE) $(SYNTH_DIR)/sources.f $(FLOW_DIR)/rbm_final_equiv.v $(BUILD)/equiv-final $(SYNTH_DIR)/hints \
 	  | tee $(BUILD)/equiv-final.log
 
+# Functional ECO on the routed database
+# Every eco/*.patch, in name order, is applied to a copy of rtl/, which is
+# synthesized as the base was and copied into 10_final.odb by flow/eco.tcl.
+# The base database is only read. ECO_PATCH_DIR takes patches from
+# another folder for trials.
+ECO_DIR := $(BUILD)/eco
+ECO_PATCH_DIR ?= eco
+ECO_PATCHES := $(sort $(wildcard $(ECO_PATCH_DIR)/*.patch))
+ECO_DESIGN := eco/design.json
+ECO_RTL_DIR := $(ECO_DIR)/rtl
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/rbm.v
+export ECO_FLOW_DIR ?= $(ECO_DIR)/flow
+ECO_DEF := $(ECO_FLOW_DIR)/rbm_eco.def
+ECO_GDS := $(ECO_FLOW_DIR)/rbm_eco.gds
+ECO_EQUIV_NETLIST := $(ECO_FLOW_DIR)/rbm_eco_equiv.v
+
+.PHONY: eco-rtl eco-synth eco eco-equiv
+eco-rtl: $(ECO_RTL_DIR)/patches.list
+eco-synth: $(ECO_NETLIST)
+eco: $(ECO_GDS)
+
+# The list of patches is rewritten only on a change, so that a patch taken
+# out also rebuilds the copy.
+$(ECO_DIR)/patches.txt: FORCE
+	@mkdir -p $(ECO_DIR)
+	@printf '%s\n' $(ECO_PATCHES) > $@.tmp
+	@if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; fi
+
+# A patch must apply exactly: no fuzz, no reversed hunk, no reject file.
+$(ECO_RTL_DIR)/patches.list: $(ECO_DIR)/patches.txt $(shell find rtl -type f) $(ECO_PATCHES) $(DESIGN) $(ECO_DESIGN)
+	@python3 -c 'import json, sys; base, eco = (json.load(open(p)) for p in sys.argv[1:]); \
+	  same = [f"$(ECO_DIR)/{f}" for f in base["files"]] == eco["files"] and [f"$(ECO_DIR)/{f}" for f in base["macros"]] == eco["macros"]; \
+	  sys.exit(0 if same else "eco-rtl: $(ECO_DESIGN) must list the files of $(DESIGN) under $(ECO_DIR)/")' $(DESIGN) $(ECO_DESIGN)
+	rm -rf $(ECO_RTL_DIR)
+	cp -r rtl $(ECO_RTL_DIR)
+	@for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_DIR) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -r - < $$patch \
+	    || { echo "eco-rtl: $$patch does not apply to rtl/"; exit 1; }; \
+	done
+	@if [ -z "$(ECO_PATCHES)" ]; then echo "eco-rtl: no patch in $(ECO_PATCH_DIR)/, the copy equals rtl/"; fi
+	cp $(ECO_DIR)/patches.txt $@
+
+$(ECO_SYNTH_DIR)/sources.f: $(ECO_DESIGN) scripts/design_files FORCE
+	@scripts/design_files $(ECO_DESIGN) $(ECO_SYNTH_DIR)
+
+$(ECO_NETLIST): $(ECO_RTL_DIR)/patches.list $(ECO_SYNTH_DIR)/sources.f $(CONSTRAINTS) tools/synth.tcl $(TECH_LEF)
+	@start=$$(date +%s); \
+	$(SYNTHESIS) $(TOP) $(ECO_SYNTH_DIR)/sources.f $(ECO_SYNTH_DIR)/include.f constraints/func.sdc $(ECO_SYNTH_DIR) $(TECH_LEF) \
+	  > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }; \
+	echo "eco-synth: $$(( $$(date +%s) - start )) s"
+	@sed 's/^/eco-synth: /' $(ECO_SYNTH_DIR)/cell_count.txt | tr '\n' ' '; echo
+
+$(ECO_FLOW_DIR)/eco_4_final.odb: $(FLOW_DIR)/10_final.odb $(NETLIST) $(ECO_NETLIST) flow/eco.tcl scripts/eco_cones \
+  $(FLOW_COMMON) $(FLOW_TIMING)
+	@mkdir -p $(ECO_FLOW_DIR)
+	@start=$$(date +%s); \
+	$(LAYOUT) flow/eco.tcl > $(ECO_FLOW_DIR)/eco.log 2>&1 || { tail -30 $(ECO_FLOW_DIR)/eco.log; exit 1; }; \
+	echo "eco: $$(( $$(date +%s) - start )) s"
+	@grep -E '^eco:' $(ECO_FLOW_DIR)/eco.log
+
+$(ECO_DEF) $(ECO_EQUIV_NETLIST): $(ECO_FLOW_DIR)/eco_4_final.odb
+
+$(ECO_GDS): $(ECO_DEF) scripts/def2gds $(TECH_LEF)
+	python3 scripts/def2gds --tech $(TECH_DIR)/asap7_7m.lyt --top $(TOP) --allow-empty 'fake.*' \
+	  --lef $(TECH_LEF) \
+	  $(foreach vt,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeregfile_128x64,--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
+	  $(foreach vt,L R SL,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  $(ECO_DEF) $@ > $(ECO_FLOW_DIR)/gds.log 2>&1 || { tail $(ECO_FLOW_DIR)/gds.log; exit 1; }
+	@tail -1 $(ECO_FLOW_DIR)/gds.log
+	scripts/check_gds_layers $@
+
+eco-equiv: $(ECO_EQUIV_NETLIST) $(ECO_SYNTH_DIR)/sources.f
+	$(EQUIVALENCE) $(ECO_SYNTH_DIR)/sources.f $(ECO_EQUIV_NETLIST) $(ECO_DIR)/equiv $(ECO_SYNTH_DIR)/hints \
+	  | tee $(ECO_DIR)/equiv.log
+
 # Testbench, coverage and mutants through the sign-off command
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench

@@ -215,6 +215,13 @@ foreach vt {L R SL} {
 set eco_setup_margin 45
 set eco_hold_margin 10
 
+# Functional ECO
+# The patched RTL's netlist, and the folder of the ECO's databases
+set eco_netlist build/eco/synth/rbm.v
+if {![info exists ::env(ECO_FLOW_DIR)]} {
+  set ::env(ECO_FLOW_DIR) build/eco/flow
+}
+
 # Steps that only the layout tool in use has stand in tools/hooks, one file
 # a step. A stage runs such a step where the file is there, and says so
 # either way.

@@ -1,0 +1,551 @@
+# Functional ECO: the patched RTL's changed cones copied into the routed database
+
+source flow/load_corners.tcl
+source flow/report_stage.tcl
+set eco_dir $::env(ECO_FLOW_DIR)
+file mkdir $eco_dir
+read_db $flow_dir/10_final.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set ::clock_tree_built 1
+read_sdc -mode func $sdc_file
+set_propagated_clock [all_clocks]
+read_sdc -mode shift $shift_sdc_file
+set_mode shift
+set_propagated_clock [all_clocks]
+define_scene slow_shift -mode shift -liberty $liberty_files
+define_scene fast_shift -mode shift -liberty $fast_liberty_files
+set_mode func
+source flow/rc.tcl
+set_dont_use $dont_use_cells
+set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+set route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
+
+# Base state
+set before {}
+set was_dont_touch {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[$inst isDoNotTouch]} {
+    lappend was_dont_touch [$inst getName]
+  }
+}
+set fillers_before 0
+foreach inst [$block getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    incr fillers_before
+  }
+}
+
+# Changed cones
+# The old and new synthesized netlists are compared cone by cone, and the
+# cells of the new netlist's changed cones are listed with the base gate
+# that computes the same net, where one does.
+set changes $eco_dir/changes.tsv
+exec python3 scripts/eco_cones $netlist $eco_netlist $changes {*}$liberty_files >@ stdout 2>@ stderr
+
+set registers {}
+set endpoints {}
+set nets {}
+set cells {}
+set handle [open $changes r]
+foreach line [split [read $handle] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  set fields [split $line "\t"]
+  switch [lindex $fields 0] {
+    register { lappend registers [lrange $fields 1 end] }
+    endpoint { lappend endpoints [lrange $fields 1 end] }
+    net { dict set nets [lindex $fields 1] [lrange $fields 2 end] }
+    cell { dict set cells [lindex $fields 1] [lrange $fields 2 end] }
+    default { error "eco: unread line in $changes: $line" }
+  }
+}
+close $handle
+
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst $name]
+  }
+  return $inst
+}
+
+proc family {master} {
+  if {[regexp {^(.*?)x[0-9p]+f?_ASAP7_75t_(L|R|SL)$} $master -> base]} {
+    return $base
+  }
+  return $master
+}
+
+proc safe_name {name} {
+  return [regsub -all {[^A-Za-z0-9_]} $name _]
+}
+
+proc pin_net {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] eco_[safe_name [[$iterm getInst] getName]_[[$iterm getMTerm] getName]]]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# The input port's own buffer drives the logic, so that the port keeps one load
+proc port_logic_net {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "eco: no port $port in the database"
+  }
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+    foreach iterm [[[lindex $loads 0] getInst] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return [$iterm getNet]
+      }
+    }
+  }
+  return $net
+}
+
+# New cells, their nets and every net that changes its pins
+set added_cells {}
+set touched_nets {}
+set reused 0
+set resolved {}
+
+proc resolve {net} {
+  global resolved nets cells added_cells touched_nets reused block db
+  if {[dict exists $resolved $net]} {
+    return [dict get $resolved $net]
+  }
+  if {![dict exists $nets $net]} {
+    error "eco: net $net of the new netlist is not in the list of changes"
+  }
+  lassign [dict get $nets $net] kind what name pin old_inst old_pin old_family
+  if {$kind eq "leaf"} {
+    lassign [dict get $nets $net] kind what name pin
+    if {$what eq "port"} {
+      set found [port_logic_net $name]
+    } else {
+      set inst [find_inst $name]
+      if {$inst eq "NULL"} {
+        error "eco: $what $name of the new netlist is not in the database"
+      }
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL"} {
+        error "eco: $name has no pin $pin"
+      }
+      set found [pin_net $iterm]
+    }
+    dict set resolved $net $found
+    return $found
+  }
+  lassign [dict get $nets $net] kind cell pin old_inst old_pin old_family
+  if {$old_inst ne "-"} {
+    set inst [find_inst $old_inst]
+    if {$inst ne "NULL" && [family [[$inst getMaster] getName]] eq $old_family} {
+      set iterm [$inst findITerm $old_pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        incr reused
+        dict set resolved $net [$iterm getNet]
+        return [$iterm getNet]
+      }
+    }
+  }
+  lassign [dict get $cells $cell] master_name connections
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "eco: no master $master_name"
+  }
+  set inst [odb::dbInst_create $block $master eco_[safe_name $cell]]
+  lappend added_cells [$inst getName]
+  set inputs {}
+  foreach connection [split $connections " "] {
+    lassign [split $connection =] cell_pin cell_net
+    set iterm [$inst findITerm $cell_pin]
+    if {[$iterm isOutputSignal]} {
+      set new_net [odb::dbNet_create $block eco_[safe_name $cell_net]]
+      $iterm connect $new_net
+      dict set resolved $cell_net $new_net
+      lappend touched_nets [$new_net getName]
+    } else {
+      lappend inputs $iterm $cell_net
+    }
+  }
+  foreach {iterm cell_net} $inputs {
+    set input_net [resolve $cell_net]
+    $iterm connect $input_net
+    lappend touched_nets [$input_net getName]
+  }
+  return [dict get $resolved $net]
+}
+
+# New registers take the clock net of a register that shares their clock.
+# They are plain flops, outside the scan chains.
+foreach entry $registers {
+  lassign $entry name master_name sibling
+  set sibling_inst [find_inst $sibling]
+  if {$sibling_inst eq "NULL"} {
+    error "eco: register $sibling is not in the database"
+  }
+  set inst [odb::dbInst_create $block [$db findMaster $master_name] [db_name $name]]
+  lappend added_cells [$inst getName]
+  set clock_net [[$sibling_inst findITerm CLK] getNet]
+  [$inst findITerm CLK] connect $clock_net
+  lappend touched_nets [$clock_net getName]
+}
+
+# Endpoints moved to the new cones
+set moved_endpoints 0
+set same_endpoints 0
+set swept_from {}
+foreach entry $endpoints {
+  lassign $entry kind name pin net
+  if {$kind eq "port"} {
+    set bterm [$block findBTerm $name]
+    set iterm NULL
+    foreach driver [[$bterm getNet] getITerms] {
+      if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set iterm [[$driver getInst] findITerm A]
+      }
+    }
+    if {$iterm eq "NULL"} {
+      error "eco: output port $name has no port buffer"
+    }
+  } else {
+    set inst [find_inst $name]
+    if {$inst eq "NULL"} {
+      error "eco: $kind $name is not in the database"
+    }
+    set iterm [$inst findITerm $pin]
+  }
+  set new_net [resolve $net]
+  set old_net [$iterm getNet]
+  if {$old_net eq $new_net} {
+    incr same_endpoints
+    continue
+  }
+  if {$old_net ne "NULL"} {
+    $iterm disconnect
+    lappend swept_from [$old_net getName]
+    lappend touched_nets [$old_net getName]
+  }
+  $iterm connect $new_net
+  lappend touched_nets [$new_net getName]
+  incr moved_endpoints
+}
+puts "eco: $moved_endpoints endpoints moved to new cones, $same_endpoints found their net in the base, $reused nets of the base reused"
+
+# Dead gates
+# A gate goes when none of its outputs has a load left, and its inputs are
+# looked at in turn. Registers, clock gates, macros and port buffers stay.
+set removed_cells {}
+proc has_loads {net} {
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+while {[llength $swept_from]} {
+  set swept_from [lassign $swept_from net_name]
+  set net [$block findNet $net_name]
+  if {$net eq "NULL" || [has_loads $net]} {
+    continue
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set master [$driver getMaster]
+  if {[$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]
+      || [regexp {^(input|output)[0-9]+$} [$driver getName]]} {
+    continue
+  }
+  set dead 1
+  set inputs {}
+  set outputs {}
+  foreach iterm [$driver getITerms] {
+    set pin_net [$iterm getNet]
+    if {$pin_net eq "NULL" || [$pin_net isSpecial]} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      if {[has_loads $pin_net]} {
+        set dead 0
+      }
+      lappend outputs $pin_net
+    } else {
+      lappend inputs [$pin_net getName]
+    }
+  }
+  if {!$dead} {
+    continue
+  }
+  lappend removed_cells [$driver getName]
+  odb::dbInst_destroy $driver
+  foreach output $outputs {
+    odb::dbNet_destroy $output
+  }
+  foreach input $inputs {
+    lappend swept_from $input
+    lappend touched_nets $input
+  }
+}
+puts "eco: [llength $added_cells] cells added, [llength $removed_cells] dead cells removed"
+write_db $eco_dir/eco_1_netlist.odb
+
+# Placement of the new cells
+# Each new cell starts at the mean of the placed cells and pins it
+# connects to, in a few rounds so that cells fed only by new cells follow.
+remove_fillers
+set added [lsort -unique $added_cells]
+set added_set {}
+foreach name $added {
+  dict set added_set $name 1
+}
+set place {}
+for {set round 0} {$round < 4} {incr round} {
+  foreach name $added {
+    set inst [$block findInst $name]
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        set other_name [$other_inst getName]
+        if {$other_name eq $name} {
+          continue
+        }
+        if {[dict exists $added_set $other_name]} {
+          if {![dict exists $place $other_name]} {
+            continue
+          }
+          lassign [dict get $place $other_name] x y
+        } else {
+          lassign [$other_inst getLocation] x y
+        }
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+    if {$count} {
+      dict set place $name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+  }
+}
+foreach name $added {
+  set inst [$block findInst $name]
+  if {![dict exists $place $name]} {
+    error "eco: new cell $name connects to no placed cell"
+  }
+  lassign [dict get $place $name] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Every cell the ECO did not add is locked while the new ones are legalized
+proc lock_base {added_set} {
+  set statuses {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $added_set $name]} {
+      continue
+    }
+    set status [$inst getPlacementStatus]
+    if {$status eq "PLACED"} {
+      dict set statuses $name $status
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  return $statuses
+}
+proc unlock_base {statuses} {
+  dict for {name status} $statuses {
+    [[ord::get_db_block] findInst $name] setPlacementStatus $status
+  }
+}
+set statuses [lock_base $added_set]
+detailed_placement
+unlock_base $statuses
+write_db $eco_dir/eco_2_placed.odb
+
+# Incremental route of the changed nets
+proc destroy_wires {names} {
+  set count 0
+  foreach name [lsort -unique $names] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr count
+  }
+  return $count
+}
+# Every signal wire is routed again on the kept guides. New cells stand
+# where fillers stood, under the wires of nets that the ECO did not touch,
+# and an incremental detailed route left 10,132 markers among them.
+proc destroy_all_wires {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  return [destroy_wires $names]
+}
+global_route -start_incremental
+puts "eco: [destroy_wires $touched_nets] nets to route"
+global_route -end_incremental
+puts "eco: [destroy_all_wires] nets routed again"
+detailed_route {*}$route_args
+layout_hook eco_route
+write_db $eco_dir/eco_3_routed.odb
+
+# Timing repair on the extracted wires
+# The cells of the base keep their size: repair may size the new cells and
+# add buffers, which are placed with the base locked again.
+extract_parasitics {*}$extract_args -for_timing
+report_stage eco_extracted
+foreach inst [$block getInsts] {
+  if {![dict exists $added_set [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $eco_hold_margin
+set_dont_use $hold_cells
+foreach inst [$block getInsts] {
+  if {![dict exists $masters_before [$inst getName]]} {
+    dict set added_set [$inst getName] 1
+  }
+}
+set statuses [lock_base $added_set]
+detailed_placement
+unlock_base $statuses
+set repaired_nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name]
+      && [dict get $masters_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend repaired_nets [[$iterm getNet] getName]
+    }
+  }
+}
+puts "eco: repair changed the nets of [destroy_wires $repaired_nets] nets"
+global_route -end_incremental
+puts "eco: [destroy_all_wires] nets routed again"
+detailed_route {*}$route_args
+layout_hook eco_route
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach name $was_dont_touch {
+  [$block findInst $name] setDoNotTouch 1
+}
+
+# Fill and supply
+filler_placement $filler_cells
+global_connect
+check_placement
+extract_parasitics {*}$extract_args -for_timing
+report_stage eco
+
+write_db $eco_dir/eco_4_final.odb
+write_def $eco_dir/rbm_eco.def
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end > $eco_dir/eco_setup.rpt
+report_checks -path_delay min -scenes {fast fast_shift} -group_path_count 5 -format end > $eco_dir/eco_hold.rpt
+
+# Cells added, removed, resized and moved against the base, fillers aside
+set report [open $eco_dir/eco_cells.txt w]
+set counts {added 0 removed 0 resized 0 moved 0}
+set after {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match FILLER* $master]} {
+    continue
+  }
+  set name [$inst getName]
+  dict set after $name 1
+  if {![dict exists $before $name]} {
+    puts $report "added $name $master"
+    dict incr counts added
+    continue
+  }
+  lassign [dict get $before $name] old_master old_location old_orient
+  if {$old_master ne $master} {
+    puts $report "resized $name $old_master $master"
+    dict incr counts resized
+  }
+  if {$old_location ne [$inst getLocation] || $old_orient ne [$inst getOrient]} {
+    puts $report "moved $name $old_location [$inst getLocation]"
+    dict incr counts moved
+  }
+}
+dict for {name entry} $before {
+  if {![dict exists $after $name] && ![string match FILLER* [lindex $entry 0]]} {
+    puts $report "removed $name [lindex $entry 0]"
+    dict incr counts removed
+  }
+}
+close $report
+
+# Removed cells for the sign-off's frozen placement, one TOML string each
+set except [open $eco_dir/frozen_except.toml w]
+puts $except "# generated-by: flow/eco.tcl (make eco), the cells that the ECO removed"
+puts $except "\[frozen\]"
+puts $except "except = \["
+dict for {name entry} $before {
+  if {![dict exists $after $name] && ![string match FILLER* [lindex $entry 0]]} {
+    puts $except "  \"[string map {\\ \\\\ \" \\\"} $name]\","
+  }
+}
+puts $except "\]"
+close $except
+puts "eco: cells [dict get $counts added] added, [dict get $counts removed] removed,\
+  [dict get $counts resized] resized, [dict get $counts moved] moved"
+
+# Netlist for the equivalence check, without the scan outputs
+foreach bterm [$block getBTerms] {
+  if {[string match scan_out* [$bterm getName]]} {
+    odb::dbBTerm_destroy $bterm
+  }
+}
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $eco_dir/rbm_eco_equiv.v
