@@ -46,7 +46,7 @@ LAYOUT_HOOKS := $(sort $(wildcard tools/hooks/*.tcl))
 all: gds views
 
 # What CI runs
-test: bench units peak synth place early check-floorplan equiv
+test: bench units peak synth place early check-floorplan check-floorplan-cases equiv
 
 # Seven-layer technology
 tech: $(TECH_DIR)/check.log
@@ -246,6 +246,30 @@ report-layers: $(LAYERS_DATABASE) scripts/report_layers.tcl
 	  || { grep '^report_layers:' $(FLOW_DIR)/report_layers.log || tail -5 $(FLOW_DIR)/report_layers.log; exit 1; }
 	@grep '^report_layers: wrote' $(FLOW_DIR)/report_layers.log
 
+# Supply-feed contract: sign-off's [power] sources, points on every supply
+# strap of the routed DEF at most FEED_PITCH um apart, both ends included
+# (FEED_PITCH=ends: the ends alone). make power-feed FEED_PITCH=25
+FEED_PITCH ?= 25
+FEED_TOML := signoff/rbm_feed.toml
+.PHONY: power-feed
+power-feed: $(FINAL_DEF) scripts/power_feed.tcl
+	@FEED_DEF=$(FINAL_DEF) FEED_PITCH=$(FEED_PITCH) FEED_TOML=$(FEED_TOML) FEED_COMMAND="make power-feed FEED_PITCH=$(FEED_PITCH)" \
+	  openroad -no_init -exit scripts/power_feed.tcl > $(FLOW_DIR)/power_feed.log 2>&1 \
+	  || { grep '^power_feed:' $(FLOW_DIR)/power_feed.log || tail -5 $(FLOW_DIR)/power_feed.log; exit 1; }
+	@grep '^power_feed:' $(FLOW_DIR)/power_feed.log
+
+# The committed points must be those of the layout under sign-off, so they
+# are generated again beside it and compared, header aside
+.PHONY: check-power-feed
+check-power-feed: $(FINAL_DEF) scripts/power_feed.tcl
+	@$(MAKE) --no-print-directory power-feed FEED_TOML=$(FLOW_DIR)/rbm_feed.toml
+	@if diff <(grep -v '^#' $(FEED_TOML)) <(grep -v '^#' $(FLOW_DIR)/rbm_feed.toml) > $(FLOW_DIR)/power_feed.diff; then \
+	  echo "check-power-feed: $(FEED_TOML) holds the points of $(FINAL_DEF)"; \
+	else \
+	  echo "check-power-feed: FAIL, $(FEED_TOML) differs from the points of $(FINAL_DEF) (see $(FLOW_DIR)/power_feed.diff; make power-feed)"; \
+	  exit 1; \
+	fi
+
 picture: runs/placed.png runs/routed.png
 
 runs/routed.png: $(FINAL_DEF) flow/picture.tcl
@@ -264,9 +288,27 @@ runs/placed.png: $(PLACED_DEF) flow/picture.tcl
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(PLACED_DEF)
 
+# The placed design against the floorplan, its scan chains and the committed
+# pin table. PIN_TABLE names another table, FLOORPLAN_DEF another design.
+PIN_TABLE ?= flow/pin_table.tsv
+
 check-floorplan: $(PLACED_DEF)
-	$(LAYOUT) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1 || { cat $(FLOW_DIR)/check_floorplan.log; exit 1; }
+	PIN_TABLE=$(PIN_TABLE) $(LAYOUT) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1 \
+	  || { cat $(FLOW_DIR)/check_floorplan.log; exit 1; }
 	@grep '^check_floorplan' $(FLOW_DIR)/check_floorplan.log
+
+# The pin table, written from the floorplan database. Its pins move only
+# with a note in the integration notes (doc/integration.rst, Pins).
+.PHONY: pin-table check-floorplan-cases
+pin-table: $(FLOW_DIR)/1_floorplan.odb scripts/write_pin_table.tcl
+	PIN_TABLE_DATABASE=$(FLOW_DIR)/1_floorplan.odb PIN_TABLE=$(PIN_TABLE) $(LAYOUT) scripts/write_pin_table.tcl \
+	  > $(FLOW_DIR)/pin_table.log 2>&1 || { cat $(FLOW_DIR)/pin_table.log; exit 1; }
+	@grep '^write_pin_table' $(FLOW_DIR)/pin_table.log
+
+# The floorplan check on bad inputs kept in tests/cases, each of which it
+# must fail as the case says
+check-floorplan-cases: $(PLACED_DEF)
+	tests/cases/run.sh $(PLACED_DEF)
 
 $(FLOW_DIR)/rbm_placed_equiv.v: $(FLOW_DIR)/5_placed.odb flow/write_netlist.tcl
 	$(call layout_stage,flow/write_netlist.tcl,write_netlist)
@@ -414,7 +456,7 @@ endif
 signoff: signoff-command own-checks
 
 # The released views are compared with the rebuilt ones, so they come first
-signoff-command: gds equiv-final $(addprefix $(VIEWS_DIR)/,$(RELEASED_VIEWS))
+signoff-command: gds equiv-final check-power-feed $(addprefix $(VIEWS_DIR)/,$(RELEASED_VIEWS))
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
 
 # Slack and limits only, between layouts

@@ -31,33 +31,98 @@ Pins
 
 West and east pins are on M4 and M6, and north and south pins on M5. Each
 group of ports keeps to its stretch of the edge, with every bus in bit
-order. The enqueue pins, and the ACK and free pins together, are spread
-evenly over their stretches, about 0.96 um and 0.63 um apart, with the
-valid and ready pins between two buses in the middle, so that the top level
-can bring each bus in at its own pitch. The pin placer packs the other
-groups into part of their stretches. The top level should route to the
-positions below, which are pin centres in um from the die's south-west
-corner, along the edge (run r15):
+order, lowest bit nearest the start of the stretch (south on the west and
+east edges, west on the north and south edges). The floorplan places every
+pin itself, at a point computed from the group's stretch, the order of its
+ports and the track grid of its layer (``flow/settings.tcl``, section
+Pins); the pin placer chooses nothing, so the points follow neither the
+netlist nor placement nor its seed. The pins of each stretch are spread
+evenly over it, with the single pins (valid, ready and the like) between
+the buses in the middle of the stretch. The positions below are pin
+centres in um from the die's south-west corner, along the edge, from trial
+t38p (branch h-pins, not yet a release). ``flow/pin_table.tsv`` lists every
+pin with its edge, layer, centre and size; ``make pin-table`` writes it from
+the floorplan database, and ``make check-floorplan`` fails on any pin of the
+placed design that has moved from it, is missing or is not in it.
 
-=====  ==============================  =====  ======  =======================  ===============
-edge   ports                           count  layers  pins at (um)             stretch (um)
-=====  ==============================  =====  ======  =======================  ===============
-west   ``enq_*``                       76     M4, M6  y 77.484 to 149.520      77.0 to 150.0
-west   ``retx_*``                      90     M4, M6  y 56.556 to 75.468       2.5 to 75.5
-east   ``ack_*``                       34     M4, M6  y 60.300 to 80.912       60.0 to 92.5
-east   ``free_*``                      18     M4, M6  y 81.552 to 92.172       60.0 to 92.5
-north  ``ahb_*``, ``plane_down``       90     M5      x 27.180 to 39.660       2.5 to 42.5
-south  ``core_rst_n``,                 12     M5      x 2.508 to 42.444        2.5 to 42.5
+=====  ==============================  =====  ======  =======================  ==========  ===============
+edge   ports, in order along the edge  count  layers  pins at (um)             apart (um)  stretch (um)
+=====  ==============================  =====  ======  =======================  ==========  ===============
+west   ``retx_desc``, ``retx_plane``,  90     M4      y 2.892 to 75.084        0.81        2.5 to 75.5
+       ``retx_flow``, ``retx_valid``,
+       ``retx_ready``, ``retx_last``,
+       ``retx_empty``,
+       ``retx_req_valid``,
+       ``retx_req_ready``,
+       ``retx_req_plane``,
+       ``retx_req_flow``
+west   ``enq_flow``, ``enq_plane``,    76     M4, M6  y 77.484 to 149.520      0.96        77.0 to 150.0
+       ``enq_valid``, ``enq_ready``,
+       ``enq_desc``
+east   ``ack_psn``, ``ack_flow``,      34     M4, M6  y 60.300 to 80.912       0.63        60.0 to 92.5
+       ``ack_valid``, ``ack_ready``
+east   ``free_ready``,                 18     M4, M6  y 81.552 to 92.172       0.63        60.0 to 92.5
+       ``free_valid``,
+       ``free_handle``
+north  ``ahb_haddr``, ``ahb_htrans``,  86     M5      x 2.700 to 40.524        0.44        2.5 to 42.5
+       ``ahb_hsize``, ``ahb_hsel``,
+       ``ahb_hwrite``,
+       ``ahb_hready``,
+       ``ahb_hreadyout``,
+       ``ahb_hresp``, ``ahb_hwdata``,
+       ``ahb_hrdata``
+north  ``plane_down``                  4      M5      x 40.956 to 42.300       0.44        2.5 to 42.5
+south  ``scan_in``                     8      M5      x 3.612 to 19.356        2.25        2.5 to 20.5
+south  ``fabric_clk``                  1      M5      x 22.428                 -           fixed
+south  ``core_rst_n``,                 4      M5      x 26.748 to 40.236       4.5         24.5 to 42.5
        ``fabric_rst_n``,
-       ``test_mode``, ``scan_en``,
-       ``scan_in``
-south  ``scan_out``                    8      M5      x 200.748 to 201.420     185.0 to 225.5
-south  ``core_clk``                    1      M5      x 100.572                fixed
-south  ``fabric_clk``                  1      M5      x 22.428                 fixed
-=====  ==============================  =====  ======  =======================  ===============
+       ``test_mode``, ``scan_en``
+south  ``core_clk``                    1      M5      x 100.572                -           fixed
+south  ``scan_out``                    8      M5      x 187.548 to 222.972     5.06        185.0 to 225.5
+=====  ==============================  =====  ======  =======================  ==========  ===============
 
 ``core_clk`` enters in the middle of bank 1's pin channel, so that its tree
 starts in the middle of the band, and ``fabric_clk`` under the west column.
+The enqueue buses and ``enq_valid`` and ``enq_ready``, and ``ack_flow``,
+``ack_valid``, ``ack_ready``, ``free_ready`` and ``free_valid``, are on M6
+and M4 as listed in ``flow/pin_table.tsv``, each bus on one layer.
+
+Against release 1.2, the enqueue, ACK, free and clock pins stand where they
+stood. The retransmit pins spread from y 56.6 to 75.5 um over their whole
+stretch, all on M4, with the descriptor bus at the south end; the AHB and
+``plane_down`` pins spread from x 27.2 to 39.7 um over theirs, with
+``plane_down`` moved to the east end; the scan inputs now take 2.5 to
+20.5 um, west of ``fabric_clk``, and the resets, ``test_mode`` and
+``scan_en`` 24.5 to 42.5 um, east of it (release 1.2 had one stretch of
+2.5 to 42.5 um for both, which spread pins would have put on both sides of
+the clock pin); ``scan_out`` spreads from x 200.7 to 201.4 um over its
+stretch. The top level routes to the new positions once, or takes them from
+the released LEF.
+
+On the block, trial t38pd (release 1.2's netlist at seed 2, the flow of
+branch h-pins) meets setup at SS by +57.8 ps and hold at FF by +12.3 ps on
+sign-off's slack check, against +63.3 ps and +11.9 ps in run r15; its
+worst setup path runs inside the block (``u_free.walk_ahead[2][0]`` to
+``u_retx.req_desc_ptr[7]``), every input port meets setup at SS by at least
+166 ps (``enq_valid``) and every output by 291.1 ps (``free_valid``).
+Trial t38p, with the same pins and release 1.2's flow, met setup by
++64.5 ps, within the 15 ps that placements vary by. The port check passes
+on t38pd's routed design: 310 ports, no first cell over 20 um and no first
+register over 40 um from its pin, the farthest 34.7 um (``ahb_haddr[0]``
+at a clock gate of the AHB registers; 28.2 um in r15). Spread pins put a
+port's registers along its whole stretch, and the clock tree builder moved
+the clock gates that ``retx_ready`` enables to their registers, one of
+them 56.7 um from the pin (t38p). The flow now places each port clock gate
+whose registers lie over 30 um from its pin 30 um toward them and fixes it
+there (eight gates: six of the retransmit outputs and two of the AHB
+port), and the clock check passes (``core_clk`` at SS: 243.1 to 282.3 ps,
+skew 68.8 ps, slew 54.6 ps). The trials are in ``runs/table.rst``.
+
+From release 1.3 on, the outline, the pins and the pin order change only
+with a note in these integration notes that names the pins, their old and
+new positions and the reason. ``flow/pin_table.tsv`` is regenerated with
+``make pin-table`` in the same change, and ``make check-floorplan``, which
+CI runs on the placed design, fails until it is.
 
 Clocks and resets
 -----------------
@@ -244,41 +309,114 @@ in signals. Note that the grid share counts each strap alone, and the
 VDD and VSS are each 21 M7 straps, 0.544 x 152.55 um from the die's south
 edge to its north edge, with centres at x = 4.264 + n x 10.8 um for VDD and
 3.080 + n x 10.8 um for VSS (n = 0 to 20). Each strap is one pin, and the
-LEF adds a 32 nm shape at each end where it meets the die's edge. The
-product has no layer above M7, and the block is an obstruction on M1 to M7,
-so a top level can join the straps only on its own M7, by running its
-straps on into the block's at the north and south edges, at the same x and
-width. The block has no shape on M8, M9 or V7 to V9 (the GDS layer check of
-run r15 counts none).
+LEF adds a 32 nm shape at each end where it meets the die's edge. The block
+is an obstruction on M1 to M7 but for its pins, and has no shape on M8, M9
+or V7 to V9 (the GDS layer check of run r15 counts none). M6 straps cross
+every M7 strap every 10.8 um, at y = 1.977 + m x 10.8 um for VDD and
+1.593 + m x 10.8 um for VSS (m = 0 to 13), each joined to it by a via.
 
-The static drop limit of 3% of 0.7 V (21 mV) runs from the top level's
-supply to the cells, so the levels share it. Sign-off finds the block's
-drop with the supply held at both ends of every strap and nowhere else, as
-a seven-layer top feeds it (``power.sources`` in the sign-off
-configuration), and every SRAM drawing its full load:
+Supply feed
+-----------
 
-====  ============================  =============================  =============
-rail  block, fed at the strap ends  release 1.0, every strap held  worst point
-      (run r15)                     at the supply (run r13)        in the block
-====  ============================  =============================  =============
-VDD   15.54% (109 mV)               1.58% (11.0 mV)                head table of
-                                                                   lane 1
-VSS   15.42% (108 mV)               1.42% (9.9 mV)                 tail table of
-                                                                   lane 0
-====  ============================  =============================  =============
+The static drop limit of 3% of 0.7 V (21 mV) runs from the chip's bumps to
+the cells, so the top level and the block share it. The block takes 2%
+(14 mV) and leaves 1% (7 mV) to the top level for its own drop from the
+bumps to the block's straps. The block cannot do with much less: with every
+strap held at the supply over its whole length it still drops 1.58% (VDD)
+and 1.42% (VSS), in the grid below M7 (the vias to M6 around the table
+macros, the M5 straps, via stacks and rails), so a smaller share would need
+a denser grid in the block, and its tracks would come from the crossbar
+buses. Within 2% the top level keeps a third of the limit for its bumps,
+its redistribution layer and its vias onto the straps.
 
-The block alone is five times over the whole limit, so there is no share
-left for the top level, and the drop stays open. The cause is the straps
-themselves: M7 has 0.401 ohm a square in sign-off's analysis, a strap is
-280 squares from edge to edge, and each carries about 9 mA. Copies of
-release 1.0's layout with wider straps still drop 6.70% (2.16 um straps,
-40% of M7) and 4.19% (4.8 um straps, nine-tenths of M7), as the run record
-"Static drop at the table macros" gives in its section on the feed at the
-strap ends. No grid within M5 to M7 meets 3% while the block is fed at its
-edges alone. It needs a supply over the block, which the seven-layer stack
-does not give, or less power. Until then a top level that uses the block
-must know that its cells in the middle of the band see up to 109 mV less
-than the supply at the straps' ends in the typical corner's analysis.
+The block's supply-feed contract is the feed that gives it that share, and
+sign-off's drop (the ``ir`` check) is run at exactly that feed:
+
+* The top level joins every VDD and VSS M7 strap from above, at each of the
+  strap's two ends and, between them, over the block's own vias from the
+  strap to M6, no more than 25 um apart along the strap (centre to
+  centre). That is 8 points a strap and 168 a rail: y = 0.272 and
+  152.278 um (the ends) on every strap, and y = 23.577, 45.177, 66.777,
+  88.377, 109.977 and 131.577 um on the VDD straps, y = 23.193, 44.793,
+  66.393, 87.993, 109.593 and 131.193 um on the VSS straps.
+* Each join is at least as wide as the strap (0.544 um square) and is
+  centred on its point. The top level may join the straps at more points,
+  but not at fewer or at others. The contract is the points, not a pitch
+  alone, because where the points fall matters as much as how far apart
+  they are: 9 points spread evenly 19.0 um apart, between the vias, drop
+  2.28%, more than these 8 on the vias (run record "Static drop at the
+  table macros", section on the supply-feed contract).
+* ``signoff/rbm_feed.toml`` lists the points as sign-off's
+  ``power.sources``, and the sign-off configuration includes it. It is
+  generated from the routed DEF by ``make power-feed FEED_PITCH=25``
+  (``scripts/power_feed.tcl``, which finds the straps and their vias by
+  query), and ``make signoff`` generates it again and stops where the
+  committed file differs from the layout's points. Its header gives the
+  command.
+
+Sign-off's ``ir`` check, in the typical corner with every SRAM drawing its
+full load (132.3 mW, 188 mA a rail), gives on release 1.2's layout
+(run r15):
+
+====  ==========================  ===================  ==================  ==============
+rail  at the contract's points    fed at the strap     every strap held    worst point
+                                  ends alone           whole               in the block
+====  ==========================  ===================  ==================  ==============
+VDD   1.81% (12.7 mV)             15.54% (109 mV)      1.58% (11.1 mV)     head table of
+                                                                           lane 1
+VSS   1.61% (11.3 mV)             15.42% (108 mV)      1.42% (9.9 mV)      head table of
+                                                                           lane 1
+====  ==========================  ===================  ==================  ==============
+
+Each column is a run of sign-off's ``ir`` check with its own feed. The head
+table of lane 1 is at (64.3, 76.4) um; fed at the ends the worst VSS point
+is the tail table of lane 0 at (80.7, 76.0) um. Release 1.3's own figures
+at the contract's points are in the section on timing and in the README.
+
+Warning: a top level that joins the straps only where they meet the die's
+north and south edges, as a seven-layer top level on its own M7 can, leaves
+the block at 15.54% (VDD) and 15.42% (VSS), five times the whole limit,
+with the cells in the middle of the band up to 109 mV below the supply at
+the straps' ends. That is outside the contract, and the block is not
+signed off for it.
+
+Condition on the chip's power plan: the product has no layer above M7, and
+the derived seven-layer technology removes M8 and M9 and every via that
+names them, so it has no via from the Pad layer to M7. The chip's power plan
+must give one (a redistribution or bump layer over the block with a via
+onto M7 at each of the contract's points) and have it in the technology and
+the decks that the chip is checked with. Without it the contract cannot be
+met, and only the ends-only feed above remains.
+
+Current for the chip's electromigration check, from sign-off's current file
+at the contract's points (``python3 scripts/feed_currents
+build/signoff/ir-25/ir VDD signoff/rbm_feed.toml``, TT, the power above):
+
+==================================  ====================  ====================
+                                    VDD                   VSS
+==================================  ====================  ====================
+all points of a rail                188.2 mA              188.2 mA
+one point, most                     3.86 mA at            3.76 mA at
+                                    (79.864, 88.377)      (78.680, 66.393)
+one point, mean                     1.12 mA               1.12 mA
+one strap, most (its 8 points)      17.2 mA, x = 79.864   17.1 mA, x = 78.680
+one strap, mean                     9.0 mA                9.0 mA
+==================================  ====================  ====================
+
+The busiest points are over the table macros in the middle of the band, so
+each join must carry 3.9 mA and each strap's joins together 17.2 mA. Fed at
+the ends alone, one strap end would carry up to 7.6 mA.
+
+Timing at SS holds only with the contract met. Sign-off times the slow
+corner with every cell at the library's 0.63 V and takes no drop into the
+timing, so the 3% limit is what keeps the cells near that voltage. At the
+contract's points the block's cells are within 1.81% of the supply at the
+points. Fed at the ends
+alone they would be up to 15.5% (109 mV) below it, 7.1% (49.5 mV) on
+average, and the worst path's margin of 63.3 ps at SS (run r15), 6% of the
+1,020 ps that a core path has, would not survive: by an alpha-power
+estimate (threshold 0.25 V, exponent 1.3; not a sign-off figure), cells at
+0.54 V instead of 0.63 V are about 20% slower.
 
 Test
 ----

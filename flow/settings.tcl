@@ -71,28 +71,74 @@ set macro_halo_x 2.16
 set macro_halo_y 1.08
 
 # Pins
+# Every pin stands at a point that the floorplan computes from these
+# settings and the layers' track grids; the pin placer chooses nothing, so
+# the pins do not move with the netlist, placement or seed. From release
+# 1.3 on, the outline, pins and pin order change only with a note in the
+# integration notes, and flow/pin_table.tsv (make pin-table) records them.
+#
 # Each group of ports takes one stretch of an edge, from begin to end in um
 # along it (y on the west and east edges, x on the north and south edges).
-# Buses stand in bit order. The south stretches lie under the west and east
-# columns, the east one is centred on the band and the north one lies over
-# the west column.
+# The south stretches lie under the west and east columns, the east one is
+# centred on the band and the north one lies over the west column. A group's
+# ports are listed in their order along the stretch, from its begin, each
+# with its layer: a bus by its name, its bits in bit order with the lowest
+# bit nearest begin, and a single pin by its name. Groups that share a
+# stretch follow one another in the order listed here. In a stretch, the
+# single pins (valid, ready and the like) stand between the buses at its
+# middle, after the first half of the buses (rounded up), where they are
+# nearest the registers that they enable; among themselves and among the
+# buses, the listed order holds.
+# Pins are spread evenly over their stretch: pin i of n is on the track of
+# its layer nearest begin + (i + 1/2) (end - begin) / n, moved one track
+# on, away from begin, while that track or a track beside it is taken by a
+# pin already placed on the edge and layer. The pin placer packs a group
+# into a few microns at one end (the retransmit pins into 19 of 73 um in
+# release 1.2), which crowds the port cells of the wide buses.
+# The south-west stretch of release 1.2, 2.5 to 42.5 um, is cut in two at
+# fabric_clk (x 22.428 um): the scan inputs take 2.5 to 20.5 um and the
+# resets, test_mode and scan_en 24.5 to 42.5 um, as the pin placer had them
+# on either side of the clock. Spread over the whole stretch, the eight
+# scan_in bits stood on both sides of fabric_clk, which no bus may enclose.
+# Layers: west and east pins on M4 or M6, north and south pins on M5. The
+# enqueue, ACK and free pins keep the layer that each bus had in releases
+# 1.1 and 1.2, so that they stand where they stood. The retransmit pins take
+# M4, which the port buffer in the core reaches without a via stack; at
+# 0.81 um apart one layer is room enough.
 set pin_groups {
   enqueue    west  77.0  150.0 {enq_*}
   retransmit west  2.5   75.5  {retx_*}
   ack        east  60.0  92.5  {ack_*}
   free       east  60.0  92.5  {free_*}
-  fabric     north 2.5   42.5  {ahb_* plane_down*}
-  test       south 2.5   42.5  {core_rst_n fabric_rst_n test_mode scan_en scan_in*}
+  ahb        north 2.5   42.5  {ahb_*}
+  plane      north 2.5   42.5  {plane_down*}
+  reset      south 24.5  42.5  {core_rst_n fabric_rst_n}
+  test       south 24.5  42.5  {test_mode scan_en}
+  scan_in    south 2.5   20.5  {scan_in*}
   scan_out   south 185.0 225.5 {scan_out*}
 }
-# Groups whose pins are spread evenly over their stretch. The placer packs
-# a group at one end, which crowds the port cells of the wide buses.
-set spread_groups {enqueue ack free}
+set pin_order {
+  enqueue    {enq_flow M4 enq_plane M6 enq_valid M4 enq_ready M4 enq_desc M6}
+  retransmit {retx_desc M4 retx_plane M4 retx_flow M4 retx_valid M4 retx_ready M4 retx_last M4 retx_empty M4
+              retx_req_valid M4 retx_req_ready M4 retx_req_plane M4 retx_req_flow M4}
+  ack        {ack_psn M4 ack_flow M6 ack_valid M6 ack_ready M6}
+  free       {free_ready M6 free_valid M6 free_handle M4}
+  ahb        {ahb_haddr M5 ahb_htrans M5 ahb_hsize M5 ahb_hsel M5 ahb_hwrite M5 ahb_hready M5 ahb_hreadyout M5
+              ahb_hresp M5 ahb_hwdata M5 ahb_hrdata M5}
+  plane      {plane_down M5}
+  reset      {core_rst_n M5 fabric_rst_n M5}
+  test       {test_mode M5 scan_en M5}
+  scan_in    {scan_in M5}
+  scan_out   {scan_out M5}
+}
 set pin_layers_horizontal {M4 M6}
 set pin_layer_vertical M5
+# Clock pins
 # core_clk enters in the middle of the channel of bank 1, so that its tree
 # starts in the middle of the band. fabric_clk enters under the middle of
 # the west column, below the fabric registers in the north-west corner.
+# Each is on the M5 track nearest that point, and is placed first, so that
+# the pins of the south stretches keep clear of its track.
 set core_clock_bank 1
 
 # Routing
@@ -139,13 +185,14 @@ set scan_port_patterns {scan_in* scan_out*}
 
 # Placement
 set placement_density 0.70
-# Seed of global placement. With the tree and the port cells of release
-# 1.1, seeds 1, 2 and 3 met setup at SS by 43.4, 42.9 and 24.1 ps on
-# sign-off's extraction (trials t29a to t29c). Seed 1's tree missed the
-# clock check's insertion and slew limits, so the flow takes seed 2. On
-# release 1.2's netlist seed 1 missed the insertion limit again (t33b).
-# PLACEMENT_SEED overrides it for trials.
-set placement_seed 2
+# Seed of global placement. With the fixed pins and the clock gates sized
+# before the tree, seed 3 passes the clock check at SS with 35.8 ps to spare
+# on insertion and 20.2 ps on skew and meets setup at SS by 61.3 ps on
+# sign-off's extraction (trial t39c). Seed 2 put a gated subtree of the
+# crossbar at 321.7 ps, over the 300 ps insertion limit, and seed 1 left
+# 62.7 ps of slew at an upper tree net against 60 ps (t39b, t39a), so the
+# flow takes seed 3. PLACEMENT_SEED overrides it for trials.
+set placement_seed 3
 if {[info exists ::env(PLACEMENT_SEED)]} {
   set placement_seed $::env(PLACEMENT_SEED)
 }
@@ -166,16 +213,28 @@ set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_wire_layer M5
 # Clock gates that drive a subtree
-# The tree roots each gated subtree in a BUFx24 (2.3 fF at its input), which
-# synthesis's ICGx1 drove at 59.6 ps of slew against the 60 ps limit, with
-# the latest sink at 299.7 ps against 300 (t36). Such gates become ICGx2,
-# which took the slew to 53.0 ps and the latest sink to 296.5 ps (t37).
+# ICGx1 drove the BUFx24 at the root of a gated subtree at 59.6 ps of slew
+# against 60 ps (t36), so such gates are ICGx2. Sized after the tree was
+# balanced (release 1.2, t37), they brought their branches 7.9 ps earlier
+# on average and the earliest sink to 259.9 ps for 268.1 ps as balanced.
+# They are now sized before the tree, found by the clock pin load of their
+# gated net (flow/clock_tree.tcl). On t37's placement every gate with 3.0 fF
+# or more of clock pins (seven flop pins and up) drove a subtree, 87 of 96
+# at 2.7 to 3.1 fF (six pins), 15 of 51 at 2.2 to 2.3 fF (five) and none of
+# 9 at 1.8 fF (four); the gates left without one drove their registers at up
+# to 53.0 ps, under the 54 ps that the builder aims at. The threshold,
+# 2.2 fF, takes every gate that drove a subtree. Knowing the stronger gate,
+# the builder gives fewer of them a subtree: at seed 2, 184 gates root one
+# and 484 drive their registers themselves (t38b).
 set clock_gate_cell ICGx1_ASAP7_75t_R
 set clock_gate_strong ICGx2_ASAP7_75t_R
+set clock_gate_strong_load 2.2
 # Bounds for a tree builder that takes them
 set clock_max_skew 15
 set clock_max_slew 60
 set sram_clock_pins {clk wclk rclk}
+# The flow's own buffer before each SRAM clock pin, for a layout tool whose
+# hooks do not leave the pins to its tree builder (flow/clock_tree.tcl)
 set sram_clock_buffer BUFx8_ASAP7_75t_SL
 set sram_clock_buffer_gap 1.0
 

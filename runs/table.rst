@@ -134,6 +134,28 @@ t37    21fb20b, 58,546  routed        +46.2   0               +30.2       +12.4 
 t37    OpenROAD RC      routed        +59.9   0 ends          -           +11.9       -         -        -            peak.rst
 r15    6a40af5, 58,546  routed        +46.2   0               +30.2       +12.4       2         0        11,766       r15_run.rst
 r15    sign-off, whole  routed        +63.3   0 ends          +29.6       +11.9       -         0        11,766       r15_run.rst, signoff_excerpt.txt
+t38p   8899710, 58,546  routed        +47.9   0               +31.6       +12.8       1         0        -            integration.rst (pins fixed)
+t38p   sign-off, part   routed        +64.5   0 ends          +31.1       +12.4       -         0        -            integration.rst (gate 56.7 um)
+t38pb  8899710, 58,546  routed        +48.0   0               +26.3       +12.3       2         0        -            integration.rst (gates at pins)
+t38pb  sign-off, part   routed        +52.6   0 ends          +26.0       +12.1       -         0        -            integration.rst (slew 61.2 ps)
+t38pc  8899710, 58,546  routed        +47.6   0               +28.5       +12.6       2         0        -            integration.rst (29 gates)
+t38pc  sign-off, part   routed        +56.6   0 ends          +27.1       +9.1        -         0        -            integration.rst (skew 77.5 ps)
+t38pd  8899710, 58,546  routed        +48.9   0               +29.4       +12.6       1         0        -            integration.rst (8 gates, 30 um)
+t38pd  sign-off, part   routed        +57.8   0 ends          +28.6       +12.3       -         0        -            integration.rst (clocks pass)
+t38a   6a40af5, 58,546  routed        +48.2   0               +24.1       +12.1       -         0        -            clock_tree.rst (gates sized first)
+t38a   sign-off, part   routed        +62.8   0 ends          +23.8       +11.7       -         -        -            clock_tree.rst (skew 54.7 ps)
+t38b   6a40af5, 58,546  routed        +49.3   0               +20.1       +12.1       -         0        -            clock_tree.rst (SRAM pins to builder)
+t38b   sign-off, part   routed        +68.0   0 ends          +20.4       +11.9       -         -        -            clock_tree.rst (skew 57.9 ps)
+t38c   6a40af5, 58,546  routed        +55.9   0               +22.3       +12.7       -         0        -            clock_tree.rst (t38b, seed 1)
+t38c   sign-off, part   routed        +67.8   0 ends          +22.8       +12.4       -         -        -            clock_tree.rst (latest sink 288.6 ps)
+t38d   6a40af5, 58,546  routed        +46.8   0               +23.0       +12.4       -         0        -            clock_tree.rst (t38b, seed 3)
+t38d   sign-off, part   routed        +55.7   0 ends          +24.3       +12.1       -         -        -            clock_tree.rst (skew 60.9 ps)
+t39a   949204a, 58,546  routed        +58.2   0               +29.4       +12.8       -         0        -            clock_tree.rst (pins and tree, seed 1)
+t39a   sign-off, part   routed        +65.1   0 ends          +29.8       +12.2       -         -        -            clock_tree.rst (slew 62.7 ps)
+t39b   949204a, 58,546  routed        +48.8   0               +31.6       +12.5       -         0        -            clock_tree.rst (seed 2)
+t39b   sign-off, part   routed        +58.0   0 ends          +30.7       +12.1       -         -        -            clock_tree.rst (latest sink 321.7 ps)
+t39c   949204a, 58,546  routed        +47.8   0               +27.2       +12.7       -         0        -            clock_tree.rst (seed 3)
+t39c   sign-off, part   routed        +61.3   0 ends          +27.6       +12.2       -         -        -            clock_tree.rst (clocks pass)
 =====  ===============  ============  ======  ==============  ==========  ==========  ========  =======  ===========  ==============================
 
 Runs t7 to t10 change only the floorplan of the table macros, on the r5
@@ -184,3 +206,36 @@ forms of the RTL, and t36 and t37 the completion queue that keeps only
 slots, then with the clock gates of gated subtrees sized up. Run r15 is
 the release run of 1.2, whose layout is t37's.
 
+Runs t38p to t38pd lay out release 1.2's netlist at seed 2
+with every pin at a fixed point that the floorplan computes, none left to
+the pin placer (``doc/integration.rst``, section Pins, and
+``flow/pin_table.tsv``). Their sign-off rows ran the slack and electrical
+checks. Run t38p is release 1.2's flow with these pins: the clock tree
+builder took the clock gate of ``retx_desc[13:6]`` to its sinks, 56.7 um
+from ``retx_ready``'s pin, over the port check's 40 um. Runs t38pb to
+t38pd fix the clock gates of the ports' first registers before the tree:
+t38pb every one by its pin (the clock check failed on 61.2 ps of slew at
+one gated subtree's root), t38pc every one at the middle of its registers
+but within 30 um of its pin (core_clk skew 77.5 ps at SS against 75 ps),
+and t38pd only the 8 whose registers lie over 30 um from the pin, 30 um
+toward them, which the flow keeps. The check of t38pd's clocks, on its
+sign-off parasitics, passed (core_clk at SS: 243.1 to 282.3 ps, skew
+68.8 ps, slew 54.6 ps).
+
+Runs t38a to t38d change only the clock tree stage on release 1.2's
+netlist, at seed 2 unless another is named, and their sign-off rows ran the
+slack and electrical checks; the clock check then ran on those parasitics.
+Run t38a sizes the clock gates of gated subtrees before the tree, found by
+the clock pin load of their gated net, and t38b leaves the SRAM clock pins
+to the layout tool's tree builder as well. Runs t38c and t38d repeat t38b at seeds 1
+and 3.
+
+Runs t39a to t39c lay out release 1.2's netlist with both changes, the
+pins at fixed points and the clock gates sized before the tree, at seeds
+1, 2 and 3; their sign-off rows ran the slack and electrical checks, and
+the clock check ran on those parasitics. Seed 3 passes every clock limit
+with room (insertion 238.3 to 264.2 ps, skew 54.8 ps, slew 53.4 ps at SS)
+and is the flow's seed from release 1.3 on. Seed 2 built a tree 8 to 10
+levels deep whose latest sink, a gated subtree of crossbar bank 6, came at
+321.7 ps, and seed 1 left 62.7 ps of slew at the input of an upper tree
+buffer (``clkbuf_leaf_1__015970_``), so both miss the clock check.

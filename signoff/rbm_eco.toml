@@ -2,9 +2,16 @@
 
 # The ECO stage writes the names of the cells it removed into the included
 # frozen_except.toml, because they follow from the patch.
-include = ["signoff/rbm.limits.toml", "signoff/rbm_common.toml", "build/eco/flow/frozen_except.toml"]
+include = ["signoff/rbm.limits.toml", "signoff/rbm_common.toml", "$feed", "build/eco/flow/frozen_except.toml"]
 name = "rbm-eco"
 design = "eco/design.json"
+
+[vars]
+feed = "signoff/rbm_feed.toml"
+power_corner = "TT"
+
+[power]
+corner = "$power_corner"
 
 [files]
 synth = "build/eco/synth/rbm.v"
