@@ -41,7 +41,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LAYOUT_HOOKS := $(sort $(wildcard tools/hooks/*.tcl))
 
 .PHONY: all test units peak tech synth floorplan place clock-tree route final gds views check-gds picture early check-floorplan \
-  equiv equiv-final bench peak model signoff signoff-command slack clean-flow
+  equiv equiv-final bench peak model signoff signoff-command slack clean-flow formal-xbar
 
 all: gds views
 
@@ -407,21 +407,43 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 # Unit tests of the RTL, the ACK margin cases and the completion queue test.
-# A margin case joins its plusargs with commas.
+# A margin case joins its plusargs with commas. RTL_DIR names the RTL and
+# TEST_BUILD the folder of the tests' builds and logs; the *-eco targets run
+# the tests on the patched copy. The crossbar and ACK queue benches of
+# release 1.4 hold its new rules, so release 1.3 keeps its own
+# (tests/units/core/release13), and the eco run adds the crossbar test with
+# 1.2 million random cycles (about 30 s).
 MARGIN_CASES := +walks=1 +walks=2 +gap=1 +replay +walks=2,+gap=1 +replay,+walks=2
+RTL_DIR ?= rtl
+TEST_BUILD ?= $(BUILD)
+CORE_UNITS ?= table release13/xbar core alloc release13/ack
+LONG_XBAR ?=
+export RTL_DIR
+export TEST_BUILD := $(abspath $(TEST_BUILD))
+ECO_TEST_BUILD := $(abspath $(ECO_DIR)/tests)
+ECO_TESTS := RTL_DIR=$(ECO_RTL_DIR) TEST_BUILD=$(ECO_TEST_BUILD)
 
+.PHONY: units-eco review review-eco peak-eco formal-xbar-eco
 units:
-	@for name in table xbar core alloc ack; do \
-	  tests/units/core/run.sh $$name > $(BUILD)/units_$$name.log 2>&1 || { tail -20 $(BUILD)/units_$$name.log; exit 1; }; \
-	  grep -v '^- ' $(BUILD)/units_$$name.log | tail -n 1; \
+	@mkdir -p $(TEST_BUILD)
+	@echo "units: RTL in $(RTL_DIR)"
+	@for name in $(CORE_UNITS); do \
+	  log=$(TEST_BUILD)/units_$$(echo $$name | tr / _).log; \
+	  tests/units/core/run.sh $$name > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  grep -v '^- ' $$log | tail -n 1; \
 	done
+	@if [ -n "$(LONG_XBAR)" ]; then \
+	  log=$(TEST_BUILD)/units_xbar_long.log; \
+	  tests/units/core/run.sh xbar +cycles=400000 > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  grep '^wait bound: ' $$log; grep -v '^- ' $$log | tail -n 1; \
+	fi
 	@status=0; \
 	for case in $(MARGIN_CASES); do \
 	  args=$$(echo $$case | tr , ' '); \
-	  if tests/margin/run.sh $$args > $(BUILD)/units_margin.log 2>&1; then \
-	    echo "margin $$args: $$(tail -n 1 $(BUILD)/units_margin.log)"; \
+	  if tests/margin/run.sh $$args > $(TEST_BUILD)/units_margin.log 2>&1; then \
+	    echo "margin $$args: $$(tail -n 1 $(TEST_BUILD)/units_margin.log)"; \
 	  else \
-	    echo "margin $$args: FAIL"; cat $(BUILD)/units_margin.log; status=1; \
+	    echo "margin $$args: FAIL"; cat $(TEST_BUILD)/units_margin.log; status=1; \
 	  fi; \
 	done; \
 	exit $$status
@@ -430,18 +452,59 @@ units:
 	tests/units/walkers/run.sh
 	tests/cplq/run.sh
 
-# Lost cycles of the peak run by cause, from a probe bound into rbm
-PEAK_DIR := $(BUILD)/peak
+units-eco: eco-rtl
+	$(MAKE) --no-print-directory units $(ECO_TESTS) CORE_UNITS="table xbar core alloc ack" LONG_XBAR=1
+
+# Review benches: the bench runs with the enqueue wait checker, the
+# crossbar turn case and the latency cases. They hold release 1.4's rules.
+review:
+	tests/review/run.sh
+
+review-eco: eco-rtl
+	$(MAKE) --no-print-directory review $(ECO_TESTS)
+
+# Formal proof of the crossbar's wait bound for free and retransmit, on
+# rbm_xbar alone (tests/formal/xbar_bound.sby, about 2 minutes): the proof
+# with 8 and with 2 banks must pass, and the bound one cycle too small must
+# fail (sby's expect). The job is copied into the build with its files
+# taken from RTL_DIR; it holds release 1.4's bound (make formal-xbar-eco).
+FORMAL_DIR = $(TEST_BUILD)/formal
+XBAR_FORMAL_TASKS := prove prove2 short cap2
+
+formal-xbar:
+	@mkdir -p $(FORMAL_DIR)
+	@test -f $(RTL_DIR)/rbm_xbar.sv || { echo "formal-xbar: no $(RTL_DIR)/rbm_xbar.sv"; exit 1; }
+	sed -e 's#^\.\./\.\./rtl/#$(abspath $(RTL_DIR))/#' -e 's#^\.\./units/#$(abspath tests/units)/#' \
+	  -e 's#^xbar_bound\.sv$$#$(abspath tests/formal/xbar_bound.sv)#' tests/formal/xbar_bound.sby > $(FORMAL_DIR)/xbar_bound.sby
+	@for task in $(XBAR_FORMAL_TASKS); do \
+	  (cd $(FORMAL_DIR) && sby -f -d xbar_$$task xbar_bound.sby $$task) \
+	    > $(FORMAL_DIR)/xbar_$$task.log 2>&1 || { tail -20 $(FORMAL_DIR)/xbar_$$task.log; echo "formal-xbar: $$task FAIL"; exit 1; }; \
+	  case $$task in short|cap2) expect=FAIL;; *) expect=PASS;; esac; \
+	  echo "formal-xbar: $$task $$(grep -o 'DONE ([A-Z]*' $(FORMAL_DIR)/xbar_$$task.log | cut -c7-) as expected ($$expect)," \
+	    "$$(grep -o 'Elapsed clock time.*' $(FORMAL_DIR)/xbar_$$task.log | sed 's/.*(\(.*\))/\1 s/')"; \
+	done
+
+formal-xbar-eco: eco-rtl
+	$(MAKE) --no-print-directory formal-xbar $(ECO_TESTS)
+
+# Lost cycles of the peak run by cause, from a probe bound into rbm. The
+# design file names the RTL (DESIGN=eco/design.json for the patched copy).
+PEAK_DIR = $(TEST_BUILD)/peak
 PEAK_PROBE ?= tests/peak/rbm_peak_probe.sv
 MACRO_MODELS := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["macros"]))' 2>/dev/null)
 
 peak:
 	@mkdir -p $(PEAK_DIR)
+	@test -n "$(RTL_FILES)" || { echo "peak: no RTL files in $(DESIGN)"; exit 1; }
 	@printf '%s\n' $(MACRO_MODELS) tests/bench/icg_model.sv $(RTL_FILES) model/rbm_model.sv -Itb tb/rbm_tb.sv \
 	  $(PEAK_PROBE) > $(PEAK_DIR)/files.f
+	@echo "peak: RTL of $(DESIGN)"
 	$(SIMULATE) rbm_tb $(PEAK_DIR)/files.f +test=peak +period_ns=1.111 > $(PEAK_DIR)/run.log 2>&1 \
 	  || { tail -20 $(PEAK_DIR)/run.log; exit 1; }
 	tests/peak/check_log $(PEAK_DIR)/run.log
+
+peak-eco: eco-rtl
+	$(MAKE) --no-print-directory peak DESIGN=$(ECO_DESIGN) TEST_BUILD=$(ECO_TEST_BUILD)
 
 # Protocol models
 ifneq ($(wildcard murphi/model.mk),)

@@ -70,7 +70,8 @@
       "+test=reset_fabric",
       "+test=reset_both",
       "+test=ahb",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=fill"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2,7 +2,8 @@
 # Build the top-level testbench and run every run: run.sh [RUN...]
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/tb
+. "$root/tests/rtl.sh"
+out=$build_dir/tb
 verilate=${VERILATE:-$root/tools/verilate}
 . "${SIM_OPTIONS:-$root/tools/sim_options.sh}"
 mkdir -p "$out"
@@ -11,17 +12,17 @@ cd "$root"
 period=1.111
 runs=${*:-"workload peak boundary races retx relink reset_core reset_fabric reset_both ahb mixed fill"}
 
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-macros="rtl/mem/fakeram_256x64.sv rtl/mem/fakeram7_256x32.sv rtl/mem/fakeregfile_128x64.sv"
+rtl=$rtl_files
+macros=$macro_files
 
-echo "building into build/tb"
+echo "building $rtl_dir into $out"
 start=$(date +%s)
 if ! $verilate $SIM_BUILD_OPTIONS $SIM_ONE_THREAD $SIM_OPTIMIZED $SIM_TIMESCALE \
     --top-module rbm_tb -Mdir "$out/obj" -Itb \
     $macros tests/bench/icg_model.sv $rtl model/rbm_model.sv tb/rbm_tb.sv \
     > "$out/build.log" 2>&1; then
   grep -E "%Error" "$out/build.log" | head -30
-  echo "build failed, see build/tb/build.log"
+  echo "build failed, see $out/build.log"
   exit 1
 fi
 echo "built in $(( $(date +%s) - start )) s"
@@ -38,7 +39,7 @@ for run in $runs; do
       && ! grep -q "BENCH FAIL" "$out/$run.log"; then
     printf "%-14s PASS %6.2f s\n" "$run" "$seconds"
   else
-    printf "%-14s FAIL %6.2f s  (build/tb/%s.log)\n" "$run" "$seconds" "$run"
+    printf "%-14s FAIL %6.2f s  (%s/%s.log)\n" "$run" "$seconds" "$out" "$run"
     failed=1
   fi
   grep -E "^FIGURE" "$out/$run.log" | sed 's/^/               /'

@@ -1,11 +1,12 @@
 #!/bin/sh
 # Completion queue test at every allowed bank count. CPLQ_RTL names another
-# copy of the RTL to test.
+# copy of the queue to test, RTL_DIR another RTL folder.
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-rtl=${CPLQ_RTL:-$root/rtl/rbm_cplq.sv}
-work=${CPLQ_WORK:-$root/build/rtl_walkers/cplq}
+. "$root/tests/rtl.sh"
+rtl=${CPLQ_RTL:-$rtl_dir/rbm_cplq.sv}
+work=${CPLQ_WORK:-$build_dir/rtl_walkers/cplq}
 verilate=${VERILATE:-$root/tools/verilate}
 . "${SIM_OPTIONS:-$root/tools/sim_options.sh}"
 status=0

@@ -2,13 +2,13 @@
 # Build and run the ACK and replay margin bench: run.sh [PLUSARGS...]
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/margin
+. "$root/tests/rtl.sh"
+out=$build_dir/margin
 verilate=${VERILATE:-$root/tools/verilate}
 . "${SIM_OPTIONS:-$root/tools/sim_options.sh}"
 mkdir -p "$out"
 cd "$root"
-files="rtl/mem/fakeram_256x64.sv rtl/mem/fakeram7_256x32.sv rtl/mem/fakeregfile_128x64.sv tests/bench/icg_model.sv
-  $(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')"
+files="$macro_files tests/bench/icg_model.sv $rtl_files"
 $verilate $SIM_BUILD_OPTIONS $SIM_TIMESCALE --top-module ack_margin_tb \
   -Mdir "$out" $files tests/margin/ack_margin_tb.sv > "$out/build.log" 2>&1 || { grep -E "%Error" "$out/build.log" | head; exit 1; }
 

@@ -1,8 +1,14 @@
 # rbm_regs unit test: lint, build and run
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
 include $(ROOT)/tools/sim.mk
-BUILD := $(ROOT)/build/rtl_regs
-RTL := $(ROOT)/rtl
+# RTL_DIR and TEST_BUILD as for the test scripts (tests/rtl.sh)
+RTL_DIR ?= rtl
+TEST_BUILD ?= $(ROOT)/build
+BUILD := $(abspath $(TEST_BUILD))/rtl_regs
+RTL := $(abspath $(if $(filter /%,$(RTL_DIR)),,$(ROOT)/)$(RTL_DIR))
+ifeq ($(wildcard $(RTL)/rbm_pkg.sv),)
+$(error RTL_DIR $(RTL_DIR): no RTL there)
+endif
 SOURCES := $(RTL)/rbm_sync.sv $(RTL)/rbm_rst_sync.sv $(RTL)/rbm_regs_ahb.sv $(RTL)/rbm_regs_core.sv $(RTL)/rbm_regs.sv
 BENCH := $(ROOT)/tests/units/regs/tb_rbm_regs.sv
 SEEDS := 1 2 3 4

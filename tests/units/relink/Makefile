@@ -1,8 +1,14 @@
 # Relink engine unit test: lint, build and run
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
 include $(ROOT)/tools/sim.mk
-BUILD := $(ROOT)/build/rtl_relink
-RTL := $(ROOT)/rtl
+# RTL_DIR and TEST_BUILD as for the test scripts (tests/rtl.sh)
+RTL_DIR ?= rtl
+TEST_BUILD ?= $(ROOT)/build
+BUILD := $(abspath $(TEST_BUILD))/rtl_relink
+RTL := $(abspath $(if $(filter /%,$(RTL_DIR)),,$(ROOT)/)$(RTL_DIR))
+ifeq ($(wildcard $(RTL)/rbm_pkg.sv),)
+$(error RTL_DIR $(RTL_DIR): no RTL there)
+endif
 HERE := $(ROOT)/tests/units/relink
 SOURCES := $(RTL)/rbm_pkg.sv $(RTL)/rbm_relink_slot.sv $(RTL)/rbm_relink.sv
 BENCH := $(HERE)/tb_relink.sv

@@ -3,7 +3,8 @@
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-work=${WALKERS_WORK:-$root/build/rtl_walkers/units}
+. "$root/tests/rtl.sh"
+work=${WALKERS_WORK:-$build_dir/rtl_walkers/units}
 verilate=${VERILATE:-$root/tools/verilate}
 . "${SIM_OPTIONS:-$root/tools/sim_options.sh}"
 status=0
@@ -12,8 +13,8 @@ for banks in 8 6 10; do
   mkdir -p "$dir"
   $verilate $SIM_BUILD_OPTIONS $SIM_QUICK --Mdir "$dir" \
     -GNUM_BANKS=$banks --top-module tb_walkers -o tb \
-    "$root/rtl/rbm_pkg.sv" "$root/rtl/rbm_cplq.sv" "$root/rtl/rbm_ack.sv" \
-    "$root/rtl/rbm_free.sv" "$root/rtl/rbm_retx.sv" "$here/tb_walkers.sv" \
+    "$rtl_dir/rbm_pkg.sv" "$rtl_dir/rbm_cplq.sv" "$rtl_dir/rbm_ack.sv" \
+    "$rtl_dir/rbm_free.sv" "$rtl_dir/rbm_retx.sv" "$here/tb_walkers.sv" \
     > "$dir/build.log" 2>&1 || {
     echo "FAIL walkers NUM_BANKS=$banks: build, see $dir/build.log"
     status=1
