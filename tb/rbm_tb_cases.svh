@@ -453,6 +453,206 @@
     end
   endtask
 
+  // Flow of a live or freed handle among the flows lo to hi, else -1
+  function automatic int flow_of_handle(logic [HANDLE_W-1:0] handle, int lo, int hi);
+    for (int f = lo; f <= hi; f++) begin
+      for (int k = 0; k < sb.history_size(f); k++) begin
+        if (sb.history[f][k].handle == handle) begin
+          return f;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  // Cycles from the first logged ACK to the first handle of its flow
+  function automatic int first_handle_after_ack(int flow);
+    if (ack_log.size() == 0) begin
+      return -1;
+    end
+    foreach (free_log[i]) begin
+      if (flow_of_handle(free_log[i].handle, flow, flow) == flow) begin
+        return int'(free_log[i].at - ack_log[0]);
+      end
+    end
+    return -1;
+  endfunction
+
+  // Enqueues to flows 32 to 63 until the buffer is full again
+  task automatic refill_buffer(input string what);
+    int missing;
+    missing = CAPACITY - int'(sb.live_count);
+    for (int k = 0; k < missing; k++) begin
+      void'(push_enq(32 + k % 32, (k / 32) % 4, core_cycle + 1));
+    end
+    wait_enqueued();
+    wait_cycles(20);
+    if (sb.live_count != CAPACITY) begin
+      fail($sformatf("%s: %0d entries live, expected %0d", what, sb.live_count, CAPACITY));
+    end
+  endtask
+
+  // Turn between free and retransmit at one bank, on the full buffer that
+  // the fill run leaves, where every entry of the flows 128 + 16 * g to
+  // 143 + 16 * g lies in bank g. Bank 0 is emptied and filled again with
+  // four flows of 16 entries to free, four lists of 16 to replay and 128
+  // lists of flows 0 to 31 with one entry each, and then two flows of each
+  // other bank are freed, so that new entries come mostly from banks 1 to 7.
+  // The four flows are then freed while the four lists are replayed three
+  // times, and each of the 128 lists takes an enqueue, one every other
+  // cycle, which writes the link word of its tail in bank 0 and mostly a
+  // descriptor elsewhere. A list of 16 keeps the walk's last hops, which
+  // read no link word, rare. Of the first 100 handles and beats of these
+  // flows, each requester should take about half.
+  localparam int TURN_BASE = 128;
+  localparam int TURN_READS = 100;
+
+  task automatic turn_case();
+    int free_reads;
+    int retx_reads;
+    int beat_index;
+    int free_index;
+    for (int f = TURN_BASE; f < TURN_BASE + 16; f++) begin
+      push_ack(f, sb.last_psn(f), core_cycle + 1);
+    end
+    wait_quiet(6000, "turn case, bank 0 freed");
+    for (int k = 0; k < 64; k++) begin
+      void'(push_enq(TURN_BASE + k / 16, k % 4, core_cycle + 1));
+    end
+    for (int k = 0; k < 64; k++) begin
+      void'(push_enq(TURN_BASE + 4 + k / 16, 0, core_cycle + 1));
+    end
+    for (int k = 0; k < 128; k++) begin
+      void'(push_enq(k / 4, k % 4, core_cycle + 1));
+    end
+    wait_enqueued();
+    for (int g = 1; g < 8; g++) begin
+      for (int f = TURN_BASE + 16 * g; f < TURN_BASE + 16 * g + 2; f++) begin
+        push_ack(f, sb.last_psn(f), core_cycle + 1);
+      end
+    end
+    wait_quiet(6000, "turn case, banks 1 to 7 freed");
+    wait_cycles(20);
+
+    clear_logs();
+    log_events = 1'b1;
+    for (int f = TURN_BASE; f < TURN_BASE + 4; f++) begin
+      push_ack(f, sb.last_psn(f), core_cycle + 1);
+    end
+    for (int round = 0; round < 3; round++) begin
+      for (int f = TURN_BASE + 4; f < TURN_BASE + 8; f++) begin
+        push_req(f, 0, core_cycle + 1);
+      end
+    end
+    for (int k = 0; k < 128; k++) begin
+      void'(push_enq(k / 4, k % 4, core_cycle + 1 + 2 * k));
+    end
+    wait_quiet(6000, "turn case");
+
+    // First 100 transfers of the two, in the order of their cycles
+    free_reads = 0;
+    retx_reads = 0;
+    beat_index = 0;
+    free_index = 0;
+    while (free_reads + retx_reads < TURN_READS) begin
+      bit take_free;
+      while (free_index < free_log.size()
+             && flow_of_handle(free_log[free_index].handle, TURN_BASE, TURN_BASE + 3) < 0) begin
+        free_index++;
+      end
+      while (beat_index < beat_log.size()
+             && (beat_log[beat_index].empty || beat_log[beat_index].flow < TURN_BASE + 4
+                 || beat_log[beat_index].flow >= TURN_BASE + 8)) begin
+        beat_index++;
+      end
+      if (free_index >= free_log.size() && beat_index >= beat_log.size()) begin
+        break;
+      end
+      take_free = beat_index >= beat_log.size()
+                  || (free_index < free_log.size() && free_log[free_index].at <= beat_log[beat_index].at);
+      if (take_free) begin
+        free_reads++;
+        free_index++;
+      end else begin
+        retx_reads++;
+        beat_index++;
+      end
+    end
+    note($sformatf("turn at bank 0: free %0d and retransmit %0d of the first %0d reads", free_reads,
+                   retx_reads, TURN_READS));
+    if (free_reads + retx_reads < TURN_READS) begin
+      fail($sformatf("turn case gave only %0d handles and beats", free_reads + retx_reads));
+    end
+    $display("FIGURE turn_free_reads %0d", free_reads);
+    $display("FIGURE turn_retx_reads %0d", retx_reads);
+    log_events = 1'b0;
+    refill_buffer("turn case");
+  endtask
+
+  // ACK of a flow in bank 4 behind an enqueue of another flow that waits
+  // for a refill, on the full buffer: four flows of bank 3 are freed, so that
+  // their 64 entries are the only free ones, the lists of ten others of bank
+  // 3 are replayed to keep its link macro busy, and 24 enqueues of flow 0
+  // empty bank 3's free FIFO. The ACK comes 16 cycles after the twelfth of
+  // them. The ACKed flow is odd and flow 0 even, so that the table takes no
+  // enqueue ahead of the walk's start. A quiet ACK of the same flow comes
+  // first, for comparison.
+  localparam int WAIT_BANK = 3;
+  localparam int WAIT_BURST = 24;
+  localparam int WAIT_TARGET = 12;
+  localparam int WAIT_GAP = 16;
+
+  task automatic other_flow_case();
+    int base;
+    int other;
+    int quiet;
+    int behind;
+    longint target_cycle;
+    base = TURN_BASE + 16 * WAIT_BANK + 2;
+    other = TURN_BASE + 16 * (WAIT_BANK + 1) + 3;
+
+    clear_logs();
+    log_events = 1'b1;
+    push_ack(other, sb.psn_of(other, sb.ack_next(other)), core_cycle + 1);
+    wait_quiet(3000, "quiet ACK");
+    quiet = first_handle_after_ack(other);
+    $display("FIGURE quiet_first_handle %0d", quiet);
+
+    for (int f = base; f < base + 4; f++) begin
+      push_ack(f, sb.last_psn(f), core_cycle + 1);
+    end
+    wait_quiet(3000, "bank 3 freed");
+    wait_cycles(20);
+    for (int f = base + 4; f < base + 14; f++) begin
+      for (int q = 0; q < 4; q++) begin
+        push_req(f, q, core_cycle + 1);
+      end
+    end
+    wait_cycles(12);
+
+    clear_logs();
+    for (int k = 0; k < WAIT_BURST; k++) begin
+      void'(push_enq(0, 0, core_cycle + 1));
+    end
+    while (enq_log.size() <= WAIT_TARGET) begin
+      @(core_tick);
+    end
+    target_cycle = enq_log[WAIT_TARGET];
+    while (core_cycle < target_cycle + WAIT_GAP - 2) begin
+      @(core_tick);
+    end
+    push_ack(other, sb.psn_of(other, sb.ack_next(other) + 1), core_cycle + 1);
+    wait_quiet(6000, "ACK behind another flow's enqueue");
+    behind = first_handle_after_ack(other);
+    note($sformatf("first handle of flow %0d %0d cycles after its ACK, %0d cycles after the enqueue, quiet %0d",
+                   other, behind, ack_log.size() > 0 ? ack_log[0] - target_cycle : -1, quiet));
+    if (quiet < 0 || behind < 0) begin
+      fail("no first handle of the ACKs of the refill case");
+    end
+    $display("FIGURE other_flow_first_handle %0d", behind);
+    log_events = 1'b0;
+  endtask
+
   task automatic run_fill();
     longint taken;
     int count;
@@ -527,6 +727,9 @@
     if (sb.live_count != CAPACITY) begin
       fail($sformatf("%0d entries live after the refill, expected %0d", sb.live_count, CAPACITY));
     end
+    wait_cycles(20);
+    turn_case();
+    other_flow_case();
     print_counts("fill");
   endtask
 
