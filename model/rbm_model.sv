@@ -2,8 +2,11 @@
 package rbm_model;
   import rbm_pkg::*;
 
-  // An enqueue closer than this to a request of its list may or may not be replayed
-  localparam int ENQ_RETX_SLACK = 16;
+  // A replay holds every enqueue of its flow accepted in an earlier cycle
+  // than the request, and one accepted in the request's cycle or later may
+  // or may not be in it. Enqueues of other flows have no part in it, as in
+  // release 1.4, where the walk waits only for its own flow's.
+  localparam int ENQ_RETX_SLACK = 1;
 
   // An ACK must follow the enqueue of every PSN it covers by at least this
   localparam int ENQ_ACK_SLACK = 16;
