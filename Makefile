@@ -45,8 +45,10 @@ LAYOUT_HOOKS := $(sort $(wildcard tools/hooks/*.tcl))
 
 all: gds views
 
-# What CI runs
-test: bench units peak synth place early check-floorplan check-floorplan-cases equiv
+# What CI runs. The eco targets run release 1.4's unit tests, review benches
+# and peak run on the patched RTL (about a minute in all); the formal proof
+# of the crossbar (make formal-xbar-eco, about 2 minutes) runs apart.
+test: bench units peak units-eco review-eco peak-eco synth place early check-floorplan check-floorplan-cases equiv
 
 # Seven-layer technology
 tech: $(TECH_DIR)/check.log
