@@ -711,10 +711,17 @@ review benches are kept under ``tests/review``.
        but deadlocks when a request's two halves lie in different banks and
        each requester wins one half (crossbar unit test), so it was taken
        back. No requester of the design splits a read over two banks, but
-       the crossbar's own contract allows it.
+       the crossbar's own contract allows it. Release 1.4 fixes it with one
+       turn for the whole crossbar, the same order at every macro, passing
+       when its holder is granted: 50 reads each, waits of 3 cycles (1
+       counted), and a stated bound of 3 counted cycles.
      - minor
-     - ``tests/review/run.sh`` (turn case), which fails: a listed miss
-     - open
+     - ``make review-eco`` (turn case, FIGURE lines); the crossbar unit
+       test's bound checker, split-bank cases and 1.2-million-cycle run
+       (``make units-eco``); ``make formal-xbar-eco``; the bench's fill
+       run and the ECO configuration's goals (38 of 100 reads for free on
+       release 1.3, 50 on release 1.4)
+     - fixed in 1.4
    * - Q2
      - The wait count covers the enqueues of every flow, so an ACK or
        request of one flow also waits for another flow's enqueue. Behind an
@@ -723,11 +730,15 @@ review benches are kept under ``tests/review``.
        quiet request makes its first beat 9 cycles instead of 7. The
        specification's 7 cycles hold without other traffic. A count per flow
        would need the youngest same-flow position among the enqueues in
-       flight.
+       flight. Release 1.4 keeps with each ACK and request a mask of the
+       places in flight that hold enqueues of its flow: 8 cycles to the
+       first handle behind the refill.
      - minor
-     - ``tests/review/run.sh`` (latency cases); the interface specification
-       now states the added wait
-     - accepted
+     - ``make review-eco`` (latency cases and the per-flow wait checker);
+       the ACK unit test (``make units-eco``); the bench's fill run and the
+       ECO configuration's goal (26 cycles on release 1.3, 8 on release
+       1.4)
+     - fixed in 1.4
    * - Q3
      - Only the margin bench covered the wait: with either wait removed all
        eleven bench runs pass.

@@ -14,6 +14,7 @@ flow.
 This page gives everything that can be seen at the ports and registers. A
 testbench written from it should need nothing else. Timing is in cycles of the
 port's own clock, and a cycle is counted at the rising edge that samples it.
+It describes release 1.4, and says where release 1.3 behaves otherwise.
 
 Ports
 -----
@@ -131,10 +132,24 @@ PSN at 0xFFFFFD and entries 0xFFFFFE, 0xFFFFFF and 0x000000 on the lists, an
 ACK for 0xFFFFFF frees two entries and an ACK for 0x000000 then frees the
 third.
 
-An ACK covers the entries of every enqueue that was accepted in an earlier
-cycle, however long that enqueue waits for a free entry: the ACK's walk
-starts only once those enqueues are in their lists. An ACK accepted in the
-same cycle as an enqueue does not cover it.
+An ACK covers the entries of every enqueue of its flow that was accepted in
+an earlier cycle, however long that enqueue waits for a free entry: the
+ACK's walk starts only once those enqueues are in their lists. An ACK
+accepted in the same cycle as an enqueue does not cover it. Enqueues of
+other flows do not hold an ACK back, and an ACK that waits for enqueues of
+its flow does not hold back ACKs of other flows while fewer than four ACKs
+wait. Release 1.3 holds an ACK back until every enqueue accepted before it,
+of any flow, is in its list, and its ACKs leave in the order accepted.
+
+With no other traffic, the first handle of an ACK that covers an entry is
+offered at most 8 cycles after the ACK is accepted, counting the accepting
+edge as 0 and the edge that takes the handle as the last. Enqueues of other
+flows in flight, however long they wait for a free entry, leave this
+unchanged, except that one of a flow with the same flow bit 0, which the
+block's table takes ahead of the walk's start in the same cycle, adds 1
+cycle. An enqueue of the ACK's own flow accepted in the two cycles before
+the ACK adds up to 2 cycles, and one that waits for a free entry adds its
+wait. In release 1.3 an enqueue of any flow adds to it in the same way.
 
 Each freed entry sends its payload handle once on the free port. The handles
 of one flow leave in PSN order. Handles of different flows interleave in any
@@ -147,7 +162,7 @@ Retransmit
 
 An accepted request (flow *f*, plane *q*) replays the list of *f* and *q* as it
 stands when its walk starts, from the head to the tail. The walk starts only
-once every enqueue accepted in an earlier cycle is in its list. Every beat carries
+once every enqueue of *f* accepted in an earlier cycle is in its list. Every beat carries
 ``retx_flow`` = *f* and ``retx_plane`` = *q*, and the beats of one replay come
 in list order, which is PSN order. ``retx_last`` marks the last beat. A request
 for an empty list gives one beat with ``retx_empty`` and ``retx_last`` set,
@@ -155,8 +170,8 @@ whose ``retx_desc`` is of no meaning.
 
 The walk starts after the request is accepted and before its first beat. A
 request waits, without blocking requests of other flows, while a free walk
-or a merge of its flow runs. Requests of every flow wait alike for the
-enqueues accepted before them, as said below. Up to eight requests are queued and replayed
+or a merge of its flow runs, and likewise for the enqueues of its flow
+accepted before it, as said below. Up to eight requests are queued and replayed
 interleaved, so beats of different flows mix at the port. Beats of one flow
 never mix: the free and retransmit walks of one flow never overlap, and the
 walk ends when its ``retx_last`` beat is taken. As a result a replayed entry
@@ -165,10 +180,17 @@ carries a handle that has already left on the free port.
 
 With no other traffic, the first beat of a replay is offered at most 7 cycles
 after the request is accepted, counting the accepting edge as 0 and the edge
-that takes the beat as the last. An enqueue of any flow accepted in the two
-cycles before the request adds up to 2 cycles, and one that waits for a free
-entry adds its wait, because the walk starts only once such enqueues are in
-their lists.
+that takes the beat as the last. Enqueues of other flows in flight, however
+long they wait for a free entry, leave this unchanged, except that one of a
+flow with the same flow bit 0, which the block's table takes ahead of the
+walk's start in the same cycle, adds 1 cycle. An enqueue of *f* accepted in
+the two cycles before the request adds up to 2 cycles, and one that waits
+for a free entry adds its wait, because the walk starts only once such
+enqueues are in their lists. A request that waits for enqueues of its flow
+does not hold back requests of other flows; while three requests wait,
+``retx_req_ready`` is low. In release 1.3 a request waits for the enqueues
+of every flow accepted before it, and an enqueue of any flow adds to its
+first beat as one of *f* does here.
 
 Throughput
 ~~~~~~~~~~
@@ -178,6 +200,27 @@ cycle at the same time, with the retransmit beats coming from several queued
 requests (one list on its own replays at about one beat every two cycles). The
 performance run moves 4,096 transfers on each of the three ports from a
 standing start in at most 4,128 cycles.
+
+Free and retransmit read the same bank memories, and when both read one bank
+they take turns. Either waits at most 1 cycle for the other's read, so each
+gets half of the reads that the bank gives. Relink and maintenance requests
+come first once they have waited 8 cycles, and each adds at most one cycle,
+so the worst wait of free or retransmit at a bank is 3 cycles (a wait counts
+the cycles from the request to its grant, not the grant's own), not counting
+cycles in which a full write buffer holds reads back. A bank's descriptor or
+link memory posts writes into a buffer of four words, which when full takes
+no read in a cycle in which a write for that memory is presented. Precisely,
+a cycle does not count when a full buffer so holds back the reads of a
+memory that free, retransmit or a relink or maintenance request that has
+waited 8 cycles reads, or when an enqueue write takes the memory that such a
+waiting request writes. With enqueue writing one bank's link memory every
+other cycle while free and retransmit read that bank in every cycle, each
+gets a read every fourth cycle and waits 3 cycles, 2 of them held back by
+the full buffer. How long writes keep a buffer full is set by the traffic,
+not by the bank memories: the block hands out new entries from the banks in
+turn. In release 1.3 the turn also passes in a cycle in which a full link
+buffer holds both reads back, so in that case free can get as few as 20 of
+100 reads and wait 9 cycles (the review benches' turn case).
 
 Plane down and relink
 ---------------------
@@ -368,7 +411,11 @@ freed entry and its next use           The new descriptor replaces the old word.
                                        never shows the old descriptor or the old link.
 read and write of one row, any         The read returns the old word. The block's own
 memory                                 pipelines forward the new one, so this is never seen.
-requesters on one bank                 Only timing changes.
+requesters on one bank                 Only timing changes. Free and retransmit reading one
+                                       bank take turns: either waits at most 1 cycle for the
+                                       other and 3 cycles in all, plus the cycles in which a
+                                       full write buffer holds reads back (see Throughput).
+                                       Release 1.3 gives no such bound.
 MEM_CTRL and traffic on one entry      Order is free. Maintenance accesses belong to a quiet
                                        buffer.
 plane down during a relink             Waits for the running relink to end.
