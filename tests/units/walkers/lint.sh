@@ -2,8 +2,10 @@
 # Lint of the walker units with every warning on
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
-rtl=$(cd "$here/../../../rtl" && pwd)
-lint=${RTL_LINT:-$here/../../../tools/lint}
+root=$(cd "$here/../../.." && pwd)
+. "$root/tests/rtl.sh"
+rtl=$rtl_dir
+lint=${RTL_LINT:-$root/tools/lint}
 for top in rbm_ack rbm_free rbm_retx rbm_cplq; do
   $lint -Wall "$here/lint.vlt" "$rtl/rbm_pkg.sv" "$rtl/rbm_cplq.sv" \
     $( [ $top != rbm_cplq ] && echo "$rtl/$top.sv" ) --top-module $top > /dev/null
