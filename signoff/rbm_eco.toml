@@ -22,3 +22,20 @@ gds = "build/eco/flow/rbm_eco.gds"
 start = "build/flow/rbm_final.def"
 keep = ["outline", "pins", "pin_order", "ports", "placement"]
 reason = "a functional ECO removes the dead gates of the changed cones and adds their new cells and the repair's buffers; every other cell, the macros, the pins and the outline stay as routed"
+
+# Release 1.4's fixes, measured by the bench's fill run. Each requester
+# takes at least 45 of the 100 reads at a shared bank, and the ACK behind
+# another flow's refill gives its first handle within the 8 cycles of a quiet
+# ACK (FIGURE quiet_first_handle 8 in the same run on both RTLs, and the
+# interface specification's bound with no other traffic).
+[[goal]]
+figure = "bench_turn_free_reads"
+min = 45
+
+[[goal]]
+figure = "bench_turn_retx_reads"
+min = 45
+
+[[goal]]
+figure = "bench_other_flow_first_handle"
+max = 8
