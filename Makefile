@@ -41,7 +41,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LAYOUT_HOOKS := $(sort $(wildcard tools/hooks/*.tcl))
 
 .PHONY: all test units peak tech synth floorplan place clock-tree route final gds views check-gds picture early check-floorplan \
-  equiv equiv-final bench peak model signoff signoff-command slack clean-flow
+  equiv equiv-final bench peak model signoff signoff-command slack clean-flow formal-xbar
 
 all: gds views
 
@@ -330,7 +330,8 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 # Unit tests of the RTL, the ACK margin cases and the completion queue test.
-# A margin case joins its plusargs with commas.
+# A margin case joins its plusargs with commas. The crossbar test runs a
+# second time with 1.2 million random cycles (about 30 s).
 MARGIN_CASES := +walks=1 +walks=2 +gap=1 +replay +walks=2,+gap=1 +replay,+walks=2
 
 units:
@@ -338,6 +339,9 @@ units:
 	  tests/units/core/run.sh $$name > $(BUILD)/units_$$name.log 2>&1 || { tail -20 $(BUILD)/units_$$name.log; exit 1; }; \
 	  grep -v '^- ' $(BUILD)/units_$$name.log | tail -n 1; \
 	done
+	@tests/units/core/run.sh xbar +cycles=400000 > $(BUILD)/units_xbar_long.log 2>&1 \
+	  || { tail -20 $(BUILD)/units_xbar_long.log; exit 1; }
+	@grep '^wait bound: ' $(BUILD)/units_xbar_long.log; grep -v '^- ' $(BUILD)/units_xbar_long.log | tail -n 1
 	@status=0; \
 	for case in $(MARGIN_CASES); do \
 	  args=$$(echo $$case | tr , ' '); \
@@ -352,6 +356,24 @@ units:
 	$(MAKE) -s -C tests/units/relink
 	tests/units/walkers/run.sh
 	tests/cplq/run.sh
+
+# Formal proof of the crossbar's wait bound for free and retransmit, on
+# rbm_xbar alone (tests/formal/xbar_bound.sby, about 2 minutes): the proof
+# with 8 and with 2 banks must pass, and the bound one cycle too small must
+# fail (sby's expect)
+FORMAL_DIR := $(BUILD)/formal
+XBAR_FORMAL_TASKS := prove prove2 short cap2
+
+.PHONY: formal-xbar
+formal-xbar:
+	@mkdir -p $(FORMAL_DIR)
+	@for task in $(XBAR_FORMAL_TASKS); do \
+	  (cd tests/formal && sby -f -d $(abspath $(FORMAL_DIR))/xbar_$$task xbar_bound.sby $$task) \
+	    > $(FORMAL_DIR)/xbar_$$task.log 2>&1 || { tail -20 $(FORMAL_DIR)/xbar_$$task.log; echo "formal-xbar: $$task FAIL"; exit 1; }; \
+	  case $$task in short|cap2) expect=FAIL;; *) expect=PASS;; esac; \
+	  echo "formal-xbar: $$task $$(grep -o 'DONE ([A-Z]*' $(FORMAL_DIR)/xbar_$$task.log | cut -c7-) as expected ($$expect)," \
+	    "$$(grep -o 'Elapsed clock time.*' $(FORMAL_DIR)/xbar_$$task.log | sed 's/.*(\(.*\))/\1 s/')"; \
+	done
 
 # Lost cycles of the peak run by cause, from a probe bound into rbm
 PEAK_DIR := $(BUILD)/peak

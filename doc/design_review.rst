@@ -711,10 +711,15 @@ review benches are kept under ``tests/review``.
        but deadlocks when a request's two halves lie in different banks and
        each requester wins one half (crossbar unit test), so it was taken
        back. No requester of the design splits a read over two banks, but
-       the crossbar's own contract allows it.
+       the crossbar's own contract allows it. Fixed by one turn for the
+       whole crossbar, the same order at every macro, passing when its
+       holder is granted: 50 reads each, waits of 3 cycles (1 counted), and
+       a stated bound of 3 counted cycles.
      - minor
-     - ``tests/review/run.sh`` (turn case), which fails: a listed miss
-     - open
+     - ``tests/review/run.sh`` (turn case, FIGURE lines); the crossbar unit
+       test's bound checker, split-bank cases and 1.2-million-cycle run;
+       ``make formal-xbar``
+     - fixed
    * - Q2
      - The wait count covers the enqueues of every flow, so an ACK or
        request of one flow also waits for another flow's enqueue. Behind an
@@ -750,3 +755,63 @@ Survivor 21 changes only the reset word of ACK queue slot 1, which a push
 always writes before the slot is read, so no port sees it; the ACK unit
 test's reset-state check catches it.
 
+
+Review of release 1.4's change
+------------------------------
+
+Release 1.4's change (one free/retransmit turn for the crossbar and the wait
+for a request's own flow) was read again apart from the work that made it.
+Its findings are numbered afresh. Apart from them, the two changes together
+took the performance run to 4,147 cycles, over its goal of 4,128 (4,124 in
+release 1.3, 4,122 and 4,121 with either change alone). A turn holder
+without a request now hands the turn to the other requester on its grant,
+which gives 4,128 cycles and keeps the formal proof of the wait bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 55 8 24 8
+
+   * - No.
+     - Finding
+     - Severity
+     - Covered by
+     - State
+   * - R1
+     - Retransmit reads descriptor bank 1 and link bank 2, free reads
+       descriptor bank 1 and link bank 3, and enqueue writes link bank 2 in
+       every cycle. Once bank 2's link buffer is full it holds retransmit's
+       link read back, but retransmit holds the turn and still wins
+       descriptor bank 1, so the turn never passes and free gets 2 reads in
+       200 cycles (longest wait 196; release 1.3: 24 reads, longest wait
+       9). The bound checker excused every cycle with any held read of free
+       or retransmit, so it saw nothing. Fixed by keeping free or
+       retransmit, when a full buffer holds one of its reads back, out of
+       every read pick in that cycle, and by counting a cycle against a
+       request unless its own read (or one of an urgent relink or
+       maintenance request) is held back. Passing the turn
+       in such a cycle instead fails the formal proof when free and
+       retransmit are held back in turn. Free now gets 198 reads (longest
+       wait 1). With the corrected checker the random phases of the
+       crossbar unit test show 23 cycles over the bound with the change as
+       first made and none now.
+     - serious
+     - Crossbar unit test (held case, bound checker); ``make formal-xbar``
+     - fixed
+   * - R2
+     - The eight turn registers never came back into step once they
+       differed (a scan load without a core reset, an upset), since each
+       turned over its own value and only register 0 chose the grant that
+       passes it.
+     - minor
+     - Crossbar unit test (one register turned over, all agree again)
+     - fixed
+   * - R3
+     - ``retx_req_ready`` dropped in every other cycle while two requests
+       waited for their flow's enqueues, because the ready counted the
+       request taken at the pin as queued even when it went straight
+       through: 6 requests of other flows took 11 cycles. The request queue
+       now has a fourth entry and the ready counts the queue alone, so the 6
+       take 6 cycles.
+     - minor
+     - ``tests/review/run.sh`` (rate case)
+     - fixed

@@ -131,10 +131,23 @@ PSN at 0xFFFFFD and entries 0xFFFFFE, 0xFFFFFF and 0x000000 on the lists, an
 ACK for 0xFFFFFF frees two entries and an ACK for 0x000000 then frees the
 third.
 
-An ACK covers the entries of every enqueue that was accepted in an earlier
-cycle, however long that enqueue waits for a free entry: the ACK's walk
-starts only once those enqueues are in their lists. An ACK accepted in the
-same cycle as an enqueue does not cover it.
+An ACK covers the entries of every enqueue of its flow that was accepted in
+an earlier cycle, however long that enqueue waits for a free entry: the
+ACK's walk starts only once those enqueues are in their lists. An ACK
+accepted in the same cycle as an enqueue does not cover it. Enqueues of
+other flows do not hold an ACK back, and an ACK that waits for enqueues of
+its flow does not hold back ACKs of other flows while fewer than four ACKs
+wait.
+
+With no other traffic, the first handle of an ACK that covers an entry is
+offered at most 8 cycles after the ACK is accepted, counting the accepting
+edge as 0 and the edge that takes the handle as the last. Enqueues of other
+flows in flight, however long they wait for a free entry, leave this
+unchanged, except that one of a flow with the same flow bit 0, which the
+block's table takes ahead of the walk's start in the same cycle, adds 1
+cycle. An enqueue of the ACK's own flow accepted in the two cycles before
+the ACK adds up to 2 cycles, and one that waits for a free entry adds its
+wait.
 
 Each freed entry sends its payload handle once on the free port. The handles
 of one flow leave in PSN order. Handles of different flows interleave in any
@@ -147,7 +160,7 @@ Retransmit
 
 An accepted request (flow *f*, plane *q*) replays the list of *f* and *q* as it
 stands when its walk starts, from the head to the tail. The walk starts only
-once every enqueue accepted in an earlier cycle is in its list. Every beat carries
+once every enqueue of *f* accepted in an earlier cycle is in its list. Every beat carries
 ``retx_flow`` = *f* and ``retx_plane`` = *q*, and the beats of one replay come
 in list order, which is PSN order. ``retx_last`` marks the last beat. A request
 for an empty list gives one beat with ``retx_empty`` and ``retx_last`` set,
@@ -155,8 +168,8 @@ whose ``retx_desc`` is of no meaning.
 
 The walk starts after the request is accepted and before its first beat. A
 request waits, without blocking requests of other flows, while a free walk
-or a merge of its flow runs. Requests of every flow wait alike for the
-enqueues accepted before them, as said below. Up to eight requests are queued and replayed
+or a merge of its flow runs, and likewise for the enqueues of its flow
+accepted before it, as said below. Up to eight requests are queued and replayed
 interleaved, so beats of different flows mix at the port. Beats of one flow
 never mix: the free and retransmit walks of one flow never overlap, and the
 walk ends when its ``retx_last`` beat is taken. As a result a replayed entry
@@ -165,10 +178,17 @@ carries a handle that has already left on the free port.
 
 With no other traffic, the first beat of a replay is offered at most 7 cycles
 after the request is accepted, counting the accepting edge as 0 and the edge
-that takes the beat as the last. An enqueue of any flow accepted in the two
-cycles before the request adds up to 2 cycles, and one that waits for a free
-entry adds its wait, because the walk starts only once such enqueues are in
-their lists.
+that takes the beat as the last. Enqueues of other flows in flight, however
+long they wait for a free entry, leave this unchanged, except that one of a
+flow with the same flow bit 0, which the block's table takes ahead of the
+walk's start in the same cycle, adds 1 cycle. An enqueue of *f* accepted in
+the two cycles before the request adds up to 2 cycles, and one that waits
+for a free entry adds its wait, because the walk starts only once such
+enqueues are in their lists. A request that waits for enqueues of its flow
+does not hold back requests of other flows. While three or four requests
+wait, ``retx_req_ready`` is low. While one or two wait, the port takes
+requests of other flows at one a cycle, as long as fewer than eight replays
+are under way.
 
 Throughput
 ~~~~~~~~~~
@@ -178,6 +198,33 @@ cycle at the same time, with the retransmit beats coming from several queued
 requests (one list on its own replays at about one beat every two cycles). The
 performance run moves 4,096 transfers on each of the three ports from a
 standing start in at most 4,128 cycles.
+
+Free and retransmit read the same bank memories, and when both read one bank
+they take turns. Either waits at most 1 cycle for the other's read, so each
+gets half of the reads that the bank gives. Relink and maintenance requests
+come first once they have waited 8 cycles, and each adds at most one cycle,
+so the worst wait of free or retransmit at a bank is 3 cycles (a wait counts
+the cycles from the request to its grant, not the grant's own), not counting
+cycles in which a full write buffer holds its reads back. A bank's
+descriptor or link memory posts writes into a buffer of four words, which
+when full takes no read in a cycle in which a write for that memory is
+presented. A free or retransmit request that such a buffer holds back at
+one memory takes no part in the reads of the other memories in that cycle,
+so it never keeps the other one out of a memory that it cannot use.
+
+Precisely, a cycle counts against a free or retransmit request unless a full
+buffer so holds back one of its own reads, or a read of a relink or
+maintenance request that has waited 8 cycles, or an enqueue write takes the
+memory that such a waiting request writes. A read of the other one of free
+and retransmit held back elsewhere does not excuse the cycle. With enqueue
+writing one bank's link memory every other cycle while free and retransmit
+read that bank in every cycle, each gets a read every fourth cycle and waits
+3 cycles, 2 of them held back by the full buffer. With enqueue writing the
+link memory that only retransmit reads in every cycle, retransmit waits for
+as long as the writes go on, and free, which shares the descriptor memory
+with it, still reads in every cycle. How long writes keep a buffer full is
+set by the traffic, not by the bank memories: the block hands out new
+entries from the banks in turn.
 
 Plane down and relink
 ---------------------
@@ -368,7 +415,10 @@ freed entry and its next use           The new descriptor replaces the old word.
                                        never shows the old descriptor or the old link.
 read and write of one row, any         The read returns the old word. The block's own
 memory                                 pipelines forward the new one, so this is never seen.
-requesters on one bank                 Only timing changes.
+requesters on one bank                 Only timing changes. Free and retransmit reading one
+                                       bank take turns: either waits at most 1 cycle for the
+                                       other and 3 cycles in all, plus the cycles in which a
+                                       full write buffer holds reads back (see Throughput).
 MEM_CTRL and traffic on one entry      Order is free. Maintenance accesses belong to a quiet
                                        buffer.
 plane down during a relink             Waits for the running relink to end.

@@ -69,20 +69,96 @@ buffered word. A second write to a buffered row is queued behind the first,
 so the SRAM always ends with the youngest word. A write request is granted
 when its buffer has room after this cycle's drain. For writes, enqueue comes
 first, then relink, then maintenance. For reads, free and retransmit come
-first and take turns at a bank that both read in the same cycle, then relink
-and maintenance. The turn is one flag per bank, shared by its descriptor and
-link macro, and it passes only in a cycle in which one of the two is
-granted. A cycle in which a full write buffer of either macro holds both
-back does not count, or with enqueue writing the bank every other cycle free
-would win most reads and retransmit wait for many turns. With a flag per
-macro, a request could win one half and lose the other, and the two requests would then be refused at both macros in turn
-forever. An aging count of 8 cycles raises any waiting request above the
-others. A read of a macro with a full buffer can wait longer, by every cycle
-in which a write for that macro is presented, and a relink or maintenance
-write by every cycle in which enqueue writes its other macro. How long such
-a run lasts is set outside the crossbar (the allocator hands out the banks
-in turn, so two enqueues in a row write different descriptor macros while
-more than one bank has a free entry).
+first and take turns, then relink and maintenance. The turn is one for the
+whole crossbar, so that every descriptor and link macro picks in the same
+order in a cycle, and it passes when the requester that holds it is granted,
+that is when it has won both halves of its read. While the holder has a
+request, a grant of the other one, beside the holder's or ahead of it by its
+age, leaves the turn where it is. A holder without a request hands the turn
+to the other on its grant, which brings the performance run from 4,147 to
+4,128 cycles with both changes of release 1.4. A cycle in which a full write
+buffer holds the holder back does not pass the turn, or with enqueue writing
+the bank's link macro every other cycle the turn would pass in the refused
+cycles and the other requester would win most reads (80 of 100 in release
+1.2, whose turn passed on a descriptor win).
+
+Free or retransmit, when a full buffer holds it back at one macro, cannot be
+granted in that cycle, so it takes part in no read pick of any macro
+(``read_held``). Relink and maintenance keep their picks, since the bound
+below does not count the cycles in which an urgent one is held back. Without
+this, a holder held at one macro still won the other macros it reads, and
+with enqueue writing that macro in every cycle it kept the other requester
+out of a shared macro for as long as the writes went on, while the turn
+never passed (free got 2 reads in 200 cycles behind retransmit held at its
+link macro, design review of release 1.4's change, finding R1). Passing the
+turn in such a cycle instead is not enough: when free and retransmit are
+held back in turn at two macros, each counted cycle of one follows a cycle
+in which the turn went to the other, and the formal proof below fails on it
+within six cycles. A flag per bank or per macro can order the two
+differently at the two macros of a request whose halves lie in different
+banks: each then wins one half and loses the other, and a turn that passes
+on a grant never passes again (52,779 cycles in the crossbar unit test).
+With one order at every macro this cannot happen. An aging count of 8 cycles
+raises any waiting request above the others, in the same order, so the read
+pick of every macro follows one order of the requesters in a cycle: the
+urgent ones, then the others, each group with the turn's holder first, then
+the other of free and retransmit, relink, maintenance. The write pick takes
+enqueue first and then relink and maintenance in the same urgent-first order
+(free and retransmit only read).
+
+Free and retransmit each wait at most 3 cycles, 1 of them for each other, in
+cycles that count for the bound (interface specification, Throughput). A
+cycle does not count against a request when a full write buffer holds back
+one of its own reads or a read of an urgent relink or maintenance request,
+or when an enqueue write takes the macro that such an urgent request writes.
+In every such counted cycle the first request of the order that is not held
+back is granted, since it wins the read pick of each macro it reads and the
+write pick of each macro it writes. So in each counted cycle in which free
+waits, a request ahead of free is granted. Ahead of free are only retransmit
+and, until free has waited 8 cycles and is urgent itself, urgent relink and
+maintenance. Each of these is granted at most once ahead of free in one
+wait. Retransmit granted as the holder passes the turn to free. Retransmit
+granted ahead of free by its age leaves free holding the turn, and its next
+request is urgent 9 cycles later at the earliest, when free is urgent too
+and comes first. A relink or maintenance request granted in cycle *t* of
+free's wait is urgent again in cycle *t* + 9 at the earliest, and free is
+urgent from cycle 8. Free thus waits at most 1 counted cycle for retransmit
+and 1 for each of relink and maintenance, and the same holds for retransmit.
+The crossbar unit test checks this in every cycle
+(``tests/units/core/xbar_check.sv``), and ``make formal-xbar`` proves it on
+the crossbar alone, with 8 and with 2 banks and with requests that may
+change in any cycle. The checker counts each request's cycles apart, so a
+request that waits while only the other one is held back is seen.
+
+A read of a macro with a full buffer can wait longer, by every cycle in which
+a write for that macro is presented, and a relink or maintenance write by
+every cycle in which enqueue writes its other macro. How long such a run
+lasts is set outside the crossbar (the allocator hands out the banks in turn,
+so two enqueues in a row write different descriptor macros while more than
+one bank has a free entry).
+
+The turn is kept in one register per bank, and each chooses between the two
+constant orders at its bank's two macros, as the flag per bank did. Every
+register loads one next value, taken from register 0 and its holder's grant,
+so registers that a scan load without a core reset or an upset has set apart
+agree again from the next cycle (design review of release 1.4's change,
+finding R2). One register for all 16 macros would give the flag a fanout of
+16 into the picks: in synthesis (slow corner, wires by fanout) its latest
+path kept 68 ps of slack, against 233 ps with the register per bank and 222
+ps with release 1.2's turn. The next value is the holder's grant through a
+two-input mux, one gate after the grant, as the aging counts take the grant
+(164 ps of slack).
+
+Keeping held requests out of the picks lengthens the pick. The held bit of
+free and of retransmit takes the full-buffer hold of each macro (the buffer
+count and the presented writes), selects it by the request's banks and
+masks its read at every macro, so the presented writes now reach the pick
+through the bank select as well as through the macro's own hold. In
+synthesis (slow corner, wires by fanout) the latest path into an SRAM row
+pin kept 78 ps of slack, against 110 ps before, and into an SRAM enable
+93 ps, against 133 ps. Both start at the enqueue unit's request register.
+With held bits for all five requesters the row pin path came to 23 cells
+and between 24 ps short and 20 ps of slack.
 
 A full buffer holds a read of its macro back only in a cycle in which a
 write for that macro is presented. The write needs the drain to find room,
@@ -295,20 +371,33 @@ Top level (``rbm``)
 -------------------
 
 The ACK and retransmit request pins go into a boundary register and then a
-three-entry queue, so that ``ack_ready`` and ``retx_req_ready`` come from
-flip-flops and still allow one transfer a cycle. An ACK or a retransmit
-request passes its queue while the queue is empty and no enqueue accepted
-before it is still on its way to the table (see ``rbm_ack`` below), so
-without other traffic it reaches ``rbm_ack`` or ``rbm_retx`` in the cycle
-after the pin took it. The free handle and
-retransmit beat pins leave from a port register with one spare entry behind
-it, and the units see a ready that comes from flip-flops. No path runs from
-a pin to a pin.
+queue, so that ``ack_ready`` and ``retx_req_ready`` come from flip-flops and
+still allow one transfer a cycle. An ACK passes its queue while the queue is
+empty. A retransmit request passes its queue while no queued request may go
+and no enqueue of its flow accepted before it is still on its way to the
+table (see ``rbm_ack`` below). The queue holds the requests that wait, and
+the oldest whose wait has ended goes first. So without other traffic an ACK
+or a request reaches ``rbm_ack`` or ``rbm_retx`` in the cycle after the pin
+took it.
+
+The ACK queue has three entries, and ``ack_ready`` counts the ACK taken at
+the pin as queued. The request queue has four entries, and
+``retx_req_ready`` is high while at most two are held after this cycle,
+whatever the request taken at the pin does next. The fourth entry takes that
+request when it has to wait. Counting it as queued instead, as for the ACK,
+dropped the ready in every other cycle while two requests waited (6 requests
+of other flows took 11 cycles at the pin, design review of release 1.4's
+change, finding R3), and telling at the pin whether it will wait would put
+the flow compare of the pin's request into the ready's path (30 ps short in
+synthesis at SS). The free handle and retransmit beat pins leave from a port
+register with one spare entry behind it, and the units see a ready that
+comes from flip-flops. No path runs from a pin to a pin.
 
 Without other traffic, the first handle of an ACK shows at the free pin 8
-cycles after the ACK was taken (an enqueue of any flow accepted in the cycle
-before adds up to 2 cycles, and one that waits for a free entry adds its
-wait):
+cycles after the ACK was taken. An enqueue of the ACK's flow accepted in the
+cycle before adds up to 2 cycles, and one that waits for a free entry adds
+its wait. Enqueues of other flows add nothing, unless the table takes one
+of the same lane ahead of the ``TOP_FREE_START`` in cycle 2 (1 cycle):
 
 =====  =============================================================
 cycle  step
@@ -328,7 +417,9 @@ cycle  step
 =====  =============================================================
 
 Without other traffic, the first beat of a replay shows at the pins 7 cycles
-after the request was taken (6 for an empty list):
+after the request was taken (6 for an empty list). Enqueues of other flows
+add nothing, unless the table takes one of the same lane ahead of the
+``TOP_RETX_START`` in cycle 1 (1 cycle):
 
 =====  =============================================================
 cycle  step
@@ -379,26 +470,48 @@ Units
   free's returns.
 
 ``rbm_ack``
-  Keeps a queue of (flow, PSN) items for free, which an item passes in its
-  own cycle while the queue is empty and it waits for no enqueue.
+  Keeps a queue of (flow, PSN) items for free. An item whose wait has ended
+  (below) leaves from any place in the queue, the oldest such first, and the
+  items behind it move up. An ACK passes the queue in its own cycle when no
+  queued item may leave and it waits for no enqueue.
 
   An enqueue can wait for an entry from the allocator for a long time (a
   refill read of a busy link macro has the lowest priority), and an ACK that
   starts its walk before that enqueue's ``TOP_ENQ`` reaches the table would
-  miss the entry. So the top counts the enqueues that were accepted but have
-  not yet reached the table (``enq_flight``, at most six: the acceptance
-  register, the four-entry input queue and the table request). Each ACK and
-  each retransmit request takes that count with it when the port accepts it,
-  and counts it down at every ``TOP_ENQ`` that the table takes. Enqueues reach
-  the table in acceptance order, so at zero every enqueue accepted before
-  the ACK is in its list. ``rbm_ack`` hands an item to free only at zero, and
-  the top's request queue hands a request to ``rbm_retx`` only at zero. Items
-  that arrive later never wait less, so an item at zero is never held behind
-  one that waits. The count covers the enqueues of every flow, because a
-  count per flow would need a compare with each enqueue in flight. So an
-  ACK or request of one flow also waits for another flow's enqueue: behind
-  an enqueue that waits 30 cycles for a refill, an ACK's first handle came
-  47 cycles after it instead of 8 (review bench ``tests/review``).
+  miss the entry. So the enqueue unit shows the flows of the enqueues that
+  were accepted but have not yet reached the table, in acceptance order
+  (``flight_flow`` and ``flight_valid``, at most five: the table request,
+  the four-entry input queue from its head, and the acceptance register;
+  ready keeps the input queue and the acceptance register at four). The top
+  compares the flow at the ACK and retransmit request pins with each of
+  them, and keeps with each ACK and request a five-bit mask of the places
+  that hold enqueues of its flow (``ack_port_mask``, ``ack_queue_mask``,
+  ``queue_mask`` in ``rbm_ack``, ``retx_req_port_mask`` and
+  ``retx_req_queue_mask``). Enqueues reach the table in acceptance order, so
+  at every ``TOP_ENQ`` that the table takes each mask moves down a place
+  and its lowest bit, the enqueue just taken, drops out
+  (``rbm_pkg::flight_advance``). The pin's own compare takes the move of its
+  cycle, and an enqueue accepted in the same cycle as the ACK is not yet
+  among the places. ``rbm_ack`` hands an item to free only with an empty
+  mask, and the top's request queue hands a request to ``rbm_retx`` only
+  with an empty mask. A later ACK or request of a flow has every bit of an
+  earlier one of that flow, so items of one flow keep their order, while an
+  item of another flow passes one that waits. ACKs pass the top's queue in
+  order, so an ACK waits behind others only while ``rbm_ack`` holds four
+  items that wait. Behind an enqueue of another flow that waits 30 cycles
+  for a refill, an ACK's first handle comes 8 cycles after it, as on a
+  quiet block (47 with release 1.2's count of every flow's enqueues; review
+  bench ``tests/review``).
+
+  The compare adds to the pin paths: at the ACK pins (555 ps input delay)
+  the flow passes an 8-bit compare with each of the five places and the
+  move into the mask flops, where the port register took it directly
+  before. On the synthesized netlist with ideal wires at SS it leaves
+  262 ps from ``ack_flow`` (474 ps to ``ack_port_flow`` before) and 396 ps
+  from ``retx_req_flow`` (638 ps). The places' flows come from flip-flops
+  through a multiplexer by the queue head, ahead of the pin's arrival, and
+  the masks' move takes the table's ``enq_tbl_ready`` through one
+  multiplexer, as the count's decrement did.
 
 ``rbm_free``
   Runs up to six walks. A walk starts with ``TOP_FREE_START``; if refused,

@@ -1,7 +1,7 @@
 Release 1.4, ACK and retransmit request: each waits only for the enqueues of its own flow accepted before it, by a mask of same-flow places among the enqueues in flight (design review, finding H28)
 
 diff --git a/rtl/rbm.sv b/rtl/rbm.sv
-index e366094..a7b74e2 100644
+index e366094..4a59980 100644
 --- a/rtl/rbm.sv
 +++ b/rtl/rbm.sv
 @@ -254,6 +254,8 @@ module rbm
@@ -96,11 +96,15 @@ index e366094..a7b74e2 100644
      .enq_sent(enq_sent),
      .item_valid(item_valid),
      .item_ready(item_ready),
-@@ -519,12 +525,13 @@ module rbm
+@@ -517,14 +523,15 @@ module rbm
+   );
+ 
    // ACK and retransmit request ports: a boundary register, then a
-   // three-entry queue, so that the registered ready keeps one transfer a
-   // cycle. Each queue is passed by while it is empty, so an item reaches its
+-  // three-entry queue, so that the registered ready keeps one transfer a
+-  // cycle. Each queue is passed by while it is empty, so an item reaches its
 -  // unit in the cycle after the pin took it.
++  // three-entry (ACK) or four-entry (request) queue, so that the registered
++  // ready keeps one transfer a cycle. Each queue is passed by while it is empty, so an item reaches its
 +  // unit in the cycle after the pin took it. Each entry keeps its mask of
 +  // enqueue positions and moves it on every cycle.
    logic ack_ready_next;
@@ -148,13 +152,11 @@ index e366094..a7b74e2 100644
        end
        ack_count <= ack_count_next;
      end
-@@ -570,23 +577,43 @@ module rbm
+@@ -570,25 +577,52 @@ module rbm
  
    assign ack_unit_valid = !ack_bypass || ack_port_valid;
    assign {ack_unit_flow, ack_unit_psn} = ack_bypass ? {ack_port_flow, ack_port_psn} : ack_queue[0];
 -  assign ack_unit_wait = ack_bypass ? ack_port_wait : ack_queue_wait[0];
--
--  // For a retransmit request the pass keeps the first beat within 7 cycles
 +  assign ack_unit_mask = ack_bypass ? ack_port_mask : ack_queue_mask[0];
 +
 +  // For a retransmit request the pass keeps the first beat within 7 cycles.
@@ -163,19 +165,30 @@ index e366094..a7b74e2 100644
 +  // or, when no queued one may go, from the boundary register. Requests of
 +  // one flow never pass each other, since a later request's mask holds every
 +  // bit of an earlier one of its flow.
++  // The ready counts the queue alone and keeps a fourth entry for the
++  // request taken at the pin in the same cycle, which may or may not pass.
++  // Counting that request as queued, as for the ACK, would drop the ready
++  // in every other cycle while two requests wait, and telling whether it
++  // passes would put the pin's flow compare into the ready.
++  localparam int RETX_REQ_DEPTH = 4;
+ 
+-  // For a retransmit request the pass keeps the first beat within 7 cycles
    logic retx_req_ready_next;
-   logic [1:0] retx_req_count;
-   logic [1:0] retx_req_count_next;
-   logic [2:0][FLOW_W+PLANE_W-1:0] retx_req_queue;
+-  logic [1:0] retx_req_count;
+-  logic [1:0] retx_req_count_next;
+-  logic [2:0][FLOW_W+PLANE_W-1:0] retx_req_queue;
 -  logic [2:0][WAIT_W-1:0] retx_req_queue_wait;
 -  logic retx_req_head_wait;
 -  logic retx_req_bypass;
-+  flight_t [2:0] retx_req_queue_mask;
-+  logic [2:0] retx_req_queue_go;
++  logic [2:0] retx_req_count;
++  logic [2:0] retx_req_count_next;
++  logic [RETX_REQ_DEPTH-1:0][FLOW_W+PLANE_W-1:0] retx_req_queue;
++  flight_t [RETX_REQ_DEPTH-1:0] retx_req_queue_mask;
++  logic [RETX_REQ_DEPTH-1:0] retx_req_queue_go;
 +  logic retx_req_queue_any;
 +  logic [1:0] retx_req_pick;
 +  logic retx_req_port_go;
-+  logic [1:0] retx_req_fill;
++  logic [2:0] retx_req_fill;
    logic retx_req_pop;
    logic retx_req_push;
  
@@ -183,11 +196,13 @@ index e366094..a7b74e2 100644
 -  assign retx_req_head_wait = retx_req_bypass ? retx_req_port_wait != '0 : retx_req_queue_wait[0] != '0;
 -  assign retx_req_pop = retx_req_unit_valid && retx_req_unit_ready && !retx_req_bypass;
 -  assign retx_req_push = retx_req_port_valid && !(retx_req_bypass && retx_req_unit_ready && !retx_req_head_wait);
+-  assign retx_req_count_next = retx_req_count - 2'(retx_req_pop) + 2'(retx_req_push);
+-  assign retx_req_ready_next = core_ready && (3'(retx_req_count_next) + 3'(retx_req_valid && retx_req_ready) <= 3'd2);
 +  always_comb begin
 +    retx_req_queue_any = 1'b0;
 +    retx_req_pick = 2'd0;
-+    for (int i = 2; i >= 0; i--) begin
-+      retx_req_queue_go[i] = 2'(i) < retx_req_count && retx_req_queue_mask[i] == '0;
++    for (int i = RETX_REQ_DEPTH - 1; i >= 0; i--) begin
++      retx_req_queue_go[i] = 3'(i) < retx_req_count && retx_req_queue_mask[i] == '0;
 +      if (retx_req_queue_go[i]) begin
 +        retx_req_queue_any = 1'b1;
 +        retx_req_pick = 2'(i);
@@ -198,11 +213,13 @@ index e366094..a7b74e2 100644
 +  assign retx_req_port_go = retx_req_port_valid && retx_req_port_mask == '0 && !retx_req_queue_any;
 +  assign retx_req_pop = retx_req_queue_any && retx_req_unit_ready;
 +  assign retx_req_push = retx_req_port_valid && !(retx_req_port_go && retx_req_unit_ready);
-+  assign retx_req_fill = retx_req_count - 2'(retx_req_pop);
-   assign retx_req_count_next = retx_req_count - 2'(retx_req_pop) + 2'(retx_req_push);
-   assign retx_req_ready_next = core_ready && (3'(retx_req_count_next) + 3'(retx_req_valid && retx_req_ready) <= 3'd2);
++  assign retx_req_fill = retx_req_count - 3'(retx_req_pop);
++  assign retx_req_count_next = retx_req_count - 3'(retx_req_pop) + 3'(retx_req_push);
++  assign retx_req_ready_next = core_ready && retx_req_count_next <= 3'd2;
  
-@@ -596,36 +623,35 @@ module rbm
+   always_ff @(posedge core_clk) begin
+     if (core_rst) begin
+@@ -596,36 +630,35 @@ module rbm
        retx_req_port_valid <= 1'b0;
        retx_req_port_flow <= '0;
        retx_req_port_plane <= '0;
@@ -218,8 +235,7 @@ index e366094..a7b74e2 100644
        retx_req_port_flow <= retx_req_flow;
        retx_req_port_plane <= retx_req_plane;
 -      retx_req_port_wait <= enq_flight_next;
-+      retx_req_port_mask <= retx_req_mask_next;
-       for (int i = 0; i < 3; i++) begin
+-      for (int i = 0; i < 3; i++) begin
 -        retx_req_queue_wait[i] <= wait_down(retx_req_queue_wait[i], enq_sent);
 -      end
 -      if (retx_req_pop) begin
@@ -231,13 +247,15 @@ index e366094..a7b74e2 100644
 -      if (retx_req_push) begin
 -        retx_req_queue[retx_req_count - 2'(retx_req_pop)] <= {retx_req_port_flow, retx_req_port_plane};
 -        retx_req_queue_wait[retx_req_count - 2'(retx_req_pop)] <= wait_down(retx_req_port_wait, enq_sent);
-+        if (retx_req_pop && 2'(i) >= retx_req_pick && i < 2) begin
-+          retx_req_queue[i] <= retx_req_queue[(i + 1) % 3];
-+          retx_req_queue_mask[i] <= flight_advance(retx_req_queue_mask[(i + 1) % 3], enq_sent);
++      retx_req_port_mask <= retx_req_mask_next;
++      for (int i = 0; i < RETX_REQ_DEPTH; i++) begin
++        if (retx_req_pop && 2'(i) >= retx_req_pick && i < RETX_REQ_DEPTH - 1) begin
++          retx_req_queue[i] <= retx_req_queue[(i + 1) % RETX_REQ_DEPTH];
++          retx_req_queue_mask[i] <= flight_advance(retx_req_queue_mask[(i + 1) % RETX_REQ_DEPTH], enq_sent);
 +        end else begin
 +          retx_req_queue_mask[i] <= flight_advance(retx_req_queue_mask[i], enq_sent);
 +        end
-+        if (retx_req_push && retx_req_fill == 2'(i)) begin
++        if (retx_req_push && retx_req_fill == 3'(i)) begin
 +          retx_req_queue[i] <= {retx_req_port_flow, retx_req_port_plane};
 +          retx_req_queue_mask[i] <= flight_advance(retx_req_port_mask, enq_sent);
 +        end

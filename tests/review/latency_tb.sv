@@ -1,5 +1,10 @@
 // ACK or replay request of another flow while enqueues wait for a refill, and
-// a quiet replay or ACK right after an enqueue of another flow
+// a quiet replay or ACK right after an enqueue of another flow or of its own,
+// or among enqueues of other flows in every cycle. +expect=N fails a first
+// handle or beat later than N cycles after the ACK or request. +rate sends
+// 6 requests of flows with empty lists back to back (as many as rbm_retx has
+// idle slots) behind two requests that wait for their flow's enqueues, and
+// +expect then bounds the cycles that the pin takes for the 6.
 `timescale 1ns/1ps
 module latency_tb;
   import rbm_pkg::*;
@@ -124,6 +129,30 @@ module latency_tb;
     #0.1 retx_req_valid = 1'b0;
   endtask
 
+  // Requests of flows first_flow and up, one a cycle while the pin takes them
+  task automatic replay_stream(input int first_flow, input int count, output longint span);
+    longint start;
+    @(negedge core_clk);
+    retx_req_valid = 1'b1;
+    retx_req_flow = FLOW_W'(first_flow);
+    start = 0;
+    span = 0;
+    for (int i = 0; i < count; i++) begin
+      @(posedge core_clk);
+      while (!retx_req_ready) begin
+        @(posedge core_clk);
+      end
+      if (i == 0) begin
+        start = cycle;
+      end
+      span = cycle - start + 1;
+      #0.1 retx_req_flow = FLOW_W'(first_flow + i + 1);
+    end
+    retx_req_valid = 1'b0;
+  endtask
+
+  longint latency;
+  longint rate_span;
   int gap = 16;
   int target = 12;
   int burst = 24;
@@ -143,26 +172,56 @@ module latency_tb;
       @(posedge core_clk);
     end
 
-    // Quiet replay, with an enqueue of another flow a given number of cycles before
+    // Quiet replay, with an enqueue of another flow (or of its own, +same) a
+    // given number of cycles before, or with enqueues of other flows in every
+    // cycle from 8 cycles before to 8 after (+stream)
     if ($test$plusargs("quietretx")) begin
       int lead;
+      int lead_flow;
+      bit same;
+      bit stream;
+      string kind;
       lead = -1;
       void'($value$plusargs("lead=%d", lead));
+      lead_flow = 61;
+      void'($value$plusargs("leadflow=%d", lead_flow));
+      same = $test$plusargs("same");
+      stream = $test$plusargs("stream");
       other = 50;
       for (int i = 0; i < 3; i++) enqueue(50);
       repeat (40) @(posedge core_clk);
       fork
-        if (lead >= 0) enqueue(61);
+        if (lead >= 0) enqueue(same ? 50 : lead_flow);
+        // +lane=L: only flows of table lane L (flow bit 0); the replayed
+        // flow 50 is in lane 0
+        if (stream) begin
+          int lane;
+          lane = -1;
+          void'($value$plusargs("lane=%d", lane));
+          for (int i = 0; i < 17; i++) enqueue(lane < 0 ? 60 + i % 8 : 60 + lane + 2 * (i % 4));
+        end
         begin
           repeat (lead >= 0 ? lead : 0) @(posedge core_clk);
+          if (stream) repeat (8) @(posedge core_clk);
           if ($test$plusargs("ackmode")) ack(50, 2); else replay(50);
         end
       join
       while ((($test$plusargs("ackmode")) ? first_free : first_beat) < 0) @(posedge core_clk);
-      $display("lead %0d: first %0s %0d cycles after the %0s", lead, $test$plusargs("ackmode") ? "handle" : "beat",
-               (($test$plusargs("ackmode")) ? first_free : first_beat) - event_cycle, $test$plusargs("ackmode") ? "ACK" : "request");
-      $display("LATENCY DONE");
-      $finish;
+      latency = (($test$plusargs("ackmode")) ? first_free : first_beat) - event_cycle;
+      if (stream) begin
+        int lane;
+        kind = "stream";
+        if ($value$plusargs("lane=%d", lane)) kind = {kind, $sformatf("_lane%0d", lane)};
+      end else if (lead < 0) begin
+        kind = "quiet";
+      end else begin
+        kind = {same ? "same" : "other", $sformatf("_lead%0d", lead)};
+        if (!same && lead_flow != 61) kind = {kind, $sformatf("_flow%0d", lead_flow)};
+      end
+      $display("%0s: first %0s %0d cycles after the %0s", kind, $test$plusargs("ackmode") ? "handle" : "beat",
+               latency, $test$plusargs("ackmode") ? "ACK" : "request");
+      $display("FIGURE latency_%0s_%0s %0d", kind, $test$plusargs("ackmode") ? "first_handle" : "first_beat", latency);
+      finish_check();
     end
 
     if (other < 0) begin
@@ -204,21 +263,58 @@ module latency_tb;
         while (cycle < accepted[FLOW][target] + gap - 1) begin
           @(posedge core_clk);
         end
-        if (use_replay) begin
+        // +blocker: an ACK or request of the bursting flow just before,
+        // which waits for its flow's enqueues
+        if (use_replay && $test$plusargs("rate")) begin
+          replay(FLOW);
+          replay(FLOW);
+          replay_stream(100, 6, rate_span);
+        end else if (use_replay) begin
+          if ($test$plusargs("blocker")) replay(FLOW);
           replay(other);
         end else begin
+          if ($test$plusargs("blocker")) ack(FLOW, target - 4);
           ack(other, 71);
         end
       end
     join
     repeat (600) @(posedge core_clk);
 
-    $display("flow %0d: %0s %0d cycles after PSN %0d of flow %0d, its first %0s %0d cycles after it",
-             other, use_replay ? "request" : "ACK", event_cycle - accepted[FLOW][target], target, FLOW,
-             use_replay ? "beat" : "handle", use_replay ? first_beat - event_cycle : first_free - event_cycle);
-    $display("LATENCY DONE");
-    $finish;
+    if ($test$plusargs("rate")) begin
+      $display("rate: 6 requests of other flows behind two requests of flow %0d that wait, taken in %0d cycles",
+               FLOW, rate_span);
+      $display("FIGURE rate_other_flows_cycles %0d", rate_span);
+      latency = rate_span;
+      finish_check();
+    end else begin
+      latency = use_replay ? first_beat - event_cycle : first_free - event_cycle;
+      begin
+        string behind;
+        string kind;
+        behind = "";
+        if ($test$plusargs("blocker")) begin
+          behind = $sformatf(" and behind %0s of flow %0d", use_replay ? "a request" : "an ACK", FLOW);
+        end
+        kind = $test$plusargs("blocker") ? "other_flow_blocker" : "other_flow";
+        $display("flow %0d: %0s %0d cycles after PSN %0d of flow %0d%0s, its first %0s %0d cycles after it",
+                 other, use_replay ? "request" : "ACK", event_cycle - accepted[FLOW][target], target, FLOW, behind,
+                 use_replay ? "beat" : "handle", latency);
+        $display("FIGURE latency_%0s_first_%0s %0d", kind, use_replay ? "beat" : "handle", latency);
+      end
+      finish_check();
+    end
   end
+
+  // The verdict: DONE, or FAIL when the latency passes +expect
+  task automatic finish_check();
+    int expect_max;
+    if ($value$plusargs("expect=%d", expect_max) && latency > expect_max) begin
+      $display("LATENCY FAIL: %0d cycles, expected at most %0d", latency, expect_max);
+    end else begin
+      $display("LATENCY DONE");
+    end
+    $finish;
+  endtask
 
   initial begin
     #400000;

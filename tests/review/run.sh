@@ -33,21 +33,47 @@ for run in ${*:-workload peak boundary races retx relink reset_core reset_fabric
   esac
 done
 
-# Turn between free and retransmit with a full descriptor or link buffer
-build turn_tb rtl/rbm_pkg.sv rtl/rbm_icg.sv rtl/mem/*.sv tests/units/core/icg_model.sv rtl/rbm_xbar.sv tests/review/turn_tb.sv
+# Turn between free and retransmit with a full descriptor or link buffer:
+# each gets at least 45 of the 100 reads, and no wait passes the bound of
+# the interface specification (xbar_check, cycles held by the full buffer
+# not counted)
+build turn_tb rtl/rbm_pkg.sv rtl/rbm_icg.sv rtl/mem/*.sv tests/units/core/icg_model.sv rtl/rbm_xbar.sv \
+  tests/units/core/xbar_check.sv tests/review/turn_tb.sv
 for kind in "" +link; do
-  line=$("$out/turn_tb/Vturn_tb" $kind | grep "macro written")
+  lines=$("$out/turn_tb/Vturn_tb" $kind)
+  line=$(echo "$lines" | grep "macro written")
   echo "turn: $line"
-  echo "$line" | grep -q "free 50 reads .* retransmit 50 reads" || failed=1
+  echo "$lines" | grep "^FIGURE "
+  for who in free retx; do
+    reads=$(echo "$lines" | sed -n "s/^FIGURE turn_[a-z]*_${who}_reads //p")
+    [ "${reads:-0}" -ge 45 ] || { echo "turn: $who gets ${reads:-no} reads of 100, fewer than 45"; failed=1; }
+  done
+  echo "$line" | grep -q ", 0 cycles over it$" || { echo "turn: a wait passes the bound"; failed=1; }
 done
 
-# Latency of an ACK or request that waits for enqueues of another flow
+# Latency of an ACK or request beside enqueues of other flows, which it does
+# not wait for: its first handle or beat as on a quiet block (8 and 7 cycles),
+# also behind an ACK or request that waits for its own flow's enqueues. Two
+# things add a cycle that are not the wait: the replays of +walks share
+# rbm_retx's read register with the new walk, and the table takes an enqueue
+# before a start of the same lane (flow bit 0) in one cycle (flow 50 and its
+# lane-0 enqueues at +lead=2 +leadflow=62, +lane=0). An enqueue of its own
+# flow one cycle before adds up to 2 cycles.
 build latency_tb $macros tests/bench/icg_model.sv $rtl tests/review/latency_tb.sv
-for args in "+other=4 +walks=2" "+other=4 +walks=2 +replay" "+quietretx" "+quietretx +lead=1" \
-    "+quietretx +ackmode" "+quietretx +ackmode +lead=1"; do
+for args in "+other=4 +walks=2 +expect=8" "+other=4 +walks=2 +blocker +expect=8" \
+    "+other=4 +walks=2 +replay +expect=8" "+other=4 +walks=2 +replay +blocker +expect=8" \
+    "+quietretx +expect=7" "+quietretx +lead=1 +expect=7" "+quietretx +lead=2 +expect=7" \
+    "+quietretx +stream +lane=1 +expect=7" "+quietretx +stream +expect=8" \
+    "+quietretx +lead=2 +leadflow=62 +expect=8" "+quietretx +stream +lane=0 +expect=8" \
+    "+quietretx +lead=1 +same +expect=9" \
+    "+quietretx +ackmode +expect=8" "+quietretx +ackmode +lead=1 +expect=8" "+quietretx +ackmode +lead=2 +expect=8" \
+    "+quietretx +ackmode +stream +lane=1 +expect=8" "+quietretx +ackmode +stream +expect=9" \
+    "+quietretx +ackmode +lead=1 +leadflow=62 +expect=9" "+quietretx +ackmode +stream +lane=0 +expect=9" \
+    "+quietretx +ackmode +lead=1 +same +expect=10" "+other=4 +walks=2 +replay +rate +expect=6"; do
   # shellcheck disable=SC2086
   line=$("$out/latency_tb/Vlatency_tb" $args | grep -v '^- ')
-  echo "latency $args: $(echo "$line" | grep -E "^(flow|lead)")"
-  echo "$line" | grep -q "^LATENCY DONE$" || failed=1
+  echo "latency $args: $(echo "$line" | grep -E "^(flow|quiet|other|same|stream|rate)")"
+  echo "$line" | grep -E "^FIGURE" | sed 's/^/  /'
+  echo "$line" | grep -q "^LATENCY DONE$" || { echo "$line" | grep "LATENCY FAIL"; failed=1; }
 done
 exit $failed

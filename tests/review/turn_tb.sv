@@ -1,5 +1,8 @@
 // Review bench: free and retransmit read bank 0 in every cycle, while
-// enqueue writes bank 0's descriptor or link macro every other cycle
+// enqueue writes bank 0's descriptor or link macro every other cycle. The
+// crossbar unit test's checker (tests/units/core/xbar_check.sv) holds each
+// wait to the bound of the interface specification, which does not count
+// the cycles in which the full buffer holds both reads back.
 module turn_tb;
   import rbm_pkg::*;
   localparam int NUM_BANKS = 8;
@@ -20,7 +23,21 @@ module turn_tb;
     .req_link_en, .req_link_we, .req_link_ptr, .req_link_wdata, .req_gnt, .rsp_valid, .rsp_desc_rdata,
     .rsp_link_rdata, .thread_valid(1'b0), .thread_row('0));
 
+  logic [NUM_REQ-1:0] held;
+  logic [NUM_REQ-1:0] waiting;
+  logic [NUM_REQ-1:0][3:0] counted;
+  logic [NUM_REQ-1:0][3:0] bound;
+  logic [NUM_REQ-1:0] over;
+
+  xbar_check #(.NUM_BANKS(NUM_BANKS)) u_check (
+    .clk, .rst, .req_valid, .req_desc_en, .req_desc_we, .req_desc_ptr, .req_link_en, .req_link_we, .req_link_ptr,
+    .req_gnt, .held, .waiting, .counted, .bound, .over);
+
   int link_kind;
+  int longest_counted [NUM_REQ];
+  int largest_bound [NUM_REQ];
+  int over_cycles [NUM_REQ];
+  string name;
   int grants [NUM_REQ];
   int wait_now [NUM_REQ];
   int longest [NUM_REQ];
@@ -43,6 +60,11 @@ module turn_tb;
       req_desc_ptr[REQ_ENQ] = link_kind ? {4'd1, 8'(c)} : {4'd0, 8'(c + 16)};
       req_link_ptr[REQ_ENQ] = link_kind ? {4'd0, 8'(c + 16)} : {4'd1, 8'(c)};
       @(posedge clk);
+      for (int r = REQ_FREE; r <= REQ_RETX; r++) begin
+        if (over[r]) over_cycles[r]++;
+        if (waiting[r] && int'(counted[r]) > longest_counted[r]) longest_counted[r] = counted[r];
+        if (waiting[r] && int'(bound[r]) > largest_bound[r]) largest_bound[r] = bound[r];
+      end
       if (c >= 8) begin
         for (int r = REQ_FREE; r <= REQ_RETX; r++) begin
           if (req_gnt[r]) begin grants[r]++; wait_now[r] = 0; end
@@ -51,8 +73,18 @@ module turn_tb;
       end
       #1;
     end
-    $display("%s macro written: free %0d reads (longest wait %0d), retransmit %0d reads (longest wait %0d) in 200 cycles",
-             link_kind ? "link" : "descriptor", grants[REQ_FREE], longest[REQ_FREE], grants[REQ_RETX], longest[REQ_RETX]);
+    name = link_kind ? "link" : "desc";
+    $display("%0s macro written: free %0d reads (longest wait %0d, %0d counted), retransmit %0d reads (longest wait %0d, %0d counted) in 200 cycles; bound %0d counted, %0d cycles over it",
+             link_kind ? "link" : "descriptor", grants[REQ_FREE], longest[REQ_FREE], longest_counted[REQ_FREE],
+             grants[REQ_RETX], longest[REQ_RETX], longest_counted[REQ_RETX],
+             largest_bound[REQ_FREE] > largest_bound[REQ_RETX] ? largest_bound[REQ_FREE] : largest_bound[REQ_RETX],
+             over_cycles[REQ_FREE] + over_cycles[REQ_RETX]);
+    $display("FIGURE turn_%0s_free_reads %0d", name, grants[REQ_FREE]);
+    $display("FIGURE turn_%0s_free_wait %0d", name, longest[REQ_FREE]);
+    $display("FIGURE turn_%0s_free_counted_wait %0d", name, longest_counted[REQ_FREE]);
+    $display("FIGURE turn_%0s_retx_reads %0d", name, grants[REQ_RETX]);
+    $display("FIGURE turn_%0s_retx_wait %0d", name, longest[REQ_RETX]);
+    $display("FIGURE turn_%0s_retx_counted_wait %0d", name, longest_counted[REQ_RETX]);
     $finish;
   end
 endmodule

@@ -1,8 +1,10 @@
 #!/bin/sh
-# Build and run one core unit test: run.sh table|xbar|core|alloc|ack
+# Build and run one core unit test: run.sh table|xbar|core|alloc|ack [PLUSARGS]
+# A checker NAME_check.sv beside the bench is built with it.
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 name=$1
+shift
 out=$root/build/rtl_core/$name
 mkdir -p "$out"
 verilate=${VERILATE:-$root/tools/verilate}
@@ -11,7 +13,7 @@ cd "$root"
 $verilate $SIM_BUILD_OPTIONS --top-module "${name}_tb" -Mdir "$out" \
   rtl/rbm_pkg.sv rtl/rbm_icg.sv rtl/rbm_sync.sv rtl/rbm_rst_sync.sv rtl/mem/*.sv \
   tests/units/core/icg_model.sv $(ls rtl/rbm_*.sv | grep -v "rbm_pkg\|rbm_icg\|rbm_sync\|rbm_rst_sync") \
-  rtl/rbm.sv "tests/units/core/${name}_tb.sv" > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
+  rtl/rbm.sv $(ls "tests/units/core/${name}_check.sv" 2>/dev/null) "tests/units/core/${name}_tb.sv" > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
 
 # The benches end on $finish whether they pass or not, so the verdict is
 # their last line, and a run without it fails
