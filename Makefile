@@ -458,7 +458,8 @@ units-eco: eco-rtl
 	$(MAKE) --no-print-directory units $(ECO_TESTS) CORE_UNITS="table xbar core alloc ack" LONG_XBAR=1
 
 # Review benches: the bench runs with the enqueue wait checker, the
-# crossbar turn case and the latency cases. They hold release 1.4's rules.
+# crossbar turn case, the latency cases and the request rate case at the
+# pin. They hold release 1.4's rules.
 review:
 	tests/review/run.sh
 

@@ -840,16 +840,16 @@ layout. Figures of release 1.3 come from its release run r16.
        a wait of 9 cycles) with a full link buffer.
      - One turn for the whole crossbar, passed when its holder is granted
        both halves of its read, in release 1.4 as an ECO patch
-       (``eco/01-crossbar-turn.patch``).
-     - 523ca56
+       (``eco/01-crossbar-turn.patch``), revised for E1 and E2.
+     - 523ca56, 5378772
      - release 1.4
    * - H28
      - An ACK or retransmit request waited for every enqueue accepted
        before it, of any flow (47 cycles against 8 in the review bench).
      - The wait covers the requester's own flow only, by a mask of
        same-flow places among the enqueues in flight, in release 1.4 as an
-       ECO patch (``eco/02-flow-wait.patch``).
-     - 523ca56
+       ECO patch (``eco/02-flow-wait.patch``), revised for E3.
+     - 523ca56, 5378772
      - release 1.4
    * - H29
      - Mutants 109 (an allocator pop without a take) and 4 (bank 5's
@@ -898,3 +898,67 @@ layout. Figures of release 1.3 come from its release run r16.
        models are written without any driver.
      - bfd6e6d
      - answered
+
+Review of release 1.4's change
+------------------------------
+
+Release 1.4's change as first patched (one free/retransmit turn for the
+crossbar and the wait for a request's own flow) was read again apart from
+the work that made it. Its findings are numbered E1 to E3, and the revised
+patches mend all three. Apart from them, the two changes together took the
+performance run (``make peak-eco``) to 4,147 cycles, over its goal of 4,128
+(4,124 on release 1.3 with ``make peak``, 4,122 and 4,121 with either change
+alone). A turn holder without a request now hands the turn to the other
+requester on its grant, which gives 4,128 cycles and keeps the formal proof
+of the wait bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 55 8 24 8
+
+   * - No.
+     - Finding
+     - Severity
+     - Covered by
+     - State
+   * - E1
+     - Retransmit reads descriptor bank 1 and link bank 2, free reads
+       descriptor bank 1 and link bank 3, and enqueue writes link bank 2 in
+       every cycle. Once bank 2's link buffer is full it holds retransmit's
+       link read back, but retransmit holds the turn and still wins
+       descriptor bank 1, so the turn never passes and free gets 2 reads in
+       200 cycles (longest wait 196; release 1.3: 24 reads, longest wait
+       9). The bound checker excused every cycle with any held read of free
+       or retransmit, so it saw nothing. Fixed by keeping free or
+       retransmit, when a full buffer holds one of its reads back, out of
+       every read pick in that cycle, and by counting a cycle against a
+       request unless its own read (or one of an urgent relink or
+       maintenance request) is held back. Passing the turn
+       in such a cycle instead fails the formal proof when free and
+       retransmit are held back in turn. Free now gets 198 reads (longest
+       wait 1). With the corrected checker the random phases of the
+       crossbar unit test show 23 cycles over the bound with the change as
+       first made and none now.
+     - serious
+     - Crossbar unit test (held case, bound checker, ``make units-eco``);
+       ``make formal-xbar-eco``
+     - fixed
+   * - E2
+     - The eight turn registers never came back into step once they
+       differed (a scan load without a core reset, an upset), since each
+       turned over its own value and only register 0 chose the grant that
+       passes it.
+     - minor
+     - Crossbar unit test (one register turned over, all agree again,
+       ``make units-eco``)
+     - fixed
+   * - E3
+     - ``retx_req_ready`` dropped in every other cycle while two requests
+       waited for their flow's enqueues, because the ready counted the
+       request taken at the pin as queued even when it went straight
+       through: 6 requests of other flows took 11 cycles. The request queue
+       now has a fourth entry and the ready counts the queue alone, so the 6
+       take 6 cycles.
+     - minor
+     - ``make review-eco`` (rate case)
+     - fixed

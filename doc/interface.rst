@@ -178,19 +178,21 @@ walk ends when its ``retx_last`` beat is taken. As a result a replayed entry
 is never freed before the replay's last beat has been taken, and no beat
 carries a handle that has already left on the free port.
 
-With no other traffic, the first beat of a replay is offered at most 7 cycles
-after the request is accepted, counting the accepting edge as 0 and the edge
-that takes the beat as the last. Enqueues of other flows in flight, however
-long they wait for a free entry, leave this unchanged, except that one of a
-flow with the same flow bit 0, which the block's table takes ahead of the
-walk's start in the same cycle, adds 1 cycle. An enqueue of *f* accepted in
-the two cycles before the request adds up to 2 cycles, and one that waits
-for a free entry adds its wait, because the walk starts only once such
-enqueues are in their lists. A request that waits for enqueues of its flow
-does not hold back requests of other flows; while three requests wait,
-``retx_req_ready`` is low. In release 1.3 a request waits for the enqueues
-of every flow accepted before it, and an enqueue of any flow adds to its
-first beat as one of *f* does here.
+With no other traffic, the first beat of a replay is offered at most 7
+cycles after the request is accepted, counting the accepting edge as 0 and
+the edge that takes the beat as the last. Enqueues of other flows in flight,
+however long they wait for a free entry, leave this unchanged, except that
+one of a flow with the same flow bit 0, which the block's table takes ahead
+of the walk's start in the same cycle, adds 1 cycle. An enqueue of *f*
+accepted in the two cycles before the request adds up to 2 cycles, and one
+that waits for a free entry adds its wait, because the walk starts only once
+such enqueues are in their lists. A request that waits for enqueues of its
+flow does not hold back requests of other flows. While three or four
+requests wait, ``retx_req_ready`` is low. While one or two wait, the port
+takes requests of other flows at one a cycle, as long as fewer than eight
+replays are under way. In release 1.3 a request waits for the enqueues of
+every flow accepted before it, and an enqueue of any flow adds to its first
+beat as one of *f* does here.
 
 Throughput
 ~~~~~~~~~~
@@ -207,20 +209,29 @@ gets half of the reads that the bank gives. Relink and maintenance requests
 come first once they have waited 8 cycles, and each adds at most one cycle,
 so the worst wait of free or retransmit at a bank is 3 cycles (a wait counts
 the cycles from the request to its grant, not the grant's own), not counting
-cycles in which a full write buffer holds reads back. A bank's descriptor or
-link memory posts writes into a buffer of four words, which when full takes
-no read in a cycle in which a write for that memory is presented. Precisely,
-a cycle does not count when a full buffer so holds back the reads of a
-memory that free, retransmit or a relink or maintenance request that has
-waited 8 cycles reads, or when an enqueue write takes the memory that such a
-waiting request writes. With enqueue writing one bank's link memory every
-other cycle while free and retransmit read that bank in every cycle, each
-gets a read every fourth cycle and waits 3 cycles, 2 of them held back by
-the full buffer. How long writes keep a buffer full is set by the traffic,
-not by the bank memories: the block hands out new entries from the banks in
-turn. In release 1.3 the turn also passes in a cycle in which a full link
-buffer holds both reads back, so in that case free can get as few as 20 of
-100 reads and wait 9 cycles (the review benches' turn case).
+cycles in which a full write buffer holds its reads back. A bank's
+descriptor or link memory posts writes into a buffer of four words, which
+when full takes no read in a cycle in which a write for that memory is
+presented. A free or retransmit request that such a buffer holds back at
+one memory takes no part in the reads of the other memories in that cycle,
+so it never keeps the other one out of a memory that it cannot use.
+
+Precisely, a cycle counts against a free or retransmit request unless a full
+buffer so holds back one of its own reads, or a read of a relink or
+maintenance request that has waited 8 cycles, or an enqueue write takes the
+memory that such a waiting request writes. A read of the other one of free
+and retransmit held back elsewhere does not excuse the cycle. With enqueue
+writing one bank's link memory every other cycle while free and retransmit
+read that bank in every cycle, each gets a read every fourth cycle and waits
+3 cycles, 2 of them held back by the full buffer. With enqueue writing the
+link memory that only retransmit reads in every cycle, retransmit waits for
+as long as the writes go on, and free, which shares the descriptor memory
+with it, still reads in every cycle. How long writes keep a buffer full is
+set by the traffic, not by the bank memories: the block hands out new
+entries from the banks in turn. In release 1.3 the turn also passes in a
+cycle in which a full link buffer holds both reads back, so in that case
+free can get as few as 20 of 100 reads and wait 9 cycles (the review
+benches' turn case).
 
 Plane down and relink
 ---------------------

@@ -75,44 +75,63 @@ first, then relink, then maintenance. For reads, free and retransmit come
 first and take turns, then relink and maintenance. The turn is one for the
 whole crossbar, so that every descriptor and link macro picks in the same
 order in a cycle, and it passes when the requester that holds it is granted,
-that is when it has won both halves of its read. A grant of the other one,
-alone or ahead of the holder by its age, leaves the turn where it is. A cycle
-in which a full write buffer holds the holder back does not count, or with
-enqueue writing the bank's link macro every other cycle the turn would pass
-in the refused cycles and the other requester would win most reads (80 of
-100 in release 1.3, whose turn passed on a descriptor win). A flag per bank
-or per macro can order the two differently at the two macros of a request
-whose halves lie in different banks: each then wins one half and loses the
-other, and a turn that passes on a grant never passes again (52,779 cycles in
-the crossbar unit test). With one order at every macro this cannot happen.
-An aging count of 8 cycles raises any waiting request above the others, in
-the same order, so the read pick of every macro follows one order of the
-requesters in a cycle: the urgent ones, then the others, each group with the
-turn's holder first, then the other of free and retransmit, relink,
-maintenance. The write pick takes enqueue first and then relink and
-maintenance in the same urgent-first order (free and retransmit only read).
+that is when it has won both halves of its read. While the holder has a
+request, a grant of the other one, beside the holder's or ahead of it by its
+age, leaves the turn where it is. A holder without a request hands the turn
+to the other on its grant, which brings the performance run (``make
+peak-eco``) from 4,147 to 4,128 cycles with both changes of release 1.4. A
+cycle in which a full write buffer holds the holder back does not pass the
+turn, or with enqueue writing the bank's link macro every other cycle the
+turn would pass in the refused cycles and the other requester would win most
+reads (80 of 100 in release 1.3, whose turn passed on a descriptor win).
+
+Free or retransmit, when a full buffer holds it back at one macro, cannot be
+granted in that cycle, so it takes part in no read pick of any macro
+(``read_held``). Relink and maintenance keep their picks, since the bound
+below does not count the cycles in which an urgent one is held back. Without
+this, a holder held at one macro still won the other macros it reads, and
+with enqueue writing that macro in every cycle it kept the other requester
+out of a shared macro for as long as the writes went on, while the turn
+never passed (free got 2 reads in 200 cycles behind retransmit held at its
+link macro, design review of release 1.4's change, finding E1). Passing the
+turn in such a cycle instead is not enough: when free and retransmit are
+held back in turn at two macros, each counted cycle of one follows a cycle
+in which the turn went to the other, and the formal proof below fails on it
+within six cycles. A flag per bank or per macro can order the two
+differently at the two macros of a request whose halves lie in different
+banks: each then wins one half and loses the other, and a turn that passes
+on a grant never passes again (52,779 cycles in the crossbar unit test).
+With one order at every macro this cannot happen. An aging count of 8 cycles
+raises any waiting request above the others, in the same order, so the read
+pick of every macro follows one order of the requesters in a cycle: the
+urgent ones, then the others, each group with the turn's holder first, then
+the other of free and retransmit, relink, maintenance. The write pick takes
+enqueue first and then relink and maintenance in the same urgent-first order
+(free and retransmit only read).
 
 Free and retransmit each wait at most 3 cycles, 1 of them for each other, in
 cycles that count for the bound (interface specification, Throughput). A
-cycle does not count when a full write buffer holds back the reads of a macro
-that free, retransmit or an urgent relink or maintenance request reads, or
-when an enqueue write takes the macro that such an urgent request writes. In
-every counted cycle the first request of the order is granted, since it wins
-the read pick of each macro it reads and the write pick of each macro it
-writes. So in each counted cycle in which free waits, a request ahead of free
-is granted. Ahead of free are only retransmit and, until free has waited 8
-cycles and is urgent itself, urgent relink and maintenance. Each of these is
-granted at most once ahead of free in one wait. Retransmit granted as the
-holder passes the turn to free. Retransmit granted ahead of free by its age
-leaves free holding the turn, and its next request is urgent 9 cycles later
-at the earliest, when free is urgent too and comes first. A relink or
-maintenance request granted in cycle *t* of free's wait is urgent again in
-cycle *t* + 9 at the earliest, and free is urgent from cycle 8. Free thus
-waits at most 1 counted cycle for retransmit and 1 for each of relink and
-maintenance, and the same holds for retransmit. The crossbar unit test checks
-this in every cycle (``tests/units/core/xbar_check.sv``), and ``make
-formal-xbar-eco`` proves it on the crossbar alone, with 8 and with 2 banks and
-with requests that may change in any cycle.
+cycle does not count against a request when a full write buffer holds back
+one of its own reads or a read of an urgent relink or maintenance request,
+or when an enqueue write takes the macro that such an urgent request writes.
+In every such counted cycle the first request of the order that is not held
+back is granted, since it wins the read pick of each macro it reads and the
+write pick of each macro it writes. So in each counted cycle in which free
+waits, a request ahead of free is granted. Ahead of free are only retransmit
+and, until free has waited 8 cycles and is urgent itself, urgent relink and
+maintenance. Each of these is granted at most once ahead of free in one
+wait. Retransmit granted as the holder passes the turn to free. Retransmit
+granted ahead of free by its age leaves free holding the turn, and its next
+request is urgent 9 cycles later at the earliest, when free is urgent too
+and comes first. A relink or maintenance request granted in cycle *t* of
+free's wait is urgent again in cycle *t* + 9 at the earliest, and free is
+urgent from cycle 8. Free thus waits at most 1 counted cycle for retransmit
+and 1 for each of relink and maintenance, and the same holds for retransmit.
+The crossbar unit test checks this in every cycle
+(``tests/units/core/xbar_check.sv``), and ``make formal-xbar-eco`` proves it on
+the crossbar alone, with 8 and with 2 banks and with requests that may
+change in any cycle. The checker counts each request's cycles apart, so a
+request that waits while only the other one is held back is seen.
 
 A read of a macro with a full buffer can wait longer, by every cycle in which
 a write for that macro is presented, and a relink or maintenance write by
@@ -121,15 +140,28 @@ lasts is set outside the crossbar (the allocator hands out the banks in turn,
 so two enqueues in a row write different descriptor macros while more than
 one bank has a free entry).
 
-The turn adds nothing to the depth of the read pick. It is kept in one
-register per bank, all reset alike and all passing on the same grant, so
-they always agree, and each chooses between the two constant orders at its
-bank's two macros, as the flag per bank did. One register for all 16 macros
-would give the flag a fanout of 16 into the picks: in synthesis (slow
-corner, wires by fanout) its latest path kept 68 ps of slack, against 233 ps
-with the register per bank and 222 ps with release 1.3's turn. The next
-value is the holder's grant through a two-input mux, one gate after the
-grant, as the aging counts take the grant (164 ps of slack).
+The turn is kept in one register per bank, and each chooses between the two
+constant orders at its bank's two macros, as the flag per bank did. Every
+register loads one next value, taken from register 0 and its holder's grant,
+so registers that a scan load without a core reset or an upset has set apart
+agree again from the next cycle (design review of release 1.4's change,
+finding E2). One register for all 16 macros would give the flag a fanout of
+16 into the picks: in synthesis (slow corner, wires by fanout) its latest
+path kept 68 ps of slack, against 233 ps with the register per bank and 222
+ps with release 1.3's turn. The next value is the holder's grant through a
+two-input mux, one gate after the grant, as the aging counts take the grant
+(164 ps of slack).
+
+Keeping held requests out of the picks lengthens the pick. The held bit of
+free and of retransmit takes the full-buffer hold of each macro (the buffer
+count and the presented writes), selects it by the request's banks and
+masks its read at every macro, so the presented writes now reach the pick
+through the bank select as well as through the macro's own hold. In
+synthesis (slow corner, wires by fanout) the latest path into an SRAM row
+pin kept 78 ps of slack, against 110 ps before, and into an SRAM enable
+93 ps, against 133 ps. Both start at the enqueue unit's request register.
+With held bits for all five requesters the row pin path came to 23 cells
+and between 24 ps short and 20 ps of slack.
 
 A full buffer holds a read of its macro back only in a cycle in which a
 write for that macro is presented. The write needs the drain to find room,
@@ -342,17 +374,29 @@ Top level (``rbm``)
 -------------------
 
 The ACK and retransmit request pins go into a boundary register and then a
-three-entry queue, so that ``ack_ready`` and ``retx_req_ready`` come from
-flip-flops and still allow one transfer a cycle. An ACK passes its queue
-while the queue is empty. A retransmit request passes its queue while no
-queued request may go and no enqueue of its flow accepted before it is
-still on its way to the table (see ``rbm_ack`` below); the queue holds the
-requests that wait, and the oldest whose wait has ended goes first. So
-without other traffic an ACK or a request reaches ``rbm_ack`` or
-``rbm_retx`` in the cycle after the pin took it. The free handle and
-retransmit beat pins leave from a port register with one spare entry behind
-it, and the units see a ready that comes from flip-flops. No path runs from
-a pin to a pin.
+queue, so that ``ack_ready`` and ``retx_req_ready`` come from flip-flops and
+still allow one transfer a cycle. An ACK passes its queue while the queue is
+empty. A retransmit request passes its queue while no queued request may go
+and no enqueue of its flow accepted before it is still on its way to the
+table (see ``rbm_ack`` below). The queue holds the requests that wait, and
+the oldest whose wait has ended goes first. So without other traffic an ACK
+or a request reaches ``rbm_ack`` or ``rbm_retx`` in the cycle after the pin
+took it.
+
+The ACK queue has three entries, and ``ack_ready`` counts the ACK taken at
+the pin as queued. The request queue has four entries, and
+``retx_req_ready`` is high while at most two are held after this cycle,
+whatever the request taken at the pin does next. The fourth entry takes that
+request when it has to wait. Counting it as queued instead, as for the ACK,
+dropped the ready in every other cycle while two requests waited (6 requests
+of other flows took 11 cycles at the pin, design review of release 1.4's
+change, finding E3), and telling at the pin whether it will wait would put
+the flow compare of the pin's request into the ready's path (30 ps short in
+synthesis at SS). Release 1.3's request queue has three entries and counts
+the request at the pin as the ACK queue does. The free handle and retransmit
+beat pins leave from a port register with one spare entry behind it, and the
+units see a ready that comes from flip-flops. No path runs from a pin to a
+pin.
 
 Without other traffic, the first handle of an ACK shows at the free pin 8
 cycles after the ACK was taken. An enqueue of the ACK's flow accepted in the

@@ -54,7 +54,7 @@ module xbar_bound
     .thread_row(thread_row)
   );
 
-  logic held;
+  logic [NUM_REQ-1:0] held;
   logic [NUM_REQ-1:0] waiting;
   logic [NUM_REQ-1:0][3:0] counted;
   logic [NUM_REQ-1:0][3:0] bound;

@@ -1,7 +1,10 @@
 // ACK or replay request of another flow while enqueues wait for a refill, and
 // a quiet replay or ACK right after an enqueue of another flow or of its own,
 // or among enqueues of other flows in every cycle. +expect=N fails a first
-// handle or beat later than N cycles after the ACK or request.
+// handle or beat later than N cycles after the ACK or request. +rate sends
+// 6 requests of flows with empty lists back to back (as many as rbm_retx has
+// idle slots) behind two requests that wait for their flow's enqueues, and
+// +expect then bounds the cycles that the pin takes for the 6.
 `timescale 1ns/1ps
 module latency_tb;
   import rbm_pkg::*;
@@ -126,7 +129,30 @@ module latency_tb;
     #0.1 retx_req_valid = 1'b0;
   endtask
 
+  // Requests of flows first_flow and up, one a cycle while the pin takes them
+  task automatic replay_stream(input int first_flow, input int count, output longint span);
+    longint start;
+    @(negedge core_clk);
+    retx_req_valid = 1'b1;
+    retx_req_flow = FLOW_W'(first_flow);
+    start = 0;
+    span = 0;
+    for (int i = 0; i < count; i++) begin
+      @(posedge core_clk);
+      while (!retx_req_ready) begin
+        @(posedge core_clk);
+      end
+      if (i == 0) begin
+        start = cycle;
+      end
+      span = cycle - start + 1;
+      #0.1 retx_req_flow = FLOW_W'(first_flow + i + 1);
+    end
+    retx_req_valid = 1'b0;
+  endtask
+
   longint latency;
+  longint rate_span;
   int gap = 16;
   int target = 12;
   int burst = 24;
@@ -239,7 +265,11 @@ module latency_tb;
         end
         // +blocker: an ACK or request of the bursting flow just before,
         // which waits for its flow's enqueues
-        if (use_replay) begin
+        if (use_replay && $test$plusargs("rate")) begin
+          replay(FLOW);
+          replay(FLOW);
+          replay_stream(100, 6, rate_span);
+        end else if (use_replay) begin
           if ($test$plusargs("blocker")) replay(FLOW);
           replay(other);
         end else begin
@@ -250,21 +280,29 @@ module latency_tb;
     join
     repeat (600) @(posedge core_clk);
 
-    latency = use_replay ? first_beat - event_cycle : first_free - event_cycle;
-    begin
-      string behind;
-      string kind;
-      behind = "";
-      if ($test$plusargs("blocker")) begin
-        behind = $sformatf(" and behind %0s of flow %0d", use_replay ? "a request" : "an ACK", FLOW);
+    if ($test$plusargs("rate")) begin
+      $display("rate: 6 requests of other flows behind two requests of flow %0d that wait, taken in %0d cycles",
+               FLOW, rate_span);
+      $display("FIGURE rate_other_flows_cycles %0d", rate_span);
+      latency = rate_span;
+      finish_check();
+    end else begin
+      latency = use_replay ? first_beat - event_cycle : first_free - event_cycle;
+      begin
+        string behind;
+        string kind;
+        behind = "";
+        if ($test$plusargs("blocker")) begin
+          behind = $sformatf(" and behind %0s of flow %0d", use_replay ? "a request" : "an ACK", FLOW);
+        end
+        kind = $test$plusargs("blocker") ? "other_flow_blocker" : "other_flow";
+        $display("flow %0d: %0s %0d cycles after PSN %0d of flow %0d%0s, its first %0s %0d cycles after it",
+                 other, use_replay ? "request" : "ACK", event_cycle - accepted[FLOW][target], target, FLOW, behind,
+                 use_replay ? "beat" : "handle", latency);
+        $display("FIGURE latency_%0s_first_%0s %0d", kind, use_replay ? "beat" : "handle", latency);
       end
-      kind = $test$plusargs("blocker") ? "other_flow_blocker" : "other_flow";
-      $display("flow %0d: %0s %0d cycles after PSN %0d of flow %0d%0s, its first %0s %0d cycles after it",
-               other, use_replay ? "request" : "ACK", event_cycle - accepted[FLOW][target], target, FLOW, behind,
-               use_replay ? "beat" : "handle", latency);
-      $display("FIGURE latency_%0s_first_%0s %0d", kind, use_replay ? "beat" : "handle", latency);
+      finish_check();
     end
-    finish_check();
   end
 
   // The verdict: DONE, or FAIL when the latency passes +expect

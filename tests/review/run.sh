@@ -72,10 +72,10 @@ for args in "+other=4 +walks=2 +expect=8" "+other=4 +walks=2 +blocker +expect=8"
     "+quietretx +ackmode +expect=8" "+quietretx +ackmode +lead=1 +expect=8" "+quietretx +ackmode +lead=2 +expect=8" \
     "+quietretx +ackmode +stream +lane=1 +expect=8" "+quietretx +ackmode +stream +expect=9" \
     "+quietretx +ackmode +lead=1 +leadflow=62 +expect=9" "+quietretx +ackmode +stream +lane=0 +expect=9" \
-    "+quietretx +ackmode +lead=1 +same +expect=10"; do
+    "+quietretx +ackmode +lead=1 +same +expect=10" "+other=4 +walks=2 +replay +rate +expect=6"; do
   # shellcheck disable=SC2086
   line=$("$out/latency_tb/Vlatency_tb" $args | grep -v '^- ')
-  echo "latency $args: $(echo "$line" | grep -E "^(flow|quiet|other|same|stream)")"
+  echo "latency $args: $(echo "$line" | grep -E "^(flow|quiet|other|same|stream|rate)")"
   echo "$line" | grep -E "^FIGURE" | sed 's/^/  /'
   echo "$line" | grep -q "^LATENCY DONE$" || { echo "$line" | grep "LATENCY FAIL"; failed=1; }
 done

@@ -23,7 +23,7 @@ module turn_tb;
     .req_link_en, .req_link_we, .req_link_ptr, .req_link_wdata, .req_gnt, .rsp_valid, .rsp_desc_rdata,
     .rsp_link_rdata, .thread_valid(1'b0), .thread_row('0));
 
-  logic held;
+  logic [NUM_REQ-1:0] held;
   logic [NUM_REQ-1:0] waiting;
   logic [NUM_REQ-1:0][3:0] counted;
   logic [NUM_REQ-1:0][3:0] bound;

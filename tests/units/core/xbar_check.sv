@@ -1,14 +1,16 @@
-// Wait bound of free and retransmit at the crossbar (interface specification,
-// sections Throughput and Requests that meet), checked in every cycle from
-// the crossbar's ports alone. The crossbar unit test, the review bench's turn
-// case and the formal proof (tests/formal) bind it.
+// Wait bound of free and retransmit at the crossbar (interface
+// specification, Throughput), checked in every cycle from the crossbar's
+// ports alone. The crossbar unit test, the review bench's turn case and the formal
+// proof (tests/formal) bind it.
 //
 // A free or retransmit read waits at most 1 + U counted cycles, where U (0
 // to 2) counts relink and maintenance among the requests that were urgent
 // (waited AGE_LIMIT cycles) in some cycle of the wait. A cycle does not count
-// when a full write buffer holds reads back at a macro read by free,
-// retransmit or an urgent relink or maintenance request, or when an enqueue
-// write takes the macro that such an urgent request writes. The model below
+// against a request when a full write buffer holds back one of its own
+// reads, or a read of an urgent relink or maintenance request, or when an
+// enqueue write takes the macro that such an urgent request writes. A read
+// of the other one of free and retransmit held back elsewhere does not
+// excuse the cycle. The model below
 // keeps its own aging counts and buffer counts, from the requests and grants.
 //
 // SLACK lowers the bound, to see the check fail (SLACK=1: one cycle too small).
@@ -28,8 +30,8 @@ module xbar_check
   input  logic [NUM_REQ-1:0] req_link_we,
   input  ptr_t [NUM_REQ-1:0] req_link_ptr,
   input  logic [NUM_REQ-1:0] req_gnt,
-  // This cycle does not count for the bound
-  output logic held,
+  // This cycle does not count for the request's bound
+  output logic [NUM_REQ-1:0] held,
   // Per requester (free and retransmit only): waiting in this cycle, counted
   // waiting cycles of the request up to and including this one, its bound,
   // and the bound passed
@@ -79,16 +81,13 @@ module xbar_check
     end
   end
 
-  // Requests that may come before free or retransmit: the two themselves and
-  // urgent relink and maintenance
-  logic [NUM_REQ-1:0] ahead;
+  // Urgent relink and maintenance, which may come before free or retransmit
+  logic [NUM_REQ-1:0] urgent_ahead;
 
   always_comb begin
-    ahead = '0;
-    ahead[REQ_FREE] = 1'b1;
-    ahead[REQ_RETX] = 1'b1;
-    ahead[REQ_RELINK] = urgent[REQ_RELINK];
-    ahead[REQ_MAINT] = urgent[REQ_MAINT];
+    urgent_ahead = '0;
+    urgent_ahead[REQ_RELINK] = urgent[REQ_RELINK];
+    urgent_ahead[REQ_MAINT] = urgent[REQ_MAINT];
   end
 
   // Buffer counts: a granted write goes in, and the buffer drains a word in
@@ -99,7 +98,7 @@ module xbar_check
   logic [1:0][NUM_BANKS-1:0] push;
   logic [1:0][NUM_BANKS-1:0] read_any;
   logic [1:0][NUM_BANKS-1:0] hold;
-  logic [1:0][NUM_BANKS-1:0] hold_ahead;
+  logic [1:0][NUM_BANKS-1:0] hold_urgent;
   logic [1:0][NUM_BANKS-1:0] enq_take;
 
   always_comb begin
@@ -107,27 +106,27 @@ module xbar_check
       for (int b = 0; b < NUM_BANKS; b++) begin
         logic any_read;
         logic any_write;
-        logic read_ahead;
-        logic write_ahead;
+        logic read_urgent;
+        logic write_urgent;
         any_read = 1'b0;
         any_write = 1'b0;
-        read_ahead = 1'b0;
-        write_ahead = 1'b0;
+        read_urgent = 1'b0;
+        write_urgent = 1'b0;
         push[k][b] = 1'b0;
         for (int r = 0; r < NUM_REQ; r++) begin
           if (bank[k][r] == BANK_W'(b)) begin
             any_read = any_read || rd[k][r];
             any_write = any_write || wr[k][r];
-            read_ahead = read_ahead || (rd[k][r] && ahead[r]);
-            write_ahead = write_ahead || (wr[k][r] && ahead[r] && r != REQ_ENQ);
+            read_urgent = read_urgent || (rd[k][r] && urgent_ahead[r]);
+            write_urgent = write_urgent || (wr[k][r] && urgent_ahead[r]);
             push[k][b] = push[k][b] || (wr[k][r] && req_gnt[r]);
           end
         end
         full[k][b] = count[k][b] == 3'(DEPTH);
         hold[k][b] = full[k][b] && any_write;
         read_any[k][b] = any_read && !hold[k][b];
-        hold_ahead[k][b] = hold[k][b] && read_ahead;
-        enq_take[k][b] = wr[k][REQ_ENQ] && bank[k][REQ_ENQ] == BANK_W'(b) && write_ahead;
+        hold_urgent[k][b] = hold[k][b] && read_urgent;
+        enq_take[k][b] = wr[k][REQ_ENQ] && bank[k][REQ_ENQ] == BANK_W'(b) && write_urgent;
       end
     end
   end
@@ -144,7 +143,23 @@ module xbar_check
     end
   end
 
-  assign held = (hold_ahead != '0) || (enq_take != '0);
+  // Cycles not counted, by request
+  logic held_urgent;
+
+  assign held_urgent = (hold_urgent != '0) || (enq_take != '0);
+
+  always_comb begin
+    for (int r = 0; r < NUM_REQ; r++) begin
+      held[r] = held_urgent;
+      for (int k = 0; k < 2; k++) begin
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          if (rd[k][r] && bank[k][r] == BANK_W'(b) && hold[k][b]) begin
+            held[r] = 1'b1;
+          end
+        end
+      end
+    end
+  end
 
   // Counted waits of free and retransmit
   logic [NUM_REQ-1:0][3:0] counted_q;
@@ -162,7 +177,7 @@ module xbar_check
         waiting[r] = req_valid[r] && !req_gnt[r];
         seen[r] = seen_q[r] | {urgent[REQ_MAINT], urgent[REQ_RELINK]};
         // Saturates, so that a request that waits for ever stays over
-        counted[r] = (counted_q[r] == 4'hf) ? counted_q[r] : counted_q[r] + 4'(waiting[r] && !held);
+        counted[r] = (counted_q[r] == 4'hf) ? counted_q[r] : counted_q[r] + 4'(waiting[r] && !held[r]);
         bound[r] = 4'd1 + 4'(seen[r][0]) + 4'(seen[r][1]) - 4'(SLACK);
         over[r] = waiting[r] && counted[r] > bound[r];
       end

@@ -1,10 +1,12 @@
 // rbm_xbar with random requesters on a few rows against a memory model,
 // after a full write buffer at every macro and free and retransmit reads
-// split over two banks. In every cycle, xbar_check holds the waits of free
-// and retransmit to the bound of the interface specification.
+// split over two banks (one case with retransmit's link read held for
+// ever), then with one turn register set apart from the others. In every
+// cycle, xbar_check holds the waits of free and retransmit to the bound of
+// the interface specification.
 //
 // +cycles=N sets each of the three random phases to N cycles (20,000 unless
-// given; make units runs 20,000 and 400,000, for 1.2 million cycles).
+// given; make units-eco runs 20,000 and 400,000, for 1.2 million cycles).
 // +slack=1 checks a bound one cycle too small, which must fail.
 module xbar_tb;
   import rbm_pkg::*;
@@ -56,7 +58,7 @@ module xbar_tb;
   );
 
   // Wait bound of free and retransmit, one cycle lower with +slack=1
-  logic chk_held;
+  logic [NUM_REQ-1:0] chk_held;
   logic [NUM_REQ-1:0] chk_waiting;
   logic [NUM_REQ-1:0][3:0] chk_counted;
   logic [NUM_REQ-1:0][3:0] chk_bound;
@@ -64,7 +66,7 @@ module xbar_tb;
   logic [NUM_REQ-1:0][3:0] chk_counted_s;
   logic [NUM_REQ-1:0][3:0] chk_bound_s;
   logic [NUM_REQ-1:0] chk_over_s;
-  logic chk_held_s;
+  logic [NUM_REQ-1:0] chk_held_s;
   logic [NUM_REQ-1:0] chk_waiting_s;
 
   xbar_check #(
@@ -137,6 +139,7 @@ module xbar_tb;
   int waited [NUM_REQ];
   int busy_level = 1;
   logic hot = 1'b0;
+  logic held_case = 1'b0;
   logic running = 1'b1;
 
   function automatic ptr_t random_ptr();
@@ -201,9 +204,12 @@ module xbar_tb;
         end
       end
 
-      // Waiting times
+      // Waiting times. Retransmit's read held for ever in the held case is
+      // left out.
       for (int r = 0; r < NUM_REQ; r++) begin
-        if (req_valid[r] && req_gnt[r]) begin
+        if (held_case && r == REQ_RETX) begin
+          waited[r] = 0;
+        end else if (req_valid[r] && req_gnt[r]) begin
           grants[r]++;
           waited[r] = 0;
         end else if (req_valid[r]) begin
@@ -220,7 +226,7 @@ module xbar_tb;
       end
 
       // Wait bound of free and retransmit, in every cycle
-      if (chk_held) begin
+      if (chk_held[REQ_FREE] || chk_held[REQ_RETX]) begin
         held_cycles++;
       end
       for (int r = REQ_FREE; r <= REQ_RETX; r++) begin
@@ -249,7 +255,7 @@ module xbar_tb;
           bound_requests[r]++;
         end
         // A request that waited as many counted cycles as its bound allows
-        if (chk_waiting[r] && !chk_held && chk_counted[r] == chk_bound[r] && chk_bound[r] <= 3) begin
+        if (chk_waiting[r] && !chk_held[r] && chk_counted[r] == chk_bound[r] && chk_bound[r] <= 3) begin
           at_bound[r][chk_bound[r]]++;
         end
       end
@@ -393,6 +399,111 @@ module xbar_tb;
     end
   endtask
 
+  // Split banks with one read held for ever: retransmit reads descriptor
+  // bank 1 and link bank 2, free reads descriptor bank 1 and link bank 3,
+  // and enqueue writes link bank 2 in every cycle, so that bank 2's link
+  // buffer stays full and holds retransmit's link read back. The turn must
+  // still reach free, which then gets every other cycle.
+  int held_errors = 0;
+
+  task automatic split_held();
+    int got [NUM_REQ];
+    int longest_held [NUM_REQ];
+    int wait_held [NUM_REQ];
+    int over_held;
+    for (int r = 0; r < NUM_REQ; r++) begin
+      got[r] = 0;
+      longest_held[r] = 0;
+      wait_held[r] = 0;
+    end
+    over_held = bound_errors;
+    @(negedge clk);
+    held_case = 1'b1;
+    req_valid = '0;
+    for (int r = REQ_FREE; r <= REQ_RETX; r++) begin
+      req_valid[r] = 1'b1;
+      req_desc_en[r] = 1'b1;
+      req_desc_we[r] = 1'b0;
+      req_link_en[r] = 1'b1;
+      req_link_we[r] = 1'b0;
+      req_desc_ptr[r] = {4'd1, 8'(r - REQ_FREE)};
+      req_link_ptr[r] = {4'(r == REQ_RETX ? 2 : 3), 8'(r - REQ_FREE)};
+    end
+    for (int c = 0; c < 200; c++) begin
+      req_valid[REQ_ENQ] = 1'b1;
+      req_desc_en[REQ_ENQ] = 1'b0;
+      req_link_en[REQ_ENQ] = 1'b1;
+      req_link_we[REQ_ENQ] = 1'b1;
+      req_link_ptr[REQ_ENQ] = {4'd2, 8'(2 + c % 2)};
+      req_link_wdata[REQ_ENQ] = $urandom;
+      #1;
+      for (int r = REQ_FREE; r <= REQ_RETX; r++) begin
+        if (req_gnt[r]) begin
+          got[r]++;
+          wait_held[r] = 0;
+        end else begin
+          wait_held[r]++;
+          if (wait_held[r] > longest_held[r]) begin
+            longest_held[r] = wait_held[r];
+          end
+        end
+      end
+      @(negedge clk);
+    end
+    req_valid = '0;
+    repeat (10) @(negedge clk);
+    held_case = 1'b0;
+    over_held = bound_errors - over_held;
+    $display("split banks, retransmit held at bank 2's link buffer: free %0d reads (longest wait %0d), retransmit %0d reads, %0d cycles over the bound",
+             got[REQ_FREE], longest_held[REQ_FREE], got[REQ_RETX], over_held);
+    if (got[REQ_FREE] < 90 || longest_held[REQ_FREE] > 3 || over_held != 0) begin
+      $display("ERROR split banks, retransmit held: free got %0d reads of 200 cycles, longest wait %0d",
+               got[REQ_FREE], longest_held[REQ_FREE]);
+      errors++;
+      held_errors++;
+    end
+  endtask
+
+  // Turn registers out of step, as after a scan load without a core reset:
+  // one register is turned over, and after the next pass all must agree
+  int step_errors = 0;
+
+  task automatic turn_step();
+    logic [NUM_BANKS-1:0] flipped;
+    logic [NUM_BANKS-1:0] after;
+    int apart;
+    @(negedge clk);
+    req_valid = '0;
+    dut.retx_first[3] = !dut.retx_first[3];
+    flipped = dut.retx_first;
+    for (int r = REQ_FREE; r <= REQ_RETX; r++) begin
+      req_valid[r] = 1'b1;
+      req_desc_en[r] = 1'b1;
+      req_desc_we[r] = 1'b0;
+      req_link_en[r] = 1'b1;
+      req_link_we[r] = 1'b0;
+      req_desc_ptr[r] = {4'd5, 8'(r - REQ_FREE)};
+      req_link_ptr[r] = {4'd5, 8'(r - REQ_FREE)};
+    end
+    apart = 0;
+    for (int c = 0; c < 4; c++) begin
+      @(negedge clk);
+      after = dut.retx_first;
+      if (after != '0 && after != '1) begin
+        apart++;
+      end
+    end
+    req_valid = '0;
+    repeat (4) @(negedge clk);
+    $display("turn registers out of step (%b): %b after the next pass, %0d of 4 cycles out of step",
+             flipped, after, apart);
+    if (apart != 0) begin
+      $display("ERROR turn registers still out of step after a pass");
+      errors++;
+      step_errors++;
+    end
+  endtask
+
   // Grants of the split-bank case, as sampled at the clock edge
   logic [NUM_REQ-1:0] taken_split = '0;
 
@@ -464,6 +575,7 @@ module xbar_tb;
         split_bank(one_shared, written);
       end
     end
+    split_held();
 
     stimulus = 1'b1;
     repeat (phase_cycles) @(posedge clk);
@@ -474,6 +586,8 @@ module xbar_tb;
     repeat (phase_cycles) @(posedge clk);
     running = 1'b0;
     repeat (50) @(posedge clk);
+    stimulus = 1'b0;
+    turn_step();
     for (int r = REQ_FREE; r <= REQ_RETX; r++) begin
       $display("wait bound, %0s: %0d requests, longest wait %0d cycles, %0d of them counted; waits that reached a bound of 1, 2, 3: %0d, %0d, %0d",
                r == REQ_FREE ? name_free : name_retx, bound_requests[r], worst_wall[r], worst_counted[r],
