@@ -1,4 +1,4 @@
-Release 1.4, crossbar: one free/retransmit turn for every descriptor and link macro, passed when its holder is granted both halves of its read (design review, finding H27)
+Release 1.4, crossbar: one free/retransmit turn for every descriptor and link macro, passed when its holder is granted both halves of its read, or on the other's grant while the holder has no request. A free or retransmit read held by a full buffer takes no pick at any macro, and every turn register loads one next value (design review, findings H27, E1 and E2)
 
 diff --git a/rtl/rbm_xbar.sv b/rtl/rbm_xbar.sv
 index 9cf7459..544a649 100644

@@ -1,4 +1,4 @@
-Release 1.4, ACK and retransmit request: each waits only for the enqueues of its own flow accepted before it, by a mask of same-flow places among the enqueues in flight (design review, finding H28)
+Release 1.4, ACK and retransmit request: each waits only for the enqueues of its own flow accepted before it, by a mask of same-flow places among the enqueues in flight. The request queue has a fourth entry, so that retx_req_ready counts the queue alone (design review, findings H28 and E3)
 
 diff --git a/rtl/rbm.sv b/rtl/rbm.sv
 index e366094..4a59980 100644
