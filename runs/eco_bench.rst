@@ -20,20 +20,20 @@ Neither release 1.4 run had an ECO layout, so a stand-in
 ``build/eco/flow/frozen_except.toml`` with an empty list let the
 configuration load, and ``die_area_um2`` had no figure.
 
-=============================  ===================  ===================  ===================
-figure                         release 1.3          1.4, first patches   1.4, revised
-=============================  ===================  ===================  ===================
-bench runs                     12 pass              12 pass              12 pass
-lines covered                  99.34% (2,095/2,109) 99.34% (2,120/2,134) 99.25% (2,127/2,143)
-branches covered               97.91% (748/764)     97.90% (747/763)     97.78% (749/766)
-mutants, all                   28 of 30             30 of 30             30 of 30
-mutants, control               16 of 20             16 of 20             16 of 20
-turn, free / retransmit reads  38 / 62              50 / 50              50 / 50
-first handle behind a refill   26 cycles            8 cycles             8 cycles
-first handle of a quiet ACK    8 cycles             8 cycles             8 cycles
-relink, 1,024 entries          1,844 cycles         1,876 cycles         1,876 cycles
-peak run                       4,124 cycles         4,147 cycles         4,128 cycles
-=============================  ===================  ===================  ===================
+=============================  ======================  ======================  ======================
+figure                         release 1.3             1.4, first patches      1.4, revised
+=============================  ======================  ======================  ======================
+bench runs                     12 pass                 12 pass                 12 pass
+lines covered                  99.34% (2,095/2,109)    99.34% (2,120/2,134)    99.25% (2,127/2,143)
+branches covered               97.91% (748/764)        97.90% (747/763)        97.78% (749/766)
+mutants, all                   28 of 30                30 of 30                30 of 30
+mutants, control               16 of 20                16 of 20                16 of 20
+turn, free / retransmit reads  38 / 62                 50 / 50                 50 / 50
+first handle behind a refill   26 cycles               8 cycles                8 cycles
+first handle of a quiet ACK    8 cycles                8 cycles                8 cycles
+relink, 1,024 entries          1,844 cycles            1,876 cycles            1,876 cycles
+peak run                       4,124 cycles            4,147 cycles            4,128 cycles
+=============================  ======================  ======================  ======================
 
 Every goal that the revised patches' run measured passes: the turn at 50
 reads each (at least 45), the first handle behind a refill at 8 cycles (at
