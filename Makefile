@@ -371,9 +371,16 @@ $(ECO_RTL_DIR)/patches.list: $(ECO_DIR)/patches.txt $(shell find rtl -type f) $(
 $(ECO_SYNTH_DIR)/sources.f: $(ECO_DESIGN) scripts/design_files FORCE
 	@scripts/design_files $(ECO_DESIGN) $(ECO_SYNTH_DIR)
 
-$(ECO_NETLIST): $(ECO_RTL_DIR)/patches.list $(ECO_SYNTH_DIR)/sources.f $(CONSTRAINTS) tools/synth.tcl $(TECH_LEF)
+# Registers that the base clocks straight from a port get no clock gate,
+# since the stage keeps the base's clock tree.
+$(ECO_SYNTH_DIR)/ungated.txt: $(NETLIST) scripts/eco_cones
+	@mkdir -p $(ECO_SYNTH_DIR)
+	python3 scripts/eco_cones --ungated $(NETLIST) $@
+
+$(ECO_NETLIST): $(ECO_RTL_DIR)/patches.list $(ECO_SYNTH_DIR)/sources.f $(ECO_SYNTH_DIR)/ungated.txt $(CONSTRAINTS) tools/synth.tcl $(TECH_LEF)
 	@start=$$(date +%s); \
 	$(SYNTHESIS) $(TOP) $(ECO_SYNTH_DIR)/sources.f $(ECO_SYNTH_DIR)/include.f constraints/func.sdc $(ECO_SYNTH_DIR) $(TECH_LEF) \
+	  $(ECO_SYNTH_DIR)/ungated.txt \
 	  > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }; \
 	echo "eco-synth: $$(( $$(date +%s) - start )) s"
 	@sed 's/^/eco-synth: /' $(ECO_SYNTH_DIR)/cell_count.txt | tr '\n' ' '; echo

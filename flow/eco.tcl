@@ -31,6 +31,17 @@ foreach inst [$block getInsts] {
     lappend was_dont_touch [$inst getName]
   }
 }
+# Every base cell stays LOCKED through placement, repair and routing and
+# gets its own status back at the end. dont_touch alone keeps sizes but not
+# places: the stand-in ECO's repair step moved 328 PLACED base cells.
+set base_status {}
+foreach inst [$block getInsts] {
+  set status [$inst getPlacementStatus]
+  if {$status in {PLACED FIRM} && [[$inst getMaster] getName] ni $filler_cells} {
+    dict set base_status [$inst getName] $status
+    $inst setPlacementStatus LOCKED
+  }
+}
 set fillers_before 0
 foreach inst [$block getInsts] {
   if {[string match FILLER* [[$inst getMaster] getName]]} {
@@ -39,13 +50,19 @@ foreach inst [$block getInsts] {
 }
 
 # Changed cones
-# The old and new synthesized netlists are compared cone by cone, and the
-# cells of the new netlist's changed cones are listed with the base gate
-# that computes the same net, where one does.
+# The base layout's netlist and the new synthesized one are compared cone by
+# cone, and the cells of the new netlist's changed cones are listed with the
+# base gate that computes the same net, where one does. The layout is
+# compared, not its synthesized netlist, because the layout's repair rewired
+# gates under their synthesized names: 148 of the 40,684 that keep name and
+# family compute another function in release 1.3's layout.
 set changes $eco_dir/changes.tsv
-exec python3 scripts/eco_cones $netlist $eco_netlist $changes {*}$liberty_files >@ stdout 2>@ stderr
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $eco_dir/base.v
+exec python3 scripts/eco_cones --gate-names $netlist $eco_dir/base.v $eco_netlist $changes {*}$liberty_files \
+  >@ stdout 2>@ stderr
 
 set registers {}
+set reclocked {}
 set endpoints {}
 set nets {}
 set cells {}
@@ -57,6 +74,7 @@ foreach line [split [read $handle] "\n"] {
   set fields [split $line "\t"]
   switch [lindex $fields 0] {
     register { lappend registers [lrange $fields 1 end] }
+    reclock { lappend reclocked [lrange $fields 1 end] }
     endpoint { lappend endpoints [lrange $fields 1 end] }
     net { dict set nets [lindex $fields 1] [lrange $fields 2 end] }
     cell { dict set cells [lindex $fields 1] [lrange $fields 2 end] }
@@ -105,7 +123,7 @@ proc port_logic_net {port} {
   }
   set net [$bterm getNet]
   set loads [$net getITerms]
-  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     foreach iterm [[[lindex $loads 0] getInst] getITerms] {
       if {[$iterm isOutputSignal]} {
         return [$iterm getNet]
@@ -203,10 +221,30 @@ foreach entry $registers {
   lappend touched_nets [$clock_net getName]
 }
 
+# Registers that the new netlist no longer gates take the clock net in
+# front of their gate, and the gate goes with the sweep once it drives
+# nothing.
+set swept_from {}
+foreach entry $reclocked {
+  lassign $entry name gate
+  set inst [find_inst $name]
+  set gate_inst [find_inst $gate]
+  if {$inst eq "NULL" || $gate_inst eq "NULL"} {
+    error "eco: register $name or its clock gate $gate is not in the database"
+  }
+  set clock_iterm [$inst findITerm CLK]
+  set gated_net [$clock_iterm getNet]
+  set clock_net [[$gate_inst findITerm CLK] getNet]
+  $clock_iterm disconnect
+  $clock_iterm connect $clock_net
+  lappend swept_from [$gated_net getName]
+  lappend touched_nets [$gated_net getName] [$clock_net getName]
+}
+puts "eco: [llength $reclocked] registers taken from their clock gate"
+
 # Endpoints moved to the new cones
 set moved_endpoints 0
 set same_endpoints 0
-set swept_from {}
 foreach entry $endpoints {
   lassign $entry kind name pin net
   if {$kind eq "port"} {
@@ -246,7 +284,7 @@ puts "eco: $moved_endpoints endpoints moved to new cones, $same_endpoints found 
 
 # Dead gates
 # A gate goes when none of its outputs has a load left, and its inputs are
-# looked at in turn. Registers, clock gates, macros and port buffers stay.
+# looked at in turn. Registers, macros and port buffers stay.
 set removed_cells {}
 proc has_loads {net} {
   if {[llength [$net getBTerms]]} {
@@ -275,7 +313,7 @@ while {[llength $swept_from]} {
     continue
   }
   set master [$driver getMaster]
-  if {[$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]
+  if {([$master isSequential] && ![string match ICG* [$master getName]]) || [$master isBlock]
       || [regexp {^(input|output)[0-9]+$} [$driver getName]]} {
     continue
   }
@@ -367,30 +405,11 @@ foreach name $added {
   $inst setPlacementStatus PLACED
 }
 
-# Every cell the ECO did not add is locked while the new ones are legalized
-proc lock_base {added_set} {
-  set statuses {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $added_set $name]} {
-      continue
-    }
-    set status [$inst getPlacementStatus]
-    if {$status eq "PLACED"} {
-      dict set statuses $name $status
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  return $statuses
-}
-proc unlock_base {statuses} {
-  dict for {name status} $statuses {
-    [[ord::get_db_block] findInst $name] setPlacementStatus $status
-  }
-}
-set statuses [lock_base $added_set]
+# The mean places pile up where many new cells read the same registers, and
+# legalizing from them alone left a spot at 508% of its routing room. The
+# placer spreads the new cells from there, with the base locked.
+global_placement -incremental -density $placement_density
 detailed_placement
-unlock_base $statuses
 write_db $eco_dir/eco_2_placed.odb
 
 # Incremental route of the changed nets
@@ -443,19 +462,14 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $eco_hold_margin
-set_dont_use $hold_cells
-foreach inst [$block getInsts] {
-  if {![dict exists $masters_before [$inst getName]]} {
-    dict set added_set [$inst getName] 1
-  }
+if {![layout_hook eco_repair]} {
+  repair_design
+  repair_timing -setup -setup_margin $eco_setup_margin
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $eco_hold_margin
+  set_dont_use $hold_cells
 }
-set statuses [lock_base $added_set]
 detailed_placement
-unlock_base $statuses
 set repaired_nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -479,6 +493,12 @@ foreach inst [$block getInsts] {
 }
 foreach name $was_dont_touch {
   [$block findInst $name] setDoNotTouch 1
+}
+dict for {name status} $base_status {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus $status
+  }
 }
 
 # Fill and supply
