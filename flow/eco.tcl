@@ -407,8 +407,15 @@ foreach name $added {
 
 # The mean places pile up where many new cells read the same registers, and
 # legalizing from them alone left a spot at 508% of its routing room. The
-# placer spreads the new cells from there, with the base locked.
-global_placement -incremental -density $placement_density
+# placer spreads the new cells from there by timing, with the base locked
+# and under dont_touch, so that it sizes and buffers only new cells.
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+estimate_parasitics -placement
+global_placement -incremental -timing_driven -density $placement_density
 detailed_placement
 write_db $eco_dir/eco_2_placed.odb
 
@@ -452,11 +459,6 @@ write_db $eco_dir/eco_3_routed.odb
 # add buffers, which are placed with the base locked again.
 extract_parasitics {*}$extract_args -for_timing
 report_stage eco_extracted
-foreach inst [$block getInsts] {
-  if {![dict exists $added_set [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
 set masters_before {}
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
