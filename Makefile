@@ -395,7 +395,7 @@ $(ECO_FLOW_DIR)/eco_4_final.odb: $(FLOW_DIR)/10_final.odb $(NETLIST) $(ECO_NETLI
 
 $(ECO_DEF) $(ECO_EQUIV_NETLIST): $(ECO_FLOW_DIR)/eco_4_final.odb
 
-$(ECO_GDS): $(ECO_DEF) scripts/def2gds $(TECH_LEF)
+$(ECO_GDS): $(ECO_DEF) $(ECO_FLOW_DIR)/eco_4_final.odb scripts/def2gds $(TECH_LEF)
 	python3 scripts/def2gds --tech $(TECH_DIR)/asap7_7m.lyt --top $(TOP) --allow-empty 'fake.*' \
 	  --lef $(TECH_LEF) \
 	  $(foreach vt,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
