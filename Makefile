@@ -373,9 +373,16 @@ $(ECO_RTL_DIR)/patches.list: $(ECO_DIR)/patches.txt $(shell find rtl -type f) $(
 $(ECO_SYNTH_DIR)/sources.f: $(ECO_DESIGN) scripts/design_files FORCE
 	@scripts/design_files $(ECO_DESIGN) $(ECO_SYNTH_DIR)
 
-$(ECO_NETLIST): $(ECO_RTL_DIR)/patches.list $(ECO_SYNTH_DIR)/sources.f $(CONSTRAINTS) tools/synth.tcl $(TECH_LEF)
+# Registers that the base clocks straight from a port get no clock gate,
+# since the stage keeps the base's clock tree.
+$(ECO_SYNTH_DIR)/ungated.txt: $(NETLIST) scripts/eco_cones
+	@mkdir -p $(ECO_SYNTH_DIR)
+	python3 scripts/eco_cones --ungated $(NETLIST) $@
+
+$(ECO_NETLIST): $(ECO_RTL_DIR)/patches.list $(ECO_SYNTH_DIR)/sources.f $(ECO_SYNTH_DIR)/ungated.txt $(CONSTRAINTS) tools/synth.tcl $(TECH_LEF)
 	@start=$$(date +%s); \
 	$(SYNTHESIS) $(TOP) $(ECO_SYNTH_DIR)/sources.f $(ECO_SYNTH_DIR)/include.f constraints/func.sdc $(ECO_SYNTH_DIR) $(TECH_LEF) \
+	  $(ECO_SYNTH_DIR)/ungated.txt \
 	  > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }; \
 	echo "eco-synth: $$(( $$(date +%s) - start )) s"
 	@sed 's/^/eco-synth: /' $(ECO_SYNTH_DIR)/cell_count.txt | tr '\n' ' '; echo
@@ -390,7 +397,7 @@ $(ECO_FLOW_DIR)/eco_4_final.odb: $(FLOW_DIR)/10_final.odb $(NETLIST) $(ECO_NETLI
 
 $(ECO_DEF) $(ECO_EQUIV_NETLIST): $(ECO_FLOW_DIR)/eco_4_final.odb
 
-$(ECO_GDS): $(ECO_DEF) scripts/def2gds $(TECH_LEF)
+$(ECO_GDS): $(ECO_DEF) $(ECO_FLOW_DIR)/eco_4_final.odb scripts/def2gds $(TECH_LEF)
 	python3 scripts/def2gds --tech $(TECH_DIR)/asap7_7m.lyt --top $(TOP) --allow-empty 'fake.*' \
 	  --lef $(TECH_LEF) \
 	  $(foreach vt,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
