@@ -711,10 +711,17 @@ review benches are kept under ``tests/review``.
        but deadlocks when a request's two halves lie in different banks and
        each requester wins one half (crossbar unit test), so it was taken
        back. No requester of the design splits a read over two banks, but
-       the crossbar's own contract allows it.
+       the crossbar's own contract allows it. Release 1.4 fixes it with one
+       turn for the whole crossbar, the same order at every macro, passing
+       when its holder is granted: 50 reads each, waits of 3 cycles (1
+       counted), and a stated bound of 3 counted cycles.
      - minor
-     - ``tests/review/run.sh`` (turn case), which fails: a listed miss
-     - open
+     - ``make review-eco`` (turn case, FIGURE lines); the crossbar unit
+       test's bound checker, split-bank cases and 1.2-million-cycle run
+       (``make units-eco``); ``make formal-xbar-eco``; the bench's fill
+       run and the ECO configuration's goals (38 of 100 reads for free on
+       release 1.3, 50 on release 1.4)
+     - fixed in 1.4
    * - Q2
      - The wait count covers the enqueues of every flow, so an ACK or
        request of one flow also waits for another flow's enqueue. Behind an
@@ -723,11 +730,15 @@ review benches are kept under ``tests/review``.
        quiet request makes its first beat 9 cycles instead of 7. The
        specification's 7 cycles hold without other traffic. A count per flow
        would need the youngest same-flow position among the enqueues in
-       flight.
+       flight. Release 1.4 keeps with each ACK and request a mask of the
+       places in flight that hold enqueues of its flow: 8 cycles to the
+       first handle behind the refill.
      - minor
-     - ``tests/review/run.sh`` (latency cases); the interface specification
-       now states the added wait
-     - accepted
+     - ``make review-eco`` (latency cases and the per-flow wait checker);
+       the ACK unit test (``make units-eco``); the bench's fill run and the
+       ECO configuration's goal (26 cycles on release 1.3, 8 on release
+       1.4)
+     - fixed in 1.4
    * - Q3
      - Only the margin bench covered the wait: with either wait removed all
        eleven bench runs pass.
@@ -829,16 +840,16 @@ layout. Figures of release 1.3 come from its release run r16.
        a wait of 9 cycles) with a full link buffer.
      - One turn for the whole crossbar, passed when its holder is granted
        both halves of its read, in release 1.4 as an ECO patch
-       (``eco/01-crossbar-turn.patch``).
-     - 523ca56
+       (``eco/01-crossbar-turn.patch``), revised for E1 and E2.
+     - 523ca56, 5378772
      - release 1.4
    * - H28
      - An ACK or retransmit request waited for every enqueue accepted
        before it, of any flow (47 cycles against 8 in the review bench).
      - The wait covers the requester's own flow only, by a mask of
        same-flow places among the enqueues in flight, in release 1.4 as an
-       ECO patch (``eco/02-flow-wait.patch``).
-     - 523ca56
+       ECO patch (``eco/02-flow-wait.patch``), revised for E3.
+     - 523ca56, 5378772
      - release 1.4
    * - H29
      - Mutants 109 (an allocator pop without a take) and 4 (bank 5's
@@ -887,3 +898,67 @@ layout. Figures of release 1.3 come from its release run r16.
        models are written without any driver.
      - bfd6e6d
      - answered
+
+Review of release 1.4's change
+------------------------------
+
+Release 1.4's change as first patched (one free/retransmit turn for the
+crossbar and the wait for a request's own flow) was read again apart from
+the work that made it. Its findings are numbered E1 to E3, and the revised
+patches mend all three. Apart from them, the two changes together took the
+performance run (``make peak-eco``) to 4,147 cycles, over its goal of 4,128
+(4,124 on release 1.3 with ``make peak``, 4,122 and 4,121 with either change
+alone). A turn holder without a request now hands the turn to the other
+requester on its grant, which gives 4,128 cycles and keeps the formal proof
+of the wait bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 55 8 24 8
+
+   * - No.
+     - Finding
+     - Severity
+     - Covered by
+     - State
+   * - E1
+     - Retransmit reads descriptor bank 1 and link bank 2, free reads
+       descriptor bank 1 and link bank 3, and enqueue writes link bank 2 in
+       every cycle. Once bank 2's link buffer is full it holds retransmit's
+       link read back, but retransmit holds the turn and still wins
+       descriptor bank 1, so the turn never passes and free gets 2 reads in
+       200 cycles (longest wait 196; release 1.3: 24 reads, longest wait
+       9). The bound checker excused every cycle with any held read of free
+       or retransmit, so it saw nothing. Fixed by keeping free or
+       retransmit, when a full buffer holds one of its reads back, out of
+       every read pick in that cycle, and by counting a cycle against a
+       request unless its own read (or one of an urgent relink or
+       maintenance request) is held back. Passing the turn
+       in such a cycle instead fails the formal proof when free and
+       retransmit are held back in turn. Free now gets 198 reads (longest
+       wait 1). With the corrected checker the random phases of the
+       crossbar unit test show 23 cycles over the bound with the change as
+       first made and none now.
+     - serious
+     - Crossbar unit test (held case, bound checker, ``make units-eco``);
+       ``make formal-xbar-eco``
+     - fixed
+   * - E2
+     - The eight turn registers never came back into step once they
+       differed (a scan load without a core reset, an upset), since each
+       turned over its own value and only register 0 chose the grant that
+       passes it.
+     - minor
+     - Crossbar unit test (one register turned over, all agree again,
+       ``make units-eco``)
+     - fixed
+   * - E3
+     - ``retx_req_ready`` dropped in every other cycle while two requests
+       waited for their flow's enqueues, because the ready counted the
+       request taken at the pin as queued even when it went straight
+       through: 6 requests of other flows took 11 cycles. The request queue
+       now has a fourth entry and the ready counts the queue alone, so the 6
+       take 6 cycles.
+     - minor
+     - ``make review-eco`` (rate case)
+     - fixed
