@@ -125,3 +125,21 @@ What failed or stays open:
   base paths whose wires were routed again.
 * New registers are plain flops outside the scan chains, and sign-off's
   clock and scan checks were not run on the ECO.
+
+Revised patches
+---------------
+
+After the review's fixes (findings E1 to E3) the patches give 59,684
+synthesized cells, 14,893 registers and 679 clock gates. ``make eco`` from
+an empty build folder builds the base and then stops in the stage, because
+the fourth entry of the retransmit request queue brings registers behind
+two clock gates that the base does not have::
+
+  eco_cones: FAIL, clock gate clockgate$_129 (gated:retx_req_queue[N]$_SDFFE_PP0P_) has no counterpart in the base netlist
+  eco_cones: FAIL, new register retx_req_queue[37]$_SDFFE_PP0P_ has no register of the base on its clock net _016190_
+
+The stage adds no clock gate, so it cannot take these registers in yet. A
+new gate would have to be copied in with its enable cone and hung on a leaf
+of the tree, or the new registers synthesized ungated and moved behind a
+gate of the base. Until then release 1.4 has no layout, and its sign-off
+has not run.
