@@ -62,6 +62,7 @@ exec python3 scripts/eco_cones --gate-names $netlist $eco_dir/base.v $eco_netlis
   >@ stdout 2>@ stderr
 
 set registers {}
+set clock_gates {}
 set reclocked {}
 set endpoints {}
 set nets {}
@@ -73,6 +74,7 @@ foreach line [split [read $handle] "\n"] {
   }
   set fields [split $line "\t"]
   switch [lindex $fields 0] {
+    clockgate { lappend clock_gates [lrange $fields 1 end] }
     register { lappend registers [lrange $fields 1 end] }
     reclock { lappend reclocked [lrange $fields 1 end] }
     endpoint { lappend endpoints [lrange $fields 1 end] }
@@ -206,17 +208,38 @@ proc resolve {net} {
   return [dict get $resolved $net]
 }
 
-# New registers take the clock net of a register that shares their clock.
-# They are plain flops, outside the scan chains.
+# New clock gates
+# A clock gate that the base has no counterpart for is a new cell. Its
+# clock input joins the leaf of the base's tree nearest to it once it has a
+# place, and its test enable the scan enable of the nearest base gate.
+set new_gates {}
+foreach entry $clock_gates {
+  lassign $entry name master_name leaf_nets
+  set inst [odb::dbInst_create $block [$db findMaster $master_name] eco_[safe_name $name]]
+  lappend added_cells [$inst getName]
+  set gated_net [odb::dbNet_create $block eco_[safe_name $name]_GCLK]
+  [$inst findITerm GCLK] connect $gated_net
+  lappend touched_nets [$gated_net getName]
+  dict set new_gates $name [list [$inst getName] $gated_net $leaf_nets]
+}
+puts "eco: [llength $clock_gates] new clock gates"
+
+# New registers take the clock net of a register that shares their clock,
+# or the output of their new clock gate. They are plain flops, outside the
+# scan chains.
 foreach entry $registers {
-  lassign $entry name master_name sibling
-  set sibling_inst [find_inst $sibling]
-  if {$sibling_inst eq "NULL"} {
-    error "eco: register $sibling is not in the database"
+  lassign $entry name master_name sibling gate
+  if {$gate ne "-"} {
+    set clock_net [lindex [dict get $new_gates $gate] 1]
+  } else {
+    set sibling_inst [find_inst $sibling]
+    if {$sibling_inst eq "NULL"} {
+      error "eco: register $sibling is not in the database"
+    }
+    set clock_net [[$sibling_inst findITerm CLK] getNet]
   }
   set inst [odb::dbInst_create $block [$db findMaster $master_name] [db_name $name]]
   lappend added_cells [$inst getName]
-  set clock_net [[$sibling_inst findITerm CLK] getNet]
   [$inst findITerm CLK] connect $clock_net
   lappend touched_nets [$clock_net getName]
 }
@@ -259,6 +282,9 @@ foreach entry $endpoints {
       error "eco: output port $name has no port buffer"
     }
   } else {
+    if {$kind eq "icg" && [dict exists $new_gates $name]} {
+      set name [lindex [dict get $new_gates $name] 0]
+    }
     set inst [find_inst $name]
     if {$inst eq "NULL"} {
       error "eco: $kind $name is not in the database"
@@ -403,6 +429,73 @@ foreach name $added {
   lassign [dict get $place $name] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+}
+
+# Clock and test enable of the new clock gates, from their first places
+proc distance {inst x y} {
+  lassign [$inst getLocation] inst_x inst_y
+  return [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+# Only the inferred gates had their test enable joined to scan_en
+set base_gates {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [regexp {^clockgate\$_[0-9]+$} [$inst getName]]} {
+    lappend base_gates $inst
+  }
+}
+dict for {name entry} $new_gates {
+  lassign $entry inst_name gated_net leaf_nets
+  set inst [$block findInst $inst_name]
+  lassign [$inst getLocation] x y
+  set best {}
+  foreach leaf_name $leaf_nets {
+    set leaf [$block findNet [db_name $leaf_name]]
+    if {$leaf eq "NULL"} {
+      set leaf [$block findNet $leaf_name]
+    }
+    if {$leaf eq "NULL"} {
+      error "eco: clock leaf $leaf_name of $name is not in the database"
+    }
+    set driver [net_driver $leaf]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set far [distance $driver $x $y]
+    if {$best eq "" || $far < [lindex $best 0]} {
+      set best [list $far $leaf]
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no driven clock leaf for the new clock gate $name"
+  }
+  set leaf [lindex $best 1]
+  [$inst findITerm CLK] connect $leaf
+  set test {}
+  foreach gate $base_gates {
+    set test_net [[$gate findITerm SE] getNet]
+    if {$test_net eq "NULL"} {
+      continue
+    }
+    set far [distance $gate $x $y]
+    if {$test eq "" || $far < [lindex $test 0]} {
+      set test [list $far $test_net]
+    }
+  }
+  if {$test eq ""} {
+    error "eco: no base clock gate with a test enable for $name"
+  }
+  [$inst findITerm SE] connect [lindex $test 1]
+  lappend touched_nets [$leaf getName] [[lindex $test 1] getName]
+  puts "eco: new clock gate $inst_name on [$leaf getName], [expr {double([lindex $best 0]) / [$block getDbUnitsPerMicron]}] um from its driver,\
+    test enable [[lindex $test 1] getName]"
 }
 
 # The mean places pile up where many new cells read the same registers, and

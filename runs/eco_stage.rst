@@ -29,9 +29,14 @@ The stage keeps the base's clock tree. A register that the base gates and
 the new netlist does not is moved to the clock net in front of its gate,
 and the gate goes with the dead logic once it drives nothing. The ECO's
 synthesis leaves every register vector ungated that the base clocks
-straight from a port (``build/eco/synth/ungated.txt``), since the stage
-adds no clock gate. A register whose clock changes any other way stops the
-stage.
+straight from a port (``build/eco/synth/ungated.txt``). A clock gate of
+the new netlist with no counterpart in the base, such as the one of a new
+queue entry, is copied in as a new cell with the cone of its enable, like
+any changed endpoint. Its clock input joins the leaf of the base's tree for
+its clock whose driver lies nearest to the gate's first place, its test
+enable the scan enable net of the nearest inferred base gate (synthesis ties
+it low, as it did in the base), and its new registers hang on its output. A
+register whose clock changes any other way stops the stage.
 
 Every base cell is LOCKED from the start of the stage to its end, and gets
 its own status back before the DEF is written. New cells start at the mean
