@@ -34,7 +34,8 @@ PLACED_DEF := $(FLOW_DIR)/rbm_placed.def
 FINAL_DEF := $(FLOW_DIR)/rbm_final.def
 FINAL_GDS := $(FLOW_DIR)/rbm_final.gds
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))' 2>/dev/null)
-CONSTRAINTS := $(wildcard constraints/*.sdc)
+# The ECO's synthesis constraints are not the layout's
+CONSTRAINTS := $(filter-out constraints/eco_%.sdc,$(wildcard constraints/*.sdc))
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/rc.tcl $(CONSTRAINTS)
 FLOW_TIMING := flow/load_corners.tcl flow/report_stage.tcl
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -339,6 +340,9 @@ ECO_DESIGN := eco/design.json
 ECO_RTL_DIR := $(ECO_DIR)/rtl
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_NETLIST := $(ECO_SYNTH_DIR)/rbm.v
+# Constraints of the ECO's synthesis: func.sdc with more setup margin, since
+# the new cones are placed in what room the routed base leaves
+ECO_SYNTH_SDC ?= constraints/eco_synth.sdc
 export ECO_FLOW_DIR ?= $(ECO_DIR)/flow
 ECO_DEF := $(ECO_FLOW_DIR)/rbm_eco.def
 ECO_GDS := $(ECO_FLOW_DIR)/rbm_eco.gds
@@ -379,9 +383,10 @@ $(ECO_SYNTH_DIR)/ungated.txt: $(NETLIST) scripts/eco_cones
 	@mkdir -p $(ECO_SYNTH_DIR)
 	python3 scripts/eco_cones --ungated $(NETLIST) $@
 
-$(ECO_NETLIST): $(ECO_RTL_DIR)/patches.list $(ECO_SYNTH_DIR)/sources.f $(ECO_SYNTH_DIR)/ungated.txt $(CONSTRAINTS) tools/synth.tcl $(TECH_LEF)
+$(ECO_NETLIST): $(ECO_RTL_DIR)/patches.list $(ECO_SYNTH_DIR)/sources.f $(ECO_SYNTH_DIR)/ungated.txt $(CONSTRAINTS) $(ECO_SYNTH_SDC) \
+  tools/synth.tcl $(TECH_LEF)
 	@start=$$(date +%s); \
-	$(SYNTHESIS) $(TOP) $(ECO_SYNTH_DIR)/sources.f $(ECO_SYNTH_DIR)/include.f constraints/func.sdc $(ECO_SYNTH_DIR) $(TECH_LEF) \
+	$(SYNTHESIS) $(TOP) $(ECO_SYNTH_DIR)/sources.f $(ECO_SYNTH_DIR)/include.f $(ECO_SYNTH_SDC) $(ECO_SYNTH_DIR) $(TECH_LEF) \
 	  $(ECO_SYNTH_DIR)/ungated.txt \
 	  > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }; \
 	echo "eco-synth: $$(( $$(date +%s) - start )) s"

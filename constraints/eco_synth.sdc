@@ -1,0 +1,10 @@
+# Functional mode for the ECO's synthesis, with more setup margin on core_clk
+
+source constraints/func.sdc
+
+# Layout margin
+# The new cones go into the room that the routed base leaves, on longer
+# wires than synthesis estimates. On release 1.4's first patches synthesis
+# met core_clk by 3 ps and the ECO missed setup at SS by 100.2 ps on
+# sign-off's extraction, so the ECO's synthesis keeps 120 ps more.
+set_clock_uncertainty -setup 153 [get_clocks core_clk]
