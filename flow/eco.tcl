@@ -85,6 +85,33 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 
+# Slack of the base gates that the new cones may reuse
+# A new cone that reads a late base net adds its own depth behind it: on
+# release 1.4's revised patches the worst path ran 1,216 ps through base
+# gates to a reused net that had 74.8 ps of slack in the base, and 150 ps of
+# new cells after it missed setup at SS by 62.3 ps. Such a net is computed
+# by the new netlist's own cells instead.
+set eco_reuse_slack 200
+extract_parasitics {*}$extract_args -for_timing
+set reuse_slack {}
+set late_reuse 0
+dict for {net entry} $nets {
+  lassign $entry kind cell pin old_inst old_pin
+  if {$kind ne "gate" || $old_inst eq "-"} {
+    continue
+  }
+  set base_pin [get_pins -quiet $old_inst/$old_pin]
+  set slack [expr {[llength $base_pin] ? [get_property $base_pin slack_max] : "none"}]
+  if {![string is double -strict $slack] && $slack ne "INF"} {
+    set slack -1e9
+  }
+  if {$slack ne "INF" && $slack < $eco_reuse_slack} {
+    incr late_reuse
+  }
+  dict set reuse_slack $old_inst/$old_pin $slack
+}
+puts "eco: [dict size $reuse_slack] base nets to reuse, $late_reuse of them under $eco_reuse_slack ps of setup slack and computed anew"
+
 proc db_name {name} {
   return [string map {[ \\[ ] \\]} $name]
 }
@@ -142,7 +169,7 @@ set reused 0
 set resolved {}
 
 proc resolve {net} {
-  global resolved nets cells added_cells touched_nets reused block db
+  global resolved nets cells added_cells touched_nets reused block db reuse_slack eco_reuse_slack
   if {[dict exists $resolved $net]} {
     return [dict get $resolved $net]
   }
@@ -169,7 +196,8 @@ proc resolve {net} {
     return $found
   }
   lassign [dict get $nets $net] kind cell pin old_inst old_pin old_family
-  if {$old_inst ne "-"} {
+  if {$old_inst ne "-" && ([dict get $reuse_slack $old_inst/$old_pin] eq "INF"
+      || [dict get $reuse_slack $old_inst/$old_pin] >= $eco_reuse_slack)} {
     set inst [find_inst $old_inst]
     if {$inst ne "NULL" && [family [[$inst getMaster] getName]] eq $old_family} {
       set iterm [$inst findITerm $old_pin]
@@ -583,6 +611,12 @@ global_route -end_incremental
 puts "eco: [destroy_all_wires] nets routed again"
 detailed_route {*}$route_args
 layout_hook eco_route
+
+# Repair on the routed wires
+# Routing every wire again after the repair left hold at FF 3.2 ps short at
+# five crossbar scan inputs, base paths, on release 1.4's first patches. The
+# base stays locked and untouched here too.
+layout_hook eco_routed_repair
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
