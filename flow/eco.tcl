@@ -408,7 +408,14 @@ write_db $eco_dir/eco_1_netlist.odb
 # Each new cell starts at the mean of the placed cells and pins it
 # connects to, in a few rounds so that cells fed only by new cells follow.
 remove_fillers
-set added [lsort -unique $added_cells]
+# A new cell that only fed a gate the sweep removed went with it
+set added {}
+foreach name [lsort -unique $added_cells] {
+  if {[$block findInst $name] ne "NULL"} {
+    lappend added $name
+  }
+}
+puts "eco: [expr {[llength [lsort -unique $added_cells]] - [llength $added]}] new cells removed with dead gates"
 set added_set {}
 foreach name $added {
   dict set added_set $name 1
