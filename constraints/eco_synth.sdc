@@ -6,5 +6,7 @@ source constraints/func.sdc
 # The new cones go into the room that the routed base leaves, on longer
 # wires than synthesis estimates. On release 1.4's first patches synthesis
 # met core_clk by 3 ps and the ECO missed setup at SS by 100.2 ps on
-# sign-off's extraction, so the ECO's synthesis keeps 120 ps more.
-set_clock_uncertainty -setup 153 [get_clocks core_clk]
+# sign-off's extraction. With 120 ps more the revised patches' ECO still
+# missed by 32.0 ps, so the ECO's synthesis keeps 200 ps more, which it
+# misses by 33 ps on its own estimate.
+set_clock_uncertainty -setup 233 [get_clocks core_clk]

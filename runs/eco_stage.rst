@@ -7,7 +7,7 @@ routed database without a new layout. ``make eco-rtl`` copies ``rtl/`` to
 ``build/eco/rtl`` and applies every patch, failing on one that does not
 apply exactly. ``make eco-synth`` synthesizes that copy with the same script into
 ``build/eco/synth``, against ``constraints/eco_synth.sdc`` (the functional
-constraints with 120 ps more setup uncertainty on core_clk; ``ECO_SYNTH_SDC``
+constraints with 200 ps more setup uncertainty on core_clk; ``ECO_SYNTH_SDC``
 names another). ``make eco`` builds the base
 database if needed and runs ``flow/eco.tcl`` on ``build/flow/10_final.odb``,
 which it only reads, and ``make eco-equiv`` proves the ECO's netlist against
