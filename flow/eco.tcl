@@ -310,7 +310,8 @@ foreach entry $endpoints {
       error "eco: output port $name has no port buffer"
     }
   } else {
-    if {$kind eq "icg" && [dict exists $new_gates $name]} {
+    # Synthesis names a new gate as it may name a base gate
+    if {$kind eq "new_icg"} {
       set name [lindex [dict get $new_gates $name] 0]
     }
     set inst [find_inst $name]
