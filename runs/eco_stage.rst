@@ -21,7 +21,8 @@ points paired by name (``scripts/eco_cones``). An endpoint keeps its base
 cone only if both cones have the same structure or ABC proves them equal
 (``&fraig`` on an XOR miter of the two cones). The values of 8,192 random
 patterns only choose the pairs that go to the proof, and a base gate is
-reused for a net of a new cone on the same terms. We compare the layout
+reused for a net of a new cone on the same terms, if the base gives its
+output 200 ps of setup slack at SS or more. We compare the layout
 and not the base's synthesized netlist because the layout's repair rewired
 gates that kept their synthesized names (148 of 40,684 compute another
 function in release 1.3's layout). The new cones are copied in, the
@@ -46,7 +47,9 @@ of the pins they connect to and are spread by the placer in incremental,
 timing-driven mode, with the base under ``dont_touch``, then legalized. The
 changed nets are globally routed and every signal wire is routed again on
 the kept guides. Setup and hold are repaired on the extracted wires with
-the repair's cell moves turned off, and the nets are routed again. The stage writes
+the repair's cell moves turned off, the nets are routed again, and the
+routed repair (which routes what it changed, extracts again and undoes a
+round that loses) repairs them once more on the wires that stay. The stage writes
 ``build/eco/flow`` (a database after each step, ``base.v``,
 ``changes.tsv``, ``rbm_eco.def``, ``rbm_eco.gds``, ``rbm_eco_equiv.v``,
 ``eco_cells.txt`` with the cells added, removed, resized and moved, and
@@ -132,3 +135,103 @@ What failed or stays open:
   base paths whose wires were routed again.
 * New registers are plain flops outside the scan chains, and sign-off's
   clock and scan checks were not run on the ECO.
+
+Run record of release 1.4's revised patches
+-------------------------------------------
+
+These figures come from ``make eco`` with the revised patches on the same
+base, from the layout tool's timing at the end of the stage (``eco:``
+lines of ``build/eco/flow/eco.log``), and from the sign-off runs
+``signoff run signoff/rbm_eco.toml --only slack,electrical -j 4`` (eco-slack)
+and ``--only frozen,equiv,routing,placement -j 4`` (eco-part). Runs A, B
+and C are three successive states of the stage, in that order.
+
+The fourth entry of the retransmit request queue brings 10 new registers
+behind two clock gates that the base has no counterpart for, and the stage
+stopped in its comparison. It now copies such a gate in as a new cell with
+the cone of its enable, joins its clock to the nearest leaf of the base's
+core_clk tree and hangs its registers on its output::
+
+    eco_cones: 17351 endpoints compared, 7625 changed (icg 282, macro 200, reg 7143)
+    eco_cones: 83 new registers, 50 registers gone from the netlist, 0 registers taken from their clock gate, 2 new clock gates
+    eco: new clock gate eco_clockgate__129 on clknet_leaf_122_core_clk, 3.096 um from its driver, test enable net11236
+    eco: new clock gate eco_clockgate__130 on clknet_leaf_122_core_clk, 6.147 um from its driver, test enable net11236
+
+Setup. The first patches' ECO missed setup at SS by 100.2 ps on sign-off's
+extraction where the ECO's synthesis had met the clock by 3 ps on its own
+estimate: the new cones are placed in what room the routed base leaves, on
+longer wires than the estimate, and no base cell may be resized to help.
+Run A synthesized the ECO's RTL with 120 ps more setup uncertainty on
+core_clk (``constraints/eco_synth.sdc``). Its worst path then ran 1,216 ps
+through base gates to a net that a new cone reused (``_102392_/Y``, 74.8 ps
+of setup slack in the base), and 150 ps of new cells after it missed by
+62.3 ps. The stage now computes a net with its own new cells where the base
+gives the matching gate under 200 ps of setup slack (run B: 3,359 of 8,480
+such nets). Run B's worst path moved to another kind: 400 ps of base logic
+to a reused net with slack, then 650 ps of new cells (from
+``u_enqueue.enq_tbl_valid`` to ``u_alloc.alloc_count[10]``). Run C
+synthesizes with 200 ps more (the synthesis then misses its own estimate by
+33 ps, 7.2% SLVT cells), which took setup before repair from -93.6 to
+-54.6 ps.
+
+Hold. In both runs hold at FF met after the stage's repair on the
+extracted wires, then broke on the routed wires (run B: -2.9 ps in the
+routed repair's first extraction). The routed repair, with no cell moves
+and the base locked, now repairs it after the last route::
+
+    [INFO RCX-0910] Routed: setup slack -48.731, total -950.118, hold slack 4.155, pins at or over limits 230.
+    [INFO RCX-0911] Round 1 kept: setup slack -20.208, total -294.960, hold slack 9.920, pins at or over limits 202.
+    [INFO RCX-0911] Round 2 kept: setup slack -15.665, total -178.214, hold slack 10.340, pins at or over limits 202.
+
+=====================================  ===============  ===============  ===============
+figure                                 run A            run B            run C
+=====================================  ===============  ===============  ===============
+added setup uncertainty, synthesis     120 ps           120 ps           200 ps
+base nets under 200 ps not reused      none             3,359 of 8,480   3,435 of 8,652
+routed repair at the end               no               yes              yes
+cells copied, dead cells removed       13,877, 12,066   19,085, 14,131   19,529, 13,913
+cells added after repair               18,393           24,775           24,825
+base cells moved or resized            0, 0             0, 0             0, 0
+router markers                         0                0                0
+setup at SS before repair, layout      -63.9 ps         -93.6 ps         -54.6 ps
+setup at SS, layout tool               -62.3 ps         -45.8 ps         -15.7 ps
+hold at FF, layout tool                +4.2 ps          +10.1 ps         +10.3 ps
+setup at SS, sign-off (eco-slack)      not run          -32.0 ps (58)    +0.1 ps (0)
+hold at FF, sign-off (eco-slack)       not run          +4.3 ps          +7.2 ps
+electrical (eco-slack)                 not run          pass, 13 of 13   pass, 13 of 13
+frozen, routing, placement             not run          not run          pass (eco-part)
+equiv (eco-part)                       not run          not run          fail, 20 regs
+=====================================  ===============  ===============  ===============
+
+What failed or stays open:
+
+* Sign-off's equiv check fails on run C: 20 of 14,899 registers' next
+  states differ from the ECO's synthesized netlist, the ten registers of the
+  new queue entry (``retx_req_queue[30]`` to ``[39]``) and ten of
+  ``u_retx.slot_flow[1]`` and ``u_retx.slot_plane[1]``. Synthesis names the
+  new gates ``clockgate$_129`` and ``clockgate$_130``, as the base names two
+  gates of its own, and the list of changes gave both pairs of enables under
+  the same names, so the new gates took the base gates' enable and the base
+  gates kept their old one. New gates' enables are now listed apart
+  (``new_icg``), and the list that the comparison writes gives each gate its
+  own enable (``_046575_`` for the new gates, ``_043258_`` for the base
+  ones), but no layout or sign-off run has been made with the fix, so the
+  figures of run C are from the faulty stage.
+* Setup at SS meets on sign-off's extraction by 0.1 ps (run C), 19.9 ps
+  short of the +20 ps that the stage aims at; the layout tool read it at
+  -15.7 ps. The worst path still ends in about 650 ps of new cells behind a
+  base net, from ``u_table.g_lane[1].s3_port[0]`` to
+  ``u_retx.u_cplq.meta[7][1]``. No margin between 120 and 200 ps, nor
+  above 200 ps, was tried.
+* The ECO's synthesis at 200 ps more misses its own estimate by 33 ps and
+  takes 7.2% SLVT cells, against 3.8% with the functional constraints alone.
+* The 200 ps bound on reused base gates rests on one path. Run B brought it
+  in together with the routed repair, and its setup before repair was
+  worse than run A's, so its own gain is not measured.
+* One new cell went with the sweep of dead gates in run C, since the gate
+  it fed was removed; which gate that was is not looked into.
+* ``make eco-equiv`` was not run; the equivalence of run C rests on
+  sign-off's equiv group (eco-part).
+* The new registers and clock gates stay outside the scan chains, and
+  sign-off's clock and scan checks were not run on the ECO. Runs A and B
+  were not kept in the build folder.
