@@ -215,8 +215,11 @@ What failed or stays open:
   gates kept their old one. New gates' enables are now listed apart
   (``new_icg``), and the list that the comparison writes gives each gate its
   own enable (``_046575_`` for the new gates, ``_043258_`` for the base
-  ones), but no layout or sign-off run has been made with the fix, so the
-  figures of run C are from the faulty stage.
+  ones). The figures of run C are from the faulty stage. A run with the
+  fix (``make eco``, no sign-off run) ended at -52.8 ps of setup at SS and
+  +10.1 ps of hold at FF in the layout tool's timing, with 24,553 cells
+  added, 13,915 removed and no base cell moved or resized, so setup at SS
+  is open again once the enables are right.
 * Setup at SS meets on sign-off's extraction by 0.1 ps (run C), 19.9 ps
   short of the +20 ps that the stage aims at; the layout tool read it at
   -15.7 ps. The worst path still ends in about 650 ps of new cells behind a
