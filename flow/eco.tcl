@@ -62,6 +62,7 @@ exec python3 scripts/eco_cones --gate-names $netlist $eco_dir/base.v $eco_netlis
   >@ stdout 2>@ stderr
 
 set registers {}
+set clock_gates {}
 set reclocked {}
 set endpoints {}
 set nets {}
@@ -73,6 +74,7 @@ foreach line [split [read $handle] "\n"] {
   }
   set fields [split $line "\t"]
   switch [lindex $fields 0] {
+    clockgate { lappend clock_gates [lrange $fields 1 end] }
     register { lappend registers [lrange $fields 1 end] }
     reclock { lappend reclocked [lrange $fields 1 end] }
     endpoint { lappend endpoints [lrange $fields 1 end] }
@@ -82,6 +84,33 @@ foreach line [split [read $handle] "\n"] {
   }
 }
 close $handle
+
+# Slack of the base gates that the new cones may reuse
+# A new cone that reads a late base net adds its own depth behind it: on
+# release 1.4's revised patches the worst path ran 1,216 ps through base
+# gates to a reused net that had 74.8 ps of slack in the base, and 150 ps of
+# new cells after it missed setup at SS by 62.3 ps. Such a net is computed
+# by the new netlist's own cells instead.
+set eco_reuse_slack 200
+extract_parasitics {*}$extract_args -for_timing
+set reuse_slack {}
+set late_reuse 0
+dict for {net entry} $nets {
+  lassign $entry kind cell pin old_inst old_pin
+  if {$kind ne "gate" || $old_inst eq "-"} {
+    continue
+  }
+  set base_pin [get_pins -quiet $old_inst/$old_pin]
+  set slack [expr {[llength $base_pin] ? [get_property $base_pin slack_max] : "none"}]
+  if {![string is double -strict $slack] && $slack ne "INF"} {
+    set slack -1e9
+  }
+  if {$slack ne "INF" && $slack < $eco_reuse_slack} {
+    incr late_reuse
+  }
+  dict set reuse_slack $old_inst/$old_pin $slack
+}
+puts "eco: [dict size $reuse_slack] base nets to reuse, $late_reuse of them under $eco_reuse_slack ps of setup slack and computed anew"
 
 proc db_name {name} {
   return [string map {[ \\[ ] \\]} $name]
@@ -140,7 +169,7 @@ set reused 0
 set resolved {}
 
 proc resolve {net} {
-  global resolved nets cells added_cells touched_nets reused block db
+  global resolved nets cells added_cells touched_nets reused block db reuse_slack eco_reuse_slack
   if {[dict exists $resolved $net]} {
     return [dict get $resolved $net]
   }
@@ -167,7 +196,8 @@ proc resolve {net} {
     return $found
   }
   lassign [dict get $nets $net] kind cell pin old_inst old_pin old_family
-  if {$old_inst ne "-"} {
+  if {$old_inst ne "-" && ([dict get $reuse_slack $old_inst/$old_pin] eq "INF"
+      || [dict get $reuse_slack $old_inst/$old_pin] >= $eco_reuse_slack)} {
     set inst [find_inst $old_inst]
     if {$inst ne "NULL" && [family [[$inst getMaster] getName]] eq $old_family} {
       set iterm [$inst findITerm $old_pin]
@@ -206,17 +236,38 @@ proc resolve {net} {
   return [dict get $resolved $net]
 }
 
-# New registers take the clock net of a register that shares their clock.
-# They are plain flops, outside the scan chains.
+# New clock gates
+# A clock gate that the base has no counterpart for is a new cell. Its
+# clock input joins the leaf of the base's tree nearest to it once it has a
+# place, and its test enable the scan enable of the nearest base gate.
+set new_gates {}
+foreach entry $clock_gates {
+  lassign $entry name master_name leaf_nets
+  set inst [odb::dbInst_create $block [$db findMaster $master_name] eco_[safe_name $name]]
+  lappend added_cells [$inst getName]
+  set gated_net [odb::dbNet_create $block eco_[safe_name $name]_GCLK]
+  [$inst findITerm GCLK] connect $gated_net
+  lappend touched_nets [$gated_net getName]
+  dict set new_gates $name [list [$inst getName] $gated_net $leaf_nets]
+}
+puts "eco: [llength $clock_gates] new clock gates"
+
+# New registers take the clock net of a register that shares their clock,
+# or the output of their new clock gate. They are plain flops, outside the
+# scan chains.
 foreach entry $registers {
-  lassign $entry name master_name sibling
-  set sibling_inst [find_inst $sibling]
-  if {$sibling_inst eq "NULL"} {
-    error "eco: register $sibling is not in the database"
+  lassign $entry name master_name sibling gate
+  if {$gate ne "-"} {
+    set clock_net [lindex [dict get $new_gates $gate] 1]
+  } else {
+    set sibling_inst [find_inst $sibling]
+    if {$sibling_inst eq "NULL"} {
+      error "eco: register $sibling is not in the database"
+    }
+    set clock_net [[$sibling_inst findITerm CLK] getNet]
   }
   set inst [odb::dbInst_create $block [$db findMaster $master_name] [db_name $name]]
   lappend added_cells [$inst getName]
-  set clock_net [[$sibling_inst findITerm CLK] getNet]
   [$inst findITerm CLK] connect $clock_net
   lappend touched_nets [$clock_net getName]
 }
@@ -259,6 +310,10 @@ foreach entry $endpoints {
       error "eco: output port $name has no port buffer"
     }
   } else {
+    # Synthesis names a new gate as it may name a base gate
+    if {$kind eq "new_icg"} {
+      set name [lindex [dict get $new_gates $name] 0]
+    }
     set inst [find_inst $name]
     if {$inst eq "NULL"} {
       error "eco: $kind $name is not in the database"
@@ -354,7 +409,14 @@ write_db $eco_dir/eco_1_netlist.odb
 # Each new cell starts at the mean of the placed cells and pins it
 # connects to, in a few rounds so that cells fed only by new cells follow.
 remove_fillers
-set added [lsort -unique $added_cells]
+# A new cell that only fed a gate the sweep removed went with it
+set added {}
+foreach name [lsort -unique $added_cells] {
+  if {[$block findInst $name] ne "NULL"} {
+    lappend added $name
+  }
+}
+puts "eco: [expr {[llength [lsort -unique $added_cells]] - [llength $added]}] new cells removed with dead gates"
 set added_set {}
 foreach name $added {
   dict set added_set $name 1
@@ -403,6 +465,73 @@ foreach name $added {
   lassign [dict get $place $name] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+}
+
+# Clock and test enable of the new clock gates, from their first places
+proc distance {inst x y} {
+  lassign [$inst getLocation] inst_x inst_y
+  return [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+# Only the inferred gates had their test enable joined to scan_en
+set base_gates {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [regexp {^clockgate\$_[0-9]+$} [$inst getName]]} {
+    lappend base_gates $inst
+  }
+}
+dict for {name entry} $new_gates {
+  lassign $entry inst_name gated_net leaf_nets
+  set inst [$block findInst $inst_name]
+  lassign [$inst getLocation] x y
+  set best {}
+  foreach leaf_name $leaf_nets {
+    set leaf [$block findNet [db_name $leaf_name]]
+    if {$leaf eq "NULL"} {
+      set leaf [$block findNet $leaf_name]
+    }
+    if {$leaf eq "NULL"} {
+      error "eco: clock leaf $leaf_name of $name is not in the database"
+    }
+    set driver [net_driver $leaf]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set far [distance $driver $x $y]
+    if {$best eq "" || $far < [lindex $best 0]} {
+      set best [list $far $leaf]
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no driven clock leaf for the new clock gate $name"
+  }
+  set leaf [lindex $best 1]
+  [$inst findITerm CLK] connect $leaf
+  set test {}
+  foreach gate $base_gates {
+    set test_net [[$gate findITerm SE] getNet]
+    if {$test_net eq "NULL"} {
+      continue
+    }
+    set far [distance $gate $x $y]
+    if {$test eq "" || $far < [lindex $test 0]} {
+      set test [list $far $test_net]
+    }
+  }
+  if {$test eq ""} {
+    error "eco: no base clock gate with a test enable for $name"
+  }
+  [$inst findITerm SE] connect [lindex $test 1]
+  lappend touched_nets [$leaf getName] [[lindex $test 1] getName]
+  puts "eco: new clock gate $inst_name on [$leaf getName], [expr {double([lindex $best 0]) / [$block getDbUnitsPerMicron]}] um from its driver,\
+    test enable [[lindex $test 1] getName]"
 }
 
 # The mean places pile up where many new cells read the same registers, and
@@ -490,6 +619,12 @@ global_route -end_incremental
 puts "eco: [destroy_all_wires] nets routed again"
 detailed_route {*}$route_args
 layout_hook eco_route
+
+# Repair on the routed wires
+# Routing every wire again after the repair left hold at FF 3.2 ps short at
+# five crossbar scan inputs, base paths, on release 1.4's first patches. The
+# base stays locked and untouched here too.
+layout_hook eco_routed_repair
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
