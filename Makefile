@@ -378,10 +378,14 @@ $(ECO_SYNTH_DIR)/sources.f: $(ECO_DESIGN) scripts/design_files FORCE
 	@scripts/design_files $(ECO_DESIGN) $(ECO_SYNTH_DIR)
 
 # Registers that the base clocks straight from a port get no clock gate,
-# since the stage keeps the base's clock tree.
-$(ECO_SYNTH_DIR)/ungated.txt: $(NETLIST) scripts/eco_cones
+# since the stage keeps the base's clock tree, and neither do the new
+# registers that ECO_UNGATED lists.
+ECO_UNGATED ?= eco/ungated.txt
+$(ECO_SYNTH_DIR)/ungated.txt: $(NETLIST) scripts/eco_cones $(ECO_UNGATED)
 	@mkdir -p $(ECO_SYNTH_DIR)
-	python3 scripts/eco_cones --ungated $(NETLIST) $@
+	python3 scripts/eco_cones --ungated $(NETLIST) $@.tmp
+	cat $@.tmp $(ECO_UNGATED) > $@
+	rm $@.tmp
 
 $(ECO_NETLIST): $(ECO_RTL_DIR)/patches.list $(ECO_SYNTH_DIR)/sources.f $(ECO_SYNTH_DIR)/ungated.txt $(CONSTRAINTS) $(ECO_SYNTH_SDC) \
   tools/synth.tcl $(TECH_LEF)
