@@ -253,10 +253,19 @@ foreach entry $clock_gates {
 puts "eco: [llength $clock_gates] new clock gates"
 
 # New registers take the clock net of a register that shares their clock,
-# or the output of their new clock gate. They are plain flops, outside the
-# scan chains.
+# or the output of their new clock gate. Each is the scan twin of the flop
+# that synthesis chose, as the base's flops are, and joins a scan chain once
+# it has a place.
+proc scan_twin {master_name} {
+  if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(L|R|SL)$} $master_name -> drive vt]} {
+    error "eco: new register master $master_name has no scan twin"
+  }
+  return SDFHx${drive}_ASAP7_75t_$vt
+}
+set new_registers {}
 foreach entry $registers {
   lassign $entry name master_name sibling gate
+  set master_name [scan_twin $master_name]
   if {$gate ne "-"} {
     set clock_net [lindex [dict get $new_gates $gate] 1]
   } else {
@@ -268,6 +277,7 @@ foreach entry $registers {
   }
   set inst [odb::dbInst_create $block [$db findMaster $master_name] [db_name $name]]
   lappend added_cells [$inst getName]
+  lappend new_registers [$inst getName]
   [$inst findITerm CLK] connect $clock_net
   lappend touched_nets [$clock_net getName]
 }
@@ -534,6 +544,91 @@ dict for {name entry} $new_gates {
     test enable [[lindex $test 1] getName]"
 }
 
+# Port registers
+# A new register that an input port reaches through logic alone is held
+# near that port's pins while the placer spreads the other new cells, as
+# the floorplan's port targets ask (40 um at most). Placed freely, the new
+# ACK and retransmit request masks went up to 96 um from their pins, near
+# the logic that reads them.
+set port_register_inset 12.0
+set unheld_ports {*clk* *rst_n* scan_* test_mode}
+proc cone_ports {iterm depth} {
+  set ports {}
+  set frontier [list [list [$iterm getNet] 0]]
+  set seen {}
+  while {[llength $frontier]} {
+    set frontier [lassign $frontier item]
+    lassign $item net level
+    if {$net eq "NULL" || $level > $depth || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        lappend ports $bterm
+      }
+    }
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set cell [$driver getInst]
+      set master [$cell getMaster]
+      if {[$master isSequential] || [$master isBlock]} {
+        continue
+      }
+      foreach input [$cell getITerms] {
+        if {[$input isInputSignal]} {
+          lappend frontier [list [$input getNet] [expr {$level + 1}]]
+        }
+      }
+    }
+  }
+  return $ports
+}
+set die [$block getDieArea]
+set inset [expr {round($port_register_inset * [$block getDbUnitsPerMicron])}]
+set held_registers {}
+foreach name $new_registers {
+  set inst [$block findInst $name]
+  set pins {}
+  foreach bterm [cone_ports [$inst findITerm D] 32] {
+    set port [$bterm getName]
+    set unheld 0
+    foreach pattern $unheld_ports {
+      if {[string match $pattern $port]} {
+        set unheld 1
+      }
+    }
+    if {!$unheld} {
+      lappend pins [$bterm getBBox]
+    }
+  }
+  if {![llength $pins]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach box $pins {
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {$sum_x / [llength $pins]}]
+  set y [expr {$sum_y / [llength $pins]}]
+  set edges [list [expr {$x - [$die xMin]}] west [expr {[$die xMax] - $x}] east \
+    [expr {$y - [$die yMin]}] south [expr {[$die yMax] - $y}] north]
+  switch [lindex [lsort -integer -stride 2 -index 0 $edges] 1] {
+    west { set x [expr {[$die xMin] + $inset}] }
+    east { set x [expr {[$die xMax] - $inset}] }
+    south { set y [expr {[$die yMin] + $inset}] }
+    north { set y [expr {[$die yMax] - $inset}] }
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus LOCKED
+  lappend held_registers $inst
+}
+puts "eco: [llength $held_registers] new port registers held near their pins"
+
 # The mean places pile up where many new cells read the same registers, and
 # legalizing from them alone left a spot at 508% of its routing room. The
 # placer spreads the new cells from there by timing, with the base locked
@@ -545,7 +640,174 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 global_placement -incremental -timing_driven -density $placement_density
+foreach inst $held_registers {
+  $inst setPlacementStatus PLACED
+}
 detailed_placement
+
+# Scan
+# Each new register goes into the chain just ahead of the nearest base scan
+# flop of its clock domain, and takes that flop's scan enable net. It is
+# never put between a synchronizer's two stages: a flop whose D cone reaches
+# the scan input's driver within three gates (buffers and inverters not
+# counted) is a second stage and is passed over, as the base's stitching
+# keeps first and second stage together.
+proc driver_iterm {net} {
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      set net [[$cell findITerm CLK] getNet]
+      continue
+    }
+    set inputs {}
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      break
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  error "eco: the clock of [$inst getName] comes from no port"
+}
+proc reaches_back {iterm target depth} {
+  set frontier [list [list [$iterm getNet] 0]]
+  set seen {}
+  while {[llength $frontier]} {
+    set frontier [lassign $frontier item]
+    lassign $item net level
+    if {$net eq "NULL" || $level > $depth || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    if {$net eq $target} {
+      return 1
+    }
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set cell [$driver getInst]
+    set master [$cell getMaster]
+    if {[$master isSequential] || [$master isBlock]} {
+      continue
+    }
+    set step [expr {[regexp {^(BUF|INV|HB)} [$master getName]] ? 0 : 1}]
+    foreach input [$cell getITerms] {
+      if {[$input isInputSignal]} {
+        lappend frontier [list [$input getNet] [expr {$level + $step}]]
+      }
+    }
+  }
+  return 0
+}
+set scan_candidates {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set scan_in_net [[$inst findITerm SI] getNet]
+  set previous [driver_iterm $scan_in_net]
+  if {$previous ne "NULL" && [string match SDFH* [[[$previous getInst] getMaster] getName]]
+      && [reaches_back [$inst findITerm D] $scan_in_net 3]} {
+    continue
+  }
+  dict lappend scan_candidates [clock_domain $inst] $inst
+}
+# Clock leaves
+# A new register that shares an ungated clock with the base first hangs on
+# the leaf of the register that the comparison paired it with, wherever that
+# lies. Once placed, it takes the leaf of the nearest base register on an
+# ungated leaf of its clock, so that its clock wire stays short.
+proc leaf_driver_kind {inst} {
+  set driver [driver_iterm [[$inst findITerm CLK] getNet]]
+  if {$driver eq "NULL"} {
+    return none
+  }
+  return [expr {[string match ICG* [[[$driver getInst] getMaster] getName]] ? "gated" : "leaf"}]
+}
+set leaf_candidates {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]
+      && [leaf_driver_kind $inst] eq "leaf"} {
+    dict lappend leaf_candidates [clock_domain $inst] $inst
+  }
+}
+proc nearest {insts x y} {
+  set best {}
+  foreach candidate $insts {
+    set far [distance $candidate $x $y]
+    if {$best eq "" || $far < [lindex $best 0]} {
+      set best [list $far $candidate]
+    }
+  }
+  return [lindex $best 1]
+}
+set moved_leaves 0
+foreach name [lsort $new_registers] {
+  set inst [$block findInst $name]
+  if {[leaf_driver_kind $inst] ne "leaf"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set clock_iterm [$inst findITerm CLK]
+  set old_leaf [$clock_iterm getNet]
+  set new_leaf [[[nearest [dict get $leaf_candidates [clock_domain $inst]] $x $y] findITerm CLK] getNet]
+  if {$new_leaf ne $old_leaf} {
+    $clock_iterm disconnect
+    $clock_iterm connect $new_leaf
+    lappend touched_nets [$old_leaf getName] [$new_leaf getName]
+    incr moved_leaves
+  }
+}
+puts "eco: $moved_leaves new registers moved to the clock leaf nearest to them"
+
+set stitched 0
+foreach name [lsort $new_registers] {
+  set inst [$block findInst $name]
+  set domain [clock_domain $inst]
+  if {![dict exists $scan_candidates $domain]} {
+    error "eco: no base scan flop in the clock domain $domain of $name"
+  }
+  lassign [$inst getLocation] x y
+  set next [nearest [dict get $scan_candidates $domain] $x $y]
+  set next_scan_in [$next findITerm SI]
+  set previous_net [$next_scan_in getNet]
+  set output_net [pin_net [$inst findITerm QN]]
+  [$inst findITerm SI] connect $previous_net
+  $next setDoNotTouch 0
+  $next_scan_in disconnect
+  $next_scan_in connect $output_net
+  $next setDoNotTouch 1
+  set enable_net [[$next findITerm SE] getNet]
+  [$inst findITerm SE] connect $enable_net
+  lappend touched_nets [$previous_net getName] [$output_net getName] [$enable_net getName]
+  incr stitched
+}
+puts "eco: $stitched new registers stitched into the scan chains"
 write_db $eco_dir/eco_2_placed.odb
 
 # Incremental route of the changed nets
@@ -563,22 +825,38 @@ proc destroy_wires {names} {
   }
   return $count
 }
-# Every signal wire is routed again on the kept guides. New cells stand
-# where fillers stood, under the wires of nets that the ECO did not touch,
-# and an incremental detailed route left 10,132 markers among them.
-proc destroy_all_wires {} {
-  set names {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      lappend names [$net getName]
-    }
+# Every signal wire but the clock tree's is routed again on the kept
+# guides. New cells stand where fillers stood, under the wires of nets that
+# the ECO did not touch, and an incremental detailed route left 10,132
+# markers among them. Routed again, the clock nets lost their tree's routes:
+# on release 1.4's revised patches they grew from 34.9 to 39.9 mm, 182 of
+# 1,652 by more than a tenth, and core_clk's insertion rose by 36 ps on
+# average and 83 ps at most. A clock net is routed again only where the ECO
+# changed its pins (the names given).
+proc destroy_all_wires {changed} {
+  set keep_clock {}
+  foreach name $changed {
+    dict set keep_clock $name 1
   }
+  set names {}
+  set clocks_kept 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $keep_clock [$net getName]]} {
+      incr clocks_kept
+      continue
+    }
+    lappend names [$net getName]
+  }
+  puts "eco: $clocks_kept clock nets keep their routes"
   return [destroy_wires $names]
 }
 global_route -start_incremental
 puts "eco: [destroy_wires $touched_nets] nets to route"
 global_route -end_incremental
-puts "eco: [destroy_all_wires] nets routed again"
+puts "eco: [destroy_all_wires $touched_nets] nets routed again"
 detailed_route {*}$route_args
 layout_hook eco_route
 write_db $eco_dir/eco_3_routed.odb
@@ -616,7 +894,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco: repair changed the nets of [destroy_wires $repaired_nets] nets"
 global_route -end_incremental
-puts "eco: [destroy_all_wires] nets routed again"
+puts "eco: [destroy_all_wires $repaired_nets] nets routed again"
 detailed_route {*}$route_args
 layout_hook eco_route
 
@@ -624,6 +902,37 @@ layout_hook eco_route
 # Routing every wire again after the repair left hold at FF 3.2 ps short at
 # five crossbar scan inputs, base paths, on release 1.4's first patches. The
 # base stays locked and untouched here too.
+# Threshold swaps
+# Many new cones start behind base logic that the repair may not resize.
+# Base cells off the clock tree may take another threshold voltage of the
+# same footprint, which keeps their places and wires.
+set swappable {}
+set held {}
+foreach name $was_dont_touch {
+  dict set held $name 1
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] || [dict exists $held [$inst getName]] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set clock 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clock 1
+    }
+  }
+  if {!$clock} {
+    $inst setDoNotTouch 0
+    lappend swappable $inst
+  }
+}
+extract_parasitics {*}$extract_args -for_timing
+layout_hook eco_vt_swap
+foreach inst $swappable {
+  $inst setDoNotTouch 1
+}
+report_stage eco_swapped
+
 layout_hook eco_routed_repair
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
