@@ -78,11 +78,12 @@ $(NETLIST): $(SYNTH_DIR)/sources.f $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl $
 	echo "synth: $$(( $$(date +%s) - start )) s"
 	@sed 's/^/synth: /' $(SYNTH_DIR)/cell_count.txt | tr '\n' ' '; echo
 
-# Layout stages, each saving its database in $(FLOW_DIR)
+# Layout stages, each saving its database in $(FLOW_DIR), with its log
+# there or in the folder that a third argument names
 define layout_stage
-	@mkdir -p $(FLOW_DIR)
+	@mkdir -p $(or $(3),$(FLOW_DIR))
 	@start=$$(date +%s); \
-	$(LAYOUT) $(1) > $(FLOW_DIR)/$(2).log 2>&1 || { tail -30 $(FLOW_DIR)/$(2).log; exit 1; }; \
+	$(LAYOUT) $(1) > $(or $(3),$(FLOW_DIR))/$(2).log 2>&1 || { tail -30 $(or $(3),$(FLOW_DIR))/$(2).log; exit 1; }; \
 	echo "$(2): $$(( $$(date +%s) - start )) s"
 endef
 
@@ -149,53 +150,65 @@ $(FINAL_DEF): $(FLOW_DIR)/10_final.odb
 # design, with the budgets' reference registers resolved. The Liberty models
 # read the func one, and each writes beside it the clock arrival of those
 # registers at its corner and the ports whose arcs pass an SRAM.
+VIEW_FILES := rbm_func.sdc rbm_shift.sdc rbm_slow.lib rbm_slow_reference.txt rbm_slow_sram_arcs.txt \
+  rbm_fast.lib rbm_fast_reference.txt rbm_fast_sram_arcs.txt rbm.lef rbm.spef rbm.v rbm_lvs.v
 VIEWS_DIR := $(FLOW_DIR)/views
-VIEWS := $(addprefix $(VIEWS_DIR)/,rbm_func.sdc rbm_shift.sdc rbm_slow.lib rbm_slow_reference.txt rbm_slow_sram_arcs.txt \
-  rbm_fast.lib rbm_fast_reference.txt rbm_fast_sram_arcs.txt rbm.lef rbm.spef rbm.v rbm_lvs.v)
-VIEW_INPUTS := $(FLOW_DIR)/10_final.odb flow/views.tcl $(FLOW_COMMON)
+VIEWS := $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 # Threads of each session, which make -j runs side by side
 export VIEW_THREADS ?= 2
-
-views: $(VIEWS) gds tech
 
 # OpenROAD extracts the SPEF view, because the layout tool's extraction
 # differs from sign-off's (flow/views.tcl gives the figures). It cannot read
 # the layout tool's database, so it reads the routed DEF.
-$(VIEWS_DIR)/rbm.spef: export VIEW := spef
-$(VIEWS_DIR)/rbm.spef: $(FINAL_DEF) $(TECH_LEF) flow/views.tcl flow/settings.tcl
-	@mkdir -p $(VIEWS_DIR)
+define openroad_session
+	@mkdir -p $(3)
 	@start=$$(date +%s); \
-	openroad -no_init -exit flow/views.tcl > $(FLOW_DIR)/views_spef.log 2>&1 || { tail -30 $(FLOW_DIR)/views_spef.log; exit 1; }; \
-	echo "views_spef: $$(( $$(date +%s) - start )) s"
-	@grep 'RCX-0045' $(FLOW_DIR)/views_spef.log
+	openroad -no_init -exit $(1) > $(3)/$(2).log 2>&1 || { tail -30 $(3)/$(2).log; exit 1; }; \
+	echo "$(2): $$(( $$(date +%s) - start )) s"
+endef
 
-$(VIEWS_DIR)/rbm_func.sdc: export VIEW_MODE := func
-$(VIEWS_DIR)/rbm_shift.sdc: export VIEW_MODE := shift
-$(VIEWS_DIR)/rbm_func.sdc $(VIEWS_DIR)/rbm_shift.sdc: export VIEW := sdc
-$(VIEWS_DIR)/rbm_%.sdc: $(VIEWS_DIR)/rbm.spef $(VIEW_INPUTS) scripts/check_sdc
-	$(call layout_stage,flow/views.tcl,views_$*_sdc)
-	@scripts/check_sdc $@
+# The views of one routed block: $(call view_rules,FOLDER,DATABASE,DEF,LOGS,TARGET)
+# gives the rules that write them into FOLDER from the block's DATABASE and
+# DEF, each session logging into LOGS, and the released views name make
+# TARGET in their first line. flow/views.tcl takes the three paths from
+# VIEW_ODB, VIEW_DEF and VIEW_DIR. The base's views (make views) and the
+# ECO's (make eco-views) are written by the same rules.
+define view_rules
+$(1)/%: export VIEW_ODB := $(2)
+$(1)/%: export VIEW_DEF := $(3)
+$(1)/%: export VIEW_DIR := $(1)
+$(1)/%: export VIEW_TARGET := $(5)
 
-$(VIEWS_DIR)/rbm_slow.lib: export VIEW_CORNER := slow
-$(VIEWS_DIR)/rbm_fast.lib: export VIEW_CORNER := fast
-$(VIEWS_DIR)/rbm_%.lib: export VIEW := liberty
-$(VIEWS_DIR)/rbm_%.lib: $(VIEWS_DIR)/rbm_func.sdc $(VIEWS_DIR)/rbm.spef $(VIEW_INPUTS)
-	$(call layout_stage,flow/views.tcl,views_$*)
-	@grep '^views: .* pass an SRAM pin' $(FLOW_DIR)/views_$*.log
+$(1)/rbm.spef: export VIEW := spef
+$(1)/rbm.spef: $(3) $(TECH_LEF) flow/views.tcl flow/settings.tcl
+	$$(call openroad_session,flow/views.tcl,views_spef,$(4))
+	@grep 'RCX-0045' $(4)/views_spef.log
 
-$(VIEWS_DIR)/rbm_%_reference.txt $(VIEWS_DIR)/rbm_%_sram_arcs.txt: $(VIEWS_DIR)/rbm_%.lib ;
+$(1)/rbm_func.sdc: export VIEW_MODE := func
+$(1)/rbm_shift.sdc: export VIEW_MODE := shift
+$(1)/rbm_func.sdc $(1)/rbm_shift.sdc: export VIEW := sdc
+$(1)/rbm_%.sdc: $(1)/rbm.spef $(2) flow/views.tcl $(FLOW_COMMON) scripts/check_sdc
+	$$(call layout_stage,flow/views.tcl,views_$$*_sdc,$(4))
+	@scripts/check_sdc $$@
 
-$(VIEWS_DIR)/rbm.lef: export VIEW := lef
-$(VIEWS_DIR)/rbm.lef: $(VIEW_INPUTS)
-	$(call layout_stage,flow/views.tcl,views_lef)
+$(1)/rbm_slow.lib: export VIEW_CORNER := slow
+$(1)/rbm_fast.lib: export VIEW_CORNER := fast
+$(1)/rbm_%.lib: export VIEW := liberty
+$(1)/rbm_%.lib: $(1)/rbm_func.sdc $(1)/rbm.spef $(2) flow/views.tcl $(FLOW_COMMON)
+	$$(call layout_stage,flow/views.tcl,views_$$*,$(4))
+	@grep '^views: .* pass an SRAM pin' $(4)/views_$$*.log
 
-$(VIEWS_DIR)/rbm.v: export VIEW := netlist
-$(VIEWS_DIR)/rbm.v: $(VIEW_INPUTS)
-	$(call layout_stage,flow/views.tcl,views_netlist)
+$(1)/rbm_%_reference.txt $(1)/rbm_%_sram_arcs.txt: $(1)/rbm_%.lib ;
 
-$(VIEWS_DIR)/rbm_lvs.v: export VIEW := lvs_netlist
-$(VIEWS_DIR)/rbm_lvs.v: $(VIEW_INPUTS)
-	$(call layout_stage,flow/views.tcl,views_lvs_netlist)
+$(1)/rbm.lef: export VIEW := lef
+$(1)/rbm.v: export VIEW := netlist
+$(1)/rbm_lvs.v: export VIEW := lvs_netlist
+$(1)/rbm.lef $(1)/rbm.v $(1)/rbm_lvs.v: $(2) flow/views.tcl $(FLOW_COMMON)
+	$$(call layout_stage,flow/views.tcl,views_$$(VIEW),$(4))
+endef
+
+views: $(VIEWS) gds tech
+$(eval $(call view_rules,$(VIEWS_DIR),$(FLOW_DIR)/10_final.odb,$(FINAL_DEF),$(FLOW_DIR),views))
 
 # Released views, committed under views/ and compared with the build by
 # the sign-off command
@@ -415,6 +428,20 @@ $(ECO_GDS): $(ECO_DEF) $(ECO_FLOW_DIR)/eco_4_final.odb scripts/def2gds $(TECH_LE
 eco-equiv: $(ECO_EQUIV_NETLIST) $(ECO_SYNTH_DIR)/sources.f
 	$(EQUIVALENCE) $(ECO_SYNTH_DIR)/sources.f $(ECO_EQUIV_NETLIST) $(ECO_DIR)/equiv $(ECO_SYNTH_DIR)/hints \
 	  | tee $(ECO_DIR)/equiv.log
+
+# Hand-off views of the ECO, written as the base's are from its database and
+# DEF, into $(ECO_FLOW_DIR)/views. release-views-eco copies its LEF and
+# Liberty files to views/, which holds them from release 1.4 on.
+ECO_VIEWS_DIR := $(ECO_FLOW_DIR)/views
+ECO_VIEWS := $(addprefix $(ECO_VIEWS_DIR)/,$(VIEW_FILES))
+.PHONY: eco-views release-views-eco
+eco-views: $(ECO_VIEWS) eco tech
+$(eval $(call view_rules,$(ECO_VIEWS_DIR),$(ECO_FLOW_DIR)/eco_4_final.odb,$(ECO_DEF),$(ECO_FLOW_DIR),eco-views))
+
+release-views-eco: $(addprefix $(ECO_VIEWS_DIR)/,$(RELEASED_VIEWS))
+	@mkdir -p views
+	cp $^ views/
+	@ls -l $(addprefix views/,$(RELEASED_VIEWS))
 
 # Testbench, coverage and mutants through the sign-off command
 bench:
