@@ -222,9 +222,13 @@ release-views: $(addprefix $(VIEWS_DIR)/,$(RELEASED_VIEWS))
 
 # Read-back of the views at SS and FF against sign-off's port slacks. Under
 # make signoff it waits for the sign-off run, whose slacks it compares with.
+# CHECK_VIEWS_DIR names another block's views and CHECK_SIGNOFF_DIR the
+# folder of the sign-off run on that block.
+CHECK_VIEWS_DIR ?= $(VIEWS_DIR)
+CHECK_SIGNOFF_DIR ?= $(SIGNOFF_DIR)
 .PHONY: check-views
-check-views: $(VIEWS) scripts/check_views scripts/check_views.tcl
-	scripts/check_views $(VIEWS_DIR) $(SIGNOFF_DIR)
+check-views: $(addprefix $(CHECK_VIEWS_DIR)/,$(VIEW_FILES)) scripts/check_views scripts/check_views.tcl
+	scripts/check_views $(CHECK_VIEWS_DIR) $(CHECK_SIGNOFF_DIR)
 
 check-views: | $(if $(filter signoff,$(MAKECMDGOALS)),signoff-command)
 
@@ -240,8 +244,10 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/def2gds $(TECH_LEF)
 	  $(FINAL_DEF) $@ > $(FLOW_DIR)/gds.log 2>&1 || { tail $(FLOW_DIR)/gds.log; exit 1; }
 	@tail -1 $(FLOW_DIR)/gds.log
 
-check-gds: $(FINAL_GDS) scripts/check_gds_layers
-	scripts/check_gds_layers $(FINAL_GDS)
+# CHECK_GDS names another layout's GDS
+CHECK_GDS ?= $(FINAL_GDS)
+check-gds: $(CHECK_GDS) scripts/check_gds_layers
+	scripts/check_gds_layers $(CHECK_GDS)
 
 # Layer use, supply grid and pins of a routed database, for the integration
 # notes. The report names the run that built it: make report-layers RUN=r12

@@ -6,9 +6,12 @@
 CHECK_DESIGN ?= $(if $(filter signoff,$(MAKECMDGOALS)),$(FINAL_DEF),$(or $(wildcard $(FINAL_DEF)),$(PLACED_DEF)))
 
 # Clock trees: the final database, with the parasitics that sign-off
-# extracted from it at each corner
+# extracted from it at each corner, in the folder of the sign-off run
 CLOCK_DATABASE ?= $(FLOW_DIR)/10_final.odb
-CLOCK_PARASITICS ?= $(SIGNOFF_DIR)/parasitics
+CLOCK_PARASITICS ?= $(CHECK_SIGNOFF_DIR)/parasitics
+
+# The four-state reset check runs on the RTL that a design file lists
+XSTATE_DESIGN ?= design.json
 
 .PHONY: own-checks check-scan check-xstate check-targets check-clocks
 
@@ -19,7 +22,7 @@ check-scan:
 	scripts/check_scan $(CHECK_DESIGN)
 
 check-xstate:
-	scripts/check_xstate
+	scripts/check_xstate --design $(XSTATE_DESIGN)
 
 check-targets:
 	scripts/check_targets $(CHECK_DESIGN)
@@ -28,7 +31,11 @@ check-clocks:
 	scripts/check_clocks $(CLOCK_DATABASE) $(CLOCK_PARASITICS)
 
 # Results of earlier steps that the excerpt quotes: the netlist's share of
-# the core at the floorplan, and the routed netlist's equivalence
+# the core at the floorplan, and the routed netlist's equivalence, from the
+# log of its run (CHECK_EQUIV_LOG), whose folder has the log's name without
+# .log
+CHECK_EQUIV_LOG ?= $(BUILD)/equiv-final.log
+CHECK_EQUIV_RUN = $(basename $(CHECK_EQUIV_LOG))/run.log
 .PHONY: record-floorplan record-equiv-final
 
 record-floorplan:
@@ -37,20 +44,30 @@ record-floorplan:
 	echo "check-floorplan-record: $$line"
 
 record-equiv-final:
-	@grep -q '^equiv: PASS$$' $(BUILD)/equiv-final.log \
-	  || { echo "check-equiv-final-record: FAIL, $(BUILD)/equiv-final.log has no pass line"; exit 1; }; \
-	echo "check-equiv-final-record: routed netlist $$(grep -h -o 'Verdict: [A-Z]* (exit [0-9]*)' $(BUILD)/equiv-final/run.log)"
+	@grep -q '^equiv: PASS$$' $(CHECK_EQUIV_LOG) \
+	  || { echo "check-equiv-final-record: FAIL, $(CHECK_EQUIV_LOG) has no pass line"; exit 1; }; \
+	verdict=$$(grep -h -o 'Verdict: [A-Z]* (exit [0-9]*)' $(CHECK_EQUIV_RUN)) \
+	  || { echo "check-equiv-final-record: FAIL, no verdict in $(CHECK_EQUIV_RUN)"; exit 1; }; \
+	echo "check-equiv-final-record: routed netlist $$verdict"
 
 # Every check runs, and any that fails fails the whole. The log is what
 # the run's excerpt in runs/ quotes, so the GDS layer check and the view
 # read-back, which make runs elsewhere too, run here again.
+# $(call own_checks,NAME,VARIABLES) runs them all with VARIABLES set in
+# each, and logs into build/checks under NAME. The + runs the checks'
+# sub-makes under make -n too, as a line naming $(MAKE) itself would.
 OWN_CHECKS := check-scan check-xstate check-targets check-clocks check-gds check-views record-floorplan record-equiv-final
 
-own-checks:
+define own_checks
 	@mkdir -p $(BUILD)/checks
-	@{ failed=""; \
+	@+{ failed=""; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $$check $(2) || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
-	echo "own-checks: PASS"; } 2>&1 | tee $(BUILD)/checks/own_checks.log
+	if [ -n "$$failed" ]; then echo "$(1): FAIL:$$failed"; exit 1; fi; \
+	echo "$(1): PASS"; } 2>&1 | tee $(BUILD)/checks/$(subst -,_,$(1)).log
+endef
+
+own-checks:
+	$(call own_checks,own-checks,)
+
