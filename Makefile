@@ -211,7 +211,8 @@ views: $(VIEWS) gds tech
 $(eval $(call view_rules,$(VIEWS_DIR),$(FLOW_DIR)/10_final.odb,$(FINAL_DEF),$(FLOW_DIR),views))
 
 # Released views, committed under views/ and compared with the build by
-# the sign-off command
+# the sign-off command. From release 1.4 on they are the ECO's (make
+# release-views-eco, below); make release-views copies the base's.
 RELEASED_VIEWS := rbm.lef rbm_slow.lib rbm_fast.lib
 
 .PHONY: release-views
@@ -566,18 +567,37 @@ endif
 # Sign-off of the routed design, every check, then the project's own checks
 signoff: signoff-command own-checks
 
-# The released views are compared with the rebuilt ones, so they come first
-signoff-command: gds equiv-final check-power-feed $(addprefix $(VIEWS_DIR)/,$(RELEASED_VIEWS))
+# views/ holds the ECO's released views, which make signoff-eco compares
+# with its own; the base's views are built for the own checks' read-back
+signoff-command: gds equiv-final check-power-feed
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
 
 # Slack and limits only, between layouts
 slack: gds
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only slack,electrical --out $(BUILD)/signoff-slack
 
-# The project's own checks. Under make signoff they wait for the sign-off
-# command, whose parasitics they read.
+# Sign-off of release 1.4, the ECO on release 1.3's routed database: every
+# check of signoff/rbm_eco.toml, then the project's own checks on the ECO.
+# From an empty build folder it builds the base layout, the ECO and the
+# ECO's views. The supply-feed points are checked on the base's DEF: the
+# ECO keeps its grid, and its DEF gives the same 336 points.
+ECO_SIGNOFF_CONFIG := signoff/rbm_eco.toml
+ECO_SIGNOFF_DIR := $(BUILD)/signoff-eco
+.PHONY: signoff-eco signoff-eco-command slack-eco own-checks-eco
+signoff-eco: signoff-eco-command own-checks-eco
+
+# The released views are compared with the ECO's rebuilt ones, so they come first
+signoff-eco-command: $(ECO_GDS) eco-equiv check-power-feed $(addprefix $(ECO_VIEWS_DIR)/,$(RELEASED_VIEWS))
+	signoff run $(ECO_SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR)
+
+slack-eco: eco
+	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 --only slack,electrical --out $(BUILD)/signoff-eco-slack
+
+# The project's own checks. Under make signoff and make signoff-eco they
+# wait for the sign-off command, whose parasitics they read.
 include scripts/checks.mk
 own-checks: | $(if $(filter signoff,$(MAKECMDGOALS)),signoff-command)
+own-checks-eco: | $(if $(filter signoff-eco,$(MAKECMDGOALS)),signoff-eco-command)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.gds $(FLOW_DIR)/*.log $(FLOW_DIR)/reports

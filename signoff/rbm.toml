@@ -19,15 +19,6 @@ synth = "build/synth/rbm.v"
 def = "build/flow/rbm_final.def"
 gds = "build/flow/rbm_final.gds"
 
-# Released views, copied from the build by make release-views
-[[rebuilt]]
-committed = "views/rbm.lef"
-built = "build/flow/views/rbm.lef"
-
-[[rebuilt]]
-committed = "views/rbm_slow.lib"
-built = "build/flow/views/rbm_slow.lib"
-
-[[rebuilt]]
-committed = "views/rbm_fast.lib"
-built = "build/flow/views/rbm_fast.lib"
+# The released views under views/ are release 1.4's, the ECO's, which
+# signoff/rbm_eco.toml compares with their rebuilt copies. Release 1.3 and
+# its views are rebuilt from a clean checkout of its own commit.

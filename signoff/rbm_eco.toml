@@ -18,6 +18,20 @@ synth = "build/eco/synth/rbm.v"
 def = "build/eco/flow/rbm_eco.def"
 gds = "build/eco/flow/rbm_eco.gds"
 
+# Released views of release 1.4, copied from the ECO's build by make
+# release-views-eco
+[[rebuilt]]
+committed = "views/rbm.lef"
+built = "build/eco/flow/views/rbm.lef"
+
+[[rebuilt]]
+committed = "views/rbm_slow.lib"
+built = "build/eco/flow/views/rbm_slow.lib"
+
+[[rebuilt]]
+committed = "views/rbm_fast.lib"
+built = "build/eco/flow/views/rbm_fast.lib"
+
 [frozen]
 start = "build/flow/rbm_final.def"
 keep = ["outline", "pins", "pin_order", "ports", "placement"]
