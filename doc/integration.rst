@@ -496,26 +496,26 @@ took 4 s in run r15. The views depend on these inputs, where
 the flow's common inputs are ``flow/settings.tcl``, ``flow/load.tcl``,
 ``flow/rc.tcl`` and the SDC of ``constraints/``:
 
-===================  ==================  ======================================  ========================================
-view                 make target         file                                    inputs
-===================  ==================  ======================================  ========================================
-technology           ``make tech``       ``build/tech/asap7_tech_7m.lef``,       the kit's technology, ``make_tech7``
-                                         ``asap7_7m.lyt``
-GDS                  ``make gds``        ``build/flow/rbm_final.gds``            ``rbm_final.def``, the technology, the
-                                                                                 kit's cell LEF and GDS, ``def2gds``
-LEF                  ``make views``      ``build/flow/views/rbm.lef``            ``10_final.odb``, ``flow/views.tcl``,
-                                                                                 the flow's common inputs
-SDC                  ``make views``      ``rbm_func.sdc``, ``rbm_shift.sdc``     as LEF, checked by ``check_sdc``
-Liberty              ``make views``      ``rbm_slow.lib``, ``rbm_fast.lib``      as LEF, and ``rbm_func.sdc``
-reference arrivals   ``make views``      ``rbm_slow_reference.txt``,             written with the Liberty view
-                                         ``rbm_fast_reference.txt``
-SPEF, netlists       ``make views``      ``rbm.spef``, ``rbm.v``,                as LEF
-                                         ``rbm_lvs.v``
-released views       ``make              ``views/``                              the LEF and Liberty views
-                     release-views``
-layer report         ``make              ``build/flow/reports/layers.txt``       ``10_final.odb``, ``report_layers.tcl``,
-                     report-layers``                                             the flow's settings
-===================  ==================  ======================================  ========================================
+===================  =====================  ======================================  ========================================
+view                 make target            file                                    inputs
+===================  =====================  ======================================  ========================================
+technology           ``make tech``          ``build/tech/asap7_tech_7m.lef``,       the kit's technology, ``make_tech7``
+                                            ``asap7_7m.lyt``
+GDS                  ``make gds``           ``build/flow/rbm_final.gds``            ``rbm_final.def``, the technology, the
+                                                                                    kit's cell LEF and GDS, ``def2gds``
+LEF                  ``make views``         ``build/flow/views/rbm.lef``            ``10_final.odb``, ``flow/views.tcl``,
+                                                                                    the flow's common inputs
+SDC                  ``make views``         ``rbm_func.sdc``, ``rbm_shift.sdc``     as LEF, checked by ``check_sdc``
+Liberty              ``make views``         ``rbm_slow.lib``, ``rbm_fast.lib``      as LEF, and ``rbm_func.sdc``
+reference arrivals   ``make views``         ``rbm_slow_reference.txt``,             written with the Liberty view
+                                            ``rbm_fast_reference.txt``
+SPEF, netlists       ``make views``         ``rbm.spef``, ``rbm.v``,                as LEF
+                                            ``rbm_lvs.v``
+released views       ``make                 ``views/``                              the LEF and Liberty views of the ECO,
+                     release-views-eco``                                            ``build/eco/flow/views``
+layer report         ``make                 ``build/flow/reports/layers.txt``       ``10_final.odb``, ``report_layers.tcl``,
+                     report-layers``                                                the flow's settings
+===================  =====================  ======================================  ========================================
 
 Hand-off views
 --------------
@@ -553,11 +553,14 @@ technology          ``build/tech``               the seven-layer technology file
                                                  from the kit by ``scripts/make_tech7``
 ==================  ===========================  ============================================
 
-The LEF and both Liberty files are also released under ``views/`` by ``make
-release-views``, and the sign-off command compares them with those of each
-build (``[[rebuilt]]`` in the sign-off configuration, to 1% or 0.5 ps in
-Liberty). Each begins with a line saying that ``make views`` wrote it from
-the routed block and that it must not be edited.
+The LEF and both Liberty files are also released under ``views/``. From
+release 1.4 on they are the ECO's: ``make eco-views`` writes the same views
+from the ECO's database and DEF into ``build/eco/flow/views``, ``make
+release-views-eco`` copies them, and the sign-off command compares them
+with those of each build (``[[rebuilt]]`` in ``signoff/rbm_eco.toml``, to
+1% or 0.5 ps in Liberty). Each begins with a line saying which target
+(``make views`` or ``make eco-views``) wrote it from the routed block and
+that it must not be edited.
 
 The seven-layer technology is the kit's technology LEF less the layers
 ``V7``, ``M8``, ``V8``, ``M9`` and ``V9``, the vias ``VIA78``, ``VIA89`` and
