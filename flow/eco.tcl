@@ -905,14 +905,16 @@ layout_hook eco_route
 # Threshold swaps
 # Many new cones start behind base logic that the repair may not resize.
 # Base cells off the clock tree may take another threshold voltage of the
-# same footprint, which keeps their places and wires.
-set swappable {}
+# same footprint, which keeps their places and wires. The repair resizes no
+# LOCKED cell, so they are PLACED while it runs. Since a swap needs no new
+# wire, it runs again after the routed repair.
 set held {}
 foreach name $was_dont_touch {
   dict set held $name 1
 }
+set swappable {}
 foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]] || [dict exists $held [$inst getName]] || [[$inst getMaster] isBlock]} {
+  if {![dict exists $base_status [$inst getName]] || [dict exists $held [$inst getName]] || [[$inst getMaster] isBlock]} {
     continue
   }
   set clock 0
@@ -922,18 +924,28 @@ foreach inst [$block getInsts] {
     }
   }
   if {!$clock} {
-    $inst setDoNotTouch 0
     lappend swappable $inst
   }
 }
-extract_parasitics {*}$extract_args -for_timing
-layout_hook eco_vt_swap
-foreach inst $swappable {
-  $inst setDoNotTouch 1
+proc swap_thresholds {stage} {
+  global swappable extract_args
+  foreach inst $swappable {
+    $inst setDoNotTouch 0
+    $inst setPlacementStatus PLACED
+  }
+  extract_parasitics {*}$extract_args -for_timing
+  layout_hook eco_vt_swap
+  foreach inst $swappable {
+    $inst setPlacementStatus LOCKED
+    $inst setDoNotTouch 1
+  }
+  extract_parasitics {*}$extract_args -for_timing
+  report_stage $stage
 }
-report_stage eco_swapped
+swap_thresholds eco_swapped
 
 layout_hook eco_routed_repair
+swap_thresholds eco_swapped_again
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }

@@ -32,24 +32,38 @@ The stage keeps the base's clock tree. A register that the base gates and
 the new netlist does not is moved to the clock net in front of its gate,
 and the gate goes with the dead logic once it drives nothing. The ECO's
 synthesis leaves every register vector ungated that the base clocks
-straight from a port (``build/eco/synth/ungated.txt``). A clock gate of
-the new netlist with no counterpart in the base, such as the one of a new
-queue entry, is copied in as a new cell with the cone of its enable, like
-any changed endpoint. Its clock input joins the leaf of the base's tree for
-its clock whose driver lies nearest to the gate's first place, its test
-enable the scan enable net of the nearest inferred base gate (synthesis ties
-it low, as it did in the base), and its new registers hang on its output. A
-register whose clock changes any other way stops the stage.
+straight from a port (``build/eco/synth/ungated.txt``), and so are the new
+registers that ``eco/ungated.txt`` lists, because a new clock gate has no
+tree behind it. A clock gate of the new netlist with no counterpart in the
+base is still copied in as a new cell with the cone of its enable: its
+clock input joins the leaf of the base's tree nearest to its first place,
+its test enable the scan enable net of the nearest inferred base gate, and
+its registers hang on its output. A register whose clock changes any other
+way stops the stage.
+
+New registers are the scan twins of the flops that synthesis chose, as the
+base's are. Once placed, each takes the ungated clock leaf of the nearest
+base register of its clock, and joins a scan chain just ahead of the
+nearest base scan flop of its domain, whose scan enable net it shares. A
+flop that is the second stage of a synchronizer (its D cone reaches the
+driver of its scan input within three gates) is passed over, so that no
+register comes between the two stages.
 
 Every base cell is LOCKED from the start of the stage to its end, and gets
 its own status back before the DEF is written. New cells start at the mean
 of the pins they connect to and are spread by the placer in incremental,
-timing-driven mode, with the base under ``dont_touch``, then legalized. The
-changed nets are globally routed and every signal wire is routed again on
-the kept guides. Setup and hold are repaired on the extracted wires with
-the repair's cell moves turned off, the nets are routed again, and the
-routed repair (which routes what it changed, extracts again and undoes a
-round that loses) repairs them once more on the wires that stay. The stage writes
+timing-driven mode, with the base under ``dont_touch``, then legalized. A
+new register that an input port reaches through logic alone is held 12 um
+inside the edge at its pins while the placer runs, so that the floorplan's
+port targets hold. The changed nets are globally routed, and every signal
+wire but the clock tree's is routed again on the kept guides. A clock net
+is routed again only where its pins changed. Setup and hold are repaired on
+the extracted wires with the repair's cell moves turned off, and the nets
+are routed again. Base cells off the clock tree may then take another
+threshold voltage of the same footprint, which changes neither place nor
+wire. The routed repair (which routes what it changed, extracts again and
+undoes a round that loses) repairs setup and hold once more on the wires
+that stay, and the threshold swaps run once more after it. The stage writes
 ``build/eco/flow`` (a database after each step, ``base.v``,
 ``changes.tsv``, ``rbm_eco.def``, ``rbm_eco.gds``, ``rbm_eco_equiv.v``,
 ``eco_cells.txt`` with the cells added, removed, resized and moved, and
