@@ -740,20 +740,42 @@ foreach inst [$block getInsts] {
 # Clock leaves
 # A new register that shares an ungated clock with the base first hangs on
 # the leaf of the register that the comparison paired it with, wherever that
-# lies. Once placed, it takes the leaf of the nearest base register on an
-# ungated leaf of its clock, so that its clock wire stays short.
-proc leaf_driver_kind {inst} {
-  set driver [driver_iterm [[$inst findITerm CLK] getNet]]
-  if {$driver eq "NULL"} {
-    return none
+# lies. Once placed, it takes the leaf of the nearest base register whose
+# clock comes from the same port through buffers alone, with the same
+# inversion, so that its clock wire stays short. A leaf that no clock gate
+# drives may still lie behind one: a gated subtree has buffers of its own.
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set inversions 0
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return "[$bterm getName] [expr {$inversions % 2}]"
+      }
+    }
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} {
+      return none
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return gated
+    }
+    if {[string match INV* $master]} {
+      incr inversions
+    }
+    set net [[$cell findITerm A] getNet]
   }
-  return [expr {[string match ICG* [[[$driver getInst] getMaster] getName]] ? "gated" : "leaf"}]
+  return none
 }
 set leaf_candidates {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]
-      && [leaf_driver_kind $inst] eq "leaf"} {
-    dict lappend leaf_candidates [clock_domain $inst] $inst
+  if {[dict exists $before [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    set source [clock_source $inst]
+    if {$source ni {gated none}} {
+      dict lappend leaf_candidates $source $inst
+    }
   }
 }
 proc nearest {insts x y} {
@@ -769,13 +791,14 @@ proc nearest {insts x y} {
 set moved_leaves 0
 foreach name [lsort $new_registers] {
   set inst [$block findInst $name]
-  if {[leaf_driver_kind $inst] ne "leaf"} {
+  set source [clock_source $inst]
+  if {$source in {gated none}} {
     continue
   }
   lassign [$inst getLocation] x y
   set clock_iterm [$inst findITerm CLK]
   set old_leaf [$clock_iterm getNet]
-  set new_leaf [[[nearest [dict get $leaf_candidates [clock_domain $inst]] $x $y] findITerm CLK] getNet]
+  set new_leaf [[[nearest [dict get $leaf_candidates $source] $x $y] findITerm CLK] getNet]
   if {$new_leaf ne $old_leaf} {
     $clock_iterm disconnect
     $clock_iterm connect $new_leaf
