@@ -252,3 +252,97 @@ What failed or stays open:
 * The new registers and clock gates stay outside the scan chains, and
   sign-off's clock and scan checks were not run on the ECO. Runs A and B
   were not kept in the build folder.
+
+Run record of the stage's clock, scan and threshold steps
+---------------------------------------------------------
+
+Runs D to I are successive states of the stage on release 1.4's revised
+patches and release 1.3's base, in that order. Their figures come from the
+``eco:`` lines of each run's ``eco.log``, from ``signoff run
+signoff/rbm_eco.toml --only slack,electrical,clocks -j 8`` (eco-slack), from
+``tools/equiv`` on each run's equivalence netlist against the patched RTL
+(the recipe of ``make eco-equiv``), and from ``scripts/check_scan`` and
+``scripts/check_targets`` on each run's DEF.
+
+Clock routes. Run D, the stage with the new gates' enables apart, routed
+every wire again, the clock tree's too. Its clock nets grew from 34.9 to
+39.9 mm of wire (182 of 1,652 by more than a tenth, a gated subtree's
+root ``clknet_0__015971_`` from 56 to 275 um), and core_clk's insertion at
+SS rose by 35.8 ps on average and by 83.2 ps at most, against the base in
+the layout tool's timing. The worst path of run D, at -52.8 ps, was
+launched 78 ps late by that alone. The stage now routes a clock net again
+only where the ECO changed its pins. Run E, with that change, ended at
++9.2 ps of setup at SS in the layout tool and +23.0 ps on sign-off's
+extraction, with the base's sinks 7.8 ps later on average.
+
+New registers. Run E stitched the 83 new registers into the chains, but
+the ten registers of the fourth retransmit request entry sat behind two new
+clock gates, whose gated nets had no tree: 83 um of wire on an ICGx1 put
+them 417 ps after core_clk with 257 ps of slew, over the clock check's
+300 ps and 60 ps. The ECO's synthesis now leaves them ungated
+(``eco/ungated.txt``), and each new register takes the leaf of the nearest
+base register on the same clock after placement (run F). In run F the new
+ACK and retransmit request masks, which the ACK and request flow pins reach
+through logic alone, lay up to 101.5 um from those pins against the 40 um
+of the port targets. Run G holds them near their pins while the placer
+runs, and the port targets then pass (34.5 um at the farthest).
+
+Threshold swaps. Runs F and G ended at -38.5 and -18.7 ps of setup at SS in
+the layout tool. Their worst paths start in base logic: in run G,
+``u_table.g_lane[0].s3_rsp[128]`` drives four base cells in RVT and LVT
+(340 ps) ahead of 25 new SLVT cells into ``u_retx.u_cplq.meta[0][1]``. Base
+cells may now take another threshold voltage of their footprint, which
+keeps their places and wires. The repair resizes no LOCKED cell, so in run
+G the swap step changed 2 cells; with the cells PLACED while it runs, run H
+swapped 37 and reached +5.6 ps in the layout tool and +20.0 ps on sign-off's
+extraction.
+
+Equivalence. ``tools/equiv`` found run H's netlist different from the
+patched RTL at 15,958 points. The stage's own comparison of run H's
+netlist with the ECO's synthesized netlist showed why: 26 new registers lay
+behind base clock gates. A leaf that no gate drives can still lie in a gated
+subtree, whose buffers the leaf's driver is, and the nearest leaf was taken
+by its driver alone. A new register now takes only a leaf whose clock comes
+from the same port through buffers and inverters, with the same inversion.
+Run I's netlist is proved equal to the patched RTL::
+
+    eqcheck Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0, test_mode=0
+    equiv: PASS
+
+=====================================  =============  =============  =============  =============  =============  =============
+figure                                 run D          run E          run F          run G          run H          run I
+=====================================  =============  =============  =============  =============  =============  =============
+clock routes kept                      no             yes            yes            yes            yes            yes
+new clock gates                        2              2              none           none           none           none
+new registers on scan chains           none           83             83             83             83             83
+port registers held near their pins    no             no             no             10             10             10
+threshold swaps of base cells          none           none           none           2              37             28
+cells added, removed                   24,553, 13,915 23,584, 13,915 23,678, 14,024 23,778, 14,024 23,818, 14,024 23,854, 14,024
+base cells moved                       0              0              0              0              0              0
+setup at SS, layout tool               -52.8 ps       +9.2 ps        -38.5 ps       -18.7 ps       +5.6 ps        +11.2 ps
+hold at FF, layout tool                +10.1 ps       +12.8 ps       +13.0 ps       +12.3 ps       +12.3 ps       +12.7 ps
+setup at SS, sign-off (eco-slack)      not run        +23.0 ps       not run        not run        +20.0 ps       see r17
+hold at FF, sign-off (eco-slack)       not run        +12.5 ps       not run        not run        +11.6 ps       see r17
+latest new clock sink, layout tool     not measured   417.1 ps       not measured   not measured   not measured   not measured
+port registers over 40 um              not measured   not measured   16             0              0              0
+utilization (port targets' check)      66.4%          not measured   66.2%          66.3%          66.3%          66.3%
+equivalence with the patched RTL       pass           not run        not run        not run        fail           pass
+scan shift, 8 chains                   not run        not run        not run        not run        pass           pass
+=====================================  =============  =============  =============  =============  =============  =============
+
+Run I is release 1.4's layout (run r17 rebuilds it from a clean checkout).
+
+What failed or stays open:
+
+* The ECO fills 66.3% of the core, over the 65% that the port targets'
+  check allows (55% at the floorplan and up to ten points from scan, the
+  tree and repair). The copied cones take 2,151 um2 where the dead cells
+  gave back 1,537 um2, because the ECO's synthesis keeps 200 ps more
+  setup margin, and the repair adds 290 um2 of buffers and 32 um2 of hold
+  cells (run F). No area recovery was tried.
+* Setup at SS rests on a few ps over the +20 ps aim at best, and moves by
+  tens of ps with the ECO's synthesis (runs E and F differ by one clock
+  gate pattern and by 47.7 ps in the layout tool).
+* The stage's check of its own result is ``make eco-equiv``, which
+  ``make signoff-eco`` runs; the stage itself does not prove the new
+  registers' clocks.

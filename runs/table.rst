@@ -158,6 +158,14 @@ t39c   949204a, 58,546  routed        +47.8   0               +27.2       +12.7 
 t39c   sign-off, part   routed        +61.3   0 ends          +27.6       +12.2       -         -        -            clock_tree.rst (clocks pass)
 r16    fc17fc8, 58,546  routed        +47.8   0               +27.2       +12.7       0         0        11,478       r16_run.rst
 r16    sign-off, whole  routed        +61.3   0 ends          +27.6       +12.2       -         0        11,478       r16_run.rst, signoff_excerpt.txt
+eD     eco, 60,358      ECO, routed   -52.8   -1,719          +32.2       +10.1       -         0        12,489       eco_stage.rst (run D)
+eE     eco, 60,358      ECO, routed   +9.2    0               +32.0       +12.8       -         0        12,423       eco_stage.rst (run E)
+eE     sign-off, part   ECO, routed   +23.0   0 ends          +31.8       +12.5       -         -        12,423       eco_stage.rst (clock gates' sinks late)
+eF     eco, 60,096      ECO, routed   -38.5   -1,262          +22.4       +13.0       -         0        12,447       eco_stage.rst (run F)
+eG     eco, 60,096      ECO, routed   -18.7   -215            +23.8       +12.3       -         0        12,456       eco_stage.rst (run G)
+eH     eco, 60,096      ECO, routed   +5.6    0               +23.8       +12.3       -         0        12,460       eco_stage.rst (run H)
+eH     sign-off, part   ECO, routed   +20.0   0 ends          +22.8       +11.6       -         -        12,460       eco_stage.rst (equiv fails)
+eI     eco, 60,096      ECO, routed   +11.2   0               +27.2       +12.7       -         0        12,462       eco_stage.rst (run I)
 =====  ===============  ============  ======  ==============  ==========  ==========  ========  =======  ===========  ==============================
 
 Runs t7 to t10 change only the floorplan of the table macros, on the r5
@@ -244,3 +252,9 @@ buffer (``clkbuf_leaf_1__015970_``), so both miss the clock check.
 
 Run r16 is the release run of 1.3, whose layout is t39c's (seed 3, the
 pins at fixed points and the clock gates sized before the tree).
+
+Runs eD to eI are states of the functional ECO stage on release 1.3's
+routed database with release 1.4's revised patches (``runs/eco_stage.rst``,
+runs D to I). Their cell counts are the ECO's synthesized netlist, and
+their area is the base's with the cells that each run added, removed and
+swapped. Their sign-off rows ran the slack, electrical and clock checks.
