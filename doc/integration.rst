@@ -7,29 +7,77 @@ west edge toward its transmit scheduler and the east edge toward the receive
 path. The block is an obstruction on every layer from M1 to M7, and the
 product has no layer above M7, so the top level routes nothing over it.
 
-Every figure on this page names the run that made it. The block is
-released as 1.3 at commit fc17fc8, and its release run is r16, described in
-the run record "Run r16: release 1.3", with its sign-off report excerpted
-in ``runs/signoff_excerpt.txt``. The layer, grid and pin figures come from
-``make report-layers`` on r16's routed database (``runs/layers.txt``).
-Releases 1.0 (commit 6bcfedf, run r13), 1.1 (commit 0aa02af, run r14) and
-1.2 (commit 6a40af5, run r15) are rebuilt from their own commits.
+Every figure on this page names the run that made it. The block is released
+as 1.4 at commit 1df982e, and its release run is r17, described in the run
+record "Run r17: release 1.4". Its figures come from that run's sign-off
+report (``build/signoff-eco/report.json``), its make log and the views it
+wrote. The layer, grid and pin figures come from ``make report-layers`` on
+release 1.3's routed database (run r16, ``runs/layers.txt``), whose routed
+DEF r17 rebuilt byte for byte as the ECO's base. Releases 1.0 (commit
+6bcfedf, run r13), 1.1 (commit 0aa02af, run r14), 1.2 (commit 6a40af5, run
+r15) and 1.3 (commit fc17fc8, run r16) are rebuilt from their own commits.
+
+Release 1.4 is a functional ECO of release 1.3's routed database. It
+changes the RTL in two places (the patches in ``eco/``) and keeps the rest
+of the layout, with no base cell moved:
+
+* Free and retransmit take turns at the bank memories by one turn for the
+  whole crossbar, the same order at every macro, which passes when its
+  holder is granted. Release 1.3 had a turn at each bank.
+* An ACK or a retransmit request waits only for the enqueues of its own
+  flow accepted in an earlier cycle. Release 1.3 made it wait for the
+  earlier enqueues of every flow.
+
+At the ports this gives the rules of the Kurume-RBM interface specification
+(sections ACK and free, Retransmit and Throughput). With no other traffic
+the first handle of an ACK comes at most 8 cycles after the ACK and the
+first beat of a replay at most 7 cycles after the request. Each takes 1
+cycle more when the block's table takes an enqueue of another flow in the
+same table lane (the same flow bit 0) in the cycle in which the walk would
+start, so a replay's first beat comes within 8 cycles then. An enqueue of
+its own flow accepted in the two cycles before adds up to 2 cycles, and one
+that waits for a free entry adds its wait. Enqueues of other flows add
+nothing else, so an ACK or a request no longer waits behind another flow's
+refill.
+
+An ACK or a request that waits for its own flow holds back none of another
+flow, and ACKs of different flows can be served out of the order in which
+they were accepted. While one or two requests wait, the retransmit request
+port still takes requests of other flows at one a cycle, and
+``retx_req_ready`` is low while three or four wait. Free and retransmit
+reading one bank each wait at most 3 counted cycles and get half of its
+reads, where release 1.3 gave no bound. In run r17 the bench's fill run gave
+free and retransmit 50 of 100 reads each at a shared bank, and an ACK behind
+another flow's refill its first handle after 8 cycles.
+
+No port, pin, pin order or the outline changed, and the port budgets are
+those of release 1.3, counted from another reference register (section
+Timing). The released LEF is release 1.3's but for its first line, which now
+names ``make eco-views``. The function changed as above, and the Liberty
+models changed with the ECO's timing (section Hand-off views).
+
+Run r17 ended SIGNOFF FAIL on sign-off's ``rtl`` check alone (29 checks
+passed): the next state of one register, ``u_xbar.retx_first``, differs from
+the patched RTL, while sign-off's ``equiv`` check against the ECO's
+synthesized netlist and ``make eco-equiv`` against the patched RTL pass.
+Release 1.4 is therefore not signed off. Make stopped after the sign-off
+command, so the own checks on the ECO (among them the scan shift, the port
+targets, the clock trees and the view read-back) did not run in r17, and
+where this page needs their figures it gives release 1.3's and says so.
 
 Release 1.3 has the function of release 1.2. It states the supply-feed
 contract that the top level must meet (section Supply feed), places every
 pin at a fixed point that no longer moves between releases (section Pins),
 and builds the clock trees with the clock gates sized first and the SRAM
-clock pins on leaves of their own (section Timing). The ports and
-their budgets, the outline and the enqueue, ACK, free and clock pins are
-unchanged; the retransmit, AHB, plane status and scan pins moved once, to
-the positions below.
+clock pins on leaves of their own (section Timing). Release 1.4 keeps all
+three. Against release 1.2 the ports and their budgets, the outline and
+the enqueue, ACK, free and clock pins are unchanged. The retransmit, AHB,
+plane status and scan pins moved once, in release 1.3, to the positions
+below.
 
-Release 1.2 changed the RTL for the peak throughput and the ACK rule. An
-ACK or a retransmit request covers every enqueue accepted in an earlier
-cycle, so the top level need not hold an ACK behind its enqueue, and the
-first beat of a replay or the first freed handle can come up to 2 cycles
-later when an enqueue was accepted just before (Kurume-RBM interface
-specification, sections ACK and free and Retransmit).
+Release 1.2 changed the RTL for the peak throughput and the ACK rule. Since
+then an ACK or a retransmit request covers the enqueues accepted in an
+earlier cycle, so the top level need not hold an ACK behind its enqueue.
 
 Pins
 ----
@@ -45,7 +93,9 @@ netlist nor placement nor its seed. The pins of each stretch are spread
 evenly over it, with the single pins (valid, ready and the like) between
 the buses in the middle of the stretch. The positions below are pin
 centres in um from the die's south-west corner, along the edge, as
-released in 1.3 (run r16). ``flow/pin_table.tsv`` lists every
+released in 1.3 (run r16) and kept in 1.4, whose sign-off holds the pins,
+their order and the outline to release 1.3's DEF (the ``frozen`` check,
+no change to any of them in run r17). ``flow/pin_table.tsv`` lists every
 pin with its edge, layer, centre and size; ``make pin-table`` writes it from
 the floorplan database, and ``make check-floorplan`` fails on any pin of the
 placed design that has moved from it, is missing or is not in it.
@@ -113,7 +163,11 @@ six of the retransmit outputs and two of the AHB port). The port check
 passes on release 1.3's routed design (run r16): 310 ports, no first cell
 over 20 um and no first register over 40 um from its pin, the farthest
 34.5 um (``ahb_haddr[0]`` at a clock gate of the AHB registers; 28.2 um in
-r15). The trials are in ``runs/table.rst``.
+r15). The trials are in ``runs/table.rst``. The ECO holds its 10 new
+registers that an input port reaches through logic alone (the ACK and
+retransmit request masks) near their pins while its cells are placed, and
+the port check passed on the ECO stage's last runs (run record "ECO stage
+on the routed database", 34.5 um at the farthest). It did not run in r17.
 
 From release 1.3 on, the outline, the pins and the pin order change only
 with a note in these integration notes that names the pins, their old and
@@ -202,12 +256,13 @@ side of them itself. Every input is timed as driven by a
 ``BUFx2_ASAP7_75t_R`` at the pin, and the top level drives each one from a
 cell at least that strong, placed by the pin. Inside, each port meets a
 buffer of its own within 20 um of the pin and every first register within
-40 um (``check_targets``, 310 ports in run r16). Every output comes from a
-register and every input goes to one. Only the AHB address phase passes logic on its way, since
-it is decoded straight into the registered ``ahb_hreadyout`` and
-``ahb_hresp``, and its budget leaves it 1,155 ps inside before derates.
-In run r16 the worst output met its budget by 295.7 ps at SS
-(``free_valid``) and its hold by 37.2 ps at FF (``retx_desc[0]``).
+40 um (``check_targets``, 310 ports in run r16, not run in r17). Every
+output comes from a register and every input goes to one. Only the AHB
+address phase passes logic on its way, since it is decoded straight into
+the registered ``ahb_hreadyout`` and ``ahb_hresp``, and its budget leaves
+it 1,155 ps inside before derates. In run r17 the worst output met its
+budget by 286.7 ps at SS (``free_valid``) and its hold by 36.2 ps at FF
+(``retx_desc[0]``).
 
 The east outputs (``ack_ready``, ``free_valid``, ``free_handle``) are timed
 with 8 fF. That covers a repeater's input and a short wire, about 35 um at
@@ -217,29 +272,40 @@ path. The top level therefore places a repeater within that distance of
 each east output and spends its 555 ps from there.
 
 The routed repair keeps 10 ps of hold margin (``eco_hold_margin`` in the
-flow's settings), because flat timing at a top level can read hold inside a
-block about 5 ps worse than the block's own, and with 4 ps run r9 met hold
-by only 4.6 ps. In run r16 sign-off's worst hold is +12.2 ps at FF and
-+27.6 ps at SS, the same in both modes, and both are scan paths. At FF the
-path runs from ``u_table.g_lane[0].s3_rsp[125]`` to the scan input of
-``u_table.g_lane[0].s3_rsp[142]``, and at SS from
-``u_free.walk_next[2][1]`` to the scan input of ``u_free.walk_rec[3][1]``.
+flow's settings), and so do the ECO's repairs, because flat timing at a top
+level can read hold inside a block about 5 ps worse than the block's own,
+and with 4 ps run r9 met hold by only 4.6 ps. In run r17 sign-off's worst
+hold is +12.3 ps at FF and +26.0 ps at SS, the same in both modes, and both
+are scan paths from a register that the ECO added. At FF the path runs from
+``retx_req_queue_mask[3]`` to the scan input of ``retx_req_queue_mask[5]``,
+and at SS from ``retx_req_queue_mask[16]`` to the scan input of
+``u_free.walk_tail[1][3][7]``.
 
-Release 1.3 builds the clock trees from a placement at seed 3. Before the
-trees are built, every clock gate whose gated net loads 2.2 fF or more of
-clock pins is sized to ``ICGx2_ASAP7_75t_R`` (651 gates in run r16). The
-SRAM clock pins stay on the clock nets, and the layout tool's tree builder
-gives each of them a leaf buffer of its own beside the macro
-(``BUFx12_ASAP7_75t_SL``, 26 pins in run r16) and balances it with the
-registers. Only without the layout tool's hook for these pins
+Release 1.4 keeps release 1.3's clock trees and their routes. Release 1.3
+builds the trees from a placement at seed 3. Before the trees are built,
+every clock gate whose gated net loads 2.2 fF or more of clock pins is
+sized to ``ICGx2_ASAP7_75t_R`` (651 gates in run r16, and in r17's build of
+the base). The SRAM clock pins stay on the clock nets, and the layout
+tool's tree builder gives each of them a leaf buffer of its own beside the
+macro (``BUFx12_ASAP7_75t_SL``, 26 pins in runs r16 and r17) and balances
+it with the registers. Only without the layout tool's hook for these pins
 (``tools/hooks/clock_tree_macros.tcl``) does the flow place a
 ``BUFx8_ASAP7_75t_SL`` of its own beside each macro before the tree, as it
-did in release 1.2. Run r16 used the hook, and its routed design has no
-such buffer.
+did in release 1.2. Runs r16 and r17 used the hook, and their routed
+designs have no such buffer.
 
-The clock check of run r16 read these trees on sign-off's parasitics, with
-insertion and skew as the Kurume-RBM plan defines them (section Clock
-trees). The shift mode gives the same figures:
+The ECO adds no clock gate and routes a clock net again only where its
+pins changed (in run r17 the stage kept the routes of 1,648 clock nets).
+Each of its 83 new registers hangs on the nearest ungated leaf of its
+clock, the leaf of the nearest base register whose clock comes from the
+port through buffers and inverters alone (run record "ECO stage on the
+routed database"). The clock check did not run in r17. Sign-off's
+``clocks`` check passed on the ECO with 14,964 clock pins (14,881 in r16),
+a slew of at most 39.3 ps at TT (34.7 ps) and a mean ``core_clk`` arrival
+at SS of 259.9 ps (249.5 ps). The table gives release 1.3's trees as the
+clock check of run r16 read them on sign-off's parasitics, with insertion
+and skew as the Kurume-RBM plan defines them (section Clock trees). The
+shift mode gives the same figures:
 
 ==============  ======  =====================  ==========  ========
 clock           corner  insertion, first to    timer skew  slew
@@ -254,28 +320,32 @@ clock           corner  insertion, first to    timer skew  slew
 The top level builds its clock to each clock pin of the block as to a sink
 whose insertion delay is that of the block's reference register, so that
 its registers on the block's ports see the clock when the reference register
-does. In run r16's views that arrival is, behind the clock pin and without
+does. In run r17's views that arrival is, behind the clock pin and without
 the pin's driver:
 
 ==============  ===========================================  =================  =================
 clock           reference register                           SS, early to late  FF, early to late
 ==============  ===========================================  =================  =================
-``core_clk``    ``u_xbar.g_kind[0].g_bank[7].g_slot[0]``     217.6 to 254.1 ps  146.7 to 170.1 ps
-                ``.data_q[44]``
-``fabric_clk``  ``u_regs.u_ahb.ahb_hrdata[29]``              132.4 to 156.4 ps  90.3 to 105.5 ps
+``core_clk``    ``u_enqueue.g_post[1].desc_q[61]``           228.7 to 263.5 ps  154.4 to 176.6 ps
+``fabric_clk``  ``u_regs.u_ahb.ahb_hrdata[29]``              134.7 to 158.9 ps  92.0 to 107.3 ps
 ==============  ===========================================  =================  =================
 
 For example, a west input may arrive up to 390 ps after the clock edge
-reaches the reference register, which at SS is 644.1 ps after the edge
-reaches the ``core_clk`` pin (254.1 ps late arrival and the 390 ps budget).
+reaches the reference register, which at SS is 653.5 ps after the edge
+reaches the ``core_clk`` pin (263.5 ps late arrival and the 390 ps budget).
+Release 1.3's reference register for ``core_clk`` was
+``u_xbar.g_kind[0].g_bank[7].g_slot[0].data_q[44]``, at 217.6 to 254.1 ps
+at SS (run r16), so a top level built for 1.3 must balance its clock to
+the block again.
 
 The budgets leave nothing for skew between the top level's registers and
 the reference register, because the setup uncertainty (33 ps on
 ``core_clk``, 67 ps on ``fabric_clk``) is kept for jitter. Any difference
 between the two comes out of the port's budget. Inside the block the port
-registers lie within 6.8 ps of their mean arrival on ``core_clk`` and
-2.1 ps on ``fabric_clk`` at SS (sign-off's port skew in run r16). The two
-clocks, and the two instances, are never balanced against each other.
+registers lie within 9.3 ps of their mean arrival on ``core_clk`` and
+2.3 ps on ``fabric_clk`` at SS (sign-off's port skew in run r17, over
+231 and 73 port registers). The two clocks, and the two instances, are
+never balanced against each other.
 
 Power
 -----
@@ -285,9 +355,12 @@ cell rows on M1 and M2, M5 straps reach them through via stacks and reach the
 macros' M4 supply pins, M6 straps join M5 to M7, and the M7 straps are the
 block's supply pins. The table gives each layer's share of its routing
 tracks taken by the grid (where a shape, widened by its spacing and half a
-track wire, covers a track) and by signal wire, by net class, in run r16.
-Crossbar nets are those under ``u_xbar`` by name or driver and those that
-reach a macro pin.
+track wire, covers a track) and by signal wire, by net class, on release
+1.3's layout (run r16). The ECO keeps the grid and routes its signal nets
+again, and r17 ran no layer report, so the signal shares of release 1.4
+were not measured. Sign-off's routed wire grew from 692.9 mm in run r16 to
+882.2 mm in run r17, on M7 from 33.1 to 87.9 mm. Crossbar nets are those
+under ``u_xbar`` by name or driver and those that reach a macro pin.
 
 =====  ==========  ============================  ========  =====  ========  =====
 layer  direction   supply shapes                 grid      clock  crossbar  other
@@ -321,9 +394,10 @@ edge to its north edge, with centres at x = 4.264 + n x 10.8 um for VDD and
 3.080 + n x 10.8 um for VSS (n = 0 to 20). Each strap is one pin, and the
 LEF adds a 32 nm shape at each end where it meets the die's edge. The block
 is an obstruction on M1 to M7 but for its pins, and has no shape on M8, M9
-or V7 to V9 (the GDS layer check of run r16 counts none). M6 straps cross
-every M7 strap every 10.8 um, at y = 1.977 + m x 10.8 um for VDD and
-1.593 + m x 10.8 um for VSS (m = 0 to 13), each joined to it by a via.
+or V7 to V9 (the GDS layer check of run r17 counts none on the ECO's GDS).
+M6 straps cross every M7 strap every 10.8 um, at y = 1.977 + m x 10.8 um
+for VDD and 1.593 + m x 10.8 um for VSS (m = 0 to 13), each joined to it by
+a via.
 
 Supply feed
 -----------
@@ -360,9 +434,9 @@ sign-off's drop (the ``ir`` check) is run at exactly that feed:
   ``power.sources``, and the sign-off configuration includes it. It is
   generated from the routed DEF by ``make power-feed FEED_PITCH=25``
   (``scripts/power_feed.tcl``, which finds the straps and their vias by
-  query), and ``make signoff`` generates it again and stops where the
-  committed file differs from the layout's points. Its header gives the
-  command.
+  query), and ``make signoff`` and ``make signoff-eco`` generate it again
+  from release 1.3's routed DEF and stop where the committed file differs
+  from the layout's points. Its header gives the command.
 
 Sign-off's ``ir`` check, in the typical corner with every SRAM drawing its
 full load (132.3 mW, 188 mA a rail), gives on release 1.2's layout
@@ -380,10 +454,13 @@ VSS   1.61% (11.3 mV)             15.42% (108 mV)      1.42% (9.9 mV)      head 
 
 Each column is a run of sign-off's ``ir`` check with its own feed. The head
 table of lane 1 is at (64.3, 76.4) um; fed at the ends the worst VSS point
-is the tail table of lane 0 at (80.7, 76.0) um. On release 1.3's layout
-(run r16) sign-off's ``ir`` check at the contract's points gives 1.81%
-(12.7 mV) on VDD and 1.61% (11.3 mV) on VSS, both at the head table of
-lane 1.
+is the tail table of lane 0 at (80.7, 76.0) um. On release 1.3's layout (run
+r16) sign-off's ``ir`` check at the contract's points gives 1.81% (12.7 mV)
+on VDD and 1.61% (11.3 mV) on VSS, both at the head table of lane 1, and on
+release 1.4's layout (run r17) 1.81% (12.7 mV) and 1.61% (11.3 mV) at the
+same macro. The ECO keeps the grid and the feed points: its DEF has the
+supply nets of release 1.3's DEF and gives the same 336 points. The other
+columns and the pitch study were not run on release 1.4's layout.
 
 Warning: a top level that joins the straps only where they meet the die's
 north and south edges, as a seven-layer top level on its own M7 can, leaves
@@ -401,8 +478,9 @@ the decks that the chip is checked with. Without it the contract cannot be
 met, and only the ends-only feed above remains.
 
 Current for the chip's electromigration check, from sign-off's current file
-at the contract's points (``python3 scripts/feed_currents
-build/signoff/ir-25/ir VDD signoff/rbm_feed.toml``, TT, the power above):
+at the contract's points on release 1.2's layout (run r15, ``python3
+scripts/feed_currents build/signoff/ir-25/ir VDD signoff/rbm_feed.toml``,
+TT, the power above):
 
 ==================================  ====================  ====================
                                     VDD                   VSS
@@ -425,7 +503,7 @@ timing, so the 3% limit is what keeps the cells near that voltage. At the
 contract's points the block's cells are within 1.81% of the supply at the
 points. Fed at the ends
 alone they would be up to 15.5% (109 mV) below it, 7.1% (49.5 mV) on
-average, and the worst path's margin of 61.3 ps at SS (run r16), 6% of the
+average, and the worst path's margin of 27.8 ps at SS (run r17), 3% of the
 1,020 ps that a core path has, would not survive: by an alpha-power
 estimate (threshold 0.25 V, exponent 1.3; not a sign-off figure), cells at
 0.54 V instead of 0.63 V are about 20% slower.
@@ -434,7 +512,8 @@ Test
 ----
 
 Scan is full, with eight chains that never cross a clock domain. Both clocks
-shift at 100 MHz (10 ns), and the longest chain loads in 21.14 us (run r16):
+shift at 100 MHz (10 ns). In release 1.3 the longest chain loads in
+21.14 us (run r16):
 
 ======  ==============  ======  ===========  ==================
 chain   clock           flops   shift time   scan_out inverted
@@ -447,52 +526,71 @@ chain   clock           flops   shift time   scan_out inverted
 
 Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths are
 those of the stitching stage's log and the scan check, which shifted every
-chain in simulation of r16's routed netlist. The domains were confirmed on
-the database. The floorplan check (``scripts/check_floorplan.tcl``) follows
-each chain from its output back through the scan inputs and traces every
-flop's clock pin through buffers and clock gates to a port. Run r16 has no
-log of it. On r15's placed DEF, which comes from the same synthesized
-netlist, it found chains 0 to 6 on ``core_clk`` and chain 7 on
+chain in simulation of r16's routed netlist. The ECO joins each of its 83
+new registers to a chain just ahead of the nearest base scan flop of its
+own clock, and passes over a flop that is the second stage of a
+synchronizer (83 stitched in run r17, the stage's log). The chain lengths
+and shift times of release 1.4 were not measured, because the scan check
+did not run in r17.
+
+The domains were confirmed on the database of release 1.2, whose
+synthesized netlist release 1.3 and the ECO's base share. The floorplan
+check (``scripts/check_floorplan.tcl``) follows each chain from its output
+back through the scan inputs and traces every flop's clock pin through
+buffers and clock gates to a port. Runs r16 and r17 have no log of it. On
+r15's placed DEF it found chains 0 to 6 on ``core_clk`` and chain 7 on
 ``fabric_clk``, with no flop of another clock, and no chain ends on the
-first stage of a synchronizer.
+first stage of a synchronizer. The chains of release 1.4 were not traced
+that way.
 
 ``scan_en`` selects the scan input of every flop and opens the test enable
-of every clock gate, so all gated clocks run while shifting. Its buffer
-tree reaches 15,537 loads (r16's routed DEF). In func it is held at 0. The
-tester changes it, the functional inputs and the scan inputs only from
-1,000 to 3,000 ps after a rising edge of their clock, and strobes the
-outputs from 7,500 ps after the edge (Kurume-RBM interface specification,
-section Scan test). The shift mode therefore bounds them like the
-asynchronous pins, without a hold check, and the scan check asserts those
-windows on its own tester. ``test_mode`` is read by no
-cell, because the clock gates open on ``scan_en`` and every flop resets
-synchronously, and sign-off lists it as an unread input with that reason.
-It has no buffer. The constraints hold it at 0 in func and at 1 in shift.
+of every clock gate, so all gated clocks run while shifting. Its buffer tree
+reaches 15,620 loads in release 1.4 (the endpoints of the shift mode's
+exception for ``scan_en`` in r17's sign-off, 15,537 in r16). In func it is
+held at 0. The tester changes it, the functional inputs and the scan inputs
+only from 1,000 to 3,000 ps after a rising edge of their clock, and strobes
+the outputs from 7,500 ps after the edge (Kurume-RBM interface
+specification, section Scan test). The shift mode therefore bounds them like
+the asynchronous pins, without a hold check, and the scan check asserts
+those windows on its own tester. ``test_mode`` is read by no cell, because
+the clock gates open on ``scan_en`` and every flop resets synchronously, and
+sign-off lists it as an unread input with that reason. It has no buffer. The
+constraints hold it at 0 in func and at 1 in shift.
 
 Rebuild
 -------
 
 A clean checkout needs the installed ASAP7 platform (``$FLOW_HOME``), the
 ``signoff`` command and the synthesis, layout, simulation and equivalence
-tools that ``tools/`` names. Each target builds what it needs, so
-``make signoff`` alone goes from the RTL to the sign-off report. The steps,
-with their times in the make log of run r16:
+tools that ``tools/`` names. Each target builds what it needs. Release 1.4
+is rebuilt from commit 1df982e by ``make signoff-eco``, which builds
+release 1.3's routed database first, applies the ECO to it and signs off
+the result. Release 1.3 is rebuilt from commit fc17fc8 by ``make
+signoff``. The steps, with their times in the make logs of runs r16 and
+r17:
 
-=========================================  ============================================  ==============
-command                                    does                                          r16
-=========================================  ============================================  ==============
-``make synth``                             synthesis, with the seven-layer technology    50 s
-``make place``                             floorplan, scan, placement and stitching      28 s
-``make final``                             clock trees, routing and the routed repair    83 s
-``make gds``                               GDS and its layer check                       not timed
-``make views``                             hand-off views, each in its own session       0 to 36 s each
-``make signoff SIGNOFF_FLAGS=--record``    sign-off, view read-back and own checks       42 min
-``make report-layers RUN=rNN``             layer, grid and pin report                    not timed
-=========================================  ============================================  ==============
+=============================================  ==============================================  ==============  ==============
+command                                        does                                            r16             r17
+=============================================  ==============================================  ==============  ==============
+``make synth``                                 synthesis, with the seven-layer technology      50 s            50 s
+``make place``                                 floorplan, scan, placement and stitching        28 s            36 s
+``make final``                                 clock trees, routing and the routed repair      83 s            90 s
+``make gds``                                   GDS and its layer check                         not timed       not run
+``make views``                                 hand-off views, each in its own session         0 to 36 s each  not run
+``make eco-synth``                             synthesis of the patched RTL                    not run         72 s
+``make eco``                                   the ECO on 1.3's routed database, and its GDS   not run         510 s (stage)
+``make eco-views``                             the ECO's hand-off views                        not run         0 to 44 s each
+``make signoff SIGNOFF_FLAGS=--record``        sign-off, view read-back and own checks         42 min          not run
+``make signoff-eco SIGNOFF_FLAGS=--record``    the same for the ECO, from an empty build       not run         52 min, failed
+``make report-layers RUN=rNN``                 layer, grid and pin report                      not timed       not run
+=============================================  ==============================================  ==============  ==============
 
 In run r16 the sign-off command's last item ended 2,248 s after its start,
-and the whole ``make signoff`` took 42 minutes (make log). The layer report
-took 4 s in run r15. The views depend on these inputs, where
+and the whole ``make signoff`` took 42 minutes (make log). In run r17 the
+sign-off command's last item ended 2,386 s after its start, and ``make
+signoff-eco`` stopped on the failed sign-off after 3,147 s, before the own
+checks, so the ECO's shift SDC and netlists were not written. The layer
+report took 4 s in run r15. The views depend on these inputs, where
 the flow's common inputs are ``flow/settings.tcl``, ``flow/load.tcl``,
 ``flow/rc.tcl`` and the SDC of ``constraints/``:
 
@@ -511,6 +609,9 @@ reference arrivals   ``make views``         ``rbm_slow_reference.txt``,         
                                             ``rbm_fast_reference.txt``
 SPEF, netlists       ``make views``         ``rbm.spef``, ``rbm.v``,                as LEF
                                             ``rbm_lvs.v``
+ECO's GDS            ``make eco``           ``build/eco/flow/rbm_eco.gds``          ``rbm_eco.def``, otherwise as GDS
+ECO's views          ``make eco-views``     ``build/eco/flow/views/``, the files    ``eco_4_final.odb``, ``rbm_eco.def``,
+                                            of ``make views``                       otherwise as those of ``make views``
 released views       ``make                 ``views/``                              the LEF and Liberty views of the ECO,
                      release-views-eco``                                            ``build/eco/flow/views``
 layer report         ``make                 ``build/flow/reports/layers.txt``       ``10_final.odb``, ``report_layers.tcl``,
@@ -522,7 +623,9 @@ Hand-off views
 
 ``make views`` writes the views of the routed block into ``build/flow/views``,
 each in a layout session of its own, and makes the GDS and the seven-layer
-technology too:
+technology too. Release 1.4's views are written in the same way by ``make
+eco-views``, from the ECO's database and DEF into ``build/eco/flow/views``,
+and its GDS is ``build/eco/flow/rbm_eco.gds``:
 
 ==================  ===========================  ============================================
 view                file                         content
@@ -554,13 +657,13 @@ technology          ``build/tech``               the seven-layer technology file
 ==================  ===========================  ============================================
 
 The LEF and both Liberty files are also released under ``views/``. From
-release 1.4 on they are the ECO's: ``make eco-views`` writes the same views
-from the ECO's database and DEF into ``build/eco/flow/views``, ``make
-release-views-eco`` copies them, and the sign-off command compares them
-with those of each build (``[[rebuilt]]`` in ``signoff/rbm_eco.toml``, to
-1% or 0.5 ps in Liberty). Each begins with a line saying which target
-(``make views`` or ``make eco-views``) wrote it from the routed block and
-that it must not be edited.
+release 1.4 on they are the ECO's, copied by ``make release-views-eco``,
+and the sign-off command compares them with those of each build
+(``[[rebuilt]]`` in ``signoff/rbm_eco.toml``, to 1% or 0.5 ps in Liberty).
+The views that run r17 rebuilt equal the released ones byte for byte.
+Each begins with a line saying which target (``make views`` or ``make
+eco-views``) wrote it from the routed block and that it must not be
+edited.
 
 The seven-layer technology is the kit's technology LEF less the layers
 ``V7``, ``M8``, ``V8``, ``M9`` and ``V9``, the vias ``VIA78``, ``VIA89`` and
@@ -592,10 +695,10 @@ insertion in their arcs, so the top level bounds them itself (see Clocks and
 resets).
 
 No arc of the models depends on an SRAM, whose views the kit has at the
-typical corner only. Both SRAM arc lists are empty in run r16, because
-every port is registered by its pin and the AHB address phase reaches only
-decode logic. Should a later layout list a port there, its arcs are
-estimates.
+typical corner only. Both SRAM arc lists are empty in runs r16 and r17,
+because every port is registered by its pin and the AHB address phase
+reaches only decode logic. Should a later layout list a port there, its
+arcs are estimates.
 
 The SPEF view is extracted by OpenROAD from the routed DEF, with the kit's
 rules and the kit's via resistances on the cut layers (17.2 ohm on V1 to
@@ -606,11 +709,13 @@ r13: 120.1 pF against 105.1 pF), and the slow model then gave ``core_clk`` a
 minimum period of 1,117.5 ps against the 1,111 ps clock. In release 1.1 it
 gave 1,068.3 ps, sign-off's worst internal path to within 0.1 ps. In
 release 1.2 it gave 1,051.1 ps, 3.4 ps above sign-off's worst internal
-path. In release 1.3 (run r16) it gives 1,053.3 ps, 3.6 ps above sign-off's
-worst internal path (1,049.7 ps, from ``u_free.walk_head[3][47]`` to
-``u_retx.u_cplq.meta[1][1]``), and the fast model 733.8 ps. The SPEF
-serves SS, TT and FF, because sign-off extracts once with one set of rules
-for all three corners.
+path. In release 1.3 (run r16) it gave 1,053.3 ps, 3.6 ps above sign-off's
+worst internal path (1,049.7 ps), and the fast model 733.8 ps. In release
+1.4 (run r17) the slow model gives 1,083.3 ps, 0.1 ps above sign-off's
+worst internal path (1,083.2 ps, from ``u_table.g_lane[1].s3_port[0]`` to
+``u_retx.u_cplq.meta[0][1]``), and the fast model 745.2 ps. The read-back,
+which compares the two, did not run in r17. The SPEF serves SS, TT and FF,
+because sign-off extracts once with one set of rules for all three corners.
 
 The abstract blocks M1 to M3 over the whole block. On M4 to M7 it leaves
 72 nm around each pin, out to the block's edge, and around each M7 strap.
@@ -629,7 +734,8 @@ Read-back
 
 ``make check-views`` reads the LEF abstract and the Liberty model as a macro
 in a small wrapper, one session at SS and one at FF, and ``make signoff``
-runs it after the sign-off command. It fails on any of these:
+and ``make signoff-eco`` run it after the sign-off command. It fails on any
+of these:
 
 ============  ==============================================================
 part          fails where
@@ -669,7 +775,8 @@ cell, and each output ends on one behind the view's load, with the view's
 clocks propagated. The model's arcs are then timed with the slews and loads
 of real cells. Each port's slack there is brought back to its budget by
 taking the wrapper's arrival (inputs) or required time (outputs) and must
-lie within the same tolerance of sign-off's. In run r16 it gave:
+lie within the same tolerance of sign-off's. In run r16 it gave (the
+read-back did not run in r17):
 
 ======  =====  ==========================  ====================================
 corner  check  registered top minus        lowest slack with the top's flops
@@ -727,7 +834,7 @@ keep the table's slack of their own end. With it 303 of the 304 budgets are
 compared at each corner and check, and it fails a model whose
 ``enq_valid`` setup arc is 50 ps late. The correction came after release
 1.1's run, and its r14 figures above come from running it on r14's build;
-runs r15 and r16 ran it in their release runs.
+runs r15 and r16 ran it in their release runs, and r17 stopped before it.
 The 22 asynchronous and scan ports are not compared.
 
 Changes after release
@@ -759,3 +866,15 @@ and writes into a build folder of its own:
   ``outline``, with ``base_layers`` for a metal-only change. ``signoff help
   settings`` lists its keys (``frozen.*``), and every exception under
   ``except`` needs a reason.
+
+Release 1.4 is such a change. Its patches are
+``eco/01-crossbar-turn.patch`` and ``eco/02-flow-wait.patch``, the stage
+that copies the new cones into release 1.3's database is ``flow/eco.tcl``
+(``make eco``, run record "ECO stage on the routed database"), and its
+sign-off configuration is ``signoff/rbm_eco.toml``, which keeps the
+outline, pins, pin order, ports and placement of release 1.3's DEF. From an
+empty build folder ``make signoff-eco`` first builds release 1.3's database
+with release 1.3's flow, which in run r17 gave r16's routed DEF byte for
+byte. The stage then added 23,854 cells, removed 14,024, gave 28 base cells
+another threshold voltage in place and moved none (``eco:`` lines of r17's
+make log).
