@@ -64,6 +64,7 @@ exec python3 scripts/eco_cones --gate-names $netlist $eco_dir/base.v $eco_netlis
 set registers {}
 set clock_gates {}
 set reclocked {}
+set gone_registers {}
 set endpoints {}
 set nets {}
 set cells {}
@@ -77,6 +78,7 @@ foreach line [split [read $handle] "\n"] {
     clockgate { lappend clock_gates [lrange $fields 1 end] }
     register { lappend registers [lrange $fields 1 end] }
     reclock { lappend reclocked [lrange $fields 1 end] }
+    gone { lappend gone_registers [lindex $fields 1] }
     endpoint { lappend endpoints [lrange $fields 1 end] }
     net { dict set nets [lindex $fields 1] [lrange $fields 2 end] }
     cell { dict set cells [lindex $fields 1] [lrange $fields 2 end] }
@@ -362,57 +364,79 @@ proc has_loads {net} {
   }
   return 0
 }
-while {[llength $swept_from]} {
-  set swept_from [lassign $swept_from net_name]
-  set net [$block findNet $net_name]
-  if {$net eq "NULL" || [has_loads $net]} {
-    continue
-  }
-  set driver NULL
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "NULL"} {
-    continue
-  }
-  set master [$driver getMaster]
-  if {([$master isSequential] && ![string match ICG* [$master getName]]) || [$master isBlock]
-      || [regexp {^(input|output)[0-9]+$} [$driver getName]]} {
-    continue
-  }
-  set dead 1
-  set inputs {}
-  set outputs {}
-  foreach iterm [$driver getITerms] {
-    set pin_net [$iterm getNet]
-    if {$pin_net eq "NULL" || [$pin_net isSpecial]} {
+proc sweep_dead {} {
+  global swept_from removed_cells touched_nets block
+  while {[llength $swept_from]} {
+    set swept_from [lassign $swept_from net_name]
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [has_loads $net]} {
       continue
     }
-    if {[$iterm isOutputSignal]} {
-      if {[has_loads $pin_net]} {
-        set dead 0
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
       }
-      lappend outputs $pin_net
-    } else {
-      lappend inputs [$pin_net getName]
+    }
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set master [$driver getMaster]
+    if {([$master isSequential] && ![string match ICG* [$master getName]]) || [$master isBlock]
+        || [regexp {^(input|output)[0-9]+$} [$driver getName]]} {
+      continue
+    }
+    set dead 1
+    set inputs {}
+    set outputs {}
+    foreach iterm [$driver getITerms] {
+      set pin_net [$iterm getNet]
+      if {$pin_net eq "NULL" || [$pin_net isSpecial]} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        if {[has_loads $pin_net]} {
+          set dead 0
+        }
+        lappend outputs $pin_net
+      } else {
+        lappend inputs [$pin_net getName]
+      }
+    }
+    if {!$dead} {
+      continue
+    }
+    lappend removed_cells [$driver getName]
+    odb::dbInst_destroy $driver
+    foreach output $outputs {
+      odb::dbNet_destroy $output
+    }
+    foreach input $inputs {
+      lappend swept_from $input
+      lappend touched_nets $input
     }
   }
-  if {!$dead} {
+}
+sweep_dead
+puts "eco: [llength $added_cells] cells added, [llength $removed_cells] dead cells removed"
+
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
     continue
   }
-  lappend removed_cells [$driver getName]
-  odb::dbInst_destroy $driver
-  foreach output $outputs {
-    odb::dbNet_destroy $output
+  set driven [llength [$net getBTerms]]
+  set loaded 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driven 1
+    } elseif {[$iterm isInputSignal]} {
+      set loaded 1
+    }
   }
-  foreach input $inputs {
-    lappend swept_from $input
-    lappend touched_nets $input
+  if {$loaded && !$driven} {
+    error "eco: net [$net getName] has loads and no driver once the dead cells are gone"
   }
 }
-puts "eco: [llength $added_cells] cells added, [llength $removed_cells] dead cells removed"
 write_db $eco_dir/eco_1_netlist.odb
 
 # Placement of the new cells
@@ -981,6 +1005,143 @@ dict for {name status} $base_status {
     $inst setPlacementStatus $status
   }
 }
+
+# Registers that the new netlist no longer has
+# Synthesis of the new RTL joins equal registers (the crossbar's eight turn
+# flags are one) and drops unread ones. Their base copies keep their old
+# next-state logic, and sign-off's comparison with the RTL pairs them by
+# name, so each one that no kept logic reads goes, with what only it reads.
+# It leaves its scan chain, whose next flop or port takes its scan input's
+# net. One that a kept cone still reads, where the proof found the cone
+# equal without it, stays. They go from the routed layout, after the
+# repairs: taken out before placement, the 50 registers and 891 cells of
+# release 1.4 changed where the new cells went, and setup at SS ended 55 ps
+# worse in the layout tool.
+proc feeds_live {inst gone_set} {
+  set frontier [list [[$inst findITerm QN] getNet]]
+  set seen {}
+  while {[llength $frontier]} {
+    set frontier [lassign $frontier net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set cell [$load getInst]
+      set master [$cell getMaster]
+      if {[$master isBlock] || [string match ICG* [$master getName]]} {
+        return 1
+      }
+      if {[$master isSequential]} {
+        if {![dict exists $gone_set [$cell getName]] && [[$load getMTerm] getName] ne "SI"} {
+          return 1
+        }
+        continue
+      }
+      foreach output [$cell getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend frontier [$output getNet]
+        }
+      }
+    }
+  }
+  return 0
+}
+proc remove_gone_registers {} {
+  global gone_registers swept_from removed_cells touched_nets block
+  set gone_set {}
+  foreach name $gone_registers {
+    set inst [find_inst $name]
+    if {$inst eq "NULL"} {
+      error "eco: register $name of the base is not in the database"
+    }
+    dict set gone_set [$inst getName] 1
+  }
+  set gone_count 0
+  set gone_kept {}
+  foreach name $gone_registers {
+    set inst [find_inst $name]
+    if {[feeds_live $inst $gone_set]} {
+      lappend gone_kept $name
+      continue
+    }
+    set scan_in_net [[$inst findITerm SI] getNet]
+    set output_net [[$inst findITerm QN] getNet]
+    # The chain may reach the next scan input through repeaters that the
+    # repair shares with the function
+    set frontier [list $output_net]
+    while {[llength $frontier]} {
+      set frontier [lassign $frontier net]
+      if {$net eq "NULL"} {
+        continue
+      }
+      lappend swept_from [$net getName]
+      lappend touched_nets [$net getName]
+      foreach bterm [$net getBTerms] {
+        $bterm disconnect
+        $bterm connect $scan_in_net
+      }
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set cell [$load getInst]
+        if {[[$load getMTerm] getName] eq "SI" || [regexp {^output[0-9]+$} [$cell getName]]} {
+          $load disconnect
+          $load connect $scan_in_net
+        } elseif {[regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]} {
+          lappend frontier [[$cell findITerm Y] getNet]
+        }
+      }
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$iterm isInputSignal]} {
+        lappend inputs [$net getName]
+      }
+    }
+    lappend removed_cells [$inst getName]
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      lappend swept_from $input
+      lappend touched_nets $input
+    }
+    if {$scan_in_net ne "NULL"} {
+      lappend touched_nets [$scan_in_net getName]
+    }
+    if {$output_net ne "NULL"} {
+      lappend swept_from [$output_net getName]
+      lappend touched_nets [$output_net getName]
+    }
+    incr gone_count
+  }
+  sweep_dead
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "eco: $gone_count registers gone from the new netlist removed, [llength $removed_cells] cells removed in all"
+  puts "eco: [llength $gone_kept] registers gone from the new netlist kept, since kept logic reads them: $gone_kept"
+}
+
+# Registers gone from the new netlist, and the nets they leave
+set touched_nets {}
+remove_gone_registers
+global_route -start_incremental
+puts "eco: [destroy_wires $touched_nets] nets routed again after the removal"
+global_route -end_incremental
+detailed_route {*}$route_args
+layout_hook eco_route
+extract_parasitics {*}$extract_args -for_timing
+report_stage eco_removed
 
 # Fill and supply
 filler_placement $filler_cells
