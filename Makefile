@@ -301,6 +301,16 @@ runs/routed.png: $(FINAL_DEF) flow/picture.tcl
 	  openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture_routed.log 2>&1 || { tail $(FLOW_DIR)/picture_routed.log; exit 1; }
 	scripts/png_palette $(FLOW_DIR)/routed_full.png $@ 4
 
+# The ECO's routed layout, release 1.4's picture
+.PHONY: picture-eco
+picture-eco: runs/eco.png
+
+runs/eco.png: $(ECO_DEF) flow/picture.tcl
+	@mkdir -p runs
+	PICTURE_DEF=$(ECO_DEF) PICTURE_PNG=$(ECO_FLOW_DIR)/eco_full.png PICTURE_LAYERS="M6 M7" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(ECO_FLOW_DIR)/picture_eco.log 2>&1 || { tail $(ECO_FLOW_DIR)/picture_eco.log; exit 1; }
+	scripts/png_palette $(ECO_FLOW_DIR)/eco_full.png $@ 4
+
 runs/placed.png: $(PLACED_DEF) flow/picture.tcl
 	@mkdir -p runs
 	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(FLOW_DIR)/placed_full.png QT_QPA_PLATFORM=offscreen \
