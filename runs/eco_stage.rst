@@ -330,7 +330,44 @@ equivalence with the patched RTL       pass           not run        not run    
 scan shift, 8 chains                   not run        not run        not run        not run        pass           pass
 =====================================  =============  =============  =============  =============  =============  =============
 
-Run I is release 1.4's layout (run r17 rebuilds it from a clean checkout).
+Run I is the layout of run r17, the first release run of 1.4, which
+sign-off's comparison with the RTL failed (``runs/r17_run.rst``): the
+base's copies of the 50 registers that the new netlist no longer has stayed
+in the layout with their old next-state logic, among them seven of the
+crossbar's eight turn flags, which the patched RTL keeps equal and
+synthesis joins. The comparison now lists such registers (``gone`` in
+``changes.tsv``), and the stage removes each one that no kept logic reads,
+with the logic that only it reads, and splices it out of its scan chain.
+Where a chain reaches the next scan input through repeaters that the
+repair shares with the function, the next scan input takes the removed
+flop's scan input net and the repeaters go with the dead logic.
+
+Run J removed them with the dead gates, before placement: 50 registers and
+891 cells. The new cells then took other places, the setup repair before
+routing stopped after 7 resizes on a path into ``u_head.u_macro`` that it
+cannot change, and setup at SS ended at -43.5 ps in the layout tool. Run K
+removes them from the routed layout, after the repairs and the threshold
+swaps, and routes the 420 nets that change; up to that step it equals run
+I. Setup at SS is +11.7 ps in the layout tool, and hold at FF +6.8 ps,
+6 ps less than run I, at two scan inputs whose chain now comes straight
+from the flop ahead of a removed one (``u_enqueue.g_in[2].item_q[11]``
+and ``u_free.handle_fifo[2][2]``). Run K's netlist is proved equal to the
+patched RTL, and all eight chains shift (14,893 flops).
+
+=====================================  =============  =============
+figure                                 run J          run K
+=====================================  =============  =============
+removed registers and their logic      before place   after routing
+registers removed, cells removed       50, 14,926     50, 14,926
+cells added, swapped, moved            22,946, 15, 0  23,846, 28, 0
+setup at SS, layout tool               -43.5 ps       +11.7 ps
+hold at FF, layout tool                +12.4 ps       +6.8 ps
+equivalence with the patched RTL       not run        pass
+scan shift, 8 chains                   not run        pass
+=====================================  =============  =============
+
+Run K is release 1.4's layout, which run r18 rebuilds from a clean
+checkout.
 
 What failed or stays open:
 
@@ -345,4 +382,8 @@ What failed or stays open:
   gate pattern and by 47.7 ps in the layout tool).
 * The stage's check of its own result is ``make eco-equiv``, which
   ``make signoff-eco`` runs; the stage itself does not prove the new
-  registers' clocks.
+  registers' clocks. The proof against the patched RTL did not see the
+  stale registers of run I, because their outputs reach no port; only
+  sign-off's comparison with the RTL, register by register, found them.
+* Hold at FF on run K's layout rests on two spliced scan inputs, with no
+  hold repair after the removal.

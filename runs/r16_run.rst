@@ -88,7 +88,7 @@ The whole sign-off ended::
   SIGNOFF PASS rbm: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 Every check passed, and the own checks that follow in ``make signoff`` all
-passed (``runs/signoff_excerpt.txt`` holds their lines), among them the
+passed (``runs/signoff_excerpt.txt`` at commit c58497a holds their lines; from release 1.4 on that file holds r17's), among them the
 floorplan's 55.9% and the routed netlist's equivalence, now recorded
 there. ``make signoff`` took 42 minutes on 8 cores.
 

@@ -166,6 +166,10 @@ eG     eco, 60,096      ECO, routed   -18.7   -215            +23.8       +12.3 
 eH     eco, 60,096      ECO, routed   +5.6    0               +23.8       +12.3       -         0        12,460       eco_stage.rst (run H)
 eH     sign-off, part   ECO, routed   +20.0   0 ends          +22.8       +11.6       -         -        12,460       eco_stage.rst (equiv fails)
 eI     eco, 60,096      ECO, routed   +11.2   0               +27.2       +12.7       -         0        12,462       eco_stage.rst (run I)
+r17    1df982e, 60,096  ECO, routed   +11.2   0               +27.2       +12.7       -         0        12,462       r17_run.rst (run I again)
+r17    sign-off, whole  ECO, routed   +27.8   0 ends          +26.0       +12.3       -         0        12,462       r17_run.rst (rtl fails)
+eJ     eco, 60,096      ECO, routed   -43.5   -2,341          +26.8       +12.4       -         0        12,251       eco_stage.rst (run J)
+eK     eco, 60,096      ECO, routed   +11.7   0               +23.1       +6.8        -         0        12,355       eco_stage.rst (run K)
 =====  ===============  ============  ======  ==============  ==========  ==========  ========  =======  ===========  ==============================
 
 Runs t7 to t10 change only the floorplan of the table macros, on the r5
@@ -253,8 +257,9 @@ buffer (``clkbuf_leaf_1__015970_``), so both miss the clock check.
 Run r16 is the release run of 1.3, whose layout is t39c's (seed 3, the
 pins at fixed points and the clock gates sized before the tree).
 
-Runs eD to eI are states of the functional ECO stage on release 1.3's
+Runs eD to eK are states of the functional ECO stage on release 1.3's
 routed database with release 1.4's revised patches (``runs/eco_stage.rst``,
-runs D to I). Their cell counts are the ECO's synthesized netlist, and
+runs D to K). Run r17 is the first release run of 1.4, whose layout is
+eI's. Their cell counts are the ECO's synthesized netlist, and
 their area is the base's with the cells that each run added, removed and
 swapped. Their sign-off rows ran the slack, electrical and clock checks.
