@@ -229,7 +229,7 @@ CHECK_VIEWS_DIR ?= $(VIEWS_DIR)
 CHECK_SIGNOFF_DIR ?= $(SIGNOFF_DIR)
 .PHONY: check-views
 check-views: $(addprefix $(CHECK_VIEWS_DIR)/,$(VIEW_FILES)) scripts/check_views scripts/check_views.tcl
-	scripts/check_views $(CHECK_VIEWS_DIR) $(CHECK_SIGNOFF_DIR)
+	scripts/check_views $(CHECK_VIEWS_DIR) $(CHECK_SIGNOFF_DIR) $(CLOCK_DATABASE)
 
 check-views: | $(if $(filter signoff,$(MAKECMDGOALS)),signoff-command)
 

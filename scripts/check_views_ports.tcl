@@ -6,7 +6,8 @@ set corner $::env(VIEW_CORNER)
 foreach liberty [dict get [list slow $liberty_files fast $fast_liberty_files] $corner] {
   read_liberty $liberty
 }
-read_db $flow_dir/10_final.odb
+# The routed block whose views are read back, the base's or the ECO's
+read_db $::env(PORTS_DATABASE)
 # Sign-off's constraints as it applied them, with its reference registers,
 # written in ns and fF
 set_cmd_units -time ns -capacitance fF

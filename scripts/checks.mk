@@ -5,8 +5,8 @@
 # one. A run may name another DEF or a routed netlist.
 CHECK_DESIGN ?= $(if $(filter signoff,$(MAKECMDGOALS)),$(FINAL_DEF),$(or $(wildcard $(FINAL_DEF)),$(PLACED_DEF)))
 
-# Clock trees: the final database, with the parasitics that sign-off
-# extracted from it at each corner, in the folder of the sign-off run
+# Clock trees and the views' read-back: the final database, with the
+# parasitics that sign-off extracted from it at each corner
 CLOCK_DATABASE ?= $(FLOW_DIR)/10_final.odb
 CLOCK_PARASITICS ?= $(CHECK_SIGNOFF_DIR)/parasitics
 
