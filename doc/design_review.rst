@@ -840,17 +840,20 @@ layout. Figures of release 1.3 come from its release run r16.
        a wait of 9 cycles) with a full link buffer.
      - One turn for the whole crossbar, passed when its holder is granted
        both halves of its read, in release 1.4 as an ECO patch
-       (``eco/01-crossbar-turn.patch``), revised for E1 and E2.
-     - 523ca56, 5378772
-     - release 1.4
+       (``eco/01-crossbar-turn.patch``), revised for E1 and E2. Release
+       run r18 (fbbc563) gives 50 and 50 of 100 reads in the fill run.
+     - 523ca56, 5378772, fbbc563
+     - fixed in release 1.4
    * - H28
      - An ACK or retransmit request waited for every enqueue accepted
        before it, of any flow (47 cycles against 8 in the review bench).
      - The wait covers the requester's own flow only, by a mask of
        same-flow places among the enqueues in flight, in release 1.4 as an
-       ECO patch (``eco/02-flow-wait.patch``), revised for E3.
-     - 523ca56, 5378772
-     - release 1.4
+       ECO patch (``eco/02-flow-wait.patch``), revised for E3. Release run
+       r18 (fbbc563) gives the first handle at 8 cycles, as on a quiet
+       block.
+     - 523ca56, 5378772, fbbc563
+     - fixed in release 1.4
    * - H29
      - Mutants 109 (an allocator pop without a take) and 4 (bank 5's
        write buffer depth) passed all eleven bench runs.

@@ -170,6 +170,8 @@ r17    1df982e, 60,096  ECO, routed   +11.2   0               +27.2       +12.7 
 r17    sign-off, whole  ECO, routed   +27.8   0 ends          +26.0       +12.3       -         0        12,462       r17_run.rst (rtl fails)
 eJ     eco, 60,096      ECO, routed   -43.5   -2,341          +26.8       +12.4       -         0        12,251       eco_stage.rst (run J)
 eK     eco, 60,096      ECO, routed   +11.7   0               +23.1       +6.8        -         0        12,355       eco_stage.rst (run K)
+r18    fbbc563, 60,096  ECO, routed   +11.7   0               +23.1       +6.8        -         0        12,355       r18_run.rst (run K again)
+r18    sign-off, whole  ECO, routed   +28.2   0 ends          +22.8       +5.2        -         0        12,355       r18_run.rst, signoff_excerpt.txt
 =====  ===============  ============  ======  ==============  ==========  ==========  ========  =======  ===========  ==============================
 
 Runs t7 to t10 change only the floorplan of the table macros, on the r5
@@ -260,6 +262,6 @@ pins at fixed points and the clock gates sized before the tree).
 Runs eD to eK are states of the functional ECO stage on release 1.3's
 routed database with release 1.4's revised patches (``runs/eco_stage.rst``,
 runs D to K). Run r17 is the first release run of 1.4, whose layout is
-eI's. Their cell counts are the ECO's synthesized netlist, and
+eI's, and run r18 the release run of 1.4, whose layout is eK's. Their cell counts are the ECO's synthesized netlist, and
 their area is the base's with the cells that each run added, removed and
 swapped. Their sign-off rows ran the slack, electrical and clock checks.
