@@ -8,18 +8,26 @@ path. The block is an obstruction on every layer from M1 to M7, and the
 product has no layer above M7, so the top level routes nothing over it.
 
 Every figure on this page names the run that made it. The block is released
-as 1.4 at commit 1df982e, and its release run is r17, described in the run
-record "Run r17: release 1.4". Its figures come from that run's sign-off
-report (``build/signoff-eco/report.json``), its make log and the views it
-wrote. The layer, grid and pin figures come from ``make report-layers`` on
-release 1.3's routed database (run r16, ``runs/layers.txt``), whose routed
-DEF r17 rebuilt byte for byte as the ECO's base. Releases 1.0 (commit
-6bcfedf, run r13), 1.1 (commit 0aa02af, run r14), 1.2 (commit 6a40af5, run
-r15) and 1.3 (commit fc17fc8, run r16) are rebuilt from their own commits.
+as 1.4 at commit fbbc563, and its release run is r18, described in the run
+record "Run r18: release 1.4". Its figures come from that run's sign-off
+report (``build/signoff-eco/report.json``), its make log, the views it
+wrote and the project's own checks on the ECO (``build/checks/``). The
+layer, grid and pin figures come from ``make report-layers`` on release
+1.3's routed database (run r16, ``runs/layers.txt``), whose routed DEF r18
+rebuilt byte for byte as the ECO's base. Releases 1.0 (commit 6bcfedf, run
+r13), 1.1 (commit 0aa02af, run r14), 1.2 (commit 6a40af5, run r15) and 1.3
+(commit fc17fc8, run r16) are rebuilt from their own commits.
+
+The first release run of 1.4, r17 at commit 1df982e, failed sign-off's
+comparison with the RTL, because its ECO had left in the layout the base's
+copies of 50 registers that the patched RTL no longer has. It is described
+in the run record "Run r17: first release run of 1.4".
 
 Release 1.4 is a functional ECO of release 1.3's routed database. It
 changes the RTL in two places (the patches in ``eco/``) and keeps the rest
-of the layout, with no base cell moved:
+of the layout, with no base cell moved. The base's registers that the
+patched RTL no longer has are taken out (section Changes after release).
+The two changes are:
 
 * Free and retransmit take turns at the bank memories by one turn for the
   whole crossbar, the same order at every macro, which passes when its
@@ -46,7 +54,7 @@ they were accepted. While one or two requests wait, the retransmit request
 port still takes requests of other flows at one a cycle, and
 ``retx_req_ready`` is low while three or four wait. Free and retransmit
 reading one bank each wait at most 3 counted cycles and get half of its
-reads, where release 1.3 gave no bound. In run r17 the bench's fill run gave
+reads, where release 1.3 gave no bound. In run r18 the bench's fill run gave
 free and retransmit 50 of 100 reads each at a shared bank, and an ACK behind
 another flow's refill its first handle after 8 cycles.
 
@@ -56,14 +64,24 @@ Timing). The released LEF is release 1.3's but for its first line, which now
 names ``make eco-views``. The function changed as above, and the Liberty
 models changed with the ECO's timing (section Hand-off views).
 
-Run r17 ended SIGNOFF FAIL on sign-off's ``rtl`` check alone (29 checks
-passed): the next state of one register, ``u_xbar.retx_first``, differs from
-the patched RTL, while sign-off's ``equiv`` check against the ECO's
-synthesized netlist and ``make eco-equiv`` against the patched RTL pass.
-Release 1.4 is therefore not signed off. Make stopped after the sign-off
-command, so the own checks on the ECO (among them the scan shift, the port
-targets, the clock trees and the view read-back) did not run in r17, and
-where this page needs their figures it gives release 1.3's and says so.
+Sign-off passed in run r18, whose make log ends the sign-off command with::
+
+  SIGNOFF PASS rbm-eco: 30 passed; not applicable: antenna, levels, faults, record
+
+Run r18 as a whole failed, though. The project's own checks on the ECO,
+which make runs after the sign-off command, failed two of their eight
+(``own-checks-eco: FAIL: check-targets check-views``), and ``make
+signoff-eco`` ended with rc=2:
+
+* The port target check fails on utilization alone. The ECO fills 66.0% of
+  the core, over the 65% that the check allows. Its port figures pass
+  (section Pins).
+* The view read-back fails at both corners in the step that times each
+  input's worst path in the block, and its later parts did not run on
+  release 1.4's views (section Read-back).
+
+The scan shift, the clock trees, the reset check, the GDS layers and the
+routed netlist's equivalence passed in r18.
 
 Release 1.3 has the function of release 1.2. It states the supply-feed
 contract that the top level must meet (section Supply feed), places every
@@ -95,7 +113,7 @@ the buses in the middle of the stretch. The positions below are pin
 centres in um from the die's south-west corner, along the edge, as
 released in 1.3 (run r16) and kept in 1.4, whose sign-off holds the pins,
 their order and the outline to release 1.3's DEF (the ``frozen`` check,
-no change to any of them in run r17). ``flow/pin_table.tsv`` lists every
+no change to any of them in run r18). ``flow/pin_table.tsv`` lists every
 pin with its edge, layer, centre and size; ``make pin-table`` writes it from
 the floorplan database, and ``make check-floorplan`` fails on any pin of the
 placed design that has moved from it, is missing or is not in it.
@@ -165,9 +183,11 @@ over 20 um and no first register over 40 um from its pin, the farthest
 34.5 um (``ahb_haddr[0]`` at a clock gate of the AHB registers; 28.2 um in
 r15). The trials are in ``runs/table.rst``. The ECO holds its 10 new
 registers that an input port reaches through logic alone (the ACK and
-retransmit request masks) near their pins while its cells are placed, and
-the port check passed on the ECO stage's last runs (run record "ECO stage
-on the routed database", 34.5 um at the farthest). It did not run in r17.
+retransmit request masks) near their pins while its cells are placed. On
+release 1.4's routed design (run r18) the port check finds 310 ports, none
+with its first cell over 20 um or a first register over 40 um from its pin,
+the farthest again 34.5 um (``ahb_haddr[0]``). The same check fails in r18
+on the ECO's utilization (66.0% of the core, limit 65%).
 
 From release 1.3 on, the outline, the pins and the pin order change only
 with a note in these integration notes that names the pins, their old and
@@ -256,12 +276,12 @@ side of them itself. Every input is timed as driven by a
 ``BUFx2_ASAP7_75t_R`` at the pin, and the top level drives each one from a
 cell at least that strong, placed by the pin. Inside, each port meets a
 buffer of its own within 20 um of the pin and every first register within
-40 um (``check_targets``, 310 ports in run r16, not run in r17). Every
+40 um (``check_targets``, 310 ports in runs r16 and r18). Every
 output comes from a register and every input goes to one. Only the AHB
 address phase passes logic on its way, since it is decoded straight into
 the registered ``ahb_hreadyout`` and ``ahb_hresp``, and its budget leaves
-it 1,155 ps inside before derates. In run r17 the worst output met its
-budget by 286.7 ps at SS (``free_valid``) and its hold by 36.2 ps at FF
+it 1,155 ps inside before derates. In run r18 the worst output met its
+budget by 294.4 ps at SS (``free_valid``) and its hold by 36.4 ps at FF
 (``retx_desc[0]``).
 
 The east outputs (``ack_ready``, ``free_valid``, ``free_handle``) are timed
@@ -274,65 +294,75 @@ each east output and spends its 555 ps from there.
 The routed repair keeps 10 ps of hold margin (``eco_hold_margin`` in the
 flow's settings), and so do the ECO's repairs, because flat timing at a top
 level can read hold inside a block about 5 ps worse than the block's own,
-and with 4 ps run r9 met hold by only 4.6 ps. In run r17 sign-off's worst
-hold is +12.3 ps at FF and +26.0 ps at SS, the same in both modes, and both
-are scan paths from a register that the ECO added. At FF the path runs from
-``retx_req_queue_mask[3]`` to the scan input of ``retx_req_queue_mask[5]``,
-and at SS from ``retx_req_queue_mask[16]`` to the scan input of
-``u_free.walk_tail[1][3][7]``.
+and with 4 ps run r9 met hold by only 4.6 ps. Release 1.4 does not keep
+that margin at FF. The ECO's last step, which removes the registers that
+the patched RTL lost, comes after its last hold repair, and in run r18
+sign-off's worst hold is +5.2 ps at FF and +22.8 ps at SS, the same in both
+modes. Both are scan paths into a scan input that the removal joined to
+the flop ahead of a removed register (run record "ECO stage on the routed
+database"). At FF the path runs from ``u_enqueue.enq_tbl_req[123]`` to
+the scan input of ``u_enqueue.g_in[2].item_q[11]``, and at SS from
+``u_ack.queue_mask[3][0]`` to the scan input of
+``u_free.handle_fifo[2][2]``. A top level that reads hold 5 ps worse than
+the block therefore has about 0.2 ps left there.
 
 Release 1.4 keeps release 1.3's clock trees and their routes. Release 1.3
 builds the trees from a placement at seed 3. Before the trees are built,
 every clock gate whose gated net loads 2.2 fF or more of clock pins is
-sized to ``ICGx2_ASAP7_75t_R`` (651 gates in run r16, and in r17's build of
+sized to ``ICGx2_ASAP7_75t_R`` (651 gates in run r16, and in r18's build of
 the base). The SRAM clock pins stay on the clock nets, and the layout
 tool's tree builder gives each of them a leaf buffer of its own beside the
-macro (``BUFx12_ASAP7_75t_SL``, 26 pins in runs r16 and r17) and balances
+macro (``BUFx12_ASAP7_75t_SL``, 26 pins in runs r16 and r18) and balances
 it with the registers. Only without the layout tool's hook for these pins
 (``tools/hooks/clock_tree_macros.tcl``) does the flow place a
 ``BUFx8_ASAP7_75t_SL`` of its own beside each macro before the tree, as it
-did in release 1.2. Runs r16 and r17 used the hook, and their routed
+did in release 1.2. Runs r16 and r18 used the hook, and their routed
 designs have no such buffer.
 
 The ECO adds no clock gate and routes a clock net again only where its
-pins changed (in run r17 the stage kept the routes of 1,648 clock nets).
+pins changed (in run r18 the stage kept the routes of 1,648 clock nets).
 Each of its 83 new registers hangs on the nearest ungated leaf of its
 clock, the leaf of the nearest base register whose clock comes from the
 port through buffers and inverters alone (run record "ECO stage on the
-routed database"). The clock check did not run in r17. Sign-off's
-``clocks`` check passed on the ECO with 14,964 clock pins (14,881 in r16),
-a slew of at most 39.3 ps at TT (34.7 ps) and a mean ``core_clk`` arrival
-at SS of 259.9 ps (249.5 ps). The table gives release 1.3's trees as the
-clock check of run r16 read them on sign-off's parasitics, with insertion
-and skew as the Kurume-RBM plan defines them (section Clock trees). The
-shift mode gives the same figures:
+routed database"). Sign-off's ``clocks`` check passed on the ECO in run
+r18 with 14,914 clock pins (14,881 in r16), a slew of at most 39.3 ps at TT
+(34.7 ps) and a mean ``core_clk`` arrival at SS of 259.8 ps (249.5 ps). The
+table gives release 1.4's trees as the clock check of run r18 read them on
+sign-off's parasitics, with insertion and skew as the Kurume-RBM plan
+defines them (section Clock trees). The shift mode gives the same figures:
 
 ==============  ======  =====================  ==========  ========
 clock           corner  insertion, first to    timer skew  slew
                         last pin
 ==============  ======  =====================  ==========  ========
-``core_clk``    SS      238.3 to 264.2 ps      54.8 ps     53.4 ps
-``core_clk``    FF      157.0 to 176.3 ps      37.8 ps     36.0 ps
-``fabric_clk``  SS      161.2 to 165.4 ps      15.6 ps     37.3 ps
-``fabric_clk``  FF      104.6 to 111.8 ps      13.6 ps     30.0 ps
+``core_clk``    SS      246.6 to 277.7 ps      61.0 ps     57.1 ps
+``core_clk``    FF      162.7 to 185.2 ps      41.5 ps     45.2 ps
+``fabric_clk``  SS      163.6 to 168.1 ps      15.9 ps     37.4 ps
+``fabric_clk``  FF      106.5 to 114.7 ps      14.0 ps     32.2 ps
 ==============  ======  =====================  ==========  ========
+
+The check's limits are 300 ps of insertion on ``core_clk`` and 200 ps on
+``fabric_clk``, 75 ps and 35 ps of skew, and 60 ps of slew. On release
+1.3's trees (run r16) ``core_clk`` read 238.3 to 264.2 ps, 54.8 ps and
+53.4 ps at SS. Release 1.4 keeps those trees with other loads on their
+leaves, and its ``core_clk`` slew at SS lies 2.9 ps under the limit.
 
 The top level builds its clock to each clock pin of the block as to a sink
 whose insertion delay is that of the block's reference register, so that
 its registers on the block's ports see the clock when the reference register
-does. In run r17's views that arrival is, behind the clock pin and without
+does. In run r18's views that arrival is, behind the clock pin and without
 the pin's driver:
 
 ==============  ===========================================  =================  =================
 clock           reference register                           SS, early to late  FF, early to late
 ==============  ===========================================  =================  =================
-``core_clk``    ``u_enqueue.g_post[1].desc_q[61]``           228.7 to 263.5 ps  154.4 to 176.6 ps
+``core_clk``    ``u_enqueue.g_post[1].desc_q[61]``           228.7 to 263.4 ps  154.3 to 176.6 ps
 ``fabric_clk``  ``u_regs.u_ahb.ahb_hrdata[29]``              134.7 to 158.9 ps  92.0 to 107.3 ps
 ==============  ===========================================  =================  =================
 
 For example, a west input may arrive up to 390 ps after the clock edge
-reaches the reference register, which at SS is 653.5 ps after the edge
-reaches the ``core_clk`` pin (263.5 ps late arrival and the 390 ps budget).
+reaches the reference register, which at SS is 653.4 ps after the edge
+reaches the ``core_clk`` pin (263.4 ps late arrival and the 390 ps budget).
 Release 1.3's reference register for ``core_clk`` was
 ``u_xbar.g_kind[0].g_bank[7].g_slot[0].data_q[44]``, at 217.6 to 254.1 ps
 at SS (run r16), so a top level built for 1.3 must balance its clock to
@@ -342,8 +372,8 @@ The budgets leave nothing for skew between the top level's registers and
 the reference register, because the setup uncertainty (33 ps on
 ``core_clk``, 67 ps on ``fabric_clk``) is kept for jitter. Any difference
 between the two comes out of the port's budget. Inside the block the port
-registers lie within 9.3 ps of their mean arrival on ``core_clk`` and
-2.3 ps on ``fabric_clk`` at SS (sign-off's port skew in run r17, over
+registers lie within 9.2 ps of their mean arrival on ``core_clk`` and
+2.3 ps on ``fabric_clk`` at SS (sign-off's port skew in run r18, over
 231 and 73 port registers). The two clocks, and the two instances, are
 never balanced against each other.
 
@@ -357,9 +387,9 @@ block's supply pins. The table gives each layer's share of its routing
 tracks taken by the grid (where a shape, widened by its spacing and half a
 track wire, covers a track) and by signal wire, by net class, on release
 1.3's layout (run r16). The ECO keeps the grid and routes its signal nets
-again, and r17 ran no layer report, so the signal shares of release 1.4
+again, and r18 ran no layer report, so the signal shares of release 1.4
 were not measured. Sign-off's routed wire grew from 692.9 mm in run r16 to
-882.2 mm in run r17, on M7 from 33.1 to 87.9 mm. Crossbar nets are those
+875.5 mm in run r18, on M7 from 33.1 to 86.6 mm. Crossbar nets are those
 under ``u_xbar`` by name or driver and those that reach a macro pin.
 
 =====  ==========  ============================  ========  =====  ========  =====
@@ -394,7 +424,7 @@ edge to its north edge, with centres at x = 4.264 + n x 10.8 um for VDD and
 3.080 + n x 10.8 um for VSS (n = 0 to 20). Each strap is one pin, and the
 LEF adds a 32 nm shape at each end where it meets the die's edge. The block
 is an obstruction on M1 to M7 but for its pins, and has no shape on M8, M9
-or V7 to V9 (the GDS layer check of run r17 counts none on the ECO's GDS).
+or V7 to V9 (the GDS layer check of run r18 counts none on the ECO's GDS).
 M6 straps cross every M7 strap every 10.8 um, at y = 1.977 + m x 10.8 um
 for VDD and 1.593 + m x 10.8 um for VSS (m = 0 to 13), each joined to it by
 a via.
@@ -457,7 +487,7 @@ table of lane 1 is at (64.3, 76.4) um; fed at the ends the worst VSS point
 is the tail table of lane 0 at (80.7, 76.0) um. On release 1.3's layout (run
 r16) sign-off's ``ir`` check at the contract's points gives 1.81% (12.7 mV)
 on VDD and 1.61% (11.3 mV) on VSS, both at the head table of lane 1, and on
-release 1.4's layout (run r17) 1.81% (12.7 mV) and 1.61% (11.3 mV) at the
+release 1.4's layout (run r18) 1.81% (12.7 mV) and 1.61% (11.3 mV) at the
 same macro. The ECO keeps the grid and the feed points: its DEF has the
 supply nets of release 1.3's DEF and gives the same 336 points. The other
 columns and the pitch study were not run on release 1.4's layout.
@@ -503,7 +533,7 @@ timing, so the 3% limit is what keeps the cells near that voltage. At the
 contract's points the block's cells are within 1.81% of the supply at the
 points. Fed at the ends
 alone they would be up to 15.5% (109 mV) below it, 7.1% (49.5 mV) on
-average, and the worst path's margin of 27.8 ps at SS (run r17), 3% of the
+average, and the worst path's margin of 28.2 ps at SS (run r18), 3% of the
 1,020 ps that a core path has, would not survive: by an alpha-power
 estimate (threshold 0.25 V, exponent 1.3; not a sign-off figure), cells at
 0.54 V instead of 0.63 V are about 20% slower.
@@ -512,32 +542,38 @@ Test
 ----
 
 Scan is full, with eight chains that never cross a clock domain. Both clocks
-shift at 100 MHz (10 ns). In release 1.3 the longest chain loads in
-21.14 us (run r16):
+shift at 100 MHz (10 ns). In release 1.4 the longest chain loads in
+21.22 us (run r18):
 
 ======  ==============  ======  ===========  ==================
 chain   clock           flops   shift time   scan_out inverted
 ======  ==============  ======  ===========  ==================
-0       ``core_clk``    2,111   21.11 us     yes
-1 to 5  ``core_clk``    2,110   21.10 us     no
+0       ``core_clk``    2,108   21.08 us     no
+1       ``core_clk``    2,120   21.20 us     no
+2       ``core_clk``    2,122   21.22 us     no
+3       ``core_clk``    2,120   21.20 us     no
+4       ``core_clk``    2,114   21.14 us     no
+5       ``core_clk``    2,110   21.10 us     no
 6       ``core_clk``    2,114   21.14 us     no
 7       ``fabric_clk``  85      0.85 us      yes
 ======  ==============  ======  ===========  ==================
 
 Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths are
-those of the stitching stage's log and the scan check, which shifted every
-chain in simulation of r16's routed netlist. The ECO joins each of its 83
-new registers to a chain just ahead of the nearest base scan flop of its
-own clock, and passes over a flop that is the second stage of a
-synchronizer (83 stitched in run r17, the stage's log). The chain lengths
-and shift times of release 1.4 were not measured, because the scan check
-did not run in r17.
+those of the scan check, which shifted every chain in simulation of r18's
+routed netlist (14,893 flops). The ECO joins each of its 83 new registers
+to a chain just ahead of the nearest base scan flop of its own clock, and
+passes over a flop that is the second stage of a synchronizer (83 stitched
+in run r18, the stage's log). Each of the 50 registers that it removes is
+spliced out of its chain. In release 1.3 (run r16) chain 0 had 2,111
+flops, chains 1 to 5 had 2,110 and chain 6 had 2,114, and chain 0 inverted.
+Note that in release 1.4 chain 0 no longer inverts, so a test program
+written for 1.3 expects the wrong polarity at ``scan_out[0]``.
 
 The domains were confirmed on the database of release 1.2, whose
 synthesized netlist release 1.3 and the ECO's base share. The floorplan
 check (``scripts/check_floorplan.tcl``) follows each chain from its output
 back through the scan inputs and traces every flop's clock pin through
-buffers and clock gates to a port. Runs r16 and r17 have no log of it. On
+buffers and clock gates to a port. Runs r16 to r18 have no log of it. On
 r15's placed DEF it found chains 0 to 6 on ``core_clk`` and chain 7 on
 ``fabric_clk``, with no flop of another clock, and no chain ends on the
 first stage of a synchronizer. The chains of release 1.4 were not traced
@@ -545,8 +581,8 @@ that way.
 
 ``scan_en`` selects the scan input of every flop and opens the test enable
 of every clock gate, so all gated clocks run while shifting. Its buffer tree
-reaches 15,620 loads in release 1.4 (the endpoints of the shift mode's
-exception for ``scan_en`` in r17's sign-off, 15,537 in r16). In func it is
+reaches 15,570 loads in release 1.4 (the endpoints of the shift mode's
+exception for ``scan_en`` in r18's sign-off, 15,537 in r16). In func it is
 held at 0. The tester changes it, the functional inputs and the scan inputs
 only from 1,000 to 3,000 ps after a rising edge of their clock, and strobes
 the outputs from 7,500 ps after the edge (Kurume-RBM interface
@@ -563,33 +599,33 @@ Rebuild
 A clean checkout needs the installed ASAP7 platform (``$FLOW_HOME``), the
 ``signoff`` command and the synthesis, layout, simulation and equivalence
 tools that ``tools/`` names. Each target builds what it needs. Release 1.4
-is rebuilt from commit 1df982e by ``make signoff-eco``, which builds
+is rebuilt from commit fbbc563 by ``make signoff-eco``, which builds
 release 1.3's routed database first, applies the ECO to it and signs off
 the result. Release 1.3 is rebuilt from commit fc17fc8 by ``make
 signoff``. The steps, with their times in the make logs of runs r16 and
-r17:
+r18:
 
 =============================================  ==============================================  ==============  ==============
-command                                        does                                            r16             r17
+command                                        does                                            r16             r18
 =============================================  ==============================================  ==============  ==============
-``make synth``                                 synthesis, with the seven-layer technology      50 s            50 s
-``make place``                                 floorplan, scan, placement and stitching        28 s            36 s
-``make final``                                 clock trees, routing and the routed repair      83 s            90 s
+``make synth``                                 synthesis, with the seven-layer technology      50 s            43 s
+``make place``                                 floorplan, scan, placement and stitching        28 s            28 s
+``make final``                                 clock trees, routing and the routed repair      83 s            76 s
 ``make gds``                                   GDS and its layer check                         not timed       not run
 ``make views``                                 hand-off views, each in its own session         0 to 36 s each  not run
-``make eco-synth``                             synthesis of the patched RTL                    not run         72 s
-``make eco``                                   the ECO on 1.3's routed database, and its GDS   not run         510 s (stage)
-``make eco-views``                             the ECO's hand-off views                        not run         0 to 44 s each
+``make eco-synth``                             synthesis of the patched RTL                    not run         60 s
+``make eco``                                   the ECO on 1.3's routed database, and its GDS   not run         502 s (stage)
+``make eco-views``                             the ECO's hand-off views                        not run         1 to 47 s each
 ``make signoff SIGNOFF_FLAGS=--record``        sign-off, view read-back and own checks         42 min          not run
-``make signoff-eco SIGNOFF_FLAGS=--record``    the same for the ECO, from an empty build       not run         52 min, failed
+``make signoff-eco SIGNOFF_FLAGS=--record``    the same for the ECO, from an empty build       not run         55 min, failed
 ``make report-layers RUN=rNN``                 layer, grid and pin report                      not timed       not run
 =============================================  ==============================================  ==============  ==============
 
 In run r16 the sign-off command's last item ended 2,248 s after its start,
-and the whole ``make signoff`` took 42 minutes (make log). In run r17 the
-sign-off command's last item ended 2,386 s after its start, and ``make
-signoff-eco`` stopped on the failed sign-off after 3,147 s, before the own
-checks, so the ECO's shift SDC and netlists were not written. The layer
+and the whole ``make signoff`` took 42 minutes (make log). In run r18 the
+sign-off command passed, its last item ending 2,552 s after its start, and
+``make signoff-eco`` ended after 3,324 s, failed by the port target check
+and the view read-back among the own checks that follow it. The layer
 report took 4 s in run r15. The views depend on these inputs, where
 the flow's common inputs are ``flow/settings.tcl``, ``flow/load.tcl``,
 ``flow/rc.tcl`` and the SDC of ``constraints/``:
@@ -660,7 +696,7 @@ The LEF and both Liberty files are also released under ``views/``. From
 release 1.4 on they are the ECO's, copied by ``make release-views-eco``,
 and the sign-off command compares them with those of each build
 (``[[rebuilt]]`` in ``signoff/rbm_eco.toml``, to 1% or 0.5 ps in Liberty).
-The views that run r17 rebuilt equal the released ones byte for byte.
+The views that run r18 rebuilt equal the released ones byte for byte.
 Each begins with a line saying which target (``make views`` or ``make
 eco-views``) wrote it from the routed block and that it must not be
 edited.
@@ -695,7 +731,7 @@ insertion in their arcs, so the top level bounds them itself (see Clocks and
 resets).
 
 No arc of the models depends on an SRAM, whose views the kit has at the
-typical corner only. Both SRAM arc lists are empty in runs r16 and r17,
+typical corner only. Both SRAM arc lists are empty in runs r16 and r18,
 because every port is registered by its pin and the AHB address phase
 reaches only decode logic. Should a later layout list a port there, its
 arcs are estimates.
@@ -711,11 +747,13 @@ gave 1,068.3 ps, sign-off's worst internal path to within 0.1 ps. In
 release 1.2 it gave 1,051.1 ps, 3.4 ps above sign-off's worst internal
 path. In release 1.3 (run r16) it gave 1,053.3 ps, 3.6 ps above sign-off's
 worst internal path (1,049.7 ps), and the fast model 733.8 ps. In release
-1.4 (run r17) the slow model gives 1,083.3 ps, 0.1 ps above sign-off's
-worst internal path (1,083.2 ps, from ``u_table.g_lane[1].s3_port[0]`` to
-``u_retx.u_cplq.meta[0][1]``), and the fast model 745.2 ps. The read-back,
-which compares the two, did not run in r17. The SPEF serves SS, TT and FF,
-because sign-off extracts once with one set of rules for all three corners.
+1.4 (run r18) the slow model gives 1,083.0 ps, 0.2 ps above sign-off's
+worst internal path (1,082.8 ps, the clock less sign-off's worst setup
+slack, from ``u_table.g_lane[1].s3_port[0]`` to
+``u_retx.u_cplq.meta[0][1]``), and the fast model 745.3 ps. The read-back,
+which compares the two, stopped before that part in r18 (see Read-back).
+The SPEF serves SS, TT and FF, because sign-off extracts once with one set
+of rules for all three corners.
 
 The abstract blocks M1 to M3 over the whole block. On M4 to M7 it leaves
 72 nm around each pin, out to the block's edge, and around each M7 strap.
@@ -775,8 +813,9 @@ cell, and each output ends on one behind the view's load, with the view's
 clocks propagated. The model's arcs are then timed with the slews and loads
 of real cells. Each port's slack there is brought back to its budget by
 taking the wrapper's arrival (inputs) or required time (outputs) and must
-lie within the same tolerance of sign-off's. In run r16 it gave (the
-read-back did not run in r17):
+lie within the same tolerance of sign-off's. In run r16 it gave the
+figures below. The read-back did not run in r17 and stopped before this
+session in r18, so release 1.4 has no such figures:
 
 ======  =====  ==========================  ====================================
 corner  check  registered top minus        lowest slack with the top's flops
@@ -798,14 +837,14 @@ block, which the pin shape part fails on all 330 pins. Each part was seen to
 fail on a damaged copy of r12's views (an obstruction over ``enq_desc[6]``,
 a missing pin, an arc 100 ps late, a budget changed, a pin 12 nm off track).
 
-======  =====  ============================  ============================  ============================  ============================  ============================  ============================
-corner  check  r10, wrapper minus sign-off   r12                           r13 (passes)                  r14, corrected (passes)       r15 (passes)                  r16 (passes)
-======  =====  ============================  ============================  ============================  ============================  ============================  ============================
-SS      setup  -36.1 to +10.3 ps             -47.0 to +5.8 ps (fails)      -13.3 to +6.2 ps              -6.9 to +6.5 ps               -6.6 to +6.1 ps               -7.9 to +7.5 ps
-SS      hold   -11.4 to +34.5 ps             -14.4 to +44.5 ps (fails)     -17.0 to +7.8 ps              -4.9 to +4.8 ps               -6.8 to +6.7 ps               -6.2 to +6.1 ps
-FF      setup  -22.3 to +3.4 ps              -28.2 to +2.5 ps (fails)      -7.0 to +2.5 ps               -2.7 to +2.4 ps               -2.7 to +2.5 ps               -3.3 to +3.1 ps
-FF      hold   -4.1 to +22.0 ps              -5.6 to +28.2 ps (fails)      -5.2 to +3.3 ps               -2.0 to +2.0 ps               -2.0 to +2.0 ps               -2.7 to +2.6 ps
-======  =====  ============================  ============================  ============================  ============================  ============================  ============================
+======  =====  ============================  ============================  ============================  ============================  ============================  ============================  ============================
+corner  check  r10, wrapper minus sign-off   r12                           r13 (passes)                  r14, corrected (passes)       r15 (passes)                  r16 (passes)                  r18 (stops before)
+======  =====  ============================  ============================  ============================  ============================  ============================  ============================  ============================
+SS      setup  -36.1 to +10.3 ps             -47.0 to +5.8 ps (fails)      -13.3 to +6.2 ps              -6.9 to +6.5 ps               -6.6 to +6.1 ps               -7.9 to +7.5 ps               not compared
+SS      hold   -11.4 to +34.5 ps             -14.4 to +44.5 ps (fails)     -17.0 to +7.8 ps              -4.9 to +4.8 ps               -6.8 to +6.7 ps               -6.2 to +6.1 ps               not compared
+FF      setup  -22.3 to +3.4 ps              -28.2 to +2.5 ps (fails)      -7.0 to +2.5 ps               -2.7 to +2.4 ps               -2.7 to +2.5 ps               -3.3 to +3.1 ps               not compared
+FF      hold   -4.1 to +22.0 ps              -5.6 to +28.2 ps (fails)      -5.2 to +3.3 ps               -2.0 to +2.0 ps               -2.0 to +2.0 ps               -2.7 to +2.6 ps               not compared
+======  =====  ============================  ============================  ============================  ============================  ============================  ============================  ============================
 
 Runs r10 and r12 were judged with tolerances of 40 ps at SS and 25 ps at FF.
 In r12 ``enq_desc[6]`` set both ends of the widest range. Timing-driven
@@ -834,8 +873,21 @@ keep the table's slack of their own end. With it 303 of the 304 budgets are
 compared at each corner and check, and it fails a model whose
 ``enq_valid`` setup arc is 50 ps late. The correction came after release
 1.1's run, and its r14 figures above come from running it on r14's build;
-runs r15 and r16 ran it in their release runs, and r17 stopped before it.
-The 22 asynchronous and scan ports are not compared.
+runs r15, r16 and r18 ran it in their release runs, and r17 stopped before
+it. The 22 asynchronous and scan ports are not compared.
+
+In run r18 this step failed at both corners, so the read-back stopped
+there. At 16 inputs at SS and 27 at FF the block's own worst path has more
+slack than sign-off's table gives the input, by up to 275.8 ps at SS and
+172.8 ps at FF (``retx_req_flow[2]``, at SS 394.5 ps in the block to
+``retx_req_port_flow[2]`` against 118.7 ps in the table to
+``retx_req_port_mask[2]``). Every gap over 90 ps is at a flow pin whose path
+in the table ends at one of the ECO's new ACK or request mask registers.
+The others are 0.7 to 43.2 ps (``enq_valid`` at SS the widest). The pins
+and ports (330 of 330) and the budgets (304 ports) agreed at both corners.
+The port slacks, the registered top, the clock periods, the pin shapes and
+the pin access were not checked on release 1.4's views, and the cause of
+the disagreement is open.
 
 Changes after release
 ---------------------
@@ -874,7 +926,11 @@ that copies the new cones into release 1.3's database is ``flow/eco.tcl``
 sign-off configuration is ``signoff/rbm_eco.toml``, which keeps the
 outline, pins, pin order, ports and placement of release 1.3's DEF. From an
 empty build folder ``make signoff-eco`` first builds release 1.3's database
-with release 1.3's flow, which in run r17 gave r16's routed DEF byte for
-byte. The stage then added 23,854 cells, removed 14,024, gave 28 base cells
-another threshold voltage in place and moved none (``eco:`` lines of r17's
-make log).
+with release 1.3's flow, which in run r18 gave r16's routed DEF byte for
+byte. The stage then added 23,846 cells, removed 14,926 base cells, gave 28
+another threshold voltage in place and moved none (``eco:`` lines of r18's
+make log, and sign-off's ``frozen`` check). Its last step, after the routed
+repair and the threshold swaps, removes the 50 registers that the patched
+RTL no longer has, with the logic that only they read, splices each out of
+its scan chain and routes the 420 nets that change. That step removes 902
+base cells, the difference from the 14,024 of run r17.
