@@ -76,9 +76,10 @@ signoff-eco`` ended with rc=2:
 * The port target check fails on utilization alone. The ECO fills 66.0% of
   the core, over the 65% that the check allows. Its port figures pass
   (section Pins).
-* The view read-back fails at both corners in the step that times each
-  input's worst path in the block, and its later parts did not run on
-  release 1.4's views (section Read-back).
+* The view read-back failed at both corners because of a fault of the
+  check, which timed the ports on release 1.3's database whatever views it
+  read. Mended in commit dfcbc6f, it passes on r18's build (section
+  Read-back).
 
 The scan shift, the clock trees, the reset check, the GDS layers and the
 routed netlist's equivalence passed in r18.
@@ -750,8 +751,9 @@ worst internal path (1,049.7 ps), and the fast model 733.8 ps. In release
 1.4 (run r18) the slow model gives 1,083.0 ps, 0.2 ps above sign-off's
 worst internal path (1,082.8 ps, the clock less sign-off's worst setup
 slack, from ``u_table.g_lane[1].s3_port[0]`` to
-``u_retx.u_cplq.meta[0][1]``), and the fast model 745.3 ps. The read-back,
-which compares the two, stopped before that part in r18 (see Read-back).
+``u_retx.u_cplq.meta[0][1]``), and the fast model 745.3 ps. The read-back
+of r18's views with the mended check found the slow model within 0.2 ps
+of sign-off.
 The SPEF serves SS, TT and FF, because sign-off extracts once with one set
 of rules for all three corners.
 
@@ -814,22 +816,26 @@ clocks propagated. The model's arcs are then timed with the slews and loads
 of real cells. Each port's slack there is brought back to its budget by
 taking the wrapper's arrival (inputs) or required time (outputs) and must
 lie within the same tolerance of sign-off's. In run r16 it gave the
-figures below. The read-back did not run in r17 and stopped before this
-session in r18, so release 1.4 has no such figures:
+figures below, and on release 1.4's views the read-back of r18's build with
+the mended check (``runs/r18_views_readback.txt``) gave the second set:
 
 ======  =====  ==========================  ====================================
 corner  check  registered top minus        lowest slack with the top's flops
                sign-off                    at the clock port, not balanced
 ======  =====  ==========================  ====================================
-SS      setup  -9.8 to +13.0 ps            +564.4 ps (``free_valid``)
-SS      hold   -10.5 to +19.4 ps           -68.3 ps (``enq_flow[0]``)
-FF      setup  -4.9 to +6.7 ps             +782.8 ps (``free_valid``)
-FF      hold   -4.8 to +7.0 ps             -86.0 ps (``enq_desc[22]``)
+SS      setup  -9.8 to +13.0 ps (r16)      +564.4 ps (``free_valid``, r16)
+SS      hold   -10.5 to +19.4 ps (r16)     -68.3 ps (``enq_flow[0]``, r16)
+FF      setup  -4.9 to +6.7 ps (r16)       +782.8 ps (``free_valid``, r16)
+FF      hold   -4.8 to +7.0 ps (r16)       -86.0 ps (``enq_desc[22]``, r16)
+SS      setup  -9.9 to +13.0 ps (r18)      +552.4 ps (``free_valid``, r18)
+SS      hold   -10.5 to +19.4 ps (r18)     -76.1 ps (``enq_desc[26]``, r18)
+FF      setup  -4.9 to +6.6 ps (r18)       +774.3 ps (``free_valid``, r18)
+FF      hold   -4.8 to +7.0 ps (r18)       -91.6 ps (``enq_desc[21]``, r18)
 ======  =====  ==========================  ====================================
 
 The last column shows why the top level must clock its registers on the
 ports as the reference register is clocked (see Timing): taken straight
-from the clock port, they miss hold into the block by up to 86 ps. An
+from the clock port, they miss hold into the block by up to 92 ps (r18). An
 ``ack_ready`` arc moved by 100 ps in a copy of the SS model fails this part
 (setup 195.6 ps against sign-off's 304.0 ps). The router alone does not see an obstruction drawn over a pin: it
 still reached every pin of an abstract that blocks each layer over the whole
@@ -838,12 +844,12 @@ fail on a damaged copy of r12's views (an obstruction over ``enq_desc[6]``,
 a missing pin, an arc 100 ps late, a budget changed, a pin 12 nm off track).
 
 ======  =====  ============================  ============================  ============================  ============================  ============================  ============================  ============================
-corner  check  r10, wrapper minus sign-off   r12                           r13 (passes)                  r14, corrected (passes)       r15 (passes)                  r16 (passes)                  r18 (stops before)
+corner  check  r10, wrapper minus sign-off   r12                           r13 (passes)                  r14, corrected (passes)       r15 (passes)                  r16 (passes)                  r18, mended check (passes)
 ======  =====  ============================  ============================  ============================  ============================  ============================  ============================  ============================
-SS      setup  -36.1 to +10.3 ps             -47.0 to +5.8 ps (fails)      -13.3 to +6.2 ps              -6.9 to +6.5 ps               -6.6 to +6.1 ps               -7.9 to +7.5 ps               not compared
-SS      hold   -11.4 to +34.5 ps             -14.4 to +44.5 ps (fails)     -17.0 to +7.8 ps              -4.9 to +4.8 ps               -6.8 to +6.7 ps               -6.2 to +6.1 ps               not compared
-FF      setup  -22.3 to +3.4 ps              -28.2 to +2.5 ps (fails)      -7.0 to +2.5 ps               -2.7 to +2.4 ps               -2.7 to +2.5 ps               -3.3 to +3.1 ps               not compared
-FF      hold   -4.1 to +22.0 ps              -5.6 to +28.2 ps (fails)      -5.2 to +3.3 ps               -2.0 to +2.0 ps               -2.0 to +2.0 ps               -2.7 to +2.6 ps               not compared
+SS      setup  -36.1 to +10.3 ps             -47.0 to +5.8 ps (fails)      -13.3 to +6.2 ps              -6.9 to +6.5 ps               -6.6 to +6.1 ps               -7.9 to +7.5 ps               -9.2 to +8.7 ps
+SS      hold   -11.4 to +34.5 ps             -14.4 to +44.5 ps (fails)     -17.0 to +7.8 ps              -4.9 to +4.8 ps               -6.8 to +6.7 ps               -6.2 to +6.1 ps               -6.2 to +6.1 ps
+FF      setup  -22.3 to +3.4 ps              -28.2 to +2.5 ps (fails)      -7.0 to +2.5 ps               -2.7 to +2.4 ps               -2.7 to +2.5 ps               -3.3 to +3.1 ps               -3.4 to +3.1 ps
+FF      hold   -4.1 to +22.0 ps              -5.6 to +28.2 ps (fails)      -5.2 to +3.3 ps               -2.0 to +2.0 ps               -2.0 to +2.0 ps               -2.7 to +2.6 ps               -2.7 to +2.6 ps
 ======  =====  ============================  ============================  ============================  ============================  ============================  ============================  ============================
 
 Runs r10 and r12 were judged with tolerances of 40 ps at SS and 25 ps at FF.
@@ -876,18 +882,17 @@ compared at each corner and check, and it fails a model whose
 runs r15, r16 and r18 ran it in their release runs, and r17 stopped before
 it. The 22 asynchronous and scan ports are not compared.
 
-In run r18 this step failed at both corners, so the read-back stopped
-there. At 16 inputs at SS and 27 at FF the block's own worst path has more
-slack than sign-off's table gives the input, by up to 275.8 ps at SS and
-172.8 ps at FF (``retx_req_flow[2]``, at SS 394.5 ps in the block to
-``retx_req_port_flow[2]`` against 118.7 ps in the table to
-``retx_req_port_mask[2]``). Every gap over 90 ps is at a flow pin whose path
-in the table ends at one of the ECO's new ACK or request mask registers.
-The others are 0.7 to 43.2 ps (``enq_valid`` at SS the widest). The pins
-and ports (330 of 330) and the budgets (304 ports) agreed at both corners.
-The port slacks, the registered top, the clock periods, the pin shapes and
-the pin access were not checked on release 1.4's views, and the cause of
-the disagreement is open.
+In run r18 this step failed at both corners, because the session timed
+the ports on release 1.3's database (``build/flow/10_final.odb``) whatever
+views it read: at 16 inputs at SS and 27 at FF the base's worst path had
+more slack than sign-off's table of the ECO, by up to 275.8 ps at SS
+(``retx_req_flow[2]``, whose table path ends at one of the ECO's new mask
+registers). The session now reads the database of the views it checks
+(commit dfcbc6f), and run on r18's build it passes at SS and FF: 186
+inputs timed, none above sign-off's table, the wrapper and the registered
+top within the tolerances above, the clock periods within 0.2 ps at SS,
+and 330 of 330 pin shapes and pin accesses clean
+(``runs/r18_views_readback.txt``).
 
 Changes after release
 ---------------------
