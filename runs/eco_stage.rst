@@ -309,26 +309,26 @@ Run I's netlist is proved equal to the patched RTL::
     eqcheck Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0, test_mode=0
     equiv: PASS
 
-=====================================  =============  =============  =============  =============  =============  =============
-figure                                 run D          run E          run F          run G          run H          run I
-=====================================  =============  =============  =============  =============  =============  =============
-clock routes kept                      no             yes            yes            yes            yes            yes
-new clock gates                        2              2              none           none           none           none
-new registers on scan chains           none           83             83             83             83             83
-port registers held near their pins    no             no             no             10             10             10
-threshold swaps of base cells          none           none           none           2              37             28
-cells added, removed                   24,553, 13,915 23,584, 13,915 23,678, 14,024 23,778, 14,024 23,818, 14,024 23,854, 14,024
-base cells moved                       0              0              0              0              0              0
-setup at SS, layout tool               -52.8 ps       +9.2 ps        -38.5 ps       -18.7 ps       +5.6 ps        +11.2 ps
-hold at FF, layout tool                +10.1 ps       +12.8 ps       +13.0 ps       +12.3 ps       +12.3 ps       +12.7 ps
-setup at SS, sign-off (eco-slack)      not run        +23.0 ps       not run        not run        +20.0 ps       see r17
-hold at FF, sign-off (eco-slack)       not run        +12.5 ps       not run        not run        +11.6 ps       see r17
-latest new clock sink, layout tool     not measured   417.1 ps       not measured   not measured   not measured   not measured
-port registers over 40 um              not measured   not measured   16             0              0              0
-utilization (port targets' check)      66.4%          not measured   66.2%          66.3%          66.3%          66.3%
-equivalence with the patched RTL       pass           not run        not run        not run        fail           pass
-scan shift, 8 chains                   not run        not run        not run        not run        pass           pass
-=====================================  =============  =============  =============  =============  =============  =============
+=====================================  ===============  ===============  ===============  ===============  ===============  ===============
+figure                                 run D            run E            run F            run G            run H            run I
+=====================================  ===============  ===============  ===============  ===============  ===============  ===============
+clock routes kept                      no               yes              yes              yes              yes              yes
+new clock gates                        2                2                none             none             none             none
+new registers on scan chains           none             83               83               83               83               83
+port registers held near their pins    no               no               no               10               10               10
+threshold swaps of base cells          none             none             none             2                37               28
+cells added, removed                   24,553, 13,915   23,584, 13,915   23,678, 14,024   23,778, 14,024   23,818, 14,024   23,854, 14,024
+base cells moved                       0                0                0                0                0                0
+setup at SS, layout tool               -52.8 ps         +9.2 ps          -38.5 ps         -18.7 ps         +5.6 ps          +11.2 ps
+hold at FF, layout tool                +10.1 ps         +12.8 ps         +13.0 ps         +12.3 ps         +12.3 ps         +12.7 ps
+setup at SS, sign-off (eco-slack)      not run          +23.0 ps         not run          not run          +20.0 ps         +27.8 ps (r17)
+hold at FF, sign-off (eco-slack)       not run          +12.5 ps         not run          not run          +11.6 ps         +12.3 ps (r17)
+latest new clock sink, layout tool     not measured     417.1 ps         not measured     not measured     not measured     not measured
+port registers over 40 um              not measured     not measured     16               0                0                0
+utilization (port targets' check)      66.4%            not measured     66.2%            66.3%            66.3%            66.3%
+equivalence with the patched RTL       pass             not run          not run          not run          fail             pass
+scan shift, 8 chains                   not run          not run          not run          not run          pass             pass
+=====================================  ===============  ===============  ===============  ===============  ===============  ===============
 
 Run I is the layout of run r17, the first release run of 1.4, which
 sign-off's comparison with the RTL failed (``runs/r17_run.rst``): the
