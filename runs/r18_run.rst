@@ -113,6 +113,8 @@ against r18's own figures. The release run took 39 minutes.
 Not run or not checked: the release run times the block alone, not flat in
 a top level. The SRAM figures rest on typical-only views. The drop holds
 only for a top level that meets the supply-feed contract, whose points the
-ECO keeps. Workload power at FF was not run on release 1.4. The review
+ECO keeps. Workload power at FF ran apart, on the same build (``signoff
+run signoff/rbm_eco.toml --only power -D power_corner=FF``): 137.06 mW
+with the specification's macro load, 89.7 mW without it. The review
 benches ran on the patched RTL in ``make test`` (``make review-eco``), not
 on the ECO's netlist.
