@@ -229,7 +229,7 @@ CHECK_VIEWS_DIR ?= $(VIEWS_DIR)
 CHECK_SIGNOFF_DIR ?= $(SIGNOFF_DIR)
 .PHONY: check-views
 check-views: $(addprefix $(CHECK_VIEWS_DIR)/,$(VIEW_FILES)) scripts/check_views scripts/check_views.tcl
-	scripts/check_views $(CHECK_VIEWS_DIR) $(CHECK_SIGNOFF_DIR)
+	scripts/check_views $(CHECK_VIEWS_DIR) $(CHECK_SIGNOFF_DIR) $(CLOCK_DATABASE)
 
 check-views: | $(if $(filter signoff,$(MAKECMDGOALS)),signoff-command)
 
@@ -300,6 +300,16 @@ runs/routed.png: $(FINAL_DEF) flow/picture.tcl
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(FLOW_DIR)/routed_full.png PICTURE_LAYERS="M6 M7" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture_routed.log 2>&1 || { tail $(FLOW_DIR)/picture_routed.log; exit 1; }
 	scripts/png_palette $(FLOW_DIR)/routed_full.png $@ 4
+
+# The ECO's routed layout, release 1.4's picture
+.PHONY: picture-eco
+picture-eco: runs/eco.png
+
+runs/eco.png: $(ECO_DEF) flow/picture.tcl
+	@mkdir -p runs
+	PICTURE_DEF=$(ECO_DEF) PICTURE_PNG=$(ECO_FLOW_DIR)/eco_full.png PICTURE_LAYERS="M6 M7" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(ECO_FLOW_DIR)/picture_eco.log 2>&1 || { tail $(ECO_FLOW_DIR)/picture_eco.log; exit 1; }
+	scripts/png_palette $(ECO_FLOW_DIR)/eco_full.png $@ 4
 
 runs/placed.png: $(PLACED_DEF) flow/picture.tcl
 	@mkdir -p runs

@@ -309,28 +309,65 @@ Run I's netlist is proved equal to the patched RTL::
     eqcheck Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0, test_mode=0
     equiv: PASS
 
-=====================================  =============  =============  =============  =============  =============  =============
-figure                                 run D          run E          run F          run G          run H          run I
-=====================================  =============  =============  =============  =============  =============  =============
-clock routes kept                      no             yes            yes            yes            yes            yes
-new clock gates                        2              2              none           none           none           none
-new registers on scan chains           none           83             83             83             83             83
-port registers held near their pins    no             no             no             10             10             10
-threshold swaps of base cells          none           none           none           2              37             28
-cells added, removed                   24,553, 13,915 23,584, 13,915 23,678, 14,024 23,778, 14,024 23,818, 14,024 23,854, 14,024
-base cells moved                       0              0              0              0              0              0
-setup at SS, layout tool               -52.8 ps       +9.2 ps        -38.5 ps       -18.7 ps       +5.6 ps        +11.2 ps
-hold at FF, layout tool                +10.1 ps       +12.8 ps       +13.0 ps       +12.3 ps       +12.3 ps       +12.7 ps
-setup at SS, sign-off (eco-slack)      not run        +23.0 ps       not run        not run        +20.0 ps       see r17
-hold at FF, sign-off (eco-slack)       not run        +12.5 ps       not run        not run        +11.6 ps       see r17
-latest new clock sink, layout tool     not measured   417.1 ps       not measured   not measured   not measured   not measured
-port registers over 40 um              not measured   not measured   16             0              0              0
-utilization (port targets' check)      66.4%          not measured   66.2%          66.3%          66.3%          66.3%
-equivalence with the patched RTL       pass           not run        not run        not run        fail           pass
-scan shift, 8 chains                   not run        not run        not run        not run        pass           pass
-=====================================  =============  =============  =============  =============  =============  =============
+=====================================  ===============  ===============  ===============  ===============  ===============  ===============
+figure                                 run D            run E            run F            run G            run H            run I
+=====================================  ===============  ===============  ===============  ===============  ===============  ===============
+clock routes kept                      no               yes              yes              yes              yes              yes
+new clock gates                        2                2                none             none             none             none
+new registers on scan chains           none             83               83               83               83               83
+port registers held near their pins    no               no               no               10               10               10
+threshold swaps of base cells          none             none             none             2                37               28
+cells added, removed                   24,553, 13,915   23,584, 13,915   23,678, 14,024   23,778, 14,024   23,818, 14,024   23,854, 14,024
+base cells moved                       0                0                0                0                0                0
+setup at SS, layout tool               -52.8 ps         +9.2 ps          -38.5 ps         -18.7 ps         +5.6 ps          +11.2 ps
+hold at FF, layout tool                +10.1 ps         +12.8 ps         +13.0 ps         +12.3 ps         +12.3 ps         +12.7 ps
+setup at SS, sign-off (eco-slack)      not run          +23.0 ps         not run          not run          +20.0 ps         +27.8 ps (r17)
+hold at FF, sign-off (eco-slack)       not run          +12.5 ps         not run          not run          +11.6 ps         +12.3 ps (r17)
+latest new clock sink, layout tool     not measured     417.1 ps         not measured     not measured     not measured     not measured
+port registers over 40 um              not measured     not measured     16               0                0                0
+utilization (port targets' check)      66.4%            not measured     66.2%            66.3%            66.3%            66.3%
+equivalence with the patched RTL       pass             not run          not run          not run          fail             pass
+scan shift, 8 chains                   not run          not run          not run          not run          pass             pass
+=====================================  ===============  ===============  ===============  ===============  ===============  ===============
 
-Run I is release 1.4's layout (run r17 rebuilds it from a clean checkout).
+Run I is the layout of run r17, the first release run of 1.4, which
+sign-off's comparison with the RTL failed (``runs/r17_run.rst``): the
+base's copies of the 50 registers that the new netlist no longer has stayed
+in the layout with their old next-state logic, among them seven of the
+crossbar's eight turn flags, which the patched RTL keeps equal and
+synthesis joins. The comparison now lists such registers (``gone`` in
+``changes.tsv``), and the stage removes each one that no kept logic reads,
+with the logic that only it reads, and splices it out of its scan chain.
+Where a chain reaches the next scan input through repeaters that the
+repair shares with the function, the next scan input takes the removed
+flop's scan input net and the repeaters go with the dead logic.
+
+Run J removed them with the dead gates, before placement: 50 registers and
+891 cells. The new cells then took other places, the setup repair before
+routing stopped after 7 resizes on a path into ``u_head.u_macro`` that it
+cannot change, and setup at SS ended at -43.5 ps in the layout tool. Run K
+removes them from the routed layout, after the repairs and the threshold
+swaps, and routes the 420 nets that change; up to that step it equals run
+I. Setup at SS is +11.7 ps in the layout tool, and hold at FF +6.8 ps,
+6 ps less than run I, at two scan inputs whose chain now comes straight
+from the flop ahead of a removed one (``u_enqueue.g_in[2].item_q[11]``
+and ``u_free.handle_fifo[2][2]``). Run K's netlist is proved equal to the
+patched RTL, and all eight chains shift (14,893 flops).
+
+=====================================  =============  =============
+figure                                 run J          run K
+=====================================  =============  =============
+removed registers and their logic      before place   after routing
+registers removed, cells removed       50, 14,926     50, 14,926
+cells added, swapped, moved            22,946, 15, 0  23,846, 28, 0
+setup at SS, layout tool               -43.5 ps       +11.7 ps
+hold at FF, layout tool                +12.4 ps       +6.8 ps
+equivalence with the patched RTL       not run        pass
+scan shift, 8 chains                   not run        pass
+=====================================  =============  =============
+
+Run K is release 1.4's layout, which run r18 rebuilds from a clean
+checkout.
 
 What failed or stays open:
 
@@ -345,4 +382,8 @@ What failed or stays open:
   gate pattern and by 47.7 ps in the layout tool).
 * The stage's check of its own result is ``make eco-equiv``, which
   ``make signoff-eco`` runs; the stage itself does not prove the new
-  registers' clocks.
+  registers' clocks. The proof against the patched RTL did not see the
+  stale registers of run I, because their outputs reach no port; only
+  sign-off's comparison with the RTL, register by register, found them.
+* Hold at FF on run K's layout rests on two spliced scan inputs, with no
+  hold repair after the removal.
