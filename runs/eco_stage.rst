@@ -304,9 +304,9 @@ behind base clock gates. A leaf that no gate drives can still lie in a gated
 subtree, whose buffers the leaf's driver is, and the nearest leaf was taken
 by its driver alone. A new register now takes only a leaf whose clock comes
 from the same port through buffers and inverters, with the same inversion.
-Run I's netlist is proved equal to the patched RTL::
+Run I's netlist is proved equal to the patched RTL, with scan_en and
+test_mode held at 0 (``tools/equiv``)::
 
-    eqcheck Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0, test_mode=0
     equiv: PASS
 
 =====================================  ===============  ===============  ===============  ===============  ===============  ===============
