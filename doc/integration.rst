@@ -528,6 +528,11 @@ The busiest points are over the table macros in the middle of the band, so
 each join must carry 3.9 mA and each strap's joins together 17.2 mA. Fed at
 the ends alone, one strap end would carry up to 7.6 mA.
 
+On release 1.4's layout the same script on the current files of its release
+run (run r18, ``signoff run signoff/rbm_eco.toml --release``) gives 188.0 mA
+a rail, 3.87 mA (VDD) and 3.77 mA (VSS) at the busiest point and 17.2 mA
+on the busiest strap, at the same points and straps as above.
+
 Timing at SS holds only with the contract met. Sign-off times the slow
 corner with every cell at the library's 0.63 V and takes no drop into the
 timing, so the 3% limit is what keeps the cells near that voltage. At the
