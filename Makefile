@@ -34,8 +34,7 @@ PLACED_DEF := $(FLOW_DIR)/rbm_placed.def
 FINAL_DEF := $(FLOW_DIR)/rbm_final.def
 FINAL_GDS := $(FLOW_DIR)/rbm_final.gds
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))' 2>/dev/null)
-# The ECO's synthesis constraints are not the layout's
-CONSTRAINTS := $(filter-out constraints/eco_%.sdc,$(wildcard constraints/*.sdc))
+CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/rc.tcl $(CONSTRAINTS)
 FLOW_TIMING := flow/load_corners.tcl flow/report_stage.tcl
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -46,10 +45,9 @@ LAYOUT_HOOKS := $(sort $(wildcard tools/hooks/*.tcl))
 
 all: gds views
 
-# What CI runs. The eco targets run release 1.4's unit tests, review benches
-# and peak run on the patched RTL (about a minute in all); the formal proof
-# of the crossbar (make formal-xbar-eco, about 2 minutes) runs apart.
-test: bench units peak units-eco review-eco peak-eco synth place early check-floorplan check-floorplan-cases equiv
+# What CI runs. The formal proof of the crossbar (make formal-xbar, about
+# 2 minutes) runs apart.
+test: bench units review peak synth place early check-floorplan check-floorplan-cases equiv
 
 # Seven-layer technology
 tech: $(TECH_DIR)/check.log
@@ -171,8 +169,7 @@ endef
 # gives the rules that write them into FOLDER from the block's DATABASE and
 # DEF, each session logging into LOGS, and the released views name make
 # TARGET in their first line. flow/views.tcl takes the three paths from
-# VIEW_ODB, VIEW_DEF and VIEW_DIR. The base's views (make views) and the
-# ECO's (make eco-views) are written by the same rules.
+# VIEW_ODB, VIEW_DEF and VIEW_DIR.
 define view_rules
 $(1)/%: export VIEW_ODB := $(2)
 $(1)/%: export VIEW_DEF := $(3)
@@ -211,8 +208,7 @@ views: $(VIEWS) gds tech
 $(eval $(call view_rules,$(VIEWS_DIR),$(FLOW_DIR)/10_final.odb,$(FINAL_DEF),$(FLOW_DIR),views))
 
 # Released views, committed under views/ and compared with the build by
-# the sign-off command. From release 1.4 on they are the ECO's (make
-# release-views-eco, below); make release-views copies the base's.
+# the sign-off command; make release-views copies them from the build.
 RELEASED_VIEWS := rbm.lef rbm_slow.lib rbm_fast.lib
 
 .PHONY: release-views
@@ -301,16 +297,6 @@ runs/routed.png: $(FINAL_DEF) flow/picture.tcl
 	  openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture_routed.log 2>&1 || { tail $(FLOW_DIR)/picture_routed.log; exit 1; }
 	scripts/png_palette $(FLOW_DIR)/routed_full.png $@ 4
 
-# The ECO's routed layout, release 1.4's picture
-.PHONY: picture-eco
-picture-eco: runs/eco.png
-
-runs/eco.png: $(ECO_DEF) flow/picture.tcl
-	@mkdir -p runs
-	PICTURE_DEF=$(ECO_DEF) PICTURE_PNG=$(ECO_FLOW_DIR)/eco_full.png PICTURE_LAYERS="M6 M7" QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/picture.tcl > $(ECO_FLOW_DIR)/picture_eco.log 2>&1 || { tail $(ECO_FLOW_DIR)/picture_eco.log; exit 1; }
-	scripts/png_palette $(ECO_FLOW_DIR)/eco_full.png $@ 4
-
 runs/placed.png: $(PLACED_DEF) flow/picture.tcl
 	@mkdir -p runs
 	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(FLOW_DIR)/placed_full.png QT_QPA_PLATFORM=offscreen \
@@ -358,134 +344,22 @@ equiv-final: $(FLOW_DIR)/rbm_final_equiv.v $(SYNTH_DIR)/sources.f
 	$(EQUIVALENCE) $(SYNTH_DIR)/sources.f $(FLOW_DIR)/rbm_final_equiv.v $(BUILD)/equiv-final $(SYNTH_DIR)/hints \
 	  | tee $(BUILD)/equiv-final.log
 
-# Functional ECO on the routed database
-# Every eco/*.patch, in name order, is applied to a copy of rtl/, which is
-# synthesized as the base was and copied into 10_final.odb by flow/eco.tcl.
-# The base database is only read. ECO_PATCH_DIR takes patches from
-# another folder for trials.
-ECO_DIR := $(BUILD)/eco
-ECO_PATCH_DIR ?= eco
-ECO_PATCHES := $(sort $(wildcard $(ECO_PATCH_DIR)/*.patch))
-ECO_DESIGN := eco/design.json
-ECO_RTL_DIR := $(ECO_DIR)/rtl
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_NETLIST := $(ECO_SYNTH_DIR)/rbm.v
-# Constraints of the ECO's synthesis: func.sdc with more setup margin, since
-# the new cones are placed in what room the routed base leaves
-ECO_SYNTH_SDC ?= constraints/eco_synth.sdc
-export ECO_FLOW_DIR ?= $(ECO_DIR)/flow
-ECO_DEF := $(ECO_FLOW_DIR)/rbm_eco.def
-ECO_GDS := $(ECO_FLOW_DIR)/rbm_eco.gds
-ECO_EQUIV_NETLIST := $(ECO_FLOW_DIR)/rbm_eco_equiv.v
-
-.PHONY: eco-rtl eco-synth eco eco-equiv
-eco-rtl: $(ECO_RTL_DIR)/patches.list
-eco-synth: $(ECO_NETLIST)
-eco: $(ECO_GDS)
-
-# The list of patches is rewritten only on a change, so that a patch taken
-# out also rebuilds the copy.
-$(ECO_DIR)/patches.txt: FORCE
-	@mkdir -p $(ECO_DIR)
-	@printf '%s\n' $(ECO_PATCHES) > $@.tmp
-	@if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; fi
-
-# A patch must apply exactly: no fuzz, no reversed hunk, no reject file.
-$(ECO_RTL_DIR)/patches.list: $(ECO_DIR)/patches.txt $(shell find rtl -type f) $(ECO_PATCHES) $(DESIGN) $(ECO_DESIGN)
-	@python3 -c 'import json, sys; base, eco = (json.load(open(p)) for p in sys.argv[1:]); \
-	  same = [f"$(ECO_DIR)/{f}" for f in base["files"]] == eco["files"] and [f"$(ECO_DIR)/{f}" for f in base["macros"]] == eco["macros"]; \
-	  sys.exit(0 if same else "eco-rtl: $(ECO_DESIGN) must list the files of $(DESIGN) under $(ECO_DIR)/")' $(DESIGN) $(ECO_DESIGN)
-	rm -rf $(ECO_RTL_DIR)
-	cp -r rtl $(ECO_RTL_DIR)
-	@for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_DIR) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -r - < $$patch \
-	    || { echo "eco-rtl: $$patch does not apply to rtl/"; exit 1; }; \
-	done
-	@if [ -z "$(ECO_PATCHES)" ]; then echo "eco-rtl: no patch in $(ECO_PATCH_DIR)/, the copy equals rtl/"; fi
-	cp $(ECO_DIR)/patches.txt $@
-
-$(ECO_SYNTH_DIR)/sources.f: $(ECO_DESIGN) scripts/design_files FORCE
-	@scripts/design_files $(ECO_DESIGN) $(ECO_SYNTH_DIR)
-
-# Registers that the base clocks straight from a port get no clock gate,
-# since the stage keeps the base's clock tree, and neither do the new
-# registers that ECO_UNGATED lists.
-ECO_UNGATED ?= eco/ungated.txt
-$(ECO_SYNTH_DIR)/ungated.txt: $(NETLIST) scripts/eco_cones $(ECO_UNGATED)
-	@mkdir -p $(ECO_SYNTH_DIR)
-	python3 scripts/eco_cones --ungated $(NETLIST) $@.tmp
-	cat $@.tmp $(ECO_UNGATED) > $@
-	rm $@.tmp
-
-$(ECO_NETLIST): $(ECO_RTL_DIR)/patches.list $(ECO_SYNTH_DIR)/sources.f $(ECO_SYNTH_DIR)/ungated.txt $(CONSTRAINTS) $(ECO_SYNTH_SDC) \
-  tools/synth.tcl $(TECH_LEF)
-	@start=$$(date +%s); \
-	$(SYNTHESIS) $(TOP) $(ECO_SYNTH_DIR)/sources.f $(ECO_SYNTH_DIR)/include.f $(ECO_SYNTH_SDC) $(ECO_SYNTH_DIR) $(TECH_LEF) \
-	  $(ECO_SYNTH_DIR)/ungated.txt \
-	  > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }; \
-	echo "eco-synth: $$(( $$(date +%s) - start )) s"
-	@sed 's/^/eco-synth: /' $(ECO_SYNTH_DIR)/cell_count.txt | tr '\n' ' '; echo
-
-$(ECO_FLOW_DIR)/eco_4_final.odb: $(FLOW_DIR)/10_final.odb $(NETLIST) $(ECO_NETLIST) flow/eco.tcl scripts/eco_cones \
-  $(FLOW_COMMON) $(FLOW_TIMING)
-	@mkdir -p $(ECO_FLOW_DIR)
-	@start=$$(date +%s); \
-	$(LAYOUT) flow/eco.tcl > $(ECO_FLOW_DIR)/eco.log 2>&1 || { tail -30 $(ECO_FLOW_DIR)/eco.log; exit 1; }; \
-	echo "eco: $$(( $$(date +%s) - start )) s"
-	@grep -E '^eco:' $(ECO_FLOW_DIR)/eco.log
-
-$(ECO_DEF) $(ECO_EQUIV_NETLIST): $(ECO_FLOW_DIR)/eco_4_final.odb
-
-$(ECO_GDS): $(ECO_DEF) $(ECO_FLOW_DIR)/eco_4_final.odb scripts/def2gds $(TECH_LEF)
-	python3 scripts/def2gds --tech $(TECH_DIR)/asap7_7m.lyt --top $(TOP) --allow-empty 'fake.*' \
-	  --lef $(TECH_LEF) \
-	  $(foreach vt,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	  $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeregfile_128x64,--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
-	  $(foreach vt,L R SL,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	  $(ECO_DEF) $@ > $(ECO_FLOW_DIR)/gds.log 2>&1 || { tail $(ECO_FLOW_DIR)/gds.log; exit 1; }
-	@tail -1 $(ECO_FLOW_DIR)/gds.log
-	scripts/check_gds_layers $@
-
-eco-equiv: $(ECO_EQUIV_NETLIST) $(ECO_SYNTH_DIR)/sources.f
-	$(EQUIVALENCE) $(ECO_SYNTH_DIR)/sources.f $(ECO_EQUIV_NETLIST) $(ECO_DIR)/equiv $(ECO_SYNTH_DIR)/hints \
-	  | tee $(ECO_DIR)/equiv.log
-
-# Hand-off views of the ECO, written as the base's are from its database and
-# DEF, into $(ECO_FLOW_DIR)/views. release-views-eco copies its LEF and
-# Liberty files to views/, which holds them from release 1.4 on.
-ECO_VIEWS_DIR := $(ECO_FLOW_DIR)/views
-ECO_VIEWS := $(addprefix $(ECO_VIEWS_DIR)/,$(VIEW_FILES))
-.PHONY: eco-views release-views-eco
-eco-views: $(ECO_VIEWS) eco tech
-$(eval $(call view_rules,$(ECO_VIEWS_DIR),$(ECO_FLOW_DIR)/eco_4_final.odb,$(ECO_DEF),$(ECO_FLOW_DIR),eco-views))
-
-release-views-eco: $(addprefix $(ECO_VIEWS_DIR)/,$(RELEASED_VIEWS))
-	@mkdir -p views
-	cp $^ views/
-	@ls -l $(addprefix views/,$(RELEASED_VIEWS))
-
 # Testbench, coverage and mutants through the sign-off command
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 # Unit tests of the RTL, the ACK margin cases and the completion queue test.
 # A margin case joins its plusargs with commas. RTL_DIR names the RTL and
-# TEST_BUILD the folder of the tests' builds and logs; the *-eco targets run
-# the tests on the patched copy. The crossbar and ACK queue benches of
-# release 1.4 hold its new rules, so release 1.3 keeps its own
-# (tests/units/core/release13), and the eco run adds the crossbar test with
-# 1.2 million random cycles (about 30 s).
+# TEST_BUILD the folder of the tests' builds and logs. The crossbar test
+# runs once more with 1.2 million random cycles (about 30 s).
 MARGIN_CASES := +walks=1 +walks=2 +gap=1 +replay +walks=2,+gap=1 +replay,+walks=2
 RTL_DIR ?= rtl
 TEST_BUILD ?= $(BUILD)
-CORE_UNITS ?= table release13/xbar core alloc release13/ack
-LONG_XBAR ?=
+CORE_UNITS ?= table xbar core alloc ack
+LONG_XBAR ?= 1
 export RTL_DIR
 export TEST_BUILD := $(abspath $(TEST_BUILD))
-ECO_TEST_BUILD := $(abspath $(ECO_DIR)/tests)
-ECO_TESTS := RTL_DIR=$(ECO_RTL_DIR) TEST_BUILD=$(ECO_TEST_BUILD)
-
-.PHONY: units-eco review review-eco peak-eco formal-xbar-eco
+.PHONY: review
 units:
 	@mkdir -p $(TEST_BUILD)
 	@echo "units: RTL in $(RTL_DIR)"
@@ -514,23 +388,17 @@ units:
 	tests/units/walkers/run.sh
 	tests/cplq/run.sh
 
-units-eco: eco-rtl
-	$(MAKE) --no-print-directory units $(ECO_TESTS) CORE_UNITS="table xbar core alloc ack" LONG_XBAR=1
-
 # Review benches: the bench runs with the enqueue wait checker, the
 # crossbar turn case, the latency cases and the request rate case at the
-# pin. They hold release 1.4's rules.
+# pin.
 review:
 	tests/review/run.sh
-
-review-eco: eco-rtl
-	$(MAKE) --no-print-directory review $(ECO_TESTS)
 
 # Formal proof of the crossbar's wait bound for free and retransmit, on
 # rbm_xbar alone (tests/formal/xbar_bound.sby, about 2 minutes): the proof
 # with 8 and with 2 banks must pass, and the bound one cycle too small must
 # fail (sby's expect). The job is copied into the build with its files
-# taken from RTL_DIR; it holds release 1.4's bound (make formal-xbar-eco).
+# taken from RTL_DIR.
 FORMAL_DIR = $(TEST_BUILD)/formal
 XBAR_FORMAL_TASKS := prove prove2 short cap2
 
@@ -547,11 +415,8 @@ formal-xbar:
 	    "$$(grep -o 'Elapsed clock time.*' $(FORMAL_DIR)/xbar_$$task.log | sed 's/.*(\(.*\))/\1 s/')"; \
 	done
 
-formal-xbar-eco: eco-rtl
-	$(MAKE) --no-print-directory formal-xbar $(ECO_TESTS)
-
 # Lost cycles of the peak run by cause, from a probe bound into rbm. The
-# design file names the RTL (DESIGN=eco/design.json for the patched copy).
+# design file names the RTL.
 PEAK_DIR = $(TEST_BUILD)/peak
 PEAK_PROBE ?= tests/peak/rbm_peak_probe.sv
 MACRO_MODELS := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["macros"]))' 2>/dev/null)
@@ -566,9 +431,6 @@ peak:
 	  || { tail -20 $(PEAK_DIR)/run.log; exit 1; }
 	tests/peak/check_log $(PEAK_DIR)/run.log
 
-peak-eco: eco-rtl
-	$(MAKE) --no-print-directory peak DESIGN=$(ECO_DESIGN) TEST_BUILD=$(ECO_TEST_BUILD)
-
 # Protocol models
 ifneq ($(wildcard murphi/model.mk),)
 include murphi/model.mk
@@ -581,37 +443,18 @@ endif
 # Sign-off of the routed design, every check, then the project's own checks
 signoff: signoff-command own-checks
 
-# views/ holds the ECO's released views, which make signoff-eco compares
-# with its own; the base's views are built for the own checks' read-back
-signoff-command: gds equiv-final check-power-feed
+# The released views are compared with their rebuilt copies, so they come first
+signoff-command: gds equiv-final check-power-feed $(addprefix $(VIEWS_DIR)/,$(RELEASED_VIEWS))
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
 
 # Slack and limits only, between layouts
 slack: gds
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only slack,electrical --out $(BUILD)/signoff-slack
 
-# Sign-off of release 1.4, the ECO on release 1.3's routed database: every
-# check of signoff/rbm_eco.toml, then the project's own checks on the ECO.
-# From an empty build folder it builds the base layout, the ECO and the
-# ECO's views. The supply-feed points are checked on the base's DEF: the
-# ECO keeps its grid, and its DEF gives the same 336 points.
-ECO_SIGNOFF_CONFIG := signoff/rbm_eco.toml
-ECO_SIGNOFF_DIR := $(BUILD)/signoff-eco
-.PHONY: signoff-eco signoff-eco-command slack-eco own-checks-eco
-signoff-eco: signoff-eco-command own-checks-eco
-
-# The released views are compared with the ECO's rebuilt ones, so they come first
-signoff-eco-command: $(ECO_GDS) eco-equiv check-power-feed $(addprefix $(ECO_VIEWS_DIR)/,$(RELEASED_VIEWS))
-	signoff run $(ECO_SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR)
-
-slack-eco: eco
-	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 --only slack,electrical --out $(BUILD)/signoff-eco-slack
-
-# The project's own checks. Under make signoff and make signoff-eco they
-# wait for the sign-off command, whose parasitics they read.
+# The project's own checks. Under make signoff they wait for the sign-off
+# command, whose parasitics they read.
 include scripts/checks.mk
 own-checks: | $(if $(filter signoff,$(MAKECMDGOALS)),signoff-command)
-own-checks-eco: | $(if $(filter signoff-eco,$(MAKECMDGOALS)),signoff-eco-command)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.gds $(FLOW_DIR)/*.log $(FLOW_DIR)/reports

@@ -71,9 +71,9 @@ if {![layout_hook routed_repair]} {
   remove_fillers
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -setup -setup_margin $routed_setup_margin
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_timing -hold -hold_margin $routed_hold_margin
   set_dont_use $hold_cells
   detailed_placement
   set changed 0

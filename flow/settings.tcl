@@ -260,7 +260,7 @@ foreach vt {L R SL} {
   lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 
-# ECO on the routed design
+# Repair on the routed design
 # Margins of the timing repair on the extracted wires. In run r5 the stage's
 # own extraction read setup 12 ps worse and hold at the fast corner 0.3 ps
 # better than sign-off did. Hold keeps 10 ps in hand for the top level, whose
@@ -271,15 +271,8 @@ foreach vt {L R SL} {
 # design met setup at SS by 22.9 to 38.1 ps (t33a, t33c), and at 45 by 50.1
 # to 50.2 ps on sign-off's extraction (t34a, t34c), for no change in
 # utilization.
-set eco_setup_margin 45
-set eco_hold_margin 10
-
-# Functional ECO
-# The patched RTL's netlist, and the folder of the ECO's databases
-set eco_netlist build/eco/synth/rbm.v
-if {![info exists ::env(ECO_FLOW_DIR)]} {
-  set ::env(ECO_FLOW_DIR) build/eco/flow
-}
+set routed_setup_margin 45
+set routed_hold_margin 10
 
 # Steps that only the layout tool in use has stand in tools/hooks, one file
 # a step. A stage runs such a step where the file is there, and says so

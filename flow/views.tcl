@@ -5,7 +5,7 @@ set_thread_count $::env(VIEW_THREADS)
 
 # The routed block: its database and DEF, by default those of the layout in
 # $flow_dir, and the folder of its views. VIEW_ODB, VIEW_DEF and VIEW_DIR
-# name another block's, such as the ECO's (make eco-views), and VIEW_TARGET
+# name another block's, and VIEW_TARGET
 # the make target that the released views name in their first line.
 proc view_setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {

@@ -254,6 +254,8 @@ module rbm
   // Enqueue
   logic [NUM_PLANES-1:0] relink_down;
   logic enq_accepted;
+  logic [FLIGHT_N-1:0][FLOW_W-1:0] flight_flow;
+  flight_t flight_valid;
 
   rbm_enqueue u_enqueue (
     .clk(core_clk),
@@ -267,6 +269,8 @@ module rbm
     .enq_flow(enq_flow),
     .enq_plane(enq_plane),
     .enq_accepted(enq_accepted),
+    .flight_flow(flight_flow),
+    .flight_valid(flight_valid),
     .alloc_valid(alloc_valid),
     .alloc_entry(alloc_entry),
     .alloc_take(alloc_take),
@@ -290,44 +294,46 @@ module rbm
 
   // Enqueues on their way to the table. An enqueue may wait for an entry
   // from the allocator without bound, so an ACK or a retransmit request
-  // carries the count of enqueues accepted before it that have not reached
-  // the table yet, counts it down as they do, and starts no walk before it
-  // is zero. Enqueues reach the table in the order they were accepted.
-  logic [WAIT_W-1:0] enq_flight;
-  logic [WAIT_W-1:0] enq_flight_next;
+  // keeps a mask of the places, in the order of the enqueues in flight, that
+  // hold enqueues of its flow accepted before it, moves it up a place at
+  // every TOP_ENQ that the table takes (rbm_pkg::flight_advance), and starts
+  // no walk before it is empty. Enqueues reach the table in acceptance
+  // order. The mask is taken at the pin: its flow is compared with the flow
+  // of each enqueue in flight.
   logic enq_sent;
+  flight_t ack_mask_next;
+  flight_t retx_req_mask_next;
 
   assign enq_sent = enq_tbl_valid && enq_tbl_ready;
-  assign enq_flight_next = enq_flight + WAIT_W'(enq_accepted) - WAIT_W'(enq_sent);
 
-  always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      enq_flight <= '0;
-    end else begin
-      enq_flight <= enq_flight_next;
+  always_comb begin
+    flight_t ack_hit;
+    flight_t retx_req_hit;
+
+    for (int i = 0; i < FLIGHT_N; i++) begin
+      ack_hit[i] = flight_valid[i] && flight_flow[i] == ack_flow;
+      retx_req_hit[i] = flight_valid[i] && flight_flow[i] == retx_req_flow;
     end
+    ack_mask_next = flight_advance(ack_hit, enq_sent);
+    retx_req_mask_next = flight_advance(retx_req_hit, enq_sent);
   end
-
-  function automatic logic [WAIT_W-1:0] wait_down(input logic [WAIT_W-1:0] count, input logic sent);
-    return (sent && count != '0) ? count - 1'b1 : count;
-  endfunction
 
   // ACK port registers
   logic ack_port_valid;
   logic [FLOW_W-1:0] ack_port_flow;
   psn_t ack_port_psn;
-  logic [WAIT_W-1:0] ack_port_wait;
+  flight_t ack_port_mask;
   logic ack_unit_valid;
   logic ack_unit_ready;
   logic [FLOW_W-1:0] ack_unit_flow;
   psn_t ack_unit_psn;
-  logic [WAIT_W-1:0] ack_unit_wait;
+  flight_t ack_unit_mask;
 
   // Retransmit request port registers
   logic retx_req_port_valid;
   logic [FLOW_W-1:0] retx_req_port_flow;
   logic [PLANE_W-1:0] retx_req_port_plane;
-  logic [WAIT_W-1:0] retx_req_port_wait;
+  flight_t retx_req_port_mask;
   logic retx_req_unit_valid;
   logic retx_req_unit_ready;
   logic [FLOW_W-1:0] retx_req_unit_flow;
@@ -362,7 +368,7 @@ module rbm
     .ack_ready(ack_unit_ready),
     .ack_flow(ack_unit_flow),
     .ack_psn(ack_unit_psn),
-    .ack_wait(ack_unit_wait),
+    .ack_mask(ack_unit_mask),
     .enq_sent(enq_sent),
     .item_valid(item_valid),
     .item_ready(item_ready),
@@ -517,14 +523,15 @@ module rbm
   );
 
   // ACK and retransmit request ports: a boundary register, then a
-  // three-entry queue, so that the registered ready keeps one transfer a
-  // cycle. Each queue is passed by while it is empty, so an item reaches its
-  // unit in the cycle after the pin took it.
+  // three-entry (ACK) or four-entry (request) queue, so that the registered
+  // ready keeps one transfer a cycle. Each queue is passed by while it is empty, so an item reaches its
+  // unit in the cycle after the pin took it. Each entry keeps its mask of
+  // enqueue positions and moves it on every cycle.
   logic ack_ready_next;
   logic [1:0] ack_count;
   logic [1:0] ack_count_next;
   logic [2:0][FLOW_W+PSN_W-1:0] ack_queue;
-  logic [2:0][WAIT_W-1:0] ack_queue_wait;
+  flight_t [2:0] ack_queue_mask;
   logic ack_bypass;
   logic ack_pop;
   logic ack_push;
@@ -541,28 +548,28 @@ module rbm
       ack_port_valid <= 1'b0;
       ack_port_flow <= '0;
       ack_port_psn <= '0;
-      ack_port_wait <= '0;
+      ack_port_mask <= '0;
       ack_count <= '0;
       ack_queue <= '0;
-      ack_queue_wait <= '0;
+      ack_queue_mask <= '0;
     end else begin
       ack_ready <= ack_ready_next;
       ack_port_valid <= ack_valid && ack_ready;
       ack_port_flow <= ack_flow;
       ack_port_psn <= ack_psn;
-      ack_port_wait <= enq_flight_next;
+      ack_port_mask <= ack_mask_next;
       for (int i = 0; i < 3; i++) begin
-        ack_queue_wait[i] <= wait_down(ack_queue_wait[i], enq_sent);
+        ack_queue_mask[i] <= flight_advance(ack_queue_mask[i], enq_sent);
       end
       if (ack_pop) begin
         ack_queue[0] <= ack_queue[1];
         ack_queue[1] <= ack_queue[2];
-        ack_queue_wait[0] <= wait_down(ack_queue_wait[1], enq_sent);
-        ack_queue_wait[1] <= wait_down(ack_queue_wait[2], enq_sent);
+        ack_queue_mask[0] <= flight_advance(ack_queue_mask[1], enq_sent);
+        ack_queue_mask[1] <= flight_advance(ack_queue_mask[2], enq_sent);
       end
       if (ack_push) begin
         ack_queue[ack_count - 2'(ack_pop)] <= {ack_port_flow, ack_port_psn};
-        ack_queue_wait[ack_count - 2'(ack_pop)] <= wait_down(ack_port_wait, enq_sent);
+        ack_queue_mask[ack_count - 2'(ack_pop)] <= flight_advance(ack_port_mask, enq_sent);
       end
       ack_count <= ack_count_next;
     end
@@ -570,25 +577,52 @@ module rbm
 
   assign ack_unit_valid = !ack_bypass || ack_port_valid;
   assign {ack_unit_flow, ack_unit_psn} = ack_bypass ? {ack_port_flow, ack_port_psn} : ack_queue[0];
-  assign ack_unit_wait = ack_bypass ? ack_port_wait : ack_queue_wait[0];
+  assign ack_unit_mask = ack_bypass ? ack_port_mask : ack_queue_mask[0];
 
-  // For a retransmit request the pass keeps the first beat within 7 cycles
+  // For a retransmit request the pass keeps the first beat within 7 cycles.
+  // The queue holds the requests that wait for enqueues of their flow, and
+  // the oldest request whose mask is empty goes to rbm_retx, from the queue
+  // or, when no queued one may go, from the boundary register. Requests of
+  // one flow never pass each other, since a later request's mask holds every
+  // bit of an earlier one of its flow.
+  // The ready counts the queue alone and keeps a fourth entry for the
+  // request taken at the pin in the same cycle, which may or may not pass.
+  // Counting that request as queued, as for the ACK, would drop the ready
+  // in every other cycle while two requests wait, and telling whether it
+  // passes would put the pin's flow compare into the ready.
+  localparam int RETX_REQ_DEPTH = 4;
+
   logic retx_req_ready_next;
-  logic [1:0] retx_req_count;
-  logic [1:0] retx_req_count_next;
-  logic [2:0][FLOW_W+PLANE_W-1:0] retx_req_queue;
-  logic [2:0][WAIT_W-1:0] retx_req_queue_wait;
-  logic retx_req_head_wait;
-  logic retx_req_bypass;
+  logic [2:0] retx_req_count;
+  logic [2:0] retx_req_count_next;
+  logic [RETX_REQ_DEPTH-1:0][FLOW_W+PLANE_W-1:0] retx_req_queue;
+  flight_t [RETX_REQ_DEPTH-1:0] retx_req_queue_mask;
+  logic [RETX_REQ_DEPTH-1:0] retx_req_queue_go;
+  logic retx_req_queue_any;
+  logic [1:0] retx_req_pick;
+  logic retx_req_port_go;
+  logic [2:0] retx_req_fill;
   logic retx_req_pop;
   logic retx_req_push;
 
-  assign retx_req_bypass = retx_req_count == 2'd0;
-  assign retx_req_head_wait = retx_req_bypass ? retx_req_port_wait != '0 : retx_req_queue_wait[0] != '0;
-  assign retx_req_pop = retx_req_unit_valid && retx_req_unit_ready && !retx_req_bypass;
-  assign retx_req_push = retx_req_port_valid && !(retx_req_bypass && retx_req_unit_ready && !retx_req_head_wait);
-  assign retx_req_count_next = retx_req_count - 2'(retx_req_pop) + 2'(retx_req_push);
-  assign retx_req_ready_next = core_ready && (3'(retx_req_count_next) + 3'(retx_req_valid && retx_req_ready) <= 3'd2);
+  always_comb begin
+    retx_req_queue_any = 1'b0;
+    retx_req_pick = 2'd0;
+    for (int i = RETX_REQ_DEPTH - 1; i >= 0; i--) begin
+      retx_req_queue_go[i] = 3'(i) < retx_req_count && retx_req_queue_mask[i] == '0;
+      if (retx_req_queue_go[i]) begin
+        retx_req_queue_any = 1'b1;
+        retx_req_pick = 2'(i);
+      end
+    end
+  end
+
+  assign retx_req_port_go = retx_req_port_valid && retx_req_port_mask == '0 && !retx_req_queue_any;
+  assign retx_req_pop = retx_req_queue_any && retx_req_unit_ready;
+  assign retx_req_push = retx_req_port_valid && !(retx_req_port_go && retx_req_unit_ready);
+  assign retx_req_fill = retx_req_count - 3'(retx_req_pop);
+  assign retx_req_count_next = retx_req_count - 3'(retx_req_pop) + 3'(retx_req_push);
+  assign retx_req_ready_next = core_ready && retx_req_count_next <= 3'd2;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -596,36 +630,35 @@ module rbm
       retx_req_port_valid <= 1'b0;
       retx_req_port_flow <= '0;
       retx_req_port_plane <= '0;
-      retx_req_port_wait <= '0;
+      retx_req_port_mask <= '0;
       retx_req_count <= '0;
       retx_req_queue <= '0;
-      retx_req_queue_wait <= '0;
+      retx_req_queue_mask <= '0;
     end else begin
       retx_req_ready <= retx_req_ready_next;
       retx_req_port_valid <= retx_req_valid && retx_req_ready;
       retx_req_port_flow <= retx_req_flow;
       retx_req_port_plane <= retx_req_plane;
-      retx_req_port_wait <= enq_flight_next;
-      for (int i = 0; i < 3; i++) begin
-        retx_req_queue_wait[i] <= wait_down(retx_req_queue_wait[i], enq_sent);
-      end
-      if (retx_req_pop) begin
-        retx_req_queue[0] <= retx_req_queue[1];
-        retx_req_queue[1] <= retx_req_queue[2];
-        retx_req_queue_wait[0] <= wait_down(retx_req_queue_wait[1], enq_sent);
-        retx_req_queue_wait[1] <= wait_down(retx_req_queue_wait[2], enq_sent);
-      end
-      if (retx_req_push) begin
-        retx_req_queue[retx_req_count - 2'(retx_req_pop)] <= {retx_req_port_flow, retx_req_port_plane};
-        retx_req_queue_wait[retx_req_count - 2'(retx_req_pop)] <= wait_down(retx_req_port_wait, enq_sent);
+      retx_req_port_mask <= retx_req_mask_next;
+      for (int i = 0; i < RETX_REQ_DEPTH; i++) begin
+        if (retx_req_pop && 2'(i) >= retx_req_pick && i < RETX_REQ_DEPTH - 1) begin
+          retx_req_queue[i] <= retx_req_queue[(i + 1) % RETX_REQ_DEPTH];
+          retx_req_queue_mask[i] <= flight_advance(retx_req_queue_mask[(i + 1) % RETX_REQ_DEPTH], enq_sent);
+        end else begin
+          retx_req_queue_mask[i] <= flight_advance(retx_req_queue_mask[i], enq_sent);
+        end
+        if (retx_req_push && retx_req_fill == 3'(i)) begin
+          retx_req_queue[i] <= {retx_req_port_flow, retx_req_port_plane};
+          retx_req_queue_mask[i] <= flight_advance(retx_req_port_mask, enq_sent);
+        end
       end
       retx_req_count <= retx_req_count_next;
     end
   end
 
-  assign retx_req_unit_valid = (!retx_req_bypass || retx_req_port_valid) && !retx_req_head_wait;
-  assign {retx_req_unit_flow, retx_req_unit_plane} = retx_req_bypass ? {retx_req_port_flow, retx_req_port_plane}
-                                                                      : retx_req_queue[0];
+  assign retx_req_unit_valid = retx_req_queue_any || retx_req_port_go;
+  assign {retx_req_unit_flow, retx_req_unit_plane} = retx_req_queue_any ? retx_req_queue[retx_req_pick]
+                                                                        : {retx_req_port_flow, retx_req_port_plane};
 
   // Free and retransmit beat ports: the port register and one spare entry.
   // The ready pin only steers these registers, and the unit sees a ready

@@ -1,5 +1,6 @@
 // ACK intake and item queue toward rbm_free. An item leaves only once the
-// enqueues accepted before its ACK have reached the table.
+// enqueues of its flow accepted before its ACK have reached the table, and
+// an item that waits for none passes the items that still wait.
 module rbm_ack
   import rbm_pkg::*;
 #(
@@ -14,7 +15,9 @@ module rbm_ack
   output logic              ack_ready,
   input  logic [FLOW_W-1:0] ack_flow,
   input  psn_t              ack_psn,
-  input  logic [WAIT_W-1:0] ack_wait,
+  input  flight_t           ack_mask,
+
+  // The oldest enqueue in flight reaches the table (rbm_pkg::flight_advance)
   input  logic              enq_sent,
 
   // items to rbm_free
@@ -26,55 +29,68 @@ module rbm_ack
 
   localparam int INDEX_W = $clog2(DEPTH);
 
+  // Queue in arrival order, oldest in word 0. A word leaves from any place
+  // and the words behind it move up.
   logic [FLOW_W-1:0] queue_flow [DEPTH];
   psn_t queue_psn [DEPTH];
-  logic [WAIT_W-1:0] queue_wait [DEPTH];
+  flight_t queue_mask [DEPTH];
   logic [INDEX_W:0] count;
-  logic [INDEX_W-1:0] wr;
-  logic [INDEX_W-1:0] rd;
+  logic [DEPTH-1:0] queue_go;
+  logic queue_any;
+  logic [INDEX_W-1:0] pick;
   logic push;
   logic pop;
+  logic take_in;
+  logic [INDEX_W:0] fill;
 
-  // An ACK passes the empty queue in its own cycle when it waits for no
-  // enqueue
-  logic bypass;
-  logic head_wait;
+  // A word may leave once its mask is empty. The oldest such word leaves
+  // first; words of one flow never pass each other, since a later ACK's mask
+  // holds every bit of an earlier one of its flow.
+  always_comb begin
+    queue_any = 1'b0;
+    pick = '0;
+    for (int i = DEPTH - 1; i >= 0; i--) begin
+      queue_go[i] = (INDEX_W + 1)'(i) < count && queue_mask[i] == '0;
+      if (queue_go[i]) begin
+        queue_any = 1'b1;
+        pick = INDEX_W'(i);
+      end
+    end
+  end
 
-  function automatic logic [WAIT_W-1:0] wait_down(input logic [WAIT_W-1:0] left, input logic sent);
-    return (sent && left != '0) ? left - 1'b1 : left;
-  endfunction
-
-  assign bypass = count == '0;
-  assign head_wait = bypass ? ack_wait != '0 : queue_wait[rd] != '0;
+  // An ACK that waits for no enqueue of its flow passes the queue in its own
+  // cycle when no queued word may leave and the queue could take it
   assign ack_ready = core_ready && (count != (INDEX_W + 1)'(DEPTH));
-  assign item_valid = (!bypass || ack_valid) && !head_wait;
-  assign item_flow = bypass ? ack_flow : queue_flow[rd];
-  assign item_psn = bypass ? ack_psn : queue_psn[rd];
-  assign push = ack_valid && ack_ready && !(bypass && item_ready && !head_wait);
-  assign pop = !bypass && item_ready && !head_wait;
+  assign item_valid = queue_any || (ack_valid && ack_ready && ack_mask == '0);
+  assign item_flow = queue_any ? queue_flow[pick] : ack_flow;
+  assign item_psn = queue_any ? queue_psn[pick] : ack_psn;
+  assign pop = queue_any && item_ready;
+  assign take_in = !queue_any && ack_valid && ack_ready && ack_mask == '0 && item_ready;
+  assign push = ack_valid && ack_ready && !take_in;
+  assign fill = count - (INDEX_W + 1)'(pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= '0;
-      wr <= '0;
-      rd <= '0;
       for (int i = 0; i < DEPTH; i++) begin
         queue_flow[i] <= '0;
         queue_psn[i] <= '0;
-        queue_wait[i] <= '0;
+        queue_mask[i] <= '0;
       end
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
-        queue_wait[i] <= wait_down(queue_wait[i], enq_sent);
-      end
-      if (push) begin
-        queue_flow[wr] <= ack_flow;
-        queue_psn[wr] <= ack_psn;
-        queue_wait[wr] <= wait_down(ack_wait, enq_sent);
-        wr <= wr + 1'b1;
-      end
-      if (pop) begin
-        rd <= rd + 1'b1;
+        if (pop && INDEX_W'(i) >= pick && i < DEPTH - 1) begin
+          queue_flow[i] <= queue_flow[(i + 1) % DEPTH];
+          queue_psn[i] <= queue_psn[(i + 1) % DEPTH];
+          queue_mask[i] <= flight_advance(queue_mask[(i + 1) % DEPTH], enq_sent);
+        end else begin
+          queue_mask[i] <= flight_advance(queue_mask[i], enq_sent);
+        end
+        if (push && fill == (INDEX_W + 1)'(i)) begin
+          queue_flow[i] <= ack_flow;
+          queue_psn[i] <= ack_psn;
+          queue_mask[i] <= flight_advance(ack_mask, enq_sent);
+        end
       end
       count <= count + (INDEX_W + 1)'(push) - (INDEX_W + 1)'(pop);
     end

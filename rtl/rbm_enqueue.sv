@@ -22,6 +22,12 @@ module rbm_enqueue
   input  logic [PLANE_W-1:0] enq_plane,
   output logic enq_accepted,
 
+  // Enqueues on their way to the table in acceptance order (rbm_pkg::
+  // flight_t): the table request register, the input queue from its head,
+  // then the acceptance register
+  output logic [FLIGHT_N-1:0][FLOW_W-1:0] flight_flow,
+  output flight_t flight_valid,
+
   // Allocator
   input  logic alloc_valid,
   input  ptr_t alloc_entry,
@@ -159,6 +165,26 @@ module rbm_enqueue
   assign issue = tbl_free && in_count != '0 && alloc_valid && post_count < 4'(POST_DEPTH);
   assign in_pop = issue;
   assign alloc_take = issue;
+
+  // Enqueues in flight, oldest first. Ready keeps the input queue and the
+  // acceptance register at four together, so there are at most five.
+  always_comb begin
+    logic [2:0] total;
+    logic [2:0] place;
+
+    total = 3'(enq_tbl_valid) + in_count + 3'(enq_accepted);
+    for (int i = 0; i < FLIGHT_N; i++) begin
+      place = 3'(i) - 3'(enq_tbl_valid);
+      flight_valid[i] = 3'(i) < total;
+      if (enq_tbl_valid && i == 0) begin
+        flight_flow[i] = enq_tbl_req.flow;
+      end else if (place < in_count) begin
+        flight_flow[i] = in_item[in_head + place[1:0]][PLANE_W +: FLOW_W];
+      end else begin
+        flight_flow[i] = port_item[PLANE_W +: FLOW_W];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

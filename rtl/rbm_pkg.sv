@@ -15,11 +15,14 @@ package rbm_pkg;
   localparam int BANK_W = 4;
   localparam int PTR_W = BANK_W + ROW_W;
 
-  // Count of accepted enqueues that have not reached the table: the
-  // enqueue unit holds at most five (its four-entry queue and the table
-  // request register), and the count includes the one accepted in the
-  // cycle before
-  localparam int WAIT_W = 3;
+  // Enqueues accepted but not yet at the table, in acceptance order, which
+  // is the order in which they reach it: the table request register, the
+  // four-entry input queue and the acceptance register of the enqueue unit,
+  // at most five. An ACK or a retransmit request keeps a mask of the places
+  // in this order that hold enqueues of its flow accepted before it, and
+  // starts no walk before the mask is empty.
+  localparam int FLIGHT_N = 5;
+  typedef logic [FLIGHT_N-1:0] flight_t;
 
   // Descriptor fields
   localparam int DESC_PSN_LSB = 0;
@@ -113,6 +116,12 @@ package rbm_pkg;
     logic [PSN_W-1:0] diff;
     diff = a - b;
     return (diff != '0) && !diff[PSN_W-1];
+  endfunction
+
+  // A mask one cycle on: when the oldest enqueue reaches the table, every
+  // later one moves a place up
+  function automatic flight_t flight_advance(input flight_t mask, input logic sent);
+    return sent ? mask >> 1 : mask;
   endfunction
 
   // Target plane of a down plane for one flow: the surviving planes are

@@ -6,7 +6,7 @@ set corner $::env(VIEW_CORNER)
 foreach liberty [dict get [list slow $liberty_files fast $fast_liberty_files] $corner] {
   read_liberty $liberty
 }
-# The routed block whose views are read back, the base's or the ECO's
+# The routed block whose views are read back
 read_db $::env(PORTS_DATABASE)
 # Sign-off's constraints as it applied them, with its reference registers,
 # written in ns and fF

@@ -70,15 +70,3 @@ endef
 
 own-checks:
 	$(call own_checks,own-checks,)
-
-# The same checks on the ECO (make own-checks-eco, logged in
-# build/checks/own_checks_eco.log): its routed DEF, database, GDS and views,
-# the parasitics and port slacks of make signoff-eco, the patched RTL of
-# eco/design.json and the log of make eco-equiv. record-floorplan quotes
-# the base's floorplan line, since the ECO keeps the base's floorplan.
-ECO_CHECKS = CHECK_DESIGN=$(ECO_DEF) CLOCK_DATABASE=$(ECO_FLOW_DIR)/eco_4_final.odb CHECK_GDS=$(ECO_GDS) \
-  CHECK_VIEWS_DIR=$(ECO_VIEWS_DIR) CHECK_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) XSTATE_DESIGN=$(ECO_DESIGN) \
-  CHECK_EQUIV_LOG=$(ECO_DIR)/equiv.log
-
-own-checks-eco:
-	$(call own_checks,own-checks-eco,$(ECO_CHECKS))

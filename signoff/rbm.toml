@@ -19,6 +19,37 @@ synth = "build/synth/rbm.v"
 def = "build/flow/rbm_final.def"
 gds = "build/flow/rbm_final.gds"
 
-# The released views under views/ are release 1.4's, the ECO's, which
-# signoff/rbm_eco.toml compares with their rebuilt copies. Release 1.3 and
-# its views are rebuilt from a clean checkout of its own commit.
+# The released views under views/ are compared with their rebuilt copies
+# (signoff/rbm_common.toml). Earlier releases and their views are rebuilt
+# from a clean checkout of their own commits (doc/releases.rst).
+
+[[rebuilt]]
+committed = "views/rbm.lef"
+built = "build/flow/views/rbm.lef"
+
+[[rebuilt]]
+committed = "views/rbm_slow.lib"
+built = "build/flow/views/rbm_slow.lib"
+
+[[rebuilt]]
+committed = "views/rbm_fast.lib"
+built = "build/flow/views/rbm_fast.lib"
+
+# Release 1.4's fixes of the crossbar turn and the per-flow wait, measured
+# by the bench's fill run. Each requester takes at least 45 of the 100 reads
+# at a shared bank, and the ACK behind another flow's refill gives its first
+# handle within the 8 cycles of a quiet ACK (FIGURE quiet_first_handle 8 in
+# the same run, and the interface specification's bound with no other
+# traffic).
+[[goal]]
+figure = "bench_turn_free_reads"
+min = 45
+
+[[goal]]
+figure = "bench_turn_retx_reads"
+min = 45
+
+[[goal]]
+figure = "bench_other_flow_first_handle"
+max = 8
+

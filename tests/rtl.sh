@@ -1,9 +1,9 @@
 # RTL under test and the tests' build folder, sourced by the test scripts
-# after they set root. RTL_DIR names the RTL folder (rtl unless given, or
-# the patched copy build/eco/rtl), relative to the repository or absolute,
+# after they set root. RTL_DIR names the RTL folder (rtl unless given),
+# relative to the repository or absolute,
 # and TEST_BUILD the folder of builds and logs (build unless given).
 rtl_dir=$(cd "$root" && cd "${RTL_DIR:-rtl}" 2>/dev/null && pwd) || {
-  echo "RTL_DIR ${RTL_DIR:-rtl}: no such folder (make eco-rtl writes the patched copy)" >&2
+  echo "RTL_DIR ${RTL_DIR:-rtl}: no such folder" >&2
   exit 1
 }
 build_dir=$(mkdir -p "${TEST_BUILD:-$root/build}" && cd "${TEST_BUILD:-$root/build}" && pwd)

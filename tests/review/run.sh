@@ -1,8 +1,6 @@
 #!/bin/sh
 # Bench runs with the enqueue wait checker bound into rbm, the crossbar turn
 # bench and the wait latency cases: run.sh [RUN...]
-# They hold release 1.4's rules, so they run on the patched RTL:
-# RTL_DIR=build/eco/rtl (make review-eco).
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 . "$root/tests/rtl.sh"

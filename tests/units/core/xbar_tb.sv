@@ -6,7 +6,7 @@
 // the interface specification.
 //
 // +cycles=N sets each of the three random phases to N cycles (20,000 unless
-// given; make units-eco runs 20,000 and 400,000, for 1.2 million cycles).
+// given; make units runs 20,000 and 400,000, for 1.2 million cycles).
 // +slack=1 checks a bound one cycle too small, which must fail.
 module xbar_tb;
   import rbm_pkg::*;
