@@ -1,8 +1,7 @@
 # Synthesis of rbm at the slow corner
-# Words: top, file of sources, file of include folders, SDC, output folder, technology LEF,
-# and optionally a file of registers that get no clock gate
+# Words: top, file of sources, file of include folders, SDC, output folder, technology LEF
 
-lassign $argv top source_list include_list sdc_file out_dir tech_lef ungated_list
+lassign $argv top source_list include_list sdc_file out_dir tech_lef
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 
@@ -55,13 +54,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Clock gates
-# An ECO keeps the base's clocks: the registers that the base left ungated
-# stay so, because the stage does not change the clock tree.
-set gating_except {}
-if {$ungated_list ne ""} {
-  set gating_except [list -except [lsearch -all -inline -not -glob [lines_of $ungated_list] "#*"]]
-}
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8 {*}$gating_except
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
 
 # Design
 set sources [lines_of $source_list]

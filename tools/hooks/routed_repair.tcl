@@ -4,7 +4,7 @@
 # changed nets, extracts again and undoes a round that loses.
 remove_fillers
 unset_dont_use $hold_cells
-repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
   -extract_args $extract_args -route_args $route_args
 set_dont_use $hold_cells
 filler_placement $filler_cells
