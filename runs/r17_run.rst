@@ -3,7 +3,13 @@ Run r17: first release run of 1.4
 
 Run r17 is ``make signoff-eco SIGNOFF_FLAGS=--record`` from an empty build
 folder of a clean checkout of commit 1df982e, the first release run of
-release 1.4. It built release 1.3's database again (its DEF equal to run
+release 1.4. The release run that followed, r18 at commit fbbc563, passed
+the sign-off command and its release bars but failed two of the project's
+own checks (utilization 66.0% against 65%, and the read-back of the
+views), so release 1.4 is not signed off (run record "Run r18: release
+1.4").
+
+Run r17 built release 1.3's database again (its DEF equal to run
 r16's), applied the ECO (equal to run I of the stage, ``runs/eco_stage.rst``)
 and ran the whole sign-off on ``signoff/rbm_eco.toml``. It took 52 minutes
 on 8 cores and ended::

@@ -14,6 +14,19 @@ reproduced), proved the ECO's netlist equal to the patched RTL, wrote the
 ECO's views and ran the whole sign-off on ``signoff/rbm_eco.toml`` and
 then the project's own checks on the ECO. It took 55 minutes on 8 cores.
 
+Release 1.4 is not signed off. The sign-off command passed (SIGNOFF PASS,
+30 passed), and so did the release bars afterwards (``--release``, 31
+passed), but two of the eight own checks in the same run failed
+(``own-checks-eco: FAIL: check-targets check-views``). The floorplan
+targets' check failed on the utilization, 66.0% against 65%, and the
+read-back of the views timed release 1.3's database against the ECO's views
+and found 16 inputs at SS and 27 at FF whose worst path lay above
+sign-off's. A release is signed off only when the sign-off command and
+every own check pass in its one release run. Neither failure stood in
+``signoff/pending``, which was empty at fbbc563. An own check that fails in
+a release run now stands there under its own key, which has no colon
+(``check-targets``), with its figure.
+
 Changes against run r17
 -----------------------
 
@@ -49,7 +62,9 @@ cell area                       11,478 um2              12,355 um2
 utilization, routed             63.4%                   66.0% (over 65%)
 SLVT share                      7.9%                    14.0%
 scan flops in 8 chains          14,860                  14,893
-read-back, SS setup             -7.9 to +7.5 ps         -9.2 to +8.7 ps
+read-back, SS setup             -7.9 to +7.5 ps         fails (16 inputs);
+                                                        -9.2 to +8.7 ps in a
+                                                        later run (dfcbc6f)
 coverage, lines, branches       99.3%, 97.9%            99.3%, 97.8%
 mutants, all and control        93.3%, 80%              100%, 80%
 DRC markers in stock classes    40,078                  52,228
@@ -90,10 +105,15 @@ FAIL: check-targets check-views``:
   pin).
 * check-views failed on a fault of the check: it timed the ports on
   release 1.3's database whatever views it read, and so found 16 inputs at
-  SS whose worst path lay above sign-off's (``ack_flow[1]`` 243.6 ps
-  against 66.5 ps). Mended in commit dfcbc6f, the read-back ran again on
-  r18's build (``scripts/check_views`` with r18's views, sign-off folder and
-  ECO database) and passed at SS and FF.
+  SS and 27 at FF whose worst path lay above sign-off's (``ack_flow[1]``
+  243.6 ps against 66.5 ps at SS). The registered top did not run, since
+  the check stops a corner at its first failing part.
+* The check was mended in commit dfcbc6f, after the release commit, and
+  run again on r18's build (``scripts/check_views`` with r18's views,
+  sign-off folder and ECO database, ``runs/r18_views_readback.txt``). It
+  passed at SS and FF, the wrapper within -9.2 to +8.7 ps of sign-off at SS
+  and -3.4 to +3.1 ps at FF. That is a later run at a later commit, and it
+  does not count for release 1.4.
 * The scan shift (14,893 flops in eight chains), the four-state reset
   check on the patched RTL, the clock check at every corner and mode, the
   GDS layer check and the records of the floorplan and the ECO's
@@ -108,7 +128,8 @@ signoff/rbm_eco.toml --release``)::
   SIGNOFF PASS rbm-eco: 31 passed; not applicable: antenna, levels, faults
 
 Every check passed under the release bars, the record check among them
-against r18's own figures. The release run took 39 minutes.
+against r18's own figures. The release bars do not run the project's own
+checks, so the two failures above stand. The release run took 39 minutes.
 
 Not run or not checked: the release run times the block alone, not flat in
 a top level. The SRAM figures rest on typical-only views. The drop holds
