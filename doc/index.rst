@@ -15,3 +15,4 @@ on request and moves a failed plane's entries to the surviving planes.
    protocol_models
    design_review
    integration
+   releases
