@@ -965,3 +965,181 @@ of the wait bound.
      - minor
      - ``make review-eco`` (rate case)
      - fixed
+
+Hand-off reading of release 1.4
+-------------------------------
+
+Release 1.4 (run r18) was read again as a block that chip integration takes
+over, looking at its release run, the ECO stage and its sign-off
+configuration, the run records and the notes. Release 2.0 implements
+1.4's function again from its RTL, on the same outline and pins, so the ECO
+stage, its patches and its make targets have left main (16d0201). The
+answers to H31 to H34 therefore say what the block's next ECO stage must
+do, and what release 2.0's flow does meanwhile. A fix that only release
+2.0's release run can show stays open until that run exists. Figures of
+release 1.4 come from run r18 and those of release 1.3 from run r16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 32 16 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - H30
+     - Release 1.4 was called signed off while its release run failed two
+       own checks. The sign-off command ended with SIGNOFF PASS (30
+       passed) and ``--release`` with SIGNOFF PASS (31 passed), but ``make
+       signoff-eco`` ended ``own-checks-eco: FAIL: check-targets
+       check-views``: the utilization was 66.0% against the floorplan
+       targets' 65%, and the read-back timed release 1.3's database
+       against the ECO's views (16 inputs at SS, 27 at FF). The pending
+       list was empty, and the README's read-back figures came from a
+       later run at commit dfcbc6f.
+     - serious
+     - The README, the run records of r17 and r18 and the release history
+       say that 1.4 passed the sign-off command and ``--release`` but is
+       not signed off, and mark the dfcbc6f read-back as a later run. An
+       own check that fails in the release run now stands in
+       ``signoff/pending`` under a key without a colon
+       (``check-targets``), with its figure. A release is signed off only
+       when SIGNOFF PASS and every own check pass in that one run, and no
+       figure of a later commit counts for a release.
+     - Kurume-RBM releases; run records "Run r17: first release run of
+       1.4" and "Run r18: release 1.4"; the pending list and verdict of
+       release 2.0's run
+     - records corrected; rule open in release 2.0's run
+   * - H31
+     - The ECO is a partial re-implementation. It added 23,846 cells and
+       removed 14,926 (40% of the 60,096 synthesized), routed 81,698 of
+       83,775 signal nets again, and raised the SLVT share from 7.9% to
+       14.0%, the routed wire from 692.9 to 875.5 mm and the utilization
+       from 63.4% to 66.0%. The causes are the ECO's synthesis at 233 ps
+       of setup uncertainty on core_clk (33 ps in the functional
+       constraints) and the rule that reused a base gate only with 200 ps
+       of setup slack (run C of the stage: 3,435 of 8,652 matching base
+       nets not reused).
+     - serious
+     - Release 2.0 implements 1.4's function from its RTL on the same
+       outline and pins (16d0201), with the functional constraints. The
+       block's next ECO stage must synthesize with the base's constraints,
+       reuse every base gate that is proved equal whatever its slack, and
+       route again only the nets whose pins it touched.
+     - Release 2.0's run (utilization, SLVT share, pins held to the pin
+       table); for a next ECO, its cells added and removed and its nets
+       routed again
+     - open in release 2.0's run
+   * - H32
+     - The frozen check could not fail on what the stage removed, and left
+       the clock tree out. The stage wrote the except list of its removed
+       cells into the build folder, which the sign-off configuration
+       included, and ``keep`` had no ``clock_tree``. Run D routed every
+       clock net again (clock wire from 34.9 to 39.9 mm, core_clk
+       insertion at SS up to 83.2 ps later). Run C, from which run D
+       differs only in the new gates' enables, passed the frozen check.
+     - serious
+     - The next ECO's except list is committed with its sign-off
+       configuration, grouped by cause with a reason for each group (the
+       changed cones' dead logic, the registers that the new netlist no
+       longer has, the repair's cells). Its ``[frozen]`` table keeps
+       ``clock_tree`` beside the outline, pins, pin order, ports and
+       placement, and ``base_layers`` for a metal-only change. Release 2.0
+       has no ECO stage.
+     - Sign-off's frozen check of the next ECO
+     - open until the next ECO
+   * - H33
+     - No hold repair after the ECO's last netlist edit. The stage spliced
+       the removed registers out of their scan chains after the routed
+       repair, and hold at FF ended at +5.2 ps, under the 10 ps that the
+       flow keeps for flat timing at a top level.
+     - serious
+     - Every stage repairs hold after its last netlist edit and fails when
+       hold is under the flow's margin, which the flow takes on for
+       release 2.0. The next ECO stage repairs hold after its last edit in
+       the same way.
+     - Hold at FF in the flow's timing and in sign-off of release 2.0's
+       run
+     - open in release 2.0's run
+   * - H34
+     - The ECO's routed repair and threshold swaps existed only as hooks of
+       the layout tool, with no plain fallback, and a missing hook let the
+       stage go on without the step.
+     - serious
+     - Every hooked step has a plain OpenROAD fallback, as the routed
+       repair has had since H18, and every stage ends with its own slack
+       gate, which fails it. Both are taken on for release 2.0. The next
+       ECO stage runs no hooked step without a fallback.
+     - Release 2.0's run, and a run with ``LAYOUT_HOOKS=none``
+     - open in release 2.0's run
+   * - S10
+     - ``.ci/run`` defaulted ``FLOW_HOME`` to an installed path.
+     - minor
+     - ``.ci/run`` stops with a message when ``FLOW_HOME`` is not set.
+     - ``.ci/run``
+     - fixed in 16d0201
+   * - S11
+     - ``make signoff`` at fbbc563 signed off release 1.3's layout alone,
+       while ``views/`` held the ECO's views.
+     - minor
+     - Release 2.0 has one implementation. ``make signoff`` signs it off
+       and ``signoff/rbm.toml`` compares the views under ``views/`` with
+       those of the same build (16d0201). Until release 2.0's views are
+       released, ``views/`` holds release 1.4's, which that comparison
+       holds against release 2.0's build.
+     - Sign-off's rebuilt check in release 2.0's run
+     - open in release 2.0's run
+   * - S12
+     - The views' port budgets count from a reference register chosen
+       near the mean clock arrival, which the ECO moved
+       (``u_xbar.g_kind[0].g_bank[7].g_slot[0].data_q[44]`` in 1.3,
+       ``u_enqueue.g_post[1].desc_q[61]`` in 1.4), so a top level balanced
+       to 1.3's views must balance again.
+     - minor
+     - The integration notes of release 2.0 name its reference registers
+       and their arrivals, and say that a top level built for 1.3 or 1.4
+       balances again. The next ECO's views count from the base's
+       reference register.
+     - Integration notes at release 2.0, section Timing
+     - open in release 2.0's run
+   * - S13
+     - Chain 0's polarity and the chain lengths changed (chain 0 from
+       2,111 flops and inverting to 2,108 and not inverting), which breaks
+       a tester program written for 1.3.
+     - minor
+     - Release 2.0 stitches its chains anew, and its integration notes
+       give each chain's length and polarity with the change from 1.4.
+       The next ECO keeps every chain's polarity and states the new
+       lengths.
+     - The scan check's chain lines in release 2.0's run
+     - open in release 2.0's run
+   * - S14
+     - The new fourth retransmit request entry was left ungated (ten
+       registers), because a new clock gate had no tree behind it in the
+       ECO.
+     - minor
+     - Release 2.0's synthesis takes no list of ungated registers
+       (b5c05c5), so it may gate the entry as it gates the others.
+     - Clock gates of release 2.0's synthesis and its clock check
+     - open in release 2.0's run
+   * - S15
+     - Synthesis merged the crossbar's eight turn registers
+       (``u_xbar.retx_first``), which the RTL keeps one per bank to bound
+       the flag's fanout into the picks.
+     - minor
+     - Release 2.0 either keeps the eight registers through synthesis or
+       states the one register's fanout and slack in the
+       microarchitecture notes.
+     - Register count of release 2.0's synthesis
+     - open in release 2.0's run
+   * - S16
+     - The README (356 lines) and the integration notes (946 lines) are
+       long, and comments in the flow tell the history of runs.
+     - minor
+     - The release history stands in Kurume-RBM releases. Release 2.0's
+       README and notes describe 2.0, and a flow comment keeps the reason
+       for a value, with the history in the run records.
+     - Reading
+     - history moved; rest open in release 2.0's README
