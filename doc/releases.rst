@@ -60,8 +60,8 @@ sign-off's worst path). Release 1.4 passed the sign-off command and
 ``--release`` but is not signed off. The read-back that passed on r18's
 build came from the check as mended at commit dfcbc6f, a later run that
 does not count. The first release run, r17 at commit 1df982e, failed
-sign-off's comparison with the RTL on 50 registers that the patched RTL no
-longer has.
+sign-off's comparison with the RTL, because the layout still held the
+base's copies of 50 registers that the patched RTL no longer has.
 
 Release 1.4 is rebuilt with ``make signoff-eco`` from a clean checkout of
 fbbc563, which builds release 1.3's routed database on the way (in r18 its
@@ -74,12 +74,12 @@ Release 1.3
 -----------
 
 Release 1.3 is commit fc17fc8, with release run r16, and has the function
-of release 1.2. It answers the hand-off reading of release 1.2: a
-supply-feed contract under which the block meets the drop limit (VDD
-1.81%, VSS 1.61% at the contract's 168 points a rail), every pin at a fixed
-point held to the pin table, the clock gates of gated subtrees sized before
-the tree is built, the clock tree at seed 3, and a bench that ends every
-run with a drain and a refill of all 2,048 entries.
+of release 1.2. It answers the hand-off reading of release 1.2 but for
+H27 and H28: a supply-feed contract under which the block meets the drop
+limit (VDD 1.81%, VSS 1.61% at the contract's 168 points a rail), every
+pin at a fixed point held to the pin table, the clock gates of gated
+subtrees sized before the tree is built, the clock tree at seed 3, and a
+bench that ends every run with a drain and a refill of all 2,048 entries.
 
 The sign-off command ended with SIGNOFF PASS (29 passed), every own check
 passed in the same run, and ``--release`` ended with SIGNOFF PASS (30
