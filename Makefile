@@ -447,6 +447,20 @@ signoff: signoff-command own-checks
 signoff-command: gds equiv-final check-power-feed $(addprefix $(VIEWS_DIR)/,$(RELEASED_VIEWS))
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
 
+# Workload power by group (clock network, registers, logic, hold cells,
+# macros, leakage by threshold voltage, units) from the files of a sign-off
+# run: make power-breakdown POWER_RUN=build/signoff-full
+POWER_RUN ?= $(SIGNOFF_DIR)
+POWER_CORNER ?= TT
+.PHONY: power-breakdown
+power-breakdown: scripts/power_breakdown.tcl
+	@mkdir -p $(BUILD)/reports
+	@POWER_RUN=$(POWER_RUN) POWER_CORNER=$(POWER_CORNER) POWER_TABLE=$(BUILD)/reports/power_$(POWER_CORNER).tsv \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/power_breakdown.tcl > $(BUILD)/power_breakdown.log 2>&1 \
+	  || { grep '^power_breakdown:' $(BUILD)/power_breakdown.log || tail -5 $(BUILD)/power_breakdown.log; exit 1; }
+	@grep '^power_breakdown:' $(BUILD)/power_breakdown.log
+	@grep -v "^#" $(BUILD)/reports/power_$(POWER_CORNER).tsv | column -t -s "$$(printf '\t')"
+
 # Slack and limits only, between layouts
 slack: gds
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only slack,electrical --out $(BUILD)/signoff-slack
