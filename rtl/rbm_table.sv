@@ -314,6 +314,7 @@ module rbm_table
 
   rbm_table_ram u_psn (
     .clk(clk),
+    .test_enable(test_enable),
     .read_enable(psn_read),
     .read_row(psn_read_row),
     .rdata(psn_rdata),
@@ -438,6 +439,7 @@ module rbm_table
 
     rbm_table_ram u_head (
       .clk(clk),
+      .test_enable(test_enable),
       .read_enable(take[m]),
       .read_row(take_req[m].flow[FLOW_W-1:1]),
       .rdata(head_rdata),
@@ -449,6 +451,7 @@ module rbm_table
 
     rbm_table_ram u_tail (
       .clk(clk),
+      .test_enable(test_enable),
       .read_enable(take[m]),
       .read_row(take_req[m].flow[FLOW_W-1:1]),
       .rdata(tail_rdata),

@@ -378,6 +378,7 @@ module rbm_xbar
       if (kind == KIND_DESC) begin : g_desc
         rbm_desc_ram u_ram (
           .clk(clk),
+          .test_enable(test_enable),
           .enable(ram_enable),
           .write(ram_write),
           .row(ram_row),
@@ -387,6 +388,7 @@ module rbm_xbar
       end else begin : g_link
         rbm_link_ram u_ram (
           .clk(clk),
+          .test_enable(test_enable),
           .enable(ram_enable),
           .write(ram_write),
           .row(ram_row),
