@@ -329,6 +329,20 @@ pin-table: $(FLOW_DIR)/1_floorplan.odb scripts/write_pin_table.tcl
 check-floorplan-cases: $(PLACED_DEF)
 	tests/cases/run.sh $(PLACED_DEF)
 
+# Hold delay cells of a database, by the kind of endpoint that each pads.
+# HOLD_DATABASE names another database. The count's bad inputs are in
+# tests/cases/hold_cells.sh, each of which must fail it.
+HOLD_DATABASE ?= $(FLOW_DIR)/10_final.odb
+.PHONY: hold-cells check-hold-cells-cases
+hold-cells: scripts/count_hold_cells.tcl
+	@mkdir -p $(BUILD)/checks
+	@HOLD_DATABASE=$(HOLD_DATABASE) $(LAYOUT) scripts/count_hold_cells.tcl > $(BUILD)/checks/hold_cells.log 2>&1 \
+	  || { grep '^count_hold_cells:' $(BUILD)/checks/hold_cells.log || tail -5 $(BUILD)/checks/hold_cells.log; exit 1; }
+	@grep '^count_hold_cells:' $(BUILD)/checks/hold_cells.log
+
+check-hold-cells-cases: $(FLOW_DIR)/5_placed.odb scripts/count_hold_cells.tcl
+	tests/cases/hold_cells.sh $(FLOW_DIR)/5_placed.odb
+
 $(FLOW_DIR)/rbm_placed_equiv.v: $(FLOW_DIR)/5_placed.odb flow/write_netlist.tcl
 	$(call layout_stage,flow/write_netlist.tcl,write_netlist)
 
