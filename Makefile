@@ -119,9 +119,9 @@ route: $(FLOW_DIR)/9_routed.odb
 .PHONY: repair-routed
 repair-routed final: $(FINAL_DEF)
 
-$(FLOW_DIR)/6_clock_tree.odb: $(FLOW_DIR)/5_placed.odb flow/clock_tree.tcl $(LAYOUT_HOOKS) $(FLOW_TIMING)
+$(FLOW_DIR)/6_clock_tree.odb: $(FLOW_DIR)/5_placed.odb flow/clock_tree.tcl flow/scan_order.tcl $(LAYOUT_HOOKS) $(FLOW_TIMING)
 	$(call layout_stage,flow/clock_tree.tcl,6_clock_tree)
-	@grep -E '^clock_tree(_repaired)?:' $(FLOW_DIR)/6_clock_tree.log
+	@grep -E '^(clock_tree(_repaired)?|scan_order):' $(FLOW_DIR)/6_clock_tree.log
 
 $(FLOW_DIR)/7_global_route.odb: $(FLOW_DIR)/6_clock_tree.odb flow/global_route.tcl $(FLOW_TIMING)
 	@mkdir -p $(FLOW_DIR)/reports

@@ -110,6 +110,10 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+
+# Chains reordered by clock leaf before any hold repair
+source flow/scan_order.tcl
+
 report_clock_skew -setup
 report_clock_skew -hold
 report_stage clock_tree

@@ -182,6 +182,13 @@ set scan_band 10.0
 set asynchronous_ports {plane_down* core_rst_n fabric_rst_n}
 # The chains' own ports, whose registers the stitching chooses after placement
 set scan_port_patterns {scan_in* scan_out*}
+# Chain order on the built tree (flow/scan_order.tcl)
+# Flops of one clock leaf follow one another. Where a chain steps from one
+# leaf to a leaf clocked more than scan_order_ascent ps later at the fast
+# corner, two neighbouring groups swap if the step then goes to an earlier
+# leaf and the chain grows by less than scan_order_reach um.
+set scan_order_ascent 2.0
+set scan_order_reach 10.0
 
 # Placement
 set placement_density 0.70
