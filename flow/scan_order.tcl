@@ -124,6 +124,7 @@ foreach flops $chains {
     }
   }
 }
+puts "scan_order: clock arrivals of [dict size $arrival_of] of [dict size $leaf_of] chained flops on [llength [lsort -unique [dict values $leaf_of]]] leaves"
 
 # Ordering of one chain
 # A flop whose QN reaches only its successor (a synchronizer's first stage
