@@ -38,7 +38,8 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/rc.tcl $(CONSTRAINTS)
 FLOW_TIMING := flow/load_corners.tcl flow/report_stage.tcl
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-LAYOUT_HOOKS := $(sort $(wildcard tools/hooks/*.tcl))
+# Not named LAYOUT_HOOKS, which the stages read from the environment
+HOOK_FILES := $(sort $(wildcard tools/hooks/*.tcl))
 
 .PHONY: all test units peak tech synth floorplan place clock-tree route final gds views check-gds picture early check-floorplan \
   equiv equiv-final bench peak model signoff signoff-command slack clean-flow formal-xbar
@@ -100,7 +101,7 @@ $(FLOW_DIR)/4_stitched.odb: $(FLOW_DIR)/3_global.odb flow/scan_stitch.tcl
 	$(call layout_stage,flow/scan_stitch.tcl,4_stitched)
 	@grep '^scan:' $(FLOW_DIR)/4_stitched.log | tr '\n' ' '; echo
 
-$(FLOW_DIR)/5_placed.odb: $(FLOW_DIR)/4_stitched.odb flow/detail_place.tcl $(LAYOUT_HOOKS)
+$(FLOW_DIR)/5_placed.odb: $(FLOW_DIR)/4_stitched.odb flow/detail_place.tcl $(HOOK_FILES)
 	$(call layout_stage,flow/detail_place.tcl,5_placed)
 
 # The stage writes its DEF just after the database
@@ -119,7 +120,7 @@ route: $(FLOW_DIR)/9_routed.odb
 .PHONY: repair-routed
 repair-routed final: $(FINAL_DEF)
 
-$(FLOW_DIR)/6_clock_tree.odb: $(FLOW_DIR)/5_placed.odb flow/clock_tree.tcl $(LAYOUT_HOOKS) $(FLOW_TIMING)
+$(FLOW_DIR)/6_clock_tree.odb: $(FLOW_DIR)/5_placed.odb flow/clock_tree.tcl $(HOOK_FILES) $(FLOW_TIMING)
 	$(call layout_stage,flow/clock_tree.tcl,6_clock_tree)
 	@grep -E '^clock_tree(_repaired)?:' $(FLOW_DIR)/6_clock_tree.log
 
@@ -136,7 +137,7 @@ $(FLOW_DIR)/9_routed.odb: $(FLOW_DIR)/8_shift_hold.odb flow/detail_route.tcl $(F
 	$(call layout_stage,flow/detail_route.tcl,9_routed)
 	@grep -E '^detail_route:|DRT-9910|DRT-0199' $(FLOW_DIR)/9_routed.log | tail -3
 
-$(FLOW_DIR)/10_final.odb: $(FLOW_DIR)/9_routed.odb flow/repair_routed.tcl $(LAYOUT_HOOKS) $(FLOW_TIMING)
+$(FLOW_DIR)/10_final.odb: $(FLOW_DIR)/9_routed.odb flow/repair_routed.tcl $(HOOK_FILES) $(FLOW_TIMING)
 	$(call layout_stage,flow/repair_routed.tcl,10_repair_routed)
 	@grep -E '^repair_routed:' $(FLOW_DIR)/10_repair_routed.log
 

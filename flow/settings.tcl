@@ -275,21 +275,24 @@ set routed_setup_margin 45
 set routed_hold_margin 10
 
 # Steps that only the layout tool in use has stand in tools/hooks, one file
-# a step. A stage runs such a step where the file is there, and says so
-# either way.
-# LAYOUT_HOOKS=none runs every stage without them, as with a layout tool
-# that has none.
+# a step. A stage runs such a step where the file is there, and its own plain
+# step otherwise, which must give a working layout on its own. The line that
+# layout_hook prints says which of the two ran. LAYOUT_HOOKS=none runs every
+# stage without them, as with a layout tool that has none.
 proc layout_hook {name} {
   set file tools/hooks/$name.tcl
-  if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) eq "none"} {
-    puts "hook: $name: hooks are off"
+  if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    if {$::env(LAYOUT_HOOKS) ne "none"} {
+      error "hook: $name: LAYOUT_HOOKS is '$::env(LAYOUT_HOOKS)', which is neither none nor empty"
+    }
+    puts "hook: $name: plain step (LAYOUT_HOOKS=none)"
     return 0
   }
   if {![file exists $file]} {
-    puts "hook: $name: no such step for this layout tool"
+    puts "hook: $name: plain step (no $file)"
     return 0
   }
-  puts "hook: $name"
+  puts "hook: $name: layout tool's step ($file)"
   uplevel #0 [list source $file]
   return 1
 }
