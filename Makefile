@@ -101,8 +101,9 @@ $(FLOW_DIR)/4_stitched.odb: $(FLOW_DIR)/3_global.odb flow/scan_stitch.tcl
 	$(call layout_stage,flow/scan_stitch.tcl,4_stitched)
 	@grep '^scan:' $(FLOW_DIR)/4_stitched.log | tr '\n' ' '; echo
 
-$(FLOW_DIR)/5_placed.odb: $(FLOW_DIR)/4_stitched.odb flow/detail_place.tcl $(HOOK_FILES)
+$(FLOW_DIR)/5_placed.odb: $(FLOW_DIR)/4_stitched.odb flow/detail_place.tcl $(HOOK_FILES) flow/report_stage.tcl
 	$(call layout_stage,flow/detail_place.tcl,5_placed)
+	@grep -E '^(hook|detail_place_gate):|^detail_place: slow' $(FLOW_DIR)/5_placed.log
 
 # The stage writes its DEF just after the database
 $(PLACED_DEF): $(FLOW_DIR)/5_placed.odb
@@ -122,24 +123,24 @@ repair-routed final: $(FINAL_DEF)
 
 $(FLOW_DIR)/6_clock_tree.odb: $(FLOW_DIR)/5_placed.odb flow/clock_tree.tcl $(HOOK_FILES) $(FLOW_TIMING)
 	$(call layout_stage,flow/clock_tree.tcl,6_clock_tree)
-	@grep -E '^clock_tree(_repaired)?:' $(FLOW_DIR)/6_clock_tree.log
+	@grep -E '^(hook|clock_tree(_repaired|_gate)?):' $(FLOW_DIR)/6_clock_tree.log
 
 $(FLOW_DIR)/7_global_route.odb: $(FLOW_DIR)/6_clock_tree.odb flow/global_route.tcl $(FLOW_TIMING)
 	@mkdir -p $(FLOW_DIR)/reports
 	$(call layout_stage,flow/global_route.tcl,7_global_route)
-	@grep -E '^global_route(_repaired)?:|GRT-9011' $(FLOW_DIR)/7_global_route.log
+	@grep -E '^global_route(_repaired|_gate)?:|GRT-9011' $(FLOW_DIR)/7_global_route.log
 
 $(FLOW_DIR)/8_shift_hold.odb: $(FLOW_DIR)/7_global_route.odb flow/shift_hold.tcl $(FLOW_TIMING)
 	$(call layout_stage,flow/shift_hold.tcl,8_shift_hold)
-	@grep -E '^shift_hold(_repaired)?:' $(FLOW_DIR)/8_shift_hold.log
+	@grep -E '^shift_hold(_repaired|_gate)?:' $(FLOW_DIR)/8_shift_hold.log
 
 $(FLOW_DIR)/9_routed.odb: $(FLOW_DIR)/8_shift_hold.odb flow/detail_route.tcl $(FLOW_TIMING)
 	$(call layout_stage,flow/detail_route.tcl,9_routed)
-	@grep -E '^detail_route:|DRT-9910|DRT-0199' $(FLOW_DIR)/9_routed.log | tail -3
+	@grep -E '^detail_route(_gate)?:|DRT-9910|DRT-0199' $(FLOW_DIR)/9_routed.log | tail -4
 
 $(FLOW_DIR)/10_final.odb: $(FLOW_DIR)/9_routed.odb flow/repair_routed.tcl $(HOOK_FILES) $(FLOW_TIMING)
 	$(call layout_stage,flow/repair_routed.tcl,10_repair_routed)
-	@grep -E '^repair_routed:' $(FLOW_DIR)/10_repair_routed.log
+	@grep -E '^(hook|repair_routed|routed_repair|repair_routed_gate):' $(FLOW_DIR)/10_repair_routed.log
 
 $(FINAL_DEF): $(FLOW_DIR)/10_final.odb
 

@@ -116,17 +116,21 @@ report_stage clock_tree
 
 # Repair on the tree
 # scan_en is free here rather than held at 0, so that the shift paths into
-# the scan inputs get their hold repair along with the functional ones.
+# the scan inputs get their hold repair along with the functional ones. Hold
+# is repaired once more with scan_en held, as the gate times it, because
+# held it reads a few input paths some tenths of a ps worse.
 unset_case_analysis [get_ports scan_en]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 detailed_placement
 check_placement
 
 estimate_parasitics -placement
-set_case_analysis 0 [get_ports scan_en]
 report_stage clock_tree_repaired
+stage_gate clock_tree
 write_db $flow_dir/6_clock_tree.odb

@@ -1,6 +1,7 @@
 # Repair and detailed placement
 
 source flow/load.tcl
+source flow/report_stage.tcl
 read_db $flow_dir/4_stitched.odb
 
 # Both modes together, so that the scan enable's tree is repaired against
@@ -197,6 +198,12 @@ puts "detail_place: [dict size $fixed_gates] port clock gates, as $clock_gate_st
 
 improve_placement
 check_placement
+
+# Gate on ideal clocks
+# Hold is left to the stages after the tree.
+estimate_parasitics -placement
+report_stage detail_place
+stage_gate detail_place
 
 write_db $flow_dir/5_placed.odb
 write_def $flow_dir/rbm_placed.def

@@ -3,9 +3,7 @@
 source flow/load_corners.tcl
 source flow/report_stage.tcl
 read_db $flow_dir/8_shift_hold.odb
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+read_modes
 source flow/rc.tcl
 
 set report_dir $flow_dir/reports
@@ -20,10 +18,11 @@ filler_placement $filler_cells
 global_connect
 check_placement
 
-write_db $flow_dir/9_routed.odb
-
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_stage detail_route
+stage_gate detail_route
+
+write_db $flow_dir/9_routed.odb
 report_clock_skew -setup
 report_clock_skew -hold
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end > $report_dir/routed_setup.rpt

@@ -45,12 +45,14 @@ report_stage global_route
 
 # Repair on the routed estimate
 # As after the tree, scan_en is free during repair so that shift paths keep
-# their hold.
+# their hold, and held for a last hold repair of the functional paths.
 unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 detailed_placement
@@ -58,7 +60,7 @@ global_route -end_incremental -congestion_report_file $flow_dir/reports/congesti
 check_placement
 
 estimate_parasitics -global_routing
-set_case_analysis 0 [get_ports scan_en]
 report_stage global_route_repaired
 puts "global_route: [check_antennas] antenna violations on the global routes"
+stage_gate global_route
 write_db $flow_dir/7_global_route.odb

@@ -3,18 +3,7 @@
 source flow/load_corners.tcl
 source flow/report_stage.tcl
 read_db $flow_dir/9_routed.odb
-
-# Both modes at both corners, so that a repair for one cannot break the
-# other: func in the scenes slow and fast, shift in slow_shift and fast_shift
-set ::clock_tree_built 1
-read_sdc -mode func $sdc_file
-set_propagated_clock [all_clocks]
-read_sdc -mode shift $shift_sdc_file
-set_mode shift
-set_propagated_clock [all_clocks]
-define_scene slow_shift -mode shift -liberty $liberty_files
-define_scene fast_shift -mode shift -liberty $fast_liberty_files
-set_mode func
+read_modes
 source flow/rc.tcl
 set_dont_use $dont_use_cells
 set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
@@ -98,9 +87,10 @@ if {![layout_hook routed_repair]} {
 }
 check_placement
 extract_parasitics {*}$extract_args -for_timing
+report_stage repair_routed
+stage_gate repair_routed
 
 write_db $flow_dir/10_final.odb
 write_def $flow_dir/rbm_final.def
-report_stage repair_routed
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end > $flow_dir/reports/final_setup.rpt
 report_checks -path_delay min -scenes {fast fast_shift} -group_path_count 5 -format end > $flow_dir/reports/final_hold.rpt

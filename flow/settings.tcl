@@ -248,10 +248,11 @@ set port_buffer BUFx2_ASAP7_75t_L
 # um2), so hold repair may take them; every other repair keeps them barred.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set setup_margin 5
-set hold_margin 5
-# Shift hold is the last repair before detailed routing, so it needs less
-# margin than the functional repairs. At 5 ps it padded 1,200 paths that met.
-set shift_hold_margin 2
+# Every stage that repairs hold takes it to the 10 ps that the top level
+# needs (routed_hold_margin below). At 5 ps the stages before routing handed
+# on +5.2 ps at FF (commit b5c05c5), and a layout whose last edit came after
+# the routed repair kept that.
+set hold_margin 10
 
 # Routing
 # Each threshold voltage has its own fillers, which continue its implant.
@@ -264,7 +265,7 @@ foreach vt {L R SL} {
 # Margins of the timing repair on the extracted wires. In run r5 the stage's
 # own extraction read setup 12 ps worse and hold at the fast corner 0.3 ps
 # better than sign-off did. Hold keeps 10 ps in hand for the top level, whose
-# flat timing can read hold inside a block some 5 ps worse than the block's
+# flat timing can read hold inside a block 4 to 6 ps worse than the block's
 # own; at 4 ps run r9 met hold by 4.6 ps. Setup aims at 45 ps: the stages
 # before stop a few ps past their own margin, and what detailed routing then
 # takes or gives varies by 15 ps between placements, so at 0 the routed
@@ -272,7 +273,24 @@ foreach vt {L R SL} {
 # to 50.2 ps on sign-off's extraction (t34a, t34c), for no change in
 # utilization.
 set routed_setup_margin 45
-set routed_hold_margin 10
+set routed_hold_margin $hold_margin
+
+# Stage gates
+# Each stage that edits the netlist or the placement ends on stage_gate
+# (flow/report_stage.tcl), which stops it before its database is written
+# where the worst slack of a scene that it times is under the stage's floor,
+# in ps. Setup floors on estimated wires are the margin that their repair
+# aims at, because what the router then takes or gives varies by 15 ps
+# between placements (these stages reached 20.8 to 38.5 ps at commit
+# b5c05c5). The routed repair's floor is the release target at SS in func,
+# 5 ps under what it aims at. Hold is judged at the flow's margin wherever a
+# stage repairs it. Placement's hold is not judged, because its clocks are
+# ideal. Detailed routing repairs nothing, and its floors of 0 only stop a
+# broken route before the routed repair.
+set setup_floors [dict create detail_place 0 clock_tree $setup_margin global_route $setup_margin \
+  shift_hold $setup_margin detail_route 0 repair_routed 40]
+set hold_floors [dict create clock_tree $hold_margin global_route $hold_margin \
+  shift_hold $hold_margin detail_route 0 repair_routed $routed_hold_margin]
 
 # Steps that only the layout tool in use has stand in tools/hooks, one file
 # a step. A stage runs such a step where the file is there, and its own plain

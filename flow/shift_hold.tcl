@@ -3,16 +3,15 @@
 source flow/load_corners.tcl
 source flow/report_stage.tcl
 read_db $flow_dir/7_global_route.odb
+
+# Both modes
+# The functional mode bounds the scan inputs like asynchronous pins with no
+# hold check, so their paths to the first flop of each chain are held in the
+# shift scenes alone. The func scenes keep the repair from spending their
+# setup or hold.
+read_modes
 source flow/rc.tcl
 set_dont_use $dont_use_cells
-
-# Shift constraints in a session of their own
-# The functional mode bounds the scan inputs like asynchronous pins with no
-# hold check, so their paths to the first flop of each chain are only held
-# to the shift budget here.
-set ::clock_tree_built 1
-read_sdc $shift_sdc_file
-set_propagated_clock [all_clocks]
 
 # The chains were stitched after the port buffers were put in, so each scan
 # input gets its own buffer here.
@@ -70,7 +69,7 @@ estimate_parasitics -global_routing
 report_stage shift_hold
 global_route -start_incremental
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $shift_hold_margin
+repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental
@@ -78,4 +77,5 @@ check_placement
 
 estimate_parasitics -global_routing
 report_stage shift_hold_repaired
+stage_gate shift_hold
 write_db $flow_dir/8_shift_hold.odb
