@@ -144,6 +144,13 @@ $(FLOW_DIR)/10_final.odb: $(FLOW_DIR)/9_routed.odb flow/repair_routed.tcl $(HOOK
 
 $(FINAL_DEF): $(FLOW_DIR)/10_final.odb
 
+# The routed repair's gate rerun on the built database, where it must pass
+# at its floors and fail at floors above what the layout reaches (about
+# 20 s, no layout step)
+.PHONY: check-stage-gate-case
+check-stage-gate-case:
+	tests/cases/stage_gate.sh $(FLOW_DIR)/10_final.odb
+
 # Hand-off views, each in a session of its own
 # The SPEF view is extracted first, as sign-off extracts, and the SDC and
 # Liberty views read it. The SDC of each mode is written from the routed
