@@ -117,8 +117,8 @@ report_stage clock_tree
 # Repair on the tree
 # scan_en is free here rather than held at 0, so that the shift paths into
 # the scan inputs get their hold repair along with the functional ones. Hold
-# is repaired once more with scan_en held, as the gate times it, because
-# held it reads a few input paths some tenths of a ps worse.
+# is then repaired once more with scan_en held at 0, as the gate times it,
+# because some input paths read a few tenths of a ps worse that way.
 unset_case_analysis [get_ports scan_en]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
