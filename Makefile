@@ -38,7 +38,8 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/rc.tcl $(CONSTRAINTS)
 FLOW_TIMING := flow/load_corners.tcl flow/report_stage.tcl
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-LAYOUT_HOOKS := $(sort $(wildcard tools/hooks/*.tcl))
+# Not named LAYOUT_HOOKS, which the stages read from the environment
+HOOK_FILES := $(sort $(wildcard tools/hooks/*.tcl))
 
 .PHONY: all test units peak tech synth floorplan place clock-tree route final gds views check-gds picture early check-floorplan \
   equiv equiv-final bench peak model signoff signoff-command slack clean-flow formal-xbar
@@ -100,8 +101,9 @@ $(FLOW_DIR)/4_stitched.odb: $(FLOW_DIR)/3_global.odb flow/scan_stitch.tcl
 	$(call layout_stage,flow/scan_stitch.tcl,4_stitched)
 	@grep '^scan:' $(FLOW_DIR)/4_stitched.log | tr '\n' ' '; echo
 
-$(FLOW_DIR)/5_placed.odb: $(FLOW_DIR)/4_stitched.odb flow/detail_place.tcl $(LAYOUT_HOOKS)
+$(FLOW_DIR)/5_placed.odb: $(FLOW_DIR)/4_stitched.odb flow/detail_place.tcl $(HOOK_FILES) flow/report_stage.tcl
 	$(call layout_stage,flow/detail_place.tcl,5_placed)
+	@grep -E '^(hook|detail_place_gate):|^detail_place: slow' $(FLOW_DIR)/5_placed.log
 
 # The stage writes its DEF just after the database
 $(PLACED_DEF): $(FLOW_DIR)/5_placed.odb
@@ -119,28 +121,35 @@ route: $(FLOW_DIR)/9_routed.odb
 .PHONY: repair-routed
 repair-routed final: $(FINAL_DEF)
 
-$(FLOW_DIR)/6_clock_tree.odb: $(FLOW_DIR)/5_placed.odb flow/clock_tree.tcl flow/scan_order.tcl $(LAYOUT_HOOKS) $(FLOW_TIMING)
+$(FLOW_DIR)/6_clock_tree.odb: $(FLOW_DIR)/5_placed.odb flow/clock_tree.tcl flow/scan_order.tcl $(HOOK_FILES) $(FLOW_TIMING)
 	$(call layout_stage,flow/clock_tree.tcl,6_clock_tree)
-	@grep -E '^(clock_tree(_repaired)?|scan_order):' $(FLOW_DIR)/6_clock_tree.log
+	@grep -E '^(hook|scan_order|clock_tree(_repaired|_gate)?):' $(FLOW_DIR)/6_clock_tree.log
 
 $(FLOW_DIR)/7_global_route.odb: $(FLOW_DIR)/6_clock_tree.odb flow/global_route.tcl $(FLOW_TIMING)
 	@mkdir -p $(FLOW_DIR)/reports
 	$(call layout_stage,flow/global_route.tcl,7_global_route)
-	@grep -E '^global_route(_repaired)?:|GRT-9011' $(FLOW_DIR)/7_global_route.log
+	@grep -E '^global_route(_repaired|_gate)?:|GRT-9011' $(FLOW_DIR)/7_global_route.log
 
 $(FLOW_DIR)/8_shift_hold.odb: $(FLOW_DIR)/7_global_route.odb flow/shift_hold.tcl $(FLOW_TIMING)
 	$(call layout_stage,flow/shift_hold.tcl,8_shift_hold)
-	@grep -E '^shift_hold(_repaired)?:' $(FLOW_DIR)/8_shift_hold.log
+	@grep -E '^shift_hold(_repaired|_gate)?:' $(FLOW_DIR)/8_shift_hold.log
 
 $(FLOW_DIR)/9_routed.odb: $(FLOW_DIR)/8_shift_hold.odb flow/detail_route.tcl $(FLOW_TIMING)
 	$(call layout_stage,flow/detail_route.tcl,9_routed)
-	@grep -E '^detail_route:|DRT-9910|DRT-0199' $(FLOW_DIR)/9_routed.log | tail -3
+	@grep -E '^detail_route(_gate)?:|DRT-9910|DRT-0199' $(FLOW_DIR)/9_routed.log | tail -4
 
-$(FLOW_DIR)/10_final.odb: $(FLOW_DIR)/9_routed.odb flow/repair_routed.tcl $(LAYOUT_HOOKS) $(FLOW_TIMING)
+$(FLOW_DIR)/10_final.odb: $(FLOW_DIR)/9_routed.odb flow/repair_routed.tcl $(HOOK_FILES) $(FLOW_TIMING)
 	$(call layout_stage,flow/repair_routed.tcl,10_repair_routed)
-	@grep -E '^repair_routed:' $(FLOW_DIR)/10_repair_routed.log
+	@grep -E '^(hook|repair_routed|routed_repair|repair_routed_gate):' $(FLOW_DIR)/10_repair_routed.log
 
 $(FINAL_DEF): $(FLOW_DIR)/10_final.odb
+
+# The routed repair's gate rerun on the built database, where it must pass
+# at its floors and fail at floors above what the layout reaches (about
+# 20 s, no layout step)
+.PHONY: check-stage-gate-case
+check-stage-gate-case:
+	tests/cases/stage_gate.sh $(FLOW_DIR)/10_final.odb
 
 # Hand-off views, each in a session of its own
 # The SPEF view is extracted first, as sign-off extracts, and the SDC and
