@@ -214,20 +214,23 @@ set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_wire_layer M5
 # Clock gates that drive a subtree
 # ICGx1 drove the BUFx24 at the root of a gated subtree at 59.6 ps of slew
-# against 60 ps (t36), so such gates are ICGx2. Sized after the tree was
-# balanced (release 1.2, t37), they brought their branches 7.9 ps earlier
-# on average and the earliest sink to 259.9 ps for 268.1 ps as balanced.
-# They are now sized before the tree, found by the clock pin load of their
-# gated net (flow/clock_tree.tcl). On t37's placement every gate with 3.0 fF
-# or more of clock pins (seven flop pins and up) drove a subtree, 87 of 96
-# at 2.7 to 3.1 fF (six pins), 15 of 51 at 2.2 to 2.3 fF (five) and none of
-# 9 at 1.8 fF (four); the gates left without one drove their registers at up
-# to 53.0 ps, under the 54 ps that the builder aims at. The threshold,
-# 2.2 fF, takes every gate that drove a subtree. Knowing the stronger gate,
-# the builder gives fewer of them a subtree: at seed 2, 184 gates root one
-# and 484 drive their registers themselves (t38b).
+# against 60 ps (t36), so such gates take a stronger cell. Sized after the
+# tree was balanced (release 1.2, t37), they brought their branches 7.9 ps
+# earlier on average and the earliest sink to 259.9 ps for 268.1 ps as
+# balanced. They are now sized before the tree, found by the clock pin load
+# of their gated net (flow/clock_tree.tcl). On t37's placement every gate
+# with 3.0 fF or more of clock pins (seven flop pins and up) drove a
+# subtree, 87 of 96 at 2.7 to 3.1 fF (six pins), 15 of 51 at 2.2 to 2.3 fF
+# (five) and none of 9 at 1.8 fF (four). The threshold, 2.2 fF, takes every
+# gate that drove a subtree. The nine gates under it drive four registers
+# each, at under 40 ps (t40c).
+# The strong gate is ICGx4 in SLVT (t41a to t41c). ICGx2 in RVT drove the
+# registers that it clocked itself at up to 51.4 ps and two leaf buffers at
+# 55.3 ps on the routed wires, and took 37.6 ps on average (t40a to t40c). ICGx4_SL has
+# twice its drive and a clock pin only 0.14 fF heavier, and in SLVT about
+# 17 ps less delay at the same load, which comes off every gated branch.
 set clock_gate_cell ICGx1_ASAP7_75t_R
-set clock_gate_strong ICGx2_ASAP7_75t_R
+set clock_gate_strong ICGx4_ASAP7_75t_SL
 set clock_gate_strong_load 2.2
 # Bounds for a tree builder that takes them
 set clock_max_skew 15
