@@ -185,14 +185,13 @@ set scan_port_patterns {scan_in* scan_out*}
 
 # Placement
 set placement_density 0.70
-# Seed of global placement. With the fixed pins and the clock gates sized
-# before the tree, seed 3 passes the clock check at SS with 35.8 ps to spare
-# on insertion and 20.2 ps on skew and meets setup at SS by 61.3 ps on
-# sign-off's extraction (trial t39c). Seed 2 put a gated subtree of the
-# crossbar at 321.7 ps, over the 300 ps insertion limit, and seed 1 left
-# 62.7 ps of slew at an upper tree net against 60 ps (t39b, t39a), so the
-# flow takes seed 3. PLACEMENT_SEED overrides it for trials.
-set placement_seed 3
+# Seed of global placement. With the strong clock gates in SLVT, all three
+# seeds pass the clock check on release 2.0's netlist (t41a to t41c). Seed 1
+# comes nearest the 50 ps slew aim, at 51.5 ps, and has 17.3 ps to spare on
+# insertion against 290 ps and 6.2 ps on skew against 65 ps. Seed 3, the
+# seed of releases 1.3 and 1.4, put a crossbar slot's registers at
+# 301.3 ps with the RVT gates (t40c). PLACEMENT_SEED overrides it for trials.
+set placement_seed 1
 if {[info exists ::env(PLACEMENT_SEED)]} {
   set placement_seed $::env(PLACEMENT_SEED)
 }

@@ -223,3 +223,121 @@ estimate, but the same change at seed 3 went to 281.3 to 300.2 ps, so it
 was not kept. The flow takes seed 3. The tree's depth, and with it the
 insertion, still moves by some 40 ps with the placement, which remains a
 weakness of the clock closure.
+
+Release 2.0's netlist: faster clock gates
+==========================================
+
+Runs t40a to t40c lay out release 2.0's netlist (59,044 cells, 683 clock
+gates) with the flow of commit b5c05c5 at seeds 1, 2 and 3. Runs t41a to
+t41c change only the strong clock gate, from ``ICGx2_ASAP7_75t_R`` to
+``ICGx4_ASAP7_75t_SL``. The figures are the clock check's at SS on the
+SPEF that OpenROAD extracts from the routed DEF (the flow's SPEF view).
+That file equals sign-off's extraction but for its date line, which was
+compared at t40a, t40b and t41a against ``signoff run signoff/rbm.toml
+--only parasitics``. Setup is the layout tool's figure at the routed
+repair (func, SS).
+
+Where slew and insertion came from
+----------------------------------
+
+At all three seeds the worst slew and the latest sinks were behind clock
+gates. The RVT ``ICGx2`` drove its registers at up to 51.4 ps where it
+clocked them itself (``clockgate$_253``, eight registers on 17 um at
+t40c), and at t40b a crossbar slot gate drove two leaf buffers over 26 um
+at 55.3 ps:
+
+::
+
+  clkbuf_leaf_17_core_clk/Y              BUFx16f_SL  fo 10   63 um  in 181.6 ps, 38.1 ps slew
+  u_xbar.g_kind[0].g_bank[6].g_slot[0].u_icg.u_icg/GCLK
+                                         ICGx2_R     fo  2   26 um  in 233.7 ps, 55.4 ps slew
+
+The gate took 37.6 ps on average at t40c, against about 20 ps for a BUFx16f
+stage, and a gated branch has the gate and usually a root buffer below it.
+The latest sinks were crossbar slot registers and the table's row
+registers, three or four stages below their gate, at t40c 301.3 ps
+(``u_xbar.g_kind[0].g_bank[0].g_slot[2].row_q[2]``, over the 300 ps limit).
+
+``ICGx4_ASAP7_75t_SL`` has twice the drive of ``ICGx2``, a clock pin of
+2.20 fF for 2.06 fF, and at 5.76 fF of load 23.8 ps of delay and 20.4 ps
+of edge for 40.9 and 45.6 ps (the slow Liberty). The builder knows the
+stronger gate when it balances, so the whole tree moves. The gated sinks
+now come about as early as the others, and the latest sink fell by 23 to
+25 ps at seeds 1 and 3.
+
+Figures
+-------
+
+==========================  ==============  ==============  ==============  ==============  ==============  ==============
+figure                      t40a, seed 1    t40b, seed 2    t40c, seed 3    t41a, seed 1    t41b, seed 2    t41c, seed 3
+==========================  ==============  ==============  ==============  ==============  ==============  ==============
+core_clk insertion, SS      271.2-296.0     236.4-261.2     275.7-301.3     241.5-272.7     242.8-262.9     249.8-276.7
+core_clk skew, SS           56.7            55.9            56.7            58.8            47.4            58.1
+core_clk slew, SS           49.6            55.4            53.4            51.5            52.6            52.6
+fabric_clk skew, SS         17.9            18.3            16.4            12.3            11.0            19.6
+setup, func SS              +46.7           +48.9           +46.6           +49.5           +47.2           +48.6
+builder's latency (est.)    293.4-311.1     259.0-279.2     299.4-317.8     267.1-283.9     261.8-277.8     276.0-292.4
+clock check                 passes          passes          fails           passes          passes          passes
+==========================  ==============  ==============  ==============  ==============  ==============  ==============
+
+The worst slew pin (with the wire ahead of it) and the ends of the insertion
+range:
+
+====  ===========================================  ===============================  ==============================
+run   worst slew, wire                             earliest sink                    latest sink
+====  ===========================================  ===============================  ==============================
+t40a  ``clockgate$_212`` (ICGx2) at its registers  ``retx_spare_beat`` (west edge)  crossbar bank 4, slot 0
+t40b  bank 6 slot 0 gate at two leaf buffers       ``retx_plane``                   SRAM clock pins, banks 2 and 3
+t40c  ``u_enqueue.g_in[3]`` root, 144 um           ``u_enqueue.g_post[4].desc_q``   crossbar bank 0, slot 2 rows
+t41a  table lane 0 row gate root, 174 um           ``u_enqueue.g_post[2].desc_q``   crossbar bank 4, slot 3 rows
+t41b  ``u_enqueue.g_in[2]`` subtree, 99 um         ``u_free.ret_fifo[2][0]``        crossbar kind 1 bank 5, slot 3
+t41c  ``u_enqueue.g_in[3]`` subtree, 91 um         ``u_alloc.list_count``           ``u_enqueue.g_in[0].item_q``
+====  ===========================================  ===============================  ==============================
+
+Each worst slew pin at t40b to t41c is the far end of a net inside a gated
+subtree, and at t40a a gate that drives its registers itself. Every
+latest sink but t40b's, an SRAM clock pin, is a register behind a gate.
+
+All three seeds pass the clock check, and none meets the slew aim of
+50 ps. The flow takes seed 1 (t41a), which comes nearest to it. Against
+the release aims of 290 ps, 65 ps and 50 ps it has 17.3 ps to spare on
+insertion and 6.2 ps on skew, and misses the slew aim by 1.5 ps, with
+8.5 ps under the check's 60 ps. Seed 2 has more room on insertion and
+skew (27.1 and 17.6 ps) but 52.6 ps of slew.
+
+What is left
+------------
+
+The slew over 50 ps is now on the long nets inside the subtrees of gates
+whose registers lie far apart. ``u_enqueue.g_in[0..3]`` and
+``u_enqueue.g_post[0..7]`` each clock 74 to 76 registers spread over
+190 um of the band, the table's two row gates 497 registers over 175 um,
+and the crossbar slot gates 72 registers over 60 to 100 um. The builder
+roots such a gate in a BUFx24 and then drives 90 to 175 um nets with
+BUFx12 and BUFx24, whose far ends see 51 to 53 ps. A copy of the gate
+beside each group of its registers would cut those nets. It was not
+tried, because copied gates change the netlist that sign-off's
+equivalence compares register by register, and the SRAM clock gates to
+come will add 26 gates of their own.
+
+Not kept, from trees built on the placements of t40 and t41 and judged on
+the builder's latency (``CTS-0901``, which came out 11 to 18 ps over the
+routed check in these runs):
+
+* ``ICGx3_ASAP7_75t_SL``, ``ICGx4_ASAP7_75t_L`` and ``ICGx2_ASAP7_75t_SL``
+  as the strong gate. Against ICGx4 in SLVT, ICGx3 in SLVT came 25 ps
+  earlier at seed 2 and 15 ps later at seed 3, with the weaker edge, ICGx4
+  in LVT 11 and 30 ps later at seeds 1 and 3 and 15 ps earlier at seed 2,
+  and ICGx2 in SLVT reached 305.9 ps at seed 3.
+* ``clock_max_slew`` at 48, 50, 52 or 55. At 55 or more the builder aims
+  at 54 ps, as at 60. At 48 to 52 the latest sink moved by -29 to +21 ps
+  with the seed and placement, and the long nets in the wide gated
+  subtrees stayed.
+* The buffer list without BUFx12, which left 35 to 185 pins over 50 ps on
+  the placement estimate against 5 to 20, and ``-distance_between_buffers
+  80``, which came up to 46 ps later.
+
+Not checked: sign-off's slack and electrical checks, hold beyond the
+layout tool's own figures (12.1 to 12.9 ps at FF at the routed repair),
+and the target check, in which the 665 SLVT gates add about 1.1 points to
+the SLVT share.
