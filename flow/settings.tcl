@@ -192,14 +192,13 @@ set scan_order_reach 10.0
 
 # Placement
 set placement_density 0.70
-# Seed of global placement. With the fixed pins and the clock gates sized
-# before the tree, seed 3 passes the clock check at SS with 35.8 ps to spare
-# on insertion and 20.2 ps on skew and meets setup at SS by 61.3 ps on
-# sign-off's extraction (trial t39c). Seed 2 put a gated subtree of the
-# crossbar at 321.7 ps, over the 300 ps insertion limit, and seed 1 left
-# 62.7 ps of slew at an upper tree net against 60 ps (t39b, t39a), so the
-# flow takes seed 3. PLACEMENT_SEED overrides it for trials.
-set placement_seed 3
+# Seed of global placement. With the strong clock gates in SLVT, all three
+# seeds pass the clock check on release 2.0's netlist (t41a to t41c). Seed 1
+# comes nearest the 50 ps slew aim, at 51.5 ps, and has 17.3 ps to spare on
+# insertion against 290 ps and 6.2 ps on skew against 65 ps. Seed 3, the
+# seed of releases 1.3 and 1.4, put a crossbar slot's registers at
+# 301.3 ps with the RVT gates (t40c). PLACEMENT_SEED overrides it for trials.
+set placement_seed 1
 if {[info exists ::env(PLACEMENT_SEED)]} {
   set placement_seed $::env(PLACEMENT_SEED)
 }
@@ -221,20 +220,23 @@ set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_wire_layer M5
 # Clock gates that drive a subtree
 # ICGx1 drove the BUFx24 at the root of a gated subtree at 59.6 ps of slew
-# against 60 ps (t36), so such gates are ICGx2. Sized after the tree was
-# balanced (release 1.2, t37), they brought their branches 7.9 ps earlier
-# on average and the earliest sink to 259.9 ps for 268.1 ps as balanced.
-# They are now sized before the tree, found by the clock pin load of their
-# gated net (flow/clock_tree.tcl). On t37's placement every gate with 3.0 fF
-# or more of clock pins (seven flop pins and up) drove a subtree, 87 of 96
-# at 2.7 to 3.1 fF (six pins), 15 of 51 at 2.2 to 2.3 fF (five) and none of
-# 9 at 1.8 fF (four); the gates left without one drove their registers at up
-# to 53.0 ps, under the 54 ps that the builder aims at. The threshold,
-# 2.2 fF, takes every gate that drove a subtree. Knowing the stronger gate,
-# the builder gives fewer of them a subtree: at seed 2, 184 gates root one
-# and 484 drive their registers themselves (t38b).
+# against 60 ps (t36), so such gates take a stronger cell. Sized after the
+# tree was balanced (release 1.2, t37), they brought their branches 7.9 ps
+# earlier on average and the earliest sink to 259.9 ps for 268.1 ps as
+# balanced. They are now sized before the tree, found by the clock pin load
+# of their gated net (flow/clock_tree.tcl). On t37's placement every gate
+# with 3.0 fF or more of clock pins (seven flop pins and up) drove a
+# subtree, 87 of 96 at 2.7 to 3.1 fF (six pins), 15 of 51 at 2.2 to 2.3 fF
+# (five) and none of 9 at 1.8 fF (four). The threshold, 2.2 fF, takes every
+# gate that drove a subtree. The nine gates under it drive four registers
+# each, at under 40 ps (t40c).
+# The strong gate is ICGx4 in SLVT (t41a to t41c). ICGx2 in RVT drove the
+# registers that it clocked itself at up to 51.4 ps and two leaf buffers at
+# 55.3 ps on the routed wires, and took 37.6 ps on average (t40a to t40c). ICGx4_SL has
+# twice its drive and a clock pin only 0.14 fF heavier, and in SLVT about
+# 17 ps less delay at the same load, which comes off every gated branch.
 set clock_gate_cell ICGx1_ASAP7_75t_R
-set clock_gate_strong ICGx2_ASAP7_75t_R
+set clock_gate_strong ICGx4_ASAP7_75t_SL
 set clock_gate_strong_load 2.2
 # Bounds for a tree builder that takes them
 set clock_max_skew 15
