@@ -100,8 +100,9 @@ $(FLOW_DIR)/4_stitched.odb: $(FLOW_DIR)/3_global.odb flow/scan_stitch.tcl
 	$(call layout_stage,flow/scan_stitch.tcl,4_stitched)
 	@grep '^scan:' $(FLOW_DIR)/4_stitched.log | tr '\n' ' '; echo
 
-$(FLOW_DIR)/5_placed.odb: $(FLOW_DIR)/4_stitched.odb flow/detail_place.tcl $(LAYOUT_HOOKS)
+$(FLOW_DIR)/5_placed.odb: $(FLOW_DIR)/4_stitched.odb flow/detail_place.tcl flow/spare_cells.tcl $(LAYOUT_HOOKS)
 	$(call layout_stage,flow/detail_place.tcl,5_placed)
+	@grep '^spare_cells: [0-9]* groups' $(FLOW_DIR)/5_placed.log
 
 # The stage writes its DEF just after the database
 $(PLACED_DEF): $(FLOW_DIR)/5_placed.odb

@@ -175,6 +175,7 @@ foreach {name gate} $fixed_gates {
 }
 puts "detail_place: [dict size $fixed_gates] port clock gates whose registers lie over $port_gate_reach um from their pins placed toward them, $port_gate_reach um from the pins"
 
+source flow/spare_cells.tcl
 detailed_placement
 
 # Port buffers stay at their pins
