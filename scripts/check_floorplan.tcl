@@ -66,7 +66,7 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   } elseif {[$master getType] eq "CORE_WELLTAP"} {
     set tap_area [expr {$tap_area + $area}]
-  } elseif {[$master getType] eq "CORE"} {
+  } elseif {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW}} {
     set cell_area [expr {$cell_area + $area}]
     lappend cells $inst
   }
@@ -637,7 +637,7 @@ set scan_flops {}
 foreach inst $cells {
   if {[is_scan_flop $inst]} {
     dict set scan_flops [$inst getName] 0
-  } elseif {[string match DFF* [[$inst getMaster] getName]]} {
+  } elseif {[string match DFF* [[$inst getMaster] getName]] && ![string match $spare_pattern [$inst getName]]} {
     fail "scan: [$inst getName] is not a scan flop"
   }
 }
@@ -751,6 +751,100 @@ lappend notes "scan enable: $enable_loads loads, largest fanout $largest"
 if {$largest > 100} {
   fail "scan: a net of the scan enable tree drives $largest pins"
 }
+
+# Spare cells
+# Every group of the settings stands with its tie cell and the cells of the
+# spare list. The tie cell drives every input of its group but the flop's
+# clock, which must come from a clock port, and no other pin, and no spare
+# output drives a load.
+set expected_groups {}
+foreach {unit pattern count} $spare_units {
+  for {set index 0} {$index < $count} {incr index} {
+    lappend expected_groups spare_${unit}_$index
+  }
+}
+set expected_masters [lsort [concat $spare_tie_cell $spare_cells]]
+set spare_groups {}
+set spare_area 0.0
+foreach inst $cells {
+  set name [$inst getName]
+  if {![string match $spare_pattern $name]} {
+    continue
+  }
+  if {![regexp {^(.+_[0-9]+)_[a-z0-9]+_[0-9]+$} $name -> group]} {
+    fail "spare: $name belongs to no group"
+    continue
+  }
+  dict lappend spare_groups $group $inst
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+foreach group $expected_groups {
+  if {![dict exists $spare_groups $group]} {
+    fail "spare: group $group is missing"
+  }
+}
+set spare_count 0
+dict for {group members} $spare_groups {
+  if {$group ni $expected_groups} {
+    fail "spare: $group is not a group of the settings"
+    continue
+  }
+  incr spare_count [llength $members]
+  set masters [lsort [lmap inst $members {[$inst getMaster] getName}]]
+  if {$masters ne $expected_masters} {
+    fail "spare: $group holds [join $masters {, }], not [join $expected_masters {, }]"
+  }
+  set tie_net NULL
+  foreach inst $members {
+    if {[[$inst getMaster] getName] eq $spare_tie_cell} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set tie_net [$iterm getNet]
+        }
+      }
+    }
+  }
+  if {$tie_net eq "NULL"} {
+    fail "spare: $group has no tie net"
+    continue
+  }
+  foreach iterm [$tie_net getITerms] {
+    if {[$iterm getInst] ni $members} {
+      fail "spare: the tie cell of $group drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {[llength [$tie_net getBTerms]]} {
+    fail "spare: the tie cell of $group drives a port"
+  }
+  foreach inst $members {
+    if {[[$inst getMaster] getName] eq $spare_tie_cell} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      set pin "[$inst getName]/[$mterm getName]"
+      set net [$iterm getNet]
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$mterm getIoType] eq "OUTPUT"} {
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          fail "spare: $pin drives [$net getName]"
+        }
+      } elseif {[$mterm getSigType] eq "CLOCK"} {
+        set source [source_of $net]
+        if {$source eq "NULL" || ![string match *dbBTerm $source] || [$source getName] ni $clock_ports} {
+          fail "spare: the clock of $pin comes from no clock port"
+        }
+      } elseif {$net ne $tie_net} {
+        fail "spare: $pin is not on the tie cell of $group"
+      }
+    }
+  }
+}
+lappend notes [format "spare cells: %d groups, %d cells, %.2f um2, counted in the utilization" \
+  [dict size $spare_groups] $spare_count $spare_area]
 
 foreach note $notes {
   puts "check_floorplan: $note"
