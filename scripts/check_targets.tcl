@@ -29,6 +29,8 @@ proc um2 {master} {
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set used_area 0.0
+set spare_area 0.0
+set spare_count 0
 set logic_count 0
 set slvt_count 0
 foreach inst [$block getInsts] {
@@ -38,6 +40,10 @@ foreach inst [$block getInsts] {
     continue
   }
   set used_area [expr {$used_area + [um2 $master]}]
+  if {[string match $spare_pattern [$inst getName]]} {
+    set spare_area [expr {$spare_area + [um2 $master]}]
+    incr spare_count
+  }
   if {[$master isBlock] || $type eq "CORE_WELLTAP" || [string match ENDCAP* $type]} {
     continue
   }
@@ -50,6 +56,8 @@ set placed_utilization [expr {$used_area / $core_area}]
 set upper_bound [expr {$utilization + 0.10}]
 puts [format "check_targets: utilization %.1f%% (%.0f um2 of cells and macros over a core of %.0f um2), target %.0f%% to %.0f%%" \
   [expr {100 * $placed_utilization}] $used_area $core_area [expr {100 * $utilization}] [expr {100 * $upper_bound}]]
+puts [format "check_targets: %d spare cells, %.1f um2 (%.2f%% of the core), counted in the utilization" \
+  $spare_count $spare_area [expr {100 * $spare_area / $core_area}]]
 if {$placed_utilization < $utilization || $placed_utilization > $upper_bound} {
   fail [format "utilization %.1f%% lies outside %.0f%% to %.0f%%" \
     [expr {100 * $placed_utilization}] [expr {100 * $utilization}] [expr {100 * $upper_bound}]]
