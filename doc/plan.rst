@@ -522,6 +522,81 @@ layers, every bus to bit order with no other pin of its layer between its
 ends, the two clock pins to within 0.1 um of their points, and every pin to
 the committed pin table, ``flow/pin_table.tsv``.
 
+
+Spare cells
+~~~~~~~~~~~
+
+A fix after tape-out should need new masks for the metal layers only, so
+the layout carries groups of spare cells beside the logic that such a fix
+would most likely touch. A group is two ``NAND2x1``, two ``NOR2x1``, two
+``INVx1``, an ``AOI21x1``, an ``OAI21x1`` and a ``BUFx2``, all RVT, a
+``DFFHQNx1`` in LVT like every other register, and a ``TIELOx1`` that
+drives every input but the flop's clock. The outputs are left open. A fix
+takes the pins it needs off the tie net and wires them in metal, and it can
+build an enabled register from the flop and an AOI21 or OAI21 as its hold
+mux.
+
+The groups are placed after global placement and before detailed
+placement. Synthesis keeps hierarchical names only on registers and clock
+gates, so a unit is found by the names of its registers. Where a unit has
+two groups, its registers are split in two clusters by location. Each group
+goes to the free row stretch nearest the unit's register closest to the
+middle of its cluster, avoiding taps, macros and the pin channels. The
+crossbar's slots are placed apart from their banks: the registers of bank
+0's descriptor slot lie in the band above the head and tail tables, some
+85 um from those of its link slot in the middle of the band, so each slot
+has a group of its own. The cells are FIRM and, except for the flop,
+dont_touch, so detailed placement works round them and no repair resizes,
+moves or removes them. The flop is left without dont_touch because the
+clock tree builder must connect its clock pin. It has no data path, so no
+repair works on it.
+
+The flop's clock pin is on ``core_clk`` before the tree is built, and the
+tree builder then gives it a leaf buffer among the neighbouring registers.
+A flop with its clock on the tie cell would be an unclocked register to the
+timer, and a fix would have to route to a clock leaf and balance the flop by
+hand. We did not take the gated clock of the neighbouring registers either,
+because its enable would bind every fix that uses the flop.
+
+The table gives each group's place as the lower left corner of its row
+stretch.
+
+======================  ================================  =============  =====  ==========
+group                   near                              location (um)  cells  area (um2)
+======================  ================================  =============  =====  ==========
+``spare_table_0``       table (``u_table``)               33.0, 40.8     11     1.08
+``spare_table_1``       table (``u_table``)               140.3, 53.2    11     1.08
+``spare_free_0``        free walker (``u_free``)          186.4, 64.8    11     1.08
+``spare_free_1``        free walker (``u_free``)          206.1, 27.5    11     1.08
+``spare_retx_0``        retransmit (``u_retx``)           10.6, 98.0     11     1.08
+``spare_retx_1``        retransmit (``u_retx``)           206.0, 86.7    11     1.08
+``spare_regs_0``        register block (``u_regs``)       34.9, 124.5    11     1.08
+``spare_xbar0_desc_0``  crossbar bank 0, descriptor slot  52.4, 94.5     11     1.08
+``spare_xbar0_link_0``  crossbar bank 0, link slot        132.9, 60.2    11     1.08
+``spare_xbar1_desc_0``  crossbar bank 1, descriptor slot  109.2, 79.1    11     1.08
+``spare_xbar1_link_0``  crossbar bank 1, link slot        128.9, 69.1    11     1.08
+``spare_xbar2_desc_0``  crossbar bank 2, descriptor slot  130.0, 58.0    11     1.08
+``spare_xbar2_link_0``  crossbar bank 2, link slot        141.1, 55.4    11     1.08
+``spare_xbar3_desc_0``  crossbar bank 3, descriptor slot  161.0, 74.5    11     1.08
+``spare_xbar3_link_0``  crossbar bank 3, link slot        168.6, 79.1    11     1.08
+``spare_xbar4_desc_0``  crossbar bank 4, descriptor slot  37.5, 111.5    11     1.08
+``spare_xbar4_link_0``  crossbar bank 4, link slot        127.5, 85.0    11     1.08
+``spare_xbar5_desc_0``  crossbar bank 5, descriptor slot  86.9, 105.3    11     1.08
+``spare_xbar5_link_0``  crossbar bank 5, link slot        130.9, 92.6    11     1.08
+``spare_xbar6_desc_0``  crossbar bank 6, descriptor slot  128.6, 101.0   11     1.08
+``spare_xbar6_link_0``  crossbar bank 6, link slot        140.7, 100.7   11     1.08
+``spare_xbar7_desc_0``  crossbar bank 7, descriptor slot  163.4, 102.1   11     1.08
+``spare_xbar7_link_0``  crossbar bank 7, link slot        179.8, 107.7   11     1.08
+======================  ================================  =============  =====  ==========
+
+The flop of ``spare_regs_0`` takes ``core_clk`` because most registers of
+``u_regs`` are in the core domain. The 23 groups hold 253 cells with
+24.82 um2 of area, 0.07% of the core (``make final`` at commit 40a0648). The
+floorplan and targets checks count them in the utilization, which goes from
+61.4% to 61.5% on the placed design. The floorplan check also holds every
+group to its cells, tie net and open outputs, and exempts the spare flops
+from the scan flop rule by name.
+
 Power grid
 ----------
 
