@@ -212,19 +212,24 @@ foreach {unit pattern count} $spare_units {
     }
     lassign $anchor ax ay
 
-    # The flop's clock: the port that clocks most of the group's registers
-    set votes {}
-    foreach point $members {
-      set port [clock_port_of [lindex $point 2]]
-      if {$port ne ""} {
-        dict incr votes $port
+    # The flop's clock: that of the unit's register nearest the anchor
+    # On core_clk itself, the 23 flops took the tree's latest sink at SS from
+    # 301.3 to 308.2 ps against the clock check's 300 ps. On their
+    # neighbours' clock nets the tree passed at 283.5 ps.
+    set clock_net NULL
+    set by_distance [lmap point $members {concat $point [expr {abs([lindex $point 0] - $ax) + abs([lindex $point 1] - $ay)}]}]
+    foreach point [lsort -real -index 3 $by_distance] {
+      set inst [lindex $point 2]
+      set clock_pin [$inst findITerm CLK]
+      if {[[$inst getMaster] isSequential] && $clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+        set clock_net [$clock_pin getNet]
+        set clock_port [clock_port_of $inst]
+        break
       }
     }
-    if {![dict size $votes]} {
-      error "spare_cells: no register of $unit reaches a clock port"
+    if {$clock_net eq "NULL"} {
+      error "spare_cells: no register of $unit has a clock"
     }
-    set clock_port [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
-    set clock_net [[$block findBTerm $clock_port] getNet]
 
     set reach [expr {40 * $row_height}]
     set nearby {}
@@ -296,9 +301,9 @@ foreach {unit pattern count} $spare_units {
       }
     }
 
-    puts [format "spare_cells: %s near %s at (%.3f, %.3f) um, %d cells, %.3f um2, clock %s, %.1f um from the unit's cell %s" \
+    puts [format "spare_cells: %s near %s at (%.3f, %.3f) um, %d cells, %.3f um2, clock %s (net %s), %.1f um from the unit's cell %s" \
       $group $pattern [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $cells] $group_area $clock_port \
-      [expr {double($cost) / $dbu}] [[lindex $anchor 2] getName]]
+      [$clock_net getName] [expr {double($cost) / $dbu}] [[lindex $anchor 2] getName]]
     incr group_count
   }
 }
