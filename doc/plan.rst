@@ -551,12 +551,19 @@ moves or removes them. The flop is left without dont_touch because the
 clock tree builder must connect its clock pin. It has no data path, so no
 repair works on it.
 
-The flop's clock pin is on ``core_clk`` before the tree is built, and the
-tree builder then gives it a leaf buffer among the neighbouring registers.
-A flop with its clock on the tie cell would be an unclocked register to the
-timer, and a fix would have to route to a clock leaf and balance the flop by
-hand. We did not take the gated clock of the neighbouring registers either,
-because its enable would bind every fix that uses the flop.
+Before the tree is built, the flop's clock pin is put on the clock net of
+the unit's register nearest the group, so the tree builder balances it on
+the same leaf as its neighbours. That is ``core_clk`` for the table,
+retransmit and register block groups, and a clock gate's output for the
+free walker and crossbar groups, so a fix that uses one of those flops
+shares the enable of the registers beside it. With its clock on the tie
+cell the flop would be an unclocked register to the timer, and a fix would
+have to route to a clock leaf and balance the flop by hand. With every spare
+flop on ``core_clk`` itself, the tree's latest sink at SS came at 308.2 ps,
+against 301.3 ps without spare cells (commit b5c05c5) and the clock check's
+300 ps. On the neighbours' nets it came at 283.5 ps (commit d930525). The
+tree builder moves by several ps for any small change of placement, so
+this margin holds for this placement only.
 
 The table gives each group's place as the lower left corner of its row
 stretch.
@@ -589,13 +596,14 @@ group                   near                              location (um)  cells  
 ``spare_xbar7_link_0``  crossbar bank 7, link slot        179.8, 107.7   11     1.08
 ======================  ================================  =============  =====  ==========
 
-The flop of ``spare_regs_0`` takes ``core_clk`` because most registers of
-``u_regs`` are in the core domain. The 23 groups hold 253 cells with
-24.82 um2 of area, 0.07% of the core (``make final`` at commit 40a0648). The
-floorplan and targets checks count them in the utilization, which goes from
-61.4% to 61.5% on the placed design. The floorplan check also holds every
-group to its cells, tie net and open outputs, and exempts the spare flops
-from the scan flop rule by name.
+The 23 groups hold 253 cells with
+24.82 um2 of area, 0.07% of the core. The floorplan and targets checks count
+them in the utilization, which goes from 61.4% to 61.5% on the placed design
+and from 63.4% to 64.0% on the routed one (commits b5c05c5 and d930525).
+Most of the rise on the routed design is repair around a clock tree that
+the builder laid out anew for the changed placement. The floorplan check also holds every group to its
+cells, tie net and open outputs, and exempts the spare flops from the scan
+flop rule by name.
 
 Power grid
 ----------
