@@ -198,11 +198,11 @@ if {[info exists ::env(PLACEMENT_SEED)]} {
 }
 
 # Spare cells
-# Each group is a few gates and a flop with a tie-low cell on every input,
-# for a later fix in metal alone. Synthesis keeps hierarchical names only on
-# registers and clock gates, so a unit's place is that of its registers.
-# Gates are RVT, as most of the netlist, and the flop is LVT, as every
-# register of the block.
+# Each group is a few gates and a flop with a tie-low cell on every input
+# but the flop's clock, for a later fix in metal alone. Synthesis keeps
+# hierarchical names only on registers and clock gates, so a unit's place
+# is that of its registers. Gates are RVT, as most of the netlist, and the
+# flop is LVT, as every register of the block.
 set spare_cells {
   NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
   INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R
