@@ -101,9 +101,9 @@ $(FLOW_DIR)/4_stitched.odb: $(FLOW_DIR)/3_global.odb flow/scan_stitch.tcl
 	$(call layout_stage,flow/scan_stitch.tcl,4_stitched)
 	@grep '^scan:' $(FLOW_DIR)/4_stitched.log | tr '\n' ' '; echo
 
-$(FLOW_DIR)/5_placed.odb: $(FLOW_DIR)/4_stitched.odb flow/detail_place.tcl $(HOOK_FILES) flow/report_stage.tcl
+$(FLOW_DIR)/5_placed.odb: $(FLOW_DIR)/4_stitched.odb flow/detail_place.tcl flow/spare_cells.tcl $(HOOK_FILES) flow/report_stage.tcl
 	$(call layout_stage,flow/detail_place.tcl,5_placed)
-	@grep -E '^(hook|detail_place_gate):|^detail_place: slow' $(FLOW_DIR)/5_placed.log
+	@grep -E '^(hook|detail_place_gate):|^detail_place: slow|^spare_cells: [0-9]* groups' $(FLOW_DIR)/5_placed.log
 
 # The stage writes its DEF just after the database
 $(PLACED_DEF): $(FLOW_DIR)/5_placed.odb
