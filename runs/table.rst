@@ -265,3 +265,7 @@ runs D to K). Run r17 is the first release run of 1.4, whose layout is
 eI's, and run r18 the release run of 1.4, whose layout is eK's. Their cell counts are the ECO's synthesized netlist, and
 their area is the base's with the cells that each run added, removed and
 swapped. Their sign-off rows ran the slack, electrical and clock checks.
+
+The runs behind the flow's settings, from the macros' pin columns to the
+routed repair's margins, are gathered by stage in the run record Reasons
+behind the flow's settings.
