@@ -165,8 +165,9 @@ VIEWS := $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 export VIEW_THREADS ?= 2
 
 # OpenROAD extracts the SPEF view, because the layout tool's extraction
-# differs from sign-off's (flow/views.tcl gives the figures). It cannot read
-# the layout tool's database, so it reads the routed DEF.
+# differs from sign-off's (the figures are in the run record Reasons behind
+# the flow's settings). It cannot read the layout tool's database, so it
+# reads the routed DEF.
 define openroad_session
 	@mkdir -p $(3)
 	@start=$$(date +%s); \

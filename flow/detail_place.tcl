@@ -30,7 +30,7 @@ repair_timing -setup
 
 # Scan enable tree kept
 # The later repairs time the functional mode alone, where scan_en is held,
-# and took its tree back to 1,370 ps against the 1,111 ps bound in shift.
+# and would undo its tree against its bound in shift.
 set block [ord::get_db_block]
 set scan_nets [list [[$block findBTerm $scan_enable_port] getNet]]
 set scan_cells 0
@@ -182,7 +182,7 @@ detailed_placement
 # Port buffers stay at their pins
 # Once legal, each buffer on a kept port net is fixed in place, so that the
 # placement improvement that follows does not pull a buffer with a wide cone
-# toward its gates (enq_valid's buffer moved 30 um in a trial).
+# toward its gates.
 set fixed_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]

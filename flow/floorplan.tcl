@@ -80,13 +80,11 @@ if {[llength $descs] != [llength $links] || [llength $heads] != 2 || [llength $t
 
 # Pin columns between the M5 tracks
 # Every macro has its signal pins in one column of short M4 shapes along one
-# edge, 24 nm from its M4 supply stripes. The router reaches a pin through a
-# V4 cut on an M5 track. With a track through the pin's centre, the cut's M4
-# enclosure came 13 nm from the supply stripe beside the first pin, and each
-# table macro kept a marker there. Each macro is therefore moved east, by
-# less than one M5 pitch, until its pin column lies midway between two
-# tracks, and the macros after it follow. The router then reaches each pin
-# from the outer track.
+# edge, 24 nm from its M4 supply stripes. Each macro is moved east, by less
+# than one M5 pitch, until its pin column lies midway between two tracks,
+# and the macros after it follow. The router then reaches each pin from the
+# outer track, because a V4 cut on a track through the pin's centre puts its
+# M4 enclosure too close to the supply stripe.
 set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
 lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_step
 
@@ -171,11 +169,9 @@ for {set bank 0} {$bank < $bank_count} {incr bank} {
 
 # Tables in the band
 # Every table macro is mirrored, pins east, with a pin channel of its own on
-# that side. Facing pairs, one of them with its pins on the west edge, left
-# router markers at every pin of the west-facing macro, and only there (runs
-# r5 and two trials after it: 636 to 680 markers and 12 LVS shorts): the
-# router lays the M4 patch of a pin's via toward the east, which on a
-# west-edge pin lies inside the macro, 24 nm from its M4 supply stripe.
+# that side. No pins face west, because the router lays the M4 patch of a
+# pin's via toward the east, which on a west-edge pin lies inside the macro,
+# 24 nm from its M4 supply stripe.
 lassign [size_of [lindex $psns 0]] table_width table_height
 set band_bottom [expr {$core_bottom + $macro_height}]
 set band_top [expr {$core_top - $macro_height}]
@@ -188,9 +184,9 @@ foreach table [concat $heads $tails] {
   set cursor [expr {$channel_left + $table_channel}]
   lappend channels [list $channel_left $table_y $cursor [expr {$table_y + $table_height}]]
 }
-# The PSN macro is mirrored so that its pins face the east column. Facing
-# the band, the router left 330 markers at its dense pins. It stands at the
-# east end of the bank rows, moved west onto a track.
+# The PSN macro is mirrored so that its dense pins face the east column
+# rather than the band. It stands at the east end of the bank rows, moved
+# west onto a track.
 set psn [lindex $psns 0]
 set psn_x [between_tracks $psn [expr {[lindex $link_columns end] + $link_width - $table_width - 0.048}] MY]
 place_macro -macro_name [$psn getName] -location [list $psn_x $table_y] -orientation MY

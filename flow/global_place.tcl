@@ -15,10 +15,9 @@ insert_buffer -net [[[ord::get_db_block] findBTerm scan_en] getNet] -buffer_cell
 
 # Port nets kept
 # The net between each signal pin and its buffer is kept as it is, so that
-# no repair takes the buffer away or puts a cell between it and the pin.
-# Timing-driven placement rebuffered 25 input nets otherwise, and the pins
-# then drove wires of up to 116 um, which a timing model of the block holds
-# only as a lumped pin capacitance.
+# no repair takes the buffer away or puts a cell between it and the pin. A
+# long wire from a pin would stand in a timing model of the block only as a
+# lumped pin capacitance.
 set block [ord::get_db_block]
 set port_buffers {}
 foreach bterm [$block getBTerms] {
@@ -75,11 +74,10 @@ foreach {inst bterm} $port_buffers {
 # The first registers of a port, found through at most ten gates on the D
 # side of an input or the Q side of an output, are moved beside its buffer,
 # a few microns into the core, where the port has at most 32 of them. The
-# gates before them move along where they are eight at most. Timing-driven placement pulls some of them to
-# their loads across the die (the enqueue descriptor's registers some 185 um
-# east, and enq_valid's acceptance flop 184 um), and the port's path then
-# crosses the block inside the port's own budget. A clock gate whose enable
-# the port drives counts as one of its registers.
+# gates before them move along where they are eight at most. Timing-driven
+# placement pulls some of them across the die to their loads, and the
+# port's path would then cross the block inside the port's own budget. A
+# clock gate whose enable the port drives counts as one of its registers.
 proc port_cone {inst direction} {
   set gates {}
   set registers {}

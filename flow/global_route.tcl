@@ -10,15 +10,14 @@ source flow/rc.tcl
 set_dont_use $dont_use_cells
 
 # Clock trunks on M5 and above
-# The tree is built for wires on M5. Routed on M2 to M4 as well, a 162 um
-# trunk behind a clock gate reached 63 ps of slew at SS against the 60 ps
-# limit. The range holds the nets between tree buffers; the leaf nets to the
-# registers use every layer.
+# The tree is built for wires on M5, and a long trunk routed on the lower
+# layers misses the 60 ps slew limit at SS. The range holds the nets between
+# tree buffers, and the leaf nets to the registers use every layer.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_wire_layer-$max_routing_layer
 
 # Clock trunks at double width
-# The same trunk, a BUFx12 driving 162 um to four buffers, still reached
-# 62 ps on M5 to M7. At twice the width and spacing its resistance halves.
+# Twice the width and spacing halves a trunk's resistance, which the upper
+# layers alone do not bring low enough for the longest trunk.
 create_ndr -name clock_trunk -width *2 -spacing *2
 set trunk_count 0
 foreach net [[ord::get_db_block] getNets] {

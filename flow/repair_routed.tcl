@@ -15,8 +15,7 @@ report_stage extracted
 # Scan enable tree freed
 # The tree was kept from the repairs before routing, which time the
 # functional mode alone, where scan_en is held. Both modes are timed here,
-# so its slew on the routed wires is repaired with the rest (seed 2 left
-# a clock gate's SE pin at 327 ps against its 320 ps limit otherwise).
+# so its slew on the routed wires is repaired with the rest.
 set block [ord::get_db_block]
 set scan_buffer [[lindex [[[$block findBTerm $scan_enable_port] getNet] getITerms] 0] getInst]
 set scan_nets {}

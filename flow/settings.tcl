@@ -40,10 +40,9 @@ set shift_sdc_file constraints/shift.sdc
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG*}
 
 # Floorplan
-# The outline was fixed at RTL freeze, at 3:2 with the synthesized cells and
-# macros at 55% of the core, and no longer follows synthesis. The margin
-# between die and core is four rows. The floorplan stops if the netlist
-# fills more than max_utilization of the core.
+# Fixed outline, 3:2, with the synthesized cells and macros at 55% of the
+# core and a margin of four rows. The floorplan stops if the netlist fills
+# more than max_utilization of the core.
 set site asap7sc7p5t
 set die_width 227.772
 set die_height 152.55
@@ -72,10 +71,10 @@ set macro_halo_y 1.08
 
 # Pins
 # Every pin stands at a point that the floorplan computes from these
-# settings and the layers' track grids; the pin placer chooses nothing, so
-# the pins do not move with the netlist, placement or seed. From release
-# 1.3 on, the outline, pins and pin order change only with a note in the
-# integration notes, and flow/pin_table.tsv (make pin-table) records them.
+# settings and the layers' track grids, so the pins do not move with the
+# netlist, placement or seed. The outline, pins and pin order change only
+# with a note in the integration notes, and flow/pin_table.tsv (make
+# pin-table) records them.
 #
 # Each group of ports takes one stretch of an edge, from begin to end in um
 # along it (y on the west and east edges, x on the north and south edges).
@@ -92,19 +91,17 @@ set macro_halo_y 1.08
 # Pins are spread evenly over their stretch: pin i of n is on the track of
 # its layer nearest begin + (i + 1/2) (end - begin) / n, moved one track
 # on, away from begin, while that track or a track beside it is taken by a
-# pin already placed on the edge and layer. The pin placer packs a group
-# into a few microns at one end (the retransmit pins into 19 of 73 um in
-# release 1.2), which crowds the port cells of the wide buses.
-# The south-west stretch of release 1.2, 2.5 to 42.5 um, is cut in two at
-# fabric_clk (x 22.428 um): the scan inputs take 2.5 to 20.5 um and the
-# resets, test_mode and scan_en 24.5 to 42.5 um, as the pin placer had them
-# on either side of the clock. Spread over the whole stretch, the eight
-# scan_in bits stood on both sides of fabric_clk, which no bus may enclose.
+# pin already placed on the edge and layer. The pin placer would pack a
+# group into a few microns at one end and crowd the port cells of the wide
+# buses.
+# The south-west stretch is cut in two at fabric_clk (x 22.428 um), the scan
+# inputs west of it and the resets, test_mode and scan_en east of it,
+# because no bus may enclose a clock pin.
 # Layers: west and east pins on M4 or M6, north and south pins on M5. The
-# enqueue, ACK and free pins keep the layer that each bus had in releases
-# 1.1 and 1.2, so that they stand where they stood. The retransmit pins take
-# M4, which the port buffer in the core reaches without a via stack; at
-# 0.81 um apart one layer is room enough.
+# enqueue, ACK and free buses keep their released layers, so that their pins
+# do not move. The retransmit pins take M4, which the port buffer in the
+# core reaches without a via stack. At 0.81 um apart one layer is room
+# enough.
 set pin_groups {
   enqueue    west  77.0  150.0 {enq_*}
   retransmit west  2.5   75.5  {retx_*}
@@ -157,17 +154,16 @@ set m5_width 0.12
 set m5_spacing 0.072
 set m5_pitch 5.4
 set m5_offset 0.3
-# Over the macros the M5 pairs stand at a third of the pitch. At 5.4 um a
-# table macro had one pair and dropped 4.2% on VSS at SS; at 1.8 um, 3.2%.
+# Over the macros the M5 pairs stand at a third of the pitch, because at
+# the full pitch a table macro has a single pair above it.
 set macro_m5_pitch 1.8
 set macro_m5_offset 0.9
 set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 10.8
 set m6_offset 0.513
-# The M7 pairs stand at 10.8 um. At 21.6 um the drop was 3.50% on VDD at the
-# west table cluster (run r5), where the macros' current ran along M6 to the
-# next pair. Signals take about 5% of M7's tracks (run r12).
+# The M7 pairs stand at 10.8 um, so that the table macros' current does not
+# run far along M6 to the next pair.
 set m7_width 0.544
 set m7_spacing 0.64
 set m7_pitch 10.8
@@ -219,8 +215,8 @@ set spare_pattern spare_*
 # Units, each with the pattern of its instances and its count of groups.
 # The table, free walker and retransmit registers spread over much of the
 # die, so each of them gets two groups. Placement puts the descriptor and
-# link slots of a crossbar bank apart (those of bank 0 some 85 um apart at
-# commit b5c05c5), so each slot gets a group of its own.
+# link slots of a crossbar bank far apart, so each slot gets a group of its
+# own.
 set spare_units {
   table  {u_table.*} 2
   free   {u_free.*}  2
@@ -279,17 +275,13 @@ set sram_clock_buffer_gap 1.0
 # Repair after the tree
 set port_buffer BUFx2_ASAP7_75t_L
 # Hold delay cells
-# The SRAM inputs ask for 50 ps of hold at every corner, and with BUFx2 and
-# BUFx4 alone hold repair placed 8,411 cells (684 um2, 2 points of the
-# core) in trial t31. The kit's HB delay cells give about twice the delay
-# for their area at FF (HB4xp67 34 ps against BUFx4's 18 ps, both 0.10
-# um2), so hold repair may take them; every other repair keeps them barred.
+# The SRAM inputs ask for 50 ps of hold at every corner. Hold repair may
+# take the kit's HB delay cells, which give about twice a buffer's delay for
+# their area at FF, and every other repair keeps them barred.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set setup_margin 5
-# Every stage that repairs hold takes it to the 10 ps that the top level
-# needs (routed_hold_margin below). At 5 ps the stages before routing handed
-# on +5.2 ps at FF (commit b5c05c5), and a layout whose last edit came after
-# the routed repair kept that.
+# Every stage that repairs hold, not only the routed repair, takes it to
+# the 10 ps that the top level needs (routed_hold_margin below).
 set hold_margin 10
 
 # Routing
@@ -300,16 +292,10 @@ foreach vt {L R SL} {
 }
 
 # Repair on the routed design
-# Margins of the timing repair on the extracted wires. In run r5 the stage's
-# own extraction read setup 12 ps worse and hold at the fast corner 0.3 ps
-# better than sign-off did. Hold keeps 10 ps in hand for the top level, whose
-# flat timing can read hold inside a block 4 to 6 ps worse than the block's
-# own; at 4 ps run r9 met hold by 4.6 ps. Setup aims at 45 ps: the stages
-# before stop a few ps past their own margin, and what detailed routing then
-# takes or gives varies by 15 ps between placements, so at 0 the routed
-# design met setup at SS by 22.9 to 38.1 ps (t33a, t33c), and at 45 by 50.1
-# to 50.2 ps on sign-off's extraction (t34a, t34c), for no change in
-# utilization.
+# Margins of the timing repair on the extracted wires. Hold keeps 10 ps in
+# hand for the top level, whose flat timing can read hold inside a block 4
+# to 6 ps worse than the block's own. Setup aims at 45 ps, because what
+# detailed routing takes or gives varies by 15 ps between placements.
 set routed_setup_margin 45
 set routed_hold_margin $hold_margin
 
@@ -319,12 +305,11 @@ set routed_hold_margin $hold_margin
 # where the worst slack of a scene that it times is under the stage's floor,
 # in ps. Setup floors on estimated wires are the margin that their repair
 # aims at, because what the router then takes or gives varies by 15 ps
-# between placements (these stages reached 20.8 to 38.5 ps at commit
-# b5c05c5). The routed repair's floor is the release target at SS in func,
-# 5 ps under what it aims at. Hold is judged at the flow's margin wherever a
-# stage repairs it. Placement's hold is not judged, because its clocks are
-# ideal. Detailed routing repairs nothing, and its floors of 0 only stop a
-# broken route before the routed repair.
+# between placements. The routed repair's floor is the release target at
+# SS in func, 5 ps under what it aims at. Hold is judged at the flow's
+# margin wherever a stage repairs it. Placement's hold is not judged,
+# because its clocks are ideal. Detailed routing repairs nothing, and its
+# floors of 0 only stop a broken route before the routed repair.
 set setup_floors [dict create detail_place 0 clock_tree $setup_margin global_route $setup_margin \
   shift_hold $setup_margin detail_route 0 repair_routed 40]
 set hold_floors [dict create clock_tree $hold_margin global_route $hold_margin \

@@ -213,9 +213,8 @@ foreach {unit pattern count} $spare_units {
     lassign $anchor ax ay
 
     # The flop's clock: that of the unit's register nearest the anchor
-    # On core_clk itself, the 23 flops took the tree's latest sink at SS from
-    # 301.3 to 308.2 ps against the clock check's 300 ps. On their
-    # neighbours' clock nets the tree passed at 283.5 ps.
+    # On core_clk itself the spare flops would push the tree's latest sink at
+    # SS past the clock check's limit.
     set clock_net NULL
     set by_distance [lmap point $members {concat $point [expr {abs([lindex $point 0] - $ax) + abs([lindex $point 1] - $ay)}]}]
     foreach point [lsort -real -index 3 $by_distance] {

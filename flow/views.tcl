@@ -103,8 +103,8 @@ switch $::env(VIEW) {
     # routing layer is blocked instead except around its pin shapes, grown
     # and clipped to the block. The kit's technology counts an obstruction as
     # wide metal (USEMINSPACING OBS OFF), so the growth is the wide-metal
-    # spacing (72 nm from M4 to M7) rather than the minimum one, with which
-    # pin access found no way into 37 pins. The Vt implant layers keep their
+    # spacing (72 nm from M4 to M7) rather than the minimum one, which leaves
+    # pin access no way into some pins. The Vt implant layers keep their
     # whole-block rectangles: they tell a top-level check of implant rules
     # what the rows hold, and no router reads them.
     set tech [ord::get_db_tech]
@@ -166,12 +166,11 @@ switch $::env(VIEW) {
 
   spef {
     # OpenROAD extracts this view as sign-off does, and the SDC and Liberty
-    # views read it. The layout tool's own extraction read 14% more wire
-    # capacitance than sign-off's (120.1 pF against 105.1 pF at run r13) and
-    # put the worst setup slack at SS at -6.5 ps against sign-off's +3.1 ps,
-    # so the slow model asked for a core_clk period of 1,117.5 ps. OpenROAD
-    # cannot read the layout tool's database and takes the routed DEF
-    # instead. The couplings are kept in the file, as in sign-off's.
+    # views read it, because the layout tool's own extraction reads more wire
+    # capacitance than sign-off's and would give the slow model too long a
+    # core_clk period. OpenROAD cannot read the layout tool's database and
+    # takes the routed DEF instead. The couplings are kept in the file, as in
+    # sign-off's.
     read_lef $tech_lef
     foreach lef $cell_lefs {
       read_lef $lef
@@ -199,8 +198,7 @@ switch $::env(VIEW) {
     # Both corners, so that each budget's reference register is the one
     # nearest the mean clock arrival at both. The SPEF view is read before
     # the SDC, because the budgets take that register when they are set. It
-    # is the models' SPEF, so that the register is chosen on their wires. The
-    # layout tool's own extraction chose another one for core_clk at run r13.
+    # is the models' SPEF, so that the register is chosen on their wires.
     source flow/load_corners.tcl
     set_thread_count $::env(VIEW_THREADS)
     read_db $view_odb

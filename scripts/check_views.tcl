@@ -31,10 +31,9 @@ proc finish {} {
 
 # Tolerance, ps
 # The model is written on the same extraction as sign-off's, so what is left
-# is the model's abstraction of each path. With every port's buffer and
-# register by its pin the ports lay within 19 ps of sign-off at SS and 6 ps
-# at FF (run r13), and a pin that drove a 90 um wire had read 47 ps off
-# (run r12). The clocks' minimum_period keeps to the same tolerance.
+# is the model's abstraction of each path, which stays small while every
+# port's buffer and register stand by its pin. The clocks' minimum_period
+# keeps to the same tolerance.
 set tolerance [dict get {slow 25 fast 15} $corner]
 
 # Views, and the cells' LEF for the wrapper's rows
@@ -255,10 +254,9 @@ finish
 # Each input's worst path in the block, on sign-off's parasitics
 # Sign-off's table gives an input's slack only where the input starts the
 # worst path into an end, so it can show a lesser path of the input and hide
-# its worst: in run r14 enq_valid read 238.8 ps there, at a clock gate, while
-# its path to enq_ready's register, behind a worse path from inside, had
-# 199.0 ps. The model times the worst, so an input is compared with its own
-# worst path in the block, timed on sign-off's parasitics and constraints.
+# its worst behind a worse path from inside. The model times the worst, so
+# an input is compared with its own worst path in the block, timed on
+# sign-off's parasitics and constraints.
 # Sign-off's table still binds it: no input's worst may lie above the slack
 # that sign-off shows for it. Outputs keep the table's slack of their end.
 set block_file $::env(PORT_SLACKS)
