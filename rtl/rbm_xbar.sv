@@ -331,34 +331,52 @@ module rbm_xbar
         end
       end
 
-      // Buffer slots, each behind its own clock gate
+      // Buffer slots
+      // Each part of a slot has a clock gate of its own. The slot's bits
+      // follow the macro's pins, so one gate for the whole descriptor slot
+      // drove its 72 registers over 45 to 60 um, and its far leaf buffers saw
+      // up to 53.6 ps of clock slew at SS. A part is a contiguous bit range
+      // (row first), which the placer keeps beside its gate.
+      localparam int SLOT_W = ROW_W + WIDTH;
+      localparam int PART_W = 40;
+      localparam int PARTS = (SLOT_W + PART_W - 1) / PART_W;
+
+      logic [SLOT_W-1:0] push_bits;
+
+      assign push_bits = {push_data, push_row};
+
       for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
         logic load;
-        logic slot_clk;
-        logic [ROW_W-1:0] row_q;
-        logic [WIDTH-1:0] data_q;
+        logic [SLOT_W-1:0] slot_bits;
 
         assign load = push && tail == 2'(slot);
 
-        rbm_icg u_icg (
-          .clk(clk),
-          .enable(load || rst),
-          .test_enable(test_enable),
-          .gated_clk(slot_clk)
-        );
+        for (genvar part = 0; part < PARTS; part++) begin : g_part
+          localparam int LOW = part * PART_W;
+          localparam int SIZE = (SLOT_W - LOW < PART_W) ? SLOT_W - LOW : PART_W;
+          logic part_clk;
+          logic [SIZE-1:0] bits_q;
 
-        always_ff @(posedge slot_clk) begin
-          if (rst) begin
-            row_q <= '0;
-            data_q <= '0;
-          end else begin
-            row_q <= push_row;
-            data_q <= push_data;
+          rbm_icg u_icg (
+            .clk(clk),
+            .enable(load || rst),
+            .test_enable(test_enable),
+            .gated_clk(part_clk)
+          );
+
+          always_ff @(posedge part_clk) begin
+            if (rst) begin
+              bits_q <= '0;
+            end else begin
+              bits_q <= push_bits[LOW +: SIZE];
+            end
           end
+
+          assign slot_bits[LOW +: SIZE] = bits_q;
         end
 
-        assign slot_row[slot] = row_q;
-        assign slot_data[slot] = data_q;
+        assign slot_row[slot] = slot_bits[ROW_W-1:0];
+        assign slot_data[slot] = slot_bits[SLOT_W-1:ROW_W];
       end
 
       // SRAM pins
