@@ -97,29 +97,41 @@ module rbm_enqueue
 
   assign in_count_next = in_count + 3'(enq_accepted) - 3'(in_pop);
 
+  // Each slot holds a whole descriptor, whose bits follow the pins along the
+  // west edge over some 190 um. One clock gate for a slot drove a subtree with
+  // a 90 um net at 51.0 ps of clock slew at SS, so each contiguous part of
+  // PART_W bits has a gate of its own, placed beside its registers.
+  localparam int PART_W = 40;
+  localparam int IN_PARTS = (ITEM_W + PART_W - 1) / PART_W;
+
   for (genvar slot = 0; slot < IN_DEPTH; slot++) begin : g_in
     logic load;
-    logic slot_clk;
-    logic [ITEM_W-1:0] item_q;
 
     assign load = enq_accepted && (in_head + in_count[1:0] == 2'(slot));
 
-    rbm_icg u_icg (
-      .clk(clk),
-      .enable(load || rst),
-      .test_enable(test_enable),
-      .gated_clk(slot_clk)
-    );
+    for (genvar part = 0; part < IN_PARTS; part++) begin : g_part
+      localparam int LOW = part * PART_W;
+      localparam int SIZE = (ITEM_W - LOW < PART_W) ? ITEM_W - LOW : PART_W;
+      logic part_clk;
+      logic [SIZE-1:0] bits_q;
 
-    always_ff @(posedge slot_clk) begin
-      if (rst) begin
-        item_q <= '0;
-      end else begin
-        item_q <= port_item;
+      rbm_icg u_icg (
+        .clk(clk),
+        .enable(load || rst),
+        .test_enable(test_enable),
+        .gated_clk(part_clk)
+      );
+
+      always_ff @(posedge part_clk) begin
+        if (rst) begin
+          bits_q <= '0;
+        end else begin
+          bits_q <= port_item[LOW +: SIZE];
+        end
       end
-    end
 
-    assign in_item[slot] = item_q;
+      assign in_item[slot][LOW +: SIZE] = bits_q;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -232,33 +244,45 @@ module rbm_enqueue
   assign send_linked = post_answered[post_head] ? post_linked[post_head] : enq_tbl_rsp.linked;
   assign send_old_tail = post_answered[post_head] ? post_old_tail[post_head] : enq_tbl_rsp.old_tail;
 
+  // Post slots in parts as the input slots, entry first
+  localparam int POST_W = PTR_W + DESC_W;
+  localparam int POST_PARTS = (POST_W + PART_W - 1) / PART_W;
+
+  logic [POST_W-1:0] post_item;
+
+  assign post_item = {head_desc, alloc_entry};
+
   for (genvar slot = 0; slot < POST_DEPTH; slot++) begin : g_post
     logic load;
-    logic slot_clk;
-    logic [DESC_W-1:0] desc_q;
-    logic [PTR_W-1:0] entry_q;
+    logic [POST_W-1:0] slot_bits;
 
     assign load = issue && post_tail == 3'(slot);
 
-    rbm_icg u_icg (
-      .clk(clk),
-      .enable(load || rst),
-      .test_enable(test_enable),
-      .gated_clk(slot_clk)
-    );
+    for (genvar part = 0; part < POST_PARTS; part++) begin : g_part
+      localparam int LOW = part * PART_W;
+      localparam int SIZE = (POST_W - LOW < PART_W) ? POST_W - LOW : PART_W;
+      logic part_clk;
+      logic [SIZE-1:0] bits_q;
 
-    always_ff @(posedge slot_clk) begin
-      if (rst) begin
-        desc_q <= '0;
-        entry_q <= '0;
-      end else begin
-        desc_q <= head_desc;
-        entry_q <= alloc_entry;
+      rbm_icg u_icg (
+        .clk(clk),
+        .enable(load || rst),
+        .test_enable(test_enable),
+        .gated_clk(part_clk)
+      );
+
+      always_ff @(posedge part_clk) begin
+        if (rst) begin
+          bits_q <= '0;
+        end else begin
+          bits_q <= post_item[LOW +: SIZE];
+        end
       end
+
+      assign slot_bits[LOW +: SIZE] = bits_q;
     end
 
-    assign post_desc[slot] = desc_q;
-    assign post_entry[slot] = entry_q;
+    assign {post_desc[slot], post_entry[slot]} = slot_bits;
   end
 
   always_ff @(posedge clk) begin
