@@ -341,3 +341,105 @@ Not checked: sign-off's slack and electrical checks, hold beyond the
 layout tool's own figures (12.1 to 12.9 ps at FF at the routed repair),
 and the target check, in which the 665 SLVT gates add about 1.1 points to
 the SLVT share.
+
+Clock gates in parts
+====================
+
+Main at commit 0ac6e83 has the SRAM clock gates, the scan order on the
+built tree, the stage gates and the spare cells. Runs t42a to t42c lay it
+out at seeds 1, 2 and 3, and at seed 1 the clock check fails on insertion.
+Runs t42d to t42g add the two RTL changes below (commit 57af66b). The
+figures are the clock check's at SS in the functional mode, on the flow's
+SPEF view, setup and hold are the layout tool's figures at the routed
+repair, and the SLVT share and utilization are the target check's.
+
+Where slew and insertion came from
+----------------------------------
+
+At t42a the latest sink is a descriptor slot register of the crossbar. The
+slot's gate drives three leaf buffers over 60 um, and the far one sees the
+worst slew:
+
+::
+
+  check_clocks: FAIL core_clk func SS: insertion delay 307.2 ps at
+    u_xbar.g_kind[0].g_bank[5].g_slot[3].data_q[49]$_SDFF_PP0_/CLK, over 300 ps
+  clkbuf_leaf_2__016010_/A   BUFx12_SL  arr 288.4  slew 53.6  net _016010_ fo 3 bbox 60x2 um
+  u_xbar...g_slot[3].u_icg   ICGx4_SL   arr 248.3  slew 14.6
+
+At t42c the same happens at bank 6 slot 3 (three leaf buffers over 43 um,
+51.7 ps), and at t42b in the subtree of ``u_enqueue.g_in[0]``, whose root
+drives a 90 um net (51.0 ps at ``clkbuf_2_1__f__016076_/A``). In every case
+one gate clocks a whole descriptor whose bits follow the macro's or the
+port's pins, so its registers spread far, and the path down to them is nine
+stages deep.
+
+Fix
+---
+
+Each crossbar write buffer slot and each enqueue input and post slot is now
+clocked in parts of at most 40 contiguous bits, each with a clock gate of
+its own. A descriptor slot of the crossbar gets two gates (40 and 32
+registers, the row in the first part) and a link slot keeps one. An enqueue
+input slot (74 bits) and a post slot (76 bits, entry first) get two. This
+adds 44 clock gates (742 for 698) and no registers.
+
+Figures
+-------
+
+==========================  ============  ============  ============  ============  ============  ============
+figure                      t42a, s1      t42b, s2      t42c, s3      t42d, s1      t42f, s3      t42g, s4
+==========================  ============  ============  ============  ============  ============  ============
+core_clk insertion, SS      277.7-307.2   250.1-279.4   223.4-251.8   230.1-248.8   267.0-298.6   238.4-266.3
+core_clk skew, SS           59.2          57.1          53.5          42.9          61.6          54.0
+core_clk slew, SS           53.6          51.0          51.7          50.0          59.8          56.0
+setup, func SS              +45.6         +49.3         +59.4         +47.3         +49.7         +50.1
+hold, FF                    +11.9         +12.5         +12.2         +12.3         +12.7         +12.3
+SLVT share                  13.9%         7.6%          13.8%         9.0%          7.6%          10.1%
+utilization                 62.8%         63.0%         63.0%         62.6%         62.9%         63.1%
+clock check                 fails         passes        passes        passes        passes        passes
+==========================  ============  ============  ============  ============  ============  ============
+
+Run t42e (seed 2 with the parts) stopped at the detailed placement gate,
+with setup at -25.3 ps on the ideal clock from ``u_free.back_walk[0]`` to
+``u_free.req_desc_ptr[11]``, a free walker path through two full adders at
+157 and 173 ps of slew. The path does not pass the changed slots, and seed
+4 was laid out in its place.
+
+The worst slew pin and the latest sink:
+
+====  ==================================================  ===================================================
+run   worst slew, wire                                    latest sink
+====  ==================================================  ===================================================
+t42a  bank 5 slot 3 gate at three leaf buffers, 60 um     ``u_xbar.g_kind[0].g_bank[5].g_slot[3].data_q[49]``
+t42b  ``u_enqueue.g_in[0]`` subtree, 90 um                ``u_xbar.g_kind[0].g_bank[4].g_slot[2].row_q[0]``
+t42c  bank 6 slot 3 gate at three leaf buffers, 43 um     ``u_xbar.g_kind[0].g_bank[5].g_slot[1].row_q[2]``
+t42d  ``u_enqueue.g_in[2].g_part[0]`` subtree             ``u_enqueue.g_in[0].g_part[0].bits_q[39]``
+t42f  ``u_enqueue.g_in[2].g_part[0]`` subtree, 82 um      ``u_xbar.g_kind[0].g_bank[7].g_slot[0].g_part[1]``
+t42g  kind 0 bank 4 slot 2 part 0 root, 123 um            ``u_xbar.g_kind[1].g_bank[2].g_slot[1].g_part[0]``
+====  ==================================================  ===================================================
+
+At seed 1 the parts take the latest sink from 307.2 to 248.8 ps and the
+skew from 59.2 to 42.9 ps, and the slew comes to the 50 ps aim. The flow
+keeps seed 1 (t42d), with 41.2 ps to spare on insertion against 290 ps,
+22.1 ps on skew against 65 ps and none on slew against 50 ps. Setup at SS
+is +47.3 ps, the SLVT share 9.0% and the utilization 62.6%.
+
+What is left
+------------
+
+At seeds 3 and 4 the worst slew is still on a long net below a part's
+gate. At t42f the gate of ``u_enqueue.g_in[2].g_part[0]`` stands at
+(104, 100) beside its enable logic and drives a BUFx12 net of 82 um to
+registers at the west edge (x = 18 um), 59.8 ps against the check's 60 ps.
+Part 0 holds the plane and flow bits, which go to the table request in the
+middle, with the low descriptor bits, which follow the west pins. At t42g
+part 0 of a crossbar descriptor slot holds the row with the low data bits
+and spreads over 123 um. Parts cut along the fields (plane and flow apart
+from the descriptor, row apart from data) were not tried. Seed 3 is no
+longer a safe seed: it passes with 0.2 ps to spare on slew and 1.4 ps on
+insertion.
+
+Not checked: sign-off's slack and electrical checks, the equivalence of the
+routed netlist, and the clock check of seed 2 with the parts, which did not
+reach a routed database.
