@@ -435,10 +435,46 @@ registers at the west edge (x = 18 um), 59.8 ps against the check's 60 ps.
 Part 0 holds the plane and flow bits, which go to the table request in the
 middle, with the low descriptor bits, which follow the west pins. At t42g
 part 0 of a crossbar descriptor slot holds the row with the low data bits
-and spreads over 123 um. Parts cut along the fields (plane and flow apart
-from the descriptor, row apart from data) were not tried. Seed 3 is no
-longer a safe seed: it passes with 0.2 ps to spare on slew and 1.4 ps on
-insertion.
+and spreads over 123 um. Seed 3 is no longer a safe seed: it passes with
+0.2 ps to spare on slew and 1.4 ps on insertion.
+
+Parts cut along the fields were tried and not kept (t42h to t42k). The
+register places at t42f and t42g show where the bits go:
+
+=================================  ===========================  =====================
+bits                               placed at (x)                run
+=================================  ===========================  =====================
+crossbar slot row                  180 to 184 um                t42g, kind 0 bank 4
+crossbar slot data                 57 to 84 um                  t42g, kind 0 bank 4
+enqueue input plane and flow       18 to 23 um                  t42f, ``g_in[2]``
+enqueue input PSN (desc[23:0])     189 to 193 um                t42f, ``g_in[2]``
+enqueue input desc[63:24]          6 to 19 um                   t42f, ``g_in[2]``
+enqueue post entry and PSN         187 to 204 um                t42f, ``g_post[3]``
+=================================  ===========================  =====================
+
+In that trial the crossbar row has a gate of its own, and the data has one
+gate per 32-bit word. An enqueue input slot has one gate for the PSN and
+one for the other bits, and a post slot one for the entry and PSN and one
+for the rest. That makes 806 clock gates. The gated subtrees came out
+compact, but the whole tree came 20 to 35 ps later and the worst slew
+moved to leaf nets above the gates (``clkbuf_leaf_97_core_clk``, which
+drives 20 gate clock pins, 50.7 ps at t42h):
+
+==========================  ============  ============  ============  ============
+figure                      t42h, s1      t42i, s2      t42j, s3      t42k, s4
+==========================  ============  ============  ============  ============
+core_clk insertion, SS      253.7-280.0   (placement)   270.1-293.8   275.2-300.8
+core_clk skew, SS           54.8                        55.2          56.8
+core_clk slew, SS           50.7                        51.3          52.8
+setup, func SS              +46.1                       +49.9         +49.3
+SLVT share                  13.6%                       12.5%         13.6%
+clock check                 passes                      passes        fails
+==========================  ============  ============  ============  ============
+
+At t42i the detailed placement stopped on ``check_placement``, with the
+tie cells of the spare group ``spare_xbar7_desc_0`` outside the rows
+(``DPL-0033``). That group stood by the SRAM clock gate of bank 7, the
+unit's cell nearest to the group's place.
 
 Not checked: sign-off's slack and electrical checks, the equivalence of the
 routed netlist, and the clock check of seed 2 with the parts, which did not
