@@ -47,15 +47,11 @@ foreach inst [$block getInsts] {
 puts "clock_tree: $gates_sized clock gates with $clock_gate_strong_load fF or more of clock pins sized to $clock_gate_strong before the tree, $gates_kept kept"
 
 # SRAM clock pins
-# A macro clock pin loads its net like fifty flop pins (25 fF). A builder
-# that would give the macros a tree of their own, clocked well ahead of the
-# flops, or hang them on a register leaf (run r1), needs each macro clock pin
-# behind a buffer of its own beside its pins before the tree is built, which
-# it then balances like a flop. Hung on the built tree instead, as in run
-# r10, the buffers' input wires gave the nets above them up to 87 ps of slew
-# at SS. Where the layout tool's builder gives each macro clock pin a leaf
-# buffer of its own and balances it with the registers, the hook says so and
-# the pins stay on the clock nets.
+# A macro clock pin loads its net like fifty flop pins (25 fF), so it gets a
+# buffer of its own beside its pins before the tree is built, which the
+# builder then balances like a flop. Where the layout tool's builder gives
+# each macro clock pin a leaf buffer of its own, the hook says so and the
+# pins stay on the clock nets.
 set dbu [$block getDefUnits]
 set sram_count 0
 if {![layout_hook clock_tree_macros]} {

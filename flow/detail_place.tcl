@@ -59,18 +59,10 @@ puts "detail_place: $scan_cells cells of the scan enable tree kept as they are"
 # placement moves to the pin), and whose registers lie more than
 # port_gate_reach from the port's pin (Manhattan, to their middle), is put
 # port_gate_reach from the pin on the way to them, and fixed once legal.
-# The clock tree builder otherwise moves each gate to its sinks: with the
-# retransmit pins spread over 73 um (trial t38p), it took the gate of
-# retx_desc[13:6] 56.7 um from retx_ready's pin, over the 40 um that the
-# port check allows a first register. Fixed at the pin instead (t38pb), such
-# a gate drove its subtree's root buffer over some 50 um of wire, at 61.2 ps
-# of slew against the clock check's 60 ps; fixing all 29 port gates, each at
-# the middle of its registers within 30 um of its pin (t38pc), took the
-# tree's skew at SS to 77.5 ps against 75. The other gates are left to the
-# tree builder, as before (t38pd: 8 gates fixed, the clock check passes).
-# A fixed gate drives a subtree, so it takes the strong gate now, which the
-# clock tree stage gives a gate that drives a subtree (a fixed gate could not
-# grow there).
+# The clock tree builder otherwise moves each gate to its sinks, which can
+# take a port's first registers beyond the 40 um that the port check allows.
+# A fixed gate drives a subtree, so it takes the strong gate here, since it
+# cannot be sized in place later.
 set port_gate_reach 30.0
 proc port_clock_gates {buffer} {
   set gates {}

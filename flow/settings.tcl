@@ -188,12 +188,8 @@ set scan_order_reach 10.0
 
 # Placement
 set placement_density 0.70
-# Seed of global placement. With the strong clock gates in SLVT, all three
-# seeds pass the clock check on release 2.0's netlist (t41a to t41c). Seed 1
-# comes nearest the 50 ps slew aim, at 51.5 ps, and has 17.3 ps to spare on
-# insertion against 290 ps and 6.2 ps on skew against 65 ps. Seed 3, the
-# seed of releases 1.3 and 1.4, put a crossbar slot's registers at
-# 301.3 ps with the RVT gates (t40c). PLACEMENT_SEED overrides it for trials.
+# Seed of global placement, the one whose tree has the most room against
+# the clock check. PLACEMENT_SEED overrides it for trials.
 set placement_seed 1
 if {[info exists ::env(PLACEMENT_SEED)]} {
   set placement_seed $::env(PLACEMENT_SEED)
@@ -229,37 +225,19 @@ foreach bank {0 1 2 3 4 5 6 7} {
 }
 
 # Clock tree
-# SLVT buffers: against LVT they cut the insertion delay by about 30 ps, and
-# with it what the 5% derates cost between branches. Clock wires are
-# estimated on M5, where the trunks are routed, rather than by the kit's
-# average wire.
-# BUFx16f and BUFx24 drive the upper levels: with BUFx12 at most, the tree
-# of r13 was 8 to 10 levels deep, and its latest gated branches arrived
-# 40 ps after the earliest sinks. BUFx8 is left out: on release 1.2's
-# netlist the tree put most sinks 9 levels deep, with BUFx8 stages of up to
-# 36 ps, and its latest register came at 303.5 ps, over the clock check's
-# 300 ps (t32a). Without it the tree takes 1,407 buffers instead of 1,799
-# and arrives at 258.6 to 288.8 ps (t33a).
+# SLVT buffers cut the insertion delay, and with it what the 5% derates cost
+# between branches. Clock wires are estimated on M5, where the trunks are
+# routed. BUFx16f and BUFx24 drive the upper levels, and BUFx8 is left out,
+# because its slow stages made the tree deeper and later.
 set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_wire_layer M5
 # Clock gates that drive a subtree
-# ICGx1 drove the BUFx24 at the root of a gated subtree at 59.6 ps of slew
-# against 60 ps (t36), so such gates take a stronger cell. Sized after the
-# tree was balanced (release 1.2, t37), they brought their branches 7.9 ps
-# earlier on average and the earliest sink to 259.9 ps for 268.1 ps as
-# balanced. They are now sized before the tree, found by the clock pin load
-# of their gated net (flow/clock_tree.tcl). On t37's placement every gate
-# with 3.0 fF or more of clock pins (seven flop pins and up) drove a
-# subtree, 87 of 96 at 2.7 to 3.1 fF (six pins), 15 of 51 at 2.2 to 2.3 fF
-# (five) and none of 9 at 1.8 fF (four). The threshold, 2.2 fF, takes every
-# gate that drove a subtree. The nine gates under it drive four registers
-# each, at under 40 ps (t40c).
-# The strong gate is ICGx4 in SLVT (t41a to t41c). ICGx2 in RVT drove the
-# registers that it clocked itself at up to 51.4 ps and two leaf buffers at
-# 55.3 ps on the routed wires, and took 37.6 ps on average (t40a to t40c). ICGx4_SL has
-# twice its drive and a clock pin only 0.14 fF heavier, and in SLVT about
-# 17 ps less delay at the same load, which comes off every gated branch.
+# A gate with 2.2 fF or more of clock pins on its gated net (five flop pins
+# and up) will drive a subtree, so it is sized before the tree is built
+# (flow/clock_tree.tcl) and the builder balances its branch with the strong
+# gate in place. The strong gate is ICGx4 in SLVT, which drives twice as
+# hard as ICGx2 in RVT for a clock pin only 0.14 fF heavier.
 set clock_gate_cell ICGx1_ASAP7_75t_R
 set clock_gate_strong ICGx4_ASAP7_75t_SL
 set clock_gate_strong_load 2.2

@@ -162,3 +162,53 @@ The read-back compares each input with its own worst path in the block,
 because sign-off's table can hide it. In run r14 enq_valid read 238.8 ps
 there, at a clock gate, while its path to enq_ready's register, behind a
 worse path from inside, had 199.0 ps.
+
+Clock tree
+----------
+
+The tree takes SLVT buffers, which against LVT cut the insertion delay by
+about 30 ps. With BUFx12 at most, the tree of r13 was 8 to 10 levels deep,
+and its latest gated branches arrived 40 ps after the earliest sinks, so
+BUFx16f and BUFx24 drive the upper levels. On release 1.2's netlist BUFx8
+put most sinks 9 levels deep, with stages of up to 36 ps, and the latest
+register came at 303.5 ps (t32a). Without it the tree took 1,407 buffers
+instead of 1,799 and arrived at 258.6 to 288.8 ps (t33a).
+
+ICGx1 drove the BUFx24 at the root of a gated subtree at 59.6 ps of slew
+against 60 ps (t36), so gates that drive a subtree take a stronger cell.
+Sized after the tree was balanced (release 1.2, t37), they brought their
+branches 7.9 ps earlier on average. On t37's placement every gate with
+3.0 fF or more of clock pins (seven flop pins and up) drove a subtree, 87
+of 96 at 2.7 to 3.1 fF (six pins), 15 of 51 at 2.2 to 2.3 fF (five) and
+none of 9 at 1.8 fF (four), which gave the 2.2 fF threshold. The nine gates
+under it drive four registers each, at under 40 ps (t40c). ICGx2 in RVT
+drove its own registers at up to 51.4 ps and two leaf buffers at 55.3 ps
+on the routed wires, and took 37.6 ps on average (t40a to t40c), so the
+strong gate became ICGx4 in SLVT (t41a to t41c).
+
+A builder that gave the macros a tree of their own, or hung them on a
+register leaf (run r1), needed each macro clock pin behind a buffer of its
+own. Hung on the built tree instead, as in run r10, the buffers' input
+wires gave the nets above them up to 87 ps of slew at SS.
+
+Release 2.0's placement seed is 1. With the strong gates in SLVT all three
+seeds passed the clock check on release 2.0's netlist before the macro
+clock gates and spare cells (t41a to t41c), and seed 3, the seed of
+releases 1.3 and 1.4, had put a crossbar slot's registers at 301.3 ps with
+the RVT gates (t40c). With the crossbar and enqueue slots clocked in parts
+of 40 bits, seed 1 gave 230.1 to 248.8 ps, 42.9 ps of skew and 50.0 ps of
+slew at SS (t42d, ``runs/clock_tree.rst``).
+
+Port clock gates
+----------------
+
+With the retransmit pins spread over 73 um (trial t38p), the tree builder
+took the gate of ``retx_desc[13:6]`` 56.7 um from ``retx_ready``'s pin,
+over the 40 um that the port check allows a first register. Fixed at the
+pin instead (t38pb), such a gate drove its subtree's root buffer over some
+50 um of wire, at 61.2 ps of slew against 60 ps. Fixing all 29 port gates,
+each at the middle of its registers within 30 um of its pin (t38pc), took
+the tree's skew at SS to 77.5 ps against 75, so only gates whose registers
+lie over 30 um from the pin are fixed (t38pd: 8 gates, the clock check
+passes).
+
