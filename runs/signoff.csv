@@ -1,19 +1,23 @@
 name,figure,value
-rbm,bench_peak_cycles,4124
-rbm,bench_relink_cycles,1844
-rbm,cell_area_um2,11477.5
+rbm,bench_other_flow_first_handle,8
+rbm,bench_peak_cycles,4128
+rbm,bench_quiet_first_handle,8
+rbm,bench_relink_cycles,1876
+rbm,bench_turn_free_reads,50
+rbm,bench_turn_retx_reads,50
+rbm,cell_area_um2,11218.3
 rbm,core_area_um2,33929.8
 rbm,die_area_um2,34746.6
-rbm,excepted_endpoints,32874
+rbm,excepted_endpoints,33088
 rbm,exceptions,19
-rbm,hold_slack_ns,0.012223
+rbm,hold_slack_ns,0.012014
 rbm,max_delays_ns,1.111
 rbm,period_ns,1.111
-rbm,power_mw,130.485
-rbm,setup_slack_ns,0.061319
-rbm,synth_cells,58546
-rbm,timed_endpoints,79367
-rbm,wire_length_um,692905
+rbm,power_mw,79.0697
+rbm,setup_slack_ns,0.063319
+rbm,synth_cells,59946
+rbm,timed_endpoints,79727
+rbm,wire_length_um,660548
 rbm-eco,bench_other_flow_first_handle,8
 rbm-eco,bench_peak_cycles,4128
 rbm-eco,bench_quiet_first_handle,8

@@ -172,6 +172,15 @@ eJ     eco, 60,096      ECO, routed   -43.5   -2,341          +26.8       +12.4 
 eK     eco, 60,096      ECO, routed   +11.7   0               +23.1       +6.8        -         0        12,355       eco_stage.rst (run K)
 r18    fbbc563, 60,096  ECO, routed   +11.7   0               +23.1       +6.8        -         0        12,355       r18_run.rst (run K again)
 r18    sign-off, whole  ECO, routed   +28.2   0 ends          +22.8       +5.2        -         0        12,355       r18_run.rst, signoff_excerpt.txt
+t40c   b5c05c5, 59,044  routed        +46.6   0               +28.3       +12.2       -         0        11,456       power.rst (first 2.0 layout)
+t43a   f8a26f1, 59,723  routed        +62.4   0               +22.3       +12.0       -         0        -            power.rst (macro clock gates)
+t43b   fb3793f, 59,723  routed        +53.1   0               +29.1       +12.7       -         0        -            r19_run.rst (scan order, gates)
+t43c   5f0ead2, 59,723  routed        +48.0   0               +29.6       +12.5       -         0        -            r19_run.rst (ICGx4_SL, seed 1)
+t43d   5f0ead2, 59,723  routed        +48.9   0               +33.2       +12.8       -         0        -            r19_run.rst (seed 2)
+t43e   5f0ead2, 59,723  routed        +47.5   0               -           +12.5       -         0        -            r19_run.rst (seed 3)
+t43f   b5c05c5, 59,044  routed        -       -               -           -           -         -        -            r19_run.rst (fixed reference)
+r19    46e5803, 59,946  routed        +47.3   0               +30.0       +12.3       -         0        11,218       r19_run.rst
+r19    sign-off, whole  routed        +63.3   0 ends          +29.4       +12.0       -         0        11,218       r19_run.rst, signoff_excerpt.txt
 =====  ===============  ============  ======  ==============  ==========  ==========  ========  =======  ===========  ==============================
 
 Runs t7 to t10 change only the floorplan of the table macros, on the r5
@@ -269,3 +278,13 @@ swapped. Their sign-off rows ran the slack, electrical and clock checks.
 The runs behind the flow's settings, from the macros' pin columns to the
 routed repair's margins, are gathered by stage in the run record Reasons
 behind the flow's settings.
+
+Runs t40c and t43a to t43f lay out release 2.0's RTL. t40c is the first
+routed layout of 2.0 (the flow of b5c05c5 at seed 3, as trial t40c of the
+run record "Clock trees"), t43a adds the macros' clock gates, t43b the scan
+order by clock leaf and the stage gates (seed 3), and t43c to t43e the
+strong clock gate in SLVT at seeds 1, 2 and 3. t43f is sign-off's sdc check
+on t40c's layout with a reference register named in the constraints, which
+failed (run record "Run r19: release 2.0"). The power of t40c and t43a is in
+the run record "Workload power by group". Run r19 is the release run of
+2.0, whose layout is trial t42d's.

@@ -1,0 +1,109 @@
+Workload power by group
+=======================
+
+The sign-off command's power check gives the workload run's power at the
+signed-off period, with the block's own parasitics and the activity of the
+bench's workload run. ``make power-breakdown POWER_RUN=DIR`` splits what
+that check read into groups (``scripts/power_breakdown.tcl``). It reads the
+run's routed database, its SPEF of the power corner, the activity and the
+port loads, and times every cell again in a session of its own with the
+kit's Liberty files of that corner. A register's clock pin share is its
+internal power with its data pins held still. The figures leave out the
+load that sign-off adds to each macro for the drop analysis (47.4 mW for
+the 21 macros), and all of them rest on the kit's typical-only SRAM views,
+so the macro rows are estimates.
+
+Release 1.3 and the first layout of release 2.0
+-----------------------------------------------
+
+The same breakdown at TT on release 1.3's run r16 (built from a clean
+checkout of fc17fc8), on run t40c (release 2.0's RTL at b5c05c5, the first
+routed layout of 2.0, seed 3) and on run t43a (the same flow at f8a26f1,
+with a clock gate in front of each macro's clock pins). Power in mW,
+cells in the second column of each run:
+
+=====================================  ===============  ===============  ===============
+group                                  r16 (1.3)        t40c (2.0)       t43a (gated)
+=====================================  ===============  ===============  ===============
+macros                                 21 / 65.69       21 / 65.69       21 / 14.31
+clock tree buffers                     973 / 5.97       746 / 6.10       951 / 5.60
+clock gates                            677 / 0.45       683 / 0.46       698 / 0.46
+register clock pins                    14,860 / 5.61    14,893 / 5.61    14,893 / 5.71
+clock network in all                   12.02            12.16            11.77
+registers without their clock pins     2.08             2.05             2.07
+combinational logic                    49,727 / 3.07    50,337 / 3.18    51,111 / 3.37
+hold cells                             7,217 / 0.15     6,578 / 0.13     7,297 / 0.13
+leakage outside the macros, SLVT       0.135            0.132            0.193
+leakage outside the macros, LVT, RVT   0.015            0.017            0.016
+all but the macros                     17.32            17.52            17.34
+all                                    83.01            83.21            31.65
+=====================================  ===============  ===============  ===============
+
+The sign-off command's own figure without the macro load was 83.1 mW for
+r16, 83.3 mW for t40c and 31.7 mW for t43a (its ``power_mw`` less the
+47.4 mW). The small difference from the table is the macro views: sign-off
+times the macros with copies of its own, the breakdown with the kit's.
+
+By unit, the crossbar drew 41.2 mW and the flow table 27.3 mW of r16's
+83.0 mW, nearly all of it in their macros. The 21 macros drew 65.7 mW
+because the kit's macro views charge their clock energy on every edge
+whatever the enable (1.345 pJ an edge on a 256x64 macro), and the workload
+reaches each bank macro in only a small share of the cycles. The rest of
+the block drew 17.3 mW, of which the clock network took 12.0 mW: 6.0 mW in
+the tree's buffers, 0.4 mW in the clock gates and 5.6 mW in the registers'
+clock pins. Of the 14,860 registers, 5,481 had no clock gate in the
+workload (their clock pins toggled at the full rate), the largest groups
+being the allocator's FIFO rows (512) and the completion queue's data
+(512). The 7,217 hold cells drew only 0.15 mW, but took 2 points of the
+core.
+
+Changes at their cause
+----------------------
+
+The macros came first, since they drew four fifths of the power. Each
+macro's clock now runs only in cycles that access it, behind a clock gate
+in its memory wrapper (one for a single-port bank macro, one for each port
+of a table macro), which takes the macro's own enable. That cut the macros
+from 65.7 to 14.3 mW and the whole from 83.2 to 31.7 mW (t43a). Setup at SS
+after the routed repair went from +46.6 to +62.4 ps in the layout tool's
+timing, a change of placement that was not analysed further.
+
+The hold cells are cut at their cause next: 5,280 of t40c's 6,578 padded
+scan inputs, where a chain stitched by location passed between flops of
+different clock leaves. Reordered by clock leaf after the tree (the run
+record of release 2.0), the chains change leaf 1,392 times instead of
+10,757. The clock network and register power were left as they are, since
+the aim was met by the macros alone. The threshold mix is set by the
+repair on paths without room, and stays under 10% of the logic instances.
+
+Release 2.0
+-----------
+
+Release 2.0's run r19 (commit 46e5803) at TT, and the power check at FF
+on the same build (``signoff run signoff/rbm.toml --only power -D
+power_corner=FF``). The macros read the same at FF, because the kit has
+their views at the typical corner only. Power in mW, cells first:
+
+=====================================  ===============  ===============
+group                                  r19, TT          r19, FF
+=====================================  ===============  ===============
+macros                                 21 / 14.31       21 / 14.31
+clock tree buffers                     518 / 5.49       518 / 7.35
+clock gates                            742 / 0.80       742 / 1.05
+register clock pins                    14,916 / 5.70    14,916 / 7.27
+clock network in all                   11.98            15.67
+registers without their clock pins     2.07             2.65
+combinational logic                    50,847 / 3.16    50,847 / 4.04
+hold cells                             1,645 / 0.10     1,645 / 0.12
+leakage outside the macros, SLVT       0.144            0.090
+leakage outside the macros, LVT, RVT   0.015            0.010
+all but the macros                     17.31            22.49
+all                                    31.62            36.80
+=====================================  ===============  ===============
+
+Sign-off's own figures without the macro load are 31.7 mW at TT and
+36.9 mW at FF (79.07 mW and 84.25 mW with it), against release 1.4's
+84.2 mW and 89.7 mW (run r18) and release 1.3's 83.1 mW and 88.3 mW (run
+r16). The aim of the release, 75.8 mW at TT or less, is met by 44.1 mW.
+The registers count the 23 spare flops, and the clock gates the 26 macro
+gates and the 44 that clock the crossbar and enqueue slots in parts.
