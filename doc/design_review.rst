@@ -975,9 +975,9 @@ configuration, the run records and the notes. Release 2.0 implements
 1.4's function again from its RTL, on the same outline and pins, so the ECO
 stage, its patches and its make targets have left main (16d0201). The
 answers to H31 to H34 therefore say what the block's next ECO stage must
-do, and what release 2.0's flow does meanwhile. A fix that only release
-2.0's release run can show stays open until that run exists. Figures of
-release 1.4 come from run r18 and those of release 1.3 from run r16.
+do, and what release 2.0's flow does. Figures of release 2.0 come from its
+release run r19, of release 1.4 from run r18 and of release 1.3 from run
+r16.
 
 .. list-table::
    :header-rows: 1
@@ -1009,9 +1009,9 @@ release 1.4 come from run r18 and those of release 1.3 from run r16.
        when SIGNOFF PASS and every own check pass in that one run, and no
        figure of a later commit counts for a release.
      - Kurume-RBM releases; run records "Run r17: first release run of
-       1.4" and "Run r18: release 1.4"; the pending list and verdict of
-       release 2.0's run
-     - records corrected; rule open in release 2.0's run
+       1.4", "Run r18: release 1.4" and "Run r19: release 2.0" (the own
+       checks passed in r19 and ``signoff/pending`` is empty)
+     - fixed
    * - H31
      - The ECO is a partial re-implementation. It added 23,846 cells and
        removed 14,926 (40% of the 60,096 synthesized), routed 81,698 of
@@ -1028,10 +1028,12 @@ release 1.4 come from run r18 and those of release 1.3 from run r16.
        block's next ECO stage must synthesize with the base's constraints,
        reuse every base gate that is proved equal whatever its slack, and
        route again only the nets whose pins it touched.
-     - Release 2.0's run (utilization, SLVT share, pins held to the pin
-       table); for a next ECO, its cells added and removed and its nets
+     - Run r19: utilization 62.6% (63.4% in 1.3), SLVT 9.0%, routed wire
+       660.6 mm, every pin held to the pin table and the LEF's pins equal
+       to 1.4's; for a next ECO, its cells added and removed and its nets
        routed again
-     - open in release 2.0's run
+     - fixed in release 2.0; the next ECO's rules stand in the integration
+       notes
    * - H32
      - The frozen check could not fail on what the stage removed, and left
        the clock tree out. The stage wrote the except list of its removed
@@ -1060,9 +1062,10 @@ release 1.4 come from run r18 and those of release 1.3 from run r16.
        hold is under the flow's margin, which the flow takes on for
        release 2.0. The next ECO stage repairs hold after its last edit in
        the same way.
-     - Hold at FF in the flow's timing and in sign-off of release 2.0's
-       run
-     - open in release 2.0's run
+     - Every stage's gate line in r19's make log; sign-off's hold in r19:
+       +12.0 ps at FF, +18.9 ps at TT, +29.4 ps at SS; the gate's case
+       (``make check-stage-gate-case``)
+     - fixed
    * - H34
      - The ECO's routed repair and threshold swaps existed only as hooks of
        the layout tool, with no plain fallback, and a missing hook let the
@@ -1072,8 +1075,10 @@ release 1.4 come from run r18 and those of release 1.3 from run r16.
        repair has had since H18, and every stage ends with its own slack
        gate, which fails it. Both are taken on for release 2.0. The next
        ECO stage runs no hooked step without a fallback.
-     - Release 2.0's run, and a run with ``LAYOUT_HOOKS=none``
-     - open in release 2.0's run
+     - Run r19, and ``make final LAYOUT_HOOKS=none`` at 015e32a, whose
+       every stage passed its gate (setup +43.3 ps, hold +13.0 ps after
+       the routed repair); the gate's case
+     - fixed
    * - S10
      - ``.ci/run`` defaulted ``FLOW_HOME`` to an installed path.
      - minor
@@ -1089,8 +1094,8 @@ release 1.4 come from run r18 and those of release 1.3 from run r16.
        those of the same build (16d0201). Until release 2.0's views are
        released, ``views/`` holds release 1.4's, which that comparison
        holds against release 2.0's build.
-     - Sign-off's rebuilt check in release 2.0's run
-     - open in release 2.0's run
+     - Sign-off's rebuilt check in run r19 (3 of 3 passed)
+     - fixed
    * - S12
      - The views' port budgets count from a reference register chosen
        near the mean clock arrival, which the ECO moved
@@ -1099,11 +1104,15 @@ release 1.4 come from run r18 and those of release 1.3 from run r16.
        to 1.3's views must balance again.
      - minor
      - The integration notes of release 2.0 name its reference registers
-       and their arrivals, and say that a top level built for 1.3 or 1.4
-       balances again. The next ECO's views count from the base's
-       reference register.
-     - Integration notes at release 2.0, section Timing
-     - open in release 2.0's run
+       and their arrivals, and say how a top level built for 1.4 must
+       balance again (23.0 ps on core_clk, 39.6 ps on fabric_clk at SS).
+       A register held by name across releases failed sign-off's sdc
+       check 2.8 ps from the mean at FF (trial t43f), so the reference
+       follows the mean, and the next ECO keeps the clock tree so that
+       the mean moves only by its own registers.
+     - Integration notes, section Timing; run record "Run r19: release
+       2.0"
+     - open: the reference moves with the mean
    * - S13
      - Chain 0's polarity and the chain lengths changed (chain 0 from
        2,111 flops and inverting to 2,108 and not inverting), which breaks
@@ -1113,8 +1122,9 @@ release 1.4 come from run r18 and those of release 1.3 from run r16.
        give each chain's length and polarity with the change from 1.4.
        The next ECO keeps every chain's polarity and states the new
        lengths.
-     - The scan check's chain lines in release 2.0's run
-     - open in release 2.0's run
+     - The scan check's chain lines in r19, given in the integration notes
+       (section Test) beside 1.4's
+     - fixed in release 2.0
    * - S14
      - The new fourth retransmit request entry was left ungated (ten
        registers), because a new clock gate had no tree behind it in the
@@ -1122,8 +1132,9 @@ release 1.4 come from run r18 and those of release 1.3 from run r16.
      - minor
      - Release 2.0's synthesis takes no list of ungated registers
        (b5c05c5), so it may gate the entry as it gates the others.
-     - Clock gates of release 2.0's synthesis and its clock check
-     - open in release 2.0's run
+     - Release 2.0's netlist: all 40 registers of the four entries are
+       behind clock gates
+     - fixed
    * - S15
      - Synthesis merged the crossbar's eight turn registers
        (``u_xbar.retx_first``), which the RTL keeps one per bank to bound
@@ -1132,8 +1143,9 @@ release 1.4 come from run r18 and those of release 1.3 from run r16.
      - Release 2.0 either keeps the eight registers through synthesis or
        states the one register's fanout and slack in the
        microarchitecture notes.
-     - Register count of release 2.0's synthesis
-     - open in release 2.0's run
+     - Release 2.0's netlist: the eight registers stay, each driving its
+       own 3 to 7 loads
+     - fixed
    * - S16
      - The README (356 lines) and the integration notes (946 lines) are
        long, and comments in the flow tell the history of runs.
@@ -1141,5 +1153,6 @@ release 1.4 come from run r18 and those of release 1.3 from run r16.
      - The release history stands in Kurume-RBM releases. Release 2.0's
        README and notes describe 2.0, and a flow comment keeps the reason
        for a value, with the history in the run records.
-     - Reading
-     - history moved; rest open in release 2.0's README
+     - Reading: the README has under 200 lines, and the flow's run history
+       stands in the run record Reasons behind the flow's settings
+     - fixed

@@ -8,33 +8,38 @@ path. The block is an obstruction on every layer from M1 to M7, and the
 product has no layer above M7, so the top level routes nothing over it.
 
 Every figure on this page names the run that made it. The block is released
-as 1.4 at commit fbbc563, and its release run is r18, described in the run
-record "Run r18: release 1.4". Its figures come from that run's sign-off
-report (``build/signoff-eco/report.json``), its make log, the views it
-wrote and the project's own checks on the ECO (``build/checks/``). The
-layer, grid and pin figures come from ``make report-layers`` on release
-1.3's routed database (run r16, ``runs/layers.txt``), whose routed DEF r18
-rebuilt byte for byte as the ECO's base. Releases 1.0 (commit 6bcfedf, run
-r13), 1.1 (commit 0aa02af, run r14), 1.2 (commit 6a40af5, run r15) and 1.3
-(commit fc17fc8, run r16) are rebuilt from their own commits.
+as 2.0, and its release run is r19, described in the run record "Run r19:
+release 2.0". Its figures come from that run's sign-off report
+(``build/signoff-full/report.json``), its make log, the views it wrote and
+the project's own checks (``build/checks/``). Earlier releases are listed
+with their commits and runs in Kurume-RBM releases, and each is rebuilt
+from its own commit.
 
-The first release run of 1.4, r17 at commit 1df982e, failed sign-off's
-comparison with the RTL, because its ECO had left in the layout the base's
-copies of 50 registers that the patched RTL no longer has. It is described
-in the run record "Run r17: first release run of 1.4".
+Release 2.0 has release 1.4's function, implemented again from synthesis to
+GDS. The outline, every pin, the pin order and the port budgets are those
+of release 1.4, and the released LEF differs from 1.4's only in its first
+line. The Liberty models changed with the new layout (section Hand-off
+views). A top level built for release 1.4 must change three things:
 
-Release 1.4 is a functional ECO of release 1.3's routed database. It
-changes the RTL in two places (the patches in ``eco/``) and keeps the rest
-of the layout, with no base cell moved. The base's registers that the
-patched RTL no longer has are taken out (section Changes after release).
-The two changes are:
+* The clock that it builds to each clock pin of the block. The port budgets
+  count from the mean clock arrival at the block's registers, which is
+  earlier in 2.0 than in 1.4 (section Timing), so a top level balanced to
+  1.4's reference register arrives late at 2.0's ports.
+* The scan test program. Every chain is stitched anew, with new lengths,
+  and chains 1 to 7 now invert while chain 0 does not (section Test).
+* The power figures of its budget, which fall from 84.2 to 31.7 mW at TT
+  and from 89.7 to 36.9 mW at FF (the workload run without the macro load
+  of the drop analysis), because each SRAM macro's clock now runs only in
+  the cycles that access it (section Power).
+
+Release 1.4 made two changes to the function of release 1.3, which 2.0
+keeps:
 
 * Free and retransmit take turns at the bank memories by one turn for the
   whole crossbar, the same order at every macro, which passes when its
-  holder is granted. Release 1.3 had a turn at each bank.
+  holder is granted.
 * An ACK or a retransmit request waits only for the enqueues of its own
-  flow accepted in an earlier cycle. Release 1.3 made it wait for the
-  earlier enqueues of every flow.
+  flow accepted in an earlier cycle.
 
 At the ports this gives the rules of the Kurume-RBM interface specification
 (sections ACK and free, Retransmit and Throughput). With no other traffic
@@ -45,7 +50,7 @@ same table lane (the same flow bit 0) in the cycle in which the walk would
 start, so a replay's first beat comes within 8 cycles then. An enqueue of
 its own flow accepted in the two cycles before adds up to 2 cycles, and one
 that waits for a free entry adds its wait. Enqueues of other flows add
-nothing else, so an ACK or a request no longer waits behind another flow's
+nothing else, so an ACK or a request does not wait behind another flow's
 refill.
 
 An ACK or a request that waits for its own flow holds back none of another
@@ -54,49 +59,7 @@ they were accepted. While one or two requests wait, the retransmit request
 port still takes requests of other flows at one a cycle, and
 ``retx_req_ready`` is low while three or four wait. Free and retransmit
 reading one bank each wait at most 3 counted cycles and get half of its
-reads, where release 1.3 gave no bound. In run r18 the bench's fill run gave
-free and retransmit 50 of 100 reads each at a shared bank, and an ACK behind
-another flow's refill its first handle after 8 cycles.
-
-No port, pin, pin order or the outline changed, and the port budgets are
-those of release 1.3, counted from another reference register (section
-Timing). The released LEF is release 1.3's but for its first line, which now
-names ``make eco-views``. The function changed as above, and the Liberty
-models changed with the ECO's timing (section Hand-off views).
-
-Sign-off passed in run r18, whose make log ends the sign-off command with::
-
-  SIGNOFF PASS rbm-eco: 30 passed; not applicable: antenna, levels, faults, record
-
-Run r18 as a whole failed, though. The project's own checks on the ECO,
-which make runs after the sign-off command, failed two of their eight
-(``own-checks-eco: FAIL: check-targets check-views``), and ``make
-signoff-eco`` ended with rc=2:
-
-* The port target check fails on utilization alone. The ECO fills 66.0% of
-  the core, over the 65% that the check allows. Its port figures pass
-  (section Pins).
-* The view read-back failed at both corners because of a fault of the
-  check, which timed the ports on release 1.3's database whatever views it
-  read. Mended in commit dfcbc6f, it passes on r18's build (section
-  Read-back).
-
-The scan shift, the clock trees, the reset check, the GDS layers and the
-routed netlist's equivalence passed in r18.
-
-Release 1.3 has the function of release 1.2. It states the supply-feed
-contract that the top level must meet (section Supply feed), places every
-pin at a fixed point that no longer moves between releases (section Pins),
-and builds the clock trees with the clock gates sized first and the SRAM
-clock pins on leaves of their own (section Timing). Release 1.4 keeps all
-three. Against release 1.2 the ports and their budgets, the outline and
-the enqueue, ACK, free and clock pins are unchanged. The retransmit, AHB,
-plane status and scan pins moved once, in release 1.3, to the positions
-below.
-
-Release 1.2 changed the RTL for the peak throughput and the ACK rule. Since
-then an ACK or a retransmit request covers the enqueues accepted in an
-earlier cycle, so the top level need not hold an ACK behind its enqueue.
+reads.
 
 Pins
 ----
@@ -112,9 +75,9 @@ netlist nor placement nor its seed. The pins of each stretch are spread
 evenly over it, with the single pins (valid, ready and the like) between
 the buses in the middle of the stretch. The positions below are pin
 centres in um from the die's south-west corner, along the edge, as
-released in 1.3 (run r16) and kept in 1.4, whose sign-off holds the pins,
-their order and the outline to release 1.3's DEF (the ``frozen`` check,
-no change to any of them in run r18). ``flow/pin_table.tsv`` lists every
+released in 1.3 (run r16) and kept in 1.4 and 2.0 (the floorplan check
+holds every pin of r19's placed design to the table, and r19's LEF has
+release 1.4's outline and pins). ``flow/pin_table.tsv`` lists every
 pin with its edge, layer, centre and size; ``make pin-table`` writes it from
 the floorplan database, and ``make check-floorplan`` fails on any pin of the
 placed design that has moved from it, is missing or is not in it.
@@ -182,13 +145,10 @@ six of the retransmit outputs and two of the AHB port). The port check
 passes on release 1.3's routed design (run r16): 310 ports, no first cell
 over 20 um and no first register over 40 um from its pin, the farthest
 34.5 um (``ahb_haddr[0]`` at a clock gate of the AHB registers; 28.2 um in
-r15). The trials are in ``runs/table.rst``. The ECO holds its 10 new
-registers that an input port reaches through logic alone (the ACK and
-retransmit request masks) near their pins while its cells are placed. On
-release 1.4's routed design (run r18) the port check finds 310 ports, none
-with its first cell over 20 um or a first register over 40 um from its pin,
-the farthest again 34.5 um (``ahb_haddr[0]``). The same check fails in r18
-on the ECO's utilization (66.0% of the core, limit 65%).
+r15). The trials are in ``runs/table.rst``. On release 2.0's routed design
+(run r19) the port check finds 310 ports, none with its first cell over
+20 um or a first register over 40 um from its pin, the farthest 35.1 um
+(``ahb_haddr[0]``), and the utilization is 62.6% of the core.
 
 From release 1.3 on, the outline, the pins and the pin order change only
 with a note in these integration notes that names the pins, their old and
@@ -277,13 +237,13 @@ side of them itself. Every input is timed as driven by a
 ``BUFx2_ASAP7_75t_R`` at the pin, and the top level drives each one from a
 cell at least that strong, placed by the pin. Inside, each port meets a
 buffer of its own within 20 um of the pin and every first register within
-40 um (``check_targets``, 310 ports in runs r16 and r18). Every
+40 um (``check_targets``, 310 ports in runs r16, r18 and r19). Every
 output comes from a register and every input goes to one. Only the AHB
 address phase passes logic on its way, since it is decoded straight into
 the registered ``ahb_hreadyout`` and ``ahb_hresp``, and its budget leaves
-it 1,155 ps inside before derates. In run r18 the worst output met its
-budget by 294.4 ps at SS (``free_valid``) and its hold by 36.4 ps at FF
-(``retx_desc[0]``).
+it 1,155 ps inside before derates. In run r19 the worst output met its
+budget by 293.6 ps at SS (``free_valid``) and its hold by 40.6 ps at FF
+(``ahb_hrdata[8]``).
 
 The east outputs (``ack_ready``, ``free_valid``, ``free_handle``) are timed
 with 8 fF. That covers a repeater's input and a short wire, about 35 um at
@@ -292,94 +252,101 @@ the 0.2 fF/um of a port wire in the block (17.6 fF over 86.8 um at
 path. The top level therefore places a repeater within that distance of
 each east output and spends its 555 ps from there.
 
-The routed repair keeps 10 ps of hold margin (``eco_hold_margin`` in the
-flow's settings), and so do the ECO's repairs, because flat timing at a top
-level can read hold inside a block about 5 ps worse than the block's own,
-and with 4 ps run r9 met hold by only 4.6 ps. Release 1.4 does not keep
-that margin at FF. The ECO's last step, which removes the registers that
-the patched RTL lost, comes after its last hold repair, and in run r18
-sign-off's worst hold is +5.2 ps at FF and +22.8 ps at SS, the same in both
-modes. Both are scan paths into a scan input that the removal joined to
-the flop ahead of a removed register (run record "ECO stage on the routed
-database"). At FF the path runs from ``u_enqueue.enq_tbl_req[123]`` to
-the scan input of ``u_enqueue.g_in[2].item_q[11]``, and at SS from
-``u_ack.queue_mask[3][0]`` to the scan input of
-``u_free.handle_fifo[2][2]``. A top level that reads hold 5 ps worse than
-the block therefore has about 0.2 ps left there.
+Every stage that repairs hold keeps 10 ps of margin (``hold_margin`` and
+``routed_hold_margin`` in the flow's settings), and each ends on a slack
+gate that stops it below that, because flat timing at a top level can read
+hold inside a block about 5 ps worse than the block's own. In run r19
+sign-off's worst hold is +12.0 ps at FF, +18.9 ps at TT and +29.4 ps at
+SS, the same in both modes, all on scan paths inside the free walker (at
+FF from ``u_free.walk_head[1][60]`` to the scan input of
+``u_free.walk_head[1][56]``).
 
-Release 1.4 keeps release 1.3's clock trees and their routes. Release 1.3
-builds the trees from a placement at seed 3. Before the trees are built,
-every clock gate whose gated net loads 2.2 fF or more of clock pins is
-sized to ``ICGx2_ASAP7_75t_R`` (651 gates in run r16, and in r18's build of
-the base). The SRAM clock pins stay on the clock nets, and the layout
-tool's tree builder gives each of them a leaf buffer of its own beside the
-macro (``BUFx12_ASAP7_75t_SL``, 26 pins in runs r16 and r18) and balances
-it with the registers. Only without the layout tool's hook for these pins
-(``tools/hooks/clock_tree_macros.tcl``) does the flow place a
-``BUFx8_ASAP7_75t_SL`` of its own beside each macro before the tree, as it
-did in release 1.2. Runs r16 and r18 used the hook, and their routed
-designs have no such buffer.
-
-The ECO adds no clock gate and routes a clock net again only where its
-pins changed (in run r18 the stage kept the routes of 1,648 clock nets).
-Each of its 83 new registers hangs on the nearest ungated leaf of its
-clock, the leaf of the nearest base register whose clock comes from the
-port through buffers and inverters alone (run record "ECO stage on the
-routed database"). Sign-off's ``clocks`` check passed on the ECO in run
-r18 with 14,914 clock pins (14,881 in r16), a slew of at most 39.3 ps at TT
-(34.7 ps) and a mean ``core_clk`` arrival at SS of 259.8 ps (249.5 ps). The
-table gives release 1.4's trees as the clock check of run r18 read them on
-sign-off's parasitics, with insertion and skew as the Kurume-RBM plan
-defines them (section Clock trees). The shift mode gives the same figures:
+Release 2.0 builds the trees from a placement at seed 1. Before the trees
+are built, every clock gate whose gated net loads 2.2 fF or more of clock
+pins is sized to ``ICGx4_ASAP7_75t_SL`` (724 gates in run r19). Each SRAM
+clock pin stands behind a clock gate of its memory wrapper, which the
+macro's enable opens, and the layout tool's tree builder balances the 26
+gated macro pins with the registers. Only without the layout tool's hook
+for these pins (``tools/hooks/clock_tree_macros.tcl``) does the flow place
+a ``BUFx8_ASAP7_75t_SL`` of its own beside each macro before the tree.
+Sign-off's ``clocks`` check passed in run r19 with 14,937 clock pins, a
+slew of at most 34.5 ps at TT and a mean ``core_clk`` arrival at SS of
+239.4 ps (259.8 ps in r18). The table gives release 2.0's trees as the
+clock check of run r19 read them on sign-off's parasitics, with insertion
+and skew as the Kurume-RBM plan defines them (section Clock trees). The
+shift mode gives the same figures:
 
 ==============  ======  =====================  ==========  ========
 clock           corner  insertion, first to    timer skew  slew
                         last pin
 ==============  ======  =====================  ==========  ========
-``core_clk``    SS      246.6 to 277.7 ps      61.0 ps     57.1 ps
-``core_clk``    FF      162.7 to 185.2 ps      41.5 ps     45.2 ps
-``fabric_clk``  SS      163.6 to 168.1 ps      15.9 ps     37.4 ps
-``fabric_clk``  FF      106.5 to 114.7 ps      14.0 ps     32.2 ps
+``core_clk``    SS      230.1 to 248.8 ps      42.9 ps     50.0 ps
+``core_clk``    FF      154.6 to 169.0 ps      29.8 ps     40.7 ps
+``fabric_clk``  SS      127.0 to 129.4 ps      11.6 ps     38.1 ps
+``fabric_clk``  FF      86.2 to 89.0 ps        8.8 ps      35.5 ps
 ==============  ======  =====================  ==========  ========
 
 The check's limits are 300 ps of insertion on ``core_clk`` and 200 ps on
-``fabric_clk``, 75 ps and 35 ps of skew, and 60 ps of slew. On release
-1.3's trees (run r16) ``core_clk`` read 238.3 to 264.2 ps, 54.8 ps and
-53.4 ps at SS. Release 1.4 keeps those trees with other loads on their
-leaves, and its ``core_clk`` slew at SS lies 2.9 ps under the limit.
+``fabric_clk``, 75 ps and 35 ps of skew, and 60 ps of slew. In release 1.4
+(run r18) ``core_clk`` read 246.6 to 277.7 ps, 61.0 ps and 57.1 ps at SS.
 
 The top level builds its clock to each clock pin of the block as to a sink
 whose insertion delay is that of the block's reference register, so that
 its registers on the block's ports see the clock when the reference register
-does. In run r18's views that arrival is, behind the clock pin and without
-the pin's driver:
+does. The reference is the register nearest the mean clock arrival at every
+corner, as sign-off's constraints rule asks, so it moves whenever the mean
+moves. A register named once and kept across releases would leave one side
+of each budget easier than the specification by its distance from the
+mean, and sign-off's sdc check failed such a register 2.8 ps from the mean
+at FF (trial t43f, run record "Run r19: release 2.0"). In run r19's views
+the arrival is, behind the clock pin and without the pin's driver:
 
-==============  ===========================================  =================  =================
-clock           reference register                           SS, early to late  FF, early to late
-==============  ===========================================  =================  =================
-``core_clk``    ``u_enqueue.g_post[1].desc_q[61]``           228.7 to 263.4 ps  154.3 to 176.6 ps
-``fabric_clk``  ``u_regs.u_ahb.ahb_hrdata[29]``              134.7 to 158.9 ps  92.0 to 107.3 ps
-==============  ===========================================  =================  =================
+==============  ===================================================  =================  =================
+clock           reference register                                   SS, early to late  FF, early to late
+==============  ===================================================  =================  =================
+``core_clk``    ``u_xbar.g_kind[1].g_bank[7].g_slot[3].g_part[0]``   207.1 to 240.4 ps  144.2 to 166.7 ps
+                ``.bits_q[7]``
+``fabric_clk``  ``u_regs.u_ahb.ahb_hrdata[31]``                      102.3 to 119.3 ps  73.4 to 85.1 ps
+==============  ===================================================  =================  =================
 
 For example, a west input may arrive up to 390 ps after the clock edge
-reaches the reference register, which at SS is 653.4 ps after the edge
-reaches the ``core_clk`` pin (263.4 ps late arrival and the 390 ps budget).
-Release 1.3's reference register for ``core_clk`` was
-``u_xbar.g_kind[0].g_bank[7].g_slot[0].data_q[44]``, at 217.6 to 254.1 ps
-at SS (run r16), so a top level built for 1.3 must balance its clock to
-the block again.
+reaches the reference register, which at SS is 630.4 ps after the edge
+reaches the ``core_clk`` pin (240.4 ps late arrival and the 390 ps budget).
+Release 1.4's reference for ``core_clk`` arrived at 228.7 to 263.4 ps at SS
+and 154.3 to 176.6 ps at FF, and for ``fabric_clk`` at 134.7 to 158.9 ps and
+92.0 to 107.3 ps (run r18). A top level balanced to 1.4's views therefore
+clocks its port registers 23.0 ps late on ``core_clk`` and 39.6 ps late on
+``fabric_clk`` at SS (the late arrivals' difference), which comes out of
+the input budgets and adds to the output budgets, and it must build its
+clock to the block's pins again to 2.0's arrivals. The views give these
+arrivals with each release (``rbm_slow_reference.txt`` and
+``rbm_fast_reference.txt``), and the next change of the block must keep its
+clock tree (integration notes, section Changes after release), so that the
+mean moves only by the registers that the change adds or removes.
 
 The budgets leave nothing for skew between the top level's registers and
 the reference register, because the setup uncertainty (33 ps on
 ``core_clk``, 67 ps on ``fabric_clk``) is kept for jitter. Any difference
 between the two comes out of the port's budget. Inside the block the port
-registers lie within 9.2 ps of their mean arrival on ``core_clk`` and
-2.3 ps on ``fabric_clk`` at SS (sign-off's port skew in run r18, over
+registers lie within 8.1 ps of their mean arrival on ``core_clk`` and
+1.2 ps on ``fabric_clk`` at SS (sign-off's port skew in run r19, over
 231 and 73 port registers). The two clocks, and the two instances, are
 never balanced against each other.
 
 Power
 -----
+
+The workload run of the bench draws 31.7 mW at TT and 36.9 mW at FF in
+release 2.0 (run r19, sign-off's power check less the 47.4 mW that it adds
+to the macros for the drop analysis), against 84.2 mW and 89.7 mW in
+release 1.4. Each SRAM macro's clock is gated by the macro's enable, so a
+macro draws clock power only in the cycles that access it. The macros draw
+14.3 mW of the 31.7 mW at TT, the clock network (tree buffers, clock gates
+and register clock pins) 12.0 mW and the rest of the logic 5.3 mW (run
+record "Workload power by group"). The macro figures rest on the kit's
+typical-only SRAM views and are estimates. A top level that budgets the
+block's supply for a macro accessed every cycle takes the 79.1 mW of the
+drop analysis at TT.
 
 The supply grid is a mesh on the block's seven layers. Rails run along the
 cell rows on M1 and M2, M5 straps reach them through via stacks and reach the
@@ -387,36 +354,34 @@ macros' M4 supply pins, M6 straps join M5 to M7, and the M7 straps are the
 block's supply pins. The table gives each layer's share of its routing
 tracks taken by the grid (where a shape, widened by its spacing and half a
 track wire, covers a track) and by signal wire, by net class, on release
-1.3's layout (run r16). The ECO keeps the grid and routes its signal nets
-again, and r18 ran no layer report, so the signal shares of release 1.4
-were not measured. Sign-off's routed wire grew from 692.9 mm in run r16 to
-875.5 mm in run r18, on M7 from 33.1 to 86.6 mm. Crossbar nets are those
-under ``u_xbar`` by name or driver and those that reach a macro pin.
+2.0's layout (run r19, ``runs/layers.txt``). Sign-off's routed wire is
+660.6 mm in run r19 (692.9 mm in r16, 875.5 mm in r18). Crossbar nets are
+those under ``u_xbar`` by name or driver and those that reach a macro pin.
 
 =====  ==========  ============================  ========  =====  ========  =====
 layer  direction   supply shapes                 grid      clock  crossbar  other
 =====  ==========  ============================  ========  =====  ========  =====
 M1     vertical    rails along the rows,         12.2%     0      0         0
                    0.018 um, every 0.54 um
-M2     horizontal  rails, 0.018 um, every        8.7%      0.4%   0.9%      8.7%
+M2     horizontal  rails, 0.018 um, every        8.7%      0.3%   0.8%      8.4%
                    0.54 um
-M3     vertical    via stacks, M2 to M5          0.4%      0.9%   1.6%      15.1%
-M4     horizontal  via stacks, M2 to M5          1.1%      0.9%   1.0%      18.0%
-M5     vertical    straps, 0.12 um, every        11.6%     0.6%   5.1%      12.2%
+M3     vertical    via stacks, M2 to M5          0.4%      0.8%   1.3%      14.1%
+M4     horizontal  via stacks, M2 to M5          1.1%      0.7%   1.3%      17.5%
+M5     vertical    straps, 0.12 um, every        11.6%     0.6%   5.1%      11.7%
                    5.4 um, 1.8 um over macros
-M6     horizontal  straps, 0.288 um, every       7.6%      1.5%   3.2%      18.7%
+M6     horizontal  straps, 0.288 um, every       7.6%      1.1%   3.1%      17.4%
                    10.8 um
-M7     vertical    straps, 0.544 um, every       13.0%     0.7%   1.1%      4.2%
+M7     vertical    straps, 0.544 um, every       13.0%     0.8%   1.1%      4.7%
                    10.8 um
 =====  ==========  ============================  ========  =====  ========  =====
 
 M1 carries cell pins only, since routing starts at M2. The crossbar's buses
-between the requesters in the band and the bank macros hold 91.2 mm of wire,
+between the requesters in the band and the bank macros hold 88.7 mm of wire,
 most of it on M5 (36.6 mm), where they drop into the bank channels, and on
-M6 and M3 (17.5 mm and 15.5 mm). The clock trees' nets between their
+M6 and M3 (16.8 mm and 12.2 mm). The clock trees' nets between their
 buffers route on M5 to M7 at twice the width and spacing, and the nets to
 the registers on any layer. The macros block M1 to M4 over their area, and
-their pins stand on M4. M7 is the least used layer, with 6.1% of its tracks
+their pins stand on M4. M7 is the least used layer, with 6.6% of its tracks
 in signals. Note that the grid share counts each strap alone, and the
 0.64 um between the two straps of an M7 pair counts as free.
 
@@ -425,7 +390,7 @@ edge to its north edge, with centres at x = 4.264 + n x 10.8 um for VDD and
 3.080 + n x 10.8 um for VSS (n = 0 to 20). Each strap is one pin, and the
 LEF adds a 32 nm shape at each end where it meets the die's edge. The block
 is an obstruction on M1 to M7 but for its pins, and has no shape on M8, M9
-or V7 to V9 (the GDS layer check of run r18 counts none on the ECO's GDS).
+or V7 to V9 (the GDS layer check of run r19 counts none).
 M6 straps cross every M7 strap every 10.8 um, at y = 1.977 + m x 10.8 um
 for VDD and 1.593 + m x 10.8 um for VSS (m = 0 to 13), each joined to it by
 a via.
@@ -465,9 +430,8 @@ sign-off's drop (the ``ir`` check) is run at exactly that feed:
   ``power.sources``, and the sign-off configuration includes it. It is
   generated from the routed DEF by ``make power-feed FEED_PITCH=25``
   (``scripts/power_feed.tcl``, which finds the straps and their vias by
-  query), and ``make signoff`` and ``make signoff-eco`` generate it again
-  from release 1.3's routed DEF and stop where the committed file differs
-  from the layout's points. Its header gives the command.
+  query), and ``make signoff`` generates it again from the routed DEF and
+  stops where the committed file differs from the layout's points. Its header gives the command.
 
 Sign-off's ``ir`` check, in the typical corner with every SRAM drawing its
 full load (132.3 mW, 188 mA a rail), gives on release 1.2's layout
@@ -487,11 +451,13 @@ Each column is a run of sign-off's ``ir`` check with its own feed. The head
 table of lane 1 is at (64.3, 76.4) um; fed at the ends the worst VSS point
 is the tail table of lane 0 at (80.7, 76.0) um. On release 1.3's layout (run
 r16) sign-off's ``ir`` check at the contract's points gives 1.81% (12.7 mV)
-on VDD and 1.61% (11.3 mV) on VSS, both at the head table of lane 1, and on
-release 1.4's layout (run r18) 1.81% (12.7 mV) and 1.61% (11.3 mV) at the
-same macro. The ECO keeps the grid and the feed points: its DEF has the
-supply nets of release 1.3's DEF and gives the same 336 points. The other
-columns and the pitch study were not run on release 1.4's layout.
+on VDD and 1.61% (11.3 mV) on VSS, both at the head table of lane 1. On
+release 2.0's layout (run r19), with its lower power, it gives 0.88%
+(6.18 mV) on VDD at the same macro and 0.83% (5.82 mV) on VSS at the root
+buffer of ``core_clk``. Release 2.0 keeps the grid and the feed points: its
+DEF gives the same 336 points (``make signoff`` generates them again and
+compares). The other columns and the pitch study were run on release 1.2's
+layout only.
 
 Warning: a top level that joins the straps only where they meet the die's
 north and south edges, as a seven-layer top level on its own M7 can, leaves
@@ -528,18 +494,19 @@ The busiest points are over the table macros in the middle of the band, so
 each join must carry 3.9 mA and each strap's joins together 17.2 mA. Fed at
 the ends alone, one strap end would carry up to 7.6 mA.
 
-On release 1.4's layout the same script on the current files of its release
-run (run r18, ``signoff run signoff/rbm_eco.toml --release``) gives 188.0 mA
-a rail, 3.87 mA (VDD) and 3.77 mA (VSS) at the busiest point and 17.2 mA
-on the busiest strap, at the same points and straps as above.
+On release 2.0's layout the same script on the current files of its release
+run (run r19, ``build/signoff-full/ir``) gives 113.0 mA a rail, 2.02 mA
+(VDD) and 1.97 mA (VSS) at the busiest point and 9.5 mA on the busiest
+strap, at the same points and straps as above, because the macros' clocks
+now run only when they are accessed.
 
 Timing at SS holds only with the contract met. Sign-off times the slow
 corner with every cell at the library's 0.63 V and takes no drop into the
 timing, so the 3% limit is what keeps the cells near that voltage. At the
 contract's points the block's cells are within 1.81% of the supply at the
-points. Fed at the ends
-alone they would be up to 15.5% (109 mV) below it, 7.1% (49.5 mV) on
-average, and the worst path's margin of 28.2 ps at SS (run r18), 3% of the
+points on release 1.3's layout and within 0.88% on release 2.0's. Fed at the ends
+alone they would be up to 15.5% (109 mV) below it on release 1.2's layout, 7.1% (49.5 mV) on
+average, and the worst path's margin of 63.3 ps at SS (run r19), 6% of the
 1,020 ps that a core path has, would not survive: by an alpha-power
 estimate (threshold 0.25 V, exponent 1.3; not a sign-off figure), cells at
 0.54 V instead of 0.63 V are about 20% slower.
@@ -548,47 +515,37 @@ Test
 ----
 
 Scan is full, with eight chains that never cross a clock domain. Both clocks
-shift at 100 MHz (10 ns). In release 1.4 the longest chain loads in
-21.22 us (run r18):
+shift at 100 MHz (10 ns). In release 2.0 the longest chain loads in
+21.17 us (run r19):
 
-======  ==============  ======  ===========  ==================
-chain   clock           flops   shift time   scan_out inverted
-======  ==============  ======  ===========  ==================
-0       ``core_clk``    2,108   21.08 us     no
-1       ``core_clk``    2,120   21.20 us     no
-2       ``core_clk``    2,122   21.22 us     no
-3       ``core_clk``    2,120   21.20 us     no
-4       ``core_clk``    2,114   21.14 us     no
-5       ``core_clk``    2,110   21.10 us     no
-6       ``core_clk``    2,114   21.14 us     no
-7       ``fabric_clk``  85      0.85 us      yes
-======  ==============  ======  ===========  ==================
+======  ==============  ======  ===========  ==================  ==============
+chain   clock           flops   shift time   scan_out inverted   in 1.4
+======  ==============  ======  ===========  ==================  ==============
+0       ``core_clk``    2,116   21.16 us     no                  2,108, no
+1       ``core_clk``    2,115   21.15 us     yes                 2,120, no
+2       ``core_clk``    2,115   21.15 us     yes                 2,122, no
+3       ``core_clk``    2,115   21.15 us     yes                 2,120, no
+4       ``core_clk``    2,115   21.15 us     yes                 2,114, no
+5       ``core_clk``    2,115   21.15 us     yes                 2,110, no
+6       ``core_clk``    2,117   21.17 us     yes                 2,114, no
+7       ``fabric_clk``  85      0.85 us      yes                 85, yes
+======  ==============  ======  ===========  ==================  ==============
 
-Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths are
-those of the scan check, which shifted every chain in simulation of r18's
-routed netlist (14,893 flops). The ECO joins each of its 83 new registers
-to a chain just ahead of the nearest base scan flop of its own clock, and
-passes over a flop that is the second stage of a synchronizer (83 stitched
-in run r18, the stage's log). Each of the 50 registers that it removes is
-spliced out of its chain. In release 1.3 (run r16) chain 0 had 2,111
-flops, chains 1 to 5 had 2,110 and chain 6 had 2,114, and chain 0 inverted.
-Note that in release 1.4 chain 0 no longer inverts, so a test program
-written for 1.3 expects the wrong polarity at ``scan_out[0]``.
-
-The domains were confirmed on the database of release 1.2, whose
-synthesized netlist release 1.3 and the ECO's base share. The floorplan
-check (``scripts/check_floorplan.tcl``) follows each chain from its output
-back through the scan inputs and traces every flop's clock pin through
-buffers and clock gates to a port. Runs r16 to r18 have no log of it. On
-r15's placed DEF it found chains 0 to 6 on ``core_clk`` and chain 7 on
-``fabric_clk``, with no flop of another clock, and no chain ends on the
-first stage of a synchronizer. The chains of release 1.4 were not traced
-that way.
+Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths and
+polarities are those of the scan check, which shifted every chain in
+simulation of r19's routed netlist (14,893 flops). The chains are stitched
+by location after global placement and ordered again by clock leaf once
+the tree is built, each keeping its flops and its ends. Note that a test
+program written for release 1.4 must change: every core chain's length
+changed, and chains 1 to 6 now invert at ``scan_out``. The floorplan check
+traced each chain of r19's placed design to its clock (chains 0 to 6 on
+``core_clk``, chain 7 on ``fabric_clk``), and the 23 spare flops are on no
+chain.
 
 ``scan_en`` selects the scan input of every flop and opens the test enable
 of every clock gate, so all gated clocks run while shifting. Its buffer tree
-reaches 15,570 loads in release 1.4 (the endpoints of the shift mode's
-exception for ``scan_en`` in r18's sign-off, 15,537 in r16). In func it is
+reaches 15,635 loads in release 2.0 (the floorplan check on r19's placed
+design). In func it is
 held at 0. The tester changes it, the functional inputs and the scan inputs
 only from 1,000 to 3,000 ps after a rising edge of their clock, and strobes
 the outputs from 7,500 ps after the edge (Kurume-RBM interface
@@ -604,37 +561,28 @@ Rebuild
 
 A clean checkout needs the installed ASAP7 platform (``$FLOW_HOME``), the
 ``signoff`` command and the synthesis, layout, simulation and equivalence
-tools that ``tools/`` names. Each target builds what it needs. Release 1.4
-is rebuilt from commit fbbc563 by ``make signoff-eco``, which builds
-release 1.3's routed database first, applies the ECO to it and signs off
-the result. Release 1.3 is rebuilt from commit fc17fc8 by ``make
-signoff``. The steps, with their times in the make logs of runs r16 and
-r18:
+tools that ``tools/`` names. Each target builds what it needs. Release 2.0
+is rebuilt from commit 46e5803 by ``make signoff``, and the earlier
+releases from their own commits (Kurume-RBM releases). The steps, with
+their times in the make log of run r19:
 
-=============================================  ==============================================  ==============  ==============
-command                                        does                                            r16             r18
-=============================================  ==============================================  ==============  ==============
-``make synth``                                 synthesis, with the seven-layer technology      50 s            43 s
-``make place``                                 floorplan, scan, placement and stitching        28 s            28 s
-``make final``                                 clock trees, routing and the routed repair      83 s            76 s
-``make gds``                                   GDS and its layer check                         not timed       not run
-``make views``                                 hand-off views, each in its own session         0 to 36 s each  not run
-``make eco-synth``                             synthesis of the patched RTL                    not run         60 s
-``make eco``                                   the ECO on 1.3's routed database, and its GDS   not run         502 s (stage)
-``make eco-views``                             the ECO's hand-off views                        not run         1 to 47 s each
-``make signoff SIGNOFF_FLAGS=--record``        sign-off, view read-back and own checks         42 min          not run
-``make signoff-eco SIGNOFF_FLAGS=--record``    the same for the ECO, from an empty build       not run         55 min, failed
-``make report-layers RUN=rNN``                 layer, grid and pin report                      not timed       not run
-=============================================  ==============================================  ==============  ==============
+=============================================  ==============================================  ==============
+command                                        does                                            r19
+=============================================  ==============================================  ==============
+``make synth``                                 synthesis, with the seven-layer technology      57 s
+``make place``                                 floorplan, scan, placement and stitching        37 s
+``make final``                                 clock trees, scan order, routing and the        110 s
+                                               routed repair
+``make views``                                 hand-off views, each in its own session         0 to 37 s each
+``make signoff SIGNOFF_FLAGS=--record``        sign-off, view read-back and own checks         49 min
+``make report-layers RUN=rNN``                 layer, grid and pin report                      not timed
+=============================================  ==============================================  ==============
 
-In run r16 the sign-off command's last item ended 2,248 s after its start,
-and the whole ``make signoff`` took 42 minutes (make log). In run r18 the
-sign-off command passed, its last item ending 2,552 s after its start, and
-``make signoff-eco`` ended after 3,324 s, failed by the port target check
-and the view read-back among the own checks that follow it. The layer
-report took 4 s in run r15. The views depend on these inputs, where
-the flow's common inputs are ``flow/settings.tcl``, ``flow/load.tcl``,
-``flow/rc.tcl`` and the SDC of ``constraints/``:
+In run r19 the sign-off command's last item ended 2,602 s after its start,
+and the whole ``make signoff`` took 49 minutes on 8 cores (make log). The
+views depend on these inputs, where the flow's common inputs are
+``flow/settings.tcl``, ``flow/load.tcl``, ``flow/rc.tcl`` and the SDC of
+``constraints/``:
 
 ===================  =====================  ======================================  ========================================
 view                 make target            file                                    inputs
@@ -651,11 +599,8 @@ reference arrivals   ``make views``         ``rbm_slow_reference.txt``,         
                                             ``rbm_fast_reference.txt``
 SPEF, netlists       ``make views``         ``rbm.spef``, ``rbm.v``,                as LEF
                                             ``rbm_lvs.v``
-ECO's GDS            ``make eco``           ``build/eco/flow/rbm_eco.gds``          ``rbm_eco.def``, otherwise as GDS
-ECO's views          ``make eco-views``     ``build/eco/flow/views/``, the files    ``eco_4_final.odb``, ``rbm_eco.def``,
-                                            of ``make views``                       otherwise as those of ``make views``
-released views       ``make                 ``views/``                              the LEF and Liberty views of the ECO,
-                     release-views-eco``                                            ``build/eco/flow/views``
+released views       ``make                 ``views/``                              the LEF and Liberty views of
+                     release-views``                                                ``build/flow/views``
 layer report         ``make                 ``build/flow/reports/layers.txt``       ``10_final.odb``, ``report_layers.tcl``,
                      report-layers``                                                the flow's settings
 ===================  =====================  ======================================  ========================================
@@ -665,9 +610,7 @@ Hand-off views
 
 ``make views`` writes the views of the routed block into ``build/flow/views``,
 each in a layout session of its own, and makes the GDS and the seven-layer
-technology too. Release 1.4's views are written in the same way by ``make
-eco-views``, from the ECO's database and DEF into ``build/eco/flow/views``,
-and its GDS is ``build/eco/flow/rbm_eco.gds``:
+technology too:
 
 ==================  ===========================  ============================================
 view                file                         content
@@ -698,14 +641,12 @@ technology          ``build/tech``               the seven-layer technology file
                                                  from the kit by ``scripts/make_tech7``
 ==================  ===========================  ============================================
 
-The LEF and both Liberty files are also released under ``views/``. From
-release 1.4 on they are the ECO's, copied by ``make release-views-eco``,
-and the sign-off command compares them with those of each build
-(``[[rebuilt]]`` in ``signoff/rbm_eco.toml``, to 1% or 0.5 ps in Liberty).
-The views that run r18 rebuilt equal the released ones byte for byte.
-Each begins with a line saying which target (``make views`` or ``make
-eco-views``) wrote it from the routed block and that it must not be
-edited.
+The LEF and both Liberty files are also released under ``views/``, copied
+by ``make release-views``, and the sign-off command compares them with
+those of each build (``[[rebuilt]]`` in ``signoff/rbm.toml``, to 1% or
+0.5 ps in Liberty). The views that run r19 rebuilt equal the released ones.
+Each begins with a line saying that ``make views`` wrote it from the
+routed block and that it must not be edited.
 
 The seven-layer technology is the kit's technology LEF less the layers
 ``V7``, ``M8``, ``V8``, ``M9`` and ``V9``, the vias ``VIA78``, ``VIA89`` and
@@ -737,7 +678,7 @@ insertion in their arcs, so the top level bounds them itself (see Clocks and
 resets).
 
 No arc of the models depends on an SRAM, whose views the kit has at the
-typical corner only. Both SRAM arc lists are empty in runs r16 and r18,
+typical corner only. Both SRAM arc lists are empty in runs r16 and r19,
 because every port is registered by its pin and the AHB address phase
 reaches only decode logic. Should a later layout list a port there, its
 arcs are estimates.
@@ -753,12 +694,11 @@ gave 1,068.3 ps, sign-off's worst internal path to within 0.1 ps. In
 release 1.2 it gave 1,051.1 ps, 3.4 ps above sign-off's worst internal
 path. In release 1.3 (run r16) it gave 1,053.3 ps, 3.6 ps above sign-off's
 worst internal path (1,049.7 ps), and the fast model 733.8 ps. In release
-1.4 (run r18) the slow model gives 1,083.0 ps, 0.2 ps above sign-off's
-worst internal path (1,082.8 ps, the clock less sign-off's worst setup
-slack, from ``u_table.g_lane[1].s3_port[0]`` to
-``u_retx.u_cplq.meta[0][1]``), and the fast model 745.3 ps. The read-back
-of r18's views with the mended check found the slow model within 0.2 ps
-of sign-off.
+1.4 (run r18) the slow model gave 1,083.0 ps. In release 2.0 (run r19) the
+slow model gives 1,048.0 ps, 0.3 ps above sign-off's worst internal path
+(1,047.7 ps, the clock less sign-off's worst setup slack, from
+``u_free.walk_head[4][13]`` to ``u_retx.req_desc_ptr[6]``), and the fast
+model 715.4 ps, 2.5 ps above sign-off's 712.9 ps.
 The SPEF serves SS, TT and FF, because sign-off extracts once with one set
 of rules for all three corners.
 
@@ -779,7 +719,7 @@ Read-back
 
 ``make check-views`` reads the LEF abstract and the Liberty model as a macro
 in a small wrapper, one session at SS and one at FF, and ``make signoff``
-and ``make signoff-eco`` run it after the sign-off command. It fails on any
+runs it after the sign-off command. It fails on any
 of these:
 
 ============  ==============================================================
@@ -820,9 +760,8 @@ cell, and each output ends on one behind the view's load, with the view's
 clocks propagated. The model's arcs are then timed with the slews and loads
 of real cells. Each port's slack there is brought back to its budget by
 taking the wrapper's arrival (inputs) or required time (outputs) and must
-lie within the same tolerance of sign-off's. In run r16 it gave the
-figures below, and on release 1.4's views the read-back of r18's build with
-the mended check (``runs/r18_views_readback.txt``) gave the second set:
+lie within the same tolerance of sign-off's. In runs r16 and r19 it gave
+the figures below:
 
 ======  =====  ==========================  ====================================
 corner  check  registered top minus        lowest slack with the top's flops
@@ -832,15 +771,15 @@ SS      setup  -9.8 to +13.0 ps (r16)      +564.4 ps (``free_valid``, r16)
 SS      hold   -10.5 to +19.4 ps (r16)     -68.3 ps (``enq_flow[0]``, r16)
 FF      setup  -4.9 to +6.7 ps (r16)       +782.8 ps (``free_valid``, r16)
 FF      hold   -4.8 to +7.0 ps (r16)       -86.0 ps (``enq_desc[22]``, r16)
-SS      setup  -9.9 to +13.0 ps (r18)      +552.4 ps (``free_valid``, r18)
-SS      hold   -10.5 to +19.4 ps (r18)     -76.1 ps (``enq_desc[26]``, r18)
-FF      setup  -4.9 to +6.6 ps (r18)       +774.3 ps (``free_valid``, r18)
-FF      hold   -4.8 to +7.0 ps (r18)       -91.6 ps (``enq_desc[21]``, r18)
+SS      setup  -8.4 to +10.5 ps (r19)      +572.5 ps (``free_valid``, r19)
+SS      hold   -8.4 to +18.1 ps (r19)      -46.9 ps (``enq_desc[36]``, r19)
+FF      setup  -4.7 to +6.8 ps (r19)       +792.1 ps (``free_valid``, r19)
+FF      hold   -3.5 to +6.0 ps (r19)       -82.2 ps (``retx_req_plane[0]``, r19)
 ======  =====  ==========================  ====================================
 
 The last column shows why the top level must clock its registers on the
 ports as the reference register is clocked (see Timing): taken straight
-from the clock port, they miss hold into the block by up to 92 ps (r18). An
+from the clock port, they miss hold into the block by up to 82 ps (r19). An
 ``ack_ready`` arc moved by 100 ps in a copy of the SS model fails this part
 (setup 195.6 ps against sign-off's 304.0 ps). The router alone does not see an obstruction drawn over a pin: it
 still reached every pin of an abstract that blocks each layer over the whole
@@ -849,12 +788,12 @@ fail on a damaged copy of r12's views (an obstruction over ``enq_desc[6]``,
 a missing pin, an arc 100 ps late, a budget changed, a pin 12 nm off track).
 
 ======  =====  ============================  ============================  ============================  ============================  ============================  ============================  ============================
-corner  check  r10, wrapper minus sign-off   r12                           r13 (passes)                  r14, corrected (passes)       r15 (passes)                  r16 (passes)                  r18, mended check (passes)
+corner  check  r10, wrapper minus sign-off   r12                           r13 (passes)                  r14, corrected (passes)       r15 (passes)                  r16 (passes)                  r19 (passes)
 ======  =====  ============================  ============================  ============================  ============================  ============================  ============================  ============================
-SS      setup  -36.1 to +10.3 ps             -47.0 to +5.8 ps (fails)      -13.3 to +6.2 ps              -6.9 to +6.5 ps               -6.6 to +6.1 ps               -7.9 to +7.5 ps               -9.2 to +8.7 ps
-SS      hold   -11.4 to +34.5 ps             -14.4 to +44.5 ps (fails)     -17.0 to +7.8 ps              -4.9 to +4.8 ps               -6.8 to +6.7 ps               -6.2 to +6.1 ps               -6.2 to +6.1 ps
-FF      setup  -22.3 to +3.4 ps              -28.2 to +2.5 ps (fails)      -7.0 to +2.5 ps               -2.7 to +2.4 ps               -2.7 to +2.5 ps               -3.3 to +3.1 ps               -3.4 to +3.1 ps
-FF      hold   -4.1 to +22.0 ps              -5.6 to +28.2 ps (fails)      -5.2 to +3.3 ps               -2.0 to +2.0 ps               -2.0 to +2.0 ps               -2.7 to +2.6 ps               -2.7 to +2.6 ps
+SS      setup  -36.1 to +10.3 ps             -47.0 to +5.8 ps (fails)      -13.3 to +6.2 ps              -6.9 to +6.5 ps               -6.6 to +6.1 ps               -7.9 to +7.5 ps               -7.6 to +7.2 ps
+SS      hold   -11.4 to +34.5 ps             -14.4 to +44.5 ps (fails)     -17.0 to +7.8 ps              -4.9 to +4.8 ps               -6.8 to +6.7 ps               -6.2 to +6.1 ps               -5.8 to +5.7 ps
+FF      setup  -22.3 to +3.4 ps              -28.2 to +2.5 ps (fails)      -7.0 to +2.5 ps               -2.7 to +2.4 ps               -2.7 to +2.5 ps               -3.3 to +3.1 ps               -3.0 to +2.7 ps
+FF      hold   -4.1 to +22.0 ps              -5.6 to +28.2 ps (fails)      -5.2 to +3.3 ps               -2.0 to +2.0 ps               -2.0 to +2.0 ps               -2.7 to +2.6 ps               -2.9 to +2.9 ps
 ======  =====  ============================  ============================  ============================  ============================  ============================  ============================  ============================
 
 Runs r10 and r12 were judged with tolerances of 40 ps at SS and 25 ps at FF.
@@ -884,20 +823,15 @@ keep the table's slack of their own end. With it 303 of the 304 budgets are
 compared at each corner and check, and it fails a model whose
 ``enq_valid`` setup arc is 50 ps late. The correction came after release
 1.1's run, and its r14 figures above come from running it on r14's build;
-runs r15, r16 and r18 ran it in their release runs, and r17 stopped before
-it. The 22 asynchronous and scan ports are not compared.
+runs r15, r16, r18 and r19 ran it in their release runs, and r17 stopped
+before it. The 22 asynchronous and scan ports are not compared. In run
+r19, 186 inputs were timed in the block at each corner, none above
+sign-off's table.
 
-In run r18 this step failed at both corners, because the session timed
-the ports on release 1.3's database (``build/flow/10_final.odb``) whatever
-views it read: at 16 inputs at SS and 27 at FF the base's worst path had
-more slack than sign-off's table of the ECO, by up to 275.8 ps at SS
-(``retx_req_flow[2]``, whose table path ends at one of the ECO's new mask
-registers). The session now reads the database of the views it checks
-(commit dfcbc6f), and run on r18's build it passes at SS and FF: 186
-inputs timed, none above sign-off's table, the wrapper and the registered
-top within the tolerances above, the clock periods within 0.2 ps at SS,
-and 330 of 330 pin shapes and pin accesses clean
-(``runs/r18_views_readback.txt``).
+In run r18, release 1.4's, this step failed at both corners, because the
+session timed the ports on release 1.3's database whatever views it read.
+The session has read the database of the views it checks since commit
+dfcbc6f, after that release (run record "Run r18: release 1.4").
 
 Changes after release
 ---------------------
@@ -909,38 +843,23 @@ writes the final database, ``build/flow/10_final.odb`` and its DEF.
 
 A change to a released block starts from a copy of the released database,
 never from a new build, so that everything the change does not touch stays
-as it was signed off. Each change lives in ``eco/`` with targets of its own,
-and writes into a build folder of its own:
+as it was signed off. The ECO stage of release 1.4 did not hold to that
+well enough (Kurume-RBM design review, findings H31 to H34), and release 2.0
+implemented its function again instead. The block's next ECO stage must:
 
-* An RTL or testbench change is a patch in ``eco/`` that make applies to a
-  copy of the sources. The changed RTL is synthesized, and the changed
-  registers' input logic is copied into the copy of the database, because
-  no tool works out a functional patch.
-* A script in ``eco/`` edits the copy of the released database: it takes
-  out the fillers, makes its edits, legalizes only the new and resized
-  cells, routes the changed nets, fills again and times both modes at both
-  corners.
-* The change has its own sign-off configuration, which includes the same
-  limits as the block's and names the patched DEF and GDS, and, after a
-  functional change, the new synthesized netlist. Its ``[frozen]`` table
-  names the released DEF as the start and lists under ``keep`` what must
-  stay as it was, such as ``ports``, ``pins``, ``pin_order`` and
-  ``outline``, with ``base_layers`` for a metal-only change. ``signoff help
-  settings`` lists its keys (``frozen.*``), and every exception under
-  ``except`` needs a reason.
+* Synthesize the changed RTL with the base's functional constraints, reuse
+  every base gate that is proved equal to the new netlist whatever its
+  slack, and route again only the nets whose pins it touched.
+* Commit its except list with its sign-off configuration, grouped by cause
+  with a reason for each group, and keep ``clock_tree`` in its
+  ``[frozen]`` table beside the outline, pins, pin order, ports and
+  placement, with ``base_layers`` for a metal-only change.
+* Repair hold after its last netlist edit and end each of its stages on a
+  slack gate, as every stage of the flow does (hold at 10 ps).
+* Run no step of the layout tool's own without a plain fallback.
+* Keep every scan chain's polarity, and state its new chain lengths.
 
-Release 1.4 is such a change. Its patches are
-``eco/01-crossbar-turn.patch`` and ``eco/02-flow-wait.patch``, the stage
-that copies the new cones into release 1.3's database is ``flow/eco.tcl``
-(``make eco``, run record "ECO stage on the routed database"), and its
-sign-off configuration is ``signoff/rbm_eco.toml``, which keeps the
-outline, pins, pin order, ports and placement of release 1.3's DEF. From an
-empty build folder ``make signoff-eco`` first builds release 1.3's database
-with release 1.3's flow, which in run r18 gave r16's routed DEF byte for
-byte. The stage then added 23,846 cells, removed 14,926 base cells, gave 28
-another threshold voltage in place and moved none (``eco:`` lines of r18's
-make log, and sign-off's ``frozen`` check). Its last step, after the routed
-repair and the threshold swaps, removes the 50 registers that the patched
-RTL no longer has, with the logic that only they read, splices each out of
-its scan chain and routes the 420 nets that change. That step removes 902
-base cells, the difference from the 14,024 of run r17.
+The spare cell groups (Kurume-RBM plan, section Spare cells) let a small
+fix be made in metal alone. The reference register of the port budgets
+moves with any change that moves the mean clock arrival of the registers
+(section Timing).

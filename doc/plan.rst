@@ -295,6 +295,23 @@ wires of up to 40 um took the nets above them to 87 ps. The macros see the
 clock at about the time of their flops, and the 50 ps of hold that the macro
 inputs ask for is met with hold buffers.
 
+From release 2.0 each macro's clock runs only in the cycles that access it.
+Its memory wrapper puts a clock gate in front of the macro's clock pin, with
+the macro's own enable on the gate's enable (one gate for a bank macro, one
+for each port of a table macro, 26 in all), because the kit's macro views
+charge their clock energy on every edge whatever the enable. The macro's
+enable already meets the macro's own setup of 50 ps, and the gate's enable
+must arrive before the gate's clock pin, which lies a gate's delay ahead of
+the macro, so the enable paths into the macros have that much less time.
+
+A clock gate whose registers lie far apart drives a long net inside its
+subtree, and in release 2.0's first layouts the slew at the far ends of
+such nets was the clock check's worst. A descriptor in a crossbar write
+buffer slot or an enqueue slot spans the die along the pins that carry its
+bits, so each such slot is clocked in parts of 40 contiguous bits, each
+behind a gate of its own (742 gates in all). A gate that drives a subtree
+is an ``ICGx4_ASAP7_75t_SL``, sized before the tree is built.
+
 The plan for the insertion delay, the skew and the slew is:
 
 =======================  ==============  ==============  ==================================
@@ -348,8 +365,13 @@ Scan is full, with eight chains. Seven are in the core domain and one
 crosses clocks and no lockup latch is needed. The chains are stitched after
 placement. The 14,518 core flops give seven chains of 2,073 to 2,075
 flops, or 20.8 us of shift at 100 MHz, and the fabric chain has 85 flops
-(run r12). Every clock gate is an ``ICGx1_ASAP7_75t_R``
-with ``scan_en`` on its test enable, so all gated clocks run while shifting.
+(run r12). Every clock gate has ``scan_en`` on its test enable, so all
+gated clocks run while shifting. From release 2.0 the chains are ordered
+again once the clock tree is built, so that the flops under one clock leaf
+follow one another. Each chain keeps its flops, its ends and its
+synchronizer pairs. In run r19 the chains pass from one leaf to another
+1,388 times in all, against 10,666 in the order by location alone, and 424
+hold cells pad scan inputs, against 5,785 in release 1.3 (run r16).
 ``test_mode`` reaches no cell, because the gates open on ``scan_en`` and
 every flop resets synchronously. The constraints hold it at the level that
 the tester drives.

@@ -28,10 +28,33 @@ release  commit    release run  sign-off        ``--release``   own checks     v
                                                                 and
                                                                 check-views
                                                                 fail
+2.0      46e5803   r19          PASS            PASS            pass           signed off
 =======  ========  ===========  ==============  ==============  =============  ==============
 
-Each run has its record (run records "Run r13: release 1.0" to "Run r18:
-release 1.4"), from which the figures below come.
+Each run has its record (run records "Run r13: release 1.0" to "Run r19:
+release 2.0"), from which the figures below come.
+
+Release 2.0
+-----------
+
+Release 2.0 is commit 46e5803, with release run r19. It has release 1.4's
+function, implemented again from its RTL, from synthesis to GDS, on release
+1.4's outline, pins and pin order, and answers the hand-off reading of
+release 1.4 (Kurume-RBM design review, section Hand-off reading of release
+1.4). The two patches of 1.4 are the RTL, and each SRAM macro's clock now
+runs only in cycles that access it, which takes the workload's power at TT
+from 84.2 to 31.7 mW. The scan chains are ordered by clock leaf after the
+tree (hold cells 1,645 against release 1.3's 7,217), every layout stage
+ends on a slack gate with hold repaired to 10 ps, the crossbar and enqueue
+slots are clocked in parts of 40 bits for the clock tree's slew, and 23
+spare cell groups stand ready for a metal-only fix. The ECO stage and its
+configuration left main.
+
+``make signoff SIGNOFF_FLAGS=--record`` ended the sign-off command with
+SIGNOFF PASS (29 passed) and the own checks with PASS, and ``signoff run
+signoff/rbm.toml --release`` on the same build ended with SIGNOFF PASS (30
+passed, the record check among them). Release 2.0 is signed off. It is rebuilt with ``make signoff`` from a
+clean checkout of 46e5803.
 
 Release 1.4
 -----------
