@@ -39,6 +39,27 @@ all but the macros                     17.32            17.52            17.34
 all                                    83.01            83.21            31.65
 =====================================  ===============  ===============  ===============
 
+By unit at TT (mW). Synthesis keeps the unit's name on registers, clock
+gates and macros only, so a unit's figure is theirs, and the rest of the
+logic (the tree's buffers, the combinational cells, the hold and repair
+cells) stands in one row:
+
+====================================================  ==========  ==========  ==========
+unit                                                  r16 (1.3)   t40c (2.0)  r19 (2.0)
+====================================================  ==========  ==========  ==========
+crossbar with its 16 bank macros                      41.188      41.197      6.930
+flow table with its 5 table macros                    27.332      27.325      10.289
+cells named in no unit                                9.810       10.076      9.642
+free walker                                           1.369       1.334       1.377
+allocator                                             0.847       0.850       0.856
+retransmit                                            0.841       0.839       0.836
+enqueue                                               0.637       0.631       0.671
+relink                                                0.561       0.565       0.572
+register block                                        0.368       0.348       0.404
+ACK queue                                             0.039       0.031       0.031
+synchronizers                                         0.013       0.014       0.013
+====================================================  ==========  ==========  ==========
+
 The sign-off command's own figure without the macro load was 83.1 mW for
 r16, 83.3 mW for t40c and 31.7 mW for t43a (its ``power_mw`` less the
 47.4 mW). The small difference from the table is the macro views: sign-off
