@@ -294,7 +294,7 @@ zero, or when ``ahb_hsize`` is not 2.
 =======  ================  ======  ===============================================================
 addr     name              access  content
 =======  ================  ======  ===============================================================
-0x000    ID                RO      0x5242_4D01, answered in the fabric domain, also during core reset
+0x000    ID                RO      0x5242_4D02, answered in the fabric domain, also during core reset
 0x004    STATUS            RO      bit 0 core ready (out of reset, threading done), bit 1 relink
                                    active, bits 7:4 ``plane_down`` as synchronized in the core,
                                    bits 11:8 ``relink_down``
@@ -313,6 +313,17 @@ addr     name              access  content
 0x030    MEM_RDATA_LO      RO      bits 31:0 of the word of the last read
 0x034    MEM_RDATA_HI      RO      bits 63:32 of that word (0 for a link word)
 =======  ================  ======  ===============================================================
+
+The low byte of ID is the revision, which changes whenever what the ports
+or registers do changes. A driver reads it to tell the releases apart.
+
+========  ==========  =============================================================
+revision  releases    what the ports and registers do
+========  ==========  =============================================================
+0x01      1.0 to 2.0  1.0 to 1.3 without the crossbar turn and the per-flow wait;
+                      1.4 and 2.0 already have both, under the same revision
+0x02      2.1 on      the crossbar turn and the per-flow wait, as described here
+========  ==========  =============================================================
 
 Unused bits read 0. All registers from 0x004 up live in, or are fetched from,
 the core. An access to them crosses to the core by a request and acknowledge
@@ -363,7 +374,7 @@ access after the reset gets its own answer, never that of the abandoned one.
 
 Both resets together act as each one alone. The first access after a reset
 may start at the edge at which its domain leaves reset. An access to ID in the
-first fabric cycle after a fabric reset returns 0x5242_4D01. A core register
+first fabric cycle after a fabric reset returns the ID value. A core register
 access in the first fabric cycle after a core reset gets ERROR, since
 threading has only begun.
 
