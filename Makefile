@@ -31,8 +31,13 @@ SIGNOFF_FLAGS ?=
 TECH_LEF := $(TECH_DIR)/asap7_tech_7m.lef
 NETLIST := $(SYNTH_DIR)/rbm.v
 PLACED_DEF := $(FLOW_DIR)/rbm_placed.def
-FINAL_DEF := $(FLOW_DIR)/rbm_final.def
-FINAL_GDS := $(FLOW_DIR)/rbm_final.gds
+# The released layout: release 2.0's routed database with the metal-only
+# change of release 2.1 (make metal). make final builds the whole flow from
+# the RTL in $(FLOW_DIR), for the next full implementation.
+METAL_DIR := $(BUILD)/metal
+FINAL_ODB := $(METAL_DIR)/11_metal.odb
+FINAL_DEF := $(METAL_DIR)/rbm_final.def
+FINAL_GDS := $(METAL_DIR)/rbm_final.gds
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))' 2>/dev/null)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/rc.tcl $(CONSTRAINTS)
@@ -119,7 +124,7 @@ place: $(PLACED_DEF) $(FLOW_DIR)/reports/placed.log
 clock-tree: $(FLOW_DIR)/6_clock_tree.odb
 route: $(FLOW_DIR)/9_routed.odb
 .PHONY: repair-routed
-repair-routed final: $(FINAL_DEF)
+repair-routed final: $(FLOW_DIR)/rbm_final.def
 
 $(FLOW_DIR)/6_clock_tree.odb: $(FLOW_DIR)/5_placed.odb flow/clock_tree.tcl flow/scan_order.tcl $(HOOK_FILES) $(FLOW_TIMING)
 	$(call layout_stage,flow/clock_tree.tcl,6_clock_tree)
@@ -142,7 +147,7 @@ $(FLOW_DIR)/10_final.odb: $(FLOW_DIR)/9_routed.odb flow/repair_routed.tcl $(HOOK
 	$(call layout_stage,flow/repair_routed.tcl,10_repair_routed)
 	@grep -E '^(hook|repair_routed|routed_repair|repair_routed_gate):' $(FLOW_DIR)/10_repair_routed.log
 
-$(FINAL_DEF): $(FLOW_DIR)/10_final.odb
+$(FLOW_DIR)/rbm_final.def: $(FLOW_DIR)/10_final.odb
 
 # The routed repair's gate rerun on the built database, where it must pass
 # at its floors and fail at floors above what the layout reaches (about
@@ -150,6 +155,77 @@ $(FINAL_DEF): $(FLOW_DIR)/10_final.odb
 .PHONY: check-stage-gate-case
 check-stage-gate-case:
 	tests/cases/stage_gate.sh $(FLOW_DIR)/10_final.odb
+
+# Release 2.0's routed database, the start of the metal-only change
+# The files of the release commit alone are unpacked into $(BASE_SRC) and
+# built there with their own Makefile, so no later change in this checkout
+# can move the base. The stamp holds the commit, and a changed BASE_COMMIT
+# unpacks again. make base-record compares the rebuilt base with release
+# 2.0's release run (eco/base_r19.txt).
+BASE_COMMIT := 46e5803a21acf0f7cd3c55e5dd01f1b66faace12
+BASE_DIR := $(BUILD)/base
+BASE_SRC := $(BASE_DIR)/src
+BASE_FLOW_DIR := $(BASE_SRC)/build/flow
+BASE_ODB := $(BASE_FLOW_DIR)/10_final.odb
+BASE_DEF := $(BASE_FLOW_DIR)/rbm_final.def
+BASE_NETLIST := $(BASE_SRC)/build/synth/rbm.v
+.PHONY: base base-record
+
+$(BASE_DIR)/commit.txt: FORCE
+	@mkdir -p $(BASE_DIR)
+	@echo $(BASE_COMMIT) > $@.tmp
+	@if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; fi
+
+$(BASE_SRC)/Makefile: $(BASE_DIR)/commit.txt
+	rm -rf $(BASE_SRC)
+	mkdir -p $(BASE_SRC)
+	git archive --format=tar $(BASE_COMMIT) | tar -x -C $(BASE_SRC)
+	@touch $@
+
+# The base's own make, with none of this make's variables. It is not named
+# as $(MAKE), so that make -n only prints it.
+BASE_MAKE := $(MAKE)
+$(BASE_ODB) $(BASE_DEF): $(BASE_SRC)/Makefile
+	@echo "base: building release 2.0 from $(BASE_COMMIT) in $(BASE_SRC)"
+	@start=$$(date +%s); \
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u FLOW_DIR -u RTL_DIR -u TEST_BUILD -u VIEW_THREADS \
+	  $(BASE_MAKE) -C $(BASE_SRC) final > $(BASE_DIR)/make.log 2>&1 || { tail -30 $(BASE_DIR)/make.log; exit 1; }; \
+	echo "base: $$(( $$(date +%s) - start )) s"
+	@grep -E '^repair_routed_gate:' $(BASE_FLOW_DIR)/10_repair_routed.log
+
+base: $(BASE_DEF)
+
+# Metal-only change
+# eco/revision_id.tsv moves spare cell pins of the base onto the nets that
+# the new RTL needs. The stage routes only the nets whose pins it moved and
+# ends on its slack gate. The new RTL's netlist is what sign-off's equiv
+# compares the result with, so the stage waits for it.
+METAL_PATCH := eco/revision_id.tsv
+.PHONY: metal
+metal: $(FINAL_DEF)
+
+$(FINAL_ODB): export METAL_BASE := $(BASE_ODB)
+$(FINAL_ODB): export METAL_PATCH := $(METAL_PATCH)
+$(FINAL_ODB): export METAL_DIR := $(METAL_DIR)
+$(FINAL_ODB): $(BASE_ODB) $(METAL_PATCH) $(NETLIST) flow/metal_change.tcl $(HOOK_FILES) $(FLOW_COMMON) $(FLOW_TIMING)
+	$(call layout_stage,flow/metal_change.tcl,metal_change,$(METAL_DIR))
+	@grep -E '^(hook|metal_change(_gate)?):' $(METAL_DIR)/metal_change.log
+
+$(FINAL_DEF): $(FINAL_ODB)
+
+# The rebuilt base against release 2.0's release run, and the change against
+# the base by cell, net, layer and spare cell; it fails where the base is
+# not release 2.0's layout. The cases in tests/cases/metal_record.sh must
+# fail it.
+METAL_RECORD := $(METAL_DIR)/reports/metal_record.txt
+.PHONY: metal-record check-metal-record-cases
+metal-record: $(BASE_DEF) $(FINAL_DEF) scripts/metal_record eco/base_r19.txt
+	@mkdir -p $(METAL_DIR)/reports
+	scripts/metal_record --release eco/base_r19.txt --base-log $(BASE_FLOW_DIR)/10_repair_routed.log \
+	  $(BASE_DEF) $(FINAL_DEF) | tee $(METAL_RECORD)
+
+check-metal-record-cases: $(BASE_DEF) $(FINAL_DEF) scripts/metal_record
+	tests/cases/metal_record.sh $(BASE_DEF) $(FINAL_DEF) $(BASE_FLOW_DIR)/10_repair_routed.log
 
 # Hand-off views, each in a session of its own
 # The SPEF view is extracted first, as sign-off extracts, and the SDC and
@@ -159,7 +235,7 @@ check-stage-gate-case:
 # registers at its corner and the ports whose arcs pass an SRAM.
 VIEW_FILES := rbm_func.sdc rbm_shift.sdc rbm_slow.lib rbm_slow_reference.txt rbm_slow_sram_arcs.txt \
   rbm_fast.lib rbm_fast_reference.txt rbm_fast_sram_arcs.txt rbm.lef rbm.spef rbm.v rbm_lvs.v
-VIEWS_DIR := $(FLOW_DIR)/views
+VIEWS_DIR := $(METAL_DIR)/views
 VIEWS := $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 # Threads of each session, which make -j runs side by side
 export VIEW_THREADS ?= 2
@@ -215,7 +291,7 @@ $(1)/rbm.lef $(1)/rbm.v $(1)/rbm_lvs.v: $(2) flow/views.tcl $(FLOW_COMMON)
 endef
 
 views: $(VIEWS) gds tech
-$(eval $(call view_rules,$(VIEWS_DIR),$(FLOW_DIR)/10_final.odb,$(FINAL_DEF),$(FLOW_DIR),views))
+$(eval $(call view_rules,$(VIEWS_DIR),$(FINAL_ODB),$(FINAL_DEF),$(METAL_DIR),views))
 
 # Released views, committed under views/ and compared with the build by
 # the sign-off command; make release-views copies them from the build.
@@ -248,8 +324,8 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/def2gds $(TECH_LEF)
 	  $(foreach vt,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeregfile_128x64,--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
 	  $(foreach vt,L R SL,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	  $(FINAL_DEF) $@ > $(FLOW_DIR)/gds.log 2>&1 || { tail $(FLOW_DIR)/gds.log; exit 1; }
-	@tail -1 $(FLOW_DIR)/gds.log
+	  $(FINAL_DEF) $@ > $(METAL_DIR)/gds.log 2>&1 || { tail $(METAL_DIR)/gds.log; exit 1; }
+	@tail -1 $(METAL_DIR)/gds.log
 
 # CHECK_GDS names another layout's GDS
 CHECK_GDS ?= $(FINAL_GDS)
@@ -258,7 +334,7 @@ check-gds: $(CHECK_GDS) scripts/check_gds_layers
 
 # Layer use, supply grid and pins of a routed database, for the integration
 # notes. The report names the run that built it: make report-layers RUN=r12
-LAYERS_DATABASE ?= $(FLOW_DIR)/10_final.odb
+LAYERS_DATABASE ?= $(FINAL_ODB)
 LAYERS_REPORT := $(FLOW_DIR)/reports/layers.txt
 .PHONY: report-layers
 ifneq ($(filter report-layers,$(MAKECMDGOALS)),)
@@ -283,19 +359,19 @@ FEED_TOML := signoff/rbm_feed.toml
 .PHONY: power-feed
 power-feed: $(FINAL_DEF) scripts/power_feed.tcl
 	@FEED_DEF=$(FINAL_DEF) FEED_PITCH=$(FEED_PITCH) FEED_TOML=$(FEED_TOML) FEED_COMMAND="make power-feed FEED_PITCH=$(FEED_PITCH)" \
-	  openroad -no_init -exit scripts/power_feed.tcl > $(FLOW_DIR)/power_feed.log 2>&1 \
-	  || { grep '^power_feed:' $(FLOW_DIR)/power_feed.log || tail -5 $(FLOW_DIR)/power_feed.log; exit 1; }
-	@grep '^power_feed:' $(FLOW_DIR)/power_feed.log
+	  openroad -no_init -exit scripts/power_feed.tcl > $(METAL_DIR)/power_feed.log 2>&1 \
+	  || { grep '^power_feed:' $(METAL_DIR)/power_feed.log || tail -5 $(METAL_DIR)/power_feed.log; exit 1; }
+	@grep '^power_feed:' $(METAL_DIR)/power_feed.log
 
 # The committed points must be those of the layout under sign-off, so they
 # are generated again beside it and compared, header aside
 .PHONY: check-power-feed
 check-power-feed: $(FINAL_DEF) scripts/power_feed.tcl
-	@$(MAKE) --no-print-directory power-feed FEED_TOML=$(FLOW_DIR)/rbm_feed.toml
-	@if diff <(grep -v '^#' $(FEED_TOML)) <(grep -v '^#' $(FLOW_DIR)/rbm_feed.toml) > $(FLOW_DIR)/power_feed.diff; then \
+	@$(MAKE) --no-print-directory power-feed FEED_TOML=$(METAL_DIR)/rbm_feed.toml
+	@if diff <(grep -v '^#' $(FEED_TOML)) <(grep -v '^#' $(METAL_DIR)/rbm_feed.toml) > $(METAL_DIR)/power_feed.diff; then \
 	  echo "check-power-feed: $(FEED_TOML) holds the points of $(FINAL_DEF)"; \
 	else \
-	  echo "check-power-feed: FAIL, $(FEED_TOML) differs from the points of $(FINAL_DEF) (see $(FLOW_DIR)/power_feed.diff; make power-feed)"; \
+	  echo "check-power-feed: FAIL, $(FEED_TOML) differs from the points of $(FINAL_DEF) (see $(METAL_DIR)/power_feed.diff; make power-feed)"; \
 	  exit 1; \
 	fi
 
@@ -303,9 +379,9 @@ picture: runs/placed.png runs/routed.png
 
 runs/routed.png: $(FINAL_DEF) flow/picture.tcl
 	@mkdir -p runs
-	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(FLOW_DIR)/routed_full.png PICTURE_LAYERS="M6 M7" QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture_routed.log 2>&1 || { tail $(FLOW_DIR)/picture_routed.log; exit 1; }
-	scripts/png_palette $(FLOW_DIR)/routed_full.png $@ 4
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(METAL_DIR)/routed_full.png PICTURE_LAYERS="M6 M7" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(METAL_DIR)/picture_routed.log 2>&1 || { tail $(METAL_DIR)/picture_routed.log; exit 1; }
+	scripts/png_palette $(METAL_DIR)/routed_full.png $@ 4
 
 runs/placed.png: $(PLACED_DEF) flow/picture.tcl
 	@mkdir -p runs
@@ -342,7 +418,7 @@ check-floorplan-cases: $(PLACED_DEF)
 # Hold delay cells of a database, by the kind of endpoint that each pads.
 # HOLD_DATABASE names another database. The count's bad inputs are in
 # tests/cases/hold_cells.sh, each of which must fail it.
-HOLD_DATABASE ?= $(FLOW_DIR)/10_final.odb
+HOLD_DATABASE ?= $(FINAL_ODB)
 .PHONY: hold-cells check-hold-cells-cases
 hold-cells: scripts/count_hold_cells.tcl
 	@mkdir -p $(BUILD)/checks
@@ -356,16 +432,18 @@ check-hold-cells-cases: $(FLOW_DIR)/5_placed.odb scripts/count_hold_cells.tcl
 $(FLOW_DIR)/rbm_placed_equiv.v: $(FLOW_DIR)/5_placed.odb flow/write_netlist.tcl
 	$(call layout_stage,flow/write_netlist.tcl,write_netlist)
 
-$(FLOW_DIR)/rbm_final_equiv.v: export NETLIST_STAGE := final
-$(FLOW_DIR)/rbm_final_equiv.v: $(FLOW_DIR)/10_final.odb flow/write_netlist.tcl
-	$(call layout_stage,flow/write_netlist.tcl,write_final_netlist)
+$(METAL_DIR)/rbm_final_equiv.v: export NETLIST_DATABASE := $(FINAL_ODB)
+$(METAL_DIR)/rbm_final_equiv.v: export NETLIST_FILE := $(METAL_DIR)/rbm_final_equiv.v
+$(METAL_DIR)/rbm_final_equiv.v: $(FINAL_ODB) flow/write_netlist.tcl
+	$(call layout_stage,flow/write_netlist.tcl,write_final_netlist,$(METAL_DIR))
 
 equiv: $(FLOW_DIR)/rbm_placed_equiv.v $(SYNTH_DIR)/sources.f
 	$(EQUIVALENCE) $(SYNTH_DIR)/sources.f $(FLOW_DIR)/rbm_placed_equiv.v $(BUILD)/equiv $(SYNTH_DIR)/hints
 
-# The routed netlist's verdict is kept for the report excerpt
-equiv-final: $(FLOW_DIR)/rbm_final_equiv.v $(SYNTH_DIR)/sources.f
-	$(EQUIVALENCE) $(SYNTH_DIR)/sources.f $(FLOW_DIR)/rbm_final_equiv.v $(BUILD)/equiv-final $(SYNTH_DIR)/hints \
+# The released netlist against the RTL; its verdict is kept for the report
+# excerpt
+equiv-final: $(METAL_DIR)/rbm_final_equiv.v $(SYNTH_DIR)/sources.f
+	$(EQUIVALENCE) $(SYNTH_DIR)/sources.f $(METAL_DIR)/rbm_final_equiv.v $(BUILD)/equiv-final $(SYNTH_DIR)/hints \
 	  | tee $(BUILD)/equiv-final.log
 
 # Testbench, coverage and mutants through the sign-off command
@@ -468,7 +546,7 @@ endif
 signoff: signoff-command own-checks
 
 # The released views are compared with their rebuilt copies, so they come first
-signoff-command: gds equiv-final check-power-feed $(addprefix $(VIEWS_DIR)/,$(RELEASED_VIEWS))
+signoff-command: gds equiv-final check-power-feed $(addprefix $(VIEWS_DIR)/,$(RELEASED_VIEWS)) $(BASE_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
 
 # Workload power by group (clock network, registers, logic, hold cells,

@@ -289,9 +289,14 @@ set routed_hold_margin $hold_margin
 # because its clocks are ideal. Detailed routing repairs nothing, and its
 # floors of 0 only stop a broken route before the routed repair.
 set setup_floors [dict create detail_place 0 clock_tree $setup_margin global_route $setup_margin \
-  shift_hold $setup_margin detail_route 0 repair_routed 40]
+  shift_hold $setup_margin detail_route 0 repair_routed 40 metal_change 40]
 set hold_floors [dict create clock_tree $hold_margin global_route $hold_margin \
-  shift_hold $hold_margin detail_route 0 repair_routed $routed_hold_margin]
+  shift_hold $hold_margin detail_route 0 repair_routed $routed_hold_margin metal_change $routed_hold_margin]
+
+# Metal-only change
+# The change routes its nets on M2 and M3 alone, so the masks of M4 and up
+# keep the base's wires but for what the touched nets lose there.
+set metal_layers M2-M3
 
 # Steps that only the layout tool in use has stand in tools/hooks, one file
 # a step. A stage runs such a step where the file is there, and its own plain
