@@ -455,6 +455,33 @@ peak:
 	  || { tail -20 $(PEAK_DIR)/run.log; exit 1; }
 	tests/peak/check_log $(PEAK_DIR)/run.log
 
+# SRAM accesses by macro and port in the power check's workload run and
+# window, from a probe bound into the memory wrappers, and their power at the
+# SRAM load's energy per access. MACRO_COMMIT runs the design, bench and
+# model of an earlier commit with this probe. MACRO_POWER_RUN names a
+# sign-off run of the same design, whose macro power and clock activity are
+# set beside the counts.
+MACRO_COMMIT ?=
+MACRO_POWER_RUN ?=
+MACRO_PROBE := tests/power/rbm_macro_probe.sv
+MACRO_DIR = $(TEST_BUILD)/macro-accesses/$(or $(MACRO_COMMIT),worktree)
+MACRO_SOURCES = $(if $(MACRO_COMMIT),$(MACRO_DIR)/sources,.)
+MACRO_LABEL = $(if $(MACRO_COMMIT),commit $(MACRO_COMMIT),$(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain), with changes))
+
+.PHONY: macro-accesses
+macro-accesses:
+	@rm -rf $(MACRO_DIR) && mkdir -p $(MACRO_DIR)
+	@if [ -n "$(MACRO_COMMIT)" ]; then \
+	  mkdir -p $(MACRO_SOURCES) && git archive $(MACRO_COMMIT) design.json rtl tb model tests/bench | tar -x -C $(MACRO_SOURCES); \
+	fi
+	@tests/power/macro_accesses files $(MACRO_SOURCES) $(MACRO_PROBE) tests/bench/icg_model.sv > $(MACRO_DIR)/files.f
+	@tests/power/macro_accesses workload $(SIGNOFF_CONFIG) $(MACRO_SOURCES)/design.json > $(MACRO_DIR)/plusargs
+	$(SIMULATE) rbm_tb $(MACRO_DIR)/files.f $$(cat $(MACRO_DIR)/plusargs) > $(MACRO_DIR)/run.log 2>&1 \
+	  || { tail -20 $(MACRO_DIR)/run.log; exit 1; }
+	@tests/power/macro_accesses report $(MACRO_DIR)/run.log $(SIGNOFF_CONFIG) $(MACRO_SOURCES)/design.json \
+	  --label "$$(cat $(MACRO_DIR)/plusargs) ($(MACRO_LABEL))" $(if $(MACRO_POWER_RUN),--power-run $(MACRO_POWER_RUN)) \
+	  | tee $(MACRO_DIR)/accesses.txt
+
 # Protocol models
 ifneq ($(wildcard murphi/model.mk),)
 include murphi/model.mk
