@@ -128,3 +128,79 @@ Sign-off's own figures without the macro load are 31.7 mW at TT and
 r16). The aim of the release, 75.8 mW at TT or less, is met by 44.1 mW.
 The registers count the 23 spare flops, and the clock gates the 26 macro
 gates and the 44 that clock the crossbar and enqueue slots in parts.
+
+SRAM power by access count
+--------------------------
+
+The kit's macro views charge 1.345 pJ at every rising and every falling
+edge of a macro's clock pins, whatever the enables, and nothing for the
+access itself. A second estimate prices each access instead, at the
+energy that the block's requirements (SRAM load) give for a macro accessed
+every cycle. At the 1.111 ns period, 3.0 mW is 3.333 pJ for each 256x64
+access and 1.8 mW is 2.000 pJ for each 256x32 access.
+
+We count a read and a write of the 128x64 two-port macro in the same cycle
+as two accesses, 2.000 pJ each. Each of its ports moves a 64-bit row, twice
+the width of a 256x32 access, so half of 2.000 pJ a port would price it
+below the smaller access. The 1.8 mW of the requirement then covers one
+access a cycle, and a table macro that read and wrote in every cycle would
+draw 3.6 mW. With the other reading, a read and a write together at
+1.8 mW, the table macros come to 2.652 mW and all macros to 6.792 mW.
+
+``make macro-accesses`` binds a probe (``tests/power/rbm_macro_probe.sv``)
+into the three memory wrappers and runs the bench in the simulator on the
+run that sign-off's power check takes its activity from. The configuration
+sets no ``[power]`` workload or window, so that is the run named workload
+(``+test=workload +period_ns=1.111``) over its whole length, 0 to
+22,736.929 ns or 20,447 ``core_clk`` cycles, the ``workload_ns`` of run
+r19. A port is counted at each rising edge of the clock that the macro
+sees while the port's enable is asserted. ``MACRO_COMMIT`` runs the RTL,
+bench and model of another commit with the same probe.
+
+Accesses per cycle are the mean of one macro of the kind. Power in mW,
+by the SRAM load's energy per access for releases 2.0 and 2.1, and by the
+kit views in sign-off's power check of run r19 (its instance table, whose
+14.35 mW the breakdown above reads as 14.31 mW with the kit's own views):
+
+==================  =====  ===========  ============  ==========  ==========  ==========
+macro               count  reads a      writes a      SRAM load,  SRAM load,  kit views,
+                           cycle        cycle         2.0         2.1         r19
+==================  =====  ===========  ============  ==========  ==========  ==========
+fakeram_256x64      8      0.0471       0.0455        2.219       2.219       2.862
+fakeram7_256x32     8      0.0766       0.0570        1.922       1.922       3.655
+fakeregfile_128x64  5      0.3468       0.2430        5.303       5.303       7.831
+all                 21                                9.444       9.444       14.347
+==================  =====  ===========  ============  ==========  ==========  ==========
+
+Release 2.0 is ``make macro-accesses MACRO_COMMIT=46e5803`` with
+``MACRO_POWER_RUN`` naming run r19's sign-off folder, and release 2.1 is
+``make macro-accesses`` on the checkout, both at commit 4cc00fb. The two
+give the same reads and writes on every port of all 21 macros, and their
+run logs are identical.
+
+With the macro clock gates, a macro's clock pulses only in cycles that
+access it. The probe counts 97,284 clock pulses for 97,284 accesses, and
+r19's netlist activity has at most 3 more on any of the 26 clock pins,
+because that run starts from random values before reset. The views'
+14.347 mW is then 11.510 mW of clock energy at 2.690 pJ a pulse, 2.707 mW
+of leakage (0.129 mW a macro) and 0.131 mW on the data pins and their
+wires. Against the SRAM load, the views price a 256x64 access lower (2.690
+against 3.333 pJ), the other two higher (2.690 against 2.000 pJ), and add
+leakage for every macro whether or not it is accessed.
+
+Release 2.0's cut from 83.0 to 31.7 mW at TT is the macro views' clock
+energy, which they charge on every edge whatever the enable. The gates
+removed the edges of cycles without an access, and the views' charge fell
+from 65.7 to 14.3 mW, while the logic stayed at 17.3 mW (17.32 mW in r16
+and 17.31 mW in r19). The accesses hardly changed. Release 1.3's RTL
+(``make macro-accesses MACRO_COMMIT=fc17fc8`` at 4cc00fb), whose macros
+see all 20,447 edges, comes to 9.447 mW by the SRAM load against 9.444 mW
+for 2.0. A macro that spends its energy per access would therefore draw
+about the same in both releases, and the cut is a property of the views,
+not a saving that such a macro would show.
+
+Neither estimate is characterized. The SRAM load is the requirement's
+figure for the drop analysis, and the views are the kit's, at the typical
+corner only. The counts come from the RTL in four states, not from the
+routed netlist that the power check simulates, and were compared with it
+only through the clock pins' activity above.
