@@ -485,6 +485,21 @@ power-breakdown: scripts/power_breakdown.tcl
 	@grep '^power_breakdown:' $(BUILD)/power_breakdown.log
 	@grep -v "^#" $(BUILD)/reports/power_$(POWER_CORNER).tsv | column -t -s "$$(printf '\t')"
 
+# Windows that sign-off's DRC deck ran on in one or more runs of the same
+# layout, each drawn with its own seed, and their markers by rule and layer:
+# make drc-coverage DRC_RUNS="seed2=build/signoff-drc-s2 seed3=build/signoff-drc-s3"
+# The DEF must be the one those runs checked. A NAME=FOLDER names the seed
+# where the run's own files do not.
+DRC_RUNS ?= $(SIGNOFF_DIR)
+DRC_COVERAGE_DEF ?= $(FINAL_DEF)
+.PHONY: drc-coverage check-drc-coverage-cases
+drc-coverage: scripts/drc_coverage
+	scripts/drc_coverage --out $(BUILD)/reports/drc_coverage.txt $(DRC_COVERAGE_DEF) $(DRC_RUNS)
+
+# The record on spoilt copies of the first run, each of which must fail it
+check-drc-coverage-cases: scripts/drc_coverage
+	tests/cases/drc_coverage.sh $(DRC_COVERAGE_DEF) $(lastword $(subst =, ,$(firstword $(DRC_RUNS))))
+
 # Slack and limits only, between layouts
 slack: gds
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only slack,electrical --out $(BUILD)/signoff-slack
