@@ -98,9 +98,9 @@ module rbm_enqueue
   assign in_count_next = in_count + 3'(enq_accepted) - 3'(in_pop);
 
   // Each slot holds a whole descriptor, whose bits follow the pins along the
-  // west edge over some 190 um. One clock gate for a slot drove a subtree with
-  // a 90 um net at 51.0 ps of clock slew at SS, so each contiguous part of
-  // PART_W bits has a gate of its own, placed beside its registers.
+  // west edge. One clock gate for a whole slot drives a long gated net with
+  // too much clock slew, so each contiguous part of PART_W bits has a gate of
+  // its own, placed beside its registers.
   localparam int PART_W = 40;
   localparam int IN_PARTS = (ITEM_W + PART_W - 1) / PART_W;
 

@@ -334,9 +334,9 @@ module rbm_xbar
       // Buffer slots
       // Each part of a slot has a clock gate of its own. The slot's bits
       // follow the macro's pins, so one gate for the whole descriptor slot
-      // drove its 72 registers over 45 to 60 um, and its far leaf buffers saw
-      // up to 53.6 ps of clock slew at SS. A part is a contiguous bit range
-      // (row first), which the placer keeps beside its gate.
+      // spreads its registers too far for the clock slew at its far leaves.
+      // A part is a contiguous bit range (row first), which the placer keeps
+      // beside its gate.
       localparam int SLOT_W = ROW_W + WIDTH;
       localparam int PART_W = 40;
       localparam int PARTS = (SLOT_W + PART_W - 1) / PART_W;
