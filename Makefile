@@ -375,7 +375,17 @@ check-power-feed: $(FINAL_DEF) scripts/power_feed.tcl
 	  exit 1; \
 	fi
 
-picture: runs/placed.png runs/routed.png
+picture: runs/placed.png runs/routed.png runs/metal_change.png
+
+# The nets of the metal-only change, alone on M1 to M4, around the ID
+# register and its spare group
+METAL_NETS = $(shell awk '$$1 == "expect" || $$1 == "connect" {print $$4}' $(METAL_PATCH) | sort -u)
+runs/metal_change.png: $(FINAL_DEF) $(METAL_PATCH) flow/picture.tcl
+	@mkdir -p runs
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(METAL_DIR)/metal_change_full.png PICTURE_LAYERS="M1 M2 M3 M4" \
+	  PICTURE_NETS="$(METAL_NETS)" PICTURE_AREA="15 100 65 152.55" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(METAL_DIR)/picture_metal.log 2>&1 || { tail $(METAL_DIR)/picture_metal.log; exit 1; }
+	scripts/png_palette $(METAL_DIR)/metal_change_full.png $@ 4
 
 runs/routed.png: $(FINAL_DEF) flow/picture.tcl
 	@mkdir -p runs

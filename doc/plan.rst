@@ -587,39 +587,43 @@ against 301.3 ps without spare cells (commit b5c05c5) and the clock check's
 tree builder moves by several ps for any small change of placement, so
 this margin holds for this placement only.
 
-The table gives each group's place as the lower left corner of its row
-stretch.
+The table gives each group's place in release 2.0's layout, which release
+2.1 keeps, as the lower left corner of its row stretch, and the cells that
+the metal-only change of release 2.1 took (``eco/revision_id.tsv``).
 
-======================  ================================  =============  =====  ==========
-group                   near                              location (um)  cells  area (um2)
-======================  ================================  =============  =====  ==========
-``spare_table_0``       table (``u_table``)               33.0, 40.8     11     1.08
-``spare_table_1``       table (``u_table``)               140.3, 53.2    11     1.08
-``spare_free_0``        free walker (``u_free``)          186.4, 64.8    11     1.08
-``spare_free_1``        free walker (``u_free``)          206.1, 27.5    11     1.08
-``spare_retx_0``        retransmit (``u_retx``)           10.6, 98.0     11     1.08
-``spare_retx_1``        retransmit (``u_retx``)           206.0, 86.7    11     1.08
-``spare_regs_0``        register block (``u_regs``)       34.9, 124.5    11     1.08
-``spare_xbar0_desc_0``  crossbar bank 0, descriptor slot  52.4, 94.5     11     1.08
-``spare_xbar0_link_0``  crossbar bank 0, link slot        132.9, 60.2    11     1.08
-``spare_xbar1_desc_0``  crossbar bank 1, descriptor slot  109.2, 79.1    11     1.08
-``spare_xbar1_link_0``  crossbar bank 1, link slot        128.9, 69.1    11     1.08
-``spare_xbar2_desc_0``  crossbar bank 2, descriptor slot  130.0, 58.0    11     1.08
-``spare_xbar2_link_0``  crossbar bank 2, link slot        141.1, 55.4    11     1.08
-``spare_xbar3_desc_0``  crossbar bank 3, descriptor slot  161.0, 74.5    11     1.08
-``spare_xbar3_link_0``  crossbar bank 3, link slot        168.6, 79.1    11     1.08
-``spare_xbar4_desc_0``  crossbar bank 4, descriptor slot  37.5, 111.5    11     1.08
-``spare_xbar4_link_0``  crossbar bank 4, link slot        127.5, 85.0    11     1.08
-``spare_xbar5_desc_0``  crossbar bank 5, descriptor slot  86.9, 105.3    11     1.08
-``spare_xbar5_link_0``  crossbar bank 5, link slot        130.9, 92.6    11     1.08
-``spare_xbar6_desc_0``  crossbar bank 6, descriptor slot  128.6, 101.0   11     1.08
-``spare_xbar6_link_0``  crossbar bank 6, link slot        140.7, 100.7   11     1.08
-``spare_xbar7_desc_0``  crossbar bank 7, descriptor slot  163.4, 102.1   11     1.08
-``spare_xbar7_link_0``  crossbar bank 7, link slot        179.8, 107.7   11     1.08
-======================  ================================  =============  =====  ==========
+======================  ================================  =============  ===================================
+group                   near                              location (um)  used in release 2.1
+======================  ================================  =============  ===================================
+``spare_table_0``       table (``u_table``)               31.7, 61.8     -
+``spare_table_1``       table (``u_table``)               131.5, 63.7    -
+``spare_free_0``        free walker (``u_free``)          205.1, 27.0    -
+``spare_free_1``        free walker (``u_free``)          202.6, 71.8    -
+``spare_retx_0``        retransmit (``u_retx``)           7.8, 94.0      -
+``spare_retx_1``        retransmit (``u_retx``)           26.7, 87.5     -
+``spare_regs_0``        register block (``u_regs``)       49.8, 107.5    ``nor2_0`` and ``aoi21_0`` (ID bits 0 and 1); 9 cells left
+``spare_xbar0_desc_0``  crossbar bank 0, descriptor slot  80.3, 94.5     -
+``spare_xbar0_link_0``  crossbar bank 0, link slot        141.3, 58.9    -
+``spare_xbar1_desc_0``  crossbar bank 1, descriptor slot  118.5, 71.5    -
+``spare_xbar1_link_0``  crossbar bank 1, link slot        141.1, 49.7    -
+``spare_xbar2_desc_0``  crossbar bank 2, descriptor slot  129.0, 60.2    -
+``spare_xbar2_link_0``  crossbar bank 2, link slot        148.2, 54.5    -
+``spare_xbar3_desc_0``  crossbar bank 3, descriptor slot  162.1, 67.0    -
+``spare_xbar3_link_0``  crossbar bank 3, link slot        169.3, 61.0    -
+``spare_xbar4_desc_0``  crossbar bank 4, descriptor slot  67.7, 103.4    -
+``spare_xbar4_link_0``  crossbar bank 4, link slot        140.2, 84.5    -
+``spare_xbar5_desc_0``  crossbar bank 5, descriptor slot  96.5, 102.9    -
+``spare_xbar5_link_0``  crossbar bank 5, link slot        140.5, 91.3    -
+``spare_xbar6_desc_0``  crossbar bank 6, descriptor slot  130.2, 102.3   -
+``spare_xbar6_link_0``  crossbar bank 6, link slot        143.5, 99.6    -
+``spare_xbar7_desc_0``  crossbar bank 7, descriptor slot  164.2, 98.0    -
+``spare_xbar7_link_0``  crossbar bank 7, link slot        178.8, 105.3   -
+======================  ================================  =============  ===================================
 
 The 23 groups hold 253 cells with
-24.82 um2 of area, 0.07% of the core. The floorplan and targets checks count
+24.82 um2 of area, 0.07% of the core. After release 2.1, 251 of them are
+free: every group but ``spare_regs_0`` is whole, and that one keeps its two
+NAND2, one NOR2, two INV, its OAI21, BUF, flop and tie cell. A cell in use
+counts in the logic like any other. The floorplan and targets checks count
 them in the utilization, which goes from 61.4% to 61.5% on the placed design
 and from 63.4% to 64.0% on the routed one (commits b5c05c5 and d930525).
 Most of the rise on the routed design is repair around a clock tree that

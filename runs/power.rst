@@ -135,14 +135,14 @@ SRAM power by access count
 The kit's macro views charge 1.345 pJ at every rising and every falling
 edge of a macro's clock pins, whatever the enables, and nothing for the
 access itself. A second estimate prices each access instead, at the
-energy that the block's requirements (SRAM load) give for a macro accessed
+energy that the specification's SRAM load for the drop analysis gives for a macro accessed
 every cycle. At the 1.111 ns period, 3.0 mW is 3.333 pJ for each 256x64
 access and 1.8 mW is 2.000 pJ for each 256x32 access.
 
 We count a read and a write of the 128x64 two-port macro in the same cycle
 as two accesses, 2.000 pJ each. Each of its ports moves a 64-bit row, twice
 the width of a 256x32 access, so half of 2.000 pJ a port would price it
-below the smaller access. The 1.8 mW of the requirement then covers one
+below the smaller access. The 1.8 mW of the specification then covers one
 access a cycle, and a table macro that read and wrote in every cycle would
 draw 3.6 mW. With the other reading, a read and a write together at
 1.8 mW, the table macros come to 2.652 mW and all macros to 6.792 mW.
@@ -199,7 +199,7 @@ for 2.0. A macro that spends its energy per access would therefore draw
 about the same in both releases, and the cut is a property of the views,
 not a saving that such a macro would show.
 
-Neither estimate is characterized. The SRAM load is the requirement's
+Neither estimate is characterized. The SRAM load is the specification's
 figure for the drop analysis, and the views are the kit's, at the typical
 corner only. The counts come from the RTL in four states, not from the
 routed netlist that the power check simulates, and were compared with it
