@@ -1198,8 +1198,10 @@
     ready_cycle = core_cycle;
     refused = 0;
 
-    // The fabric side sees core ready through its synchronizer
-    repeat (4) @(posedge fabric_clk);
+    // The fabric side sees core ready through its synchronizer. The wait
+    // counts the bus monitor's ticks, because a transfer started on the bare
+    // edge is taken back in the same time step and never reaches the slave.
+    repeat (4) @(fabric_tick);
     do begin
       ahb_transfer(1'b0, REG_STATUS, '0, 3'd2, data, status);
       if (status != AHB_OKAY) refused++;
