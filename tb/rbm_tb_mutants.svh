@@ -275,63 +275,84 @@ end
 
 // Control mutants that no port shows
 //
-// Five control mutants of run r10's draw survive this bench. Each one either
-// never changes a port or only moves events in time where the interface
-// specification leaves the timing open, so a bench written from it cannot
-// fail on them. The traces come from simulations of the same runs with
-// probes inside the design, which the bench itself does not have.
+// The mutant check of release run r19 leaves four control survivors, and run
+// r10 left one more that r19 did not draw. Each one either never changes a
+// port or only moves events in time where the interface specification leaves
+// the timing open, so a bench written from it cannot fail on them. The
+// survivors are named by the place and text that the report gives, because
+// their numbers move when the code changes.
 //
-// rbm_free.sv, walk 4's walk_delay counting down in every state (r10 number
-// 100). The walk then stays in W_FIX_DELAY for 1 to 8 cycles before its link
-// re-read, where the RTL always takes 5. Cycles in W_FIX_DELAY over the races,
-// retx, reset_fabric, ahb and mixed runs:
+// We applied each of r19's four by hand to a copy of the RTL and ran all
+// twelve runs with probes inside the design, which the bench itself does not
+// have. Every run passes, and the probes show that every mutant is reached.
+// For three of them every port, core and fabric, carries the RTL's values in
+// every cycle of every run.
+//
+// rbm_free.sv:940, 'the value after for (int w = 0; w < WALKS; w++) begin
+// stuck at 1, in the logic of u_free.walk_delay' (r19 number 99, r10 number
+// 100). Walk 4's walk_delay then counts down in every cycle, also through
+// reset and over its load of FIX_DELAY, so the walk stays in W_FIX_DELAY for
+// 1 to 8 cycles before its link re-read, where the RTL always takes 5.
+// Walk 4's visits to W_FIX_DELAY over the twelve runs:
 //
 //   cycles       1   2   3   4   5   6   7   8
-//   RTL          -   -   -   -  75   -   -   -
-//   mutant       8   5   9  11  11  11   9   7
+//   RTL          -   -   -   -  85   -   -   -
+//   mutant      10   9  13  11   8  18   7   5
 //
-// The RTL's re-read is granted 7 or more cycles after the TOP_FREE_END answer,
-// so the shortest wait still has it granted 3 cycles after the answer. The
-// TOP_ENQ that moved the tail passed stage 2 before the TOP_FREE_END did, so
-// the re-read comes at least 6 cycles after the table took that TOP_ENQ, and
+// The RTL's re-read is granted 7 or more cycles after the TOP_FREE_END
+// answer, and the mutant's 3 or more. The TOP_ENQ that moved the tail went
+// through the same lane at least one cycle ahead of the TOP_FREE_END, so even
+// the earliest re-read comes 6 cycles after the table took it, while
 // enqueue's link word is readable from 3 cycles on. The walk therefore always
-// finds the new successor, and at the ports it only ends a few cycles earlier
-// or later. In the races run the replay of list (0x8D, 1) then starts ahead of
-// the free walk for the ACK taken at cycle 4201, so handle 0x0266 leaves on
-// the free port at cycle 4268, after its replay beat, instead of at 4237. The
-// specification leaves the order of an ACK and a replay of one flow free.
+// finds the new successor, and at the ports handles and replay beats only
+// come a few cycles earlier or later. In the races run the first change is
+// handle 0x01C2, offered at cycle 3787 instead of 3783. The specification
+// bounds the first handle only with no other traffic, lets handles of
+// different flows interleave in any order and leaves the order of an ACK and
+// a replay of one flow free.
+//
+// rbm_table.sv:770, 'u_core_rst_sync.stage[1] stuck at 1 in if (rst) begin,
+// in the logic of u_table.g_lane[1].s3_valid' (r19 number 103, r10 number
+// 105). Lane 1's s3_valid loses its reset and follows s2_valid, which
+// resets, so it differs from the RTL only in the cycle after the first reset
+// edge, and only when lane 1 had an operation in stage 2. The value goes no
+// further than the next edge, which is still in reset: the ports into the
+// table are closed while table_ready is low, the list macros write their
+// clearing rows then, the PSN write also needs s3_psn_we or s3_failover_we,
+// which did reset, and the tail view resets. The answer goes to enqueue,
+// because s3_port did reset, and enqueue clears every flop at that edge. The
+// pin must stay low for 8 cycles, so the next edge always comes in reset. The
+// probes saw 6 such resets in the reset_core and reset_both runs.
+//
+// rbm_enqueue.sv:259, 'u_enqueue.issue stuck at 1 in issue && post_tail ==
+// 3'(slot), in the logic of u_enqueue.g_post[4].load' (r19 number 104, r10
+// number 107). Post slot 4 then loads whenever post_tail points at it, issue
+// or not. At most three descriptors wait in the post queue, one in the table
+// request register and one in each of table stages 2 and 3. The table takes
+// an enqueue after at most one cycle of waiting and answers two cycles later,
+// and the answer's write leaves in its own cycle because enqueue writes are
+// granted when presented. With fewer than eight waiting, the slot that
+// post_tail names is empty, so an extra load only writes an empty slot 4, and
+// the issue that fills it loads it again. While post_head points at the empty
+// slot as well, the new bits reach enqueue's crossbar request register with
+// its valid low, where the crossbar ignores them. The probes saw post_count at
+// 3 at most, and 10,771 cycles with post_tail at 4 and no issue.
+//
+// rbm_relink_slot.sv:264, 'bit 0 of a constant inverted in if
+// (tbl_rsp.refused) begin, in the logic of u_relink.g_slot[1].u_slot.current'
+// (r19 number 105, r10 number 109). A refused TOP_RL_START answer then loads
+// slot 1's current[1] with the target head. current[1] is read only in
+// PH_MERGE and PH_FINISH. The slot enters PH_MERGE only on a start answer
+// that is not refused, which loads current[1] at the same edge, and a refused
+// answer sends it back to PH_START. The extra value is therefore always
+// replaced before it is read. The merges after refused starts in the ahb run
+// give slot 1 37 refused answers.
 //
 // rbm_table.sv, the PSN reader budget used up by the leading request of the
 // pick (r10 number 106). A FREE_START, TOP_RL_END or TOP_RL_SPLICE in the
 // other lane then waits when the leader reads no PSN. The pick only takes
 // fewer requests, every refused request stays offered, and the round robin
 // still reaches it, so only timing changes. Planted by hand at that place of
-// the loop it gives the same peak figure as the drawn mutant, 4,163 cycles
-// against the RTL's 4,166. The relink and workload figures do not move.
-//
-// rbm_table.sv, lane 1's s3_valid without its reset (r10 number 105). It then
-// follows s2_valid, which resets, so it differs from the RTL only in the first
-// cycle of a core reset, and only when lane 1 had an operation in stage 2.
-// Every reader of it in that cycle is cleared at the next edge or gated off by
-// the reset already: the list macros write the clearing rows while
-// table_ready is low, the PSN write also needs s3_psn_we or s3_failover_we,
-// the tail view resets, and the answer goes to a requester that resets at the
-// same edge. The synchronized reset lasts at least 8 edges, because the pin
-// must stay low for 8 cycles, so that next edge always comes. Only a reset of
-// a single cycle could show the mutant, and the specification allows none.
-//
-// rbm_enqueue.sv, post queue slot 4 loading whenever post_tail points at it
-// (r10 number 107). The extra loads only write slot 4 while it is empty,
-// because the post queue never fills. An issue needs the table request
-// register free, the table answers two cycles after taking the TOP_ENQ, and
-// the answer sends the write in its own cycle since enqueue writes are
-// granted when presented. At most three descriptors wait, one in the request
-// register and two in table stages 2 and 3, and a probe on post_count over all
-// eleven runs saw 3 at most and no enqueue write kept waiting. The issue that
-// fills slot 4 loads it again before post_head reaches it.
-//
-// rbm_relink_slot.sv, slot 1's current[1] loaded by a refused TOP_RL_START
-// answer (r10 number 109). current[1] is read only in PH_MERGE and PH_FINISH.
-// The slot enters PH_MERGE only on a start answer that is not refused, which
-// loads current[1] at the same edge, and a refused answer sends it back to
-// PH_START. The extra value is therefore always replaced before it is read.
+// the loop on r10's RTL it gave the same peak figure as the drawn mutant,
+// 4,163 cycles against the RTL's 4,166. The relink and workload figures did
+// not move.
