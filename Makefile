@@ -335,7 +335,7 @@ check-gds: $(CHECK_GDS) scripts/check_gds_layers
 # Layer use, supply grid and pins of a routed database, for the integration
 # notes. The report names the run that built it: make report-layers RUN=r12
 LAYERS_DATABASE ?= $(FINAL_ODB)
-LAYERS_REPORT := $(FLOW_DIR)/reports/layers.txt
+LAYERS_REPORT := $(METAL_DIR)/reports/layers.txt
 .PHONY: report-layers
 ifneq ($(filter report-layers,$(MAKECMDGOALS)),)
 ifeq ($(RUN),)
@@ -344,12 +344,12 @@ endif
 endif
 
 report-layers: $(LAYERS_DATABASE) scripts/report_layers.tcl
-	@mkdir -p $(FLOW_DIR)/reports
+	@mkdir -p $(METAL_DIR)/reports
 	@rm -f $(LAYERS_REPORT)
 	@LAYERS_DATABASE=$(LAYERS_DATABASE) LAYERS_RUN=$(RUN) LAYERS_REPORT=$(LAYERS_REPORT) \
-	  $(LAYOUT) scripts/report_layers.tcl > $(FLOW_DIR)/report_layers.log 2>&1 \
-	  || { grep '^report_layers:' $(FLOW_DIR)/report_layers.log || tail -5 $(FLOW_DIR)/report_layers.log; exit 1; }
-	@grep '^report_layers: wrote' $(FLOW_DIR)/report_layers.log
+	  $(LAYOUT) scripts/report_layers.tcl > $(METAL_DIR)/report_layers.log 2>&1 \
+	  || { grep '^report_layers:' $(METAL_DIR)/report_layers.log || tail -5 $(METAL_DIR)/report_layers.log; exit 1; }
+	@grep '^report_layers: wrote' $(METAL_DIR)/report_layers.log
 
 # Supply-feed contract: sign-off's [power] sources, points on every supply
 # strap of the routed DEF at most FEED_PITCH um apart, both ends included

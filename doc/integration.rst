@@ -8,12 +8,27 @@ path. The block is an obstruction on every layer from M1 to M7, and the
 product has no layer above M7, so the top level routes nothing over it.
 
 Every figure on this page names the run that made it. The block is released
-as 2.0, and its release run is r19, described in the run record "Run r19:
-release 2.0". Its figures come from that run's sign-off report
+as 2.1, and its release run is r20, described in the run record "Run r20:
+release 2.1". Its figures come from that run's sign-off report
 (``build/signoff-full/report.json``), its make log, the views it wrote and
-the project's own checks (``build/checks/``). Earlier releases are listed
-with their commits and runs in Kurume-RBM releases, and each is rebuilt
-from its own commit.
+the project's own checks (``build/checks/``). Release 2.1 changes release
+2.0 in metal only, so the figures of the layout that it keeps (clock trees,
+grid, pins, placement) are release 2.0's from run r19, which r20 repeats.
+Earlier releases are listed with their commits and runs in Kurume-RBM
+releases, and each is rebuilt from its own commit.
+
+Release 2.1 changes one thing that software sees: the ID register reads
+0x5242_4D02, whose low byte is the revision (0x01 in releases 1.0 to 2.0),
+so a driver can tell the 1.4 function from release 1.3's (interface
+specification, section Registers). It is made in metal on release 2.0's
+routed database, with two spare cells of ``spare_regs_0`` wired to the two
+ID bits that change. The masks of M1, V1, M2, V2 and M3 get new shapes, and
+V3 and M4 lose the old wires of the nets whose pins moved. Every layer below
+M1 and the masks of V4, M5, V5, M6, V6 and M7 are release 2.0's (section
+Changes after release). A top level built with release 2.0's views needs no
+change at the pins: the LEF is the same file, and the Liberty models, made
+again from the changed layout, move the fabric_clk reference arrival by
+0.05 ps at SS. Scan chains keep 2.0's lengths and polarity.
 
 Release 2.0 has release 1.4's function, implemented again from synthesis to
 GDS. The outline, every pin, the pin order and the port budgets are those
@@ -589,9 +604,9 @@ view                 make target            file                                
 ===================  =====================  ======================================  ========================================
 technology           ``make tech``          ``build/tech/asap7_tech_7m.lef``,       the kit's technology, ``make_tech7``
                                             ``asap7_7m.lyt``
-GDS                  ``make gds``           ``build/flow/rbm_final.gds``            ``rbm_final.def``, the technology, the
+GDS                  ``make gds``           ``build/metal/rbm_final.gds``           ``rbm_final.def``, the technology, the
                                                                                     kit's cell LEF and GDS, ``def2gds``
-LEF                  ``make views``         ``build/flow/views/rbm.lef``            ``10_final.odb``, ``flow/views.tcl``,
+LEF                  ``make views``         ``build/metal/views/rbm.lef``           ``11_metal.odb``, ``flow/views.tcl``,
                                                                                     the flow's common inputs
 SDC                  ``make views``         ``rbm_func.sdc``, ``rbm_shift.sdc``     as LEF, checked by ``check_sdc``
 Liberty              ``make views``         ``rbm_slow.lib``, ``rbm_fast.lib``      as LEF, and ``rbm_func.sdc``
@@ -600,15 +615,15 @@ reference arrivals   ``make views``         ``rbm_slow_reference.txt``,         
 SPEF, netlists       ``make views``         ``rbm.spef``, ``rbm.v``,                as LEF
                                             ``rbm_lvs.v``
 released views       ``make                 ``views/``                              the LEF and Liberty views of
-                     release-views``                                                ``build/flow/views``
-layer report         ``make                 ``build/flow/reports/layers.txt``       ``10_final.odb``, ``report_layers.tcl``,
+                     release-views``                                                ``build/metal/views``
+layer report         ``make                 ``build/metal/reports/layers.txt``      ``11_metal.odb``, ``report_layers.tcl``,
                      report-layers``                                                the flow's settings
 ===================  =====================  ======================================  ========================================
 
 Hand-off views
 --------------
 
-``make views`` writes the views of the routed block into ``build/flow/views``,
+``make views`` writes the views of the released block into ``build/metal/views``,
 each in a layout session of its own, and makes the GDS and the seven-layer
 technology too:
 
@@ -837,9 +852,11 @@ Changes after release
 ---------------------
 
 The repair stage (``make repair-routed``, in ``flow/repair_routed.tcl``) is
-part of every build and not an ECO. It times func and shift at SS and FF on
-the extracted wires of the routed design, repairs setup and hold there and
-writes the final database, ``build/flow/10_final.odb`` and its DEF.
+part of every full build and not an ECO. It times func and shift at SS and
+FF on the extracted wires of the routed design, repairs setup and hold there
+and writes that build's final database, ``build/flow/10_final.odb`` and its
+DEF. Release 2.1's released database is the metal-only change's,
+``build/metal/11_metal.odb``, with ``rbm_final.def`` beside it.
 
 A change to a released block starts from a copy of the released database,
 never from a new build, so that everything the change does not touch stays
@@ -863,3 +880,16 @@ The spare cell groups (Kurume-RBM plan, section Spare cells) let a small
 fix be made in metal alone. The reference register of the port budgets
 moves with any change that moves the mean clock arrival of the registers
 (section Timing).
+
+Release 2.1 is such a change. ``make base`` rebuilds release 2.0's routed
+database from the files of commit 46e5803 alone, and ``make metal-record``
+holds it to r19's (the same DEF, cell count, wire length and gate line).
+``make metal`` then applies ``eco/revision_id.tsv``, which moves nine pins:
+the inputs of one NOR2 and one AOI21 of ``spare_regs_0`` off their tie net
+onto nets that the base already has, and the D pins of
+``u_regs.u_ahb.ahb_hrdata[0]`` and ``[1]`` onto the two spare outputs. It
+destroys the wires of the 10 nets whose pins moved, routes them again on M2
+and M3 and holds every other wire, the clock tree and the fill. Sign-off's
+frozen check compares the result with the base. No cell was added, removed,
+resized or moved, 10 nets were routed again, and V4 to M7 are unchanged.
+The old gates of the two bits stay in place with open outputs.
