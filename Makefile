@@ -586,6 +586,13 @@ signoff: signoff-command own-checks
 signoff-command: gds equiv-final check-power-feed $(addprefix $(VIEWS_DIR)/,$(RELEASED_VIEWS)) $(BASE_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
 
+# The release bars, once, on the build of make signoff SIGNOFF_FLAGS=--record.
+# Through make the SDC finds sign-off's procedures (SIGNOFF_SDC_PROCS); the
+# command run by hand needs that variable set.
+.PHONY: signoff-release
+signoff-release:
+	signoff run $(SIGNOFF_CONFIG) -j 4 --release --out $(BUILD)/signoff-release
+
 # Workload power by group (clock network, registers, logic, hold cells,
 # macros, leakage by threshold voltage, units) from the files of a sign-off
 # run: make power-breakdown POWER_RUN=build/signoff-full

@@ -1156,3 +1156,149 @@ r16.
      - Reading: the README has under 200 lines, and the flow's run history
        stands in the run record Reasons behind the flow's settings
      - fixed
+
+Hand-off reading of release 2.0
+-------------------------------
+
+Release 2.0 (run r19) was read again as a block handed to chip
+integration: its README, run records, power and clock tree records, SDCs,
+sign-off configuration, memory wrappers and clock gates, and the clock
+tree, spare cell and routed repair scripts. Release 2.1 is the metal-only
+change on release 2.0's routed database that answers what can be answered
+without a new implementation. The clock tree at its cause (H36), new spare
+groups (H37) and logic power (H38) are left to the next full
+implementation. Figures of release 2.1 come from its release run r20, of
+release 2.0 from r19.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 32 16 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - H35
+     - Sign-off's drc runs the deck on a sample of the die's 10 um windows
+       (74 of 368 in r19, drawn with a preference for windows with many
+       signal wires), yet the README read "0 router and DRC violations
+       (40,781 markers in stock classes, not judged)". The markers were
+       judged and allowed as stock, no file broke them down by rule, and a
+       non-stock marker in a window never drawn, such as at the die's
+       edges where only supply straps run, would first be seen in the
+       chip's full DRC.
+     - serious
+     - Sign-off's drc runs again with further seeds, each with its own
+       folder, and ``make drc-coverage`` records from the check's own
+       files the windows that each run covered, the markers by rule and
+       layer with the check's judgement, and each window never reached with
+       its signal wiring. The README's row states the coverage, by the
+       release run and by all runs.
+     - Run record "Run r20: release 2.1", section DRC coverage
+     - coverage recorded in 2.1 (257 of 368 windows over 16 draws, no
+       marker outside the stock rules); 111 windows never reached stay
+       open
+   * - H36
+     - The clock aims are met by the choice of seed, not by how the tree is
+       built. The builder is asked for 54 ps of slew against the 50 ps aim,
+       the clock check tests only the limits and prints one decimal, and
+       the same flow gives 59.8 ps of slew and 298.6 ps of insertion at
+       seed 3, while seed 2 stops at the placement's gate. Gated register
+       parts cut by bit index mix registers from the middle of the die and
+       its west edge.
+     - serious
+     - For the next full implementation: the builder's target at the aim
+       or below, clock gates cloned or parts cut by placement cluster, the
+       aims in a failing check printed to two decimals, the free walker
+       path mended at its cause, and three consecutive seeds meeting the
+       aims at the release commit on sign-off's extraction. Release 2.1
+       keeps release 2.0's tree (the frozen clock_tree item).
+     - The next full implementation's release run
+     - open until the next full implementation
+   * - H37
+     - The spare groups miss relink, enqueue, the allocator and the ACK
+       queue, where two of the four surviving control mutants sit, and 18
+       of the 23 spare flops tick only when a clock gate opens. That no
+       spare group had been routed to was not shown.
+     - serious
+     - Release 2.1 routes two cells of ``spare_regs_0`` to the ID register
+       60 um away and shows the change on M2 and M3 with 10 nets routed
+       again. The next full implementation adds groups at relink (two),
+       enqueue, the allocator and the ACK queue, each with one flop on an
+       ungated leaf.
+     - Release 2.1's frozen check and metal record (run r20)
+     - groups shown to route in 2.1; new groups open until the next full
+       implementation
+   * - H38
+     - The power aim was met by the macro views' clock energy: the kit's
+       views charge 1.345 pJ on every clock edge whatever the enable and
+       nothing per access, so gating the macro clocks cut 83.0 to 31.7 mW
+       at TT, while the logic stayed at 17.3 mW.
+     - serious
+     - The README and the power record label the cut as the macro views'.
+       A second estimate prices the workload run's accesses at the
+       SRAM load's energy per access (``make macro-accesses``): 9.4 mW for
+       the 21 macros in both 2.0 and 2.1, against the views' 14.3 mW. The
+       next full implementation recovers logic power at its cause (the
+       registers that run without a clock gate).
+     - Run record "Workload power by group", section SRAM power by access
+       count
+     - labelled in 2.1; logic power open until the next full
+       implementation
+   * - H39
+     - ID read 0x5242_4D01 in every release, although release 1.4 changed
+       what the ports do (the crossbar turn and the per-flow wait), so a
+       driver cannot tell a 1.3 part from a 2.0 part.
+     - serious
+     - ID reads 0x5242_4D02 from release 2.1 on, made in metal with a NOR2
+       and an AOI21 of ``spare_regs_0``, and the interface specification
+       has a revision table. Each of the four surviving control mutants was
+       applied by hand and run through every bench run with probes: three
+       change no port in any cycle, and the fourth (the free walker's
+       re-read delay) only moves handles and beats by a few cycles where
+       the specification leaves the timing open, so no test written from
+       the specification can kill them, and the bench notes give each
+       argument. The ID change exposed a bench fault, a STATUS read after a
+       core reset that never reached the slave, which is mended.
+     - Bench and register unit test (ID value); sign-off's equiv and rtl
+       in run r20; mutants in run r20
+     - fixed in release 2.1
+   * - S17
+     - The fallback clock tree runs without the hooked builder's slew and
+       skew targets, and the one run without hooks came before the ICGx4
+       gates, the spare cells and the slot parts.
+     - minor
+     - For the next full implementation, which also runs ``make final
+       LAYOUT_HOOKS=none`` at its release commit. The metal-only stage's
+       own fallback routes the change with the plain router, which passed
+       the stage's gate but moved wires onto M4 to M7 (run record "Run r20:
+       release 2.1").
+     - The next full implementation
+     - open
+   * - S18
+     - The layout tool read +47.3 ps of setup at SS where sign-off read
+       +63.3 ps, and no record explained it.
+     - minor
+     - The run record of release 2.1 breaks the gap down from both tools'
+       worst paths: 17.7 ps of it is the layout tool's extraction, which
+       gives 14.5% more net capacitance than sign-off's.
+     - Run record "Run r20: release 2.1", section Setup in the two tools
+     - explained
+   * - S19
+     - RTL comments carried run figures, and ``runs/signoff.csv`` held 19
+       rows of the retired ECO configuration.
+     - minor
+     - The comments keep the reason without the figures, which the clock
+       tree record keeps, and the ECO rows are gone.
+     - ``rtl/rbm_enqueue.sv``, ``rtl/rbm_xbar.sv``, ``runs/signoff.csv``
+     - fixed
+   * - S20
+     - 892 hold cells pad SRAM inputs where an earlier macro clock arrival
+       was not tried.
+     - minor
+     - For the next full implementation; a metal-only change cannot move
+       the macro clocks.
+     - The next full implementation
+     - open

@@ -352,9 +352,13 @@ Power
 -----
 
 The workload run of the bench draws 31.7 mW at TT and 36.9 mW at FF in
-release 2.0 (run r19, sign-off's power check less the 47.4 mW that it adds
-to the macros for the drop analysis), against 84.2 mW and 89.7 mW in
-release 1.4. Each SRAM macro's clock is gated by the macro's enable, so a
+release 2.1 (run r20, as in release 2.0's r19; sign-off's power check less
+the 47.4 mW that it adds to the macros for the drop analysis), against
+84.2 mW and 89.7 mW in release 1.4. The cut is the kit's macro views'
+clock energy, which they charge on every clock edge whatever the enable.
+Priced at the specification's energy per access, the workload's SRAM
+accesses draw 9.4 mW against the views' 14.3 mW (run record "Workload
+power by group", section SRAM power by access count). Each SRAM macro's clock is gated by the macro's enable, so a
 macro draws clock power only in the cycles that access it. The macros draw
 14.3 mW of the 31.7 mW at TT, the clock network (tree buffers, clock gates
 and register clock pins) 12.0 mW and the rest of the logic 5.3 mW (run

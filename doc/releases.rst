@@ -5,7 +5,8 @@ A release of Kurume-RBM is one commit of this repository and the release
 run made from it: the whole sign-off with ``--record`` from an empty build
 folder of a clean checkout of that commit, followed by the project's own
 checks in the same make run, and then once ``signoff run ... --release``
-on the same build. The hand-off views under ``views/`` are the release's,
+on the same build (``make signoff-release``, which sets the SDC's
+``SIGNOFF_SDC_PROCS`` as ``make signoff`` does). The hand-off views under ``views/`` are the release's,
 and the release is rebuilt the same way from a clean checkout of its own
 commit.
 
@@ -29,10 +30,40 @@ release  commit    release run  sign-off        ``--release``   own checks     v
                                                                 check-views
                                                                 fail
 2.0      46e5803   r19          PASS            PASS            pass           signed off
+2.1      ac00dcc   r20          PASS            PASS, second    pass           signed off
+                                                call
 =======  ========  ===========  ==============  ==============  =============  ==============
 
-Each run has its record (run records "Run r13: release 1.0" to "Run r19:
-release 2.0"), from which the figures below come.
+Each run has its record (run records "Run r13: release 1.0" to "Run r20:
+release 2.1"), from which the figures below come.
+
+Release 2.1
+-----------
+
+Release 2.1 is commit ac00dcc, with release run r20. It is a metal-only
+change of release 2.0 that makes the ID register read 0x5242_4D02, so a
+driver can tell the 1.4 function from release 1.3's, and it answers the
+hand-off reading of release 2.0 (Kurume-RBM design review, section Hand-off
+reading of release 2.0). ``make base`` builds release 2.0's routed database
+from the files of commit 46e5803 alone, equal to r19's, and ``make metal``
+wires a NOR2 and an AOI21 of spare group ``spare_regs_0`` into the two ID
+bits that change and routes the 10 nets whose pins moved on M2 and M3. No
+cell was added, removed, resized or moved, and the masks of V4 to M7 and
+every layer under M1 are release 2.0's. Sign-off's drc ran with 16 draws of
+its windows, which together checked 257 of the die's 368 windows.
+
+``make signoff SIGNOFF_FLAGS=--record`` ended the sign-off command with
+SIGNOFF PASS (30 passed, frozen among them) and the own checks with PASS.
+The first call of ``signoff run signoff/rbm.toml --release`` on the same
+build was typed without the SDC's ``SIGNOFF_SDC_PROCS`` and ended in
+SIGNOFF FAIL (19 passed), every check that reads the SDC stopping at its
+first line. The second, with the variable set as make sets it (now ``make
+signoff-release``), ended in SIGNOFF PASS (31 passed, the record check among
+them). Release 2.1 is signed off.
+
+Release 2.0 stays rebuildable from a clean checkout of 46e5803 with ``make
+signoff``, and its routed database from any later commit with ``make
+base``.
 
 Release 2.0
 -----------

@@ -13,8 +13,8 @@ rbm,exceptions,19
 rbm,hold_slack_ns,0.012014
 rbm,max_delays_ns,1.111
 rbm,period_ns,1.111
-rbm,power_mw,79.0697
+rbm,power_mw,79.0699
 rbm,setup_slack_ns,0.063319
-rbm,synth_cells,59946
+rbm,synth_cells,59801
 rbm,timed_endpoints,79727
-rbm,wire_length_um,660548
+rbm,wire_length_um,660962

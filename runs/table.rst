@@ -181,6 +181,9 @@ t43e   5f0ead2, 59,723  routed        +47.5   0               -           +12.5 
 t43f   b5c05c5, 59,044  routed        -       -               -           -           -         -        -            r19_run.rst (fixed reference)
 r19    46e5803, 59,946  routed        +47.3   0               +30.0       +12.3       -         0        11,218       r19_run.rst
 r19    sign-off, whole  routed        +63.3   0 ends          +29.4       +12.0       -         0        11,218       r19_run.rst, signoff_excerpt.txt
+t44a   c9cef40, 59,946  metal change  +47.3   0               +30.0       +12.3       -         0        11,218       r20_run.rst (plain router)
+r20    ac00dcc, 59,946  metal change  +47.3   0               +30.0       +12.3       -         0        11,218       r20_run.rst
+r20    sign-off, whole  metal change  +63.3   0 ends          +29.4       +12.0       -         0        11,218       r20_run.rst, signoff_excerpt.txt
 =====  ===============  ============  ======  ==============  ==========  ==========  ========  =======  ===========  ==============================
 
 Runs t7 to t10 change only the floorplan of the table macros, on the r5
@@ -288,3 +291,10 @@ on t40c's layout with a reference register named in the constraints, which
 failed (run record "Run r19: release 2.0"). The power of t40c and t43a is in
 the run record "Workload power by group". Run r19 is the release run of
 2.0, whose layout is trial t42d's.
+
+Runs t44a and r20 are release 2.1's metal-only change on release 2.0's
+routed database, rebuilt from 46e5803 (r19's layout, 59,946 synthesized
+cells). t44a routes the change with the plain router (``LAYOUT_HOOKS=none``),
+which passes the stage gate but puts wire on M4 to M7, and r20 is the
+release run, with the layout tool's routing hook (run record "Run r20:
+release 2.1").
