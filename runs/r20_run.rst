@@ -50,8 +50,10 @@ stage (``flow/metal_change.tcl``) checks fourteen expected connections
 before any edit, destroys the wires of the 10 nets whose pins moved and
 routes them again on M2 and M3. The layout tool's routing hook routes them
 first and without timing, so that the router goes round the other wires
-instead of moving them. Hold after the edit is +117.2 ps at the two D pins
-at FF, so no spare cell was needed for it, and the stage gate passed::
+instead of moving them. Hold after the edit is +124.3 ps at the two D pins
+at SS (the first scene, which the stage's endpoint report takes), and the
+block's worst hold, +12.3 ps at FF, lies elsewhere and did not move, so no
+spare cell was needed for hold. The stage gate passed::
 
   metal_change: 9 pins moved, 10 nets touched: _013590_ _013591_ _022079_ _022147_ _022171_ _022172_ _022173_ revision_hrdata0_d revision_hrdata1_d spare_regs_0_tie
   metal_change: 0 antenna violations
