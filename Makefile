@@ -31,13 +31,15 @@ SIGNOFF_FLAGS ?=
 TECH_LEF := $(TECH_DIR)/asap7_tech_7m.lef
 NETLIST := $(SYNTH_DIR)/rbm.v
 PLACED_DEF := $(FLOW_DIR)/rbm_placed.def
-# The released layout: release 2.0's routed database with the metal-only
-# change of release 2.1 (make metal). make final builds the whole flow from
-# the RTL in $(FLOW_DIR), for the next full implementation.
+# The released layout is the whole flow's, from the RTL (make final). A
+# metal-only change of a routed base writes its own into $(METAL_DIR).
+FINAL_DIR := $(FLOW_DIR)
+FINAL_ODB := $(FINAL_DIR)/10_final.odb
+FINAL_DEF := $(FINAL_DIR)/rbm_final.def
+FINAL_GDS := $(FINAL_DIR)/rbm_final.gds
 METAL_DIR := $(BUILD)/metal
-FINAL_ODB := $(METAL_DIR)/11_metal.odb
-FINAL_DEF := $(METAL_DIR)/rbm_final.def
-FINAL_GDS := $(METAL_DIR)/rbm_final.gds
+METAL_ODB := $(METAL_DIR)/11_metal.odb
+METAL_DEF := $(METAL_DIR)/rbm_final.def
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))' 2>/dev/null)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/rc.tcl $(CONSTRAINTS)
@@ -202,16 +204,16 @@ base: $(BASE_DEF)
 # compares the result with, so the stage waits for it.
 METAL_PATCH := eco/revision_id.tsv
 .PHONY: metal
-metal: $(FINAL_DEF)
+metal: $(METAL_DEF)
 
-$(FINAL_ODB): export METAL_BASE := $(BASE_ODB)
-$(FINAL_ODB): export METAL_PATCH := $(METAL_PATCH)
-$(FINAL_ODB): export METAL_DIR := $(METAL_DIR)
-$(FINAL_ODB): $(BASE_ODB) $(METAL_PATCH) $(NETLIST) flow/metal_change.tcl $(HOOK_FILES) $(FLOW_COMMON) $(FLOW_TIMING)
+$(METAL_ODB): export METAL_BASE := $(BASE_ODB)
+$(METAL_ODB): export METAL_PATCH := $(METAL_PATCH)
+$(METAL_ODB): export METAL_DIR := $(METAL_DIR)
+$(METAL_ODB): $(BASE_ODB) $(METAL_PATCH) $(NETLIST) flow/metal_change.tcl $(HOOK_FILES) $(FLOW_COMMON) $(FLOW_TIMING)
 	$(call layout_stage,flow/metal_change.tcl,metal_change,$(METAL_DIR))
 	@grep -E '^(hook|metal_change(_gate)?):' $(METAL_DIR)/metal_change.log
 
-$(FINAL_DEF): $(FINAL_ODB)
+$(METAL_DEF): $(METAL_ODB)
 
 # The rebuilt base against release 2.0's release run, and the change against
 # the base by cell, net, layer and spare cell; it fails where the base is
@@ -219,13 +221,13 @@ $(FINAL_DEF): $(FINAL_ODB)
 # fail it.
 METAL_RECORD := $(METAL_DIR)/reports/metal_record.txt
 .PHONY: metal-record check-metal-record-cases
-metal-record: $(BASE_DEF) $(FINAL_DEF) scripts/metal_record eco/base_r19.txt
+metal-record: $(BASE_DEF) $(METAL_DEF) scripts/metal_record eco/base_r19.txt
 	@mkdir -p $(METAL_DIR)/reports
 	scripts/metal_record --release eco/base_r19.txt --base-log $(BASE_FLOW_DIR)/10_repair_routed.log \
-	  $(BASE_DEF) $(FINAL_DEF) | tee $(METAL_RECORD)
+	  $(BASE_DEF) $(METAL_DEF) | tee $(METAL_RECORD)
 
-check-metal-record-cases: $(BASE_DEF) $(FINAL_DEF) scripts/metal_record
-	tests/cases/metal_record.sh $(BASE_DEF) $(FINAL_DEF) $(BASE_FLOW_DIR)/10_repair_routed.log
+check-metal-record-cases: $(BASE_DEF) $(METAL_DEF) scripts/metal_record
+	tests/cases/metal_record.sh $(BASE_DEF) $(METAL_DEF) $(BASE_FLOW_DIR)/10_repair_routed.log
 
 # Hand-off views, each in a session of its own
 # The SPEF view is extracted first, as sign-off extracts, and the SDC and
@@ -235,7 +237,7 @@ check-metal-record-cases: $(BASE_DEF) $(FINAL_DEF) scripts/metal_record
 # registers at its corner and the ports whose arcs pass an SRAM.
 VIEW_FILES := rbm_func.sdc rbm_shift.sdc rbm_slow.lib rbm_slow_reference.txt rbm_slow_sram_arcs.txt \
   rbm_fast.lib rbm_fast_reference.txt rbm_fast_sram_arcs.txt rbm.lef rbm.spef rbm.v rbm_lvs.v
-VIEWS_DIR := $(METAL_DIR)/views
+VIEWS_DIR := $(FINAL_DIR)/views
 VIEWS := $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 # Threads of each session, which make -j runs side by side
 export VIEW_THREADS ?= 2
@@ -291,7 +293,7 @@ $(1)/rbm.lef $(1)/rbm.v $(1)/rbm_lvs.v: $(2) flow/views.tcl $(FLOW_COMMON)
 endef
 
 views: $(VIEWS) gds tech
-$(eval $(call view_rules,$(VIEWS_DIR),$(FINAL_ODB),$(FINAL_DEF),$(METAL_DIR),views))
+$(eval $(call view_rules,$(VIEWS_DIR),$(FINAL_ODB),$(FINAL_DEF),$(FINAL_DIR),views))
 
 # Released views, committed under views/ and compared with the build by
 # the sign-off command; make release-views copies them from the build.
@@ -324,8 +326,8 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/def2gds $(TECH_LEF)
 	  $(foreach vt,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeregfile_128x64,--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
 	  $(foreach vt,L R SL,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	  $(FINAL_DEF) $@ > $(METAL_DIR)/gds.log 2>&1 || { tail $(METAL_DIR)/gds.log; exit 1; }
-	@tail -1 $(METAL_DIR)/gds.log
+	  $(FINAL_DEF) $@ > $(FINAL_DIR)/gds.log 2>&1 || { tail $(FINAL_DIR)/gds.log; exit 1; }
+	@tail -1 $(FINAL_DIR)/gds.log
 
 # CHECK_GDS names another layout's GDS
 CHECK_GDS ?= $(FINAL_GDS)
@@ -335,7 +337,7 @@ check-gds: $(CHECK_GDS) scripts/check_gds_layers
 # Layer use, supply grid and pins of a routed database, for the integration
 # notes. The report names the run that built it: make report-layers RUN=r12
 LAYERS_DATABASE ?= $(FINAL_ODB)
-LAYERS_REPORT := $(METAL_DIR)/reports/layers.txt
+LAYERS_REPORT := $(FINAL_DIR)/reports/layers.txt
 .PHONY: report-layers
 ifneq ($(filter report-layers,$(MAKECMDGOALS)),)
 ifeq ($(RUN),)
@@ -344,12 +346,12 @@ endif
 endif
 
 report-layers: $(LAYERS_DATABASE) scripts/report_layers.tcl
-	@mkdir -p $(METAL_DIR)/reports
+	@mkdir -p $(FINAL_DIR)/reports
 	@rm -f $(LAYERS_REPORT)
 	@LAYERS_DATABASE=$(LAYERS_DATABASE) LAYERS_RUN=$(RUN) LAYERS_REPORT=$(LAYERS_REPORT) \
-	  $(LAYOUT) scripts/report_layers.tcl > $(METAL_DIR)/report_layers.log 2>&1 \
-	  || { grep '^report_layers:' $(METAL_DIR)/report_layers.log || tail -5 $(METAL_DIR)/report_layers.log; exit 1; }
-	@grep '^report_layers: wrote' $(METAL_DIR)/report_layers.log
+	  $(LAYOUT) scripts/report_layers.tcl > $(FINAL_DIR)/report_layers.log 2>&1 \
+	  || { grep '^report_layers:' $(FINAL_DIR)/report_layers.log || tail -5 $(FINAL_DIR)/report_layers.log; exit 1; }
+	@grep '^report_layers: wrote' $(FINAL_DIR)/report_layers.log
 
 # Supply-feed contract: sign-off's [power] sources, points on every supply
 # strap of the routed DEF at most FEED_PITCH um apart, both ends included
@@ -359,39 +361,39 @@ FEED_TOML := signoff/rbm_feed.toml
 .PHONY: power-feed
 power-feed: $(FINAL_DEF) scripts/power_feed.tcl
 	@FEED_DEF=$(FINAL_DEF) FEED_PITCH=$(FEED_PITCH) FEED_TOML=$(FEED_TOML) FEED_COMMAND="make power-feed FEED_PITCH=$(FEED_PITCH)" \
-	  openroad -no_init -exit scripts/power_feed.tcl > $(METAL_DIR)/power_feed.log 2>&1 \
-	  || { grep '^power_feed:' $(METAL_DIR)/power_feed.log || tail -5 $(METAL_DIR)/power_feed.log; exit 1; }
-	@grep '^power_feed:' $(METAL_DIR)/power_feed.log
+	  openroad -no_init -exit scripts/power_feed.tcl > $(FINAL_DIR)/power_feed.log 2>&1 \
+	  || { grep '^power_feed:' $(FINAL_DIR)/power_feed.log || tail -5 $(FINAL_DIR)/power_feed.log; exit 1; }
+	@grep '^power_feed:' $(FINAL_DIR)/power_feed.log
 
 # The committed points must be those of the layout under sign-off, so they
 # are generated again beside it and compared, header aside
 .PHONY: check-power-feed
 check-power-feed: $(FINAL_DEF) scripts/power_feed.tcl
-	@$(MAKE) --no-print-directory power-feed FEED_TOML=$(METAL_DIR)/rbm_feed.toml
-	@if diff <(grep -v '^#' $(FEED_TOML)) <(grep -v '^#' $(METAL_DIR)/rbm_feed.toml) > $(METAL_DIR)/power_feed.diff; then \
+	@$(MAKE) --no-print-directory power-feed FEED_TOML=$(FINAL_DIR)/rbm_feed.toml
+	@if diff <(grep -v '^#' $(FEED_TOML)) <(grep -v '^#' $(FINAL_DIR)/rbm_feed.toml) > $(FINAL_DIR)/power_feed.diff; then \
 	  echo "check-power-feed: $(FEED_TOML) holds the points of $(FINAL_DEF)"; \
 	else \
-	  echo "check-power-feed: FAIL, $(FEED_TOML) differs from the points of $(FINAL_DEF) (see $(METAL_DIR)/power_feed.diff; make power-feed)"; \
+	  echo "check-power-feed: FAIL, $(FEED_TOML) differs from the points of $(FINAL_DEF) (see $(FINAL_DIR)/power_feed.diff; make power-feed)"; \
 	  exit 1; \
 	fi
 
-picture: runs/placed.png runs/routed.png runs/metal_change.png
+picture: runs/placed.png runs/routed.png
 
 # The nets of the metal-only change, alone on M1 to M4, around the ID
 # register and its spare group
 METAL_NETS = $(shell awk '$$1 == "expect" || $$1 == "connect" {print $$4}' $(METAL_PATCH) | sort -u)
-runs/metal_change.png: $(FINAL_DEF) $(METAL_PATCH) flow/picture.tcl
+runs/metal_change.png: $(METAL_DEF) $(METAL_PATCH) flow/picture.tcl
 	@mkdir -p runs
-	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(METAL_DIR)/metal_change_full.png PICTURE_LAYERS="M1 M2 M3 M4" \
+	PICTURE_DEF=$(METAL_DEF) PICTURE_PNG=$(METAL_DIR)/metal_change_full.png PICTURE_LAYERS="M1 M2 M3 M4" \
 	  PICTURE_NETS="$(METAL_NETS)" PICTURE_AREA="15 100 65 152.55" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/picture.tcl > $(METAL_DIR)/picture_metal.log 2>&1 || { tail $(METAL_DIR)/picture_metal.log; exit 1; }
 	scripts/png_palette $(METAL_DIR)/metal_change_full.png $@ 4
 
 runs/routed.png: $(FINAL_DEF) flow/picture.tcl
 	@mkdir -p runs
-	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(METAL_DIR)/routed_full.png PICTURE_LAYERS="M6 M7" QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/picture.tcl > $(METAL_DIR)/picture_routed.log 2>&1 || { tail $(METAL_DIR)/picture_routed.log; exit 1; }
-	scripts/png_palette $(METAL_DIR)/routed_full.png $@ 4
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(FINAL_DIR)/routed_full.png PICTURE_LAYERS="M6 M7" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(FINAL_DIR)/picture_routed.log 2>&1 || { tail $(FINAL_DIR)/picture_routed.log; exit 1; }
+	scripts/png_palette $(FINAL_DIR)/routed_full.png $@ 4
 
 runs/placed.png: $(PLACED_DEF) flow/picture.tcl
 	@mkdir -p runs
@@ -442,18 +444,18 @@ check-hold-cells-cases: $(FLOW_DIR)/5_placed.odb scripts/count_hold_cells.tcl
 $(FLOW_DIR)/rbm_placed_equiv.v: $(FLOW_DIR)/5_placed.odb flow/write_netlist.tcl
 	$(call layout_stage,flow/write_netlist.tcl,write_netlist)
 
-$(METAL_DIR)/rbm_final_equiv.v: export NETLIST_DATABASE := $(FINAL_ODB)
-$(METAL_DIR)/rbm_final_equiv.v: export NETLIST_FILE := $(METAL_DIR)/rbm_final_equiv.v
-$(METAL_DIR)/rbm_final_equiv.v: $(FINAL_ODB) flow/write_netlist.tcl
-	$(call layout_stage,flow/write_netlist.tcl,write_final_netlist,$(METAL_DIR))
+$(FINAL_DIR)/rbm_final_equiv.v: export NETLIST_DATABASE := $(FINAL_ODB)
+$(FINAL_DIR)/rbm_final_equiv.v: export NETLIST_FILE := $(FINAL_DIR)/rbm_final_equiv.v
+$(FINAL_DIR)/rbm_final_equiv.v: $(FINAL_ODB) flow/write_netlist.tcl
+	$(call layout_stage,flow/write_netlist.tcl,write_final_netlist,$(FINAL_DIR))
 
 equiv: $(FLOW_DIR)/rbm_placed_equiv.v $(SYNTH_DIR)/sources.f
 	$(EQUIVALENCE) $(SYNTH_DIR)/sources.f $(FLOW_DIR)/rbm_placed_equiv.v $(BUILD)/equiv $(SYNTH_DIR)/hints
 
 # The released netlist against the RTL; its verdict is kept for the report
 # excerpt
-equiv-final: $(METAL_DIR)/rbm_final_equiv.v $(SYNTH_DIR)/sources.f
-	$(EQUIVALENCE) $(SYNTH_DIR)/sources.f $(METAL_DIR)/rbm_final_equiv.v $(BUILD)/equiv-final $(SYNTH_DIR)/hints \
+equiv-final: $(FINAL_DIR)/rbm_final_equiv.v $(SYNTH_DIR)/sources.f
+	$(EQUIVALENCE) $(SYNTH_DIR)/sources.f $(FINAL_DIR)/rbm_final_equiv.v $(BUILD)/equiv-final $(SYNTH_DIR)/hints \
 	  | tee $(BUILD)/equiv-final.log
 
 # Testbench, coverage and mutants through the sign-off command
@@ -583,7 +585,7 @@ endif
 signoff: signoff-command own-checks
 
 # The released views are compared with their rebuilt copies, so they come first
-signoff-command: gds equiv-final check-power-feed $(addprefix $(VIEWS_DIR)/,$(RELEASED_VIEWS)) $(BASE_DEF)
+signoff-command: gds equiv-final check-power-feed $(addprefix $(VIEWS_DIR)/,$(RELEASED_VIEWS))
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)
 
 # The release bars, once, on the build of make signoff SIGNOFF_FLAGS=--record.

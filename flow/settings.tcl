@@ -10,6 +10,9 @@ if {[info exists ::env(FLOW_DIR)]} {
 }
 set top rbm
 set thread_count 8
+if {[info exists ::env(LAYOUT_THREADS)]} {
+  set thread_count $::env(LAYOUT_THREADS)
+}
 
 # Libraries at the slow corner, LVT first, and at the fast corner for hold
 set lib_dir $platform_dir/lib/NLDM

@@ -31,20 +31,17 @@ check-clocks:
 	scripts/check_clocks $(CLOCK_DATABASE) $(CLOCK_PARASITICS)
 
 # Results of earlier steps that the excerpt quotes: the netlist's share of
-# the core at the base's floorplan, the metal-only change's record, and the
-# routed netlist's equivalence, from the
+# the core at the floorplan and the routed netlist's equivalence, from the
 # log of its run (CHECK_EQUIV_LOG), whose folder has the log's name without
 # .log
 CHECK_EQUIV_LOG ?= $(BUILD)/equiv-final.log
 CHECK_EQUIV_RUN = $(basename $(CHECK_EQUIV_LOG))/run.log
-.PHONY: record-floorplan record-equiv-final record-metal
+.PHONY: record-floorplan record-equiv-final
 
 record-floorplan:
-	@line=$$(grep -h '^floorplan:' $(BASE_FLOW_DIR)/1_floorplan.log) \
-	  || { echo "check-floorplan-record: FAIL, no floorplan line in $(BASE_FLOW_DIR)/1_floorplan.log"; exit 1; }; \
+	@line=$$(grep -h '^floorplan:' $(FLOW_DIR)/1_floorplan.log) \
+	  || { echo "check-floorplan-record: FAIL, no floorplan line in $(FLOW_DIR)/1_floorplan.log"; exit 1; }; \
 	echo "check-floorplan-record: $$line"
-
-record-metal: metal-record
 
 record-equiv-final:
 	@grep -q '^equiv: PASS$$' $(CHECK_EQUIV_LOG) \
@@ -59,7 +56,7 @@ record-equiv-final:
 # $(call own_checks,NAME,VARIABLES) runs them all with VARIABLES set in
 # each, and logs into build/checks under NAME. The + runs the checks'
 # sub-makes under make -n too, as a line naming $(MAKE) itself would.
-OWN_CHECKS := check-scan check-xstate check-targets check-clocks check-gds check-views record-floorplan record-metal record-equiv-final
+OWN_CHECKS := check-scan check-xstate check-targets check-clocks check-gds check-views record-floorplan record-equiv-final
 
 define own_checks
 	@mkdir -p $(BUILD)/checks

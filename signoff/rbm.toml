@@ -14,24 +14,10 @@ power_corner = "TT"
 [power]
 corner = "$power_corner"
 
-# Release 2.1 is a metal-only change of release 2.0: the released layout is
-# release 2.0's routed database, rebuilt from its commit (make base), with
-# spare cells wired in by eco/revision_id.tsv (make metal). equiv compares
-# it with the new RTL's netlist.
 [files]
 synth = "build/synth/rbm.v"
-def = "build/metal/rbm_final.def"
-gds = "build/metal/rbm_final.gds"
-
-# Everything but the masks of the change is release 2.0's. The change's nets
-# run on M2 and M3 and reach their pins through V1, and the nets whose pins
-# it moved lose their old wires on M1 to M4, so M5 to M7 and the vias V4 to
-# V6 between them keep every shape of the base.
-[frozen]
-start = "build/base/src/build/flow/rbm_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7"]
-reason = "release 2.1 changes metal only: the ID revision in spare cells of release 2.0's routed database"
+def = "build/flow/rbm_final.def"
+gds = "build/flow/rbm_final.gds"
 
 # The released views under views/ are compared with their rebuilt copies
 # (signoff/rbm_common.toml). Earlier releases and their views are rebuilt
@@ -39,15 +25,15 @@ reason = "release 2.1 changes metal only: the ID revision in spare cells of rele
 
 [[rebuilt]]
 committed = "views/rbm.lef"
-built = "build/metal/views/rbm.lef"
+built = "build/flow/views/rbm.lef"
 
 [[rebuilt]]
 committed = "views/rbm_slow.lib"
-built = "build/metal/views/rbm_slow.lib"
+built = "build/flow/views/rbm_slow.lib"
 
 [[rebuilt]]
 committed = "views/rbm_fast.lib"
-built = "build/metal/views/rbm_fast.lib"
+built = "build/flow/views/rbm_fast.lib"
 
 # Release 1.4's fixes of the crossbar turn and the per-flow wait, measured
 # by the bench's fill run. Each requester takes at least 45 of the 100 reads
