@@ -55,7 +55,7 @@ all: gds views
 
 # What CI runs. The formal proof of the crossbar (make formal-xbar, about
 # 2 minutes) runs apart.
-test: bench units review peak synth place early check-floorplan check-floorplan-cases equiv
+test: bench units review peak synth place early check-floorplan check-floorplan-cases check-sdc-procs-cases equiv
 
 # Seven-layer technology
 tech: $(TECH_DIR)/check.log
@@ -297,7 +297,7 @@ $(eval $(call view_rules,$(VIEWS_DIR),$(FINAL_ODB),$(FINAL_DEF),$(FINAL_DIR),vie
 
 # Released views, committed under views/ and compared with the build by
 # the sign-off command; make release-views copies them from the build.
-RELEASED_VIEWS := rbm.lef rbm_slow.lib rbm_fast.lib
+RELEASED_VIEWS := rbm.lef rbm_slow.lib rbm_fast.lib rbm_func.sdc rbm_shift.sdc rbm_slow_reference.txt rbm_fast_reference.txt
 
 .PHONY: release-views
 release-views: $(addprefix $(VIEWS_DIR)/,$(RELEASED_VIEWS))
@@ -421,6 +421,12 @@ pin-table: $(FLOW_DIR)/1_floorplan.odb scripts/write_pin_table.tcl
 	PIN_TABLE_DATABASE=$(FLOW_DIR)/1_floorplan.odb PIN_TABLE=$(PIN_TABLE) $(LAYOUT) scripts/write_pin_table.tcl \
 	  > $(FLOW_DIR)/pin_table.log 2>&1 || { cat $(FLOW_DIR)/pin_table.log; exit 1; }
 	@grep '^write_pin_table' $(FLOW_DIR)/pin_table.log
+
+# Both mode SDCs without the sign-off procedures, which must stop with the
+# constraints' own message
+.PHONY: check-sdc-procs-cases
+check-sdc-procs-cases:
+	tests/cases/sdc_procs.sh
 
 # The floorplan check on bad inputs kept in tests/cases, each of which it
 # must fail as the case says

@@ -1,5 +1,12 @@
 # Functional mode, in ps and fF
 
+# The budgets count from the mean clock arrival, by the sign-off command's
+# own procedure. Without it the block's resolved constraints are
+# views/rbm_func.sdc and views/rbm_shift.sdc.
+if {![info exists ::env(SIGNOFF_SDC_PROCS)] || ![file readable $::env(SIGNOFF_SDC_PROCS)]} {
+  error "rbm constraints: SIGNOFF_SDC_PROCS must name the sign-off command's SDC procedures (sdc.tcl beside the installed signoff command); to time the released block without them, read views/rbm_func.sdc or views/rbm_shift.sdc"
+}
+
 # Clocks
 create_clock -name core_clk -period 1111 [get_ports core_clk]
 set_clock_uncertainty -setup 33 [get_clocks core_clk]

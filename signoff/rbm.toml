@@ -35,6 +35,22 @@ built = "build/flow/views/rbm_slow.lib"
 committed = "views/rbm_fast.lib"
 built = "build/flow/views/rbm_fast.lib"
 
+[[rebuilt]]
+committed = "views/rbm_func.sdc"
+built = "build/flow/views/rbm_func.sdc"
+
+[[rebuilt]]
+committed = "views/rbm_shift.sdc"
+built = "build/flow/views/rbm_shift.sdc"
+
+[[rebuilt]]
+committed = "views/rbm_slow_reference.txt"
+built = "build/flow/views/rbm_slow_reference.txt"
+
+[[rebuilt]]
+committed = "views/rbm_fast_reference.txt"
+built = "build/flow/views/rbm_fast_reference.txt"
+
 # Release 1.4's fixes of the crossbar turn and the per-flow wait, measured
 # by the bench's fill run. Each requester takes at least 45 of the 100 reads
 # at a shared bank, and the ACK behind another flow's refill gives its first
