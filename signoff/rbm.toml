@@ -9,8 +9,7 @@ design = "design.json"
 feed = "signoff/rbm_feed.toml"
 power_corner = "TT"
 
-# Workload power at the typical corner; -D power_corner=FF gives the fast
-# corner's for the README
+# Workload power at TT, or at FF with -D power_corner=FF
 [power]
 corner = "$power_corner"
 
@@ -19,9 +18,7 @@ synth = "build/synth/rbm.v"
 def = "build/flow/rbm_final.def"
 gds = "build/flow/rbm_final.gds"
 
-# The released views under views/ are compared with their rebuilt copies
-# (signoff/rbm_common.toml). Earlier releases and their views are rebuilt
-# from a clean checkout of their own commits (doc/releases.rst).
+# Released views, compared with their rebuilt copies
 
 [[rebuilt]]
 committed = "views/rbm.lef"
@@ -51,12 +48,10 @@ built = "build/flow/views/rbm_slow_reference.txt"
 committed = "views/rbm_fast_reference.txt"
 built = "build/flow/views/rbm_fast_reference.txt"
 
-# Release 1.4's fixes of the crossbar turn and the per-flow wait, measured
-# by the bench's fill run. Each requester takes at least 45 of the 100 reads
-# at a shared bank, and the ACK behind another flow's refill gives its first
-# handle within the 8 cycles of a quiet ACK (FIGURE quiet_first_handle 8 in
-# the same run, and the interface specification's bound with no other
-# traffic).
+# Crossbar turn and per-flow wait, in the bench's fill run. Each requester
+# takes at least 45 of the 100 reads at a shared bank, and the ACK behind
+# another flow's refill gives its first handle within the 8 cycles of a
+# quiet ACK (Kurume-RBM interface specification, section ACK and free).
 [[goal]]
 figure = "bench_turn_free_reads"
 min = 45
