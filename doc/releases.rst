@@ -37,6 +37,24 @@ release  commit    release run  sign-off        ``--release``   own checks     v
 Each run has its record (run records "Run r13: release 1.0" to "Run r20:
 release 2.1"), from which the figures below come.
 
+Release 3.0
+-----------
+
+Release 3.0 implements release 2.1's function again from the RTL, through
+synthesis, placement, clock trees and routing, on the outline, pins and pin
+order of release 2.0's LEF, and reads the same ID (0x5242_4D02). It takes up
+what the hand-off reading of release 2.0 left to a full implementation
+(Kurume-RBM design review, findings H36 to H38 and S20): register groups
+that hold their value are clock gated, the macros' clock arrives ahead of
+the registers so that hold at the SRAM inputs is met by the clock, and
+spare groups stand at relink, enqueue, the allocator and the ACK queue
+beside release 2.0's 23. The resolved SDCs of both modes and the reference
+arrivals are released under ``views/`` with the LEF and the Liberty models.
+What a top level built with release 2.1's views must change is given in the
+Kurume-RBM integration notes.
+
+@@3.0 release commit, release run and results of sign-off, --release and own checks, paragraph@@
+
 Release 2.1
 -----------
 
@@ -61,6 +79,31 @@ first line. The second, with the variable set as make sets it (now ``make
 signoff-release``), ended in SIGNOFF PASS (31 passed, the record check among
 them). Release 2.1 is signed off.
 
+The change moved nine pins. The inputs of the NOR2 and the AOI21 left their
+tie net for nets that the base already had, and the D pins of
+``u_regs.u_ahb.ahb_hrdata[0]`` and ``[1]`` went onto the two spare outputs.
+The old gates of the two bits stay in place with open outputs. ``make
+metal-record`` held the rebuilt base to r19's (the same DEF, cell count,
+wire length and gate line). The masks of M1, V1, M2, V2 and M3 got new
+shapes, and V3 and M4 only lost the old wires of three nets whose pins
+moved.
+
+A top level built with release 2.0's views needed no change at the pins,
+because release 2.1's LEF is release 2.0's file. The Liberty models, made
+again from the changed layout, moved the ``fabric_clk`` reference arrival
+by 0.05 ps at SS, and the scan chains kept release 2.0's lengths and
+polarity (2,116 flops on chain 0, which does not invert, 2,115 on chains 1
+to 5, 2,117 on chain 6 and 85 on chain 7, all inverting). The port budgets
+of release 2.1's views count from release 2.0's reference registers, whose
+arrivals behind the clock pin were these in run r19:
+
+==============  =============================================================  =================  =================
+clock           reference register                                             SS, early to late  FF, early to late
+==============  =============================================================  =================  =================
+``core_clk``    ``u_xbar.g_kind[1].g_bank[7].g_slot[3].g_part[0].bits_q[7]``   207.1 to 240.4 ps  144.2 to 166.7 ps
+``fabric_clk``  ``u_regs.u_ahb.ahb_hrdata[31]``                                102.3 to 119.3 ps  73.4 to 85.1 ps
+==============  =============================================================  =================  =================
+
 Release 2.0 stays rebuildable from a clean checkout of 46e5803 with ``make
 signoff``, and its routed database from any later commit with ``make
 base``.
@@ -84,8 +127,59 @@ configuration left main.
 ``make signoff SIGNOFF_FLAGS=--record`` ended the sign-off command with
 SIGNOFF PASS (29 passed) and the own checks with PASS, and ``signoff run
 signoff/rbm.toml --release`` on the same build ended with SIGNOFF PASS (30
-passed, the record check among them). Release 2.0 is signed off. It is rebuilt with ``make signoff`` from a
-clean checkout of 46e5803.
+passed, the record check among them). Release 2.0 is signed off. It is
+rebuilt with ``make signoff`` from a clean checkout of 46e5803.
+
+Release 2.0's LEF differed from release 1.4's only in its first line, and
+the port budgets were 1.4's. A top level built for release 1.4 had to
+change three things:
+
+* Its clock to the block's clock pins. The mean ``core_clk`` arrival at SS
+  came to 239.4 ps against 259.8 ps in r18. Release 1.4's reference
+  registers arrived at 228.7 to 263.4 ps at SS and 154.3 to 176.6 ps at FF
+  on ``core_clk``, and at 134.7 to 158.9 ps and 92.0 to 107.3 ps on
+  ``fabric_clk`` (run r18), so a top level balanced to 1.4's views clocked
+  its port registers 23.0 ps late on ``core_clk`` and 39.6 ps late on
+  ``fabric_clk`` at SS.
+* Its scan test program. Every chain was stitched anew, and chains 1 to 6
+  invert where release 1.4's did not. Release 1.4's chains held 2,108,
+  2,120, 2,122, 2,120, 2,114, 2,110 and 2,114 flops on ``core_clk``, none
+  inverting, and 85 on ``fabric_clk``, inverting.
+* Its power budget, which fell at FF from 89.7 to 36.9 mW with the TT
+  figure above (the workload run without the macro load of the drop
+  analysis). Of the 31.7 mW at TT the macros drew 14.3 mW, the clock
+  network 12.0 mW and the rest of the logic 5.3 mW (run record "Workload
+  power by group").
+
+On release 2.0's layout the drop at the contract's points was 0.88%
+(6.18 mV) on VDD at the head table of lane 1 and 0.83% (5.82 mV) on VSS at
+the root buffer of ``core_clk``, with the same 336 points as release 1.3.
+From the current files of run r19 a rail drew 113.0 mA, the busiest point
+2.02 mA (VDD) and 1.97 mA (VSS) and the busiest strap 9.5 mA, at the points
+and straps that were the busiest in run r15. The port check found no first
+register of the 310 ports over 40 um from its pin, the farthest 35.1 um
+(``ahb_haddr[0]``). Release 2.0's other hand-off figures, which release 2.1
+keeps with its cells, clock trees and placement, were these in run r19:
+
+=======================================  ========================================================================
+figure                                   run r19
+=======================================  ========================================================================
+worst output, setup at SS                +293.6 ps (``free_valid``)
+worst output, hold at FF                 +40.6 ps (``ahb_hrdata[8]``)
+worst hold path at FF                    +12.0 ps, ``u_free.walk_head[1][60]`` to the scan input of
+                                         ``u_free.walk_head[1][56]``
+``core_clk`` at SS                       230.1 to 248.8 ps, skew 42.9 ps, slew 50.0 ps
+``core_clk`` at FF                       154.6 to 169.0 ps, skew 29.8 ps, slew 40.7 ps
+``fabric_clk`` at SS                     127.0 to 129.4 ps, skew 11.6 ps, slew 38.1 ps
+``fabric_clk`` at FF                     86.2 to 89.0 ps, skew 8.8 ps, slew 35.5 ps
+clock check                              14,937 clock pins, slew at most 34.5 ps at TT
+clock gates sized to ``ICGx4``           724, before the tree was built from the placement at seed 1
+port register skew at SS                 8.1 ps on ``core_clk`` (231 registers), 1.2 ps on ``fabric_clk`` (73)
+``scan_en`` loads                        15,635
+longest chain's load at 100 MHz          21.17 us (chain 6)
+make log                                 ``make synth`` 57 s, ``make place`` 37 s, ``make final`` 110 s, sign-off
+                                         command 2,602 s, ``make signoff`` 49 minutes on 8 cores
+=======================================  ========================================================================
 
 Release 1.4
 -----------
@@ -140,6 +234,29 @@ passed in the same run, and ``--release`` ended with SIGNOFF PASS (30
 passed). Release 1.3 is signed off. It is rebuilt with ``make signoff``
 from a clean checkout of fc17fc8.
 
+Release 1.3 placed every pin at a fixed point and spread each group of
+ports over its stretch. Against release 1.2 the enqueue, ACK, free and
+clock pins stayed where they stood. The retransmit pins spread from y 56.6
+to 75.5 um over their whole stretch, all on M4 with the descriptor bus at
+the south end, and the AHB and ``plane_down`` pins from x 27.2 to 39.7 um
+over theirs, with ``plane_down`` moved to the east end. The scan inputs
+took 2.5 to 20.5 um, west of ``fabric_clk``, and the resets, ``test_mode``
+and ``scan_en`` 24.5 to 42.5 um, east of it. Release 1.2 had one stretch of
+2.5 to 42.5 um for both, which spread pins would have put on both sides of
+the clock pin. ``scan_out`` spread from x 200.7 to 201.4 um over its
+stretch.
+
+Spread pins put a port's registers along its whole stretch, and the clock
+tree builder moved the clock gates that ``retx_ready`` enables to their
+registers, one of them 56.7 um from the pin (trial t38p, ``runs/table.rst``)
+against the port check's 40 um. The flow has since placed each port clock
+gate whose registers lie over 30 um from its pin 30 um toward them and
+fixed it there (eight gates, six of the retransmit outputs and two of the
+AHB port). On release 1.3's routed design (run r16) the port check found
+no first cell over 20 um and no first register over 40 um from its pin,
+the farthest 34.5 um (``ahb_haddr[0]`` at a clock gate of the AHB
+registers, 28.2 um in r15).
+
 Release 1.2
 -----------
 
@@ -156,7 +273,8 @@ kit's delay cells, a clock tree without BUFx8, the routed repair aimed at
 
 The sign-off command ended with SIGNOFF OPEN (28 passed; open: ir), on the
 static drop with the supply fed at the M7 strap ends alone (VDD 15.54%,
-VSS 15.42%), which stood in ``signoff/pending``. Every own check passed,
+VSS 15.42%, with the cells in the middle of the band up to 109 mV and on
+average 49.5 mV below the supply), which stood in ``signoff/pending``. Every own check passed,
 and ``--release`` ended with SIGNOFF FAIL (29 passed; failed: ir).
 Release 1.2 is not signed off. It is rebuilt with ``make signoff`` from a
 clean checkout of 6a40af5.
@@ -199,3 +317,104 @@ the peak run (4,153 cycles against 4,128), which stood in
 ``signoff/pending``. Every own check passed, and ``--release`` ended with
 SIGNOFF FAIL (29 passed; failed: goals). Release 1.0 is not signed off. It
 is rebuilt with ``make signoff`` from a clean checkout of 6bcfedf.
+
+Hand-off views by release
+-------------------------
+
+Up to release 1.0 the SPEF view was extracted by the layout tool, which
+reads 14% more wire capacitance than sign-off (run r13: 120.1 pF against
+105.1 pF), and the slow model then gave ``core_clk`` a minimum period of
+1,117.5 ps against the 1,111 ps clock. From release 1.1 on the view is
+extracted as sign-off extracts, and the slow model's minimum period stood
+against sign-off's worst internal path as follows:
+
+=======  ===  ==========  =============================================
+release  run  slow model  against sign-off
+=======  ===  ==========  =============================================
+1.1      r14  1,068.3 ps  within 0.1 ps
+1.2      r15  1,051.1 ps  3.4 ps above
+1.3      r16  1,053.3 ps  3.6 ps above 1,049.7 ps, fast model 733.8 ps
+1.4      r18  1,083.0 ps  -
+2.0      r19  1,048.0 ps  0.3 ps above 1,047.7 ps, fast model 715.4 ps
+                          against 712.9 ps
+=======  ===  ==========  =============================================
+
+Sign-off's worst internal path in run r19 ran from
+``u_free.walk_head[4][13]`` to ``u_retx.req_desc_ptr[6]``. Both SRAM arc
+lists were empty in runs r16 and r19, because every port is registered by
+its pin and the AHB address phase reaches only decode logic.
+
+The abstract leaves 72 nm of free metal around each pin because the kit's
+technology counts an obstruction as wide metal. With only the minimum
+spacing (24 nm on M4 and M5, 32 nm on M6 and M7) the router found no way
+into 37 pins.
+
+The read-back of the views (``make check-views``) compared the wrapper with
+sign-off as follows, in ps. Runs r10 and r12 were judged with tolerances of
+40 ps at SS and 25 ps at FF, and every later run with 25 ps and 15 ps.
+
+=====  ===============  ===============  ===============  ===============  ==================================
+run    SS setup         SS hold          FF setup         FF hold          result
+=====  ===============  ===============  ===============  ===============  ==================================
+r10    -36.1 to +10.3   -11.4 to +34.5   -22.3 to +3.4    -4.1 to +22.0    -
+r12    -47.0 to +5.8    -14.4 to +44.5   -28.2 to +2.5    -5.6 to +28.2    fails
+r13    -13.3 to +6.2    -17.0 to +7.8    -7.0 to +2.5     -5.2 to +3.3     passes
+r14    -6.9 to +6.5     -4.9 to +4.8     -2.7 to +2.4     -2.0 to +2.0     passes, corrected check run later
+r15    -6.6 to +6.1     -6.8 to +6.7     -2.7 to +2.5     -2.0 to +2.0     passes
+r16    -7.9 to +7.5     -6.2 to +6.1     -3.3 to +3.1     -2.7 to +2.6     passes
+r19    -7.6 to +7.2     -5.8 to +5.7     -3.0 to +2.7     -2.9 to +2.9     passes
+=====  ===============  ===============  ===============  ===============  ==================================
+
+In r12 ``enq_desc[6]`` set both ends of the widest range. Timing-driven
+placement had replaced its port buffer by an inverter 90 um inside, so the
+pin drove a 17.6 fF wire over 86.8 um, which the model holds as a lumped pin
+load, and its port register stood 186 um from the pin. The flow has since
+kept the net between each pin and its buffer from every repair, put the
+buffer at the pin and moved a port's single register beside it, and
+``check_targets`` fails a port cell more than 20 um or a register more than
+40 um from its pin. With no port driving a long wire the tolerances came
+down to 25 ps and 15 ps.
+
+Sign-off reports an input's slack only where the input starts the worst
+path to a register, so its table can show a lesser path of an input and
+hide the worst, or show none. In run r13, 90 of the 304 budgets at SS had no
+setup slack to compare. In run r14 the read-back failed on ``enq_valid``
+for that reason: the table gave 238.8 ps at a clock gate's enable, while the
+port's worst path, to ``enq_ready``'s register, had 199.0 ps behind a worse
+path from inside, and the model's 205.5 ps was compared with the first. The
+read-back has since timed every input's worst path in the block itself, on
+sign-off's parasitics and effective constraints, which must lie no higher
+than the table at every input (the flow's own constraints, with another
+reference register, read up to 2.4 ps higher at 96 ports and fail). With it
+303 of the 304 budgets were compared at each corner and check, and it fails
+a model whose ``enq_valid`` setup arc is 50 ps late. The correction came
+after release 1.1's run, and its r14 figures above come from running it on
+r14's build. Runs r15, r16, r18 and r19 ran it in their release runs, and
+r17 stopped before it. In run r19, 186 inputs were timed in the block at
+each corner, none above sign-off's table.
+
+From commit c8dc018 a second session per corner puts the model under a top
+that registers its ports. Its slacks, brought back to the budgets, and the
+lowest slack with the top's flops clocked straight from the clock port
+rather than balanced to the reference register were:
+
+======  =====  ===============================  =================================
+corner  check  registered top minus sign-off    lowest slack, flops not balanced
+======  =====  ===============================  =================================
+SS      setup  -9.8 to +13.0 ps (r16)           +564.4 ps (``free_valid``, r16)
+SS      hold   -10.5 to +19.4 ps (r16)          -68.3 ps (``enq_flow[0]``, r16)
+FF      setup  -4.9 to +6.7 ps (r16)            +782.8 ps (``free_valid``, r16)
+FF      hold   -4.8 to +7.0 ps (r16)            -86.0 ps (``enq_desc[22]``, r16)
+SS      setup  -8.4 to +10.5 ps (r19)           +572.5 ps (``free_valid``, r19)
+SS      hold   -8.4 to +18.1 ps (r19)           -46.9 ps (``enq_desc[36]``, r19)
+FF      setup  -4.7 to +6.8 ps (r19)            +792.1 ps (``free_valid``, r19)
+FF      hold   -3.5 to +6.0 ps (r19)            -82.2 ps (``retx_req_plane[0]``, r19)
+======  =====  ===============================  =================================
+
+An ``ack_ready`` arc moved by 100 ps in a copy of the SS model failed the
+registered top (setup 195.6 ps against sign-off's 304.0 ps). The router
+alone did not see an obstruction drawn over a pin: it still reached every
+pin of an abstract that blocks each layer over the whole block, which the
+pin shape part fails on all 330 pins. Each part was seen to fail on a
+damaged copy of r12's views (an obstruction over ``enq_desc[6]``, a missing
+pin, an arc 100 ps late, a budget changed, a pin 12 nm off track).
