@@ -8,9 +8,9 @@ receive path. The block is an obstruction on every layer from M1 to M7, and
 the product has no layer above M7, so the top level routes nothing over it.
 
 Release 3.0 has the function of release 2.1 (Kurume-RBM interface
-specification) and reads the same ID, 0x5242_4D02, implemented again from
-the RTL on the outline, pins and pin order of release 2.0's LEF, which 2.1
-kept. Figures on this page come from the release run @@3.0 release run@@
+specification) and reads the same ID, 0x5242_4D02. It is implemented again
+from the RTL on the outline, pins and pin order of release 2.0's LEF, which
+2.1 kept. Figures on this page come from the release run @@3.0 release run@@
 (its sign-off report, make log, views and own checks) unless another run is
 named. Earlier releases are described in Kurume-RBM releases.
 
@@ -142,8 +142,9 @@ sign-off's constraints rule asks, so it moves with the mean. It is
 ``views/rbm_slow_reference.txt`` and ``views/rbm_fast_reference.txt`` give
 its arrival behind the clock pin without the pin's driver. The table gives
 it beside the trees as sign-off's clock check reads them in both modes
-(insertion and skew as in the Kurume-RBM plan, section Clock trees, with
-limits of 300 ps and 200 ps, 75 ps and 35 ps, and 60 ps of slew).
+(insertion and skew as in the Kurume-RBM plan, section Clock trees). The
+limits are 300 ps of insertion and 75 ps of skew on ``core_clk``, 200 ps and
+35 ps on ``fabric_clk``, and 60 ps of slew.
 
 ==============  ======  ==================================  ==========================  ==========================  ==========================================
 clock           corner  insertion, first to last pin (ps)   timer skew (ps)             slew (ps)                   reference, early to late (ps)

@@ -43,15 +43,16 @@ Release 3.0
 Release 3.0 implements release 2.1's function again from the RTL, through
 synthesis, placement, clock trees and routing, on the outline, pins and pin
 order of release 2.0's LEF, and reads the same ID (0x5242_4D02). It takes up
-what the hand-off reading of release 2.0 left to a full implementation
-(Kurume-RBM design review, findings H36 to H38 and S20): register groups
-that hold their value are clock gated, the macros' clock arrives ahead of
-the registers so that hold at the SRAM inputs is met by the clock, and
-spare groups stand at relink, enqueue, the allocator and the ACK queue
-beside release 2.0's 23. The resolved SDCs of both modes and the reference
-arrivals are released under ``views/`` with the LEF and the Liberty models.
-What a top level built with release 2.1's views must change is given in the
-Kurume-RBM integration notes.
+at their cause the clock trees, the logic power, the spare groups and the
+SRAM hold cells, which the hand-off reading of release 2.0 left to a full
+implementation (Kurume-RBM design review, findings H36 to H38 and S20).
+Register groups that hold their value are clock gated, the macros' clock
+arrives ahead of the registers so that hold at the SRAM inputs is met by the
+clock, and spare groups stand at relink, enqueue, the allocator and the ACK
+queue beside release 2.0's 23. The resolved SDCs of both modes and the
+reference arrivals are released under ``views/`` with the LEF and the
+Liberty models. What a top level built with release 2.1's views must change
+is given in the Kurume-RBM integration notes.
 
 @@3.0 release commit, release run and results of sign-off, --release and own checks, paragraph@@
 
@@ -158,8 +159,8 @@ From the current files of run r19 a rail drew 113.0 mA, the busiest point
 2.02 mA (VDD) and 1.97 mA (VSS) and the busiest strap 9.5 mA, at the points
 and straps that were the busiest in run r15. The port check found no first
 register of the 310 ports over 40 um from its pin, the farthest 35.1 um
-(``ahb_haddr[0]``). Release 2.0's other hand-off figures, which release 2.1
-keeps with its cells, clock trees and placement, were these in run r19:
+(``ahb_haddr[0]``). Release 2.0's other hand-off figures were these in run
+r19:
 
 =======================================  ========================================================================
 figure                                   run r19
@@ -274,10 +275,10 @@ kit's delay cells, a clock tree without BUFx8, the routed repair aimed at
 The sign-off command ended with SIGNOFF OPEN (28 passed; open: ir), on the
 static drop with the supply fed at the M7 strap ends alone (VDD 15.54%,
 VSS 15.42%, with the cells in the middle of the band up to 109 mV and on
-average 49.5 mV below the supply), which stood in ``signoff/pending``. Every own check passed,
-and ``--release`` ended with SIGNOFF FAIL (29 passed; failed: ir).
-Release 1.2 is not signed off. It is rebuilt with ``make signoff`` from a
-clean checkout of 6a40af5.
+average 49.5 mV below the supply), which stood in ``signoff/pending``.
+Every own check passed, and ``--release`` ended with SIGNOFF FAIL (29
+passed; failed: ir). Release 1.2 is not signed off. It is rebuilt with
+``make signoff`` from a clean checkout of 6a40af5.
 
 Release 1.1
 -----------
@@ -323,10 +324,10 @@ Hand-off views by release
 
 Up to release 1.0 the SPEF view was extracted by the layout tool, which
 reads 14% more wire capacitance than sign-off (run r13: 120.1 pF against
-105.1 pF), and the slow model then gave ``core_clk`` a minimum period of
-1,117.5 ps against the 1,111 ps clock. From release 1.1 on the view is
-extracted as sign-off extracts, and the slow model's minimum period stood
-against sign-off's worst internal path as follows:
+105.1 pF), hence the slow model's 1,117.5 ps of release 1.0. Since release
+1.1 the view is extracted as sign-off extracts, and the slow model's
+``core_clk`` minimum period stood against sign-off's worst internal path as
+follows:
 
 =======  ===  ==========  =============================================
 release  run  slow model  against sign-off
@@ -375,23 +376,23 @@ buffer at the pin and moved a port's single register beside it, and
 40 um from its pin. With no port driving a long wire the tolerances came
 down to 25 ps and 15 ps.
 
-Sign-off reports an input's slack only where the input starts the worst
-path to a register, so its table can show a lesser path of an input and
-hide the worst, or show none. In run r13, 90 of the 304 budgets at SS had no
-setup slack to compare. In run r14 the read-back failed on ``enq_valid``
-for that reason: the table gave 238.8 ps at a clock gate's enable, while the
-port's worst path, to ``enq_ready``'s register, had 199.0 ps behind a worse
-path from inside, and the model's 205.5 ps was compared with the first. The
+Sign-off reports an input's slack only where the input starts the worst path
+to a register, so its table can show a lesser path of an input and hide the
+worst, or show none. In run r13, 90 of the 304 budgets at SS had no setup
+slack to compare. In run r14 the read-back failed on ``enq_valid`` for that
+reason. The table gave 238.8 ps at a clock gate's enable, while the port's
+worst path, to ``enq_ready``'s register, had 199.0 ps behind a worse path
+from inside, and the model's 205.5 ps was compared with the first. The
 read-back has since timed every input's worst path in the block itself, on
 sign-off's parasitics and effective constraints, which must lie no higher
 than the table at every input (the flow's own constraints, with another
 reference register, read up to 2.4 ps higher at 96 ports and fail). With it
 303 of the 304 budgets were compared at each corner and check, and it fails
-a model whose ``enq_valid`` setup arc is 50 ps late. The correction came
-after release 1.1's run, and its r14 figures above come from running it on
-r14's build. Runs r15, r16, r18 and r19 ran it in their release runs, and
-r17 stopped before it. In run r19, 186 inputs were timed in the block at
-each corner, none above sign-off's table.
+a model whose ``enq_valid`` setup arc is 50 ps late. Its r14 figures above
+come from a later run on r14's build (section Release 1.1). Runs r15, r16,
+r18 and r19 ran it in their release runs, and r17 stopped before it. In run
+r19, 186 inputs were timed in the block at each corner, none above
+sign-off's table.
 
 From commit c8dc018 a second session per corner puts the model under a top
 that registers its ports. Its slacks, brought back to the budgets, and the
@@ -413,7 +414,7 @@ FF      hold   -3.5 to +6.0 ps (r19)            -82.2 ps (``retx_req_plane[0]``,
 
 An ``ack_ready`` arc moved by 100 ps in a copy of the SS model failed the
 registered top (setup 195.6 ps against sign-off's 304.0 ps). The router
-alone did not see an obstruction drawn over a pin: it still reached every
+alone did not see an obstruction drawn over a pin. It still reached every
 pin of an abstract that blocks each layer over the whole block, which the
 pin shape part fails on all 330 pins. Each part was seen to fail on a
 damaged copy of r12's views (an obstruction over ``enq_desc[6]``, a missing
