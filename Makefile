@@ -199,32 +199,40 @@ base: $(BASE_DEF)
 
 # Metal-only change
 # eco/revision_id.tsv moves spare cell pins of the base onto the nets that
-# the new RTL needs. The stage routes only the nets whose pins it moved and
-# ends on its slack gate. The new RTL's netlist is what sign-off's equiv
-# compares the result with, so the stage waits for it.
+# the new RTL needs. The stage routes only the nets whose pins it moved,
+# checks that the frozen layers keep every shape of the base and ends on
+# its slack gate. The new RTL's netlist is what sign-off's equiv compares
+# the result with, so the stage waits for it. The base is release 2.0's
+# rebuilt database unless METAL_BASE_ODB and METAL_BASE_DEF name another
+# routed database and its DEF, such as release 3.0's from make final:
+# make metal METAL_BASE_ODB=build/flow/10_final.odb METAL_BASE_DEF=build/flow/rbm_final.def
 METAL_PATCH := eco/revision_id.tsv
+METAL_BASE_ODB ?= $(BASE_ODB)
+METAL_BASE_DEF ?= $(BASE_DEF)
 .PHONY: metal
 metal: $(METAL_DEF)
 
-$(METAL_ODB): export METAL_BASE := $(BASE_ODB)
+$(METAL_ODB): export METAL_BASE_ODB := $(METAL_BASE_ODB)
 $(METAL_ODB): export METAL_PATCH := $(METAL_PATCH)
 $(METAL_ODB): export METAL_DIR := $(METAL_DIR)
-$(METAL_ODB): $(BASE_ODB) $(METAL_PATCH) $(NETLIST) flow/metal_change.tcl $(HOOK_FILES) $(FLOW_COMMON) $(FLOW_TIMING)
+$(METAL_ODB): $(METAL_BASE_ODB) $(METAL_PATCH) $(NETLIST) flow/metal_change.tcl $(HOOK_FILES) $(FLOW_COMMON) $(FLOW_TIMING)
+	@rm -f $(METAL_DIR)/rbm_frozen_failed.def
 	$(call layout_stage,flow/metal_change.tcl,metal_change,$(METAL_DIR))
-	@grep -E '^(hook|metal_change(_gate)?):' $(METAL_DIR)/metal_change.log
+	@grep -E '^(hook|metal_change(_gate|_frozen)?):' $(METAL_DIR)/metal_change.log
 
 $(METAL_DEF): $(METAL_ODB)
 
-# The rebuilt base against release 2.0's release run, and the change against
-# the base by cell, net, layer and spare cell; it fails where the base is
-# not release 2.0's layout. The cases in tests/cases/metal_record.sh must
-# fail it.
+# The change against its base by cell, net, layer and spare cell, and on
+# release 2.0's base also that base against release 2.0's release run. It
+# fails where a net changed its wires but not its connections. The cases
+# in tests/cases/metal_record.sh must fail it.
 METAL_RECORD := $(METAL_DIR)/reports/metal_record.txt
+METAL_ADDED := $(METAL_DIR)/reports/metal_added.txt
+METAL_RELEASE_ARGS := $(if $(filter $(BASE_DEF),$(METAL_BASE_DEF)),--release eco/base_r19.txt --base-log $(BASE_FLOW_DIR)/10_repair_routed.log)
 .PHONY: metal-record check-metal-record-cases
-metal-record: $(BASE_DEF) $(METAL_DEF) scripts/metal_record eco/base_r19.txt
+metal-record: $(METAL_BASE_DEF) $(METAL_DEF) scripts/metal_record eco/base_r19.txt
 	@mkdir -p $(METAL_DIR)/reports
-	scripts/metal_record --release eco/base_r19.txt --base-log $(BASE_FLOW_DIR)/10_repair_routed.log \
-	  $(BASE_DEF) $(METAL_DEF) | tee $(METAL_RECORD)
+	scripts/metal_record $(METAL_RELEASE_ARGS) --added $(METAL_ADDED) $(METAL_BASE_DEF) $(METAL_DEF) | tee $(METAL_RECORD)
 
 check-metal-record-cases: $(BASE_DEF) $(METAL_DEF) scripts/metal_record
 	tests/cases/metal_record.sh $(BASE_DEF) $(METAL_DEF) $(BASE_FLOW_DIR)/10_repair_routed.log
