@@ -627,12 +627,16 @@ power-breakdown: scripts/power_breakdown.tcl
 # layout, each drawn with its own seed, and their markers by rule and layer:
 # make drc-coverage DRC_RUNS="seed2=build/signoff-drc-s2 seed3=build/signoff-drc-s3"
 # The DEF must be the one those runs checked. A NAME=FOLDER names the seed
-# where the run's own files do not.
+# where the run's own files do not. DRC_CHANGE names the added shapes of a
+# metal-only change (make metal-record), whose windows are then flagged
+# where no run reached them.
 DRC_RUNS ?= $(SIGNOFF_DIR)
 DRC_COVERAGE_DEF ?= $(FINAL_DEF)
+DRC_CHANGE ?=
 .PHONY: drc-coverage check-drc-coverage-cases
 drc-coverage: scripts/drc_coverage
-	scripts/drc_coverage --out $(BUILD)/reports/drc_coverage.txt $(DRC_COVERAGE_DEF) $(DRC_RUNS)
+	scripts/drc_coverage --out $(BUILD)/reports/drc_coverage.txt $(if $(DRC_CHANGE),--change $(DRC_CHANGE)) \
+	  $(DRC_COVERAGE_DEF) $(DRC_RUNS)
 
 # The record on spoilt copies of the first run, each of which must fail it
 check-drc-coverage-cases: scripts/drc_coverage
