@@ -50,8 +50,7 @@ judges the result as before.
 The trials
 ----------
 
-Both ran at commit aa2234d (hooks at d60f114) on the rebuilt release 2.0
-base (DEF sha256 00e5cf82...0f89edab, the same as r19's), with two layout
+Both ran at commit 63827d1 on the rebuilt release 2.0 base (DEF sha256 00e5cf82...0f89edab, the same as r19's), with two layout
 threads and the new RTL's netlist of r20::
 
   make metal METAL_DIR=build/t60a LAYOUT_THREADS=2
@@ -61,8 +60,8 @@ threads and the new RTL's netlist of r20::
     -D metal_def=build/t60a/rbm_final.def --out build/signoff-metal-frozen-t60a
 
 Trial t60b is t44a repeated: the plain step without the hooks. Each stage
-took under a minute. A second run of each gave the same DEF, byte for
-byte. The two trials differ only in a few branch points on M2 and M3,
+took under a minute, and a second run of each, also at aa2234d, gave the
+same DEF, byte for byte. The two trials differ only in a few branch points on M2 and M3,
 and their figures below are the same. The stage log of t60a ends with::
 
   metal_change: wiring checked, 0 faults
@@ -179,7 +178,10 @@ detailed route then took the change's nets up to M7 (V3 24, M4 103, V4
 passed 7 of its 15 items. The detailed route's own layer options to M3
 route every net with wire above M3 again. The plain step now keeps the
 routing layers at M2 and M3 through the detailed route and sets them back
-after it.
+after it. The stage's case (``make check-metal-frozen-case``) runs a copy
+of the stage with the old plain step, which must stop with::
+
+  metal_change_frozen: FAIL, V3 24 added 0 removed, M4 103 added 0 removed, V4 44 added 0 removed, M5 106 added 0 removed, V5 16 added 0 removed, M6 33 added 0 removed, V6 6 added 0 removed, M7 9 added 0 removed, Pad 0 kept
 
 The first joined branches left 5 opens, one on each net that gained a
 pin. The router had taken off each net's stub to the pin that its branch
