@@ -211,7 +211,12 @@ Not run or not checked
 
 Sign-off's DRC, LVS, equiv and timing were not run on the trials, and no
 GDS was streamed from them, so the windows of t60a's and t60b's changes
-were not checked by the deck. The stage's branches end on the nearest old
+were not checked by the deck. The router's own rule check, run by hand on
+both databases, counted 0 violations, as on the base. Where a branch ends
+on a pin that the net's kept wire also reaches, the pin gets a second V1
+cut. The closest pair is on ``_022172_`` at x 39.933 um, whose cuts stand
+36 nm apart (centre to centre) at y 148.347 and 148.383 um, and the deck
+should be run on its window (c04r15). The stage's branches end on the nearest old
 pin by cell origin, which here took two branches to scan inputs of other
 registers on the same nets. Starting from release 3.0's database was not
 tried: ``eco/revision_id.tsv`` names release 2.0's nets, which a new
