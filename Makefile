@@ -237,6 +237,12 @@ metal-record: $(METAL_BASE_DEF) $(METAL_DEF) scripts/metal_record eco/base_r19.t
 check-metal-record-cases: $(BASE_DEF) $(METAL_DEF) scripts/metal_record
 	tests/cases/metal_record.sh $(BASE_DEF) $(METAL_DEF) $(BASE_FLOW_DIR)/10_repair_routed.log
 
+# The stage with a plain route that climbs above M3 must stop on its frozen
+# check (about a minute)
+.PHONY: check-metal-frozen-case
+check-metal-frozen-case: $(BASE_ODB) flow/metal_change.tcl
+	tests/cases/metal_frozen.sh $(BASE_ODB)
+
 # Hand-off views, each in a session of its own
 # The SPEF view is extracted first, as sign-off extracts, and the SDC and
 # Liberty views read it. The SDC of each mode is written from the routed

@@ -162,9 +162,7 @@ foreach edit $edits {
   }
 }
 
-set touched {}
-foreach edit $edits {
-  lassign $edit iterm net_name
+proc move_pin {iterm net} {
   set inst [$iterm getInst]
   set inst_kept [$inst isDoNotTouch]
   $inst setDoNotTouch 0
@@ -172,19 +170,27 @@ foreach edit $edits {
   if {$old_net ne "NULL"} {
     set old_kept [$old_net isDoNotTouch]
     $old_net setDoNotTouch 0
-    dict set touched [$old_net getName] 1
+  }
+  $iterm disconnect
+  $iterm connect $net
+  if {$old_net ne "NULL"} {
+    $old_net setDoNotTouch $old_kept
+  }
+  $inst setDoNotTouch $inst_kept
+}
+
+set touched {}
+foreach edit $edits {
+  lassign $edit iterm net_name
+  if {[$iterm getNet] ne "NULL"} {
+    dict set touched [[$iterm getNet] getName] 1
   }
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block $net_name]
   }
-  $iterm disconnect
-  $iterm connect $net
+  move_pin $iterm $net
   dict set touched $net_name 1
-  $inst setDoNotTouch $inst_kept
-  if {$old_net ne "NULL"} {
-    $old_net setDoNotTouch $old_kept
-  }
 }
 puts "metal_change: [llength $edits] pins moved, [dict size $touched] nets touched: [lsort [dict keys $touched]]"
 
@@ -236,19 +242,6 @@ foreach net_name [lsort [dict keys $touched]] {
 # net's stub to that pin off as a dead end, so a copy of the net's wire,
 # detached from every net during the route, replaces what is left of it
 # afterwards, and the branch's wire and pins then go back to the net.
-proc move_pin {iterm net} {
-  set inst [$iterm getInst]
-  set inst_kept [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  set old_net [$iterm getNet]
-  set old_kept [$old_net isDoNotTouch]
-  $old_net setDoNotTouch 0
-  $iterm disconnect
-  $iterm connect $net
-  $old_net setDoNotTouch $old_kept
-  $inst setDoNotTouch $inst_kept
-}
-
 proc pin_distance {first second} {
   lassign [[$first getInst] getLocation] x1 y1
   lassign [[$second getInst] getLocation] x2 y2
