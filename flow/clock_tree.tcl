@@ -106,6 +106,7 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+source flow/sram_clock.tcl
 
 # Chains reordered by clock leaf before any hold repair
 source flow/scan_order.tcl

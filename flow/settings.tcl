@@ -252,6 +252,11 @@ set sram_clock_pins {clk wclk rclk}
 # hooks do not leave the pins to its tree builder (flow/clock_tree.tcl)
 set sram_clock_buffer BUFx8_ASAP7_75t_SL
 set sram_clock_buffer_gap 1.0
+# Most that an SRAM clock gate may move ahead on the built tree, in ps at
+# SS (flow/sram_clock.tcl). One level of the tree is 25 to 36 ps, so every
+# gate goes up one level. Two levels would bring the macro clock pins some
+# 45 ps ahead of the registers, and the skew between them over 75 ps.
+set sram_clock_lead 40
 
 # Repair after the tree
 set port_buffer BUFx2_ASAP7_75t_L
