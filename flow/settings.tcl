@@ -252,11 +252,13 @@ set sram_clock_pins {clk wclk rclk}
 # hooks do not leave the pins to its tree builder (flow/clock_tree.tcl)
 set sram_clock_buffer BUFx8_ASAP7_75t_SL
 set sram_clock_buffer_gap 1.0
-# Most that an SRAM clock gate may move ahead on the built tree, in ps at
-# SS (flow/sram_clock.tcl). One level of the tree is 25 to 36 ps, so every
-# gate goes up one level. Two levels would bring the macro clock pins some
-# 45 ps ahead of the registers, and the skew between them over 75 ps.
-set sram_clock_lead 40
+# SRAM clock gates a level up the built tree (flow/sram_clock.tcl), in ps
+# at SS on the estimated wires. A macro clock pin may come at most
+# sram_clock_span ahead of the latest register, because the clock check
+# counts the skew from that register to the macro. A net that takes gates
+# may end at sram_clock_slew, or at its own slew before if that is higher.
+set sram_clock_span 48
+set sram_clock_slew 55
 
 # Repair after the tree
 set port_buffer BUFx2_ASAP7_75t_L
