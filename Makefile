@@ -122,6 +122,48 @@ $(FLOW_DIR)/reports/placed.log: $(FLOW_DIR)/5_placed.odb flow/report_placed.tcl
 
 place: $(PLACED_DEF) $(FLOW_DIR)/reports/placed.log
 
+# Wire values fitted to sign-off's extraction
+# flow/layer_rc.tsv gives the estimates each layer's resistance and
+# capacitance, fitted to sign-off's SS parasitics of a routed layout, and
+# the scale of each layer's capacitance that takes the layout tool's own
+# extraction to sign-off's. make layer-rc fits it again from the routed
+# layout of this build and its sign-off parasitics, or from another run's
+# with LAYER_RC_DEF, LAYER_RC_ODB, LAYER_RC_SPEF and LAYER_RC_RUN. The routed
+# stages extract with the kit's rules scaled by the table, written to
+# RC_RULES, the path that flow/rc.tcl names.
+RC_RULES := $(BUILD)/rc/rcx_patterns_fitted.rules
+LAYER_RC_DEF ?= $(FINAL_DEF)
+LAYER_RC_ODB ?= $(FINAL_ODB)
+LAYER_RC_SPEF ?= $(SIGNOFF_DIR)/parasitics/SS.spef
+LAYER_RC_RUN ?=
+LAYER_RC_LAYOUT_SPEF := $(BUILD)/rc/layout_extraction.spef
+.PHONY: layer-rc
+ifneq ($(filter layer-rc,$(MAKECMDGOALS)),)
+ifeq ($(LAYER_RC_RUN),)
+$(error layer-rc: name the run that built the layout and its parasitics, as in LAYER_RC_RUN=r20)
+endif
+endif
+
+layer-rc: scripts/layer_rc scripts/layer_rc_extract.tcl $(LAYER_RC_DEF) $(LAYER_RC_ODB) $(LAYER_RC_SPEF) $(TECH_LEF)
+	@mkdir -p $(BUILD)/rc
+	LAYER_RC_ODB=$(LAYER_RC_ODB) LAYER_RC_LAYOUT_SPEF=$(LAYER_RC_LAYOUT_SPEF) \
+	  $(LAYOUT) scripts/layer_rc_extract.tcl > $(BUILD)/rc/layer_rc_extract.log 2>&1 \
+	  || { tail -5 $(BUILD)/rc/layer_rc_extract.log; exit 1; }
+	scripts/layer_rc fit --def $(LAYER_RC_DEF) --spef $(LAYER_RC_SPEF) --layout-spef $(LAYER_RC_LAYOUT_SPEF) \
+	  --lef $(TECH_LEF) --source "run $(LAYER_RC_RUN)" \
+	  --command "make layer-rc LAYER_RC_DEF=$(LAYER_RC_DEF) LAYER_RC_ODB=$(LAYER_RC_ODB) LAYER_RC_SPEF=$(LAYER_RC_SPEF) LAYER_RC_RUN='$(LAYER_RC_RUN)'" \
+	  --out flow/layer_rc.tsv
+
+# The fit on a made-up layout of known values, and on bad inputs that it
+# must fail
+.PHONY: check-layer-rc-cases
+check-layer-rc-cases: scripts/layer_rc
+	tests/cases/layer_rc.sh
+
+$(RC_RULES): flow/layer_rc.tsv scripts/layer_rc
+	@mkdir -p $(dir $@)
+	scripts/layer_rc rules --table flow/layer_rc.tsv --rules $(PLATFORM_DIR)/rcx_patterns.rules --out $@
+
 # Clock tree, routing and the timing repair on the routed wires
 clock-tree: $(FLOW_DIR)/6_clock_tree.odb
 route: $(FLOW_DIR)/9_routed.odb
