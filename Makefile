@@ -42,7 +42,7 @@ METAL_ODB := $(METAL_DIR)/11_metal.odb
 METAL_DEF := $(METAL_DIR)/rbm_final.def
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))' 2>/dev/null)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/rc.tcl $(CONSTRAINTS)
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/rc.tcl flow/layer_rc.tsv $(CONSTRAINTS)
 FLOW_TIMING := flow/load_corners.tcl flow/report_stage.tcl
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # Not named LAYOUT_HOOKS, which the stages read from the environment
@@ -183,11 +183,11 @@ $(FLOW_DIR)/8_shift_hold.odb: $(FLOW_DIR)/7_global_route.odb flow/shift_hold.tcl
 	$(call layout_stage,flow/shift_hold.tcl,8_shift_hold)
 	@grep -E '^shift_hold(_repaired|_gate)?:' $(FLOW_DIR)/8_shift_hold.log
 
-$(FLOW_DIR)/9_routed.odb: $(FLOW_DIR)/8_shift_hold.odb flow/detail_route.tcl $(FLOW_TIMING)
+$(FLOW_DIR)/9_routed.odb: $(FLOW_DIR)/8_shift_hold.odb flow/detail_route.tcl $(RC_RULES) $(FLOW_TIMING)
 	$(call layout_stage,flow/detail_route.tcl,9_routed)
 	@grep -E '^detail_route(_gate)?:|DRT-9910|DRT-0199' $(FLOW_DIR)/9_routed.log | tail -4
 
-$(FLOW_DIR)/10_final.odb: $(FLOW_DIR)/9_routed.odb flow/repair_routed.tcl $(HOOK_FILES) $(FLOW_TIMING)
+$(FLOW_DIR)/10_final.odb: $(FLOW_DIR)/9_routed.odb flow/repair_routed.tcl $(RC_RULES) $(HOOK_FILES) $(FLOW_TIMING)
 	$(call layout_stage,flow/repair_routed.tcl,10_repair_routed)
 	@grep -E '^(hook|repair_routed|routed_repair|repair_routed_gate):' $(FLOW_DIR)/10_repair_routed.log
 

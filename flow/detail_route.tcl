@@ -18,7 +18,7 @@ filler_placement $filler_cells
 global_connect
 check_placement
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $extraction_rules -for_timing
 report_stage detail_route
 stage_gate detail_route
 

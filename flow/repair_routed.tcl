@@ -6,7 +6,7 @@ read_db $flow_dir/9_routed.odb
 read_modes
 source flow/rc.tcl
 set_dont_use $dont_use_cells
-set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+set extract_args [list -ext_model_file $extraction_rules]
 set route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
 
 extract_parasitics {*}$extract_args -for_timing
