@@ -5,7 +5,7 @@ source flow/report_stage.tcl
 read_db $::env(GATE_DATABASE)
 read_modes
 source flow/rc.tcl
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $extraction_rules -for_timing
 report_stage repair_routed
 
 # At the settings' floors, as the stage ran it
