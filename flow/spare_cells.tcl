@@ -131,11 +131,16 @@ proc free_stretch {row x y width taken} {
   foreach span $spans {
     lassign $span x1 x2
     if {$x1 > $cursor} {
-      lappend gaps [list $cursor $x1]
+      lappend gaps [list $cursor [expr {min($x1, $row_right)}]]
     }
     set cursor [expr {max($cursor, $x2)}]
+    if {$cursor >= $row_right} {
+      break
+    }
   }
-  lappend gaps [list $cursor $row_right]
+  if {$cursor < $row_right} {
+    lappend gaps [list $cursor $row_right]
+  }
   set best {}
   foreach gap $gaps {
     lassign $gap left right
