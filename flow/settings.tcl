@@ -199,28 +199,35 @@ if {[info exists ::env(PLACEMENT_SEED)]} {
 }
 
 # Spare cells
-# Each group is a few gates and a flop with a tie-low cell on every input
-# but the flop's clock, for a later fix in metal alone. Synthesis keeps
+# Each group is a few gates and two flops with a tie-low cell on every input
+# but the flops' clocks, for a later fix in metal alone. Synthesis keeps
 # hierarchical names only on registers and clock gates, so a unit's place
 # is that of its registers. Gates are RVT, as most of the netlist, and the
-# flop is LVT, as every register of the block.
+# flops are LVT, as every register of the block. The first flop takes the
+# clock net of the unit's register nearest the group, which may be a clock
+# gate's, and the second the root net of that register's clock port, so
+# every group has a flop that ticks on every edge.
 set spare_cells {
   NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
   INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R
-  BUFx2_ASAP7_75t_R DFFHQNx1_ASAP7_75t_L
+  BUFx2_ASAP7_75t_R DFFHQNx1_ASAP7_75t_L DFFHQNx1_ASAP7_75t_L
 }
 set spare_tie_cell TIELOx1_ASAP7_75t_R
 set spare_pattern spare_*
 # Units, each with the pattern of its instances and its count of groups.
 # The table, free walker and retransmit registers spread over much of the
-# die, so each of them gets two groups. Placement puts the descriptor and
-# link slots of a crossbar bank far apart, so each slot gets a group of its
-# own.
+# die, so each of them gets two groups, and so does relink, the one
+# control-heavy unit. Placement puts the descriptor and link slots of a
+# crossbar bank far apart, so each slot gets a group of its own.
 set spare_units {
-  table  {u_table.*} 2
-  free   {u_free.*}  2
-  retx   {u_retx.*}  2
-  regs   {u_regs.*}  1
+  table   {u_table.*}   2
+  free    {u_free.*}    2
+  retx    {u_retx.*}    2
+  regs    {u_regs.*}    1
+  relink  {u_relink.*}  2
+  enqueue {u_enqueue.*} 1
+  alloc   {u_alloc.*}   1
+  ack     {u_ack.*}     1
 }
 foreach bank {0 1 2 3 4 5 6 7} {
   lappend spare_units xbar${bank}_desc "u_xbar.g_kind\[0\].g_bank\[$bank\].*" 1 \

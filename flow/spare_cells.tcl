@@ -217,9 +217,8 @@ foreach {unit pattern count} $spare_units {
     }
     lassign $anchor ax ay
 
-    # The flop's clock: that of the unit's register nearest the anchor
-    # On core_clk itself the spare flops would push the tree's latest sink at
-    # SS past the clock check's limit.
+    # The flops' clocks: the net of the unit's register nearest the anchor,
+    # and the root net of that register's clock port
     set clock_net NULL
     set by_distance [lmap point $members {concat $point [expr {abs([lindex $point 0] - $ax) + abs([lindex $point 1] - $ay)}]}]
     foreach point [lsort -real -index 3 $by_distance] {
@@ -234,6 +233,10 @@ foreach {unit pattern count} $spare_units {
     if {$clock_net eq "NULL"} {
       error "spare_cells: no register of $unit has a clock"
     }
+    if {$clock_port eq ""} {
+      error "spare_cells: the clock of [$inst getName] comes from no clock port"
+    }
+    set root_net [[$block findBTerm $clock_port] getNet]
 
     set reach [expr {40 * $row_height}]
     set nearby {}
@@ -278,6 +281,7 @@ foreach {unit pattern count} $spare_units {
       incr cursor [$master getWidth]
       lappend cells $inst
     }
+    set flop_nets [list $clock_net $root_net]
     foreach inst $cells {
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
@@ -287,7 +291,8 @@ foreach {unit pattern count} $spare_units {
         if {[$inst getMaster] eq $tie_master && [$iterm isOutputSignal]} {
           $iterm connect $tie_net
         } elseif {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "CLOCK"} {
-          $iterm connect $clock_net
+          set flop_nets [lassign $flop_nets net]
+          $iterm connect $net
         } elseif {[$mterm getIoType] eq "INPUT"} {
           $iterm connect $tie_net
         }
@@ -295,9 +300,9 @@ foreach {unit pattern count} $spare_units {
     }
 
     # Kept from repair and resizing
-    # The flop is left free, because the tree builder must connect its clock
-    # pin to a leaf and stops on a dont_touch instance. It has no timing
-    # path, so no repair reaches it.
+    # The flops are left free, because the tree builder must connect their
+    # clock pins to leaves and stops on a dont_touch instance. They have no
+    # timing path, so no repair reaches them.
     $tie_net setDoNotTouch 1
     foreach inst $cells {
       if {![[$inst getMaster] isSequential]} {
@@ -305,9 +310,9 @@ foreach {unit pattern count} $spare_units {
       }
     }
 
-    puts [format "spare_cells: %s near %s at (%.3f, %.3f) um, %d cells, %.3f um2, clock %s (net %s), %.1f um from the unit's cell %s" \
+    puts [format "spare_cells: %s near %s at (%.3f, %.3f) um, %d cells, %.3f um2, clock %s (nets %s and %s), %.1f um from the unit's cell %s" \
       $group $pattern [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $cells] $group_area $clock_port \
-      [$clock_net getName] [expr {double($cost) / $dbu}] [[lindex $anchor 2] getName]]
+      [$clock_net getName] [$root_net getName] [expr {double($cost) / $dbu}] [[lindex $anchor 2] getName]]
     incr group_count
   }
 }
