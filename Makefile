@@ -427,6 +427,30 @@ pin-table: $(FLOW_DIR)/1_floorplan.odb scripts/write_pin_table.tcl
 check-floorplan-cases: $(PLACED_DEF)
 	tests/cases/run.sh $(PLACED_DEF)
 
+# Spare groups of the routed design: place, cells and flop clocks, as the
+# plan's spare table (reports/spare_table.rst). SPARE_DEF names another
+# DEF. The table's bad inputs are in tests/cases/spare_table.sh, each of
+# which must fail it.
+SPARE_DEF ?= $(FINAL_DEF)
+.PHONY: spare-table check-spare-table-cases
+spare-table: scripts/spare_table.tcl
+	@mkdir -p $(FLOW_DIR)/reports
+	@SPARE_DEF=$(SPARE_DEF) SPARE_TABLE=$(FLOW_DIR)/reports/spare_table.rst $(LAYOUT) scripts/spare_table.tcl \
+	  > $(FLOW_DIR)/reports/spare_table.log 2>&1 \
+	  || { grep '^spare_table: FAIL' $(FLOW_DIR)/reports/spare_table.log || tail -5 $(FLOW_DIR)/reports/spare_table.log; exit 1; }
+	@cat $(FLOW_DIR)/reports/spare_table.rst
+	@grep '^spare_table: [0-9]* groups\|^spare_table: PASS' $(FLOW_DIR)/reports/spare_table.log
+
+check-spare-table-cases: scripts/spare_table.tcl
+	tests/cases/spare_table.sh $(SPARE_DEF)
+
+# The free walker's worst hop path on the placed design, ideal clocks
+# (reports/free_path.rpt), with its gates and full adders
+.PHONY: free-path
+free-path: scripts/report_free_path.tcl
+	@$(LAYOUT) scripts/report_free_path.tcl > $(FLOW_DIR)/free_path.log 2>&1 || { tail -5 $(FLOW_DIR)/free_path.log; exit 1; }
+	@grep '^free_path:' $(FLOW_DIR)/free_path.log
+
 # Hold delay cells of a database, by the kind of endpoint that each pads.
 # HOLD_DATABASE names another database. The count's bad inputs are in
 # tests/cases/hold_cells.sh, each of which must fail it.
