@@ -530,12 +530,18 @@ module rbm_free
   logic [1:0] hop_plane;
   logic hop_more;
   logic hop_end;
+  psn_t hop_distance;
 
+  // The next tag and the room past a match are worked out from the walk's
+  // fields beside the PSN compare, each with one two-input adder, so that
+  // neither waits for the compare or for the next PSN's increment.
   always_comb begin
     hop_valid = back_valid && !back_fix;
     hop_current = back_tag == back_walk_next[3:0];
     hop_match = hop_current && back_psn == back_walk_next;
     hop_emptied = back_entry == back_walk_tail[back_plane];
+    // limit - (next + 1)
+    hop_distance = back_walk_limit + ~back_walk_next;
     hop_head = back_walk_head;
     hop_live = back_walk_live;
     hop_tried = back_walk_tried;
@@ -544,6 +550,7 @@ module rbm_free
     hop_next = back_walk_next;
     hop_ahead = back_walk_ahead;
     hop_room = back_walk_room;
+    hop_issue = back_walk_next[3:0] + 4'(back_walk_ahead);
     if (hop_match) begin
       if (hop_emptied) begin
         hop_live[back_plane] = 1'b0;
@@ -553,13 +560,15 @@ module rbm_free
       hop_tried = '0;
       hop_next = back_walk_next + 1'b1;
       hop_ahead = back_walk_ahead - 3'd1;
-      hop_room = (back_walk_room == 3'd3) ? room_to(back_walk_limit, hop_next)
-                                          : back_walk_room - 3'd1;
+      hop_room = (back_walk_room != 3'd3) ? back_walk_room - 3'd1
+               : (hop_distance > psn_t'(3)) ? 3'd3 : {1'b0, hop_distance[1:0]};
+      // next + 1 + (ahead - 1), where ahead - 1 wraps to 7 at zero
+      hop_issue = back_walk_next[3:0] + {back_walk_ahead == 3'd0, back_walk_ahead};
     end else if (hop_current) begin
       hop_tried[back_plane] = 1'b1;
       hop_ahead = '0;
+      hop_issue = back_walk_next[3:0];
     end
-    hop_issue = hop_next[3:0] + 4'(hop_ahead);
     hop_cand = head_match(hop_head, hop_live & ~hop_tried & ~hop_flight, hop_issue);
     hop_plane = first_plane(hop_cand);
     hop_more = !hop_room[2] && hop_ahead <= hop_room && (hop_cand != '0);
