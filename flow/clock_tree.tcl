@@ -9,6 +9,7 @@ set_dont_use $dont_use_cells
 set_wire_rc -clock -layer $clock_wire_layer
 
 set block [ord::get_db_block]
+source flow/clock_gate_clones.tcl
 
 # Clock gates that will drive a subtree
 # Sized before the tree, so that the builder balances each gated branch
@@ -96,8 +97,14 @@ if {![layout_hook clock_tree_macros]} {
 # The sized gates and any SRAM buffers take their legal places
 detailed_placement
 
+# Plain tree to the same aims
+# The plain command takes no slew or skew bound. The builder aims its slew
+# below the clock-path transition limit, so the limit is lowered to the aim
+# for the tree alone (the constraints are read again below), and the gated
+# branches are balanced level by level against the free ones.
 if {![layout_hook clock_tree_build]} {
-  clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
+  set_max_transition $clock_max_slew -clock_path [all_clocks]
+  clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -balance_levels
 }
 
 # Port budgets follow the built tree

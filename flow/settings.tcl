@@ -244,9 +244,17 @@ set clock_wire_layer M5
 set clock_gate_cell ICGx1_ASAP7_75t_R
 set clock_gate_strong ICGx4_ASAP7_75t_SL
 set clock_gate_strong_load 2.2
+# Clock gates cloned by placement cluster (flow/clock_gate_clones.tcl)
+# A gate whose sinks span more than this, as half the perimeter of their
+# box in um, gets one copy for each group of its sinks that fits within it.
+set clock_gate_clone_span 60.0
 # Bounds for a tree builder that takes them
+# These are the release's aims at SS (skew 65 ps, slew 50 ps) or tighter,
+# never the constraints' limits, so that a tree built to them leaves the
+# limits their room. The builder takes no bound on insertion, which the
+# clock check holds to its aim of 290 ps.
 set clock_max_skew 15
-set clock_max_slew 60
+set clock_max_slew 50
 set sram_clock_pins {clk wclk rclk}
 # The flow's own buffer before each SRAM clock pin, for a layout tool whose
 # hooks do not leave the pins to its tree builder (flow/clock_tree.tcl)
