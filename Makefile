@@ -158,6 +158,14 @@ $(FLOW_DIR)/rbm_final.def: $(FLOW_DIR)/10_final.odb
 check-stage-gate-case:
 	tests/cases/stage_gate.sh $(FLOW_DIR)/10_final.odb
 
+# The clock check with its aims tightened below what any layout reaches,
+# on the database and parasitics that make check-clocks reads, where it
+# must fail on every figure by its aim and on none by its limit
+.PHONY: check-clock-cases
+check-clock-cases: export LAYOUT := $(LAYOUT)
+check-clock-cases:
+	tests/cases/clock_aims.sh $(CLOCK_DATABASE) $(CLOCK_PARASITICS)
+
 # Release 2.0's routed database, the start of the metal-only change
 # The files of the release commit alone are unpacked into $(BASE_SRC) and
 # built there with their own Makefile, so no later change in this checkout

@@ -14,6 +14,11 @@ proc fail {text} {
 # Limits in ps, held at every corner
 set insertion_limits {core_clk 300 fabric_clk 200}
 set skew_limits {core_clk 75 fabric_clk 35}
+# Aims in ps, held at every corner too, SS being where they bind. fabric_clk
+# has no aim of its own on insertion and skew, so its limits stand in.
+set insertion_aims {core_clk 290 fabric_clk 200}
+set skew_aims {core_clk 65 fabric_clk 35}
+set slew_aim 50
 
 # Libraries of the corner
 # The settings list the slow corner's files; the others differ only in the
@@ -96,7 +101,8 @@ proc better {first second} {
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set earlier_failures [llength $failures]
-  if {![dict exists $insertion_limits $name] || ![dict exists $skew_limits $name]} {
+  if {![dict exists $insertion_limits $name] || ![dict exists $skew_limits $name]
+      || ![dict exists $insertion_aims $name] || ![dict exists $skew_aims $name]} {
     fail "$name $mode $corner: no limits for this clock"
     continue
   }
@@ -202,7 +208,8 @@ foreach clock [all_clocks] {
   # Slew at every pin of the tree, the source and the cells' outputs included
   set slew_worst 0.0
   set slew_pin ""
-  set over 0
+  set over_limit 0
+  set over_aim 0
   foreach pin $tree_pins {
     set slew [get_property $pin slew_max]
     if {$slew > $slew_worst} {
@@ -210,27 +217,41 @@ foreach clock [all_clocks] {
       set slew_pin [get_full_name $pin]
     }
     if {$slew > $slew_limit} {
-      incr over
+      incr over_limit
+    }
+    if {$slew > $slew_aim} {
+      incr over_aim
     }
   }
 
+  # Limits first, then the aims, each figure failing once
   set insertion_limit [dict get $insertion_limits $name]
   set skew_limit [dict get $skew_limits $name]
+  set insertion_aim [dict get $insertion_aims $name]
+  set skew_aim [dict get $skew_aims $name]
+  set where "$name $mode $corner"
   if {$highest > $insertion_limit} {
-    fail [format "%s %s %s: insertion delay %.1f ps at %s, over %s ps" $name $mode $corner $highest $latest_pin $insertion_limit]
+    fail [format "%s: insertion delay %.2f ps at %s, over the limit of %s ps" $where $highest $latest_pin $insertion_limit]
+  } elseif {$highest > $insertion_aim} {
+    fail [format "%s: insertion delay %.2f ps at %s, over the aim of %s ps" $where $highest $latest_pin $insertion_aim]
   }
   if {$skew > $skew_limit} {
-    fail [format "%s %s %s: skew %.1f ps, over %s ps" $name $mode $corner $skew $skew_limit]
+    fail [format "%s: skew %.2f ps, over the limit of %s ps" $where $skew $skew_limit]
+  } elseif {$skew > $skew_aim} {
+    fail [format "%s: skew %.2f ps, over the aim of %s ps" $where $skew $skew_aim]
   }
-  if {$over} {
-    fail [format "%s %s %s: slew over %s ps at %d pins, worst %.1f ps at %s" $name $mode $corner $slew_limit $over $slew_worst $slew_pin]
+  if {$over_limit} {
+    fail [format "%s: slew over the limit of %s ps at %d pins, worst %.2f ps at %s" $where $slew_limit $over_limit $slew_worst $slew_pin]
+  } elseif {$over_aim} {
+    fail [format "%s: slew over the aim of %s ps at %d pins, worst %.2f ps at %s" $where $slew_aim $over_aim $slew_worst $slew_pin]
   }
   set verdict [expr {[llength $failures] > $earlier_failures ? "FAIL" : "PASS"}]
-  puts [format "check_clocks: %s %s %s: insertion %.1f to %.1f ps (limit %s), skew %.1f ps (limit %s), slew %.1f ps (limit %s), %d sinks, %d of %d pins over: %s" \
-    $name $mode $corner $lowest $highest $insertion_limit $skew $skew_limit $slew_worst $slew_limit [llength $sinks] $over [llength $tree_pins] $verdict]
+  puts [format "check_clocks: %s: insertion %.2f to %.2f ps (aim %s, limit %s), skew %.2f ps (aim %s, limit %s), slew %.2f ps (aim %s, limit %s), %d sinks, %d of %d pins over the aim: %s" \
+    $where $lowest $highest $insertion_aim $insertion_limit $skew $skew_aim $skew_limit $slew_worst $slew_aim $slew_limit \
+    [llength $sinks] $over_aim [llength $tree_pins] $verdict]
   if {$launch ne ""} {
-    puts [format "check_clocks: %s %s %s: skew from %s (late %.1f ps) to %s (early %.1f ps), latest %s, slowest edge %s" \
-      $name $mode $corner [get_full_name $launch] [late $launch] [get_full_name $capture] [early $capture] $latest_pin $slew_pin]
+    puts [format "check_clocks: %s: skew from %s (late %.2f ps) to %s (early %.2f ps), latest %s, slowest edge %s" \
+      $where [get_full_name $launch] [late $launch] [get_full_name $capture] [early $capture] $latest_pin $slew_pin]
   }
 }
 
