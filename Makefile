@@ -166,6 +166,14 @@ check-clock-cases: export LAYOUT := $(LAYOUT)
 check-clock-cases:
 	tests/cases/clock_aims.sh $(CLOCK_DATABASE) $(CLOCK_PARASITICS)
 
+# Longest gated clock nets of a database, the placed one unless
+# GATED_DATABASE names another (the clock tree stage clones the gates of
+# the longest)
+GATED_DATABASE ?= $(FLOW_DIR)/5_placed.odb
+.PHONY: gated-nets
+gated-nets:
+	GATED_DATABASE=$(GATED_DATABASE) $(LAYOUT) scripts/gated_nets.tcl | grep -E '^(gated_nets:|net_um|[0-9])' | tee $(FLOW_DIR)/gated_nets.txt
+
 # Release 2.0's routed database, the start of the metal-only change
 # The files of the release commit alone are unpacked into $(BASE_SRC) and
 # built there with their own Makefile, so no later change in this checkout
