@@ -84,6 +84,7 @@ set wide_gates {}
 set gates_seen 0
 set longest_before 0.0
 set gates_moved 0
+set firm_kept 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -100,7 +101,13 @@ foreach inst [$block getInsts] {
       lappend sinks [concat [sink_centre $iterm] [list $iterm]]
     }
   }
-  if {[llength $sinks] > 1 && [sink_span $sinks] > $clone_limit} {
+  set firm [expr {[$inst getPlacementStatus] eq "FIRM"}]
+  if {$firm && [sink_span $sinks] > $clone_limit} {
+    # A port clock gate stays whole where detailed placement fixed it, a
+    # port's reach from its pin, since the port check counts a clone of it
+    # as a first register of the port
+    incr firm_kept
+  } elseif {[llength $sinks] > 1 && [sink_span $sinks] > $clone_limit} {
     lappend wide_gates [list [$inst getName] $inst $gated_net $sinks]
   } elseif {[llength $sinks] && [net_span $gated_net] > $clone_limit && [$inst getPlacementStatus] ne "FIRM"} {
     # Sinks close together, the gate away at its enable logic
@@ -111,7 +118,6 @@ foreach inst [$block getInsts] {
 }
 
 set clones {}
-set firm_clones {}
 foreach entry [lsort -index 0 $wide_gates] {
   lassign $entry name gate gated_net sinks
   set master [$gate getMaster]
@@ -141,12 +147,8 @@ foreach entry [lsort -index 0 $wide_gates] {
   }]
   set others [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $others]] {lindex $item 2}]
 
-  # A gate that detailed placement fixed stays where it is
-  set firm [expr {[$gate getPlacementStatus] eq "FIRM"}]
-  if {!$firm} {
-    lassign [cluster_location $kept $master] x y
-    $gate setLocation [expr {round($x)}] [expr {round($y)}]
-  }
+  lassign [cluster_location $kept $master] x y
+  $gate setLocation [expr {round($x)}] [expr {round($y)}]
 
   set number 0
   foreach cluster $others {
@@ -172,18 +174,11 @@ foreach entry [lsort -index 0 $wide_gates] {
     $clone setLocation [expr {round($x)}] [expr {round($y)}]
     $clone setPlacementStatus PLACED
     lappend clones $clone
-    if {$firm} {
-      lappend firm_clones $clone
-    }
   }
 }
 
-# Legal places, and the port gates' clones fixed as their gates are
 global_connect
 detailed_placement
-foreach clone $firm_clones {
-  $clone setPlacementStatus FIRM
-}
 
 # Longest gated net left, gate pin included
 set longest_after 0.0
@@ -197,5 +192,5 @@ foreach inst [$block getInsts] {
   }
   set longest_after [expr {max($longest_after, [net_span $gated_net] / $dbu)}]
 }
-puts [format "clock_tree: %d of %d clock gates over %.1f um cloned into %d more (%d fixed at ports), %d moved to their sinks, longest gated net %.2f um before, %.2f um after" \
-  [llength $wide_gates] $gates_seen $clock_gate_clone_span [llength $clones] [llength $firm_clones] $gates_moved $longest_before $longest_after]
+puts [format "clock_tree: %d of %d clock gates over %.1f um cloned into %d more, %d port gates kept whole, %d moved to their sinks, longest gated net %.2f um before, %.2f um after" \
+  [llength $wide_gates] $gates_seen $clock_gate_clone_span [llength $clones] $firm_kept $gates_moved $longest_before $longest_after]
