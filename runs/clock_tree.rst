@@ -479,3 +479,223 @@ unit's cell nearest to the group's place.
 Not checked: sign-off's slack and electrical checks, the equivalence of the
 routed netlist, and the clock check of seed 2 with the parts, which did not
 reach a routed database.
+
+Release 3.0: clock gates cloned by placement cluster
+=====================================================
+
+Release 3.0 lays out the RTL again from synthesis, so the clock tree can be
+mended at its cause rather than by the choice of seed (Kurume-RBM design
+review, findings H36 and S17). Trials t50a to t50f are ``make final`` at
+``LAYOUT_THREADS=4`` on main's RTL (59,801 synthesized cells, 742 clock
+gates). t50a is main's flow at seed 1, laid out from the files of commit
+9448e54 alone. t50b to t50d are the flow of commit 23614de at seeds 1, 2
+and 3, whose scripts differed from the trials' only in comments, and t50e
+is the same flow at seed 1 with ``LAYOUT_HOOKS=none``. t50f is the flow
+of commit 64098e0 at seed 1, which leaves the port clock gates whole. The
+clock figures are the clock check's (``make check-clocks``) on the
+parasitics of ``signoff run signoff/rbm.toml --only parasitics``, run with
+``build/flow`` linked to each trial's folder. Setup and hold are the layout
+tool's figures at the routed repair.
+
+Where the long nets came from
+-----------------------------
+
+The clock parts of 40 bits follow the bit index, and the bits of one part
+go to pins and macros far apart. At seed 1 the placed design has 46 gates
+with a gated net over 60 um, as ``make gated-nets`` lists them from
+``5_placed.odb``. A net's length is half the perimeter of the box round its
+pins, and the span is that of the gate and its sinks (the column of the
+longest net's name is left out here):
+
+::
+
+  gated_nets: build/flow-t50b/5_placed.odb: 742 clock gates, 46 with a net over 60.0 um behind them, longest 287.52 um
+  net_um    span_um   sinks  macros buffers  cell                 gate
+  287.52    287.52    6      0      0        ICGx1_ASAP7_75t_R    clockgate$_328
+  227.83    227.83    497    0      0        ICGx1_ASAP7_75t_R    u_table.g_lane\[1\].u_row_icg.u_icg
+  225.42    225.42    498    0      0        ICGx1_ASAP7_75t_R    u_table.g_lane\[0\].u_row_icg.u_icg
+  196.88    196.88    40     0      0        ICGx1_ASAP7_75t_R    u_enqueue.g_in\[3\].g_part\[0\].u_icg.u_icg
+  195.97    195.97    40     0      0        ICGx1_ASAP7_75t_R    u_enqueue.g_in\[1\].g_part\[0\].u_icg.u_icg
+  190.11    190.11    8      0      0        ICGx1_ASAP7_75t_R    clockgate$_444
+  122.82    122.82    36     0      0        ICGx1_ASAP7_75t_R    u_enqueue.g_post\[7\].g_part\[1\].u_icg.u_icg
+  84.13     84.13     41     0      0        ICGx1_ASAP7_75t_R    u_xbar.g_kind\[0\].g_bank\[4\].g_slot\[1\].g_part\[0\].u_icg.u_icg
+
+The enqueue input parts span the whole band (x = 16 to 192 um), and the two
+table row gates clock about 500 registers over 226 um. ``clockgate$_328``
+is a gate of synthesis that clocks six ``u_free.start_flow`` registers, five
+in the east column and one at x = 40 um. ``clockgate$_444`` stands at its
+enable logic in the east, 150 um from its eight ``u_table.hold_flow``
+registers in the west. At seed 3 the placed design has 34 such gates, the
+longest the table row gate of lane 0 at 228.80 um.
+
+Fixes
+-----
+
+**Clones by cluster.** ``flow/clock_gate_clones.tcl``, sourced by the clock
+tree stage before the gates are sized, cuts the sinks of every gate whose
+sinks span more than ``clock_gate_clone_span`` (60 um) into clusters, and
+gives each cluster but the one nearest the gate a copy of the gate on the
+same CLK, ENA and SE nets. A cut goes across the longer side of the box, at
+the widest gap between sinks weighted by the smaller side's count, so it
+falls between groups of registers. Each part is cut again until it fits
+within 60 um. The gate and each clone stand at the middle of their cluster,
+and detailed placement then makes them legal. A gate whose sinks fit but
+which stands away from them is moved to them. Registers keep their names.
+A clone is named after its gate with ``_clone_N``, numbered from west to
+east, so the same placement gives the same names. A repeat of t50b gave a
+DEF equal to t50b's but for its date line.
+
+* The clones' SE pins join the scan enable tree, whose nets detailed
+  placement keeps from repair, so each kept net is freed for the new pin
+  alone. Scan order runs after the tree and sees the clones' leaves like
+  any other.
+* The SRAM clock gates of the memory wrappers drive one macro pin each, so
+  they have nothing to cut and none is cloned.
+* A port clock gate that detailed placement fixes toward its pins is not
+  cloned. In t50b to t50e the clone of ``u_enqueue.u_port_icg`` (74
+  registers along the west edge over 67 um) stood 51.0 to 55.0 um from the
+  ``enq_valid`` pin, and the target check, which counts a gate on a port's
+  enable among the port's first registers, failed it against 40 um. That
+  gate now keeps its 78 um net (t50f).
+
+At seed 1 the stage now clones 40 gates into 44 more (786 gates), and moves
+5:
+
+::
+
+  clock_tree: 40 of 742 clock gates over 60.0 um cloned into 44 more, 1 port gates kept whole, 5 moved to their sinks, longest gated net 287.52 um before, 78.46 um after
+
+**Builder aims.** ``clock_max_slew`` is 50 ps, the aim, where it was the
+60 ps limit, and ``clock_max_skew`` stays at 15 ps under the 65 ps aim.
+The builder's log now gives 50.0 ps as its aim at the register pins,
+where it gave 54.0 ps (Tools, section Layout hooks). It has no bound on
+insertion, which the clock check holds to its aim of 290 ps.
+
+**Plain tree.** Without hooks, ``flow/clock_tree.tcl`` sets the clock-path
+transition limit to the 50 ps aim for the tree alone and builds with
+``-balance_levels``. OpenROAD's ``clock_tree_synthesis`` has no slew or
+skew option, so the skew is left to the builder's own balancing. At t50e
+the builder aimed at 38.5 ps, under the limit it was given.
+
+**Clock check.** ``scripts/check_clocks.tcl`` fails on the aims as well as
+the limits (insertion 290 ps, skew 65 ps and slew 50 ps for ``core_clk``,
+the slew aim for ``fabric_clk``, whose insertion and skew have no aim of
+their own), at every corner and mode, and prints every figure to two
+decimals. ``make check-clock-cases`` (``tests/cases/clock_aims.sh``) runs
+the check, which must pass, and then a copy whose three aim lines alone ask
+for 100 ps, 10 ps and 20 ps, which must fail on every figure of both clocks
+by its aim and on none by its limit. On t50b it passed, the copy failing
+with six faults, among them::
+
+  check_clocks: FAIL core_clk func SS: skew 45.79 ps, over the aim of 10 ps
+  check_clocks: FAIL core_clk func SS: slew over the aim of 20 ps at 11989 pins, worst 44.03 ps at u_enqueue.g_in[3].g_part[0].bits_q[32]$_SDFF_PP0_/CLK
+
+Main's flow gives the check a bad input of its own, below (t50a).
+
+Figures
+-------
+
+Insertion, skew and slew are the clock check's at SS in the functional mode
+(the shift mode reads the same). Setup and hold are the routed repair's
+figures (func, SS and FF). The builder's latency is its own estimate
+(``CTS-0901``). The longest gated net is ``make gated-nets`` on the placed
+and the routed database.
+
+==============================  ==============  ==============  ==============  ==============  ==============  ==============
+figure                          t50a, s1        t50b, s1        t50c, s2        t50d, s3        t50e, s1,       t50f, s1
+                                (main's flow)                                                   no hooks        (port gates
+                                                                                                                whole)
+==============================  ==============  ==============  ==============  ==============  ==============  ==============
+core_clk insertion, SS          247.47-275.15   229.10-249.72   (placement)     213.01-233.08   213.21-238.37   237.39-259.24
+core_clk skew, SS               53.82           45.79                           44.79           48.41           48.57
+core_clk slew, SS               53.99           44.03                           42.89           44.59           42.35
+fabric_clk skew, SS             11.59           11.39                           11.25           10.00           11.93
+builder's latency (est.)        273.5-291.7     249.6-265.1                     232.4-247.3     230.9-254.7     258.0-274.6
+slew aimed at by the builder    54.0            50.0                            50.0            38.5            50.0
+setup, func SS / FF             +48.0 / +260.9  +55.5 / +261.8                  +49.0 / +260.1  +49.0 / +265.5  +46.3 / +260.4
+hold, func SS / FF              +31.5 / +12.5   +28.9 / +12.3                   +32.0 / +12.5   +29.4 / +12.1   +31.1 / +12.3
+clock gates (cloned)            742 (0)         787 (41 into    742             761 (13 into    787 (41 into    786 (40 into
+                                                45 more)                        19 more)        45 more)        44 more)
+longest gated net, placed       287.52          287.52          235.61 (at      228.80          287.52          287.52
+                                                                scan stitch)
+longest gated net, routed       102.92          46.22                           53.46           46.84           56.92
+core_clk tree buffers           790             525                             487             621 + 26 BUFx8  711
+hold cells, routed              2,292           1,554                           1,433           1,539           1,770
+SLVT share (target check)       12.0%           13.1%                           8.0%            10.3%           11.9%
+clock check                     fails (slew)    passes                          passes          passes          passes
+==============================  ==============  ==============  ==============  ==============  ==============  ==============
+
+At TT and FF, t50f reads 184.36 to 202.98 ps and 156.28 to 173.20 ps of
+insertion, and 39.02 and 34.09 ps of skew. Against the aims of 290, 65 and
+50 ps, the four routed trials of the new flow keep 30.76 to 56.92 ps on
+insertion, 16.43 to 20.21 ps on skew and 5.41 to 7.65 ps on slew, t50f
+the least on insertion. Its latest sink is ``u_table.g_lane[1].s3_rsp[137]``
+and its slowest edge, 42.35 ps, is at
+``u_enqueue.g_in[3].g_part[0].bits_q[10]``, a register of an enqueue input
+part. Its longest net behind a gate is the kept port gate's, 56.92 um, and
+no other is longer than 50 um.
+
+Main's flow (t50a) fails the check on the slew aim alone, at four pins:
+
+::
+
+  check_clocks: FAIL core_clk func SS: slew over the aim of 50 ps at 4 pins, worst 53.99 ps at clkbuf_4_3__f_core_clk/A
+  check_clocks: core_clk func SS: insertion 247.47 to 275.15 ps (aim 290, limit 300), skew 53.82 ps (aim 65, limit 75), slew 53.99 ps (aim 50, limit 60), 14857 sinks, 4 of 17904 pins over the aim: FAIL
+
+Its latest sink is ``u_enqueue.g_in[3].g_part[0].bits_q[29]``, behind the
+input part gate whose net ran 196.88 um on the placed design, and 31 of its
+routed gates have a net over 60 um behind them, the longest 102.92 um
+below the table row gate of lane 1.
+
+Run t50c (seed 2) stopped in detailed placement, before the clock tree
+stage, on ``check_placement`` (``DPL-0004``, 11 cells outside the rows,
+after ``improve_placement`` had moved tie cells and the buffers behind
+them).
+
+At t50b the tree is 8 levels deep on every path where main's flow went 8
+to 9 deep (``CTS-0102``), with 480 leaf buffers for 674 and 525 core_clk
+buffers for 790, and the layout takes 738 fewer hold cells. At t50f, whose
+netlist lacks only the port gate's clone, the builder went 8 to 9 deep
+again, with 636 leaf buffers and 711 in all. The depth is thus still the
+builder's choice rather than a gain of the clones, as in the trials of
+release 1.2. The clones and the slew aim were not tried apart. Before its
+repair the tree stage read setup at -299.3 ps at t50b against -108.7 ps at
+t50a, and the repair took it to +11.6 ps (+11.2 ps at t50a). Which paths
+those were was not looked at.
+
+Target check
+------------
+
+``make check-targets`` on each routed DEF gives 62.5% to 62.9% of
+utilization and the SLVT shares of the table, under the 25% limit. At seed
+1 it fails on ``ack_flow[0]`` to ``ack_flow[2]``, whose farthest first
+register (``ack_port_mask[0]`` or ``[2]``) stands 40.0 to 41.9 um from its
+pin against 40 um, in main's flow (t50a) as in every seed 1 trial (t50f:
+41.5, 41.0 and 40.3 um, as t50a). That placement is main's, before the
+clock tree stage, and is left open here. The SLVT share of t50a, 12.0%, is
+over the release's aim of 10% as well, at t50f 11.9%.
+
+Equivalence
+-----------
+
+Sign-off's equiv passes on the routed netlists of t50b and t50f with their
+clones (``signoff run signoff/rbm.toml --only equiv``: PASS, 6 of 6 items,
+40 s each, compared with ``scan_en`` and ``test_mode`` at 0). The project's own
+routed equivalence job (``make equiv-final``) gives no answer on the same
+netlist after about ten minutes, with 969 registers left without a
+partner. With each clone's registers put back on its gate, the same
+netlist proves equal in half a minute, so the clones alone are what the
+job cannot follow (Tools, section Equivalence). ``make
+equiv-final`` therefore fails on this flow's routed result, and stays
+open.
+
+Not checked
+-----------
+
+* ``make equiv-final`` passing, as above, and sign-off's rtl check on the
+  cloned netlist.
+* Seed 2 with the clones, which stopped in detailed placement, and seed 3
+  and the run without hooks with the port gates left whole (t50d and t50e
+  have the port gate's clone).
+* Sign-off's slack, clocks and electrical checks, and the scan shift
+  check, on the cloned layouts.
