@@ -697,5 +697,7 @@ Not checked
 * Seed 2 with the clones, which stopped in detailed placement, and seed 3
   and the run without hooks with the port gates left whole (t50d and t50e
   have the port gate's clone).
-* Sign-off's slack, clocks and electrical checks, and the scan shift
-  check, on the cloned layouts.
+* Sign-off's slack, clocks and electrical checks on the cloned layouts,
+  and the scan shift check but at t50f, where ``make check-scan`` passed
+  (all eight chains, and 14,893 flops unloaded against the twin after 64
+  functional cycles).
