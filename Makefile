@@ -554,6 +554,13 @@ $(FINAL_DIR)/rbm_final_equiv.v: $(FINAL_ODB) flow/write_netlist.tcl
 equiv: $(FLOW_DIR)/rbm_placed_equiv.v $(SYNTH_DIR)/sources.f
 	$(EQUIVALENCE) $(SYNTH_DIR)/sources.f $(FLOW_DIR)/rbm_placed_equiv.v $(BUILD)/equiv $(SYNTH_DIR)/hints
 
+# The fold of the clock gate clones in the routed netlist for the
+# equivalence check, on two spoilt copies of the database, each of which
+# must stop it
+.PHONY: check-clone-fold-cases
+check-clone-fold-cases: $(FINAL_ODB) flow/write_netlist.tcl
+	tests/cases/clone_fold.sh $(FINAL_ODB)
+
 # The released netlist against the RTL; its verdict is kept for the report
 # excerpt
 equiv-final: $(FINAL_DIR)/rbm_final_equiv.v $(SYNTH_DIR)/sources.f

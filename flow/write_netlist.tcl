@@ -20,4 +20,65 @@ foreach bterm [$block getBTerms] {
     odb::dbBTerm_destroy $bterm
   }
 }
+# Clock gate clones folded onto their gates
+# The equivalence checker pairs each register with a clock gate of the
+# synthesized netlist and finds no partner behind a clone, the layout's copy
+# of a gate for a far cluster of its registers. A clone is folded only where
+# its CLK, ENA and SE pins reach the same nets as its gate's through buffers
+# and inverters alone, with the same number of inversions, so it gates
+# exactly as the gate does. Sign-off's equiv reads the netlist with its
+# clones.
+proc buffered_source {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [list $net $inverted]
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^INV} $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![regexp {^(BUF|HB)} $master]} {
+      return [list $net $inverted]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "write_netlist: no source within 64 buffers and inverters behind [$net getName]"
+}
+
+set clones_folded 0
+foreach clone [$block getInsts] {
+  if {![regexp {^(.*)_clone_[0-9]+$} [$clone getName] -> gate_name]} {
+    continue
+  }
+  set gate [$block findInst $gate_name]
+  if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]] || ![string match ICG* [[$clone getMaster] getName]]} {
+    error "write_netlist: [$clone getName] is not a clock gate clone of a clock gate"
+  }
+  foreach pin {CLK ENA SE} {
+    set gate_net [[$gate findITerm $pin] getNet]
+    set clone_net [[$clone findITerm $pin] getNet]
+    if {$gate_net eq "NULL" || $clone_net eq "NULL" || [buffered_source $gate_net] ne [buffered_source $clone_net]} {
+      error "write_netlist: [$clone getName] $pin does not reach the net of $gate_name $pin"
+    }
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set clone_gated_net [[$clone findITerm GCLK] getNet]
+  foreach iterm [$clone_gated_net getITerms] {
+    if {[$iterm getInst] ne $clone} {
+      $iterm disconnect
+      $iterm connect $gated_net
+    }
+  }
+  odb::dbInst_destroy $clone
+  odb::dbNet_destroy $clone_gated_net
+  incr clones_folded
+}
+puts "write_netlist: $clones_folded clock gate clones folded onto their gates"
+
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $netlist_file
