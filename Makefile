@@ -108,7 +108,7 @@ $(FLOW_DIR)/4_stitched.odb: $(FLOW_DIR)/3_global.odb flow/scan_stitch.tcl
 	$(call layout_stage,flow/scan_stitch.tcl,4_stitched)
 	@grep '^scan:' $(FLOW_DIR)/4_stitched.log | tr '\n' ' '; echo
 
-$(FLOW_DIR)/5_placed.odb: $(FLOW_DIR)/4_stitched.odb flow/detail_place.tcl flow/spare_cells.tcl $(HOOK_FILES) flow/report_stage.tcl
+$(FLOW_DIR)/5_placed.odb: $(FLOW_DIR)/4_stitched.odb flow/detail_place.tcl flow/port_gates.tcl flow/spare_cells.tcl $(HOOK_FILES) flow/report_stage.tcl
 	$(call layout_stage,flow/detail_place.tcl,5_placed)
 	@grep -E '^(hook|detail_place_gate):|^detail_place: slow|^spare_cells: [0-9]* groups' $(FLOW_DIR)/5_placed.log
 
@@ -170,7 +170,7 @@ route: $(FLOW_DIR)/9_routed.odb
 .PHONY: repair-routed
 repair-routed final: $(FLOW_DIR)/rbm_final.def
 
-$(FLOW_DIR)/6_clock_tree.odb: $(FLOW_DIR)/5_placed.odb flow/clock_tree.tcl flow/sram_clock.tcl flow/scan_order.tcl $(HOOK_FILES) $(FLOW_TIMING)
+$(FLOW_DIR)/6_clock_tree.odb: $(FLOW_DIR)/5_placed.odb flow/clock_tree.tcl flow/clock_gate_clones.tcl flow/port_gates.tcl flow/sram_clock.tcl flow/scan_order.tcl $(HOOK_FILES) $(FLOW_TIMING)
 	$(call layout_stage,flow/clock_tree.tcl,6_clock_tree)
 	@grep -E '^(hook|sram_clock|scan_order|clock_tree(_repaired|_gate)?):' $(FLOW_DIR)/6_clock_tree.log
 

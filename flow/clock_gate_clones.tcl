@@ -85,6 +85,8 @@ set gates_seen 0
 set longest_before 0.0
 set gates_moved 0
 set firm_kept 0
+source flow/port_gates.tcl
+set port_gates [port_gate_names $block]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -102,10 +104,10 @@ foreach inst [$block getInsts] {
     }
   }
   set firm [expr {[$inst getPlacementStatus] eq "FIRM"}]
-  if {$firm && [sink_span $sinks] > $clone_limit} {
-    # A port clock gate stays whole where detailed placement fixed it, a
-    # port's reach from its pin, since the port check counts a clone of it
-    # as a first register of the port
+  if {($firm || [$inst getName] in $port_gates) && [sink_span $sinks] > $clone_limit} {
+    # A port clock gate stays whole, since the port check counts a clone of
+    # it as a first register of the port, which may then stand beyond its
+    # reach from the pin (enq_valid's clone at 49.2 um)
     incr firm_kept
   } elseif {[llength $sinks] > 1 && [sink_span $sinks] > $clone_limit} {
     lappend wide_gates [list [$inst getName] $inst $gated_net $sinks]

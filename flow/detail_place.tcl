@@ -64,49 +64,7 @@ puts "detail_place: $scan_cells cells of the scan enable tree kept as they are"
 # A fixed gate drives a subtree, so it takes the strong gate here, since it
 # cannot be sized in place later.
 set port_gate_reach 30.0
-proc port_clock_gates {buffer} {
-  set gates {}
-  set registers 0
-  set frontier [list $buffer]
-  for {set depth 0} {$depth < 11 && [llength $frontier]} {incr depth} {
-    set next {}
-    foreach cell $frontier {
-      foreach iterm [$cell getITerms] {
-        set net [$iterm getNet]
-        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-          continue
-        }
-        foreach other [$net getITerms] {
-          set load [$other getInst]
-          if {$load eq $cell || ![$other isInputSignal]} {
-            continue
-          }
-          set master [$load getMaster]
-          set pin [[$other getMTerm] getName]
-          if {[$master isBlock]} {
-            return {}
-          } elseif {[string match ICG* [$master getName]]} {
-            if {$pin eq "ENA"} {
-              lappend gates $load
-              incr registers
-            }
-          } elseif {[$master isSequential]} {
-            if {$pin ni {SE SI}} {
-              incr registers
-            }
-          } elseif {$depth < 10} {
-            lappend next $load
-          }
-        }
-      }
-    }
-    set frontier [lsort -unique $next]
-  }
-  if {$registers > 32} {
-    return {}
-  }
-  return [lsort -unique $gates]
-}
+source flow/port_gates.tcl
 set fixed_gates {}
 set gate_pins {}
 foreach bterm [$block getBTerms] {
