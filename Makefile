@@ -572,6 +572,36 @@ macro-accesses:
 	  --label "$$(cat $(MACRO_DIR)/plusargs) ($(MACRO_LABEL))" $(if $(MACRO_POWER_RUN),--power-run $(MACRO_POWER_RUN)) \
 	  | tee $(MACRO_DIR)/accesses.txt
 
+# Load cycles of every register group in the power check's workload run,
+# from a probe written for the synthesized netlist's registers, beside the
+# clock gates that the netlist gives them. LOADS_COMMIT runs the design,
+# bench and model of another commit, whose synthesis LOADS_SYNTH names.
+LOADS_COMMIT ?=
+LOADS_SYNTH ?= $(SYNTH_DIR)
+LOADS_ROWS := tests/power/register_rows.tsv
+LOADS_DIR = $(TEST_BUILD)/register-loads/$(or $(LOADS_COMMIT),worktree)
+LOADS_SOURCES = $(if $(LOADS_COMMIT),$(LOADS_DIR)/sources,.)
+LOADS_LABEL = $(if $(LOADS_COMMIT),commit $(LOADS_COMMIT),$(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain rtl), with changes))
+LOADS_INPUTS = $(LOADS_SYNTH)/rbm.v $(LOADS_SYNTH)/registers.tsv $(LOADS_ROWS)
+
+.PHONY: register-loads check-register-loads-cases
+register-loads: $(if $(LOADS_COMMIT),,$(NETLIST)) tests/power/register_loads $(LOADS_ROWS)
+	@rm -rf $(LOADS_DIR) && mkdir -p $(LOADS_DIR)
+	@if [ -n "$(LOADS_COMMIT)" ]; then \
+	  mkdir -p $(LOADS_SOURCES) && git archive $(LOADS_COMMIT) design.json rtl tb model tests/bench | tar -x -C $(LOADS_SOURCES); \
+	fi
+	tests/power/register_loads probe $(LOADS_INPUTS) > $(LOADS_DIR)/rbm_register_probe.sv
+	@tests/power/macro_accesses files $(LOADS_SOURCES) $(LOADS_DIR)/rbm_register_probe.sv tests/bench/icg_model.sv > $(LOADS_DIR)/files.f
+	@tests/power/macro_accesses workload $(SIGNOFF_CONFIG) $(LOADS_SOURCES)/design.json > $(LOADS_DIR)/plusargs
+	$(SIMULATE) rbm_tb $(LOADS_DIR)/files.f $$(cat $(LOADS_DIR)/plusargs) > $(LOADS_DIR)/run.log 2>&1 \
+	  || { tail -20 $(LOADS_DIR)/run.log; exit 1; }
+	@tests/power/register_loads report $(LOADS_DIR)/run.log $(LOADS_INPUTS) --plusargs "$$(cat $(LOADS_DIR)/plusargs)" \
+	  --label "$$(cat $(LOADS_DIR)/plusargs) ($(LOADS_LABEL))" | tee $(LOADS_DIR)/loads.txt
+
+# The report on spoilt copies of the worktree's run, each of which it must fail
+check-register-loads-cases: tests/power/register_loads tests/power/cases.sh
+	tests/power/cases.sh $(TEST_BUILD)/register-loads/worktree $(LOADS_INPUTS)
+
 # Protocol models
 ifneq ($(wildcard murphi/model.mk),)
 include murphi/model.mk
