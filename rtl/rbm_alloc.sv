@@ -248,51 +248,108 @@ module rbm_alloc
   assign refill_done = answer_refill && rsp_valid;
 
   // Bank state updates
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      last_bank <= BANK_W'(NUM_BANKS - 1);
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        for (int s = 0; s < DEPTH; s++) begin
-          fifo_row[b][s] <= ROW_W'(s);
-        end
+  // Each FIFO row and the rest of each bank's state sit behind a clock gate
+  // of their own, since most cycles write no row and touch no bank. The
+  // gates open on early terms that cover every write (a return or a refill
+  // answer for the bank, a refill it may start, an entry it may hand out),
+  // so that the late ready and take terms stay off their enables. The
+  // registers behind them keep the exact write conditions. The layout's
+  // scan insertion joins the gates' test enable to scan_en, as it does for
+  // the gates that synthesis infers.
+  logic [NUM_BANKS-1:0] refill_push;
+  logic [NUM_BANKS-1:0] ret_push;
+  logic [NUM_BANKS-1:0] bank_spill;
+  logic [NUM_BANKS-1:0] bank_refill;
+  logic [NUM_BANKS-1:0] bank_gate;
+  logic [NUM_BANKS-1:0][DEPTH-1:0] row_gate;
+  logic [NUM_BANKS-1:0][DEPTH-1:0] row_load;
+  logic [NUM_BANKS-1:0][DEPTH-1:0][ROW_W-1:0] row_next;
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      logic returned;
+      logic [SLOT_W-1:0] tail;
+      logic [SLOT_W-1:0] ret_slot;
+      refill_push[b] = refill_done && answer_bank == BANK_W'(b);
+      returned = ret_valid && ret_bank == BANK_W'(b);
+      ret_push[b] = ret_to_fifo && ret_bank == BANK_W'(b);
+      bank_spill[b] = ret_spill && ret_bank == BANK_W'(b);
+      bank_refill[b] = refill_start && refill_bank == BANK_W'(b);
+      bank_gate[b] = rst || refill_push[b] || returned || (refill_found && refill_bank == BANK_W'(b))
+                     || (alloc_valid && out_bank == BANK_W'(b));
+      tail = fifo_head[b] + fifo_count[b][SLOT_W-1:0];
+      ret_slot = tail + SLOT_W'(refill_push[b]);
+      for (int s = 0; s < DEPTH; s++) begin
+        row_gate[b][s] = rst || (refill_push[b] && tail == SLOT_W'(s))
+                         || (returned && (tail == SLOT_W'(s) || tail + 1'b1 == SLOT_W'(s)));
+        row_load[b][s] = (refill_push[b] && tail == SLOT_W'(s)) || (ret_push[b] && ret_slot == SLOT_W'(s));
+        row_next[b][s] = (ret_push[b] && ret_slot == SLOT_W'(s)) ? ptr_row(ret_entry) : list_head[b];
+      end
+    end
+  end
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
+    logic bank_clk;
+
+    rbm_icg u_bank_icg (
+      .clk(clk),
+      .enable(bank_gate[b]),
+      .test_enable(1'b0),
+      .gated_clk(bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      if (rst) begin
         fifo_count[b] <= COUNT_W'(DEPTH);
         fifo_head[b] <= '0;
         list_head[b] <= ROW_W'(DEPTH);
         list_count[b] <= LIST_W'(BANK_ROWS - DEPTH);
         refill_pending[b] <= 1'b0;
-      end
-    end else begin
-      if (alloc_take && alloc_valid) begin
-        last_bank <= out_bank;
-      end
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        logic refill_push;
-        logic ret_push;
-        logic [SLOT_W-1:0] tail;
-        refill_push = refill_done && answer_bank == BANK_W'(b);
-        ret_push = ret_to_fifo && ret_bank == BANK_W'(b);
-        tail = fifo_head[b] + fifo_count[b][SLOT_W-1:0];
-        if (refill_push) begin
-          fifo_row[b][tail] <= list_head[b];
+      end else begin
+        if (refill_push[b]) begin
           list_head[b] <= rsp_link_rdata[ROW_W-1:0];
           list_count[b] <= list_count[b] - 1'b1;
           refill_pending[b] <= 1'b0;
         end
-        if (ret_push) begin
-          fifo_row[b][tail + SLOT_W'(refill_push)] <= ptr_row(ret_entry);
-        end
-        if (ret_spill && ret_bank == BANK_W'(b)) begin
+        if (bank_spill[b]) begin
           list_head[b] <= ptr_row(ret_entry);
           list_count[b] <= list_count[b] + 1'b1;
         end
-        if (refill_start && refill_bank == BANK_W'(b)) begin
+        if (bank_refill[b]) begin
           refill_pending[b] <= 1'b1;
         end
         if (pop[b]) begin
           fifo_head[b] <= fifo_head[b] + 1'b1;
         end
-        fifo_count[b] <= fifo_count[b] + COUNT_W'(refill_push) + COUNT_W'(ret_push) - COUNT_W'(pop[b]);
+        fifo_count[b] <= fifo_count[b] + COUNT_W'(refill_push[b]) + COUNT_W'(ret_push[b]) - COUNT_W'(pop[b]);
       end
+    end
+
+    for (genvar s = 0; s < DEPTH; s++) begin : g_row
+      logic row_clk;
+
+      rbm_icg u_row_icg (
+        .clk(clk),
+        .enable(row_gate[b][s]),
+        .test_enable(1'b0),
+        .gated_clk(row_clk)
+      );
+
+      always_ff @(posedge row_clk) begin
+        if (rst) begin
+          fifo_row[b][s] <= ROW_W'(s);
+        end else if (row_load[b][s]) begin
+          fifo_row[b][s] <= row_next[b][s];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_bank <= BANK_W'(NUM_BANKS - 1);
+    end else if (alloc_take && alloc_valid) begin
+      last_bank <= out_bank;
     end
   end
 
