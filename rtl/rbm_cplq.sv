@@ -31,7 +31,8 @@ module rbm_cplq #(
   logic [DEPTH-1:0] used;
   logic [DEPTH-1:0] done;
   logic [META_W-1:0] meta [DEPTH];
-  logic [DATA_W-1:0] data [DEPTH];
+  // Packed, because each slot's data takes its own gated clock
+  logic [DEPTH-1:0][DATA_W-1:0] data;
 
   // Pointers: slot index below a wrap bit
   logic [TAG_W:0] tail;
@@ -123,23 +124,45 @@ module rbm_cplq #(
   end
 
   // Slot contents
+  // Each slot's data sits behind a clock gate, which opens only for its
+  // allocation with alloc_done and for its completion. The layout's scan
+  // insertion joins the gates' test enable to scan_en.
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int i = 0; i < DEPTH; i++) begin
         meta[i] <= '0;
-        data[i] <= '0;
       end
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
         if (alloc_fire && tail[TAG_W-1:0] == TAG_W'(i)) begin
           meta[i] <= alloc_meta;
-          if (alloc_done) begin
-            data[i] <= '0;
-          end
         end
-        if (complete_fire && complete_tag == TAG_W'(i)) begin
-          data[i] <= complete_data;
-        end
+      end
+    end
+  end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+    logic data_clk;
+    logic alloc_write;
+    logic complete_write;
+
+    assign alloc_write = alloc_fire && alloc_done && tail[TAG_W-1:0] == TAG_W'(i);
+    assign complete_write = complete_fire && complete_tag == TAG_W'(i);
+
+    rbm_icg u_data_icg (
+      .clk(clk),
+      .enable(rst || alloc_write || complete_write),
+      .test_enable(1'b0),
+      .gated_clk(data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      if (rst) begin
+        data[i] <= '0;
+      end else if (complete_write) begin
+        data[i] <= complete_data;
+      end else begin
+        data[i] <= '0;
       end
     end
   end

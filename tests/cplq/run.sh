@@ -14,7 +14,7 @@ for depth in 6 7 8 9 10; do
   dir=$work/depth$depth
   mkdir -p "$dir"
   $verilate $SIM_BUILD_OPTIONS $SIM_QUICK --Mdir "$dir" -GDEPTH=$depth \
-    --top-module tb_cplq "$rtl" "$here/tb_cplq.sv" -o tb > "$dir/build.log" 2>&1 || {
+    --top-module tb_cplq "$rtl_dir/rbm_icg.sv" "$root/tests/units/core/icg_model.sv" "$rtl" "$here/tb_cplq.sv" -o tb > "$dir/build.log" 2>&1 || {
     echo "FAIL cplq DEPTH=$depth: build, see $dir/build.log"
     status=1
     continue
