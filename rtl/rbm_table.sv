@@ -55,7 +55,13 @@ module rbm_table
   localparam int ROW_BITS = 64;
   localparam int TABLE_ROW_W = FLOW_W - 1;
   localparam int TABLE_ROWS = NUM_FLOWS / 2;
+  localparam int BUSY_GROUP_W = 16;
+  localparam int BUSY_GROUPS = TABLE_ROWS / BUSY_GROUP_W;
   localparam int FAILOVER_W = PSN_HALF_W - FAILOVER_LSB;
+
+  function automatic int busy_group(input logic [TABLE_ROW_W-1:0] row);
+    return int'(row) / BUSY_GROUP_W;
+  endfunction
 
   typedef logic [ROW_BITS-1:0] row_t;
   typedef logic [PSN_HALF_W-1:0] half_t;
@@ -392,11 +398,36 @@ module rbm_table
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (rst || !table_ready) begin
-        tail_view <= '0;
-      end else if (s3_valid && s3_tail_we) begin
-        tail_view[s3_flow[FLOW_W-1:1]] <= s3_tail_valid;
+    // The view and the busy bits below sit behind a clock gate for each
+    // group of BUSY_GROUP_W rows, which opens only in cycles that write one
+    // of the group's rows. A gate for each bit would cost more than it saves.
+    logic [TABLE_ROWS-1:0] view_next;
+    logic [BUSY_GROUPS-1:0] view_load;
+
+    always_comb begin
+      view_next = tail_view;
+      view_next[s3_flow[FLOW_W-1:1]] = s3_tail_valid;
+      for (int g = 0; g < BUSY_GROUPS; g++) begin
+        view_load[g] = s3_valid && s3_tail_we && busy_group(s3_flow[FLOW_W-1:1]) == g;
+      end
+    end
+
+    for (genvar g = 0; g < BUSY_GROUPS; g++) begin : g_view
+      logic view_clk;
+
+      rbm_icg u_view_icg (
+        .clk(clk),
+        .enable(rst || !table_ready || view_load[g]),
+        .test_enable(test_enable),
+        .gated_clk(view_clk)
+      );
+
+      always_ff @(posedge view_clk) begin
+        if (rst || !table_ready) begin
+          tail_view[BUSY_GROUP_W*g +: BUSY_GROUP_W] <= '0;
+        end else begin
+          tail_view[BUSY_GROUP_W*g +: BUSY_GROUP_W] <= view_next[BUSY_GROUP_W*g +: BUSY_GROUP_W];
+        end
       end
     end
 
@@ -486,19 +517,51 @@ module rbm_table
     assign busy_merge = merge_busy[s2_row];
     assign busy_wait = merge_wait[s2_row];
 
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        walk_busy <= '0;
-        merge_busy <= '0;
-        merge_wait <= '0;
-      end else begin
-        if (s2_valid) begin
-          walk_busy[s2_row] <= next_walk;
-          merge_busy[s2_row] <= next_merge;
-          merge_wait[s2_row] <= next_wait;
-        end
-        if (retx_done_valid && retx_done_flow[0] == 1'(m)) begin
-          walk_busy[retx_done_flow[FLOW_W-1:1]] <= 1'b0;
+    logic [TABLE_ROWS-1:0] walk_next;
+    logic [TABLE_ROWS-1:0] merge_next;
+    logic [TABLE_ROWS-1:0] wait_next;
+    logic [BUSY_GROUPS-1:0] busy_load;
+    logic walk_done;
+
+    assign walk_done = retx_done_valid && retx_done_flow[0] == 1'(m);
+
+    always_comb begin
+      walk_next = walk_busy;
+      merge_next = merge_busy;
+      wait_next = merge_wait;
+      if (s2_valid) begin
+        walk_next[s2_row] = next_walk;
+        merge_next[s2_row] = next_merge;
+        wait_next[s2_row] = next_wait;
+      end
+      if (walk_done) begin
+        walk_next[retx_done_flow[FLOW_W-1:1]] = 1'b0;
+      end
+      for (int g = 0; g < BUSY_GROUPS; g++) begin
+        busy_load[g] = (s2_valid && busy_group(s2_row) == g)
+                       || (walk_done && busy_group(retx_done_flow[FLOW_W-1:1]) == g);
+      end
+    end
+
+    for (genvar g = 0; g < BUSY_GROUPS; g++) begin : g_busy
+      logic busy_clk;
+
+      rbm_icg u_busy_icg (
+        .clk(clk),
+        .enable(rst || busy_load[g]),
+        .test_enable(test_enable),
+        .gated_clk(busy_clk)
+      );
+
+      always_ff @(posedge busy_clk) begin
+        if (rst) begin
+          walk_busy[BUSY_GROUP_W*g +: BUSY_GROUP_W] <= '0;
+          merge_busy[BUSY_GROUP_W*g +: BUSY_GROUP_W] <= '0;
+          merge_wait[BUSY_GROUP_W*g +: BUSY_GROUP_W] <= '0;
+        end else begin
+          walk_busy[BUSY_GROUP_W*g +: BUSY_GROUP_W] <= walk_next[BUSY_GROUP_W*g +: BUSY_GROUP_W];
+          merge_busy[BUSY_GROUP_W*g +: BUSY_GROUP_W] <= merge_next[BUSY_GROUP_W*g +: BUSY_GROUP_W];
+          merge_wait[BUSY_GROUP_W*g +: BUSY_GROUP_W] <= wait_next[BUSY_GROUP_W*g +: BUSY_GROUP_W];
         end
       end
     end
