@@ -201,17 +201,50 @@ module rbm_enqueue
   always_ff @(posedge clk) begin
     if (rst) begin
       enq_tbl_valid <= 1'b0;
-      enq_tbl_req <= '0;
     end else if (tbl_free) begin
       enq_tbl_valid <= issue;
-      if (issue) begin
-        enq_tbl_req <= '0;
-        enq_tbl_req.op <= TOP_ENQ;
-        enq_tbl_req.flow <= head_flow;
-        enq_tbl_req.plane <= list_plane;
-        enq_tbl_req.target <= list_plane;
-        enq_tbl_req.entry <= alloc_entry;
-        enq_tbl_req.psn <= head_desc[PSN_W-1:0];
+    end
+  end
+
+  // The request sits behind clock gates in parts, as the slots do. The
+  // gates open whenever an issue may come (an item waits and the allocator
+  // has an entry), which leaves the table's ready off their enables, and
+  // the registers load on the issue itself.
+  localparam int REQ_W = $bits(table_req_t);
+  localparam int REQ_PARTS = (REQ_W + PART_W - 1) / PART_W;
+
+  table_req_t tbl_req_next;
+  logic tbl_req_gate;
+
+  always_comb begin
+    tbl_req_next = '0;
+    tbl_req_next.op = TOP_ENQ;
+    tbl_req_next.flow = head_flow;
+    tbl_req_next.plane = list_plane;
+    tbl_req_next.target = list_plane;
+    tbl_req_next.entry = alloc_entry;
+    tbl_req_next.psn = head_desc[PSN_W-1:0];
+  end
+
+  assign tbl_req_gate = rst || (in_count != '0 && alloc_valid);
+
+  for (genvar part = 0; part < REQ_PARTS; part++) begin : g_req_part
+    localparam int LOW = part * PART_W;
+    localparam int SIZE = (REQ_W - LOW < PART_W) ? REQ_W - LOW : PART_W;
+    logic part_clk;
+
+    rbm_icg u_icg (
+      .clk(clk),
+      .enable(tbl_req_gate),
+      .test_enable(test_enable),
+      .gated_clk(part_clk)
+    );
+
+    always_ff @(posedge part_clk) begin
+      if (rst) begin
+        enq_tbl_req[LOW +: SIZE] <= '0;
+      end else if (issue) begin
+        enq_tbl_req[LOW +: SIZE] <= tbl_req_next[LOW +: SIZE];
       end
     end
   end
