@@ -141,8 +141,6 @@ module rbm_regs_core (
       free_event <= 1'b0;
       retx_event <= 1'b0;
       enq_total <= '0;
-      free_total <= '0;
-      retx_total <= '0;
     end else begin
       status_relink_active <= relink_active;
       status_plane_down <= plane_down_sync;
@@ -155,12 +153,22 @@ module rbm_regs_core (
       if (enq_event) begin
         enq_total <= enq_total + 32'd1;
       end
-      if (free_event) begin
-        free_total <= free_total + 32'd1;
-      end
-      if (retx_event) begin
-        retx_total <= retx_total + 32'd1;
-      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      free_total <= '0;
+    end else if (free_event) begin
+      free_total <= free_total + 32'd1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      retx_total <= '0;
+    end else if (retx_event) begin
+      retx_total <= retx_total + 32'd1;
     end
   end
 
@@ -168,27 +176,59 @@ module rbm_regs_core (
   assign mem_busy = mem_req_valid || mem_rsp_wait;
   assign mem_start = take_write && (cross_index == 4'd11) && (cross_wdata[1:0] != 2'd0) && !mem_busy;
 
-  always_ff @(posedge core_clk) begin
+  // The maintenance words change only on their register writes and
+  // accesses, so each sits behind a clock gate of its own. The layout's scan
+  // insertion joins the gates' test enable to scan_en.
+  logic addr_clk;
+  logic wdata_lo_clk;
+  logic wdata_hi_clk;
+  logic request_clk;
+  logic answer_clk;
+
+  rbm_icg u_addr_icg (
+    .clk(core_clk),
+    .enable(core_rst || (take_write && cross_index == 4'd8)),
+    .test_enable(1'b0),
+    .gated_clk(addr_clk)
+  );
+
+  always_ff @(posedge addr_clk) begin
     if (core_rst) begin
       mem_addr_ptr <= '0;
       mem_addr_link <= 1'b0;
+    end else begin
+      mem_addr_ptr <= cross_wdata[11:0];
+      mem_addr_link <= cross_wdata[16];
+    end
+  end
+
+  rbm_icg u_wdata_lo_icg (
+    .clk(core_clk),
+    .enable(core_rst || (take_write && cross_index == 4'd9)),
+    .test_enable(1'b0),
+    .gated_clk(wdata_lo_clk)
+  );
+
+  always_ff @(posedge wdata_lo_clk) begin
+    if (core_rst) begin
       mem_wdata_lo <= '0;
+    end else begin
+      mem_wdata_lo <= cross_wdata;
+    end
+  end
+
+  rbm_icg u_wdata_hi_icg (
+    .clk(core_clk),
+    .enable(core_rst || (take_write && cross_index == 4'd10)),
+    .test_enable(1'b0),
+    .gated_clk(wdata_hi_clk)
+  );
+
+  always_ff @(posedge wdata_hi_clk) begin
+    if (core_rst) begin
       mem_wdata_hi <= '0;
-    end else if (take_write) begin
-      case (cross_index)
-        4'd8: begin
-          mem_addr_ptr <= cross_wdata[11:0];
-          mem_addr_link <= cross_wdata[16];
-        end
-        4'd9: begin
-          mem_wdata_lo <= cross_wdata;
-        end
-        4'd10: begin
-          mem_wdata_hi <= cross_wdata;
-        end
-        default: begin
-        end
-      endcase
+    end else begin
+      mem_wdata_hi <= cross_wdata;
     end
   end
 
@@ -200,25 +240,51 @@ module rbm_regs_core (
       mem_req_valid <= 1'b0;
       mem_req_write <= 1'b0;
       mem_req_link <= 1'b0;
-      mem_req_ptr <= '0;
-      mem_req_wdata <= '0;
       mem_rsp_wait <= 1'b0;
-      mem_rdata <= '0;
     end else begin
       if (mem_start) begin
         mem_req_valid <= 1'b1;
         mem_req_write <= cross_wdata[1];
         mem_req_link <= mem_addr_link;
-        mem_req_ptr <= mem_addr_ptr;
-        mem_req_wdata <= {mem_wdata_hi, mem_wdata_lo};
       end else if (mem_req_valid && mem_req_ready) begin
         mem_req_valid <= 1'b0;
         mem_rsp_wait <= !mem_req_write;
       end
       if (mem_rsp_wait && mem_rsp_valid) begin
         mem_rsp_wait <= 1'b0;
-        mem_rdata <= mem_rsp_rdata;
       end
+    end
+  end
+
+  rbm_icg u_request_icg (
+    .clk(core_clk),
+    .enable(core_rst || mem_start),
+    .test_enable(1'b0),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    if (core_rst) begin
+      mem_req_ptr <= '0;
+      mem_req_wdata <= '0;
+    end else begin
+      mem_req_ptr <= mem_addr_ptr;
+      mem_req_wdata <= {mem_wdata_hi, mem_wdata_lo};
+    end
+  end
+
+  rbm_icg u_answer_icg (
+    .clk(core_clk),
+    .enable(core_rst || (mem_rsp_wait && mem_rsp_valid)),
+    .test_enable(1'b0),
+    .gated_clk(answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    if (core_rst) begin
+      mem_rdata <= '0;
+    end else begin
+      mem_rdata <= mem_rsp_rdata;
     end
   end
 

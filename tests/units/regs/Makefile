@@ -9,7 +9,8 @@ RTL := $(abspath $(if $(filter /%,$(RTL_DIR)),,$(ROOT)/)$(RTL_DIR))
 ifeq ($(wildcard $(RTL)/rbm_pkg.sv),)
 $(error RTL_DIR $(RTL_DIR): no RTL there)
 endif
-SOURCES := $(RTL)/rbm_sync.sv $(RTL)/rbm_rst_sync.sv $(RTL)/rbm_regs_ahb.sv $(RTL)/rbm_regs_core.sv $(RTL)/rbm_regs.sv
+ICG := $(RTL)/rbm_icg.sv $(ROOT)/tests/units/core/icg_model.sv
+SOURCES := $(ICG) $(RTL)/rbm_sync.sv $(RTL)/rbm_rst_sync.sv $(RTL)/rbm_regs_ahb.sv $(RTL)/rbm_regs_core.sv $(RTL)/rbm_regs.sv
 BENCH := $(ROOT)/tests/units/regs/tb_rbm_regs.sv
 SEEDS := 1 2 3 4
 # Threading cycles and reset length of each run: the specified case, then
@@ -21,7 +22,7 @@ RUNS := 260,8 0,2
 all: lint sim
 
 lint:
-	$(RTL_LINT) -Wall --top-module rbm_regs $(RTL)/rbm_sync.sv $(RTL)/rbm_regs_ahb.sv $(RTL)/rbm_regs_core.sv $(RTL)/rbm_regs.sv
+	$(RTL_LINT) -Wall --top-module rbm_regs $(ROOT)/tests/units/regs/lint.vlt $(ICG) $(RTL)/rbm_sync.sv $(RTL)/rbm_regs_ahb.sv $(RTL)/rbm_regs_core.sv $(RTL)/rbm_regs.sv
 
 $(BUILD)/Vtb_rbm_regs: $(SOURCES) $(BENCH)
 	$(VERILATE) $(SIM_BUILD_OPTIONS) $(SIM_TIMESCALE_PS) $(SIM_RANDOM_X) \
