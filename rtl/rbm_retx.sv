@@ -96,7 +96,8 @@ module rbm_retx
   slot_state_t state [SLOTS];
   logic [FLOW_W-1:0] slot_flow [SLOTS];
   logic [PLANE_W-1:0] slot_plane [SLOTS];
-  ptr_t slot_cur [SLOTS];
+  // Packed, because each slot's pointer takes its own gated clock
+  ptr_t [SLOTS-1:0] slot_cur;
   ptr_t slot_stop [SLOTS];
   logic [SLOTS-1:0] slot_last;
   logic [2:0] slot_wait [SLOTS];
@@ -460,9 +461,7 @@ module rbm_retx
         state[s] <= S_IDLE;
         slot_flow[s] <= '0;
         slot_plane[s] <= '0;
-        slot_cur[s] <= '0;
         slot_stop[s] <= '0;
-        slot_last[s] <= 1'b0;
         slot_wait[s] <= '0;
       end
     end else begin
@@ -489,9 +488,7 @@ module rbm_retx
 
         // start answer
         if (retx_tbl_rsp_valid && rsp_slot == SLOT_W'(s)) begin
-          slot_cur[s] <= rsp_head[PTR_W-1:0];
           slot_stop[s] <= rsp_tail[PTR_W-1:0];
-          slot_last[s] <= rsp_head[PTR_W-1:0] == rsp_tail[PTR_W-1:0];
           if (retx_tbl_rsp.refused) begin
             state[s] <= S_HOLD;
             slot_wait[s] <= 3'(BACKOFF_CYCLES);
@@ -504,8 +501,6 @@ module rbm_retx
 
         // link word back
         if (read_valid && !read_last && read_slot == SLOT_W'(s)) begin
-          slot_cur[s] <= link_ptr;
-          slot_last[s] <= link_ptr == slot_stop[s];
           state[s] <= S_READY;
         end
 
@@ -523,6 +518,38 @@ module rbm_retx
         if (out_fire && out_meta.last && out_meta.slot == SLOT_W'(s)) begin
           state[s] <= S_IDLE;
         end
+      end
+    end
+  end
+
+  // The read pointer of each slot moves only on its start answer and its
+  // link words, so it sits behind a clock gate of its own. The layout's scan
+  // insertion joins the gates' test enable to scan_en.
+  for (genvar s = 0; s < SLOTS; s++) begin : g_cur
+    logic start_here;
+    logic link_here;
+    logic cur_clk;
+
+    assign start_here = retx_tbl_rsp_valid && rsp_slot == SLOT_W'(s);
+    assign link_here = read_valid && !read_last && read_slot == SLOT_W'(s);
+
+    rbm_icg u_cur_icg (
+      .clk(clk),
+      .enable(rst || start_here || link_here),
+      .test_enable(1'b0),
+      .gated_clk(cur_clk)
+    );
+
+    always_ff @(posedge cur_clk) begin
+      if (rst) begin
+        slot_cur[s] <= '0;
+        slot_last[s] <= 1'b0;
+      end else if (link_here) begin
+        slot_cur[s] <= link_ptr;
+        slot_last[s] <= link_ptr == slot_stop[s];
+      end else begin
+        slot_cur[s] <= rsp_head[PTR_W-1:0];
+        slot_last[s] <= rsp_head[PTR_W-1:0] == rsp_tail[PTR_W-1:0];
       end
     end
   end

@@ -12,3 +12,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rbm_retx.sv" -match "*'retx_tbl_rsp'*"
 lint_off -rule UNUSEDSIGNAL -file "*rbm_retx.sv" -match "*'rsp_link_rdata'*"
 lint_off -rule UNUSEDSIGNAL -file "*rbm_retx.sv" -match "*'rsp_head'*"
 lint_off -rule UNUSEDSIGNAL -file "*rbm_retx.sv" -match "*'cq_complete_ready'*"
+
+// The kit's clock gate model is named after its cell, not its file
+lint_off -rule DECLFILENAME -file "*/icg_model.sv"

@@ -13,8 +13,8 @@ for banks in 8 6 10; do
   mkdir -p "$dir"
   $verilate $SIM_BUILD_OPTIONS $SIM_QUICK --Mdir "$dir" \
     -GNUM_BANKS=$banks --top-module tb_walkers -o tb \
-    "$rtl_dir/rbm_pkg.sv" "$rtl_dir/rbm_cplq.sv" "$rtl_dir/rbm_ack.sv" \
-    "$rtl_dir/rbm_free.sv" "$rtl_dir/rbm_retx.sv" "$here/tb_walkers.sv" \
+    "$rtl_dir/rbm_pkg.sv" "$rtl_dir/rbm_icg.sv" "$root/tests/units/core/icg_model.sv" \
+    "$rtl_dir/rbm_cplq.sv" "$rtl_dir/rbm_ack.sv" "$rtl_dir/rbm_free.sv" "$rtl_dir/rbm_retx.sv" "$here/tb_walkers.sv" \
     > "$dir/build.log" 2>&1 || {
     echo "FAIL walkers NUM_BANKS=$banks: build, see $dir/build.log"
     status=1
