@@ -206,7 +206,21 @@ module rbm_relink_slot
   end
 
   // Slot state
-  always_ff @(posedge clk) begin
+  // An idle slot changes nothing but on an assignment, a running hold or a
+  // pending write, so the whole state sits behind one clock gate that is
+  // open in those cycles and while the slot merges. Slots are idle outside
+  // a relink. The layout's scan insertion joins the gate's test enable to
+  // scan_en.
+  logic slot_clk;
+
+  rbm_icg u_slot_icg (
+    .clk(clk),
+    .enable(rst || phase != PH_IDLE || assign_valid || hold != '0 || write_need),
+    .test_enable(1'b0),
+    .gated_clk(slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
     if (rst) begin
       phase <= PH_IDLE;
       hold <= '0;

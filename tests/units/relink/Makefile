@@ -10,7 +10,7 @@ ifeq ($(wildcard $(RTL)/rbm_pkg.sv),)
 $(error RTL_DIR $(RTL_DIR): no RTL there)
 endif
 HERE := $(ROOT)/tests/units/relink
-SOURCES := $(RTL)/rbm_pkg.sv $(RTL)/rbm_relink_slot.sv $(RTL)/rbm_relink.sv
+SOURCES := $(RTL)/rbm_pkg.sv $(RTL)/rbm_icg.sv $(ROOT)/tests/units/core/icg_model.sv $(RTL)/rbm_relink_slot.sv $(RTL)/rbm_relink.sv
 BENCH := $(HERE)/tb_relink.sv
 SEEDS := 1 2 3 4
 
