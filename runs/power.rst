@@ -129,6 +129,141 @@ r16). The aim of the release, 75.8 mW at TT or less, is met by 44.1 mW.
 The registers count the 23 spare flops, and the clock gates the 26 macro
 gates and the 44 that clock the crossbar and enqueue slots in parts.
 
+Release 3.0
+-----------
+
+Release 2.0 gated the macros' clocks and left the logic at 17.3 mW at TT,
+12.0 mW of it in the clock network. Release 3.0 takes the registers that
+run without a clock gate. ``make register-loads`` binds a probe into rbm and
+runs the power check's workload run in the simulator (``+test=workload
++period_ns=1.111``) over its whole length, as the power check does. The probe
+is written from the synthesis's register record
+(``tests/power/register_loads``). For every register group it counts the
+cycles that load a new value, for the allocator's FIFO rows and banks each
+row on its own (``tests/power/register_rows.tsv``), and the report sets
+beside each group how many of its registers the netlist clocks through no
+gate. ``make check-register-loads-cases`` runs the report on nine spoilt
+inputs, each of which it must fail. ``LOADS_COMMIT=9448e54`` with that
+commit's synthesis as ``LOADS_SYNTH`` gives release 2.1's RTL, where 5,038
+of the 14,893 registers had no gate. Most of them held their value in
+nearly every cycle:
+
+=========================================  =========  ==============  ====================
+group                                      registers  loads a row     gate in release 3.0
+                                           ungated    and cycle
+=========================================  =========  ==============  ====================
+allocator FIFO rows (64 of 8 bits)         512        0.0057          one a row
+allocator bank state (8 banks of 25 bits)  128        0.046 to 0.089  one a bank
+completion queue data (8 slots of 64)      512        0.0009          one a slot
+table busy and tail view bits (8 x 128)    1,024      0.247 at most   one for each 16 rows
+enqueue table request                      174        0.364           five 40-bit parts
+relink slot state (4 slots)                320        0.014 at most   one a slot
+register block maintenance words           216        0               one a word
+retransmit read pointers (8 of 13 bits)    104        0.0022 at most  one a slot
+=========================================  =========  ==============  ====================
+
+The table's figure is for a whole vector of 128 rows, in either lane.
+Each of these groups has an enable in the RTL, some of them only bit by
+bit (a table busy bit is written for one flow at a time). Synthesis gave
+none of them a gate in the whole block, although it gated the completion
+queue's slots when the queue was built alone. So the RTL instantiates the
+kit's gate (``rbm_icg``) for each group, as the crossbar and enqueue slots
+already do, and the layout's scan insertion joins the test enables to
+``scan_en``. Where the exact write condition comes late (the enqueue's
+take, the table's ready), the gate opens on earlier terms that cover every
+write, and the registers behind it keep the exact condition. Each gate is
+open in every cycle in which its registers could load, so every register
+holds the same value as before in every cycle. The bench passes with 99.27%
+of lines and 97.81% of branches, all mutants and 80% of the control mutants
+caught, and the peak run still takes 4,128 cycles. The placed netlist is
+proved equal to the new RTL. A proof of the new RTL against release 2.1's
+synthesized netlist ended without an answer, because the equivalence
+checker paired too few registers, so the argument above stands unproved.
+
+Run p30a is ``make final LAYOUT_THREADS=3`` and ``make gds`` on commit
+96b070b, then the power check alone (``signoff run signoff/rbm.toml --only
+power``) and ``scripts/power_breakdown.tcl`` on its folder, as ``make
+power-breakdown`` runs it. Power at TT in mW, cells first:
+
+=====================================  ===============  ===============
+group                                  r19 (2.0)        p30a (3.0)
+=====================================  ===============  ===============
+macros                                 21 / 14.31       21 / 14.31
+clock tree buffers                     518 / 5.49       1,101 / 4.63
+clock gates                            742 / 0.80       961 / 0.87
+register clock pins                    14,916 / 5.70    14,916 / 3.15
+clock network in all                   11.98            8.65
+registers without their clock pins     2.07             1.58
+combinational logic                    50,847 / 3.16    50,339 / 3.16
+hold cells                             1,645 / 0.10     1,967 / 0.10
+leakage outside the macros, SLVT       0.144            0.191
+leakage outside the macros, LVT, RVT   0.015            0.016
+all but the macros                     17.31            13.50
+all                                    31.62            27.81
+=====================================  ===============  ===============
+
+Sign-off's own figure without the macro load is 27.9 mW (``power_mw``
+75.27). The register clock pins fell by 2.55 mW, and the tree's buffers by
+0.86 mW although the tree has twice as many, since most of the new ones sit
+behind gates that are shut in most cycles. The routed setup slack at SS is
++46.1 ps and the hold slack at FF +10.5 ps in the layout tool's timing, with
+1,967 hold cells, which were not studied here.
+
+Registers without a gate by unit. The netlist counts are those of
+``make register-loads`` (a register whose clock reaches its port through no
+gate), the workload count is ``tests/power/register_loads clock-pins`` on
+p30a's folder (a clock pin with 99% or more of its clock's edges in the
+power check's activity, so that a gate that stays open counts too):
+
+======================  ==========  ============  ============  ============
+unit                    registers   9448e54,      96b070b,      p30a,
+                                    netlist       netlist       workload
+======================  ==========  ============  ============  ============
+table                   2,477       1,443         419           419
+free walker             2,648       852           852           852
+retransmit              1,127       780           164           164
+allocator               871         687           47            159
+relink                  1,500       361           41            169
+register block          493         360           111           111
+enqueue                 1,407       215           41            159
+crossbar                3,775       191           191           191
+named in no unit        432         114           114           204
+ACK queue               151         23            23            23
+synchronizers           12          12            12            12
+all                     14,893      5,038         2,015         2,463
+======================  ==========  ============  ============  ============
+
+The workload count of release 2.0 was not taken. The 5,481 registers that
+the section on release 1.3 names were counted on r16 by a method that this
+record does not give.
+
+Left without a gate, with their loads a cycle in the workload run:
+
+- The free walker's 852, which release 3.0 leaves as they are: its end
+  request (174 registers, 0.295), the six walks' next pointers (24 each,
+  0.05 to 0.13) and the answer registers (back_psn 24, back_handle 16,
+  back_link 16, 0.36 to 0.39).
+- The table's stage 2 requests (2 x 174, 0.521 and 0.584). They load the
+  pick's request in every cycle and return to zero after each operation, so
+  a gate would have to open on a take and on the cycle after it, and would
+  save under half of their pulses.
+- The table's held PSN half (32, 0.057), and the register block's relink
+  count and retransmit total (32 each, 0.0001 and 0.0067). The first two
+  copy another register in every cycle and have no enable of their own, and
+  synthesis left the last ungated.
+- The top's queue masks (20 and 15, 0.0000) and the ACK port's PSN and flow
+  (24 and 8, 0.19), and the crossbar's ages (5 counters of 4 bits, 0.0045)
+  and the count, head and forward bits of each macro (8 bits a macro, up to
+  0.09).
+- 942 registers in 371 groups of fewer than 8 bits, where a gate costs
+  about as much as it saves. In p30a a gate draws 0.90 µW, and the fall of
+  the register clock pins from r19 comes to about 0.84 µW for each of the
+  3,023 registers that lost their ungated clock.
+
+The figures rest on one layout of one seed, and the clock trees behind the
+new gates were not studied beyond the stage gates. The macro rows are the
+kit's typical-only views, as above.
+
 SRAM power by access count
 --------------------------
 
