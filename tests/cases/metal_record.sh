@@ -1,9 +1,9 @@
 #!/bin/sh
 # The metal-only change's record on bad inputs:
 # tests/cases/metal_record.sh BASE.def FINAL.def BASE_STAGE.log
-# A release file with another DEF hash, one with another gate line, and a
-# final DEF given as the base must each fail the base's record with its own
-# line. A final DEF in which one via of a net that the change does not
+# A release file with another wire length, one with another gate setup, and
+# a final DEF given as the base must each fail the base's record with its
+# own line. A final DEF in which one via of a net that the change does not
 # touch has slid by a track, as the router once did beside a branch, must
 # fail the change's record.
 set -u
@@ -13,8 +13,10 @@ final=$2
 log=$3
 out=build/checks/cases
 mkdir -p "$out"
-sed 's/^sha256 0/sha256 1/' eco/base_r19.txt > "$out/release_hash.txt"
-sed 's/setup 47.3/setup 47.4/' eco/base_r19.txt > "$out/release_gate.txt"
+sed 's/^wire_um 660548$/wire_um 660549/' eco/base_r19.txt > "$out/release_wire.txt"
+sed 's/^setup_ps 47.3$/setup_ps 47.4/' eco/base_r19.txt > "$out/release_gate.txt"
+cmp -s eco/base_r19.txt "$out/release_wire.txt" && { echo "case metal_wire: FAIL, no spoilt release file"; exit 1; }
+cmp -s eco/base_r19.txt "$out/release_gate.txt" && { echo "case metal_gate: FAIL, no spoilt release file"; exit 1; }
 
 # The neighbour's via, moved from x 38.241 to 37.989 um
 python3 - "$final" "$out/metal_neighbour.def" <<'PYTHON'
@@ -51,7 +53,7 @@ while read -r case release base_def final_def expected; do
     echo "case metal_$case: PASS, the record failed with: $expected"
   fi
 done <<CASES
-hash $out/release_hash.txt $base $final the rebuilt base is not release 2.0's layout
+wire $out/release_wire.txt $base $final the rebuilt base is not release 2.0's layout
 gate $out/release_gate.txt $base $final the rebuilt base is not release 2.0's layout
 final eco/base_r19.txt $final $final the rebuilt base is not release 2.0's layout
 neighbour eco/base_r19.txt $base $out/metal_neighbour.def 1 nets changed their wires but not their connections: _045059_
