@@ -258,10 +258,12 @@ set clock_gate_clone_span 60.0
 # Bounds for a tree builder that takes them
 # These are the release's aims at SS (skew 65 ps, slew 50 ps) or tighter,
 # never the constraints' limits, so that a tree built to them leaves the
-# limits their room. The builder takes no bound on insertion, which the
+# limits their room. Slew is asked 5 ps under its aim, because the builder
+# meets it at the register pins and the nets above them came out at 49.99
+# ps routed (seed 3). The builder takes no bound on insertion, which the
 # clock check holds to its aim of 290 ps.
 set clock_max_skew 15
-set clock_max_slew 50
+set clock_max_slew 45
 set sram_clock_pins {clk wclk rclk}
 # The flow's own buffer before each SRAM clock pin, for a layout tool whose
 # hooks do not leave the pins to its tree builder (flow/clock_tree.tcl)
@@ -269,11 +271,12 @@ set sram_clock_buffer BUFx8_ASAP7_75t_SL
 set sram_clock_buffer_gap 1.0
 # SRAM clock gates a level up the built tree (flow/sram_clock.tcl), in ps
 # at SS on the estimated wires. A macro clock pin may come at most
-# sram_clock_span ahead of the latest register, because the clock check
-# counts the skew from that register to the macro. A net that takes gates
-# may end at sram_clock_slew, or at its own slew before if that is higher.
+# sram_clock_span ahead of the latest register, which the clock check bounds
+# on the routed design as the SRAM pins' lead. A net that takes gates may
+# end at sram_clock_slew, 5 ps under the slew aim, or at its own slew before
+# if that is higher.
 set sram_clock_span 48
-set sram_clock_slew 55
+set sram_clock_slew 45
 
 # Repair after the tree
 set port_buffer BUFx2_ASAP7_75t_L

@@ -19,6 +19,15 @@ set skew_limits {core_clk 75 fabric_clk 35}
 set insertion_aims {core_clk 290 fabric_clk 200}
 set skew_aims {core_clk 65 fabric_clk 35}
 set slew_aim 50
+# SRAM clock pins are left out of the skew, as the clock gates are, because
+# the tree reaches them early on purpose: each wrapper's gate hangs a level
+# up the tree, so that the macro captures up to sram_clock_span ahead of the
+# latest register on the layout tool's late estimate, and the hold at its
+# inputs is met by the clock. The 5% derates on the branches that the two do
+# not share add about 25 ps, and routing some 20 ps more, so a lead of the
+# early arrival at a macro pin over the latest register's late arrival up to
+# sram_lead_limit is what that move gives, and more is a fault of the tree.
+set sram_lead_limit 100
 
 # Libraries of the corner
 # The settings list the slow corner's files; the others differ only in the
@@ -52,6 +61,10 @@ proc late {pin} {
 
 proc early {pin} {
   return [get_property $pin arrival_min_rise]
+}
+
+proc sram_pin {pin} {
+  return [expr {[get_property [get_cells -of_objects $pin] ref_name] in $::macro_masters}]
 }
 
 # Worst late arrival against early arrival between two of the groups, each
@@ -184,7 +197,9 @@ foreach clock [all_clocks] {
     foreach load [dict get $loads $net] {
       lassign $load pin outputs
       if {![llength $outputs]} {
-        lappend net_groups [list [late $pin] $pin [early $pin] $pin]
+        if {![sram_pin $pin]} {
+          lappend net_groups [list [late $pin] $pin [early $pin] $pin]
+        }
         continue
       }
       set below [lmap output $outputs {dict get $groups $output}]
@@ -203,6 +218,22 @@ foreach clock [all_clocks] {
   lassign $worst skew launch capture
   if {$skew eq "-inf"} {
     set skew 0.0
+  }
+
+  # Lead of the SRAM clock pins over the latest register
+  set latest_register -inf
+  foreach pin $sinks {
+    if {![sram_pin $pin]} {
+      set latest_register [expr {max($latest_register, [late $pin])}]
+    }
+  }
+  set sram_lead -inf
+  set sram_lead_pin ""
+  foreach pin $sinks {
+    if {[sram_pin $pin] && $latest_register - [early $pin] > $sram_lead} {
+      set sram_lead [expr {$latest_register - [early $pin]}]
+      set sram_lead_pin [get_full_name $pin]
+    }
   }
 
   # Slew at every pin of the tree, the source and the cells' outputs included
@@ -240,6 +271,9 @@ foreach clock [all_clocks] {
   } elseif {$skew > $skew_aim} {
     fail [format "%s: skew %.2f ps, over the aim of %s ps" $where $skew $skew_aim]
   }
+  if {$sram_lead_pin ne "" && $sram_lead > $sram_lead_limit} {
+    fail [format "%s: SRAM clock pin %s %.2f ps ahead of the latest register, over the limit of %s ps" $where $sram_lead_pin $sram_lead $sram_lead_limit]
+  }
   if {$over_limit} {
     fail [format "%s: slew over the limit of %s ps at %d pins, worst %.2f ps at %s" $where $slew_limit $over_limit $slew_worst $slew_pin]
   } elseif {$over_aim} {
@@ -249,6 +283,10 @@ foreach clock [all_clocks] {
   puts [format "check_clocks: %s: insertion %.2f to %.2f ps (aim %s, limit %s), skew %.2f ps (aim %s, limit %s), slew %.2f ps (aim %s, limit %s), %d sinks, %d of %d pins over the aim: %s" \
     $where $lowest $highest $insertion_aim $insertion_limit $skew $skew_aim $skew_limit $slew_worst $slew_aim $slew_limit \
     [llength $sinks] $over_aim [llength $tree_pins] $verdict]
+  if {$sram_lead_pin ne ""} {
+    puts [format "check_clocks: %s: SRAM clock pins at most %.2f ps ahead of the latest register (limit %s), at %s" \
+      $where $sram_lead $sram_lead_limit $sram_lead_pin]
+  }
   if {$launch ne ""} {
     puts [format "check_clocks: %s: skew from %s (late %.2f ps) to %s (early %.2f ps), latest %s, slowest edge %s" \
       $where [get_full_name $launch] [late $launch] [get_full_name $capture] [early $capture] $latest_pin $slew_pin]

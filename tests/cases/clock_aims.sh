@@ -3,7 +3,8 @@
 # A copy of scripts/check_clocks.tcl whose three aim lines ask for less
 # than any layout of the flow reaches (insertion 100 ps, skew 10 ps, slew
 # 20 ps, for both clocks) must fail at SS in func on every figure by its
-# aim, with no figure over its limit, where the check itself passes.
+# aim, with no figure over its limit, where the check itself passes. A copy
+# that allows the SRAM clock pins a lead of 20 ps must fail on that alone.
 set -u
 cd "$(dirname "$0")/../.."
 database=${1:-build/flow/10_final.odb}
@@ -70,3 +71,19 @@ if [ -n "$missing" ] || ! grep -q '^check_clocks: FAIL func SS, 6 faults$' "$log
 fi
 echo "case clock_aims: PASS, the tightened check failed with:"
 grep '^check_clocks: FAIL' "$log" | sed 's/^/case clock_aims:   /'
+
+sed -e 's/^set sram_lead_limit .*$/set sram_lead_limit 20/' scripts/check_clocks.tcl > "$out/check_clocks_lead.tcl"
+changed=$(diff scripts/check_clocks.tcl "$out/check_clocks_lead.tcl" | grep -c '^>')
+if [ "$changed" -ne 1 ]; then
+  echo "case clock_lead: FAIL, $changed lines of the copy differ from the check, not the lead line"
+  exit 1
+fi
+run "$out/check_clocks_lead.tcl" "$out/lead.log"
+code=$?
+if [ $code -eq 0 ] || ! grep -q '^check_clocks: FAIL core_clk func SS: SRAM clock pin .* ps ahead of the latest register, over the limit of 20 ps$' "$out/lead.log" \
+    || ! grep -q '^check_clocks: FAIL func SS, 1 faults$' "$out/lead.log"; then
+  echo "case clock_lead: FAIL, the check with a 20 ps lead failed otherwise than expected (see $out/lead.log)"
+  exit 1
+fi
+echo "case clock_lead: PASS, the check with a 20 ps lead failed with:"
+grep '^check_clocks: FAIL' "$out/lead.log" | sed 's/^/case clock_lead:   /'
