@@ -258,87 +258,90 @@ the 21 SRAMs. ``fabric_clk`` clocks 85 flops under the north-west corner and
 needs a small tree of its own. The two are never balanced against each
 other, because every path between them is a bounded crossing.
 
-The trees use SLVT buffers (``BUFx12`` to ``BUFx24`` since release 1.2,
-``BUFx8`` before) and no inverters. The
-constraints of both modes limit the slew to 60 ps at every pin of the clock
-network, and the builder is asked for 15 ps of skew and for 60 ps at the
-register pins at SS, which it aims a little under. Clock wires are estimated
-on M5, where the trunks run, rather than with the kit's average wire, which
+The trees use SLVT buffers (``BUFx12`` to ``BUFx24``) and no inverters.
+The constraints of both modes limit the slew to 60 ps at every pin of the
+clock network. The release aims lie under the limits (insertion 290 ps,
+skew 65 ps and slew 50 ps for ``core_clk`` at SS), and the builder is asked
+for the aims or less, never for the limits: 15 ps of skew and 45 ps of slew
+at the register pins, since the nets above the registers come out a few ps
+over what the builder meets at its sinks. Clock wires are estimated on M5,
+where the trunks run, rather than with the kit's average wire, which
 overstates their resistance by more than two times. The router keeps the
 trunks, the nets between tree buffers, on M5 to M7 at twice the width and
-spacing, so that they stay near that estimate. Against LVT buffers the
-SLVT tree is about 30 ps shorter, and the shorter the tree, the less the 5%
-derates cost between two branches. With ``BUFx12`` at most, the tree was 8
-to 10 levels deep, and a gated flop sat a level deeper than a free one
-behind its gate (run r13: gated flops 302 ps late on average at SS, free
-ones 293 ps, macros 309 ps, and 70.5 ps of skew). ``BUFx16f`` and
-``BUFx24`` on the upper levels take 13,894 of the 14,539 sinks to 8 levels,
-with gated and free flops at 286 ps, and the skew to 60.0 ps (run r14). On
-release 1.2's netlist, with 337 more flops, ``BUFx8`` stages put most sinks
-nine levels deep and the latest at 303.5 ps. Without ``BUFx8`` the tree
-needs 1,407 buffers instead of 1,799 and arrives at 258.6 to 288.8 ps
-(trials t32a and t33a).
+spacing, so that they stay near that estimate. Against LVT buffers the SLVT
+tree is about 30 ps shorter, and the shorter the tree, the less the 5%
+derates cost between two branches.
 
 Branches behind a clock gate are balanced against the free ones, so a gate's
 clock pin is reached about 100 ps before the flops that it drives. The
 enable paths of the gates have that much less time, which they can afford.
-
-An SRAM clock pin loads its net like fifty flop pins (25 fF). Left to the
-builder, the macros would get a tree of their own, and on a leaf of the
-register tree they arrived up to 70 ps after their flops. So every SRAM
-clock pin gets its own ``BUFx8`` beside the macro before the tree is built,
-and the builder balances the macro through that buffer like a flop. The two
-clock pins of a table macro have a buffer each, because one ``BUFx8`` on
-their 50 fF gave 79 ps of slew at SS. Up to run r10 the buffers were hung on
-the built tree, one level above the nearest register leaf, and their input
-wires of up to 40 um took the nets above them to 87 ps. The macros see the
-clock at about the time of their flops, and the 50 ps of hold that the macro
-inputs ask for is met with hold buffers.
-
-From release 2.0 each macro's clock runs only in the cycles that access it.
-Its memory wrapper puts a clock gate in front of the macro's clock pin, with
-the macro's own enable on the gate's enable (one gate for a bank macro, one
-for each port of a table macro, 26 in all), because the kit's macro views
-charge their clock energy on every edge whatever the enable. The macro's
-enable already meets the macro's own setup of 50 ps, and the gate's enable
-must arrive before the gate's clock pin, which lies a gate's delay ahead of
-the macro, so the enable paths into the macros have that much less time.
+A gate that drives a subtree is an ``ICGx4_ASAP7_75t_SL``, sized before the
+tree is built.
 
 A clock gate whose registers lie far apart drives a long net inside its
-subtree, and in release 2.0's first layouts the slew at the far ends of
-such nets was the clock check's worst. A descriptor in a crossbar write
-buffer slot or an enqueue slot spans the die along the pins that carry its
-bits, so each such slot is clocked in parts of 40 contiguous bits, each
-behind a gate of its own (742 gates in all). A gate that drives a subtree
-is an ``ICGx4_ASAP7_75t_SL``, sized before the tree is built.
+subtree, and the far ends of such nets set the tree's worst slew and its
+latest sinks (release 2.0's layouts had gated nets of 80 to 190 um). Before
+the tree is built, every gate whose sinks span more than 60 um (half the
+perimeter of their box) is copied once for each further cluster of its
+sinks, each copy on the gate's own clock, enable and test enable and placed
+at its cluster (``flow/clock_gate_clones.tcl``). A gate can clock other
+gates, such as a unit's gate in front of the gates that synthesis infers
+inside the unit, so copies are made in passes until no gated net is too
+wide. Port clock gates stay whole, because the port check counts a copy as
+a first register of its port. The routed netlist that the equivalence check
+reads has each copy folded back onto its gate, where its three inputs reach
+the gate's nets through buffers and inverters alone.
+
+An SRAM clock pin loads its net like fifty flop pins (25 fF), and each
+macro's clock runs only in the cycles that access it: its memory wrapper
+puts a clock gate in front of the macro's clock pin, with the macro's own
+enable on the gate's enable (one gate for a bank macro, one for each port
+of a table macro, 26 in all), because the kit's macro views charge their
+clock energy on every edge whatever the enable. The builder balances each
+wrapper's gate like a register. The macro inputs ask for 50 ps of hold,
+which delay cells met up to release 2.1. Once the tree is built, each
+wrapper's gate is moved a level up, onto the input net of the buffer that
+drove it, and placed beside that buffer, so that the macro captures ahead of
+the registers that launch into it and its hold is met by the clock
+(``flow/sram_clock.tcl``). A move goes back where the macro would come more
+than 48 ps ahead of the latest register on the estimated wires, or where the
+net that takes the gate would end over 45 ps of slew. The read paths out of
+the macros gain what the inputs lose, and the repair on the tree recovers
+the setup of the inputs.
 
 The plan for the insertion delay, the skew and the slew is:
 
 =======================  ==============  ==============  ==================================
 figure                   ``core_clk``    ``fabric_clk``  notes
 =======================  ==============  ==============  ==================================
-insertion delay at SS    at most 300 ps  at most 200 ps  271 to 297 ps and 178 to 181 ps
-                                                         in run r3
-skew asked of the tree   15 ps           15 ps           25 ps and 3 ps in run r3
-skew seen by the timer   at most 75 ps   at most 35 ps   about 70 ps and 30 ps expected,
-                                                         and 5 ps for one more level
-slew                     60 ps           60 ps           every pin of the tree, every corner
+insertion delay at SS    at most 300 ps  at most 200 ps  aim 290 ps for ``core_clk``
+skew asked of the tree   15 ps           15 ps
+skew seen by the timer   at most 75 ps   at most 35 ps   aim 65 ps for ``core_clk``
+SRAM clock pins' lead    at most 100 ps  no SRAM         over the latest register
+slew                     60 ps           60 ps           aim 50 ps, every pin of the tree,
+                                                         every corner
 =======================  ==============  ==============  ==================================
 
 The insertion delay of a clock is taken at its register and SRAM clock pins,
 midway between the early and the late arrival, and the limit holds for the
-latest pin. The skew seen by the timer is taken between any two of these
+latest pin. The skew seen by the timer is taken between any two register
 pins, as the late arrival at one less the early arrival at the other, less
 the spread at the last pin that their paths share. Most of it is the 5%
 derates on the branches below the last shared buffer. With the slower late
 edges counted they spread each level of the tree by about 15% at SS, or
 5 ps on a level of 30 ps, and the limits leave the estimates that much room,
-one level more on some branch. The clock gates' pins are left out of both
-figures, because the tree reaches them early on purpose. ``make signoff``
-checks the insertion delay, the timer's skew and the slew on the routed
-design, with the parasitics that sign-off extracts, at SS, TT and FF in both
-modes, and prints a line for each clock, mode and corner. The limits hold at
-every corner, and SS is where they bind.
+one level more on some branch. The clock gates' pins and the SRAM clock
+pins are left out of the skew, because the tree reaches them early on
+purpose. The SRAM pins' lead is the latest register's late arrival less the
+early arrival at the macro pin. A macro that comes up to 48 ps ahead on the
+layout tool's late estimate has the derates on the branches that the two do
+not share (about 25 ps) and some 20 ps of routing on top, so 100 ps bounds
+what the move gives, and a larger lead is a fault of the tree. ``make
+signoff`` checks the insertion delay, the timer's skew, the SRAM pins' lead
+and the slew on the routed design, with the parasitics that sign-off
+extracts, at SS, TT and FF in both modes, and prints a line for each clock,
+mode and corner. It fails on the aims as well as on the limits. The limits
+hold at every corner, and SS is where they bind.
 
 The setup uncertainty (33 ps and 67 ps) is kept for jitter and is not spent
 on skew. The port budgets count from the mean clock arrival at the

@@ -56,7 +56,7 @@ record-equiv-final:
 # $(call own_checks,NAME,VARIABLES) runs them all with VARIABLES set in
 # each, and logs into build/checks under NAME. The + runs the checks'
 # sub-makes under make -n too, as a line naming $(MAKE) itself would.
-OWN_CHECKS := check-scan check-xstate check-targets check-clocks check-gds check-views record-floorplan record-equiv-final check-clone-fold-cases
+OWN_CHECKS := check-scan check-xstate check-targets check-clocks check-clock-cases spare-table check-spare-table-cases check-layer-rc-cases check-gds check-views record-floorplan record-equiv-final check-clone-fold-cases
 
 define own_checks
 	@mkdir -p $(BUILD)/checks
