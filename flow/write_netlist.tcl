@@ -51,20 +51,20 @@ proc buffered_source {net} {
   error "write_netlist: no source within 64 buffers and inverters behind [$net getName]"
 }
 
-set clones_folded 0
-foreach clone [$block getInsts] {
-  if {![regexp {^(.*)_clone_[0-9]+$} [$clone getName] -> gate_name]} {
-    continue
-  }
+# A clone of a gate that another gate clocks reaches its gate's clock only
+# once the clone of that other gate is folded, so the clones are folded in
+# passes until a pass folds none.
+proc fold_clone {block clone} {
+  regexp {^(.*)_clone_[0-9]+$} [$clone getName] -> gate_name
   set gate [$block findInst $gate_name]
   if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]] || ![string match ICG* [[$clone getMaster] getName]]} {
-    error "write_netlist: [$clone getName] is not a clock gate clone of a clock gate"
+    return "[$clone getName] is not a clock gate clone of a clock gate"
   }
   foreach pin {CLK ENA SE} {
     set gate_net [[$gate findITerm $pin] getNet]
     set clone_net [[$clone findITerm $pin] getNet]
     if {$gate_net eq "NULL" || $clone_net eq "NULL" || [buffered_source $gate_net] ne [buffered_source $clone_net]} {
-      error "write_netlist: [$clone getName] $pin does not reach the net of $gate_name $pin"
+      return "[$clone getName] $pin does not reach the net of $gate_name $pin"
     }
   }
   set gated_net [[$gate findITerm GCLK] getNet]
@@ -77,7 +77,32 @@ foreach clone [$block getInsts] {
   }
   odb::dbInst_destroy $clone
   odb::dbNet_destroy $clone_gated_net
-  incr clones_folded
+  return ""
+}
+
+set clones {}
+foreach inst [$block getInsts] {
+  if {[regexp {_clone_[0-9]+$} [$inst getName]]} {
+    lappend clones $inst
+  }
+}
+set clones_folded 0
+while {[llength $clones]} {
+  set left {}
+  set reasons {}
+  foreach clone $clones {
+    set reason [fold_clone $block $clone]
+    if {$reason eq ""} {
+      incr clones_folded
+    } else {
+      lappend left $clone
+      lappend reasons $reason
+    }
+  }
+  if {[llength $left] == [llength $clones]} {
+    error "write_netlist: [lindex $reasons 0] ([llength $left] clones left unfolded)"
+  }
+  set clones $left
 }
 puts "write_netlist: $clones_folded clock gate clones folded onto their gates"
 
