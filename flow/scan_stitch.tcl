@@ -197,10 +197,25 @@ proc serpentine {units band} {
 set band [expr {round($scan_band * $dbu)}]
 set chains {}
 set core_units [serpentine [dict get $units $core_clock_port] $band]
-set per_chain [expr {([llength $core_units] + $core_chains - 1) / $core_chains}]
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-  lappend chains [lrange $core_units [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+# The core chains are cut by flop count, a synchronizer's two stages being
+# one unit, so that they end within 2 flops of one another
+set core_flops 0
+foreach unit $core_units {
+  incr core_flops [llength [lindex $unit 2]]
 }
+set chain {}
+set taken 0
+set chain_index 0
+foreach unit $core_units {
+  lappend chain $unit
+  incr taken [llength [lindex $unit 2]]
+  if {$chain_index < $core_chains - 1 && $taken >= round(double($core_flops) * ($chain_index + 1) / $core_chains)} {
+    lappend chains $chain
+    set chain {}
+    incr chain_index
+  }
+}
+lappend chains $chain
 lappend chains [serpentine [dict get $units $fabric_clock_port] $band]
 
 # Stitching
