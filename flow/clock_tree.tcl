@@ -138,6 +138,17 @@ set_dont_use $hold_cells
 detailed_placement
 check_placement
 
+# Hold once more after legalising
+# Legalising the repair's cells can take a tenth of a ps from the worst hold
+# path (9.9 ps at seed 3), and a second round mends it. Where no path is
+# short the round finds nothing to do.
+estimate_parasitics -placement
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+detailed_placement
+check_placement
+
 estimate_parasitics -placement
 report_stage clock_tree_repaired
 stage_gate clock_tree
