@@ -191,11 +191,10 @@ set scan_order_reach 10.0
 
 # Placement
 set placement_density 0.70
-# Seed of global placement. Of seeds 1 to 3, only seed 3 meets every clock
-# aim and hold at sign-off (seed 1 reads +7.5 ps of hold at FF, 70.0 ps of
-# skew and 52.7 ps of slew, seed 2 65.5 ps of skew and 56.2 ps of slew, in
+# Seed of global placement. Of seeds 1 to 3, seed 2 meets every clock aim,
+# the hold cell aims and 10 ps of hold at sign-off (trials t63a to t63d in
 # the run record of release 3.0). PLACEMENT_SEED overrides it for trials.
-set placement_seed 3
+set placement_seed 2
 if {[info exists ::env(PLACEMENT_SEED)]} {
   set placement_seed $::env(PLACEMENT_SEED)
 }
