@@ -400,4 +400,23 @@ at relink (two), enqueue, the allocator and the ACK queue, each with at
 least one flop on an ungated clock leaf. The frozen clock tree also keeps
 the reference register of the port budgets (section Timing) in place.
 
-@@3.0 metal-only stage rules, paragraph: make metal writes into build/metal and takes its base database by a variable, so that the next metal change starts from release 3.0's routed database@@
+``make metal`` applies a patch of ``eco/`` to a routed base and writes the
+result into ``build/metal``. The base is named by ``METAL_BASE_ODB`` and
+``METAL_BASE_DEF``; for a change of release 3.0 they name the released
+``build/flow/10_final.odb`` and ``rbm_final.def`` of ``make final`` at the
+release commit, whose DEF must match the release run's digest before the
+change starts (the default is release 2.0's database, rebuilt by ``make
+base``, on which release 2.1's change was repeated in trial t60a; release
+2.1 itself is rebuilt by ``make base`` and ``make metal`` at its own commit,
+ac00dcc). The patch names with an ``expect`` line every pin that it reads
+and with a ``connect`` line every pin that it moves, and spare cells are the
+only new logic. A net that only gains or loses a pin keeps its wires and
+gets a branch or loses its stub. The change routes on M2 and M3, and every
+layer from V3 up is frozen: the stage compares them with the base and stops
+on any difference, with or without the layout tool's hooks, and
+``signoff run signoff/rbm_metal.toml --only frozen`` judges the same
+layers. ``make metal-record`` fails on a net whose wires changed while its
+connections did not, and names the masks that changed, which the notes of
+the change list. ``make drc-coverage DRC_CHANGE=...`` flags every window
+holding the change's added shapes that no DRC run reached; each such window
+is reached by a further seed or named as unchecked.
