@@ -1209,44 +1209,51 @@ release 2.0 from r19.
        parts cut by bit index mix registers from the middle of the die and
        its west edge.
      - serious
-     - For the next full implementation: the builder's target at the aim
-       or below, clock gates cloned or parts cut by placement cluster, the
-       aims in a failing check printed to two decimals, the free walker
-       path mended at its cause, and three consecutive seeds meeting the
-       aims at the release commit on sign-off's extraction. Release 2.1
-       keeps release 2.0's tree (the frozen clock_tree item).
-     - The next full implementation's release run
-     - open until the next full implementation
+     - Release 3.0 asks the builder for 45 ps of slew and 15 ps of skew,
+       under the aims. Before the tree is built, every clock gate whose
+       sinks span over 60 um is copied once for each further cluster of
+       its sinks, in passes, and only port clock gates stay whole. The
+       clock check fails on the aims to two decimals, and bounds the lead
+       of the SRAM pins, which the earlier SRAM clock brings on purpose, in
+       place of their skew. The free walker's next-tag and room adders are
+       single two-input adders, and seed 2 passes the placement gate. Of
+       the release commit's seeds 1 to 3 only seed 2 meets every aim (run
+       record "Run r21: release 3.0", section Clock trees at three seeds),
+       so the release takes seed 2.
+     - Run record "Run r21: release 3.0", and the clock check's cases
+       (``tests/cases/clock_aims.sh``)
+     - tree built to the aims in 3.0; three seeds meeting them stays open
+       (seeds 1 and 3 miss)
    * - H37
      - The spare groups miss relink, enqueue, the allocator and the ACK
        queue, where two of the four surviving control mutants sit, and 18
        of the 23 spare flops tick only when a clock gate opens. That no
        spare group had been routed to was not shown.
      - serious
-     - Release 2.1 routes two cells of ``spare_regs_0`` to the ID register
-       60 um away and shows the change on M2 and M3 with 10 nets routed
-       again. The next full implementation adds groups at relink (two),
-       enqueue, the allocator and the ACK queue, each with one flop on an
-       ungated leaf.
-     - Release 2.1's frozen check and metal record (run r20)
-     - groups shown to route in 2.1; new groups open until the next full
-       implementation
+     - Release 3.0 adds groups at relink (two), enqueue, the allocator and
+       the ACK queue, 28 groups of 12 cells in all, and gives every group a
+       second flop on the root net of its unit's clock port, so each has a
+       flop on an ungated leaf that the builder balances with the unit's
+       registers. make spare-table writes the plan's table from the routed
+       layout and fails a group without such a flop.
+     - Kurume-RBM plan, section Spare cells (table of run r21);
+       tests/cases/spare_table.sh
+     - fixed in release 3.0
    * - H38
      - The power aim was met by the macro views' clock energy: the kit's
        views charge 1.345 pJ on every clock edge whatever the enable and
        nothing per access, so gating the macro clocks cut 83.0 to 31.7 mW
        at TT, while the logic stayed at 17.3 mW.
      - serious
-     - The README and the power record label the cut as the macro views'.
-       A second estimate prices the workload run's accesses at the
-       SRAM load's energy per access (``make macro-accesses``): 9.4 mW for
-       the 21 macros in both 2.0 and 2.1, against the views' 14.3 mW. The
-       next full implementation recovers logic power at its cause (the
-       registers that run without a clock gate).
-     - Run record "Workload power by group", section SRAM power by access
-       count
-     - labelled in 2.1; logic power open until the next full
-       implementation
+     - Release 3.0 measures, by register group, the cycles that load a new
+       value in the workload run (make register-loads) and puts an
+       instantiated clock gate on each group that holds its value in most
+       cycles and has an enable (allocator FIFO rows and bank state,
+       completion queue data, table busy and tail bits, enqueue table
+       request, register block words, retransmit and relink slots).
+       Synthesis inferred no gate on these groups in the whole block.
+     - Power record, section Release 3.0; run r21
+     - fixed in release 3.0 (figures in run r21)
    * - H39
      - ID read 0x5242_4D01 in every release, although release 1.4 changed
        what the ports do (the crossbar turn and the per-flow wait), so a
@@ -1270,13 +1277,13 @@ release 2.0 from r19.
        skew targets, and the one run without hooks came before the ICGx4
        gates, the spare cells and the slot parts.
      - minor
-     - For the next full implementation, which also runs ``make final
-       LAYOUT_HOOKS=none`` at its release commit. The metal-only stage's
-       own fallback routes the change with the plain router, which passed
-       the stage's gate but moved wires onto M4 to M7 (run record "Run r20:
-       release 2.1").
-     - The next full implementation
-     - open
+     - The fallback tree sets the clock path's transition to the builder's
+       45 ps before OpenROAD's clock_tree_synthesis, and one run without
+       hooks of the release commit went through routing (trial t64d, in run
+       record "Run r21: release 3.0").
+     - Run record "Run r21: release 3.0", section Clock trees at three
+       seeds
+     - fixed in release 3.0
    * - S18
      - The layout tool read +47.3 ps of setup at SS where sign-off read
        +63.3 ps, and no record explained it.
@@ -1298,7 +1305,106 @@ release 2.0 from r19.
      - 892 hold cells pad SRAM inputs where an earlier macro clock arrival
        was not tried.
      - minor
-     - For the next full implementation; a metal-only change cannot move
-       the macro clocks.
-     - The next full implementation
-     - open
+     - Release 3.0 moves each memory wrapper's clock gate a level up the
+       built tree, beside the buffer whose input it takes, within a bound
+       on the macro's lead and on the slew of the net that takes it, and
+       the repair on the tree recovers the setup of the SRAM inputs. The
+       clock check bounds the SRAM pins' lead over the latest register.
+     - Run record "Run r21: release 3.0"; SRAM hold record
+       (``runs/sram_hold.rst``)
+     - fixed in release 3.0
+
+Hand-off reading of release 2.1
+-------------------------------
+
+Release 2.1 (run r20), the metal-only change of release 2.0 for the ID
+revision, was read again as a block handed to chip integration: the patch
+and the metal-only stage, the sign-off configuration, the SDCs, the views,
+the run record, the DRC coverage record and the README. Release 3.0
+answers the findings below with its own changes, and repeats 2.1's change
+as a trial on the rebuilt 2.0 base where the finding concerns the stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 32 16 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - H40
+     - The metal-only stage destroys every wire of the nets that it
+       touches, five of which only gained a pin, so the change touched
+       seven masks (M1 to M4, V1 to V3) where it needed five, the frozen
+       layers started at V4, and nothing failed on a neighbouring net
+       routed again.
+     - serious
+     - A net that only gains a pin keeps its wires and gets a branch from
+       its nearest old pin, one that only loses a pin loses its stub, and
+       only new nets and branches are routed, on M2 and M3. The frozen
+       layers start at V3, the layer above the change's own. The metal
+       record fails on a net whose wires changed while its connections
+       did not. Release 2.1's change repeated on the rebuilt base (trial
+       t60a) changes M1, V1, M2, V2 and M3 only, keeps every wire of the
+       five nets that gain a pin, and passes the stage's and sign-off's
+       frozen checks on V3 to M7.
+     - Metal trial record (``runs/metal_trial.rst``), and the metal
+       record's cases (``tests/cases/metal_record.sh``, a slid via of an
+       untouched net)
+     - fixed in release 3.0
+   * - H41
+     - Part of the change's own wiring lay in DRC windows that no draw had
+       reached (c04r12 and c04r14), and the README's DRC row said met.
+     - serious
+     - ``make drc-coverage DRC_CHANGE=...`` takes the added shapes from
+       the metal record, lists the windows that hold them and flags each
+       window that no run reached. The record of release 2.1's change now
+       names c04r12 (43 added shapes) and c04r14 (21) as never reached.
+     - DRC coverage record (``runs/drc_coverage.txt``) and its cases
+       (``tests/cases/drc_coverage.sh``)
+     - fixed in release 3.0; the two windows of 2.1's change stay
+       unchecked
+   * - H42
+     - Without the hook the stage's plain router took the change's nets up
+       to M7 (trial t44a) and still passed the stage's gate.
+     - serious
+     - The plain route keeps the change to M2 and M3 with
+       ``set_routing_layers``, and the stage compares every frozen layer
+       with its base and stops on any difference, with or without hooks.
+       Trial t44a repeated (t60b) passes both frozen checks, and the
+       stage with the old plain route stops on its own check.
+     - Metal trial record, and ``tests/cases/metal_frozen.sh``
+     - fixed in release 3.0
+   * - H43
+     - Both mode SDCs source the sign-off command's procedures, so the
+       first ``--release`` call of r20 failed on every check that reads
+       them, and views/ carried no SDC.
+     - serious
+     - The constraints stop with a plain message when
+       ``SIGNOFF_SDC_PROCS`` is unset or unreadable, and the resolved SDC
+       of each mode and the reference arrivals of each corner are released
+       under views/ with [[rebuilt]] entries. ``make signoff-release`` runs
+       the release bars with the variable set.
+     - ``tests/cases/sdc_procs.sh`` (CI), and sign-off's rebuilt check in
+       run r21
+     - fixed in release 3.0
+   * - H44
+     - README rows quoted r19's figures under r20's name, and the base was
+       held to a DEF digest and cell count that no r19 record held.
+     - minor
+     - The rebuilt base is held only to what r19 recorded (wire length and
+       the routed repair gate's setup, hold and hold cells), each with the
+       record that holds it, and the digest, cells and nets are printed for
+       reference. The README's rows quote the release run they name, and
+       the release record gives the sha256 of its DEF and GDS.
+     - ``eco/base_r19.txt``, ``tests/cases/metal_record.sh``, and run
+       record "Run r21: release 3.0"
+     - fixed in release 3.0
+
+Smaller items: the patch of release 2.1 lost its narrating header, the
+comments of the sign-off configuration say what each table holds without
+the release story, the metal record lost its dead line, and the
+integration notes are written for an integrator of release 3.0 with the
+history of earlier releases in the release notes.

@@ -1,0 +1,166 @@
+Run r21: release 3.0
+====================
+
+Run r21 is the release run of Kurume-RBM 3.0: ``make signoff
+SIGNOFF_FLAGS=--record`` from an empty build folder of a clean checkout of
+commit aad2d49, followed once by ``make signoff-release`` on the same
+build. Release 3.0 implements release 2.1's function again from its RTL,
+with the same ID (0x5242_4D02), outline and pins, and answers the hand-off
+readings of releases 2.0 and 2.1 (Kurume-RBM design review, sections
+Hand-off reading of release 2.0 and Hand-off reading of release 2.1).
+
+@@R21 verdicts@@
+
+Changes
+-------
+
+* Logic power. Register groups that hold their value in most cycles of
+  the workload run sit behind clock gates of their own (power record,
+  section Release 3.0). That takes the registers without a gate in the
+  synthesized netlist from 5,038 to 2,015 and adds 219 clock gates (961).
+* Clock gates by placement cluster. Before the tree is built, every gate
+  whose sinks span more than 60 um is copied once for each further cluster
+  of its sinks, in passes, since a unit's gate can clock the gates that
+  synthesis inferred inside the unit. Port clock gates stay whole, because
+  the port check counts a copy as a first register of the port. The
+  routed netlist for the equivalence check folds each copy back onto its
+  gate where its clock, enable and test enable reach the gate's nets
+  through buffers and inverters alone (``tests/cases/clone_fold.sh``).
+* Clock tree bounds. The builder is asked for 45 ps of slew and 15 ps of
+  skew, and the fallback tree gets the same slew by
+  ``set_max_transition``. The clock check fails on the aims as well as the
+  limits, prints two decimals, and leaves the SRAM clock pins out of the
+  skew as it leaves the clock gates, bounding their lead over the latest
+  register at 100 ps instead (Kurume-RBM plan, section Clocks).
+* SRAM clocks. Each memory wrapper's clock gate moves a level up the built
+  tree, so that hold at the SRAM inputs is met by the clock (SRAM hold
+  record, ``runs/sram_hold.rst``).
+* Wire RC. The layout tool's estimates and routed extraction take per-layer
+  values fitted to sign-off's extraction of release 2.1's layout
+  (``flow/layer_rc.tsv``, correlation record ``runs/correlation.rst``).
+  The same fit on a layout of 3.0's RTL (trial t53b) gave capacitances
+  within 3.3% of that table, so it was not fitted again.
+* Spare cells. Five new groups (relink two, enqueue, allocator, ACK queue),
+  28 in all, each with a flop on an ungated clock leaf (spare cell record,
+  ``runs/spare_cells.rst``).
+* Free walker. The next-tag and room adders are single two-input adders
+  beside the PSN compare, and seed 2 passes the placement gate.
+* Scan. The core chains are cut by flop count, a synchronizer's two stages
+  being one unit, because the register block's crossing words now keep 57
+  flops ahead of their followers and chains cut by unit count ran 2,108 to
+  2,159 flops.
+* Stage gates. The clock tree stage repairs hold once more after legalising
+  its repair, which had left 9.9 ps against its 10 ps floor at seed 3.
+* The metal-only stage keeps the wires of nets that only gain or lose a pin,
+  freezes V3 to M7 and checks them itself, takes its base by a variable and
+  has its own sign-off configuration for the frozen check (metal trial
+  record, ``runs/metal_trial.rst``).
+* Constraints and views. The SDCs stop with a plain message without the
+  sign-off procedures, and both resolved SDCs and the reference arrivals
+  are released views.
+
+Clock trees at three seeds
+--------------------------
+
+The release commit's flow was laid out at seeds 1, 2 and 3 through the
+routed repair, and once without hooks at its own seed, each in a build of
+its own, with sign-off's slack check on each (``--only slack`` with its own
+``--out``) and the clock check on the parasitics that it extracted.
+Trials t64a (seed 1), t64c (seed 3) and t64d (seed 2 without hooks) ran at
+aad2d49, and r21 is seed 2 with hooks. t64a and t64c repeat t63a and t63c
+stage for stage, at 6674473 and 3ef984d, whose flow differs only in the
+default seed. Figures at SS in ps unless named:
+
+================================  ===========  ===========  ===========  ===========
+figure                            t64a, s1     r21, s2      t64c, s3     t64d, s2 no
+                                                                         hooks
+================================  ===========  ===========  ===========  ===========
+routed repair gate, setup / hold  +46.3/+10.2  +46.4/+10.2  +49.3/+12.3  +56.7/+11.8
+setup func SS, sign-off           +41.4        +45.8        +48.5        +62.3
+setup func FF, sign-off           +308.9       +254.8       +241.5       +252.0
+hold func SS, sign-off            +19.1        +24.9        +26.6        +25.7
+hold func FF, sign-off            +10.1        +10.0        +12.3        +11.7
+core_clk insertion                229.5-290.8  208.1-253.7  233.5-276.0  207.8-265.4
+core_clk skew                     73.85        56.10        60.49        70.20
+slew, worst tree pin              65.88        47.12        47.12        53.44
+SRAM pins' lead                   98.79        80.68        80.72        94.04
+clock check                       fails        passes       passes       fails
+hold cells, SRAM inputs / all     470 / 1,432  410 / 998    451 / 1,591  469 / 1,666
+SLVT share                        13.8%        7.7%         8.4%         13.4%
+utilization, routed               63.0%        62.7%        62.6%        62.8%
+longest gated net, copied          223.40 um    76.95 um     70.04 um     76.95 um
+================================  ===========  ===========  ===========  ===========
+
+Shift setup at SS is +371.1, +199.8, +364.1 and +203.1 ps, and shift hold
+the same as func hold at FF in each. The equivalence of the routed netlist
+passed at every seed.
+
+Seed 1 misses the skew and slew aims, and the slew limit (65.88 ps at
+``clkbuf_2_2_0_core_clk/A``, an upper buffer of the tree), its latest
+register comes 0.79 ps over the 290 ps aim, and two of its leaf nets carry
+no parasitics in sign-off's extraction, which the clock check counts as a
+fault. Seed 3 meets the clock aims but has 451 hold cells at SRAM inputs,
+5 over the aim of 446. Seed 2 meets every aim, so the flow takes seed 2.
+Without hooks, seed 2 goes through routing with the plain OpenROAD tree
+builder (45 ps on the clock path by ``set_max_transition``) and meets the
+clock limits, but not the skew and slew aims (70.20 and 53.44 ps) nor the
+SLVT aim (13.4%).
+The three seeds differ more than their placements suggest: the latest
+register moves from 253.7 ps (seed 2) to 290.8 ps (seed 1), and the skew
+from 56.1 to 73.9 ps, while the longest gated net left is a port clock
+gate's at every seed (77.0, 70.0 and 223.4 um at seeds 2, 3 and 1), since
+port gates stay whole. Three seeds meeting the aims stays open.
+
+Earlier integrations, on the way to the release commit:
+
+================================  ===========  ===========  ===========  ===========
+figure                            t62a, s1     t62b, s2     t62c, s3     t62d, s3 no
+                                                                         hooks
+================================  ===========  ===========  ===========  ===========
+setup func SS, sign-off           +41.8        +55.4        +44.5        +49.4
+hold func FF, sign-off            +7.5         +12.0        +12.4        +11.9
+core_clk insertion                236.6-289.1  223.4-275.9  209.8-246.9  228.3-284.0
+core_clk skew                     70.01        65.46        54.41        60.77
+slew                              52.67        56.15        48.38        49.31
+SRAM pins' lead                   91.04        91.38        73.25        92.96
+hold cells, SRAM inputs / all     205 / 1,066  490 / 2,262  355 / 1,382  356 / 1,779
+SLVT share                        14.8%        12.7%        8.6%         14.3%
+================================  ===========  ===========  ===========  ===========
+
+Trials t62a to t62d ran at 0a8754f, before the chains were cut by flop
+count. Before them, trials t61a to t61d (at 7ffc8de) stopped at seed 1 in
+the shift hold stage (setup -5.8 ps against its 5 ps floor) and failed the
+clock check at the other seeds with the SRAM pins counted in the skew
+(70.25 to 78.29 ps) and a relink slot's gated net of 212 um behind a copy
+of an inferred gate (87.00 ps of slew at seed 2), which the copies in
+passes and the SRAM pins' lead answered.
+
+Hold cells and SRAM clocks
+--------------------------
+
+@@R21 hold cells@@
+
+Correlation
+-----------
+
+@@R21 correlation@@
+
+Power
+-----
+
+@@R21 power@@
+
+DRC coverage
+------------
+
+@@R21 drc@@
+
+Before and after
+----------------
+
+@@R21 before after@@
+
+Not checked and open
+--------------------
+
+@@R21 open@@
