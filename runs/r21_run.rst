@@ -138,12 +138,44 @@ passes and the SRAM pins' lead answered.
 Hold cells and SRAM clocks
 --------------------------
 
-@@R21 hold cells@@
+Hold cells by the endpoint that they pad (``make hold-cells``; a cell that
+reaches ends of more than one kind counts once, at the first):
+
+=================  ==========  ==========
+endpoint           r19 (2.0)   r21 (3.0)
+=================  ==========  ==========
+scan input         424         307
+data input         312         241
+macro pin          892         410
+clock gate enable  0           2
+other              17          38
+all                1,645       998
+=================  ==========  ==========
+
+Each memory wrapper's gate hangs a level up the tree, so the macros capture
+ahead of the registers that launch into them. The clock check reads the
+SRAM pins' lead over the latest register on sign-off's parasitics: 80.68 ps
+at SS, under its bound of 100 ps, at
+``u_table.g_lane[0].u_tail.u_macro/wclk``. The register tree alone reads
+208.1 to 253.7 ps of insertion and 56.10 ps of skew at SS. Worst hold is
++10.0 ps at FF and +24.9 ps at SS (sign-off), both on scan paths.
+
+The longest clock net behind a gate, through the tree's buffers (``make
+gated-nets``), is 60.18 um in r21 (``u_enqueue.g_in[0].g_part[0]``, one of
+1,020 gates, 59 of them copies) against 165.78 um in r20 (742 gates, 11 of
+them with a net over 60 um), whose longest was the same enqueue part.
 
 Correlation
 -----------
 
-@@R21 correlation@@
+With the layout tool's wire RC fitted to sign-off's extraction, the
+routed repair read +46.4 ps of setup at SS and sign-off's slack check
++45.8 ps on the same layout, 0.6 ps apart (r20: +47.3 against +63.3 ps, 16
+ps apart). At FF hold the two read +10.2 and +10.0 ps. The other seeds came
+within 6.7 ps: +46.3 against +41.4 at seed 1, +49.3 against +48.5 at seed
+3, and +56.7 against +62.3 ps without hooks. The repair no longer works on
+the 16 ps that the extraction used to add, and the SLVT share came down to
+7.7% of the logic instances (r19: 9.0%).
 
 Power
 -----

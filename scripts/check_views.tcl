@@ -384,9 +384,11 @@ close $handle
 # write_timing_model gives each clock pin a minimum_period, the clock's period
 # less the worst slack of the paths inside the block that start and end on
 # that clock. It must fit the clock and agree with sign-off's worst internal
-# path, which is taken from sign-off's endpoint slacks. A macro or clock gate
-# has no clock in that table and is taken to be on the clock of the register
-# at the other end. An endpoint whose worst path starts at a port or on
+# path, which is taken from sign-off's endpoint slacks. A macro has no clock
+# in that table and is taken to be on the clock of the register at the other
+# end. A clock gate takes the clock at its own clock pin, since a gate can be
+# enabled from a register of the other clock (the register block's request
+# gate, from the AHB side's held index). An endpoint whose worst path starts at a port or on
 # another clock hides the internal path behind it, so where one has less
 # slack than the worst internal path found, sign-off's figure bounds the
 # model from below only, and that endpoint's slack bounds it from above.
@@ -445,9 +447,28 @@ puts "check_views: $corner [llength $clock_pins] clock pins in the model ([join 
 # The read-back has nothing to compare such an arc with
 fail_each [lmap arc $clock_arcs {string cat "the model's $arc is not compared"}]
 
+set gate_clocks {}
+set handle [open $::env(GATE_CLOCKS)]
+while {[gets $handle line] >= 0} {
+  if {[string match #* $line]} {
+    continue
+  }
+  set fields [split $line "\t"]
+  dict set gate_clocks [lindex $fields 0] [lrange $fields 1 end]
+}
+close $handle
+if {![dict size $gate_clocks]} {
+  fail "no clock gate in $::env(GATE_CLOCKS)"
+}
 proc clocks_of {pin} {
   set instance [string range $pin 0 [string last / $pin]-1]
-  return [expr {[dict exists $::sink_clocks $instance] ? [dict get $::sink_clocks $instance] : {}}]
+  if {[dict exists $::sink_clocks $instance]} {
+    return [dict get $::sink_clocks $instance]
+  }
+  if {[dict exists $::gate_clocks $instance]} {
+    return [dict get $::gate_clocks $instance]
+  }
+  return {}
 }
 foreach clock [all_clocks] {
   set name [get_name $clock]

@@ -34,3 +34,20 @@ foreach port [all_inputs] {
 }
 close $handle
 puts "check_views_ports: $corner $count port slacks written to $::env(PORT_SLACKS)"
+
+# The clock at each clock gate's clock pin, for the model's periods: a gate
+# can be enabled from a register of the other clock (a crossing's word held
+# stable), so the register at the far end does not tell its clock
+set handle [open $::env(GATE_CLOCKS) w]
+puts $handle "# clock gate instance, clocks at its clock pin"
+set gates 0
+foreach cell [get_cells -hierarchical *] {
+  if {![string match ICG* [get_property $cell ref_name]]} {
+    continue
+  }
+  set clocks [lsort -unique [lmap clock [get_property [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] clocks] {get_name $clock}]]
+  puts $handle [join [concat [list [get_full_name $cell]] $clocks] "\t"]
+  incr gates
+}
+close $handle
+puts "check_views_ports: $corner $gates clock gates with their clocks written to $::env(GATE_CLOCKS)"
