@@ -1218,9 +1218,9 @@ release 2.0 from r19.
        place of their skew. The free walker's next-tag and room adders are
        single two-input adders, and seed 2 passes the placement gate. Of
        the release commit's seeds 1 to 3 only seed 2 meets every aim (run
-       record "Run r21: release 3.0", section Clock trees at three seeds),
+       record "Run r22: release 3.0", section Clock trees at three seeds),
        so the release takes seed 2.
-     - Run record "Run r21: release 3.0", and the clock check's cases
+     - Run record "Run r22: release 3.0", and the clock check's cases
        (``tests/cases/clock_aims.sh``)
      - tree built to the aims in 3.0; three seeds meeting them stays open
        (seeds 1 and 3 miss)
@@ -1236,7 +1236,7 @@ release 2.0 from r19.
        flop on an ungated leaf that the builder balances with the unit's
        registers. make spare-table writes the plan's table from the routed
        layout and fails a group without such a flop.
-     - Kurume-RBM plan, section Spare cells (table of run r21);
+     - Kurume-RBM plan, section Spare cells (table of run r22);
        tests/cases/spare_table.sh
      - fixed in release 3.0
    * - H38
@@ -1252,8 +1252,8 @@ release 2.0 from r19.
        completion queue data, table busy and tail bits, enqueue table
        request, register block words, retransmit and relink slots).
        Synthesis inferred no gate on these groups in the whole block.
-     - Power record, section Release 3.0; run r21
-     - fixed in release 3.0 (figures in run r21)
+     - Power record, section Release 3.0; run r22
+     - fixed in release 3.0 (figures in run r22)
    * - H39
      - ID read 0x5242_4D01 in every release, although release 1.4 changed
        what the ports do (the crossbar turn and the per-flow wait), so a
@@ -1280,8 +1280,8 @@ release 2.0 from r19.
      - The fallback tree sets the clock path's transition to the builder's
        45 ps before OpenROAD's clock_tree_synthesis, and one run without
        hooks of the release commit went through routing (trial t64d, in run
-       record "Run r21: release 3.0").
-     - Run record "Run r21: release 3.0", section Clock trees at three
+       record "Run r22: release 3.0").
+     - Run record "Run r22: release 3.0", section Clock trees at three
        seeds
      - fixed in release 3.0
    * - S18
@@ -1310,7 +1310,7 @@ release 2.0 from r19.
        on the macro's lead and on the slew of the net that takes it, and
        the repair on the tree recovers the setup of the SRAM inputs. The
        clock check bounds the SRAM pins' lead over the latest register.
-     - Run record "Run r21: release 3.0"; SRAM hold record
+     - Run record "Run r22: release 3.0"; SRAM hold record
        (``runs/sram_hold.rst``)
      - fixed in release 3.0
 
@@ -1388,7 +1388,7 @@ as a trial on the rebuilt 2.0 base where the finding concerns the stage.
        under views/ with [[rebuilt]] entries. ``make signoff-release`` runs
        the release bars with the variable set.
      - ``tests/cases/sdc_procs.sh`` (CI), and sign-off's rebuilt check in
-       run r21
+       run r22
      - fixed in release 3.0
    * - H44
      - README rows quoted r19's figures under r20's name, and the base was
@@ -1400,7 +1400,7 @@ as a trial on the rebuilt 2.0 base where the finding concerns the stage.
        reference. The README's rows quote the release run they name, and
        the release record gives the sha256 of its DEF and GDS.
      - ``eco/base_r19.txt``, ``tests/cases/metal_record.sh``, and run
-       record "Run r21: release 3.0"
+       record "Run r22: release 3.0"
      - fixed in release 3.0
 
 Smaller items: the patch of release 2.1 lost its narrating header, the

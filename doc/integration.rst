@@ -10,7 +10,7 @@ the product has no layer above M7, so the top level routes nothing over it.
 Release 3.0 has the function of release 2.1 (Kurume-RBM interface
 specification) and reads the same ID, 0x5242_4D02. It is implemented again
 from the RTL on the outline, pins and pin order of release 2.0's LEF, which
-2.1 kept. Figures on this page come from the release run @@3.0 release run@@
+2.1 kept. Figures on this page come from the release run r22
 (its sign-off report, make log, views and own checks) unless another run is
 named. Earlier releases are described in Kurume-RBM releases.
 
@@ -111,34 +111,34 @@ of them itself. Every input is timed as driven by a ``BUFx2_ASAP7_75t_R``,
 and the top level drives each from a cell at least that strong by the pin.
 Every output comes from a register and every input goes to one, through a
 buffer within 20 um of the pin and a first register within 40 um
-(``check_targets``, farthest @@3.0 farthest first register from its pin, um and port@@).
+(``check_targets``, farthest 34.9 um, ``ahb_haddr[0]`` at a clock gate of the AHB registers).
 Only the AHB address phase passes logic, with 1,155 ps left inside before
 derates. The worst output meets its budget by
-@@3.0 worst output setup slack SS, ps and port@@ at SS and its hold by
-@@3.0 worst output hold slack FF, ps and port@@ at FF. The east outputs'
+317.3 ps (``ack_ready``) at SS and its hold by
+44.5 ps (``ahb_hrdata[15]``) at FF. The east outputs'
 8 fF covers a repeater's input and about 35 um of wire (0.2 fF/um), so the
 top level places a repeater that near each and spends its 555 ps from there.
 
 Every stage of the flow that repairs hold keeps 10 ps of margin and ends on
 a slack gate, because flat timing at a top level can read hold inside a
 block about 5 ps worse than the block's own. Sign-off's worst hold is
-@@3.0 worst hold FF, ps@@ at FF, @@3.0 worst hold TT, ps@@ at TT and
-@@3.0 worst hold SS, ps@@ at SS (at FF @@3.0 worst hold FF path, from and to@@).
++10.0 ps at FF, +16.6 ps at TT and
++24.9 ps at SS (at FF from ``u_free.walk_live[5][2]`` to the scan input of ``u_free.walk_live[3][2]``, a scan path inside the free walker).
 
 Every SRAM clock pin, and every register group that holds its value, stands
 behind a clock gate. The macros see the clock
-@@3.0 SRAM clock pins ahead of the registers' mean arrival at SS, ps@@ ahead
-of the registers, so the 50 ps of hold at the SRAM inputs is met by the
-clock rather than by delay cells (@@3.0 hold cells at SRAM inputs@@ of the
-@@3.0 hold cells in all@@ hold cells pad SRAM inputs).
+up to 80.7 ps ahead
+of the latest register at SS, so the 50 ps of hold at the SRAM inputs is met by the
+clock rather than by delay cells (410 of the
+998 hold cells pad SRAM inputs).
 
 The top level builds its clock to each clock pin of the block as to a sink
 whose insertion delay is that of the block's reference register, so that its
 registers on the ports see the clock when the reference register does. The
 reference is the register nearest the mean clock arrival at every corner, as
 sign-off's constraints rule asks, so it moves with the mean. It is
-@@3.0 core_clk reference register@@ on ``core_clk`` and
-@@3.0 fabric_clk reference register@@ on ``fabric_clk``, and
+``u_retx.u_cplq.data[285]`` on ``core_clk`` and
+``u_regs.u_ahb.cross_wdata[13]`` on ``fabric_clk``, and
 ``views/rbm_slow_reference.txt`` and ``views/rbm_fast_reference.txt`` give
 its arrival behind the clock pin without the pin's driver. The table gives
 it beside the trees as sign-off's clock check reads them in both modes
@@ -149,47 +149,47 @@ limits are 300 ps of insertion and 75 ps of skew on ``core_clk``, 200 ps and
 ==============  ======  ==================================  ==========================  ==========================  ==========================================
 clock           corner  insertion, first to last pin (ps)   timer skew (ps)             slew (ps)                   reference, early to late (ps)
 ==============  ======  ==================================  ==========================  ==========================  ==========================================
-``core_clk``    SS      @@3.0 core_clk insertion SS@@       @@3.0 core_clk skew SS@@    @@3.0 core_clk slew SS@@    @@3.0 core_clk reference arrival SS@@
-``core_clk``    FF      @@3.0 core_clk insertion FF@@       @@3.0 core_clk skew FF@@    @@3.0 core_clk slew FF@@    @@3.0 core_clk reference arrival FF@@
-``fabric_clk``  SS      @@3.0 fabric_clk insertion SS@@     @@3.0 fabric_clk skew SS@@  @@3.0 fabric_clk slew SS@@  @@3.0 fabric_clk reference arrival SS@@
-``fabric_clk``  FF      @@3.0 fabric_clk insertion FF@@     @@3.0 fabric_clk skew FF@@  @@3.0 fabric_clk slew FF@@  @@3.0 fabric_clk reference arrival FF@@
+``core_clk``    SS      208.11 to 253.71                    56.10                       47.12                       208.56 to 242.43
+``core_clk``    FF      140.10 to 172.67                    44.61                       38.69                       143.39 to 165.85
+``fabric_clk``  SS      132.88 to 136.57                    13.31                       35.88                       111.81 to 129.50
+``fabric_clk``  FF      90.19 to 93.17                      8.94                        33.42                       78.99 to 91.08
 ==============  ======  ==================================  ==========================  ==========================  ==========================================
 
 For example, a west input may arrive up to 390 ps after the edge reaches the
-reference register, at SS @@3.0 core_clk late reference arrival SS plus 390, ps@@
+reference register, at SS 632.4 ps
 after the edge at the pin. A top level balanced to release 2.1's arrivals
 (Kurume-RBM releases, section Release 2.1) clocks its port registers
-@@3.0 core_clk late reference arrival SS less 2.1's, ps@@ off on ``core_clk``
-and @@3.0 fabric_clk late reference arrival SS less 2.1's, ps@@ off on
+2.1 ps off on ``core_clk``
+and 10.1 ps off on
 ``fabric_clk`` at SS, which comes out of one side of every budget.
 
 The budgets leave nothing for skew to the reference register either,
 because the setup uncertainty (33 ps and 67 ps) is kept for jitter. Inside
-the block the port registers lie within @@3.0 core_clk port register skew SS, ps@@
+the block the port registers lie within 7.9 ps
 of their mean arrival on ``core_clk`` and
-@@3.0 fabric_clk port register skew SS, ps@@ on ``fabric_clk`` at SS. The
+1.3 ps on ``fabric_clk`` at SS. The
 two clocks, and the two instances, are never balanced against each other.
 
 Power
 -----
 
-A top level budgets the block at @@3.0 workload power TT, mW@@ at TT and
-@@3.0 workload power FF, mW@@ at FF, the bench's workload run under
+A top level budgets the block at 27.6 mW at TT and
+31.6 mW at FF, the bench's workload run under
 sign-off's power check less the 47.4 mW that the check adds to the macros
-for the drop analysis. At TT the macros draw @@3.0 macro power TT, mW@@, the
+for the drop analysis. At TT the macros draw 14.3 mW, the
 clock network (tree buffers, clock gates and register clock pins)
-@@3.0 clock network power TT, mW@@ and the rest of the logic
-@@3.0 other logic power TT, mW@@ (run record "Workload power by group").
+8.3 mW and the rest of the logic
+4.9 mW (run record "Workload power by group").
 Everything but the macros is cut by the clock gates of register groups that
 hold their value. A top level that budgets the supply for every macro
-accessed every cycle takes the @@3.0 drop analysis power TT, mW@@ of the
+accessed every cycle takes the 75.0 mW of the
 drop analysis.
 
 The macro figures rest on the kit's typical-only SRAM views, which charge
 their clock energy on every edge whatever the enable, and that energy is
 what the macros' clock gates save. Priced at the specification's energy per
 access instead (``make macro-accesses``), the workload's SRAM accesses come
-to @@3.0 macro power by access count TT, mW@@.
+to 9.4 mW, against the views' 14.4 mW.
 
 Supply feed
 -----------
@@ -223,13 +223,13 @@ sign-off's drop (the ``ir`` check) is run at exactly that feed:
   routed DEF, and ``make signoff`` stops where it differs from the layout's.
 
 At the contract's points, with every SRAM at its full load, sign-off's
-``ir`` check gives @@3.0 static drop VDD, % and mV, worst point@@ on VDD and
-@@3.0 static drop VSS, % and mV, worst point@@ on VSS. For electromigration,
+``ir`` check gives 0.89% (6.2 mV, at ``u_table.g_lane[1].u_head.u_macro``) on VDD and
+0.83% (5.8 mV, at ``u_table.g_lane[1].u_tail.u_macro``) on VSS. For electromigration,
 ``python3 scripts/feed_currents build/signoff-full/ir VDD
 signoff/rbm_feed.toml`` (and VSS) gives each join's current at TT. A rail
-draws @@3.0 feed current VDD and VSS, all points, mA@@, the busiest join
-@@3.0 feed current VDD and VSS, busiest point, mA and place@@ and the busiest
-strap's 8 joins @@3.0 feed current VDD and VSS, busiest strap, mA and x@@.
+draws 107.2 mA over its 168 points (0.64 mA a point on average), the busiest join
+2.01 mA on VDD at (79.9, 66.8) um and 1.96 mA on VSS at (78.7, 66.4) um, and the busiest
+strap's 8 joins 9.45 mA (VDD, x = 79.9 um) and 9.35 mA (VSS, x = 78.7 um).
 
 Warning: a top level that joins the straps only at the die's north and
 south edges, as a seven-layer top level on its own M7 can, is outside the
@@ -242,35 +242,35 @@ at each point) in the technology and decks that the chip is checked with.
 Timing at SS holds only with the contract met, because sign-off times SS
 with every cell at 0.63 V and no drop. Cells at 0.54 V are about 20% slower
 (an alpha-power estimate, not a sign-off figure), which the worst setup
-slack of @@3.0 worst setup slack SS, ps@@ at SS would not survive.
+slack of +45.8 ps at SS would not survive.
 
 Test
 ----
 
 Scan is full, with eight chains that never cross a clock domain, chain *n*
 from ``scan_in[n]`` to ``scan_out[n]``. Both clocks shift at 100 MHz, so the
-longest chain loads in @@3.0 longest chain shift time, us@@. The scan check
+longest chain loads in 21.2 us (2,116 flops). The scan check
 shifted every chain in simulation of the routed netlist
-(@@3.0 scan flops in all@@ flops) and gives the lengths and polarities:
+(14,893 flops) and gives the lengths and polarities:
 
 =====  ==============  =========================  ============================  ====================
 chain  clock           flops                      ``scan_out`` inverted         in release 2.1
 =====  ==============  =========================  ============================  ====================
-0      ``core_clk``    @@3.0 chain 0 flops@@      @@3.0 chain 0 inverted@@      2,116, not inverted
-1      ``core_clk``    @@3.0 chain 1 flops@@      @@3.0 chain 1 inverted@@      2,115, inverted
-2      ``core_clk``    @@3.0 chain 2 flops@@      @@3.0 chain 2 inverted@@      2,115, inverted
-3      ``core_clk``    @@3.0 chain 3 flops@@      @@3.0 chain 3 inverted@@      2,115, inverted
-4      ``core_clk``    @@3.0 chain 4 flops@@      @@3.0 chain 4 inverted@@      2,115, inverted
-5      ``core_clk``    @@3.0 chain 5 flops@@      @@3.0 chain 5 inverted@@      2,115, inverted
-6      ``core_clk``    @@3.0 chain 6 flops@@      @@3.0 chain 6 inverted@@      2,117, inverted
-7      ``fabric_clk``  @@3.0 chain 7 flops@@      @@3.0 chain 7 inverted@@      85, inverted
+0      ``core_clk``    2,115                      inverted                      2,116, not inverted
+1      ``core_clk``    2,116                      not inverted                  2,115, inverted
+2      ``core_clk``    2,115                      inverted                      2,115, inverted
+3      ``core_clk``    2,116                      not inverted                  2,115, inverted
+4      ``core_clk``    2,115                      inverted                      2,115, inverted
+5      ``core_clk``    2,116                      not inverted                  2,115, inverted
+6      ``core_clk``    2,115                      inverted                      2,117, inverted
+7      ``fabric_clk``  85                         inverted                      85, inverted
 =====  ==============  =========================  ============================  ====================
 
 The chains are stitched by location after placement and ordered again by
 clock leaf once the tree is built, and the spare flops are on no chain.
 ``scan_en`` selects the scan input of every flop and opens the test enable
-of every clock gate, and its buffer tree reaches @@3.0 scan_en loads@@
-loads. The tester changes it and every input only 1,000 to 3,000 ps after
+of every clock gate, and its buffer tree reaches all 14,893 scan flops and
+1,020 clock gates. The tester changes it and every input only 1,000 to 3,000 ps after
 their clock's rising edge and strobes the outputs from 7,500 ps (Kurume-RBM
 interface specification, section Scan test). ``test_mode`` is read by no
 cell, and the constraints hold it at 0 in func and 1 in shift.
@@ -310,7 +310,7 @@ are released under ``views/`` by ``make release-views``, each with a first
 line saying that ``make views`` wrote it and that it must not be edited.
 Sign-off compares each with its rebuilt copy (``[[rebuilt]]`` in
 ``signoff/rbm.toml``, to 1% or 0.5 ps in Liberty), and in the release run
-@@3.0 rebuilt check, items passed of 7@@.
+all 7 passed.
 
 The SDC in ``constraints/`` sets each port budget against the mean clock
 arrival through a procedure of the sign-off command (``at_mean_arrival``),
@@ -331,10 +331,10 @@ The top level's delay derates apply to their nominal delays, while their
 checks already hold the block's 5% derates. A model times the asynchronous
 and scan ports like clocked pins, so the top level bounds them itself. The
 slow model's ``core_clk`` minimum period is
-@@3.0 slow model core_clk minimum period, ps@@ against sign-off's worst
-internal path of @@3.0 sign-off worst internal path SS, ps@@, and the fast
-model's @@3.0 fast model core_clk minimum period, ps@@. The SRAM arc lists
-hold @@3.0 SRAM arc lists at SS and FF@@, and a listed port's arcs are
+1,067.0 ps against sign-off's worst
+internal path of 1,065.2 ps, and the fast
+model's 736.6 ps. The SRAM arc lists
+hold no port at SS or FF, and a listed port's arcs are
 estimates, since the kit's SRAM views are typical only.
 
 The SPEF view is extracted by OpenROAD from the routed DEF as sign-off
@@ -370,10 +370,10 @@ port registers as the reference register is clocked:
 ======  =====  ===================================  ===================================  ==========================================
 corner  check  wrapper minus sign-off (ps)          registered top minus sign-off (ps)   top's flops at the clock port, lowest (ps)
 ======  =====  ===================================  ===================================  ==========================================
-SS      setup  @@3.0 SS setup, wrapper@@            @@3.0 SS setup, registered top@@     @@3.0 SS setup, unbalanced top, port@@
-SS      hold   @@3.0 SS hold, wrapper@@             @@3.0 SS hold, registered top@@      @@3.0 SS hold, unbalanced top, port@@
-FF      setup  @@3.0 FF setup, wrapper@@            @@3.0 FF setup, registered top@@     @@3.0 FF setup, unbalanced top, port@@
-FF      hold   @@3.0 FF hold, wrapper@@             @@3.0 FF hold, registered top@@      @@3.0 FF hold, unbalanced top, port@@
+SS      setup  -7.6 to +7.0                         -6.7 to +11.2                        +569.2 (``retx_valid``)
+SS      hold   -5.0 to +5.0                         -7.6 to +16.2                        -66.3 (``free_ready``)
+FF      setup  -3.1 to +2.8                         -3.6 to +5.7                         +790.2 (``retx_valid``)
+FF      hold   -1.9 to +1.9                         -4.2 to +7.1                         -87.0 (``ack_flow[6]``)
 ======  =====  ===================================  ===================================  ==========================================
 
 Changes after release

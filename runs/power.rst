@@ -233,9 +233,10 @@ synchronizers           12          12            12            12
 all                     14,893      5,038         2,015         2,463
 ======================  ==========  ============  ============  ============
 
-The workload count of release 2.0 was not taken. The 5,481 registers that
-the section on release 1.3 names were counted on r16 by a method that this
-record does not give.
+The same count on release 2.1's release run r20, whose layout is release
+2.0's, gives 5,490 registers at the full rate in the workload (the 5,481
+that the section on release 1.3 names were counted on r16 by a method that
+this record does not give).
 
 Left without a gate, with their loads a cycle in the workload run:
 
@@ -263,6 +264,34 @@ Left without a gate, with their loads a cycle in the workload run:
 The figures rest on one layout of one seed, and the clock trees behind the
 new gates were not studied beyond the stage gates. The macro rows are the
 kit's typical-only views, as above.
+
+Release run r22
+~~~~~~~~~~~~~~~
+
+On the release layout of 3.0 (run r22, seed 2, with the copies of the
+clock gates and the SRAM gates a level up), at TT in mW:
+
+=====================================  ===============  ===============
+group                                  r19 (2.0)        r22 (3.0)
+=====================================  ===============  ===============
+macros                                 21 / 14.31       21 / 14.31
+clock tree buffers                     518 / 5.49       540 / 4.15
+clock gates                            742 / 0.80       1,020 / 0.96
+register clock pins                    14,916 / 5.70    14,949 / 3.18
+clock network in all                   11.98            8.29
+registers without their clock pins     2.07             1.61
+combinational logic                    50,847 / 3.16    50,857 / 3.27
+hold cells                             1,645 / 0.10     998 / 0.05
+all but the macros                     17.31            13.22
+all                                    31.62            27.53
+=====================================  ===============  ===============
+
+All but the macros draw 13.22 mW, under the aim of 14.7 mW, and the macros
+the same 14.31 mW as r19. At the full rate in the workload there are 2,495
+registers against r20's 5,490 (the run record of r22 gives them by unit).
+By access count at the specification's energy per access the macros come
+to 9.444 mW in r22, the same as in releases 2.0 and 2.1, against the views'
+14.381 mW in r22's power check.
 
 SRAM power by access count
 --------------------------

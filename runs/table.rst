@@ -184,20 +184,22 @@ r19    sign-off, whole  routed        +63.3   0 ends          +29.4       +12.0 
 t44a   c9cef40, 59,946  metal change  +47.3   0               +30.0       +12.3       -         0        11,218       r20_run.rst (plain router)
 r20    ac00dcc, 59,946  metal change  +47.3   0               +30.0       +12.3       -         0        11,218       r20_run.rst
 r20    sign-off, whole  metal change  +63.3   0 ends          +29.4       +12.0       -         0        11,218       r20_run.rst, signoff_excerpt.txt
-t63a   6674473, 59,508  routed        +46.3   0               +19.1       +10.2       0         0        -            r21_run.rst (seed 1)
-t63a   sign-off slack   routed        +41.4   0 ends          +19.1       +10.1       -         -        -            r21_run.rst (seed 1)
-t63b   6674473, 59,508  routed        +46.4   0               +24.7       +10.2       0         0        -            r21_run.rst (seed 2)
-t63b   sign-off slack   routed        +45.8   0 ends          +24.9       +10.0       -         -        -            r21_run.rst (seed 2)
-t63c   3ef984d, 59,508  routed        +49.3   0               +26.5       +12.3       0         0        -            r21_run.rst (seed 3)
-t63c   sign-off slack   routed        +48.5   0 ends          +26.6       +12.3       -         -        -            r21_run.rst (seed 3)
-t63d   6674473, 59,508  routed        +45.3   0               +30.3       +12.0       0         0        -            r21_run.rst (seed 3, no hooks)
-t63d   sign-off slack   routed        +44.5   0 ends          +30.0       +12.0       -         -        -            r21_run.rst (seed 3, no hooks)
-t64a   aad2d49, 59,508  routed        +46.3   0               +19.1       +10.2       0         0        -            r21_run.rst (seed 1, as t63a)
-t64c   aad2d49, 59,508  routed        +49.3   0               +26.5       +12.3       0         0        -            r21_run.rst (seed 3, as t63c)
-t64d   aad2d49, 59,508  routed        +56.7   0               +25.6       +11.8       0         0        -            r21_run.rst (seed 2, no hooks)
-t64d   sign-off slack   routed        +62.3   0 ends          +25.7       +11.7       -         -        -            r21_run.rst (seed 2, no hooks)
-r21    aad2d49, 59,508  routed        +46.4   0               +24.7       +10.2       0         0        @@R21_AREA@@       r21_run.rst
-r21    sign-off, whole  routed        @@R21_SSS@@   0 ends          @@R21_HSS@@       @@R21_HFF@@       -         0        @@R21_AREA@@       r21_run.rst, signoff_excerpt.txt
+t63a   6674473, 59,508  routed        +46.3   0               +19.1       +10.2       0         0        -            r22_run.rst (seed 1)
+t63a   sign-off slack   routed        +41.4   0 ends          +19.1       +10.1       -         -        -            r22_run.rst (seed 1)
+t63b   6674473, 59,508  routed        +46.4   0               +24.7       +10.2       0         0        -            r22_run.rst (seed 2)
+t63b   sign-off slack   routed        +45.8   0 ends          +24.9       +10.0       -         -        -            r22_run.rst (seed 2)
+t63c   3ef984d, 59,508  routed        +49.3   0               +26.5       +12.3       0         0        -            r22_run.rst (seed 3)
+t63c   sign-off slack   routed        +48.5   0 ends          +26.6       +12.3       -         -        -            r22_run.rst (seed 3)
+t63d   6674473, 59,508  routed        +45.3   0               +30.3       +12.0       0         0        -            r22_run.rst (seed 3, no hooks)
+t63d   sign-off slack   routed        +44.5   0 ends          +30.0       +12.0       -         -        -            r22_run.rst (seed 3, no hooks)
+t64a   aad2d49, 59,508  routed        +46.3   0               +19.1       +10.2       0         0        -            r22_run.rst (seed 1, as t63a)
+t64c   aad2d49, 59,508  routed        +49.3   0               +26.5       +12.3       0         0        -            r22_run.rst (seed 3, as t63c)
+t64d   aad2d49, 59,508  routed        +56.7   0               +25.6       +11.8       0         0        -            r22_run.rst (seed 2, no hooks)
+t64d   sign-off slack   routed        +62.3   0 ends          +25.7       +11.7       -         -        -            r22_run.rst (seed 2, no hooks)
+r21    aad2d49, 59,508  routed        +46.4   0               +24.7       +10.2       0         0        11,246       r22_run.rst (own checks failed)
+r21    sign-off, whole  routed        +45.8   0 ends          +24.9       +10.0       -         0        11,246       r22_run.rst
+r22    c614aee, 59,508  routed        +46.4   0               +24.7       +10.2       0         0        11,246       r22_run.rst
+r22    sign-off, whole  routed        @@R22_SSS@@   0 ends          @@R22_HSS@@       @@R22_HFF@@       -         0        11,246       r22_run.rst, signoff_excerpt.txt
 =====  ===============  ============  ======  ==============  ==========  ==========  ========  =======  ===========  ==============================
 
 Runs t7 to t10 change only the floorplan of the table macros, on the r5
@@ -313,7 +315,8 @@ which passes the stage gate but puts wire on M4 to M7, and r20 is the
 release run, with the layout tool's routing hook (run record "Run r20:
 release 2.1").
 
-Runs t63a to t64d and r21 lay out release 3.0's RTL (59,508 synthesized
-cells) at seeds 1 to 3 and without the layout tool's hooks, and r21 is the
-release run of 3.0 at seed 2, whose layout is t63b's byte for byte (run
-record "Run r21: release 3.0", section Clock trees at three seeds).
+Runs t63a to t64d, r21 and r22 lay out release 3.0's RTL (59,508
+synthesized cells) at seeds 1 to 3 and without the layout tool's hooks. r21
+is the first release run of 3.0 (aad2d49), whose own checks failed on the
+view read-back, and r22 the release run (c614aee), both at seed 2 with
+t63b's layout byte for byte (run record "Run r22: release 3.0").

@@ -1,9 +1,9 @@
-Run r21: release 3.0
+Run r22: release 3.0
 ====================
 
-Run r21 is the release run of Kurume-RBM 3.0: ``make signoff
+Run r22 is the release run of Kurume-RBM 3.0: ``make signoff
 SIGNOFF_FLAGS=--record`` from an empty build folder of a clean checkout of
-commit aad2d49, followed once by ``make signoff-release`` on the same
+commit c614aee, followed once by ``make signoff-release`` on the same
 build. Release 3.0 implements release 2.1's function again from its RTL,
 with the same ID (0x5242_4D02), outline and pins, and answers the hand-off
 readings of releases 2.0 and 2.1 (Kurume-RBM design review, sections
@@ -67,12 +67,12 @@ routed repair, and once without hooks at its own seed, each in a build of
 its own, with sign-off's slack check on each (``--only slack`` with its own
 ``--out``) and the clock check on the parasitics that it extracted.
 Trials t64a (seed 1), t64c (seed 3) and t64d (seed 2 without hooks) ran at
-aad2d49, and r21 is seed 2 with hooks. t64a and t64c repeat t63a and t63c
+aad2d49, whose flow is c614aee's, and r22 is seed 2 with hooks. t64a and t64c repeat t63a and t63c
 stage for stage, at 6674473 and 3ef984d, whose flow differs only in the
 default seed. Figures at SS in ps unless named:
 
 ================================  ===========  ===========  ===========  ===========
-figure                            t64a, s1     r21, s2      t64c, s3     t64d, s2 no
+figure                            t64a, s1     r22, s2      t64c, s3     t64d, s2 no
                                                                          hooks
 ================================  ===========  ===========  ===========  ===========
 routed repair gate, setup / hold  +46.3/+10.2  +46.4/+10.2  +49.3/+12.3  +56.7/+11.8
@@ -142,7 +142,7 @@ Hold cells by the endpoint that they pad (``make hold-cells``; a cell that
 reaches ends of more than one kind counts once, at the first):
 
 =================  ==========  ==========
-endpoint           r19 (2.0)   r21 (3.0)
+endpoint           r19 (2.0)   r22 (3.0)
 =================  ==========  ==========
 scan input         424         307
 data input         312         241
@@ -161,7 +161,7 @@ at SS, under its bound of 100 ps, at
 +10.0 ps at FF and +24.9 ps at SS (sign-off), both on scan paths.
 
 The longest clock net behind a gate, through the tree's buffers (``make
-gated-nets``), is 60.18 um in r21 (``u_enqueue.g_in[0].g_part[0]``, one of
+gated-nets``), is 60.18 um in r22 (``u_enqueue.g_in[0].g_part[0]``, one of
 1,020 gates, 59 of them copies) against 165.78 um in r20 (742 gates, 11 of
 them with a net over 60 um), whose longest was the same enqueue part.
 
@@ -180,7 +180,57 @@ the 16 ps that the extraction used to add, and the SLVT share came down to
 Power
 -----
 
-@@R21 power@@
+Power by group at TT (mW, ``make power-breakdown`` on the release run's
+power check), against release 2.0's r19, whose layout release 2.1 kept:
+
+=====================================  ===============  ===============
+group                                  r19 (2.0)        r22 (3.0)
+=====================================  ===============  ===============
+macros                                 21 / 14.31       21 / 14.31
+clock tree buffers                     518 / 5.49       540 / 4.15
+clock gates                            742 / 0.80       1,020 / 0.96
+register clock pins                    14,916 / 5.70    14,949 / 3.18
+clock network in all                   11.98            8.29
+registers without their clock pins     2.07             1.61
+combinational logic                    50,847 / 3.16    50,857 / 3.27
+hold cells                             1,645 / 0.10     998 / 0.05
+all but the macros                     17.31            13.22
+all                                    31.62            27.53
+=====================================  ===============  ===============
+
+All but the macros come to 13.22 mW, 23.6% under r19's 17.31 mW and under
+the aim of 14.7 mW, and the macros stay at 14.31 mW. Sign-off's own
+figures without the macro load are 27.6 mW at TT and 31.6 mW at FF (75.01
+and 79.02 mW with it; the FF figure is ``signoff run signoff/rbm.toml
+--only power -D power_corner=FF`` on the same build). The clock gates count
+the 59 copies and the 26 SRAM gates, and the registers the 56 spare flops.
+
+Registers whose clock pin toggles on 99% or more of its clock's edges in
+the power check's activity (``tests/power/register_loads clock-pins``),
+before on release 2.1's run r20 and after on r22:
+
+======================  ==========  ==========  ==========
+unit                    registers   r20         r22
+======================  ==========  ==========  ==========
+table                   2,477       1,443       419
+free walker             2,648       852         852
+retransmit              1,127       780         164
+allocator               871         799         159
+relink                  1,500       489         169
+register block          493         360         111
+enqueue                 1,407       333         159
+crossbar                3,775       191         191
+ACK queue               151         23          23
+others (top, spares)    455 / 488   208         236
+synchronizers           12          12          12
+all                     14,916 /    5,490       2,495
+                        14,949
+======================  ==========  ==========  ==========
+
+The free walker's 852 are left as they are (power record, section Release
+3.0). Priced at the specification's energy per SRAM access, the workload's
+accesses come to 9.444 mW in r22 as in releases 2.0 and 2.1 (``make
+macro-accesses``), against the views' 14.381 mW.
 
 DRC coverage
 ------------
@@ -190,7 +240,47 @@ DRC coverage
 Before and after
 ----------------
 
-@@R21 before after@@
+Release 2.1 is run r20, on release 2.0's layout. Figures of r22 are
+sign-off's and the own checks' on the release build; where r20 repeats r19,
+the figure is the layout's.
+
+===============================  ==========================  ==========================
+figure                           r20 (2.1)                   r22 (3.0)
+===============================  ==========================  ==========================
+synthesized cells                59,801                      59,508
+cell area                        11,218 um2                  11,246 um2
+registers, clock gates           14,893, 742                 14,893, 961 (and 59 copies)
+registers without a gate         5,038 (netlist), 5,490      2,015 (netlist), 2,495
+                                 (workload)                  (workload)
+spare groups, cells              23, 253                     28, 336
+core_clk insertion, SS           230.1 to 248.8 ps           208.11 to 253.71 ps
+core_clk skew, SS                42.9 ps (SRAM pins          56.10 ps (registers), SRAM
+                                 counted)                    pins' lead 80.68 ps
+slew, worst tree pin, SS         50.0 ps                     47.12 ps
+fabric_clk, SS                   127.0 to 129.4, 11.6, 38.1  132.88 to 136.57, 13.31,
+                                                             35.88
+setup func SS, TT, FF            +63.3, +176.9, +239.0       +45.8, +200.0, +254.8
+setup shift SS, TT, FF           +235.9, +516.1, +677.7      +199.8, +500.8, +672.9
+hold SS, TT, FF (both modes)     +29.4, +18.9, +12.0         +24.9, +16.6, +10.0
+hold cells (at SRAM inputs)      1,645 (892)                 998 (410)
+SLVT share                       9.0%                        7.7%
+utilization, routed              62.6%                       62.7%
+routed wire                      661.0 mm                    731.4 mm
+power, all but macros, TT        17.31 mW                    13.22 mW
+power, macros, TT                14.31 mW                    14.31 mW
+power at TT and FF (sign-off)    31.7, 36.9 mW               27.6, 31.6 mW
+static drop, VDD and VSS         0.88%, 0.83%                0.89%, 0.83%
+scan chains                      2,116, 2,115 x5, 2,117, 85  2,115 and 2,116 by turns, 85
+===============================  ==========================  ==========================
+
+Setup at SS is 17.5 ps lower than r20's, most of it because the layout
+tool no longer reads 14.5% more capacitance than sign-off and so repairs
+to its 45 ps margin on sign-off's wires, not 16 ps beyond them. The routed
+wire grew by 70.4 mm: the 1,020 gates' trees and the copies' branches, and
+a repair that sizes and buffers less and leaves longer nets between cells
+(not analysed further). Chains 0, 2, 4, 6 and 7 invert from ``scan_in`` to
+``scan_out`` and chains 1, 3 and 5 do not (release 2.1: chain 0 did not and
+1 to 7 did), so the tester's program changes with the lengths.
 
 Not checked and open
 --------------------
