@@ -1362,7 +1362,7 @@ as a trial on the rebuilt 2.0 base where the finding concerns the stage.
        the metal record, lists the windows that hold them and flags each
        window that no run reached. The record of release 2.1's change now
        names c04r12 (43 added shapes) and c04r14 (21) as never reached.
-     - DRC coverage record (``runs/drc_coverage.txt``) and its cases
+     - DRC coverage record of release 2.1 (``runs/drc_coverage_r20.txt``) and its cases
        (``tests/cases/drc_coverage.sh``)
      - fixed in release 3.0; the two windows of 2.1's change stay
        unchecked

@@ -400,23 +400,14 @@ at relink (two), enqueue, the allocator and the ACK queue, each with at
 least one flop on an ungated clock leaf. The frozen clock tree also keeps
 the reference register of the port budgets (section Timing) in place.
 
-``make metal`` applies a patch of ``eco/`` to a routed base and writes the
-result into ``build/metal``. The base is named by ``METAL_BASE_ODB`` and
-``METAL_BASE_DEF``; for a change of release 3.0 they name the released
-``build/flow/10_final.odb`` and ``rbm_final.def`` of ``make final`` at the
-release commit, whose DEF must match the release run's digest before the
-change starts (the default is release 2.0's database, rebuilt by ``make
-base``, on which release 2.1's change was repeated in trial t60a; release
-2.1 itself is rebuilt by ``make base`` and ``make metal`` at its own commit,
-ac00dcc). The patch names with an ``expect`` line every pin that it reads
-and with a ``connect`` line every pin that it moves, and spare cells are the
-only new logic. A net that only gains or loses a pin keeps its wires and
-gets a branch or loses its stub. The change routes on M2 and M3, and every
-layer from V3 up is frozen: the stage compares them with the base and stops
-on any difference, with or without the layout tool's hooks, and
-``signoff run signoff/rbm_metal.toml --only frozen`` judges the same
-layers. ``make metal-record`` fails on a net whose wires changed while its
-connections did not, and names the masks that changed, which the notes of
-the change list. ``make drc-coverage DRC_CHANGE=...`` flags every window
-holding the change's added shapes that no DRC run reached; each such window
-is reached by a further seed or named as unchecked.
+``make metal`` applies a patch of ``eco/`` to the routed base that
+``METAL_BASE_ODB`` and ``METAL_BASE_DEF`` name (for 3.0, the released
+``build/flow/10_final.odb`` and its DEF, whose digest must match the
+release run's) and writes the result into ``build/metal``. Spare cells are
+the only new logic. A net that only gains or loses a pin keeps its wires,
+the change routes on M2 and M3, and the stage stops on any shape from V3 up
+that differs from the base, as ``signoff/rbm_metal.toml``'s frozen check
+does. ``make metal-record`` names the masks changed and fails on a net
+whose wires changed while its connections did not, and ``make drc-coverage
+DRC_CHANGE=...`` flags every window of the change that no DRC run reached.
+Release 2.1 is rebuilt by ``make base`` and ``make metal`` at ac00dcc.

@@ -194,7 +194,7 @@ DRC coverage of the change
 ``make drc-coverage`` now takes the added shapes that ``make
 metal-record`` writes (``DRC_CHANGE=build/metal/reports/metal_added.txt``)
 and lists the windows that hold them. Run again on r20's 16 DRC runs with
-release 2.1's change, the record (``runs/drc_coverage.txt``, section
+release 2.1's change, the record (``runs/drc_coverage_r20.txt``, section
 Windows of the change) places the change in 12 windows and flags two::
 
   drc_coverage: FLAG change window c04r12 was never reached (43 added shapes)

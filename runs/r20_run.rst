@@ -151,7 +151,7 @@ record but for the 291 date stamps of its library and cell headers.
 ``make drc-coverage`` records, from the check's own files (each window's
 GDS, ``violations.txt`` and ``report.json``), the windows of each run,
 their map, the markers by rule and layer and the signal wiring of every
-window. The record of these 16 runs is ``runs/drc_coverage.txt``.
+window. The record of these 16 runs is ``runs/drc_coverage_r20.txt``.
 
 Every run passed: no marker lies outside the rules that stock blocks break
 too, which the check allows by rule. The release run's draw is release

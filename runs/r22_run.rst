@@ -235,7 +235,28 @@ macro-accesses``), against the views' 14.381 mW.
 DRC coverage
 ------------
 
-@@R21 drc@@
+Sign-off's drc runs the deck on 74 of the die's 368 windows of about 10 um,
+drawn with a preference for windows with many signal wires. The first
+release run r21 drew them without a seed, and seeds 2 to 8 drew others, each
+run with its own ``--out`` and side by side, on the GDS that r21 streamed
+(sha256 7bc731de...6bfd3ec, from the DEF 33639a3f...7612c91, which is r22's
+DEF byte for byte). r22's GDS (8d770404...fd399b91) differs from it only in
+its date stamps, by KLayout's layout compare. ``make drc-coverage``
+over the eight runs (``runs/drc_coverage.txt``):
+
+* Every run passed, with 0 markers outside the stock rules, and 39,291 to
+  42,081 allowed stock markers a run (40,757 in the release draw).
+* Together they reached 233 of the 368 windows (63.3%); the release draw
+  alone 74 (20.1%).
+* The markers fall in 15 stock rules over all runs (14 in the release
+  draw; GATE.S.1 only in seeds 3 to 8). In the release draw by layer:
+  V5/M6 12,676, V4/M5 10,284, M1 4,415, LIG 4,357, V2/M3 3,734, M4 2,591
+  (three rules), M5 851, V6/M7 724, LIG/LISD 632, V0 470, V1 22 and
+  GATE/ACTIVE 1.
+* 135 windows were never reached, with 9.0% of the signal wire segments
+  (median 162 a window, against 2,856 in the windows reached), 38 of them
+  with fewer than 100. The busiest never reached is c15r05 (4,347
+  segments). Each stands in the record with its count.
 
 Before and after
 ----------------
@@ -285,4 +306,28 @@ a repair that sizes and buffers less and leaves longer nets between cells
 Not checked and open
 --------------------
 
-@@R21 open@@
+* Three seeds meeting the clock aims: only seed 2 does at the release
+  commit (section Clock trees at three seeds). Seed 1's tree is deeper on
+  the relink and allocator branches and its upper buffer
+  ``clkbuf_2_2_0_core_clk`` reads 65.88 ps of slew, over the limit, which
+  was not traced further.
+* Port clock gates are not copied, so a port gate's net spans up to 223 um
+  at placement at seed 1 (77.0 um at seed 2).
+* 135 DRC windows never checked (section DRC coverage), and c04r12 and
+  c04r14 of release 2.1's change.
+* The cycle-for-cycle equality of the new gates rests on the bench and the
+  enables; the proof against release 2.1's netlist got no answer.
+* Hold at FF is +10.0 ps with nothing to spare over the aim.
+* The routed wire grew by 70.4 mm, not analysed.
+* The metal-only stage on release 3.0's database is untried.
+* The four control mutant survivors remain (80%).
+
+The first release run r21 (aad2d49) passed sign-off (SIGNOFF PASS rbm: 29
+passed; not applicable: frozen, antenna, levels, faults, record) but its
+own checks failed on the view read-back: the check took the register
+block's request gate (``u_regs.u_core.u_request_icg``), which the AHB
+side's held index enables, for an end on ``fabric_clk`` and compared the
+model's 528.1 ps minimum period with that 1,775.7 ps crossing. The check
+now takes each gate's clock from its own clock pin (c614aee), and on r21's
+views it passes with the fabric model 0.0 ps from sign-off's worst internal
+path. r22 runs the release commit with that fix and the same layout.
