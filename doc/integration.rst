@@ -283,7 +283,7 @@ A clean checkout needs the installed ASAP7 platform (``$FLOW_HOME``), the
 ``SIGNOFF_SDC_PROCS`` at the ``sdc.tcl`` beside the installed ``signoff``
 unless it is set. Release 3.0 is rebuilt from a clean checkout of its
 commit by ``make signoff SIGNOFF_FLAGS=--record`` and ``make
-signoff-release``. The first took @@3.0 make signoff wall time, min@@
+signoff-release``. The first took 56
 minutes on 8 cores in the release run.
 
 Hand-off views

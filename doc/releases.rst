@@ -54,7 +54,15 @@ reference arrivals are released under ``views/`` with the LEF and the
 Liberty models. What a top level built with release 2.1's views must change
 is given in the Kurume-RBM integration notes.
 
-@@3.0 release commit, release run and results of sign-off, --release and own checks, paragraph@@
+Release 3.0 is commit c614aee, with release run r22 (run record "Run r22:
+release 3.0"). ``make signoff SIGNOFF_FLAGS=--record`` from an empty build
+folder of a clean checkout ended with SIGNOFF PASS (29 passed) and the own
+checks with PASS, and ``make signoff-release`` with @@REL@@. The first
+release run r21 (aad2d49) passed sign-off, but its own view read-back failed
+on a clock gate that the other clock's register enables, which c614aee's
+check reads correctly. Release 3.0 is @@SIGNED@@. It is rebuilt from a clean
+checkout of c614aee, as releases 2.0 (46e5803) and 2.1 (ac00dcc, with
+``make base`` and ``make metal``) are from theirs.
 
 Release 2.1
 -----------

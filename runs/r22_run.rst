@@ -9,7 +9,28 @@ with the same ID (0x5242_4D02), outline and pins, and answers the hand-off
 readings of releases 2.0 and 2.1 (Kurume-RBM design review, sections
 Hand-off reading of release 2.0 and Hand-off reading of release 2.1).
 
-@@R21 verdicts@@
+The sign-off command ended with::
+
+  SIGNOFF PASS rbm: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+and the project's own checks in the same make run with ``own-checks:
+PASS`` (scan shift, four-state reset, targets, clock check and its cases,
+spare table and its cases, the wire fit's cases, GDS layers, read-back of
+the views and its registered top, the records of the floorplan and the
+routed netlist's equivalence, and the clock gate fold's cases). The make
+run took 56 minutes with 4 sign-off threads. ``make signoff-release`` on
+the same build ended with::
+
+  @@RELLINE@@
+
+The released DEF has sha256
+33639a3f52468e3d78b89ce18b73f439179a638a8dc51d38d37c09d987612c91 and the
+GDS 8d7704045178cad1238693a71d7534a9f16e91995b99a6e1c28b3c0bfd399b91.
+``signoff/pending`` is empty. The four control mutant survivors are those
+of release 2.1 (the free walker's re-read delay, lane 1's s3_valid reset,
+the enqueue post slot 4 load and relink slot 1's current on a refused
+start), numbered 99, 104, 105 and 106 in this draw where the bench notes,
+written for 2.1's draw, number them 99, 103, 104 and 105.
 
 Changes
 -------

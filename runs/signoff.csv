@@ -5,16 +5,16 @@ rbm,bench_quiet_first_handle,8
 rbm,bench_relink_cycles,1876
 rbm,bench_turn_free_reads,50
 rbm,bench_turn_retx_reads,50
-rbm,cell_area_um2,11218.3
+rbm,cell_area_um2,11246.1
 rbm,core_area_um2,33929.8
 rbm,die_area_um2,34746.6
-rbm,excepted_endpoints,33088
+rbm,excepted_endpoints,33360
 rbm,exceptions,19
-rbm,hold_slack_ns,0.012014
+rbm,hold_slack_ns,0.01001
 rbm,max_delays_ns,1.111
 rbm,period_ns,1.111
-rbm,power_mw,79.0699
-rbm,setup_slack_ns,0.063319
-rbm,synth_cells,59801
-rbm,timed_endpoints,79727
-rbm,wire_length_um,660962
+rbm,power_mw,75.0098
+rbm,setup_slack_ns,0.045813
+rbm,synth_cells,59508
+rbm,timed_endpoints,80313
+rbm,wire_length_um,731401

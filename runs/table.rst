@@ -199,7 +199,7 @@ t64d   sign-off slack   routed        +62.3   0 ends          +25.7       +11.7 
 r21    aad2d49, 59,508  routed        +46.4   0               +24.7       +10.2       0         0        11,246       r22_run.rst (own checks failed)
 r21    sign-off, whole  routed        +45.8   0 ends          +24.9       +10.0       -         0        11,246       r22_run.rst
 r22    c614aee, 59,508  routed        +46.4   0               +24.7       +10.2       0         0        11,246       r22_run.rst
-r22    sign-off, whole  routed        @@R22_SSS@@   0 ends          @@R22_HSS@@       @@R22_HFF@@       -         0        11,246       r22_run.rst, signoff_excerpt.txt
+r22    sign-off, whole  routed        +45.8   0 ends          +24.9       +10.0         -         0        11,246       r22_run.rst, signoff_excerpt.txt
 =====  ===============  ============  ======  ==============  ==========  ==========  ========  =======  ===========  ==============================
 
 Runs t7 to t10 change only the floorplan of the table macros, on the r5
