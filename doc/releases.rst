@@ -57,10 +57,10 @@ is given in the Kurume-RBM integration notes.
 Release 3.0 is commit c614aee, with release run r22 (run record "Run r22:
 release 3.0"). ``make signoff SIGNOFF_FLAGS=--record`` from an empty build
 folder of a clean checkout ended with SIGNOFF PASS (29 passed) and the own
-checks with PASS, and ``make signoff-release`` had passed every check that it had ended, its verdict not yet given. The first
+checks with PASS, and ``make signoff-release`` with SIGNOFF PASS (30 passed). The first
 release run r21 (aad2d49) passed sign-off, but its own view read-back failed
 on a clock gate that the other clock's register enables, which c614aee's
-check reads correctly. Release 3.0 is signed off only once that verdict is SIGNOFF PASS. It is rebuilt from a clean
+check reads correctly. Release 3.0 is signed off. It is rebuilt from a clean
 checkout of c614aee, as releases 2.0 (46e5803) and 2.1 (ac00dcc, with
 ``make base`` and ``make metal``) are from theirs.
 

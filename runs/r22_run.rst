@@ -19,11 +19,11 @@ spare table and its cases, the wire fit's cases, GDS layers, read-back of
 the views and its registered top, the records of the floorplan and the
 routed netlist's equivalence, and the clock gate fold's cases). The make
 run took 56 minutes with 4 sign-off threads. ``make signoff-release`` on
-the same build had passed every check that it had ended (lock, rebuilt,
-placement, size, structure, design, equiv, lvs, grid, crossings,
-parasitics, electrical, slack, corners, bench, rtl, coverage and macros)
-when this record was written, and was still running its remaining checks,
-so its verdict is not quoted here.
+the same build ended with::
+
+  SIGNOFF PASS rbm: 30 passed; not applicable: frozen, antenna, levels, faults
+
+in 45 minutes. Release 3.0 is signed off.
 
 The released DEF has sha256
 33639a3f52468e3d78b89ce18b73f439179a638a8dc51d38d37c09d987612c91 and the
