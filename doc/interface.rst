@@ -149,7 +149,8 @@ unchanged, except that one of a flow with the same flow bit 0, which the
 block's table takes ahead of the walk's start in the same cycle, adds 1
 cycle. An enqueue of the ACK's own flow accepted in the two cycles before
 the ACK adds up to 2 cycles, and one that waits for a free entry adds its
-wait. In release 1.3 an enqueue of any flow adds to it in the same way.
+wait. Each list of the flow on a lower-numbered plane whose head PSN has the
+same four low bits as the first PSN to free adds 3 cycles. In release 1.3 an enqueue of any flow adds to it in the same way.
 
 Each freed entry sends its payload handle once on the free port. The handles
 of one flow leave in PSN order. Handles of different flows interleave in any
@@ -171,8 +172,9 @@ whose ``retx_desc`` is of no meaning.
 The walk starts after the request is accepted and before its first beat. A
 request waits, without blocking requests of other flows, while a free walk
 or a merge of its flow runs, and likewise for the enqueues of its flow
-accepted before it, as said below. Up to eight requests are queued and replayed
-interleaved, so beats of different flows mix at the port. Beats of one flow
+accepted before it, as said below. Up to eight requests are replayed
+interleaved, and up to four more wait, so with the beat output stalled the
+port takes twelve. Beats of different flows mix at the port. Beats of one flow
 never mix: the free and retransmit walks of one flow never overlap, and the
 walk ends when its ``retx_last`` beat is taken. As a result a replayed entry
 is never freed before the replay's last beat has been taken, and no beat
@@ -243,6 +245,8 @@ flow *f* goes to the list of ``target_plane(f, relink_down, p)``: the
 surviving planes are counted upward from *p* (modulo 4), and the flow picks
 one of them (flow modulo the number of survivors, where two survivors use
 flow bit 0). With one plane down, flows spread evenly over the three others.
+An enqueue for *p* accepted around the change of ``relink_down`` may still
+land on the list of *p*, and the merge moves it with the rest.
 
 The engine then merges, for every flow with entries on *p*, that list into
 the target list in PSN order. The merged list holds the entries of both,
@@ -267,8 +271,11 @@ from the pin is at most ``RELINK_CYCLES`` + 3. A relink of a plane holding
 at most 8,192 cycles while enqueue and ACK each run at 0.35 a cycle.
 
 A second plane that goes down during a relink waits until the relink ends,
-and is then relinked with ``relink_down`` holding both planes. With all four
-planes down nothing is relinked until one returns. A plane whose bit falls is
+and is then relinked with ``relink_down`` holding both planes. Planes that go
+down in the same cycle are relinked one at a time, the lowest-numbered first.
+With all four planes down nothing is relinked until one returns. That plane
+leaves ``relink_down`` first, and the fourth is then relinked. A plane whose
+bit falls is
 taken out of ``relink_down`` when the engine is idle, and its enqueues go to
 its own list again. Entries already merged stay on the target list.
 
@@ -296,8 +303,9 @@ addr     name              access  content
 =======  ================  ======  ===============================================================
 0x000    ID                RO      0x5242_4D02, answered in the fabric domain, also during core reset
 0x004    STATUS            RO      bit 0 core ready (out of reset, threading done), bit 1 relink
-                                   active, bits 7:4 ``plane_down`` as synchronized in the core,
-                                   bits 11:8 ``relink_down``
+                                   active, until every flow has been probed and merged, which can
+                                   be after the last list written, bits 7:4 ``plane_down`` as
+                                   synchronized in the core, bits 11:8 ``relink_down``
 0x008    RELINK_CYCLES     RO      core cycles of the last relink (see above), saturates at
                                    0xFFFF_FFFF
 0x00C    FREE_ENTRIES      RO      free entries in the allocator (the registered count)
@@ -328,8 +336,10 @@ revision  releases    what the ports and registers do
 Unused bits read 0. All registers from 0x004 up live in, or are fetched from,
 the core. An access to them crosses to the core by a request and acknowledge
 handshake with the data held stable, and its data phase is stretched with
-``ahb_hreadyout`` low until the answer is back, normally within 16 fabric
-cycles. While the core is in reset or threading its free lists, such an
+``ahb_hreadyout`` low until the answer is back, within 16 fabric cycles at
+the rated clocks. A read returns the value of one core cycle during the
+access. ``FREE_ENTRIES`` counts an entry again only once it is back in the
+allocator, which can be some cycles after its handle has been taken. While the core is in reset or threading its free lists, such an
 access ends with ERROR. The fabric side learns that the core is ready through
 a two-stage synchronizer, so an access that starts within 4 fabric cycles
 after the core ports become ready can still end with ERROR. A write to a
@@ -340,8 +350,8 @@ priority at the banks, so busy stays set for a few tens of core cycles under
 load. A MEM_CTRL write while busy is ignored. Writing both start bits at once
 is not allowed. The pointer must name an existing bank. Writing the word of
 an entry that is on a list or on a free list changes what that list holds, so
-maintenance writes are meant for a quiet buffer. Counters and RELINK_CYCLES
-are cleared by a core reset.
+maintenance writes are meant for a quiet buffer. A core reset clears the
+counters, ``RELINK_CYCLES`` and the MEM registers.
 
 Resets
 ------

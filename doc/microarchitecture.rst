@@ -399,7 +399,9 @@ units see a ready that comes from flip-flops. No path runs from a pin to a
 pin.
 
 Without other traffic, the first handle of an ACK shows at the free pin 8
-cycles after the ACK was taken. An enqueue of the ACK's flow accepted in the
+cycles after the ACK was taken, plus 3 cycles for each list of the flow on
+a lower-numbered plane whose head PSN has the same four low bits as the
+first PSN to free. An enqueue of the ACK's flow accepted in the
 cycle before adds up to 2 cycles, and one that waits for a free entry adds
 its wait. Enqueues of other flows add nothing, unless the table takes one
 of the same lane ahead of the ``TOP_FREE_START`` in cycle 2 (1 cycle):
