@@ -1,13 +1,4 @@
-# Crossings and asynchronous inputs, for every mode
-
-# Core and fabric clocks are asynchronous. Control and status cross through
-# a request and acknowledge handshake over two-stage synchronizers, with the
-# data held stable, so each path gets one core period to settle and no hold
-# check.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# Asynchronous inputs, for every mode
 
 # The plane-status pins and the reset pins are asynchronous and enter through
 # two-stage synchronizers. Each gets a zero input delay on the clock that

@@ -16,6 +16,17 @@ create_clock -name fabric_clk -period 2222 [get_ports fabric_clk]
 set_clock_uncertainty -setup 67 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 
+# Crossings between the clocks
+# In operation the core and fabric clocks are asynchronous. Control and
+# status cross through a request and acknowledge handshake over two-stage
+# synchronizers, with the data held stable, so each path gets one core period
+# to settle and no hold check. In scan test the two clocks are synchronous,
+# and the shift mode times these paths like any other.
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+
 # Clock network slew
 set_max_transition 60 -clock_path [all_clocks]
 

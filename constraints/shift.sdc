@@ -16,6 +16,11 @@ create_clock -name fabric_clk -period 10000 [get_ports fabric_clk]
 set_clock_uncertainty -setup 67 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 
+# The tester runs both clocks at the shift period with their rising edges
+# together (Kurume-RBM interface specification, section Scan test), and a
+# capture loads every flop from its functional input. The paths between the
+# clocks are therefore synchronous here and keep their setup and hold checks.
+
 # Clock network slew
 set_max_transition 60 -clock_path [all_clocks]
 
