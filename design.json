@@ -71,7 +71,10 @@
       "+test=reset_both",
       "+test=ahb",
       "+test=mixed",
-      "+test=fill"
+      "+test=fill",
+      "+test=ack_load",
+      "+test=walk_wait",
+      "+test=walk_order"
     ]
   },
   "spec": "doc/interface.rst",

@@ -163,6 +163,7 @@ module rbm_tb;
   `include "rbm_tb_ahb.svh"
   `include "rbm_tb_runs.svh"
   `include "rbm_tb_cases.svh"
+  `include "rbm_tb_waits.svh"
 
   // Watchdog
   always @(posedge core_clk) begin
@@ -221,6 +222,9 @@ module rbm_tb;
       "ahb": run_ahb();
       "mixed": run_mixed();
       "fill": run_fill();
+      "ack_load": run_ack_load();
+      "walk_wait": run_walk_wait();
+      "walk_order": run_walk_order();
       default: begin
         fail($sformatf("no run named %s", test_name));
         finish_bench();
