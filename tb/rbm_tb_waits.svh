@@ -1,14 +1,6 @@
 // Walk waits and walk order under load: the ack_load, walk_wait and walk_order runs of rbm_tb
 
-  // These runs keep their own ledger of the flows they drive, built from the
-  // port logs, and check three rules on it while the traffic runs. An ACK that
-  // covers an entry must see its first handle within ack_wait_bound cycles, an
-  // accepted request must see its first beat within request_wait_bound cycles,
-  // and no request may wait while more than pass_limit later requests of its
-  // flow are answered. The fourth rule is the order of one flow's walks: every
-  // replay must show the flow's lists as they stand between whole ACK walks,
-  // taken in the order in which the ACKs were accepted.
-
+  // Ledger of the driven flows, rebuilt from the port logs
   typedef struct {
     logic [PSN_W-1:0] psn;
     int plane;
@@ -30,6 +22,7 @@
     int first;
     int last;
     bit flagged;
+    bit torn;
   } ack_wait_t;
 
   typedef struct {
@@ -204,6 +197,7 @@
   // Transfers of the last edge, in the port engine's order
   task automatic ledger_update();
     int still_open[$];
+    bit reported[int];
 
     // Enqueues
     while (enq_seen < enq_log.size() && ledger_enqs.size() > 0) begin
@@ -235,6 +229,7 @@
       wait_item.at = ack_log[ack_seen];
       wait_item.first = ledger_covered[flow];
       wait_item.flagged = 1'b0;
+      wait_item.torn = 1'b0;
       while (ledger_covered[flow] < ledger[flow].size()
              && !psn_after(ledger[flow][ledger_covered[flow]].psn, item.psn)
              && ledger[flow][ledger_covered[flow]].enq_at < wait_item.at) begin
@@ -287,7 +282,8 @@
       req_seen++;
     end
 
-    // ACK waits
+    // ACK waits. Behind an ACK reported late, the later ones of its flow
+    // are marked without a message of their own.
     foreach (acks_open[i]) begin
       int index;
       longint freed;
@@ -307,25 +303,36 @@
       end else begin
         waited = core_cycle - ack_waits[index].at;
         if (ack_wait_bound > 0 && waited > ack_wait_bound && !ack_waits[index].flagged) begin
-          fail($sformatf("%s has no handle after %0d cycles, bound %0d", ack_text(index), waited,
-                         ack_wait_bound));
+          if (!reported.exists(ack_waits[index].flow)) begin
+            fail($sformatf("%s has no handle after %0d cycles, bound %0d", ack_text(index), waited,
+                           ack_wait_bound));
+          end
           ack_waits[index].flagged = 1'b1;
+        end
+        if (ack_waits[index].flagged) begin
+          reported[ack_waits[index].flow] = 1'b1;
         end
         still_open.push_back(index);
       end
     end
     acks_open = still_open;
 
-    // Request waits
+    // Request waits, reported in the same way
+    reported.delete();
     foreach (requests_open[i]) begin
       int index;
       longint waited;
       index = requests_open[i];
       waited = core_cycle - request_waits[index].at;
       if (request_wait_bound > 0 && waited > request_wait_bound && !request_waits[index].flagged) begin
-        fail($sformatf("%s has no beat after %0d cycles, bound %0d", request_text(index), waited,
-                       request_wait_bound));
+        if (!reported.exists(request_waits[index].flow)) begin
+          fail($sformatf("%s has no beat after %0d cycles, bound %0d", request_text(index), waited,
+                         request_wait_bound));
+        end
         request_waits[index].flagged = 1'b1;
+      end
+      if (request_waits[index].flagged) begin
+        reported[request_waits[index].flow] = 1'b1;
       end
     end
   endtask
@@ -387,7 +394,10 @@
       end
     end
 
-    // First descriptor of the replay: no entry of its list that the same ACK covers may be gone
+    // A replay must show the flow as it stands between whole ACK walks taken
+    // in acceptance order. So once its first entry lies in the range of one
+    // ACK, no other entry of that range may have left before the replay
+    // ended, and none on the replayed list may be missing ahead of it.
     if (!beat.empty && replay_first[flow] < 0
         && ledger_handles.exists(int'(beat.desc[DESC_HANDLE_LSB +: HANDLE_W]))) begin
       ledger_ref_t where;
@@ -407,7 +417,6 @@
       end
     end
 
-    // Last beat: a handle of that ACK taken by now comes from a walk that ran before the replay
     if (beat.last) begin
       if (replay_request[flow] >= 0) begin
         request_waits[replay_request[flow]].last_at = beat.at;
@@ -430,9 +439,16 @@
 
   function automatic void order_fail(int flow, int plane, longint at, int index, int gone);
     order_errors++;
-    fail($sformatf("replay of (%0d,%0d) ending by cycle %0d shows PSN %06h but not PSN %06h (plane %0d, handle taken at cycle %0d), both covered by the %s: it shows the list in the middle of that ACK's walk",
+    if (ack_waits[index].torn) begin
+      return;
+    end
+    ack_waits[index].torn = 1'b1;
+    fail($sformatf("replay of (%0d,%0d) at cycle %0d shows PSN %06h without PSN %06h (plane %0d, %s), though one ACK (PSN %06h, accepted at cycle %0d) covers both",
                    flow, plane, at, ledger[flow][replay_first[flow]].psn, ledger[flow][gone].psn,
-                   ledger[flow][gone].plane, ledger[flow][gone].free_at, ack_text(index)));
+                   ledger[flow][gone].plane,
+                   ledger[flow][gone].free_at >= 0 ? $sformatf("freed at cycle %0d", ledger[flow][gone].free_at)
+                                                   : "not freed yet",
+                   ack_waits[index].psn, ack_waits[index].at));
   endfunction
 
   function automatic string bound_text(int bound);
@@ -440,7 +456,7 @@
   endfunction
 
   // Stop the stimulus, let every walk end without a further ACK, and report the waits
-  task automatic ledger_finish(input string what, input int limit);
+  task automatic ledger_finish(input int limit);
     int waited;
     int unfreed;
     int freed[NUM_FLOWS];
@@ -462,15 +478,15 @@
                 || ledger_enqs.size() > 0 || ledger_acks.size() > 0 || ledger_reqs.size() > 0)
                && waited < limit);
     if (unfreed > 0) begin
-      fail($sformatf("%s: %0d covered entries not freed %0d cycles after the last ACK was offered",
-                     what, unfreed, limit));
+      fail($sformatf("%0d covered entries not freed %0d cycles after the last ACK was offered",
+                     unfreed, limit));
     end
     if (!stimulus_done() || ledger_enqs.size() > 0 || ledger_acks.size() > 0 || ledger_reqs.size() > 0) begin
-      fail($sformatf("%s: stimulus not taken %0d cycles after the traffic stopped", what, limit));
+      fail($sformatf("stimulus not taken %0d cycles after the traffic stopped", limit));
     end
     if (requests_open.size() > 0 || sb.open_replays() > 0) begin
-      fail($sformatf("%s: %0d requests without a beat and %0d replays open %0d cycles after the traffic stopped",
-                     what, requests_open.size(), sb.open_replays(), limit));
+      fail($sformatf("%0d requests without a beat and %0d replays open %0d cycles after the traffic stopped",
+                     requests_open.size(), sb.open_replays(), limit));
     end
     ledger_on = 1'b0;
     @(core_tick);
@@ -534,7 +550,7 @@
         end
       end
     end
-    ledger_finish("ack_load", 4000);
+    ledger_finish(4000);
     print_counts("ack_load");
   endtask
 
@@ -622,7 +638,7 @@
         offer_enq(flow, $urandom_range(3));
       end
     end
-    ledger_finish("walk_wait", 6000);
+    ledger_finish(6000);
     print_counts("walk_wait");
   endtask
 
@@ -666,6 +682,6 @@
         break;
       end
     end
-    ledger_finish("walk_order", 6000);
+    ledger_finish(6000);
     print_counts("walk_order");
   endtask
