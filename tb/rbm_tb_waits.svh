@@ -55,7 +55,6 @@
   // Replay under way per flow
   bit replay_open[NUM_FLOWS];
   int replay_request[NUM_FLOWS];
-  int replay_plane[NUM_FLOWS];
   int replay_first[NUM_FLOWS];
 
   int enq_seen;
@@ -354,7 +353,6 @@
         end
       end
       replay_open[flow] = 1'b1;
-      replay_plane[flow] = plane;
       replay_first[flow] = -1;
       replay_request[flow] = -1;
       if (found >= 0) begin
