@@ -160,6 +160,7 @@ package rbm_model;
       if (live_count - acked_live_count >= capacity) begin
         fail($sformatf("enqueue accepted with all %0d entries live and none acked", capacity));
       end
+      // A flow whose last handle has left may start again at any PSN
       seq = history[flow].size();
       if (seq > head_index[flow]) begin
         if (history[flow][seq-1].psn + 1'b1 != desc[PSN_W-1:0]) begin
@@ -175,12 +176,14 @@ package rbm_model;
       live_count++;
     endfunction
 
+    // An ACK covers only enqueues of its flow taken in earlier cycles, so one
+    // that names a PSN taken at its own edge or later leaves that entry alone
     function void ack(int flow, logic [PSN_W-1:0] psn, longint cycle);
       ack_count++;
       while (ack_index[flow] < history[flow].size()) begin
         rbm_entry entry;
         entry = history[flow][ack_index[flow]];
-        if (psn_after(entry.psn, psn)) begin
+        if (entry.enq_cycle >= cycle || psn_after(entry.psn, psn)) begin
           break;
         end
         if (cycle - entry.enq_cycle < ENQ_ACK_SLACK) begin
