@@ -74,7 +74,11 @@
       "+test=fill",
       "+test=ack_load",
       "+test=walk_wait",
-      "+test=walk_order"
+      "+test=walk_order",
+      "+test=ack_cover",
+      "+test=restart",
+      "+test=reset_edge",
+      "+test=rate"
     ]
   },
   "spec": "doc/interface.rst",

@@ -164,6 +164,7 @@ module rbm_tb;
   `include "rbm_tb_runs.svh"
   `include "rbm_tb_cases.svh"
   `include "rbm_tb_waits.svh"
+  `include "rbm_tb_order.svh"
 
   // Watchdog
   always @(posedge core_clk) begin
@@ -225,6 +226,10 @@ module rbm_tb;
       "ack_load": run_ack_load();
       "walk_wait": run_walk_wait();
       "walk_order": run_walk_order();
+      "ack_cover": run_ack_cover();
+      "restart": run_restart();
+      "reset_edge": run_reset_edge();
+      "rate": run_rate();
       default: begin
         fail($sformatf("no run named %s", test_name));
         finish_bench();

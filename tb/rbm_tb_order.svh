@@ -1,0 +1,611 @@
+// ACK coverage, flow restart, reset edge and rate runs of rbm_tb
+
+  // Shared tasks
+  localparam longint ORDER_NEVER = 64'h0FFF_FFFF_FFFF_FFFF;
+
+  logic [FLOW_W-1:0] forced_ack_flow;
+  logic [PSN_W-1:0] forced_ack_psn;
+  logic [DESC_W-1:0] forced_enq_desc;
+  logic [FLOW_W-1:0] forced_enq_flow;
+  logic [PLANE_W-1:0] forced_enq_plane;
+  bit forced_enq;
+  longint forced_ack_grants;
+  longint forced_enq_grants;
+
+  // The engine holds an ACK back until every PSN it names is 16 cycles old,
+  // so an ACK ahead of its enqueue is forced onto the port. It is raised in
+  // a cycle in which the readies are high, together with an enqueue when one
+  // is given, so both are taken at the edge that ends that cycle. The engine
+  // still passes the transfers to the model and pops a placeholder item.
+  task automatic force_ack_begin(input int flow, input logic [PSN_W-1:0] psn, input bit with_enq,
+                                 input int enq_flow_value, input int enq_plane_value,
+                                 input logic [DESC_W-1:0] desc);
+    while (ack_items.size() > 0 || ack_shown || with_enq && (enq_items.size() > 0 || enq_shown)) begin
+      @(core_tick);
+    end
+    forever begin
+      #(core_period_ns * 0.3);
+      if (core_state == CORE_RUNNING && ack_ready === 1'b1 && (!with_enq || enq_ready === 1'b1)) begin
+        break;
+      end
+      @(core_tick);
+    end
+    forced_ack_flow = FLOW_W'(flow);
+    forced_ack_psn = psn;
+    forced_ack_grants = ack_grants;
+    push_ack(flow, psn, ORDER_NEVER);
+    force ack_valid = 1'b1;
+    force ack_flow = forced_ack_flow;
+    force ack_psn = forced_ack_psn;
+    forced_enq = with_enq;
+    if (with_enq) begin
+      forced_enq_desc = desc;
+      forced_enq_flow = FLOW_W'(enq_flow_value);
+      forced_enq_plane = PLANE_W'(enq_plane_value);
+      forced_enq_grants = enq_grants;
+      push_enq_desc(enq_flow_value, enq_plane_value, desc, ORDER_NEVER);
+      force enq_valid = 1'b1;
+      force enq_desc = forced_enq_desc;
+      force enq_flow = forced_enq_flow;
+      force enq_plane = forced_enq_plane;
+    end
+  endtask
+
+  // Hold the forced transfers until each is taken and return the ACK's edge
+  task automatic force_ack_end(output longint ack_edge);
+    bit ack_open;
+    bit enq_open;
+    ack_open = 1'b1;
+    enq_open = forced_enq;
+    ack_edge = -1;
+    while (ack_open || enq_open) begin
+      @(core_tick);
+      if (ack_open && ack_grants != forced_ack_grants) begin
+        release ack_valid;
+        release ack_flow;
+        release ack_psn;
+        ack_open = 1'b0;
+        ack_edge = core_cycle;
+      end
+      if (enq_open && enq_grants != forced_enq_grants) begin
+        release enq_valid;
+        release enq_desc;
+        release enq_flow;
+        release enq_plane;
+        enq_open = 1'b0;
+      end
+    end
+  endtask
+
+  // Cycle at which the handle left on the free port since the logs were cleared, else -1
+  function automatic longint handle_left(logic [HANDLE_W-1:0] handle);
+    foreach (free_log[i]) begin
+      if (free_log[i].handle == handle) begin
+        return free_log[i].at;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic logic [HANDLE_W-1:0] handle_of(int flow, int seq);
+    return sb.history[flow][seq].handle;
+  endfunction
+
+  task automatic wait_until(input longint cycle);
+    while (core_cycle < cycle) begin
+      @(core_tick);
+    end
+  endtask
+
+  // ACK coverage
+  localparam int COVER_WALK_BASE = 100;
+  localparam int COVER_WALK_FLOWS = 6;
+  localparam int COVER_WALK_LENGTH = 20;
+  localparam int COVER_SETTLE = 300;
+
+  // Six flows of 20 entries whose free walks keep the walker busy
+  task automatic fill_walk_flows();
+    for (int k = 0; k < COVER_WALK_LENGTH; k++) begin
+      for (int i = 0; i < COVER_WALK_FLOWS; i++) begin
+        void'(push_enq(COVER_WALK_BASE + i, (k + i) % 4, core_cycle + 1));
+      end
+    end
+  endtask
+
+  // Their ACKs at consecutive edges from the returned cycle on
+  function automatic longint ack_walk_flows();
+    longint first;
+    first = core_cycle + 1;
+    for (int i = 0; i < COVER_WALK_FLOWS; i++) begin
+      push_ack(COVER_WALK_BASE + i, next_psn[COVER_WALK_BASE + i] - 1'b1, first + i);
+    end
+    return first;
+  endfunction
+
+  // Entries seq to seq + count - 1 of the flow must still be listed
+  task automatic check_not_freed(input int flow, input int seq, input int count, input longint ack_edge,
+                                 input string what);
+    int leaked;
+    longint first_left;
+    leaked = 0;
+    first_left = -1;
+    for (int k = seq + count - 1; k >= seq; k--) begin
+      longint left;
+      left = handle_left(handle_of(flow, k));
+      if (left >= 0) begin
+        leaked++;
+        first_left = left;
+      end
+    end
+    if (leaked > 0) begin
+      fail($sformatf("%s: %0d of %0d handles of flow %0d from PSN %06h left, the first at cycle %0d, %0d cycles after the ACK of cycle %0d, which does not cover them, and no later ACK does",
+                     what, leaked, count, flow, sb.psn_of(flow, seq), first_left,
+                     first_left - ack_edge, ack_edge));
+    end
+  endtask
+
+  // A: enqueue of x and an ACK naming x at the same edge, x - 1 listed before
+  task automatic same_edge_case(input int flow, input int offset, input bit walks, input string what);
+    int plane;
+    int seq;
+    longint first;
+    longint ack_edge;
+    logic [PSN_W-1:0] x;
+    logic [DESC_W-1:0] desc;
+    plane = flow % 4;
+    void'(push_enq(flow, plane, core_cycle + 1));
+    if (walks) begin
+      fill_walk_flows();
+    end
+    wait_enqueued();
+    wait_cycles(20);
+    clear_logs();
+    log_events = 1'b1;
+    first = walks ? ack_walk_flows() : core_cycle + 1;
+    wait_until(first + offset - 1);
+    x = next_psn[flow];
+    next_psn[flow] = x + 1'b1;
+    desc = make_desc(x);
+    seq = sb.history_size(flow);
+    force_ack_begin(flow, x, 1'b1, flow, plane, desc);
+    force_ack_end(ack_edge);
+    if (enq_log.size() == 0 || enq_log[enq_log.size()-1] != ack_edge) begin
+      fail($sformatf("%s: enqueue and ACK of flow %0d not taken at one edge", what, flow));
+    end
+    wait_cycles(COVER_SETTLE);
+    check_not_freed(flow, seq, 1, ack_edge, what);
+    if (handle_left(handle_of(flow, seq - 1)) < 0) begin
+      fail($sformatf("%s: flow %0d PSN %06h, covered by the ACK of cycle %0d, not freed", what, flow,
+                     x - 1'b1, ack_edge));
+    end
+    replay_check(flow, plane, 1, 0, what);
+    wait_cycles(20);
+    push_ack(flow, x, core_cycle + 1);
+    wait_quiet(2000, what);
+  endtask
+
+  // B: an ACK of the recorded PSN r that covers nothing, then a restart at r - 8
+  task automatic restart_after_ack_case(input int flow, input int offset, input string what);
+    int plane;
+    int seq;
+    longint first;
+    longint ack_edge;
+    logic [PSN_W-1:0] recorded;
+    plane = flow % 4;
+    for (int k = 0; k < 4; k++) begin
+      recorded = push_enq(flow, (plane + k) % 4, core_cycle + 1);
+    end
+    wait_enqueued();
+    wait_cycles(20);
+    push_ack(flow, recorded, core_cycle + 1);
+    wait_quiet(2000, what);
+    fill_walk_flows();
+    wait_enqueued();
+    wait_cycles(20);
+    clear_logs();
+    log_events = 1'b1;
+    first = ack_walk_flows();
+    wait_until(first + offset - 1);
+    seq = sb.history_size(flow);
+    force_ack_begin(flow, recorded, 1'b0, 0, 0, '0);
+    next_psn[flow] = recorded - 4'd8;
+    for (int k = 0; k < 5; k++) begin
+      void'(push_enq(flow, (plane + k) % 4, core_cycle + 2 + k));
+    end
+    force_ack_end(ack_edge);
+    wait_enqueued();
+    if (enq_log.size() < 5 || enq_log[enq_log.size()-5] <= ack_edge) begin
+      fail($sformatf("%s: restart of flow %0d not taken after its ACK", what, flow));
+    end
+    wait_cycles(COVER_SETTLE);
+    check_not_freed(flow, seq, 5, ack_edge, what);
+    push_ack(flow, next_psn[flow] - 1'b1, core_cycle + 1);
+    wait_quiet(2000, what);
+  endtask
+
+  // An ACK naming y + 2 while the flow holds up to y - 1, then the enqueues of y to y + 2
+  task automatic ack_ahead_case(input int flow, input int offset, input string what);
+    int plane;
+    int seq;
+    longint first;
+    longint ack_edge;
+    logic [PSN_W-1:0] ahead;
+    plane = flow % 4;
+    for (int k = 0; k < 4; k++) begin
+      void'(push_enq(flow, (plane + k) % 4, core_cycle + 1));
+    end
+    fill_walk_flows();
+    wait_enqueued();
+    wait_cycles(20);
+    clear_logs();
+    log_events = 1'b1;
+    first = ack_walk_flows();
+    wait_until(first + offset - 1);
+    seq = sb.history_size(flow);
+    ahead = next_psn[flow] + 2'd2;
+    force_ack_begin(flow, ahead, 1'b0, 0, 0, '0);
+    for (int k = 0; k < 3; k++) begin
+      void'(push_enq(flow, (plane + k) % 4, core_cycle + 2 + k));
+    end
+    force_ack_end(ack_edge);
+    wait_enqueued();
+    wait_cycles(COVER_SETTLE);
+    check_not_freed(flow, seq, 3, ack_edge, what);
+    if (sb.list_length(flow) != 3) begin
+      fail($sformatf("%s: flow %0d lists %0d entries after the ACK of %06h, expected the 3 enqueued after it",
+                     what, flow, sb.list_length(flow), ahead));
+    end
+    push_ack(flow, ahead, core_cycle + 1);
+    wait_quiet(2000, what);
+  endtask
+
+  task automatic run_ack_cover();
+    int offsets[4];
+    watchdog_cycles = 60000;
+    start_bench();
+    offsets = '{19, 4, 40, 90};
+    for (int i = 0; i < 4; i++) begin
+      same_edge_case(10 + i, offsets[i], 1'b1, $sformatf("same-edge ACK, walks running, cycle %0d",
+                                                          offsets[i]));
+    end
+    same_edge_case(14, 19, 1'b0, "same-edge ACK, walker idle");
+    for (int i = 0; i < 4; i++) begin
+      restart_after_ack_case(20 + i, offsets[i], $sformatf("restart after an empty ACK, cycle %0d",
+                                                          offsets[i]));
+    end
+    for (int i = 0; i < 4; i++) begin
+      ack_ahead_case(30 + i, offsets[i], $sformatf("ACK ahead of its enqueues, cycle %0d", offsets[i]));
+    end
+    print_counts("ack_cover");
+  endtask
+
+  // Flow restart
+  localparam int RESTART_OTHERS = 5;
+  localparam int RESTART_REPLAY_LENGTH = 24;
+  localparam int RESTART_ACK_DELAY = 40;
+  localparam int RESTART_FREE_LIMIT = 64;
+
+  bit requests_on;
+  int request_flows[$];
+
+  // Requests to the listed flows in turn, with the given number always queued
+  task automatic keep_requests(input int waiting);
+    int next;
+    next = 0;
+    while (requests_on) begin
+      while (core_state == CORE_RUNNING && req_items.size() < waiting) begin
+        push_req(request_flows[next % request_flows.size()],
+                 request_flows[next % request_flows.size()] % 4, core_cycle + 1);
+        next++;
+      end
+      @(core_tick);
+    end
+  endtask
+
+  // An even flow of 2 entries is freed after five other even flows, and
+  // starts again at an unrelated PSN a few cycles after its last handle
+  task automatic restart_case(input int flow, input int delay, input string what);
+    int plane;
+    int seq;
+    int others[RESTART_OTHERS];
+    longint t0;
+    longint last_edge;
+    longint ack_edge;
+    longint freed_edge;
+    logic [PSN_W-1:0] old_psn;
+    logic [PSN_W-1:0] start_psn;
+    plane = flow % 4;
+    for (int i = 0; i < RESTART_OTHERS; i++) begin
+      others[i] = 80 + 2 * i;
+    end
+    for (int k = 0; k < 2; k++) begin
+      old_psn = push_enq(flow, plane, core_cycle + 1);
+      for (int i = 0; i < RESTART_OTHERS; i++) begin
+        void'(push_enq(others[i], others[i] % 4, core_cycle + 1));
+      end
+    end
+    wait_enqueued();
+    wait_cycles(20);
+    clear_logs();
+    log_events = 1'b1;
+    t0 = core_cycle + 1;
+    for (int i = 0; i < RESTART_OTHERS; i++) begin
+      push_ack(others[i], next_psn[others[i]] - 1'b1, t0 + i);
+    end
+    push_ack(flow, old_psn, t0 + RESTART_OTHERS);
+
+    // Last handle of the flow
+    seq = sb.history_size(flow);
+    last_edge = -1;
+    while (last_edge < 0 && core_cycle - t0 < 1000) begin
+      @(core_tick);
+      last_edge = handle_left(handle_of(flow, seq - 1));
+    end
+    if (last_edge < 0) begin
+      fail($sformatf("%s: flow %0d PSN %06h not freed", what, flow, old_psn));
+      return;
+    end
+
+    // Restart at a PSN that an ACK from the old recorded PSN would never reach
+    start_psn = old_psn - 24'h400000 - PSN_W'(7919 * flow);
+    next_psn[flow] = start_psn;
+    void'(push_enq(flow, plane, last_edge + delay));
+    void'(push_enq(flow, plane, last_edge + delay + 1));
+    push_ack(flow, start_psn + 1'b1, last_edge + delay + 1 + RESTART_ACK_DELAY);
+    wait_enqueued();
+    if (enq_log.size() < 2 || enq_log[enq_log.size()-2] != last_edge + delay) begin
+      fail($sformatf("%s: restart of flow %0d taken %0d cycles after its last handle, expected %0d",
+                     what, flow, enq_log.size() >= 2 ? enq_log[enq_log.size()-2] - last_edge : -1,
+                     delay));
+    end
+    while (ack_items.size() > 0 && core_cycle - last_edge < 1000) begin
+      @(core_tick);
+    end
+    ack_edge = ack_log.size() > 0 ? ack_log[ack_log.size()-1] : core_cycle;
+    wait_until(ack_edge + RESTART_FREE_LIMIT);
+    freed_edge = handle_left(handle_of(flow, seq + 1));
+    if (handle_left(handle_of(flow, seq)) < 0 || freed_edge < 0) begin
+      fail($sformatf("%s: flow %0d restarted at PSN %06h %0d cycles after its last handle (old PSN %06h): entries %06h and %06h not freed %0d cycles after the ACK of %06h",
+                     what, flow, start_psn, delay, old_psn, start_psn, start_psn + 1'b1,
+                     RESTART_FREE_LIMIT, start_psn + 1'b1));
+    end else begin
+      note($sformatf("%s: restart freed %0d cycles after the ACK", what, freed_edge - ack_edge));
+    end
+  endtask
+
+  task automatic run_restart();
+    watchdog_cycles = 80000;
+    start_bench();
+    for (int i = 0; i < 8; i++) begin
+      request_flows.push_back(160 + 2 * i);
+      for (int k = 0; k < RESTART_REPLAY_LENGTH; k++) begin
+        void'(push_enq(160 + 2 * i, (160 + 2 * i) % 4, core_cycle + 1));
+      end
+    end
+    wait_enqueued();
+    requests_on = 1'b1;
+    fork
+      keep_requests(4);
+    join_none
+    for (int delay = 2; delay <= 7; delay++) begin
+      for (int round = 0; round < 2; round++) begin
+        restart_case(40 + 2 * (2 * (delay - 2) + round), delay,
+                     $sformatf("restart %0d cycles after the last handle", delay));
+      end
+    end
+    requests_on = 1'b0;
+    wait_cycles(2);
+    print_counts("restart");
+  endtask
+
+  // Reset edge
+  bit edge_check_on;
+  int edge_low;
+  int edge_checks;
+  int edge_transfers;
+
+  // Readies at the third edge after the pin falls, where the core flops reset
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      edge_low++;
+    end else begin
+      edge_low = 0;
+    end
+    if (edge_check_on && (edge_low == 1 || edge_low == 2)) begin
+      edge_transfers += int'(enq_valid && enq_ready) + int'(ack_valid && ack_ready)
+                        + int'(retx_req_valid && retx_req_ready) + int'(retx_valid && retx_ready)
+                        + int'(free_valid && free_ready);
+    end
+    if (edge_check_on && edge_low == 3) begin
+      edge_checks++;
+      if (enq_ready !== 1'b0 || ack_ready !== 1'b0 || retx_req_ready !== 1'b0) begin
+        fail($sformatf("ready high at the third edge after core_rst_n fell, where the core resets: enq_ready %b, ack_ready %b, retx_req_ready %b",
+                       enq_ready, ack_ready, retx_req_ready));
+      end
+    end
+  end
+
+  // Pin falls at a fraction of a period after an edge and stays low for the given time
+  task automatic core_reset_at(input real phase, input real periods);
+    @(core_tick);
+    #(core_period_ns * phase);
+    core_rst_n = 1'b0;
+    #(core_period_ns * periods);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic run_reset_edge();
+    real phases[5];
+    int rounds;
+    watchdog_cycles = 60000;
+    start_bench();
+    phases = '{0.05, 0.3, 0.5, 0.7, 0.95};
+    traffic_setup(0, 31, 95, 60, 50, 24);
+    retx_ready_pct = 90;
+    free_ready_pct = 90;
+    edge_check_on = 1'b1;
+    edge_checks = 0;
+    edge_transfers = 0;
+    rounds = 0;
+    for (int length = 8; length <= 12; length += 2) begin
+      for (int p = 0; p < 5; p++) begin
+        fork
+          traffic_run(700);
+        join_none
+        wait_cycles(250 + 7 * p);
+        core_reset_at(phases[p], length + 0.1 * p);
+        rounds++;
+        wait_core_ready();
+        while (traffic_on) begin
+          @(core_tick);
+        end
+      end
+    end
+    edge_check_on = 1'b0;
+    note($sformatf("%0d resets, %0d transfers on the two edges after the pin fell", edge_checks,
+                   edge_transfers));
+    if (edge_checks != rounds) begin
+      fail($sformatf("readies checked at %0d of %0d resets", edge_checks, rounds));
+    end
+    wait_quiet(4000, "reset_edge");
+    print_counts("reset_edge");
+  endtask
+
+  // Rate
+  localparam int RATE_FLOWS = 8;
+  localparam int RATE_REPLAY_LENGTH = 96;
+  localparam int RATE_FREE_LENGTH = 64;
+  localparam int RATE_TRANSFERS = 4096;
+  localparam int RATE_LIMIT = 4128;
+  localparam int RATE_ACK_PERIOD = 64;
+
+  // Newest PSN of the flow enqueued at least ENQ_ACK_SLACK cycles before the cycle, else -1
+  function automatic int newest_ackable(int flow, longint cycle);
+    for (int k = sb.history_size(flow) - 1; k >= sb.ack_next(flow); k--) begin
+      if (sb.enq_cycle_of(flow, k) + ENQ_ACK_SLACK <= cycle) begin
+        return k;
+      end
+    end
+    return -1;
+  endfunction
+
+  // 4,096 enqueues to the free flows in turn, one a cycle, while each free
+  // flow is ACKed every 64 cycles and the replay flows are requested in turn
+  task automatic rate_phase(input string label, input int free_flows[RATE_FLOWS],
+                            input int replay_flows[RATE_FLOWS]);
+    longint start;
+    longint enq_done;
+    longint free_done;
+    longint retx_done;
+    longint max_live;
+    int next_request;
+    for (int k = 0; k < RATE_REPLAY_LENGTH; k++) begin
+      for (int i = 0; i < RATE_FLOWS; i++) begin
+        void'(push_enq(replay_flows[i], replay_flows[i] % 4, core_cycle + 1));
+      end
+    end
+    for (int k = 0; k < RATE_FREE_LENGTH; k++) begin
+      for (int i = 0; i < RATE_FLOWS; i++) begin
+        void'(push_enq(free_flows[i], free_flows[i] % 4, core_cycle + 1));
+      end
+    end
+    wait_enqueued();
+    wait_cycles(50);
+
+    start = core_cycle + 2;
+    for (int k = 0; k < RATE_TRANSFERS; k++) begin
+      void'(push_enq(free_flows[k % RATE_FLOWS], free_flows[k % RATE_FLOWS] % 4, start + k));
+    end
+    enq_done = 0;
+    free_done = 0;
+    retx_done = 0;
+    max_live = 0;
+    next_request = 0;
+    forever begin
+      @(core_tick);
+      if (core_cycle == start - 1) begin
+        clear_counts();
+      end
+
+      // Figures of the edge just taken
+      if (core_cycle >= start) begin
+        if (enq_done == 0 && enq_grants == RATE_TRANSFERS) enq_done = core_cycle;
+        if (free_done == 0 && free_grants == RATE_TRANSFERS) free_done = core_cycle;
+        if (retx_done == 0 && retx_grants == RATE_TRANSFERS) retx_done = core_cycle;
+        if (sb.live_count > max_live) max_live = sb.live_count;
+      end
+      if (enq_done > 0 && free_done > 0 && retx_done > 0) begin
+        break;
+      end
+      if (core_cycle - start > 3 * RATE_TRANSFERS) begin
+        fail($sformatf("rate %s: streams not done after %0d cycles: %0d enqueues, %0d frees, %0d beats",
+                       label, 3 * RATE_TRANSFERS, enq_grants, free_grants, retx_grants));
+        break;
+      end
+
+      // Stimulus for the next edge
+      for (int i = 0; i < RATE_FLOWS; i++) begin
+        if (free_done == 0 && (core_cycle + 1 - start) % RATE_ACK_PERIOD == 8 * i) begin
+          int newest;
+          newest = newest_ackable(free_flows[i], core_cycle + 1);
+          if (newest >= 0) begin
+            push_ack(free_flows[i], sb.psn_of(free_flows[i], newest), core_cycle + 1);
+          end
+        end
+      end
+      while (retx_done == 0 && req_items.size() < 2) begin
+        push_req(replay_flows[next_request % RATE_FLOWS], replay_flows[next_request % RATE_FLOWS] % 4,
+                 core_cycle + 1);
+        next_request++;
+      end
+    end
+
+    note($sformatf("rate %s: 4096th enqueue at cycle %0d, handle at %0d, beat at %0d, enq_ready low on %0d cycles, at most %0d entries live",
+                   label, enq_done - start + 1, free_done - start + 1, retx_done - start + 1, enq_lost,
+                   max_live));
+    if (enq_done - start + 1 > RATE_LIMIT) begin
+      fail($sformatf("rate %s: 4096th enqueue taken at cycle %0d, limit %0d (enq_ready low on %0d cycles)",
+                     label, enq_done - start + 1, RATE_LIMIT, enq_lost));
+    end
+    if (free_done - start + 1 > RATE_LIMIT) begin
+      fail($sformatf("rate %s: 4096th handle left at cycle %0d, limit %0d", label,
+                     free_done - start + 1, RATE_LIMIT));
+    end
+    if (retx_done - start + 1 > RATE_LIMIT) begin
+      fail($sformatf("rate %s: 4096th retransmit beat left at cycle %0d, limit %0d", label,
+                     retx_done - start + 1, RATE_LIMIT));
+    end
+    print_counts({"rate ", label});
+    wait_quiet(4000, {"rate ", label});
+  endtask
+
+  // Plain flows put every enqueue and free in lane 0 and every replay in
+  // lane 1; balanced flows give each side four flows of each parity
+  task automatic run_rate();
+    string choice;
+    int free_flows[RATE_FLOWS];
+    int replay_flows[RATE_FLOWS];
+    watchdog_cycles = 60000;
+    if (!$value$plusargs("rate_flows=%s", choice)) begin
+      choice = "both";
+    end
+    start_bench();
+    if (choice == "both" || choice == "plain") begin
+      for (int i = 0; i < RATE_FLOWS; i++) begin
+        free_flows[i] = 2 * i;
+        replay_flows[i] = 2 * i + 1;
+      end
+      rate_phase("plain", free_flows, replay_flows);
+    end
+    if (choice == "both") begin
+      core_reset_pulse(8);
+      wait_core_ready();
+    end
+    if (choice == "both" || choice == "balanced") begin
+      for (int i = 0; i < RATE_FLOWS; i++) begin
+        free_flows[i] = i;
+        replay_flows[i] = RATE_FLOWS + i;
+      end
+      rate_phase("balanced", free_flows, replay_flows);
+    end
+  endtask
