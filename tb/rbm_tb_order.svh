@@ -8,35 +8,44 @@
   logic [DESC_W-1:0] forced_enq_desc;
   logic [FLOW_W-1:0] forced_enq_flow;
   logic [PLANE_W-1:0] forced_enq_plane;
+  bit forced_ack;
   bit forced_enq;
   longint forced_ack_grants;
   longint forced_enq_grants;
 
   // The engine holds an ACK back until every PSN it names is 16 cycles old,
-  // so an ACK ahead of its enqueue is forced onto the port. It is raised in
-  // a cycle in which the readies are high, together with an enqueue when one
-  // is given, so both are taken at the edge that ends that cycle. The engine
-  // still passes the transfers to the model and pops a placeholder item.
-  task automatic force_ack_begin(input int flow, input logic [PSN_W-1:0] psn, input bit with_enq,
-                                 input int enq_flow_value, input int enq_plane_value,
-                                 input logic [DESC_W-1:0] desc);
-    while (ack_items.size() > 0 || ack_shown || with_enq && (enq_items.size() > 0 || enq_shown)) begin
+  // and it drives an item no earlier than the edge after the one at which it
+  // was queued, so an ACK ahead of its enqueue, or a transfer that must follow
+  // an output by one cycle, is forced onto the port. It is raised in a cycle
+  // in which the readies are high, so every forced transfer is taken at the
+  // edge that ends that cycle. The engine still passes the transfers to the
+  // model and pops a placeholder item.
+  task automatic force_begin(input bit with_ack, input int ack_flow_value,
+                             input logic [PSN_W-1:0] psn, input bit with_enq,
+                             input int enq_flow_value, input int enq_plane_value,
+                             input logic [DESC_W-1:0] desc);
+    while (with_ack && (ack_items.size() > 0 || ack_shown)
+           || with_enq && (enq_items.size() > 0 || enq_shown)) begin
       @(core_tick);
     end
     forever begin
       #(core_period_ns * 0.3);
-      if (core_state == CORE_RUNNING && ack_ready === 1'b1 && (!with_enq || enq_ready === 1'b1)) begin
+      if (core_state == CORE_RUNNING && (!with_ack || ack_ready === 1'b1)
+          && (!with_enq || enq_ready === 1'b1)) begin
         break;
       end
       @(core_tick);
     end
-    forced_ack_flow = FLOW_W'(flow);
-    forced_ack_psn = psn;
-    forced_ack_grants = ack_grants;
-    push_ack(flow, psn, ORDER_NEVER);
-    force ack_valid = 1'b1;
-    force ack_flow = forced_ack_flow;
-    force ack_psn = forced_ack_psn;
+    forced_ack = with_ack;
+    if (with_ack) begin
+      forced_ack_flow = FLOW_W'(ack_flow_value);
+      forced_ack_psn = psn;
+      forced_ack_grants = ack_grants;
+      push_ack(ack_flow_value, psn, ORDER_NEVER);
+      force ack_valid = 1'b1;
+      force ack_flow = forced_ack_flow;
+      force ack_psn = forced_ack_psn;
+    end
     forced_enq = with_enq;
     if (with_enq) begin
       forced_enq_desc = desc;
@@ -51,28 +60,26 @@
     end
   endtask
 
-  // Hold the forced transfers until each is taken and return the ACK's edge
-  task automatic force_ack_end(output longint ack_edge);
-    bit ack_open;
-    bit enq_open;
-    ack_open = 1'b1;
-    enq_open = forced_enq;
+  // Hold the forced transfers until each is taken and return their edges
+  task automatic force_end(output longint ack_edge, output longint enq_edge);
     ack_edge = -1;
-    while (ack_open || enq_open) begin
+    enq_edge = -1;
+    while (forced_ack || forced_enq) begin
       @(core_tick);
-      if (ack_open && ack_grants != forced_ack_grants) begin
+      if (forced_ack && ack_grants != forced_ack_grants) begin
         release ack_valid;
         release ack_flow;
         release ack_psn;
-        ack_open = 1'b0;
+        forced_ack = 1'b0;
         ack_edge = core_cycle;
       end
-      if (enq_open && enq_grants != forced_enq_grants) begin
+      if (forced_enq && enq_grants != forced_enq_grants) begin
         release enq_valid;
         release enq_desc;
         release enq_flow;
         release enq_plane;
-        enq_open = 1'b0;
+        forced_enq = 1'b0;
+        enq_edge = core_cycle;
       end
     end
   endtask
@@ -150,6 +157,7 @@
     int seq;
     longint first;
     longint ack_edge;
+    longint enq_edge;
     logic [PSN_W-1:0] x;
     logic [DESC_W-1:0] desc;
     plane = flow % 4;
@@ -167,9 +175,9 @@
     next_psn[flow] = x + 1'b1;
     desc = make_desc(x);
     seq = sb.history_size(flow);
-    force_ack_begin(flow, x, 1'b1, flow, plane, desc);
-    force_ack_end(ack_edge);
-    if (enq_log.size() == 0 || enq_log[enq_log.size()-1] != ack_edge) begin
+    force_begin(1'b1, flow, x, 1'b1, flow, plane, desc);
+    force_end(ack_edge, enq_edge);
+    if (enq_edge != ack_edge) begin
       fail($sformatf("%s: enqueue and ACK of flow %0d not taken at one edge", what, flow));
     end
     wait_cycles(COVER_SETTLE);
@@ -190,6 +198,7 @@
     int seq;
     longint first;
     longint ack_edge;
+    longint enq_edge;
     logic [PSN_W-1:0] recorded;
     plane = flow % 4;
     for (int k = 0; k < 4; k++) begin
@@ -207,12 +216,12 @@
     first = ack_walk_flows();
     wait_until(first + offset - 1);
     seq = sb.history_size(flow);
-    force_ack_begin(flow, recorded, 1'b0, 0, 0, '0);
+    force_begin(1'b1, flow, recorded, 1'b0, 0, 0, '0);
     next_psn[flow] = recorded - 4'd8;
     for (int k = 0; k < 5; k++) begin
       void'(push_enq(flow, (plane + k) % 4, core_cycle + 2 + k));
     end
-    force_ack_end(ack_edge);
+    force_end(ack_edge, enq_edge);
     wait_enqueued();
     if (enq_log.size() < 5 || enq_log[enq_log.size()-5] <= ack_edge) begin
       fail($sformatf("%s: restart of flow %0d not taken after its ACK", what, flow));
@@ -229,6 +238,7 @@
     int seq;
     longint first;
     longint ack_edge;
+    longint enq_edge;
     logic [PSN_W-1:0] ahead;
     plane = flow % 4;
     for (int k = 0; k < 4; k++) begin
@@ -243,11 +253,11 @@
     wait_until(first + offset - 1);
     seq = sb.history_size(flow);
     ahead = next_psn[flow] + 2'd2;
-    force_ack_begin(flow, ahead, 1'b0, 0, 0, '0);
+    force_begin(1'b1, flow, ahead, 1'b0, 0, 0, '0);
     for (int k = 0; k < 3; k++) begin
       void'(push_enq(flow, (plane + k) % 4, core_cycle + 2 + k));
     end
-    force_ack_end(ack_edge);
+    force_end(ack_edge, enq_edge);
     wait_enqueued();
     wait_cycles(COVER_SETTLE);
     check_not_freed(flow, seq, 3, ack_edge, what);
@@ -304,13 +314,15 @@
 
   // An even flow of 2 entries is freed after five other even flows, and
   // starts again at an unrelated PSN a few cycles after its last handle
-  task automatic restart_case(input int flow, input int delay, input string what);
+  task automatic restart_case(input int flow, input int other_length, input int gap, input int delay,
+                              input string what);
     int plane;
     int seq;
     int others[RESTART_OTHERS];
     longint t0;
     longint last_edge;
     longint ack_edge;
+    longint enq_edge;
     longint freed_edge;
     logic [PSN_W-1:0] old_psn;
     logic [PSN_W-1:0] start_psn;
@@ -318,8 +330,10 @@
     for (int i = 0; i < RESTART_OTHERS; i++) begin
       others[i] = 80 + 2 * i;
     end
-    for (int k = 0; k < 2; k++) begin
-      old_psn = push_enq(flow, plane, core_cycle + 1);
+    for (int k = 0; k < other_length; k++) begin
+      if (k < 2) begin
+        old_psn = push_enq(flow, plane, core_cycle + 1);
+      end
       for (int i = 0; i < RESTART_OTHERS; i++) begin
         void'(push_enq(others[i], others[i] % 4, core_cycle + 1));
       end
@@ -332,7 +346,7 @@
     for (int i = 0; i < RESTART_OTHERS; i++) begin
       push_ack(others[i], next_psn[others[i]] - 1'b1, t0 + i);
     end
-    push_ack(flow, old_psn, t0 + RESTART_OTHERS);
+    push_ack(flow, old_psn, t0 + RESTART_OTHERS + gap);
 
     // Last handle of the flow
     seq = sb.history_size(flow);
@@ -348,16 +362,16 @@
 
     // Restart at a PSN that an ACK from the old recorded PSN would never reach
     start_psn = old_psn - 24'h400000 - PSN_W'(7919 * flow);
-    next_psn[flow] = start_psn;
-    void'(push_enq(flow, plane, last_edge + delay));
-    void'(push_enq(flow, plane, last_edge + delay + 1));
-    push_ack(flow, start_psn + 1'b1, last_edge + delay + 1 + RESTART_ACK_DELAY);
-    wait_enqueued();
-    if (enq_log.size() < 2 || enq_log[enq_log.size()-2] != last_edge + delay) begin
+    next_psn[flow] = start_psn + 1'b1;
+    wait_until(last_edge + delay - 1);
+    force_begin(1'b0, 0, '0, 1'b1, flow, plane, make_desc(start_psn));
+    force_end(ack_edge, enq_edge);
+    if (enq_edge != last_edge + delay) begin
       fail($sformatf("%s: restart of flow %0d taken %0d cycles after its last handle, expected %0d",
-                     what, flow, enq_log.size() >= 2 ? enq_log[enq_log.size()-2] - last_edge : -1,
-                     delay));
+                     what, flow, enq_edge - last_edge, delay));
     end
+    void'(push_enq(flow, plane, core_cycle + 1));
+    push_ack(flow, start_psn + 1'b1, enq_edge + 1 + RESTART_ACK_DELAY);
     while (ack_items.size() > 0 && core_cycle - last_edge < 1000) begin
       @(core_tick);
     end
@@ -374,6 +388,7 @@
   endtask
 
   task automatic run_restart();
+    int case_flows[$];
     watchdog_cycles = 80000;
     start_bench();
     for (int i = 0; i < 8; i++) begin
@@ -387,10 +402,28 @@
     fork
       keep_requests(4);
     join_none
-    for (int delay = 2; delay <= 7; delay++) begin
+
+    // Others 3 long and an ACK gap of 6 end the walks together on release 3.0
+    for (int delay = 1; delay <= 2; delay++) begin
       for (int round = 0; round < 2; round++) begin
-        restart_case(40 + 2 * (2 * (delay - 2) + round), delay,
-                     $sformatf("restart %0d cycles after the last handle", delay));
+        restart_case(40 + 2 * (2 * (delay - 1) + round), 3, 6, delay,
+                     $sformatf("others 3 long, ACK gap 6, restart %0d cycles after the last handle", delay));
+      end
+    end
+
+    // Other lengths and gaps
+    for (int f = 2; f < NUM_FLOWS; f += 2) begin
+      if (!(f >= 40 && f < 48) && !(f >= 80 && f < 80 + 2 * RESTART_OTHERS) && !(f >= 160 && f < 176)) begin
+        case_flows.push_back(f);
+      end
+    end
+    for (int other_length = 2; other_length <= 4; other_length++) begin
+      for (int gap = 0; gap <= 12; gap += 2) begin
+        for (int delay = 1; delay <= 2; delay++) begin
+          restart_case(case_flows.pop_front(), other_length, gap, delay,
+                       $sformatf("others %0d long, ACK gap %0d, restart %0d cycles after the last handle",
+                                 other_length, gap, delay));
+        end
       end
     end
     requests_on = 1'b0;
@@ -609,3 +642,4 @@
       rate_phase("balanced", free_flows, replay_flows);
     end
   endtask
+
