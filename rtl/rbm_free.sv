@@ -183,13 +183,23 @@ module rbm_free
   logic [PARK_W-1:0] rsp_park;
   logic [WALKS-1:0] rsp_walk;
 
+  // Pending slots start in turn: the lowest pending slot in the turn mask,
+  // else the lowest pending slot. A lowest-first pick would let low slots
+  // that keep filling hold a high slot back without bound.
+  logic [PARKS-1:0] park_turn;
+  logic [PARKS-1:0] park_pend_high;
+  logic [PARK_W-1:0] park_start_low;
+  logic [PARK_W-1:0] park_start_high;
+
   always_comb begin
     park_free_slot = '0;
     park_merge_slot = '0;
-    park_start_slot = '0;
+    park_start_low = '0;
+    park_start_high = '0;
     for (int s = PARKS - 1; s >= 0; s--) begin
       park_idle[s] = park_state[s] == P_IDLE;
       park_pend[s] = park_state[s] == P_PEND;
+      park_pend_high[s] = park_pend[s] && park_turn[s];
       park_merge[s] = (park_state[s] == P_PEND || park_state[s] == P_HOLD || park_state[s] == P_WAIT)
                       && park_flow[s] == item_flow
                       && !(tbl_rsp_start && rsp_park == PARK_W'(s));
@@ -200,9 +210,13 @@ module rbm_free
         park_merge_slot = PARK_W'(s);
       end
       if (park_pend[s]) begin
-        park_start_slot = PARK_W'(s);
+        park_start_low = PARK_W'(s);
+      end
+      if (park_pend_high[s]) begin
+        park_start_high = PARK_W'(s);
       end
     end
+    park_start_slot = (park_pend_high != '0) ? park_start_high : park_start_low;
   end
 
   assign item_merge = park_merge != '0;
@@ -894,6 +908,17 @@ module rbm_free
         ret_rd <= ret_rd + 1'b1;
       end
       ret_count <= ret_count + (FIFO_W + 1)'(ret_push) - (FIFO_W + 1)'(ret_pop);
+    end
+  end
+
+  // Turn mask after a start: the slots above the started one
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      park_turn <= '1;
+    end else if (op_load_start) begin
+      for (int s = 0; s < PARKS; s++) begin
+        park_turn[s] <= PARK_W'(s) > park_start_slot;
+      end
     end
   end
 
