@@ -180,9 +180,16 @@ module rbm_free
   logic item_fire;
   logic item_merge;
   logic tbl_rsp_start;
+  logic tbl_rsp_accept;
   logic [PARK_W-1:0] rsp_park;
   logic [WALKS-1:0] rsp_walk;
 
+  // A flow holds at most one open slot, so its walks follow its ACKs in
+  // order. A slot takes merges until its start is accepted, also in the
+  // cycle in which a refusal comes back. The accepting answer takes the
+  // slot's PSN as the walk's limit in its own cycle, so an item arriving
+  // then opens a new slot, whose start is refused until the walk ends.
+  //
   // Pending slots start in turn: the lowest pending slot in the turn mask,
   // else the lowest pending slot. A lowest-first pick would let low slots
   // that keep filling hold a high slot back without bound.
@@ -202,7 +209,7 @@ module rbm_free
       park_pend_high[s] = park_pend[s] && park_turn[s];
       park_merge[s] = (park_state[s] == P_PEND || park_state[s] == P_HOLD || park_state[s] == P_WAIT)
                       && park_flow[s] == item_flow
-                      && !(tbl_rsp_start && rsp_park == PARK_W'(s));
+                      && !(tbl_rsp_accept && rsp_park == PARK_W'(s));
       if (park_idle[s]) begin
         park_free_slot = PARK_W'(s);
       end
@@ -389,6 +396,7 @@ module rbm_free
 
   assign {rsp_walk, rsp_park} = id_fifo[id_rd];
   assign tbl_rsp_start = free_tbl_rsp_valid && free_tbl_rsp.op == TOP_FREE_START;
+  assign tbl_rsp_accept = tbl_rsp_start && !free_tbl_rsp.refused;
 
   always_ff @(posedge clk) begin
     if (rst) begin
