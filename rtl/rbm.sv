@@ -306,6 +306,14 @@ module rbm
 
   assign enq_sent = enq_tbl_valid && enq_tbl_ready;
 
+  // An ACK covers no enqueue of its flow accepted in its own cycle or later.
+  // Every place that holds an ACK lowers its PSN to the one before that of a
+  // TOP_ENQ of its flow that the table takes and that its mask does not
+  // name (bit 0 clear).
+  psn_t enq_prev_psn;
+
+  assign enq_prev_psn = enq_tbl_req.psn - 1'b1;
+
   always_comb begin
     flight_t ack_hit;
     flight_t retx_req_hit;
@@ -370,6 +378,8 @@ module rbm
     .ack_psn(ack_unit_psn),
     .ack_mask(ack_unit_mask),
     .enq_sent(enq_sent),
+    .enq_flow(enq_tbl_req.flow),
+    .enq_prev_psn(enq_prev_psn),
     .item_valid(item_valid),
     .item_ready(item_ready),
     .item_flow(item_flow),
@@ -405,6 +415,9 @@ module rbm
     .rsp_link_rdata(xb_rsp_link_rdata[REQ_FREE]),
     .enq_lane_valid(enq_tbl_valid),
     .enq_lane(enq_tbl_req.flow[0]),
+    .enq_sent(enq_sent),
+    .enq_flow(enq_tbl_req.flow),
+    .enq_prev_psn(enq_prev_psn),
     .free_next_bank(free_next_bank),
     .free_ret_valid(free_ret_valid),
     .free_ret_ready(free_ret_ready),
@@ -536,6 +549,24 @@ module rbm
   logic ack_pop;
   logic ack_push;
 
+  psn_t ack_port_psn_next;
+  psn_t [2:0] ack_queue_psn_next;
+
+  always_comb begin
+    ack_port_psn_next = ack_port_psn;
+    if (enq_sent && !ack_port_mask[0] && ack_port_flow == enq_tbl_req.flow
+        && psn_after(ack_port_psn, enq_prev_psn)) begin
+      ack_port_psn_next = enq_prev_psn;
+    end
+    for (int i = 0; i < 3; i++) begin
+      ack_queue_psn_next[i] = ack_queue[i][PSN_W-1:0];
+      if (enq_sent && !ack_queue_mask[i][0] && ack_queue[i][FLOW_W+PSN_W-1:PSN_W] == enq_tbl_req.flow
+          && psn_after(ack_queue[i][PSN_W-1:0], enq_prev_psn)) begin
+        ack_queue_psn_next[i] = enq_prev_psn;
+      end
+    end
+  end
+
   assign ack_bypass = ack_count == 2'd0;
   assign ack_pop = ack_unit_valid && ack_unit_ready && !ack_bypass;
   assign ack_push = ack_port_valid && !(ack_bypass && ack_unit_ready);
@@ -559,16 +590,17 @@ module rbm
       ack_port_psn <= ack_psn;
       ack_port_mask <= ack_mask_next;
       for (int i = 0; i < 3; i++) begin
+        ack_queue[i][PSN_W-1:0] <= ack_queue_psn_next[i];
         ack_queue_mask[i] <= flight_advance(ack_queue_mask[i], enq_sent);
       end
       if (ack_pop) begin
-        ack_queue[0] <= ack_queue[1];
-        ack_queue[1] <= ack_queue[2];
+        ack_queue[0] <= {ack_queue[1][FLOW_W+PSN_W-1:PSN_W], ack_queue_psn_next[1]};
+        ack_queue[1] <= {ack_queue[2][FLOW_W+PSN_W-1:PSN_W], ack_queue_psn_next[2]};
         ack_queue_mask[0] <= flight_advance(ack_queue_mask[1], enq_sent);
         ack_queue_mask[1] <= flight_advance(ack_queue_mask[2], enq_sent);
       end
       if (ack_push) begin
-        ack_queue[ack_count - 2'(ack_pop)] <= {ack_port_flow, ack_port_psn};
+        ack_queue[ack_count - 2'(ack_pop)] <= {ack_port_flow, ack_port_psn_next};
         ack_queue_mask[ack_count - 2'(ack_pop)] <= flight_advance(ack_port_mask, enq_sent);
       end
       ack_count <= ack_count_next;

@@ -1,6 +1,8 @@
 // ACK intake and item queue toward rbm_free. An item leaves only once the
 // enqueues of its flow accepted before its ACK have reached the table, and
-// an item that waits for none passes the items that still wait.
+// an item that waits for none passes the items that still wait. A TOP_ENQ
+// of the item's flow that is not one of those was accepted in the ACK's
+// cycle or later, so it lowers the item's PSN to the one before its own.
 module rbm_ack
   import rbm_pkg::*;
 #(
@@ -17,8 +19,11 @@ module rbm_ack
   input  psn_t              ack_psn,
   input  flight_t           ack_mask,
 
-  // The oldest enqueue in flight reaches the table (rbm_pkg::flight_advance)
+  // The oldest enqueue in flight reaches the table (rbm_pkg::flight_advance),
+  // with its flow and the PSN before its own
   input  logic              enq_sent,
+  input  logic [FLOW_W-1:0] enq_flow,
+  input  psn_t              enq_prev_psn,
 
   // items to rbm_free
   output logic              item_valid,
@@ -58,6 +63,22 @@ module rbm_ack
     end
   end
 
+  // PSNs after this cycle's TOP_ENQ
+  psn_t ack_psn_next;
+  psn_t queue_psn_next [DEPTH];
+
+  function automatic psn_t clamp(input logic later, input psn_t psn, input psn_t limit);
+    return (later && psn_after(psn, limit)) ? limit : psn;
+  endfunction
+
+  always_comb begin
+    ack_psn_next = clamp(enq_sent && !ack_mask[0] && ack_flow == enq_flow, ack_psn, enq_prev_psn);
+    for (int i = 0; i < DEPTH; i++) begin
+      queue_psn_next[i] = clamp(enq_sent && !queue_mask[i][0] && queue_flow[i] == enq_flow,
+                                queue_psn[i], enq_prev_psn);
+    end
+  end
+
   // An ACK that waits for no enqueue of its flow passes the queue in its own
   // cycle when no queued word may leave and the queue could take it
   assign ack_ready = core_ready && (count != (INDEX_W + 1)'(DEPTH));
@@ -81,14 +102,15 @@ module rbm_ack
       for (int i = 0; i < DEPTH; i++) begin
         if (pop && INDEX_W'(i) >= pick && i < DEPTH - 1) begin
           queue_flow[i] <= queue_flow[(i + 1) % DEPTH];
-          queue_psn[i] <= queue_psn[(i + 1) % DEPTH];
+          queue_psn[i] <= queue_psn_next[(i + 1) % DEPTH];
           queue_mask[i] <= flight_advance(queue_mask[(i + 1) % DEPTH], enq_sent);
         end else begin
+          queue_psn[i] <= queue_psn_next[i];
           queue_mask[i] <= flight_advance(queue_mask[i], enq_sent);
         end
         if (push && fill == (INDEX_W + 1)'(i)) begin
           queue_flow[i] <= ack_flow;
-          queue_psn[i] <= ack_psn;
+          queue_psn[i] <= ack_psn_next;
           queue_mask[i] <= flight_advance(ack_mask, enq_sent);
         end
       end

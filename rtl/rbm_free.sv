@@ -51,6 +51,11 @@ module rbm_free
   input  logic                  enq_lane_valid,
   input  logic                  enq_lane,
 
+  // TOP_ENQ taken by the table, its flow and the PSN before its own
+  input  logic                  enq_sent,
+  input  logic [FLOW_W-1:0]     enq_flow,
+  input  psn_t                  enq_prev_psn,
+
   // bank of the next request, for rbm_retx
   output logic [NUM_BANKS-1:0]  free_next_bank,
 
@@ -224,6 +229,32 @@ module rbm_free
       end
     end
     park_start_slot = (park_pend_high != '0) ? park_start_high : park_start_low;
+  end
+
+  // A TOP_ENQ of an item's flow that the table takes now was accepted after
+  // the item's ACK, since the item waited for the earlier ones, so it lowers
+  // the item's PSN and that of the flow's open slot to the one before its
+  // own. One compare serves the slots, as a flow holds at most one. A walk
+  // needs no such limit. The table takes a start and a TOP_ENQ of one flow
+  // in one lane, so the start answer shows the lists either before the
+  // TOP_ENQ, and the walk never reads past the tails of that answer, or
+  // after it, and then the slot was lowered before the answer read it.
+  logic item_later;
+  psn_t item_limit;
+  logic [PARKS-1:0] park_enq;
+  psn_t park_enq_psn;
+  logic [PARKS-1:0] park_lower;
+
+  assign item_later = enq_sent && item_flow == enq_flow && psn_after(item_psn, enq_prev_psn);
+  assign item_limit = item_later ? enq_prev_psn : item_psn;
+
+  always_comb begin
+    park_enq_psn = '0;
+    for (int s = 0; s < PARKS; s++) begin
+      park_enq[s] = park_state[s] != P_IDLE && park_flow[s] == enq_flow;
+      park_enq_psn |= park_psn[s] & {PSN_W{park_enq[s]}};
+    end
+    park_lower = park_enq & {PARKS{enq_sent && psn_after(park_enq_psn, enq_prev_psn)}};
   end
 
   assign item_merge = park_merge != '0;
@@ -948,16 +979,20 @@ module rbm_free
           end
         end
 
+        // the later of slot and item, each lowered by this cycle's TOP_ENQ
+        if (park_lower[s]) begin
+          park_psn[s] <= enq_prev_psn;
+        end
         if (item_fire && item_merge && park_merge_slot == PARK_W'(s)) begin
           if (psn_after(item_psn, park_psn[s])) begin
-            park_psn[s] <= item_psn;
+            park_psn[s] <= item_limit;
           end
         end
 
         if (item_fire && !item_merge && park_free_slot == PARK_W'(s)) begin
           park_state[s] <= op_direct ? P_WAIT : P_PEND;
           park_flow[s] <= item_flow;
-          park_psn[s] <= item_psn;
+          park_psn[s] <= item_limit;
         end
 
         if (op_load_start && park_start_slot == PARK_W'(s)) begin

@@ -4,7 +4,9 @@
 // at most five as in the enqueue unit, gives each ACK the mask of the places
 // that hold enqueues of its flow accepted before it, and the model lets an
 // item leave once those enqueues, known by number, have been sent: the
-// oldest such queued item first, else the ACK at the input.
+// oldest such queued item first, else the ACK at the input. A sent enqueue
+// of an item's flow that the item does not wait for lowers a queued item's
+// PSN to the PSN before the enqueue's.
 module ack_tb;
   import rbm_pkg::*;
 
@@ -23,6 +25,8 @@ module ack_tb;
   psn_t ack_psn = '0;
   flight_t ack_mask = '0;
   logic enq_sent = 1'b0;
+  logic [FLOW_W-1:0] enq_flow = '0;
+  psn_t enq_prev_psn = '0;
   logic item_valid;
   logic item_ready = 1'b0;
   logic [FLOW_W-1:0] item_flow;
@@ -40,6 +44,8 @@ module ack_tb;
     .ack_psn(ack_psn),
     .ack_mask(ack_mask),
     .enq_sent(enq_sent),
+    .enq_flow(enq_flow),
+    .enq_prev_psn(enq_prev_psn),
     .item_valid(item_valid),
     .item_ready(item_ready),
     .item_flow(item_flow),
@@ -69,6 +75,7 @@ module ack_tb;
   int bypassed = 0;
   int passing = 0;
   int early = 0;
+  int lowered = 0;
   int accept_level = 5;
   int sent_level = 5;
   int ack_level = 5;
@@ -154,8 +161,20 @@ module ack_tb;
         if (!(leave && expect_index == NONE)) queue.push_back(offered);
       end
 
-      // The oldest enqueue reaches the table
+      // The oldest enqueue reaches the table, and lowers the queued items
+      // of its flow that do not wait for it
       if (enq_sent) begin
+        foreach (queue[i]) begin
+          bit waits;
+          waits = 1'b0;
+          foreach (queue[i].need[k]) begin
+            if (queue[i].need[k] == flight_id[0]) waits = 1'b1;
+          end
+          if (!waits && queue[i].flow == enq_flow && psn_after(queue[i].psn, enq_prev_psn)) begin
+            queue[i].psn = enq_prev_psn;
+            lowered++;
+          end
+        end
         sent[flight_id.pop_front()] = 1'b1;
         void'(flight_flow.pop_front());
       end
@@ -194,6 +213,8 @@ module ack_tb;
       end
       ack_mask = ack_valid ? mask_of(offered) : flight_t'($urandom);
       enq_sent = flight_id.size() != 0 && $urandom_range(0, 9) < sent_level;
+      enq_flow = flight_id.size() != 0 ? flight_flow[0] : FLOW_W'($urandom);
+      enq_prev_psn = PSN_W'($urandom);
       item_ready = $urandom_range(0, 9) < ready_level;
     end
   end
@@ -242,6 +263,7 @@ module ack_tb;
     ack_valid = 1'b0;
     ack_mask = '0;
     enq_sent = 1'b0;
+    enq_flow = '0;
     item_ready = 1'b0;
     core_ready = 1'b0;
     repeat (2) @(negedge clk);
@@ -288,8 +310,8 @@ module ack_tb;
     @(negedge clk);
     running = 1'b0;
 
-    $display("%0d ACKs, %0d of them waiting, %0d items out, %0d passed the empty queue, %0d passed an older item, %0d left early",
-             acks, waited_items, items, bypassed, passing, early);
+    $display("%0d ACKs, %0d of them waiting, %0d items out, %0d passed the empty queue, %0d passed an older item, %0d left early, %0d lowered",
+             acks, waited_items, items, bypassed, passing, early, lowered);
     if (early != 0) begin
       $display("ERROR %0d items left before the enqueues they wait for were sent", early);
       errors++;
