@@ -510,6 +510,15 @@ Units
   quiet block (47 with release 1.3's count of every flow's enqueues; review
   bench ``tests/review``).
 
+  An ACK covers no enqueue of its flow accepted in its own cycle or later.
+  Every place that holds an ACK (the top's port register and queue, the
+  queue of ``rbm_ack`` and the parking slots of ``rbm_free``) watches the
+  ``TOP_ENQ`` that the table takes in each cycle. One of the ACK's flow that
+  its mask does not name lowers the ACK's PSN to that enqueue's PSN minus
+  one, when that is earlier. For example, an ACK of PSN *x* taken in the
+  same cycle as the enqueue of *x* frees up to *x* - 1, however late its
+  walk starts.
+
   The compare adds to the pin paths: at the ACK pins (555 ps input delay)
   the flow passes an 8-bit compare with each of the five places and the
   move into the mask flops, where the port register took it directly
@@ -524,7 +533,10 @@ Units
   Runs up to six walks. A walk starts with ``TOP_FREE_START``; if refused,
   the item parks in one of 16 slots, held for that flow, where a later item
   for the same flow raises its PSN. With every slot taken, an item of a flow
-  that already has a slot still merges into it. The walk frees the head whose
+  that already has a slot still merges into it. A flow holds at most one
+  slot, which takes merges until its start is accepted, so the walks of a
+  flow follow its ACKs in order. Pending slots start in turn, so a slot
+  waits for every other slot at most once. The walk frees the head whose
   low PSN bits equal the recorded PSN plus one, reading the head's descriptor and link word in
   one request, and reads ahead on the other planes of its flow for the PSNs
   after it, so that several reads of one walk are in flight. A read ahead
@@ -535,6 +547,13 @@ Units
   item's PSN, with ``TOP_FREE_END`` and, for a moved tail, a link read and
   ``TOP_FREE_FIX``. Each freed handle leaves on ``free_handle``, and the entry
   goes back to the allocator only after the operation that ends its list.
+  The user may restart a flow at any PSN once its last handle is out, which
+  can be before the walk's ``TOP_FREE_END`` reaches the table. The restart's
+  ``TOP_ENQ`` then finds the old tails valid and keeps the recorded PSN. So a
+  walk notes the first ``TOP_ENQ`` of its flow that the table takes after
+  its start, and an end that empties every list the walk saw writes that
+  enqueue's PSN minus one as the recorded PSN, also while it waits in the end
+  register. With consecutive PSNs that is the PSN the walk freed last.
 
   Starts wait in one register and ends and fixes in another. The port offers
   the end, or the start when the end's flow is in the lane of the enqueue's

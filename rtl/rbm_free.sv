@@ -130,6 +130,8 @@ module rbm_free
   logic [NUM_PLANES-1:0] walk_moved [WALKS];
   logic [NUM_PLANES-1:0] walk_pending [WALKS];
   logic [2:0] walk_delay [WALKS];
+  logic walk_restart [WALKS];
+  psn_t walk_restart_psn [WALKS];
 
   // Distance to the limit, saturated at 3. It only counts down from there,
   // and -1 (bit 2 set) marks a walk past its limit.
@@ -287,6 +289,9 @@ module rbm_free
   logic [NUM_PLANES-1:0] end_emptied;
   psn_t end_rec;
   logic end_freed;
+  logic end_cleared;
+  logic end_restart;
+  psn_t end_restart_psn;
   field_t end_head [NUM_PLANES];
   ptr_t end_tail [NUM_PLANES];
   logic [FLOW_W-1:0] fix_flow;
@@ -299,6 +304,9 @@ module rbm_free
     end_emptied = '0;
     end_rec = '0;
     end_freed = 1'b0;
+    end_cleared = 1'b0;
+    end_restart = 1'b0;
+    end_restart_psn = '0;
     fix_flow = '0;
     fix_moved = '0;
     for (int q = 0; q < NUM_PLANES; q++) begin
@@ -312,6 +320,9 @@ module rbm_free
       end_emptied |= walk_emptied[w] & {NUM_PLANES{walk_end_slot[w]}};
       end_rec |= walk_rec[w] & {PSN_W{walk_end_slot[w]}};
       end_freed |= walk_freed[w] && walk_end_slot[w];
+      end_cleared |= walk_live[w] == '0 && walk_end_slot[w];
+      end_restart |= walk_restart_seen[w] && walk_end_slot[w];
+      end_restart_psn |= walk_restart_next[w] & {PSN_W{walk_end_slot[w]}};
       fix_flow |= walk_flow[w] & {FLOW_W{walk_fix_slot[w]}};
       fix_moved |= walk_moved[w] & {NUM_PLANES{walk_fix_slot[w]}};
       for (int q = 0; q < NUM_PLANES; q++) begin
@@ -322,12 +333,35 @@ module rbm_free
     end
   end
 
+  // Restart behind a walk. A walk that frees the last entry of every list
+  // it saw leaves the flow empty, and the user may then restart the flow at
+  // any PSN. The restart's TOP_ENQ can reach the table between the walk's
+  // start and its TOP_FREE_END, where it finds the old tails valid and keeps
+  // the recorded PSN, which the end would then overwrite. So each walk notes
+  // the first TOP_ENQ of its flow that the table takes after its start, and
+  // an end that empties every list writes that enqueue's PSN minus one. Where
+  // the user kept to consecutive PSNs that equals the walk's own.
+  logic [WALKS-1:0] walk_tracks;
+  logic [WALKS-1:0] walk_restart_seen;
+  psn_t walk_restart_next [WALKS];
+
+  always_comb begin
+    for (int w = 0; w < WALKS; w++) begin
+      walk_tracks[w] = walk_state[w] == W_RUN || walk_state[w] == W_END
+                       || (walk_state[w] == W_START && !(start_valid && start_walk[w]));
+      walk_restart_seen[w] = walk_restart[w] || (enq_sent && enq_flow == walk_flow[w] && walk_tracks[w]);
+      walk_restart_next[w] = walk_restart[w] ? walk_restart_psn[w] : enq_prev_psn;
+    end
+  end
+
   // Table operations. Ends and fixes wait in one register and starts in
   // another, and the port offers the start when the end's lane is the one
   // that the enqueue holds in this cycle.
   logic end_valid;
   table_req_t end_req;
   logic [WALKS-1:0] end_walk;
+  logic end_req_cleared;
+  logic end_req_restart;
   logic start_valid;
   logic [FLOW_W-1:0] start_flow;
   logic [WALKS-1:0] start_walk;
@@ -372,17 +406,29 @@ module rbm_free
       end_valid <= 1'b0;
       end_req <= '0;
       end_walk <= '0;
-    end else if (end_free) begin
+      end_req_cleared <= 1'b0;
+      end_req_restart <= 1'b0;
+    end else if (!end_free) begin
+      // A restart while the end waits for the table
+      if (end_req.op == TOP_FREE_END && end_req_cleared && !end_req_restart
+          && enq_sent && enq_flow == end_req.flow) begin
+        end_req.psn <= enq_prev_psn;
+        end_req.psn_we <= 1'b1;
+        end_req_restart <= 1'b1;
+      end
+    end else begin
       end_valid <= op_load_end || op_load_fix;
       end_req <= '0;
+      end_req_cleared <= op_load_end && end_cleared;
+      end_req_restart <= op_load_end && end_cleared && end_restart;
       if (op_load_end) begin
         end_walk <= walk_end_slot;
         end_req.op <= TOP_FREE_END;
         end_req.flow <= end_flow;
         end_req.head_mask <= end_changed & ~end_emptied;
         end_req.last_mask <= end_emptied;
-        end_req.psn <= end_rec;
-        end_req.psn_we <= end_freed;
+        end_req.psn <= (end_cleared && end_restart) ? end_restart_psn : end_rec;
+        end_req.psn_we <= end_freed || (end_cleared && end_restart);
         for (int q = 0; q < NUM_PLANES; q++) begin
           end_req.heads[q * FIELD_W +: FIELD_W] <= end_head[q];
           end_req.last_entries[q * PTR_W +: PTR_W] <= end_tail[q];
@@ -1032,6 +1078,8 @@ module rbm_free
         walk_moved[w] <= '0;
         walk_pending[w] <= '0;
         walk_delay[w] <= '0;
+        walk_restart[w] <= 1'b0;
+        walk_restart_psn[w] <= '0;
         for (int q = 0; q < NUM_PLANES; q++) begin
           walk_head[w][q] <= '0;
           walk_tail[w][q] <= '0;
@@ -1039,8 +1087,14 @@ module rbm_free
       end
     end else begin
       for (int w = 0; w < WALKS; w++) begin
+        if (walk_tracks[w] && !walk_restart[w] && walk_restart_seen[w]) begin
+          walk_restart[w] <= 1'b1;
+          walk_restart_psn[w] <= enq_prev_psn;
+        end
+
         // table operation sent
         if ((op_load_start || op_direct) && walk_free_slot[w]) begin
+          walk_restart[w] <= 1'b0;
           walk_state[w] <= W_START;
           walk_flow[w] <= op_load_start ? park_flow[park_start_slot] : item_flow;
         end
