@@ -383,6 +383,14 @@ the oldest whose wait has ended goes first. So without other traffic an ACK
 or a request reaches ``rbm_ack`` or ``rbm_retx`` in the cycle after the pin
 took it.
 
+Every core flip-flop resets at the third rising edge after ``core_rst_n``
+falls, and a ready flip-flop clears only there, so the ready seen at that
+edge would still be high and a transfer taken there would be lost. Each of
+``enq_ready``, ``ack_ready`` and ``retx_req_ready`` is therefore its
+flip-flop ANDed with the synchronized reset, which goes high one cycle
+earlier. The pin is one gate after two flip-flops and no input reaches it.
+The second synchronizer stage feeds the gate, never the first.
+
 The ACK queue has three entries, and ``ack_ready`` counts the ACK taken at
 the pin as queued. The request queue has four entries, and
 ``retx_req_ready`` is high while at most two are held after this cycle,

@@ -541,6 +541,7 @@ module rbm
   // unit in the cycle after the pin took it. Each entry keeps its mask of
   // enqueue positions and moves it on every cycle.
   logic ack_ready_next;
+  logic ack_ready_q;
   logic [1:0] ack_count;
   logic [1:0] ack_count_next;
   logic [2:0][FLOW_W+PSN_W-1:0] ack_queue;
@@ -575,7 +576,7 @@ module rbm
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      ack_ready <= 1'b0;
+      ack_ready_q <= 1'b0;
       ack_port_valid <= 1'b0;
       ack_port_flow <= '0;
       ack_port_psn <= '0;
@@ -584,7 +585,7 @@ module rbm
       ack_queue <= '0;
       ack_queue_mask <= '0;
     end else begin
-      ack_ready <= ack_ready_next;
+      ack_ready_q <= ack_ready_next;
       ack_port_valid <= ack_valid && ack_ready;
       ack_port_flow <= ack_flow;
       ack_port_psn <= ack_psn;
@@ -607,6 +608,8 @@ module rbm
     end
   end
 
+  // Ready low at the edge at which the reset takes effect
+  assign ack_ready = ack_ready_q && !core_rst;
   assign ack_unit_valid = !ack_bypass || ack_port_valid;
   assign {ack_unit_flow, ack_unit_psn} = ack_bypass ? {ack_port_flow, ack_port_psn} : ack_queue[0];
   assign ack_unit_mask = ack_bypass ? ack_port_mask : ack_queue_mask[0];
@@ -625,6 +628,7 @@ module rbm
   localparam int RETX_REQ_DEPTH = 4;
 
   logic retx_req_ready_next;
+  logic retx_req_ready_q;
   logic [2:0] retx_req_count;
   logic [2:0] retx_req_count_next;
   logic [RETX_REQ_DEPTH-1:0][FLOW_W+PLANE_W-1:0] retx_req_queue;
@@ -658,7 +662,7 @@ module rbm
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      retx_req_ready <= 1'b0;
+      retx_req_ready_q <= 1'b0;
       retx_req_port_valid <= 1'b0;
       retx_req_port_flow <= '0;
       retx_req_port_plane <= '0;
@@ -667,7 +671,7 @@ module rbm
       retx_req_queue <= '0;
       retx_req_queue_mask <= '0;
     end else begin
-      retx_req_ready <= retx_req_ready_next;
+      retx_req_ready_q <= retx_req_ready_next;
       retx_req_port_valid <= retx_req_valid && retx_req_ready;
       retx_req_port_flow <= retx_req_flow;
       retx_req_port_plane <= retx_req_plane;
@@ -688,6 +692,8 @@ module rbm
     end
   end
 
+  // Ready low at the edge at which the reset takes effect
+  assign retx_req_ready = retx_req_ready_q && !core_rst;
   assign retx_req_unit_valid = retx_req_queue_any || retx_req_port_go;
   assign {retx_req_unit_flow, retx_req_unit_plane} = retx_req_queue_any ? retx_req_queue[retx_req_pick]
                                                                         : {retx_req_port_flow, retx_req_port_plane};

@@ -152,15 +152,22 @@ module rbm_enqueue
   assign entries_left = {1'b0, alloc_count} - (PTR_W+1)'(alloc_take);
   assign entries_needed = (PTR_W+1)'(in_count_next) + (PTR_W+1)'(port_take);
 
+  // The synchronized reset masks the registered ready at the pin. The flop
+  // itself only clears at the edge at which the reset takes effect, and a
+  // transfer taken there would be lost.
+  logic ready_q;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      enq_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
-      enq_ready <= core_ready
-                   && (in_count_next + 3'(port_take) <= 3'(IN_DEPTH - 1))
-                   && (entries_left > entries_needed);
+      ready_q <= core_ready
+                 && (in_count_next + 3'(port_take) <= 3'(IN_DEPTH - 1))
+                 && (entries_left > entries_needed);
     end
   end
+
+  assign enq_ready = ready_q && !rst;
 
   // Table request
   logic [DESC_W-1:0] head_desc;
