@@ -468,10 +468,23 @@ Units
   cycles, all banks at once), then raises ``alloc_ready``. It takes back one
   freed entry a cycle from free and hands one entry a cycle to enqueue, from
   the first bank after the last one used that has an entry, whatever bank the
-  returns come from. FIFOs that run low are refilled and returns that find a
-  full FIFO are spilled through the maintenance port. A refill answer and a
-  return can enter the same FIFO in one cycle, since the pending refill holds
-  a place. The free count that gates ``enq_ready`` is registered.
+  returns come from. FIFOs that run low are refilled through the maintenance
+  port. A return that finds its FIFO full goes into a spill queue of eight
+  entries shared by the banks, so free's returns are taken one a cycle while
+  the queue has room. The queue's head goes back into its FIFO as soon as
+  that FIFO has room, and is otherwise spilled onto its list through the
+  maintenance port, with priority over refills. A refill answer and a return
+  can enter the same FIFO in one cycle, since the pending refill holds a
+  place. The free count that gates ``enq_ready`` is registered and counts the
+  entries in the spill queue as free.
+
+  The maintenance port serves one request at a time, and its spill writes go
+  to link macros that free and retransmit read in most cycles, so a spill can
+  wait many cycles for its grant. When a return had to wait for its spill,
+  free's return buffer filled and its reads stopped. In a run with eight
+  flows freed at the enqueue rate (one ACK every 8 cycles) the spill queue
+  brought the cycles in which free's full return buffer stopped its reads
+  from 564 to 16, and the 4,096th handle from cycle 4,784 to 4,194.
 
   Entries taken one after another thus sit in different banks. Handing out
   the bank of the last return instead (release 1.0) copies free's read order

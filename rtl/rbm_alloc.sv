@@ -7,9 +7,10 @@
 // over the banks whatever bank the returns come from, so that entries taken
 // in a row sit in different banks. The FIFOs absorb the runs of returns from
 // one bank that this leaves. A FIFO running low is refilled by a link read of
-// its list head, and an entry that finds its FIFO full is pushed onto the
-// list by a link write. The same requester carries the register accesses to
-// the banks.
+// its list head. An entry that finds its FIFO full waits in a spill queue
+// shared by the banks, and goes back into its FIFO once there is room or is
+// pushed onto its list by a link write. The same requester carries the
+// refills, the spills and the register accesses to the banks.
 module rbm_alloc
   import rbm_pkg::*;
 #(
@@ -118,7 +119,11 @@ module rbm_alloc
 
   assign alloc_valid = alloc_ready && out_found;
 
-  // Returns: into the FIFO when it has room, else onto the list
+  // Returns: into the FIFO when it has room, else into the spill queue,
+  // from which the maintenance requester pushes them onto their lists
+  localparam int SPILL_DEPTH = 8;
+  localparam int SPILL_W = $clog2(SPILL_DEPTH);
+
   logic refill_done;
   logic answer_mem;
   logic answer_refill;
@@ -128,8 +133,17 @@ module rbm_alloc
   logic [NUM_BANKS-1:0] pop;
   logic [NUM_BANKS-1:0] room;
   logic ret_to_fifo;
+  logic ret_to_spill;
   logic ret_spill;
   logic request_free;
+  ptr_t [SPILL_DEPTH-1:0] spill_entry;
+  logic [SPILL_W-1:0] spill_head;
+  logic [SPILL_W:0] spill_count;
+  ptr_t spill_ptr;
+  logic [BANK_W-1:0] spill_bank;
+  logic spill_full;
+  logic spill_room;
+  logic unspill;
 
   assign ret_bank = ptr_bank(ret_entry);
   assign request_free = !req_valid || req_gnt;
@@ -144,26 +158,61 @@ module rbm_alloc
   // A pending refill holds a slot of its FIFO, so its answer and a return
   // can both go in the same cycle
   logic ret_room;
-  logic ret_refill_pending;
+  logic spill_refill_pending;
   logic [LINK_W-1:0] spill_link;
+
+  assign spill_ptr = spill_entry[spill_head];
+  assign spill_bank = ptr_bank(spill_ptr);
+  assign spill_full = spill_count == (SPILL_W + 1)'(SPILL_DEPTH);
 
   always_comb begin
     ret_room = 1'b0;
-    ret_refill_pending = 1'b0;
+    spill_room = 1'b0;
+    spill_refill_pending = 1'b0;
     spill_link = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
       if (ret_bank == BANK_W'(b)) begin
         ret_room = room[b];
-        ret_refill_pending = refill_pending[b];
+      end
+      if (spill_bank == BANK_W'(b)) begin
+        spill_room = COUNT_W'(fifo_count[b]) + COUNT_W'(refill_pending[b]) < COUNT_W'(DEPTH);
+        spill_refill_pending = refill_pending[b];
         spill_link = (list_count[b] == '0) ? {1'b1, 31'd0} : LINK_W'({BANK_W'(b), list_head[b]});
       end
     end
   end
 
+  // A return never waits for the maintenance requester, which is shared
+  // with refills and register accesses and whose link writes go to macros
+  // that free and retransmit read in most cycles. The queue absorbs the
+  // returns while a spill waits for its grant.
   assign ret_to_fifo = ret_valid && alloc_ready && ret_room;
-  assign ret_spill = ret_valid && alloc_ready && !ret_room && !refill_done && request_free
-                     && !mem_req_valid && !ret_refill_pending;
-  assign ret_ready = ret_to_fifo || ret_spill;
+  assign ret_to_spill = ret_valid && alloc_ready && !ret_room && !spill_full;
+  assign ret_ready = ret_to_fifo || ret_to_spill;
+
+  // The queue's head goes back into its FIFO when room has come up there
+  // and no return for that bank is offered in this cycle, which saves a
+  // spill and the refill that would follow it. Otherwise it is spilled, but
+  // not while its bank has a refill pending or answering, since both move
+  // the list head. The move is decided from flops alone, so this cycle's
+  // take does not count as room, to keep the late take off these paths.
+  assign unspill = spill_count != '0 && spill_room && !(ret_valid && ret_bank == spill_bank);
+  assign ret_spill = spill_count != '0 && !unspill && !refill_done && request_free && !mem_req_valid
+                     && !spill_refill_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      spill_entry <= '0;
+      spill_head <= '0;
+      spill_count <= '0;
+    end else begin
+      if (ret_to_spill) begin
+        spill_entry[spill_head + spill_count[SPILL_W-1:0]] <= ret_entry;
+      end
+      spill_head <= spill_head + SPILL_W'(ret_spill || unspill);
+      spill_count <= spill_count + (SPILL_W + 1)'(ret_to_spill) - (SPILL_W + 1)'(ret_spill || unspill);
+    end
+  end
 
   // Refill pick: lowest bank that runs low
   logic refill_found;
@@ -217,7 +266,7 @@ module rbm_alloc
         req_link_wdata <= mem_req_wdata[LINK_W-1:0];
       end else if (ret_spill) begin
         req_link_we <= 1'b1;
-        req_link_ptr <= ret_entry;
+        req_link_ptr <= spill_ptr;
         req_link_wdata <= spill_link;
       end else begin
         req_link_we <= 1'b0;
@@ -258,6 +307,7 @@ module rbm_alloc
   // the gates that synthesis infers.
   logic [NUM_BANKS-1:0] refill_push;
   logic [NUM_BANKS-1:0] ret_push;
+  logic [NUM_BANKS-1:0] unspill_push;
   logic [NUM_BANKS-1:0] bank_spill;
   logic [NUM_BANKS-1:0] bank_refill;
   logic [NUM_BANKS-1:0] bank_gate;
@@ -271,9 +321,10 @@ module rbm_alloc
       logic [SLOT_W-1:0] tail;
       logic [SLOT_W-1:0] ret_slot;
       refill_push[b] = refill_done && answer_bank == BANK_W'(b);
-      returned = ret_valid && ret_bank == BANK_W'(b);
+      returned = (ret_valid && ret_bank == BANK_W'(b)) || (spill_count != '0 && spill_bank == BANK_W'(b));
       ret_push[b] = ret_to_fifo && ret_bank == BANK_W'(b);
-      bank_spill[b] = ret_spill && ret_bank == BANK_W'(b);
+      unspill_push[b] = unspill && spill_bank == BANK_W'(b);
+      bank_spill[b] = ret_spill && spill_bank == BANK_W'(b);
       bank_refill[b] = refill_start && refill_bank == BANK_W'(b);
       bank_gate[b] = rst || refill_push[b] || returned || (refill_found && refill_bank == BANK_W'(b))
                      || (alloc_valid && out_bank == BANK_W'(b));
@@ -282,8 +333,14 @@ module rbm_alloc
       for (int s = 0; s < DEPTH; s++) begin
         row_gate[b][s] = rst || (refill_push[b] && tail == SLOT_W'(s))
                          || (returned && (tail == SLOT_W'(s) || tail + 1'b1 == SLOT_W'(s)));
-        row_load[b][s] = (refill_push[b] && tail == SLOT_W'(s)) || (ret_push[b] && ret_slot == SLOT_W'(s));
-        row_next[b][s] = (ret_push[b] && ret_slot == SLOT_W'(s)) ? ptr_row(ret_entry) : list_head[b];
+        row_load[b][s] = (refill_push[b] && tail == SLOT_W'(s))
+                         || ((ret_push[b] || unspill_push[b]) && ret_slot == SLOT_W'(s));
+        row_next[b][s] = list_head[b];
+        if (ret_push[b] && ret_slot == SLOT_W'(s)) begin
+          row_next[b][s] = ptr_row(ret_entry);
+        end else if (unspill_push[b] && ret_slot == SLOT_W'(s)) begin
+          row_next[b][s] = ptr_row(spill_ptr);
+        end
       end
     end
   end
@@ -312,7 +369,7 @@ module rbm_alloc
           refill_pending[b] <= 1'b0;
         end
         if (bank_spill[b]) begin
-          list_head[b] <= ptr_row(ret_entry);
+          list_head[b] <= ptr_row(spill_ptr);
           list_count[b] <= list_count[b] + 1'b1;
         end
         if (bank_refill[b]) begin
@@ -321,7 +378,8 @@ module rbm_alloc
         if (pop[b]) begin
           fifo_head[b] <= fifo_head[b] + 1'b1;
         end
-        fifo_count[b] <= fifo_count[b] + COUNT_W'(refill_push[b]) + COUNT_W'(ret_push[b]) - COUNT_W'(pop[b]);
+        fifo_count[b] <= fifo_count[b] + COUNT_W'(refill_push[b]) + COUNT_W'(ret_push[b] || unspill_push[b])
+                         - COUNT_W'(pop[b]);
       end
     end
 

@@ -301,11 +301,13 @@ module alloc_tb;
   // A pending refill holds a slot of its FIFO. Free's link reads hold the
   // refill of one bank back at the crossbar, while six entries of that bank
   // come back onto a FIFO of two: only five fit beside the refill, and the
-  // sixth waits. Every entry must then be handed out exactly once.
+  // sixth goes to the spill queue without a wait. Every entry must then be
+  // handed out exactly once.
   task automatic refill_room_case();
     int bank;
     int level;
     int pending_seen;
+    int waits;
     ptr_t returning [$];
     while (alloc_count > PTR_W'(TOTAL - 6 * NUM_BANKS)) begin
       take_one();
@@ -322,16 +324,22 @@ module alloc_tb;
     blocker_valid = 1'b1;
     take_one();
     pending_seen = 0;
+    waits = 0;
     foreach (returning[i]) begin
       give_back(returning[i]);
       pending_seen += int'(dut.refill_pending[bank]);
+      waits += waited;
     end
     ret_valid = 1'b0;
     blocker_valid = 1'b0;
-    $display("refill case: bank %0d, FIFO of %0d after the take, %0d of 6 returns with the refill pending, the sixth waited %0d cycles",
-             bank, level - 1, pending_seen, waited);
+    $display("refill case: bank %0d, FIFO of %0d after the take, %0d of 6 returns with the refill pending, %0d cycles of wait",
+             bank, level - 1, pending_seen, waits);
     if (level != 3 || pending_seen < 5) begin
       $display("ERROR refill case did not reach a FIFO of two with a pending refill");
+      errors++;
+    end
+    if (waits != 0) begin
+      $display("ERROR refill case: returns waited %0d cycles with room in the spill queue", waits);
       errors++;
     end
     repeat (20) @(negedge clk);
