@@ -304,10 +304,41 @@ one enqueue a cycle. In the peak run the enqueue port lost 28 cycles to free
 and retransmit requests while it went last behind a leader that lost, and
 none with this order.
 
-The table also keeps, in flip-flops, three bits a flow: ``walk_busy`` (a free
-or retransmit walk runs), ``merge_busy`` (a relink merge runs) and
-``merge_wait`` (a merge waits for a walk to end). They are read and set in
-stage 2 of the flow's lane.
+The table also keeps, in flip-flops, six bits a flow: ``walk_busy`` (a free
+or retransmit walk runs), ``merge_busy`` (a relink merge runs), ``merge_wait``
+(a merge waits for a walk to end), ``free_wait`` and ``retx_wait`` (a refused
+free or retransmit start holds the flow for its next try) and ``free_last``
+(the last walk started was a free walk). They are read and set in stage 2 of
+the flow's lane.
+
+The two hold bits keep a flow's walks from starving one another. Without
+them a request waits for as long as ACKs of its flow keep a free walk
+running, because a new parked item starts the next free walk as soon as the
+last one ends, and the ACKs wait the same way behind back-to-back replays.
+Every refused start sets the hold bit of its kind. While only one kind holds
+the flow, a start of the other kind is refused, and while both hold it the
+kind that did not start the last walk goes next. A merge keeps its own
+guarantee: ``TOP_RL_START`` looks only at ``walk_busy``, and the starts of
+both kinds still wait while ``merge_wait`` or ``merge_busy`` is set.
+
+Free items of one flow share one parking slot, so the free hold needs no
+owner. The retransmit hold belongs to the oldest waiting request of the flow,
+because ``rbm_retx`` sends a queued start (``queued`` set) only for the oldest
+request of each flow. A start sent straight from the request port has
+``queued`` clear and is refused while either hold bit is set, since an older
+request of its flow may own the hold. Its refusal still sets ``retx_wait``,
+which the oldest request then uses.
+
+Both requesters try again at the earliest 12 cycles after a refused start
+reaches stage 2 (the answer, the backoff of 7 and the trip through the start
+register). Once the walk that refused a start has ended, the start is taken
+on its next try, unless the other kind holds the flow and has the turn, in which case it
+is taken on the first try after that kind's walk. A start waits for at most
+two walks of its flow, a merge that was waiting, and a try of 12 cycles plus
+the pick's wait after each. A retransmit request also waits for the requests
+of its flow taken before it, at most seven, each of which adds its own replay
+and at most one free walk. A walk lasts as long as its list, so the bound
+grows with the entries a flow holds.
 
 After a core reset the table writes zeros to all 128 rows of its five macros
 and then raises ``table_ready``. No operation is taken before that.
@@ -320,8 +351,11 @@ operation              what stage 2 does with the forwarded rows H, T, P of flow
                        tail's link word. If not, H[q] := (n, s[3:0]). T[q] := (n,
                        valid). If all four tails were empty and ``merge_busy`` is
                        clear, the recorded PSN := s - 1. Never refused.
-``TOP_FREE_START``     Refused if any busy bit of f is set. Else sets
-                       ``walk_busy`` and answers H, T and the recorded PSN.
+``TOP_FREE_START``     Refused, with ``free_wait`` set, if any busy bit of f is
+                       set or if ``retx_wait`` is set and free does not have
+                       the turn. Else sets ``walk_busy`` and ``free_last``,
+                       clears ``free_wait`` and answers H, T and the recorded
+                       PSN.
 ``TOP_FREE_END``       For each plane in ``head_mask``, H[q] := the given field.
                        For each plane in ``last_mask``, whose list the walk
                        emptied: if T[q] still names the given entry, T[q] is
@@ -332,8 +366,12 @@ operation              what stage 2 does with the forwarded rows H, T, P of flow
 ``TOP_FREE_FIX``       H[q] := the given field (the successor read from the
                        emptied entry's link word). ``walk_busy`` clears when
                        ``done`` is set.
-``TOP_RETX_START``     Refused if any busy bit of f is set. Else sets
-                       ``walk_busy`` and answers H[q] and T[q].
+``TOP_RETX_START``     Refused, with ``retx_wait`` set, if any busy bit of f is
+                       set, if ``free_wait`` is set and retransmit does not
+                       have the turn, or if ``queued`` is clear and either
+                       hold bit is set. Else sets ``walk_busy``, clears
+                       ``retx_wait`` and ``free_last`` and answers H[q] and
+                       T[q].
 ``TOP_RL_PROBE``       Answers H, T and the busy bits. Writes nothing.
 ``TOP_RL_START``       Source plane p, target t. Refused, with ``merge_wait``
                        set, while ``walk_busy``. Else sets ``merge_busy``,
@@ -594,6 +632,11 @@ Units
   Queues up to eight requests, starts each with ``TOP_RETX_START`` (waiting
   while refused), and walks each list from the head to the tail read at the
   start, one hop per three cycles, interleaving walks for one read a cycle.
+  Each request keeps a mask of the requests of its flow taken before it and
+  not yet ended, and its start is sent only when the mask is empty, so the
+  requests of one flow start in the order taken and never refuse one another.
+  Pending starts of different flows are sent in round-robin order. A new
+  request goes straight to the table only while no start is pending.
   When no walk waits for its turn, the walk whose link word is back issues
   its next read in the same cycle, so the last walks of a burst hop in two
   cycles. Whether a walk has reached its tail is kept in a flag for each

@@ -81,6 +81,7 @@ package rbm_pkg;
     logic [NUM_PLANES-1:0] last_mask;
     logic [NUM_PLANES*PTR_W-1:0] last_entries;
     logic done;
+    logic queued;
   } table_req_t;
 
   // Table answer, returned to the requester that issued the operation

@@ -2,8 +2,11 @@
 //
 // Each request takes one of eight walk slots, which starts its walk with
 // TOP_RETX_START and tries again after a short wait while the table refuses
-// it. A walk reads one entry per hop, from the head to the tail that the start
-// returned, and the walks take turns so that one read can issue every cycle.
+// it. Requests of one flow start in the order taken, each after the walk of
+// the one before it has ended, and once refused the oldest one holds the flow
+// in the table. A walk reads one entry per hop, from the head to the tail that
+// the start returned, and the walks take turns so that one read can issue
+// every cycle.
 // Descriptors come back through the completion queue in issue order, and a
 // walk gives up walk_busy only when its last beat has left at the port.
 module rbm_retx
@@ -107,11 +110,14 @@ module rbm_retx
   logic [SLOTS-1:0] ready_mask;
   logic [SLOTS-1:0] empty_mask;
   logic [SLOTS-1:0] clash_mask;
+  logic [SLOTS-1:0] slot_ahead [SLOTS];
+  logic [SLOTS-1:0] start_mask;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       idle_mask[s] = state[s] == S_IDLE;
       pend_mask[s] = state[s] == S_PEND;
+      start_mask[s] = pend_mask[s] && slot_ahead[s] == '0;
       ready_mask[s] = state[s] == S_READY;
       empty_mask[s] = state[s] == S_EMPTY;
       clash_mask[s] = 1'b0;
@@ -156,19 +162,55 @@ module rbm_retx
   assign in_fire = retx_req_valid && retx_req_ready;
   assign in_slot = first_set(idle_mask);
 
-  // Start operations. A new request goes straight to the table when nothing
-  // waits in the operation register, which saves a cycle on the first beat.
+  // Requests of the same flow taken before this one, and not yet ended. A
+  // slot whose last beat leaves in the intake cycle is left out, because
+  // its bit would not be cleared again.
+  logic out_fire;
+  beat_meta_t out_meta;
+  logic [SLOTS-1:0] leave_mask;
+  logic [SLOTS-1:0] same_flow;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      leave_mask[s] = out_fire && out_meta.last && out_meta.slot == SLOT_W'(s);
+      same_flow[s] = !idle_mask[s] && !leave_mask[s] && slot_flow[s] == retx_req_flow;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_ahead[s] <= '0;
+      end
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (in_fire && in_slot == SLOT_W'(s)) begin
+          slot_ahead[s] <= same_flow;
+        end else begin
+          slot_ahead[s] <= slot_ahead[s] & ~leave_mask;
+        end
+      end
+    end
+  end
+
+  // Start operations. A new request goes straight to the table when no start
+  // waits in the operation register or to be loaded into it, which saves a
+  // cycle on the first beat. Such a start may not use the flow's hold. When
+  // the table does not take it, it waits in the operation register only if
+  // it is the oldest request of its flow, because every start sent from
+  // there may use the hold.
   logic op_valid;
   logic [SLOT_W-1:0] op_slot;
   logic [FLOW_W-1:0] op_flow;
   logic [PLANE_W-1:0] op_plane;
   logic op_direct;
+  logic op_park;
   logic [SLOT_W-1:0] op_pick;
   logic [SLOT_W-1:0] tbl_slot;
   logic tbl_fire;
 
-  assign op_direct = !op_valid && in_fire;
-  assign op_pick = first_set(pend_mask);
+  assign op_direct = !op_valid && in_fire && start_mask == '0;
+  assign op_park = op_direct && !retx_tbl_ready && same_flow == '0;
   assign retx_tbl_valid = op_valid || op_direct;
   assign tbl_fire = retx_tbl_valid && retx_tbl_ready;
   assign tbl_slot = op_valid ? op_slot : in_slot;
@@ -178,7 +220,20 @@ module rbm_retx
     retx_tbl_req.op = TOP_RETX_START;
     retx_tbl_req.flow = op_valid ? op_flow : retx_req_flow;
     retx_tbl_req.plane = op_valid ? op_plane : retx_req_plane;
+    retx_tbl_req.queued = op_valid;
   end
+
+  // Pending starts are taken in turn from op_turn
+  logic [SLOT_W-1:0] op_turn;
+  logic [SLOTS-1:0] op_high;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      op_high[s] = start_mask[s] && SLOT_W'(s) >= op_turn;
+    end
+  end
+
+  assign op_pick = first_set((op_high != '0) ? op_high : start_mask);
 
   // Slots of the operations in the table, answered in order
   logic [SLOT_W-1:0] id_fifo [4];
@@ -380,8 +435,6 @@ module rbm_retx
   logic eb_wr;
   logic eb_push;
   logic eb_pop;
-  logic out_fire;
-  beat_meta_t out_meta;
   logic [DESC_W-1:0] out_desc;
 
   assign retx_valid = (eb_count != 2'd0) || cq_retire_valid;
@@ -433,12 +486,12 @@ module rbm_retx
       op_flow <= '0;
       op_plane <= '0;
     end else begin
-      if (op_direct && !retx_tbl_ready) begin
+      if (op_park) begin
         op_valid <= 1'b1;
         op_slot <= in_slot;
         op_flow <= retx_req_flow;
         op_plane <= retx_req_plane;
-      end else if ((!op_valid || retx_tbl_ready) && pend_mask != '0) begin
+      end else if ((!op_valid || retx_tbl_ready) && start_mask != '0) begin
         op_valid <= 1'b1;
         op_slot <= op_pick;
         op_flow <= slot_flow[op_pick];
@@ -451,7 +504,15 @@ module rbm_retx
 
   logic op_load_pend;
 
-  assign op_load_pend = !(op_direct && !retx_tbl_ready) && (!op_valid || retx_tbl_ready) && (pend_mask != '0);
+  assign op_load_pend = !op_park && (!op_valid || retx_tbl_ready) && (start_mask != '0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      op_turn <= '0;
+    end else if (op_load_pend) begin
+      op_turn <= op_pick + SLOT_W'(1);
+    end
+  end
 
   // Slot updates. At most one event reaches a slot in a cycle, except that
   // a start answer and the read it issues land together.
@@ -476,7 +537,7 @@ module rbm_retx
 
         // new request
         if (in_fire && in_slot == SLOT_W'(s)) begin
-          state[s] <= op_direct ? S_WAIT : S_PEND;
+          state[s] <= (op_direct && retx_tbl_ready) || op_park ? S_WAIT : S_PEND;
           slot_flow[s] <= retx_req_flow;
           slot_plane[s] <= retx_req_plane;
         end

@@ -504,22 +504,37 @@ module rbm_table
     logic [TABLE_ROWS-1:0] walk_busy;
     logic [TABLE_ROWS-1:0] merge_busy;
     logic [TABLE_ROWS-1:0] merge_wait;
+    logic [TABLE_ROWS-1:0] free_wait;
+    logic [TABLE_ROWS-1:0] retx_wait;
+    logic [TABLE_ROWS-1:0] free_last;
     logic [TABLE_ROW_W-1:0] s2_row;
     logic busy_walk;
     logic busy_merge;
     logic busy_wait;
+    logic held_free;
+    logic held_retx;
+    logic last_free;
     logic next_walk;
     logic next_merge;
     logic next_wait;
+    logic next_free_wait;
+    logic next_retx_wait;
+    logic next_free_last;
 
     assign s2_row = s2_req.flow[FLOW_W-1:1];
     assign busy_walk = walk_busy[s2_row];
     assign busy_merge = merge_busy[s2_row];
     assign busy_wait = merge_wait[s2_row];
+    assign held_free = free_wait[s2_row];
+    assign held_retx = retx_wait[s2_row];
+    assign last_free = free_last[s2_row];
 
     logic [TABLE_ROWS-1:0] walk_next;
     logic [TABLE_ROWS-1:0] merge_next;
     logic [TABLE_ROWS-1:0] wait_next;
+    logic [TABLE_ROWS-1:0] free_wait_next;
+    logic [TABLE_ROWS-1:0] retx_wait_next;
+    logic [TABLE_ROWS-1:0] free_last_next;
     logic [BUSY_GROUPS-1:0] busy_load;
     logic walk_done;
 
@@ -529,10 +544,16 @@ module rbm_table
       walk_next = walk_busy;
       merge_next = merge_busy;
       wait_next = merge_wait;
+      free_wait_next = free_wait;
+      retx_wait_next = retx_wait;
+      free_last_next = free_last;
       if (s2_valid) begin
         walk_next[s2_row] = next_walk;
         merge_next[s2_row] = next_merge;
         wait_next[s2_row] = next_wait;
+        free_wait_next[s2_row] = next_free_wait;
+        retx_wait_next[s2_row] = next_retx_wait;
+        free_last_next[s2_row] = next_free_last;
       end
       if (walk_done) begin
         walk_next[retx_done_flow[FLOW_W-1:1]] = 1'b0;
@@ -558,10 +579,16 @@ module rbm_table
           walk_busy[BUSY_GROUP_W*g +: BUSY_GROUP_W] <= '0;
           merge_busy[BUSY_GROUP_W*g +: BUSY_GROUP_W] <= '0;
           merge_wait[BUSY_GROUP_W*g +: BUSY_GROUP_W] <= '0;
+          free_wait[BUSY_GROUP_W*g +: BUSY_GROUP_W] <= '0;
+          retx_wait[BUSY_GROUP_W*g +: BUSY_GROUP_W] <= '0;
+          free_last[BUSY_GROUP_W*g +: BUSY_GROUP_W] <= '0;
         end else begin
           walk_busy[BUSY_GROUP_W*g +: BUSY_GROUP_W] <= walk_next[BUSY_GROUP_W*g +: BUSY_GROUP_W];
           merge_busy[BUSY_GROUP_W*g +: BUSY_GROUP_W] <= merge_next[BUSY_GROUP_W*g +: BUSY_GROUP_W];
           merge_wait[BUSY_GROUP_W*g +: BUSY_GROUP_W] <= wait_next[BUSY_GROUP_W*g +: BUSY_GROUP_W];
+          free_wait[BUSY_GROUP_W*g +: BUSY_GROUP_W] <= free_wait_next[BUSY_GROUP_W*g +: BUSY_GROUP_W];
+          retx_wait[BUSY_GROUP_W*g +: BUSY_GROUP_W] <= retx_wait_next[BUSY_GROUP_W*g +: BUSY_GROUP_W];
+          free_last[BUSY_GROUP_W*g +: BUSY_GROUP_W] <= free_last_next[BUSY_GROUP_W*g +: BUSY_GROUP_W];
         end
       end
     end
@@ -622,6 +649,8 @@ module rbm_table
       logic [PLANE_W-1:0] target;
       logic [FIELD_W-1:0] tail_field;
       logic any_busy;
+      logic free_turn;
+      logic retx_turn;
 
       plane = s2_req.plane;
       target = s2_req.target;
@@ -630,6 +659,13 @@ module rbm_table
       end
       tail_field = tail_row[FIELD_W*plane +: FIELD_W];
       any_busy = busy_walk || busy_merge || busy_wait;
+
+      // Walk reservations. While both kinds wait, the kind that did not
+      // start the last walk goes next. A retransmit start sent straight from
+      // the request port does not use the reservation, because an older
+      // request of the flow may hold it.
+      free_turn = !held_retx || (held_free && !last_free);
+      retx_turn = s2_req.queued ? (!held_free || (held_retx && last_free)) : (!held_free && !held_retx);
 
       new_head = head_row;
       new_tail = tail_row;
@@ -641,6 +677,9 @@ module rbm_table
       next_walk = busy_walk;
       next_merge = busy_merge;
       next_wait = busy_wait;
+      next_free_wait = held_free;
+      next_retx_wait = held_retx;
+      next_free_last = last_free;
 
       new_rsp = '0;
       new_rsp.op = s2_req.op;
@@ -679,10 +718,25 @@ module rbm_table
           end
         end
 
-        TOP_FREE_START, TOP_RETX_START: begin
-          new_rsp.refused = any_busy;
-          if (!any_busy) begin
+        TOP_FREE_START: begin
+          new_rsp.refused = any_busy || !free_turn;
+          if (any_busy || !free_turn) begin
+            next_free_wait = 1'b1;
+          end else begin
             next_walk = 1'b1;
+            next_free_wait = 1'b0;
+            next_free_last = 1'b1;
+          end
+        end
+
+        TOP_RETX_START: begin
+          new_rsp.refused = any_busy || !retx_turn;
+          if (any_busy || !retx_turn) begin
+            next_retx_wait = 1'b1;
+          end else begin
+            next_walk = 1'b1;
+            next_retx_wait = 1'b0;
+            next_free_last = 1'b0;
           end
         end
 

@@ -49,6 +49,7 @@ module table_tb;
   logic [63:0] model_tail [256];
   logic [31:0] model_half [256];
   logic [2:0] model_busy [256];
+  logic [2:0] model_hold [256];
   table_rsp_t expected [4][$];
   int errors = 0;
   int answers = 0;
@@ -73,12 +74,17 @@ module table_tb;
     logic merge;
     logic waiting;
     logic busy;
+    logic free_wait;
+    logic retx_wait;
+    logic free_last;
+    logic turn;
     logic [15:0] tf;
     logic [3:0] tv;
     h = model_head[r.flow];
     t = model_tail[r.flow];
     p = model_half[r.flow];
     {walk, merge, waiting} = model_busy[r.flow];
+    {free_wait, retx_wait, free_last} = model_hold[r.flow];
     busy = walk || merge || waiting;
     for (int q = 0; q < 4; q++) begin
       tv[q] = t[16*q+12];
@@ -108,10 +114,29 @@ module table_tb;
           p[23:0] = r.psn - 1;
         end
       end
-      TOP_FREE_START, TOP_RETX_START: begin
-        a.refused = busy;
-        if (!busy) begin
+      // While both kinds hold the flow, the kind that did not start the
+      // last walk goes first. A retransmit start that is not queued does not
+      // use the hold.
+      TOP_FREE_START: begin
+        turn = !retx_wait || (free_wait && !free_last);
+        a.refused = busy || !turn;
+        if (a.refused) begin
+          free_wait = 1'b1;
+        end else begin
           walk = 1'b1;
+          free_wait = 1'b0;
+          free_last = 1'b1;
+        end
+      end
+      TOP_RETX_START: begin
+        turn = r.queued ? (!free_wait || (retx_wait && free_last)) : (!free_wait && !retx_wait);
+        a.refused = busy || !turn;
+        if (a.refused) begin
+          retx_wait = 1'b1;
+        end else begin
+          walk = 1'b1;
+          retx_wait = 1'b0;
+          free_last = 1'b0;
         end
       end
       TOP_FREE_END: begin
@@ -184,6 +209,7 @@ module table_tb;
     model_tail[r.flow] = t;
     model_half[r.flow] = p;
     model_busy[r.flow] = {walk, merge, waiting};
+    model_hold[r.flow] = {free_wait, retx_wait, free_last};
     return a;
   endfunction
 
@@ -215,6 +241,7 @@ module table_tb;
       end
     end
     r.done = 1'($urandom);
+    r.queued = 1'($urandom);
     pick = $urandom_range(0, 9);
     case (port)
       0: r.op = (pick < 9) ? TOP_ENQ : TOP_REG_READ;
@@ -382,6 +409,7 @@ module table_tb;
       model_tail[f] = '0;
       model_half[f] = '0;
       model_busy[f] = '0;
+      model_hold[f] = '0;
     end
     repeat (4) @(posedge clk);
     rst <= 1'b0;

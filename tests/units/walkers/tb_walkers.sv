@@ -237,6 +237,13 @@ module tb_walkers;
   psn_t rec_tab [FLOWS];
   bit busy [FLOWS];
 
+  // Walk reservations as the table keeps them: while both kinds wait, the
+  // kind that did not start the last walk goes next, and a retransmit start
+  // that is not queued does not use a reservation
+  bit free_wait [FLOWS];
+  bit retx_wait [FLOWS];
+  bit free_last [FLOWS];
+
   // Answer pipelines
   bit f_rsp_p1_valid;
   table_rsp_t f_rsp_p1;
@@ -287,6 +294,10 @@ module tb_walkers;
   int mismatch_count;
   int dropped_count;
   int refused_count;
+  int queued_behind;
+
+  // Planes of each flow's requests in the order taken
+  int req_order [FLOWS][$];
   int merged_count;
   int enq_count;
 
@@ -371,11 +382,14 @@ module tb_walkers;
     rsp.op = req.op;
     case (req.op)
       TOP_FREE_START: begin
-        if (busy[f]) begin
+        if (busy[f] || (retx_wait[f] && !(free_wait[f] && !free_last[f]))) begin
           rsp.refused = 1'b1;
           refused_count++;
+          free_wait[f] = 1'b1;
         end else begin
           busy[f] = 1'b1;
+          free_wait[f] = 1'b0;
+          free_last[f] = 1'b1;
         end
       end
       TOP_FREE_END: begin
@@ -442,11 +456,20 @@ module tb_walkers;
     if (req.op != TOP_RETX_START) begin
       fail("unexpected retransmit operation");
     end
-    if (busy[f]) begin
+    if (busy[f] || (req.queued ? (free_wait[f] && !(retx_wait[f] && free_last[f]))
+                               : (free_wait[f] || retx_wait[f]))) begin
       rsp.refused = 1'b1;
       refused_count++;
+      retx_wait[f] = 1'b1;
     end else begin
       busy[f] = 1'b1;
+      retx_wait[f] = 1'b0;
+      free_last[f] = 1'b0;
+      if (req_order[f].size() == 0 || req_order[f][0] != q) begin
+        fail($sformatf("flow %0d plane %0d started ahead of an older request of its flow", f, q));
+      end else begin
+        void'(req_order[f].pop_front());
+      end
       if (replay_open[f]) begin
         fail("second replay of one flow");
       end
@@ -569,6 +592,11 @@ module tb_walkers;
       r_rsp_p1_valid <= retx_tbl_valid && retx_tbl_ready;
       if (free_tbl_valid && free_tbl_ready) begin
         free_op(free_tbl_req);
+      end
+      // a request can go to the table in the cycle that it is taken
+      if (retx_req_valid && retx_req_ready) begin
+        queued_behind += int'(req_order[retx_req_flow].size() != 0);
+        req_order[retx_req_flow].push_back(int'(retx_req_plane));
       end
       if (retx_tbl_valid && retx_tbl_ready) begin
         retx_op(retx_tbl_req);
@@ -898,6 +926,7 @@ module tb_walkers;
     merged_count = 0;
     moved_count = 0;
     refused_count = 0;
+    queued_behind = 0;
     next_handle = 0;
     traffic = 1'b0;
     owner = OWN_NONE;
@@ -1046,9 +1075,9 @@ module tb_walkers;
     quiesce(3000);
     final_check();
     if (moved_count == 0 || mismatch_count == 0 || dropped_count == 0 || merged_count == 0
-        || refused_count == 0) begin
-      fail($sformatf("coverage: moved tails %0d, PSN mismatches %0d, dropped reads %0d, merged items %0d, refusals %0d",
-                     moved_count, mismatch_count, dropped_count, merged_count, refused_count));
+        || refused_count == 0 || queued_behind == 0) begin
+      fail($sformatf("coverage: moved tails %0d, PSN mismatches %0d, dropped reads %0d, merged items %0d, refusals %0d, requests behind their flow's %0d",
+                     moved_count, mismatch_count, dropped_count, merged_count, refused_count, queued_behind));
     end
     peak_run();
     $display("enqueued %0d freed %0d returned %0d beats %0d moved tails %0d mismatches %0d dropped %0d merged %0d refusals %0d",
