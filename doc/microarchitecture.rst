@@ -289,20 +289,22 @@ the free walks would fall behind during a relink.
 
 The pick goes through the requesters in order and takes each one whose lane is
 still free, that adds no second PSN reader and that fits the writer budget.
-The leader is the first request other than the enqueue in round-robin order
-from a pointer. The pointer moves past the leader when it is taken and onto
-it when it is not, so a leader that lost keeps the lead even when a request
-ahead of it in the order arrives. The enqueue goes first and the leader
-second, but a leader that lost in the last cycle goes first and the enqueue
-second, unless the enqueue lost in the last cycle too. The other requests
-follow in round-robin order. The first request in the order is always taken,
-so an enqueue waits at most one cycle and any other request at most five.
+The enqueue goes first. The leader, the first request other than the enqueue
+in round-robin order from a pointer, goes second, and the other requests
+follow in round-robin order. The pointer moves past the leader when it is
+taken and onto it when it is not, so a leader that lost keeps the lead even
+when a request ahead of it in the order arrives. A leader that has lost
+``LEAD_PATIENCE`` (8) cycles in a row goes first for one cycle, ahead of the
+enqueue. The first request in the order is always taken, so the enqueue
+loses at most one cycle in nine, and any other request waits at most 27
+cycles (three leaders of 9 cycles each).
 
-The enqueue comes right after a leader that lost, ahead of the other
-requests, because the enqueue port cannot make up a lost cycle in a run at
-one enqueue a cycle. In the peak run the enqueue port lost 28 cycles to free
-and retransmit requests while it went last behind a leader that lost, and
-none with this order.
+The enqueue port cannot make up a lost cycle in a run at one enqueue a
+cycle, so the other requesters normally wait for a cycle in which the
+enqueue leaves their lane free, and the patience only comes into play when
+enqueues of one lane come back to back. It is long enough for short runs of
+one lane, such as four flows of one parity enqueued in turn, to pass without
+a lost enqueue cycle.
 
 The table also keeps, in flip-flops, six bits a flow: ``walk_busy`` (a free
 or retransmit walk runs), ``merge_busy`` (a relink merge runs), ``merge_wait``

@@ -92,19 +92,25 @@ module rbm_table
   // The enqueue goes first, then the others in round-robin order from
   // rr_next. Each request is taken if its lane is still free and it adds no
   // second PSN reader or a writer beyond the budget. The order moves on only
-  // past a leading request that was taken. A leader that lost in the last
-  // cycle goes ahead of the enqueue, unless the enqueue lost too, so the
-  // enqueue waits at most one cycle and any other request at most five.
+  // past a leading request that was taken. A leader that has lost
+  // LEAD_PATIENCE cycles in a row goes ahead of the enqueue for one cycle.
+  // The enqueue port cannot make up a lost cycle at one enqueue a cycle, so
+  // the others normally wait for a cycle in which the enqueue leaves their
+  // lane free. The enqueue loses at most one cycle in LEAD_PATIENCE + 1, and
+  // any other request waits at most 3 * (LEAD_PATIENCE + 1) cycles.
+  localparam int LEAD_PATIENCE = 8;
+  localparam int AGE_W = $clog2(LEAD_PATIENCE + 1);
+
   logic [NUM_PORTS-1:0] pick;
   logic [1:0] rr_next;
   logic [1:0] lead;
   logic lead_valid;
-  logic lead_lost;
-  logic enq_waited;
+  logic [AGE_W-1:0] lead_age;
+  logic lead_urgent;
   logic enq_first;
   logic writer_pair;
 
-  assign enq_first = enq_waited || !lead_lost;
+  assign enq_first = !lead_urgent;
 
   // Leader: the first request in round-robin order other than the enqueue
   always_comb begin
@@ -159,16 +165,21 @@ module rbm_table
   always_ff @(posedge clk) begin
     if (rst) begin
       rr_next <= '0;
-      lead_lost <= 1'b0;
-      enq_waited <= 1'b0;
+      lead_age <= '0;
+      lead_urgent <= 1'b0;
     end else begin
       if (lead_valid && pick[lead]) begin
         rr_next <= lead + 2'd1;
       end else if (lead_valid) begin
         rr_next <= lead;
       end
-      lead_lost <= lead_valid && !pick[lead];
-      enq_waited <= port_valid[PORT_ENQ] && !pick[PORT_ENQ];
+      if (lead_valid && !pick[lead]) begin
+        lead_age <= lead_age + AGE_W'(1);
+        lead_urgent <= lead_age == AGE_W'(LEAD_PATIENCE - 1);
+      end else begin
+        lead_age <= '0;
+        lead_urgent <= 1'b0;
+      end
     end
   end
 

@@ -283,6 +283,8 @@ module table_tb;
   int longest_wait = 0;
   int wait_cycles [4];
   longint last_take [256];
+  logic enq_lost = 1'b0;
+  int urgent = 0;
 
   always @(posedge clk) begin
     if (!rst && table_ready) begin
@@ -368,10 +370,12 @@ module table_tb;
       end
 
       // Enqueue waits at most one cycle, and no requester waits long
-      if (valid[0] && !ready[0] && dut.enq_waited) begin
+      if (valid[0] && !ready[0] && enq_lost) begin
         $display("ERROR enqueue waited two cycles");
         errors++;
       end
+      enq_lost = valid[0] && !ready[0];
+      urgent += int'(dut.lead_urgent);
       for (int p = 0; p < 4; p++) begin
         if (valid[p] && !ready[p]) begin
           wait_cycles[p]++;
@@ -434,13 +438,15 @@ module table_tb;
              issued, answers, cycles, pairs, psn_pairs, row_pairs);
     $display("same-flow at distance 1/2/3: %0d %0d %0d, PSN port refusals %0d, longest wait %0d",
              forwards[1], forwards[2], forwards[3], psn_blocked, longest_wait);
-    $display("two PSN writers taken in %0d cycles, a write held in %0d, forwarded from the hold register %0d times",
-             writer_pairs, held, held_forwards);
-    if (longest_wait > 5) begin
+    $display("two PSN writers taken in %0d cycles, a write held in %0d, forwarded from the hold register %0d times, leader ahead of the enqueue %0d times",
+             writer_pairs, held, held_forwards, urgent);
+    // A leader is taken at the latest in its first cycle after
+    // LEAD_PATIENCE losses, and at most two leaders go ahead of a request
+    if (longest_wait > 3 * (dut.LEAD_PATIENCE + 1)) begin
       $display("ERROR a requester waited %0d cycles", longest_wait);
       errors++;
     end
-    if (psn_pairs == 0 || row_pairs == 0 || psn_blocked == 0 || writer_pairs == 0 || held_forwards == 0 || forwards[1] == 0 || forwards[2] == 0 || forwards[3] == 0) begin
+    if (urgent == 0 || psn_pairs == 0 || row_pairs == 0 || psn_blocked == 0 || writer_pairs == 0 || held_forwards == 0 || forwards[1] == 0 || forwards[2] == 0 || forwards[3] == 0) begin
       $display("ERROR a case was never reached");
       errors++;
     end
