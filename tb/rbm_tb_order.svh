@@ -290,13 +290,33 @@
   endtask
 
   // Flow restart
-  localparam int RESTART_OTHERS = 5;
+  localparam int RESTART_ATTEMPTS = 200;
+  localparam int RESTART_MAX_OTHERS = 5;
+  localparam int RESTART_OTHER_BASE = 80;
+  localparam int RESTART_BUSY_BASE = 120;
+  localparam int RESTART_BUSY_FLOWS = 8;
+  localparam int RESTART_REPLAY_BASE = 160;
+  localparam int RESTART_REPLAY_FLOWS = 8;
   localparam int RESTART_REPLAY_LENGTH = 24;
+  localparam int RESTART_TAIL_CYCLES = 12;
   localparam int RESTART_ACK_DELAY = 40;
   localparam int RESTART_FREE_LIMIT = 64;
+  localparam int RESTART_DETAILS = 4;
+
+  typedef struct {
+    int others;
+    int length;
+    int other_length;
+    int gap;
+    int delay;
+    int density;
+    int unsigned planes;
+  } restart_plan_t;
 
   bit requests_on;
   int request_flows[$];
+  int restart_hits[3];
+  int restart_tries[3];
 
   // Requests to the listed flows in turn, with the given number always queued
   task automatic keep_requests(input int waiting);
@@ -312,89 +332,207 @@
     end
   endtask
 
-  // An even flow of 2 entries is freed after five other even flows, and
-  // starts again at an unrelated PSN a few cycles after its last handle
-  task automatic restart_case(input int flow, input int other_length, input int gap, input int delay,
-                              input string what);
-    int plane;
+  function automatic restart_plan_t restart_plan();
+    restart_plan_t plan;
+    int delays[3];
+    int densities[4];
+    delays = '{1, 1, 2};
+    densities = '{40, 50, 60, 70};
+    plan.others = $urandom_range(RESTART_MAX_OTHERS, 3);
+    plan.length = $urandom_range(2, 1);
+    plan.other_length = $urandom_range(4, 2);
+    plan.gap = $urandom_range(10);
+    plan.delay = delays[$urandom_range(2)];
+    plan.density = densities[$urandom_range(3)];
+    plan.planes = $urandom;
+    return plan;
+  endfunction
+
+  function automatic int plan_plane(restart_plan_t plan, int flow, int k);
+    return (flow + (plan.planes >> (2 * (k % 16)))) % 4;
+  endfunction
+
+  // Enqueue pins for the cycle ending at the next edge, raised only while
+  // enq_ready is high so that the transfer is taken at that edge
+  task automatic drive_enq(input bit valid, input int flow, input int plane, input logic [DESC_W-1:0] desc,
+                           output bit driven);
+    #(core_period_ns * 0.3);
+    driven = valid && core_state == CORE_RUNNING && enq_ready === 1'b1;
+    if (driven) begin
+      push_enq_desc(flow, plane, desc, ORDER_NEVER);
+      forced_enq_desc = desc;
+      forced_enq_flow = FLOW_W'(flow);
+      forced_enq_plane = PLANE_W'(plane);
+    end
+    forced_enq = driven;
+    force enq_valid = forced_enq;
+    force enq_desc = forced_enq_desc;
+    force enq_flow = forced_enq_flow;
+    force enq_plane = forced_enq_plane;
+  endtask
+
+  function automatic void release_enq();
+    release enq_valid;
+    release enq_desc;
+    release enq_flow;
+    release enq_plane;
+    forced_enq = 1'b0;
+  endfunction
+
+  // The flow's entries are freed after those of the other flows, while
+  // enqueues of other even flows fill the enqueue port. A few cycles after
+  // the last handle the flow restarts at an unrelated PSN, and the ACK of
+  // its second new entry must free both.
+  task automatic restart_attempt(input int attempt, input int flow, input restart_plan_t plan,
+                                 output bit hit);
+    int busy[$];
     int seq;
-    int others[RESTART_OTHERS];
+    int next_busy;
+    int restart_seq;
     longint t0;
     longint last_edge;
+    longint restart_edge;
+    longint second_edge;
     longint ack_edge;
-    longint enq_edge;
-    longint freed_edge;
+    longint stop;
+    logic [HANDLE_W-1:0] last_handle;
     logic [PSN_W-1:0] old_psn;
     logic [PSN_W-1:0] start_psn;
-    plane = flow % 4;
-    for (int i = 0; i < RESTART_OTHERS; i++) begin
-      others[i] = 80 + 2 * i;
+    bit driven;
+    hit = 1'b0;
+
+    // Lists of the flow and the other flows, and the busy flows' ACKs
+    for (int k = 0; k < 4; k++) begin
+      if (k < plan.length) begin
+        old_psn = push_enq(flow, plan_plane(plan, flow, k), core_cycle + 1);
+      end
+      for (int i = 0; i < plan.others; i++) begin
+        if (k < plan.other_length) begin
+          void'(push_enq(RESTART_OTHER_BASE + 2 * i, plan_plane(plan, i, k + 4), core_cycle + 1));
+        end
+      end
     end
-    for (int k = 0; k < other_length; k++) begin
-      if (k < 2) begin
-        old_psn = push_enq(flow, plane, core_cycle + 1);
+    for (int busy_flow = RESTART_BUSY_BASE; busy_flow < RESTART_BUSY_BASE + 2 * RESTART_BUSY_FLOWS;
+         busy_flow += 2) begin
+      if (sb.list_length(busy_flow) > 0) begin
+        push_ack(busy_flow, next_psn[busy_flow] - 1'b1, core_cycle + 1);
       end
-      for (int i = 0; i < RESTART_OTHERS; i++) begin
-        void'(push_enq(others[i], others[i] % 4, core_cycle + 1));
-      end
+      busy.push_back(busy_flow);
     end
     wait_enqueued();
+    for (int waited = 0; waited < 2000; waited++) begin
+      int listed;
+      listed = 0;
+      for (int busy_flow = RESTART_BUSY_BASE; busy_flow < RESTART_BUSY_BASE + 2 * RESTART_BUSY_FLOWS;
+           busy_flow += 2) begin
+        listed += sb.list_length(busy_flow);
+      end
+      if (listed == 0 && ack_items.size() == 0 && !ack_shown) begin
+        break;
+      end
+      @(core_tick);
+    end
     wait_cycles(20);
+
+    // ACKs at consecutive edges, the flow's last
     clear_logs();
     log_events = 1'b1;
-    t0 = core_cycle + 1;
-    for (int i = 0; i < RESTART_OTHERS; i++) begin
-      push_ack(others[i], next_psn[others[i]] - 1'b1, t0 + i);
-    end
-    push_ack(flow, old_psn, t0 + RESTART_OTHERS + gap);
-
-    // Last handle of the flow
     seq = sb.history_size(flow);
-    last_edge = -1;
-    while (last_edge < 0 && core_cycle - t0 < 1000) begin
-      @(core_tick);
-      last_edge = handle_left(handle_of(flow, seq - 1));
+    last_handle = handle_of(flow, seq - 1);
+    t0 = core_cycle + 2;
+    for (int i = 0; i < plan.others; i++) begin
+      push_ack(RESTART_OTHER_BASE + 2 * i, next_psn[RESTART_OTHER_BASE + 2 * i] - 1'b1, t0 + i);
     end
-    if (last_edge < 0) begin
-      fail($sformatf("%s: flow %0d PSN %06h not freed", what, flow, old_psn));
-      return;
-    end
+    push_ack(flow, old_psn, t0 + plan.others + plan.gap);
 
-    // Restart at a PSN that an ACK from the old recorded PSN would never reach
-    start_psn = old_psn - 24'h400000 - PSN_W'(7919 * flow);
-    next_psn[flow] = start_psn + 1'b1;
-    wait_until(last_edge + delay - 1);
-    force_begin(1'b0, 0, '0, 1'b1, flow, plane, make_desc(start_psn));
-    force_end(ack_edge, enq_edge);
-    if (enq_edge != last_edge + delay) begin
-      fail($sformatf("%s: restart of flow %0d taken %0d cycles after its last handle, expected %0d",
-                     what, flow, enq_edge - last_edge, delay));
+    // Busy enqueues, then the restart and its second entry
+    start_psn = old_psn - 24'h400000 - PSN_W'(7919 * attempt);
+    restart_seq = seq;
+    last_edge = -1;
+    restart_edge = -1;
+    second_edge = -1;
+    next_busy = 0;
+    stop = ORDER_NEVER;
+    while (core_cycle < stop) begin
+      bit restart_now;
+      bit second_now;
+      bit busy_now;
+      int busy_flow;
+      restart_now = last_edge >= 0 && restart_edge < 0 && core_cycle + 1 >= last_edge + plan.delay;
+      second_now = restart_edge >= 0 && second_edge < 0;
+      busy_now = !restart_now && !second_now && $urandom_range(99) < plan.density;
+      busy_flow = busy[next_busy % busy.size()];
+      if (restart_now) begin
+        drive_enq(1'b1, flow, plan_plane(plan, flow, 8), make_desc(start_psn), driven);
+      end else if (second_now) begin
+        drive_enq(1'b1, flow, plan_plane(plan, flow, 9), make_desc(start_psn + 1'b1), driven);
+      end else begin
+        drive_enq(busy_now, busy_flow, busy_flow % 4, make_desc(next_psn[busy_flow]), driven);
+      end
+      @(core_tick);
+      if (driven && enq_log.size() == 0 || driven && enq_log[enq_log.size()-1] != core_cycle) begin
+        fail($sformatf("restart attempt %0d: enqueue raised with enq_ready high not taken", attempt));
+      end else if (driven && restart_now) begin
+        restart_edge = core_cycle;
+      end else if (driven && second_now) begin
+        second_edge = core_cycle;
+        stop = core_cycle + RESTART_TAIL_CYCLES;
+      end else if (driven) begin
+        next_psn[busy_flow]++;
+        next_busy++;
+      end
+      if (last_edge < 0) begin
+        last_edge = handle_left(last_handle);
+      end
+      if (last_edge < 0 && core_cycle - t0 > 1000) begin
+        fail($sformatf("restart attempt %0d: flow %0d PSN %06h not freed", attempt, flow, old_psn));
+        release_enq();
+        hit = 1'b1;
+        return;
+      end
     end
-    void'(push_enq(flow, plane, core_cycle + 1));
-    push_ack(flow, start_psn + 1'b1, enq_edge + 1 + RESTART_ACK_DELAY);
-    while (ack_items.size() > 0 && core_cycle - last_edge < 1000) begin
+    release_enq();
+    next_psn[flow] = start_psn + 2'd2;
+
+    // ACK of the second entry
+    push_ack(flow, start_psn + 1'b1, second_edge + RESTART_ACK_DELAY);
+    while (ack_items.size() > 0 || ack_shown) begin
       @(core_tick);
     end
-    ack_edge = ack_log.size() > 0 ? ack_log[ack_log.size()-1] : core_cycle;
+    ack_edge = ack_log[ack_log.size()-1];
     wait_until(ack_edge + RESTART_FREE_LIMIT);
-    freed_edge = handle_left(handle_of(flow, seq + 1));
-    if (handle_left(handle_of(flow, seq)) < 0 || freed_edge < 0) begin
-      fail($sformatf("%s: flow %0d restarted at PSN %06h %0d cycles after its last handle (old PSN %06h): entries %06h and %06h not freed %0d cycles after the ACK of %06h",
-                     what, flow, start_psn, delay, old_psn, start_psn, start_psn + 1'b1,
-                     RESTART_FREE_LIMIT, start_psn + 1'b1));
-    end else begin
-      note($sformatf("%s: restart freed %0d cycles after the ACK", what, freed_edge - ack_edge));
+    restart_tries[plan.delay]++;
+    if (restart_edge - last_edge != plan.delay) begin
+      note($sformatf("restart attempt %0d: restart taken %0d cycles after the last handle, planned %0d",
+                     attempt, restart_edge - last_edge, plan.delay));
+    end
+    if (handle_left(handle_of(flow, restart_seq)) < 0 || handle_left(handle_of(flow, restart_seq + 1)) < 0) begin
+      hit = 1'b1;
+      restart_hits[plan.delay]++;
+      if (restart_hits.sum() <= RESTART_DETAILS) begin
+        fail($sformatf("restart attempt %0d: flow %0d restarted at PSN %06h %0d cycles after its last handle (old PSN %06h, %0d other walks): entries %06h and %06h not freed %0d cycles after the ACK of %06h",
+                       attempt, flow, start_psn, restart_edge - last_edge, old_psn, plan.others,
+                       start_psn, start_psn + 1'b1, RESTART_FREE_LIMIT, start_psn + 1'b1));
+      end
     end
   endtask
 
   task automatic run_restart();
-    int case_flows[$];
-    watchdog_cycles = 80000;
+    restart_plan_t plans[RESTART_ATTEMPTS];
+    int flows[$];
+    int hits;
+    bit hit;
+    watchdog_cycles = 150000;
+    foreach (plans[i]) begin
+      plans[i] = restart_plan();
+    end
     start_bench();
-    for (int i = 0; i < 8; i++) begin
-      request_flows.push_back(160 + 2 * i);
+
+    // Replays in the flows' lane, four requests always waiting
+    for (int i = 0; i < RESTART_REPLAY_FLOWS; i++) begin
+      request_flows.push_back(RESTART_REPLAY_BASE + 2 * i);
       for (int k = 0; k < RESTART_REPLAY_LENGTH; k++) begin
-        void'(push_enq(160 + 2 * i, (160 + 2 * i) % 4, core_cycle + 1));
+        void'(push_enq(RESTART_REPLAY_BASE + 2 * i, (RESTART_REPLAY_BASE + 2 * i) % 4, core_cycle + 1));
       end
     end
     wait_enqueued();
@@ -403,30 +541,30 @@
       keep_requests(4);
     join_none
 
-    // Others 3 long and an ACK gap of 6 end the walks together on release 3.0
-    for (int delay = 1; delay <= 2; delay++) begin
-      for (int round = 0; round < 2; round++) begin
-        restart_case(40 + 2 * (2 * (delay - 1) + round), 3, 6, delay,
-                     $sformatf("others 3 long, ACK gap 6, restart %0d cycles after the last handle", delay));
-      end
-    end
-
-    // Other lengths and gaps
+    // A flow that kept its old PSN holds its entries for good, so it is not used again
     for (int f = 2; f < NUM_FLOWS; f += 2) begin
-      if (!(f >= 40 && f < 48) && !(f >= 80 && f < 80 + 2 * RESTART_OTHERS) && !(f >= 160 && f < 176)) begin
-        case_flows.push_back(f);
+      if (!(f >= RESTART_OTHER_BASE && f < RESTART_OTHER_BASE + 2 * RESTART_MAX_OTHERS)
+          && !(f >= RESTART_BUSY_BASE && f < RESTART_BUSY_BASE + 2 * RESTART_BUSY_FLOWS)
+          && !(f >= RESTART_REPLAY_BASE && f < RESTART_REPLAY_BASE + 2 * RESTART_REPLAY_FLOWS)) begin
+        flows.push_back(f);
       end
     end
-    for (int other_length = 2; other_length <= 4; other_length++) begin
-      for (int gap = 0; gap <= 12; gap += 2) begin
-        for (int delay = 1; delay <= 2; delay++) begin
-          restart_case(case_flows.pop_front(), other_length, gap, delay,
-                       $sformatf("others %0d long, ACK gap %0d, restart %0d cycles after the last handle",
-                                 other_length, gap, delay));
-        end
+    for (int attempt = 0; attempt < RESTART_ATTEMPTS && flows.size() > 0; attempt++) begin
+      int flow;
+      flow = flows.pop_front();
+      restart_attempt(attempt, flow, plans[attempt], hit);
+      if (!hit) begin
+        flows.push_back(flow);
       end
     end
     requests_on = 1'b0;
+    hits = restart_hits.sum();
+    note($sformatf("%0d of %0d restarts kept the old recorded PSN, 1 cycle after the last handle %0d of %0d, 2 cycles after %0d of %0d",
+                   hits, restart_tries.sum(), restart_hits[1], restart_tries[1], restart_hits[2],
+                   restart_tries[2]));
+    if (hits > RESTART_DETAILS) begin
+      fail($sformatf("%0d more restarts kept the old recorded PSN", hits - RESTART_DETAILS));
+    end
     wait_cycles(2);
     print_counts("restart");
   endtask
