@@ -553,14 +553,18 @@
   endtask
 
   // Walk wait, in two phases. First one flow's requests meet a stream of
-  // its single-entry ACKs, then a second flow's requests of planes 1 to 3
-  // come back to back, with one of plane 0 now and then, against its ACKs.
-  // A replay of a 50-entry list at one beat every two cycles takes about
-  // 100 cycles, so with four requests waiting a walk that waits its turn
-  // stays within 500 cycles, and a bound of 1,000 leaves a wide margin.
-  // A request that more than eight later requests of its flow pass is
-  // starved, because no more than eight can be queued.
+  // its single-entry ACKs, one request at a time. A request then waits for
+  // the free walk in progress and replays a list of about 50 entries at one
+  // beat every three cycles, so 1,000 cycles leave a wide margin. Then a
+  // second flow's requests of planes 1 to 3 come back to back, with one of
+  // plane 0 now and then, against its ACKs. The block holds up to twelve
+  // requests (eight replaying, four waiting), and the walks of one flow never
+  // overlap, so a request may wait for eleven replays of lists of up to 64
+  // entries, each followed by a free walk: 12 x (3 x 64 + 40) is about
+  // 2,800 cycles, and the bound is 3,000. A request that more than eight
+  // later requests of its flow pass is starved.
   localparam int WALK_WAIT_BOUND = 1000;
+  localparam int WALK_WAIT_QUEUED_BOUND = 3000;
   localparam int WALK_WAIT_PASSES = 8;
 
   task automatic run_walk_wait();
@@ -612,6 +616,8 @@
     wait_acks_and_replays(6000, "walk_wait, ACK stream");
 
     // 200 entries on a second flow, its other lists requested back to back
+    ack_wait_bound = WALK_WAIT_QUEUED_BOUND;
+    request_wait_bound = WALK_WAIT_QUEUED_BOUND;
     flow = flows[1];
     for (int k = 0; k < 200; k++) begin
       offer_enq(flow, k % 4);
