@@ -14,7 +14,7 @@ flow.
 This page gives everything that can be seen at the ports and registers. A
 testbench written from it should need nothing else. Timing is in cycles of the
 port's own clock, and a cycle is counted at the rising edge that samples it.
-It describes release 1.4, and says where release 1.3 behaves otherwise.
+It describes release 3.1, and says where release 1.3 behaves otherwise.
 
 Ports
 -----
@@ -109,12 +109,14 @@ Enqueue
 
 An accepted enqueue appends the descriptor to the list of its flow and plane.
 The user must give each flow consecutive PSNs (modulo 2\ :sup:`24`) across all
-four planes, starting anywhere after a core reset. Payload handles of live
-entries should be distinct, because the free port returns only the handle.
+four planes. A flow may start at any PSN after a core reset, and again once
+every entry of it has been freed (its last handle taken). Payload handles of
+live entries should be distinct, because the free port returns only the
+handle.
 
 The recorded PSN of a flow is the PSN up to which its entries are freed. When
 an enqueue finds all four lists of its flow empty, the recorded PSN becomes the
-new PSN minus one. So a flow can start at any PSN, also after a core reset.
+new PSN minus one.
 
 An enqueue is refused (``enq_ready`` low) while the buffer has no free entry.
 The count that decides this is registered, so an entry freed in the same cycle
@@ -132,10 +134,11 @@ PSN at 0xFFFFFD and entries 0xFFFFFE, 0xFFFFFF and 0x000000 on the lists, an
 ACK for 0xFFFFFF frees two entries and an ACK for 0x000000 then frees the
 third.
 
-An ACK covers the entries of every enqueue of its flow that was accepted in
-an earlier cycle, however long that enqueue waits for a free entry: the
-ACK's walk starts only once those enqueues are in their lists. An ACK
-accepted in the same cycle as an enqueue does not cover it. Enqueues of
+An ACK covers only the entries of enqueues of its flow accepted in earlier
+cycles, however long such an enqueue waits for a free entry: the ACK's walk
+starts only once those enqueues are in their lists. An ACK accepted in the
+same cycle as an enqueue does not cover it, and neither does it cover an
+enqueue accepted after it, whatever the PSN. Enqueues of
 other flows do not hold an ACK back, and an ACK that waits for enqueues of
 its flow does not hold back ACKs of other flows while fewer than four ACKs
 wait. Release 1.3 holds an ACK back until every enqueue accepted before it,
@@ -150,7 +153,8 @@ block's table takes ahead of the walk's start in the same cycle, adds 1
 cycle. An enqueue of the ACK's own flow accepted in the two cycles before
 the ACK adds up to 2 cycles, and one that waits for a free entry adds its
 wait. Each list of the flow on a lower-numbered plane whose head PSN has the
-same four low bits as the first PSN to free adds 3 cycles. In release 1.3 an enqueue of any flow adds to it in the same way.
+same four low bits as the first PSN to free adds 3 cycles. In release 1.3 an
+enqueue of any flow adds to it in the same way.
 
 Each freed entry sends its payload handle once on the free port. The handles
 of one flow leave in PSN order. Handles of different flows interleave in any
