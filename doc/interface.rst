@@ -305,7 +305,7 @@ zero, or when ``ahb_hsize`` is not 2.
 =======  ================  ======  ===============================================================
 addr     name              access  content
 =======  ================  ======  ===============================================================
-0x000    ID                RO      0x5242_4D02, answered in the fabric domain, also during core reset
+0x000    ID                RO      0x5242_4D03, answered in the fabric domain, also during core reset
 0x004    STATUS            RO      bit 0 core ready (out of reset, threading done), bit 1 relink
                                    active, until every flow has been probed and merged, which can
                                    be after the last list written, bits 7:4 ``plane_down`` as
@@ -334,7 +334,13 @@ revision  releases    what the ports and registers do
 ========  ==========  =============================================================
 0x01      1.0 to 2.0  1.0 to 1.3 without the crossbar turn and the per-flow wait;
                       1.4 and 2.0 already have both, under the same revision
-0x02      2.1 on      the crossbar turn and the per-flow wait, as described here
+0x02      2.1, 3.0    the crossbar turn and the per-flow wait; an ACK can free an
+                      enqueue of its flow accepted in its own cycle or later, a flow
+                      restarted just after its last handle can keep its old recorded
+                      PSN, the readies are still high at the edge at which the
+                      core resets, and ACKs and requests can wait without bound
+                      under sustained load
+0x03      3.1 on      as described here
 ========  ==========  =============================================================
 
 Unused bits read 0. All registers from 0x004 up live in, or are fetched from,
