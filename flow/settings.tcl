@@ -40,7 +40,10 @@ set sdc_file constraints/func.sdc
 set shift_sdc_file constraints/shift.sdc
 
 # Cells that repair may not use
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG*}
+# The clock inverters stay out as well. Repair put them into the scan
+# enable's tree, where the tree keeper and the scan check follow only
+# buffers and inverters, so the tree below them was rebuffered again.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG* CKINVDC*}
 
 # Floorplan
 # Fixed outline, 3:2, with the synthesized cells and macros at 55% of the
