@@ -425,10 +425,13 @@ report-layers: $(LAYERS_DATABASE) scripts/report_layers.tcl
 	  || { grep '^report_layers:' $(FINAL_DIR)/report_layers.log || tail -5 $(FINAL_DIR)/report_layers.log; exit 1; }
 	@grep '^report_layers: wrote' $(FINAL_DIR)/report_layers.log
 
-# Supply-feed contract: sign-off's [power] sources, points on every supply
-# strap of the routed DEF at most FEED_PITCH um apart, both ends included
-# (FEED_PITCH=ends: the ends alone). make power-feed FEED_PITCH=25
-FEED_PITCH ?= 25
+# Supply-feed contract: sign-off's [power] sources, the two ends of every
+# supply strap of the routed DEF, where they meet the die's north and south
+# edges and a seven-layer top level can join them on its own M7. A study of
+# a denser feed from above, which the product cannot build, gives points at
+# most FEED_PITCH um apart, both ends included (make power-feed FEED_PITCH=25
+# FEED_TOML=FILE, then signoff with -D feed=FILE).
+FEED_PITCH ?= ends
 FEED_TOML := signoff/rbm_feed.toml
 .PHONY: power-feed
 power-feed: $(FINAL_DEF) scripts/power_feed.tcl

@@ -3,8 +3,9 @@
 include = ["signoff/rbm.limits.toml", "signoff/rbm_common.toml", "$feed"]
 design = "design.json"
 
-# The supply-feed contract's points, a generated file. A study of another
-# feed passes its own file with -D feed=FILE.
+# The supply-feed contract's points, a generated file: the ends of the M7
+# straps, the only places where a seven-layer top level can join them. A
+# study of another feed passes its own file with -D feed=FILE.
 [vars]
 feed = "signoff/rbm_feed.toml"
 power_corner = "TT"
