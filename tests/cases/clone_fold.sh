@@ -1,7 +1,8 @@
 #!/bin/sh
 # The routed netlist's clock gate clones are folded onto their gates only
-# where they gate alike: a clone whose enable comes from elsewhere, and one
-# whose gate is gone, must stop the netlist's writing
+# where they gate alike: a clone whose enable comes from elsewhere or from a
+# copied gate with another input, and one whose gate is gone, must stop the
+# netlist's writing
 set -u
 cd "$(dirname "$0")/../.."
 database=${1:-build/flow/10_final.odb}
@@ -9,7 +10,7 @@ layout=${LAYOUT:-tools/layout}
 out=build/checks/cases
 mkdir -p "$out"
 status=0
-for case in enable orphan; do
+for case in enable orphan copy; do
   spoilt=$out/clone_fold_$case.odb
   log=$out/clone_fold_$case.log
   if ! CASE=$case CASE_DATABASE=$database CASE_OUT=$spoilt $layout tests/cases/clone_fold.tcl > "$log" 2>&1; then
