@@ -506,10 +506,12 @@ Units
   in that bank's link macro (head pointer and count in flip-flops). After
   reset it threads every row of every bank through the maintenance port (256
   cycles, all banks at once), then raises ``alloc_ready``. It takes back one
-  freed entry a cycle from free and hands one entry a cycle to enqueue, from
-  the first bank after the last one used that has an entry, whatever bank the
-  returns come from. FIFOs that run low are refilled through the maintenance
-  port. A return that finds its FIFO full goes into a spill queue of eight
+  freed entry a cycle from free and hands one entry a cycle to enqueue. The
+  entry comes from the first bank after the last one used whose FIFO holds at
+  least six entries, or else from the first bank after the last one used that
+  has an entry. The bank used last is never among the nearly full ones, so
+  two entries in a row come from one bank only when no other bank has one.
+  FIFOs that run low are refilled through the maintenance port. A return that finds its FIFO full goes into a spill queue of eight
   entries shared by the banks, so free's returns are taken one a cycle while
   the queue has room. The queue's head goes back into its FIFO as soon as
   that FIFO has room, and is otherwise spilled onto its list through the
@@ -536,6 +538,19 @@ Units
   returns to one bank instead, which the eight-entry FIFOs absorb. With four
   entries they spilled, and the spill writes and refill reads held back
   free's returns.
+
+  Plain rotation still spilled and refilled about 1,500 times in the rate
+  run's 4,096 transfers, because there every free flow's list lies in one
+  bank and a walk returns its entries to that bank at up to one every three
+  cycles, while rotation takes one from it every eight cycles. A full bank
+  took a spill write, which held back free and retransmit reads at that link
+  macro whenever its write buffer was full, and the bank that had lost its
+  entries took a refill read. In the balanced phase these two causes cost
+  free 92 of its 122 lost cycles and retransmit 15 of its 40. Taking nearly
+  full banks first drains such a run at up to one entry every other cycle,
+  and the same phase now spills 3 times and refills 37 times, with the
+  4,096th handle at cycle 4,118 instead of 4,222 and the 4,096th beat at
+  4,106 instead of 4,140. The peak run went from 4,128 to 4,120 cycles.
 
 ``rbm_ack``
   Keeps a queue of (flow, PSN) items for free. An item whose wait has ended

@@ -4,13 +4,13 @@
 // threaded through its link macro, whose head and length are in flops. After
 // reset the crossbar threads all rows of every bank at once, and the FIFOs
 // start with rows 0 to 7. Entries leave one a cycle toward enqueue, rotating
-// over the banks whatever bank the returns come from, so that entries taken
-// in a row sit in different banks. The FIFOs absorb the runs of returns from
-// one bank that this leaves. A FIFO running low is refilled by a link read of
-// its list head. An entry that finds its FIFO full waits in a spill queue
-// shared by the banks, and goes back into its FIFO once there is room or is
-// pushed onto its list by a link write. The same requester carries the
-// refills, the spills and the register accesses to the banks.
+// over the banks, so that entries taken in a row sit in different banks, and
+// nearly full FIFOs go first, which hands runs of returns to one bank out
+// again. A FIFO running low is refilled by a link read of its list head. An
+// entry that finds its FIFO full waits in a spill queue shared by the banks,
+// and goes back into its FIFO once there is room or is pushed onto its list
+// by a link write. The same requester carries the refills, the spills and the
+// register accesses to the banks.
 module rbm_alloc
   import rbm_pkg::*;
 #(
@@ -92,30 +92,55 @@ module rbm_alloc
   // Hand-out: the first bank after the last one used that has an entry.
   // Handing out the bank of the last return instead lets the workload's
   // stride gather one bank's entries into long runs, which free then reads
-  // while enqueue writes the same macro.
+  // while enqueue writes the same macro. A bank whose FIFO is nearly full
+  // goes ahead of the others, though never twice in a row, so a run of
+  // returns to one bank is handed out again instead of being spilled.
+  localparam int HIGH_LEVEL = 6;
+
   logic [BANK_W-1:0] last_bank;
   logic [BANK_W-1:0] out_bank;
   logic out_found;
+  logic [NUM_BANKS-1:0] bank_filled;
+  logic [NUM_BANKS-1:0] bank_high;
+  logic [BANK_W-1:0] filled_bank;
+  logic [BANK_W-1:0] high_bank;
+  logic high_found;
+
+  // First bank of the mask after the last one used, else the first one
+  function automatic logic [BANK_W-1:0] next_bank(input logic [NUM_BANKS-1:0] mask,
+                                                  input logic [BANK_W-1:0] last);
+    logic [BANK_W-1:0] result;
+    logic found;
+    result = '0;
+    found = 1'b0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (!found && mask[b] && BANK_W'(b) > last) begin
+        result = BANK_W'(b);
+        found = 1'b1;
+      end
+    end
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (!found && mask[b]) begin
+        result = BANK_W'(b);
+        found = 1'b1;
+      end
+    end
+    return result;
+  endfunction
 
   always_comb begin
-    out_found = 1'b0;
-    out_bank = '0;
-    alloc_entry = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
-      if (!out_found && fifo_count[b] != '0 && BANK_W'(b) > last_bank) begin
-        out_found = 1'b1;
-        out_bank = BANK_W'(b);
-        alloc_entry = {BANK_W'(b), fifo_row[b][fifo_head[b]]};
-      end
-    end
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      if (!out_found && fifo_count[b] != '0) begin
-        out_found = 1'b1;
-        out_bank = BANK_W'(b);
-        alloc_entry = {BANK_W'(b), fifo_row[b][fifo_head[b]]};
-      end
+      bank_filled[b] = fifo_count[b] != '0;
+      bank_high[b] = fifo_count[b] >= COUNT_W'(HIGH_LEVEL) && BANK_W'(b) != last_bank;
     end
   end
+
+  assign filled_bank = next_bank(bank_filled, last_bank);
+  assign high_bank = next_bank(bank_high, last_bank);
+  assign high_found = bank_high != '0;
+  assign out_found = bank_filled != '0;
+  assign out_bank = high_found ? high_bank : filled_bank;
+  assign alloc_entry = {out_bank, fifo_row[out_bank][fifo_head[out_bank]]};
 
   assign alloc_valid = alloc_ready && out_found;
 
