@@ -294,10 +294,10 @@ in round-robin order from a pointer, goes second, and the other requests
 follow in round-robin order. The pointer moves past the leader when it is
 taken and onto it when it is not, so a leader that lost keeps the lead even
 when a request ahead of it in the order arrives. A leader that has lost
-``LEAD_PATIENCE`` (8) cycles in a row goes first for one cycle, ahead of the
+``LEAD_PATIENCE`` (6) cycles in a row goes first for one cycle, ahead of the
 enqueue. The first request in the order is always taken, so the enqueue
-loses at most one cycle in nine, and any other request waits at most 27
-cycles (three leaders of 9 cycles each).
+loses at most one cycle in seven, and any other request waits at most 21
+cycles (three leaders of 7 cycles each).
 
 The enqueue port cannot make up a lost cycle in a run at one enqueue a
 cycle, so the other requesters normally wait for a cycle in which the
@@ -305,6 +305,16 @@ enqueue leaves their lane free, and the patience only comes into play when
 enqueues of one lane come back to back. It is long enough for short runs of
 one lane, such as four flows of one parity enqueued in turn, to pass without
 a lost enqueue cycle.
+
+It is also short enough for the free walker when every enqueue goes to the
+lane of the free flows (the plain phase of the rate run). There each free
+start and end waits for the patience, and a walk slot stays taken from the
+end of its reads until its ``TOP_FREE_END`` is answered, so with a
+patience of 8 cycles two or three of the six slots were often waiting and
+the 4,096th handle left at cycle 4,141. With 6 it leaves at 4,121. The
+enqueue loses a cycle for every free operation in the lane whatever the
+patience, and the 4,096th enqueue goes from cycle 4,263 to 4,271, as the
+faster walks take a few more operations in that time.
 
 The table also keeps, in flip-flops, six bits a flow: ``walk_busy`` (a free
 or retransmit walk runs), ``merge_busy`` (a relink merge runs), ``merge_wait``

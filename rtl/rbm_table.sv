@@ -98,7 +98,7 @@ module rbm_table
   // the others normally wait for a cycle in which the enqueue leaves their
   // lane free. The enqueue loses at most one cycle in LEAD_PATIENCE + 1, and
   // any other request waits at most 3 * (LEAD_PATIENCE + 1) cycles.
-  localparam int LEAD_PATIENCE = 8;
+  localparam int LEAD_PATIENCE = 6;
   localparam int AGE_W = $clog2(LEAD_PATIENCE + 1);
 
   logic [NUM_PORTS-1:0] pick;
