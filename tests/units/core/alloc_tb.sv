@@ -1,6 +1,6 @@
 // rbm_alloc on the crossbar: random takes and returns, refills and spills,
-// with register accesses mixed in, and directed cases for the entry on offer
-// and for the FIFO slot that a pending refill holds
+// with register accesses mixed in, and directed cases for the entry on offer,
+// the FIFO slot that a pending refill holds and the hand-out of a full FIFO
 module alloc_tb;
   import rbm_pkg::*;
 
@@ -352,6 +352,69 @@ module alloc_tb;
     end
   endtask
 
+  // A run of returns to one bank is handed out again ahead of the rotation,
+  // never twice in a row, while that FIFO holds six entries or more. It
+  // starts with every entry taken, so no list holds an entry and nothing is
+  // refilled, then returns two entries of every bank and six more of one.
+  task automatic high_bank_case();
+    int bank;
+    int count [NUM_BANKS];
+    int last;
+    int expected;
+    int got;
+    int from_bank;
+    ptr_t back [$];
+    bank = 3;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      count[b] = 0;
+    end
+    foreach (held_list[i]) begin
+      got = int'(ptr_bank(held_list[i]));
+      if (count[got] < (got == bank ? 8 : 2)) begin
+        back.push_back(held_list[i]);
+        count[got]++;
+      end
+    end
+    foreach (back[i]) begin
+      give_back(back[i]);
+    end
+    ret_valid = 1'b0;
+    repeat (4) @(negedge clk);
+    last = int'(dut.last_bank);
+    from_bank = 0;
+    for (int i = 0; i < 12; i++) begin
+      expected = -1;
+      for (int k = 1; k <= NUM_BANKS && expected < 0; k++) begin
+        int b;
+        b = (last + k) % NUM_BANKS;
+        if (count[b] >= 6 && b != last) begin
+          expected = b;
+        end
+      end
+      for (int k = 1; k <= NUM_BANKS && expected < 0; k++) begin
+        int b;
+        b = (last + k) % NUM_BANKS;
+        if (count[b] > 0) begin
+          expected = b;
+        end
+      end
+      got = int'(ptr_bank(alloc_entry));
+      take_one();
+      if (got != expected) begin
+        $display("ERROR high bank case: take %0d from bank %0d, expected bank %0d", i, got, expected);
+        errors++;
+      end
+      count[got]--;
+      last = got;
+      from_bank += int'(got == bank);
+    end
+    $display("high bank case: %0d of 12 takes from the bank with eight entries", from_bank);
+    if (from_bank != 4) begin
+      $display("ERROR high bank case: %0d takes from the full bank, expected 4", from_bank);
+      errors++;
+    end
+  endtask
+
   initial begin
     int ready_cycles;
     for (int i = 0; i < TOTAL; i++) begin
@@ -451,6 +514,7 @@ module alloc_tb;
     ret_valid = 1'b0;
     repeat (20) @(negedge clk);
     refill_room_case();
+    high_bank_case();
     if (errors == 0) begin
       $display("ALLOC PASS");
     end else begin
