@@ -128,6 +128,7 @@ endmodule
 
 module rbm_desc_ram (
   input  logic clk,
+  input  logic test_enable,
   input  logic enable,
   input  logic write,
   input  logic [7:0] row,
@@ -139,6 +140,7 @@ endmodule
 
 module rbm_link_ram (
   input  logic clk,
+  input  logic test_enable,
   input  logic enable,
   input  logic write,
   input  logic [7:0] row,
