@@ -140,7 +140,15 @@ module rbm_alloc
   assign high_found = bank_high != '0;
   assign out_found = bank_filled != '0;
   assign out_bank = high_found ? high_bank : filled_bank;
-  assign alloc_entry = {out_bank, fifo_row[out_bank][fifo_head[out_bank]]};
+
+  always_comb begin
+    alloc_entry = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (out_bank == BANK_W'(b)) begin
+        alloc_entry = {BANK_W'(b), fifo_row[b][fifo_head[b]]};
+      end
+    end
+  end
 
   assign alloc_valid = alloc_ready && out_found;
 
