@@ -316,6 +316,15 @@ enqueue loses a cycle for every free operation in the lane whatever the
 patience, and the 4,096th enqueue goes from cycle 4,263 to 4,271, as the
 faster walks take a few more operations in that time.
 
+In that phase the lane takes an operation in every cycle up to the 4,096th
+enqueue: the enqueues, 92 free starts and 84 free ends, so the enqueue port
+cannot reach 4,128 cycles there. No change within the table's macros closes
+the gap. A start reads the tail row, and the tail macro's one read port is
+needed by every enqueue as well. Even if every end, which only writes, went
+in the same cycle as an enqueue, the lane would still need 4,096 + 92
+cycles. Meeting the limit this way would take at most 32 free operations in
+the lane, that is 16 walks for the 4,096 handles of eight flows.
+
 The table also keeps, in flip-flops, six bits a flow: ``walk_busy`` (a free
 or retransmit walk runs), ``merge_busy`` (a relink merge runs), ``merge_wait``
 (a merge waits for a walk to end), ``free_wait`` and ``retx_wait`` (a refused
