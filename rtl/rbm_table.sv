@@ -341,6 +341,22 @@ module rbm_table
     .wmask(psn_wmask)
   );
 
+  // Walk holds. A refused free or retransmit start holds its flow in an
+  // entry here until a start of that kind is taken. Only a requester that was
+  // refused and has not started yet holds a flow: at most 16 free parking
+  // slots, one a flow, and 8 retransmit slots. With 24 entries shared by the
+  // lanes a new hold therefore always finds a free entry.
+  localparam int RESERVES = 24;
+
+  logic [RESERVES-1:0][FLOW_W-1:0] reserve_flow;
+  logic [RESERVES-1:0] reserve_free;
+  logic [RESERVES-1:0] reserve_retx;
+  logic [RESERVES-1:0] reserve_free_first;
+  logic [NUM_LANES-1:0][RESERVES-1:0] lane_reserve_hit;
+  logic [NUM_LANES-1:0] lane_reserve_write;
+  logic [NUM_LANES-1:0][2:0] lane_reserve_state;
+  logic [NUM_LANES-1:0][FLOW_W-1:0] lane_reserve_flow;
+
   // Lanes
   logic [NUM_LANES-1:0] answer_valid;
   logic [NUM_LANES-1:0][1:0] answer_port;
@@ -515,37 +531,22 @@ module rbm_table
     logic [TABLE_ROWS-1:0] walk_busy;
     logic [TABLE_ROWS-1:0] merge_busy;
     logic [TABLE_ROWS-1:0] merge_wait;
-    logic [TABLE_ROWS-1:0] free_wait;
-    logic [TABLE_ROWS-1:0] retx_wait;
-    logic [TABLE_ROWS-1:0] free_last;
     logic [TABLE_ROW_W-1:0] s2_row;
     logic busy_walk;
     logic busy_merge;
     logic busy_wait;
-    logic held_free;
-    logic held_retx;
-    logic last_free;
     logic next_walk;
     logic next_merge;
     logic next_wait;
-    logic next_free_wait;
-    logic next_retx_wait;
-    logic next_free_last;
 
     assign s2_row = s2_req.flow[FLOW_W-1:1];
     assign busy_walk = walk_busy[s2_row];
     assign busy_merge = merge_busy[s2_row];
     assign busy_wait = merge_wait[s2_row];
-    assign held_free = free_wait[s2_row];
-    assign held_retx = retx_wait[s2_row];
-    assign last_free = free_last[s2_row];
 
     logic [TABLE_ROWS-1:0] walk_next;
     logic [TABLE_ROWS-1:0] merge_next;
     logic [TABLE_ROWS-1:0] wait_next;
-    logic [TABLE_ROWS-1:0] free_wait_next;
-    logic [TABLE_ROWS-1:0] retx_wait_next;
-    logic [TABLE_ROWS-1:0] free_last_next;
     logic [BUSY_GROUPS-1:0] busy_load;
     logic walk_done;
 
@@ -555,16 +556,10 @@ module rbm_table
       walk_next = walk_busy;
       merge_next = merge_busy;
       wait_next = merge_wait;
-      free_wait_next = free_wait;
-      retx_wait_next = retx_wait;
-      free_last_next = free_last;
       if (s2_valid) begin
         walk_next[s2_row] = next_walk;
         merge_next[s2_row] = next_merge;
         wait_next[s2_row] = next_wait;
-        free_wait_next[s2_row] = next_free_wait;
-        retx_wait_next[s2_row] = next_retx_wait;
-        free_last_next[s2_row] = next_free_last;
       end
       if (walk_done) begin
         walk_next[retx_done_flow[FLOW_W-1:1]] = 1'b0;
@@ -590,19 +585,38 @@ module rbm_table
           walk_busy[BUSY_GROUP_W*g +: BUSY_GROUP_W] <= '0;
           merge_busy[BUSY_GROUP_W*g +: BUSY_GROUP_W] <= '0;
           merge_wait[BUSY_GROUP_W*g +: BUSY_GROUP_W] <= '0;
-          free_wait[BUSY_GROUP_W*g +: BUSY_GROUP_W] <= '0;
-          retx_wait[BUSY_GROUP_W*g +: BUSY_GROUP_W] <= '0;
-          free_last[BUSY_GROUP_W*g +: BUSY_GROUP_W] <= '0;
         end else begin
           walk_busy[BUSY_GROUP_W*g +: BUSY_GROUP_W] <= walk_next[BUSY_GROUP_W*g +: BUSY_GROUP_W];
           merge_busy[BUSY_GROUP_W*g +: BUSY_GROUP_W] <= merge_next[BUSY_GROUP_W*g +: BUSY_GROUP_W];
           merge_wait[BUSY_GROUP_W*g +: BUSY_GROUP_W] <= wait_next[BUSY_GROUP_W*g +: BUSY_GROUP_W];
-          free_wait[BUSY_GROUP_W*g +: BUSY_GROUP_W] <= free_wait_next[BUSY_GROUP_W*g +: BUSY_GROUP_W];
-          retx_wait[BUSY_GROUP_W*g +: BUSY_GROUP_W] <= retx_wait_next[BUSY_GROUP_W*g +: BUSY_GROUP_W];
-          free_last[BUSY_GROUP_W*g +: BUSY_GROUP_W] <= free_last_next[BUSY_GROUP_W*g +: BUSY_GROUP_W];
         end
       end
     end
+
+    // Hold of the stage-2 flow
+    logic [RESERVES-1:0] reserve_hit;
+    logic held_free;
+    logic held_retx;
+    logic held_free_first;
+    logic next_free_wait;
+    logic next_retx_wait;
+    logic next_free_first;
+
+    always_comb begin
+      for (int e = 0; e < RESERVES; e++) begin
+        reserve_hit[e] = (reserve_free[e] || reserve_retx[e]) && reserve_flow[e] == s2_req.flow;
+      end
+    end
+
+    assign held_free = |(reserve_hit & reserve_free);
+    assign held_retx = |(reserve_hit & reserve_retx);
+    assign held_free_first = |(reserve_hit & reserve_free_first);
+
+    assign lane_reserve_hit[m] = reserve_hit;
+    assign lane_reserve_write[m] = s2_valid && (s2_req.op == TOP_FREE_START || s2_req.op == TOP_RETX_START)
+                                   && (reserve_hit != '0 || next_free_wait || next_retx_wait);
+    assign lane_reserve_state[m] = {next_free_wait, next_retx_wait, next_free_first};
+    assign lane_reserve_flow[m] = s2_req.flow;
 
     // Stage 2: forward the youngest rows of the same flow. The PSN half is
     // forwarded by field, because an operation that writes one field without
@@ -671,12 +685,11 @@ module rbm_table
       tail_field = tail_row[FIELD_W*plane +: FIELD_W];
       any_busy = busy_walk || busy_merge || busy_wait;
 
-      // Walk reservations. While both kinds wait, the kind that did not
-      // start the last walk goes next. A retransmit start sent straight from
-      // the request port does not use the reservation, because an older
-      // request of the flow may hold it.
-      free_turn = !held_retx || (held_free && !last_free);
-      retx_turn = s2_req.queued ? (!held_free || (held_retx && last_free)) : (!held_free && !held_retx);
+      // Walk holds. While both kinds wait, the one that waited first goes
+      // next. A retransmit start sent straight from the request port does not
+      // use the hold, because an older request of the flow may own it.
+      free_turn = !held_retx || (held_free && held_free_first);
+      retx_turn = s2_req.queued ? (!held_free || (held_retx && !held_free_first)) : (!held_free && !held_retx);
 
       new_head = head_row;
       new_tail = tail_row;
@@ -690,7 +703,7 @@ module rbm_table
       next_wait = busy_wait;
       next_free_wait = held_free;
       next_retx_wait = held_retx;
-      next_free_last = last_free;
+      next_free_first = held_free_first;
 
       new_rsp = '0;
       new_rsp.op = s2_req.op;
@@ -733,10 +746,11 @@ module rbm_table
           new_rsp.refused = any_busy || !free_turn;
           if (any_busy || !free_turn) begin
             next_free_wait = 1'b1;
+            next_free_first = held_free_first || !held_retx;
           end else begin
             next_walk = 1'b1;
             next_free_wait = 1'b0;
-            next_free_last = 1'b1;
+            next_free_first = 1'b0;
           end
         end
 
@@ -744,10 +758,11 @@ module rbm_table
           new_rsp.refused = any_busy || !retx_turn;
           if (any_busy || !retx_turn) begin
             next_retx_wait = 1'b1;
+            next_free_first = held_free_first && held_free;
           end else begin
             next_walk = 1'b1;
             next_retx_wait = 1'b0;
-            next_free_last = 1'b0;
+            next_free_first = 1'b1;
           end
         end
 
@@ -907,6 +922,58 @@ module rbm_table
     assign answer_valid[m] = s3_valid;
     assign answer_port[m] = s3_port;
     assign answer[m] = s3_rsp;
+  end
+
+  // Hold entries. A lane writes the entry of its flow, or else takes a free
+  // one, lane 0 the lowest and lane 1 the highest. The lanes never hold the
+  // same flow, so they never write the same entry.
+  logic [RESERVES-1:0] reserve_idle;
+  logic [NUM_LANES-1:0][RESERVES-1:0] reserve_spare;
+  logic [NUM_LANES-1:0][RESERVES-1:0] reserve_load;
+
+  always_comb begin
+    reserve_idle = ~(reserve_free | reserve_retx);
+    reserve_spare = '0;
+    for (int e = RESERVES - 1; e >= 0; e--) begin
+      if (reserve_idle[e]) begin
+        reserve_spare[0] = '0;
+        reserve_spare[0][e] = 1'b1;
+      end
+    end
+    for (int e = 0; e < RESERVES; e++) begin
+      if (reserve_idle[e]) begin
+        reserve_spare[1] = '0;
+        reserve_spare[1][e] = 1'b1;
+      end
+    end
+    for (int m = 0; m < NUM_LANES; m++) begin
+      reserve_load[m] = (lane_reserve_hit[m] != '0) ? lane_reserve_hit[m] : reserve_spare[m];
+      reserve_load[m] &= {RESERVES{lane_reserve_write[m]}};
+    end
+  end
+
+  for (genvar e = 0; e < RESERVES; e++) begin : g_reserve
+    logic reserve_clk;
+    logic from_lane1;
+
+    assign from_lane1 = reserve_load[1][e];
+
+    rbm_icg u_reserve_icg (
+      .clk(clk),
+      .enable(rst || reserve_load[0][e] || reserve_load[1][e]),
+      .test_enable(test_enable),
+      .gated_clk(reserve_clk)
+    );
+
+    always_ff @(posedge reserve_clk) begin
+      if (rst) begin
+        reserve_flow[e] <= '0;
+        {reserve_free[e], reserve_retx[e], reserve_free_first[e]} <= '0;
+      end else begin
+        reserve_flow[e] <= lane_reserve_flow[from_lane1];
+        {reserve_free[e], reserve_retx[e], reserve_free_first[e]} <= lane_reserve_state[from_lane1];
+      end
+    end
   end
 
   // Answers. A requester has at most one operation in stage 3, in either lane.

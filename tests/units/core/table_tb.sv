@@ -76,7 +76,7 @@ module table_tb;
     logic busy;
     logic free_wait;
     logic retx_wait;
-    logic free_last;
+    logic free_first;
     logic turn;
     logic [15:0] tf;
     logic [3:0] tv;
@@ -84,7 +84,7 @@ module table_tb;
     t = model_tail[r.flow];
     p = model_half[r.flow];
     {walk, merge, waiting} = model_busy[r.flow];
-    {free_wait, retx_wait, free_last} = model_hold[r.flow];
+    {free_wait, retx_wait, free_first} = model_hold[r.flow];
     busy = walk || merge || waiting;
     for (int q = 0; q < 4; q++) begin
       tv[q] = t[16*q+12];
@@ -114,29 +114,30 @@ module table_tb;
           p[23:0] = r.psn - 1;
         end
       end
-      // While both kinds hold the flow, the kind that did not start the
-      // last walk goes first. A retransmit start that is not queued does not
-      // use the hold.
+      // While both kinds hold the flow, the kind that waited first goes
+      // first. A retransmit start that is not queued does not use the hold.
       TOP_FREE_START: begin
-        turn = !retx_wait || (free_wait && !free_last);
+        turn = !retx_wait || (free_wait && free_first);
         a.refused = busy || !turn;
         if (a.refused) begin
+          free_first = retx_wait ? free_first : 1'b1;
           free_wait = 1'b1;
         end else begin
           walk = 1'b1;
           free_wait = 1'b0;
-          free_last = 1'b1;
+          free_first = 1'b0;
         end
       end
       TOP_RETX_START: begin
-        turn = r.queued ? (!free_wait || (retx_wait && free_last)) : (!free_wait && !retx_wait);
+        turn = r.queued ? (!free_wait || (retx_wait && !free_first)) : (!free_wait && !retx_wait);
         a.refused = busy || !turn;
         if (a.refused) begin
+          free_first = free_wait ? free_first : 1'b0;
           retx_wait = 1'b1;
         end else begin
           walk = 1'b1;
           retx_wait = 1'b0;
-          free_last = 1'b0;
+          free_first = 1'b1;
         end
       end
       TOP_FREE_END: begin
@@ -209,7 +210,7 @@ module table_tb;
     model_tail[r.flow] = t;
     model_half[r.flow] = p;
     model_busy[r.flow] = {walk, merge, waiting};
-    model_hold[r.flow] = {free_wait, retx_wait, free_last};
+    model_hold[r.flow] = {free_wait, retx_wait, free_first};
     return a;
   endfunction
 
@@ -285,6 +286,7 @@ module table_tb;
   longint last_take [256];
   logic enq_lost = 1'b0;
   int urgent = 0;
+  int both_held [2];
 
   always @(posedge clk) begin
     if (!rst && table_ready) begin
@@ -359,6 +361,22 @@ module table_tb;
         errors++;
       end
       held += int'(dut.hold_valid);
+
+      // Hold entries: one at most for a flow, and both kinds waiting on one
+      // flow with either kind first
+      for (int e = 0; e < dut.RESERVES; e++) begin
+        if (dut.reserve_free[e] || dut.reserve_retx[e]) begin
+          for (int k = e + 1; k < dut.RESERVES; k++) begin
+            if ((dut.reserve_free[k] || dut.reserve_retx[k]) && dut.reserve_flow[k] == dut.reserve_flow[e]) begin
+              $display("ERROR flow %0d held in entries %0d and %0d", dut.reserve_flow[e], e, k);
+              errors++;
+            end
+          end
+        end
+        if (dut.reserve_free[e] && dut.reserve_retx[e]) begin
+          both_held[dut.reserve_free_first[e]]++;
+        end
+      end
       held_forwards += int'(dut.g_lane[0].s2_valid && dut.g_lane[0].s2_hit_held && (dut.held_psn_we || dut.held_failover_we));
       held_forwards += int'(dut.g_lane[1].s2_valid && dut.g_lane[1].s2_hit_held && (dut.held_psn_we || dut.held_failover_we));
 
@@ -440,13 +458,14 @@ module table_tb;
              forwards[1], forwards[2], forwards[3], psn_blocked, longest_wait);
     $display("two PSN writers taken in %0d cycles, a write held in %0d, forwarded from the hold register %0d times, leader ahead of the enqueue %0d times",
              writer_pairs, held, held_forwards, urgent);
+    $display("both walk kinds held in %0d cycles with retransmit first, %0d with free first", both_held[0], both_held[1]);
     // A leader is taken at the latest in its first cycle after
     // LEAD_PATIENCE losses, and at most two leaders go ahead of a request
     if (longest_wait > 3 * (dut.LEAD_PATIENCE + 1)) begin
       $display("ERROR a requester waited %0d cycles", longest_wait);
       errors++;
     end
-    if (urgent == 0 || psn_pairs == 0 || row_pairs == 0 || psn_blocked == 0 || writer_pairs == 0 || held_forwards == 0 || forwards[1] == 0 || forwards[2] == 0 || forwards[3] == 0) begin
+    if (both_held[0] == 0 || both_held[1] == 0 || urgent == 0 || psn_pairs == 0 || row_pairs == 0 || psn_blocked == 0 || writer_pairs == 0 || held_forwards == 0 || forwards[1] == 0 || forwards[2] == 0 || forwards[3] == 0) begin
       $display("ERROR a case was never reached");
       errors++;
     end
