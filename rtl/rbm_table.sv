@@ -685,9 +685,12 @@ module rbm_table
       tail_field = tail_row[FIELD_W*plane +: FIELD_W];
       any_busy = busy_walk || busy_merge || busy_wait;
 
-      // Walk holds. While both kinds wait, the one that waited first goes
-      // next. A retransmit start sent straight from the request port does not
-      // use the hold, because an older request of the flow may own it.
+      // Walk holds. While both kinds wait, the turn picks the next one. A new
+      // hold gives the turn to the retransmit, because a free start is
+      // mostly refused by the flow's previous free walk, and a taken start
+      // passes it to the other kind. A retransmit start sent straight from
+      // the request port does not use the hold, because an older request of
+      // the flow may own it.
       free_turn = !held_retx || (held_free && held_free_first);
       retx_turn = s2_req.queued ? (!held_free || (held_retx && !held_free_first)) : (!held_free && !held_retx);
 
@@ -746,7 +749,6 @@ module rbm_table
           new_rsp.refused = any_busy || !free_turn;
           if (any_busy || !free_turn) begin
             next_free_wait = 1'b1;
-            next_free_first = held_free_first || !held_retx;
           end else begin
             next_walk = 1'b1;
             next_free_wait = 1'b0;
@@ -758,7 +760,6 @@ module rbm_table
           new_rsp.refused = any_busy || !retx_turn;
           if (any_busy || !retx_turn) begin
             next_retx_wait = 1'b1;
-            next_free_first = held_free_first && held_free;
           end else begin
             next_walk = 1'b1;
             next_retx_wait = 1'b0;

@@ -114,13 +114,14 @@ module table_tb;
           p[23:0] = r.psn - 1;
         end
       end
-      // While both kinds hold the flow, the kind that waited first goes
-      // first. A retransmit start that is not queued does not use the hold.
+      // While both kinds hold the flow, a new hold gives the retransmit the
+      // turn and a taken start passes it to the other kind. A retransmit
+      // start that is not queued does not use the hold.
       TOP_FREE_START: begin
         turn = !retx_wait || (free_wait && free_first);
         a.refused = busy || !turn;
         if (a.refused) begin
-          free_first = retx_wait ? free_first : 1'b1;
+          free_first = (free_wait || retx_wait) && free_first;
           free_wait = 1'b1;
         end else begin
           walk = 1'b1;
@@ -132,7 +133,7 @@ module table_tb;
         turn = r.queued ? (!free_wait || (retx_wait && !free_first)) : (!free_wait && !retx_wait);
         a.refused = busy || !turn;
         if (a.refused) begin
-          free_first = free_wait ? free_first : 1'b0;
+          free_first = (free_wait || retx_wait) && free_first;
           retx_wait = 1'b1;
         end else begin
           walk = 1'b1;
