@@ -325,30 +325,41 @@ in the same cycle as an enqueue, the lane would still need 4,096 + 92
 cycles. Meeting the limit this way would take at most 32 free operations in
 the lane, that is 16 walks for the 4,096 handles of eight flows.
 
-The table also keeps, in flip-flops, six bits a flow: ``walk_busy`` (a free
-or retransmit walk runs), ``merge_busy`` (a relink merge runs), ``merge_wait``
-(a merge waits for a walk to end), ``free_wait`` and ``retx_wait`` (a refused
-free or retransmit start holds the flow for its next try) and ``free_last``
-(the last walk started was a free walk). They are read and set in stage 2 of
-the flow's lane.
+The table also keeps, in flip-flops, three bits a flow: ``walk_busy`` (a
+free or retransmit walk runs), ``merge_busy`` (a relink merge runs) and
+``merge_wait`` (a merge waits for a walk to end). They are read and set in
+stage 2 of the flow's lane.
 
-The two hold bits keep a flow's walks from starving one another. Without
-them a request waits for as long as ACKs of its flow keep a free walk
-running, because a new parked item starts the next free walk as soon as the
-last one ends, and the ACKs wait the same way behind back-to-back replays.
-Every refused start sets the hold bit of its kind. While only one kind holds
-the flow, a start of the other kind is refused, and while both hold it the
-kind that did not start the last walk goes next. A merge keeps its own
-guarantee: ``TOP_RL_START`` looks only at ``walk_busy``, and the starts of
-both kinds still wait while ``merge_wait`` or ``merge_busy`` is set.
+Walk holds keep a flow's walks from starving one another. Without them a
+request waits for as long as ACKs of its flow keep a free walk running,
+because a new parked item starts the next free walk as soon as the last one
+ends, and the ACKs wait the same way behind back-to-back replays. A refused
+free or retransmit start holds its flow for its kind until a start of that
+kind is taken. While only one kind holds the flow, a start of the other kind
+is refused. While both hold it, a turn bit picks the next one. A new hold
+gives the turn to the retransmit, because a free start is mostly refused by
+the previous free walk of its own flow, and a taken start passes the turn to
+the other kind. A merge keeps its own guarantee: ``TOP_RL_START`` looks only
+at ``walk_busy``, and the starts of both kinds still wait while
+``merge_wait`` or ``merge_busy`` is set.
+
+The holds sit in 24 entries shared by the two lanes, each with a flow, a free
+wait bit, a retransmit wait bit and the turn. An entry is in use while either
+wait bit is set. Stage 2 compares its flow with every entry and takes the
+bits of the one that matches. A lane writes the entry of its flow, or else
+takes an idle one (lane 0 the lowest, lane 1 the highest), and every entry
+has its own clock gate. Only a requester that was refused and has not
+started yet holds a flow. There are at most 16 such free parking slots, one a
+flow, and 8 retransmit slots, so at most 24 flows are held and a new hold
+always finds an idle entry.
 
 Free items of one flow share one parking slot, so the free hold needs no
 owner. The retransmit hold belongs to the oldest waiting request of the flow,
 because ``rbm_retx`` sends a queued start (``queued`` set) only for the oldest
 request of each flow. A start sent straight from the request port has
-``queued`` clear and is refused while either hold bit is set, since an older
-request of its flow may own the hold. Its refusal still sets ``retx_wait``,
-which the oldest request then uses.
+``queued`` clear and is refused while either kind holds the flow, since an
+older request of its flow may own the hold. Its refusal still sets the
+retransmit hold, which the oldest request then uses.
 
 Both requesters try again at the earliest 12 cycles after a refused start
 reaches stage 2 (the answer, the backoff of 7 and the trip through the start
@@ -372,11 +383,11 @@ operation              what stage 2 does with the forwarded rows H, T, P of flow
                        tail's link word. If not, H[q] := (n, s[3:0]). T[q] := (n,
                        valid). If all four tails were empty and ``merge_busy`` is
                        clear, the recorded PSN := s - 1. Never refused.
-``TOP_FREE_START``     Refused, with ``free_wait`` set, if any busy bit of f is
-                       set or if ``retx_wait`` is set and free does not have
-                       the turn. Else sets ``walk_busy`` and ``free_last``,
-                       clears ``free_wait`` and answers H, T and the recorded
-                       PSN.
+``TOP_FREE_START``     Refused, with the free hold set, if any busy bit of f is
+                       set or if the retransmit holds f and free does not have
+                       the turn. Else sets ``walk_busy``, clears the free hold,
+                       passes the turn to retransmit and answers H, T and the
+                       recorded PSN.
 ``TOP_FREE_END``       For each plane in ``head_mask``, H[q] := the given field.
                        For each plane in ``last_mask``, whose list the walk
                        emptied: if T[q] still names the given entry, T[q] is
@@ -387,11 +398,11 @@ operation              what stage 2 does with the forwarded rows H, T, P of flow
 ``TOP_FREE_FIX``       H[q] := the given field (the successor read from the
                        emptied entry's link word). ``walk_busy`` clears when
                        ``done`` is set.
-``TOP_RETX_START``     Refused, with ``retx_wait`` set, if any busy bit of f is
-                       set, if ``free_wait`` is set and retransmit does not
-                       have the turn, or if ``queued`` is clear and either
-                       hold bit is set. Else sets ``walk_busy``, clears
-                       ``retx_wait`` and ``free_last`` and answers H[q] and
+``TOP_RETX_START``     Refused, with the retransmit hold set, if any busy bit
+                       of f is set, if free holds f and retransmit does not
+                       have the turn, or if ``queued`` is clear and either kind
+                       holds f. Else sets ``walk_busy``, clears the retransmit
+                       hold, passes the turn to free and answers H[q] and
                        T[q].
 ``TOP_RL_PROBE``       Answers H, T and the busy bits. Writes nothing.
 ``TOP_RL_START``       Source plane p, target t. Refused, with ``merge_wait``
