@@ -132,6 +132,13 @@ module rbm_free
   logic [2:0] walk_delay [WALKS];
   logic walk_restart [WALKS];
   psn_t walk_restart_psn [WALKS];
+  logic [WALKS-1:0] walk_tracks;
+  logic [WALKS-1:0] walk_restart_seen;
+  psn_t walk_restart_next [WALKS];
+
+  // Start register, read by the walks' restart watch
+  logic start_valid;
+  logic [WALKS-1:0] start_walk;
 
   // Distance to the limit, saturated at 3. It only counts down from there,
   // and -1 (bit 2 set) marks a walk past its limit.
@@ -341,10 +348,6 @@ module rbm_free
   // the first TOP_ENQ of its flow that the table takes after its start, and
   // an end that empties every list writes that enqueue's PSN minus one. Where
   // the user kept to consecutive PSNs that equals the walk's own.
-  logic [WALKS-1:0] walk_tracks;
-  logic [WALKS-1:0] walk_restart_seen;
-  psn_t walk_restart_next [WALKS];
-
   always_comb begin
     for (int w = 0; w < WALKS; w++) begin
       walk_tracks[w] = walk_state[w] == W_RUN || walk_state[w] == W_END
@@ -362,9 +365,7 @@ module rbm_free
   logic [WALKS-1:0] end_walk;
   logic end_req_cleared;
   logic end_req_restart;
-  logic start_valid;
   logic [FLOW_W-1:0] start_flow;
-  logic [WALKS-1:0] start_walk;
   logic [PARK_W-1:0] start_park;
   logic offer_start;
   logic end_free;
