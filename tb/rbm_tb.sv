@@ -122,17 +122,17 @@ module rbm_tb;
   longint fabric_cycle;
   longint watchdog_cycles;
 
-  task automatic fail(input string text);
+  function automatic void fail(input string text);
     bench_errors++;
     if (error_prints < 30) begin
       $display("[%0t] ERROR %s: %s", $time, test_name, text);
       error_prints++;
     end
-  endtask
+  endfunction
 
-  task automatic note(input string text);
+  function automatic void note(input string text);
     $display("[%0t] %s: %s", $time, test_name, text);
-  endtask
+  endfunction
 
   // Core clock from +period_ns, fabric clock at an unrelated phase
   initial begin

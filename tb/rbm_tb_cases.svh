@@ -873,7 +873,7 @@
             fail($sformatf("STATUS reads %08h under traffic", data));
           end
           ahb_read(REG_FREE_ENTRIES, data);
-          if (data > CAPACITY || data < CAPACITY - sb.live_count - 64) begin
+          if (data > CAPACITY || longint'(data) < CAPACITY - sb.live_count - 64) begin
             fail($sformatf("FREE_ENTRIES reads %0d with %0d entries live", data, sb.live_count));
           end
         end
