@@ -114,6 +114,7 @@ module rbm_tb;
 
   // Bench state
   rbm_scoreboard sb;
+  string run_name;
   string test_name;
   int seed;
   int bench_errors;
@@ -177,40 +178,29 @@ module rbm_tb;
   task automatic finish_bench();
     int total;
     total = bench_errors + sb.errors;
-    $display("%s: %0d bench errors, %0d model errors, %0d core cycles", test_name, bench_errors,
+    $display("%s: %0d bench errors, %0d model errors, %0d core cycles", run_name, bench_errors,
              sb.errors, core_cycle);
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
-      $error("%s failed with %0d errors", test_name, total);
+      $error("%s failed with %0d errors", run_name, total);
     end
     $finish(0);
   endtask
 
-  // Run selection
-  initial begin
-    sb = new(CAPACITY);
-    bench_errors = 0;
-    error_prints = 0;
-    core_cycle = 0;
-    fabric_cycle = 0;
-    watchdog_cycles = 200000;
-    seed = 1;
-    test_mode = 1'b0;
-    scan_en = 1'b0;
-    scan_in = '0;
-    plane_down = '0;
-    core_rst_n = 1'b0;
-    fabric_rst_n = 1'b0;
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
-    end
-    void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
-    $display("run %s seed %0d", test_name, seed);
-    bench_init();
-    case (test_name)
+  // Composite runs take their phases one after another in one simulation
+  function automatic void phases_of(string name, output string phases[$]);
+    case (name)
+      "resets": phases = '{"reset_core", "reset_fabric", "reset_both", "reset_edge"};
+      "waits": phases = '{"ack_load", "walk_wait", "walk_order"};
+      "order": phases = '{"ack_cover", "restart", "rate_balanced"};
+      default: phases = '{name};
+    endcase
+  endfunction
+
+  task automatic run_phase(input string name);
+    case (name)
       "workload": run_workload();
       "peak": run_peak();
       "boundary": run_boundary();
@@ -229,13 +219,83 @@ module rbm_tb;
       "ack_cover": run_ack_cover();
       "restart": run_restart();
       "reset_edge": run_reset_edge();
-      "rate": run_rate();
+      "rate": run_rate(1'b1, 1'b1);
+      "rate_lane": run_rate(1'b1, 1'b0);
+      "rate_balanced": run_rate(1'b0, 1'b1);
       default: begin
-        fail($sformatf("no run named %s", test_name));
+        fail($sformatf("no run named %s", name));
         finish_bench();
       end
     endcase
-    capacity_check(test_name);
+  endtask
+
+  // Both reset pins low, then the bench state and random stream of time 0.
+  // The next phase's start_bench raises the pins, and the model is cleared
+  // at the third low core edge as at any core reset.
+  task automatic restart_bench();
+    fork
+      begin
+        @(core_tick);
+        #(core_period_ns * 0.3);
+        core_rst_n = 1'b0;
+      end
+      begin
+        @(fabric_tick);
+        #(FABRIC_PERIOD_NS * 0.3);
+        fabric_rst_n = 1'b0;
+      end
+    join
+    while (!(core_state == CORE_IN_RESET && core_low_edges >= 3 && fabric_in_reset
+             && fabric_low_edges >= 3)) begin
+      @(core_tick);
+    end
+    plane_down = '0;
+    traffic_on = 1'b0;
+    ledger_on = 1'b0;
+    requests_on = 1'b0;
+    edge_check_on = 1'b0;
+    void'($urandom(seed));
+    bench_init();
+  endtask
+
+  // Run selection
+  initial begin
+    string phases[$];
+    int phase_errors;
+    sb = new(CAPACITY);
+    bench_errors = 0;
+    error_prints = 0;
+    core_cycle = 0;
+    fabric_cycle = 0;
+    watchdog_cycles = 200000;
+    seed = 1;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    plane_down = '0;
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    if (!$value$plusargs("test=%s", run_name)) begin
+      run_name = "workload";
+    end
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("run %s seed %0d", run_name, seed);
+    bench_init();
+    phases_of(run_name, phases);
+    foreach (phases[i]) begin
+      test_name = phases[i];
+      phase_errors = bench_errors + sb.errors;
+      if (i > 0) begin
+        restart_bench();
+      end
+      run_phase(test_name);
+      capacity_check(test_name);
+      if (phases.size() > 1) begin
+        $display("%s: phase %s ends at core cycle %0d with %0d errors", run_name, test_name,
+                 core_cycle, bench_errors + sb.errors - phase_errors);
+      end
+    end
     finish_bench();
   end
 

@@ -83,7 +83,7 @@
     int empties;
     int lasts;
     logic [HANDLE_W-1:0] stalled_handles[$];
-    watchdog_cycles = 60000;
+    watchdog_cycles = core_cycle + 60000;
     start_bench();
 
     // First beat within 7 cycles, on a list and on an empty list
@@ -204,7 +204,7 @@
 
   // Same-flow races: ACK against enqueue, operation distances, ACK pairs, shared table rows
   task automatic run_races();
-    watchdog_cycles = 60000;
+    watchdog_cycles = core_cycle + 60000;
     start_bench();
 
     // One-entry list emptied by an ACK while an enqueue lands, offsets -6 to +6
@@ -305,7 +305,7 @@
     logic [63:0] pattern;
     logic [PSN_W-1:0] first_psn[128];
     int waited;
-    watchdog_cycles = 60000;
+    watchdog_cycles = core_cycle + 60000;
     start_bench();
 
     // Fill every entry with ones in the unread bits
@@ -657,7 +657,7 @@
     longint taken;
     int count;
     bit handles[int];
-    watchdog_cycles = 60000;
+    watchdog_cycles = core_cycle + 60000;
     start_bench();
 
     // CAPACITY enqueues and one more from a fresh block
@@ -789,7 +789,7 @@
     logic [31:0] data;
     logic [31:0] other;
     logic [11:0] bad_addresses[7];
-    watchdog_cycles = 60000;
+    watchdog_cycles = core_cycle + 60000;
     start_bench();
 
     // Idle, busy, unselected and not-ready cycles get a zero-wait OKAY
@@ -923,7 +923,7 @@
     longint down_cycle;
     longint over_cycle;
     int target;
-    watchdog_cycles = 150000;
+    watchdog_cycles = core_cycle + 150000;
     start_bench();
     shared_low_bits(10, "shared low bits");
 
@@ -1236,7 +1236,7 @@
   endtask
 
   task automatic run_reset_core();
-    watchdog_cycles = 100000;
+    watchdog_cycles = core_cycle + 100000;
     start_bench();
     traffic_setup(0, 31, 60, 30, 15, 24);
     retx_ready_pct = 80;
@@ -1266,7 +1266,7 @@
 
   task automatic run_reset_fabric();
     logic [63:0] word;
-    watchdog_cycles = 100000;
+    watchdog_cycles = core_cycle + 100000;
     start_bench();
     traffic_setup(0, 31, 60, 30, 15, 24);
     retx_ready_pct = 80;
@@ -1318,7 +1318,7 @@
   endtask
 
   task automatic run_reset_both();
-    watchdog_cycles = 100000;
+    watchdog_cycles = core_cycle + 100000;
     start_bench();
     traffic_setup(0, 31, 60, 30, 15, 24);
     retx_ready_pct = 80;

@@ -271,7 +271,7 @@
 
   task automatic run_ack_cover();
     int offsets[4];
-    watchdog_cycles = 60000;
+    watchdog_cycles = core_cycle + 60000;
     start_bench();
     offsets = '{19, 4, 40, 90};
     for (int i = 0; i < 4; i++) begin
@@ -522,7 +522,7 @@
     int flows[$];
     int hits;
     bit hit;
-    watchdog_cycles = 150000;
+    watchdog_cycles = core_cycle + 150000;
     foreach (plans[i]) begin
       plans[i] = restart_plan();
     end
@@ -608,7 +608,7 @@
   task automatic run_reset_edge();
     real phases[5];
     int rounds;
-    watchdog_cycles = 60000;
+    watchdog_cycles = core_cycle + 60000;
     start_bench();
     phases = '{0.05, 0.3, 0.5, 0.7, 0.95};
     traffic_setup(0, 31, 95, 60, 50, 24);
@@ -752,27 +752,23 @@
 
   // Plain flows put every enqueue and free in lane 0 and every replay in
   // lane 1; balanced flows give each side four flows of each parity
-  task automatic run_rate();
-    string choice;
+  task automatic run_rate(input bit plain, input bit balanced);
     int free_flows[RATE_FLOWS];
     int replay_flows[RATE_FLOWS];
-    watchdog_cycles = 60000;
-    if (!$value$plusargs("rate_flows=%s", choice)) begin
-      choice = "both";
-    end
+    watchdog_cycles = core_cycle + 60000;
     start_bench();
-    if (choice == "both" || choice == "plain") begin
+    if (plain) begin
       for (int i = 0; i < RATE_FLOWS; i++) begin
         free_flows[i] = 2 * i;
         replay_flows[i] = 2 * i + 1;
       end
       rate_phase("plain", free_flows, replay_flows);
     end
-    if (choice == "both") begin
+    if (plain && balanced) begin
       core_reset_pulse(8);
       wait_core_ready();
     end
-    if (choice == "both" || choice == "balanced") begin
+    if (balanced) begin
       for (int i = 0; i < RATE_FLOWS; i++) begin
         free_flows[i] = i;
         replay_flows[i] = RATE_FLOWS + i;
@@ -780,4 +776,3 @@
       rate_phase("balanced", free_flows, replay_flows);
     end
   endtask
-

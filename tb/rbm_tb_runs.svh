@@ -229,7 +229,7 @@
 
   // Random traffic with changing ready patterns
   task automatic run_mixed();
-    watchdog_cycles = 60000;
+    watchdog_cycles = core_cycle + 60000;
     start_bench();
     traffic_setup(0, 23, 70, 25, 20, 40);
     for (int phase = 0; phase < 6; phase++) begin
@@ -303,7 +303,7 @@
     int line_count;
     int pattern[7];
     int replayed;
-    watchdog_cycles = 60000;
+    watchdog_cycles = core_cycle + 60000;
     start_bench();
 
     // 16 entries on the failing plane and 4 on each other plane for 64 flows
@@ -394,7 +394,7 @@
     longint retx_done;
     longint last;
     logic [PSN_W-1:0] base[PEAK_FREE_FLOWS];
-    watchdog_cycles = 40000;
+    watchdog_cycles = core_cycle + 40000;
     start_bench();
 
     // Lists to replay on flows 200 to 215, and 16 entries on each freed flow

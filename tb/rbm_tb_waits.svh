@@ -529,7 +529,7 @@
 
   task automatic run_ack_load();
     int flows[$];
-    watchdog_cycles = 60000;
+    watchdog_cycles = core_cycle + 60000;
     start_bench();
     pick_flows(64, flows);
     ledger_start(ACK_LOAD_BOUND, ACK_LOAD_BOUND, 8);
@@ -574,7 +574,7 @@
     int turn;
     longint start;
     longint next_request;
-    watchdog_cycles = 60000;
+    watchdog_cycles = core_cycle + 60000;
     start_bench();
     pick_flows(2, flows);
     flow = flows[0];
@@ -658,7 +658,7 @@
   task automatic run_walk_order();
     int flow;
     int back;
-    watchdog_cycles = 80000;
+    watchdog_cycles = core_cycle + 80000;
     start_bench();
     void'($urandom(WALK_ORDER_SEED + seed));
     flow = $urandom_range(NUM_FLOWS - 1);
