@@ -66,19 +66,12 @@
       "+test=races",
       "+test=retx",
       "+test=relink",
-      "+test=reset_core",
-      "+test=reset_fabric",
-      "+test=reset_both",
       "+test=ahb",
       "+test=mixed",
       "+test=fill",
-      "+test=ack_load",
-      "+test=walk_wait",
-      "+test=walk_order",
-      "+test=ack_cover",
-      "+test=restart",
-      "+test=reset_edge",
-      "+test=rate"
+      "+test=resets",
+      "+test=waits",
+      "+test=order"
     ]
   },
   "spec": "doc/interface.rst",

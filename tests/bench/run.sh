@@ -1,5 +1,5 @@
 #!/bin/sh
-# Build the top-level testbench and run every run: run.sh [RUN...]
+# Build the top-level testbench and run the runs of design.json, or the named ones: run.sh [RUN...]
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 . "$root/tests/rtl.sh"
@@ -10,7 +10,14 @@ mkdir -p "$out"
 cd "$root"
 
 period=1.111
-runs=${*:-"workload peak boundary races retx relink reset_core reset_fabric reset_both ahb mixed fill"}
+runs=$*
+if [ -z "$runs" ]; then
+  runs=$(python3 -c 'import json, sys
+for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
+    if not entry.startswith("+test=") or " " in entry:
+        sys.exit(f"design.json: bench run {entry!r} is not a single +test=NAME")
+    print(entry[len("+test="):])' "$root/design.json") || exit 1
+fi
 
 rtl=$rtl_files
 macros=$macro_files
