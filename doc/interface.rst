@@ -148,9 +148,9 @@ With no other traffic, the first handle of an ACK that covers an entry is
 offered at most 8 cycles after the ACK is accepted, counting the accepting
 edge as 0 and the edge that takes the handle as the last. Enqueues of other
 flows in flight, however long they wait for a free entry, leave this
-unchanged, except that one of a flow with the same flow bit 0, which the
-block's table takes ahead of the walk's start in the same cycle, adds 1
-cycle. An enqueue of the ACK's own flow accepted in the two cycles before
+unchanged, except that enqueues of flows with the same flow bit 0, which the
+block's table takes ahead of the walk's start, add up to 6 cycles. An
+enqueue of the ACK's own flow accepted in the two cycles before
 the ACK adds up to 2 cycles, and one that waits for a free entry adds its
 wait. Each list of the flow on a lower-numbered plane whose head PSN has the
 same four low bits as the first PSN to free adds 3 cycles. In release 1.3 an
@@ -175,8 +175,9 @@ whose ``retx_desc`` is of no meaning.
 
 The walk starts after the request is accepted and before its first beat. A
 request waits, without blocking requests of other flows, while a free walk
-or a merge of its flow runs, and likewise for the enqueues of its flow
-accepted before it, as said below. Up to eight requests are replayed
+or a merge of its flow runs, for the replays of the requests of its flow
+accepted before it, and likewise for the enqueues of its flow accepted
+before it, as said below. Up to eight requests are replayed
 interleaved, and up to four more wait, so with the beat output stalled the
 port takes twelve. Beats of different flows mix at the port. Beats of one flow
 never mix: the free and retransmit walks of one flow never overlap, and the
@@ -188,8 +189,8 @@ With no other traffic, the first beat of a replay is offered at most 7
 cycles after the request is accepted, counting the accepting edge as 0 and
 the edge that takes the beat as the last. Enqueues of other flows in flight,
 however long they wait for a free entry, leave this unchanged, except that
-one of a flow with the same flow bit 0, which the block's table takes ahead
-of the walk's start in the same cycle, adds 1 cycle. An enqueue of *f*
+enqueues of flows with the same flow bit 0, which the block's table takes
+ahead of the walk's start, add up to 6 cycles. An enqueue of *f*
 accepted in the two cycles before the request adds up to 2 cycles, and one
 that waits for a free entry adds its wait, because the walk starts only once
 such enqueues are in their lists. A request that waits for enqueues of its
@@ -205,9 +206,19 @@ Throughput
 
 The block sustains one enqueue, one freed handle and one retransmit beat a
 cycle at the same time, with the retransmit beats coming from several queued
-requests (one list on its own replays at about one beat every two cycles). The
-performance run moves 4,096 transfers on each of the three ports from a
-standing start in at most 4,128 cycles.
+requests (one list on its own replays at about one beat every two cycles),
+as long as the enqueued and the acknowledged flows are spread over both
+values of flow bit 0. The performance run moves 4,096 transfers on each of
+the three ports from a standing start in at most 4,128 cycles.
+
+The block's flow tables work in two lanes, picked by flow bit 0, and each
+lane takes one operation a cycle: an enqueue, a free walk's start or end, or
+a retransmit start. With every enqueue and every acknowledged flow in one
+lane, the lane carries the enqueues and the free walks' starts and ends
+together, and the enqueue port falls short. Eight free flows and eight
+replayed flows, the free flows and every enqueue on even flows, take 4,271
+cycles for 4,096 enqueues, while the handles and beats still keep to one a
+cycle.
 
 Free and retransmit read the same bank memories, and when both read one bank
 they take turns. Either waits at most 1 cycle for the other's read, so each
@@ -234,7 +245,8 @@ link memory that only retransmit reads in every cycle, retransmit waits for
 as long as the writes go on, and free, which shares the descriptor memory
 with it, still reads in every cycle. How long writes keep a buffer full is
 set by the traffic, not by the bank memories: the block hands out new
-entries from the banks in turn. In release 1.3 the turn also passes in a
+entries from the banks in turn, a bank with many freed entries waiting
+first, never the same bank twice in a row. In release 1.3 the turn also passes in a
 cycle in which a full link buffer holds both reads back, so in that case
 free can get as few as 20 of 100 reads and wait 9 cycles (the review
 benches' turn case).
@@ -428,8 +440,8 @@ two enqueues of one list               Appended in acceptance order, at any dist
 enqueues of one flow on two lists      Each list keeps its order, with a full table update
                                        between them at any distance.
 ACK and ACK of one flow                The second waits for the first walk and frees only what
-                                       the first left. Every entry is freed exactly once, in
-                                       PSN order.
+                                       the first left. The walks follow the ACKs in acceptance
+                                       order. Every entry is freed exactly once, in PSN order.
 ACKs of two flows sharing a table row  Independent. Flows 2k and 2k+1 share a PSN table row
                                        and neither update is lost.
 enqueue and retransmit of one list     An entry whose enqueue was accepted in a cycle before
@@ -439,8 +451,11 @@ ACK and retransmit of one flow         The walks do not overlap, so order is fre
                                        shows the list before or after the free. No beat carries
                                        a freed handle, and no replayed entry is freed before
                                        the last beat is taken, however long ``retx_ready``
-                                       stays low.
-two retransmits of one flow            The replays follow each other, each whole. Order is free.
+                                       stays low. While an ACK and a request of the flow both
+                                       wait, free walks and replays take turns, so neither
+                                       waits for more than one walk of the other kind.
+two retransmits of one flow            The replays follow each other, each whole, in the order
+                                       the requests were accepted.
 retransmits of different flows         Replayed interleaved, each beat tagged.
 merge and enqueue of the flow          The entry lands on the side chain and is appended to the
                                        target list in PSN order.
