@@ -1408,3 +1408,115 @@ comments of the sign-off configuration say what each table holds without
 the release story, the metal record lost its dead line, and the
 integration notes are written for an integrator of release 3.0 with the
 history of earlier releases in the release notes.
+
+Port reading of release 3.0
+---------------------------
+
+Release 3.0 (run r22) was driven at its ports with sustained and racing
+traffic, against the rules of the interface specification and the
+requirements, and its sign-off configuration was read against the product
+it serves. Release 3.1 answers each finding at its cause, with a bench run
+that fails on release 3.0 and passes on 3.1 (the run names below are the
+phases of the bench's ``waits``, ``order`` and ``resets`` runs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 32 16 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - H45
+     - Under 0.6 enqueues and 0.4 ACKs a cycle over 64 flows, ACKs of 8 to
+       11 flows got no handle while the traffic lasted, because the free
+       walker started the lowest-numbered pending parking slot first.
+     - serious
+     - Pending slots start in turn, so a slot waits for every other slot
+       at most once. With every slot taken ``ack_ready`` falls.
+     - ``ack_load`` (worst wait 9,948 cycles on 3.0, bound 500)
+     - fixed in release 3.1
+   * - H46
+     - A request behind its flow's free walks, or an ACK behind its flow's
+       replays, waited without bound: a refused start only retried, and
+       nothing held the flow for it. Requests of one flow raced one
+       another, and the retransmit unit started its lowest slot first.
+     - serious
+     - A refused free or retransmit start holds its flow in one of 24
+       shared hold entries of the tables until a start of its kind is
+       taken, the other kind is refused meanwhile, and the two kinds take
+       turns while both wait. One flow's requests start in acceptance
+       order, and pending starts of different flows go in turn.
+     - ``walk_wait`` (bounds 1,000 and 3,000 cycles)
+     - fixed in release 3.1
+   * - H47
+     - An ACK freed entries of its flow's enqueues taken in its own cycle
+       or later, including those of a flow restarted at a lower PSN,
+       whenever its walk started late.
+     - serious
+     - Every place that holds an ACK lowers its PSN to the one before a
+       ``TOP_ENQ`` of its flow that the table takes and that its
+       enqueue mask does not name.
+     - ``ack_cover``
+     - fixed in release 3.1
+   * - H48
+     - A flow restarted at a new PSN just after its last handle kept its
+       old recorded PSN when the restart's ``TOP_ENQ`` reached the table
+       ahead of the walk's ``TOP_FREE_END``, and its entries were never
+       freed.
+     - serious
+     - A walk notes the first ``TOP_ENQ`` of its flow taken after its
+       start, and an end that empties every list the walk saw writes that
+       enqueue's PSN minus one as the recorded PSN, also while it waits
+       in the end register.
+     - ``restart`` (2 of 200 attempts hit on 3.0, see Open items)
+     - fixed in release 3.1
+   * - H49
+     - A stale ACK that arrived in the cycle of a refused start opened a
+       second parking slot for its flow, and the flow's walks then ran out
+       of ACK order, so a replay showed part of an ACK's range.
+     - serious
+     - A slot whose start is refused stays open to merges, so a flow holds
+       at most one slot.
+     - ``walk_order``
+     - fixed in release 3.1
+   * - H50
+     - ``enq_ready``, ``ack_ready`` and ``retx_req_ready`` were still high
+       at the edge at which the core resets, so a transfer there was lost.
+     - serious
+     - Each ready is its flop ANDed with the synchronized core reset.
+     - ``reset_edge``
+     - fixed in release 3.1
+   * - H51
+     - The enqueue and free ports fell short of one transfer a cycle when
+       free walks ran in the enqueue's table lane and freed entries came
+       back bank by bank.
+     - serious
+     - The enqueue keeps its lane unless a leader has lost 6 cycles in a
+       row, returns beyond a full free-list buffer wait in a spill queue,
+       and the allocator hands out a nearly full bank first. With every
+       enqueue and every acknowledged flow in one lane the lane is still
+       one operation short a cycle.
+     - ``rate_balanced`` (in ``order``); ``rate_lane`` (``make
+       rate-lane``, outside the sign-off bench)
+     - fixed in release 3.1 for flows on both lanes; open for one lane
+   * - H52
+     - The constraints removed hold between the two clocks in both modes,
+       although in scan test they run at one period with their edges
+       together.
+     - serious
+     - The clock-pair exceptions stand in the functional mode alone, and
+       the shift mode's hold repair and sign-off time those paths.
+     - sign-off's slack check in the shift mode
+     - fixed in release 3.1
+   * - H53
+     - Sign-off fed the static drop at points inside the block joined from
+       above, which a seven-layer top level cannot build, while the README
+       called the drop met.
+     - serious
+     - The supply-feed contract is the ends of the M7 straps at the die's
+       north and south edges, and sign-off feeds the drop there.
+     - sign-off's ir check
+     - open: the drop at the strap ends is over the limit

@@ -4,9 +4,7 @@ Kurume-RBM microarchitecture
 This page fixes the contracts between the units of ``rbm``, so that each unit
 can be written and tested on its own. Sizes, row formats and the table
 operation codes are in ``rbm_pkg``. Cycle numbers count core clock edges.
-The notes describe release 1.4, which is release 1.3's RTL with the two
-patches of its functional ECO (the crossbar's turn and the per-flow
-enqueue wait), applied by ``make eco-rtl``.
+The notes describe release 3.1.
 
 Entries and memories
 --------------------
