@@ -191,22 +191,22 @@ set_input_delay 0.0000 -clock [get_clocks {core_clk}] -add_delay [get_ports {ret
 set_input_delay 0.0000 -clock [get_clocks {core_clk}] -add_delay [get_ports {retx_req_plane[1]}]
 set_input_delay 0.0000 -clock [get_clocks {core_clk}] -add_delay [get_ports {retx_req_valid}]
 set_input_delay 0.0000 -clock [get_clocks {core_clk}] -add_delay [get_ports {scan_en}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retx.u_cplq.data[285]$_SDFF_PP0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 3000.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retx.u_cplq.data[285]$_SDFF_PP0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retx.u_cplq.data[285]$_SDFF_PP0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 3000.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retx.u_cplq.data[285]$_SDFF_PP0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retx.u_cplq.data[285]$_SDFF_PP0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 3000.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retx.u_cplq.data[285]$_SDFF_PP0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retx.u_cplq.data[285]$_SDFF_PP0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 3000.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retx.u_cplq.data[285]$_SDFF_PP0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retx.u_cplq.data[285]$_SDFF_PP0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 3000.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retx.u_cplq.data[285]$_SDFF_PP0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retx.u_cplq.data[285]$_SDFF_PP0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 3000.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retx.u_cplq.data[285]$_SDFF_PP0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retx.u_cplq.data[285]$_SDFF_PP0_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 3000.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retx.u_cplq.data[285]$_SDFF_PP0_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {fabric_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_ahb.cross_wdata[13]$_DFFE_PP_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 3000.0000 -clock [get_clocks {fabric_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_ahb.cross_wdata[13]$_DFFE_PP_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_xbar.g_kind[1].g_bank[3].g_slot[2].g_part[0].bits_q[35]$_SDFF_PP0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 3000.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_xbar.g_kind[1].g_bank[3].g_slot[2].g_part[0].bits_q[35]$_SDFF_PP0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_xbar.g_kind[1].g_bank[3].g_slot[2].g_part[0].bits_q[35]$_SDFF_PP0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 3000.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_xbar.g_kind[1].g_bank[3].g_slot[2].g_part[0].bits_q[35]$_SDFF_PP0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_xbar.g_kind[1].g_bank[3].g_slot[2].g_part[0].bits_q[35]$_SDFF_PP0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 3000.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_xbar.g_kind[1].g_bank[3].g_slot[2].g_part[0].bits_q[35]$_SDFF_PP0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_xbar.g_kind[1].g_bank[3].g_slot[2].g_part[0].bits_q[35]$_SDFF_PP0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 3000.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_xbar.g_kind[1].g_bank[3].g_slot[2].g_part[0].bits_q[35]$_SDFF_PP0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_xbar.g_kind[1].g_bank[3].g_slot[2].g_part[0].bits_q[35]$_SDFF_PP0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 3000.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_xbar.g_kind[1].g_bank[3].g_slot[2].g_part[0].bits_q[35]$_SDFF_PP0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_xbar.g_kind[1].g_bank[3].g_slot[2].g_part[0].bits_q[35]$_SDFF_PP0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 3000.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_xbar.g_kind[1].g_bank[3].g_slot[2].g_part[0].bits_q[35]$_SDFF_PP0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_xbar.g_kind[1].g_bank[3].g_slot[2].g_part[0].bits_q[35]$_SDFF_PP0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 3000.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_xbar.g_kind[1].g_bank[3].g_slot[2].g_part[0].bits_q[35]$_SDFF_PP0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {fabric_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_ahb.cross_wdata[26]$_DFFE_PP_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 3000.0000 -clock [get_clocks {fabric_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_ahb.cross_wdata[26]$_DFFE_PP_/CLK}] [get_ports {scan_in[7]}]
 set_output_delay 0.0000 -clock [get_clocks {core_clk}] -add_delay [get_ports {ack_ready}]
 set_output_delay 0.0000 -clock [get_clocks {fabric_clk}] -add_delay [get_ports {ahb_hrdata[0]}]
 set_output_delay 0.0000 -clock [get_clocks {fabric_clk}] -add_delay [get_ports {ahb_hrdata[10]}]
@@ -338,28 +338,22 @@ set_output_delay 0.0000 -clock [get_clocks {core_clk}] -add_delay [get_ports {re
 set_output_delay 0.0000 -clock [get_clocks {core_clk}] -add_delay [get_ports {retx_plane[1]}]
 set_output_delay 0.0000 -clock [get_clocks {core_clk}] -add_delay [get_ports {retx_req_ready}]
 set_output_delay 0.0000 -clock [get_clocks {core_clk}] -add_delay [get_ports {retx_valid}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retx.u_cplq.data[285]$_SDFF_PP0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 3000.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retx.u_cplq.data[285]$_SDFF_PP0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retx.u_cplq.data[285]$_SDFF_PP0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 3000.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retx.u_cplq.data[285]$_SDFF_PP0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retx.u_cplq.data[285]$_SDFF_PP0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 3000.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retx.u_cplq.data[285]$_SDFF_PP0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retx.u_cplq.data[285]$_SDFF_PP0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 3000.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retx.u_cplq.data[285]$_SDFF_PP0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retx.u_cplq.data[285]$_SDFF_PP0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 3000.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retx.u_cplq.data[285]$_SDFF_PP0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retx.u_cplq.data[285]$_SDFF_PP0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 3000.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retx.u_cplq.data[285]$_SDFF_PP0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_retx.u_cplq.data[285]$_SDFF_PP0_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 3000.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_retx.u_cplq.data[285]$_SDFF_PP0_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {fabric_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_ahb.cross_wdata[13]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 3000.0000 -clock [get_clocks {fabric_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_ahb.cross_wdata[13]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
-set_max_delay -ignore_clock_latency\
-    -from [get_clocks {core_clk}]\
-    -to [get_clocks {fabric_clk}] 1111.0000
-set_max_delay -ignore_clock_latency\
-    -from [get_clocks {fabric_clk}]\
-    -to [get_clocks {core_clk}] 1111.0000
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_xbar.g_kind[1].g_bank[3].g_slot[2].g_part[0].bits_q[35]$_SDFF_PP0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 3000.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_xbar.g_kind[1].g_bank[3].g_slot[2].g_part[0].bits_q[35]$_SDFF_PP0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_xbar.g_kind[1].g_bank[3].g_slot[2].g_part[0].bits_q[35]$_SDFF_PP0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 3000.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_xbar.g_kind[1].g_bank[3].g_slot[2].g_part[0].bits_q[35]$_SDFF_PP0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_xbar.g_kind[1].g_bank[3].g_slot[2].g_part[0].bits_q[35]$_SDFF_PP0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 3000.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_xbar.g_kind[1].g_bank[3].g_slot[2].g_part[0].bits_q[35]$_SDFF_PP0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_xbar.g_kind[1].g_bank[3].g_slot[2].g_part[0].bits_q[35]$_SDFF_PP0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 3000.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_xbar.g_kind[1].g_bank[3].g_slot[2].g_part[0].bits_q[35]$_SDFF_PP0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_xbar.g_kind[1].g_bank[3].g_slot[2].g_part[0].bits_q[35]$_SDFF_PP0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 3000.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_xbar.g_kind[1].g_bank[3].g_slot[2].g_part[0].bits_q[35]$_SDFF_PP0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_xbar.g_kind[1].g_bank[3].g_slot[2].g_part[0].bits_q[35]$_SDFF_PP0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 3000.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_xbar.g_kind[1].g_bank[3].g_slot[2].g_part[0].bits_q[35]$_SDFF_PP0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_xbar.g_kind[1].g_bank[3].g_slot[2].g_part[0].bits_q[35]$_SDFF_PP0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 3000.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_xbar.g_kind[1].g_bank[3].g_slot[2].g_part[0].bits_q[35]$_SDFF_PP0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {fabric_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_ahb.cross_wdata[26]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 3000.0000 -clock [get_clocks {fabric_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_ahb.cross_wdata[26]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
 set_max_delay -ignore_clock_latency\
     -from [list [get_ports {ack_flow[0]}]\
            [get_ports {ack_flow[1]}]\
@@ -673,12 +667,6 @@ set_max_delay -ignore_clock_latency\
            [get_ports {retx_plane[1]}]\
            [get_ports {retx_req_ready}]\
            [get_ports {retx_valid}]] 1111.0000
-set_false_path -hold\
-    -from [get_clocks {core_clk}]\
-    -to [get_clocks {fabric_clk}]
-set_false_path -hold\
-    -from [get_clocks {fabric_clk}]\
-    -to [get_clocks {core_clk}]
 set_false_path -hold\
     -from [list [get_ports {ack_flow[0]}]\
            [get_ports {ack_flow[1]}]\
