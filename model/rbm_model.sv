@@ -294,6 +294,16 @@ package rbm_model;
           fail($sformatf("beat for (%0d,%0d) without a pending request", flow, plane));
           return;
         end
+
+        // Replays of one flow follow the requests in acceptance order
+        foreach (requests[i]) begin
+          if (i < found && requests[i].flow == flow) begin
+            fail($sformatf("replay of (%0d,%0d), requested at cycle %0d, starts ahead of that of (%0d,%0d), requested at cycle %0d",
+                           flow, plane, requests[found].cycle, flow, requests[i].plane,
+                           requests[i].cycle));
+            break;
+          end
+        end
         walk = new();
         walk.flow = flow;
         walk.plane = plane;
