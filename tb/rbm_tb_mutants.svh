@@ -248,6 +248,102 @@ begin : mutant_cases
     drain_all("side chains after freed lists");
   end
 
+  // Same-edge ACKs in every parking slot, at PSNs with bit 5 set
+  // Six walks stall on the held free port, so each flow's ACK waits in the
+  // next parking slot. Its own enqueue is taken at the same edge and reaches
+  // the table while the ACK is parked, so that entry must stay. PSNs with bit
+  // 5 set put the parked PSN within 32 of the enqueue's.
+  begin : same_edge_parked
+    int same_seq[16];
+    longint same_edge[16];
+    longint ack_edge;
+    longint enq_edge;
+    free_hold = 1'b1;
+    for (int f = 0; f < 6; f++) begin
+      for (int i = 0; i < 40; i++) begin
+        void'(push_enq(100 + f, f % 4, core_cycle + 1));
+      end
+    end
+    for (int f = 0; f < 16; f++) begin
+      do begin
+        void'(push_enq(201 + f, f % 4, core_cycle + 1));
+      end while (!next_psn[201 + f][5]);
+    end
+    wait_enqueued();
+    wait_cycles(20);
+    clear_logs();
+    log_events = 1'b1;
+    for (int f = 0; f < 6; f++) begin
+      push_ack(100 + f, sb.last_psn(100 + f), core_cycle + 1);
+    end
+    wait_cycles(40);
+    for (int f = 0; f < 16; f++) begin
+      flow = 201 + f;
+      psn = next_psn[flow];
+      next_psn[flow] = psn + 1'b1;
+      same_seq[f] = sb.history_size(flow);
+      force_begin(1'b1, flow, psn, 1'b1, flow, (f + 1) % 4, make_desc(psn));
+      force_end(ack_edge, enq_edge);
+      same_edge[f] = ack_edge;
+      if (enq_edge != ack_edge) begin
+        fail($sformatf("same-edge ACK in parking slot %0d: enqueue and ACK of flow %0d not taken at one edge",
+                       f, flow));
+      end
+    end
+    wait_cycles(20);
+    free_hold = 1'b0;
+    wait_quiet(6000, "same-edge ACKs in every parking slot");
+    wait_cycles(300);
+    for (int f = 0; f < 16; f++) begin
+      check_not_freed(201 + f, same_seq[f], 1, same_edge[f],
+                      $sformatf("same-edge ACK in parking slot %0d", f));
+    end
+    log_events = 1'b0;
+    drain_all("same-edge ACKs in every parking slot");
+  end
+
+  // Requests of one flow waiting behind its free walk in slots 3 and 4
+  // Replays of flows 221 to 223 stall on the held beat port and take slots 0
+  // to 2, whose last plane is 0. A free walk of flow 220 stalls on the held
+  // free port, so its requests for planes 1 and 2 are refused and retried
+  // from the operation register until the walk ends. Each must replay its
+  // own list, plane 1 first. The gap between the two requests moves the
+  // second one's retries against the first one's.
+  for (int gap = 1; gap <= 8; gap++) begin
+    free_hold = 1'b1;
+    retx_hold = 1'b1;
+    for (int i = 0; i < 40; i++) begin
+      void'(push_enq(220, 0, core_cycle + 1));
+    end
+    for (int p = 1; p < 4; p++) begin
+      for (int i = 0; i < 4; i++) begin
+        void'(push_enq(220, p, core_cycle + 1));
+      end
+      for (int i = 0; i < 8; i++) begin
+        void'(push_enq(220 + p, 0, core_cycle + 1));
+      end
+    end
+    wait_enqueued();
+    wait_cycles(20);
+    psn = sb.last_psn(220) - PSN_W'(16);
+    push_ack(220, psn, core_cycle + 1);
+    wait_cycles(20);
+    for (int p = 1; p < 4; p++) begin
+      push_req(220 + p, 0, core_cycle + p);
+    end
+    push_req(220, 1, core_cycle + 4);
+    push_req(220, 2, core_cycle + 4 + gap);
+    wait_cycles(60);
+    free_hold = 1'b0;
+    wait_cycles(100);
+    retx_hold = 1'b0;
+    wait_quiet(4000, $sformatf("two requests behind a free walk, gap %0d", gap));
+    for (int p = 0; p < 4; p++) begin
+      push_ack(220 + p, sb.last_psn(220 + p), core_cycle + 1);
+    end
+    wait_quiet(4000, $sformatf("two requests behind a free walk, gap %0d, last ACKs", gap));
+  end
+
   // Entries handed out bank by bank after a core reset
   // After the reset every allocator FIFO holds rows 0 to 3, and with no
   // returns each entry comes from the bank after the last one used. The k-th
@@ -275,45 +371,49 @@ end
 
 // Control mutants that no port shows
 //
-// The mutant check of release run r19 leaves four control survivors, and run
-// r10 left one more that r19 did not draw. Each one either never changes a
-// port or only moves events in time where the interface specification leaves
-// the timing open, so a bench written from it cannot fail on them. The
-// survivors are named by the place and text that the report gives, because
-// their numbers move when the code changes.
+// The mutant check of release 3.1 leaves five control survivors. Each one
+// either never changes a port or only moves events in time where the
+// interface specification leaves the timing open, so a bench written from it
+// cannot fail on them. The survivors are named by the place and text that the
+// report gives, because their numbers move when the code changes.
 //
-// We applied each of r19's four by hand to a copy of the RTL and ran all
-// twelve runs with probes inside the design, which the bench itself does not
-// have. Every run passes, and the probes show that every mutant is reached.
-// For three of them every port, core and fabric, carries the RTL's values in
-// every cycle of every run.
+// We applied each one by hand to a copy of the RTL and ran all twelve runs
+// with probes inside the design, which the bench itself does not have, and
+// with every core and fabric output recorded in every cycle. Every run
+// passes. For four of them the outputs match the RTL's in every cycle of
+// every run.
 //
-// rbm_free.sv:940, 'the value after for (int w = 0; w < WALKS; w++) begin
-// stuck at 1, in the logic of u_free.walk_delay' (r19 number 99, r10 number
-// 100). Walk 4's walk_delay then counts down in every cycle, also through
-// reset and over its load of FIX_DELAY, so the walk stays in W_FIX_DELAY for
-// 1 to 8 cycles before its link re-read, where the RTL always takes 5.
-// Walk 4's visits to W_FIX_DELAY over the twelve runs:
+// rbm_retx.sv:494, '(!op_valid || retx_tbl_ready) && start_mask != '0'
+// inverted as the condition of an else-if, in the logic of u_retx.op_plane'
+// (3.1 number 98). op_plane then takes slot_plane[op_pick] in the cycles in
+// which no start is loaded and keeps its old value when one is, so a start
+// sent again from the operation register can carry another slot's plane.
+// The table reads the plane of a request only for TOP_ENQ and TOP_RL_START.
+// A TOP_RETX_START answer carries the head and tail rows of all four planes,
+// and the retransmit unit picks the list with slot_plane of the answering
+// slot, so the wrong plane never reaches a port. The probes counted 7,514
+// starts taken with op_plane unequal to the slot's plane, among them those
+// of the requests behind a free walk at the end of the ahb run.
 //
-//   cycles       1   2   3   4   5   6   7   8
-//   RTL          -   -   -   -  85   -   -   -
-//   mutant      10   9  13  11   8  18   7   5
+// rbm_free.sv:1064, 'the value after for (int w = 0; w < WALKS; w++) begin
+// stuck at 1, in the logic of u_free.walk_delay' (3.1 number 101, 3.0
+// number 99). Walk 4's walk_delay then counts down in every cycle, also
+// through reset and over its load of FIX_DELAY, so the walk stays in
+// W_FIX_DELAY for 1 to 8 cycles before its link re-read, where the RTL
+// always takes 5. The TOP_ENQ that moved the tail went through the same lane
+// at least one cycle ahead of the TOP_FREE_END, and enqueue's link word is
+// readable 3 cycles after the table took it, so even the earliest re-read
+// finds the new successor. At the ports handles and replay beats only come a
+// few cycles earlier or later. The outputs differ from the RTL's in the
+// races, retx, ahb, mixed, resets, waits and order runs, the first time in
+// the races run at core cycle 3914. The specification bounds the first
+// handle only with no other traffic, lets handles of different flows
+// interleave in any order and leaves the order of an ACK and a replay of one
+// flow free.
 //
-// The RTL's re-read is granted 7 or more cycles after the TOP_FREE_END
-// answer, and the mutant's 3 or more. The TOP_ENQ that moved the tail went
-// through the same lane at least one cycle ahead of the TOP_FREE_END, so even
-// the earliest re-read comes 6 cycles after the table took it, while
-// enqueue's link word is readable from 3 cycles on. The walk therefore always
-// finds the new successor, and at the ports handles and replay beats only
-// come a few cycles earlier or later. In the races run the first change is
-// handle 0x01C2, offered at cycle 3787 instead of 3783. The specification
-// bounds the first handle only with no other traffic, lets handles of
-// different flows interleave in any order and leaves the order of an ACK and
-// a replay of one flow free.
-//
-// rbm_table.sv:770, 'u_core_rst_sync.stage[1] stuck at 1 in if (rst) begin,
-// in the logic of u_table.g_lane[1].s3_valid' (r19 number 103, r10 number
-// 105). Lane 1's s3_valid loses its reset and follows s2_valid, which
+// rbm_table.sv:914, 'u_core_rst_sync.stage[1] stuck at 1 in if (rst) begin,
+// in the logic of u_table.g_lane[1].s3_valid' (3.1 number 106, 3.0 number
+// 103). Lane 1's s3_valid loses its reset and follows s2_valid, which
 // resets, so it differs from the RTL only in the cycle after the first reset
 // edge, and only when lane 1 had an operation in stage 2. The value goes no
 // further than the next edge, which is still in reset: the ports into the
@@ -321,12 +421,11 @@ end
 // clearing rows then, the PSN write also needs s3_psn_we or s3_failover_we,
 // which did reset, and the tail view resets. The answer goes to enqueue,
 // because s3_port did reset, and enqueue clears every flop at that edge. The
-// pin must stay low for 8 cycles, so the next edge always comes in reset. The
-// probes saw 6 such resets in the reset_core and reset_both runs.
+// pin must stay low for 8 cycles, so the next edge always comes in reset.
 //
-// rbm_enqueue.sv:259, 'u_enqueue.issue stuck at 1 in issue && post_tail ==
-// 3'(slot), in the logic of u_enqueue.g_post[4].load' (r19 number 104, r10
-// number 107). Post slot 4 then loads whenever post_tail points at it, issue
+// rbm_enqueue.sv:299, 'u_enqueue.issue stuck at 1 in issue && post_tail ==
+// 3'(slot), in the logic of u_enqueue.g_post[4].load' (3.1 number 107, 3.0
+// number 104). Post slot 4 then loads whenever post_tail points at it, issue
 // or not. At most three descriptors wait in the post queue, one in the table
 // request register and one in each of table stages 2 and 3. The table takes
 // an enqueue after at most one cycle of waiting and answers two cycles later,
@@ -335,18 +434,17 @@ end
 // post_tail names is empty, so an extra load only writes an empty slot 4, and
 // the issue that fills it loads it again. While post_head points at the empty
 // slot as well, the new bits reach enqueue's crossbar request register with
-// its valid low, where the crossbar ignores them. The probes saw post_count at
-// 3 at most, and 10,771 cycles with post_tail at 4 and no issue.
+// its valid low, where the crossbar ignores them.
 //
-// rbm_relink_slot.sv:264, 'bit 0 of a constant inverted in if
+// rbm_relink_slot.sv:278, 'bit 0 of a constant inverted in if
 // (tbl_rsp.refused) begin, in the logic of u_relink.g_slot[1].u_slot.current'
-// (r19 number 105, r10 number 109). A refused TOP_RL_START answer then loads
+// (3.1 number 108, 3.0 number 105). A refused TOP_RL_START answer then loads
 // slot 1's current[1] with the target head. current[1] is read only in
 // PH_MERGE and PH_FINISH. The slot enters PH_MERGE only on a start answer
 // that is not refused, which loads current[1] at the same edge, and a refused
 // answer sends it back to PH_START. The extra value is therefore always
-// replaced before it is read. The merges after refused starts in the ahb run
-// give slot 1 37 refused answers.
+// replaced before it is read. We planted it in every relink slot for the
+// probe run.
 //
 // rbm_table.sv, the PSN reader budget used up by the leading request of the
 // pick (r10 number 106). A FREE_START, TOP_RL_END or TOP_RL_SPLICE in the
