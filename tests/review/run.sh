@@ -55,21 +55,23 @@ done
 # Latency of an ACK or request beside enqueues of other flows, which it does
 # not wait for: its first handle or beat as on a quiet block (8 and 7 cycles),
 # also behind an ACK or request that waits for its own flow's enqueues. Two
-# things add a cycle that are not the wait: the replays of +walks share
-# rbm_retx's read register with the new walk, and the table takes an enqueue
-# before a start of the same lane (flow bit 0) in one cycle (flow 50 and its
-# lane-0 enqueues at +lead=2 +leadflow=62, +lane=0). An enqueue of its own
-# flow one cycle before adds up to 2 cycles.
+# things add to it that are not the wait: the replays of +walks share
+# rbm_retx's read register with the new walk (a cycle), and the table takes
+# enqueues of the same lane (flow bit 0) ahead of a start, one cycle for one
+# enqueue (flow 50 and a lane-0 enqueue at +lead=2 +leadflow=62) and up to
+# 6 cycles for a stream of them (+lane=0, interface specification, sections
+# ACK and free and Retransmit). An enqueue of its own flow one cycle before
+# adds up to 2 cycles.
 build latency_tb $macros tests/bench/icg_model.sv $rtl tests/review/latency_tb.sv
 for args in "+other=4 +walks=2 +expect=8" "+other=4 +walks=2 +blocker +expect=8" \
     "+other=4 +walks=2 +replay +expect=8" "+other=4 +walks=2 +replay +blocker +expect=8" \
     "+quietretx +expect=7" "+quietretx +lead=1 +expect=7" "+quietretx +lead=2 +expect=7" \
     "+quietretx +stream +lane=1 +expect=7" "+quietretx +stream +expect=8" \
-    "+quietretx +lead=2 +leadflow=62 +expect=8" "+quietretx +stream +lane=0 +expect=8" \
+    "+quietretx +lead=2 +leadflow=62 +expect=8" "+quietretx +stream +lane=0 +expect=13" \
     "+quietretx +lead=1 +same +expect=9" \
     "+quietretx +ackmode +expect=8" "+quietretx +ackmode +lead=1 +expect=8" "+quietretx +ackmode +lead=2 +expect=8" \
     "+quietretx +ackmode +stream +lane=1 +expect=8" "+quietretx +ackmode +stream +expect=9" \
-    "+quietretx +ackmode +lead=1 +leadflow=62 +expect=9" "+quietretx +ackmode +stream +lane=0 +expect=9" \
+    "+quietretx +ackmode +lead=1 +leadflow=62 +expect=9" "+quietretx +ackmode +stream +lane=0 +expect=14" \
     "+quietretx +ackmode +lead=1 +same +expect=10" "+other=4 +walks=2 +replay +rate +expect=6"; do
   # shellcheck disable=SC2086
   line=$("$out/latency_tb/Vlatency_tb" $args | grep -v '^- ')
