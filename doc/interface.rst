@@ -361,8 +361,9 @@ handshake with the data held stable, and its data phase is stretched with
 ``ahb_hreadyout`` low until the answer is back, within 16 fabric cycles at
 the rated clocks. A read returns the value of one core cycle during the
 access. ``FREE_ENTRIES`` counts an entry again only once it is back in the
-allocator, which can be some cycles after its handle has been taken. While the core is in reset or threading its free lists, such an
-access ends with ERROR. The fabric side learns that the core is ready through
+allocator, which can be some cycles after its handle has been taken. While
+the core is in reset or threading its free lists, such an access ends with
+ERROR. The fabric side learns that the core is ready through
 a two-stage synchronizer, so an access that starts within 4 fabric cycles
 after the core ports become ready can still end with ERROR. A write to a
 read-only register is ignored with OKAY.
@@ -384,7 +385,9 @@ resets. Each must stay low for at least 8 cycles of its own clock (8,888 ps
 for the core, 17,776 ps for the fabric domain), which clears every pipeline
 and both sides of the crossing handshake. A domain still runs for two rising
 edges of its clock after its pin falls, and transfers on those edges count.
-It leaves reset at the third rising edge after its pin rises.
+``enq_ready``, ``ack_ready`` and ``retx_req_ready`` are low at the third
+rising edge, at which the core resets. A domain leaves reset at the third
+rising edge after its pin rises.
 
 Core reset. Every list, table row, counter and queued request is cleared.
 Pending retransmits and frees are dropped, and descriptors still held are

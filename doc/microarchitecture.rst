@@ -455,9 +455,14 @@ Every core flip-flop resets at the third rising edge after ``core_rst_n``
 falls, and a ready flip-flop clears only there, so the ready seen at that
 edge would still be high and a transfer taken there would be lost. Each of
 ``enq_ready``, ``ack_ready`` and ``retx_req_ready`` is therefore its
-flip-flop ANDed with the synchronized reset, which goes high one cycle
-earlier. The pin is one gate after two flip-flops and no input reaches it.
-The second synchronizer stage feeds the gate, never the first.
+flip-flop ANDed with a synchronized reset, which goes high one cycle
+earlier. Each ready has its own two-stage synchronizer of ``core_rst_n``,
+whose last stage the floorplan puts beside the pin with the ready's
+flip-flop, so the pin is one gate after two flip-flops by the pin and no
+input reaches it. A first stage feeds only its second. The core's own reset
+is the AND of its synchronizer and the three readies' ones, so when the
+first stages resolve a marginal edge differently the core resets with the
+last of them and no ready is masked later than the core resets.
 
 The ACK queue has three entries, and ``ack_ready`` counts the ACK taken at
 the pin as queued. The request queue has four entries, and

@@ -62,15 +62,45 @@ module rbm
 );
 
   // Resets and plane status
+  // The core reset pin passes four synchronizers: one for the core and one
+  // by each of the three readies, which masks that ready from the edge
+  // before the core resets. The mask then comes from a register by its pin.
+  // The core resets once all four have seen the pin low, so where their
+  // first stages resolve a marginal edge differently no ready is masked
+  // later than the core resets.
   logic core_rst;
+  logic core_rst_main;
+  logic enq_rst;
+  logic retx_req_rst;
+  logic ack_rst;
   logic fabric_rst;
   logic [NUM_PLANES-1:0] plane_down_sync;
 
   rbm_rst_sync u_core_rst_sync (
     .clk(core_clk),
     .rst_n_pin(core_rst_n),
-    .rst(core_rst)
+    .rst(core_rst_main)
   );
+
+  rbm_rst_sync u_enq_rst_sync (
+    .clk(core_clk),
+    .rst_n_pin(core_rst_n),
+    .rst(enq_rst)
+  );
+
+  rbm_rst_sync u_retx_req_rst_sync (
+    .clk(core_clk),
+    .rst_n_pin(core_rst_n),
+    .rst(retx_req_rst)
+  );
+
+  rbm_rst_sync u_ack_rst_sync (
+    .clk(core_clk),
+    .rst_n_pin(core_rst_n),
+    .rst(ack_rst)
+  );
+
+  assign core_rst = core_rst_main && enq_rst && retx_req_rst && ack_rst;
 
   rbm_rst_sync u_fabric_rst_sync (
     .clk(fabric_clk),
@@ -260,6 +290,7 @@ module rbm
   rbm_enqueue u_enqueue (
     .clk(core_clk),
     .rst(core_rst),
+    .port_rst(enq_rst),
     .test_enable(scan_en),
     .core_ready(core_ready),
     .relink_down(relink_down),
@@ -609,7 +640,7 @@ module rbm
   end
 
   // Ready low at the edge at which the reset takes effect
-  assign ack_ready = ack_ready_q && !core_rst;
+  assign ack_ready = ack_ready_q && !ack_rst;
   assign ack_unit_valid = !ack_bypass || ack_port_valid;
   assign {ack_unit_flow, ack_unit_psn} = ack_bypass ? {ack_port_flow, ack_port_psn} : ack_queue[0];
   assign ack_unit_mask = ack_bypass ? ack_port_mask : ack_queue_mask[0];
@@ -693,7 +724,7 @@ module rbm
   end
 
   // Ready low at the edge at which the reset takes effect
-  assign retx_req_ready = retx_req_ready_q && !core_rst;
+  assign retx_req_ready = retx_req_ready_q && !retx_req_rst;
   assign retx_req_unit_valid = retx_req_queue_any || retx_req_port_go;
   assign {retx_req_unit_flow, retx_req_unit_plane} = retx_req_queue_any ? retx_req_queue[retx_req_pick]
                                                                         : {retx_req_port_flow, retx_req_port_plane};

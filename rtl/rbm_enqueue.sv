@@ -10,6 +10,8 @@ module rbm_enqueue
 (
   input  logic clk,
   input  logic rst,
+  // The port's own synchronized reset, which masks the ready
+  input  logic port_rst,
   input  logic test_enable,
   input  logic core_ready,
   input  logic [NUM_PLANES-1:0] relink_down,
@@ -167,7 +169,7 @@ module rbm_enqueue
     end
   end
 
-  assign enq_ready = ready_q && !rst;
+  assign enq_ready = ready_q && !port_rst;
 
   // Table request
   logic [DESC_W-1:0] head_desc;
