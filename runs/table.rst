@@ -200,6 +200,15 @@ r21    aad2d49, 59,508  routed        +46.4   0               +24.7       +10.2 
 r21    sign-off, whole  routed        +45.8   0 ends          +24.9       +10.0       -         0        11,246       r22_run.rst
 r22    c614aee, 59,508  routed        +46.4   0               +24.7       +10.2       0         0        11,246       r22_run.rst
 r22    sign-off, whole  routed        +45.8   0 ends          +24.9       +10.0         -         0        11,246       r22_run.rst, signoff_excerpt.txt
+b30    6abcfa1, 59,508  routed        +46.4   0               +24.7       +10.2       0         0        11,246       r23_run.rst (3.0 rebuilt; strap-end drop 8.43%)
+t70a   3.1 RTL, 64,682  routed        +48.0   0               +30.7       +12.4       0         0        -            r23_run.rst (scan enable check failed, 65.6%)
+t70b   3.1 RTL, 64,682  routed        +49.6   0               +29.2       +12.2       0         0        -            r23_run.rst (clock inverters out, 65.4%)
+t70b   sign-off slack   routed        +47.7   0 ends          -           +12.2       -         0        12,152       r23_run.rst
+t70c   3.1 RTL, 63,516  routed        +49.3   0               +28.4       +12.5       0         0        11,852       r23_run.rst (hold entries, 64.5%)
+t70c   sign-off, whole  routed        +46.3   0 ends          -           +12.5       -         0        11,852       r23_run.rst (port target, read-back failed)
+t70d   4fa8f49, 64,069  routed        +49.4   0               +30.6       +12.2       0         0        -            r23_run.rst (ready synchronizers)
+r23    4fa8f49, 64,069  routed        +49.4   0               +30.6       +12.2       0         0        11,927       r23_run.rst
+r23    sign-off, whole  routed        +50.1   0 ends          +30.4       +12.2       -         0        11,927       r23_run.rst, signoff_excerpt.txt
 =====  ===============  ============  ======  ==============  ==========  ==========  ========  =======  ===========  ==============================
 
 Runs t7 to t10 change only the floorplan of the table macros, on the r5
@@ -320,3 +329,8 @@ synthesized cells) at seeds 1 to 3 and without the layout tool's hooks. r21
 is the first release run of 3.0 (aad2d49), whose own checks failed on the
 view read-back, and r22 the release run (c614aee), both at seed 2 with
 t63b's layout byte for byte (run record "Run r22: release 3.0").
+
+Run b30 rebuilds release 3.0 from 6abcfa1 to measure its drop at the strap
+ends and its shift-mode hold between the clocks. Trials t70a to t70d lay out
+release 3.1's RTL on the way to the release commit, and r23 is its release
+run at 4fa8f49, with t70d's layout (run record "Run r23: release 3.1").
