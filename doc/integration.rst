@@ -7,23 +7,37 @@ the west edge toward its transmit scheduler and the east edge toward the
 receive path. The block is an obstruction on every layer from M1 to M7, and
 the product has no layer above M7, so the top level routes nothing over it.
 
-Release 3.0 has the function of release 2.1 (Kurume-RBM interface
-specification) and reads the same ID, 0x5242_4D02. It is implemented again
-from the RTL on the outline, pins and pin order of release 2.0's LEF, which
-2.1 kept. Figures on this page come from the release run r22
-(its sign-off report, make log, views and own checks) unless another run is
+Release 3.1 has the function of the Kurume-RBM interface specification and
+reads ID 0x5242_4D03. It mends what release 3.0 did wrong at its ports:
+ACKs and retransmit requests are answered within a bound under load, an
+ACK covers only the enqueues of its flow from earlier cycles, a flow
+restarted just after its last handle keeps its new PSN, one flow's walks
+follow its ACKs and its requests in the order taken, the readies are low at
+the edge at which the core resets, and the enqueue and free ports keep one
+transfer a cycle while the traffic uses both table lanes (flow bit 0). It
+is implemented again from the RTL on the outline, pins and pin order of
+release 2.0's LEF. Figures on this page come from the release run r23 (its
+sign-off report, make log, views and own checks) unless another run is
 named. Earlier releases are described in Kurume-RBM releases.
 
-A top level built with release 2.1's views needs no change at the pins and
-none for the ID. It must take three things again:
+Release 3.1 is not signed off: the static drop at the strap-end feed
+(section Supply feed), the enqueue port with every enqueue and acknowledged
+flow in one table lane, and the clock check's slew aim stand open.
+
+A top level built with release 3.0's views needs no change at the pins. It
+must take these things again:
 
 * The timing views, which are the Liberty models and resolved SDCs of the
   new layout (section Hand-off views).
 * The clock that it builds to each clock pin of the block, because the port
-  budgets count from the mean clock arrival at the block's registers, which
-  moves with the new clock tree (section Timing).
-* The scan chain lengths of the test program. The eight chains are stitched
-  anew and balanced to within 2 flops (section Test).
+  budgets count from the clock arrival at the block's reference register,
+  which moves with the new clock tree (section Timing).
+* The scan chain lengths of the test program, 2,203 and 2,204 flops a core
+  chain (section Test), and the shift mode's timing between the two clocks,
+  which is now timed for hold.
+* The supply feed: the contract is now the ends of the M7 straps alone,
+  where a seven-layer top level can join them (section Supply feed).
+* Software that reads ID sees revision 0x03.
 
 Pins
 ----
@@ -86,8 +100,11 @@ Each reset pin passes a two-stage synchronizer into its own domain, and
 resets may come and go in any order. After a core reset the traffic ports
 accept nothing for about 260 core cycles, at most 300 after the pin rises,
 and a fabric reset leaves the core running (Kurume-RBM interface
-specification, section Resets). The top level must not drive ``test_mode``
-or ``scan_en`` high outside test.
+specification, section Resets). ``enq_ready``, ``ack_ready`` and
+``retx_req_ready`` are low at the third rising edge after ``core_rst_n``
+falls, at which the core resets, each masked by a synchronizer of the pin
+of its own beside its port. The top level must not drive ``test_mode`` or
+``scan_en`` high outside test.
 
 Timing
 ------
@@ -111,34 +128,37 @@ of them itself. Every input is timed as driven by a ``BUFx2_ASAP7_75t_R``,
 and the top level drives each from a cell at least that strong by the pin.
 Every output comes from a register and every input goes to one, through a
 buffer within 20 um of the pin and a first register within 40 um
-(``check_targets``, farthest 34.9 um, ``ahb_haddr[0]`` at a clock gate of the AHB registers).
+(``check_targets``, farthest 34.7 um, ``ahb_haddr[0]`` at a clock gate of the AHB registers).
+The three readies are each one AND gate after two registers by their pin,
+the ready's own and the last stage of its reset synchronizer.
 Only the AHB address phase passes logic, with 1,155 ps left inside before
-derates. The worst output meets its budget by
-317.3 ps (``ack_ready``) at SS and its hold by
-44.5 ps (``ahb_hrdata[15]``) at FF. The east outputs'
+derates. The east outputs'
 8 fF covers a repeater's input and about 35 um of wire (0.2 fF/um), so the
 top level places a repeater that near each and spends its 555 ps from there.
 
 Every stage of the flow that repairs hold keeps 10 ps of margin and ends on
 a slack gate, because flat timing at a top level can read hold inside a
 block about 5 ps worse than the block's own. Sign-off's worst hold is
-+10.0 ps at FF, +16.6 ps at TT and
-+24.9 ps at SS (at FF from ``u_free.walk_live[5][2]`` to the scan input of ``u_free.walk_live[3][2]``, a scan path inside the free walker).
++12.2 ps at FF, +18.4 ps at TT and +30.4 ps at SS, and its worst setup
++50.1 ps at SS. In the shift mode the paths between the two clocks are
+timed too, since the tester runs both clocks at one period with their
+edges together; the worst of them has +29.2 ps of hold at FF in the layout
+tool's timing.
 
 Every SRAM clock pin, and every register group that holds its value, stands
 behind a clock gate. The macros see the clock
-up to 80.7 ps ahead
+up to 77.2 ps ahead
 of the latest register at SS, so the 50 ps of hold at the SRAM inputs is met by the
-clock rather than by delay cells (410 of the
-998 hold cells pad SRAM inputs).
+clock rather than by delay cells (371 of the
+1,582 hold cells pad SRAM inputs).
 
 The top level builds its clock to each clock pin of the block as to a sink
 whose insertion delay is that of the block's reference register, so that its
 registers on the ports see the clock when the reference register does. The
 reference is the register nearest the mean clock arrival at every corner, as
 sign-off's constraints rule asks, so it moves with the mean. It is
-``u_retx.u_cplq.data[285]`` on ``core_clk`` and
-``u_regs.u_ahb.cross_wdata[13]`` on ``fabric_clk``, and
+``u_table.g_lane[0].merge_busy[103]`` on ``core_clk`` and
+``u_regs.u_ahb.cross_wdata[29]`` on ``fabric_clk``, and
 ``views/rbm_slow_reference.txt`` and ``views/rbm_fast_reference.txt`` give
 its arrival behind the clock pin without the pin's driver. The table gives
 it beside the trees as sign-off's clock check reads them in both modes
@@ -149,47 +169,44 @@ limits are 300 ps of insertion and 75 ps of skew on ``core_clk``, 200 ps and
 ==============  ======  ==================================  ==========================  ==========================  ==========================================
 clock           corner  insertion, first to last pin (ps)   timer skew (ps)             slew (ps)                   reference, early to late (ps)
 ==============  ======  ==================================  ==========================  ==========================  ==========================================
-``core_clk``    SS      208.11 to 253.71                    56.10                       47.12                       208.56 to 242.43
-``core_clk``    FF      140.10 to 172.67                    44.61                       38.69                       143.39 to 165.85
-``fabric_clk``  SS      132.88 to 136.57                    13.31                       35.88                       111.81 to 129.50
-``fabric_clk``  FF      90.19 to 93.17                      8.94                        33.42                       78.99 to 91.08
+``core_clk``    SS      218.15 to 259.04                    54.08                       55.06                       213.86 to 248.21
+``core_clk``    FF      148.16 to 179.92                    46.24                       42.23                       148.03 to 170.80
+``fabric_clk``  SS      142.57 to 145.29                    13.47                       47.41                       120.69 to 139.56
+``fabric_clk``  FF      98.09 to 101.50                     9.78                        45.96                       86.57 to 99.72
 ==============  ======  ==================================  ==========================  ==========================  ==========================================
 
 For example, a west input may arrive up to 390 ps after the edge reaches the
-reference register, at SS 632.4 ps
-after the edge at the pin. A top level balanced to release 2.1's arrivals
-(Kurume-RBM releases, section Release 2.1) clocks its port registers
-2.1 ps off on ``core_clk``
+reference register, at SS 638.2 ps
+after the edge at the pin. A top level balanced to release 3.0's arrivals
+(views of release 3.0) clocks its port registers
+5.8 ps off on ``core_clk``
 and 10.1 ps off on
 ``fabric_clk`` at SS, which comes out of one side of every budget.
 
 The budgets leave nothing for skew to the reference register either,
 because the setup uncertainty (33 ps and 67 ps) is kept for jitter. Inside
-the block the port registers lie within 7.9 ps
-of their mean arrival on ``core_clk`` and
-1.3 ps on ``fabric_clk`` at SS. The
-two clocks, and the two instances, are never balanced against each other.
+the block the port registers lie within 10.1 ps of their mean arrival at
+SS (sign-off's port skew). The two clocks, and the two instances, are never
+balanced against each other.
 
 Power
 -----
 
-A top level budgets the block at 27.6 mW at TT and
-31.6 mW at FF, the bench's workload run under
-sign-off's power check less the 47.4 mW that the check adds to the macros
-for the drop analysis. At TT the macros draw 14.3 mW, the
-clock network (tree buffers, clock gates and register clock pins)
-8.3 mW and the rest of the logic
-4.9 mW (run record "Workload power by group").
-Everything but the macros is cut by the clock gates of register groups that
-hold their value. A top level that budgets the supply for every macro
-accessed every cycle takes the 75.0 mW of the
-drop analysis.
+A top level budgets the block at 28.3 mW at TT, the bench's workload run
+under sign-off's power check less the 47.4 mW that the check adds to the
+macros for the drop analysis (the FF figure was not measured for 3.1). At
+TT the macros draw 14.3 mW, the clock network (tree buffers, clock gates
+and register clock pins) 8.6 mW and the rest of the logic 5.4 mW (``make
+power-breakdown`` on run r23). Everything but the macros is cut by the
+clock gates of register groups that hold their value. A top level that
+budgets the supply for every macro accessed every cycle takes the 75.8 mW
+of the drop analysis.
 
 The macro figures rest on the kit's typical-only SRAM views, which charge
 their clock energy on every edge whatever the enable, and that energy is
 what the macros' clock gates save. Priced at the specification's energy per
-access instead (``make macro-accesses``), the workload's SRAM accesses come
-to 9.4 mW, against the views' 14.4 mW.
+access instead (``make macro-accesses``, release 3.0), the workload's SRAM
+accesses come to 9.4 mW, against the views' 14.4 mW.
 
 Supply feed
 -----------
@@ -197,61 +214,43 @@ Supply feed
 The block's supply pins are its M7 straps, 21 a rail, each 0.544 um wide
 from the die's south edge to its north edge and centred at
 x = 4.264 + n x 10.8 um (VDD) or 3.080 + n x 10.8 um (VSS), n = 0 to 20.
+The product has no layer above M7 and the block is an obstruction on M1 to
+M7, so a seven-layer top level joins the straps on its own M7 where they
+meet the die's north and south edges, at y = 0.272 and 152.278 um. That is
+the block's supply-feed contract, 42 points a rail, each join at least as
+wide as the strap and centred on its point. ``signoff/rbm_feed.toml`` lists
+the points as sign-off's ``power.sources`` (``make power-feed`` writes it
+from the routed DEF, and ``make signoff`` stops where it differs from the
+layout's), so sign-off's drop (the ``ir`` check) is run at exactly the feed
+that the top level can build.
+
 The static drop limit of 3% of 0.7 V (21 mV) from the chip's bumps to the
-cells gives 2% (14 mV) to the block and 1% (7 mV) to the top level. A
-smaller share would need a denser grid, with tracks taken from the crossbar
-buses, because release 1.2's layout dropped 1.58% (VDD) and 1.42% (VSS)
-below M7 even with every strap held at the supply (run r15).
+cells gives 2% (14 mV) to the block and 1% (7 mV) to the top level. Fed at
+the strap ends, with every SRAM at its full load, the block drops
+8.37% (58.6 mV) on VDD and 8.36% (58.5 mV) on VSS,
+worst at ``u_table.g_lane[0].u_tail.u_macro`` in the middle of the die
+(run r23). It meets neither its share nor the 3% of the whole, and it is
+not signed off for the drop (``signoff/pending``). Each strap carries its
+share of the current along up to 76 um of M7 at 0.401 ohm a square. Wider
+straps cannot close the gap: copies of release 1.0's layout with every M7
+strap 2.16 um or 4.8 um wide still dropped 6.70% and 4.19% so fed. A top
+level that must meet the drop needs a supply feed over the block, which the
+seven-layer stack does not have.
 
-The block's supply-feed contract is the feed that gives it that share, and
-sign-off's drop (the ``ir`` check) is run at exactly that feed:
-
-* The top level joins every VDD and VSS M7 strap from above, at each of the
-  strap's two ends and, between them, over the block's own vias from the
-  strap to M6, no more than 25 um apart along the strap (centre to
-  centre). That is 8 points a strap and 168 a rail: y = 0.272 and
-  152.278 um (the ends) on every strap, and y = 23.577, 45.177, 66.777,
-  88.377, 109.977 and 131.577 um on the VDD straps, y = 23.193, 44.793,
-  66.393, 87.993, 109.593 and 131.193 um on the VSS straps.
-* Each join is at least as wide as the strap (0.544 um square) and is
-  centred on its point. More points are allowed, but not fewer or others,
-  because where the points fall matters as much as their pitch. 9 points
-  spread evenly 19.0 um apart, between the vias, dropped 2.28% in run r15
-  (run record "Static drop at the table macros").
-* ``signoff/rbm_feed.toml`` lists the points as sign-off's
-  ``power.sources``. ``make power-feed FEED_PITCH=25`` writes it from the
-  routed DEF, and ``make signoff`` stops where it differs from the layout's.
-
-At the contract's points, with every SRAM at its full load, sign-off's
-``ir`` check gives 0.89% (6.2 mV, at ``u_table.g_lane[1].u_head.u_macro``) on VDD and
-0.83% (5.8 mV, at ``u_table.g_lane[1].u_tail.u_macro``) on VSS. For electromigration,
-``python3 scripts/feed_currents build/signoff-full/ir VDD
-signoff/rbm_feed.toml`` (and VSS) gives each join's current at TT. A rail
-draws 107.2 mA over its 168 points (0.64 mA a point on average), the busiest join
-2.01 mA on VDD at (79.9, 66.8) um and 1.96 mA on VSS at (78.7, 66.4) um, and the busiest
-strap's 8 joins 9.45 mA (VDD, x = 79.9 um) and 9.35 mA (VSS, x = 78.7 um).
-
-Warning: a top level that joins the straps only at the die's north and
-south edges, as a seven-layer top level on its own M7 can, is outside the
-contract, and the block is not signed off for it (on that feed release
-1.2's layout dropped 15.54% on VDD and 15.42% on VSS, run r15). The
-seven-layer technology has no via from the Pad layer to M7, so the chip's
-power plan must give one (a redistribution or bump layer with a via onto M7
-at each point) in the technology and decks that the chip is checked with.
-
-Timing at SS holds only with the contract met, because sign-off times SS
-with every cell at 0.63 V and no drop. Cells at 0.54 V are about 20% slower
-(an alpha-power estimate, not a sign-off figure), which the worst setup
-slack of +45.8 ps at SS would not survive.
+Sign-off times SS with every cell at 0.63 V and no drop, so the timing
+figures do not include the drop at the strap ends. Cells at 0.57 V, the
+supply at the worst macro so fed at SS, are about 13% slower (an
+alpha-power estimate, not a sign-off figure), which the worst setup slack
+of +50.1 ps at SS would not survive.
 
 Test
 ----
 
 Scan is full, with eight chains that never cross a clock domain, chain *n*
 from ``scan_in[n]`` to ``scan_out[n]``. Both clocks shift at 100 MHz, so the
-longest chain loads in 21.2 us (2,116 flops). The scan check
+longest chain loads in 22.0 us (2,204 flops). The scan check
 shifted every chain in simulation of the routed netlist
-(14,893 flops) and gives the lengths and polarities:
+(15,507 flops) and gives the lengths and polarities:
 
 =====  ==============  =========================  ============================  ====================
 chain  clock           flops                      ``scan_out`` inverted         in release 2.1
@@ -269,8 +268,8 @@ chain  clock           flops                      ``scan_out`` inverted         
 The chains are stitched by location after placement and ordered again by
 clock leaf once the tree is built, and the spare flops are on no chain.
 ``scan_en`` selects the scan input of every flop and opens the test enable
-of every clock gate, and its buffer tree reaches all 14,893 scan flops and
-1,020 clock gates. The tester changes it and every input only 1,000 to 3,000 ps after
+of every clock gate, and its buffer tree reaches all 15,507 scan flops and
+the clock gates. The tester changes it and every input only 1,000 to 3,000 ps after
 their clock's rising edge and strobes the outputs from 7,500 ps (Kurume-RBM
 interface specification, section Scan test). ``test_mode`` is read by no
 cell, and the constraints hold it at 0 in func and 1 in shift.
@@ -281,9 +280,8 @@ Rebuild
 A clean checkout needs the installed ASAP7 platform (``$FLOW_HOME``), the
 ``signoff`` command and the tools that ``tools/`` names, and ``make`` points
 ``SIGNOFF_SDC_PROCS`` at the ``sdc.tcl`` beside the installed ``signoff``
-unless it is set. Release 3.0 is rebuilt from a clean checkout of its
-commit by ``make signoff SIGNOFF_FLAGS=--record`` and ``make
-signoff-release``. The first took 56
+unless it is set. Release 3.1 is rebuilt from a clean checkout of its
+commit by ``make signoff SIGNOFF_FLAGS=--record``, which took 84
 minutes on 8 cores in the release run.
 
 Hand-off views
@@ -331,9 +329,9 @@ The top level's delay derates apply to their nominal delays, while their
 checks already hold the block's 5% derates. A model times the asynchronous
 and scan ports like clocked pins, so the top level bounds them itself. The
 slow model's ``core_clk`` minimum period is
-1,067.0 ps against sign-off's worst
-internal path of 1,065.2 ps, and the fast
-model's 736.6 ps. The SRAM arc lists
+1,062.1 ps against sign-off's worst
+internal path of 1,060.9 ps, and the fast
+model's 704.6 ps. The SRAM arc lists
 hold no port at SS or FF, and a listed port's arcs are
 estimates, since the kit's SRAM views are typical only.
 
@@ -370,10 +368,10 @@ port registers as the reference register is clocked:
 ======  =====  ===================================  ===================================  ==========================================
 corner  check  wrapper minus sign-off (ps)          registered top minus sign-off (ps)   top's flops at the clock port, lowest (ps)
 ======  =====  ===================================  ===================================  ==========================================
-SS      setup  -7.6 to +7.0                         -6.7 to +11.2                        +569.2 (``retx_valid``)
-SS      hold   -5.0 to +5.0                         -7.6 to +16.2                        -66.3 (``free_ready``)
-FF      setup  -3.1 to +2.8                         -3.6 to +5.7                         +790.2 (``retx_valid``)
-FF      hold   -1.9 to +1.9                         -4.2 to +7.1                         -87.0 (``ack_flow[6]``)
+SS      setup  -7.0 to +6.5                         -5.9 to +13.0                        +573.4 (``ack_ready``)
+SS      hold   -4.9 to +4.7                         -6.5 to +15.8                        -65.3 (``free_ready``)
+FF      setup  -3.0 to +2.7                         -3.6 to +5.1                         +785.1 (``enq_ready``)
+FF      hold   -1.8 to +1.8                         -3.7 to +6.1                         -85.3 (``enq_desc[9]``)
 ======  =====  ===================================  ===================================  ==========================================
 
 Changes after release
@@ -395,13 +393,12 @@ everything it does not touch stays as it was signed off. It must:
 * Keep every scan chain's polarity, and state its new chain lengths.
 
 The spare cell groups (Kurume-RBM plan, section Spare cells) let a small fix
-be made in metal alone. Release 3.0 has release 2.0's 23 groups and new ones
-at relink (two), enqueue, the allocator and the ACK queue, each with at
-least one flop on an ungated clock leaf. The frozen clock tree also keeps
+be made in metal alone. Release 3.1 has 3.0's 28 groups, each with at least
+one flop on an ungated clock leaf. The frozen clock tree also keeps
 the reference register of the port budgets (section Timing) in place.
 
 ``make metal`` applies a patch of ``eco/`` to the routed base that
-``METAL_BASE_ODB`` and ``METAL_BASE_DEF`` name (for 3.0, the released
+``METAL_BASE_ODB`` and ``METAL_BASE_DEF`` name (for 3.1, the released
 ``build/flow/10_final.odb`` and its DEF, whose digest must match the
 release run's) and writes the result into ``build/metal``. Spare cells are
 the only new logic. A net that only gains or loses a pin keeps its wires,

@@ -32,10 +32,48 @@ release  commit    release run  sign-off        ``--release``   own checks     v
 2.0      46e5803   r19          PASS            PASS            pass           signed off
 2.1      ac00dcc   r20          PASS            PASS, second    pass           signed off
                                                 call
+3.0      c614aee   r22          PASS            PASS            pass           signed off
+3.1      4fa8f49   r23          OPEN (ir)       not run         check-scan     not signed off
+                                                                and
+                                                                check-clocks
+                                                                fail
 =======  ========  ===========  ==============  ==============  =============  ==============
 
-Each run has its record (run records "Run r13: release 1.0" to "Run r20:
-release 2.1"), from which the figures below come.
+Each run has its record (run records "Run r13: release 1.0" to "Run r23:
+release 3.1"), from which the figures below come.
+
+Release 3.1
+-----------
+
+Release 3.1 mends what release 3.0 did wrong at its ports, found by driving
+it with sustained and racing traffic (Kurume-RBM design review, section
+Port reading of release 3.0, findings H45 to H53), and is laid out again
+from its RTL on release 2.0's outline, pins and pin order. ACKs and
+retransmit requests are answered within a bound under load, an ACK covers
+only the enqueues of its flow from earlier cycles, a flow restarted just
+after its last handle keeps its new PSN, one flow's walks follow its ACKs
+and its requests in the order taken, the readies are low at the edge at
+which the core resets, and the enqueue and free ports keep one transfer a
+cycle while the traffic uses both table lanes. The shift mode times hold
+between the two clocks, and sign-off feeds the static drop at the ends of
+the M7 straps. The ID reads 0x5242_4D03, so that a driver can tell 3.1
+from 3.0. What a top level built with release 3.0's views must change is
+given in the Kurume-RBM integration notes.
+
+Release 3.1 is commit 4fa8f49, with release run r23 (run record "Run r23:
+release 3.1"). ``make signoff SIGNOFF_FLAGS=--record`` from an empty build
+folder of a clean checkout ended with SIGNOFF OPEN (28 passed; open: ir) and the own checks with
+FAIL on the scan check, the clock check and its cases. ``make signoff-release`` was not run, since its release bars fail on ``ir`` while the drop is open. Release 3.1 is not signed off: the static
+drop at the strap-end feed (8.37% and 8.36% against 3%), the
+enqueue port with every enqueue and acknowledged flow in one table lane
+(4,271 cycles for 4,096 enqueues against 4,128), the clock check's slew
+aim (55.06 ps against 50 ps) and 6 bits that the scan check's capture
+leaves unknown stand in ``signoff/pending``. It is rebuilt
+from a clean checkout of 4fa8f49.
+
+The metal-only stage and its patch (``eco/``, ``make base``, ``make
+metal``) serve release 2.1 and run at its commit ac00dcc. Release 3.1's
+layout does not need them, and they stay outside the build and CI.
 
 Release 3.0
 -----------
