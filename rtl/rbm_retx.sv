@@ -194,11 +194,12 @@ module rbm_retx
   end
 
   // Start operations. A new request goes straight to the table when no start
-  // waits in the operation register or to be loaded into it, which saves a
-  // cycle on the first beat. Such a start may not use the flow's hold. When
-  // the table does not take it, it waits in the operation register only if
-  // it is the oldest request of its flow, because every start sent from
-  // there may use the hold.
+  // waits in the operation register or to be loaded into it and no older
+  // request of its flow is under way, which saves a cycle on the first beat.
+  // Such a start may not use the flow's hold. When the table does not take
+  // it, it waits in the operation register, because every start sent from
+  // there may use the hold. A request behind an older one of its flow waits
+  // in its slot until every older one has ended.
   logic op_valid;
   logic [SLOT_W-1:0] op_slot;
   logic [FLOW_W-1:0] op_flow;
@@ -209,8 +210,8 @@ module rbm_retx
   logic [SLOT_W-1:0] tbl_slot;
   logic tbl_fire;
 
-  assign op_direct = !op_valid && in_fire && start_mask == '0;
-  assign op_park = op_direct && !retx_tbl_ready && same_flow == '0;
+  assign op_direct = !op_valid && in_fire && start_mask == '0 && same_flow == '0;
+  assign op_park = op_direct && !retx_tbl_ready;
   assign retx_tbl_valid = op_valid || op_direct;
   assign tbl_fire = retx_tbl_valid && retx_tbl_ready;
   assign tbl_slot = op_valid ? op_slot : in_slot;

@@ -689,8 +689,9 @@ module rbm_table
       // hold gives the turn to the retransmit, because a free start is
       // mostly refused by the flow's previous free walk, and a taken start
       // passes it to the other kind. A retransmit start sent straight from
-      // the request port does not use the hold, because an older request of
-      // the flow may own it.
+      // the request port, which has no older request of its flow under way,
+      // does not use the hold: it goes only while neither kind holds the
+      // flow.
       free_turn = !held_retx || (held_free && held_free_first);
       retx_turn = s2_req.queued ? (!held_free || (held_retx && !held_free_first)) : (!held_free && !held_retx);
 
