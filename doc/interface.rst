@@ -317,7 +317,7 @@ zero, or when ``ahb_hsize`` is not 2.
 =======  ================  ======  ===============================================================
 addr     name              access  content
 =======  ================  ======  ===============================================================
-0x000    ID                RO      0x5242_4D03, answered in the fabric domain, also during core reset
+0x000    ID                RO      0x5242_4D04, answered in the fabric domain, also during core reset
 0x004    STATUS            RO      bit 0 core ready (out of reset, threading done), bit 1 relink
                                    active, until every flow has been probed and merged, which can
                                    be after the last list written, bits 7:4 ``plane_down`` as
@@ -352,7 +352,10 @@ revision  releases    what the ports and registers do
                       PSN, the readies are still high at the edge at which the
                       core resets, and ACKs and requests can wait without bound
                       under sustained load
-0x03      3.1 on      as described here
+0x03      3.1         as described here, except that a retransmit request of a flow
+                      can start before an older request of the flow that waits
+                      after a refusal
+0x04      3.2 on      as described here
 ========  ==========  =============================================================
 
 Unused bits read 0. All registers from 0x004 up live in, or are fetched from,
