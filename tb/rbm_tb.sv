@@ -194,7 +194,7 @@ module rbm_tb;
     case (name)
       "resets": phases = '{"reset_core", "reset_fabric", "reset_both", "reset_edge"};
       "waits": phases = '{"ack_load", "walk_wait", "walk_order"};
-      "order": phases = '{"ack_cover", "restart", "rate_balanced"};
+      "order": phases = '{"ack_cover", "restart", "rate_balanced", "retx_order"};
       default: phases = '{name};
     endcase
   endfunction
@@ -218,6 +218,7 @@ module rbm_tb;
       "walk_order": run_walk_order();
       "ack_cover": run_ack_cover();
       "restart": run_restart();
+      "retx_order": run_retx_order();
       "reset_edge": run_reset_edge();
       "rate": run_rate(1'b1, 1'b1);
       "rate_lane": run_rate(1'b1, 1'b0);

@@ -1,4 +1,4 @@
-// ACK coverage, flow restart, reset edge and rate runs of rbm_tb
+// ACK coverage, flow restart, reset edge, rate and retransmit order runs of rbm_tb
 
   // Shared tasks
   localparam longint ORDER_NEVER = 64'h0FFF_FFFF_FFFF_FFFF;
@@ -775,4 +775,161 @@
       end
       rate_phase("balanced", free_flows, replay_flows);
     end
+  endtask
+
+  // Retransmit order
+  localparam int ORDER_FLOW_BASE = 64;
+  localparam int ORDER_THIRD_EARLY = 5;
+  localparam int ORDER_THIRD_LATE = 1;
+  localparam int ORDER_FOURTH_EARLY = 4;
+  localparam int ORDER_FOURTH_LATE = 12;
+  localparam int ORDER_LIMIT = 3000;
+
+  int order_cases;
+  int order_meets;
+  int order_broken;
+
+  // Entries for the walk that the requests meet: the plane-0 list that a
+  // request replays, or entries on planes 0 and 2 that one ACK frees
+  task automatic order_fill(input int flow, input bit free_walk, input int length);
+    for (int k = 0; k < length; k++) begin
+      void'(push_enq(flow, free_walk && k % 2 == 0 ? 2 : 0, core_cycle + 1));
+    end
+    wait_enqueued();
+    wait_cycles(ENQ_ACK_SLACK + 1);
+  endtask
+
+  task automatic order_settle(input int flow, input string what);
+    int waited;
+    waited = 0;
+    while (!(stimulus_done() && sb.open_replays() == 0 && sb.pending_frees() == 0)) begin
+      @(core_tick);
+      waited++;
+      if (waited > ORDER_LIMIT) begin
+        fail($sformatf("%s: flow %0d not quiet after %0d cycles", what, flow, ORDER_LIMIT));
+        sb.check_quiet();
+        flush_stimulus();
+        return;
+      end
+    end
+    wait_cycles(5);
+  endtask
+
+  // Cycles from the walk's request or ACK to its last beat or handle, with
+  // nothing else of the flow under way
+  task automatic order_walk_length(input int flow, input bit free_walk, input int length,
+                                   output int cycles);
+    order_fill(flow, free_walk, length);
+    clear_logs();
+    log_events = 1'b1;
+    if (free_walk) begin
+      push_ack(flow, next_psn[flow] - 1'b1, core_cycle + 1);
+    end else begin
+      push_req(flow, 0, core_cycle + 1);
+    end
+    order_settle(flow, "walk alone");
+    cycles = -1;
+    if (free_walk && ack_log.size() == 1 && free_log.size() == length) begin
+      cycles = int'(free_log[$].at - ack_log[0]);
+    end else if (!free_walk && req_log.size() == 1 && beat_log.size() == length) begin
+      cycles = int'(beat_log[$].at - req_log[0]);
+    end
+    log_events = 1'b0;
+  endtask
+
+  // True when the last request was taken while an older one had no beat and
+  // no replay of the flow was at the port
+  function automatic bit last_met_waiting();
+    int started;
+    bit replaying;
+    started = 0;
+    replaying = 1'b0;
+    foreach (beat_log[i]) begin
+      if (beat_log[i].at > req_log[$]) begin
+        break;
+      end
+      if (!replaying) begin
+        started++;
+      end
+      replaying = !beat_log[i].last;
+    end
+    return !replaying && started < req_log.size() - 1;
+  endfunction
+
+  // The walk from cycle 0, a request on an empty list at cycle 2 that it
+  // holds back, and two more requests of the flow at the cycles given
+  task automatic order_case(input int flow, input bit free_walk, input int length, input int third,
+                            input int fourth);
+    longint start;
+    int errors;
+    if (free_walk) begin
+      order_fill(flow, free_walk, length);
+    end
+    clear_logs();
+    log_events = 1'b1;
+    errors = sb.errors;
+    start = core_cycle + 1;
+    if (free_walk) begin
+      push_ack(flow, next_psn[flow] - 1'b1, start);
+      push_req(flow, 1, start + 2);
+      push_req(flow, 3, start + third);
+      push_req(flow, 0, start + fourth);
+    end else begin
+      push_req(flow, 0, start);
+      push_req(flow, 1, start + 2);
+      push_req(flow, 2, start + third);
+      push_req(flow, 3, start + fourth);
+    end
+    order_settle(flow, $sformatf("requests at cycles 2, %0d and %0d", third, fourth));
+    order_cases++;
+    if (req_log.size() > 0 && last_met_waiting()) begin
+      order_meets++;
+    end
+    if (sb.errors != errors) begin
+      order_broken++;
+    end
+    log_events = 1'b0;
+  endtask
+
+  // The third request comes around the end of the walk and the fourth a few
+  // cycles later, where it can meet the third still waiting just after the
+  // second's empty replay has ended. That window is a cycle or two wide, so
+  // the sweep is placed from the walk's own length, measured first.
+  task automatic order_sweep(input int flow, input bit free_walk, input int length);
+    int cycles;
+    int first;
+    string what;
+    what = $sformatf("%s of %0d entries", free_walk ? "free walk" : "replay", length);
+    order_walk_length(flow, free_walk, length, cycles);
+    if (cycles < 0) begin
+      fail($sformatf("%s: walk alone not measured", what));
+      return;
+    end
+    note($sformatf("%s lasts %0d cycles", what, cycles));
+    first = cycles > ORDER_THIRD_EARLY + 2 ? cycles - ORDER_THIRD_EARLY : 3;
+    for (int third = first; third <= cycles + ORDER_THIRD_LATE; third++) begin
+      for (int fourth = cycles + ORDER_FOURTH_EARLY; fourth <= cycles + ORDER_FOURTH_LATE; fourth++) begin
+        order_case(flow, free_walk, length, third, fourth);
+      end
+    end
+  endtask
+
+  task automatic run_retx_order();
+    int lengths[3];
+    watchdog_cycles = core_cycle + 100000;
+    start_bench();
+    lengths = '{4, 12, 20};
+    order_cases = 0;
+    order_meets = 0;
+    order_broken = 0;
+    foreach (lengths[i]) begin
+      order_sweep(ORDER_FLOW_BASE + i, 1'b0, lengths[i]);
+      order_sweep(ORDER_FLOW_BASE + 3 + i, 1'b1, lengths[i]);
+    end
+    note($sformatf("%0d cases, %0d with the last request taken between replays while an older one waited, %0d with model errors",
+                   order_cases, order_meets, order_broken));
+    if (order_meets == 0) begin
+      fail("no request was taken between replays while an older one of its flow waited");
+    end
+    print_counts("retx_order");
   endtask
