@@ -1520,3 +1520,49 @@ phases of the bench's ``waits``, ``order`` and ``resets`` runs).
        north and south edges, and sign-off feeds the drop there.
      - sign-off's ir check
      - open: the drop at the strap ends is over the limit
+
+Port reading of release 3.1
+---------------------------
+
+Release 3.1 (run r23) was driven at its ports again. Release 3.2 answers
+H54 at its cause, with a bench phase that fails on release 3.1 and passes
+on 3.2. H55 needs a change of the table architecture and stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 32 16 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - H54
+     - A retransmit request that reached the retransmit unit while an
+       older request of its flow was backing off after a refusal went
+       straight to the table, found the flow idle and unheld once a
+       queued start of the flow had cleared the hold, and was replayed
+       before the older request.
+     - serious
+     - A new request goes straight to the table only when no older
+       request of its flow is under way. Otherwise it waits in its slot
+       until every older request of its flow has ended.
+     - ``retx_order`` (in ``order``)
+     - fixed in release 3.2
+   * - H55
+     - With every enqueue and every acknowledged flow in one table lane,
+       the enqueue port takes 4,096 enqueues in 4,271 cycles against
+       4,128, because the lane also carries the free walks' starts and
+       ends.
+     - serious
+     - None yet. An enqueue reads and writes its lane's tail table, a
+       one-read one-write macro, so a stream of one enqueue a cycle uses
+       both of its ports in every cycle. A free walk reads the tails at
+       its start and compares and clears them at its end, so each such
+       operation costs the enqueue a cycle however the pick orders them.
+       Meeting the bound needs walks that leave the tail table alone,
+       for example list ends marked in the link words and the tails'
+       valid bits and append marks held in registers.
+     - ``rate_lane`` (``make rate-lane``, outside the sign-off bench)
+     - open
