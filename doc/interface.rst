@@ -206,19 +206,17 @@ Throughput
 
 The block sustains one enqueue, one freed handle and one retransmit beat a
 cycle at the same time, with the retransmit beats coming from several queued
-requests (one list on its own replays at about one beat every two cycles),
-as long as the enqueued and the acknowledged flows are spread over both
-values of flow bit 0. The performance run moves 4,096 transfers on each of
-the three ports from a standing start in at most 4,128 cycles.
+requests (one list on its own replays at about one beat every two cycles).
+The performance run moves 4,096 transfers on each of the three ports from a
+standing start in at most 4,128 cycles.
 
-The block's flow tables work in two lanes, picked by flow bit 0, and each
-lane takes one operation a cycle: an enqueue, a free walk's start or end, or
-a retransmit start. With every enqueue and every acknowledged flow in one
-lane, the lane carries the enqueues and the free walks' starts and ends
-together, and the enqueue port falls short. Eight free flows and eight
+The enqueue port misses this when every enqueue and every acknowledged
+flow use one value of flow bit 0. The flow tables work in two lanes, picked
+by flow bit 0, and each lane takes one operation a cycle: an enqueue, a free
+walk's start or end, or a retransmit start. In one lane the enqueues and
+the free walks' starts and ends take turns. Eight free flows and eight
 replayed flows, the free flows and every enqueue on even flows, take 4,271
-cycles for 4,096 enqueues, while the handles and beats still keep to one a
-cycle.
+cycles for 4,096 enqueues, while the handles and beats keep to one a cycle.
 
 Free and retransmit read the same bank memories, and when both read one bank
 they take turns. Either waits at most 1 cycle for the other's read, so each
