@@ -169,11 +169,22 @@ module rbm_retx
   beat_meta_t out_meta;
   logic [SLOTS-1:0] leave_mask;
   logic [SLOTS-1:0] same_flow;
+  logic flow_busy;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       leave_mask[s] = out_fire && out_meta.last && out_meta.slot == SLOT_W'(s);
       same_flow[s] = !idle_mask[s] && !leave_mask[s] && slot_flow[s] == retx_req_flow;
+    end
+  end
+
+  // Any slot of the request's flow, also one whose last beat leaves now,
+  // which keeps the beat port's handshake out of the table's pick. A request
+  // taken in that cycle starts from its slot one cycle later.
+  always_comb begin
+    flow_busy = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      flow_busy = flow_busy || (!idle_mask[s] && slot_flow[s] == retx_req_flow);
     end
   end
 
@@ -210,7 +221,7 @@ module rbm_retx
   logic [SLOT_W-1:0] tbl_slot;
   logic tbl_fire;
 
-  assign op_direct = !op_valid && in_fire && start_mask == '0 && same_flow == '0;
+  assign op_direct = !op_valid && in_fire && start_mask == '0 && !flow_busy;
   assign op_park = op_direct && !retx_tbl_ready;
   assign retx_tbl_valid = op_valid || op_direct;
   assign tbl_fire = retx_tbl_valid && retx_tbl_ready;
