@@ -252,18 +252,18 @@ longest chain loads in 22.0 us (2,204 flops). The scan check
 shifted every chain in simulation of the routed netlist
 (15,507 flops) and gives the lengths and polarities:
 
-=====  ==============  =========================  ============================  ====================
-chain  clock           flops                      ``scan_out`` inverted         in release 2.1
-=====  ==============  =========================  ============================  ====================
-0      ``core_clk``    2,115                      inverted                      2,116, not inverted
-1      ``core_clk``    2,116                      not inverted                  2,115, inverted
-2      ``core_clk``    2,115                      inverted                      2,115, inverted
-3      ``core_clk``    2,116                      not inverted                  2,115, inverted
-4      ``core_clk``    2,115                      inverted                      2,115, inverted
-5      ``core_clk``    2,116                      not inverted                  2,115, inverted
-6      ``core_clk``    2,115                      inverted                      2,117, inverted
-7      ``fabric_clk``  85                         inverted                      85, inverted
-=====  ==============  =========================  ============================  ====================
+=====  ==============  =====  ======================
+chain  clock           flops  ``scan_out`` inverted
+=====  ==============  =====  ======================
+0      ``core_clk``    2,203  inverted
+1      ``core_clk``    2,203  inverted
+2      ``core_clk``    2,203  inverted
+3      ``core_clk``    2,204  not inverted
+4      ``core_clk``    2,203  inverted
+5      ``core_clk``    2,203  inverted
+6      ``core_clk``    2,203  inverted
+7      ``fabric_clk``  85     inverted
+=====  ==============  =====  ======================
 
 The chains are stitched by location after placement and ordered again by
 clock leaf once the tree is built, and the spare flops are on no chain.
