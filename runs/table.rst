@@ -209,6 +209,12 @@ t70c   sign-off, whole  routed        +46.3   0 ends          -           +12.5 
 t70d   4fa8f49, 64,069  routed        +49.4   0               +30.6       +12.2       0         0        -            r23_run.rst (ready synchronizers)
 r23    4fa8f49, 64,069  routed        +49.4   0               +30.6       +12.2       0         0        11,927       r23_run.rst
 r23    sign-off, whole  routed        +50.1   0 ends          +30.4       +12.2       -         0        11,927       r23_run.rst, signoff_excerpt.txt
+t71a   22babb0, 66,388  routed        +62.2   0               +29.3       +11.9       0         0        -            r25_run.rst (first direct-start mend)
+r24    ff81d43, 66,388  routed        +62.2   0               +29.3       +11.9       0         0        12,111       r25_run.rst (utilization 65.2%)
+r24    sign-off, whole  routed        +60.4   0 ends          +29.3       +12.0       -         0        12,111       r25_run.rst
+t71b   cfa003a, 63,906  routed        +50.1   0               +30.6       +12.3       0         0        11,868       r25_run.rst (every busy slot, 64.5%)
+r25    3574260, 63,906  routed        +50.1   0               +30.6       +12.3       0         0        11,868       r25_run.rst
+r25    sign-off, whole  routed        +51.0   0 ends          +30.1       +12.1       -         0        11,868       r25_run.rst, signoff_excerpt.txt
 =====  ===============  ============  ======  ==============  ==========  ==========  ========  =======  ===========  ==============================
 
 Runs t7 to t10 change only the floorplan of the table macros, on the r5
@@ -334,3 +340,8 @@ Run b30 rebuilds release 3.0 from 6abcfa1 to measure its drop at the strap
 ends and its shift-mode hold between the clocks. Trials t70a to t70d lay out
 release 3.1's RTL on the way to the release commit, and r23 is its release
 run at 4fa8f49, with t70d's layout (run record "Run r23: release 3.1").
+
+Trials t71a and t71b lay out release 3.2's RTL. r24 is the first release
+run of 3.2 (ff81d43), with t71a's layout, whose own checks failed on the
+utilization, and r25 the release run (3574260), with t71b's layout byte for
+byte (run record "Run r25: release 3.2").
