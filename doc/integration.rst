@@ -7,24 +7,23 @@ the west edge toward its transmit scheduler and the east edge toward the
 receive path. The block is an obstruction on every layer from M1 to M7, and
 the product has no layer above M7, so the top level routes nothing over it.
 
-Release 3.1 has the function of the Kurume-RBM interface specification and
-reads ID 0x5242_4D03. It mends what release 3.0 did wrong at its ports:
-ACKs and retransmit requests are answered within a bound under load, an
-ACK covers only the enqueues of its flow from earlier cycles, a flow
-restarted just after its last handle keeps its new PSN, one flow's walks
-follow its ACKs and its requests in the order taken, the readies are low at
-the edge at which the core resets, and the enqueue and free ports keep one
-transfer a cycle while the traffic uses both table lanes (flow bit 0). It
-is implemented again from the RTL on the outline, pins and pin order of
-release 2.0's LEF. Figures on this page come from the release run r23 (its
-sign-off report, make log, views and own checks) unless another run is
-named. Earlier releases are described in Kurume-RBM releases.
+Release 3.2 has the function of the Kurume-RBM interface specification and
+reads ID 0x5242_4D04. It mends the retransmit order of release 3.1: the
+replays of one flow follow its requests in acceptance order, also for a
+request that arrives while an older one of its flow backs off after a
+refusal. It is implemented again from the RTL on the outline, pins and pin
+order of release 2.0's LEF. Figures on this page come from the release run
+r25 (its sign-off report, make log, views and own checks) unless another
+run is named. Earlier releases are described in Kurume-RBM releases.
 
-Release 3.1 is not signed off: the static drop at the strap-end feed
-(section Supply feed), the enqueue port with every enqueue and acknowledged
-flow in one table lane, and the clock check's slew aim stand open.
+Release 3.2 is not signed off: the static drop at the strap-end feed
+(section Supply feed) and the enqueue port with every enqueue and
+acknowledged flow in one table lane (flow bit 0) stand open. With such
+traffic 4,096 enqueues take 4,271 cycles instead of at most 4,128, while
+the handles and beats keep to one a cycle (Kurume-RBM interface
+specification, section Throughput).
 
-A top level built with release 3.0's views needs no change at the pins. It
+A top level built with release 3.1's views needs no change at the pins. It
 must take these things again:
 
 * The timing views, which are the Liberty models and resolved SDCs of the
@@ -32,12 +31,9 @@ must take these things again:
 * The clock that it builds to each clock pin of the block, because the port
   budgets count from the clock arrival at the block's reference register,
   which moves with the new clock tree (section Timing).
-* The scan chain lengths of the test program, 2,203 and 2,204 flops a core
-  chain (section Test), and the shift mode's timing between the two clocks,
-  which is now timed for hold.
-* The supply feed: the contract is now the ends of the M7 straps alone,
-  where a seven-layer top level can join them (section Supply feed).
-* Software that reads ID sees revision 0x03.
+* Software that reads ID sees revision 0x04.
+
+The scan chains keep release 3.1's lengths and polarities (section Test).
 
 Pins
 ----
@@ -73,7 +69,7 @@ south  ``scan_out``                                                             
 ``enq_desc``, ``enq_plane`` and the east pins other than ``ack_psn`` and
 ``free_handle`` are on M6, and the other west and east pins on M4.
 ``flow/pin_table.tsv`` lists every pin with its edge, layer, centre and
-size. The pin table check holds release 3.0's pins to it, and its LEF has
+size. The pin table check holds release 3.2's pins to it, and its LEF has
 release 2.0's pins and outline.
 
 The outline, the pins and the pin order change only with a note in these
@@ -128,7 +124,7 @@ of them itself. Every input is timed as driven by a ``BUFx2_ASAP7_75t_R``,
 and the top level drives each from a cell at least that strong by the pin.
 Every output comes from a register and every input goes to one, through a
 buffer within 20 um of the pin and a first register within 40 um
-(``check_targets``, farthest 34.7 um, ``ahb_haddr[0]`` at a clock gate of the AHB registers).
+(``check_targets``, farthest 40.0 um, ``enq_ready`` at the last stage of its reset synchronizer).
 The three readies are each one AND gate after two registers by their pin,
 the ready's own and the last stage of its reset synchronizer.
 Only the AHB address phase passes logic, with 1,155 ps left inside before
@@ -139,26 +135,26 @@ top level places a repeater that near each and spends its 555 ps from there.
 Every stage of the flow that repairs hold keeps 10 ps of margin and ends on
 a slack gate, because flat timing at a top level can read hold inside a
 block about 5 ps worse than the block's own. Sign-off's worst hold is
-+12.2 ps at FF, +18.4 ps at TT and +30.4 ps at SS, and its worst setup
-+50.1 ps at SS. In the shift mode the paths between the two clocks are
++12.1 ps at FF, +17.7 ps at TT and +30.1 ps at SS, and its worst setup
++51.0 ps at SS. In the shift mode the paths between the two clocks are
 timed too, since the tester runs both clocks at one period with their
-edges together; the worst of them has +29.2 ps of hold at FF in the layout
-tool's timing.
+edges together, and sign-off's worst hold of that mode is the same
++12.1 ps at FF.
 
 Every SRAM clock pin, and every register group that holds its value, stands
 behind a clock gate. The macros see the clock
-up to 77.2 ps ahead
+up to 75.7 ps ahead
 of the latest register at SS, so the 50 ps of hold at the SRAM inputs is met by the
-clock rather than by delay cells (371 of the
-1,582 hold cells pad SRAM inputs).
+clock rather than by delay cells (162 of the
+1,405 hold cells pad SRAM inputs, ``make hold-cells``).
 
 The top level builds its clock to each clock pin of the block as to a sink
 whose insertion delay is that of the block's reference register, so that its
 registers on the ports see the clock when the reference register does. The
 reference is the register nearest the mean clock arrival at every corner, as
 sign-off's constraints rule asks, so it moves with the mean. It is
-``u_table.g_lane[0].merge_busy[103]`` on ``core_clk`` and
-``u_regs.u_ahb.cross_wdata[29]`` on ``fabric_clk``, and
+``u_free.walk_rec[4][6]`` on ``core_clk`` and
+``u_regs.u_ahb.cross_wdata[5]`` on ``fabric_clk``, and
 ``views/rbm_slow_reference.txt`` and ``views/rbm_fast_reference.txt`` give
 its arrival behind the clock pin without the pin's driver. The table gives
 it beside the trees as sign-off's clock check reads them in both modes
@@ -169,23 +165,23 @@ limits are 300 ps of insertion and 75 ps of skew on ``core_clk``, 200 ps and
 ==============  ======  ==================================  ==========================  ==========================  ==========================================
 clock           corner  insertion, first to last pin (ps)   timer skew (ps)             slew (ps)                   reference, early to late (ps)
 ==============  ======  ==================================  ==========================  ==========================  ==========================================
-``core_clk``    SS      218.15 to 259.04                    54.08                       55.06                       213.86 to 248.21
-``core_clk``    FF      148.16 to 179.92                    46.24                       42.23                       148.03 to 170.80
-``fabric_clk``  SS      142.57 to 145.29                    13.47                       47.41                       120.69 to 139.56
-``fabric_clk``  FF      98.09 to 101.50                     9.78                        45.96                       86.57 to 99.72
+``core_clk``    SS      225.86 to 264.32                    58.83                       49.03                       215.15 to 252.67
+``core_clk``    FF      147.43 to 176.07                    47.08                       36.40                       147.16 to 171.71
+``fabric_clk``  SS      140.49 to 142.92                    12.63                       45.76                       113.91 to 132.70
+``fabric_clk``  FF      94.57 to 98.23                      10.43                       43.17                       81.04 to 93.82
 ==============  ======  ==================================  ==========================  ==========================  ==========================================
 
 For example, a west input may arrive up to 390 ps after the edge reaches the
-reference register, at SS 638.2 ps
-after the edge at the pin. A top level balanced to release 3.0's arrivals
-(views of release 3.0) clocks its port registers
-5.8 ps off on ``core_clk``
-and 10.1 ps off on
+reference register, at SS 642.7 ps
+after the edge at the pin. A top level balanced to release 3.1's arrivals
+(views of release 3.1) clocks its port registers
+4.5 ps off on ``core_clk``
+and 6.9 ps off on
 ``fabric_clk`` at SS, which comes out of one side of every budget.
 
 The budgets leave nothing for skew to the reference register either,
 because the setup uncertainty (33 ps and 67 ps) is kept for jitter. Inside
-the block the port registers lie within 10.1 ps of their mean arrival at
+the block the port registers lie within 10.8 ps of their mean arrival at
 SS (sign-off's port skew). The two clocks, and the two instances, are never
 balanced against each other.
 
@@ -194,10 +190,10 @@ Power
 
 A top level budgets the block at 28.3 mW at TT, the bench's workload run
 under sign-off's power check less the 47.4 mW that the check adds to the
-macros for the drop analysis (the FF figure was not measured for 3.1). At
+macros for the drop analysis (the FF figure was not measured for 3.2). At
 TT the macros draw 14.3 mW, the clock network (tree buffers, clock gates
-and register clock pins) 8.6 mW and the rest of the logic 5.4 mW (``make
-power-breakdown`` on run r23). Everything but the macros is cut by the
+and register clock pins) 8.7 mW and the rest of the logic 5.3 mW (``make
+power-breakdown`` on run r25). Everything but the macros is cut by the
 clock gates of register groups that hold their value. A top level that
 budgets the supply for every macro accessed every cycle takes the 75.8 mW
 of the drop analysis.
@@ -227,9 +223,9 @@ that the top level can build.
 The static drop limit of 3% of 0.7 V (21 mV) from the chip's bumps to the
 cells gives 2% (14 mV) to the block and 1% (7 mV) to the top level. Fed at
 the strap ends, with every SRAM at its full load, the block drops
-8.37% (58.6 mV) on VDD and 8.36% (58.5 mV) on VSS,
+8.45% (59.1 mV) on VDD and 8.44% (59.1 mV) on VSS,
 worst at ``u_table.g_lane[0].u_tail.u_macro`` in the middle of the die
-(run r23). It meets neither its share nor the 3% of the whole, and it is
+(run r25). It meets neither its share nor the 3% of the whole, and it is
 not signed off for the drop (``signoff/pending``). Each strap carries its
 share of the current along up to 76 um of M7 at 0.401 ohm a square. Wider
 straps cannot close the gap: copies of release 1.0's layout with every M7
@@ -241,7 +237,7 @@ Sign-off times SS with every cell at 0.63 V and no drop, so the timing
 figures do not include the drop at the strap ends. Cells at 0.57 V, the
 supply at the worst macro so fed at SS, are about 13% slower (an
 alpha-power estimate, not a sign-off figure), which the worst setup slack
-of +50.1 ps at SS would not survive.
+of +51.0 ps at SS would not survive.
 
 Test
 ----
@@ -280,8 +276,8 @@ Rebuild
 A clean checkout needs the installed ASAP7 platform (``$FLOW_HOME``), the
 ``signoff`` command and the tools that ``tools/`` names, and ``make`` points
 ``SIGNOFF_SDC_PROCS`` at the ``sdc.tcl`` beside the installed ``signoff``
-unless it is set. Release 3.1 is rebuilt from a clean checkout of its
-commit by ``make signoff SIGNOFF_FLAGS=--record``, which took 84
+unless it is set. Release 3.2 is rebuilt from a clean checkout of its
+commit by ``make signoff SIGNOFF_FLAGS=--record``, which took 54
 minutes on 8 cores in the release run.
 
 Hand-off views
@@ -368,10 +364,10 @@ port registers as the reference register is clocked:
 ======  =====  ===================================  ===================================  ==========================================
 corner  check  wrapper minus sign-off (ps)          registered top minus sign-off (ps)   top's flops at the clock port, lowest (ps)
 ======  =====  ===================================  ===================================  ==========================================
-SS      setup  -7.0 to +6.5                         -5.9 to +13.0                        +573.4 (``ack_ready``)
-SS      hold   -4.9 to +4.7                         -6.5 to +15.8                        -65.3 (``free_ready``)
-FF      setup  -3.0 to +2.7                         -3.6 to +5.1                         +785.1 (``enq_ready``)
-FF      hold   -1.8 to +1.8                         -3.7 to +6.1                         -85.3 (``enq_desc[9]``)
+SS      setup  -7.7 to +7.3                         -9.0 to +14.8                        +536.3 (``ack_ready``)
+SS      hold   -6.5 to +6.4                         -8.4 to +18.1                        -64.5 (``free_ready``)
+FF      setup  -2.9 to +2.6                         -5.3 to +7.3                         +772.7 (``ack_ready``)
+FF      hold   -2.9 to +2.9                         -4.1 to +6.7                         -78.3 (``free_ready``)
 ======  =====  ===================================  ===================================  ==========================================
 
 Changes after release
@@ -393,12 +389,12 @@ everything it does not touch stays as it was signed off. It must:
 * Keep every scan chain's polarity, and state its new chain lengths.
 
 The spare cell groups (Kurume-RBM plan, section Spare cells) let a small fix
-be made in metal alone. Release 3.1 has 3.0's 28 groups, each with at least
+be made in metal alone. Release 3.2 has the same 28 groups, each with at least
 one flop on an ungated clock leaf. The frozen clock tree also keeps
 the reference register of the port budgets (section Timing) in place.
 
 ``make metal`` applies a patch of ``eco/`` to the routed base that
-``METAL_BASE_ODB`` and ``METAL_BASE_DEF`` name (for 3.1, the released
+``METAL_BASE_ODB`` and ``METAL_BASE_DEF`` name (for 3.2, the released
 ``build/flow/10_final.odb`` and its DEF, whose digest must match the
 release run's) and writes the result into ``build/metal``. Spare cells are
 the only new logic. A net that only gains or loses a pin keeps its wires,

@@ -4,7 +4,7 @@ Kurume-RBM microarchitecture
 This page fixes the contracts between the units of ``rbm``, so that each unit
 can be written and tested on its own. Sizes, row formats and the table
 operation codes are in ``rbm_pkg``. Cycle numbers count core clock edges.
-The notes describe release 3.1.
+The notes describe release 3.2.
 
 Entries and memories
 --------------------
@@ -355,9 +355,10 @@ Free items of one flow share one parking slot, so the free hold needs no
 owner. The retransmit hold belongs to the oldest waiting request of the flow,
 because ``rbm_retx`` sends a queued start (``queued`` set) only for the oldest
 request of each flow. A start sent straight from the request port has
-``queued`` clear and is refused while either kind holds the flow, since an
-older request of its flow may own the hold. Its refusal still sets the
-retransmit hold, which the oldest request then uses.
+``queued`` clear. It is sent only while no other request of its flow is in
+a slot, so it is the oldest, and it is refused while either kind holds the
+flow. Its refusal sets the retransmit hold, which its queued retry then
+uses.
 
 Both requesters try again at the earliest 12 cycles after a refused start
 reaches stage 2 (the answer, the backoff of 7 and the trip through the start
@@ -686,7 +687,9 @@ Units
   not yet ended, and its start is sent only when the mask is empty, so the
   requests of one flow start in the order taken and never refuse one another.
   Pending starts of different flows are sent in round-robin order. A new
-  request goes straight to the table only while no start is pending.
+  request goes straight to the table only while no start is pending and no
+  slot holds a request of its flow, also one whose last beat leaves in that
+  cycle.
   When no walk waits for its turn, the walk whose link word is back issues
   its next read in the same cycle, so the last walks of a burst hop in two
   cycles. Whether a walk has reached its tail is kept in a flag for each

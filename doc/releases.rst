@@ -37,10 +37,43 @@ release  commit    release run  sign-off        ``--release``   own checks     v
                                                                 and
                                                                 check-clocks
                                                                 fail
+3.2      3574260   r25          OPEN (ir)       FAIL (ir)       pass           not signed off
 =======  ========  ===========  ==============  ==============  =============  ==============
 
-Each run has its record (run records "Run r13: release 1.0" to "Run r23:
-release 3.1"), from which the figures below come.
+Each run has its record (run records "Run r13: release 1.0" to "Run r25:
+release 3.2"), from which the figures below come.
+
+Release 3.2
+-----------
+
+Release 3.2 mends the retransmit order of release 3.1 (Kurume-RBM design
+review, section Port reading of release 3.1, finding H54) and is laid out
+again from its RTL on release 2.0's outline, pins and pin order. A new
+retransmit request goes straight to the table only when no older request of
+its flow is under way, so the replays of one flow follow its requests in
+acceptance order also when a request arrives while an older one backs off
+after a refusal. The bench's ``retx_order`` phase fails on 3.1's RTL in 27
+of its 378 cases and passes on 3.2's. The ID reads 0x5242_4D04, so that a
+driver can tell 3.2 from 3.1. The enqueue port with every enqueue and
+acknowledged flow in one table lane (finding H55) is not mended, since it
+needs walks that leave the tail table alone.
+
+Release 3.2 is commit 3574260, with release run r25 (run record "Run r25:
+release 3.2"). ``make signoff SIGNOFF_FLAGS=--record`` from an empty build
+folder of a clean checkout ended with SIGNOFF OPEN (28 passed; open: ir)
+and every own check passed. ``make signoff-release`` on the same build
+ended with SIGNOFF FAIL (29 passed; failed: ir), since its release bars
+take the open drop as a failure. Release 3.2 is not signed
+off: the static drop at the strap-end feed (8.45% and 8.44% against 3%)
+and the enqueue port with every enqueue and acknowledged flow in one table
+lane (4,271 cycles for 4,096 enqueues against 4,128) stand in
+``signoff/pending``. It is rebuilt from a clean checkout of 3574260.
+
+The first release run of 3.2, r24 at ff81d43, ended with the same sign-off
+verdict, but its own checks failed on the utilization (65.2% routed
+against 65%). The release's retransmit unit counts every busy slot of a
+request's flow in the direct-start condition, which keeps the beat port's
+handshake out of the table's request, and its layout routes at 64.5%.
 
 Release 3.1
 -----------

@@ -13,7 +13,12 @@ The sign-off command ended with::
   SIGNOFF OPEN rbm (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, levels, faults, record
 
 and the project's own checks in the same make run with ``own-checks:
-PASS``. The make run took 54 minutes with 4 sign-off threads. The released
+PASS``. The make run took 54 minutes with 4 sign-off threads. ``make
+signoff-release`` on the same build ended after 48 minutes with::
+
+  SIGNOFF FAIL rbm (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, levels, faults
+
+since its release bars take the open drop as a failure, as in release 1.2. The released
 DEF has sha256
 ad577c1636e623e78463cd9e18bc912dfca9c6cddce410143cd7bb796619f618 and the
 GDS 651b410e99e919db53513c53ae4de06601a3b581138fd9bdd14d3994e71a342a.
