@@ -103,7 +103,9 @@ was not found, so their absence here is this layout's result and not a
 mend.
 
 Mutants of the release draw survive at 13 and 109 (resets of ``rbm_ack``'s
-queue masks and PSNs) and 108 (a loop value of the retransmit order mask),
-without a test or an argument, and at 97 and 104, which the bench notes
-argue change no port. Not run: the FF power run, DRC draws beyond the
+queue masks and PSNs), without a test or an argument, and at 97, 104 and
+108, which the bench notes argue change no port. The argument for 108 (the
+reset value of the retransmit unit's masks of older requests, never read
+because a slot loads its mask at its intake) was added after the run, and
+the mutant planted by hand passes all twelve runs. Not run: the FF power run, DRC draws beyond the
 release draw, and the clock trees at seeds 1 and 3.

@@ -446,6 +446,14 @@ end
 // replaced before it is read. We planted it in every relink slot for the
 // probe run.
 //
+// rbm_retx.sv:194, 'the value after for (int s = 0; s < SLOTS; s++) begin
+// stuck at 1, in the logic of u_retx.slot_ahead' (3.2 number 108). Every
+// slot's mask of older requests then resets to all ones instead of zero.
+// The mask is read only through start_mask, and only for a slot in S_PEND.
+// A slot resets to S_IDLE at the same edge and leaves it only at its intake,
+// which loads the mask with same_flow at that edge, so the reset value is
+// never read. Planted by hand, all twelve runs pass.
+//
 // rbm_table.sv, the PSN reader budget used up by the leading request of the
 // pick (r10 number 106). A FREE_START, TOP_RL_END or TOP_RL_SPLICE in the
 // other lane then waits when the leader reads no PSN. The pick only takes
