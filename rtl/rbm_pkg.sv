@@ -33,6 +33,11 @@ package rbm_pkg;
   localparam int LINK_PSN_LSB = 12;
   localparam int LINK_PSN_W = 16;
 
+  // Set on a link word that names a successor in a list. Clear on the last
+  // entry of a list, on free-list words and on every entry that the
+  // allocator hands out.
+  localparam int LINK_LIST_BIT = 30;
+
   // Head field: pointer and low 4 PSN bits; tail field: pointer and valid
   localparam int FIELD_W = 16;
   localparam int HEAD_PSN_LSB = 12;
@@ -48,7 +53,8 @@ package rbm_pkg;
   localparam int REQ_RETX = 2;
   localparam int REQ_RELINK = 3;
   localparam int REQ_MAINT = 4;
-  localparam int NUM_REQ = 5;
+  localparam int REQ_CLEAR = 5;
+  localparam int NUM_REQ = 6;
 
   // Table operations
   typedef enum logic [3:0] {
@@ -80,6 +86,7 @@ package rbm_pkg;
     logic [NUM_PLANES*FIELD_W-1:0] heads;
     logic [NUM_PLANES-1:0] last_mask;
     logic [NUM_PLANES*PTR_W-1:0] last_entries;
+    logic [NUM_PLANES-1:0] appended;
     logic done;
     logic queued;
   } table_req_t;
