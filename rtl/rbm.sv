@@ -150,6 +150,15 @@ module rbm
   logic thread_valid;
   logic [ROW_W-1:0] thread_row;
 
+  // Clear requester: zero link words of freed entries, written only
+  assign xb_req_desc_en[REQ_CLEAR] = 1'b0;
+  assign xb_req_desc_we[REQ_CLEAR] = 1'b0;
+  assign xb_req_desc_ptr[REQ_CLEAR] = '0;
+  assign xb_req_desc_wdata[REQ_CLEAR] = '0;
+  assign xb_req_link_en[REQ_CLEAR] = 1'b1;
+  assign xb_req_link_we[REQ_CLEAR] = 1'b1;
+  assign xb_req_link_wdata[REQ_CLEAR] = '0;
+
   rbm_xbar #(
     .NUM_BANKS(NUM_BANKS)
   ) u_xbar (
@@ -196,6 +205,10 @@ module rbm
   table_rsp_t relink_tbl_rsp;
   logic retx_done_valid;
   logic [FLOW_W-1:0] retx_done_flow;
+  logic append_valid;
+  logic [FLOW_W-1:0] append_flow;
+  logic [PLANE_W-1:0] append_plane;
+  ptr_t append_old_tail;
 
   rbm_table u_table (
     .clk(core_clk),
@@ -223,7 +236,11 @@ module rbm
     .relink_tbl_rsp_valid(relink_tbl_rsp_valid),
     .relink_tbl_rsp(relink_tbl_rsp),
     .retx_done_valid(retx_done_valid),
-    .retx_done_flow(retx_done_flow)
+    .retx_done_flow(retx_done_flow),
+    .append_valid(append_valid),
+    .append_flow(append_flow),
+    .append_plane(append_plane),
+    .append_old_tail(append_old_tail)
   );
 
   // Allocator and maintenance port
@@ -444,6 +461,13 @@ module rbm
     .rsp_valid(xb_rsp_valid[REQ_FREE]),
     .rsp_desc_rdata(xb_rsp_desc_rdata[REQ_FREE]),
     .rsp_link_rdata(xb_rsp_link_rdata[REQ_FREE]),
+    .clear_valid(xb_req_valid[REQ_CLEAR]),
+    .clear_ptr(xb_req_link_ptr[REQ_CLEAR]),
+    .clear_gnt(xb_req_gnt[REQ_CLEAR]),
+    .append_valid(append_valid),
+    .append_flow(append_flow),
+    .append_plane(append_plane),
+    .append_old_tail(append_old_tail),
     .enq_lane_valid(enq_tbl_valid),
     .enq_lane(enq_tbl_req.flow[0]),
     .enq_sent(enq_sent),
@@ -494,6 +518,10 @@ module rbm
     .rsp_valid(xb_rsp_valid[REQ_RETX]),
     .rsp_desc_rdata(xb_rsp_desc_rdata[REQ_RETX]),
     .rsp_link_rdata(xb_rsp_link_rdata[REQ_RETX]),
+    .append_valid(append_valid),
+    .append_flow(append_flow),
+    .append_plane(append_plane),
+    .append_old_tail(append_old_tail),
     .free_next_bank(free_next_bank),
     .retx_count(retx_unit_count)
   );

@@ -1,13 +1,15 @@
 // Flow tables: head, tail and PSN rows with same-flow forwarding
 //
 // The table runs two lanes, and flow bit 0 picks the lane. Each lane has its
-// own head and tail macros, pipeline and busy bits, and takes one operation a
-// cycle: it reads its flow's rows (stage 1), forwards in the rows of the two
-// operations ahead of it on the same flow and applies the operation (stage 2),
-// then writes the new rows and answers the requester (stage 3). The lanes
-// share the PSN macro, which holds one flow of each lane in a row. The pick
-// lets at most one PSN reader in a cycle across both, and a second PSN writer
-// only when the one-entry write hold register will be free for it.
+// own head and tail macros, busy bits and tail valid bits, and takes up to two
+// operations a cycle: the enqueue, which alone uses the tail macro, and one
+// walk operation, which uses the head macro. Relink operations and register
+// reads take the whole lane. An operation reads its rows (stage 1), forwards
+// in the writes of its lane that land from the read cycle on and applies the
+// operation (stage 2), then writes and answers the requester (stage 3). Walks
+// learn where their lists end from the link words and from the append notes
+// that the enqueues send out of stage 3, so they never read the tail macro.
+// The lanes share the PSN macro, which holds one flow of each lane in a row.
 module rbm_table
   import rbm_pkg::*;
 (
@@ -46,7 +48,13 @@ module rbm_table
 
   // Retransmit walk end
   input  logic retx_done_valid,
-  input  logic [FLOW_W-1:0] retx_done_flow
+  input  logic [FLOW_W-1:0] retx_done_flow,
+
+  // Appends onto a list, in the enqueue's answer cycle
+  output logic append_valid,
+  output logic [FLOW_W-1:0] append_flow,
+  output logic [PLANE_W-1:0] append_plane,
+  output ptr_t append_old_tail
 );
 
   localparam int PORT_ENQ = 0;
@@ -58,6 +66,7 @@ module rbm_table
   localparam int BUSY_GROUP_W = 16;
   localparam int BUSY_GROUPS = TABLE_ROWS / BUSY_GROUP_W;
   localparam int FAILOVER_W = PSN_HALF_W - FAILOVER_LSB;
+  localparam int WRITERS = 2 * NUM_LANES;
 
   function automatic int busy_group(input logic [TABLE_ROW_W-1:0] row);
     return int'(row) / BUSY_GROUP_W;
@@ -65,39 +74,88 @@ module rbm_table
 
   typedef logic [ROW_BITS-1:0] row_t;
   typedef logic [PSN_HALF_W-1:0] half_t;
+  typedef logic [NUM_PLANES-1:0] planes_t;
 
-  // Requests and their use of the PSN macro. The merge ends read it too,
-  // because they clear one failover bit and keep the others.
+  function automatic row_t field_bits(input planes_t mask);
+    row_t result;
+    for (int q = 0; q < NUM_PLANES; q++) begin
+      result[FIELD_W*q +: FIELD_W] = {FIELD_W{mask[q]}};
+    end
+    return result;
+  endfunction
+
+  // Valid bits of the tails, by lane, row and plane
+  planes_t [NUM_LANES-1:0][TABLE_ROWS-1:0] tail_valid;
+
+  // Requests by kind. The walk kinds share one slot of a lane, the enqueue
+  // has the other, and the relink operations and register reads take both.
   logic [NUM_PORTS-1:0] port_valid;
   table_req_t [NUM_PORTS-1:0] port_req;
   logic [NUM_PORTS-1:0] port_lane;
+  logic [NUM_PORTS-1:0] port_whole;
   logic [NUM_PORTS-1:0] port_reader;
   logic [NUM_PORTS-1:0] port_writer;
+  logic [NUM_PORTS-1:0] port_head_writer;
 
   assign port_valid = {relink_tbl_valid, retx_tbl_valid, free_tbl_valid, enq_tbl_valid} & {NUM_PORTS{table_ready}};
   assign port_req = {relink_tbl_req, retx_tbl_req, free_tbl_req, enq_tbl_req};
 
+  // Stage registers read by the pick
+  logic [NUM_LANES-1:0] s2e_valid;
+  logic [NUM_LANES-1:0][FLOW_W-1:0] s2e_flow;
+  logic [NUM_LANES-1:0] s2e_writer;
+  logic [NUM_LANES-1:0] s2w_valid;
+  table_req_t [NUM_LANES-1:0] s2w_req;
+  logic [NUM_LANES-1:0] s2w_writer;
+
+  // An enqueue writes the PSN only when its flow has no list left, and the
+  // head only when its plane has none. The pick counts it as such a writer
+  // unless the valid bits say otherwise and no walk operation of its flow,
+  // in stage 2 or at the free port, may still clear them.
+  logic enq_may_clear;
+  planes_t enq_valid_now;
+  logic enq_may_write;
+  logic enq_may_head;
+
+  always_comb begin
+    logic [FLOW_W-1:0] flow;
+    flow = port_req[PORT_ENQ].flow;
+    enq_valid_now = tail_valid[flow[0]][flow[FLOW_W-1:1]];
+    enq_may_clear = (s2w_valid[flow[0]] && s2w_req[flow[0]].flow == flow)
+                    || (free_tbl_valid && free_tbl_req.op == TOP_FREE_END && free_tbl_req.flow == flow);
+    enq_may_write = enq_valid_now == '0 || enq_may_clear;
+    enq_may_head = !enq_valid_now[port_req[PORT_ENQ].plane] || enq_may_clear;
+  end
+
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       port_lane[p] = port_req[p].flow[0];
+      port_whole[p] = !(port_req[p].op == TOP_ENQ || port_req[p].op == TOP_FREE_START
+                        || port_req[p].op == TOP_FREE_END || port_req[p].op == TOP_FREE_FIX
+                        || port_req[p].op == TOP_RETX_START);
       port_reader[p] = port_req[p].op == TOP_FREE_START || port_req[p].op == TOP_REG_READ
                        || port_req[p].op == TOP_RL_END || port_req[p].op == TOP_RL_SPLICE;
-      port_writer[p] = port_req[p].op == TOP_ENQ || (port_req[p].op == TOP_FREE_END && port_req[p].psn_we)
+      port_writer[p] = (port_req[p].op == TOP_FREE_END && port_req[p].psn_we)
                        || port_req[p].op == TOP_RL_START || port_req[p].op == TOP_RL_END
                        || port_req[p].op == TOP_RL_SPLICE;
+      port_head_writer[p] = (port_req[p].op == TOP_FREE_END || port_req[p].op == TOP_FREE_FIX)
+                            && port_req[p].head_mask != '0;
     end
+    port_whole[PORT_ENQ] = 1'b0;
+    port_writer[PORT_ENQ] = enq_may_write;
+    port_head_writer[PORT_ENQ] = enq_may_head;
   end
 
   // Stage 1: pick
   // The enqueue goes first, then the others in round-robin order from
-  // rr_next. Each request is taken if its lane is still free and it adds no
-  // second PSN reader or a writer beyond the budget. The order moves on only
+  // rr_next. Each request is taken if its slot of the lane is still free, it
+  // adds no second PSN reader or a writer beyond the budget, and its head
+  // write cannot meet another flow's in the lane. The order moves on only
   // past a leading request that was taken. A leader that has lost
   // LEAD_PATIENCE cycles in a row goes ahead of the enqueue for one cycle.
-  // The enqueue port cannot make up a lost cycle at one enqueue a cycle, so
-  // the others normally wait for a cycle in which the enqueue leaves their
-  // lane free. The enqueue loses at most one cycle in LEAD_PATIENCE + 1, and
-  // any other request waits at most 3 * (LEAD_PATIENCE + 1) cycles.
+  // Only a relink operation, a register read or a head write against an
+  // enqueue onto an empty list ever waits for the enqueue, so the enqueue
+  // loses at most one cycle in LEAD_PATIENCE + 1 to them.
   localparam int LEAD_PATIENCE = 6;
   localparam int AGE_W = $clog2(LEAD_PATIENCE + 1);
 
@@ -129,13 +187,21 @@ module rbm_table
   // Order: the enqueue or the leader first, then the other of the two, then
   // the rest in round-robin order
   always_comb begin
-    logic [NUM_LANES-1:0] lane_used;
+    logic [NUM_LANES-1:0] enq_used;
+    logic [NUM_LANES-1:0] walk_used;
+    logic [NUM_LANES-1:0] head_used;
+    logic [NUM_LANES-1:0][FLOW_W-1:0] head_flow;
     logic reader_used;
     logic [1:0] writers;
     logic [1:0] index;
     logic allowed;
+    logic lane;
+    logic fits;
     pick = '0;
-    lane_used = '0;
+    enq_used = '0;
+    walk_used = '0;
+    head_used = '0;
+    head_flow = '0;
     reader_used = 1'b0;
     writers = '0;
     for (int i = 0; i < NUM_PORTS + 3; i++) begin
@@ -149,11 +215,29 @@ module rbm_table
         index = rr_next + 2'(i - 3);
         allowed = index != 2'(PORT_ENQ) && !(lead_valid && index == lead);
       end
-      if (allowed && port_valid[index] && !lane_used[port_lane[index]]
+      lane = port_lane[index];
+      if (index == 2'(PORT_ENQ)) begin
+        fits = !enq_used[lane];
+      end else if (port_whole[index]) begin
+        fits = !enq_used[lane] && !walk_used[lane];
+      end else begin
+        fits = !walk_used[lane];
+      end
+      if (allowed && port_valid[index] && fits
           && !(reader_used && port_reader[index])
-          && !(port_writer[index] && writers == (writer_pair ? 2'd2 : 2'd1))) begin
+          && !(port_writer[index] && writers == (writer_pair ? 2'd2 : 2'd1))
+          && !(port_head_writer[index] && head_used[lane] && head_flow[lane] != port_req[index].flow)) begin
         pick[index] = 1'b1;
-        lane_used[port_lane[index]] = 1'b1;
+        if (index == 2'(PORT_ENQ) || port_whole[index]) begin
+          enq_used[lane] = 1'b1;
+        end
+        if (index != 2'(PORT_ENQ)) begin
+          walk_used[lane] = 1'b1;
+        end
+        if (port_head_writer[index]) begin
+          head_used[lane] = 1'b1;
+          head_flow[lane] = port_req[index].flow;
+        end
         reader_used = reader_used || port_reader[index];
         writers = writers + 2'(port_writer[index]);
       end
@@ -183,27 +267,34 @@ module rbm_table
     end
   end
 
-  // Operation of each lane
+  // Operations of each lane: the enqueue slot and the walk slot, which also
+  // carries the whole-lane operations
+  logic [NUM_LANES-1:0] take_enq;
+  logic [NUM_LANES-1:0] take_walk;
   logic [NUM_LANES-1:0][NUM_PORTS-1:0] take_from;
-  logic [NUM_LANES-1:0] take;
   table_req_t [NUM_LANES-1:0] take_req;
   logic [NUM_LANES-1:0][1:0] take_port;
+  logic [NUM_LANES-1:0] take_whole;
   logic [NUM_LANES-1:0] take_reader;
   logic [NUM_LANES-1:0] take_writer;
 
   always_comb begin
     for (int m = 0; m < NUM_LANES; m++) begin
-      take[m] = 1'b0;
+      take_enq[m] = pick[PORT_ENQ] && port_lane[PORT_ENQ] == 1'(m);
+      take_walk[m] = 1'b0;
       take_req[m] = '0;
       take_port[m] = '0;
+      take_whole[m] = 1'b0;
       take_reader[m] = 1'b0;
       take_writer[m] = 1'b0;
-      for (int p = 0; p < NUM_PORTS; p++) begin
+      take_from[m] = '0;
+      for (int p = 1; p < NUM_PORTS; p++) begin
         take_from[m][p] = pick[p] && port_lane[p] == 1'(m);
         if (take_from[m][p]) begin
-          take[m] = 1'b1;
+          take_walk[m] = 1'b1;
           take_req[m] = port_req[p];
           take_port[m] = 2'(p);
+          take_whole[m] = port_whole[p];
           take_reader[m] = port_reader[p];
           take_writer[m] = port_writer[p];
         end
@@ -225,7 +316,8 @@ module rbm_table
   end
 
   // PSN macro, shared by the lanes. Lane m always uses half m of a row, and
-  // the mask picks the fields written.
+  // the mask picks the fields written. Writers are numbered lane by lane,
+  // enqueue slot first.
   logic psn_read;
   logic [TABLE_ROW_W-1:0] psn_read_row;
   row_t psn_rdata;
@@ -233,47 +325,87 @@ module rbm_table
   logic [TABLE_ROW_W-1:0] psn_write_row;
   row_t psn_wdata;
   row_t psn_wmask;
-  logic [NUM_LANES-1:0] lane_psn_write;
-  logic [NUM_LANES-1:0][FLOW_W-1:0] lane_flow;
-  half_t [NUM_LANES-1:0] lane_half;
-  logic [NUM_LANES-1:0] lane_psn_we;
-  logic [NUM_LANES-1:0] lane_failover_we;
-  logic [NUM_LANES-1:0] lane_writer;
+  logic [WRITERS-1:0] source_write;
+  logic [WRITERS-1:0][FLOW_W-1:0] source_flow;
+  half_t [WRITERS-1:0] source_half;
+  logic [WRITERS-1:0] source_psn_we;
+  logic [WRITERS-1:0] source_failover_we;
+  logic [WRITERS-1:0] source_next;
 
-  assign psn_read = (take[0] && take_reader[0]) || (take[1] && take_reader[1]);
-  assign psn_read_row = (take[1] && take_reader[1]) ? take_req[1].flow[FLOW_W-1:1] : take_req[0].flow[FLOW_W-1:1];
+  assign psn_read = (take_walk[0] && take_reader[0]) || (take_walk[1] && take_reader[1]);
+  assign psn_read_row = (take_walk[1] && take_reader[1]) ? take_req[1].flow[FLOW_W-1:1] : take_req[0].flow[FLOW_W-1:1];
+  assign source_next = {s2w_valid[1] && s2w_writer[1], s2e_valid[1] && s2e_writer[1],
+                        s2w_valid[0] && s2w_writer[0], s2e_valid[0] && s2e_writer[0]};
 
   // Write hold register. A stage-3 write that cannot have the port waits
-  // here for one cycle: lane 1's when both lanes write, or a new one behind a
+  // here for one cycle: the second of two writers, or a new one behind a
   // held write, which goes first. The pick takes a second writer only when
-  // the register will be empty by its stage 3, so no write is later than one
-  // cycle.
+  // the register will be empty by its stage 3, counting the writers already
+  // in stages 2 and 3, so no write is later than one cycle.
   logic hold_valid;
   logic [FLOW_W-1:0] hold_flow;
   half_t hold_half;
   logic hold_psn_we;
   logic hold_failover_we;
   logic park;
-  logic park_lane;
-  logic direct_lane;
+  logic [WRITERS-1:0] first_source;
+  logic [WRITERS-1:0] second_source;
+  logic [WRITERS-1:0] park_source;
+  logic [WRITERS-1:0] direct_source;
   logic [FLOW_W-1:0] write_flow;
   half_t write_half;
   logic [1:0] write_fields;
-
-  assign direct_lane = !lane_psn_write[0];
-  assign park = hold_valid ? |lane_psn_write : &lane_psn_write;
-  assign park_lane = hold_valid ? direct_lane : 1'b1;
-  assign writer_pair = !(park && |lane_writer) && !(&lane_writer);
+  logic [FLOW_W-1:0] park_flow;
+  half_t park_half;
+  logic park_psn_we;
+  logic park_failover_we;
 
   always_comb begin
-    if (hold_valid) begin
-      write_flow = hold_flow;
-      write_half = hold_half;
-      write_fields = {hold_failover_we, hold_psn_we};
-    end else begin
-      write_flow = lane_flow[direct_lane];
-      write_half = lane_half[direct_lane];
-      write_fields = {lane_failover_we[direct_lane], lane_psn_we[direct_lane]};
+    logic found;
+    first_source = '0;
+    second_source = '0;
+    found = 1'b0;
+    for (int k = 0; k < WRITERS; k++) begin
+      if (source_write[k] && found && second_source == '0) begin
+        second_source[k] = 1'b1;
+      end
+      if (source_write[k] && !found) begin
+        first_source[k] = 1'b1;
+        found = 1'b1;
+      end
+    end
+  end
+
+  assign park = hold_valid ? (first_source != '0) : (second_source != '0);
+  assign park_source = hold_valid ? first_source : second_source;
+  assign direct_source = hold_valid ? '0 : first_source;
+  assign writer_pair = !(park && source_next != '0) && !($countones(source_next) >= 2);
+
+  always_comb begin
+    park_flow = '0;
+    park_half = '0;
+    park_psn_we = 1'b0;
+    park_failover_we = 1'b0;
+    write_flow = hold_flow;
+    write_half = hold_half;
+    write_fields = {hold_failover_we, hold_psn_we};
+    if (!hold_valid) begin
+      write_flow = '0;
+      write_half = '0;
+      write_fields = '0;
+    end
+    for (int k = 0; k < WRITERS; k++) begin
+      if (park_source[k]) begin
+        park_flow = source_flow[k];
+        park_half = source_half[k];
+        park_psn_we = source_psn_we[k];
+        park_failover_we = source_failover_we[k];
+      end
+      if (direct_source[k]) begin
+        write_flow = source_flow[k];
+        write_half = source_half[k];
+        write_fields = {source_failover_we[k], source_psn_we[k]};
+      end
     end
   end
 
@@ -286,7 +418,7 @@ module rbm_table
       psn_wdata = '0;
       psn_wmask = '1;
     end else begin
-      psn_write = hold_valid || |lane_psn_write;
+      psn_write = hold_valid || source_write != '0;
       psn_write_row = write_flow[FLOW_W-1:1];
       psn_wdata = {write_half, write_half};
       psn_wmask = write_flow[0] ? {mask, half_t'(0)} : {half_t'(0), mask};
@@ -303,10 +435,10 @@ module rbm_table
     end else begin
       hold_valid <= park;
       if (park) begin
-        hold_flow <= lane_flow[park_lane];
-        hold_half <= lane_half[park_lane];
-        hold_psn_we <= lane_psn_we[park_lane];
-        hold_failover_we <= lane_failover_we[park_lane];
+        hold_flow <= park_flow;
+        hold_half <= park_half;
+        hold_psn_we <= park_psn_we;
+        hold_failover_we <= park_failover_we;
       end
     end
   end
@@ -358,180 +490,316 @@ module rbm_table
   logic [NUM_LANES-1:0][FLOW_W-1:0] lane_reserve_flow;
 
   // Lanes
-  logic [NUM_LANES-1:0] answer_valid;
-  logic [NUM_LANES-1:0][1:0] answer_port;
-  table_rsp_t [NUM_LANES-1:0] answer;
+  logic [NUM_LANES-1:0] enq_answer_valid;
+  table_rsp_t [NUM_LANES-1:0] enq_answer;
+  logic [NUM_LANES-1:0] walk_answer_valid;
+  logic [NUM_LANES-1:0][1:0] walk_answer_port;
+  table_rsp_t [NUM_LANES-1:0] walk_answer;
+  logic [NUM_LANES-1:0] lane_append;
+  logic [NUM_LANES-1:0][FLOW_W-1:0] lane_append_flow;
+  logic [NUM_LANES-1:0][PLANE_W-1:0] lane_append_plane;
+  ptr_t [NUM_LANES-1:0] lane_append_old_tail;
 
   for (genvar m = 0; m < NUM_LANES; m++) begin : g_lane
-    // Stage registers
-    logic s2_valid;
-    table_req_t s2_req;
-    logic [1:0] s2_port;
-    logic s2_reader;
-    logic s2_writer;
-    logic s2_hit_s3;
-    logic s2_hit_s4;
-    logic s2_hit_held;
+    // Flow compares for stage 2, made while the pick runs, so that its muxes
+    // start from flops. The walk slot compares with both slots of stages 2
+    // and 3 and with the held PSN write, the enqueue slot with both slots of
+    // stages 2 and 3 for the tail fields.
+    logic s3e_valid;
+    logic [FLOW_W-1:0] s3e_flow;
+    logic s3w_valid;
+    logic [FLOW_W-1:0] s3w_flow;
 
-    logic s3_valid;
-    logic [1:0] s3_port;
-    logic [FLOW_W-1:0] s3_flow;
-    row_t s3_head;
-    row_t s3_tail;
-    half_t s3_half;
-    logic s3_head_we;
-    logic s3_tail_we;
-    logic s3_psn_we;
-    logic s3_failover_we;
-    table_rsp_t s3_rsp;
+    logic walk_hit_s2e;
+    logic walk_hit_s2w;
+    logic walk_hit_s3e;
+    logic walk_hit_s3w;
+    logic walk_hit_held;
+    logic enq_hit_s2e;
+    logic enq_hit_s2w;
+    logic enq_hit_s3e;
+    logic enq_hit_s3w;
 
-    row_t s4_head;
-    row_t s4_tail;
-    half_t s4_half;
-    logic s4_psn_we;
-    logic s4_failover_we;
+    assign walk_hit_s2e = s2e_valid[m] && s2e_flow[m] == take_req[m].flow;
+    assign walk_hit_s2w = s2w_valid[m] && s2w_req[m].flow == take_req[m].flow;
+    assign walk_hit_s3e = s3e_valid && s3e_flow == take_req[m].flow;
+    assign walk_hit_s3w = s3w_valid && s3w_flow == take_req[m].flow;
+    assign walk_hit_held = hold_valid && hold_flow == take_req[m].flow;
+    assign enq_hit_s2e = s2e_valid[m] && s2e_flow[m] == port_req[PORT_ENQ].flow;
+    assign enq_hit_s2w = s2w_valid[m] && s2w_req[m].flow == port_req[PORT_ENQ].flow;
+    assign enq_hit_s3e = s3e_valid && s3e_flow == port_req[PORT_ENQ].flow;
+    assign enq_hit_s3w = s3w_valid && s3w_flow == port_req[PORT_ENQ].flow;
 
-    // Flow compares for stage 2, made here so that its muxes start from
-    // flops. Each port's flow is compared while the pick runs, and the pick
-    // only selects the result.
-    logic [NUM_PORTS-1:0] port_hit_s3;
-    logic [NUM_PORTS-1:0] port_hit_s4;
-    logic [NUM_PORTS-1:0] port_hit_held;
+    // Stage 2 registers
+    logic [PLANE_W-1:0] s2e_plane;
+    psn_t s2e_psn;
+    ptr_t s2e_entry;
+    logic [1:0] s2w_port;
+    logic s2w_whole;
+    logic s2w_reader;
+    logic s2w_hit_s3e;
+    logic s2w_hit_s3w;
+    logic s2w_hit_s4e;
+    logic s2w_hit_s4w;
+    logic s2w_hit_held;
+    logic s2e_hit_s3e;
+    logic s2e_hit_s3w;
+    logic s2e_hit_s4e;
+    logic s2e_hit_s4w;
 
-    always_comb begin
-      for (int p = 0; p < NUM_PORTS; p++) begin
-        port_hit_s3[p] = s2_valid && s2_req.flow == port_req[p].flow;
-        port_hit_s4[p] = s3_valid && s3_flow == port_req[p].flow;
-        port_hit_held[p] = hold_valid && hold_flow == port_req[p].flow;
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        s2e_valid[m] <= 1'b0;
+        s2e_flow[m] <= '0;
+        s2e_plane <= '0;
+        s2e_psn <= '0;
+        s2e_entry <= '0;
+        s2e_writer[m] <= 1'b0;
+        s2e_hit_s3e <= 1'b0;
+        s2e_hit_s3w <= 1'b0;
+        s2e_hit_s4e <= 1'b0;
+        s2e_hit_s4w <= 1'b0;
+        s2w_valid[m] <= 1'b0;
+        s2w_req[m] <= '0;
+        s2w_writer[m] <= 1'b0;
+        s2w_port <= '0;
+        s2w_whole <= 1'b0;
+        s2w_reader <= 1'b0;
+        s2w_hit_s3e <= 1'b0;
+        s2w_hit_s3w <= 1'b0;
+        s2w_hit_s4e <= 1'b0;
+        s2w_hit_s4w <= 1'b0;
+        s2w_hit_held <= 1'b0;
+      end else begin
+        s2e_valid[m] <= take_enq[m];
+        s2e_flow[m] <= port_req[PORT_ENQ].flow;
+        s2e_plane <= port_req[PORT_ENQ].plane;
+        s2e_psn <= port_req[PORT_ENQ].psn;
+        s2e_entry <= port_req[PORT_ENQ].entry;
+        s2e_writer[m] <= enq_may_write;
+        s2e_hit_s3e <= enq_hit_s2e;
+        s2e_hit_s3w <= enq_hit_s2w;
+        s2e_hit_s4e <= enq_hit_s3e;
+        s2e_hit_s4w <= enq_hit_s3w;
+        s2w_valid[m] <= take_walk[m];
+        s2w_req[m] <= take_req[m];
+        s2w_writer[m] <= take_writer[m];
+        s2w_port <= take_port[m];
+        s2w_whole <= take_whole[m];
+        s2w_reader <= take_reader[m];
+        s2w_hit_s3e <= walk_hit_s2e;
+        s2w_hit_s3w <= walk_hit_s2w;
+        s2w_hit_s4e <= walk_hit_s3e;
+        s2w_hit_s4w <= walk_hit_s3w;
+        s2w_hit_held <= walk_hit_held;
       end
     end
 
-    // Flows of the lane that have a tail, as the tail macro holds them. An
-    // enqueue writes the PSN only to a flow without one, so stage 2 counts it
-    // as a writer only when this view says so or an operation of the same
-    // flow in stage 2 or 3 may still change the tails. This keeps an enqueue
-    // that cannot write from shrinking the budget of the next pick.
-    logic [TABLE_ROWS-1:0] tail_view;
-    logic enq_may_write;
-    logic s3_tail_valid;
+    // Stage 3 and 4 registers. Stage 4 keeps a copy of each write for the
+    // operations behind it.
+    logic [1:0] s3w_port;
+    row_t s3e_head;
+    planes_t s3e_head_mask;
+    row_t s3e_tail;
+    planes_t s3e_tail_mask;
+    half_t s3e_half;
+    logic s3e_psn_we;
+    logic s3e_linked;
+    logic [PLANE_W-1:0] s3e_plane;
+    table_rsp_t s3e_rsp;
+    row_t s3w_head;
+    planes_t s3w_head_mask;
+    row_t s3w_tail;
+    planes_t s3w_tail_mask;
+    half_t s3w_half;
+    logic s3w_psn_we;
+    logic s3w_failover_we;
+    table_rsp_t s3w_rsp;
 
-    assign enq_may_write = !tail_view[port_req[PORT_ENQ].flow[FLOW_W-1:1]]
-                           || port_hit_s3[PORT_ENQ] || port_hit_s4[PORT_ENQ];
+    row_t s4e_head;
+    planes_t s4e_head_mask;
+    row_t s4e_tail;
+    planes_t s4e_tail_mask;
+    psn_t s4e_psn;
+    logic s4e_psn_we;
+    logic s4e_valid;
+    logic s4e_linked;
+    logic [PLANE_W-1:0] s4e_plane;
+    row_t s4w_head;
+    planes_t s4w_head_mask;
+    row_t s4w_tail;
+    planes_t s4w_tail_mask;
+    half_t s4w_half;
+    logic s4w_psn_we;
+    logic s4w_failover_we;
 
+    // Head and tail macros. The enqueue slot reads the tail macro, the walk
+    // slot the head macro, and a whole-lane operation both.
+    logic [TABLE_ROW_W-1:0] tail_read_row;
+    logic head_write;
+    logic [TABLE_ROW_W-1:0] head_write_row;
+    row_t head_wdata;
+    row_t head_wmask;
+    logic tail_write;
+    logic [TABLE_ROW_W-1:0] tail_write_row;
+    row_t tail_wdata;
+    row_t tail_wmask;
+    row_t head_rdata;
+    row_t tail_rdata;
+
+    assign tail_read_row = take_enq[m] ? port_req[PORT_ENQ].flow[FLOW_W-1:1] : take_req[m].flow[FLOW_W-1:1];
+
+    // An enqueue and a walk operation write the head macro in one cycle only
+    // for the same flow, so their fields merge into one row write.
     always_comb begin
-      s3_tail_valid = 1'b0;
-      for (int q = 0; q < NUM_PLANES; q++) begin
-        s3_tail_valid = s3_tail_valid || s3_tail[FIELD_W*q + TAIL_VALID_BIT];
-      end
-    end
-
-    // The view and the busy bits below sit behind a clock gate for each
-    // group of BUSY_GROUP_W rows, which opens only in cycles that write one
-    // of the group's rows. A gate for each bit would cost more than it saves.
-    logic [TABLE_ROWS-1:0] view_next;
-    logic [BUSY_GROUPS-1:0] view_load;
-
-    always_comb begin
-      view_next = tail_view;
-      view_next[s3_flow[FLOW_W-1:1]] = s3_tail_valid;
-      for (int g = 0; g < BUSY_GROUPS; g++) begin
-        view_load[g] = s3_valid && s3_tail_we && busy_group(s3_flow[FLOW_W-1:1]) == g;
-      end
-    end
-
-    for (genvar g = 0; g < BUSY_GROUPS; g++) begin : g_view
-      logic view_clk;
-
-      rbm_icg u_view_icg (
-        .clk(clk),
-        .enable(rst || !table_ready || view_load[g]),
-        .test_enable(test_enable),
-        .gated_clk(view_clk)
-      );
-
-      always_ff @(posedge view_clk) begin
-        if (rst || !table_ready) begin
-          tail_view[BUSY_GROUP_W*g +: BUSY_GROUP_W] <= '0;
-        end else begin
-          tail_view[BUSY_GROUP_W*g +: BUSY_GROUP_W] <= view_next[BUSY_GROUP_W*g +: BUSY_GROUP_W];
+      planes_t mask;
+      mask = (s3e_valid ? s3e_head_mask : '0) | (s3w_valid ? s3w_head_mask : '0);
+      if (!table_ready) begin
+        head_write = 1'b1;
+        head_write_row = clear_row;
+        head_wdata = '0;
+        head_wmask = '1;
+      end else begin
+        head_write = mask != '0;
+        head_write_row = (s3w_valid && s3w_head_mask != '0) ? s3w_flow[FLOW_W-1:1] : s3e_flow[FLOW_W-1:1];
+        head_wmask = field_bits(mask);
+        for (int q = 0; q < NUM_PLANES; q++) begin
+          head_wdata[FIELD_W*q +: FIELD_W] = (s3e_valid && s3e_head_mask[q]) ? s3e_head[FIELD_W*q +: FIELD_W]
+                                                                             : s3w_head[FIELD_W*q +: FIELD_W];
         end
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        s2_valid <= 1'b0;
-        s2_req <= '0;
-        s2_port <= '0;
-        s2_reader <= 1'b0;
-        s2_writer <= 1'b0;
-        s2_hit_s3 <= 1'b0;
-        s2_hit_s4 <= 1'b0;
-        s2_hit_held <= 1'b0;
+    always_comb begin
+      if (!table_ready) begin
+        tail_write = 1'b1;
+        tail_write_row = clear_row;
+        tail_wdata = '0;
+        tail_wmask = '1;
+      end else if (s3e_valid) begin
+        tail_write = 1'b1;
+        tail_write_row = s3e_flow[FLOW_W-1:1];
+        tail_wdata = s3e_tail;
+        tail_wmask = field_bits(s3e_tail_mask);
       end else begin
-        s2_valid <= take[m];
-        s2_req <= take_req[m];
-        s2_port <= take_port[m];
-        s2_reader <= take_reader[m];
-        s2_writer <= take_from[m][PORT_ENQ] ? enq_may_write : take_writer[m];
-        s2_hit_s3 <= |(take_from[m] & port_hit_s3);
-        s2_hit_s4 <= |(take_from[m] & port_hit_s4);
-        s2_hit_held <= |(take_from[m] & port_hit_held);
+        tail_write = s3w_valid && s3w_tail_mask != '0;
+        tail_write_row = s3w_flow[FLOW_W-1:1];
+        tail_wdata = s3w_tail;
+        tail_wmask = field_bits(s3w_tail_mask);
       end
     end
-
-    // Head and tail macros
-    logic list_write_head;
-    logic list_write_tail;
-    logic [TABLE_ROW_W-1:0] list_write_row;
-    row_t head_wdata;
-    row_t tail_wdata;
-    row_t head_rdata;
-    row_t tail_rdata;
-
-    assign list_write_head = !table_ready || (s3_valid && s3_head_we);
-    assign list_write_tail = !table_ready || (s3_valid && s3_tail_we);
-    assign list_write_row = table_ready ? s3_flow[FLOW_W-1:1] : clear_row;
-    assign head_wdata = table_ready ? s3_head : '0;
-    assign tail_wdata = table_ready ? s3_tail : '0;
 
     rbm_table_ram u_head (
       .clk(clk),
       .test_enable(test_enable),
-      .read_enable(take[m]),
+      .read_enable(take_walk[m]),
       .read_row(take_req[m].flow[FLOW_W-1:1]),
       .rdata(head_rdata),
-      .write_enable(list_write_head),
-      .write_row(list_write_row),
+      .write_enable(head_write),
+      .write_row(head_write_row),
       .wdata(head_wdata),
-      .wmask('1)
+      .wmask(head_wmask)
     );
 
     rbm_table_ram u_tail (
       .clk(clk),
       .test_enable(test_enable),
-      .read_enable(take[m]),
-      .read_row(take_req[m].flow[FLOW_W-1:1]),
+      .read_enable(take_enq[m] || (take_walk[m] && take_whole[m])),
+      .read_row(tail_read_row),
       .rdata(tail_rdata),
-      .write_enable(list_write_tail),
-      .write_row(list_write_row),
+      .write_enable(tail_write),
+      .write_row(tail_write_row),
       .wdata(tail_wdata),
-      .wmask('1)
+      .wmask(tail_wmask)
     );
 
-    // PSN write of this lane
-    assign lane_psn_write[m] = s3_valid && (s3_psn_we || s3_failover_we);
-    assign lane_flow[m] = s3_flow;
-    assign lane_half[m] = s3_half;
-    assign lane_psn_we[m] = s3_psn_we;
-    assign lane_failover_we[m] = s3_failover_we;
-    assign lane_writer[m] = s2_valid && s2_writer;
+    // PSN writers of this lane
+    assign source_write[2*m] = s3e_valid && s3e_psn_we;
+    assign source_flow[2*m] = s3e_flow;
+    assign source_half[2*m] = s3e_half;
+    assign source_psn_we[2*m] = s3e_psn_we;
+    assign source_failover_we[2*m] = 1'b0;
+    assign source_write[2*m+1] = s3w_valid && (s3w_psn_we || s3w_failover_we);
+    assign source_flow[2*m+1] = s3w_flow;
+    assign source_half[2*m+1] = s3w_half;
+    assign source_psn_we[2*m+1] = s3w_psn_we;
+    assign source_failover_we[2*m+1] = s3w_failover_we;
+
+    // Stage 2: forward the youngest write of each field. Within a stage the
+    // enqueue counts as the later operation.
+    row_t walk_head_row;
+    row_t walk_tail_row;
+    row_t enq_tail_row;
+    half_t psn_half;
+
+    always_comb begin
+      half_t read_half;
+      read_half = psn_rdata[PSN_HALF_W*m +: PSN_HALF_W];
+      for (int q = 0; q < NUM_PLANES; q++) begin
+        if (s2w_hit_s3e && s3e_head_mask[q]) begin
+          walk_head_row[FIELD_W*q +: FIELD_W] = s3e_head[FIELD_W*q +: FIELD_W];
+        end else if (s2w_hit_s3w && s3w_head_mask[q]) begin
+          walk_head_row[FIELD_W*q +: FIELD_W] = s3w_head[FIELD_W*q +: FIELD_W];
+        end else if (s2w_hit_s4e && s4e_head_mask[q]) begin
+          walk_head_row[FIELD_W*q +: FIELD_W] = s4e_head[FIELD_W*q +: FIELD_W];
+        end else if (s2w_hit_s4w && s4w_head_mask[q]) begin
+          walk_head_row[FIELD_W*q +: FIELD_W] = s4w_head[FIELD_W*q +: FIELD_W];
+        end else begin
+          walk_head_row[FIELD_W*q +: FIELD_W] = head_rdata[FIELD_W*q +: FIELD_W];
+        end
+        if (s2w_hit_s3e && s3e_tail_mask[q]) begin
+          walk_tail_row[FIELD_W*q +: FIELD_W] = s3e_tail[FIELD_W*q +: FIELD_W];
+        end else if (s2w_hit_s3w && s3w_tail_mask[q]) begin
+          walk_tail_row[FIELD_W*q +: FIELD_W] = s3w_tail[FIELD_W*q +: FIELD_W];
+        end else if (s2w_hit_s4e && s4e_tail_mask[q]) begin
+          walk_tail_row[FIELD_W*q +: FIELD_W] = s4e_tail[FIELD_W*q +: FIELD_W];
+        end else if (s2w_hit_s4w && s4w_tail_mask[q]) begin
+          walk_tail_row[FIELD_W*q +: FIELD_W] = s4w_tail[FIELD_W*q +: FIELD_W];
+        end else begin
+          walk_tail_row[FIELD_W*q +: FIELD_W] = tail_rdata[FIELD_W*q +: FIELD_W];
+        end
+        if (s2e_hit_s3e && s3e_tail_mask[q]) begin
+          enq_tail_row[FIELD_W*q +: FIELD_W] = s3e_tail[FIELD_W*q +: FIELD_W];
+        end else if (s2e_hit_s3w && s3w_tail_mask[q]) begin
+          enq_tail_row[FIELD_W*q +: FIELD_W] = s3w_tail[FIELD_W*q +: FIELD_W];
+        end else if (s2e_hit_s4e && s4e_tail_mask[q]) begin
+          enq_tail_row[FIELD_W*q +: FIELD_W] = s4e_tail[FIELD_W*q +: FIELD_W];
+        end else if (s2e_hit_s4w && s4w_tail_mask[q]) begin
+          enq_tail_row[FIELD_W*q +: FIELD_W] = s4w_tail[FIELD_W*q +: FIELD_W];
+        end else begin
+          enq_tail_row[FIELD_W*q +: FIELD_W] = tail_rdata[FIELD_W*q +: FIELD_W];
+        end
+      end
+      if (s2w_hit_s3e && s3e_psn_we) begin
+        psn_half[PSN_W-1:0] = s3e_half[PSN_W-1:0];
+      end else if (s2w_hit_s3w && s3w_psn_we) begin
+        psn_half[PSN_W-1:0] = s3w_half[PSN_W-1:0];
+      end else if (s2w_hit_s4e && s4e_psn_we) begin
+        psn_half[PSN_W-1:0] = s4e_psn;
+      end else if (s2w_hit_s4w && s4w_psn_we) begin
+        psn_half[PSN_W-1:0] = s4w_half[PSN_W-1:0];
+      end else if (s2w_hit_held && held_psn_we) begin
+        psn_half[PSN_W-1:0] = held_half[PSN_W-1:0];
+      end else begin
+        psn_half[PSN_W-1:0] = read_half[PSN_W-1:0];
+      end
+      if (s2w_hit_s3w && s3w_failover_we) begin
+        psn_half[PSN_HALF_W-1:FAILOVER_LSB] = s3w_half[PSN_HALF_W-1:FAILOVER_LSB];
+      end else if (s2w_hit_s4w && s4w_failover_we) begin
+        psn_half[PSN_HALF_W-1:FAILOVER_LSB] = s4w_half[PSN_HALF_W-1:FAILOVER_LSB];
+      end else if (s2w_hit_held && held_failover_we) begin
+        psn_half[PSN_HALF_W-1:FAILOVER_LSB] = held_half[PSN_HALF_W-1:FAILOVER_LSB];
+      end else begin
+        psn_half[PSN_HALF_W-1:FAILOVER_LSB] = read_half[PSN_HALF_W-1:FAILOVER_LSB];
+      end
+    end
 
     // Busy bits of the lane's flows, by table row
     logic [TABLE_ROWS-1:0] walk_busy;
     logic [TABLE_ROWS-1:0] merge_busy;
     logic [TABLE_ROWS-1:0] merge_wait;
-    logic [TABLE_ROW_W-1:0] s2_row;
+    logic [TABLE_ROW_W-1:0] s2w_row;
+    logic [TABLE_ROW_W-1:0] s2e_row;
     logic busy_walk;
     logic busy_merge;
     logic busy_wait;
@@ -539,10 +807,11 @@ module rbm_table
     logic next_merge;
     logic next_wait;
 
-    assign s2_row = s2_req.flow[FLOW_W-1:1];
-    assign busy_walk = walk_busy[s2_row];
-    assign busy_merge = merge_busy[s2_row];
-    assign busy_wait = merge_wait[s2_row];
+    assign s2w_row = s2w_req[m].flow[FLOW_W-1:1];
+    assign s2e_row = s2e_flow[m][FLOW_W-1:1];
+    assign busy_walk = walk_busy[s2w_row];
+    assign busy_merge = merge_busy[s2w_row];
+    assign busy_wait = merge_wait[s2w_row];
 
     logic [TABLE_ROWS-1:0] walk_next;
     logic [TABLE_ROWS-1:0] merge_next;
@@ -556,20 +825,23 @@ module rbm_table
       walk_next = walk_busy;
       merge_next = merge_busy;
       wait_next = merge_wait;
-      if (s2_valid) begin
-        walk_next[s2_row] = next_walk;
-        merge_next[s2_row] = next_merge;
-        wait_next[s2_row] = next_wait;
+      if (s2w_valid[m]) begin
+        walk_next[s2w_row] = next_walk;
+        merge_next[s2w_row] = next_merge;
+        wait_next[s2w_row] = next_wait;
       end
       if (walk_done) begin
         walk_next[retx_done_flow[FLOW_W-1:1]] = 1'b0;
       end
       for (int g = 0; g < BUSY_GROUPS; g++) begin
-        busy_load[g] = (s2_valid && busy_group(s2_row) == g)
+        busy_load[g] = (s2w_valid[m] && busy_group(s2w_row) == g)
                        || (walk_done && busy_group(retx_done_flow[FLOW_W-1:1]) == g);
       end
     end
 
+    // The busy and valid bits sit behind a clock gate for each group of
+    // BUSY_GROUP_W rows, which opens only in cycles that write one of the
+    // group's rows. A gate for each bit would cost more than it saves.
     for (genvar g = 0; g < BUSY_GROUPS; g++) begin : g_busy
       logic busy_clk;
 
@@ -604,7 +876,7 @@ module rbm_table
 
     always_comb begin
       for (int e = 0; e < RESERVES; e++) begin
-        reserve_hit[e] = (reserve_free[e] || reserve_retx[e]) && reserve_flow[e] == s2_req.flow;
+        reserve_hit[e] = (reserve_free[e] || reserve_retx[e]) && reserve_flow[e] == s2w_req[m].flow;
       end
     end
 
@@ -613,77 +885,57 @@ module rbm_table
     assign held_free_first = |(reserve_hit & reserve_free_first);
 
     assign lane_reserve_hit[m] = reserve_hit;
-    assign lane_reserve_write[m] = s2_valid && (s2_req.op == TOP_FREE_START || s2_req.op == TOP_RETX_START)
+    assign lane_reserve_write[m] = s2w_valid[m] && (s2w_req[m].op == TOP_FREE_START || s2w_req[m].op == TOP_RETX_START)
                                    && (reserve_hit != '0 || next_free_wait || next_retx_wait);
     assign lane_reserve_state[m] = {next_free_wait, next_retx_wait, next_free_first};
-    assign lane_reserve_flow[m] = s2_req.flow;
+    assign lane_reserve_flow[m] = s2w_req[m].flow;
 
-    // Stage 2: forward the youngest rows of the same flow. The PSN half is
-    // forwarded by field, because an operation that writes one field without
-    // reading the macro holds no valid copy of the other.
-    row_t head_row;
-    row_t tail_row;
-    half_t psn_half;
+    // Stage 2 of the walk slot
+    planes_t walk_valid_row;
+    row_t walk_valid_bits;
+    row_t new_head;
+    planes_t new_head_mask;
+    row_t new_tail;
+    planes_t new_tail_mask;
+    half_t new_half;
+    logic new_psn_we;
+    logic new_failover_we;
+    planes_t valid_clear;
+    planes_t valid_set;
+    table_rsp_t new_rsp;
+
+    assign walk_valid_row = tail_valid[m][s2w_row];
 
     always_comb begin
-      half_t read_half;
-      read_half = psn_rdata[PSN_HALF_W*m +: PSN_HALF_W];
-      if (s2_hit_s3) begin
-        head_row = s3_head;
-        tail_row = s3_tail;
-      end else if (s2_hit_s4) begin
-        head_row = s4_head;
-        tail_row = s4_tail;
-      end else begin
-        head_row = head_rdata;
-        tail_row = tail_rdata;
-      end
-      if (s2_hit_s3 && s3_psn_we) begin
-        psn_half[PSN_W-1:0] = s3_half[PSN_W-1:0];
-      end else if (s2_hit_s4 && s4_psn_we) begin
-        psn_half[PSN_W-1:0] = s4_half[PSN_W-1:0];
-      end else if (s2_hit_held && held_psn_we) begin
-        psn_half[PSN_W-1:0] = held_half[PSN_W-1:0];
-      end else begin
-        psn_half[PSN_W-1:0] = read_half[PSN_W-1:0];
-      end
-      if (s2_hit_s3 && s3_failover_we) begin
-        psn_half[PSN_HALF_W-1:FAILOVER_LSB] = s3_half[PSN_HALF_W-1:FAILOVER_LSB];
-      end else if (s2_hit_s4 && s4_failover_we) begin
-        psn_half[PSN_HALF_W-1:FAILOVER_LSB] = s4_half[PSN_HALF_W-1:FAILOVER_LSB];
-      end else if (s2_hit_held && held_failover_we) begin
-        psn_half[PSN_HALF_W-1:FAILOVER_LSB] = held_half[PSN_HALF_W-1:FAILOVER_LSB];
-      end else begin
-        psn_half[PSN_HALF_W-1:FAILOVER_LSB] = read_half[PSN_HALF_W-1:FAILOVER_LSB];
+      for (int q = 0; q < NUM_PLANES; q++) begin
+        walk_valid_bits[FIELD_W*q +: FIELD_W] = FIELD_W'(walk_valid_row[q]) << TAIL_VALID_BIT;
       end
     end
 
-    // Stage 2: apply the operation
-    row_t new_head;
-    row_t new_tail;
-    half_t new_half;
-    logic new_head_we;
-    logic new_tail_we;
-    logic new_psn_we;
-    logic new_failover_we;
-    table_rsp_t new_rsp;
-
     always_comb begin
-      logic [NUM_PLANES-1:0] tail_valid;
       logic [PLANE_W-1:0] plane;
       logic [PLANE_W-1:0] target;
-      logic [FIELD_W-1:0] tail_field;
       logic any_busy;
       logic free_turn;
       logic retx_turn;
+      planes_t appended;
+      row_t tail_row;
 
-      plane = s2_req.plane;
-      target = s2_req.target;
-      for (int q = 0; q < NUM_PLANES; q++) begin
-        tail_valid[q] = tail_row[FIELD_W*q + TAIL_VALID_BIT];
-      end
-      tail_field = tail_row[FIELD_W*plane +: FIELD_W];
+      plane = s2w_req[m].plane;
+      target = s2w_req[m].target;
       any_busy = busy_walk || busy_merge || busy_wait;
+      tail_row = walk_valid_bits;
+      for (int q = 0; q < NUM_PLANES; q++) begin
+        tail_row[FIELD_W*q +: PTR_W] = walk_tail_row[FIELD_W*q +: PTR_W];
+      end
+
+      // Appends to a list that the walk emptied, which the end request could
+      // not have seen: enqueues taken one and two cycles before the end
+      for (int q = 0; q < NUM_PLANES; q++) begin
+        appended[q] = s2w_req[m].appended[q]
+                      || (s2w_hit_s3e && s3e_linked && s3e_plane == PLANE_W'(q))
+                      || (s2w_hit_s4e && s4e_valid && s4e_linked && s4e_plane == PLANE_W'(q));
+      end
 
       // Walk holds. While both kinds wait, the turn picks the next one. A new
       // hold gives the turn to the retransmit, because a free start is
@@ -693,15 +945,17 @@ module rbm_table
       // does not use the hold: it goes only while neither kind holds the
       // flow.
       free_turn = !held_retx || (held_free && held_free_first);
-      retx_turn = s2_req.queued ? (!held_free || (held_retx && !held_free_first)) : (!held_free && !held_retx);
+      retx_turn = s2w_req[m].queued ? (!held_free || (held_retx && !held_free_first)) : (!held_free && !held_retx);
 
-      new_head = head_row;
-      new_tail = tail_row;
+      new_head = walk_head_row;
+      new_head_mask = '0;
+      new_tail = walk_tail_row;
+      new_tail_mask = '0;
       new_half = psn_half;
-      new_head_we = 1'b0;
-      new_tail_we = 1'b0;
       new_psn_we = 1'b0;
       new_failover_we = 1'b0;
+      valid_clear = '0;
+      valid_set = '0;
       next_walk = busy_walk;
       next_merge = busy_merge;
       next_wait = busy_wait;
@@ -710,11 +964,11 @@ module rbm_table
       next_free_first = held_free_first;
 
       new_rsp = '0;
-      new_rsp.op = s2_req.op;
-      new_rsp.flow = s2_req.flow;
-      new_rsp.head_row = head_row;
-      new_rsp.tail_row = tail_row;
-      if (s2_reader) begin
+      new_rsp.op = s2w_req[m].op;
+      new_rsp.flow = s2w_req[m].flow;
+      new_rsp.head_row = walk_head_row;
+      new_rsp.tail_row = s2w_whole ? tail_row : walk_valid_bits;
+      if (s2w_reader) begin
         new_rsp.rec_psn = psn_half[PSN_W-1:0];
         new_rsp.failover = psn_half[PSN_HALF_W-1:FAILOVER_LSB];
       end
@@ -722,30 +976,7 @@ module rbm_table
       new_rsp.merge_busy = busy_merge;
       new_rsp.merge_wait = busy_wait;
 
-      case (s2_req.op)
-        TOP_ENQ: begin
-          new_rsp.linked = tail_field[TAIL_VALID_BIT];
-          new_rsp.old_tail = tail_field[PTR_W-1:0];
-          if (!tail_field[TAIL_VALID_BIT]) begin
-            for (int q = 0; q < NUM_PLANES; q++) begin
-              if (PLANE_W'(q) == plane) begin
-                new_head[FIELD_W*q +: FIELD_W] = {s2_req.psn[FIELD_W-PTR_W-1:0], s2_req.entry};
-              end
-            end
-            new_head_we = 1'b1;
-          end
-          for (int q = 0; q < NUM_PLANES; q++) begin
-            if (PLANE_W'(q) == plane) begin
-              new_tail[FIELD_W*q +: FIELD_W] = FIELD_W'({1'b1, s2_req.entry});
-            end
-          end
-          new_tail_we = 1'b1;
-          if (tail_valid == '0 && !busy_merge) begin
-            new_half[PSN_W-1:0] = s2_req.psn - 24'd1;
-            new_psn_we = 1'b1;
-          end
-        end
-
+      case (s2w_req[m].op)
         TOP_FREE_START: begin
           new_rsp.refused = any_busy || !free_turn;
           if (any_busy || !free_turn) begin
@@ -769,37 +1000,23 @@ module rbm_table
         end
 
         TOP_FREE_END: begin
-          for (int q = 0; q < NUM_PLANES; q++) begin
-            if (s2_req.head_mask[q]) begin
-              new_head[FIELD_W*q +: FIELD_W] = s2_req.heads[FIELD_W*q +: FIELD_W];
-              new_head_we = 1'b1;
-            end
-            if (s2_req.last_mask[q]) begin
-              if (tail_valid[q] && tail_row[FIELD_W*q +: PTR_W] == s2_req.last_entries[PTR_W*q +: PTR_W]) begin
-                new_tail[FIELD_W*q +: FIELD_W] = '0;
-                new_tail_we = 1'b1;
-              end else begin
-                new_rsp.moved_mask[q] = 1'b1;
-              end
-            end
-          end
-          if (s2_req.psn_we) begin
-            new_half[PSN_W-1:0] = s2_req.psn;
+          new_head = s2w_req[m].heads;
+          new_head_mask = s2w_req[m].head_mask;
+          new_rsp.moved_mask = s2w_req[m].last_mask & appended;
+          valid_clear = s2w_req[m].last_mask & ~appended;
+          if (s2w_req[m].psn_we) begin
+            new_half[PSN_W-1:0] = s2w_req[m].psn;
             new_psn_we = 1'b1;
           end
-          if (new_rsp.moved_mask == '0) begin
+          if ((s2w_req[m].last_mask & appended) == '0) begin
             next_walk = 1'b0;
           end
         end
 
         TOP_FREE_FIX: begin
-          for (int q = 0; q < NUM_PLANES; q++) begin
-            if (s2_req.head_mask[q]) begin
-              new_head[FIELD_W*q +: FIELD_W] = s2_req.heads[FIELD_W*q +: FIELD_W];
-              new_head_we = 1'b1;
-            end
-          end
-          if (s2_req.done) begin
+          new_head = s2w_req[m].heads;
+          new_head_mask = s2w_req[m].head_mask;
+          if (s2w_req[m].done) begin
             next_walk = 1'b0;
           end
         end
@@ -814,33 +1031,29 @@ module rbm_table
             for (int q = 0; q < NUM_PLANES; q++) begin
               if (PLANE_W'(q) == plane || PLANE_W'(q) == target) begin
                 new_tail[FIELD_W*q +: FIELD_W] = '0;
+                new_tail_mask[q] = 1'b1;
+                valid_clear[q] = 1'b1;
               end
             end
-            new_tail_we = 1'b1;
             new_half[PSN_HALF_W-1:FAILOVER_LSB] = 8'(5'b10000) | (8'd1 << plane);
             new_failover_we = 1'b1;
           end
         end
 
         TOP_RL_END: begin
-          if (tail_row[FIELD_W*target + TAIL_VALID_BIT]) begin
+          if (walk_valid_row[target]) begin
             new_rsp.splice = 1'b1;
           end else begin
-            if (s2_req.head_mask[target]) begin
-              for (int q = 0; q < NUM_PLANES; q++) begin
-                if (PLANE_W'(q) == target) begin
-                  new_head[FIELD_W*q +: FIELD_W] = s2_req.heads[FIELD_W*q +: FIELD_W];
+            for (int q = 0; q < NUM_PLANES; q++) begin
+              if (PLANE_W'(q) == target) begin
+                new_head_mask[q] = s2w_req[m].head_mask[q];
+                new_head[FIELD_W*q +: FIELD_W] = s2w_req[m].heads[FIELD_W*q +: FIELD_W];
+                if (s2w_req[m].last_mask[q]) begin
+                  new_tail[FIELD_W*q +: FIELD_W] = FIELD_W'({1'b1, s2w_req[m].last_entries[PTR_W*q +: PTR_W]});
+                  new_tail_mask[q] = 1'b1;
+                  valid_set[q] = 1'b1;
                 end
               end
-              new_head_we = 1'b1;
-            end
-            if (s2_req.last_mask[target]) begin
-              for (int q = 0; q < NUM_PLANES; q++) begin
-                if (PLANE_W'(q) == target) begin
-                  new_tail[FIELD_W*q +: FIELD_W] = FIELD_W'({1'b1, s2_req.last_entries[PTR_W*q +: PTR_W]});
-                end
-              end
-              new_tail_we = 1'b1;
             end
             next_merge = 1'b0;
             new_half[FAILOVER_LSB+4] = 1'b0;
@@ -849,13 +1062,11 @@ module rbm_table
         end
 
         TOP_RL_SPLICE: begin
-          if (s2_req.head_mask[target]) begin
-            for (int q = 0; q < NUM_PLANES; q++) begin
-              if (PLANE_W'(q) == target) begin
-                new_head[FIELD_W*q +: FIELD_W] = s2_req.heads[FIELD_W*q +: FIELD_W];
-              end
+          for (int q = 0; q < NUM_PLANES; q++) begin
+            if (PLANE_W'(q) == target) begin
+              new_head_mask[q] = s2w_req[m].head_mask[q];
+              new_head[FIELD_W*q +: FIELD_W] = s2w_req[m].heads[FIELD_W*q +: FIELD_W];
             end
-            new_head_we = 1'b1;
           end
           next_merge = 1'b0;
           new_half[FAILOVER_LSB+4] = 1'b0;
@@ -867,63 +1078,211 @@ module rbm_table
       endcase
     end
 
-    // Stage 3 and the row copy for forwarding, behind one clock gate
-    logic row_clk;
+    // Stage 2 of the enqueue slot. A walk operation of the same flow taken in
+    // the same cycle counts as the earlier one, so its clears of the valid
+    // bits come first and its PSN write gives way to the enqueue's.
+    logic same_flow;
+    planes_t enq_valid_row;
+    row_t enq_head;
+    planes_t enq_head_mask;
+    row_t enq_tail;
+    planes_t enq_tail_mask;
+    half_t enq_half;
+    logic enq_psn_we;
+    logic enq_linked;
+    planes_t enq_valid_set;
+    table_rsp_t enq_rsp;
 
-    rbm_icg u_row_icg (
+    assign same_flow = s2w_valid[m] && s2w_req[m].flow == s2e_flow[m];
+    assign enq_valid_row = tail_valid[m][s2e_row] & ~(same_flow ? valid_clear : '0);
+
+    always_comb begin
+      logic [PLANE_W-1:0] plane;
+      plane = s2e_plane;
+      enq_linked = enq_valid_row[plane];
+      enq_head = '0;
+      enq_head_mask = '0;
+      enq_tail = '0;
+      enq_tail_mask = '0;
+      enq_valid_set = '0;
+      for (int q = 0; q < NUM_PLANES; q++) begin
+        if (PLANE_W'(q) == plane) begin
+          enq_head[FIELD_W*q +: FIELD_W] = {s2e_psn[FIELD_W-PTR_W-1:0], s2e_entry};
+          enq_head_mask[q] = !enq_linked;
+          enq_tail[FIELD_W*q +: FIELD_W] = FIELD_W'({1'b1, s2e_entry});
+          enq_tail_mask[q] = 1'b1;
+          enq_valid_set[q] = 1'b1;
+        end
+      end
+      enq_half = '0;
+      enq_half[PSN_W-1:0] = s2e_psn - 24'd1;
+      enq_psn_we = enq_valid_row == '0 && !merge_busy[s2e_row];
+      enq_rsp = '0;
+      enq_rsp.op = TOP_ENQ;
+      enq_rsp.flow = s2e_flow[m];
+      enq_rsp.linked = enq_linked;
+      enq_rsp.old_tail = enq_tail_row[FIELD_W*plane +: PTR_W];
+    end
+
+    // Valid bits, updated at the end of stage 2, the enqueue after the walk
+    // operation
+    planes_t [TABLE_ROWS-1:0] valid_next;
+    logic [BUSY_GROUPS-1:0] valid_load;
+
+    always_comb begin
+      valid_next = tail_valid[m];
+      if (s2w_valid[m]) begin
+        valid_next[s2w_row] = (valid_next[s2w_row] & ~valid_clear) | valid_set;
+      end
+      if (s2e_valid[m]) begin
+        valid_next[s2e_row] = valid_next[s2e_row] | enq_valid_set;
+      end
+      for (int g = 0; g < BUSY_GROUPS; g++) begin
+        valid_load[g] = (s2w_valid[m] && (valid_clear != '0 || valid_set != '0) && busy_group(s2w_row) == g)
+                        || (s2e_valid[m] && busy_group(s2e_row) == g);
+      end
+    end
+
+    for (genvar g = 0; g < BUSY_GROUPS; g++) begin : g_valid
+      logic valid_clk;
+
+      rbm_icg u_valid_icg (
+        .clk(clk),
+        .enable(rst || !table_ready || valid_load[g]),
+        .test_enable(test_enable),
+        .gated_clk(valid_clk)
+      );
+
+      always_ff @(posedge valid_clk) begin
+        if (rst || !table_ready) begin
+          tail_valid[m][BUSY_GROUP_W*g +: BUSY_GROUP_W] <= '0;
+        end else begin
+          tail_valid[m][BUSY_GROUP_W*g +: BUSY_GROUP_W] <= valid_next[BUSY_GROUP_W*g +: BUSY_GROUP_W];
+        end
+      end
+    end
+
+    // Stages 3 and 4, each slot behind its own clock gate
+    logic enq_row_clk;
+    logic walk_row_clk;
+
+    rbm_icg u_enq_row_icg (
       .clk(clk),
-      .enable(s2_valid || s3_valid || rst),
+      .enable(s2e_valid[m] || s3e_valid || rst),
       .test_enable(test_enable),
-      .gated_clk(row_clk)
+      .gated_clk(enq_row_clk)
     );
 
-    always_ff @(posedge row_clk) begin
+    rbm_icg u_walk_row_icg (
+      .clk(clk),
+      .enable(s2w_valid[m] || s3w_valid || rst),
+      .test_enable(test_enable),
+      .gated_clk(walk_row_clk)
+    );
+
+    always_ff @(posedge enq_row_clk) begin
       if (rst) begin
-        s3_flow <= '0;
-        s3_head <= '0;
-        s3_tail <= '0;
-        s3_half <= '0;
-        s3_head_we <= 1'b0;
-        s3_tail_we <= 1'b0;
-        s3_psn_we <= 1'b0;
-        s3_failover_we <= 1'b0;
-        s3_rsp <= '0;
-        s4_head <= '0;
-        s4_tail <= '0;
-        s4_half <= '0;
-        s4_psn_we <= 1'b0;
-        s4_failover_we <= 1'b0;
+        s3e_flow <= '0;
+        s3e_head <= '0;
+        s3e_head_mask <= '0;
+        s3e_tail <= '0;
+        s3e_tail_mask <= '0;
+        s3e_half <= '0;
+        s3e_psn_we <= 1'b0;
+        s3e_linked <= 1'b0;
+        s3e_plane <= '0;
+        s3e_rsp <= '0;
+        s4e_head <= '0;
+        s4e_head_mask <= '0;
+        s4e_tail <= '0;
+        s4e_tail_mask <= '0;
+        s4e_psn <= '0;
+        s4e_psn_we <= 1'b0;
+        s4e_linked <= 1'b0;
+        s4e_plane <= '0;
       end else begin
-        s3_flow <= s2_req.flow;
-        s3_head <= new_head;
-        s3_tail <= new_tail;
-        s3_half <= new_half;
-        s3_head_we <= new_head_we;
-        s3_tail_we <= new_tail_we;
-        s3_psn_we <= new_psn_we;
-        s3_failover_we <= new_failover_we;
-        s3_rsp <= new_rsp;
-        s4_head <= s3_head;
-        s4_tail <= s3_tail;
-        s4_half <= s3_half;
-        s4_psn_we <= s3_psn_we;
-        s4_failover_we <= s3_failover_we;
+        s3e_flow <= s2e_flow[m];
+        s3e_head <= enq_head;
+        s3e_head_mask <= s2e_valid[m] ? enq_head_mask : '0;
+        s3e_tail <= enq_tail;
+        s3e_tail_mask <= s2e_valid[m] ? enq_tail_mask : '0;
+        s3e_half <= enq_half;
+        s3e_psn_we <= s2e_valid[m] && enq_psn_we;
+        s3e_linked <= enq_linked;
+        s3e_plane <= s2e_plane;
+        s3e_rsp <= enq_rsp;
+        s4e_head <= s3e_head;
+        s4e_head_mask <= s3e_valid ? s3e_head_mask : '0;
+        s4e_tail <= s3e_tail;
+        s4e_tail_mask <= s3e_valid ? s3e_tail_mask : '0;
+        s4e_psn <= s3e_half[PSN_W-1:0];
+        s4e_psn_we <= s3e_valid && s3e_psn_we;
+        s4e_linked <= s3e_linked;
+        s4e_plane <= s3e_plane;
+      end
+    end
+
+    always_ff @(posedge walk_row_clk) begin
+      if (rst) begin
+        s3w_flow <= '0;
+        s3w_head <= '0;
+        s3w_head_mask <= '0;
+        s3w_tail <= '0;
+        s3w_tail_mask <= '0;
+        s3w_half <= '0;
+        s3w_psn_we <= 1'b0;
+        s3w_failover_we <= 1'b0;
+        s3w_rsp <= '0;
+        s4w_head <= '0;
+        s4w_head_mask <= '0;
+        s4w_tail <= '0;
+        s4w_tail_mask <= '0;
+        s4w_half <= '0;
+        s4w_psn_we <= 1'b0;
+        s4w_failover_we <= 1'b0;
+      end else begin
+        s3w_flow <= s2w_req[m].flow;
+        s3w_head <= new_head;
+        s3w_head_mask <= s2w_valid[m] ? new_head_mask : '0;
+        s3w_tail <= new_tail;
+        s3w_tail_mask <= s2w_valid[m] ? new_tail_mask : '0;
+        s3w_half <= new_half;
+        s3w_psn_we <= s2w_valid[m] && new_psn_we && !(same_flow && s2e_valid[m] && enq_psn_we);
+        s3w_failover_we <= s2w_valid[m] && new_failover_we;
+        s3w_rsp <= new_rsp;
+        s4w_head <= s3w_head;
+        s4w_head_mask <= s3w_valid ? s3w_head_mask : '0;
+        s4w_tail <= s3w_tail;
+        s4w_tail_mask <= s3w_valid ? s3w_tail_mask : '0;
+        s4w_half <= s3w_half;
+        s4w_psn_we <= s3w_valid && s3w_psn_we;
+        s4w_failover_we <= s3w_valid && s3w_failover_we;
       end
     end
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        s3_valid <= 1'b0;
-        s3_port <= '0;
+        s3e_valid <= 1'b0;
+        s4e_valid <= 1'b0;
+        s3w_valid <= 1'b0;
+        s3w_port <= '0;
       end else begin
-        s3_valid <= s2_valid;
-        s3_port <= s2_port;
+        s3e_valid <= s2e_valid[m];
+        s4e_valid <= s3e_valid;
+        s3w_valid <= s2w_valid[m];
+        s3w_port <= s2w_port;
       end
     end
 
-    assign answer_valid[m] = s3_valid;
-    assign answer_port[m] = s3_port;
-    assign answer[m] = s3_rsp;
+    assign enq_answer_valid[m] = s3e_valid;
+    assign enq_answer[m] = s3e_rsp;
+    assign walk_answer_valid[m] = s3w_valid;
+    assign walk_answer_port[m] = s3w_port;
+    assign walk_answer[m] = s3w_rsp;
+    assign lane_append[m] = s3e_valid && s3e_linked;
+    assign lane_append_flow[m] = s3e_flow;
+    assign lane_append_plane[m] = s3e_plane;
+    assign lane_append_old_tail[m] = s3e_rsp.old_tail;
   end
 
   // Hold entries. A lane writes the entry of its flow, or else takes a free
@@ -978,16 +1337,19 @@ module rbm_table
     end
   end
 
-  // Answers. A requester has at most one operation in stage 3, in either lane.
+  // Answers. A requester has at most one operation in stage 3, and only the
+  // enqueue uses the enqueue slots.
   logic [NUM_PORTS-1:0] rsp_valid;
   table_rsp_t [NUM_PORTS-1:0] rsp;
 
   always_comb begin
-    for (int p = 0; p < NUM_PORTS; p++) begin
+    rsp_valid[PORT_ENQ] = |enq_answer_valid;
+    rsp[PORT_ENQ] = enq_answer_valid[1] ? enq_answer[1] : enq_answer[0];
+    for (int p = 1; p < NUM_PORTS; p++) begin
       logic from_lane1;
-      from_lane1 = answer_valid[1] && answer_port[1] == 2'(p);
-      rsp_valid[p] = from_lane1 || (answer_valid[0] && answer_port[0] == 2'(p));
-      rsp[p] = from_lane1 ? answer[1] : answer[0];
+      from_lane1 = walk_answer_valid[1] && walk_answer_port[1] == 2'(p);
+      rsp_valid[p] = from_lane1 || (walk_answer_valid[0] && walk_answer_port[0] == 2'(p));
+      rsp[p] = from_lane1 ? walk_answer[1] : walk_answer[0];
     end
   end
 
@@ -996,5 +1358,11 @@ module rbm_table
   assign free_tbl_rsp = rsp[1];
   assign retx_tbl_rsp = rsp[2];
   assign relink_tbl_rsp = rsp[3];
+
+  // Append note, from the lane whose enqueue answers
+  assign append_valid = |lane_append;
+  assign append_flow = lane_append[1] ? lane_append_flow[1] : lane_append_flow[0];
+  assign append_plane = lane_append[1] ? lane_append_plane[1] : lane_append_plane[0];
+  assign append_old_tail = lane_append[1] ? lane_append_old_tail[1] : lane_append_old_tail[0];
 
 endmodule
