@@ -4,9 +4,10 @@
 // TOP_RETX_START and tries again after a short wait while the table refuses
 // it. Requests of one flow start in the order taken, each after the walk of
 // the one before it has ended, and once refused the oldest one holds the flow
-// in the table. A walk reads one entry per hop, from the head to the tail that
-// the start returned, and the walks take turns so that one read can issue
-// every cycle.
+// in the table. A walk reads one entry per hop from the head, and the walks
+// take turns so that one read can issue every cycle. The walk ends at an
+// entry whose link word has the list bit clear, or at the tail that the list
+// had at the start, which the first append note of its flow and plane names.
 // Descriptors come back through the completion queue in issue order, and a
 // walk gives up walk_busy only when its last beat has left at the port.
 module rbm_retx
@@ -40,6 +41,12 @@ module rbm_retx
   input  logic                  retx_tbl_rsp_valid,
   input  table_rsp_t            retx_tbl_rsp,
 
+  // append notes of the table
+  input  logic                  append_valid,
+  input  logic [FLOW_W-1:0]     append_flow,
+  input  logic [PLANE_W-1:0]    append_plane,
+  input  ptr_t                  append_old_tail,
+
   // crossbar requester
   output logic                  req_valid,
   output logic                  req_desc_en,
@@ -66,7 +73,8 @@ module rbm_retx
   localparam int SLOT_W = 3;
   localparam int TAG_W = $clog2(NUM_BANKS);
   localparam int META_W = SLOT_W + FLOW_W + PLANE_W + 2;
-  localparam int QUEUE_META_W = SLOT_W + 2;
+  localparam int QUEUE_META_W = SLOT_W + 1;
+  localparam int QUEUE_DATA_W = DESC_W + 1;
   localparam int BEAT_W = META_W + DESC_W;
   localparam int BACKOFF_CYCLES = 7;
 
@@ -91,7 +99,6 @@ module rbm_retx
 
   typedef struct packed {
     logic [SLOT_W-1:0] slot;
-    logic last;
     logic empty;
   } queue_meta_t;
 
@@ -102,12 +109,13 @@ module rbm_retx
   // Packed, because each slot's pointer takes its own gated clock
   ptr_t [SLOTS-1:0] slot_cur;
   ptr_t slot_stop [SLOTS];
-  logic [SLOTS-1:0] slot_last;
+  logic [SLOTS-1:0] slot_stop_known;
   logic [2:0] slot_wait [SLOTS];
 
   logic [SLOTS-1:0] idle_mask;
   logic [SLOTS-1:0] pend_mask;
   logic [SLOTS-1:0] ready_mask;
+  logic [SLOTS-1:0] hop_mask;
   logic [SLOTS-1:0] empty_mask;
   logic [SLOTS-1:0] clash_mask;
   logic [SLOTS-1:0] slot_ahead [SLOTS];
@@ -119,6 +127,7 @@ module rbm_retx
       pend_mask[s] = state[s] == S_PEND;
       start_mask[s] = pend_mask[s] && slot_ahead[s] == '0;
       ready_mask[s] = state[s] == S_READY;
+      hop_mask[s] = state[s] == S_HOP;
       empty_mask[s] = state[s] == S_EMPTY;
       clash_mask[s] = 1'b0;
       for (int b = 0; b < NUM_BANKS; b++) begin
@@ -275,16 +284,52 @@ module rbm_retx
 
   // Start answer
   logic [FIELD_W-1:0] rsp_head;
-  logic [FIELD_W-1:0] rsp_tail;
+  logic rsp_tail_valid;
   logic rsp_list;
   logic rsp_walk;
   logic [PLANE_W-1:0] rsp_plane;
 
   assign rsp_plane = slot_plane[rsp_slot];
   assign rsp_head = retx_tbl_rsp.head_row[rsp_plane * FIELD_W +: FIELD_W];
-  assign rsp_tail = retx_tbl_rsp.tail_row[rsp_plane * FIELD_W +: FIELD_W];
+  assign rsp_tail_valid = retx_tbl_rsp.tail_row[rsp_plane * FIELD_W + TAIL_VALID_BIT];
   assign rsp_list = retx_tbl_rsp_valid && !retx_tbl_rsp.refused;
-  assign rsp_walk = rsp_list && rsp_tail[TAIL_VALID_BIT];
+  assign rsp_walk = rsp_list && rsp_tail_valid;
+
+  // Stop entries. A slot takes the first append note of its flow and plane
+  // from its start answer's cycle on, because an enqueue answered in that
+  // cycle was taken no earlier than the start and linked onto the tail that
+  // the start saw.
+  logic [SLOTS-1:0] answer_here;
+  logic [SLOTS-1:0] note_match;
+  logic [SLOTS-1:0] take_note;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      answer_here[s] = retx_tbl_rsp_valid && rsp_slot == SLOT_W'(s);
+      note_match[s] = append_valid && append_flow == slot_flow[s] && append_plane == slot_plane[s];
+      take_note[s] = note_match[s] && (answer_here[s] || ((ready_mask[s] || hop_mask[s]) && !slot_stop_known[s]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_stop_known <= '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_stop[s] <= '0;
+      end
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (answer_here[s]) begin
+          slot_stop_known[s] <= note_match[s];
+        end else if (take_note[s]) begin
+          slot_stop_known[s] <= 1'b1;
+        end
+        if (take_note[s]) begin
+          slot_stop[s] <= append_old_tail;
+        end
+      end
+    end
+  end
 
   // Read issue. The walk that the start answer opens goes first, for the
   // latency of the first beat. Other walks take turns and avoid the bank that
@@ -304,10 +349,10 @@ module rbm_retx
   ptr_t link_ptr;
   logic read_valid;
   logic [SLOT_W-1:0] read_slot;
-  logic read_last;
+  logic read_stop;
+  logic read_end;
   logic [SLOT_W-1:0] issue_slot;
   ptr_t issue_ptr;
-  logic issue_last;
   logic empty_issue;
   logic [SLOT_W-1:0] empty_slot;
 
@@ -329,15 +374,18 @@ module rbm_retx
   assign pick_onehot = (choice_high != '0) ? lowest_set(choice_high) : lowest_set(choice_mask);
   assign pick = first_set(pick_onehot);
   assign link_ptr = rsp_link_rdata[PTR_W-1:0];
+  assign read_end = !rsp_link_rdata[LINK_LIST_BIT] || read_stop;
   assign issue_from_rsp = rsp_walk;
-  assign issue_from_link = !rsp_walk && read_valid && !read_last && ready_mask == '0;
+  assign issue_from_link = !rsp_walk && read_valid && !read_stop && ready_mask == '0;
   assign issue_onehot = issue_from_rsp ? (SLOTS'(1) << rsp_slot)
                       : issue_from_link ? (SLOTS'(1) << read_slot) : pick_onehot;
-  assign issue = load_ok && cq_alloc_ready && (issue_from_rsp || issue_from_link || ready_mask != '0);
+  // The list bit of a returning link word comes straight from the SRAM, so
+  // it gates only the issue and reaches no select. With the bit clear that
+  // walk has ended and no other walk is ready, so nothing issues.
+  assign issue = load_ok && cq_alloc_ready
+              && (issue_from_rsp || (issue_from_link && rsp_link_rdata[LINK_LIST_BIT]) || ready_mask != '0);
   assign issue_slot = issue_from_rsp ? rsp_slot : issue_from_link ? read_slot : pick;
   assign issue_ptr = issue_from_rsp ? rsp_head[PTR_W-1:0] : issue_from_link ? link_ptr : slot_cur[pick];
-  assign issue_last = issue_from_rsp ? (rsp_head[PTR_W-1:0] == rsp_tail[PTR_W-1:0])
-                    : issue_from_link ? (link_ptr == slot_stop[read_slot]) : |(pick_onehot & slot_last);
 
   // An empty list takes a completion slot with no read behind it, in a cycle
   // with no read issue.
@@ -347,8 +395,20 @@ module rbm_retx
   // Request register
   logic [TAG_W-1:0] req_tag;
   logic [SLOT_W-1:0] req_slot;
-  logic req_last;
+  logic req_stop;
   logic [TAG_W-1:0] read_tag;
+
+  // Stop check, made in the grant cycle. An append's link write is granted
+  // after its note, so a read that finds the list bit set was granted after
+  // the note too. The note of the grant cycle itself is included in case the
+  // read already sees that write.
+  always_comb begin
+    if (slot_stop_known[req_slot]) begin
+      req_stop = slot_stop[req_slot] == req_desc_ptr;
+    end else begin
+      req_stop = note_match[req_slot] && append_old_tail == req_desc_ptr;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -356,11 +416,10 @@ module rbm_retx
       req_desc_ptr <= '0;
       req_tag <= '0;
       req_slot <= '0;
-      req_last <= 1'b0;
       read_valid <= 1'b0;
       read_tag <= '0;
       read_slot <= '0;
-      read_last <= 1'b0;
+      read_stop <= 1'b0;
       turn <= '0;
     end else begin
       if (load_ok) begin
@@ -369,7 +428,6 @@ module rbm_retx
           req_desc_ptr <= issue_ptr;
           req_tag <= cq_alloc_tag;
           req_slot <= issue_slot;
-          req_last <= issue_last;
         end
       end
       if (issue && !issue_from_rsp && !issue_from_link) begin
@@ -378,14 +436,14 @@ module rbm_retx
       read_valid <= req_valid && req_gnt;
       read_tag <= req_tag;
       read_slot <= req_slot;
-      read_last <= req_last;
+      read_stop <= req_stop;
     end
   end
 
   assign req_desc_en = 1'b1;
   assign req_desc_we = 1'b0;
   assign req_desc_wdata = '0;
-  assign req_link_en = !req_last;
+  assign req_link_en = 1'b1;
   assign req_link_we = 1'b0;
   assign req_link_ptr = req_desc_ptr;
   assign req_link_wdata = '0;
@@ -394,18 +452,19 @@ module rbm_retx
   // It keeps only the slot of each beat, and the flow and plane are looked up
   // as the beat leaves the queue, which keeps the slot's 8-to-1 mux off the
   // path from the walk pick into the queue. A slot keeps its flow and plane
-  // until its last beat has left the port.
+  // until its last beat has left the port. The last flag of a read is known
+  // only when its link word is back, so it is stored with the descriptor. An
+  // empty beat's data reads zero and its empty bit gives the flag.
   queue_meta_t cq_alloc_meta;
   logic cq_retire_valid;
   logic cq_retire_ready;
   queue_meta_t cq_retire_slot;
   beat_meta_t cq_retire_meta;
-  logic [DESC_W-1:0] cq_retire_data;
+  logic [QUEUE_DATA_W-1:0] cq_retire_data;
   logic cq_complete_ready;
 
   always_comb begin
     cq_alloc_meta.slot = issue ? issue_slot : empty_slot;
-    cq_alloc_meta.last = issue ? issue_last : 1'b1;
     cq_alloc_meta.empty = !issue;
   end
 
@@ -413,14 +472,14 @@ module rbm_retx
     cq_retire_meta.slot = cq_retire_slot.slot;
     cq_retire_meta.flow = slot_flow[cq_retire_slot.slot];
     cq_retire_meta.plane = slot_plane[cq_retire_slot.slot];
-    cq_retire_meta.last = cq_retire_slot.last;
+    cq_retire_meta.last = cq_retire_slot.empty || cq_retire_data[DESC_W];
     cq_retire_meta.empty = cq_retire_slot.empty;
   end
 
   rbm_cplq #(
     .DEPTH(NUM_BANKS),
     .META_W(QUEUE_META_W),
-    .DATA_W(DESC_W)
+    .DATA_W(QUEUE_DATA_W)
   ) u_cplq (
     .clk(clk),
     .rst(rst),
@@ -432,7 +491,7 @@ module rbm_retx
     .complete_valid(read_valid && rsp_valid),
     .complete_ready(cq_complete_ready),
     .complete_tag(read_tag),
-    .complete_data(rsp_desc_rdata),
+    .complete_data({read_end, rsp_desc_rdata}),
     .retire_valid(cq_retire_valid),
     .retire_ready(cq_retire_ready),
     .retire_meta(cq_retire_slot),
@@ -450,7 +509,7 @@ module rbm_retx
   logic [DESC_W-1:0] out_desc;
 
   assign retx_valid = (eb_count != 2'd0) || cq_retire_valid;
-  assign {out_meta, out_desc} = (eb_count != 2'd0) ? eb_beat[eb_rd] : {cq_retire_meta, cq_retire_data};
+  assign {out_meta, out_desc} = (eb_count != 2'd0) ? eb_beat[eb_rd] : {cq_retire_meta, cq_retire_data[DESC_W-1:0]};
   assign out_fire = retx_valid && retx_ready;
   assign cq_retire_ready = eb_count != 2'd2;
   assign eb_push = cq_retire_valid && cq_retire_ready && !(eb_count == 2'd0 && retx_ready);
@@ -471,7 +530,7 @@ module rbm_retx
       eb_beat[1] <= '0;
     end else begin
       if (eb_push) begin
-        eb_beat[eb_wr] <= {cq_retire_meta, cq_retire_data};
+        eb_beat[eb_wr] <= {cq_retire_meta, cq_retire_data[DESC_W-1:0]};
         eb_wr <= !eb_wr;
       end
       if (eb_pop) begin
@@ -527,14 +586,13 @@ module rbm_retx
   end
 
   // Slot updates. At most one event reaches a slot in a cycle, except that
-  // a start answer and the read it issues land together.
+  // a start answer or a link word and the read it issues land together.
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int s = 0; s < SLOTS; s++) begin
         state[s] <= S_IDLE;
         slot_flow[s] <= '0;
         slot_plane[s] <= '0;
-        slot_stop[s] <= '0;
         slot_wait[s] <= '0;
       end
     end else begin
@@ -560,12 +618,11 @@ module rbm_retx
         end
 
         // start answer
-        if (retx_tbl_rsp_valid && rsp_slot == SLOT_W'(s)) begin
-          slot_stop[s] <= rsp_tail[PTR_W-1:0];
+        if (answer_here[s]) begin
           if (retx_tbl_rsp.refused) begin
             state[s] <= S_HOLD;
             slot_wait[s] <= 3'(BACKOFF_CYCLES);
-          end else if (!rsp_tail[TAIL_VALID_BIT]) begin
+          end else if (!rsp_tail_valid) begin
             state[s] <= S_EMPTY;
           end else begin
             state[s] <= S_READY;
@@ -573,13 +630,13 @@ module rbm_retx
         end
 
         // link word back
-        if (read_valid && !read_last && read_slot == SLOT_W'(s)) begin
-          state[s] <= S_READY;
+        if (read_valid && read_slot == SLOT_W'(s)) begin
+          state[s] <= read_end ? S_DRAIN : S_READY;
         end
 
         // read issued
         if (issue && issue_onehot[s]) begin
-          state[s] <= issue_last ? S_DRAIN : S_HOP;
+          state[s] <= S_HOP;
         end
 
         // empty beat queued
@@ -597,18 +654,17 @@ module rbm_retx
 
   // The read pointer of each slot moves only on its start answer and its
   // link words, so it sits behind a clock gate of its own. The layout's scan
-  // insertion joins the gates' test enable to scan_en.
+  // insertion joins the gates' test enable to scan_en. The last link word of
+  // a walk is loaded too, which keeps the read data out of the gate's enable.
   for (genvar s = 0; s < SLOTS; s++) begin : g_cur
-    logic start_here;
     logic link_here;
     logic cur_clk;
 
-    assign start_here = retx_tbl_rsp_valid && rsp_slot == SLOT_W'(s);
-    assign link_here = read_valid && !read_last && read_slot == SLOT_W'(s);
+    assign link_here = read_valid && read_slot == SLOT_W'(s);
 
     rbm_icg u_cur_icg (
       .clk(clk),
-      .enable(rst || start_here || link_here),
+      .enable(rst || answer_here[s] || link_here),
       .test_enable(1'b0),
       .gated_clk(cur_clk)
     );
@@ -616,13 +672,10 @@ module rbm_retx
     always_ff @(posedge cur_clk) begin
       if (rst) begin
         slot_cur[s] <= '0;
-        slot_last[s] <= 1'b0;
       end else if (link_here) begin
         slot_cur[s] <= link_ptr;
-        slot_last[s] <= link_ptr == slot_stop[s];
       end else begin
         slot_cur[s] <= rsp_head[PTR_W-1:0];
-        slot_last[s] <= rsp_head[PTR_W-1:0] == rsp_tail[PTR_W-1:0];
       end
     end
   end
