@@ -641,10 +641,9 @@ formal-xbar:
 	    "$$(grep -o 'Elapsed clock time.*' $(FORMAL_DIR)/xbar_$$task.log | sed 's/.*(\(.*\))/\1 s/')"; \
 	done
 
-# The throughput run with every free flow and every enqueue in table lane 0
-# (the plain phase of the rate run). It misses the 4,128-cycle bound on the
-# enqueue port and stands in the open items, so it is kept out of the
-# sign-off bench, whose mutant check needs every listed run to pass.
+# The throughput phase with every free flow and every enqueue in table lane 0,
+# alone. The sign-off bench runs it inside the order run, with the same
+# figures, and each port must take its 4,096 transfers within 4,128 cycles.
 .PHONY: rate-lane
 rate-lane:
 	tests/bench/run.sh rate_lane

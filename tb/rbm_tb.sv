@@ -194,7 +194,7 @@ module rbm_tb;
     case (name)
       "resets": phases = '{"reset_core", "reset_fabric", "reset_both", "reset_edge"};
       "waits": phases = '{"ack_load", "walk_wait", "walk_order"};
-      "order": phases = '{"ack_cover", "restart", "rate_balanced", "retx_order"};
+      "order": phases = '{"ack_cover", "restart", "rate_lane", "rate_balanced", "retx_order"};
       default: phases = '{name};
     endcase
   endfunction

@@ -734,6 +734,9 @@
     note($sformatf("rate %s: 4096th enqueue at cycle %0d, handle at %0d, beat at %0d, enq_ready low on %0d cycles, at most %0d entries live",
                    label, enq_done - start + 1, free_done - start + 1, retx_done - start + 1, enq_lost,
                    max_live));
+    $display("FIGURE rate_%s_enq_cycles %0d", label, enq_done - start + 1);
+    $display("FIGURE rate_%s_free_cycles %0d", label, free_done - start + 1);
+    $display("FIGURE rate_%s_retx_cycles %0d", label, retx_done - start + 1);
     if (enq_done - start + 1 > RATE_LIMIT) begin
       fail($sformatf("rate %s: 4096th enqueue taken at cycle %0d, limit %0d (enq_ready low on %0d cycles)",
                      label, enq_done - start + 1, RATE_LIMIT, enq_lost));
@@ -750,21 +753,21 @@
     wait_quiet(4000, {"rate ", label});
   endtask
 
-  // Plain flows put every enqueue and free in lane 0 and every replay in
-  // lane 1; balanced flows give each side four flows of each parity
-  task automatic run_rate(input bit plain, input bit balanced);
+  // One-lane flows put every enqueue and free in table lane 0 and every
+  // replay in lane 1; balanced flows give each side four flows of each parity
+  task automatic run_rate(input bit one_lane, input bit balanced);
     int free_flows[RATE_FLOWS];
     int replay_flows[RATE_FLOWS];
     watchdog_cycles = core_cycle + 60000;
     start_bench();
-    if (plain) begin
+    if (one_lane) begin
       for (int i = 0; i < RATE_FLOWS; i++) begin
         free_flows[i] = 2 * i;
         replay_flows[i] = 2 * i + 1;
       end
-      rate_phase("plain", free_flows, replay_flows);
+      rate_phase("lane", free_flows, replay_flows);
     end
-    if (plain && balanced) begin
+    if (one_lane && balanced) begin
       core_reset_pulse(8);
       wait_core_ready();
     end
