@@ -468,8 +468,6 @@ module rbm
     .append_flow(append_flow),
     .append_plane(append_plane),
     .append_old_tail(append_old_tail),
-    .enq_lane_valid(enq_tbl_valid),
-    .enq_lane(enq_tbl_req.flow[0]),
     .enq_sent(enq_sent),
     .enq_flow(enq_tbl_req.flow),
     .enq_prev_psn(enq_prev_psn),

@@ -6,11 +6,15 @@
 // reads the descriptor and link word of the head whose low PSN bits give the
 // next PSN, and it reads ahead on other planes for the PSNs after it, so the
 // heads of one flow go out back to back. A read frees its entry when the full
-// PSN matches. The walk ends with TOP_FREE_END, plus a link read and
-// TOP_FREE_FIX for a tail that an enqueue moved. An entry that ended its list
-// goes back to the allocator only after that last operation. Walks are named
-// by one-hot masks, so every walk field is read through an AND-OR select and
-// no index can pass the end of the six-entry arrays.
+// PSN matches. A plane's walk stops at a link word without the list bit or at
+// the plane's stop entry, the old tail of the first append note seen since
+// the start answer. The walk ends with TOP_FREE_END, plus a link read and
+// TOP_FREE_FIX for a list that an enqueue appended to. Freed entries get a
+// clear write when their link word may hold the list bit, and an entry that
+// ended its list goes back to the allocator only after the walk's last
+// operation. Walks are named by one-hot masks, so every walk field is read
+// through an AND-OR select and no index can pass the end of the six-entry
+// arrays.
 module rbm_free
   import rbm_pkg::*;
 #(
@@ -47,9 +51,11 @@ module rbm_free
   input  logic [DESC_W-1:0]     rsp_desc_rdata,
   input  logic [LINK_W-1:0]     rsp_link_rdata,
 
-  // lane of the enqueue's table request in this cycle
-  input  logic                  enq_lane_valid,
-  input  logic                  enq_lane,
+  // append notes of the table, one a cycle
+  input  logic                  append_valid,
+  input  logic [FLOW_W-1:0]     append_flow,
+  input  logic [PLANE_W-1:0]    append_plane,
+  input  ptr_t                  append_old_tail,
 
   // TOP_ENQ taken by the table, its flow and the PSN before its own
   input  logic                  enq_sent,
@@ -58,6 +64,11 @@ module rbm_free
 
   // bank of the next request, for rbm_retx
   output logic [NUM_BANKS-1:0]  free_next_bank,
+
+  // clear writes of freed link words
+  output logic                  clear_valid,
+  output ptr_t                  clear_ptr,
+  input  logic                  clear_gnt,
 
   // entries back to the allocator
   output logic                  free_ret_valid,
@@ -122,6 +133,7 @@ module rbm_free
   logic walk_freed [WALKS];
   field_t walk_head [WALKS][NUM_PLANES];
   ptr_t walk_tail [WALKS][NUM_PLANES];
+  logic [NUM_PLANES-1:0] walk_appended [WALKS];
   logic [NUM_PLANES-1:0] walk_live [WALKS];
   logic [NUM_PLANES-1:0] walk_tried [WALKS];
   logic [NUM_PLANES-1:0] walk_flight [WALKS];
@@ -139,6 +151,7 @@ module rbm_free
   // Start register, read by the walks' restart watch
   logic start_valid;
   logic [WALKS-1:0] start_walk;
+  logic start_taken;
 
   // Distance to the limit, saturated at 3. It only counts down from there,
   // and -1 (bit 2 set) marks a walk past its limit.
@@ -244,10 +257,10 @@ module rbm_free
   // the item's ACK, since the item waited for the earlier ones, so it lowers
   // the item's PSN and that of the flow's open slot to the one before its
   // own. One compare serves the slots, as a flow holds at most one. A walk
-  // needs no such limit. The table takes a start and a TOP_ENQ of one flow
-  // in one lane, so the start answer shows the lists either before the
-  // TOP_ENQ, and the walk never reads past the tails of that answer, or
-  // after it, and then the slot was lowered before the answer read it.
+  // needs no such limit. A TOP_ENQ that the table counts after the start
+  // links behind a stop entry, which the walk does not read past, and one
+  // that it counts before the start was taken in an earlier cycle, so the
+  // slot was lowered before the answer read it.
   logic item_later;
   psn_t item_limit;
   logic [PARKS-1:0] park_enq;
@@ -290,17 +303,38 @@ module rbm_free
   assign walk_end_slot = lowest_set(walk_end);
   assign walk_fix_slot = lowest_set(walk_fix);
 
+  // Append notes. A walk takes the notes of its flow from the cycle of its
+  // start answer until its end answer. The first note of a plane names the
+  // tail that the list had at the start, which becomes the plane's stop
+  // entry in walk_tail unless the walk has already stopped on that plane.
+  // A stopped plane keeps the entry at which it stopped there instead, which
+  // is the same entry whenever a note follows.
+  logic [NUM_PLANES-1:0] append_plane_hit;
+  logic [WALKS-1:0] walk_listens;
+  logic [NUM_PLANES-1:0] walk_note [WALKS];
+
+  always_comb begin
+    for (int q = 0; q < NUM_PLANES; q++) begin
+      append_plane_hit[q] = append_valid && append_plane == PLANE_W'(q);
+    end
+    for (int w = 0; w < WALKS; w++) begin
+      walk_listens[w] = walk_state[w] == W_RUN || walk_state[w] == W_END || walk_state[w] == W_END_WAIT;
+      walk_note[w] = append_plane_hit
+                     & {NUM_PLANES{(walk_listens[w] || (tbl_rsp_accept && rsp_walk[w])) && append_flow == walk_flow[w]}};
+    end
+  end
+
   // Fields of the ending and the fixing walk
   logic [FLOW_W-1:0] end_flow;
   logic [NUM_PLANES-1:0] end_changed;
   logic [NUM_PLANES-1:0] end_emptied;
+  logic [NUM_PLANES-1:0] end_appended;
   psn_t end_rec;
   logic end_freed;
   logic end_cleared;
   logic end_restart;
   psn_t end_restart_psn;
   field_t end_head [NUM_PLANES];
-  ptr_t end_tail [NUM_PLANES];
   logic [FLOW_W-1:0] fix_flow;
   logic [NUM_PLANES-1:0] fix_moved;
   field_t fix_head [NUM_PLANES];
@@ -309,6 +343,7 @@ module rbm_free
     end_flow = '0;
     end_changed = '0;
     end_emptied = '0;
+    end_appended = '0;
     end_rec = '0;
     end_freed = 1'b0;
     end_cleared = 1'b0;
@@ -318,13 +353,13 @@ module rbm_free
     fix_moved = '0;
     for (int q = 0; q < NUM_PLANES; q++) begin
       end_head[q] = '0;
-      end_tail[q] = '0;
       fix_head[q] = '0;
     end
     for (int w = 0; w < WALKS; w++) begin
       end_flow |= walk_flow[w] & {FLOW_W{walk_end_slot[w]}};
       end_changed |= walk_changed[w] & {NUM_PLANES{walk_end_slot[w]}};
       end_emptied |= walk_emptied[w] & {NUM_PLANES{walk_end_slot[w]}};
+      end_appended |= (walk_appended[w] | walk_note[w]) & {NUM_PLANES{walk_end_slot[w]}};
       end_rec |= walk_rec[w] & {PSN_W{walk_end_slot[w]}};
       end_freed |= walk_freed[w] && walk_end_slot[w];
       end_cleared |= walk_live[w] == '0 && walk_end_slot[w];
@@ -334,7 +369,6 @@ module rbm_free
       fix_moved |= walk_moved[w] & {NUM_PLANES{walk_fix_slot[w]}};
       for (int q = 0; q < NUM_PLANES; q++) begin
         end_head[q] |= walk_head[w][q] & {FIELD_W{walk_end_slot[w]}};
-        end_tail[q] |= walk_tail[w][q] & {PTR_W{walk_end_slot[w]}};
         fix_head[q] |= walk_head[w][q] & {FIELD_W{walk_fix_slot[w]}};
       end
     end
@@ -347,19 +381,20 @@ module rbm_free
   // the recorded PSN, which the end would then overwrite. So each walk notes
   // the first TOP_ENQ of its flow that the table takes after its start, and
   // an end that empties every list writes that enqueue's PSN minus one. Where
-  // the user kept to consecutive PSNs that equals the walk's own.
+  // the user kept to consecutive PSNs that equals the walk's own. The table
+  // counts a start as earlier than a TOP_ENQ of its flow taken in the same
+  // cycle, so the watch already looks in the cycle in which the start goes.
   always_comb begin
     for (int w = 0; w < WALKS; w++) begin
       walk_tracks[w] = walk_state[w] == W_RUN || walk_state[w] == W_END
-                       || (walk_state[w] == W_START && !(start_valid && start_walk[w]));
+                       || (walk_state[w] == W_START && !(start_valid && start_walk[w] && !start_taken));
       walk_restart_seen[w] = walk_restart[w] || (enq_sent && enq_flow == walk_flow[w] && walk_tracks[w]);
       walk_restart_next[w] = walk_restart[w] ? walk_restart_psn[w] : enq_prev_psn;
     end
   end
 
   // Table operations. Ends and fixes wait in one register and starts in
-  // another, and the port offers the start when the end's lane is the one
-  // that the enqueue holds in this cycle.
+  // another, and the port offers the end first.
   logic end_valid;
   table_req_t end_req;
   logic [WALKS-1:0] end_walk;
@@ -378,9 +413,7 @@ module rbm_free
   logic [PARK_W-1:0] op_park;
   logic tbl_fire;
 
-  assign offer_start = start_valid
-                       && (!end_valid
-                           || (enq_lane_valid && end_req.flow[0] == enq_lane && start_flow[0] != enq_lane));
+  assign offer_start = start_valid && !end_valid;
   assign free_tbl_valid = end_valid || start_valid;
   assign op_walk = offer_start ? start_walk : end_walk;
   assign op_park = start_park;
@@ -395,6 +428,7 @@ module rbm_free
   end
 
   assign tbl_fire = free_tbl_valid && free_tbl_ready;
+  assign start_taken = tbl_fire && offer_start;
   assign end_free = !end_valid || (tbl_fire && !offer_start);
   assign start_free = !start_valid || (tbl_fire && offer_start);
   assign op_load_end = end_free && (walk_end != '0);
@@ -417,6 +451,12 @@ module rbm_free
         end_req.psn_we <= 1'b1;
         end_req_restart <= 1'b1;
       end
+
+      // Appends while the end waits. The table looks for the ones of its
+      // own pipeline itself.
+      if (end_req.op == TOP_FREE_END && append_flow == end_req.flow) begin
+        end_req.appended <= end_req.appended | (end_req.last_mask & append_plane_hit);
+      end
     end else begin
       end_valid <= op_load_end || op_load_fix;
       end_req <= '0;
@@ -428,11 +468,11 @@ module rbm_free
         end_req.flow <= end_flow;
         end_req.head_mask <= end_changed & ~end_emptied;
         end_req.last_mask <= end_emptied;
+        end_req.appended <= end_emptied & end_appended;
         end_req.psn <= (end_cleared && end_restart) ? end_restart_psn : end_rec;
         end_req.psn_we <= end_freed || (end_cleared && end_restart);
         for (int q = 0; q < NUM_PLANES; q++) begin
           end_req.heads[q * FIELD_W +: FIELD_W] <= end_head[q];
-          end_req.last_entries[q * PTR_W +: PTR_W] <= end_tail[q];
         end
       end else if (op_load_fix) begin
         end_walk <= walk_fix_slot;
@@ -530,6 +570,7 @@ module rbm_free
   psn_t back_psn;
   logic [HANDLE_W-1:0] back_handle;
   field_t back_link;
+  logic back_list;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -548,6 +589,7 @@ module rbm_free
       back_psn <= '0;
       back_handle <= '0;
       back_link <= '0;
+      back_list <= 1'b0;
     end else begin
       read_valid <= req_valid && req_gnt;
       read_fix <= req_fix;
@@ -564,6 +606,7 @@ module rbm_free
       back_psn <= rsp_desc_rdata[DESC_PSN_LSB +: PSN_W];
       back_handle <= rsp_desc_rdata[DESC_HANDLE_LSB +: HANDLE_W];
       back_link <= rsp_link_rdata[FIELD_W-1:0];
+      back_list <= rsp_link_rdata[LINK_LIST_BIT];
     end
   end
 
@@ -578,6 +621,7 @@ module rbm_free
   logic [NUM_PLANES-1:0] back_walk_flight;
   field_t back_walk_head [NUM_PLANES];
   ptr_t back_walk_tail [NUM_PLANES];
+  logic [NUM_PLANES-1:0] back_walk_appended;
 
   always_comb begin
     back_walk_next = '0;
@@ -588,6 +632,7 @@ module rbm_free
     back_walk_live = '0;
     back_walk_tried = '0;
     back_walk_flight = '0;
+    back_walk_appended = '0;
     for (int q = 0; q < NUM_PLANES; q++) begin
       back_walk_head[q] = '0;
       back_walk_tail[q] = '0;
@@ -601,6 +646,7 @@ module rbm_free
       back_walk_live |= walk_live[w] & {NUM_PLANES{back_walk[w]}};
       back_walk_tried |= walk_tried[w] & {NUM_PLANES{back_walk[w]}};
       back_walk_flight |= walk_flight[w] & {NUM_PLANES{back_walk[w]}};
+      back_walk_appended |= walk_appended[w] & {NUM_PLANES{back_walk[w]}};
       for (int q = 0; q < NUM_PLANES; q++) begin
         back_walk_head[q] |= walk_head[w][q] & {FIELD_W{back_walk[w]}};
         back_walk_tail[q] |= walk_tail[w][q] & {PTR_W{back_walk[w]}};
@@ -614,6 +660,11 @@ module rbm_free
   // in issue order, so after a PSN mismatch every read of the walk still in
   // flight has a later tag than the walk's next PSN and is dropped, and the
   // walk reads ahead again from the next PSN.
+  //
+  // A plane's list ends at a link word without the list bit or at the
+  // plane's stop entry. A read that sees an append's link write was granted
+  // after the append's note, so its data comes back at least two cycles
+  // after the stop entry was registered.
   logic hop_valid;
   logic hop_current;
   logic hop_match;
@@ -639,7 +690,8 @@ module rbm_free
     hop_valid = back_valid && !back_fix;
     hop_current = back_tag == back_walk_next[3:0];
     hop_match = hop_current && back_psn == back_walk_next;
-    hop_emptied = back_entry == back_walk_tail[back_plane];
+    hop_emptied = !back_list
+                  || (back_walk_appended[back_plane] && back_entry == back_walk_tail[back_plane]);
     // limit - (next + 1)
     hop_distance = back_walk_limit + ~back_walk_next;
     hop_head = back_walk_head;
@@ -676,7 +728,8 @@ module rbm_free
   end
 
   // Output buffers. A read is issued only while both buffers have room for
-  // every read in flight.
+  // every read in flight. The return buffer also holds the entries that wait
+  // for their clear write.
   logic [HANDLE_W-1:0] handle_fifo [FIFO_DEPTH];
   logic [FIFO_W:0] handle_count;
   logic [FIFO_W-1:0] handle_wr;
@@ -684,11 +737,15 @@ module rbm_free
   logic handle_push;
   logic handle_pop;
   ptr_t ret_fifo [FIFO_DEPTH];
+  logic [FIFO_DEPTH-1:0] ret_clear;
   logic [FIFO_W:0] ret_count;
+  logic [FIFO_W:0] ret_passed;
   logic [FIFO_W-1:0] ret_wr;
+  logic [FIFO_W-1:0] ret_scan;
   logic [FIFO_W-1:0] ret_rd;
   logic ret_push;
   ptr_t ret_entry;
+  logic ret_entry_clear;
   logic ret_pop;
   logic [1:0] in_flight;
   logic room;
@@ -938,12 +995,13 @@ module rbm_free
     end
   end
 
-  // Return buffer. An entry inside its list goes back as soon as it is
-  // freed. An entry that emptied its list waits for the walk's last
-  // operation, since an enqueue may still link behind it.
+  // Return buffer. An entry inside its list goes in as soon as it is freed.
+  // An entry that ended its list waits for the walk's last operation, since
+  // an enqueue may still link behind it until the table has seen the end.
   logic [WALKS-1:0] return_ready;
   logic [WALKS-1:0] return_walk;
   logic [NUM_PLANES-1:0] return_pending;
+  logic [NUM_PLANES-1:0] return_linked;
   ptr_t return_tail [NUM_PLANES];
   logic [1:0] return_plane;
   logic return_push;
@@ -958,42 +1016,67 @@ module rbm_free
 
   always_comb begin
     return_pending = '0;
+    return_linked = '0;
     for (int q = 0; q < NUM_PLANES; q++) begin
       return_tail[q] = '0;
     end
     for (int w = 0; w < WALKS; w++) begin
       return_pending |= walk_pending[w] & {NUM_PLANES{return_walk[w]}};
+      return_linked |= (walk_moved[w] | walk_appended[w]) & {NUM_PLANES{return_walk[w]}};
       for (int q = 0; q < NUM_PLANES; q++) begin
         return_tail[q] |= walk_tail[w][q] & {PTR_W{return_walk[w]}};
       end
     end
   end
 
+  // An entry freed inside its list held the list bit. A last entry holds it
+  // only when an enqueue linked behind it, and then the fix read has already
+  // taken its link word.
   assign return_plane = first_plane(return_pending);
   assign return_push = return_ok && (return_ready != '0);
   assign ret_push = (hop_valid && hop_match && !hop_emptied) || return_push;
   assign ret_entry = return_push ? return_tail[return_plane] : back_entry;
-  assign free_ret_valid = ret_count != '0;
+  assign ret_entry_clear = !return_push || return_linked[return_plane];
+
+  // Clear writes. A scan pointer runs between the read and the write
+  // pointers and stops at each entry that needs a clear until the crossbar
+  // grants it. Entries behind the scan pointer go to the allocator.
+  logic ret_waiting;
+  logic scan_pass;
+
+  assign ret_waiting = ret_count != ret_passed;
+  assign clear_valid = ret_waiting && ret_clear[ret_scan];
+  assign clear_ptr = ret_fifo[ret_scan];
+  assign scan_pass = ret_waiting && (!ret_clear[ret_scan] || clear_gnt);
+  assign free_ret_valid = ret_passed != '0;
   assign free_ret_entry = ret_fifo[ret_rd];
   assign ret_pop = free_ret_valid && free_ret_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ret_count <= '0;
+      ret_passed <= '0;
       ret_wr <= '0;
+      ret_scan <= '0;
       ret_rd <= '0;
+      ret_clear <= '0;
       for (int i = 0; i < FIFO_DEPTH; i++) begin
         ret_fifo[i] <= '0;
       end
     end else begin
       if (ret_push) begin
         ret_fifo[ret_wr] <= ret_entry;
+        ret_clear[ret_wr] <= ret_entry_clear;
         ret_wr <= ret_wr + 1'b1;
+      end
+      if (scan_pass) begin
+        ret_scan <= ret_scan + 1'b1;
       end
       if (ret_pop) begin
         ret_rd <= ret_rd + 1'b1;
       end
       ret_count <= ret_count + (FIFO_W + 1)'(ret_push) - (FIFO_W + 1)'(ret_pop);
+      ret_passed <= ret_passed + (FIFO_W + 1)'(scan_pass) - (FIFO_W + 1)'(ret_pop);
     end
   end
 
@@ -1076,6 +1159,7 @@ module rbm_free
         walk_flight[w] <= '0;
         walk_changed[w] <= '0;
         walk_emptied[w] <= '0;
+        walk_appended[w] <= '0;
         walk_moved[w] <= '0;
         walk_pending[w] <= '0;
         walk_delay[w] <= '0;
@@ -1125,10 +1209,13 @@ module rbm_free
               walk_flight[w] <= '0;
               walk_changed[w] <= '0;
               walk_emptied[w] <= '0;
+              walk_appended[w] <= walk_note[w];
               walk_moved[w] <= '0;
               for (int q = 0; q < NUM_PLANES; q++) begin
                 walk_head[w][q] <= free_tbl_rsp.head_row[q * FIELD_W +: FIELD_W];
-                walk_tail[w][q] <= free_tbl_rsp.tail_row[q * FIELD_W +: PTR_W];
+                if (walk_note[w][q]) begin
+                  walk_tail[w][q] <= append_old_tail;
+                end
               end
             end
           end else if (free_tbl_rsp.op == TOP_FREE_END && free_tbl_rsp.moved_mask != '0) begin
@@ -1139,6 +1226,16 @@ module rbm_free
           end else begin
             walk_state[w] <= W_RETURN;
             walk_pending[w] <= walk_emptied[w];
+          end
+        end
+
+        // stop entries
+        if (walk_listens[w]) begin
+          walk_appended[w] <= walk_appended[w] | walk_note[w];
+          for (int q = 0; q < NUM_PLANES; q++) begin
+            if (walk_note[w][q] && !walk_appended[w][q] && !walk_emptied[w][q]) begin
+              walk_tail[w][q] <= append_old_tail;
+            end
           end
         end
 
@@ -1171,6 +1268,7 @@ module rbm_free
             walk_freed[w] <= 1'b1;
             if (hop_emptied) begin
               walk_emptied[w][back_plane] <= 1'b1;
+              walk_tail[w][back_plane] <= back_entry;
             end else begin
               walk_changed[w][back_plane] <= 1'b1;
             end
