@@ -286,6 +286,16 @@ module rbm_enqueue
   assign send_linked = post_answered[post_head] ? post_linked[post_head] : enq_tbl_rsp.linked;
   assign send_old_tail = post_answered[post_head] ? post_old_tail[post_head] : enq_tbl_rsp.old_tail;
 
+  // Old tail's link word, which now names a successor
+  logic [LINK_W-1:0] send_link;
+
+  always_comb begin
+    send_link = '0;
+    send_link[LINK_PTR_LSB +: PTR_W] = post_entry[post_head];
+    send_link[LINK_PSN_LSB +: LINK_PSN_W] = post_desc[post_head][DESC_PSN_LSB +: LINK_PSN_W];
+    send_link[LINK_LIST_BIT] = 1'b1;
+  end
+
   // Post slots in parts as the input slots, entry first
   localparam int POST_W = PTR_W + DESC_W;
   localparam int POST_PARTS = (POST_W + PART_W - 1) / PART_W;
@@ -371,7 +381,7 @@ module rbm_enqueue
       req_link_en <= post_pop && send_linked;
       req_link_we <= 1'b1;
       req_link_ptr <= send_old_tail;
-      req_link_wdata <= LINK_W'({post_desc[post_head][LINK_PSN_W-1:0], post_entry[post_head]});
+      req_link_wdata <= send_link;
     end
   end
 

@@ -482,12 +482,17 @@ module rbm_relink
     end
   end
 
-  // Link bits 31:28 are never set
+  // The register keeps the link bits that vary. Every word that relink
+  // writes names a successor, so the list bit is set on all of them.
   logic [LINK_USED_W-1:0] req_link_word;
 
   assign req_desc_we = 1'b0;
   assign req_desc_wdata = '0;
-  assign req_link_wdata = LINK_W'(req_link_word);
+
+  always_comb begin
+    req_link_wdata = LINK_W'(req_link_word);
+    req_link_wdata[LINK_LIST_BIT] = 1'b1;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -182,6 +182,7 @@ module rbm_relink_slot
     xb_link_we = 1'b0;
     xb_link_ptr = current[0];
     xb_link_wdata = LINK_W'(write_data);
+    xb_link_wdata[LINK_LIST_BIT] = 1'b1;
     xb_tag = TAG_SOURCE;
     if (write_need) begin
       xb_link_en = 1'b1;

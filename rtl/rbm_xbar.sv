@@ -1,11 +1,12 @@
 // Bank crossbar
 //
-// Five requesters reach NUM_BANKS descriptor and link macros. Each macro
+// Six requesters reach NUM_BANKS descriptor and link macros. Each macro
 // grants one read and one write a cycle. Writes are posted into a four-word
 // buffer at the macro, which drains into the SRAM in cycles without a read,
 // and a read of a buffered row takes the youngest buffered word. Requests
 // come from the requesters' registers, reach the SRAM pins in the same cycle,
-// and the read data goes back in the next cycle.
+// and the read data goes back in the next cycle. The clear requester only
+// writes link words, into spare buffer room that no other write wants.
 module rbm_xbar
   import rbm_pkg::*;
 #(
@@ -41,9 +42,9 @@ module rbm_xbar
   localparam int AGE_LIMIT = 8;
 
   // Read and write priority orders
-  localparam int READ_ORDER [NUM_REQ] = '{REQ_FREE, REQ_RETX, REQ_RELINK, REQ_MAINT, REQ_ENQ};
-  localparam int RETX_ORDER [NUM_REQ] = '{REQ_RETX, REQ_FREE, REQ_RELINK, REQ_MAINT, REQ_ENQ};
-  localparam int WRITE_ORDER [NUM_REQ] = '{REQ_ENQ, REQ_RELINK, REQ_MAINT, REQ_FREE, REQ_RETX};
+  localparam int READ_ORDER [NUM_REQ] = '{REQ_FREE, REQ_RETX, REQ_RELINK, REQ_MAINT, REQ_ENQ, REQ_CLEAR};
+  localparam int RETX_ORDER [NUM_REQ] = '{REQ_RETX, REQ_FREE, REQ_RELINK, REQ_MAINT, REQ_ENQ, REQ_CLEAR};
+  localparam int WRITE_ORDER [NUM_REQ] = '{REQ_ENQ, REQ_RELINK, REQ_MAINT, REQ_FREE, REQ_RETX, REQ_CLEAR};
 
   // Request halves by macro kind
   logic [1:0][NUM_REQ-1:0] half_read;
@@ -52,26 +53,28 @@ module rbm_xbar
   logic [1:0][NUM_REQ-1:0][ROW_W-1:0] half_row;
   logic [1:0][NUM_REQ-1:0][DESC_W-1:0] half_wdata;
 
+  // Clear uses only the link half and never reads
   for (genvar r = 0; r < NUM_REQ; r++) begin : g_half
-    assign half_read[KIND_DESC][r] = req_valid[r] && req_desc_en[r] && !req_desc_we[r];
-    assign half_write[KIND_DESC][r] = req_valid[r] && req_desc_en[r] && req_desc_we[r];
+    localparam logic LINK_WRITE_ONLY = r == REQ_CLEAR;
+    assign half_read[KIND_DESC][r] = !LINK_WRITE_ONLY && req_valid[r] && req_desc_en[r] && !req_desc_we[r];
+    assign half_write[KIND_DESC][r] = !LINK_WRITE_ONLY && req_valid[r] && req_desc_en[r] && req_desc_we[r];
     assign half_bank[KIND_DESC][r] = ptr_bank(req_desc_ptr[r]);
     assign half_row[KIND_DESC][r] = ptr_row(req_desc_ptr[r]);
     assign half_wdata[KIND_DESC][r] = req_desc_wdata[r];
-    assign half_read[KIND_LINK][r] = req_valid[r] && req_link_en[r] && !req_link_we[r];
+    assign half_read[KIND_LINK][r] = !LINK_WRITE_ONLY && req_valid[r] && req_link_en[r] && !req_link_we[r];
     assign half_write[KIND_LINK][r] = req_valid[r] && req_link_en[r] && req_link_we[r];
     assign half_bank[KIND_LINK][r] = ptr_bank(req_link_ptr[r]);
     assign half_row[KIND_LINK][r] = ptr_row(req_link_ptr[r]);
     assign half_wdata[KIND_LINK][r] = DESC_W'(req_link_wdata[r]);
   end
 
-  // Aging
+  // Aging, except clear, which is never urgent
   logic [NUM_REQ-1:0][3:0] age;
   logic [NUM_REQ-1:0] urgent;
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < NUM_REQ; r++) begin
-      if (rst || !req_valid[r] || req_gnt[r]) begin
+      if (rst || !req_valid[r] || req_gnt[r] || r == REQ_CLEAR) begin
         age[r] <= '0;
       end else if (!urgent[r]) begin
         age[r] <= age[r] + 4'd1;
@@ -158,7 +161,9 @@ module rbm_xbar
 
     for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
       logic [NUM_REQ-1:0] read_want;
+      logic [NUM_REQ-1:0] write_here;
       logic [NUM_REQ-1:0] write_want;
+      logic other_write;
       logic [2:0] count;
       logic [1:0] head;
       logic [1:0] tail;
@@ -187,17 +192,29 @@ module rbm_xbar
 
       for (genvar r = 0; r < NUM_REQ; r++) begin : g_want
         assign read_want[r] = half_read[kind][r] && half_bank[kind][r] == BANK_W'(bank) && !read_held[r];
-        assign write_want[r] = half_write[kind][r] && half_bank[kind][r] == BANK_W'(bank);
+        assign write_here[r] = half_write[kind][r] && half_bank[kind][r] == BANK_W'(bank);
       end
 
       assign full = count == 3'(DEPTH);
       assign tail = head + count[1:0];
-      assign read_hold[kind][bank] = full && (write_want != '0);
+
+      // A clear write wants the macro only when the buffer has room without
+      // a drain and no other write is presented here. It is left out of the
+      // hold, so it never holds a read back nor takes a slot from another
+      // write.
+      always_comb begin
+        write_want = write_here;
+        other_write = (write_here & ~(NUM_REQ'(1) << REQ_CLEAR)) != '0;
+        write_want[REQ_CLEAR] = write_here[REQ_CLEAR] && !full && !other_write;
+      end
+
+      assign read_hold[kind][bank] = full && other_write;
 
       // Read pick: waiting requests first, then the fixed order. A full buffer
-      // holds the read back only in a cycle with a write for this macro, which
-      // then needs the drain to find room. Without one, the read goes and the
-      // buffer stays full until a cycle without a read.
+      // holds the read back only in a cycle with a write for this macro other
+      // than a clear write, which then needs the drain to find room. Without
+      // one, the read goes and the buffer stays full until a cycle without a
+      // read.
       // The order is picked by the turn flag between two constant orders, so
       // that every index stays within the requesters.
       always_comb begin
@@ -457,10 +474,10 @@ module rbm_xbar
       rsp_desc_rdata[r] = '0;
       rsp_link_rdata[r] = '0;
       for (int b = 0; b < NUM_BANKS; b++) begin
-        if (rsp_desc_bank[r] == BANK_W'(b)) begin
+        if (rsp_desc_bank[r] == BANK_W'(b) && r != REQ_CLEAR) begin
           rsp_desc_rdata[r] = macro_rdata[KIND_DESC][b];
         end
-        if (rsp_link_bank[r] == BANK_W'(b)) begin
+        if (rsp_link_bank[r] == BANK_W'(b) && r != REQ_CLEAR) begin
           rsp_link_rdata[r] = macro_rdata[KIND_LINK][b][LINK_W-1:0];
         end
       end

@@ -80,6 +80,16 @@ module tb_relink;
   int relink_grants = 0;
   int lost_grants = 0;
 
+  // Link word of an entry that has a successor
+  function automatic logic [LINK_W-1:0] list_link(input ptr_t next, input logic [PSN_W-1:0] psn);
+    logic [LINK_W-1:0] word;
+    word = '0;
+    word[LINK_PTR_LSB +: PTR_W] = next;
+    word[LINK_PSN_LSB +: LINK_PSN_W] = psn[LINK_PSN_W-1:0];
+    word[LINK_LIST_BIT] = 1'b1;
+    return word;
+  endfunction
+
   function automatic int entry_index(input ptr_t ptr);
     return int'(ptr);
   endfunction
@@ -97,7 +107,9 @@ module tb_relink;
     free_pool.delete();
     for (int entry = 0; entry < NUM_ENTRIES; entry++) begin
       desc_psn[entry] = PSN_W'($urandom);
+      // Entries leave the allocator with the list bit clear
       link_word[entry] = LINK_W'($urandom);
+      link_word[entry][LINK_LIST_BIT] = 1'b0;
       link_true[entry] = link_word[entry];
       entry_flow[entry] = -1;
       free_pool.push_back(entry);
@@ -124,17 +136,19 @@ module tb_relink;
     due = cycle + ((post_delay > 0) ? $urandom_range(1, post_delay) : 0);
     posts.push_back('{due, 1'b0, entry, '0, psn});
     if (tail_field[flow][plane][TAIL_VALID_BIT]) begin
-      link_true[tail_field[flow][plane][PTR_W-1:0]] = LINK_W'({psn[15:0], entry});
-      posts.push_back('{due, 1'b1, tail_field[flow][plane][PTR_W-1:0], LINK_W'({psn[15:0], entry}), '0});
+      link_true[tail_field[flow][plane][PTR_W-1:0]] = list_link(entry, psn);
+      posts.push_back('{due, 1'b1, tail_field[flow][plane][PTR_W-1:0], list_link(entry, psn), '0});
     end else begin
       head_field[flow][plane] = {psn[3:0], entry};
     end
     tail_field[flow][plane] = FIELD_W'({1'b1, entry});
   endtask
 
-  // Free a whole list, as an ACK walk would
+  // Free a whole list, as an ACK walk would, with a zero link word written
+  // to each entry whose word has the list bit
   task automatic free_list(input int flow, input int plane);
     ptr_t entry;
+    ptr_t following;
     int steps;
     if (!tail_field[flow][plane][TAIL_VALID_BIT]) begin
       return;
@@ -149,10 +163,15 @@ module tb_relink;
           posts.delete(index);
         end
       end
+      following = link_true[entry][PTR_W-1:0];
+      if (link_true[entry][LINK_LIST_BIT]) begin
+        link_true[entry] = '0;
+        link_word[entry] = '0;
+      end
       if (entry == tail_field[flow][plane][PTR_W-1:0] || steps > NUM_ENTRIES) begin
         break;
       end
-      entry = link_true[entry][PTR_W-1:0];
+      entry = following;
       steps++;
     end
     tail_field[flow][plane] = '0;
@@ -305,6 +324,11 @@ module tb_relink;
         if (req_link_en && req_link_we) begin
           if (entry_flow[req_link_ptr] < 0 || !merge_busy[entry_flow[req_link_ptr]]) begin
             $error("link write to entry %0h outside a merge", req_link_ptr);
+            errors++;
+          end
+          if (req_link_wdata[LINK_W-1:LINK_PSN_LSB + LINK_PSN_W] != 4'b0100) begin
+            $error("relink link word %h to entry %0h without the list bit alone in bits 31:28",
+                   req_link_wdata, req_link_ptr);
             errors++;
           end
           link_word[req_link_ptr] <= req_link_wdata;
@@ -494,6 +518,12 @@ module tb_relink;
           if (entry_flow[entry] != flow) begin
             $error("%s: entry %0h of flow %0d found on flow %0d plane %0d", name, entry,
                    entry_flow[entry], flow, plane);
+            errors++;
+          end
+          // The list bit marks every entry but the tail
+          if (link_word[entry][LINK_LIST_BIT] != (entry != tail_field[flow][plane][PTR_W-1:0])) begin
+            $error("%s: flow %0d plane %0d entry %0h link word %h, list bit wrong", name, flow, plane,
+                   entry, link_word[entry]);
             errors++;
           end
           if (entry == tail_field[flow][plane][PTR_W-1:0]) begin
