@@ -30,10 +30,10 @@ type
   BeatLen: 0..BEAT_DEPTH;
 
   Owner: enum { OWN_FREE, OWN_ENQ, OWN_LIST, OWN_WALK };
-  LinkKind: enum { LINK_LIST, LINK_FREE };
 
+  -- The list bit is set only on a word that names a successor
   LinkWord: record
-    kind: LinkKind;
+    list: boolean;
     ptr: Entry;
     psn: Psn;
   end;
@@ -105,8 +105,10 @@ var
   free_plane: Plane;
   free_req: boolean;
   free_view_head: array [Plane] of HeadField;
-  free_view_tail: array [Plane] of Entry;
   free_view_valid: array [Plane] of boolean;
+  free_listening: boolean;
+  free_stop: array [Plane] of Entry;
+  free_stop_valid: array [Plane] of boolean;
   free_tried: array [Plane] of boolean;
   free_head_mask: array [Plane] of boolean;
   free_last_mask: array [Plane] of boolean;
@@ -120,7 +122,9 @@ var
   retx_plane: Plane;
   retx_req: boolean;
   retx_cur: Entry;
-  retx_tail: Entry;
+  retx_listening: boolean;
+  retx_stop: Entry;
+  retx_stop_valid: boolean;
   retx_pos: Pos;
   retx_snap: array [Pos] of Psn;
   retx_snap_len: Len;
@@ -330,14 +334,22 @@ begin
   endif;
 end;
 
-procedure return_entry(e: Entry);
+-- The allocator hands a returned entry out with its link word as it is
+procedure release_entry(e: Entry);
 begin
   assert owner[e] = OWN_WALK "entry returned that no walk holds";
   owner[e] := OWN_FREE;
   undefine owner_plane[e];
   undefine entry_psn[e];
   undefine desc[e];
-  link[e].kind := LINK_FREE;
+end;
+
+-- The crossbar takes free's zero link word with the read that decides it.
+-- A queued clear gave ten times the states here, so only the pipeline
+-- model holds it back.
+procedure clear_link(e: Entry);
+begin
+  link[e].list := false;
   undefine link[e].ptr;
   undefine link[e].psn;
 end;
@@ -355,8 +367,10 @@ begin
   undefine free_next;
   undefine free_plane;
   undefine free_view_head;
-  undefine free_view_tail;
   undefine free_view_valid;
+  free_listening := false;
+  undefine free_stop;
+  undefine free_stop_valid;
   undefine free_tried;
   undefine free_head_mask;
   undefine free_last_mask;
@@ -403,15 +417,16 @@ begin
   endif;
   walk_start_check();
   free_next := psn_inc(rec_psn);
+  free_listening := true;
   for q: Plane do
     free_view_valid[q] := tail[q].valid;
     if tail[q].valid then
       free_view_head[q] := head[q];
-      free_view_tail[q] := tail[q].ptr;
     else
       undefine free_view_head[q];
-      undefine free_view_tail[q];
     endif;
+    free_stop_valid[q] := false;
+    undefine free_stop[q];
     free_tried[q] := false;
     free_head_mask[q] := false;
     free_last_mask[q] := false;
@@ -443,14 +458,13 @@ begin
   ref_pop(q);
   owner[e] := OWN_WALK;
   free_head_mask[q] := true;
-  if free_view_tail[q] = e then
+  if !l.list | (free_stop_valid[q] & free_stop[q] = e) then
     free_view_valid[q] := false;
     free_last_mask[q] := true;
     free_last[q] := e;
     undefine free_view_head[q];
-    undefine free_view_tail[q];
   else
-    assert l.kind = LINK_LIST "walk followed a free link word";
+    clear_link(e);
     free_view_head[q].ptr := l.ptr;
     free_view_head[q].bits := head_bits(l.psn);
   endif;
@@ -499,7 +513,7 @@ begin
         endif;
       end;
       if !held then
-        return_entry(e);
+        release_entry(e);
       endif;
     endif;
   end;
@@ -509,7 +523,8 @@ end;
 procedure free_on_fix_read(l: LinkWord);
 begin
   assert free_state = FR_FIX_READ "unexpected free link re-read";
-  assert l.kind = LINK_LIST "re-read of a moved tail found no successor";
+  assert l.list "re-read of a moved stop entry found no successor";
+  clear_link(free_last[free_plane]);
   free_view_head[free_plane].ptr := l.ptr;
   free_view_head[free_plane].bits := head_bits(l.psn);
   undefine free_read_entry;
@@ -520,7 +535,7 @@ end;
 procedure free_on_fix();
 begin
   assert free_state = FR_FIXING "unexpected FREE_FIX answer";
-  return_entry(free_last[free_plane]);
+  release_entry(free_last[free_plane]);
   free_moved[free_plane] := false;
   undefine free_last[free_plane];
   undefine free_view_head[free_plane];
@@ -568,7 +583,8 @@ begin
   end;
   retx_pos := 0;
   retx_cur := head[q].ptr;
-  retx_tail := tail[q].ptr;
+  retx_listening := true;
+  retx_stop_valid := false;
   retx_state := RX_READING;
 end;
 
@@ -578,13 +594,15 @@ begin
   assert retx_state = RX_READING "unexpected retransmit read data";
   assert retx_pos < retx_snap_len "replay ran past the list";
   assert d = retx_snap[retx_pos] "replay sent a descriptor not on the list";
-  last := retx_cur = retx_tail;
+  last := !l.list | (retx_stop_valid & retx_stop = retx_cur);
   beat_push(retx_cur, d, last);
   if last then
     assert retx_pos + 1 = retx_snap_len "replay ended early";
     retx_state := RX_DRAINING;
     undefine retx_cur;
-    undefine retx_tail;
+    retx_listening := false;
+    undefine retx_stop;
+    undefine retx_stop_valid;
     undefine retx_pos;
     undefine retx_snap;
     undefine retx_snap_len;
@@ -592,9 +610,22 @@ begin
       walk_busy := false;
     endif;
   else
-    assert l.kind = LINK_LIST "replay followed a free link word";
     retx_cur := l.ptr;
     retx_pos := retx_pos + 1;
+  endif;
+end;
+
+-- A linked enqueue's answer names the old tail of its plane. A walk keeps
+-- the first one of each plane as its stop entry.
+procedure walks_take_note(q: Plane; e: Entry);
+begin
+  if free_listening & !free_stop_valid[q] then
+    free_stop_valid[q] := true;
+    free_stop[q] := e;
+  endif;
+  if retx_listening & retx_plane = q & !retx_stop_valid then
+    retx_stop_valid := true;
+    retx_stop := e;
   endif;
 end;
 
@@ -605,7 +636,7 @@ procedure relink_write_link(e: Entry; target: Entry; p: Psn);
 begin
   relink_write := true;
   relink_write_entry := e;
-  relink_write_word.kind := LINK_LIST;
+  relink_write_word.list := true;
   relink_write_word.ptr := target;
   relink_write_word.psn := p;
 end;
@@ -721,7 +752,7 @@ begin
     merge_psn[SIDE_B] := d;
     relink_state := RL_MERGE;
   case RL_LINK_READ:
-    assert l.kind = LINK_LIST "merge followed a free link word";
+    assert l.list "merge followed a link word without a successor";
     merge_cur[merge_side] := l.ptr;
     merge_psn[merge_side] := l.psn;
     relink_state := RL_MERGE;
@@ -761,6 +792,7 @@ begin
   enq_queue[enq_count].linked := tail[q].valid;
   if tail[q].valid then
     enq_queue[enq_count].old_tail := tail[q].ptr;
+    walks_take_note(q, tail[q].ptr);
   else
     undefine enq_queue[enq_count].old_tail;
     head[q].ptr := enq_op.entry;
@@ -797,15 +829,18 @@ begin
         head[q] := free_view_head[q];
       endif;
       if free_last_mask[q] then
-        if tail[q].valid & tail[q].ptr = free_last[q] then
-          tail[q].valid := false;
-          undefine tail[q].ptr;
-        else
+        if free_stop_valid[q] then
           free_moved[q] := true;
           moved_any := true;
+        else
+          tail[q].valid := false;
+          undefine tail[q].ptr;
         endif;
       endif;
     end;
+    free_listening := false;
+    undefine free_stop;
+    undefine free_stop_valid;
     rec_psn := psn_dec(free_next);
     if !moved_any then
       walk_busy := false;
@@ -922,12 +957,12 @@ begin
         return false;
       endif;
       if i + 1 = ref_len[q] then
-        if tail[q].ptr != e then
+        if tail[q].ptr != e | link[e].list then
           return false;
         endif;
       else
         next := ref_list[q][i + 1];
-        if link[e].kind != LINK_LIST then
+        if !link[e].list then
           return false;
         endif;
         if link[e].ptr != next | link[e].psn != entry_psn[next] then
@@ -986,7 +1021,7 @@ startstate "reset"
 begin
   undefine desc;
   for e: Entry do
-    link[e].kind := LINK_FREE;
+    link[e].list := false;
     undefine link[e].ptr;
     undefine link[e].psn;
     owner[e] := OWN_FREE;
@@ -1017,12 +1052,15 @@ begin
   free_req := false;
   free_read := false;
   undefine free_read_entry;
+  free_listening := false;
   free_clear();
   retx_state := RX_IDLE;
   undefine retx_plane;
   retx_req := false;
   undefine retx_cur;
-  undefine retx_tail;
+  retx_listening := false;
+  undefine retx_stop;
+  undefine retx_stop_valid;
   undefine retx_pos;
   undefine retx_snap;
   undefine retx_snap_len;
@@ -1087,7 +1125,7 @@ rule "crossbar takes enqueue writes"
 begin
   desc[enq_queue[0].entry] := enq_queue[0].psn;
   if enq_queue[0].linked then
-    link[enq_queue[0].old_tail].kind := LINK_LIST;
+    link[enq_queue[0].old_tail].list := true;
     link[enq_queue[0].old_tail].ptr := enq_queue[0].entry;
     link[enq_queue[0].old_tail].psn := enq_queue[0].psn;
   endif;
@@ -1297,7 +1335,9 @@ invariant "the down plane stays empty after its merge"
 liveness "everything can drain"
   drained();
 
-cover "a free walk re-reads a moved tail" free_state = FR_FIX_READ;
+cover "a free walk re-reads a moved stop entry" free_state = FR_FIX_READ;
+cover "a free walk frees up to its stop entry" free_state = FR_READING & (exists q: Plane do free_stop_valid[q] end);
+cover "a replay stops at its stop entry" retx_state = RX_READING & retx_stop_valid;
 cover "a free walk skips a head whose bits match" free_state = FR_READING & (exists q: Plane do free_tried[q] end);
 cover "a merge waits for a walk" merge_wait;
 cover "a merge takes two lists" relink_state = RL_LINK_READ;

@@ -29,5 +29,13 @@ model-counterexamples:
 	  RETX_BUSY_TO_PORT=false
 	@$(MODEL_CHECK) table_no_read_cycle_forward murphi/table.m "memory lists match" \
 	  $(TABLE_WALKS) FORWARD_READ_CYCLE=false
-	@$(MODEL_CHECK) table_no_tail_recheck murphi/table.m "memory lists match" \
-	  $(TABLE_WALKS) TAIL_RECHECK=false
+	@$(MODEL_CHECK) table_notes_after_answer murphi/table.m "replay ran past the list" \
+	  $(TABLE_MERGE) NOTES_IN_ANSWER_CYCLE=false
+	@$(MODEL_CHECK) table_end_without_pipeline murphi/table.m "memory lists match" \
+	  $(TABLE_WALKS) END_ADDS_PIPELINE=false
+	@$(MODEL_CHECK) table_no_link_clear murphi/table.m "memory lists match" \
+	  $(TABLE_WALKS) FREE_CLEARS_LINK=false
+	@$(MODEL_CHECK) table_clear_before_fix_read murphi/table.m "moved stop entry found no successor" \
+	  $(TABLE_WALKS) CLEAR_AFTER_FIX_READ=false
+	@$(MODEL_CHECK) table_enqueue_before_walk murphi/table.m "memory lists match" \
+	  $(TABLE_WALKS) WALK_BEFORE_ENQ=false

@@ -10,6 +10,7 @@ const
   TARGET: 1;
   ENQ_DEPTH: 2;
   WBUF_DEPTH: 2;
+  FIX_WAIT: 4;
 
   -- Parts of the model in this run
   WITH_FREE: true;
@@ -18,10 +19,13 @@ const
 
   -- Switches for the variants that must fail
   FORWARD_READ_CYCLE: true;
-  TAIL_RECHECK: true;
-  ENQ_READ_GUARD: true;
   RELINK_AFTER_REMAP: true;
   MERGE_WAIT_BLOCKS: true;
+  NOTES_IN_ANSWER_CYCLE: true;
+  END_ADDS_PIPELINE: true;
+  FREE_CLEARS_LINK: true;
+  CLEAR_AFTER_FIX_READ: true;
+  WALK_BEFORE_ENQ: true;
 
 type
   Entry: scalarset(ENTRIES);
@@ -30,17 +34,17 @@ type
   HeadBits: 0..HEAD_MOD-1;
   Pos: 0..ENTRIES-1;
   Len: 0..ENTRIES;
-  EnqSlot: 0..ENQ_DEPTH-1;
   EnqLen: 0..ENQ_DEPTH;
   WbufSlot: 0..WBUF_DEPTH-1;
   WbufLen: 0..WBUF_DEPTH;
   StageIndex: 1..3;
+  FixWait: 0..FIX_WAIT;
 
-  Owner: enum { OWN_FREE, OWN_ENQ, OWN_LIST, OWN_WALK, OWN_SPILL };
-  LinkKind: enum { LINK_LIST, LINK_FREE };
+  Owner: enum { OWN_FREE, OWN_ENQ, OWN_LIST, OWN_WALK, OWN_ENDED, OWN_SPILL };
 
+  -- The list bit is set only on a word that names a successor
   LinkWord: record
-    kind: LinkKind;
+    list: boolean;
     ptr: Entry;
     psn: Psn;
   end;
@@ -48,11 +52,6 @@ type
   HeadField: record
     ptr: Entry;
     bits: HeadBits;
-  end;
-
-  TailField: record
-    ptr: Entry;
-    valid: boolean;
   end;
 
   EnqOp: record
@@ -63,29 +62,27 @@ type
     old_remap: boolean;
   end;
 
-  EnqWrite: record
-    entry: Entry;
-    psn: Psn;
-    linked: boolean;
-    old_tail: Entry;
-  end;
-
-  Unit: enum { U_NONE, U_ENQ, U_FREE, U_RETX, U_RELINK };
+  Unit: enum { U_NONE, U_FREE, U_RETX, U_RELINK };
   RelinkOp: enum { RQ_NONE, RQ_PROBE, RQ_START, RQ_END, RQ_SPLICE };
 
+  -- Tail pointers, with the valid bits kept in flip-flops
   Rows: record
     head: array [Plane] of HeadField;
-    tail: array [Plane] of TailField;
+    tail: array [Plane] of Entry;
     rec: Psn;
   end;
 
+  -- An enqueue and a walk or relink operation can share a stage
   Stage: record
     valid: boolean;
-    unit: Unit;
+    enq: boolean;
     entry: Entry;
     psn: Psn;
     plane: Plane;
     old_remap: boolean;
+    linked: boolean;
+    old_tail: Entry;
+    unit: Unit;
     relink_op: RelinkOp;
     rows: Rows;
   end;
@@ -96,7 +93,7 @@ type
   end;
 
   FreeState: enum { FR_IDLE, FR_STARTING, FR_READING, FR_ENDING, FR_FIX_READ, FR_FIXING };
-  RetxState: enum { RX_IDLE, RX_STARTING, RX_WALKING };
+  RetxState: enum { RX_IDLE, RX_STARTING, RX_READING, RX_DRAINING };
   RelinkState: enum { RL_OFF, RL_PROBE, RL_PROBING, RL_STARTING, RL_READ_A, RL_READ_B,
                       RL_MERGE, RL_LINK_READ, RL_ENDING, RL_SIDE_READ, RL_SPLICING, RL_DONE };
   Side: enum { SIDE_A, SIDE_B };
@@ -115,12 +112,13 @@ var
   stage: array [StageIndex] of Stage;
   landed: Stage;
 
-  -- Rows of the operation in stage 2, after forwarding
+  -- Rows of the operations in stage 2, after forwarding
   head: array [Plane] of HeadField;
-  tail: array [Plane] of TailField;
+  tail: array [Plane] of Entry;
   rec_psn: Psn;
 
-  -- Busy bits of the flow, in flip-flops
+  -- Tail valid and busy bits of the flow, in flip-flops
+  tail_valid: array [Plane] of boolean;
   walk_busy: boolean;
   merge_busy: boolean;
   merge_wait: boolean;
@@ -129,8 +127,6 @@ var
   -- Enqueue
   next_psn: Psn;
   enq_op: EnqOp;
-  enq_queue: array [EnqSlot] of EnqWrite;
-  enq_count: EnqLen;
 
   -- ACK slot and free walker
   acked: Psn;
@@ -140,8 +136,12 @@ var
   free_plane: Plane;
   free_req: boolean;
   free_view_head: array [Plane] of HeadField;
-  free_view_tail: array [Plane] of Entry;
   free_view_valid: array [Plane] of boolean;
+  free_listening: boolean;
+  free_answer_cycle: boolean;
+  free_stop: array [Plane] of Entry;
+  free_stop_valid: array [Plane] of boolean;
+  free_appended: array [Plane] of boolean;
   free_tried: array [Plane] of boolean;
   free_head_mask: array [Plane] of boolean;
   free_last_mask: array [Plane] of boolean;
@@ -149,10 +149,22 @@ var
   free_moved: array [Plane] of boolean;
   free_read: boolean;
   free_read_entry: Entry;
+  free_read_wait: FixWait;
+  clear_pending: array [Entry] of boolean;
 
-  -- Retransmit walker and its port buffer
+  -- Retransmit walker
   retx_state: RetxState;
+  retx_plane: Plane;
   retx_req: boolean;
+  retx_cur: Entry;
+  retx_read_wait: FixWait;
+  retx_listening: boolean;
+  retx_answer_cycle: boolean;
+  retx_stop: Entry;
+  retx_stop_valid: boolean;
+  retx_pos: Pos;
+  retx_snap: array [Pos] of Psn;
+  retx_snap_len: Len;
 
   -- Relink engine
   relink_state: RelinkState;
@@ -160,6 +172,7 @@ var
   relink_read: boolean;
   relink_read_desc: boolean;
   relink_read_entry: Entry;
+  relink_read_wait: FixWait;
   relink_write: boolean;
   relink_write_entry: Entry;
   relink_write_word: LinkWord;
@@ -269,8 +282,8 @@ begin
     endif;
   end;
   if enq_op.valid then enq_op.psn := shift(enq_op.psn, amount); endif;
-  for i: EnqSlot do
-    if i < enq_count then enq_queue[i].psn := shift(enq_queue[i].psn, amount); endif;
+  for i: Pos do
+    if !isundefined(retx_snap[i]) then retx_snap[i] := shift(retx_snap[i], amount); endif;
   end;
   if !isundefined(free_next) then free_next := shift(free_next, amount); endif;
   for s: Side do
@@ -345,29 +358,6 @@ begin
   end;
 end;
 
--- Enqueue holds a write to this row that the crossbar has not taken
-function enq_holds(e: Entry): boolean;
-begin
-  for i: EnqSlot do
-    if i < enq_count then
-      if enq_queue[i].entry = e then
-        return true;
-      endif;
-      if enq_queue[i].linked then
-        if enq_queue[i].old_tail = e then
-          return true;
-        endif;
-      endif;
-    endif;
-  end;
-  return false;
-end;
-
-function read_allowed(e: Entry): boolean;
-begin
-  return !ENQ_READ_GUARD | !enq_holds(e);
-end;
-
 -- A read of a list entry must see its current descriptor
 procedure check_desc(e: Entry);
 begin
@@ -376,13 +366,26 @@ begin
   endif;
 end;
 
-procedure return_entry(e: Entry);
+-- The allocator takes an entry once its list has ended and its clear
+-- write is in
+procedure release_entry(e: Entry);
 begin
   assert owner[e] = OWN_WALK "entry returned that no walk holds";
-  owner[e] := OWN_SPILL;
   undefine owner_plane[e];
   undefine entry_psn[e];
   undefine desc[e];
+  if clear_pending[e] then
+    owner[e] := OWN_ENDED;
+  else
+    owner[e] := OWN_SPILL;
+  endif;
+end;
+
+procedure request_clear(e: Entry);
+begin
+  if FREE_CLEARS_LINK then
+    clear_pending[e] := true;
+  endif;
 end;
 
 -- Youngest word of a link row: write buffer first, then the macro
@@ -413,7 +416,7 @@ var count: EnqLen;
 begin
   count := 0;
   for i: StageIndex do
-    if stage[i].valid & stage[i].unit = U_ENQ then
+    if stage[i].valid & stage[i].enq then
       count := count + 1;
     endif;
   end;
@@ -431,7 +434,7 @@ begin
     return true;
   endif;
   for i: StageIndex do
-    if stage[i].valid & stage[i].unit = U_ENQ then
+    if stage[i].valid & stage[i].enq then
       if stage[i].old_remap then
         return true;
       endif;
@@ -453,13 +456,23 @@ begin
   undefine free_next;
   undefine free_plane;
   undefine free_view_head;
-  undefine free_view_tail;
   undefine free_view_valid;
+  free_listening := false;
+  undefine free_stop;
+  undefine free_stop_valid;
+  undefine free_appended;
   undefine free_tried;
   undefine free_head_mask;
   undefine free_last_mask;
   undefine free_last;
   undefine free_moved;
+end;
+
+procedure free_issue_read(e: Entry; wait: FixWait);
+begin
+  free_read := true;
+  free_read_entry := e;
+  free_read_wait := wait;
 end;
 
 procedure free_send_end();
@@ -485,8 +498,7 @@ begin
   endif;
   if found then
     free_state := FR_READING;
-    free_read := true;
-    free_read_entry := free_view_head[free_plane].ptr;
+    free_issue_read(free_view_head[free_plane].ptr, 1);
   else
     free_send_end();
   endif;
@@ -501,15 +513,17 @@ begin
   endif;
   walk_start_check();
   free_next := psn_inc(rec_psn);
+  free_listening := true;
+  free_answer_cycle := true;
   for q: Plane do
-    free_view_valid[q] := tail[q].valid;
-    if tail[q].valid then
+    free_view_valid[q] := tail_valid[q];
+    if tail_valid[q] then
       free_view_head[q] := head[q];
-      free_view_tail[q] := tail[q].ptr;
     else
       undefine free_view_head[q];
-      undefine free_view_tail[q];
     endif;
+    free_stop_valid[q] := false;
+    undefine free_stop[q];
     free_tried[q] := false;
     free_head_mask[q] := false;
     free_last_mask[q] := false;
@@ -541,14 +555,13 @@ begin
   ref_pop(q);
   owner[e] := OWN_WALK;
   free_head_mask[q] := true;
-  if free_view_tail[q] = e then
+  if !l.list | (free_stop_valid[q] & free_stop[q] = e) then
     free_view_valid[q] := false;
     free_last_mask[q] := true;
     free_last[q] := e;
     undefine free_view_head[q];
-    undefine free_view_tail[q];
   else
-    assert l.kind = LINK_LIST "walk followed a free link word";
+    request_clear(e);
     free_view_head[q].ptr := l.ptr;
     free_view_head[q].bits := head_bits(l.psn);
   endif;
@@ -571,8 +584,6 @@ begin
   end;
   if found then
     free_state := FR_FIX_READ;
-    free_read := true;
-    free_read_entry := free_last[free_plane];
   else
     if !psn_after(acked, psn_dec(free_next)) then
       ack_pending := false;
@@ -582,6 +593,8 @@ begin
   endif;
 end;
 
+-- The stop entry of a moved plane is read no earlier than FIX_WAIT cycles
+-- after the end answer
 procedure free_on_end();
 var held: boolean;
 begin
@@ -597,17 +610,23 @@ begin
         endif;
       end;
       if !held then
-        return_entry(e);
+        release_entry(e);
+      elsif !CLEAR_AFTER_FIX_READ then
+        request_clear(e);
       endif;
     endif;
   end;
   free_fix_next();
+  if free_state = FR_FIX_READ then
+    free_issue_read(free_last[free_plane], FIX_WAIT);
+  endif;
 end;
 
 procedure free_on_fix_read(l: LinkWord);
 begin
   assert free_state = FR_FIX_READ "unexpected free link re-read";
-  assert l.kind = LINK_LIST "re-read of a moved tail found no successor";
+  assert l.list "re-read of a moved stop entry found no successor";
+  request_clear(free_last[free_plane]);
   free_view_head[free_plane].ptr := l.ptr;
   free_view_head[free_plane].bits := head_bits(l.psn);
   undefine free_read_entry;
@@ -618,17 +637,44 @@ end;
 procedure free_on_fix();
 begin
   assert free_state = FR_FIXING "unexpected FREE_FIX answer";
-  return_entry(free_last[free_plane]);
+  release_entry(free_last[free_plane]);
   free_moved[free_plane] := false;
   undefine free_last[free_plane];
   undefine free_view_head[free_plane];
   free_fix_next();
+  if free_state = FR_FIX_READ then
+    free_issue_read(free_last[free_plane], 1);
+  endif;
+end;
+
+-- A linked enqueue's answer names the old tail of its plane
+procedure free_on_note(q: Plane; e: Entry);
+begin
+  if free_listening & !free_stop_valid[q] then
+    if NOTES_IN_ANSWER_CYCLE | !free_answer_cycle then
+      free_stop_valid[q] := true;
+      free_stop[q] := e;
+    endif;
+  endif;
 end;
 
 
 -- Retransmit walker
 
+procedure retx_clear();
+begin
+  undefine retx_cur;
+  undefine retx_read_wait;
+  retx_listening := false;
+  undefine retx_stop;
+  undefine retx_stop_valid;
+  undefine retx_pos;
+  undefine retx_snap;
+  undefine retx_snap_len;
+end;
+
 procedure retx_on_start(refused: boolean);
+var q: Plane;
 begin
   assert retx_state = RX_STARTING "unexpected RETX_START answer";
   if refused then
@@ -636,7 +682,52 @@ begin
     return;
   endif;
   walk_start_check();
-  retx_state := RX_WALKING;
+  q := retx_plane;
+  if !tail_valid[q] then
+    assert ref_len[q] = 0 "empty tail on a list that holds entries";
+    retx_state := RX_DRAINING;
+    return;
+  endif;
+
+  -- The replay must give the list as it stands now
+  retx_snap_len := ref_len[q];
+  for i: Pos do
+    if i < ref_len[q] then
+      retx_snap[i] := entry_psn[ref_list[q][i]];
+    endif;
+  end;
+  retx_pos := 0;
+  retx_cur := head[q].ptr;
+  retx_read_wait := 1;
+  retx_listening := true;
+  retx_answer_cycle := true;
+  retx_stop_valid := false;
+  retx_state := RX_READING;
+end;
+
+procedure retx_on_read(d: Psn; l: LinkWord);
+begin
+  assert retx_pos < retx_snap_len "replay ran past the list";
+  assert d = retx_snap[retx_pos] "replay sent a descriptor not on the list";
+  if !l.list | (retx_stop_valid & retx_stop = retx_cur) then
+    assert retx_pos + 1 = retx_snap_len "replay ended early";
+    retx_state := RX_DRAINING;
+    retx_clear();
+  else
+    retx_cur := l.ptr;
+    retx_read_wait := 1;
+    retx_pos := retx_pos + 1;
+  endif;
+end;
+
+procedure retx_on_note(q: Plane; e: Entry);
+begin
+  if retx_listening & q = retx_plane & !retx_stop_valid then
+    if NOTES_IN_ANSWER_CYCLE | !retx_answer_cycle then
+      retx_stop_valid := true;
+      retx_stop := e;
+    endif;
+  endif;
 end;
 
 
@@ -646,7 +737,7 @@ procedure relink_write_link(e: Entry; target: Entry; p: Psn);
 begin
   relink_write := true;
   relink_write_entry := e;
-  relink_write_word.kind := LINK_LIST;
+  relink_write_word.list := true;
   relink_write_word.ptr := target;
   relink_write_word.psn := p;
 end;
@@ -663,16 +754,17 @@ begin
     return;
   endif;
   merge_cur[SIDE_A] := head[DOWN].ptr;
-  merge_tail[SIDE_A] := tail[DOWN].ptr;
+  merge_tail[SIDE_A] := tail[DOWN];
   merge_valid[SIDE_A] := true;
-  merge_valid[SIDE_B] := tail[TARGET].valid;
-  if tail[TARGET].valid then
+  merge_valid[SIDE_B] := tail_valid[TARGET];
+  if tail_valid[TARGET] then
     merge_cur[SIDE_B] := head[TARGET].ptr;
-    merge_tail[SIDE_B] := tail[TARGET].ptr;
+    merge_tail[SIDE_B] := tail[TARGET];
   endif;
   merge_prev_valid := false;
   relink_state := RL_READ_A;
   relink_read := true;
+  relink_read_wait := 1;
   relink_read_desc := true;
   relink_read_entry := merge_cur[SIDE_A];
 end;
@@ -708,6 +800,7 @@ begin
     else
       relink_state := RL_LINK_READ;
       relink_read := true;
+      relink_read_wait := 1;
       relink_read_desc := false;
       relink_read_entry := merge_cur[s];
     endif;
@@ -747,12 +840,14 @@ begin
   e := relink_read_entry;
   undefine relink_read_entry;
   undefine relink_read_desc;
+  undefine relink_read_wait;
   switch relink_state
   case RL_READ_A:
     merge_psn[SIDE_A] := d;
     if merge_valid[SIDE_B] then
       relink_state := RL_READ_B;
       relink_read := true;
+      relink_read_wait := 1;
       relink_read_desc := true;
       relink_read_entry := merge_cur[SIDE_B];
     else
@@ -762,7 +857,7 @@ begin
     merge_psn[SIDE_B] := d;
     relink_state := RL_MERGE;
   case RL_LINK_READ:
-    assert l.kind = LINK_LIST "merge followed a free link word";
+    assert l.list "merge followed a link word without a successor";
     merge_cur[merge_side] := l.ptr;
     merge_psn[merge_side] := l.psn;
     relink_state := RL_MERGE;
@@ -785,39 +880,57 @@ end;
 
 -- Table operations, run in stage 2 on the forwarded rows
 
-procedure table_enq(n: Entry; s: Psn; q: Plane);
-var all_empty: boolean;
+procedure table_enq(var st: Stage);
+var
+  all_empty: boolean;
+  q: Plane;
 begin
+  q := st.plane;
   all_empty := true;
   for p: Plane do
-    if tail[p].valid then
+    if tail_valid[p] then
       all_empty := false;
     endif;
   end;
-  enq_queue[enq_count].entry := n;
-  enq_queue[enq_count].psn := s;
-  enq_queue[enq_count].linked := tail[q].valid;
-  if tail[q].valid then
-    enq_queue[enq_count].old_tail := tail[q].ptr;
+  st.linked := tail_valid[q];
+  if tail_valid[q] then
+    st.old_tail := tail[q];
   else
-    undefine enq_queue[enq_count].old_tail;
-    head[q].ptr := n;
-    head[q].bits := head_bits(s);
+    head[q].ptr := st.entry;
+    head[q].bits := head_bits(st.psn);
   endif;
-  enq_count := enq_count + 1;
-  tail[q].ptr := n;
-  tail[q].valid := true;
+  tail[q] := st.entry;
+  tail_valid[q] := true;
   if all_empty & !merge_busy then
-    rec_psn := psn_dec(s);
+    rec_psn := psn_dec(st.psn);
   endif;
-  enq_done_psn := s;
-  ref_append(q, n);
+  enq_done_psn := st.psn;
+  ref_append(q, st.entry);
+end;
+
+-- A linked enqueue in stage 3 or 4 sent its note too late for the
+-- appended mask of the end request
+function end_missed_note(q: Plane): boolean;
+begin
+  if !END_ADDS_PIPELINE then
+    return false;
+  endif;
+  if stage[3].valid & stage[3].enq then
+    if stage[3].linked & stage[3].plane = q then
+      return true;
+    endif;
+  endif;
+  if landed.valid & landed.enq then
+    if landed.linked & landed.plane = q then
+      return true;
+    endif;
+  endif;
+  return false;
 end;
 
 procedure table_free();
 var moved_any: boolean;
 begin
-  free_req := false;
   switch free_state
   case FR_STARTING:
     if walk_busy | merge_busy | (merge_wait & MERGE_WAIT_BLOCKS) then
@@ -833,15 +946,16 @@ begin
         head[q] := free_view_head[q];
       endif;
       if free_last_mask[q] then
-        if !TAIL_RECHECK | (tail[q].valid & tail[q].ptr = free_last[q]) then
-          tail[q].valid := false;
-          undefine tail[q].ptr;
-        else
+        if free_appended[q] | end_missed_note(q) then
           free_moved[q] := true;
           moved_any := true;
+        else
+          tail_valid[q] := false;
+          undefine tail[q];
         endif;
       endif;
     end;
+    undefine free_appended;
     rec_psn := psn_dec(free_next);
     if !moved_any then
       walk_busy := false;
@@ -860,7 +974,6 @@ end;
 
 procedure table_retx();
 begin
-  retx_req := false;
   if walk_busy | merge_busy | (merge_wait & MERGE_WAIT_BLOCKS) then
     retx_on_start(true);
   else
@@ -874,7 +987,7 @@ begin
   switch op
   case RQ_PROBE:
     assert relink_state = RL_PROBING "unexpected RL_PROBE answer";
-    if tail[DOWN].valid then
+    if tail_valid[DOWN] then
       relink_state := RL_STARTING;
       relink_req := RQ_START;
     else
@@ -885,7 +998,7 @@ begin
       merge_wait := true;
       wait_seen := true;
       relink_on_start(true, false);
-    elsif !tail[DOWN].valid then
+    elsif !tail_valid[DOWN] then
       merge_wait := false;
       wait_seen := false;
       relink_on_start(false, true);
@@ -894,24 +1007,25 @@ begin
       merge_wait := false;
       wait_seen := false;
       relink_on_start(false, false);
-      tail[DOWN].valid := false;
-      undefine tail[DOWN].ptr;
-      tail[TARGET].valid := false;
-      undefine tail[TARGET].ptr;
+      tail_valid[DOWN] := false;
+      undefine tail[DOWN];
+      tail_valid[TARGET] := false;
+      undefine tail[TARGET];
       ref_merge();
     endif;
   case RQ_END:
     assert relink_state = RL_ENDING "unexpected RL_END answer";
-    if !tail[TARGET].valid then
+    if !tail_valid[TARGET] then
       head[TARGET] := merge_head;
-      tail[TARGET].ptr := merge_end;
-      tail[TARGET].valid := true;
+      tail[TARGET] := merge_end;
+      tail_valid[TARGET] := true;
       merge_busy := false;
       relink_done();
     else
       side_head := head[TARGET].ptr;
       relink_state := RL_SIDE_READ;
       relink_read := true;
+      relink_read_wait := 1;
       relink_read_desc := true;
       relink_read_entry := side_head;
     endif;
@@ -934,7 +1048,7 @@ var
   next: Entry;
   word: LinkWord;
 begin
-  if !mem.tail[q].valid then
+  if !tail_valid[q] then
     return ref_len[q] = 0;
   endif;
   if ref_len[q] = 0 then
@@ -955,14 +1069,14 @@ begin
       if desc[e] != entry_psn[e] then
         return false;
       endif;
+      word := link_view(e);
       if i + 1 = ref_len[q] then
-        if mem.tail[q].ptr != e then
+        if mem.tail[q] != e | word.list then
           return false;
         endif;
       else
         next := ref_list[q][i + 1];
-        word := link_view(e);
-        if word.kind != LINK_LIST then
+        if !word.list then
           return false;
         endif;
         if word.ptr != next | word.psn != entry_psn[next] then
@@ -1004,7 +1118,7 @@ end;
 
 function settled(): boolean;
 begin
-  return !merge_busy & free_state = FR_IDLE & enq_count = 0 & !enq_op.valid & !relink_write
+  return !merge_busy & free_state = FR_IDLE & !enq_op.valid & !relink_write
          & forall i: StageIndex do !stage[i].valid end;
 end;
 
@@ -1022,14 +1136,15 @@ startstate "reset"
 begin
   undefine desc;
   for e: Entry do
-    link[e].kind := LINK_FREE;
+    link[e].list := false;
     undefine link[e].ptr;
     undefine link[e].psn;
     owner[e] := OWN_FREE;
+    clear_pending[e] := false;
   end;
   undefine mem;
   for q: Plane do
-    mem.tail[q].valid := false;
+    tail_valid[q] := false;
     ref_len[q] := 0;
   end;
   mem.rec := 0;
@@ -1054,8 +1169,6 @@ begin
   next_psn := 1;
   undefine enq_op;
   enq_op.valid := false;
-  undefine enq_queue;
-  enq_count := 0;
   acked := 0;
   enq_done_psn := 0;
   ack_pending := false;
@@ -1063,14 +1176,20 @@ begin
   free_req := false;
   free_read := false;
   undefine free_read_entry;
+  undefine free_read_wait;
+  free_answer_cycle := false;
   free_clear();
   retx_state := RX_IDLE;
+  undefine retx_plane;
   retx_req := false;
+  retx_answer_cycle := false;
+  retx_clear();
   relink_state := RL_OFF;
   relink_req := RQ_NONE;
   relink_read := false;
   undefine relink_read_desc;
   undefine relink_read_entry;
+  undefine relink_read_wait;
   relink_write := false;
   undefine relink_write_entry;
   undefine relink_write_word;
@@ -1092,7 +1211,7 @@ end;
 
 ruleset e: Entry; q: Plane do
   rule "enqueue"
-    owner[e] = OWN_FREE & !enq_op.valid & enq_count + enq_in_flight() < ENQ_DEPTH
+    owner[e] = OWN_FREE & !enq_op.valid & enq_in_flight() < ENQ_DEPTH
   ==>
   begin
     owner[e] := OWN_ENQ;
@@ -1110,23 +1229,74 @@ ruleset e: Entry; q: Plane do
   end;
 end;
 
+function unit_requests(u: Unit): boolean;
+begin
+  switch u
+  case U_NONE:
+    return true;
+  case U_FREE:
+    return free_req;
+  case U_RETX:
+    return retx_req;
+  case U_RELINK:
+    return relink_req != RQ_NONE;
+  endswitch;
+end;
+
+procedure run_other(var st: Stage);
+begin
+  switch st.unit
+  case U_FREE:
+    table_free();
+  case U_RETX:
+    table_retx();
+  case U_RELINK:
+    table_relink(st.relink_op);
+  else
+  endswitch;
+end;
+
 -- One core cycle. Stage 1 reads the macros before this cycle's write
--- lands, stage 2 forwards and runs the operation, stage 3 writes. The
--- picked requester's operation enters stage 1 for the next cycle.
-ruleset pick: Unit do
+-- lands, stage 2 forwards and runs its operations, and stage 3 writes and
+-- answers. A relink operation is taken alone. The clock waits for room in
+-- the write buffer, because enqueue's writes are granted in the cycle after
+-- their answer.
+ruleset take_enq: boolean; pick: Unit do
   rule "clock"
-    pick = U_NONE
-    | (pick = U_ENQ & enq_op.valid)
-    | (pick = U_FREE & free_req)
-    | (pick = U_RETX & retx_req)
-    | (pick = U_RELINK & relink_req != RQ_NONE)
+    (!take_enq | enq_op.valid)
+    & unit_requests(pick)
+    & !(take_enq & pick = U_RELINK)
+    & !(stage[3].valid & stage[3].enq & stage[3].linked & wbuf_count = WBUF_DEPTH)
   ==>
   var
     read_rows: Rows;
     wrote: Stage;
     rows: Rows;
+    word: LinkWord;
   begin
     read_rows := mem;
+    if free_read & free_read_wait > 0 then
+      free_read_wait := free_read_wait - 1;
+    endif;
+    if retx_state = RX_READING then
+      if retx_read_wait > 0 then
+        retx_read_wait := retx_read_wait - 1;
+      endif;
+    endif;
+    if relink_read & relink_read_wait > 0 then
+      relink_read_wait := relink_read_wait - 1;
+    endif;
+
+    -- Enqueue writes of last cycle's answer
+    if stage[3].valid & stage[3].enq then
+      desc[stage[3].entry] := stage[3].psn;
+      if stage[3].linked then
+        word.list := true;
+        word.ptr := stage[3].entry;
+        word.psn := stage[3].psn;
+        wbuf_push(stage[3].old_tail, word);
+      endif;
+    endif;
 
     -- Stage 3 write
     wrote := stage[3];
@@ -1146,18 +1316,15 @@ ruleset pick: Unit do
       head := rows.head;
       tail := rows.tail;
       rec_psn := rows.rec;
-      switch stage[2].unit
-      case U_ENQ:
-        table_enq(stage[2].entry, stage[2].psn, stage[2].plane);
-      case U_FREE:
-        table_free();
-      case U_RETX:
-        table_retx();
-      case U_RELINK:
-        table_relink(stage[2].relink_op);
-      else
-        error "operation without a requester";
-      endswitch;
+      if WALK_BEFORE_ENQ then
+        run_other(stage[2]);
+      endif;
+      if stage[2].enq then
+        table_enq(stage[2]);
+      endif;
+      if !WALK_BEFORE_ENQ then
+        run_other(stage[2]);
+      endif;
       stage[2].rows.head := head;
       stage[2].rows.tail := tail;
       stage[2].rows.rec := rec_psn;
@@ -1173,21 +1340,28 @@ ruleset pick: Unit do
       stage[2].rows := read_rows;
     endif;
     undefine stage[1];
-    stage[1].valid := false;
-    if pick != U_NONE then
-      stage[1].valid := true;
-      stage[1].unit := pick;
-    endif;
-    switch pick
-    case U_ENQ:
+    stage[1].valid := take_enq | pick != U_NONE;
+    stage[1].enq := take_enq;
+    stage[1].unit := pick;
+    if take_enq then
       stage[1].entry := enq_op.entry;
       stage[1].psn := enq_op.psn;
       stage[1].plane := enq_op.plane;
       stage[1].old_remap := enq_op.old_remap;
       undefine enq_op;
       enq_op.valid := false;
+    endif;
+    switch pick
     case U_FREE:
       free_req := false;
+      if free_state = FR_ENDING then
+        for q: Plane do
+          free_appended[q] := free_last_mask[q] & free_stop_valid[q];
+        end;
+        free_listening := false;
+        undefine free_stop;
+        undefine free_stop_valid;
+      endif;
     case U_RETX:
       retx_req := false;
     case U_RELINK:
@@ -1195,41 +1369,41 @@ ruleset pick: Unit do
       relink_req := RQ_NONE;
     else
     endswitch;
+    if !stage[1].valid then
+      undefine stage[1].enq;
+      undefine stage[1].unit;
+    endif;
+
+    -- Notes of this cycle's answers
+    if stage[3].valid & stage[3].enq then
+      if stage[3].linked then
+        free_on_note(stage[3].plane, stage[3].old_tail);
+        retx_on_note(stage[3].plane, stage[3].old_tail);
+      endif;
+    endif;
+    free_answer_cycle := false;
+    retx_answer_cycle := false;
+
     if wrote.valid then
       landed := wrote;
-      undefine landed.unit;
       undefine landed.entry;
       undefine landed.psn;
-      undefine landed.plane;
       undefine landed.old_remap;
+      undefine landed.old_tail;
+      undefine landed.unit;
       undefine landed.relink_op;
+      if !landed.enq then
+        landed.enq := false;
+        landed.linked := false;
+        undefine landed.plane;
+      elsif !landed.linked then
+        undefine landed.plane;
+      endif;
     else
       undefine landed;
       landed.valid := false;
     endif;
   end;
-end;
-
--- The crossbar takes enqueue's posted writes in order
-rule "crossbar takes enqueue writes"
-  enq_count > 0 & (!enq_queue[0].linked | wbuf_count < WBUF_DEPTH)
-==>
-var word: LinkWord;
-begin
-  desc[enq_queue[0].entry] := enq_queue[0].psn;
-  if enq_queue[0].linked then
-    word.kind := LINK_LIST;
-    word.ptr := enq_queue[0].entry;
-    word.psn := enq_queue[0].psn;
-    wbuf_push(enq_queue[0].old_tail, word);
-  endif;
-  for i: EnqSlot do
-    if i + 1 < enq_count then
-      enq_queue[i] := enq_queue[i + 1];
-    endif;
-  end;
-  enq_count := enq_count - 1;
-  undefine enq_queue[enq_count];
 end;
 
 
@@ -1256,13 +1430,15 @@ begin
   free_req := true;
 end;
 
+-- A read is granted in the cycle after its request or later
 rule "crossbar serves a free read"
-  free_read & read_allowed(free_read_entry)
+  free_read & free_read_wait = 0
 ==>
 var e: Entry;
 begin
   e := free_read_entry;
   free_read := false;
+  undefine free_read_wait;
   if free_state = FR_READING then
     check_desc(e);
     free_on_read(desc[e], link_view(e));
@@ -1271,23 +1447,52 @@ begin
   endif;
 end;
 
+ruleset e: Entry do
+  rule "crossbar takes a clear write"
+    clear_pending[e] & wbuf_count < WBUF_DEPTH
+  ==>
+  var word: LinkWord;
+  begin
+    word.list := false;
+    undefine word.ptr;
+    undefine word.psn;
+    wbuf_push(e, word);
+    clear_pending[e] := false;
+    if owner[e] = OWN_ENDED then
+      owner[e] := OWN_SPILL;
+    endif;
+  end;
+end;
 
--- Retransmit: only its walk start and end, for the busy bits
 
-rule "retransmit request"
-  WITH_RETX & retx_state = RX_IDLE
+-- Retransmit walker
+
+ruleset q: Plane do
+  rule "retransmit request"
+    WITH_RETX & retx_state = RX_IDLE
+  ==>
+  begin
+    retx_state := RX_STARTING;
+    retx_plane := q;
+    retx_req := true;
+  end;
+end;
+
+rule "crossbar serves a retransmit read"
+  retx_state = RX_READING & retx_read_wait = 0
 ==>
 begin
-  retx_state := RX_STARTING;
-  retx_req := true;
+  check_desc(retx_cur);
+  retx_on_read(desc[retx_cur], link_view(retx_cur));
 end;
 
 rule "retransmit last beat accepted"
-  retx_state = RX_WALKING
+  retx_state = RX_DRAINING
 ==>
 begin
   walk_busy := false;
   retx_state := RX_IDLE;
+  undefine retx_plane;
 end;
 
 
@@ -1311,7 +1516,7 @@ begin
 end;
 
 rule "crossbar serves a relink read"
-  relink_read & read_allowed(relink_read_entry)
+  relink_read & relink_read_wait = 0
 ==>
 var e: Entry;
 begin
@@ -1357,14 +1562,22 @@ begin
   undefine relink_write_word;
 end;
 
--- Maintenance threads a freed entry back through the same buffer
+-- A returned entry goes into its bank's FIFO as it is, or is spilled and
+-- threaded back through the same buffer
 ruleset e: Entry do
+  rule "allocator FIFO takes a returned entry"
+    owner[e] = OWN_SPILL
+  ==>
+  begin
+    owner[e] := OWN_FREE;
+  end;
+
   rule "maintenance writes a free link word"
     owner[e] = OWN_SPILL & wbuf_count < WBUF_DEPTH
   ==>
   var word: LinkWord;
   begin
-    word.kind := LINK_FREE;
+    word.list := false;
     undefine word.ptr;
     undefine word.psn;
     wbuf_push(e, word);
@@ -1407,9 +1620,10 @@ invariant "the down plane stays empty after its merge"
 liveness "everything can drain"
   drained();
 
-cover "a free walk re-reads a moved tail" !WITH_FREE | free_state = FR_FIX_READ;
+cover "a free walk re-reads a moved stop entry" !WITH_FREE | free_state = FR_FIX_READ;
 cover "a free walk skips a head whose bits match" !WITH_FREE | free_state = FR_READING & (exists q: Plane do free_tried[q] end);
 cover "a merge waits for a walk" !WITH_RELINK | merge_wait;
 cover "a merge takes two lists" !WITH_RELINK | relink_state = RL_LINK_READ;
 cover "a merge splices a side chain" !WITH_RELINK | relink_state = RL_SPLICING;
-cover "a read waits for an enqueue write" !WITH_FREE | free_read & enq_holds(free_read_entry);
+cover "a free walk frees up to its stop entry" !WITH_FREE | free_state = FR_READING & (exists q: Plane do free_stop_valid[q] end);
+cover "a replay stops at its stop entry" !WITH_RETX | retx_state = RX_READING & retx_stop_valid;

@@ -150,14 +150,11 @@ module rbm
   logic thread_valid;
   logic [ROW_W-1:0] thread_row;
 
-  // Clear requester: zero link words of freed entries, written only
-  assign xb_req_desc_en[REQ_CLEAR] = 1'b0;
-  assign xb_req_desc_we[REQ_CLEAR] = 1'b0;
-  assign xb_req_desc_ptr[REQ_CLEAR] = '0;
-  assign xb_req_desc_wdata[REQ_CLEAR] = '0;
-  assign xb_req_link_en[REQ_CLEAR] = 1'b1;
-  assign xb_req_link_we[REQ_CLEAR] = 1'b1;
-  assign xb_req_link_wdata[REQ_CLEAR] = '0;
+  // Clears of freed link words, one a bank
+  logic [NUM_BANKS-1:0] clear_valid;
+  logic [NUM_BANKS-1:0][ROW_W-1:0] clear_row;
+  logic [NUM_BANKS-1:0] clear_taken;
+  logic clear_press;
 
   rbm_xbar #(
     .NUM_BANKS(NUM_BANKS)
@@ -178,6 +175,10 @@ module rbm
     .rsp_valid(xb_rsp_valid),
     .rsp_desc_rdata(xb_rsp_desc_rdata),
     .rsp_link_rdata(xb_rsp_link_rdata),
+    .clear_valid(clear_valid),
+    .clear_row(clear_row),
+    .clear_taken(clear_taken),
+    .clear_press(clear_press),
     .thread_valid(thread_valid),
     .thread_row(thread_row)
   );
@@ -461,9 +462,10 @@ module rbm
     .rsp_valid(xb_rsp_valid[REQ_FREE]),
     .rsp_desc_rdata(xb_rsp_desc_rdata[REQ_FREE]),
     .rsp_link_rdata(xb_rsp_link_rdata[REQ_FREE]),
-    .clear_valid(xb_req_valid[REQ_CLEAR]),
-    .clear_ptr(xb_req_link_ptr[REQ_CLEAR]),
-    .clear_gnt(xb_req_gnt[REQ_CLEAR]),
+    .clear_valid(clear_valid),
+    .clear_row(clear_row),
+    .clear_taken(clear_taken),
+    .clear_press(clear_press),
     .append_valid(append_valid),
     .append_flow(append_flow),
     .append_plane(append_plane),

@@ -66,9 +66,10 @@ module rbm_free
   output logic [NUM_BANKS-1:0]  free_next_bank,
 
   // clear writes of freed link words
-  output logic                  clear_valid,
-  output ptr_t                  clear_ptr,
-  input  logic                  clear_gnt,
+  output logic [NUM_BANKS-1:0]  clear_valid,
+  output logic [NUM_BANKS-1:0][ROW_W-1:0] clear_row,
+  input  logic [NUM_BANKS-1:0]  clear_taken,
+  output logic                  clear_press,
 
   // entries back to the allocator
   output logic                  free_ret_valid,
@@ -89,6 +90,9 @@ module rbm_free
   localparam int PARK_W = 4;
   localparam int FIFO_DEPTH = 8;
   localparam int FIFO_W = 3;
+  localparam int RETURNS = 24;
+  localparam int RETURN_W = $clog2(RETURNS);
+  localparam int CLEAR_PRESS_ROOM = 4;
   localparam int BACKOFF_CYCLES = 7;
   localparam int FIX_DELAY = 4;
 
@@ -736,13 +740,10 @@ module rbm_free
   logic [FIFO_W-1:0] handle_rd;
   logic handle_push;
   logic handle_pop;
-  ptr_t ret_fifo [FIFO_DEPTH];
-  logic [FIFO_DEPTH-1:0] ret_clear;
-  logic [FIFO_W:0] ret_count;
-  logic [FIFO_W:0] ret_passed;
-  logic [FIFO_W-1:0] ret_wr;
-  logic [FIFO_W-1:0] ret_scan;
-  logic [FIFO_W-1:0] ret_rd;
+  ptr_t ret_entries [RETURNS];
+  logic [RETURNS-1:0] ret_used;
+  logic [RETURNS-1:0] ret_dirty;
+  logic [RETURN_W:0] ret_count;
   logic ret_push;
   ptr_t ret_entry;
   logic ret_entry_clear;
@@ -754,9 +755,9 @@ module rbm_free
 
   assign in_flight = 2'(req_valid) + 2'(read_valid) + 2'(back_valid);
   assign room = (handle_count + (FIFO_W + 1)'(in_flight) < (FIFO_W + 1)'(FIFO_DEPTH))
-                && (ret_count + (FIFO_W + 1)'(in_flight) < (FIFO_W + 1)'(FIFO_DEPTH));
+                && (ret_count + (RETURN_W + 1)'(in_flight) < (RETURN_W + 1)'(RETURNS));
   assign return_ok = !back_valid
-                     && (ret_count + (FIFO_W + 1)'(in_flight) + (FIFO_W + 1)'(issue) < (FIFO_W + 1)'(FIFO_DEPTH));
+                     && (ret_count + (RETURN_W + 1)'(in_flight) + (RETURN_W + 1)'(issue) < (RETURN_W + 1)'(RETURNS));
 
   // Read issue. The walk whose data has just come back goes first, so that a
   // hop to a successor takes three cycles. Other walks take turns, each with
@@ -1038,45 +1039,82 @@ module rbm_free
   assign ret_entry = return_push ? return_tail[return_plane] : back_entry;
   assign ret_entry_clear = !return_push || return_linked[return_plane];
 
-  // Clear writes. A scan pointer runs between the read and the write
-  // pointers and stops at each entry that needs a clear until the crossbar
-  // grants it. Entries behind the scan pointer go to the allocator.
-  logic ret_waiting;
-  logic scan_pass;
+  // Clear writes and returns. Freed entries wait in a pool, and each bank
+  // is offered the clear of its lowest entry that needs one, so a link macro
+  // that stays busy holds back only its own entries. A clean entry goes to
+  // the allocator in any order.
+  logic [RETURNS-1:0] ret_spare;
+  logic [RETURNS-1:0] ret_clean;
+  logic [RETURNS-1:0] ret_pick;
+  logic [RETURNS-1:0] clear_done;
+  logic [RETURNS-1:0] ret_load;
+  logic [NUM_BANKS-1:0][RETURNS-1:0] clear_pick;
 
-  assign ret_waiting = ret_count != ret_passed;
-  assign clear_valid = ret_waiting && ret_clear[ret_scan];
-  assign clear_ptr = ret_fifo[ret_scan];
-  assign scan_pass = ret_waiting && (!ret_clear[ret_scan] || clear_gnt);
-  assign free_ret_valid = ret_passed != '0;
-  assign free_ret_entry = ret_fifo[ret_rd];
+  function automatic logic [RETURNS-1:0] lowest_slot(input logic [RETURNS-1:0] mask);
+    logic [RETURNS-1:0] result;
+    logic found;
+    result = '0;
+    found = 1'b0;
+    for (int i = 0; i < RETURNS; i++) begin
+      if (!found && mask[i]) begin
+        result[i] = 1'b1;
+        found = 1'b1;
+      end
+    end
+    return result;
+  endfunction
+
+  always_comb begin
+    logic [RETURNS-1:0] in_bank;
+    clear_done = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int i = 0; i < RETURNS; i++) begin
+        in_bank[i] = ret_dirty[i] && ptr_bank(ret_entries[i]) == BANK_W'(b);
+      end
+      clear_pick[b] = lowest_slot(in_bank);
+      clear_valid[b] = in_bank != '0;
+      clear_row[b] = '0;
+      for (int i = 0; i < RETURNS; i++) begin
+        clear_row[b] |= ptr_row(ret_entries[i]) & {ROW_W{clear_pick[b][i]}};
+      end
+      clear_done |= clear_pick[b] & {RETURNS{clear_taken[b]}};
+    end
+  end
+
+  assign clear_press = ret_count >= (RETURN_W + 1)'(RETURNS - CLEAR_PRESS_ROOM);
+  assign ret_spare = lowest_slot(~ret_used);
+  assign ret_clean = ret_used & ~ret_dirty;
+  assign ret_pick = lowest_slot(ret_clean);
+  assign free_ret_valid = ret_clean != '0;
   assign ret_pop = free_ret_valid && free_ret_ready;
+  assign ret_load = ret_spare & {RETURNS{ret_push}};
+
+  always_comb begin
+    free_ret_entry = '0;
+    for (int i = 0; i < RETURNS; i++) begin
+      free_ret_entry |= ret_entries[i] & {PTR_W{ret_pick[i]}};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      ret_used <= '0;
+      ret_dirty <= '0;
       ret_count <= '0;
-      ret_passed <= '0;
-      ret_wr <= '0;
-      ret_scan <= '0;
-      ret_rd <= '0;
-      ret_clear <= '0;
-      for (int i = 0; i < FIFO_DEPTH; i++) begin
-        ret_fifo[i] <= '0;
-      end
     end else begin
-      if (ret_push) begin
-        ret_fifo[ret_wr] <= ret_entry;
-        ret_clear[ret_wr] <= ret_entry_clear;
-        ret_wr <= ret_wr + 1'b1;
+      ret_used <= (ret_used & ~(ret_pick & {RETURNS{ret_pop}})) | ret_load;
+      ret_dirty <= (ret_dirty & ~clear_done) | (ret_load & {RETURNS{ret_entry_clear}});
+      ret_count <= ret_count + (RETURN_W + 1)'(ret_push) - (RETURN_W + 1)'(ret_pop);
+    end
+  end
+
+  for (genvar i = 0; i < RETURNS; i++) begin : g_ret
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        ret_entries[i] <= '0;
+      end else if (ret_load[i]) begin
+        ret_entries[i] <= ret_entry;
       end
-      if (scan_pass) begin
-        ret_scan <= ret_scan + 1'b1;
-      end
-      if (ret_pop) begin
-        ret_rd <= ret_rd + 1'b1;
-      end
-      ret_count <= ret_count + (FIFO_W + 1)'(ret_push) - (FIFO_W + 1)'(ret_pop);
-      ret_passed <= ret_passed + (FIFO_W + 1)'(scan_pass) - (FIFO_W + 1)'(ret_pop);
     end
   end
 

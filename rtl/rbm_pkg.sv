@@ -53,8 +53,7 @@ package rbm_pkg;
   localparam int REQ_RETX = 2;
   localparam int REQ_RELINK = 3;
   localparam int REQ_MAINT = 4;
-  localparam int REQ_CLEAR = 5;
-  localparam int NUM_REQ = 6;
+  localparam int NUM_REQ = 5;
 
   // Table operations
   typedef enum logic [3:0] {

@@ -1,12 +1,13 @@
 // Bank crossbar
 //
-// Six requesters reach NUM_BANKS descriptor and link macros. Each macro
+// Five requesters reach NUM_BANKS descriptor and link macros. Each macro
 // grants one read and one write a cycle. Writes are posted into a four-word
 // buffer at the macro, which drains into the SRAM in cycles without a read,
 // and a read of a buffered row takes the youngest buffered word. Requests
 // come from the requesters' registers, reach the SRAM pins in the same cycle,
-// and the read data goes back in the next cycle. The clear requester only
-// writes link words, into spare buffer room that no other write wants.
+// and the read data goes back in the next cycle. Each link macro also takes
+// the clear of a freed entry's link word into a register of its own, which
+// writes a zero word only in a cycle that the macro has no other use for.
 module rbm_xbar
   import rbm_pkg::*;
 #(
@@ -31,6 +32,12 @@ module rbm_xbar
   output logic [NUM_REQ-1:0][DESC_W-1:0] rsp_desc_rdata,
   output logic [NUM_REQ-1:0][LINK_W-1:0] rsp_link_rdata,
 
+  // Clears of freed link words, one a bank
+  input  logic [NUM_BANKS-1:0] clear_valid,
+  input  logic [NUM_BANKS-1:0][ROW_W-1:0] clear_row,
+  output logic [NUM_BANKS-1:0] clear_taken,
+  input  logic clear_press,
+
   // Free list threading after reset
   input  logic thread_valid,
   input  logic [ROW_W-1:0] thread_row
@@ -40,11 +47,12 @@ module rbm_xbar
   localparam int KIND_LINK = 1;
   localparam int DEPTH = 4;
   localparam int AGE_LIMIT = 8;
+  localparam int CLEAR_PATIENCE = 2;
 
   // Read and write priority orders
-  localparam int READ_ORDER [NUM_REQ] = '{REQ_FREE, REQ_RETX, REQ_RELINK, REQ_MAINT, REQ_ENQ, REQ_CLEAR};
-  localparam int RETX_ORDER [NUM_REQ] = '{REQ_RETX, REQ_FREE, REQ_RELINK, REQ_MAINT, REQ_ENQ, REQ_CLEAR};
-  localparam int WRITE_ORDER [NUM_REQ] = '{REQ_ENQ, REQ_RELINK, REQ_MAINT, REQ_FREE, REQ_RETX, REQ_CLEAR};
+  localparam int READ_ORDER [NUM_REQ] = '{REQ_FREE, REQ_RETX, REQ_RELINK, REQ_MAINT, REQ_ENQ};
+  localparam int RETX_ORDER [NUM_REQ] = '{REQ_RETX, REQ_FREE, REQ_RELINK, REQ_MAINT, REQ_ENQ};
+  localparam int WRITE_ORDER [NUM_REQ] = '{REQ_ENQ, REQ_RELINK, REQ_MAINT, REQ_FREE, REQ_RETX};
 
   // Request halves by macro kind
   logic [1:0][NUM_REQ-1:0] half_read;
@@ -53,28 +61,26 @@ module rbm_xbar
   logic [1:0][NUM_REQ-1:0][ROW_W-1:0] half_row;
   logic [1:0][NUM_REQ-1:0][DESC_W-1:0] half_wdata;
 
-  // Clear uses only the link half and never reads
   for (genvar r = 0; r < NUM_REQ; r++) begin : g_half
-    localparam logic LINK_WRITE_ONLY = r == REQ_CLEAR;
-    assign half_read[KIND_DESC][r] = !LINK_WRITE_ONLY && req_valid[r] && req_desc_en[r] && !req_desc_we[r];
-    assign half_write[KIND_DESC][r] = !LINK_WRITE_ONLY && req_valid[r] && req_desc_en[r] && req_desc_we[r];
+    assign half_read[KIND_DESC][r] = req_valid[r] && req_desc_en[r] && !req_desc_we[r];
+    assign half_write[KIND_DESC][r] = req_valid[r] && req_desc_en[r] && req_desc_we[r];
     assign half_bank[KIND_DESC][r] = ptr_bank(req_desc_ptr[r]);
     assign half_row[KIND_DESC][r] = ptr_row(req_desc_ptr[r]);
     assign half_wdata[KIND_DESC][r] = req_desc_wdata[r];
-    assign half_read[KIND_LINK][r] = !LINK_WRITE_ONLY && req_valid[r] && req_link_en[r] && !req_link_we[r];
+    assign half_read[KIND_LINK][r] = req_valid[r] && req_link_en[r] && !req_link_we[r];
     assign half_write[KIND_LINK][r] = req_valid[r] && req_link_en[r] && req_link_we[r];
     assign half_bank[KIND_LINK][r] = ptr_bank(req_link_ptr[r]);
     assign half_row[KIND_LINK][r] = ptr_row(req_link_ptr[r]);
     assign half_wdata[KIND_LINK][r] = DESC_W'(req_link_wdata[r]);
   end
 
-  // Aging, except clear, which is never urgent
+  // Aging
   logic [NUM_REQ-1:0][3:0] age;
   logic [NUM_REQ-1:0] urgent;
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < NUM_REQ; r++) begin
-      if (rst || !req_valid[r] || req_gnt[r] || r == REQ_CLEAR) begin
+      if (rst || !req_valid[r] || req_gnt[r]) begin
         age[r] <= '0;
       end else if (!urgent[r]) begin
         age[r] <= age[r] + 4'd1;
@@ -161,9 +167,7 @@ module rbm_xbar
 
     for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
       logic [NUM_REQ-1:0] read_want;
-      logic [NUM_REQ-1:0] write_here;
       logic [NUM_REQ-1:0] write_want;
-      logic other_write;
       logic [2:0] count;
       logic [1:0] head;
       logic [1:0] tail;
@@ -184,6 +188,11 @@ module rbm_xbar
       logic [1:0] forward_slot;
       logic forward_hit_q;
       logic [1:0] forward_slot_q;
+      logic clear_drain;
+      logic clear_urgent;
+      logic clear_forward;
+      logic clear_forward_q;
+      logic [ROW_W-1:0] clear_held_row;
       logic ram_enable;
       logic ram_write;
       logic [ROW_W-1:0] ram_row;
@@ -192,29 +201,17 @@ module rbm_xbar
 
       for (genvar r = 0; r < NUM_REQ; r++) begin : g_want
         assign read_want[r] = half_read[kind][r] && half_bank[kind][r] == BANK_W'(bank) && !read_held[r];
-        assign write_here[r] = half_write[kind][r] && half_bank[kind][r] == BANK_W'(bank);
+        assign write_want[r] = half_write[kind][r] && half_bank[kind][r] == BANK_W'(bank);
       end
 
       assign full = count == 3'(DEPTH);
       assign tail = head + count[1:0];
-
-      // A clear write wants the macro only when the buffer has room without
-      // a drain and no other write is presented here. It is left out of the
-      // hold, so it never holds a read back nor takes a slot from another
-      // write.
-      always_comb begin
-        write_want = write_here;
-        other_write = (write_here & ~(NUM_REQ'(1) << REQ_CLEAR)) != '0;
-        write_want[REQ_CLEAR] = write_here[REQ_CLEAR] && !full && !other_write;
-      end
-
-      assign read_hold[kind][bank] = full && other_write;
+      assign read_hold[kind][bank] = (full && (write_want != '0)) || clear_urgent;
 
       // Read pick: waiting requests first, then the fixed order. A full buffer
-      // holds the read back only in a cycle with a write for this macro other
-      // than a clear write, which then needs the drain to find room. Without
-      // one, the read goes and the buffer stays full until a cycle without a
-      // read.
+      // holds the read back only in a cycle with a write for this macro, which
+      // then needs the drain to find room. Without one, the read goes and the
+      // buffer stays full until a cycle without a read.
       // The order is picked by the turn flag between two constant orders, so
       // that every index stays within the requesters.
       always_comb begin
@@ -278,7 +275,64 @@ module rbm_xbar
       assign write_take = write_win[kind][bank] & req_gnt;
       assign read_any = |read_take;
       assign push = |write_take;
-      assign drain = (count != '0) && !read_any;
+      assign drain = (count != '0) && !read_any && !clear_drain;
+
+      // Clear register. A clear is taken only while no buffered word has its
+      // row, and a later write of that row drops it, so the register and the
+      // buffer never hold the same row and a read takes whichever has it. It
+      // writes the SRAM in a cycle without a read, ahead of the buffer unless
+      // the buffer is full, so it never delays a write that waits for room.
+      if (kind == KIND_LINK) begin : g_clear
+        logic held;
+        logic slot_hit;
+        logic [1:0] age;
+
+        always_comb begin
+          logic [1:0] slot;
+          slot_hit = 1'b0;
+          for (int i = 0; i < DEPTH; i++) begin
+            slot = head + 2'(i);
+            if (3'(i) < count && slot_row[slot] == clear_row[bank]) begin
+              slot_hit = 1'b1;
+            end
+          end
+        end
+
+        // While the free walker's clears back up, a clear that has waited
+        // CLEAR_PATIENCE cycles holds the reads of its macro back for a
+        // cycle, so that free, which needs one clear for each entry it
+        // frees, is not shut out of a bank that another requester reads in
+        // every cycle.
+        assign clear_urgent = held && age == 2'(CLEAR_PATIENCE) && clear_press;
+        assign clear_drain = held && !read_any && !full && !thread_valid;
+        assign clear_taken[bank] = clear_valid[bank] && (!held || clear_drain) && !slot_hit;
+        assign clear_forward = held && clear_held_row == read_row;
+
+        always_ff @(posedge clk) begin
+          if (rst) begin
+            held <= 1'b0;
+            clear_held_row <= '0;
+            age <= '0;
+          end else begin
+            if (clear_taken[bank] || !held) begin
+              age <= '0;
+            end else if (!clear_urgent) begin
+              age <= age + 2'd1;
+            end
+            if (clear_taken[bank]) begin
+              held <= 1'b1;
+              clear_held_row <= clear_row[bank];
+            end else if (clear_drain || (push && push_row == clear_held_row)) begin
+              held <= 1'b0;
+            end
+          end
+        end
+      end else begin : g_no_clear
+        assign clear_drain = 1'b0;
+        assign clear_urgent = 1'b0;
+        assign clear_forward = 1'b0;
+        assign clear_held_row = '0;
+      end
 
       always_comb begin
         read_owner = '0;
@@ -338,12 +392,14 @@ module rbm_xbar
           head <= '0;
           forward_hit_q <= 1'b0;
           forward_slot_q <= '0;
+          clear_forward_q <= 1'b0;
         end else begin
           count <= count + 3'(push) - 3'(drain);
           head <= head + 2'(drain);
           if (read_any) begin
             forward_hit_q <= forward_hit;
             forward_slot_q <= forward_slot;
+            clear_forward_q <= clear_forward && !forward_hit;
           end
         end
       end
@@ -398,10 +454,14 @@ module rbm_xbar
 
       // SRAM pins
       always_comb begin
-        ram_enable = read_any || drain;
+        ram_enable = read_any || drain || clear_drain;
         ram_write = !read_any;
         ram_row = read_any ? read_row : slot_row[head];
         ram_wdata = slot_data[head];
+        if (clear_drain) begin
+          ram_row = clear_held_row;
+          ram_wdata = '0;
+        end
         if (kind == KIND_LINK && thread_valid) begin
           ram_enable = 1'b1;
           ram_write = 1'b1;
@@ -432,7 +492,8 @@ module rbm_xbar
         );
       end
 
-      assign macro_rdata[kind][bank] = DESC_W'(forward_hit_q ? slot_data[forward_slot_q] : ram_rdata);
+      assign macro_rdata[kind][bank] = clear_forward_q ? '0
+                                       : DESC_W'(forward_hit_q ? slot_data[forward_slot_q] : ram_rdata);
     end
 
     // A half wins when its macro picked it
@@ -474,10 +535,10 @@ module rbm_xbar
       rsp_desc_rdata[r] = '0;
       rsp_link_rdata[r] = '0;
       for (int b = 0; b < NUM_BANKS; b++) begin
-        if (rsp_desc_bank[r] == BANK_W'(b) && r != REQ_CLEAR) begin
+        if (rsp_desc_bank[r] == BANK_W'(b)) begin
           rsp_desc_rdata[r] = macro_rdata[KIND_DESC][b];
         end
-        if (rsp_link_bank[r] == BANK_W'(b) && r != REQ_CLEAR) begin
+        if (rsp_link_bank[r] == BANK_W'(b)) begin
           rsp_link_rdata[r] = macro_rdata[KIND_LINK][b][LINK_W-1:0];
         end
       end

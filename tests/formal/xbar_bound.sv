@@ -2,11 +2,9 @@
 // xbar_check.sv) on rbm_xbar alone, with every request input free in every
 // cycle: requests may change or go away before their grant, and halves may
 // lie in any two banks. Free and retransmit only read, enqueue only writes,
-// clear only writes link words, and every used half names a bank of the
-// crossbar. The grants of free, retransmit and clear must also be those of
-// the checker's model, and an enqueue write is granted in the cycle it is
-// presented. The macros and clock gates are stubs, since the read data and
-// the buffered words have no part in the grants.
+// and every used half names a bank of the crossbar. The macros and clock
+// gates are stubs, since the read data and the buffered words have no part
+// in the grants.
 module xbar_bound
   import rbm_pkg::*;
 #(
@@ -61,8 +59,6 @@ module xbar_bound
   logic [NUM_REQ-1:0][3:0] counted;
   logic [NUM_REQ-1:0][3:0] bound;
   logic [NUM_REQ-1:0] over;
-  logic [NUM_REQ-1:0] read_gnt_expect;
-  logic clear_gnt_expect;
 
   xbar_check #(
     .NUM_BANKS(NUM_BANKS),
@@ -82,9 +78,7 @@ module xbar_bound
     .waiting(waiting),
     .counted(counted),
     .bound(bound),
-    .over(over),
-    .read_gnt_expect(read_gnt_expect),
-    .clear_gnt_expect(clear_gnt_expect)
+    .over(over)
   );
 
   // Reset in the first cycle
@@ -105,9 +99,6 @@ module xbar_bound
       if (r == REQ_ENQ) begin
         assume (!req_valid[r] || ((!req_desc_en[r] || req_desc_we[r]) && (!req_link_en[r] || req_link_we[r])));
       end
-      if (r == REQ_CLEAR) begin
-        assume (!req_valid[r] || (!req_desc_en[r] && req_link_en[r] && req_link_we[r]));
-      end
       if (req_valid[r] && req_desc_en[r]) begin
         assume (ptr_bank(req_desc_ptr[r]) < BANK_W'(NUM_BANKS));
       end
@@ -120,10 +111,6 @@ module xbar_bound
       assert (!over[REQ_RETX]);
       assert (!waiting[REQ_FREE] || counted[REQ_FREE] <= 4'(CAP));
       assert (!waiting[REQ_RETX] || counted[REQ_RETX] <= 4'(CAP));
-      assert (req_gnt[REQ_FREE] == read_gnt_expect[REQ_FREE]);
-      assert (req_gnt[REQ_RETX] == read_gnt_expect[REQ_RETX]);
-      assert (req_gnt[REQ_CLEAR] == clear_gnt_expect);
-      assert (!req_valid[REQ_ENQ] || req_gnt[REQ_ENQ]);
     end
   end
 

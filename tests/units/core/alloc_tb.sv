@@ -60,8 +60,8 @@ module alloc_tb;
   assign req_link_ptr[REQ_FREE] = blocker_ptr;
   assign req_link_wdata[REQ_FREE] = '0;
 
-  for (genvar r = 0; r < NUM_REQ; r++) begin : g_idle
-    if (r != REQ_FREE && r != REQ_MAINT) begin : g_off
+  for (genvar r = 0; r < NUM_REQ - 1; r++) begin : g_idle
+    if (r != REQ_FREE) begin : g_off
       assign req_valid[r] = 1'b0;
       assign req_desc_en[r] = 1'b0;
       assign req_desc_we[r] = 1'b0;

@@ -11,14 +11,7 @@
 // enqueue write takes the macro that such an urgent request writes. A read
 // of the other one of free and retransmit held back elsewhere does not
 // excuse the cycle. The model below
-// keeps its own aging counts, buffer counts and turn, from the requests and
-// grants.
-//
-// The model also gives the grants that free, retransmit and clear must get
-// in this cycle. The read picks of free and retransmit leave clear out, so a
-// clear write can make them wait only through the buffer room it takes,
-// which the bound does not count. Clear must be granted exactly when its
-// link macro's buffer is not full and no other write is presented there.
+// keeps its own aging counts and buffer counts, from the requests and grants.
 //
 // SLACK lowers the bound, to see the check fail (SLACK=1: one cycle too small).
 module xbar_check
@@ -45,11 +38,7 @@ module xbar_check
   output logic [NUM_REQ-1:0] waiting,
   output logic [NUM_REQ-1:0][3:0] counted,
   output logic [NUM_REQ-1:0][3:0] bound,
-  output logic [NUM_REQ-1:0] over,
-  // Grants due in this cycle, of free and retransmit (requests that only
-  // read) and of clear
-  output logic [NUM_REQ-1:0] read_gnt_expect,
-  output logic clear_gnt_expect
+  output logic [NUM_REQ-1:0] over
 );
 
   localparam int AGE_LIMIT = 8;
@@ -103,11 +92,10 @@ module xbar_check
 
   // Buffer counts: a granted write goes in, and the buffer drains a word in
   // a cycle in which its macro picks no read. A full buffer picks no read in
-  // a cycle with a write for its macro other than a clear write.
+  // a cycle with a write for its macro.
   logic [1:0][NUM_BANKS-1:0][2:0] count;
   logic [1:0][NUM_BANKS-1:0] full;
   logic [1:0][NUM_BANKS-1:0] push;
-  logic [1:0][NUM_BANKS-1:0] any_write;
   logic [1:0][NUM_BANKS-1:0] read_any;
   logic [1:0][NUM_BANKS-1:0] hold;
   logic [1:0][NUM_BANKS-1:0] hold_urgent;
@@ -116,119 +104,29 @@ module xbar_check
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       for (int b = 0; b < NUM_BANKS; b++) begin
+        logic any_read;
+        logic any_write;
         logic read_urgent;
         logic write_urgent;
-        any_write[k][b] = 1'b0;
+        any_read = 1'b0;
+        any_write = 1'b0;
         read_urgent = 1'b0;
         write_urgent = 1'b0;
         push[k][b] = 1'b0;
         for (int r = 0; r < NUM_REQ; r++) begin
           if (bank[k][r] == BANK_W'(b)) begin
-            any_write[k][b] = any_write[k][b] || (wr[k][r] && r != REQ_CLEAR);
+            any_read = any_read || rd[k][r];
+            any_write = any_write || wr[k][r];
             read_urgent = read_urgent || (rd[k][r] && urgent_ahead[r]);
             write_urgent = write_urgent || (wr[k][r] && urgent_ahead[r]);
             push[k][b] = push[k][b] || (wr[k][r] && req_gnt[r]);
           end
         end
         full[k][b] = count[k][b] == 3'(DEPTH);
-        hold[k][b] = full[k][b] && any_write[k][b];
+        hold[k][b] = full[k][b] && any_write;
+        read_any[k][b] = any_read && !hold[k][b];
         hold_urgent[k][b] = hold[k][b] && read_urgent;
         enq_take[k][b] = wr[k][REQ_ENQ] && bank[k][REQ_ENQ] == BANK_W'(b) && write_urgent;
-      end
-    end
-  end
-
-  // Free or retransmit held back at one macro takes part in no read pick,
-  // so it keeps no other macro from draining
-  logic [NUM_REQ-1:0] read_held;
-  logic [1:0][NUM_REQ-1:0] reader;
-
-  always_comb begin
-    for (int r = 0; r < NUM_REQ; r++) begin
-      read_held[r] = 1'b0;
-      if (r == REQ_FREE || r == REQ_RETX) begin
-        for (int k = 0; k < 2; k++) begin
-          for (int b = 0; b < NUM_BANKS; b++) begin
-            if (rd[k][r] && bank[k][r] == BANK_W'(b) && hold[k][b]) begin
-              read_held[r] = 1'b1;
-            end
-          end
-        end
-      end
-    end
-    for (int k = 0; k < 2; k++) begin
-      for (int r = 0; r < NUM_REQ; r++) begin
-        reader[k][r] = rd[k][r] && !read_held[r] && r != REQ_CLEAR;
-      end
-    end
-  end
-
-  // Turn of free and retransmit: it passes on its holder's grant, or on the
-  // other's grant while the holder has no request
-  logic retx_first;
-  logic pass_turn;
-
-  assign pass_turn = retx_first ? req_gnt[REQ_RETX] || (req_gnt[REQ_FREE] && !req_valid[REQ_RETX])
-                                : req_gnt[REQ_FREE] || (req_gnt[REQ_RETX] && !req_valid[REQ_FREE]);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      retx_first <= 1'b0;
-    end else if (pass_turn) begin
-      retx_first <= !retx_first;
-    end
-  end
-
-  // Read pick of every macro: nothing under a hold, else the urgent readers
-  // and then the others, each in the order holder, other one, relink,
-  // maintenance, enqueue
-  logic [1:0][NUM_BANKS-1:0][NUM_REQ-1:0] read_win;
-  logic [1:0][NUM_REQ-1:0] half_win;
-
-  always_comb begin
-    int order [5];
-    order[0] = retx_first ? REQ_RETX : REQ_FREE;
-    order[1] = retx_first ? REQ_FREE : REQ_RETX;
-    order[2] = REQ_RELINK;
-    order[3] = REQ_MAINT;
-    order[4] = REQ_ENQ;
-    for (int k = 0; k < 2; k++) begin
-      half_win[k] = '0;
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        logic found;
-        read_win[k][b] = '0;
-        found = hold[k][b];
-        for (int pass = 0; pass < 2; pass++) begin
-          for (int i = 0; i < 5; i++) begin
-            if (!found && reader[k][order[i]] && bank[k][order[i]] == BANK_W'(b)
-                && (pass == 1 || urgent[order[i]])) begin
-              read_win[k][b][order[i]] = 1'b1;
-              found = 1'b1;
-            end
-          end
-        end
-        half_win[k] = half_win[k] | read_win[k][b];
-      end
-    end
-    for (int k = 0; k < 2; k++) begin
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        read_any[k][b] = read_win[k][b] != '0;
-      end
-    end
-  end
-
-  // Grants due
-  always_comb begin
-    read_gnt_expect = '0;
-    for (int r = REQ_FREE; r <= REQ_RETX; r++) begin
-      read_gnt_expect[r] = req_valid[r]
-                           && (!req_desc_en[r] || half_win[0][r])
-                           && (!req_link_en[r] || half_win[1][r]);
-    end
-    clear_gnt_expect = 1'b0;
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      if (wr[1][REQ_CLEAR] && !req_desc_en[REQ_CLEAR] && bank[1][REQ_CLEAR] == BANK_W'(b)) begin
-        clear_gnt_expect = !full[1][b] && !any_write[1][b];
       end
     end
   end

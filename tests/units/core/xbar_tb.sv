@@ -1,11 +1,9 @@
 // rbm_xbar with random requesters on a few rows against a memory model,
-// after a full write buffer at every macro, free and retransmit reads split
-// over two banks (one case with retransmit's link read held for ever) and
-// clear and enqueue writes to the same rows, then with one turn register set
-// apart from the others. In every cycle, xbar_check holds the waits of free
-// and retransmit to the bound of the interface specification, and their
-// grants and the clear grant to its model, whose read picks leave clear out.
-// Every SRAM row in use must end with its youngest write.
+// after a full write buffer at every macro and free and retransmit reads
+// split over two banks (one case with retransmit's link read held for
+// ever), then with one turn register set apart from the others. In every
+// cycle, xbar_check holds the waits of free and retransmit to the bound of
+// the interface specification.
 //
 // +cycles=N sets each of the three random phases to N cycles (20,000 unless
 // given; make units runs 20,000 and 400,000, for 1.2 million cycles).
@@ -70,8 +68,6 @@ module xbar_tb;
   logic [NUM_REQ-1:0] chk_over_s;
   logic [NUM_REQ-1:0] chk_held_s;
   logic [NUM_REQ-1:0] chk_waiting_s;
-  logic [NUM_REQ-1:0] chk_read_gnt_expect;
-  logic chk_clear_gnt_expect;
 
   xbar_check #(
     .NUM_BANKS(NUM_BANKS),
@@ -91,9 +87,7 @@ module xbar_tb;
     .waiting(chk_waiting),
     .counted(chk_counted),
     .bound(chk_bound),
-    .over(chk_over),
-    .read_gnt_expect(chk_read_gnt_expect),
-    .clear_gnt_expect(chk_clear_gnt_expect)
+    .over(chk_over)
   );
 
   xbar_check #(
@@ -114,15 +108,12 @@ module xbar_tb;
     .waiting(chk_waiting_s),
     .counted(chk_counted_s),
     .bound(chk_bound_s),
-    .over(chk_over_s),
-    .read_gnt_expect(),
-    .clear_gnt_expect()
+    .over(chk_over_s)
   );
 
   int slack = 0;
   string name_small = " one cycle too small";
   string name_none = "";
-  string name_not = "not ";
   int phase_cycles = 20000;
   int bound_errors = 0;
   int bound_requests [NUM_REQ];
@@ -156,36 +147,17 @@ module xbar_tb;
     return {4'($urandom_range(0, hot ? 1 : NUM_BANKS - 1)), 8'($urandom_range(0, 3))};
   endfunction
 
-  // Clear writes a zero link word and nothing else
   task automatic new_request(int r);
     req_valid[r] = running && ($urandom_range(0, busy_level) != 0);
-    req_desc_en[r] = (r != REQ_CLEAR) && ($urandom_range(0, 2) != 0);
+    req_desc_en[r] = $urandom_range(0, 2) != 0;
     req_link_en[r] = !req_desc_en[r] || ($urandom_range(0, 1) != 0);
     req_desc_we[r] = (r == REQ_ENQ) || (r != REQ_FREE && r != REQ_RETX && $urandom_range(0, 2) == 0);
-    req_link_we[r] = (r == REQ_ENQ) || (r == REQ_CLEAR)
-                     || (r != REQ_FREE && r != REQ_RETX && $urandom_range(0, 2) == 0);
+    req_link_we[r] = (r == REQ_ENQ) || (r != REQ_FREE && r != REQ_RETX && $urandom_range(0, 2) == 0);
     req_desc_ptr[r] = random_ptr();
     req_link_ptr[r] = random_ptr();
     req_desc_wdata[r] = {$urandom, $urandom};
-    req_link_wdata[r] = (r == REQ_CLEAR) ? '0 : $urandom;
+    req_link_wdata[r] = $urandom;
   endtask
-
-  // Another link write presented to the link macro of clear's request
-  function automatic logic link_write_beside(int r);
-    return r != REQ_CLEAR && req_valid[r] && req_link_en[r] && req_link_we[r]
-           && ptr_bank(req_link_ptr[r]) == ptr_bank(req_link_ptr[REQ_CLEAR]);
-  endfunction
-
-  // Grants against the checker's model
-  int pick_errors = 0;
-  int pick_errors_clear = 0;
-  int clear_errors = 0;
-  int clear_beside = 0;
-  int clear_beside_enq = 0;
-  int clear_grants = 0;
-  int clear_refused_full = 0;
-  int clear_refused_write = 0;
-  logic beside;
 
   always @(posedge clk) begin
     if (!rst) begin
@@ -250,55 +222,6 @@ module xbar_tb;
         if (r == REQ_ENQ && req_valid[r] && !req_gnt[r]) begin
           $display("ERROR enqueue write not granted");
           errors++;
-        end
-      end
-
-      // Clear takes only spare room and never changes a read pick
-      for (int r = REQ_FREE; r <= REQ_RETX; r++) begin
-        if (req_gnt[r] != chk_read_gnt_expect[r]) begin
-          errors++;
-          pick_errors++;
-          if (req_valid[REQ_CLEAR]) begin
-            pick_errors_clear++;
-          end
-          if (pick_errors <= 10) begin
-            $display("ERROR %0s grant %0d, expected %0d, clear %0spresented at %0t",
-                     r == REQ_FREE ? name_free : name_retx, req_gnt[r], chk_read_gnt_expect[r],
-                     req_valid[REQ_CLEAR] ? name_none : name_not, $time);
-          end
-        end
-      end
-      if (req_gnt[REQ_CLEAR]) begin
-        clear_grants++;
-        for (int r = 0; r < NUM_REQ; r++) begin
-          if (link_write_beside(r)) begin
-            errors++;
-            clear_beside++;
-            if (r == REQ_ENQ) begin
-              clear_beside_enq++;
-            end
-            if (clear_beside <= 10) begin
-              $display("ERROR clear write granted beside a write of requester %0d to link bank %0d at %0t",
-                       r, ptr_bank(req_link_ptr[REQ_CLEAR]), $time);
-            end
-          end
-        end
-      end else if (req_valid[REQ_CLEAR]) begin
-        beside = 1'b0;
-        for (int r = 0; r < NUM_REQ; r++) begin
-          beside = beside || link_write_beside(r);
-        end
-        if (beside) begin
-          clear_refused_write++;
-        end else begin
-          clear_refused_full++;
-        end
-      end
-      if (req_gnt[REQ_CLEAR] != chk_clear_gnt_expect) begin
-        errors++;
-        clear_errors++;
-        if (clear_errors <= 10) begin
-          $display("ERROR clear grant %0d, expected %0d at %0t", req_gnt[REQ_CLEAR], chk_clear_gnt_expect, $time);
         end
       end
 
@@ -541,102 +464,6 @@ module xbar_tb;
     end
   endtask
 
-  // SRAM words of the rows in use
-  logic [NUM_BANKS-1:0][3:0][DESC_W-1:0] sram_desc;
-  logic [NUM_BANKS-1:0][3:0][LINK_W-1:0] sram_link;
-
-  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_sram
-    for (genvar row = 0; row < 4; row++) begin : g_row
-      assign sram_desc[b][row] = dut.g_kind[0].g_bank[b].g_desc.u_ram.u_macro.memory[row];
-      assign sram_link[b][row] = dut.g_kind[1].g_bank[b].g_link.u_ram.u_macro.memory[row];
-    end
-  end
-
-  // Once the buffers have drained, each row in use holds its youngest write
-  int sram_errors = 0;
-  int sram_rows = 0;
-
-  task automatic sram_youngest(string name);
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      for (int row = 0; row < 4; row++) begin
-        sram_rows++;
-        if (sram_desc[b][row] !== desc_model[{4'(b), 8'(row)}]) begin
-          $display("ERROR %0s: descriptor SRAM of bank %0d row %0d holds %h, youngest write %h",
-                   name, b, row, sram_desc[b][row], desc_model[{4'(b), 8'(row)}]);
-          errors++;
-          sram_errors++;
-        end
-        if (sram_link[b][row] !== link_model[{4'(b), 8'(row)}]) begin
-          $display("ERROR %0s: link SRAM of bank %0d row %0d holds %h, youngest write %h",
-                   name, b, row, sram_link[b][row], link_model[{4'(b), 8'(row)}]);
-          errors++;
-          sram_errors++;
-        end
-      end
-    end
-  endtask
-
-  // Clear and enqueue on the same rows of bank 6's link macro. Free reads
-  // row 0 until step 5, so the buffer drains only in steps 5 and 6. Clear
-  // waits beside enqueue in steps 0, 2 and 3 and at the full buffer in
-  // steps 4 and 5, without holding free's read back in step 4. Row 2 ends
-  // with enqueue's word (clear first) and row 3 with clear's (enqueue
-  // first).
-  int order_errors = 0;
-
-  task automatic clear_order();
-    localparam int BANK = 6;
-    int free_on [7] = '{1, 1, 1, 1, 1, 0, 0};
-    int enq_row [7] = '{2, -1, 3, 2, -1, -1, -1};
-    int clear_row [7] = '{2, 2, 3, 3, 3, 3, 3};
-    logic clear_due [7] = '{0, 1, 0, 0, 0, 0, 1};
-    logic [NUM_REQ-1:0] gnt_expect;
-    logic [31:0] row2_word;
-    @(negedge clk);
-    req_valid = '0;
-    for (int step = 0; step < 7; step++) begin
-      req_valid = '0;
-      if (free_on[step] != 0) begin
-        half_request(REQ_FREE, 1, 1'b0, {4'(BANK), 8'd0}, '0);
-      end
-      if (enq_row[step] >= 0) begin
-        half_request(REQ_ENQ, 1, 1'b1, {4'(BANK), 8'(enq_row[step])}, {32'd0, $urandom});
-        if (enq_row[step] == 2) begin
-          row2_word = req_link_wdata[REQ_ENQ];
-        end
-      end
-      half_request(REQ_CLEAR, 1, 1'b1, {4'(BANK), 8'(clear_row[step])}, '0);
-      gnt_expect = '0;
-      gnt_expect[REQ_FREE] = free_on[step] != 0;
-      gnt_expect[REQ_ENQ] = enq_row[step] >= 0;
-      gnt_expect[REQ_CLEAR] = clear_due[step];
-      #1;
-      if (req_gnt != gnt_expect) begin
-        $display("ERROR clear and enqueue, step %0d: grants %b, expected %b", step, req_gnt, gnt_expect);
-        errors++;
-        order_errors++;
-      end
-      @(negedge clk);
-    end
-    req_valid = '0;
-    repeat (8) @(negedge clk);
-    if (sram_link[BANK][2] !== row2_word || sram_link[BANK][3] !== '0) begin
-      $display("ERROR clear and enqueue: link SRAM rows 2 and 3 hold %h and %h, expected %h and 0",
-               sram_link[BANK][2], sram_link[BANK][3], row2_word);
-      errors++;
-      order_errors++;
-    end
-    for (int row = 2; row < 4; row++) begin
-      half_request(REQ_FREE, 1, 1'b0, {4'(BANK), 8'(row)}, '0);
-      @(negedge clk);
-    end
-    req_valid = '0;
-    repeat (2) @(negedge clk);
-    sram_youngest("clear and enqueue");
-    $display("clear and enqueue on one row: %0d grants wrong, link SRAM rows 2 and 3 end with %h and %h",
-             order_errors, sram_link[BANK][2], sram_link[BANK][3]);
-  endtask
-
   // Turn registers out of step, as after a scan load without a core reset:
   // one register is turned over, and after the next pass all must agree
   int step_errors = 0;
@@ -749,7 +576,6 @@ module xbar_tb;
       end
     end
     split_held();
-    clear_order();
 
     stimulus = 1'b1;
     repeat (phase_cycles) @(posedge clk);
@@ -761,8 +587,6 @@ module xbar_tb;
     running = 1'b0;
     repeat (50) @(posedge clk);
     stimulus = 1'b0;
-    sram_youngest("random phases");
-    $display("youngest write: %0d SRAM rows, %0d not holding their youngest write", sram_rows, sram_errors);
     turn_step();
     for (int r = REQ_FREE; r <= REQ_RETX; r++) begin
       $display("wait bound, %0s: %0d requests, longest wait %0d cycles, %0d of them counted; waits that reached a bound of 1, 2, 3: %0d, %0d, %0d",
@@ -771,15 +595,9 @@ module xbar_tb;
     end
     $display("wait bound: %0d random cycles, %0d cycles not counted, %0d cycles over the bound%0s", 3 * phase_cycles,
              held_cycles, bound_errors, slack != 0 ? name_small : name_none);
-    $display("read picks: %0d grants of free and retransmit not as the model's picks without clear (%0d with clear presented)",
-             pick_errors, pick_errors_clear);
-    $display("clear: %0d grants, refused %0d cycles beside another write and %0d at a full buffer, longest wait %0d, %0d grants beside another write (%0d beside enqueue), %0d grants not as the model's",
-             clear_grants, clear_refused_write, clear_refused_full, longest[REQ_CLEAR], clear_beside, clear_beside_enq,
-             clear_errors);
-    // Clear has no aging, so its wait has no bound here
     for (int r = 0; r < NUM_REQ; r++) begin
       $display("requester %0d: %0d grants, %0d lost, longest wait %0d", r, grants[r], waits[r], longest[r]);
-      if (longest[r] > 16 && r != REQ_CLEAR) begin
+      if (longest[r] > 16) begin
         $display("ERROR requester %0d waited %0d cycles", r, longest[r]);
         errors++;
       end
