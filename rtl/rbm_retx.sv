@@ -74,7 +74,7 @@ module rbm_retx
   localparam int TAG_W = $clog2(NUM_BANKS);
   localparam int META_W = SLOT_W + FLOW_W + PLANE_W + 2;
   localparam int QUEUE_META_W = SLOT_W + 1;
-  localparam int QUEUE_DATA_W = DESC_W + 1;
+  localparam int QUEUE_DATA_W = DESC_W + 2;
   localparam int BEAT_W = META_W + DESC_W;
   localparam int BACKOFF_CYCLES = 7;
 
@@ -346,6 +346,7 @@ module rbm_retx
   logic issue;
   logic issue_from_rsp;
   logic issue_from_link;
+  logic issue_void;
   ptr_t link_ptr;
   logic read_valid;
   logic [SLOT_W-1:0] read_slot;
@@ -376,14 +377,15 @@ module rbm_retx
   assign link_ptr = rsp_link_rdata[PTR_W-1:0];
   assign read_end = !rsp_link_rdata[LINK_LIST_BIT] || read_stop;
   assign issue_from_rsp = rsp_walk;
-  assign issue_from_link = !rsp_walk && read_valid && !read_stop && ready_mask == '0;
+  assign issue_from_link = !rsp_walk && read_valid && !read_void && !read_stop && ready_mask == '0;
   assign issue_onehot = issue_from_rsp ? (SLOTS'(1) << rsp_slot)
                       : issue_from_link ? (SLOTS'(1) << read_slot) : pick_onehot;
   // The list bit of a returning link word comes straight from the SRAM, so
-  // it gates only the issue and reaches no select. With the bit clear that
-  // walk has ended and no other walk is ready, so nothing issues.
-  assign issue = load_ok && cq_alloc_ready
-              && (issue_from_rsp || (issue_from_link && rsp_link_rdata[LINK_LIST_BIT]) || ready_mask != '0);
+  // it reaches no enable. The walk reads on from that link word in any case,
+  // and with the bit clear the read is void: its answer only frees its place
+  // in the completion queue and gives no beat.
+  assign issue_void = issue_from_link && !rsp_link_rdata[LINK_LIST_BIT];
+  assign issue = load_ok && cq_alloc_ready && (issue_from_rsp || issue_from_link || ready_mask != '0);
   assign issue_slot = issue_from_rsp ? rsp_slot : issue_from_link ? read_slot : pick;
   assign issue_ptr = issue_from_rsp ? rsp_head[PTR_W-1:0] : issue_from_link ? link_ptr : slot_cur[pick];
 
@@ -396,7 +398,9 @@ module rbm_retx
   logic [TAG_W-1:0] req_tag;
   logic [SLOT_W-1:0] req_slot;
   logic req_stop;
+  logic req_void;
   logic [TAG_W-1:0] read_tag;
+  logic read_void;
 
   // Stop check, made in the grant cycle. An append's link write is granted
   // after its note, so a read that finds the list bit set was granted after
@@ -416,7 +420,9 @@ module rbm_retx
       req_desc_ptr <= '0;
       req_tag <= '0;
       req_slot <= '0;
+      req_void <= 1'b0;
       read_valid <= 1'b0;
+      read_void <= 1'b0;
       read_tag <= '0;
       read_slot <= '0;
       read_stop <= 1'b0;
@@ -428,6 +434,7 @@ module rbm_retx
           req_desc_ptr <= issue_ptr;
           req_tag <= cq_alloc_tag;
           req_slot <= issue_slot;
+          req_void <= issue_void;
         end
       end
       if (issue && !issue_from_rsp && !issue_from_link) begin
@@ -437,6 +444,7 @@ module rbm_retx
       read_tag <= req_tag;
       read_slot <= req_slot;
       read_stop <= req_stop;
+      read_void <= req_void;
     end
   end
 
@@ -461,6 +469,7 @@ module rbm_retx
   queue_meta_t cq_retire_slot;
   beat_meta_t cq_retire_meta;
   logic [QUEUE_DATA_W-1:0] cq_retire_data;
+  logic cq_retire_void;
   logic cq_complete_ready;
 
   always_comb begin
@@ -491,7 +500,7 @@ module rbm_retx
     .complete_valid(read_valid && rsp_valid),
     .complete_ready(cq_complete_ready),
     .complete_tag(read_tag),
-    .complete_data({read_end, rsp_desc_rdata}),
+    .complete_data({read_void, read_end, rsp_desc_rdata}),
     .retire_valid(cq_retire_valid),
     .retire_ready(cq_retire_ready),
     .retire_meta(cq_retire_slot),
@@ -508,11 +517,12 @@ module rbm_retx
   logic eb_pop;
   logic [DESC_W-1:0] out_desc;
 
-  assign retx_valid = (eb_count != 2'd0) || cq_retire_valid;
+  assign cq_retire_void = cq_retire_data[DESC_W+1];
+  assign retx_valid = (eb_count != 2'd0) || (cq_retire_valid && !cq_retire_void);
   assign {out_meta, out_desc} = (eb_count != 2'd0) ? eb_beat[eb_rd] : {cq_retire_meta, cq_retire_data[DESC_W-1:0]};
   assign out_fire = retx_valid && retx_ready;
-  assign cq_retire_ready = eb_count != 2'd2;
-  assign eb_push = cq_retire_valid && cq_retire_ready && !(eb_count == 2'd0 && retx_ready);
+  assign cq_retire_ready = eb_count != 2'd2 || cq_retire_void;
+  assign eb_push = cq_retire_valid && !cq_retire_void && cq_retire_ready && !(eb_count == 2'd0 && retx_ready);
   assign eb_pop = out_fire && (eb_count != 2'd0);
 
   assign retx_desc = out_desc;
@@ -630,13 +640,13 @@ module rbm_retx
         end
 
         // link word back
-        if (read_valid && read_slot == SLOT_W'(s)) begin
+        if (read_valid && !read_void && read_slot == SLOT_W'(s)) begin
           state[s] <= read_end ? S_DRAIN : S_READY;
         end
 
         // read issued
         if (issue && issue_onehot[s]) begin
-          state[s] <= S_HOP;
+          state[s] <= issue_void ? S_DRAIN : S_HOP;
         end
 
         // empty beat queued
@@ -660,7 +670,7 @@ module rbm_retx
     logic link_here;
     logic cur_clk;
 
-    assign link_here = read_valid && read_slot == SLOT_W'(s);
+    assign link_here = read_valid && !read_void && read_slot == SLOT_W'(s);
 
     rbm_icg u_cur_icg (
       .clk(clk),

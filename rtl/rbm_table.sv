@@ -96,6 +96,7 @@ module rbm_table
   logic [NUM_PORTS-1:0] port_reader;
   logic [NUM_PORTS-1:0] port_writer;
   logic [NUM_PORTS-1:0] port_head_writer;
+  logic [NUM_PORTS-1:0] port_head_clash;
 
   assign port_valid = {relink_tbl_valid, retx_tbl_valid, free_tbl_valid, enq_tbl_valid} & {NUM_PORTS{table_ready}};
   assign port_req = {relink_tbl_req, retx_tbl_req, free_tbl_req, enq_tbl_req};
@@ -140,17 +141,19 @@ module rbm_table
                        || port_req[p].op == TOP_RL_SPLICE;
       port_head_writer[p] = (port_req[p].op == TOP_FREE_END || port_req[p].op == TOP_FREE_FIX)
                             && port_req[p].head_mask != '0;
+      port_head_clash[p] = port_head_writer[p] && enq_may_head && port_lane[p] == port_lane[PORT_ENQ]
+                           && port_req[p].flow != port_req[PORT_ENQ].flow;
     end
     port_whole[PORT_ENQ] = 1'b0;
     port_writer[PORT_ENQ] = enq_may_write;
-    port_head_writer[PORT_ENQ] = enq_may_head;
+    port_head_clash[PORT_ENQ] = 1'b0;
   end
 
   // Stage 1: pick
   // The enqueue goes first, then the others in round-robin order from
   // rr_next. Each request is taken if its slot of the lane is still free, it
   // adds no second PSN reader or a writer beyond the budget, and its head
-  // write cannot meet another flow's in the lane. The order moves on only
+  // write cannot meet that of an enqueue of another flow in the lane. The order moves on only
   // past a leading request that was taken. A leader that has lost
   // LEAD_PATIENCE cycles in a row goes ahead of the enqueue for one cycle.
   // Only a relink operation, a register read or a head write against an
@@ -189,8 +192,8 @@ module rbm_table
   always_comb begin
     logic [NUM_LANES-1:0] enq_used;
     logic [NUM_LANES-1:0] walk_used;
-    logic [NUM_LANES-1:0] head_used;
-    logic [NUM_LANES-1:0][FLOW_W-1:0] head_flow;
+    logic enq_taken;
+    logic clash_taken;
     logic reader_used;
     logic [1:0] writers;
     logic [1:0] index;
@@ -200,8 +203,8 @@ module rbm_table
     pick = '0;
     enq_used = '0;
     walk_used = '0;
-    head_used = '0;
-    head_flow = '0;
+    enq_taken = 1'b0;
+    clash_taken = 1'b0;
     reader_used = 1'b0;
     writers = '0;
     for (int i = 0; i < NUM_PORTS + 3; i++) begin
@@ -226,7 +229,8 @@ module rbm_table
       if (allowed && port_valid[index] && fits
           && !(reader_used && port_reader[index])
           && !(port_writer[index] && writers == (writer_pair ? 2'd2 : 2'd1))
-          && !(port_head_writer[index] && head_used[lane] && head_flow[lane] != port_req[index].flow)) begin
+          && !(port_head_clash[index] && enq_taken)
+          && !(index == 2'(PORT_ENQ) && clash_taken)) begin
         pick[index] = 1'b1;
         if (index == 2'(PORT_ENQ) || port_whole[index]) begin
           enq_used[lane] = 1'b1;
@@ -234,10 +238,8 @@ module rbm_table
         if (index != 2'(PORT_ENQ)) begin
           walk_used[lane] = 1'b1;
         end
-        if (port_head_writer[index]) begin
-          head_used[lane] = 1'b1;
-          head_flow[lane] = port_req[index].flow;
-        end
+        enq_taken = enq_taken || index == 2'(PORT_ENQ);
+        clash_taken = clash_taken || port_head_clash[index];
         reader_used = reader_used || port_reader[index];
         writers = writers + 2'(port_writer[index]);
       end
@@ -598,14 +600,19 @@ module rbm_table
     // Stage 3 and 4 registers. Stage 4 keeps a copy of each write for the
     // operations behind it.
     logic [1:0] s3w_port;
+    logic s3e_active;
+    logic [PLANE_W-1:0] s3e_plane;
+    ptr_t s3e_entry;
+    logic [FIELD_W-PTR_W-1:0] s3e_tag;
+    logic s3e_linked;
+    ptr_t s3e_old_tail;
+    psn_t s3e_psn;
+    logic s3e_psn_we;
     row_t s3e_head;
     planes_t s3e_head_mask;
     row_t s3e_tail;
     planes_t s3e_tail_mask;
     half_t s3e_half;
-    logic s3e_psn_we;
-    logic s3e_linked;
-    logic [PLANE_W-1:0] s3e_plane;
     table_rsp_t s3e_rsp;
     row_t s3w_head;
     planes_t s3w_head_mask;
@@ -616,15 +623,44 @@ module rbm_table
     logic s3w_failover_we;
     table_rsp_t s3w_rsp;
 
+    logic s4e_active;
+    logic [PLANE_W-1:0] s4e_plane;
+    ptr_t s4e_entry;
+    logic [FIELD_W-PTR_W-1:0] s4e_tag;
+    logic s4e_linked;
+    psn_t s4e_psn;
+    logic s4e_psn_we;
+    logic s4e_valid;
     row_t s4e_head;
     planes_t s4e_head_mask;
     row_t s4e_tail;
     planes_t s4e_tail_mask;
-    psn_t s4e_psn;
-    logic s4e_psn_we;
-    logic s4e_valid;
-    logic s4e_linked;
-    logic [PLANE_W-1:0] s4e_plane;
+
+    // The enqueue slot keeps only its one field, and the rows and masks are
+    // made from it
+    always_comb begin
+      s3e_head = '0;
+      s3e_tail = '0;
+      s4e_head = '0;
+      s4e_tail = '0;
+      for (int q = 0; q < NUM_PLANES; q++) begin
+        s3e_head[FIELD_W*q +: FIELD_W] = {s3e_tag, s3e_entry};
+        s3e_tail[FIELD_W*q +: FIELD_W] = FIELD_W'({1'b1, s3e_entry});
+        s4e_head[FIELD_W*q +: FIELD_W] = {s4e_tag, s4e_entry};
+        s4e_tail[FIELD_W*q +: FIELD_W] = FIELD_W'({1'b1, s4e_entry});
+        s3e_tail_mask[q] = s3e_active && s3e_plane == PLANE_W'(q);
+        s3e_head_mask[q] = s3e_tail_mask[q] && !s3e_linked;
+        s4e_tail_mask[q] = s4e_active && s4e_plane == PLANE_W'(q);
+        s4e_head_mask[q] = s4e_tail_mask[q] && !s4e_linked;
+      end
+      s3e_half = '0;
+      s3e_half[PSN_W-1:0] = s3e_psn;
+      s3e_rsp = '0;
+      s3e_rsp.op = TOP_ENQ;
+      s3e_rsp.flow = s3e_flow;
+      s3e_rsp.linked = s3e_linked;
+      s3e_rsp.old_tail = s3e_old_tail;
+    end
     row_t s4w_head;
     planes_t s4w_head_mask;
     row_t s4w_tail;
@@ -771,7 +807,7 @@ module rbm_table
         end
       end
       if (s2w_hit_s3e && s3e_psn_we) begin
-        psn_half[PSN_W-1:0] = s3e_half[PSN_W-1:0];
+        psn_half[PSN_W-1:0] = s3e_psn;
       end else if (s2w_hit_s3w && s3w_psn_we) begin
         psn_half[PSN_W-1:0] = s3w_half[PSN_W-1:0];
       end else if (s2w_hit_s4e && s4e_psn_we) begin
@@ -1083,45 +1119,21 @@ module rbm_table
     // bits come first and its PSN write gives way to the enqueue's.
     logic same_flow;
     planes_t enq_valid_row;
-    row_t enq_head;
-    planes_t enq_head_mask;
-    row_t enq_tail;
-    planes_t enq_tail_mask;
-    half_t enq_half;
-    logic enq_psn_we;
     logic enq_linked;
+    logic enq_psn_we;
+    ptr_t enq_old_tail;
     planes_t enq_valid_set;
-    table_rsp_t enq_rsp;
 
     assign same_flow = s2w_valid[m] && s2w_req[m].flow == s2e_flow[m];
     assign enq_valid_row = tail_valid[m][s2e_row] & ~(same_flow ? valid_clear : '0);
+    assign enq_linked = enq_valid_row[s2e_plane];
+    assign enq_old_tail = enq_tail_row[FIELD_W*s2e_plane +: PTR_W];
+    assign enq_psn_we = enq_valid_row == '0 && !merge_busy[s2e_row];
 
     always_comb begin
-      logic [PLANE_W-1:0] plane;
-      plane = s2e_plane;
-      enq_linked = enq_valid_row[plane];
-      enq_head = '0;
-      enq_head_mask = '0;
-      enq_tail = '0;
-      enq_tail_mask = '0;
-      enq_valid_set = '0;
       for (int q = 0; q < NUM_PLANES; q++) begin
-        if (PLANE_W'(q) == plane) begin
-          enq_head[FIELD_W*q +: FIELD_W] = {s2e_psn[FIELD_W-PTR_W-1:0], s2e_entry};
-          enq_head_mask[q] = !enq_linked;
-          enq_tail[FIELD_W*q +: FIELD_W] = FIELD_W'({1'b1, s2e_entry});
-          enq_tail_mask[q] = 1'b1;
-          enq_valid_set[q] = 1'b1;
-        end
+        enq_valid_set[q] = s2e_plane == PLANE_W'(q);
       end
-      enq_half = '0;
-      enq_half[PSN_W-1:0] = s2e_psn - 24'd1;
-      enq_psn_we = enq_valid_row == '0 && !merge_busy[s2e_row];
-      enq_rsp = '0;
-      enq_rsp.op = TOP_ENQ;
-      enq_rsp.flow = s2e_flow[m];
-      enq_rsp.linked = enq_linked;
-      enq_rsp.old_tail = enq_tail_row[FIELD_W*plane +: PTR_W];
     end
 
     // Valid bits, updated at the end of stage 2, the enqueue after the walk
@@ -1183,42 +1195,38 @@ module rbm_table
     always_ff @(posedge enq_row_clk) begin
       if (rst) begin
         s3e_flow <= '0;
-        s3e_head <= '0;
-        s3e_head_mask <= '0;
-        s3e_tail <= '0;
-        s3e_tail_mask <= '0;
-        s3e_half <= '0;
-        s3e_psn_we <= 1'b0;
-        s3e_linked <= 1'b0;
+        s3e_active <= 1'b0;
         s3e_plane <= '0;
-        s3e_rsp <= '0;
-        s4e_head <= '0;
-        s4e_head_mask <= '0;
-        s4e_tail <= '0;
-        s4e_tail_mask <= '0;
+        s3e_entry <= '0;
+        s3e_tag <= '0;
+        s3e_linked <= 1'b0;
+        s3e_old_tail <= '0;
+        s3e_psn <= '0;
+        s3e_psn_we <= 1'b0;
+        s4e_active <= 1'b0;
+        s4e_plane <= '0;
+        s4e_entry <= '0;
+        s4e_tag <= '0;
+        s4e_linked <= 1'b0;
         s4e_psn <= '0;
         s4e_psn_we <= 1'b0;
-        s4e_linked <= 1'b0;
-        s4e_plane <= '0;
       end else begin
         s3e_flow <= s2e_flow[m];
-        s3e_head <= enq_head;
-        s3e_head_mask <= s2e_valid[m] ? enq_head_mask : '0;
-        s3e_tail <= enq_tail;
-        s3e_tail_mask <= s2e_valid[m] ? enq_tail_mask : '0;
-        s3e_half <= enq_half;
-        s3e_psn_we <= s2e_valid[m] && enq_psn_we;
-        s3e_linked <= enq_linked;
+        s3e_active <= s2e_valid[m];
         s3e_plane <= s2e_plane;
-        s3e_rsp <= enq_rsp;
-        s4e_head <= s3e_head;
-        s4e_head_mask <= s3e_valid ? s3e_head_mask : '0;
-        s4e_tail <= s3e_tail;
-        s4e_tail_mask <= s3e_valid ? s3e_tail_mask : '0;
-        s4e_psn <= s3e_half[PSN_W-1:0];
-        s4e_psn_we <= s3e_valid && s3e_psn_we;
-        s4e_linked <= s3e_linked;
+        s3e_entry <= s2e_entry;
+        s3e_tag <= s2e_psn[FIELD_W-PTR_W-1:0];
+        s3e_linked <= enq_linked;
+        s3e_old_tail <= enq_old_tail;
+        s3e_psn <= s2e_psn - 24'd1;
+        s3e_psn_we <= s2e_valid[m] && enq_psn_we;
+        s4e_active <= s3e_valid && s3e_active;
         s4e_plane <= s3e_plane;
+        s4e_entry <= s3e_entry;
+        s4e_tag <= s3e_tag;
+        s4e_linked <= s3e_linked;
+        s4e_psn <= s3e_psn;
+        s4e_psn_we <= s3e_valid && s3e_psn_we;
       end
     end
 
@@ -1282,7 +1290,7 @@ module rbm_table
     assign lane_append[m] = s3e_valid && s3e_linked;
     assign lane_append_flow[m] = s3e_flow;
     assign lane_append_plane[m] = s3e_plane;
-    assign lane_append_old_tail[m] = s3e_rsp.old_tail;
+    assign lane_append_old_tail[m] = s3e_old_tail;
   end
 
   // Hold entries. A lane writes the entry of its flow, or else takes a free
