@@ -14,7 +14,7 @@ flow.
 This page gives everything that can be seen at the ports and registers. A
 testbench written from it should need nothing else. Timing is in cycles of the
 port's own clock, and a cycle is counted at the rising edge that samples it.
-It describes release 3.2, and says where release 1.3 behaves otherwise.
+It describes release 3.3, and says where release 1.3 behaves otherwise.
 
 Ports
 -----
@@ -148,13 +148,12 @@ With no other traffic, the first handle of an ACK that covers an entry is
 offered at most 8 cycles after the ACK is accepted, counting the accepting
 edge as 0 and the edge that takes the handle as the last. Enqueues of other
 flows in flight, however long they wait for a free entry, leave this
-unchanged, except that enqueues of flows with the same flow bit 0, which the
-block's table takes ahead of the walk's start, add up to 6 cycles. An
-enqueue of the ACK's own flow accepted in the two cycles before
-the ACK adds up to 2 cycles, and one that waits for a free entry adds its
-wait. Each list of the flow on a lower-numbered plane whose head PSN has the
-same four low bits as the first PSN to free adds 3 cycles. In release 1.3 an
-enqueue of any flow adds to it in the same way.
+unchanged, except that enqueues of flows with the same flow bit 0 may add
+up to 6 cycles. An enqueue of the ACK's own flow accepted in the two cycles
+before the ACK adds up to 2 cycles, and one that waits for a free entry adds
+its wait. Each list of the flow on a lower-numbered plane whose head PSN has
+the same four low bits as the first PSN to free adds 3 cycles. In release
+1.3 an enqueue of any flow adds to it in the same way.
 
 Each freed entry sends its payload handle once on the free port. The handles
 of one flow leave in PSN order. Handles of different flows interleave in any
@@ -189,12 +188,11 @@ With no other traffic, the first beat of a replay is offered at most 7
 cycles after the request is accepted, counting the accepting edge as 0 and
 the edge that takes the beat as the last. Enqueues of other flows in flight,
 however long they wait for a free entry, leave this unchanged, except that
-enqueues of flows with the same flow bit 0, which the block's table takes
-ahead of the walk's start, add up to 6 cycles. An enqueue of *f*
-accepted in the two cycles before the request adds up to 2 cycles, and one
-that waits for a free entry adds its wait, because the walk starts only once
-such enqueues are in their lists. A request that waits for enqueues of its
-flow does not hold back requests of other flows. While three or four
+enqueues of flows with the same flow bit 0 may add up to 6 cycles. An
+enqueue of *f* accepted in the two cycles before the request adds up to 2
+cycles, and one that waits for a free entry adds its wait, because the walk
+starts only once such enqueues are in their lists. A request that waits
+for enqueues of its flow does not hold back requests of other flows. While three or four
 requests wait, ``retx_req_ready`` is low. While one or two wait, the port
 takes requests of other flows at one a cycle, as long as fewer than eight
 replays are under way. In release 1.3 a request waits for the enqueues of
@@ -208,15 +206,8 @@ The block sustains one enqueue, one freed handle and one retransmit beat a
 cycle at the same time, with the retransmit beats coming from several queued
 requests (one list on its own replays at about one beat every two cycles).
 The performance run moves 4,096 transfers on each of the three ports from a
-standing start in at most 4,128 cycles.
-
-The enqueue port misses this when every enqueue and every acknowledged
-flow use one value of flow bit 0. The flow tables work in two lanes, picked
-by flow bit 0, and each lane takes one operation a cycle: an enqueue, a free
-walk's start or end, or a retransmit start. In one lane the enqueues and
-the free walks' starts and ends take turns. Eight free flows and eight
-replayed flows, the free flows and every enqueue on even flows, take 4,271
-cycles for 4,096 enqueues, while the handles and beats keep to one a cycle.
+standing start in at most 4,128 cycles. This holds for any flows, also when
+every enqueue and every acknowledged flow have the same flow bit 0.
 
 Free and retransmit read the same bank memories, and when both read one bank
 they take turns. Either waits at most 1 cycle for the other's read, so each
@@ -224,18 +215,25 @@ gets half of the reads that the bank gives. Relink and maintenance requests
 come first once they have waited 8 cycles, and each adds at most one cycle,
 so the worst wait of free or retransmit at a bank is 3 cycles (a wait counts
 the cycles from the request to its grant, not the grant's own), not counting
-cycles in which a full write buffer holds its reads back. A bank's
+cycles in which a full write buffer or a clear holds its reads back. A bank's
 descriptor or link memory posts writes into a buffer of four words, which
 when full takes no read in a cycle in which a write for that memory is
 presented. A free or retransmit request that such a buffer holds back at
 one memory takes no part in the reads of the other memories in that cycle,
 so it never keeps the other one out of a memory that it cannot use.
 
+The link word of an entry freed from inside a list is cleared before the
+entry goes back to the allocator, and a link memory writes such a clear in a
+cycle without a read. While freed entries wait for their clears, a clear
+that has waited 2 cycles can hold back the reads of its link memory for a
+cycle, so that a memory that is read in every cycle still takes its clears.
+
 Precisely, a cycle counts against a free or retransmit request unless a full
 buffer so holds back one of its own reads, or a read of a relink or
 maintenance request that has waited 8 cycles, or an enqueue write takes the
-memory that such a waiting request writes. A read of the other one of free
-and retransmit held back elsewhere does not excuse the cycle. With enqueue
+memory that such a waiting request writes, or a clear holds back the reads
+of a memory that the request reads. A read of the other one of free and
+retransmit held back elsewhere does not excuse the cycle. With enqueue
 writing one bank's link memory every other cycle while free and retransmit
 read that bank in every cycle, each gets a read every fourth cycle and waits
 3 cycles, 2 of them held back by the full buffer. With enqueue writing the
@@ -315,7 +313,7 @@ zero, or when ``ahb_hsize`` is not 2.
 =======  ================  ======  ===============================================================
 addr     name              access  content
 =======  ================  ======  ===============================================================
-0x000    ID                RO      0x5242_4D04, answered in the fabric domain, also during core reset
+0x000    ID                RO      0x5242_4D05, answered in the fabric domain, also during core reset
 0x004    STATUS            RO      bit 0 core ready (out of reset, threading done), bit 1 relink
                                    active, until every flow has been probed and merged, which can
                                    be after the last list written, bits 7:4 ``plane_down`` as
@@ -332,9 +330,14 @@ addr     name              access  content
 0x028    MEM_WDATA_HI      RW      write data 63:32, not used for a link word
 0x02C    MEM_CTRL          W, R    write: bit 0 starts a read, bit 1 starts a write of the word at
                                    MEM_ADDR; read: bit 31 busy
-0x030    MEM_RDATA_LO      RO      bits 31:0 of the word of the last read
+0x030    MEM_RDATA_LO      RO      bits 31:0 of the word of the last read (link word below)
 0x034    MEM_RDATA_HI      RO      bits 63:32 of that word (0 for a link word)
 =======  ================  ======  ===============================================================
+
+A link word of an entry on a list names its successor: bits 11:0 the
+successor's entry pointer, bits 27:12 the successor's PSN bits 15:0, and
+bit 30 set. The link word of the last entry of a list has bit 30 clear, and
+so has the link word of a free entry.
 
 The low byte of ID is the revision, which changes whenever what the ports
 or registers do changes. A driver reads it to tell the releases apart.
@@ -353,7 +356,12 @@ revision  releases    what the ports and registers do
 0x03      3.1         as described here, except that a retransmit request of a flow
                       can start before an older request of the flow that waits
                       after a refusal
-0x04      3.2 on      as described here
+0x04      3.2         as described here, except that the enqueue port falls short of
+                      one transfer a cycle when every enqueue and every acknowledged
+                      flow have the same flow bit 0, no link word read through
+                      ``MEM_RDATA_LO`` has bit 30 set, and ``FREE_ENTRIES`` counts a
+                      freed entry again without waiting for a clear of its link word
+0x05      3.3 on      as described here
 ========  ==========  =============================================================
 
 Unused bits read 0. All registers from 0x004 up live in, or are fetched from,
@@ -362,9 +370,10 @@ handshake with the data held stable, and its data phase is stretched with
 ``ahb_hreadyout`` low until the answer is back, within 16 fabric cycles at
 the rated clocks. A read returns the value of one core cycle during the
 access. ``FREE_ENTRIES`` counts an entry again only once it is back in the
-allocator, which can be some cycles after its handle has been taken. While
-the core is in reset or threading its free lists, such an access ends with
-ERROR. The fabric side learns that the core is ready through
+allocator, which can be some cycles after its handle has been taken, since
+an entry freed from inside a list first waits for the clear of its link
+word. While the core is in reset or threading its free lists, such an
+access ends with ERROR. The fabric side learns that the core is ready through
 a two-stage synchronizer, so an access that starts within 4 fabric cycles
 after the core ports become ready can still end with ERROR. A write to a
 read-only register is ignored with OKAY.

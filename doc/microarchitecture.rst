@@ -4,7 +4,7 @@ Kurume-RBM microarchitecture
 This page fixes the contracts between the units of ``rbm``, so that each unit
 can be written and tested on its own. Sizes, row formats and the table
 operation codes are in ``rbm_pkg``. Cycle numbers count core clock edges.
-The notes describe release 3.2.
+The notes describe release 3.3.
 
 Entries and memories
 --------------------
@@ -17,19 +17,31 @@ and a link macro (``fakeram7_256x32``) that share the row.
 word               layout
 =================  ==============================================================
 descriptor         bits 23:0 PSN, bits 39:24 payload handle, 63:40 not read
-link (in a list)   bits 11:0 successor pointer, bits 27:12 successor PSN 15:0
+link (in a list)   bits 11:0 successor pointer, bits 27:12 successor PSN 15:0,
+                   bit 30 set (list bit), bits 31 and 29:28 zero
+link (list end)    bit 30 clear, other bits of no meaning
 link (free)        bits 11:0 next free entry of the same bank, bit 31 set on the
-                   last free entry of the bank
+                   last free entry of the bank, bits 30:12 zero
 head field         bits 11:0 head pointer, bits 15:12 head PSN 3:0
-tail field         bits 11:0 tail pointer, bit 12 valid (clear: list empty)
+tail field         bits 11:0 tail pointer, bit 12 valid (clear: list empty), which
+                   answers take from the valid flip-flops
 PSN half row       bits 23:0 recorded PSN (freed up to), bits 31:24 failover
 =================  ==============================================================
 
 A head or tail row holds plane *p* in bits ``16p+15 .. 16p``. Flow *f* lives
 in row ``f[7:1]`` of head macro ``f[0]`` and tail macro ``f[0]``, and in half
-``f[0]`` of PSN table row ``f[7:1]``. Failover bits 3:0 mark the planes whose
-list of the flow was merged away by the last relink, bit 4 is set while the
-flow's merge runs. Both are for status reads only.
+``f[0]`` of PSN table row ``f[7:1]``. The tail macro keeps the pointers, and
+the valid bits are flip-flops in ``rbm_table``. Failover bits 3:0 mark the
+planes whose list of the flow was merged away by the last relink, bit 4 is
+set while the flow's merge runs. Both are for status reads only.
+
+Bit 30 of a link word (``LINK_LIST_BIT``) is set on every word that names a
+successor in a list: the old tail's word that enqueue writes after a linked
+``TOP_ENQ``, and every word that relink writes. Threading and spills leave
+bits 30:12 clear, and every entry freed from inside a list has its link word
+zeroed (a clear) before it goes back to the allocator. Every entry therefore
+leaves the allocator with bit 30 clear, and the newest entry of a list always
+reads as its end.
 
 Every macro model writes the whole word (or the masked bits) and returns the
 old word on a same-row read and write.
@@ -77,41 +89,42 @@ that is when it has won both halves of its read. While the holder has a
 request, a grant of the other one, beside the holder's or ahead of it by its
 age, leaves the turn where it is. A holder without a request hands the turn
 to the other on its grant, which brings the performance run (``make
-peak-eco``) from 4,147 to 4,128 cycles with both changes of release 1.4. A
+peak``) from 4,147 to 4,128 cycles with both changes of release 1.4. A
 cycle in which a full write buffer holds the holder back does not pass the
 turn, or with enqueue writing the bank's link macro every other cycle the
 turn would pass in the refused cycles and the other requester would win most
 reads (80 of 100 in release 1.3, whose turn passed on a descriptor win).
 
-Free or retransmit, when a full buffer holds it back at one macro, cannot be
-granted in that cycle, so it takes part in no read pick of any macro
-(``read_held``). Relink and maintenance keep their picks, since the bound
-below does not count the cycles in which an urgent one is held back. Without
-this, a holder held at one macro still won the other macros it reads, and
-with enqueue writing that macro in every cycle it kept the other requester
-out of a shared macro for as long as the writes went on, while the turn
-never passed (free got 2 reads in 200 cycles behind retransmit held at its
-link macro, design review of release 1.4's change, finding E1). Passing the
-turn in such a cycle instead is not enough: when free and retransmit are
-held back in turn at two macros, each counted cycle of one follows a cycle
-in which the turn went to the other, and the formal proof below fails on it
-within six cycles. A flag per bank or per macro can order the two
-differently at the two macros of a request whose halves lie in different
-banks: each then wins one half and loses the other, and a turn that passes
-on a grant never passes again (52,779 cycles in the crossbar unit test).
-With one order at every macro this cannot happen. An aging count of 8 cycles
-raises any waiting request above the others, in the same order, so the read
-pick of every macro follows one order of the requesters in a cycle: the
-urgent ones, then the others, each group with the turn's holder first, then
-the other of free and retransmit, relink, maintenance. The write pick takes
-enqueue first and then relink and maintenance in the same urgent-first order
-(free and retransmit only read).
+Free or retransmit, when a full buffer or an urgent clear (below) holds it
+back at one macro, cannot be granted in that cycle, so it takes part in no
+read pick of any macro (``read_held``). Relink and maintenance keep their
+picks, since the bound below does not count the cycles in which an urgent
+one is held back. Without this, a holder held at one macro still won the
+other macros it reads, and with enqueue writing that macro in every cycle it
+kept the other requester out of a shared macro for as long as the writes
+went on, while the turn never passed (free got 2 reads in 200 cycles behind
+retransmit held at its link macro, design review of release 1.4's change,
+finding E1). Passing the turn in such a cycle instead is not enough: when
+free and retransmit are held back in turn at two macros, each counted cycle
+of one follows a cycle in which the turn went to the other, and the formal
+proof below fails on it within six cycles. A flag per bank or per macro can
+order the two differently at the two macros of a request whose halves lie in
+different banks: each then wins one half and loses the other, and a turn
+that passes on a grant never passes again (52,779 cycles in the crossbar
+unit test). With one order at every macro this cannot happen. An aging count
+of 8 cycles raises any waiting request above the others, in the same order,
+so the read pick of every macro follows one order of the requesters in a
+cycle: the urgent ones, then the others, each group with the turn's holder
+first, then the other of free and retransmit, relink, maintenance. The write
+pick takes enqueue first and then relink and maintenance in the same
+urgent-first order (free and retransmit only read).
 
 Free and retransmit each wait at most 3 cycles, 1 of them for each other, in
 cycles that count for the bound (interface specification, Throughput). A
-cycle does not count against a request when a full write buffer holds back
-one of its own reads or a read of an urgent relink or maintenance request,
-or when an enqueue write takes the macro that such an urgent request writes.
+cycle does not count against a request when a full write buffer or an urgent
+clear holds back one of its own reads or a read of an urgent relink or
+maintenance request, or when an enqueue write takes the macro that such an
+urgent request writes.
 In every such counted cycle the first request of the order that is not held
 back is granted, since it wins the read pick of each macro it reads and the
 write pick of each macro it writes. So in each counted cycle in which free
@@ -126,10 +139,12 @@ free's wait is urgent again in cycle *t* + 9 at the earliest, and free is
 urgent from cycle 8. Free thus waits at most 1 counted cycle for retransmit
 and 1 for each of relink and maintenance, and the same holds for retransmit.
 The crossbar unit test checks this in every cycle
-(``tests/units/core/xbar_check.sv``), and ``make formal-xbar-eco`` proves it on
+(``tests/units/core/xbar_check.sv``), and ``make formal-xbar`` proves it on
 the crossbar alone, with 8 and with 2 banks and with requests that may
 change in any cycle. The checker counts each request's cycles apart, so a
-request that waits while only the other one is held back is seen.
+request that waits while only the other one is held back is seen. Both
+present no clears, so the cycles in which an urgent clear holds reads back
+are not part of what they check.
 
 A read of a macro with a full buffer can wait longer, by every cycle in which
 a write for that macro is presented, and a relink or maintenance write by
@@ -175,6 +190,28 @@ reading, the full buffer costs free no cycle and drains once free reads
 elsewhere. The buffer therefore never holds more than four words, and an
 enqueue write is still granted in the cycle it is presented.
 
+Each link macro also has a clear register, with a held bit, a row and a
+2-bit age, for the clears that ``rbm_free`` offers, one for each bank
+(``clear_valid``, ``clear_row``, ``clear_taken``). Clears are not a
+requester, so the crossbar keeps its five requesters and its picks. The
+register takes the offered clear when it is empty or drains in that cycle,
+and no buffered word has the clear's row. A write of the held row that
+enters the buffer later drops the held clear, and a read of the held row
+returns zero. The register writes its zero word into the SRAM in a cycle in
+which the macro picks no read and the write buffer is not full, ahead of the
+buffer's own drain. A clear therefore normally never holds a read back or
+delays another write.
+
+A bank that retransmit reads in every cycle has no cycle without a read,
+however, and free needs a clear for each entry that it frees from inside a
+list, so its return pool would fill and stop its reads. While the pool is
+within 4 entries of full (``clear_press``), a clear that has been held for
+``CLEAR_PATIENCE`` (2) cycles is urgent. It holds back the reads of its macro
+for one cycle, like a full buffer with a presented write, and drains in that
+cycle (a full buffer drains first, and the clear in the next cycle). The age
+wraps while ``clear_press`` is low. In the shared-bank turn case free and
+retransmit then still share the bank's reads evenly.
+
 The enqueue requester writes only. Its descriptor half writes the new entry,
 and its link half writes the old tail's link word, usually in another bank.
 
@@ -208,9 +245,9 @@ The bound holds in every case, because enqueue writes are granted in the
 cycle they are presented, so enqueue's request register is free in every
 cycle and its post queue sends each answered write in the answer's own
 cycle. The post queue therefore never holds an answered write. The readers
-rely on this with room to spare: free re-reads a link word 4 cycles after
-its ``TOP_FREE_END`` answer (T+7 or later), retransmit may read the old
-tail's link word from T+4, and relink waits 12 cycles.
+rely on this with room to spare: free re-reads a stop entry's link word 4
+cycles after its ``TOP_FREE_END`` answer (T+7 or later), retransmit may read
+the old tail's link word from T+4, and relink waits 12 cycles.
 
 After reset the crossbar itself writes the free-list link word of row *r* in
 every link macro at once (row *r* + 1, or bit 31 on row 255), while
@@ -229,25 +266,59 @@ the head that the waiting walk reads next.
 Table pipeline (``rbm_table``)
 ------------------------------
 
-The table takes up to two operations a cycle, one in each of two lanes, and
-flow bit 0 picks the lane. A lane has the head and tail macros of its flows,
-a three-stage pipeline and the busy bits of its flows, and nothing in a lane's
-pipeline looks at the other lane. The requesters are enqueue, free,
-retransmit and relink. The operation reads the head, tail and PSN rows of its
-flow (stage 1), forwards into them every write of its lane that lands from the
-read cycle on (stage 2), and writes the new rows in stage 3. Stage 2 compares
-the flow with the lane's operations in stages 2 and 3 and with the write that
-lands in the read cycle itself, picks the youngest and muxes its row. The
-answer goes back to the requester in stage 3 (``tbl_rsp_*``).
+The table works in two lanes, and flow bit 0 picks the lane. A lane has the
+head and tail macros of its flows, the tail valid bits and busy bits of its
+flows, and a pipeline with two slots. In one cycle a lane takes an enqueue
+into its enqueue slot and one walk operation (``TOP_FREE_START``,
+``TOP_FREE_END``, ``TOP_FREE_FIX`` or ``TOP_RETX_START``) into its walk slot.
+The relink operations (``TOP_RL_PROBE``, ``TOP_RL_START``, ``TOP_RL_END``,
+``TOP_RL_SPLICE``) and ``TOP_REG_READ`` take both slots of their lane. Apart
+from the shared PSN macro, nothing in a lane's pipeline looks at the other
+lane. The requesters are enqueue, free, retransmit and relink.
+
+An operation reads its rows (stage 1), forwards into them every write of its
+lane that lands from the read cycle on and applies the operation (stage 2),
+and writes the changed fields and answers the requester in stage 3
+(``tbl_rsp_*``). The enqueue slot alone uses the tail macro in normal
+traffic. It reads the old tail in stage 1 and writes the new tail field in
+stage 3 as a masked one-field write, so a stream of one enqueue a cycle uses
+both ports of the lane's tail macro in every cycle and nothing else needs
+them. The walk slot reads the head macro and, for a PSN reader (below),
+the PSN macro. A whole-lane operation also reads the tail macro. Stage 2 forwards each field
+from the youngest write of the lane that has it: within a stage the enqueue
+slot before the walk slot, stage 3 before stage 4 (whose write landed in the
+read cycle), then the held PSN write (below), then the macro. The flow
+compares are made while the pick runs, so the forwarding muxes start from
+flip-flops.
+
+When an enqueue and a walk operation of the same flow are taken in one
+cycle, the walk operation counts as the earlier. Its clears of the valid
+bits come first, and its PSN write gives way to the enqueue's.
+
+Head writes are masked by field. The enqueue writes only its plane's head
+field, and only when its plane has no list. An enqueue and a walk operation
+write the head macro in one cycle only for the same flow, and their fields
+are then merged into one row write. The pick therefore never takes a
+head-writing walk operation (``TOP_FREE_END`` or ``TOP_FREE_FIX`` with a head
+mask) beside an enqueue of another flow in the lane that may write a head,
+that is, an enqueue whose plane has no list by the valid bits, or whose flow
+has a walk operation in stage 2 or a ``TOP_FREE_END`` at the free port that
+may clear them.
+
+The tail valid bits (``tail_valid``, one for each flow and plane, 1,024 in
+all) are flip-flops, with one clock gate for each group of 16 rows. The tail
+macro keeps only the pointers, which enqueues and relink operations use. The
+valid bits are read and updated in stage 2, the walk operation's clears
+first and then the enqueue's set, and they are cleared by a core reset and
+while the table clears after reset.
 
 The PSN macro is shared. It has one read and one write port, and each row
 holds flow 2k in bits 31:0 and flow 2k+1 in bits 63:32, so lane *m* always
 uses half *m*. Writes are masked by field, the recorded PSN (bits 23:0 of the
 half) and the failover byte (bits 31:24), so an operation that writes one
-field never needs to read the row first. Stage 2 forwards the two fields
-separately, each from the youngest operation of the lane that wrote it. Only
-the readers below get the recorded PSN and failover byte in their answer. The
-other answers carry zeros there.
+field never needs to read the row first. Only the readers below get the
+recorded PSN and failover byte in their answer. The other answers carry
+zeros there.
 
 ======================  ==========================  ============================
 operation               PSN reader                  PSN writer
@@ -263,70 +334,54 @@ operation               PSN reader                  PSN writer
 others                  no                          no
 ======================  ==========================  ============================
 
-In one cycle at most one PSN reader is taken across both lanes, and a reader
-and a writer may pair. The pick counts an enqueue as a writer whether or not it
-ends up writing, because that is only known in stage 2. In stage 2 the enqueue
-counts as a writer only if its flow has no tail in the lane's tail view, one
-flop a flow that follows the tail macro's writes, or if an operation of the
-same flow is in stage 2 or 3 and may still change the tails. An enqueue that
-cannot write thus leaves the next pick its full budget. Two writers may go in
-one cycle, one in each lane, because a write hold register absorbs the second
-write. When both lanes write in stage 3, lane 0 writes the macro and lane 1's
-write waits in the hold register, which goes ahead of any new write in the
-next cycle. The pick takes a second writer only when the hold register will be
-empty by its stage 3, counting the writers already in stages 2 and 3, so a
-write is at most one cycle late. Stage 2 forwards the PSN fields from three
-places: the lane's operation in stage 3, the one in stage 4 (whose write lands
-in the read cycle or is held), and the held write that landed in the read
-cycle.
+In one cycle at most one PSN reader is taken across both lanes, and readers
+and writers may pair. Whether an enqueue writes is only known in stage 2, so
+the pick counts it as a writer unless the valid bits show a list of its flow
+and no walk operation of the flow, in stage 2 or a ``TOP_FREE_END`` at the
+free port, may still clear them. An enqueue that cannot write thus leaves
+the next pick its full budget. Two writers may go in one cycle, from any of
+the four slots of the two lanes, because a write hold register absorbs the
+second write. When two slots write in stage 3, the first of lane 0's
+enqueue slot, lane 0's walk slot, lane 1's enqueue slot and lane 1's walk
+slot writes the macro, and the other write waits in the hold register,
+which goes ahead of any new write in the next cycle. The pick takes a second
+writer only when the hold register will be empty by its stage 3, counting
+the writers already in stages 2 and 3, so a write is at most one cycle late.
+The held write lands in the read cycle of the operations behind it, which
+the read-first macro does not return, so stage 2 forwards it from a copy.
 
 With the line-rate workload the PSN port takes about 0.7 writes a cycle
 (enqueues onto empty flows and free ends), so without the hold register an
 enqueue and a free end in the same cycle would keep one of them waiting and
 the free walks would fall behind during a relink.
 
-The pick goes through the requesters in order and takes each one whose lane is
-still free, that adds no second PSN reader and that fits the writer budget.
-The enqueue goes first. The leader, the first request other than the enqueue
-in round-robin order from a pointer, goes second, and the other requests
-follow in round-robin order. The pointer moves past the leader when it is
-taken and onto it when it is not, so a leader that lost keeps the lead even
-when a request ahead of it in the order arrives. A leader that has lost
-``LEAD_PATIENCE`` (6) cycles in a row goes first for one cycle, ahead of the
-enqueue. The first request in the order is always taken, so the enqueue
-loses at most one cycle in seven, and any other request waits at most 21
-cycles (three leaders of 7 cycles each).
+The pick goes through the requesters in order and takes each one whose slot
+of its lane is still free, that adds no second PSN reader, that fits the
+writer budget and that keeps the head-write rule. The enqueue goes first.
+The leader, the first request other than the enqueue in round-robin order
+from a pointer, goes second, and the other requests follow in round-robin
+order. The pointer moves past the leader when it is taken and onto it when
+it is not, so a leader that lost keeps the lead even when a request ahead of
+it in the order arrives. A leader that has lost ``LEAD_PATIENCE`` (6) cycles
+in a row goes first for one cycle, ahead of the enqueue. The first request
+in the order is always taken, so the enqueue loses at most one cycle in
+seven, and any other request waits at most 21 cycles (three leaders of 7
+cycles each).
 
-The enqueue port cannot make up a lost cycle in a run at one enqueue a
-cycle, so the other requesters normally wait for a cycle in which the
-enqueue leaves their lane free, and the patience only comes into play when
-enqueues of one lane come back to back. It is long enough for short runs of
-one lane, such as four flows of one parity enqueued in turn, to pass without
-a lost enqueue cycle.
-
-It is also short enough for the free walker when every enqueue goes to the
-lane of the free flows (the plain phase of the rate run). There each free
-start and end waits for the patience, and a walk slot stays taken from the
-end of its reads until its ``TOP_FREE_END`` is answered, so with a
-patience of 8 cycles two or three of the six slots were often waiting and
-the 4,096th handle left at cycle 4,141. With 6 it leaves at 4,121. The
-enqueue loses a cycle for every free operation in the lane whatever the
-patience, and the 4,096th enqueue goes from cycle 4,263 to 4,271, as the
-faster walks take a few more operations in that time.
-
-In that phase the lane takes an operation in every cycle up to the 4,096th
-enqueue: the enqueues, 92 free starts and 84 free ends, so the enqueue port
-cannot reach 4,128 cycles there. No change within the table's macros closes
-the gap. A start reads the tail row, and the tail macro's one read port is
-needed by every enqueue as well. Even if every end, which only writes, went
-in the same cycle as an enqueue, the lane would still need 4,096 + 92
-cycles. Meeting the limit this way would take at most 32 free operations in
-the lane, that is 16 walks for the 4,096 handles of eight flows.
+A walk operation waits for the enqueue only when it clashes with it: a
+relink operation or register read in the enqueue's lane, a head write
+against an enqueue of another flow that may write a head, or a PSN writer
+while the writer budget is one. The enqueue loses a cycle only to such a
+leader, and free and retransmit starts, which neither write a head nor
+write the PSN, always go beside it. For example, in the one-lane phase of
+the rate run, where every enqueue and every acknowledged flow is even,
+``enq_ready`` stays high throughout while the free starts and ends of lane 0
+go in its walk slot.
 
 The table also keeps, in flip-flops, three bits a flow: ``walk_busy`` (a
 free or retransmit walk runs), ``merge_busy`` (a relink merge runs) and
 ``merge_wait`` (a merge waits for a walk to end). They are read and set in
-stage 2 of the flow's lane.
+stage 2 of the walk slot of the flow's lane.
 
 Walk holds keep a flow's walks from starving one another. Without them a
 request waits for as long as ACKs of its flow keep a free walk running,
@@ -371,59 +426,99 @@ of its flow taken before it, at most seven, each of which adds its own replay
 and at most one free walk. A walk lasts as long as its list, so the bound
 grows with the entries a flow holds.
 
-After a core reset the table writes zeros to all 128 rows of its five macros
-and then raises ``table_ready``. No operation is taken before that.
+Walks never read the tail macro. A walk finds the end of each list from the
+link words, whose bit 30 is clear on the newest entry of a list, and from
+the append notes. The table sends the flow, plane and old tail of every
+enqueue that linked onto a list out of stage 3 (``append_valid``,
+``append_flow``, ``append_plane``, ``append_old_tail``), in the cycle of the
+enqueue's answer, and the enqueue's link write to the old tail is granted in
+the next cycle. A walk takes the notes of its flow from the cycle of its
+start answer on. That cycle is included, because an enqueue taken in the
+same cycle as the start counts as the later one. For each plane the walk
+keeps the old tail of the first note, its stop entry, which is the tail that
+the list had when the walk started. A walk never reads past its stop entry,
+nor past an entry whose link word has bit 30 clear, so it sees exactly the
+list that its start saw. For example, list (12, 0) holds entries A and B
+when a replay starts, and an enqueue of the same cycle links C behind B. The
+note names B, so the replay ends at B whether its read of B returns the link
+word that names C or the old one with bit 30 clear.
+
+``TOP_FREE_START`` and ``TOP_RETX_START`` answer the head row and, in the
+tail row, only the valid bits (bit 12 of each field, with the pointer bits
+zero). The relink operations and ``TOP_REG_READ`` answer the full tail row,
+the pointers from the macro and the valid bits from the flip-flops.
+
+A free walk ends with ``TOP_FREE_END``. Its ``last_mask`` gives the planes
+that the walk freed up to the entry where it stopped, and ``appended`` the
+planes of ``last_mask`` with a note since the start. ``rbm_free`` keeps
+``appended`` up to date while the end waits for the table, so it holds every
+note up to the cycle before the table takes the end. The enqueues that send
+later notes were taken one and two cycles before the end, and stage 2 adds
+the linked ones of the flow from stages 3 and 4. The answer gives
+``moved_mask`` = ``last_mask`` & ``appended``, the valid bits of the other
+planes of ``last_mask`` are cleared, and ``walk_busy`` clears when
+``moved_mask`` is zero. A moved plane's head still names the freed stop
+entry. ``rbm_free`` reads the stop entry's link word at least 4 cycles after
+the end answer and sends ``TOP_FREE_FIX`` with the successor as the head.
+
+After a core reset the table writes zeros to all 128 rows of its five macros,
+clears the valid bits and then raises ``table_ready``. No operation is taken
+before that.
 
 =====================  =============================================================
-operation              what stage 2 does with the forwarded rows H, T, P of flow f
+operation              what stage 2 does with the forwarded rows H, T, P and the
+                       valid bits V of flow f
 =====================  =============================================================
-``TOP_ENQ``            plane q, entry n, PSN s. If T[q] is valid, the answer gives
-                       the old tail and ``linked``, and enqueue writes the old
-                       tail's link word. If not, H[q] := (n, s[3:0]). T[q] := (n,
-                       valid). If all four tails were empty and ``merge_busy`` is
+``TOP_ENQ``            plane q, entry n, PSN s. If V[q] is set, after the clears of
+                       a walk operation of f taken in the same cycle, the answer
+                       gives the old tail T[q] and ``linked``, the table sends an
+                       append note, and enqueue writes the old tail's link word.
+                       If not, H[q] := (n, s[3:0]). T[q] := n and V[q] is set. If
+                       all four valid bits were clear and ``merge_busy`` is
                        clear, the recorded PSN := s - 1. Never refused.
 ``TOP_FREE_START``     Refused, with the free hold set, if any busy bit of f is
                        set or if the retransmit holds f and free does not have
                        the turn. Else sets ``walk_busy``, clears the free hold,
-                       passes the turn to retransmit and answers H, T and the
+                       passes the turn to retransmit and answers H, V and the
                        recorded PSN.
 ``TOP_FREE_END``       For each plane in ``head_mask``, H[q] := the given field.
-                       For each plane in ``last_mask``, whose list the walk
-                       emptied: if T[q] still names the given entry, T[q] is
-                       cleared; otherwise the answer sets that plane in
-                       ``moved_mask``. The recorded PSN := the given PSN when
+                       Each plane of ``last_mask`` that is in ``appended`` or
+                       has a linked enqueue of f in stage 3 or 4 is set in
+                       ``moved_mask``. V[q] is cleared for the other planes of
+                       ``last_mask``. The recorded PSN := the given PSN when
                        ``psn_we``. ``walk_busy`` clears when ``moved_mask`` is
                        empty.
 ``TOP_FREE_FIX``       H[q] := the given field (the successor read from the
-                       emptied entry's link word). ``walk_busy`` clears when
+                       stop entry's link word). ``walk_busy`` clears when
                        ``done`` is set.
 ``TOP_RETX_START``     Refused, with the retransmit hold set, if any busy bit
                        of f is set, if free holds f and retransmit does not
                        have the turn, or if ``queued`` is clear and either kind
                        holds f. Else sets ``walk_busy``, clears the retransmit
-                       hold, passes the turn to free and answers H[q] and
-                       T[q].
-``TOP_RL_PROBE``       Answers H, T and the busy bits. Writes nothing.
+                       hold, passes the turn to free and answers H and V.
+``TOP_RL_PROBE``       Answers H, T, V and the busy bits. Writes nothing.
 ``TOP_RL_START``       Source plane p, target t. Refused, with ``merge_wait``
                        set, while ``walk_busy``. Else sets ``merge_busy``,
-                       clears ``merge_wait``, answers H and T, and clears T[p]
-                       and T[t]. New enqueues on t then build the side chain.
-``TOP_RL_END``         Merged head field h, tail entry m. If T[t] is empty,
-                       H[t] := h, T[t] := (m, valid) and ``merge_busy`` clears.
-                       Otherwise the answer gives the side chain's head H[t] and
-                       ``splice``; nothing is written.
+                       clears ``merge_wait``, answers H, T and V, and clears
+                       T[p], T[t], V[p] and V[t]. New enqueues on t then build
+                       the side chain.
+``TOP_RL_END``         Merged head field h, tail entry m. If V[t] is clear,
+                       H[t] := h, T[t] := m, V[t] is set and ``merge_busy``
+                       clears. Otherwise the answer gives the side chain's head
+                       H[t] and ``splice``, and nothing is written.
 ``TOP_RL_SPLICE``      H[t] := h. ``merge_busy`` clears. Relink has written the
                        merged tail's link word to the side chain's head first.
-``TOP_REG_READ``       Answers H, T and P of f for a register read.
+``TOP_REG_READ``       Answers H, T, V and P of f for a register read.
 =====================  =============================================================
 
-Fields of ``heads``, ``head_mask``, ``last_entries`` and ``last_mask`` are
-indexed by plane. ``TOP_FREE_FIX`` writes the heads under ``head_mask``.
-``TOP_RL_END`` writes H[t] only under ``head_mask[t]`` and T[t] only under
-``last_mask[t]``, and ``TOP_RL_SPLICE`` writes H[t] only under
-``head_mask[t]``, so a merge that found both lists empty ends without a list
-write. ``TOP_RL_START`` sets failover bit 4 and the source plane's bit, and
-the operation that clears ``merge_busy`` clears bit 4.
+Fields of ``heads``, ``head_mask``, ``last_entries``, ``last_mask`` and
+``appended`` are indexed by plane. ``TOP_FREE_FIX`` writes the heads under
+``head_mask``. ``TOP_RL_END`` writes H[t] only under ``head_mask[t]`` and
+T[t] only under ``last_mask[t]``, taking the entry from ``last_entries``, and
+``TOP_RL_SPLICE`` writes H[t] only under ``head_mask[t]``, so a merge that
+found both lists empty ends without a list write. No other operation uses
+``last_entries``. ``TOP_RL_START`` sets failover bit 4 and the source plane's
+bit, and the operation that clears ``merge_busy`` clears bit 4.
 
 Each requester has a port ``<unit>_tbl_valid``, ``<unit>_tbl_ready`` and
 ``<unit>_tbl_req`` (``table_req_t``); ready in a cycle means the operation is
@@ -485,8 +580,8 @@ cycles after the ACK was taken, plus 3 cycles for each list of the flow on
 a lower-numbered plane whose head PSN has the same four low bits as the
 first PSN to free. An enqueue of the ACK's flow accepted in the
 cycle before adds up to 2 cycles, and one that waits for a free entry adds
-its wait. Enqueues of other flows add nothing, unless the table takes one
-of the same lane ahead of the ``TOP_FREE_START`` in cycle 2 (1 cycle):
+its wait. Enqueues of other flows add nothing, since the start goes into the
+walk slot of its lane beside any enqueue:
 
 =====  =============================================================
 cycle  step
@@ -507,8 +602,7 @@ cycle  step
 
 Without other traffic, the first beat of a replay shows at the pins 7 cycles
 after the request was taken (6 for an empty list). Enqueues of other flows
-add nothing, unless the table takes one of the same lane ahead of the
-``TOP_RETX_START`` in cycle 1 (1 cycle):
+add nothing, for the same reason:
 
 =====  =============================================================
 cycle  step
@@ -519,7 +613,8 @@ cycle  step
 2      table stage 2
 3      answer; ``rbm_retx`` loads the head read into its request register
 4      the crossbar grants the read and the SRAM reads
-5      the descriptor enters the completion queue
+5      the descriptor and link word come back, and the descriptor enters the
+       completion queue with its last flag
 6      the completion queue retires it and the unit offers it to the top
 7      ``retx_valid`` at the pins
 =====  =============================================================
@@ -530,7 +625,8 @@ Units
 ``rbm_enqueue``
   Registers the port, takes an entry from the allocator, remaps a down plane
   to ``target_plane(flow, relink_down, plane)``, sends ``TOP_ENQ`` and posts
-  the descriptor write and, if ``linked``, the old tail's link write. Ready is
+  the descriptor write and, if ``linked``, the old tail's link write with
+  bit 30 set. Ready is
   low while the core is in reset or threading, while the allocator has no
   entry in the registered count (a free in the same cycle does not count),
   or while its own queue toward the table or crossbar is full.
@@ -557,9 +653,9 @@ Units
   The maintenance port serves one request at a time, and its spill writes go
   to link macros that free and retransmit read in most cycles, so a spill can
   wait many cycles for its grant. When a return had to wait for its spill,
-  free's return buffer filled and its reads stopped. In a run with eight
+  free's returns backed up and its reads stopped. In a run with eight
   flows freed at the enqueue rate (one ACK every 8 cycles) the spill queue
-  brought the cycles in which free's full return buffer stopped its reads
+  brought the cycles in which free's backed-up returns stopped its reads
   from 564 to 16, and the 4,096th handle from cycle 4,784 to 4,194.
 
   Entries taken one after another thus sit in different banks. Handing out
@@ -652,26 +748,42 @@ Units
   after it, so that several reads of one walk are in flight. A read ahead
   carries the low bits of its PSN and is dropped when an earlier read of the
   walk does not match. A descriptor whose full PSN differs is not freed, and
-  the walk tries the next plane whose head bits match. The
-  walk ends when no head holds the next PSN or the next PSN is after the
-  item's PSN, with ``TOP_FREE_END`` and, for a moved tail, a link read and
-  ``TOP_FREE_FIX``. Each freed handle leaves on ``free_handle``, and the entry
-  goes back to the allocator only after the operation that ends its list.
+  the walk tries the next plane whose head bits match. A plane's walk stops
+  at an entry whose link word has bit 30 clear or at the plane's stop entry
+  (see the table section). The walk ends when no head holds the next PSN or
+  the next PSN is after the item's PSN, with ``TOP_FREE_END`` and, for each
+  moved plane, a link read of its stop entry and ``TOP_FREE_FIX``. Each freed
+  handle leaves on ``free_handle``.
+
+  Freed entries wait in a return pool of 24 entries. An entry freed from
+  inside a list needs a clear of its link word before it goes back to the
+  allocator, and so does a stop entry whose plane was moved or had a note,
+  once its fix read has taken the successor. A list's last entry that no
+  enqueue linked behind goes back without one. An entry that ended its list
+  enters the pool only after the walk's last table operation, since an
+  enqueue may link behind it until the table has seen the end. Each bank is
+  offered the clear of its lowest pool entry that needs one (``clear_valid``,
+  ``clear_row``), so a busy link macro holds back only its own entries, and
+  clean entries go to the allocator one a cycle in any order. A freed entry
+  thus reaches the allocator, and ``FREE_ENTRIES``, only after its clear.
+  The walker stops issuing reads while the pool could overflow with the
+  reads in flight, and raises ``clear_press`` while the pool is within 4
+  entries of full.
+
   The user may restart a flow at any PSN once its last handle is out, which
   can be before the walk's ``TOP_FREE_END`` reaches the table. The restart's
-  ``TOP_ENQ`` then finds the old tails valid and keeps the recorded PSN. So a
-  walk notes the first ``TOP_ENQ`` of its flow that the table takes after
-  its start, and an end that empties every list the walk saw writes that
-  enqueue's PSN minus one as the recorded PSN, also while it waits in the end
-  register. With consecutive PSNs that is the PSN the walk freed last.
+  ``TOP_ENQ`` then finds the old valid bits set and keeps the recorded PSN.
+  So a walk notes the first ``TOP_ENQ`` of its flow that the table takes from
+  its start on, one taken in the same cycle as the start included, and an
+  end that empties every list the walk saw writes that enqueue's PSN minus
+  one as the recorded PSN, also while it waits in the end register. With
+  consecutive PSNs that is the PSN the walk freed last.
 
-  Starts wait in one register and ends and fixes in another. The port offers
-  the end, or the start when the end's flow is in the lane of the enqueue's
-  request in the same cycle and the start's is not, so a start does not wait
-  behind an end that the enqueue holds back. An item that arrives while no
-  other item waits to start goes into the start register in its own cycle.
-  The walk's first read issues with the start answer, and a handle passes
-  the handle buffer while the buffer is empty.
+  Starts wait in one register and ends and fixes in another, and the port
+  offers the end first. An item that arrives while no other item waits to
+  start goes into the start register in its own cycle. The walk's first read
+  issues with the start answer, and a handle passes the handle buffer while
+  the buffer is empty.
 
   The bank hint for ``rbm_retx`` names the bank of the read that free will
   likely present next. For a start it takes the head whose tag matches in
@@ -681,8 +793,9 @@ Units
 
 ``rbm_retx``
   Queues up to eight requests, starts each with ``TOP_RETX_START`` (waiting
-  while refused), and walks each list from the head to the tail read at the
-  start, one hop per three cycles, interleaving walks for one read a cycle.
+  while refused), and walks each list from the head to its stop entry or to
+  an entry whose link word has bit 30 clear, one hop per three cycles,
+  interleaving walks for one read a cycle.
   Each request keeps a mask of the requests of its flow taken before it and
   not yet ended, and its start is sent only when the mask is empty, so the
   requests of one flow start in the order taken and never refuse one another.
@@ -690,13 +803,20 @@ Units
   request goes straight to the table only while no start is pending and no
   slot holds a request of its flow, also one whose last beat leaves in that
   cycle.
+  Every read takes the descriptor and the link word, the last one's too. The
+  stop entry is compared with the read's pointer in its grant cycle, and the
+  last flag of a beat comes with its entry's read and is kept in the
+  completion queue beside the descriptor.
   When no walk waits for its turn, the walk whose link word is back issues
-  its next read in the same cycle, so the last walks of a burst hop in two
-  cycles. Whether a walk has reached its tail is kept in a flag for each
-  walk, so the pick does not compare pointers.
+  its next read in the same cycle from that link word, whatever its list
+  bit, so the last walks of a burst hop in two cycles and the SRAM output
+  reaches no enable. A read made from a link word whose bit 30 was clear is
+  void. It takes its place in the completion queue, gives no beat and
+  changes no walk.
   Descriptors return through an in-order completion queue of ``NUM_BANKS``
   slots whose pointers carry a wrap bit, and leave through an elastic buffer.
-  An empty list gives one beat with ``retx_empty`` and ``retx_last``.
+  An empty list, whose valid bit is clear in the start answer, gives one
+  beat with ``retx_empty`` and ``retx_last``.
 
 ``rbm_relink``
   On a synchronized plane going down while idle, latches ``relink_down``,

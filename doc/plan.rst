@@ -40,8 +40,8 @@ A short example shows the normal path. Flow 12 sends PSN 0x000105 on plane 2.
 Enqueue takes a free entry from the allocator, say 0x3A7 (bank 3, row 0xA7),
 and reads the tail of list (12, 2) in the table pipeline. The tail is 0x1F0,
 so the table sets the tail to 0x3A7 and enqueue writes the descriptor into
-row 0xA7 of descriptor bank 3 and the link word {0x3A7, 0x0105} into row 0xF0
-of link bank 1. Later an ACK for flow 12 with PSN 0x000108 arrives. The PSN
+row 0xA7 of descriptor bank 3 and the link word {0x3A7, 0x0105}, with its
+list bit set, into row 0xF0 of link bank 1. Later an ACK for flow 12 with PSN 0x000108 arrives. The PSN
 table says that the flow is freed up to 0x000104, so the free walker looks for
 PSN 0x000105. The head fields carry the low four PSN bits, and the head of
 plane 2 shows 5, so the walker reads that head's descriptor and link word,
@@ -55,25 +55,33 @@ Descriptors live in ``NUM_BANKS`` banks, planned at 8. A bank is one
 descriptor macro and one link macro that share a row address. An entry is a
 12-bit pointer (bank in bits 11:8, row in bits 7:0), so 8 banks give 2,048
 entries. The link word of an entry describes its successor in the list, with
-the successor's pointer and the low 16 bits of its PSN. Linking a new tail is
-then a single write to the old tail's link word, and a walk knows the next
-PSN before it reads the next entry. A free entry's link word holds the next
-free entry of its bank, which threads the free list through the link macro.
+the successor's pointer, the low 16 bits of its PSN and a list bit that says
+that the word names a successor. Linking a new tail is then a single write
+to the old tail's link word, and a walk knows the next PSN before it reads
+the next entry. The newest entry of a list has the list bit clear, so a walk
+finds the end of a list from the link words and the table's append notes
+(below) and never reads the tail table. A
+free entry's link word holds the next free entry of its bank, which threads
+the free list through the link macro, and an entry freed from inside a list
+has its link word cleared before it is handed out again, so that it reads as
+a list's end.
 
 =================  ======================  =====  ==========================================
 memory             macro                   count  content
 =================  ======================  =====  ==========================================
 descriptor bank    ``fakeram_256x64``      8      the descriptor of each entry
-link bank          ``fakeram7_256x32``     8      successor pointer and its PSN bits 15:0,
-                                                  or the next free entry
+link bank          ``fakeram7_256x32``     8      successor pointer, its PSN bits 15:0 and
+                                                  the list bit, or the next free entry
 head table         ``fakeregfile_128x64``  2      per flow and plane: head pointer and
                                                   the head's PSN bits 3:0
-tail table         ``fakeregfile_128x64``  2      per flow and plane: tail pointer and valid
+tail table         ``fakeregfile_128x64``  2      per flow and plane: tail pointer (the valid
+                                                  bits are flip-flops)
 PSN table          ``fakeregfile_128x64``  1      per flow: PSN freed up to, failover state
 =================  ======================  =====  ==========================================
 
 A head or tail row holds the four planes of one flow, 16 bits each, and flow
-bit 0 picks one of the two macros. The PSN table holds two flows a row and is
+bit 0 picks one of the two macros. The tail valid bits, one for each flow
+and plane, are kept in flip-flops beside the table. The PSN table holds two flows a row and is
 written with its bit mask. The exact row formats and the rules for a
 same-row read and write are in the Kurume-RBM microarchitecture, section
 "Entries and memories". We use our own models of the three macros, because
@@ -97,14 +105,16 @@ unit                job
                     banks in turn
 ``rbm_ack``         queues ACKs as (flow, PSN) items
 ``rbm_free``        walks a flow from its freed-up-to PSN to the ACK's PSN,
-                    up to six walks at once
+                    up to six walks at once, and clears the link words of
+                    freed entries
 ``rbm_retx``        replays up to eight lists at once and puts the beats back
                     in list order
 ``rbm_relink``      merges a down plane's lists into the surviving ones
 ``rbm_table``       head, tail and PSN tables with a three-stage
-                    read-modify-write pipeline and same-flow forwarding
+                    read-modify-write pipeline of two slots a lane and
+                    same-flow forwarding
 ``rbm_xbar``        five requesters to 16 bank macros, with a write buffer at
-                    each macro
+                    each macro and a clear register at each link macro
 ``rbm_regs``        AHB-Lite slave and the handshake crossing to the core
 ==================  ===========================================================
 
@@ -118,8 +128,11 @@ crossbar accepts them, and drain in cycles that no read uses. The table
 pipeline reads a flow's rows in stage 1, forwards into them every write that
 lands from the read cycle on in stage 2, and writes them in stage 3. Walks
 that span several hops are ordered by three busy bits for each flow, which
-are read and set in stage 2. The Kurume-RBM microarchitecture gives each
-table operation and crossbar signal.
+are read and set in stage 2. A walk stops at the tail that its list had when
+it started. The table sends a note with the old tail of every enqueue that
+links onto a list, and the walk keeps the first note of each plane as its
+stop entry. The Kurume-RBM microarchitecture gives each table operation and
+crossbar signal.
 
 Relink
 ------
@@ -201,17 +214,21 @@ is the ACK to its first freed handle (about 10 cycles), so the bound is
 cycles after it is accepted, which is the limit, and the empty answer of an
 empty list after 6. The bench's retx run fails on any request over 7.
 
-Open point. The table pipeline takes one operation a cycle. The peak run
-needs one ``TOP_ENQ`` a cycle, two operations (start and end) for each ACK
-walk, which is 0.5 a cycle at one ACK every fourth cycle, and one
-``TOP_RETX_START`` for each replayed list. That is about 1.6 operations a
-cycle, so with one a cycle the run needs at least 4,096 + 2 x 1,024, or
-6,144 cycles. The workload run needs 0.35 + 2 x 0.35 = 1.05 a cycle before relink
-adds its own. The table must therefore accept about two operations a cycle.
-Since flow bit 0 already splits the head and tail tables over two macros, one
-pipeline lane for each flow parity is the natural fix, with the single PSN
-macro shared between the lanes (one read and one masked write a cycle). This
-changes the table contract and must be settled before the table RTL.
+Table rate. The peak run needs one ``TOP_ENQ`` a cycle, two operations
+(start and end) for each ACK walk, which is 0.5 a cycle at one ACK every
+fourth cycle, and one ``TOP_RETX_START`` for each replayed list. That is
+about 1.6 operations a cycle, and the workload run needs 0.35 + 2 x 0.35 =
+1.05 a cycle before relink adds its own. Flow bit 0 already splits the head
+and tail tables over two macros, so the table has one lane for each flow
+parity, with the single PSN macro shared between the lanes (one read and one
+masked write a cycle, and a hold register for a second write). All traffic
+can also fall on one lane, when every enqueue and every acknowledged flow
+have the same flow bit 0. A stream of one enqueue a cycle then uses both
+ports of the lane's tail macro in every cycle, for the old tail's read and
+the new tail's write. Each lane therefore takes an enqueue and a walk
+operation in the same cycle, in two slots, and the walk operations use only
+the head and PSN macros and the valid bits. Relink operations and register
+reads take both slots of their lane.
 
 Clocks and resets
 -----------------
@@ -447,6 +464,23 @@ synthesis. The floorplan reports the share of the core that the netlist
 fills (55.0% for the frozen netlist) and stops above 65%. The floorplan
 check holds the placed cells, taps and macros to the same 65%. Scan flops,
 port buffers, taps and repair take the frozen netlist to about 60% there.
+
+Release 3.3 has so far been laid out only in a trial layout, not in a
+release run, and the trial's figures are above the aim:
+
+===============================  ==============  ==========================
+figure                           release 3.2     release 3.3, trial layout
+===============================  ==============  ==========================
+synthesized cells                63,906          75,000
+routed utilization (aim 65%)     64.5%           69.9%
+hold cells                       1,405           2,308
+setup at SS, repair stage                        +47.0 ps
+===============================  ==============  ==========================
+
+The growth comes from the 1,024 tail valid bits, the table's second slot
+with its pipeline and forwarding, the free walker's return pool of 24
+entries and the clear registers. At 69.9% the trial lies above the 65% to
+which the floorplan check holds the layout, and this is open.
 
 Banks. The eight banks stand in two rows of four, one row against the south
 edge and one against the north edge. The macro pins are all on the west edge

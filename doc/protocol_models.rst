@@ -23,7 +23,10 @@ atomic here, and an answer is handed to its requester through a handler
 that fails on any answer its state does not expect. Reads and posted
 writes are separate steps that the crossbar takes in any order the contract
 allows. Enqueue's posted writes wait in its own queue until the crossbar
-takes them, so a later table operation can overtake them.
+takes them, so a later table operation can overtake them. Walks find the end
+of a list from the list bit of its link words and from the append notes of
+linked enqueues, and free's clear of a link word is taken with the read that
+decides it.
 
 =======================  =============================================================
 size                     value
@@ -48,8 +51,9 @@ It checks:
 * Order. Every list stays in PSN order, also after a merge with a side chain.
   When no operation is open, each list in memory (head, link words, tail)
   equals the reference list.
-* Frees. No entry is freed before its ACK, and only the list head holding
-  the next PSN is freed.
+* Frees. No entry is freed before its ACK, only the list head holding the
+  next PSN is freed, and the re-read of a moved stop entry finds its
+  successor.
 * Busy bits. No walk starts while a merge waits, and no handle of a beat
   that still waits at the retransmit port is freed.
 * Relink. After the merge the down plane's list is empty.
@@ -60,15 +64,19 @@ Table pipeline model
 --------------------
 
 ``murphi/table.m`` runs the same units on the table pipeline cycle by cycle.
-A clock step takes at most one waiting operation into stage 1, or a bubble.
-Stage 1 reads the macros before the stage 3 write of the same cycle lands.
-Stage 2 forwards the row of the operation in stage 3 and the row written in
-its own read cycle, youngest first, applies the operation, and sets and reads
-the busy bits. Stage 3 writes the row. A requester may present its next
-operation in the cycle after stage 2, which is as early as the contract
-allows. Link writes of enqueue, relink and maintenance go through one
-in-order buffer of the link macro, and reads take the youngest buffered word.
-The units themselves run in untimed steps between clock steps.
+A clock step takes an enqueue and at most one other operation into stage 1,
+a relink operation alone, or a bubble. Stage 1 reads the macros before the
+stage 3 write of the same cycle lands. Stage 2 forwards the row of the
+operation in stage 3 and the row written in its own read cycle, youngest
+first, applies the walk or relink operation and then the enqueue, and sets
+and reads the busy and valid bits. Stage 3 writes the row and answers, and
+a linked enqueue's answer sends its append note. A requester may present its
+next operation in the cycle after stage 2, which is as early as the contract
+allows. Enqueue's writes are taken in the cycle after its answer, and reads
+are granted in the cycle after their request or later. Link writes of
+enqueue, relink, maintenance and free's clears go through one in-order
+buffer of the link macro, and reads take the youngest buffered word. The
+units themselves run in untimed steps between clock steps.
 
 The full model does not finish in five minutes, so it runs in two
 configurations.
@@ -76,12 +84,14 @@ configurations.
 =================  ==========================================================
 configuration      what it holds
 =================  ==========================================================
-``table_walks``    enqueue and the free walker with the last-entry end
-                   (``TOP_FREE_END``, link re-read, ``TOP_FREE_FIX``), 3
-                   entries, a write buffer of 1 word
+``table_walks``    enqueue and the free walker with its stop entries, the
+                   moved rule (``TOP_FREE_END``, link re-read,
+                   ``TOP_FREE_FIX``) and the clears, 3 entries, a write buffer
+                   of 1 word
 ``table_merge``    enqueue, the relink merge with ``TOP_RL_START``, ``END``
-                   and ``SPLICE`` and the side chain, retransmit walk start and
-                   end for the busy bits, 4 entries, a write buffer of 2 words
+                   and ``SPLICE`` and the side chain, the retransmit walker
+                   with its stop entries, 4 entries, a write buffer of 2
+                   words
 =================  ==========================================================
 
 Both check the same properties as the message model, with the lists read
@@ -93,17 +103,18 @@ Results
 =================================  ========  ===========  ===================
 run                                time (s)  states       result
 =================================  ========  ===========  ===================
-``lists``                          27        600,853      no error
-``table_walks``                    170       7,103,378    no error
-``table_merge``                    5         128,942      no error
+``lists``                          24        600,373      no error
+``table_walks``                    120       5,557,705    no error
+``table_merge``                    6         167,970      no error
 =================================  ========  ===========  ===================
 
-The times are for verification alone, on four threads. In ``table_walks``
-about 60 s go to the search and the rest to the liveness proof. A whole
-``make model`` takes about five minutes with compilation. Each run also
-checks that covers were reached: a moved tail re-read, a head skipped for
-a wrong full PSN, a merge that waits, a merge of two lists, a splice, and a
-read that waits for an enqueue write.
+The times are for verification alone, on four threads. A whole ``make
+model`` takes 4 min 22 s on four threads with compilation. Each run also
+checks that its covers were reached: a moved stop entry re-read, a free walk
+and a replay that reach a stop entry, a head skipped for a wrong full PSN, a
+merge that waits, a merge of two lists and a splice, and in the message
+model also a replay of a merged list and a read that waits for an enqueue
+write.
 
 The variants below each drop one rule, and ``make model`` checks that each
 one breaks the named property.
@@ -111,10 +122,21 @@ one breaks the named property.
 ==================================  ================================  ==========================
 variant                             rule dropped                      property broken
 ==================================  ================================  ==========================
-``table_no_read_cycle_forward``     forward of the write landing in   list in memory matches
-                                    the read cycle
-``table_no_tail_recheck``           ``TOP_FREE_END`` clears the tail  list in memory matches
-                                    without comparing it
+``table_no_read_cycle_forward``     forward of the write landing in   an enqueue reads a tail
+                                    the read cycle                    pointer that the row it
+                                                                      read does not hold yet
+``table_notes_after_answer``        walks take the notes of their     replay ran past the list
+                                    start answer's cycle
+``table_end_without_pipeline``      ``TOP_FREE_END`` adds the linked  list in memory matches
+                                    enqueues in stages 3 and 4
+``table_no_link_clear``             free clears the link word of      list in memory matches
+                                    every entry freed from inside a
+                                    list
+``table_clear_before_fix_read``     a moved stop entry's clear waits  re-read of a moved stop
+                                    for its fix read                  entry finds a successor
+``table_enqueue_before_walk``       a walk operation counts before    list in memory matches
+                                    an enqueue of its flow taken in
+                                    the same cycle
 ``lists_no_read_guard``             ordering of enqueue's writes      stale descriptor read
                                     before later reads
 ``lists_early_probe``               relink probe waits for remapped   down plane empty after
@@ -125,7 +147,11 @@ variant                             rule dropped                      property b
                                     accepted beat                     still listed
 ==================================  ================================  ==========================
 
-Each runs in under a second.
+Each runs in under a second. ``table_notes_after_answer`` runs in the
+``table_merge`` configuration, the other ``table_`` variants in
+``table_walks``. Without the forward, an enqueue's stage 2 finds its plane
+valid in the flip-flops but reads a row written before the tail pointer
+was, so the model stops at the read of that undefined pointer.
 
 Decisions for the specification
 -------------------------------
@@ -134,13 +160,10 @@ The models could not be written without fixing the points below. Each is
 consistent with the microarchitecture page and should be stated in the
 interface specification or the unit descriptions.
 
-Stage 2 forwards from two writes, not three. The operation in stage 2 read
-its row one cycle earlier, so it misses the row that the operation now in
-stage 3 is writing and the row that landed in its own read cycle. The
-phrase "the operations in stages 2 and 3 and the write that lands in the
-read cycle" in the table section should read "the operation in stage 3 and
-the write that landed in the read cycle". The header of the table RTL
-already says so.
+Stage 2 forwards from two writes of each slot, not three. The operation in
+stage 2 read its row one cycle earlier, so it misses the row that the
+operation now in stage 3 is writing and the row that the operation now in
+stage 4 wrote in the read cycle.
 
 A read must see every enqueue write whose table answer came before the
 reader's own table answer. This covers free, retransmit and relink, and
@@ -150,8 +173,8 @@ gets this from two rules: enqueue writes always win their macro, and a read
 sees an enqueue write granted in its own cycle. That is enough only if
 enqueue presents the crossbar request for a ``TOP_ENQ`` answer no later than
 the cycle after the answer, with no queue in between. If enqueue ever holds
-such a request longer, a read of that row must wait for it (the model's
-guard).
+such a request longer, a read of that row must wait for it (the message
+model's guard).
 
 A merge waits on a walk, and walks wait on a waiting merge. ``TOP_FREE_START``
 and ``TOP_RETX_START`` are refused while ``merge_wait`` is set, so with steady
@@ -179,8 +202,26 @@ not when the last read returns, because a beat still waiting carries a
 handle that a free would release.
 
 ``TOP_FREE_END`` writes the heads only for planes whose list was not
-emptied. A moved plane's head stays on the freed entry until
+emptied. A moved plane's head stays on the freed stop entry until
 ``TOP_FREE_FIX``, and that entry returns to the allocator only after it.
+
+A walk takes the append notes of its flow from the cycle of its start answer
+on. An enqueue taken in the same cycle as the start is answered in that
+cycle and links behind the tail that the start saw, so a walk that listens
+from the next cycle on replays past its list. For the same reason a walk
+operation counts as earlier than an enqueue of its flow taken in the same
+cycle. The other order lets an enqueue link onto a list whose valid bit the
+end then clears.
+
+The end's ``appended`` mask holds the notes up to the cycle before the table
+takes the end, and stage 2 adds the linked enqueues of the flow in stages 3
+and 4. Without these, an enqueue that linked onto a list just before its end
+loses its list.
+
+Every entry freed from inside a list gets its link word cleared before it
+goes back to the allocator. Otherwise the entry, as the newest of a later
+list, still has bit 30 set, and walks run past the list's end. A moved stop
+entry is cleared only after its fix read has taken the successor.
 
 Bench cases
 -----------
@@ -195,15 +236,37 @@ and "list (12, p)" is flow 12 on plane *p*.
   entries, 100 then 101. Repeat with 0 and 2 idle cycles, and with a free or
   retransmit operation of another flow in the gap.
 
-``no tail re-check``
+``moved stop entry``
   List (12, 0) holds PSN 100 and list (12, 1) holds 101. ACK 100, and enqueue
   PSN 102 on (12, 0) so that its ``TOP_ENQ`` enters the table two cycles after
   the walk's ``TOP_FREE_START``. Hold the free read so that ``TOP_FREE_END``
-  enters the cycle after the ``TOP_ENQ``. The answer must set ``moved_mask``
-  for plane 0, the head must move to 102, 100 must leave ``free_handle``
-  once and return to the allocator after ``TOP_FREE_FIX``, and a replay of
-  (12, 0) must give 102. Sweep the enqueue from 6 cycles before to 6 after
-  the ACK.
+  enters the cycle after the ``TOP_ENQ``, and again two cycles after it, so
+  that the table finds the enqueue in stage 3 and in stage 4. The answer must
+  set ``moved_mask`` for plane 0, the fix read must find 102 as the
+  successor, the head must move to 102, 100 must leave ``free_handle`` once
+  and return to the allocator after ``TOP_FREE_FIX`` and its clear, and a
+  replay of (12, 0) must give 102. Sweep the enqueue from 6 cycles before to
+  6 after the ACK.
+
+``notes in the answer cycle``
+  List (12, 1) holds PSN 100. Request a replay of (12, 1) and enqueue PSN 101
+  on (12, 1), sweeping the ``TOP_ENQ`` from 2 cycles before to 2 cycles after
+  the ``TOP_RETX_START``. An enqueue that the table takes before the start
+  must be the last beat, and one taken with the start or later must not be
+  replayed.
+
+``walk before enqueue``
+  List (12, 0) holds PSN 100 alone. ACK 100 and enqueue PSN 101 on (12, 0),
+  sweeping the ``TOP_ENQ`` over the cycles around the walk's
+  ``TOP_FREE_END``. Whichever cycle the table takes it in, a replay of
+  (12, 0) afterwards must give 101 alone, and an ACK of 101 must free it.
+
+``cleared link words``
+  List (12, 0) holds PSNs 100 to 103. ACK 102, so that 100 to 102 are freed
+  from inside the list, then enqueue on the empty list (13, 0) until the
+  allocator has handed out their entries. A replay of (13, 0) must end at
+  its newest entry with ``retx_last``, and an ACK of it must free exactly
+  its entries.
 
 ``enqueue write ordering``
   Enqueue PSN 100 on an empty (12, 1) and request a replay of (12, 1) so that
@@ -233,7 +296,9 @@ What the models leave out
 -------------------------
 
 * More than one flow. Forwarding only compares flows, and the busy bits are
-  per flow, so one flow shows every same-flow collision. Entries are reused
+  per flow, so one flow shows every same-flow collision. The head-write rule
+  between an enqueue and a walk operation of two flows of one lane is not
+  modelled. Entries are reused
   within the flow, which covers a recycled entry.
 * Four planes and the plane count of ``target_plane``, a second plane going
   down, and a plane that returns.
@@ -242,7 +307,13 @@ What the models leave out
   the pipeline model the units run in untimed steps, which allows every
   delay at least as long as the contract's.
 * In ``table_walks`` the relink merge and retransmit, and in ``table_merge``
-  the free walker. The message model has all of them together.
+  the free walker, so the pipeline model has no mix of walks. The message
+  model has all of them together.
+* In the message model free's clear is taken with the read that decides it.
+  In the pipeline model relink operations are never paired with an enqueue,
+  and the relink, clear and maintenance writes are untimed.
+* The free walk's reads ahead on other planes, and the PSN write hold
+  register.
 * Descriptor writes in the pipeline model land when the crossbar takes them,
   which the read-youngest rule makes exact for reads.
 * Core reset, threading and the register crossing. A fabric reset during a

@@ -316,7 +316,7 @@ module rbm_xbar
           end else begin
             if (clear_taken[bank] || !held) begin
               age <= '0;
-            end else if (!clear_urgent) begin
+            end else if (age != 2'(CLEAR_PATIENCE)) begin
               age <= age + 2'd1;
             end
             if (clear_taken[bank]) begin
