@@ -348,6 +348,7 @@ module rbm_retx
   logic issue_from_link;
   logic issue_void;
   ptr_t link_ptr;
+  ptr_t void_ptr;
   logic read_valid;
   logic [SLOT_W-1:0] read_slot;
   logic read_stop;
@@ -385,9 +386,13 @@ module rbm_retx
   // and with the bit clear the read is void: its answer only frees its place
   // in the completion queue and gives no beat.
   assign issue_void = issue_from_link && !rsp_link_rdata[LINK_LIST_BIT];
+
+  // A void read reads its own entry again, since the pointer of a list end's
+  // link word need not name a bank
+  assign void_ptr = rsp_link_rdata[LINK_LIST_BIT] ? link_ptr : slot_cur[read_slot];
   assign issue = load_ok && cq_alloc_ready && (issue_from_rsp || issue_from_link || ready_mask != '0);
   assign issue_slot = issue_from_rsp ? rsp_slot : issue_from_link ? read_slot : pick;
-  assign issue_ptr = issue_from_rsp ? rsp_head[PTR_W-1:0] : issue_from_link ? link_ptr : slot_cur[pick];
+  assign issue_ptr = issue_from_rsp ? rsp_head[PTR_W-1:0] : issue_from_link ? void_ptr : slot_cur[pick];
 
   // An empty list takes a completion slot with no read behind it, in a cycle
   // with no read issue.

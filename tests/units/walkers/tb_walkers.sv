@@ -4,13 +4,15 @@ module tb_walkers;
   import rbm_pkg::*;
 
   parameter int NUM_BANKS = 8;
-  parameter int CYCLES = 60000;
+  parameter int CYCLES = 200000;
   parameter int FLOWS = 12;
 
   localparam int ENTRIES = NUM_BANKS * 256;
+  localparam int FIX_DELAY = 4;
 
-  // A link write lands in the cycle after this many cycles from its table
-  // operation, which is when the crossbar forwards it at the earliest
+  // An enqueue taken by the table in cycle c answers, with its append note,
+  // in cycle c + 2, and the crossbar grants its old tail's link write in
+  // cycle c + 3. A read granted in that cycle sees the new word.
   localparam int LINK_DELAY = 3;
 
   logic clk = 1'b0;
@@ -61,6 +63,23 @@ module tb_walkers;
   logic [NUM_BANKS-1:0] free_next_bank;
   logic free_count;
   logic retx_count;
+
+  // Enqueue as the table takes it
+  logic enq_sent;
+  logic [FLOW_W-1:0] enq_flow;
+  psn_t enq_prev_psn;
+
+  // Append notes
+  logic append_valid;
+  logic [FLOW_W-1:0] append_flow;
+  logic [PLANE_W-1:0] append_plane;
+  ptr_t append_old_tail;
+
+  // Clear offers, one a bank
+  logic [NUM_BANKS-1:0] clear_valid;
+  logic [NUM_BANKS-1:0][ROW_W-1:0] clear_row;
+  logic [NUM_BANKS-1:0] clear_taken;
+  logic clear_press;
 
   logic f_req_valid;
   logic f_req_desc_en;
@@ -118,6 +137,10 @@ module tb_walkers;
     .free_tbl_req(free_tbl_req),
     .free_tbl_rsp_valid(free_tbl_rsp_valid),
     .free_tbl_rsp(free_tbl_rsp),
+    .append_valid(append_valid),
+    .append_flow(append_flow),
+    .append_plane(append_plane),
+    .append_old_tail(append_old_tail),
     .req_valid(f_req_valid),
     .req_desc_en(f_req_desc_en),
     .req_desc_we(f_req_desc_we),
@@ -131,6 +154,13 @@ module tb_walkers;
     .rsp_valid(f_rsp_valid),
     .rsp_desc_rdata(f_rsp_desc_rdata),
     .rsp_link_rdata(f_rsp_link_rdata),
+    .clear_valid(clear_valid),
+    .clear_row(clear_row),
+    .clear_taken(clear_taken),
+    .clear_press(clear_press),
+    .enq_sent(enq_sent),
+    .enq_flow(enq_flow),
+    .enq_prev_psn(enq_prev_psn),
     .free_next_bank(free_next_bank),
     .free_ret_valid(free_ret_valid),
     .free_ret_ready(free_ret_ready),
@@ -163,6 +193,10 @@ module tb_walkers;
     .retx_tbl_req(retx_tbl_req),
     .retx_tbl_rsp_valid(retx_tbl_rsp_valid),
     .retx_tbl_rsp(retx_tbl_rsp),
+    .append_valid(append_valid),
+    .append_flow(append_flow),
+    .append_plane(append_plane),
+    .append_old_tail(append_old_tail),
     .req_valid(r_req_valid),
     .req_desc_en(r_req_desc_en),
     .req_desc_we(r_req_desc_we),
@@ -183,10 +217,13 @@ module tb_walkers;
   // Knobs, changed by phase
   int p_table;
   int p_grant;
+  int p_clear;
   int p_retx_ready;
   int p_free_ready;
   int p_ret_ready;
   int p_enq;
+  int p_follow;
+  int p_race;
   int p_ack;
   int p_retx_req;
   int ack_span;
@@ -195,40 +232,53 @@ module tb_walkers;
   // Directed items, taken ahead of random ones
   logic [FLOW_W+PSN_W-1:0] forced_acks [$];
   logic [FLOW_W+PLANE_W-1:0] forced_reqs [$];
-  int force_owner;
+  logic [FLOW_W+PLANE_W-1:0] forced_enqs [$];
+  int force_free_take;
+  int force_retx_take;
 
   // Random choices for the coming cycle
-  int owner;
+  bit free_take;
+  bit retx_take;
+  bit free_first;
   bit free_grant_bit;
   bit retx_grant_bit;
+  logic [NUM_BANKS-1:0] clear_take_bits;
 
-  // Table model: ready goes to one requester a cycle
-  localparam int OWN_NONE = 0;
-  localparam int OWN_ENQ = 1;
-  localparam int OWN_FREE = 2;
-  localparam int OWN_RETX = 3;
+  // Table model. Each lane takes one walk operation a cycle beside the
+  // enqueue, so the walkers share a cycle only on different lanes.
+  logic lane_clash;
 
-  // In the peak run the two walkers share the table in turn
+  assign lane_clash = free_tbl_valid && retx_tbl_valid && free_tbl_req.flow[0] == retx_tbl_req.flow[0];
+  assign free_tbl_ready = free_tbl_valid && free_take && !(lane_clash && retx_take && !free_first);
+  assign retx_tbl_ready = retx_tbl_valid && retx_take && !(lane_clash && free_take && free_first);
+
+  // In the peak run the walkers take the table in turn on a shared lane
   bit peak_mode;
-  bit peak_turn;
 
-  assign free_tbl_ready = peak_mode ? (free_tbl_valid && (!retx_tbl_valid || peak_turn)) : owner == OWN_FREE;
-  assign retx_tbl_ready = peak_mode ? (retx_tbl_valid && (!free_tbl_valid || !peak_turn)) : owner == OWN_RETX;
+  // Crossbar model: free first, retransmit loses a clash on either half.
+  // Each link macro takes a clear at random, and while free presses, a clear
+  // that has waited CLEAR_PATIENCE cycles is taken and holds back the
+  // macro's reads for that cycle.
+  localparam int CLEAR_PATIENCE = 2;
 
-  // Crossbar model: free first, retransmit loses a clash on either half
+  logic [NUM_BANKS-1:0] clear_urgent;
+  int clear_age [NUM_BANKS];
+
   function automatic bit clash(input ptr_t a, input ptr_t b);
     return ptr_bank(a) == ptr_bank(b);
   endfunction
 
-  assign f_req_gnt = f_req_valid && free_grant_bit;
-  assign r_req_gnt = r_req_valid && retx_grant_bit
+  assign f_req_gnt = f_req_valid && free_grant_bit && !clear_urgent[ptr_bank(f_req_desc_ptr)];
+  assign r_req_gnt = r_req_valid && retx_grant_bit && !clear_urgent[ptr_bank(r_req_desc_ptr)]
                      && !(f_req_gnt && clash(f_req_desc_ptr, r_req_desc_ptr));
+  assign clear_taken = clear_valid & (clear_take_bits | clear_urgent);
 
   // Memory
   logic [DESC_W-1:0] desc_mem [ENTRIES];
   logic [LINK_W-1:0] link_mem [ENTRIES];
 
-  // Table state
+  // Table state. Tail pointers stay inside the model, the answers carry
+  // only the valid bits.
   typedef logic [FIELD_W-1:0] field_t;
 
   field_t head_tab [FLOWS][NUM_PLANES];
@@ -237,12 +287,37 @@ module tb_walkers;
   psn_t rec_tab [FLOWS];
   bit busy [FLOWS];
 
-  // Walk reservations as the table keeps them: while both kinds wait, the
-  // kind that did not start the last walk goes next, and a retransmit start
-  // that is not queued does not use a reservation
-  bit free_wait [FLOWS];
-  bit retx_wait [FLOWS];
-  bit free_last [FLOWS];
+  // Walk holds as the table keeps them. While both kinds hold a flow, the
+  // turn bit picks the next start. It lives only as long as the hold, so a
+  // new hold starts with the retransmit's turn.
+  bit hold_free [FLOWS];
+  bit hold_retx [FLOWS];
+  bit hold_free_first [FLOWS];
+
+  // The walk of each flow: kind, start cycle, replayed plane, and the
+  // appends on each plane since its start
+  localparam int WALK_NONE = 0;
+  localparam int WALK_FREE = 1;
+  localparam int WALK_RETX = 2;
+
+  int walk_kind [FLOWS];
+  int walk_start [FLOWS];
+  int walk_plane [FLOWS];
+  int end_answer [FLOWS];
+  int end_taken [FLOWS];
+  logic [NUM_PLANES-1:0] end_last_mask [FLOWS];
+  logic [NUM_PLANES-1:0] end_moved [FLOWS];
+  int first_append [FLOWS][NUM_PLANES];
+  ptr_t first_append_old [FLOWS][NUM_PLANES];
+  bit append_before [FLOWS][NUM_PLANES];
+  psn_t append_before_psn [FLOWS][NUM_PLANES];
+  psn_t last_append_psn [FLOWS][NUM_PLANES];
+  int last_append [FLOWS][NUM_PLANES];
+
+  // Enqueues of the last four cycles, for the end's pipeline rule
+  int recent_cycle [4];
+  int recent_flow [4];
+  int recent_plane [4];
 
   // Answer pipelines
   bit f_rsp_p1_valid;
@@ -250,7 +325,17 @@ module tb_walkers;
   bit r_rsp_p1_valid;
   table_rsp_t r_rsp_p1;
 
-  // Reference lists and entries
+  // Append note of the enqueue taken in this cycle, sent in the next but one
+  bit note_valid;
+  int note_flow;
+  int note_plane;
+  ptr_t note_old_tail;
+
+  // Enqueue taken in this cycle
+  bit enq_now_valid;
+  int enq_now_flow;
+  int enq_now_plane;
+
   // Reference lists as rings, since queues inside arrays are not reliable
   // in the simulator
   int list_buf [FLOWS][NUM_PLANES][64];
@@ -260,8 +345,14 @@ module tb_walkers;
   int pool [$];
   bit entry_live [ENTRIES];
   int entry_flow [ENTRIES];
+  int entry_plane [ENTRIES];
   psn_t entry_psn [ENTRIES];
   int entry_handle [ENTRIES];
+  int entry_enq [ENTRIES];
+  bit entry_read [ENTRIES];
+  bit link_unseen [ENTRIES];
+  bit write_pending [ENTRIES];
+  int write_grant [ENTRIES];
   int handle_entry [65536];
   int handle_state [65536];
   int handle_flow [65536];
@@ -276,7 +367,7 @@ module tb_walkers;
   bit replay_open [FLOWS];
   int retx_outstanding;
 
-  // Posted writes of the enqueue model
+  // Old tails' link writes, in grant order
   typedef struct {
     int entry;
     logic [LINK_W-1:0] word;
@@ -284,6 +375,17 @@ module tb_walkers;
   } link_write_t;
 
   link_write_t posted [$];
+
+  // Entries that a walk returned or cleared before the table recorded them
+  // as freed, checked at the walk's end
+  typedef struct {
+    int flow;
+    int entry;
+    psn_t psn;
+    bit clear;
+  } walk_entry_t;
+
+  walk_entry_t unrecorded [$];
 
   int errors;
   int cycle;
@@ -295,6 +397,20 @@ module tb_walkers;
   int dropped_count;
   int refused_count;
   int queued_behind;
+  int clear_count;
+  int clear_stalls;
+  int press_count;
+  int spare_appended;
+
+  // Race coverage. Start: the append's note one cycle before, with and
+  // one cycle after the start answer, on a list that the walk reads up to
+  // the tail that the append linked onto. Read: the stop entry's read
+  // granted two and one cycles before the append's link write, with it and
+  // one cycle after. End: the append taken with the end, and one, two and
+  // three cycles before it.
+  int cover_start [2][3];
+  int cover_read [2][4];
+  int cover_end [4];
 
   // Planes of each flow's requests in the order taken
   int req_order [FLOWS][$];
@@ -316,7 +432,14 @@ module tb_walkers;
     return list_psn[f][q][list_rd[f][q]];
   endfunction
 
+  function automatic psn_t list_back_psn(input int f, input int q);
+    return list_psn[f][q][(list_rd[f][q] + list_cnt[f][q] - 1) % 64];
+  endfunction
+
   task automatic list_push(input int f, input int q, input int n, input psn_t s);
+    if (list_cnt[f][q] == 64) begin
+      fail($sformatf("reference list of flow %0d plane %0d overflows", f, q));
+    end
     list_psn[f][q][(list_rd[f][q] + list_cnt[f][q]) % 64] = s;
     list_buf[f][q][(list_rd[f][q] + list_cnt[f][q]) % 64] = n;
     list_cnt[f][q]++;
@@ -327,18 +450,58 @@ module tb_walkers;
     list_cnt[f][q]--;
   endtask
 
+  function automatic int list_total(input int f);
+    int total;
+    total = 0;
+    for (int q = 0; q < NUM_PLANES; q++) begin
+      total += list_cnt[f][q];
+    end
+    return total;
+  endfunction
+
+  // Link word of an entry on the free list: no list bit, bits 29:12 clear
+  function automatic logic [LINK_W-1:0] free_list_word();
+    logic [LINK_W-1:0] word;
+    word = '0;
+    word[LINK_W-1] = 1'($urandom_range(0, 1));
+    word[PTR_W-1:0] = PTR_W'($urandom_range(0, 4095));
+    return word;
+  endfunction
+
   function automatic table_rsp_t answer_rows(input int f);
     table_rsp_t rsp;
     rsp = '0;
     rsp.flow = FLOW_W'(f);
     for (int q = 0; q < NUM_PLANES; q++) begin
       rsp.head_row[q * FIELD_W +: FIELD_W] = head_tab[f][q];
-      rsp.tail_row[q * FIELD_W +: FIELD_W] = {3'b000, tail_valid[f][q], tail_ptr[f][q]};
+      rsp.tail_row[q * FIELD_W + TAIL_VALID_BIT] = tail_valid[f][q];
     end
     rsp.rec_psn = rec_tab[f];
     rsp.walk_busy = busy[f];
     return rsp;
   endfunction
+
+  // An enqueue of this flow and plane taken that many cycles ago
+  function automatic bit enqueued_at(input int f, input int q, input int back);
+    int slot;
+    slot = (cycle - back) % 4;
+    return recent_cycle[slot] == cycle - back && recent_flow[slot] == f && recent_plane[slot] == q;
+  endfunction
+
+  function automatic bit free_turn(input int f);
+    return !hold_retx[f] || (hold_free[f] && hold_free_first[f]);
+  endfunction
+
+  function automatic bit retx_turn(input int f, input bit queued);
+    return queued ? (!hold_free[f] || (hold_retx[f] && !hold_free_first[f]))
+                  : (!hold_free[f] && !hold_retx[f]);
+  endfunction
+
+  task automatic hold_release(input int f);
+    if (!hold_free[f] && !hold_retx[f]) begin
+      hold_free_first[f] = 1'b0;
+    end
+  endtask
 
   // Drop every reference entry that the recorded PSN now covers
   task automatic drop_covered(input int f);
@@ -358,6 +521,26 @@ module tb_walkers;
     end
   endtask
 
+  // Entries returned or cleared during the walk must be among those that
+  // its end records as freed
+  task automatic check_unrecorded(input int f);
+    int i;
+    i = 0;
+    while (i < unrecorded.size()) begin
+      if (unrecorded[i].flow == f) begin
+        if (psn_after(unrecorded[i].psn, rec_tab[f])) begin
+          string action;
+          action = unrecorded[i].clear ? "cleared" : "returned";
+          fail($sformatf("entry %0d of flow %0d PSN %h %s by the walk, but its end records %h",
+                         unrecorded[i].entry, f, unrecorded[i].psn, action, rec_tab[f]));
+        end
+        unrecorded.delete(i);
+      end else begin
+        i++;
+      end
+    end
+  endtask
+
   int trace_flow = -1;
   int trace_entry = -1;
 
@@ -366,12 +549,9 @@ module tb_walkers;
     int f;
     f = int'(req.flow);
     if (f == trace_flow) begin
-      $display("%0d op %s rec %h psn %h we %0b hmask %b heads %h lmask %b last %h busy %0b", cycle, req.op.name(), rec_tab[f], req.psn, req.psn_we, req.head_mask, req.heads, req.last_mask, req.last_entries, busy[f]);
+      $display("%0d op %s rec %h psn %h we %0b hmask %b heads %h lmask %b appended %b busy %0b", cycle, req.op.name(), rec_tab[f], req.psn, req.psn_we, req.head_mask, req.heads, req.last_mask, req.appended, busy[f]);
       for (int q = 0; q < NUM_PLANES; q++) begin
         $display("   plane %0d head %h tail %0b %h cnt %0d", q, head_tab[f][q], tail_valid[f][q], tail_ptr[f][q], list_cnt[f][q]);
-        for (int i = 0; i < list_cnt[f][q]; i++) begin
-          $display("      %h psn %h", list_buf[f][q][(list_rd[f][q] + i) % 64], list_psn[f][q][(list_rd[f][q] + i) % 64]);
-        end
       end
     end
     if (f >= FLOWS) begin
@@ -382,20 +562,44 @@ module tb_walkers;
     rsp.op = req.op;
     case (req.op)
       TOP_FREE_START: begin
-        if (busy[f] || (retx_wait[f] && !(free_wait[f] && !free_last[f]))) begin
+        if (busy[f] || !free_turn(f)) begin
           rsp.refused = 1'b1;
           refused_count++;
-          free_wait[f] = 1'b1;
+          hold_free[f] = 1'b1;
         end else begin
           busy[f] = 1'b1;
-          free_wait[f] = 1'b0;
-          free_last[f] = 1'b1;
+          hold_free[f] = 1'b0;
+          hold_free_first[f] = 1'b0;
+          walk_kind[f] = WALK_FREE;
+          walk_start[f] = cycle;
+          end_answer[f] = -1;
+          end_moved[f] = '0;
+          for (int q = 0; q < NUM_PLANES; q++) begin
+            first_append[f][q] = -1;
+            append_before[f][q] = tail_valid[f][q] && last_append[f][q] == cycle - 1;
+            append_before_psn[f][q] = last_append_psn[f][q];
+          end
         end
+        hold_release(f);
       end
       TOP_FREE_END: begin
-        if (!busy[f]) begin
-          fail("FREE_END on a flow that is not busy");
+        if (!busy[f] || walk_kind[f] != WALK_FREE) begin
+          fail($sformatf("FREE_END on flow %0d, which has no free walk", f));
         end
+
+        // Notes that the request must hold: enqueues three cycles back or more
+        for (int q = 0; q < NUM_PLANES; q++) begin
+          bit seen;
+          seen = first_append[f][q] >= 0 && first_append[f][q] <= cycle - LINK_DELAY;
+          if (req.last_mask[q] && req.appended[q] != seen) begin
+            fail($sformatf("flow %0d plane %0d end appended %0b, but the notes since the start say %0b",
+                           f, q, req.appended[q], seen));
+          end
+          if (!req.last_mask[q] && req.appended[q]) begin
+            spare_appended++;
+          end
+        end
+
         if (req.psn_we) begin
           if (psn_after(rec_tab[f], req.psn) || psn_after(req.psn, acked[f])) begin
             fail($sformatf("flow %0d recorded PSN %h to %h, acked %h", f, rec_tab[f], req.psn, acked[f]));
@@ -408,34 +612,67 @@ module tb_walkers;
             head_tab[f][q] = req.heads[q * FIELD_W +: FIELD_W];
             check_head(f, q);
           end
+          if (req.psn_we && append_before[f][q] && !psn_after(append_before_psn[f][q], rec_tab[f])) begin
+            cover_start[0][0]++;
+          end
+        end
+
+        // Moved: an append noted in the request, or taken one or two cycles
+        // before the end, which the request could not have seen
+        for (int q = 0; q < NUM_PLANES; q++) begin
           if (req.last_mask[q]) begin
-            if (tail_valid[f][q] && tail_ptr[f][q] == req.last_entries[q * PTR_W +: PTR_W]) begin
+            bit piped;
+            piped = enqueued_at(f, q, 1) || enqueued_at(f, q, 2);
+            if (!tail_valid[f][q]) begin
+              fail($sformatf("flow %0d plane %0d in the end's last mask has no list", f, q));
+            end
+            if (req.appended[q] || piped) begin
+              rsp.moved_mask[q] = 1'b1;
+              moved_count++;
+            end else begin
               tail_valid[f][q] = 1'b0;
               if (list_cnt[f][q] != 0) begin
                 fail($sformatf("flow %0d plane %0d cleared with entries left", f, q));
               end
-            end else begin
-              rsp.moved_mask[q] = 1'b1;
-              moved_count++;
             end
+            if (list_cnt[f][q] != 0 && entry_enq[list_front(f, q)] < walk_start[f]) begin
+              fail($sformatf("flow %0d plane %0d ended with entry %0d of the start's list left",
+                             f, q, list_front(f, q)));
+            end
+            cover_end[1] += int'(enqueued_at(f, q, 1));
+            cover_end[2] += int'(enqueued_at(f, q, 2));
+            cover_end[3] += int'(enqueued_at(f, q, 3));
+            cover_start[0][1] += int'(first_append[f][q] == walk_start[f]);
+            cover_start[0][2] += int'(first_append[f][q] == walk_start[f] + 1);
           end
         end
+        end_taken[f] = cycle;
+        end_last_mask[f] = req.last_mask;
+        end_moved[f] = rsp.moved_mask;
+        check_unrecorded(f);
         if (rsp.moved_mask == '0) begin
           busy[f] = 1'b0;
+          walk_kind[f] = WALK_NONE;
+        end else begin
+          end_answer[f] = cycle + 2;
         end
       end
       TOP_FREE_FIX: begin
-        if (!busy[f]) begin
-          fail("FREE_FIX on a flow that is not busy");
+        if (!busy[f] || walk_kind[f] != WALK_FREE) begin
+          fail($sformatf("FREE_FIX on flow %0d, which has no free walk", f));
         end
         for (int q = 0; q < NUM_PLANES; q++) begin
           if (req.head_mask[q]) begin
+            if (!end_moved[f][q]) begin
+              fail($sformatf("flow %0d plane %0d fixed, but its end did not move it", f, q));
+            end
             head_tab[f][q] = req.heads[q * FIELD_W +: FIELD_W];
             check_head(f, q);
           end
         end
         if (req.done) begin
           busy[f] = 1'b0;
+          walk_kind[f] = WALK_NONE;
         end
       end
       default: begin
@@ -456,15 +693,17 @@ module tb_walkers;
     if (req.op != TOP_RETX_START) begin
       fail("unexpected retransmit operation");
     end
-    if (busy[f] || (req.queued ? (free_wait[f] && !(retx_wait[f] && free_last[f]))
-                               : (free_wait[f] || retx_wait[f]))) begin
+    if (busy[f] || !retx_turn(f, req.queued)) begin
       rsp.refused = 1'b1;
       refused_count++;
-      retx_wait[f] = 1'b1;
+      hold_retx[f] = 1'b1;
     end else begin
       busy[f] = 1'b1;
-      retx_wait[f] = 1'b0;
-      free_last[f] = 1'b0;
+      hold_retx[f] = 1'b0;
+      hold_free_first[f] = 1'b1;
+      walk_kind[f] = WALK_RETX;
+      walk_start[f] = cycle;
+      walk_plane[f] = q;
       if (req_order[f].size() == 0 || req_order[f][0] != q) begin
         fail($sformatf("flow %0d plane %0d started ahead of an older request of its flow", f, q));
       end else begin
@@ -482,13 +721,16 @@ module tb_walkers;
       if (replay_cnt[f] == 0) begin
         replay_buf[f][0] = -1;
         replay_cnt[f] = 1;
+      end else begin
+        cover_start[1][0] += int'(last_append[f][q] == cycle - 1);
       end
     end
+    hold_release(f);
     r_rsp_p1 <= rsp;
   endtask
 
-  // Enqueue model: table operation now, descriptor at once, link word two
-  // cycles later, as a posted write would land
+  // Enqueue model: table operation and descriptor write now, append note
+  // two cycles later and the old tail's link write one cycle after that
   task automatic enqueue(input int f, input int q);
     int n;
     int handle;
@@ -496,19 +738,26 @@ module tb_walkers;
     bit all_empty;
     n = pool.pop_front();
     handle = next_handle;
-    next_handle++;
+    next_handle = (next_handle + 1) % 65536;
+    if (handle_state[handle] == 1) begin
+      fail($sformatf("handle %0d reused while its entry is live", handle));
+    end
     s = next_psn[f];
     next_psn[f] = s + 1'b1;
     any_enq[f] = 1'b1;
     entry_live[n] = 1'b1;
     entry_flow[n] = f;
+    entry_plane[n] = q;
     entry_psn[n] = s;
     entry_handle[n] = handle;
+    entry_enq[n] = cycle;
+    entry_read[n] = 1'b0;
+    write_grant[n] = -1;
     handle_entry[handle] = n;
     handle_state[handle] = 1;
     handle_flow[handle] = f;
     handle_psn[handle] = s;
-    desc_mem[n] <= {24'(cycle), HANDLE_W'(handle), s};
+    desc_mem[n] = {24'(cycle), HANDLE_W'(handle), s};
     all_empty = 1'b1;
     for (int p = 0; p < NUM_PLANES; p++) begin
       if (tail_valid[f][p]) begin
@@ -516,7 +765,32 @@ module tb_walkers;
       end
     end
     if (tail_valid[f][q]) begin
-      posted.push_back('{entry: int'(tail_ptr[f][q]), word: {4'b0, s[15:0], PTR_W'(n)}, when: cycle + LINK_DELAY});
+      int old;
+      logic [LINK_W-1:0] word;
+      old = int'(tail_ptr[f][q]);
+      word = '0;
+      word[LINK_LIST_BIT] = 1'b1;
+      word[LINK_PSN_LSB +: LINK_PSN_W] = s[LINK_PSN_W-1:0];
+      word[PTR_W-1:0] = PTR_W'(n);
+      posted.push_back('{entry: old, word: word, when: cycle + LINK_DELAY});
+      write_pending[old] = 1'b1;
+      write_grant[old] = cycle + LINK_DELAY;
+      note_valid = 1'b1;
+      note_flow = f;
+      note_plane = q;
+      note_old_tail = PTR_W'(old);
+      last_append[f][q] = cycle;
+      last_append_psn[f][q] = entry_psn[old];
+      if (walk_kind[f] == WALK_FREE && first_append[f][q] < 0) begin
+        first_append[f][q] = cycle;
+        first_append_old[f][q] = PTR_W'(old);
+      end
+      if (walk_kind[f] == WALK_RETX && walk_plane[f] == q && cycle - walk_start[f] <= 1) begin
+        cover_start[1][1 + cycle - walk_start[f]]++;
+      end
+      if (end_taken[f] == cycle && end_last_mask[f][q]) begin
+        cover_end[0]++;
+      end
     end else begin
       head_tab[f][q] = {s[3:0], PTR_W'(n)};
     end
@@ -525,6 +799,9 @@ module tb_walkers;
     end
     tail_ptr[f][q] = PTR_W'(n);
     tail_valid[f][q] = 1'b1;
+    recent_cycle[cycle % 4] = cycle;
+    recent_flow[cycle % 4] = f;
+    recent_plane[cycle % 4] = q;
     list_push(f, q, n, s);
     enq_count++;
     if (n == trace_entry) begin
@@ -535,27 +812,259 @@ module tb_walkers;
     end
   endtask
 
-  function automatic int list_total(input int f);
-    int total;
-    total = 0;
-    for (int q = 0; q < NUM_PLANES; q++) begin
-      total += list_cnt[f][q];
+  // Read of an entry granted to a walker: it must lie in the list that its
+  // flow's walk of that kind started on
+  task automatic check_read(input string who, input int kind, input int n, input bit fix);
+    int f;
+    if (!entry_live[n]) begin
+      fail($sformatf("%s read of entry %0d, which is in the free pool", who, n));
+      return;
     end
-    return total;
+    f = entry_flow[n];
+    if (walk_kind[f] != kind) begin
+      fail($sformatf("%s read of entry %0d of flow %0d outside a walk of its flow", who, n, f));
+    end else if (entry_enq[n] >= walk_start[f]) begin
+      fail($sformatf("%s read of entry %0d of flow %0d past the stop entry: enqueued in %0d, walk started in %0d",
+                     who, n, f, entry_enq[n], walk_start[f]));
+    end else if (write_grant[n] - LINK_DELAY >= walk_start[f] && cycle - write_grant[n] >= -2
+                 && cycle - write_grant[n] <= 1) begin
+      cover_read[kind - 1][cycle - write_grant[n] + 2]++;
+    end
+    if (fix) begin
+      bit stop;
+      stop = 1'b0;
+      for (int q = 0; q < NUM_PLANES; q++) begin
+        stop = stop || (end_moved[f][q] && first_append_old[f][q] == PTR_W'(n));
+      end
+      if (!stop) begin
+        fail($sformatf("fix read of entry %0d of flow %0d, which is not the stop entry of a moved plane", n, f));
+      end
+      if (end_answer[f] >= 0 && cycle - end_answer[f] < FIX_DELAY) begin
+        fail($sformatf("fix read of entry %0d of flow %0d %0d cycles after the end answer, want at least %0d",
+                       n, f, cycle - end_answer[f], FIX_DELAY));
+      end
+    end
+  endtask
+
+  // Clear taken by a link macro: the walker must hold the entry, freed by
+  // its walk, and no append's link word in it may be unread
+  task automatic clear_entry(input int n);
+    int f;
+    clear_count++;
+    if (!entry_live[n]) begin
+      fail($sformatf("clear of entry %0d, which is in the free pool", n));
+    end else begin
+      f = entry_flow[n];
+      if (tail_valid[f][entry_plane[n]] && int'(tail_ptr[f][entry_plane[n]]) == n) begin
+        fail($sformatf("clear of entry %0d, the tail of flow %0d plane %0d", n, f, entry_plane[n]));
+      end
+      if (link_unseen[n] || write_pending[n]) begin
+        fail($sformatf("clear of entry %0d wipes an append's link word that no read has seen", n));
+      end
+      if (!link_mem[n][LINK_LIST_BIT]) begin
+        fail($sformatf("clear of entry %0d, whose link word %h holds no list bit", n, link_mem[n]));
+      end
+      if (!psn_after(entry_psn[n], rec_tab[f])) begin
+        // freed by an end already
+      end else if (walk_kind[f] == WALK_FREE && entry_enq[n] < walk_start[f] && entry_read[n]) begin
+        unrecorded.push_back('{flow: f, entry: n, psn: entry_psn[n], clear: 1'b1});
+      end else begin
+        fail($sformatf("clear of entry %0d of flow %0d, which is still in its list", n, f));
+      end
+    end
+    link_mem[n] = '0;
+  endtask
+
+  // Entry back to the allocator
+  task automatic return_entry(input int n);
+    int f;
+    returned_count++;
+    if (n == trace_entry) begin
+      $display("%0d entry %h returned, flow %0d psn %h", cycle, n, entry_flow[n], entry_psn[n]);
+    end
+    if (!entry_live[n]) begin
+      fail($sformatf("entry %0d returned twice", n));
+      return;
+    end
+    f = entry_flow[n];
+    if (psn_after(entry_psn[n], acked[f])) begin
+      fail($sformatf("entry %0d returned before its ACK", n));
+    end
+    if (tail_valid[f][entry_plane[n]] && int'(tail_ptr[f][entry_plane[n]]) == n) begin
+      fail($sformatf("entry %0d returned while it is the tail of flow %0d plane %0d", n, f, entry_plane[n]));
+    end
+    if (write_pending[n]) begin
+      fail($sformatf("entry %0d returned while an append's link write to it is on its way", n));
+    end else if (link_mem[n][LINK_LIST_BIT]) begin
+      fail($sformatf("entry %0d returned with the list bit set in its link word %h: no clear write", n, link_mem[n]));
+    end
+    if (!entry_read[n]) begin
+      fail($sformatf("entry %0d returned, but the free walker never read it", n));
+    end
+    if (!psn_after(entry_psn[n], rec_tab[f])) begin
+      // freed by an end already
+    end else if (walk_kind[f] == WALK_FREE && entry_enq[n] < walk_start[f]) begin
+      unrecorded.push_back('{flow: f, entry: n, psn: entry_psn[n], clear: 1'b0});
+    end else begin
+      fail($sformatf("entry %0d of flow %0d returned while still in its list", n, f));
+    end
+    entry_live[n] = 1'b0;
+    link_unseen[n] = 1'b0;
+    if ($urandom_range(0, 1) == 1) begin
+      link_mem[n] = free_list_word();
+    end
+    pool.push_front(n);
+  endtask
+
+  // Race plans: the model holds a walker's table operation or read back
+  // for a few cycles and times an enqueue of its flow against it
+  localparam int PLAN_NONE = 0;
+  localparam int PLAN_START_FREE = 1;
+  localparam int PLAN_START_RETX = 2;
+  localparam int PLAN_READ_FREE = 3;
+  localparam int PLAN_READ_RETX = 4;
+  localparam int PLAN_END = 5;
+
+  int plan_kind;
+  int plan_take;
+  int plan_enq;
+  int plan_flow;
+  int plan_plane;
+
+  // A plane of the flow with a list, preferably one that the ACKs cover
+  function automatic int pick_plane(input int f);
+    int choice;
+    choice = -1;
+    for (int q = 0; q < NUM_PLANES; q++) begin
+      if (tail_valid[f][q] && (choice < 0 || $urandom_range(0, 1) == 1)) begin
+        choice = q;
+      end
+    end
+    for (int q = 0; q < NUM_PLANES; q++) begin
+      if (tail_valid[f][q] && list_cnt[f][q] != 0 && !psn_after(list_back_psn(f, q), acked[f])
+          && $urandom_range(0, 2) != 0) begin
+        choice = q;
+      end
+    end
+    return choice;
   endfunction
 
-  // Crossbar answer registers
-  bit f_read_pend;
-  ptr_t f_read_desc_ptr;
-  ptr_t f_read_link_ptr;
-  bit r_read_pend;
-  ptr_t r_read_desc_ptr;
-  ptr_t r_read_link_ptr;
+  task automatic plan_step();
+    int f;
+    int n;
+    int kind;
+    if (plan_kind != PLAN_NONE && cycle + 1 > plan_take && cycle + 1 > plan_enq) begin
+      plan_kind = PLAN_NONE;
+    end
+    if (plan_kind != PLAN_NONE || !traffic || peak_mode || $urandom_range(0, 99) >= p_race) begin
+      return;
+    end
+    kind = $urandom_range(PLAN_START_FREE, PLAN_END);
+    case (kind)
+      PLAN_START_FREE: begin
+        f = int'(free_tbl_req.flow);
+        if (free_tbl_valid && !free_tbl_ready && free_tbl_req.op == TOP_FREE_START && f < FLOWS && !busy[f]) begin
+          plan_plane = pick_plane(f);
+          if (plan_plane >= 0) begin
+            plan_kind = kind;
+            plan_flow = f;
+            plan_take = cycle + 2;
+            plan_enq = plan_take + $urandom_range(0, 2) - 1;
+          end
+        end
+      end
+      PLAN_START_RETX: begin
+        f = int'(retx_tbl_req.flow);
+        if (retx_tbl_valid && !retx_tbl_ready && f < FLOWS && !busy[f] && tail_valid[f][retx_tbl_req.plane]) begin
+          plan_kind = kind;
+          plan_flow = f;
+          plan_plane = int'(retx_tbl_req.plane);
+          plan_take = cycle + 2;
+          plan_enq = plan_take + $urandom_range(0, 2) - 1;
+        end
+      end
+      PLAN_READ_FREE, PLAN_READ_RETX: begin
+        bit waiting;
+        waiting = kind == PLAN_READ_FREE ? f_req_valid && !f_req_gnt && f_req_desc_en : r_req_valid && !r_req_gnt;
+        n = int'(kind == PLAN_READ_FREE ? f_req_desc_ptr : r_req_desc_ptr);
+        if (waiting && entry_live[n]) begin
+          f = entry_flow[n];
+          if (tail_valid[f][entry_plane[n]] && int'(tail_ptr[f][entry_plane[n]]) == n) begin
+            plan_kind = kind;
+            plan_flow = f;
+            plan_plane = entry_plane[n];
+            plan_enq = cycle + 1;
+            plan_take = plan_enq + LINK_DELAY + $urandom_range(0, 3) - 2;
+          end
+        end
+      end
+      PLAN_END: begin
+        f = int'(free_tbl_req.flow);
+        if (free_tbl_valid && !free_tbl_ready && free_tbl_req.op == TOP_FREE_END && f < FLOWS) begin
+          for (int q = 0; q < NUM_PLANES; q++) begin
+            if (free_tbl_req.last_mask[q] && tail_valid[f][q] && (plan_kind == PLAN_NONE || $urandom_range(0, 1) == 1)) begin
+              plan_kind = kind;
+              plan_flow = f;
+              plan_plane = q;
+              plan_enq = cycle + 1;
+              plan_take = plan_enq + $urandom_range(0, 3);
+            end
+          end
+        end
+      end
+      default: begin
+      end
+    endcase
+  endtask
 
-  // Latency probe
+  // Enqueue for the next cycle: a planned one, a directed one or a random
+  // one, which often follows a flow under a walk
+  task automatic choose_enqueue();
+    int f;
+    int q;
+    enq_now_valid = 1'b0;
+    f = 0;
+    q = 0;
+    if (plan_kind != PLAN_NONE && cycle + 1 == plan_enq) begin
+      if (pool.size() != 0) begin
+        enq_now_valid = 1'b1;
+        f = plan_flow;
+        q = plan_plane;
+      end
+    end else if (forced_enqs.size() != 0 && pool.size() != 0) begin
+      enq_now_valid = 1'b1;
+      f = int'(forced_enqs[0][FLOW_W+PLANE_W-1:PLANE_W]);
+      q = int'(forced_enqs[0][PLANE_W-1:0]);
+      void'(forced_enqs.pop_front());
+    end else if (traffic && pool.size() > 16 && $urandom_range(0, 99) < p_enq) begin
+      f = $urandom_range(0, FLOWS - 1);
+      if ($urandom_range(0, 99) < p_follow) begin
+        for (int g = 0; g < FLOWS; g++) begin
+          if (busy[g] && $urandom_range(0, 2) == 0) begin
+            f = g;
+          end
+        end
+      end
+      q = pick_plane(f);
+      if (q < 0 || $urandom_range(0, 1) == 1) begin
+        q = $urandom_range(0, NUM_PLANES - 1);
+      end
+      enq_now_valid = list_total(f) < 40 && !(plan_kind != PLAN_NONE && f == plan_flow);
+    end
+    enq_now_flow = f;
+    enq_now_plane = q;
+    enq_sent <= enq_now_valid;
+    enq_flow <= FLOW_W'(f);
+    enq_prev_psn <= next_psn[f] - 1'b1;
+  endtask
+
+  // Latency probes
   int probe_start;
   int probe_latency;
   bit probe_armed;
+  bit hop_watch [FLOWS];
+  int hop_first [FLOWS];
+  int hop_last [FLOWS];
 
   // Main model, one step a clock edge. It samples what the units show
   // before the edge and drives their inputs with nonblocking writes.
@@ -563,10 +1072,29 @@ module tb_walkers;
     if (!rst) begin
       cycle++;
 
-      // posted link writes land
+      // append note of the enqueue taken two cycles ago
+      append_valid <= note_valid;
+      append_flow <= FLOW_W'(note_flow);
+      append_plane <= PLANE_W'(note_plane);
+      append_old_tail <= note_old_tail;
+      note_valid = 1'b0;
+
+      // old tails' link writes granted in this cycle
       while (posted.size() != 0 && posted[0].when <= cycle) begin
-        link_mem[posted[0].entry] <= posted[0].word;
+        link_mem[posted[0].entry] = posted[0].word;
+        write_pending[posted[0].entry] = 1'b0;
+        link_unseen[posted[0].entry] = 1'b1;
         void'(posted.pop_front());
+      end
+
+      // clear writes
+      press_count += int'(clear_press);
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (clear_valid[b] && clear_taken[b]) begin
+          clear_entry(int'({BANK_W'(b), clear_row[b]}));
+        end
+        clear_stalls += int'(clear_valid[b] && !clear_taken[b]);
+        clear_age[b] = (clear_valid[b] && !clear_taken[b]) ? clear_age[b] + 1 : 0;
       end
 
       // crossbar reads granted in this cycle answer in the next
@@ -576,12 +1104,32 @@ module tb_walkers;
       if (r_req_valid && (r_req_desc_we || r_req_link_we)) begin
         fail("retransmit requester writes");
       end
+      if (r_req_valid && !(r_req_desc_en && r_req_link_en)) begin
+        fail("retransmit read without both its descriptor and its link word");
+      end
+      if (f_req_gnt) begin
+        check_read("free", WALK_FREE, int'(f_req_desc_ptr), !f_req_desc_en);
+        if (f_req_link_en) begin
+          entry_read[f_req_link_ptr] = 1'b1;
+          link_unseen[f_req_link_ptr] = 1'b0;
+        end
+      end
+      // A void read, made from the link word of a list's end, re-reads its
+      // entry and gives no beat, so it may come after the walk has ended
+      if (r_req_gnt && !u_retx.req_void) begin
+        check_read("retransmit", WALK_RETX, int'(r_req_desc_ptr), 1'b0);
+      end
       f_rsp_valid <= f_req_gnt;
       f_rsp_desc_rdata <= f_req_desc_en ? desc_mem[f_req_desc_ptr] : 'x;
       f_rsp_link_rdata <= f_req_link_en ? link_mem[f_req_link_ptr] : 'x;
       r_rsp_valid <= r_req_gnt;
-      r_rsp_desc_rdata <= desc_mem[r_req_desc_ptr];
+      r_rsp_desc_rdata <= r_req_desc_en ? desc_mem[r_req_desc_ptr] : 'x;
       r_rsp_link_rdata <= r_req_link_en ? link_mem[r_req_link_ptr] : 'x;
+
+      // allocator port, ahead of this cycle's table operations
+      if (free_ret_valid && free_ret_ready) begin
+        return_entry(int'(free_ret_entry));
+      end
 
       // table answers move on
       free_tbl_rsp_valid <= f_rsp_p1_valid;
@@ -604,20 +1152,17 @@ module tb_walkers;
 
       // walk end from retransmit
       if (retx_done_valid) begin
-        if (int'(retx_done_flow) >= FLOWS || !busy[retx_done_flow]) begin
+        if (int'(retx_done_flow) >= FLOWS || !busy[retx_done_flow] || walk_kind[retx_done_flow] != WALK_RETX) begin
           fail("retx_done on a flow that is not busy");
         end else begin
           busy[retx_done_flow] = 1'b0;
+          walk_kind[retx_done_flow] = WALK_NONE;
         end
       end
 
-      // enqueue in its table slot
-      if (owner == OWN_ENQ && traffic && pool.size() > 16 && $urandom_range(0, 99) < p_enq) begin
-        int f;
-        f = $urandom_range(0, FLOWS - 1);
-        if (list_total(f) < 40) begin
-          enqueue(f, $urandom_range(0, NUM_PLANES - 1));
-        end
+      // enqueue in its own slot, after the cycle's walk operations
+      if (enq_now_valid) begin
+        enqueue(enq_now_flow, enq_now_plane);
       end
 
       // free port
@@ -633,23 +1178,6 @@ module tb_walkers;
         handle_state[h] = 2;
       end
 
-      // allocator port
-      if (free_ret_valid && free_ret_ready) begin
-        int n;
-        n = int'(free_ret_entry);
-        returned_count++;
-        if (n == trace_entry) begin
-          $display("%0d entry %h returned, flow %0d psn %h", cycle, n, entry_flow[n], entry_psn[n]);
-        end
-        if (!entry_live[n]) begin
-          fail($sformatf("entry %0d returned twice", n));
-        end else if (psn_after(entry_psn[n], acked[entry_flow[n]])) begin
-          fail($sformatf("entry %0d returned before its ACK", n));
-        end
-        entry_live[n] = 1'b0;
-        pool.push_front(n);
-      end
-
       // retransmit port
       if (retx_valid && retx_ready) begin
         int f;
@@ -659,8 +1187,12 @@ module tb_walkers;
         if (probe_armed) begin
           probe_latency = cycle - probe_start;
           probe_armed = 1'b0;
-    peak_mode = 1'b0;
-    peak_turn = 1'b0;
+        end
+        if (f < FLOWS && hop_watch[f]) begin
+          if (hop_first[f] < 0) begin
+            hop_first[f] = cycle;
+          end
+          hop_last[f] = cycle;
         end
         if (f >= FLOWS || !replay_open[f] || replay_cnt[f] == 0) begin
           fail($sformatf("beat for flow %0d with no replay open", f));
@@ -727,20 +1259,37 @@ module tb_walkers;
       end
 
       // choices for the next cycle
-      begin
-        int roll;
-        roll = $urandom_range(0, 99);
-        if (force_owner >= 0) begin
-          owner <= force_owner;
-        end else if (roll >= p_table) begin
-          owner <= OWN_NONE;
-        end else begin
-          owner <= $urandom_range(OWN_ENQ, OWN_RETX);
-        end
+      plan_step();
+      choose_enqueue();
+      if (force_free_take >= 0) begin
+        free_take <= force_free_take != 0;
+      end else if (plan_kind == PLAN_START_FREE || plan_kind == PLAN_END) begin
+        free_take <= cycle + 1 == plan_take;
+      end else begin
+        free_take <= peak_mode || $urandom_range(0, 99) < p_table;
       end
-      peak_turn <= !peak_turn;
-      free_grant_bit <= $urandom_range(0, 99) < p_grant;
-      retx_grant_bit <= $urandom_range(0, 99) < p_grant;
+      if (force_retx_take >= 0) begin
+        retx_take <= force_retx_take != 0;
+      end else if (plan_kind == PLAN_START_RETX) begin
+        retx_take <= cycle + 1 == plan_take;
+      end else begin
+        retx_take <= peak_mode || $urandom_range(0, 99) < p_table;
+      end
+      free_first <= peak_mode ? !free_first : 1'($urandom_range(0, 1));
+      if (plan_kind == PLAN_READ_FREE) begin
+        free_grant_bit <= cycle + 1 == plan_take;
+      end else begin
+        free_grant_bit <= $urandom_range(0, 99) < p_grant;
+      end
+      if (plan_kind == PLAN_READ_RETX) begin
+        retx_grant_bit <= cycle + 1 == plan_take;
+      end else begin
+        retx_grant_bit <= $urandom_range(0, 99) < p_grant;
+      end
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        clear_take_bits[b] <= $urandom_range(0, 99) < p_clear;
+        clear_urgent[b] <= clear_press && clear_valid[b] && !clear_taken[b] && clear_age[b] >= CLEAR_PATIENCE;
+      end
       retx_ready <= $urandom_range(0, 99) < p_retx_ready;
       free_ready <= $urandom_range(0, 99) < p_free_ready;
       free_ret_ready <= $urandom_range(0, 99) < p_ret_ready;
@@ -751,33 +1300,6 @@ module tb_walkers;
   always @(posedge clk) begin
     retx_done_valid <= !rst && retx_valid && retx_ready && retx_last;
     retx_done_flow <= retx_flow;
-  end
-
-  int mon_from = -1;
-  initial void'($value$plusargs("mon=%d", mon_from));
-  always @(posedge clk) begin
-    if (mon_from >= 0 && cycle >= mon_from && cycle < mon_from + 40) begin
-      if (u_free.back_valid)
-        $display("%0d eval w%b fix%0b plane %0d entry %h psn %h next %h match %0b emptied %0b cont %0b cand %b link %h", cycle, u_free.back_walk, u_free.back_fix, u_free.back_plane, u_free.back_entry, u_free.back_psn, u_free.back_walk_next, u_free.hop_match, u_free.hop_emptied, u_free.hop_more, u_free.hop_cand, u_free.back_link);
-      if (u_free.issue)
-        $display("%0d issue w%b bypass %0b plane %0d ptr %h load_ok %0b", cycle, u_free.issue_walk, u_free.issue_bypass, u_free.issue_plane, u_free.issue_ptr, u_free.load_ok);
-      if (f_req_valid)
-        $display("%0d   req ptr %h gnt %0b", cycle, f_req_desc_ptr, f_req_gnt);
-      if (u_free.ret_push)
-        $display("%0d   ret push %h return %0b walk %b count %0d wr %0d rd %0d", cycle, u_free.ret_entry, u_free.return_push, u_free.return_walk, u_free.ret_count, u_free.ret_wr, u_free.ret_rd);
-      if (free_ret_valid && free_ret_ready)
-        $display("%0d   ret pop %h", cycle, free_ret_entry);
-    end
-  end
-
-  int rmon_from = -1;
-  initial void'($value$plusargs("rmon=%d", rmon_from));
-  always @(posedge clk) begin
-    if (rmon_from >= 0 && cycle >= rmon_from && cycle < rmon_from + 30) begin
-      $write("%0d retx states", cycle);
-      for (int i = 0; i < 8; i++) $write(" %0d", u_retx.state[i]);
-      $display(" issue %0b slot %0d req %0b gnt %0b cq_ready %0b tbl %0b/%0b out %0b/%0b", u_retx.issue, u_retx.issue_slot, r_req_valid, r_req_gnt, u_retx.cq_alloc_ready, retx_tbl_valid, retx_tbl_ready, retx_valid, retx_ready);
-    end
   end
 
   // Coverage of the hazards and buffer limits
@@ -795,7 +1317,7 @@ module tb_walkers;
       if (u_free.handle_push && !u_free.handle_pop && u_free.handle_count == 4'd8) begin
         fail("handle buffer overflow");
       end
-      if (u_free.ret_push && !u_free.ret_pop && u_free.ret_count == 4'd8) begin
+      if (u_free.ret_push && !u_free.ret_pop && u_free.ret_count == u_free.RETURNS) begin
         fail("return buffer overflow");
       end
     end
@@ -804,10 +1326,10 @@ module tb_walkers;
   // Flow state checks at the end: every entry up to the ACK freed, no other
   task automatic final_check();
     int still_live;
-    for (int h = 0; h < next_handle; h++) begin
+    for (int h = 0; h < 65536; h++) begin
       bit covered;
       covered = !psn_after(handle_psn[h], acked[handle_flow[h]]);
-      if (covered && handle_state[h] != 2) begin
+      if (covered && handle_state[h] == 1) begin
         fail($sformatf("handle %0d of flow %0d PSN %h acked (%h) but not freed", h, handle_flow[h], handle_psn[h], acked[handle_flow[h]]));
       end
     end
@@ -831,6 +1353,12 @@ module tb_walkers;
     if (retx_outstanding != 0) begin
       fail($sformatf("%0d retransmit requests never answered", retx_outstanding));
     end
+    if (unrecorded.size() != 0) begin
+      fail($sformatf("%0d entries returned or cleared by walks that never ended", unrecorded.size()));
+    end
+    if (clear_valid != '0) begin
+      fail($sformatf("clears still offered to banks %b", clear_valid));
+    end
     if (still_live + pool.size() != ENTRIES) begin
       fail($sformatf("entries lost: %0d live, %0d in pool", still_live, pool.size()));
     end
@@ -840,12 +1368,25 @@ module tb_walkers;
     traffic = 1'b0;
     p_table = 100;
     p_grant = 100;
+    p_clear = 100;
     p_retx_ready = 100;
     p_free_ready = 100;
     p_ret_ready = 100;
     for (int i = 0; i < limit; i++) begin
       @(posedge clk);
     end
+  endtask
+
+  // Directed enqueues reach the table one a cycle while the pool lasts
+  task automatic drain_enqueues();
+    for (int i = 0; i < 2000 && forced_enqs.size() != 0; i++) begin
+      @(posedge clk);
+    end
+    if (forced_enqs.size() != 0) begin
+      fail($sformatf("%0d directed enqueues found no free entry", forced_enqs.size()));
+      forced_enqs.delete();
+    end
+    repeat (4) @(posedge clk);
   endtask
 
   // Ack everything that is enqueued, so the final check covers every path
@@ -867,14 +1408,14 @@ module tb_walkers;
     int beat_done;
     int lists_to_replay;
     psn_t base [FLOWS];
-    peak_mode = 1'b1;
     for (int f = 0; f < FLOWS; f++) begin
       base[f] = next_psn[f] - 1'b1;
       for (int i = 0; i < 40; i++) begin
-        enqueue(f, (f < FLOWS / 2) ? $urandom_range(0, NUM_PLANES - 1) : f % NUM_PLANES);
+        forced_enqs.push_back({FLOW_W'(f), PLANE_W'((f < FLOWS / 2) ? $urandom_range(0, NUM_PLANES - 1) : f % NUM_PLANES)});
       end
     end
-    repeat (8) @(posedge clk);
+    drain_enqueues();
+    peak_mode = 1'b1;
     for (int k = 1; k <= 10; k++) begin
       for (int f = 0; f < FLOWS / 2; f++) begin
         forced_acks.push_back({FLOW_W'(f), base[f] + PSN_W'(4 * k)});
@@ -904,6 +1445,9 @@ module tb_walkers;
              40 * (FLOWS / 2), free_done, lists_to_replay, beat_done);
     if (free_done == 0 || beat_done == 0) begin
       fail("peak run did not finish");
+    end else if (beat_done > lists_to_replay + 20) begin
+      fail($sformatf("peak replay of %0d beats took %0d cycles, want at most %0d at one read a cycle",
+                     lists_to_replay, beat_done, lists_to_replay + 20));
     end
     peak_mode = 1'b0;
     ack_all();
@@ -927,10 +1471,39 @@ module tb_walkers;
     moved_count = 0;
     refused_count = 0;
     queued_behind = 0;
+    clear_count = 0;
+    clear_stalls = 0;
+    press_count = 0;
+    spare_appended = 0;
+    for (int k = 0; k < 2; k++) begin
+      for (int i = 0; i < 3; i++) begin
+        cover_start[k][i] = 0;
+      end
+      for (int i = 0; i < 4; i++) begin
+        cover_read[k][i] = 0;
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      cover_end[i] = 0;
+      recent_cycle[i] = -10;
+      recent_flow[i] = 0;
+      recent_plane[i] = 0;
+    end
     next_handle = 0;
     traffic = 1'b0;
-    owner = OWN_NONE;
-    force_owner = -1;
+    force_free_take = -1;
+    force_retx_take = -1;
+    plan_kind = PLAN_NONE;
+    plan_take = 0;
+    plan_enq = 0;
+    plan_flow = 0;
+    plan_plane = 0;
+    p_follow = 0;
+    p_race = 0;
+    p_clear = 100;
+    free_take = 1'b0;
+    retx_take = 1'b0;
+    free_first = 1'b0;
     ack_valid = 1'b0;
     ack_flow = '0;
     ack_psn = '0;
@@ -942,6 +1515,25 @@ module tb_walkers;
     free_ret_ready = 1'b1;
     free_grant_bit = 1'b1;
     retx_grant_bit = 1'b1;
+    clear_take_bits = '1;
+    clear_urgent = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      clear_age[b] = 0;
+    end
+    enq_sent = 1'b0;
+    enq_flow = '0;
+    enq_prev_psn = '0;
+    enq_now_valid = 1'b0;
+    enq_now_flow = 0;
+    enq_now_plane = 0;
+    append_valid = 1'b0;
+    append_flow = '0;
+    append_plane = '0;
+    append_old_tail = '0;
+    note_valid = 1'b0;
+    note_flow = 0;
+    note_plane = 0;
+    note_old_tail = '0;
     f_rsp_p1_valid = 1'b0;
     r_rsp_p1_valid = 1'b0;
     f_rsp_p1 = '0;
@@ -958,7 +1550,6 @@ module tb_walkers;
     r_rsp_link_rdata = '0;
     probe_armed = 1'b0;
     peak_mode = 1'b0;
-    peak_turn = 1'b0;
     probe_latency = -1;
     retx_outstanding = 0;
     start_values[0] = 0;
@@ -967,8 +1558,14 @@ module tb_walkers;
     start_values[3] = 'h9A3F10;
     for (int n = 0; n < ENTRIES; n++) begin
       desc_mem[n] = '0;
-      link_mem[n] = 32'h8000_0000;
+      link_mem[n] = free_list_word();
       entry_live[n] = 1'b0;
+      entry_read[n] = 1'b0;
+      link_unseen[n] = 1'b0;
+      write_pending[n] = 1'b0;
+      write_grant[n] = -1;
+      entry_enq[n] = 0;
+      entry_plane[n] = 0;
       pool.push_back(int'({4'(n % NUM_BANKS), 8'(n / NUM_BANKS)}));
     end
     for (int f = 0; f < FLOWS; f++) begin
@@ -976,7 +1573,20 @@ module tb_walkers;
       acked[f] = next_psn[f] - 1'b1;
       rec_tab[f] = '0;
       busy[f] = 1'b0;
+      hold_free[f] = 1'b0;
+      hold_retx[f] = 1'b0;
+      hold_free_first[f] = 1'b0;
+      walk_kind[f] = WALK_NONE;
+      walk_start[f] = 0;
+      walk_plane[f] = 0;
+      end_answer[f] = -1;
+      end_taken[f] = -1;
+      end_last_mask[f] = '0;
+      end_moved[f] = '0;
       any_enq[f] = 1'b0;
+      hop_watch[f] = 1'b0;
+      hop_first[f] = -1;
+      hop_last[f] = -1;
       replay_open[f] = 1'b0;
       replay_cnt[f] = 0;
       replay_rd[f] = 0;
@@ -986,6 +1596,12 @@ module tb_walkers;
         head_tab[f][q] = '0;
         tail_ptr[f][q] = '0;
         tail_valid[f][q] = 1'b0;
+        first_append[f][q] = -1;
+        first_append_old[f][q] = '0;
+        append_before[f][q] = 1'b0;
+        append_before_psn[f][q] = '0;
+        last_append_psn[f][q] = '0;
+        last_append[f][q] = -10;
       end
     end
     repeat (4) @(posedge clk);
@@ -1003,17 +1619,54 @@ module tb_walkers;
     ack_span = 4;
     repeat (2) @(posedge clk);
     for (int i = 0; i < 3; i++) begin
-      enqueue(0, 1);
+      forced_enqs.push_back({8'd0, 2'd1});
     end
-    repeat (4) @(posedge clk);
-    force_owner = OWN_RETX;
+    drain_enqueues();
+    force_retx_take = 1;
     probe_armed = 1'b1;
     forced_reqs.push_back({8'd0, 2'd1});
     repeat (20) @(posedge clk);
-    force_owner = -1;
     $display("first beat %0d cycles after the request is taken", probe_latency);
     if (probe_latency < 0 || probe_latency > 5) begin
       fail($sformatf("first beat latency %0d, want at most 5", probe_latency));
+    end
+
+    // Hop rate of a lone replay: twelve entries on flow 4 plane 2, two
+    // cycles a hop
+    for (int i = 0; i < 12; i++) begin
+      forced_enqs.push_back({8'd4, 2'd2});
+    end
+    drain_enqueues();
+    hop_watch[4] = 1'b1;
+    forced_reqs.push_back({8'd4, 2'd2});
+    repeat (60) @(posedge clk);
+    $display("lone replay: 12 beats in %0d cycles from the first", hop_last[4] - hop_first[4]);
+    if (hop_first[4] < 0 || hop_last[4] - hop_first[4] > 2 * 11) begin
+      fail($sformatf("lone replay of 12 entries took %0d cycles from its first beat, want at most %0d",
+                     hop_last[4] - hop_first[4], 2 * 11));
+    end
+    hop_watch[4] = 1'b0;
+
+    // Two replays at once, twelve entries each on flows 5 and 6: three
+    // cycles a hop while the other walk waits
+    for (int i = 0; i < 12; i++) begin
+      forced_enqs.push_back({8'd5, 2'd1});
+      forced_enqs.push_back({8'd6, 2'd1});
+    end
+    drain_enqueues();
+    hop_watch[5] = 1'b1;
+    hop_watch[6] = 1'b1;
+    forced_reqs.push_back({8'd5, 2'd1});
+    forced_reqs.push_back({8'd6, 2'd1});
+    repeat (80) @(posedge clk);
+    force_retx_take = -1;
+    for (int f = 5; f <= 6; f++) begin
+      $display("paired replay of flow %0d: 12 beats in %0d cycles from the first", f, hop_last[f] - hop_first[f]);
+      if (hop_first[f] < 0 || hop_last[f] - hop_first[f] > 3 * 11) begin
+        fail($sformatf("paired replay of flow %0d took %0d cycles from its first beat, want at most %0d",
+                       f, hop_last[f] - hop_first[f], 3 * 11));
+      end
+      hop_watch[f] = 1'b0;
     end
 
     // Two heads with equal low PSN bits: flow 1 holds PSN s on plane 0,
@@ -1022,11 +1675,12 @@ module tb_walkers;
     begin
       psn_t s;
       s = next_psn[1];
-      enqueue(1, 0);
+      forced_enqs.push_back({8'd1, 2'd0});
       for (int i = 0; i < 16; i++) begin
-        enqueue(1, 3);
+        forced_enqs.push_back({8'd1, 2'd3});
       end
-      enqueue(1, 1);
+      forced_enqs.push_back({8'd1, 2'd1});
+      drain_enqueues();
       forced_acks.push_back({8'd1, s + 24'd2});
       repeat (60) @(posedge clk);
       if (mismatch_count == 0) begin
@@ -1042,12 +1696,13 @@ module tb_walkers;
       int dropped_before;
       s = next_psn[2];
       dropped_before = dropped_count;
-      enqueue(2, 1);
-      enqueue(2, 2);
+      forced_enqs.push_back({8'd2, 2'd1});
+      forced_enqs.push_back({8'd2, 2'd2});
       for (int i = 0; i < 14; i++) begin
-        enqueue(2, 3);
+        forced_enqs.push_back({8'd2, 2'd3});
       end
-      enqueue(2, 0);
+      forced_enqs.push_back({8'd2, 2'd0});
+      drain_enqueues();
       forced_acks.push_back({8'd2, s + 24'd2});
       repeat (60) @(posedge clk);
       if (dropped_count == dropped_before) begin
@@ -1060,10 +1715,13 @@ module tb_walkers;
       traffic = 1'b1;
       p_table = $urandom_range(50, 100);
       p_grant = $urandom_range(60, 100);
+      p_clear = $urandom_range(0, 3) == 0 ? $urandom_range(5, 30) : $urandom_range(40, 100);
       p_retx_ready = $urandom_range(20, 100);
       p_free_ready = $urandom_range(30, 100);
       p_ret_ready = $urandom_range(40, 100);
-      p_enq = $urandom_range(40, 100);
+      p_enq = $urandom_range(30, 100);
+      p_follow = $urandom_range(0, 80);
+      p_race = $urandom_range(5, 40);
       p_ack = $urandom_range(10, 60);
       p_retx_req = $urandom_range(0, 20);
       ack_span = $urandom_range(1, 24);
@@ -1075,14 +1733,44 @@ module tb_walkers;
     quiesce(3000);
     final_check();
     if (moved_count == 0 || mismatch_count == 0 || dropped_count == 0 || merged_count == 0
-        || refused_count == 0 || queued_behind == 0) begin
-      fail($sformatf("coverage: moved tails %0d, PSN mismatches %0d, dropped reads %0d, merged items %0d, refusals %0d, requests behind their flow's %0d",
-                     moved_count, mismatch_count, dropped_count, merged_count, refused_count, queued_behind));
+        || refused_count == 0 || queued_behind == 0 || clear_count == 0 || clear_stalls == 0 || press_count == 0) begin
+      fail($sformatf("coverage: moved tails %0d, PSN mismatches %0d, dropped reads %0d, merged items %0d, refusals %0d, requests behind their flow's %0d, clears %0d, clear stalls %0d, pressing cycles %0d",
+                     moved_count, mismatch_count, dropped_count, merged_count, refused_count, queued_behind,
+                     clear_count, clear_stalls, press_count));
+    end
+    $display("start races (note before, with, after the start answer): free %0d %0d %0d, retransmit %0d %0d %0d",
+             cover_start[0][0], cover_start[0][1], cover_start[0][2],
+             cover_start[1][0], cover_start[1][1], cover_start[1][2]);
+    $display("stop entry reads (granted 2, 1 before the link write, with it, 1 after): free %0d %0d %0d %0d, retransmit %0d %0d %0d %0d",
+             cover_read[0][0], cover_read[0][1], cover_read[0][2], cover_read[0][3],
+             cover_read[1][0], cover_read[1][1], cover_read[1][2], cover_read[1][3]);
+    $display("end races (append with the end, 1, 2, 3 cycles before): %0d %0d %0d %0d",
+             cover_end[0], cover_end[1], cover_end[2], cover_end[3]);
+    for (int k = 0; k < 2; k++) begin
+      string walker;
+      walker = k == 0 ? "free" : "retransmit";
+      for (int i = 0; i < 3; i++) begin
+        if (cover_start[k][i] == 0) begin
+          fail($sformatf("coverage: no %s start race at offset %0d", walker, i - 1));
+        end
+      end
+      for (int i = 0; i < 4; i++) begin
+        if (cover_read[k][i] == 0) begin
+          fail($sformatf("coverage: no %s stop entry read at offset %0d", walker, i - 2));
+        end
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (cover_end[i] == 0) begin
+        fail($sformatf("coverage: no append %0d cycles before an end", i));
+      end
     end
     peak_run();
     $display("enqueued %0d freed %0d returned %0d beats %0d moved tails %0d mismatches %0d dropped %0d merged %0d refusals %0d",
              enq_count, freed_count, returned_count, beat_count, moved_count, mismatch_count, dropped_count,
              merged_count, refused_count);
+    $display("clears %0d, offers not taken %0d, pressing cycles %0d, appended bits outside the last mask %0d",
+             clear_count, clear_stalls, press_count, spare_appended);
     if (errors == 0) begin
       $display("PASS walkers seed %0d", seed);
     end else begin
