@@ -349,6 +349,11 @@ package rbm_model;
         fail($sformatf("beat of (%0d,%0d) carries PSN %06h of list (%0d,%b)", flow, plane,
                        entry.psn, entry.flow, entry.planes));
       end
+      // The walk started before its first beat, so no later enqueue is in it
+      if (entry.enq_cycle >= walk.first_cycle) begin
+        fail($sformatf("replay of (%0d,%0d), first beat at cycle %0d, gives PSN %06h, enqueued at cycle %0d",
+                       flow, plane, walk.first_cycle, entry.psn, entry.enq_cycle));
+      end
       if (walk.beats.size() == 0) begin
         check_before(flow, plane, entry.seq, walk.request_cycle, walk.first_cycle);
       end else begin

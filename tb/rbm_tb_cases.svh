@@ -77,6 +77,10 @@
     end
   endtask
 
+  // List lengths and flow of the enqueues against a replay's end
+  localparam int APPEND_FLOW = 86;
+  localparam int APPEND_LENGTHS[6] = '{1, 2, 3, 4, 6, 8};
+
   // Retransmit: latency, empty lists, interleaving, stalls against frees
   task automatic run_retx();
     int count;
@@ -193,6 +197,27 @@
       wait_quiet(3000, "enqueue against a request");
     end
 
+    // Enqueue of the replayed list at every offset around the walk's end.
+    // The enqueue links behind the old tail while the walk runs, and the walk
+    // must stop at that tail, which only the table's append note names once
+    // the new link word is readable.
+    foreach (APPEND_LENGTHS[i]) begin
+      int length;
+      int plane;
+      length = APPEND_LENGTHS[i];
+      plane = length % 4;
+      for (int offset = -3; offset <= 2 * length + 10; offset++) begin
+        fill_list(APPEND_FLOW, plane, length);
+        wait_cycles(4);
+        push_req(APPEND_FLOW, plane, core_cycle + 4);
+        void'(push_enq(APPEND_FLOW, plane, core_cycle + 4 + offset));
+        wait_quiet(1000, $sformatf("enqueue %0d cycles after a request for %0d entries", offset,
+                                   length));
+        push_ack(APPEND_FLOW, sb.last_psn(APPEND_FLOW), core_cycle + 1);
+        wait_quiet(1000, "list freed after an enqueue against its replay");
+      end
+    end
+
     // Long stalls with random ready
     traffic_setup(60, 75, 60, 20, 60, 30);
     retx_ready_pct = 10;
@@ -298,6 +323,9 @@
     print_counts("races");
   endtask
 
+  localparam int LINK_FLOW = 240;
+  localparam int LINK_LIST_LENGTH = 5;
+
   // Boundary rules: full buffer, recycled entries, links across banks, same-entry maintenance
   task automatic run_boundary();
     logic [31:0] data;
@@ -307,6 +335,47 @@
     int waited;
     watchdog_cycles = core_cycle + 60000;
     start_bench();
+
+    // Link words of a list through MEM_CTRL. The first entry handed out
+    // after a reset is row 0 of bank 0, and each link word names the next.
+    begin : link_words
+      logic [DESC_W-1:0] descs[LINK_LIST_LENGTH];
+      logic [11:0] entry;
+      for (int k = 0; k < LINK_LIST_LENGTH; k++) begin
+        descs[k] = make_desc(next_psn[LINK_FLOW]);
+        next_psn[LINK_FLOW] = next_psn[LINK_FLOW] + 1'b1;
+        push_enq_desc(LINK_FLOW, 1, descs[k], core_cycle + 1);
+      end
+      wait_enqueued();
+      wait_cycles(20);
+      entry = 12'h000;
+      for (int k = 0; k < LINK_LIST_LENGTH; k++) begin
+        mem_read(entry, 1'b0, word);
+        if (word !== descs[k]) begin
+          fail($sformatf("entry %0d of list (%0d,1) at %03h holds %016h, expected %016h", k,
+                         LINK_FLOW, entry, word, descs[k]));
+          break;
+        end
+        mem_read(entry, 1'b1, word);
+        if (k < LINK_LIST_LENGTH - 1) begin
+          if (word[30] !== 1'b1 || word[27:12] !== descs[k + 1][15:0]) begin
+            fail($sformatf("link word of entry %0d of list (%0d,1) at %03h reads %08h, expected bit 30 set and PSN bits %04h",
+                           k, LINK_FLOW, entry, word[31:0], descs[k + 1][15:0]));
+          end
+        end else if (word[30] !== 1'b0) begin
+          fail($sformatf("link word of the last entry of list (%0d,1) at %03h reads %08h with bit 30 set",
+                         LINK_FLOW, entry, word[31:0]));
+        end
+        entry = word[11:0];
+      end
+      mem_read(12'h7FF, 1'b1, word);
+      if (word[30] !== 1'b0) begin
+        fail($sformatf("link word of the free entry 7FF reads %08h with bit 30 set", word[31:0]));
+      end
+      push_ack(LINK_FLOW, sb.last_psn(LINK_FLOW), core_cycle + 1);
+      wait_quiet(1000, "list of the link words freed");
+      wait_cycles(40);
+    end
 
     // Fill every entry with ones in the unread bits
     for (int f = 0; f < 128; f++) begin
@@ -507,11 +576,45 @@
   localparam int TURN_BASE = 128;
   localparam int TURN_READS = 100;
 
+  // Handles of the flows free_lo to free_hi and beats of the flows retx_lo
+  // to retx_hi among the first TURN_READS of both, in the order of their cycles
+  function automatic void count_turn(int free_lo, int free_hi, int retx_lo, int retx_hi,
+                                     output int free_reads, output int retx_reads);
+    int beat_index;
+    int free_index;
+    free_reads = 0;
+    retx_reads = 0;
+    beat_index = 0;
+    free_index = 0;
+    while (free_reads + retx_reads < TURN_READS) begin
+      bit take_free;
+      while (free_index < free_log.size()
+             && flow_of_handle(free_log[free_index].handle, free_lo, free_hi) < 0) begin
+        free_index++;
+      end
+      while (beat_index < beat_log.size()
+             && (beat_log[beat_index].empty || beat_log[beat_index].flow < retx_lo
+                 || beat_log[beat_index].flow > retx_hi)) begin
+        beat_index++;
+      end
+      if (free_index >= free_log.size() && beat_index >= beat_log.size()) begin
+        break;
+      end
+      take_free = beat_index >= beat_log.size()
+                  || (free_index < free_log.size() && free_log[free_index].at <= beat_log[beat_index].at);
+      if (take_free) begin
+        free_reads++;
+        free_index++;
+      end else begin
+        retx_reads++;
+        beat_index++;
+      end
+    end
+  endfunction
+
   task automatic turn_case();
     int free_reads;
     int retx_reads;
-    int beat_index;
-    int free_index;
     for (int f = TURN_BASE; f < TURN_BASE + 16; f++) begin
       push_ack(f, sb.last_psn(f), core_cycle + 1);
     end
@@ -549,35 +652,7 @@
     end
     wait_quiet(6000, "turn case");
 
-    // First 100 transfers of the two, in the order of their cycles
-    free_reads = 0;
-    retx_reads = 0;
-    beat_index = 0;
-    free_index = 0;
-    while (free_reads + retx_reads < TURN_READS) begin
-      bit take_free;
-      while (free_index < free_log.size()
-             && flow_of_handle(free_log[free_index].handle, TURN_BASE, TURN_BASE + 3) < 0) begin
-        free_index++;
-      end
-      while (beat_index < beat_log.size()
-             && (beat_log[beat_index].empty || beat_log[beat_index].flow < TURN_BASE + 4
-                 || beat_log[beat_index].flow >= TURN_BASE + 8)) begin
-        beat_index++;
-      end
-      if (free_index >= free_log.size() && beat_index >= beat_log.size()) begin
-        break;
-      end
-      take_free = beat_index >= beat_log.size()
-                  || (free_index < free_log.size() && free_log[free_index].at <= beat_log[beat_index].at);
-      if (take_free) begin
-        free_reads++;
-        free_index++;
-      end else begin
-        retx_reads++;
-        beat_index++;
-      end
-    end
+    count_turn(TURN_BASE, TURN_BASE + 3, TURN_BASE + 4, TURN_BASE + 7, free_reads, retx_reads);
     note($sformatf("turn at bank 0: free %0d and retransmit %0d of the first %0d reads", free_reads,
                    retx_reads, TURN_READS));
     if (free_reads + retx_reads < TURN_READS) begin
@@ -587,6 +662,49 @@
     $display("FIGURE turn_retx_reads %0d", retx_reads);
     log_events = 1'b0;
     refill_buffer("turn case");
+  endtask
+
+  // Short turn at every bank, on the full buffer after the group refill,
+  // where bank g holds the 16 flows from 128 + 16 * g with four entries on
+  // each plane. Four of them are freed while the lists of eight others are
+  // replayed, so that free and retransmit read bank g in every cycle and
+  // free needs a clear in bank g's link memory for most entries it frees.
+  // Those clears find no idle cycle, so free keeps its share only if a clear
+  // that has waited holds the reads back. The four flows then take their 64
+  // entries again, which only bank g has free.
+  localparam int BANK_TURN_MIN = 45;
+
+  task automatic bank_turn_case(input int bank);
+    int base;
+    int free_reads;
+    int retx_reads;
+    base = TURN_BASE + 16 * bank;
+    clear_logs();
+    log_events = 1'b1;
+    for (int f = base + 12; f < base + 16; f++) begin
+      push_ack(f, sb.last_psn(f), core_cycle + 1);
+    end
+    for (int f = base; f < base + 8; f++) begin
+      for (int q = 0; q < 4; q++) begin
+        push_req(f, q, core_cycle + 1);
+      end
+    end
+    wait_quiet(3000, $sformatf("turn at bank %0d", bank));
+    count_turn(base + 12, base + 15, base, base + 7, free_reads, retx_reads);
+    note($sformatf("turn at bank %0d: free %0d and retransmit %0d of the first %0d reads", bank,
+                   free_reads, retx_reads, TURN_READS));
+    if (free_reads + retx_reads < TURN_READS || free_reads < BANK_TURN_MIN
+        || retx_reads < BANK_TURN_MIN) begin
+      fail($sformatf("turn at bank %0d: free %0d and retransmit %0d of the first %0d handles and beats, at least %0d each expected",
+                     bank, free_reads, retx_reads, TURN_READS, BANK_TURN_MIN));
+    end
+    log_events = 1'b0;
+
+    for (int k = 0; k < 64; k++) begin
+      void'(push_enq(base + 12 + k % 4, (k / 4) % 4, core_cycle + 1));
+    end
+    wait_enqueued();
+    wait_cycles(20);
   endtask
 
   // ACK of a flow in bank 4 behind an enqueue of another flow that waits
@@ -728,6 +846,9 @@
       fail($sformatf("%0d entries live after the refill, expected %0d", sb.live_count, CAPACITY));
     end
     wait_cycles(20);
+    for (int bank = 0; bank < FILL_GROUPS; bank++) begin
+      bank_turn_case(bank);
+    end
     turn_case();
     other_flow_case();
     print_counts("fill");

@@ -371,94 +371,85 @@ end
 
 // Control mutants that no port shows
 //
-// The mutant check of release 3.1 leaves five control survivors. Each one
-// either never changes a port or only moves events in time where the
-// interface specification leaves the timing open, so a bench written from it
-// cannot fail on them. The survivors are named by the place and text that the
-// report gives, because their numbers move when the code changes.
+// The mutant check of release 3.3 leaves three survivors that no port can
+// show. Each one either never changes a port or only changes state that is
+// never read, so a bench written from the interface specification cannot
+// fail on them. The survivors are named by the place and text that the
+// report gives, because their numbers move when the code changes. We planted
+// each of the three by hand on a copy of release 3.3's RTL, and all twelve
+// runs pass. Entries of older draws follow where their argument still holds
+// for release 3.3.
 //
-// We applied each one by hand to a copy of the RTL and ran all twelve runs
-// with probes inside the design, which the bench itself does not have, and
-// with every core and fabric output recorded in every cycle. Every run
-// passes. For four of them the outputs match the RTL's in every cycle of
-// every run.
+// rbm_ack.sv:94, the value after 'if (rst) begin' inverted, in the logic of
+// u_ack.queue_mask (3.3 number 13). The words of the ACK queue then reset
+// to a full mask instead of an empty one. A word is used only below count,
+// since queue_go and with it the pick and the item outputs ask for i < count,
+// and the PSN clamp of a word at or above count changes only that unused
+// word. count resets to 0 and grows only by a push, which writes the mask of
+// the new last word. A pop moves the words behind the pick up by one, so the
+// stale word at count lands at the new count, outside the queue, or under
+// the push of that cycle. Every word below count was therefore written by a
+// push since the reset, and the reset value never reaches an item. No test
+// can tell the two apart. Only the scan chains would show the flops after a
+// reset, and neither the chains nor their order are part of the interface
+// specification. The equivalence check leaves it open because it needs the
+// invariant that words at or above count are never used.
 //
-// rbm_retx.sv:494, '(!op_valid || retx_tbl_ready) && start_mask != '0'
-// inverted as the condition of an else-if, in the logic of u_retx.op_plane'
-// (3.1 number 98). op_plane then takes slot_plane[op_pick] in the cycles in
-// which no start is loaded and keeps its old value when one is, so a start
-// sent again from the operation register can carry another slot's plane.
-// The table reads the plane of a request only for TOP_ENQ and TOP_RL_START.
-// A TOP_RETX_START answer carries the head and tail rows of all four planes,
-// and the retransmit unit picks the list with slot_plane of the answering
-// slot, so the wrong plane never reaches a port. The probes counted 7,514
-// starts taken with op_plane unequal to the slot's plane, among them those
-// of the requests behind a free walk at the end of the ahb run.
+// rbm_retx.sv:575, '(!op_valid || retx_tbl_ready) && start_mask != '0'
+// inverted as the condition of an else-if, in the logic of u_retx.op_plane
+// (3.3 number 98, 3.1 number 98). op_plane then takes slot_plane[op_pick] in
+// the cycles in which no start is loaded and keeps its old value when one
+// is, so a start sent again from the operation register can carry another
+// slot's plane. The table reads a request's plane only for TOP_ENQ and, in
+// the walk slot, for TOP_RL_START. A TOP_RETX_START answer carries the head
+// rows of all four planes and only the four tails' valid bits in tail_row.
+// The retransmit unit picks the head and the valid bit, and matches the
+// append notes, with slot_plane of the answering slot, so the wrong plane
+// never reaches a port.
+//
+// rbm_enqueue.sv:311, 'u_enqueue.issue stuck at 1 in issue && post_tail ==
+// 3'(slot)', in the logic of a post slot's load (3.3 number 109, 3.1 number
+// 107 in slot 4). The slot then loads whenever post_tail points at it, issue
+// or not. A descriptor waits in the post queue from its issue to the table's
+// answer and leaves in the answer's cycle, because the crossbar grants
+// enqueue writes when presented. The table request register holds one
+// TOP_ENQ until the table takes it, no issue comes while it waits, and the
+// answer comes from table stage 3, so at most three descriptors wait: one in
+// the request register and one in each of table stages 2 and 3. The slot
+// that post_tail names is therefore always empty, an extra load only writes
+// an empty slot, and the issue that fills it loads it again. While post_head
+// names the same empty slot, the new bits reach enqueue's crossbar request
+// register with req_valid low, where the crossbar ignores them. We planted
+// it in all eight slots at once.
 //
 // rbm_free.sv:1064, 'the value after for (int w = 0; w < WALKS; w++) begin
 // stuck at 1, in the logic of u_free.walk_delay' (3.1 number 101, 3.0
-// number 99). Walk 4's walk_delay then counts down in every cycle, also
-// through reset and over its load of FIX_DELAY, so the walk stays in
-// W_FIX_DELAY for 1 to 8 cycles before its link re-read, where the RTL
-// always takes 5. The TOP_ENQ that moved the tail went through the same lane
-// at least one cycle ahead of the TOP_FREE_END, and enqueue's link word is
-// readable 3 cycles after the table took it, so even the earliest re-read
+// number 99, not drawn since). Walk 4's walk_delay then counts down in every
+// cycle, also through reset and over its load of FIX_DELAY, so the walk
+// stays in W_FIX_DELAY for 1 to 8 cycles before its link re-read, where the
+// RTL always takes 5. The TOP_ENQ that moved the tail went through the same
+// lane at least one cycle ahead of the TOP_FREE_END, and enqueue's link word
+// is readable 3 cycles after the table took it, so even the earliest re-read
 // finds the new successor. At the ports handles and replay beats only come a
-// few cycles earlier or later. The outputs differ from the RTL's in the
-// races, retx, ahb, mixed, resets, waits and order runs, the first time in
-// the races run at core cycle 3914. The specification bounds the first
-// handle only with no other traffic, lets handles of different flows
-// interleave in any order and leaves the order of an ACK and a replay of one
-// flow free.
-//
-// rbm_table.sv:914, 'u_core_rst_sync.stage[1] stuck at 1 in if (rst) begin,
-// in the logic of u_table.g_lane[1].s3_valid' (3.1 number 106, 3.0 number
-// 103). Lane 1's s3_valid loses its reset and follows s2_valid, which
-// resets, so it differs from the RTL only in the cycle after the first reset
-// edge, and only when lane 1 had an operation in stage 2. The value goes no
-// further than the next edge, which is still in reset: the ports into the
-// table are closed while table_ready is low, the list macros write their
-// clearing rows then, the PSN write also needs s3_psn_we or s3_failover_we,
-// which did reset, and the tail view resets. The answer goes to enqueue,
-// because s3_port did reset, and enqueue clears every flop at that edge. The
-// pin must stay low for 8 cycles, so the next edge always comes in reset.
-//
-// rbm_enqueue.sv:299, 'u_enqueue.issue stuck at 1 in issue && post_tail ==
-// 3'(slot), in the logic of u_enqueue.g_post[4].load' (3.1 number 107, 3.0
-// number 104). Post slot 4 then loads whenever post_tail points at it, issue
-// or not. At most three descriptors wait in the post queue, one in the table
-// request register and one in each of table stages 2 and 3. The table takes
-// an enqueue after at most one cycle of waiting and answers two cycles later,
-// and the answer's write leaves in its own cycle because enqueue writes are
-// granted when presented. With fewer than eight waiting, the slot that
-// post_tail names is empty, so an extra load only writes an empty slot 4, and
-// the issue that fills it loads it again. While post_head points at the empty
-// slot as well, the new bits reach enqueue's crossbar request register with
-// its valid low, where the crossbar ignores them.
+// few cycles earlier or later. The specification bounds the first handle
+// only with no other traffic, lets handles of different flows interleave in
+// any order and leaves the order of an ACK and a replay of one flow free.
+// Planted by hand on release 3.3's RTL, all twelve runs pass.
 //
 // rbm_relink_slot.sv:278, 'bit 0 of a constant inverted in if
 // (tbl_rsp.refused) begin, in the logic of u_relink.g_slot[1].u_slot.current'
-// (3.1 number 108, 3.0 number 105). A refused TOP_RL_START answer then loads
-// slot 1's current[1] with the target head. current[1] is read only in
-// PH_MERGE and PH_FINISH. The slot enters PH_MERGE only on a start answer
-// that is not refused, which loads current[1] at the same edge, and a refused
-// answer sends it back to PH_START. The extra value is therefore always
-// replaced before it is read. We planted it in every relink slot for the
-// probe run.
+// (3.1 number 108, 3.0 number 105, not drawn since). A refused TOP_RL_START
+// answer then loads slot 1's current[1] with the target head. current[1] is
+// read only in PH_MERGE and PH_FINISH. The slot enters PH_MERGE only on a
+// start answer that is not refused and finds both lists, which loads
+// current[1] at the same edge, PH_FINISH follows only from PH_MERGE, and a
+// refused answer sends the slot back to PH_START. The extra value is
+// therefore always replaced before it is read.
 //
 // rbm_retx.sv:194, 'the value after for (int s = 0; s < SLOTS; s++) begin
-// stuck at 1, in the logic of u_retx.slot_ahead' (3.2 number 108). Every
-// slot's mask of older requests then resets to all ones instead of zero.
-// The mask is read only through start_mask, and only for a slot in S_PEND.
-// A slot resets to S_IDLE at the same edge and leaves it only at its intake,
-// which loads the mask with same_flow at that edge, so the reset value is
-// never read. Planted by hand, all twelve runs pass.
-//
-// rbm_table.sv, the PSN reader budget used up by the leading request of the
-// pick (r10 number 106). A FREE_START, TOP_RL_END or TOP_RL_SPLICE in the
-// other lane then waits when the leader reads no PSN. The pick only takes
-// fewer requests, every refused request stays offered, and the round robin
-// still reaches it, so only timing changes. Planted by hand at that place of
-// the loop on r10's RTL it gave the same peak figure as the drawn mutant,
-// 4,163 cycles against the RTL's 4,166. The relink and workload figures did
-// not move.
+// stuck at 1, in the logic of u_retx.slot_ahead' (3.2 number 108, not drawn
+// since). Every slot's mask of older requests then resets to all ones
+// instead of zero. The mask is read only through start_mask, and only for a
+// slot in S_PEND. A slot resets to S_IDLE at the same edge and leaves it
+// only at its intake, which loads the mask with same_flow at that edge, so
+// the reset value is never read.
