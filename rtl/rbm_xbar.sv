@@ -47,7 +47,7 @@ module rbm_xbar
   localparam int KIND_LINK = 1;
   localparam int DEPTH = 4;
   localparam int AGE_LIMIT = 8;
-  localparam int CLEAR_PATIENCE = 2;
+  localparam int CLEAR_PATIENCE = 3;
 
   // Read and write priority orders
   localparam int READ_ORDER [NUM_REQ] = '{REQ_FREE, REQ_RETX, REQ_RELINK, REQ_MAINT, REQ_ENQ};
@@ -285,6 +285,7 @@ module rbm_xbar
       if (kind == KIND_LINK) begin : g_clear
         logic held;
         logic slot_hit;
+        logic clear_waiting;
         logic [1:0] age;
 
         always_comb begin
@@ -299,11 +300,13 @@ module rbm_xbar
         end
 
         // While the free walker's clears back up, a clear that has waited
-        // CLEAR_PATIENCE cycles holds the reads of its macro back for a
-        // cycle, so that free, which needs one clear for each entry it
-        // frees, is not shut out of a bank that another requester reads in
-        // every cycle.
-        assign clear_urgent = held && age == 2'(CLEAR_PATIENCE) && clear_press;
+        // CLEAR_PATIENCE cycles, held here or offered and refused because a
+        // buffered word has its row, holds the reads of its macro back for a
+        // cycle. The buffer or the register then drains, so free, which needs
+        // one clear for each entry it frees from inside a list, is not shut
+        // out of a bank that another requester reads in every cycle.
+        assign clear_waiting = held || clear_valid[bank];
+        assign clear_urgent = clear_waiting && age == 2'(CLEAR_PATIENCE) && clear_press;
         assign clear_drain = held && !read_any && !full && !thread_valid;
         assign clear_taken[bank] = clear_valid[bank] && (!held || clear_drain) && !slot_hit;
         assign clear_forward = held && clear_held_row == read_row;
@@ -314,7 +317,7 @@ module rbm_xbar
             clear_held_row <= '0;
             age <= '0;
           end else begin
-            if (clear_taken[bank] || !held) begin
+            if (clear_taken[bank] || clear_drain || !clear_waiting) begin
               age <= '0;
             end else if (age != 2'(CLEAR_PATIENCE)) begin
               age <= age + 2'd1;
