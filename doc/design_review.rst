@@ -1499,9 +1499,9 @@ phases of the bench's ``waits``, ``order`` and ``resets`` runs).
        and the allocator hands out a nearly full bank first. With every
        enqueue and every acknowledged flow in one lane the lane is still
        one operation short a cycle.
-     - ``rate_balanced`` (in ``order``); ``rate_lane`` (``make
-       rate-lane``, outside the sign-off bench)
-     - fixed in release 3.1 for flows on both lanes; open for one lane
+     - ``rate_balanced`` and ``rate_lane`` (in ``order``)
+     - fixed in release 3.1 for flows on both lanes, in release 3.3 for
+       one lane (H55)
    * - H52
      - The constraints removed hold between the two clocks in both modes,
        although in scan test they run at one period with their edges
@@ -1526,7 +1526,8 @@ Port reading of release 3.1
 
 Release 3.1 (run r23) was driven at its ports again. Release 3.2 answers
 H54 at its cause, with a bench phase that fails on release 3.1 and passes
-on 3.2. H55 needs a change of the table architecture and stays open.
+on 3.2. H55 needed a change of the table architecture, which release 3.3
+makes (next section).
 
 .. list-table::
    :header-rows: 1
@@ -1556,13 +1557,84 @@ on 3.2. H55 needs a change of the table architecture and stays open.
        4,128, because the lane also carries the free walks' starts and
        ends.
      - serious
-     - None yet. An enqueue reads and writes its lane's tail table, a
-       one-read one-write macro, so a stream of one enqueue a cycle uses
-       both of its ports in every cycle. A free walk reads the tails at
-       its start and compares and clears them at its end, so each such
-       operation costs the enqueue a cycle however the pick orders them.
-       Meeting the bound needs walks that leave the tail table alone,
-       for example list ends marked in the link words and the tails'
-       valid bits and append marks held in registers.
-     - ``rate_lane`` (``make rate-lane``, outside the sign-off bench)
-     - open
+     - Walks leave the tail table alone. List ends are marked in the link
+       words (bit 30 set on a link that names a successor, cleared on
+       every freed entry before it goes back), the tails' valid bits are
+       flip-flops, walks stop at the old tail of the first append note of
+       their plane, and each lane takes an enqueue and a walk operation in
+       one cycle.
+     - ``rate_lane`` (in ``order``, and a sign-off goal)
+     - fixed in release 3.3
+
+Review of release 3.3's table and walk change
+---------------------------------------------
+
+The change of H55 was reviewed as the plan was, from the requirements and
+the plan alone, by working cases through the new slots, notes, clears and
+clear registers cycle by cycle. Cases worked without a fault: notes one
+cycle before, with and after a start answer; a free end emptying a list
+beside enqueues taken three, two and one cycles before it, with it and after
+it; relink operations next to walks of their flow; the PSN writer budget
+with four writers; the clear registers' take, drop, forward and reset; the
+return pool; and the retransmit walker's void reads and slot reuse.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 32 16 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - H56
+     - A clear whose row an enqueue's link word still holds in the link
+       macro's write buffer is refused, and the buffer never drains while
+       retransmit reads that bank in every cycle. Each bank is offered only
+       its lowest waiting entry, so every later clear of the bank waits
+       behind it, the return pool fills and free stops all its reads.
+     - serious
+     - An offered clear that such a buffered word refuses ages into
+       urgency like a held one, and its urgent cycle holds the macro's
+       reads back so the buffer drains.
+     - crossbar unit test and bench ``fill`` (turn at every bank)
+     - fixed in release 3.3
+   * - H57
+     - All flows of one value of flow bit 0 share one walk operation a
+       cycle, so one-entry replays of such flows alone fill every cycle
+       and their handles and beats fall short of one a cycle.
+     - moderate
+     - None in this release. The interface specification states the limit
+       (section Throughput); release 3.2's lane carried the enqueues too.
+     - none
+     - open, stated
+   * - H58
+     - While every enqueue of one flow-bit value starts a new list, and
+       free walks of other flows of that value end inside theirs, each
+       such end waits 6 cycles for the head macro's write port and then
+       takes a cycle from the enqueue, so the enqueue keeps to six
+       transfers in seven.
+     - moderate
+     - None in this release. Both write the lane's one head macro, which
+       takes one write a cycle; the interface specification states the
+       limit.
+     - table unit test (head-write clash)
+     - open, stated
+   * - H59
+     - The plan's load figures left the clears out: a link macro sees
+       about 6/8 of a cycle's use at peak, and free drains a backlog that
+       lies in one bank at one entry in three cycles.
+     - minor
+     - The plan gives the recounted figures.
+     - none
+     - fixed in the plan
+   * - H60
+     - The microarchitecture page had a void read issued from a list
+       end's link word, whose pointer need not name a bank, so it could
+       wait for ever. The RTL re-reads the walk's current entry.
+     - minor
+     - The page now says what the RTL does.
+     - walker unit test
+     - fixed in the page
+

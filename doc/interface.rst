@@ -209,6 +209,18 @@ The performance run moves 4,096 transfers on each of the three ports from a
 standing start in at most 4,128 cycles. This holds for any flows, also when
 every enqueue and every acknowledged flow have the same flow bit 0.
 
+Two limits of the flow tables remain, each within one value of flow bit 0.
+The flows of one value take one walk operation a cycle between them: a free
+walk's start and its end, and a replay's start, so their handles and beats
+keep to one a cycle each only while a free walk frees *k* entries and a
+replay gives *L* beats with 2/*k* + 1/*L* at most 1 on average (one-entry
+replays alone take every such cycle). And they write one head a cycle: an
+enqueue that starts a list writes one, and so does a free walk that ends
+inside its list. While every enqueue of one value starts a list and free
+walks of other flows of that value end inside theirs, such an end waits up
+to 6 cycles and then takes a cycle from the enqueue, so the enqueue port
+then keeps to six transfers in seven.
+
 Free and retransmit read the same bank memories, and when both read one bank
 they take turns. Either waits at most 1 cycle for the other's read, so each
 gets half of the reads that the bank gives. Relink and maintenance requests
@@ -225,7 +237,7 @@ so it never keeps the other one out of a memory that it cannot use.
 The link word of an entry freed from inside a list is cleared before the
 entry goes back to the allocator, and a link memory writes such a clear in a
 cycle without a read. While freed entries wait for their clears, a clear
-that has waited 2 cycles can hold back the reads of its link memory for a
+that has waited 3 cycles can hold back the reads of its link memory for a
 cycle, so that a memory that is read in every cycle still takes its clears.
 
 Precisely, a cycle counts against a free or retransmit request unless a full

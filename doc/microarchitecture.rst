@@ -205,12 +205,18 @@ delays another write.
 A bank that retransmit reads in every cycle has no cycle without a read,
 however, and free needs a clear for each entry that it frees from inside a
 list, so its return pool would fill and stop its reads. While the pool is
-within 4 entries of full (``clear_press``), a clear that has been held for
-``CLEAR_PATIENCE`` (2) cycles is urgent. It holds back the reads of its macro
-for one cycle, like a full buffer with a presented write, and drains in that
-cycle (a full buffer drains first, and the clear in the next cycle). The age
-wraps while ``clear_press`` is low. In the shared-bank turn case free and
-retransmit then still share the bank's reads evenly.
+within 4 entries of full (``clear_press``), a clear that has waited
+``CLEAR_PATIENCE`` (3) cycles is urgent, whether it is held in the register
+or offered and refused because a buffered word has its row. It holds back
+the reads of its macro for one cycle, like a full buffer with a presented
+write. In that cycle the held clear drains, or else the buffer, which
+sooner or later lets the refused clear in. The age counts while a clear is
+held or offered, stops at the patience and starts again at each take or
+drain. Without the refused case, a clear behind an enqueue's link word that
+a bank read in every cycle keeps buffered would hold back every later clear
+of its bank, and free's pool would fill and stop all its reads (design
+review, finding H56). In the shared-bank turn case free and retransmit then
+still share the bank's reads evenly.
 
 The enqueue requester writes only. Its descriptor half writes the new entry,
 and its link half writes the old tail's link word, usually in another bank.
@@ -808,11 +814,12 @@ Units
   last flag of a beat comes with its entry's read and is kept in the
   completion queue beside the descriptor.
   When no walk waits for its turn, the walk whose link word is back issues
-  its next read in the same cycle from that link word, whatever its list
-  bit, so the last walks of a burst hop in two cycles and the SRAM output
-  reaches no enable. A read made from a link word whose bit 30 was clear is
-  void. It takes its place in the completion queue, gives no beat and
-  changes no walk.
+  its next read in the same cycle, whatever the link word's list bit, so the
+  last walks of a burst hop in two cycles and the SRAM output reaches no
+  enable. With bit 30 set the read takes the successor. With it clear the
+  read is void: it reads the walk's current entry again, since a list end's
+  pointer need not name a bank, takes its place in the completion queue,
+  gives no beat and changes no walk.
   Descriptors return through an in-order completion queue of ``NUM_BANKS``
   slots whose pointers carry a wrap bit, and leave through an elastic buffer.
   An empty list, whose valid bit is clear in the start answer, gives one

@@ -196,11 +196,15 @@ Throughput
 
 Every traffic port can move one transfer a cycle. At the crossbar, the peak
 load is one enqueue (a descriptor write and a link write), one freed entry
-(a descriptor and link read) and one retransmit hop (a descriptor and link
-read) a cycle, with the allocator's refills and spills on the link macros.
-Spread over 8 banks, a descriptor macro sees about 3/8 of a cycle's use and a
-link macro about 5/8, so the walkers usually find a free macro among their
-candidates. A single list replays at one beat every three cycles (two when
+(a descriptor and link read, and a clear of its link word when it was freed
+from inside a list) and one retransmit hop (a descriptor and link read) a
+cycle, with the allocator's refills and spills on the link macros. Spread
+over 8 banks, a descriptor macro sees about 3/8 of a cycle's use and a link
+macro about 6/8, so the walkers usually find a free macro among their
+candidates. A backlog that lies in one bank costs its link macro a read and
+a clear for each entry freed, and a spill write once the bank's FIFO is
+full, so free drains it at about one entry in three cycles where release
+3.2 took two. A single list replays at one beat every three cycles (two when
 no other walk waits for its turn), so the retransmit engine runs up to eight
 walks to reach one beat a cycle. Its
 in-order completion queue has ``NUM_BANKS`` slots, with pointers that carry a

@@ -122,9 +122,9 @@ one breaks the named property.
 ==================================  ================================  ==========================
 variant                             rule dropped                      property broken
 ==================================  ================================  ==========================
-``table_no_read_cycle_forward``     forward of the write landing in   an enqueue reads a tail
-                                    the read cycle                    pointer that the row it
-                                                                      read does not hold yet
+``table_no_read_cycle_forward``     forward of the write landing in   a row field is read
+                                    the read cycle                    before the row that was
+                                                                      read holds it
 ``table_notes_after_answer``        walks take the notes of their     replay ran past the list
                                     start answer's cycle
 ``table_end_without_pipeline``      ``TOP_FREE_END`` adds the linked  list in memory matches
@@ -149,9 +149,10 @@ variant                             rule dropped                      property b
 
 Each runs in under a second. ``table_notes_after_answer`` runs in the
 ``table_merge`` configuration, the other ``table_`` variants in
-``table_walks``. Without the forward, an enqueue's stage 2 finds its plane
-valid in the flip-flops but reads a row written before the tail pointer
-was, so the model stops at the read of that undefined pointer.
+``table_walks``. Without the forward, an operation reads a row written
+before the pointer it needs was, for example an enqueue whose plane the
+valid flip-flops already show as a list, so the model stops at the read of
+that undefined pointer.
 
 Decisions for the specification
 -------------------------------
