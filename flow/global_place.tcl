@@ -71,8 +71,8 @@ foreach {inst bterm} $port_buffers {
 }
 
 # Port registers by their pins
-# The first registers of a port, found through at most ten gates on the D
-# side of an input or the Q side of an output, are moved beside its buffer,
+# The first registers of a port, found through at most fourteen gates on the
+# D side of an input or the Q side of an output, are moved beside its buffer,
 # a few microns into the core, where the port has at most 32 of them. The
 # gates before them move along where they are eight at most. Timing-driven
 # placement pulls some of them across the die to their loads, and the
@@ -82,7 +82,7 @@ proc port_cone {inst direction} {
   set gates {}
   set registers {}
   set frontier [list $inst]
-  for {set depth 0} {$depth < 11 && [llength $frontier]} {incr depth} {
+  for {set depth 0} {$depth < 15 && [llength $frontier]} {incr depth} {
     set next {}
     foreach cell $frontier {
       foreach iterm [$cell getITerms] {
@@ -108,7 +108,7 @@ proc port_cone {inst direction} {
             } elseif {$pin ni {SE SI}} {
               return {}
             }
-          } elseif {$depth < 10} {
+          } elseif {$depth < 14} {
             lappend gates $neighbour
             lappend next $neighbour
           } else {

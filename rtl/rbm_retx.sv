@@ -352,6 +352,7 @@ module rbm_retx
   logic read_valid;
   logic [SLOT_W-1:0] read_slot;
   logic read_stop;
+  logic read_void;
   logic read_end;
   logic [SLOT_W-1:0] issue_slot;
   ptr_t issue_ptr;
@@ -387,9 +388,11 @@ module rbm_retx
   // in the completion queue and gives no beat.
   assign issue_void = issue_from_link && !rsp_link_rdata[LINK_LIST_BIT];
 
-  // A void read reads its own entry again, since the pointer of a list end's
-  // link word need not name a bank
-  assign void_ptr = rsp_link_rdata[LINK_LIST_BIT] ? link_ptr : slot_cur[read_slot];
+  // The pointer of a list end's link word need not name a bank, and a void
+  // read of a bank that does not exist would never be granted, so such a
+  // bank reads as bank 0. A link word that names a successor always names
+  // an existing bank, so this never changes a real read.
+  assign void_ptr = {(ptr_bank(link_ptr) < BANK_W'(NUM_BANKS)) ? ptr_bank(link_ptr) : BANK_W'(0), ptr_row(link_ptr)};
   assign issue = load_ok && cq_alloc_ready && (issue_from_rsp || issue_from_link || ready_mask != '0);
   assign issue_slot = issue_from_rsp ? rsp_slot : issue_from_link ? read_slot : pick;
   assign issue_ptr = issue_from_rsp ? rsp_head[PTR_W-1:0] : issue_from_link ? void_ptr : slot_cur[pick];
@@ -405,7 +408,6 @@ module rbm_retx
   logic req_stop;
   logic req_void;
   logic [TAG_W-1:0] read_tag;
-  logic read_void;
 
   // Stop check, made in the grant cycle. An append's link write is granted
   // after its note, so a read that finds the list bit set was granted after
