@@ -522,33 +522,15 @@ module rbm_table
     logic enq_hit_s3e;
     logic enq_hit_s3w;
 
-    // Each port's flow is compared while the pick runs, and the pick only
-    // selects the result
-    logic [NUM_PORTS-1:0] port_hit_s2e;
-    logic [NUM_PORTS-1:0] port_hit_s2w;
-    logic [NUM_PORTS-1:0] port_hit_s3e;
-    logic [NUM_PORTS-1:0] port_hit_s3w;
-    logic [NUM_PORTS-1:0] port_hit_held;
-
-    always_comb begin
-      for (int p = 0; p < NUM_PORTS; p++) begin
-        port_hit_s2e[p] = s2e_valid[m] && s2e_flow[m] == port_req[p].flow;
-        port_hit_s2w[p] = s2w_valid[m] && s2w_req[m].flow == port_req[p].flow;
-        port_hit_s3e[p] = s3e_valid && s3e_flow == port_req[p].flow;
-        port_hit_s3w[p] = s3w_valid && s3w_flow == port_req[p].flow;
-        port_hit_held[p] = hold_valid && hold_flow == port_req[p].flow;
-      end
-    end
-
-    assign walk_hit_s2e = |(take_from[m] & port_hit_s2e);
-    assign walk_hit_s2w = |(take_from[m] & port_hit_s2w);
-    assign walk_hit_s3e = |(take_from[m] & port_hit_s3e);
-    assign walk_hit_s3w = |(take_from[m] & port_hit_s3w);
-    assign walk_hit_held = |(take_from[m] & port_hit_held);
-    assign enq_hit_s2e = port_hit_s2e[PORT_ENQ];
-    assign enq_hit_s2w = port_hit_s2w[PORT_ENQ];
-    assign enq_hit_s3e = port_hit_s3e[PORT_ENQ];
-    assign enq_hit_s3w = port_hit_s3w[PORT_ENQ];
+    assign walk_hit_s2e = s2e_valid[m] && s2e_flow[m] == take_req[m].flow;
+    assign walk_hit_s2w = s2w_valid[m] && s2w_req[m].flow == take_req[m].flow;
+    assign walk_hit_s3e = s3e_valid && s3e_flow == take_req[m].flow;
+    assign walk_hit_s3w = s3w_valid && s3w_flow == take_req[m].flow;
+    assign walk_hit_held = hold_valid && hold_flow == take_req[m].flow;
+    assign enq_hit_s2e = s2e_valid[m] && s2e_flow[m] == port_req[PORT_ENQ].flow;
+    assign enq_hit_s2w = s2w_valid[m] && s2w_req[m].flow == port_req[PORT_ENQ].flow;
+    assign enq_hit_s3e = s3e_valid && s3e_flow == port_req[PORT_ENQ].flow;
+    assign enq_hit_s3w = s3w_valid && s3w_flow == port_req[PORT_ENQ].flow;
 
     // Stage 2 registers
     logic [PLANE_W-1:0] s2e_plane;
