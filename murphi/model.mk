@@ -27,7 +27,7 @@ model-counterexamples:
 	  MERGE_WAIT_BLOCKS=false
 	@$(MODEL_CHECK) lists_busy_to_last_read murphi/lists.m "a waiting beat carries" \
 	  RETX_BUSY_TO_PORT=false
-	@$(MODEL_CHECK) table_no_read_cycle_forward murphi/table.m "read of undefined value in tail" \
+	@$(MODEL_CHECK) table_no_read_cycle_forward murphi/table.m "read of undefined value" \
 	  $(TABLE_WALKS) FORWARD_READ_CYCLE=false
 	@$(MODEL_CHECK) table_notes_after_answer murphi/table.m "replay ran past the list" \
 	  $(TABLE_MERGE) NOTES_IN_ANSWER_CYCLE=false

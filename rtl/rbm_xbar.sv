@@ -192,6 +192,7 @@ module rbm_xbar
       logic clear_urgent;
       logic clear_forward;
       logic clear_forward_q;
+      logic [WIDTH-1:0] forward_data;
       logic [ROW_W-1:0] clear_held_row;
       logic ram_enable;
       logic ram_write;
@@ -400,7 +401,7 @@ module rbm_xbar
           count <= count + 3'(push) - 3'(drain);
           head <= head + 2'(drain);
           if (read_any) begin
-            forward_hit_q <= forward_hit;
+            forward_hit_q <= forward_hit || clear_forward;
             forward_slot_q <= forward_slot;
             clear_forward_q <= clear_forward && !forward_hit;
           end
@@ -495,8 +496,10 @@ module rbm_xbar
         );
       end
 
-      assign macro_rdata[kind][bank] = clear_forward_q ? '0
-                                       : DESC_W'(forward_hit_q ? slot_data[forward_slot_q] : ram_rdata);
+      // A held clear forwards through the buffer's mux, so the SRAM output
+      // still passes one mux
+      assign forward_data = clear_forward_q ? '0 : slot_data[forward_slot_q];
+      assign macro_rdata[kind][bank] = DESC_W'(forward_hit_q ? forward_data : ram_rdata);
     end
 
     // A half wins when its macro picked it

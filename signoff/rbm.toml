@@ -65,3 +65,18 @@ min = 45
 figure = "bench_other_flow_first_handle"
 max = 8
 
+# One transfer a cycle on each port also when every enqueue and every
+# acknowledged flow use one table lane, in the bench's order run
+# (Kurume-RBM interface specification, section Throughput)
+[[goal]]
+figure = "bench_rate_lane_enq_cycles"
+max = 4128
+
+[[goal]]
+figure = "bench_rate_lane_free_cycles"
+max = 4128
+
+[[goal]]
+figure = "bench_rate_lane_retx_cycles"
+max = 4128
+
