@@ -117,7 +117,6 @@ module rbm_retx
   logic [SLOTS-1:0] ready_mask;
   logic [SLOTS-1:0] hop_mask;
   logic [SLOTS-1:0] empty_mask;
-  logic [SLOTS-1:0] clash_mask;
   logic [SLOTS-1:0] slot_ahead [SLOTS];
   logic [SLOTS-1:0] start_mask;
 
@@ -129,12 +128,6 @@ module rbm_retx
       ready_mask[s] = state[s] == S_READY;
       hop_mask[s] = state[s] == S_HOP;
       empty_mask[s] = state[s] == S_EMPTY;
-      clash_mask[s] = 1'b0;
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        if (ptr_bank(slot_cur[s]) == BANK_W'(b) && free_next_bank[b]) begin
-          clash_mask[s] = 1'b1;
-        end
-      end
     end
   end
 
@@ -340,7 +333,6 @@ module rbm_retx
   logic load_ok;
   logic cq_alloc_ready;
   logic [TAG_W-1:0] cq_alloc_tag;
-  logic [SLOTS-1:0] choice_mask;
   logic [SLOT_W-1:0] turn;
   logic [SLOT_W-1:0] pick;
   logic issue;
@@ -360,12 +352,11 @@ module rbm_retx
   logic [SLOT_W-1:0] empty_slot;
 
   assign load_ok = !req_valid || req_gnt;
-  assign choice_mask = ((ready_mask & ~clash_mask) != '0) ? (ready_mask & ~clash_mask) : ready_mask;
   // Round-robin pick as a one-hot, so the slot update needs no decode
   logic [SLOTS-1:0] turn_mask;
-  logic [SLOTS-1:0] choice_high;
   logic [SLOTS-1:0] pick_onehot;
   logic [SLOTS-1:0] issue_onehot;
+  ptr_t pick_ptr;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -373,9 +364,45 @@ module rbm_retx
     end
   end
 
-  assign choice_high = choice_mask & turn_mask;
-  assign pick_onehot = (choice_high != '0) ? lowest_set(choice_high) : lowest_set(choice_mask);
-  assign pick = first_set(pick_onehot);
+  // Free's bank hint comes late in the cycle, at the end of a long path
+  // through free's own pick, so the pick is made ahead for each bank that
+  // the hint can name, and for no hint, and the hint only selects one.
+  logic [NUM_BANKS:0][SLOTS-1:0] bank_pick;
+  logic [NUM_BANKS:0][SLOT_W-1:0] bank_pick_index;
+  ptr_t [NUM_BANKS:0] bank_pick_ptr;
+  logic hint_none;
+
+  always_comb begin
+    for (int b = 0; b <= NUM_BANKS; b++) begin
+      logic [SLOTS-1:0] clear_of_bank;
+      logic [SLOTS-1:0] choice;
+      logic [SLOTS-1:0] choice_high;
+      for (int s = 0; s < SLOTS; s++) begin
+        clear_of_bank[s] = ready_mask[s] && !(b < NUM_BANKS && ptr_bank(slot_cur[s]) == BANK_W'(b));
+      end
+      choice = (clear_of_bank != '0) ? clear_of_bank : ready_mask;
+      choice_high = choice & turn_mask;
+      bank_pick[b] = (choice_high != '0) ? lowest_set(choice_high) : lowest_set(choice);
+      bank_pick_index[b] = first_set(bank_pick[b]);
+      bank_pick_ptr[b] = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        bank_pick_ptr[b] |= slot_cur[s] & {PTR_W{bank_pick[b][s]}};
+      end
+    end
+  end
+
+  assign hint_none = free_next_bank == '0;
+
+  always_comb begin
+    pick_onehot = bank_pick[NUM_BANKS] & {SLOTS{hint_none}};
+    pick = bank_pick_index[NUM_BANKS] & {SLOT_W{hint_none}};
+    pick_ptr = bank_pick_ptr[NUM_BANKS] & {PTR_W{hint_none}};
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      pick_onehot |= bank_pick[b] & {SLOTS{free_next_bank[b]}};
+      pick |= bank_pick_index[b] & {SLOT_W{free_next_bank[b]}};
+      pick_ptr |= bank_pick_ptr[b] & {PTR_W{free_next_bank[b]}};
+    end
+  end
   assign link_ptr = rsp_link_rdata[PTR_W-1:0];
   assign read_end = !rsp_link_rdata[LINK_LIST_BIT] || read_stop;
   assign issue_from_rsp = rsp_walk;
@@ -395,7 +422,7 @@ module rbm_retx
   assign void_ptr = {(ptr_bank(link_ptr) < BANK_W'(NUM_BANKS)) ? ptr_bank(link_ptr) : BANK_W'(0), ptr_row(link_ptr)};
   assign issue = load_ok && cq_alloc_ready && (issue_from_rsp || issue_from_link || ready_mask != '0);
   assign issue_slot = issue_from_rsp ? rsp_slot : issue_from_link ? read_slot : pick;
-  assign issue_ptr = issue_from_rsp ? rsp_head[PTR_W-1:0] : issue_from_link ? void_ptr : slot_cur[pick];
+  assign issue_ptr = issue_from_rsp ? rsp_head[PTR_W-1:0] : issue_from_link ? void_ptr : pick_ptr;
 
   // An empty list takes a completion slot with no read behind it, in a cycle
   // with no read issue.
