@@ -313,15 +313,18 @@ set routed_hold_margin $hold_margin
 # Each stage that edits the netlist or the placement ends on stage_gate
 # (flow/report_stage.tcl), which stops it before its database is written
 # where the worst slack of a scene that it times is under the stage's floor,
-# in ps. Setup floors on estimated wires are the margin that their repair
-# aims at, because what the router then takes or gives varies by 15 ps
-# between placements. The routed repair's floor is the release target at
-# SS in func, 5 ps under what it aims at. Hold is judged at the flow's
-# margin wherever a stage repairs it. Placement's hold is not judged,
-# because its clocks are ideal. Detailed routing repairs nothing, and its
-# floors of 0 only stop a broken route before the routed repair.
-set setup_floors [dict create detail_place 0 clock_tree $setup_margin global_route $setup_margin \
-  shift_hold $setup_margin detail_route 0 repair_routed 40 metal_change 40]
+# in ps. Setup on estimated wires is held to 0 only. The hold repair after
+# the tree and after global routing spends setup at the 70% that the layout
+# now fills, and in the trial of commit 4a0c0d4 it left 4.3 ps after the
+# tree, under its own margin, where the routed repair still reached 50.1 ps,
+# so a floor at that margin would stop layouts that close. The routed
+# repair's floor is the release target at SS in func, 5 ps under what it
+# aims at. Hold is judged at the flow's margin wherever a stage repairs it.
+# Placement's hold is not judged, because its clocks are ideal. Detailed
+# routing repairs nothing, and its floors of 0 only stop a broken route
+# before the routed repair.
+set setup_floors [dict create detail_place 0 clock_tree 0 global_route 0 \
+  shift_hold 0 detail_route 0 repair_routed 40 metal_change 40]
 set hold_floors [dict create clock_tree $hold_margin global_route $hold_margin \
   shift_hold $hold_margin detail_route 0 repair_routed $routed_hold_margin metal_change $routed_hold_margin]
 
