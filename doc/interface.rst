@@ -241,10 +241,9 @@ that has waited 3 cycles can hold back the reads of its link memory for a
 cycle, so that a memory that is read in every cycle still takes its clears.
 
 Precisely, a cycle counts against a free or retransmit request unless a full
-buffer so holds back one of its own reads, or a read of a relink or
-maintenance request that has waited 8 cycles, or an enqueue write takes the
-memory that such a waiting request writes, or a clear holds back the reads
-of a memory that the request reads. A read of the other one of free and
+buffer or a clear so holds back one of its own reads, or a read of a relink
+or maintenance request that has waited 8 cycles, or an enqueue write takes
+the memory that such a waiting request writes. A read of the other one of free and
 retransmit held back elsewhere does not excuse the cycle. With enqueue
 writing one bank's link memory every other cycle while free and retransmit
 read that bank in every cycle, each gets a read every fourth cycle and waits
