@@ -577,7 +577,8 @@ bench:
 # Unit tests of the RTL, the ACK margin cases and the completion queue test.
 # A margin case joins its plusargs with commas. RTL_DIR names the RTL and
 # TEST_BUILD the folder of the tests' builds and logs. The crossbar test
-# runs once more with 1.2 million random cycles (about 30 s).
+# runs once more with 1.2 million random cycles (about 75 s), and then on
+# four bad inputs, each of which it must fail (tests/cases/xbar_clear.sh).
 MARGIN_CASES := +walks=1 +walks=2 +gap=1 +replay +walks=2,+gap=1 +replay,+walks=2
 RTL_DIR ?= rtl
 TEST_BUILD ?= $(BUILD)
@@ -599,6 +600,7 @@ units:
 	  tests/units/core/run.sh xbar +cycles=400000 > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	  grep '^wait bound: ' $$log; grep -v '^- ' $$log | tail -n 1; \
 	fi
+	tests/cases/xbar_clear.sh
 	@status=0; \
 	for case in $(MARGIN_CASES); do \
 	  args=$$(echo $$case | tr , ' '); \

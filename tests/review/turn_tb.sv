@@ -21,8 +21,11 @@ module turn_tb;
   rbm_xbar #(.NUM_BANKS(NUM_BANKS)) dut (
     .clk, .rst, .test_enable(1'b0), .req_valid, .req_desc_en, .req_desc_we, .req_desc_ptr, .req_desc_wdata,
     .req_link_en, .req_link_we, .req_link_ptr, .req_link_wdata, .req_gnt, .rsp_valid, .rsp_desc_rdata,
-    .rsp_link_rdata, .thread_valid(1'b0), .thread_row('0));
+    .rsp_link_rdata, .clear_valid('0), .clear_row('0), .clear_taken, .clear_press(1'b0),
+    .thread_valid(1'b0), .thread_row('0));
 
+  // No clears are offered, so only the full buffer holds reads back
+  logic [NUM_BANKS-1:0] clear_taken;
   logic [NUM_REQ-1:0] held;
   logic [NUM_REQ-1:0] waiting;
   logic [NUM_REQ-1:0][3:0] counted;
@@ -31,7 +34,10 @@ module turn_tb;
 
   xbar_check #(.NUM_BANKS(NUM_BANKS)) u_check (
     .clk, .rst, .req_valid, .req_desc_en, .req_desc_we, .req_desc_ptr, .req_link_en, .req_link_we, .req_link_ptr,
-    .req_gnt, .held, .waiting, .counted, .bound, .over);
+    .req_gnt, .clear_valid('0), .clear_row('0), .clear_taken, .clear_press(1'b0), .thread_valid(1'b0),
+    .held, .waiting, .counted, .bound, .over, .clear_held(), .clear_held_row(), .clear_take(), .clear_drain(),
+    .clear_drop(), .clear_urgent(), .clear_refused(), .clear_age(), .clear_wrong(), .link_count(),
+    .link_head_row(), .read_stopped());
 
   int link_kind;
   int longest_counted [NUM_REQ];

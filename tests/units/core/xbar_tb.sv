@@ -1,9 +1,10 @@
-// rbm_xbar with random requesters on a few rows against a memory model,
-// after a full write buffer at every macro and free and retransmit reads
-// split over two banks (one case with retransmit's link read held for
-// ever), then with one turn register set apart from the others. In every
-// cycle, xbar_check holds the waits of free and retransmit to the bound of
-// the interface specification.
+// rbm_xbar with random requesters and clears on a few rows against a memory
+// model, after a full write buffer at every macro, free and retransmit reads
+// split over two banks (one case with retransmit's link read held for ever)
+// and the clear cases, then with one turn register set apart from the
+// others. In every cycle, xbar_check holds the waits of free and retransmit
+// to the bound of the interface specification and the clear registers to
+// its model.
 //
 // +cycles=N sets each of the three random phases to N cycles (20,000 unless
 // given; make units runs 20,000 and 400,000, for 1.2 million cycles).
@@ -31,6 +32,10 @@ module xbar_tb;
   logic [NUM_REQ-1:0] rsp_valid;
   logic [NUM_REQ-1:0][DESC_W-1:0] rsp_desc_rdata;
   logic [NUM_REQ-1:0][LINK_W-1:0] rsp_link_rdata;
+  logic [NUM_BANKS-1:0] clear_valid = '0;
+  logic [NUM_BANKS-1:0][ROW_W-1:0] clear_row = '0;
+  logic [NUM_BANKS-1:0] clear_taken;
+  logic clear_press = 1'b0;
   logic thread_valid = 1'b0;
   logic [ROW_W-1:0] thread_row = '0;
 
@@ -53,6 +58,10 @@ module xbar_tb;
     .rsp_valid(rsp_valid),
     .rsp_desc_rdata(rsp_desc_rdata),
     .rsp_link_rdata(rsp_link_rdata),
+    .clear_valid(clear_valid),
+    .clear_row(clear_row),
+    .clear_taken(clear_taken),
+    .clear_press(clear_press),
     .thread_valid(thread_valid),
     .thread_row(thread_row)
   );
@@ -68,6 +77,18 @@ module xbar_tb;
   logic [NUM_REQ-1:0] chk_over_s;
   logic [NUM_REQ-1:0] chk_held_s;
   logic [NUM_REQ-1:0] chk_waiting_s;
+  logic [NUM_BANKS-1:0] chk_clear_held;
+  logic [NUM_BANKS-1:0][ROW_W-1:0] chk_clear_held_row;
+  logic [NUM_BANKS-1:0] chk_clear_take;
+  logic [NUM_BANKS-1:0] chk_clear_drain;
+  logic [NUM_BANKS-1:0] chk_clear_drop;
+  logic [NUM_BANKS-1:0] chk_clear_urgent;
+  logic [NUM_BANKS-1:0] chk_clear_refused;
+  logic [NUM_BANKS-1:0] chk_clear_wrong;
+  logic [NUM_BANKS-1:0][2:0] chk_link_count;
+  logic [NUM_BANKS-1:0][ROW_W-1:0] chk_link_head_row;
+  logic [NUM_BANKS-1:0][1:0] chk_clear_age;
+  logic [NUM_REQ-1:0] chk_read_stopped;
 
   xbar_check #(
     .NUM_BANKS(NUM_BANKS),
@@ -83,11 +104,28 @@ module xbar_tb;
     .req_link_we(req_link_we),
     .req_link_ptr(req_link_ptr),
     .req_gnt(req_gnt),
+    .clear_valid(clear_valid),
+    .clear_row(clear_row),
+    .clear_taken(clear_taken),
+    .clear_press(clear_press),
+    .thread_valid(thread_valid),
     .held(chk_held),
     .waiting(chk_waiting),
     .counted(chk_counted),
     .bound(chk_bound),
-    .over(chk_over)
+    .over(chk_over),
+    .clear_held(chk_clear_held),
+    .clear_held_row(chk_clear_held_row),
+    .clear_take(chk_clear_take),
+    .clear_drain(chk_clear_drain),
+    .clear_drop(chk_clear_drop),
+    .clear_urgent(chk_clear_urgent),
+    .clear_refused(chk_clear_refused),
+    .clear_age(chk_clear_age),
+    .clear_wrong(chk_clear_wrong),
+    .link_count(chk_link_count),
+    .link_head_row(chk_link_head_row),
+    .read_stopped(chk_read_stopped)
   );
 
   xbar_check #(
@@ -104,11 +142,28 @@ module xbar_tb;
     .req_link_we(req_link_we),
     .req_link_ptr(req_link_ptr),
     .req_gnt(req_gnt),
+    .clear_valid(clear_valid),
+    .clear_row(clear_row),
+    .clear_taken(clear_taken),
+    .clear_press(clear_press),
+    .thread_valid(thread_valid),
     .held(chk_held_s),
     .waiting(chk_waiting_s),
     .counted(chk_counted_s),
     .bound(chk_bound_s),
-    .over(chk_over_s)
+    .over(chk_over_s),
+    .clear_held(),
+    .clear_held_row(),
+    .clear_take(),
+    .clear_drain(),
+    .clear_drop(),
+    .clear_urgent(),
+    .clear_refused(),
+    .clear_age(),
+    .clear_wrong(),
+    .link_count(),
+    .link_head_row(),
+    .read_stopped()
   );
 
   int slack = 0;
@@ -126,21 +181,91 @@ module xbar_tb;
   // Model memories: every write is seen by reads granted in its cycle or later
   logic [63:0] desc_model [4096];
   logic [31:0] link_model [4096];
+  logic desc_known [4096];
+  logic link_known [4096];
   logic [63:0] expect_desc [NUM_REQ];
   logic [31:0] expect_link [NUM_REQ];
   logic [NUM_REQ-1:0] expect_valid;
   logic [NUM_REQ-1:0] expect_desc_read;
   logic [NUM_REQ-1:0] expect_link_read;
+
+  // Link SRAM pins, clear urgency and age, the forward mux, and both
+  // macros' contents against the youngest writes once every buffer has
+  // drained
+  logic [NUM_BANKS-1:0] link_ram_enable;
+  logic [NUM_BANKS-1:0] link_ram_write;
+  logic [NUM_BANKS-1:0][ROW_W-1:0] link_ram_row;
+  logic [NUM_BANKS-1:0][LINK_W-1:0] link_ram_wdata;
+  logic [NUM_BANKS-1:0] link_clear_urgent;
+  logic [NUM_BANKS-1:0][1:0] link_clear_age;
+  logic [NUM_BANKS-1:0] link_forward_hit;
+  logic [NUM_BANKS-1:0][LINK_W-1:0] link_forward_data;
+  event compare_memories;
+  int memory_errors = 0;
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_pins
+    assign link_ram_enable[b] = dut.g_kind[1].g_bank[b].ram_enable;
+    assign link_ram_write[b] = dut.g_kind[1].g_bank[b].ram_write;
+    assign link_ram_row[b] = dut.g_kind[1].g_bank[b].ram_row;
+    assign link_ram_wdata[b] = dut.g_kind[1].g_bank[b].ram_wdata;
+    assign link_clear_urgent[b] = dut.g_kind[1].g_bank[b].clear_urgent;
+    assign link_clear_age[b] = dut.g_kind[1].g_bank[b].g_clear.age;
+    assign link_forward_hit[b] = dut.g_kind[1].g_bank[b].forward_hit_q;
+    assign link_forward_data[b] = dut.g_kind[1].g_bank[b].forward_data;
+
+    always @(compare_memories) begin
+      for (int row = 0; row < 256; row++) begin
+        if (link_known[{4'(b), 8'(row)}]
+            && dut.g_kind[1].g_bank[b].g_link.u_ram.u_macro.memory[row] !== link_model[{4'(b), 8'(row)}]) begin
+          memory_errors++;
+          if (memory_errors <= 10) begin
+            $display("ERROR link SRAM of bank %0d, row %0d: %h, youngest write %h", b, row,
+                     dut.g_kind[1].g_bank[b].g_link.u_ram.u_macro.memory[row], link_model[{4'(b), 8'(row)}]);
+          end
+        end
+        if (desc_known[{4'(b), 8'(row)}]
+            && dut.g_kind[0].g_bank[b].g_desc.u_ram.u_macro.memory[row] !== desc_model[{4'(b), 8'(row)}]) begin
+          memory_errors++;
+          if (memory_errors <= 10) begin
+            $display("ERROR descriptor SRAM of bank %0d, row %0d: %h, youngest write %h", b, row,
+                     dut.g_kind[0].g_bank[b].g_desc.u_ram.u_macro.memory[row], desc_model[{4'(b), 8'(row)}]);
+          end
+        end
+      end
+    end
+  end
   int errors = 0;
   int checked = 0;
   int grants [NUM_REQ];
   int waits [NUM_REQ];
   int longest [NUM_REQ];
   int waited [NUM_REQ];
+  int longest_free [NUM_REQ];
+  int waited_free [NUM_REQ];
   int busy_level = 1;
+  int clear_level = 1;
   logic hot = 1'b0;
   logic held_case = 1'b0;
   logic running = 1'b1;
+
+  // Clears: taken, written, dropped, refused for a buffered row, urgent
+  // holds (cycles by macro) and reads of a held row
+  logic [NUM_BANKS-1:0] clear_pending = '0;
+  logic [NUM_BANKS-1:0][ROW_W-1:0] clear_pending_row;
+  int clear_takes = 0;
+  int clear_writes = 0;
+  int clear_drops = 0;
+  int clear_refusals = 0;
+  int clear_holds = 0;
+  int clear_reads = 0;
+  int clear_errors = 0;
+  int urgent_errors = 0;
+  int forward_errors = 0;
+  logic [NUM_BANKS-1:0] forward_check = '0;
+  logic [NUM_BANKS-1:0][LINK_W-1:0] forward_expect = '0;
+  int lost_errors = 0;
+  int delay_errors = 0;
+  int case_errors = 0;
 
   function automatic ptr_t random_ptr();
     // Few rows, many collisions
@@ -187,9 +312,11 @@ module xbar_tb;
           if (req_gnt[r] && ((r == REQ_ENQ) == (pass == 0))) begin
             if (req_desc_en[r] && req_desc_we[r]) begin
               desc_model[req_desc_ptr[r]] = req_desc_wdata[r];
+              desc_known[req_desc_ptr[r]] = 1'b1;
             end
             if (req_link_en[r] && req_link_we[r]) begin
               link_model[req_link_ptr[r]] = req_link_wdata[r];
+              link_known[req_link_ptr[r]] = 1'b1;
             end
           end
         end
@@ -204,19 +331,127 @@ module xbar_tb;
         end
       end
 
-      // Waiting times. Retransmit's read held for ever in the held case is
-      // left out.
+      // Last cycle's reads of a held row, answered through the buffer's
+      // forward mux
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (forward_check[b] && (!link_forward_hit[b] || link_forward_data[b] !== forward_expect[b])) begin
+          forward_errors++;
+          if (forward_errors <= 10) begin
+            $display("ERROR bank %0d: read of a held row, forward hit %0d, forwarded %h, expected %h at %0t", b,
+                     link_forward_hit[b], link_forward_data[b], forward_expect[b], $time);
+          end
+        end
+      end
+
+      // Clears, seen by reads from the next cycle. The stimulus offers no
+      // clear of a row that a request of this cycle writes.
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        logic written;
+        logic dropped;
+        written = link_ram_enable[b] && link_ram_write[b] && clear_pending[b]
+                  && link_ram_row[b] == clear_pending_row[b] && link_ram_wdata[b] == '0;
+        dropped = 1'b0;
+        for (int r = 0; r < NUM_REQ; r++) begin
+          if (req_gnt[r] && req_link_en[r] && req_link_we[r] && clear_pending[b] && !written
+              && req_link_ptr[r] == {4'(b), clear_pending_row[b]}) begin
+            dropped = 1'b1;
+          end
+        end
+        if (chk_clear_wrong[b]) begin
+          clear_errors++;
+          if (clear_errors <= 10) begin
+            $display("ERROR bank %0d: clear_taken %0d, model %0d, row %0d at %0t", b, clear_taken[b],
+                     chk_clear_take[b], clear_row[b], $time);
+          end
+        end
+        if (link_clear_urgent[b] != chk_clear_urgent[b] || link_clear_age[b] != chk_clear_age[b]) begin
+          urgent_errors++;
+          if (urgent_errors <= 10) begin
+            $display("ERROR bank %0d: clear urgent %0d age %0d, model urgent %0d age %0d at %0t", b,
+                     link_clear_urgent[b], link_clear_age[b], chk_clear_urgent[b], chk_clear_age[b], $time);
+          end
+        end
+        if (chk_clear_drain[b] && !written) begin
+          clear_errors++;
+          if (clear_errors <= 10) begin
+            $display("ERROR bank %0d: clear of row %0d not written as a zero word at %0t", b, chk_clear_held_row[b], $time);
+          end
+        end
+        // A write into a full buffer needs the drain, which the clear must leave to the buffer
+        for (int r = 0; r < NUM_REQ; r++) begin
+          if (req_gnt[r] && req_link_en[r] && req_link_we[r] && ptr_bank(req_link_ptr[r]) == BANK_W'(b)
+              && chk_link_count[b] == 3'(4)
+              && !(link_ram_enable[b] && link_ram_write[b] && link_ram_row[b] == chk_link_head_row[b] && !written)) begin
+            delay_errors++;
+            if (delay_errors <= 10) begin
+              $display("ERROR bank %0d: write of requester %0d into a full link buffer without its drain at %0t", b, r, $time);
+            end
+          end
+        end
+        if (written) begin
+          clear_pending[b] = 1'b0;
+          clear_writes++;
+        end
+        if (dropped) begin
+          clear_pending[b] = 1'b0;
+          clear_drops++;
+        end
+        if (clear_taken[b]) begin
+          if (clear_pending[b]) begin
+            lost_errors++;
+            if (lost_errors <= 10) begin
+              $display("ERROR bank %0d: clear of row %0d lost, neither written nor dropped, at %0t", b,
+                       clear_pending_row[b], $time);
+            end
+          end
+          clear_pending[b] = 1'b1;
+          clear_pending_row[b] = clear_row[b];
+          clear_takes++;
+          link_model[{4'(b), clear_row[b]}] = '0;
+          link_known[{4'(b), clear_row[b]}] = 1'b1;
+        end
+        if (chk_clear_refused[b]) begin
+          clear_refusals++;
+        end
+        if (chk_clear_urgent[b]) begin
+          clear_holds++;
+        end
+        forward_check[b] = 1'b0;
+        for (int r = 0; r < NUM_REQ; r++) begin
+          if (req_gnt[r] && req_link_en[r] && !req_link_we[r] && chk_clear_held[b]
+              && req_link_ptr[r] == {4'(b), chk_clear_held_row[b]}) begin
+            clear_reads++;
+            forward_check[b] = 1'b1;
+            forward_expect[b] = '0;
+          end
+        end
+        if (forward_check[b] && req_gnt[REQ_ENQ] && req_link_en[REQ_ENQ]
+            && req_link_ptr[REQ_ENQ] == {4'(b), chk_clear_held_row[b]}) begin
+          forward_expect[b] = req_link_wdata[REQ_ENQ];
+        end
+      end
+      cleared = clear_taken;
+
+      // Waiting times, in all and without the cycles in which a full buffer
+      // or an urgent clear holds back one of the request's reads.
+      // Retransmit's read held for ever in the held case is left out.
       for (int r = 0; r < NUM_REQ; r++) begin
         if (held_case && r == REQ_RETX) begin
           waited[r] = 0;
+          waited_free[r] = 0;
         end else if (req_valid[r] && req_gnt[r]) begin
           grants[r]++;
           waited[r] = 0;
+          waited_free[r] = 0;
         end else if (req_valid[r]) begin
           waits[r]++;
           waited[r]++;
+          waited_free[r] += int'(!chk_read_stopped[r]);
           if (waited[r] > longest[r]) begin
             longest[r] = waited[r];
+          end
+          if (waited_free[r] > longest_free[r]) begin
+            longest_free[r] = waited_free[r];
           end
         end
         if (r == REQ_ENQ && req_valid[r] && !req_gnt[r]) begin
@@ -504,6 +739,249 @@ module xbar_tb;
     end
   endtask
 
+  // Clear cases at the link macro of one bank. Free reads row 0 in every
+  // cycle where the macro must stay busy, and clear_press is low unless the
+  // case is about urgency.
+  task automatic case_error(string text);
+    $display("ERROR clear case: %0s at %0t", text, $time);
+    case_errors++;
+  endtask
+
+  task automatic idle(int cycles);
+    req_valid = '0;
+    clear_valid = '0;
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  // A word of row 5 is still buffered: the offer is refused until the
+  // buffer has drained, then taken, and a read of the row returns zero
+  task automatic clear_buffered(int b);
+    int refused;
+    idle(1);
+    half_request(REQ_FREE, 1, 1'b0, {4'(b), 8'd0}, '0);
+    half_request(REQ_MAINT, 1, 1'b1, {4'(b), 8'd5}, 64'(32'h5a5a_0005));
+    @(negedge clk);
+    req_valid[REQ_MAINT] = 1'b0;
+    clear_valid[b] = 1'b1;
+    clear_row[b] = 8'd5;
+    refused = 0;
+    for (int c = 0; c < 4; c++) begin
+      #1;
+      if (clear_taken[b]) begin
+        case_error("clear taken while its row is buffered");
+      end
+      refused += int'(chk_clear_refused[b]);
+      @(negedge clk);
+    end
+    req_valid = '0;
+    #1;
+    if (clear_taken[b]) begin
+      case_error("clear taken while its row drains");
+    end
+    @(negedge clk);
+    #1;
+    if (!clear_taken[b]) begin
+      case_error("clear not taken after the buffer drained");
+    end
+    @(negedge clk);
+    clear_valid = '0;
+    @(negedge clk);
+    half_request(REQ_RETX, 1, 1'b0, {4'(b), 8'd5}, '0);
+    @(negedge clk);
+    idle(2);
+    $display("clear against a buffered word, bank %0d: refused in %0d cycles, taken once the word drained", b, refused);
+  endtask
+
+  // A clear of row 6 held behind reads is dropped by a write of row 6. Three
+  // more writes fill the buffer and a fifth one drains the row 6 word, so a
+  // clear that was not dropped would write its zero word over it.
+  task automatic clear_dropped(int b);
+    idle(1);
+    half_request(REQ_FREE, 1, 1'b0, {4'(b), 8'd0}, '0);
+    clear_valid[b] = 1'b1;
+    clear_row[b] = 8'd6;
+    #1;
+    if (!clear_taken[b]) begin
+      case_error("clear of an empty register not taken");
+    end
+    @(negedge clk);
+    clear_valid = '0;
+    repeat (2) @(negedge clk);
+    half_request(REQ_MAINT, 1, 1'b1, {4'(b), 8'd6}, 64'(32'h6b6b_0006));
+    #1;
+    if (!chk_clear_held[b] || !chk_clear_drop[b]) begin
+      case_error("write of the held row does not drop the clear");
+    end
+    for (int row = 8; row <= 11; row++) begin
+      @(negedge clk);
+      half_request(REQ_MAINT, 1, 1'b1, {4'(b), 8'(row)}, 64'($urandom));
+    end
+    @(negedge clk);
+    idle(8);
+    half_request(REQ_RETX, 1, 1'b0, {4'(b), 8'd6}, '0);
+    @(negedge clk);
+    idle(2);
+    $display("clear dropped by a write of its row, bank %0d: row 6 read back after the buffer drained", b);
+  endtask
+
+  // Retransmit reads row 7 while its clear is held behind free's reads
+  task automatic clear_read(int b);
+    logic held_at_read;
+    half_request(REQ_MAINT, 1, 1'b1, {4'(b), 8'd7}, 64'(32'h7c7c_0007));
+    @(negedge clk);
+    idle(3);
+    half_request(REQ_FREE, 1, 1'b0, {4'(b), 8'd0}, '0);
+    clear_valid[b] = 1'b1;
+    clear_row[b] = 8'd7;
+    @(negedge clk);
+    clear_valid = '0;
+    half_request(REQ_RETX, 1, 1'b0, {4'(b), 8'd7}, '0);
+    held_at_read = 1'b0;
+    for (int c = 0; c < 8; c++) begin
+      #1;
+      if (req_gnt[REQ_RETX] && !held_at_read) begin
+        held_at_read = chk_clear_held[b];
+        @(negedge clk);
+        req_valid[REQ_RETX] = 1'b0;
+        #1;
+        if (rsp_link_rdata[REQ_RETX] !== '0 || !rsp_valid[REQ_RETX]) begin
+          case_error("read of a held row does not return zero");
+        end
+      end else begin
+        @(negedge clk);
+      end
+    end
+    if (!held_at_read) begin
+      case_error("the clear was not held at the read");
+    end
+    idle(3);
+    $display("read of a held row, bank %0d: zero word returned", b);
+  endtask
+
+  // Free and retransmit read the macro in every cycle. Under clear_press a
+  // held clear becomes urgent CLEAR_PATIENCE cycles after its take, holds
+  // the reads back for one cycle and drains, and without it the clear stays
+  // held.
+  task automatic clear_urgency(int b);
+    int takes;
+    int drains;
+    int holds;
+    int got [NUM_REQ];
+    int longest;
+    int since;
+    int over_before;
+    over_before = bound_errors;
+    idle(1);
+    clear_press = 1'b1;
+    half_request(REQ_FREE, 1, 1'b0, {4'(b), 8'd0}, '0);
+    half_request(REQ_RETX, 1, 1'b0, {4'(b), 8'd1}, '0);
+    clear_valid[b] = 1'b1;
+    clear_row[b] = 8'd4;
+    takes = 0;
+    drains = 0;
+    holds = 0;
+    got[REQ_FREE] = 0;
+    got[REQ_RETX] = 0;
+    longest = 0;
+    since = 0;
+    for (int c = 0; c < 120; c++) begin
+      #1;
+      since++;
+      if (chk_clear_drain[b]) begin
+        drains++;
+        longest = since > longest ? since : longest;
+      end
+      holds += int'(chk_clear_urgent[b]);
+      got[REQ_FREE] += int'(req_gnt[REQ_FREE]);
+      got[REQ_RETX] += int'(req_gnt[REQ_RETX]);
+      if (clear_taken[b]) begin
+        takes++;
+        since = 0;
+      end
+      @(negedge clk);
+      clear_row[b] = 8'(4 + takes % 4);
+    end
+    $display("urgent clears under reads in every cycle, bank %0d: %0d taken, %0d written, %0d cycles of held reads, free %0d and retransmit %0d reads in 120 cycles, longest from take to write %0d cycles",
+             b, takes, drains, holds, got[REQ_FREE], got[REQ_RETX], longest);
+    if (takes < 29 || drains < takes - 1 || longest != 4 || holds != drains
+        || got[REQ_FREE] + got[REQ_RETX] + holds != 120 || got[REQ_FREE] - got[REQ_RETX] > 1
+        || got[REQ_RETX] - got[REQ_FREE] > 1 || bound_errors != over_before) begin
+      case_error("urgent clears do not drain in every fourth cycle");
+    end
+    clear_press = 1'b0;
+    takes = 0;
+    drains = 0;
+    for (int c = 0; c < 40; c++) begin
+      #1;
+      takes += int'(clear_taken[b]);
+      drains += int'(chk_clear_drain[b]);
+      @(negedge clk);
+    end
+    $display("clears without clear_press under reads in every cycle, bank %0d: %0d taken, %0d written in 40 cycles",
+             b, takes, drains);
+    if (takes > 1 || drains != 0) begin
+      case_error("a clear drains through reads without clear_press");
+    end
+    idle(4);
+  endtask
+
+  // A word of row 5 stays buffered under reads in every cycle, and the clear
+  // of row 5 is refused. Its age stops at CLEAR_PATIENCE without
+  // clear_press, and once clear_press rises the refused clear is urgent at
+  // once, holds the reads back for a cycle that drains the word and is
+  // taken in the next cycle.
+  task automatic clear_refused_urgency(int b);
+    int refused;
+    int urgent_at;
+    int taken_at;
+    idle(1);
+    clear_press = 1'b0;
+    half_request(REQ_FREE, 1, 1'b0, {4'(b), 8'd0}, '0);
+    half_request(REQ_MAINT, 1, 1'b1, {4'(b), 8'd5}, 64'(32'h5a5a_0015));
+    @(negedge clk);
+    if (!taken_split[REQ_MAINT]) begin
+      case_error("maintenance write of row 5 not granted at once");
+    end
+    req_valid[REQ_MAINT] = 1'b0;
+    half_request(REQ_RETX, 1, 1'b0, {4'(b), 8'd1}, '0);
+    clear_valid[b] = 1'b1;
+    clear_row[b] = 8'd5;
+    refused = 0;
+    for (int c = 0; c < 8; c++) begin
+      #1;
+      refused += int'(chk_clear_refused[b]);
+      if (clear_taken[b] || chk_clear_urgent[b]) begin
+        case_error("refused clear taken or urgent without clear_press");
+      end
+      @(negedge clk);
+    end
+    clear_press = 1'b1;
+    urgent_at = -1;
+    taken_at = -1;
+    for (int c = 0; c < 8; c++) begin
+      #1;
+      if (chk_clear_urgent[b] && urgent_at < 0) begin
+        urgent_at = c;
+        if (req_gnt[REQ_FREE] || req_gnt[REQ_RETX] || chk_link_count[b] != 3'd1) begin
+          case_error("urgent refused clear does not hold the reads back for the buffer");
+        end
+      end
+      if (clear_taken[b] && taken_at < 0) begin
+        taken_at = c;
+        clear_valid[b] = 1'b0;
+      end
+      @(negedge clk);
+    end
+    req_valid = '0;
+    clear_press = 1'b0;
+    idle(4);
+    $display("refused clear behind a word that reads keep buffered, bank %0d: refused in %0d of 8 cycles without clear_press, urgent in cycle %0d and taken in cycle %0d with it",
+             b, refused, urgent_at, taken_at);
+    if (refused != 8 || urgent_at != 0 || taken_at != 1) begin
+      case_error("refused clear not urgent at its patience");
+    end
+  endtask
+
   // Grants of the split-bank case, as sampled at the clock edge
   logic [NUM_REQ-1:0] taken_split = '0;
 
@@ -511,9 +989,42 @@ module xbar_tb;
     taken_split <= req_gnt;
   end
 
-  // Next requests, away from the clock edge
+  // Next requests and clears, away from the clock edge. An offer that was
+  // not taken mostly stays, as the free walker's does. A new offer names one
+  // of rows 0 to 7 that no request of this cycle uses in the bank's link
+  // macro, since the design reads or writes no entry while it clears it.
   logic [NUM_REQ-1:0] taken = '0;
+  logic [NUM_BANKS-1:0] cleared = '0;
   logic stimulus = 1'b0;
+
+  function automatic logic row_in_use(int b, int row);
+    for (int r = 0; r < NUM_REQ; r++) begin
+      if (req_valid[r] && req_link_en[r] && req_link_ptr[r] == {4'(b), 8'(row)}) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic new_clears();
+    int row;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (cleared[b] || !clear_valid[b] || $urandom_range(0, 3) == 0) begin
+        clear_valid[b] = running && $urandom_range(0, clear_level) == 0;
+        row = $urandom_range(0, 7);
+        while (row_in_use(b, row)) begin
+          row = $urandom_range(0, 7);
+        end
+        clear_row[b] = 8'(row);
+      end else if (row_in_use(b, clear_row[b])) begin
+        clear_valid[b] = 1'b0;
+      end
+    end
+    if ($urandom_range(0, 15) == 0) begin
+      clear_press = !clear_press;
+    end
+    cleared = '0;
+  endtask
 
   always @(negedge clk) begin
     if (stimulus) begin
@@ -523,6 +1034,7 @@ module xbar_tb;
         end
       end
       taken = '0;
+      new_clears();
     end
   end
 
@@ -540,6 +1052,8 @@ module xbar_tb;
     for (int i = 0; i < 4096; i++) begin
       desc_model[i] = '0;
       link_model[i] = '0;
+      desc_known[i] = 1'b0;
+      link_known[i] = 1'b0;
     end
     repeat (3) @(posedge clk);
     rst = 1'b0;
@@ -577,17 +1091,39 @@ module xbar_tb;
     end
     split_held();
 
+    clear_buffered(2);
+    clear_dropped(3);
+    clear_read(4);
+    clear_urgency(5);
+    clear_urgency(0);
+    clear_refused_urgency(6);
+    -> compare_memories;
+
     stimulus = 1'b1;
     repeat (phase_cycles) @(posedge clk);
     hot = 1'b1;
     repeat (phase_cycles) @(posedge clk);
     hot = 1'b0;
     busy_level = 20;
+    clear_level = 6;
     repeat (phase_cycles) @(posedge clk);
     running = 1'b0;
     repeat (50) @(posedge clk);
     stimulus = 1'b0;
+    clear_valid = '0;
+    clear_press = 1'b0;
     turn_step();
+
+    // Every buffer and clear register has drained after the idle cycles
+    idle(10);
+    -> compare_memories;
+    #1;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (clear_pending[b]) begin
+        lost_errors++;
+        $display("ERROR bank %0d: clear of row %0d never written nor dropped", b, clear_pending_row[b]);
+      end
+    end
     for (int r = REQ_FREE; r <= REQ_RETX; r++) begin
       $display("wait bound, %0s: %0d requests, longest wait %0d cycles, %0d of them counted; waits that reached a bound of 1, 2, 3: %0d, %0d, %0d",
                r == REQ_FREE ? name_free : name_retx, bound_requests[r], worst_wall[r], worst_counted[r],
@@ -595,13 +1131,22 @@ module xbar_tb;
     end
     $display("wait bound: %0d random cycles, %0d cycles not counted, %0d cycles over the bound%0s", 3 * phase_cycles,
              held_cycles, bound_errors, slack != 0 ? name_small : name_none);
+    // Relink and maintenance keep their picks under a hold, so only the
+    // cycles in which no full buffer or urgent clear holds back their reads
+    // count against their limit of 16
     for (int r = 0; r < NUM_REQ; r++) begin
-      $display("requester %0d: %0d grants, %0d lost, longest wait %0d", r, grants[r], waits[r], longest[r]);
-      if (longest[r] > 16) begin
-        $display("ERROR requester %0d waited %0d cycles", r, longest[r]);
+      $display("requester %0d: %0d grants, %0d lost, longest wait %0d, %0d without held-back reads",
+               r, grants[r], waits[r], longest[r], longest_free[r]);
+      if ((r == REQ_RELINK || r == REQ_MAINT) ? longest_free[r] > 16 : longest[r] > 16) begin
+        $display("ERROR requester %0d waited %0d cycles", r, (r == REQ_RELINK || r == REQ_MAINT) ? longest_free[r] : longest[r]);
         errors++;
       end
     end
+    $display("clears: %0d taken, %0d written, %0d dropped by a write of their row, %0d offers refused for a buffered row, %0d urgent holds, %0d reads of a held row",
+             clear_takes, clear_writes, clear_drops, clear_refusals, clear_holds, clear_reads);
+    $display("clear checks: %0d takes unlike the model or clears not written, %0d urgencies or ages unlike the model, %0d held-row reads not forwarded as zero, %0d clears lost, %0d writes into a full buffer without its drain, %0d SRAM words unlike the youngest write, %0d clear case errors",
+             clear_errors, urgent_errors, forward_errors, lost_errors, delay_errors, memory_errors, case_errors);
+    errors += clear_errors + urgent_errors + forward_errors + lost_errors + delay_errors + memory_errors + case_errors;
     $display("%0d answers checked", checked);
     if (errors == 0) begin
       $display("XBAR PASS");
