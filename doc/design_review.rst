@@ -1632,7 +1632,8 @@ return pool; and the retransmit walker's void reads and slot reuse.
    * - H60
      - The microarchitecture page had a void read issued from a list
        end's link word, whose pointer need not name a bank, so it could
-       wait for ever. The RTL re-reads the walk's current entry.
+       wait for ever. The RTL reads the row that the word names, in bank
+       0 where the word's bank does not exist.
      - minor
      - The page now says what the RTL does.
      - walker unit test

@@ -239,6 +239,9 @@ entry goes back to the allocator, and a link memory writes such a clear in a
 cycle without a read. While freed entries wait for their clears, a clear
 that has waited 3 cycles can hold back the reads of its link memory for a
 cycle, so that a memory that is read in every cycle still takes its clears.
+When a write of an entry's link word drops the entry's waiting clear, the
+next clear of that memory keeps the dropped clear's wait and can hold the
+reads back in the cycle that it is taken.
 
 Precisely, a cycle counts against a free or retransmit request unless a full
 buffer or a clear so holds back one of its own reads, or a read of a relink

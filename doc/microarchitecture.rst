@@ -212,7 +212,10 @@ the reads of its macro for one cycle, like a full buffer with a presented
 write. In that cycle the held clear drains, or else the buffer, which
 sooner or later lets the refused clear in. The age counts while a clear is
 held or offered, stops at the patience and starts again at each take or
-drain. Without the refused case, a clear behind an enqueue's link word that
+drain. A write that drops a held clear leaves the age as it is, so an
+urgent clear that a write drops in a cycle of its full buffer passes its
+urgency to the next offer, whose take holds the reads back for one cycle
+more (found by the crossbar proof). Without the refused case, a clear behind an enqueue's link word that
 a bank read in every cycle keeps buffered would hold back every later clear
 of its bank, and free's pool would fill and stop all its reads (design
 review, finding H56). In the shared-bank turn case free and retransmit then
@@ -817,9 +820,10 @@ Units
   its next read in the same cycle, whatever the link word's list bit, so the
   last walks of a burst hop in two cycles and the SRAM output reaches no
   enable. With bit 30 set the read takes the successor. With it clear the
-  read is void: it reads the walk's current entry again, since a list end's
-  pointer need not name a bank, takes its place in the completion queue,
-  gives no beat and changes no walk.
+  read is void: it reads the row that the link word names, in bank 0 where
+  the word's bank does not exist, since a list end's pointer need not name
+  a bank, takes its place in the completion queue, gives no beat and
+  changes no walk.
   Descriptors return through an in-order completion queue of ``NUM_BANKS``
   slots whose pointers carry a wrap bit, and leave through an elastic buffer.
   An empty list, whose valid bit is clear in the start answer, gives one
