@@ -52,6 +52,7 @@ module rbm_peak_probe
     C_MISS_AHEAD,
     C_MISS_PLANE,
     C_FIX,
+    C_VOID,
     C_BUFFERS,
     C_CPLQ_FULL,
     C_EB_FULL,
@@ -90,6 +91,7 @@ module rbm_peak_probe
       C_MISS_AHEAD: return "read ahead dropped";
       C_MISS_PLANE: return "read on another plane";
       C_FIX: return "link re-read of a moved tail";
+      C_VOID: return "void read at a list end";
       C_BUFFERS: return "handle or return buffer full";
       C_CPLQ_FULL: return "completion queue full";
       C_EB_FULL: return "elastic buffer full";
@@ -305,7 +307,8 @@ module rbm_peak_probe
 
   always_comb begin
     if (u_retx.req_valid && u_retx.req_gnt) begin
-      retx_grant = C_NONE;
+      // A void read, issued from a list end's link word, gives no beat
+      retx_grant = u_retx.req_void ? C_VOID : C_NONE;
     end else if (u_retx.req_valid) begin
       retx_grant = bank_cause(REQ_RETX);
     end else begin
