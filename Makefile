@@ -54,7 +54,7 @@ HOOK_FILES := $(sort $(wildcard tools/hooks/*.tcl))
 all: gds views
 
 # What CI runs. The formal proof of the crossbar (make formal-xbar, about
-# 2 minutes) runs apart.
+# 33 minutes) runs apart.
 test: bench units review peak synth place early check-floorplan check-floorplan-cases check-sdc-procs-cases equiv
 
 # Seven-layer technology
@@ -622,10 +622,11 @@ units:
 review:
 	tests/review/run.sh
 
-# Formal proof of the crossbar's wait bound for free and retransmit, on
-# rbm_xbar alone (tests/formal/xbar_bound.sby, about 2 minutes): the proof
-# with 8 and with 2 banks must pass, and the bound one cycle too small must
-# fail (sby's expect). The job is copied into the build with its files
+# Formal proof of the crossbar's wait bound for free and retransmit and of
+# the link macros' clear registers, on rbm_xbar alone (tests/formal/
+# xbar_bound.sby, about 33 minutes, 31 of them for the 8-bank proof): the
+# proof with 8 and with 2 banks must pass, and the bound one cycle too small
+# must fail (sby's expect). The job is copied into the build with its files
 # taken from RTL_DIR.
 FORMAL_DIR = $(TEST_BUILD)/formal
 XBAR_FORMAL_TASKS := prove prove2 short cap2
