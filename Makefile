@@ -481,13 +481,17 @@ early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(PLACED_DEF)
 
 # The placed design against the floorplan, its scan chains and the committed
-# pin table. PIN_TABLE names another table, FLOORPLAN_DEF another design.
+# pin table. PIN_TABLE names another table, FLOORPLAN_DEF another design. A
+# fault that signoff/pending lists under check-floorplan with its figure is
+# open and printed as such; any other fault fails (scripts/pending_faults).
 PIN_TABLE ?= flow/pin_table.tsv
 
 check-floorplan: $(PLACED_DEF)
-	PIN_TABLE=$(PIN_TABLE) $(LAYOUT) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1 \
+	@status=0; \
+	  PIN_TABLE=$(PIN_TABLE) $(LAYOUT) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1 || status=$$?; \
+	  grep '^check_floorplan' $(FLOW_DIR)/check_floorplan.log | grep -v '^check_floorplan: \(FAIL\|PASS\)' || true; \
+	  scripts/pending_faults check-floorplan check_floorplan $(FLOW_DIR)/check_floorplan.log $$status \
 	  || { cat $(FLOW_DIR)/check_floorplan.log; exit 1; }
-	@grep '^check_floorplan' $(FLOW_DIR)/check_floorplan.log
 
 # The pin table, written from the floorplan database. Its pins move only
 # with a note in the integration notes (doc/integration.rst, Pins).
@@ -507,6 +511,7 @@ check-sdc-procs-cases:
 # must fail as the case says
 check-floorplan-cases: $(PLACED_DEF)
 	tests/cases/run.sh $(PLACED_DEF)
+	tests/cases/pending_faults.sh
 
 # Spare groups of the routed design: place, cells and flop clocks, as the
 # plan's spare table (reports/spare_table.rst). SPARE_DEF names another

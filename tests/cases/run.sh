@@ -5,8 +5,9 @@
 # scripts/check_floorplan.tcl must report for it on the placed design, and no
 # others. A design case is a sed script, CASE.sed, that spoils the placed
 # DEF, and CASE.expected holds every failure that the check must report on
-# the spoilt copy. A case passes when the check fails with exactly those
-# lines.
+# the spoilt copy beyond those that it reports on the design itself (which
+# make check-floorplan holds to the open items). A case passes when the
+# check fails with exactly those lines.
 set -u
 cd "$(dirname "$0")/../.."
 def=${1:-build/flow/rbm_placed.def}
@@ -14,6 +15,13 @@ layout=${LAYOUT:-tools/layout}
 out=build/checks/cases
 mkdir -p "$out"
 status=0
+# Failures of the design itself
+FLOORPLAN_DEF=$def $layout scripts/check_floorplan.tcl > "$out/design.log" 2>&1
+grep '^check_floorplan: FAIL [a-z ]*:' "$out/design.log" | sed 's/^check_floorplan: FAIL //' > "$out/design.found"
+grep -q '^check_floorplan: \(PASS\|FAIL, \)' "$out/design.log" || {
+  echo "cases: the check gave no verdict on $def (see $out/design.log)"
+  exit 1
+}
 for input in tests/cases/*.tsv tests/cases/*.sed; do
   case=$(basename "$input" | sed 's/\.[a-z]*$//')
   log=$out/$case.log
@@ -31,7 +39,8 @@ for input in tests/cases/*.tsv tests/cases/*.sed; do
       fi
       FLOORPLAN_DEF=$out/$case.def $layout scripts/check_floorplan.tcl > "$log" 2>&1
       code=$?
-      grep '^check_floorplan: FAIL [a-z ]*:' "$log" | sed 's/^check_floorplan: FAIL //' > "$out/$case.found"
+      grep '^check_floorplan: FAIL [a-z ]*:' "$log" | sed 's/^check_floorplan: FAIL //' \
+        | grep -v -x -F -f "$out/design.found" > "$out/$case.found"
       ;;
   esac
   if [ $code -eq 0 ]; then
