@@ -375,9 +375,9 @@ end
 // show. Each one either never changes a port or only changes state that is
 // never read, so a bench written from the interface specification cannot
 // fail on them. The survivors are named by the place and text that the
-// report gives, because their numbers move when the code changes. We planted
-// each of the three by hand on a copy of release 3.3's RTL, and all twelve
-// runs pass. Entries of older draws follow where their argument still holds
+// report gives, because their numbers move when the code changes. Each of
+// the three, planted by hand on a copy of release 3.3's RTL, passes all
+// twelve runs. Entries of older draws follow where their argument still holds
 // for release 3.3.
 //
 // rbm_ack.sv:94, the value after 'if (rst) begin' inverted, in the logic of
@@ -395,7 +395,7 @@ end
 // specification. The equivalence check leaves it open because it needs the
 // invariant that words at or above count are never used.
 //
-// rbm_retx.sv:575, '(!op_valid || retx_tbl_ready) && start_mask != '0'
+// rbm_retx.sv:609, '(!op_valid || retx_tbl_ready) && start_mask != '0'
 // inverted as the condition of an else-if, in the logic of u_retx.op_plane
 // (3.3 number 98, 3.1 number 98). op_plane then takes slot_plane[op_pick] in
 // the cycles in which no start is loaded and keeps its old value when one
@@ -419,8 +419,8 @@ end
 // that post_tail names is therefore always empty, an extra load only writes
 // an empty slot, and the issue that fills it loads it again. While post_head
 // names the same empty slot, the new bits reach enqueue's crossbar request
-// register with req_valid low, where the crossbar ignores them. We planted
-// it in all eight slots at once.
+// register with req_valid low, where the crossbar ignores them. The hand
+// run of this mutant planted it in all eight slots at once.
 //
 // rbm_free.sv:1064, 'the value after for (int w = 0; w < WALKS; w++) begin
 // stuck at 1, in the logic of u_free.walk_delay' (3.1 number 101, 3.0
