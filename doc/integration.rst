@@ -7,23 +7,23 @@ the west edge toward its transmit scheduler and the east edge toward the
 receive path. The block is an obstruction on every layer from M1 to M7, and
 the product has no layer above M7, so the top level routes nothing over it.
 
-Release 3.2 has the function of the Kurume-RBM interface specification and
-reads ID 0x5242_4D04. It mends the retransmit order of release 3.1: the
-replays of one flow follow its requests in acceptance order, also for a
-request that arrives while an older one of its flow backs off after a
-refusal. It is implemented again from the RTL on the outline, pins and pin
-order of release 2.0's LEF. Figures on this page come from the release run
-r25 (its sign-off report, make log, views and own checks) unless another
-run is named. Earlier releases are described in Kurume-RBM releases.
+Release 3.3 has the function of the Kurume-RBM interface specification and
+reads ID 0x5242_4D05. It mends the enqueue port of release 3.2, which fell
+short of one transfer a cycle when every enqueue and every acknowledged flow
+had the same flow bit 0: the port now takes one enqueue a cycle whatever the
+flows' bit 0. It is implemented again from the RTL on the outline, pins and
+pin order of release 2.0's LEF. Figures on this page come from the release
+run r27 (its sign-off report, make log, views and own checks), whose layout
+is run r26's byte for byte, unless another run is named. Earlier releases
+are described in Kurume-RBM releases.
 
-Release 3.2 is not signed off: the static drop at the strap-end feed
-(section Supply feed) and the enqueue port with every enqueue and
-acknowledged flow in one table lane (flow bit 0) stand open. With such
-traffic 4,096 enqueues take 4,271 cycles instead of at most 4,128, while
-the handles and beats keep to one a cycle (Kurume-RBM interface
-specification, section Throughput).
+Release 3.3 is not signed off: the static drop at the strap-end feed
+(section Supply feed), the utilization (71.0% of the core routed, against
+the 65% that the project's floorplan and targets checks allow) and the
+project's clock check (core_clk's insertion reaches 302.11 ps at SS against
+300 ps, section Timing) stand open.
 
-A top level built with release 3.1's views needs no change at the pins. It
+A top level built with release 3.2's views needs no change at the pins. It
 must take these things again:
 
 * The timing views, which are the Liberty models and resolved SDCs of the
@@ -31,9 +31,12 @@ must take these things again:
 * The clock that it builds to each clock pin of the block, because the port
   budgets count from the clock arrival at the block's reference register,
   which moves with the new clock tree (section Timing).
-* Software that reads ID sees revision 0x04.
-
-The scan chains keep release 3.1's lengths and polarities (section Test).
+* Software that reads ID sees revision 0x05. A link word read through
+  ``MEM_RDATA_LO`` has bit 30 set when it names a successor, and
+  ``FREE_ENTRIES`` counts an entry freed from inside a list again only once
+  its link word is cleared (Kurume-RBM interface specification, section
+  Registers).
+* The scan patterns, since the chains have new lengths (section Test).
 
 Pins
 ----
@@ -69,7 +72,7 @@ south  ``scan_out``                                                             
 ``enq_desc``, ``enq_plane`` and the east pins other than ``ack_psn`` and
 ``free_handle`` are on M6, and the other west and east pins on M4.
 ``flow/pin_table.tsv`` lists every pin with its edge, layer, centre and
-size. The pin table check holds release 3.2's pins to it, and its LEF has
+size. The pin table check holds release 3.3's pins to it, and its LEF has
 release 2.0's pins and outline.
 
 The outline, the pins and the pin order change only with a note in these
@@ -124,7 +127,7 @@ of them itself. Every input is timed as driven by a ``BUFx2_ASAP7_75t_R``,
 and the top level drives each from a cell at least that strong by the pin.
 Every output comes from a register and every input goes to one, through a
 buffer within 20 um of the pin and a first register within 40 um
-(``check_targets``, farthest 40.0 um, ``enq_ready`` at the last stage of its reset synchronizer).
+(``check_targets``, farthest 32.2 um, ``ahb_haddr[0]`` at a clock gate's enable).
 The three readies are each one AND gate after two registers by their pin,
 the ready's own and the last stage of its reset synchronizer.
 Only the AHB address phase passes logic, with 1,155 ps left inside before
@@ -135,67 +138,70 @@ top level places a repeater that near each and spends its 555 ps from there.
 Every stage of the flow that repairs hold keeps 10 ps of margin and ends on
 a slack gate, because flat timing at a top level can read hold inside a
 block about 5 ps worse than the block's own. Sign-off's worst hold is
-+12.1 ps at FF, +17.7 ps at TT and +30.1 ps at SS, and its worst setup
-+51.0 ps at SS. In the shift mode the paths between the two clocks are
++11.8 ps at FF, +17.2 ps at TT and +26.4 ps at SS, and its worst setup
++44.6 ps at SS. In the shift mode the paths between the two clocks are
 timed too, since the tester runs both clocks at one period with their
 edges together, and sign-off's worst hold of that mode is the same
-+12.1 ps at FF.
++11.8 ps at FF.
 
 Every SRAM clock pin, and every register group that holds its value, stands
 behind a clock gate. The macros see the clock
-up to 75.7 ps ahead
-of the latest register at SS, so the 50 ps of hold at the SRAM inputs is met by the
-clock rather than by delay cells (162 of the
-1,405 hold cells pad SRAM inputs, ``make hold-cells``).
+up to 83.4 ps ahead
+of the latest register at SS, so most of the 50 ps of hold at the SRAM inputs is met by the
+clock rather than by delay cells (654 of the
+2,626 hold cells pad SRAM inputs, ``make hold-cells``).
 
 The top level builds its clock to each clock pin of the block as to a sink
 whose insertion delay is that of the block's reference register, so that its
 registers on the ports see the clock when the reference register does. The
 reference is the register nearest the mean clock arrival at every corner, as
 sign-off's constraints rule asks, so it moves with the mean. It is
-``u_free.walk_rec[4][6]`` on ``core_clk`` and
-``u_regs.u_ahb.cross_wdata[5]`` on ``fabric_clk``, and
+``u_table.g_lane[0].merge_wait[30]`` on ``core_clk`` and
+``u_regs.u_ahb.cross_wdata[21]`` on ``fabric_clk``, and
 ``views/rbm_slow_reference.txt`` and ``views/rbm_fast_reference.txt`` give
 its arrival behind the clock pin without the pin's driver. The table gives
 it beside the trees as sign-off's clock check reads them in both modes
 (insertion and skew as in the Kurume-RBM plan, section Clock trees). The
 limits are 300 ps of insertion and 75 ps of skew on ``core_clk``, 200 ps and
-35 ps on ``fabric_clk``, and 60 ps of slew.
+35 ps on ``fabric_clk``, and 60 ps of slew. ``core_clk``'s last pin at SS,
+``u_xbar.rsp_desc_bank[12]``, is 2.11 ps over its limit, which the
+project's clock check fails.
 
 ==============  ======  ==================================  ==========================  ==========================  ==========================================
 clock           corner  insertion, first to last pin (ps)   timer skew (ps)             slew (ps)                   reference, early to late (ps)
 ==============  ======  ==================================  ==========================  ==========================  ==========================================
-``core_clk``    SS      225.86 to 264.32                    58.83                       49.03                       215.15 to 252.67
-``core_clk``    FF      147.43 to 176.07                    47.08                       36.40                       147.16 to 171.71
-``fabric_clk``  SS      140.49 to 142.92                    12.63                       45.76                       113.91 to 132.70
-``fabric_clk``  FF      94.57 to 98.23                      10.43                       43.17                       81.04 to 93.82
+``core_clk``    SS      260.61 to 302.11                    66.52                       50.73                       250.94 to 288.89
+``core_clk``    FF      177.63 to 208.11                    53.59                       40.01                       173.47 to 198.86
+``fabric_clk``  SS      160.79 to 163.09                    11.81                       43.47                       127.53 to 146.36
+``fabric_clk``  FF      103.72 to 106.65                    9.42                        27.99                       88.71 to 101.34
 ==============  ======  ==================================  ==========================  ==========================  ==========================================
 
 For example, a west input may arrive up to 390 ps after the edge reaches the
-reference register, at SS 642.7 ps
-after the edge at the pin. A top level balanced to release 3.1's arrivals
-(views of release 3.1) clocks its port registers
-4.5 ps off on ``core_clk``
-and 6.9 ps off on
-``fabric_clk`` at SS, which comes out of one side of every budget.
+reference register, at SS 678.9 ps
+after the edge at the pin. A top level balanced to release 3.2's arrivals
+(views of release 3.2) clocks its port registers
+36.0 ps early on ``core_clk``
+and 13.6 ps early on
+``fabric_clk`` at SS (the mean of the early and late arrival), which comes
+out of one side of every budget.
 
 The budgets leave nothing for skew to the reference register either,
 because the setup uncertainty (33 ps and 67 ps) is kept for jitter. Inside
-the block the port registers lie within 10.8 ps of their mean arrival at
+the block the port registers lie within 9.8 ps of their mean arrival at
 SS (sign-off's port skew). The two clocks, and the two instances, are never
 balanced against each other.
 
 Power
 -----
 
-A top level budgets the block at 28.3 mW at TT, the bench's workload run
-under sign-off's power check less the 47.4 mW that the check adds to the
-macros for the drop analysis (the FF figure was not measured for 3.2). At
-TT the macros draw 14.3 mW, the clock network (tree buffers, clock gates
-and register clock pins) 8.7 mW and the rest of the logic 5.3 mW (``make
-power-breakdown`` on run r25). Everything but the macros is cut by the
+A top level budgets the block at 27.4 mW at TT, the bench's workload run
+under sign-off's power check less the 47.5 mW that the check adds to the
+macros for the drop analysis (the FF figure was not measured for 3.3). At
+TT the macros draw 12.3 mW, the clock network (tree buffers, clock gates
+and register clock pins) 9.4 mW and the rest of the logic 5.7 mW (``make
+power-breakdown`` on run r26). Everything but the macros is cut by the
 clock gates of register groups that hold their value. A top level that
-budgets the supply for every macro accessed every cycle takes the 75.8 mW
+budgets the supply for every macro accessed every cycle takes the 74.8 mW
 of the drop analysis.
 
 The macro figures rest on the kit's typical-only SRAM views, which charge
@@ -223,9 +229,9 @@ that the top level can build.
 The static drop limit of 3% of 0.7 V (21 mV) from the chip's bumps to the
 cells gives 2% (14 mV) to the block and 1% (7 mV) to the top level. Fed at
 the strap ends, with every SRAM at its full load, the block drops
-8.45% (59.1 mV) on VDD and 8.44% (59.1 mV) on VSS,
+7.62% (53.4 mV) on VDD and 7.61% (53.3 mV) on VSS,
 worst at ``u_table.g_lane[0].u_tail.u_macro`` in the middle of the die
-(run r25). It meets neither its share nor the 3% of the whole, and it is
+(run r26). It meets neither its share nor the 3% of the whole, and it is
 not signed off for the drop (``signoff/pending``). Each strap carries its
 share of the current along up to 76 um of M7 at 0.401 ohm a square. Wider
 straps cannot close the gap: copies of release 1.0's layout with every M7
@@ -237,34 +243,34 @@ Sign-off times SS with every cell at 0.63 V and no drop, so the timing
 figures do not include the drop at the strap ends. Cells at 0.57 V, the
 supply at the worst macro so fed at SS, are about 13% slower (an
 alpha-power estimate, not a sign-off figure), which the worst setup slack
-of +51.0 ps at SS would not survive.
+of +44.6 ps at SS would not survive.
 
 Test
 ----
 
 Scan is full, with eight chains that never cross a clock domain, chain *n*
 from ``scan_in[n]`` to ``scan_out[n]``. Both clocks shift at 100 MHz, so the
-longest chain loads in 22.0 us (2,204 flops). The scan check
+longest chain loads in 23.9 us (2,393 flops). The scan check
 shifted every chain in simulation of the routed netlist
-(15,507 flops) and gives the lengths and polarities:
+(16,836 flops) and gives the lengths and polarities:
 
 =====  ==============  =====  ======================
 chain  clock           flops  ``scan_out`` inverted
 =====  ==============  =====  ======================
-0      ``core_clk``    2,203  inverted
-1      ``core_clk``    2,203  inverted
-2      ``core_clk``    2,203  inverted
-3      ``core_clk``    2,204  not inverted
-4      ``core_clk``    2,203  inverted
-5      ``core_clk``    2,203  inverted
-6      ``core_clk``    2,203  inverted
+0      ``core_clk``    2,393  inverted
+1      ``core_clk``    2,393  inverted
+2      ``core_clk``    2,393  inverted
+3      ``core_clk``    2,393  inverted
+4      ``core_clk``    2,393  inverted
+5      ``core_clk``    2,393  inverted
+6      ``core_clk``    2,393  inverted
 7      ``fabric_clk``  85     inverted
 =====  ==============  =====  ======================
 
 The chains are stitched by location after placement and ordered again by
 clock leaf once the tree is built, and the spare flops are on no chain.
 ``scan_en`` selects the scan input of every flop and opens the test enable
-of every clock gate, and its buffer tree reaches all 15,507 scan flops and
+of every clock gate, and its buffer tree reaches all 16,836 scan flops and
 the clock gates. The tester changes it and every input only 1,000 to 3,000 ps after
 their clock's rising edge and strobes the outputs from 7,500 ps (Kurume-RBM
 interface specification, section Scan test). ``test_mode`` is read by no
@@ -276,9 +282,10 @@ Rebuild
 A clean checkout needs the installed ASAP7 platform (``$FLOW_HOME``), the
 ``signoff`` command and the tools that ``tools/`` names, and ``make`` points
 ``SIGNOFF_SDC_PROCS`` at the ``sdc.tcl`` beside the installed ``signoff``
-unless it is set. Release 3.2 is rebuilt from a clean checkout of its
-commit by ``make signoff SIGNOFF_FLAGS=--record``, which took 54
-minutes on 8 cores in the release run.
+unless it is set. Release 3.3 is rebuilt from a clean checkout of its
+commit by ``make signoff SIGNOFF_FLAGS=--record``, which took 92
+minutes in the release run, with 4 sign-off threads on a machine that
+other jobs shared.
 
 Hand-off views
 --------------
@@ -389,12 +396,12 @@ everything it does not touch stays as it was signed off. It must:
 * Keep every scan chain's polarity, and state its new chain lengths.
 
 The spare cell groups (Kurume-RBM plan, section Spare cells) let a small fix
-be made in metal alone. Release 3.2 has the same 28 groups, each with at least
+be made in metal alone. Release 3.3 has the same 28 groups, each with at least
 one flop on an ungated clock leaf. The frozen clock tree also keeps
 the reference register of the port budgets (section Timing) in place.
 
 ``make metal`` applies a patch of ``eco/`` to the routed base that
-``METAL_BASE_ODB`` and ``METAL_BASE_DEF`` name (for 3.2, the released
+``METAL_BASE_ODB`` and ``METAL_BASE_DEF`` name (for 3.3, the released
 ``build/flow/10_final.odb`` and its DEF, whose digest must match the
 release run's) and writes the result into ``build/metal``. Spare cells are
 the only new logic. A net that only gains or loses a pin keeps its wires,

@@ -38,10 +38,51 @@ release  commit    release run  sign-off        ``--release``   own checks     v
                                                                 check-clocks
                                                                 fail
 3.2      3574260   r25          OPEN (ir)       FAIL (ir)       pass           not signed off
+3.3      f816efe   r27          OPEN (ir)       FAIL (ir)       three fail:    not signed off
+                                                                check-targets
+                                                                check-clocks
+                                                                and its
+                                                                case
 =======  ========  ===========  ==============  ==============  =============  ==============
 
-Each run has its record (run records "Run r13: release 1.0" to "Run r25:
-release 3.2"), from which the figures below come.
+Each run has its record (run records "Run r13: release 1.0" to "Runs r26
+and r27: release 3.3"), from which the figures below come.
+
+Release 3.3
+-----------
+
+Release 3.3 mends the enqueue port of release 3.2 with every enqueue and
+acknowledged flow in one table lane (Kurume-RBM design review, section Port
+reading of release 3.1, finding H55) and is laid out again from its RTL on
+release 2.0's outline, pins and pin order. Walks leave the tail table
+alone: a link word that names a successor has bit 30 set, every entry freed
+from inside a list has its link word cleared before it goes back, the
+tails' valid bits are 1,024 flip-flops in the table, and each table lane
+takes an enqueue and a walk operation in one cycle, in two slots. Free walks
+stop at the old tail of the first append note of their plane, and the
+crossbar's link macros write the clears from a register of their own. The
+bench's one-lane rate run takes 4,096 enqueues in 4,271 cycles on 3.2's RTL
+and in 4,096 on 3.3's, and it joins the runs that the bench list, sign-off
+(as three goals) and CI run. The ID reads 0x5242_4D05. The review of the
+change left two limits of the flow tables, which the interface
+specification states (findings H57 and H58).
+
+Release 3.3 is commit f816efe, with release run r27 (run record "Runs r26
+and r27: release 3.3"). ``make signoff SIGNOFF_FLAGS=--record`` from an
+empty build folder of a clean checkout ended with SIGNOFF OPEN (28 passed;
+open: ir), and three own checks failed: check-targets (utilization 71.0%
+routed against 65%), check-clocks (core_clk's insertion 302.11 ps at SS
+against 300 ps, its skew and slew over their aims, and one clock gate's
+output net without a load or parasitics) and check-clock-cases (whose case
+needs a layout that passes the clock check). ``make signoff-release`` on
+the same build ended with SIGNOFF FAIL (29 passed; failed: ir). Release 3.3
+is not signed off; the drop, the utilization and the clock check stand in
+``signoff/pending``. It is rebuilt from a clean checkout of f816efe.
+
+The first run of 3.3, r26 at 4225b13, has r27's layout byte for byte and
+the same verdicts. The commits between them change only tests, the peak
+probe, the floorplan check's reading of the open items and the pending
+list, so that ``make test`` passes at the release commit.
 
 Release 3.2
 -----------

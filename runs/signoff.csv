@@ -1,20 +1,26 @@
 name,figure,value
 rbm,bench_other_flow_first_handle,8
-rbm,bench_peak_cycles,4120
+rbm,bench_peak_cycles,4115
 rbm,bench_quiet_first_handle,8
-rbm,bench_relink_cycles,1902
-rbm,bench_turn_free_reads,50
-rbm,bench_turn_retx_reads,50
-rbm,cell_area_um2,11868.1
+rbm,bench_rate_balanced_enq_cycles,4096
+rbm,bench_rate_balanced_free_cycles,4122
+rbm,bench_rate_balanced_retx_cycles,4110
+rbm,bench_rate_lane_enq_cycles,4096
+rbm,bench_rate_lane_free_cycles,4122
+rbm,bench_rate_lane_retx_cycles,4110
+rbm,bench_relink_cycles,1859
+rbm,bench_turn_free_reads,49
+rbm,bench_turn_retx_reads,51
+rbm,cell_area_um2,14049.7
 rbm,core_area_um2,33929.8
 rbm,die_area_um2,34746.6
-rbm,excepted_endpoints,34526
+rbm,excepted_endpoints,37270
 rbm,exceptions,19
-rbm,hold_slack_ns,0.01208
+rbm,hold_slack_ns,0.011775
 rbm,max_delays_ns,1.111
 rbm,period_ns,1.111
-rbm,power_mw,75.759
-rbm,setup_slack_ns,0.050963
-rbm,synth_cells,63906
-rbm,timed_endpoints,83977
-rbm,wire_length_um,703009
+rbm,power_mw,74.8458
+rbm,setup_slack_ns,0.044611
+rbm,synth_cells,78330
+rbm,timed_endpoints,91442
+rbm,wire_length_um,855617

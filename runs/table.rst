@@ -215,6 +215,20 @@ r24    sign-off, whole  routed        +60.4   0 ends          +29.3       +12.0 
 t71b   cfa003a, 63,906  routed        +50.1   0               +30.6       +12.3       0         0        11,868       r25_run.rst (every busy slot, 64.5%)
 r25    3574260, 63,906  routed        +50.1   0               +30.6       +12.3       0         0        11,868       r25_run.rst
 r25    sign-off, whole  routed        +51.0   0 ends          +30.1       +12.1       -         0        11,868       r25_run.rst, signoff_excerpt.txt
+t72a   d6c3abf          placement     -10.4   -               -           -           -         -        -            r26_run.rst (69.4% placed)
+t72b   -                clock tree    +3.5    -               -           -           -         -        -            r26_run.rst (gate floor 5 ps)
+t72c   3e2ecba          routed        +47.0   -               -           -           -         -        -            r26_run.rst (2,308 hold cells, 69.9%)
+t72d   92cfa89          routed        +46.5   -               -           -           -         -        -            r26_run.rst (1,725 hold cells, 70.0%)
+t72e   ffb049b          routed        +38.2   -               -           -           -         -        -            r26_run.rst (routed gate 40 ps)
+t72f   1012fb0          placement     -46.1   -               -           -           -         -        -            r26_run.rst (reverted)
+t72g   00b5576          placement     -20.8   -               -           -           -         -        -            r26_run.rst (free to retransmit)
+t72h   4a0c0d4          clock tree    +4.3    -               -           -           -         -        -            r26_run.rst (gate floor 5 ps)
+t72i   2ad9aa2          routed        +50.1   0               -           +11.8       0         0        -            r26_run.rst (2,626 hold cells, 71.0%)
+t72j   00b5576          routed        +47.5   -               -           -           -         -        -            r26_run.rst (floors 0 ps, 2,539 hold)
+r26    4225b13, 78,330  routed        +50.1   0               +27.0       +11.8       0         0        14,050       r26_run.rst
+r26    sign-off, whole  routed        +44.6   0 ends          +26.4       +11.8       -         0        14,050       r26_run.rst
+r27    f816efe, 78,330  routed        +50.1   0               +27.0       +11.8       0         0        14,050       r26_run.rst
+r27    sign-off, whole  routed        +44.6   0 ends          +26.4       +11.8       -         0        14,050       r26_run.rst, signoff_excerpt.txt
 =====  ===============  ============  ======  ==============  ==========  ==========  ========  =======  ===========  ==============================
 
 Runs t7 to t10 change only the floorplan of the table macros, on the r5
@@ -345,3 +359,9 @@ Trials t71a and t71b lay out release 3.2's RTL. r24 is the first release
 run of 3.2 (ff81d43), with t71a's layout, whose own checks failed on the
 utilization, and r25 the release run (3574260), with t71b's layout byte for
 byte (run record "Run r25: release 3.2").
+
+Trials t72a to t72j lay out release 3.3's RTL on the way to the release
+commit; their builds did not survive, so only the figures noted from each
+stand here. r26 is the first release run of 3.3 (4225b13) and r27 the
+release run (f816efe), both with the same layout byte for byte (run record
+"Runs r26 and r27: release 3.3").
