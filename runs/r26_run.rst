@@ -27,6 +27,12 @@ e310885b68cb0582e9edeee616bc2f4512618e2dbccdab7c23500b011e30890f, from the
 same DEF), and both runs wrote the same figures into ``runs/signoff.csv``
 and the same own check lines.
 
+``make signoff-release`` on r27's build ended after 88 minutes with::
+
+  SIGNOFF FAIL rbm (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, levels, faults
+
+since its release bars take the open drop as a failure, as in release 3.2.
+
 The cause
 ---------
 
