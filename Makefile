@@ -575,9 +575,10 @@ equiv-final: $(FINAL_DIR)/rbm_final_equiv.v $(SYNTH_DIR)/sources.f
 	$(EQUIVALENCE) $(SYNTH_DIR)/sources.f $(FINAL_DIR)/rbm_final_equiv.v $(BUILD)/equiv-final $(SYNTH_DIR)/hints \
 	  | tee $(BUILD)/equiv-final.log
 
-# Testbench, coverage and mutants through the sign-off command
+# Testbench, coverage and mutants through the sign-off command, 8 jobs at a
+# time: release 3.3's mutant draw takes 926 s at 4 jobs, most of CI's time
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 # Unit tests of the RTL, the ACK margin cases and the completion queue test.
 # A margin case joins its plusargs with commas. RTL_DIR names the RTL and
