@@ -327,7 +327,7 @@ zero, or when ``ahb_hsize`` is not 2.
 =======  ================  ======  ===============================================================
 addr     name              access  content
 =======  ================  ======  ===============================================================
-0x000    ID                RO      0x5242_4D05, answered in the fabric domain, also during core reset
+0x000    ID                RO      0x5242_4D06, answered in the fabric domain, also during core reset
 0x004    STATUS            RO      bit 0 core ready (out of reset, threading done), bit 1 relink
                                    active, until every flow has been probed and merged, which can
                                    be after the last list written, bits 7:4 ``plane_down`` as
@@ -375,7 +375,11 @@ revision  releases    what the ports and registers do
                       flow have the same flow bit 0, no link word read through
                       ``MEM_RDATA_LO`` has bit 30 set, and ``FREE_ENTRIES`` counts a
                       freed entry again without waiting for a clear of its link word
-0x05      3.3 on      as described here
+0x05      3.3         as described here, except that an ACK that covers an entry
+                      enqueued one or two cycles before it can leave that entry on
+                      its list, so its handle leaves only after a further ACK of
+                      the flow and replays still show it
+0x06      3.4 on      as described here
 ========  ==========  =============================================================
 
 Unused bits read 0. All registers from 0x004 up live in, or are fetched from,

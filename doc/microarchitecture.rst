@@ -302,7 +302,9 @@ flip-flops.
 
 When an enqueue and a walk operation of the same flow are taken in one
 cycle, the walk operation counts as the earlier. Its clears of the valid
-bits come first, and its PSN write gives way to the enqueue's.
+bits come first, and its PSN write gives way to the enqueue's. Such a walk
+operation is a free end or fix or a replay start, never a free start (see
+the pick below).
 
 Head writes are masked by field. The enqueue writes only its plane's head
 field, and only when its plane has no list. An enqueue and a walk operation
@@ -379,10 +381,23 @@ cycles each).
 
 A walk operation waits for the enqueue only when it clashes with it: a
 relink operation or register read in the enqueue's lane, a head write
-against an enqueue of another flow that may write a head, or a PSN writer
-while the writer budget is one. The enqueue loses a cycle only to such a
-leader, and free and retransmit starts, which neither write a head nor
-write the PSN, always go beside it. For example, in the one-lane phase of
+against an enqueue of another flow that may write a head, a PSN writer
+while the writer budget is one, or a free start of the enqueue's own flow.
+The enqueue loses a cycle only to such a leader. Retransmit starts, and free
+starts of other flows, always go beside it.
+
+A free start never goes in one cycle with an enqueue of its flow, because
+an item that waited for that enqueue could still join the walk. Such an
+enqueue counts as the later one and links behind the walk's stop entry,
+while ``rbm_ack`` releases an ACK that covers it from the next cycle on,
+and a parking slot takes merges until its start answer, two cycles after
+the start. The ACK's PSN would then be in the walk's limit but its entry
+behind the stop, and once the walk ended the entry stayed listed until a
+further ACK. With the rule, an enqueue of the flow is taken either before
+the start, so the walk sees it, or after it, so an item that waited for it
+arrives in the answer cycle at the earliest and opens a new slot.
+Whichever of the two the order reaches first is taken, and the other waits
+a cycle. For example, in the one-lane phase of
 the rate run, where every enqueue and every acknowledged flow is even,
 ``enq_ready`` stays high throughout while the free starts and ends of lane 0
 go in its walk slot.
@@ -443,7 +458,7 @@ enqueue that linked onto a list out of stage 3 (``append_valid``,
 enqueue's answer, and the enqueue's link write to the old tail is granted in
 the next cycle. A walk takes the notes of its flow from the cycle of its
 start answer on. That cycle is included, because an enqueue taken in the
-same cycle as the start counts as the later one. For each plane the walk
+same cycle as a replay start counts as the later one. For each plane the walk
 keeps the old tail of the first note, its stop entry, which is the tail that
 the list had when the walk started. A walk never reads past its stop entry,
 nor past an entry whose link word has bit 30 clear, so it sees exactly the

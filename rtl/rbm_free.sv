@@ -219,7 +219,11 @@ module rbm_free
   // order. A slot takes merges until its start is accepted, also in the
   // cycle in which a refusal comes back. The accepting answer takes the
   // slot's PSN as the walk's limit in its own cycle, so an item arriving
-  // then opens a new slot, whose start is refused until the walk ends.
+  // then opens a new slot, whose start is refused until the walk ends. The
+  // table never takes a start in the cycle of a TOP_ENQ of its flow, so an
+  // item that waited for an enqueue taken after the start arrives in the
+  // answer cycle at the earliest, and never joins a walk that stops short of
+  // that enqueue's entry.
   //
   // Pending slots start in turn: the lowest pending slot in the turn mask,
   // else the lowest pending slot. A lowest-first pick would let low slots

@@ -97,6 +97,7 @@ module rbm_table
   logic [NUM_PORTS-1:0] port_writer;
   logic [NUM_PORTS-1:0] port_head_writer;
   logic [NUM_PORTS-1:0] port_head_clash;
+  logic [NUM_PORTS-1:0] port_flow_clash;
 
   assign port_valid = {relink_tbl_valid, retx_tbl_valid, free_tbl_valid, enq_tbl_valid} & {NUM_PORTS{table_ready}};
   assign port_req = {relink_tbl_req, retx_tbl_req, free_tbl_req, enq_tbl_req};
@@ -143,7 +144,9 @@ module rbm_table
                             && port_req[p].head_mask != '0;
       port_head_clash[p] = port_head_writer[p] && enq_may_head && port_lane[p] == port_lane[PORT_ENQ]
                            && port_req[p].flow != port_req[PORT_ENQ].flow;
+      port_flow_clash[p] = port_req[p].op == TOP_FREE_START && port_req[p].flow == port_req[PORT_ENQ].flow;
     end
+    port_flow_clash[PORT_ENQ] = 1'b0;
     port_whole[PORT_ENQ] = 1'b0;
     port_writer[PORT_ENQ] = enq_may_write;
     port_head_clash[PORT_ENQ] = 1'b0;
@@ -152,13 +155,17 @@ module rbm_table
   // Stage 1: pick
   // The enqueue goes first, then the others in round-robin order from
   // rr_next. Each request is taken if its slot of the lane is still free, it
-  // adds no second PSN reader or a writer beyond the budget, and its head
-  // write cannot meet that of an enqueue of another flow in the lane. The order moves on only
-  // past a leading request that was taken. A leader that has lost
-  // LEAD_PATIENCE cycles in a row goes ahead of the enqueue for one cycle.
-  // Only a relink operation, a register read or a head write against an
-  // enqueue onto an empty list ever waits for the enqueue, so the enqueue
-  // loses at most one cycle in LEAD_PATIENCE + 1 to them.
+  // adds no second PSN reader or a writer beyond the budget, its head write
+  // cannot meet that of an enqueue of another flow in the lane, and it is not
+  // a free start of the enqueue's flow: a free start and an enqueue of its
+  // flow never go in one cycle, so every enqueue of the flow is either in the
+  // walk's list or taken after the start's answer, when no item can join the
+  // walk any more. The order moves on only past a leading request that was
+  // taken. A leader that has lost LEAD_PATIENCE cycles in a row goes ahead
+  // of the enqueue for one cycle. Only a relink operation, a register read,
+  // a head write against an enqueue onto an empty list or a free start of
+  // the enqueue's flow ever waits for the enqueue, so the enqueue loses at
+  // most one cycle in LEAD_PATIENCE + 1 to them.
   localparam int LEAD_PATIENCE = 6;
   localparam int AGE_W = $clog2(LEAD_PATIENCE + 1);
 
@@ -194,6 +201,7 @@ module rbm_table
     logic [NUM_LANES-1:0] walk_used;
     logic enq_taken;
     logic clash_taken;
+    logic flow_clash_taken;
     logic reader_used;
     logic [1:0] writers;
     logic [1:0] index;
@@ -205,6 +213,7 @@ module rbm_table
     walk_used = '0;
     enq_taken = 1'b0;
     clash_taken = 1'b0;
+    flow_clash_taken = 1'b0;
     reader_used = 1'b0;
     writers = '0;
     for (int i = 0; i < NUM_PORTS + 3; i++) begin
@@ -230,7 +239,9 @@ module rbm_table
           && !(reader_used && port_reader[index])
           && !(port_writer[index] && writers == (writer_pair ? 2'd2 : 2'd1))
           && !(port_head_clash[index] && enq_taken)
-          && !(index == 2'(PORT_ENQ) && clash_taken)) begin
+          && !(index == 2'(PORT_ENQ) && clash_taken)
+          && !(port_flow_clash[index] && enq_taken)
+          && !(index == 2'(PORT_ENQ) && flow_clash_taken)) begin
         pick[index] = 1'b1;
         if (index == 2'(PORT_ENQ) || port_whole[index]) begin
           enq_used[lane] = 1'b1;
@@ -240,6 +251,7 @@ module rbm_table
         end
         enq_taken = enq_taken || index == 2'(PORT_ENQ);
         clash_taken = clash_taken || port_head_clash[index];
+        flow_clash_taken = flow_clash_taken || port_flow_clash[index];
         reader_used = reader_used || port_reader[index];
         writers = writers + 2'(port_writer[index]);
       end
@@ -1115,8 +1127,10 @@ module rbm_table
     end
 
     // Stage 2 of the enqueue slot. A walk operation of the same flow taken in
-    // the same cycle counts as the earlier one, so its clears of the valid
-    // bits come first and its PSN write gives way to the enqueue's.
+    // the same cycle (a free end or fix, or a replay start, since the pick
+    // never takes a free start with an enqueue of its flow) counts as the
+    // earlier one, so its clears of the valid bits come first and its PSN
+    // write gives way to the enqueue's.
     logic same_flow;
     planes_t enq_valid_row;
     logic enq_linked;

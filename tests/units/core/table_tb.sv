@@ -562,6 +562,11 @@ module table_tb;
             enq_in[lane]++;
             if (walk_in[lane] != 0 && walk_flow[lane] == req[p].flow) begin
               same_cycle[walk_op[lane]]++;
+              if (walk_op[lane] == TOP_FREE_START) begin
+                $display("ERROR cycle %0d lane %0d: free start of flow %0d taken with an enqueue of its flow",
+                         cycles, lane, req[p].flow);
+                errors++;
+              end
             end
             if (head_in[lane] && head_flow[lane] != req[p].flow && !model_valid[req[p].flow][req[p].plane]) begin
               $display("ERROR cycle %0d lane %0d: head write of flow %0d taken with an enqueue of flow %0d onto an empty plane %0d",
@@ -714,7 +719,8 @@ module table_tb;
     end
   end
 
-  // An enqueue and a walk operation of the same flow taken in one cycle
+  // An enqueue and a walk operation of the same flow offered in one cycle.
+  // A free start waits a cycle for the enqueue.
   task automatic same_cycle_case(table_op_t op, int flow);
     longint base;
     int port;
@@ -756,7 +762,7 @@ module table_tb;
     void'(schedule(3, base + 12, op_req(TOP_REG_READ, flow), 1'b0));
     repeat (20) @(posedge clk);
     expect_taken($sformatf("enqueue with op %0d", op), enq_id, base + 8);
-    expect_taken($sformatf("op %0d with an enqueue", op), walk_id, base + 8);
+    expect_taken($sformatf("op %0d with an enqueue", op), walk_id, op == TOP_FREE_START ? base + 9 : base + 8);
   endtask
 
   // A free end taken one or two cycles after a linked enqueue of its flow and
@@ -954,7 +960,7 @@ module table_tb;
     end
     if (both_held[0] == 0 || both_held[1] == 0 || urgent == 0 || psn_pairs == 0 || row_pairs == 0 || psn_blocked == 0
         || writer_pairs == 0 || held_forwards == 0 || forwards[1] == 0 || forwards[2] == 0 || forwards[3] == 0
-        || same_cycle[TOP_FREE_START] == 0 || same_cycle[TOP_FREE_END] == 0 || same_cycle[TOP_FREE_FIX] == 0
+        || same_cycle[TOP_FREE_END] == 0 || same_cycle[TOP_FREE_FIX] == 0
         || same_cycle[TOP_RETX_START] == 0 || pipe_moves[1] == 0 || pipe_moves[2] == 0 || appended_moves == 0
         || emptied_enqueue[0] == 0 || emptied_enqueue[1] == 0 || head_waits == 0 || notes == 0) begin
       $display("ERROR a case was never reached");
