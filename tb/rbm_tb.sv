@@ -193,6 +193,7 @@ module rbm_tb;
   function automatic void phases_of(string name, output string phases[$]);
     case (name)
       "resets": phases = '{"reset_core", "reset_fabric", "reset_both", "reset_edge"};
+      "races": phases = '{"races", "ack_merge"};
       "waits": phases = '{"ack_load", "walk_wait", "walk_order"};
       "order": phases = '{"ack_cover", "restart", "rate_lane", "rate_balanced", "retx_order"};
       default: phases = '{name};
@@ -217,6 +218,7 @@ module rbm_tb;
       "walk_wait": run_walk_wait();
       "walk_order": run_walk_order();
       "ack_cover": run_ack_cover();
+      "ack_merge": run_ack_merge();
       "restart": run_restart();
       "retx_order": run_retx_order();
       "reset_edge": run_reset_edge();

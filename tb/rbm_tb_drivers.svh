@@ -78,6 +78,9 @@
   longint free_grants;
   longint free_lost;
 
+  // ACKs that may cover enqueues younger than ENQ_ACK_SLACK cycles
+  bit near_acks;
+
   // Per-flow stimulus state
   logic [PSN_W-1:0] next_psn[NUM_FLOWS];
   logic [HANDLE_W-1:0] handle_counter;
@@ -122,6 +125,7 @@
     enq_behind_seen = 1'b0;
     ack_behind_seen = 1'b0;
     log_events = 1'b0;
+    near_acks = 1'b0;
     handle_counter = 16'h0100;
     for (int f = 0; f < NUM_FLOWS; f++) begin
       next_psn[f] = PSN_W'($urandom);
@@ -269,6 +273,30 @@
     return sb.enq_cycle_of(int'(item.flow), size - 1 - int'(back)) + ENQ_ACK_SLACK <= core_cycle + 1;
   endfunction
 
+  // The scoreboard holds the bench to ACKs at least ENQ_ACK_SLACK cycles after
+  // the enqueues they cover, while the interface lets an ACK cover any enqueue
+  // of an earlier cycle. With near_acks set, younger entries are shown to the
+  // scoreboard as ENQ_ACK_SLACK cycles old for the ACK call alone, and their
+  // enqueue cycles are put back before any beat or free is checked.
+  function automatic void model_ack(int flow, logic [PSN_W-1:0] psn, longint cycle);
+    longint kept[$];
+    int first;
+    first = sb.ack_next(flow);
+    if (near_acks) begin
+      for (int k = first; k < sb.history_size(flow); k++) begin
+        kept.push_back(sb.history[flow][k].enq_cycle);
+        if (sb.history[flow][k].enq_cycle < cycle
+            && sb.history[flow][k].enq_cycle > cycle - ENQ_ACK_SLACK) begin
+          sb.history[flow][k].enq_cycle = cycle - ENQ_ACK_SLACK;
+        end
+      end
+    end
+    sb.ack(flow, psn, cycle);
+    foreach (kept[i]) begin
+      sb.history[flow][first + i].enq_cycle = kept[i];
+    end
+  endfunction
+
   // Port engine: monitor this edge, then drive the next cycle
   always @(posedge core_clk) begin
     bit counting;
@@ -348,7 +376,7 @@
 
       if (ack_valid && ack_ready) begin
         ack_grants++;
-        sb.ack(int'(ack_flow), ack_psn, core_cycle);
+        model_ack(int'(ack_flow), ack_psn, core_cycle);
         if (log_events) ack_log.push_back(core_cycle);
         void'(ack_items.pop_front());
         ack_shown = 1'b0;

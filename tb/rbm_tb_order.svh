@@ -1,4 +1,4 @@
-// ACK coverage, flow restart, reset edge, rate and retransmit order runs of rbm_tb
+// ACK coverage and merge, flow restart, reset edge, rate and retransmit order runs of rbm_tb
 
   // Shared tasks
   localparam longint ORDER_NEVER = 64'h0FFF_FFFF_FFFF_FFFF;
@@ -287,6 +287,118 @@
       ack_ahead_case(30 + i, offsets[i], $sformatf("ACK ahead of its enqueues, cycle %0d", offsets[i]));
     end
     print_counts("ack_cover");
+  endtask
+
+  // ACK merge
+  localparam int MERGE_FLOW = 98;
+  localparam logic [PSN_W-1:0] MERGE_RECORDED = 24'h1EC6F1;
+  localparam logic [PSN_W-1:0] MERGE_OTHER_RECORDED = 24'hC5D123;
+  localparam int MERGE_LEAD_FIRST = 4;
+  localparam int MERGE_LEAD_LAST = 12;
+  localparam int MERGE_FREE_LIMIT = 64;
+
+  int merge_cases;
+  int merge_hits;
+
+  // Flow f holds B (plane 2) and A (plane 3), flow f + 2 two entries. Flow
+  // f + 2 is ACKed lead cycles ahead of the edge that takes C's enqueue
+  // (f, plane 2) together with the ACK of A, and the ACK of C follows gap
+  // cycles later. The end of flow f + 2's walk can push the start of the
+  // walk for A into C's enqueue cycle, and C's ACK must not merge into a walk
+  // that stops short of C. Each case starts from a core reset, so that the
+  // PSNs and the allocator are those of a quiet block.
+  task automatic merge_case(input int flow, input int lead, input int gap);
+    int other;
+    longint start;
+    longint c_cycle;
+    longint ack_edge;
+    longint enq_edge;
+    longint left;
+    logic [PSN_W-1:0] a_psn;
+    logic [PSN_W-1:0] c_psn;
+    logic [HANDLE_W-1:0] c_handle;
+    string what;
+    bit hit;
+    what = $sformatf("ACK merge, flows %0d and %0d, lead %0d, gap %0d", flow, flow + 2, lead, gap);
+    other = flow + 2;
+    core_reset_pulse(8);
+    wait_core_ready();
+    wait_cycles(20);
+
+    // Enqueues and the first two ACKs at planned edges
+    next_psn[flow] = MERGE_RECORDED + 1'b1;
+    next_psn[other] = MERGE_OTHER_RECORDED + 1'b1;
+    start = core_cycle + 2;
+    c_cycle = start + 40;
+    void'(push_enq(other, 3, start));
+    void'(push_enq(other, 1, start + 1));
+    void'(push_enq(flow, 2, start + 2));
+    a_psn = push_enq(flow, 3, start + 3);
+    push_ack(other, next_psn[other] - 1'b1, c_cycle - lead);
+    push_ack(flow, a_psn, c_cycle);
+    c_psn = push_enq(flow, 2, c_cycle);
+    clear_logs();
+    log_events = 1'b1;
+    wait_until(c_cycle + gap - 1);
+
+    // ACK of C, forced because it follows C's enqueue by less than ENQ_ACK_SLACK
+    near_acks = 1'b1;
+    force_begin(1'b1, flow, c_psn, 1'b0, 0, 0, '0);
+    force_end(ack_edge, enq_edge);
+    near_acks = 1'b0;
+    merge_cases++;
+    if (enq_log.size() != 5 || enq_log[4] != c_cycle || ack_log.size() != 3
+        || ack_log[0] != c_cycle - lead || ack_log[1] != c_cycle || ack_edge != c_cycle + gap) begin
+      fail($sformatf("%s: transfers not taken at their planned edges", what));
+    end
+
+    // C leaves without a further ACK, and no replay of its list shows it.
+    // C's ACK is refused while the walk for A runs and tries again at least
+    // 12 cycles later, which puts C's handle about 34 cycles after the ACK,
+    // so the limit of 64 cycles leaves room for one more refused try.
+    c_handle = handle_of(flow, 2);
+    wait_until(ack_edge + MERGE_FREE_LIMIT);
+    left = handle_left(c_handle);
+    hit = left < 0;
+    if (hit) begin
+      fail($sformatf("%s: C (PSN %06h, handle %04h), enqueued at cycle %0d and ACKed at cycle %0d, not freed %0d cycles later",
+                     what, c_psn, c_handle, c_cycle, ack_edge, MERGE_FREE_LIMIT));
+    end
+    replay_check(flow, 2, 0, 0, what);
+    foreach (beat_log[i]) begin
+      if (!beat_log[i].empty && beat_log[i].desc[DESC_HANDLE_LSB +: HANDLE_W] == c_handle) begin
+        fail($sformatf("%s: replay of (%0d,2) at cycle %0d gives C (PSN %06h), ACKed at cycle %0d",
+                       what, flow, beat_log[i].at, c_psn, ack_edge));
+        hit = 1'b1;
+      end
+    end
+    log_events = 1'b0;
+    if (hit) begin
+      merge_hits++;
+    end else begin
+      note($sformatf("%s: C left %0d cycles after its ACK", what, left - ack_edge));
+      wait_quiet(2000, what);
+    end
+  endtask
+
+  task automatic run_ack_merge();
+    watchdog_cycles = core_cycle + 60000;
+    start_bench();
+    merge_cases = 0;
+    merge_hits = 0;
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int gap = 1; gap <= 2; gap++) begin
+        for (int lead = MERGE_LEAD_FIRST; lead <= MERGE_LEAD_LAST; lead++) begin
+          merge_case(MERGE_FLOW + lane, lead, gap);
+        end
+      end
+    end
+    note($sformatf("%0d cases, %0d with C left listed", merge_cases, merge_hits));
+
+    // A listed C would hold its entry through the capacity check
+    core_reset_pulse(8);
+    wait_core_ready();
+    print_counts("ack_merge");
   endtask
 
   // Flow restart
