@@ -166,6 +166,7 @@ module rbm_tb;
   `include "rbm_tb_cases.svh"
   `include "rbm_tb_waits.svh"
   `include "rbm_tb_order.svh"
+  `include "rbm_tb_rates.svh"
 
   // Watchdog
   always @(posedge core_clk) begin
@@ -225,6 +226,7 @@ module rbm_tb;
       "rate": run_rate(1'b1, 1'b1);
       "rate_lane": run_rate(1'b1, 1'b0);
       "rate_balanced": run_rate(1'b0, 1'b1);
+      "rate_open": run_rate_open();
       default: begin
         fail($sformatf("no run named %s", name));
         finish_bench();

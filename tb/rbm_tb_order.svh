@@ -773,9 +773,11 @@
   endfunction
 
   // 4,096 enqueues to the free flows in turn, one a cycle, while each free
-  // flow is ACKed every 64 cycles and the replay flows are requested in turn
+  // flow is ACKed every 64 cycles and the replay flows are requested in turn.
+  // A free flow's packets go on plane (flow mod 4), or with spread set on
+  // planes 0 to 3 in turn.
   task automatic rate_phase(input string label, input int free_flows[RATE_FLOWS],
-                            input int replay_flows[RATE_FLOWS]);
+                            input int replay_flows[RATE_FLOWS], input bit spread = 1'b0);
     longint start;
     longint enq_done;
     longint free_done;
@@ -789,7 +791,7 @@
     end
     for (int k = 0; k < RATE_FREE_LENGTH; k++) begin
       for (int i = 0; i < RATE_FLOWS; i++) begin
-        void'(push_enq(free_flows[i], free_flows[i] % 4, core_cycle + 1));
+        void'(push_enq(free_flows[i], spread ? k % 4 : free_flows[i] % 4, core_cycle + 1));
       end
     end
     wait_enqueued();
@@ -797,7 +799,9 @@
 
     start = core_cycle + 2;
     for (int k = 0; k < RATE_TRANSFERS; k++) begin
-      void'(push_enq(free_flows[k % RATE_FLOWS], free_flows[k % RATE_FLOWS] % 4, start + k));
+      int flow;
+      flow = free_flows[k % RATE_FLOWS];
+      void'(push_enq(flow, spread ? (RATE_FREE_LENGTH + k / RATE_FLOWS) % 4 : flow % 4, start + k));
     end
     enq_done = 0;
     free_done = 0;

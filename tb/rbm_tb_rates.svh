@@ -1,0 +1,197 @@
+// Open rate variants of rbm_tb, run as rate_open
+
+  localparam int STARTS_LONG_FLOWS = 8;
+  localparam int STARTS_LONG_LENGTH = 100;
+  localparam int STARTS_SHORT_FLOWS = 112;
+  localparam int STARTS_GROUP = 4;
+  localparam int STARTS_LONG_ACK_PERIOD = 8;
+  localparam int unsigned RATE_DRAW_SEED = 32'd4096;
+
+  // Enqueues that start a list, one a cycle. Every flow has flow bit 0 equal
+  // to parity. Short flows take four enqueues in a row on planes 0 to 3 and
+  // are ACKed up to the fourth once it is ENQ_ACK_SLACK cycles old, while
+  // every 8 cycles one long flow is ACKed one entry further, so that its free
+  // walk ends inside its list and writes a head. No replay is requested, and
+  // only the enqueue port is held to the limit.
+  task automatic rate_starts(input string label, input int parity);
+    int long_flows[STARTS_LONG_FLOWS];
+    int short_flows[STARTS_SHORT_FLOWS];
+    int long_acked[STARTS_LONG_FLOWS];
+    int group_flow[$];
+    int group_seq[$];
+    logic [PSN_W-1:0] group_psn[$];
+    longint start;
+    longint enq_done;
+    longint free_done;
+    longint max_live;
+    int next_long;
+    int list_starts;
+
+    // Long lists, then the stream of groups from one edge
+    for (int i = 0; i < STARTS_LONG_FLOWS; i++) begin
+      long_flows[i] = 2 * i + parity;
+      long_acked[i] = 0;
+    end
+    for (int i = 0; i < STARTS_SHORT_FLOWS; i++) begin
+      short_flows[i] = 2 * (STARTS_LONG_FLOWS + i) + parity;
+    end
+    for (int k = 0; k < STARTS_LONG_LENGTH; k++) begin
+      for (int i = 0; i < STARTS_LONG_FLOWS; i++) begin
+        void'(push_enq(long_flows[i], long_flows[i] % 4, core_cycle + 1));
+      end
+    end
+    wait_enqueued();
+    wait_cycles(50);
+
+    start = core_cycle + 2;
+    for (int g = 0; g < RATE_TRANSFERS / STARTS_GROUP; g++) begin
+      int flow;
+      logic [PSN_W-1:0] psn;
+      flow = short_flows[g % STARTS_SHORT_FLOWS];
+      for (int q = 0; q < STARTS_GROUP; q++) begin
+        psn = push_enq(flow, q, start + STARTS_GROUP * g + q);
+      end
+      group_flow.push_back(flow);
+      group_seq.push_back(STARTS_GROUP * (g / STARTS_SHORT_FLOWS) + STARTS_GROUP - 1);
+      group_psn.push_back(psn);
+    end
+    enq_done = 0;
+    free_done = 0;
+    max_live = 0;
+    next_long = 0;
+    forever begin
+      @(core_tick);
+      if (core_cycle == start - 1) begin
+        clear_counts();
+      end
+
+      // Figures of the edge just taken
+      if (core_cycle >= start) begin
+        if (enq_done == 0 && enq_grants == RATE_TRANSFERS) enq_done = core_cycle;
+        if (free_done == 0 && free_grants == RATE_TRANSFERS) free_done = core_cycle;
+        if (sb.live_count > max_live) max_live = sb.live_count;
+      end
+      if (enq_done > 0 && free_done > 0) begin
+        break;
+      end
+      if (core_cycle - start > 3 * RATE_TRANSFERS) begin
+        fail($sformatf("rate %s: streams not done after %0d cycles: %0d enqueues, %0d frees",
+                       label, 3 * RATE_TRANSFERS, enq_grants, free_grants));
+        break;
+      end
+
+      // ACKs for the next edge
+      while (group_flow.size() > 0 && sb.history_size(group_flow[0]) > group_seq[0]
+             && sb.enq_cycle_of(group_flow[0], group_seq[0]) + ENQ_ACK_SLACK <= core_cycle + 1) begin
+        push_ack(group_flow[0], group_psn[0], core_cycle + 1);
+        void'(group_flow.pop_front());
+        void'(group_seq.pop_front());
+        void'(group_psn.pop_front());
+      end
+      if (core_cycle + 1 >= start && (core_cycle + 1 - start) % STARTS_LONG_ACK_PERIOD == 0) begin
+        int i;
+        i = next_long % STARTS_LONG_FLOWS;
+        push_ack(long_flows[i], sb.psn_of(long_flows[i], long_acked[i]), core_cycle + 1);
+        long_acked[i]++;
+        next_long++;
+      end
+    end
+
+    note($sformatf("rate %s: 4096th enqueue at cycle %0d, handle at %0d, enq_ready low on %0d cycles, at most %0d entries live",
+                   label, enq_done - start + 1, free_done - start + 1, enq_lost, max_live));
+    $display("FIGURE rate_%s_enq_cycles %0d", label, enq_done - start + 1);
+    $display("FIGURE rate_%s_free_cycles %0d", label, free_done - start + 1);
+    if (enq_done - start + 1 > RATE_LIMIT) begin
+      fail($sformatf("rate %s: 4096th enqueue taken at cycle %0d, limit %0d (enq_ready low on %0d cycles)",
+                     label, enq_done - start + 1, RATE_LIMIT, enq_lost));
+    end
+    print_counts({"rate ", label});
+    wait_quiet(4000, {"rate ", label});
+
+    // Enqueues whose list had given its last handle back before their edge.
+    // The free port runs behind the walks, so more of them start a list.
+    list_starts = 0;
+    foreach (short_flows[i]) begin
+      for (int k = 0; k < sb.history_size(short_flows[i]); k++) begin
+        if (k < STARTS_GROUP || sb.history[short_flows[i]][k - STARTS_GROUP].free_cycle
+                                 < sb.enq_cycle_of(short_flows[i], k)) begin
+          list_starts++;
+        end
+      end
+    end
+    note($sformatf("rate %s: %0d of %0d enqueues after the last handle of their list had left", label,
+                   list_starts, RATE_TRANSFERS));
+  endtask
+
+  // Sixteen distinct flows from a fixed seed, the first eight on the free
+  // side. Parity 0 or 1 asks for that flow bit 0 and -1 for either.
+  task automatic draw_flows(input int free_parity[RATE_FLOWS], input int replay_parity[RATE_FLOWS],
+                            output int free_flows[RATE_FLOWS], output int replay_flows[RATE_FLOWS]);
+    int unsigned state;
+    bit taken[NUM_FLOWS];
+    state = RATE_DRAW_SEED;
+    for (int slot = 0; slot < 2 * RATE_FLOWS; slot++) begin
+      int parity;
+      int flow;
+      parity = slot < RATE_FLOWS ? free_parity[slot] : replay_parity[slot - RATE_FLOWS];
+      do begin
+        state = state * 32'd1664525 + 32'd1013904223;
+        flow = int'(state >> 24);
+      end while (taken[flow] || parity >= 0 && flow % 2 != parity);
+      taken[flow] = 1'b1;
+      if (slot < RATE_FLOWS) begin
+        free_flows[slot] = flow;
+      end else begin
+        replay_flows[slot - RATE_FLOWS] = flow;
+      end
+    end
+  endtask
+
+  task automatic rate_reset();
+    core_reset_pulse(8);
+    wait_core_ready();
+  endtask
+
+  task automatic run_rate_open();
+    int free_flows[RATE_FLOWS];
+    int replay_flows[RATE_FLOWS];
+    int any[RATE_FLOWS];
+    int alternate[RATE_FLOWS];
+    int even[RATE_FLOWS];
+    int odd[RATE_FLOWS];
+    watchdog_cycles = core_cycle + 150000;
+    start_bench();
+    for (int i = 0; i < RATE_FLOWS; i++) begin
+      any[i] = -1;
+      alternate[i] = i % 2;
+      even[i] = 0;
+      odd[i] = 1;
+    end
+
+    // Enqueue port, each flow bit 0 value
+    rate_starts("starts_even", 0);
+    rate_reset();
+    rate_starts("starts_odd", 1);
+    rate_reset();
+
+    // Free port, free-side packets over the planes
+    for (int i = 0; i < RATE_FLOWS; i++) begin
+      free_flows[i] = i;
+      replay_flows[i] = RATE_FLOWS + i;
+    end
+    rate_phase("spread", free_flows, replay_flows, 1'b1);
+    rate_reset();
+
+    // Free and retransmit ports, drawn flows
+    draw_flows(any, any, free_flows, replay_flows);
+    note($sformatf("peak_random: free flows %p, replay flows %p", free_flows, replay_flows));
+    rate_phase("peak_random", free_flows, replay_flows);
+    rate_reset();
+    draw_flows(alternate, alternate, free_flows, replay_flows);
+    note($sformatf("peak_mixed: free flows %p, replay flows %p", free_flows, replay_flows));
+    rate_phase("peak_mixed", free_flows, replay_flows);
+    rate_reset();
+    draw_flows(even, odd, free_flows, replay_flows);
+    note($sformatf("peak_split: free flows %p, replay flows %p", free_flows, replay_flows));
+    rate_phase("peak_split", free_flows, replay_flows);
+  endtask
