@@ -1,9 +1,11 @@
 #!/bin/sh
 # Build the top-level testbench and run the runs of design.json, or the named ones: run.sh [RUN...]
+# BENCH_DIR names another copy of tb/ to build
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 . "$root/tests/rtl.sh"
 out=$build_dir/tb
+bench=${BENCH_DIR:-$root/tb}
 verilate=${VERILATE:-$root/tools/verilate}
 . "${SIM_OPTIONS:-$root/tools/sim_options.sh}"
 mkdir -p "$out"
@@ -25,8 +27,8 @@ macros=$macro_files
 echo "building $rtl_dir into $out"
 start=$(date +%s)
 if ! $verilate $SIM_BUILD_OPTIONS $SIM_ONE_THREAD $SIM_OPTIMIZED $SIM_TIMESCALE \
-    --top-module rbm_tb -Mdir "$out/obj" -Itb \
-    $macros tests/bench/icg_model.sv $rtl model/rbm_model.sv tb/rbm_tb.sv \
+    --top-module rbm_tb -Mdir "$out/obj" -I"$bench" \
+    $macros tests/bench/icg_model.sv $rtl model/rbm_model.sv "$bench/rbm_tb.sv" \
     > "$out/build.log" 2>&1; then
   grep -E "%Error" "$out/build.log" | head -30
   echo "build failed, see $out/build.log"
