@@ -305,8 +305,8 @@
   // (f, plane 2) together with the ACK of A, and the ACK of C follows gap
   // cycles later. The end of flow f + 2's walk can push the start of the
   // walk for A into C's enqueue cycle, and C's ACK must not merge into a walk
-  // that stops short of C. Each case starts from a core reset, so that the
-  // PSNs and the allocator are those of a quiet block.
+  // that stops short of C. The flows start again at the same PSNs in every
+  // case, and a case that leaves C listed resets the core for the next one.
   task automatic merge_case(input int flow, input int lead, input int gap);
     int other;
     longint start;
@@ -314,6 +314,7 @@
     longint ack_edge;
     longint enq_edge;
     longint left;
+    int c_seq;
     logic [PSN_W-1:0] a_psn;
     logic [PSN_W-1:0] c_psn;
     logic [HANDLE_W-1:0] c_handle;
@@ -321,13 +322,12 @@
     bit hit;
     what = $sformatf("ACK merge, flows %0d and %0d, lead %0d, gap %0d", flow, flow + 2, lead, gap);
     other = flow + 2;
-    core_reset_pulse(8);
-    wait_core_ready();
     wait_cycles(20);
 
     // Enqueues and the first two ACKs at planned edges
     next_psn[flow] = MERGE_RECORDED + 1'b1;
     next_psn[other] = MERGE_OTHER_RECORDED + 1'b1;
+    c_seq = sb.history_size(flow) + 2;
     start = core_cycle + 2;
     c_cycle = start + 40;
     void'(push_enq(other, 3, start));
@@ -356,9 +356,12 @@
     // C's ACK is refused while the walk for A runs and tries again at least
     // 12 cycles later, which puts C's handle about 34 cycles after the ACK,
     // so the limit of 64 cycles leaves room for one more refused try.
-    c_handle = handle_of(flow, 2);
-    wait_until(ack_edge + MERGE_FREE_LIMIT);
-    left = handle_left(c_handle);
+    c_handle = handle_of(flow, c_seq);
+    left = -1;
+    while (left < 0 && core_cycle < ack_edge + MERGE_FREE_LIMIT) begin
+      @(core_tick);
+      left = handle_left(c_handle);
+    end
     hit = left < 0;
     if (hit) begin
       fail($sformatf("%s: C (PSN %06h, handle %04h), enqueued at cycle %0d and ACKed at cycle %0d, not freed %0d cycles later",
@@ -375,6 +378,8 @@
     log_events = 1'b0;
     if (hit) begin
       merge_hits++;
+      core_reset_pulse(8);
+      wait_core_ready();
     end else begin
       note($sformatf("%s: C left %0d cycles after its ACK", what, left - ack_edge));
       wait_quiet(2000, what);
@@ -394,10 +399,6 @@
       end
     end
     note($sformatf("%0d cases, %0d with C left listed", merge_cases, merge_hits));
-
-    // A listed C would hold its entry through the capacity check
-    core_reset_pulse(8);
-    wait_core_ready();
     print_counts("ack_merge");
   endtask
 
