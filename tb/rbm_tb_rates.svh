@@ -109,7 +109,8 @@
     wait_quiet(4000, {"rate ", label});
 
     // Enqueues whose list had given its last handle back before their edge.
-    // The free port runs behind the walks, so more of them start a list.
+    // A handle leaves some cycles after its entry is unlinked, so the block
+    // sees more enqueues onto an empty list than this count.
     list_starts = 0;
     foreach (short_flows[i]) begin
       for (int k = 0; k < sb.history_size(short_flows[i]); k++) begin
