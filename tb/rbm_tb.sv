@@ -166,6 +166,7 @@ module rbm_tb;
   `include "rbm_tb_cases.svh"
   `include "rbm_tb_waits.svh"
   `include "rbm_tb_order.svh"
+  `include "rbm_tb_rates.svh"
 
   // Watchdog
   always @(posedge core_clk) begin
@@ -193,6 +194,7 @@ module rbm_tb;
   function automatic void phases_of(string name, output string phases[$]);
     case (name)
       "resets": phases = '{"reset_core", "reset_fabric", "reset_both", "reset_edge"};
+      "races": phases = '{"races", "ack_merge"};
       "waits": phases = '{"ack_load", "walk_wait", "walk_order"};
       "order": phases = '{"ack_cover", "restart", "rate_lane", "rate_balanced", "retx_order"};
       default: phases = '{name};
@@ -217,12 +219,14 @@ module rbm_tb;
       "walk_wait": run_walk_wait();
       "walk_order": run_walk_order();
       "ack_cover": run_ack_cover();
+      "ack_merge": run_ack_merge();
       "restart": run_restart();
       "retx_order": run_retx_order();
       "reset_edge": run_reset_edge();
       "rate": run_rate(1'b1, 1'b1);
       "rate_lane": run_rate(1'b1, 1'b0);
       "rate_balanced": run_rate(1'b0, 1'b1);
+      "rate_open": run_rate_open();
       default: begin
         fail($sformatf("no run named %s", name));
         finish_bench();
