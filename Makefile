@@ -55,7 +55,7 @@ all: gds views
 
 # What CI runs. The formal proof of the crossbar (make formal-xbar, about
 # 33 minutes) runs apart.
-test: bench units review peak synth place early check-floorplan check-floorplan-cases check-sdc-procs-cases equiv
+test: bench bench-banks units review peak synth place early check-floorplan check-floorplan-cases check-sdc-procs-cases equiv
 
 # Seven-layer technology
 tech: $(TECH_DIR)/check.log
@@ -656,6 +656,22 @@ formal-xbar:
 .PHONY: rate-lane
 rate-lane:
 	tests/bench/run.sh rate_lane
+
+# The rate variants that the block does not meet yet, outside the bench
+# list (signoff/pending): list starts in one lane and flows that spread
+# their packets over the planes. The drawn-flow variants pass.
+.PHONY: rate-open
+rate-open:
+	tests/bench/run.sh rate_open
+
+# The races and order runs with the block at 6 and 10 banks, from a copy of
+# the bench (the bench list runs 8 banks only)
+BENCH_BANKS ?= 6 10
+.PHONY: bench-banks
+bench-banks:
+	@for banks in $(BENCH_BANKS); do \
+	  tests/bench/banks.sh $$banks races order || exit 1; \
+	done
 
 # Lost cycles of the peak run by cause, from a probe bound into rbm. The
 # design file names the RTL.

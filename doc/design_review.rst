@@ -1618,9 +1618,10 @@ return pool; and the retransmit walker's void reads and slot reuse.
      - moderate
      - None in this release. Both write the lane's one head macro, which
        takes one write a cycle; the interface specification states the
-       limit.
-     - table unit test (head-write clash)
-     - open, stated
+       limit, which does not meet the requirement's rate.
+     - table unit test (head-write clash), ``rate_open`` variant
+       ``starts`` (4,148 cycles)
+     - open
    * - H59
      - The plan's load figures left the clears out: a link macro sees
        about 6/8 of a cycle's use at peak, and free drains a backlog that
@@ -1638,4 +1639,60 @@ return pool; and the retransmit walker's void reads and slot reuse.
      - The page now says what the RTL does.
      - walker unit test
      - fixed in the page
+
+Port reading of release 3.3
+---------------------------
+
+Release 3.3 (run r27) was driven at its ports again, with few flows and
+long random traffic as well as the rate workloads. Release 3.4 answers
+H61 at its cause. H58, H62 and H63 have no fix yet, and the bench's own
+runs do not reproduce H63's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 32 16 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - H61
+     - An ACK that covers an entry enqueued one or two cycles before it
+       leaves the entry listed for good. Another flow's walk end delays
+       the start of the flow's walk into the cycle in which the table
+       takes the enqueue, which then counts as later than the start and
+       links behind its stop entry, while the ACK, released by that
+       enqueue, merges into the walk's parking slot before the start
+       answer and raises its limit past the stop.
+     - serious
+     - The table never takes a free start in the cycle of an enqueue of
+       its flow. Whichever the pick order reaches first goes, and the
+       other waits a cycle.
+     - ``ack_merge`` (in ``races``, also at 6 and 10 banks), table unit
+       test, protocol model ``table_start_beside_enq``
+     - fixed in release 3.4
+   * - H62
+     - With the free-side flows spreading their packets over the four
+       planes, the free port takes 4,174 cycles for 4,096 handles at
+       eight banks (release 3.2: 4,199 on the reporting bench). Most of
+       the loss falls in the first 1,024 cycles: free requests held at
+       busy banks, link re-reads of moved stop entries and cycles in which
+       no walk has a read ready.
+     - serious
+     - None in this release.
+     - ``rate_open`` variant ``spread``
+     - open
+   * - H63
+     - In the peak workloads at eight banks, with the sixteen flows drawn
+       at random, four of each flow-bit value on each side, or all free
+       flows even and all replay flows odd, handles and beats were
+       reported at up to 4,145 cycles against 4,128.
+     - serious
+     - None in this release.
+     - ``rate_open`` variants ``peak_random``, ``peak_mixed`` and
+       ``peak_split``, which give 4,115 to 4,123 cycles on releases 3.3
+       and 3.4 at 6 to 10 banks
+     - open: not reproduced by the bench
 
