@@ -95,7 +95,14 @@ configuration      what it holds
 =================  ==========================================================
 
 Both check the same properties as the message model, with the lists read
-from the table macros once the pipeline is empty.
+from the table macros once the pipeline is empty. In ``table_walks`` an
+ACK reaches the free walker once the table has taken every enqueue that it
+covers, as ``rbm_ack`` releases its items. An ACK before the cycle of the
+walk's start answer raises the parked item, whose PSN the answer takes as
+the walk's limit, and a later one waits for the next walk, as a parking
+slot of ``rbm_free`` does. When a walk ends with no ACK waiting, every
+entry that the ACKs cover must have left its list ("covered entry left
+listed").
 
 Results
 -------
@@ -103,13 +110,14 @@ Results
 =================================  ========  ===========  ===================
 run                                time (s)  states       result
 =================================  ========  ===========  ===================
-``lists``                          24        600,373      no error
-``table_walks``                    120       5,557,705    no error
-``table_merge``                    6         167,970      no error
+``lists``                          33        600,373      no error
+``table_walks``                    334       10,239,783   no error
+``table_merge``                    8         167,970      no error
 =================================  ========  ===========  ===================
 
-The times are for verification alone, on four threads. A whole ``make
-model`` takes 4 min 22 s on four threads with compilation. Each run also
+The times are for verification alone, on four threads of a machine that
+also ran a sign-off. A whole ``make model`` takes 11 min with compilation
+there. ``table_walks`` has a time limit of 900 s and the others 300 s. Each run also
 checks that its covers were reached: a moved stop entry re-read, a free walk
 and a replay that reach a stop entry, a head skipped for a wrong full PSN, a
 merge that waits, a merge of two lists and a splice, and in the message
@@ -137,6 +145,9 @@ variant                             rule dropped                      property b
 ``table_enqueue_before_walk``       a walk operation counts before    list in memory matches
                                     an enqueue of its flow taken in
                                     the same cycle
+``table_start_beside_enq``          the table never takes a free      no covered entry left
+                                    start with an enqueue of its      listed when a walk ends
+                                    flow                              with no ACK waiting
 ``lists_no_read_guard``             ordering of enqueue's writes      stale descriptor read
                                     before later reads
 ``lists_early_probe``               relink probe waits for remapped   down plane empty after
@@ -147,7 +158,7 @@ variant                             rule dropped                      property b
                                     accepted beat                     still listed
 ==================================  ================================  ==========================
 
-Each runs in under a second. ``table_notes_after_answer`` runs in the
+Each runs in a second or less. ``table_notes_after_answer`` runs in the
 ``table_merge`` configuration, the other ``table_`` variants in
 ``table_walks``. Without the forward, an operation reads a row written
 before the pointer it needs was, for example an enqueue whose plane the
@@ -206,6 +217,15 @@ handle that a free would release.
 emptied. A moved plane's head stays on the freed stop entry until
 ``TOP_FREE_FIX``, and that entry returns to the allocator only after it.
 
+The table never takes ``TOP_FREE_START`` in the cycle of a ``TOP_ENQ`` of
+its flow. Such an enqueue counts as the later one and links behind the
+walk's stop entry, but ``rbm_ack`` releases an ACK that covers it in the
+next cycle, before the start answer, so the ACK joins the walk's limit and
+the walk ends short of the entry. The entry then stays listed until a
+further ACK. With the rule, an enqueue of the flow is taken before the
+start, which the walk sees, or after it, and the ACK that waited for it
+arrives in the answer cycle at the earliest, which opens a new walk.
+
 A walk takes the append notes of its flow from the cycle of its start answer
 on. An enqueue taken in the same cycle as the start is answered in that
 cycle and links behind the tail that the start saw, so a walk that listens
@@ -255,6 +275,14 @@ and "list (12, p)" is flow 12 on plane *p*.
   the ``TOP_RETX_START``. An enqueue that the table takes before the start
   must be the last beat, and one taken with the start or later must not be
   replayed.
+
+``ACK merge``
+  The bench's ``ack_merge`` phase: flow 98 holds entries B (plane 2) and A
+  (plane 3), flow 100 two entries. Flow 100's ACK comes 4 to 12 cycles ahead
+  of the edge that takes both an enqueue C on (98, 2) and the ACK of A, and
+  the ACK of C follows 1 or 2 cycles later, on flows 98/100 and 99/101.
+  C's handle must leave without a further ACK, and a replay of (98, 2) must
+  not show it.
 
 ``walk before enqueue``
   List (12, 0) holds PSN 100 alone. ACK 100 and enqueue PSN 101 on (12, 0),

@@ -13,7 +13,7 @@ model-proofs:
 	mkdir -p $(MODEL_BUILD)
 	rm -f $(MODEL_BUILD)/summary.txt
 	@$(MODEL_CHECK) lists murphi/lists.m pass
-	@$(MODEL_CHECK) table_walks murphi/table.m pass $(TABLE_WALKS)
+	@MODEL_LIMIT=900 $(MODEL_CHECK) table_walks murphi/table.m pass $(TABLE_WALKS)
 	@$(MODEL_CHECK) table_merge murphi/table.m pass $(TABLE_MERGE)
 
 # Each of these drops one rule of the contract and must give a counterexample
@@ -39,3 +39,5 @@ model-counterexamples:
 	  $(TABLE_WALKS) CLEAR_AFTER_FIX_READ=false
 	@$(MODEL_CHECK) table_enqueue_before_walk murphi/table.m "memory lists match" \
 	  $(TABLE_WALKS) WALK_BEFORE_ENQ=false
+	@$(MODEL_CHECK) table_start_beside_enq murphi/table.m "covered entry left listed" \
+	  $(TABLE_WALKS) START_APART_FROM_ENQ=false

@@ -26,6 +26,7 @@ const
   FREE_CLEARS_LINK: true;
   CLEAR_AFTER_FIX_READ: true;
   WALK_BEFORE_ENQ: true;
+  START_APART_FROM_ENQ: true;
 
 type
   Entry: scalarset(ENTRIES);
@@ -131,6 +132,8 @@ var
   -- ACK slot and free walker
   acked: Psn;
   ack_pending: boolean;
+  ack_late: boolean;
+  free_limit: Psn;
   free_state: FreeState;
   free_next: Psn;
   free_plane: Plane;
@@ -193,7 +196,6 @@ var
   entry_psn: array [Entry] of Psn;
   ref_list: array [Plane] of array [Pos] of Entry;
   ref_len: array [Plane] of Len;
-  enq_done_psn: Psn;
   wait_seen: boolean;
 
 
@@ -253,7 +255,7 @@ begin
   endif;
   acked := 0;
   next_psn := shift(next_psn, amount);
-  enq_done_psn := shift(enq_done_psn, amount);
+  if !isundefined(free_limit) then free_limit := shift(free_limit, amount); endif;
   shift_rows(mem, amount);
   for i: StageIndex do
     if stage[i].valid then
@@ -293,6 +295,26 @@ begin
   if !isundefined(relink_write_word.psn) then
     relink_write_word.psn := shift(relink_write_word.psn, amount);
   endif;
+end;
+
+
+-- A walk's limit is the ACK PSN at its start answer: the PSN before the
+-- first later ACK, if there was one
+function walk_limit(): Psn;
+begin
+  if ack_late then
+    return free_limit;
+  endif;
+  return acked;
+end;
+
+-- PSN of the newest enqueue that the table has taken
+function enq_taken_psn(): Psn;
+begin
+  if enq_op.valid then
+    return psn_dec(enq_op.psn);
+  endif;
+  return psn_dec(next_psn);
 end;
 
 
@@ -453,6 +475,8 @@ end;
 
 procedure free_clear();
 begin
+  undefine free_limit;
+  ack_late := false;
   undefine free_next;
   undefine free_plane;
   undefine free_view_head;
@@ -486,7 +510,7 @@ procedure free_choose();
 var found: boolean;
 begin
   found := false;
-  if !psn_after(free_next, acked) then
+  if !psn_after(free_next, walk_limit()) then
     for q: Plane do
       if !found & free_view_valid[q] & !free_tried[q] then
         if free_view_head[q].bits = head_bits(free_next) then
@@ -509,6 +533,8 @@ begin
   assert free_state = FR_STARTING "unexpected FREE_START answer";
   if refused then
     free_state := FR_IDLE;
+    ack_late := false;
+    undefine free_limit;
     return;
   endif;
   walk_start_check();
@@ -585,8 +611,15 @@ begin
   if found then
     free_state := FR_FIX_READ;
   else
-    if !psn_after(acked, psn_dec(free_next)) then
-      ack_pending := false;
+    ack_pending := ack_late;
+    if !ack_pending then
+      for q: Plane do
+        for i: Pos do
+          if i < ref_len[q] then
+            assert psn_after(entry_psn[ref_list[q][i]], acked) "covered entry left listed";
+          endif;
+        end;
+      end;
     endif;
     free_state := FR_IDLE;
     free_clear();
@@ -904,7 +937,6 @@ begin
   if all_empty & !merge_busy then
     rec_psn := psn_dec(st.psn);
   endif;
-  enq_done_psn := st.psn;
   ref_append(q, st.entry);
 end;
 
@@ -1170,8 +1202,9 @@ begin
   undefine enq_op;
   enq_op.valid := false;
   acked := 0;
-  enq_done_psn := 0;
   ack_pending := false;
+  ack_late := false;
+  undefine free_limit;
   free_state := FR_IDLE;
   free_req := false;
   free_read := false;
@@ -1266,6 +1299,7 @@ ruleset take_enq: boolean; pick: Unit do
     (!take_enq | enq_op.valid)
     & unit_requests(pick)
     & !(take_enq & pick = U_RELINK)
+    & !(START_APART_FROM_ENQ & take_enq & pick = U_FREE & free_state = FR_STARTING)
     & !(stage[3].valid & stage[3].enq & stage[3].linked & wbuf_count = WBUF_DEPTH)
   ==>
   var
@@ -1407,15 +1441,23 @@ ruleset take_enq: boolean; pick: Unit do
 end;
 
 
--- ACK port: a later ACK raises the parked item
-
+-- ACK port. An ACK reaches the free walker once the table has taken every
+-- enqueue that it covers. Before the cycle of the walk's start answer it
+-- raises the parked item, whose PSN the answer takes as the walk's limit; a
+-- later one waits for the next walk.
 ruleset step: 1..ENTRIES do
   rule "ack"
     WITH_FREE
     & psn_after((acked + step) % PSN_MOD, acked)
-    & !psn_after((acked + step) % PSN_MOD, enq_done_psn)
+    & !psn_after((acked + step) % PSN_MOD, enq_taken_psn())
   ==>
   begin
+    if !ack_late
+       & ((free_state != FR_IDLE & free_state != FR_STARTING)
+          | (free_state = FR_STARTING & stage[2].valid & stage[2].unit = U_FREE)) then
+      ack_late := true;
+      free_limit := acked;
+    endif;
     acked := (acked + step) % PSN_MOD;
     ack_pending := true;
     normalize();
