@@ -170,9 +170,9 @@ route: $(FLOW_DIR)/9_routed.odb
 .PHONY: repair-routed
 repair-routed final: $(FLOW_DIR)/rbm_final.def
 
-$(FLOW_DIR)/6_clock_tree.odb: $(FLOW_DIR)/5_placed.odb flow/clock_tree.tcl flow/clock_gate_clones.tcl flow/port_gates.tcl flow/sram_clock.tcl flow/scan_order.tcl $(HOOK_FILES) $(FLOW_TIMING)
+$(FLOW_DIR)/6_clock_tree.odb: $(FLOW_DIR)/5_placed.odb flow/clock_tree.tcl flow/clock_trunks.tcl flow/clock_gate_clones.tcl flow/port_gates.tcl flow/sram_clock.tcl flow/scan_order.tcl $(HOOK_FILES) $(FLOW_TIMING)
 	$(call layout_stage,flow/clock_tree.tcl,6_clock_tree)
-	@grep -E '^(hook|sram_clock|scan_order|clock_tree(_repaired|_gate)?):' $(FLOW_DIR)/6_clock_tree.log
+	@grep -E '^(hook|clock_trunks|sram_clock|scan_order|clock_tree(_repaired|_gate)?):' $(FLOW_DIR)/6_clock_tree.log
 
 $(FLOW_DIR)/7_global_route.odb: $(FLOW_DIR)/6_clock_tree.odb flow/global_route.tcl $(FLOW_TIMING)
 	@mkdir -p $(FLOW_DIR)/reports

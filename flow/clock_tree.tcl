@@ -107,6 +107,12 @@ if {![layout_hook clock_tree_build]} {
   clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -balance_levels
 }
 
+# Trunk buffers at the centre of far loads, and legal places for them
+source flow/clock_trunks.tcl
+if {$trunk_moves} {
+  detailed_placement
+}
+
 # Port budgets follow the built tree
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -15,9 +15,12 @@ set_dont_use $dont_use_cells
 # tree buffers, and the leaf nets to the registers use every layer.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_wire_layer-$max_routing_layer
 
-# Clock trunks at double width
-# Twice the width and spacing halves a trunk's resistance, which the upper
-# layers alone do not bring low enough for the longest trunk.
+# Clock trunks under a rule of twice the width and spacing
+# The global router gives each trunk the room of that rule. The detailed
+# router keeps the least width on every layer and writes the wires as taper
+# (DRT-9973: the cuts under a wide wire would have to be as wide), so a
+# trunk keeps a plain wire's resistance, and its slew is bounded by its
+# length (flow/clock_trunks.tcl).
 create_ndr -name clock_trunk -width *2 -spacing *2
 set trunk_count 0
 foreach net [[ord::get_db_block] getNets] {
@@ -37,7 +40,7 @@ foreach net [[ord::get_db_block] getNets] {
     incr trunk_count
   }
 }
-puts "global_route: $trunk_count clock trunks at double width"
+puts "global_route: $trunk_count clock trunks under the double rule"
 global_route -congestion_report_file $flow_dir/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage global_route

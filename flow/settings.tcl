@@ -268,6 +268,12 @@ set clock_gate_clone_span 60.0
 # clock check holds to its aim of 290 ps.
 set clock_max_skew 15
 set clock_max_slew 45
+# A tree buffer that drives other tree buffers over more than this many um
+# moves into the bounding box of their pins (flow/clock_trunks.tcl). Run
+# r28's branches of 73 and 85 um from one BUFx24 read up to 67 ps at SS,
+# and every other clock buffer input, the next longest branch from a buffer
+# with several loads (65 um) among them, stayed under 49.4 ps.
+set clock_trunk_reach 70
 set sram_clock_pins {clk wclk rclk}
 # The flow's own buffer before each SRAM clock pin, for a layout tool whose
 # hooks do not leave the pins to its tree builder (flow/clock_tree.tcl)
