@@ -7,23 +7,24 @@ the west edge toward its transmit scheduler and the east edge toward the
 receive path. The block is an obstruction on every layer from M1 to M7, and
 the product has no layer above M7, so the top level routes nothing over it.
 
-Release 3.3 has the function of the Kurume-RBM interface specification and
-reads ID 0x5242_4D05. It mends the enqueue port of release 3.2, which fell
-short of one transfer a cycle when every enqueue and every acknowledged flow
-had the same flow bit 0: the port now takes one enqueue a cycle whatever the
-flows' bit 0. It is implemented again from the RTL on the outline, pins and
-pin order of release 2.0's LEF. Figures on this page come from the release
-run r27 (its sign-off report, make log, views and own checks), whose layout
-is run r26's byte for byte, unless another run is named. Earlier releases
-are described in Kurume-RBM releases.
+Release 3.5 has the function of the Kurume-RBM interface specification and
+reads ID 0x5242_4D06. Its RTL is release 3.4's, which mends an ACK that
+could leave an entry enqueued one or two cycles before it on its list for
+good (Kurume-RBM design review, finding H61), and its layout keeps every
+clock pin within the SDCs' clock-path slew limit of 60 ps, which release
+3.4's layout broke at two clock tree buffer inputs (67.16 ps at SS). It is
+implemented again from the RTL on the outline, pins and pin order of
+release 2.0's LEF. Figures on this page come from the release run r30 (its
+sign-off report, make log, views and own checks), unless another run is
+named. Earlier releases are described in Kurume-RBM releases.
 
-Release 3.3 is not signed off: the static drop at the strap-end feed
-(section Supply feed), the utilization (71.0% of the core routed, against
+Release 3.5 is not signed off: the static drop at the strap-end feed
+(section Supply feed), the utilization (72.0% of the core routed, against
 the 65% that the project's floorplan and targets checks allow) and the
-project's clock check (core_clk's insertion reaches 302.11 ps at SS against
+project's clock check (core_clk's insertion reaches 305.91 ps at SS against
 300 ps, section Timing) stand open.
 
-A top level built with release 3.2's views needs no change at the pins. It
+A top level built with release 3.4's views needs no change at the pins. It
 must take these things again:
 
 * The timing views, which are the Liberty models and resolved SDCs of the
@@ -31,12 +32,10 @@ must take these things again:
 * The clock that it builds to each clock pin of the block, because the port
   budgets count from the clock arrival at the block's reference register,
   which moves with the new clock tree (section Timing).
-* Software that reads ID sees revision 0x05. A link word read through
-  ``MEM_RDATA_LO`` has bit 30 set when it names a successor, and
-  ``FREE_ENTRIES`` counts an entry freed from inside a list again only once
-  its link word is cleared (Kurume-RBM interface specification, section
-  Registers).
-* The scan patterns, since the chains have new lengths (section Test).
+* Software that reads ID sees revision 0x06 (Kurume-RBM interface
+  specification, section Registers).
+* The scan patterns, since the layout is new (section Test); the chains
+  keep their lengths.
 
 Pins
 ----
@@ -72,7 +71,7 @@ south  ``scan_out``                                                             
 ``enq_desc``, ``enq_plane`` and the east pins other than ``ack_psn`` and
 ``free_handle`` are on M6, and the other west and east pins on M4.
 ``flow/pin_table.tsv`` lists every pin with its edge, layer, centre and
-size. The pin table check holds release 3.3's pins to it, and its LEF has
+size. The pin table check holds release 3.5's pins to it, and its LEF has
 release 2.0's pins and outline.
 
 The outline, the pins and the pin order change only with a note in these
@@ -138,71 +137,71 @@ top level places a repeater that near each and spends its 555 ps from there.
 Every stage of the flow that repairs hold keeps 10 ps of margin and ends on
 a slack gate, because flat timing at a top level can read hold inside a
 block about 5 ps worse than the block's own. Sign-off's worst hold is
-+11.8 ps at FF, +17.2 ps at TT and +26.4 ps at SS, and its worst setup
-+44.6 ps at SS. In the shift mode the paths between the two clocks are
++9.95 ps at FF, +14.7 ps at TT and +22.2 ps at SS, and its worst setup
++43.2 ps at SS; the hold at FF is 0.05 ps under the flow's margin of 10 ps. In the shift mode the paths between the two clocks are
 timed too, since the tester runs both clocks at one period with their
 edges together, and sign-off's worst hold of that mode is the same
-+11.8 ps at FF.
++9.95 ps at FF.
 
 Every SRAM clock pin, and every register group that holds its value, stands
 behind a clock gate. The macros see the clock
-up to 83.4 ps ahead
+up to 93.6 ps ahead
 of the latest register at SS, so most of the 50 ps of hold at the SRAM inputs is met by the
-clock rather than by delay cells (654 of the
-2,626 hold cells pad SRAM inputs, ``make hold-cells``).
+clock rather than by delay cells (265 of the
+1,579 hold cells pad SRAM inputs, ``make hold-cells``).
 
 The top level builds its clock to each clock pin of the block as to a sink
 whose insertion delay is that of the block's reference register, so that its
 registers on the ports see the clock when the reference register does. The
 reference is the register nearest the mean clock arrival at every corner, as
 sign-off's constraints rule asks, so it moves with the mean. It is
-``u_table.g_lane[0].merge_wait[30]`` on ``core_clk`` and
-``u_regs.u_ahb.cross_wdata[21]`` on ``fabric_clk``, and
+``u_xbar.g_kind[0].g_bank[6].g_slot[3].g_part[0].bits_q[5]`` on
+``core_clk`` and ``u_regs.u_ahb.ahb_hrdata[11]`` on ``fabric_clk``, and
 ``views/rbm_slow_reference.txt`` and ``views/rbm_fast_reference.txt`` give
 its arrival behind the clock pin without the pin's driver. The table gives
 it beside the trees as sign-off's clock check reads them in both modes
 (insertion and skew as in the Kurume-RBM plan, section Clock trees). The
 limits are 300 ps of insertion and 75 ps of skew on ``core_clk``, 200 ps and
-35 ps on ``fabric_clk``, and 60 ps of slew. ``core_clk``'s last pin at SS,
-``u_xbar.rsp_desc_bank[12]``, is 2.11 ps over its limit, which the
-project's clock check fails.
+35 ps on ``fabric_clk``, and 60 ps of slew at every pin of a tree.
+``core_clk``'s last pin at SS,
+``u_xbar.g_kind[0].g_bank[3].g_slot[2].g_part[0].bits_q[18]``, is 5.91 ps
+over its limit, which the project's clock check fails.
 
 ==============  ======  ==================================  ==========================  ==========================  ==========================================
 clock           corner  insertion, first to last pin (ps)   timer skew (ps)             slew (ps)                   reference, early to late (ps)
 ==============  ======  ==================================  ==========================  ==========================  ==========================================
-``core_clk``    SS      260.61 to 302.11                    66.52                       50.73                       250.94 to 288.89
-``core_clk``    FF      177.63 to 208.11                    53.59                       40.01                       173.47 to 198.86
-``fabric_clk``  SS      160.79 to 163.09                    11.81                       43.47                       127.53 to 146.36
-``fabric_clk``  FF      103.72 to 106.65                    9.42                        27.99                       88.71 to 101.34
+``core_clk``    SS      252.82 to 305.91                    69.90                       51.84                       246.19 to 283.47
+``core_clk``    FF      173.69 to 212.16                    53.62                       46.99                       171.46 to 196.47
+``fabric_clk``  SS      142.61 to 145.80                    13.50                       44.96                       120.88 to 139.51
+``fabric_clk``  FF      97.11 to 101.96                     12.37                       42.81                       86.34 to 99.34
 ==============  ======  ==================================  ==========================  ==========================  ==========================================
 
 For example, a west input may arrive up to 390 ps after the edge reaches the
-reference register, at SS 678.9 ps
-after the edge at the pin. A top level balanced to release 3.2's arrivals
-(views of release 3.2) clocks its port registers
-36.0 ps early on ``core_clk``
-and 13.6 ps early on
+reference register, at SS 673.5 ps
+after the edge at the pin. A top level balanced to release 3.4's arrivals
+(views of release 3.4) clocks its port registers
+13.9 ps late on ``core_clk``
+and 1.1 ps early on
 ``fabric_clk`` at SS (the mean of the early and late arrival), which comes
 out of one side of every budget.
 
 The budgets leave nothing for skew to the reference register either,
 because the setup uncertainty (33 ps and 67 ps) is kept for jitter. Inside
-the block the port registers lie within 9.8 ps of their mean arrival at
+the block the port registers lie within 11.3 ps of their mean arrival at
 SS (sign-off's port skew). The two clocks, and the two instances, are never
 balanced against each other.
 
 Power
 -----
 
-A top level budgets the block at 27.4 mW at TT, the bench's workload run
+A top level budgets the block at 28.1 mW at TT, the bench's workload run
 under sign-off's power check less the 47.5 mW that the check adds to the
-macros for the drop analysis (the FF figure was not measured for 3.3). At
-TT the macros draw 12.3 mW, the clock network (tree buffers, clock gates
-and register clock pins) 9.4 mW and the rest of the logic 5.7 mW (``make
-power-breakdown`` on run r26). Everything but the macros is cut by the
-clock gates of register groups that hold their value. A top level that
-budgets the supply for every macro accessed every cycle takes the 74.8 mW
-of the drop analysis.
+macros for the drop analysis (the FF figure was not measured for 3.5). At
+TT the macros draw 12.3 mW and the logic 15.8 mW, of which sign-off counts
+6.8 mW as clock network (``make power-breakdown`` was not run on r30).
+Everything but the macros is cut by the clock gates of register groups
+that hold their value. A top level that budgets the supply for every macro
+accessed every cycle takes the 75.6 mW of the drop analysis.
 
 The macro figures rest on the kit's typical-only SRAM views, which charge
 their clock energy on every edge whatever the enable, and that energy is
@@ -229,9 +228,9 @@ that the top level can build.
 The static drop limit of 3% of 0.7 V (21 mV) from the chip's bumps to the
 cells gives 2% (14 mV) to the block and 1% (7 mV) to the top level. Fed at
 the strap ends, with every SRAM at its full load, the block drops
-7.62% (53.4 mV) on VDD and 7.61% (53.3 mV) on VSS,
+7.66% (53.6 mV) on VDD and 7.65% (53.6 mV) on VSS,
 worst at ``u_table.g_lane[0].u_tail.u_macro`` in the middle of the die
-(run r26). It meets neither its share nor the 3% of the whole, and it is
+(run r30). It meets neither its share nor the 3% of the whole, and it is
 not signed off for the drop (``signoff/pending``). Each strap carries its
 share of the current along up to 76 um of M7 at 0.401 ohm a square. Wider
 straps cannot close the gap: copies of release 1.0's layout with every M7
@@ -243,7 +242,7 @@ Sign-off times SS with every cell at 0.63 V and no drop, so the timing
 figures do not include the drop at the strap ends. Cells at 0.57 V, the
 supply at the worst macro so fed at SS, are about 13% slower (an
 alpha-power estimate, not a sign-off figure), which the worst setup slack
-of +44.6 ps at SS would not survive.
+of +43.2 ps at SS would not survive.
 
 Test
 ----
@@ -282,8 +281,8 @@ Rebuild
 A clean checkout needs the installed ASAP7 platform (``$FLOW_HOME``), the
 ``signoff`` command and the tools that ``tools/`` names, and ``make`` points
 ``SIGNOFF_SDC_PROCS`` at the ``sdc.tcl`` beside the installed ``signoff``
-unless it is set. Release 3.3 is rebuilt from a clean checkout of its
-commit by ``make signoff SIGNOFF_FLAGS=--record``, which took 92
+unless it is set. Release 3.5 is rebuilt from a clean checkout of its
+commit by ``make signoff SIGNOFF_FLAGS=--record``, which took 144
 minutes in the release run, with 4 sign-off threads on a machine that
 other jobs shared.
 
@@ -332,9 +331,9 @@ The top level's delay derates apply to their nominal delays, while their
 checks already hold the block's 5% derates. A model times the asynchronous
 and scan ports like clocked pins, so the top level bounds them itself. The
 slow model's ``core_clk`` minimum period is
-1,062.1 ps against sign-off's worst
-internal path of 1,060.9 ps, and the fast
-model's 704.6 ps. The SRAM arc lists
+1,068.2 ps against sign-off's worst
+internal path of 1,067.8 ps, and the fast
+model's 691.9 ps. The SRAM arc lists
 hold no port at SS or FF, and a listed port's arcs are
 estimates, since the kit's SRAM views are typical only.
 
@@ -371,10 +370,10 @@ port registers as the reference register is clocked:
 ======  =====  ===================================  ===================================  ==========================================
 corner  check  wrapper minus sign-off (ps)          registered top minus sign-off (ps)   top's flops at the clock port, lowest (ps)
 ======  =====  ===================================  ===================================  ==========================================
-SS      setup  -7.7 to +7.3                         -9.0 to +14.8                        +536.3 (``ack_ready``)
-SS      hold   -6.5 to +6.4                         -8.4 to +18.1                        -64.5 (``free_ready``)
-FF      setup  -2.9 to +2.6                         -5.3 to +7.3                         +772.7 (``ack_ready``)
-FF      hold   -2.9 to +2.9                         -4.1 to +6.7                         -78.3 (``free_ready``)
+SS      setup  -8.8 to +8.2                         -6.1 to +22.0                        +456.3 (``free_valid``)
+SS      hold   -4.8 to +4.7                         -8.9 to +18.0                        -101.1 (``ack_flow[0]``)
+FF      setup  -2.9 to +2.6                         -4.0 to +6.1                         +722.3 (``enq_ready``)
+FF      hold   -1.9 to +1.9                         -4.2 to +6.5                         -115.3 (``ack_flow[0]``)
 ======  =====  ===================================  ===================================  ==========================================
 
 Changes after release
@@ -396,12 +395,12 @@ everything it does not touch stays as it was signed off. It must:
 * Keep every scan chain's polarity, and state its new chain lengths.
 
 The spare cell groups (Kurume-RBM plan, section Spare cells) let a small fix
-be made in metal alone. Release 3.3 has the same 28 groups, each with at least
+be made in metal alone. Release 3.5 has the same 28 groups, each with at least
 one flop on an ungated clock leaf. The frozen clock tree also keeps
 the reference register of the port budgets (section Timing) in place.
 
 ``make metal`` applies a patch of ``eco/`` to the routed base that
-``METAL_BASE_ODB`` and ``METAL_BASE_DEF`` name (for 3.3, the released
+``METAL_BASE_ODB`` and ``METAL_BASE_DEF`` name (for 3.5, the released
 ``build/flow/10_final.odb`` and its DEF, whose digest must match the
 release run's) and writes the result into ``build/metal``. Spare cells are
 the only new logic. A net that only gains or loses a pin keeps its wires,

@@ -43,10 +43,70 @@ release  commit    release run  sign-off        ``--release``   own checks     v
                                                                 check-clocks
                                                                 and its
                                                                 case
+3.4      8f5743f   r29          not finished    not run         not run        no verdict
+3.5      c7e2a67   r30          OPEN (ir)       not run         three fail:    not signed off
+                                                                check-targets
+                                                                check-clocks
+                                                                and its
+                                                                case
 =======  ========  ===========  ==============  ==============  =============  ==============
 
-Each run has its record (run records "Run r13: release 1.0" to "Runs r26
-and r27: release 3.3"), from which the figures below come.
+Each run has its record (run records "Run r13: release 1.0" to "Run r30:
+release 3.5", which also tells of r28 and r29), from which the figures
+below come.
+
+Release 3.5
+-----------
+
+Release 3.5 is release 3.4's RTL laid out again with one change of the
+flow. In release 3.4's layout core_clk's level-1 tree buffer stood 17 um
+above its two loads and fed them over 73 and 85 um of least-width wire, and
+their inputs read 67.16 and 65.56 ps at SS (down to 62.99 and 60.99 at FF),
+over the SDCs' clock-path slew limit of 60 ps in both modes; sign-off's
+electrical check, which holds clock pins to that limit at the registers,
+passed it. The clock tree stage now moves a tree buffer whose farthest
+tree-buffer load lies over 70 um away to the nearest point of its loads'
+bounding box (``flow/clock_trunks.tcl``), and no pin of release 3.5's
+layout is over a slew, capacitance or fanout limit at any corner; the two
+inputs read 51.84 and 50.51 ps at SS. The ID stays 0x5242_4D06.
+
+Release run r30: SIGNOFF OPEN (27 passed; open: ir), own checks failed on
+check-targets (72.0% routed), check-clocks (insertion up to 305.91 ps at
+SS against 300, skew 69.90 and slew 51.84 ps over their aims, and the
+unloaded clock gate output) and its case; ``make signoff-release`` was not
+run. Setup +43.2 ps and hold +9.95 ps at sign-off, 1,579 hold cells (265 at
+SRAM inputs), drop 7.66% and 7.65%.
+
+Release 3.4
+-----------
+
+Release 3.4 mends a fault of release 3.3 that lost data (Kurume-RBM design
+review, section Port reading of release 3.3, finding H61). An ACK that
+covered an entry enqueued one or two cycles before it could leave the
+entry on its list for good when another flow's walk end pushed the start
+of its flow's walk into the enqueue's cycle: the enqueue counted as later
+than the start, while the ACK that it released merged into the walk's
+parking slot before the start answer. The table now never takes a free
+start in the cycle of an enqueue of its flow. The bench's ``ack_merge``
+phase (in the ``races`` run, also at 6 and 10 banks in CI), the table unit
+test and the table protocol model show the fault on release 3.3's rules
+and pass on 3.4's. The ID reads 0x5242_4D06. The layout is made again from
+the RTL on release 2.0's outline, pins and pin order, with release 3.3's
+flow.
+
+The throughput shortfalls H58 (list starts in one lane) and H62 (free-side
+flows spread over the planes) have no mend in this release and fail the
+bench's ``rate_open`` run, which stays outside the bench list; H63 is not
+reproduced by the bench.
+
+Its release run r29 (``make signoff SIGNOFF_FLAGS=--record`` on a clean
+checkout of 8f5743f) did not finish: the session that ran it ended during
+the sign-off command's mutant check, after the checks before it had passed
+but for the open drop, and its build did not survive, so release 3.4 has
+no verdict. Its layout, rebuilt from 8f5743f with the same DEF, breaks the
+SDCs' clock-path slew limit of 60 ps at two clock tree buffer inputs
+(67.16 and 65.56 ps at SS, run record "Run r30: release 3.5"), which
+release 3.5 mends.
 
 Release 3.3
 -----------

@@ -229,6 +229,19 @@ r26    4225b13, 78,330  routed        +50.1   0               +27.0       +11.8 
 r26    sign-off, whole  routed        +44.6   0 ends          +26.4       +11.8       -         0        14,050       r26_run.rst
 r27    f816efe, 78,330  routed        +50.1   0               +27.0       +11.8       0         0        14,050       r26_run.rst
 r27    sign-off, whole  routed        +44.6   0 ends          +26.4       +11.8       -         0        14,050       r26_run.rst, signoff_excerpt.txt
+r28    f2fa607, 83,160  routed        +47.6   -               +25.2       +10.1       -         0        -            r30_run.rst (1,670 hold cells)
+r29    8f5743f, 83,160  routed        +47.6   -               +25.2       +10.1       -         0        -            r30_run.rst (r28 DEF, not finished)
+e1     8f5743f          routed ECO    +37.9   0               +25.2       +10.1       -         -        -            r30_run.rst (buffer on branches)
+e2     8f5743f          routed ECO    +41.5   0               +25.2       +10.1       -         -        -            r30_run.rst (buffer to centre)
+e3     8f5743f          routed ECO    +43.8   0               +25.2       +10.1       -         -        -            r30_run.rst (e2, length bound)
+e4     8f5743f          routed ECO    +27.9   0               +25.2       +7.5        -         -        -            r30_run.rst (copy of buffer)
+t73a   -                routed        +37.8   0               +20.5       +10.0       -         0        -            r30_run.rst (centre, 1,418 hold)
+t73b   -                routed        +38.4   0               +20.2       +10.0       -         0        -            r30_run.rst (t73a, setup in shift)
+t73c   -                routed        +47.8   0               +25.7       +10.1       -         0        -            r30_run.rst (centre, tree retune)
+t73d   736dfe8          routed        +48.7   0               +22.5       +10.1       -         0        -            r30_run.rst (box, 1,579 hold)
+t73e   -                routed        +47.1   0               +22.3       +10.1       -         0        -            r30_run.rst (t73d, setup in shift)
+r30    c7e2a67, 83,160  routed        +48.7   0               +22.5       +10.1       -         0        14,386       r30_run.rst
+r30    sign-off, whole  routed        +43.2   0 ends          +22.2       +9.95       -         0        14,386       r30_run.rst, signoff_excerpt.txt
 =====  ===============  ============  ======  ==============  ==========  ==========  ========  =======  ===========  ==============================
 
 Runs t7 to t10 change only the floorplan of the table macros, on the r5
@@ -365,3 +378,10 @@ commit; their builds did not survive, so only the figures noted from each
 stand here. r26 is the first release run of 3.3 (4225b13) and r27 the
 release run (f816efe), both with the same layout byte for byte (run record
 "Runs r26 and r27: release 3.3").
+
+Run r28 lays out release 3.4's RTL (f2fa607) and r29 signs off its release
+commit 8f5743f with the same layout; r29 did not finish. Runs e1 to e4 are
+ECOs on that routed database and trials t73a to t73e new layouts from the
+clock tree stage, on the way to moving core_clk's level-1 buffer; r30 is
+release 3.5's release run at c7e2a67, with t73d's layout byte for byte
+(run record "Run r30: release 3.5").
