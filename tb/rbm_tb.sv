@@ -197,6 +197,7 @@ module rbm_tb;
       "races": phases = '{"races", "ack_merge"};
       "waits": phases = '{"ack_load", "walk_wait", "walk_order"};
       "order": phases = '{"ack_cover", "restart", "rate_lane", "rate_balanced", "retx_order"};
+      "rate_open": phases = '{"rate_starts", "rate_spread", "rate_peaks", "rate_serial"};
       default: phases = '{name};
     endcase
   endfunction
@@ -226,7 +227,10 @@ module rbm_tb;
       "rate": run_rate(1'b1, 1'b1);
       "rate_lane": run_rate(1'b1, 1'b0);
       "rate_balanced": run_rate(1'b0, 1'b1);
-      "rate_open": run_rate_open();
+      "rate_starts": run_rate_starts();
+      "rate_spread": run_rate_spread();
+      "rate_peaks": run_rate_peaks(1'b0);
+      "rate_serial": run_rate_peaks(1'b1);
       default: begin
         fail($sformatf("no run named %s", name));
         finish_bench();

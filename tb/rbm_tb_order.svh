@@ -778,16 +778,28 @@
   // A free flow's packets go on plane (flow mod 4), or with spread set on
   // planes 0 to 3 in turn.
   task automatic rate_phase(input string label, input int free_flows[RATE_FLOWS],
-                            input int replay_flows[RATE_FLOWS], input bit spread = 1'b0);
+                            input int replay_flows[RATE_FLOWS], input bit spread = 1'b0,
+                            input bit replay_by_flow = 1'b0);
     longint start;
     longint enq_done;
     longint free_done;
     longint retx_done;
     longint max_live;
     int next_request;
-    for (int k = 0; k < RATE_REPLAY_LENGTH; k++) begin
+    // Replay lists filled in turn over the flows put each list in one bank;
+    // filled one flow after another, the bank turn spreads each list over
+    // every bank
+    if (replay_by_flow) begin
       for (int i = 0; i < RATE_FLOWS; i++) begin
-        void'(push_enq(replay_flows[i], replay_flows[i] % 4, core_cycle + 1));
+        for (int k = 0; k < RATE_REPLAY_LENGTH; k++) begin
+          void'(push_enq(replay_flows[i], replay_flows[i] % 4, core_cycle + 1));
+        end
+      end
+    end else begin
+      for (int k = 0; k < RATE_REPLAY_LENGTH; k++) begin
+        for (int i = 0; i < RATE_FLOWS; i++) begin
+          void'(push_enq(replay_flows[i], replay_flows[i] % 4, core_cycle + 1));
+        end
       end
     end
     for (int k = 0; k < RATE_FREE_LENGTH; k++) begin

@@ -153,46 +153,64 @@
     wait_core_ready();
   endtask
 
-  task automatic run_rate_open();
-    int free_flows[RATE_FLOWS];
-    int replay_flows[RATE_FLOWS];
-    int any[RATE_FLOWS];
-    int alternate[RATE_FLOWS];
-    int even[RATE_FLOWS];
-    int odd[RATE_FLOWS];
-    watchdog_cycles = core_cycle + 150000;
-    start_bench();
+  // Section runs of the throughput requirement. Each starts from its own
+  // reset; the flows are drawn from a fixed seed.
+  task automatic rate_flow_sets(output int any[RATE_FLOWS], output int alternate[RATE_FLOWS],
+                                output int even[RATE_FLOWS], output int odd[RATE_FLOWS]);
     for (int i = 0; i < RATE_FLOWS; i++) begin
       any[i] = -1;
       alternate[i] = i % 2;
       even[i] = 0;
       odd[i] = 1;
     end
+  endtask
 
-    // Enqueue port, each flow bit 0 value
+  // Enqueue port, list starts in one table lane, each flow bit 0 value
+  task automatic run_rate_starts();
+    watchdog_cycles = core_cycle + 60000;
+    start_bench();
     rate_starts("starts_even", 0);
     rate_reset();
     rate_starts("starts_odd", 1);
-    rate_reset();
+  endtask
 
-    // Free port, free-side packets over the planes
+  // Free port, free-side packets over the planes
+  task automatic run_rate_spread();
+    int free_flows[RATE_FLOWS];
+    int replay_flows[RATE_FLOWS];
+    watchdog_cycles = core_cycle + 30000;
+    start_bench();
     for (int i = 0; i < RATE_FLOWS; i++) begin
       free_flows[i] = i;
       replay_flows[i] = RATE_FLOWS + i;
     end
     rate_phase("spread", free_flows, replay_flows, 1'b1);
-    rate_reset();
+  endtask
 
-    // Free and retransmit ports, drawn flows
+  // Free and retransmit ports, drawn flows. Replay lists filled in turn over
+  // the flows (each list in one bank) or one flow after another (each list
+  // over every bank).
+  task automatic run_rate_peaks(input bit replay_by_flow);
+    int free_flows[RATE_FLOWS];
+    int replay_flows[RATE_FLOWS];
+    int any[RATE_FLOWS];
+    int alternate[RATE_FLOWS];
+    int even[RATE_FLOWS];
+    int odd[RATE_FLOWS];
+    string suffix;
+    suffix = replay_by_flow ? "_serial" : "";
+    watchdog_cycles = core_cycle + 80000;
+    start_bench();
+    rate_flow_sets(any, alternate, even, odd);
     draw_flows(any, any, free_flows, replay_flows);
-    note($sformatf("peak_random: free flows %p, replay flows %p", free_flows, replay_flows));
-    rate_phase("peak_random", free_flows, replay_flows);
+    note($sformatf("peak_random%s: free flows %p, replay flows %p", suffix, free_flows, replay_flows));
+    rate_phase({"peak_random", suffix}, free_flows, replay_flows, 1'b0, replay_by_flow);
     rate_reset();
     draw_flows(alternate, alternate, free_flows, replay_flows);
-    note($sformatf("peak_mixed: free flows %p, replay flows %p", free_flows, replay_flows));
-    rate_phase("peak_mixed", free_flows, replay_flows);
+    note($sformatf("peak_mixed%s: free flows %p, replay flows %p", suffix, free_flows, replay_flows));
+    rate_phase({"peak_mixed", suffix}, free_flows, replay_flows, 1'b0, replay_by_flow);
     rate_reset();
     draw_flows(even, odd, free_flows, replay_flows);
-    note($sformatf("peak_split: free flows %p, replay flows %p", free_flows, replay_flows));
-    rate_phase("peak_split", free_flows, replay_flows);
+    note($sformatf("peak_split%s: free flows %p, replay flows %p", suffix, free_flows, replay_flows));
+    rate_phase({"peak_split", suffix}, free_flows, replay_flows, 1'b0, replay_by_flow);
   endtask
