@@ -9,12 +9,12 @@
 // PSN matches. A plane's walk stops at a link word without the list bit or at
 // the plane's stop entry, the old tail of the first append note seen since
 // the start answer. The walk ends with TOP_FREE_END, plus a link read and
-// TOP_FREE_FIX for a list that an enqueue appended to. Freed entries get a
-// clear write when their link word may hold the list bit, and an entry that
-// ended its list goes back to the allocator only after the walk's last
-// operation. Walks are named by one-hot masks, so every walk field is read
-// through an AND-OR select and no index can pass the end of the six-entry
-// arrays.
+// TOP_FREE_FIX for a list that an enqueue appended to after the walk read
+// its stop entry. Freed entries get a clear write when their link word may
+// hold the list bit, and an entry that ended its list goes back to the
+// allocator only after the walk's last operation. Walks are named by one-hot
+// masks, so every walk field is read through an AND-OR select and no index
+// can pass the end of the six-entry arrays.
 module rbm_free
   import rbm_pkg::*;
 #(
@@ -672,11 +672,14 @@ module rbm_free
   // A plane's list ends at a link word without the list bit or at the
   // plane's stop entry. A read that sees an append's link write was granted
   // after the append's note, so its data comes back at least two cycles
-  // after the stop entry was registered.
+  // after the stop entry was registered. A stop entry whose own read already
+  // shows the list bit has its successor in hand, so the plane ends inside
+  // its list with that successor as the new head, and needs no fix read.
   logic hop_valid;
   logic hop_current;
   logic hop_match;
   logic hop_emptied;
+  logic hop_stop;
   field_t hop_head [NUM_PLANES];
   logic [NUM_PLANES-1:0] hop_live;
   logic [NUM_PLANES-1:0] hop_tried;
@@ -698,8 +701,8 @@ module rbm_free
     hop_valid = back_valid && !back_fix;
     hop_current = back_tag == back_walk_next[3:0];
     hop_match = hop_current && back_psn == back_walk_next;
-    hop_emptied = !back_list
-                  || (back_walk_appended[back_plane] && back_entry == back_walk_tail[back_plane]);
+    hop_emptied = !back_list;
+    hop_stop = back_walk_appended[back_plane] && back_entry == back_walk_tail[back_plane];
     // limit - (next + 1)
     hop_distance = back_walk_limit + ~back_walk_next;
     hop_head = back_walk_head;
@@ -712,9 +715,10 @@ module rbm_free
     hop_room = back_walk_room;
     hop_issue = back_walk_next[3:0] + 4'(back_walk_ahead);
     if (hop_match) begin
-      if (hop_emptied) begin
+      if (hop_emptied || hop_stop) begin
         hop_live[back_plane] = 1'b0;
-      end else begin
+      end
+      if (!hop_emptied) begin
         hop_head[back_plane] = back_link;
       end
       hop_tried = '0;
