@@ -611,6 +611,14 @@ module tb_walkers;
           if (req.head_mask[q]) begin
             head_tab[f][q] = req.heads[q * FIELD_W +: FIELD_W];
             check_head(f, q);
+
+            // A walk that read its stop entry after the append's link write
+            // ends the plane at the appended entry instead of moving it
+            if (list_cnt[f][q] != 0 && first_append[f][q] >= 0
+                && entry_enq[list_front(f, q)] == first_append[f][q]) begin
+              cover_start[0][1] += int'(first_append[f][q] == walk_start[f]);
+              cover_start[0][2] += int'(first_append[f][q] == walk_start[f] + 1);
+            end
           end
           if (req.psn_we && append_before[f][q] && !psn_after(append_before_psn[f][q], rec_tab[f])) begin
             cover_start[0][0]++;
