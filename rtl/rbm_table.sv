@@ -6,7 +6,9 @@
 // walk operation, which uses the head macro. Relink operations and register
 // reads take the whole lane. An operation reads its rows (stage 1), forwards
 // in the writes of its lane that land from the read cycle on and applies the
-// operation (stage 2), then writes and answers the requester (stage 3). Walks
+// operation (stage 2), then writes and answers the requester (stage 3). A
+// list start can wait in a head hold beside the head macro, so that a walk's
+// head write and an enqueue's list start of two flows go in one cycle. Walks
 // learn where their lists end from the link words and from the append notes
 // that the enqueues send out of stage 3, so they never read the tail macro.
 // The lanes share the PSN macro, which holds one flow of each lane in a row.
@@ -109,6 +111,9 @@ module rbm_table
   logic [NUM_LANES-1:0] s2w_valid;
   table_req_t [NUM_LANES-1:0] s2w_req;
   logic [NUM_LANES-1:0] s2w_writer;
+  logic [NUM_LANES-1:0] s2e_head;
+  logic [NUM_LANES-1:0] s2w_head;
+  logic [NUM_LANES-1:0] head_pair;
 
   // An enqueue writes the PSN only when its flow has no list left, and the
   // head only when its plane has none. The pick counts it as such a writer
@@ -143,7 +148,7 @@ module rbm_table
       port_head_writer[p] = (port_req[p].op == TOP_FREE_END || port_req[p].op == TOP_FREE_FIX)
                             && port_req[p].head_mask != '0;
       port_head_clash[p] = port_head_writer[p] && enq_may_head && port_lane[p] == port_lane[PORT_ENQ]
-                           && port_req[p].flow != port_req[PORT_ENQ].flow;
+                           && port_req[p].flow != port_req[PORT_ENQ].flow && !head_pair[port_lane[p]];
       port_flow_clash[p] = port_req[p].op == TOP_FREE_START && port_req[p].flow == port_req[PORT_ENQ].flow;
     end
     port_flow_clash[PORT_ENQ] = 1'b0;
@@ -156,16 +161,17 @@ module rbm_table
   // The enqueue goes first, then the others in round-robin order from
   // rr_next. Each request is taken if its slot of the lane is still free, it
   // adds no second PSN reader or a writer beyond the budget, its head write
-  // cannot meet that of an enqueue of another flow in the lane, and it is not
-  // a free start of the enqueue's flow: a free start and an enqueue of its
-  // flow never go in one cycle, so every enqueue of the flow is either in the
-  // walk's list or taken after the start's answer, when no item can join the
-  // walk any more. The order moves on only past a leading request that was
-  // taken. A leader that has lost LEAD_PATIENCE cycles in a row goes ahead
-  // of the enqueue for one cycle. Only a relink operation, a register read,
-  // a head write against an enqueue onto an empty list or a free start of
-  // the enqueue's flow ever waits for the enqueue, so the enqueue loses at
-  // most one cycle in LEAD_PATIENCE + 1 to them.
+  // goes beside a list start of another flow in the lane only while the
+  // lane's head hold will be empty, and it is not a free start of the
+  // enqueue's flow: a free start and an enqueue of its flow never go in one
+  // cycle, so every enqueue of the flow is either in the walk's list or taken
+  // after the start's answer, when no item can join the walk any more. The
+  // order moves on only past a leading request that was taken. A leader that
+  // has lost LEAD_PATIENCE cycles in a row goes ahead of the enqueue for one
+  // cycle. Only a relink operation, a register read, a head write against a
+  // list start while the head hold is taken or a free start of the
+  // enqueue's flow ever waits for the enqueue, so the enqueue loses at most
+  // one cycle in LEAD_PATIENCE + 1 to them.
   localparam int LEAD_PATIENCE = 6;
   localparam int AGE_W = $clog2(LEAD_PATIENCE + 1);
 
@@ -291,6 +297,7 @@ module rbm_table
   logic [NUM_LANES-1:0] take_whole;
   logic [NUM_LANES-1:0] take_reader;
   logic [NUM_LANES-1:0] take_writer;
+  logic [NUM_LANES-1:0] take_head_writer;
 
   always_comb begin
     for (int m = 0; m < NUM_LANES; m++) begin
@@ -301,6 +308,7 @@ module rbm_table
       take_whole[m] = 1'b0;
       take_reader[m] = 1'b0;
       take_writer[m] = 1'b0;
+      take_head_writer[m] = 1'b0;
       take_from[m] = '0;
       for (int p = 1; p < NUM_PORTS; p++) begin
         take_from[m][p] = pick[p] && port_lane[p] == 1'(m);
@@ -311,6 +319,8 @@ module rbm_table
           take_whole[m] = port_whole[p];
           take_reader[m] = port_reader[p];
           take_writer[m] = port_writer[p];
+          take_head_writer[m] = port_req[p].head_mask != '0
+                                && port_req[p].op inside {TOP_FREE_END, TOP_FREE_FIX, TOP_RL_END, TOP_RL_SPLICE};
         end
       end
     end
@@ -514,11 +524,23 @@ module rbm_table
   logic [NUM_LANES-1:0][PLANE_W-1:0] lane_append_plane;
   ptr_t [NUM_LANES-1:0] lane_append_old_tail;
 
+  // Cycles that a held list start waits for the next start of its flow, so
+  // that the starts of up to four flows taken in turn still pair
+  localparam int HOLD_WAIT = 3;
+  localparam int HOLD_WAIT_W = $clog2(HOLD_WAIT + 1);
+
   for (genvar m = 0; m < NUM_LANES; m++) begin : g_lane
+    // Head write hold, one list start of the enqueue slot
+    logic head_hold_valid;
+    logic [HOLD_WAIT_W-1:0] head_hold_age;
+    logic [TABLE_ROW_W-1:0] head_hold_row;
+    logic [PLANE_W-1:0] head_hold_plane;
+    logic [FIELD_W-1:0] head_hold_field;
+
     // Flow compares for stage 2, made while the pick runs, so that its muxes
     // start from flops. The walk slot compares with both slots of stages 2
-    // and 3 and with the held PSN write, the enqueue slot with both slots of
-    // stages 2 and 3 for the tail fields.
+    // and 3 and with the held PSN and head writes, the enqueue slot with both
+    // slots of stages 2 and 3 for the tail fields.
     logic s3e_valid;
     logic [FLOW_W-1:0] s3e_flow;
     logic s3w_valid;
@@ -529,6 +551,7 @@ module rbm_table
     logic walk_hit_s3e;
     logic walk_hit_s3w;
     logic walk_hit_held;
+    logic walk_hit_hold;
     logic enq_hit_s2e;
     logic enq_hit_s2w;
     logic enq_hit_s3e;
@@ -539,6 +562,7 @@ module rbm_table
     assign walk_hit_s3e = s3e_valid && s3e_flow == take_req[m].flow;
     assign walk_hit_s3w = s3w_valid && s3w_flow == take_req[m].flow;
     assign walk_hit_held = hold_valid && hold_flow == take_req[m].flow;
+    assign walk_hit_hold = head_hold_valid && head_hold_row == take_req[m].flow[FLOW_W-1:1];
     assign enq_hit_s2e = s2e_valid[m] && s2e_flow[m] == port_req[PORT_ENQ].flow;
     assign enq_hit_s2w = s2w_valid[m] && s2w_req[m].flow == port_req[PORT_ENQ].flow;
     assign enq_hit_s3e = s3e_valid && s3e_flow == port_req[PORT_ENQ].flow;
@@ -556,6 +580,7 @@ module rbm_table
     logic s2w_hit_s4e;
     logic s2w_hit_s4w;
     logic s2w_hit_held;
+    logic s2w_hit_hold;
     logic s2e_hit_s3e;
     logic s2e_hit_s3w;
     logic s2e_hit_s4e;
@@ -584,6 +609,9 @@ module rbm_table
         s2w_hit_s4e <= 1'b0;
         s2w_hit_s4w <= 1'b0;
         s2w_hit_held <= 1'b0;
+        s2w_hit_hold <= 1'b0;
+        s2e_head[m] <= 1'b0;
+        s2w_head[m] <= 1'b0;
       end else begin
         s2e_valid[m] <= take_enq[m];
         s2e_flow[m] <= port_req[PORT_ENQ].flow;
@@ -606,6 +634,9 @@ module rbm_table
         s2w_hit_s4e <= walk_hit_s3e;
         s2w_hit_s4w <= walk_hit_s3w;
         s2w_hit_held <= walk_hit_held;
+        s2w_hit_hold <= walk_hit_hold;
+        s2e_head[m] <= take_enq[m] && enq_may_head;
+        s2w_head[m] <= take_walk[m] && take_head_writer[m];
       end
     end
 
@@ -697,26 +728,131 @@ module rbm_table
 
     assign tail_read_row = take_enq[m] ? port_req[PORT_ENQ].flow[FLOW_W-1:1] : take_req[m].flow[FLOW_W-1:1];
 
-    // An enqueue and a walk operation write the head macro in one cycle only
-    // for the same flow, so their fields merge into one row write.
+    // Head writes. A list start of the enqueue slot waits in the hold, where
+    // the next start of its flow joins it, so two starts of a flow share one
+    // row write. While the hold is younger than HOLD_WAIT cycles, starts of
+    // other flows go straight to the macro. The hold goes to the macro with
+    // a start of its flow, with a walk write of its row, when an older hold
+    // meets a start of another flow, which then takes its place, or in a
+    // cycle without a head write. The walk slot's heads go to the macro in
+    // their stage 3, with the enqueue's field when both are of one flow.
+    logic enq_head;
+    logic walk_head;
+    logic joint_head;
+    logic enq_alone;
+    logic hold_enq_row;
+    logic hold_walk_row;
+    logic hold_young;
+    logic enq_direct;
+    logic enq_to_macro;
+    logic hold_to_macro;
+    logic head_park;
+    logic hold_next;
+    planes_t hold_plane_mask;
+    planes_t stage_head_mask;
+
+    assign enq_head = s3e_valid && s3e_head_mask != '0;
+    assign walk_head = s3w_valid && s3w_head_mask != '0;
+    assign joint_head = enq_head && walk_head && s3e_flow == s3w_flow;
+    assign enq_alone = enq_head && !joint_head;
+    assign hold_enq_row = head_hold_valid && s3e_flow[FLOW_W-1:1] == head_hold_row;
+    assign hold_walk_row = head_hold_valid && s3w_flow[FLOW_W-1:1] == head_hold_row;
+    assign hold_young = head_hold_valid && head_hold_age != HOLD_WAIT_W'(HOLD_WAIT);
+    assign enq_direct = enq_alone && !walk_head && hold_young && !hold_enq_row;
+    assign enq_to_macro = joint_head || enq_direct || (enq_alone && !walk_head && hold_enq_row);
+    assign hold_to_macro = head_hold_valid && (walk_head ? hold_walk_row : !enq_direct);
+    assign head_park = enq_alone && !enq_to_macro;
+    assign hold_next = head_park || (head_hold_valid && !hold_to_macro);
+
     always_comb begin
-      planes_t mask;
-      mask = (s3e_valid ? s3e_head_mask : '0) | (s3w_valid ? s3w_head_mask : '0);
+      for (int q = 0; q < NUM_PLANES; q++) begin
+        hold_plane_mask[q] = hold_to_macro && head_hold_plane == PLANE_W'(q);
+      end
+      stage_head_mask = (enq_to_macro ? s3e_head_mask : '0) | (walk_head ? s3w_head_mask : '0);
+    end
+
+    always_comb begin
       if (!table_ready) begin
         head_write = 1'b1;
         head_write_row = clear_row;
         head_wdata = '0;
         head_wmask = '1;
       end else begin
-        head_write = mask != '0;
-        head_write_row = (s3w_valid && s3w_head_mask != '0) ? s3w_flow[FLOW_W-1:1] : s3e_flow[FLOW_W-1:1];
-        head_wmask = field_bits(mask);
+        head_write = hold_to_macro || walk_head || enq_direct;
+        if (walk_head) begin
+          head_write_row = s3w_flow[FLOW_W-1:1];
+        end else if (enq_direct) begin
+          head_write_row = s3e_flow[FLOW_W-1:1];
+        end else begin
+          head_write_row = head_hold_row;
+        end
+        head_wmask = field_bits(stage_head_mask | hold_plane_mask);
         for (int q = 0; q < NUM_PLANES; q++) begin
-          head_wdata[FIELD_W*q +: FIELD_W] = (s3e_valid && s3e_head_mask[q]) ? s3e_head[FIELD_W*q +: FIELD_W]
-                                                                             : s3w_head[FIELD_W*q +: FIELD_W];
+          if (enq_to_macro && s3e_head_mask[q]) begin
+            head_wdata[FIELD_W*q +: FIELD_W] = s3e_head[FIELD_W*q +: FIELD_W];
+          end else if (walk_head && s3w_head_mask[q]) begin
+            head_wdata[FIELD_W*q +: FIELD_W] = s3w_head[FIELD_W*q +: FIELD_W];
+          end else begin
+            head_wdata[FIELD_W*q +: FIELD_W] = head_hold_field;
+          end
         end
       end
     end
+
+    // A copy of the hold, one cycle late, for the stage 2 behind a read that
+    // the hold's write did not reach
+    logic [PLANE_W-1:0] head_held_plane;
+    logic [FIELD_W-1:0] head_held_field;
+
+    always_ff @(posedge clk) begin
+      if (rst || !table_ready) begin
+        head_hold_valid <= 1'b0;
+        head_hold_age <= '0;
+        head_hold_row <= '0;
+        head_hold_plane <= '0;
+        head_hold_field <= '0;
+        head_held_plane <= '0;
+        head_held_field <= '0;
+      end else begin
+        head_hold_valid <= hold_next;
+        if (head_park) begin
+          head_hold_age <= '0;
+          head_hold_row <= s3e_flow[FLOW_W-1:1];
+          head_hold_plane <= s3e_plane;
+          head_hold_field <= {s3e_tag, s3e_entry};
+        end else if (hold_young) begin
+          head_hold_age <= head_hold_age + HOLD_WAIT_W'(1);
+        end
+        if (head_hold_valid) begin
+          head_held_plane <= head_hold_plane;
+          head_held_field <= head_hold_field;
+        end
+      end
+    end
+
+    // Head pair for the pick: a head write of the walk slot may go beside a
+    // list start of another flow only if the hold will be empty when both
+    // reach stage 3. The stage-2 flags count every operation that may write
+    // a head, so the hold is never fuller than this says. The walk flag is
+    // exact beside an enqueue, since only the relink operations, which take
+    // the whole lane, can be flagged without writing.
+    logic s2_joint;
+    logic next_row_enq;
+    logic hold_after;
+
+    assign s2_joint = s2e_head[m] && s2w_head[m] && s2e_flow[m] == s2w_req[m].flow;
+    assign next_row_enq = head_park ? s3e_flow[FLOW_W-1:1] == s2e_flow[m][FLOW_W-1:1]
+                                    : head_hold_row == s2e_flow[m][FLOW_W-1:1];
+
+    always_comb begin
+      if (s2e_head[m] && !s2_joint) begin
+        hold_after = s2w_head[m] || !(hold_next && next_row_enq);
+      end else begin
+        hold_after = s2w_head[m] && hold_next;
+      end
+    end
+
+    assign head_pair[m] = !hold_after;
 
     always_comb begin
       if (!table_ready) begin
@@ -782,19 +918,26 @@ module rbm_table
 
     always_comb begin
       half_t read_half;
+      planes_t head_forward;
+      logic [FIELD_W-1:0] head_field;
       read_half = psn_rdata[PSN_HALF_W*m +: PSN_HALF_W];
       for (int q = 0; q < NUM_PLANES; q++) begin
+        // The forwarded field is chosen from flops, so the macro's data
+        // passes one mux only
+        head_forward[q] = 1'b1;
         if (s2w_hit_s3e && s3e_head_mask[q]) begin
-          walk_head_row[FIELD_W*q +: FIELD_W] = s3e_head[FIELD_W*q +: FIELD_W];
+          head_field = s3e_head[FIELD_W*q +: FIELD_W];
         end else if (s2w_hit_s3w && s3w_head_mask[q]) begin
-          walk_head_row[FIELD_W*q +: FIELD_W] = s3w_head[FIELD_W*q +: FIELD_W];
+          head_field = s3w_head[FIELD_W*q +: FIELD_W];
         end else if (s2w_hit_s4e && s4e_head_mask[q]) begin
-          walk_head_row[FIELD_W*q +: FIELD_W] = s4e_head[FIELD_W*q +: FIELD_W];
+          head_field = s4e_head[FIELD_W*q +: FIELD_W];
         end else if (s2w_hit_s4w && s4w_head_mask[q]) begin
-          walk_head_row[FIELD_W*q +: FIELD_W] = s4w_head[FIELD_W*q +: FIELD_W];
+          head_field = s4w_head[FIELD_W*q +: FIELD_W];
         end else begin
-          walk_head_row[FIELD_W*q +: FIELD_W] = head_rdata[FIELD_W*q +: FIELD_W];
+          head_field = head_held_field;
+          head_forward[q] = s2w_hit_hold && head_held_plane == PLANE_W'(q);
         end
+        walk_head_row[FIELD_W*q +: FIELD_W] = head_forward[q] ? head_field : head_rdata[FIELD_W*q +: FIELD_W];
         if (s2w_hit_s3e && s3e_tail_mask[q]) begin
           walk_tail_row[FIELD_W*q +: FIELD_W] = s3e_tail[FIELD_W*q +: FIELD_W];
         end else if (s2w_hit_s3w && s3w_tail_mask[q]) begin

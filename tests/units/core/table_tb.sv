@@ -89,6 +89,9 @@ module table_tb;
   int appended_moves = 0;
   int emptied_enqueue [2];
   int head_waits = 0;
+  int head_pairs = 0;
+  int head_hold_forwards = 0;
+  int head_passes = 0;
   int lane_pairs = 0;
 
   function automatic logic psn_reader(table_req_t r);
@@ -569,9 +572,7 @@ module table_tb;
               end
             end
             if (head_in[lane] && head_flow[lane] != req[p].flow && !model_valid[req[p].flow][req[p].plane]) begin
-              $display("ERROR cycle %0d lane %0d: head write of flow %0d taken with an enqueue of flow %0d onto an empty plane %0d",
-                       cycles, lane, head_flow[lane], req[p].flow, req[p].plane);
-              errors++;
+              head_pairs++;
             end
           end else begin
             walk_in[lane]++;
@@ -636,6 +637,22 @@ module table_tb;
         errors++;
       end
       held += int'(dut.hold_valid);
+
+      // No head write is lost: a held list start, a walk's head write and a
+      // list start of a third row never meet in one lane
+      if (dut.g_lane[0].head_hold_valid && dut.g_lane[0].walk_head && dut.g_lane[0].enq_alone
+          && !dut.g_lane[0].hold_walk_row) begin
+        $display("ERROR cycle %0d lane 0: head write lost, hold and two rows write", cycles);
+        errors++;
+      end
+      if (dut.g_lane[1].head_hold_valid && dut.g_lane[1].walk_head && dut.g_lane[1].enq_alone
+          && !dut.g_lane[1].hold_walk_row) begin
+        $display("ERROR cycle %0d lane 1: head write lost, hold and two rows write", cycles);
+        errors++;
+      end
+      head_hold_forwards += int'(dut.s2w_valid[0] && dut.g_lane[0].s2w_hit_hold);
+      head_hold_forwards += int'(dut.s2w_valid[1] && dut.g_lane[1].s2w_hit_hold);
+      head_passes += int'(dut.g_lane[0].enq_direct) + int'(dut.g_lane[1].enq_direct);
 
       // Hold entries: one at most for a flow, and both kinds waiting on one
       // flow with either kind first
@@ -946,6 +963,8 @@ module table_tb;
              notes, appended_moves, pipe_moves[1], pipe_moves[2]);
     $display("enqueue onto a list emptied in the same/previous cycle: %0d %0d, head writes waiting for an enqueue %0d",
              emptied_enqueue[0], emptied_enqueue[1], head_waits);
+    $display("head writes taken beside a list start of another flow %0d, forwarded from the head hold %0d times, list starts past the hold %0d",
+             head_pairs, head_hold_forwards, head_passes);
     $display("same-flow at distance 1/2/3: %0d %0d %0d, PSN port refusals %0d, longest wait %0d, enqueue refused %0d",
              forwards[1], forwards[2], forwards[3], psn_blocked, longest_wait, enq_refused);
     $display("two PSN writers taken in %0d cycles, a write held in %0d, forwarded from the hold register %0d times, leader ahead of the enqueue %0d times",
@@ -962,7 +981,8 @@ module table_tb;
         || writer_pairs == 0 || held_forwards == 0 || forwards[1] == 0 || forwards[2] == 0 || forwards[3] == 0
         || same_cycle[TOP_FREE_END] == 0 || same_cycle[TOP_FREE_FIX] == 0
         || same_cycle[TOP_RETX_START] == 0 || pipe_moves[1] == 0 || pipe_moves[2] == 0 || appended_moves == 0
-        || emptied_enqueue[0] == 0 || emptied_enqueue[1] == 0 || head_waits == 0 || notes == 0) begin
+        || emptied_enqueue[0] == 0 || emptied_enqueue[1] == 0 || head_waits == 0 || notes == 0
+        || head_pairs == 0 || head_hold_forwards == 0 || head_passes == 0) begin
       $display("ERROR a case was never reached");
       errors++;
     end
