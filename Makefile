@@ -657,11 +657,11 @@ formal-xbar:
 rate-lane:
 	tests/bench/run.sh rate_lane
 
-# The rate runs that the block does not meet yet, outside the bench list
-# (signoff/pending): list starts in one lane (rate_starts), free-side flows
-# that spread their packets over the planes (rate_spread), and the peak
-# workloads with their replay lists filled in turn over the flows
-# (rate_peaks, which passes) and one flow after another (rate_serial).
+# The rate runs outside the bench list: list starts in one lane
+# (rate_starts, and rate_starts_turn with eight flows' starts in turn),
+# free-side flows that spread their packets over the planes (rate_spread),
+# and the peak workloads with their replay lists filled in turn over the
+# flows (rate_peaks) and one flow after another (rate_serial).
 .PHONY: rate-open
 rate-open:
 	tests/bench/run.sh rate_open

@@ -197,7 +197,7 @@ module rbm_tb;
       "races": phases = '{"races", "ack_merge"};
       "waits": phases = '{"ack_load", "walk_wait", "walk_order"};
       "order": phases = '{"ack_cover", "restart", "rate_lane", "rate_balanced", "retx_order"};
-      "rate_open": phases = '{"rate_starts", "rate_spread", "rate_peaks", "rate_serial"};
+      "rate_open": phases = '{"rate_starts", "rate_starts_turn", "rate_spread", "rate_peaks", "rate_serial"};
       default: phases = '{name};
     endcase
   endfunction
@@ -228,6 +228,7 @@ module rbm_tb;
       "rate_lane": run_rate(1'b1, 1'b0);
       "rate_balanced": run_rate(1'b0, 1'b1);
       "rate_starts": run_rate_starts();
+      "rate_starts_turn": run_rate_starts_turn();
       "rate_spread": run_rate_spread();
       "rate_peaks": run_rate_peaks(1'b0);
       "rate_serial": run_rate_peaks(1'b1);

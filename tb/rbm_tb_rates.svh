@@ -11,9 +11,10 @@
   // to parity. Short flows take four enqueues in a row on planes 0 to 3 and
   // are ACKed up to the fourth once it is ENQ_ACK_SLACK cycles old, while
   // every 8 cycles one long flow is ACKed one entry further, so that its free
-  // walk ends inside its list and writes a head. No replay is requested, and
-  // only the enqueue port is held to the limit.
-  task automatic rate_starts(input string label, input int parity);
+  // walk ends inside its list and writes a head. With interleave above 1 the
+  // groups of that many flows go plane by plane in turn over the flows. No
+  // replay is requested, and only the enqueue port is held to the limit.
+  task automatic rate_starts(input string label, input int parity, input int interleave = 1);
     int long_flows[STARTS_LONG_FLOWS];
     int short_flows[STARTS_SHORT_FLOWS];
     int long_acked[STARTS_LONG_FLOWS];
@@ -44,16 +45,23 @@
     wait_cycles(50);
 
     start = core_cycle + 2;
-    for (int g = 0; g < RATE_TRANSFERS / STARTS_GROUP; g++) begin
-      int flow;
-      logic [PSN_W-1:0] psn;
-      flow = short_flows[g % STARTS_SHORT_FLOWS];
+    for (int block = 0; block < RATE_TRANSFERS / STARTS_GROUP / interleave; block++) begin
+      logic [PSN_W-1:0] psn[STARTS_SHORT_FLOWS];
       for (int q = 0; q < STARTS_GROUP; q++) begin
-        psn = push_enq(flow, q, start + STARTS_GROUP * g + q);
+        for (int j = 0; j < interleave; j++) begin
+          int g;
+          g = block * interleave + j;
+          psn[j] = push_enq(short_flows[g % STARTS_SHORT_FLOWS], q,
+                            start + STARTS_GROUP * block * interleave + q * interleave + j);
+        end
       end
-      group_flow.push_back(flow);
-      group_seq.push_back(STARTS_GROUP * (g / STARTS_SHORT_FLOWS) + STARTS_GROUP - 1);
-      group_psn.push_back(psn);
+      for (int j = 0; j < interleave; j++) begin
+        int g;
+        g = block * interleave + j;
+        group_flow.push_back(short_flows[g % STARTS_SHORT_FLOWS]);
+        group_seq.push_back(STARTS_GROUP * (g / STARTS_SHORT_FLOWS) + STARTS_GROUP - 1);
+        group_psn.push_back(psn[j]);
+      end
     end
     enq_done = 0;
     free_done = 0;
@@ -172,6 +180,13 @@
     rate_starts("starts_even", 0);
     rate_reset();
     rate_starts("starts_odd", 1);
+  endtask
+
+  // Enqueue port, list starts of eight flows in turn, plane by plane
+  task automatic run_rate_starts_turn();
+    watchdog_cycles = core_cycle + 30000;
+    start_bench();
+    rate_starts("starts_turn", 0, 8);
   endtask
 
   // Free port, free-side packets over the planes
