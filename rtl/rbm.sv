@@ -483,6 +483,15 @@ module rbm
     .free_count(free_unit_count)
   );
 
+  // Bank of free's request register, for the retransmit pick
+  logic [NUM_BANKS-1:0] free_req_bank;
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      free_req_bank[b] = xb_req_valid[REQ_FREE] && ptr_bank(xb_req_desc_ptr[REQ_FREE]) == BANK_W'(b);
+    end
+  end
+
   rbm_retx #(
     .NUM_BANKS(NUM_BANKS)
   ) u_retx (
@@ -523,6 +532,7 @@ module rbm
     .append_plane(append_plane),
     .append_old_tail(append_old_tail),
     .free_next_bank(free_next_bank),
+    .free_req_bank(free_req_bank),
     .retx_count(retx_unit_count)
   );
 

@@ -62,8 +62,9 @@ module rbm_retx
   input  logic [DESC_W-1:0]     rsp_desc_rdata,
   input  logic [LINK_W-1:0]     rsp_link_rdata,
 
-  // bank of free's next request
+  // bank of free's next request, and of the one in its request register
   input  logic [NUM_BANKS-1:0]  free_next_bank,
+  input  logic [NUM_BANKS-1:0]  free_req_bank,
 
   // one pulse per beat accepted
   output logic                  retx_count
@@ -367,10 +368,28 @@ module rbm_retx
   // Free's bank hint comes late in the cycle, at the end of a long path
   // through free's own pick, so the pick is made ahead for each bank that
   // the hint can name, and for no hint, and the hint only selects one.
+  //
+  // While free's request and ours wait for the same bank, every pick avoids
+  // that bank instead of the hint's. If ours is granted, free's request stays
+  // in its register and reads that bank again in the next cycle, which the
+  // hint does not show. The clash comes from the two request registers, so
+  // it reaches the picks early and the hint's select is unchanged.
   logic [NUM_BANKS:0][SLOTS-1:0] bank_pick;
   logic [NUM_BANKS:0][SLOT_W-1:0] bank_pick_index;
   ptr_t [NUM_BANKS:0] bank_pick_ptr;
   logic hint_none;
+  logic clash;
+  logic [SLOTS-1:0] on_clash_bank;
+
+  always_comb begin
+    clash = 1'b0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      clash |= req_valid && free_req_bank[b] && ptr_bank(req_desc_ptr) == BANK_W'(b);
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      on_clash_bank[s] = ptr_bank(slot_cur[s]) == ptr_bank(req_desc_ptr);
+    end
+  end
 
   always_comb begin
     for (int b = 0; b <= NUM_BANKS; b++) begin
@@ -378,7 +397,11 @@ module rbm_retx
       logic [SLOTS-1:0] choice;
       logic [SLOTS-1:0] choice_high;
       for (int s = 0; s < SLOTS; s++) begin
-        clear_of_bank[s] = ready_mask[s] && !(b < NUM_BANKS && ptr_bank(slot_cur[s]) == BANK_W'(b));
+        if (clash) begin
+          clear_of_bank[s] = ready_mask[s] && !on_clash_bank[s];
+        end else begin
+          clear_of_bank[s] = ready_mask[s] && !(b < NUM_BANKS && ptr_bank(slot_cur[s]) == BANK_W'(b));
+        end
       end
       choice = (clear_of_bank != '0) ? clear_of_bank : ready_mask;
       choice_high = choice & turn_mask;

@@ -61,6 +61,7 @@ module tb_walkers;
   logic retx_done_valid;
   logic [FLOW_W-1:0] retx_done_flow;
   logic [NUM_BANKS-1:0] free_next_bank;
+  logic [NUM_BANKS-1:0] free_req_bank;
   logic free_count;
   logic retx_count;
 
@@ -211,6 +212,7 @@ module tb_walkers;
     .rsp_desc_rdata(r_rsp_desc_rdata),
     .rsp_link_rdata(r_rsp_link_rdata),
     .free_next_bank(free_next_bank),
+    .free_req_bank(free_req_bank),
     .retx_count(retx_count)
   );
 
@@ -272,6 +274,12 @@ module tb_walkers;
   assign r_req_gnt = r_req_valid && retx_grant_bit && !clear_urgent[ptr_bank(r_req_desc_ptr)]
                      && !(f_req_gnt && clash(f_req_desc_ptr, r_req_desc_ptr));
   assign clear_taken = clear_valid & (clear_take_bits | clear_urgent);
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      free_req_bank[b] = f_req_valid && ptr_bank(f_req_desc_ptr) == BANK_W'(b);
+    end
+  end
 
   // Memory
   logic [DESC_W-1:0] desc_mem [ENTRIES];
