@@ -155,6 +155,7 @@ module rbm
   logic [NUM_BANKS-1:0][ROW_W-1:0] clear_row;
   logic [NUM_BANKS-1:0] clear_taken;
   logic clear_press;
+  logic [NUM_BANKS-1:0] link_full;
 
   rbm_xbar #(
     .NUM_BANKS(NUM_BANKS)
@@ -179,6 +180,7 @@ module rbm
     .clear_row(clear_row),
     .clear_taken(clear_taken),
     .clear_press(clear_press),
+    .link_full(link_full),
     .thread_valid(thread_valid),
     .thread_row(thread_row)
   );
@@ -474,6 +476,7 @@ module rbm
     .enq_flow(enq_tbl_req.flow),
     .enq_prev_psn(enq_prev_psn),
     .free_next_bank(free_next_bank),
+    .link_full(link_full),
     .free_ret_valid(free_ret_valid),
     .free_ret_ready(free_ret_ready),
     .free_ret_entry(free_ret_entry),

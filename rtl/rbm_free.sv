@@ -65,6 +65,9 @@ module rbm_free
   // bank of the next request, for rbm_retx
   output logic [NUM_BANKS-1:0]  free_next_bank,
 
+  // link macros whose write buffer is full
+  input  logic [NUM_BANKS-1:0]  link_full,
+
   // clear writes of freed link words
   output logic [NUM_BANKS-1:0]  clear_valid,
   output logic [NUM_BANKS-1:0][ROW_W-1:0] clear_row,
@@ -859,8 +862,27 @@ module rbm_free
     start_cand = head_match(start_head, start_live, start_next[3:0]);
   end
 
+  // The hop's walk gives way to a waiting walk when its link word names
+  // another entry of the bank just read and that bank's link write buffer is
+  // full. Three walks of lists that each lie in one bank would otherwise take
+  // every read between them, and their link macros, which also take a clear
+  // and a reuse's link write for each freed entry, would stay full and hold
+  // reads back.
+  logic back_full;
+  logic back_stays;
+  logic bypass_yield;
+
+  always_comb begin
+    back_full = 1'b0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      back_full |= link_full[b] && ptr_bank(back_entry) == BANK_W'(b);
+    end
+  end
+
+  assign back_stays = ptr_bank(back_link[PTR_W-1:0]) == ptr_bank(back_entry);
+  assign bypass_yield = back_full && back_stays && pick_found;
   assign load_ok = !req_valid || req_gnt;
-  assign issue_bypass = hop_valid && hop_more;
+  assign issue_bypass = hop_valid && hop_more && !bypass_yield;
   assign issue_start = !issue_bypass && tbl_rsp_start && !free_tbl_rsp.refused && start_covers
                        && start_cand != '0;
   assign issue = load_ok && room && (issue_bypass || issue_start || pick_found);
@@ -956,7 +978,7 @@ module rbm_free
 
   assign guess_more = !back_walk_room[2] && back_walk_room != 3'd0
                       && (back_walk_room == 3'd3 || back_walk_ahead <= back_walk_room);
-  assign guess_valid = hop_valid && guess_more && guess_cand != '0;
+  assign guess_valid = hop_valid && guess_more && guess_cand != '0 && !bypass_yield;
   // The start's part of the hint leaves out the PSN compare and the hop, so
   // that the table's answer reaches the hint through the tag compare alone.
   logic hint_start;

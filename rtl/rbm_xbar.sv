@@ -38,6 +38,9 @@ module rbm_xbar
   output logic [NUM_BANKS-1:0] clear_taken,
   input  logic clear_press,
 
+  // Link macros whose write buffer is full
+  output logic [NUM_BANKS-1:0] link_full,
+
   // Free list threading after reset
   input  logic thread_valid,
   input  logic [ROW_W-1:0] thread_row
@@ -311,6 +314,7 @@ module rbm_xbar
         assign clear_drain = held && !read_any && !full && !thread_valid;
         assign clear_taken[bank] = clear_valid[bank] && (!held || clear_drain) && !slot_hit;
         assign clear_forward = held && clear_held_row == read_row;
+        assign link_full[bank] = full;
 
         always_ff @(posedge clk) begin
           if (rst) begin

@@ -62,6 +62,7 @@ module tb_walkers;
   logic [FLOW_W-1:0] retx_done_flow;
   logic [NUM_BANKS-1:0] free_next_bank;
   logic [NUM_BANKS-1:0] free_req_bank;
+  logic [NUM_BANKS-1:0] link_full;
   logic free_count;
   logic retx_count;
 
@@ -163,6 +164,7 @@ module tb_walkers;
     .enq_flow(enq_flow),
     .enq_prev_psn(enq_prev_psn),
     .free_next_bank(free_next_bank),
+    .link_full(link_full),
     .free_ret_valid(free_ret_valid),
     .free_ret_ready(free_ret_ready),
     .free_ret_entry(free_ret_entry),
@@ -1303,6 +1305,7 @@ module tb_walkers;
         retx_grant_bit <= $urandom_range(0, 99) < p_grant;
       end
       for (int b = 0; b < NUM_BANKS; b++) begin
+        link_full[b] <= $urandom_range(0, 3) == 0;
         clear_take_bits[b] <= $urandom_range(0, 99) < p_clear;
         clear_urgent[b] <= clear_press && clear_valid[b] && !clear_taken[b] && clear_age[b] >= CLEAR_PATIENCE;
       end
