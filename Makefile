@@ -657,22 +657,27 @@ formal-xbar:
 rate-lane:
 	tests/bench/run.sh rate_lane
 
-# The rate runs outside the bench list: list starts in one lane
-# (rate_starts, and rate_starts_turn with eight flows' starts in turn),
-# free-side flows that spread their packets over the planes (rate_spread),
-# and the peak workloads with their replay lists filled in turn over the
-# flows (rate_peaks) and one flow after another (rate_serial).
+# The rate run that the block does not meet yet, outside the bench list
+# (signoff/pending): list starts of eight flows in turn in one lane
 .PHONY: rate-open
 rate-open:
 	tests/bench/run.sh rate_open
 
-# The races and order runs with the block at 6 and 10 banks, from a copy of
-# the bench (the bench list runs 8 banks only)
-BENCH_BANKS ?= 6 10
+# The races, order and rates runs and the peak run with the block at 6, 7,
+# 9 and 10 banks, from a copy of the bench (the bench list runs 8 banks
+# only). The peak run reports its cycles without failing, since sign-off
+# reads its figure, so its bound of 4,128 cycles is held here.
+BENCH_BANKS ?= 6 7 9 10
+PEAK_BOUND := 4128
 .PHONY: bench-banks
 bench-banks:
 	@for banks in $(BENCH_BANKS); do \
-	  tests/bench/banks.sh $$banks races order || exit 1; \
+	  tests/bench/banks.sh $$banks races order rates peak || exit 1; \
+	  cycles=$$(sed -n 's/^FIGURE peak_cycles \([0-9]*\)$$/\1/p' $(TEST_BUILD)/banks$$banks/tb/peak.log); \
+	  if [ -z "$$cycles" ]; then echo "bench-banks: no peak figure at $$banks banks"; exit 1; fi; \
+	  if [ $$cycles -gt $(PEAK_BOUND) ]; then \
+	    echo "bench-banks: the peak run at $$banks banks took $$cycles cycles, over $(PEAK_BOUND)"; exit 1; \
+	  fi; \
 	done
 
 # Lost cycles of the peak run by cause, from a probe bound into rbm. The

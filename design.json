@@ -71,7 +71,8 @@
       "+test=fill",
       "+test=resets",
       "+test=waits",
-      "+test=order"
+      "+test=order",
+      "+test=rates"
     ]
   },
   "spec": "doc/interface.rst",

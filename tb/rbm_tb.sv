@@ -197,7 +197,8 @@ module rbm_tb;
       "races": phases = '{"races", "ack_merge"};
       "waits": phases = '{"ack_load", "walk_wait", "walk_order"};
       "order": phases = '{"ack_cover", "restart", "rate_lane", "rate_balanced", "retx_order"};
-      "rate_open": phases = '{"rate_starts", "rate_starts_turn", "rate_spread", "rate_peaks", "rate_serial"};
+      "rates": phases = '{"rate_peaks", "rate_serial", "rate_spread", "rate_starts"};
+      "rate_open": phases = '{"rate_starts_turn"};
       default: phases = '{name};
     endcase
   endfunction
