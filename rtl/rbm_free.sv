@@ -880,7 +880,19 @@ module rbm_free
   end
 
   assign back_stays = ptr_bank(back_link[PTR_W-1:0]) == ptr_bank(back_entry);
-  assign bypass_yield = back_full && back_stays && pick_found;
+  // Walks that may wait, without the head compare, to keep the pick off the
+  // bypass path
+  logic [WALKS-1:0] walk_waits;
+  logic wait_any;
+
+  always_comb begin
+    for (int w = 0; w < WALKS; w++) begin
+      walk_waits[w] = walk_state[w] == W_RUN && walk_more[w] && !back_walk[w] || fix_ready[w];
+    end
+  end
+
+  assign wait_any = walk_waits != '0;
+  assign bypass_yield = back_full && back_stays && wait_any;
   assign load_ok = !req_valid || req_gnt;
   assign issue_bypass = hop_valid && hop_more && !bypass_yield;
   assign issue_start = !issue_bypass && tbl_rsp_start && !free_tbl_rsp.refused && start_covers
