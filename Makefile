@@ -663,8 +663,8 @@ rate-lane:
 rate-open:
 	tests/bench/run.sh rate_open
 
-# The races, order and rates runs and the peak run with the block at 6, 7,
-# 9 and 10 banks, from a copy of the bench (the bench list runs 8 banks
+# The races and order runs and the peak run with the block at 6, 7, 9 and
+# 10 banks, from a copy of the bench (the bench list runs 8 banks
 # only). The peak run reports its cycles without failing, since sign-off
 # reads its figure, so its bound of 4,128 cycles is held here.
 BENCH_BANKS ?= 6 7 9 10
@@ -672,7 +672,7 @@ PEAK_BOUND := 4128
 .PHONY: bench-banks
 bench-banks:
 	@for banks in $(BENCH_BANKS); do \
-	  tests/bench/banks.sh $$banks races order rates peak || exit 1; \
+	  tests/bench/banks.sh $$banks races order peak || exit 1; \
 	  cycles=$$(sed -n 's/^FIGURE peak_cycles \([0-9]*\)$$/\1/p' $(TEST_BUILD)/banks$$banks/tb/peak.log); \
 	  if [ -z "$$cycles" ]; then echo "bench-banks: no peak figure at $$banks banks"; exit 1; fi; \
 	  if [ $$cycles -gt $(PEAK_BOUND) ]; then \

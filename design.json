@@ -71,8 +71,7 @@
       "+test=fill",
       "+test=resets",
       "+test=waits",
-      "+test=order",
-      "+test=rates"
+      "+test=order"
     ]
   },
   "spec": "doc/interface.rst",

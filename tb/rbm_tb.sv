@@ -196,8 +196,8 @@ module rbm_tb;
       "resets": phases = '{"reset_core", "reset_fabric", "reset_both", "reset_edge"};
       "races": phases = '{"races", "ack_merge"};
       "waits": phases = '{"ack_load", "walk_wait", "walk_order"};
-      "order": phases = '{"ack_cover", "restart", "rate_lane", "rate_balanced", "retx_order"};
-      "rates": phases = '{"rate_peaks", "rate_serial", "rate_spread", "rate_starts"};
+      "order": phases = '{"ack_cover", "restart", "rate_lane", "rate_balanced", "rate_peaks", "rate_serial",
+                          "rate_spread", "rate_starts", "retx_order"};
       "rate_open": phases = '{"rate_starts_turn"};
       default: phases = '{name};
     endcase
