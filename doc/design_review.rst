@@ -1616,12 +1616,17 @@ return pool; and the retransmit walker's void reads and slot reuse.
        takes a cycle from the enqueue, so the enqueue keeps to six
        transfers in seven.
      - moderate
-     - None in this release. Both write the lane's one head macro, which
-       takes one write a cycle; the interface specification states the
-       limit, which does not meet the requirement's rate.
-     - table unit test (head-write clash), ``rate_open`` variant
-       ``starts`` (4,148 cycles)
-     - open
+     - A list start may wait in a head hold beside the lane's head macro,
+       and the next start of its flow within four enqueues joins it in one
+       row write, so an end goes beside a start in a cycle that the pairs
+       leave free. Starts whose flows start again only five or more
+       enqueues later still take a row write each, and an end beside them
+       still takes a cycle from the enqueue.
+     - table unit test (head pairs, hold forwards), ``order`` run phase
+       ``rate_starts`` (4,096 cycles), ``rate_open`` run
+       ``rate_starts_turn`` (4,136 cycles)
+     - partly fixed in release 3.6, open for starts of five or more flows
+       in turn
    * - H59
      - The plan's load figures left the clears out: a link macro sees
        about 6/8 of a cycle's use at peak, and free drains a backlog that
@@ -1645,8 +1650,8 @@ Port reading of release 3.3
 
 Release 3.3 (run r27) was driven at its ports again, with few flows and
 long random traffic as well as the rate workloads. Release 3.4 answers
-H61 at its cause. H58, H62 and H63 have no fix yet, and the bench's own
-runs do not reproduce H63's figures.
+H61 at its cause, and release 3.6 answers H62 and H63 at theirs and H58 in
+part.
 
 .. list-table::
    :header-rows: 1
@@ -1681,18 +1686,32 @@ runs do not reproduce H63's figures.
        busy banks, link re-reads of moved stop entries and cycles in which
        no walk has a read ready.
      - serious
-     - None in this release.
-     - ``rate_open`` variant ``spread``
-     - open
+     - Most of the loss came from stop entries. When the walk read its
+       stop entry after the append's link write, the read already named
+       the successor with the list bit set, but the walker treated the
+       plane as moved and re-read the entry for ``TOP_FREE_FIX``. Such a
+       plane now ends inside its list with that successor as its head.
+       The fewer fix reads keep more walks running side by side, so
+       clears no longer fill the return pool early.
+     - ``order`` run phase ``rate_spread`` (4,112 cycles at 8 banks, 4,113 at
+       6, 4,110 at 10), walker unit test
+     - fixed in release 3.6
    * - H63
      - In the peak workloads at eight banks, with the sixteen flows drawn
        at random, four of each flow-bit value on each side, or all free
-       flows even and all replay flows odd, handles and beats were
-       reported at up to 4,145 cycles against 4,128.
+       flows even and all replay flows odd, and each replay list filled
+       one flow after another so that it lies over every bank, handles
+       and beats were reported at up to 4,145 cycles against 4,128. Free
+       and retransmit clashed at the banks, and the free walks that
+       drained fill lists lying in one bank each kept those banks' link
+       write buffers full.
      - serious
-     - None in this release.
-     - ``rate_open`` variants ``peak_random``, ``peak_mixed`` and
-       ``peak_split``, which give 4,115 to 4,123 cycles on releases 3.3
-       and 3.4 at 6 to 10 banks
-     - open: not reproduced by the bench
+     - Retransmit's walk pick avoids the bank at which free's request
+       register and its own clashed, which free reads again in the next
+       cycle, and not only the bank of free's hint. A free walk whose link
+       word names another entry of the bank just read, while that bank's
+       link write buffer is full, lets a waiting walk issue first.
+     - ``order`` run phase ``rate_serial`` (handles 4,118 to 4,122 and beats
+       4,114 to 4,122 cycles at 8 banks), walker unit test
+     - fixed in release 3.6
 

@@ -16,7 +16,10 @@ clock pin within the SDCs' clock-path slew limit of 60 ps, which release
 implemented again from the RTL on the outline, pins and pin order of
 release 2.0's LEF. Figures on this page come from the release run r30 (its
 sign-off report, make log, views and own checks), unless another run is
-named. Earlier releases are described in Kurume-RBM releases.
+named. Earlier releases are described in Kurume-RBM releases. The RTL on
+this branch is already release 3.6's (ID 0x5242_4D07), which has no views
+or signed-off layout yet, so these notes and the views under ``views/``
+belong to release 3.5's commit c7e2a67.
 
 Release 3.5 is not signed off: the static drop at the strap-end feed
 (section Supply feed), the utilization (72.0% of the core routed, against

@@ -4,7 +4,7 @@ Kurume-RBM microarchitecture
 This page fixes the contracts between the units of ``rbm``, so that each unit
 can be written and tested on its own. Sizes, row formats and the table
 operation codes are in ``rbm_pkg``. Cycle numbers count core clock edges.
-The notes describe release 3.3.
+The notes describe release 3.6.
 
 Entries and memories
 --------------------
@@ -188,7 +188,8 @@ takes the macro's cycle, so the buffer neither serves it nor drains then. For
 example, when enqueue stops writing to a descriptor macro that free goes on
 reading, the full buffer costs free no cycle and drains once free reads
 elsewhere. The buffer therefore never holds more than four words, and an
-enqueue write is still granted in the cycle it is presented.
+enqueue write is still granted in the cycle it is presented. The crossbar
+shows ``rbm_free`` which link macros have a full buffer (``link_full``).
 
 Each link macro also has a clear register, with a held bit, a row and a
 2-bit age, for the clears that ``rbm_free`` offers, one for each bank
@@ -296,7 +297,8 @@ them. The walk slot reads the head macro and, for a PSN reader (below),
 the PSN macro. A whole-lane operation also reads the tail macro. Stage 2 forwards each field
 from the youngest write of the lane that has it: within a stage the enqueue
 slot before the walk slot, stage 3 before stage 4 (whose write landed in the
-read cycle), then the held PSN write (below), then the macro. The flow
+read cycle), then the held PSN write (below) or the head hold, then the
+macro. The flow
 compares are made while the pick runs, so the forwarding muxes start from
 flip-flops.
 
@@ -307,14 +309,33 @@ operation is a free end or fix or a replay start, never a free start (see
 the pick below).
 
 Head writes are masked by field. The enqueue writes only its plane's head
-field, and only when its plane has no list. An enqueue and a walk operation
-write the head macro in one cycle only for the same flow, and their fields
-are then merged into one row write. The pick therefore never takes a
-head-writing walk operation (``TOP_FREE_END`` or ``TOP_FREE_FIX`` with a head
-mask) beside an enqueue of another flow in the lane that may write a head,
-that is, an enqueue whose plane has no list by the valid bits, or whose flow
-has a walk operation in stage 2 or a ``TOP_FREE_END`` at the free port that
-may clear them.
+field, and only when its plane starts a list. A list start may wait in the
+lane's head hold (one field, its row and plane, and an age), so that the
+next start of its flow joins it in one row write. The macro takes one row
+write a cycle, chosen in stage 3:
+
+* a walk operation's heads, merged with the enqueue's field when both are
+  of one flow, and with the hold when it has the same row;
+* otherwise a list start that meets the hold of its own row, merged with it;
+* otherwise, while the hold is younger than ``HOLD_WAIT`` (3) cycles, a list
+  start of another flow, so that the starts of up to four flows taken in
+  turn still pair;
+* otherwise the hold, and a list start of another flow parks in its place.
+
+A list start that finds no room parks in the hold. Stage 2 forwards the
+held field from a copy one cycle late, after stages 3 and 4 and ahead of the
+macro, so walk starts, relink operations and register reads see it. The
+pick takes a head-writing walk operation (``TOP_FREE_END`` or
+``TOP_FREE_FIX`` with a head mask) beside an enqueue of another flow in the
+lane that may write a head only when the hold will be empty once both reach
+stage 3. Such an enqueue is one whose plane has no list by the valid bits,
+or whose flow has a walk operation in stage 2 or a ``TOP_FREE_END`` at the
+free port that may clear them. The estimate of the hold counts every
+operation in stages 2 and 3 that may write a head, so it is never lower than
+the hold will be. For example, in the bench's ``rate_starts`` run each of 112
+flows starts lists on its four planes in four enqueues in a row, and an end
+inside a long list comes every 8 cycles: the four starts of a flow take two
+row writes, and each end goes beside a start in a free one.
 
 The tail valid bits (``tail_valid``, one for each flow and plane, 1,024 in
 all) are flip-flops, with one clock gate for each group of 16 rows. The tail
@@ -381,7 +402,8 @@ cycles each).
 
 A walk operation waits for the enqueue only when it clashes with it: a
 relink operation or register read in the enqueue's lane, a head write
-against an enqueue of another flow that may write a head, a PSN writer
+against an enqueue of another flow that may write a head while the head
+hold will not be empty, a PSN writer
 while the writer budget is one, or a free start of the enqueue's own flow.
 The enqueue loses a cycle only to such a leader. Retransmit starts, and free
 starts of other flows, always go beside it.
@@ -482,7 +504,8 @@ the linked ones of the flow from stages 3 and 4. The answer gives
 ``moved_mask`` = ``last_mask`` & ``appended``, the valid bits of the other
 planes of ``last_mask`` are cleared, and ``walk_busy`` clears when
 ``moved_mask`` is zero. A moved plane's head still names the freed stop
-entry. ``rbm_free`` reads the stop entry's link word at least 4 cycles after
+entry. A plane whose stop entry the walk read after the append's link
+write is not moved: the walk gives its successor as the head. ``rbm_free`` reads the stop entry's link word at least 4 cycles after
 the end answer and sends ``TOP_FREE_FIX`` with the successor as the head.
 
 After a core reset the table writes zeros to all 128 rows of its five macros,
@@ -774,10 +797,14 @@ Units
   walk does not match. A descriptor whose full PSN differs is not freed, and
   the walk tries the next plane whose head bits match. A plane's walk stops
   at an entry whose link word has bit 30 clear or at the plane's stop entry
-  (see the table section). The walk ends when no head holds the next PSN or
-  the next PSN is after the item's PSN, with ``TOP_FREE_END`` and, for each
-  moved plane, a link read of its stop entry and ``TOP_FREE_FIX``. Each freed
-  handle leaves on ``free_handle``.
+  (see the table section). A stop entry whose own read already shows bit
+  30 has its successor in hand, the entry that the append linked behind it,
+  so the plane ends inside its list with that successor as its new head.
+  The walk ends when no head holds the next PSN or the next PSN is after
+  the item's PSN, with ``TOP_FREE_END`` and, for each moved plane (one whose
+  stop entry was read before the append's link write), a link read of its
+  stop entry and ``TOP_FREE_FIX``. Each freed handle leaves on
+  ``free_handle``.
 
   Freed entries wait in a return pool of 24 entries. An entry freed from
   inside a list needs a clear of its link word before it goes back to the
@@ -815,6 +842,15 @@ Units
   hop evaluation, which would put the answer's 24-bit compare onto the
   path into the retransmit pick. A wrong hint costs a cycle at most.
 
+  The walk whose read has just come back normally issues first. When its
+  link word names another entry of the bank just read and that bank's link
+  write buffer is full (``link_full`` from the crossbar), a waiting walk
+  issues first instead, and the hint names that walk's read. Walks that
+  drain lists lying in one bank each would otherwise take every free read
+  between them, and those banks' link macros, which also take a clear for
+  each freed entry and the link writes of the enqueues that reuse the
+  entries, would stay full and hold reads back.
+
 ``rbm_retx``
   Queues up to eight requests, starts each with ``TOP_RETX_START`` (waiting
   while refused), and walks each list from the head to its stop entry or to
@@ -839,6 +875,13 @@ Units
   the word's bank does not exist, since a list end's pointer need not name
   a bank, takes its place in the completion queue, gives no beat and
   changes no walk.
+  The read pick of the waiting walks avoids the bank of free's hint. When
+  free's request and retransmit's wait for the same bank, it avoids that
+  bank instead (``free_req_bank``, the bank of free's request register),
+  since free's request stays in its register and reads that bank again
+  once retransmit is granted. The clash comes from the two request
+  registers, so it reaches the pick early, and the late hint still only
+  selects among picks made ahead for each bank.
   Descriptors return through an in-order completion queue of ``NUM_BANKS``
   slots whose pointers carry a wrap bit, and leave through an elastic buffer.
   An empty list, whose valid bit is clear in the start answer, gives one

@@ -55,6 +55,16 @@ Each run has its record (run records "Run r13: release 1.0" to "Run r30:
 release 3.5", which also tells of r28 and r29), from which the figures
 below come.
 
+Release 3.6 (RTL only)
+----------------------
+
+Release 3.6's RTL (ID 0x5242_4D07) mends H62 and H63 and part of H58 of
+the Kurume-RBM design review (section Port reading of release 3.3). It has
+no release commit, views or release run yet. Run r31 (``make final``)
+laid it out with release 3.5's flow to a routed layout with +47.7 ps of
+setup at SS and +10.2 ps of hold at FF in the flow's own timing (run record
+"Run r31: layout of release 3.6's RTL"); no sign-off ran on it.
+
 Release 3.5
 -----------
 
@@ -94,10 +104,9 @@ and pass on 3.4's. The ID reads 0x5242_4D06. The layout is made again from
 the RTL on release 2.0's outline, pins and pin order, with release 3.3's
 flow.
 
-The throughput shortfalls H58 (list starts in one lane) and H62 (free-side
-flows spread over the planes) have no mend in this release and fail the
-bench's ``rate_open`` run, which stays outside the bench list; H63 is not
-reproduced by the bench.
+The throughput shortfalls H58 (list starts in one lane), H62 (free-side
+flows spread over the planes) and H63 (peak workloads with each replay
+list over every bank) have no mend in this release or in 3.5.
 
 Its release run r29 (``make signoff SIGNOFF_FLAGS=--record`` on a clean
 checkout of 8f5743f) did not finish: the session that ran it ended during

@@ -242,6 +242,7 @@ t73d   736dfe8          routed        +48.7   0               +22.5       +10.1 
 t73e   -                routed        +47.1   0               +22.3       +10.1       -         0        -            r30_run.rst (t73d, setup in shift)
 r30    c7e2a67, 83,160  routed        +48.7   0               +22.5       +10.1       -         0        14,386       r30_run.rst
 r30    sign-off, whole  routed        +43.2   0 ends          +22.2       +9.95       -         0        14,386       r30_run.rst, signoff_excerpt.txt
+r31    755d6e2, 76,160  routed        +47.7   0               +26.9       +10.2       -         0        -            r31_run.rst (1,701 hold cells)
 =====  ===============  ============  ======  ==============  ==========  ==========  ========  =======  ===========  ==============================
 
 Runs t7 to t10 change only the floorplan of the table macros, on the r5
@@ -385,3 +386,7 @@ ECOs on that routed database and trials t73a to t73e new layouts from the
 clock tree stage, on the way to moving core_clk's level-1 buffer; r30 is
 release 3.5's release run at c7e2a67, with t73d's layout byte for byte
 (run record "Run r30: release 3.5").
+
+Run r31 lays out release 3.6's RTL (755d6e2) with release 3.5's flow; no
+sign-off run was made on it (run record "Run r31: layout of release
+3.6's RTL").
