@@ -47,10 +47,36 @@ what detailed routing can fill, with 5.0% of the die above 100%. Detailed
 routing ended with 0 violations and the routed repair with 0 router
 markers. The stages took 78, 49, 47, 165 and 104 s from the clock tree on.
 
+Sign-off's timing check alone
+-----------------------------
+
+``signoff run signoff/rbm.toml -j 4 --only timing`` ran on this build with
+its own output folder. These items passed:
+
+::
+
+  PASS  electrical   13 of 13 items passed, 1398 s
+  PASS  parasitics   3 of 3 items passed, 1398 s
+  PASS  slack        36 of 36 items passed, 1401 s
+  PASS  corners      11 of 11 items passed, 1401 s
+
+Its reports give, in ps:
+
+======  ===========================  ===========================
+mode    setup SS, TT, FF             hold SS, TT, FF
+======  ===========================  ===========================
+func    +45.9, +215.2, +288.3        +26.4, +16.0, +10.2
+shift   +214.6, +490.3, +635.8       +26.4, +16.0, +10.2
+======  ===========================  ===========================
+
+The check had not ended when this record was written, so it gave no
+verdict, and it is not a sign-off of the layout.
+
 Not run
 -------
 
-The sign-off command, the project's own checks after layout (targets,
+The whole sign-off, the project's own checks after layout (targets,
 clocks, scan, hold cells, views), the views and the GDS checks were not
 run on this layout, so its utilization, clock tree, drop and power are
-not known against their limits.
+not known against their limits. Placement's own utilization check reads
+69.0% against 65% (``signoff/pending``).
