@@ -658,7 +658,9 @@ rate-lane:
 	tests/bench/run.sh rate_lane
 
 # The rate run that the block does not meet yet, outside the bench list
-# (signoff/pending): list starts of eight flows in turn in one lane
+# (signoff/pending): list starts of eight flows in turn in one lane, with
+# each ACK naming the PSN it was queued with (rate_starts_turn) or its
+# flow's newest entry when it reaches the pin (rate_starts_groups)
 .PHONY: rate-open
 rate-open:
 	tests/bench/run.sh rate_open

@@ -198,7 +198,7 @@ module rbm_tb;
       "waits": phases = '{"ack_load", "walk_wait", "walk_order"};
       "order": phases = '{"ack_cover", "restart", "rate_lane", "rate_balanced", "rate_peaks", "rate_serial",
                           "rate_spread", "rate_starts", "retx_order"};
-      "rate_open": phases = '{"rate_starts_turn"};
+      "rate_open": phases = '{"rate_starts_turn", "rate_starts_groups"};
       default: phases = '{name};
     endcase
   endfunction
@@ -230,6 +230,7 @@ module rbm_tb;
       "rate_balanced": run_rate(1'b0, 1'b1);
       "rate_starts": run_rate_starts();
       "rate_starts_turn": run_rate_starts_turn();
+      "rate_starts_groups": run_rate_starts_groups();
       "rate_spread": run_rate_spread();
       "rate_peaks": run_rate_peaks(1'b0);
       "rate_serial": run_rate_peaks(1'b1);

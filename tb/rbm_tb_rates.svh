@@ -5,6 +5,8 @@
   localparam int STARTS_SHORT_FLOWS = 112;
   localparam int STARTS_GROUP = 4;
   localparam int STARTS_LONG_ACK_PERIOD = 8;
+  localparam int STARTS_GROUPS_CAPACITY = 2048;
+  localparam int STARTS_FULL_MARGIN = 128;
   localparam int unsigned RATE_DRAW_SEED = 32'd4096;
 
   // Enqueues that start a list, one a cycle. Every flow has flow bit 0 equal
@@ -132,6 +134,156 @@
                    list_starts, RATE_TRANSFERS));
   endtask
 
+  // List starts of groups of short flows in one table lane. The group's flows
+  // take plane 0 in turn, then planes 1, 2 and 3, then the next group comes,
+  // and the first group again after the last. A short flow is ACKed once its
+  // plane-3 entry is ENQ_ACK_SLACK cycles old, and every 8 cycles one long
+  // flow one entry further, as in rate_starts. The free port cannot keep up
+  // with this, so the ACKs queue: each one names its flow's newest ackable
+  // entry when it goes to the pin, so a late ACK also covers the flow's next
+  // starts.
+  task automatic rate_start_groups(input string label, input int parity, input int group,
+                                   input int long_parity);
+    int long_flows[STARTS_LONG_FLOWS];
+    int short_flows[STARTS_SHORT_FLOWS];
+    int long_acked[STARTS_LONG_FLOWS];
+    int enqueued[NUM_FLOWS];
+    int due_flow[$];
+    int due_seq[$];
+    int ack_flow[$];
+    int ack_seq[$];
+    longint start;
+    longint enq_done;
+    longint free_done;
+    longint max_live;
+    longint lost_before;
+    int lost_not_full;
+    int next_long;
+    int list_starts;
+
+    // Long lists, then the groups' enqueues from one edge
+    for (int i = 0; i < STARTS_LONG_FLOWS; i++) begin
+      long_flows[i] = 2 * i + long_parity;
+      long_acked[i] = 0;
+    end
+    for (int i = 0; i < STARTS_SHORT_FLOWS; i++) begin
+      short_flows[i] = 2 * (STARTS_LONG_FLOWS + i) + parity;
+    end
+    for (int k = 0; k < STARTS_LONG_LENGTH; k++) begin
+      for (int i = 0; i < STARTS_LONG_FLOWS; i++) begin
+        void'(push_enq(long_flows[i], long_flows[i] % 4, core_cycle + 1));
+      end
+    end
+    wait_enqueued();
+    wait_cycles(50);
+
+    start = core_cycle + 2;
+    enqueued = '{default: 0};
+    for (int n = 0; n < RATE_TRANSFERS; n++) begin
+      int block;
+      int plane;
+      int flow;
+      block = n / (STARTS_GROUP * group);
+      plane = n / group % STARTS_GROUP;
+      flow = short_flows[(block * group + n % group) % STARTS_SHORT_FLOWS];
+      void'(push_enq(flow, plane, start + n));
+      if (plane == STARTS_GROUP - 1) begin
+        due_flow.push_back(flow);
+        due_seq.push_back(enqueued[flow]);
+      end
+      enqueued[flow]++;
+    end
+
+    enq_done = 0;
+    free_done = 0;
+    max_live = 0;
+    lost_before = 0;
+    lost_not_full = 0;
+    next_long = 0;
+    forever begin
+      @(core_tick);
+      if (core_cycle == start - 1) begin
+        clear_counts();
+      end
+
+      // Figures of the edge just taken
+      if (core_cycle >= start) begin
+        if (enq_done == 0 && enq_grants == RATE_TRANSFERS) enq_done = core_cycle;
+        if (free_done == 0 && free_grants == RATE_TRANSFERS) free_done = core_cycle;
+        if (sb.live_count > max_live) max_live = sb.live_count;
+        if (enq_lost > lost_before && CAPACITY - sb.live_count > STARTS_FULL_MARGIN) lost_not_full++;
+        lost_before = enq_lost;
+      end
+      if (enq_done > 0 && free_done > 0) begin
+        break;
+      end
+      if (core_cycle - start > 3 * RATE_TRANSFERS) begin
+        fail($sformatf("rate %s: streams not done after %0d cycles: %0d enqueues, %0d frees",
+                       label, 3 * RATE_TRANSFERS, enq_grants, free_grants));
+        break;
+      end
+
+      // ACKs due for the next edge, in the order they fell due
+      while (due_flow.size() > 0 && sb.history_size(due_flow[0]) > due_seq[0]
+             && sb.enq_cycle_of(due_flow[0], due_seq[0]) + ENQ_ACK_SLACK <= core_cycle + 1) begin
+        ack_flow.push_back(due_flow.pop_front());
+        ack_seq.push_back(-1);
+        void'(due_seq.pop_front());
+      end
+      if (core_cycle + 1 >= start && (core_cycle + 1 - start) % STARTS_LONG_ACK_PERIOD == 0) begin
+        int i;
+        i = next_long % STARTS_LONG_FLOWS;
+        ack_flow.push_back(long_flows[i]);
+        ack_seq.push_back(long_acked[i]);
+        long_acked[i]++;
+        next_long++;
+      end
+
+      // Two ACKs at the pin, so that the next stands there as one is taken
+      while (ack_items.size() < 2 && ack_flow.size() > 0) begin
+        int flow;
+        int seq;
+        flow = ack_flow.pop_front();
+        seq = ack_seq.pop_front();
+        if (seq < 0) begin
+          seq = newest_ackable(flow, core_cycle + 1);
+        end
+        if (seq >= sb.ack_next(flow)) begin
+          push_ack(flow, sb.psn_of(flow, seq), core_cycle + 1);
+        end
+      end
+    end
+
+    note($sformatf("rate %s: 4096th enqueue at cycle %0d, handle at %0d, enq_ready low on %0d cycles (%0d with more than %0d entries free), at most %0d entries live",
+                   label, enq_done - start + 1, free_done - start + 1, enq_lost, lost_not_full,
+                   STARTS_FULL_MARGIN, max_live));
+    $display("FIGURE rate_%s_enq_cycles %0d", label, enq_done - start + 1);
+    $display("FIGURE rate_%s_free_cycles %0d", label, free_done - start + 1);
+    if (max_live > CAPACITY - STARTS_FULL_MARGIN) begin
+      fail($sformatf("rate %s: %0d entries live, within %0d of the %0d entries, so the enqueue figure does not show the rate",
+                     label, max_live, STARTS_FULL_MARGIN, CAPACITY));
+    end
+    if (enq_done - start + 1 > RATE_LIMIT) begin
+      fail($sformatf("rate %s: 4096th enqueue taken at cycle %0d, limit %0d (enq_ready low on %0d cycles)",
+                     label, enq_done - start + 1, RATE_LIMIT, enq_lost));
+    end
+    print_counts({"rate ", label});
+    wait_quiet(4000, {"rate ", label});
+
+    // Enqueues whose plane's last handle had left before their edge
+    list_starts = 0;
+    foreach (short_flows[i]) begin
+      for (int k = 0; k < sb.history_size(short_flows[i]); k++) begin
+        if (k < STARTS_GROUP || sb.history[short_flows[i]][k - STARTS_GROUP].free_cycle
+                                 < sb.enq_cycle_of(short_flows[i], k)) begin
+          list_starts++;
+        end
+      end
+    end
+    note($sformatf("rate %s: %0d of %0d enqueues after the last handle of their list had left", label,
+                   list_starts, RATE_TRANSFERS));
+  endtask
+
   // Sixteen distinct flows from a fixed seed, the first eight on the free
   // side. Parity 0 or 1 asks for that flow bit 0 and -1 for either.
   task automatic draw_flows(input int free_parity[RATE_FLOWS], input int replay_parity[RATE_FLOWS],
@@ -187,6 +339,21 @@
     watchdog_cycles = core_cycle + 30000;
     start_bench();
     rate_starts("starts_turn", 0, 8);
+  endtask
+
+  // Enqueue port, list starts of groups of eight flows, each flow bit 0 value.
+  // Below STARTS_GROUPS_CAPACITY entries the queued ACKs fill the buffer.
+  task automatic run_rate_starts_groups();
+    watchdog_cycles = core_cycle + 60000;
+    start_bench();
+    if (CAPACITY < STARTS_GROUPS_CAPACITY) begin
+      note($sformatf("rate_starts_groups not run: its input needs %0d entries, the block has %0d",
+                     STARTS_GROUPS_CAPACITY, CAPACITY));
+      return;
+    end
+    rate_start_groups("groups_even", 0, 8, 0);
+    rate_reset();
+    rate_start_groups("groups_odd", 1, 8, 1);
   endtask
 
   // Free port, free-side packets over the planes
