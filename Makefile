@@ -690,9 +690,19 @@ bench-banks:
 	done
 	@$(foreach banks,$(PEAK_BANKS),$(call peak_bound,$(banks)))
 
+# The peak workloads that the block does not meet yet, outside CI
+# (signoff/pending): the rate_serial_sets run, the peak workloads with named
+# flow sets, at 6 and 8 banks, and the peak run at 9 banks. Every part runs,
+# and any failure fails the target.
+SETS_BANKS ?= 6 8
 peak-open:
-	tests/bench/banks.sh 9 peak
-	@$(call peak_bound,9)
+	@status=0; \
+	for banks in $(SETS_BANKS); do \
+	  tests/bench/banks.sh $$banks rate_serial_sets || status=1; \
+	done; \
+	tests/bench/banks.sh 9 peak || status=1; \
+	( $(call peak_bound,9) ) || status=1; \
+	exit $$status
 
 # Lost cycles of the peak run by cause, from a probe bound into rbm. The
 # design file names the RTL.

@@ -234,6 +234,7 @@ module rbm_tb;
       "rate_spread": run_rate_spread();
       "rate_peaks": run_rate_peaks(1'b0);
       "rate_serial": run_rate_peaks(1'b1);
+      "rate_serial_sets": run_rate_serial_sets();
       default: begin
         fail($sformatf("no run named %s", name));
         finish_bench();

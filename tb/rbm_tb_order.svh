@@ -776,10 +776,11 @@
   // 4,096 enqueues to the free flows in turn, one a cycle, while each free
   // flow is ACKed every 64 cycles and the replay flows are requested in turn.
   // A free flow's packets go on plane (flow mod 4), or with spread set on
-  // planes 0 to 3 in turn.
+  // planes 0 to 3 in turn. Free flow i is ACKed at cycle 8i, or ack_lead
+  // cycles earlier, and every 64 cycles after that.
   task automatic rate_phase(input string label, input int free_flows[RATE_FLOWS],
                             input int replay_flows[RATE_FLOWS], input bit spread = 1'b0,
-                            input bit replay_by_flow = 1'b0);
+                            input bit replay_by_flow = 1'b0, input int ack_lead = 0);
     longint start;
     longint enq_done;
     longint free_done;
@@ -845,7 +846,7 @@
 
       // Stimulus for the next edge
       for (int i = 0; i < RATE_FLOWS; i++) begin
-        if (free_done == 0 && (core_cycle + 1 - start) % RATE_ACK_PERIOD == 8 * i) begin
+        if (free_done == 0 && (core_cycle + 1 - start + ack_lead) % RATE_ACK_PERIOD == 8 * i) begin
           int newest;
           newest = newest_ackable(free_flows[i], core_cycle + 1);
           if (newest >= 0) begin

@@ -396,3 +396,37 @@
     note($sformatf("peak_split%s: free flows %p, replay flows %p", suffix, free_flows, replay_flows));
     rate_phase({"peak_split", suffix}, free_flows, replay_flows, 1'b0, replay_by_flow);
   endtask
+
+  // Free and retransmit ports, named flow sets with the replay lists filled
+  // one flow after another: two random sets, four flows of each flow bit 0
+  // value on each side alternating, and every free-side flow even with every
+  // replay flow odd. Each set runs twice, the second time with the ACKs one
+  // cycle earlier, as when cycle 0 is the edge before the first enqueue's.
+  // The figures swing by up to 20 cycles with the ACK phase.
+  task automatic run_rate_serial_sets();
+    int free_sets[4][RATE_FLOWS];
+    int replay_sets[4][RATE_FLOWS];
+    string names[4];
+    watchdog_cycles = core_cycle + 150000;
+    start_bench();
+    names = '{"sets_random_a", "sets_random_b", "sets_mixed", "sets_split"};
+    free_sets[0] = '{81, 167, 160, 21, 198, 148, 197, 175};
+    replay_sets[0] = '{89, 180, 15, 165, 38, 4, 176, 29};
+    free_sets[1] = '{25, 132, 42, 234, 22, 174, 47, 8};
+    replay_sets[1] = '{63, 147, 207, 1, 152, 184, 235, 55};
+    free_sets[2] = '{24, 43, 114, 153, 156, 51, 78, 195};
+    replay_sets[2] = '{98, 143, 96, 175, 168, 247, 216, 59};
+    for (int i = 0; i < RATE_FLOWS; i++) begin
+      free_sets[3][i] = 2 * i;
+      replay_sets[3][i] = 2 * i + 1;
+    end
+    for (int lead = 0; lead < 2; lead++) begin
+      for (int set = 0; set < 4; set++) begin
+        if (lead > 0 || set > 0) begin
+          rate_reset();
+        end
+        rate_phase(lead > 0 ? {names[set], "_early"} : names[set], free_sets[set], replay_sets[set],
+                   1'b0, 1'b1, lead);
+      end
+    end
+  endtask
