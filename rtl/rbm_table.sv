@@ -6,9 +6,10 @@
 // walk operation, which uses the head macro. Relink operations and register
 // reads take the whole lane. An operation reads its rows (stage 1), forwards
 // in the writes of its lane that land from the read cycle on and applies the
-// operation (stage 2), then writes and answers the requester (stage 3). A
-// list start can wait in a head hold beside the head macro, so that a walk's
-// head write and an enqueue's list start of two flows go in one cycle. Walks
+// operation (stage 2), then writes and answers the requester (stage 3). List
+// starts can wait in a head hold of a few slots beside the head macro, so
+// that a walk's head write and an enqueue's list start of two flows go in
+// one cycle and the starts of one flow share a row write. Walks
 // learn where their lists end from the link words and from the append notes
 // that the enqueues send out of stage 3, so they never read the tail macro.
 // The lanes share the PSN macro, which holds one flow of each lane in a row.
@@ -161,15 +162,15 @@ module rbm_table
   // The enqueue goes first, then the others in round-robin order from
   // rr_next. Each request is taken if its slot of the lane is still free, it
   // adds no second PSN reader or a writer beyond the budget, its head write
-  // goes beside a list start of another flow in the lane only while the
-  // lane's head hold will be empty, and it is not a free start of the
+  // goes beside a list start of another flow in the lane only while a slot
+  // of the lane's head hold will be free, and it is not a free start of the
   // enqueue's flow: a free start and an enqueue of its flow never go in one
   // cycle, so every enqueue of the flow is either in the walk's list or taken
   // after the start's answer, when no item can join the walk any more. The
   // order moves on only past a leading request that was taken. A leader that
   // has lost LEAD_PATIENCE cycles in a row goes ahead of the enqueue for one
   // cycle. Only a relink operation, a register read, a head write against a
-  // list start while the head hold is taken or a free start of the
+  // list start while the head hold may be full or a free start of the
   // enqueue's flow ever waits for the enqueue, so the enqueue loses at most
   // one cycle in LEAD_PATIENCE + 1 to them.
   localparam int LEAD_PATIENCE = 6;
@@ -524,23 +525,49 @@ module rbm_table
   logic [NUM_LANES-1:0][PLANE_W-1:0] lane_append_plane;
   ptr_t [NUM_LANES-1:0] lane_append_old_tail;
 
-  // Cycles that a held list start waits for the next start of its flow, so
-  // that the starts of up to four flows taken in turn still pair
-  localparam int HOLD_WAIT = 3;
+  // Head hold of each lane: HOLD_SLOTS list starts of the enqueue slot, each
+  // one field with its row and plane. A held start waits up to HOLD_WAIT
+  // cycles for the next start of its flow, so that the starts of up to
+  // HOLD_WAIT flows taken in turn still pair.
+  localparam int HOLD_SLOTS = 4;
+  localparam int HOLD_WAIT = 16;
   localparam int HOLD_WAIT_W = $clog2(HOLD_WAIT + 1);
+  localparam int HOLD_COUNT_W = $clog2(HOLD_SLOTS + 3);
+
+  // First set bit of a slot mask, as a one-hot mask
+  function automatic logic [HOLD_SLOTS-1:0] first_slot(input logic [HOLD_SLOTS-1:0] mask);
+    logic [HOLD_SLOTS-1:0] result;
+    logic found;
+    result = '0;
+    found = 1'b0;
+    for (int i = 0; i < HOLD_SLOTS; i++) begin
+      if (mask[i] && !found) begin
+        result[i] = 1'b1;
+        found = 1'b1;
+      end
+    end
+    return result;
+  endfunction
 
   for (genvar m = 0; m < NUM_LANES; m++) begin : g_lane
-    // Head write hold, one list start of the enqueue slot
-    logic head_hold_valid;
-    logic [HOLD_WAIT_W-1:0] head_hold_age;
-    logic [TABLE_ROW_W-1:0] head_hold_row;
-    logic [PLANE_W-1:0] head_hold_plane;
-    logic [FIELD_W-1:0] head_hold_field;
+    // Head write hold: list starts of the enqueue slot. At most one slot
+    // holds a field of a row and plane, and a held field is newer than the
+    // macro's: every row write of the lane takes all the slots of its row.
+    logic [HOLD_SLOTS-1:0] head_slot_valid;
+    logic [HOLD_SLOTS-1:0][HOLD_WAIT_W-1:0] head_slot_age;
+    logic [HOLD_SLOTS-1:0][TABLE_ROW_W-1:0] head_slot_row;
+    logic [HOLD_SLOTS-1:0][PLANE_W-1:0] head_slot_plane;
+    logic [HOLD_SLOTS-1:0][FIELD_W-1:0] head_slot_field;
+    // The slot that a list start parks in this cycle while it still holds
+    // another, whose field then moves to the copy below
+    logic [HOLD_SLOTS-1:0] head_slot_replace;
 
     // Flow compares for stage 2, made while the pick runs, so that its muxes
     // start from flops. The walk slot compares with both slots of stages 2
-    // and 3 and with the held PSN and head writes, the enqueue slot with both
-    // slots of stages 2 and 3 for the tail fields.
+    // and 3, with the held PSN write and with each slot of the head hold
+    // (a slot that a list start takes over in the pick cycle counts as the
+    // copy of its field), the enqueue slot with both slots of stages 2 and 3
+    // for the tail fields.
     logic s3e_valid;
     logic [FLOW_W-1:0] s3e_flow;
     logic s3w_valid;
@@ -551,7 +578,7 @@ module rbm_table
     logic walk_hit_s3e;
     logic walk_hit_s3w;
     logic walk_hit_held;
-    logic walk_hit_hold;
+    logic [HOLD_SLOTS-1:0] walk_hit_slots;
     logic enq_hit_s2e;
     logic enq_hit_s2w;
     logic enq_hit_s3e;
@@ -562,7 +589,11 @@ module rbm_table
     assign walk_hit_s3e = s3e_valid && s3e_flow == take_req[m].flow;
     assign walk_hit_s3w = s3w_valid && s3w_flow == take_req[m].flow;
     assign walk_hit_held = hold_valid && hold_flow == take_req[m].flow;
-    assign walk_hit_hold = head_hold_valid && head_hold_row == take_req[m].flow[FLOW_W-1:1];
+    always_comb begin
+      for (int i = 0; i < HOLD_SLOTS; i++) begin
+        walk_hit_slots[i] = head_slot_valid[i] && head_slot_row[i] == take_req[m].flow[FLOW_W-1:1];
+      end
+    end
     assign enq_hit_s2e = s2e_valid[m] && s2e_flow[m] == port_req[PORT_ENQ].flow;
     assign enq_hit_s2w = s2w_valid[m] && s2w_req[m].flow == port_req[PORT_ENQ].flow;
     assign enq_hit_s3e = s3e_valid && s3e_flow == port_req[PORT_ENQ].flow;
@@ -581,6 +612,7 @@ module rbm_table
     logic s2w_hit_s4w;
     logic s2w_hit_held;
     logic s2w_hit_hold;
+    logic [HOLD_SLOTS-1:0] s2w_hit_slots;
     logic s2e_hit_s3e;
     logic s2e_hit_s3w;
     logic s2e_hit_s4e;
@@ -610,6 +642,7 @@ module rbm_table
         s2w_hit_s4w <= 1'b0;
         s2w_hit_held <= 1'b0;
         s2w_hit_hold <= 1'b0;
+        s2w_hit_slots <= '0;
         s2e_head[m] <= 1'b0;
         s2w_head[m] <= 1'b0;
       end else begin
@@ -634,7 +667,8 @@ module rbm_table
         s2w_hit_s4e <= walk_hit_s3e;
         s2w_hit_s4w <= walk_hit_s3w;
         s2w_hit_held <= walk_hit_held;
-        s2w_hit_hold <= walk_hit_hold;
+        s2w_hit_hold <= (walk_hit_slots & head_slot_replace) != '0;
+        s2w_hit_slots <= walk_hit_slots & ~head_slot_replace;
         s2e_head[m] <= take_enq[m] && enq_may_head;
         s2w_head[m] <= take_walk[m] && take_head_writer[m];
       end
@@ -728,26 +762,39 @@ module rbm_table
 
     assign tail_read_row = take_enq[m] ? port_req[PORT_ENQ].flow[FLOW_W-1:1] : take_req[m].flow[FLOW_W-1:1];
 
-    // Head writes. A list start of the enqueue slot waits in the hold, where
-    // the next start of its flow joins it, so two starts of a flow share one
-    // row write. While the hold is younger than HOLD_WAIT cycles, starts of
-    // other flows go straight to the macro. The hold goes to the macro with
-    // a start of its flow, with a walk write of its row, when an older hold
-    // meets a start of another flow, which then takes its place, or in a
-    // cycle without a head write. The walk slot's heads go to the macro in
-    // their stage 3, with the enqueue's field when both are of one flow.
+    // Head writes. The macro takes one row write a cycle, chosen in stage 3,
+    // and every row write takes the held fields of its row with it:
+    // * a walk operation's heads, merged with the enqueue's field when both
+    //   are of one flow; a list start of another flow parks in a slot;
+    // * otherwise a list start that meets a held field of its own row;
+    // * otherwise, while no slot has waited HOLD_WAIT cycles, a list start
+    //   of a row that no slot holds, so that held starts wait for their own;
+    // * otherwise the first slot that has waited HOLD_WAIT cycles (or, in a
+    //   cycle without a list start, the first slot that holds a field), and
+    //   a list start of another row parks in a slot.
+    // A start parks in the slot of its own row and plane if there is one,
+    // else in a free slot, else in a slot whose row is written this cycle.
     logic enq_head;
     logic walk_head;
     logic joint_head;
     logic enq_alone;
-    logic hold_enq_row;
-    logic hold_walk_row;
-    logic hold_young;
+    logic enq_pair;
     logic enq_direct;
     logic enq_to_macro;
-    logic hold_to_macro;
+    logic slot_old_any;
+    logic slot_evict;
     logic head_park;
-    logic hold_next;
+    logic [HOLD_SLOTS-1:0] slot_walk_row;
+    logic [HOLD_SLOTS-1:0] slot_enq_row;
+    logic [HOLD_SLOTS-1:0] slot_enq_plane;
+    logic [HOLD_SLOTS-1:0] slot_old;
+    logic [HOLD_SLOTS-1:0] slot_first;
+    logic [HOLD_SLOTS-1:0] slot_evict_row;
+    logic [HOLD_SLOTS-1:0] slot_to_macro;
+    logic [HOLD_SLOTS-1:0] slot_target;
+    logic [HOLD_SLOTS-1:0][HOLD_SLOTS-1:0] slot_same_row;
+    logic [TABLE_ROW_W-1:0] evict_row;
+    logic [FIELD_W-1:0] slot_out_field [NUM_PLANES];
     planes_t hold_plane_mask;
     planes_t stage_head_mask;
 
@@ -755,18 +802,69 @@ module rbm_table
     assign walk_head = s3w_valid && s3w_head_mask != '0;
     assign joint_head = enq_head && walk_head && s3e_flow == s3w_flow;
     assign enq_alone = enq_head && !joint_head;
-    assign hold_enq_row = head_hold_valid && s3e_flow[FLOW_W-1:1] == head_hold_row;
-    assign hold_walk_row = head_hold_valid && s3w_flow[FLOW_W-1:1] == head_hold_row;
-    assign hold_young = head_hold_valid && head_hold_age != HOLD_WAIT_W'(HOLD_WAIT);
-    assign enq_direct = enq_alone && !walk_head && hold_young && !hold_enq_row;
-    assign enq_to_macro = joint_head || enq_direct || (enq_alone && !walk_head && hold_enq_row);
-    assign hold_to_macro = head_hold_valid && (walk_head ? hold_walk_row : !enq_direct);
-    assign head_park = enq_alone && !enq_to_macro;
-    assign hold_next = head_park || (head_hold_valid && !hold_to_macro);
 
     always_comb begin
+      for (int i = 0; i < HOLD_SLOTS; i++) begin
+        slot_walk_row[i] = head_slot_valid[i] && head_slot_row[i] == s3w_flow[FLOW_W-1:1];
+        slot_enq_row[i] = head_slot_valid[i] && head_slot_row[i] == s3e_flow[FLOW_W-1:1];
+        slot_enq_plane[i] = slot_enq_row[i] && head_slot_plane[i] == s3e_plane;
+        slot_old[i] = head_slot_valid[i] && head_slot_age[i] == HOLD_WAIT_W'(HOLD_WAIT);
+      end
+      // The slots of one row as the first, compared apart from the choice
+      for (int i = 0; i < HOLD_SLOTS; i++) begin
+        for (int j = 0; j < HOLD_SLOTS; j++) begin
+          slot_same_row[i][j] = head_slot_valid[i] && head_slot_row[i] == head_slot_row[j];
+        end
+      end
+      slot_old_any = slot_old != '0;
+      slot_first = first_slot(slot_old_any ? slot_old : head_slot_valid);
+      evict_row = '0;
+      slot_evict_row = '0;
+      for (int i = 0; i < HOLD_SLOTS; i++) begin
+        if (slot_first[i]) begin
+          evict_row = head_slot_row[i];
+        end
+        for (int j = 0; j < HOLD_SLOTS; j++) begin
+          if (slot_same_row[i][j] && slot_first[j]) begin
+            slot_evict_row[i] = 1'b1;
+          end
+        end
+      end
+    end
+
+    assign enq_pair = enq_alone && !walk_head && slot_enq_row != '0;
+    assign enq_direct = enq_alone && !walk_head && !enq_pair && !slot_old_any;
+    assign enq_to_macro = joint_head || enq_pair || enq_direct;
+    assign slot_evict = !walk_head && !enq_pair && !enq_direct && head_slot_valid != '0;
+    assign head_park = enq_alone && !enq_to_macro;
+
+    always_comb begin
+      if (walk_head) begin
+        slot_to_macro = slot_walk_row;
+      end else if (enq_pair) begin
+        slot_to_macro = slot_enq_row;
+      end else if (slot_evict) begin
+        slot_to_macro = slot_evict_row;
+      end else begin
+        slot_to_macro = '0;
+      end
+      if (slot_enq_plane != '0) begin
+        slot_target = slot_enq_plane;
+      end else if (head_slot_valid != '1) begin
+        slot_target = first_slot(~head_slot_valid);
+      end else begin
+        slot_target = first_slot(slot_to_macro);
+      end
+      head_slot_replace = head_park ? slot_target & head_slot_valid : '0;
       for (int q = 0; q < NUM_PLANES; q++) begin
-        hold_plane_mask[q] = hold_to_macro && head_hold_plane == PLANE_W'(q);
+        hold_plane_mask[q] = 1'b0;
+        slot_out_field[q] = '0;
+        for (int i = 0; i < HOLD_SLOTS; i++) begin
+          if (slot_to_macro[i] && head_slot_plane[i] == PLANE_W'(q)) begin
+            hold_plane_mask[q] = 1'b1;
+            slot_out_field[q] = slot_out_field[q] | head_slot_field[i];
+          end
+        end
       end
       stage_head_mask = (enq_to_macro ? s3e_head_mask : '0) | (walk_head ? s3w_head_mask : '0);
     end
@@ -778,13 +876,13 @@ module rbm_table
         head_wdata = '0;
         head_wmask = '1;
       end else begin
-        head_write = hold_to_macro || walk_head || enq_direct;
+        head_write = walk_head || enq_to_macro || slot_evict;
         if (walk_head) begin
           head_write_row = s3w_flow[FLOW_W-1:1];
-        end else if (enq_direct) begin
+        end else if (enq_to_macro) begin
           head_write_row = s3e_flow[FLOW_W-1:1];
         end else begin
-          head_write_row = head_hold_row;
+          head_write_row = evict_row;
         end
         head_wmask = field_bits(stage_head_mask | hold_plane_mask);
         for (int q = 0; q < NUM_PLANES; q++) begin
@@ -793,66 +891,66 @@ module rbm_table
           end else if (walk_head && s3w_head_mask[q]) begin
             head_wdata[FIELD_W*q +: FIELD_W] = s3w_head[FIELD_W*q +: FIELD_W];
           end else begin
-            head_wdata[FIELD_W*q +: FIELD_W] = head_hold_field;
+            head_wdata[FIELD_W*q +: FIELD_W] = slot_out_field[q];
           end
         end
       end
     end
 
-    // A copy of the hold, one cycle late, for the stage 2 behind a read that
-    // the hold's write did not reach
+    // A copy of the field that a parking start replaces, one cycle late, for
+    // the stage 2 behind a read that the field's write did not reach. The
+    // other slots keep their fields in the cycle after they are written.
     logic [PLANE_W-1:0] head_held_plane;
     logic [FIELD_W-1:0] head_held_field;
 
     always_ff @(posedge clk) begin
       if (rst || !table_ready) begin
-        head_hold_valid <= 1'b0;
-        head_hold_age <= '0;
-        head_hold_row <= '0;
-        head_hold_plane <= '0;
-        head_hold_field <= '0;
+        head_slot_valid <= '0;
+        head_slot_age <= '0;
+        head_slot_row <= '0;
+        head_slot_plane <= '0;
+        head_slot_field <= '0;
         head_held_plane <= '0;
         head_held_field <= '0;
       end else begin
-        head_hold_valid <= hold_next;
-        if (head_park) begin
-          head_hold_age <= '0;
-          head_hold_row <= s3e_flow[FLOW_W-1:1];
-          head_hold_plane <= s3e_plane;
-          head_hold_field <= {s3e_tag, s3e_entry};
-        end else if (hold_young) begin
-          head_hold_age <= head_hold_age + HOLD_WAIT_W'(1);
-        end
-        if (head_hold_valid) begin
-          head_held_plane <= head_hold_plane;
-          head_held_field <= head_hold_field;
+        for (int i = 0; i < HOLD_SLOTS; i++) begin
+          if (head_park && slot_target[i]) begin
+            head_slot_valid[i] <= 1'b1;
+            head_slot_age[i] <= '0;
+            head_slot_row[i] <= s3e_flow[FLOW_W-1:1];
+            head_slot_plane[i] <= s3e_plane;
+            head_slot_field[i] <= {s3e_tag, s3e_entry};
+          end else if (slot_to_macro[i]) begin
+            head_slot_valid[i] <= 1'b0;
+          end else if (head_slot_valid[i] && !slot_old[i]) begin
+            head_slot_age[i] <= head_slot_age[i] + HOLD_WAIT_W'(1);
+          end
+          if (head_slot_replace[i]) begin
+            head_held_plane <= head_slot_plane[i];
+            head_held_field <= head_slot_field[i];
+          end
         end
       end
     end
 
     // Head pair for the pick: a head write of the walk slot may go beside a
-    // list start of another flow only if the hold will be empty when both
-    // reach stage 3. The stage-2 flags count every operation that may write
-    // a head, so the hold is never fuller than this says. The walk flag is
-    // exact beside an enqueue, since only the relink operations, which take
-    // the whole lane, can be flagged without writing.
+    // list start of another flow only if a slot will be free when both reach
+    // stage 3. Only a start beside a walk head write adds a held field, so
+    // the slots then hold at most those held now and one for each such pair
+    // in stages 2 and 3. The stage-2 flags count every operation that may
+    // write a head, so the count is never lower than the slots will be.
     logic s2_joint;
-    logic next_row_enq;
-    logic hold_after;
+    logic [HOLD_COUNT_W-1:0] hold_bound;
 
     assign s2_joint = s2e_head[m] && s2w_head[m] && s2e_flow[m] == s2w_req[m].flow;
-    assign next_row_enq = head_park ? s3e_flow[FLOW_W-1:1] == s2e_flow[m][FLOW_W-1:1]
-                                    : head_hold_row == s2e_flow[m][FLOW_W-1:1];
 
     always_comb begin
-      if (s2e_head[m] && !s2_joint) begin
-        hold_after = s2w_head[m] || !(hold_next && next_row_enq);
-      end else begin
-        hold_after = s2w_head[m] && hold_next;
-      end
+      hold_bound = HOLD_COUNT_W'($countones(head_slot_valid));
+      hold_bound = hold_bound + HOLD_COUNT_W'(walk_head && enq_alone);
+      hold_bound = hold_bound + HOLD_COUNT_W'(s2e_head[m] && s2w_head[m] && !s2_joint);
     end
 
-    assign head_pair[m] = !hold_after;
+    assign head_pair[m] = hold_bound < HOLD_COUNT_W'(HOLD_SLOTS);
 
     always_comb begin
       if (!table_ready) begin
@@ -933,9 +1031,18 @@ module rbm_table
           head_field = s4e_head[FIELD_W*q +: FIELD_W];
         end else if (s2w_hit_s4w && s4w_head_mask[q]) begin
           head_field = s4w_head[FIELD_W*q +: FIELD_W];
-        end else begin
+        end else if (s2w_hit_hold && head_held_plane == PLANE_W'(q)) begin
           head_field = head_held_field;
-          head_forward[q] = s2w_hit_hold && head_held_plane == PLANE_W'(q);
+        end else begin
+          // At most one slot holds a field of the row and plane
+          head_field = '0;
+          head_forward[q] = 1'b0;
+          for (int i = 0; i < HOLD_SLOTS; i++) begin
+            if (s2w_hit_slots[i] && head_slot_plane[i] == PLANE_W'(q)) begin
+              head_field = head_field | head_slot_field[i];
+              head_forward[q] = 1'b1;
+            end
+          end
         end
         walk_head_row[FIELD_W*q +: FIELD_W] = head_forward[q] ? head_field : head_rdata[FIELD_W*q +: FIELD_W];
         if (s2w_hit_s3e && s3e_tail_mask[q]) begin

@@ -91,7 +91,16 @@ module table_tb;
   int head_waits = 0;
   int head_pairs = 0;
   int head_hold_forwards = 0;
+  int head_held_forwards = 0;
   int head_passes = 0;
+  int head_slot_pairs = 0;
+  int head_evicts = 0;
+  int head_idle_evicts = 0;
+  int head_gathers = 0;
+  int head_overwrites = 0;
+  int head_replaces = 0;
+  int head_slots_full = 0;
+  int head_slots_most = 0;
   int lane_pairs = 0;
 
   function automatic logic psn_reader(table_req_t r);
@@ -349,6 +358,7 @@ module table_tb;
   logic running = 1'b0;
   logic checking = 1'b1;
   logic write_heavy = 1'b0;
+  logic head_heavy = 1'b0;
 
   function automatic table_req_t random_req(int port);
     table_req_t r;
@@ -386,6 +396,24 @@ module table_tb;
           r.last_mask = 4'hF;
         end
         3: r.op = (pick < 5) ? TOP_RL_SPLICE : TOP_RL_START;
+        default: begin
+        end
+      endcase
+    end
+    // Eight flows of lane 0, whose lists the frees often empty, and head
+    // writes of the free port in most cycles, so that list starts of more
+    // rows than the head hold has slots meet head writes. Eight flows, with
+    // the six above, keep the walk holds within their 24 entries.
+    if (head_heavy) begin
+      r.flow = 8'(140 + 2 * $urandom_range(0, 7));
+      case (port)
+        1: begin
+          r.op = (pick < 2) ? TOP_FREE_START : (pick < 5) ? TOP_FREE_END : TOP_FREE_FIX;
+          r.head_mask = 4'($urandom_range(1, 15));
+          r.last_mask = ($urandom_range(0, 1) == 0) ? 4'hF : 4'($urandom);
+        end
+        2: r.op = TOP_RETX_START;
+        3: r.op = (pick < 8) ? TOP_RL_PROBE : TOP_REG_READ;
         default: begin
         end
       endcase
@@ -638,21 +666,85 @@ module table_tb;
       end
       held += int'(dut.hold_valid);
 
-      // No head write is lost: a held list start, a walk's head write and a
-      // list start of a third row never meet in one lane
-      if (dut.g_lane[0].head_hold_valid && dut.g_lane[0].walk_head && dut.g_lane[0].enq_alone
-          && !dut.g_lane[0].hold_walk_row) begin
-        $display("ERROR cycle %0d lane 0: head write lost, hold and two rows write", cycles);
-        errors++;
+      // No head write is lost: a list start that parks finds a free slot, the
+      // slot of its own row and plane, or one that goes to the macro in this
+      // cycle; no two slots hold one row and plane; and every slot that goes
+      // to the macro goes with a write of its row
+      for (int m = 0; m < 2; m++) begin
+        logic [dut.HOLD_SLOTS-1:0] slot_valid;
+        logic [dut.HOLD_SLOTS-1:0] slot_target;
+        logic [dut.HOLD_SLOTS-1:0] slot_out;
+        logic [dut.HOLD_SLOTS-1:0] slot_own;
+        logic [6:0] slot_row [dut.HOLD_SLOTS];
+        logic [1:0] slot_plane [dut.HOLD_SLOTS];
+        logic park;
+        logic write;
+        logic [6:0] write_row;
+        if (m == 0) begin
+          slot_valid = dut.g_lane[0].head_slot_valid;
+          slot_target = dut.g_lane[0].slot_target;
+          slot_out = dut.g_lane[0].slot_to_macro;
+          slot_own = dut.g_lane[0].slot_enq_plane;
+          park = dut.g_lane[0].head_park;
+          write = dut.g_lane[0].head_write;
+          write_row = dut.g_lane[0].head_write_row;
+          for (int i = 0; i < dut.HOLD_SLOTS; i++) begin
+            slot_row[i] = dut.g_lane[0].head_slot_row[i];
+            slot_plane[i] = dut.g_lane[0].head_slot_plane[i];
+          end
+          head_slot_pairs += int'(dut.g_lane[0].enq_pair);
+          head_hold_forwards += int'(dut.s2w_valid[0] && dut.g_lane[0].s2w_hit_slots != '0);
+          head_held_forwards += int'(dut.s2w_valid[0] && dut.g_lane[0].s2w_hit_hold);
+          head_passes += int'(dut.g_lane[0].enq_direct);
+          head_evicts += int'(dut.g_lane[0].slot_evict && dut.g_lane[0].head_park);
+          head_idle_evicts += int'(dut.g_lane[0].slot_evict && !dut.g_lane[0].enq_head);
+          head_replaces += int'(dut.g_lane[0].head_slot_replace != '0);
+        end else begin
+          slot_valid = dut.g_lane[1].head_slot_valid;
+          slot_target = dut.g_lane[1].slot_target;
+          slot_out = dut.g_lane[1].slot_to_macro;
+          slot_own = dut.g_lane[1].slot_enq_plane;
+          park = dut.g_lane[1].head_park;
+          write = dut.g_lane[1].head_write;
+          write_row = dut.g_lane[1].head_write_row;
+          for (int i = 0; i < dut.HOLD_SLOTS; i++) begin
+            slot_row[i] = dut.g_lane[1].head_slot_row[i];
+            slot_plane[i] = dut.g_lane[1].head_slot_plane[i];
+          end
+          head_slot_pairs += int'(dut.g_lane[1].enq_pair);
+          head_hold_forwards += int'(dut.s2w_valid[1] && dut.g_lane[1].s2w_hit_slots != '0);
+          head_held_forwards += int'(dut.s2w_valid[1] && dut.g_lane[1].s2w_hit_hold);
+          head_passes += int'(dut.g_lane[1].enq_direct);
+          head_evicts += int'(dut.g_lane[1].slot_evict && dut.g_lane[1].head_park);
+          head_idle_evicts += int'(dut.g_lane[1].slot_evict && !dut.g_lane[1].enq_head);
+          head_replaces += int'(dut.g_lane[1].head_slot_replace != '0);
+        end
+        if (park && (slot_target == '0 || (slot_target & slot_valid & ~slot_out & ~slot_own) != '0
+                     || $countones(slot_target) != 1)) begin
+          $display("ERROR cycle %0d lane %0d: head write lost, a list start parks in no slot or over another row's (slots %b, target %b)",
+                   cycles, m, slot_valid, slot_target);
+          errors++;
+        end
+        for (int i = 0; i < dut.HOLD_SLOTS; i++) begin
+          if (slot_out[i] && (!write || write_row != slot_row[i])) begin
+            $display("ERROR cycle %0d lane %0d: slot %0d leaves without a write of its row", cycles, m, i);
+            errors++;
+          end
+          for (int j = i + 1; j < dut.HOLD_SLOTS; j++) begin
+            if (slot_valid[i] && slot_valid[j] && slot_row[i] == slot_row[j] && slot_plane[i] == slot_plane[j]) begin
+              $display("ERROR cycle %0d lane %0d: slots %0d and %0d hold row %0d plane %0d", cycles, m, i, j,
+                       slot_row[i], slot_plane[i]);
+              errors++;
+            end
+          end
+        end
+        head_gathers += int'($countones(slot_out) >= 2);
+        head_overwrites += int'(park && slot_own != '0);
+        head_slots_full += int'(slot_valid == '1);
+        if ($countones(slot_valid) > head_slots_most) begin
+          head_slots_most = $countones(slot_valid);
+        end
       end
-      if (dut.g_lane[1].head_hold_valid && dut.g_lane[1].walk_head && dut.g_lane[1].enq_alone
-          && !dut.g_lane[1].hold_walk_row) begin
-        $display("ERROR cycle %0d lane 1: head write lost, hold and two rows write", cycles);
-        errors++;
-      end
-      head_hold_forwards += int'(dut.s2w_valid[0] && dut.g_lane[0].s2w_hit_hold);
-      head_hold_forwards += int'(dut.s2w_valid[1] && dut.g_lane[1].s2w_hit_hold);
-      head_passes += int'(dut.g_lane[0].enq_direct) + int'(dut.g_lane[1].enq_direct);
 
       // Hold entries: one at most for a flow, and both kinds waiting on one
       // flow with either kind first
@@ -865,6 +957,132 @@ module table_tb;
     end
   endtask
 
+  // List starts of `group` flows of one lane in every cycle, plane by plane
+  // in turn over the flows, so that a flow's next start comes `group`
+  // enqueues after its last, while every 8 cycles a free walk of one of four
+  // long flows of the lane ends inside its list and writes a head. The head
+  // hold pairs the starts of each flow, so up to HOLD_WAIT flows in turn the
+  // enqueue is never refused. Register reads check every head row after.
+  task automatic starts_turn_case(int first_flow, int group, int long_first, logic full_rate);
+    longint base;
+    int refused_before;
+    int pairs_before;
+    int length;
+    base = cycles + 4;
+    refused_before = enq_refused;
+    pairs_before = head_pairs;
+    for (int k = 0; k < 4; k++) begin
+      void'(schedule(0, base + k, enq_req(long_first + 2 * k, k, 12'h600 + k, 6000 + k), 1'b0));
+      void'(schedule(0, base + 4 + k, enq_req(long_first + 2 * k, k, 12'h610 + k, 6010 + k), 1'b0));
+    end
+    base += 12;
+    length = 4 * group;
+    for (int q = 0; q < 4; q++) begin
+      for (int j = 0; j < group; j++) begin
+        void'(schedule(0, base + q * group + j, enq_req(first_flow + 2 * j, q, 12'h700 + q * group + j, 7000 + q), 1'b0));
+      end
+    end
+    for (int i = 0; i + 4 < length; i += 8) begin
+      int k;
+      k = (i / 8) % 4;
+      void'(schedule(1, base + i, op_req(TOP_FREE_START, long_first + 2 * k), 1'b0));
+      void'(schedule(1, base + i + 4, end_req(long_first + 2 * k, 4'b0001 << k, 4'b0000, 4'b0000, 6100 + i), 1'b1));
+    end
+    repeat (length + 30) @(posedge clk);
+    for (int j = 0; j < group; j++) begin
+      void'(schedule(3, cycles + 2 + j, op_req(TOP_REG_READ, first_flow + 2 * j), 1'b0));
+    end
+    for (int k = 0; k < 4; k++) begin
+      void'(schedule(3, cycles + 2 + group + k, op_req(TOP_REG_READ, long_first + 2 * k), 1'b0));
+    end
+    repeat (group + 12) @(posedge clk);
+    if (plan[0].size() != 0 || plan[1].size() != 0 || plan[3].size() != 0) begin
+      $display("ERROR list starts in turn: requests left over");
+      errors++;
+    end
+    $display("list starts of %0d flows in turn: %0d enqueues, enqueue refused in %0d cycles, %0d head writes beside a start",
+             group, length, enq_refused - refused_before, head_pairs - pairs_before);
+    if (full_rate && enq_refused != refused_before) begin
+      $display("ERROR list starts of %0d flows in turn: the enqueue port was refused in %0d cycles", group, enq_refused - refused_before);
+      errors++;
+    end
+  endtask
+
+  // The head hold's slots filled by list starts beside head writes, then
+  // list starts of other rows, which pass the young slots and then take the
+  // place of the old ones, while retransmit starts read the first held row
+  // in every cycle; then a held start whose list is freed and started again
+  // beside a head write. The starts are of lane-0 flows without lists, as
+  // many as the hold's size and wait ask for.
+  task automatic hold_fill_case();
+    longint base;
+    table_req_t fix;
+    int long_flow;
+    int n;
+    int fill [$];
+    int pass [$];
+    long_flow = 76;
+    for (int f = 16; f < 256; f += 2) begin
+      if (model_valid[f] == 0 && !(f inside {long_flow, 192, 194, 196, 12, 200})) begin
+        if (fill.size() < dut.HOLD_SLOTS) begin
+          fill.push_back(f);
+        end else if (pass.size() < (dut.HOLD_WAIT + 8 + 3) / 4) begin
+          pass.push_back(f);
+        end
+      end
+    end
+    if (pass.size() < (dut.HOLD_WAIT + 8 + 3) / 4) begin
+      $display("ERROR head hold fill case: %0d flows without lists, too few", fill.size() + pass.size());
+      errors++;
+    end
+    base = cycles + 4;
+    void'(schedule(0, base, enq_req(long_flow, 0, 12'h800, 8000), 1'b0));
+    void'(schedule(0, base + 1, enq_req(long_flow, 0, 12'h801, 8001), 1'b0));
+    void'(schedule(1, base + 2, op_req(TOP_FREE_START, long_flow), 1'b0));
+    base += 6;
+    fix = op_req(TOP_FREE_FIX, long_flow);
+    fix.head_mask = 4'b0001;
+    fix.done = 1'b0;
+    foreach (fill[i]) begin
+      fix.heads = 64'(16'h5800 + 16'(i));
+      void'(schedule(1, base + i, fix, 1'b0));
+      void'(schedule(0, base + i, enq_req(fill[i], 0, 12'h810 + i, 8100), 1'b0));
+    end
+    n = 0;
+    foreach (pass[j]) begin
+      for (int q = 0; q < 4; q++) begin
+        void'(schedule(0, base + fill.size() + n, enq_req(pass[j], q, 12'h900 + n, 8200), 1'b0));
+        n++;
+      end
+    end
+    for (int i = dut.HOLD_WAIT - 4; i < dut.HOLD_WAIT + 18; i++) begin
+      void'(schedule(2, base + i, op_req(TOP_RETX_START, fill[0]), 1'b0));
+    end
+    base += fill.size() + n + fill.size() + 4;
+    fix.heads = 64'h5810;
+    void'(schedule(1, base, fix, 1'b0));
+    void'(schedule(0, base, enq_req(192, 1, 12'h850, 8500), 1'b0));
+    void'(schedule(1, base + 1, op_req(TOP_FREE_START, 192), 1'b0));
+    void'(schedule(1, base + 3, end_req(192, 4'b0000, 4'b0010, 4'b0000, 8600), 1'b0));
+    for (int i = 1; i < 6; i++) begin
+      void'(schedule(0, base + i, enq_req(194 + 2 * (i / 4), i % 4, 12'h851 + i, 8501), 1'b0));
+    end
+    fix.heads = 64'h5811;
+    fix.done = 1'b1;
+    void'(schedule(1, base + 6, fix, 1'b0));
+    void'(schedule(0, base + 6, enq_req(192, 1, 12'h860, 8600), 1'b0));
+    void'(schedule(3, base + 14, op_req(TOP_REG_READ, 192), 1'b0));
+    void'(schedule(3, base + 15, op_req(TOP_REG_READ, long_flow), 1'b0));
+    foreach (fill[i]) begin
+      void'(schedule(3, base + 16 + i, op_req(TOP_REG_READ, fill[i]), 1'b0));
+    end
+    repeat (base + 30 + fill.size() - cycles) @(posedge clk);
+    if (plan[0].size() != 0 || plan[1].size() != 0 || plan[2].size() != 0 || plan[3].size() != 0) begin
+      $display("ERROR head hold fill case: requests left over");
+      errors++;
+    end
+  endtask
+
   // Register reads of the random flows
   task automatic read_back();
     longint base;
@@ -915,6 +1133,10 @@ module table_tb;
     enqueue_after_end_case(1, 54);
     enqueue_after_end_case(0, 57);
     enqueue_rate_case(4000);
+    starts_turn_case(100, 8, 60, 1'b1);
+    starts_turn_case(161, 16, 61, 1'b1);
+    starts_turn_case(130, 4, 68, 1'b1);
+    hold_fill_case();
     drain();
 
     // Random phases
@@ -928,6 +1150,9 @@ module table_tb;
     write_heavy = 1'b1;
     repeat (20000) @(posedge clk);
     write_heavy = 1'b0;
+    head_heavy = 1'b1;
+    repeat (20000) @(posedge clk);
+    head_heavy = 1'b0;
     drain();
     read_back();
 
@@ -963,8 +1188,10 @@ module table_tb;
              notes, appended_moves, pipe_moves[1], pipe_moves[2]);
     $display("enqueue onto a list emptied in the same/previous cycle: %0d %0d, head writes waiting for an enqueue %0d",
              emptied_enqueue[0], emptied_enqueue[1], head_waits);
-    $display("head writes taken beside a list start of another flow %0d, forwarded from the head hold %0d times, list starts past the hold %0d",
-             head_pairs, head_hold_forwards, head_passes);
+    $display("head writes taken beside a list start of another flow %0d, forwarded from the head hold's slots %0d times and from the copy of a replaced field %0d times, list starts past the hold %0d",
+             head_pairs, head_hold_forwards, head_held_forwards, head_passes);
+    $display("head hold: starts paired with a held field %0d, held fields written for a parking start %0d and in cycles without a start %0d, writes taking two or more slots %0d, starts parked over their own row and plane %0d, fields replaced %0d, all slots full in %0d cycles, at most %0d slots",
+             head_slot_pairs, head_evicts, head_idle_evicts, head_gathers, head_overwrites, head_replaces, head_slots_full, head_slots_most);
     $display("same-flow at distance 1/2/3: %0d %0d %0d, PSN port refusals %0d, longest wait %0d, enqueue refused %0d",
              forwards[1], forwards[2], forwards[3], psn_blocked, longest_wait, enq_refused);
     $display("two PSN writers taken in %0d cycles, a write held in %0d, forwarded from the hold register %0d times, leader ahead of the enqueue %0d times",
@@ -982,7 +1209,9 @@ module table_tb;
         || same_cycle[TOP_FREE_END] == 0 || same_cycle[TOP_FREE_FIX] == 0
         || same_cycle[TOP_RETX_START] == 0 || pipe_moves[1] == 0 || pipe_moves[2] == 0 || appended_moves == 0
         || emptied_enqueue[0] == 0 || emptied_enqueue[1] == 0 || head_waits == 0 || notes == 0
-        || head_pairs == 0 || head_hold_forwards == 0 || head_passes == 0) begin
+        || head_pairs == 0 || head_hold_forwards == 0 || head_passes == 0 || head_held_forwards == 0
+        || head_slot_pairs == 0 || head_evicts == 0 || head_idle_evicts == 0 || head_gathers == 0
+        || head_overwrites == 0 || head_replaces == 0 || head_slots_full == 0) begin
       $display("ERROR a case was never reached");
       errors++;
     end
