@@ -882,6 +882,20 @@ Units
   once retransmit is granted. The clash comes from the two request
   registers, so it reaches the pick early, and the late hint still only
   selects among picks made ahead for each bank.
+  The first read of a start answer issues in the answer's cycle unless its
+  head lies in the bank that free uses and a waiting walk can read in
+  another bank. That walk then reads, and the new walk waits for its turn
+  like the others. Replay lists filled one flow after another often start
+  in one bank, for example lists of 96 entries at 6 or 8 banks, and their
+  first reads would otherwise meet free there.
+  While free names a bank and retransmit's own read is in its request
+  register, the pick also passes over a walk in that read's bank when a
+  waiting walk clear of free's bank lies elsewhere, and the turn stays with the walk passed over,
+  which normally reads in the next cycle. Walks of such lists that read in
+  turn keep step from bank to bank, so that every waiting walk sits in the
+  bank that free reads next and the pick has no other choice. Reading the
+  walks in two banks at least breaks that step, and keeping the turn
+  delays the walk passed over by about one read.
   Descriptors return through an in-order completion queue of ``NUM_BANKS``
   slots whose pointers carry a wrap bit, and leave through an elastic buffer.
   An empty list, whose valid bit is clear in the start answer, gives one

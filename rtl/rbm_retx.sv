@@ -326,11 +326,13 @@ module rbm_retx
   end
 
   // Read issue. The walk that the start answer opens goes first, for the
-  // latency of the first beat. Other walks take turns and avoid the bank that
-  // free uses in the same cycle. When no walk waits for its turn, the walk
-  // whose link word is back reads on in the same cycle, so that the last
-  // walks of a burst hop in two cycles. The bypass does not look at free's
-  // bank, which would lengthen the path from free into the slot state.
+  // latency of the first beat, unless its head lies in the bank that free
+  // uses and a waiting walk can read elsewhere. Other walks take turns and
+  // avoid the bank that free uses in the same cycle. When no walk waits for
+  // its turn, the walk whose link word is back reads on in the same cycle,
+  // so that the last walks of a burst hop in two cycles. The bypass does not
+  // look at free's bank, which would lengthen the path from free into the
+  // slot state.
   logic load_ok;
   logic cq_alloc_ready;
   logic [TAG_W-1:0] cq_alloc_tag;
@@ -374,12 +376,22 @@ module rbm_retx
   // in its register and reads that bank again in the next cycle, which the
   // hint does not show. The clash comes from the two request registers, so
   // it reaches the picks early and the hint's select is unchanged.
+  //
+  // Walks of lists that start in one bank and read in turn keep step from
+  // bank to bank, and then every waiting walk sits in the bank that free
+  // reads next. So while free names a bank, and the turn's walk lies in the
+  // bank of our own read in the request register, a waiting walk clear of
+  // both banks reads instead, and the turn stays with the walk passed over.
   logic [NUM_BANKS:0][SLOTS-1:0] bank_pick;
   logic [NUM_BANKS:0][SLOT_W-1:0] bank_pick_index;
   ptr_t [NUM_BANKS:0] bank_pick_ptr;
+  logic [NUM_BANKS:0] bank_defer;
+  logic [NUM_BANKS:0] bank_spread;
+  logic pick_spread;
   logic hint_none;
   logic clash;
   logic [SLOTS-1:0] on_clash_bank;
+  logic rsp_defer;
 
   always_comb begin
     clash = 1'b0;
@@ -394,6 +406,8 @@ module rbm_retx
   always_comb begin
     for (int b = 0; b <= NUM_BANKS; b++) begin
       logic [SLOTS-1:0] clear_of_bank;
+      logic [SLOTS-1:0] spread;
+      logic [SLOTS-1:0] turn_pick;
       logic [SLOTS-1:0] choice;
       logic [SLOTS-1:0] choice_high;
       for (int s = 0; s < SLOTS; s++) begin
@@ -403,7 +417,23 @@ module rbm_retx
           clear_of_bank[s] = ready_mask[s] && !(b < NUM_BANKS && ptr_bank(slot_cur[s]) == BANK_W'(b));
         end
       end
+      // First read of a start answer, held back
+      if (clash) begin
+        bank_defer[b] = clear_of_bank != '0 && ptr_bank(rsp_head[PTR_W-1:0]) == ptr_bank(req_desc_ptr);
+      end else begin
+        bank_defer[b] = clear_of_bank != '0 && b < NUM_BANKS && ptr_bank(rsp_head[PTR_W-1:0]) == BANK_W'(b);
+      end
       choice = (clear_of_bank != '0) ? clear_of_bank : ready_mask;
+      choice_high = choice & turn_mask;
+      turn_pick = (choice_high != '0) ? lowest_set(choice_high) : lowest_set(choice);
+
+      // Off our own bank
+      spread = clear_of_bank & ~on_clash_bank;
+      bank_spread[b] = (b < NUM_BANKS || clash) && req_valid && spread != '0
+                      && (turn_pick & on_clash_bank) != '0;
+      if (bank_spread[b]) begin
+        choice = spread;
+      end
       choice_high = choice & turn_mask;
       bank_pick[b] = (choice_high != '0) ? lowest_set(choice_high) : lowest_set(choice);
       bank_pick_index[b] = first_set(bank_pick[b]);
@@ -417,6 +447,15 @@ module rbm_retx
   assign hint_none = free_next_bank == '0;
 
   always_comb begin
+    rsp_defer = bank_defer[NUM_BANKS] && hint_none;
+    pick_spread = bank_spread[NUM_BANKS] && hint_none;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      rsp_defer |= bank_defer[b] && free_next_bank[b];
+      pick_spread |= bank_spread[b] && free_next_bank[b];
+    end
+  end
+
+  always_comb begin
     pick_onehot = bank_pick[NUM_BANKS] & {SLOTS{hint_none}};
     pick = bank_pick_index[NUM_BANKS] & {SLOT_W{hint_none}};
     pick_ptr = bank_pick_ptr[NUM_BANKS] & {PTR_W{hint_none}};
@@ -428,7 +467,7 @@ module rbm_retx
   end
   assign link_ptr = rsp_link_rdata[PTR_W-1:0];
   assign read_end = !rsp_link_rdata[LINK_LIST_BIT] || read_stop;
-  assign issue_from_rsp = rsp_walk;
+  assign issue_from_rsp = rsp_walk && !rsp_defer;
   assign issue_from_link = !rsp_walk && read_valid && !read_void && !read_stop && ready_mask == '0;
   assign issue_onehot = issue_from_rsp ? (SLOTS'(1) << rsp_slot)
                       : issue_from_link ? (SLOTS'(1) << read_slot) : pick_onehot;
@@ -494,7 +533,7 @@ module rbm_retx
           req_void <= issue_void;
         end
       end
-      if (issue && !issue_from_rsp && !issue_from_link) begin
+      if (issue && !issue_from_rsp && !issue_from_link && !pick_spread) begin
         turn <= pick + SLOT_W'(1);
       end
       read_valid <= req_valid && req_gnt;

@@ -1342,6 +1342,69 @@ module tb_walkers;
     end
   end
 
+  // Retransmit's read pick. Free's bank, the clashed one or else the hint's,
+  // is read only when no ready walk lies elsewhere, and that holds for the
+  // first read of a start answer too. While free names a bank, a pick made
+  // while our own read is in the request register goes to another bank when
+  // a ready walk clear of free's bank lies there.
+  int defer_count;
+  int spread_count;
+  logic turn_kept;
+  logic [2:0] turn_before;
+
+  // A pick that passes over the walk whose turn it is leaves the turn there
+  always @(posedge clk) begin
+    if (!rst && turn_kept && u_retx.turn != turn_before) begin
+      fail($sformatf("retransmit turn moved from %0d to %0d after a pick off our own bank", turn_before, u_retx.turn));
+    end
+    turn_kept <= !rst && u_retx.issue && !u_retx.issue_from_rsp && !u_retx.issue_from_link && u_retx.pick_spread;
+    turn_before <= u_retx.turn;
+  end
+
+  always @(posedge clk) begin
+    if (!rst && u_retx.issue) begin
+      logic avoid_valid;
+      logic [BANK_W-1:0] avoid_bank;
+      logic [BANK_W-1:0] own_bank;
+      logic [BANK_W-1:0] read_bank;
+      logic clear_found;
+      logic spread_found;
+      avoid_valid = u_retx.clash || free_next_bank != '0;
+      avoid_bank = ptr_bank(u_retx.req_desc_ptr);
+      if (!u_retx.clash) begin
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          if (free_next_bank[b]) begin
+            avoid_bank = BANK_W'(b);
+          end
+        end
+      end
+      own_bank = ptr_bank(u_retx.req_desc_ptr);
+      read_bank = ptr_bank(u_retx.issue_ptr);
+      clear_found = 1'b0;
+      spread_found = 1'b0;
+      for (int s = 0; s < 8; s++) begin
+        if (u_retx.ready_mask[s] && !(avoid_valid && ptr_bank(u_retx.slot_cur[s]) == avoid_bank)) begin
+          clear_found = 1'b1;
+          if (ptr_bank(u_retx.slot_cur[s]) != own_bank) begin
+            spread_found = 1'b1;
+          end
+        end
+      end
+      if (avoid_valid && clear_found && read_bank == avoid_bank) begin
+        fail($sformatf("retransmit read bank %0d, which free uses, beside a ready walk in another bank", read_bank));
+      end
+      if (u_retx.rsp_walk && !u_retx.issue_from_rsp) begin
+        defer_count++;
+      end
+      if (!u_retx.issue_from_rsp && !u_retx.issue_from_link && u_retx.req_valid && avoid_valid && spread_found) begin
+        if (read_bank == own_bank) begin
+          fail($sformatf("retransmit read bank %0d twice in a row beside a ready walk in another bank", read_bank));
+        end
+        spread_count++;
+      end
+    end
+  end
+
   // Flow state checks at the end: every entry up to the ACK freed, no other
   task automatic final_check();
     int still_live;
@@ -1484,6 +1547,8 @@ module tb_walkers;
     void'($urandom(seed));
     errors = 0;
     cycle = 0;
+    defer_count = 0;
+    spread_count = 0;
     mismatch_count = 0;
     dropped_count = 0;
     merged_count = 0;
@@ -1752,10 +1817,11 @@ module tb_walkers;
     quiesce(3000);
     final_check();
     if (moved_count == 0 || mismatch_count == 0 || dropped_count == 0 || merged_count == 0
-        || refused_count == 0 || queued_behind == 0 || clear_count == 0 || clear_stalls == 0 || press_count == 0) begin
-      fail($sformatf("coverage: moved tails %0d, PSN mismatches %0d, dropped reads %0d, merged items %0d, refusals %0d, requests behind their flow's %0d, clears %0d, clear stalls %0d, pressing cycles %0d",
+        || refused_count == 0 || queued_behind == 0 || clear_count == 0 || clear_stalls == 0 || press_count == 0
+        || defer_count == 0 || spread_count == 0) begin
+      fail($sformatf("coverage: moved tails %0d, PSN mismatches %0d, dropped reads %0d, merged items %0d, refusals %0d, requests behind their flow's %0d, clears %0d, clear stalls %0d, pressing cycles %0d, first reads deferred %0d, picks off our own bank %0d",
                      moved_count, mismatch_count, dropped_count, merged_count, refused_count, queued_behind,
-                     clear_count, clear_stalls, press_count));
+                     clear_count, clear_stalls, press_count, defer_count, spread_count));
     end
     $display("start races (note before, with, after the start answer): free %0d %0d %0d, retransmit %0d %0d %0d",
              cover_start[0][0], cover_start[0][1], cover_start[0][2],
