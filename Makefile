@@ -658,21 +658,19 @@ rate-lane:
 	tests/bench/run.sh rate_lane
 
 # The rate run that the block does not meet yet, outside the bench list
-# (signoff/pending): list starts of eight flows in turn in one lane, with
-# each ACK naming the PSN it was queued with (rate_starts_turn) or its
-# flow's newest entry when it reaches the pin (rate_starts_groups)
+# (signoff/pending): list starts of eight flows in turn in one lane
 .PHONY: rate-open
 rate-open:
 	tests/bench/run.sh rate_open
 
 # The races and order runs and the peak run with the block at 6, 7, 9 and
-# 10 banks, from a copy of the bench (the bench list runs 8 banks only). The
-# peak run reports its cycles without failing, since sign-off reads its
-# figure, so its bound of 4,128 cycles is held here, at 6, 7 and 10 banks.
-# At 9 banks it takes 4,130 cycles, which make peak-open shows failing
-# (signoff/pending).
+# 10 banks, from a copy of the bench (the bench list runs 8 banks only), and
+# the rate_serial_sets run, the peak workloads with named flow sets, at 6 and
+# 8 banks. The peak run reports its cycles without failing, since sign-off
+# reads its figure, so its bound of 4,128 cycles is held here.
 BENCH_BANKS ?= 6 7 9 10
-PEAK_BANKS ?= 6 7 10
+PEAK_BANKS ?= 6 7 9 10
+SETS_BANKS ?= 6 8
 PEAK_BOUND := 4128
 define peak_bound
 cycles=$$(sed -n 's/^FIGURE peak_cycles \([0-9]*\)$$/\1/p' $(TEST_BUILD)/banks$(1)/tb/peak.log); \
@@ -683,26 +681,15 @@ fi; \
 echo "peak bound: the peak run at $(1) banks took $$cycles cycles";
 endef
 
-.PHONY: bench-banks peak-open
+.PHONY: bench-banks
 bench-banks:
 	@for banks in $(BENCH_BANKS); do \
 	  tests/bench/banks.sh $$banks races order peak || exit 1; \
 	done
+	@for banks in $(SETS_BANKS); do \
+	  tests/bench/banks.sh $$banks rate_serial_sets || exit 1; \
+	done
 	@$(foreach banks,$(PEAK_BANKS),$(call peak_bound,$(banks)))
-
-# The peak workloads that the block does not meet yet, outside CI
-# (signoff/pending): the rate_serial_sets run, the peak workloads with named
-# flow sets, at 6 and 8 banks, and the peak run at 9 banks. Every part runs,
-# and any failure fails the target.
-SETS_BANKS ?= 6 8
-peak-open:
-	@status=0; \
-	for banks in $(SETS_BANKS); do \
-	  tests/bench/banks.sh $$banks rate_serial_sets || status=1; \
-	done; \
-	tests/bench/banks.sh 9 peak || status=1; \
-	( $(call peak_bound,9) ) || status=1; \
-	exit $$status
 
 # Lost cycles of the peak run by cause, from a probe bound into rbm. The
 # design file names the RTL.

@@ -197,8 +197,8 @@ module rbm_tb;
       "races": phases = '{"races", "ack_merge"};
       "waits": phases = '{"ack_load", "walk_wait", "walk_order"};
       "order": phases = '{"ack_cover", "restart", "rate_lane", "rate_balanced", "rate_peaks", "rate_serial",
-                          "rate_spread", "rate_starts", "retx_order"};
-      "rate_open": phases = '{"rate_starts_turn", "rate_starts_groups"};
+                          "rate_spread", "rate_starts", "rate_starts_groups", "retx_order"};
+      "rate_open": phases = '{"rate_starts_turn"};
       default: phases = '{name};
     endcase
   endfunction
