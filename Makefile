@@ -658,7 +658,8 @@ rate-lane:
 	tests/bench/run.sh rate_lane
 
 # The rate run that the block does not meet yet, outside the bench list
-# (signoff/pending): list starts of eight flows in turn in one lane
+# (signoff/pending): list starts of 112 flows in turn in one table lane, so
+# that a flow's next start comes 112 enqueues later
 .PHONY: rate-open
 rate-open:
 	tests/bench/run.sh rate_open

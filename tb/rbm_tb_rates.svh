@@ -1,10 +1,11 @@
-// Open rate variants of rbm_tb, run as rate_open
+// Rate phases of rbm_tb: list starts, free-side spread and peak workloads
 
   localparam int STARTS_LONG_FLOWS = 8;
   localparam int STARTS_LONG_LENGTH = 100;
   localparam int STARTS_SHORT_FLOWS = 112;
   localparam int STARTS_GROUP = 4;
   localparam int STARTS_LONG_ACK_PERIOD = 8;
+  localparam int STARTS_TURN_CAPACITY = 1792;
   localparam int STARTS_GROUPS_CAPACITY = 2048;
   localparam int STARTS_FULL_MARGIN = 128;
   localparam int unsigned RATE_DRAW_SEED = 32'd4096;
@@ -338,6 +339,11 @@
   task automatic run_rate_starts_turn();
     watchdog_cycles = core_cycle + 30000;
     start_bench();
+    if (CAPACITY < STARTS_TURN_CAPACITY) begin
+      note($sformatf("rate_starts_turn not run: its input needs %0d entries, the block has %0d",
+                     STARTS_TURN_CAPACITY, CAPACITY));
+      return;
+    end
     rate_starts("starts_turn", 0, 8);
   endtask
 
@@ -354,6 +360,19 @@
     rate_start_groups("groups_even", 0, 8, 0);
     rate_reset();
     rate_start_groups("groups_odd", 1, 8, 1);
+  endtask
+
+  // Enqueue port, list starts of all the short flows in turn, so that a
+  // flow's next start comes 112 enqueues later
+  task automatic run_rate_starts_all();
+    watchdog_cycles = core_cycle + 30000;
+    start_bench();
+    if (CAPACITY < STARTS_GROUPS_CAPACITY) begin
+      note($sformatf("rate_starts_all not run: its input needs %0d entries, the block has %0d",
+                     STARTS_GROUPS_CAPACITY, CAPACITY));
+      return;
+    end
+    rate_start_groups("starts_all", 0, STARTS_SHORT_FLOWS, 0);
   endtask
 
   // Free port, free-side packets over the planes
