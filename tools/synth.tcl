@@ -71,7 +71,11 @@ file mkdir $out_dir
 # walker's path into the retransmit pick missed the clock by 390 ps here and
 # by 45 ps at sign-off (run r5); at max effort a trial layout met it at every
 # corner, with 2,000 fewer cells, for 55 s of synthesis instead of 16 s.
-synthesize -effort max -stages $out_dir/stages
+# Four tries keep the best of four draws of the gate order. One draw of
+# release 3.7's RTL came out 13.8% worse than the best by the estimate and
+# filled 65.6% of the core, against 64.4% for the best, which the
+# floorplan's 65% bars.
+synthesize -effort max -tries 4 -stages $out_dir/stages
 write_hints $out_dir/hints
 
 write_netlist $out_dir/rbm.v
