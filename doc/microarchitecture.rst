@@ -876,11 +876,12 @@ Units
   a bank, takes its place in the completion queue, gives no beat and
   changes no walk.
   The read pick of the waiting walks avoids the bank of free's hint. When
-  free's request and retransmit's wait for the same bank, it avoids that
-  bank instead (``free_req_bank``, the bank of free's request register),
-  since free's request stays in its register and reads that bank again
-  once retransmit is granted. The clash comes from the two request
-  registers, so it reaches the pick early, and the late hint still only
+  free's request and retransmit's wait for the same bank, or a full link
+  write buffer holds free's read back (``read_held`` of the crossbar), it
+  avoids the bank of free's request register instead (``free_req_bank``),
+  since free's request then stays in its register and reads that bank
+  again in the next cycle, whatever the hint names. Both come from
+  registers, so they reach the pick early, and the late hint still only
   selects among picks made ahead for each bank.
   The first read of a start answer issues in the answer's cycle unless its
   head lies in the bank that free uses and a waiting walk can read in
@@ -895,7 +896,15 @@ Units
   turn keep step from bank to bank, so that every waiting walk sits in the
   bank that free reads next and the pick has no other choice. Reading the
   walks in two banks at least breaks that step, and keeping the turn
-  delays the walk passed over by about one read.
+  delays the walk passed over by about one read. When every waiting walk
+  still sits in free's bank, the walk whose link word is back reads on
+  instead, as in the bypass, since its next entry usually lies in another
+  bank, and the turn again stays where it is.
+  A full link write buffer holds the reads of its macro back in every
+  cycle with a write for it, and the enqueue writes a link word in most
+  cycles. So the pick also passes over walks in banks whose link buffer is
+  full (``link_full``) when a waiting walk clear of free's bank lies in a
+  bank with room, and the turn stays with the walk passed over.
   Descriptors return through an in-order completion queue of ``NUM_BANKS``
   slots whose pointers carry a wrap bit, and leave through an elastic buffer.
   An empty list, whose valid bit is clear in the start answer, gives one

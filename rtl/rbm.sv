@@ -156,6 +156,7 @@ module rbm
   logic [NUM_BANKS-1:0] clear_taken;
   logic clear_press;
   logic [NUM_BANKS-1:0] link_full;
+  logic [NUM_REQ-1:0] read_held;
 
   rbm_xbar #(
     .NUM_BANKS(NUM_BANKS)
@@ -181,6 +182,7 @@ module rbm
     .clear_taken(clear_taken),
     .clear_press(clear_press),
     .link_full(link_full),
+    .read_held(read_held),
     .thread_valid(thread_valid),
     .thread_row(thread_row)
   );
@@ -536,6 +538,8 @@ module rbm
     .append_old_tail(append_old_tail),
     .free_next_bank(free_next_bank),
     .free_req_bank(free_req_bank),
+    .free_held(read_held[REQ_FREE]),
+    .link_full(link_full),
     .retx_count(retx_unit_count)
   );
 

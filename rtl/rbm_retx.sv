@@ -62,9 +62,12 @@ module rbm_retx
   input  logic [DESC_W-1:0]     rsp_desc_rdata,
   input  logic [LINK_W-1:0]     rsp_link_rdata,
 
-  // bank of free's next request, and of the one in its request register
+  // bank of free's next request, and of the one in its request register,
+  // free's read held back by a full link buffer, and the full link buffers
   input  logic [NUM_BANKS-1:0]  free_next_bank,
   input  logic [NUM_BANKS-1:0]  free_req_bank,
+  input  logic                  free_held,
+  input  logic [NUM_BANKS-1:0]  link_full,
 
   // one pulse per beat accepted
   output logic                  retx_count
@@ -371,26 +374,50 @@ module rbm_retx
   // through free's own pick, so the pick is made ahead for each bank that
   // the hint can name, and for no hint, and the hint only selects one.
   //
-  // While free's request and ours wait for the same bank, every pick avoids
-  // that bank instead of the hint's. If ours is granted, free's request stays
-  // in its register and reads that bank again in the next cycle, which the
-  // hint does not show. The clash comes from the two request registers, so
-  // it reaches the picks early and the hint's select is unchanged.
+  // Free's request stays in its register when it is not granted, and then
+  // reads the same bank in the next cycle, which the hint does not show.
+  // That is so while free's request and ours wait for the same bank, and
+  // while a full link write buffer holds free's read back. In both cases
+  // every pick avoids the bank of free's request register instead of the
+  // hint's. Both come from registers, so they reach the picks early and the
+  // hint's select is unchanged.
   //
   // Walks of lists that start in one bank and read in turn keep step from
   // bank to bank, and then every waiting walk sits in the bank that free
   // reads next. So while free names a bank, and the turn's walk lies in the
   // bank of our own read in the request register, a waiting walk clear of
   // both banks reads instead, and the turn stays with the walk passed over.
+  // When no waiting walk is clear of free's bank, the walk whose link word
+  // is back reads on instead, as in the bypass, since its next entry
+  // usually lies in another bank.
+  //
+  // A full link write buffer holds every read of its macro back in a cycle
+  // with a write for it, and the enqueue writes a link word in most cycles.
+  // So the pick also leaves walks in such banks alone while another waiting
+  // walk is clear of them and of free's bank, and the turn stays with the
+  // walk passed over.
   logic [NUM_BANKS:0][SLOTS-1:0] bank_pick;
   logic [NUM_BANKS:0][SLOT_W-1:0] bank_pick_index;
   ptr_t [NUM_BANKS:0] bank_pick_ptr;
   logic [NUM_BANKS:0] bank_defer;
   logic [NUM_BANKS:0] bank_spread;
+  logic [NUM_BANKS:0] bank_crowd;
+  logic [NUM_BANKS:0] bank_skip;
+  logic [NUM_BANKS:0] bank_void;
   logic pick_spread;
+  logic pick_crowd;
+  logic pick_skip;
+  logic pick_void;
   logic hint_none;
   logic clash;
+  logic free_stays;
+  logic link_ok;
+  logic link_alone;
+  logic rsp_on_free_bank;
   logic [SLOTS-1:0] on_clash_bank;
+  logic [SLOTS-1:0] on_free_bank;
+  logic [SLOTS-1:0] on_full_bank;
+  logic [SLOTS-1:0] read_onehot;
   logic rsp_defer;
 
   always_comb begin
@@ -398,44 +425,73 @@ module rbm_retx
     for (int b = 0; b < NUM_BANKS; b++) begin
       clash |= req_valid && free_req_bank[b] && ptr_bank(req_desc_ptr) == BANK_W'(b);
     end
+    free_stays = clash || free_held;
+    rsp_on_free_bank = 1'b0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      rsp_on_free_bank |= free_req_bank[b] && ptr_bank(rsp_head[PTR_W-1:0]) == BANK_W'(b);
+    end
     for (int s = 0; s < SLOTS; s++) begin
       on_clash_bank[s] = ptr_bank(slot_cur[s]) == ptr_bank(req_desc_ptr);
+      on_free_bank[s] = 1'b0;
+      on_full_bank[s] = 1'b0;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        on_free_bank[s] |= free_req_bank[b] && ptr_bank(slot_cur[s]) == BANK_W'(b);
+        on_full_bank[s] |= link_full[b] && ptr_bank(slot_cur[s]) == BANK_W'(b);
+      end
     end
   end
+
+  // Link word back, for a read on from it
+  assign link_ok = !rsp_walk && read_valid && !read_void && !read_stop;
+  assign link_alone = link_ok && ready_mask == '0;
+  assign read_onehot = SLOTS'(1) << read_slot;
 
   always_comb begin
     for (int b = 0; b <= NUM_BANKS; b++) begin
       logic [SLOTS-1:0] clear_of_bank;
+      logic [SLOTS-1:0] clear_of_full;
       logic [SLOTS-1:0] spread;
       logic [SLOTS-1:0] turn_pick;
       logic [SLOTS-1:0] choice;
       logic [SLOTS-1:0] choice_high;
       for (int s = 0; s < SLOTS; s++) begin
-        if (clash) begin
-          clear_of_bank[s] = ready_mask[s] && !on_clash_bank[s];
+        if (free_stays) begin
+          clear_of_bank[s] = ready_mask[s] && !on_free_bank[s];
         end else begin
           clear_of_bank[s] = ready_mask[s] && !(b < NUM_BANKS && ptr_bank(slot_cur[s]) == BANK_W'(b));
         end
       end
       // First read of a start answer, held back
-      if (clash) begin
-        bank_defer[b] = clear_of_bank != '0 && ptr_bank(rsp_head[PTR_W-1:0]) == ptr_bank(req_desc_ptr);
+      if (free_stays) begin
+        bank_defer[b] = clear_of_bank != '0 && rsp_on_free_bank;
       end else begin
         bank_defer[b] = clear_of_bank != '0 && b < NUM_BANKS && ptr_bank(rsp_head[PTR_W-1:0]) == BANK_W'(b);
       end
-      choice = (clear_of_bank != '0) ? clear_of_bank : ready_mask;
+
+      // Every waiting walk in free's bank
+      bank_crowd[b] = (b < NUM_BANKS || free_stays) && ready_mask != '0 && clear_of_bank == '0 && link_ok;
+      bank_void[b] = bank_crowd[b] && !rsp_link_rdata[LINK_LIST_BIT];
+
+      // Off full link buffers
+      clear_of_full = clear_of_bank & ~on_full_bank;
+      bank_skip[b] = clear_of_full != '0 && clear_of_full != clear_of_bank;
+      choice = (clear_of_full != '0) ? clear_of_full : (clear_of_bank != '0) ? clear_of_bank : ready_mask;
       choice_high = choice & turn_mask;
       turn_pick = (choice_high != '0) ? lowest_set(choice_high) : lowest_set(choice);
 
       // Off our own bank
       spread = clear_of_bank & ~on_clash_bank;
-      bank_spread[b] = (b < NUM_BANKS || clash) && req_valid && spread != '0
+      bank_spread[b] = (b < NUM_BANKS || free_stays) && req_valid && spread != '0
                       && (turn_pick & on_clash_bank) != '0;
       if (bank_spread[b]) begin
         choice = spread;
       end
       choice_high = choice & turn_mask;
-      bank_pick[b] = (choice_high != '0) ? lowest_set(choice_high) : lowest_set(choice);
+      if (bank_crowd[b]) begin
+        bank_pick[b] = read_onehot;
+      end else begin
+        bank_pick[b] = (choice_high != '0) ? lowest_set(choice_high) : lowest_set(choice);
+      end
       bank_pick_index[b] = first_set(bank_pick[b]);
       bank_pick_ptr[b] = '0;
       for (int s = 0; s < SLOTS; s++) begin
@@ -449,9 +505,15 @@ module rbm_retx
   always_comb begin
     rsp_defer = bank_defer[NUM_BANKS] && hint_none;
     pick_spread = bank_spread[NUM_BANKS] && hint_none;
+    pick_crowd = bank_crowd[NUM_BANKS] && hint_none;
+    pick_skip = bank_skip[NUM_BANKS] && hint_none;
+    pick_void = bank_void[NUM_BANKS] && hint_none;
     for (int b = 0; b < NUM_BANKS; b++) begin
       rsp_defer |= bank_defer[b] && free_next_bank[b];
       pick_spread |= bank_spread[b] && free_next_bank[b];
+      pick_crowd |= bank_crowd[b] && free_next_bank[b];
+      pick_skip |= bank_skip[b] && free_next_bank[b];
+      pick_void |= bank_void[b] && free_next_bank[b];
     end
   end
 
@@ -468,14 +530,14 @@ module rbm_retx
   assign link_ptr = rsp_link_rdata[PTR_W-1:0];
   assign read_end = !rsp_link_rdata[LINK_LIST_BIT] || read_stop;
   assign issue_from_rsp = rsp_walk && !rsp_defer;
-  assign issue_from_link = !rsp_walk && read_valid && !read_void && !read_stop && ready_mask == '0;
+  assign issue_from_link = link_alone || pick_crowd;
   assign issue_onehot = issue_from_rsp ? (SLOTS'(1) << rsp_slot)
-                      : issue_from_link ? (SLOTS'(1) << read_slot) : pick_onehot;
+                      : link_alone ? read_onehot : pick_onehot;
   // The list bit of a returning link word comes straight from the SRAM, so
   // it reaches no enable. The walk reads on from that link word in any case,
   // and with the bit clear the read is void: its answer only frees its place
   // in the completion queue and gives no beat.
-  assign issue_void = issue_from_link && !rsp_link_rdata[LINK_LIST_BIT];
+  assign issue_void = link_alone && !rsp_link_rdata[LINK_LIST_BIT] || pick_void;
 
   // The pointer of a list end's link word need not name a bank, and a void
   // read of a bank that does not exist would never be granted, so such a
@@ -483,7 +545,7 @@ module rbm_retx
   // an existing bank, so this never changes a real read.
   assign void_ptr = {(ptr_bank(link_ptr) < BANK_W'(NUM_BANKS)) ? ptr_bank(link_ptr) : BANK_W'(0), ptr_row(link_ptr)};
   assign issue = load_ok && cq_alloc_ready && (issue_from_rsp || issue_from_link || ready_mask != '0);
-  assign issue_slot = issue_from_rsp ? rsp_slot : issue_from_link ? read_slot : pick;
+  assign issue_slot = issue_from_rsp ? rsp_slot : link_alone ? read_slot : pick;
   assign issue_ptr = issue_from_rsp ? rsp_head[PTR_W-1:0] : issue_from_link ? void_ptr : pick_ptr;
 
   // An empty list takes a completion slot with no read behind it, in a cycle
@@ -533,7 +595,7 @@ module rbm_retx
           req_void <= issue_void;
         end
       end
-      if (issue && !issue_from_rsp && !issue_from_link && !pick_spread) begin
+      if (issue && !issue_from_rsp && !issue_from_link && !pick_spread && !pick_skip) begin
         turn <= pick + SLOT_W'(1);
       end
       read_valid <= req_valid && req_gnt;

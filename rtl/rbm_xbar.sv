@@ -38,8 +38,10 @@ module rbm_xbar
   output logic [NUM_BANKS-1:0] clear_taken,
   input  logic clear_press,
 
-  // Link macros whose write buffer is full
+  // Link macros whose write buffer is full, and reads held back by a full
+  // buffer in this cycle
   output logic [NUM_BANKS-1:0] link_full,
+  output logic [NUM_REQ-1:0] read_held,
 
   // Free list threading after reset
   input  logic thread_valid,
@@ -145,7 +147,6 @@ module rbm_xbar
   // are, since the wait bound does not count the cycles in which an urgent
   // one is held back.
   logic [1:0][NUM_BANKS-1:0] read_hold;
-  logic [NUM_REQ-1:0] read_held;
 
   always_comb begin
     read_held = '0;

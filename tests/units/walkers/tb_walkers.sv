@@ -63,6 +63,8 @@ module tb_walkers;
   logic [NUM_BANKS-1:0] free_next_bank;
   logic [NUM_BANKS-1:0] free_req_bank;
   logic [NUM_BANKS-1:0] link_full;
+  logic free_held;
+  logic retx_held;
   logic free_count;
   logic retx_count;
 
@@ -215,12 +217,15 @@ module tb_walkers;
     .rsp_link_rdata(r_rsp_link_rdata),
     .free_next_bank(free_next_bank),
     .free_req_bank(free_req_bank),
+    .free_held(free_held),
+    .link_full(link_full),
     .retx_count(retx_count)
   );
 
   // Knobs, changed by phase
   int p_table;
   int p_grant;
+  int p_hold;
   int p_clear;
   int p_retx_ready;
   int p_free_ready;
@@ -246,6 +251,7 @@ module tb_walkers;
   bit free_first;
   bit free_grant_bit;
   bit retx_grant_bit;
+  bit link_write_bit;
   logic [NUM_BANKS-1:0] clear_take_bits;
 
   // Table model. Each lane takes one walk operation a cycle beside the
@@ -262,7 +268,8 @@ module tb_walkers;
   // Crossbar model: free first, retransmit loses a clash on either half.
   // Each link macro takes a clear at random, and while free presses, a clear
   // that has waited CLEAR_PATIENCE cycles is taken and holds back the
-  // macro's reads for that cycle.
+  // macro's reads for that cycle. A full link buffer holds back the reads of
+  // its bank in a cycle with a link write, which comes at random.
   localparam int CLEAR_PATIENCE = 2;
 
   logic [NUM_BANKS-1:0] clear_urgent;
@@ -272,8 +279,10 @@ module tb_walkers;
     return ptr_bank(a) == ptr_bank(b);
   endfunction
 
-  assign f_req_gnt = f_req_valid && free_grant_bit && !clear_urgent[ptr_bank(f_req_desc_ptr)];
-  assign r_req_gnt = r_req_valid && retx_grant_bit && !clear_urgent[ptr_bank(r_req_desc_ptr)]
+  assign free_held = f_req_valid && link_write_bit && link_full[ptr_bank(f_req_desc_ptr)];
+  assign retx_held = r_req_valid && link_write_bit && link_full[ptr_bank(r_req_desc_ptr)];
+  assign f_req_gnt = f_req_valid && free_grant_bit && !clear_urgent[ptr_bank(f_req_desc_ptr)] && !free_held;
+  assign r_req_gnt = r_req_valid && retx_grant_bit && !clear_urgent[ptr_bank(r_req_desc_ptr)] && !retx_held
                      && !(f_req_gnt && clash(f_req_desc_ptr, r_req_desc_ptr));
   assign clear_taken = clear_valid & (clear_take_bits | clear_urgent);
 
@@ -1304,6 +1313,7 @@ module tb_walkers;
       end else begin
         retx_grant_bit <= $urandom_range(0, 99) < p_grant;
       end
+      link_write_bit <= plan_kind != PLAN_READ_FREE && plan_kind != PLAN_READ_RETX && $urandom_range(0, 99) < p_hold;
       for (int b = 0; b < NUM_BANKS; b++) begin
         link_full[b] <= $urandom_range(0, 3) == 0;
         clear_take_bits[b] <= $urandom_range(0, 99) < p_clear;
@@ -1342,36 +1352,49 @@ module tb_walkers;
     end
   end
 
-  // Retransmit's read pick. Free's bank, the clashed one or else the hint's,
-  // is read only when no ready walk lies elsewhere, and that holds for the
-  // first read of a start answer too. While free names a bank, a pick made
+  // Retransmit's read pick. Free's bank is read only when no ready walk lies
+  // elsewhere, and that holds for the first read of a start answer too. That
+  // bank is the one of free's request register while that request waits
+  // beside ours for one bank or is held back by a full link buffer, and
+  // else the hint's. With every ready walk in free's bank, the walk whose
+  // link word is back reads on instead. While free names a bank, a pick made
   // while our own read is in the request register goes to another bank when
-  // a ready walk clear of free's bank lies there.
+  // a ready walk clear of free's bank lies there. Otherwise a pick leaves
+  // banks with a full link buffer alone when a ready walk clear of free's
+  // bank lies in a bank with room.
   int defer_count;
   int spread_count;
+  int stay_count;
+  int crowd_count;
+  int skip_count;
   logic turn_kept;
   logic [2:0] turn_before;
 
   // A pick that passes over the walk whose turn it is leaves the turn there
   always @(posedge clk) begin
     if (!rst && turn_kept && u_retx.turn != turn_before) begin
-      fail($sformatf("retransmit turn moved from %0d to %0d after a pick off our own bank", turn_before, u_retx.turn));
+      fail($sformatf("retransmit turn moved from %0d to %0d after a pick that passed over it", turn_before, u_retx.turn));
     end
-    turn_kept <= !rst && u_retx.issue && !u_retx.issue_from_rsp && !u_retx.issue_from_link && u_retx.pick_spread;
+    turn_kept <= !rst && u_retx.issue && !u_retx.issue_from_rsp
+                 && (u_retx.ready_mask != '0 && u_retx.issue_from_link || u_retx.pick_spread || u_retx.pick_skip);
     turn_before <= u_retx.turn;
   end
 
   always @(posedge clk) begin
     if (!rst && u_retx.issue) begin
+      logic stays;
       logic avoid_valid;
+      logic link_back;
       logic [BANK_W-1:0] avoid_bank;
       logic [BANK_W-1:0] own_bank;
       logic [BANK_W-1:0] read_bank;
       logic clear_found;
       logic spread_found;
-      avoid_valid = u_retx.clash || free_next_bank != '0;
-      avoid_bank = ptr_bank(u_retx.req_desc_ptr);
-      if (!u_retx.clash) begin
+      logic room_found;
+      stays = f_req_valid && (free_held || r_req_valid && clash(f_req_desc_ptr, r_req_desc_ptr));
+      avoid_valid = stays || free_next_bank != '0;
+      avoid_bank = ptr_bank(f_req_desc_ptr);
+      if (!stays) begin
         for (int b = 0; b < NUM_BANKS; b++) begin
           if (free_next_bank[b]) begin
             avoid_bank = BANK_W'(b);
@@ -1380,18 +1403,33 @@ module tb_walkers;
       end
       own_bank = ptr_bank(u_retx.req_desc_ptr);
       read_bank = ptr_bank(u_retx.issue_ptr);
+      link_back = u_retx.read_valid && !u_retx.read_void && !u_retx.read_stop && !u_retx.rsp_walk;
       clear_found = 1'b0;
       spread_found = 1'b0;
+      room_found = 1'b0;
       for (int s = 0; s < 8; s++) begin
         if (u_retx.ready_mask[s] && !(avoid_valid && ptr_bank(u_retx.slot_cur[s]) == avoid_bank)) begin
           clear_found = 1'b1;
           if (ptr_bank(u_retx.slot_cur[s]) != own_bank) begin
             spread_found = 1'b1;
           end
+          if (!link_full[ptr_bank(u_retx.slot_cur[s])]) begin
+            room_found = 1'b1;
+          end
         end
       end
       if (avoid_valid && clear_found && read_bank == avoid_bank) begin
         fail($sformatf("retransmit read bank %0d, which free uses, beside a ready walk in another bank", read_bank));
+      end
+      if (stays && free_held && !(r_req_valid && clash(f_req_desc_ptr, r_req_desc_ptr))) begin
+        stay_count++;
+      end
+      if (avoid_valid && !clear_found && u_retx.ready_mask != '0 && link_back) begin
+        if (!u_retx.issue_from_link || u_retx.issue_slot != u_retx.read_slot) begin
+          fail($sformatf("retransmit read a ready walk in bank %0d, which free uses, while a link word was back",
+                         read_bank));
+        end
+        crowd_count++;
       end
       if (u_retx.rsp_walk && !u_retx.issue_from_rsp) begin
         defer_count++;
@@ -1401,6 +1439,17 @@ module tb_walkers;
           fail($sformatf("retransmit read bank %0d twice in a row beside a ready walk in another bank", read_bank));
         end
         spread_count++;
+      end else if (!u_retx.issue_from_rsp && !u_retx.issue_from_link && room_found) begin
+        if (link_full[read_bank]) begin
+          fail($sformatf("retransmit read bank %0d, whose link buffer is full, beside a ready walk in a bank with room",
+                         read_bank));
+        end
+        for (int s = 0; s < 8; s++) begin
+          if (u_retx.ready_mask[s] && link_full[ptr_bank(u_retx.slot_cur[s])]) begin
+            skip_count++;
+            break;
+          end
+        end
       end
     end
   end
@@ -1450,6 +1499,7 @@ module tb_walkers;
     traffic = 1'b0;
     p_table = 100;
     p_grant = 100;
+    p_hold = 0;
     p_clear = 100;
     p_retx_ready = 100;
     p_free_ready = 100;
@@ -1549,6 +1599,9 @@ module tb_walkers;
     cycle = 0;
     defer_count = 0;
     spread_count = 0;
+    stay_count = 0;
+    crowd_count = 0;
+    skip_count = 0;
     mismatch_count = 0;
     dropped_count = 0;
     merged_count = 0;
@@ -1599,6 +1652,7 @@ module tb_walkers;
     free_ret_ready = 1'b1;
     free_grant_bit = 1'b1;
     retx_grant_bit = 1'b1;
+    link_write_bit = 1'b0;
     clear_take_bits = '1;
     clear_urgent = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
@@ -1694,6 +1748,7 @@ module tb_walkers;
     // First beat latency on an idle engine: three entries on flow 0 plane 1
     p_table = 100;
     p_grant = 100;
+    p_hold = 0;
     p_retx_ready = 100;
     p_free_ready = 100;
     p_ret_ready = 100;
@@ -1799,6 +1854,7 @@ module tb_walkers;
       traffic = 1'b1;
       p_table = $urandom_range(50, 100);
       p_grant = $urandom_range(60, 100);
+      p_hold = $urandom_range(0, 60);
       p_clear = $urandom_range(0, 3) == 0 ? $urandom_range(5, 30) : $urandom_range(40, 100);
       p_retx_ready = $urandom_range(20, 100);
       p_free_ready = $urandom_range(30, 100);
@@ -1818,10 +1874,11 @@ module tb_walkers;
     final_check();
     if (moved_count == 0 || mismatch_count == 0 || dropped_count == 0 || merged_count == 0
         || refused_count == 0 || queued_behind == 0 || clear_count == 0 || clear_stalls == 0 || press_count == 0
-        || defer_count == 0 || spread_count == 0) begin
-      fail($sformatf("coverage: moved tails %0d, PSN mismatches %0d, dropped reads %0d, merged items %0d, refusals %0d, requests behind their flow's %0d, clears %0d, clear stalls %0d, pressing cycles %0d, first reads deferred %0d, picks off our own bank %0d",
+        || defer_count == 0 || spread_count == 0 || stay_count == 0 || crowd_count == 0 || skip_count == 0) begin
+      fail($sformatf("coverage: moved tails %0d, PSN mismatches %0d, dropped reads %0d, merged items %0d, refusals %0d, requests behind their flow's %0d, clears %0d, clear stalls %0d, pressing cycles %0d, first reads deferred %0d, picks off our own bank %0d, picks beside a held free read %0d, link words read on beside free's bank %0d, picks off full link buffers %0d",
                      moved_count, mismatch_count, dropped_count, merged_count, refused_count, queued_behind,
-                     clear_count, clear_stalls, press_count, defer_count, spread_count));
+                     clear_count, clear_stalls, press_count, defer_count, spread_count, stay_count, crowd_count,
+                     skip_count));
     end
     $display("start races (note before, with, after the start answer): free %0d %0d %0d, retransmit %0d %0d %0d",
              cover_start[0][0], cover_start[0][1], cover_start[0][2],
