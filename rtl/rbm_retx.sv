@@ -403,11 +403,9 @@ module rbm_retx
   logic [NUM_BANKS:0] bank_spread;
   logic [NUM_BANKS:0] bank_crowd;
   logic [NUM_BANKS:0] bank_skip;
-  logic [NUM_BANKS:0] bank_void;
   logic pick_spread;
   logic pick_crowd;
   logic pick_skip;
-  logic pick_void;
   logic hint_none;
   logic clash;
   logic free_stays;
@@ -470,7 +468,6 @@ module rbm_retx
 
       // Every waiting walk in free's bank
       bank_crowd[b] = (b < NUM_BANKS || free_stays) && ready_mask != '0 && clear_of_bank == '0 && link_ok;
-      bank_void[b] = bank_crowd[b] && !rsp_link_rdata[LINK_LIST_BIT];
 
       // Off full link buffers
       clear_of_full = clear_of_bank & ~on_full_bank;
@@ -487,11 +484,7 @@ module rbm_retx
         choice = spread;
       end
       choice_high = choice & turn_mask;
-      if (bank_crowd[b]) begin
-        bank_pick[b] = read_onehot;
-      end else begin
-        bank_pick[b] = (choice_high != '0) ? lowest_set(choice_high) : lowest_set(choice);
-      end
+      bank_pick[b] = (choice_high != '0) ? lowest_set(choice_high) : lowest_set(choice);
       bank_pick_index[b] = first_set(bank_pick[b]);
       bank_pick_ptr[b] = '0;
       for (int s = 0; s < SLOTS; s++) begin
@@ -507,13 +500,11 @@ module rbm_retx
     pick_spread = bank_spread[NUM_BANKS] && hint_none;
     pick_crowd = bank_crowd[NUM_BANKS] && hint_none;
     pick_skip = bank_skip[NUM_BANKS] && hint_none;
-    pick_void = bank_void[NUM_BANKS] && hint_none;
     for (int b = 0; b < NUM_BANKS; b++) begin
       rsp_defer |= bank_defer[b] && free_next_bank[b];
       pick_spread |= bank_spread[b] && free_next_bank[b];
       pick_crowd |= bank_crowd[b] && free_next_bank[b];
       pick_skip |= bank_skip[b] && free_next_bank[b];
-      pick_void |= bank_void[b] && free_next_bank[b];
     end
   end
 
@@ -532,12 +523,12 @@ module rbm_retx
   assign issue_from_rsp = rsp_walk && !rsp_defer;
   assign issue_from_link = link_alone || pick_crowd;
   assign issue_onehot = issue_from_rsp ? (SLOTS'(1) << rsp_slot)
-                      : link_alone ? read_onehot : pick_onehot;
+                      : issue_from_link ? read_onehot : pick_onehot;
   // The list bit of a returning link word comes straight from the SRAM, so
   // it reaches no enable. The walk reads on from that link word in any case,
   // and with the bit clear the read is void: its answer only frees its place
   // in the completion queue and gives no beat.
-  assign issue_void = link_alone && !rsp_link_rdata[LINK_LIST_BIT] || pick_void;
+  assign issue_void = issue_from_link && !rsp_link_rdata[LINK_LIST_BIT];
 
   // The pointer of a list end's link word need not name a bank, and a void
   // read of a bank that does not exist would never be granted, so such a
@@ -545,7 +536,7 @@ module rbm_retx
   // an existing bank, so this never changes a real read.
   assign void_ptr = {(ptr_bank(link_ptr) < BANK_W'(NUM_BANKS)) ? ptr_bank(link_ptr) : BANK_W'(0), ptr_row(link_ptr)};
   assign issue = load_ok && cq_alloc_ready && (issue_from_rsp || issue_from_link || ready_mask != '0);
-  assign issue_slot = issue_from_rsp ? rsp_slot : link_alone ? read_slot : pick;
+  assign issue_slot = issue_from_rsp ? rsp_slot : issue_from_link ? read_slot : pick;
   assign issue_ptr = issue_from_rsp ? rsp_head[PTR_W-1:0] : issue_from_link ? void_ptr : pick_ptr;
 
   // An empty list takes a completion slot with no read behind it, in a cycle
