@@ -1616,17 +1616,18 @@ return pool; and the retransmit walker's void reads and slot reuse.
        takes a cycle from the enqueue, so the enqueue keeps to six
        transfers in seven.
      - moderate
-     - A list start may wait in a head hold beside the lane's head macro,
-       and the next start of its flow within four enqueues joins it in one
-       row write, so an end goes beside a start in a cycle that the pairs
-       leave free. Starts whose flows start again only five or more
-       enqueues later still take a row write each, and an end beside them
-       still takes a cycle from the enqueue.
-     - table unit test (head pairs, hold forwards), ``order`` run phase
-       ``rate_starts`` (4,096 cycles), ``rate_open`` run
-       ``rate_starts_turn`` (4,136 cycles)
-     - partly fixed in release 3.6, open for starts of five or more flows
-       in turn
+     - A list start may wait in one of four slots of a head hold beside
+       the lane's head macro, and the next start of its flow within 16
+       enqueues joins it in one row write, so an end goes to the macro
+       while the start beside it parks. Starts whose flows start again
+       only more than 16 enqueues later still take a row write each, and
+       an end beside them still takes a cycle from the enqueue.
+     - table unit test (head slots, slot forwards), ``order`` run phases
+       ``rate_starts``, ``rate_starts_turn`` and ``rate_starts_groups``
+       (4,096 cycles at 8 banks), ``rate_open`` run ``rate_starts_all``
+       (4,144 cycles)
+     - fixed in release 3.7 for starts of a flow within 16 enqueues of
+       each other, open for starts further apart
    * - H59
      - The plan's load figures left the clears out: a link macro sees
        about 6/8 of a cycle's use at peak, and free drains a backlog that
@@ -1650,8 +1651,9 @@ Port reading of release 3.3
 
 Release 3.3 (run r27) was driven at its ports again, with few flows and
 long random traffic as well as the rate workloads. Release 3.4 answers
-H61 at its cause, and release 3.6 answers H62 and H63 at theirs and H58 in
-part.
+H61 at its cause, release 3.6 answers H62 at its cause and H63 at eight
+banks, and release 3.7 answers H63 at 6 to 10 banks and H58 for starts of
+a flow that come within 16 enqueues of each other.
 
 .. list-table::
    :header-rows: 1
@@ -1710,8 +1712,15 @@ part.
        register and its own clashed, which free reads again in the next
        cycle, and not only the bank of free's hint. A free walk whose link
        word names another entry of the bank just read, while that bank's
-       link write buffer is full, lets a waiting walk issue first.
-     - ``order`` run phase ``rate_serial`` (handles 4,118 to 4,122 and beats
-       4,114 to 4,122 cycles at 8 banks), walker unit test
-     - fixed in release 3.6
+       link write buffer is full, lets a waiting walk issue first. At 6 and
+       9 banks the two still clashed at first reads of new replays and
+       where the walks, filled one flow after another, kept step from bank
+       to bank: a new replay's first read now waits while its head lies in
+       free's bank and another walk can read elsewhere, and while free names
+       a bank, a walk clear of both banks reads in place of the turn's walk
+       that lies in retransmit's own bank.
+     - ``order`` run phase ``rate_serial``, ``rate_serial_sets`` (named flow
+       sets, at 6 and 8 banks in ``make bench-banks``), the peak run at 6
+       to 10 banks, walker unit test
+     - fixed in release 3.6 at 8 banks, at 6 to 10 banks in release 3.7
 

@@ -216,12 +216,14 @@ keep to one a cycle each only while a free walk frees *k* entries and a
 replay gives *L* beats with 2/*k* + 1/*L* at most 1 on average (one-entry
 replays alone take every such cycle). And they write one head row a cycle:
 an enqueue that starts a list writes a head, and so does a free walk that
-ends inside its list, while two list starts of one flow that come within
-four enqueues of each other share one row write. While every enqueue of one
-value starts a list, each flow's next start comes five or more enqueues
-later, and free walks of other flows of that value end inside their lists,
-such an end waits up to 6 cycles and then takes a cycle from the enqueue, so
-the enqueue port then keeps to six transfers in seven.
+ends inside its list, while list starts of one flow that come within 16
+enqueues of each other share one row write, up to four starts of a lane
+waiting for theirs. Starts of a flow that come further apart take a row
+write each. While every enqueue of one value starts a list, a flow's next
+start comes more than 16 enqueues later, and free walks of other flows of
+that value end inside their lists, such an end waits up to 6 cycles and
+then takes a cycle from the enqueue, so the enqueue port then keeps to six
+transfers in seven.
 
 Free and retransmit read the same bank memories, and when both read one bank
 they take turns. Either waits at most 1 cycle for the other's read, so each
@@ -329,7 +331,7 @@ zero, or when ``ahb_hsize`` is not 2.
 =======  ================  ======  ===============================================================
 addr     name              access  content
 =======  ================  ======  ===============================================================
-0x000    ID                RO      0x5242_4D07, answered in the fabric domain, also during core reset
+0x000    ID                RO      0x5242_4D08, answered in the fabric domain, also during core reset
 0x004    STATUS            RO      bit 0 core ready (out of reset, threading done), bit 1 relink
                                    active, until every flow has been probed and merged, which can
                                    be after the last list written, bits 7:4 ``plane_down`` as

@@ -4,7 +4,7 @@ Kurume-RBM microarchitecture
 This page fixes the contracts between the units of ``rbm``, so that each unit
 can be written and tested on its own. Sizes, row formats and the table
 operation codes are in ``rbm_pkg``. Cycle numbers count core clock edges.
-The notes describe release 3.6.
+The notes describe release 3.7.
 
 Entries and memories
 --------------------
@@ -310,32 +310,41 @@ the pick below).
 
 Head writes are masked by field. The enqueue writes only its plane's head
 field, and only when its plane starts a list. A list start may wait in the
-lane's head hold (one field, its row and plane, and an age), so that the
-next start of its flow joins it in one row write. The macro takes one row
-write a cycle, chosen in stage 3:
+lane's head hold, ``HOLD_SLOTS`` (4) slots of one field each (row, plane,
+field and an age), so that the next start of its flow joins it in one row
+write. The macro takes one row write a cycle, chosen in stage 3, and every
+row write takes the held fields of its row with it:
 
 * a walk operation's heads, merged with the enqueue's field when both are
-  of one flow, and with the hold when it has the same row;
-* otherwise a list start that meets the hold of its own row, merged with it;
-* otherwise, while the hold is younger than ``HOLD_WAIT`` (3) cycles, a list
-  start of another flow, so that the starts of up to four flows taken in
-  turn still pair;
-* otherwise the hold, and a list start of another flow parks in its place.
+  of one flow, while a list start of another flow parks in a slot;
+* otherwise a list start that meets a held field of its own row;
+* otherwise, while no slot has waited ``HOLD_WAIT`` (16) cycles, a list
+  start of a row that no slot holds, so that the held starts wait for
+  their own flow's next start;
+* otherwise the oldest slot that has waited ``HOLD_WAIT`` cycles (in a
+  cycle without a list start, the first slot that holds a field), and a
+  list start of another row parks in a slot.
 
-A list start that finds no room parks in the hold. Stage 2 forwards the
-held field from a copy one cycle late, after stages 3 and 4 and ahead of the
-macro, so walk starts, relink operations and register reads see it. The
-pick takes a head-writing walk operation (``TOP_FREE_END`` or
-``TOP_FREE_FIX`` with a head mask) beside an enqueue of another flow in the
-lane that may write a head only when the hold will be empty once both reach
-stage 3. Such an enqueue is one whose plane has no list by the valid bits,
-or whose flow has a walk operation in stage 2 or a ``TOP_FREE_END`` at the
-free port that may clear them. The estimate of the hold counts every
-operation in stages 2 and 3 that may write a head, so it is never lower than
-the hold will be. For example, in the bench's ``rate_starts`` run each of 112
-flows starts lists on its four planes in four enqueues in a row, and an end
-inside a long list comes every 8 cycles: the four starts of a flow take two
-row writes, and each end goes beside a start in a free one.
+A parking start takes the slot of its own row and plane if there is one,
+else a free slot, else a slot whose row is written in that cycle, so no
+two slots ever hold one row and plane. Stage 2 forwards the held fields
+after stages 3 and 4 and ahead of the macro, with hit bits registered in
+the pick, and a field that a parking start replaces in the read cycle
+comes from a copy one cycle late, so walk starts, relink operations and
+register reads see every held head. The pick takes a head-writing walk
+operation (``TOP_FREE_END`` or ``TOP_FREE_FIX`` with a head mask) beside
+an enqueue of another flow in the lane that may write a head only while
+the held fields, plus one for each such pair in stages 2 and 3, leave a
+slot free. Such an enqueue is one whose plane has no list by the valid
+bits, or whose flow has a walk operation in stage 2 or a ``TOP_FREE_END``
+at the free port that may clear them. For example, in the bench's
+``rate_starts_turn`` phase eight flows start lists plane by plane in turn,
+so a flow's next start comes eight enqueues later, and a free walk ends
+inside a long list every 8 cycles: each end goes to the macro while the
+start beside it parks, and the parked start leaves with the next start of
+its flow in one row write. Starts whose flow starts again only after more
+than ``HOLD_WAIT`` cycles gain nothing from the hold, which is the limit
+that the interface specification states.
 
 The tail valid bits (``tail_valid``, one for each flow and plane, 1,024 in
 all) are flip-flops, with one clock gate for each group of 16 rows. The tail
@@ -403,8 +412,7 @@ cycles each).
 A walk operation waits for the enqueue only when it clashes with it: a
 relink operation or register read in the enqueue's lane, a head write
 against an enqueue of another flow that may write a head while the head
-hold will not be empty, a PSN writer
-while the writer budget is one, or a free start of the enqueue's own flow.
+hold may have no free slot, a PSN writer while the writer budget is one, or a free start of the enqueue's own flow.
 The enqueue loses a cycle only to such a leader. Retransmit starts, and free
 starts of other flows, always go beside it.
 
