@@ -197,7 +197,7 @@ module rbm_tb;
       "races": phases = '{"races", "ack_merge"};
       "waits": phases = '{"ack_load", "walk_wait", "walk_order"};
       "order": phases = '{"ack_cover", "restart", "rate_lane", "rate_balanced", "rate_peaks", "rate_serial",
-                          "rate_spread", "rate_starts", "rate_starts_turn", "rate_starts_groups", "retx_order"};
+                          "rate_spread", "rate_starts", "rate_starts_turn", "rate_starts_groups", "peak_drawn", "retx_order"};
       "rate_open": phases = '{"rate_starts_all"};
       default: phases = '{name};
     endcase
@@ -236,6 +236,7 @@ module rbm_tb;
       "rate_peaks": run_rate_peaks(1'b0);
       "rate_serial": run_rate_peaks(1'b1);
       "rate_serial_sets": run_rate_serial_sets();
+      "peak_drawn": run_peak_drawn();
       default: begin
         fail($sformatf("no run named %s", name));
         finish_bench();

@@ -449,3 +449,113 @@
       end
     end
   endtask
+
+  // The peak run's streams with drawn flows: 64 freed flows with 16 entries
+  // each, ACKed four entries at a time, and replay lists filled in turn over
+  // the lists or one list after another. Unlike the peak run, each port is
+  // held to RATE_LIMIT here.
+  task automatic peak_drawn(input string label, input int unsigned seed, input int lists,
+                            input int list_length, input bit list_by_list);
+    int free_flows[PEAK_FREE_FLOWS];
+    int replay_flows[$];
+    logic [PSN_W-1:0] base[PEAK_FREE_FLOWS];
+    bit taken[NUM_FLOWS];
+    int unsigned state;
+    longint start;
+    longint done[3];
+    string ports[3];
+
+    // Flows
+    state = seed;
+    for (int slot = 0; slot < PEAK_FREE_FLOWS + lists; slot++) begin
+      int flow;
+      do begin
+        state = state * 32'd1664525 + 32'd1013904223;
+        flow = int'(state >> 24);
+      end while (taken[flow]);
+      taken[flow] = 1'b1;
+      if (slot < PEAK_FREE_FLOWS) begin
+        free_flows[slot] = flow;
+      end else begin
+        replay_flows.push_back(flow);
+      end
+    end
+
+    // Fill
+    if (list_by_list) begin
+      for (int l = 0; l < lists; l++) begin
+        for (int k = 0; k < list_length; k++) begin
+          void'(push_enq(replay_flows[l], l % 4, core_cycle + 1));
+        end
+      end
+    end else begin
+      for (int k = 0; k < list_length; k++) begin
+        for (int l = 0; l < lists; l++) begin
+          void'(push_enq(replay_flows[l], l % 4, core_cycle + 1));
+        end
+      end
+    end
+    for (int f = 0; f < PEAK_FREE_FLOWS; f++) begin
+      base[f] = next_psn[free_flows[f]];
+    end
+    for (int k = 0; k < 16; k++) begin
+      for (int f = 0; f < PEAK_FREE_FLOWS; f++) begin
+        void'(push_enq(free_flows[f], k % 4, core_cycle + 1));
+      end
+    end
+    wait_enqueued();
+    wait_cycles(20);
+
+    // Three streams from one edge
+    start = core_cycle + 2;
+    for (int k = 0; k < PEAK_TRANSFERS; k++) begin
+      void'(push_enq(free_flows[k % PEAK_FREE_FLOWS], (k / PEAK_FREE_FLOWS + 1) % 4, start + k));
+    end
+    for (int i = 0; i < PEAK_TRANSFERS / 4; i++) begin
+      int f;
+      f = i % PEAK_FREE_FLOWS;
+      push_ack(free_flows[f], base[f] + PSN_W'(4 * (i / PEAK_FREE_FLOWS) + 3), start + 4 * i);
+    end
+    for (int j = 0; j < PEAK_TRANSFERS / list_length; j++) begin
+      push_req(replay_flows[j % lists], (j % lists) % 4, start);
+    end
+    @(core_tick);
+    clear_counts();
+    done = '{0, 0, 0};
+    while (done[0] == 0 || done[1] == 0 || done[2] == 0) begin
+      @(core_tick);
+      if (done[0] == 0 && enq_grants == PEAK_TRANSFERS) done[0] = core_cycle;
+      if (done[1] == 0 && free_grants == PEAK_TRANSFERS) done[1] = core_cycle;
+      if (done[2] == 0 && retx_grants == PEAK_TRANSFERS) done[2] = core_cycle;
+      if (core_cycle - start > 3 * PEAK_TRANSFERS) begin
+        fail($sformatf("%s: streams not done after %0d cycles: %0d enqueues, %0d frees, %0d beats", label,
+                       3 * PEAK_TRANSFERS, enq_grants, free_grants, retx_grants));
+        break;
+      end
+    end
+
+    // Figures and bound
+    ports = '{"enq", "free", "retx"};
+    note($sformatf("%s: free flows %p, replay flows %p", label, free_flows, replay_flows));
+    foreach (ports[p]) begin
+      if (done[p] == 0) continue;
+      $display("FIGURE %s_%s_cycles %0d", label, ports[p], done[p] - start + 1);
+      if (done[p] - start + 1 > RATE_LIMIT) begin
+        fail($sformatf("%s: 4096th %s transfer at cycle %0d, limit %0d", label, ports[p],
+                       done[p] - start + 1, RATE_LIMIT));
+      end
+    end
+    print_counts(label);
+    drain_all(label);
+  endtask
+
+  // Peak streams with drawn flows, two sets: short replay lists filled one
+  // list after another, whose heads sit in a few banks that free also reads,
+  // and long lists filled in turn
+  task automatic run_peak_drawn();
+    watchdog_cycles = core_cycle + 60000;
+    start_bench();
+    peak_drawn("peak_drawn_short", 32'd8804, 8, 16, 1'b1);
+    rate_reset();
+    peak_drawn("peak_drawn_long", 32'd16730, 12, 64, 1'b0);
+  endtask
