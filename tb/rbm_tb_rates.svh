@@ -551,11 +551,17 @@
 
   // Peak streams with drawn flows, two sets: short replay lists filled one
   // list after another, whose heads sit in a few banks that free also reads,
-  // and long lists filled in turn
+  // and long lists filled in turn. The long set's fill of 1,792 entries does
+  // not fit below seven banks, so it is left out there.
   task automatic run_peak_drawn();
     watchdog_cycles = core_cycle + 60000;
     start_bench();
     peak_drawn("peak_drawn_short", 32'd8804, 8, 16, 1'b1);
+    if (12 * 64 + PEAK_FREE_FLOWS * 16 > CAPACITY) begin
+      note($sformatf("peak_drawn_long not run: its fill needs %0d entries, the block has %0d",
+                     12 * 64 + PEAK_FREE_FLOWS * 16, CAPACITY));
+      return;
+    end
     rate_reset();
     peak_drawn("peak_drawn_long", 32'd16730, 12, 64, 1'b0);
   endtask
