@@ -453,3 +453,19 @@ end
 // slot in S_PEND. A slot resets to S_IDLE at the same edge and leaves it
 // only at its intake, which loads the mask with same_flow at that edge, so
 // the reset value is never read.
+//
+// rbm_retx.sv:155, the value after 'if (!found && mask[s]) begin' stuck at
+// 0, in the logic of u_retx.bank_spread (3.7 number 5). The mutated net is
+// the found flag after slot 2 in the turn pick's lowest_set for free's hint
+// at bank 7, in the case that no candidate lies at or after the turn. The
+// turn pick then also names the lowest candidate of slots 4 to 7 when the
+// real one is in slots 0 to 2 and slot 3 is no candidate. If only that
+// extra walk lies in the bank of our own read, the pick spreads although
+// the turn's walk could read, and the turn stays where it is. This changes
+// only which waiting walk reads first, never a beat's data, the list order
+// or a protocol rule. In the peak streams with drawn flows the spread
+// decision differs in at most 4 cycles of a run. Over 331 inputs at 8 banks
+// (peak streams and rate phases with drawn flows and both replay fills) it
+// moved the 4,096th handle or beat by at most 6 cycles, and never past 4,128
+// where the RTL stays within it. Planted by hand on release 3.7's RTL, all
+// twelve runs pass.
