@@ -197,7 +197,8 @@ module rbm_tb;
       "races": phases = '{"races", "ack_merge"};
       "waits": phases = '{"ack_load", "walk_wait", "walk_order"};
       "order": phases = '{"ack_cover", "restart", "rate_lane", "rate_balanced", "rate_peaks", "rate_serial",
-                          "rate_spread", "rate_starts", "rate_starts_turn", "rate_starts_groups", "peak_drawn", "retx_order"};
+                          "rate_spread", "rate_starts", "rate_starts_turn", "rate_starts_groups", "peak_drawn",
+                          "retx_order"};
       "rate_open": phases = '{"rate_starts_all"};
       default: phases = '{name};
     endcase
