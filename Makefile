@@ -664,6 +664,12 @@ rate-lane:
 rate-open:
 	tests/bench/run.sh rate_open
 
+# The peak streams with drawn flows that the block does not keep to 4,128
+# cycles yet, outside the bench list (signoff/pending)
+.PHONY: peak-open
+peak-open:
+	tests/bench/run.sh peak_open
+
 # The races and order runs and the peak run with the block at 6, 7, 9 and
 # 10 banks, from a copy of the bench (the bench list runs 8 banks only), and
 # the rate_serial_sets run, the peak workloads with named flow sets, at 6 and

@@ -238,6 +238,7 @@ module rbm_tb;
       "rate_serial": run_rate_peaks(1'b1);
       "rate_serial_sets": run_rate_serial_sets();
       "peak_drawn": run_peak_drawn();
+      "peak_open": run_peak_open();
       default: begin
         fail($sformatf("no run named %s", name));
         finish_bench();

@@ -553,6 +553,18 @@
   // list after another, whose heads sit in a few banks that free also reads,
   // and long lists filled in turn. The long set's fill of 1,792 entries does
   // not fit below seven banks, so it is left out there.
+  // Peak streams with drawn flows that the block does not keep to the bound
+  // yet: short replay lists filled one list after another
+  task automatic run_peak_open();
+    watchdog_cycles = core_cycle + 60000;
+    start_bench();
+    peak_drawn("peak_open_a", 32'd316761, 8, 16, 1'b1);
+    rate_reset();
+    peak_drawn("peak_open_b", 32'd45602, 8, 16, 1'b1);
+    rate_reset();
+    peak_drawn("peak_open_c", 32'd9781, 12, 16, 1'b1);
+  endtask
+
   task automatic run_peak_drawn();
     watchdog_cycles = core_cycle + 60000;
     start_bench();
