@@ -49,21 +49,51 @@ release  commit    release run  sign-off        ``--release``   own checks     v
                                                                 check-clocks
                                                                 and its
                                                                 case
+3.7      a9779f4   r32          FAIL (clocks,   not run         three fail:    not signed off
+                                sdc,                            check-targets
+                                constrained,                    check-clocks
+                                exceptions                      and its
+                                without a                       case
+                                verdict; ir
+                                open)
 =======  ========  ===========  ==============  ==============  =============  ==============
 
 Each run has its record (run records "Run r13: release 1.0" to "Run r30:
 release 3.5", which also tells of r28 and r29), from which the figures
 below come.
 
-Release 3.6 (RTL only)
-----------------------
+Release 3.7
+-----------
 
-Release 3.6's RTL (ID 0x5242_4D07) mends H62 and H63 and part of H58 of
-the Kurume-RBM design review (section Port reading of release 3.3). It has
-no release commit, views or release run yet. Run r31 (``make final``)
-laid it out with release 3.5's flow to a routed layout with +47.7 ps of
-setup at SS and +10.2 ps of hold at FF in the flow's own timing (run record
-"Run r31: layout of release 3.6's RTL"); no sign-off ran on it.
+Release 3.7 mends two throughput shortfalls of release 3.6's RTL and is
+the first layout of release 3.6's mends (Kurume-RBM design review, section
+Port reading of release 3.3, findings H58 and H63). List starts of several
+flows taken in turn in one table lane wait in a head hold of four slots
+beside the lane's head macro until the next start of their flow, within 16
+enqueues, joins them in one row write, so free walks that end inside their
+lists no longer take cycles from the enqueue: the bench's
+``rate_starts_turn`` and ``rate_starts_groups`` take 4,096 cycles for 4,096
+enqueues (release 3.6: 4,136 and 4,149). In the peak workloads at 6 and 9
+banks a new replay's first read, and the retransmit pick while free names
+a bank or a full link write buffer holds free's read back, keep out of
+free's bank whenever a walk can read elsewhere, and the peak run takes
+4,113 and 4,107 cycles there (release 3.6: 4,127 and 4,130). Release 3.6's
+RTL (ID 0x5242_4D07) mended H62 and H63 at eight banks and had no release
+commit, views or release run; its only layout was run r31 (run record "Run
+r31: layout of release 3.6's RTL"). The ID reads 0x5242_4D08. The layout
+is made again from the RTL on release 2.0's outline, pins and pin order,
+with release 3.6's flow, and synthesis keeps the best of four draws.
+
+Release run r32 (``make signoff SIGNOFF_FLAGS=--record`` from an empty
+build folder of a clean checkout of a9779f4, run record "Run r32: release
+3.7"): SIGNOFF FAIL (23 passed; failed: clocks, sdc, constrained,
+exceptions, whose shared timing run of the SDC audit had not finished after
+60 minutes; open: ir), own checks failed on check-targets (72.8% routed,
+and ``enq_valid``'s first register 40.8 um from its pin), check-clocks
+(core_clk's slew 60.69 ps at SS against 60, slews over their aim and the
+unloaded clock gate output) and its case; ``make signoff-release`` was not
+run. Setup +42.5 ps and hold +10.16 ps at sign-off, 1,172 hold cells (138
+at SRAM inputs), drop 7.61% and 7.60%. Release 3.7 is not signed off.
 
 Release 3.5
 -----------

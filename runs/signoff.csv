@@ -1,26 +1,53 @@
 name,figure,value
 rbm,bench_other_flow_first_handle,8
-rbm,bench_peak_cycles,4115
+rbm,bench_peak_cycles,4112
 rbm,bench_quiet_first_handle,8
 rbm,bench_rate_balanced_enq_cycles,4096
-rbm,bench_rate_balanced_free_cycles,4122
-rbm,bench_rate_balanced_retx_cycles,4110
+rbm,bench_rate_balanced_free_cycles,4113
+rbm,bench_rate_balanced_retx_cycles,4104
+rbm,bench_rate_groups_even_enq_cycles,4096
+rbm,bench_rate_groups_even_free_cycles,5246
+rbm,bench_rate_groups_odd_enq_cycles,4096
+rbm,bench_rate_groups_odd_free_cycles,5246
 rbm,bench_rate_lane_enq_cycles,4096
-rbm,bench_rate_lane_free_cycles,4122
-rbm,bench_rate_lane_retx_cycles,4110
+rbm,bench_rate_lane_free_cycles,4113
+rbm,bench_rate_lane_retx_cycles,4104
+rbm,bench_rate_peak_mixed_enq_cycles,4096
+rbm,bench_rate_peak_mixed_free_cycles,4113
+rbm,bench_rate_peak_mixed_retx_cycles,4104
+rbm,bench_rate_peak_mixed_serial_enq_cycles,4096
+rbm,bench_rate_peak_mixed_serial_free_cycles,4114
+rbm,bench_rate_peak_mixed_serial_retx_cycles,4107
+rbm,bench_rate_peak_random_enq_cycles,4096
+rbm,bench_rate_peak_random_free_cycles,4113
+rbm,bench_rate_peak_random_retx_cycles,4104
+rbm,bench_rate_peak_random_serial_enq_cycles,4096
+rbm,bench_rate_peak_random_serial_free_cycles,4115
+rbm,bench_rate_peak_random_serial_retx_cycles,4106
+rbm,bench_rate_peak_split_enq_cycles,4096
+rbm,bench_rate_peak_split_free_cycles,4113
+rbm,bench_rate_peak_split_retx_cycles,4104
+rbm,bench_rate_peak_split_serial_enq_cycles,4096
+rbm,bench_rate_peak_split_serial_free_cycles,4114
+rbm,bench_rate_peak_split_serial_retx_cycles,4107
+rbm,bench_rate_spread_enq_cycles,4096
+rbm,bench_rate_spread_free_cycles,4108
+rbm,bench_rate_spread_retx_cycles,4104
+rbm,bench_rate_starts_even_enq_cycles,4096
+rbm,bench_rate_starts_even_free_cycles,4529
+rbm,bench_rate_starts_odd_enq_cycles,4096
+rbm,bench_rate_starts_odd_free_cycles,4529
+rbm,bench_rate_starts_turn_enq_cycles,4096
+rbm,bench_rate_starts_turn_free_cycles,4930
 rbm,bench_relink_cycles,1859
 rbm,bench_turn_free_reads,49
 rbm,bench_turn_retx_reads,51
-rbm,cell_area_um2,14386.3
+rbm,cell_area_um2,14657.9
 rbm,core_area_um2,33929.8
 rbm,die_area_um2,34746.6
-rbm,excepted_endpoints,37370
-rbm,exceptions,19
-rbm,hold_slack_ns,0.009952
-rbm,max_delays_ns,1.111
+rbm,hold_slack_ns,0.010159
 rbm,period_ns,1.111
-rbm,power_mw,75.5952
-rbm,setup_slack_ns,0.043201
-rbm,synth_cells,83160
-rbm,timed_endpoints,91592
-rbm,wire_length_um,894331
+rbm,power_mw,75.4286
+rbm,setup_slack_ns,0.042481
+rbm,synth_cells,82569
+rbm,wire_length_um,880354

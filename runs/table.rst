@@ -243,6 +243,9 @@ t73e   -                routed        +47.1   0               +22.3       +10.1 
 r30    c7e2a67, 83,160  routed        +48.7   0               +22.5       +10.1       -         0        14,386       r30_run.rst
 r30    sign-off, whole  routed        +43.2   0 ends          +22.2       +9.95       -         0        14,386       r30_run.rst, signoff_excerpt.txt
 r31    755d6e2, 76,160  routed        +47.7   0               +26.9       +10.2       -         0        -            r31_run.rst (1,701 hold cells)
+r32    a9779f4, 82,590  placement     +7.9    0               +19.7       not timed   -         -        -            r32_run.rst (70.8% placed)
+r32    a9779f4, 82,590  routed        +46.5   0               +26.0       +10.3       -         0        -            r32_run.rst (1,172 hold cells)
+r32    sign-off, whole  routed        +42.5   0 ends          +25.6       +10.16      -         0        -            r32_run.rst, signoff_excerpt.txt
 =====  ===============  ============  ======  ==============  ==========  ==========  ========  =======  ===========  ==============================
 
 Runs t7 to t10 change only the floorplan of the table macros, on the r5
@@ -389,4 +392,6 @@ release 3.5's release run at c7e2a67, with t73d's layout byte for byte
 
 Run r31 lays out release 3.6's RTL (755d6e2) with release 3.5's flow; no
 sign-off run was made on it (run record "Run r31: layout of release
-3.6's RTL").
+3.6's RTL"). Run r32 is release 3.7's release run at a9779f4, with the RTL
+of release 3.6 and the mends of H58 and H63 (run record "Run r32: release
+3.7").
