@@ -14,7 +14,7 @@ flow.
 This page gives everything that can be seen at the ports and registers. A
 testbench written from it should need nothing else. Timing is in cycles of the
 port's own clock, and a cycle is counted at the rising edge that samples it.
-It describes release 3.3, and says where release 1.3 behaves otherwise.
+It describes release 3.7, and says where release 1.3 behaves otherwise.
 
 Ports
 -----
@@ -383,7 +383,15 @@ revision  releases    what the ports and registers do
                       enqueued one or two cycles before it can leave that entry on
                       its list, so its handle leaves only after a further ACK of
                       the flow and replays still show it
-0x06      3.4 on      as described here
+0x06      3.4, 3.5    as described here, except that each list start writes a head
+                      row of its own, and free and retransmit can fall short of one
+                      transfer a cycle with replay lists filled one flow at a time
+                      or free-side flows spread over the planes
+0x07      3.6         as described here, except that list starts of one flow
+                      share a row write only within four enqueues of each other,
+                      and free and retransmit can fall short of one transfer a
+                      cycle in the peak workloads at 6 and 9 banks
+0x08      3.7 on      as described here
 ========  ==========  =============================================================
 
 Unused bits read 0. All registers from 0x004 up live in, or are fetched from,
