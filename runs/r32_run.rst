@@ -101,7 +101,12 @@ timing run of the SDC audit at SS, which stopped with::
 
   error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
 
-In run r30 the same checks passed, ending 5,416 s into the command.
+In run r30 the same checks passed, ending 5,416 s into the command. Run
+again alone on r32's build with the machine otherwise idle (``signoff run
+signoff/rbm.toml -j 4 --only sdc,exceptions,clocks,constrained``, 71
+minutes), all four passed (sdc 23 of 23, exceptions 3 of 3, clocks 16 of
+16, constrained 19 of 19 items; 93,064 timed endpoints, 19 exceptions). That
+rerun is a later run and does not count for the release.
 
 Every other check passed but the drop, which stays open as in release
 3.5. Sign-off's figures, in ps:
