@@ -107,9 +107,10 @@ if {![layout_hook clock_tree_build]} {
   clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -balance_levels
 }
 
-# Trunk buffers at the centre of far loads, and legal places for them
+# Trunk buffers at the centre of far loads, sized for their loads' slew,
+# and legal places for them
 source flow/clock_trunks.tcl
-if {$trunk_moves} {
+if {$trunk_moves || $trunk_sizes} {
   detailed_placement
 }
 

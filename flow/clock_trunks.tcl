@@ -1,5 +1,6 @@
 # Clock trunks: a tree buffer that drives other tree buffers far away moves
-# into the bounding box of their pins
+# into the bounding box of their pins, and one whose loads' slew stays high
+# takes the strongest tree buffer
 #
 # Sourced by flow/clock_tree.tcl once the tree is built. The tree builder
 # bounds slew at the register clock pins alone, and may leave a buffer that
@@ -15,6 +16,19 @@
 # the slew but unbalanced the branches, and the routed repair then ended at
 # 37.8 ps of setup at SS, under its floor of 40. Only a net whose farthest
 # load lies over clock_trunk_reach from its driver is changed.
+#
+# A trunk whose loads still read a slew over the builder's bound
+# (clock_max_slew) on the placement estimate then takes the root buffer's
+# cell, the strongest of the tree's buffers. The builder sizes a buffer
+# for its loads' pins, and may give a trunk that spans the die a small
+# one: in run r32's layout core_clk's one level-1 buffer was a BUFx12
+# between its two loads, 78 and 82 um away, which read 51.8 and 53.2 ps on
+# this estimate, and the clock check read 60.69 ps at
+# clkbuf_2_0_0_core_clk/A on sign-off's extraction at SS, over the SDCs'
+# 60 ps. As a BUFx24 it gives 44.9 and 46.0 ps on the estimate, and 49.17
+# ps at that input routed (trial t74a). Both loads of such a net hang on
+# the one driver, so the swap moves every branch below it by the same few
+# ps, and the builder's balance stays.
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -34,26 +48,35 @@ proc trunk_reach {x y pins} {
   return $reach
 }
 
-set trunk_moves 0
-foreach net [$block getNets] {
+# Driver and loads of a clock net between tree buffers: a tree buffer
+# drives it and every load is a tree buffer; any other net gives no loads
+proc trunk_pins {net} {
+  global clock_buffers
   if {[$net getSigType] ne "CLOCK"} {
-    continue
+    return {}
   }
   set driver ""
   set loads {}
-  set trunk 1
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
     } elseif {[$iterm isInputSignal]} {
-      lappend loads $iterm
       if {[[[$iterm getInst] getMaster] getName] ni $clock_buffers} {
-        set trunk 0
+        return {}
       }
+      lappend loads $iterm
     }
   }
-  if {!$trunk || $driver eq "" || [llength $loads] < 2
-      || [[[$driver getInst] getMaster] getName] ni $clock_buffers} {
+  if {$driver eq "" || [[[$driver getInst] getMaster] getName] ni $clock_buffers} {
+    return {}
+  }
+  return [list $driver $loads]
+}
+
+set trunk_moves 0
+foreach net [$block getNets] {
+  lassign [trunk_pins $net] driver loads
+  if {[llength $loads] < 2} {
     continue
   }
   lassign [trunk_pin_centre $driver] x0 y0
@@ -79,3 +102,38 @@ foreach net [$block getNets] {
   incr trunk_moves
 }
 puts "clock_trunks: $trunk_moves trunk buffers moved into the box of their loads"
+
+# Trunk drivers sized by their loads' slew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set root_master [[ord::get_db] findMaster $clock_root_buffer]
+set trunk_sizes 0
+foreach net [$block getNets] {
+  lassign [trunk_pins $net] driver loads
+  if {![llength $loads]} {
+    continue
+  }
+  set master [[$driver getInst] getMaster]
+  if {[$master getName] eq $clock_root_buffer} {
+    continue
+  }
+  set worst 0.0
+  set worst_pin ""
+  foreach iterm $loads {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  if {$worst <= $clock_max_slew} {
+    continue
+  }
+  set inst [$driver getInst]
+  $inst swapMaster $root_master
+  puts [format "clock_trunks: %s from %s to %s, its loads read up to %.2f ps at %s" \
+    [$inst getName] [$master getName] $clock_root_buffer $worst $worst_pin]
+  incr trunk_sizes
+}
+puts "clock_trunks: $trunk_sizes trunk buffers sized to $clock_root_buffer for their loads' slew"

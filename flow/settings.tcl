@@ -297,7 +297,8 @@ set port_buffer BUFx2_ASAP7_75t_L
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set setup_margin 5
 # Every stage that repairs hold, not only the routed repair, takes it to
-# the 10 ps that the top level needs (routed_hold_margin below).
+# the 10 ps that the top level needs, and the routed repair 1 ps more
+# (routed_hold_margin below).
 set hold_margin 10
 
 # Routing
@@ -310,10 +311,14 @@ foreach vt {L R SL} {
 # Repair on the routed design
 # Margins of the timing repair on the extracted wires. Hold keeps 10 ps in
 # hand for the top level, whose flat timing can read hold inside a block 4
-# to 6 ps worse than the block's own. Setup aims at 45 ps, because what
-# detailed routing takes or gives varies by 15 ps between placements.
+# to 6 ps worse than the block's own, and 1 ps more, because the flow's
+# extraction reads the worst hold path at FF, a scan shift path, 0.14 to
+# 0.15 ps better than sign-off's (10.3 against 10.16 ps in run r32, and 10.1
+# against 9.95 in trial t74a). Setup
+# aims at 45 ps, because what detailed routing takes or gives varies by 15
+# ps between placements.
 set routed_setup_margin 45
-set routed_hold_margin $hold_margin
+set routed_hold_margin [expr {$hold_margin + 1}]
 
 # Stage gates
 # Each stage that edits the netlist or the placement ends on stage_gate
