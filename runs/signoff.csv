@@ -1,6 +1,12 @@
 name,figure,value
 rbm,bench_other_flow_first_handle,8
 rbm,bench_peak_cycles,4112
+rbm,bench_peak_drawn_long_enq_cycles,4096
+rbm,bench_peak_drawn_long_free_cycles,4112
+rbm,bench_peak_drawn_long_retx_cycles,4109
+rbm,bench_peak_drawn_short_enq_cycles,4096
+rbm,bench_peak_drawn_short_free_cycles,4113
+rbm,bench_peak_drawn_short_retx_cycles,4111
 rbm,bench_quiet_first_handle,8
 rbm,bench_rate_balanced_enq_cycles,4096
 rbm,bench_rate_balanced_free_cycles,4113
@@ -42,12 +48,16 @@ rbm,bench_rate_starts_turn_free_cycles,4930
 rbm,bench_relink_cycles,1859
 rbm,bench_turn_free_reads,49
 rbm,bench_turn_retx_reads,51
-rbm,cell_area_um2,14657.9
+rbm,cell_area_um2,14661.8
 rbm,core_area_um2,33929.8
 rbm,die_area_um2,34746.6
-rbm,hold_slack_ns,0.010159
+rbm,excepted_endpoints,37954
+rbm,exceptions,19
+rbm,hold_slack_ns,0.010972
+rbm,max_delays_ns,1.111
 rbm,period_ns,1.111
-rbm,power_mw,75.4286
-rbm,setup_slack_ns,0.042481
+rbm,power_mw,75.4613
+rbm,setup_slack_ns,0.047252
 rbm,synth_cells,82569
-rbm,wire_length_um,880354
+rbm,timed_endpoints,93064
+rbm,wire_length_um,884663

@@ -246,6 +246,13 @@ r31    755d6e2, 76,160  routed        +47.7   0               +26.9       +10.2 
 r32    a9779f4, 82,590  placement     +7.9    0               +19.7       not timed   -         -        -            r32_run.rst (70.8% placed)
 r32    a9779f4, 82,590  routed        +46.5   0               +26.0       +10.3       -         0        -            r32_run.rst (1,172 hold cells)
 r32    sign-off, whole  routed        +42.5   0 ends          +25.6       +10.16      -         0        -            r32_run.rst, signoff_excerpt.txt
+t74a   -                routed        +47.6   0               +22.1       +10.1       -         0        -            r33_run.rst (BUFx24 trunk, 1,086 hold)
+t74a   sign-off slack   routed        +47.3   0 ends          +22.1       +9.95       -         0        -            r33_run.rst (slack, electrical)
+t74b   -                routed        +47.6   0               +28.3       +11.0       -         0        -            r33_run.rst (t74a, hold margin 11)
+t74b   sign-off slack   routed        +47.3   0 ends          +27.8       +10.97      -         0        -            r33_run.rst (slack, electrical)
+r33    15c097d, 82,569  placement     +7.9    0               +19.7       not timed   -         -        -            r33_run.rst (70.8% placed)
+r33    15c097d, 82,569  routed        +47.6   0               +28.3       +11.0       -         0        -            r33_run.rst (1,107 hold cells)
+r33    sign-off, whole  routed        +47.3   0 ends          +27.8       +10.97      -         0        -            r33_run.rst, signoff_excerpt.txt
 =====  ===============  ============  ======  ==============  ==========  ==========  ========  =======  ===========  ==============================
 
 Runs t7 to t10 change only the floorplan of the table macros, on the r5
@@ -394,4 +401,8 @@ Run r31 lays out release 3.6's RTL (755d6e2) with release 3.5's flow; no
 sign-off run was made on it (run record "Run r31: layout of release
 3.6's RTL"). Run r32 is release 3.7's release run at a9779f4, with the RTL
 of release 3.6 and the mends of H58 and H63 (run record "Run r32: release
-3.7").
+3.7"). Trials t74a and t74b lay out release 3.7's RTL again with
+core_clk's level-1 tree buffer sized to a ``BUFx24``, t74b with the routed
+repair's hold margin at 11 ps; their sign-off rows ran the slack and
+electrical checks. r33 is release 3.8's release run at 15c097d, with
+t74b's layout byte for byte (run record "Run r33: release 3.8").
