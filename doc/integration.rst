@@ -7,41 +7,42 @@ the west edge toward its transmit scheduler and the east edge toward the
 receive path. The block is an obstruction on every layer from M1 to M7, and
 the product has no layer above M7, so the top level routes nothing over it.
 
-Release 3.7 has the function of the Kurume-RBM interface specification and
-reads ID 0x5242_4D08. Its RTL keeps one enqueue, one freed handle and one
-retransmit beat a cycle in workloads that release 3.5 fell short in (list
-starts of several flows in turn in one table lane, free-side flows spread
-over the planes, and the peak workloads with replay lists filled one flow
-after another, Kurume-RBM design review, findings H58, H62 and H63), which
-changes no port's protocol. It is implemented again from the RTL on the
-outline, pins and pin order of release 2.0's LEF. Figures on this page
-come from the release run r32 (its sign-off report, make log, views and
+Release 3.8 has the function of the Kurume-RBM interface specification and
+reads ID 0x5242_4D08. Its RTL is release 3.7's, which keeps one enqueue,
+one freed handle and one retransmit beat a cycle in workloads that release
+3.5 fell short in (list starts of several flows in turn in one table lane,
+free-side flows spread over the planes, and the peak workloads with replay
+lists filled one flow after another, Kurume-RBM design review, findings
+H58, H62 and H63), which changes no port's protocol. It is implemented
+again from the RTL on the outline, pins and pin order of release 2.0's
+LEF, with core_clk's level-1 tree buffer sized so that no pin of either
+clock tree is over the 60 ps clock-path slew limit. Figures on this page
+come from the release run r33 (its sign-off report, make log, views and
 own checks), unless another run is named. Earlier releases are described
 in Kurume-RBM releases.
 
-Release 3.7 is not signed off: the sign-off command ended with SIGNOFF
-FAIL, because the timing run of its SDC, clock and exception audit had not
-finished after 60 minutes and so gave no verdict, the static drop at the
-strap-end feed (section Supply feed) stands open, and the utilization
-(72.8% of the core routed, against the 65% that the project's floorplan
-and targets checks allow), the project's clock check (core_clk's slew
-60.69 ps at one tree buffer input at SS against 60 ps, section Timing) and
-``enq_valid``'s first register, 40.8 um from its pin against 40 um, stand
-open.
+Release 3.8 is not signed off: the sign-off command ended with SIGNOFF
+OPEN, because the static drop at the strap-end feed (section Supply feed)
+stands open, and the utilization (72.8% of the core routed, against the
+65% that the project's floorplan and targets checks allow) and the
+project's clock check (fabric_clk's slew 52.49 ps at SS over its aim of 50
+ps, and a clock gate's unloaded output, section Timing) stand open.
 
-A top level built with release 3.5's views needs no change at the pins. It
-must take these things again:
+A top level built with release 3.7's views needs no change at the pins,
+and its software sees the same ID. It must take these things again:
 
 * The timing views, which are the Liberty models and resolved SDCs of the
   new layout (section Hand-off views).
 * The clock that it builds to each clock pin of the block, because the port
   budgets count from the clock arrival at the block's reference register,
   which moves with the new clock tree (section Timing).
-* Software that reads ID sees revision 0x08 (Kurume-RBM interface
-  specification, section Registers).
-* The scan patterns, since the layout is new (section Test); the core
-  chains hold 2,435 or 2,436 flops (release 3.5: 2,393), and chains 0, 2,
-  4 and 6 no longer invert.
+* The scan patterns, since the layout is new (section Test); the chains
+  keep release 3.7's lengths and polarities.
+
+A top level built with release 3.5's views must also take the ID's
+revision 0x08 (Kurume-RBM interface specification, section Registers) and
+release 3.7's chains: the core chains hold 2,435 or 2,436 flops (release
+3.5: 2,393), and chains 0, 2, 4 and 6 no longer invert.
 
 Pins
 ----
@@ -77,7 +78,7 @@ south  ``scan_out``                                                             
 ``enq_desc``, ``enq_plane`` and the east pins other than ``ack_psn`` and
 ``free_handle`` are on M6, and the other west and east pins on M4.
 ``flow/pin_table.tsv`` lists every pin with its edge, layer, centre and
-size. The pin table check holds release 3.7's pins to it, and its LEF has
+size. The pin table check holds release 3.8's pins to it, and its LEF has
 release 2.0's pins and outline.
 
 The outline, the pins and the pin order change only with a note in these
@@ -140,74 +141,74 @@ derates. The east outputs'
 8 fF covers a repeater's input and about 35 um of wire (0.2 fF/um), so the
 top level places a repeater that near each and spends its 555 ps from there.
 
-Every stage of the flow that repairs hold keeps 10 ps of margin and ends on
-a slack gate, because flat timing at a top level can read hold inside a
-block about 5 ps worse than the block's own. Sign-off's worst hold is
-+10.16 ps at FF, +15.6 ps at TT and +25.6 ps at SS, and its worst setup
-+42.5 ps at SS. In the shift mode the paths between the two clocks are
-timed too, since the tester runs both clocks at one period with their
-edges together, and sign-off's worst hold of that mode is the same
-+10.16 ps at FF.
+Every stage of the flow that repairs hold keeps 10 ps of margin (the
+routed repair 11 ps) and ends on a slack gate, because flat timing at a
+top level can read hold inside a block about 5 ps worse than the block's
+own. Sign-off's worst hold is +10.97 ps at FF, +16.9 ps at TT and +27.8 ps
+at SS, and its worst setup +47.3 ps at SS. In the shift mode the paths
+between the two clocks are timed too, since the tester runs both clocks at
+one period with their edges together, and sign-off's worst hold of that
+mode is the same +10.97 ps at FF.
 
 Every SRAM clock pin, and every register group that holds its value, stands
 behind a clock gate. The macros see the clock
-up to 83.5 ps ahead
+up to 80.6 ps ahead
 of the latest register at SS, so most of the 50 ps of hold at the SRAM inputs is met by the
-clock rather than by delay cells (138 of the
-1,172 hold cells pad SRAM inputs, ``make hold-cells``).
+clock rather than by delay cells (158 of the
+1,107 hold cells pad SRAM inputs, ``make hold-cells``).
 
 The top level builds its clock to each clock pin of the block as to a sink
 whose insertion delay is that of the block's reference register, so that its
 registers on the ports see the clock when the reference register does. The
 reference is the register nearest the mean clock arrival at every corner, as
 sign-off's constraints rule asks, so it moves with the mean. It is
-``u_table.g_lane[1].s3w_head[42]`` on ``core_clk`` and
-``u_regs.u_ahb.ahb_hrdata[27]`` on ``fabric_clk``, and
+``u_regs.u_core.mem_rdata[56]`` on ``core_clk`` and
+``u_regs.u_ahb.cross_wdata[19]`` on ``fabric_clk``, and
 ``views/rbm_slow_reference.txt`` and ``views/rbm_fast_reference.txt`` give
 its arrival behind the clock pin without the pin's driver. The table gives
 it beside the trees as sign-off's clock check reads them in both modes
 (insertion and skew as in the Kurume-RBM plan, section Clock trees). The
 limits are 300 ps of insertion and 75 ps of skew on ``core_clk``, 200 ps and
 35 ps on ``fabric_clk``, and 60 ps of slew at every pin of a tree.
-At SS the input of ``core_clk``'s level-2 tree buffer
-``clkbuf_2_0_0_core_clk`` reads 60.69 ps of slew, 0.69 ps over the limit,
-which the project's clock check fails.
+No pin of either tree is over the slew limit at any corner; the input of
+``fabric_clk``'s level-1 tree buffer reads 52.49 ps at SS, over the release
+aim of 50 ps.
 
 ==============  ======  ==================================  ==========================  ==========================  ==========================================
 clock           corner  insertion, first to last pin (ps)   timer skew (ps)             slew (ps)                   reference, early to late (ps)
 ==============  ======  ==================================  ==========================  ==========================  ==========================================
-``core_clk``    SS      237.69 to 283.52                    56.22                       60.69                       236.60 to 271.53
-``core_clk``    FF      159.04 to 190.44                    43.45                       49.57                       161.88 to 184.99
-``fabric_clk``  SS      154.58 to 160.69                    16.96                       53.49                       130.75 to 150.11
-``fabric_clk``  FF      106.79 to 109.82                    10.30                       51.12                       93.96 to 107.45
+``core_clk``    SS      231.35 to 274.40                    57.12                       49.17                       230.30 to 264.99
+``core_clk``    FF      157.49 to 187.91                    43.68                       43.92                       160.10 to 183.35
+``fabric_clk``  SS      153.35 to 160.80                    18.02                       52.49                       129.33 to 149.59
+``fabric_clk``  FF      105.86 to 110.00                    11.44                       50.08                       93.04 to 107.12
 ==============  ======  ==================================  ==========================  ==========================  ==========================================
 
 For example, a west input may arrive up to 390 ps after the edge reaches the
-reference register, at SS 661.5 ps
-after the edge at the pin. A top level balanced to release 3.5's arrivals
-(views of release 3.5) clocks its port registers
-10.8 ps late on ``core_clk``
-and 10.2 ps early on
+reference register, at SS 655.0 ps
+after the edge at the pin. A top level balanced to release 3.7's arrivals
+(views of release 3.7) clocks its port registers
+6.4 ps late on ``core_clk``
+and 1.0 ps late on
 ``fabric_clk`` at SS (the mean of the early and late arrival), which comes
 out of one side of every budget.
 
 The budgets leave nothing for skew to the reference register either,
 because the setup uncertainty (33 ps and 67 ps) is kept for jitter. Inside
-the block the port registers lie within 11.3 ps of their mean arrival at
+the block the port registers lie within 9.6 ps of their mean arrival at
 SS (sign-off's port skew). The two clocks, and the two instances, are never
 balanced against each other.
 
 Power
 -----
 
-A top level budgets the block at 27.9 mW at TT, the bench's workload run
+A top level budgets the block at 28.0 mW at TT, the bench's workload run
 under sign-off's power check less the 47.5 mW that the check adds to the
-macros for the drop analysis (the FF figure was not measured for 3.7). At
-TT the macros draw 12.3 mW and the logic 15.6 mW, of which sign-off counts
-6.5 mW as clock network (``make power-breakdown`` was not run on r32).
+macros for the drop analysis (the FF figure was not measured for 3.8). At
+TT the macros draw 12.3 mW and the logic 15.7 mW, of which sign-off counts
+6.5 mW as clock network (``make power-breakdown`` was not run on r33).
 Everything but the macros is cut by the clock gates of register groups
 that hold their value. A top level that budgets the supply for every macro
-accessed every cycle takes the 75.4 mW of the drop analysis.
+accessed every cycle takes the 75.5 mW of the drop analysis.
 
 The macro figures rest on the kit's typical-only SRAM views, which charge
 their clock energy on every edge whatever the enable, and that energy is
@@ -234,9 +235,9 @@ that the top level can build.
 The static drop limit of 3% of 0.7 V (21 mV) from the chip's bumps to the
 cells gives 2% (14 mV) to the block and 1% (7 mV) to the top level. Fed at
 the strap ends, with every SRAM at its full load, the block drops
-7.61% (53.3 mV) on VDD and 7.60% (53.2 mV) on VSS,
+7.61% (53.3 mV) on VDD and 7.61% (53.2 mV) on VSS,
 worst at ``u_table.g_lane[0].u_tail.u_macro`` in the middle of the die
-(run r32). It meets neither its share nor the 3% of the whole, and it is
+(run r33). It meets neither its share nor the 3% of the whole, and it is
 not signed off for the drop (``signoff/pending``). Each strap carries its
 share of the current along up to 76 um of M7 at 0.401 ohm a square. Wider
 straps cannot close the gap: copies of release 1.0's layout with every M7
@@ -248,7 +249,7 @@ Sign-off times SS with every cell at 0.63 V and no drop, so the timing
 figures do not include the drop at the strap ends. Cells at 0.57 V, the
 supply at the worst macro so fed at SS, are about 13% slower (an
 alpha-power estimate, not a sign-off figure), which the worst setup slack
-of +42.5 ps at SS would not survive.
+of +47.3 ps at SS would not survive.
 
 Test
 ----
@@ -287,10 +288,10 @@ Rebuild
 A clean checkout needs the installed ASAP7 platform (``$FLOW_HOME``), the
 ``signoff`` command and the tools that ``tools/`` names, and ``make`` points
 ``SIGNOFF_SDC_PROCS`` at the ``sdc.tcl`` beside the installed ``signoff``
-unless it is set. Release 3.7 is rebuilt from a clean checkout of its
-commit by ``make signoff SIGNOFF_FLAGS=--record``, which took 160
+unless it is set. Release 3.8 is rebuilt from a clean checkout of its
+commit by ``make signoff SIGNOFF_FLAGS=--record``, which took 117
 minutes in the release run, with 4 sign-off threads on a machine that
-other jobs shared.
+nothing else used.
 
 Hand-off views
 --------------
@@ -401,12 +402,12 @@ everything it does not touch stays as it was signed off. It must:
 * Keep every scan chain's polarity, and state its new chain lengths.
 
 The spare cell groups (Kurume-RBM plan, section Spare cells) let a small fix
-be made in metal alone. Release 3.7 has the same 28 groups, each with at least
+be made in metal alone. Release 3.8 has the same 28 groups, each with at least
 one flop on an ungated clock leaf. The frozen clock tree also keeps
 the reference register of the port budgets (section Timing) in place.
 
 ``make metal`` applies a patch of ``eco/`` to the routed base that
-``METAL_BASE_ODB`` and ``METAL_BASE_DEF`` name (for 3.7, the released
+``METAL_BASE_ODB`` and ``METAL_BASE_DEF`` name (for 3.8, the released
 ``build/flow/10_final.odb`` and its DEF, whose digest must match the
 release run's) and writes the result into ``build/metal``. Spare cells are
 the only new logic. A net that only gains or loses a pin keeps its wires,

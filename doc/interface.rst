@@ -14,7 +14,8 @@ flow.
 This page gives everything that can be seen at the ports and registers. A
 testbench written from it should need nothing else. Timing is in cycles of the
 port's own clock, and a cycle is counted at the rising edge that samples it.
-It describes release 3.7, and says where release 1.3 behaves otherwise.
+It describes releases 3.7 and 3.8, which share their RTL, and says where
+release 1.3 behaves otherwise.
 
 Ports
 -----

@@ -4,7 +4,7 @@ Kurume-RBM microarchitecture
 This page fixes the contracts between the units of ``rbm``, so that each unit
 can be written and tested on its own. Sizes, row formats and the table
 operation codes are in ``rbm_pkg``. Cycle numbers count core clock edges.
-The notes describe release 3.7.
+The notes describe releases 3.7 and 3.8, which share their RTL.
 
 Entries and memories
 --------------------

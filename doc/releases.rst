@@ -56,11 +56,42 @@ release  commit    release run  sign-off        ``--release``   own checks     v
                                 without a                       case
                                 verdict; ir
                                 open)
+3.8      15c097d   r33          OPEN (ir)       not run         three fail:    not signed off
+                                                                check-targets
+                                                                check-clocks
+                                                                and its
+                                                                case
 =======  ========  ===========  ==============  ==============  =============  ==============
 
-Each run has its record (run records "Run r13: release 1.0" to "Run r30:
-release 3.5", which also tells of r28 and r29), from which the figures
-below come.
+Each run has its record (run records "Run r13: release 1.0" to "Run r33:
+release 3.8"; "Run r30: release 3.5" also tells of r28 and r29), from
+which the figures below come.
+
+Release 3.8
+-----------
+
+Release 3.8 is release 3.7's RTL (ID 0x5242_4D08) laid out again with one
+change of the clock tree stage and one of the routed repair (commit
+91cbcf0). In release 3.7's layout core_clk's one level-1 tree buffer was a
+``BUFx12`` between its two level-2 loads, 78 and 82 um away, and
+``clkbuf_2_0_0_core_clk/A`` read 60.69 ps of slew at SS in both modes,
+over the SDCs' clock-path limit of 60 ps; sign-off's electrical check
+passed it. Once the trees are built, a tree buffer whose tree-buffer loads
+read a slew over the builder's bound of 45 ps on the placement estimate
+now takes the root buffer's cell, ``BUFx24`` (``flow/clock_trunks.tcl``),
+and that input reads 49.17 ps at SS. The routed repair keeps 11 ps of hold
+instead of 10, since with the sized buffer alone sign-off read +9.95 ps at
+FF, under the +10 ps aim. No pin of either tree is over the slew limit at
+any corner; fabric_clk's 52.49 ps at SS stays over its aim of 50 ps.
+
+Release run r33 (``make signoff SIGNOFF_FLAGS=--record`` from an empty
+build folder of a clean checkout of 15c097d, run record "Run r33: release
+3.8"): SIGNOFF OPEN (27 passed; open: ir), own checks failed on
+check-targets (72.8% routed), check-clocks (fabric_clk's slew over its aim
+and the unloaded clock gate output) and its case; ``make signoff-release``
+was not run. Setup +47.3 ps and hold +10.97 ps at sign-off, 1,107 hold
+cells (158 at SRAM inputs), drop 7.61% on both rails. Release 3.8 is not
+signed off.
 
 Release 3.7
 -----------
