@@ -54,13 +54,13 @@ repairs. Here one buffer changes::
   clock_trunks: clkbuf_1_0_0_core_clk from BUFx12_ASAP7_75t_SL to BUFx24_ASAP7_75t_SL, its loads read up to 53.21 ps at clkbuf_2_1_0_core_clk/A
 
 On the estimate its loads then read 44.85 and 45.96 ps, and both branches
-start about 2.4 ps earlier, so the builder's balance stays. On the global
+start 2.2 to 2.4 ps earlier, so the builder's balance stays. On the global
 route's estimate of release 3.7's layout the same swap took the two inputs
 from 65.27 and 59.09 ps to 53.95 and 46.49 ps. The only other trunk over
 70 um with a driver smaller than a ``BUFx24``,
 ``clknet_3_0__f_fabric_clk``, reads 35.3 ps at its loads and is left
-alone: as a ``BUFx24`` it came 2.9 ps later there and gained 1.6 ps of
-slew.
+alone: as a ``BUFx24`` its loads' slew fell by 1.6 ps on the global
+route's estimate, but they came 2.9 ps later.
 
 The routed repair's hold margin goes from 10 to 11 ps
 (``routed_hold_margin``, ``flow/settings.tcl``). With the sized buffer and
