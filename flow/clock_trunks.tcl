@@ -6,29 +6,21 @@
 # bounds slew at the register clock pins alone, and may leave a buffer that
 # drives the next level's buffers from well outside their box. The router
 # keeps clock wires at the least width (DRT-9973), so a trunk's slew grows
-# with the square of its longest branch: in run r28's layout the one
-# level-1 buffer of core_clk stood 17 um above its two loads and fed them
-# over 73 and 85 um, and the sign-off extraction read 67.2 and 65.6 ps at
-# their inputs at SS, over the SDCs' 60 ps. The buffer moves to the nearest
-# point of the box, which brings every load nearer by the same length, so
-# that the builder's balance between the branches stays; there its loads
-# were 57 and 68.5 um away. A move to the box's centre (63 um each) also met
-# the slew but unbalanced the branches, and the routed repair then ended at
-# 37.8 ps of setup at SS, under its floor of 40. Only a net whose farthest
+# with the square of its longest branch. Such a buffer moves to the nearest
+# point of its loads' box, which brings every load nearer by the same
+# length, so that the builder's balance between the branches stays. A move
+# to the box's centre would shorten the longest branch more but unbalance
+# the branches, and the skew then costs setup. Only a net whose farthest
 # load lies over clock_trunk_reach from its driver is changed.
 #
-# A trunk whose loads still read a slew over the builder's bound
-# (clock_max_slew) on the placement estimate then takes the root buffer's
-# cell, the strongest of the tree's buffers. The builder sizes a buffer
-# for its loads' pins, and may give a trunk that spans the die a small
-# one: in run r32's layout core_clk's one level-1 buffer was a BUFx12
-# between its two loads, 78 and 82 um away, which read 51.8 and 53.2 ps on
-# this estimate, and the clock check read 60.69 ps at
-# clkbuf_2_0_0_core_clk/A on sign-off's extraction at SS, over the SDCs'
-# 60 ps. As a BUFx24 it gives 44.9 and 46.0 ps on the estimate, and 49.17
-# ps at that input routed (trial t74a). Both loads of such a net hang on
-# the one driver, so the swap moves every branch below it by the same few
-# ps, and the builder's balance stays.
+# The builder sizes a buffer for its loads' pins, and may give a trunk that
+# spans the die a small one. A trunk whose loads still read a slew over the
+# builder's bound (clock_max_slew) on the placement estimate therefore takes
+# the root buffer's cell, the strongest of the tree's buffers. The routed
+# wires read a few ps more than this estimate, so the bound, 15 ps under
+# the SDCs' clock-path limit of 60 ps, keeps those inputs under the limit.
+# Every load of such a net hangs on the one driver, so the swap moves each
+# branch below it by the same few ps, and the builder's balance stays.
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]

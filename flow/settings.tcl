@@ -263,16 +263,15 @@ set clock_gate_clone_span 60.0
 # These are the release's aims at SS (skew 65 ps, slew 50 ps) or tighter,
 # never the constraints' limits, so that a tree built to them leaves the
 # limits their room. Slew is asked 5 ps under its aim, because the builder
-# meets it at the register pins and the nets above them came out at 49.99
-# ps routed (seed 3). The builder takes no bound on insertion, which the
-# clock check holds to its aim of 290 ps.
+# meets it at the register pins alone and the nets above them read a few ps
+# more routed. The builder takes no bound on insertion, which the clock
+# check holds to its aim of 290 ps.
 set clock_max_skew 15
 set clock_max_slew 45
 # A tree buffer that drives other tree buffers over more than this many um
-# moves into the bounding box of their pins (flow/clock_trunks.tcl). Run
-# r28's branches of 73 and 85 um from one BUFx24 read up to 67 ps at SS,
-# and every other clock buffer input, the next longest branch from a buffer
-# with several loads (65 um) among them, stayed under 49.4 ps.
+# moves into the bounding box of their pins (flow/clock_trunks.tcl). Clock
+# buffer inputs at the end of branches of 70 um or less stay under the slew
+# aim at SS, and longer branches from one buffer can pass the 60 ps limit.
 set clock_trunk_reach 70
 set sram_clock_pins {clk wclk rclk}
 # The flow's own buffer before each SRAM clock pin, for a layout tool whose
@@ -312,11 +311,9 @@ foreach vt {L R SL} {
 # Margins of the timing repair on the extracted wires. Hold keeps 10 ps in
 # hand for the top level, whose flat timing can read hold inside a block 4
 # to 6 ps worse than the block's own, and 1 ps more, because the flow's
-# extraction reads the worst hold path at FF, a scan shift path, 0.14 to
-# 0.15 ps better than sign-off's (10.3 against 10.16 ps in run r32, and 10.1
-# against 9.95 in trial t74a). Setup
-# aims at 45 ps, because what detailed routing takes or gives varies by 15
-# ps between placements.
+# extraction reads the worst hold path at FF, a scan shift path, slightly
+# better than sign-off's. Setup aims at 45 ps, because what detailed
+# routing takes or gives varies by 15 ps between placements.
 set routed_setup_margin 45
 set routed_hold_margin [expr {$hold_margin + 1}]
 
