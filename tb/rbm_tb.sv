@@ -239,6 +239,11 @@ module rbm_tb;
       "rate_serial_sets": run_rate_serial_sets();
       "peak_drawn": run_peak_drawn();
       "peak_open": run_peak_open();
+      "lane_starts": run_lane_starts();
+      "peak_phases_a": run_peak_phases("peak_phases_a", 32'd316761, 8);
+      "peak_phases_b": run_peak_phases("peak_phases_b", 32'd45602, 8);
+      "peak_phases_c": run_peak_phases("peak_phases_c", 32'd9781, 12);
+      "peak_phases_d": run_peak_phases("peak_phases_d", 32'd8804, 8);
       default: begin
         fail($sformatf("no run named %s", name));
         finish_bench();

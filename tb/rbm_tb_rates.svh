@@ -450,12 +450,38 @@
     end
   endtask
 
+  // Cycles without an enqueue between the fill and the streams. The order
+  // run's peak_drawn figures are taken with 21.
+  localparam int PEAK_DRAWN_IDLE = 21;
+  localparam int PEAK_PHASES_IDLE = 20;
+
   // The peak run's streams with drawn flows: 64 freed flows with 16 entries
   // each, ACKed four entries at a time, and replay lists filled in turn over
   // the lists or one list after another. Unlike the peak run, each port is
   // held to RATE_LIMIT here.
   task automatic peak_drawn(input string label, input int unsigned seed, input int lists,
                             input int list_length, input bit list_by_list);
+    longint cycles[3];
+    string ports[3];
+    peak_streams(label, seed, lists, list_length, list_by_list, PEAK_DRAWN_IDLE, 0, 0, cycles);
+    ports = '{"enq", "free", "retx"};
+    foreach (ports[p]) begin
+      if (cycles[p] == 0) continue;
+      $display("FIGURE %s_%s_cycles %0d", label, ports[p], cycles[p]);
+      if (cycles[p] > RATE_LIMIT) begin
+        fail($sformatf("%s: 4096th %s transfer at cycle %0d, limit %0d", label, ports[p], cycles[p],
+                       RATE_LIMIT));
+      end
+    end
+  endtask
+
+  // The streams of peak_drawn after idle_cycles cycles without an enqueue,
+  // with the ACK stream ack_delay and the requests req_delay cycles after
+  // the first enqueue. Gives the cycles to the 4,096th transfer of each
+  // port, 0 for a port that did not get there.
+  task automatic peak_streams(input string label, input int unsigned seed, input int lists,
+                              input int list_length, input bit list_by_list, input int idle_cycles,
+                              input int ack_delay, input int req_delay, output longint cycles[3]);
     int free_flows[PEAK_FREE_FLOWS];
     int replay_flows[$];
     logic [PSN_W-1:0] base[PEAK_FREE_FLOWS];
@@ -463,7 +489,6 @@
     int unsigned state;
     longint start;
     longint done[3];
-    string ports[3];
 
     // Flows
     state = seed;
@@ -503,10 +528,11 @@
         void'(push_enq(free_flows[f], k % 4, core_cycle + 1));
       end
     end
+    // Idle cycles from the last fill edge on
     wait_enqueued();
-    wait_cycles(20);
+    wait_cycles(idle_cycles - 1);
 
-    // Three streams from one edge
+    // Three streams
     start = core_cycle + 2;
     for (int k = 0; k < PEAK_TRANSFERS; k++) begin
       void'(push_enq(free_flows[k % PEAK_FREE_FLOWS], (k / PEAK_FREE_FLOWS + 1) % 4, start + k));
@@ -514,10 +540,10 @@
     for (int i = 0; i < PEAK_TRANSFERS / 4; i++) begin
       int f;
       f = i % PEAK_FREE_FLOWS;
-      push_ack(free_flows[f], base[f] + PSN_W'(4 * (i / PEAK_FREE_FLOWS) + 3), start + 4 * i);
+      push_ack(free_flows[f], base[f] + PSN_W'(4 * (i / PEAK_FREE_FLOWS) + 3), start + ack_delay + 4 * i);
     end
     for (int j = 0; j < PEAK_TRANSFERS / list_length; j++) begin
-      push_req(replay_flows[j % lists], (j % lists) % 4, start);
+      push_req(replay_flows[j % lists], (j % lists) % 4, start + req_delay);
     end
     @(core_tick);
     clear_counts();
@@ -534,16 +560,9 @@
       end
     end
 
-    // Figures and bound
-    ports = '{"enq", "free", "retx"};
     note($sformatf("%s: free flows %p, replay flows %p", label, free_flows, replay_flows));
-    foreach (ports[p]) begin
-      if (done[p] == 0) continue;
-      $display("FIGURE %s_%s_cycles %0d", label, ports[p], done[p] - start + 1);
-      if (done[p] - start + 1 > RATE_LIMIT) begin
-        fail($sformatf("%s: 4096th %s transfer at cycle %0d, limit %0d", label, ports[p],
-                       done[p] - start + 1, RATE_LIMIT));
-      end
+    foreach (done[p]) begin
+      cycles[p] = done[p] == 0 ? 0 : done[p] - start + 1;
     end
     print_counts(label);
     drain_all(label);
@@ -576,4 +595,196 @@
     end
     rate_reset();
     peak_drawn("peak_drawn_long", 32'd16730, 12, 64, 1'b0);
+  endtask
+
+  // List starts in one table lane as in rate_start_groups, with every flow
+  // of one flow bit 0 value. A short flow's ACK names its newest entry once
+  // its plane-3 entry is ENQ_ACK_SLACK cycles old, and all ACKs wait at the
+  // pin in the order they fell due, so that a late ACK covers no later start.
+  task automatic lane_starts(input string label, input int parity, input int group);
+    int long_flows[STARTS_LONG_FLOWS];
+    int short_flows[STARTS_SHORT_FLOWS];
+    int long_acked[STARTS_LONG_FLOWS];
+    int enqueued[NUM_FLOWS];
+    int due_flow[$];
+    int due_seq[$];
+    longint start;
+    longint enq_done;
+    longint max_live;
+    longint lost_before;
+    int lost_free;
+    int next_long;
+
+    // Long lists, then 50 idle cycles
+    for (int i = 0; i < STARTS_LONG_FLOWS; i++) begin
+      long_flows[i] = 2 * i + parity;
+      long_acked[i] = 0;
+    end
+    for (int i = 0; i < STARTS_SHORT_FLOWS; i++) begin
+      short_flows[i] = 2 * (STARTS_LONG_FLOWS + i) + parity;
+    end
+    for (int k = 0; k < STARTS_LONG_LENGTH; k++) begin
+      for (int i = 0; i < STARTS_LONG_FLOWS; i++) begin
+        void'(push_enq(long_flows[i], long_flows[i] % 4, core_cycle + 1));
+      end
+    end
+    wait_enqueued();
+    wait_cycles(50);
+
+    // Enqueues plane by plane over each group, one a cycle
+    start = core_cycle + 2;
+    enqueued = '{default: 0};
+    for (int n = 0; n < RATE_TRANSFERS; n++) begin
+      int block;
+      int plane;
+      int flow;
+      block = n / (STARTS_GROUP * group);
+      plane = n / group % STARTS_GROUP;
+      flow = short_flows[(block * group + n % group) % STARTS_SHORT_FLOWS];
+      void'(push_enq(flow, plane, start + n));
+      if (plane == STARTS_GROUP - 1) begin
+        due_flow.push_back(flow);
+        due_seq.push_back(enqueued[flow]);
+      end
+      enqueued[flow]++;
+    end
+
+    enq_done = 0;
+    max_live = 0;
+    lost_before = 0;
+    lost_free = 0;
+    next_long = 0;
+    while (enq_done == 0 || due_flow.size() > 0) begin
+      @(core_tick);
+      if (core_cycle == start - 1) begin
+        clear_counts();
+      end
+
+      // Figures of the edge just taken
+      if (core_cycle >= start && enq_done == 0) begin
+        if (enq_grants == RATE_TRANSFERS) enq_done = core_cycle;
+        if (sb.live_count > max_live) max_live = sb.live_count;
+        if (enq_lost > lost_before && CAPACITY - sb.live_count > STARTS_FULL_MARGIN) lost_free++;
+        lost_before = enq_lost;
+      end
+      if (core_cycle - start > 3 * RATE_TRANSFERS) begin
+        fail($sformatf("%s: enqueues not done after %0d cycles: %0d taken", label,
+                       3 * RATE_TRANSFERS, enq_grants));
+        break;
+      end
+
+      // ACKs that fall due at the next edge
+      while (due_flow.size() > 0 && sb.history_size(due_flow[0]) > due_seq[0]
+             && sb.enq_cycle_of(due_flow[0], due_seq[0]) + ENQ_ACK_SLACK <= core_cycle + 1) begin
+        int flow;
+        flow = due_flow.pop_front();
+        void'(due_seq.pop_front());
+        push_ack(flow, sb.last_psn(flow), core_cycle + 1);
+      end
+      if (enq_done == 0 && core_cycle + 1 >= start
+          && (core_cycle + 1 - start) % STARTS_LONG_ACK_PERIOD == 0) begin
+        int i;
+        i = next_long % STARTS_LONG_FLOWS;
+        push_ack(long_flows[i], sb.psn_of(long_flows[i], long_acked[i]), core_cycle + 1);
+        long_acked[i]++;
+        next_long++;
+      end
+    end
+
+    // Figures and bounds
+    note($sformatf("%s: 4096th enqueue at cycle %0d, enq_ready low on %0d cycles (%0d with more than %0d entries free), at most %0d entries live",
+                   label, enq_done - start + 1, enq_lost, lost_free, STARTS_FULL_MARGIN, max_live));
+    $display("FIGURE %s_enq_cycles %0d", label, enq_done - start + 1);
+    $display("FIGURE %s_enq_low_free %0d", label, lost_free);
+    if (max_live > CAPACITY - STARTS_FULL_MARGIN) begin
+      fail($sformatf("%s: %0d entries live, within %0d of the %0d entries, so the input does not hold",
+                     label, max_live, STARTS_FULL_MARGIN, CAPACITY));
+    end
+    if (enq_done - start + 1 > RATE_LIMIT) begin
+      fail($sformatf("%s: 4096th enqueue taken at cycle %0d, limit %0d (enq_ready low on %0d cycles, %0d with more than %0d entries free)",
+                     label, enq_done - start + 1, RATE_LIMIT, enq_lost, lost_free, STARTS_FULL_MARGIN));
+    end
+    print_counts(label);
+    drain_all(label);
+  endtask
+
+  // Enqueue port, list starts of 112 flows in turn and of groups of 16 to
+  // 48 flows, each flow bit 0 value
+  task automatic run_lane_starts();
+    int groups[6];
+    groups = '{112, 16, 17, 24, 32, 48};
+    watchdog_cycles = core_cycle + 200000;
+    start_bench();
+    if (CAPACITY < STARTS_GROUPS_CAPACITY) begin
+      fail($sformatf("lane_starts: its input needs %0d entries, the block has %0d",
+                     STARTS_GROUPS_CAPACITY, CAPACITY));
+      return;
+    end
+    foreach (groups[g]) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        string value;
+        if (g > 0 || parity > 0) begin
+          rate_reset();
+        end
+        value = parity > 0 ? "odd" : "even";
+        lane_starts($sformatf("lane_starts_%0d_%s", groups[g], value), parity, groups[g]);
+      end
+    end
+  endtask
+
+  // The peak_open streams with the ACKs from cycle ack_delay and the
+  // requests from cycle req_delay, each 0 to 7, on the flows drawn from one
+  // seed. Cycle 0 takes the first enqueue, and every port of every run is
+  // held to RATE_LIMIT from there.
+  task automatic run_peak_phases(input string label, input int unsigned seed, input int lists);
+    longint worst[3];
+    int worst_at[3];
+    int past;
+    string ports[3];
+    ports = '{"enq", "free", "retx"};
+    worst = '{0, 0, 0};
+    worst_at = '{0, 0, 0};
+    past = 0;
+    watchdog_cycles = core_cycle + 1000000;
+    start_bench();
+    for (int ack_delay = 0; ack_delay < 8; ack_delay++) begin
+      for (int req_delay = 0; req_delay < 8; req_delay++) begin
+        longint cycles[3];
+        bit over;
+        string name;
+        if (ack_delay > 0 || req_delay > 0) begin
+          rate_reset();
+        end
+        name = $sformatf("%s_ack%0d_req%0d", label, ack_delay, req_delay);
+        peak_streams(name, seed, lists, 16, 1'b1, PEAK_PHASES_IDLE, ack_delay, req_delay, cycles);
+        over = 1'b0;
+        foreach (cycles[p]) begin
+          if (cycles[p] == 0 || cycles[p] > RATE_LIMIT) begin
+            over = 1'b1;
+            fail($sformatf("%s: 4096th %s transfer at cycle %0d, limit %0d", name, ports[p], cycles[p],
+                           RATE_LIMIT));
+          end
+          // A port that never got there counts as the longest run
+          if (cycles[p] == 0) begin
+            cycles[p] = 3 * PEAK_TRANSFERS;
+          end
+          if (cycles[p] > worst[p]) begin
+            worst[p] = cycles[p];
+            worst_at[p] = 8 * ack_delay + req_delay;
+          end
+        end
+        note($sformatf("%s: handles after %0d cycles, beats after %0d, enqueues after %0d", name,
+                       cycles[1], cycles[2], cycles[0]));
+        if (over) begin
+          past++;
+        end
+      end
+    end
+    foreach (ports[p]) begin
+      $display("FIGURE %s_%s_worst %0d", label, ports[p], worst[p]);
+      note($sformatf("worst %s %0d cycles with ACKs from cycle %0d, requests from cycle %0d", ports[p],
+                     worst[p], worst_at[p] / 8, worst_at[p] % 8));
+    end
+    $display("FIGURE %s_runs_past %0d", label, past);
+    note($sformatf("%0d of 64 runs past %0d cycles", past, RATE_LIMIT));
   endtask
