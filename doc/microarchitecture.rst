@@ -310,41 +310,49 @@ the pick below).
 
 Head writes are masked by field. The enqueue writes only its plane's head
 field, and only when its plane starts a list. A list start may wait in the
-lane's head hold, ``HOLD_SLOTS`` (4) slots of one field each (row, plane,
+head hold, ``HOLD_SLOTS`` (8) slots of one field each (lane, row, plane,
 field and an age), so that the next start of its flow joins it in one row
-write. The macro takes one row write a cycle, chosen in stage 3, and every
-row write takes the held fields of its row with it:
+write. The two lanes share the slots, because a burst of list starts in
+one lane would fill a hold of its own while the other lane's stood empty.
+The macro of each lane takes one row write a cycle, chosen in stage 3, and
+a row write takes up to two held fields of its row with it:
 
 * a walk operation's heads, merged with the enqueue's field when both are
   of one flow, while a list start of another flow parks in a slot;
 * otherwise a list start that meets a held field of its own row;
-* otherwise, while no slot has waited ``HOLD_WAIT`` (16) cycles, a list
-  start of a row that no slot holds, so that the held starts wait for
-  their own flow's next start;
-* otherwise the oldest slot that has waited ``HOLD_WAIT`` cycles (in a
-  cycle without a list start, the first slot that holds a field), and a
-  list start of another row parks in a slot.
+* otherwise, while no slot of the lane has waited ``HOLD_WAIT`` (120)
+  cycles, a list start of a row that no slot holds, so that the held
+  starts wait for their own flow's next start;
+* otherwise the first slot of the lane that has waited ``HOLD_WAIT``
+  cycles (in a cycle without a list start, the first slot of the lane that
+  holds a field), with the other held fields of its row, and a list start
+  of another row parks in a slot.
 
-A parking start takes the slot of its own row and plane if there is one,
-else a free slot, else a slot whose row is written in that cycle, so no
-two slots ever hold one row and plane. Stage 2 forwards the held fields
+A held field of a plane that the row write itself writes is dropped, not
+written. Taking two held fields at most keeps the slot multiplexers two
+fields wide; a third field of the row stays held for a later write. A
+parking start takes the slot of its own row and plane if there is one,
+else a free slot (lane 0 the first, lane 1 the last that lane 0 leaves),
+else a slot that the write takes or drops, so no two slots ever hold one
+lane, row and plane. Stage 2 forwards the held fields
 after stages 3 and 4 and ahead of the macro, with hit bits registered in
 the pick, and a field that a parking start replaces in the read cycle
 comes from a copy one cycle late, so walk starts, relink operations and
 register reads see every held head. The pick takes a head-writing walk
 operation (``TOP_FREE_END`` or ``TOP_FREE_FIX`` with a head mask) beside
 an enqueue of another flow in the lane that may write a head only while
-the held fields, plus one for each such pair in stages 2 and 3, leave a
-slot free. Such an enqueue is one whose plane has no list by the valid
+the held fields of both lanes, plus one for each such pair in stages 2 and
+3 of either lane, leave a slot free. Lane 1 also counts a head-writing
+request of lane 0 at the pick, which may be taken in the same cycle. Such
+an enqueue is one whose plane has no list by the valid
 bits, or whose flow has a walk operation in stage 2 or a ``TOP_FREE_END``
 at the free port that may clear them. For example, in the bench's
-``rate_starts_turn`` phase eight flows start lists plane by plane in turn,
-so a flow's next start comes eight enqueues later, and a free walk ends
-inside a long list every 8 cycles: each end goes to the macro while the
-start beside it parks, and the parked start leaves with the next start of
-its flow in one row write. Starts whose flow starts again only after more
-than ``HOLD_WAIT`` cycles gain nothing from the hold, which is the limit
-that the interface specification states.
+``rate_open`` run 112 flows start lists plane by plane in turn, so a
+flow's next start comes 112 enqueues later, and a free walk ends inside a
+long list every 8 cycles: each end goes to the macro while the start
+beside it parks, and the parked start leaves with the next start of its
+flow in one row write, 112 cycles later. Starts whose flow starts again
+only after more than ``HOLD_WAIT`` cycles gain nothing from the hold.
 
 The tail valid bits (``tail_valid``, one for each flow and plane, 1,024 in
 all) are flip-flops, with one clock gate for each group of 16 rows. The tail

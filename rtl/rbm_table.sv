@@ -7,11 +7,12 @@
 // reads take the whole lane. An operation reads its rows (stage 1), forwards
 // in the writes of its lane that land from the read cycle on and applies the
 // operation (stage 2), then writes and answers the requester (stage 3). List
-// starts can wait in a head hold of a few slots beside the head macro, so
-// that a walk's head write and an enqueue's list start of two flows go in
-// one cycle and the starts of one flow share a row write. Walks
-// learn where their lists end from the link words and from the append notes
-// that the enqueues send out of stage 3, so they never read the tail macro.
+// starts can wait in a head hold of slots that the lanes share beside the
+// head macros, so that a walk's head write and an enqueue's list start of
+// two flows go in one cycle and the starts of one flow share a row write.
+// Walks learn where their lists end from the link words and from the append
+// notes that the enqueues send out of stage 3, so they never read the tail
+// macro.
 // The lanes share the PSN macro, which holds one flow of each lane in a row.
 module rbm_table
   import rbm_pkg::*;
@@ -525,14 +526,37 @@ module rbm_table
   logic [NUM_LANES-1:0][PLANE_W-1:0] lane_append_plane;
   ptr_t [NUM_LANES-1:0] lane_append_old_tail;
 
-  // Head hold of each lane: HOLD_SLOTS list starts of the enqueue slot, each
-  // one field with its row and plane. A held start waits up to HOLD_WAIT
-  // cycles for the next start of its flow, so that the starts of up to
-  // HOLD_WAIT flows taken in turn still pair.
-  localparam int HOLD_SLOTS = 4;
-  localparam int HOLD_WAIT = 16;
+  // Head hold: HOLD_SLOTS list starts of the enqueue slots, shared by the
+  // lanes, each one field with its lane, row and plane. A held start waits up
+  // to HOLD_WAIT cycles for the next start of its flow, so that the starts of
+  // up to 112 flows taken in turn in one lane still pair. The lanes share the
+  // slots because a burst of list starts fills the hold of one lane while the
+  // other's stands empty.
+  localparam int HOLD_SLOTS = 8;
+  localparam int HOLD_WAIT = 120;
   localparam int HOLD_WAIT_W = $clog2(HOLD_WAIT + 1);
-  localparam int HOLD_COUNT_W = $clog2(HOLD_SLOTS + 3);
+  localparam int HOLD_COUNT_W = $clog2(HOLD_SLOTS + 2 * NUM_LANES + 2);
+  localparam int MATE_PAIRS = HOLD_SLOTS * (HOLD_SLOTS - 1) / 2;
+
+  // Bit of the slot pair i, j (i < j) in the pair masks
+  function automatic int mate_bit(input int i, input int j);
+    return i * (2 * HOLD_SLOTS - i - 1) / 2 + j - i - 1;
+  endfunction
+
+  // Last set bit of a slot mask, as a one-hot mask
+  function automatic logic [HOLD_SLOTS-1:0] last_slot(input logic [HOLD_SLOTS-1:0] mask);
+    logic [HOLD_SLOTS-1:0] result;
+    logic found;
+    result = '0;
+    found = 1'b0;
+    for (int i = HOLD_SLOTS - 1; i >= 0; i--) begin
+      if (mask[i] && !found) begin
+        result[i] = 1'b1;
+        found = 1'b1;
+      end
+    end
+    return result;
+  endfunction
 
   // First set bit of a slot mask, as a one-hot mask
   function automatic logic [HOLD_SLOTS-1:0] first_slot(input logic [HOLD_SLOTS-1:0] mask);
@@ -549,15 +573,123 @@ module rbm_table
     return result;
   endfunction
 
+  // Head write hold. At most one slot holds a field of a lane, row and
+  // plane, and a held field is newer than the macro's, since a row write
+  // drops the held fields of the planes that it writes.
+  logic [HOLD_SLOTS-1:0] slot_valid;
+  logic [HOLD_SLOTS-1:0] slot_lane;
+  logic [HOLD_SLOTS-1:0][HOLD_WAIT_W-1:0] slot_age;
+  logic [HOLD_SLOTS-1:0][TABLE_ROW_W-1:0] slot_row;
+  logic [HOLD_SLOTS-1:0][PLANE_W-1:0] slot_plane;
+  logic [HOLD_SLOTS-1:0][FIELD_W-1:0] slot_field;
+  logic [HOLD_SLOTS-1:0] slot_old_flag;
+  logic [MATE_PAIRS-1:0] slot_mates;
+  logic [HOLD_COUNT_W-1:0] hold_bound;
+
+  // Slot changes by lane
+  logic [NUM_LANES-1:0] lane_park;
+  logic [NUM_LANES-1:0][HOLD_SLOTS-1:0] lane_target;
+  logic [NUM_LANES-1:0][HOLD_SLOTS-1:0] lane_to_macro;
+  logic [NUM_LANES-1:0][TABLE_ROW_W-1:0] lane_park_row;
+  logic [NUM_LANES-1:0][PLANE_W-1:0] lane_park_plane;
+  logic [NUM_LANES-1:0][FIELD_W-1:0] lane_park_field;
+  logic [NUM_LANES-1:0][HOLD_SLOTS-1:0] lane_park_mates;
+  logic [NUM_LANES-1:0] lane_pairs_s3;
+  logic [NUM_LANES-1:0] lane_pairs_s2;
+  logic [HOLD_SLOTS-1:0] lane0_claim;
+
+  // The age flag and the pairs of slots that hold one lane and row are kept
+  // in flip-flops, so that the choice of a row to write starts from them.
+  // A pair is set when a start parks beside a held field of its row, and is
+  // read only while both slots hold fields.
+  logic [HOLD_SLOTS-1:0] slot_parked;
+
+  always_comb begin
+    for (int i = 0; i < HOLD_SLOTS; i++) begin
+      slot_parked[i] = (lane_park & {lane_target[1][i], lane_target[0][i]}) != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !table_ready) begin
+      slot_valid <= '0;
+      slot_lane <= '0;
+      slot_age <= '0;
+      slot_old_flag <= '0;
+      slot_mates <= '0;
+      slot_row <= '0;
+      slot_plane <= '0;
+      slot_field <= '0;
+    end else begin
+      for (int i = 0; i < HOLD_SLOTS; i++) begin
+        for (int j = i + 1; j < HOLD_SLOTS; j++) begin
+          if (slot_parked[i] && slot_parked[j]) begin
+            slot_mates[mate_bit(i, j)] <= 1'b0;
+          end else if (slot_parked[i]) begin
+            slot_mates[mate_bit(i, j)] <= lane_park_mates[lane_park[1] && lane_target[1][i]][j];
+          end else if (slot_parked[j]) begin
+            slot_mates[mate_bit(i, j)] <= lane_park_mates[lane_park[1] && lane_target[1][j]][i];
+          end
+        end
+      end
+      for (int i = 0; i < HOLD_SLOTS; i++) begin
+        for (int m = 0; m < NUM_LANES; m++) begin
+          if (lane_park[m] && lane_target[m][i]) begin
+            slot_lane[i] <= 1'(m);
+            slot_row[i] <= lane_park_row[m];
+            slot_plane[i] <= lane_park_plane[m];
+            slot_field[i] <= lane_park_field[m];
+          end
+        end
+        if (slot_parked[i]) begin
+          slot_valid[i] <= 1'b1;
+          slot_age[i] <= '0;
+          slot_old_flag[i] <= 1'b0;
+        end else if (lane_to_macro[0][i] || lane_to_macro[1][i]) begin
+          slot_valid[i] <= 1'b0;
+        end else if (slot_valid[i] && !slot_old_flag[i]) begin
+          slot_age[i] <= slot_age[i] + HOLD_WAIT_W'(1);
+          slot_old_flag[i] <= slot_age[i] == HOLD_WAIT_W'(HOLD_WAIT - 1);
+        end
+      end
+    end
+  end
+
+  // Head pair for the pick: a head write of the walk slot may go beside a
+  // list start of another flow only if a slot will be free when both reach
+  // stage 3. Only a start beside a walk head write adds a held field, so the
+  // slots then hold at most those held now and one for each such pair in
+  // stages 2 and 3 of either lane. The stage-2 flags count every operation
+  // that may write a head, so the count is never lower than the slots will
+  // be. Lane 1 also counts a head writer of lane 0 at the pick, which may be
+  // taken in the same cycle.
+  logic lane0_head_request;
+
+  always_comb begin
+    lane0_head_request = 1'b0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      lane0_head_request = lane0_head_request || (port_valid[p] && port_head_writer[p] && !port_lane[p]);
+    end
+    hold_bound = HOLD_COUNT_W'($countones(slot_valid));
+    for (int m = 0; m < NUM_LANES; m++) begin
+      hold_bound = hold_bound + HOLD_COUNT_W'(lane_pairs_s3[m]) + HOLD_COUNT_W'(lane_pairs_s2[m]);
+    end
+  end
+
+  assign head_pair[0] = hold_bound < HOLD_COUNT_W'(HOLD_SLOTS);
+  assign head_pair[1] = hold_bound + HOLD_COUNT_W'(lane0_head_request) < HOLD_COUNT_W'(HOLD_SLOTS);
+
   for (genvar m = 0; m < NUM_LANES; m++) begin : g_lane
-    // Head write hold: list starts of the enqueue slot. At most one slot
-    // holds a field of a row and plane, and a held field is newer than the
-    // macro's: every row write of the lane takes all the slots of its row.
+    // The lane's view of the shared slots
     logic [HOLD_SLOTS-1:0] head_slot_valid;
-    logic [HOLD_SLOTS-1:0][HOLD_WAIT_W-1:0] head_slot_age;
     logic [HOLD_SLOTS-1:0][TABLE_ROW_W-1:0] head_slot_row;
     logic [HOLD_SLOTS-1:0][PLANE_W-1:0] head_slot_plane;
     logic [HOLD_SLOTS-1:0][FIELD_W-1:0] head_slot_field;
+
+    assign head_slot_valid = slot_valid & (m == 0 ? ~slot_lane : slot_lane);
+    assign head_slot_row = slot_row;
+    assign head_slot_plane = slot_plane;
+    assign head_slot_field = slot_field;
     // The slot that a list start parks in this cycle while it still holds
     // another, whose field then moves to the copy below
     logic [HOLD_SLOTS-1:0] head_slot_replace;
@@ -763,7 +895,7 @@ module rbm_table
     assign tail_read_row = take_enq[m] ? port_req[PORT_ENQ].flow[FLOW_W-1:1] : take_req[m].flow[FLOW_W-1:1];
 
     // Head writes. The macro takes one row write a cycle, chosen in stage 3,
-    // and every row write takes the held fields of its row with it:
+    // and a row write takes up to two held fields of its row with it:
     // * a walk operation's heads, merged with the enqueue's field when both
     //   are of one flow; a list start of another flow parks in a slot;
     // * otherwise a list start that meets a held field of its own row;
@@ -772,8 +904,10 @@ module rbm_table
     // * otherwise the first slot that has waited HOLD_WAIT cycles (or, in a
     //   cycle without a list start, the first slot that holds a field), and
     //   a list start of another row parks in a slot.
-    // A start parks in the slot of its own row and plane if there is one,
-    // else in a free slot, else in a slot whose row is written this cycle.
+    // A row write drops the held fields of the planes that it writes. A
+    // start parks in the slot of its own row and plane if there is one, else
+    // in a free slot, else in a slot that the write takes or drops. Taking
+    // two fields at most keeps the slots' multiplexers to two fields wide.
     logic enq_head;
     logic walk_head;
     logic joint_head;
@@ -790,11 +924,17 @@ module rbm_table
     logic [HOLD_SLOTS-1:0] slot_old;
     logic [HOLD_SLOTS-1:0] slot_first;
     logic [HOLD_SLOTS-1:0] slot_evict_row;
+    logic [HOLD_SLOTS-1:0] slot_write_row;
+    logic [HOLD_SLOTS-1:0] slot_write_plane;
+    logic [HOLD_SLOTS-1:0] slot_take;
     logic [HOLD_SLOTS-1:0] slot_to_macro;
     logic [HOLD_SLOTS-1:0] slot_target;
-    logic [HOLD_SLOTS-1:0][HOLD_SLOTS-1:0] slot_same_row;
+    logic [HOLD_SLOTS-1:0] slot_free;
     logic [TABLE_ROW_W-1:0] evict_row;
-    logic [FIELD_W-1:0] slot_out_field [NUM_PLANES];
+    logic [HOLD_SLOTS-1:0] slot_take_first;
+    logic [PLANE_W-1:0] first_out_plane;
+    logic [FIELD_W-1:0] first_out_field;
+    logic [FIELD_W-1:0] second_out_field;
     planes_t hold_plane_mask;
     planes_t stage_head_mask;
 
@@ -808,25 +948,22 @@ module rbm_table
         slot_walk_row[i] = head_slot_valid[i] && head_slot_row[i] == s3w_flow[FLOW_W-1:1];
         slot_enq_row[i] = head_slot_valid[i] && head_slot_row[i] == s3e_flow[FLOW_W-1:1];
         slot_enq_plane[i] = slot_enq_row[i] && head_slot_plane[i] == s3e_plane;
-        slot_old[i] = head_slot_valid[i] && head_slot_age[i] == HOLD_WAIT_W'(HOLD_WAIT);
-      end
-      // The slots of one row as the first, compared apart from the choice
-      for (int i = 0; i < HOLD_SLOTS; i++) begin
-        for (int j = 0; j < HOLD_SLOTS; j++) begin
-          slot_same_row[i][j] = head_slot_valid[i] && head_slot_row[i] == head_slot_row[j];
-        end
+        slot_old[i] = head_slot_valid[i] && slot_old_flag[i];
       end
       slot_old_any = slot_old != '0;
       slot_first = first_slot(slot_old_any ? slot_old : head_slot_valid);
       evict_row = '0;
-      slot_evict_row = '0;
       for (int i = 0; i < HOLD_SLOTS; i++) begin
         if (slot_first[i]) begin
           evict_row = head_slot_row[i];
         end
-        for (int j = 0; j < HOLD_SLOTS; j++) begin
-          if (slot_same_row[i][j] && slot_first[j]) begin
-            slot_evict_row[i] = 1'b1;
+      end
+      slot_evict_row = slot_first;
+      for (int i = 0; i < HOLD_SLOTS; i++) begin
+        for (int j = i + 1; j < HOLD_SLOTS; j++) begin
+          if (slot_mates[mate_bit(i, j)]) begin
+            slot_evict_row[i] = slot_evict_row[i] || (slot_first[j] && head_slot_valid[i]);
+            slot_evict_row[j] = slot_evict_row[j] || (slot_first[i] && head_slot_valid[j]);
           end
         end
       end
@@ -839,34 +976,51 @@ module rbm_table
     assign head_park = enq_alone && !enq_to_macro;
 
     always_comb begin
+      stage_head_mask = (enq_to_macro ? s3e_head_mask : '0) | (walk_head ? s3w_head_mask : '0);
       if (walk_head) begin
-        slot_to_macro = slot_walk_row;
+        slot_write_row = slot_walk_row;
       end else if (enq_pair) begin
-        slot_to_macro = slot_enq_row;
+        slot_write_row = slot_enq_row;
       end else if (slot_evict) begin
-        slot_to_macro = slot_evict_row;
+        slot_write_row = slot_evict_row;
       end else begin
-        slot_to_macro = '0;
+        slot_write_row = '0;
+      end
+      for (int i = 0; i < HOLD_SLOTS; i++) begin
+        slot_write_plane[i] = stage_head_mask[head_slot_plane[i]];
+      end
+      slot_take_first = first_slot(slot_write_row & ~slot_write_plane);
+      slot_take = slot_take_first | first_slot(slot_write_row & ~slot_write_plane & ~slot_take_first);
+      slot_to_macro = slot_take | (slot_write_row & slot_write_plane);
+      // Lane 0 takes the first free slot and lane 1 the last one it leaves
+      if (m == 0) begin
+        slot_free = ~slot_valid;
+      end else begin
+        slot_free = ~slot_valid & ~lane0_claim;
       end
       if (slot_enq_plane != '0) begin
         slot_target = slot_enq_plane;
-      end else if (head_slot_valid != '1) begin
-        slot_target = first_slot(~head_slot_valid);
+      end else if (slot_free != '0) begin
+        slot_target = m == 0 ? first_slot(slot_free) : last_slot(slot_free);
       end else begin
         slot_target = first_slot(slot_to_macro);
       end
       head_slot_replace = head_park ? slot_target & head_slot_valid : '0;
-      for (int q = 0; q < NUM_PLANES; q++) begin
-        hold_plane_mask[q] = 1'b0;
-        slot_out_field[q] = '0;
-        for (int i = 0; i < HOLD_SLOTS; i++) begin
-          if (slot_to_macro[i] && head_slot_plane[i] == PLANE_W'(q)) begin
-            hold_plane_mask[q] = 1'b1;
-            slot_out_field[q] = slot_out_field[q] | head_slot_field[i];
-          end
+      hold_plane_mask = '0;
+      first_out_plane = '0;
+      first_out_field = '0;
+      second_out_field = '0;
+      for (int i = 0; i < HOLD_SLOTS; i++) begin
+        if (slot_take[i]) begin
+          hold_plane_mask[head_slot_plane[i]] = 1'b1;
+        end
+        if (slot_take_first[i]) begin
+          first_out_plane = first_out_plane | head_slot_plane[i];
+          first_out_field = first_out_field | head_slot_field[i];
+        end else if (slot_take[i]) begin
+          second_out_field = second_out_field | head_slot_field[i];
         end
       end
-      stage_head_mask = (enq_to_macro ? s3e_head_mask : '0) | (walk_head ? s3w_head_mask : '0);
     end
 
     always_comb begin
@@ -891,7 +1045,7 @@ module rbm_table
           end else if (walk_head && s3w_head_mask[q]) begin
             head_wdata[FIELD_W*q +: FIELD_W] = s3w_head[FIELD_W*q +: FIELD_W];
           end else begin
-            head_wdata[FIELD_W*q +: FIELD_W] = slot_out_field[q];
+            head_wdata[FIELD_W*q +: FIELD_W] = first_out_plane == PLANE_W'(q) ? first_out_field : second_out_field;
           end
         end
       end
@@ -905,26 +1059,10 @@ module rbm_table
 
     always_ff @(posedge clk) begin
       if (rst || !table_ready) begin
-        head_slot_valid <= '0;
-        head_slot_age <= '0;
-        head_slot_row <= '0;
-        head_slot_plane <= '0;
-        head_slot_field <= '0;
         head_held_plane <= '0;
         head_held_field <= '0;
       end else begin
         for (int i = 0; i < HOLD_SLOTS; i++) begin
-          if (head_park && slot_target[i]) begin
-            head_slot_valid[i] <= 1'b1;
-            head_slot_age[i] <= '0;
-            head_slot_row[i] <= s3e_flow[FLOW_W-1:1];
-            head_slot_plane[i] <= s3e_plane;
-            head_slot_field[i] <= {s3e_tag, s3e_entry};
-          end else if (slot_to_macro[i]) begin
-            head_slot_valid[i] <= 1'b0;
-          end else if (head_slot_valid[i] && !slot_old[i]) begin
-            head_slot_age[i] <= head_slot_age[i] + HOLD_WAIT_W'(1);
-          end
           if (head_slot_replace[i]) begin
             head_held_plane <= head_slot_plane[i];
             head_held_field <= head_slot_field[i];
@@ -933,24 +1071,18 @@ module rbm_table
       end
     end
 
-    // Head pair for the pick: a head write of the walk slot may go beside a
-    // list start of another flow only if a slot will be free when both reach
-    // stage 3. Only a start beside a walk head write adds a held field, so
-    // the slots then hold at most those held now and one for each such pair
-    // in stages 2 and 3. The stage-2 flags count every operation that may
-    // write a head, so the count is never lower than the slots will be.
-    logic s2_joint;
-    logic [HOLD_COUNT_W-1:0] hold_bound;
-
-    assign s2_joint = s2e_head[m] && s2w_head[m] && s2e_flow[m] == s2w_req[m].flow;
-
-    always_comb begin
-      hold_bound = HOLD_COUNT_W'($countones(head_slot_valid));
-      hold_bound = hold_bound + HOLD_COUNT_W'(walk_head && enq_alone);
-      hold_bound = hold_bound + HOLD_COUNT_W'(s2e_head[m] && s2w_head[m] && !s2_joint);
+    if (m == 0) begin : g_claim
+      assign lane0_claim = head_park ? slot_target : '0;
     end
-
-    assign head_pair[m] = hold_bound < HOLD_COUNT_W'(HOLD_SLOTS);
+    assign lane_park[m] = head_park;
+    assign lane_target[m] = slot_target;
+    assign lane_to_macro[m] = slot_to_macro;
+    assign lane_park_row[m] = s3e_flow[FLOW_W-1:1];
+    assign lane_park_plane[m] = s3e_plane;
+    assign lane_park_field[m] = {s3e_tag, s3e_entry};
+    assign lane_park_mates[m] = slot_enq_row;
+    assign lane_pairs_s3[m] = walk_head && enq_alone;
+    assign lane_pairs_s2[m] = s2e_head[m] && s2w_head[m] && s2e_flow[m] != s2w_req[m].flow;
 
     always_comb begin
       if (!table_ready) begin

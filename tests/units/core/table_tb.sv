@@ -720,6 +720,7 @@ module table_tb;
           head_replaces += int'(dut.g_lane[1].head_slot_replace != '0);
         end
         if (park && (slot_target == '0 || (slot_target & slot_valid & ~slot_out & ~slot_own) != '0
+                     || (slot_target & dut.slot_valid & ~slot_valid) != '0
                      || $countones(slot_target) != 1)) begin
           $display("ERROR cycle %0d lane %0d: head write lost, a list start parks in no slot or over another row's (slots %b, target %b)",
                    cycles, m, slot_valid, slot_target);
@@ -740,10 +741,16 @@ module table_tb;
         end
         head_gathers += int'($countones(slot_out) >= 2);
         head_overwrites += int'(park && slot_own != '0);
-        head_slots_full += int'(slot_valid == '1);
-        if ($countones(slot_valid) > head_slots_most) begin
-          head_slots_most = $countones(slot_valid);
-        end
+      end
+      head_slots_full += int'(dut.slot_valid == '1);
+      if ($countones(dut.slot_valid) > head_slots_most) begin
+        head_slots_most = $countones(dut.slot_valid);
+      end
+
+      // The lanes never park in one slot in the same cycle
+      if (dut.lane_park == 2'b11 && (dut.lane_target[0] & dut.lane_target[1]) != '0) begin
+        $display("ERROR cycle %0d: both lanes park in slots %b", cycles, dut.lane_target[0] & dut.lane_target[1]);
+        errors++;
       end
 
       // Hold entries: one at most for a flow, and both kinds waiting on one
