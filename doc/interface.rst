@@ -332,7 +332,7 @@ zero, or when ``ahb_hsize`` is not 2.
 =======  ================  ======  ===============================================================
 addr     name              access  content
 =======  ================  ======  ===============================================================
-0x000    ID                RO      0x5242_4D08, answered in the fabric domain, also during core reset
+0x000    ID                RO      0x5242_4D09, answered in the fabric domain, also during core reset
 0x004    STATUS            RO      bit 0 core ready (out of reset, threading done), bit 1 relink
                                    active, until every flow has been probed and merged, which can
                                    be after the last list written, bits 7:4 ``plane_down`` as

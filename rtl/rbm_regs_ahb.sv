@@ -34,7 +34,7 @@ module rbm_regs_ahb (
   input  logic [31:0] cross_rdata
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5242_4D08;
+  localparam logic [31:0] ID_VALUE = 32'h5242_4D09;
 
   typedef enum logic [1:0] {
     IDLE,

@@ -13,7 +13,7 @@
   localparam logic [11:0] REG_MEM_CTRL = 12'h02C;
   localparam logic [11:0] REG_MEM_RDATA_LO = 12'h030;
   localparam logic [11:0] REG_MEM_RDATA_HI = 12'h034;
-  localparam logic [31:0] ID_VALUE = 32'h5242_4D08;
+  localparam logic [31:0] ID_VALUE = 32'h5242_4D09;
 
   localparam int AHB_OKAY = 0;
   localparam int AHB_ERROR = 1;

@@ -309,7 +309,7 @@ module core_tb;
     $display("enq_ready after %0d core cycles", ready_cycles);
 
     reg_read(12'h000, value);
-    if (value != 32'h5242_4D08) begin
+    if (value != 32'h5242_4D09) begin
       $display("ERROR ID %h", value);
       errors++;
     end

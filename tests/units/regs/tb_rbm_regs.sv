@@ -3,7 +3,7 @@
 
 module tb_rbm_regs;
 
-  localparam logic [31:0] ID_VALUE = 32'h5242_4D08;
+  localparam logic [31:0] ID_VALUE = 32'h5242_4D09;
   localparam int MAX_WAIT = 400;
 
   localparam logic [11:0] A_ID = 12'h000;
