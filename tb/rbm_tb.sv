@@ -199,7 +199,6 @@ module rbm_tb;
       "order": phases = '{"ack_cover", "restart", "rate_lane", "rate_balanced", "rate_peaks", "rate_serial",
                           "rate_spread", "rate_starts", "rate_starts_turn", "rate_starts_groups", "peak_drawn",
                           "retx_order"};
-      "rate_open": phases = '{"rate_starts_all"};
       default: phases = '{name};
     endcase
   endfunction
