@@ -1616,18 +1616,20 @@ return pool; and the retransmit walker's void reads and slot reuse.
        takes a cycle from the enqueue, so the enqueue keeps to six
        transfers in seven.
      - moderate
-     - A list start may wait in one of four slots of a head hold beside
-       the lane's head macro, and the next start of its flow within 16
-       enqueues joins it in one row write, so an end goes to the macro
+     - A list start may wait in a head hold of eight slots that the two
+       lanes share, up to 120 cycles, and the next start of its flow in
+       that time joins it in one row write, so an end goes to the macro
        while the start beside it parks. Starts whose flows start again
-       only more than 16 enqueues later still take a row write each, and
+       only more than 120 enqueues later still take a row write each, and
        an end beside them still takes a cycle from the enqueue.
      - table unit test (head slots, slot forwards), ``order`` run phases
        ``rate_starts``, ``rate_starts_turn`` and ``rate_starts_groups``
-       (4,096 cycles at 8 banks), ``rate_open`` run ``rate_starts_all``
-       (4,144 cycles)
+       (4,096 cycles at 8 banks), runs ``rate_starts_all`` (4,123 cycles)
+       and ``lane_starts`` (112 flows in turn: 4,125 cycles), both at 8,
+       9 and 10 banks in ``make bench-banks``
      - fixed in release 3.7 for starts of a flow within 16 enqueues of
-       each other, open for starts further apart
+       each other, in release 3.9 within 120 enqueues (112 flows in
+       turn); open for starts further apart
    * - H59
      - The plan's load figures left the clears out: a link macro sees
        about 6/8 of a cycle's use at peak, and free drains a backlog that
@@ -1652,8 +1654,10 @@ Port reading of release 3.3
 Release 3.3 (run r27) was driven at its ports again, with few flows and
 long random traffic as well as the rate workloads. Release 3.4 answers
 H61 at its cause, release 3.6 answers H62 at its cause and H63 at eight
-banks, and release 3.7 answers H63 at 6 to 10 banks and H58 for starts of
-a flow that come within 16 enqueues of each other.
+banks, release 3.7 answers H63 at 6 to 10 banks for the workloads of the
+bench's rate phases and H58 for starts of a flow that come within 16
+enqueues of each other, and release 3.9 answers H58 for starts within 120
+enqueues. H64 was found on release 3.8's RTL.
 
 .. list-table::
    :header-rows: 1
@@ -1723,4 +1727,36 @@ a flow that come within 16 enqueues of each other.
        sets, at 6 and 8 banks in ``make bench-banks``), the peak run at 6
        to 10 banks, walker unit test
      - fixed in release 3.6 at 8 banks, at 6 to 10 banks in release 3.7
+       for these workloads; the peak streams with short replay lists
+       filled one list after another stay open (H64)
 
+   * - H64
+     - In the peak streams with replay lists of 16 entries filled one list
+       after another, at eight banks, free's 4,096th handle leaves after
+       up to 4,142 cycles (``peak_open``), and with the ACK and request
+       streams starting 0 to 7 cycles after the enqueues 17 of 256 runs
+       of four flow sets end past 4,128 (``peak_phases_a`` to ``_d``).
+       Beats end past 4,128 in a few such runs at 7, 8, 9 and 10 banks.
+     - serious
+     - None in this release. The allocator hands out a bank with six or
+       more freed entries waiting ahead of the turn, though never twice in
+       a row, so two such banks handed out in turn get every other entry
+       each. Entries an even number of enqueues apart then lie in one
+       bank: a flow's four planes, 64 enqueues apart, and the entry that
+       the enqueue links onto, 256 enqueues later. One ACK frees four
+       entries of that bank, which return there and keep it nearly full,
+       and free's reads, the clears of the freed link words and the
+       enqueue's link writes meet at its link memory, whose write buffer
+       stays full and holds free's reads back (27 of the 46 cycles that
+       free loses in set 316761 with all three streams from cycle 0). A
+       nearly full bank that is never one of the last two banks used, at
+       seven freed entries, keeps every handle within 4,121 cycles in
+       these streams at 6 to 10 banks, but ends other stated figures
+       later (the peak run at eight banks 4,115 cycles against 4,112, the
+       beats of the rate phases at six banks 4,105 against 4,104), and so
+       did every other form of the rule that was tried. The beats that
+       end late come from a separate tail: one replay flow falls a replay
+       behind, and its last replay then reads alone at one beat every two
+       cycles.
+     - ``make peak-open`` and ``make peak-phases``, outside CI
+     - open

@@ -217,14 +217,15 @@ keep to one a cycle each only while a free walk frees *k* entries and a
 replay gives *L* beats with 2/*k* + 1/*L* at most 1 on average (one-entry
 replays alone take every such cycle). And they write one head row a cycle:
 an enqueue that starts a list writes a head, and so does a free walk that
-ends inside its list, while list starts of one flow that come within 16
-enqueues of each other share one row write, up to four starts of a lane
-waiting for theirs. Starts of a flow that come further apart take a row
-write each. While every enqueue of one value starts a list, a flow's next
-start comes more than 16 enqueues later, and free walks of other flows of
-that value end inside their lists, such an end waits up to 6 cycles and
-then takes a cycle from the enqueue, so the enqueue port then keeps to six
-transfers in seven.
+ends inside its list. A list start may wait up to 120 cycles for the next
+start of its flow, which then shares its row write, in a hold of eight
+starts that the two values of flow bit 0 share. Starts of a flow that come
+further apart take a row write each. While every enqueue of one value
+starts a list and free walks of other flows of that value end inside
+their lists, an end for which no paired start has left a cycle (a flow's
+next start comes more than 120 enqueues later, or the eight held starts
+are taken) waits up to 6 cycles and then takes a cycle from the enqueue,
+so the enqueue port then keeps to six transfers in seven.
 
 Free and retransmit read the same bank memories, and when both read one bank
 they take turns. Either waits at most 1 cycle for the other's read, so each
