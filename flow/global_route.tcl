@@ -51,7 +51,9 @@ report_stage global_route
 unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+if {![layout_hook global_route_repair]} {
+  repair_timing -setup -setup_margin $setup_margin
+}
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
