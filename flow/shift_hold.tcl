@@ -68,6 +68,14 @@ global_connect
 estimate_parasitics -global_routing
 report_stage shift_hold
 global_route -start_incremental
+
+# Setup on the global routes as this stage reads them
+# Read back from the global route stage's database, the estimate can time
+# a func path some ps later than that stage did before writing it, so the
+# setup repair of that stage runs again here, ahead of the hold cells.
+if {![layout_hook global_route_repair]} {
+  repair_timing -setup -setup_margin $setup_margin
+}
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
