@@ -26,7 +26,10 @@ if {![layout_hook placed_repair]} {
 }
 
 # Setup repair on ideal clocks
-repair_timing -setup
+set setup_repair_margin 0
+if {![layout_hook setup_repair]} {
+  repair_timing -setup
+}
 
 # Scan enable tree kept
 # The later repairs time the functional mode alone, where scan_en is held,

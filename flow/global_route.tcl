@@ -51,7 +51,8 @@ report_stage global_route
 unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
 repair_design
-if {![layout_hook global_route_repair]} {
+set setup_repair_margin $setup_margin
+if {![layout_hook setup_repair]} {
   repair_timing -setup -setup_margin $setup_margin
 }
 unset_dont_use $hold_cells

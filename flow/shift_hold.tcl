@@ -73,7 +73,8 @@ global_route -start_incremental
 # Read back from the global route stage's database, the estimate can time
 # a func path some ps later than that stage did before writing it, so the
 # setup repair of that stage runs again here, ahead of the hold cells.
-if {![layout_hook global_route_repair]} {
+set setup_repair_margin $setup_margin
+if {![layout_hook setup_repair]} {
   repair_timing -setup -setup_margin $setup_margin
 }
 unset_dont_use $hold_cells
