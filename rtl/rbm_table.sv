@@ -598,6 +598,28 @@ module rbm_table
   logic [NUM_LANES-1:0] lane_pairs_s2;
   logic [HOLD_SLOTS-1:0] lane0_claim;
 
+  // Held rows against each walk port's flow
+  // The compares come ahead of the pick, so that a taken walk's slot hits
+  // are a multiplexer away from the requests.
+  logic [NUM_PORTS-1:0][HOLD_SLOTS-1:0] port_slot_row;
+  logic [NUM_LANES-1:0][HOLD_SLOTS-1:0] take_slot_row;
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int i = 0; i < HOLD_SLOTS; i++) begin
+        port_slot_row[p][i] = slot_row[i] == port_req[p].flow[FLOW_W-1:1];
+      end
+    end
+    for (int m = 0; m < NUM_LANES; m++) begin
+      take_slot_row[m] = '0;
+      for (int p = 1; p < NUM_PORTS; p++) begin
+        if (take_from[m][p]) begin
+          take_slot_row[m] = port_slot_row[p];
+        end
+      end
+    end
+  end
+
   // The age flag and the pairs of slots that hold one lane and row are kept
   // in flip-flops, so that the choice of a row to write starts from them.
   // A pair is set when a start parks beside a held field of its row, and is
@@ -723,7 +745,7 @@ module rbm_table
     assign walk_hit_held = hold_valid && hold_flow == take_req[m].flow;
     always_comb begin
       for (int i = 0; i < HOLD_SLOTS; i++) begin
-        walk_hit_slots[i] = head_slot_valid[i] && head_slot_row[i] == take_req[m].flow[FLOW_W-1:1];
+        walk_hit_slots[i] = head_slot_valid[i] && take_slot_row[m][i];
       end
     end
     assign enq_hit_s2e = s2e_valid[m] && s2e_flow[m] == port_req[PORT_ENQ].flow;
