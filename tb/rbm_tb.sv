@@ -197,8 +197,8 @@ module rbm_tb;
       "races": phases = '{"races", "ack_merge"};
       "waits": phases = '{"ack_load", "walk_wait", "walk_order"};
       "order": phases = '{"ack_cover", "restart", "rate_lane", "rate_balanced", "rate_peaks", "rate_serial",
-                          "rate_spread", "rate_starts", "rate_starts_turn", "rate_starts_groups", "peak_drawn",
-                          "retx_order"};
+                          "rate_spread", "rate_starts", "rate_starts_turn", "rate_starts_groups",
+                          "rate_starts_112", "peak_drawn", "retx_order"};
       default: phases = '{name};
     endcase
   endfunction
@@ -232,6 +232,7 @@ module rbm_tb;
       "rate_starts_turn": run_rate_starts_turn();
       "rate_starts_groups": run_rate_starts_groups();
       "rate_starts_all": run_rate_starts_all();
+      "rate_starts_112": run_rate_starts_112();
       "rate_spread": run_rate_spread();
       "rate_peaks": run_rate_peaks(1'b0);
       "rate_serial": run_rate_peaks(1'b1);

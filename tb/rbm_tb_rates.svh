@@ -601,7 +601,7 @@
   // of one flow bit 0 value. A short flow's ACK names its newest entry once
   // its plane-3 entry is ENQ_ACK_SLACK cycles old, and all ACKs wait at the
   // pin in the order they fell due, so that a late ACK covers no later start.
-  task automatic lane_starts(input string label, input int parity, input int group);
+  task automatic lane_starts(input string label, input int parity, input int group, output longint cycles);
     int long_flows[STARTS_LONG_FLOWS];
     int short_flows[STARTS_SHORT_FLOWS];
     int long_acked[STARTS_LONG_FLOWS];
@@ -694,7 +694,8 @@
     // Figures and bounds
     note($sformatf("%s: 4096th enqueue at cycle %0d, enq_ready low on %0d cycles (%0d with more than %0d entries free), at most %0d entries live",
                    label, enq_done - start + 1, enq_lost, lost_free, STARTS_FULL_MARGIN, max_live));
-    $display("FIGURE %s_enq_cycles %0d", label, enq_done - start + 1);
+    cycles = enq_done - start + 1;
+    $display("FIGURE %s_enq_cycles %0d", label, cycles);
     $display("FIGURE %s_enq_low_free %0d", label, lost_free);
     if (max_live > CAPACITY - STARTS_FULL_MARGIN) begin
       fail($sformatf("%s: %0d entries live, within %0d of the %0d entries, so the input does not hold",
@@ -712,6 +713,7 @@
   // 48 flows, each flow bit 0 value
   task automatic run_lane_starts();
     int groups[6];
+    longint cycles;
     groups = '{112, 16, 17, 24, 32, 48};
     watchdog_cycles = core_cycle + 200000;
     start_bench();
@@ -727,8 +729,29 @@
           rate_reset();
         end
         value = parity > 0 ? "odd" : "even";
-        lane_starts($sformatf("lane_starts_%0d_%s", groups[g], value), parity, groups[g]);
+        lane_starts($sformatf("lane_starts_%0d_%s", groups[g], value), parity, groups[g], cycles);
       end
+    end
+  endtask
+
+  // Enqueue port, list starts of 112 flows in turn in either table lane, as
+  // lane_starts takes them, inside the order run. The lanes share the head
+  // hold and are built alike, so with the other lane idle the input takes
+  // the same cycles on either value of flow bit 0.
+  task automatic run_rate_starts_112();
+    longint cycles[2];
+    watchdog_cycles = core_cycle + 60000;
+    start_bench();
+    if (CAPACITY < STARTS_GROUPS_CAPACITY) begin
+      note($sformatf("rate_starts_112 not run: its input needs %0d entries, the block has %0d",
+                     STARTS_GROUPS_CAPACITY, CAPACITY));
+      return;
+    end
+    lane_starts("starts_112_even", 0, 112, cycles[0]);
+    rate_reset();
+    lane_starts("starts_112_odd", 1, 112, cycles[1]);
+    if (cycles[0] != cycles[1]) begin
+      fail($sformatf("%0d cycles with flow bit 0 clear, %0d with it set", cycles[0], cycles[1]));
     end
   endtask
 
