@@ -48,16 +48,16 @@ rbm,bench_rate_starts_turn_free_cycles,4930
 rbm,bench_relink_cycles,1859
 rbm,bench_turn_free_reads,49
 rbm,bench_turn_retx_reads,51
-rbm,cell_area_um2,14661.8
+rbm,cell_area_um2,14557.5
 rbm,core_area_um2,33929.8
 rbm,die_area_um2,34746.6
-rbm,excepted_endpoints,37954
+rbm,excepted_endpoints,38112
 rbm,exceptions,19
-rbm,hold_slack_ns,0.010972
+rbm,hold_slack_ns,0.008649
 rbm,max_delays_ns,1.111
 rbm,period_ns,1.111
-rbm,power_mw,75.4613
-rbm,setup_slack_ns,0.047252
-rbm,synth_cells,82569
-rbm,timed_endpoints,93064
-rbm,wire_length_um,884663
+rbm,power_mw,75.5521
+rbm,setup_slack_ns,0.039846
+rbm,synth_cells,80641
+rbm,timed_endpoints,93437
+rbm,wire_length_um,848114

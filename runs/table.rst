@@ -253,6 +253,22 @@ t74b   sign-off slack   routed        +47.3   0 ends          +27.8       +10.97
 r33    15c097d, 82,569  placement     +7.9    0               +19.7       not timed   -         -        -            r33_run.rst (70.8% placed)
 r33    15c097d, 82,569  routed        +47.6   0               +28.3       +11.0       -         0        -            r33_run.rst (1,107 hold cells)
 r33    sign-off, whole  routed        +47.3   0 ends          +27.8       +10.97      -         0        -            r33_run.rst, signoff_excerpt.txt
+t75a   74d6825, 80,663  placement     +6.1    0               +18.1       not timed   -         -        -            r34_run.rst (shared hold)
+t75a   74d6825, 80,663  clock tree    +11.6   0               +25.6       +10.0       -         -        -            r34_run.rst (895 hold)
+t75a   74d6825, 80,663  global route  -1.1    -2              +25.7       +10.0       0         -        -            r34_run.rst (stopped)
+t75b   74d6825, 80,663  global route  -1.1    -2              +25.7       +10.0       0         -        -            r34_run.rst (setup after hold)
+t75c   84,952           floorplan     -       -               -           -           -         -        -            r34_run.rst (hits split, 65.5%)
+t75d   80,641           placement     -35.1   -1,500          +20.1       not timed   -         -        -            r34_run.rst (hits ahead, stopped)
+t75e   84,692           floorplan     -       -               -           -           -         -        -            r34_run.rst (both, 65.5%)
+t75f   84,846           floorplan     -       -               -           -           -         -        -            r34_run.rst (both, held, 65.5%)
+t75g   74d6825, 80,663  global route  +7.8    0               +26.5       +10.0       0         -        -            r34_run.rst (price of speed)
+t75g   74d6825, 80,663  shift hold    -2.1    -2              +26.5       +10.0       -         -        -            r34_run.rst (stopped)
+t75h   74d6825, 80,663  shift hold    +7.6    0               +26.5       +10.0       -         -        -            r34_run.rst (setup again)
+t75h   74d6825, 80,663  routed        +26.0   0               +27.3       +11.0       -         0        -            r34_run.rst (under 40, stopped)
+t75i   80,889           routed        +46.7   0               +24.6       +11.0       -         0        -            r34_run.rst (hits ahead, held)
+r34    c5f38ff, 80,641  placement     +12.5   0               +20.1       not timed   -         -        -            r34_run.rst (70.6% placed)
+r34    c5f38ff, 80,641  routed        +47.7   0               +23.7       +11.0       0         0        -            r34_run.rst (1,367 hold cells)
+r34    sign-off, whole  routed        +39.8   0 ends          +23.8       +8.65       -         0        -            r34_run.rst, signoff_excerpt.txt
 =====  ===============  ============  ======  ==============  ==========  ==========  ========  =======  ===========  ==============================
 
 Runs t7 to t10 change only the floorplan of the table macros, on the r5
@@ -406,3 +422,10 @@ core_clk's level-1 tree buffer sized to a ``BUFx24``, t74b with the routed
 repair's hold margin at 11 ps; their sign-off rows ran the slack and
 electrical checks. r33 is release 3.8's release run at 15c097d, with
 t74b's layout byte for byte (run record "Run r33: release 3.8").
+
+Trials t75a to t75i lay out release 3.9's RTL on the way to its layout:
+t75a and t75b stopped at the global route on a pick path into the table's
+slot hits, t75c, t75e and t75f at the floorplan on the netlist's size, t75d
+at placement, and t75g and t75h at the shift hold and the routed repair
+(run record "Run r34: layout of release 3.9"). r34 is the layout of
+c5f38ff and its sign-off run, made on the layout's own build folder.
