@@ -7,37 +7,39 @@ the west edge toward its transmit scheduler and the east edge toward the
 receive path. The block is an obstruction on every layer from M1 to M7, and
 the product has no layer above M7, so the top level routes nothing over it.
 
-Release 3.8 has the function of the Kurume-RBM interface specification and
-reads ID 0x5242_4D08. Its RTL is release 3.7's, which keeps one enqueue,
-one freed handle and one retransmit beat a cycle in workloads that release
-3.5 fell short in (list starts of several flows in turn in one table lane,
-free-side flows spread over the planes, and the peak workloads with replay
-lists filled one flow after another, Kurume-RBM design review, findings
-H58, H62 and H63), which changes no port's protocol. It is implemented
-again from the RTL on the outline, pins and pin order of release 2.0's
-LEF, with core_clk's level-1 tree buffer sized so that no pin of either
+Release 3.9 has the function of the Kurume-RBM interface specification and
+reads ID 0x5242_4D09. Its table keeps one enqueue a cycle while the list
+starts of up to 112 flows come in turn in one table lane (Kurume-RBM
+design review, finding H58), which changes no port's protocol; the rest of
+its RTL is release 3.7's. It is implemented again from the RTL on the
+outline, pins and pin order of release 2.0's LEF, and no pin of either
 clock tree is over the 60 ps clock-path slew limit. Figures on this page
-come from the release run r33 (its sign-off report, make log, views and
-own checks), unless another run is named. Earlier releases are described
-in Kurume-RBM releases.
+come from run r34 (its sign-off report, make log, views and own checks),
+unless another run is named. Earlier releases are described in Kurume-RBM
+releases.
 
-Release 3.8 is not signed off: the sign-off command ended with SIGNOFF
+Release 3.9 is not signed off: the sign-off command ended with SIGNOFF
 OPEN, because the static drop at the strap-end feed (section Supply feed)
-stands open, and the utilization (72.8% of the core routed, against the
+stands open, and the utilization (72.5% of the core routed, against the
 65% that the project's floorplan and targets checks allow) and the
-project's clock check (fabric_clk's slew 52.49 ps at SS over its aim of 50
-ps, and a clock gate's unloaded output, section Timing) stand open.
+project's clock check (a clock gate's unloaded output, section Timing)
+stand open. Sign-off's worst setup (+39.8 ps at SS) and hold (+8.65 ps at
+FF) are within the limits but short of the release's aims of +40 and +10
+ps, and run r34 signed the layout off on the build folder that made it.
 
-A top level built with release 3.7's views needs no change at the pins,
-and its software sees the same ID. It must take these things again:
+A top level built with release 3.8's views needs no change at the pins.
+It must take these things again:
 
+* The ID's revision 0x09 (Kurume-RBM interface specification, section
+  Registers), if its software checks it.
 * The timing views, which are the Liberty models and resolved SDCs of the
   new layout (section Hand-off views).
 * The clock that it builds to each clock pin of the block, because the port
   budgets count from the clock arrival at the block's reference register,
   which moves with the new clock tree (section Timing).
-* The scan patterns, since the layout is new (section Test); the chains
-  keep release 3.7's lengths and polarities.
+* The scan patterns and the chains' lengths and polarities, since the
+  layout is new (section Test): the core chains hold 2,445 or 2,446 flops
+  (release 3.8: 2,435 or 2,436), and only chains 3 and 7 invert.
 
 A top level built with release 3.5's views must also take the ID's
 revision 0x08 (Kurume-RBM interface specification, section Registers) and
@@ -78,7 +80,7 @@ south  ``scan_out``                                                             
 ``enq_desc``, ``enq_plane`` and the east pins other than ``ack_psn`` and
 ``free_handle`` are on M6, and the other west and east pins on M4.
 ``flow/pin_table.tsv`` lists every pin with its edge, layer, centre and
-size. The pin table check holds release 3.8's pins to it, and its LEF has
+size. The pin table check holds release 3.9's pins to it, and its LEF has
 release 2.0's pins and outline.
 
 The outline, the pins and the pin order change only with a note in these
@@ -133,7 +135,7 @@ of them itself. Every input is timed as driven by a ``BUFx2_ASAP7_75t_R``,
 and the top level drives each from a cell at least that strong by the pin.
 Every output comes from a register and every input goes to one, through a
 buffer within 20 um of the pin and a first register within 40 um
-(``check_targets``, farthest 32.2 um, ``ahb_haddr[0]`` at a clock gate's enable).
+(``check_targets``, farthest 35.3 um, ``ack_ready`` at its reset synchronizer).
 The three readies are each one AND gate after two registers by their pin,
 the ready's own and the last stage of its reset synchronizer.
 Only the AHB address phase passes logic, with 1,155 ps left inside before
@@ -144,71 +146,72 @@ top level places a repeater that near each and spends its 555 ps from there.
 Every stage of the flow that repairs hold keeps 10 ps of margin (the
 routed repair 11 ps) and ends on a slack gate, because flat timing at a
 top level can read hold inside a block about 5 ps worse than the block's
-own. Sign-off's worst hold is +10.97 ps at FF, +16.9 ps at TT and +27.8 ps
-at SS, and its worst setup +47.3 ps at SS. In the shift mode the paths
+own. Sign-off's worst hold is +8.65 ps at FF (+10.74 ps in func), +15.8
+ps at TT and +23.8 ps at SS, and its worst setup +39.8 ps at SS, so the
+top level has 1.35 ps less of that hold margin than the flow keeps. In the
+shift mode the paths
 between the two clocks are timed too, since the tester runs both clocks at
 one period with their edges together, and sign-off's worst hold of that
-mode is the same +10.97 ps at FF.
+mode is the +8.65 ps at FF above.
 
 Every SRAM clock pin, and every register group that holds its value, stands
 behind a clock gate. The macros see the clock
-up to 80.6 ps ahead
+up to 82.2 ps ahead
 of the latest register at SS, so most of the 50 ps of hold at the SRAM inputs is met by the
-clock rather than by delay cells (158 of the
-1,107 hold cells pad SRAM inputs, ``make hold-cells``).
+clock rather than by delay cells (330 of the
+1,367 hold cells pad macro pins, ``make hold-cells``).
 
 The top level builds its clock to each clock pin of the block as to a sink
 whose insertion delay is that of the block's reference register, so that its
 registers on the ports see the clock when the reference register does. The
 reference is the register nearest the mean clock arrival at every corner, as
 sign-off's constraints rule asks, so it moves with the mean. It is
-``u_regs.u_core.mem_rdata[56]`` on ``core_clk`` and
-``u_regs.u_ahb.cross_wdata[19]`` on ``fabric_clk``, and
+``ack_port_psn[8]`` on ``core_clk`` and
+``u_regs.u_ahb.cross_wdata[13]`` on ``fabric_clk``, and
 ``views/rbm_slow_reference.txt`` and ``views/rbm_fast_reference.txt`` give
 its arrival behind the clock pin without the pin's driver. The table gives
 it beside the trees as sign-off's clock check reads them in both modes
 (insertion and skew as in the Kurume-RBM plan, section Clock trees). The
 limits are 300 ps of insertion and 75 ps of skew on ``core_clk``, 200 ps and
 35 ps on ``fabric_clk``, and 60 ps of slew at every pin of a tree.
-No pin of either tree is over the slew limit at any corner; the input of
-``fabric_clk``'s level-1 tree buffer reads 52.49 ps at SS, over the release
-aim of 50 ps.
+Every pin of both trees is within the release's slew aim of 50 ps at
+every corner.
 
 ==============  ======  ==================================  ==========================  ==========================  ==========================================
 clock           corner  insertion, first to last pin (ps)   timer skew (ps)             slew (ps)                   reference, early to late (ps)
 ==============  ======  ==================================  ==========================  ==========================  ==========================================
-``core_clk``    SS      231.35 to 274.40                    57.12                       49.17                       230.30 to 264.99
-``core_clk``    FF      157.49 to 187.91                    43.68                       43.92                       160.10 to 183.35
-``fabric_clk``  SS      153.35 to 160.80                    18.02                       52.49                       129.33 to 149.59
-``fabric_clk``  FF      105.86 to 110.00                    11.44                       50.08                       93.04 to 107.12
+``core_clk``    SS      215.64 to 261.43                    57.81                       49.15                       211.30 to 245.90
+``core_clk``    FF      145.40 to 178.22                    47.37                       43.87                       147.15 to 170.11
+``fabric_clk``  SS      142.73 to 146.27                    12.15                       38.26                       119.92 to 139.51
+``fabric_clk``  FF      96.45 to 101.62                     10.74                       32.03                       84.41 to 97.59
 ==============  ======  ==================================  ==========================  ==========================  ==========================================
 
 For example, a west input may arrive up to 390 ps after the edge reaches the
-reference register, at SS 655.0 ps
-after the edge at the pin. A top level balanced to release 3.7's arrivals
-(views of release 3.7) clocks its port registers
-6.4 ps late on ``core_clk``
-and 1.0 ps late on
+reference register, at SS 635.9 ps
+after the edge at the pin. A top level balanced to release 3.8's arrivals
+(views of release 3.8) clocks its port registers
+19.0 ps late on ``core_clk``
+and 9.7 ps late on
 ``fabric_clk`` at SS (the mean of the early and late arrival), which comes
 out of one side of every budget.
 
 The budgets leave nothing for skew to the reference register either,
 because the setup uncertainty (33 ps and 67 ps) is kept for jitter. Inside
-the block the port registers lie within 9.6 ps of their mean arrival at
+the block the port registers lie within 9.2 ps of their mean arrival at
 SS (sign-off's port skew). The two clocks, and the two instances, are never
 balanced against each other.
 
 Power
 -----
 
-A top level budgets the block at 28.0 mW at TT, the bench's workload run
+A top level budgets the block at 28.1 mW at TT, the bench's workload run
 under sign-off's power check less the 47.5 mW that the check adds to the
-macros for the drop analysis (the FF figure was not measured for 3.8). At
+macros for the drop analysis (the FF figure was not measured for 3.9). At
 TT the macros draw 12.3 mW and the logic 15.7 mW, of which sign-off counts
-6.5 mW as clock network (``make power-breakdown`` was not run on r33).
+6.4 mW as clock network (``make power-breakdown`` was not run on r34).
 Everything but the macros is cut by the clock gates of register groups
 that hold their value. A top level that budgets the supply for every macro
-accessed every cycle takes the 75.5 mW of the drop analysis.
+accessed every cycle takes the 75.6 mW of the drop analysis.
 
 The macro figures rest on the kit's typical-only SRAM views, which charge
 their clock energy on every edge whatever the enable, and that energy is
@@ -235,9 +238,9 @@ that the top level can build.
 The static drop limit of 3% of 0.7 V (21 mV) from the chip's bumps to the
 cells gives 2% (14 mV) to the block and 1% (7 mV) to the top level. Fed at
 the strap ends, with every SRAM at its full load, the block drops
-7.61% (53.3 mV) on VDD and 7.61% (53.2 mV) on VSS,
-worst at ``u_table.g_lane[0].u_tail.u_macro`` in the middle of the die
-(run r33). It meets neither its share nor the 3% of the whole, and it is
+7.54% (52.8 mV) on VDD and 7.57% (53.0 mV) on VSS,
+worst at ``u_table.g_lane[0].u_tail.u_macro`` and beside it in the middle
+of the die (run r34). It meets neither its share nor the 3% of the whole, and it is
 not signed off for the drop (``signoff/pending``). Each strap carries its
 share of the current along up to 76 um of M7 at 0.401 ohm a square. Wider
 straps cannot close the gap: copies of release 1.0's layout with every M7
@@ -249,34 +252,34 @@ Sign-off times SS with every cell at 0.63 V and no drop, so the timing
 figures do not include the drop at the strap ends. Cells at 0.57 V, the
 supply at the worst macro so fed at SS, are about 13% slower (an
 alpha-power estimate, not a sign-off figure), which the worst setup slack
-of +47.3 ps at SS would not survive.
+of +39.8 ps at SS would not survive.
 
 Test
 ----
 
 Scan is full, with eight chains that never cross a clock domain, chain *n*
 from ``scan_in[n]`` to ``scan_out[n]``. Both clocks shift at 100 MHz, so the
-longest chain loads in 24.4 us (2,436 flops). The scan check
+longest chain loads in 24.5 us (2,446 flops). The scan check
 shifted every chain in simulation of the routed netlist
-(17,134 flops) and gives the lengths and polarities:
+(17,206 flops) and gives the lengths and polarities:
 
 =====  ==============  =====  ======================
 chain  clock           flops  ``scan_out`` inverted
 =====  ==============  =====  ======================
-0      ``core_clk``    2,436  not inverted
-1      ``core_clk``    2,435  inverted
-2      ``core_clk``    2,436  not inverted
-3      ``core_clk``    2,435  inverted
-4      ``core_clk``    2,436  not inverted
-5      ``core_clk``    2,435  inverted
-6      ``core_clk``    2,436  not inverted
+0      ``core_clk``    2,446  not inverted
+1      ``core_clk``    2,446  not inverted
+2      ``core_clk``    2,446  not inverted
+3      ``core_clk``    2,445  inverted
+4      ``core_clk``    2,446  not inverted
+5      ``core_clk``    2,446  not inverted
+6      ``core_clk``    2,446  not inverted
 7      ``fabric_clk``  85     inverted
 =====  ==============  =====  ======================
 
 The chains are stitched by location after placement and ordered again by
 clock leaf once the tree is built, and the spare flops are on no chain.
 ``scan_en`` selects the scan input of every flop and opens the test enable
-of every clock gate, and its buffer tree reaches all 17,134 scan flops and
+of every clock gate, and its buffer tree reaches all 17,206 scan flops and
 the clock gates. The tester changes it and every input only 1,000 to 3,000 ps after
 their clock's rising edge and strobes the outputs from 7,500 ps (Kurume-RBM
 interface specification, section Scan test). ``test_mode`` is read by no
@@ -288,10 +291,10 @@ Rebuild
 A clean checkout needs the installed ASAP7 platform (``$FLOW_HOME``), the
 ``signoff`` command and the tools that ``tools/`` names, and ``make`` points
 ``SIGNOFF_SDC_PROCS`` at the ``sdc.tcl`` beside the installed ``signoff``
-unless it is set. Release 3.8 is rebuilt from a clean checkout of its
-commit by ``make signoff SIGNOFF_FLAGS=--record``, which took 117
-minutes in the release run, with 4 sign-off threads on a machine that
-nothing else used.
+unless it is set. Release 3.9 is rebuilt from a clean checkout of its
+commit by ``make signoff SIGNOFF_FLAGS=--record``; release 3.8's took 117
+minutes with 4 sign-off threads on a machine that nothing else used, and
+run r34's sign-off alone, on the layout's build folder, 96 minutes.
 
 Hand-off views
 --------------
@@ -402,12 +405,12 @@ everything it does not touch stays as it was signed off. It must:
 * Keep every scan chain's polarity, and state its new chain lengths.
 
 The spare cell groups (Kurume-RBM plan, section Spare cells) let a small fix
-be made in metal alone. Release 3.8 has the same 28 groups, each with at least
+be made in metal alone. Release 3.9 has the same 28 groups, each with at least
 one flop on an ungated clock leaf. The frozen clock tree also keeps
 the reference register of the port budgets (section Timing) in place.
 
 ``make metal`` applies a patch of ``eco/`` to the routed base that
-``METAL_BASE_ODB`` and ``METAL_BASE_DEF`` name (for 3.8, the released
+``METAL_BASE_ODB`` and ``METAL_BASE_DEF`` name (for 3.9, the released
 ``build/flow/10_final.odb`` and its DEF, whose digest must match the
 release run's) and writes the result into ``build/metal``. Spare cells are
 the only new logic. A net that only gains or loses a pin keeps its wires,

@@ -61,11 +61,42 @@ release  commit    release run  sign-off        ``--release``   own checks     v
                                                                 check-clocks
                                                                 and its
                                                                 case
+3.9      c5f38ff   r34 (on      OPEN (ir)       not run         three fail:    not signed off
+                   the                                          check-targets
+                   layout's                                     check-clocks
+                   build)                                       and its
+                                                                case
 =======  ========  ===========  ==============  ==============  =============  ==============
 
-Each run has its record (run records "Run r13: release 1.0" to "Run r33:
-release 3.8"; "Run r30: release 3.5" also tells of r28 and r29), from
-which the figures below come.
+Each run has its record (run records "Run r13: release 1.0" to "Run r34:
+layout of release 3.9"; "Run r30: release 3.5" also tells of r28 and r29),
+from which the figures below come. Release 3.9's run r34 signed off its
+layout on the build folder that made it, not on an empty one, so it is not
+a release run in the sense above.
+
+Release 3.9
+-----------
+
+Release 3.9 (ID 0x5242_4D09) shares the table's head hold of eight slots
+between the two lanes and lets a held list start wait up to 120 cycles
+for the next start of its flow, so list starts of up to 112 flows taken in
+turn in one lane keep the enqueue at one a cycle while free walks end
+inside their lists (Kurume-RBM design review, finding H58): the bench's
+``lane_starts`` run takes 4,125 cycles for 4,096 enqueues (release 3.8:
+4,148). A walk's hits on the held rows are compared for each walk port
+ahead of the table's pick. The peak streams with short replay lists stay
+open (H64). The flow's setup repairs on estimated wires price speed higher
+(``tools/hooks/setup_repair.tcl``), and the shift hold stage repairs setup
+again before its hold cells.
+
+Run r34 (``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
+c5f38ff in the build folder that made its layout, run record "Run r34:
+layout of release 3.9"): SIGNOFF OPEN (28 passed; open: ir), own checks
+failed on check-targets (72.5% routed), check-clocks (the unloaded clock
+gate output) and its case; ``make signoff-release`` was not run. Setup
++39.8 ps and hold +8.65 ps at sign-off, short of the aims of +40 and +10
+ps, 1,367 hold cells (330 at macro pins), drop 7.54% on VDD and 7.57% on
+VSS. Release 3.9 is not signed off.
 
 Release 3.8
 -----------
